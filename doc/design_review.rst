@@ -1,0 +1,176 @@
+Design review
+=============
+
+The plan was reviewed before design work by reading the requirements and the
+plan only and working concrete cases through it. Each row gives the failing
+case, its severity, the fix that the design now carries (or the reason for
+none) and the test or run that covers it. A test marked open is named but not
+yet written or not yet passing, and the known issues of the README list it.
+
+Architecture review
+-------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - R1
+     - PPS sampled on ``clk_bb`` (VCO / 8) starts station time one reference
+       period later after about half of all PLL_R relocks, and a whole tick
+       later when the edge falls near a ``clk_bb`` edge.
+     - High
+     - 1PPS is captured by an IDDRX2F on ``eclk_r`` in 4.07 ns bins fixed to
+       the reference. The same capture gives the ``clk_bb`` parity, and the
+       gearboxes add one ``sclk`` period when it is odd. The board's PPS window
+       is in the interface document.
+     - Time-base unit test with random lock phase and PPS position (open), and
+       top-level restart cases comparing latency sample by sample (open).
+   * - R2
+     - An OFDM grid and NCO started at "the next PPS" land on a different grid
+       and phase after each reset, because one second holds 744,187.5 OFDM
+       samples and a 10.7 MHz IF steps 3.43 degrees per second.
+     - High
+     - Every phase is a function of the absolute tick count N, and carrier
+       packets name the absolute symbol number.
+     - Model test of restarts at several seconds against an uninterrupted run
+       (open), top-level restart case (open).
+   * - R3
+     - CLKDIVF starts on either of two ``eclk`` edges and moves ``sclk`` by
+       4.07 ns, two bits per lane, so a forwarded bit clock misframes the DAC
+       word.
+     - High
+     - One start-up sequencer per side resets CLKDIVF from a ``clk_bb`` flop
+       and repeats until a detector sampling away from the edges reports the
+       specified phase. Each DAC gets a forwarded word clock (pattern 1100).
+     - Primitive models with a random CLKDIVF start edge, with lane framing
+       and latency checked after each restart in the top-level testbench
+       (open).
+   * - R4
+     - With a 2 ms lead the buffers run dry 4.5 ms (audio) and 4.9 ms
+       (carriers) after the last packet, long before a 10 ms stall time
+       switches ports, and writing only the active port throws the backup
+       copies away.
+     - High
+     - Both ports write the jitter buffers, and the first copy of a slot wins.
+       An empty slot at its read deadline starts concealment at once. The
+       stall time only moves the active-port report and enters the lost
+       state, clamped to 9 to 15 ms.
+     - Murphi model of the ports and slots, scheduler unit test with the main
+       port stalled mid-symbol, and top-level stall and loss cases with ramp
+       shapes measured (open).
+   * - R5
+     - A glitch 0.37 s after the true PPS edge sets station time 0.37 s behind
+       the host, so every packet lands in a slot that is due sooner.
+     - High
+     - An edge counts only within two ticks of the predicted second after
+       three agreeing edges. The time base flywheels and is never stepped on
+       air. Packets beyond the buffer's reach are dropped as early. A PPS
+       timeout gives a free-run start.
+     - Time-base unit test with glitched, missing and early edges, and
+       scheduler test with packets too early for the buffer (open).
+   * - R6
+     - A ``clk_sys`` reset alone leaves an SRAM response FIFO with 11 stale
+       entries, and a register toggle left set by a ``clk_bb`` reset runs an
+       access that the host was told had failed.
+     - High
+     - Every crossing is reset as a unit from both sides with a release
+       handshake. SRAM responses carry a tag, and a missed delay-line sample
+       is muted and counted.
+     - Unit tests of ``async_fifo`` and ``handshake_xfer`` with each side reset
+       alone in mid-traffic and a transfer in the first cycle after release
+       (open), top-level domain-reset cases (open).
+   * - R7
+     - Losing the 25 MHz oscillator stops the router, the delay line and the
+       monitors, so the air carries stale audio with no ramp and no alarm.
+     - Medium
+     - ``clk_sys`` is held in reset while PLL_S is unlocked, ``clk_bb``
+       monitors ``clk_sys``, and concealment mutes and ramps by itself.
+     - Top-level case with the oscillator stopped and restarted in
+       mid-traffic (open, monitor not built).
+   * - R8
+     - The 534 carriers of the extended hybrid mode overrun a four-slot buffer
+       of four EBR (2,136 words against 2,048).
+     - Medium
+     - Five EBR per station and a limit of 640 carriers. EBR total 152 of 208.
+     - Top-level cases with the HD numerology of 534 carriers and with 640
+       carriers (open).
+   * - R9
+     - Sequence 41 and 42 arrive on the main port and the backup copy of 41
+       after 42. With one stored reply, 41 is executed again or never
+       answered.
+     - Medium
+     - One sequence space, only the next number executes, the last eight
+       replies are cached, older numbers are dropped and counted.
+     - Murphi model of the register sequence space, with its counterexamples
+       as bridge test cases (open).
+   * - R10
+     - A restart that waits for the next PPS takes up to 61.44 M ``clk_bb``
+       cycles, and five such cases do not fit a 20-minute CI run.
+     - High
+     - Ticks per second is a parameter of the time base, the PPS monitor and
+       the model. CI uses a short second of 655,360 ticks.
+     - CI run time in the run records (open).
+   * - R11
+     - The lower half holds only row R58 of multipliers (28 left of column 63,
+       24 right), which cannot take two full stations and the sideband
+       generator.
+     - Medium
+     - The sideband generator is placed in the upper middle, and stations 1
+       and 3 keep only their upconverter and FM multipliers on R58.
+     - First full place and route, with the multiplier placement in its run
+       record (open).
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - S1
+     - With an 8 s diversity delay, the first 8 s after power-up read SRAM
+       words that were never written. After a 50 ms ``clk_sys`` reset the
+       reads 8 s later return audio from one lap (10.92 s) earlier.
+     - High
+     - The controller keeps the unwritten index range of each station and
+       mutes every read inside it (delay-line section of the specification).
+     - Delay-line unit test with a random-filled SRAM model and a 50 ms
+       ``clk_sys`` reset (open, delay line not built).
+   * - S2
+     - With the studio clock 20 ppm slow, audio slots taken from the station
+       timestamp leave one empty slot about every 417 packets, and with it
+       20 ppm fast a good sample is dropped as a duplicate.
+     - High
+     - Each audio packet is placed relative to the last accepted one by the
+       timestamp difference rounded to whole packets. The exact timestamp
+       only steers the reader.
+     - Scheduler unit test and model test with a studio clock at +-20 ppm over
+       more than 417 packets (open).
+   * - S3
+     - A delayed copy of the session-start packet restarts the sequence,
+       writes level = 1 again and blocks the host's next number.
+     - High
+     - Every register packet carries a session number. Only a newer number
+       restarts the sequence, an equal one follows the replay rule and an
+       older one is dropped.
+     - Murphi model of the register sequence space and bridge test with a
+       late session-start copy (open).
+   * - S4
+     - After a reference loss, nothing supplies the second number for the
+       restart, so station time comes back thousands of seconds low.
+     - High
+     - The second count is kept in ``clk_sys`` through the loss and reloads
+       ``clk_bb``. The specification states which PPS edge a host-written
+       second labels, and the host can read it back.
+     - Time-base unit test with the reference stopped for 10 s of short
+       seconds (open).

@@ -1,0 +1,52 @@
+Rate tracker and delay line
+---------------------------
+
+.. note::
+
+   The rate tracker, the delay loop, the SRAM controller and the delay
+   arbiter are specified here but not built in this release. Until they are,
+   the jitter-buffer reader feeds the FM composite directly and the diversity
+   delay is zero.
+
+The studio sends audio on its own sample clock, which drifts against station
+time. The rate tracker of each station reads the audio jitter buffer with an
+asynchronous sample-rate converter whose ratio is steered so that the studio
+sample stamped with presentation time T leaves the rate tracker at station time
+T plus the diversity delay. The loop holds that delay within one 48 kHz sample
+for a studio clock within 100 ppm of nominal.
+
+Delay line
+~~~~~~~~~~
+
+Each station owns a circular region of 524,288 words in the SRAM. The rate
+tracker writes one stereo word per 48 kHz station sample at index a mod
+524,288, where a = floor(N / 1280), and the reader fetches index a minus the
+delay in samples. The delay register is clamped to 480,000 samples (10 s).
+
+Every word that the reader fetches must have been written during the current
+lap of the line, because the SRAM holds whatever was written one or more laps
+earlier, or random data after power-up. The controller therefore keeps, for each
+station, the index range that has not been written since the line last
+started:
+
+* When the line starts (power-up, a reset of ``clk_sys`` or ``clk_bb``, or a
+  change of the delay register), the whole line is unwritten.
+* A write that completes removes its index from the range. Writes arrive in
+  index order, so the range shrinks from its lower end.
+* A write that misses its deadline (the request is not served in time, or
+  ``clk_sys`` is in reset or has no clock) leaves its index in the range. A
+  missed write below the current lower bound extends the range down to it, so
+  the range is kept as a lower and an upper bound that can only grow through
+  missed writes.
+* A read whose index lies inside the range returns a muted sample, and the
+  reader ramps the audio to and from mute over 1 ms as it would for a late
+  read.
+
+As an example, with a delay of 8 s the air carries silence for the first 8 s
+after start-up. If ``clk_sys`` is reset for 50 ms at t = 100 s, the writes of
+that interval are missed and the range covers them, so 8 s later the reader
+mutes those 50 ms (with its ramps) instead of playing audio from one lap
+(10.92 s) earlier.
+
+A read that misses its deadline is replaced by a muted sample and counted, as
+for every SRAM response that carries a stale tag.
