@@ -49,9 +49,8 @@ seconds S (32 bits) and the tick within the second T (26 bits), so that
 N = S x TPS + T. TPS, the number of ticks per second, is the parameter
 ``TICKS_PER_SECOND`` of the time base, the PPS monitor, every unit that seeds
 a phase and the model. The image uses 61,440,000. Simulations in CI use the
-short second of 655,360 ticks, which keeps every per-second count below an
-integer multiple of each sample rate (512 audio samples and 7,938 OFDM samples
-per short second).
+short second of 655,360 ticks, which holds a whole number of audio samples
+(512) and of OFDM samples (7,938).
 
 Every phase in the datapath is a function of N alone.
 
@@ -220,3 +219,21 @@ handshake crossing with the same signals prefixed ``bbr_``.
    * - 0x1000 + 0x100 x s
      - Station s: rate tracker (+0x00), FM composite (+0x40), combiner
        (+0x80), upconverter (+0xC0)
+
+.. include:: iface/pins.rst
+
+.. include:: iface/time.rst
+
+.. include:: iface/host_link.rst
+
+.. include:: iface/registers.rst
+
+.. include:: iface/scheduler.rst
+
+.. include:: iface/fm.rst
+
+.. include:: iface/sideband.rst
+
+.. include:: iface/combiner.rst
+
+.. include:: iface/upconverter.rst
