@@ -1,0 +1,117 @@
+// Whole-chain exciter model
+#pragma once
+#include <array>
+#include <cstdint>
+#include <string>
+#include <vector>
+
+namespace narval {
+
+constexpr int kStations = 4;
+constexpr int64_t kTicksPerSecondImage = 61440000;
+constexpr int64_t kTicksPerSecondShort = 655360;
+
+// Station time phases
+constexpr int64_t kTicksPerBaseband = 64;
+constexpr int64_t kTicksPerComposite = 256;
+constexpr int64_t kTicksPerAudio = 1280;
+constexpr int64_t kOfdmNumerator = 3969;
+constexpr int64_t kOfdmDenominator = 327680;
+constexpr int64_t kHdSymbolSamples = 2160;
+
+struct StationTime {
+    uint32_t seconds = 0;
+    uint32_t ticks = 0;
+};
+
+inline int64_t tick_count(const StationTime& time, int64_t ticks_per_second) {
+    return int64_t(time.seconds) * ticks_per_second + time.ticks;
+}
+
+inline StationTime station_time(int64_t n, int64_t ticks_per_second) {
+    return {uint32_t(n / ticks_per_second), uint32_t(n % ticks_per_second)};
+}
+
+inline int64_t baseband_index(int64_t n) { return n / kTicksPerBaseband; }
+inline int64_t composite_index(int64_t n) { return n / kTicksPerComposite; }
+inline int64_t audio_index(int64_t n) { return n / kTicksPerAudio; }
+
+struct OfdmPosition {
+    int64_t sample = 0;
+    int64_t remainder = 0;
+};
+
+// Compute in 128 bits because N x 3969 passes 2^63 after about 37 years
+inline OfdmPosition ofdm_position(int64_t n) {
+    const __int128 product = static_cast<__int128>(n) * kOfdmNumerator;
+    return {int64_t(product / kOfdmDenominator), int64_t(product % kOfdmDenominator)};
+}
+
+inline int64_t if_index(int64_t n, int j) { return 2 * n + j; }
+
+inline uint32_t nco_phase(int64_t k, uint32_t frequency) {
+    return uint32_t(uint64_t(k) * frequency);
+}
+
+// DAC lane format
+constexpr int kLanes = 4;
+constexpr int kBitsPerLane = 4;
+constexpr std::array<int, kBitsPerLane> kWordClockPattern = {1, 1, 0, 0};
+
+// Bit of lane L in transmit order, so slot 0 is ODDRX2F D0 (sample bit 4L+3)
+inline int lane_bit(int16_t sample, int lane, int slot) {
+    return (uint16_t(sample) >> (kBitsPerLane * lane + kBitsPerLane - 1 - slot)) & 1;
+}
+
+inline uint8_t lane_nibble(int16_t sample, int lane) {
+    return (uint16_t(sample) >> (kBitsPerLane * lane)) & 0xF;
+}
+
+inline int16_t sample_from_nibbles(const std::array<uint8_t, kLanes>& nibbles) {
+    uint16_t word = 0;
+    for (int lane = 0; lane < kLanes; lane++) word |= uint16_t(nibbles[lane] & 0xF) << (kBitsPerLane * lane);
+    return int16_t(word);
+}
+
+// Register write lists
+struct RegisterWrite {
+    uint32_t address = 0;
+    uint32_t value = 0;
+};
+
+// Parse one "address value" pair of hex numbers a line, with # comments
+std::vector<RegisterWrite> read_register_writes(const std::string& path);
+
+// Chain stages
+enum class Stage {
+    HostLink,
+    Scheduler,
+    FmComposite,
+    Sideband,
+    Combiner,
+    Upconverter,
+};
+
+constexpr int kStageCount = 6;
+
+const char* stage_name(Stage stage);
+
+struct ExciterConfig {
+    int64_t ticks_per_second = kTicksPerSecondShort;
+    std::vector<RegisterWrite> registers;
+};
+
+class Exciter {
+public:
+    explicit Exciter(const ExciterConfig& config);
+
+    const ExciterConfig& config() const { return config_; }
+    bool stage_present(Stage stage) const;
+    std::vector<std::string> missing_stages() const;
+    bool complete() const { return missing_stages().empty(); }
+
+private:
+    ExciterConfig config_;
+};
+
+}  // namespace narval

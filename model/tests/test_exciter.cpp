@@ -1,0 +1,136 @@
+// Whole-chain model self-test
+#include "exciter.h"
+
+#include <cstdio>
+#include <cstdlib>
+#include <fstream>
+#include <stdexcept>
+#include <string>
+
+using namespace narval;
+
+static int passed = 0;
+static int failed = 0;
+
+static void check(bool condition, const std::string& name) {
+    if (condition) {
+        passed++;
+        std::printf("pass  %s\n", name.c_str());
+    } else {
+        failed++;
+        std::printf("FAIL  %s\n", name.c_str());
+    }
+}
+
+static void test_time_phases() {
+    std::printf("station time phases\n");
+
+    // Check whole rates within the short and the image second
+    check(audio_index(kTicksPerSecondShort) == 512, "512 audio samples per short second");
+    check(ofdm_position(kTicksPerSecondShort).sample == 7938 && ofdm_position(kTicksPerSecondShort).remainder == 0,
+          "7,938 OFDM samples per short second");
+    check(audio_index(kTicksPerSecondImage) == 48000, "48,000 audio samples per second");
+    check(baseband_index(kTicksPerSecondImage) == 960000, "960,000 baseband samples per second");
+    check(composite_index(kTicksPerSecondImage) == 240000, "240,000 composite samples per second");
+
+    // Check the half OFDM sample at each odd second
+    const OfdmPosition one = ofdm_position(kTicksPerSecondImage);
+    check(one.sample == 744187 && one.remainder * 2 == kOfdmDenominator, "744,187.5 OFDM samples per second");
+    const OfdmPosition two = ofdm_position(2 * kTicksPerSecondImage);
+    check(two.sample % kHdSymbolSamples == 135, "second 2 starts 135 samples into a symbol");
+    check(one.sample % kHdSymbolSamples == 1147, "second 1 starts 1,147.5 samples into a symbol");
+
+    // Check a tick count beyond 2^63 / 3969
+    const int64_t late = int64_t(4000000000ll) * kTicksPerSecondImage;
+    const OfdmPosition far = ofdm_position(late);
+    check(far.sample == int64_t(4000000000ll) * 744187 + 2000000000ll && far.remainder == 0,
+          "OFDM position at second 4e9 without overflow");
+
+    // Check station time round trip
+    const StationTime time = station_time(12345678901ll, kTicksPerSecondShort);
+    check(tick_count(time, kTicksPerSecondShort) == 12345678901ll && time.ticks < kTicksPerSecondShort,
+          "station time round trip");
+
+    // Check the NCO phase wraps modulo 2^32
+    check(nco_phase(if_index(kTicksPerSecondImage, 0), 0x12345678u) == uint32_t(122880000ull * 0x12345678ull),
+          "NCO phase of IF sample 2N");
+}
+
+static void test_lanes() {
+    std::printf("DAC lane format\n");
+
+    // Check the round trip of every 16-bit value
+    bool round_trip = true;
+    bool bit_order = true;
+    for (int value = -32768; value < 32768; value++) {
+        const int16_t sample = int16_t(value);
+        std::array<uint8_t, kLanes> nibbles{};
+        for (int lane = 0; lane < kLanes; lane++) {
+            int nibble = 0;
+            for (int slot = 0; slot < kBitsPerLane; slot++) nibble = (nibble << 1) | lane_bit(sample, lane, slot);
+            nibbles[lane] = uint8_t(nibble);
+            if (nibble != lane_nibble(sample, lane)) bit_order = false;
+        }
+        if (sample_from_nibbles(nibbles) != sample) round_trip = false;
+    }
+    check(round_trip, "lane round trip of all 65,536 samples");
+    check(bit_order, "lanes carry their nibble most significant bit first");
+
+    // Check the placement of single bits
+    check(lane_bit(int16_t(0x8000), 3, 0) == 1, "sample bit 15 leaves first on lane 3");
+    check(lane_bit(int16_t(0x0001), 0, 3) == 1, "sample bit 0 leaves last on lane 0");
+    check(lane_bit(int16_t(0x0010), 1, 3) == 1 && lane_bit(int16_t(0x0010), 0, 3) == 0, "sample bit 4 on lane 1");
+}
+
+static void test_register_lists() {
+    std::printf("register lists\n");
+    const std::string good = "build/model/test_exciter_good.txt";
+    const std::string bad = "build/model/test_exciter_bad.txt";
+    std::ofstream(good) << "# numerology\n0400 00000070\n  0404 70 # window\n\n";
+    std::ofstream(bad) << "0400 00000070\n0404 zz\n";
+
+    const auto writes = read_register_writes(good);
+    check(writes.size() == 2 && writes[0].address == 0x400 && writes[0].value == 0x70 && writes[1].address == 0x404,
+          "register list with comments and blank lines");
+
+    // Check that malformed and missing lists are refused
+    bool refused = false;
+    try {
+        read_register_writes(bad);
+    } catch (const std::runtime_error&) {
+        refused = true;
+    }
+    check(refused, "register list with a bad field is refused");
+    refused = false;
+    try {
+        read_register_writes("build/model/no_such_file.txt");
+    } catch (const std::runtime_error&) {
+        refused = true;
+    }
+    check(refused, "missing register list is refused");
+}
+
+static void test_chain() {
+    std::printf("chain assembly\n");
+    Exciter exciter(ExciterConfig{});
+    const auto missing = exciter.missing_stages();
+    for (const auto& name : missing) std::printf("      stage not yet in the chain: %s\n", name.c_str());
+    check(exciter.complete() == missing.empty(), "chain reports its missing stages");
+
+    bool refused = false;
+    try {
+        Exciter broken(ExciterConfig{1000, {}});
+    } catch (const std::invalid_argument&) {
+        refused = true;
+    }
+    check(refused, "ticks per second that is not a whole number of audio samples is refused");
+}
+
+int main() {
+    test_time_phases();
+    test_lanes();
+    test_register_lists();
+    test_chain();
+    std::printf("%d passed, %d failed\n", passed, failed);
+    return failed ? EXIT_FAILURE : EXIT_SUCCESS;
+}
