@@ -379,9 +379,12 @@ A word moves in a cycle in which valid and ready are both high.
 ``request_valid`` is low and ``reply_ready`` is low while ``rst_sys`` is
 asserted. The stream FIFO is reset as a unit, so ``stream_valid`` stays low
 from the assertion of either ``rst_sys`` or ``rst_bb`` until both have been
-released and the two halves of the FIFO have seen each other leave reset. A
-packet that was partly written when either reset came is lost whole, and the
-scheduler must discard a packet that it was reading when ``rst_bb`` came. The transmit
+released and the two halves of the FIFO have seen each other leave reset.
+The router abandons a stream packet that it was writing when either reset
+came, and it starts again only with a descriptor. A reset of ``rst_sys``
+alone can still cut a packet that the scheduler is reading, so the scheduler
+must discard a packet whose ``last`` word has not arrived when a word with
+``first`` set comes. The transmit
 path checks that ``last`` arrives with the word that the descriptor count
 names, and drops and counts a reply that disagrees.
 
