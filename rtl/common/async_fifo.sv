@@ -1,0 +1,140 @@
+// Dual-clock FIFO
+`default_nettype none
+
+module async_fifo #(
+    parameter int WIDTH      = 8,
+    parameter int DEPTH_LOG2 = 4
+) (
+    input  wire              wclk,
+    input  wire              wrst,
+    input  wire              wvalid,
+    output wire              wready,
+    input  wire  [WIDTH-1:0] wdata,
+    input  wire              rclk,
+    input  wire              rrst,
+    output wire              rvalid,
+    input  wire              rready,
+    output wire  [WIDTH-1:0] rdata
+);
+
+    localparam int PTR = DEPTH_LOG2 + 1;
+
+    function automatic logic [PTR-1:0] to_gray(input logic [PTR-1:0] value);
+        return value ^ (value >> 1);
+    endfunction
+
+    function automatic logic [PTR-1:0] from_gray(input logic [PTR-1:0] value);
+        logic [PTR-1:0] result;
+        result[PTR-1] = value[PTR-1];
+        for (int i = PTR - 2; i >= 0; i--) result[i] = result[i+1] ^ value[i];
+        return result;
+    endfunction
+
+    // Reset both halves together
+    // A reset of either side clears both, so neither pointer can survive a
+    // one-sided reset and expose stale entries.
+    wire either_rst = wrst | rrst;
+    wire w_hold;
+    wire r_hold;
+
+    reset_sync u_w_reset (.clk(wclk), .arst(either_rst), .rst(w_hold));
+    reset_sync u_r_reset (.clk(rclk), .arst(either_rst), .rst(r_hold));
+
+    // Release handshake
+    logic w_alive;
+    logic r_alive;
+    wire  w_peer_alive;
+    wire  r_peer_alive;
+
+    always_ff @(posedge wclk or posedge w_hold) begin
+        if (w_hold) w_alive <= 1'b0;
+        else        w_alive <= 1'b1;
+    end
+
+    always_ff @(posedge rclk or posedge r_hold) begin
+        if (r_hold) r_alive <= 1'b0;
+        else        r_alive <= 1'b1;
+    end
+
+    sync_bit u_w_peer (.clk(wclk), .rst(w_hold), .d(r_alive), .q(w_peer_alive));
+    sync_bit u_r_peer (.clk(rclk), .rst(r_hold), .d(w_alive), .q(r_peer_alive));
+
+    wire w_open = w_alive & w_peer_alive;
+    wire r_open = r_alive & r_peer_alive;
+
+    // Write pointer
+    logic [PTR-1:0] wbin;
+    logic [PTR-1:0] gray_wptr;
+    logic [PTR-1:0] gray_rptr;
+    wire  [PTR-1:0] rptr_at_w;
+    wire            write = wvalid & wready;
+    wire  [PTR-1:0] wbin_next = wbin + 1'b1;
+
+    always_ff @(posedge wclk or posedge w_hold) begin
+        if (w_hold) begin
+            wbin      <= '0;
+            gray_wptr <= '0;
+        end else if (write) begin
+            wbin      <= wbin_next;
+            gray_wptr <= to_gray(wbin_next);
+        end
+    end
+
+    // Synchronize pointers
+    for (genvar i = 0; i < PTR; i++) begin : g_ptr_sync
+        sync_bit u_rptr (.clk(wclk), .rst(w_hold), .d(gray_rptr[i]), .q(rptr_at_w[i]));
+    end
+
+    wire [PTR-1:0] wptr_at_r;
+
+    for (genvar i = 0; i < PTR; i++) begin : g_wptr_sync
+        sync_bit u_wptr (.clk(rclk), .rst(r_hold), .d(gray_wptr[i]), .q(wptr_at_r[i]));
+    end
+
+    // Compare in binary
+    wire [PTR-1:0] used_at_w = wbin - from_gray(rptr_at_w);
+
+    assign wready = w_open & (used_at_w != PTR'(1 << DEPTH_LOG2));
+
+    // Read pointer and output stage
+    logic [PTR-1:0] rbin;
+    logic           out_valid;
+    wire            empty = (rbin == from_gray(wptr_at_r));
+    wire            fetch = r_open & ~empty & (~out_valid | rready);
+    wire  [PTR-1:0] rbin_next = rbin + 1'b1;
+
+    always_ff @(posedge rclk or posedge r_hold) begin
+        if (r_hold) begin
+            rbin      <= '0;
+            gray_rptr <= '0;
+            out_valid <= 1'b0;
+        end else begin
+            if (fetch) begin
+                rbin      <= rbin_next;
+                gray_rptr <= to_gray(rbin_next);
+            end
+            if (fetch)       out_valid <= 1'b1;
+            else if (rready) out_valid <= 1'b0;
+        end
+    end
+
+    assign rvalid = out_valid;
+
+    // Storage
+    sdp_ram #(
+        .WIDTH      (WIDTH),
+        .DEPTH_LOG2 (DEPTH_LOG2)
+    ) u_ram (
+        .wclk  (wclk),
+        .we    (write),
+        .waddr (wbin[DEPTH_LOG2-1:0]),
+        .wdata (wdata),
+        .rclk  (rclk),
+        .re    (fetch),
+        .raddr (rbin[DEPTH_LOG2-1:0]),
+        .rdata (rdata)
+    );
+
+endmodule
+
+`default_nettype wire

@@ -1,0 +1,89 @@
+// Toggle handshake crossing
+`default_nettype none
+
+module handshake_xfer #(
+    parameter int WIDTH = 32
+) (
+    input  wire              src_clk,
+    input  wire              src_rst,
+    input  wire              src_valid,
+    output wire              src_ready,
+    input  wire  [WIDTH-1:0] src_data,
+    input  wire              dst_clk,
+    input  wire              dst_rst,
+    output logic             dst_valid,
+    output logic [WIDTH-1:0] dst_data
+);
+
+    // Reset both halves together
+    wire either_rst = src_rst | dst_rst;
+    wire s_hold;
+    wire d_hold;
+
+    reset_sync u_s_reset (.clk(src_clk), .arst(either_rst), .rst(s_hold));
+    reset_sync u_d_reset (.clk(dst_clk), .arst(either_rst), .rst(d_hold));
+
+    // Release handshake
+    logic s_alive;
+    logic d_alive;
+    wire  s_peer_alive;
+    wire  d_peer_alive;
+
+    always_ff @(posedge src_clk or posedge s_hold) begin
+        if (s_hold) s_alive <= 1'b0;
+        else        s_alive <= 1'b1;
+    end
+
+    always_ff @(posedge dst_clk or posedge d_hold) begin
+        if (d_hold) d_alive <= 1'b0;
+        else        d_alive <= 1'b1;
+    end
+
+    sync_bit u_s_peer (.clk(src_clk), .rst(s_hold), .d(d_alive), .q(s_peer_alive));
+    sync_bit u_d_peer (.clk(dst_clk), .rst(d_hold), .d(s_alive), .q(d_peer_alive));
+
+    // Source request
+    // xfer_hold is sampled in dst_clk without a synchronizer. It is written
+    // only while the toggles agree, so it is stable whenever the destination
+    // can see a new request.
+    logic             req_toggle;
+    logic [WIDTH-1:0] xfer_hold;
+    wire              ack_at_src;
+
+    assign src_ready = s_alive & s_peer_alive & (req_toggle == ack_at_src);
+
+    always_ff @(posedge src_clk or posedge s_hold) begin
+        if (s_hold) begin
+            req_toggle <= 1'b0;
+            xfer_hold  <= '0;
+        end else if (src_valid & src_ready) begin
+            req_toggle <= ~req_toggle;
+            xfer_hold  <= src_data;
+        end
+    end
+
+    // Destination capture
+    logic ack_toggle;
+    wire  req_at_dst;
+    wire  capture = d_alive & d_peer_alive & (req_at_dst != ack_toggle);
+
+    sync_bit u_req (.clk(dst_clk), .rst(d_hold), .d(req_toggle), .q(req_at_dst));
+    sync_bit u_ack (.clk(src_clk), .rst(s_hold), .d(ack_toggle), .q(ack_at_src));
+
+    always_ff @(posedge dst_clk or posedge d_hold) begin
+        if (d_hold) begin
+            ack_toggle <= 1'b0;
+            dst_valid  <= 1'b0;
+            dst_data   <= '0;
+        end else begin
+            dst_valid <= capture;
+            if (capture) begin
+                ack_toggle <= ~ack_toggle;
+                dst_data   <= xfer_hold;
+            end
+        end
+    end
+
+endmodule
+
+`default_nettype wire

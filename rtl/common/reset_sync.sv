@@ -1,0 +1,24 @@
+// Reset synchronizer
+`default_nettype none
+
+module reset_sync #(
+    parameter int STAGES = 3
+) (
+    input  wire clk,
+    input  wire arst,
+    output wire rst
+);
+
+    (* async_reg = "true" *) logic [STAGES-1:0] reset_stage;
+
+    // Assert at once, release after STAGES edges
+    always_ff @(posedge clk or posedge arst) begin
+        if (arst) reset_stage <= '1;
+        else      reset_stage <= {reset_stage[STAGES-2:0], 1'b0};
+    end
+
+    assign rst = reset_stage[STAGES-1];
+
+endmodule
+
+`default_nettype wire

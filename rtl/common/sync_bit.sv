@@ -1,0 +1,24 @@
+// Single-bit synchronizer
+`default_nettype none
+
+module sync_bit #(
+    parameter int STAGES = 2
+) (
+    input  wire clk,
+    input  wire rst,
+    input  wire d,
+    output wire q
+);
+
+    (* async_reg = "true" *) logic [STAGES-1:0] sync_stage;
+
+    always_ff @(posedge clk or posedge rst) begin
+        if (rst) sync_stage <= '0;
+        else     sync_stage <= {sync_stage[STAGES-2:0], d};
+    end
+
+    assign q = sync_stage[STAGES-1];
+
+endmodule
+
+`default_nettype wire

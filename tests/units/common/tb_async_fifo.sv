@@ -1,0 +1,238 @@
+// Dual-clock FIFO testbench
+`timescale 1ns/1ps
+`default_nettype none
+
+module tb_async_fifo;
+
+    localparam int WIDTH      = 16;
+    localparam int DEPTH_LOG2 = 3;
+
+    real wperiod = 10.0;
+    real rperiod = 7.3;
+
+    logic wclk = 1'b0;
+    logic rclk = 1'b0;
+    logic wrst = 1'b1;
+    logic rrst = 1'b1;
+
+    always #(wperiod / 2.0) wclk = ~wclk;
+    always #(rperiod / 2.0) rclk = ~rclk;
+
+    logic             wvalid = 1'b0;
+    logic [WIDTH-1:0] wdata  = '0;
+    wire              wready;
+    wire              rvalid;
+    logic             rready = 1'b0;
+    wire  [WIDTH-1:0] rdata;
+
+    async_fifo #(.WIDTH(WIDTH), .DEPTH_LOG2(DEPTH_LOG2)) dut (.*);
+
+    int errors   = 0;
+    int passed   = 0;
+    int failed   = 0;
+    int accepted = 0;
+    int received = 0;
+    int write_load = 70;
+    int read_load  = 70;
+    bit writing = 1'b0;
+    bit reading = 1'b0;
+    logic [WIDTH-1:0] next_word = 1;
+    logic [WIDTH-1:0] expected [$];
+
+    // Drive the write side
+    always @(posedge wclk) begin
+        if ((wrst || rrst) && wready) begin
+            $display("  error: wready asserted during reset at %0t", $time);
+            errors++;
+        end
+        if (wvalid && wready) begin
+            expected.push_back(wdata);
+            accepted++;
+            wvalid <= 1'b0;
+        end
+        if ((!wvalid || wready) && writing && $urandom_range(99) < write_load) begin
+            wvalid    <= 1'b1;
+            wdata     <= next_word;
+            next_word <= next_word + 1'b1;
+        end
+    end
+
+    // Check the read side
+    always @(posedge rclk) begin
+        if ((wrst || rrst) && rvalid) begin
+            $display("  error: rvalid asserted during reset at %0t", $time);
+            errors++;
+        end
+        if (rvalid && rready) begin
+            if (expected.size() == 0) begin
+                $display("  error: unexpected word %0d at %0t", rdata, $time);
+                errors++;
+            end else begin
+                if (rdata !== expected[0]) begin
+                    $display("  error: got %0d, expected %0d at %0t", rdata, expected[0], $time);
+                    errors++;
+                end
+                void'(expected.pop_front());
+            end
+            received++;
+        end
+        rready <= reading && ($urandom_range(99) < read_load);
+    end
+
+    // Drop what was in flight when either side resets
+    always @(posedge wrst or posedge rrst) expected.delete();
+
+    task automatic finish_test(input string name, input int errors_before);
+        if (errors == errors_before) begin
+            passed++;
+            $display("PASS %s", name);
+        end else begin
+            failed++;
+            $display("FAIL %s", name);
+        end
+    endtask
+
+    task automatic wait_received(input int count);
+        int target = received + count;
+        int guard  = 0;
+        while (received < target && guard < 20 * count + 200) begin
+            @(posedge rclk);
+            guard++;
+        end
+        if (received < target) begin
+            $display("  error: only %0d of %0d words arrived", received - target + count, count);
+            errors++;
+        end
+    endtask
+
+    // Keep both sides pressing so the first cycle after release carries an access
+    task automatic pulse_write_reset(input int cycles);
+        int saved = write_load;
+        @(negedge wclk);
+        $display("  write reset with %0d words in flight", expected.size());
+        #0.013 wrst = 1'b1;
+        write_load = 100;
+        repeat (cycles) @(posedge wclk);
+        wrst <= 1'b0;
+        @(posedge wclk);
+        if (!wvalid) begin
+            $display("  error: no write offered in the first cycle after reset");
+            errors++;
+        end
+        write_load = saved;
+    endtask
+
+    task automatic pulse_read_reset(input int cycles);
+        int saved = read_load;
+        @(negedge rclk);
+        $display("  read reset with %0d words in flight", expected.size());
+        #0.017 rrst = 1'b1;
+        read_load = 100;
+        repeat (cycles) @(posedge rclk);
+        rrst <= 1'b0;
+        @(posedge rclk);
+        if (!rready && reading) begin
+            $display("  error: no read offered in the first cycle after reset");
+            errors++;
+        end
+        read_load = saved;
+    endtask
+
+    initial begin
+        int start_errors;
+        void'($value$plusargs("wperiod=%f", wperiod));
+        void'($value$plusargs("rperiod=%f", rperiod));
+        $display("async_fifo: wclk %.2f ns, rclk %.2f ns", wperiod, rperiod);
+
+        // Release from power-up with traffic waiting
+        start_errors = errors;
+        writing = 1'b1;
+        reading = 1'b1;
+        repeat (4) @(posedge wclk);
+        wrst <= 1'b0;
+        repeat (3) @(posedge rclk);
+        rrst <= 1'b0;
+        wait_received(300);
+        finish_test("startup traffic", start_errors);
+
+        // Reset the write side alone
+        start_errors = errors;
+        pulse_write_reset(3);
+        wait_received(200);
+        finish_test("write reset in mid-traffic", start_errors);
+
+        // Reset the write side for one cycle
+        start_errors = errors;
+        pulse_write_reset(1);
+        wait_received(200);
+        finish_test("one-cycle write reset", start_errors);
+
+        // Reset the read side alone
+        start_errors = errors;
+        pulse_read_reset(4);
+        wait_received(200);
+        finish_test("read reset in mid-traffic", start_errors);
+
+        // Reset the read side for one cycle
+        start_errors = errors;
+        pulse_read_reset(1);
+        wait_received(200);
+        finish_test("one-cycle read reset", start_errors);
+
+        // Overlap both resets
+        start_errors = errors;
+        fork
+            pulse_write_reset(5);
+            pulse_read_reset(2);
+        join
+        wait_received(200);
+        finish_test("overlapping resets", start_errors);
+
+        // Fill with the reader stopped
+        start_errors = errors;
+        reading = 1'b0;
+        write_load = 100;
+        repeat (60) @(posedge wclk);
+        repeat (60) @(posedge rclk);
+        if (expected.size() != (1 << DEPTH_LOG2) + 1) begin
+            $display("  error: holds %0d words when full, expected %0d",
+                     expected.size(), (1 << DEPTH_LOG2) + 1);
+            errors++;
+        end
+        reading = 1'b1;
+        read_load = 100;
+        wait_received(300);
+        finish_test("full and back-to-back", start_errors);
+
+        // Reset the read side with the FIFO full
+        start_errors = errors;
+        reading = 1'b0;
+        repeat (40) @(posedge wclk);
+        pulse_read_reset(2);
+        reading = 1'b1;
+        wait_received(100);
+        finish_test("read reset while full", start_errors);
+
+        writing = 1'b0;
+        repeat (40) @(posedge wclk);
+        repeat (40) @(posedge rclk);
+        if (expected.size() != 0) begin
+            $display("  error: %0d words left behind", expected.size());
+            failed++;
+        end
+        $display("async_fifo: %0d words accepted, %0d received", accepted, received);
+        $display("%0d passed, %0d failed", passed, failed);
+        if (failed != 0) $fatal(1);
+        $finish;
+    end
+
+    initial begin
+        #2_000_000;
+        $display("error: time-out");
+        $display("%0d passed, %0d failed", passed, failed + 1);
+        $fatal(1);
+    end
+
+endmodule
+
+`default_nettype wire
