@@ -1,0 +1,43 @@
+// RGMII receive pin driver
+`timescale 1ns / 1fs
+`default_nettype none
+
+module rgmii_source #(
+    parameter int PORT = 0
+) (
+    output logic       rxc,
+    output logic       rx_ctl,
+    output logic [3:0] rxd
+);
+
+    import "DPI-C" function int  tb_rgmii_half(input int port, input int falling, input longint time_fs);
+    import "DPI-C" function real tb_rgmii_period(input int port);
+
+    real period;
+    int  half;
+
+    // Drive each half a quarter period before its clock edge
+    // The data change midway between clock edges because the PHY is assumed
+    // to add the receive clock delay itself.
+    initial begin
+        rxc    = 1'b0;
+        rx_ctl = 1'b0;
+        rxd    = 4'h0;
+        forever begin
+            period = tb_rgmii_period(PORT);
+            if (period <= 0.0) begin
+                #(100.0);
+            end else begin
+                half = tb_rgmii_half(PORT, 0, longint'($realtime * 1.0e6));
+                {rx_ctl, rxd} = half[4:0];
+                #(period / 4.0) rxc = 1'b1;
+                #(period / 4.0);
+                half = tb_rgmii_half(PORT, 1, longint'($realtime * 1.0e6));
+                {rx_ctl, rxd} = half[4:0];
+                #(period / 4.0) rxc = 1'b0;
+                #(period / 4.0);
+            end
+        end
+    end
+
+endmodule

@@ -1,0 +1,104 @@
+#!/usr/bin/env python3
+"""Run top-level testbench cases side by side and total their results."""
+import argparse
+import concurrent.futures
+import os
+import re
+import shlex
+import subprocess
+import sys
+import time
+
+SUMMARY = re.compile(r"^(\d+) passed, (\d+) failed$")
+
+
+def read_cases(path, selected):
+    cases = []
+    with open(path) as handle:
+        for number, line in enumerate(handle, 1):
+            line = line.split("#", 1)[0].strip()
+            if not line:
+                continue
+            fields = line.split()
+            if len(fields) < 3 or fields[2] not in ("pass", "fail"):
+                sys.exit(f"{path}:{number}: expected NAME TOP pass|fail [PLUSARGS...]")
+            name, top, expect = fields[:3]
+            if selected and name not in selected:
+                continue
+            cases.append((name, top, expect, fields[3:]))
+    if selected:
+        missing = set(selected) - {case[0] for case in cases}
+        if missing:
+            sys.exit(f"unknown cases: {' '.join(sorted(missing))}")
+    return cases
+
+
+def run(case, binaries, logs, timeout, extra):
+    name, top, expect, plusargs = case
+    binary = binaries.get(top)
+    log = os.path.join(logs, name + ".log")
+    if binary is None or not os.access(binary, os.X_OK):
+        return name, False, f"no testbench binary for top '{top}'"
+    command = [binary] + plusargs + extra
+    start = time.time()
+    try:
+        with open(log, "w") as output:
+            output.write(" ".join(shlex.quote(part) for part in command) + "\n")
+            output.flush()
+            status = subprocess.run(command, stdout=output, stderr=subprocess.STDOUT, timeout=timeout).returncode
+    except subprocess.TimeoutExpired:
+        return name, False, f"timed out after {timeout} s"
+    seconds = time.time() - start
+
+    # Take the summary from the last line only
+    with open(log, errors="replace") as handle:
+        lines = handle.read().splitlines()
+    match = SUMMARY.match(lines[-1]) if lines else None
+    if not match:
+        return name, False, f"exit {status}, no summary line ({seconds:.0f} s)"
+    passed, failed = int(match.group(1)), int(match.group(2))
+    detail = f"{passed} passed, {failed} failed, exit {status}, {seconds:.0f} s"
+    if expect == "pass":
+        ok = status == 0 and failed == 0 and passed > 0
+    else:
+        ok = status == 1 and failed > 0
+        detail += ", a failure was expected"
+    return name, ok, detail
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--cases", required=True)
+    parser.add_argument("--logs", required=True)
+    parser.add_argument("--binary", action="append", default=[], metavar="TOP=PATH")
+    parser.add_argument("--jobs", type=int, default=4)
+    parser.add_argument("--timeout", type=int, default=600)
+    parser.add_argument("--only", nargs="*", default=[])
+    parser.add_argument("--plusarg", action="append", default=[])
+    args = parser.parse_args()
+
+    binaries = dict(item.split("=", 1) for item in args.binary)
+    cases = read_cases(args.cases, args.only)
+    if not cases:
+        print("no cases to run")
+        print("0 passed, 1 failed")
+        return 1
+    os.makedirs(args.logs, exist_ok=True)
+
+    print(f"running {len(cases)} cases, {args.jobs} at a time", flush=True)
+    passed = failed = 0
+    with concurrent.futures.ThreadPoolExecutor(max_workers=args.jobs) as pool:
+        futures = [pool.submit(run, case, binaries, args.logs, args.timeout, args.plusarg) for case in cases]
+        for future in concurrent.futures.as_completed(futures):
+            name, ok, detail = future.result()
+            if ok:
+                passed += 1
+            else:
+                failed += 1
+            print(f"{'pass' if ok else 'FAIL'}  {name}: {detail}", flush=True)
+    print(f"{passed} passed, {failed} failed")
+    return 0 if failed == 0 else 1
+
+
+if __name__ == "__main__":
+    sys.exit(main())
