@@ -1,0 +1,121 @@
+Hybrid combiner
+---------------
+
+The combiner scales the FM carrier by the analog gain and the sidebands by
+the digital gain, adds them, and limits the magnitude of the sum. The limit
+is applied as a radial clip of the sum, and the correction is counted as
+part of the digital signal, so the FM carrier itself is never scaled by the
+crest control and stays constant-envelope. A level loop measures the sideband
+and carrier powers over blocks of 4,096 samples and steps the digital gain
+toward the target ratio. All arithmetic is integer and the C++ model
+(``narval::Combiner``) is bit-exact with the RTL.
+
+Sample path
+~~~~~~~~~~~
+
+For each sample m, with F and D the held FM and sideband samples, Ga and g
+the analog and digital gains (unsigned Q1.16) and T the crest threshold
+(unsigned Q0.16), the combiner computes:
+
+.. list-table:: Combiner arithmetic, in order
+   :header-rows: 1
+
+   * - Step
+     - Value
+   * - carrier
+     - F' = sat18(rnd(Ga x F, 16)) per component
+   * - sidebands
+     - G = sat18(rnd(g x D, 16)) per component
+   * - sum
+     - s = F' + G, 19 bits per component
+   * - half sum
+     - h = floor(s / 2), 18 bits (Q2.16)
+   * - sum power
+     - P = hI^2 + hQ^2
+   * - clip test
+     - clip = crest enabled and P > T^2
+   * - magnitude
+     - mag = floor(sqrt(P))
+   * - ratio
+     - k = min(131,071, floor(T x 2^17 / mag))
+   * - output, clipped
+     - out = sat18(rnd(h x k, 16)) per component
+   * - output, not clipped
+     - out = sat18(s) per component
+
+``rnd`` and ``sat18`` are as in the FM unit. The clip keeps the phase of the
+sum and sets its magnitude to T within one LSB, which is the smallest change
+that meets the limit. The threshold must be above the carrier amplitude
+after the analog gain, or the clip would remove part of the carrier through
+the digital path. Only the clipped output drops the least significant bit
+of s.
+
+Level loop
+~~~~~~~~~~
+
+Block k holds the samples with floor(m / 4096) = k, counted from absolute
+station time, so the block position at the start is
+(S0 x TICKS_PER_SECOND / 64) mod 4096. Over each block the combiner sums
+PC = sum of F'I^2 + F'Q^2 and PD = sum of GI^2 + GQ^2, with G taken before
+the crest control, in 48-bit accumulators.
+
+At the end of block k the loop makes one decision, and a new gain applies
+from the first sample of block k + 1. It makes no step, and reports status
+0, when the loop is off, when the block began before the start, when
+``station_lost`` was high for any of its samples, or when PC < 2^30 (a
+carrier below about -48 dBFS). Otherwise it normalizes both sums by the
+same shift n = max(0, bitlength(PC) - 17), so that PC' = floor(PC / 2^n) has
+at most 17 bits and PD' = floor(PD / 2^n), and compares
+
+    PD' x 2^17   against   X = target x PC'
+
+with a dead band of X/32 each side (floor(X / 32)), which is 0.13 dB.
+
+.. list-table:: Loop step
+   :header-rows: 1
+
+   * - Condition
+     - New gain
+     - Status
+   * - PD' x 2^17 > X + X/32
+     - max(1024, g - floor(g / 256))
+     - 2
+   * - PD' x 2^17 < X - X/32
+     - min(131,071, g + floor(g / 256))
+     - 3
+   * - otherwise
+     - g
+     - 1
+
+A step is 0.034 dB of amplitude, so the loop slews at about 8 dB/s (one
+step per 4.27 ms block). The gain range is 1,024 to 131,071, which is
+-36.1 dB to +6.0 dB. When the loop is off, the gain follows
+``cfg_digital_gain`` at every sample. When it is switched on, it starts from
+the gain in use. At the start the gain is loaded from ``cfg_digital_gain``.
+
+``clip_count`` is updated at every block end with the number of clipped
+samples in that block, including a first partial block.
+
+Loss of the station
+~~~~~~~~~~~~~~~~~~~
+
+When the station is in concealment or lost, the audio is already muted and
+the sideband generator ramps the sidebands to zero over one symbol. The
+combiner does not ramp anything itself. It holds the digital gain, so the
+loop does not raise the gain while the sidebands fade and does not overshoot
+when they return, and it keeps the carrier at its analog gain. The first
+block that starts after ``station_lost`` falls is used again.
+
+Timing
+~~~~~~
+
+The combiner processes sample m in slot m + 1. It samples its registers and
+takes the held samples at time_phase 0, makes the level decision of a block
+within the same slot, and asserts ``comb_valid`` at time_phase 48.
+
+Resources
+~~~~~~~~~
+
+The combiner uses two MULT18X18D, one for each of I and Q, time-shared over
+the 64 ticks of a sample. The square root and the division are serial and
+take 18 ticks each. It uses no EBR.
