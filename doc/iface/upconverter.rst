@@ -1,0 +1,205 @@
+Upconverter
+-----------
+
+Each station has one ``upc_upconverter`` and one ``dac_port``. The
+upconverter takes the combiner output at 960 kS/s on ``clk_bb`` and gives one
+real IF sample per ``sclk`` cycle of its DAC side. The ``dac_port`` puts each
+sample on the four LVDS data lanes and the word clock in the lane order of the
+DAC lanes section. The numeric behaviour and the latency are in the
+specification under the upconverter.
+
+.. list-table:: ``upc_upconverter`` ports
+   :header-rows: 1
+
+   * - Port
+     - Width
+     - Direction
+     - Meaning
+   * - ``clk_bb``, ``rst_bb``
+     - 1
+     - in
+     - baseband clock and its reset
+   * - ``time_start``
+     - 1
+     - in
+     - one-cycle pulse at tick N0
+   * - ``time_running``
+     - 1
+     - in
+     - the unit runs while high
+   * - ``time_start_seconds``
+     - 32
+     - in
+     - S0, sampled in the cycle of ``time_start``
+   * - ``in_valid``, ``in_i``, ``in_q``
+     - 1, 18, 18
+     - in
+     - combiner output, signed Q1.17, valid at time_phase ``INPUT_PHASE``
+   * - ``cfg_freq``
+     - 32
+     - in
+     - frequency word F
+   * - ``cfg_enable``
+     - 1
+     - in
+     - output enable
+   * - ``status_running``
+     - 1
+     - out
+     - the unit is running from a ``time_start``
+   * - ``status_nco_valid``
+     - 1
+     - out
+     - the NCO phase has been loaded and the output follows the input
+   * - ``status_input_error``
+     - 1
+     - out
+     - an ``in_valid`` arrived at another phase since the last ``time_start``
+   * - ``status_output_started``
+     - 1
+     - out
+     - the ``sclk`` half has started, through a two-flop synchronizer
+   * - ``clip_count``
+     - 32
+     - out
+     - output samples clipped since the last ``time_start``, wrapping
+   * - ``sclk``, ``rst_sclk``
+     - 1
+     - in
+     - 122.88 MHz clock of the DAC side and its reset
+   * - ``sclk_start``
+     - 1
+     - in
+     - one-cycle start strobe on ``sclk`` (see Gearbox start)
+   * - ``bb_parity_odd``
+     - 1
+     - in
+     - on ``sclk``, delays the output by one ``sclk`` period when high
+   * - ``dac_sample``
+     - 16
+     - out
+     - IF sample on ``sclk``, connect straight to ``dac_port``
+
+.. list-table:: ``upc_upconverter`` parameters
+   :header-rows: 1
+
+   * - Parameter
+     - Default
+     - Meaning
+   * - ``TICKS_PER_SECOND``
+     - 61,440,000
+     - must match the time base and be a multiple of 64
+   * - ``INPUT_PHASE``
+     - 48
+     - time_phase of ``in_valid``
+
+.. list-table:: ``dac_port`` ports
+   :header-rows: 1
+
+   * - Port
+     - Width
+     - Direction
+     - Meaning
+   * - ``sclk``
+     - 1
+     - in
+     - ODDRX2F SCLK, the ``sclk`` of the side
+   * - ``eclk``
+     - 1
+     - in
+     - ODDRX2F ECLK, the edge clock of the side
+   * - ``oddr_rst``
+     - 1
+     - in
+     - ODDRX2F RST, driven by the start-up sequencer of the side
+   * - ``sample``
+     - 16
+     - in
+     - IF sample, from ``dac_sample``
+   * - ``dac_data``
+     - 4
+     - out
+     - lanes 0 to 3, to the LVDS output pins
+   * - ``dac_word_clock``
+     - 1
+     - out
+     - word clock, to the LVDS output pins
+
+Registers
+~~~~~~~~~
+
+The upconverter block of station s is at 0x1000 + 0x100 x s + 0xC0. The unit
+samples the writable fields at N mod 64 = 0, as the specification states
+under register timing.
+
+.. list-table:: Upconverter registers (offsets within the block)
+   :header-rows: 1
+
+   * - Offset
+     - Name
+     - Bits
+     - Access
+     - Reset
+     - Port and meaning
+   * - 0x00
+     - UPC_FREQ
+     - [31:0]
+     - read/write
+     - 0x00000000
+     - ``cfg_freq``: F = round(f x 2^32 / 122.88 MHz)
+   * - 0x04
+     - UPC_CONTROL
+     - [0]
+     - read/write
+     - 0x0
+     - ``cfg_enable``: output enable
+   * - 0x08
+     - UPC_STATUS
+     - [3:0]
+     - read only
+     - 0x0
+     - bit 0 ``status_running``, bit 1 ``status_nco_valid``, bit 2
+       ``status_input_error``, bit 3 ``status_output_started``
+   * - 0x0C
+     - UPC_CLIP_COUNT
+     - [31:0]
+     - read only
+     - 0x00000000
+     - ``clip_count``
+
+For a 10.7 MHz IF you write UPC_FREQ = 0x164AAAAB.
+
+Gearbox start
+~~~~~~~~~~~~~
+
+The core writes the sample pair of tick N into entry N mod 4 of a four-entry
+buffer at the end of that tick. The ``sclk`` half reads one entry every two
+``sclk`` cycles. It is a related-clock transfer, so no synchronizer is placed
+on the data, and the top level must provide the following:
+
+* ``sclk`` and ``clk_bb`` come from PLLs locked to the same 122.88 MHz
+  reference, and the start-up sequencer has set the ``sclk`` phase.
+* ``sclk_start`` is high for exactly one ``sclk`` cycle. That cycle must start
+  at the ``sclk`` edge nearest to the ``clk_bb`` edge that starts a tick N_x + 2
+  with N_x mod 4 = 0. The gearbox then drives y[2 N_x] onto the ODDRX2F
+  inputs two ``sclk`` cycles after the strobe cycle, and one sample per cycle
+  from then on.
+* ``bb_parity_odd`` is steady from at least one cycle before ``sclk_start``
+  until the next start. When it is high, every sample leaves one ``sclk``
+  cycle later.
+* After any reset of either domain, ``sclk_start`` is issued again. A strobe
+  while running restarts the read side.
+
+The strobe may be placed one ``clk_bb`` period early or late without losing
+data. The latency then follows the strobe, so the top level must place it
+identically after every restart. With the strobe in place, each entry is read
+2 ``clk_bb`` periods after it is written and 2 periods before it is written
+again, or 2.5 and 1.5 periods when ``bb_parity_odd`` is set. The crossing
+report must bound the routed delay from the buffer registers
+(``gear_entry``) to the read registers (``gear_sample``, ``gear_hold``) by one
+``clk_bb`` period (16.28 ns) less the clock skew between the two domains.
+
+``dac_port`` registers nothing itself. The ODDRX2F takes D0 to D3 from
+``sample`` at the rising edge of SCLK and sends D0 first. Lane L carries
+sample bits [4L+3:4L] with the most significant bit first, and the word clock
+lane sends 1, 1, 0, 0.
