@@ -1,15 +1,137 @@
 # Flow: shared blocks, lint, synthesis, place and route, checks
-FLOW := $(BUILD)/flow
+FLOW      := $(BUILD)/flow
+FLOW_TOP  := exciter_top
+FLOW_LPF  := constraints/exciter.lpf
+FLOW_IODB := /usr/local/share/trellis/database/ECP5/LFE5U-85F/iodb.json
+NEXTPNR   := nextpnr-ecp5 --85k --package CABGA381 --speed 8
+
+RTL_FILES  := $(sort $(shell find rtl -name '*.sv'))
+SIM_MODELS := $(sort $(wildcard sim/ecp5/*.sv))
+
+# Clock table
+# Every clock of the image with its frequency in MHz. The reference and
+# oscillator inputs only feed PLLs, so they may have no register of their own.
+FLOW_CLOCKS := clk_bb=61.44 clk_sys=100 sclk_l=122.88 sclk_r=122.88 eclk_l=245.76 eclk_r=245.76 \
+               clk_tx=125 clk_tx90=125 rxc_main=125 rxc_backup=125 \
+               ref_a_p=122.88 ref_b_p=122.88 osc_25m=25
+FLOW_INPUT_CLOCKS := ref_a_p ref_b_p osc_25m eclk_l eclk_r
+FLOW_RELATED := clk_bb:sclk_l clk_bb:sclk_r sclk_l:clk_bb sclk_r:clk_bb clk_tx:clk_tx90
+
+# Seeds, committed seed first
+PNR_SEEDS := 1 2 3 4
 
 COMMON_RTL := $(sort $(wildcard rtl/common/*.sv))
 COMMON_TB  := $(sort $(wildcard tests/units/common/tb_*.sv))
 
+.PHONY: test-common lint synth pins pack pnr timing crossings placement bitstream flow-selftest ooc-common mutants
+
 # Shared block testbenches
-.PHONY: test-common
 test-common: $(FLOW)/units/common.pass
 
 $(FLOW)/units/common.pass: $(call stamp,flow-common-units,$(COMMON_RTL) $(COMMON_TB) tests/units/common/run.sh)
 	tests/units/common/run.sh $(FLOW)/units
 	touch $@
 
-CI_TARGETS += test-common
+# Lint
+lint: $(FLOW)/lint.pass
+
+$(FLOW)/lint.pass: $(call stamp,flow-lint,$(RTL_FILES) $(SIM_MODELS) sim/ecp5/models.vlt flow/lint.py flow/lint_waivers.vlt)
+	@mkdir -p $(FLOW)/lint
+	$(PYTHON) flow/lint.py --top $(FLOW_TOP) --waivers flow/lint_waivers.vlt --out $(FLOW)/lint \
+	    --models $(SIM_MODELS) --model-config sim/ecp5/models.vlt $(RTL_FILES)
+	touch $@
+
+# Synthesis
+synth: $(FLOW)/synth.pass
+
+$(FLOW)/exciter.json: $(call stamp,flow-synth,$(RTL_FILES) flow/synth.tcl)
+	@mkdir -p $(FLOW)
+	@echo "synth: yosys synth_ecp5 -top $(FLOW_TOP), log $(FLOW)/synth.log"
+	FLOW_TOP=$(FLOW_TOP) FLOW_OUT=$(FLOW) FLOW_FILES="$(RTL_FILES)" \
+	    yosys -q -l $(FLOW)/synth.log -c flow/synth.tcl > /dev/null || { tail -20 $(FLOW)/synth.log; exit 1; }
+
+$(FLOW)/synth.pass: $(FLOW)/exciter.json $(call stamp,flow-util,flow/check_utilization.py $(FLOW_LPF))
+	$(PYTHON) flow/check_utilization.py --stat $(FLOW)/utilization.json --netlist $(FLOW)/exciter.json \
+	    --top $(FLOW_TOP) --lpf $(FLOW_LPF) --report $(FLOW)/utilization_check.txt
+	touch $@
+
+# Pins
+pins: $(FLOW)/pins.pass
+
+$(FLOW)/pins.pass: $(FLOW)/exciter.json $(call stamp,flow-pins,flow/check_pins.py $(FLOW_LPF))
+	$(PYTHON) flow/check_pins.py --netlist $(FLOW)/exciter.json --top $(FLOW_TOP) --lpf $(FLOW_LPF) --iodb $(FLOW_IODB)
+	touch $@
+
+# Pack
+# ecppack needs a routed design, so CI stops after packing and the release
+# target packs the routed committed seed.
+pack: $(FLOW)/pack.pass
+
+$(FLOW)/pack.pass: $(FLOW)/exciter.json $(FLOW)/pins.pass $(call stamp,flow-pack,$(FLOW_LPF))
+	@echo "pack: nextpnr --pack-only, log $(FLOW)/pack.log"
+	$(NEXTPNR) --json $(FLOW)/exciter.json --lpf $(FLOW_LPF) --pack-only \
+	    --report $(FLOW)/pack.json --log $(FLOW)/pack.log -q || { tail -20 $(FLOW)/pack.log; exit 1; }
+	@grep -E "^Info: +(TRELLIS_COMB|TRELLIS_FF|DP16KD|MULT18X18D|TRELLIS_IO|EHXPLLL):" $(FLOW)/pack.log | tail -6
+	@echo "pack: packed for the device; the bitstream needs routing, which runs in make release"
+	touch $@
+
+CI_TARGETS += test-common lint synth pins pack
+
+# Place and route, one seed per directory
+# Each seed records its exit status instead of stopping make, so the checker
+# sees and prints every seed.
+$(FLOW)/pnr/seed%/status: $(FLOW)/pack.pass
+	@mkdir -p $(@D)
+	@echo "pnr: seed $* started, log $(@D)/pnr.log"
+	$(NEXTPNR) --json $(FLOW)/exciter.json --lpf $(FLOW_LPF) --placer static --seed $* \
+	    --write $(@D)/routed.json --textcfg $(@D)/routed.config \
+	    --report $(@D)/report.json --detailed-timing-report --log $(@D)/pnr.log -q; echo $$? > $@
+	@echo "pnr: seed $* finished with status $$(cat $@)"
+
+PNR_STATUS := $(foreach seed,$(PNR_SEEDS),$(FLOW)/pnr/seed$(seed)/status)
+COMMITTED_SEED := $(FLOW)/pnr/seed$(firstword $(PNR_SEEDS))
+
+pnr timing: $(FLOW)/timing.pass
+
+$(FLOW)/timing.pass: $(PNR_STATUS) flow/check_timing.py
+	$(PYTHON) flow/check_timing.py $(addprefix --clock ,$(FLOW_CLOCKS)) \
+	    $(addprefix --optional ,$(FLOW_INPUT_CLOCKS)) --summary $(FLOW)/timing.txt $(dir $(PNR_STATUS))
+	touch $@
+
+crossings: $(FLOW)/crossings.pass
+
+$(FLOW)/crossings.pass: $(FLOW)/timing.pass flow/check_crossings.py
+	$(PYTHON) flow/check_crossings.py --routed $(COMMITTED_SEED)/routed.json --report $(COMMITTED_SEED)/report.json \
+	    $(addprefix --clock ,$(FLOW_CLOCKS)) $(addprefix --related ,$(FLOW_RELATED)) --out $(FLOW)/crossings.txt
+	touch $@
+
+placement: $(FLOW)/placement.png
+
+$(FLOW)/placement.png: $(COMMITTED_SEED)/status flow/draw_placement.py
+	$(PYTHON) flow/draw_placement.py --routed $(COMMITTED_SEED)/routed.json --png $@ --legend $(FLOW)/placement.txt
+
+bitstream: $(FLOW)/exciter.bit
+
+$(FLOW)/exciter.bit: $(FLOW)/timing.pass
+	ecppack --compress $(COMMITTED_SEED)/routed.config $@
+	@echo "bitstream: $@ from seed $(firstword $(PNR_SEEDS))"
+
+RELEASE_TARGETS += timing crossings placement bitstream
+
+# Flow self-test on a two-clock demo
+# The demo goes through every stage in under a minute. The crossing checker
+# must pass it, and must fail a variant with a raw crossing and a run whose
+# clock is too fast for the routed delays.
+DEMO := $(FLOW)/demo
+DEMO_FILES := $(COMMON_RTL) tests/units/common/crossing_demo.sv
+DEMO_CLOCKS := clk_a=100 clk_b=61.44
+
+flow-selftest: $(DEMO)/selftest.pass
+
+$(DEMO)/selftest.pass: $(call stamp,flow-selftest,$(DEMO_FILES) tests/units/common/crossing_demo.lpf \
+        flow/synth.tcl flow/check_utilization.py flow/check_pins.py flow/check_timing.py \
+        flow/check_crossings.py flow/draw_placement.py flow/lint.py flow/lint_waivers.vlt)
+	tests/units/common/flow_selftest.sh $(DEMO)
+	touch $@
+
+CI_TARGETS += flow-selftest

@@ -30,7 +30,7 @@ run_case() {
 # Compile each bench
 for bench in tb_sync_blocks tb_async_fifo tb_handshake_xfer; do
     echo "compiling $bench"
-    if ! iverilog -g2012 -Wall -o "$out/$bench.vvp" "$root/tests/units/common/$bench.sv" \
+    if ! iverilog -g2012 -Wall -Wno-timescale -o "$out/$bench.vvp" "$root/tests/units/common/$bench.sv" \
         "$root"/rtl/common/*.sv >"$out/$bench.compile.log" 2>&1; then
         cat "$out/$bench.compile.log"
         failed=$((failed + 1))

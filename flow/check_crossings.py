@@ -1,0 +1,281 @@
+#!/usr/bin/env python3
+"""List and bound every clock-domain crossing of a routed design."""
+import argparse
+import collections
+import json
+import re
+import sys
+
+# Net names that mark a crossing as intended
+SYNC_STAGE = re.compile(r"(^|\.)sync_stage(\[0\])?$")
+RESET_STAGE = re.compile(r"(^|\.)reset_stage(\[\d+\])?$")
+GRAY = re.compile(r"(^|\.)gray_\w*(\[\d+\])?$")
+HELD = re.compile(r"(^|\.)xfer_hold(\[\d+\])?$")
+
+# Source files of the shared synchronizers
+SYNC_SOURCE = re.compile(r"(^|/)sync_bit\.sv:")
+RESET_SOURCE = re.compile(r"(^|/)reset_sync\.sv:")
+
+# Allowance for setup time and clock skew, taken off every window
+SETUP_ALLOWANCE_NS = 0.5
+
+SEQUENTIAL = {"TRELLIS_FF", "DP16KD", "TRELLIS_IO", "IOLOGIC", "SIOLOGIC", "EHXPLLL", "CLKDIVF",
+              "ECLKSYNCB", "DCCA", "DCSC", "OSCG", "TRELLIS_ECLKBUF", "ECLKBRIDGECS", "DQSBUFM",
+              "DDRDLL", "DLLDELD", "GSR", "JTAGG", "USRMCLK", "EXTREFB", "DCUA", "PCSCLKDIV"}
+WRITE_PORTS = {"WCK", "WRE", "WAD0", "WAD1", "WAD2", "WAD3", "WD"}
+
+
+def fail_usage(message):
+    print(f"FAIL {message}")
+    print("0 passed, 1 failed")
+    sys.exit(1)
+
+
+def parse_clock_args(values):
+    clocks = {}
+    for value in values:
+        match = re.fullmatch(r"([\w.]+)=([\d.]+)", value)
+        if not match or float(match.group(2)) <= 0:
+            fail_usage(f"cannot read clock {value}, expected NAME=MHZ")
+        clocks[match.group(1)] = 1000.0 / float(match.group(2))
+    return clocks
+
+
+class Netlist:
+    def __init__(self, path):
+        with open(path) as handle:
+            design = json.load(handle)
+        modules = design.get("modules", {})
+        if len(modules) != 1:
+            fail_usage(f"{path} holds {len(modules)} modules, expected one routed top")
+        self.module = next(iter(modules.values()))
+        self.cells = self.module["cells"]
+        self.names = collections.defaultdict(list)
+        for name, net in self.module["netnames"].items():
+            for bit in net["bits"]:
+                if isinstance(bit, int):
+                    self.names[bit].append((net.get("hide_name", 0), name))
+        self.driver = {}
+        for cell_name, cell in self.cells.items():
+            for port, bits in cell["connections"].items():
+                if cell["port_directions"].get(port) == "output":
+                    for bit in bits:
+                        if isinstance(bit, int):
+                            self.driver[bit] = (cell_name, port)
+
+    def net_names(self, bit):
+        return [name for hidden, name in sorted(self.names.get(bit, []))]
+
+    def output_names(self, cell_name, port):
+        bits = self.cells[cell_name]["connections"].get(port, [])
+        return [name for bit in bits if isinstance(bit, int) for name in self.net_names(bit)]
+
+    def source_file(self, cell_name):
+        return self.cells[cell_name].get("attributes", {}).get("src", "")
+
+    def is_sequential(self, cell_name):
+        cell = self.cells[cell_name]
+        kind = cell["type"]
+        if kind in SEQUENTIAL:
+            return True
+        if kind == "TRELLIS_COMB" and cell.get("parameters", {}).get("MODE") == "DPRAM":
+            return True
+        if kind == "MULT18X18D":
+            return any(value.strip() != "NONE" for key, value in cell.get("parameters", {}).items()
+                       if key.startswith("REG_") and key.endswith("_CLK"))
+        return False
+
+    def sources(self, cell_name):
+        """Return the sequential cells and pins behind a combinational cell."""
+        found = set()
+        seen = set()
+        stack = [cell_name]
+        while stack:
+            name = stack.pop()
+            if name in seen:
+                continue
+            seen.add(name)
+            if self.is_sequential(name):
+                found.add(name)
+                continue
+            cell = self.cells[name]
+            for port, bits in cell["connections"].items():
+                if cell["port_directions"].get(port) != "input" or port in WRITE_PORTS:
+                    continue
+                for bit in bits:
+                    if isinstance(bit, int) and bit in self.driver:
+                        stack.append(self.driver[bit][0])
+        return found, len(seen) - len(found)
+
+
+def canonical_clock(event, clocks):
+    """Map a nextpnr clock event to a declared clock, or return None."""
+    match = re.fullmatch(r"(posedge|negedge) (.+)", event)
+    if not match:
+        return None
+    name = match.group(2)
+    name = re.sub(r"^\$(glbnet|gbuf)\$", "", name)
+    name = re.sub(r"\$TRELLIS_IO_IN$", "", name)
+    if name in clocks:
+        return name
+    tail = name.split(".")[-1]
+    return tail if tail in clocks else None
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--routed", required=True, help="routed JSON from nextpnr --write")
+    parser.add_argument("--report", required=True, help="nextpnr --report with --detailed-timing-report")
+    parser.add_argument("--clock", action="append", default=[], help="NAME=MHZ, once per clock")
+    parser.add_argument("--related", action="append", default=[], help="LAUNCH:CAPTURE of related clocks")
+    parser.add_argument("--out", required=True, help="crossing list to write")
+    args = parser.parse_args()
+
+    clocks = parse_clock_args(args.clock)
+    related = set()
+    for pair in args.related:
+        if ":" not in pair:
+            fail_usage(f"cannot read related pair {pair}")
+        launch, capture = pair.split(":", 1)
+        if launch not in clocks or capture not in clocks:
+            fail_usage(f"related pair {pair} names an undeclared clock")
+        related.add((launch, capture))
+
+    netlist = Netlist(args.routed)
+    with open(args.report) as handle:
+        report = json.load(handle)
+    records = report.get("detailed_net_timings")
+    if not isinstance(records, list) or not records:
+        fail_usage(f"{args.report} has no detailed net timings (run nextpnr with --detailed-timing-report)")
+
+    passed = 0
+    failed = 0
+    rows = []
+    counts = collections.Counter()
+    problems = []
+
+    # Walk every timed endpoint
+    for record in records:
+        try:
+            launch_event = record["event"]
+            driver_cell = record["driver"]
+            net = record["net"]
+            endpoints = record["endpoints"]
+        except (KeyError, TypeError):
+            problems.append(f"unparsed record: {json.dumps(record)[:200]}")
+            continue
+        for endpoint in endpoints:
+            try:
+                capture_event = endpoint["event"]
+                sink_cell = endpoint["cell"]
+                sink_port = endpoint["port"]
+                arrival = max(float(value) for value in endpoint["delay"])
+            except (KeyError, TypeError, ValueError):
+                problems.append(f"unparsed endpoint of {net}: {json.dumps(endpoint)[:200]}")
+                continue
+            if driver_cell not in netlist.cells or sink_cell not in netlist.cells:
+                problems.append(f"net {net}: cell {driver_cell} or {sink_cell} not in the routed netlist")
+                continue
+
+            # Pins launch and capture outside any clock domain
+            if launch_event == "<async>" or capture_event == "<async>":
+                if launch_event == "<async>":
+                    sources, _ = netlist.sources(driver_cell)
+                    pins = {name for name in sources if netlist.cells[name]["type"] == "TRELLIS_IO"}
+                    if not pins:
+                        problems.append(f"untimed launch into {sink_cell}.{sink_port} from {sorted(sources)[:3]}")
+                else:
+                    if netlist.cells[sink_cell]["type"] not in ("TRELLIS_IO", "IOLOGIC", "SIOLOGIC"):
+                        problems.append(f"untimed capture at {sink_cell}.{sink_port}")
+                counts["pin"] += 1
+                continue
+
+            launch = canonical_clock(launch_event, clocks)
+            capture = canonical_clock(capture_event, clocks)
+            if launch is None or capture is None:
+                problems.append(f"unknown clock in '{launch_event}' -> '{capture_event}' at {sink_cell}")
+                continue
+            if launch == capture:
+                counts["same"] += 1
+                continue
+
+            # Classify the crossing
+            sources, logic_cells = netlist.sources(driver_cell)
+            source_names = sorted({name for cell in sources for port in ("Q", "F", "F0", "F1")
+                                   for name in netlist.output_names(cell, port)
+                                   if port in netlist.cells[cell]["connections"]})
+            sink_names = netlist.output_names(sink_cell, "Q") if "Q" in netlist.cells[sink_cell]["connections"] else []
+            kind = None
+            window = None
+            note = ""
+            sink_source = netlist.source_file(sink_cell)
+            if sink_port == "LSR" and (RESET_SOURCE.search(sink_source)
+                                       or any(RESET_STAGE.search(name) for name in sink_names)):
+                kind, window = "reset", clocks[capture]
+            elif sink_port in ("M", "DI") and (SYNC_SOURCE.search(sink_source)
+                                               or any(SYNC_STAGE.search(name) for name in sink_names)):
+                if len(sources) > 1:
+                    kind = None
+                    note = f"logic from {len(sources)} registers ahead of a synchronizer"
+                elif any(GRAY.search(name) for name in source_names):
+                    kind, window = "gray", min(clocks[launch], clocks[capture])
+                else:
+                    kind, window = "synchronizer", clocks[capture]
+            elif source_names and all(HELD.search(name) for name in source_names):
+                kind, window = "held data", clocks[capture]
+            elif (launch, capture) in related:
+                kind, window = "related", clocks[capture]
+
+            source_text = ", ".join(source_names[:2]) + (f" and {len(source_names) - 2} more"
+                                                        if len(source_names) > 2 else "")
+            if kind is None:
+                failed += 1
+                counts["unlisted"] += 1
+                rows.append(("UNLISTED", launch, capture, source_text, f"{sink_cell}.{sink_port}",
+                             arrival, None, note or "no allowed kind"))
+                continue
+            bound = window - SETUP_ALLOWANCE_NS
+            ok = arrival <= bound
+            counts[kind] += 1
+            if ok:
+                passed += 1
+            else:
+                failed += 1
+            rows.append((kind if ok else f"{kind} LATE", launch, capture, source_text,
+                         f"{sink_cell}.{sink_port}", arrival, bound, note))
+
+    # Write the list
+    rows.sort(key=lambda row: (row[0], row[1], row[2], row[4]))
+    lines = [f"{'kind':<18} {'launch':<12} {'capture':<12} {'arrival':>8} {'bound':>8}  source -> sink"]
+    for kind, launch, capture, source, sink, arrival, bound, note in rows:
+        bound_text = f"{bound:8.2f}" if bound is not None else "       -"
+        lines.append(f"{kind:<18} {launch:<12} {capture:<12} {arrival:8.2f} {bound_text}  "
+                     f"{source} -> {sink}" + (f"  ({note})" if note else ""))
+    with open(args.out, "w") as handle:
+        handle.write("\n".join(lines) + "\n")
+
+    # Print the summary
+    print(f"crossings: {len(rows)} crossing endpoints, {counts['same']} same-clock, {counts['pin']} pin endpoints")
+    for kind in ("synchronizer", "gray", "reset", "held data", "related", "unlisted"):
+        if counts[kind]:
+            print(f"crossings: {counts[kind]:5d} {kind}")
+    for row in rows:
+        if row[0] == "UNLISTED" or row[0].endswith("LATE"):
+            print(f"FAIL {row[0]} {row[1]} -> {row[2]}: {row[3]} -> {row[4]} arrival {row[5]:.2f} ns"
+                  + (f", bound {row[6]:.2f} ns" if row[6] is not None else "") + (f" ({row[7]})" if row[7] else ""))
+    worst = sorted((row for row in rows if row[6] is not None), key=lambda row: row[6] - row[5])[:5]
+    for row in worst:
+        print(f"crossings: tightest {row[0]} {row[1]} -> {row[2]} arrival {row[5]:.2f} ns, bound {row[6]:.2f} ns, {row[4]}")
+    for problem in problems[:20]:
+        print(f"FAIL {problem}")
+    failed += len(problems)
+    if not rows:
+        print("FAIL no crossing found, so the list cannot be right for a multi-clock design")
+        failed += 1
+    print(f"crossings: list written to {args.out}")
+    print(f"{passed} passed, {failed} failed")
+    return 0 if failed == 0 else 1
+
+
+if __name__ == "__main__":
+    sys.exit(main())

@@ -1,0 +1,151 @@
+#!/usr/bin/env python3
+"""Lint the RTL tree with Verilator and the Yosys slang frontend."""
+import argparse
+import concurrent.futures
+import os
+import re
+import subprocess
+import sys
+
+MODULE = re.compile(r"^\s*module\s+(?:automatic\s+|static\s+)?([A-Za-z_]\w*)", re.M)
+SLANG_SUMMARY = re.compile(r"Build succeeded: (\d+) errors?, (\d+) warnings?")
+
+
+def read_waivers(path):
+    """Return the waiver lines, refusing any line without a reason above it."""
+    problems = []
+    waivers = 0
+    reason = False
+    with open(path) as handle:
+        lines = handle.read().splitlines()
+    if not lines or lines[0].strip() != "`verilator_config":
+        problems.append(f"{path}:1: first line must be `verilator_config")
+    for number, line in enumerate(lines[1:], start=2):
+        text = line.strip()
+        if not text:
+            reason = False
+        elif text.startswith("//"):
+            reason = len(text[2:].strip()) > 0
+        elif text.startswith("lint_off "):
+            if not reason:
+                problems.append(f"{path}:{number}: waiver without a reason on the line above")
+            if "-rule" not in text or "-file" not in text:
+                problems.append(f"{path}:{number}: waiver must name a rule and a file")
+            waivers += 1
+        else:
+            problems.append(f"{path}:{number}: unparsed line: {text}")
+    return waivers, problems
+
+
+def modules_in(files):
+    found = {}
+    for path in files:
+        with open(path) as handle:
+            for name in MODULE.findall(handle.read()):
+                found.setdefault(name, path)
+    return found
+
+
+def run_verilator(top, files, configs, timeout):
+    command = ["verilator", "--lint-only", "-Wall", "--top-module", top] + configs + files
+    try:
+        result = subprocess.run(command, capture_output=True, text=True, timeout=timeout)
+    except subprocess.TimeoutExpired:
+        return False, [f"time-out after {timeout} s"]
+    except OSError as error:
+        return False, [f"cannot run verilator: {error}"]
+    output = (result.stdout + result.stderr).splitlines()
+    messages = [line for line in output if line.startswith(("%Warning", "%Error"))]
+    if result.returncode != 0 and not messages:
+        messages = [f"exit code {result.returncode}"] + output[-5:]
+    return result.returncode == 0 and not messages, messages
+
+
+def run_slang(top, files, log, timeout):
+    script = "read_verilog -lib +/ecp5/cells_bb.v; read_slang --top {} {}".format(top, " ".join(files))
+    try:
+        result = subprocess.run(["yosys", "-q", "-l", log, "-p", script],
+                                capture_output=True, text=True, timeout=timeout)
+    except subprocess.TimeoutExpired:
+        return False, [f"time-out after {timeout} s"]
+    except OSError as error:
+        return False, [f"cannot run yosys: {error}"]
+    text = open(log).read() if os.path.exists(log) else ""
+    summary = SLANG_SUMMARY.search(text)
+    messages = [line for line in text.splitlines() if re.search(r"\b(warning|error)\b", line, re.I)
+                and not SLANG_SUMMARY.search(line)]
+    if summary is None:
+        return False, ["no slang build summary in the log"] + messages[-5:] + result.stderr.splitlines()[-5:]
+    errors, warnings = int(summary.group(1)), int(summary.group(2))
+    ok = result.returncode == 0 and errors == 0 and warnings == 0
+    if not ok and not messages:
+        messages = [f"exit code {result.returncode}, {errors} errors, {warnings} warnings"]
+    return ok, messages
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--top", required=True)
+    parser.add_argument("--waivers", required=True)
+    parser.add_argument("--out", required=True)
+    parser.add_argument("--models", nargs="*", default=[], help="simulation models of vendor primitives")
+    parser.add_argument("--model-config", action="append", default=[],
+                        help="Verilator configuration that comes with the models")
+    parser.add_argument("--jobs", type=int, default=os.cpu_count() or 1)
+    parser.add_argument("--timeout", type=int, default=300)
+    parser.add_argument("files", nargs="+")
+    args = parser.parse_args()
+
+    os.makedirs(args.out, exist_ok=True)
+    passed = 0
+    failed = 0
+
+    def report(name, ok, messages):
+        nonlocal passed, failed
+        if ok:
+            passed += 1
+            print(f"PASS {name}")
+        else:
+            failed += 1
+            print(f"FAIL {name}")
+            for line in messages[:20]:
+                print(f"  {line}")
+        sys.stdout.flush()
+
+    # Check the waiver file
+    count, problems = read_waivers(args.waivers)
+    print(f"lint: {count} waivers in {args.waivers}")
+    report("waiver file", not problems, problems)
+
+    # Find the modules
+    missing = [path for path in args.files + args.models + args.model_config if not os.path.exists(path)]
+    if missing:
+        report("source files", False, [f"missing {path}" for path in missing])
+        print(f"{passed} passed, {failed} failed")
+        return 1
+    modules = modules_in(args.files)
+    print(f"lint: {len(args.files)} files, {len(modules)} modules")
+    if args.top not in modules:
+        report(f"top {args.top}", False, [f"module {args.top} is not defined in the RTL tree"])
+
+    # Lint the top and each module as its own top
+    files = args.files + args.models
+    tops = ([args.top] if args.top in modules else []) + sorted(m for m in modules if m != args.top)
+    with concurrent.futures.ThreadPoolExecutor(max_workers=args.jobs) as pool:
+        configs = [args.waivers] + args.model_config
+        jobs = {top: pool.submit(run_verilator, top, files, configs, args.timeout) for top in tops}
+        for top in tops:
+            ok, messages = jobs[top].result()
+            report(f"verilator {top} ({modules[top]})", ok, messages)
+
+    # Elaborate with the slang frontend
+    if args.top in modules:
+        ok, messages = run_slang(args.top, args.files, os.path.join(args.out, "slang.log"), args.timeout)
+        report(f"read_slang {args.top}", ok, messages)
+
+    print(f"{passed} passed, {failed} failed")
+    return 0 if failed == 0 else 1
+
+
+if __name__ == "__main__":
+    sys.exit(main())

@@ -1,0 +1,136 @@
+#!/usr/bin/env bash
+# Flow self-test on the crossing demo
+set -u -o pipefail
+
+out=${1:?usage: flow_selftest.sh OUTPUT_DIR}
+root=$(cd "$(dirname "$0")/../../.." && pwd)
+cd "$root"
+mkdir -p "$out"
+passed=0
+failed=0
+common=$(echo rtl/common/*.sv)
+demo=tests/units/common/crossing_demo.sv
+lpf=tests/units/common/crossing_demo.lpf
+iodb=/usr/local/share/trellis/database/ECP5/LFE5U-85F/iodb.json
+nextpnr="nextpnr-ecp5 --85k --package CABGA381 --speed 8"
+
+# Run a step that must pass
+expect_pass() {
+    local name=$1
+    shift
+    echo "step: $name"
+    if "$@" > "$out/step.log" 2>&1; then
+        passed=$((passed + 1))
+        echo "PASS $name"
+    else
+        failed=$((failed + 1))
+        echo "FAIL $name"
+        tail -15 "$out/step.log" | sed 's/^/  /'
+    fi
+}
+
+# Run a step that must refuse planted bad input for the stated reason
+expect_fail() {
+    local name=$1 reason=$2
+    shift 2
+    echo "step: $name (must be refused)"
+    if "$@" > "$out/step.log" 2>&1; then
+        failed=$((failed + 1))
+        echo "FAIL $name was accepted"
+        tail -15 "$out/step.log" | sed 's/^/  /'
+    elif grep -qE "$reason" "$out/step.log"; then
+        passed=$((passed + 1))
+        echo "PASS $name refused: $(grep -m1 -E "$reason" "$out/step.log" | sed 's/^ *//')"
+    else
+        failed=$((failed + 1))
+        echo "FAIL $name refused for another reason"
+        tail -15 "$out/step.log" | sed 's/^/  /'
+    fi
+}
+
+# Synthesize one variant
+synth_demo() {
+    local dir=$1 raw=$2
+    mkdir -p "$dir"
+    yosys -q -l "$dir/synth.log" -p "read_verilog -lib +/ecp5/cells_bb.v; \
+        read_slang --top crossing_demo -G RAW_CROSSING=$raw $common $demo; \
+        synth_ecp5 -top crossing_demo; check -assert; write_json $dir/exciter.json; \
+        tee -q -o $dir/utilization.json stat -json" > /dev/null
+}
+
+# Place and route one seed
+pnr_demo() {
+    local dir=$1 seed=$2 json=$3
+    mkdir -p "$dir"
+    $nextpnr --json "$json" --lpf "$lpf" --placer static --seed "$seed" --write "$dir/routed.json" \
+        --textcfg "$dir/routed.config" --report "$dir/report.json" --detailed-timing-report \
+        --log "$dir/pnr.log" -q
+    echo $? > "$dir/status"
+}
+
+# Lint
+expect_pass "lint of the demo" python3 flow/lint.py --top crossing_demo --waivers flow/lint_waivers.vlt \
+    --out "$out/lint" $common $demo
+mkdir -p "$out/bad"
+sed 's/assign q = sync_stage\[STAGES-1\];/assign q = sync_stage[STAGES-1];\n    wire spare = d;/' \
+    rtl/common/sync_bit.sv > "$out/bad/sync_bit.sv"
+expect_fail "lint of an unused signal" "UNUSEDSIGNAL" python3 flow/lint.py --top sync_bit --waivers flow/lint_waivers.vlt \
+    --out "$out/lint_bad" "$out/bad/sync_bit.sv"
+printf '`verilator_config\nlint_off -rule UNUSEDSIGNAL -file "*"\n' > "$out/bad/waivers.vlt"
+expect_fail "lint with a waiver that gives no reason" "without a reason" python3 flow/lint.py --top sync_bit \
+    --waivers "$out/bad/waivers.vlt" --out "$out/lint_bad" rtl/common/sync_bit.sv
+
+# Synthesize
+expect_pass "synthesis" synth_demo "$out/good" 0
+expect_pass "utilization" python3 flow/check_utilization.py --stat "$out/good/utilization.json" \
+    --netlist "$out/good/exciter.json" --top crossing_demo --lpf "$lpf" --report "$out/good/utilization.txt"
+expect_fail "utilization without a design section" "no design section" python3 flow/check_utilization.py \
+    --stat "$out/good/exciter.json" --netlist "$out/good/exciter.json" --top crossing_demo --report "$out/bad/u.txt"
+
+# Check pins
+expect_pass "pins" python3 flow/check_pins.py --netlist "$out/good/exciter.json" --top crossing_demo \
+    --lpf "$lpf" --iodb "$iodb"
+grep -v '"level"' "$lpf" > "$out/bad/no_pin.lpf"
+expect_fail "pins with a port left unplaced" "FAIL every port bit has a LOCATE" python3 flow/check_pins.py --netlist "$out/good/exciter.json" \
+    --top crossing_demo --lpf "$out/bad/no_pin.lpf" --iodb "$iodb"
+sed 's/IOBUF PORT "arst" IO_TYPE=LVCMOS25/IOBUF PORT "arst" IO_TYPE=LVCMOS33/' "$lpf" > "$out/bad/bank.lpf"
+expect_fail "pins with a 3.3 V standard in a 2.5 V bank" "needs 3.3 V" python3 flow/check_pins.py \
+    --netlist "$out/good/exciter.json" --top crossing_demo --lpf "$out/bad/bank.lpf" --iodb "$iodb"
+
+# Pack
+expect_pass "pack" $nextpnr --json "$out/good/exciter.json" --lpf "$lpf" --pack-only --log "$out/good/pack.log" -q
+
+# Route two seeds side by side and a raw-crossing variant
+echo "step: place and route seeds 1 and 2, and the raw-crossing variant"
+synth_demo "$out/raw" 1
+pnr_demo "$out/seed1" 1 "$out/good/exciter.json" &
+pnr_demo "$out/seed2" 2 "$out/good/exciter.json" &
+pnr_demo "$out/raw/seed1" 1 "$out/raw/exciter.json" &
+wait
+
+# Judge timing
+expect_pass "timing of two seeds" python3 flow/check_timing.py --clock clk_a=100 --clock clk_b=61.44 \
+    --summary "$out/timing.txt" "$out/seed1" "$out/seed2"
+expect_fail "timing against a clock the design cannot meet" "clk_b reaches" python3 flow/check_timing.py --clock clk_a=100 \
+    --clock clk_b=400 --summary "$out/bad/timing.txt" "$out/seed1" "$out/seed2"
+expect_fail "timing with a seed missing" "missing .*seed9" python3 flow/check_timing.py --clock clk_a=100 --clock clk_b=61.44 \
+    --summary "$out/bad/timing.txt" "$out/seed1" "$out/seed9"
+
+# List the crossings
+expect_pass "crossings" python3 flow/check_crossings.py --routed "$out/seed1/routed.json" \
+    --report "$out/seed1/report.json" --clock clk_a=100 --clock clk_b=61.44 --out "$out/crossings.txt"
+expect_fail "crossings with a raw crossing" "UNLISTED.*raw_at_b" python3 flow/check_crossings.py --routed "$out/raw/seed1/routed.json" \
+    --report "$out/raw/seed1/report.json" --clock clk_a=100 --clock clk_b=61.44 --out "$out/bad/crossings.txt"
+expect_fail "crossings bounded by a 1 GHz window" "LATE" python3 flow/check_crossings.py \
+    --routed "$out/seed1/routed.json" --report "$out/seed1/report.json" --clock clk_a=1000 --clock clk_b=1000 \
+    --out "$out/bad/crossings.txt"
+expect_fail "crossings without a clock table" "unknown clock" python3 flow/check_crossings.py --routed "$out/seed1/routed.json" \
+    --report "$out/seed1/report.json" --out "$out/bad/crossings.txt"
+
+# Draw and pack the bitstream
+expect_pass "placement picture" python3 flow/draw_placement.py --routed "$out/seed1/routed.json" \
+    --png "$out/placement.png" --legend "$out/placement.txt"
+expect_pass "bitstream" ecppack --compress "$out/seed1/routed.config" "$out/demo.bit"
+
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]
