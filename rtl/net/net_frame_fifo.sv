@@ -1,0 +1,171 @@
+// Dual-clock frame FIFO
+`default_nettype none
+
+module net_frame_fifo #(
+    parameter int WIDTH      = 32,
+    parameter int DEPTH_LOG2 = 11
+) (
+    input  wire              wclk,
+    input  wire              wrst,
+    output wire              write_open,
+    output wire              write_room,
+    input  wire              write_valid,
+    input  wire              write_first,
+    input  wire  [WIDTH-1:0] write_data,
+    input  wire              write_commit,
+    input  wire  [WIDTH-1:0] commit_data,
+    input  wire              write_abort,
+    input  wire              rclk,
+    input  wire              rrst,
+    output wire              read_valid,
+    input  wire              read_ready,
+    output wire  [WIDTH-1:0] read_data
+);
+
+    localparam int PTR = DEPTH_LOG2 + 1;
+
+    function automatic logic [PTR-1:0] to_gray(input logic [PTR-1:0] value);
+        return value ^ (value >> 1);
+    endfunction
+
+    function automatic logic [PTR-1:0] from_gray(input logic [PTR-1:0] value);
+        logic [PTR-1:0] result;
+        result[PTR-1] = value[PTR-1];
+        for (int i = PTR - 2; i >= 0; i--) result[i] = result[i+1] ^ value[i];
+        return result;
+    endfunction
+
+    // Reset both halves together
+    wire either_rst = wrst | rrst;
+    wire w_hold;
+    wire r_hold;
+
+    reset_sync u_w_reset (.clk(wclk), .arst(either_rst), .rst(w_hold));
+    reset_sync u_r_reset (.clk(rclk), .arst(either_rst), .rst(r_hold));
+
+    // Release handshake
+    logic w_alive;
+    logic r_alive;
+    wire  w_peer_alive;
+    wire  r_peer_alive;
+
+    always_ff @(posedge wclk or posedge w_hold) begin
+        if (w_hold) w_alive <= 1'b0;
+        else        w_alive <= 1'b1;
+    end
+
+    always_ff @(posedge rclk or posedge r_hold) begin
+        if (r_hold) r_alive <= 1'b0;
+        else        r_alive <= 1'b1;
+    end
+
+    sync_bit u_w_peer (.clk(wclk), .rst(w_hold), .d(r_alive), .q(w_peer_alive));
+    sync_bit u_r_peer (.clk(rclk), .rst(r_hold), .d(w_alive), .q(r_peer_alive));
+
+    assign write_open = w_alive & w_peer_alive;
+    wire read_open = r_alive & r_peer_alive;
+
+    // Write pointers
+    // The writer appends at fill, a commit moves the frame end to fill, and
+    // the Gray pointer seen by the reader follows the frame end one step per
+    // cycle, so it never changes by more than one bit at a time.
+    logic [PTR-1:0]        fill;
+    logic [PTR-1:0]        frame_end;
+    logic [PTR-1:0]        shown;
+    logic [PTR-1:0]        gray_shown;
+    logic [DEPTH_LOG2-1:0] frame_base;
+    wire  [PTR-1:0]        rptr_at_w;
+    logic [PTR-1:0]        gray_rptr;
+    wire  [PTR-1:0]        used = fill - from_gray(rptr_at_w);
+    wire                   write_space = used != PTR'(1 << DEPTH_LOG2);
+    wire                   append = write_open & write_valid & write_space;
+    wire  [PTR-1:0]        shown_next = shown + 1'b1;
+
+    // Report room only with two words free, so a writer that registers its
+    // write one cycle after looking can never overrun
+    assign write_room = used < PTR'((1 << DEPTH_LOG2) - 1);
+
+    always_ff @(posedge wclk or posedge w_hold) begin
+        if (w_hold) begin
+            fill       <= '0;
+            frame_end  <= '0;
+            shown      <= '0;
+            gray_shown <= '0;
+            frame_base <= '0;
+        end else begin
+            if (write_open & write_abort) begin
+                fill <= frame_end;
+            end else if (write_open & write_commit) begin
+                frame_end <= fill;
+            end else if (append) begin
+                fill <= fill + 1'b1;
+                if (write_first) frame_base <= fill[DEPTH_LOG2-1:0];
+            end
+
+            if (shown != frame_end) begin
+                shown      <= shown_next;
+                gray_shown <= to_gray(shown_next);
+            end
+        end
+    end
+
+    // Synchronize pointers
+    for (genvar i = 0; i < PTR; i++) begin : g_rptr_sync
+        sync_bit u_rptr (.clk(wclk), .rst(w_hold), .d(gray_rptr[i]), .q(rptr_at_w[i]));
+    end
+
+    wire [PTR-1:0] wptr_at_r;
+
+    for (genvar i = 0; i < PTR; i++) begin : g_wptr_sync
+        sync_bit u_wptr (.clk(rclk), .rst(r_hold), .d(gray_shown[i]), .q(wptr_at_r[i]));
+    end
+
+    // Read pointer and output stage
+    logic [PTR-1:0] rbin;
+    logic           out_valid;
+    wire            empty = rbin == from_gray(wptr_at_r);
+    wire            fetch = read_open & ~empty & (~out_valid | read_ready);
+    wire  [PTR-1:0] rbin_next = rbin + 1'b1;
+
+    always_ff @(posedge rclk or posedge r_hold) begin
+        if (r_hold) begin
+            rbin      <= '0;
+            gray_rptr <= '0;
+            out_valid <= 1'b0;
+        end else begin
+            if (fetch) begin
+                rbin      <= rbin_next;
+                gray_rptr <= to_gray(rbin_next);
+            end
+            if (fetch)           out_valid <= 1'b1;
+            else if (read_ready) out_valid <= 1'b0;
+        end
+    end
+
+    assign read_valid = out_valid;
+
+    // Storage
+    // A commit writes the frame's first word, which was reserved when the
+    // frame started, so the reader learns the frame length before its data.
+    wire                  commit_write = write_open & write_commit & ~write_abort;
+    wire                  ram_we = append | commit_write;
+    wire [DEPTH_LOG2-1:0] ram_waddr = commit_write ? frame_base : fill[DEPTH_LOG2-1:0];
+    wire [WIDTH-1:0]      ram_wdata = commit_write ? commit_data : write_data;
+
+    sdp_ram #(
+        .WIDTH      (WIDTH),
+        .DEPTH_LOG2 (DEPTH_LOG2)
+    ) u_ram (
+        .wclk  (wclk),
+        .we    (ram_we),
+        .waddr (ram_waddr),
+        .wdata (ram_wdata),
+        .rclk  (rclk),
+        .re    (fetch),
+        .raddr (rbin[DEPTH_LOG2-1:0]),
+        .rdata (read_data)
+    );
+
+endmodule
+
+`default_nettype wire

@@ -1,0 +1,300 @@
+// Ethernet port
+`default_nettype none
+
+module net_port #(
+    parameter logic [15:0] BASE     = 16'h0200,
+    parameter logic [47:0] MAC_RESET = 48'h024E_5658_0000,
+    parameter logic [31:0] IP_RESET  = 32'hC0A8_0A0A
+) (
+    input  wire         rxc,
+    input  wire         rst_rx,
+    input  wire         clk_sys,
+    input  wire         rst_sys,
+    input  wire         clk_tx,
+    input  wire         clk_tx90,
+    input  wire         rst_tx,
+
+    input  wire  [3:0]  rgmii_rxd,
+    input  wire         rgmii_rx_ctl,
+    output wire         rgmii_txc,
+    output wire  [3:0]  rgmii_txd,
+    output wire         rgmii_tx_ctl,
+
+    output wire         frame_valid,
+    input  wire         frame_ready,
+    output wire  [31:0] frame_word,
+
+    input  wire         reply_valid,
+    output wire         reply_ready,
+    input  wire  [33:0] reply_word,
+
+    input  wire         rb_req,
+    input  wire         rb_we,
+    input  wire  [15:0] rb_addr,
+    input  wire  [31:0] rb_wdata,
+    output wire         rb_ack,
+    output wire  [31:0] rb_rdata,
+    output wire         rb_err,
+
+    output wire  [47:0] local_mac,
+    output wire  [31:0] local_ip,
+    output wire  [15:0] local_port,
+
+    input  wire         peer_write,
+    input  wire  [47:0] peer_mac,
+    input  wire  [31:0] peer_ip,
+    input  wire  [15:0] peer_port,
+
+    input  wire         arp_pending,
+    output wire         arp_done,
+    input  wire  [47:0] arp_mac,
+    input  wire  [31:0] arp_ip,
+
+    input  wire         event_good,
+    input  wire         event_other,
+    input  wire         event_address,
+    input  wire         event_header,
+    input  wire         event_payload,
+    input  wire         event_stream,
+    input  wire         event_request,
+    input  wire         event_arp_drop,
+    input  wire         event_stream_drop
+);
+
+    // Receive pins and framing
+    wire       rx_valid;
+    wire       rx_error;
+    wire [7:0] rx_data;
+
+    net_rgmii_rx u_rgmii_rx (
+        .rxc      (rxc),
+        .rst      (rst_rx),
+        .rxd      (rgmii_rxd),
+        .rx_ctl   (rgmii_rx_ctl),
+        .rx_valid (rx_valid),
+        .rx_error (rx_error),
+        .rx_data  (rx_data)
+    );
+
+    wire        rx_fifo_open;
+    wire        rx_fifo_room;
+    wire        rx_fifo_valid;
+    wire        rx_fifo_first;
+    wire [31:0] rx_fifo_data;
+    wire        rx_fifo_commit;
+    wire [31:0] rx_fifo_header;
+    wire        rx_fifo_abort;
+    wire        rx_event_error;
+    wire        rx_event_runt;
+    wire        rx_event_long;
+    wire        rx_event_bad_fcs;
+    wire        rx_event_overflow;
+
+    net_rx_mac u_rx_mac (
+        .clk            (rxc),
+        .rst            (rst_rx),
+        .rx_valid       (rx_valid),
+        .rx_error       (rx_error),
+        .rx_data        (rx_data),
+        .fifo_open      (rx_fifo_open),
+        .fifo_room      (rx_fifo_room),
+        .fifo_valid     (rx_fifo_valid),
+        .fifo_first     (rx_fifo_first),
+        .fifo_data      (rx_fifo_data),
+        .fifo_commit    (rx_fifo_commit),
+        .fifo_header    (rx_fifo_header),
+        .fifo_abort     (rx_fifo_abort),
+        .event_error    (rx_event_error),
+        .event_runt     (rx_event_runt),
+        .event_long     (rx_event_long),
+        .event_bad_fcs  (rx_event_bad_fcs),
+        .event_overflow (rx_event_overflow)
+    );
+
+    // Receive frame FIFO, 2,048 words in four EBR
+    net_frame_fifo #(
+        .WIDTH      (32),
+        .DEPTH_LOG2 (11)
+    ) u_rx_fifo (
+        .wclk         (rxc),
+        .wrst         (rst_rx),
+        .write_open   (rx_fifo_open),
+        .write_room   (rx_fifo_room),
+        .write_valid  (rx_fifo_valid),
+        .write_first  (rx_fifo_first),
+        .write_data   (rx_fifo_data),
+        .write_commit (rx_fifo_commit),
+        .commit_data  (rx_fifo_header),
+        .write_abort  (rx_fifo_abort),
+        .rclk         (clk_sys),
+        .rrst         (rst_sys),
+        .read_valid   (frame_valid),
+        .read_ready   (frame_ready),
+        .read_data    (frame_word)
+    );
+
+    // Receive counters into clk_sys
+    wire [15:0] rx_bad_fcs;
+    wire [15:0] rx_runt;
+    wire [15:0] rx_long;
+    wire [15:0] rx_overflow;
+    wire [15:0] rx_errors;
+
+    net_event_count u_count_bad_fcs (.src_clk(rxc), .src_rst(rst_rx), .src_event(rx_event_bad_fcs),
+                                     .dst_clk(clk_sys), .dst_rst(rst_sys), .dst_count(rx_bad_fcs));
+    net_event_count u_count_runt (.src_clk(rxc), .src_rst(rst_rx), .src_event(rx_event_runt),
+                                  .dst_clk(clk_sys), .dst_rst(rst_sys), .dst_count(rx_runt));
+    net_event_count u_count_long (.src_clk(rxc), .src_rst(rst_rx), .src_event(rx_event_long),
+                                  .dst_clk(clk_sys), .dst_rst(rst_sys), .dst_count(rx_long));
+    net_event_count u_count_overflow (.src_clk(rxc), .src_rst(rst_rx), .src_event(rx_event_overflow),
+                                      .dst_clk(clk_sys), .dst_rst(rst_sys), .dst_count(rx_overflow));
+    net_event_count u_count_error (.src_clk(rxc), .src_rst(rst_rx), .src_event(rx_event_error),
+                                   .dst_clk(clk_sys), .dst_rst(rst_sys), .dst_count(rx_errors));
+
+    // Registers
+    wire        peer_valid;
+    wire [47:0] learned_mac;
+    wire [31:0] learned_ip;
+    wire [15:0] learned_port;
+    wire        event_reply;
+    wire        event_arp;
+    wire        event_reply_drop;
+
+    net_regs #(
+        .BASE      (BASE),
+        .MAC_RESET (MAC_RESET),
+        .IP_RESET  (IP_RESET)
+    ) u_regs (
+        .clk               (clk_sys),
+        .rst               (rst_sys),
+        .rb_req            (rb_req),
+        .rb_we             (rb_we),
+        .rb_addr           (rb_addr),
+        .rb_wdata          (rb_wdata),
+        .rb_ack            (rb_ack),
+        .rb_rdata          (rb_rdata),
+        .rb_err            (rb_err),
+        .local_mac         (local_mac),
+        .local_ip          (local_ip),
+        .local_port        (local_port),
+        .peer_write        (peer_write),
+        .peer_mac          (peer_mac),
+        .peer_ip           (peer_ip),
+        .peer_port         (peer_port),
+        .peer_valid        (peer_valid),
+        .learned_mac       (learned_mac),
+        .learned_ip        (learned_ip),
+        .learned_port      (learned_port),
+        .rx_bad_fcs        (rx_bad_fcs),
+        .rx_runt           (rx_runt),
+        .rx_long           (rx_long),
+        .rx_overflow       (rx_overflow),
+        .rx_error          (rx_errors),
+        .event_good        (event_good),
+        .event_other       (event_other),
+        .event_address     (event_address),
+        .event_header      (event_header),
+        .event_payload     (event_payload),
+        .event_stream      (event_stream),
+        .event_request     (event_request),
+        .event_reply       (event_reply),
+        .event_arp         (event_arp),
+        .event_reply_drop  (event_reply_drop),
+        .event_arp_drop    (event_arp_drop),
+        .event_stream_drop (event_stream_drop)
+    );
+
+    // Transmit frame builder
+    wire        tx_fifo_open;
+    wire        tx_fifo_room;
+    wire        tx_fifo_valid;
+    wire        tx_fifo_first;
+    wire [31:0] tx_fifo_data;
+    wire        tx_fifo_commit;
+    wire [31:0] tx_fifo_header;
+    wire        tx_fifo_abort;
+
+    net_tx_framer u_tx_framer (
+        .clk          (clk_sys),
+        .rst          (rst_sys),
+        .reply_valid  (reply_valid),
+        .reply_ready  (reply_ready),
+        .reply_word   (reply_word),
+        .arp_pending  (arp_pending),
+        .arp_done     (arp_done),
+        .arp_mac      (arp_mac),
+        .arp_ip       (arp_ip),
+        .local_mac    (local_mac),
+        .local_ip     (local_ip),
+        .local_port   (local_port),
+        .peer_valid   (peer_valid),
+        .peer_mac     (learned_mac),
+        .peer_ip      (learned_ip),
+        .peer_port    (learned_port),
+        .fifo_open    (tx_fifo_open),
+        .fifo_room    (tx_fifo_room),
+        .fifo_valid   (tx_fifo_valid),
+        .fifo_first   (tx_fifo_first),
+        .fifo_data    (tx_fifo_data),
+        .fifo_commit  (tx_fifo_commit),
+        .fifo_header  (tx_fifo_header),
+        .fifo_abort   (tx_fifo_abort),
+        .event_reply  (event_reply),
+        .event_arp    (event_arp),
+        .event_drop   (event_reply_drop)
+    );
+
+    // Transmit frame FIFO, 1,024 words in two EBR
+    wire        tx_read_valid;
+    wire        tx_read_ready;
+    wire [31:0] tx_read_data;
+
+    net_frame_fifo #(
+        .WIDTH      (32),
+        .DEPTH_LOG2 (10)
+    ) u_tx_fifo (
+        .wclk         (clk_sys),
+        .wrst         (rst_sys),
+        .write_open   (tx_fifo_open),
+        .write_room   (tx_fifo_room),
+        .write_valid  (tx_fifo_valid),
+        .write_first  (tx_fifo_first),
+        .write_data   (tx_fifo_data),
+        .write_commit (tx_fifo_commit),
+        .commit_data  (tx_fifo_header),
+        .write_abort  (tx_fifo_abort),
+        .rclk         (clk_tx),
+        .rrst         (rst_tx),
+        .read_valid   (tx_read_valid),
+        .read_ready   (tx_read_ready),
+        .read_data    (tx_read_data)
+    );
+
+    // Transmit framing and pins
+    wire       tx_valid;
+    wire [7:0] tx_data;
+
+    net_tx_mac u_tx_mac (
+        .clk        (clk_tx),
+        .rst        (rst_tx),
+        .fifo_valid (tx_read_valid),
+        .fifo_ready (tx_read_ready),
+        .fifo_data  (tx_read_data),
+        .tx_valid   (tx_valid),
+        .tx_data    (tx_data)
+    );
+
+    net_rgmii_tx u_rgmii_tx (
+        .clk_tx   (clk_tx),
+        .clk_tx90 (clk_tx90),
+        .rst      (rst_tx),
+        .tx_valid (tx_valid),
+        .tx_data  (tx_data),
+        .txc      (rgmii_txc),
+        .txd      (rgmii_txd),
+        .tx_ctl   (rgmii_tx_ctl)
+    );
+
+endmodule
+
+`default_nettype wire

@@ -1,0 +1,144 @@
+// Ethernet transmit framing
+`default_nettype none
+
+module net_tx_mac (
+    input  wire         clk,
+    input  wire         rst,
+    input  wire         fifo_valid,
+    output logic        fifo_ready,
+    input  wire  [31:0] fifo_data,
+    output logic        tx_valid,
+    output logic [7:0]  tx_data
+);
+
+    localparam int MIN_BYTES = 60;
+    localparam int GAP = 12;
+
+    typedef enum logic [2:0] {
+        IDLE,
+        PREAMBLE,
+        DATA,
+        PAD,
+        FCS,
+        GAP_WAIT
+    } state_t;
+
+    state_t      state;
+    logic [10:0] frame_bytes;
+    logic [10:0] sent;
+    logic [3:0]  count;
+    logic [1:0]  lane;
+    logic [31:0] word;
+    logic [31:0] crc;
+    wire  [31:0] crc_next;
+    logic [7:0]  data_byte;
+
+    // Pick the byte of the current lane, first byte in the top bits
+    always_comb begin
+        case (lane)
+            2'd0:    data_byte = word[31:24];
+            2'd1:    data_byte = word[23:16];
+            2'd2:    data_byte = word[15:8];
+            default: data_byte = word[7:0];
+        endcase
+    end
+
+    wire [7:0] crc_byte = state == DATA ? data_byte : 8'd0;
+    wire       last_byte = sent == frame_bytes - 1'b1;
+
+    net_crc32_byte u_crc (.crc(crc), .data(crc_byte), .next(crc_next));
+
+    // Read a word at the SFD and after each fourth lane
+    // The FIFO shows a committed frame one word per clk_sys cycle, faster
+    // than this side reads, so the next word is always there.
+    always_comb begin
+        case (state)
+            IDLE:     fifo_ready = 1'b1;
+            PREAMBLE: fifo_ready = count == 4'd7;
+            DATA:     fifo_ready = lane == 2'd3 && !last_byte;
+            default:  fifo_ready = 1'b0;
+        endcase
+    end
+
+    always_ff @(posedge clk or posedge rst) begin
+        if (rst) begin
+            state       <= IDLE;
+            frame_bytes <= '0;
+            sent        <= '0;
+            count       <= '0;
+            lane        <= '0;
+            word        <= '0;
+            crc         <= '1;
+            tx_valid    <= 1'b0;
+            tx_data     <= '0;
+        end else begin
+            case (state)
+                // Take the length word of the next frame
+                IDLE: begin
+                    tx_valid <= 1'b0;
+                    tx_data  <= '0;
+                    count    <= '0;
+                    if (fifo_valid) begin
+                        frame_bytes <= fifo_data[10:0];
+                        state       <= PREAMBLE;
+                    end
+                end
+
+                // Send seven preamble bytes and the SFD
+                PREAMBLE: begin
+                    tx_valid <= 1'b1;
+                    tx_data  <= count == 4'd7 ? 8'hD5 : 8'h55;
+                    count    <= count + 1'b1;
+                    crc      <= '1;
+                    sent     <= '0;
+                    lane     <= 2'd2;
+                    if (count == 4'd7) begin
+                        word  <= fifo_data;
+                        state <= DATA;
+                    end
+                end
+
+                // Send the frame bytes, skipping the two pad bytes
+                DATA: begin
+                    tx_data <= data_byte;
+                    crc     <= crc_next;
+                    sent    <= sent + 1'b1;
+                    lane    <= lane + 1'b1;
+                    if (fifo_ready) word <= fifo_data;
+                    if (last_byte) state <= sent + 1'b1 < 11'(MIN_BYTES) ? PAD : FCS;
+                    count <= '0;
+                end
+
+                // Pad short frames with zeros
+                PAD: begin
+                    tx_data <= 8'd0;
+                    crc     <= crc_next;
+                    sent    <= sent + 1'b1;
+                    if (sent == 11'(MIN_BYTES - 1)) state <= FCS;
+                end
+
+                // Send the inverted CRC, least significant byte first
+                FCS: begin
+                    tx_data <= ~crc[7:0];
+                    crc     <= {8'd0, crc[31:8]};
+                    count   <= count + 1'b1;
+                    if (count == 4'd3) begin
+                        count <= '0;
+                        state <= GAP_WAIT;
+                    end
+                end
+
+                // Keep the inter-frame gap
+                default: begin
+                    tx_valid <= 1'b0;
+                    tx_data  <= '0;
+                    count    <= count + 1'b1;
+                    if (count == 4'(GAP - 1)) state <= IDLE;
+                end
+            endcase
+        end
+    end
+
+endmodule
+
+`default_nettype wire
