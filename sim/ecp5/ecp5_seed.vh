@@ -1,0 +1,15 @@
+// Instance seed
+// Mix the +ecp5_seed plusarg with a hash of the instance path, so every
+// model instance draws its own repeatable sequence.
+function automatic integer instance_seed(input string path);
+    integer base;
+    integer hash;
+    begin
+        if (!$value$plusargs("ecp5_seed=%d", base))
+            base = 1;
+        hash = 32'h811c9dc5;
+        for (int i = 0; i < path.len(); i++)
+            hash = (hash ^ path[i]) * 32'h01000193;
+        instance_seed = hash ^ (base * 32'h9e3779b9);
+    end
+endfunction
