@@ -1,0 +1,49 @@
+# FM composite, modulator and hybrid combiner
+FM_BUILD   := $(BUILD)/fm
+COMB_BUILD := $(BUILD)/comb
+FM_RTL     := $(sort $(wildcard rtl/fm/*.sv))
+COMB_RTL   := $(sort $(wildcard rtl/comb/*.sv))
+FM_SHARED  := rtl/common/sdp_ram.sv
+FM_TB_FLAGS := --cc --exe --build -j 8 -O3 -Wno-fatal -Irtl/fm -Irtl/comb -Irtl/common \
+               -GTICKS_PER_SECOND=$(TPS_SHORT) -CFLAGS "-std=c++17 -O2 -I$(CURDIR)/model/include"
+FM_TIMEOUT ?= 900
+
+# Pass only on a zero exit and a final line reporting no failures
+# $(call fm_run,NAME,PROGRAM,LOG)
+define fm_run
+	@mkdir -p $(dir $(3))
+	@echo "$(1): running $(2)"
+	@status=0; timeout $(FM_TIMEOUT) $(2) 2>&1 | tee $(3) || status=$$?; \
+	summary=$$(tail -n 1 $(3)); \
+	if [ $$status -ne 0 ] || ! [[ "$$summary" =~ ^[0-9]+\ passed,\ 0\ failed$$ ]]; then \
+	  echo "$(1): FAILED (exit $$status, last line '$$summary')"; exit 1; \
+	fi
+endef
+
+.PHONY: lint-fm check-fm-tables test-fm-unit test-comb-unit synth-fm-check ooc-fm ooc-comb
+
+# Lint both units
+lint-fm: $(FM_BUILD)/lint.pass
+
+$(FM_BUILD)/lint.pass: $(call stamp,fm-lint,$(FM_RTL) $(COMB_RTL) $(FM_SHARED) mk/area-fm.mk)
+	@mkdir -p $(@D)
+	verilator --lint-only -Wall -Irtl/fm -Irtl/common --top-module fm_modulator $(FM_RTL) $(FM_SHARED)
+	touch $@
+
+# Generated tables match their generator
+check-fm-tables:
+	$(PYTHON) tools/fm/gen_fm_tables.py --check
+
+# Unit testbenches against the models
+test-fm-unit: $(FM_BUILD)/tb.pass
+
+$(FM_BUILD)/tb/tb_fm: $(call stamp,fm-tb,$(FM_RTL) $(FM_SHARED) tests/units/fm/tb_fm.cpp model/src/fm.cpp model/include/fm.h model/include/fm_tables.h model/include/fixed.h mk/area-fm.mk)
+	@mkdir -p $(@D)
+	verilator $(FM_TB_FLAGS) --Mdir $(@D) --top-module fm_modulator -o tb_fm \
+	  $(FM_RTL) $(FM_SHARED) tests/units/fm/tb_fm.cpp model/src/fm.cpp
+
+$(FM_BUILD)/tb.pass: $(FM_BUILD)/tb/tb_fm
+	$(call fm_run,test-fm-unit,$(FM_BUILD)/tb/tb_fm,$(FM_BUILD)/logs/tb_fm.log)
+	touch $@
+
+CI_TARGETS += lint-fm check-fm-tables test-fm-unit

@@ -1,0 +1,413 @@
+// Stereo and RDS composite
+`default_nettype none
+
+module fm_composite (
+    input  wire logic               clk,
+    input  wire logic               rst,
+
+    // slot position
+    input  wire logic               clear,
+    input  wire logic               active,
+    input  wire logic [7:0]         tick,
+    input  wire logic               period_start,
+    input  wire logic [2:0]         period_slot,
+
+    // pilot seed
+    input  wire logic               pilot_seed_valid,
+    input  wire logic [7:0]         pilot_seed,
+
+    // audio
+    input  wire logic               audio_valid,
+    input  wire logic signed [17:0] audio_left,
+    input  wire logic signed [17:0] audio_right,
+
+    // RDS symbols
+    input  wire logic [7:0]         rds_point,
+    input  wire logic [3:0]         symbol_sent,
+    input  wire logic [3:0]         symbol_positive,
+
+    // registers
+    input  wire logic [1:0]         preemphasis,
+    input  wire logic               mono,
+    input  wire logic [15:0]        deviation,
+    input  wire logic [15:0]        pilot_level,
+    input  wire logic [15:0]        rds_level,
+
+    output      logic signed [17:0] composite
+);
+
+    function automatic logic signed [17:0] sat18(input logic signed [47:0] value);
+        if (value > 48'sd131071) return 18'sd131071;
+        if (value < -48'sd131072) return -18'sd131072;
+        return value[17:0];
+    endfunction
+
+    function automatic logic signed [47:0] rnd(input logic signed [47:0] value, input int shift);
+        return (value + (48'sd1 <<< (shift - 1))) >>> shift;
+    endfunction
+
+    logic slot_begin;
+    assign slot_begin = active && tick == 8'd0;
+
+    // Audio capture
+    logic               audio_present;
+    logic signed [17:0] latched_left;
+    logic signed [17:0] latched_right;
+    logic signed [17:0] current_left;
+    logic signed [17:0] current_right;
+
+    always_ff @(posedge clk or posedge rst) begin
+        if (rst) begin
+            audio_present <= 1'b0;
+        end else if (clear || (slot_begin && period_start)) begin
+            audio_present <= audio_valid;
+        end else if (active && audio_valid) begin
+            audio_present <= 1'b1;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (clear) begin
+            current_left  <= '0;
+            current_right <= '0;
+        end else if (slot_begin && period_start) begin
+            current_left  <= audio_present ? latched_left : 18'sd0;
+            current_right <= audio_present ? latched_right : 18'sd0;
+        end
+        if ((clear || active) && audio_valid) begin
+            latched_left  <= audio_left;
+            latched_right <= audio_right;
+        end
+    end
+
+    // Register shadow
+    logic [1:0]  emphasis_select;
+    logic        mono_slot;
+    logic [15:0] deviation_slot;
+    logic [15:0] pilot_slot;
+    logic [15:0] rds_slot;
+
+    always_ff @(posedge clk) begin
+        if (clear || slot_begin) begin
+            emphasis_select <= (preemphasis == 2'd3) ? 2'd2 : preemphasis;
+            mono_slot       <= mono;
+            deviation_slot  <= deviation;
+            pilot_slot      <= pilot_level;
+            rds_slot        <= rds_level;
+        end
+    end
+
+    // Operation schedule
+    localparam logic [2:0] OP_NONE   = 3'd0;
+    localparam logic [2:0] OP_LEFT   = 3'd1;
+    localparam logic [2:0] OP_RIGHT  = 3'd2;
+    localparam logic [2:0] OP_SUM    = 3'd3;
+    localparam logic [2:0] OP_DIFF   = 3'd4;
+
+    logic [2:0] op_kind;
+    logic [1:0] op_term;
+    logic       op_first;
+    logic       op_live;
+    logic [9:0] coef_address;
+    logic [6:0] interp_step;
+    logic [5:0] tap;
+    logic [7:0] emphasis_step;
+    logic [1:0] emphasis_term;
+    logic [5:0] history_write;
+    logic [5:0] history_fill;
+
+    assign interp_step   = 7'(tick - 8'd80);
+    assign tap           = interp_step[6:1];
+    assign emphasis_step = tick - 8'd56;
+    assign emphasis_term = (emphasis_step >= 8'd3) ? 2'(emphasis_step - 8'd3) : emphasis_step[1:0];
+
+    always_comb begin
+        op_kind      = OP_NONE;
+        op_term      = 2'd0;
+        op_first     = 1'b0;
+        op_live      = 1'b1;
+        coef_address = '0;
+        if (active && period_start && tick >= 8'd56 && tick <= 8'd61) begin
+            op_kind      = (emphasis_step < 8'd3) ? OP_LEFT : OP_RIGHT;
+            op_term      = emphasis_term;
+            op_first     = emphasis_term == 2'd0;
+            coef_address = 10'd240 + 10'(emphasis_select) * 10'd3 + 10'(emphasis_term);
+        end else if (active && tick >= 8'd80 && tick <= 8'd175) begin
+            op_kind      = interp_step[0] ? OP_DIFF : OP_SUM;
+            op_first     = tap == 6'd0;
+            op_live      = tap < history_fill;
+            coef_address = 10'(tap) * 10'd5 + 10'(period_slot);
+        end else if (tick >= 8'd184 && tick <= 8'd187) begin
+            coef_address = 10'd256 + 10'(tick[1:0]) * 10'd180 + 10'(rds_point);
+        end
+    end
+
+    // Coefficient ROM and audio history
+    logic signed [17:0] coef_data;
+    logic               history_we;
+    logic [35:0]        history_wdata;
+    logic [35:0]        history_rdata;
+
+    fm_coef_rom coef_rom (
+        .clk     (clk),
+        .address (coef_address),
+        .data    (coef_data)
+    );
+
+    sdp_ram #(.WIDTH(36), .DEPTH_LOG2(6)) history (
+        .wclk  (clk),
+        .we    (history_we),
+        .waddr (history_write),
+        .wdata (history_wdata),
+        .rclk  (clk),
+        .re    (1'b1),
+        .raddr (history_write - 6'd1 - tap),
+        .rdata (history_rdata)
+    );
+
+    // Audio multiplier: operands, product, accumulate
+    logic [2:0]         kind_operand;
+    logic [1:0]         term_operand;
+    logic               first_operand;
+    logic               live_operand;
+    logic [2:0]         kind_product;
+    logic               first_product;
+    logic               subtract_product;
+    logic signed [17:0] audio_x;
+    logic signed [17:0] audio_y;
+    logic signed [35:0] audio_product;
+    logic signed [41:0] sum_accumulator;
+    logic signed [41:0] difference_accumulator;
+    logic signed [17:0] input_left;
+    logic signed [17:0] input_right;
+    logic signed [17:0] output_left;
+    logic signed [17:0] output_right;
+    logic signed [17:0] emphasis_value;
+    logic signed [17:0] emphasis_other;
+
+    always_ff @(posedge clk) begin
+        kind_operand  <= op_kind;
+        term_operand  <= op_term;
+        first_operand <= op_first;
+        live_operand  <= op_live;
+    end
+
+    always_comb begin
+        emphasis_value = current_left;
+        emphasis_other = (kind_operand == OP_LEFT) ? current_left : current_right;
+        case (term_operand)
+            2'd0:    emphasis_value = emphasis_other;
+            2'd1:    emphasis_value = (kind_operand == OP_LEFT) ? input_left : input_right;
+            default: emphasis_value = (kind_operand == OP_LEFT) ? output_left : output_right;
+        endcase
+    end
+
+    always_ff @(posedge clk) begin
+        audio_x          <= coef_data;
+        kind_product     <= kind_operand;
+        first_product    <= first_operand;
+        subtract_product <= (kind_operand == OP_LEFT || kind_operand == OP_RIGHT) && term_operand == 2'd2;
+        case (kind_operand)
+            OP_LEFT, OP_RIGHT: audio_y <= emphasis_value;
+            OP_SUM:            audio_y <= live_operand ? $signed(history_rdata[17:0]) : 18'sd0;
+            OP_DIFF:           audio_y <= live_operand ? $signed(history_rdata[35:18]) : 18'sd0;
+            default:           audio_y <= '0;
+        endcase
+        audio_product <= audio_x * audio_y;
+    end
+
+    logic [2:0] kind_accumulate;
+    logic       first_accumulate;
+    logic       subtract_accumulate;
+    logic signed [41:0] signed_product;
+
+    always_ff @(posedge clk) begin
+        kind_accumulate     <= kind_product;
+        first_accumulate    <= first_product;
+        subtract_accumulate <= subtract_product;
+    end
+
+    assign signed_product = subtract_accumulate ? -42'(audio_product) : 42'(audio_product);
+
+    always_ff @(posedge clk) begin
+        case (kind_accumulate)
+            OP_LEFT, OP_RIGHT, OP_SUM:
+                sum_accumulator <= first_accumulate ? signed_product : sum_accumulator + signed_product;
+            OP_DIFF:
+                difference_accumulator <= first_accumulate ? signed_product : difference_accumulator + signed_product;
+            default: ;
+        endcase
+    end
+
+    // Pre-emphasis results and the history write
+    logic signed [17:0] filtered;
+    logic signed [18:0] pair_sum;
+    logic signed [18:0] pair_difference;
+
+    assign filtered        = sat18(rnd(48'(sum_accumulator), 14));
+    assign pair_sum        = 19'(output_left) + 19'(output_right);
+    assign pair_difference = 19'(output_left) - 19'(output_right);
+
+    always_ff @(posedge clk) begin
+        if (clear) begin
+            input_left   <= '0;
+            input_right  <= '0;
+            output_left  <= '0;
+            output_right <= '0;
+        end else if (active && period_start) begin
+            if (tick == 8'd62) begin
+                output_left <= filtered;
+                input_left  <= current_left;
+            end
+            if (tick == 8'd65) begin
+                output_right <= filtered;
+                input_right  <= current_right;
+            end
+        end
+    end
+
+    assign history_we    = active && period_start && tick == 8'd66;
+    assign history_wdata = {sat18(rnd(48'(pair_difference), 1)), sat18(rnd(48'(pair_sum), 1))};
+
+    always_ff @(posedge clk or posedge rst) begin
+        if (rst) begin
+            history_write <= '0;
+            history_fill  <= '0;
+        end else if (clear) begin
+            history_write <= '0;
+            history_fill  <= '0;
+        end else if (history_we) begin
+            history_write <= history_write + 6'd1;
+            if (history_fill != 6'd48) history_fill <= history_fill + 6'd1;
+        end
+    end
+
+    // Interpolated sum and difference
+    logic signed [17:0] sum_value;
+    logic signed [17:0] difference_value;
+
+    always_ff @(posedge clk) begin
+        if (active && tick == 8'd178) sum_value <= sat18(rnd(48'(sum_accumulator), 17));
+        if (active && tick == 8'd179) difference_value <= sat18(rnd(48'(difference_accumulator), 17));
+    end
+
+    // RDS waveform sum
+    logic [1:0]         rds_term;
+    logic               rds_add;
+    logic signed [19:0] rds_accumulator;
+    logic signed [17:0] rds_value;
+
+    always_ff @(posedge clk) begin
+        rds_add  <= tick >= 8'd184 && tick <= 8'd187;
+        rds_term <= tick[1:0];
+        if (rds_add) begin
+            if (!symbol_sent[rds_term])
+                rds_accumulator <= (rds_term == 2'd0) ? 20'sd0 : rds_accumulator;
+            else if (symbol_positive[rds_term])
+                rds_accumulator <= ((rds_term == 2'd0) ? 20'sd0 : rds_accumulator) + 20'(coef_data);
+            else
+                rds_accumulator <= ((rds_term == 2'd0) ? 20'sd0 : rds_accumulator) - 20'(coef_data);
+        end
+        if (tick == 8'd189) rds_value <= sat18(48'(rds_accumulator));
+    end
+
+    // Pilot phase and subcarrier tones
+    logic [7:0]         pilot_phase;
+    logic [8:0]         double_phase;
+    logic [7:0]         phase_38;
+    logic [8:0]         triple_phase;
+    logic [7:0]         phase_57;
+    logic [7:0]         tone_index;
+    logic [5:0]         tone_address;
+    logic               tone_negate;
+    logic               tone_negate_hold;
+    logic signed [17:0] tone_data;
+    logic signed [17:0] tone_value;
+
+    assign double_phase = {pilot_phase, 1'b0};
+    assign phase_38     = (double_phase >= 9'd240) ? 8'(double_phase - 9'd240) : double_phase[7:0];
+    assign triple_phase = 9'(pilot_phase) + 9'(phase_38);
+    assign phase_57     = (triple_phase >= 9'd240) ? 8'(triple_phase - 9'd240) : triple_phase[7:0];
+
+    always_comb begin
+        case (tick)
+            8'd189:  tone_index = phase_38;
+            8'd190:  tone_index = pilot_phase;
+            default: tone_index = phase_57;
+        endcase
+        if (tone_index <= 8'd60) begin
+            tone_address = tone_index[5:0];
+            tone_negate  = 1'b0;
+        end else if (tone_index < 8'd120) begin
+            tone_address = 6'(8'd120 - tone_index);
+            tone_negate  = 1'b0;
+        end else if (tone_index <= 8'd180) begin
+            tone_address = 6'(tone_index - 8'd120);
+            tone_negate  = 1'b1;
+        end else begin
+            tone_address = 6'(8'd240 - tone_index);
+            tone_negate  = 1'b1;
+        end
+    end
+
+    fm_tone_rom tone_rom (
+        .clk     (clk),
+        .address (tone_address),
+        .data    (tone_data)
+    );
+
+    always_ff @(posedge clk) tone_negate_hold <= tone_negate;
+    assign tone_value = tone_negate_hold ? -tone_data : tone_data;
+
+    always_ff @(posedge clk) begin
+        if (pilot_seed_valid) begin
+            pilot_phase <= pilot_seed;
+        end else if (clear) begin
+            pilot_phase <= '0;
+        end else if (active && tick == 8'd255) begin
+            pilot_phase <= (pilot_phase >= 8'd221) ? pilot_phase - 8'd221 : pilot_phase + 8'd19;
+        end
+    end
+
+    // Composite multiplier
+    logic signed [17:0] mux_x;
+    logic signed [17:0] mux_y;
+    logic signed [35:0] mux_product;
+    logic signed [17:0] tone_57;
+    logic signed [17:0] audio_total;
+    logic signed [17:0] pilot_term;
+    logic signed [17:0] rds_scaled;
+    logic signed [17:0] audio_term;
+    logic signed [17:0] difference_term;
+
+    assign difference_term = 18'(rnd(48'(mux_product), 17));
+
+    always_ff @(posedge clk) begin
+        mux_product <= mux_x * mux_y;
+        mux_x <= '0;
+        mux_y <= '0;
+        case (tick)
+            8'd190: begin mux_x <= difference_value; mux_y <= mono_slot ? 18'sd0 : tone_value; end
+            8'd191: begin mux_x <= mono_slot ? 18'sd0 : tone_value; mux_y <= $signed({2'b00, pilot_slot}); end
+            8'd192: begin mux_x <= rds_value; mux_y <= $signed({2'b00, rds_slot}); tone_57 <= tone_value; end
+            8'd193: begin mux_x <= audio_total; mux_y <= $signed({2'b00, deviation_slot}); end
+            8'd195: begin mux_x <= rds_scaled; mux_y <= tone_57; end
+            default: ;
+        endcase
+        if (tick == 8'd192) audio_total <= sat18(48'(sum_value) + 48'(difference_term));
+        if (tick == 8'd193) pilot_term <= 18'(rnd(48'(mux_product), 16));
+        if (tick == 8'd194) rds_scaled <= 18'(rnd(48'(mux_product), 16));
+        if (tick == 8'd195) audio_term <= 18'(rnd(48'(mux_product), 16));
+    end
+
+    always_ff @(posedge clk) begin
+        if (clear) begin
+            composite <= '0;
+        end else if (active && tick == 8'd197) begin
+            composite <= sat18(48'(audio_term) + 48'(pilot_term) + rnd(48'(mux_product), 17));
+        end
+    end
+
+endmodule
+
+`default_nettype wire

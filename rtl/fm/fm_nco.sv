@@ -1,0 +1,105 @@
+// FM phase accumulator and rotator
+`default_nettype none
+
+module fm_nco (
+    input  wire logic               clk,
+    input  wire logic               clear,
+    input  wire logic               active,
+    input  wire logic [5:0]         phase,
+    input  wire logic signed [17:0] frequency,
+    input  wire logic [16:0]        amplitude,
+    output      logic signed [17:0] carrier_i,
+    output      logic signed [17:0] carrier_q
+);
+
+    function automatic logic signed [17:0] sat18(input logic signed [47:0] value);
+        if (value > 48'sd131071) return 18'sd131071;
+        if (value < -48'sd131072) return -18'sd131072;
+        return value[17:0];
+    endfunction
+
+    // Accumulate the frequency
+    logic [19:0] accumulator;
+
+    always_ff @(posedge clk) begin
+        if (clear) begin
+            accumulator <= '0;
+        end else if (active && phase == 6'd28) begin
+            accumulator <= accumulator + 20'(frequency);
+        end
+    end
+
+    // Read the table at k and at its mirror
+    logic [9:0]         sine_address;
+    logic signed [17:0] sine_data;
+    logic signed [17:0] direct;
+
+    assign sine_address = (phase == 6'd30) ? ~accumulator[17:8] : accumulator[17:8];
+
+    fm_sine_rom sine_rom (
+        .clk     (clk),
+        .address (sine_address),
+        .data    (sine_data)
+    );
+
+    always_ff @(posedge clk) begin
+        if (phase == 6'd30) direct <= sine_data;
+    end
+
+    // Fold the quadrant and form the offset from the table point
+    logic signed [17:0] sine;
+    logic signed [17:0] cosine;
+    logic signed [17:0] offset;
+    logic signed [8:0]  residual;
+
+    assign residual = $signed({1'b0, accumulator[7:0]}) - 9'sd128;
+
+    always_ff @(posedge clk) begin
+        if (phase == 6'd31) begin
+            case (accumulator[19:18])
+                2'd0: begin sine <= direct;     cosine <= sine_data;  end
+                2'd1: begin sine <= sine_data;  cosine <= -direct;    end
+                2'd2: begin sine <= -direct;    cosine <= -sine_data; end
+                default: begin sine <= -sine_data; cosine <= direct;  end
+            endcase
+            offset <= (18'(residual) <<< 9) + (18'(residual) <<< 8) + (18'(residual) <<< 5) + (18'(residual) <<< 2);
+        end
+    end
+
+    // Correct, then scale by the amplitude
+    logic signed [17:0] lane_i_x;
+    logic signed [17:0] lane_i_y;
+    logic signed [17:0] lane_q_x;
+    logic signed [17:0] lane_q_y;
+    logic signed [35:0] product_i;
+    logic signed [35:0] product_q;
+    logic signed [17:0] corrected_i;
+    logic signed [17:0] corrected_q;
+
+    always_ff @(posedge clk) begin
+        if (phase == 6'd32) begin
+            lane_i_x <= offset;
+            lane_i_y <= sine;
+            lane_q_x <= offset;
+            lane_q_y <= cosine;
+        end else if (phase == 6'd35) begin
+            lane_i_x <= $signed({1'b0, amplitude});
+            lane_i_y <= corrected_i;
+            lane_q_x <= $signed({1'b0, amplitude});
+            lane_q_y <= corrected_q;
+        end
+        product_i <= lane_i_x * lane_i_y;
+        product_q <= lane_q_x * lane_q_y;
+        if (phase == 6'd34) begin
+            corrected_i <= sat18(48'(cosine) - ((48'(product_i) + 48'sd67108864) >>> 27));
+            corrected_q <= sat18(48'(sine) + ((48'(product_q) + 48'sd67108864) >>> 27));
+        end
+        if (phase == 6'd37) begin
+            carrier_i <= 18'((48'(product_i) + 48'sd65536) >>> 17);
+            carrier_q <= 18'((48'(product_q) + 48'sd65536) >>> 17);
+        end
+    end
+
+endmodule
+
+`default_nettype wire
