@@ -19,6 +19,9 @@ RESET_SOURCE = re.compile(r"(^|/)reset_sync\.sv:")
 # Allowance for setup time and clock skew, taken off every window
 SETUP_ALLOWANCE_NS = 0.5
 
+# Clock control cells take a level from fabric logic outside any timed domain
+CLOCK_CONTROL = {"CLKDIVF", "ECLKSYNCB", "EHXPLLL", "DCCA", "DCSC", "ECLKBRIDGECS"}
+
 SEQUENTIAL = {"TRELLIS_FF", "DP16KD", "TRELLIS_IO", "IOLOGIC", "SIOLOGIC", "EHXPLLL", "CLKDIVF",
               "ECLKSYNCB", "DCCA", "DCSC", "OSCG", "TRELLIS_ECLKBUF", "ECLKBRIDGECS", "DQSBUFM",
               "DDRDLL", "DLLDELD", "GSR", "JTAGG", "USRMCLK", "EXTREFB", "DCUA", "PCSCLKDIV"}
@@ -184,9 +187,26 @@ def main():
                     pins = {name for name in sources if netlist.cells[name]["type"] == "TRELLIS_IO"}
                     if not pins:
                         problems.append(f"untimed launch into {sink_cell}.{sink_port} from {sorted(sources)[:3]}")
-                else:
-                    if netlist.cells[sink_cell]["type"] not in ("TRELLIS_IO", "IOLOGIC", "SIOLOGIC"):
-                        problems.append(f"untimed capture at {sink_cell}.{sink_port}")
+                    counts["pin"] += 1
+                    continue
+                sink_type = netlist.cells[sink_cell]["type"]
+                if sink_type in CLOCK_CONTROL:
+                    launch = canonical_clock(launch_event, clocks)
+                    if launch is None:
+                        problems.append(f"unknown clock '{launch_event}' into {sink_cell}.{sink_port}")
+                        continue
+                    # Bound the control level by one launch period so it settles
+                    # before the next decision of the start-up sequencer.
+                    bound = clocks[launch] - SETUP_ALLOWANCE_NS
+                    ok = arrival <= bound
+                    counts["clock control"] += 1
+                    passed += ok
+                    failed += not ok
+                    rows.append(("clock control" if ok else "clock control LATE", launch, sink_type,
+                                 net, f"{sink_cell}.{sink_port}", arrival, bound, ""))
+                    continue
+                if sink_type not in ("TRELLIS_IO", "IOLOGIC", "SIOLOGIC"):
+                    problems.append(f"untimed capture at {sink_cell}.{sink_port}")
                 counts["pin"] += 1
                 continue
 
@@ -198,6 +218,7 @@ def main():
             if launch == capture:
                 counts["same"] += 1
                 continue
+            half = launch_event.split()[0] != capture_event.split()[0]
 
             # Classify the crossing
             sources, logic_cells = netlist.sources(driver_cell)
@@ -234,6 +255,9 @@ def main():
                 rows.append(("UNLISTED", launch, capture, source_text, f"{sink_cell}.{sink_port}",
                              arrival, None, note or "no allowed kind"))
                 continue
+            if half:
+                window /= 2
+                note = (note + ", " if note else "") + "opposite edges"
             bound = window - SETUP_ALLOWANCE_NS
             ok = arrival <= bound
             counts[kind] += 1
@@ -256,7 +280,7 @@ def main():
 
     # Print the summary
     print(f"crossings: {len(rows)} crossing endpoints, {counts['same']} same-clock, {counts['pin']} pin endpoints")
-    for kind in ("synchronizer", "gray", "reset", "held data", "related", "unlisted"):
+    for kind in ("synchronizer", "gray", "reset", "held data", "related", "clock control", "unlisted"):
         if counts[kind]:
             print(f"crossings: {counts[kind]:5d} {kind}")
     for row in rows:

@@ -57,7 +57,8 @@ def main():
              "IB", "OB", "GSR", "SGSR", "USRMCLK", "JTAGG", "EXTREFB", "ECLKBRIDGECS", "DQSBUFM",
              "DDRDLLA", "DLLDELD", "OSHX2A", "ISHX2A", "TRELLIS_ECLKBUF", "PCSCLKDIV",
              "ODDRX2DQA", "IDDRX2DQA", "TSHX2DQA", "TSHX2DQSA", "OFS1P3DX", "IFS1P3DX",
-             "OFS1P3BX", "IFS1P3BX", "OFS1P3IX", "IFS1P3IX", "OFS1P3JX", "IFS1P3JX"}
+             "OFS1P3BX", "IFS1P3BX", "OFS1P3IX", "IFS1P3IX", "OFS1P3JX", "IFS1P3JX",
+             "$_TBUF_"}
     unknown = sorted(set(cells) - known)
 
     # Count LUT sites

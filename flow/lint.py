@@ -7,7 +7,10 @@ import re
 import subprocess
 import sys
 
+DEFINITION = re.compile(r"^\s*(?:module|package|interface)\s+(?:automatic\s+|static\s+)?([A-Za-z_]\w*)", re.M)
 MODULE = re.compile(r"^\s*module\s+(?:automatic\s+|static\s+)?([A-Za-z_]\w*)", re.M)
+COMMENT = re.compile(r"//[^\n]*|/\*.*?\*/", re.S)
+WORD = re.compile(r"[A-Za-z_]\w*")
 SLANG_SUMMARY = re.compile(r"Build succeeded: (\d+) errors?, (\d+) warnings?")
 
 
@@ -46,8 +49,39 @@ def modules_in(files):
     return found
 
 
+def dependencies(files):
+    """Map each file to the files whose modules or packages it names."""
+    defined = {}
+    texts = {}
+    for path in files:
+        with open(path) as handle:
+            texts[path] = COMMENT.sub("", handle.read())
+        for name in DEFINITION.findall(texts[path]):
+            defined.setdefault(name, path)
+    needs = {}
+    for path, text in texts.items():
+        own = set(DEFINITION.findall(text))
+        needs[path] = {defined[word] for word in set(WORD.findall(text)) - own if word in defined} - {path}
+    return needs
+
+
+def closure(path, needs):
+    seen = set()
+    stack = [path]
+    while stack:
+        current = stack.pop()
+        if current not in seen:
+            seen.add(current)
+            stack.extend(needs.get(current, ()))
+    return sorted(seen)
+
+
 def run_verilator(top, files, configs, timeout):
-    command = ["verilator", "--lint-only", "-Wall", "--top-module", top] + configs + files
+    includes = sorted({"-I" + (os.path.dirname(path) or ".") for path in files})
+    # Give the RTL the time scale of the primitive models, which declare one
+    # while synthesizable files do not.
+    command = ["verilator", "--lint-only", "-Wall", "--timescale", "1ns/1ps", "--top-module", top]
+    command += includes + configs + files
     try:
         result = subprocess.run(command, capture_output=True, text=True, timeout=timeout)
     except subprocess.TimeoutExpired:
@@ -62,7 +96,15 @@ def run_verilator(top, files, configs, timeout):
 
 
 def run_slang(top, files, log, timeout):
-    script = "read_verilog -lib +/ecp5/cells_bb.v; read_slang --top {} {}".format(top, " ".join(files))
+    # Read the vendor cells as a library of empty modules, because read_slang
+    # does not see the parameters of cells loaded by read_verilog -lib.
+    try:
+        datdir = subprocess.run(["yosys-config", "--datdir"], capture_output=True, text=True,
+                                check=True).stdout.strip()
+    except (OSError, subprocess.CalledProcessError) as error:
+        return False, [f"cannot run yosys-config: {error}"]
+    cells = os.path.join(datdir, "ecp5", "cells_bb.v")
+    script = "read_slang --top {} --empty-blackboxes -v {} {}".format(top, cells, " ".join(files))
     try:
         result = subprocess.run(["yosys", "-q", "-l", log, "-p", script],
                                 capture_output=True, text=True, timeout=timeout)
@@ -128,12 +170,20 @@ def main():
     if args.top not in modules:
         report(f"top {args.top}", False, [f"module {args.top} is not defined in the RTL tree"])
 
-    # Lint the top and each module as its own top
-    files = args.files + args.models
-    tops = ([args.top] if args.top in modules else []) + sorted(m for m in modules if m != args.top)
+    # Find the unit tops
+    # A unit top is a module that no other file names. Each is linted with the
+    # files it needs, so a package it does not import cannot warn in its run.
+    needs = dependencies(args.files)
+    named = {dependency for path in args.files for dependency in needs[path]}
+    tops = [args.top] if args.top in modules else []
+    tops += sorted(name for name, path in modules.items() if path not in named and name != args.top)
+    print(f"lint: tops {', '.join(tops)}")
+
+    # Lint each top with the files it needs
     with concurrent.futures.ThreadPoolExecutor(max_workers=args.jobs) as pool:
         configs = [args.waivers] + args.model_config
-        jobs = {top: pool.submit(run_verilator, top, files, configs, args.timeout) for top in tops}
+        jobs = {top: pool.submit(run_verilator, top, closure(modules[top], needs) + args.models, configs,
+                                 args.timeout) for top in tops}
         for top in tops:
             ok, messages = jobs[top].result()
             report(f"verilator {top} ({modules[top]})", ok, messages)

@@ -11,11 +11,11 @@ SIM_MODELS := $(sort $(wildcard sim/ecp5/*.sv))
 # Clock table
 # Every clock of the image with its frequency in MHz. The reference and
 # oscillator inputs only feed PLLs, so they may have no register of their own.
-FLOW_CLOCKS := clk_bb=61.44 clk_sys=100 sclk_l=122.88 sclk_r=122.88 eclk_l=245.76 eclk_r=245.76 \
+FLOW_CLOCKS := clk_bb=61.44 clk_det=61.44 clk_sys=100 sclk_l=122.88 sclk_r=122.88 eclk_l=245.76 eclk_r=245.76 \
                clk_tx=125 clk_tx90=125 rxc_main=125 rxc_backup=125 \
                ref_a_p=122.88 ref_b_p=122.88 osc_25m=25
 FLOW_INPUT_CLOCKS := ref_a_p ref_b_p osc_25m eclk_l eclk_r
-FLOW_RELATED := clk_bb:sclk_l clk_bb:sclk_r sclk_l:clk_bb sclk_r:clk_bb clk_tx:clk_tx90
+FLOW_RELATED := clk_det:clk_bb clk_bb:clk_det clk_bb:sclk_l clk_bb:sclk_r sclk_l:clk_bb sclk_r:clk_bb clk_tx:clk_tx90
 
 # Seeds, committed seed first
 PNR_SEEDS := 1 2 3 4
@@ -71,7 +71,7 @@ $(FLOW)/pack.pass: $(FLOW)/exciter.json $(FLOW)/pins.pass $(call stamp,flow-pack
 	@echo "pack: nextpnr --pack-only, log $(FLOW)/pack.log"
 	$(NEXTPNR) --json $(FLOW)/exciter.json --lpf $(FLOW_LPF) --pack-only \
 	    --report $(FLOW)/pack.json --log $(FLOW)/pack.log -q || { tail -20 $(FLOW)/pack.log; exit 1; }
-	@grep -E "^Info: +(TRELLIS_COMB|TRELLIS_FF|DP16KD|MULT18X18D|TRELLIS_IO|EHXPLLL):" $(FLOW)/pack.log | tail -6
+	@grep -E "^Info:[[:space:]]+(TRELLIS_COMB|TRELLIS_FF|DP16KD|MULT18X18D|TRELLIS_IO|EHXPLLL):" $(FLOW)/pack.log | tail -6
 	@echo "pack: packed for the device; the bitstream needs routing, which runs in make release"
 	touch $@
 

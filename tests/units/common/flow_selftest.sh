@@ -52,8 +52,7 @@ expect_fail() {
 synth_demo() {
     local dir=$1 raw=$2
     mkdir -p "$dir"
-    yosys -q -l "$dir/synth.log" -p "read_verilog -lib +/ecp5/cells_bb.v; \
-        read_slang --top crossing_demo -G RAW_CROSSING=$raw $common $demo; \
+    yosys -q -l "$dir/synth.log" -p "read_slang --top crossing_demo -G RAW_CROSSING=$raw $common $demo; \
         synth_ecp5 -top crossing_demo; check -assert; write_json $dir/exciter.json; \
         tee -q -o $dir/utilization.json stat -json" > /dev/null
 }
