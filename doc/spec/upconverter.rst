@@ -174,18 +174,19 @@ bin centre are signed 18 bits:
      - A
 
 A first-order correction then moves S and C from the bin centre to the true
-phase. The next 8 bits r = phi[19:12] give the offset from the centre as
-d = 2r - 255, in units of pi / 2^20 rad. The constant 201 / 64 stands in for
-pi.
+phase. The next 5 bits r = phi[19:15] give the offset from the centre as
+d = 2r - 31, in units of pi / 2^17 rad. The constant 25 / 8 stands in for
+pi, and the cosine and sine enter the correction rounded to units of 2^12.
 
-    S' = S + rnd(d x floor(C / 256) x 201, 18)
+    S' = S + rnd(d x rnd(C, 12) x 25, 8)
 
-    C' = C - rnd(d x floor(S / 256) x 201, 18)
+    C' = C - rnd(d x rnd(S, 12) x 25, 8)
 
 S' and C' are signed 18 bits in Q1.17. The model self-test checks every
-combination of a, q and r and finds no value outside plus or minus 131,071.
-The correction takes the phase truncation spurs of a 12-bit table from
-about -72 dBc down to the level given under Measured performance.
+combination of q, a and r and finds no value outside plus or minus 131,071,
+and no value more than 3 LSB from the sine and cosine of the middle of its
+phase step. The correction takes the phase truncation spurs of the 12-bit
+table from about -72 dBc to the level given under Measured performance.
 
 Mixer
 ~~~~~
