@@ -1,60 +1,100 @@
-// Baseband phase in sclk
+// Baseband phase and gearbox start in sclk
 `default_nettype none
 
 module sclk_phase (
-    input  wire  sclk,
-    input  wire  rst_sclk,
-    input  wire  bb_toggle,
-    input  wire  bb_parity_odd,
+    input  wire       clk_bb,
+    input  wire       rst_bb,
+    input  wire [1:0] tick_low,
+    input  wire       bb_toggle,
 
-    output logic sclk_start,
-    output logic sclk_bb_phase,
-    output wire  sclk_parity_odd,
-    output logic phase_error
+    input  wire       sclk,
+    input  wire       rst_sclk,
+    input  wire       bb_parity_odd,
+
+    output logic      sclk_start,
+    output logic      sclk_bb_phase,
+    output wire       sclk_parity_odd,
+    output logic      phase_error
 );
 
-    // Sample the clk_bb toggle on falling edges, 4.07 ns from every clk_bb edge
-    logic fall_sample;
-    logic rise_sample;
-    logic rise_last;
+    // Mark every tick with N mod 4 = 1, one flop per side
+    logic mark;
 
-    always_ff @(negedge sclk)
-        fall_sample <= bb_toggle;
+    always_ff @(posedge clk_bb or posedge rst_bb)
+        if (rst_bb)
+            mark <= 1'b0;
+        else
+            mark <= tick_low == 2'd0;
 
-    always_ff @(posedge sclk) begin
-        rise_sample <= fall_sample;
-        rise_last <= rise_sample;
+    // Sample on falling edges, 4.07 ns from every clk_bb edge
+    logic toggle_fall;
+    logic mark_fall;
+    logic toggle_rise;
+    logic toggle_last;
+    logic mark_rise;
+    logic mark_last;
+
+    always_ff @(negedge sclk) begin
+        toggle_fall <= bb_toggle;
+        mark_fall <= mark;
     end
 
-    // The toggle moves in the sclk cycle that starts between clk_bb edges
-    wire mid_cycle = rise_sample ^ rise_last;
+    always_ff @(posedge sclk) begin
+        toggle_rise <= toggle_fall;
+        toggle_last <= toggle_rise;
+        mark_rise <= mark_fall;
+        mark_last <= mark_rise;
+    end
 
-    // Start strobe in the first whole cycle that begins on a clk_bb edge
+    // The toggle and the mark move in the sclk cycle between clk_bb edges
+    wire mid_cycle = toggle_rise ^ toggle_last;
+    wire mark_seen = mark_rise && !mark_last;
+
+    sync_bit u_parity_sync (.clk(sclk), .rst(rst_sclk), .d(bb_parity_odd), .q(sclk_parity_odd));
+
+    // Strobe the cycle that starts tick N with N mod 4 = 2
+    // A new strobe follows each reset, a step of the tick count and a change
+    // of parity, all of which show up as a missing or misplaced mark.
     logic [3:0] settle;
-    logic       started;
+    logic [3:0] since_mark;
+    logic       need_start;
+    logic       parity_last;
 
     always_ff @(posedge sclk or posedge rst_sclk) begin
         if (rst_sclk) begin
             settle <= '0;
-            started <= 1'b0;
+            since_mark <= '1;
+            need_start <= 1'b1;
+            parity_last <= 1'b0;
             sclk_start <= 1'b0;
             sclk_bb_phase <= 1'b0;
             phase_error <= 1'b0;
         end else begin
             sclk_bb_phase <= mid_cycle;
             sclk_start <= 1'b0;
+            parity_last <= sclk_parity_odd;
             if (settle != 4'hf)
                 settle <= settle + 1'b1;
-            if (settle == 4'hf && !started && mid_cycle) begin
-                sclk_start <= 1'b1;
-                started <= 1'b1;
+
+            if (mark_seen)
+                since_mark <= '0;
+            else if (since_mark != 4'hf)
+                since_mark <= since_mark + 1'b1;
+
+            if (settle == 4'hf && mark_seen) begin
+                if (need_start || since_mark != 4'd7) begin
+                    sclk_start <= 1'b1;
+                    need_start <= 1'b0;
+                end
+                if (!mid_cycle)
+                    phase_error <= 1'b1;
             end
+            if (sclk_parity_odd != parity_last)
+                need_start <= 1'b1;
             if (settle == 4'hf && sclk_bb_phase == mid_cycle)
                 phase_error <= 1'b1;
         end
     end
-
-    sync_bit u_parity_sync (.clk(sclk), .rst(rst_sclk), .d(bb_parity_odd), .q(sclk_parity_odd));
 
 endmodule
 

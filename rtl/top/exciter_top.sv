@@ -177,9 +177,20 @@ module exciter_top #(
         .phase_lost (phase_lost_l)
     );
 
+    // Station time
+    localparam int SYS_TICKS_PER_SECOND = int'(longint'(TICKS_PER_SECOND) * 625 / 384);
+
+    wire [31:0] time_seconds;
+    wire [25:0] time_ticks;
+    wire [5:0]  time_phase;
+    wire        time_start;
+    wire [31:0] time_start_seconds;
+    wire        time_running;
+    wire        time_free_run;
+    wire        bb_parity_odd;
+
     // Baseband phase in each sclk domain
     logic bb_toggle;
-    wire  bb_parity_odd;
     wire  sclk_r_start;
     wire  sclk_l_start;
     wire  sclk_r_bb_phase;
@@ -196,9 +207,12 @@ module exciter_top #(
             bb_toggle <= !bb_toggle;
 
     sclk_phase u_phase_r (
+        .clk_bb          (clk_bb),
+        .rst_bb          (rst_bb),
+        .tick_low        (time_ticks[1:0]),
+        .bb_toggle       (bb_toggle),
         .sclk            (sclk_r),
         .rst_sclk        (rst_sclk_r),
-        .bb_toggle       (bb_toggle),
         .bb_parity_odd   (bb_parity_odd),
         .sclk_start      (sclk_r_start),
         .sclk_bb_phase   (sclk_r_bb_phase),
@@ -207,9 +221,12 @@ module exciter_top #(
     );
 
     sclk_phase u_phase_l (
+        .clk_bb          (clk_bb),
+        .rst_bb          (rst_bb),
+        .tick_low        (time_ticks[1:0]),
+        .bb_toggle       (bb_toggle),
         .sclk            (sclk_l),
         .rst_sclk        (rst_sclk_l),
-        .bb_toggle       (bb_toggle),
         .bb_parity_odd   (bb_parity_odd),
         .sclk_start      (sclk_l_start),
         .sclk_bb_phase   (sclk_l_bb_phase),
@@ -217,7 +234,151 @@ module exciter_top #(
         .phase_error     (sclk_l_phase_error)
     );
 
-    assign bb_parity_odd = 1'b0;
+    // PPS capture
+    wire       pps_edge;
+    wire [2:0] pps_ticks_ago;
+    wire       pps_parity_odd;
+    wire [2:0] pps_position;
+
+    pps_capture u_pps_capture (
+        .pps_in         (pps_in),
+        .eclk_r         (eclk_r),
+        .sclk_r         (sclk_r),
+        .cell_reset     (sclk_r_div_reset),
+        .rst_sclk_r     (rst_sclk_r),
+        .sclk_bb_phase  (sclk_r_bb_phase),
+        .clk_bb         (clk_bb),
+        .rst_bb         (rst_bb),
+        .pps_edge       (pps_edge),
+        .pps_ticks_ago  (pps_ticks_ago),
+        .pps_parity_odd (pps_parity_odd),
+        .pps_position   (pps_position)
+    );
+
+    // Time base and its registers
+    wire        time_rearm;
+    wire        time_free_run_enable;
+    wire [7:0]  time_free_run_timeout;
+    wire        time_label_write;
+    wire [31:0] time_label_seconds;
+    wire        time_keep_valid;
+    wire [31:0] time_keep_seconds;
+    wire        time_keep_past_half;
+    wire        time_report_valid;
+    wire [31:0] time_report_seconds;
+    wire [1:0]  time_state;
+    wire [1:0]  time_agree;
+    wire        time_label_pending;
+    wire        time_parity_changed;
+    wire [31:0] time_edge_seconds;
+    wire [7:0]  time_edge_offset;
+    wire [7:0]  time_good;
+    wire [7:0]  time_stray;
+    wire [7:0]  time_missed;
+
+    time_base #(.TICKS_PER_SECOND(TICKS_PER_SECOND)) u_time_base (
+        .clk_bb                (clk_bb),
+        .rst_bb                (rst_bb),
+        .pps_edge              (pps_edge),
+        .pps_ticks_ago         (pps_ticks_ago),
+        .pps_parity_odd        (pps_parity_odd),
+        .rearm                 (time_rearm),
+        .free_run_enable       (time_free_run_enable),
+        .free_run_timeout      (time_free_run_timeout),
+        .label_write           (time_label_write),
+        .label_seconds         (time_label_seconds),
+        .keep_valid            (time_keep_valid),
+        .keep_seconds          (time_keep_seconds),
+        .keep_past_half        (time_keep_past_half),
+        .time_seconds          (time_seconds),
+        .time_ticks            (time_ticks),
+        .time_phase            (time_phase),
+        .time_start            (time_start),
+        .time_start_seconds    (time_start_seconds),
+        .time_running          (time_running),
+        .time_free_run         (time_free_run),
+        .bb_parity_odd         (bb_parity_odd),
+        .report_valid          (time_report_valid),
+        .report_seconds        (time_report_seconds),
+        .status_state          (time_state),
+        .status_agree          (time_agree),
+        .status_label_pending  (time_label_pending),
+        .status_parity_changed (time_parity_changed),
+        .status_edge_seconds   (time_edge_seconds),
+        .status_edge_offset    (time_edge_offset),
+        .status_good           (time_good),
+        .status_stray          (time_stray),
+        .status_missed         (time_missed)
+    );
+
+    // Register bus, idle until the bridge is wired
+    wire        time_rb_ack;
+    wire [31:0] time_rb_rdata;
+    wire        time_rb_err;
+    wire        control_rb_ack;
+    wire [31:0] control_rb_rdata;
+    wire        control_rb_err;
+
+    time_regs #(.SYS_TICKS_PER_SECOND(SYS_TICKS_PER_SECOND)) u_time_regs (
+        .clk_sys             (clk_sys),
+        .rst_sys             (rst_sys),
+        .rb_req              (1'b0),
+        .rb_we               (1'b0),
+        .rb_addr             (8'h00),
+        .rb_wdata            (32'h0),
+        .rb_ack              (time_rb_ack),
+        .rb_rdata            (time_rb_rdata),
+        .rb_err              (time_rb_err),
+        .clk_bb              (clk_bb),
+        .rst_bb              (rst_bb),
+        .bb_rearm            (time_rearm),
+        .bb_free_run_enable  (time_free_run_enable),
+        .bb_free_run_timeout (time_free_run_timeout),
+        .bb_label_write      (time_label_write),
+        .bb_label_seconds    (time_label_seconds),
+        .bb_keep_valid       (time_keep_valid),
+        .bb_keep_seconds     (time_keep_seconds),
+        .bb_keep_past_half   (time_keep_past_half),
+        .bb_report_valid     (time_report_valid),
+        .bb_report_seconds   (time_report_seconds),
+        .bb_state            (time_state),
+        .bb_agree            (time_agree),
+        .bb_running          (time_running),
+        .bb_free_run         (time_free_run),
+        .bb_parity_odd       (bb_parity_odd),
+        .bb_parity_changed   (time_parity_changed),
+        .bb_label_pending    (time_label_pending),
+        .bb_start_seconds    (time_start_seconds),
+        .bb_edge_seconds     (time_edge_seconds),
+        .bb_edge_offset      (time_edge_offset),
+        .bb_good             (time_good),
+        .bb_stray            (time_stray),
+        .bb_missed           (time_missed)
+    );
+
+    wire phy_main_hold;
+    wire phy_backup_hold;
+    wire [3:0] dac_hold;
+
+    control_regs u_control_regs (
+        .clk_sys          (clk_sys),
+        .rst_sys_por      (rst_sys_por),
+        .rb_req           (1'b0),
+        .rb_we            (1'b0),
+        .rb_addr          (8'h00),
+        .rb_wdata         (32'h0),
+        .rb_ack           (control_rb_ack),
+        .rb_rdata         (control_rb_rdata),
+        .rb_err           (control_rb_err),
+        .clock_flags      ({sclk_l_phase_error, sclk_r_phase_error, phase_lost_l, phase_lost_r,
+                            sclk_l_ready, sclk_r_ready, pll_s_locked, pll_l_locked, pll_r_locked}),
+        .attempts_r       (attempts_r),
+        .attempts_l       (attempts_l),
+        .domain_hold      (domain_hold),
+        .phy_main_reset   (phy_main_hold),
+        .phy_backup_reset (phy_backup_hold),
+        .dac_reset        (dac_hold)
+    );
 
     // DAC samples, idle until the gearboxes are wired
     wire [15:0] dac_sample [4];
@@ -236,24 +397,6 @@ module exciter_top #(
     dac_lanes u_dac3 (.sclk(sclk_r), .eclk(eclk_r), .cell_reset(sclk_r_div_reset), .sample(dac_sample[3]),
                       .lane(dac3_lane_p), .word_clock(dac3_wclk_p));
 
-    // PPS capture cell, four samples per sclk_r period
-    wire [3:0] pps_samples;
-
-    IDDRX2F u_pps_cell (
-        .D      (pps_in),
-        .SCLK   (sclk_r),
-        .ECLK   (eclk_r),
-        .RST    (sclk_r_div_reset),
-        .ALIGNWD(1'b0),
-        .Q3     (pps_samples[3]),
-        .Q2     (pps_samples[2]),
-        .Q1     (pps_samples[1]),
-        .Q0     (pps_samples[0])
-    );
-
-    // Control block test resets, idle until the register bus is wired
-    assign domain_hold = '0;
-
     // DAC control pins at rest
     wire spi_sdio_enable = 1'b0;
     wire spi_sdio_out = 1'b0;
@@ -261,7 +404,7 @@ module exciter_top #(
     assign dac_spi_sclk = 1'b0;
     assign dac_spi_sdio = spi_sdio_enable ? spi_sdio_out : 1'bz;
     assign dac_spi_cs_n = 4'hf;
-    assign dac_reset_n  = {4{!rst_sys}};
+    assign dac_reset_n  = ~({4{rst_sys}} | dac_hold);
 
     // Ethernet pins at rest
     wire mdio_main_enable = 1'b0;
@@ -279,8 +422,8 @@ module exciter_top #(
     assign mdio_main           = mdio_main_enable ? mdio_main_out : 1'bz;
     assign mdc_backup          = 1'b0;
     assign mdio_backup         = mdio_backup_enable ? mdio_backup_out : 1'bz;
-    assign phy_main_reset_n    = !rst_sys;
-    assign phy_backup_reset_n  = !rst_sys;
+    assign phy_main_reset_n    = !(rst_sys || phy_main_hold);
+    assign phy_backup_reset_n  = !(rst_sys || phy_backup_hold);
 
     // SRAM pins at rest, deselected
     wire        sram_dq_enable = 1'b0;
@@ -297,9 +440,9 @@ module exciter_top #(
 
     // Status lights
     assign led[0] = pll_r_locked && pll_l_locked && pll_s_locked && sclk_r_ready && sclk_l_ready;
-    assign led[1] = 1'b0;
-    assign led[2] = 1'b0;
-    assign led[3] = phase_lost_r || phase_lost_l || sclk_r_phase_error || sclk_l_phase_error;
+    assign led[1] = time_running && !time_free_run;
+    assign led[2] = time_free_run;
+    assign led[3] = phase_lost_r || phase_lost_l || sclk_r_phase_error || sclk_l_phase_error || time_parity_changed;
 
 endmodule
 

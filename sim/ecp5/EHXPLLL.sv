@@ -179,7 +179,9 @@ module EHXPLLL #(
             @(posedge running);
         end else begin
             checked_edges = input_edges;
+            /* verilator lint_off ZERODLY */
             #(2.5 * input_period);
+            /* verilator lint_on ZERODLY */
             if (running && input_edges == checked_edges) begin
                 running = 1'b0;
                 LOCK = 1'b0;
@@ -208,6 +210,7 @@ module EHXPLLL #(
     endfunction
 
     // Output dividers
+    /* verilator lint_off ZERODLY */
     `define EHXPLLL_OUTPUT(OUTPUT, INDEX, DIVIDER, ENABLE, CPHASE, FPHASE) \
     always begin : divider_``OUTPUT \
         longint next_toggle; \
@@ -238,6 +241,7 @@ module EHXPLLL #(
     `EHXPLLL_OUTPUT(CLKOS3, 3, CLKOS3_DIV, CLKOS3_ENABLE, CLKOS3_CPHASE, CLKOS3_FPHASE)
 
     `undef EHXPLLL_OUTPUT
+    /* verilator lint_on ZERODLY */
 
 endmodule
 

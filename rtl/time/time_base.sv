@@ -1,0 +1,271 @@
+// Station time base
+`default_nettype none
+
+module time_base #(
+    parameter int TICKS_PER_SECOND = 61_440_000
+) (
+    input  wire         clk_bb,
+    input  wire         rst_bb,
+
+    // Captured PPS edges
+    input  wire         pps_edge,
+    input  wire  [2:0]  pps_ticks_ago,
+    input  wire         pps_parity_odd,
+
+    // Control, already in clk_bb
+    input  wire         rearm,
+    input  wire         free_run_enable,
+    input  wire  [7:0]  free_run_timeout,
+    input  wire         label_write,
+    input  wire  [31:0] label_seconds,
+    input  wire         keep_valid,
+    input  wire  [31:0] keep_seconds,
+    input  wire         keep_past_half,
+
+    // Station time
+    output logic [31:0] time_seconds,
+    output logic [25:0] time_ticks,
+    output wire  [5:0]  time_phase,
+    output logic        time_start,
+    output logic [31:0] time_start_seconds,
+    output logic        time_running,
+    output logic        time_free_run,
+    output logic        bb_parity_odd,
+
+    // Second reports for the clk_sys keeper
+    output logic        report_valid,
+    output logic [31:0] report_seconds,
+
+    // Status
+    output logic [1:0]  status_state,
+    output logic [1:0]  status_agree,
+    output logic        status_label_pending,
+    output logic        status_parity_changed,
+    output logic [31:0] status_edge_seconds,
+    output logic [7:0]  status_edge_offset,
+    output logic [7:0]  status_good,
+    output logic [7:0]  status_stray,
+    output logic [7:0]  status_missed
+);
+
+    localparam int TPS = TICKS_PER_SECOND;
+    localparam int HALF = TPS / 2;
+    localparam int CHECK_TICK = 8;
+
+    localparam logic signed [27:0] SECOND = 28'(TPS);
+    localparam logic signed [27:0] HALF_SECOND = 28'(HALF);
+    localparam logic signed [27:0] WINDOW = 28'sd2;
+    localparam logic signed [27:0] LIMIT = 28'sd127;
+
+    typedef enum logic [1:0] {
+        SEARCH  = 2'd0,
+        ALIGNED = 2'd1,
+        RUNNING = 2'd2
+    } state_t;
+
+    state_t state;
+
+    assign time_phase = time_ticks[5:0];
+    assign status_state = state;
+
+    // Edge position against the local second
+    // A good edge puts tick zero within WINDOW ticks of the counter's zero.
+    logic signed [27:0] edge_zero;
+    logic signed [27:0] edge_offset;
+    logic               edge_in_window;
+
+    always_comb begin
+        edge_zero = $signed({2'b0, time_ticks}) - $signed({25'b0, pps_ticks_ago});
+        if (edge_zero < 0)
+            edge_zero = edge_zero + SECOND;
+        edge_offset = (edge_zero >= HALF_SECOND) ? edge_zero - SECOND : edge_zero;
+        edge_in_window = edge_offset >= -WINDOW && edge_offset <= WINDOW;
+    end
+
+    // Seconds between edges, counted from the last edge
+    logic [25:0] since_ticks;
+    logic [7:0]  since_seconds;
+    wire  [7:0]  edge_gap = since_seconds + ((since_ticks >= 26'(HALF)) ? 8'd1 : 8'd0);
+
+    // Qualification
+    logic signed [27:0] candidate;
+    logic               label_pending;
+    logic [31:0]        label_value;
+    logic               edge_seconds_valid;
+    logic               window_hit;
+    logic [7:0]         search_seconds;
+    logic signed [27:0] candidate_gap;
+
+    wire last_tick = time_ticks == 26'(TPS - 1);
+
+    // Distance to the last candidate, wrapped around the second
+    always_comb begin
+        candidate_gap = edge_zero - candidate;
+        if (candidate_gap >= HALF_SECOND)
+            candidate_gap = candidate_gap - SECOND;
+        else if (candidate_gap < -HALF_SECOND)
+            candidate_gap = candidate_gap + SECOND;
+    end
+    wire [31:0] kept_estimate = keep_valid ? keep_seconds + {31'b0, keep_past_half} : 32'd0;
+
+    always_ff @(posedge clk_bb or posedge rst_bb) begin
+        if (rst_bb) begin
+            state <= SEARCH;
+            time_ticks <= '0;
+            time_seconds <= '0;
+            time_start <= 1'b0;
+            time_start_seconds <= '0;
+            time_running <= 1'b0;
+            time_free_run <= 1'b0;
+            bb_parity_odd <= 1'b0;
+            report_valid <= 1'b0;
+            report_seconds <= '0;
+            status_agree <= '0;
+            status_parity_changed <= 1'b0;
+            status_edge_seconds <= '0;
+            status_edge_offset <= '0;
+            status_good <= '0;
+            status_stray <= '0;
+            status_missed <= '0;
+            since_ticks <= '0;
+            since_seconds <= '0;
+            candidate <= '0;
+            label_pending <= 1'b0;
+            label_value <= '0;
+            edge_seconds_valid <= 1'b0;
+            window_hit <= 1'b0;
+            search_seconds <= '0;
+        end else begin
+            time_start <= 1'b0;
+            report_valid <= 1'b0;
+
+            // Count ticks and seconds
+            if (last_tick) begin
+                time_ticks <= '0;
+                time_seconds <= time_seconds + 1'b1;
+            end else begin
+                time_ticks <= time_ticks + 1'b1;
+            end
+
+            if (since_ticks == 26'(TPS - 1)) begin
+                since_ticks <= '0;
+                if (since_seconds != 8'hff)
+                    since_seconds <= since_seconds + 1'b1;
+            end else begin
+                since_ticks <= since_ticks + 1'b1;
+            end
+
+            // Hold a host label for the next edge
+            if (label_write) begin
+                label_pending <= 1'b1;
+                label_value <= label_seconds;
+            end
+
+            // Report each second of an aligned counter to the keeper
+            if (state != SEARCH && last_tick) begin
+                report_valid <= 1'b1;
+                report_seconds <= time_seconds + 1'b1;
+            end
+
+            // Handle a captured edge
+            if (pps_edge) begin
+                since_ticks <= 26'(pps_ticks_ago) + 26'd1;
+                since_seconds <= '0;
+                status_edge_offset <= (edge_offset > LIMIT) ? 8'h7f : (edge_offset < -LIMIT) ? 8'h81 : 8'(edge_offset);
+
+                if (state == SEARCH) begin
+                    // Label the edge and look for three agreeing seconds
+                    if (label_pending || label_write) begin
+                        status_edge_seconds <= label_write ? label_seconds : label_value;
+                        label_pending <= 1'b0;
+                    end else if (edge_seconds_valid) begin
+                        status_edge_seconds <= status_edge_seconds + 32'(edge_gap);
+                    end else begin
+                        status_edge_seconds <= kept_estimate;
+                    end
+                    edge_seconds_valid <= 1'b1;
+                    report_valid <= 1'b1;
+                    report_seconds <= (label_pending || label_write) ? (label_write ? label_seconds : label_value)
+                                    : edge_seconds_valid ? status_edge_seconds + 32'(edge_gap) : kept_estimate;
+
+                    candidate <= edge_zero;
+                    if (status_agree != 2'd0 && edge_gap == 8'd1 &&
+                        candidate_gap >= -WINDOW && candidate_gap <= WINDOW) begin
+                        status_agree <= status_agree + 1'b1;
+                        if (status_agree == 2'd2) begin
+                            state <= ALIGNED;
+                            time_ticks <= 26'(pps_ticks_ago) + 26'd1;
+                            time_seconds <= (label_pending || label_write) ? (label_write ? label_seconds : label_value)
+                                          : status_edge_seconds + 32'(edge_gap);
+                            bb_parity_odd <= pps_parity_odd;
+                            window_hit <= 1'b1;
+                            status_good <= status_good + 1'b1;
+                        end
+                    end else begin
+                        status_agree <= 2'd1;
+                    end
+                end else if (edge_in_window) begin
+                    // Flywheel on a good edge, never step
+                    window_hit <= 1'b1;
+                    status_good <= status_good + 1'b1;
+                    status_edge_seconds <= (time_ticks < 26'(HALF)) ? time_seconds : time_seconds + 1'b1;
+                    if (pps_parity_odd != bb_parity_odd)
+                        status_parity_changed <= 1'b1;
+                    if (state == ALIGNED && (label_pending || label_write)) begin
+                        time_seconds <= ((time_ticks < 26'(HALF)) ? 32'd0 : 32'hffff_ffff)
+                                      + (label_write ? label_seconds : label_value);
+                        label_pending <= 1'b0;
+                    end
+                end else begin
+                    status_stray <= status_stray + 1'b1;
+                end
+            end
+
+            // Count a missing edge once its window has passed
+            if (state != SEARCH && time_ticks == 26'(CHECK_TICK)) begin
+                if (!window_hit && !(pps_edge && edge_in_window))
+                    status_missed <= status_missed + 1'b1;
+                window_hit <= 1'b0;
+            end
+
+            // Time out to free-run
+            if (state == SEARCH && last_tick && search_seconds != 8'hff)
+                search_seconds <= search_seconds + 1'b1;
+            if (state == SEARCH && free_run_enable && search_seconds >= free_run_timeout && last_tick) begin
+                state <= RUNNING;
+                time_seconds <= (label_pending || label_write) ? (label_write ? label_seconds : label_value)
+                              : kept_estimate;
+                time_start_seconds <= (label_pending || label_write) ? (label_write ? label_seconds : label_value)
+                                    : kept_estimate;
+                label_pending <= 1'b0;
+                time_start <= 1'b1;
+                time_running <= 1'b1;
+                time_free_run <= 1'b1;
+                bb_parity_odd <= 1'b0;
+            end
+
+            // Start the datapath on the next second boundary
+            if (state == ALIGNED && last_tick) begin
+                state <= RUNNING;
+                time_start <= 1'b1;
+                time_start_seconds <= time_seconds + 1'b1;
+                time_running <= 1'b1;
+            end
+
+            // Re-arm drops the datapath and searches again
+            if (rearm) begin
+                state <= SEARCH;
+                time_running <= 1'b0;
+                time_free_run <= 1'b0;
+                status_agree <= '0;
+                status_parity_changed <= 1'b0;
+                search_seconds <= '0;
+            end
+        end
+    end
+
+    assign status_label_pending = label_pending;
+
+endmodule
+
+`default_nettype wire

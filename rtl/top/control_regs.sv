@@ -1,0 +1,103 @@
+// Control and status registers
+`default_nettype none
+
+module control_regs (
+    input  wire         clk_sys,
+    input  wire         rst_sys_por,
+
+    // Register target, offsets within the block
+    input  wire         rb_req,
+    input  wire         rb_we,
+    input  wire  [7:0]  rb_addr,
+    /* verilator lint_off UNUSEDSIGNAL */
+    input  wire  [31:0] rb_wdata,
+    /* verilator lint_on UNUSEDSIGNAL */
+    output logic        rb_ack,
+    output logic [31:0] rb_rdata,
+    output logic        rb_err,
+
+    // Clock status from other domains
+    input  wire  [8:0]  clock_flags,
+    input  wire  [7:0]  attempts_r,
+    input  wire  [7:0]  attempts_l,
+
+    // Domain holds, bit 1 is clk_sys
+    output logic [6:0]  domain_hold,
+    output logic        phy_main_reset,
+    output logic        phy_backup_reset,
+    output logic [3:0]  dac_reset
+);
+
+    localparam logic [31:0] IDENTIFICATION = 32'h4e58_4531;
+
+    // Bring the status into clk_sys
+    // attempts_r and attempts_l change only during start-up, so a read taken
+    // while they count may mix two values.
+    wire [8:0] flags;
+    wire [7:0] attempts_r_sys;
+    wire [7:0] attempts_l_sys;
+
+    for (genvar index = 0; index < 9; index++) begin : g_flag
+        sync_bit u_sync (.clk(clk_sys), .rst(rst_sys_por), .d(clock_flags[index]), .q(flags[index]));
+    end
+
+    for (genvar index = 0; index < 8; index++) begin : g_attempts
+        sync_bit u_sync_r (.clk(clk_sys), .rst(rst_sys_por), .d(attempts_r[index]), .q(attempts_r_sys[index]));
+        sync_bit u_sync_l (.clk(clk_sys), .rst(rst_sys_por), .d(attempts_l[index]), .q(attempts_l_sys[index]));
+    end
+
+    // Hold clk_sys in reset for a fixed time, since its own bus goes down with it
+    logic [9:0] sys_hold_count;
+    logic [6:0] hold_bits;
+
+    assign domain_hold = {hold_bits[6:2], sys_hold_count != '0, hold_bits[0]};
+
+    always_ff @(posedge clk_sys or posedge rst_sys_por) begin
+        if (rst_sys_por) begin
+            hold_bits <= '0;
+            sys_hold_count <= '0;
+            phy_main_reset <= 1'b0;
+            phy_backup_reset <= 1'b0;
+            dac_reset <= '0;
+            rb_ack <= 1'b0;
+            rb_rdata <= '0;
+            rb_err <= 1'b0;
+        end else begin
+            rb_ack <= 1'b0;
+            rb_err <= 1'b0;
+            rb_rdata <= '0;
+            if (sys_hold_count != '0)
+                sys_hold_count <= sys_hold_count + 1'b1;
+
+            if (rb_req && !rb_ack) begin
+                rb_ack <= 1'b1;
+                if (rb_we) begin
+                    case (rb_addr)
+                        8'h08: begin
+                            hold_bits <= rb_wdata[6:0] & 7'b1111101;
+                            if (rb_wdata[1])
+                                sys_hold_count <= 10'd1;
+                        end
+                        8'h0C: begin
+                            phy_main_reset <= rb_wdata[0];
+                            phy_backup_reset <= rb_wdata[1];
+                            dac_reset <= rb_wdata[7:4];
+                        end
+                        default: rb_err <= 1'b1;
+                    endcase
+                end else begin
+                    case (rb_addr)
+                        8'h00: rb_rdata <= IDENTIFICATION;
+                        8'h04: rb_rdata <= {attempts_l_sys, attempts_r_sys, 7'b0, flags};
+                        8'h08: rb_rdata <= {25'b0, hold_bits};
+                        8'h0C: rb_rdata <= {24'b0, dac_reset, 2'b0, phy_backup_reset, phy_main_reset};
+                        default: rb_err <= 1'b1;
+                    endcase
+                end
+            end
+        end
+    end
+
+endmodule
+
+`default_nettype wire
