@@ -135,3 +135,17 @@ $(DEMO)/selftest.pass: $(call stamp,flow-selftest,$(DEMO_FILES) tests/units/comm
 	touch $@
 
 CI_TARGETS += flow-selftest
+
+# Shared blocks out of context
+# The FIFO and the handshake run at the fastest out-of-context target of the
+# image (167 MHz) on both sides, three seeds each.
+ooc-common: $(FLOW)/ooc/common.pass
+
+$(FLOW)/ooc/common.pass: $(call stamp,flow-ooc-common,$(COMMON_RTL) flow/ooc/common.py)
+	$(PYTHON) flow/ooc/common.py --top async_fifo --param WIDTH=36 --param DEPTH_LOG2=9 \
+	    --clock wclk=167 --clock rclk=167 --seeds 3 --out $(FLOW)/ooc/async_fifo $(COMMON_RTL)
+	$(PYTHON) flow/ooc/common.py --top handshake_xfer --param WIDTH=32 \
+	    --clock src_clk=167 --clock dst_clk=167 --seeds 3 --out $(FLOW)/ooc/handshake_xfer $(COMMON_RTL)
+	touch $@
+
+CI_TARGETS += ooc-common

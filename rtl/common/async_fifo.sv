@@ -19,15 +19,15 @@ module async_fifo #(
 
     localparam int PTR = DEPTH_LOG2 + 1;
 
+    // Check the depth
+    // The full flag compares the two top Gray bits, so at least four entries
+    // are needed.
+    if (DEPTH_LOG2 < 2) begin : g_depth_check
+        $error("async_fifo needs DEPTH_LOG2 of 2 or more");
+    end
+
     function automatic logic [PTR-1:0] to_gray(input logic [PTR-1:0] value);
         return value ^ (value >> 1);
-    endfunction
-
-    function automatic logic [PTR-1:0] from_gray(input logic [PTR-1:0] value);
-        logic [PTR-1:0] result;
-        result[PTR-1] = value[PTR-1];
-        for (int i = PTR - 2; i >= 0; i--) result[i] = result[i+1] ^ value[i];
-        return result;
     endfunction
 
     // Reset both halves together
@@ -62,23 +62,32 @@ module async_fifo #(
     wire w_open = w_alive & w_peer_alive;
     wire r_open = r_alive & r_peer_alive;
 
-    // Write pointer
+    // Write pointer and full flag
+    // Both flags come from registers and compare Gray codes, so the ready and
+    // valid outputs see no pointer arithmetic on their way out.
     logic [PTR-1:0] wbin;
     logic [PTR-1:0] gray_wptr;
     logic [PTR-1:0] gray_rptr;
+    logic           full;
     wire  [PTR-1:0] rptr_at_w;
     wire            write = wvalid & wready;
-    wire  [PTR-1:0] wbin_next = wbin + 1'b1;
+    wire  [PTR-1:0] wbin_next = wbin + {{(PTR-1){1'b0}}, write};
+    wire  [PTR-1:0] wgray_next = to_gray(wbin_next);
+    wire  [PTR-1:0] full_pattern = {~rptr_at_w[PTR-1:PTR-2], rptr_at_w[PTR-3:0]};
 
     always_ff @(posedge wclk or posedge w_hold) begin
         if (w_hold) begin
             wbin      <= '0;
             gray_wptr <= '0;
-        end else if (write) begin
+            full      <= 1'b0;
+        end else begin
             wbin      <= wbin_next;
-            gray_wptr <= to_gray(wbin_next);
+            gray_wptr <= wgray_next;
+            full      <= (wgray_next == full_pattern);
         end
     end
+
+    assign wready = w_open & ~full;
 
     // Synchronize pointers
     for (genvar i = 0; i < PTR; i++) begin : g_ptr_sync
@@ -91,28 +100,24 @@ module async_fifo #(
         sync_bit u_wptr (.clk(rclk), .rst(r_hold), .d(gray_wptr[i]), .q(wptr_at_r[i]));
     end
 
-    // Compare in binary
-    wire [PTR-1:0] used_at_w = wbin - from_gray(rptr_at_w);
-
-    assign wready = w_open & (used_at_w != PTR'(1 << DEPTH_LOG2));
-
     // Read pointer and output stage
     logic [PTR-1:0] rbin;
+    logic           empty;
     logic           out_valid;
-    wire            empty = (rbin == from_gray(wptr_at_r));
     wire            fetch = r_open & ~empty & (~out_valid | rready);
-    wire  [PTR-1:0] rbin_next = rbin + 1'b1;
+    wire  [PTR-1:0] rbin_next = rbin + {{(PTR-1){1'b0}}, fetch};
+    wire  [PTR-1:0] rgray_next = to_gray(rbin_next);
 
     always_ff @(posedge rclk or posedge r_hold) begin
         if (r_hold) begin
             rbin      <= '0;
             gray_rptr <= '0;
+            empty     <= 1'b1;
             out_valid <= 1'b0;
         end else begin
-            if (fetch) begin
-                rbin      <= rbin_next;
-                gray_rptr <= to_gray(rbin_next);
-            end
+            rbin      <= rbin_next;
+            gray_rptr <= rgray_next;
+            empty     <= (rgray_next == wptr_at_r);
             if (fetch)       out_valid <= 1'b1;
             else if (rready) out_valid <= 1'b0;
         end
