@@ -135,7 +135,7 @@ module net_tx_framer (
                 IDLE: begin
                     step         <= '0;
                     checksum_sum <= 20'h0C511;
-                    if (arp_pending && fifo_open) begin
+                    if (arp_pending && !arp_done && fifo_open) begin
                         is_arp     <= 1'b1;
                         target_mac <= arp_mac;
                         target_ip  <= arp_ip;

@@ -1,0 +1,27 @@
+# Ethernet ports and host link
+NET_BUILD := $(BUILD)/net
+NET_RTL   := $(sort $(wildcard rtl/net/*.sv)) rtl/common/reset_sync.sv rtl/common/sync_bit.sv \
+             rtl/common/async_fifo.sv rtl/common/sdp_ram.sv
+NET_PRIMS := sim/ecp5/models.vlt sim/ecp5/IDDRX1F.sv sim/ecp5/ODDRX1F.sv
+NET_HOST  := model/src/host_link.cpp model/src/host_rgmii.cpp model/src/host_generator.cpp
+NET_HEADS := $(sort $(wildcard model/include/*.h))
+NET_TB    := tests/units/net/tb_net.cpp
+
+.PHONY: test-net lint-net ooc-net
+
+# Unit testbench of the receive path, router and transmit path
+$(NET_BUILD)/tb/Vnet_top: $(call stamp,net-tb,$(NET_RTL) $(NET_PRIMS) $(NET_HOST) $(NET_HEADS) $(NET_TB) mk/area-net.mk)
+	@mkdir -p $(@D)
+	@echo "net: building the unit testbench, log $(@D)/build.log"
+	verilator --cc --exe --build -O2 -j 4 --top-module net_top --prefix Vnet_top -Mdir $(@D) \
+	    -Wno-fatal -Isim/ecp5 -CFLAGS "-std=c++17 -O2 -I$(CURDIR)/model/include" \
+	    $(NET_PRIMS) $(NET_RTL) $(abspath $(NET_TB) $(NET_HOST)) > $(@D)/build.log 2>&1 || { tail -30 $(@D)/build.log; exit 1; }
+
+test-net: $(NET_BUILD)/tb/Vnet_top
+	tests/units/net/run.sh $(NET_BUILD)/tb/Vnet_top $(NET_BUILD)/logs
+
+# Lint every net module as its own top
+lint-net: $(call stamp,net-lint,$(NET_RTL) $(NET_PRIMS) flow/lint_waivers.vlt)
+	tests/units/net/lint.sh $(NET_BUILD)/lint $(NET_RTL)
+
+CI_TARGETS += lint-net test-net

@@ -1,0 +1,896 @@
+// Ethernet unit testbench
+#include "Vnet_top.h"
+#include "Vnet_top___024root.h"
+#include "verilated.h"
+
+#include <cstdio>
+#include <cstdlib>
+#include <cstring>
+#include <deque>
+#include <functional>
+#include <string>
+#include <vector>
+
+#include "host_generator.h"
+#include "host_link.h"
+#include "host_rgmii.h"
+
+using namespace narval;
+
+namespace {
+
+int passed = 0;
+int failed = 0;
+
+void check(bool condition, const std::string& name) {
+    if (condition) {
+        passed++;
+        std::printf("pass  %s\n", name.c_str());
+    } else {
+        failed++;
+        std::printf("FAIL  %s\n", name.c_str());
+    }
+    std::fflush(stdout);
+}
+
+enum Domain { RX_MAIN, RX_BACKUP, SYS, TX, TX90, BB, DOMAINS };
+
+struct Clock {
+    double period = 10.0;
+    double next = 0.0;
+    bool level = false;
+};
+
+struct Access {
+    bool write = false;
+    uint16_t address = 0;
+    uint32_t data = 0;
+    bool done = false;
+    bool error = false;
+    uint32_t value = 0;
+    int cycles = 0;
+};
+
+// One frame sent into a receive port with what the model expects of it
+struct Sent {
+    std::vector<uint8_t> wire;
+    std::vector<bool> errors;
+    RouteResult expected;
+    bool must_arrive = true;
+};
+
+struct Packet {
+    int port = 0;
+    std::vector<uint32_t> words;  // descriptor and payload
+};
+
+class Bench {
+public:
+    Vnet_top top;
+    double now = 0.0;
+    Clock clocks[DOMAINS];
+    uint64_t random_state = 0x2545F4914F6CDD1Dull;
+
+    std::deque<RgmiiCycle> rx_queue[2];
+    RgmiiCycle rx_cycle[2];
+    std::vector<RgmiiCycle> tx_cycles[2];
+
+    std::vector<uint64_t> stream_words;
+    std::vector<uint64_t> request_words;
+    std::deque<uint64_t> reply_queue;
+    bool auto_reply = true;
+    int stream_ready_percent = 100;
+    int request_ready_percent = 100;
+    bool stream_hold = false;
+
+    Access* access = nullptr;
+    bool access_issued = false;
+    bool release_pending[DOMAINS] = {};
+    std::function<void()> after_release[DOMAINS];
+    uint64_t sys_cycles = 0;
+
+    Bench(double main_ppm, double backup_ppm) {
+        clocks[RX_MAIN].period = 8.0 * (1.0 - main_ppm * 1e-6);
+        clocks[RX_BACKUP].period = 8.0 * (1.0 - backup_ppm * 1e-6);
+        clocks[SYS].period = 10.0;
+        clocks[TX].period = 8.0;
+        clocks[TX90].period = 8.0;
+        clocks[BB].period = 1000.0 / 61.44;
+        clocks[RX_MAIN].next = 1.3;
+        clocks[RX_BACKUP].next = 2.9;
+        clocks[SYS].next = 0.7;
+        clocks[TX].next = 0.5;
+        clocks[TX90].next = 2.5;
+        clocks[BB].next = 3.1;
+
+        top.rst_rx_main = 1;
+        top.rst_rx_backup = 1;
+        top.rst_sys = 1;
+        top.rst_tx = 1;
+        top.rst_bb = 1;
+        top.eval();
+    }
+
+    uint32_t random() {
+        random_state ^= random_state << 13;
+        random_state ^= random_state >> 7;
+        random_state ^= random_state << 17;
+        return uint32_t(random_state >> 11);
+    }
+
+    bool chance(int percent) { return int(random() % 100) < percent; }
+
+    // Assert a reset now and release it after the given number of its own
+    // clock cycles
+    void reset(Domain domain, double length_ns) {
+        set_reset(domain, 1);
+        top.eval();
+        const double until = now + length_ns;
+        run(until);
+        release_pending[domain] = true;
+    }
+
+    void set_reset(Domain domain, int value) {
+        switch (domain) {
+        case RX_MAIN: top.rst_rx_main = value; break;
+        case RX_BACKUP: top.rst_rx_backup = value; break;
+        case SYS: top.rst_sys = value; break;
+        case TX:
+        case TX90: top.rst_tx = value; break;
+        case BB: top.rst_bb = value; break;
+        default: break;
+        }
+    }
+
+    void set_clock(Domain domain, int value) {
+        switch (domain) {
+        case RX_MAIN: top.rxc_main = value; break;
+        case RX_BACKUP: top.rxc_backup = value; break;
+        case SYS: top.clk_sys = value; break;
+        case TX: top.clk_tx = value; break;
+        case TX90: top.clk_tx90 = value; break;
+        case BB: top.clk_bb = value; break;
+        default: break;
+        }
+    }
+
+    void drive_rx(int port, bool falling) {
+        const RgmiiCycle& cycle = rx_cycle[port];
+        const uint8_t nibble = falling ? cycle.fall : cycle.rise;
+        const uint8_t ctl = falling ? cycle.ctl_fall : cycle.ctl_rise;
+        if (port == 0) {
+            top.rgmii_main_rxd = nibble;
+            top.rgmii_main_rx_ctl = ctl;
+        } else {
+            top.rgmii_backup_rxd = nibble;
+            top.rgmii_backup_rx_ctl = ctl;
+        }
+    }
+
+    // Sample transfers before a rising edge
+    void before_rise(Domain domain) {
+        if (domain == SYS) {
+            if (top.request_valid && top.request_ready) {
+                request_words.push_back(top.request_word);
+                if (auto_reply && (top.request_word >> 32 & 1)) queue_reply();
+            }
+            if (top.reply_valid && top.reply_ready) reply_queue.pop_front();
+            if (access && access_issued && top.rb_ack) {
+                access->done = true;
+                access->error = top.rb_err;
+                access->value = top.rb_rdata;
+            }
+        }
+        if (domain == BB && top.stream_valid && top.stream_ready) stream_words.push_back(top.stream_word);
+        if (domain == TX) sample_tx_bytes();
+    }
+
+    // Take the bytes at the transmit cells' inputs
+    // The ODDRX1F model drives D0 of the previous cycle beside D1 of the
+    // current one, so the pins are not decoded until the model is fixed.
+    void sample_tx_bytes() {
+        const Vnet_top___024root& root = *top.rootp;
+        const bool valid[2] = {bool(root.net_top__DOT__u_main__DOT__tx_valid),
+                               bool(root.net_top__DOT__u_backup__DOT__tx_valid)};
+        const uint8_t data[2] = {root.net_top__DOT__u_main__DOT__tx_data, root.net_top__DOT__u_backup__DOT__tx_data};
+        for (int port = 0; port < 2; port++) {
+            RgmiiCycle cycle;
+            cycle.rise = data[port] & 0xF;
+            cycle.fall = data[port] >> 4;
+            cycle.ctl_rise = valid[port];
+            cycle.ctl_fall = valid[port];
+            tx_cycles[port].push_back(cycle);
+        }
+    }
+
+    // Drive inputs after a rising edge
+    void after_rise(Domain domain) {
+        if (release_pending[domain]) {
+            release_pending[domain] = false;
+            set_reset(domain, 0);
+            if (after_release[domain]) {
+                after_release[domain]();
+                after_release[domain] = nullptr;
+            }
+        }
+        if (domain == RX_MAIN || domain == RX_BACKUP) {
+            const int port = domain == RX_MAIN ? 0 : 1;
+            drive_rx(port, true);
+        }
+        if (domain == SYS) {
+            sys_cycles++;
+            top.request_ready = chance(request_ready_percent);
+            top.reply_valid = !reply_queue.empty();
+            top.reply_word = reply_queue.empty() ? 0 : reply_queue.front();
+            if (access && access->done) {
+                access = nullptr;
+                access_issued = false;
+            }
+            if (access && !top.rst_sys) {
+                access->cycles++;
+                if (access_issued && top.rb_ack) {
+                    top.rb_req = 0;
+                } else {
+                    top.rb_req = 1;
+                    top.rb_we = access->write;
+                    top.rb_addr = access->address;
+                    top.rb_wdata = access->data;
+                    access_issued = true;
+                }
+            } else {
+                top.rb_req = 0;
+            }
+        }
+        if (domain == BB) top.stream_ready = !stream_hold && chance(stream_ready_percent);
+    }
+
+    void edge(Domain domain) {
+        Clock& clock = clocks[domain];
+        clock.level = !clock.level;
+        if (clock.level) before_rise(domain);
+        set_clock(domain, clock.level);
+        top.eval();
+        if (clock.level) {
+            after_rise(domain);
+        } else if (domain == RX_MAIN || domain == RX_BACKUP) {
+            const int port = domain == RX_MAIN ? 0 : 1;
+            if (!rx_queue[port].empty()) {
+                rx_cycle[port] = rx_queue[port].front();
+                rx_queue[port].pop_front();
+            } else {
+                rx_cycle[port] = RgmiiCycle{};
+            }
+            drive_rx(port, false);
+        }
+        top.eval();
+        clock.next += clock.period / 2.0;
+    }
+
+    void run(double until) {
+        while (now < until) {
+            int first = 0;
+            for (int domain = 1; domain < DOMAINS; domain++)
+                if (clocks[domain].next < clocks[first].next) first = domain;
+            now = clocks[first].next;
+            edge(Domain(first));
+        }
+    }
+
+    void run_cycles(Domain domain, int cycles) { run(now + cycles * clocks[domain].period); }
+
+    bool run_until(const std::function<bool()>& done, double limit_ns) {
+        const double until = now + limit_ns;
+        while (!done() && now < until) run(now + 10.0);
+        return done();
+    }
+
+    bool idle() const { return rx_queue[0].empty() && rx_queue[1].empty() && reply_queue.empty(); }
+
+    // Run until the inputs are sent and no output has moved for 20 us
+    void settle() {
+        run_until([&] { return idle(); }, 4e6);
+        size_t quiet = 0;
+        size_t last = 0;
+        while (quiet < 4 && now < 2e7) {
+            run(now + 5000.0);
+            const size_t moved = stream_words.size() + request_words.size() + reply_queue.size() +
+                                 tx_frame_bytes();
+            quiet = moved == last && idle() ? quiet + 1 : 0;
+            last = moved;
+        }
+    }
+
+    size_t tx_frame_bytes() const {
+        size_t active = 0;
+        for (int port = 0; port < 2; port++)
+            for (const RgmiiCycle& cycle : tx_cycles[port]) active += cycle.ctl_rise;
+        return active;
+    }
+
+    // Register access through the bus, waiting for the answer
+    Access bus(bool write, uint16_t address, uint32_t data = 0) {
+        Access request;
+        request.write = write;
+        request.address = address;
+        request.data = data;
+        access = &request;
+        access_issued = false;
+        run_until([&] { return request.done; }, 10000.0);
+        if (access == &request) {
+            access = nullptr;
+            top.rb_req = 0;
+        }
+        return request;
+    }
+
+    uint32_t read(uint16_t address) {
+        const Access result = bus(false, address);
+        if (!result.done || result.error) {
+            std::printf("note  read of 0x%04X %s\n", address, result.done ? "ended with rb_err" : "got no answer");
+        }
+        return result.value;
+    }
+
+    // Build a reply for the request packet that just ended
+    void queue_reply() {
+        size_t start = request_words.size();
+        while (start > 0 && !(request_words[start - 1] >> 33 & 1)) start--;
+        if (start == 0) return;
+        const uint32_t descriptor_word = uint32_t(request_words[start - 1]);
+        std::vector<uint32_t> payload;
+        for (size_t n = start; n < request_words.size(); n++) payload.push_back(uint32_t(request_words[n]));
+        const std::vector<uint32_t> reply = reply_payload(payload);
+        reply_queue.push_back((1ull << 33) | descriptor_word);
+        for (size_t n = 0; n < reply.size(); n++)
+            reply_queue.push_back((uint64_t(n + 1 == reply.size()) << 32) | reply[n]);
+    }
+
+    static std::vector<uint32_t> reply_payload(const std::vector<uint32_t>& request) {
+        std::vector<uint32_t> reply = request;
+        reply[0] = (reply[0] & 0x0FFFFFFF) | 0x50000000;
+        reply[1] = (reply[1] & 0xFFFFFF0F) | 0x50;
+        reply[4] = 0;
+        for (size_t n = kHeaderWords; n + 1 < reply.size(); n += 2) {
+            if ((reply[n] >> 28) == 1) reply[n + 1] = 0xA5000000u | (reply[n] & 0xFFFF);
+        }
+        return reply;
+    }
+
+    void send(int port, const Sent& frame, int gap) {
+        std::vector<RgmiiCycle> cycles;
+        rgmii_encode(cycles, frame.wire, frame.errors, gap);
+        rx_queue[port].insert(rx_queue[port].end(), cycles.begin(), cycles.end());
+    }
+};
+
+// Split the stream words into packets and check their framing. A packet
+// whose last word never came is discarded when the next descriptor arrives,
+// as the scheduler must after a reset.
+bool split_packets(const std::vector<uint64_t>& words, std::vector<Packet>& packets, std::string& problem,
+                   int* cut = nullptr) {
+    packets.clear();
+    int discarded = 0;
+    size_t n = 0;
+    while (n < words.size()) {
+        const uint64_t head = words[n];
+        if (!(head >> 33 & 1)) {
+            problem = "word " + std::to_string(n) + " should be a descriptor";
+            return false;
+        }
+        const size_t count = head & 0xFFFF;
+        Packet packet;
+        packet.port = int(head >> 31 & 1);
+        packet.words.push_back(uint32_t(head));
+        size_t k = 1;
+        for (; k <= count && n + k < words.size(); k++) {
+            const uint64_t word = words[n + k];
+            if (word >> 33 & 1) break;
+            if (bool(word >> 32 & 1) != (k == count)) {
+                problem = "packet at word " + std::to_string(n) + " has a bad last flag";
+                return false;
+            }
+            packet.words.push_back(uint32_t(word));
+        }
+        if (k <= count) {
+            discarded++;
+        } else {
+            packets.push_back(packet);
+        }
+        n += k;
+    }
+    if (cut) *cut = discarded;
+    if (!cut && discarded) {
+        problem = std::to_string(discarded) + " packets cut short";
+        return false;
+    }
+    return true;
+}
+
+// Frames for the port, each with the model's verdict
+Endpoint host_endpoint(int port) {
+    Endpoint host;
+    host.mac = {0x02, 0x10, 0x20, 0x30, 0x40, uint8_t(0x50 + port)};
+    host.ip = port ? 0xC0A80B01u : 0xC0A80A01u;
+    host.port = uint16_t(41000 + port);
+    return host;
+}
+
+Sent make_sent(const std::vector<uint8_t>& wire, const std::vector<bool>& errors, int port) {
+    Sent sent;
+    sent.wire = wire;
+    sent.errors = errors;
+    sent.expected = receive_wire(wire, errors, port_reset_endpoint(port), port);
+    return sent;
+}
+
+Sent frame_sent(const std::vector<uint8_t>& frame, int port) { return make_sent(wire_bytes(frame), {}, port); }
+
+std::vector<uint8_t> refcs(std::vector<uint8_t> frame) {
+    frame.resize(frame.size() - kFcsBytes);
+    append_fcs(frame);
+    return frame;
+}
+
+std::vector<uint32_t> request_payload(uint32_t sequence, int operations) {
+    Header header;
+    header.type = PacketType::RegisterRequest;
+    header.station = kRegisterStation;
+    header.sequence = sequence;
+    header.word3 = 1;
+    std::vector<RegisterOperation> list;
+    for (int k = 0; k < operations; k++) list.push_back({uint8_t(1 + (k & 1)), 0, uint16_t(0x1000 + 4 * k), uint32_t(k)});
+    return register_payload(header, list);
+}
+
+// Good stream packets from the generator, short carrier lists to save time
+std::vector<Sent> stream_frames(int port, int64_t from, int64_t to, uint64_t seed) {
+    GeneratorConfig config;
+    config.stations = 2;
+    config.carriers = 96;
+    config.seed = seed;
+    const PacketGenerator generator(config);
+    std::vector<Sent> list;
+    for (const ScheduledPacket& packet : generator.packets(from, to))
+        list.push_back(frame_sent(udp_frame(host_endpoint(port), port_reset_endpoint(port), packet.payload), port));
+    return list;
+}
+
+// Every kind of frame that the receive checks must judge
+std::vector<Sent> mixed_frames(int port) {
+    const Endpoint host = host_endpoint(port);
+    const Endpoint local = port_reset_endpoint(port);
+    std::vector<Sent> list;
+    Header rds_header;
+    rds_header.type = PacketType::Rds;
+    rds_header.station = 1;
+    const std::vector<uint32_t> rds = rds_payload(rds_header, {1, 2, 3, 4});
+
+    list.push_back(frame_sent(udp_frame(host, local, request_payload(7, 2)), port));
+    list.push_back(frame_sent(arp_request_frame(host, local.ip), port));
+
+    // Receive checks
+    std::vector<uint8_t> frame = udp_frame(host, local, rds);
+    frame[50] ^= 0x80;
+    list.push_back(frame_sent(frame, port));
+    frame = udp_frame(host, local, rds);
+    frame.resize(48);
+    list.push_back(frame_sent(refcs(frame), port));
+    list.push_back(frame_sent(ethernet_frame(local.mac, host.mac, kEtherTypeIpv4, std::vector<uint8_t>(1580, 0x3C)),
+                              port));
+    std::vector<uint8_t> wire = wire_bytes(udp_frame(host, local, rds));
+    wire[7] = 0x55;
+    list.push_back(make_sent(wire, {}, port));
+    wire = wire_bytes(udp_frame(host, local, rds));
+    std::vector<bool> errors(wire.size(), false);
+    errors[40] = true;
+    list.push_back(make_sent(wire, errors, port));
+
+    // Router checks
+    Endpoint wrong = local;
+    wrong.mac[2] ^= 0x10;
+    list.push_back(frame_sent(udp_frame(host, wrong, rds), port));
+    wrong = local;
+    wrong.ip ^= 0x100;
+    list.push_back(frame_sent(udp_frame(host, wrong, rds), port));
+    wrong = local;
+    wrong.port ^= 0x2;
+    list.push_back(frame_sent(udp_frame(host, wrong, rds), port));
+    wrong = local;
+    wrong.mac = {0xFF, 0xFF, 0xFF, 0xFF, 0xFF, 0xFF};
+    list.push_back(frame_sent(udp_frame(host, wrong, rds), port));
+    frame = udp_frame(host, local, rds);
+    frame[25] ^= 0x01;
+    list.push_back(frame_sent(refcs(frame), port));
+    frame = udp_frame(host, local, rds);
+    frame[14] = 0x46;
+    list.push_back(frame_sent(refcs(frame), port));
+    frame = udp_frame(host, local, rds);
+    frame[23] = 6;
+    list.push_back(frame_sent(refcs(frame), port));
+    list.push_back(frame_sent(ethernet_frame(local.mac, host.mac, 0x86DD, std::vector<uint8_t>(80, 1)), port));
+    list.push_back(frame_sent(arp_request_frame(host, local.ip + 7), port));
+    std::vector<uint32_t> broken = rds;
+    broken[0] += 1;
+    list.push_back(frame_sent(udp_frame(host, local, broken), port));
+    broken = request_payload(9, 1);
+    broken[0] = (broken[0] & 0x0FFFFFFF) | 0x50000000;
+    list.push_back(frame_sent(udp_frame(host, local, broken), port));
+    frame = udp_frame(host, local, rds);
+    frame[39] += 4;
+    list.push_back(frame_sent(refcs(frame), port));
+
+    // Short and long frames that are good
+    frame = udp_frame(host, local, rds);
+    frame.resize(frame.size() - kFcsBytes);
+    frame.insert(frame.end(), 6, 0xEE);
+    append_fcs(frame);
+    list.push_back(frame_sent(frame, port));
+    Header carriers;
+    carriers.type = PacketType::Carriers;
+    carriers.station = 2;
+    list.push_back(frame_sent(udp_frame(host, local, carrier_payload(carriers, 5, 0, std::vector<Carrier>(361))), port));
+    std::vector<uint8_t> short_preamble = wire_bytes(udp_frame(host, local, rds));
+    short_preamble.erase(short_preamble.begin(), short_preamble.begin() + 5);
+    list.push_back(make_sent(short_preamble, {}, port));
+    list.push_back(frame_sent(udp_frame(host, local, request_payload(8, 3)), port));
+    return list;
+}
+
+struct Expected {
+    std::vector<std::vector<uint32_t>> stream;
+    std::vector<std::vector<uint32_t>> requests;
+    std::vector<std::vector<uint8_t>> tx;
+    int counts[16] = {};
+    int good = 0;
+};
+
+// Register offsets in the order of the port block
+const int kCounterOffsets[] = {0x20, 0x24, 0x28, 0x2C, 0x30, 0x34, 0x38, 0x3C, 0x40, 0x44, 0x48, 0x4C, 0x50, 0x54, 0x58};
+const char* kCounterNames[] = {"RX_GOOD",     "RX_BAD_FCS",   "RX_RUNT",     "RX_LONG",      "RX_OVERFLOW",
+                               "RX_ERROR",    "DROP_OTHER",   "DROP_ADDRESS", "DROP_HEADER", "DROP_PAYLOAD",
+                               "RX_STREAM",   "RX_REQUEST",   "TX_REPLY",    "TX_ARP",       "DROP_REPLY"};
+
+Expected expect(const std::vector<Sent>& list, int port) {
+    Expected result;
+    const Endpoint local = port_reset_endpoint(port);
+    for (const Sent& sent : list) {
+        const RouteResult& route = sent.expected;
+        switch (route.verdict) {
+        case Verdict::Stream: result.stream.push_back(route.words); result.counts[10]++; break;
+        case Verdict::Request: {
+            result.requests.push_back(route.words);
+            result.counts[11]++;
+            result.counts[12]++;
+            const std::vector<uint32_t> payload(route.words.begin() + 1, route.words.end());
+            result.tx.push_back(udp_frame(local, route.peer, Bench::reply_payload(payload)));
+            break;
+        }
+        case Verdict::ArpReply: result.tx.push_back(route.reply); result.counts[13]++; break;
+        case Verdict::RxError: result.counts[5]++; break;
+        case Verdict::RxRunt: result.counts[2]++; break;
+        case Verdict::RxLong: result.counts[3]++; break;
+        case Verdict::RxBadFcs: result.counts[1]++; break;
+        case Verdict::DropOther: result.counts[6]++; break;
+        case Verdict::DropAddress: result.counts[7]++; break;
+        case Verdict::DropHeader: result.counts[8]++; break;
+        case Verdict::DropPayload: result.counts[9]++; break;
+        }
+        const bool rx_drop = route.verdict == Verdict::RxError || route.verdict == Verdict::RxRunt ||
+                             route.verdict == Verdict::RxLong || route.verdict == Verdict::RxBadFcs;
+        if (!rx_drop) result.counts[0]++;
+    }
+    return result;
+}
+
+// Keep the packets of one port
+std::vector<std::vector<uint32_t>> of_port(const std::vector<Packet>& packets, int port) {
+    std::vector<std::vector<uint32_t>> result;
+    for (const Packet& packet : packets)
+        if (packet.port == port) result.push_back(packet.words);
+    return result;
+}
+
+std::vector<std::vector<uint8_t>> tx_frames(const Bench& bench, int port) {
+    std::vector<std::vector<uint8_t>> frames;
+    for (const RgmiiFrame& frame : rgmii_decode(bench.tx_cycles[port])) {
+        size_t at = 0;
+        while (at < frame.bytes.size() && frame.bytes[at] == 0x55) at++;
+        if (at < frame.bytes.size() && frame.bytes[at] == kSfd)
+            frames.emplace_back(frame.bytes.begin() + at + 1, frame.bytes.end());
+        else
+            frames.push_back({});
+    }
+    return frames;
+}
+
+// Print where transmitted frames first differ from the model
+void report_frames(const std::vector<std::vector<uint8_t>>& got, const std::vector<std::vector<uint8_t>>& want) {
+    if (got.size() != want.size()) std::printf("note  %zu frames sent, %zu expected\n", got.size(), want.size());
+    for (size_t n = 0; n < got.size() && n < want.size(); n++) {
+        if (got[n] == want[n]) continue;
+        size_t at = 0;
+        while (at < got[n].size() && at < want[n].size() && got[n][at] == want[n][at]) at++;
+        std::printf("note  frame %zu: %zu bytes, %zu expected, first difference at byte %zu\n", n, got[n].size(),
+                    want[n].size(), at);
+        for (size_t k = 0; k < 16 && k < got[n].size(); k++) std::printf(" %02X/%02X", got[n][k], want[n][k]);
+        std::printf("\n");
+    }
+}
+
+// Received packets must be whole and in order, with no packet invented
+bool in_order(const std::vector<std::vector<uint32_t>>& got, const std::vector<std::vector<uint32_t>>& sent,
+              const std::vector<bool>& must, std::string& problem) {
+    size_t next = 0;
+    for (size_t n = 0; n < got.size(); n++) {
+        while (next < sent.size() && sent[next] != got[n]) {
+            if (must[next]) {
+                problem = "packet " + std::to_string(next) + " is missing";
+                return false;
+            }
+            next++;
+        }
+        if (next == sent.size()) {
+            problem = "received packet " + std::to_string(n) + " was never sent in this order";
+            return false;
+        }
+        next++;
+    }
+    for (; next < sent.size(); next++) {
+        if (must[next]) {
+            problem = "packet " + std::to_string(next) + " is missing at the end";
+            return false;
+        }
+    }
+    return true;
+}
+
+void start(Bench& bench) {
+    bench.run(40.0);
+    for (int domain = 0; domain < DOMAINS; domain++) bench.release_pending[domain] = true;
+    bench.run(2000.0);
+}
+
+void compare_counters(Bench& bench, const Expected& expected, int port, const std::string& tag) {
+    const uint16_t base = port ? 0x0280 : 0x0200;
+    std::string mismatch;
+    for (int k = 0; k < 15; k++) {
+        const uint32_t value = bench.read(uint16_t(base + kCounterOffsets[k]));
+        if (int(value) != expected.counts[k])
+            mismatch += std::string(" ") + kCounterNames[k] + "=" + std::to_string(value) + "/" +
+                        std::to_string(expected.counts[k]);
+    }
+    if (!mismatch.empty()) std::printf("note  %s counters got/expected:%s\n", tag.c_str(), mismatch.c_str());
+    check(mismatch.empty(), tag + " counters match the model");
+}
+
+// Case: every frame kind on both ports with stalls
+void case_traffic() {
+    std::printf("case traffic\n");
+    Bench bench(100.0, -100.0);
+    bench.stream_ready_percent = 60;
+    bench.request_ready_percent = 50;
+    start(bench);
+
+    // Check reset values and a write
+    check(bench.read(0x0204) == 0x56580000 && bench.read(0x0284) == 0x56580001, "MAC_LOW reset values");
+    check(bench.read(0x0208) == 0xC0A80A0A && bench.read(0x028C) == 50000, "IP_ADDRESS and UDP_PORT reset values");
+    check(bench.bus(false, 0x0264).error && bench.bus(true, 0x0220, 1).error, "unmapped read and read-only write end in rb_err");
+    check(!bench.bus(true, 0x020C, 50001).error && bench.read(0x020C) == 50001, "UDP_PORT write");
+    bench.bus(true, 0x020C, 50000);
+
+    // Check that replies without a learned peer are dropped
+    bench.auto_reply = false;
+    const std::vector<uint32_t> orphan = Bench::reply_payload(request_payload(1, 1));
+    bench.reply_queue.push_back((1ull << 33) | descriptor(1, int(orphan.size())));
+    for (size_t n = 0; n < orphan.size(); n++)
+        bench.reply_queue.push_back((uint64_t(n + 1 == orphan.size()) << 32) | orphan[n]);
+    bench.run_until([&] { return bench.reply_queue.empty(); }, 5000.0);
+    bench.auto_reply = true;
+
+    // Send the mix and stream packets on both ports
+    std::vector<Sent> lists[2];
+    for (int port = 0; port < 2; port++) {
+        lists[port] = mixed_frames(port);
+        const std::vector<Sent> stream = stream_frames(port, 0, 655360, 11 + port);
+        lists[port].insert(lists[port].end(), stream.begin(), stream.end());
+        for (const Sent& sent : lists[port]) bench.send(port, sent, 40);
+    }
+    std::printf("sending %zu and %zu frames\n", lists[0].size(), lists[1].size());
+    bench.settle();
+    std::printf("note  finished at %.0f ns, queues %zu %zu %zu\n", bench.now, bench.rx_queue[0].size(),
+                bench.rx_queue[1].size(), bench.reply_queue.size());
+
+    // Compare packets, requests and transmitted frames
+    std::vector<Packet> packets;
+    std::vector<Packet> requests;
+    std::string problem;
+    bool framed = split_packets(bench.stream_words, packets, problem);
+    check(framed, "stream packets well framed " + problem);
+    framed = split_packets(bench.request_words, requests, problem);
+    check(framed, "request packets well framed " + problem);
+    for (int port = 0; port < 2; port++) {
+        const std::string name = port ? "backup" : "main";
+        Expected expected = expect(lists[port], port);
+        if (port == 1) expected.counts[14] = 1;
+        check(of_port(packets, port) == expected.stream,
+              name + " stream packets equal the model (" + std::to_string(expected.stream.size()) + ")");
+        check(of_port(requests, port) == expected.requests,
+              name + " register requests equal the model (" + std::to_string(expected.requests.size()) + ")");
+        const std::vector<std::vector<uint8_t>> sent = tx_frames(bench, port);
+        report_frames(sent, expected.tx);
+        check(sent == expected.tx, name + " transmitted replies and ARP answers equal the model (" +
+                                       std::to_string(expected.tx.size()) + ")");
+        compare_counters(bench, expected, port, name);
+    }
+    check(bench.read(0x0290) == 0x80000000u + (host_endpoint(1).mac[0] << 8) + host_endpoint(1).mac[1] &&
+              bench.read(0x0298) == host_endpoint(1).ip && bench.read(0x029C) == host_endpoint(1).port,
+          "backup peer registers");
+}
+
+// Case: the scheduler stops reading until the frame FIFO overflows
+void case_overflow() {
+    std::printf("case overflow\n");
+    Bench bench(0.0, 0.0);
+    start(bench);
+    bench.stream_hold = true;
+
+    const std::vector<Sent> list = stream_frames(0, 0, 3 * 655360, 5);
+    for (const Sent& sent : list) bench.send(0, sent, 12);
+    std::printf("sending %zu frames back to back with the stream stopped\n", list.size());
+    bench.run_until([&] { return bench.rx_queue[0].empty(); }, 4e6);
+    bench.run(bench.now + 20000.0);
+    bench.stream_hold = false;
+    bench.settle();
+
+    std::vector<Packet> packets;
+    std::string problem;
+    const bool framed = split_packets(bench.stream_words, packets, problem);
+    check(framed, "stream packets well framed " + problem);
+    const Expected expected = expect(list, 0);
+    const std::vector<bool> must(expected.stream.size(), false);
+    const bool ordered = in_order(of_port(packets, 0), expected.stream, must, problem);
+    check(ordered, "delivered packets whole and in order " + problem);
+    const uint32_t overflow = bench.read(0x0230);
+    const uint32_t delivered = bench.read(0x0248);
+    std::printf("note  %u delivered, %u overflowed, %zu sent\n", delivered, overflow, list.size());
+    check(overflow > 0, "RX_OVERFLOW counts the frames that did not fit");
+    check(delivered + overflow == list.size() && delivered == of_port(packets, 0).size(),
+          "every frame delivered or counted");
+}
+
+// Case: each domain reset alone in mid-traffic, with a first-cycle access
+void case_resets() {
+    std::printf("case resets\n");
+    Bench bench(50.0, -30.0);
+    bench.stream_ready_percent = 80;
+    start(bench);
+
+    std::vector<Sent> lists[2];
+    std::vector<bool> must[2];
+    auto feed = [&](int port, const std::vector<Sent>& frames, bool must_arrive) {
+        for (const Sent& sent : frames) {
+            bench.send(port, sent, 30);
+            lists[port].push_back(sent);
+            must[port].push_back(must_arrive);
+        }
+    };
+    auto stream_of = [&](int port, int64_t from, uint64_t seed) { return stream_frames(port, from, from + 200000, seed); };
+
+    // Reset rxc of main in the middle of a frame
+    feed(0, stream_of(0, 0, 21), false);
+    feed(1, stream_of(1, 0, 22), true);
+    bench.run(bench.now + 3000.0);
+    std::printf("rst_rx_main in mid-frame\n");
+    bench.after_release[RX_MAIN] = [&] {
+        bench.rx_queue[0].clear();
+        feed(0, stream_of(0, 300000, 23), true);
+    };
+    bench.reset(RX_MAIN, 200.0);
+    bench.settle();
+
+    // Reset clk_sys alone with a register read in its first cycle
+    feed(0, stream_of(0, 600000, 24), false);
+    feed(1, stream_of(1, 600000, 25), false);
+    bench.run(bench.now + 5000.0);
+    std::printf("rst_sys in mid-traffic\n");
+    Access first;
+    first.address = 0x0204;
+    bench.after_release[SYS] = [&] {
+        bench.access = &first;
+        bench.access_issued = false;
+        bench.top.rb_req = 1;
+        bench.top.rb_we = 0;
+        bench.top.rb_addr = first.address;
+        bench.access_issued = true;
+    };
+    bench.reset(SYS, 300.0);
+    bench.run_until([&] { return first.done; }, 5000.0);
+    check(first.done && !first.error && first.value == 0x56580000 && first.cycles <= 2,
+          "register read in the first clk_sys cycle after reset answers at once");
+    bench.settle();
+    feed(0, stream_of(0, 900000, 26), true);
+    feed(1, stream_of(1, 900000, 27), true);
+    bench.settle();
+
+    // Reset clk_bb alone, reading from its first cycle
+    feed(0, stream_of(0, 1200000, 28), false);
+    bench.run(bench.now + 4000.0);
+    std::printf("rst_bb in mid-traffic\n");
+    bench.reset(BB, 400.0);
+    bench.settle();
+    feed(0, stream_of(0, 1500000, 29), true);
+    bench.settle();
+
+    // Reset clk_tx while a reply goes out, then send a request at once
+    const Endpoint host = host_endpoint(0);
+    const Endpoint local = port_reset_endpoint(0);
+    std::vector<Sent> requests = {frame_sent(udp_frame(host, local, request_payload(30, 60)), 0)};
+    feed(0, requests, true);
+    bench.run_until([&] { return bench.idle(); }, 1e6);
+    bench.run_until([&] { return !bench.tx_cycles[0].empty() && bench.tx_cycles[0].back().ctl_rise; }, 20000.0);
+    std::printf("rst_tx while a reply is sent\n");
+    const size_t tx_before = tx_frames(bench, 0).size();
+    bench.after_release[TX] = [&] {
+        feed(0, {frame_sent(udp_frame(host, local, request_payload(31, 2)), 0)}, true);
+    };
+    bench.reset(TX, 100.0);
+    bench.settle();
+    const std::vector<std::vector<uint8_t>> sent = tx_frames(bench, 0);
+    const std::vector<uint32_t> last = request_payload(31, 2);
+    const std::vector<uint8_t> reply = udp_frame(local, host, Bench::reply_payload(last));
+    check(sent.size() >= tx_before + 1 && sent.back() == reply, "reply sent after rst_tx is whole and correct");
+
+    // Reset rxc of backup with a frame starting in its first cycle
+    std::printf("rst_rx_backup with a frame in the first cycle after release\n");
+    bench.run(bench.now + 2000.0);
+    Sent edge_frame = stream_of(1, 1800000, 32).front();
+    bench.after_release[RX_BACKUP] = [&] {
+        bench.rx_queue[1].clear();
+        std::vector<RgmiiCycle> cycles;
+        rgmii_encode(cycles, edge_frame.wire, {}, 30);
+        bench.rx_queue[1].insert(bench.rx_queue[1].end(), cycles.begin(), cycles.end());
+        lists[1].push_back(edge_frame);
+        must[1].push_back(false);
+    };
+    bench.reset(RX_BACKUP, 150.0);
+    bench.settle();
+    const uint32_t overflow = bench.read(0x02B0);
+    const uint32_t streams = bench.read(0x02C8);
+    std::printf("note  backup frame in the first cycle: RX_OVERFLOW %u, RX_STREAM %u\n", overflow, streams);
+
+    // Check all stream packets
+    std::vector<Packet> packets;
+    std::string problem;
+    int cut = 0;
+    const bool framed = split_packets(bench.stream_words, packets, problem, &cut);
+    check(framed, "stream packets well framed " + problem);
+    std::printf("note  %d packets cut by resets on the read side\n", cut);
+    for (int port = 0; port < 2; port++) {
+        std::vector<std::vector<uint32_t>> expected;
+        std::vector<bool> needed;
+        for (size_t n = 0; n < lists[port].size(); n++) {
+            if (lists[port][n].expected.verdict != Verdict::Stream) continue;
+            expected.push_back(lists[port][n].expected.words);
+            needed.push_back(must[port][n]);
+        }
+        const std::vector<std::vector<uint32_t>> got = of_port(packets, port);
+        const bool good = in_order(got, expected, needed, problem);
+        std::printf("note  port %d: %zu of %zu stream packets delivered\n", port, got.size(), expected.size());
+        check(good, std::string(port ? "backup" : "main") +
+                        " packets whole, in order, and complete after each reset " + problem);
+    }
+    const bool edge_arrived = !of_port(packets, 1).empty() && of_port(packets, 1).back() == edge_frame.expected.words;
+    check(edge_arrived || overflow == 1, "frame in the first cycle after rst_rx_backup is delivered or counted");
+}
+
+}  // namespace
+
+int main(int argc, char** argv) {
+    Verilated::commandArgs(argc, argv);
+    const std::string which = argc > 1 ? argv[1] : "all";
+    if (which == "all" || which == "traffic") case_traffic();
+    if (which == "all" || which == "overflow") case_overflow();
+    if (which == "all" || which == "resets") case_resets();
+    std::printf("%d passed, %d failed\n", passed, failed);
+    return failed ? 1 : 0;
+}
