@@ -68,6 +68,8 @@ def main():
     parser.add_argument("--lpf", required=True)
     parser.add_argument("--iodb", required=True)
     parser.add_argument("--package", default="CABGA381")
+    parser.add_argument("--clock-port", action="append", default=[],
+                        help="PORT=MHZ, an input clock that needs a FREQUENCY of at least MHZ")
     args = parser.parse_args()
 
     passed = 0
@@ -191,6 +193,19 @@ def main():
         if declared is not None and abs(declared - BANK_VOLTAGE) > 1e-6:
             bank_problems.append(f"bank {bank} declared at {declared} V")
     check(f"every bank at {BANK_VOLTAGE} V", sorted(set(bank_problems)))
+
+    # Input clock frequencies
+    frequency = {port: mhz for kind, port, mhz in lpf["frequency"] if kind == "PORT"}
+    clock_problems = []
+    for value in args.clock_port:
+        match = re.fullmatch(r"([\w.\[\]]+)=([\d.]+)", value)
+        if not match:
+            clock_problems.append(f"cannot read {value}")
+        elif match.group(1) not in frequency:
+            clock_problems.append(f"{match.group(1)} has no FREQUENCY PORT")
+        elif frequency[match.group(1)] + 1e-6 < float(match.group(2)):
+            clock_problems.append(f"{match.group(1)} at {frequency[match.group(1)]} MHz, needs {match.group(2)}")
+    check("every input clock has its frequency", clock_problems)
 
     print(f"{passed} passed, {failed} failed")
     return 0 if failed == 0 else 1

@@ -14,16 +14,19 @@ SIM_MODELS := $(sort $(wildcard sim/ecp5/*.sv))
 FLOW_CLOCKS := clk_bb=61.44 clk_det=61.44 clk_sys=100 sclk_l=122.88 sclk_r=122.88 eclk_l=245.76 eclk_r=245.76 \
                clk_tx=125 clk_tx90=125 rxc_main=125 rxc_backup=125 \
                ref_a_p=122.88 ref_b_p=122.88 osc_25m=25
+FLOW_CLOCK_PORTS := osc_25m=25 ref_a_p=122.88 ref_b_p=122.88 rgmii_main_rxc=125 rgmii_backup_rxc=125
 FLOW_INPUT_CLOCKS := ref_a_p ref_b_p osc_25m eclk_l eclk_r
 FLOW_RELATED := clk_det:clk_bb clk_bb:clk_det clk_bb:sclk_l clk_bb:sclk_r sclk_l:clk_bb sclk_r:clk_bb clk_tx:clk_tx90
 
 # Seeds, committed seed first
 PNR_SEEDS := 1 2 3 4
+PNR_COMMAND = $(NEXTPNR) --json $(FLOW)/exciter.json --lpf $(FLOW_LPF) --placer static
 
 COMMON_RTL := $(sort $(wildcard rtl/common/*.sv))
 COMMON_TB  := $(sort $(wildcard tests/units/common/tb_*.sv))
 
-.PHONY: test-common lint synth pins pack pnr timing crossings placement bitstream flow-selftest ooc-common mutants
+.PHONY: test-common lint synth pins pack pnr timing crossings placement bitstream flow-selftest ooc-common mutants \
+        flow-settings flow-print-settings
 
 # Shared block testbenches
 test-common: $(FLOW)/units/common.pass
@@ -58,8 +61,9 @@ $(FLOW)/synth.pass: $(FLOW)/exciter.json $(call stamp,flow-util,flow/check_utili
 # Pins
 pins: $(FLOW)/pins.pass
 
-$(FLOW)/pins.pass: $(FLOW)/exciter.json $(call stamp,flow-pins,flow/check_pins.py $(FLOW_LPF))
-	$(PYTHON) flow/check_pins.py --netlist $(FLOW)/exciter.json --top $(FLOW_TOP) --lpf $(FLOW_LPF) --iodb $(FLOW_IODB)
+$(FLOW)/pins.pass: $(FLOW)/exciter.json $(call stamp,flow-pins,flow/check_pins.py $(FLOW_LPF) mk/area-flow.mk)
+	$(PYTHON) flow/check_pins.py --netlist $(FLOW)/exciter.json --top $(FLOW_TOP) --lpf $(FLOW_LPF) --iodb $(FLOW_IODB) \
+	    $(addprefix --clock-port ,$(FLOW_CLOCK_PORTS))
 	touch $@
 
 # Pack
@@ -77,13 +81,27 @@ $(FLOW)/pack.pass: $(FLOW)/exciter.json $(FLOW)/pins.pass $(call stamp,flow-pack
 
 CI_TARGETS += test-common lint synth pins pack
 
+# Flow settings
+flow-settings:
+	$(PYTHON) flow/check_settings.py
+
+flow-print-settings:
+	@echo "NEXTPNR=$(NEXTPNR)"
+	@echo "PNR_COMMAND=$(PNR_COMMAND)"
+	@echo "PNR_SEEDS=$(PNR_SEEDS)"
+	@echo "FLOW_CLOCKS=$(FLOW_CLOCKS)"
+	@echo "FLOW_RELATED=$(FLOW_RELATED)"
+	@echo "FLOW_CLOCK_PORTS=$(FLOW_CLOCK_PORTS)"
+
+CI_TARGETS += flow-settings
+
 # Place and route, one seed per directory
 # Each seed records its exit status instead of stopping make, so the checker
 # sees and prints every seed.
 $(FLOW)/pnr/seed%/status: $(FLOW)/pack.pass
 	@mkdir -p $(@D)
 	@echo "pnr: seed $* started, log $(@D)/pnr.log"
-	$(NEXTPNR) --json $(FLOW)/exciter.json --lpf $(FLOW_LPF) --placer static --seed $* \
+	$(PNR_COMMAND) --seed $* \
 	    --write $(@D)/routed.json --textcfg $(@D)/routed.config \
 	    --report $(@D)/report.json --detailed-timing-report --log $(@D)/pnr.log -q; echo $$? > $@
 	@echo "pnr: seed $* finished with status $$(cat $@)"
@@ -149,3 +167,12 @@ $(FLOW)/ooc/common.pass: $(call stamp,flow-ooc-common,$(COMMON_RTL) flow/ooc/com
 	touch $@
 
 CI_TARGETS += ooc-common
+
+# Planted bugs
+# The table is committed before any run. Every active row is planted in its
+# own copy of the tree and must be caught by the check that the row names.
+mutants: $(FLOW)/exciter.json
+	$(PYTHON) tools/mutate/run.py --table tests/cases/mutants/table.csv --work $(abspath $(FLOW))/mutants \
+	    --netlist $(abspath $(FLOW))/exciter.json --jobs 6
+
+CI_TARGETS += mutants

@@ -1,0 +1,199 @@
+#!/usr/bin/env python3
+"""Plant each row of the table in a copy of the tree and check that it is caught."""
+import argparse
+import concurrent.futures
+import csv
+import difflib
+import os
+import re
+import shutil
+import subprocess
+import sys
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+from operators import OPERATORS  # noqa: E402
+
+IODB = "/usr/local/share/trellis/database/ECP5/LFE5U-85F/iodb.json"
+
+
+def check_command(name, work, netlist):
+    """Return the command that should catch a fault, run inside a copy."""
+    if name == "test-common":
+        return ["tests/units/common/run.sh", os.path.join(work, "units")]
+    if name == "flow-settings":
+        return ["make", "-s", "--no-print-directory", f"BUILD={work}/build", "flow-settings"]
+    if name == "lint":
+        return ["make", "-s", "--no-print-directory", f"BUILD={work}/build", "lint"]
+    if name == "pins":
+        return ["sh", "-c", "python3 flow/check_pins.py --netlist {} --top exciter_top --lpf constraints/exciter.lpf "
+                "--iodb {} $(make -s --no-print-directory flow-print-settings | sed -n 's/^FLOW_CLOCK_PORTS=//p' "
+                "| tr ' ' '\\n' | sed 's/^/--clock-port /')".format(netlist, IODB)]
+    return None
+
+
+def locate(row, lines):
+    """Find the line a row refers to, following renames and moves by context."""
+    original, before, after = row["original"], row["before"], row["after"]
+
+    def context_score(index):
+        above = next((lines[i].strip() for i in range(index - 1, -1, -1) if lines[i].strip()), "")
+        below = next((lines[i].strip() for i in range(index + 1, len(lines)) if lines[i].strip()), "")
+        return (difflib.SequenceMatcher(None, above, before).ratio()
+                + difflib.SequenceMatcher(None, below, after).ratio())
+
+    exact = [index for index, line in enumerate(lines) if line.strip() == original]
+    if exact:
+        return max(exact, key=context_score), "exact"
+    best, best_score = None, 0.0
+    for index, line in enumerate(lines):
+        if not line.strip():
+            continue
+        similarity = difflib.SequenceMatcher(None, line.strip(), original).ratio()
+        if similarity < 0.6 or OPERATORS[row["operator"]](line) in (None, line):
+            continue
+        score = 2 * similarity + context_score(index)
+        if score > best_score:
+            best, best_score = index, score
+    return (best, "followed") if best is not None else (None, "lost")
+
+
+def copy_tree(source, destination):
+    files = subprocess.run(["git", "ls-files", "-z"], cwd=source, capture_output=True, check=True).stdout
+    if os.path.exists(destination):
+        shutil.rmtree(destination)
+    for path in files.decode().split("\0"):
+        if not path or not os.path.exists(os.path.join(source, path)):
+            continue
+        target = os.path.join(destination, path)
+        os.makedirs(os.path.dirname(target), exist_ok=True)
+        shutil.copy2(os.path.join(source, path), target)
+
+
+def run_check(command, cwd, log, timeout):
+    try:
+        with open(log, "w") as handle:
+            result = subprocess.run(command, cwd=cwd, stdout=handle, stderr=subprocess.STDOUT, timeout=timeout)
+        return result.returncode
+    except subprocess.TimeoutExpired:
+        return "time-out"
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--table", required=True)
+    parser.add_argument("--work", required=True)
+    parser.add_argument("--netlist", required=True, help="synthesized netlist of the unmutated tree")
+    parser.add_argument("--jobs", type=int, default=4)
+    parser.add_argument("--timeout", type=int, default=900)
+    args = parser.parse_args()
+
+    root = os.getcwd()
+    work = os.path.abspath(args.work)
+    os.makedirs(work, exist_ok=True)
+    passed = 0
+    failed = 0
+
+    # The table must be committed before any run
+    tracked = subprocess.run(["git", "ls-files", "--error-unmatch", args.table], capture_output=True)
+    changed = subprocess.run(["git", "diff", "--quiet", "HEAD", "--", args.table])
+    if tracked.returncode != 0 or changed.returncode != 0:
+        print(f"FAIL {args.table} has changes that are not committed")
+        print("0 passed, 1 failed")
+        return 1
+    with open(args.table, newline="") as handle:
+        rows = list(csv.DictReader(handle))
+    active = [row for row in rows if row["status"] == "active"]
+    print(f"mutants: {len(rows)} rows, {len(active)} active")
+    for row in rows:
+        if row["status"] != "active":
+            print(f"mutants: row {row['id']} is {row['status']}: {row['note']}")
+    if len(active) < 3:
+        print("FAIL fewer than three active rows")
+        failed += 1
+
+    # Prepare each mutant
+    plans = []
+    for row in active:
+        path = os.path.join(root, row["file"])
+        if row["operator"] not in OPERATORS:
+            print(f"FAIL row {row['id']}: unknown operator {row['operator']}")
+            failed += 1
+            continue
+        if not os.path.exists(path):
+            print(f"FAIL row {row['id']}: {row['file']} is gone; mark the row removed if its logic was deleted")
+            failed += 1
+            continue
+        lines = open(path).read().split("\n")
+        index, how = locate(row, lines)
+        if index is None:
+            print(f"FAIL row {row['id']}: line '{row['original']}' not found in {row['file']}")
+            failed += 1
+            continue
+        mutated = OPERATORS[row["operator"]](lines[index])
+        if mutated is None or mutated == lines[index]:
+            print(f"FAIL row {row['id']}: {row['operator']} no longer applies to {row['file']}:{index + 1}")
+            failed += 1
+            continue
+        if check_command(row["check"], work, args.netlist) is None:
+            print(f"FAIL row {row['id']}: unknown check {row['check']}")
+            failed += 1
+            continue
+        plans.append((row, index, how, mutated))
+        print(f"mutants: row {row['id']} {row['file']}:{index + 1} ({how}) {row['operator']} -> {row['check']}")
+
+    # Check that every check passes on the unmutated tree
+    checks = sorted({row["check"] for row, _, _, _ in plans})
+    baseline = {}
+    base_tree = os.path.join(work, "baseline", "tree")
+    copy_tree(root, base_tree)
+    for name in checks:
+        log = os.path.join(work, "baseline", f"{name}.log")
+        status = run_check(check_command(name, os.path.join(work, "baseline"), args.netlist), base_tree, log,
+                           args.timeout)
+        baseline[name] = status == 0
+        print(f"{'PASS' if status == 0 else 'FAIL'} baseline {name} on the unmutated tree (log {log})")
+        passed += status == 0
+        failed += status != 0
+
+    # Plant and check each fault
+    def plant(plan):
+        row, index, how, mutated = plan
+        directory = os.path.join(work, f"row{row['id']}")
+        tree = os.path.join(directory, "tree")
+        copy_tree(root, tree)
+        target = os.path.join(tree, row["file"])
+        lines = open(target).read().split("\n")
+        if mutated == "":
+            del lines[index]
+        else:
+            lines[index] = mutated
+        with open(target, "w") as handle:
+            handle.write("\n".join(lines))
+        status = run_check(check_command(row["check"], directory, args.netlist), tree,
+                           os.path.join(directory, "check.log"), args.timeout)
+        return status
+
+    with concurrent.futures.ThreadPoolExecutor(max_workers=args.jobs) as pool:
+        results = list(pool.map(plant, [plan for plan in plans if baseline.get(plan[0]["check"])]))
+    judged = [plan for plan in plans if baseline.get(plan[0]["check"])]
+    for (row, index, how, mutated), status in zip(judged, results):
+        caught = status != 0 and status != "time-out"
+        text = mutated if mutated else "(line deleted)"
+        if caught:
+            passed += 1
+            print(f"PASS row {row['id']} caught by {row['check']}: {row['file']}:{index + 1} {text.strip()}")
+        else:
+            failed += 1
+            print(f"FAIL row {row['id']} not caught by {row['check']} ({status}): {row['file']}:{index + 1} "
+                  f"{text.strip()} (log {work}/row{row['id']}/check.log)")
+    for row, _, _, _ in plans:
+        if not baseline.get(row["check"]):
+            failed += 1
+            print(f"FAIL row {row['id']} cannot be judged, {row['check']} fails on the unmutated tree")
+
+    print(f"{passed} passed, {failed} failed")
+    return 0 if failed == 0 else 1
+
+
+if __name__ == "__main__":
+    sys.exit(main())
