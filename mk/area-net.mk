@@ -13,7 +13,7 @@ NET_TB    := tests/units/net/tb_net.cpp
 $(NET_BUILD)/tb/Vnet_top: $(call stamp,net-tb,$(NET_RTL) $(NET_PRIMS) $(NET_HOST) $(NET_HEADS) $(NET_TB) mk/area-net.mk)
 	@mkdir -p $(@D)
 	@echo "net: building the unit testbench, log $(@D)/build.log"
-	verilator --cc --exe --build -O2 -j 4 --top-module net_top --prefix Vnet_top -Mdir $(@D) \
+	verilator --cc --exe --build -O2 -j 4 --top-module net_top --prefix Vnet_top --public-flat-rw -Mdir $(@D) \
 	    -Wno-fatal -Isim/ecp5 -CFLAGS "-std=c++17 -O2 -I$(CURDIR)/model/include" \
 	    $(NET_PRIMS) $(NET_RTL) $(abspath $(NET_TB) $(NET_HOST)) > $(@D)/build.log 2>&1 || { tail -30 $(@D)/build.log; exit 1; }
 

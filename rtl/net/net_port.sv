@@ -11,14 +11,13 @@ module net_port #(
     input  wire         clk_sys,
     input  wire         rst_sys,
     input  wire         clk_tx,
-    input  wire         clk_tx90,
     input  wire         rst_tx,
 
-    input  wire  [3:0]  rgmii_rxd,
-    input  wire         rgmii_rx_ctl,
-    output wire         rgmii_txc,
-    output wire  [3:0]  rgmii_txd,
-    output wire         rgmii_tx_ctl,
+    input  wire         rx_valid,
+    input  wire         rx_error,
+    input  wire  [7:0]  rx_data,
+    output wire         tx_valid,
+    output wire  [7:0]  tx_data,
 
     output wire         frame_valid,
     input  wire         frame_ready,
@@ -61,21 +60,7 @@ module net_port #(
     input  wire         event_stream_drop
 );
 
-    // Receive pins and framing
-    wire       rx_valid;
-    wire       rx_error;
-    wire [7:0] rx_data;
-
-    net_rgmii_rx u_rgmii_rx (
-        .rxc      (rxc),
-        .rst      (rst_rx),
-        .rxd      (rgmii_rxd),
-        .rx_ctl   (rgmii_rx_ctl),
-        .rx_valid (rx_valid),
-        .rx_error (rx_error),
-        .rx_data  (rx_data)
-    );
-
+    // Receive framing
     wire        rx_fifo_open;
     wire        rx_fifo_room;
     wire        rx_fifo_valid;
@@ -270,10 +255,7 @@ module net_port #(
         .read_data    (tx_read_data)
     );
 
-    // Transmit framing and pins
-    wire       tx_valid;
-    wire [7:0] tx_data;
-
+    // Transmit framing
     net_tx_mac u_tx_mac (
         .clk        (clk_tx),
         .rst        (rst_tx),
@@ -282,17 +264,6 @@ module net_port #(
         .fifo_data  (tx_read_data),
         .tx_valid   (tx_valid),
         .tx_data    (tx_data)
-    );
-
-    net_rgmii_tx u_rgmii_tx (
-        .clk_tx   (clk_tx),
-        .clk_tx90 (clk_tx90),
-        .rst      (rst_tx),
-        .tx_valid (tx_valid),
-        .tx_data  (tx_data),
-        .txc      (rgmii_txc),
-        .txd      (rgmii_txd),
-        .tx_ctl   (rgmii_tx_ctl)
     );
 
 endmodule

@@ -190,9 +190,9 @@ public:
     // current one, so the pins are not decoded until the model is fixed.
     void sample_tx_bytes() {
         const Vnet_top___024root& root = *top.rootp;
-        const bool valid[2] = {bool(root.net_top__DOT__u_main__DOT__tx_valid),
-                               bool(root.net_top__DOT__u_backup__DOT__tx_valid)};
-        const uint8_t data[2] = {root.net_top__DOT__u_main__DOT__tx_data, root.net_top__DOT__u_backup__DOT__tx_data};
+        const bool valid[2] = {bool(root.net_top__DOT__tx_valid & 1),
+                               bool(root.net_top__DOT__tx_valid >> 1 & 1)};
+        const uint8_t data[2] = {uint8_t(root.net_top__DOT__tx_data), uint8_t(root.net_top__DOT__tx_data >> 8)};
         for (int port = 0; port < 2; port++) {
             RgmiiCycle cycle;
             cycle.rise = data[port] & 0xF;

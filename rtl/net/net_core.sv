@@ -1,0 +1,255 @@
+// Ethernet ports and router
+`default_nettype none
+
+module net_core (
+    input  wire         rxc_main,
+    input  wire         rst_rx_main,
+    input  wire         rxc_backup,
+    input  wire         rst_rx_backup,
+    input  wire         clk_sys,
+    input  wire         rst_sys,
+    input  wire         clk_tx,
+    input  wire         rst_tx,
+    input  wire         clk_bb,
+    input  wire         rst_bb,
+
+    input  wire  [1:0]      rx_valid,
+    input  wire  [1:0]      rx_error,
+    input  wire  [1:0][7:0] rx_data,
+    output wire  [1:0]      tx_valid,
+    output wire  [1:0][7:0] tx_data,
+
+    output wire         stream_valid,
+    input  wire         stream_ready,
+    output wire  [33:0] stream_word,
+
+    output wire         request_valid,
+    input  wire         request_ready,
+    output wire  [33:0] request_word,
+
+    input  wire         reply_valid,
+    output wire         reply_ready,
+    input  wire  [33:0] reply_word,
+
+    input  wire         rb_req,
+    input  wire         rb_we,
+    input  wire  [15:0] rb_addr,
+    input  wire  [31:0] rb_wdata,
+    output wire         rb_ack,
+    output wire  [31:0] rb_rdata,
+    output wire         rb_err
+);
+
+    wire [1:0]       frame_valid;
+    wire [1:0]       frame_ready;
+    wire [1:0][31:0] frame_word;
+    wire [1:0][47:0] local_mac;
+    wire [1:0][31:0] local_ip;
+    wire [1:0][15:0] local_port;
+    wire [1:0]       peer_write;
+    wire [47:0]      peer_mac;
+    wire [31:0]      peer_ip;
+    wire [15:0]      peer_port;
+    wire [1:0]       arp_pending;
+    wire [1:0]       arp_done;
+    wire [1:0][47:0] arp_mac;
+    wire [1:0][31:0] arp_ip;
+    wire [1:0]       event_good;
+    wire [1:0]       event_other;
+    wire [1:0]       event_address;
+    wire [1:0]       event_header;
+    wire [1:0]       event_payload;
+    wire [1:0]       event_stream;
+    wire [1:0]       event_request;
+    wire [1:0]       event_arp_drop;
+    wire [1:0]       event_stream_drop;
+    wire [1:0]       port_reply_valid;
+    wire [1:0]       port_reply_ready;
+    wire [1:0]       port_ack;
+    wire [1:0][31:0] port_rdata;
+    wire [1:0]       port_err;
+
+    // Steer each reply to the port named in its descriptor
+    logic reply_port;
+    wire  reply_select = reply_word[33] ? reply_word[31] : reply_port;
+
+    always_ff @(posedge clk_sys or posedge rst_sys) begin
+        if (rst_sys)                                  reply_port <= 1'b0;
+        else if (reply_valid & reply_ready & reply_word[33]) reply_port <= reply_word[31];
+    end
+
+    assign port_reply_valid = {reply_valid & reply_select, reply_valid & ~reply_select};
+    assign reply_ready = port_reply_ready[reply_select];
+
+    // Ports
+    net_port #(
+        .BASE      (16'h0200),
+        .MAC_RESET (48'h024E_5658_0000),
+        .IP_RESET  (32'hC0A8_0A0A)
+    ) u_main (
+        .rxc               (rxc_main),
+        .rst_rx            (rst_rx_main),
+        .clk_sys           (clk_sys),
+        .rst_sys           (rst_sys),
+        .clk_tx            (clk_tx),
+        .rst_tx            (rst_tx),
+        .rx_valid          (rx_valid[0]),
+        .rx_error          (rx_error[0]),
+        .rx_data           (rx_data[0]),
+        .tx_valid          (tx_valid[0]),
+        .tx_data           (tx_data[0]),
+        .frame_valid       (frame_valid[0]),
+        .frame_ready       (frame_ready[0]),
+        .frame_word        (frame_word[0]),
+        .reply_valid       (port_reply_valid[0]),
+        .reply_ready       (port_reply_ready[0]),
+        .reply_word        (reply_word),
+        .rb_req            (rb_req),
+        .rb_we             (rb_we),
+        .rb_addr           (rb_addr),
+        .rb_wdata          (rb_wdata),
+        .rb_ack            (port_ack[0]),
+        .rb_rdata          (port_rdata[0]),
+        .rb_err            (port_err[0]),
+        .local_mac         (local_mac[0]),
+        .local_ip          (local_ip[0]),
+        .local_port        (local_port[0]),
+        .peer_write        (peer_write[0]),
+        .peer_mac          (peer_mac),
+        .peer_ip           (peer_ip),
+        .peer_port         (peer_port),
+        .arp_pending       (arp_pending[0]),
+        .arp_done          (arp_done[0]),
+        .arp_mac           (arp_mac[0]),
+        .arp_ip            (arp_ip[0]),
+        .event_good        (event_good[0]),
+        .event_other       (event_other[0]),
+        .event_address     (event_address[0]),
+        .event_header      (event_header[0]),
+        .event_payload     (event_payload[0]),
+        .event_stream      (event_stream[0]),
+        .event_request     (event_request[0]),
+        .event_arp_drop    (event_arp_drop[0]),
+        .event_stream_drop (event_stream_drop[0])
+    );
+
+    net_port #(
+        .BASE      (16'h0280),
+        .MAC_RESET (48'h024E_5658_0001),
+        .IP_RESET  (32'hC0A8_0B0A)
+    ) u_backup (
+        .rxc               (rxc_backup),
+        .rst_rx            (rst_rx_backup),
+        .clk_sys           (clk_sys),
+        .rst_sys           (rst_sys),
+        .clk_tx            (clk_tx),
+        .rst_tx            (rst_tx),
+        .rx_valid          (rx_valid[1]),
+        .rx_error          (rx_error[1]),
+        .rx_data           (rx_data[1]),
+        .tx_valid          (tx_valid[1]),
+        .tx_data           (tx_data[1]),
+        .frame_valid       (frame_valid[1]),
+        .frame_ready       (frame_ready[1]),
+        .frame_word        (frame_word[1]),
+        .reply_valid       (port_reply_valid[1]),
+        .reply_ready       (port_reply_ready[1]),
+        .reply_word        (reply_word),
+        .rb_req            (rb_req),
+        .rb_we             (rb_we),
+        .rb_addr           (rb_addr),
+        .rb_wdata          (rb_wdata),
+        .rb_ack            (port_ack[1]),
+        .rb_rdata          (port_rdata[1]),
+        .rb_err            (port_err[1]),
+        .local_mac         (local_mac[1]),
+        .local_ip          (local_ip[1]),
+        .local_port        (local_port[1]),
+        .peer_write        (peer_write[1]),
+        .peer_mac          (peer_mac),
+        .peer_ip           (peer_ip),
+        .peer_port         (peer_port),
+        .arp_pending       (arp_pending[1]),
+        .arp_done          (arp_done[1]),
+        .arp_mac           (arp_mac[1]),
+        .arp_ip            (arp_ip[1]),
+        .event_good        (event_good[1]),
+        .event_other       (event_other[1]),
+        .event_address     (event_address[1]),
+        .event_header      (event_header[1]),
+        .event_payload     (event_payload[1]),
+        .event_stream      (event_stream[1]),
+        .event_request     (event_request[1]),
+        .event_arp_drop    (event_arp_drop[1]),
+        .event_stream_drop (event_stream_drop[1])
+    );
+
+    assign rb_ack   = |port_ack;
+    assign rb_rdata = port_rdata[0] | port_rdata[1];
+    assign rb_err   = |port_err;
+
+    // Router
+    wire        router_stream_valid;
+    wire        router_stream_ready;
+    wire [33:0] router_stream_word;
+    wire        stream_flush;
+
+    reset_sync u_stream_flush (.clk(clk_sys), .arst(rst_bb | rst_sys), .rst(stream_flush));
+
+    net_router u_router (
+        .clk               (clk_sys),
+        .rst               (rst_sys),
+        .frame_valid       (frame_valid),
+        .frame_ready       (frame_ready),
+        .frame_word        (frame_word),
+        .local_mac         (local_mac),
+        .local_ip          (local_ip),
+        .local_port        (local_port),
+        .stream_valid      (router_stream_valid),
+        .stream_ready      (router_stream_ready),
+        .stream_word       (router_stream_word),
+        .stream_flush      (stream_flush),
+        .request_valid     (request_valid),
+        .request_ready     (request_ready),
+        .request_word      (request_word),
+        .peer_write        (peer_write),
+        .peer_mac          (peer_mac),
+        .peer_ip           (peer_ip),
+        .peer_port         (peer_port),
+        .arp_pending       (arp_pending),
+        .arp_done          (arp_done),
+        .arp_mac           (arp_mac),
+        .arp_ip            (arp_ip),
+        .event_good        (event_good),
+        .event_other       (event_other),
+        .event_address     (event_address),
+        .event_header      (event_header),
+        .event_payload     (event_payload),
+        .event_stream      (event_stream),
+        .event_request     (event_request),
+        .event_arp_drop    (event_arp_drop),
+        .event_stream_drop (event_stream_drop)
+    );
+
+    // Stream packets into clk_bb
+    // Keep the FIFO at 32 words so it maps to distributed RAM, because both
+    // ports' EBR budgets are taken by the frame FIFOs.
+    async_fifo #(
+        .WIDTH      (34),
+        .DEPTH_LOG2 (5)
+    ) u_stream_fifo (
+        .wclk   (clk_sys),
+        .wrst   (rst_sys),
+        .wvalid (router_stream_valid),
+        .wready (router_stream_ready),
+        .wdata  (router_stream_word),
+        .rclk   (clk_bb),
+        .rrst   (rst_bb),
+        .rvalid (stream_valid),
+        .rready (stream_ready),
+        .rdata  (stream_word)
+    );
+
+endmodule
+
+`default_nettype wire
