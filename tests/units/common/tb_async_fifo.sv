@@ -16,7 +16,9 @@ module tb_async_fifo;
     logic rrst = 1'b1;
 
     always #(wperiod / 2.0) wclk = ~wclk;
-    always #(rperiod / 2.0) rclk = ~rclk;
+    bit rclk_running = 1'b1;
+
+    always #(rperiod / 2.0) if (rclk_running || rclk) rclk = ~rclk;
 
     logic             wvalid = 1'b0;
     logic [WIDTH-1:0] wdata  = '0;
@@ -41,8 +43,8 @@ module tb_async_fifo;
 
     // Drive the write side
     always @(posedge wclk) begin
-        if ((wrst || rrst) && wready) begin
-            $display("  error: wready asserted during reset at %0t", $time);
+        if ((wrst || rrst || dut.w_hold || dut.r_hold) && wready) begin
+            $display("  error: wready asserted while a side is in reset at %0t", $time);
             errors++;
         end
         if (wvalid && wready) begin
@@ -59,8 +61,8 @@ module tb_async_fifo;
 
     // Check the read side
     always @(posedge rclk) begin
-        if ((wrst || rrst) && rvalid) begin
-            $display("  error: rvalid asserted during reset at %0t", $time);
+        if ((wrst || rrst || dut.w_hold || dut.r_hold) && rvalid) begin
+            $display("  error: rvalid asserted while a side is in reset at %0t", $time);
             errors++;
         end
         if (rvalid && rready) begin
@@ -187,6 +189,19 @@ module tb_async_fifo;
         join
         wait_received(200);
         finish_test("overlapping resets", start_errors);
+
+        // Reset the write side with the read clock stopped
+        start_errors = errors;
+        rclk_running = 1'b0;
+        pulse_write_reset(2);
+        repeat (60) @(posedge wclk);
+        if (wready) begin
+            $display("  error: write side open while the read side has no clock");
+            errors++;
+        end
+        rclk_running = 1'b1;
+        wait_received(100);
+        finish_test("write reset with the read clock stopped", start_errors);
 
         // Fill with the reader stopped
         start_errors = errors;

@@ -15,7 +15,9 @@ module tb_handshake_xfer;
     logic dst_rst = 1'b1;
 
     always #(src_period / 2.0) src_clk = ~src_clk;
-    always #(dst_period / 2.0) dst_clk = ~dst_clk;
+    bit dst_clk_running = 1'b1;
+
+    always #(dst_period / 2.0) if (dst_clk_running || dst_clk) dst_clk = ~dst_clk;
 
     logic             src_valid = 1'b0;
     logic [WIDTH-1:0] src_data  = '0;
@@ -36,8 +38,8 @@ module tb_handshake_xfer;
 
     // Drive the source
     always @(posedge src_clk) begin
-        if ((src_rst || dst_rst) && src_ready) begin
-            $display("  error: src_ready asserted during reset at %0t", $time);
+        if ((src_rst || dst_rst || dut.s_hold || dut.d_hold) && src_ready) begin
+            $display("  error: src_ready asserted while a side is in reset at %0t", $time);
             errors++;
         end
         if (src_valid && src_ready) begin
@@ -53,8 +55,8 @@ module tb_handshake_xfer;
 
     // Check the destination
     always @(posedge dst_clk) begin
-        if ((src_rst || dst_rst) && dst_valid) begin
-            $display("  error: dst_valid asserted during reset at %0t", $time);
+        if ((src_rst || dst_rst || dut.s_hold || dut.d_hold) && dst_valid) begin
+            $display("  error: dst_valid asserted while a side is in reset at %0t", $time);
             errors++;
         end
         if (dst_valid) begin
@@ -173,6 +175,19 @@ module tb_handshake_xfer;
         reset_during_request(1'b0);
         wait_received(50);
         finish_test("destination reset during a request", start_errors);
+
+        // Reset the source with the destination clock stopped
+        start_errors = errors;
+        dst_clk_running = 1'b0;
+        pulse_src_reset(2);
+        repeat (60) @(posedge src_clk);
+        if (src_ready) begin
+            $display("  error: source open while the destination has no clock");
+            errors++;
+        end
+        dst_clk_running = 1'b1;
+        wait_received(50);
+        finish_test("source reset with the destination clock stopped", start_errors);
 
         // Send back to back
         start_errors = errors;
