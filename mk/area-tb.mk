@@ -5,11 +5,11 @@ TB_TIMEOUT ?= 600
 
 TB_VERILATOR := verilator --cc --exe --build --timing --no-sched-zero-delay -j 4 \
                 --prefix Vtb --top-module tb -Wno-fatal
-TB_CFLAGS    := -std=c++17 -O1 -I$(CURDIR)/tests/top -I$(CURDIR)/model/include
+TB_CFLAGS    := -std=c++17 -O2 -I$(CURDIR)/tests/top -I$(CURDIR)/model/include
 TB_HARNESS   := tests/top/main.cpp tests/top/harness.cpp tests/top/harness.h \
                 tests/top/dac_capture.sv tests/top/rgmii_source.sv
 
-.PHONY: test-top tb-selfcheck
+.PHONY: test-top tb-selfcheck tb-exciter
 
 # Build the harness self-check
 TB_SELFCHECK_SOURCES := $(TB_HARNESS) tests/top/tb_selfcheck.sv tests/top/selfcheck.cpp
@@ -22,10 +22,31 @@ $(TB_BUILD)/selfcheck/Vtb: $(call stamp,tb-selfcheck,$(TB_SELFCHECK_SOURCES) mk/
 
 tb-selfcheck: $(TB_BUILD)/selfcheck/Vtb
 
+# Build the exciter testbench
+# Packages go first so that every unit sees them, and files without their own
+# timescale take 1 ns / 1 ps, as the primitive models use.
+TB_RTL_PACKAGES := $(sort $(shell find rtl -name '*_pkg.sv'))
+TB_RTL_SOURCES  := $(TB_RTL_PACKAGES) $(filter-out $(TB_RTL_PACKAGES),$(sort $(shell find rtl -name '*.sv')))
+TB_RTL_INCLUDES := $(sort $(shell find rtl sim -name '*.vh' -o -name '*.svh'))
+TB_SIM_MODELS   := $(sort $(wildcard sim/ecp5/*.sv sim/ecp5/*.v))
+TB_EXCITER_SOURCES := $(TB_HARNESS) tests/top/tb_exciter.sv tests/top/rgmii_sink.sv tests/top/exciter_cases.cpp
+TB_EXCITER_FLAGS := --timescale 1ns/1ps -GTICKS_PER_SECOND=$(TPS_SHORT) \
+                    $(addprefix -I,$(sort $(dir $(TB_RTL_INCLUDES) $(TB_SIM_MODELS)))) $(wildcard sim/ecp5/*.vlt)
+
+$(TB_BUILD)/exciter/Vtb: $(MODEL_LIB) $(call stamp,tb-exciter,$(TB_EXCITER_SOURCES) $(TB_RTL_SOURCES) \
+                         $(TB_RTL_INCLUDES) $(TB_SIM_MODELS) $(wildcard sim/ecp5/*.vlt) mk/area-tb.mk)
+	@mkdir -p $(@D)
+	$(TB_VERILATOR) -Mdir $(@D) -CFLAGS "$(TB_CFLAGS)" $(TB_EXCITER_FLAGS) \
+	    $(TB_RTL_SOURCES) $(TB_SIM_MODELS) $(filter %.sv %.cpp,$(TB_EXCITER_SOURCES)) $(CURDIR)/$(MODEL_LIB) \
+	    > $(@D)/build.log 2>&1 || { tail -40 $(@D)/build.log; exit 1; }
+	@grep -h '%Warning' $(@D)/build.log || true
+
+tb-exciter: $(TB_BUILD)/exciter/Vtb
+
 # Run every top-level case
-test-top: $(TB_BUILD)/selfcheck/Vtb
+test-top: $(TB_BUILD)/selfcheck/Vtb $(TB_BUILD)/exciter/Vtb
 	$(PYTHON) tests/top/run_cases.py --cases tests/cases/top/cases.txt --logs $(TB_BUILD)/logs \
 	    --jobs $(TB_JOBS) --timeout $(TB_TIMEOUT) \
-	    --binary selfcheck=$(TB_BUILD)/selfcheck/Vtb
+	    --binary selfcheck=$(TB_BUILD)/selfcheck/Vtb --binary exciter=$(TB_BUILD)/exciter/Vtb
 
 CI_TARGETS += test-top

@@ -4,6 +4,7 @@
 #include <algorithm>
 #include <cmath>
 #include <cstdio>
+#include <cstdlib>
 
 #include "svdpi.h"
 
@@ -78,6 +79,47 @@ void Harness::check_dac_framing(int dacs) {
     }
 }
 
+void LaneDecoder::edge(int64_t time_fs, int pins, std::vector<DacWord>& words) {
+    constexpr int64_t bit = kWordPeriodFs / 4;
+    constexpr int64_t settle = bit / 4;
+    constexpr int kWordClockPin = 0x10;
+
+    // Merge changes reported twice within one instant
+    if (time_fs == since_) {
+        changed_at_since_ |= pins ^ pins_;
+        pins_ = pins;
+        return;
+    }
+
+    // Sample every bit centre that the held level covers
+    const int changed_now = pins ^ pins_;
+    while (started_ && slots_ < 4) {
+        const int64_t centre = word_start_ + bit * slots_ + bit / 2;
+        if (centre >= time_fs) break;
+        const int near = ((centre - since_ < settle) ? changed_at_since_ : 0) |
+                         ((time_fs - centre < settle) ? changed_now : 0);
+        if (near & 0xF) flags_ |= kFlagLaneEdge;
+        if (near & kWordClockPin) flags_ |= kFlagWordClock;
+        if (bool(pins_ & kWordClockPin) != (slots_ < 2)) flags_ |= kFlagWordClock;
+        for (int lane = 0; lane < 4; lane++)
+            if (pins_ >> lane & 1) word_ |= uint16_t(1u << (4 * lane + 3 - slots_));
+        slots_++;
+    }
+
+    // Close the word at each rising word clock
+    if ((changed_now & kWordClockPin) && (pins & kWordClockPin)) {
+        if (started_) words.push_back({word_start_, int16_t(word_), flags_ | (slots_ == 4 ? 0 : kFlagOverrun)});
+        started_ = true;
+        word_start_ = time_fs;
+        slots_ = 0;
+        word_ = 0;
+        flags_ = 0;
+    }
+    since_ = time_fs;
+    changed_at_since_ = changed_now;
+    pins_ = pins;
+}
+
 int rgmii_half(RgmiiPort& port, bool falling, int64_t now_fs) {
     // Start the next frame after the inter-frame gap once its send time is due
     if (!port.in_frame && !falling) {
@@ -116,10 +158,14 @@ int rgmii_half(RgmiiPort& port, bool falling, int64_t now_fs) {
 // DPI functions
 extern "C" {
 
-void tb_dac_word(int dac, long long time_fs, int sample, int flags) {
+void tb_dac_pins(int dac, long long time_fs, int pins) {
     auto& harness = tb::Harness::get();
-    if (dac < 0 || dac >= tb::kDacs) return;
-    harness.dac[dac].push_back({time_fs, int16_t(sample), flags});
+    auto& words = harness.dac[dac];
+    harness.decoders[dac].edge(time_fs, pins, words);
+
+    // Keep only the words inside the window
+    if (!words.empty() && (words.back().time_fs < harness.window_open_fs || words.back().time_fs > harness.window_close_fs))
+        words.pop_back();
 }
 
 int tb_rgmii_half(int port, int falling, long long time_fs) {

@@ -45,6 +45,22 @@ struct DacWord {
     int flags = 0;
 };
 
+// Rebuild DAC words from the edges of four lanes and the word clock
+class LaneDecoder {
+public:
+    void edge(int64_t time_fs, int pins, std::vector<DacWord>& words);
+
+private:
+    bool started_ = false;
+    int64_t word_start_ = 0;
+    int64_t since_ = 0;
+    int pins_ = 0;
+    int changed_at_since_ = 0;
+    int slots_ = 0;
+    uint16_t word_ = 0;
+    int flags_ = 0;
+};
+
 class Harness {
 public:
     static Harness& get();
@@ -61,6 +77,7 @@ public:
 
     std::array<RgmiiPort, kPorts> ports;
     std::array<std::vector<DacWord>, kDacs> dac;
+    std::array<LaneDecoder, kDacs> decoders;
 
     // Window in which DAC framing must hold
     int64_t window_open_fs = INT64_MAX;

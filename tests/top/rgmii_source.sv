@@ -13,6 +13,14 @@ module rgmii_source #(
     import "DPI-C" function int  tb_rgmii_half(input int port, input int falling, input longint time_fs);
     import "DPI-C" function real tb_rgmii_period(input int port);
 
+    // Take the time through a real variable because Verilator truncates
+    // $realtime to whole units inside a longint cast
+    function automatic longint now_fs();
+        realtime now;
+        now = $realtime;
+        return longint'(now * 1.0e6);
+    endfunction
+
     real period;
     int  half;
 
@@ -28,11 +36,11 @@ module rgmii_source #(
             if (period <= 0.0) begin
                 #(100.0);
             end else begin
-                half = tb_rgmii_half(PORT, 0, longint'($realtime * 1.0e6));
+                half = tb_rgmii_half(PORT, 0, now_fs());
                 {rx_ctl, rxd} = half[4:0];
                 #(period / 4.0) rxc = 1'b1;
                 #(period / 4.0);
-                half = tb_rgmii_half(PORT, 1, longint'($realtime * 1.0e6));
+                half = tb_rgmii_half(PORT, 1, now_fs());
                 {rx_ctl, rxd} = half[4:0];
                 #(period / 4.0) rxc = 1'b0;
                 #(period / 4.0);

@@ -20,8 +20,8 @@ def read_cases(path, selected):
             if not line:
                 continue
             fields = line.split()
-            if len(fields) < 3 or fields[2] not in ("pass", "fail"):
-                sys.exit(f"{path}:{number}: expected NAME TOP pass|fail [PLUSARGS...]")
+            if len(fields) < 3 or not (fields[2] == "pass" or fields[2].startswith("fail:")):
+                sys.exit(f"{path}:{number}: expected NAME TOP pass|fail:CHECK [PLUSARGS...]")
             name, top, expect = fields[:3]
             if selected and name not in selected:
                 continue
@@ -61,8 +61,11 @@ def run(case, binaries, logs, timeout, extra):
     if expect == "pass":
         ok = status == 0 and failed == 0 and passed > 0
     else:
-        ok = status == 1 and failed > 0
-        detail += ", a failure was expected"
+        # Require the named check to be among the failures
+        wanted = expect.split(":", 1)[1].replace("_", " ")
+        caught = any(line.startswith("FAIL  ") and wanted in line for line in lines)
+        ok = status == 1 and failed > 0 and caught
+        detail += f", '{wanted}' must fail" + ("" if caught else " but did not")
     return name, ok, detail
 
 

@@ -9,6 +9,14 @@ module tb;
     import "DPI-C" function void tb_selfcheck_frame_end(input int port);
     import "DPI-C" function void tb_window(input int open, input longint time_fs);
 
+    // Take the time through a real variable because Verilator truncates
+    // $realtime to whole units inside a longint cast
+    function automatic longint now_fs();
+        realtime now;
+        now = $realtime;
+        return longint'(now * 1.0e6);
+    endfunction
+
     localparam real WORD_PERIOD = 8.138020833;
     localparam real BIT_PERIOD  = WORD_PERIOD / 4.0;
 
@@ -51,7 +59,7 @@ module tb;
         end
     end
 
-    dac_capture #(.DAC(0), .WORD_PERIOD(WORD_PERIOD)) u_capture (.lane(lane), .word_clock(word_clock));
+    dac_capture #(.DAC(0)) u_capture (.lane(lane), .word_clock(word_clock));
 
     // Decode both RGMII drivers back into bytes
     logic [1:0] rxc;
@@ -86,8 +94,8 @@ module tb;
 
     // Run a few microseconds of traffic
     initial begin
-        #(100.0) tb_window(1, longint'($realtime * 1.0e6));
-        #(30000.0) tb_window(0, longint'($realtime * 1.0e6));
+        #(100.0) tb_window(1, now_fs());
+        #(30000.0) tb_window(0, now_fs());
         #(100.0) $finish;
     end
 

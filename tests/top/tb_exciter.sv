@@ -1,0 +1,218 @@
+// Exciter top-level testbench
+`timescale 1ns / 1fs
+`default_nettype none
+
+module tb;
+
+    parameter int TICKS_PER_SECOND = 655360;
+
+    import "DPI-C" function real tb_next_event(input longint time_fs);
+    import "DPI-C" function int  tb_event_kind();
+    import "DPI-C" function real tb_event_value();
+    import "DPI-C" function void tb_window(input int open, input longint time_fs);
+    import "DPI-C" function void tb_pps_edge(input longint time_fs);
+
+    localparam real REF_PERIOD = 1000.0 / 122.88;
+    localparam real OSC_PERIOD = 40.0;
+
+    localparam int EVENT_FINISH      = 0;
+    localparam int EVENT_REF_STOP    = 1;
+    localparam int EVENT_REF_START   = 2;
+    localparam int EVENT_OSC_STOP    = 3;
+    localparam int EVENT_OSC_START   = 4;
+    localparam int EVENT_OSC_PPM     = 5;
+    localparam int EVENT_PPS_OFFSET  = 6;
+    localparam int EVENT_PPS_ENABLE  = 7;
+    localparam int EVENT_WINDOW_OPEN = 8;
+    localparam int EVENT_WINDOW_SHUT = 9;
+    localparam int EVENT_REF_SKEW    = 10;
+
+    // Take the time through a real variable because Verilator truncates
+    // $realtime to whole units inside a longint cast
+    function automatic longint now_fs();
+        realtime now;
+        now = $realtime;
+        return longint'(now * 1.0e6);
+    endfunction
+
+    // Scenario controls
+    logic ref_running;
+    logic osc_running;
+    logic pps_enabled;
+    real  osc_ppm;
+    real  pps_offset;
+    real  ref_b_skew;
+
+    initial begin
+        ref_running = 1'b1;
+        osc_running = 1'b1;
+        pps_enabled = 1'b1;
+        osc_ppm     = 0.0;
+        pps_offset  = 1.0;
+        ref_b_skew  = 0.1;
+    end
+
+    // Reference clocks
+    // Edges sit on a fixed grid of absolute time, so a reference that stops
+    // and returns keeps its phase to the PPS as a GPS receiver would.
+    logic ref_a_p;
+    logic ref_b_p;
+    longint ref_edges;
+
+    initial begin
+        ref_a_p   = 1'b0;
+        ref_b_p   = 1'b0;
+        ref_edges = 0;
+        forever begin
+            ref_edges++;
+            #(ref_edges * REF_PERIOD / 2.0 - $realtime);
+            if (ref_running) ref_a_p = ref_edges[0];
+            else             ref_a_p = 1'b0;
+        end
+    end
+
+    always @(ref_a_p) ref_b_p <= #(ref_b_skew) ref_a_p;
+
+    // Oscillator of 25 MHz
+    logic osc_25m;
+
+    initial begin
+        osc_25m = 1'b0;
+        forever begin
+            #(OSC_PERIOD * (1.0 + osc_ppm * 1.0e-6) / 2.0);
+            osc_25m = osc_running ? !osc_25m : 1'b0;
+        end
+    end
+
+    // Site 1PPS
+    // Each second starts 2 x TICKS_PER_SECOND reference periods after the
+    // last, offset from its reference edge by pps_offset.
+    logic   pps_in;
+    longint pps_count;
+
+    initial begin
+        pps_in    = 1'b0;
+        pps_count = 0;
+        forever begin
+            pps_count++;
+            #(real'(pps_count) * 2.0 * TICKS_PER_SECOND * REF_PERIOD + pps_offset - $realtime);
+            if (pps_enabled) begin
+                pps_in = 1'b1;
+                tb_pps_edge(now_fs());
+                #(1000.0) pps_in = 1'b0;
+            end
+        end
+    end
+
+    // Host ports
+    logic       rgmii_main_rxc, rgmii_main_rx_ctl;
+    logic [3:0] rgmii_main_rxd;
+    logic       rgmii_backup_rxc, rgmii_backup_rx_ctl;
+    logic [3:0] rgmii_backup_rxd;
+    wire        rgmii_main_txc, rgmii_main_tx_ctl;
+    wire  [3:0] rgmii_main_txd;
+    wire        rgmii_backup_txc, rgmii_backup_tx_ctl;
+    wire  [3:0] rgmii_backup_txd;
+
+    rgmii_source #(.PORT(0)) u_main_source (
+        .rxc(rgmii_main_rxc), .rx_ctl(rgmii_main_rx_ctl), .rxd(rgmii_main_rxd));
+    rgmii_source #(.PORT(1)) u_backup_source (
+        .rxc(rgmii_backup_rxc), .rx_ctl(rgmii_backup_rx_ctl), .rxd(rgmii_backup_rxd));
+    rgmii_sink #(.PORT(0)) u_main_sink (
+        .txc(rgmii_main_txc), .tx_ctl(rgmii_main_tx_ctl), .txd(rgmii_main_txd));
+    rgmii_sink #(.PORT(1)) u_backup_sink (
+        .txc(rgmii_backup_txc), .tx_ctl(rgmii_backup_tx_ctl), .txd(rgmii_backup_txd));
+
+    // DAC lanes
+    wire [3:0] dac_lane[4];
+    wire [3:0] dac_wclk;
+
+    for (genvar d = 0; d < 4; d++) begin : g_dac
+        dac_capture #(.DAC(d)) u_capture (
+            .lane(dac_lane[d]), .word_clock(dac_wclk[d]));
+    end
+
+    // Board pins without a model
+    wire [35:0] sram_dq;
+    wire [20:0] sram_a;
+    wire        sram_adv_ld_n, sram_ce_n, sram_clk, sram_oe_n, sram_we_n;
+    wire [3:0]  sram_bw_n;
+    wire        mdio_main, mdio_backup, mdc_main, mdc_backup;
+    wire        phy_main_reset_n, phy_backup_reset_n;
+    wire [3:0]  dac_reset_n, dac_spi_cs_n;
+    wire        dac_spi_sclk, dac_spi_sdio;
+    wire [3:0]  led;
+
+    exciter_top #(.TICKS_PER_SECOND(TICKS_PER_SECOND)) dut (
+        .ref_a_p             (ref_a_p),
+        .ref_b_p             (ref_b_p),
+        .osc_25m             (osc_25m),
+        .pps_in              (pps_in),
+        .rgmii_main_rxc      (rgmii_main_rxc),
+        .rgmii_main_rx_ctl   (rgmii_main_rx_ctl),
+        .rgmii_main_rxd      (rgmii_main_rxd),
+        .rgmii_main_txc      (rgmii_main_txc),
+        .rgmii_main_tx_ctl   (rgmii_main_tx_ctl),
+        .rgmii_main_txd      (rgmii_main_txd),
+        .rgmii_backup_rxc    (rgmii_backup_rxc),
+        .rgmii_backup_rx_ctl (rgmii_backup_rx_ctl),
+        .rgmii_backup_rxd    (rgmii_backup_rxd),
+        .rgmii_backup_txc    (rgmii_backup_txc),
+        .rgmii_backup_tx_ctl (rgmii_backup_tx_ctl),
+        .rgmii_backup_txd    (rgmii_backup_txd),
+        .dac0_lane_p         (dac_lane[0]),
+        .dac0_wclk_p         (dac_wclk[0]),
+        .dac1_lane_p         (dac_lane[1]),
+        .dac1_wclk_p         (dac_wclk[1]),
+        .dac2_lane_p         (dac_lane[2]),
+        .dac2_wclk_p         (dac_wclk[2]),
+        .dac3_lane_p         (dac_lane[3]),
+        .dac3_wclk_p         (dac_wclk[3]),
+        .dac_reset_n         (dac_reset_n),
+        .dac_spi_cs_n        (dac_spi_cs_n),
+        .dac_spi_sclk        (dac_spi_sclk),
+        .dac_spi_sdio        (dac_spi_sdio),
+        .sram_dq             (sram_dq),
+        .sram_a              (sram_a),
+        .sram_adv_ld_n       (sram_adv_ld_n),
+        .sram_bw_n           (sram_bw_n),
+        .sram_ce_n           (sram_ce_n),
+        .sram_clk            (sram_clk),
+        .sram_oe_n           (sram_oe_n),
+        .sram_we_n           (sram_we_n),
+        .mdc_main            (mdc_main),
+        .mdio_main           (mdio_main),
+        .mdc_backup          (mdc_backup),
+        .mdio_backup         (mdio_backup),
+        .phy_main_reset_n    (phy_main_reset_n),
+        .phy_backup_reset_n  (phy_backup_reset_n),
+        .led                 (led)
+    );
+
+    // Apply the case's scenario events in time order
+    real delay;
+    int  kind;
+
+    initial begin
+        forever begin
+            delay = tb_next_event(now_fs());
+            #(delay);
+            kind = tb_event_kind();
+            case (kind)
+                EVENT_FINISH:      $finish;
+                EVENT_REF_STOP:    ref_running = 1'b0;
+                EVENT_REF_START:   ref_running = 1'b1;
+                EVENT_OSC_STOP:    osc_running = 1'b0;
+                EVENT_OSC_START:   osc_running = 1'b1;
+                EVENT_OSC_PPM:     osc_ppm = tb_event_value();
+                EVENT_PPS_OFFSET:  pps_offset = tb_event_value();
+                EVENT_PPS_ENABLE:  pps_enabled = tb_event_value() != 0.0;
+                EVENT_WINDOW_OPEN: tb_window(1, now_fs());
+                EVENT_WINDOW_SHUT: tb_window(0, now_fs());
+                EVENT_REF_SKEW:    ref_b_skew = tb_event_value();
+                default:           $fatal(1, "unknown scenario event %0d", kind);
+            endcase
+        end
+    end
+
+endmodule
