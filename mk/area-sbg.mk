@@ -40,3 +40,26 @@ measure-sbg: $(MODEL_BUILD)/bin/sbg_measure
 	timeout 300 $(MODEL_BUILD)/bin/sbg_measure
 
 CI_TARGETS += tables-sbg lint-sbg test-sbg measure-sbg
+
+# Synthesis and budget check
+SBG_JSON := $(SBG)/synth/sbg_top.json
+$(SBG_JSON): $(call stamp,sbg-synth,$(SBG_RTL) flow/ooc/sbg_synth.ys)
+	@mkdir -p $(SBG)/synth
+	timeout 900 yosys -q -l $(SBG)/synth/yosys.log -s flow/ooc/sbg_synth.ys
+
+synth-sbg: $(SBG_JSON)
+	$(PYTHON) flow/ooc/sbg_check.py synth $(SBG)/synth/stat.txt
+
+# Out-of-context place and route, three seeds side by side
+SBG_SEEDS := 1 2 3
+ooc-sbg: $(SBG_JSON)
+	@mkdir -p $(SBG)/ooc
+	for seed in $(SBG_SEEDS); do \
+	  timeout 3600 nextpnr-ecp5 --85k --package CABGA381 --speed 8 --placer static --out-of-context \
+	    --json $(SBG_JSON) --freq 82 --seed $$seed \
+	    --report $(SBG)/ooc/seed$$seed.json --log $(SBG)/ooc/seed$$seed.log > /dev/null 2>&1 & \
+	done; wait
+	$(PYTHON) flow/ooc/sbg_check.py timing $(foreach seed,$(SBG_SEEDS),$(SBG)/ooc/seed$(seed).json)
+
+CI_TARGETS += synth-sbg
+RELEASE_TARGETS += ooc-sbg

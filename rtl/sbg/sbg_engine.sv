@@ -60,14 +60,15 @@ module sbg_engine (
 
     assign probe = go && !busy || busy && cycle == 14'(JOB_LAST) && station != 2'd3;
 
+    // Take the symbol registers in the cycle of the request
+    assign apply_symbol = go && !busy;
+
     always_ff @(posedge clk) begin
         if (rst || abort) begin
-            busy         <= 1'b0;
-            station      <= '0;
-            cycle        <= '0;
-            apply_symbol <= 1'b0;
+            busy    <= 1'b0;
+            station <= '0;
+            cycle   <= '0;
         end else begin
-            apply_symbol <= go && !busy;
             if (go && !busy) begin
                 busy       <= 1'b1;
                 station    <= '0;
@@ -92,7 +93,7 @@ module sbg_engine (
 
     always_ff @(posedge clk) begin
         logic [11:0] first;
-        if (cycle == 14'd1) begin
+        if (cycle == 14'd0) begin
             first = '0;
             for (int r = 0; r < 4; r++) begin
                 job_start[r] <= {range_start[station][r][10], range_start[station][r]};
@@ -161,29 +162,39 @@ module sbg_engine (
         end
     end
 
-    // Bin to list position
+    // Bin to list position, one cycle ahead of the read
+    logic [10:0]        scan_index;
+    logic signed [11:0] scan_bin;
+    logic               scan_matched;
+    logic signed [12:0] scan_position;
     logic [10:0]        load_index;
-    logic signed [11:0] bin;
     logic               matched;
     logic signed [12:0] position;
     logic               load_mute;
     logic [31:0]        load_from;
 
-    assign load_index = 11'(cycle - 14'(LOAD_FIRST));
-    assign bin        = {load_index[10], load_index};
-    assign load_mute  = cycle == 14'(LOAD_FIRST) ? decided == MUTE : job_state == MUTE;
-    assign load_from  = cycle == 14'(LOAD_FIRST) ? (decided == FALL ? job_symbol - 32'd1 : job_symbol) : load_symbol;
+    assign scan_bin = {scan_index[10], scan_index};
 
     always_comb begin
-        matched  = 1'b0;
-        position = '0;
+        scan_matched  = 1'b0;
+        scan_position = '0;
         for (int r = 3; r >= 0; r--) begin
-            if (bin >= job_start[r] && bin < job_end[r]) begin
-                matched  = 1'b1;
-                position = {bin[11], bin} + job_base[r];
+            if (scan_bin >= job_start[r] && scan_bin < job_end[r]) begin
+                scan_matched  = 1'b1;
+                scan_position = {scan_bin[11], scan_bin} + job_base[r];
             end
         end
     end
+
+    always_ff @(posedge clk) begin
+        scan_index <= cycle == 14'd0 ? 11'd0 : scan_index + 11'd1;
+        load_index <= scan_index;
+        matched    <= scan_matched;
+        position   <= scan_position;
+    end
+
+    assign load_mute = cycle == 14'(LOAD_FIRST) ? decided == MUTE : job_state == MUTE;
+    assign load_from = cycle == 14'(LOAD_FIRST) ? (decided == FALL ? job_symbol - 32'd1 : job_symbol) : load_symbol;
 
     // Carrier reads
     logic       loading;

@@ -35,6 +35,7 @@ struct Case {
     int64_t restart_seconds = -1;       // second of a second time_start
     int64_t stop_frame = -1;            // time_running low for 500 frames from here
     int64_t reset_frame = -1;           // rst_bb for 20 cycles, then a fresh start one second later
+    int scale_phase = -1;               // rewrite SCALE every frame at this time_phase
 };
 
 class Bench {
@@ -225,6 +226,10 @@ bool Bench::run(std::string& report) {
             ++next_write;
             continue;
         }
+        if (case_.scale_phase >= 0 && int(tick_ & 63) == case_.scale_phase && frame > 64) {
+            bus_write(0x040C, 0x4000 + uint32_t(frame & 0xFFF) * 8);
+            continue;
+        }
         if (case_.restart_seconds >= 0 && !restarted && tick_ == uint64_t(case_.restart_seconds) * kTicksPerSecond) {
             restarted = true;
             std::printf("tb_sbg: %s: restart at second %lld\n", case_.name.c_str(), (long long)case_.restart_seconds);
@@ -295,6 +300,12 @@ int main(int argc, char** argv) {
     {
         Case c{"reset", "tests/cases/numerology_test.txt", 6, 7 * symbol, {}, {}};
         c.reset_frame = 2 * symbol + 300;
+        cases.push_back(c);
+    }
+    for (int phase : {0, 1}) {
+        // A write in the cycle before the batch takes the registers, and one in that cycle
+        Case c{"scale at phase " + std::to_string(phase), "tests/cases/numerology_test.txt", 8, 5 * symbol, {}, {}};
+        c.scale_phase = phase;
         cases.push_back(c);
     }
     {
