@@ -126,11 +126,11 @@ class UpcGearbox {
 public:
     void reset();
 
-    // Record the core output pair of tick n
-    void write(int64_t n, const UpcPair& pair);
+    // Record the core output pair of clk_bb cycle number cycle
+    void write(int64_t cycle, const UpcPair& pair);
 
-    // Strobe in this sclk cycle for tick n_x + 2, with n_x mod 4 = 0
-    void start(int64_t n_x, bool parity_odd);
+    // Strobe in this sclk cycle, two cycles after cycle_x of a tick N_x with N_x mod 4 = 0
+    void start(int64_t cycle_x, bool parity_odd);
 
     // Sample on the ODDRX2F inputs in this cycle, then advance one cycle
     int16_t cycle();

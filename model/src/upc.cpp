@@ -180,14 +180,14 @@ void UpcGearbox::reset() {
     pairs_.clear();
 }
 
-void UpcGearbox::write(int64_t n, const UpcPair& pair) {
-    pairs_.push_back({n, pair});
+void UpcGearbox::write(int64_t cycle, const UpcPair& pair) {
+    pairs_.push_back({cycle, pair});
     while (pairs_.size() > 64) pairs_.pop_front();
 }
 
-void UpcGearbox::start(int64_t n_x, bool parity_odd) {
+void UpcGearbox::start(int64_t cycle_x, bool parity_odd) {
     started_ = true;
-    next_index_ = 2 * n_x;
+    next_index_ = 2 * cycle_x;
     wait_ = 1 + (parity_odd ? 1 : 0);
 }
 
@@ -197,11 +197,11 @@ int16_t UpcGearbox::cycle() {
         wait_--;
         return 0;
     }
-    const int64_t n = next_index_ >> 1;
+    const int64_t cycle = next_index_ >> 1;
     const int j = next_index_ & 1;
     next_index_++;
     for (const auto& entry : pairs_)
-        if (entry.first == n) return j ? entry.second.second : entry.second.first;
+        if (entry.first == cycle) return j ? entry.second.second : entry.second.first;
     return 0;
 }
 

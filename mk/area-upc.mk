@@ -1,0 +1,59 @@
+# Upconverter
+UPC_BUILD  := $(BUILD)/upc
+UPC_RTL    := rtl/upc/upc_tables_pkg.sv rtl/upc/upc_integrator.sv rtl/upc/upc_cic.sv \
+              rtl/upc/upc_comp_filter.sv rtl/upc/upc_phase_multiplier.sv rtl/upc/upc_sincos.sv \
+              rtl/upc/upc_nco.sv rtl/upc/upc_mixer.sv rtl/upc/upc_gearbox.sv rtl/upc/upc_upconverter.sv
+UPC_COMMON := rtl/common/reset_sync.sv rtl/common/sync_bit.sv
+UPC_CELLS   = $(shell yosys-config --datdir)/ecp5/cells_bb.v
+
+.PHONY: lint-upc test-upc check-upc-tables synth-upc test-upc-measure ooc-upc
+
+# Lint
+lint-upc: $(UPC_BUILD)/lint.pass
+
+$(UPC_BUILD)/lint.pass: $(call stamp,upc-lint,$(UPC_RTL) $(UPC_COMMON) rtl/upc/dac_port.sv tests/units/upc/lint.vlt mk/area-upc.mk)
+	@mkdir -p $(@D)
+	@echo "lint-upc: upc_upconverter"
+	verilator --lint-only -Wall --top-module upc_upconverter $(UPC_COMMON) $(UPC_RTL)
+	@echo "lint-upc: dac_port"
+	verilator --lint-only -Wall tests/units/upc/lint.vlt -v $(UPC_CELLS) --top-module dac_port rtl/upc/dac_port.sv
+	@echo "2 passed, 0 failed"
+	touch $@
+
+# Unit testbench against the model, with a short and an image second
+UPC_TB_SOURCES := $(UPC_COMMON) $(UPC_RTL) tests/units/upc/tb_upc.cpp model/src/upc.cpp \
+                  model/include/upc.h model/include/upc_tables.h model/include/exciter.h model/include/fixed.h
+UPC_TB_VERILATOR := verilator --cc --exe --build -j 4 -O2 --public-flat-rw -Wno-fatal \
+                    --top-module upc_upconverter -CFLAGS "-std=c++17 -O1 -I$(CURDIR)/model/include"
+
+define upc_bench
+$(UPC_BUILD)/tb_$(1)/Vupc_upconverter: $$(call stamp,upc-tb-$(1),$(UPC_TB_SOURCES) mk/area-upc.mk)
+	@mkdir -p $$(@D)
+	@echo "test-upc: building the $(1) bench"
+	$(UPC_TB_VERILATOR) -GTICKS_PER_SECOND=$(2) -Mdir $$(@D) \
+	    $(filter %.sv,$(UPC_TB_SOURCES)) $(addprefix $(CURDIR)/,$(filter %.cpp,$(UPC_TB_SOURCES))) \
+	    > $$(@D)/build.log 2>&1 || { tail -30 $$(@D)/build.log; exit 1; }
+endef
+$(eval $(call upc_bench,short,$(TPS_SHORT)))
+$(eval $(call upc_bench,image,61440000))
+
+test-upc: $(UPC_BUILD)/tb_short/Vupc_upconverter $(UPC_BUILD)/tb_image/Vupc_upconverter
+	tests/units/upc/run.sh tests/cases/upc/cases.txt $^ $(UPC_BUILD)/logs
+
+# Tables regenerate to the committed files
+$(UPC_BUILD)/bin/upc_tables: model/tools/upc_tables.cpp
+	@mkdir -p $(@D)
+	g++ -std=c++17 -O2 -Wall -Wextra -Werror $< -o $@
+
+check-upc-tables: $(UPC_BUILD)/bin/upc_tables
+	@mkdir -p $(UPC_BUILD)/tables
+	$< $(UPC_BUILD)/tables/upc_tables.h $(UPC_BUILD)/tables/upc_tables_pkg.sv
+	@failed=0; \
+	for pair in model/include/upc_tables.h:upc_tables.h rtl/upc/upc_tables_pkg.sv:upc_tables_pkg.sv; do \
+	  committed=$${pair%%:*}; fresh=$(UPC_BUILD)/tables/$${pair##*:}; \
+	  if cmp -s $$committed $$fresh; then echo "check-upc-tables: $$committed matches"; \
+	  else echo "check-upc-tables: $$committed differs from the generator"; failed=$$((failed + 1)); fi; \
+	done; \
+	echo "$$((2 - failed)) passed, $$failed failed"; [ $$failed -eq 0 ]
+
+CI_TARGETS += lint-upc check-upc-tables test-upc

@@ -1,0 +1,121 @@
+// Corrected sine and cosine
+`default_nettype none
+
+module upc_sincos
+    import upc_tables_pkg::*;
+(
+    input  wire                clk,
+    // The phase is truncated to 17 bits
+    /* verilator lint_off UNUSEDSIGNAL */
+    input  wire         [31:0] phase,
+    /* verilator lint_on UNUSEDSIGNAL */
+    output logic signed [17:0] sine,
+    output logic signed [17:0] cosine
+);
+
+    logic [16:0] quarter_wave [SINE_ENTRIES];
+
+    initial begin
+        for (int a = 0; a < SINE_ENTRIES; a++) quarter_wave[a] = SINE_TABLE[a];
+    end
+
+    // Read the rising and falling quarter waves from both EBR ports
+    logic [16:0] rising, falling;
+    logic [1:0]  quadrant_read;
+    logic [4:0]  residual_read;
+
+    always_ff @(posedge clk) begin
+        rising <= quarter_wave[phase[29:20]];
+        falling <= quarter_wave[~phase[29:20]];
+        quadrant_read <= phase[31:30];
+        residual_read <= phase[19:15];
+    end
+
+    // Map onto the quadrant
+    logic [16:0] sine_magnitude, cosine_magnitude;
+    logic        sine_negative, cosine_negative;
+    logic signed [17:0] bin_sine, bin_cosine;
+    logic [4:0]  residual_mapped;
+
+    assign sine_magnitude   = quadrant_read[0] ? falling : rising;
+    assign cosine_magnitude = quadrant_read[0] ? rising : falling;
+    assign sine_negative    = quadrant_read[1];
+    assign cosine_negative  = quadrant_read[1] ^ quadrant_read[0];
+
+    always_ff @(posedge clk) begin
+        bin_sine <= sine_negative ? -$signed({1'b0, sine_magnitude}) : $signed({1'b0, sine_magnitude});
+        bin_cosine <= cosine_negative ? -$signed({1'b0, cosine_magnitude}) : $signed({1'b0, cosine_magnitude});
+        residual_mapped <= residual_read;
+    end
+
+    // Multiply both slopes in one MULT18X18D. The cosine term sits in the low
+    // 11 bits and the sine term above it, so d x rnd(C, 12) must stay within
+    // -1,024 to 1,023 and the packed operand within 18 bits.
+    /* verilator lint_off UNUSEDSIGNAL */
+    logic signed [7:0]  sine_half, cosine_half;
+    /* verilator lint_on UNUSEDSIGNAL */
+    logic signed [6:0]  sine_coarse, cosine_coarse;
+    logic signed [17:0] packed_slopes;
+    logic signed [5:0]  offset;
+    logic signed [17:0] sine_held, cosine_held;
+
+    assign sine_half     = $signed(bin_sine[17:11]) + 8'sd1;
+    assign cosine_half   = $signed(bin_cosine[17:11]) + 8'sd1;
+    assign sine_coarse   = sine_half[7:1];
+    assign cosine_coarse = cosine_half[7:1];
+
+    always_ff @(posedge clk) begin
+        packed_slopes <= (18'(sine_coarse) <<< 11) + 18'(cosine_coarse);
+        offset <= $signed({residual_mapped, 1'b0}) - 6'sd31;
+        sine_held <= bin_sine;
+        cosine_held <= bin_cosine;
+    end
+
+    /* verilator lint_off UNUSEDSIGNAL */
+    logic signed [23:0] slope_product;
+    /* verilator lint_on UNUSEDSIGNAL */
+    logic signed [17:0] sine_held1, cosine_held1;
+
+    always_ff @(posedge clk) begin
+        slope_product <= offset * packed_slopes;
+        sine_held1 <= sine_held;
+        cosine_held1 <= cosine_held;
+    end
+
+    // Split the packed product
+    logic signed [10:0] cosine_slope, sine_slope;
+    logic signed [17:0] sine_held2, cosine_held2;
+
+    always_ff @(posedge clk) begin
+        cosine_slope <= slope_product[10:0];
+        sine_slope <= slope_product[21:11] + 11'(slope_product[10]);
+        sine_held2 <= sine_held1;
+        cosine_held2 <= cosine_held1;
+    end
+
+    // Scale by 25/8 for pi and round
+    /* verilator lint_off UNUSEDSIGNAL */
+    logic signed [16:0] sine_scaled, cosine_scaled;
+    /* verilator lint_on UNUSEDSIGNAL */
+    logic signed [8:0]  sine_step, cosine_step;
+    logic signed [17:0] sine_held3, cosine_held3;
+
+    assign sine_scaled   = (17'(cosine_slope) <<< 4) + (17'(cosine_slope) <<< 3) + 17'(cosine_slope) + 17'sd128;
+    assign cosine_scaled = (17'(sine_slope) <<< 4) + (17'(sine_slope) <<< 3) + 17'(sine_slope) + 17'sd128;
+
+    always_ff @(posedge clk) begin
+        sine_step <= sine_scaled[16:8];
+        cosine_step <= cosine_scaled[16:8];
+        sine_held3 <= sine_held2;
+        cosine_held3 <= cosine_held2;
+    end
+
+    // Apply the correction
+    always_ff @(posedge clk) begin
+        sine <= sine_held3 + 18'(sine_step);
+        cosine <= cosine_held3 - 18'(cosine_step);
+    end
+
+endmodule
+
+`default_nettype wire

@@ -1,0 +1,3 @@
+`verilator_config
+// Vendor blackboxes have no bodies
+lint_off -file "*/cells_bb.v"
