@@ -2,8 +2,15 @@
 #pragma once
 #include <array>
 #include <cstdint>
+#include <deque>
+#include <memory>
 #include <string>
 #include <vector>
+
+#include "comb.h"
+#include "fm.h"
+#include "sbg.h"
+#include "upc.h"
 
 namespace narval {
 
@@ -96,22 +103,78 @@ constexpr int kStageCount = 6;
 
 const char* stage_name(Stage stage);
 
+// RDS block offered to the FM unit at a tick
+struct TimedBlock {
+    int64_t tick = 0;
+    uint32_t block = 0;
+};
+
+// What the stream scheduler hands one station in baseband slot m, which
+// covers ticks 64m to 64m + 63, with station_lost as seen at tick 64(m + 1)
+struct SlotFeed {
+    bool audio_valid = false;
+    int32_t left = 0;
+    int32_t right = 0;
+    std::vector<TimedBlock> rds_blocks;
+    bool station_lost = false;
+};
+
+// Source of the scheduler outputs, one slot at a time and in slot order
+class ChainFeed {
+public:
+    virtual ~ChainFeed() = default;
+    virtual SlotFeed slot(int station, int64_t m) = 0;
+    virtual bool carrier(int station, uint32_t symbol, int position, uint32_t& word) = 0;
+};
+
 struct ExciterConfig {
     int64_t ticks_per_second = kTicksPerSecondShort;
     std::vector<RegisterWrite> registers;
 };
 
+// Station chain from the scheduler outputs to the IF samples
+// One call of tick() is one clk_bb tick N and returns y[2N] and y[2N + 1] of
+// every station, as the upconverter core presents them.
 class Exciter {
 public:
-    explicit Exciter(const ExciterConfig& config);
+    Exciter(const ExciterConfig& config, ChainFeed* feed);
 
     const ExciterConfig& config() const { return config_; }
     bool stage_present(Stage stage) const;
     std::vector<std::string> missing_stages() const;
     bool complete() const { return missing_stages().empty(); }
 
+    // Register write before the start, false for an address no stage owns
+    bool write(uint32_t address, uint32_t value);
+
+    // time_start at N0 = S0 x TPS, then one call per tick from N0 on
+    void start(uint32_t start_seconds);
+    std::array<UpcPair, kStations> tick();
+    int64_t next_tick() const { return tick_; }
+
+    const FmModulator& fm(int station) const { return *fm_[station]; }
+    const Combiner& combiner(int station) const { return *combiner_[station]; }
+    const UpcCore& upconverter(int station) const { return *upc_[station]; }
+    const SbgModel& sideband() const { return *sbg_; }
+
 private:
+    struct Pending {
+        int64_t tick;
+        CombSample sample;
+    };
+
     ExciterConfig config_;
+    ChainFeed* feed_;
+    bool running_ = false;
+    int64_t tick_ = 0;
+    uint32_t start_seconds_ = 0;
+    std::array<std::unique_ptr<FmModulator>, kStations> fm_;
+    std::array<std::unique_ptr<Combiner>, kStations> combiner_;
+    std::array<std::unique_ptr<UpcCore>, kStations> upc_;
+    std::array<uint32_t, kStations> frequency_{};
+    std::array<bool, kStations> enable_{};
+    std::unique_ptr<SbgModel> sbg_;
+    std::array<std::deque<Pending>, kStations> pending_;
 };
 
 }  // namespace narval

@@ -53,20 +53,36 @@ const char* stage_name(Stage stage) {
     return "unknown";
 }
 
-Exciter::Exciter(const ExciterConfig& config) : config_(config) {
+Exciter::Exciter(const ExciterConfig& config, ChainFeed* feed) : config_(config), feed_(feed) {
     if (config_.ticks_per_second <= 0 || config_.ticks_per_second % kTicksPerAudio != 0)
         throw std::invalid_argument("ticks per second must be a positive multiple of 1280");
+    if (!feed_) throw std::invalid_argument("the chain needs a scheduler feed");
+
+    const uint64_t tps = uint64_t(config_.ticks_per_second);
+    for (int station = 0; station < kStations; station++) {
+        fm_[station] = std::make_unique<FmModulator>(tps);
+        combiner_[station] = std::make_unique<Combiner>(tps);
+        upc_[station] = std::make_unique<UpcCore>(config_.ticks_per_second, kCombOutputPhase);
+    }
+    sbg_ = std::make_unique<SbgModel>(uint32_t(tps), [this](int station, uint32_t symbol, int position, uint32_t& word) {
+        return feed_->carrier(station, symbol, position, word);
+    });
+
+    for (const RegisterWrite& entry : config_.registers)
+        if (!write(entry.address, entry.value))
+            throw std::invalid_argument("no chain stage owns register " + std::to_string(entry.address));
 }
 
 // Report only stages whose unit model is linked into the chain
 bool Exciter::stage_present(Stage stage) const {
     switch (stage) {
-    case Stage::HostLink:
-    case Stage::Scheduler:
     case Stage::FmComposite:
     case Stage::Sideband:
     case Stage::Combiner:
     case Stage::Upconverter:
+        return true;
+    case Stage::HostLink:
+    case Stage::Scheduler:
         return false;
     }
     return false;
@@ -79,6 +95,104 @@ std::vector<std::string> Exciter::missing_stages() const {
         if (!stage_present(stage)) missing.push_back(stage_name(stage));
     }
     return missing;
+}
+
+bool Exciter::write(uint32_t address, uint32_t value) {
+    // Sideband numerology
+    if ((address & 0xFF00) == 0x0400) return sbg_->write(uint64_t(tick_), address, value);
+
+    // Station blocks
+    if (address < 0x1000 || address >= 0x1000 + 0x100 * kStations || (address & 3)) return false;
+    const int station = int((address - 0x1000) >> 8);
+    const uint32_t offset = address & 0xFF;
+    FmRegisters& fm = fm_[station]->regs;
+    CombRegisters& comb = combiner_[station]->regs;
+    switch (offset) {
+    case 0x40: fm.preemphasis = value & 3; fm.mono = (value >> 2) & 1; return true;
+    case 0x44: fm.deviation = value & 0xFFFF; return true;
+    case 0x48: fm.pilot_level = value & 0xFFFF; return true;
+    case 0x4C: fm.rds_level = value & 0xFFFF; return true;
+    case 0x50: fm.carrier_amplitude = value & 0x1FFFF; return true;
+    case 0x80: comb.loop_enable = value & 1; comb.crest_enable = (value >> 1) & 1; return true;
+    case 0x84: comb.analog_gain = value & 0x1FFFF; return true;
+    case 0x88: comb.digital_gain = value & 0x1FFFF; return true;
+    case 0x8C: comb.sideband_target = value & 0x1FFFF; return true;
+    case 0x90: comb.crest_threshold = value & 0xFFFF; return true;
+    case 0xC0: frequency_[station] = value; return true;
+    case 0xC4: enable_[station] = value & 1; return true;
+    default: return false;
+    }
+}
+
+void Exciter::start(uint32_t start_seconds) {
+    tick_ = int64_t(start_seconds) * config_.ticks_per_second;
+    running_ = true;
+    sbg_->start(start_seconds);
+    for (int station = 0; station < kStations; station++) {
+        fm_[station]->start(start_seconds);
+        combiner_[station]->start(start_seconds);
+        upc_[station]->reset();
+        pending_[station].clear();
+    }
+    start_seconds_ = start_seconds;
+}
+
+std::array<UpcPair, kStations> Exciter::tick() {
+    std::array<UpcPair, kStations> pairs{};
+    if (!running_) return pairs;
+    const int64_t n = tick_;
+    const int64_t start = int64_t(start_seconds_) * config_.ticks_per_second;
+
+    // Run the baseband units once per slot
+    if (n % kTicksPerBaseband == 0) {
+        const int64_t m = n / kTicksPerBaseband;
+        std::array<SlotFeed, kStations> feeds;
+        for (int station = 0; station < kStations; station++) feeds[station] = feed_->slot(station, m);
+
+        // Sideband sample m at time_phase 32
+        const SbgOutput sideband = sbg_->frame(uint64_t(m));
+
+        for (int station = 0; station < kStations; station++) {
+            FmModulator& fm = *fm_[station];
+            const SlotFeed& feed = feeds[station];
+
+            // Offer RDS blocks written before the block start read at phase 48
+            size_t next_block = 0;
+            while (next_block < feed.rds_blocks.size() && feed.rds_blocks[next_block].tick < n + kFmRdsPopPhase)
+                fm.rds_write(feed.rds_blocks[next_block++].block);
+
+            // FM sample m at time_phase 40, then the rest of the slot's input
+            const FmSample carrier = fm.step();
+            while (next_block < feed.rds_blocks.size()) fm.rds_write(feed.rds_blocks[next_block++].block);
+            if (feed.audio_valid) fm.audio(feed.left, feed.right);
+
+            // Combine at the end of the slot and present at phase 56 of the next
+            const SbgComplex& digital = sideband.valid ? sideband.sample[station] : SbgComplex{};
+            const CombSample sum = combiner_[station]->step({carrier.i, carrier.q}, {digital.i, digital.q},
+                                                            feed.station_lost);
+            pending_[station].push_back({n + kTicksPerBaseband + kCombOutputPhase, sum});
+        }
+    }
+
+    // Step every upconverter core
+    for (int station = 0; station < kStations; station++) {
+        UpcTickInput input;
+        input.time_start = n == start;
+        input.time_running = true;
+        input.start_seconds = start_seconds_;
+        input.freq = frequency_[station];
+        input.enable = enable_[station];
+        auto& queue = pending_[station];
+        if (!queue.empty() && queue.front().tick == n) {
+            input.in_valid = true;
+            input.in_i = queue.front().sample.i;
+            input.in_q = queue.front().sample.q;
+            queue.pop_front();
+        }
+        pairs[station] = upc_[station]->tick(input);
+    }
+    tick_++;
+    return pairs;
 }
 
 }  // namespace narval

@@ -1,6 +1,7 @@
 // Whole-chain model self-test
 #include "exciter.h"
 
+#include <algorithm>
 #include <cstdio>
 #include <cstdlib>
 #include <fstream>
@@ -110,20 +111,77 @@ static void test_register_lists() {
     check(refused, "missing register list is refused");
 }
 
+// Feed with silence, no RDS and no carriers
+class QuietFeed : public ChainFeed {
+public:
+    SlotFeed slot(int, int64_t) override { return {}; }
+    bool carrier(int, uint32_t, int, uint32_t&) override { return false; }
+};
+
 static void test_chain() {
     std::printf("chain assembly\n");
-    Exciter exciter(ExciterConfig{});
+    QuietFeed feed;
+    Exciter exciter(ExciterConfig{}, &feed);
     const auto missing = exciter.missing_stages();
     for (const auto& name : missing) std::printf("      stage not yet in the chain: %s\n", name.c_str());
     check(exciter.complete() == missing.empty(), "chain reports its missing stages");
 
     bool refused = false;
     try {
-        Exciter broken(ExciterConfig{1000, {}});
+        Exciter broken(ExciterConfig{1000, {}}, &feed);
     } catch (const std::invalid_argument&) {
         refused = true;
     }
     check(refused, "ticks per second that is not a whole number of audio samples is refused");
+
+    refused = false;
+    try {
+        Exciter broken(ExciterConfig{kTicksPerSecondShort, {{0x0000, 1}}}, &feed);
+    } catch (const std::invalid_argument&) {
+        refused = true;
+    }
+    check(refused, "register outside the chain is refused");
+
+    // Check register routing into the units
+    check(exciter.write(0x1144, 0x1234) && exciter.fm(1).regs.deviation == 0x1234, "FM deviation of station 1");
+    check(exciter.write(0x1390, 0xA000) && exciter.combiner(3).regs.crest_threshold == 0xA000,
+          "crest threshold of station 3");
+    check(!exciter.write(0x1000, 0), "rate tracker block is not in the chain");
+}
+
+// Run the quiet chain from a start second and keep the IF samples of station 0
+static std::vector<int16_t> run_quiet(uint32_t start_seconds, int64_t ticks, bool enable) {
+    QuietFeed feed;
+    ExciterConfig config;
+    for (int station = 0; station < kStations; station++) {
+        config.registers.push_back({uint32_t(0x10C0 + 0x100 * station), 0x164AAAABu});
+        config.registers.push_back({uint32_t(0x10C4 + 0x100 * station), enable ? 1u : 0u});
+    }
+    Exciter exciter(config, &feed);
+    exciter.start(start_seconds);
+    std::vector<int16_t> samples;
+    for (int64_t tick = 0; tick < ticks; tick++) {
+        const auto pairs = exciter.tick();
+        samples.push_back(pairs[0].first);
+        samples.push_back(pairs[0].second);
+    }
+    return samples;
+}
+
+static void test_quiet_carrier() {
+    std::printf("quiet carrier\n");
+    const int64_t ticks = 4 * 64 * 40;
+    const auto on = run_quiet(2, ticks, true);
+    const auto off = run_quiet(2, ticks, false);
+    const auto again = run_quiet(2, ticks, true);
+
+    // Check that the carrier leaves the chain once the pipeline has filled
+    int64_t energy = 0;
+    for (size_t k = on.size() / 2; k < on.size(); k++) energy += int64_t(on[k]) * on[k];
+    check(energy > 0, "enabled upconverter carries the FM carrier");
+    check(std::all_of(off.begin(), off.end(), [](int16_t value) { return value == 0; }),
+          "disabled upconverter sends zero");
+    check(on == again, "two runs from the same second are identical");
 }
 
 int main() {
@@ -131,6 +189,7 @@ int main() {
     test_lanes();
     test_register_lists();
     test_chain();
+    test_quiet_carrier();
     std::printf("%d passed, %d failed\n", passed, failed);
     return failed ? EXIT_FAILURE : EXIT_SUCCESS;
 }
