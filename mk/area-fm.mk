@@ -28,6 +28,7 @@ lint-fm: $(FM_BUILD)/lint.pass
 $(FM_BUILD)/lint.pass: $(call stamp,fm-lint,$(FM_RTL) $(COMB_RTL) $(FM_SHARED) mk/area-fm.mk)
 	@mkdir -p $(@D)
 	verilator --lint-only -Wall -Irtl/fm -Irtl/common --top-module fm_modulator $(FM_RTL) $(FM_SHARED)
+	verilator --lint-only -Wall -Irtl/comb -Irtl/fm --top-module comb_combiner $(COMB_RTL) rtl/fm/fm_seed.sv
 	touch $@
 
 # Generated tables match their generator
@@ -46,4 +47,38 @@ $(FM_BUILD)/tb.pass: $(FM_BUILD)/tb/tb_fm
 	$(call fm_run,test-fm-unit,$(FM_BUILD)/tb/tb_fm,$(FM_BUILD)/logs/tb_fm.log)
 	touch $@
 
-CI_TARGETS += lint-fm check-fm-tables test-fm-unit
+test-comb-unit: $(COMB_BUILD)/tb.pass
+
+$(COMB_BUILD)/tb/tb_comb: $(call stamp,comb-tb,$(COMB_RTL) rtl/fm/fm_seed.sv tests/units/comb/tb_comb.cpp model/src/comb.cpp model/include/comb.h model/include/fixed.h mk/area-fm.mk)
+	@mkdir -p $(@D)
+	verilator $(FM_TB_FLAGS) --Mdir $(@D) --top-module comb_combiner -o tb_comb \
+	  $(COMB_RTL) rtl/fm/fm_seed.sv tests/units/comb/tb_comb.cpp model/src/comb.cpp
+
+$(COMB_BUILD)/tb.pass: $(COMB_BUILD)/tb/tb_comb
+	$(call fm_run,test-comb-unit,$(COMB_BUILD)/tb/tb_comb,$(COMB_BUILD)/logs/tb_comb.log)
+	touch $@
+
+# Quick synthesis against the unit budgets
+synth-fm-check: $(FM_BUILD)/synth.pass
+
+$(FM_BUILD)/synth.pass: $(call stamp,fm-synth,$(FM_RTL) $(COMB_RTL) $(FM_SHARED) flow/ooc/fm_synth_check.py)
+	$(PYTHON) flow/ooc/fm_synth_check.py --out $(FM_BUILD)/synth
+	touch $@
+
+# Out-of-context timing at 82 MHz, three seeds side by side
+ooc-fm: $(FM_BUILD)/ooc.pass
+
+$(FM_BUILD)/ooc.pass: $(call stamp,fm-ooc,$(FM_RTL) $(FM_SHARED) flow/ooc/common.py)
+	$(PYTHON) flow/ooc/common.py --top fm_modulator --param TICKS_PER_SECOND=61440000 \
+	    --clock clk_bb=82 --seeds 3 --out $(FM_BUILD)/ooc $(FM_SHARED) $(FM_RTL)
+	touch $@
+
+ooc-comb: $(COMB_BUILD)/ooc.pass
+
+$(COMB_BUILD)/ooc.pass: $(call stamp,comb-ooc,$(COMB_RTL) rtl/fm/fm_seed.sv flow/ooc/common.py)
+	$(PYTHON) flow/ooc/common.py --top comb_combiner --param TICKS_PER_SECOND=61440000 \
+	    --clock clk_bb=82 --seeds 3 --out $(COMB_BUILD)/ooc rtl/fm/fm_seed.sv $(COMB_RTL)
+	touch $@
+
+CI_TARGETS += lint-fm check-fm-tables test-fm-unit test-comb-unit synth-fm-check
+RELEASE_TARGETS += ooc-fm ooc-comb

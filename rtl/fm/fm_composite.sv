@@ -37,14 +37,10 @@ module fm_composite (
 );
 
     function automatic logic signed [17:0] sat18(input logic signed [47:0] value);
-        if (value > 48'sd131071) return 18'sd131071;
-        if (value < -48'sd131072) return -18'sd131072;
-        return value[17:0];
+        if (value[47:17] == {31{value[47]}}) return value[17:0];
+        return value[47] ? -18'sd131072 : 18'sd131071;
     endfunction
 
-    function automatic logic signed [47:0] rnd(input logic signed [47:0] value, input int shift);
-        return (value + (48'sd1 <<< (shift - 1))) >>> shift;
-    endfunction
 
     logic slot_begin;
     assign slot_begin = active && tick == 8'd0;
@@ -121,6 +117,17 @@ module fm_composite (
     assign emphasis_step = tick - 8'd56;
     assign emphasis_term = (emphasis_step >= 8'd3) ? 2'(emphasis_step - 8'd3) : emphasis_step[1:0];
 
+    logic [9:0] rds_base;
+
+    always_comb begin
+        case (tick[1:0])
+            2'd0:    rds_base = 10'd256;
+            2'd1:    rds_base = 10'd436;
+            2'd2:    rds_base = 10'd616;
+            default: rds_base = 10'd796;
+        endcase
+    end
+
     always_comb begin
         op_kind      = OP_NONE;
         op_term      = 2'd0;
@@ -131,14 +138,14 @@ module fm_composite (
             op_kind      = (emphasis_step < 8'd3) ? OP_LEFT : OP_RIGHT;
             op_term      = emphasis_term;
             op_first     = emphasis_term == 2'd0;
-            coef_address = 10'd240 + 10'(emphasis_select) * 10'd3 + 10'(emphasis_term);
+            coef_address = 10'd240 + {7'd0, emphasis_select, 1'b0} + 10'(emphasis_select) + 10'(emphasis_term);
         end else if (active && tick >= 8'd80 && tick <= 8'd175) begin
             op_kind      = interp_step[0] ? OP_DIFF : OP_SUM;
             op_first     = tap == 6'd0;
             op_live      = tap < history_fill;
-            coef_address = 10'(tap) * 10'd5 + 10'(period_slot);
+            coef_address = {2'd0, tap, 2'b00} + 10'(tap) + 10'(period_slot);
         end else if (tick >= 8'd184 && tick <= 8'd187) begin
-            coef_address = 10'd256 + 10'(tick[1:0]) * 10'd180 + 10'(rds_point);
+            coef_address = rds_base + 10'(rds_point);
         end
     end
 
@@ -172,7 +179,7 @@ module fm_composite (
     logic               live_operand;
     logic [2:0]         kind_product;
     logic               first_product;
-    logic               subtract_product;
+    logic               subtract_operand;
     logic signed [17:0] audio_x;
     logic signed [17:0] audio_y;
     logic signed [35:0] audio_product;
@@ -192,6 +199,8 @@ module fm_composite (
         live_operand  <= op_live;
     end
 
+    assign subtract_operand = (kind_operand == OP_LEFT || kind_operand == OP_RIGHT) && term_operand == 2'd2;
+
     always_comb begin
         emphasis_value = current_left;
         emphasis_other = (kind_operand == OP_LEFT) ? current_left : current_right;
@@ -203,10 +212,9 @@ module fm_composite (
     end
 
     always_ff @(posedge clk) begin
-        audio_x          <= coef_data;
+        audio_x          <= subtract_operand ? -coef_data : coef_data;
         kind_product     <= kind_operand;
         first_product    <= first_operand;
-        subtract_product <= (kind_operand == OP_LEFT || kind_operand == OP_RIGHT) && term_operand == 2'd2;
         case (kind_operand)
             OP_LEFT, OP_RIGHT: audio_y <= emphasis_value;
             OP_SUM:            audio_y <= live_operand ? $signed(history_rdata[17:0]) : 18'sd0;
@@ -218,16 +226,14 @@ module fm_composite (
 
     logic [2:0] kind_accumulate;
     logic       first_accumulate;
-    logic       subtract_accumulate;
     logic signed [41:0] signed_product;
 
     always_ff @(posedge clk) begin
         kind_accumulate     <= kind_product;
         first_accumulate    <= first_product;
-        subtract_accumulate <= subtract_product;
     end
 
-    assign signed_product = subtract_accumulate ? -42'(audio_product) : 42'(audio_product);
+    assign signed_product = 42'(audio_product);
 
     always_ff @(posedge clk) begin
         case (kind_accumulate)
@@ -244,7 +250,14 @@ module fm_composite (
     logic signed [18:0] pair_sum;
     logic signed [18:0] pair_difference;
 
-    assign filtered        = sat18(rnd(48'(sum_accumulator), 14));
+    logic signed [28:0] filtered_round;
+    logic signed [19:0] difference_round;
+    logic signed [18:0] sum_round;
+
+    assign filtered_round   = sum_accumulator[41:13] + 29'sd1;
+    assign filtered         = sat18(48'(filtered_round >>> 1));
+    assign difference_round = 20'(pair_difference) + 20'sd1;
+    assign sum_round        = pair_sum + 19'sd1;
     assign pair_sum        = 19'(output_left) + 19'(output_right);
     assign pair_difference = 19'(output_left) - 19'(output_right);
 
@@ -267,7 +280,7 @@ module fm_composite (
     end
 
     assign history_we    = active && period_start && tick == 8'd66;
-    assign history_wdata = {sat18(rnd(48'(pair_difference), 1)), sat18(rnd(48'(pair_sum), 1))};
+    assign history_wdata = {sat18(48'(difference_round >>> 1)), 18'(sum_round >>> 1)};
 
     always_ff @(posedge clk or posedge rst) begin
         if (rst) begin
@@ -286,9 +299,15 @@ module fm_composite (
     logic signed [17:0] sum_value;
     logic signed [17:0] difference_value;
 
+    logic signed [25:0] sum_rounded;
+    logic signed [25:0] difference_rounded;
+
+    assign sum_rounded        = sum_accumulator[41:16] + 26'sd1;
+    assign difference_rounded = difference_accumulator[41:16] + 26'sd1;
+
     always_ff @(posedge clk) begin
-        if (active && tick == 8'd178) sum_value <= sat18(rnd(48'(sum_accumulator), 17));
-        if (active && tick == 8'd179) difference_value <= sat18(rnd(48'(difference_accumulator), 17));
+        if (active && tick == 8'd178) sum_value <= sat18(48'(sum_rounded >>> 1));
+        if (active && tick == 8'd179) difference_value <= sat18(48'(difference_rounded >>> 1));
     end
 
     // RDS waveform sum
@@ -372,7 +391,10 @@ module fm_composite (
     // Composite multiplier
     logic signed [17:0] mux_x;
     logic signed [17:0] mux_y;
+    // Bits below the rounding point of every product are never used
+    /* verilator lint_off UNUSEDSIGNAL */
     logic signed [35:0] mux_product;
+    /* verilator lint_on UNUSEDSIGNAL */
     logic signed [17:0] tone_57;
     logic signed [17:0] audio_total;
     logic signed [17:0] pilot_term;
@@ -380,7 +402,16 @@ module fm_composite (
     logic signed [17:0] audio_term;
     logic signed [17:0] difference_term;
 
-    assign difference_term = 18'(rnd(48'(mux_product), 17));
+    logic signed [19:0] mux_round_17;
+    logic signed [20:0] mux_round_16;
+    logic signed [18:0] audio_sum;
+    logic signed [19:0] composite_sum;
+
+    assign mux_round_17    = mux_product[35:16] + 20'sd1;
+    assign mux_round_16    = mux_product[35:15] + 21'sd1;
+    assign difference_term = 18'(mux_round_17 >>> 1);
+    assign audio_sum       = 19'(sum_value) + 19'(difference_term);
+    assign composite_sum   = 20'(audio_term) + 20'(pilot_term) + 20'(mux_round_17 >>> 1);
 
     always_ff @(posedge clk) begin
         mux_product <= mux_x * mux_y;
@@ -394,17 +425,17 @@ module fm_composite (
             8'd195: begin mux_x <= rds_scaled; mux_y <= tone_57; end
             default: ;
         endcase
-        if (tick == 8'd192) audio_total <= sat18(48'(sum_value) + 48'(difference_term));
-        if (tick == 8'd193) pilot_term <= 18'(rnd(48'(mux_product), 16));
-        if (tick == 8'd194) rds_scaled <= 18'(rnd(48'(mux_product), 16));
-        if (tick == 8'd195) audio_term <= 18'(rnd(48'(mux_product), 16));
+        if (tick == 8'd192) audio_total <= sat18(48'(audio_sum));
+        if (tick == 8'd193) pilot_term <= 18'(mux_round_16 >>> 1);
+        if (tick == 8'd194) rds_scaled <= 18'(mux_round_16 >>> 1);
+        if (tick == 8'd195) audio_term <= 18'(mux_round_16 >>> 1);
     end
 
     always_ff @(posedge clk) begin
         if (clear) begin
             composite <= '0;
         end else if (active && tick == 8'd197) begin
-            composite <= sat18(48'(audio_term) + 48'(pilot_term) + rnd(48'(mux_product), 17));
+            composite <= sat18(48'(composite_sum));
         end
     end
 

@@ -12,15 +12,22 @@ module fm_interp4 (
     output      logic signed [17:0] frequency
 );
 
-    logic signed [17:0] history [0:23];
+    logic signed [17:0] history [0:31];
+    logic [4:0]         write_pointer;
+    logic [4:0]         fill;
 
-    // Shift in one composite sample per four baseband samples
+    // Keep the last 24 composite samples in LUT RAM, newest at the pointer
+    always_ff @(posedge clk) begin
+        if (push) history[write_pointer] <= push_value;
+    end
+
     always_ff @(posedge clk) begin
         if (clear) begin
-            for (int i = 0; i < 24; i++) history[i] <= '0;
+            write_pointer <= '0;
+            fill          <= '0;
         end else if (push) begin
-            history[0] <= push_value;
-            for (int i = 1; i < 24; i++) history[i] <= history[i-1];
+            write_pointer <= write_pointer + 5'd1;
+            if (fill != 5'd24) fill <= fill + 5'd1;
         end
     end
 
@@ -50,7 +57,7 @@ module fm_interp4 (
     );
 
     always_ff @(posedge clk) begin
-        sample           <= (tap < 5'd24) ? history[tap] : 18'sd0;
+        sample           <= (tap < fill) ? history[write_pointer - 5'd1 - tap] : 18'sd0;
         step_multiply    <= step_read;
         first_multiply   <= tap == 5'd0;
         product          <= coef_data * sample;
@@ -59,16 +66,20 @@ module fm_interp4 (
         if (step_accumulate) accumulator <= first_accumulate ? 42'(product) : accumulator + 42'(product);
     end
 
+    logic signed [26:0] rounded_up;
+    logic signed [25:0] rounded;
+
+    assign rounded_up = accumulator[41:15] + 27'sd1;
+    assign rounded    = 26'(rounded_up >>> 1);
+
     always_ff @(posedge clk) begin
         if (clear) begin
             frequency <= '0;
         end else if (active && phase == 6'd27) begin
-            if (accumulator + 42'sd32768 >= 42'sd8589934592)
-                frequency <= 18'sd131071;
-            else if (accumulator + 42'sd32768 < -42'sd8589934592)
-                frequency <= -18'sd131072;
+            if (rounded[25:17] == {9{rounded[25]}})
+                frequency <= rounded[17:0];
             else
-                frequency <= 18'((accumulator + 42'sd32768) >>> 16);
+                frequency <= rounded[25] ? -18'sd131072 : 18'sd131071;
         end
     end
 

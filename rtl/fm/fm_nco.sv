@@ -13,9 +13,8 @@ module fm_nco (
 );
 
     function automatic logic signed [17:0] sat18(input logic signed [47:0] value);
-        if (value > 48'sd131071) return 18'sd131071;
-        if (value < -48'sd131072) return -18'sd131072;
-        return value[17:0];
+        if (value[47:17] == {31{value[47]}}) return value[17:0];
+        return value[47] ? -18'sd131072 : 18'sd131071;
     endfunction
 
     // Accumulate the frequency
@@ -71,10 +70,27 @@ module fm_nco (
     logic signed [17:0] lane_i_y;
     logic signed [17:0] lane_q_x;
     logic signed [17:0] lane_q_y;
+    // Bits below the rounding point of every product are never used
+    /* verilator lint_off UNUSEDSIGNAL */
     logic signed [35:0] product_i;
     logic signed [35:0] product_q;
+    /* verilator lint_on UNUSEDSIGNAL */
     logic signed [17:0] corrected_i;
     logic signed [17:0] corrected_q;
+
+    logic signed [9:0]  round_i_27;
+    logic signed [9:0]  round_q_27;
+    logic signed [19:0] round_i_17;
+    logic signed [19:0] round_q_17;
+    logic signed [18:0] wide_i;
+    logic signed [18:0] wide_q;
+
+    assign round_i_27 = product_i[35:26] + 10'sd1;
+    assign round_q_27 = product_q[35:26] + 10'sd1;
+    assign round_i_17 = product_i[35:16] + 20'sd1;
+    assign round_q_17 = product_q[35:16] + 20'sd1;
+    assign wide_i     = 19'(cosine) - 19'(round_i_27 >>> 1);
+    assign wide_q     = 19'(sine) + 19'(round_q_27 >>> 1);
 
     always_ff @(posedge clk) begin
         if (phase == 6'd32) begin
@@ -91,12 +107,12 @@ module fm_nco (
         product_i <= lane_i_x * lane_i_y;
         product_q <= lane_q_x * lane_q_y;
         if (phase == 6'd34) begin
-            corrected_i <= sat18(48'(cosine) - ((48'(product_i) + 48'sd67108864) >>> 27));
-            corrected_q <= sat18(48'(sine) + ((48'(product_q) + 48'sd67108864) >>> 27));
+            corrected_i <= sat18(48'(wide_i));
+            corrected_q <= sat18(48'(wide_q));
         end
         if (phase == 6'd37) begin
-            carrier_i <= 18'((48'(product_i) + 48'sd65536) >>> 17);
-            carrier_q <= 18'((48'(product_q) + 48'sd65536) >>> 17);
+            carrier_i <= 18'(round_i_17 >>> 1);
+            carrier_q <= 18'(round_q_17 >>> 1);
         end
     end
 
