@@ -3,6 +3,7 @@
 #include <array>
 #include <cstdint>
 #include <deque>
+#include <functional>
 #include <memory>
 #include <string>
 #include <vector>
@@ -151,6 +152,11 @@ public:
     void start(uint32_t start_seconds);
     std::array<UpcPair, kStations> tick();
     int64_t next_tick() const { return tick_; }
+
+    // Called once per station and slot with the unit outputs, for measurements
+    std::function<void(int station, int64_t m, const FmSample& carrier, const SbgComplex& digital,
+                       const CombSample& sum)>
+        probe;
 
     const FmModulator& fm(int station) const { return *fm_[station]; }
     const Combiner& combiner(int station) const { return *combiner_[station]; }

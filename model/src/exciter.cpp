@@ -171,6 +171,7 @@ std::array<UpcPair, kStations> Exciter::tick() {
             const CombSample sum = combiner_[station]->step({carrier.i, carrier.q}, {digital.i, digital.q},
                                                             feed.station_lost);
             pending_[station].push_back({n + kTicksPerBaseband + kCombOutputPhase, sum});
+            if (probe) probe(station, m, carrier, digital, sum);
         }
     }
 
