@@ -85,7 +85,8 @@ Ports
    * - ``sb_valid``
      - 4
      - out
-     - one bit per station, high in the cycle with ``time_phase`` = 32
+     - one bit per station, high in the cycle with ``time_phase`` = 32 while
+       the unit runs
    * - ``sb_i``, ``sb_q``
      - 4 x 18
      - out
@@ -101,14 +102,14 @@ phase.
 Output streams
 ~~~~~~~~~~~~~~
 
-While ``time_running`` is high, ``sb_valid`` is asserted for every station in
-each cycle whose ``time_phase`` is 32, and ``sb_i`` and ``sb_q`` hold their
-value until the next such cycle. The sample presented in the frame of
+From the ``time_start`` pulse until ``time_running`` falls, ``sb_valid`` is
+asserted for every station in each cycle whose ``time_phase`` is 32, and
+``sb_i`` and ``sb_q`` hold their value until the next such cycle. The sample presented in the frame of
 baseband index n (ticks 64n to 64n + 63) is the resampler output for index
 m = n - 1. It is the windowed OFDM signal of the specification evaluated at
 the continuous OFDM position m x 3969 / 5120 - 8, so an OFDM sample reaches the
-stream a fixed 96 + 512 x 5120 / 3969 = 756.47 ticks (12.31 us) after its
-position on the grid. Until the first seeded sample, the streams carry zero.
+stream a fixed 96 + 512 x DEN / NUM ticks after its position on the grid,
+which is 756.47 ticks (12.31 us) with the reset ratio. Until the first seeded sample, the streams carry zero.
 
 Start, stop and reset
 ~~~~~~~~~~~~~~~~~~~~~
@@ -166,14 +167,15 @@ Numerology registers
 
 All registers of block 0x0400 are read-write unless marked read-only. A write
 goes to a shadow copy, which is read back at once. The shadow copy of the
-symbol registers (window, scale and carrier ranges) becomes active at the
-start of the next batch, so it applies to the same symbol of all four
-stations. The grid registers (prefix and resampler ratio) become active at the
+symbol registers (window, scale and carrier ranges) becomes active at the end
+of the cycle with ``time_phase`` = 1 of frame m_t, so a write whose request
+cycle comes before it applies to symbol k of all four stations, and a later
+one waits for symbol k + 1. The grid registers (prefix and resampler ratio) become active at the
 next ``time_start``, because the symbol grid is a function of absolute time and
 of these values, and a change in mid-run would make the grid depend on the
 moment of the write. A value out of range is clamped when it is written, and
-reading back shows the clamped value. An access to an offset not listed ends
-with ``bbr_err``.
+reading back shows the clamped value. An access to an offset not listed, and
+a write to a read-only register, end with ``bbr_err`` and change nothing.
 
 .. list-table:: Register block 0x0400
    :header-rows: 1

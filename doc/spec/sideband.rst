@@ -43,8 +43,8 @@ J = 16,384 cycles. A job has four phases.
      - load of all 2,048 bins
    * - 2,056 to 13,495
      - IFFT, 11 stages of 1,040 cycles (1,024 butterflies and 16 idle)
-   * - 13,496 to 13,496 + L + 15
-     - unload into the symbol buffer
+   * - 13,496 to 13,503 + L
+     - unload into the symbol buffer, one sample a cycle with a pipeline of 8
 
 The budget follows from these figures. A batch takes 4 x 16,384 = 65,536
 cycles, while LEAD is 840 x 327,680 / 3969 = 69,350 ticks, so the last
@@ -115,7 +115,7 @@ table, C'(e) = C[e] for e < 512 and -S[e - 512] above, as
 R[o] = (131072 - C'(e) + 2) >> 2, and the falling weight is
 F[o] = 65536 - R[o]. Both are unsigned with 16 fraction bits and always add
 to exactly 1.0. For o >= W, R is 1.0 and F is 0. The HD set gives
-R[0] = 8, which is 0.000122, and R[111] = 65528.
+R[0] = 4 (0.000061), R[55] = 32,265, R[56] = 33,271 and R[111] = 65,532.
 
 Each written sample is
 
@@ -216,7 +216,13 @@ The carriers of the HD set reach bin 546, which is 198.4 kHz. The images of
 the OFDM rate that fold into the 960 kS/s output start at
 744.19 - 198.4 = 545.8 kHz, and one image band folds back onto -414 to
 -17 kHz of the output, into the sidebands themselves. The rejection of
-everything above 0.7334 of the OFDM rate is therefore the target.
+everything above 0.7334 of the OFDM rate is therefore the target. It is set at
+100 dB of image rejection with at most 0.01 dB of passband ripple. The model
+measures a worst image of -107.6 dBc over tones from bin -546 to 546, a
+prototype stopband of -105.5 dB and a ripple of 0.0001 dB
+(runs/2026-12-21-sbg-resampler-target.md). Against ideal interpolation the
+worst output error is -80.6 dB of the tone, set by the 16 fraction bits of
+the coefficients.
 
 Resources
 ~~~~~~~~~
@@ -250,3 +256,41 @@ The carrier buffers (4 x 5 EBR) belong to the stream scheduler and bring the
 sideband path to 52 of its 56 to 60 EBR. The unit uses 14 multipliers: 4 for
 the butterfly, 7 for the unload (gain, window and scale) and 3 for the
 resampler (coefficient interpolation, I and Q).
+
+Results
+~~~~~~~
+
+.. list-table:: Measured figures
+   :header-rows: 1
+
+   * - Figure
+     - Value
+     - Target
+     - Run
+   * - LUT4 + 2 x CCU2C after synthesis
+     - 5,223
+     - 7,500
+     - runs/2026-12-21-sbg-ooc-timing.md
+   * - DP16KD, MULT18X18D
+     - 32, 14
+     - 36, 24
+     - runs/2026-12-21-sbg-ooc-timing.md
+   * - ``clk_bb`` out of context, seeds 1, 2 and 3
+     - 109.8, 110.8 and 109.3 MHz
+     - 82 MHz
+     - runs/2026-12-21-sbg-ooc-timing.md
+   * - Worst resampler image
+     - -107.6 dBc
+     - -100 dBc
+     - runs/2026-12-21-sbg-resampler-target.md
+   * - IFFT SNR with the HD load against a double DFT
+     - 61.9 dB
+     - 60 dB
+     - runs/2026-12-21-sbg-unit-tests.md
+   * - Unit testbench against the model
+     - 10 cases, 0 mismatched frames
+     - 0
+     - runs/2026-12-21-sbg-unit-tests.md
+
+You can repeat them with ``make test-model``, ``make test-sbg``,
+``make measure-sbg``, ``make synth-sbg`` and ``make ooc-sbg``.
