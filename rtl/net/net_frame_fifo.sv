@@ -74,16 +74,28 @@ module net_frame_fifo #(
     logic [PTR-1:0]        shown;
     logic [PTR-1:0]        gray_shown;
     logic [DEPTH_LOG2-1:0] frame_base;
+    logic [PTR-1:0]        rptr_bin;
+    logic                  room;
     wire  [PTR-1:0]        rptr_at_w;
     logic [PTR-1:0]        gray_rptr;
-    wire  [PTR-1:0]        used = fill - from_gray(rptr_at_w);
-    wire                   write_space = used != PTR'(1 << DEPTH_LOG2);
-    wire                   append = write_open & write_valid & write_space;
+    wire                   append = write_open & write_valid;
     wire  [PTR-1:0]        shown_next = shown + 1'b1;
 
-    // Report room only with two words free, so a writer that registers its
-    // write one cycle after looking can never overrun
-    assign write_room = used < PTR'((1 << DEPTH_LOG2) - 1);
+    // Report room from registers with four words to spare
+    // The flag lags the fill pointer by a cycle and a writer may register
+    // its write a cycle after looking, so up to three writes can be in
+    // flight when it is read. A writer must not append without it.
+    always_ff @(posedge wclk or posedge w_hold) begin
+        if (w_hold) begin
+            rptr_bin <= '0;
+            room     <= 1'b0;
+        end else begin
+            rptr_bin <= from_gray(rptr_at_w);
+            room     <= (fill - rptr_bin) < PTR'((1 << DEPTH_LOG2) - 4);
+        end
+    end
+
+    assign write_room = room;
 
     always_ff @(posedge wclk or posedge w_hold) begin
         if (w_hold) begin
@@ -121,22 +133,25 @@ module net_frame_fifo #(
     end
 
     // Read pointer and output stage
+    // Empty compares Gray codes into a register, so no pointer arithmetic
+    // sits between the synchronizers and the read enable.
     logic [PTR-1:0] rbin;
+    logic           empty;
     logic           out_valid;
-    wire            empty = rbin == from_gray(wptr_at_r);
     wire            fetch = read_open & ~empty & (~out_valid | read_ready);
-    wire  [PTR-1:0] rbin_next = rbin + 1'b1;
+    wire  [PTR-1:0] rbin_next = rbin + {{(PTR-1){1'b0}}, fetch};
+    wire  [PTR-1:0] rgray_next = to_gray(rbin_next);
 
     always_ff @(posedge rclk or posedge r_hold) begin
         if (r_hold) begin
             rbin      <= '0;
             gray_rptr <= '0;
+            empty     <= 1'b1;
             out_valid <= 1'b0;
         end else begin
-            if (fetch) begin
-                rbin      <= rbin_next;
-                gray_rptr <= to_gray(rbin_next);
-            end
+            rbin      <= rbin_next;
+            gray_rptr <= rgray_next;
+            empty     <= rgray_next == wptr_at_r;
             if (fetch)           out_valid <= 1'b1;
             else if (read_ready) out_valid <= 1'b0;
         end

@@ -54,47 +54,53 @@ module net_regs #(
     input  wire         event_stream_drop
 );
 
-    // Count events
-    logic [31:0] count_good;
-    logic [31:0] count_stream;
-    logic [31:0] count_request;
-    logic [15:0] count_other;
-    logic [15:0] count_address;
-    logic [15:0] count_header;
-    logic [15:0] count_payload;
-    logic [15:0] count_reply;
-    logic [15:0] count_arp;
-    logic [15:0] count_reply_drop;
-    logic [15:0] count_arp_drop;
-    logic [15:0] count_stream_drop;
+    // Count events in distributed RAM
+    // The twelve clk_sys counters share one incrementer. Each event sets a
+    // pending bit, and one pending counter is read, incremented and written
+    // back per cycle. An entry reads as zero until its first write after
+    // reset, because the RAM itself cannot be reset.
+    localparam int COUNTERS = 12;
+
+    wire [COUNTERS-1:0] events = {event_stream_drop, event_arp_drop, event_reply_drop, event_arp, event_reply,
+                                  event_request, event_stream, event_payload, event_header, event_address,
+                                  event_other, event_good};
+
+    logic [31:0]         counter_ram [0:15];
+    logic [COUNTERS-1:0] pending;
+    logic [15:0]         written;
+    logic [3:0]          service;
+    logic                service_valid;
+    logic [3:0]          bus_counter;
+    logic                bus_counter_read;
+
+    // Pick the lowest pending counter
+    always_comb begin
+        service       = '0;
+        service_valid = 1'b0;
+        for (int i = COUNTERS - 1; i >= 0; i--) begin
+            if (pending[i]) begin
+                service       = 4'(i);
+                service_valid = 1'b1;
+            end
+        end
+    end
+
+    // Let a bus read of a counter take the RAM port for its cycle
+    wire        update = service_valid & ~bus_counter_read;
+    wire [3:0]  counter_address = bus_counter_read ? bus_counter : service;
+    wire [31:0] counter_value = written[counter_address] ? counter_ram[counter_address] : 32'd0;
+
+    always_ff @(posedge clk) begin
+        if (update) counter_ram[service] <= counter_value + 1'b1;
+    end
 
     always_ff @(posedge clk or posedge rst) begin
         if (rst) begin
-            count_good        <= '0;
-            count_stream      <= '0;
-            count_request     <= '0;
-            count_other       <= '0;
-            count_address     <= '0;
-            count_header      <= '0;
-            count_payload     <= '0;
-            count_reply       <= '0;
-            count_arp         <= '0;
-            count_reply_drop  <= '0;
-            count_arp_drop    <= '0;
-            count_stream_drop <= '0;
+            pending <= '0;
+            written <= '0;
         end else begin
-            count_good        <= count_good + 32'(event_good);
-            count_stream      <= count_stream + 32'(event_stream);
-            count_request     <= count_request + 32'(event_request);
-            count_other       <= count_other + 16'(event_other);
-            count_address     <= count_address + 16'(event_address);
-            count_header      <= count_header + 16'(event_header);
-            count_payload     <= count_payload + 16'(event_payload);
-            count_reply       <= count_reply + 16'(event_reply);
-            count_arp         <= count_arp + 16'(event_arp);
-            count_reply_drop  <= count_reply_drop + 16'(event_reply_drop);
-            count_arp_drop    <= count_arp_drop + 16'(event_arp_drop);
-            count_stream_drop <= count_stream_drop + 16'(event_stream_drop);
+            pending <= (pending & ~(COUNTERS'(update) << service)) | events;
+            if (update) written[service] <= 1'b1;
         end
     end
 
@@ -118,6 +124,31 @@ module net_regs #(
     wire [4:0] offset = rb_addr[6:2];
     wire       writable = offset <= 5'h03;
 
+    // Map offsets to counter entries, with the width of each counter
+    logic counter_wide;
+
+    always_comb begin
+        bus_counter  = '0;
+        counter_wide = 1'b0;
+        bus_counter_read = 1'b0;
+        case (offset)
+            5'h08: begin bus_counter = 4'd0;  counter_wide = 1'b1; bus_counter_read = 1'b1; end
+            5'h0E: begin bus_counter = 4'd1;  bus_counter_read = 1'b1; end
+            5'h0F: begin bus_counter = 4'd2;  bus_counter_read = 1'b1; end
+            5'h10: begin bus_counter = 4'd3;  bus_counter_read = 1'b1; end
+            5'h11: begin bus_counter = 4'd4;  bus_counter_read = 1'b1; end
+            5'h12: begin bus_counter = 4'd5;  counter_wide = 1'b1; bus_counter_read = 1'b1; end
+            5'h13: begin bus_counter = 4'd6;  counter_wide = 1'b1; bus_counter_read = 1'b1; end
+            5'h14: begin bus_counter = 4'd7;  bus_counter_read = 1'b1; end
+            5'h15: begin bus_counter = 4'd8;  bus_counter_read = 1'b1; end
+            5'h16: begin bus_counter = 4'd9;  bus_counter_read = 1'b1; end
+            5'h17: begin bus_counter = 4'd10; bus_counter_read = 1'b1; end
+            5'h18: begin bus_counter = 4'd11; bus_counter_read = 1'b1; end
+            default: ;
+        endcase
+        bus_counter_read = bus_counter_read & selected & ~rb_we;
+    end
+
     logic [31:0] read_value;
     logic        mapped;
 
@@ -132,23 +163,13 @@ module net_regs #(
             5'h05:   read_value = learned_mac[31:0];
             5'h06:   read_value = learned_ip;
             5'h07:   read_value = {16'd0, learned_port};
-            5'h08:   read_value = count_good;
             5'h09:   read_value = {16'd0, rx_bad_fcs};
             5'h0A:   read_value = {16'd0, rx_runt};
             5'h0B:   read_value = {16'd0, rx_long};
             5'h0C:   read_value = {16'd0, rx_overflow};
             5'h0D:   read_value = {16'd0, rx_error};
-            5'h0E:   read_value = {16'd0, count_other};
-            5'h0F:   read_value = {16'd0, count_address};
-            5'h10:   read_value = {16'd0, count_header};
-            5'h11:   read_value = {16'd0, count_payload};
-            5'h12:   read_value = count_stream;
-            5'h13:   read_value = count_request;
-            5'h14:   read_value = {16'd0, count_reply};
-            5'h15:   read_value = {16'd0, count_arp};
-            5'h16:   read_value = {16'd0, count_reply_drop};
-            5'h17:   read_value = {16'd0, count_arp_drop};
-            5'h18:   read_value = {16'd0, count_stream_drop};
+            5'h08, 5'h0E, 5'h0F, 5'h10, 5'h11, 5'h12, 5'h13, 5'h14, 5'h15, 5'h16, 5'h17, 5'h18:
+                     read_value = {counter_wide ? counter_value[31:16] : 16'd0, counter_value[15:0]};
             default: begin
                 read_value = '0;
                 mapped     = 1'b0;

@@ -57,8 +57,12 @@ module net_router (
     logic        port;
     logic        turn;
     logic [3:0]  index;
-    logic [9:0]  words_left;
+    logic [9:0]  words_taken;
+    logic [9:0]  frame_words;
     logic [10:0] frame_bytes;
+    logic        held;
+    logic [3:0]  held_index;
+    logic [31:0] held_word;
     logic [8:0]  payload_left;
 
     // Frame start snapshot of the port's addresses
@@ -121,9 +125,9 @@ module net_router (
         case (state)
             IDLE:    if (pick_turn) frame_ready[turn] = 1'b1;
                      else if (pick_other) frame_ready[~turn] = 1'b1;
-            HEADER:  frame_ready[port] = 1'b1;
+            HEADER:  frame_ready[port] = index != 4'd13;
             FORWARD: frame_ready[port] = out_free & ~(stream_flush & ~out_to_request);
-            DRAIN:   frame_ready[port] = words_left != 0;
+            DRAIN:   frame_ready[port] = words_taken != frame_words;
             default: frame_ready = 2'b00;
         endcase
     end
@@ -145,8 +149,12 @@ module net_router (
             port               <= 1'b0;
             turn               <= 1'b0;
             index              <= '0;
-            words_left         <= '0;
+            words_taken        <= '0;
+            frame_words        <= '0;
             frame_bytes        <= '0;
+            held               <= 1'b0;
+            held_index         <= '0;
+            held_word          <= '0;
             payload_left       <= '0;
             our_mac            <= '0;
             our_ip             <= '0;
@@ -212,6 +220,7 @@ module net_router (
             event_arp_drop    <= '0;
             event_stream_drop <= '0;
             arp_pending       <= arp_pending & ~arp_done;
+            frame_words       <= 10'((frame_bytes + 11'd5) >> 2);
 
             if (out_valid & out_ready) begin
                 out_valid <= 1'b0;
@@ -233,77 +242,86 @@ module net_router (
                         port        <= pick_turn ? turn : ~turn;
                         turn        <= pick_turn ? ~turn : turn;
                         frame_bytes <= frame_word[pick_turn ? turn : ~turn][10:0];
-                        words_left  <= 10'((frame_word[pick_turn ? turn : ~turn][10:0] + 11'd5) >> 2);
+                        words_taken <= '0;
                         our_mac     <= local_mac[pick_turn ? turn : ~turn];
                         our_ip      <= local_ip[pick_turn ? turn : ~turn];
                         our_port    <= local_port[pick_turn ? turn : ~turn];
                         event_good[pick_turn ? turn : ~turn] <= 1'b1;
                         index        <= 4'd1;
+                        held         <= 1'b0;
                         checksum_sum <= '0;
                         state        <= HEADER;
                     end
                 end
 
                 // Check the Ethernet, IPv4 and UDP headers word by word
+                // The FIFO word comes straight from the EBR, so it is held
+                // for a cycle before any check looks at it.
                 HEADER: begin
+                    held <= take;
                     if (take) begin
-                        index      <= index + 1'b1;
-                        words_left <= words_left - 1'b1;
-                        case (index)
+                        index       <= index + 1'b1;
+                        words_taken <= words_taken + 1'b1;
+                        held_index  <= index;
+                        held_word   <= word;
+                    end
+
+                    if (held) begin
+                        case (held_index)
                             4'd1: begin
-                                mac_high_us        <= word[15:0] == our_mac[47:32];
-                                mac_high_broadcast <= word[15:0] == 16'hFFFF;
+                                mac_high_us        <= held_word[15:0] == our_mac[47:32];
+                                mac_high_broadcast <= held_word[15:0] == 16'hFFFF;
                             end
                             4'd2: begin
-                                mac_us        <= word == our_mac[31:0];
-                                mac_broadcast <= word == 32'hFFFFFFFF;
+                                mac_us        <= held_word == our_mac[31:0];
+                                mac_broadcast <= held_word == 32'hFFFFFFFF;
                             end
-                            4'd3: source_mac[47:16] <= word;
+                            4'd3: source_mac[47:16] <= held_word;
                             4'd4: begin
-                                source_mac[15:0] <= word[31:16];
-                                is_ipv4          <= word[15:0] == 16'h0800;
-                                is_arp           <= word[15:0] == 16'h0806;
+                                source_mac[15:0] <= held_word[31:16];
+                                is_ipv4          <= held_word[15:0] == 16'h0800;
+                                is_arp           <= held_word[15:0] == 16'h0806;
                             end
                             4'd5: begin
-                                version_good    <= word[31:24] == 8'h45;
-                                total_length    <= word[15:0];
-                                arp_format_high <= word == 32'h00010800;
+                                version_good    <= held_word[31:24] == 8'h45;
+                                total_length    <= held_word[15:0];
+                                arp_format_high <= held_word == 32'h00010800;
                             end
                             4'd6: begin
-                                fragment_good     <= (word[15:0] & 16'hBFFF) == 16'd0;
+                                fragment_good     <= (held_word[15:0] & 16'hBFFF) == 16'd0;
                                 total_length_good <= total_length >= 16'd48 &&
                                                      17'(total_length) + 17'd18 <= 17'(frame_bytes);
                                 udp_expected      <= total_length - 16'd20;
-                                arp_format_low    <= word == 32'h06040001;
+                                arp_format_low    <= held_word == 32'h06040001;
                             end
                             4'd7: begin
-                                protocol_good <= word[23:16] == 8'd17;
-                                if (is_arp) source_mac[47:16] <= word;
+                                protocol_good <= held_word[23:16] == 8'd17;
+                                if (is_arp) source_mac[47:16] <= held_word;
                             end
                             4'd8: begin
                                 if (is_arp) begin
-                                    source_mac[15:0]  <= word[31:16];
-                                    source_ip[31:16]  <= word[15:0];
+                                    source_mac[15:0]  <= held_word[31:16];
+                                    source_ip[31:16]  <= held_word[15:0];
                                 end else begin
-                                    source_ip <= word;
+                                    source_ip <= held_word;
                                 end
                             end
                             4'd9: begin
-                                ip_us <= word == our_ip;
-                                if (is_arp) source_ip[15:0] <= word[31:16];
+                                ip_us <= held_word == our_ip;
+                                if (is_arp) source_ip[15:0] <= held_word[31:16];
                             end
                             4'd10: begin
-                                source_port   <= word[31:16];
-                                port_us       <= word[15:0] == our_port;
+                                source_port   <= held_word[31:16];
+                                port_us       <= held_word[15:0] == our_port;
                                 checksum_fold <= 17'(checksum_sum[15:0]) + 17'(checksum_sum[19:16]);
                             end
                             4'd11: begin
-                                udp_length    <= word[31:16];
-                                arp_target_us <= word == our_ip;
+                                udp_length    <= held_word[31:16];
+                                arp_target_us <= held_word == our_ip;
                                 checksum_good <= checksum_fold[15:0] + 16'(checksum_fold[16]) == 16'hFFFF;
                             end
                             default: begin
-                                first_word      <= word;
+                                first_word      <= held_word;
                                 udp_length_good <= udp_length == udp_expected && udp_length[1:0] == 2'd0;
                                 payload_words   <= 14'((udp_length - 16'd8) >> 2);
                                 state           <= DECIDE;
@@ -311,8 +329,8 @@ module net_router (
                         endcase
 
                         // Sum the IPv4 header in ones' complement
-                        if (index >= 4'd5 && index <= 4'd9)
-                            checksum_sum <= checksum_sum + 20'(word[31:16]) + 20'(word[15:0]);
+                        if (held_index >= 4'd5 && held_index <= 4'd9)
+                            checksum_sum <= checksum_sum + 20'(held_word[31:16]) + 20'(held_word[15:0]);
                     end
                 end
 
@@ -384,15 +402,15 @@ module net_router (
                         out_valid    <= 1'b1;
                         out_word     <= {1'b0, payload_left == 9'd1, word};
                         payload_left <= payload_left - 1'b1;
-                        words_left   <= words_left - 1'b1;
+                        words_taken  <= words_taken + 1'b1;
                         if (payload_left == 9'd1) state <= DRAIN;
                     end
                 end
 
                 // Skip the rest of the frame
                 default: begin
-                    if (words_left == 0) state <= IDLE;
-                    else if (take) words_left <= words_left - 1'b1;
+                    if (words_taken == frame_words) state <= IDLE;
+                    else if (take) words_taken <= words_taken + 1'b1;
                 end
             endcase
         end
