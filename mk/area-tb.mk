@@ -50,3 +50,12 @@ test-top: $(TB_BUILD)/selfcheck/Vtb $(TB_BUILD)/exciter/Vtb
 	    --binary selfcheck=$(TB_BUILD)/selfcheck/Vtb --binary exciter=$(TB_BUILD)/exciter/Vtb
 
 CI_TARGETS += test-top
+
+# Four-state start-up run in Icarus
+TB_FOURSTATE_SOURCES := $(TB_RTL_SOURCES) $(TB_SIM_MODELS) $(TB_RTL_INCLUDES) $(wildcard tests/fourstate/*)
+
+.PHONY: test-fourstate
+test-fourstate: $(call stamp,tb-fourstate,$(TB_FOURSTATE_SOURCES) mk/area-tb.mk)
+	tests/fourstate/run_fourstate.sh $(BUILD)/fourstate $(TPS_SHORT)
+
+CI_TARGETS += test-fourstate

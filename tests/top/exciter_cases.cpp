@@ -17,6 +17,7 @@ using narval::RegisterOperation;
 namespace {
 
 enum EventKind {
+    kNone = -1,
     kFinish = 0,
     kRefStop = 1,
     kRefStart = 2,
@@ -186,13 +187,17 @@ void configure(tb::Harness& harness, double time_fs) {
     register_request(harness, 0, time_fs, operations);
 }
 
-// Cases
-void case_smoke(tb::Harness& harness) {
+// Common start of every case
+void common_start(tb::Harness& harness) {
     configure(harness, 2.0e9);
     narval::GeneratorConfig traffic;
     traffic.ticks_per_second = kTps;
     traffic.carriers = 24;
-    host_traffic(harness, traffic, 1, 6, 3);
+    host_traffic(harness, traffic, 1, 9, 3);
+}
+
+// Cases
+void case_smoke(tb::Harness&) {
     scenario.add(seconds_fs(4.5), kWindowOpen);
     scenario.add(seconds_fs(5.5), kWindowShut);
     scenario.add(seconds_fs(5.5) + 1.0e7, kFinish);
@@ -239,14 +244,21 @@ void check_samples(tb::Harness& harness) {
 
 void tb_prepare(tb::Harness& harness) {
     scenario.random.seed(harness.seed());
-    const auto found = cases.find(harness.name());
+    common_start(harness);
+}
+
+// Add the events and traffic changes of one case, at the start or at the fork
+void tb_branch(tb::Harness& harness, const std::string& name) {
+    const auto found = cases.find(name);
     if (found == cases.end()) {
-        harness.check("case is known", false, harness.name());
+        harness.check("case is known", false, name);
         scenario.add(0.0, kFinish);
-        return;
+    } else {
+        found->second(harness);
     }
-    found->second(harness);
-    std::stable_sort(scenario.events.begin(), scenario.events.end(),
+
+    // Keep only future events, in time order
+    std::stable_sort(scenario.events.begin() + long(scenario.next), scenario.events.end(),
                      [](const Event& a, const Event& b) { return a.time_fs < b.time_fs; });
     for (auto& port : harness.ports)
         std::stable_sort(port.queue.begin(), port.queue.end(),
@@ -266,12 +278,15 @@ void tb_analyse(tb::Harness& harness) {
 extern "C" {
 
 // Return the delay in ns to the next event and make it current
+// Wake at least every 10 us, so that a case forked later can still add
+// events before the one that was next at the fork.
 double tb_next_event(long long time_fs) {
-    if (scenario.next >= scenario.events.size()) {
-        scenario.current = {time_fs, kFinish, 0.0};
-        return 0.001;
+    constexpr int64_t poll_fs = 10000000000ll;
+    if (scenario.next < scenario.events.size() && scenario.events[scenario.next].time_fs <= time_fs + poll_fs) {
+        scenario.current = scenario.events[scenario.next++];
+    } else {
+        scenario.current = {time_fs + poll_fs, kNone, 0.0};
     }
-    scenario.current = scenario.events[scenario.next++];
     const double delay = double(scenario.current.time_fs - time_fs) / tb::kFemtosecondsPerNanosecond;
     return std::max(delay, 0.001);
 }

@@ -39,7 +39,10 @@ def run(case, binaries, logs, timeout, extra):
     log = os.path.join(logs, name + ".log")
     if binary is None or not os.access(binary, os.X_OK):
         return name, False, f"no testbench binary for top '{top}'"
-    command = [binary] + plusargs + extra
+    # Forked cases write their own logs next to the job's log
+    case_logs = os.path.join(logs, name)
+    os.makedirs(case_logs, exist_ok=True)
+    command = [binary] + plusargs + extra + [f"+logs={case_logs}"]
     start = time.time()
     try:
         with open(log, "w") as output:

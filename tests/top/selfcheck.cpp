@@ -34,6 +34,8 @@ void tb_prepare(tb::Harness& harness) {
     }
 }
 
+void tb_branch(tb::Harness&, const std::string&) {}
+
 void tb_analyse(tb::Harness& harness) {
     harness.check_dac_framing(1);
 

@@ -15,6 +15,7 @@ module tb;
     localparam real REF_PERIOD = 1000.0 / 122.88;
     localparam real OSC_PERIOD = 40.0;
 
+    localparam int EVENT_NONE        = -1;
     localparam int EVENT_FINISH      = 0;
     localparam int EVENT_REF_STOP    = 1;
     localparam int EVENT_REF_START   = 2;
@@ -199,6 +200,7 @@ module tb;
             #(delay);
             kind = tb_event_kind();
             case (kind)
+                EVENT_NONE:        ;
                 EVENT_FINISH:      $finish;
                 EVENT_REF_STOP:    ref_running = 1'b0;
                 EVENT_REF_START:   ref_running = 1'b1;
