@@ -98,6 +98,30 @@ module time_base #(
 
     wire last_tick = time_ticks == 26'(TPS - 1);
 
+    // Candidate tests and the label of a new candidate edge
+    // A candidate goes stale once its predicted edge has passed unseen, and
+    // only then may another edge replace it, so glitches between true edges
+    // do not restart the search.
+    wire [31:0] pending_label = label_write ? label_seconds : label_value;
+    logic       candidate_match;
+    logic       candidate_stale;
+    logic [31:0] edge_label;
+
+    always_comb begin
+        candidate_match = status_agree != 2'd0 &&
+                          ((since_seconds == 8'd1 && since_ticks <= 26'(CHECK_TICK)) ||
+                           (since_seconds == 8'd0 && since_ticks >= 26'(TPS - CHECK_TICK))) &&
+                          candidate_gap >= -WINDOW && candidate_gap <= WINDOW;
+        candidate_stale = status_agree == 2'd0 || since_seconds > 8'd1 ||
+                          (since_seconds == 8'd1 && since_ticks > 26'(CHECK_TICK));
+        if (label_pending || label_write)
+            edge_label = pending_label;
+        else if (edge_seconds_valid)
+            edge_label = status_edge_seconds + 32'(edge_gap);
+        else
+            edge_label = kept_estimate;
+    end
+
     // Distance to the last candidate, wrapped around the second
     always_comb begin
         candidate_gap = edge_zero - candidate;
@@ -169,39 +193,36 @@ module time_base #(
 
             // Handle a captured edge
             if (pps_edge) begin
-                since_ticks <= 26'(pps_ticks_ago) + 26'd1;
-                since_seconds <= '0;
                 status_edge_offset <= (edge_offset > LIMIT) ? 8'h7f : (edge_offset < -LIMIT) ? 8'h81 : 8'(edge_offset);
 
                 if (state == SEARCH) begin
-                    // Label the edge and look for three agreeing seconds
-                    if (label_pending || label_write) begin
-                        status_edge_seconds <= label_write ? label_seconds : label_value;
-                        label_pending <= 1'b0;
-                    end else if (edge_seconds_valid) begin
-                        status_edge_seconds <= status_edge_seconds + 32'(edge_gap);
+                    if (candidate_match || candidate_stale) begin
+                        // Label the edge and restart the second count from it
+                        since_ticks <= 26'(pps_ticks_ago) + 26'd1;
+                        since_seconds <= '0;
+                        candidate <= edge_zero;
+                        edge_seconds_valid <= 1'b1;
+                        status_edge_seconds <= edge_label;
+                        report_valid <= 1'b1;
+                        report_seconds <= edge_label;
+                        if (label_pending || label_write)
+                            label_pending <= 1'b0;
                     end else begin
-                        status_edge_seconds <= kept_estimate;
+                        status_stray <= status_stray + 1'b1;
                     end
-                    edge_seconds_valid <= 1'b1;
-                    report_valid <= 1'b1;
-                    report_seconds <= (label_pending || label_write) ? (label_write ? label_seconds : label_value)
-                                    : edge_seconds_valid ? status_edge_seconds + 32'(edge_gap) : kept_estimate;
 
-                    candidate <= edge_zero;
-                    if (status_agree != 2'd0 && edge_gap == 8'd1 &&
-                        candidate_gap >= -WINDOW && candidate_gap <= WINDOW) begin
+                    // Align after three agreeing seconds
+                    if (candidate_match) begin
                         status_agree <= status_agree + 1'b1;
                         if (status_agree == 2'd2) begin
                             state <= ALIGNED;
                             time_ticks <= 26'(pps_ticks_ago) + 26'd1;
-                            time_seconds <= (label_pending || label_write) ? (label_write ? label_seconds : label_value)
-                                          : status_edge_seconds + 32'(edge_gap);
+                            time_seconds <= edge_label;
                             bb_parity_odd <= pps_parity_odd;
                             window_hit <= 1'b1;
                             status_good <= status_good + 1'b1;
                         end
-                    end else begin
+                    end else if (candidate_stale) begin
                         status_agree <= 2'd1;
                     end
                 end else if (edge_in_window) begin
@@ -212,8 +233,7 @@ module time_base #(
                     if (pps_parity_odd != bb_parity_odd)
                         status_parity_changed <= 1'b1;
                     if (state == ALIGNED && (label_pending || label_write)) begin
-                        time_seconds <= ((time_ticks < 26'(HALF)) ? 32'd0 : 32'hffff_ffff)
-                                      + (label_write ? label_seconds : label_value);
+                        time_seconds <= ((time_ticks < 26'(HALF)) ? 32'd0 : 32'hffff_ffff) + pending_label;
                         label_pending <= 1'b0;
                     end
                 end else begin
@@ -233,10 +253,8 @@ module time_base #(
                 search_seconds <= search_seconds + 1'b1;
             if (state == SEARCH && free_run_enable && search_seconds >= free_run_timeout && last_tick) begin
                 state <= RUNNING;
-                time_seconds <= (label_pending || label_write) ? (label_write ? label_seconds : label_value)
-                              : kept_estimate;
-                time_start_seconds <= (label_pending || label_write) ? (label_write ? label_seconds : label_value)
-                                    : kept_estimate;
+                time_seconds <= (label_pending || label_write) ? pending_label : kept_estimate;
+                time_start_seconds <= (label_pending || label_write) ? pending_label : kept_estimate;
                 label_pending <= 1'b0;
                 time_start <= 1'b1;
                 time_running <= 1'b1;

@@ -33,7 +33,8 @@ module CLKDIVF #(
     always @(posedge CLKI or posedge RST) begin
         if (RST) begin
             CDIVX <= 1'b0;
-            count = -($random(seed) & 1);
+            seed = random_step(seed);
+            count = -(seed & 1);
             align_last = 1'b0;
         end else begin
             if (ALIGNWD && !align_last)

@@ -164,12 +164,15 @@ module EHXPLLL #(
         anchor_vco = 0;
         anchor_time = $realtime;
         divider_count = 0;
-        draw = $random(seed) & 32'h7fff_ffff;
+        seed = random_step(seed);
+        draw = seed & 32'h7fff_ffff;
+        draw = draw % 1024;
         lock_offset[0] = (VCO_PER_COMPARE * draw) % CLKOP_DIV;
         lock_offset[1] = (VCO_PER_COMPARE * draw) % CLKOS_DIV;
         lock_offset[2] = (VCO_PER_COMPARE * draw) % CLKOS2_DIV;
         lock_offset[3] = (VCO_PER_COMPARE * draw) % CLKOS3_DIV;
-        lock_cycles = 100 + ($random(seed) & 63);
+        seed = random_step(seed);
+        lock_cycles = 100 + (seed & 63);
         running = 1'b1;
     endtask
 

@@ -13,3 +13,17 @@ function automatic integer instance_seed(input string path);
         instance_seed = hash ^ (base * 32'h9e3779b9);
     end
 endfunction
+
+// Next state of a 32-bit xorshift generator, the same in every simulator
+function automatic integer random_step(input integer state);
+    reg [31:0] value;
+    begin
+        value = state;
+        if (value == 32'h0)
+            value = 32'h2545_f491;
+        value = value ^ (value << 13);
+        value = value ^ (value >> 17);
+        value = value ^ (value << 5);
+        random_step = value;
+    end
+endfunction

@@ -1,0 +1,471 @@
+// Time base testbench
+`timescale 1ns / 1ps
+`default_nettype none
+
+module tb_time;
+
+    localparam int TPS = 8192;
+    localparam int SYS_TPS = TPS * 625 / 384;
+    localparam real REF_PERIOD = 1000.0 / 122.88;
+
+    // Stimulus settings
+    string  case_name;
+    integer seed;
+    integer random_state;
+    real    pps_offset;
+
+    // Reference, oscillator and PPS
+    // The reference keeps counting while it is switched off, as the site
+    // reference and PPS do when only the board input is lost.
+    reg     ref_phase = 1'b0;
+    reg     osc = 1'b0;
+    reg     ref_enable = 1'b1;
+    reg     pps = 1'b0;
+    reg     hold_bb = 1'b0;
+    integer ref_edges = 0;
+    real    ref_first = -1.0;
+    real    ref_period = REF_PERIOD;
+    real    second = 2.0 * TPS * REF_PERIOD;
+    wire    ref_clock = ref_phase & ref_enable;
+
+    always #(REF_PERIOD / 2.0) ref_phase = !ref_phase;
+    always #20.0 osc = !osc;
+
+    // Measure the simulated reference period, which the time precision rounds
+    // Counting starts at edge 10, since a simulator may report an edge at time 0.
+    always @(posedge ref_phase) begin
+        ref_edges = ref_edges + 1;
+        if (ref_edges == 10)
+            ref_first = $realtime;
+        if (ref_edges == 1010) begin
+            ref_period = ($realtime - ref_first) / 1000.0;
+            second = 2.0 * TPS * ref_period;
+        end
+    end
+
+    function automatic real ref_time(input integer edge_number);
+        ref_time = ref_first + (edge_number - 10) * ref_period;
+    endfunction
+
+    // Clocks and resets
+    wire clk_bb, clk_det, eclk_r, sclk_r, eclk_l, sclk_l, clk_sys, clk_tx, clk_tx90;
+    wire pll_r_locked, pll_l_locked, pll_s_locked;
+    wire eclk_r_stop, sclk_r_div_reset;
+    wire rst_clocks_r, rst_clocks_l, rst_sys_por, rst_bb, rst_sys, rst_sclk_l, rst_sclk_r;
+    wire rst_tx, rst_rx_main, rst_rx_backup;
+    wire sclk_r_ready;
+    wire [7:0] attempts_r;
+    wire phase_lost_r;
+
+    clock_core u_clock_core (
+        .ref_a (ref_clock), .ref_b (ref_clock), .osc_25m (osc),
+        .clk_bb (clk_bb), .clk_det (clk_det), .eclk_r (eclk_r), .sclk_r (sclk_r), .pll_r_locked (pll_r_locked),
+        .eclk_r_stop (eclk_r_stop), .sclk_r_div_reset (sclk_r_div_reset),
+        .eclk_l (eclk_l), .sclk_l (sclk_l), .pll_l_locked (pll_l_locked), .eclk_l_stop (1'b0),
+        .sclk_l_div_reset (1'b1),
+        .clk_sys (clk_sys), .clk_tx (clk_tx), .clk_tx90 (clk_tx90), .pll_s_locked (pll_s_locked)
+    );
+
+    reset_control u_reset_control (
+        .clk_bb (clk_bb), .clk_sys (clk_sys), .sclk_l (sclk_l), .sclk_r (sclk_r), .clk_tx (clk_tx),
+        .rxc_main (clk_tx), .rxc_backup (clk_tx),
+        .pll_r_locked (pll_r_locked), .pll_l_locked (pll_l_locked), .pll_s_locked (pll_s_locked),
+        .sclk_l_ready (1'b0), .sclk_r_ready (sclk_r_ready),
+        .hold_bb (hold_bb), .hold_sys (1'b0), .hold_sclk_l (1'b0), .hold_sclk_r (1'b0), .hold_tx (1'b0),
+        .hold_rx_main (1'b0), .hold_rx_backup (1'b0),
+        .rst_clocks_r (rst_clocks_r), .rst_clocks_l (rst_clocks_l), .rst_sys_por (rst_sys_por),
+        .rst_bb (rst_bb), .rst_sys (rst_sys), .rst_sclk_l (rst_sclk_l), .rst_sclk_r (rst_sclk_r),
+        .rst_tx (rst_tx), .rst_rx_main (rst_rx_main), .rst_rx_backup (rst_rx_backup)
+    );
+
+    edge_startup u_startup_r (
+        .clk_bb (clk_bb), .rst (rst_clocks_r), .clk_det (clk_det), .sclk (sclk_r),
+        .eclk_stop (eclk_r_stop), .div_reset (sclk_r_div_reset), .ready (sclk_r_ready),
+        .attempts (attempts_r), .phase_lost (phase_lost_r)
+    );
+
+    // Time base under test
+    reg bb_toggle = 1'b0;
+    always @(posedge clk_bb) bb_toggle <= !bb_toggle;
+
+    wire [31:0] time_seconds;
+    wire [25:0] time_ticks;
+    wire [5:0]  time_phase;
+    wire        time_start;
+    wire [31:0] time_start_seconds;
+    wire        time_running;
+    wire        time_free_run;
+    wire        bb_parity_odd;
+    wire        sclk_start, sclk_bb_phase, sclk_parity_odd, sclk_phase_error;
+
+    sclk_phase u_phase_r (
+        .clk_bb (clk_bb), .rst_bb (rst_bb), .tick_low (time_ticks[1:0]), .bb_toggle (bb_toggle),
+        .sclk (sclk_r), .rst_sclk (rst_sclk_r), .bb_parity_odd (bb_parity_odd),
+        .sclk_start (sclk_start), .sclk_bb_phase (sclk_bb_phase), .sclk_parity_odd (sclk_parity_odd),
+        .phase_error (sclk_phase_error)
+    );
+
+    wire       pps_edge;
+    wire [2:0] pps_ticks_ago;
+    wire       pps_parity_odd;
+    wire [2:0] pps_position;
+
+    pps_capture u_pps_capture (
+        .pps_in (pps), .eclk_r (eclk_r), .sclk_r (sclk_r), .cell_reset (sclk_r_div_reset),
+        .rst_sclk_r (rst_sclk_r), .sclk_bb_phase (sclk_bb_phase), .clk_bb (clk_bb), .rst_bb (rst_bb),
+        .pps_edge (pps_edge), .pps_ticks_ago (pps_ticks_ago), .pps_parity_odd (pps_parity_odd),
+        .pps_position (pps_position)
+    );
+
+    wire        rearm, free_run_enable, label_write, keep_valid, keep_past_half, report_valid;
+    wire [7:0]  free_run_timeout;
+    wire [31:0] label_seconds, keep_seconds, report_seconds;
+    wire [1:0]  state, agree;
+    wire        label_pending, parity_changed;
+    wire [31:0] edge_seconds;
+    wire [7:0]  edge_offset, good, stray, missed;
+
+    time_base #(.TICKS_PER_SECOND(TPS)) u_time_base (
+        .clk_bb (clk_bb), .rst_bb (rst_bb),
+        .pps_edge (pps_edge), .pps_ticks_ago (pps_ticks_ago), .pps_parity_odd (pps_parity_odd),
+        .rearm (rearm), .free_run_enable (free_run_enable), .free_run_timeout (free_run_timeout),
+        .label_write (label_write), .label_seconds (label_seconds),
+        .keep_valid (keep_valid), .keep_seconds (keep_seconds), .keep_past_half (keep_past_half),
+        .time_seconds (time_seconds), .time_ticks (time_ticks), .time_phase (time_phase),
+        .time_start (time_start), .time_start_seconds (time_start_seconds), .time_running (time_running),
+        .time_free_run (time_free_run), .bb_parity_odd (bb_parity_odd),
+        .report_valid (report_valid), .report_seconds (report_seconds),
+        .status_state (state), .status_agree (agree), .status_label_pending (label_pending),
+        .status_parity_changed (parity_changed), .status_edge_seconds (edge_seconds),
+        .status_edge_offset (edge_offset), .status_good (good), .status_stray (stray), .status_missed (missed)
+    );
+
+    reg         rb_req = 1'b0;
+    reg         rb_we = 1'b0;
+    reg  [7:0]  rb_addr = 8'h00;
+    reg  [31:0] rb_wdata = 32'h0;
+    wire        rb_ack;
+    wire [31:0] rb_rdata;
+    wire        rb_err;
+
+    time_regs #(.SYS_TICKS_PER_SECOND(SYS_TPS)) u_time_regs (
+        .clk_sys (clk_sys), .rst_sys (rst_sys),
+        .rb_req (rb_req), .rb_we (rb_we), .rb_addr (rb_addr), .rb_wdata (rb_wdata),
+        .rb_ack (rb_ack), .rb_rdata (rb_rdata), .rb_err (rb_err),
+        .clk_bb (clk_bb), .rst_bb (rst_bb),
+        .bb_rearm (rearm), .bb_free_run_enable (free_run_enable), .bb_free_run_timeout (free_run_timeout),
+        .bb_label_write (label_write), .bb_label_seconds (label_seconds),
+        .bb_keep_valid (keep_valid), .bb_keep_seconds (keep_seconds), .bb_keep_past_half (keep_past_half),
+        .bb_report_valid (report_valid), .bb_report_seconds (report_seconds),
+        .bb_state (state), .bb_agree (agree), .bb_running (time_running), .bb_free_run (time_free_run),
+        .bb_parity_odd (bb_parity_odd), .bb_parity_changed (parity_changed), .bb_label_pending (label_pending),
+        .bb_start_seconds (time_start_seconds), .bb_edge_seconds (edge_seconds), .bb_edge_offset (edge_offset),
+        .bb_good (good), .bb_stray (stray), .bb_missed (missed)
+    );
+
+    // Checks
+    integer passed = 0;
+    integer failed = 0;
+
+    task automatic check(input bit condition, input string what);
+        if (condition) begin
+            passed++;
+            $display("time: PASS %s", what);
+        end else begin
+            failed++;
+            $display("time: FAIL %s", what);
+        end
+    endtask
+
+    // Register access
+    task automatic rb_access(input bit write, input [7:0] address, input [31:0] data,
+                             output [31:0] read_data, output bit error);
+        @(posedge clk_sys);
+        rb_req <= 1'b1;
+        rb_we <= write;
+        rb_addr <= address;
+        rb_wdata <= data;
+        do @(posedge clk_sys); while (!rb_ack);
+        read_data = rb_rdata;
+        error = rb_err;
+        rb_req <= 1'b0;
+        @(posedge clk_sys);
+    endtask
+
+    task automatic rb_write(input [7:0] address, input [31:0] data, output bit error);
+        reg [31:0] ignored;
+        rb_access(1'b1, address, data, ignored, error);
+    endtask
+
+    // PPS generator on the reference grid
+    // Edge k leaves pps_offset after reference edge grid_edge + 2 TPS k plus
+    // any shift, so a shift of one tick moves it by two reference periods.
+    integer grid_edge = 0;
+    real    grid_start = 0.0;
+    integer pps_count = 0;
+    integer pps_skip_from = -1;
+    integer pps_skip_to = -1;
+    integer pps_early_index = -1;
+    integer pps_early_ticks = 0;
+    integer pps_shift_ticks = 0;
+    bit     pps_enable = 1'b1;
+    bit     glitches = 1'b0;
+    real    pps_reference [0:255];
+
+    initial begin : pps_source
+        integer nominal;
+        integer target;
+        wait (grid_edge > 0);
+        forever begin
+            nominal = grid_edge + 2 * TPS * pps_count + 2 * pps_shift_ticks;
+            target = nominal;
+            if (pps_count == pps_early_index)
+                target = nominal - 2 * pps_early_ticks;
+            pps_reference[pps_count % 256] = ref_time(nominal);
+            wait (ref_edges >= target);
+            #(pps_offset);
+            if (pps_enable && !(pps_count >= pps_skip_from && pps_count <= pps_skip_to)) begin
+                pps = 1'b1;
+                #(second * 0.15);
+                pps = 1'b0;
+            end
+            if (glitches) begin
+                random_state = random_state * 1103515245 + 12345;
+                #(second * (0.05 + ((random_state >>> 8) & 32'hffff) / 65536.0 * 0.7));
+                pps = 1'b1;
+                #(40.0);
+                pps = 1'b0;
+            end
+            pps_count = pps_count + 1;
+        end
+    end
+
+    // Find the PPS edge that a tick zero belongs to
+    function automatic integer pps_index_at(input real when);
+        pps_index_at = $rtoi((when - grid_start) / second + 0.5);
+    endfunction
+
+    // Watch every tick zero of a running time base
+    integer tick_zero_count = 0;
+    integer tick_zero_bad = 0;
+    integer label_bad = 0;
+    integer label_base = 0;
+    integer label_edge = 0;
+    bit     free_run_expected = 1'b0;
+    bit     check_labels = 1'b0;
+    bit     check_alignment = 1'b1;
+    integer parity_seen [2];
+    real    last_alignment;
+
+    always @(posedge clk_bb) begin
+        #0.001;
+        if (time_running && time_ticks == 0 && !time_free_run && check_alignment) begin
+            integer index;
+            real    edge_zero;
+            real    aligned;
+            index = pps_index_at($realtime);
+            edge_zero = pps_reference[index % 256] + ref_period;
+            aligned = ($realtime - 0.001) + (bb_parity_odd ? ref_period : 0.0);
+            last_alignment = aligned - edge_zero;
+            tick_zero_count++;
+            if (aligned - edge_zero > 0.05 || aligned - edge_zero < -0.05) begin
+                tick_zero_bad++;
+                if (tick_zero_bad < 4)
+                    $display("time: tick zero of second %0d is %0.3f ns from the reference edge after the PPS",
+                             index, aligned - edge_zero);
+            end
+            if (check_labels && time_seconds != label_base + index - label_edge) begin
+                label_bad++;
+                if (label_bad < 4)
+                    $display("time: second %0d labelled %0d, expected %0d", index, time_seconds,
+                             label_base + index - label_edge);
+            end
+        end
+    end
+
+    // Running time never jumps
+    integer step_count = 0;
+    reg     running_last = 1'b0;
+    reg [31:0] seconds_last;
+    reg [25:0] ticks_last;
+
+    always @(posedge clk_bb) begin
+        if (running_last && time_running) begin
+            if (!((time_ticks == ticks_last + 1 && time_seconds == seconds_last) ||
+                  (time_ticks == 0 && ticks_last == TPS - 1 && time_seconds == seconds_last + 1)))
+                step_count++;
+        end
+        running_last <= time_running;
+        seconds_last <= time_seconds;
+        ticks_last <= time_ticks;
+    end
+
+    // Count start strobes and check the second each one starts
+    integer start_count = 0;
+    integer start_label_bad = 0;
+
+    always @(posedge clk_bb) begin
+        #0.001;
+        if (time_start) begin
+            start_count++;
+            if (check_labels && time_start_seconds != label_base + pps_index_at($realtime) - label_edge) begin
+                start_label_bad++;
+                $display("time: start at second %0d labelled %0d, expected %0d", pps_index_at($realtime),
+                         time_start_seconds, label_base + pps_index_at($realtime) - label_edge);
+            end
+        end
+    end
+
+    // Wait for whole seconds of the PPS grid
+    task automatic wait_seconds(input real count);
+        #(count * second);
+    endtask
+
+    // Label the next PPS edge from the middle of a second
+    task automatic label_next(input integer value);
+        bit error;
+        wait ($realtime > grid_start + (pps_index_at($realtime) + 0.3) * second &&
+              $realtime < grid_start + (pps_index_at($realtime) + 0.45) * second);
+        label_base = value;
+        label_edge = pps_index_at($realtime) + 1;
+        rb_write(8'h08, value, error);
+        check(!error, $sformatf("label %0d accepted while not on air", value));
+    endtask
+
+    initial begin
+        bit error;
+        reg [31:0] value;
+
+        if (!$value$plusargs("case=%s", case_name))
+            case_name = "normal";
+        if (!$value$plusargs("ecp5_seed=%d", seed))
+            seed = 1;
+        random_state = seed * 7 + 11;
+        pps_offset = 1.5 + (($random(random_state) & 32'h7fff_ffff) % 5100) / 1000.0;
+        parity_seen[0] = 0;
+        parity_seen[1] = 0;
+        $display("time: case %s, seed %0d, PPS %0.3f ns after its reference edge", case_name, seed, pps_offset);
+
+        // Start the PPS grid once the clocks run
+        wait (pll_s_locked && pll_r_locked && ref_edges > 1010);
+        grid_edge = ref_edges + TPS / 2;
+        grid_start = ref_time(grid_edge);
+        wait (!rst_sys);
+        rb_write(8'h00, 32'h0000_0202, error);
+
+        if (case_name == "normal") begin
+            label_next(1000);
+            check_labels = 1'b1;
+            wait_seconds(6.0);
+            check(time_running && !time_free_run, "running on the PPS after three agreeing edges");
+            check(start_count == 1, "one start strobe");
+            check(start_label_bad == 0, "start second follows the label");
+            check(good >= 3 && stray == 0 && missed == 0, $sformatf("edge counts good %0d stray %0d missed %0d",
+                  good, stray, missed));
+        end else if (case_name == "glitch") begin
+            glitches = 1'b1;
+            label_next(50);
+            check_labels = 1'b1;
+            wait_seconds(8.0);
+            check(time_running && !time_free_run, "running on the true edges despite glitches");
+            check(stray > 0, $sformatf("glitches counted as stray (%0d)", stray));
+        end else if (case_name == "missing") begin
+            label_next(7);
+            check_labels = 1'b1;
+            wait_seconds(6.0);
+            pps_skip_from = pps_count;
+            pps_skip_to = pps_count + 2;
+            wait_seconds(6.0);
+            check(time_running, "flywheel through three missing edges");
+            check(missed >= 3, $sformatf("missing edges counted (%0d)", missed));
+        end else if (case_name == "early") begin
+            label_next(300);
+            check_labels = 1'b1;
+            wait_seconds(6.0);
+            pps_early_ticks = 1;
+            pps_early_index = pps_count + 1;
+            wait_seconds(2.0);
+            pps_early_ticks = 40;
+            pps_early_index = pps_count + 1;
+            wait_seconds(3.0);
+            check(time_running, "running through an early edge");
+            check(stray == 1, $sformatf("edge 40 ticks early counted as stray (%0d)", stray));
+            check(edge_offset == 8'h00, "last edge back on time");
+        end else if (case_name == "rearm") begin
+            label_next(20);
+            check_labels = 1'b1;
+            wait_seconds(6.0);
+            pps_shift_ticks = 100;
+            check_alignment = 1'b0;
+            wait_seconds(3.0);
+            check(time_running && stray >= 2, $sformatf("shifted PPS ignored on air (%0d stray)", stray));
+            check_labels = 1'b0;
+            rb_write(8'h00, 32'h0000_0203, error);
+            check(!error, "re-arm written");
+            wait (!time_running);
+            #(1000.0);
+            check_alignment = 1'b1;
+            label_next(500);
+            check_labels = 1'b1;
+            wait_seconds(7.0);
+            check(time_running && start_count == 2, "running again on the shifted PPS after re-arm");
+        end else if (case_name == "freerun") begin
+            pps_enable = 1'b0;
+            rb_write(8'h00, 32'h0000_0202, error);
+            rb_write(8'h08, 32'd4242, error);
+            check(!error, "free-run time written");
+            wait_seconds(5.0);
+            check(time_running && time_free_run, "free-run start after the PPS timeout");
+            check(time_start_seconds == 4242, $sformatf("free-run start second %0d", time_start_seconds));
+            rb_access(1'b0, 8'h04, 0, value, error);
+            check(value[5] && value[4], "status shows free-run");
+            rb_write(8'h08, 32'd1, error);
+            check(error, "label refused on air");
+        end else if (case_name == "refloss") begin
+            label_next(9000);
+            check_labels = 1'b1;
+            wait_seconds(6.0);
+            ref_enable = 1'b0;
+            wait_seconds(10.3);
+            ref_enable = 1'b1;
+            wait_seconds(7.0);
+            check(time_running && start_count == 2, "restarted after 10 s without the reference");
+            check(start_label_bad == 0, "second count kept through the loss");
+        end else if (case_name == "bbreset") begin
+            label_next(77);
+            check_labels = 1'b1;
+            wait_seconds(6.3);
+            hold_bb = 1'b1;
+            #(1000.0);
+            hold_bb = 1'b0;
+            wait_seconds(6.0);
+            check(time_running && start_count == 2, "restarted after a clk_bb reset alone");
+            check(start_label_bad == 0, "second count kept through the reset");
+        end else begin
+            check(1'b0, $sformatf("unknown case %s", case_name));
+        end
+
+        if (case_name != "freerun") begin
+            check(tick_zero_count > 0 && tick_zero_bad == 0,
+                  $sformatf("%0d tick zeros on the reference edge after the PPS (parity %0d, %0.3f ns)",
+                            tick_zero_count, bb_parity_odd, last_alignment));
+            check(label_bad == 0, "every second labelled as written");
+        end
+        check(step_count == 0, "time never stepped while running");
+        check(!parity_changed && !sclk_phase_error, "parity and sclk phase steady");
+        $display("time: parity %0d, sequencer attempts %0d", bb_parity_odd, attempts_r);
+        $display("%0d passed, %0d failed", passed, failed);
+        $finish;
+    end
+
+    // Give up on a hung case
+    initial begin
+        #(60.0 * 2.0 * TPS * REF_PERIOD);
+        $display("time: FAIL time-out");
+        $display("%0d passed, %0d failed", passed, failed + 1);
+        $finish;
+    end
+
+endmodule
+
+`default_nettype wire
