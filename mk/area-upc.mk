@@ -1,6 +1,6 @@
 # Upconverter
 UPC_BUILD  := $(BUILD)/upc
-UPC_RTL    := rtl/upc/upc_tables_pkg.sv rtl/upc/upc_integrator.sv rtl/upc/upc_cic.sv \
+UPC_RTL    := rtl/upc/upc_tables_pkg.sv rtl/upc/upc_cic.sv \
               rtl/upc/upc_comp_filter.sv rtl/upc/upc_phase_multiplier.sv rtl/upc/upc_sincos.sv \
               rtl/upc/upc_nco.sv rtl/upc/upc_mixer.sv rtl/upc/upc_gearbox.sv rtl/upc/upc_upconverter.sv
 UPC_COMMON := rtl/common/reset_sync.sv rtl/common/sync_bit.sv
@@ -57,3 +57,30 @@ check-upc-tables: $(UPC_BUILD)/bin/upc_tables
 	echo "$$((2 - failed)) passed, $$failed failed"; [ $$failed -eq 0 ]
 
 CI_TARGETS += lint-upc check-upc-tables test-upc
+
+# Model measurements against the targets of the specification
+$(UPC_BUILD)/bin/upc_measure: $(call stamp,upc-measure,model/tools/upc_measure.cpp model/src/upc.cpp model/include/upc.h model/include/upc_tables.h model/include/exciter.h model/include/fixed.h)
+	@mkdir -p $(@D)
+	g++ -std=c++17 -O2 -Wall -Wextra -Werror -Imodel/include model/tools/upc_measure.cpp model/src/upc.cpp -o $@
+
+test-upc-measure: $(UPC_BUILD)/bin/upc_measure
+	$<
+
+# Synthesis with the unit budget
+synth-upc: $(UPC_BUILD)/synth.pass
+
+$(UPC_BUILD)/synth.pass: $(call stamp,upc-synth,$(UPC_RTL) $(UPC_COMMON) rtl/upc/dac_port.sv flow/ooc/upc_synth_check.py)
+	$(PYTHON) flow/ooc/upc_synth_check.py --out $(UPC_BUILD)/synth
+	touch $@
+
+CI_TARGETS += test-upc-measure synth-upc
+
+# Out-of-context place and route of one upconverter with its gearbox
+ooc-upc: $(UPC_BUILD)/ooc.pass
+
+$(UPC_BUILD)/ooc.pass: $(call stamp,upc-ooc,$(UPC_RTL) $(UPC_COMMON) flow/ooc/common.py)
+	$(PYTHON) flow/ooc/common.py --top upc_upconverter --param TICKS_PER_SECOND=61440000 \
+	    --clock clk_bb=82 --clock sclk=164 --seeds 4 --out $(UPC_BUILD)/ooc $(UPC_COMMON) $(UPC_RTL)
+	touch $@
+
+RELEASE_TARGETS += ooc-upc

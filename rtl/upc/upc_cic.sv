@@ -49,37 +49,61 @@ module upc_cic (
     logic signed [COMB_WIDTH-1:0] insert;
     assign insert = comb_valid[5] ? comb_value[5] : '0;
 
-    logic signed [21:0] stage1_even, stage1_odd;
-    logic signed [26:0] stage2_even, stage2_odd;
-    logic signed [31:0] stage3_even, stage3_odd;
-    logic signed [36:0] stage4_even, stage4_odd;
-    // The low bits of the last stage fall away in the output rounding
-    /* verilator lint_off UNUSEDSIGNAL */
-    logic signed [41:0] stage5_even, stage5_odd;
-    /* verilator lint_on UNUSEDSIGNAL */
+    // Keep only the odd sample of each integrator. The even sample of stage j
+    // is o_j - o_(j-1), so stage j+1 steps by 2 o_j - o_(j-1), which is formed
+    // ahead of its loop. The odd input of stage 1 is always zero.
+    logic signed [21:0] odd1, odd1_delayed;
+    logic signed [26:0] odd2, odd2_delayed [2];
+    logic signed [31:0] odd3, odd3_delayed [2], step3;
+    logic signed [36:0] odd4, odd4_delayed [2], step4;
+    logic signed [41:0] odd5, step5;
 
-    upc_integrator #(.IN_WIDTH(22), .WIDTH(22)) integrator1 (
-        .clk, .clear, .in_even(insert), .in_odd(22'sd0),
-        .out_even(stage1_even), .out_odd(stage1_odd));
-    upc_integrator #(.IN_WIDTH(22), .WIDTH(27)) integrator2 (
-        .clk, .clear, .in_even(stage1_even), .in_odd(stage1_odd),
-        .out_even(stage2_even), .out_odd(stage2_odd));
-    upc_integrator #(.IN_WIDTH(27), .WIDTH(32)) integrator3 (
-        .clk, .clear, .in_even(stage2_even), .in_odd(stage2_odd),
-        .out_even(stage3_even), .out_odd(stage3_odd));
-    upc_integrator #(.IN_WIDTH(32), .WIDTH(37)) integrator4 (
-        .clk, .clear, .in_even(stage3_even), .in_odd(stage3_odd),
-        .out_even(stage4_even), .out_odd(stage4_odd));
-    upc_integrator #(.IN_WIDTH(37), .WIDTH(42)) integrator5 (
-        .clk, .clear, .in_even(stage4_even), .in_odd(stage4_odd),
-        .out_even(stage5_even), .out_odd(stage5_odd));
+    always_ff @(posedge clk) begin
+        if (clear) begin
+            odd1 <= '0;
+            odd2 <= '0;
+            odd3 <= '0;
+            odd4 <= '0;
+            odd5 <= '0;
+            step3 <= '0;
+            step4 <= '0;
+            step5 <= '0;
+        end else begin
+            odd1 <= odd1 + insert;
+            odd2 <= odd2 + (27'(odd1) <<< 1);
+            step3 <= (32'(odd2) <<< 1) - 32'(odd1_delayed);
+            odd3 <= odd3 + step3;
+            step4 <= (37'(odd3) <<< 1) - 37'(odd2_delayed[1]);
+            odd4 <= odd4 + step4;
+            step5 <= (42'(odd4) <<< 1) - 42'(odd3_delayed[1]);
+            odd5 <= odd5 + step5;
+        end
+    end
 
-    // Round away the gain of 2^24 from the top 19 bits
+    // Align each stage with the one two stages on
+    always_ff @(posedge clk) begin
+        if (clear) begin
+            odd1_delayed <= '0;
+            odd2_delayed <= '{default: '0};
+            odd3_delayed <= '{default: '0};
+            odd4_delayed <= '{default: '0};
+        end else begin
+            odd1_delayed <= odd1;
+            odd2_delayed <= '{odd2, odd2_delayed[0]};
+            odd3_delayed <= '{odd3, odd3_delayed[0]};
+            odd4_delayed <= '{odd4, odd4_delayed[0]};
+        end
+    end
+
+    // Rebuild the even sample and round away the gain of 2^24
     /* verilator lint_off UNUSEDSIGNAL */
+    logic signed [41:0] even5;
     logic signed [18:0] round_even, round_odd;
     /* verilator lint_on UNUSEDSIGNAL */
-    assign round_even = stage5_even[41:23] + 19'sd1;
-    assign round_odd  = stage5_odd[41:23] + 19'sd1;
+
+    assign even5      = odd5 - 42'(odd4_delayed[1]);
+    assign round_even = even5[41:23] + 19'sd1;
+    assign round_odd  = odd5[41:23] + 19'sd1;
 
     always_ff @(posedge clk) begin
         if (clear) begin

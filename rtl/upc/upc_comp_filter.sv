@@ -16,7 +16,7 @@ module upc_comp_filter
     output logic signed [17:0] u_q
 );
 
-    localparam int FIRST_TAP_SLOT = 10;
+    localparam int FIRST_TAP_SLOT = 12;
 
     logic [35:0] history [16];
     logic [3:0]  write_pointer;
@@ -48,7 +48,7 @@ module upc_comp_filter
         end
     end
 
-    // Issue even taps in slots 10 to 25 and odd taps in slots 42 to 57
+    // Issue even taps in slots 12 to 27 and odd taps in slots 44 to 59
     logic [5:0]  mac_slot;
     logic [3:0]  tap;
     logic        odd_phase;
@@ -67,7 +67,9 @@ module upc_comp_filter
     logic               mac_first, mac_last;
     logic signed [35:0] product_i, product_q;
     logic               product_first, product_last;
+    /* verilator lint_off UNUSEDSIGNAL */
     logic signed [35:0] sum_i, sum_q;
+    /* verilator lint_on UNUSEDSIGNAL */
     logic               mac_valid, product_valid, sum_done;
 
     // Step the pipeline flags
@@ -102,25 +104,18 @@ module upc_comp_filter
         product_last <= mac_last;
     end
 
-    // Accumulate one phase
+    // Accumulate one phase, starting from half an output LSB
     always_ff @(posedge clk) begin
         if (product_valid) begin
-            sum_i <= product_first ? product_i : sum_i + product_i;
-            sum_q <= product_first ? product_q : sum_q + product_q;
+            sum_i <= (product_first ? 36'sd131072 : sum_i) + product_i;
+            sum_q <= (product_first ? 36'sd131072 : sum_q) + product_q;
         end
     end
 
-    // Round to Q2.16
-    /* verilator lint_off UNUSEDSIGNAL */
-    logic signed [35:0] rounded_i, rounded_q;
-    /* verilator lint_on UNUSEDSIGNAL */
-    assign rounded_i = sum_i + 36'sd131072;
-    assign rounded_q = sum_q + 36'sd131072;
-
     always_ff @(posedge clk) begin
         if (sum_done) begin
-            u_i <= rounded_i[35:18];
-            u_q <= rounded_q[35:18];
+            u_i <= sum_i[35:18];
+            u_q <= sum_q[35:18];
         end
     end
 

@@ -42,8 +42,8 @@ module upc_mixer (
     logic               high, low;
 
     assign shifted = sum[36:18];
-    assign high    = shifted > 19'sd32767;
-    assign low     = shifted < -19'sd32768;
+    assign high    = !shifted[18] && (shifted[17:15] != 3'b000);
+    assign low     = shifted[18] && (shifted[17:15] != 3'b111);
 
     always_ff @(posedge clk or posedge rst) begin
         if (rst) begin

@@ -26,7 +26,7 @@ module upc_nco #(
 
     // The accumulator leads the core output by LEAD ticks, and a new word is
     // loaded at the end of phase 63 - LEAD so that it applies from phase 0.
-    localparam int LEAD = 11;
+    localparam int LEAD = 12;
     localparam logic [5:0] LOAD_PHASE = 6'(63 - LEAD);
     localparam logic [24:0] TICKS_PER_BLOCK = 25'((TICKS_PER_SECOND / 64) % (1 << 25));
 
@@ -126,9 +126,9 @@ module upc_nco #(
     upc_sincos even_sincos (.clk, .phase(phase_even), .sine(sine_even), .cosine(cosine_even));
     upc_sincos odd_sincos (.clk, .phase(phase_odd), .sine(sine_odd), .cosine(cosine_odd));
 
-    // Carry valid and enable along the eight stages to the mixer
-    logic [7:0] valid_pipe;
-    logic [7:0] enable_pipe;
+    // Carry valid and enable along the nine stages to the mixer
+    logic [8:0] valid_pipe;
+    logic [8:0] enable_pipe;
 
     always_ff @(posedge clk or posedge rst) begin
         if (rst) begin
@@ -138,13 +138,13 @@ module upc_nco #(
             valid_pipe <= '0;
             enable_pipe <= '0;
         end else begin
-            valid_pipe <= {valid_pipe[6:0], phase_loaded};
-            enable_pipe <= {enable_pipe[6:0], enable_active};
+            valid_pipe <= {valid_pipe[7:0], phase_loaded};
+            enable_pipe <= {enable_pipe[7:0], enable_active};
         end
     end
 
-    assign carrier_valid  = valid_pipe[7];
-    assign carrier_enable = enable_pipe[7];
+    assign carrier_valid  = valid_pipe[8];
+    assign carrier_enable = enable_pipe[8];
 
 endmodule
 

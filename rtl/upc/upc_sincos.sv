@@ -20,15 +20,27 @@ module upc_sincos
     end
 
     // Read the rising and falling quarter waves from both EBR ports
+    logic [16:0] rising_read, falling_read;
+    logic [1:0]  quadrant_address;
+    logic [4:0]  residual_address;
+
+    always_ff @(posedge clk) begin
+        rising_read <= quarter_wave[phase[29:20]];
+        falling_read <= quarter_wave[~phase[29:20]];
+        quadrant_address <= phase[31:30];
+        residual_address <= phase[19:15];
+    end
+
+    // Register the EBR data, whose clock-to-output alone takes 4.1 ns
     logic [16:0] rising, falling;
     logic [1:0]  quadrant_read;
     logic [4:0]  residual_read;
 
     always_ff @(posedge clk) begin
-        rising <= quarter_wave[phase[29:20]];
-        falling <= quarter_wave[~phase[29:20]];
-        quadrant_read <= phase[31:30];
-        residual_read <= phase[19:15];
+        rising <= rising_read;
+        falling <= falling_read;
+        quadrant_read <= quadrant_address;
+        residual_read <= residual_address;
     end
 
     // Map onto the quadrant

@@ -1,0 +1,202 @@
+// Upconverter measurements
+#include <algorithm>
+#include <cmath>
+#include <complex>
+#include <cstdio>
+#include <cstdlib>
+#include <vector>
+
+#include "exciter.h"
+#include "upc.h"
+
+using namespace narval;
+
+namespace {
+
+using Complex = std::complex<double>;
+
+// Targets of the specification
+constexpr double kRippleTarget = 0.01;
+constexpr double kImageTarget = 90.0;
+constexpr double kSpurTarget = -98.0;
+
+constexpr int kToneLength = 1 << 17;
+constexpr int kSpurLength = 1 << 20;
+constexpr int64_t kWarmup = 8192;
+constexpr int kTicksPerSample = 64;
+
+int passed = 0;
+int failed = 0;
+
+void check(bool condition, const char* name, double value, const char* unit) {
+    printf("  %s  %s: %.4f %s\n", condition ? "pass" : "FAIL", name, value, unit);
+    if (condition) passed++;
+    else failed++;
+}
+
+// In-place radix-2 transform
+void transform(std::vector<Complex>& data) {
+    const size_t size = data.size();
+    for (size_t i = 1, j = 0; i < size; i++) {
+        size_t bit = size >> 1;
+        for (; j & bit; bit >>= 1) j ^= bit;
+        j ^= bit;
+        if (i < j) std::swap(data[i], data[j]);
+    }
+    const double pi = std::acos(-1.0);
+    for (size_t length = 2; length <= size; length <<= 1) {
+        const Complex root(std::cos(-2 * pi / length), std::sin(-2 * pi / length));
+        for (size_t start = 0; start < size; start += length) {
+            Complex twiddle(1, 0);
+            for (size_t k = 0; k < length / 2; k++) {
+                const Complex even = data[start + k];
+                const Complex odd = data[start + k + length / 2] * twiddle;
+                data[start + k] = even + odd;
+                data[start + k + length / 2] = even - odd;
+                twiddle *= root;
+            }
+        }
+    }
+}
+
+// Run a complex tone of bin `bin` (on the output grid) and return the CIC output spectrum
+std::vector<Complex> tone_spectrum(int bin, double amplitude) {
+    const double pi = std::acos(-1.0);
+    UpcCore core(kTicksPerSecondShort);
+    core.reset();
+    std::vector<Complex> output;
+    output.reserve(kToneLength);
+    const int64_t total = kWarmup + kToneLength / 2;
+    for (int64_t n = 0; n < total; n++) {
+        UpcTickInput input;
+        input.time_start = n == 0;
+        input.time_running = true;
+        input.enable = true;
+        if (n % kTicksPerSample == kUpcDefaultInputPhase) {
+            const double angle = 2 * pi * double(bin) * double(n / kTicksPerSample) / (kToneLength / 128);
+            input.in_valid = true;
+            input.in_i = int32_t(std::lround(amplitude * 131072 * std::cos(angle)));
+            input.in_q = int32_t(std::lround(amplitude * 131072 * std::sin(angle)));
+        }
+        core.tick(input);
+        if (n >= kWarmup)
+            for (int j = 0; j < 2; j++)
+                output.emplace_back(core.last_i()[j] / 65536.0, core.last_q()[j] / 65536.0);
+    }
+    transform(output);
+    for (Complex& value : output) value /= double(kToneLength);
+    return output;
+}
+
+void measure_band() {
+    printf("pass band and images of complex tones, %d-point records\n", kToneLength);
+    const double bin_hz = 122.88e6 / kToneLength;
+    const int edge_bin = int(200e3 / bin_hz);
+    const double amplitude = 0.5;
+    double ripple_low = 1e9;
+    double ripple_high = -1e9;
+    double worst_image = 1e9;
+    double worst_image_hz = 0;
+    double worst_tone_hz = 0;
+    for (int step = -8; step <= 8; step++) {
+        const int bin = edge_bin * step / 8;
+        const std::vector<Complex> spectrum = tone_spectrum(bin, amplitude);
+        const int index = (bin + kToneLength) % kToneLength;
+        const double gain = std::abs(spectrum[index]) / amplitude;
+        const double gain_db = 20 * std::log10(gain);
+        ripple_low = std::min(ripple_low, gain_db);
+        ripple_high = std::max(ripple_high, gain_db);
+
+        // Images sit every 960 kHz from the tone
+        double largest = 0;
+        int largest_bin = 0;
+        for (int image = 1; image < 128; image++) {
+            const int image_index = (index + image * (kToneLength / 128)) % kToneLength;
+            const double level = std::abs(spectrum[image_index]);
+            if (level > largest) {
+                largest = level;
+                largest_bin = image_index;
+            }
+        }
+        const double rejection = 20 * std::log10(std::abs(spectrum[index]) / largest);
+        const double image_hz = (largest_bin > kToneLength / 2 ? largest_bin - kToneLength : largest_bin) * bin_hz;
+        printf("  tone %9.1f Hz: gain %+.5f dB, largest image %.1f dB down at %.1f Hz\n", bin * bin_hz, gain_db,
+               rejection, image_hz);
+        if (rejection < worst_image) {
+            worst_image = rejection;
+            worst_image_hz = image_hz;
+            worst_tone_hz = bin * bin_hz;
+        }
+    }
+    const double ripple = std::max(std::fabs(ripple_low), std::fabs(ripple_high));
+    printf("  gain from %+.5f to %+.5f dB, worst image %.1f dB for the tone at %.1f Hz (image at %.1f Hz)\n",
+           ripple_low, ripple_high, worst_image, worst_tone_hz, worst_image_hz);
+    check(ripple <= kRippleTarget, "pass band deviation", ripple, "dB");
+    check(worst_image >= kImageTarget, "image rejection", worst_image, "dB");
+}
+
+void measure_spurs() {
+    printf("NCO spurs of a DC input, %d-point records\n", kSpurLength);
+    const uint32_t steps[] = {0x164AA, 0x01001, 0x0A3D7, 0x13579, 0x1FFFF, 0x00333, 0x0C001, 0x07777};
+    double worst = -1e9;
+    for (uint32_t step : steps) {
+        const uint32_t freq = (step | 1) << 12;
+        UpcCore core(kTicksPerSecondShort);
+        core.reset();
+        std::vector<Complex> output;
+        output.reserve(kSpurLength);
+        const int64_t total = kWarmup + kSpurLength / 2;
+        for (int64_t n = 0; n < total; n++) {
+            UpcTickInput input;
+            input.time_start = n == 0;
+            input.time_running = true;
+            input.enable = true;
+            input.freq = freq;
+            if (n % kTicksPerSample == kUpcDefaultInputPhase) {
+                input.in_valid = true;
+                input.in_i = int32_t(0.9 * 131072);
+            }
+            const UpcPair pair = core.tick(input);
+            if (n >= kWarmup) {
+                output.emplace_back(pair.first, 0);
+                output.emplace_back(pair.second, 0);
+            }
+        }
+        transform(output);
+        int carrier = 0;
+        double carrier_power = 0;
+        for (int i = 0; i <= kSpurLength / 2; i++) {
+            const double power = std::norm(output[i]);
+            if (power > carrier_power) {
+                carrier_power = power;
+                carrier = i;
+            }
+        }
+        double spur_power = 0;
+        int spur = 0;
+        for (int i = 0; i <= kSpurLength / 2; i++) {
+            if (i == carrier) continue;
+            const double power = std::norm(output[i]);
+            if (power > spur_power) {
+                spur_power = power;
+                spur = i;
+            }
+        }
+        const double level = 10 * std::log10(spur_power / carrier_power);
+        const double bin_hz = 122.88e6 / kSpurLength;
+        printf("  F = 0x%08X (%.4f MHz): largest spur %.1f dBc at %.4f MHz\n", freq, carrier * bin_hz / 1e6, level,
+               spur * bin_hz / 1e6);
+        worst = std::max(worst, level);
+    }
+    check(worst <= kSpurTarget, "worst NCO spur", worst, "dBc");
+}
+
+}  // namespace
+
+int main() {
+    printf("upc_measure: upconverter model measurements\n");
+    measure_band();
+    measure_spurs();
+    printf("%d passed, %d failed\n", passed, failed);
+    return failed ? 1 : 0;
+}
