@@ -63,3 +63,15 @@ ooc-sbg: $(SBG_JSON)
 
 CI_TARGETS += synth-sbg
 RELEASE_TARGETS += ooc-sbg
+
+# Four-state run after reset
+test-sbg-x: $(SBG)/xcheck.pass
+$(SBG)/xcheck.pass: $(call stamp,sbg-xcheck,$(SBG_RTL) tests/units/sbg/tb_sbg_xcheck.sv)
+	@mkdir -p $(SBG)/x
+	iverilog -g2012 -o $(SBG)/x/tb.vvp -s tb_sbg_xcheck -Irtl/common $(SBG_RTL) tests/units/sbg/tb_sbg_xcheck.sv \
+	  > $(SBG)/x/build.log 2>&1 || { grep -v "sorry: constant selects" $(SBG)/x/build.log; exit 1; }
+	timeout 600 vvp -n $(SBG)/x/tb.vvp | tee $(SBG)/x/run.log
+	@tail -n 2 $(SBG)/x/run.log | grep -Eq '^[0-9]+ passed, 0 failed$$'
+	touch $@
+
+CI_TARGETS += test-sbg-x

@@ -17,8 +17,8 @@ module sbg_engine (
     input  wire         [7:0] window,
     input  wire        [16:0] scale,
     input  wire        [13:0] gain_step,
-    input  wire [3:0][3:0][10:0] range_start,
-    input  wire [3:0][3:0][9:0]  range_count,
+    input  wire [15:0][10:0] range_start,
+    input  wire [15:0][9:0]      range_count,
 
     // Carrier buffer
     output logic              cbuf_rd_en,
@@ -91,18 +91,29 @@ module sbg_engine (
     logic signed [11:0] job_end   [4];
     logic signed [12:0] job_base  [4];
 
+    logic signed [11:0] station_start [4];
+    logic        [11:0] station_count [4];
+
+    always_comb begin
+        for (int r = 0; r < 4; r++) begin
+            station_start[r] = 12'(signed'(range_start[{station, 2'(r)}]));
+            station_count[r] = {2'd0, range_count[{station, 2'(r)}]};
+        end
+    end
+
     always_ff @(posedge clk) begin
         logic [11:0] first;
         if (cycle == 14'd0) begin
             first = '0;
             for (int r = 0; r < 4; r++) begin
-                job_start[r] <= {range_start[station][r][10], range_start[station][r]};
-                job_end[r]   <= {range_start[station][r][10], range_start[station][r]} + {2'd0, range_count[station][r]};
-                job_base[r]  <= {1'b0, first} - {{2{range_start[station][r][10]}}, range_start[station][r]};
-                first = first + {2'd0, range_count[station][r]};
+                job_start[r] <= station_start[r];
+                job_end[r]   <= station_start[r] + station_count[r];
+                job_base[r]  <= {1'b0, first} - 13'(station_start[r]);
+                first = first + station_count[r];
             end
         end
     end
+
 
     // Window step floor(2^20 / W)
     logic [7:0]  window_used;

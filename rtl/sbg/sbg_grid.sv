@@ -102,7 +102,8 @@ module sbg_grid #(
                         count      <= 7'd0;
                         remainder  <= '0;
                         divisor    <= ratio_den;
-                        seed_state <= ratio_error ? SEED_IDLE : SEED_POSITION;
+                        if (ratio_error) seed_state <= SEED_IDLE;
+                        else             seed_state <= SEED_POSITION;
                     end
                 end
 

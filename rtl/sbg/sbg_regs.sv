@@ -28,8 +28,8 @@ module sbg_regs (
     // Symbol set, taken at each batch
     output logic        [7:0] window,
     output logic       [16:0] scale,
-    output logic [3:0][3:0][10:0] range_start,
-    output logic [3:0][3:0][9:0]  range_count,
+    output logic [15:0][10:0] range_start,
+    output logic [15:0][9:0]      range_count,
 
     // Status
     input  wire               running,
@@ -43,8 +43,8 @@ module sbg_regs (
     logic       [16:0] shadow_scale;
     logic       [12:0] shadow_num;
     logic       [12:0] shadow_den;
-    logic [3:0][3:0][10:0] shadow_start;
-    logic [3:0][3:0][9:0]  shadow_count;
+    logic [15:0][10:0] shadow_start;
+    logic [15:0][9:0]      shadow_count;
 
     logic [7:0] offset;
     logic       is_range;
@@ -85,8 +85,8 @@ module sbg_regs (
                 bbr_rdata <= '0;
                 if (bbr_we) begin
                     if (is_range && offset[1:0] == 2'b00) begin
-                        shadow_start[station][range] <= bbr_wdata[10:0];
-                        shadow_count[station][range] <= wcount;
+                        shadow_start[{station, range}] <= bbr_wdata[10:0];
+                        shadow_count[{station, range}] <= wcount;
                     end else begin
                         case (offset)
                             8'h04:   shadow_prefix <= wprefix;
@@ -99,7 +99,7 @@ module sbg_regs (
                     end
                 end else begin
                     if (is_range && offset[1:0] == 2'b00) begin
-                        bbr_rdata <= {6'd0, shadow_count[station][range], 5'd0, shadow_start[station][range]};
+                        bbr_rdata <= {6'd0, shadow_count[{station, range}], 5'd0, shadow_start[{station, range}]};
                     end else begin
                         case (offset)
                             8'h00:   bbr_rdata <= 32'd2048;

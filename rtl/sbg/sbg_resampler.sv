@@ -108,6 +108,9 @@ module sbg_resampler (
     logic signed [17:0] y_re [4:2];
     logic signed [17:0] y_im [4:2];
 
+    logic [35:0] sample;
+
+    assign sample = buffer_data[station_d[1]];
     assign h0 = odd_d1 ? coef_odd : coef_even;
     assign h1 = odd_d1 ? (zero_d1 ? 18'sd0 : coef_even) : coef_odd;
 
@@ -115,8 +118,8 @@ module sbg_resampler (
         h_base[2]   <= h0;
         h_step      <= h1 - h0;
         fraction_d2 <= fraction_d1;
-        y_re[2]     <= buffer_data[station_d[1]][35:18];
-        y_im[2]     <= buffer_data[station_d[1]][17:0];
+        y_re[2]     <= sample[35:18];
+        y_im[2]     <= sample[17:0];
 
         step_product <= h_step * $signed({1'b0, fraction_d2});
         h_base[3]    <= h_base[2];

@@ -54,8 +54,8 @@ module sbg_top #(
     logic       [12:0] ratio_den;
     logic        [7:0] window;
     logic       [16:0] scale;
-    logic [3:0][3:0][10:0] range_start;
-    logic [3:0][3:0][9:0]  range_count;
+    logic [15:0][10:0] range_start;
+    logic [15:0][9:0]      range_count;
     logic              apply_symbol;
     logic              seeded;
     logic              ratio_error;
