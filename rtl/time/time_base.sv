@@ -11,6 +11,7 @@ module time_base #(
     input  wire         pps_edge,
     input  wire  [2:0]  pps_ticks_ago,
     input  wire         pps_parity_odd,
+    input  wire  [2:0]  pps_position,
 
     // Control, already in clk_bb
     input  wire         rearm,
@@ -43,6 +44,7 @@ module time_base #(
     output logic        status_parity_changed,
     output logic [31:0] status_edge_seconds,
     output logic [7:0]  status_edge_offset,
+    output logic [2:0]  status_edge_position,
     output logic [7:0]  status_good,
     output logic [7:0]  status_stray,
     output logic [7:0]  status_missed
@@ -97,6 +99,7 @@ module time_base #(
     logic signed [27:0] candidate_gap;
 
     wire last_tick = time_ticks == 26'(TPS - 1);
+    wire [31:0] kept_estimate = keep_valid ? keep_seconds + {31'b0, keep_past_half} : 32'd0;
 
     // Candidate tests and the label of a new candidate edge
     // A candidate goes stale once its predicted edge has passed unseen, and
@@ -130,7 +133,6 @@ module time_base #(
         else if (candidate_gap < -HALF_SECOND)
             candidate_gap = candidate_gap + SECOND;
     end
-    wire [31:0] kept_estimate = keep_valid ? keep_seconds + {31'b0, keep_past_half} : 32'd0;
 
     always_ff @(posedge clk_bb or posedge rst_bb) begin
         if (rst_bb) begin
@@ -148,6 +150,7 @@ module time_base #(
             status_parity_changed <= 1'b0;
             status_edge_seconds <= '0;
             status_edge_offset <= '0;
+            status_edge_position <= '0;
             status_good <= '0;
             status_stray <= '0;
             status_missed <= '0;
@@ -193,6 +196,7 @@ module time_base #(
 
             // Handle a captured edge
             if (pps_edge) begin
+                status_edge_position <= pps_position;
                 status_edge_offset <= (edge_offset > LIMIT) ? 8'h7f : (edge_offset < -LIMIT) ? 8'h81 : 8'(edge_offset);
 
                 if (state == SEARCH) begin

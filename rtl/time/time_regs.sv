@@ -39,6 +39,7 @@ module time_regs #(
     input  wire  [31:0] bb_start_seconds,
     input  wire  [31:0] bb_edge_seconds,
     input  wire  [7:0]  bb_edge_offset,
+    input  wire  [2:0]  bb_edge_position,
     input  wire  [7:0]  bb_good,
     input  wire  [7:0]  bb_stray,
     input  wire  [7:0]  bb_missed
@@ -63,7 +64,7 @@ module time_regs #(
     wire                     control_sent = control_ready && (config_dirty || rearm_request || label_request);
 
     // Status from clk_bb
-    localparam int STATUS_WIDTH = 9 + 32 + 32 + 32;
+    localparam int STATUS_WIDTH = 9 + 32 + 32 + 32 + 3;
     logic [STATUS_WIDTH-1:0] status;
     logic                    status_fresh;
     logic [7:0]              status_age;
@@ -77,6 +78,7 @@ module time_regs #(
     wire [7:0]  good = status[88:81];
     wire [7:0]  stray = status[96:89];
     wire [7:0]  missed = status[104:97];
+    wire [2:0]  edge_position = status[107:105];
 
     // Second keeper, flywheels on clk_sys while clk_bb is away
     logic [31:0] keep_seconds;
@@ -163,7 +165,7 @@ module time_regs #(
                         8'h0C: rb_rdata <= keep_seconds;
                         8'h10: rb_rdata <= start_seconds;
                         8'h14: rb_rdata <= edge_seconds;
-                        8'h18: rb_rdata <= {24'b0, edge_offset};
+                        8'h18: rb_rdata <= {21'b0, edge_position, edge_offset};
                         8'h1C: rb_rdata <= {8'b0, missed, stray, good};
                         default: rb_err <= 1'b1;
                     endcase
@@ -295,7 +297,7 @@ module time_regs #(
         .src_rst   (rst_bb),
         .src_valid (status_ready_bb),
         .src_ready (status_ready_bb),
-        .src_data  ({bb_missed, bb_stray, bb_good, bb_edge_offset, bb_edge_seconds, bb_start_seconds,
+        .src_data  ({bb_edge_position, bb_missed, bb_stray, bb_good, bb_edge_offset, bb_edge_seconds, bb_start_seconds,
                      bb_label_pending, bb_parity_changed, bb_parity_odd, bb_free_run, bb_running,
                      bb_agree, bb_state}),
         .dst_clk   (clk_sys),

@@ -272,6 +272,7 @@ module exciter_top #(
     wire        time_parity_changed;
     wire [31:0] time_edge_seconds;
     wire [7:0]  time_edge_offset;
+    wire [2:0]  time_edge_position;
     wire [7:0]  time_good;
     wire [7:0]  time_stray;
     wire [7:0]  time_missed;
@@ -282,6 +283,7 @@ module exciter_top #(
         .pps_edge              (pps_edge),
         .pps_ticks_ago         (pps_ticks_ago),
         .pps_parity_odd        (pps_parity_odd),
+        .pps_position          (pps_position),
         .rearm                 (time_rearm),
         .free_run_enable       (time_free_run_enable),
         .free_run_timeout      (time_free_run_timeout),
@@ -306,6 +308,7 @@ module exciter_top #(
         .status_parity_changed (time_parity_changed),
         .status_edge_seconds   (time_edge_seconds),
         .status_edge_offset    (time_edge_offset),
+        .status_edge_position  (time_edge_position),
         .status_good           (time_good),
         .status_stray          (time_stray),
         .status_missed         (time_missed)
@@ -351,6 +354,7 @@ module exciter_top #(
         .bb_start_seconds    (time_start_seconds),
         .bb_edge_seconds     (time_edge_seconds),
         .bb_edge_offset      (time_edge_offset),
+        .bb_edge_position    (time_edge_position),
         .bb_good             (time_good),
         .bb_stray            (time_stray),
         .bb_missed           (time_missed)

@@ -124,11 +124,12 @@ module tb_time;
     wire        label_pending, parity_changed;
     wire [31:0] edge_seconds;
     wire [7:0]  edge_offset, good, stray, missed;
+    wire [2:0]  edge_position;
 
     time_base #(.TICKS_PER_SECOND(TPS)) u_time_base (
         .clk_bb (clk_bb), .rst_bb (rst_bb),
         .pps_edge (pps_edge), .pps_ticks_ago (pps_ticks_ago), .pps_parity_odd (pps_parity_odd),
-        .rearm (rearm), .free_run_enable (free_run_enable), .free_run_timeout (free_run_timeout),
+        .pps_position (pps_position), .rearm (rearm), .free_run_enable (free_run_enable), .free_run_timeout (free_run_timeout),
         .label_write (label_write), .label_seconds (label_seconds),
         .keep_valid (keep_valid), .keep_seconds (keep_seconds), .keep_past_half (keep_past_half),
         .time_seconds (time_seconds), .time_ticks (time_ticks), .time_phase (time_phase),
@@ -137,7 +138,7 @@ module tb_time;
         .report_valid (report_valid), .report_seconds (report_seconds),
         .status_state (state), .status_agree (agree), .status_label_pending (label_pending),
         .status_parity_changed (parity_changed), .status_edge_seconds (edge_seconds),
-        .status_edge_offset (edge_offset), .status_good (good), .status_stray (stray), .status_missed (missed)
+        .status_edge_offset (edge_offset), .status_edge_position (edge_position), .status_good (good), .status_stray (stray), .status_missed (missed)
     );
 
     reg         rb_req = 1'b0;
@@ -159,7 +160,7 @@ module tb_time;
         .bb_report_valid (report_valid), .bb_report_seconds (report_seconds),
         .bb_state (state), .bb_agree (agree), .bb_running (time_running), .bb_free_run (time_free_run),
         .bb_parity_odd (bb_parity_odd), .bb_parity_changed (parity_changed), .bb_label_pending (label_pending),
-        .bb_start_seconds (time_start_seconds), .bb_edge_seconds (edge_seconds), .bb_edge_offset (edge_offset),
+        .bb_start_seconds (time_start_seconds), .bb_edge_seconds (edge_seconds), .bb_edge_offset (edge_offset), .bb_edge_position (edge_position),
         .bb_good (good), .bb_stray (stray), .bb_missed (missed)
     );
 

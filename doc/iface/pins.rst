@@ -1,0 +1,269 @@
+Pins and clock signals
+----------------------
+
+The top level ``exciter_top`` holds the pins, the PLLs, the edge clocks and the
+domain resets. The ball of every port, its I/O standard and its bank are in
+the pinout document, which is generated from the pin plan together with the
+LPF. Every bank runs at 2.5 V.
+
+A differential port is named after its true pin and ends in ``_p``. The LPF
+sets ``IO_TYPE=LVDS`` on it, and the complement ball of the pair is driven or
+terminated by the I/O cell, so it is not a port. A testbench drives or watches
+only the ``_p`` port.
+
+Ports
+~~~~~
+
+.. list-table:: ``exciter_top`` ports
+   :header-rows: 1
+
+   * - Port
+     - Width
+     - Direction
+     - Standard
+     - Meaning
+   * - ``ref_a_p``
+     - 1
+     - in
+     - LVDS, 100 ohm on die
+     - 122.88 MHz reference for PLL_R, on the LRC PLL input
+   * - ``ref_b_p``
+     - 1
+     - in
+     - LVDS, 100 ohm on die
+     - second copy of the reference for PLL_L, on the LLC PLL input
+   * - ``osc_25m``
+     - 1
+     - in
+     - LVCMOS25
+     - 25 MHz oscillator for PLL_S, on a ULC PLL input
+   * - ``pps_in``
+     - 1
+     - in
+     - LVCMOS25, pull-down
+     - site 1PPS, rising edge, in the window of the time interface
+   * - ``dac<d>_lane_p``
+     - 4
+     - out
+     - LVDS
+     - DAC d data lanes, d = 0 to 3 (DAC lanes section)
+   * - ``dac<d>_wclk_p``
+     - 1
+     - out
+     - LVDS
+     - DAC d word clock, pattern 1100
+   * - ``dac_spi_sclk``, ``dac_spi_sdio``
+     - 1, 1
+     - out, inout
+     - LVCMOS25
+     - DAC serial bus, ``sdio`` pulled up
+   * - ``dac_spi_cs_n``
+     - 4
+     - out
+     - LVCMOS25
+     - DAC selects, bit d for DAC d
+   * - ``dac_reset_n``
+     - 4
+     - out
+     - LVCMOS25
+     - DAC resets, bit d for DAC d
+   * - ``rgmii_<p>_*``
+     - 12 pins
+     - in and out
+     - LVCMOS25
+     - RGMII port p (``main`` or ``backup``), as in the RGMII ports section
+   * - ``mdc_<p>``, ``mdio_<p>``
+     - 1, 1
+     - out, inout
+     - LVCMOS25
+     - PHY management of port p, ``mdio`` pulled up
+   * - ``phy_<p>_reset_n``
+     - 1
+     - out
+     - LVCMOS25
+     - PHY reset of port p
+   * - ``sram_dq``
+     - 36
+     - inout
+     - LVCMOS25, fast
+     - SRAM data
+   * - ``sram_a``
+     - 21
+     - out
+     - LVCMOS25, fast
+     - SRAM address
+   * - ``sram_clk``, ``sram_adv_ld_n``, ``sram_we_n``, ``sram_ce_n``, ``sram_oe_n``
+     - 1 each
+     - out
+     - LVCMOS25, fast
+     - SRAM clock and controls
+   * - ``sram_bw_n``
+     - 4
+     - out
+     - LVCMOS25, fast
+     - SRAM byte writes
+   * - ``led``
+     - 4
+     - out
+     - LVCMOS25
+     - status lights, high is lit
+
+.. list-table:: Status lights
+   :header-rows: 1
+
+   * - Bit
+     - Lit when
+   * - 0
+     - all three PLLs are locked and both edge clock sides have started
+   * - 1
+     - station time runs on a qualified PPS
+   * - 2
+     - station time runs in free-run
+   * - 3
+     - a side lost its sclk phase, or the PPS parity changed while aligned
+
+Pins at rest
+~~~~~~~~~~~~
+
+A pin whose unit is not wired into the top level is held at a safe value.
+
+.. list-table:: Pins held at rest
+   :header-rows: 1
+
+   * - Pins
+     - Value
+   * - DAC lanes
+     - sample 0, word clock running
+   * - ``dac_spi_sclk``, ``dac_spi_cs_n``, ``dac_spi_sdio``
+     - low, all high, released
+   * - ``dac_reset_n``, ``phy_<p>_reset_n``
+     - low while ``rst_sys`` is asserted or the control register holds them
+   * - ``rgmii_<p>_txc``, ``_txd``, ``_tx_ctl``, ``mdc_<p>``
+     - low
+   * - ``mdio_<p>``
+     - released
+   * - ``sram_ce_n``, ``sram_we_n``, ``sram_oe_n``, ``sram_adv_ld_n``, ``sram_bw_n``
+     - high, so the SRAM stays deselected
+   * - ``sram_a``, ``sram_clk``, ``sram_dq``
+     - low, low, released
+
+Gearbox start signals
+~~~~~~~~~~~~~~~~~~~~~
+
+Each side gives its gearboxes three signals on its own ``sclk``.
+
+.. list-table:: Start signals of one side (``x`` is ``l`` or ``r``)
+   :header-rows: 1
+
+   * - Signal
+     - Meaning
+   * - ``rst_sclk_x``
+     - asserted while the side's PLL is unlocked, while its start-up sequencer
+       runs, and while the control register holds the domain
+   * - ``sclk_x_start``
+     - high for exactly one cycle, the one that starts at the ``clk_bb``
+       edge that starts a tick N with N mod 4 = 2
+   * - ``sclk_x_parity_odd``
+     - ``bb_parity_odd`` through a two-flop synchronizer
+
+A strobe is issued after ``rst_sclk_x`` ends, after ``rst_bb`` ends, after the
+tick count steps (alignment to the PPS), and after the parity changes. In each
+case it comes at the first tick with N mod 4 = 2 that the side sees after the
+event, and the parity has been steady for at least eight ``sclk`` cycles
+before it.
+
+The ODDRX2F cells of the DAC lanes take ``sclk_x`` and ``eclk_x`` of their
+side and are reset by the side's divider reset, which the start-up sequencer
+drives from a ``clk_bb`` flop.
+
+Control block
+~~~~~~~~~~~~~
+
+The control block at 0x0000 runs on ``clk_sys`` and is reset only while PLL_S
+is unlocked, so its domain holds outlive a reset of ``clk_sys``.
+
+.. list-table:: Control registers (offsets within the block)
+   :header-rows: 1
+
+   * - Offset
+     - Name
+     - Bits
+     - Access
+     - Reset
+     - Meaning
+   * - 0x00
+     - ID
+     - [31:0]
+     - read only
+     - 0x4E584531
+     - identification
+   * - 0x04
+     - CLOCK_STATUS
+     - [8:0], [23:16], [31:24]
+     - read only
+     - 0
+     - bit 0 PLL_R locked, 1 PLL_L locked, 2 PLL_S locked, 3 right side
+       started, 4 left side started, 5 right phase lost, 6 left phase lost,
+       7 right sclk phase error, 8 left sclk phase error, [23:16] right
+       start-up attempts, [31:24] left start-up attempts
+   * - 0x08
+     - DOMAIN_HOLD
+     - [6:0]
+     - read/write
+     - 0
+     - holds a domain in reset while its bit is 1: bit 0 ``clk_bb``, 2
+       ``sclk_l``, 3 ``sclk_r``, 4 ``clk_tx``, 5 ``rxc_main``, 6
+       ``rxc_backup``. Writing 1 to bit 1 resets ``clk_sys`` for 1,023 cycles
+       and the bit reads 0.
+   * - 0x0C
+     - BOARD_RESETS
+     - [1:0], [7:4]
+     - read/write
+     - 0
+     - bit 0 holds the main PHY in reset, bit 1 the backup PHY, [7:4] the
+       DACs
+
+The attempt counts are copied bit by bit into ``clk_sys``, so a read taken
+while a side is still starting may mix two counts.
+
+Simulation models
+~~~~~~~~~~~~~~~~~
+
+The ECP5 primitives that the top level instantiates have models in
+``sim/ecp5`` for Verilator (with ``--timing``) and Icarus (with ``-g2012``).
+Each model carries ``timescale 1ns / 1ps``. Their random choices come from the
+plusarg ``+ecp5_seed=N`` mixed with the instance path, so a seed repeats a run
+exactly in either simulator.
+
+With Verilator you must add ``--x-initial-edge``. Without it a reset
+synchronizer whose asynchronous input is already high at time 0 never sees an
+edge, and the domain starts out of reset before its PLL has locked.
+
+.. list-table:: Model behaviour that a testbench sees
+   :header-rows: 1
+
+   * - Model
+     - Behaviour
+   * - EHXPLLL
+     - Measures the CLKI period and starts its outputs at the fourth input
+       edge. The divider phase is drawn at random in steps of one input period
+       (for PLL_R, ``clk_bb`` rises on an even or odd reference edge). LOCK
+       rises 100 to 163 input cycles later. The outputs stop and LOCK falls
+       when no input edge arrives for 2.5 periods or a period changes by more
+       than 1 %.
+   * - ECLKSYNCB
+     - STOP takes effect on the second falling ECLKI edge, so the gated clock
+       never has a short high phase.
+   * - CLKDIVF
+     - DIV "2.0" or "4.0". After RST, CDIVX first rises on the first or the
+       second CLKI edge, drawn at random for every reset.
+   * - ODDRX2F
+     - The word taken on an SCLK edge leaves from the next SCLK edge on, D0
+       first, one bit per ECLK edge.
+   * - IDDRX2F
+     - The four bits of one SCLK period (Q0 first) appear on Q0 to Q3 two SCLK
+       periods later.
+   * - ODDRX1F, IDDRX1F
+     - D0 leaves in the high half and D1 in the low half of the cycle after
+       the capture. Q0 is the rising-edge sample, Q1 the falling-edge sample
+       of the previous cycle.
