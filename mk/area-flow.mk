@@ -19,7 +19,10 @@ FLOW_INPUT_CLOCKS := ref_a_p ref_b_p osc_25m eclk_l eclk_r
 FLOW_RELATED := clk_det:clk_bb clk_bb:clk_det clk_bb:sclk_l clk_bb:sclk_r sclk_l:clk_bb sclk_r:clk_bb clk_tx:clk_tx90
 
 # Seeds, committed seed first
+# A seed that runs past PNR_TIMEOUT seconds ends as a failed seed, because the
+# static placer can stall on one seed while the others finish.
 PNR_SEEDS := 1 2 3 4
+PNR_TIMEOUT := 10800
 PNR_COMMAND = $(NEXTPNR) --json $(FLOW)/exciter.json --lpf $(FLOW_LPF) --placer static
 
 COMMON_RTL := $(sort $(wildcard rtl/common/*.sv))
@@ -101,7 +104,7 @@ CI_TARGETS += flow-settings
 $(FLOW)/pnr/seed%/status: $(FLOW)/pack.pass
 	@mkdir -p $(@D)
 	@echo "pnr: seed $* started, log $(@D)/pnr.log"
-	$(PNR_COMMAND) --seed $* \
+	timeout $(PNR_TIMEOUT) $(PNR_COMMAND) --seed $* \
 	    --write $(@D)/routed.json --textcfg $(@D)/routed.config \
 	    --report $(@D)/report.json --detailed-timing-report --log $(@D)/pnr.log -q; echo $$? > $@
 	@echo "pnr: seed $* finished with status $$(cat $@)"

@@ -28,6 +28,7 @@ def main():
     parser.add_argument("--clock", action="append", required=True, help="PORT=MHZ target, once per clock")
     parser.add_argument("--param", action="append", default=[], help="NAME=VALUE for the top")
     parser.add_argument("--seeds", type=int, default=3)
+    parser.add_argument("--nowidelut", action="store_true", help="map without PFUMX and L6MUX21")
     parser.add_argument("--out", required=True)
     parser.add_argument("--timeout", type=int, default=1800)
     parser.add_argument("files", nargs="+")
@@ -55,7 +56,7 @@ def main():
     params = " ".join(f"-G {value}" for value in args.param)
     netlist = os.path.join(out, f"{args.top}.json")
     script = (f"read_slang --top {args.top} {params} --empty-blackboxes -v {cells} {' '.join(args.files)}; "
-              f"synth_ecp5 -top {args.top}; check -assert; write_json {netlist}; stat")
+              f"synth_ecp5 -top {args.top}{' -nowidelut' if args.nowidelut else ''}; check -assert; write_json {netlist}; stat")
     print(f"ooc: synthesizing {args.top}, log {out}/synth.log")
     sys.stdout.flush()
     status = run(["yosys", "-q", "-l", os.path.join(out, "synth.log"), "-p", script], os.devnull, args.timeout)

@@ -48,13 +48,12 @@ expect_fail() {
     fi
 }
 
-# Synthesize one variant
+# Synthesize one variant with the flow script
 synth_demo() {
     local dir=$1 raw=$2
     mkdir -p "$dir"
-    yosys -q -l "$dir/synth.log" -p "read_slang --top crossing_demo -G RAW_CROSSING=$raw $common $demo; \
-        synth_ecp5 -top crossing_demo; check -assert; write_json $dir/exciter.json; \
-        tee -q -o $dir/utilization.json stat -json" > /dev/null
+    FLOW_TOP=crossing_demo FLOW_OUT="$dir" FLOW_FILES="$common $demo" FLOW_PARAMS="RAW_CROSSING=$raw" \
+        yosys -q -l "$dir/synth.log" -c flow/synth.tcl > /dev/null
 }
 
 # Place and route one seed

@@ -1,0 +1,186 @@
+Clock-domain crossings
+----------------------
+
+Every signal that passes from one clock domain to another goes through one of
+the shared blocks in ``rtl/common`` or through a related-clock transfer that
+the clock plan lists. nextpnr does not time paths between two clocks, and its
+``set_false_path`` has no effect, so the flow lists every crossing of the
+routed design and bounds its routed delay with its own checker
+(``flow/check_crossings.py``).
+
+Shared blocks
+~~~~~~~~~~~~~
+
+.. list-table:: Shared blocks in rtl/common
+   :header-rows: 1
+
+   * - Module
+     - Parameters
+     - Use
+   * - ``reset_sync``
+     - ``STAGES`` (3)
+     - Asserts ``rst`` at once with ``arst`` and releases it on the third
+       ``clk`` edge after ``arst`` falls.
+   * - ``sync_bit``
+     - ``STAGES`` (2)
+     - Two-flop synchronizer for a level that comes straight from a register
+       of another domain.
+   * - ``async_fifo``
+     - ``WIDTH``, ``DEPTH_LOG2`` (2 or more)
+     - Dual-clock FIFO with Gray pointers and a registered output, valid and
+       ready on both sides.
+   * - ``handshake_xfer``
+     - ``WIDTH``
+     - One word at a time by toggle request and acknowledge. ``dst_valid`` is
+       a one-cycle pulse and ``dst_data`` holds until the next word.
+   * - ``gray_count_sync``
+     - ``WIDTH``
+     - Free-running count of ``src_clk`` in Gray code, decoded in
+       ``dst_clk``. The clock monitors compare its steps.
+   * - ``sdp_ram``
+     - ``WIDTH``, ``DEPTH_LOG2``
+     - Simple dual-port RAM with a registered read. The read data hold while
+       ``re`` is low.
+
+A FIFO holds 2^DEPTH_LOG2 words in its RAM and one more in its output
+register. A word written in a ``wclk`` cycle passes two ``rclk`` synchronizer
+stages as a Gray pointer, then one cycle for the empty flag and one for the RAM
+read, before ``rvalid`` rises. The handshake moves one word per round trip of
+two synchronizer stages on each side.
+
+``sdp_ram`` maps to block RAM when it is deep enough. Yosys gave one DP16KD for
+36 x 512 and for 18 x 1,024, two for 72 x 512, and four TRELLIS_DPR16X4 for
+16 x 16 (run ``2026-12-21-flow-common-blocks``).
+
+Reset of a crossing
+~~~~~~~~~~~~~~~~~~~
+
+``async_fifo`` and ``handshake_xfer`` are reset as a unit. A reset of either
+side asserts the internal hold of both sides at once, so both pointers and both
+toggles clear together and every word in flight is dropped. Each side releases
+its hold three of its own clock edges after both resets are low. It then raises
+its alive flag, and it opens only when it sees the alive flag of the other side
+through a two-flop synchronizer. Until both sides are open, ``wready``,
+``rvalid``, ``src_ready`` and ``dst_valid`` stay low, even when one clock has
+stopped.
+
+You can offer a transfer in the first cycle after a reset ends. It is held
+until the crossing opens and is then taken like any other. The testbenches in
+``tests/units/common`` check this for a reset of each side alone in mid-traffic,
+for a one-cycle reset, for overlapping resets and for a reset while the clock
+of the other side is stopped.
+
+.. list-table:: Shared block testbenches (run ``2026-12-21-flow-common-blocks``)
+   :header-rows: 1
+
+   * - Testbench
+     - Clock pairs
+     - Cases
+     - Result
+   * - ``tb_sync_blocks``
+     - 100 MHz and 307 MHz
+     - 4
+     - pass
+   * - ``tb_async_fifo``
+     - 10 / 7.3, 7.3 / 10, 16.28 / 3.11, 3.11 / 16.28 ns
+     - 9 each
+     - pass
+   * - ``tb_handshake_xfer``
+     - 10 / 16.28, 16.28 / 3.3, 8 / 8.01 ns
+     - 7 each
+     - pass
+
+Naming rules
+~~~~~~~~~~~~
+
+The checker recognizes a crossing by the registers at its two ends. A unit
+that writes its own synchronizer instead of using the shared blocks must follow
+the same names, because any other crossing fails the check.
+
+.. list-table:: Register names that mark a crossing
+   :header-rows: 1
+
+   * - Name
+     - Meaning
+   * - ``sync_stage`` (or a register in ``sync_bit.sv``)
+     - First synchronizer stage in the capturing domain
+   * - ``reset_stage`` (or a register in ``reset_sync.sv``)
+     - Reset synchronizer stage, reached through its asynchronous reset
+   * - ``gray_*``
+     - Gray-coded pointer or count in the launching domain
+   * - ``xfer_hold``
+     - Data held stable by a handshake in the launching domain
+
+Crossing check
+~~~~~~~~~~~~~~
+
+nextpnr writes, with ``--detailed-timing-report``, the arrival time of every
+timed endpoint from the edge of its launching clock, with clock-to-out, logic
+and routing included. The checker takes every endpoint whose launch and capture
+clocks differ, follows its driver back through the combinational cells of the
+routed JSON to the launching registers, and classifies it as follows.
+
+.. list-table:: Allowed kinds of crossing
+   :header-rows: 1
+
+   * - Kind
+     - Rule
+     - Window
+   * - reset
+     - asynchronous reset pin of a reset synchronizer stage
+     - one capture period
+   * - synchronizer
+     - data pin of a first synchronizer stage fed by one register
+     - one capture period
+   * - gray
+     - as a synchronizer, fed by a ``gray_*`` register
+     - the shorter of the two periods
+   * - held data
+     - every launching register is ``xfer_hold``
+     - one capture period
+   * - related
+     - a pair of related clocks listed below
+     - one capture period
+   * - clock control
+     - control pin of a CLKDIVF, ECLKSYNCB, PLL or clock buffer
+     - one launch period
+
+The window is halved when launch and capture use opposite edges. The maximum
+arrival must not exceed the window less 0.5 ns, which covers the setup time of
+the capturing register and the clock skew that the arrival leaves out.
+
+The related pairs are ``clk_bb`` to ``sclk_l`` and ``sclk_r`` and back,
+``clk_det`` to ``clk_bb`` and back, and ``clk_tx`` to ``clk_tx90``. Each comes
+from one PLL, so their phase is fixed.
+
+The check fails on an unclassified crossing, a crossing over its bound, a
+clock that is not in the clock table, a record of the report that it cannot
+read, and a report without detailed net timing. Paths from and to pins are
+counted but not judged, because the interface budgets cover them. The contents
+of a distributed RAM that is written in one clock and read in another are not a
+timed path in nextpnr, so the Gray pointers that guard the read address are what
+the check sees of such a FIFO.
+
+.. list-table:: Crossing check results
+   :header-rows: 1
+
+   * - Design
+     - Crossings
+     - Kinds
+     - Result
+     - Run
+   * - Two-clock demo, seed 1
+     - 75
+     - 6 synchronizer, 39 gray, 6 reset, 24 held data
+     - pass
+     - ``2026-12-21-flow-selftest``
+   * - Demo with a raw crossing
+     - 76
+     - one unlisted
+     - fails as intended
+     - ``2026-12-21-flow-selftest``
+   * - Partial ``exciter_top``, seed 1
+     - 34
+     - 2 synchronizer, 6 reset, 22 related, 4 clock control
+     - pass
+     - ``2026-12-21-pnr-partial-top``

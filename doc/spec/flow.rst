@@ -1,0 +1,267 @@
+Design flow
+-----------
+
+The image is built with Yosys ``synth_ecp5``, nextpnr-ecp5 and ecppack. Every
+stage is a make target in ``mk/area-flow.mk`` and rebuilds when the content of
+its inputs changes. Output goes to ``build/flow``. ``make ci`` runs the stages
+up to packing, and ``make release`` places and routes four seeds, judges their
+timing and crossings, draws the placement and writes the bitstream.
+
+.. list-table:: Flow targets
+   :header-rows: 1
+
+   * - Target
+     - Runs
+     - Fails when
+     - In
+   * - ``test-common``
+     - testbenches of the shared blocks
+     - any case fails
+     - CI
+   * - ``lint``
+     - Verilator ``--lint-only -Wall`` on ``exciter_top`` and on every unit
+       top, Yosys ``read_slang`` of the whole tree
+     - any warning or error that the waiver file does not name
+     - CI
+   * - ``synth``
+     - ``flow/synth.tcl``, then the utilization check
+     - a cell count exceeds the device, or a cell type is not counted
+     - CI
+   * - ``pins``
+     - ``flow/check_pins.py`` on the netlist and ``constraints/exciter.lpf``
+     - a port bit lacks a site or standard, or a rule below is broken
+     - CI
+   * - ``pack``
+     - ``nextpnr-ecp5 --pack-only``
+     - nextpnr refuses the design or its constraints
+     - CI
+   * - ``flow-settings``
+     - ``flow/check_settings.py``
+     - a device option, the placer, the seeds or the clock table differ from
+       the clock plan, or an allow-fail option appears
+     - CI
+   * - ``flow-selftest``
+     - every stage on the two-clock demo, with planted bad inputs
+     - a stage fails on good input or accepts bad input
+     - CI
+   * - ``ooc-common``
+     - shared FIFO and handshake out of context at 167 MHz
+     - seed 1 misses a target
+     - CI
+   * - ``mutants``
+     - planted-bug check
+     - a planted bug is not caught
+     - CI
+   * - ``timing``
+     - four seeds side by side, then ``flow/check_timing.py``
+     - see Place and route
+     - release
+   * - ``crossings``
+     - ``flow/check_crossings.py`` on the committed seed
+     - see Clock-domain crossings
+     - release
+   * - ``placement``, ``bitstream``
+     - ``flow/draw_placement.py`` and ecppack on the committed seed
+     - the seed did not route
+     - release
+
+Lint
+~~~~
+
+Each unit top is a module that no other file names. It is linted with only the
+files that it needs, so that a package it does not import cannot warn in its
+run. The primitive models of ``sim/ecp5`` come with their own Verilator
+configuration, and the RTL is given their time scale of 1 ns / 1 ps. A waiver
+goes in ``flow/lint_waivers.vlt`` as a ``lint_off`` line with a rule and a file,
+and the comment line above it must give the reason. A waiver without a reason
+fails the lint.
+
+Synthesis
+~~~~~~~~~
+
+``read_slang`` reads the Yosys ECP5 cell library as a library file with
+``--empty-blackboxes``, because it does not see the parameters of cells loaded
+by ``read_verilog -lib``. ``synth_ecp5`` maps with ``-nowidelut``, which gave
+2.3 % to 2.5 % fewer LUT sites at the same Fmax on the two largest units (run
+``2026-12-21-flow-nowidelut``). You can set ``FLOW_WIDELUT=1`` to compare.
+``check -assert`` stops the run on a driver conflict or an undriven wire.
+
+The utilization check counts a carry cell as two LUT sites and a 16 x 4
+distributed RAM as six, and compares the counts with the device.
+
+.. list-table:: Device limits of the utilization check
+   :header-rows: 1
+
+   * - Resource
+     - Limit
+   * - LUT sites
+     - 83,640
+   * - TRELLIS_FF
+     - 83,640
+   * - DP16KD
+     - 208
+   * - MULT18X18D
+     - 156
+   * - I/O pins (both pins of a differential pair)
+     - 205
+
+Pins
+~~~~
+
+The pin check reads every statement of the LPF and fails on one that it cannot
+parse. It requires, for every port bit of ``exciter_top``:
+
+* a ``LOCATE`` on a pin of CABGA381 that no other port uses,
+* an ``IO_TYPE`` on the bit itself, because nextpnr never applies an
+  ``IOBUF`` line to a whole bus,
+* a 2.5 V standard, since every user bank runs at 2.5 V,
+* for a differential standard, the true pin of a pair with a free complement,
+  and for an LVDS output, a left or right bank (2, 3, 6 or 7).
+
+Every input clock also needs a ``FREQUENCY PORT`` at least as high as the
+clock plan gives.
+
+Pack
+~~~~
+
+nextpnr 0.11.1 offers ``--pack-only``, so CI packs the whole design into the
+device with its pin constraints. ecppack needs a routed configuration, and
+``--textcfg`` after ``--pack-only`` aborts in nextpnr, so the CI flow stops
+after packing. The release target packs the routed committed seed.
+
+Place and route
+~~~~~~~~~~~~~~~
+
+The release runs seeds 1, 2, 3 and 4 side by side with ``--placer static``
+and ``--detailed-timing-report``. Seed 1 is the committed seed. A seed that
+runs longer than 3 h ends as a failed seed, because the static placer stalled
+on one seed of the sideband generator while the others finished.
+
+The timing judge reads each seed's exit status, log and JSON report, and passes
+a seed only if every clock of the clock table below is constrained at least at
+its frequency and reaches it, and the log has a timing analysis and no hold
+violation. nextpnr 0.11.1 prints the line ``Hold/min time violation`` only when
+it finds one, so a clean log has no hold line at all. The release passes when
+seed 1 and at least one other seed pass, and the judge prints all four.
+
+.. list-table:: Clock table of the timing and crossing checks
+   :header-rows: 1
+
+   * - Clock
+     - MHz
+   * - ``clk_bb``, ``clk_det``
+     - 61.44
+   * - ``clk_sys``
+     - 100
+   * - ``sclk_l``, ``sclk_r``
+     - 122.88
+   * - ``eclk_l``, ``eclk_r``
+     - 245.76
+   * - ``clk_tx``, ``clk_tx90``, ``rxc_main``, ``rxc_backup``
+     - 125
+   * - ``ref_a_p``, ``ref_b_p``
+     - 122.88
+   * - ``osc_25m``
+     - 25
+
+The reference inputs, the oscillator and the edge clocks may have no register
+of their own and are not required in the report.
+
+The placement picture (``build/flow/placement.png``, 504 x 380 pixels) shows
+each tile in the colour of the unit that has most cells in it, with the DSP
+rows R10, R34 and R58 in brown and the EBR rows R22, R46, R70 and R82 in blue.
+``build/flow/placement.txt`` gives the colours.
+
+Out of context
+~~~~~~~~~~~~~~
+
+You can time one module alone against its target from the Timing margins
+section with the helper:
+
+.. code-block:: sh
+
+   python3 flow/ooc/common.py --top upc_upconverter --clock clk_bb=82 --clock sclk=164 \
+       --seeds 3 --out build/upc/ooc $(find rtl -name '*.sv')
+
+It synthesizes the module with the flow's options, constrains each clock port
+with a pre-pack script, routes the seeds side by side with
+``--out-of-context`` and prints the Fmax of each clock on each seed. It passes
+when seed 1 meets every target and no seed stops with an error.
+
+Planted bugs
+~~~~~~~~~~~~
+
+``tests/cases/mutants/table.csv`` lists the planted bugs, one row each, with
+the file, the operator, the original line and its neighbours, the mutated line,
+the check that must catch it, a status and a note. You add rows with
+``tools/mutate/draw.py``, which draws lines at random from the files that you
+name with a given seed and picks each fault from the fixed operators below. The
+table must be committed before ``make mutants`` runs it.
+
+.. list-table:: Fault operators
+   :header-rows: 1
+
+   * - Operator
+     - Applies to
+     - Fault
+   * - ``invert_condition``
+     - RTL
+     - the condition of an ``if`` is negated
+   * - ``off_by_one``
+     - RTL
+     - a constant is raised by one
+   * - ``swap_operands``
+     - RTL
+     - the operands of a subtraction are swapped
+   * - ``drop_reset_term``
+     - RTL
+     - one reset of an OR is dropped, or an asynchronous reset leaves the
+       sensitivity list
+   * - ``flip_bit``
+     - RTL
+     - a one-bit constant is inverted
+   * - ``change_io_type``
+     - LPF
+     - an I/O standard becomes LVCMOS33
+   * - ``halve_frequency``
+     - LPF, make
+     - a clock frequency is halved
+   * - ``remove_pin``
+     - LPF
+     - a ``LOCATE`` line is deleted
+   * - ``change_flow_option``
+     - make
+     - the speed grade, placer, package, device or seed list is changed
+
+The runner finds each row's line by its text, and by its neighbours when the
+text occurs more than once. When the line has been renamed, moved or rewritten,
+it takes the most similar line to which the operator still applies, so the
+same fault follows the line. It runs every named check on an unchanged copy
+first, and fails when that baseline fails. It then plants each active row in
+its own copy of the tree and fails unless the check fails.
+
+A row keeps its place in the table for good. Its status becomes
+``equivalent`` when the fault cannot change behaviour, with the reason in the
+note, and another row is drawn. It becomes ``removed`` only when the mutant
+does not build or its logic has been deleted.
+
+Results
+~~~~~~~
+
+.. list-table:: Flow results
+   :header-rows: 1
+
+   * - Run
+     - Result
+   * - ``2026-12-21-flow-common-blocks``
+     - shared blocks pass 8 testbench runs; 36 x 512 FIFO at 170 to 181 MHz
+       out of context
+   * - ``2026-12-21-flow-selftest``
+     - 19 of 19 steps pass, every planted bad input refused
+   * - ``2026-12-21-pnr-partial-top``
+     - partial ``exciter_top`` packs and routes on four seeds in 35 s, timing
+       judge fails on the receive and transmit clocks that have no register yet
+   * - ``2026-12-21-flow-mutants``
+     - 6 active rows caught, 3 rows equivalent
+   * - ``2026-12-21-flow-nowidelut``
+     - ``-nowidelut`` chosen

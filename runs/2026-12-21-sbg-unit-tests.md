@@ -38,6 +38,7 @@ interface requires (zero streams up to the frame of m_s).
 | `tb_sbg` scale at phase 0 and 1 | 2 x 13,967 frames | 0 mismatches |
 | `tb_sbg` long prefix (256, window 128) | 16,754 frames | 0 mismatches |
 | `tb_sbg` hd | 13,967 frames, 10,700 carrier reads | 0 mismatches |
+| `tb_sbg_xcheck` (Icarus, four-state) | 76,804 cycles, 12 carrier reads | no unknown control output |
 
 The testbench takes about 20 s to build and 15 s to run all ten cases.
 
@@ -54,6 +55,14 @@ Each check was run once on a bad input:
 - `sbg_check.py timing` on a report without a `clk_bb` figure fails.
 - `gen_tables.py --check` fails when one coefficient of the committed ROM is
   changed.
+- `tb_sbg_xcheck` reports one unknown control output when the reset of
+  `bbr_ack` is removed in a copy of the RTL.
+
+The four-state run first failed to elaborate, because Icarus cannot select a
+bit of a variable element of a multi-dimensional packed array. The range
+registers became two-dimensional and are read through local signals, with no
+change in behaviour (the Verilator cases above were run again on the changed
+RTL).
 
 ## Not covered
 

@@ -1,0 +1,62 @@
+# Planted bugs: first rows and their runs
+
+`tools/mutate/draw.py` drew rows into `tests/cases/mutants/table.csv`, each
+committed before it was run, and `make mutants` planted every active row in
+its own copy of the tree and ran the check that the row names.
+
+## Cause and fix
+
+The first run, with rows 1 to 6, missed three faults.
+
+```
+FAIL row 1 not caught by test-common (0): rtl/common/async_fifo.sv:54 always_ff @(posedge rclk) begin
+FAIL row 2 not caught by test-common (0): rtl/common/async_fifo.sv:108 wire  [PTR-1:0] rbin_next = rbin + {{(PTR-2){1'b0}}, fetch};
+FAIL row 4 not caught by test-common (0): rtl/common/handshake_xfer.sv:55 always_ff @(posedge src_clk) begin
+```
+
+Row 1 makes the read side's alive flag clear only on an `rclk` edge. With
+`rclk` stopped, the write side then sees a stale alive flag and opens while the
+read side is still in reset. The testbenches only compared `wready` with the
+external resets and never stopped a clock. They now check ready and valid
+against both internal holds, and they reset one side while the clock of the
+other side is stopped, which catches row 1.
+
+Row 2 narrows a zero vector that is zero-extended in the add, so it is
+equivalent. Row 4 makes the request toggle clear on the first `src_clk` edge of
+the hold, and the destination cannot capture until the source alive flag has
+risen three edges later, so it is equivalent as well. Both stay in the table as
+equivalent and rows 7 and 8 were drawn. Row 8 (the write side's alive flag held
+high) opens the read side early, but onto an empty FIFO because the same reset
+clears both pointers, so it is equivalent too, and row 9 was drawn.
+
+## Result
+
+| Row | File | Operator | Check | First run | Last run |
+|---|---|---|---|---|---|
+| 1 | `rtl/common/async_fifo.sv` | drop_reset_term | test-common | missed | caught |
+| 2 | `rtl/common/async_fifo.sv` | off_by_one | test-common | missed | equivalent |
+| 3 | `rtl/common/handshake_xfer.sv` | invert_condition | test-common | caught | caught |
+| 4 | `rtl/common/handshake_xfer.sv` | drop_reset_term | test-common | missed | equivalent |
+| 5 | `constraints/exciter.lpf` | change_io_type | pins | caught | caught |
+| 6 | `mk/area-flow.mk` | halve_frequency | flow-settings | caught | caught |
+| 7 | `rtl/common/async_fifo.sv` | off_by_one | test-common | | caught |
+| 8 | `rtl/common/async_fifo.sv` | flip_bit | test-common | | equivalent |
+| 9 | `rtl/common/handshake_xfer.sv` | flip_bit | test-common | | caught |
+
+```
+PASS row 6 caught by flow-settings: mk/area-flow.mk:16 ref_a_p=61.44 ref_b_p=122.88 osc_25m=25
+PASS row 9 caught by test-common: rtl/common/handshake_xfer.sv:76 dst_valid  <= 1'b1;
+9 passed, 0 failed
+```
+
+The nine passes are three baselines and six caught rows. The run takes 30 s
+with six copies side by side. Row 6 halves the reference input in the clock
+table, which the first version of the flow settings check did not compare, so
+the check was extended to the reference and oscillator inputs before the first
+run.
+
+## Not checked
+
+No rows are drawn yet in the units other than `rtl/common`, because their
+files were not committed when the table was drawn. The equivalence of rows 2,
+4 and 8 rests on the reasoning above, not on a formal proof.
