@@ -20,7 +20,8 @@ define fm_run
 	fi
 endef
 
-.PHONY: lint-fm check-fm-tables test-fm-unit test-comb-unit synth-fm-check ooc-fm ooc-comb
+.PHONY: lint-fm check-fm-tables test-fm-unit test-comb-unit synth-fm-check ooc-fm ooc-comb \
+        measure-fm measure-comb measure-comb-quick
 
 # Lint both units
 lint-fm: $(FM_BUILD)/lint.pass
@@ -80,5 +81,15 @@ $(COMB_BUILD)/ooc.pass: $(call stamp,comb-ooc,$(COMB_RTL) rtl/fm/fm_seed.sv flow
 	    --clock clk_bb=82 --seeds 3 --out $(COMB_BUILD)/ooc rtl/fm/fm_seed.sv $(COMB_RTL)
 	touch $@
 
-CI_TARGETS += lint-fm check-fm-tables test-fm-unit test-comb-unit synth-fm-check
-RELEASE_TARGETS += ooc-fm ooc-comb
+# Figures from the models
+measure-fm: $(BUILD)/model/bin/fm_levels
+	$(call fm_run,measure-fm,$(BUILD)/model/bin/fm_levels,$(FM_BUILD)/logs/fm_levels.log)
+
+measure-comb-quick: $(BUILD)/model/bin/comb_crest
+	$(call fm_run,measure-comb-quick,$(BUILD)/model/bin/comb_crest --quick,$(COMB_BUILD)/logs/comb_crest_quick.log)
+
+measure-comb: $(BUILD)/model/bin/comb_crest
+	$(call fm_run,measure-comb,$(BUILD)/model/bin/comb_crest,$(COMB_BUILD)/logs/comb_crest.log)
+
+CI_TARGETS += lint-fm check-fm-tables test-fm-unit test-comb-unit synth-fm-check measure-fm measure-comb-quick
+RELEASE_TARGETS += ooc-fm ooc-comb measure-comb

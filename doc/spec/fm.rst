@@ -266,8 +266,54 @@ order.
 
 Sample m leaves at 64m + 40. Its composite input is at most comp[c - 1], so
 an audio sample of period a first reaches the output at
-N = 1280(a + 1) + 296 through the filter taps, and the group delay from the
-audio period to the output is given under Measured figures.
+N = 1280(a + 1) + 296 through the first filter taps. The group delay adds
+the centres of both interpolators, 119.5 composite samples (30,592 ticks)
+and 47.5 baseband samples (3,040 ticks). From the first tick of audio
+period a to the output, the delay is therefore 1,280 + 296 + 30,592 + 3,040
+= 35,208 ticks (573.0 us), the same after every start.
+
+Measured figures
+~~~~~~~~~~~~~~~~
+
+These figures come from the model (``fm_levels``, run record
+``runs/2026-12-21-fm-levels.md``). The deviation is read from the phase step
+of the I/Q output, and the audio tones are at 0.1 of full scale on both
+channels.
+
+.. list-table:: Levels with the default registers
+   :header-rows: 1
+
+   * - Quantity
+     - Result
+   * - Peak deviation, L = R = 1.0 at 1 kHz, pre-emphasis off
+     - 65.27 kHz
+   * - Peak deviation, L = -R = 1.0 at 1 kHz
+     - 65.05 kHz
+   * - Pilot deviation
+     - 6.750 kHz (9.00 % of 75 kHz)
+   * - RDS deviation, random blocks
+     - 2.999 kHz peak (4.00 %), 1.48 kHz rms
+   * - Full composite, L = R = 1.0 with pilot and RDS
+     - 74.5 kHz peak
+
+.. list-table:: Audio response of the sum channel
+   :header-rows: 1
+
+   * - Quantity
+     - Result
+   * - Pre-emphasis off, 50 Hz to 15 kHz
+     - within 0.036 dB of flat
+   * - 75 us, 50 Hz to 15 kHz
+     - within 0.054 dB of the ideal 1 + j w tau
+   * - Pre-emphasis off, 19 kHz
+     - -69.2 dB
+   * - Pre-emphasis off, 21 kHz
+     - -90.3 dB
+
+``make measure-fm`` repeats these measurements and fails if the deviation
+moves by more than 0.2 kHz, the pilot by more than 0.05 %, the flat response
+by more than 0.1 dB, the 75 us response by more than 0.15 dB from the ideal,
+or if 19 kHz rises above -55 dB.
 
 Resources
 ~~~~~~~~~
@@ -276,5 +322,8 @@ The unit uses five MULT18X18D: one for the pre-emphasis and the
 interpolator by 5, one for the composite products, one for the interpolator
 by 4 and two for the modulator. It uses three EBR: the audio history
 (48 words of M and S), the coefficient ROM (interpolator, pre-emphasis and
-RDS waveform) and the sine ROM. The RDS FIFO, the tone table and the
-interpolator-by-4 taps are in LUTs.
+RDS waveform) and the sine ROM. The RDS FIFO, the interpolator-by-4 history,
+the tone table and the interpolator-by-4 taps are in LUTs. Out of context
+it reaches 113.2 MHz to 115.7 MHz on three seeds against the 82 MHz target,
+with 3,012 TRELLIS_COMB cells, 1,392 flip-flops, 5 MULT18X18D and 3 DP16KD
+(run record ``runs/2026-12-21-fm-ooc.md``).

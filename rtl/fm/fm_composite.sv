@@ -337,36 +337,48 @@ module fm_composite (
     logic [8:0]         triple_phase;
     logic [7:0]         phase_57;
     logic [7:0]         tone_index;
+    logic [5:0]         fold_address;
+    logic               fold_negate;
     logic [5:0]         tone_address;
     logic               tone_negate;
     logic               tone_negate_hold;
     logic signed [17:0] tone_data;
     logic signed [17:0] tone_value;
 
+    // The subcarrier phases settle long before they are read, so they are registered
     assign double_phase = {pilot_phase, 1'b0};
-    assign phase_38     = (double_phase >= 9'd240) ? 8'(double_phase - 9'd240) : double_phase[7:0];
     assign triple_phase = 9'(pilot_phase) + 9'(phase_38);
-    assign phase_57     = (triple_phase >= 9'd240) ? 8'(triple_phase - 9'd240) : triple_phase[7:0];
+
+    always_ff @(posedge clk) begin
+        phase_38 <= (double_phase >= 9'd240) ? 8'(double_phase - 9'd240) : double_phase[7:0];
+        phase_57 <= (triple_phase >= 9'd240) ? 8'(triple_phase - 9'd240) : triple_phase[7:0];
+    end
 
     always_comb begin
         case (tick)
-            8'd189:  tone_index = phase_38;
-            8'd190:  tone_index = pilot_phase;
+            8'd188:  tone_index = phase_38;
+            8'd189:  tone_index = pilot_phase;
             default: tone_index = phase_57;
         endcase
         if (tone_index <= 8'd60) begin
-            tone_address = tone_index[5:0];
-            tone_negate  = 1'b0;
+            fold_address = tone_index[5:0];
+            fold_negate  = 1'b0;
         end else if (tone_index < 8'd120) begin
-            tone_address = 6'(8'd120 - tone_index);
-            tone_negate  = 1'b0;
+            fold_address = 6'(8'd120 - tone_index);
+            fold_negate  = 1'b0;
         end else if (tone_index <= 8'd180) begin
-            tone_address = 6'(tone_index - 8'd120);
-            tone_negate  = 1'b1;
+            fold_address = 6'(tone_index - 8'd120);
+            fold_negate  = 1'b1;
         end else begin
-            tone_address = 6'(8'd240 - tone_index);
-            tone_negate  = 1'b1;
+            fold_address = 6'(8'd240 - tone_index);
+            fold_negate  = 1'b1;
         end
+    end
+
+    always_ff @(posedge clk) begin
+        tone_address     <= fold_address;
+        tone_negate      <= fold_negate;
+        tone_negate_hold <= tone_negate;
     end
 
     fm_tone_rom tone_rom (
@@ -375,7 +387,6 @@ module fm_composite (
         .data    (tone_data)
     );
 
-    always_ff @(posedge clk) tone_negate_hold <= tone_negate;
     assign tone_value = tone_negate_hold ? -tone_data : tone_data;
 
     always_ff @(posedge clk) begin
