@@ -268,7 +268,7 @@ Results
      - Target
      - Run
    * - LUT4 + 2 x CCU2C after synthesis
-     - 5,223
+     - 5,197
      - 7,500
      - runs/2026-12-21-sbg-ooc-timing.md
    * - DP16KD, MULT18X18D
@@ -276,7 +276,7 @@ Results
      - 36, 24
      - runs/2026-12-21-sbg-ooc-timing.md
    * - ``clk_bb`` out of context, seeds 1, 2 and 3
-     - 109.8, 110.8 and 109.3 MHz
+     - 113.8, 117.0 and 110.9 MHz
      - 82 MHz
      - runs/2026-12-21-sbg-ooc-timing.md
    * - Worst resampler image
@@ -291,6 +291,11 @@ Results
      - 10 cases, 0 mismatched frames
      - 0
      - runs/2026-12-21-sbg-unit-tests.md
+   * - Unknown control outputs in 76,804 cycles after reset (Icarus)
+     - 0
+     - 0
+     - runs/2026-12-21-sbg-unit-tests.md
 
 You can repeat them with ``make test-model``, ``make test-sbg``,
-``make measure-sbg``, ``make synth-sbg`` and ``make ooc-sbg``.
+``make test-sbg-x``, ``make measure-sbg``, ``make synth-sbg`` and
+``make ooc-sbg``.

@@ -1,10 +1,5 @@
 #!/usr/bin/env python3
-"""Check sideband generator synthesis and place-and-route results.
-
-synth: reads a Yosys stat report and checks the unit against its budgets.
-timing: reads nextpnr JSON reports and checks clk_bb against its target.
-Any missing file, missing section or unparsed figure is a failure.
-"""
+"""Sideband generator budget and timing check."""
 import json
 import re
 import sys

@@ -1,9 +1,5 @@
 #!/usr/bin/env python3
-"""Sideband generator tables: IFFT twiddles and the resampler prototype.
-
-Writes the two ROMs of the RTL and the matching header of the model. With
---check it writes nothing and fails if any committed file differs.
-"""
+"""Sideband generator tables."""
 import argparse
 import math
 import os
@@ -169,7 +165,7 @@ def tables_h(cosines, sines, coef):
 
 
 def main():
-    parser = argparse.ArgumentParser(description=__doc__)
+    parser = argparse.ArgumentParser(description="Write the twiddle and prototype tables of the RTL and the model.")
     parser.add_argument("--check", action="store_true", help="compare with the committed files")
     args = parser.parse_args()
 

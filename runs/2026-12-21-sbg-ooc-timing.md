@@ -43,19 +43,23 @@ Info: Max frequency for clock 'clk_bb': 109.78 MHz (PASS at 82.00 MHz)
 
 ## Results
 
-| Seed | Before | After |
-|---|---|---|
-| 1 | 88.72 MHz | 109.78 MHz |
-| 2 | 90.17 MHz | 110.77 MHz |
-| 3 | 89.81 MHz | 109.34 MHz |
+The last column is the committed RTL after the range registers were
+flattened for Icarus (runs/2026-12-21-sbg-unit-tests.md), run again with the
+same three seeds.
 
-| Resource | Before | After | Budget |
+| Seed | Before | After | Committed RTL |
 |---|---|---|---|
-| LUT4 + 2 x CCU2C (Yosys) | 5,255 | 5,223 | 7,500 |
-| TRELLIS_COMB (nextpnr) | 5,625 | 5,591 | |
-| TRELLIS_FF | 4,082 | 4,117 | |
-| DP16KD | 32 | 32 | 36 |
-| MULT18X18D | 14 | 14 | 24 |
+| 1 | 88.72 MHz | 109.78 MHz | 113.78 MHz |
+| 2 | 90.17 MHz | 110.77 MHz | 116.96 MHz |
+| 3 | 89.81 MHz | 109.34 MHz | 110.89 MHz |
+
+| Resource | Before | After | Committed RTL | Budget |
+|---|---|---|---|---|
+| LUT4 + 2 x CCU2C (Yosys) | 5,255 | 5,223 | 5,197 | 7,500 |
+| TRELLIS_COMB (nextpnr) | 5,625 | 5,591 | 5,565 | |
+| TRELLIS_FF | 4,082 | 4,117 | 4,117 | |
+| DP16KD | 32 | 32 | 32 | 36 |
+| MULT18X18D | 14 | 14 | 14 | 24 |
 
 ## Not checked
 
