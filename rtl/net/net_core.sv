@@ -63,23 +63,24 @@ module net_core (
     wire [1:0]       event_request;
     wire [1:0]       event_arp_drop;
     wire [1:0]       event_stream_drop;
-    wire [1:0]       port_reply_valid;
-    wire [1:0]       port_reply_ready;
+    wire [1:0]       tx_fifo_open;
+    wire [1:0]       tx_fifo_room;
+    wire [1:0]       tx_fifo_valid;
+    wire             tx_fifo_first;
+    wire [31:0]      tx_fifo_data;
+    wire [1:0]       tx_fifo_commit;
+    wire [31:0]      tx_fifo_header;
+    wire [1:0]       tx_fifo_abort;
+    wire [1:0]       peer_valid;
+    wire [1:0][47:0] learned_mac;
+    wire [1:0][31:0] learned_ip;
+    wire [1:0][15:0] learned_port;
+    wire [1:0]       event_reply;
+    wire [1:0]       event_arp;
+    wire [1:0]       event_reply_drop;
     wire [1:0]       port_ack;
     wire [1:0][31:0] port_rdata;
     wire [1:0]       port_err;
-
-    // Steer each reply to the port named in its descriptor
-    logic reply_port;
-    wire  reply_select = reply_word[33] ? reply_word[31] : reply_port;
-
-    always_ff @(posedge clk_sys or posedge rst_sys) begin
-        if (rst_sys)                                  reply_port <= 1'b0;
-        else if (reply_valid & reply_ready & reply_word[33]) reply_port <= reply_word[31];
-    end
-
-    assign port_reply_valid = {reply_valid & reply_select, reply_valid & ~reply_select};
-    assign reply_ready = port_reply_ready[reply_select];
 
     // Ports
     net_port #(
@@ -101,9 +102,14 @@ module net_core (
         .frame_valid       (frame_valid[0]),
         .frame_ready       (frame_ready[0]),
         .frame_word        (frame_word[0]),
-        .reply_valid       (port_reply_valid[0]),
-        .reply_ready       (port_reply_ready[0]),
-        .reply_word        (reply_word),
+        .tx_fifo_open      (tx_fifo_open[0]),
+        .tx_fifo_room      (tx_fifo_room[0]),
+        .tx_fifo_valid     (tx_fifo_valid[0]),
+        .tx_fifo_first     (tx_fifo_first),
+        .tx_fifo_data      (tx_fifo_data),
+        .tx_fifo_commit    (tx_fifo_commit[0]),
+        .tx_fifo_header    (tx_fifo_header),
+        .tx_fifo_abort     (tx_fifo_abort[0]),
         .rb_req            (rb_req),
         .rb_we             (rb_we),
         .rb_addr           (rb_addr),
@@ -118,10 +124,10 @@ module net_core (
         .peer_mac          (peer_mac),
         .peer_ip           (peer_ip),
         .peer_port         (peer_port),
-        .arp_pending       (arp_pending[0]),
-        .arp_done          (arp_done[0]),
-        .arp_mac           (arp_mac[0]),
-        .arp_ip            (arp_ip[0]),
+        .peer_valid        (peer_valid[0]),
+        .learned_mac       (learned_mac[0]),
+        .learned_ip        (learned_ip[0]),
+        .learned_port      (learned_port[0]),
         .event_good        (event_good[0]),
         .event_other       (event_other[0]),
         .event_address     (event_address[0]),
@@ -130,7 +136,10 @@ module net_core (
         .event_stream      (event_stream[0]),
         .event_request     (event_request[0]),
         .event_arp_drop    (event_arp_drop[0]),
-        .event_stream_drop (event_stream_drop[0])
+        .event_stream_drop (event_stream_drop[0]),
+        .event_reply       (event_reply[0]),
+        .event_arp         (event_arp[0]),
+        .event_reply_drop  (event_reply_drop[0])
     );
 
     net_port #(
@@ -152,9 +161,14 @@ module net_core (
         .frame_valid       (frame_valid[1]),
         .frame_ready       (frame_ready[1]),
         .frame_word        (frame_word[1]),
-        .reply_valid       (port_reply_valid[1]),
-        .reply_ready       (port_reply_ready[1]),
-        .reply_word        (reply_word),
+        .tx_fifo_open      (tx_fifo_open[1]),
+        .tx_fifo_room      (tx_fifo_room[1]),
+        .tx_fifo_valid     (tx_fifo_valid[1]),
+        .tx_fifo_first     (tx_fifo_first),
+        .tx_fifo_data      (tx_fifo_data),
+        .tx_fifo_commit    (tx_fifo_commit[1]),
+        .tx_fifo_header    (tx_fifo_header),
+        .tx_fifo_abort     (tx_fifo_abort[1]),
         .rb_req            (rb_req),
         .rb_we             (rb_we),
         .rb_addr           (rb_addr),
@@ -169,10 +183,10 @@ module net_core (
         .peer_mac          (peer_mac),
         .peer_ip           (peer_ip),
         .peer_port         (peer_port),
-        .arp_pending       (arp_pending[1]),
-        .arp_done          (arp_done[1]),
-        .arp_mac           (arp_mac[1]),
-        .arp_ip            (arp_ip[1]),
+        .peer_valid        (peer_valid[1]),
+        .learned_mac       (learned_mac[1]),
+        .learned_ip        (learned_ip[1]),
+        .learned_port      (learned_port[1]),
         .event_good        (event_good[1]),
         .event_other       (event_other[1]),
         .event_address     (event_address[1]),
@@ -181,7 +195,10 @@ module net_core (
         .event_stream      (event_stream[1]),
         .event_request     (event_request[1]),
         .event_arp_drop    (event_arp_drop[1]),
-        .event_stream_drop (event_stream_drop[1])
+        .event_stream_drop (event_stream_drop[1]),
+        .event_reply       (event_reply[1]),
+        .event_arp         (event_arp[1]),
+        .event_reply_drop  (event_reply_drop[1])
     );
 
     assign rb_ack   = |port_ack;
@@ -229,6 +246,37 @@ module net_core (
         .event_request     (event_request),
         .event_arp_drop    (event_arp_drop),
         .event_stream_drop (event_stream_drop)
+    );
+
+    // Reply and ARP frames for both ports
+    net_tx_framer u_tx_framer (
+        .clk          (clk_sys),
+        .rst          (rst_sys),
+        .reply_valid  (reply_valid),
+        .reply_ready  (reply_ready),
+        .reply_word   (reply_word),
+        .arp_pending  (arp_pending),
+        .arp_done     (arp_done),
+        .arp_mac      (arp_mac),
+        .arp_ip       (arp_ip),
+        .local_mac    (local_mac),
+        .local_ip     (local_ip),
+        .local_port   (local_port),
+        .peer_valid   (peer_valid),
+        .peer_mac     (learned_mac),
+        .peer_ip      (learned_ip),
+        .peer_port    (learned_port),
+        .fifo_open    (tx_fifo_open),
+        .fifo_room    (tx_fifo_room),
+        .fifo_valid   (tx_fifo_valid),
+        .fifo_first   (tx_fifo_first),
+        .fifo_data    (tx_fifo_data),
+        .fifo_commit  (tx_fifo_commit),
+        .fifo_header  (tx_fifo_header),
+        .fifo_abort   (tx_fifo_abort),
+        .event_reply  (event_reply),
+        .event_arp    (event_arp),
+        .event_drop   (event_reply_drop)
     );
 
     // Stream packets into clk_bb

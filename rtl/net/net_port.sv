@@ -23,9 +23,14 @@ module net_port #(
     input  wire         frame_ready,
     output wire  [31:0] frame_word,
 
-    input  wire         reply_valid,
-    output wire         reply_ready,
-    input  wire  [33:0] reply_word,
+    output wire         tx_fifo_open,
+    output wire         tx_fifo_room,
+    input  wire         tx_fifo_valid,
+    input  wire         tx_fifo_first,
+    input  wire  [31:0] tx_fifo_data,
+    input  wire         tx_fifo_commit,
+    input  wire  [31:0] tx_fifo_header,
+    input  wire         tx_fifo_abort,
 
     input  wire         rb_req,
     input  wire         rb_we,
@@ -44,10 +49,10 @@ module net_port #(
     input  wire  [31:0] peer_ip,
     input  wire  [15:0] peer_port,
 
-    input  wire         arp_pending,
-    output wire         arp_done,
-    input  wire  [47:0] arp_mac,
-    input  wire  [31:0] arp_ip,
+    output wire         peer_valid,
+    output wire  [47:0] learned_mac,
+    output wire  [31:0] learned_ip,
+    output wire  [15:0] learned_port,
 
     input  wire         event_good,
     input  wire         event_other,
@@ -57,7 +62,10 @@ module net_port #(
     input  wire         event_stream,
     input  wire         event_request,
     input  wire         event_arp_drop,
-    input  wire         event_stream_drop
+    input  wire         event_stream_drop,
+    input  wire         event_reply,
+    input  wire         event_arp,
+    input  wire         event_reply_drop
 );
 
     // Receive framing
@@ -137,13 +145,6 @@ module net_port #(
                                    .dst_clk(clk_sys), .dst_rst(rst_sys), .dst_count(rx_errors));
 
     // Registers
-    wire        peer_valid;
-    wire [47:0] learned_mac;
-    wire [31:0] learned_ip;
-    wire [15:0] learned_port;
-    wire        event_reply;
-    wire        event_arp;
-    wire        event_reply_drop;
 
     net_regs #(
         .BASE      (BASE),
@@ -187,46 +188,6 @@ module net_port #(
         .event_reply_drop  (event_reply_drop),
         .event_arp_drop    (event_arp_drop),
         .event_stream_drop (event_stream_drop)
-    );
-
-    // Transmit frame builder
-    wire        tx_fifo_open;
-    wire        tx_fifo_room;
-    wire        tx_fifo_valid;
-    wire        tx_fifo_first;
-    wire [31:0] tx_fifo_data;
-    wire        tx_fifo_commit;
-    wire [31:0] tx_fifo_header;
-    wire        tx_fifo_abort;
-
-    net_tx_framer u_tx_framer (
-        .clk          (clk_sys),
-        .rst          (rst_sys),
-        .reply_valid  (reply_valid),
-        .reply_ready  (reply_ready),
-        .reply_word   (reply_word),
-        .arp_pending  (arp_pending),
-        .arp_done     (arp_done),
-        .arp_mac      (arp_mac),
-        .arp_ip       (arp_ip),
-        .local_mac    (local_mac),
-        .local_ip     (local_ip),
-        .local_port   (local_port),
-        .peer_valid   (peer_valid),
-        .peer_mac     (learned_mac),
-        .peer_ip      (learned_ip),
-        .peer_port    (learned_port),
-        .fifo_open    (tx_fifo_open),
-        .fifo_room    (tx_fifo_room),
-        .fifo_valid   (tx_fifo_valid),
-        .fifo_first   (tx_fifo_first),
-        .fifo_data    (tx_fifo_data),
-        .fifo_commit  (tx_fifo_commit),
-        .fifo_header  (tx_fifo_header),
-        .fifo_abort   (tx_fifo_abort),
-        .event_reply  (event_reply),
-        .event_arp    (event_arp),
-        .event_drop   (event_reply_drop)
     );
 
     // Transmit frame FIFO, 1,024 words in two EBR

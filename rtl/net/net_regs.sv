@@ -70,8 +70,9 @@ module net_regs #(
     logic [15:0]         written;
     logic [3:0]          service;
     logic                service_valid;
+    logic [3:0]          update_index;
+    logic                update;
     logic [3:0]          bus_counter;
-    logic                bus_counter_read;
 
     // Pick the lowest pending counter
     always_comb begin
@@ -85,24 +86,29 @@ module net_regs #(
         end
     end
 
-    // Let a bus read of a counter take the RAM port for its cycle
-    wire        update = service_valid & ~bus_counter_read;
-    wire [3:0]  counter_address = bus_counter_read ? bus_counter : service;
-    wire [31:0] counter_value = written[counter_address] ? counter_ram[counter_address] : 32'd0;
+    // Increment the picked counter in the next cycle
+    wire [31:0] update_value = written[update_index] ? counter_ram[update_index] : 32'd0;
 
     always_ff @(posedge clk) begin
-        if (update) counter_ram[service] <= counter_value + 1'b1;
+        if (update) counter_ram[update_index] <= update_value + 1'b1;
     end
 
     always_ff @(posedge clk or posedge rst) begin
         if (rst) begin
-            pending <= '0;
-            written <= '0;
+            pending      <= '0;
+            written      <= '0;
+            update       <= 1'b0;
+            update_index <= '0;
         end else begin
-            pending <= (pending & ~(COUNTERS'(update) << service)) | events;
-            if (update) written[service] <= 1'b1;
+            pending      <= (pending & ~(COUNTERS'(service_valid) << service)) | events;
+            update       <= service_valid;
+            update_index <= service;
+            if (update) written[update_index] <= 1'b1;
         end
     end
+
+    // Read counters for the bus through their own read port
+    wire [31:0] counter_value = written[bus_counter] ? counter_ram[bus_counter] : 32'd0;
 
     // Learn the peer from register requests
     always_ff @(posedge clk or posedge rst) begin
@@ -130,23 +136,21 @@ module net_regs #(
     always_comb begin
         bus_counter  = '0;
         counter_wide = 1'b0;
-        bus_counter_read = 1'b0;
         case (offset)
-            5'h08: begin bus_counter = 4'd0;  counter_wide = 1'b1; bus_counter_read = 1'b1; end
-            5'h0E: begin bus_counter = 4'd1;  bus_counter_read = 1'b1; end
-            5'h0F: begin bus_counter = 4'd2;  bus_counter_read = 1'b1; end
-            5'h10: begin bus_counter = 4'd3;  bus_counter_read = 1'b1; end
-            5'h11: begin bus_counter = 4'd4;  bus_counter_read = 1'b1; end
-            5'h12: begin bus_counter = 4'd5;  counter_wide = 1'b1; bus_counter_read = 1'b1; end
-            5'h13: begin bus_counter = 4'd6;  counter_wide = 1'b1; bus_counter_read = 1'b1; end
-            5'h14: begin bus_counter = 4'd7;  bus_counter_read = 1'b1; end
-            5'h15: begin bus_counter = 4'd8;  bus_counter_read = 1'b1; end
-            5'h16: begin bus_counter = 4'd9;  bus_counter_read = 1'b1; end
-            5'h17: begin bus_counter = 4'd10; bus_counter_read = 1'b1; end
-            5'h18: begin bus_counter = 4'd11; bus_counter_read = 1'b1; end
+            5'h08: begin bus_counter = 4'd0; counter_wide = 1'b1; end
+            5'h0E: bus_counter = 4'd1;
+            5'h0F: bus_counter = 4'd2;
+            5'h10: bus_counter = 4'd3;
+            5'h11: bus_counter = 4'd4;
+            5'h12: begin bus_counter = 4'd5; counter_wide = 1'b1; end
+            5'h13: begin bus_counter = 4'd6; counter_wide = 1'b1; end
+            5'h14: bus_counter = 4'd7;
+            5'h15: bus_counter = 4'd8;
+            5'h16: bus_counter = 4'd9;
+            5'h17: bus_counter = 4'd10;
+            5'h18: bus_counter = 4'd11;
             default: ;
         endcase
-        bus_counter_read = bus_counter_read & selected & ~rb_we;
     end
 
     logic [31:0] read_value;

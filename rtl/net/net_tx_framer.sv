@@ -2,38 +2,38 @@
 `default_nettype none
 
 module net_tx_framer (
-    input  wire         clk,
-    input  wire         rst,
+    input  wire              clk,
+    input  wire              rst,
 
-    input  wire         reply_valid,
-    output logic        reply_ready,
-    input  wire  [33:0] reply_word,
+    input  wire              reply_valid,
+    output logic             reply_ready,
+    input  wire  [33:0]      reply_word,
 
-    input  wire         arp_pending,
-    output logic        arp_done,
-    input  wire  [47:0] arp_mac,
-    input  wire  [31:0] arp_ip,
+    input  wire  [1:0]       arp_pending,
+    output logic [1:0]       arp_done,
+    input  wire  [1:0][47:0] arp_mac,
+    input  wire  [1:0][31:0] arp_ip,
 
-    input  wire  [47:0] local_mac,
-    input  wire  [31:0] local_ip,
-    input  wire  [15:0] local_port,
-    input  wire         peer_valid,
-    input  wire  [47:0] peer_mac,
-    input  wire  [31:0] peer_ip,
-    input  wire  [15:0] peer_port,
+    input  wire  [1:0][47:0] local_mac,
+    input  wire  [1:0][31:0] local_ip,
+    input  wire  [1:0][15:0] local_port,
+    input  wire  [1:0]       peer_valid,
+    input  wire  [1:0][47:0] peer_mac,
+    input  wire  [1:0][31:0] peer_ip,
+    input  wire  [1:0][15:0] peer_port,
 
-    input  wire         fifo_open,
-    input  wire         fifo_room,
-    output logic        fifo_valid,
-    output logic        fifo_first,
-    output logic [31:0] fifo_data,
-    output logic        fifo_commit,
-    output logic [31:0] fifo_header,
-    output logic        fifo_abort,
+    input  wire  [1:0]       fifo_open,
+    input  wire  [1:0]       fifo_room,
+    output wire  [1:0]       fifo_valid,
+    output logic             fifo_first,
+    output logic [31:0]      fifo_data,
+    output wire  [1:0]       fifo_commit,
+    output logic [31:0]      fifo_header,
+    output wire  [1:0]       fifo_abort,
 
-    output logic        event_reply,
-    output logic        event_arp,
-    output logic        event_drop
+    output logic [1:0]       event_reply,
+    output logic [1:0]       event_arp,
+    output logic [1:0]       event_drop
 );
 
     localparam int MAX_WORDS = 368;
@@ -47,6 +47,11 @@ module net_tx_framer (
     } state_t;
 
     state_t      state;
+    logic        port;
+    logic        arp_turn;
+    logic        write;
+    logic        commit;
+    logic        abort;
     logic        is_arp;
     logic [3:0]  step;
     logic [8:0]  words;
@@ -58,12 +63,26 @@ module net_tx_framer (
     logic [31:0] target_ip;
     logic [15:0] target_port;
 
+    // Steer the shared write signals to the port being served
+    assign fifo_valid  = {write & port, write & ~port};
+    assign fifo_commit = {commit & port, commit & ~port};
+    assign fifo_abort  = {abort & port, abort & ~port};
+
+    wire open = fifo_open[port];
+    wire room = fifo_room[port];
+
+    // Serve ARP requests of both ports in turn, ahead of register replies
+    wire [1:0] arp_ready = arp_pending & ~arp_done & fifo_open;
+    wire       arp_start = |arp_ready;
+    wire       arp_port = arp_ready[arp_turn] ? arp_turn : ~arp_turn;
+    wire       reply_port = reply_word[31];
+
     wire [15:0] total_length = 16'd28 + {5'd0, words, 2'd0};
     wire [15:0] udp_length = 16'd8 + {5'd0, words, 2'd0};
     wire [10:0] frame_bytes = is_arp ? 11'd42 : 11'd42 + {words, 2'd0};
     wire [15:0] descriptor_words = reply_word[15:0];
     wire        descriptor_good = reply_word[33] && descriptor_words >= 16'd5 &&
-                                  descriptor_words <= 16'(MAX_WORDS) && peer_valid;
+                                  descriptor_words <= 16'(MAX_WORDS) && peer_valid[reply_port];
 
     // Choose the header word of each step
     logic [31:0] header_word;
@@ -73,14 +92,14 @@ module net_tx_framer (
             4'd0:    header_word = '0;
             4'd1:    header_word = {16'd0, target_mac[47:32]};
             4'd2:    header_word = target_mac[31:0];
-            4'd3:    header_word = local_mac[47:16];
-            4'd4:    header_word = {local_mac[15:0], is_arp ? 16'h0806 : 16'h0800};
+            4'd3:    header_word = local_mac[port][47:16];
+            4'd4:    header_word = {local_mac[port][15:0], is_arp ? 16'h0806 : 16'h0800};
             4'd5:    header_word = is_arp ? 32'h00010800 : {16'h4500, total_length};
             4'd6:    header_word = is_arp ? 32'h06040002 : 32'h00004000;
-            4'd7:    header_word = is_arp ? local_mac[47:16] : {16'h4011, checksum};
-            4'd8:    header_word = is_arp ? {local_mac[15:0], local_ip[31:16]} : local_ip;
-            4'd9:    header_word = is_arp ? {local_ip[15:0], target_mac[47:32]} : target_ip;
-            4'd10:   header_word = is_arp ? target_mac[31:0] : {local_port, target_port};
+            4'd7:    header_word = is_arp ? local_mac[port][47:16] : {16'h4011, checksum};
+            4'd8:    header_word = is_arp ? {local_mac[port][15:0], local_ip[port][31:16]} : local_ip[port];
+            4'd9:    header_word = is_arp ? {local_ip[port][15:0], target_mac[47:32]} : target_ip;
+            4'd10:   header_word = is_arp ? target_mac[31:0] : {local_port[port], target_port};
             default: header_word = is_arp ? target_ip : {udp_length, 16'd0};
         endcase
     end
@@ -88,8 +107,8 @@ module net_tx_framer (
     // Take reply words while there is room
     always_comb begin
         case (state)
-            IDLE:    reply_ready = ~arp_pending & fifo_open;
-            PAYLOAD: reply_ready = fifo_room & fifo_open;
+            IDLE:    reply_ready = ~arp_start & (fifo_open[reply_port] | ~reply_word[33]);
+            PAYLOAD: reply_ready = room & open;
             SKIP:    reply_ready = 1'b1;
             default: reply_ready = 1'b0;
         endcase
@@ -100,6 +119,11 @@ module net_tx_framer (
     always_ff @(posedge clk or posedge rst) begin
         if (rst) begin
             state         <= IDLE;
+            port          <= 1'b0;
+            arp_turn      <= 1'b0;
+            write         <= 1'b0;
+            commit        <= 1'b0;
+            abort         <= 1'b0;
             is_arp        <= 1'b0;
             step          <= '0;
             words         <= '0;
@@ -110,59 +134,59 @@ module net_tx_framer (
             target_mac    <= '0;
             target_ip     <= '0;
             target_port   <= '0;
-            arp_done      <= 1'b0;
-            fifo_valid    <= 1'b0;
+            arp_done      <= '0;
             fifo_first    <= 1'b0;
             fifo_data     <= '0;
-            fifo_commit   <= 1'b0;
             fifo_header   <= '0;
-            fifo_abort    <= 1'b0;
-            event_reply   <= 1'b0;
-            event_arp     <= 1'b0;
-            event_drop    <= 1'b0;
+            event_reply   <= '0;
+            event_arp     <= '0;
+            event_drop    <= '0;
         end else begin
-            arp_done    <= 1'b0;
-            fifo_valid  <= 1'b0;
+            arp_done    <= '0;
+            write       <= 1'b0;
             fifo_first  <= 1'b0;
-            fifo_commit <= 1'b0;
-            fifo_abort  <= 1'b0;
-            event_reply <= 1'b0;
-            event_arp   <= 1'b0;
-            event_drop  <= 1'b0;
+            commit      <= 1'b0;
+            abort       <= 1'b0;
+            event_reply <= '0;
+            event_arp   <= '0;
+            event_drop  <= '0;
 
             case (state)
                 // Start an ARP reply first, then a register reply
                 IDLE: begin
                     step         <= '0;
                     checksum_sum <= 20'h0C511;
-                    if (arp_pending && !arp_done && fifo_open) begin
+                    if (arp_start) begin
+                        port       <= arp_port;
+                        arp_turn   <= ~arp_port;
                         is_arp     <= 1'b1;
-                        target_mac <= arp_mac;
-                        target_ip  <= arp_ip;
+                        target_mac <= arp_mac[arp_port];
+                        target_ip  <= arp_ip[arp_port];
                         state      <= BUILD;
                     end else if (take) begin
+                        port        <= reply_port;
                         is_arp      <= 1'b0;
-                        target_mac  <= peer_mac;
-                        target_ip   <= peer_ip;
-                        target_port <= peer_port;
+                        target_mac  <= peer_mac[reply_port];
+                        target_ip   <= peer_ip[reply_port];
+                        target_port <= peer_port[reply_port];
                         words       <= descriptor_words[8:0];
                         words_left  <= descriptor_words[8:0];
                         if (descriptor_good) begin
                             state <= BUILD;
                         end else begin
-                            event_drop <= 1'b1;
-                            state      <= reply_word[32] ? IDLE : SKIP;
+                            event_drop[reply_port] <= 1'b1;
+                            state <= reply_word[32] ? IDLE : SKIP;
                         end
                     end
                 end
 
                 // Write the Ethernet, IPv4 and UDP or ARP header
                 BUILD: begin
-                    if (!fifo_open) begin
+                    if (!open) begin
                         state <= is_arp ? IDLE : SKIP;
-                        event_drop <= ~is_arp;
-                    end else if (fifo_room) begin
-                        fifo_valid <= 1'b1;
+                        event_drop[port] <= ~is_arp;
+                    end else if (room) begin
+                        write      <= 1'b1;
                         fifo_first <= step == 4'd0;
                         fifo_data  <= header_word;
                         step       <= step + 1'b1;
@@ -171,8 +195,8 @@ module net_tx_framer (
                         // Sum the IPv4 header ahead of word 7
                         case (step)
                             4'd0: checksum_sum <= checksum_sum + 20'(total_length);
-                            4'd1: checksum_sum <= checksum_sum + 20'(local_ip[31:16]);
-                            4'd2: checksum_sum <= checksum_sum + 20'(local_ip[15:0]);
+                            4'd1: checksum_sum <= checksum_sum + 20'(local_ip[port][31:16]);
+                            4'd2: checksum_sum <= checksum_sum + 20'(local_ip[port][15:0]);
                             4'd3: checksum_sum <= checksum_sum + 20'(target_ip[31:16]);
                             4'd4: checksum_sum <= checksum_sum + 20'(target_ip[15:0]);
                             4'd5: checksum_fold <= 17'(checksum_sum[15:0]) + 17'(checksum_sum[19:16]);
@@ -184,21 +208,21 @@ module net_tx_framer (
 
                 // Copy the reply payload and check its length
                 PAYLOAD: begin
-                    if (!fifo_open) begin
-                        event_drop <= 1'b1;
-                        state      <= SKIP;
+                    if (!open) begin
+                        event_drop[port] <= 1'b1;
+                        state <= SKIP;
                     end else if (take) begin
                         words_left <= words_left - 1'b1;
                         if (reply_word[33] || (reply_word[32] && words_left != 9'd1)) begin
-                            fifo_abort <= 1'b1;
-                            event_drop <= 1'b1;
-                            state      <= reply_word[32] ? IDLE : SKIP;
+                            abort            <= 1'b1;
+                            event_drop[port] <= 1'b1;
+                            state            <= reply_word[32] ? IDLE : SKIP;
                         end else if (words_left == 9'd1 && !reply_word[32]) begin
-                            fifo_abort <= 1'b1;
-                            event_drop <= 1'b1;
-                            state      <= SKIP;
+                            abort            <= 1'b1;
+                            event_drop[port] <= 1'b1;
+                            state            <= SKIP;
                         end else begin
-                            fifo_valid <= 1'b1;
+                            write      <= 1'b1;
                             fifo_data  <= reply_word[31:0];
                             if (words_left == 9'd1) state <= COMMIT;
                         end
@@ -207,12 +231,12 @@ module net_tx_framer (
 
                 // Publish the frame with its length in front
                 COMMIT: begin
-                    fifo_commit <= 1'b1;
-                    fifo_header <= {21'd0, frame_bytes};
-                    event_reply <= ~is_arp;
-                    event_arp   <= is_arp;
-                    arp_done    <= is_arp;
-                    state       <= IDLE;
+                    commit            <= 1'b1;
+                    fifo_header       <= {21'd0, frame_bytes};
+                    event_reply[port] <= ~is_arp;
+                    event_arp[port]   <= is_arp;
+                    arp_done[port]    <= is_arp;
+                    state             <= IDLE;
                 end
 
                 // Discard the rest of a reply that cannot be sent

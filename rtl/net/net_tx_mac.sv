@@ -32,6 +32,8 @@ module net_tx_mac (
     logic [31:0] crc;
     wire  [31:0] crc_next;
     logic [7:0]  data_byte;
+    logic [10:0] left;
+    logic        last_byte;
 
     // Pick the byte of the current lane, first byte in the top bits
     always_comb begin
@@ -44,7 +46,6 @@ module net_tx_mac (
     end
 
     wire [7:0] crc_byte = state == DATA ? data_byte : 8'd0;
-    wire       last_byte = sent == frame_bytes - 1'b1;
 
     net_crc32_byte u_crc (.crc(crc), .data(crc_byte), .next(crc_next));
 
@@ -69,6 +70,8 @@ module net_tx_mac (
             lane        <= '0;
             word        <= '0;
             crc         <= '1;
+            left        <= '0;
+            last_byte   <= 1'b0;
             tx_valid    <= 1'b0;
             tx_data     <= '0;
         end else begin
@@ -89,9 +92,11 @@ module net_tx_mac (
                     tx_valid <= 1'b1;
                     tx_data  <= count == 4'd7 ? 8'hD5 : 8'h55;
                     count    <= count + 1'b1;
-                    crc      <= '1;
-                    sent     <= '0;
-                    lane     <= 2'd2;
+                    crc       <= '1;
+                    sent      <= '0;
+                    lane      <= 2'd2;
+                    left      <= frame_bytes;
+                    last_byte <= 1'b0;
                     if (count == 4'd7) begin
                         word  <= fifo_data;
                         state <= DATA;
@@ -102,8 +107,10 @@ module net_tx_mac (
                 DATA: begin
                     tx_data <= data_byte;
                     crc     <= crc_next;
-                    sent    <= sent + 1'b1;
-                    lane    <= lane + 1'b1;
+                    sent      <= sent + 1'b1;
+                    lane      <= lane + 1'b1;
+                    left      <= left - 1'b1;
+                    last_byte <= left == 11'd2;
                     if (fifo_ready) word <= fifo_data;
                     if (last_byte) state <= sent + 1'b1 < 11'(MIN_BYTES) ? PAD : FCS;
                     count <= '0;
