@@ -33,6 +33,10 @@ behaviour is in the specification under the hybrid combiner.
      - 1, 18, 18
      - in
      - digital sidebands, signed Q1.17
+   * - ``time_free_run``
+     - 1
+     - in
+     - from the time base, high after a free-run start
    * - ``station_lost``
      - 1
      - in
@@ -164,6 +168,10 @@ samples every field at N mod 64 = 0.
      - gain lowered
    * - 3
      - gain raised
+
+Drive ``station_lost`` high while the sideband generator reports any
+``sb_state`` other than run for this station, or while the scheduler reports
+the station lost. It is sampled once per sample, at time_phase 0.
 
 Reset and start
 ~~~~~~~~~~~~~~~

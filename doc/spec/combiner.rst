@@ -192,6 +192,11 @@ loop does not raise the gain while the sidebands fade and does not overshoot
 when they return, and it keeps the carrier at its analog gain. The first
 block that starts after ``station_lost`` falls is used again.
 
+After a free-run start (``time_free_run`` high) the station carries the FM
+carrier only. The combiner then replaces every sideband sample with zero and
+treats every sample as lost, so the output is F' alone and the digital gain
+is held.
+
 Timing
 ~~~~~~
 

@@ -35,8 +35,8 @@ public:
     // time_start at N0 = S0 x TPS
     void start(uint32_t start_seconds);
 
-    // Sample m from the held FM and sideband samples and station_lost
-    CombSample step(CombSample fm, CombSample sideband, bool station_lost);
+    // Sample m from the held FM and sideband samples, station_lost and time_free_run
+    CombSample step(CombSample fm, CombSample sideband, bool station_lost, bool free_run = false);
 
     CombRegisters regs;
 

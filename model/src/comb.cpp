@@ -74,8 +74,14 @@ void Combiner::decide() {
     block_lost_ = false;
 }
 
-CombSample Combiner::step(CombSample fm, CombSample sideband, bool station_lost) {
+CombSample Combiner::step(CombSample fm, CombSample sideband, bool station_lost, bool free_run) {
     if (!running_) return CombSample{};
+
+    // A free-run start carries the FM carrier only
+    if (free_run) {
+        sideband = CombSample{};
+        station_lost = true;
+    }
     if (!regs.loop_enable) gain_ = regs.digital_gain & 0x1FFFF;
 
     // Gains and sum

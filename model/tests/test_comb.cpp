@@ -128,6 +128,20 @@ int main() {
         check(unit.gain() > held && unit.loop_status() == 3, "loop resumes after the loss");
     }
 
+    // Free run sends the carrier alone and holds the gain
+    {
+        Combiner unit(kShortSecond);
+        unit.regs.digital_gain = 0x9000;
+        unit.start(4);
+        bool carrier_only = true;
+        for (int n = 0; n < 4096 * 3; ++n) {
+            const CombSample fm = carrier(n, 0.5);
+            const CombSample out = unit.step(fm, CombSample{50000, -40000}, false, true);
+            if (!(out == fm)) carrier_only = false;
+        }
+        check(carrier_only && unit.gain() == 0x9000 && unit.loop_status() == 0, "free run keeps the carrier only");
+    }
+
     // Gain range limits
     {
         Combiner unit(kShortSecond);

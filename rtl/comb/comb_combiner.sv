@@ -11,6 +11,7 @@ module comb_combiner #(
     input  wire logic               time_start,
     input  wire logic               time_running,
     input  wire logic [31:0]        time_start_seconds,
+    input  wire logic               time_free_run,
 
     // input streams
     input  wire logic               fm_valid,
@@ -119,9 +120,9 @@ module comb_combiner #(
         if (take) begin
             carrier_in_i <= fm_held ? hold_fm_i : 18'sd0;
             carrier_in_q <= fm_held ? hold_fm_q : 18'sd0;
-            side_in_i    <= sb_held ? hold_sb_i : 18'sd0;
-            side_in_q    <= sb_held ? hold_sb_q : 18'sd0;
-            lost         <= station_lost;
+            side_in_i    <= (sb_held && !time_free_run) ? hold_sb_i : 18'sd0;
+            side_in_q    <= (sb_held && !time_free_run) ? hold_sb_q : 18'sd0;
+            lost         <= station_lost || time_free_run;
             loop_enable  <= cfg_loop_enable;
             crest_enable <= cfg_crest_enable;
             analog_gain  <= cfg_analog_gain;

@@ -47,6 +47,7 @@ struct Bench {
     int sb_phase = 32;
     int skip_rate = 0;
     bool lost = false;
+    bool free_run = false;
     CombSample fm_now{};
     CombSample sb_now{};
     bool fm_sent = false;
@@ -75,6 +76,7 @@ struct Bench {
         dut->time_start_seconds = start ? seconds : static_cast<uint32_t>(random());
         dut->time_running = running || start;
         dut->station_lost = lost;
+        dut->time_free_run = free_run;
 
         // new stream values at the start of each slot
         if (phase == 0) {
@@ -96,7 +98,7 @@ struct Bench {
         if (model_running && phase == 62) {
             const CombSample fm = fm_sent ? fm_now : CombSample{};
             const CombSample sb = sb_sent ? sb_now : CombSample{};
-            expected.push_back(model.step(fm, sb, lost));
+            expected.push_back(model.step(fm, sb, lost, free_run));
             gain_after = model.gain();
             if (model.clipped()) ++clipped;
             if (model.block_end() && model.loop_status() >= 2) ++steps;
@@ -237,6 +239,16 @@ int main(int argc, char** argv) {
     bench.side_level = 0.1;
     bench.run(64 * 4096 * 3);
     report(bench, "station lost and return");
+
+    // A free-run start keeps the carrier only and holds the gain
+    std::printf("tb_comb: free run\n");
+    bench.align(60);
+    bench.free_run = true;
+    bench.run(64 * 4096 * 2);
+    bench.align(60);
+    bench.free_run = false;
+    bench.run(64 * 4096 * 2);
+    report(bench, "free run");
 
     // Register changes at time_phase 60, heavy clipping and saturation
     std::printf("tb_comb: register changes\n");
