@@ -71,17 +71,40 @@ module time_base #(
     assign status_state = state;
 
     // Edge position against the local second
-    // A good edge puts tick zero within WINDOW ticks of the counter's zero.
+    // The edge is registered with its tick zero first, which keeps the
+    // subtraction out of the qualification logic. A good edge puts tick zero
+    // within WINDOW ticks of the counter's zero.
+    logic               edge_seen;
+    logic [2:0]         edge_ago;
+    logic               edge_parity_odd;
+    logic [2:0]         edge_position;
     logic signed [27:0] edge_zero;
+    logic signed [27:0] edge_zero_next;
     logic signed [27:0] edge_offset;
     logic               edge_in_window;
 
     always_comb begin
-        edge_zero = $signed({2'b0, time_ticks}) - $signed({25'b0, pps_ticks_ago});
-        if (edge_zero < 0)
-            edge_zero = edge_zero + SECOND;
+        edge_zero_next = $signed({2'b0, time_ticks}) - $signed({25'b0, pps_ticks_ago});
+        if (edge_zero_next < 0)
+            edge_zero_next = edge_zero_next + SECOND;
         edge_offset = (edge_zero >= HALF_SECOND) ? edge_zero - SECOND : edge_zero;
         edge_in_window = edge_offset >= -WINDOW && edge_offset <= WINDOW;
+    end
+
+    always_ff @(posedge clk_bb or posedge rst_bb) begin
+        if (rst_bb) begin
+            edge_seen <= 1'b0;
+            edge_ago <= '0;
+            edge_parity_odd <= 1'b0;
+            edge_position <= '0;
+            edge_zero <= '0;
+        end else begin
+            edge_seen <= pps_edge;
+            edge_ago <= pps_ticks_ago;
+            edge_parity_odd <= pps_parity_odd;
+            edge_position <= pps_position;
+            edge_zero <= edge_zero_next;
+        end
     end
 
     // Seconds between edges, counted from the last edge
@@ -195,14 +218,14 @@ module time_base #(
             end
 
             // Handle a captured edge
-            if (pps_edge) begin
-                status_edge_position <= pps_position;
+            if (edge_seen) begin
+                status_edge_position <= edge_position;
                 status_edge_offset <= (edge_offset > LIMIT) ? 8'h7f : (edge_offset < -LIMIT) ? 8'h81 : 8'(edge_offset);
 
                 if (state == SEARCH) begin
                     if (candidate_match || candidate_stale) begin
                         // Label the edge and restart the second count from it
-                        since_ticks <= 26'(pps_ticks_ago) + 26'd1;
+                        since_ticks <= 26'(edge_ago) + 26'd2;
                         since_seconds <= '0;
                         candidate <= edge_zero;
                         edge_seconds_valid <= 1'b1;
@@ -220,9 +243,9 @@ module time_base #(
                         status_agree <= status_agree + 1'b1;
                         if (status_agree == 2'd2) begin
                             state <= ALIGNED;
-                            time_ticks <= 26'(pps_ticks_ago) + 26'd1;
+                            time_ticks <= 26'(edge_ago) + 26'd2;
                             time_seconds <= edge_label;
-                            bb_parity_odd <= pps_parity_odd;
+                            bb_parity_odd <= edge_parity_odd;
                             window_hit <= 1'b1;
                             status_good <= status_good + 1'b1;
                         end
@@ -234,7 +257,7 @@ module time_base #(
                     window_hit <= 1'b1;
                     status_good <= status_good + 1'b1;
                     status_edge_seconds <= (time_ticks < 26'(HALF)) ? time_seconds : time_seconds + 1'b1;
-                    if (pps_parity_odd != bb_parity_odd)
+                    if (edge_parity_odd != bb_parity_odd)
                         status_parity_changed <= 1'b1;
                     if (state == ALIGNED && (label_pending || label_write)) begin
                         time_seconds <= ((time_ticks < 26'(HALF)) ? 32'd0 : 32'hffff_ffff) + pending_label;
@@ -247,7 +270,7 @@ module time_base #(
 
             // Count a missing edge once its window has passed
             if (state != SEARCH && time_ticks == 26'(CHECK_TICK)) begin
-                if (!window_hit && !(pps_edge && edge_in_window))
+                if (!window_hit && !(edge_seen && edge_in_window))
                     status_missed <= status_missed + 1'b1;
                 window_hit <= 1'b0;
             end
