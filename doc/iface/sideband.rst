@@ -132,7 +132,7 @@ Carrier buffer reads
 ~~~~~~~~~~~~~~~~~~~~
 
 The unit computes one symbol for all four stations in a batch, which starts
-LEAD = 840 OFDM samples ahead of the symbol's first sample. The batch of
+ADVANCE = 840 OFDM samples ahead of the symbol's first sample. The batch of
 symbol k starts in the cycle with ``time_phase`` = 2 of frame m_t, where m_t
 is the baseband index at which floor(m x 3969 / 5120) first reaches k x L - 840
 (L = 2,048 + prefix). It holds four jobs of J = 16,384 cycles, one per

@@ -28,8 +28,8 @@ kept modulo 2^32.
 Schedule
 ~~~~~~~~
 
-The batch of symbol k starts when p first reaches k x L - LEAD, with
-LEAD = 840, and computes symbol k for stations 0 to 3 in four jobs of
+The batch of symbol k starts when p first reaches k x L - ADVANCE, with
+ADVANCE = 840, and computes symbol k for stations 0 to 3 in four jobs of
 J = 16,384 cycles. A job has four phases.
 
 .. list-table:: Phases of one job
@@ -47,7 +47,7 @@ J = 16,384 cycles. A job has four phases.
      - unload into the symbol buffer, one sample a cycle with a pipeline of 8
 
 The budget follows from these figures. A batch takes 4 x 16,384 = 65,536
-cycles, while LEAD is 840 x 327,680 / 3969 = 69,350 ticks, so the last
+cycles, while ADVANCE is 840 x 327,680 / 3969 = 69,350 ticks, so the last
 station's symbol is complete about 4,300 ticks before its first sample is
 read. Four batches of 65,536 cycles in a symbol of 178,331 ticks keep the
 engine busy 37 % of the time.

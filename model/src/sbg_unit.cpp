@@ -154,7 +154,7 @@ SbgOutput SbgModel::frame(uint64_t n) {
     }
 
     // Start the batch of the next symbol
-    if (advanced && offset_ == length_ - kSbgLead) run_batch(64 * n + 1, symbol_ + 1);
+    if (advanced && offset_ == length_ - kSbgAdvance) run_batch(64 * n + 1, symbol_ + 1);
 
     for (int s = 0; s < kSbgStations; ++s) held_.sample[s] = resample(station_[s]);
     return out;

@@ -48,7 +48,7 @@ module sbg_engine (
     localparam int FFT_START    = 2055;
     localparam int UNLOAD_START = 13495;
     localparam int JOB_LAST     = 16383;
-    localparam int LEAD         = 840;
+    localparam int ADVANCE         = 840;
 
     // Job sequencing
     logic        busy;
@@ -74,8 +74,8 @@ module sbg_engine (
                 station    <= '0;
                 cycle      <= '0;
                 job_symbol <= go_symbol + 32'd1;
-                base       <= go_address + 12'(LEAD) >= 12'd3072 ? go_address + 12'(LEAD) - 12'd3072
-                                                                : go_address + 12'(LEAD);
+                base       <= go_address + 12'(ADVANCE) >= 12'd3072 ? go_address + 12'(ADVANCE) - 12'd3072
+                                                                : go_address + 12'(ADVANCE);
             end else if (busy) begin
                 cycle <= cycle + 14'd1;
                 if (cycle == 14'(JOB_LAST)) begin

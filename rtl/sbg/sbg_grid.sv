@@ -26,7 +26,7 @@ module sbg_grid #(
 );
 
     localparam int unsigned FRAMES_PER_SECOND = TICKS_PER_SECOND / 64;
-    localparam int LEAD = 840;
+    localparam int ADVANCE = 840;
     localparam int BUFFER_WORDS = 3072;
     localparam int SEED_FRAMES = 64;
     localparam int WIDE = 66;
@@ -183,7 +183,7 @@ module sbg_grid #(
                     offset  <= next_offset;
                     address <= address == 12'(BUFFER_WORDS - 1) ? 12'd0 : address + 12'd1;
                     if (next_offset == 12'd0) symbol <= symbol + 32'd1;
-                    trigger <= next_offset == length - 12'(LEAD);
+                    trigger <= next_offset == length - 12'(ADVANCE);
                 end
             end
         end
