@@ -12,7 +12,9 @@ from operators import BY_KIND, OPERATORS, kind_of  # noqa: E402
 FIELDS = ["id", "file", "operator", "original", "before", "after", "mutated", "check", "status", "note"]
 
 # Check that is expected to catch a fault, by file
-CHECKS = [("rtl/common/", "test-common"), ("constraints/", "pins"), ("mk/", "flow-settings"), ("rtl/", "lint")]
+CHECKS = [("rtl/common/", "test-common"), ("constraints/", "pins"), ("mk/", "flow-settings"),
+          ("rtl/fm/", "make:test-fm-unit"), ("rtl/comb/", "make:test-comb-unit"), ("rtl/sbg/", "make:test-sbg"),
+          ("rtl/upc/", "make:test-upc"), ("rtl/time/", "make:test-time"), ("rtl/", "lint")]
 
 
 def neighbours(lines, index, step):

@@ -24,6 +24,8 @@ def check_command(name, work, netlist):
         return ["make", "-s", "--no-print-directory", f"BUILD={work}/build", "flow-settings"]
     if name == "lint":
         return ["make", "-s", "--no-print-directory", f"BUILD={work}/build", "lint"]
+    if name.startswith("make:"):
+        return ["make", "-s", "--no-print-directory", f"BUILD={work}/build", name[len("make:"):]]
     if name == "pins":
         return ["sh", "-c", "python3 flow/check_pins.py --netlist {} --top exciter_top --lpf constraints/exciter.lpf "
                 "--iodb {} $(make -s --no-print-directory flow-print-settings | sed -n 's/^FLOW_CLOCK_PORTS=//p' "
