@@ -49,7 +49,7 @@ J = 16,384 cycles. A job has four phases.
 The budget follows from these figures. A batch takes 4 x 16,384 = 65,536
 cycles, while ADVANCE is 840 x 327,680 / 3969 = 69,350 ticks, so the last
 station's symbol is complete about 4,300 ticks before its first sample is
-read. Four batches of 65,536 cycles in a symbol of 178,331 ticks keep the
+read. One batch of 65,536 cycles in a symbol of 178,331 ticks keeps the
 engine busy 37 % of the time.
 
 Carrier mapping
