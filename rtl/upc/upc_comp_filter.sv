@@ -63,6 +63,10 @@ module upc_comp_filter
     assign read_pointer = write_pointer - 4'd1 - tap;
     assign tap_sample   = history[read_pointer];
 
+    // Fold the symmetric coefficients onto the first half
+    logic [3:0] coefficient_index;
+    assign coefficient_index = {tap[2:0], odd_phase} ^ {4{tap[3]}};
+
     logic signed [17:0] mac_x_i, mac_x_q, mac_coefficient;
     logic               mac_first, mac_last;
     logic signed [35:0] product_i, product_q;
@@ -91,7 +95,7 @@ module upc_comp_filter
     always_ff @(posedge clk) begin
         mac_x_i <= ({1'b0, tap} < fill) ? tap_sample[35:18] : '0;
         mac_x_q <= ({1'b0, tap} < fill) ? tap_sample[17:0] : '0;
-        mac_coefficient <= COMP_COEFFICIENTS[{tap, odd_phase}];
+        mac_coefficient <= COMP_COEFFICIENTS[5'(coefficient_index)];
         mac_first <= tap == 4'd0;
         mac_last <= tap == 4'd15;
     end

@@ -26,9 +26,9 @@ module upc_mixer (
         product_q <= v_q * sine;
     end
 
-    // Subtract with half an LSB of the output
+    // Subtract
     always_ff @(posedge clk) begin
-        sum <= 37'(product_i) - 37'(product_q) + 37'sd131072;
+        sum <= 37'(product_i) - 37'(product_q);
     end
 
     always_ff @(posedge clk or posedge rst) begin
@@ -37,23 +37,27 @@ module upc_mixer (
         else            active_pipe <= {active_pipe[0], active};
     end
 
-    // Shift and clip to 16 bits
+    // Round, shift and clip to 16 bits. The half LSB is added here on the top
+    // 20 bits, because a three-input sum above maps to LUTs instead of a carry chain.
+    /* verilator lint_off UNUSEDSIGNAL */
+    logic signed [19:0] rounded;
+    /* verilator lint_on UNUSEDSIGNAL */
     logic signed [18:0] shifted;
     logic               high, low;
 
-    assign shifted = sum[36:18];
+    assign rounded = sum[36:17] + 20'sd1;
+    assign shifted = rounded[19:1];
     assign high    = !shifted[18] && (shifted[17:15] != 3'b000);
     assign low     = shifted[18] && (shifted[17:15] != 3'b111);
 
-    always_ff @(posedge clk or posedge rst) begin
-        if (rst) begin
-            sample <= '0;
-            clipped <= 1'b0;
-        end else if (clear || !active_pipe[1]) begin
+    // Zero the sample through the synchronous reset of its flops, which a
+    // second, asynchronous reset would push into LUTs
+    always_ff @(posedge clk) begin
+        if (clear || !active_pipe[1]) begin
             sample <= '0;
             clipped <= 1'b0;
         end else begin
-            sample <= high ? 16'sd32767 : (low ? -16'sd32768 : shifted[15:0]);
+            sample <= (high || low) ? {shifted[18], {15{!shifted[18]}}} : shifted[15:0];
             clipped <= high || low;
         end
     end

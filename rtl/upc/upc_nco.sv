@@ -78,8 +78,8 @@ module upc_nco #(
             end
 
             // Keep the block index of the next apply tick
-            if (multiply_done && seed_running) apply_block <= multiply_product + 25'd2;
-            else if (load) apply_block <= apply_block + 25'd1;
+            if ((multiply_done && seed_running) || load)
+                apply_block <= (load ? apply_block : multiply_product) + (load ? 25'd1 : 25'd2);
 
             if (multiply_done && !seed_running) load_value <= {multiply_product, 7'd0};
 

@@ -43,20 +43,21 @@ module upc_sincos
         residual_read <= residual_address;
     end
 
-    // Map onto the quadrant
-    logic [16:0] sine_magnitude, cosine_magnitude;
+    // Map onto the quadrant, negating as invert and add one so that the swap
+    // and the invert share a LUT ahead of the carry chain
+    logic [17:0] sine_inverted, cosine_inverted;
     logic        sine_negative, cosine_negative;
     logic signed [17:0] bin_sine, bin_cosine;
     logic [4:0]  residual_mapped;
 
-    assign sine_magnitude   = quadrant_read[0] ? falling : rising;
-    assign cosine_magnitude = quadrant_read[0] ? rising : falling;
-    assign sine_negative    = quadrant_read[1];
-    assign cosine_negative  = quadrant_read[1] ^ quadrant_read[0];
+    assign sine_negative   = quadrant_read[1];
+    assign cosine_negative = quadrant_read[1] ^ quadrant_read[0];
+    assign sine_inverted   = {1'b0, quadrant_read[0] ? falling : rising} ^ {18{sine_negative}};
+    assign cosine_inverted = {1'b0, quadrant_read[0] ? rising : falling} ^ {18{cosine_negative}};
 
     always_ff @(posedge clk) begin
-        bin_sine <= sine_negative ? -$signed({1'b0, sine_magnitude}) : $signed({1'b0, sine_magnitude});
-        bin_cosine <= cosine_negative ? -$signed({1'b0, cosine_magnitude}) : $signed({1'b0, cosine_magnitude});
+        bin_sine <= $signed(sine_inverted) + 18'(sine_negative);
+        bin_cosine <= $signed(cosine_inverted) + 18'(cosine_negative);
         residual_mapped <= residual_read;
     end
 

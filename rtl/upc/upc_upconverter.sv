@@ -116,10 +116,13 @@ module upc_upconverter #(
     assign status_nco_valid = valid_delay[2];
 
     // Count clipped samples of the pair on the output
+    logic [1:0] clipped_pair;
+    assign clipped_pair = 2'(clipped_even) + 2'(clipped_odd);
+
     always_ff @(posedge clk_bb or posedge rst_bb) begin
         if (rst_bb)          clip_count <= '0;
         else if (time_start) clip_count <= '0;
-        else            clip_count <= clip_count + 32'(clipped_even) + 32'(clipped_odd);
+        else                 clip_count <= clip_count + 32'(clipped_pair);
     end
 
     assign status_running = running;
