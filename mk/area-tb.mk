@@ -43,6 +43,14 @@ $(TB_BUILD)/exciter/Vtb: $(MODEL_LIB) $(call stamp,tb-exciter,$(TB_EXCITER_SOURC
 
 tb-exciter: $(TB_BUILD)/exciter/Vtb
 
+# Build the same testbench with line coverage
+$(TB_BUILD)/coverage/Vtb: $(MODEL_LIB) $(call stamp,tb-coverage,$(TB_EXCITER_SOURCES) $(TB_RTL_SOURCES) \
+                          $(TB_RTL_INCLUDES) $(TB_SIM_MODELS) $(wildcard sim/ecp5/*.vlt) mk/area-tb.mk)
+	@mkdir -p $(@D)
+	$(TB_VERILATOR) --coverage-line -Mdir $(@D) -CFLAGS "$(TB_CFLAGS)" $(TB_EXCITER_FLAGS) \
+	    $(TB_RTL_SOURCES) $(TB_SIM_MODELS) $(filter %.sv %.cpp,$(TB_EXCITER_SOURCES)) $(CURDIR)/$(MODEL_LIB) \
+	    > $(@D)/build.log 2>&1 || { tail -40 $(@D)/build.log; exit 1; }
+
 # Run every top-level case
 test-top: $(TB_BUILD)/selfcheck/Vtb $(TB_BUILD)/exciter/Vtb
 	$(PYTHON) tests/top/run_cases.py --cases tests/cases/top/cases.txt --logs $(TB_BUILD)/logs \
@@ -50,6 +58,17 @@ test-top: $(TB_BUILD)/selfcheck/Vtb $(TB_BUILD)/exciter/Vtb
 	    --binary selfcheck=$(TB_BUILD)/selfcheck/Vtb --binary exciter=$(TB_BUILD)/exciter/Vtb
 
 CI_TARGETS += test-top
+
+# Line coverage of the RTL over every exciter case
+.PHONY: coverage-top
+coverage-top: $(TB_BUILD)/coverage/Vtb
+	rm -rf $(TB_BUILD)/coverage/data && mkdir -p $(TB_BUILD)/coverage/data
+	$(PYTHON) tests/top/run_cases.py --cases tests/cases/top/cases.txt --logs $(TB_BUILD)/coverage/logs \
+	    --jobs $(TB_JOBS) --timeout $(TB_TIMEOUT) --binary exciter=$(TB_BUILD)/coverage/Vtb --top exciter \
+	    --coverage $(TB_BUILD)/coverage/data || true
+	$(PYTHON) tests/top/coverage.py --data $(TB_BUILD)/coverage/data --out $(TB_BUILD)/coverage
+
+RELEASE_TARGETS += coverage-top
 
 # Four-state start-up run in Icarus
 TB_FOURSTATE_SOURCES := $(TB_RTL_SOURCES) $(TB_SIM_MODELS) $(TB_RTL_INCLUDES) $(wildcard tests/fourstate/*)

@@ -8,6 +8,7 @@
 
 #include "exciter.h"
 #include "harness.h"
+#include "verilated.h"
 #include "host_generator.h"
 #include "host_link.h"
 
@@ -40,17 +41,24 @@ struct Event {
 constexpr int64_t kTps = narval::kTicksPerSecondShort;
 constexpr double kTickFs = 2.0e6 * 1000.0 / 122.88;
 constexpr double kSecondFs = kTickFs * double(kTps);
-constexpr double kPpsOffsetNs = 1.0;
 
 const Endpoint kHost{{0x02, 0x00, 0x00, 0x00, 0x00, 0x10}, 0xC0A80A01u, 50001};
+
+// Rule for the value of one register read
+struct ReadRule {
+    size_t operation = 0;
+    std::string name;
+    std::function<bool(uint32_t)> accept;
+};
 
 // Register request sent by the testbench and what came back
 struct Exchange {
     int port = 0;
     int64_t send_fs = 0;
     uint32_t sequence = 0;
+    bool must_answer = true;
     std::vector<RegisterOperation> operations;
-    std::vector<uint32_t> expected_read;
+    std::vector<ReadRule> rules;
     bool answered = false;
     std::vector<RegisterOperation> reply;
 };
@@ -67,6 +75,7 @@ struct Scenario {
     uint32_t session = 1;
     uint32_t sequence = 1;
     int label_offset = 0;
+    double pps_offset_ns = 1.0;
     std::mt19937_64 random;
 
     void add(double time_fs, int kind, double value = 0.0) { events.push_back({int64_t(time_fs), kind, value}); }
@@ -76,7 +85,7 @@ Scenario scenario;
 
 // Simulated time of station tick N, from the PPS edge that starts its second
 double tick_fs(int64_t n) {
-    return double(n - int64_t(scenario.label_offset) * kTps) * kTickFs + kPpsOffsetNs * 1.0e6;
+    return double(n - int64_t(scenario.label_offset) * kTps) * kTickFs + scenario.pps_offset_ns * 1.0e6;
 }
 
 double seconds_fs(double seconds) { return seconds * kSecondFs; }
@@ -100,9 +109,24 @@ void host_traffic(tb::Harness& harness, const narval::GeneratorConfig& config, i
                  " to " + std::to_string(to_second));
 }
 
+RegisterOperation write_operation(uint16_t address, uint32_t data) {
+    RegisterOperation operation;
+    operation.op = uint8_t(narval::Operation::Write);
+    operation.address = address;
+    operation.data = data;
+    return operation;
+}
+
+RegisterOperation read_operation(uint16_t address) {
+    RegisterOperation operation;
+    operation.op = uint8_t(narval::Operation::Read);
+    operation.address = address;
+    return operation;
+}
+
 // Queue one register request on a port
-void register_request(tb::Harness& harness, int port, double time_fs, const std::vector<RegisterOperation>& operations,
-                      const std::vector<uint32_t>& expected_read = {}) {
+Exchange& register_request(tb::Harness& harness, int port, double time_fs,
+                           const std::vector<RegisterOperation>& operations) {
     narval::Header header;
     header.type = narval::PacketType::RegisterRequest;
     header.station = narval::kRegisterStation;
@@ -119,23 +143,28 @@ void register_request(tb::Harness& harness, int port, double time_fs, const std:
     exchange.send_fs = frame.send_fs;
     exchange.sequence = scenario.sequence++;
     exchange.operations = operations;
-    exchange.expected_read = expected_read;
     scenario.exchanges.push_back(exchange);
+    return scenario.exchanges.back();
 }
 
-RegisterOperation write_operation(uint16_t address, uint32_t data) {
-    RegisterOperation operation;
-    operation.op = uint8_t(narval::Operation::Write);
-    operation.address = address;
-    operation.data = data;
-    return operation;
+// Read registers and judge each value when the reply comes back
+void expect_reads(tb::Harness& harness, int port, double time_fs, const std::vector<ReadRule>& rules) {
+    std::vector<RegisterOperation> operations;
+    std::vector<ReadRule> numbered;
+    for (const ReadRule& rule : rules) {
+        numbered.push_back(rule);
+        numbered.back().operation = operations.size();
+        operations.push_back(read_operation(uint16_t(rule.operation)));
+    }
+    register_request(harness, port, time_fs, operations).rules = numbered;
 }
 
-RegisterOperation read_operation(uint16_t address) {
-    RegisterOperation operation;
-    operation.op = uint8_t(narval::Operation::Read);
-    operation.address = address;
-    return operation;
+std::function<bool(uint32_t)> equals(uint32_t value) {
+    return [value](uint32_t read) { return read == value; };
+}
+
+std::function<bool(uint32_t)> at_least(uint32_t value) {
+    return [value](uint32_t read) { return read >= value; };
 }
 
 // Take a reply frame apart and match it to its request
@@ -188,6 +217,11 @@ void configure(tb::Harness& harness, double time_fs) {
 }
 
 // Common start of every case
+constexpr double kForkSeconds = 4.6;
+constexpr double kActSeconds = 4.8;
+constexpr double kWindowSeconds = 5.2;
+constexpr double kEndSeconds = 6.2;
+
 void common_start(tb::Harness& harness) {
     configure(harness, 2.0e9);
     narval::GeneratorConfig traffic;
@@ -196,34 +230,177 @@ void common_start(tb::Harness& harness) {
     host_traffic(harness, traffic, 1, 9, 3);
 }
 
+// Window of compared output and the end of the case
+void standard_end(double open_seconds = kWindowSeconds) {
+    scenario.add(seconds_fs(open_seconds), kWindowOpen);
+    scenario.add(seconds_fs(kEndSeconds), kWindowShut);
+    scenario.add(seconds_fs(kEndSeconds) + 1.0e7, kFinish);
+}
+
+uint16_t port_block(int port) { return uint16_t(port ? 0x0280 : 0x0200); }
+
+// Read the receive counters of a port near the end of the case
+void expect_counters(tb::Harness& harness, int port, uint32_t bad_fcs, uint32_t runts) {
+    const std::string prefix = std::string(port ? "backup" : "main") + " port ";
+    const uint16_t block = port_block(port);
+    expect_reads(harness, port, seconds_fs(kEndSeconds - 0.15),
+                 {{uint32_t(block + 0x20), prefix + "RX_GOOD counts traffic", at_least(10)},
+                  {uint32_t(block + 0x24), prefix + "RX_BAD_FCS", equals(bad_fcs)},
+                  {uint32_t(block + 0x28), prefix + "RX_RUNT", equals(runts)},
+                  {uint32_t(block + 0x34), prefix + "RX_ERROR", equals(0)}});
+}
+
+// Frames of a port whose send time falls within a range of seconds
+template <typename Action>
+size_t for_frames(tb::Harness& harness, int port, double from_seconds, double to_seconds, Action action) {
+    size_t count = 0;
+    for (tb::Frame& frame : harness.ports[port].queue)
+        if (double(frame.send_fs) >= seconds_fs(from_seconds) && double(frame.send_fs) < seconds_fs(to_seconds)) {
+            action(frame);
+            count++;
+        }
+    return count;
+}
+
+void drop_frames(tb::Harness& harness, int port, double from_seconds, double to_seconds) {
+    auto& queue = harness.ports[port].queue;
+    const size_t before = queue.size();
+    queue.erase(std::remove_if(queue.begin(), queue.end(),
+                               [&](const tb::Frame& frame) {
+                                   return double(frame.send_fs) >= seconds_fs(from_seconds) &&
+                                          double(frame.send_fs) < seconds_fs(to_seconds);
+                               }),
+                queue.end());
+    harness.note("dropped " + std::to_string(before - queue.size()) + " frames of port " + std::to_string(port));
+}
+
 // Cases
-void case_smoke(tb::Harness&) {
-    scenario.add(seconds_fs(4.5), kWindowOpen);
-    scenario.add(seconds_fs(5.5), kWindowShut);
-    scenario.add(seconds_fs(5.5) + 1.0e7, kFinish);
+void case_smoke(tb::Harness& harness) {
+    expect_counters(harness, 0, 0, 0);
+    expect_counters(harness, 1, 0, 0);
+    expect_reads(harness, 1, seconds_fs(kEndSeconds - 0.1), {{0x0000, "identification reads back", equals(0x4E584531)}});
+    standard_end();
+}
+
+// Frames shorter than 64 bytes between the stream frames of the main port
+void case_short_frames(tb::Harness& harness) {
+    constexpr int runts = 16;
+    for (int index = 0; index < runts; index++) {
+        tb::Frame frame;
+        frame.send_fs = int64_t(seconds_fs(kActSeconds + 0.02 * index));
+        std::vector<uint8_t> body(40 + index % 8, uint8_t(index));
+        narval::append_fcs(body);
+        frame.bytes = narval::wire_bytes(body);
+        harness.send(0, frame);
+    }
+    expect_counters(harness, 0, 0, runts);
+    expect_counters(harness, 1, 0, 0);
+    standard_end();
+}
+
+// Frames of the main port with a broken FCS, while the backup delivers
+void case_bad_fcs(tb::Harness& harness) {
+    const size_t count = for_frames(harness, 0, kActSeconds, kActSeconds + 0.3,
+                                    [](tb::Frame& frame) { frame.bytes.back() ^= 0x5A; });
+    harness.note("broke the FCS of " + std::to_string(count) + " main frames");
+    expect_counters(harness, 0, uint32_t(count), 0);
+    expect_counters(harness, 1, 0, 0);
+    standard_end();
+}
+
+// Main port silent from the action time on, backup keeps the air
+void case_stall_main(tb::Harness& harness) {
+    drop_frames(harness, 0, kActSeconds, 99.0);
+    expect_counters(harness, 1, 0, 0);
+    standard_end();
+}
+
+// Both ports silent for 0.4 s, then back
+void case_lost(tb::Harness& harness) {
+    drop_frames(harness, 0, kActSeconds, kActSeconds + 0.4);
+    drop_frames(harness, 1, kActSeconds, kActSeconds + 0.4);
+    expect_counters(harness, 0, 0, 0);
+    standard_end(kActSeconds);
+}
+
+// Hold one domain in reset for 0.05 s in mid-traffic, then release it and
+// read a register behind it in the same request
+void reset_case(tb::Harness& harness, int bit, uint16_t probe, const std::string& domain, int port = 1) {
+    // Take no reply for granted where the reset cuts the reply path
+    register_request(harness, port, seconds_fs(kActSeconds), {write_operation(0x0008, 1u << bit)}).must_answer =
+        bit != 1 && bit != 4;
+    Exchange& release = register_request(harness, port, seconds_fs(kActSeconds + 0.05),
+                                         {write_operation(0x0008, 0), read_operation(probe)});
+    release.rules.push_back({1, "access right after the " + domain + " reset ends", [](uint32_t) { return true; }});
+    expect_counters(harness, port, 0, 0);
+    standard_end();
+}
+
+// Reference lost for 20 us, so both PLLs relock with new phases
+void case_restart_reference(tb::Harness&) {
+    scenario.add(seconds_fs(kActSeconds), kRefStop);
+    scenario.add(seconds_fs(kActSeconds) + 2.0e10, kRefStart);
+    standard_end(kEndSeconds - 0.5);
+}
+
+// Oscillator stopped for 0.1 s in mid-traffic
+void case_oscillator_stop(tb::Harness& harness) {
+    scenario.add(seconds_fs(kActSeconds), kOscStop);
+    scenario.add(seconds_fs(kActSeconds + 0.1), kOscStart);
+    expect_counters(harness, 0, 0, 0);
+    standard_end();
+}
+
+// Receive clocks 100 ppm fast on main and slow on backup
+void case_receive_ppm(tb::Harness& harness) {
+    harness.ports[0].ppm = 100.0;
+    harness.ports[1].ppm = -100.0;
+    expect_counters(harness, 0, 0, 0);
+    expect_counters(harness, 1, 0, 0);
+    standard_end();
 }
 
 const std::map<std::string, std::function<void(tb::Harness&)>> cases = {
     {"smoke", case_smoke},
+    {"short-frames", case_short_frames},
+    {"bad-fcs", case_bad_fcs},
+    {"stall-main", case_stall_main},
+    {"lost", case_lost},
+    {"reset-bb", [](tb::Harness& harness) { reset_case(harness, 0, 0x1000 + 0xC8, "clk_bb"); }},
+    {"reset-sys", [](tb::Harness& harness) { reset_case(harness, 1, 0x0000, "clk_sys"); }},
+    {"reset-sclk-l", [](tb::Harness& harness) { reset_case(harness, 2, 0x1000 + 0xC8, "sclk_l"); }},
+    {"reset-sclk-r", [](tb::Harness& harness) { reset_case(harness, 3, 0x1300 + 0xC8, "sclk_r"); }},
+    {"reset-tx", [](tb::Harness& harness) { reset_case(harness, 4, 0x0000, "clk_tx"); }},
+    {"reset-rx-main", [](tb::Harness& harness) { reset_case(harness, 5, 0x0220, "rxc_main", 1); }},
+    {"reset-rx-backup", [](tb::Harness& harness) { reset_case(harness, 6, 0x02A0, "rxc_backup", 0); }},
+    {"restart-reference", case_restart_reference},
+    {"oscillator-stop", case_oscillator_stop},
+    {"receive-ppm", case_receive_ppm},
 };
 
 void check_replies(tb::Harness& harness) {
-    size_t answered = 0, failed_operations = 0, wrong_reads = 0;
+    size_t answered = 0, expected = 0, failed_operations = 0;
     for (const Exchange& exchange : scenario.exchanges) {
-        if (!exchange.answered) continue;
-        answered++;
-        for (size_t index = 0; index < exchange.reply.size(); index++) {
-            if (exchange.reply[index].status != 0) failed_operations++;
-            if (index < exchange.expected_read.size() && exchange.reply[index].data != exchange.expected_read[index])
-                wrong_reads++;
+        if (exchange.must_answer) expected++;
+        if (!exchange.answered) {
+            for (const ReadRule& rule : exchange.rules) harness.check(rule.name, false, "no reply");
+            continue;
+        }
+        if (exchange.must_answer) answered++;
+        for (const RegisterOperation& operation : exchange.reply)
+            if (operation.status != 0) failed_operations++;
+        for (const ReadRule& rule : exchange.rules) {
+            const bool present = rule.operation < exchange.reply.size();
+            const uint32_t value = present ? exchange.reply[rule.operation].data : 0;
+            char text[48];
+            std::snprintf(text, sizeof text, "read 0x%08X", value);
+            harness.check(rule.name, present && exchange.reply[rule.operation].status == 0 && rule.accept(value), text);
         }
     }
-    harness.check("every register request answered", answered == scenario.exchanges.size(),
-                  std::to_string(answered) + " of " + std::to_string(scenario.exchanges.size()));
+    harness.check("every register request answered", answered == expected,
+                  std::to_string(answered) + " of " + std::to_string(expected));
     harness.check("every register operation done", answered > 0 && failed_operations == 0,
                   std::to_string(failed_operations) + " with an error status");
-    harness.check("register reads return the expected values", wrong_reads == 0,
-                  std::to_string(wrong_reads) + " differ");
     harness.check("reply frames well formed", scenario.bad_replies[0] + scenario.bad_replies[1] == 0,
                   std::to_string(scenario.bad_replies[0] + scenario.bad_replies[1]) + " bad");
 }
@@ -244,6 +421,10 @@ void check_samples(tb::Harness& harness) {
 
 void tb_prepare(tb::Harness& harness) {
     scenario.random.seed(harness.seed());
+    const std::string offset = Verilated::threadContextp()->commandArgsPlusMatch("pps_offset_ns");
+    if (!offset.empty()) scenario.pps_offset_ns = std::atof(offset.substr(offset.find('=') + 1).c_str());
+    scenario.add(1.0e3, kPpsOffset, scenario.pps_offset_ns);
+    harness.note("PPS edge " + std::to_string(scenario.pps_offset_ns) + " ns after its reference edge");
     common_start(harness);
 }
 

@@ -50,10 +50,16 @@ static Stop run(VerilatedContext& context, Vtb& top, uint64_t limit, uint64_t fo
     return Stop::Finished;
 }
 
-static int finish_case(VerilatedContext& context, Vtb& top, uint64_t limit, double limit_ms) {
+static int finish_case(VerilatedContext& context, Vtb& top, uint64_t limit, double limit_ms,
+                       const std::string& coverage) {
     auto& harness = tb::Harness::get();
     const Stop stop = run(context, top, limit, UINT64_MAX);
     top.final();
+#if VM_COVERAGE
+    if (!coverage.empty()) context.coveragep()->write(coverage.c_str());
+#else
+    (void)coverage;
+#endif
     harness.check("case ran to its end", stop == Stop::Finished,
                   stop == Stop::Limit ? "simulated time passed " + std::to_string(limit_ms) + " ms"
                                       : (stop == Stop::Idle ? "no events left before the end" : ""));
@@ -73,6 +79,7 @@ int main(int argc, char** argv) {
     const double limit_ms = std::atof(plusarg(*context, "limit_ms", "200").c_str());
     const double fork_ms = std::atof(plusarg(*context, "fork_ms", "0").c_str());
     const std::string logs = plusarg(*context, "logs", "");
+    const std::string coverage = plusarg(*context, "coverage", "");
     const uint64_t limit = uint64_t(limit_ms * 1.0e12);
     if (names.empty()) {
         harness.check("case list is not empty", false);
@@ -85,7 +92,7 @@ int main(int argc, char** argv) {
     auto top = std::make_unique<Vtb>(context.get(), "tb");
     if (names.size() == 1) {
         tb_branch(harness, names[0]);
-        return finish_case(*context, *top, limit, limit_ms);
+        return finish_case(*context, *top, limit, limit_ms, coverage);
     }
 
     // Run the common start once, then fork one process per case
@@ -109,7 +116,8 @@ int main(int argc, char** argv) {
             if (!std::freopen(path.c_str(), "w", stdout)) std::_Exit(3);
             harness.begin(name, seed);
             tb_branch(harness, name);
-            const int code = finish_case(*context, *top, limit, limit_ms);
+            const int code =
+                finish_case(*context, *top, limit, limit_ms, coverage.empty() ? "" : coverage + "." + name);
             std::fflush(nullptr);
             std::_Exit(code);
         }

@@ -33,8 +33,10 @@ def read_cases(path, selected):
     return cases
 
 
-def run(case, binaries, logs, timeout, extra):
+def run(case, binaries, logs, timeout, extra, coverage):
     name, top, expect, plusargs = case
+    if coverage:
+        extra = extra + [f"+coverage={os.path.abspath(os.path.join(coverage, name + '.dat'))}"]
     binary = binaries.get(top)
     log = os.path.join(logs, name + ".log")
     if binary is None or not os.access(binary, os.X_OK):
@@ -81,10 +83,14 @@ def main():
     parser.add_argument("--timeout", type=int, default=600)
     parser.add_argument("--only", nargs="*", default=[])
     parser.add_argument("--plusarg", action="append", default=[])
+    parser.add_argument("--top", help="run only the cases of this testbench top")
+    parser.add_argument("--coverage", help="folder for coverage data, one file per case")
     args = parser.parse_args()
 
     binaries = dict(item.split("=", 1) for item in args.binary)
     cases = read_cases(args.cases, args.only)
+    if args.top:
+        cases = [case for case in cases if case[1] == args.top]
     if not cases:
         print("no cases to run")
         print("0 passed, 1 failed")
@@ -94,7 +100,7 @@ def main():
     print(f"running {len(cases)} cases, {args.jobs} at a time", flush=True)
     passed = failed = 0
     with concurrent.futures.ThreadPoolExecutor(max_workers=args.jobs) as pool:
-        futures = [pool.submit(run, case, binaries, args.logs, args.timeout, args.plusarg) for case in cases]
+        futures = [pool.submit(run, case, binaries, args.logs, args.timeout, args.plusarg, args.coverage) for case in cases]
         for future in concurrent.futures.as_completed(futures):
             name, ok, detail = future.result()
             if ok:
