@@ -60,7 +60,7 @@ behaviour is in the specification under the hybrid combiner.
    * - ``comb_valid``
      - 1
      - out
-     - asserted at time_phase 56 of every baseband sample while running
+     - asserted at time_phase 48 of every baseband sample while running
    * - ``comb_i``, ``comb_q``
      - 18
      - out
@@ -82,9 +82,9 @@ sideband stream is delayed by 64 ticks minus its own valid phase.
 Output stream
 ~~~~~~~~~~~~~
 
-``comb_valid`` is asserted at N = 64(m + 1) + 56 and carries sample m, for
+``comb_valid`` is asserted at N = 64(m + 1) + 48 and carries sample m, for
 every m >= N0 / 64 while the unit is running. The combiner therefore adds
-120 ticks from the start of slot m, and 80 ticks after the FM sample of the
+112 ticks from the start of slot m, and 72 ticks after the FM sample of the
 same slot.
 
 Registers

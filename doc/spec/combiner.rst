@@ -202,7 +202,7 @@ Timing
 
 The combiner processes sample m in slot m + 1. It samples its registers and
 takes the held samples at time_phase 0, makes the level decision of a block
-within the same slot, and asserts ``comb_valid`` at time_phase 56.
+within the same slot, and asserts ``comb_valid`` at time_phase 48.
 
 Resources
 ~~~~~~~~~

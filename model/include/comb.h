@@ -4,7 +4,7 @@
 
 namespace narval {
 
-constexpr int kCombOutputPhase = 56;
+constexpr int kCombOutputPhase = 48;
 constexpr int kCombBlockLog2 = 12;
 constexpr uint32_t kCombGainMin = 1024;
 constexpr uint32_t kCombGainMax = 131071;

@@ -186,7 +186,7 @@ module comb_combiner #(
             6'd40: begin
                 lane_q_x <= $signed({1'b0, target}); lane_q_y <= $signed({1'b0, carrier_norm});
             end
-            6'd46: begin
+            6'd45: begin
                 lane_i_x <= half_i; lane_i_y <= $signed({1'b0, ratio});
                 lane_q_x <= half_q; lane_q_y <= $signed({1'b0, ratio});
             end
@@ -271,51 +271,45 @@ module comb_combiner #(
 
     // Serial division of the threshold by the magnitude
     logic [33:0] divide_rest;
-    logic [34:0] divisor;
-    logic [17:0] quotient;
-    logic [35:0] divide_trial;
+    logic [33:0] divisor;
+    logic [16:0] quotient;
+    logic [34:0] divide_trial;
+    logic        magnitude_equal;
 
-    assign divide_trial = {2'b00, divide_rest} - {1'b0, divisor};
+    assign divide_trial = {1'b0, divide_rest} - {1'b0, divisor};
 
+    // A magnitude equal to the threshold is the only clipped case with a
+    // quotient of 2^17, which saturates anyway, so 17 steps are enough
     always_ff @(posedge clk_bb) begin
         if (phase == 6'd27) begin
-            divide_rest <= {1'b0, threshold, 17'd0};
-            divisor     <= {root[17:0], 17'd0};
-            quotient    <= '0;
-        end else if (phase >= 6'd28 && phase <= 6'd45) begin
-            if (divide_trial[35:34] == 2'b00) begin
+            divide_rest     <= {1'b0, threshold, 17'd0};
+            divisor         <= {root[17:0], 16'd0};
+            quotient        <= '0;
+            magnitude_equal <= root[17:0] == {2'b00, threshold};
+        end else if (phase >= 6'd28 && phase <= 6'd44) begin
+            if (!divide_trial[34]) begin
                 divide_rest <= divide_trial[33:0];
-                quotient    <= {quotient[16:0], 1'b1};
+                quotient    <= {quotient[15:0], 1'b1};
             end else begin
-                quotient <= {quotient[16:0], 1'b0};
+                quotient <= {quotient[15:0], 1'b0};
             end
             divisor <= divisor >> 1;
         end
     end
 
-    assign ratio = quotient[17] ? 17'h1FFFF : quotient[16:0];
+    assign ratio = magnitude_equal ? 17'h1FFFF : quotient;
 
     // Output, clipped or plain
-    logic signed [17:0] out_i;
-    logic signed [17:0] out_q;
-
-    always_ff @(posedge clk_bb) begin
-        if (phase == 6'd48) begin
-            out_i <= clip ? sat18(48'(round_i >>> 1)) : sat18(48'(sum_i));
-            out_q <= clip ? sat18(48'(round_q >>> 1)) : sat18(48'(sum_q));
-        end
-    end
-
     always_ff @(posedge clk_bb or posedge rst_bb) begin
         if (rst_bb) begin
             comb_valid <= 1'b0;
             comb_i     <= '0;
             comb_q     <= '0;
         end else begin
-            comb_valid <= working && time_running && phase == 6'd55;
-            if (phase == 6'd55) begin
-                comb_i <= out_i;
-                comb_q <= out_q;
+            comb_valid <= working && time_running && phase == 6'd47;
+            if (phase == 6'd47) begin
+                comb_i <= clip ? sat18(48'(round_i >>> 1)) : sat18(48'(sum_i));
+                comb_q <= clip ? sat18(48'(round_q >>> 1)) : sat18(48'(sum_q));
             end
         end
     end
