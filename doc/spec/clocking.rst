@@ -1,0 +1,203 @@
+Clocks and resets
+-----------------
+
+Three PLLs make every clock of the image. PLL_R and PLL_L each take one copy
+of the 122.88 MHz station reference from the board's fanout buffer and drive
+the edge clocks of their own side, because an ECLKSYNCB can only take a PLL,
+a PCLK pin or fabric routing of its own side. PLL_R also makes ``clk_bb``, so
+the baseband, station time and the right edge clock share one VCO. PLL_S runs
+from the 25 MHz oscillator and keeps the control plane alive when the
+reference is lost.
+
+Clocks
+~~~~~~
+
+.. list-table:: Clocks
+   :header-rows: 1
+
+   * - Clock
+     - Frequency
+     - Source
+     - Users
+   * - ``clk_bb``
+     - 61.44 MHz
+     - PLL_R CLKOS, VCO / 8
+     - station time, baseband units, IFFT, upconverter cores, scheduler read
+       side, start-up sequencers
+   * - ``clk_det``
+     - 61.44 MHz
+     - PLL_R CLKOS2, VCO / 8, one VCO cycle (2.03 ns) after ``clk_bb``
+     - the two sclk phase detectors only
+   * - ``eclk_r``, ``eclk_l``
+     - 245.76 MHz
+     - PLL_R and PLL_L CLKOP through one ECLKSYNCB per side
+     - ODDRX2F of the DAC lanes on that side, IDDRX2F of the PPS (right)
+   * - ``sclk_r``, ``sclk_l``
+     - 122.88 MHz
+     - CLKDIVF (DIV "2.0") of each edge clock
+     - gearboxes, PPS pairing (right)
+   * - ``clk_sys``
+     - 100 MHz
+     - PLL_S CLKOP, VCO / 5
+     - register bus, packet router, SRAM, control and time registers,
+       second keeper
+   * - ``clk_tx``, ``clk_tx90``
+     - 125 MHz, 0 and 90 degrees
+     - PLL_S CLKOS and CLKOS2, VCO / 4
+     - RGMII transmit of both ports
+   * - ``rxc_main``, ``rxc_backup``
+     - 125 MHz
+     - PHY receive clocks on PCLK pins F2 and J20
+     - RGMII receive
+
+.. list-table:: PLL settings (feedback from CLKOP in every PLL)
+   :header-rows: 1
+
+   * - PLL
+     - Site
+     - Input
+     - CLKI_DIV
+     - CLKFB_DIV
+     - VCO
+     - Outputs (DIV, CPHASE)
+   * - PLL_R
+     - LRC
+     - ``ref_a_p`` on U16
+     - 1
+     - 2
+     - 491.52 MHz
+     - CLKOP (2, 0), CLKOS (8, 0), CLKOS2 (8, 1)
+   * - PLL_L
+     - LLC
+     - ``ref_b_p`` on P3
+     - 1
+     - 2
+     - 491.52 MHz
+     - CLKOP (2, 0)
+   * - PLL_S
+     - ULC
+     - ``osc_25m`` on A6
+     - 1
+     - 4
+     - 500 MHz
+     - CLKOP (5, 2), CLKOS (4, 2), CLKOS2 (4, 3)
+
+The CPHASE values follow the convention of the Trellis PLL calculator
+(``ecppll``), which puts the zero phase of each output at (DIV - 1) / 2 for the
+primary output and adds whole VCO cycles for the secondary outputs. nextpnr
+derives the output frequencies from these dividers and the FREQUENCY of each
+input in the LPF.
+
+Pins and banks
+~~~~~~~~~~~~~~
+
+The pin plan follows the bank table of the architecture with one refinement.
+The ULC PLL has two dedicated input pairs in this package: GPLL0 on A4 and A5
+in bank 7, and GPLL1 on A6 and B6 in bank 0. The oscillator uses GPLL1 (A6),
+which keeps it in bank 0 as planned and leaves the bank 7 pair at row 11 free
+for DAC 0. nextpnr routes A6 to the ULC PLL over its dedicated path
+(``REFCLK1``), as the routed netlist of the probe design shows (run record
+2026-12-21-top-pinplan).
+
+Each side uses a single ECLKSYNCB. nextpnr carries its output to both banks
+of the side through the bank edge clock buffers (``eclk_r`` to banks 2 and 3,
+``eclk_l`` to banks 6 and 7), so no ECLKBRIDGECS is placed. ``ref_a_p`` and
+``ref_b_p`` sit on the C/D pair of row 92 of their banks, so the A/B pair of
+the same row still takes a DAC lane. The generated pinout lists every ball.
+
+Edge clock start-up
+~~~~~~~~~~~~~~~~~~~
+
+CLKDIVF can start on either of two ``eclk`` edges, so ``sclk`` may rise with
+the reference rising edge or 4.07 ns later. Each side has one sequencer on
+``clk_bb`` that repeats these steps until the phase is right:
+
+#. Set STOP of the ECLKSYNCB and RST of the CLKDIVF for 16 cycles.
+#. Release RST while the edge clock is stopped, and wait 8 cycles.
+#. Release STOP from a ``clk_bb`` flop, and wait 32 cycles.
+#. Sample ``sclk`` with ``clk_det``. The specified phase has ``sclk`` rising
+   with ``clk_bb``, so it reads high 2.03 ns after each ``clk_bb`` edge. Sixteen
+   high samples in a row end the start-up, and one low sample restarts it.
+
+After the start-up the sequencer keeps sampling, and a low sample restarts the
+side and sets the phase-lost flag. ``rst_sclk_x`` stays asserted until the
+side has started.
+
+Each ``sclk`` domain also samples a ``clk_bb`` toggle and a mark of every tick
+with N mod 4 = 1 on its falling edges, 4.07 ns away from every ``clk_bb``
+edge. From these it knows which of its cycles start on a ``clk_bb`` edge, and
+it places the gearbox start strobe (interface document, gearbox start
+signals).
+
+Resets
+~~~~~~
+
+Every domain has one reset, asserted asynchronously and released after three
+edges of its own clock. The control block can hold each domain alone.
+
+.. list-table:: Domain resets
+   :header-rows: 1
+
+   * - Reset
+     - Asserted while
+     - A reset of this domain alone
+   * - ``rst_bb``
+     - PLL_R unlocked, DOMAIN_HOLD bit 0
+     - Station time returns to search and the datapath stops. The crossings
+       to ``clk_sys`` and ``sclk`` reset as a unit. The second count survives
+       in the ``clk_sys`` keeper and labels the first accepted PPS edge, and
+       the datapath restarts at the next qualified second. The sclk sides
+       keep their phase, and a new gearbox strobe follows.
+   * - ``rst_sys``
+     - PLL_S unlocked, DOMAIN_HOLD bit 1 (1,023 cycles)
+     - The register bus, router and time registers restart, the keeper loses
+       its count until ``clk_bb`` reports the next second, the PHYs and DACs
+       are held in reset. Station time on ``clk_bb`` runs on.
+   * - ``rst_sclk_l``, ``rst_sclk_r``
+     - that side's PLL unlocked or its sequencer running, DOMAIN_HOLD bit 2 or
+       3
+     - The gearboxes of that side restart from the next strobe. The edge
+       clock and its phase are kept.
+   * - ``rst_tx``
+     - PLL_S unlocked, DOMAIN_HOLD bit 4
+     - Transmit framing of both ports restarts.
+   * - ``rst_rx_main``, ``rst_rx_backup``
+     - PLL_S unlocked, DOMAIN_HOLD bit 5 or 6
+     - Receive framing of that port restarts.
+
+The sequencers and the ``clk_bb`` toggle have their own resets, held only while
+their PLLs are unlocked, so a test reset of ``clk_bb`` does not restart the
+edge clocks.
+
+Crossings owned by the top level
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+These paths leave one clock and enter a related one without a synchronizer.
+nextpnr does not time them, so the crossing report must bound each routed
+delay inside its window.
+
+.. list-table:: Related-clock paths of the top level
+   :header-rows: 1
+
+   * - From
+     - To
+     - Signal
+     - Window
+   * - ``clk_bb`` flop
+     - ``sclk_x`` falling edge
+     - ``bb_toggle``, ``mark``
+     - 4.07 ns less the skew of the two clock trees
+   * - ``sclk_r`` flop, updated between ``clk_bb`` edges
+     - ``clk_bb``
+     - ``group`` (PPS samples)
+     - 8.14 ns less the skew
+   * - ``sclk_x`` clock net
+     - ``clk_det`` flop
+     - ``det_sample``
+     - 2.03 ns less the skew, on either side of the sample
+
+The phase detectors take ``sclk`` as data, so the route from the clock net to
+the ``det_sample`` flop is part of this window. With the clock and time logic
+alone, the largest routed delays over four seeds were 1.51 ns into the falling
+edge of ``sclk_r`` and 0.94 ns from ``sclk_r`` into ``clk_bb`` (run record
+2026-12-21-top-time-unit). The detector route was not read.

@@ -1,0 +1,106 @@
+Station time base
+-----------------
+
+The time base counts ``clk_bb`` ticks T within the second and whole seconds S,
+aligns them to the site PPS, and starts the datapath at a second boundary. The
+number of ticks per second is the parameter ``TICKS_PER_SECOND`` (TPS). The
+image uses 61,440,000, CI uses the short second of 655,360, and the unit
+testbench uses 8,192 so that a case of twenty seconds runs in a few seconds.
+
+PPS capture
+~~~~~~~~~~~
+
+An IDDRX2F on ``eclk_r`` samples ``pps_in`` every 2.03 ns, four samples per
+``sclk_r`` period, Q0 on the reference rising edge. The ``sclk_r`` domain pairs
+two periods into a group of eight samples and updates it only on its edges
+between ``clk_bb`` edges, so ``clk_bb`` takes one whole group per tick. The
+first high sample after a low one marks an edge.
+
+Tick zero of a second is placed by this rule. Edge 0 is the first reference
+rising edge after the PPS edge. If ``clk_bb`` rises on edge 0, tick zero
+starts there and ``bb_parity_odd`` is 0. Otherwise ``clk_bb`` rose one
+reference period earlier, tick zero starts there and ``bb_parity_odd`` is 1,
+so the gearboxes delay every sample by one ``sclk`` period. Either way a
+sample of tick N leaves the DAC at the same time against the reference, for
+every PLL lock phase.
+
+The decode assumes that an IDDRX2F presents a period's samples two ``sclk``
+periods later (parameter ``IDDR_LATENCY`` of ``pps_capture``). The models
+behave this way. The silicon latency is not documented, and a wrong value
+moves tick zero by exactly one reference period, so bring-up must compare the
+DAC output against the PPS once and set the parameter.
+
+Qualification and flywheel
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+After a reset or a re-arm the time base searches. The first edge becomes the
+candidate. An edge that comes one second later within two ticks of the
+candidate's position agrees with it, and three agreeing edges align the
+counter: T is set so that it reads 0 at tick zero of the last edge, and S
+takes the edge's label. A different edge replaces the candidate only once the
+candidate's next predicted edge has passed unseen, so stray edges between true
+ones are counted and ignored. The datapath starts at the next T = 0 with
+``time_start`` and ``time_start_seconds``.
+
+Once aligned, the counter is never stepped. An edge within two ticks of the
+predicted second counts as good, and its offset is reported. Any other edge
+counts as stray. A second whose window passes without a good edge counts as
+missing, and the counter runs on. Only a re-arm returns the time base to
+search, which drops ``time_running``.
+
+If no alignment happens within the PPS timeout (5 s by default) and free-run is
+enabled, the time base starts at the next T = 0 of its own counter with the
+written label, or with the kept second count when there is none, and sets
+``time_free_run``. It stays in free-run until a re-arm.
+
+Second count
+~~~~~~~~~~~~
+
+Every accepted edge and every aligned second boundary report their second
+number to a keeper on ``clk_sys``. The keeper counts ``clk_sys`` cycles
+(TPS x 625 / 384 per second) and carries the count on while ``clk_bb`` is in
+reset or has no clock. The time base takes the label of its first accepted
+edge after a reset from the keeper, rounding to the nearer second, so a loss
+of the reference for ten seconds leaves S correct. The oscillator error
+(50 ppm assumed) would need 10,000 s of loss to reach half a second.
+
+Results
+~~~~~~~
+
+The unit testbench builds PLL_R, the right start-up sequencer, the PPS capture,
+the time base and its registers from the primitive models, and checks in
+every case that each tick zero starts on the reference edge after the PPS
+(to 0.05 ns, parity included), that running time never jumps, and that every
+second carries the label written for it. Eight cases ran with seeds 1 to 3,
+which drew both parities (run record 2026-12-21-top-time-unit). With the clock and time logic alone, ``clk_bb`` reached 62.83 MHz to 79.40 MHz on four seeds (same run record), short of the 82 MHz unit target.
+
+.. list-table:: Time base cases
+   :header-rows: 1
+
+   * - Case
+     - Stimulus
+     - Result
+   * - normal
+     - PPS 1.5 to 6.6 ns after a reference edge, label written mid-second
+     - start after three edges, 3 of 3 seeds pass
+   * - glitch
+     - one 40 ns pulse at a random time in every second
+     - aligned to the true edges, glitches counted stray, 3 of 3 pass
+   * - missing
+     - three edges dropped while running
+     - flywheel, three missing counted, 3 of 3 pass
+   * - early
+     - one edge 1 tick early, later one 40 ticks early
+     - no step, the second counted stray, 3 of 3 pass
+   * - rearm
+     - PPS moved 100 ticks while running, then re-arm
+     - shifted edges ignored until the re-arm, then a new start, 3 of 3 pass
+   * - freerun
+     - no PPS, label 4242
+     - free-run start with S0 = 4242, label refused on air, 3 of 3 pass
+   * - refloss
+     - reference stopped for 10.3 s
+     - restart with the kept second count, 3 of 3 pass
+   * - bbreset
+     - ``clk_bb`` held in reset alone for 1 us
+     - restart with the kept second count, 3 of 3 pass
