@@ -55,6 +55,10 @@ module net_core (
     wire [1:0][47:0] arp_mac;
     wire [1:0][31:0] arp_ip;
     wire [1:0]       event_good;
+    wire [1:0]       event_bad_fcs;
+    wire [1:0]       event_runt;
+    wire [1:0]       event_long;
+    wire [1:0]       event_error;
     wire [1:0]       event_other;
     wire [1:0]       event_address;
     wire [1:0]       event_header;
@@ -129,6 +133,10 @@ module net_core (
         .learned_ip        (learned_ip[0]),
         .learned_port      (learned_port[0]),
         .event_good        (event_good[0]),
+        .event_bad_fcs     (event_bad_fcs[0]),
+        .event_runt        (event_runt[0]),
+        .event_long        (event_long[0]),
+        .event_error       (event_error[0]),
         .event_other       (event_other[0]),
         .event_address     (event_address[0]),
         .event_header      (event_header[0]),
@@ -188,6 +196,10 @@ module net_core (
         .learned_ip        (learned_ip[1]),
         .learned_port      (learned_port[1]),
         .event_good        (event_good[1]),
+        .event_bad_fcs     (event_bad_fcs[1]),
+        .event_runt        (event_runt[1]),
+        .event_long        (event_long[1]),
+        .event_error       (event_error[1]),
         .event_other       (event_other[1]),
         .event_address     (event_address[1]),
         .event_header      (event_header[1]),
@@ -238,6 +250,10 @@ module net_core (
         .arp_mac           (arp_mac),
         .arp_ip            (arp_ip),
         .event_good        (event_good),
+        .event_bad_fcs     (event_bad_fcs),
+        .event_runt        (event_runt),
+        .event_long        (event_long),
+        .event_error       (event_error),
         .event_other       (event_other),
         .event_address     (event_address),
         .event_header      (event_header),

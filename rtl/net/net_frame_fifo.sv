@@ -13,6 +13,7 @@ module net_frame_fifo #(
     input  wire              write_first,
     input  wire  [WIDTH-1:0] write_data,
     input  wire              write_commit,
+    input  wire              commit_first,
     input  wire  [WIDTH-1:0] commit_data,
     input  wire              write_abort,
     input  wire              rclk,
@@ -73,7 +74,7 @@ module net_frame_fifo #(
     logic [PTR-1:0]        frame_end;
     logic [PTR-1:0]        shown;
     logic [PTR-1:0]        gray_shown;
-    logic [DEPTH_LOG2-1:0] frame_base;
+    logic [PTR-1:0]        frame_base;
     logic [PTR-1:0]        rptr_bin;
     logic                  room;
     wire  [PTR-1:0]        rptr_at_w;
@@ -107,11 +108,14 @@ module net_frame_fifo #(
         end else begin
             if (write_open & write_abort) begin
                 fill <= frame_end;
+            end else if (write_open & write_commit & commit_first) begin
+                fill      <= frame_base + 1'b1;
+                frame_end <= frame_base + 1'b1;
             end else if (write_open & write_commit) begin
                 frame_end <= fill;
             end else if (append) begin
                 fill <= fill + 1'b1;
-                if (write_first) frame_base <= fill[DEPTH_LOG2-1:0];
+                if (write_first) frame_base <= fill;
             end
 
             if (shown != frame_end) begin
@@ -162,9 +166,10 @@ module net_frame_fifo #(
     // Storage
     // A commit writes the frame's first word, which was reserved when the
     // frame started, so the reader learns the frame length before its data.
+    // A commit of the first word alone keeps just that word as a record.
     wire                  commit_write = write_open & write_commit & ~write_abort;
     wire                  ram_we = append | commit_write;
-    wire [DEPTH_LOG2-1:0] ram_waddr = commit_write ? frame_base : fill[DEPTH_LOG2-1:0];
+    wire [DEPTH_LOG2-1:0] ram_waddr = commit_write ? frame_base[DEPTH_LOG2-1:0] : fill[DEPTH_LOG2-1:0];
     wire [WIDTH-1:0]      ram_wdata = commit_write ? commit_data : write_data;
 
     sdp_ram #(

@@ -55,6 +55,10 @@ module net_port #(
     output wire  [15:0] learned_port,
 
     input  wire         event_good,
+    input  wire         event_bad_fcs,
+    input  wire         event_runt,
+    input  wire         event_long,
+    input  wire         event_error,
     input  wire         event_other,
     input  wire         event_address,
     input  wire         event_header,
@@ -75,12 +79,9 @@ module net_port #(
     wire        rx_fifo_first;
     wire [31:0] rx_fifo_data;
     wire        rx_fifo_commit;
+    wire        rx_fifo_commit_first;
     wire [31:0] rx_fifo_header;
     wire        rx_fifo_abort;
-    wire        rx_event_error;
-    wire        rx_event_runt;
-    wire        rx_event_long;
-    wire        rx_event_bad_fcs;
     wire        rx_event_overflow;
 
     net_rx_mac u_rx_mac (
@@ -94,14 +95,11 @@ module net_port #(
         .fifo_valid     (rx_fifo_valid),
         .fifo_first     (rx_fifo_first),
         .fifo_data      (rx_fifo_data),
-        .fifo_commit    (rx_fifo_commit),
-        .fifo_header    (rx_fifo_header),
-        .fifo_abort     (rx_fifo_abort),
-        .event_error    (rx_event_error),
-        .event_runt     (rx_event_runt),
-        .event_long     (rx_event_long),
-        .event_bad_fcs  (rx_event_bad_fcs),
-        .event_overflow (rx_event_overflow)
+        .fifo_commit       (rx_fifo_commit),
+        .fifo_commit_first (rx_fifo_commit_first),
+        .fifo_header       (rx_fifo_header),
+        .fifo_abort        (rx_fifo_abort),
+        .event_overflow    (rx_event_overflow)
     );
 
     // Receive frame FIFO, 2,048 words in four EBR
@@ -117,6 +115,7 @@ module net_port #(
         .write_first  (rx_fifo_first),
         .write_data   (rx_fifo_data),
         .write_commit (rx_fifo_commit),
+        .commit_first (rx_fifo_commit_first),
         .commit_data  (rx_fifo_header),
         .write_abort  (rx_fifo_abort),
         .rclk         (clk_sys),
@@ -126,23 +125,13 @@ module net_port #(
         .read_data    (frame_word)
     );
 
-    // Receive counters into clk_sys
-    wire [15:0] rx_bad_fcs;
-    wire [15:0] rx_runt;
-    wire [15:0] rx_long;
+    // Count overflows in the receive clock
+    // A frame that overflows leaves no record in the FIFO, so its count
+    // crosses into clk_sys on its own.
     wire [15:0] rx_overflow;
-    wire [15:0] rx_errors;
 
-    net_event_count u_count_bad_fcs (.src_clk(rxc), .src_rst(rst_rx), .src_event(rx_event_bad_fcs),
-                                     .dst_clk(clk_sys), .dst_rst(rst_sys), .dst_count(rx_bad_fcs));
-    net_event_count u_count_runt (.src_clk(rxc), .src_rst(rst_rx), .src_event(rx_event_runt),
-                                  .dst_clk(clk_sys), .dst_rst(rst_sys), .dst_count(rx_runt));
-    net_event_count u_count_long (.src_clk(rxc), .src_rst(rst_rx), .src_event(rx_event_long),
-                                  .dst_clk(clk_sys), .dst_rst(rst_sys), .dst_count(rx_long));
     net_event_count u_count_overflow (.src_clk(rxc), .src_rst(rst_rx), .src_event(rx_event_overflow),
                                       .dst_clk(clk_sys), .dst_rst(rst_sys), .dst_count(rx_overflow));
-    net_event_count u_count_error (.src_clk(rxc), .src_rst(rst_rx), .src_event(rx_event_error),
-                                   .dst_clk(clk_sys), .dst_rst(rst_sys), .dst_count(rx_errors));
 
     // Registers
 
@@ -171,12 +160,12 @@ module net_port #(
         .learned_mac       (learned_mac),
         .learned_ip        (learned_ip),
         .learned_port      (learned_port),
-        .rx_bad_fcs        (rx_bad_fcs),
-        .rx_runt           (rx_runt),
-        .rx_long           (rx_long),
         .rx_overflow       (rx_overflow),
-        .rx_error          (rx_errors),
         .event_good        (event_good),
+        .event_bad_fcs     (event_bad_fcs),
+        .event_runt        (event_runt),
+        .event_long        (event_long),
+        .event_error       (event_error),
         .event_other       (event_other),
         .event_address     (event_address),
         .event_header      (event_header),
@@ -207,6 +196,7 @@ module net_port #(
         .write_first  (tx_fifo_first),
         .write_data   (tx_fifo_data),
         .write_commit (tx_fifo_commit),
+        .commit_first (1'b0),
         .commit_data  (tx_fifo_header),
         .write_abort  (tx_fifo_abort),
         .rclk         (clk_tx),

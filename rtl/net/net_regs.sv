@@ -34,13 +34,13 @@ module net_regs #(
     output logic [31:0] learned_ip,
     output logic [15:0] learned_port,
 
-    input  wire  [15:0] rx_bad_fcs,
-    input  wire  [15:0] rx_runt,
-    input  wire  [15:0] rx_long,
     input  wire  [15:0] rx_overflow,
-    input  wire  [15:0] rx_error,
 
     input  wire         event_good,
+    input  wire         event_bad_fcs,
+    input  wire         event_runt,
+    input  wire         event_long,
+    input  wire         event_error,
     input  wire         event_other,
     input  wire         event_address,
     input  wire         event_header,
@@ -55,13 +55,13 @@ module net_regs #(
 );
 
     // Count events in distributed RAM
-    // The twelve clk_sys counters share one incrementer. Each event sets a
+    // The sixteen clk_sys counters share one incrementer. Each event sets a
     // pending bit, and one pending counter is read, incremented and written
     // back per cycle. An entry reads as zero until its first write after
     // reset, because the RAM itself cannot be reset.
-    localparam int COUNTERS = 12;
+    localparam int COUNTERS = 16;
 
-    wire [COUNTERS-1:0] events = {event_stream_drop, event_arp_drop, event_reply_drop, event_arp, event_reply,
+    wire [COUNTERS-1:0] events = {event_error, event_long, event_runt, event_bad_fcs, event_stream_drop, event_arp_drop, event_reply_drop, event_arp, event_reply,
                                   event_request, event_stream, event_payload, event_header, event_address,
                                   event_other, event_good};
 
@@ -149,6 +149,10 @@ module net_regs #(
             5'h16: bus_counter = 4'd9;
             5'h17: bus_counter = 4'd10;
             5'h18: bus_counter = 4'd11;
+            5'h09: bus_counter = 4'd12;
+            5'h0A: bus_counter = 4'd13;
+            5'h0B: bus_counter = 4'd14;
+            5'h0D: bus_counter = 4'd15;
             default: ;
         endcase
     end
@@ -167,12 +171,8 @@ module net_regs #(
             5'h05:   read_value = learned_mac[31:0];
             5'h06:   read_value = learned_ip;
             5'h07:   read_value = {16'd0, learned_port};
-            5'h09:   read_value = {16'd0, rx_bad_fcs};
-            5'h0A:   read_value = {16'd0, rx_runt};
-            5'h0B:   read_value = {16'd0, rx_long};
             5'h0C:   read_value = {16'd0, rx_overflow};
-            5'h0D:   read_value = {16'd0, rx_error};
-            5'h08, 5'h0E, 5'h0F, 5'h10, 5'h11, 5'h12, 5'h13, 5'h14, 5'h15, 5'h16, 5'h17, 5'h18:
+            5'h08, 5'h09, 5'h0A, 5'h0B, 5'h0D, 5'h0E, 5'h0F, 5'h10, 5'h11, 5'h12, 5'h13, 5'h14, 5'h15, 5'h16, 5'h17, 5'h18:
                      read_value = {counter_wide ? counter_value[31:16] : 16'd0, counter_value[15:0]};
             default: begin
                 read_value = '0;

@@ -33,6 +33,10 @@ module net_router (
     output logic [1:0][31:0] arp_ip,
 
     output logic [1:0]       event_good,
+    output logic [1:0]       event_bad_fcs,
+    output logic [1:0]       event_runt,
+    output logic [1:0]       event_long,
+    output logic [1:0]       event_error,
     output logic [1:0]       event_other,
     output logic [1:0]       event_address,
     output logic [1:0]       event_header,
@@ -118,6 +122,7 @@ module net_router (
     wire        word_valid = frame_valid[port];
     wire        pick_turn = frame_valid[turn];
     wire        pick_other = frame_valid[~turn];
+    wire        pick_port = pick_turn ? turn : ~turn;
 
     // Consume frame words
     always_comb begin
@@ -200,6 +205,10 @@ module net_router (
             arp_mac            <= '0;
             arp_ip             <= '0;
             event_good         <= '0;
+            event_bad_fcs      <= '0;
+            event_runt         <= '0;
+            event_long         <= '0;
+            event_error        <= '0;
             event_other        <= '0;
             event_address      <= '0;
             event_header       <= '0;
@@ -211,6 +220,10 @@ module net_router (
         end else begin
             peer_write        <= '0;
             event_good        <= '0;
+            event_bad_fcs     <= '0;
+            event_runt        <= '0;
+            event_long        <= '0;
+            event_error       <= '0;
             event_other       <= '0;
             event_address     <= '0;
             event_header      <= '0;
@@ -237,24 +250,33 @@ module net_router (
 
             case (state)
                 // Start the next frame, alternating between ports
+                // A first word with a nonzero status is the whole record of
+                // a frame that failed the receive checks.
                 IDLE: begin
                     if (pick_turn | pick_other) begin
-                        port        <= pick_turn ? turn : ~turn;
+                        port        <= pick_port;
                         turn        <= pick_turn ? ~turn : turn;
-                        frame_bytes <= frame_word[pick_turn ? turn : ~turn][10:0];
+                        frame_bytes <= frame_word[pick_port][10:0];
                         words_taken <= '0;
-                        our_mac     <= local_mac[pick_turn ? turn : ~turn];
-                        our_ip      <= local_ip[pick_turn ? turn : ~turn];
-                        our_port    <= local_port[pick_turn ? turn : ~turn];
-                        event_good[pick_turn ? turn : ~turn] <= 1'b1;
+                        our_mac     <= local_mac[pick_port];
+                        our_ip      <= local_ip[pick_port];
+                        our_port    <= local_port[pick_port];
                         index        <= 4'd1;
                         held         <= 1'b0;
                         checksum_sum <= '0;
-                        state        <= HEADER;
+                        case (frame_word[pick_port][14:12])
+                            3'd0: begin
+                                event_good[pick_port] <= 1'b1;
+                                state <= HEADER;
+                            end
+                            3'd1:    event_bad_fcs[pick_port] <= 1'b1;
+                            3'd2:    event_runt[pick_port] <= 1'b1;
+                            3'd3:    event_long[pick_port] <= 1'b1;
+                            default: event_error[pick_port] <= 1'b1;
+                        endcase
                     end
                 end
 
-                // Check the Ethernet, IPv4 and UDP headers word by word
                 // The FIFO word comes straight from the EBR, so it is held
                 // for a cycle before any check looks at it.
                 HEADER: begin

@@ -13,12 +13,9 @@ module net_rx_mac (
     output logic        fifo_first,
     output logic [31:0] fifo_data,
     output logic        fifo_commit,
+    output logic        fifo_commit_first,
     output logic [31:0] fifo_header,
     output logic        fifo_abort,
-    output logic        event_error,
-    output logic        event_runt,
-    output logic        event_long,
-    output logic        event_bad_fcs,
     output logic        event_overflow
 );
 
@@ -28,11 +25,19 @@ module net_rx_mac (
     localparam int          MIN_BYTES = 64;
     localparam int          MAX_BYTES = 1518;
 
+    // Status codes in the first word of each frame
+    localparam logic [2:0] GOOD = 3'd0;
+    localparam logic [2:0] BAD_FCS = 3'd1;
+    localparam logic [2:0] RUNT = 3'd2;
+    localparam logic [2:0] LONG = 3'd3;
+    localparam logic [2:0] ERROR = 3'd4;
+
     typedef enum logic [2:0] {
         IDLE,
         PREAMBLE_WAIT,
         DATA,
         DISCARD,
+        FRAGMENT,
         FLUSH,
         FINISH
     } state_t;
@@ -46,8 +51,18 @@ module net_rx_mac (
     logic        seen_error;
     logic        too_long;
     logic        overflow;
+    logic [2:0]  status;
 
     net_crc32_byte u_crc (.crc(crc), .data(rx_data), .next(crc_next));
+
+    // Name the first check that the frame fails
+    always_comb begin
+        if (seen_error)                   status = ERROR;
+        else if (count < 11'(MIN_BYTES))  status = RUNT;
+        else if (too_long)                status = LONG;
+        else if (crc != RESIDUE)          status = BAD_FCS;
+        else                              status = GOOD;
+    end
 
     // Place each byte after a two-byte pad so the IPv4 header is word aligned
     wire [31:0] word_out = {partial, rx_data};
@@ -68,22 +83,16 @@ module net_rx_mac (
             fifo_first     <= 1'b0;
             fifo_data      <= '0;
             fifo_commit    <= 1'b0;
+            fifo_commit_first <= 1'b0;
             fifo_header    <= '0;
             fifo_abort     <= 1'b0;
-            event_error    <= 1'b0;
-            event_runt     <= 1'b0;
-            event_long     <= 1'b0;
-            event_bad_fcs  <= 1'b0;
             event_overflow <= 1'b0;
         end else begin
             fifo_valid     <= 1'b0;
             fifo_first     <= 1'b0;
             fifo_commit    <= 1'b0;
+            fifo_commit_first <= 1'b0;
             fifo_abort     <= 1'b0;
-            event_error    <= 1'b0;
-            event_runt     <= 1'b0;
-            event_long     <= 1'b0;
-            event_bad_fcs  <= 1'b0;
             event_overflow <= 1'b0;
 
             case (state)
@@ -106,9 +115,7 @@ module net_rx_mac (
                 // Skip the rest of the preamble
                 PREAMBLE_WAIT: begin
                     if (!rx_valid) begin
-                        event_runt <= ~seen_error;
-                        event_error <= seen_error;
-                        state <= IDLE;
+                        state <= FRAGMENT;
                     end else begin
                         seen_error <= seen_error | rx_error;
                         overflow   <= ~fifo_open | ~fifo_room;
@@ -167,36 +174,35 @@ module net_rx_mac (
                     state <= FINISH;
                 end
 
-                // Commit a good frame, drop and count any other
+                // Commit a good frame, keep only a status record of any other
                 FINISH: begin
-                    if (seen_error) begin
-                        event_error <= 1'b1;
-                        fifo_abort  <= 1'b1;
-                    end else if (count < 11'(MIN_BYTES)) begin
-                        event_runt <= 1'b1;
-                        fifo_abort <= 1'b1;
-                    end else if (too_long) begin
-                        event_long <= 1'b1;
-                        fifo_abort <= 1'b1;
-                    end else if (crc != RESIDUE) begin
-                        event_bad_fcs <= 1'b1;
-                        fifo_abort    <= 1'b1;
-                    end else if (overflow) begin
+                    if (overflow) begin
                         event_overflow <= 1'b1;
                         fifo_abort     <= 1'b1;
                     end else begin
-                        fifo_commit <= 1'b1;
-                        fifo_header <= {21'd0, count};
+                        fifo_commit       <= 1'b1;
+                        fifo_commit_first <= status != GOOD;
+                        fifo_header       <= {17'd0, status, 1'b0, count};
                     end
                     state <= IDLE;
+                end
+
+                // Reserve a word for the record of a fragment without an SFD
+                FRAGMENT: begin
+                    if (fifo_open && fifo_room && !overflow) begin
+                        fifo_valid <= 1'b1;
+                        fifo_first <= 1'b1;
+                        fifo_data  <= '0;
+                    end else begin
+                        overflow <= 1'b1;
+                    end
+                    state <= FINISH;
                 end
 
                 // Ignore a frame without an SFD
                 default: begin
                     if (!rx_valid) begin
-                        event_runt <= ~seen_error;
-                        event_error <= seen_error;
-                        state <= IDLE;
+                        state <= FRAGMENT;
                     end else begin
                         seen_error <= seen_error | rx_error;
                     end
