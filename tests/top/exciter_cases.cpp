@@ -4,6 +4,7 @@
 #include <cstdio>
 #include <functional>
 #include <map>
+#include <memory>
 #include <random>
 
 #include "exciter.h"
@@ -41,6 +42,13 @@ struct Event {
 constexpr int64_t kTps = narval::kTicksPerSecondShort;
 constexpr double kTickFs = 2.0e6 * 1000.0 / 122.88;
 constexpr double kSecondFs = kTickFs * double(kTps);
+constexpr double kReferenceFs = kTickFs / 2.0;
+
+// Second labels: PPS edge 3, the one that aligns the time base, is labelled
+// 1000, so edge k starts second k + 997 and the datapath starts at 1001
+constexpr uint32_t kFirstLabel = 1000;
+constexpr int kLabelOffset = 997;
+constexpr uint32_t kStartSecond = 1001;
 
 const Endpoint kHost{{0x02, 0x00, 0x00, 0x00, 0x00, 0x10}, 0xC0A80A01u, 50001};
 
@@ -74,8 +82,10 @@ struct Scenario {
     std::vector<Exchange> exchanges;
     uint32_t session = 1;
     uint32_t sequence = 1;
-    int label_offset = 0;
-    double pps_offset_ns = 1.0;
+    double pps_offset_ns = 4.0;
+    uint32_t start_second = kStartSecond;
+    int64_t stated_delay = 0;
+    std::vector<narval::RegisterWrite> chain_registers;
     std::mt19937_64 random;
 
     void add(double time_fs, int kind, double value = 0.0) { events.push_back({int64_t(time_fs), kind, value}); }
@@ -83,9 +93,11 @@ struct Scenario {
 
 Scenario scenario;
 
-// Simulated time of station tick N, from the PPS edge that starts its second
+// Simulated time of station tick N
+// PPS edge k comes k short seconds after time zero, and tick zero of its
+// second starts at the next reference rising edge.
 double tick_fs(int64_t n) {
-    return double(n - int64_t(scenario.label_offset) * kTps) * kTickFs + scenario.pps_offset_ns * 1.0e6;
+    return double(n - int64_t(kLabelOffset) * kTps) * kTickFs + kReferenceFs;
 }
 
 double seconds_fs(double seconds) { return seconds * kSecondFs; }
@@ -206,14 +218,15 @@ void reply_frame(int port, const std::vector<uint8_t>& wire) {
 
 // Start-up registers: numerology, IF and output enable of every station
 void configure(tb::Harness& harness, double time_fs) {
-    std::vector<RegisterOperation> operations;
-    for (const auto& entry : narval::read_register_writes("tests/cases/numerology_test.txt"))
-        operations.push_back(write_operation(uint16_t(entry.address), entry.value));
+    std::vector<narval::RegisterWrite> writes = narval::read_register_writes("tests/cases/numerology_test.txt");
     for (int station = 0; station < narval::kStations; station++) {
-        operations.push_back(write_operation(uint16_t(0x10C0 + 0x100 * station), 0x164AAAAB + 0x01000000u * station));
-        operations.push_back(write_operation(uint16_t(0x10C4 + 0x100 * station), 1));
+        writes.push_back({uint32_t(0x10C0 + 0x100 * station), 0x164AAAABu + 0x01000000u * uint32_t(station)});
+        writes.push_back({uint32_t(0x10C4 + 0x100 * station), 1});
     }
+    std::vector<RegisterOperation> operations;
+    for (const auto& entry : writes) operations.push_back(write_operation(uint16_t(entry.address), entry.value));
     register_request(harness, 0, time_fs, operations);
+    scenario.chain_registers = writes;
 }
 
 // Common start of every case
@@ -222,19 +235,40 @@ constexpr double kActSeconds = 4.8;
 constexpr double kWindowSeconds = 5.2;
 constexpr double kEndSeconds = 6.2;
 
+// A restart needs four PPS edges before the datapath runs again
+constexpr double kRestartWindowSeconds = 9.3;
+constexpr double kRestartEndSeconds = 10.2;
+
 void common_start(tb::Harness& harness) {
     configure(harness, 2.0e9);
+
+    // Label the aligning edge in the middle of the second before it
+    register_request(harness, 0, seconds_fs(2.5), {write_operation(0x0108, kFirstLabel)});
+    expect_reads(harness, 1, seconds_fs(4.3),
+                 {{0x0110, "datapath started at the expected second", equals(kStartSecond)},
+                  {0x0104, "time base running from a qualified PPS", [](uint32_t value) {
+                       return (value & 0x3) == 2 && (value >> 4 & 1) && !(value >> 5 & 1);
+                   }}});
+
     narval::GeneratorConfig traffic;
     traffic.ticks_per_second = kTps;
     traffic.carriers = 24;
-    host_traffic(harness, traffic, 1, 9, 3);
+    host_traffic(harness, traffic, kLabelOffset + 1, kLabelOffset + 12, 3);
 }
 
 // Window of compared output and the end of the case
-void standard_end(double open_seconds = kWindowSeconds) {
+// The last start second is read back, so a case that restarts the datapath
+// is compared from its new start.
+void standard_end(tb::Harness& harness, double open_seconds = kWindowSeconds, double end_seconds = kEndSeconds,
+                  uint32_t start_second = kStartSecond) {
+    expect_reads(harness, 1, seconds_fs(end_seconds - 0.1),
+                 {{0x0110, "datapath start second read back", [start_second](uint32_t value) {
+                       scenario.start_second = value;
+                       return value == start_second;
+                   }}});
     scenario.add(seconds_fs(open_seconds), kWindowOpen);
-    scenario.add(seconds_fs(kEndSeconds), kWindowShut);
-    scenario.add(seconds_fs(kEndSeconds) + 1.0e7, kFinish);
+    scenario.add(seconds_fs(end_seconds), kWindowShut);
+    scenario.add(seconds_fs(end_seconds) + 1.0e7, kFinish);
 }
 
 uint16_t port_block(int port) { return uint16_t(port ? 0x0280 : 0x0200); }
@@ -279,7 +313,7 @@ void case_smoke(tb::Harness& harness) {
     expect_counters(harness, 0, 0, 0);
     expect_counters(harness, 1, 0, 0);
     expect_reads(harness, 1, seconds_fs(kEndSeconds - 0.1), {{0x0000, "identification reads back", equals(0x4E584531)}});
-    standard_end();
+    standard_end(harness);
 }
 
 // Frames shorter than 64 bytes between the stream frames of the main port
@@ -295,7 +329,7 @@ void case_short_frames(tb::Harness& harness) {
     }
     expect_counters(harness, 0, 0, runts);
     expect_counters(harness, 1, 0, 0);
-    standard_end();
+    standard_end(harness);
 }
 
 // Frames of the main port with a broken FCS, while the backup delivers
@@ -305,14 +339,14 @@ void case_bad_fcs(tb::Harness& harness) {
     harness.note("broke the FCS of " + std::to_string(count) + " main frames");
     expect_counters(harness, 0, uint32_t(count), 0);
     expect_counters(harness, 1, 0, 0);
-    standard_end();
+    standard_end(harness);
 }
 
 // Main port silent from the action time on, backup keeps the air
 void case_stall_main(tb::Harness& harness) {
     drop_frames(harness, 0, kActSeconds, 99.0);
     expect_counters(harness, 1, 0, 0);
-    standard_end();
+    standard_end(harness);
 }
 
 // Both ports silent for 0.4 s, then back
@@ -320,12 +354,13 @@ void case_lost(tb::Harness& harness) {
     drop_frames(harness, 0, kActSeconds, kActSeconds + 0.4);
     drop_frames(harness, 1, kActSeconds, kActSeconds + 0.4);
     expect_counters(harness, 0, 0, 0);
-    standard_end(kActSeconds);
+    standard_end(harness, kActSeconds);
 }
 
 // Hold one domain in reset for 0.05 s in mid-traffic, then release it and
 // read a register behind it in the same request
-void reset_case(tb::Harness& harness, int bit, uint16_t probe, const std::string& domain, int port = 1) {
+void reset_case(tb::Harness& harness, int bit, uint16_t probe, const std::string& domain, int port = 1,
+                bool restarts = false) {
     // Take no reply for granted where the reset cuts the reply path
     register_request(harness, port, seconds_fs(kActSeconds), {write_operation(0x0008, 1u << bit)}).must_answer =
         bit != 1 && bit != 4;
@@ -333,14 +368,17 @@ void reset_case(tb::Harness& harness, int bit, uint16_t probe, const std::string
                                          {write_operation(0x0008, 0), read_operation(probe)});
     release.rules.push_back({1, "access right after the " + domain + " reset ends", [](uint32_t) { return true; }});
     expect_counters(harness, port, 0, 0);
-    standard_end();
+    if (restarts)
+        standard_end(harness, kRestartWindowSeconds, kRestartEndSeconds, kStartSecond + 5);
+    else
+        standard_end(harness);
 }
 
 // Reference lost for 20 us, so both PLLs relock with new phases
-void case_restart_reference(tb::Harness&) {
+void case_restart_reference(tb::Harness& harness) {
     scenario.add(seconds_fs(kActSeconds), kRefStop);
     scenario.add(seconds_fs(kActSeconds) + 2.0e10, kRefStart);
-    standard_end(kEndSeconds - 0.5);
+    standard_end(harness, kRestartWindowSeconds, kRestartEndSeconds, kStartSecond + 5);
 }
 
 // Oscillator stopped for 0.1 s in mid-traffic
@@ -348,7 +386,7 @@ void case_oscillator_stop(tb::Harness& harness) {
     scenario.add(seconds_fs(kActSeconds), kOscStop);
     scenario.add(seconds_fs(kActSeconds + 0.1), kOscStart);
     expect_counters(harness, 0, 0, 0);
-    standard_end();
+    standard_end(harness);
 }
 
 // Receive clocks 100 ppm fast on main and slow on backup
@@ -357,7 +395,7 @@ void case_receive_ppm(tb::Harness& harness) {
     harness.ports[1].ppm = -100.0;
     expect_counters(harness, 0, 0, 0);
     expect_counters(harness, 1, 0, 0);
-    standard_end();
+    standard_end(harness);
 }
 
 const std::map<std::string, std::function<void(tb::Harness&)>> cases = {
@@ -366,7 +404,7 @@ const std::map<std::string, std::function<void(tb::Harness&)>> cases = {
     {"bad-fcs", case_bad_fcs},
     {"stall-main", case_stall_main},
     {"lost", case_lost},
-    {"reset-bb", [](tb::Harness& harness) { reset_case(harness, 0, 0x1000 + 0xC8, "clk_bb"); }},
+    {"reset-bb", [](tb::Harness& harness) { reset_case(harness, 0, 0x1000 + 0xC8, "clk_bb", 1, true); }},
     {"reset-sys", [](tb::Harness& harness) { reset_case(harness, 1, 0x0000, "clk_sys"); }},
     {"reset-sclk-l", [](tb::Harness& harness) { reset_case(harness, 2, 0x1000 + 0xC8, "sclk_l"); }},
     {"reset-sclk-r", [](tb::Harness& harness) { reset_case(harness, 3, 0x1300 + 0xC8, "sclk_r"); }},
@@ -405,16 +443,125 @@ void check_replies(tb::Harness& harness) {
                   std::to_string(scenario.bad_replies[0] + scenario.bad_replies[1]) + " bad");
 }
 
-void check_samples(tb::Harness& harness) {
+// Scheduler stage of the chain, built from the frames that each port sent
+// Returns nothing while the chain has no model of the stream scheduler.
+std::unique_ptr<narval::ChainFeed> scheduler_feed(tb::Harness&, std::string& missing) {
     struct NoFeed : narval::ChainFeed {
         narval::SlotFeed slot(int, int64_t) override { return {}; }
         bool carrier(int, uint32_t, int, uint32_t&) override { return false; }
     } feed;
     const narval::Exciter chain(narval::ExciterConfig{kTps, {}}, &feed);
-    std::string missing;
     for (const auto& name : chain.missing_stages()) missing += (missing.empty() ? "" : ", ") + name;
-    harness.check("every sample of every station equals the model", chain.complete(),
-                  missing.empty() ? "" : "chain incomplete, no model of " + missing);
+    return nullptr;
+}
+
+// Find the pipeline delay of one DAC and compare every captured word
+struct DacResult {
+    bool found = false;
+    int64_t delay = 0;
+    double phase = 0.0;
+    size_t compared = 0;
+    size_t mismatches = 0;
+    int64_t first_mismatch_fs = -1;
+};
+
+DacResult compare_dac(const std::vector<tb::DacWord>& words, const std::vector<int16_t>& expected, double origin_fs) {
+    DacResult result;
+    if (words.size() < 1024 || expected.empty()) return result;
+    const double word_fs = double(tb::kWordPeriodFs);
+    auto position = [&](const tb::DacWord& word) { return (double(word.time_fs) - origin_fs) / word_fs; };
+
+    // Search the delay in whole words over the first 512 words
+    const int64_t first = int64_t(std::floor(position(words[0])));
+    int64_t best = -1;
+    size_t best_matches = 0;
+    for (int64_t delay = 0; delay < 8192 && delay <= first; delay++) {
+        size_t matches = 0;
+        for (size_t index = 0; index < 512; index++) {
+            const int64_t k = first + int64_t(index) - delay;
+            if (k >= 0 && size_t(k) < expected.size() && expected[size_t(k)] == words[index].sample) matches++;
+        }
+        if (matches > best_matches) {
+            best_matches = matches;
+            best = delay;
+        }
+    }
+    if (best < 0 || best_matches < 500) return result;
+    result.found = true;
+    result.delay = best;
+    result.phase = position(words[0]) - double(first);
+
+    // Compare every word in the window with that delay
+    for (size_t index = 0; index < words.size(); index++) {
+        const int64_t k = int64_t(std::floor(position(words[index]) - result.phase + 0.5)) - best;
+        result.compared++;
+        if (k < 0 || size_t(k) >= expected.size() || expected[size_t(k)] != words[index].sample) {
+            if (result.first_mismatch_fs < 0) result.first_mismatch_fs = words[index].time_fs;
+            result.mismatches++;
+        }
+    }
+    return result;
+}
+
+void check_samples(tb::Harness& harness) {
+    std::string missing;
+    auto feed = scheduler_feed(harness, missing);
+    if (!feed) {
+        harness.check("every sample of every station equals the model", false, "chain incomplete, no model of " + missing);
+        harness.check("four channels aligned within one 122.88 MHz period", false, "needs the model comparison");
+        return;
+    }
+
+    // Run the chain from the start second to the end of the window
+    narval::ExciterConfig config;
+    config.ticks_per_second = kTps;
+    config.registers = scenario.chain_registers;
+    narval::Exciter chain(config, feed.get());
+    const uint32_t start = scenario.start_second;
+    chain.start(start);
+    const double origin_fs = tick_fs(int64_t(start) * kTps);
+    const int64_t ticks = int64_t((double(harness.window_close_fs) - origin_fs) / kTickFs) + 8192;
+    std::array<std::vector<int16_t>, narval::kStations> expected;
+    for (auto& samples : expected) samples.reserve(size_t(2 * ticks));
+    for (int64_t tick = 0; tick < ticks; tick++) {
+        const auto pairs = chain.tick();
+        for (int station = 0; station < narval::kStations; station++) {
+            expected[station].push_back(pairs[station].first);
+            expected[station].push_back(pairs[station].second);
+        }
+    }
+
+    // Compare each DAC with its station
+    std::array<DacResult, narval::kStations> results;
+    bool all_equal = true;
+    std::string detail;
+    for (int station = 0; station < narval::kStations; station++) {
+        results[station] = compare_dac(harness.dac[station], expected[station], origin_fs);
+        const DacResult& result = results[station];
+        char text[160];
+        std::snprintf(text, sizeof text, "station %d: %s, delay %lld + %.3f periods, %zu compared, %zu differ", station,
+                      result.found ? "aligned" : "no alignment found", static_cast<long long>(result.delay),
+                      result.phase, result.compared, result.mismatches);
+        harness.note(text);
+        if (!result.found || result.mismatches) all_equal = false;
+        if (result.first_mismatch_fs >= 0 && detail.empty())
+            detail = "first difference on DAC " + std::to_string(station) + " at " +
+                     std::to_string(double(result.first_mismatch_fs) * 1.0e-6) + " ns";
+    }
+    harness.check("every sample of every station equals the model", all_equal, detail);
+
+    // Check the four channels against each other and the stated delay
+    double low = 1.0e9, high = -1.0e9;
+    for (const DacResult& result : results) {
+        low = std::min(low, double(result.delay) + result.phase);
+        high = std::max(high, double(result.delay) + result.phase);
+    }
+    char spread[64];
+    std::snprintf(spread, sizeof spread, "spread %.3f periods", high - low);
+    harness.check("four channels aligned within one 122.88 MHz period", all_equal && high - low < 1.0, spread);
+    if (scenario.stated_delay > 0)
+        harness.check("pipeline delay equals the stated one", all_equal && results[0].delay == scenario.stated_delay,
+                      std::to_string(results[0].delay) + " periods against " + std::to_string(scenario.stated_delay));
 }
 
 }  // namespace
