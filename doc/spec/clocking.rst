@@ -198,6 +198,6 @@ delay inside its window.
 
 The phase detectors take ``sclk`` as data, so the route from the clock net to
 the ``det_sample`` flop is part of this window. With the clock and time logic
-alone, the largest routed delays over four seeds were 1.51 ns into the falling
-edge of ``sclk_r`` and 0.94 ns from ``sclk_r`` into ``clk_bb`` (run record
+alone, the largest routed delays over four seeds were 1.57 ns into the falling
+edge of ``sclk_r`` and 1.26 ns from ``sclk_r`` into ``clk_bb`` (run record
 2026-12-21-top-time-unit). The detector route was not read.

@@ -72,7 +72,9 @@ the time base and its registers from the primitive models, and checks in
 every case that each tick zero starts on the reference edge after the PPS
 (to 0.05 ns, parity included), that running time never jumps, and that every
 second carries the label written for it. Eight cases ran with seeds 1 to 3,
-which drew both parities (run record 2026-12-21-top-time-unit). With the clock and time logic alone, ``clk_bb`` reached 62.83 MHz to 79.40 MHz on four seeds (same run record), short of the 82 MHz unit target.
+which drew both parities (run record 2026-12-21-top-time-unit). With the
+clock and time logic alone, ``clk_bb`` reached 77.05 MHz to 82.67 MHz on four
+seeds (same run record), so the 82 MHz unit target is met on one seed of four.
 
 .. list-table:: Time base cases
    :header-rows: 1

@@ -83,6 +83,16 @@ module time_base #(
     logic signed [27:0] edge_offset;
     logic               edge_in_window;
 
+    // Judge the edge one cycle later still, with the compares registered
+    logic       judged_seen;
+    logic [2:0] judged_ago;
+    logic       judged_parity_odd;
+    logic [2:0] judged_position;
+    logic signed [27:0] judged_zero;
+    logic       judged_in_window;
+    logic       judged_near_candidate;
+    logic [7:0] judged_offset;
+
     always_comb begin
         edge_zero_next = $signed({2'b0, time_ticks}) - $signed({25'b0, pps_ticks_ago});
         if (edge_zero_next < 0)
@@ -137,7 +147,7 @@ module time_base #(
         candidate_match = status_agree != 2'd0 &&
                           ((since_seconds == 8'd1 && since_ticks <= 26'(CHECK_TICK)) ||
                            (since_seconds == 8'd0 && since_ticks >= 26'(TPS - CHECK_TICK))) &&
-                          candidate_gap >= -WINDOW && candidate_gap <= WINDOW;
+                          judged_near_candidate;
         candidate_stale = status_agree == 2'd0 || since_seconds > 8'd1 ||
                           (since_seconds == 8'd1 && since_ticks > 26'(CHECK_TICK));
         if (label_pending || label_write)
@@ -155,6 +165,29 @@ module time_base #(
             candidate_gap = candidate_gap - SECOND;
         else if (candidate_gap < -HALF_SECOND)
             candidate_gap = candidate_gap + SECOND;
+    end
+
+    // Register the compares
+    always_ff @(posedge clk_bb or posedge rst_bb) begin
+        if (rst_bb) begin
+            judged_seen <= 1'b0;
+            judged_ago <= '0;
+            judged_parity_odd <= 1'b0;
+            judged_position <= '0;
+            judged_zero <= '0;
+            judged_in_window <= 1'b0;
+            judged_near_candidate <= 1'b0;
+            judged_offset <= '0;
+        end else begin
+            judged_seen <= edge_seen;
+            judged_ago <= edge_ago;
+            judged_parity_odd <= edge_parity_odd;
+            judged_position <= edge_position;
+            judged_zero <= edge_zero;
+            judged_in_window <= edge_in_window;
+            judged_near_candidate <= candidate_gap >= -WINDOW && candidate_gap <= WINDOW;
+            judged_offset <= (edge_offset > LIMIT) ? 8'h7f : (edge_offset < -LIMIT) ? 8'h81 : 8'(edge_offset);
+        end
     end
 
     always_ff @(posedge clk_bb or posedge rst_bb) begin
@@ -218,16 +251,16 @@ module time_base #(
             end
 
             // Handle a captured edge
-            if (edge_seen) begin
-                status_edge_position <= edge_position;
-                status_edge_offset <= (edge_offset > LIMIT) ? 8'h7f : (edge_offset < -LIMIT) ? 8'h81 : 8'(edge_offset);
+            if (judged_seen) begin
+                status_edge_position <= judged_position;
+                status_edge_offset <= judged_offset;
 
                 if (state == SEARCH) begin
                     if (candidate_match || candidate_stale) begin
                         // Label the edge and restart the second count from it
-                        since_ticks <= 26'(edge_ago) + 26'd2;
+                        since_ticks <= 26'(judged_ago) + 26'd3;
                         since_seconds <= '0;
-                        candidate <= edge_zero;
+                        candidate <= judged_zero;
                         edge_seconds_valid <= 1'b1;
                         status_edge_seconds <= edge_label;
                         report_valid <= 1'b1;
@@ -243,21 +276,21 @@ module time_base #(
                         status_agree <= status_agree + 1'b1;
                         if (status_agree == 2'd2) begin
                             state <= ALIGNED;
-                            time_ticks <= 26'(edge_ago) + 26'd2;
+                            time_ticks <= 26'(judged_ago) + 26'd3;
                             time_seconds <= edge_label;
-                            bb_parity_odd <= edge_parity_odd;
+                            bb_parity_odd <= judged_parity_odd;
                             window_hit <= 1'b1;
                             status_good <= status_good + 1'b1;
                         end
                     end else if (candidate_stale) begin
                         status_agree <= 2'd1;
                     end
-                end else if (edge_in_window) begin
+                end else if (judged_in_window) begin
                     // Flywheel on a good edge, never step
                     window_hit <= 1'b1;
                     status_good <= status_good + 1'b1;
                     status_edge_seconds <= (time_ticks < 26'(HALF)) ? time_seconds : time_seconds + 1'b1;
-                    if (edge_parity_odd != bb_parity_odd)
+                    if (judged_parity_odd != bb_parity_odd)
                         status_parity_changed <= 1'b1;
                     if (state == ALIGNED && (label_pending || label_write)) begin
                         time_seconds <= ((time_ticks < 26'(HALF)) ? 32'd0 : 32'hffff_ffff) + pending_label;
@@ -270,7 +303,7 @@ module time_base #(
 
             // Count a missing edge once its window has passed
             if (state != SEARCH && time_ticks == 26'(CHECK_TICK)) begin
-                if (!window_hit && !(edge_seen && edge_in_window))
+                if (!window_hit && !(judged_seen && judged_in_window))
                     status_missed <= status_missed + 1'b1;
                 window_hit <= 1'b0;
             end

@@ -51,23 +51,26 @@ and placed and routed on four seeds with the pin plan.
   declaration, which Verilator had accepted. The declaration moved up.
 - `clk_bb` missed 61.44 MHz: the subtraction of the PPS tick count fed the
   qualification logic in the same cycle. The edge is now registered with its
-  tick zero first.
+  tick zero first, and then once more with the window and candidate compares
+  registered, before the state logic acts on it.
 
 | `clk_bb` Fmax, clock and time logic only | Seed 1 | Seed 2 | Seed 3 | Seed 4 |
 |---|---|---|---|---|
 | Before the edge register | 48.58 MHz | 49.69 MHz | not run | not run |
-| After the edge register | 62.83 MHz | 67.59 MHz | 79.40 MHz | 77.91 MHz |
+| Tick zero registered | 62.83 MHz | 67.59 MHz | 79.40 MHz | 77.91 MHz |
+| Compares registered too | 81.18 MHz | 77.05 MHz | 81.29 MHz | 82.67 MHz |
 
-Related-clock paths of the top level on the same runs (largest of four seeds):
-`clk_bb` to the falling edge of `sclk_r` 1.51 ns and of `sclk_l` 0.89 ns
-against a 4.07 ns window, `sclk_r` to `clk_bb` 0.94 ns against 8.14 ns.
+All 25 runs passed again after each of these changes.
+
+Related-clock paths of the top level on the last four runs (largest of four
+seeds): `clk_bb` to the falling edge of `sclk_r` 1.57 ns against a 4.07 ns
+window, `sclk_r` to `clk_bb` 1.26 ns against 8.14 ns.
 
 ## Open
 
-- `clk_bb` passes 61.44 MHz on all four seeds but not the 82 MHz unit target:
-  the path from the registered tick zero through the window and candidate
-  compares into the state logic is still one stage. A second register stage is
-  needed before the full image is closed.
+- `clk_bb` passes 61.44 MHz on all four seeds and the 82 MHz unit target on
+  seed 4 only. The worst path now runs from the registered tick zero through
+  the offset subtraction into the status and light logic.
 - One of the runs after the edge register change reported 5 failed runs of 25.
   Four later runs passed 25 of 25 and the logs of the failing run had been
   overwritten, so the cause is not known.
