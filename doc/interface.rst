@@ -102,6 +102,10 @@ The time base exports:
    * - ``time_running``
      - 1
      - the datapath is running from N0
+   * - ``time_free_run``
+     - 1
+     - the datapath started in free-run from a register-set time, with the FM
+       carrier only
 
 Baseband streams
 ----------------
