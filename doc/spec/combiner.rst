@@ -209,7 +209,7 @@ Resources
 
 The combiner uses two MULT18X18D, one for each of I and Q, time-shared over
 the 64 ticks of a sample. The square root and the division are serial and
-take 18 ticks each. It uses no EBR. Out of context it reaches 126.3 MHz to
-127.5 MHz on three seeds against the 82 MHz target, with 1,867
-TRELLIS_COMB cells and 1,044 flip-flops (run record
+take 18 and 17 ticks. It uses no EBR. Out of context it reaches 125.5 MHz to
+128.8 MHz on three seeds against the 82 MHz target, with 1,793
+TRELLIS_COMB cells and 1,007 flip-flops (run record
 ``runs/2026-12-21-comb-ooc.md``).

@@ -19,21 +19,26 @@ target on every seed, so no change followed.
 ## Report lines
 
 ```
-synth-fm: comb_combiner MULT18X18D 2 of 6, DP16KD 0 of 4, LUT 1753 of 2300, 1044 FF
+synth-fm: comb_combiner MULT18X18D 2 of 6, DP16KD 0 of 4, LUT 1683 of 2300, 1007 FF
 seed          clk_bb  verdict
-1             126.89  PASS
-2             126.28  PASS
-3             127.47  PASS
-Info:         TRELLIS_COMB:    1867/  83640     2%
+1             125.53  PASS
+2             126.63  PASS
+3             128.83  PASS
+Info:         TRELLIS_COMB:    1793/  83640     2%
 ```
 
 ## Result
 
-| Seed | Target | Achieved |
-|---|---|---|
-| 1 | 82 MHz | 126.89 MHz |
-| 2 | 82 MHz | 126.28 MHz |
-| 3 | 82 MHz | 127.47 MHz |
+The first run had the output at time_phase 56. The upconverter samples its
+input at time_phase 48, so the division was cut to 17 steps (the one clipped
+case that needs an eighteenth bit saturates anyway) and the output register
+was fed straight from the last product. The second run is for that version
+and for the `time_free_run` input.
+
+| Run | LUT (synthesis) | FF | Seed 1 | Seed 2 | Seed 3 |
+|---|---|---|---|---|---|
+| Output at phase 56 | 1,753 | 1,044 | 126.89 MHz | 126.28 MHz | 127.47 MHz |
+| Output at phase 48, free-run input | 1,683 | 1,007 | 125.53 MHz | 126.63 MHz | 128.83 MHz |
 
 ## Not checked
 
