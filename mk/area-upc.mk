@@ -1,12 +1,12 @@
 # Upconverter
 UPC_BUILD  := $(BUILD)/upc
 UPC_RTL    := rtl/upc/upc_tables_pkg.sv rtl/upc/upc_cic.sv \
-              rtl/upc/upc_comp_filter.sv rtl/upc/upc_phase_multiplier.sv rtl/upc/upc_sincos.sv \
+              rtl/upc/upc_comp_filter.sv rtl/upc/upc_phase_multiplier.sv rtl/upc/upc_sine_rom.sv rtl/upc/upc_sincos.sv \
               rtl/upc/upc_nco.sv rtl/upc/upc_mixer.sv rtl/upc/upc_gearbox.sv rtl/upc/upc_upconverter.sv
 UPC_COMMON := rtl/common/reset_sync.sv rtl/common/sync_bit.sv
 UPC_CELLS   = $(shell yosys-config --datdir)/ecp5/cells_bb.v
 
-.PHONY: lint-upc test-upc check-upc-tables synth-upc test-upc-measure ooc-upc
+.PHONY: lint-upc test-upc test-upc-icarus check-upc-tables synth-upc test-upc-measure ooc-upc
 
 # Lint
 lint-upc: $(UPC_BUILD)/lint.pass
@@ -40,23 +40,47 @@ $(eval $(call upc_bench,image,61440000))
 test-upc: $(UPC_BUILD)/tb_short/Vupc_upconverter $(UPC_BUILD)/tb_image/Vupc_upconverter
 	tests/units/upc/run.sh tests/cases/upc/cases.txt $^ $(UPC_BUILD)/logs
 
+# Four-state run after reset, and the DAC lanes through the ODDRX2F models
+UPC_ICARUS := iverilog -g2012 -Wall -Wno-timescale
+
+test-upc-icarus: $(UPC_BUILD)/icarus.pass
+
+$(UPC_BUILD)/icarus.pass: $(call stamp,upc-icarus,$(UPC_RTL) $(UPC_COMMON) rtl/upc/dac_port.sv sim/ecp5/ODDRX2F.sv \
+                          tests/units/upc/tb_upc_xcheck.sv tests/units/upc/tb_dac_port.sv)
+	@mkdir -p $(UPC_BUILD)/icarus
+	@passed=0; failed=0; \
+	for bench in tb_upc_xcheck:"$(UPC_COMMON) $(UPC_RTL)" tb_dac_port:"rtl/upc/dac_port.sv sim/ecp5/ODDRX2F.sv"; do \
+	  name=$${bench%%:*}; sources=$${bench#*:}; log=$(UPC_BUILD)/icarus/$$name.log; \
+	  echo "test-upc-icarus: running $$name"; \
+	  if $(UPC_ICARUS) -o $(UPC_BUILD)/icarus/$$name.vvp tests/units/upc/$$name.sv $$sources > $$log 2>&1 \
+	     && timeout 300 vvp -N $(UPC_BUILD)/icarus/$$name.vvp >> $$log 2>&1 \
+	     && grep -q '^[0-9]* passed, 0 failed$$' $$log; then \
+	    passed=$$((passed + 1)); grep -E '^[0-9]+ passed' $$log | sed 's/^/  /'; \
+	  else \
+	    failed=$$((failed + 1)); tail -8 $$log; echo "  FAIL $$name (log $$log)"; \
+	  fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; [ $$failed -eq 0 ]
+	touch $@
+
 # Tables regenerate to the committed files
-$(UPC_BUILD)/bin/upc_tables: model/tools/upc_tables.cpp
+$(UPC_BUILD)/bin/upc_tables: $(call stamp,upc-tables,model/tools/upc_tables.cpp)
 	@mkdir -p $(@D)
-	g++ -std=c++17 -O2 -Wall -Wextra -Werror $< -o $@
+	g++ -std=c++17 -O2 -Wall -Wextra -Werror model/tools/upc_tables.cpp -o $@
 
 check-upc-tables: $(UPC_BUILD)/bin/upc_tables
 	@mkdir -p $(UPC_BUILD)/tables
-	$< $(UPC_BUILD)/tables/upc_tables.h $(UPC_BUILD)/tables/upc_tables_pkg.sv
+	$< $(UPC_BUILD)/tables/upc_tables.h $(UPC_BUILD)/tables/upc_tables_pkg.sv $(UPC_BUILD)/tables/upc_sine_rom.sv
 	@failed=0; \
-	for pair in model/include/upc_tables.h:upc_tables.h rtl/upc/upc_tables_pkg.sv:upc_tables_pkg.sv; do \
+	for pair in model/include/upc_tables.h:upc_tables.h rtl/upc/upc_tables_pkg.sv:upc_tables_pkg.sv \
+	            rtl/upc/upc_sine_rom.sv:upc_sine_rom.sv; do \
 	  committed=$${pair%%:*}; fresh=$(UPC_BUILD)/tables/$${pair##*:}; \
 	  if cmp -s $$committed $$fresh; then echo "check-upc-tables: $$committed matches"; \
 	  else echo "check-upc-tables: $$committed differs from the generator"; failed=$$((failed + 1)); fi; \
 	done; \
-	echo "$$((2 - failed)) passed, $$failed failed"; [ $$failed -eq 0 ]
+	echo "$$((3 - failed)) passed, $$failed failed"; [ $$failed -eq 0 ]
 
-CI_TARGETS += lint-upc check-upc-tables test-upc
+CI_TARGETS += lint-upc check-upc-tables test-upc test-upc-icarus
 
 # Model measurements against the targets of the specification
 $(UPC_BUILD)/bin/upc_measure: $(call stamp,upc-measure,model/tools/upc_measure.cpp model/src/upc.cpp model/include/upc.h model/include/upc_tables.h model/include/exciter.h model/include/fixed.h)

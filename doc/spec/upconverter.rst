@@ -132,6 +132,17 @@ The CIC output is v[k] = rnd(s_5[k], 24), signed 18 bits in Q2.16. The CIC
 gain is exactly 2^24 and its impulse response is positive, so v stays within
 the range of u and needs no saturation.
 
+The RTL computes the same values in another form, so that each integrator
+loop holds a single add while it takes two samples a clock. It keeps only the
+odd sample o_j of each stage. The even sample of stage j is o_j - o_(j-1),
+because the odd input of a stage is the odd output of the stage before it, so
+stage j + 1 steps its odd sample by 2 o_j - o_(j-1). That step is formed in a
+register ahead of the loop. The odd input of the first stage is always zero,
+which makes the step of stage 2 simply 2 o_1. The even output of the last stage
+is rebuilt as o_5 - o_4 before the rounding. This form needs two adders for
+each of stages 3 to 5 and one for stages 1 and 2, against three per stage for
+a pre-add and an even adder, and uses the widths of the table above.
+
 NCO
 ~~~
 
@@ -277,8 +288,9 @@ of reset.
 Measured performance
 ~~~~~~~~~~~~~~~~~~~~
 
-The figures in this section are fixed from the bit-exact model and are
-checked by ``make test-upc-measure``.
+The targets below were fixed from the bit-exact model, a few dB short of the
+measured values, and ``make test-upc-measure`` holds the model to them. The
+measurements are in run record ``runs/2026-12-21-upc-targets.md``.
 
 .. list-table:: Upconverter targets
    :header-rows: 1
@@ -286,12 +298,32 @@ checked by ``make test-upc-measure``.
    * - Quantity
      - Target
      - Measured
-   * - Pass band ripple, -200 kHz to 200 kHz
-     - to be fixed from the model
-     -
-   * - Image rejection, tones in -200 kHz to 200 kHz
-     - to be fixed from the model
-     -
-   * - NCO spurs, any frequency word
-     - to be fixed from the model
-     -
+   * - Gain error over -200 kHz to 200 kHz
+     - 0.01 dB or less
+     - 0.0001 dB
+   * - Image rejection, complex tones from -200 kHz to 200 kHz
+     - 90 dB or more
+     - 93.5 dB (tone at 199.7 kHz, CIC image at 1.72 MHz)
+   * - Largest spur of the NCO and mixer, DC input at 0.9 of full scale
+     - -98 dBc or less
+     - -102.1 dBc
+
+The image rejection is set by the first CIC image of a tone at the band edge.
+The spur figure includes the rounding of the output to 16 bits.
+
+Resources and timing
+~~~~~~~~~~~~~~~~~~~~
+
+One ``upc_upconverter`` uses 8 MULT18X18D (two in the compensation filter,
+four in the mixers and one in each sine and cosine correction) and 2 DP16KD
+(one quarter-wave table for each sample of the pair). The plan's estimate of
+2,400 LUT is exceeded. Yosys counts 2,611 LUT (LUT4, two per CCU2C and four
+per distributed RAM cell) and nextpnr places 2,915 logic cells, so four copies
+take between 844 and 2,060 LUT more than the plan. The run records
+``runs/2026-12-21-upc-ooc.md`` and ``runs/2026-12-21-upc-unit-bench.md`` give
+the figures and the tests.
+
+Out of context, one upconverter with its gearbox closes at 155 MHz or better on
+``clk_bb`` (target 82 MHz) and 383 MHz or better on ``sclk`` (target 164 MHz) on
+four seeds. The ``clk_bb`` critical path runs from the CIC output register
+through a MULT18X18D of the mixer.

@@ -7,9 +7,11 @@ import subprocess
 import sys
 
 RTL = ["rtl/common/reset_sync.sv", "rtl/common/sync_bit.sv", "rtl/upc/upc_tables_pkg.sv", "rtl/upc/upc_cic.sv",
-       "rtl/upc/upc_comp_filter.sv", "rtl/upc/upc_phase_multiplier.sv", "rtl/upc/upc_sincos.sv",
+       "rtl/upc/upc_comp_filter.sv", "rtl/upc/upc_phase_multiplier.sv", "rtl/upc/upc_sine_rom.sv", "rtl/upc/upc_sincos.sv",
        "rtl/upc/upc_nco.sv", "rtl/upc/upc_mixer.sv", "rtl/upc/upc_gearbox.sv", "rtl/upc/upc_upconverter.sv"]
 BUDGET = {"MULT18X18D": 8, "DP16KD": 2, "LUT": 2400}
+# The tables need both EBR and every product its multiplier, so fewer means logic was lost
+EXPECTED = {"MULT18X18D": 8, "DP16KD": 2}
 
 
 def cell_counts(text):
@@ -66,6 +68,8 @@ def main():
         # Multipliers and EBR are hard limits, LUTs may pass the estimate by a tenth
         problems = [f"{name} {used[name]} over {limit}" for name, limit in BUDGET.items()
                     if used[name] > (limit * 1.1 if name == "LUT" else limit)]
+        problems += [f"{name} {used[name]} instead of {count}" for name, count in EXPECTED.items()
+                     if used[name] < count]
         if latches:
             problems.append(f"{latches} latches")
         line = ", ".join(f"{name} {used[name]} of {limit}" for name, limit in BUDGET.items())

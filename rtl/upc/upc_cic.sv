@@ -53,9 +53,9 @@ module upc_cic (
     // is o_j - o_(j-1), so stage j+1 steps by 2 o_j - o_(j-1), which is formed
     // ahead of its loop. The odd input of stage 1 is always zero.
     logic signed [21:0] odd1, odd1_delayed;
-    logic signed [26:0] odd2, odd2_delayed [2];
-    logic signed [31:0] odd3, odd3_delayed [2], step3;
-    logic signed [36:0] odd4, odd4_delayed [2], step4;
+    logic signed [26:0] odd2, odd2_delayed, odd2_delayed2;
+    logic signed [31:0] odd3, odd3_delayed, odd3_delayed2, step3;
+    logic signed [36:0] odd4, odd4_delayed, odd4_delayed2, step4;
     logic signed [41:0] odd5, step5;
 
     always_ff @(posedge clk) begin
@@ -73,9 +73,9 @@ module upc_cic (
             odd2 <= odd2 + (27'(odd1) <<< 1);
             step3 <= (32'(odd2) <<< 1) - 32'(odd1_delayed);
             odd3 <= odd3 + step3;
-            step4 <= (37'(odd3) <<< 1) - 37'(odd2_delayed[1]);
+            step4 <= (37'(odd3) <<< 1) - 37'(odd2_delayed2);
             odd4 <= odd4 + step4;
-            step5 <= (42'(odd4) <<< 1) - 42'(odd3_delayed[1]);
+            step5 <= (42'(odd4) <<< 1) - 42'(odd3_delayed2);
             odd5 <= odd5 + step5;
         end
     end
@@ -84,14 +84,20 @@ module upc_cic (
     always_ff @(posedge clk) begin
         if (clear) begin
             odd1_delayed <= '0;
-            odd2_delayed <= '{default: '0};
-            odd3_delayed <= '{default: '0};
-            odd4_delayed <= '{default: '0};
+            odd2_delayed <= '0;
+            odd2_delayed2 <= '0;
+            odd3_delayed <= '0;
+            odd3_delayed2 <= '0;
+            odd4_delayed <= '0;
+            odd4_delayed2 <= '0;
         end else begin
             odd1_delayed <= odd1;
-            odd2_delayed <= '{odd2, odd2_delayed[0]};
-            odd3_delayed <= '{odd3, odd3_delayed[0]};
-            odd4_delayed <= '{odd4, odd4_delayed[0]};
+            odd2_delayed <= odd2;
+            odd2_delayed2 <= odd2_delayed;
+            odd3_delayed <= odd3;
+            odd3_delayed2 <= odd3_delayed;
+            odd4_delayed <= odd4;
+            odd4_delayed2 <= odd4_delayed;
         end
     end
 
@@ -101,7 +107,7 @@ module upc_cic (
     logic signed [18:0] round_even, round_odd;
     /* verilator lint_on UNUSEDSIGNAL */
 
-    assign even5      = odd5 - 42'(odd4_delayed[1]);
+    assign even5      = odd5 - 42'(odd4_delayed2);
     assign round_even = even5[41:23] + 19'sd1;
     assign round_odd  = odd5[41:23] + 19'sd1;
 

@@ -95,7 +95,7 @@ module upc_comp_filter
     always_ff @(posedge clk) begin
         mac_x_i <= ({1'b0, tap} < fill) ? tap_sample[35:18] : '0;
         mac_x_q <= ({1'b0, tap} < fill) ? tap_sample[17:0] : '0;
-        mac_coefficient <= COMP_COEFFICIENTS[5'(coefficient_index)];
+        mac_coefficient <= comp_coefficient(5'(coefficient_index));
         mac_first <= tap == 4'd0;
         mac_last <= tap == 4'd15;
     end

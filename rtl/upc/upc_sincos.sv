@@ -1,9 +1,7 @@
 // Corrected sine and cosine
 `default_nettype none
 
-module upc_sincos
-    import upc_tables_pkg::*;
-(
+module upc_sincos (
     input  wire                clk,
     // The phase is truncated to 17 bits
     /* verilator lint_off UNUSEDSIGNAL */
@@ -13,20 +11,19 @@ module upc_sincos
     output logic signed [17:0] cosine
 );
 
-    logic [16:0] quarter_wave [SINE_ENTRIES];
-
-    initial begin
-        for (int a = 0; a < SINE_ENTRIES; a++) quarter_wave[a] = SINE_TABLE[a];
-    end
-
     // Read the rising and falling quarter waves from both EBR ports
     logic [16:0] rising_read, falling_read;
     logic [1:0]  quadrant_address;
     logic [4:0]  residual_address;
 
+    upc_sine_rom table_rom (
+        .clk,
+        .address_a(phase[29:20]),
+        .address_b(~phase[29:20]),
+        .data_a(rising_read),
+        .data_b(falling_read));
+
     always_ff @(posedge clk) begin
-        rising_read <= quarter_wave[phase[29:20]];
-        falling_read <= quarter_wave[~phase[29:20]];
         quadrant_address <= phase[31:30];
         residual_address <= phase[19:15];
     end
