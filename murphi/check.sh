@@ -1,0 +1,58 @@
+#!/bin/bash
+# Murphi model runs
+set -u -o pipefail
+
+out=${1:?usage: check.sh BUILD_DIR}
+limit=${MODEL_LIMIT:-300}
+here=$(cd "$(dirname "$0")" && pwd)
+passed=0
+failed=0
+
+# Refuse to run without the tools
+for tool in rumur gcc timeout; do
+    if ! command -v $tool > /dev/null; then
+        echo "check.sh: $tool not found"
+        echo "0 passed, 1 failed"
+        exit 1
+    fi
+done
+mkdir -p "$out"
+
+# Run one configuration and judge its verdict
+run() {
+    local name=$1 source=$2
+    shift 2
+    echo "== $name"
+    sed "$@" "$source" > "$out/$name.m" || { failed=$((failed + 1)); return; }
+    if ! rumur --deadlock-detection stuck "$out/$name.m" --output "$out/$name.c" > "$out/$name.rumur.log" 2>&1 \
+        || ! gcc -O2 -mcx16 -o "$out/$name" "$out/$name.c" -lpthread > "$out/$name.gcc.log" 2>&1; then
+        echo "$name: did not build"
+        failed=$((failed + 1))
+        return
+    fi
+    local start=$SECONDS
+    timeout "$limit" "$out/$name" > "$out/$name.log" 2>&1
+    local status=$?
+    local took=$((SECONDS - start))
+    grep -A2 "^State Space Explored" "$out/$name.log" | tail -1 | sed 's/^\s*/   /'
+    if [ $status -eq 124 ]; then
+        echo "$name: FAIL, not finished in $limit s"
+        failed=$((failed + 1))
+    elif [ $status -ne 0 ] || ! grep -q "No error found" "$out/$name.log"; then
+        echo "$name: FAIL after $took s"
+        grep -A2 "error trace for the error" "$out/$name.log" | tail -1
+        failed=$((failed + 1))
+    else
+        echo "$name: pass in $took s"
+        passed=$((passed + 1))
+    fi
+}
+
+run ports "$here/ports.m" -e ''
+run replay_reset "$here/replay.m" -e ''
+run replay_reboot "$here/replay.m" -e 's/^  RESETS: 1;/  RESETS: 0;/'
+run replay_three_sessions "$here/replay.m" -e 's/^  NSESS: 2;/  NSESS: 3;/' -e '/^liveness/,$d'
+run pipeline "$here/pipeline.m" -e ''
+
+echo "$passed passed, $failed failed"
+[ $failed -eq 0 ]
