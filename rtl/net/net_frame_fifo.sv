@@ -137,25 +137,33 @@ module net_frame_fifo #(
     end
 
     // Read pointer and output stage
-    // Empty compares Gray codes into a register, so no pointer arithmetic
-    // sits between the synchronizers and the read enable.
-    logic [PTR-1:0] rbin;
-    logic           empty;
-    logic           out_valid;
-    wire            fetch = read_open & ~empty & (~out_valid | read_ready);
-    wire  [PTR-1:0] rbin_next = rbin + {{(PTR-1){1'b0}}, fetch};
-    wire  [PTR-1:0] rgray_next = to_gray(rbin_next);
+    // The next pointer and its Gray code are kept in registers, and empty is
+    // chosen between two ready compares, so the read enable only drives
+    // multiplexer selects and clock enables.
+    logic [DEPTH_LOG2-1:0] rbin;
+    logic [PTR-1:0]        rbin_plus;
+    logic [PTR-1:0]        gray_plus;
+    logic                  empty;
+    logic                  out_valid;
+    wire                   fetch = read_open & ~empty & (~out_valid | read_ready);
+    wire  [PTR-1:0]        rbin_after = rbin_plus + 1'b1;
 
     always_ff @(posedge rclk or posedge r_hold) begin
         if (r_hold) begin
             rbin      <= '0;
+            rbin_plus <= PTR'(1);
+            gray_plus <= PTR'(1);
             gray_rptr <= '0;
             empty     <= 1'b1;
             out_valid <= 1'b0;
         end else begin
-            rbin      <= rbin_next;
-            gray_rptr <= rgray_next;
-            empty     <= rgray_next == wptr_at_r;
+            if (fetch) begin
+                rbin      <= rbin_plus[DEPTH_LOG2-1:0];
+                gray_rptr <= gray_plus;
+                rbin_plus <= rbin_after;
+                gray_plus <= to_gray(rbin_after);
+            end
+            empty <= fetch ? gray_plus == wptr_at_r : gray_rptr == wptr_at_r;
             if (fetch)           out_valid <= 1'b1;
             else if (read_ready) out_valid <= 1'b0;
         end
@@ -182,7 +190,7 @@ module net_frame_fifo #(
         .wdata (ram_wdata),
         .rclk  (rclk),
         .re    (fetch),
-        .raddr (rbin[DEPTH_LOG2-1:0]),
+        .raddr (rbin),
         .rdata (read_data)
     );
 
