@@ -46,15 +46,16 @@ specification under the upconverter.
    * - ``status_running``
      - 1
      - out
-     - the unit is running from a ``time_start``
+     - high from the tick after ``time_start`` to the tick after ``time_running`` falls
    * - ``status_nco_valid``
      - 1
      - out
-     - the NCO phase has been loaded and the output follows the input
+     - high in the ticks from N0 + 128 on, when the output follows the input
    * - ``status_input_error``
      - 1
      - out
-     - an ``in_valid`` arrived at another phase since the last ``time_start``
+     - an ``in_valid`` arrived at another phase since the last ``time_start``,
+       set from the next tick
    * - ``status_output_started``
      - 1
      - out
@@ -181,12 +182,12 @@ on the data, and the top level must provide the following:
   reference, and the start-up sequencer has set the ``sclk`` phase.
 * ``sclk_start`` is high for exactly one ``sclk`` cycle. That cycle must start
   at the ``sclk`` edge nearest to the ``clk_bb`` edge that starts a tick N_x + 2
-  with N_x mod 4 = 0. The gearbox then drives y[2 N_x] onto the ODDRX2F
-  inputs two ``sclk`` cycles after the strobe cycle, and one sample per cycle
-  from then on.
+  with N_x mod 4 = 0. The gearbox drives zero in the next cycle, then y[2 N_x]
+  onto the ODDRX2F inputs two ``sclk`` cycles after the strobe cycle, and one
+  sample per cycle from then on.
 * ``bb_parity_odd`` is steady from at least one cycle before ``sclk_start``
-  until the next start. When it is high, every sample leaves one ``sclk``
-  cycle later.
+  until the next start. When it is high, one more zero sample is driven and
+  every sample leaves one ``sclk`` cycle later.
 * After any reset of either domain, ``sclk_start`` is issued again. A strobe
   while running restarts the read side.
 
@@ -194,10 +195,11 @@ The strobe may be placed one ``clk_bb`` period early or late without losing
 data. The latency then follows the strobe, so the top level must place it
 identically after every restart. With the strobe in place, each entry is read
 2 ``clk_bb`` periods after it is written and 2 periods before it is written
-again, or 2.5 and 1.5 periods when ``bb_parity_odd`` is set. The crossing
-report must bound the routed delay from the buffer registers
-(``gear_entry``) to the read registers (``gear_sample``, ``gear_hold``) by one
-``clk_bb`` period (16.28 ns) less the clock skew between the two domains.
+again, or 2.5 and 1.5 periods when ``bb_parity_odd`` is set. Yosys maps the
+buffer (``gear_entry``) onto distributed RAM, which is written on ``clk_bb``
+and read without a clock. The crossing report must bound the routed delay
+from the RAM write to the read registers (``gear_sample``, ``gear_hold``) by
+one ``clk_bb`` period (16.28 ns) less the clock skew between the two domains.
 
 ``dac_port`` registers nothing itself. The ODDRX2F takes D0 to D3 from
 ``sample`` at the rising edge of SCLK and sends D0 first. Lane L carries

@@ -316,14 +316,15 @@ Resources and timing
 
 One ``upc_upconverter`` uses 8 MULT18X18D (two in the compensation filter,
 four in the mixers and one in each sine and cosine correction) and 2 DP16KD
-(one quarter-wave table for each sample of the pair). The plan's estimate of
-2,400 LUT is exceeded. Yosys counts 2,611 LUT (LUT4, two per CCU2C and four
-per distributed RAM cell) and nextpnr places 2,915 logic cells, so four copies
-take between 844 and 2,060 LUT more than the plan. The run records
-``runs/2026-12-21-upc-ooc.md`` and ``runs/2026-12-21-upc-unit-bench.md`` give
-the figures and the tests.
+(one quarter-wave table for each sample of the pair). Yosys counts 2,354 LUT
+against the estimate of 2,400 (LUT4, two per CCU2C and four per distributed
+RAM cell) and 2,990 flip-flops. nextpnr places it in 2,662 logic cells, which
+is 11 % above the estimate. The difference between the two counts was not
+broken down.
 
-Out of context, one upconverter with its gearbox closes at 155 MHz or better on
-``clk_bb`` (target 82 MHz) and 383 MHz or better on ``sclk`` (target 164 MHz) on
-four seeds. The ``clk_bb`` critical path runs from the CIC output register
-through a MULT18X18D of the mixer.
+Out of context, one upconverter with its gearbox closes at 154 MHz or better
+on ``clk_bb`` (target 82 MHz) and 375 MHz or better on ``sclk`` (target
+164 MHz) on four seeds. The ``clk_bb`` critical path runs from the tap counter
+of the compensation filter into the synchronous reset of its tap registers.
+Run record ``runs/2026-12-21-upc-ooc.md`` gives these figures, and
+``runs/2026-12-21-upc-unit-bench.md`` the unit tests.

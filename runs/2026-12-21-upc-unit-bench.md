@@ -1,0 +1,68 @@
+# Upconverter: unit benches against the model
+
+`make test-upc` builds `tests/units/upc/tb_upc.cpp` with Verilator twice,
+once with the short second (655,360 ticks) and once with the image second
+(61,440,000 ticks), and runs the 21 cases of `tests/cases/upc/cases.txt`. The
+bench drives `clk_bb` and `sclk` at exactly 2:1 with `sclk` shifted by 0, 1/4,
+1/2 or 3/4 of its period, steps the C++ model once per tick, and compares the
+core output pair in every `clk_bb` cycle, the status ports, the clip count and
+`dac_sample` in every `sclk` cycle. `make test-upc-icarus` runs a four-state
+Icarus bench after reset and a lane bench of `dac_port` through the ODDRX2F
+models of `sim/ecp5`.
+
+## Cause and fix
+
+The first run mismatched by a few LSB and a sign now and then. The rounding of
+S and C to units of 2^12 took a part-select of a signed value, which is
+unsigned in SystemVerilog, so negative values were zero-extended before the
+add. A `$signed` cast fixed it and a direct bench of `upc_sincos` against
+`upc_sincos()` of the model then matched on 300,000 phases. The restart case
+failed next because the model gearbox looked up pairs by tick, and station time
+jumps at a restart while the buffer keeps its order. The model now keys the
+pairs by `clk_bb` cycle, which is what the four-entry buffer holds. The stop
+case showed that the RTL cleared `clip_count` on a stop while the model kept
+it. Both now clear it only at `time_start`, as the interface states.
+
+## Report lines
+
+```
+running basic
+   12000 pairs and 23999 sclk samples compared, 23216 nonzero samples
+running bb_reset_mid
+   6983 pairs and 13998 sclk samples compared, 12820 nonzero samples
+21 passed, 0 failed
+tb_upc_xcheck: 4 passed, 0 failed
+tb_dac_port: 415 words rebuilt, 399 match the sent words after the first, offset -2
+```
+
+## Results
+
+| Bench | Cases or checks | Result |
+|---|---|---|
+| `tb_upc`, sample for sample | 21 cases, 131,978 pairs and 263,973 `sclk` samples | 21 passed |
+| `tb_upc_xcheck`, four states | no unknown status, count or sample in or after reset | 4 passed |
+| `tb_dac_port`, lanes | word clock 1100, 400 words back in order | 2 passed |
+| `test_upc`, model self-test | 12 checks | 12 passed |
+
+## Planted faults
+
+Each bench was run once on a copy of the design with a planted fault.
+
+| Fault | Bench | Result |
+|---|---|---|
+| Mixer clips from bits 17:16 instead of 17:15 | `tb_upc` | 1 passed, 20 failed |
+| Gearbox ignores `bb_parity_odd` | `tb_upc` | 17 passed, 4 failed (every case with odd parity) |
+| Testbench binary missing | `run.sh` | 0 passed, 1 failed |
+| `gear_sample` left out of the reset | `tb_upc_xcheck` | 3 passed, 1 failed |
+| D0 and D1 of each lane swapped | `tb_dac_port` | 1 passed, 1 failed |
+| One coefficient of the committed header changed | `check-upc-tables` | 1 passed, 1 failed |
+| Multiplier budget set to 6 | `synth-upc` | 1 passed, 1 failed |
+
+## Unchecked
+
+The bench places `sclk_start` itself at the nominal edge and at one `clk_bb`
+period early or late. It does not model the start-up sequencer, the CLKDIVF
+start edge or metastability at the crossing, which the top-level bench covers.
+Every case runs the unit for at most 12,000 ticks, so a whole second and the
+wrap of the 32-bit phase over long runs were not simulated. INPUT_PHASE was
+only run at its default of 48.
