@@ -1,0 +1,30 @@
+# Spec benches
+VER_BUILD    := $(BUILD)/ver
+VER_COMMON   := tests/spec/common/spec_bench.h tests/spec/run.sh
+VER_VERILATE := verilator --cc --exe --build -j 4 -O2 -Wno-fatal
+VER_RTL_COMMON := $(sort $(wildcard rtl/common/*.sv))
+VER_RUN      := tests/spec/run.sh
+
+# Build one bench: name, top module, ticks per second, RTL files, bench source
+define ver_bench
+$(VER_BUILD)/$(1)/V$(2): $$(call stamp,ver-$(1),$(4) $(5) $(VER_COMMON) mk/area-ver.mk)
+	@mkdir -p $$(@D)
+	@echo "spec: building $(1)"
+	$(VER_VERILATE) --top-module $(2) -GTICKS_PER_SECOND=$(3) -Mdir $$(@D) \
+	    -CFLAGS "-std=c++17 -O2 -DSPEC_TPS=$(3)LL -I$(CURDIR)/tests/spec/common" \
+	    $(4) $(CURDIR)/$(5) > $$(@D)/build.log 2>&1 || { tail -30 $$(@D)/build.log; exit 1; }
+endef
+
+.PHONY: test-spec-upc
+
+# Upconverter
+VER_UPC_RTL := $(sort $(wildcard rtl/upc/*_pkg.sv)) \
+               $(filter-out %_pkg.sv rtl/upc/dac_port.sv,$(sort $(wildcard rtl/upc/*.sv))) $(VER_RTL_COMMON)
+$(eval $(call ver_bench,upc_short,upc_upconverter,$(TPS_SHORT),$(VER_UPC_RTL),tests/spec/upc/tb_spec_upc.cpp))
+$(eval $(call ver_bench,upc_image,upc_upconverter,61440000,$(VER_UPC_RTL),tests/spec/upc/tb_spec_upc.cpp))
+
+test-spec-upc: $(VER_BUILD)/upc_short/Vupc_upconverter $(VER_BUILD)/upc_image/Vupc_upconverter
+	$(VER_RUN) $(VER_BUILD)/logs/upc $(VER_BUILD)/upc_short/Vupc_upconverter tests/cases/spec/upc_short.txt \
+	    $(VER_BUILD)/upc_image/Vupc_upconverter tests/cases/spec/upc_image.txt
+
+CI_TARGETS += test-spec-upc
