@@ -176,6 +176,6 @@ CI_TARGETS += ooc-common
 # own copy of the tree and must be caught by the check that the row names.
 mutants: $(FLOW)/exciter.json
 	$(PYTHON) tools/mutate/run.py --table tests/cases/mutants/table.csv --work $(abspath $(FLOW))/mutants \
-	    --netlist $(abspath $(FLOW))/exciter.json --jobs 6
+	    --netlist $(abspath $(FLOW))/exciter.json --jobs 10
 
 CI_TARGETS += mutants

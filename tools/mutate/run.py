@@ -60,15 +60,12 @@ def locate(row, lines):
 
 
 def copy_tree(source, destination):
-    files = subprocess.run(["git", "ls-files", "-z"], cwd=source, capture_output=True, check=True).stdout
+    """Unpack the committed tree, so that work in progress never enters a run."""
     if os.path.exists(destination):
         shutil.rmtree(destination)
-    for path in files.decode().split("\0"):
-        if not path or not os.path.exists(os.path.join(source, path)):
-            continue
-        target = os.path.join(destination, path)
-        os.makedirs(os.path.dirname(target), exist_ok=True)
-        shutil.copy2(os.path.join(source, path), target)
+    os.makedirs(destination)
+    archive = subprocess.run(["git", "archive", "HEAD"], cwd=source, capture_output=True, check=True).stdout
+    subprocess.run(["tar", "-x", "-C", destination], input=archive, check=True)
 
 
 def run_check(command, cwd, log, timeout):
@@ -116,16 +113,16 @@ def main():
     # Prepare each mutant
     plans = []
     for row in active:
-        path = os.path.join(root, row["file"])
         if row["operator"] not in OPERATORS:
             print(f"FAIL row {row['id']}: unknown operator {row['operator']}")
             failed += 1
             continue
-        if not os.path.exists(path):
+        committed = subprocess.run(["git", "show", f"HEAD:{row['file']}"], capture_output=True, text=True)
+        if committed.returncode != 0:
             print(f"FAIL row {row['id']}: {row['file']} is gone; mark the row removed if its logic was deleted")
             failed += 1
             continue
-        lines = open(path).read().split("\n")
+        lines = committed.stdout.split("\n")
         index, how = locate(row, lines)
         if index is None:
             print(f"FAIL row {row['id']}: line '{row['original']}' not found in {row['file']}")
@@ -143,21 +140,7 @@ def main():
         plans.append((row, index, how, mutated))
         print(f"mutants: row {row['id']} {row['file']}:{index + 1} ({how}) {row['operator']} -> {row['check']}")
 
-    # Check that every check passes on the unmutated tree
-    checks = sorted({row["check"] for row, _, _, _ in plans})
-    baseline = {}
-    base_tree = os.path.join(work, "baseline", "tree")
-    copy_tree(root, base_tree)
-    for name in checks:
-        log = os.path.join(work, "baseline", f"{name}.log")
-        status = run_check(check_command(name, os.path.join(work, "baseline"), args.netlist), base_tree, log,
-                           args.timeout)
-        baseline[name] = status == 0
-        print(f"{'PASS' if status == 0 else 'FAIL'} baseline {name} on the unmutated tree (log {log})")
-        passed += status == 0
-        failed += status != 0
-
-    # Plant and check each fault
+    # Plant each fault in its own copy
     def plant(plan):
         row, index, how, mutated = plan
         directory = os.path.join(work, f"row{row['id']}")
@@ -171,27 +154,45 @@ def main():
             lines[index] = mutated
         with open(target, "w") as handle:
             handle.write("\n".join(lines))
-        status = run_check(check_command(row["check"], directory, args.netlist), tree,
-                           os.path.join(directory, "check.log"), args.timeout)
-        return status
+        return run_check(check_command(row["check"], directory, args.netlist), tree,
+                         os.path.join(directory, "check.log"), args.timeout)
 
+    # Run every check on an unchanged copy as well
+    def baseline(name):
+        directory = os.path.join(work, "baseline", name.replace(":", "_"))
+        tree = os.path.join(directory, "tree")
+        copy_tree(root, tree)
+        return run_check(check_command(name, directory, args.netlist), tree,
+                         os.path.join(directory, "check.log"), args.timeout)
+
+    # Run baselines and mutants side by side
+    checks = sorted({row["check"] for row, _, _, _ in plans})
+    print(f"mutants: running {len(checks)} baselines and {len(plans)} mutants, {args.jobs} at a time")
+    sys.stdout.flush()
     with concurrent.futures.ThreadPoolExecutor(max_workers=args.jobs) as pool:
-        results = list(pool.map(plant, [plan for plan in plans if baseline.get(plan[0]["check"])]))
-    judged = [plan for plan in plans if baseline.get(plan[0]["check"])]
-    for (row, index, how, mutated), status in zip(judged, results):
-        caught = status != 0 and status != "time-out"
-        text = mutated if mutated else "(line deleted)"
-        if caught:
+        base_jobs = {name: pool.submit(baseline, name) for name in checks}
+        plant_jobs = [pool.submit(plant, plan) for plan in plans]
+        base_status = {name: job.result() for name, job in base_jobs.items()}
+        results = [job.result() for job in plant_jobs]
+
+    for name in checks:
+        ok = base_status[name] == 0
+        passed += ok
+        failed += not ok
+        print(f"{'PASS' if ok else 'FAIL'} baseline {name} on the unchanged tree "
+              f"(log {work}/baseline/{name.replace(':', '_')}/check.log)")
+    for (row, index, how, mutated), status in zip(plans, results):
+        text = mutated.strip() if mutated else "(line deleted)"
+        if base_status[row["check"]] != 0:
+            failed += 1
+            print(f"FAIL row {row['id']} cannot be judged, {row['check']} fails on the unchanged tree")
+        elif status != 0 and status != "time-out":
             passed += 1
-            print(f"PASS row {row['id']} caught by {row['check']}: {row['file']}:{index + 1} {text.strip()}")
+            print(f"PASS row {row['id']} caught by {row['check']}: {row['file']}:{index + 1} {text}")
         else:
             failed += 1
             print(f"FAIL row {row['id']} not caught by {row['check']} ({status}): {row['file']}:{index + 1} "
-                  f"{text.strip()} (log {work}/row{row['id']}/check.log)")
-    for row, _, _, _ in plans:
-        if not baseline.get(row["check"]):
-            failed += 1
-            print(f"FAIL row {row['id']} cannot be judged, {row['check']} fails on the unmutated tree")
+                  f"{text} (log {work}/row{row['id']}/check.log)")
 
     print(f"{passed} passed, {failed} failed")
     return 0 if failed == 0 else 1
