@@ -20,7 +20,8 @@ $(UPC_BUILD)/lint.pass: $(call stamp,upc-lint,$(UPC_RTL) $(UPC_COMMON) rtl/upc/d
 	@echo "2 passed, 0 failed"
 	touch $@
 
-# Unit testbench against the model, with a short and an image second
+# Unit testbench against the model, with a short and an image second, and
+# with the input on phase 0 where it meets the start and the register sample
 UPC_TB_SOURCES := $(UPC_COMMON) $(UPC_RTL) tests/units/upc/tb_upc.cpp model/src/upc.cpp \
                   model/include/upc.h model/include/upc_tables.h model/include/exciter.h model/include/fixed.h
 UPC_TB_VERILATOR := verilator --cc --exe --build -j 4 -O2 --public-flat-rw -Wno-fatal \
@@ -30,14 +31,15 @@ define upc_bench
 $(UPC_BUILD)/tb_$(1)/Vupc_upconverter: $$(call stamp,upc-tb-$(1),$(UPC_TB_SOURCES) mk/area-upc.mk)
 	@mkdir -p $$(@D)
 	@echo "test-upc: building the $(1) bench"
-	$(UPC_TB_VERILATOR) -GTICKS_PER_SECOND=$(2) -Mdir $$(@D) \
+	$(UPC_TB_VERILATOR) -GTICKS_PER_SECOND=$(2) -GINPUT_PHASE=$(3) -Mdir $$(@D) \
 	    $(filter %.sv,$(UPC_TB_SOURCES)) $(addprefix $(CURDIR)/,$(filter %.cpp,$(UPC_TB_SOURCES))) \
 	    > $$(@D)/build.log 2>&1 || { tail -30 $$(@D)/build.log; exit 1; }
 endef
-$(eval $(call upc_bench,short,$(TPS_SHORT)))
-$(eval $(call upc_bench,image,61440000))
+$(eval $(call upc_bench,short,$(TPS_SHORT),48))
+$(eval $(call upc_bench,image,61440000,48))
+$(eval $(call upc_bench,phase0,$(TPS_SHORT),0))
 
-test-upc: $(UPC_BUILD)/tb_short/Vupc_upconverter $(UPC_BUILD)/tb_image/Vupc_upconverter
+test-upc: $(UPC_BUILD)/tb_short/Vupc_upconverter $(UPC_BUILD)/tb_image/Vupc_upconverter $(UPC_BUILD)/tb_phase0/Vupc_upconverter
 	tests/units/upc/run.sh tests/cases/upc/cases.txt $^ $(UPC_BUILD)/logs
 
 # Four-state run after reset, and the DAC lanes through the ODDRX2F models

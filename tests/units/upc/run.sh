@@ -5,22 +5,24 @@ set -u -o pipefail
 cases=$1
 short_bench=$2
 image_bench=$3
-logs=$4
+phase0_bench=$4
+logs=$5
 mkdir -p "$logs"
 passed=0
 failed=0
 
-if [ ! -x "$short_bench" ] || [ ! -x "$image_bench" ]; then
+if [ ! -x "$short_bench" ] || [ ! -x "$image_bench" ] || [ ! -x "$phase0_bench" ]; then
     echo "run.sh: testbench binary missing"
     echo "0 passed, 1 failed"
     exit 1
 fi
 
-# Run each case line on the bench for its second length
+# Run each case line on the bench built for its second length and input phase
 while read -r name settings; do
     case "$name" in ''|'#'*) continue ;; esac
     bench=$short_bench
     case " $settings " in *" tps=61440000 "*) bench=$image_bench ;; esac
+    case " $settings " in *" input_phase=0 "*) bench=$phase0_bench ;; esac
     log="$logs/$name.log"
     echo "running $name"
     if timeout 300 "$bench" "$name" $settings >"$log" 2>&1 \

@@ -31,7 +31,11 @@ struct Case {
 class Bench {
 public:
     Bench(const Case& test, int64_t ticks_per_second)
-        : test_(test), tps_(ticks_per_second), core_(ticks_per_second), random_(uint32_t(test.get("seed", 1))) {
+        : test_(test),
+          tps_(ticks_per_second),
+          input_phase_(int(test.get("input_phase", kUpcDefaultInputPhase))),
+          core_(ticks_per_second, input_phase_),
+          random_(uint32_t(test.get("seed", 1))) {
         dut_ = std::make_unique<Vupc_upconverter>();
         phase_ = int(test.get("phase", 0)) & 3;
         parity_ = test.get("parity", 0) != 0;
@@ -50,6 +54,7 @@ private:
 
     const Case& test_;
     int64_t tps_;
+    int input_phase_;
     std::unique_ptr<Vupc_upconverter> dut_;
     UpcCore core_;
     UpcGearbox gearbox_;
@@ -153,7 +158,7 @@ void Bench::drive_bb_inputs() {
     const int64_t level = test_.get("level", 131071);
     const int64_t gap_every = test_.get("gap_every", 0);
     const int64_t misplace_at = test_.get("misplace_at", -1);
-    const bool on_phase = (tick_ % 64) == kUpcDefaultInputPhase;
+    const bool on_phase = (tick_ % 64) == input_phase_;
     if (running_ && on_phase) {
         input.in_valid = !(gap_every > 0 && (tick_ / 64) % gap_every == 0);
         input.in_i = int32_t(int64_t(random_() % 262144) - 131072) * level / 131072;
