@@ -246,11 +246,18 @@ The unit counts ticks from ``time_start``, and N0 = S0 x TPS is a multiple of
      - 51
      - 102, or 103 with ``bb_parity_odd``
    * - Input tick N_in
+     - its first bit (D0) leaving Q, with the ODDRX2F model of ``sim/ecp5``
+     -
+     - 104, or 105 with ``bb_parity_odd``
+   * - Input tick N_in
      - centre of the impulse response at the ODDRX2F inputs
      -
      - 1,251.5, or 1,252.5 with ``bb_parity_odd``
 
-The centre of the impulse response lies 1,149.5 IF samples after the first
+The ODDRX2F model takes a word at the end of the cycle in which it is on
+D0 to D3 and sends D0 during the next ``sclk`` cycle, which
+``tests/units/upc/tb_dac_port.sv`` measures as 8.14 ns for every word. The
+centre of the impulse response lies 1,149.5 IF samples after the first
 dependent sample. Of these, 992 come from the compensation filter (15.5
 samples at 1,920 kS/s) and 157.5 from the CIC.
 
