@@ -7,8 +7,9 @@ interpolates by 2 and pre-distorts the pass band against the droop of the CIC
 that follows it. The five-stage CIC interpolates by 64. The NCO and mixer then
 produce two IF samples in every ``clk_bb`` cycle, and the gearbox hands them to
 the ``sclk`` domain of the station's DAC side at one sample per cycle. The
-ports, registers and the rules for the top level are in the interface
-document.
+chain is the digital up-converter of A Survey on Inner FPGA Communication
+Path of USRP (sections V.A and VI), run at two samples a clock. The ports,
+registers and the rules for the top level are in the interface document.
 
 Every format below is two's complement. rnd(v, s) is the arithmetic shift of
 v right by s bits after adding 2^(s-1), which is round half up. sat16(v)
@@ -21,7 +22,8 @@ The input x[m] is the complex sample taken at the tick N_in of baseband slot m
 with N_in mod 64 equal to the parameter ``INPUT_PHASE`` (48 for the
 combiner). Its I and Q parts are signed 18 bits in Q1.17 and are filtered
 separately with the same coefficients. If ``in_valid`` is low at that tick,
-x[m] is zero. A valid at any other phase is ignored and sets ``INPUT_ERROR``.
+x[m] is zero. A valid at any other phase is ignored and sets
+``status_input_error``.
 
 The filter has 32 taps h[0] to h[31] in Q1.17 and produces two outputs for
 each input:
@@ -35,8 +37,9 @@ add up to 1.8036, which is less than 2.
 The coefficients are symmetric (h[31 - n] = h[n]). They come from a weighted
 least-squares design that targets a gain of 2 divided by the CIC response from
 0 to 200 kHz, and zero from 760 kHz to 960 kHz with a weight of 1,000.
-``model/tools/upc_tables.cpp`` computes them and writes both
-``model/include/upc_tables.h`` and ``rtl/upc/upc_tables_pkg.sv``.
+``model/tools/upc_tables.cpp`` computes them together with the sine table
+below and writes ``model/include/upc_tables.h``, ``rtl/upc/upc_tables_pkg.sv``
+and ``rtl/upc/upc_sine_rom.sv``.
 
 .. list-table:: Compensation filter coefficients h[n] = h[31 - n], in LSB of 2^-17
    :header-rows: 1
@@ -207,8 +210,8 @@ The IF sample is
     y[k] = sat16(rnd(v_I[k] x C'(k) - v_Q[k] x S'(k), 18))
 
 which is signed 16 bits in Q1.15. The product sum is exact in 37 bits. Every
-sample that ``sat16`` changes increments ``CLIP_COUNT``. While ``ENABLE`` is
-off, y is zero and nothing is counted.
+sample that ``sat16`` changes increments ``clip_count``. While ``cfg_enable``
+is off, y is zero and nothing is counted.
 
 Latency
 ~~~~~~~
@@ -269,10 +272,10 @@ N mod 64 = 0. A value sampled at tick N_s applies to every core output tick
 from N_s + 64 to N_s + 127. A new frequency word therefore changes the phase
 in one step to k x F, as if F had always been in effect.
 
-After ``time_start`` at tick N0, the unit first computes N0 mod 2^31 from S0
-and then the phase from the first sample of the registers at N0 + 64. The
-core output is zero for ticks N0 to N0 + 127, and ``NCO_VALID`` is set from
-tick N0 + 128.
+After ``time_start`` at tick N0, the unit first computes N0 / 64 modulo 2^25
+from S0, which is all that the phase needs, and then the phase from the first
+sample of the registers at N0 + 64. The core output is zero from tick N0 + 1
+to N0 + 127, and ``status_nco_valid`` is high from tick N0 + 128.
 
 Start, stop and reset
 ~~~~~~~~~~~~~~~~~~~~~
@@ -285,8 +288,9 @@ state is cleared and the core output is zero from the next tick until the
 next ``time_start``.
 
 ``rst_bb`` resets the ``clk_bb`` half, which then waits for ``time_start``.
-The ``sclk`` half sees the reset through a synchronizer, drives zero samples
-and waits for the next ``sclk_start`` after the release. ``rst_sclk`` resets
+The ``sclk`` half takes the reset through a synchronizer that asserts at once
+and releases three ``sclk`` edges after ``rst_bb``. It drives zero samples and
+waits for the next ``sclk_start`` after the release. ``rst_sclk`` resets
 only the ``sclk`` half, which drives zero samples until the next
 ``sclk_start``. The ``clk_bb`` half keeps running, so its timing does not
 change. The DAC word clock keeps toggling as long as the ODDRX2F cells are out
