@@ -455,54 +455,6 @@ std::unique_ptr<narval::ChainFeed> scheduler_feed(tb::Harness&, std::string& mis
     return nullptr;
 }
 
-// Find the pipeline delay of one DAC and compare every captured word
-struct DacResult {
-    bool found = false;
-    int64_t delay = 0;
-    double phase = 0.0;
-    size_t compared = 0;
-    size_t mismatches = 0;
-    int64_t first_mismatch_fs = -1;
-};
-
-DacResult compare_dac(const std::vector<tb::DacWord>& words, const std::vector<int16_t>& expected, double origin_fs) {
-    DacResult result;
-    if (words.size() < 1024 || expected.empty()) return result;
-    const double word_fs = double(tb::kWordPeriodFs);
-    auto position = [&](const tb::DacWord& word) { return (double(word.time_fs) - origin_fs) / word_fs; };
-
-    // Search the delay in whole words over the first 512 words
-    const int64_t first = int64_t(std::floor(position(words[0])));
-    int64_t best = -1;
-    size_t best_matches = 0;
-    for (int64_t delay = 0; delay < 8192 && delay <= first; delay++) {
-        size_t matches = 0;
-        for (size_t index = 0; index < 512; index++) {
-            const int64_t k = first + int64_t(index) - delay;
-            if (k >= 0 && size_t(k) < expected.size() && expected[size_t(k)] == words[index].sample) matches++;
-        }
-        if (matches > best_matches) {
-            best_matches = matches;
-            best = delay;
-        }
-    }
-    if (best < 0 || best_matches < 500) return result;
-    result.found = true;
-    result.delay = best;
-    result.phase = position(words[0]) - double(first);
-
-    // Compare every word in the window with that delay
-    for (size_t index = 0; index < words.size(); index++) {
-        const int64_t k = int64_t(std::floor(position(words[index]) - result.phase + 0.5)) - best;
-        result.compared++;
-        if (k < 0 || size_t(k) >= expected.size() || expected[size_t(k)] != words[index].sample) {
-            if (result.first_mismatch_fs < 0) result.first_mismatch_fs = words[index].time_fs;
-            result.mismatches++;
-        }
-    }
-    return result;
-}
-
 void check_samples(tb::Harness& harness) {
     std::string missing;
     auto feed = scheduler_feed(harness, missing);
@@ -532,12 +484,12 @@ void check_samples(tb::Harness& harness) {
     }
 
     // Compare each DAC with its station
-    std::array<DacResult, narval::kStations> results;
+    std::array<tb::DacResult, narval::kStations> results;
     bool all_equal = true;
     std::string detail;
     for (int station = 0; station < narval::kStations; station++) {
-        results[station] = compare_dac(harness.dac[station], expected[station], origin_fs);
-        const DacResult& result = results[station];
+        results[station] = tb::compare_dac(harness.dac[station], expected[station], origin_fs);
+        const tb::DacResult& result = results[station];
         char text[160];
         std::snprintf(text, sizeof text, "station %d: %s, delay %lld + %.3f periods, %zu compared, %zu differ", station,
                       result.found ? "aligned" : "no alignment found", static_cast<long long>(result.delay),
@@ -552,7 +504,7 @@ void check_samples(tb::Harness& harness) {
 
     // Check the four channels against each other and the stated delay
     double low = 1.0e9, high = -1.0e9;
-    for (const DacResult& result : results) {
+    for (const tb::DacResult& result : results) {
         low = std::min(low, double(result.delay) + result.phase);
         high = std::max(high, double(result.delay) + result.phase);
     }

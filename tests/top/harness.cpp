@@ -120,6 +120,44 @@ void LaneDecoder::edge(int64_t time_fs, int pins, std::vector<DacWord>& words) {
     pins_ = pins;
 }
 
+DacResult compare_dac(const std::vector<DacWord>& words, const std::vector<int16_t>& expected, double origin_fs) {
+    DacResult result;
+    if (words.size() < 1024 || expected.empty()) return result;
+    const double word_fs = double(kWordPeriodFs);
+    auto position = [&](const DacWord& word) { return (double(word.time_fs) - origin_fs) / word_fs; };
+
+    // Search the delay in whole words over the first 512 words
+    const int64_t first = int64_t(std::floor(position(words[0])));
+    int64_t best = -1;
+    size_t best_matches = 0;
+    for (int64_t delay = 0; delay < 8192 && delay <= first; delay++) {
+        size_t matches = 0;
+        for (size_t index = 0; index < 512; index++) {
+            const int64_t k = first + int64_t(index) - delay;
+            if (k >= 0 && size_t(k) < expected.size() && expected[size_t(k)] == words[index].sample) matches++;
+        }
+        if (matches > best_matches) {
+            best_matches = matches;
+            best = delay;
+        }
+    }
+    if (best < 0 || best_matches < 500) return result;
+    result.found = true;
+    result.delay = best;
+    result.phase = position(words[0]) - double(first);
+
+    // Compare every word in the window with that delay
+    for (size_t index = 0; index < words.size(); index++) {
+        const int64_t k = int64_t(std::floor(position(words[index]) - result.phase + 0.5)) - best;
+        result.compared++;
+        if (k < 0 || size_t(k) >= expected.size() || expected[size_t(k)] != words[index].sample) {
+            if (result.first_mismatch_fs < 0) result.first_mismatch_fs = words[index].time_fs;
+            result.mismatches++;
+        }
+    }
+    return result;
+}
+
 int rgmii_half(RgmiiPort& port, bool falling, int64_t now_fs) {
     // Start the next frame after the inter-frame gap once its send time is due
     if (!port.in_frame && !falling) {

@@ -93,6 +93,20 @@ private:
     int failed_ = 0;
 };
 
+// Pipeline delay of one DAC and the result of comparing its words
+struct DacResult {
+    bool found = false;
+    int64_t delay = 0;
+    double phase = 0.0;
+    size_t compared = 0;
+    size_t mismatches = 0;
+    int64_t first_mismatch_fs = -1;
+};
+
+// Align captured words with expected samples, sample 0 due at origin_fs plus
+// the delay, and compare them all
+DacResult compare_dac(const std::vector<DacWord>& words, const std::vector<int16_t>& expected, double origin_fs);
+
 // Take the nibble pair of one RGMII half cycle
 int rgmii_half(RgmiiPort& port, bool falling, int64_t now_fs);
 

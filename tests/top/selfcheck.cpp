@@ -55,6 +55,22 @@ void tb_analyse(tb::Harness& harness) {
     harness.check("DAC 0 words equal the serialized words", compared > 1000 && mismatches == 0,
                   std::to_string(compared) + " compared, " + std::to_string(mismatches) + " differ");
 
+    // Check the sample comparison on words with a known delay and one fault
+    std::vector<int16_t> expected(20000);
+    for (auto& value : expected) value = int16_t(generator());
+    std::vector<tb::DacWord> delayed;
+    const double origin_fs = 5.0e6;
+    for (size_t index = 0; index < 5000; index++)
+        delayed.push_back({int64_t(origin_fs + (double(index) + 137.3) * double(tb::kWordPeriodFs)),
+                           expected[index + 100], 0});
+    const tb::DacResult clean = tb::compare_dac(delayed, expected, origin_fs);
+    harness.check("comparison finds a delay of 37 words", clean.found && clean.delay == 37 && clean.mismatches == 0,
+                  std::to_string(clean.delay) + " words, " + std::to_string(clean.mismatches) + " differ");
+    delayed[3000].sample ^= 0x0100;
+    const tb::DacResult faulty = tb::compare_dac(delayed, expected, origin_fs);
+    harness.check("comparison counts one changed word", faulty.found && faulty.mismatches == 1,
+                  std::to_string(faulty.mismatches) + " differ");
+
     // Compare every decoded RGMII frame with the queued one
     for (int port = 0; port < tb::kPorts; port++) {
         const std::string prefix = "RGMII port " + std::to_string(port) + " ";
