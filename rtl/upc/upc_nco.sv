@@ -109,6 +109,7 @@ module upc_nco #(
         end
     end
 
+    // Flag the first load
     always_ff @(posedge clk or posedge rst) begin
         if (rst)        phase_loaded <= 1'b0;
         else if (clear) phase_loaded <= 1'b0;

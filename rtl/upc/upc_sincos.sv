@@ -58,9 +58,7 @@ module upc_sincos (
         residual_mapped <= residual_read;
     end
 
-    // Multiply both slopes in one MULT18X18D. The cosine term sits in the low
-    // 11 bits and the sine term above it, so d x rnd(C, 12) must stay within
-    // -1,024 to 1,023 and the packed operand within 18 bits.
+    // Round the sine and cosine to units of 2^12 and pack them
     /* verilator lint_off UNUSEDSIGNAL */
     logic signed [7:0]  sine_half, cosine_half;
     /* verilator lint_on UNUSEDSIGNAL */
@@ -81,6 +79,9 @@ module upc_sincos (
         cosine_held <= bin_cosine;
     end
 
+    // Multiply both slopes in one MULT18X18D. The cosine term sits in the low
+    // 11 bits and the sine term above it, which holds because d x rnd(C, 12)
+    // stays within -992 to 992 and the packed operand within 18 bits.
     /* verilator lint_off UNUSEDSIGNAL */
     logic signed [23:0] slope_product;
     /* verilator lint_on UNUSEDSIGNAL */
