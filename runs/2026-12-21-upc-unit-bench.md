@@ -1,8 +1,9 @@
 # Upconverter: unit benches against the model
 
-`make test-upc` builds `tests/units/upc/tb_upc.cpp` with Verilator twice,
-once with the short second (655,360 ticks) and once with the image second
-(61,440,000 ticks), and runs the 21 cases of `tests/cases/upc/cases.txt`. The
+`make test-upc` builds `tests/units/upc/tb_upc.cpp` with Verilator three
+times, with the short second (655,360 ticks), with the image second
+(61,440,000 ticks) and with the short second and INPUT_PHASE 0, and runs the
+24 cases of `tests/cases/upc/cases.txt`. The
 bench drives `clk_bb` and `sclk` at exactly 2:1 with `sclk` shifted by 0, 1/4,
 1/2 or 3/4 of its period, steps the C++ model once per tick, and compares the
 core output pair in every `clk_bb` cycle, the status ports, the clip count and
@@ -30,18 +31,19 @@ running basic
    12000 pairs and 23999 sclk samples compared, 23216 nonzero samples
 running bb_reset_mid
    6983 pairs and 13998 sclk samples compared, 12820 nonzero samples
-21 passed, 0 failed
+24 passed, 0 failed
 tb_upc_xcheck: 4 passed, 0 failed
 tb_dac_port: 415 words rebuilt, 399 match the sent words after the first, offset -2
+tb_dac_port: first bit of each word leaves Q 8140 ps after the SCLK edge that takes it
 ```
 
 ## Results
 
 | Bench | Cases or checks | Result |
 |---|---|---|
-| `tb_upc`, sample for sample | 21 cases, 131,978 pairs and 263,973 `sclk` samples | 21 passed |
+| `tb_upc`, sample for sample | 24 cases, 148,978 pairs and 297,969 `sclk` samples | 24 passed |
 | `tb_upc_xcheck`, four states | no unknown status, count or sample in or after reset | 4 passed |
-| `tb_dac_port`, lanes | word clock 1100, 400 words back in order | 2 passed |
+| `tb_dac_port`, lanes | word clock 1100, 400 words back in order, same delay to Q for every word | 3 passed |
 | `test_upc`, model self-test | 12 checks | 12 passed |
 
 ## Planted faults
@@ -50,11 +52,11 @@ Each bench was run once on a copy of the design with a planted fault.
 
 | Fault | Bench | Result |
 |---|---|---|
-| Mixer clips from bits 17:16 instead of 17:15 | `tb_upc` | 1 passed, 20 failed |
-| Gearbox ignores `bb_parity_odd` | `tb_upc` | 17 passed, 4 failed (every case with odd parity) |
+| Mixer clips from bits 17:16 instead of 17:15 | `tb_upc` (first 21 cases) | 1 passed, 20 failed |
+| Gearbox ignores `bb_parity_odd` | `tb_upc` (first 21 cases) | 17 passed, 4 failed (every case with odd parity) |
 | Testbench binary missing | `run.sh` | 0 passed, 1 failed |
 | `gear_sample` left out of the reset | `tb_upc_xcheck` | 3 passed, 1 failed |
-| D0 and D1 of each lane swapped | `tb_dac_port` | 1 passed, 1 failed |
+| D0 and D1 of each lane swapped | `tb_dac_port` (before the delay check) | 1 passed, 1 failed |
 | One coefficient of the committed header changed | `check-upc-tables` | 1 passed, 1 failed |
 | Multiplier budget set to 6 | `synth-upc` | 1 passed, 1 failed |
 
@@ -65,4 +67,5 @@ period early or late. It does not model the start-up sequencer, the CLKDIVF
 start edge or metastability at the crossing, which the top-level bench covers.
 Every case runs the unit for at most 12,000 ticks, so a whole second and the
 wrap of the 32-bit phase over long runs were not simulated. INPUT_PHASE was
-only run at its default of 48.
+run at 48 and 0 only. The delay from the ODDRX2F inputs to Q is that of the
+model in `sim/ecp5`, not of the silicon.
