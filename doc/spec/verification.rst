@@ -1,0 +1,250 @@
+Verification
+------------
+
+The image is verified against a bit-exact C++ model of the whole station
+chain. The top-level testbench drives the pins of ``exciter_top`` with the
+clocks, the PPS and host packets, rebuilds every DAC word from the LVDS lanes,
+and compares each sample of each station with the model. Each unit also has
+its own testbench, which is described with the unit.
+
+Reference model
+~~~~~~~~~~~~~~~
+
+The library ``build/model/libnarval.a`` is built from ``model/src``. The class
+``narval::Exciter`` chains the unit models per ``clk_bb`` tick, in the order
+and at the time phases that the interface document gives:
+
+.. list-table:: Model chain per baseband slot m
+   :header-rows: 1
+
+   * - Tick
+     - Step
+   * - 64m
+     - the scheduler stage delivers slot m of every station
+   * - 64m + 32
+     - the sideband generator presents sample m
+   * - 64m + 40
+     - the FM unit presents sample m, after taking the RDS blocks written
+       before 64m + 48
+   * - 64(m + 1)
+     - the combiner adds both samples with ``station_lost``
+   * - 64(m + 1) + 56
+     - the upconverter takes the sum (``INPUT_PHASE`` 56)
+
+Each call of ``Exciter::tick()`` returns y[2N] and y[2N + 1] of every station
+for tick N. The scheduler stage is an interface (``ChainFeed``) that the
+stream scheduler model fills, and the chain reports every stage that has no
+model yet through ``missing_stages()``. A comparison against an incomplete
+chain fails and names the missing stages. The chain is never completed with a
+stand-in.
+
+You run the model self-tests with ``make test-model``. Every program in
+``model/tests`` must exit with zero and end with a line ``N passed, 0 failed``,
+so a crash, a time-out of 600 s or a missing summary fails the target, and so
+does an empty test folder.
+
+The program ``build/model/bin/exciter_model`` runs the chain with every sample
+delivered on time and writes the host frames of both ports and the IF samples
+of each station into ``build/model/vectors``. It reports the IF peak, the peak
+FM deviation and the sideband level at the combiner input of each station.
+
+.. list-table:: ``exciter_model`` options
+   :header-rows: 1
+
+   * - Option
+     - Default
+     - Meaning
+   * - ``--tps N``
+     - 655,360
+     - ticks per second of station time
+   * - ``--numerology FILE``
+     - ``tests/cases/numerology_test.txt``
+     - register writes of the numerology set
+   * - ``--start S``
+     - 2
+     - start second S0
+   * - ``--seconds X``
+     - 0.25
+     - length of the run in seconds of station time
+   * - ``--frequency WORD``
+     - 0x164AAAAB
+     - ``UPC_FREQ`` of every station (10.7 MHz)
+   * - ``--seed N``, ``--out DIR``, ``--no-frames``
+     - 1, ``build/model/vectors``
+     - generator seed, output folder, skip the frame file
+
+Top-level testbench
+~~~~~~~~~~~~~~~~~~~
+
+The testbench in ``tests/top`` is built by Verilator 5 with ``--timing`` and
+runs ``exciter_top`` with ``TICKS_PER_SECOND`` at the short second of 655,360
+ticks (10.67 ms). The primitive models of ``sim/ecp5`` give the PLL lock
+phases, the CLKDIVF start edges and the I/O cells. You run it with
+``make test-top``.
+
+The testbench drives these pins:
+
+.. list-table:: Stimulus at the pins
+   :header-rows: 1
+
+   * - Pins
+     - Stimulus
+   * - ``ref_a_p``, ``ref_b_p``
+     - 122.88 MHz on a fixed grid of absolute time, ``ref_b_p`` 0.1 ns after
+       ``ref_a_p``. A reference loss gates the edges and keeps the grid.
+   * - ``osc_25m``
+     - 25 MHz, with a ppm offset or a stop per case
+   * - ``pps_in``
+     - one 1 us pulse per short second, placed 2 x 655,360 reference periods
+       apart and a case-set offset after a reference rising edge
+   * - ``rgmii_<p>_rxc``, ``rx_ctl``, ``rxd``
+     - frames of the host packet generator and register requests, data
+       changing a quarter period before each clock edge, clock at 125 MHz
+       with a ppm offset per case
+   * - ``rgmii_<p>_txc``, ``tx_ctl``, ``txd``
+     - decoded into frames, and register replies matched to their requests
+
+The PPS offsets of the cases lie inside the window of the interface document
+(1.5 ns to 6.6 ns after a reference rising edge). The aligning PPS edge (the
+third) is labelled 1,000 through ``TIME_SET_SECONDS`` 2.5 s after time zero,
+so the datapath starts at second 1,001 and the host sends every stream for
+the seconds 998 to 1,009 on both ports. The numerology is the test set of
+``tests/cases/numerology_test.txt`` with 24 carriers per station, and the
+stations run at 10.70, 11.18, 11.66 and 12.14 MHz (``UPC_FREQ`` 0x164AAAAB
+plus 0x01000000 per station).
+
+DAC lane checks
+~~~~~~~~~~~~~~~
+
+Every edge of the four lanes and the word clock of each DAC goes to the
+harness, which rebuilds the words. A word starts at a rising edge of the word
+clock, and its four bits are sampled at the bit centres, 0.5, 1.5, 2.5 and
+3.5 bit periods (2.03 ns each) after that edge. Lane L gives sample bits
+4L + 3 down to 4L in that order. The checks below hold for every word inside
+the case's window.
+
+.. list-table:: Rules of the DAC checks
+   :header-rows: 1
+
+   * - Check
+     - Rule
+   * - Lane framing
+     - the word clock reads 1, 1, 0, 0 at the four centres, and no lane or
+       word-clock edge lies within a quarter bit (0.51 ns) of a centre
+   * - Word clock
+     - consecutive words start 8.138 ns apart, within 0.5 %
+   * - Samples
+     - each word equals the model sample of its IF index
+   * - Alignment
+     - the delays of the four DACs, in 122.88 MHz periods with their
+       fraction, lie within one period of each other
+   * - Latency
+     - the delay equals the fixed pipeline delay of the specification
+
+The IF index of a word is its start time less tick zero of the start second,
+divided by the word period. The harness finds each DAC's delay by matching the
+first 512 words of the window against the model (at least 500 must agree) and
+then compares every word with that delay.
+
+Cases
+~~~~~
+
+Every exciter case shares one start. The testbench runs to 4.6 short seconds,
+after the datapath has started, and then forks one process per case, so the
+start is simulated once. Two more runs start afresh with other seeds of the
+primitive models and other PPS offsets. Every run checks its delay against the
+stated pipeline delay, so a delay that moves with the lock phase, the divider
+start edge or the PPS position fails.
+
+.. list-table:: Top-level cases
+   :header-rows: 1
+
+   * - Case
+     - Stimulus from 4.8 s
+     - Checks beyond the DAC checks
+   * - smoke
+     - none
+     - port counters, identification register
+   * - short-frames
+     - 16 frames of 44 to 51 bytes on the main port
+     - ``RX_RUNT`` of main is 16, output unchanged
+   * - bad-fcs
+     - FCS broken on every main frame for 0.3 s
+     - ``RX_BAD_FCS`` of main equals the broken frames, output unchanged
+   * - stall-main
+     - main port silent to the end
+     - output unchanged from the backup copies
+   * - lost
+     - both ports silent for 0.4 s
+     - carrier kept, audio and sidebands as the model conceals them
+   * - reset-bb, reset-sys, reset-sclk-l, reset-sclk-r, reset-tx,
+       reset-rx-main, reset-rx-backup
+     - one domain held through register 0x0008 for 0.05 s, then released
+       by a request that reads a register behind it in the same packet
+     - the read after the release, counters, output as the model gives it
+   * - restart-reference
+     - reference stopped for 20 us
+     - both PLLs relock with new phases, datapath restarts at second 1,006,
+       same delay as before
+   * - oscillator-stop
+     - 25 MHz oscillator stopped for 0.1 s
+     - ``clk_sys`` held in reset, air path as the model conceals it
+   * - receive-ppm
+     - ``rxc_main`` 100 ppm fast, ``rxc_backup`` 100 ppm slow
+     - no receive errors, output unchanged
+   * - start-phases-2, start-phases-3
+     - fresh start, primitive seeds 2 and 3, PPS 1.6 ns and 6.5 ns after the
+       reference edge
+     - same delay as the other cases
+
+A case that restarts the datapath (reset-bb, restart-reference) runs to 10.2 s
+and compares the window from 9.3 s, after the next four PPS edges.
+
+Harness self-check
+~~~~~~~~~~~~~~~~~~
+
+Each run of ``make test-top`` first checks the harness with a serializer of
+known words and a decoder of its own RGMII frames. Three planted faults must
+each fail the named check, so a harness that stops catching faults fails the
+target.
+
+.. list-table:: Planted harness faults
+   :header-rows: 1
+
+   * - Case
+     - Fault
+     - Check that must fail
+   * - harness-lane-shift
+     - data one bit late against the word clock
+     - words equal the serialized words
+   * - harness-lane-skew
+     - lane 2 moves 0.2 ns before a sampling centre
+     - lane framing
+   * - harness-word-clock
+     - word clock pattern 1, 0, 0, 0
+     - lane framing
+
+The self-check also aligns words with a known delay of 37 periods and must
+count exactly one changed word.
+
+Four-state run
+~~~~~~~~~~~~~~
+
+``make test-fourstate`` elaborates ``exciter_top`` with Yosys into plain
+Verilog, because Icarus does not parse every construct of the units, and runs
+it in Icarus with the primitive models. Registers without a reset start as x.
+The run waits until every domain reset has ended (at most 400 us) and then
+watches every output group for 40 us. An x or z on any output fails the run.
+The inout pins (``sram_dq``, ``mdio_*``, ``dac_spi_sdio``) carry board
+pull-ups where the board has them and are checked through them, except the
+SRAM data bus, which is released by design. Each run also plants an x on
+``led`` and must report it.
+
+Coverage and netlist
+~~~~~~~~~~~~~~~~~~~~
+
+``make coverage-top`` builds the testbench with ``--coverage-line``, runs every
+exciter case and reports the share of RTL lines under ``rtl/`` that were hit.
+The target is 90 %. ``make netlist-smoke`` runs the smoke case on the
+synthesized netlist with the Yosys ECP5 cell models in place. Both are release
+targets.
