@@ -49,6 +49,7 @@ module net_router (
 
     typedef enum logic [2:0] {
         IDLE,
+        START,
         HEADER,
         DECIDE,
         DESCRIPTOR,
@@ -249,32 +250,39 @@ module net_router (
             end
 
             case (state)
-                // Start the next frame, alternating between ports
-                // A first word with a nonzero status is the whole record of
-                // a frame that failed the receive checks.
+                // Take the first word of the next frame, alternating ports
                 IDLE: begin
                     if (pick_turn | pick_other) begin
-                        port        <= pick_port;
-                        turn        <= pick_turn ? ~turn : turn;
-                        frame_bytes <= frame_word[pick_port][10:0];
-                        words_taken <= '0;
-                        our_mac     <= local_mac[pick_port];
-                        our_ip      <= local_ip[pick_port];
-                        our_port    <= local_port[pick_port];
+                        port         <= pick_port;
+                        turn         <= pick_turn ? ~turn : turn;
+                        held_word    <= frame_word[pick_port];
+                        words_taken  <= '0;
+                        our_mac      <= local_mac[pick_port];
+                        our_ip       <= local_ip[pick_port];
+                        our_port     <= local_port[pick_port];
                         index        <= 4'd1;
-                        held         <= 1'b0;
                         checksum_sum <= '0;
-                        case (frame_word[pick_port][14:12])
-                            3'd0: begin
-                                event_good[pick_port] <= 1'b1;
-                                state <= HEADER;
-                            end
-                            3'd1:    event_bad_fcs[pick_port] <= 1'b1;
-                            3'd2:    event_runt[pick_port] <= 1'b1;
-                            3'd3:    event_long[pick_port] <= 1'b1;
-                            default: event_error[pick_port] <= 1'b1;
-                        endcase
+                        state        <= START;
                     end
+                end
+
+                // Count a status record, or start checking a good frame
+                // A first word with a nonzero status is the whole record of
+                // a frame that failed the receive checks.
+                START: begin
+                    frame_bytes <= held_word[10:0];
+                    held        <= 1'b0;
+                    state       <= IDLE;
+                    case (held_word[14:12])
+                        3'd0: begin
+                            event_good[port] <= 1'b1;
+                            state <= HEADER;
+                        end
+                        3'd1:    event_bad_fcs[port] <= 1'b1;
+                        3'd2:    event_runt[port] <= 1'b1;
+                        3'd3:    event_long[port] <= 1'b1;
+                        default: event_error[port] <= 1'b1;
+                    endcase
                 end
 
                 // The FIFO word comes straight from the EBR, so it is held
