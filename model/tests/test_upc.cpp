@@ -198,10 +198,10 @@ void test_gearbox() {
         std::vector<int16_t> seen;
         for (int s = 1; s < 12; s++) seen.push_back(gearbox.cycle());
         (void)first;
-        const int lead = 1 + parity;
+        const int zeros = 1 + parity;
         bool good = true;
         for (int s = 1; s < 12; s++) {
-            const int16_t expected = s <= lead ? 0 : int16_t(200 + s - lead - 1);
+            const int16_t expected = s <= zeros ? 0 : int16_t(200 + s - zeros - 1);
             if (seen[s - 1] != expected) good = false;
         }
         check(good, parity ? "odd parity: first sample 3 cycles after the strobe" : "even parity: first sample 2 cycles after the strobe");

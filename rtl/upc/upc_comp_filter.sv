@@ -48,18 +48,18 @@ module upc_comp_filter
         end
     end
 
-    // Issue even taps in slots 12 to 27 and odd taps in slots 44 to 59
+    // Run even taps in slots 12 to 27 and odd taps in slots 44 to 59
     logic [5:0]  mac_slot;
     logic [3:0]  tap;
     logic        odd_phase;
-    logic        issue;
+    logic        tap_enable;
     logic [3:0]  read_pointer;
     logic [35:0] tap_sample;
 
     assign mac_slot     = slot - 6'(FIRST_TAP_SLOT);
     assign tap          = mac_slot[3:0];
     assign odd_phase    = mac_slot[5];
-    assign issue        = have_input && !mac_slot[4] && !clear;
+    assign tap_enable   = have_input && !mac_slot[4] && !clear;
     assign read_pointer = write_pointer - 4'd1 - tap;
     assign tap_sample   = history[read_pointer];
 
@@ -84,7 +84,7 @@ module upc_comp_filter
             sum_done <= 1'b0;
             u_valid <= 1'b0;
         end else begin
-            mac_valid <= issue;
+            mac_valid <= tap_enable;
             product_valid <= mac_valid && !clear;
             sum_done <= product_valid && product_last && !clear;
             u_valid <= sum_done && !clear;

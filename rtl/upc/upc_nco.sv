@@ -24,10 +24,10 @@ module upc_nco #(
     output logic              carrier_enable
 );
 
-    // The accumulator leads the core output by LEAD ticks, and a new word is
-    // loaded at the end of phase 63 - LEAD so that it applies from phase 0.
-    localparam int LEAD = 12;
-    localparam logic [5:0] LOAD_PHASE = 6'(63 - LEAD);
+    // The accumulator runs AHEAD ticks before the core output, and a new word
+    // is loaded at the end of phase 63 - AHEAD so that it applies from phase 0.
+    localparam int AHEAD = 12;
+    localparam logic [5:0] LOAD_PHASE = 6'(63 - AHEAD);
     localparam logic [24:0] TICKS_PER_BLOCK = 25'((TICKS_PER_SECOND / 64) % (1 << 25));
 
     logic [1:0]  block_count;
