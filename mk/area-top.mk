@@ -8,7 +8,7 @@ TIME_SOURCES := $(sort $(wildcard rtl/time/*.sv rtl/clk/*.sv rtl/common/*.sv sim
 PIN_SOURCES  := tools/pins/pinplan.py tools/pins/pinplan.csv tools/pins/test_pinplan.py \
                 constraints/exciter.lpf doc/pinout.rst
 
-.PHONY: pinplan test-pins check-top-ports test-time test-time-release
+.PHONY: pinplan test-pins check-top-ports test-time test-time-release test-fabric
 
 # Regenerate the LPF and the pinout table after editing the plan
 pinplan:
@@ -39,5 +39,15 @@ $(TOP_OUT)/time.pass: $(call stamp,top-time,$(TIME_SOURCES))
 test-time-release: $(call stamp,top-time,$(TIME_SOURCES))
 	tests/units/time/run.sh $(TOP_OUT)/time-release "$(TIME_RELEASE_SEEDS)"
 
-CI_TARGETS += test-pins check-top-ports test-time
+# Register fabric and station registers, each domain stopped and reset alone
+FABRIC_SOURCES := rtl/top/reg_fabric.sv rtl/top/station_regs.sv rtl/common/handshake_xfer.sv \
+                  rtl/common/reset_sync.sv rtl/common/sync_bit.sv tests/units/top/tb_reg_fabric.sv tests/units/top/run.sh
+
+test-fabric: $(TOP_OUT)/fabric.pass
+
+$(TOP_OUT)/fabric.pass: $(call stamp,top-fabric,$(FABRIC_SOURCES))
+	tests/units/top/run.sh $(TOP_OUT)/fabric
+	touch $@
+
+CI_TARGETS += test-pins check-top-ports test-time test-fabric
 RELEASE_TARGETS += test-time-release

@@ -104,7 +104,11 @@ module exciter_top #(
     wire rst_clocks_r;
     wire rst_clocks_l;
     wire rst_sys_por;
+    // rst_bb is released synchronously, so the sideband generator may also
+    // use it as a synchronous reset.
+    /* verilator lint_off SYNCASYNCNET */
     wire rst_bb;
+    /* verilator lint_on SYNCASYNCNET */
     wire rst_sys;
     wire rst_sclk_l;
     wire rst_sclk_r;
@@ -180,8 +184,12 @@ module exciter_top #(
     // Station time
     localparam int SYS_TICKS_PER_SECOND = int'(longint'(TICKS_PER_SECOND) * 625 / 384);
 
+    // Units seed from S0 and take the tick within the second only through
+    // time_phase, so the running second and the upper tick bits go unused.
+    /* verilator lint_off UNUSEDSIGNAL */
     wire [31:0] time_seconds;
     wire [25:0] time_ticks;
+    /* verilator lint_on UNUSEDSIGNAL */
     wire [5:0]  time_phase;
     wire        time_start;
     wire [31:0] time_start_seconds;
@@ -194,7 +202,10 @@ module exciter_top #(
     wire  sclk_r_start;
     wire  sclk_l_start;
     wire  sclk_r_bb_phase;
+    // Only the right side pairs PPS samples
+    /* verilator lint_off UNUSEDSIGNAL */
     wire  sclk_l_bb_phase;
+    /* verilator lint_on UNUSEDSIGNAL */
     wire  sclk_r_parity_odd;
     wire  sclk_l_parity_odd;
     wire  sclk_r_phase_error;
@@ -314,24 +325,80 @@ module exciter_top #(
         .status_missed         (time_missed)
     );
 
-    // Register bus, idle until the bridge is wired
-    wire        time_rb_ack;
-    wire [31:0] time_rb_rdata;
-    wire        time_rb_err;
-    wire        control_rb_ack;
-    wire [31:0] control_rb_rdata;
-    wire        control_rb_err;
+    // Register bus from the bridge
+    // The register bridge drives this bus once it is wired, so until then
+    // every block stays at its reset value.
+    wire        rb_req = 1'b0;
+    wire        rb_we = 1'b0;
+    wire [15:0] rb_addr = 16'h0000;
+    wire [31:0] rb_wdata = 32'h0;
+    /* verilator lint_off UNUSEDSIGNAL */
+    wire        rb_ack;
+    wire [31:0] rb_rdata;
+    wire        rb_err;
+    /* verilator lint_on UNUSEDSIGNAL */
 
+    // Register fabric
+    localparam int SYS_CONTROL = 0;
+    localparam int SYS_TIME = 1;
+    localparam int SYS_NET = 2;
+    localparam int BB_SIDEBAND = 0;
+    localparam int BB_STATION = 1;
+
+    wire [2:0]        sys_req;
+    wire              sys_we;
+    wire [15:0]       sys_addr;
+    wire [31:0]       sys_wdata;
+    wire [2:0]        sys_ack;
+    wire [2:0][31:0]  sys_rdata;
+    wire [2:0]        sys_err;
+    wire [4:0]        bbr_req;
+    wire              bbr_we;
+    wire [15:0]       bbr_addr;
+    wire [31:0]       bbr_wdata;
+    wire [4:0]        bbr_ack;
+    wire [4:0][31:0]  bbr_rdata;
+    wire [4:0]        bbr_err;
+
+    reg_fabric #(.SYS_TARGETS(3), .BB_TARGETS(5)) u_reg_fabric (
+        .clk_sys   (clk_sys),
+        .rst_sys   (rst_sys),
+        .rb_req    (rb_req),
+        .rb_we     (rb_we),
+        .rb_addr   (rb_addr),
+        .rb_wdata  (rb_wdata),
+        .rb_ack    (rb_ack),
+        .rb_rdata  (rb_rdata),
+        .rb_err    (rb_err),
+        .sys_req   (sys_req),
+        .sys_we    (sys_we),
+        .sys_addr  (sys_addr),
+        .sys_wdata (sys_wdata),
+        .sys_ack   (sys_ack),
+        .sys_rdata (sys_rdata),
+        .sys_err   (sys_err),
+        .clk_bb    (clk_bb),
+        .rst_bb    (rst_bb),
+        .bbr_req   (bbr_req),
+        .bbr_we    (bbr_we),
+        .bbr_addr  (bbr_addr),
+        .bbr_wdata (bbr_wdata),
+        .bbr_ack   (bbr_ack),
+        .bbr_rdata (bbr_rdata),
+        .bbr_err   (bbr_err)
+    );
+
+    // Time registers
     time_regs #(.SYS_TICKS_PER_SECOND(SYS_TICKS_PER_SECOND)) u_time_regs (
         .clk_sys             (clk_sys),
         .rst_sys             (rst_sys),
-        .rb_req              (1'b0),
-        .rb_we               (1'b0),
-        .rb_addr             (8'h00),
-        .rb_wdata            (32'h0),
-        .rb_ack              (time_rb_ack),
-        .rb_rdata            (time_rb_rdata),
-        .rb_err              (time_rb_err),
+        .rb_req              (sys_req[SYS_TIME]),
+        .rb_we               (sys_we),
+        .rb_addr             (sys_addr[7:0]),
+        .rb_wdata            (sys_wdata),
+        .rb_ack              (sys_ack[SYS_TIME]),
+        .rb_rdata            (sys_rdata[SYS_TIME]),
+        .rb_err              (sys_err[SYS_TIME]),
         .clk_bb              (clk_bb),
         .rst_bb              (rst_bb),
         .bb_rearm            (time_rearm),
@@ -360,6 +427,7 @@ module exciter_top #(
         .bb_missed           (time_missed)
     );
 
+    // Control registers
     wire phy_main_hold;
     wire phy_backup_hold;
     wire [3:0] dac_hold;
@@ -367,13 +435,13 @@ module exciter_top #(
     control_regs u_control_regs (
         .clk_sys          (clk_sys),
         .rst_sys_por      (rst_sys_por),
-        .rb_req           (1'b0),
-        .rb_we            (1'b0),
-        .rb_addr          (8'h00),
-        .rb_wdata         (32'h0),
-        .rb_ack           (control_rb_ack),
-        .rb_rdata         (control_rb_rdata),
-        .rb_err           (control_rb_err),
+        .rb_req           (sys_req[SYS_CONTROL]),
+        .rb_we            (sys_we),
+        .rb_addr          (sys_addr[7:0]),
+        .rb_wdata         (sys_wdata),
+        .rb_ack           (sys_ack[SYS_CONTROL]),
+        .rb_rdata         (sys_rdata[SYS_CONTROL]),
+        .rb_err           (sys_err[SYS_CONTROL]),
         .clock_flags      ({sclk_l_phase_error, sclk_r_phase_error, phase_lost_l, phase_lost_r,
                             sclk_l_ready, sclk_r_ready, pll_s_locked, pll_l_locked, pll_r_locked}),
         .attempts_r       (attempts_r),
@@ -384,22 +452,276 @@ module exciter_top #(
         .dac_reset        (dac_hold)
     );
 
-    // DAC samples, idle until the gearboxes are wired
-    wire [15:0] dac_sample [4];
+    // Ethernet ports
+    // The stream, request and reply ports wait for the stream scheduler and
+    // the register bridge, so they are held idle.
+    /* verilator lint_off UNUSEDSIGNAL */
+    wire        stream_valid;
+    wire [33:0] stream_word;
+    wire        request_valid;
+    wire [33:0] request_word;
+    wire        reply_ready;
+    /* verilator lint_on UNUSEDSIGNAL */
 
-    assign dac_sample[0] = 16'h0000;
-    assign dac_sample[1] = 16'h0000;
-    assign dac_sample[2] = 16'h0000;
-    assign dac_sample[3] = 16'h0000;
+    net_top u_net (
+        .rxc_main            (rgmii_main_rxc),
+        .rst_rx_main         (rst_rx_main),
+        .rxc_backup          (rgmii_backup_rxc),
+        .rst_rx_backup       (rst_rx_backup),
+        .clk_sys             (clk_sys),
+        .rst_sys             (rst_sys),
+        .clk_tx              (clk_tx),
+        .clk_tx90            (clk_tx90),
+        .rst_tx              (rst_tx),
+        .clk_bb              (clk_bb),
+        .rst_bb              (rst_bb),
+        .rgmii_main_rxd      (rgmii_main_rxd),
+        .rgmii_main_rx_ctl   (rgmii_main_rx_ctl),
+        .rgmii_main_txc      (rgmii_main_txc),
+        .rgmii_main_txd      (rgmii_main_txd),
+        .rgmii_main_tx_ctl   (rgmii_main_tx_ctl),
+        .rgmii_backup_rxd    (rgmii_backup_rxd),
+        .rgmii_backup_rx_ctl (rgmii_backup_rx_ctl),
+        .rgmii_backup_txc    (rgmii_backup_txc),
+        .rgmii_backup_txd    (rgmii_backup_txd),
+        .rgmii_backup_tx_ctl (rgmii_backup_tx_ctl),
+        .stream_valid        (stream_valid),
+        .stream_ready        (1'b0),
+        .stream_word         (stream_word),
+        .request_valid       (request_valid),
+        .request_ready       (1'b0),
+        .request_word        (request_word),
+        .reply_valid         (1'b0),
+        .reply_ready         (reply_ready),
+        .reply_word          (34'd0),
+        .rb_req              (sys_req[SYS_NET]),
+        .rb_we               (sys_we),
+        .rb_addr             (sys_addr),
+        .rb_wdata            (sys_wdata),
+        .rb_ack              (sys_ack[SYS_NET]),
+        .rb_rdata            (sys_rdata[SYS_NET]),
+        .rb_err              (sys_err[SYS_NET])
+    );
 
-    dac_lanes u_dac0 (.sclk(sclk_l), .eclk(eclk_l), .cell_reset(sclk_l_div_reset), .sample(dac_sample[0]),
-                      .lane(dac0_lane_p), .word_clock(dac0_wclk_p));
-    dac_lanes u_dac1 (.sclk(sclk_l), .eclk(eclk_l), .cell_reset(sclk_l_div_reset), .sample(dac_sample[1]),
-                      .lane(dac1_lane_p), .word_clock(dac1_wclk_p));
-    dac_lanes u_dac2 (.sclk(sclk_r), .eclk(eclk_r), .cell_reset(sclk_r_div_reset), .sample(dac_sample[2]),
-                      .lane(dac2_lane_p), .word_clock(dac2_wclk_p));
-    dac_lanes u_dac3 (.sclk(sclk_r), .eclk(eclk_r), .cell_reset(sclk_r_div_reset), .sample(dac_sample[3]),
-                      .lane(dac3_lane_p), .word_clock(dac3_wclk_p));
+    // Sideband generator
+    // The carrier buffer belongs to the stream scheduler. Until it is wired
+    // every probe misses, so each station stays in its mute state.
+    /* verilator lint_off UNUSEDSIGNAL */
+    wire        cbuf_rd_en;
+    wire [1:0]  cbuf_rd_station;
+    wire [31:0] cbuf_rd_symbol;
+    wire [9:0]  cbuf_rd_position;
+    /* verilator lint_on UNUSEDSIGNAL */
+    wire [3:0]        sb_valid;
+    wire [3:0][17:0]  sb_i;
+    wire [3:0][17:0]  sb_q;
+    wire [3:0][1:0]   sb_state;
+
+    sbg_top #(.TICKS_PER_SECOND(TICKS_PER_SECOND)) u_sideband (
+        .clk_bb             (clk_bb),
+        .rst_bb             (rst_bb),
+        .time_phase         (time_phase),
+        .time_start         (time_start),
+        .time_start_seconds (time_start_seconds),
+        .time_running       (time_running),
+        .bbr_req            (bbr_req[BB_SIDEBAND]),
+        .bbr_we             (bbr_we),
+        .bbr_addr           (bbr_addr),
+        .bbr_wdata          (bbr_wdata),
+        .bbr_ack            (bbr_ack[BB_SIDEBAND]),
+        .bbr_rdata          (bbr_rdata[BB_SIDEBAND]),
+        .bbr_err            (bbr_err[BB_SIDEBAND]),
+        .cbuf_rd_en         (cbuf_rd_en),
+        .cbuf_rd_station    (cbuf_rd_station),
+        .cbuf_rd_symbol     (cbuf_rd_symbol),
+        .cbuf_rd_position   (cbuf_rd_position),
+        .cbuf_rd_data       (32'd0),
+        .cbuf_rd_hit        (1'b0),
+        .sb_valid           (sb_valid),
+        .sb_i               (sb_i),
+        .sb_q               (sb_q),
+        .sb_state           (sb_state)
+    );
+
+    // Station chains
+    // Stations 0 and 1 leave on the left side (DACs in banks 7 and 6),
+    // stations 2 and 3 on the right (banks 2 and 3).
+    wire [3:0][3:0] dac_lane;
+    wire [3:0]      dac_word_clock;
+
+    for (genvar station = 0; station < 4; station++) begin : g_station
+        localparam bit LEFT = station < 2;
+
+        // Registers of the station
+        wire [1:0]  fm_preemphasis;
+        wire        fm_mono;
+        wire [15:0] fm_deviation;
+        wire [15:0] fm_pilot_level;
+        wire [15:0] fm_rds_level;
+        wire [16:0] fm_carrier_amplitude;
+        wire [5:0]  fm_rds_fifo_level;
+        wire [15:0] fm_rds_underrun_count;
+        wire        comb_loop_enable;
+        wire        comb_crest_enable;
+        wire [16:0] comb_analog_gain;
+        wire [16:0] comb_digital_gain;
+        wire [16:0] comb_sideband_target;
+        wire [15:0] comb_crest_threshold;
+        wire [16:0] comb_gain_current;
+        wire [12:0] comb_clip_count;
+        wire [1:0]  comb_loop_status;
+        wire [31:0] upc_freq;
+        wire        upc_enable;
+        wire [3:0]  upc_status;
+        wire [31:0] upc_clip_count;
+
+        station_regs u_regs (
+            .clk_bb                (clk_bb),
+            .rst_bb                (rst_bb),
+            .bbr_req               (bbr_req[BB_STATION + station]),
+            .bbr_we                (bbr_we),
+            .bbr_addr              (bbr_addr[7:0]),
+            .bbr_wdata             (bbr_wdata),
+            .bbr_ack               (bbr_ack[BB_STATION + station]),
+            .bbr_rdata             (bbr_rdata[BB_STATION + station]),
+            .bbr_err               (bbr_err[BB_STATION + station]),
+            .fm_preemphasis        (fm_preemphasis),
+            .fm_mono               (fm_mono),
+            .fm_deviation          (fm_deviation),
+            .fm_pilot_level        (fm_pilot_level),
+            .fm_rds_level          (fm_rds_level),
+            .fm_carrier_amplitude  (fm_carrier_amplitude),
+            .fm_rds_fifo_level     (fm_rds_fifo_level),
+            .fm_rds_underrun_count (fm_rds_underrun_count),
+            .comb_loop_enable      (comb_loop_enable),
+            .comb_crest_enable     (comb_crest_enable),
+            .comb_analog_gain      (comb_analog_gain),
+            .comb_digital_gain     (comb_digital_gain),
+            .comb_sideband_target  (comb_sideband_target),
+            .comb_crest_threshold  (comb_crest_threshold),
+            .comb_gain_current     (comb_gain_current),
+            .comb_clip_count       (comb_clip_count),
+            .comb_loop_status      (comb_loop_status),
+            .upc_freq              (upc_freq),
+            .upc_enable            (upc_enable),
+            .upc_status            (upc_status),
+            .upc_clip_count        (upc_clip_count)
+        );
+
+        // FM composite and modulator
+        // Audio and RDS come from the scheduler's audio reader and are held
+        // idle until it is wired.
+        wire               fm_valid;
+        wire signed [17:0] fm_i;
+        wire signed [17:0] fm_q;
+        /* verilator lint_off UNUSEDSIGNAL */
+        wire               rds_write_ready;
+        /* verilator lint_on UNUSEDSIGNAL */
+
+        fm_modulator #(.TICKS_PER_SECOND(TICKS_PER_SECOND)) u_fm (
+            .clk_bb                (clk_bb),
+            .rst_bb                (rst_bb),
+            .time_start            (time_start),
+            .time_running          (time_running),
+            .time_start_seconds    (time_start_seconds),
+            .audio_valid           (1'b0),
+            .audio_left            (18'sd0),
+            .audio_right           (18'sd0),
+            .rds_write_valid       (1'b0),
+            .rds_write_block       (26'd0),
+            .rds_write_ready       (rds_write_ready),
+            .cfg_preemphasis       (fm_preemphasis),
+            .cfg_mono              (fm_mono),
+            .cfg_deviation         (fm_deviation),
+            .cfg_pilot_level       (fm_pilot_level),
+            .cfg_rds_level         (fm_rds_level),
+            .cfg_carrier_amplitude (fm_carrier_amplitude),
+            .rds_fifo_level        (fm_rds_fifo_level),
+            .rds_underrun_count    (fm_rds_underrun_count),
+            .fm_valid              (fm_valid),
+            .fm_i                  (fm_i),
+            .fm_q                  (fm_q)
+        );
+
+        // Combiner
+        wire               comb_valid;
+        wire signed [17:0] comb_i;
+        wire signed [17:0] comb_q;
+        wire               station_lost = sb_state[station] != 2'd0;
+
+        comb_combiner #(.TICKS_PER_SECOND(TICKS_PER_SECOND)) u_comb (
+            .clk_bb              (clk_bb),
+            .rst_bb              (rst_bb),
+            .time_start          (time_start),
+            .time_running        (time_running),
+            .time_start_seconds  (time_start_seconds),
+            .time_free_run       (time_free_run),
+            .fm_valid            (fm_valid),
+            .fm_i                (fm_i),
+            .fm_q                (fm_q),
+            .sb_valid            (sb_valid[station]),
+            .sb_i                (sb_i[station]),
+            .sb_q                (sb_q[station]),
+            .station_lost        (station_lost),
+            .cfg_loop_enable     (comb_loop_enable),
+            .cfg_crest_enable    (comb_crest_enable),
+            .cfg_analog_gain     (comb_analog_gain),
+            .cfg_digital_gain    (comb_digital_gain),
+            .cfg_sideband_target (comb_sideband_target),
+            .cfg_crest_threshold (comb_crest_threshold),
+            .gain_current        (comb_gain_current),
+            .clip_count          (comb_clip_count),
+            .loop_status         (comb_loop_status),
+            .comb_valid          (comb_valid),
+            .comb_i              (comb_i),
+            .comb_q              (comb_q)
+        );
+
+        // Upconverter and gearbox on the sclk of its side
+        wire signed [15:0] dac_sample;
+
+        upc_upconverter #(.TICKS_PER_SECOND(TICKS_PER_SECOND), .INPUT_PHASE(48)) u_upc (
+            .clk_bb                (clk_bb),
+            .rst_bb                (rst_bb),
+            .time_start            (time_start),
+            .time_running          (time_running),
+            .time_start_seconds    (time_start_seconds),
+            .in_valid              (comb_valid),
+            .in_i                  (comb_i),
+            .in_q                  (comb_q),
+            .cfg_freq              (upc_freq),
+            .cfg_enable            (upc_enable),
+            .status_running        (upc_status[0]),
+            .status_nco_valid      (upc_status[1]),
+            .status_input_error    (upc_status[2]),
+            .status_output_started (upc_status[3]),
+            .clip_count            (upc_clip_count),
+            .sclk                  ((LEFT ? sclk_l : sclk_r)),
+            .rst_sclk              ((LEFT ? rst_sclk_l : rst_sclk_r)),
+            .sclk_start            ((LEFT ? sclk_l_start : sclk_r_start)),
+            .bb_parity_odd         ((LEFT ? sclk_l_parity_odd : sclk_r_parity_odd)),
+            .dac_sample            (dac_sample)
+        );
+
+        // DAC lanes
+        dac_port u_dac (
+            .sclk           ((LEFT ? sclk_l : sclk_r)),
+            .eclk           ((LEFT ? eclk_l : eclk_r)),
+            .oddr_rst       ((LEFT ? sclk_l_div_reset : sclk_r_div_reset)),
+            .sample         (dac_sample),
+            .dac_data       (dac_lane[station]),
+            .dac_word_clock (dac_word_clock[station])
+        );
+    end
+
+    assign dac0_lane_p = dac_lane[0];
+    assign dac1_lane_p = dac_lane[1];
+    assign dac2_lane_p = dac_lane[2];
+    assign dac3_lane_p = dac_lane[3];
+    assign dac0_wclk_p = dac_word_clock[0];
+    assign dac1_wclk_p = dac_word_clock[1];
+    assign dac2_wclk_p = dac_word_clock[2];
+    assign dac3_wclk_p = dac_word_clock[3];
 
     // DAC control pins at rest
     wire spi_sdio_enable = 1'b0;
@@ -410,24 +732,18 @@ module exciter_top #(
     assign dac_spi_cs_n = 4'hf;
     assign dac_reset_n  = ~({4{rst_sys}} | dac_hold);
 
-    // Ethernet pins at rest
+    // PHY management at rest
     wire mdio_main_enable = 1'b0;
     wire mdio_main_out = 1'b0;
     wire mdio_backup_enable = 1'b0;
     wire mdio_backup_out = 1'b0;
 
-    assign rgmii_main_txc      = 1'b0;
-    assign rgmii_main_txd      = 4'h0;
-    assign rgmii_main_tx_ctl   = 1'b0;
-    assign rgmii_backup_txc    = 1'b0;
-    assign rgmii_backup_txd    = 4'h0;
-    assign rgmii_backup_tx_ctl = 1'b0;
-    assign mdc_main            = 1'b0;
-    assign mdio_main           = mdio_main_enable ? mdio_main_out : 1'bz;
-    assign mdc_backup          = 1'b0;
-    assign mdio_backup         = mdio_backup_enable ? mdio_backup_out : 1'bz;
-    assign phy_main_reset_n    = !(rst_sys || phy_main_hold);
-    assign phy_backup_reset_n  = !(rst_sys || phy_backup_hold);
+    assign mdc_main           = 1'b0;
+    assign mdio_main          = mdio_main_enable ? mdio_main_out : 1'bz;
+    assign mdc_backup         = 1'b0;
+    assign mdio_backup        = mdio_backup_enable ? mdio_backup_out : 1'bz;
+    assign phy_main_reset_n   = !(rst_sys || phy_main_hold);
+    assign phy_backup_reset_n = !(rst_sys || phy_backup_hold);
 
     // SRAM pins at rest, deselected
     wire        sram_dq_enable = 1'b0;

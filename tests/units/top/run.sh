@@ -1,0 +1,42 @@
+#!/usr/bin/env bash
+# Register fabric runs
+set -uo pipefail
+cd "$(dirname "$0")/../../.."
+
+out="${1:?usage: run.sh OUTPUT_DIR}"
+limit=120
+mkdir -p "$out"
+
+for tool in verilator timeout; do
+    if ! command -v "$tool" >/dev/null; then
+        echo "fabric: $tool is missing"
+        echo "0 passed, 1 failed"
+        exit 1
+    fi
+done
+
+# Build the testbench
+echo "fabric: building with Verilator, log $out/build.log"
+if ! verilator --binary --timing --x-initial-edge -j 4 -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps \
+        -Irtl/common tests/units/top/tb_reg_fabric.sv rtl/top/reg_fabric.sv rtl/top/station_regs.sv \
+        rtl/common/handshake_xfer.sv rtl/common/reset_sync.sv rtl/common/sync_bit.sv \
+        --top-module tb_reg_fabric -Mdir "$out/obj" -o tb_reg_fabric > "$out/build.log" 2>&1; then
+    tail -20 "$out/build.log"
+    echo "fabric: build failed"
+    echo "0 passed, 1 failed"
+    exit 1
+fi
+
+# Run and judge from the summary line
+echo "fabric: running, log $out/run.log"
+timeout "$limit" "$out/obj/tb_reg_fabric" > "$out/run.log" 2>&1
+rc=$?
+cat "$out/run.log"
+summary=$(grep -E '^[0-9]+ passed, [0-9]+ failed$' "$out/run.log" | tail -1)
+checks_passed=${summary%% passed*}
+checks_failed=$(echo "$summary" | sed -n 's/.*, \([0-9]*\) failed/\1/p')
+if [ "$rc" != "0" ] || [ -z "$summary" ] || [ "$checks_failed" != "0" ] || [ "${checks_passed:-0}" -lt 60 ]; then
+    echo "fabric: run failed (exit $rc, summary '${summary:-none}')"
+    exit 1
+fi
+echo "fabric: all checks passed"
