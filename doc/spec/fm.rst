@@ -199,7 +199,8 @@ Interpolation to the baseband rate
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The interpolator by 4 is a symmetric 96-tap filter g, Q2.16 with a DC gain of
-4, stored as its first 48 taps (g[k] = g[95 - k]). It passes 0 to 100 kHz,
+4, stored as its first 48 taps (g[k] = g[95 - k]) at addresses 976 to 1023
+of the coefficient ROM. It passes 0 to 100 kHz,
 which leaves room for a subcarrier above RDS, and stops 140 to 480 kHz. For
 baseband sample m = 4c + r,
 
@@ -321,9 +322,10 @@ Resources
 The unit uses five MULT18X18D: one for the pre-emphasis and the
 interpolator by 5, one for the composite products, one for the interpolator
 by 4 and two for the modulator. It uses three EBR: the audio history
-(48 words of M and S), the coefficient ROM (interpolator, pre-emphasis and
-RDS waveform) and the sine ROM. The RDS FIFO, the interpolator-by-4 history,
-the tone table and the interpolator-by-4 taps are in LUTs. Out of context
-it reaches 113.2 MHz to 115.7 MHz on three seeds against the 82 MHz target,
-with 3,012 TRELLIS_COMB cells, 1,392 flip-flops, 5 MULT18X18D and 3 DP16KD
+(48 words of M and S), the coefficient ROM and the sine ROM. The coefficient
+ROM holds both interpolators, the pre-emphasis and the RDS waveform, and its
+second port serves the interpolator by 4. The RDS FIFO, the
+interpolator-by-4 history and the tone table are in LUTs. Out of context
+it reaches 116.7 MHz to 117.5 MHz on three seeds against the 82 MHz target,
+with 2,935 TRELLIS_COMB cells, 1,409 flip-flops, 5 MULT18X18D and 3 DP16KD
 (run record ``runs/2026-12-21-fm-ooc.md``).

@@ -8,6 +8,7 @@ inline constexpr int kFmAudioTaps = 240;
 inline constexpr int kFmInterp4Taps = 96;
 inline constexpr int kFmRdsPhases = 180;
 inline constexpr int kFmRdsBase = 256;
+inline constexpr int kFmInterp4Base = 976;
 inline constexpr int kFmPreemphasisBase = 240;
 
 inline constexpr int32_t kFmCoefficientRom[1024] = {
@@ -133,12 +134,12 @@ inline constexpr int32_t kFmCoefficientRom[1024] = {
     5, 2, -1, -4, -6, -7, -8, -9,
     -9, -9, -9, -8, -8, -7, -6, -5,
     -4, -3, -2, -2, -1, -1, 0, 0,
-    0, 0, 0, 0, 0, 0, 0, 0,
-    0, 0, 0, 0, 0, 0, 0, 0,
-    0, 0, 0, 0, 0, 0, 0, 0,
-    0, 0, 0, 0, 0, 0, 0, 0,
-    0, 0, 0, 0, 0, 0, 0, 0,
-    0, 0, 0, 0, 0, 0, 0, 0,
+    -13, -20, -12, 18, 60, 85, 61, -22,
+    -133, -202, -157, 17, 250, 398, 328, 10,
+    -421, -706, -606, -73, 660, 1163, 1036, 198,
+    -985, -1824, -1685, -418, 1424, 2782, 2662, 793,
+    -2032, -4216, -4198, -1447, 2950, 6586, 6901, 2725,
+    -4639, -11493, -13159, -6181, 9705, 30883, 50932, 63102,
 };
 
 inline constexpr int32_t kFmSineRom[1024] = {

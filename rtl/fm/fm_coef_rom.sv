@@ -4,7 +4,9 @@
 module fm_coef_rom (
     input  wire logic                      clk,
     input  wire logic [9:0]                address,
-    output      logic signed [17:0]         data
+    output      logic signed [17:0]         data,
+    input  wire logic [9:0]                address_b,
+    output      logic signed [17:0]         data_b
 );
 
     logic signed [17:0] contents [0:1023];
@@ -986,57 +988,58 @@ module fm_coef_rom (
         contents[973] = 18'h3ffff;
         contents[974] = 18'h00000;
         contents[975] = 18'h00000;
-        contents[976] = 18'h00000;
-        contents[977] = 18'h00000;
-        contents[978] = 18'h00000;
-        contents[979] = 18'h00000;
-        contents[980] = 18'h00000;
-        contents[981] = 18'h00000;
-        contents[982] = 18'h00000;
-        contents[983] = 18'h00000;
-        contents[984] = 18'h00000;
-        contents[985] = 18'h00000;
-        contents[986] = 18'h00000;
-        contents[987] = 18'h00000;
-        contents[988] = 18'h00000;
-        contents[989] = 18'h00000;
-        contents[990] = 18'h00000;
-        contents[991] = 18'h00000;
-        contents[992] = 18'h00000;
-        contents[993] = 18'h00000;
-        contents[994] = 18'h00000;
-        contents[995] = 18'h00000;
-        contents[996] = 18'h00000;
-        contents[997] = 18'h00000;
-        contents[998] = 18'h00000;
-        contents[999] = 18'h00000;
-        contents[1000] = 18'h00000;
-        contents[1001] = 18'h00000;
-        contents[1002] = 18'h00000;
-        contents[1003] = 18'h00000;
-        contents[1004] = 18'h00000;
-        contents[1005] = 18'h00000;
-        contents[1006] = 18'h00000;
-        contents[1007] = 18'h00000;
-        contents[1008] = 18'h00000;
-        contents[1009] = 18'h00000;
-        contents[1010] = 18'h00000;
-        contents[1011] = 18'h00000;
-        contents[1012] = 18'h00000;
-        contents[1013] = 18'h00000;
-        contents[1014] = 18'h00000;
-        contents[1015] = 18'h00000;
-        contents[1016] = 18'h00000;
-        contents[1017] = 18'h00000;
-        contents[1018] = 18'h00000;
-        contents[1019] = 18'h00000;
-        contents[1020] = 18'h00000;
-        contents[1021] = 18'h00000;
-        contents[1022] = 18'h00000;
-        contents[1023] = 18'h00000;
+        contents[976] = 18'h3fff3;
+        contents[977] = 18'h3ffec;
+        contents[978] = 18'h3fff4;
+        contents[979] = 18'h00012;
+        contents[980] = 18'h0003c;
+        contents[981] = 18'h00055;
+        contents[982] = 18'h0003d;
+        contents[983] = 18'h3ffea;
+        contents[984] = 18'h3ff7b;
+        contents[985] = 18'h3ff36;
+        contents[986] = 18'h3ff63;
+        contents[987] = 18'h00011;
+        contents[988] = 18'h000fa;
+        contents[989] = 18'h0018e;
+        contents[990] = 18'h00148;
+        contents[991] = 18'h0000a;
+        contents[992] = 18'h3fe5b;
+        contents[993] = 18'h3fd3e;
+        contents[994] = 18'h3fda2;
+        contents[995] = 18'h3ffb7;
+        contents[996] = 18'h00294;
+        contents[997] = 18'h0048b;
+        contents[998] = 18'h0040c;
+        contents[999] = 18'h000c6;
+        contents[1000] = 18'h3fc27;
+        contents[1001] = 18'h3f8e0;
+        contents[1002] = 18'h3f96b;
+        contents[1003] = 18'h3fe5e;
+        contents[1004] = 18'h00590;
+        contents[1005] = 18'h00ade;
+        contents[1006] = 18'h00a66;
+        contents[1007] = 18'h00319;
+        contents[1008] = 18'h3f810;
+        contents[1009] = 18'h3ef88;
+        contents[1010] = 18'h3ef9a;
+        contents[1011] = 18'h3fa59;
+        contents[1012] = 18'h00b86;
+        contents[1013] = 18'h019ba;
+        contents[1014] = 18'h01af5;
+        contents[1015] = 18'h00aa5;
+        contents[1016] = 18'h3ede1;
+        contents[1017] = 18'h3d31b;
+        contents[1018] = 18'h3cc99;
+        contents[1019] = 18'h3e7db;
+        contents[1020] = 18'h025e9;
+        contents[1021] = 18'h078a3;
+        contents[1022] = 18'h0c6f4;
+        contents[1023] = 18'h0f67e;
     end
 
     always_ff @(posedge clk) data <= contents[address];
+    always_ff @(posedge clk) data_b <= contents[address_b];
 
 endmodule
 

@@ -33,6 +33,10 @@ module fm_composite (
     input  wire logic [15:0]        pilot_level,
     input  wire logic [15:0]        rds_level,
 
+    // coefficient ROM port
+    output      logic [9:0]         coef_address,
+    input  wire logic signed [17:0] coef_data,
+
     output      logic signed [17:0] composite
 );
 
@@ -104,7 +108,6 @@ module fm_composite (
     logic [1:0] op_term;
     logic       op_first;
     logic       op_live;
-    logic [9:0] coef_address;
     logic [6:0] interp_step;
     logic [5:0] tap;
     logic [7:0] emphasis_step;
@@ -149,17 +152,10 @@ module fm_composite (
         end
     end
 
-    // Coefficient ROM and audio history
-    logic signed [17:0] coef_data;
+    // Audio history
     logic               history_we;
     logic [35:0]        history_wdata;
     logic [35:0]        history_rdata;
-
-    fm_coef_rom coef_rom (
-        .clk     (clk),
-        .address (coef_address),
-        .data    (coef_data)
-    );
 
     sdp_ram #(.WIDTH(36), .DEPTH_LOG2(6)) history (
         .wclk  (clk),

@@ -9,6 +9,8 @@ module fm_interp4 (
     input  wire logic [1:0]         slot,
     input  wire logic               push,
     input  wire logic signed [17:0] push_value,
+    output      logic [9:0]         coef_address,
+    input  wire logic signed [17:0] coef_data,
     output      logic signed [17:0] frequency
 );
 
@@ -34,12 +36,14 @@ module fm_interp4 (
     // Taps 4i + slot, folded onto the stored half
     logic [4:0]         tap;
     logic [6:0]         tap_index;
-    logic [5:0]         coef_address;
-    logic signed [17:0] coef_data;
     logic signed [17:0] sample;
     logic signed [35:0] product;
     logic signed [41:0] accumulator;
+    logic signed [17:0] sample_read;
+    logic signed [17:0] coef_hold;
     logic               step_read;
+    logic               step_hold;
+    logic               first_hold;
     logic               step_multiply;
     logic               step_accumulate;
     logic               first_multiply;
@@ -48,19 +52,18 @@ module fm_interp4 (
     assign tap          = 5'(phase - 6'd1);
     assign step_read    = active && phase >= 6'd1 && phase <= 6'd24;
     assign tap_index    = {tap, 2'b00} + {5'd0, slot};
-    assign coef_address = (tap_index < 7'd48) ? tap_index[5:0] : 6'(7'd95 - tap_index);
+    assign coef_address = 10'd976 + ((tap_index < 7'd48) ? 10'(tap_index) : 10'(7'd95 - tap_index));
 
-    fm_interp4_rom coef_rom (
-        .clk     (clk),
-        .address (coef_address),
-        .data    (coef_data)
-    );
-
+    // Register the EBR output before the multiplier, since its clock-to-out is long
     always_ff @(posedge clk) begin
-        sample           <= (tap < fill) ? history[write_pointer - 5'd1 - tap] : 18'sd0;
-        step_multiply    <= step_read;
-        first_multiply   <= tap == 5'd0;
-        product          <= coef_data * sample;
+        sample_read      <= (tap < fill) ? history[write_pointer - 5'd1 - tap] : 18'sd0;
+        step_hold        <= step_read;
+        first_hold       <= tap == 5'd0;
+        sample           <= sample_read;
+        coef_hold        <= coef_data;
+        step_multiply    <= step_hold;
+        first_multiply   <= first_hold;
+        product          <= coef_hold * sample;
         step_accumulate  <= step_multiply;
         first_accumulate <= first_multiply;
         if (step_accumulate) accumulator <= first_accumulate ? 42'(product) : accumulator + 42'(product);
@@ -75,7 +78,7 @@ module fm_interp4 (
     always_ff @(posedge clk) begin
         if (clear) begin
             frequency <= '0;
-        end else if (active && phase == 6'd27) begin
+        end else if (active && phase == 6'd28) begin
             if (rounded[25:17] == {9{rounded[25]}})
                 frequency <= rounded[17:0];
             else

@@ -112,6 +112,20 @@ module fm_modulator #(
         .underrun_count  (rds_underrun_count)
     );
 
+    // Coefficient ROM, one port for the composite and one for the interpolator by four
+    logic [9:0]         composite_coef_address;
+    logic signed [17:0] composite_coef_data;
+    logic [9:0]         interp_coef_address;
+    logic signed [17:0] interp_coef_data;
+
+    fm_coef_rom coef_rom (
+        .clk       (clk_bb),
+        .address   (composite_coef_address),
+        .data      (composite_coef_data),
+        .address_b (interp_coef_address),
+        .data_b    (interp_coef_data)
+    );
+
     // Composite at 240 kS/s
     logic signed [17:0] composite;
 
@@ -136,6 +150,8 @@ module fm_modulator #(
         .deviation        (cfg_deviation),
         .pilot_level      (cfg_pilot_level),
         .rds_level        (cfg_rds_level),
+        .coef_address     (composite_coef_address),
+        .coef_data        (composite_coef_data),
         .composite        (composite)
     );
 
@@ -152,8 +168,10 @@ module fm_modulator #(
         .phase      (tick[5:0]),
         .slot       (tick[7:6]),
         .push       (active && tick == 8'd0),
-        .push_value (composite),
-        .frequency  (frequency)
+        .push_value   (composite),
+        .coef_address (interp_coef_address),
+        .coef_data    (interp_coef_data),
+        .frequency    (frequency)
     );
 
     always_ff @(posedge clk_bb) begin

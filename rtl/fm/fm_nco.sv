@@ -23,7 +23,7 @@ module fm_nco (
     always_ff @(posedge clk) begin
         if (clear) begin
             accumulator <= '0;
-        end else if (active && phase == 6'd28) begin
+        end else if (active && phase == 6'd29) begin
             accumulator <= accumulator + 20'(frequency);
         end
     end
@@ -33,7 +33,7 @@ module fm_nco (
     logic signed [17:0] sine_data;
     logic signed [17:0] direct;
 
-    assign sine_address = (phase == 6'd30) ? ~accumulator[17:8] : accumulator[17:8];
+    assign sine_address = (phase == 6'd31) ? ~accumulator[17:8] : accumulator[17:8];
 
     fm_sine_rom sine_rom (
         .clk     (clk),
@@ -42,7 +42,7 @@ module fm_nco (
     );
 
     always_ff @(posedge clk) begin
-        if (phase == 6'd30) direct <= sine_data;
+        if (phase == 6'd31) direct <= sine_data;
     end
 
     // Fold the quadrant and form the offset from the table point
@@ -54,7 +54,7 @@ module fm_nco (
     assign residual = $signed({1'b0, accumulator[7:0]}) - 9'sd128;
 
     always_ff @(posedge clk) begin
-        if (phase == 6'd31) begin
+        if (phase == 6'd32) begin
             case (accumulator[19:18])
                 2'd0: begin sine <= direct;     cosine <= sine_data;  end
                 2'd1: begin sine <= sine_data;  cosine <= -direct;    end
@@ -93,12 +93,12 @@ module fm_nco (
     assign wide_q     = 19'(sine) + 19'(round_q_27 >>> 1);
 
     always_ff @(posedge clk) begin
-        if (phase == 6'd32) begin
+        if (phase == 6'd33) begin
             lane_i_x <= offset;
             lane_i_y <= sine;
             lane_q_x <= offset;
             lane_q_y <= cosine;
-        end else if (phase == 6'd35) begin
+        end else if (phase == 6'd36) begin
             lane_i_x <= $signed({1'b0, amplitude});
             lane_i_y <= corrected_i;
             lane_q_x <= $signed({1'b0, amplitude});
@@ -106,11 +106,11 @@ module fm_nco (
         end
         product_i <= lane_i_x * lane_i_y;
         product_q <= lane_q_x * lane_q_y;
-        if (phase == 6'd34) begin
+        if (phase == 6'd35) begin
             corrected_i <= sat18(48'(wide_i));
             corrected_q <= sat18(48'(wide_q));
         end
-        if (phase == 6'd37) begin
+        if (phase == 6'd38) begin
             carrier_i <= 18'(round_i_17 >>> 1);
             carrier_q <= 18'(round_q_17 >>> 1);
         end

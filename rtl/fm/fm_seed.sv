@@ -31,6 +31,9 @@ module fm_seed #(
         reduced = (doubled >= MOD) ? doubled - MOD : doubled;
         added   = reduced + (bits[31] ? FACTOR : '0);
         next    = WIDTH'((added >= MOD) ? added - MOD : added);
+
+        // A factor of zero leaves nothing to compute, as for the pilot in the image
+        if (FACTOR == '0) next = '0;
     end
 
     always_ff @(posedge clk or posedge rst) begin

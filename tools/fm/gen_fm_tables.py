@@ -22,6 +22,7 @@ INTERP4_TAPS = 96
 RDS_PHASES = 180
 RDS_SPAN = 4
 RDS_BASE = 256
+INTERP4_BASE = 976
 PREEMPHASIS_BASE = 240
 SINE_ENTRIES = 1024
 TONE_QUARTER = 61
@@ -98,6 +99,7 @@ def build():
     q = np.arange(TONE_QUARTER)
     tone = [int(v) for v in np.round(131071 * np.sin(2 * np.pi * q / 240))]
     interp4_codes = quantize(interp4, 16)[:INTERP4_TAPS // 2]
+    coefficients[INTERP4_BASE:INTERP4_BASE + len(interp4_codes)] = interp4_codes
     return {"coef": coefficients, "sine": sine, "tone": tone, "interp4": interp4_codes}
 
 
@@ -105,21 +107,25 @@ def hex18(value):
     return "18'h%05x" % (value & 0x3FFFF)
 
 
-def rom_module(name, title, depth, values, address_bits, registered=True):
-    lines = ["// %s" % title, "`default_nettype none", "",
-             "module %s (" % name,
-             "    input  wire logic                      clk,",
+def rom_module(name, title, depth, values, address_bits, second_port=False):
+    ports = ["    input  wire logic                      clk,",
              "    input  wire logic [%d:0]                address," % (address_bits - 1),
-             "    output      logic signed [17:0]         data",
-             ");", "",
+             "    output      logic signed [17:0]         data"]
+    if second_port:
+        ports[-1] += ","
+        ports += ["    input  wire logic [%d:0]                address_b," % (address_bits - 1),
+                  "    output      logic signed [17:0]         data_b"]
+    lines = ["// %s" % title, "`default_nettype none", "",
+             "module %s (" % name] + ports + [");", "",
              "    logic signed [17:0] contents [0:%d];" % (depth - 1), "",
              "    initial begin"]
     for index in range(depth):
         value = values[index] if index < len(values) else 0
         lines.append("        contents[%d] = %s;" % (index, hex18(value)))
     lines += ["    end", ""]
-    if registered:
-        lines += ["    always_ff @(posedge clk) data <= contents[address];"]
+    lines += ["    always_ff @(posedge clk) data <= contents[address];"]
+    if second_port:
+        lines += ["    always_ff @(posedge clk) data_b <= contents[address_b];"]
     lines += ["", "endmodule", "", "`default_nettype wire", ""]
     return "\n".join(lines)
 
@@ -137,6 +143,7 @@ def header(tables):
              "inline constexpr int kFmInterp4Taps = %d;" % INTERP4_TAPS,
              "inline constexpr int kFmRdsPhases = %d;" % RDS_PHASES,
              "inline constexpr int kFmRdsBase = %d;" % RDS_BASE,
+             "inline constexpr int kFmInterp4Base = %d;" % INTERP4_BASE,
              "inline constexpr int kFmPreemphasisBase = %d;" % PREEMPHASIS_BASE, ""]
     lines += array("kFmCoefficientRom", tables["coef"])
     lines += array("kFmSineRom", tables["sine"])
@@ -151,13 +158,11 @@ def outputs():
     return {
         "model/include/fm_tables.h": header(tables),
         "rtl/fm/fm_coef_rom.sv": rom_module(
-            "fm_coef_rom", "FM coefficient ROM", 1024, tables["coef"], 10),
+            "fm_coef_rom", "FM coefficient ROM", 1024, tables["coef"], 10, second_port=True),
         "rtl/fm/fm_sine_rom.sv": rom_module(
             "fm_sine_rom", "FM quarter sine ROM", 1024, tables["sine"], 10),
         "rtl/fm/fm_tone_rom.sv": rom_module(
             "fm_tone_rom", "Pilot and subcarrier quarter sine", 64, tables["tone"], 6),
-        "rtl/fm/fm_interp4_rom.sv": rom_module(
-            "fm_interp4_rom", "Interpolator by four coefficients", 64, tables["interp4"], 6),
     }
 
 
