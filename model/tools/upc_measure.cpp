@@ -21,7 +21,6 @@ constexpr double kImageTarget = 90.0;
 constexpr double kSpurTarget = -98.0;
 
 constexpr int kToneLength = 1 << 17;
-constexpr int kSpurLength = 1 << 20;
 constexpr int64_t kWarmup = 8192;
 constexpr int kTicksPerSample = 64;
 
@@ -135,17 +134,25 @@ void measure_band() {
     check(worst_image >= kImageTarget, "image rejection", worst_image, "dB");
 }
 
+// Words that are odd multiples of 2^shift repeat every 2^(32 - shift) samples
+struct SpurWord {
+    uint32_t step;
+    int shift;
+};
+
 void measure_spurs() {
-    printf("NCO spurs of a DC input, %d-point records\n", kSpurLength);
-    const uint32_t steps[] = {0x164AA, 0x01001, 0x0A3D7, 0x13579, 0x1FFFF, 0x00333, 0x0C001, 0x07777};
+    printf("NCO spurs of a DC input, one period of the phase in each record\n");
+    const SpurWord words[] = {{0x164AA, 12}, {0x01001, 12}, {0x0A3D7, 12}, {0x13579, 12}, {0x1FFFF, 12},
+                              {0x00333, 12}, {0x0C001, 12}, {0x07777, 12}, {0x5929B, 10}, {0x1F5C3, 10}};
     double worst = -1e9;
-    for (uint32_t step : steps) {
-        const uint32_t freq = (step | 1) << 12;
+    for (const SpurWord& word : words) {
+        const uint32_t freq = (word.step | 1) << word.shift;
+        const int length = 1 << (32 - word.shift);
         UpcCore core(kTicksPerSecondShort);
         core.reset();
         std::vector<Complex> output;
-        output.reserve(kSpurLength);
-        const int64_t total = kWarmup + kSpurLength / 2;
+        output.reserve(length);
+        const int64_t total = kWarmup + length / 2;
         for (int64_t n = 0; n < total; n++) {
             UpcTickInput input;
             input.time_start = n == 0;
@@ -165,7 +172,7 @@ void measure_spurs() {
         transform(output);
         int carrier = 0;
         double carrier_power = 0;
-        for (int i = 0; i <= kSpurLength / 2; i++) {
+        for (int i = 0; i <= length / 2; i++) {
             const double power = std::norm(output[i]);
             if (power > carrier_power) {
                 carrier_power = power;
@@ -174,7 +181,7 @@ void measure_spurs() {
         }
         double spur_power = 0;
         int spur = 0;
-        for (int i = 0; i <= kSpurLength / 2; i++) {
+        for (int i = 0; i <= length / 2; i++) {
             if (i == carrier) continue;
             const double power = std::norm(output[i]);
             if (power > spur_power) {
@@ -183,9 +190,9 @@ void measure_spurs() {
             }
         }
         const double level = 10 * std::log10(spur_power / carrier_power);
-        const double bin_hz = 122.88e6 / kSpurLength;
-        printf("  F = 0x%08X (%.4f MHz): largest spur %.1f dBc at %.4f MHz\n", freq, carrier * bin_hz / 1e6, level,
-               spur * bin_hz / 1e6);
+        const double bin_hz = 122.88e6 / length;
+        printf("  F = 0x%08X (%.4f MHz), %d points: largest spur %.1f dBc at %.4f MHz\n", freq, carrier * bin_hz / 1e6,
+               length, level, spur * bin_hz / 1e6);
         worst = std::max(worst, level);
     }
     check(worst <= kSpurTarget, "worst NCO spur", worst, "dBc");

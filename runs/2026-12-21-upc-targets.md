@@ -7,8 +7,9 @@ compensation filter and the CIC, takes a 131,072-point transform of the CIC
 output at 122.88 MS/s and reads the tone and every image 960 kHz apart. The
 tones sit on transform bins, so no window is needed. The second sends a DC
 input at 0.9 of full scale through the whole core for eight frequency words
-that are odd multiples of 4,096, so the phase repeats exactly within the
-1,048,576-point record, and reads the largest spur of the 16-bit output.
+that are odd multiples of 4,096 and two that are odd multiples of 1,024. The
+phase of each word repeats exactly within its record (1,048,576 or 4,194,304
+points), and the program reads the largest spur of the 16-bit output.
 
 ## Cause and fix
 
@@ -32,7 +33,8 @@ The worst image comes from the first CIC image of a tone at the band edge
   tone -199687.5 Hz: gain -0.00004 dB, largest image 93.5 dB down at 1720312.5 Hz
   tone  -99375.0 Hz: gain +0.00011 dB, largest image 122.1 dB down at 860625.0 Hz
   gain from -0.00008 to +0.00011 dB, worst image 93.5 dB for the tone at -199687.5 Hz (image at 1720312.5 Hz)
-  F = 0x164AB000 (10.7000 MHz): largest spur -102.1 dBc at 35.3800 MHz
+  F = 0x164AB000 (10.7000 MHz), 1048576 points: largest spur -102.1 dBc at 35.3800 MHz
+  F = 0x164A6C00 (10.6995 MHz), 4194304 points: largest spur -102.3 dBc at 29.8995 MHz
   pass  worst NCO spur: -102.1257 dBc
 3 passed, 0 failed
 ```
@@ -51,7 +53,8 @@ model with the correction removed, which also shows that the spur check fails
 
 ## Unchecked
 
-Spurs were measured on eight frequency words only, all of them odd multiples
-of 4,096, and with a DC input. The noise floor of a modulated input and the
-spurs of words that are not multiples of 4,096 were not measured. The image
+Spurs were measured on ten frequency words only, all of them multiples of
+1,024, and with a DC input. The phase below bit 15 is dropped, so words with
+lower bits set add truncation spurs, which were not measured. The noise floor
+of a modulated input was not measured either. The image
 figure covers the CIC output in complex baseband, before the mixer.
