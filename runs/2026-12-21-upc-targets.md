@@ -54,7 +54,7 @@ model with the correction removed, which also shows that the spur check fails
 ## Unchecked
 
 Spurs were measured on ten frequency words only, all of them multiples of
-1,024, and with a DC input. The phase below bit 15 is dropped, so words with
-lower bits set add truncation spurs, which were not measured. The noise floor
-of a modulated input was not measured either. The image
+1,024, and with a DC input. The NCO drops the phase below bit 15, and words
+with any of bits 0 to 9 set, whose truncation pattern differs, were not
+measured. The noise floor of a modulated input was not measured either. The image
 figure covers the CIC output in complex baseband, before the mixer.
