@@ -28,3 +28,15 @@ test-spec-upc: $(VER_BUILD)/upc_short/Vupc_upconverter $(VER_BUILD)/upc_image/Vu
 	    $(VER_BUILD)/upc_image/Vupc_upconverter tests/cases/spec/upc_image.txt
 
 CI_TARGETS += test-spec-upc
+
+# Sideband generator
+VER_SBG_RTL := $(sort $(wildcard rtl/sbg/*.sv)) $(VER_RTL_COMMON)
+$(eval $(call ver_bench,sbg_short,sbg_top,$(TPS_SHORT),$(VER_SBG_RTL),tests/spec/sbg/tb_spec_sbg.cpp))
+$(eval $(call ver_bench,sbg_image,sbg_top,61440000,$(VER_SBG_RTL),tests/spec/sbg/tb_spec_sbg.cpp))
+
+.PHONY: test-spec-sbg
+test-spec-sbg: $(VER_BUILD)/sbg_short/Vsbg_top $(VER_BUILD)/sbg_image/Vsbg_top
+	$(VER_RUN) $(VER_BUILD)/logs/sbg $(VER_BUILD)/sbg_short/Vsbg_top tests/cases/spec/sbg_short.txt \
+	    $(VER_BUILD)/sbg_image/Vsbg_top tests/cases/spec/sbg_image.txt
+
+CI_TARGETS += test-spec-sbg

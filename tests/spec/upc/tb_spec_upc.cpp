@@ -466,13 +466,13 @@ static void run_case(spec::Case& config, spec::Tally& tally) {
                     int64_t since = tick - reference.start_tick;
                     checks.check("status_nco_valid", dut->status_nco_valid == (since >= 128),
                                  "tick N0%+lld: status_nco_valid %d", (long long)since, int(dut->status_nco_valid));
-                    if (since >= 2)
+                    if (since >= 1)
                         checks.check("status_running", dut->status_running, "tick N0%+lld: not running",
                                      (long long)since);
-                    if (since >= 2 && last_misphase < 0)
+                    if (since >= 1 && last_misphase < 0)
                         checks.check("status_input_error", !dut->status_input_error,
                                      "tick N0%+lld: error without a misphased valid", (long long)since);
-                    if (last_misphase >= 0 && tick >= last_misphase + 3)
+                    if (last_misphase >= 0 && tick >= last_misphase + 1)
                         checks.check("status_input_error", dut->status_input_error,
                                      "tick %lld: misphased valid of tick %lld not reported", (long long)tick,
                                      (long long)last_misphase);
