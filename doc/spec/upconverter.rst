@@ -333,8 +333,8 @@ RAM cell) and 2,990 flip-flops. nextpnr places it in 2,662 logic cells, which
 is 11 % above the estimate. The difference between the two counts was not
 broken down.
 
-Out of context, one upconverter with its gearbox closes at 154 MHz or better
-on ``clk_bb`` (target 82 MHz) and 375 MHz or better on ``sclk`` (target
+Out of context, one upconverter with its gearbox closes at 156 MHz or better
+on ``clk_bb`` (target 82 MHz) and 374 MHz or better on ``sclk`` (target
 164 MHz) on four seeds. The ``clk_bb`` critical path runs from the tap counter
 of the compensation filter into the synchronous reset of its tap registers.
 Run record ``runs/2026-12-21-upc-ooc.md`` gives these figures, and

@@ -36,8 +36,8 @@ synth-upc: upc_upconverter MULT18X18D 8 of 8, DP16KD 2 of 2, LUT 2354 of 2400, 2
 Info: 	        TRELLIS_COMB:    2662/  83640     3%
 Info: 	          MULT18X18D:       8/    156     5%
 Info: 	              DP16KD:       2/    208     0%
-Info:      setup  0.29  6.48 Source comp_filter.mac_x_q_TRELLIS_FF_Q_2.LSR
-Info: 2.37 ns logic, 4.11 ns routing
+Info:      setup  0.29  6.39 Source comp_filter.mac_x_q_TRELLIS_FF_Q_2.LSR
+Info: 2.43 ns logic, 3.96 ns routing
 ```
 
 ## Before and after
@@ -49,14 +49,17 @@ Info: 2.37 ns logic, 4.11 ns routing
 | Odd-sample integrators | 2,611 | 2,915 | 2,988 | 158.08, 155.42, 165.84, 163.11 | 383.44, 396.98, 399.36, 392.77 |
 | Mixer rounding and reset, negation, symmetry | 2,346 | | | 156.69, 173.13, 166.81, 147.41 | 396.51, 384.17, 395.73, 400.96 |
 | Tables as ROM module and case function | 2,354 | 2,662 | 2,990 | 167.48, 154.25, 162.76, 164.47 | 375.23, 407.17, 400.16, 391.24 |
+| Same logic, two signals renamed (committed) | 2,354 | 2,662 | 2,990 | 161.81, 156.59, 156.74, 166.72 | 392.46, 408.00, 374.95, 397.46 |
 
 The first two rows ran three seeds. The TRELLIS_COMB and FF columns are from
-seed 1. The fourth row was routed but its cell counts were not kept.
+seed 1. The fourth row was routed but its cell counts were not kept. The last
+row changes only net names, which moves the placement by a few percent.
 
-The `clk_bb` critical path now runs from the tap counter of the compensation
-filter into the synchronous reset that zeroes taps older than the start
-(5.97 ns to 6.48 ns on three seeds), or from the coefficient register through
-a MULT18X18D of the filter (6.14 ns on seed 3). The `sclk` path runs from the
+In the committed run the `clk_bb` critical path runs from the tap counter of
+the compensation filter into the synchronous reset that zeroes taps older
+than the start (6.18 ns and 6.39 ns on seeds 1 and 2), from the CIC output
+through a mixer MULT18X18D (6.38 ns on seed 3), or from the coefficient
+register through a filter MULT18X18D (6.00 ns on seed 4). The `sclk` path runs from the
 gearbox read pointer through the distributed RAM read into `gear_sample`.
 
 ## Open
