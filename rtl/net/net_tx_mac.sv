@@ -16,6 +16,7 @@ module net_tx_mac (
 
     typedef enum logic [2:0] {
         IDLE,
+        LOAD,
         PREAMBLE,
         DATA,
         PAD,
@@ -34,6 +35,13 @@ module net_tx_mac (
     logic [7:0]  data_byte;
     logic [10:0] left;
     logic        last_byte;
+    logic [31:0] fifo_word;
+
+    // Copy the FIFO output every cycle
+    // The EBR output is slow, so it feeds only this register. A word is
+    // taken from the copy, which is valid because the FIFO output holds for
+    // at least one cycle before every read.
+    always_ff @(posedge clk) fifo_word <= fifo_data;
 
     // Pick the byte of the current lane, first byte in the top bits
     always_comb begin
@@ -54,7 +62,7 @@ module net_tx_mac (
     // than this side reads, so the next word is always there.
     always_comb begin
         case (state)
-            IDLE:     fifo_ready = 1'b1;
+            LOAD:     fifo_ready = 1'b1;
             PREAMBLE: fifo_ready = count == 4'd7;
             DATA:     fifo_ready = lane == 2'd3 && !last_byte;
             default:  fifo_ready = 1'b0;
@@ -76,15 +84,18 @@ module net_tx_mac (
             tx_data     <= '0;
         end else begin
             case (state)
-                // Take the length word of the next frame
+                // Wait a cycle for the copy of the length word
                 IDLE: begin
                     tx_valid <= 1'b0;
                     tx_data  <= '0;
                     count    <= '0;
-                    if (fifo_valid) begin
-                        frame_bytes <= fifo_data[10:0];
-                        state       <= PREAMBLE;
-                    end
+                    if (fifo_valid) state <= LOAD;
+                end
+
+                // Take the length word of the next frame
+                LOAD: begin
+                    frame_bytes <= fifo_word[10:0];
+                    state       <= PREAMBLE;
                 end
 
                 // Send seven preamble bytes and the SFD
@@ -98,7 +109,7 @@ module net_tx_mac (
                     left      <= frame_bytes;
                     last_byte <= 1'b0;
                     if (count == 4'd7) begin
-                        word  <= fifo_data;
+                        word  <= fifo_word;
                         state <= DATA;
                     end
                 end
@@ -111,7 +122,7 @@ module net_tx_mac (
                     lane      <= lane + 1'b1;
                     left      <= left - 1'b1;
                     last_byte <= left == 11'd2;
-                    if (fifo_ready) word <= fifo_data;
+                    if (fifo_ready) word <= fifo_word;
                     if (last_byte) state <= sent + 1'b1 < 11'(MIN_BYTES) ? PAD : FCS;
                     count <= '0;
                 end
