@@ -3,7 +3,7 @@ FM_BUILD   := $(BUILD)/fm
 COMB_BUILD := $(BUILD)/comb
 FM_RTL     := $(sort $(wildcard rtl/fm/*.sv))
 COMB_RTL   := $(sort $(wildcard rtl/comb/*.sv))
-FM_SHARED  := rtl/common/sdp_ram.sv
+FM_COMMON  := rtl/common/sdp_ram.sv
 FM_TB_FLAGS := --cc --exe --build -j 8 -O3 -Wno-fatal -Irtl/fm -Irtl/comb -Irtl/common \
                -GTICKS_PER_SECOND=$(TPS_SHORT) -CFLAGS "-std=c++17 -O2 -I$(CURDIR)/model/include"
 FM_TIMEOUT ?= 900
@@ -26,9 +26,9 @@ endef
 # Lint both units
 lint-fm: $(FM_BUILD)/lint.pass
 
-$(FM_BUILD)/lint.pass: $(call stamp,fm-lint,$(FM_RTL) $(COMB_RTL) $(FM_SHARED) mk/area-fm.mk)
+$(FM_BUILD)/lint.pass: $(call stamp,fm-lint,$(FM_RTL) $(COMB_RTL) $(FM_COMMON) mk/area-fm.mk)
 	@mkdir -p $(@D)
-	verilator --lint-only -Wall -Irtl/fm -Irtl/common --top-module fm_modulator $(FM_RTL) $(FM_SHARED)
+	verilator --lint-only -Wall -Irtl/fm -Irtl/common --top-module fm_modulator $(FM_RTL) $(FM_COMMON)
 	verilator --lint-only -Wall -Irtl/comb -Irtl/fm --top-module comb_combiner $(COMB_RTL) rtl/fm/fm_seed.sv
 	touch $@
 
@@ -39,10 +39,10 @@ check-fm-tables:
 # Unit testbenches against the models
 test-fm-unit: $(FM_BUILD)/tb.pass
 
-$(FM_BUILD)/tb/tb_fm: $(call stamp,fm-tb,$(FM_RTL) $(FM_SHARED) tests/units/fm/tb_fm.cpp model/src/fm.cpp model/include/fm.h model/include/fm_tables.h model/include/fixed.h mk/area-fm.mk)
+$(FM_BUILD)/tb/tb_fm: $(call stamp,fm-tb,$(FM_RTL) $(FM_COMMON) tests/units/fm/tb_fm.cpp model/src/fm.cpp model/include/fm.h model/include/fm_tables.h model/include/fixed.h mk/area-fm.mk)
 	@mkdir -p $(@D)
 	verilator $(FM_TB_FLAGS) --Mdir $(@D) --top-module fm_modulator -o tb_fm \
-	  $(FM_RTL) $(FM_SHARED) tests/units/fm/tb_fm.cpp model/src/fm.cpp
+	  $(FM_RTL) $(FM_COMMON) tests/units/fm/tb_fm.cpp model/src/fm.cpp
 
 $(FM_BUILD)/tb.pass: $(FM_BUILD)/tb/tb_fm
 	$(call fm_run,test-fm-unit,$(FM_BUILD)/tb/tb_fm,$(FM_BUILD)/logs/tb_fm.log)
@@ -62,16 +62,16 @@ $(COMB_BUILD)/tb.pass: $(COMB_BUILD)/tb/tb_comb
 # Quick synthesis against the unit budgets
 synth-fm-check: $(FM_BUILD)/synth.pass
 
-$(FM_BUILD)/synth.pass: $(call stamp,fm-synth,$(FM_RTL) $(COMB_RTL) $(FM_SHARED) flow/ooc/fm_synth_check.py)
+$(FM_BUILD)/synth.pass: $(call stamp,fm-synth,$(FM_RTL) $(COMB_RTL) $(FM_COMMON) flow/ooc/fm_synth_check.py)
 	$(PYTHON) flow/ooc/fm_synth_check.py --out $(FM_BUILD)/synth
 	touch $@
 
 # Out-of-context timing at 82 MHz, three seeds side by side
 ooc-fm: $(FM_BUILD)/ooc.pass
 
-$(FM_BUILD)/ooc.pass: $(call stamp,fm-ooc,$(FM_RTL) $(FM_SHARED) flow/ooc/common.py)
+$(FM_BUILD)/ooc.pass: $(call stamp,fm-ooc,$(FM_RTL) $(FM_COMMON) flow/ooc/common.py)
 	$(PYTHON) flow/ooc/common.py --top fm_modulator --param TICKS_PER_SECOND=61440000 \
-	    --clock clk_bb=82 --seeds 3 --out $(FM_BUILD)/ooc $(FM_SHARED) $(FM_RTL)
+	    --clock clk_bb=82 --seeds 3 --out $(FM_BUILD)/ooc $(FM_COMMON) $(FM_RTL)
 	touch $@
 
 ooc-comb: $(COMB_BUILD)/ooc.pass
