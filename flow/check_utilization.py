@@ -36,6 +36,8 @@ def main():
     parser.add_argument("--top", required=True)
     parser.add_argument("--lpf", help="pin constraints, to count both pins of each pair")
     parser.add_argument("--report", required=True)
+    parser.add_argument("--plan-fraction", type=float, default=0.0,
+                        help="fail below this fraction of the planned LUTs, EBR and multipliers")
     args = parser.parse_args()
 
     passed = 0
@@ -106,6 +108,16 @@ def main():
         else:
             failed += 1
             print(f"FAIL {name} {used[name]} exceeds {limit}")
+    for name, plan in PLAN.items():
+        if args.plan_fraction <= 0:
+            break
+        if used[name] >= args.plan_fraction * plan:
+            passed += 1
+            print(f"PASS {name} {used[name]} is at least {args.plan_fraction:.0%} of the planned {plan}")
+        else:
+            failed += 1
+            print(f"FAIL {name} {used[name]} is below {args.plan_fraction:.0%} of the planned {plan}, "
+                  "so part of the design is missing or was optimized away")
     if unknown:
         failed += 1
         print(f"FAIL cell types not counted: {', '.join(unknown)}")

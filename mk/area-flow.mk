@@ -29,7 +29,7 @@ COMMON_RTL := $(sort $(wildcard rtl/common/*.sv))
 COMMON_TB  := $(sort $(wildcard tests/units/common/tb_*.sv))
 
 .PHONY: test-common lint synth pins pack pnr timing crossings placement bitstream flow-selftest ooc-common mutants \
-        flow-settings flow-print-settings
+        flow-settings flow-print-settings synth-complete
 
 # Shared block testbenches
 test-common: $(FLOW)/units/common.pass
@@ -112,6 +112,13 @@ $(FLOW)/pnr/seed%/status: $(FLOW)/pack.pass
 PNR_STATUS := $(foreach seed,$(PNR_SEEDS),$(FLOW)/pnr/seed$(seed)/status)
 COMMITTED_SEED := $(FLOW)/pnr/seed$(firstword $(PNR_SEEDS))
 
+# Complete design
+# Synthesis can remove a unit whose outputs go nowhere, and the rest then
+# closes timing easily, so the release requires most of the planned resources.
+synth-complete: $(FLOW)/synth.pass
+	$(PYTHON) flow/check_utilization.py --stat $(FLOW)/utilization.json --netlist $(FLOW)/exciter.json \
+	    --top $(FLOW_TOP) --lpf $(FLOW_LPF) --report $(FLOW)/utilization_release.txt --plan-fraction 0.5
+
 pnr timing: $(FLOW)/timing.pass
 
 $(FLOW)/timing.pass: $(PNR_STATUS) flow/check_timing.py
@@ -137,7 +144,7 @@ $(FLOW)/exciter.bit: $(FLOW)/timing.pass
 	ecppack --compress $(COMMITTED_SEED)/routed.config $@
 	@echo "bitstream: $@ from seed $(firstword $(PNR_SEEDS))"
 
-RELEASE_TARGETS += timing crossings placement bitstream
+RELEASE_TARGETS += synth-complete timing crossings placement bitstream
 
 # Flow self-test on a two-clock demo
 # The demo goes through every stage in under a minute. The crossing checker

@@ -4,6 +4,7 @@ import argparse
 import csv
 import os
 import random
+import subprocess
 import sys
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
@@ -48,7 +49,12 @@ def main():
         if kind is None:
             print(f"skipping {path}: no operator fits this kind of file")
             continue
-        lines = open(path).read().splitlines()
+        # Draw from the committed file, which is what the runner plants into
+        committed = subprocess.run(["git", "show", f"HEAD:{path}"], capture_output=True, text=True)
+        if committed.returncode != 0:
+            print(f"draw: {path} is not committed")
+            return 1
+        lines = committed.stdout.splitlines()
         for index, line in enumerate(lines):
             if not line.strip() or line.strip().startswith(("//", "#")):
                 continue

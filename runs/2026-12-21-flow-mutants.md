@@ -55,8 +55,38 @@ table, which the first version of the flow settings check did not compare, so
 the check was extended to the reference and oscillator inputs before the first
 run.
 
+## Rows in the units
+
+Rows 10 to 14 were drawn later, one in each unit that had a committed
+testbench target, and each names that target as its check. The runner now
+plants rows in copies of the committed tree and runs the baselines side by
+side with the mutants, which took the run from 5 min 51 s to 3 min 46 s (ten
+at a time on 15 cores).
+
+| Row | File | Operator | Check | Result |
+|---|---|---|---|---|
+| 10 | `rtl/fm/fm_interp4.sv` | off_by_one | `test-fm-unit` | caught |
+| 11 | `rtl/comb/comb_combiner.sv` | flip_bit | `test-comb-unit` | caught |
+| 12 | `rtl/sbg/sbg_resampler.sv` | off_by_one | `test-sbg` | caught |
+| 13 | `rtl/upc/upc_phase_multiplier.sv` | flip_bit | `test-upc` | not caught |
+| 14 | `rtl/time/time_base.sv` | flip_bit | `test-time` | not caught |
+
+```
+FAIL row 13 not caught by make:test-upc (0): rtl/upc/upc_phase_multiplier.sv:32 done <= 1'b1;
+FAIL row 14 not caught by make:test-time (0): rtl/time/time_base.sv:322 bb_parity_odd <= 1'b1;
+17 passed, 2 failed
+```
+
+Row 13 raises `done` for one cycle after `clear`, so the NCO takes a stale
+product as its load value and sets a load pending before the seed
+multiplication of the next start. Row 14 starts a free-run second with the
+`clk_bb` parity odd, which moves the output by one `sclk` period. Neither looks
+equivalent, so both stay active and `make mutants` fails until the upconverter
+and time base testbenches catch them. Row 14 was drawn from a working copy of
+`time_base.sv` at line 289 and now follows the same text to line 322 of the
+committed file. The drawer reads committed files since then.
+
 ## Not checked
 
-No rows are drawn yet in the units other than `rtl/common`, because their
-files were not committed when the table was drawn. The equivalence of rows 2,
-4 and 8 rests on the reasoning above, not on a formal proof.
+The equivalence of rows 2, 4 and 8 rests on the reasoning above, not on a
+formal proof. Rows 13 and 14 were not analysed beyond the reading above.
