@@ -234,6 +234,8 @@ handshake crossing with the same signals prefixed ``bbr_``.
 
 .. include:: iface/scheduler.rst
 
+.. include:: iface/rate_tracker.rst
+
 .. include:: iface/fm.rst
 
 .. include:: iface/sideband.rst

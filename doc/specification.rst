@@ -195,11 +195,15 @@ device take that margin back.
 
 .. include:: spec/clocking.rst
 
+.. include:: spec/floorplan.rst
+
 .. include:: spec/network.rst
 
 .. include:: spec/scheduler.rst
 
 .. include:: spec/redundancy.rst
+
+.. include:: spec/rate_tracker.rst
 
 .. include:: spec/fm.rst
 
