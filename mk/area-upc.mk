@@ -4,19 +4,18 @@ UPC_RTL    := rtl/upc/upc_tables_pkg.sv rtl/upc/upc_cic.sv \
               rtl/upc/upc_comp_filter.sv rtl/upc/upc_phase_multiplier.sv rtl/upc/upc_sine_rom.sv rtl/upc/upc_sincos.sv \
               rtl/upc/upc_nco.sv rtl/upc/upc_mixer.sv rtl/upc/upc_gearbox.sv rtl/upc/upc_upconverter.sv
 UPC_COMMON := rtl/common/reset_sync.sv rtl/common/sync_bit.sv
-UPC_CELLS   = $(shell yosys-config --datdir)/ecp5/cells_bb.v
 
 .PHONY: lint-upc test-upc test-upc-icarus check-upc-tables synth-upc test-upc-measure ooc-upc
 
 # Lint
 lint-upc: $(UPC_BUILD)/lint.pass
 
-$(UPC_BUILD)/lint.pass: $(call stamp,upc-lint,$(UPC_RTL) $(UPC_COMMON) rtl/upc/dac_port.sv tests/units/upc/lint.vlt mk/area-upc.mk)
+$(UPC_BUILD)/lint.pass: $(call stamp,upc-lint,$(UPC_RTL) $(UPC_COMMON) rtl/upc/dac_port.sv sim/ecp5/ODDRX2F.sv sim/ecp5/models.vlt mk/area-upc.mk)
 	@mkdir -p $(@D)
 	@echo "lint-upc: upc_upconverter"
 	verilator --lint-only -Wall --top-module upc_upconverter $(UPC_COMMON) $(UPC_RTL)
-	@echo "lint-upc: dac_port"
-	verilator --lint-only -Wall tests/units/upc/lint.vlt -v $(UPC_CELLS) --top-module dac_port rtl/upc/dac_port.sv
+	@echo "lint-upc: dac_port with the ODDRX2F model"
+	verilator --lint-only -Wall --timescale 1ns/1ps sim/ecp5/models.vlt --top-module dac_port rtl/upc/dac_port.sv sim/ecp5/ODDRX2F.sv
 	@echo "2 passed, 0 failed"
 	touch $@
 
