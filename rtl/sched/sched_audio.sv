@@ -1,0 +1,399 @@
+// Audio jitter buffers and readers
+`default_nettype none
+
+module sched_audio
+    import sched_pkg::*;
+#(
+    parameter int TICKS_PER_SECOND = 61440000
+) (
+    input  wire                clk,
+    input  wire                rst,
+
+    input  wire                time_start,
+    input  wire                time_running,
+    input  wire         [31:0] time_seconds,
+    input  wire         [25:0] time_ticks,
+
+    // slot lookup for the writer
+    input  wire          [1:0] look_station,
+    input  wire          [2:0] look_slot,
+    output logic         [1:0] look_status,
+    output logic         [7:0] look_tag,
+
+    // claim of a slot
+    input  wire                claim_en,
+    input  wire          [7:0] claim_tag,
+    input  wire          [1:0] claim_seconds,
+    input  wire         [25:0] claim_ticks,
+
+    // sample write
+    input  wire                write_en,
+    input  wire          [6:0] write_index,
+    input  wire         [35:0] write_data,
+
+    // end of a packet, complete or cut
+    input  wire                done_en,
+    input  wire                done_full,
+
+    // reader start at a returning station
+    input  wire                arm_en,
+    input  wire          [1:0] arm_station,
+    input  wire          [7:0] arm_tag,
+    input  wire         [31:0] arm_seconds,
+    input  wire         [25:0] arm_ticks,
+
+    input  wire          [3:0] clear,
+
+    output logic         [3:0] reader_running,
+    output logic         [3:0] concealing,
+
+    output logic         [3:0] audio_valid,
+    output logic [STATIONS-1:0][17:0] audio_left,
+    output logic [STATIONS-1:0][17:0] audio_right,
+    output logic [STATIONS-1:0][11:0] audio_error
+);
+
+    localparam logic [1:0] EMPTY   = 2'd0;
+    localparam logic [1:0] WRITING = 2'd1;
+    localparam logic [1:0] FULL    = 2'd2;
+
+    localparam logic [26:0] TPS = 27'(TICKS_PER_SECOND);
+
+    // Slot table in two copies, one for the writer and one for the reader
+    // The writer only touches the slot of its own packet, and a clear steps
+    // the station's epoch, so each copy has one write port and fits in
+    // distributed RAM. Only the two low bits of the seconds are kept,
+    // because every slot lies within a second of station time.
+    typedef struct packed {
+        logic  [7:0] tag;
+        logic  [1:0] status;
+        logic  [3:0] epoch;
+        logic  [1:0] seconds;
+        logic [25:0] ticks;
+    } entry_t;
+
+    entry_t writer_table [STATIONS*8];
+    entry_t reader_table [STATIONS*8];
+    logic [STATIONS-1:0][3:0] epoch;
+
+    wire [4:0] look_index = {look_station, look_slot};
+    wire entry_t look_entry = writer_table[look_index];
+    wire look_current = look_entry.epoch == epoch[look_station];
+
+    assign look_status = look_current ? look_entry.status : EMPTY;
+    assign look_tag    = look_entry.tag;
+
+    entry_t update;
+    logic   update_en;
+
+    always_comb begin
+        update    = look_entry;
+        update_en = 1'b0;
+        if (claim_en) begin
+            update_en      = 1'b1;
+            update.tag     = claim_tag;
+            update.status  = WRITING;
+            update.epoch   = epoch[look_station];
+            update.seconds = claim_seconds;
+            update.ticks   = claim_ticks;
+        end else if (done_en && look_current && look_entry.status == WRITING && look_entry.tag == claim_tag) begin
+            update_en     = 1'b1;
+            update.status = done_full ? FULL : EMPTY;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (update_en) begin
+            writer_table[look_index] <= update;
+            reader_table[look_index] <= update;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (rst) begin
+            epoch <= '0;
+        end else begin
+            for (int s = 0; s < STATIONS; s++)
+                if (clear[s]) epoch[s] <= epoch[s] + 4'd1;
+        end
+    end
+
+    // Sample memories
+    logic  [9:0] read_address;
+    logic  [3:0] read_enable;
+    logic [STATIONS-1:0][35:0] read_data;
+
+    for (genvar s = 0; s < STATIONS; s++) begin : g_ram
+        sched_ram #(.WIDTH(36), .DEPTH_LOG2(10)) u_ram (
+            .clk   (clk),
+            .we    (write_en && look_station == 2'(s)),
+            .waddr ({look_slot, write_index}),
+            .wdata (write_data),
+            .re    (read_enable[s]),
+            .rclear (1'b0),
+            .raddr (read_address),
+            .rdata (read_data[s])
+        );
+    end
+
+    // Audio period phase
+    // Every second holds a whole number of audio periods, so the phase is
+    // zero at each time_start.
+    logic [10:0] phase;
+
+    always_ff @(posedge clk) begin
+        if (rst || time_start || !time_running) phase <= time_start ? 11'd1 : 11'd0;
+        else                                     phase <= (phase == 11'd1279) ? 11'd0 : phase + 11'd1;
+    end
+
+    // Reader state per station
+    logic [STATIONS-1:0] running;
+    logic [STATIONS-1:0][7:0] current;
+    logic [STATIONS-1:0][6:0] index;
+    logic [STATIONS-1:0][31:0] start_s;
+    logic [STATIONS-1:0][25:0] start_t;
+    logic [STATIONS-1:0] good;
+    logic [STATIONS-1:0][5:0] gain;
+    logic [STATIONS-1:0][35:0] last;
+
+    // Sequencer over the stations
+    typedef enum logic [2:0] {IDLE, ENTRY, COMPARE, MEMORY, DATA, MULTIPLY} step_t;
+    step_t       step;
+    logic  [1:0] station;
+    logic [31:0] strobe_s;
+    logic [25:0] strobe_t;
+    logic [31:0] next_s;
+    logic [25:0] next_t;
+    logic        next_good;
+    logic [35:0] sample;
+    logic        channel;
+    logic  [4:0] bit_count;
+    logic [16:0] gain_word;
+    logic signed [34:0] product;
+    logic [STATIONS-1:0][17:0] result_left;
+    logic [STATIONS-1:0][17:0] result_right;
+
+    function automatic logic [16:0] ramp_gain(input logic [5:0] steps);
+        case (steps)
+            6'd0: ramp_gain = 17'd0;
+            6'd1: ramp_gain = 17'd1365;
+            6'd2: ramp_gain = 17'd2731;
+            6'd3: ramp_gain = 17'd4096;
+            6'd4: ramp_gain = 17'd5461;
+            6'd5: ramp_gain = 17'd6827;
+            6'd6: ramp_gain = 17'd8192;
+            6'd7: ramp_gain = 17'd9557;
+            6'd8: ramp_gain = 17'd10923;
+            6'd9: ramp_gain = 17'd12288;
+            6'd10: ramp_gain = 17'd13653;
+            6'd11: ramp_gain = 17'd15019;
+            6'd12: ramp_gain = 17'd16384;
+            6'd13: ramp_gain = 17'd17749;
+            6'd14: ramp_gain = 17'd19115;
+            6'd15: ramp_gain = 17'd20480;
+            6'd16: ramp_gain = 17'd21845;
+            6'd17: ramp_gain = 17'd23211;
+            6'd18: ramp_gain = 17'd24576;
+            6'd19: ramp_gain = 17'd25941;
+            6'd20: ramp_gain = 17'd27307;
+            6'd21: ramp_gain = 17'd28672;
+            6'd22: ramp_gain = 17'd30037;
+            6'd23: ramp_gain = 17'd31403;
+            6'd24: ramp_gain = 17'd32768;
+            6'd25: ramp_gain = 17'd34133;
+            6'd26: ramp_gain = 17'd35499;
+            6'd27: ramp_gain = 17'd36864;
+            6'd28: ramp_gain = 17'd38229;
+            6'd29: ramp_gain = 17'd39595;
+            6'd30: ramp_gain = 17'd40960;
+            6'd31: ramp_gain = 17'd42325;
+            6'd32: ramp_gain = 17'd43691;
+            6'd33: ramp_gain = 17'd45056;
+            6'd34: ramp_gain = 17'd46421;
+            6'd35: ramp_gain = 17'd47787;
+            6'd36: ramp_gain = 17'd49152;
+            6'd37: ramp_gain = 17'd50517;
+            6'd38: ramp_gain = 17'd51883;
+            6'd39: ramp_gain = 17'd53248;
+            6'd40: ramp_gain = 17'd54613;
+            6'd41: ramp_gain = 17'd55979;
+            6'd42: ramp_gain = 17'd57344;
+            6'd43: ramp_gain = 17'd58709;
+            6'd44: ramp_gain = 17'd60075;
+            6'd45: ramp_gain = 17'd61440;
+            6'd46: ramp_gain = 17'd62805;
+            6'd47: ramp_gain = 17'd64171;
+            6'd48: ramp_gain = 17'd65536;            default: ramp_gain = 17'd65536;
+        endcase
+    endfunction
+
+    wire [2:0]  next_slot  = current[station][2:0] + 3'd1;
+    wire [4:0]  next_index = {station, next_slot};
+    wire entry_t next_entry = reader_table[next_index];
+    wire [27:0] next_stamp = {next_entry.seconds, next_entry.ticks};
+    wire        next_full  = next_entry.epoch == epoch[station] && next_entry.status == FULL
+                             && next_entry.tag == current[station] + 8'd1;
+
+    // Seconds of a kept stamp, taken as the nearest to station time
+    wire  [1:0] stamp_delta = next_stamp[27:26] - strobe_s[1:0];
+    wire [31:0] stamp_s     = strobe_s + {{30{stamp_delta[1]}}, stamp_delta};
+
+    // Predicted start one packet after the current one
+    wire [26:0] predicted_t = {1'b0, start_t[station]} + 27'(AUDIO_PERIOD);
+    wire        predicted_wrap = predicted_t >= TPS;
+
+    wire signed [27:0] lead = time_diff(next_s, next_t, strobe_s, strobe_t, TPS);
+
+    wire [26:0] strobe_sum = {1'b0, time_ticks} + 27'd384;
+
+    always_ff @(posedge clk) begin
+        if (rst || !time_running) begin
+            step        <= IDLE;
+            station     <= '0;
+            audio_valid <= '0;
+            read_enable <= '0;
+            for (int s = 0; s < STATIONS; s++) begin
+                running[s]      <= 1'b0;
+                good[s]         <= 1'b0;
+                gain[s]         <= '0;
+                last[s]         <= '0;
+                current[s]      <= '0;
+                index[s]        <= '0;
+                start_s[s]      <= '0;
+                start_t[s]      <= '0;
+                audio_left[s]   <= '0;
+                audio_right[s]  <= '0;
+                audio_error[s]  <= '0;
+                result_left[s]  <= '0;
+                result_right[s] <= '0;
+            end
+        end else begin
+            audio_valid <= '0;
+            read_enable <= '0;
+
+            // Present every station at phase 640
+            if (phase == 11'd640) begin
+                audio_valid <= 4'b1111;
+                for (int s = 0; s < STATIONS; s++) begin
+                    audio_left[s]  <= result_left[s];
+                    audio_right[s] <= result_right[s];
+                end
+            end
+
+            // Take the strobe time of this period
+            if (phase == 11'd256) begin
+                strobe_s <= time_seconds + 32'(strobe_sum >= TPS);
+                strobe_t <= (strobe_sum >= TPS) ? 26'(strobe_sum - TPS) : strobe_sum[25:0];
+                station  <= '0;
+                step     <= ENTRY;
+            end
+
+            case (step)
+                // Find the start of the next packet
+                ENTRY: begin
+                    next_good <= next_full;
+                    if (next_full) begin
+                        next_s <= stamp_s;
+                        next_t <= next_stamp[25:0];
+                    end else begin
+                        next_s <= start_s[station] + 32'(predicted_wrap);
+                        next_t <= predicted_wrap ? 26'(predicted_t - TPS) : predicted_t[25:0];
+                    end
+                    step <= COMPARE;
+                end
+
+                // Move to the next packet once its start is within half a sample
+                COMPARE: begin
+                    if (running[station] && lead <= 28'sd640) begin
+                        current[station]     <= current[station] + 8'd1;
+                        index[station]       <= '0;
+                        start_s[station]     <= next_s;
+                        start_t[station]     <= next_t;
+                        good[station]        <= next_good;
+                        audio_error[station] <= 12'(lead);
+                    end else if (index[station] != 7'(AUDIO_SAMPLES - 1)) begin
+                        index[station] <= index[station] + 7'd1;
+                    end
+                    step <= MEMORY;
+                end
+
+                MEMORY: begin
+                    read_address         <= {current[station][2:0], index[station]};
+                    read_enable[station] <= 1'b1;
+                    step                 <= DATA;
+                end
+
+                // Ramp toward full gain on good data, toward mute without it
+                DATA: begin
+                    if (read_enable == '0) begin
+                        if (running[station] && good[station]) begin
+                            sample        <= read_data[station];
+                            last[station] <= read_data[station];
+                            gain[station] <= (gain[station] == 6'(RAMP_STEPS)) ? gain[station] : gain[station] + 6'd1;
+                            gain_word     <= ramp_gain((gain[station] == 6'(RAMP_STEPS)) ? gain[station] : gain[station] + 6'd1);
+                        end else begin
+                            sample        <= last[station];
+                            gain[station] <= (gain[station] == 6'd0) ? 6'd0 : gain[station] - 6'd1;
+                            gain_word     <= ramp_gain((gain[station] == 6'd0) ? 6'd0 : gain[station] - 6'd1);
+                        end
+                        channel   <= 1'b0;
+                        bit_count <= 5'd16;
+                        product   <= '0;
+                        step      <= MULTIPLY;
+                    end
+                end
+
+                // Multiply shift and add, left then right
+                MULTIPLY: begin
+                    logic signed [34:0] partial;
+                    logic signed [17:0] operand;
+                    operand = channel ? $signed(sample[17:0]) : $signed(sample[35:18]);
+                    partial = (product <<< 1) + (gain_word[bit_count] ? 35'(operand) : 35'sd0);
+                    product <= partial;
+                    if (bit_count != 5'd0) begin
+                        bit_count <= bit_count - 5'd1;
+                    end else if (!channel) begin
+                        result_left[station] <= 18'(partial >>> 16);
+                        product   <= '0;
+                        channel   <= 1'b1;
+                        bit_count <= 5'd16;
+                    end else begin
+                        result_right[station] <= 18'(partial >>> 16);
+                        station <= station + 2'd1;
+                        step    <= (station == 2'(STATIONS - 1)) ? IDLE : ENTRY;
+                    end
+                end
+
+                default: ;
+            endcase
+
+            // Start a reader one packet ahead of its first packet
+            if (arm_en && !running[arm_station]) begin
+                running[arm_station] <= 1'b1;
+                current[arm_station] <= arm_tag - 8'd1;
+                index[arm_station]   <= 7'(AUDIO_SAMPLES - 1);
+                good[arm_station]    <= 1'b0;
+                start_s[arm_station] <= arm_seconds - 32'(arm_ticks < 26'(AUDIO_PERIOD));
+                start_t[arm_station] <= (arm_ticks < 26'(AUDIO_PERIOD))
+                                        ? 26'({1'b0, arm_ticks} + TPS - 27'(AUDIO_PERIOD))
+                                        : arm_ticks - 26'(AUDIO_PERIOD);
+            end
+
+            for (int s = 0; s < STATIONS; s++)
+                if (clear[s]) begin
+                    running[s] <= 1'b0;
+                    good[s]    <= 1'b0;
+                end
+        end
+    end
+
+    always_comb begin
+        for (int s = 0; s < STATIONS; s++) begin
+            reader_running[s] = running[s];
+            concealing[s]     = running[s] && !good[s];
+        end
+    end
+
+endmodule
+
+`default_nettype wire

@@ -1,0 +1,259 @@
+// Stream scheduler
+`default_nettype none
+
+module sched_top
+    import sched_pkg::*;
+#(
+    parameter int TICKS_PER_SECOND = 61440000,
+    parameter int MS_TICKS         = 61440
+) (
+    input  wire                clk_bb,
+    input  wire                rst_bb,
+
+    input  wire                time_start,
+    input  wire                time_running,
+    input  wire         [31:0] time_seconds,
+    input  wire         [25:0] time_ticks,
+
+    input  wire                stream_valid,
+    output wire                stream_ready,
+    input  wire         [33:0] stream_word,
+
+    output wire          [3:0] audio_valid,
+    output wire [STATIONS-1:0][17:0] audio_left,
+    output wire [STATIONS-1:0][17:0] audio_right,
+    output wire [STATIONS-1:0][11:0] audio_error,
+
+    output wire          [3:0] rds_write_valid,
+    output wire         [25:0] rds_write_block,
+    input  wire          [3:0] rds_write_ready,
+
+    input  wire                cbuf_rd_en,
+    input  wire          [1:0] cbuf_rd_station,
+    input  wire         [31:0] cbuf_rd_symbol,
+    input  wire          [9:0] cbuf_rd_position,
+    output wire         [31:0] cbuf_rd_data,
+    output wire                cbuf_rd_hit,
+
+    output wire          [3:0] station_lost,
+    output wire          [3:0] concealing,
+
+    input  wire                bbr_req,
+    input  wire                bbr_we,
+    input  wire         [15:0] bbr_addr,
+    input  wire         [31:0] bbr_wdata,
+    output logic               bbr_ack,
+    output logic        [31:0] bbr_rdata,
+    output logic               bbr_err
+);
+
+    // Registers
+    logic  [3:0] stall_ms;
+    logic [23:0] site_id;
+
+    wire  [1:0] packet_station;
+    wire  [3:0] active_port;
+    wire  [3:0] clear_station;
+    wire  [3:0] reader_running;
+    wire [COUNTERS-1:0] count_event;
+
+    // Audio buffer wiring
+    wire  [1:0] audio_look_status;
+    wire  [7:0] audio_look_tag;
+    wire  [1:0] audio_look_station;
+    wire  [2:0] audio_look_slot;
+    wire        audio_claim_en;
+    wire  [7:0] audio_claim_tag;
+    wire [31:0] audio_claim_seconds;
+    wire [25:0] audio_claim_ticks;
+    wire        audio_write_en;
+    wire  [6:0] audio_write_index;
+    wire [35:0] audio_write_data;
+    wire        audio_done_en;
+    wire        audio_done_full;
+    wire        audio_arm_en;
+
+    // Carrier buffer wiring
+    wire [31:0] carrier_symbol;
+    wire        carrier_half;
+    wire        carrier_look_match;
+    wire  [3:0] carrier_look_halves;
+    wire        carrier_claim_en;
+    wire        carrier_write_en;
+    wire  [9:0] carrier_write_position;
+    wire [31:0] carrier_write_data;
+    wire        carrier_done_en;
+    wire        carrier_done_full;
+
+    sched_stream #(
+        .TICKS_PER_SECOND (TICKS_PER_SECOND),
+        .MS_TICKS         (MS_TICKS)
+    ) u_stream (
+        .clk                   (clk_bb),
+        .rst                   (rst_bb),
+        .time_running          (time_running),
+        .time_seconds          (time_seconds),
+        .time_ticks            (time_ticks),
+        .stream_valid          (stream_valid),
+        .stream_ready          (stream_ready),
+        .stream_word           (stream_word),
+        .site_id               (site_id),
+        .stall_ms              (stall_ms),
+        .audio_look_station    (audio_look_station),
+        .audio_look_slot       (audio_look_slot),
+        .audio_look_status     (audio_look_status),
+        .audio_look_tag        (audio_look_tag),
+        .audio_claim_en        (audio_claim_en),
+        .audio_claim_tag       (audio_claim_tag),
+        .audio_claim_seconds   (audio_claim_seconds),
+        .audio_claim_ticks     (audio_claim_ticks),
+        .audio_write_en        (audio_write_en),
+        .audio_write_index     (audio_write_index),
+        .audio_write_data      (audio_write_data),
+        .audio_done_en         (audio_done_en),
+        .audio_done_full       (audio_done_full),
+        .audio_arm_en          (audio_arm_en),
+        .reader_running        (reader_running),
+        .carrier_symbol        (carrier_symbol),
+        .carrier_half          (carrier_half),
+        .carrier_look_match    (carrier_look_match),
+        .carrier_look_halves   (carrier_look_halves),
+        .carrier_claim_en      (carrier_claim_en),
+        .carrier_write_en      (carrier_write_en),
+        .carrier_write_position(carrier_write_position),
+        .carrier_write_data    (carrier_write_data),
+        .carrier_done_en       (carrier_done_en),
+        .carrier_done_full     (carrier_done_full),
+        .rds_write_valid       (rds_write_valid),
+        .rds_write_block       (rds_write_block),
+        .rds_write_ready       (rds_write_ready),
+        .packet_station        (packet_station),
+        .station_lost          (station_lost),
+        .active_port           (active_port),
+        .clear_station         (clear_station),
+        .count_event           (count_event)
+    );
+
+    sched_audio #(
+        .TICKS_PER_SECOND (TICKS_PER_SECOND)
+    ) u_audio (
+        .clk            (clk_bb),
+        .rst            (rst_bb),
+        .time_start     (time_start),
+        .time_running   (time_running),
+        .time_seconds   (time_seconds),
+        .time_ticks     (time_ticks),
+        .look_station   (audio_look_station),
+        .look_slot      (audio_look_slot),
+        .look_status    (audio_look_status),
+        .look_tag       (audio_look_tag),
+        .claim_en       (audio_claim_en),
+        .claim_tag      (audio_claim_tag),
+        .claim_seconds  (audio_claim_seconds[1:0]),
+        .claim_ticks    (audio_claim_ticks),
+        .write_en       (audio_write_en),
+        .write_index    (audio_write_index),
+        .write_data     (audio_write_data),
+        .done_en        (audio_done_en),
+        .done_full      (audio_done_full),
+        .arm_en         (audio_arm_en),
+        .arm_station    (packet_station),
+        .arm_tag        (audio_claim_tag),
+        .arm_seconds    (audio_claim_seconds),
+        .arm_ticks      (audio_claim_ticks),
+        .clear          (clear_station),
+        .reader_running (reader_running),
+        .concealing     (concealing),
+        .audio_valid    (audio_valid),
+        .audio_left     (audio_left),
+        .audio_right    (audio_right),
+        .audio_error    (audio_error)
+    );
+
+    carrier_buffer #(
+        .STATIONS (STATIONS)
+    ) u_carrier (
+        .clk            (clk_bb),
+        .rst            (rst_bb),
+        .station        (packet_station),
+        .symbol         (carrier_symbol),
+        .look_match     (carrier_look_match),
+        .look_halves    (carrier_look_halves),
+        .claim_en       (carrier_claim_en),
+        .claim_half     (carrier_half),
+        .write_en       (carrier_write_en),
+        .write_position (carrier_write_position),
+        .write_data     (carrier_write_data),
+        .done_en        (carrier_done_en),
+        .done_full      (carrier_done_full),
+        .done_half      (carrier_half),
+        .clear          (clear_station),
+        .read_en        (cbuf_rd_en),
+        .read_station   (cbuf_rd_station),
+        .read_symbol    (cbuf_rd_symbol),
+        .read_position  (cbuf_rd_position),
+        .read_data      (cbuf_rd_data),
+        .read_hit       (cbuf_rd_hit)
+    );
+
+    // Counters
+    logic [COUNTERS-1:0][31:0] counter;
+
+    always_ff @(posedge clk_bb) begin
+        if (rst_bb) begin
+            for (int i = 0; i < COUNTERS; i++) counter[i] <= '0;
+        end else begin
+            for (int i = 0; i < COUNTERS; i++)
+                if (count_event[i]) counter[i] <= counter[i] + 32'd1;
+        end
+    end
+
+    // Register block 0x0300 to 0x037F
+    wire  [4:0] offset = bbr_addr[6:2];
+    logic [STATIONS-1:0][7:0] status_byte;
+
+    always_comb begin
+        for (int s = 0; s < STATIONS; s++)
+            status_byte[s] = {4'd0, concealing[s], reader_running[s], active_port[s], station_lost[s]};
+    end
+
+    always_ff @(posedge clk_bb) begin
+        if (rst_bb) begin
+            stall_ms  <= 4'd10;
+            site_id   <= 24'h4E5658;
+            bbr_ack   <= 1'b0;
+            bbr_err   <= 1'b0;
+            bbr_rdata <= '0;
+        end else begin
+            bbr_ack   <= bbr_req && !bbr_ack;
+            bbr_err   <= 1'b0;
+            bbr_rdata <= '0;
+            if (bbr_req && !bbr_ack) begin
+                case (offset)
+                    5'h00: begin
+                        bbr_rdata <= {28'd0, stall_ms};
+                        if (bbr_we)
+                            stall_ms <= (bbr_wdata < 32'd9) ? 4'd9 : (bbr_wdata > 32'd15) ? 4'd15 : bbr_wdata[3:0];
+                    end
+                    5'h01: begin
+                        bbr_rdata <= {8'd0, site_id};
+                        if (bbr_we) site_id <= bbr_wdata[23:0];
+                    end
+                    5'h02: begin
+                        bbr_rdata <= {status_byte[3], status_byte[2], status_byte[1], status_byte[0]};
+                        bbr_err   <= bbr_we;
+                    end
+                    5'h04, 5'h05, 5'h06, 5'h07, 5'h08, 5'h09, 5'h0A: begin
+                        bbr_rdata <= counter[3'(offset - 5'h04)];
+                        bbr_err   <= bbr_we;
+                    end
+                    default: bbr_err <= 1'b1;
+                endcase
+                if (bbr_addr[15:7] != 9'h006 || bbr_addr[1:0] != 2'd0) bbr_err <= 1'b1;
+            end
+        end
+    end
+
+endmodule
+
+`default_nettype wire
