@@ -18,7 +18,6 @@ constexpr int kUpcSecondInsertDelay = 80;
 constexpr int kUpcNcoStart = 128;
 constexpr int kUpcRegisterPeriod = 64;
 constexpr int kUpcDefaultInputPhase = 48;
-constexpr int kUpcGearboxDelay = 6;
 constexpr int32_t kUpcSineLimit = 131071;
 
 // Corrected sine and cosine, signed Q1.17
