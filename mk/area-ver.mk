@@ -40,3 +40,15 @@ test-spec-sbg: $(VER_BUILD)/sbg_short/Vsbg_top $(VER_BUILD)/sbg_image/Vsbg_top
 	    $(VER_BUILD)/sbg_image/Vsbg_top tests/cases/spec/sbg_image.txt
 
 CI_TARGETS += test-spec-sbg
+
+# FM composite and modulator
+VER_FM_RTL := $(sort $(wildcard rtl/fm/*_pkg.sv)) $(filter-out %_pkg.sv,$(sort $(wildcard rtl/fm/*.sv))) $(VER_RTL_COMMON)
+$(eval $(call ver_bench,fm_short,fm_modulator,$(TPS_SHORT),$(VER_FM_RTL),tests/spec/fm/tb_spec_fm.cpp))
+$(eval $(call ver_bench,fm_image,fm_modulator,61440000,$(VER_FM_RTL),tests/spec/fm/tb_spec_fm.cpp))
+
+.PHONY: test-spec-fm
+test-spec-fm: $(VER_BUILD)/fm_short/Vfm_modulator $(VER_BUILD)/fm_image/Vfm_modulator
+	$(VER_RUN) $(VER_BUILD)/logs/fm $(VER_BUILD)/fm_short/Vfm_modulator tests/cases/spec/fm_short.txt \
+	    $(VER_BUILD)/fm_image/Vfm_modulator tests/cases/spec/fm_image.txt
+
+CI_TARGETS += test-spec-fm
