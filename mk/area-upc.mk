@@ -24,7 +24,7 @@ $(UPC_BUILD)/lint.pass: $(call stamp,upc-lint,$(UPC_RTL) $(UPC_COMMON) rtl/upc/d
 UPC_TB_SOURCES := $(UPC_COMMON) $(UPC_RTL) tests/units/upc/tb_upc.cpp model/src/upc.cpp \
                   model/include/upc.h model/include/upc_tables.h model/include/exciter.h model/include/fixed.h
 UPC_TB_VERILATOR := verilator --cc --exe --build -j 4 -O2 --public-flat-rw -Wno-fatal \
-                    --top-module upc_upconverter -CFLAGS "-std=c++17 -O1 -I$(CURDIR)/model/include"
+                    --top-module upc_upconverter -CFLAGS "-std=c++17 -O1 -iquote $(CURDIR)/model/include"
 
 define upc_bench
 $(UPC_BUILD)/tb_$(1)/Vupc_upconverter: $$(call stamp,upc-tb-$(1),$(UPC_TB_SOURCES) mk/area-upc.mk)
@@ -86,7 +86,7 @@ CI_TARGETS += lint-upc check-upc-tables test-upc test-upc-icarus
 # Model measurements against the targets of the specification
 $(UPC_BUILD)/bin/upc_measure: $(call stamp,upc-measure,model/tools/upc_measure.cpp model/src/upc.cpp model/include/upc.h model/include/upc_tables.h model/include/exciter.h model/include/fixed.h)
 	@mkdir -p $(@D)
-	g++ -std=c++17 -O2 -Wall -Wextra -Werror -Imodel/include model/tools/upc_measure.cpp model/src/upc.cpp -o $@
+	g++ -std=c++17 -O2 -Wall -Wextra -Werror -iquote model/include model/tools/upc_measure.cpp model/src/upc.cpp -o $@
 
 test-upc-measure: $(UPC_BUILD)/bin/upc_measure
 	$<

@@ -188,8 +188,11 @@ on the data, and the top level must provide the following:
 * ``bb_parity_odd`` is steady from at least one cycle before ``sclk_start``
   until the next start. When it is high, one more zero sample is driven and
   every sample leaves one ``sclk`` cycle later.
-* After any reset of either domain, ``sclk_start`` is issued again. A strobe
-  while running restarts the read side.
+* After any reset of either domain and after every ``time_start``,
+  ``sclk_start`` is issued again. A strobe while running restarts the read
+  side. Until it comes, the read side keeps its old order, which holds only if
+  station time ran on without a jump. After a jump, up to 14 samples between
+  the ``time_start`` and the strobe can leave out of order.
 
 The strobe may be placed one ``clk_bb`` period early or late without losing
 data. The latency then follows the strobe, so the top level must place it

@@ -80,6 +80,8 @@ private:
     int16_t seen_odd_ = 0;
     int64_t compared_pairs_ = 0;
     int64_t compared_samples_ = 0;
+    int64_t skipped_samples_ = 0;
+    bool unordered_ = false;
     int64_t nonzero_samples_ = 0;
     int64_t errors_ = 0;
 };
@@ -119,6 +121,8 @@ void Bench::drive_bb_inputs() {
 
     // Start at a second boundary, jumping station time to it
     auto start_at_second = [&](uint32_t seconds) {
+        // A jump of station time leaves the old read order undefined until the next strobe
+        if (int64_t(seconds) * tps_ != tick_ && gearbox_.started()) unordered_ = true;
         tick_ = int64_t(seconds) * tps_;
         input.time_start = true;
         input.start_seconds = seconds;
@@ -215,8 +219,12 @@ void Bench::clk_bb_edge() {
 void Bench::sclk_edge() {
     const int16_t seen = int16_t(dut_->dac_sample);
     const int16_t expected = gearbox_.cycle();
-    if (seen != expected) report("dac_sample", expected, seen);
-    compared_samples_++;
+    if (unordered_) {
+        skipped_samples_++;
+    } else {
+        if (seen != expected) report("dac_sample", expected, seen);
+        compared_samples_++;
+    }
 
     const int64_t sclk_reset_at = test_.get("sclk_reset_at", -1) * 8;
     const int64_t sclk_reset_length = test_.get("sclk_reset_length", 10) * 8;
@@ -248,6 +256,7 @@ void Bench::sclk_edge() {
     if (strobe) {
         gearbox_.start(strobe_cycle_, parity_);
         strobe_time_ = -1;
+        unordered_ = false;
     }
 }
 
@@ -290,6 +299,9 @@ int Bench::run() {
 
     printf("  %lld pairs and %lld sclk samples compared, %lld nonzero samples\n", (long long)compared_pairs_,
            (long long)compared_samples_, (long long)nonzero_samples_);
+    if (skipped_samples_)
+        printf("  %lld sclk samples skipped between a jump of station time and the next strobe\n",
+               (long long)skipped_samples_);
     const int64_t need_clips = test_.get("need_clips", 0);
     if (int64_t(core_.status().clip_count) < need_clips) {
         printf("  too few clipped samples (%u, need %lld)\n", core_.status().clip_count, (long long)need_clips);

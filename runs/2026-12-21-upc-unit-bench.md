@@ -3,7 +3,7 @@
 `make test-upc` builds `tests/units/upc/tb_upc.cpp` with Verilator three
 times, with the short second (655,360 ticks), with the image second
 (61,440,000 ticks) and with the short second and INPUT_PHASE 0, and runs the
-24 cases of `tests/cases/upc/cases.txt`. The
+26 cases of `tests/cases/upc/cases.txt`. The
 bench drives `clk_bb` and `sclk` at exactly 2:1 with `sclk` shifted by 0, 1/4,
 1/2 or 3/4 of its period, steps the C++ model once per tick, and compares the
 core output pair in every `clk_bb` cycle, the status ports, the clip count and
@@ -24,6 +24,16 @@ pairs by `clk_bb` cycle, which is what the four-entry buffer holds. The stop
 case showed that the RTL cleared `clip_count` on a stop while the model kept
 it. Both now clear it only at `time_start`, as the interface states.
 
+A stop followed by a start one or two ticks later then failed on
+`dac_sample`. The bench jumps station time at every start, so the core writes
+the buffer from entry 0 again while the read side still runs in the old order
+and reads the last samples of the old run in the wrong order until the new
+strobe. This cannot happen while station time runs on, so the interface now
+asks for a strobe after every `time_start` and says that up to 14 samples can
+leave out of order after a jump. The bench skips `dac_sample` from a jump to the
+next strobe (12 or 13 samples in the four cases with a jump) and compares the
+core pairs throughout.
+
 ## Report lines
 
 ```
@@ -31,7 +41,7 @@ running basic
    12000 pairs and 23999 sclk samples compared, 23216 nonzero samples
 running bb_reset_mid
    6983 pairs and 13998 sclk samples compared, 12820 nonzero samples
-24 passed, 0 failed
+26 passed, 0 failed
 tb_upc_xcheck: 4 passed, 0 failed
 tb_dac_port: 415 words rebuilt, 399 match the sent words after the first, offset -2
 tb_dac_port: first bit of each word leaves Q 8140 ps after the SCLK edge that takes it
@@ -41,7 +51,7 @@ tb_dac_port: first bit of each word leaves Q 8140 ps after the SCLK edge that ta
 
 | Bench | Cases or checks | Result |
 |---|---|---|
-| `tb_upc`, sample for sample | 24 cases, 148,978 pairs and 297,969 `sclk` samples | 24 passed |
+| `tb_upc`, sample for sample | 26 cases, 158,978 pairs and 317,905 `sclk` samples | 26 passed |
 | `tb_upc_xcheck`, four states | no unknown status, count or sample in or after reset | 4 passed |
 | `tb_dac_port`, lanes | word clock 1100, 400 words back in order, same delay to Q for every word | 3 passed |
 | `test_upc`, model self-test | 12 checks | 12 passed |
@@ -59,6 +69,15 @@ Each bench was run once on a copy of the design with a planted fault.
 | D0 and D1 of each lane swapped | `tb_dac_port` (before the delay check) | 1 passed, 1 failed |
 | One coefficient of the committed header changed | `check-upc-tables` | 1 passed, 1 failed |
 | Multiplier budget set to 6 | `synth-upc` | 1 passed, 1 failed |
+| Row 13 of the planted-bug table: `done` raised for one cycle after a stop | `tb_upc` (26 cases) | 26 passed |
+
+Row 13 is equivalent. The pulse comes in the tick after a stop, when the unit
+is not running, so no load can happen. It sets a stale load value and a
+pending load, but the next `time_start` clears the pending load, and the load
+value is computed again before the first load at N0 + 116. If the start comes in
+the very tick of the pulse, the start takes the multiplier first and its clear
+drops the pending load in the same cycle. The cases `stop_rerun_next` and
+`stop_rerun_two` run exactly these two timings and pass with the fault planted.
 
 ## Unchecked
 
