@@ -74,7 +74,7 @@ Each bench was run once on a copy of the design with a planted fault.
 Row 13 is equivalent. The pulse comes in the tick after a stop, when the unit
 is not running, so no load can happen. It sets a stale load value and a
 pending load, but the next `time_start` clears the pending load, and the load
-value is computed again before the first load at N0 + 116. If the start comes in
+value is computed again before the first load at the end of tick N0 + 115. If the start comes in
 the very tick of the pulse, the start takes the multiplier first and its clear
 drops the pending load in the same cycle. The cases `stop_rerun_next` and
 `stop_rerun_two` run exactly these two timings and pass with the fault planted.
