@@ -52,3 +52,15 @@ test-spec-fm: $(VER_BUILD)/fm_short/Vfm_modulator $(VER_BUILD)/fm_image/Vfm_modu
 	    $(VER_BUILD)/fm_image/Vfm_modulator tests/cases/spec/fm_image.txt
 
 CI_TARGETS += test-spec-fm
+
+# Hybrid combiner
+VER_COMB_RTL := $(sort $(wildcard rtl/comb/*.sv)) rtl/fm/fm_seed.sv $(VER_RTL_COMMON)
+$(eval $(call ver_bench,comb_short,comb_combiner,$(TPS_SHORT),$(VER_COMB_RTL),tests/spec/comb/tb_spec_comb.cpp))
+$(eval $(call ver_bench,comb_image,comb_combiner,61440000,$(VER_COMB_RTL),tests/spec/comb/tb_spec_comb.cpp))
+
+.PHONY: test-spec-comb
+test-spec-comb: $(VER_BUILD)/comb_short/Vcomb_combiner $(VER_BUILD)/comb_image/Vcomb_combiner
+	$(VER_RUN) $(VER_BUILD)/logs/comb $(VER_BUILD)/comb_short/Vcomb_combiner tests/cases/spec/comb_short.txt \
+	    $(VER_BUILD)/comb_image/Vcomb_combiner tests/cases/spec/comb_image.txt
+
+CI_TARGETS += test-spec-comb
