@@ -51,7 +51,9 @@ search, which drops ``time_running``.
 If no alignment happens within the PPS timeout (5 s by default) and free-run is
 enabled, the time base starts at the next T = 0 of its own counter with the
 written label, or with the kept second count when there is none, and sets
-``time_free_run``. It stays in free-run until a re-arm.
+``time_free_run``. No PPS edge fixes the reference edge of tick zero, so a
+free-run start clears ``bb_parity_odd`` and the gearboxes add no delay. It
+stays in free-run until a re-arm.
 
 Second count
 ~~~~~~~~~~~~

@@ -420,6 +420,7 @@ module tb_time;
             check(time_start_seconds == 4242, $sformatf("free-run start second %0d", time_start_seconds));
             rb_access(1'b0, 8'h04, 0, value, error);
             check(value[5] && value[4], "status shows free-run");
+            check(!bb_parity_odd && !value[6], "free-run start without the parity delay");
             rb_write(8'h08, 32'd1, error);
             check(error, "label refused on air");
         end else if (case_name == "refloss") begin
