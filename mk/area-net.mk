@@ -14,7 +14,7 @@ $(NET_BUILD)/tb/Vnet_top: $(call stamp,net-tb,$(NET_RTL) $(NET_PRIMS) $(NET_HOST
 	@mkdir -p $(@D)
 	@echo "net: building the unit testbench, log $(@D)/build.log"
 	verilator --cc --exe --build -O2 -j 4 --top-module net_top --prefix Vnet_top --public-flat-rw -Mdir $(@D) \
-	    -Wno-fatal -Isim/ecp5 -CFLAGS "-std=c++17 -O2 -I$(CURDIR)/model/include" \
+	    -Wno-fatal -Isim/ecp5 -CFLAGS "-std=c++17 -O2 -iquote $(CURDIR)/model/include" \
 	    $(NET_PRIMS) $(NET_RTL) $(abspath $(NET_TB) $(NET_HOST)) > $(@D)/build.log 2>&1 || { tail -30 $(@D)/build.log; exit 1; }
 
 test-net: $(NET_BUILD)/tb/Vnet_top
@@ -25,3 +25,15 @@ lint-net: $(call stamp,net-lint,$(NET_RTL) $(NET_PRIMS) flow/lint_waivers.vlt)
 	tests/units/net/lint.sh $(NET_BUILD)/lint $(NET_RTL)
 
 CI_TARGETS += lint-net test-net
+
+# Out-of-context timing of both ports, three seeds
+# net_core is everything but the RGMII cells, which nextpnr cannot place
+# without pins.
+ooc-net: $(NET_BUILD)/ooc/net_core.pass
+
+$(NET_BUILD)/ooc/net_core.pass: $(call stamp,net-ooc,$(NET_RTL) flow/ooc/common.py)
+	$(PYTHON) flow/ooc/common.py --top net_core --clock rxc_main=167 --clock rxc_backup=167 \
+	    --clock clk_tx=167 --clock clk_sys=133 --clock clk_bb=82 --seeds 3 --out $(NET_BUILD)/ooc $(NET_RTL)
+	touch $@
+
+RELEASE_TARGETS += ooc-net
