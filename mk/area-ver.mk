@@ -10,8 +10,8 @@ define ver_bench
 $(VER_BUILD)/$(1)/V$(2): $$(call stamp,ver-$(1),$(4) $(5) $(VER_COMMON) mk/area-ver.mk)
 	@mkdir -p $$(@D)
 	@echo "spec: building $(1)"
-	$(VER_VERILATE) --top-module $(2) -GTICKS_PER_SECOND=$(3) -Mdir $$(@D) \
-	    -CFLAGS "-std=c++17 -O2 -DSPEC_TPS=$(3)LL -I$(CURDIR)/tests/spec/common" \
+	$(VER_VERILATE) --top-module $(2) $(if $(3),-GTICKS_PER_SECOND=$(3)) -Mdir $$(@D) \
+	    -CFLAGS "-std=c++17 -O2 $(if $(3),-DSPEC_TPS=$(3)LL) -I$(CURDIR)/tests/spec/common" \
 	    $(4) $(CURDIR)/$(5) > $$(@D)/build.log 2>&1 || { tail -30 $$(@D)/build.log; exit 1; }
 endef
 
@@ -64,3 +64,13 @@ test-spec-comb: $(VER_BUILD)/comb_short/Vcomb_combiner $(VER_BUILD)/comb_image/V
 	    $(VER_BUILD)/comb_image/Vcomb_combiner tests/cases/spec/comb_image.txt
 
 CI_TARGETS += test-spec-comb
+
+# Shared blocks
+VER_COMMON_TOP := tests/spec/common_blocks/spec_common_top.sv
+$(eval $(call ver_bench,common,spec_common_top,,$(VER_RTL_COMMON) $(VER_COMMON_TOP),tests/spec/common_blocks/tb_spec_common.cpp))
+
+.PHONY: test-spec-common
+test-spec-common: $(VER_BUILD)/common/Vspec_common_top
+	$(VER_RUN) $(VER_BUILD)/logs/common $(VER_BUILD)/common/Vspec_common_top tests/cases/spec/common.txt
+
+CI_TARGETS += test-spec-common
