@@ -1,7 +1,7 @@
 # Reference model build
 MODEL_BUILD    := $(BUILD)/model
 MODEL_CXX      ?= g++
-MODEL_CXXFLAGS := -std=c++17 -O2 -Wall -Wextra -Werror -Imodel/include
+MODEL_CXXFLAGS := -std=c++17 -O2 -Wall -Wextra -Werror -iquote model/include
 MODEL_LIB      := $(MODEL_BUILD)/libnarval.a
 MODEL_TIMEOUT  ?= 600
 

@@ -5,7 +5,7 @@ TB_TIMEOUT ?= 600
 
 TB_VERILATOR := verilator --cc --exe --build --timing --no-sched-zero-delay -j 4 \
                 --prefix Vtb --top-module tb -Wno-fatal
-TB_CFLAGS    := -std=c++17 -O2 -I$(CURDIR)/tests/top -I$(CURDIR)/model/include
+TB_CFLAGS    := -std=c++17 -O2 -I$(CURDIR)/tests/top -iquote $(CURDIR)/model/include
 TB_HARNESS   := tests/top/main.cpp tests/top/harness.cpp tests/top/harness.h \
                 tests/top/dac_capture.sv tests/top/rgmii_source.sv
 
@@ -78,3 +78,11 @@ test-fourstate: $(call stamp,tb-fourstate,$(TB_FOURSTATE_SOURCES) mk/area-tb.mk)
 	tests/fourstate/run_fourstate.sh $(BUILD)/fourstate $(TPS_SHORT)
 
 CI_TARGETS += test-fourstate
+
+# Smoke case on the synthesized netlist
+.PHONY: netlist-smoke
+netlist-smoke: $(MODEL_LIB) $(call stamp,tb-netlist,$(TB_RTL_SOURCES) $(TB_SIM_MODELS) $(TB_EXCITER_SOURCES) \
+               $(wildcard tests/netlist/*) flow/synth.tcl mk/area-tb.mk)
+	tests/netlist/run_netlist.sh $(BUILD)/netlist $(MODEL_LIB)
+
+RELEASE_TARGETS += netlist-smoke

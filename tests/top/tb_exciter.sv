@@ -144,7 +144,12 @@ module tb;
     wire        dac_spi_sclk, dac_spi_sdio;
     wire [3:0]  led;
 
+    // The netlist run takes a synthesized top with the short second built in
+`ifdef TB_NETLIST
+    exciter_short dut (
+`else
     exciter_top #(.TICKS_PER_SECOND(TICKS_PER_SECOND)) dut (
+`endif
         .ref_a_p             (ref_a_p),
         .ref_b_p             (ref_b_p),
         .osc_25m             (osc_25m),

@@ -1,0 +1,58 @@
+#!/usr/bin/env bash
+# Smoke case on the synthesized netlist
+set -uo pipefail
+
+out="$1"
+model_lib="$2"
+mkdir -p "$out"
+
+fail() {
+    echo "netlist: $1"
+    echo "0 passed, 1 failed"
+    exit 1
+}
+
+for tool in yosys yosys-config verilator; do
+    command -v "$tool" >/dev/null || fail "$tool is not installed"
+done
+[ -f "$model_lib" ] || fail "model library $model_lib is missing"
+cells="$(yosys-config --datdir)/ecp5"
+[ -f "$cells/cells_sim.v" ] || fail "Yosys ECP5 cell models not found in $cells"
+
+# Synthesize the short-second top with the flow's own script
+# The image netlist counts 61,440,000 ticks a second, and the smoke case needs
+# four PPS edges, which a gate-level run of full seconds cannot reach in hours.
+echo "netlist: synthesizing exciter_short with flow/synth.tcl"
+rtl=$(find rtl -name '*.sv' | sort | paste -sd ' ')
+FLOW_TOP=exciter_short FLOW_OUT="$out" FLOW_FILES="$rtl tests/netlist/exciter_short.sv" \
+    yosys -q -l "$out/synth.log" -c flow/synth.tcl > /dev/null 2>&1 || {
+    tail -20 "$out/synth.log"
+    fail "synthesis failed"
+}
+grep -E "Number of cells|LUT4|TRELLIS_FF|DP16KD|MULT18X18D" "$out/utilization.txt" | head -8
+
+echo "netlist: writing Verilog"
+yosys -q -p "read_json $out/exciter.json; write_verilog -noattr $out/exciter_netlist.v" > "$out/write.log" 2>&1 ||
+    fail "Yosys could not write the netlist"
+
+# Build the testbench on the netlist with the cell models in place
+echo "netlist: building the testbench"
+verilator --cc --exe --build --timing --no-sched-zero-delay -j 4 --prefix Vtb --top-module tb -Wno-fatal \
+    -DTB_NETLIST --timescale 1ns/1ps -Mdir "$out/obj" -I"$cells" -Isim/ecp5 \
+    -CFLAGS "-std=c++17 -O2 -I$PWD/tests/top -iquote $PWD/model/include" \
+    sim/ecp5/models.vlt "$out/exciter_netlist.v" "$cells/cells_sim.v" sim/ecp5/*.sv tests/netlist/*_model.sv \
+    tests/top/tb_exciter.sv tests/top/dac_capture.sv tests/top/rgmii_source.sv tests/top/rgmii_sink.sv \
+    tests/top/main.cpp tests/top/harness.cpp tests/top/exciter_cases.cpp "$model_lib" \
+    > "$out/build.log" 2>&1 || {
+    grep -A4 '%Error' "$out/build.log" | head -30
+    fail "the netlist testbench did not build"
+}
+
+# Run the smoke case and take its summary
+echo "netlist: running the smoke case"
+start=$(date +%s)
+"$out/obj/Vtb" +case=smoke +ecp5_seed=1 +pps_offset_ns=4.0 +limit_ms=80 > "$out/smoke.log" 2>&1
+status=$?
+cat "$out/smoke.log"
+echo "netlist: smoke case took $(( $(date +%s) - start )) s"
+[ "$status" -eq 0 ] || exit 1
