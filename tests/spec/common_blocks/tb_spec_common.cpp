@@ -101,7 +101,8 @@ static void run_case(spec::Case& config, spec::Tally& tally) {
     int64_t gray_previous = -1, gray_checks = 0;
     int64_t edges_a = 0, edges_b = 0;
     int64_t full_level = -1;
-    int64_t fifo_reads = 0, last_b_edge = 0;
+    int64_t fifo_reads = 0;
+    std::deque<int64_t> b_edges(3, 0);
 
     // Capacity probe: reader stalls for a while in the middle of the run
     int64_t stall_from = end_time / 12, stall_until = stall_from + 60 * slow;
@@ -304,18 +305,20 @@ static void run_case(spec::Case& config, spec::Tally& tally) {
                              (long long)reset_release_edges, int(dut->reset_out));
             }
 
-            // Gray count moves forward by at most the a edges of one b period
+            // Gray count moves forward, never back
             if (now > initial_release + 20 * slow) {
                 int64_t count = dut->gray_count;
                 if (gray_previous >= 0) {
                     int64_t step_size = (count - gray_previous + 4096) % 4096;
-                    checks.check("gray_count", step_size <= (now - last_b_edge) / period_a + 3, "count stepped by %lld",
+                    // The count seen lags by the synchronizer, so allow the a edges of the last three b periods
+                    checks.check("gray_count", step_size <= (now - b_edges[0]) / period_a + 3, "count stepped by %lld",
                                  (long long)step_size);
                     gray_checks++;
                 }
                 gray_previous = count;
             }
-            last_b_edge = now;
+            b_edges.pop_front();
+            b_edges.push_back(now);
 
             // Reader side inputs
             bool stalled = now >= stall_from && now < stall_until;
