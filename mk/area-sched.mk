@@ -6,3 +6,37 @@ SCHED := $(BUILD)/sched
 # Murphi models, outside CI
 model:
 	murphi/check.sh $(SCHED)/murphi
+
+SCHED_RTL := rtl/common/reset_sync.sv rtl/common/sync_bit.sv rtl/sched/sched_pkg.sv rtl/sched/sched_ram.sv \
+             rtl/sched/carrier_buffer.sv rtl/sched/sched_audio.sv rtl/sched/sched_stream.sv rtl/sched/sched_top.sv \
+             rtl/sched/regbridge.sv rtl/sched/regbridge_bbr.sv
+SCHED_MODEL := model/src/sched_model.cpp model/src/regbridge.cpp model/src/host_link.cpp
+SCHED_HEADERS := model/include/sched_model.h model/include/regbridge.h model/include/host_link.h
+SCHED_CASES := $(sort $(wildcard tests/cases/sched/*.txt))
+
+.PHONY: lint-sched test-sched
+
+# Lint each top with every warning
+lint-sched: $(SCHED)/lint.pass
+$(SCHED)/lint.pass: $(call stamp,sched-lint,$(SCHED_RTL))
+	@mkdir -p $(@D)
+	verilator --lint-only -Wall -Irtl/common -Irtl/sched --top-module sched_top $(SCHED_RTL)
+	verilator --lint-only -Wall -Irtl/common -Irtl/sched --top-module regbridge $(SCHED_RTL)
+	verilator --lint-only -Wall -Irtl/common -Irtl/sched --top-module regbridge_bbr $(SCHED_RTL)
+	@echo "lint-sched: 3 passed, 0 failed"
+	touch $@
+
+# Unit testbench against the model
+SCHED_TB := $(SCHED)/tb/Vsched_bench
+$(SCHED_TB): $(call stamp,sched-tb,$(SCHED_RTL) $(SCHED_MODEL) $(SCHED_HEADERS) tests/units/sched/sched_bench.sv tests/units/sched/tb_sched.cpp mk/area-sched.mk)
+	@mkdir -p $(SCHED)/tb
+	@echo "sched: building the unit testbench, log $(SCHED)/tb/build.log"
+	verilator --cc --exe --build -j 8 -O2 -Wno-fatal -Irtl/common -Irtl/sched --top-module sched_bench \
+	  --Mdir $(SCHED)/tb -CFLAGS "-std=gnu++17 -O2 -I$(CURDIR)/model/include" \
+	  $(SCHED_RTL) tests/units/sched/sched_bench.sv $(abspath tests/units/sched/tb_sched.cpp $(SCHED_MODEL)) \
+	  > $(SCHED)/tb/build.log 2>&1 || { tail -30 $(SCHED)/tb/build.log; exit 1; }
+
+test-sched: $(SCHED_TB)
+	tests/units/sched/run.sh $(SCHED_TB) $(SCHED)/logs $(SCHED_CASES)
+
+CI_TARGETS += lint-sched test-sched

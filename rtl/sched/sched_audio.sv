@@ -272,7 +272,7 @@ module sched_audio
             read_enable <= '0;
 
             // Present every station at phase 640
-            if (phase == 11'd640) begin
+            if (phase == 11'd639) begin
                 audio_valid <= 4'b1111;
                 for (int s = 0; s < STATIONS; s++) begin
                     audio_left[s]  <= result_left[s];

@@ -248,7 +248,7 @@ module sched_stream
                         count_event[COUNT_UNKNOWN] <= 1'b1;
                     end else if (!well_formed) begin
                         count_event[COUNT_MALFORMED] <= 1'b1;
-                    end else if (is_late) begin
+                    end else if (is_late || !time_running) begin
                         count_event[COUNT_LATE] <= 1'b1;
                     end else if (is_early) begin
                         count_event[COUNT_EARLY] <= 1'b1;

@@ -1,0 +1,639 @@
+// Stream scheduler model
+#include "sched_model.h"
+
+namespace narval {
+
+namespace {
+
+constexpr uint32_t kSiteIdDefault = 0x4E5658;
+
+int32_t wrap28(int64_t value) {
+    int64_t low = value & 0xFFFFFFF;
+    if (low & 0x8000000) low -= 0x10000000;
+    return int32_t(low);
+}
+
+int32_t signed18(uint64_t value) {
+    int32_t low = int32_t(value & 0x3FFFF);
+    return (low & 0x20000) ? low - 0x40000 : low;
+}
+
+}  // namespace
+
+uint32_t ramp_gain(int steps) {
+    if (steps >= kRampSteps) return 65536;
+    return uint32_t((int64_t(steps) * 65536 + 24) / 48);
+}
+
+int32_t sched_time_diff(uint32_t seconds_a, uint32_t ticks_a, uint32_t seconds_b, uint32_t ticks_b,
+                        int64_t ticks_per_second) {
+    const uint32_t delta = seconds_a - seconds_b;
+    const int64_t base = int64_t(ticks_a & 0x3FFFFFF) - int64_t(ticks_b & 0x3FFFFFF);
+    if (delta == 0) return wrap28(base);
+    if (delta == 1) return wrap28(base + ticks_per_second);
+    if (delta == 0xFFFFFFFFu) return wrap28(base - ticks_per_second);
+    return (delta >> 31) ? -0x7FFFFFF : 0x7FFFFFF;
+}
+
+SchedModel::SchedModel(const SchedConfig& config) : config_(config) { reset(); }
+
+void SchedModel::reset() {
+    stall_ms_ = 10;
+    site_id_ = kSiteIdDefault;
+    counter_.fill(0);
+    reset_stream();
+    reset_audio();
+    carrier_epoch_.fill(0);
+    stage_en_ = hit_stage_ = read_hit_ = false;
+}
+
+void SchedModel::reset_stream() {
+    state_ = State::Descriptor;
+    accepted_ = false;
+    header_index_ = payload_index_ = 0;
+    count_event_ = 0;
+    audio_claim_en_ = audio_write_en_ = audio_done_en_ = audio_arm_en_ = false;
+    carrier_claim_en_ = carrier_write_en_ = carrier_done_en_ = false;
+    rds_write_valid_ = 0;
+    heard_ = {0, 0};
+    anchor_valid_.fill(false);
+    anchor_tag_.fill(0);
+    anchor_s_.fill(0);
+    anchor_t_.fill(0);
+    rds_valid_.fill(false);
+    rds_last_.fill(0);
+    ms_count_ = 0;
+    ms_tick_ = false;
+    for (auto& ages : age_) ages = {15, 15};
+    active_port_ = 0;
+    station_lost_ = 0xF;
+    clear_station_ = 0;
+}
+
+void SchedModel::reset_audio() {
+    audio_epoch_.fill(0);
+    phase_ = 0;
+    step_ = Step::Idle;
+    station_ = 0;
+    audio_valid_ = 0;
+    read_enable_ = 0;
+    for (Reader& reader : reader_) reader = Reader{};
+    audio_left_.fill(0);
+    audio_right_.fill(0);
+    audio_error_.fill(0);
+}
+
+void SchedModel::write_register(uint32_t offset, uint32_t value, bool& error) {
+    error = false;
+    if (offset == 0x00) {
+        stall_ms_ = value < 9 ? 9 : (value > 15 ? 15 : value);
+    } else if (offset == 0x04) {
+        site_id_ = value & 0xFFFFFF;
+    } else {
+        error = true;
+    }
+}
+
+uint32_t SchedModel::read_register(uint32_t offset, bool& error) const {
+    error = false;
+    if (offset == 0x00) return stall_ms_;
+    if (offset == 0x04) return site_id_;
+    if (offset == 0x08) {
+        uint32_t value = 0;
+        for (int s = 0; s < kSchedStations; s++) {
+            const uint32_t byte = ((station_lost_ >> s) & 1) | (((active_port_ >> s) & 1) << 1) |
+                                  (uint32_t(reader_[s].running) << 2) |
+                                  (uint32_t(reader_[s].running && !reader_[s].good) << 3);
+            value |= byte << (8 * s);
+        }
+        return value;
+    }
+    if (offset >= 0x10 && offset <= 0x28 && offset % 4 == 0) return counter_[(offset - 0x10) / 4];
+    error = true;
+    return 0;
+}
+
+SchedOutputs SchedModel::cycle(const SchedInputs& in) {
+    const int64_t tps = config_.ticks_per_second;
+    const uint32_t now_s = uint32_t(in.tick / tps);
+    const uint32_t now_t = uint32_t(in.tick % tps);
+    const bool running = in.time_running;
+
+    // Outputs of this cycle
+    SchedOutputs out;
+    out.stream_ready = state_ == State::Descriptor || state_ == State::Header || state_ == State::Payload ||
+                       state_ == State::Skip;
+    out.audio_valid = audio_valid_;
+    out.left = audio_left_;
+    out.right = audio_right_;
+    out.error = audio_error_;
+    out.rds_valid = rds_write_valid_;
+    out.rds_block = rds_write_block_;
+    out.cbuf_rd_data = read_word_;
+    out.cbuf_rd_hit = read_hit_;
+    out.station_lost = station_lost_;
+    out.active_port = active_port_;
+    uint8_t reader_running = 0;
+    for (int s = 0; s < kSchedStations; s++) {
+        if (reader_[s].running) reader_running |= uint8_t(1 << s);
+        if (reader_[s].running && !reader_[s].good) out.concealing |= uint8_t(1 << s);
+    }
+
+    // Combinational view of the stream stage
+    const uint32_t w0 = w_[0], w1 = w_[1], w2 = w_[2], w3 = w_[3], w4 = w_[4], w5 = w_[5], w6 = w_[6];
+    const uint32_t kind = w0 >> 28, station4 = (w0 >> 24) & 0xF, length = w0 & 0xFFFF;
+    const int station = int(station4 & 3);
+    const uint32_t carriers = w6 & 0xFFFF, position = w6 >> 16;
+    const bool is_audio = kind == 1, is_rds = kind == 2, is_carrier = kind == 3;
+    const uint32_t header_words = is_carrier ? 7 : (is_rds ? 6 : 5);
+    const int32_t lead = sched_time_diff(w3, w4 & 0x3FFFFFF, now_s, now_t, tps);
+    const bool known = (is_audio || is_rds || is_carrier) && station4 < 4 &&
+                       w1 == ((site_id_ << 8) | (kind << 4) | station4);
+    const uint32_t carrier_end = position + carriers;
+    const bool well_formed =
+        length == count_ && (w4 >> 26) == 0 && (w4 & 0x3FFFFFF) < uint32_t(tps) &&
+        (!is_audio || length == 185) && (!is_rds || (w5 != 0 && w5 <= 64 && length == w5 + 6)) &&
+        (!is_carrier || (carriers != 0 && carriers <= 320 && carrier_end <= 640 && length == carriers + 7));
+    const bool is_late = is_carrier ? lead < kCarrierLateTicks : (is_rds ? lead < 0 : lead < kAudioLateTicks);
+    const bool is_early = is_carrier ? lead > kCarrierReachTicks : lead > kAudioReachTicks;
+    const int32_t anchor_gap = sched_time_diff(w3, w4 & 0x3FFFFFF, anchor_s_[station], anchor_t_[station], tps);
+    const uint32_t gap_size = uint32_t(anchor_gap < 0 ? -int64_t(anchor_gap) : anchor_gap) & 0xFFFFFFF;
+    const uint32_t divisor = uint32_t(kAudioPeriodTicks) << divide_step_;
+    const uint32_t rds_step = w2 - rds_last_[station];
+    const bool second_half = (w0 >> 16) & 1;
+
+    const int look_index = station * 8 + int(packet_tag_ & 7);
+    const AudioEntry look_entry = audio_table_[look_index];
+    const bool look_current = look_entry.epoch == audio_epoch_[station];
+    const uint32_t look_status = look_current ? look_entry.status : uint32_t(kEmpty);
+    const bool audio_duplicate = look_status != kEmpty && look_entry.tag == (packet_tag_ & 0xFF);
+
+    const int writer_index = station * 4 + int(w5 & 3);
+    const CarrierEntry writer_entry = carrier_table_[writer_index];
+    const bool carrier_match = writer_entry.epoch == carrier_epoch_[station] && writer_entry.symbol == w5;
+    const uint32_t half_status = carrier_match ? (second_half ? writer_entry.second : writer_entry.first) : 0u;
+    const bool carrier_duplicate = carrier_match && half_status != kEmpty;
+
+    const bool word_first = (in.stream_word >> 33) & 1, word_last = (in.stream_word >> 32) & 1;
+    const uint32_t word = uint32_t(in.stream_word);
+    const bool take = in.stream_valid && out.stream_ready;
+    const bool final_word = payload_index_ + header_words + 1 == count_;
+    const uint8_t clear_now = clear_station_;
+    const bool drop_current = accepted_ && ((clear_now >> station) & 1);
+
+    // Reader sequencer, reading the table and memories before this cycle's writes
+    {
+        uint8_t next_valid = 0;
+        uint8_t next_read_enable = 0;
+        std::array<uint64_t, kSchedStations> next_read_data = read_data_;
+        for (int s = 0; s < kSchedStations; s++)
+            if ((read_enable_ >> s) & 1) next_read_data[s] = audio_ram_[s][read_address_ & 0x3FF];
+
+        if (!running) {
+            step_ = Step::Idle;
+            station_ = 0;
+            for (Reader& reader : reader_) reader = Reader{};
+            audio_left_.fill(0);
+            audio_right_.fill(0);
+            audio_error_.fill(0);
+        } else {
+            if (phase_ == 639) {
+                next_valid = 0xF;
+                for (int s = 0; s < kSchedStations; s++) {
+                    audio_left_[s] = reader_[s].result_left;
+                    audio_right_[s] = reader_[s].result_right;
+                }
+            }
+            Step next_step = step_;
+            int next_station = station_;
+            if (phase_ == 256) {
+                const uint32_t sum = now_t + 384;
+                strobe_s_ = now_s + (sum >= tps ? 1 : 0);
+                strobe_t_ = sum >= tps ? uint32_t(sum - tps) : sum;
+                next_station = 0;
+                next_step = Step::Entry;
+            }
+
+            Reader& reader = reader_[station_];
+            switch (step_) {
+            case Step::Entry: {
+                const uint32_t next_tag = (reader.current + 1) & 0xFF;
+                const AudioEntry& entry = audio_table_[station_ * 8 + int(next_tag & 7)];
+                const bool full = entry.epoch == audio_epoch_[station_] && entry.status == kFull && entry.tag == next_tag;
+                next_good_ = full;
+                if (full) {
+                    const uint32_t delta = (entry.seconds - (strobe_s_ & 3)) & 3;
+                    next_s_ = strobe_s_ + ((delta & 2) ? (delta | 0xFFFFFFFCu) : delta);
+                    next_t_ = entry.ticks;
+                } else {
+                    const uint32_t predicted = reader.start_t + kAudioPeriodTicks;
+                    const bool wrap = predicted >= tps;
+                    next_s_ = reader.start_s + (wrap ? 1 : 0);
+                    next_t_ = wrap ? uint32_t(predicted - tps) : predicted;
+                }
+                next_step = Step::Compare;
+                break;
+            }
+            case Step::Compare: {
+                const int32_t ahead = sched_time_diff(next_s_, next_t_, strobe_s_, strobe_t_, tps);
+                if (reader.running && ahead <= 640) {
+                    reader.current = (reader.current + 1) & 0xFF;
+                    reader.index = 0;
+                    reader.start_s = next_s_;
+                    reader.start_t = next_t_;
+                    reader.good = next_good_;
+                    int32_t low = ahead & 0xFFF;
+                    audio_error_[station_] = (low & 0x800) ? low - 0x1000 : low;
+                } else if (reader.index != 119) {
+                    reader.index++;
+                }
+                next_step = Step::Memory;
+                break;
+            }
+            case Step::Memory:
+                read_address_ = ((reader.current & 7) << 7) | reader.index;
+                next_read_enable |= uint8_t(1 << station_);
+                next_step = Step::Data;
+                break;
+            case Step::Data:
+                if (read_enable_ == 0) {
+                    uint32_t gain;
+                    if (reader.running && reader.good) {
+                        sample_ = read_data_[station_];
+                        reader.last = read_data_[station_];
+                        gain = reader.gain == kRampSteps ? reader.gain : reader.gain + 1;
+                    } else {
+                        sample_ = reader.last;
+                        gain = reader.gain == 0 ? 0 : reader.gain - 1;
+                    }
+                    reader.gain = gain;
+                    gain_word_ = ramp_gain(int(gain));
+                    channel_ = false;
+                    bit_count_ = 16;
+                    product_ = 0;
+                    next_step = Step::Multiply;
+                }
+                break;
+            case Step::Multiply: {
+                const int64_t operand = channel_ ? signed18(sample_) : signed18(sample_ >> 18);
+                int64_t partial = product_ * 2 + (((gain_word_ >> bit_count_) & 1) ? operand : 0);
+                partial = (partial << 29) >> 29;
+                product_ = partial;
+                if (bit_count_ != 0) {
+                    bit_count_--;
+                } else if (!channel_) {
+                    reader.result_left = signed18(uint64_t(partial >> 16));
+                    product_ = 0;
+                    channel_ = true;
+                    bit_count_ = 16;
+                } else {
+                    reader.result_right = signed18(uint64_t(partial >> 16));
+                    next_station = (station_ + 1) & 3;
+                    next_step = station_ == kSchedStations - 1 ? Step::Idle : Step::Entry;
+                }
+                break;
+            }
+            default:
+                break;
+            }
+            step_ = next_step;
+            station_ = next_station;
+
+            // Start a reader one packet ahead of its first packet
+            Reader& armed = reader_[station];
+            if (audio_arm_en_ && !((reader_running >> station) & 1)) {
+                const uint32_t ticks = w4 & 0x3FFFFFF;
+                armed.running = true;
+                armed.current = (packet_tag_ - 1) & 0xFF;
+                armed.index = 119;
+                armed.good = false;
+                armed.start_s = w3 - (ticks < uint32_t(kAudioPeriodTicks) ? 1 : 0);
+                armed.start_t = ticks < uint32_t(kAudioPeriodTicks) ? uint32_t(ticks + tps - kAudioPeriodTicks)
+                                                                    : ticks - kAudioPeriodTicks;
+            }
+            for (int s = 0; s < kSchedStations; s++)
+                if ((clear_station_ >> s) & 1) {
+                    reader_[s].running = false;
+                    reader_[s].good = false;
+                }
+            read_enable_ = next_read_enable;
+        }
+        if (!running) read_enable_ = 0;
+        read_data_ = next_read_data;
+        audio_valid_ = running ? next_valid : 0;
+        phase_ = (in.time_start || !running) ? (in.time_start ? 1 : 0) : (phase_ == 1279 ? 0 : phase_ + 1);
+    }
+
+    // Carrier read port
+    {
+        bool next_hit = false;
+        if (in.cbuf_rd_en) {
+            const CarrierEntry& entry = carrier_table_[in.cbuf_rd_station * 4 + int(in.cbuf_rd_symbol & 3)];
+            next_hit = entry.epoch == carrier_epoch_[in.cbuf_rd_station] && entry.symbol == in.cbuf_rd_symbol &&
+                       entry.first == kFull && entry.second == kFull && in.cbuf_rd_position < 640;
+        }
+        if (stage_en_) {
+            const int bank = stage_position_ >> 7;
+            read_word_ = bank < 5 ? carrier_ram_[stage_station_][(stage_symbol_ & 3) * 640 + stage_position_] : 0;
+        }
+        read_hit_ = hit_stage_;
+        hit_stage_ = next_hit;
+        stage_en_ = in.cbuf_rd_en;
+        stage_station_ = in.cbuf_rd_station;
+        stage_symbol_ = in.cbuf_rd_symbol;
+        stage_position_ = in.cbuf_rd_position & 0x3FF;
+    }
+
+    // Table and memory writes of the strobes registered in the last cycle
+    if (audio_claim_en_) {
+        AudioEntry& entry = audio_table_[look_index];
+        entry.tag = packet_tag_ & 0xFF;
+        entry.status = kWriting;
+        entry.epoch = audio_epoch_[station];
+        entry.seconds = w3 & 3;
+        entry.ticks = w4 & 0x3FFFFFF;
+    } else if (audio_done_en_ && look_current && look_entry.status == kWriting && look_entry.tag == (packet_tag_ & 0xFF)) {
+        audio_table_[look_index].status = audio_done_full_ ? kFull : kEmpty;
+    }
+    if (audio_write_en_) audio_ram_[station][((packet_tag_ & 7) << 7) | (audio_write_index_ & 0x7F)] = audio_write_data_;
+    {
+        CarrierEntry update = writer_entry;
+        update.epoch = carrier_epoch_[station];
+        bool update_en = false;
+        if (!carrier_match) {
+            update.symbol = w5;
+            update.first = update.second = kEmpty;
+        }
+        if (carrier_claim_en_) {
+            update_en = true;
+            (second_half ? update.second : update.first) = kWriting;
+        } else if (carrier_done_en_ && carrier_match) {
+            const uint32_t old = second_half ? writer_entry.second : writer_entry.first;
+            if (old == kWriting) {
+                update_en = true;
+                (second_half ? update.second : update.first) = carrier_done_full_ ? kFull : kEmpty;
+            }
+        }
+        if (update_en) carrier_table_[writer_index] = update;
+    }
+    if (carrier_write_en_ && (carrier_write_position_ >> 7) < 5)
+        carrier_ram_[station][(w5 & 3) * 640 + carrier_write_position_] = carrier_write_data_;
+    for (int s = 0; s < kSchedStations; s++)
+        if ((clear_station_ >> s) & 1) {
+            audio_epoch_[s] = (audio_epoch_[s] + 1) & 0xF;
+            carrier_epoch_[s] = (carrier_epoch_[s] + 1) & 0xF;
+        }
+
+    // Counters
+    for (int i = 0; i < kSchedCounters; i++)
+        if ((count_event_ >> i) & 1) counter_[i]++;
+
+    // Silence timers and the lost state
+    {
+        const std::array<uint8_t, 2> heard = heard_;
+        if (!running) {
+            for (auto& ages : age_) ages = {15, 15};
+            active_port_ = 0;
+            station_lost_ = 0xF;
+            clear_station_ = 0xF;
+        } else {
+            uint8_t next_clear = 0;
+            for (int s = 0; s < kSchedStations; s++) {
+                const std::array<uint32_t, 2> age = age_[s];
+                for (int p = 0; p < 2; p++) {
+                    if ((heard[p] >> s) & 1) age_[s][p] = 0;
+                    else if (ms_tick_ && age[p] != 15) age_[s][p] = age[p] + 1;
+                }
+                const bool lost = (station_lost_ >> s) & 1;
+                const int active = (active_port_ >> s) & 1;
+                if (age[0] >= stall_ms_ && age[1] >= stall_ms_) {
+                    if (!lost) next_clear |= uint8_t(1 << s);
+                    station_lost_ |= uint8_t(1 << s);
+                } else if (lost) {
+                    station_lost_ &= uint8_t(~(1 << s));
+                    const bool backup = age[1] < stall_ms_ && age[0] >= stall_ms_;
+                    active_port_ = uint8_t((active_port_ & ~(1 << s)) | (backup << s));
+                } else if (age[active] >= stall_ms_) {
+                    active_port_ ^= uint8_t(1 << s);
+                }
+            }
+            clear_station_ = next_clear;
+        }
+        ms_tick_ = ms_count_ == uint32_t(config_.ms_ticks - 1);
+        ms_count_ = ms_tick_ ? 0 : ms_count_ + 1;
+    }
+
+    // Stream state machine
+    uint32_t next_count_event = 0;
+    bool next_audio_claim = false, next_audio_write = false, next_audio_done = false, next_audio_arm = false;
+    bool next_carrier_claim = false, next_carrier_write = false, next_carrier_done = false;
+    uint8_t next_rds_valid = 0;
+    std::array<uint8_t, 2> next_heard{0, 0};
+
+    switch (state_) {
+    case State::Descriptor:
+        if (take && word_first) {
+            port_ = word >> 31;
+            count_ = word & 0xFFFF;
+            header_index_ = 0;
+            state_ = word_last ? State::Descriptor : State::Header;
+            if (word_last) next_count_event |= 1u << kCountMalformed;
+        }
+        break;
+
+    case State::Header:
+        if (take) {
+            const uint32_t index = header_index_;
+            w_[index < 6 ? index : 6] = word;
+            header_index_ = (index + 1) & 7;
+            if (word_first || word_last) {
+                next_count_event |= 1u << kCountMalformed;
+                state_ = State::Descriptor;
+            } else if (index != 0 && index + 1 == header_words) {
+                state_ = State::Decide;
+            }
+        }
+        break;
+
+    case State::Decide:
+        payload_index_ = 0;
+        unpack_phase_ = 0;
+        sample_index_ = 0;
+        accepted_ = false;
+        gap_negative_ = anchor_gap < 0;
+        remainder_ = (gap_size + kAudioPeriodTicks / 2) & 0xFFFFFFF;
+        divide_step_ = 4;
+        quotient_ = 0;
+        packet_tag_ = (anchor_tag_[station] + 1) & 0xFF;
+        state_ = State::Skip;
+        if (!known) {
+            next_count_event |= 1u << kCountUnknown;
+        } else if (!well_formed) {
+            next_count_event |= 1u << kCountMalformed;
+        } else if (is_late || !running) {
+            next_count_event |= 1u << kCountLate;
+        } else if (is_early) {
+            next_count_event |= 1u << kCountEarly;
+        } else if (is_audio) {
+            state_ = anchor_valid_[station] ? State::Divide : State::Lookup;
+        } else if (is_carrier) {
+            state_ = State::Lookup;
+        } else if (rds_valid_[station] && (rds_step == 0 || (rds_step >> 31))) {
+            next_count_event |= 1u << kCountDuplicate;
+            next_heard[port_] |= uint8_t(1 << station);
+        } else {
+            next_count_event |= 1u << kCountAccepted;
+            next_heard[port_] |= uint8_t(1 << station);
+            rds_valid_[station] = true;
+            rds_last_[station] = w2;
+            accepted_ = true;
+            state_ = State::Payload;
+        }
+        break;
+
+    case State::Divide:
+        if (remainder_ >= divisor) {
+            remainder_ -= divisor;
+            quotient_ |= 1u << divide_step_;
+        }
+        if (divide_step_ != 0) divide_step_--;
+        else state_ = State::Lookup;
+        break;
+
+    case State::Lookup: {
+        const uint32_t offset = gap_negative_ ? uint32_t(-int32_t(quotient_)) : quotient_;
+        const uint32_t placed = (anchor_tag_[station] + offset) & 0xFF;
+        if (is_audio && anchor_valid_[station] && quotient_ > 16) {
+            next_count_event |= 1u << kCountMalformed;
+            state_ = State::Skip;
+        } else if (is_audio && anchor_valid_[station] && packet_tag_ != placed) {
+            packet_tag_ = placed;
+        } else if (is_audio ? audio_duplicate : carrier_duplicate) {
+            next_count_event |= 1u << kCountDuplicate;
+            next_heard[port_] |= uint8_t(1 << station);
+            state_ = State::Skip;
+        } else {
+            next_count_event |= 1u << kCountAccepted;
+            next_heard[port_] |= uint8_t(1 << station);
+            accepted_ = true;
+            state_ = State::Payload;
+            if (is_audio) {
+                next_audio_claim = true;
+                next_audio_arm = !((reader_running >> station) & 1);
+                anchor_valid_[station] = true;
+                anchor_tag_[station] = packet_tag_;
+                anchor_s_[station] = w3;
+                anchor_t_[station] = w4 & 0x3FFFFFF;
+            } else {
+                next_carrier_claim = true;
+            }
+        }
+        break;
+    }
+
+    case State::Payload:
+    case State::Skip: {
+        const State was_state = state_;
+        const bool was_accepted = accepted_;
+        const uint32_t index = payload_index_;
+        if (take) {
+            payload_index_ = (payload_index_ + 1) & 0x1FF;
+            if (word_first) {
+                next_count_event |= 1u << kCountMalformed;
+                port_ = word >> 31;
+                count_ = word & 0xFFFF;
+                header_index_ = 0;
+                state_ = State::Header;
+                accepted_ = false;
+                if (was_accepted) {
+                    next_audio_done = is_audio;
+                    next_carrier_done = is_carrier;
+                    audio_done_full_ = false;
+                    carrier_done_full_ = false;
+                }
+            } else if (word_last) {
+                state_ = State::Descriptor;
+                accepted_ = false;
+            }
+
+            if (was_state == State::Payload && was_accepted && !word_first) {
+                if (is_audio) {
+                    const uint32_t phase = unpack_phase_;
+                    unpack_phase_ = phase == 2 ? 0 : phase + 1;
+                    if (phase == 0) {
+                        held_left_ = word >> 14;
+                        held_right_ = word & 0xFF;
+                    } else if (phase == 1) {
+                        next_audio_write = true;
+                        audio_write_index_ = sample_index_;
+                        audio_write_data_ = (uint64_t(held_left_ & 0x3FFFF) << 18) |
+                                            (uint64_t(held_right_ & 0xFF) << 10) | (word >> 22);
+                        held_left_ = (held_left_ & 0x3) | ((word & 0xFFFF) << 2);
+                        sample_index_ = (sample_index_ + 1) & 0x7F;
+                    } else {
+                        next_audio_write = true;
+                        audio_write_index_ = sample_index_;
+                        audio_write_data_ = (uint64_t((held_left_ >> 2) & 0xFFFF) << 20) |
+                                            (uint64_t((word >> 30) & 3) << 18) | ((word >> 6) & 0x3FFFF);
+                        sample_index_ = (sample_index_ + 1) & 0x7F;
+                    }
+                } else if (is_carrier) {
+                    next_carrier_write = true;
+                    carrier_write_position_ = (position + index) & 0x3FF;
+                    carrier_write_data_ = word;
+                } else {
+                    const bool ready = (in.rds_ready >> station) & 1;
+                    if (ready) next_rds_valid |= uint8_t(1 << station);
+                    rds_write_block_ = word & 0x3FFFFFF;
+                    if (!ready) next_count_event |= 1u << kCountRdsDrop;
+                }
+
+                if (final_word != word_last) {
+                    next_count_event |= 1u << kCountMalformed;
+                    next_audio_done = is_audio;
+                    next_carrier_done = is_carrier;
+                    audio_done_full_ = false;
+                    carrier_done_full_ = false;
+                    accepted_ = false;
+                    state_ = word_last ? State::Descriptor : State::Skip;
+                } else if (word_last) {
+                    next_audio_done = is_audio;
+                    next_carrier_done = is_carrier;
+                    audio_done_full_ = true;
+                    carrier_done_full_ = true;
+                }
+            }
+        }
+        if (drop_current) {
+            accepted_ = false;
+            next_audio_write = false;
+            next_carrier_write = false;
+            next_audio_done = false;
+            next_carrier_done = false;
+            if (was_state == State::Payload) state_ = State::Skip;
+        }
+        break;
+    }
+    }
+
+    for (int s = 0; s < kSchedStations; s++)
+        if ((clear_now >> s) & 1) {
+            anchor_valid_[s] = false;
+            rds_valid_[s] = false;
+        }
+
+    // Registered strobes
+    count_event_ = next_count_event;
+    audio_claim_en_ = next_audio_claim;
+    audio_write_en_ = next_audio_write;
+    audio_done_en_ = next_audio_done;
+    audio_arm_en_ = next_audio_arm;
+    carrier_claim_en_ = next_carrier_claim;
+    carrier_write_en_ = next_carrier_write;
+    carrier_done_en_ = next_carrier_done;
+    rds_write_valid_ = next_rds_valid;
+    heard_ = next_heard;
+    return out;
+}
+
+}  // namespace narval

@@ -1,0 +1,401 @@
+// Register bridge
+`default_nettype none
+
+module regbridge #(
+    parameter int QUIET_CYCLES = 16777216,
+    parameter int BUS_TIMEOUT  = 1024
+) (
+    input  wire         clk,
+    input  wire         rst,
+
+    input  wire         request_valid,
+    output logic        request_ready,
+    input  wire  [33:0] request_word,
+
+    output logic        reply_valid,
+    input  wire         reply_ready,
+    output logic [33:0] reply_word,
+
+    output logic        rb_req,
+    output logic        rb_we,
+    output logic [15:0] rb_addr,
+    output logic [31:0] rb_wdata,
+    input  wire         rb_ack,
+    input  wire  [31:0] rb_rdata,
+    input  wire         rb_err
+);
+
+    localparam int QUIET_BITS = $clog2(QUIET_CYCLES + 1);
+
+    wire        word_first = request_word[33];
+    wire        word_last  = request_word[32];
+    wire [31:0] word       = request_word[31:0];
+
+    typedef enum logic [3:0] {
+        DESCRIPTOR, HEADER, JUDGE, REPLY_HEAD, TAKE_OPERATION, TAKE_DATA,
+        ACCESS, CACHE_READ, REPLY_OPERATION, REPLY_DATA, CLOSE, SKIP, ABORT
+    } state_t;
+
+    typedef enum logic [1:0] {EXECUTE, CACHED, REFUSE} action_t;
+
+    state_t  state;
+    action_t action;
+
+    // Request fields
+    logic        port;
+    logic [15:0] count;
+    logic  [2:0] header_index;
+    logic [3:0][31:0] header;
+    logic  [6:0] operations;
+    logic  [6:0] operation_index;
+    // Bits [27:16] of an operation are reserved and ignored
+    /* verilator lint_off UNUSEDSIGNAL */
+    logic [31:0] operation;
+    /* verilator lint_on UNUSEDSIGNAL */
+    logic [31:0] write_data;
+    logic  [3:0] status;
+    logic [31:0] result;
+
+    wire [31:0] sequence_number = header[2];
+    wire [31:0] session_number  = header[3];
+
+    // Sequence state
+    logic        quiet;
+    logic [QUIET_BITS-1:0] quiet_count;
+    logic        synced;
+    logic        floor_valid;
+    logic [31:0] floor;
+    logic [31:0] session;
+    logic [31:0] expected;
+
+    // Reply cache, eight requests of up to 64 operations
+    logic  [7:0]      cache_valid;
+    logic  [7:0][31:0] cache_sequence;
+    logic  [7:0][6:0]  cache_operations;
+    logic  [2:0]      entry;
+
+    logic        cache_we;
+    logic  [8:0] cache_waddr;
+    logic [35:0] cache_wdata;
+    logic        cache_re;
+    logic [35:0] cache_rdata;
+
+    sched_ram #(.WIDTH(36), .DEPTH_LOG2(9)) u_cache (
+        .clk    (clk),
+        .we     (cache_we),
+        .waddr  (cache_waddr),
+        .wdata  (cache_wdata),
+        .re     (cache_re),
+        .rclear (1'b0),
+        .raddr  ({entry, operation_index[5:0]}),
+        .rdata  (cache_rdata)
+    );
+
+    // Serial-number order of 32-bit numbers
+    function automatic logic newer(input logic [31:0] a, input logic [31:0] b);
+        logic [31:0] difference;
+        difference = a - b;
+        return difference != 32'd0 && !difference[31];
+    endfunction
+
+    wire [31:0] behind = expected - sequence_number;
+
+    wire well_formed = header[0][31:28] == 4'd4 && header[0][27:24] == 4'd15 && header[0][15:0] == count
+                       && count[0] && count >= 16'd7 && count <= 16'd133 && header[1][7:0] == 8'h4F;
+
+    // Counters of the bridge
+    localparam int EXECUTED = 0, REPLAYED = 1, DROP_OLD = 2, DROP_SESSION = 3,
+                   DROP_AHEAD = 4, REFUSED = 5, MALFORMED = 6, DROP_QUIET = 7;
+    logic [7:0]       count_event;
+    logic [7:0][15:0] counter;
+
+    // Bus access
+    logic [$clog2(BUS_TIMEOUT+1)-1:0] bus_timer;
+    wire own_block = operation[15:7] == 9'h007;
+
+    // Registers of the bridge at 0x0380
+    logic        own_known;
+    logic [31:0] own_data;
+
+    always_comb begin
+        own_known = 1'b1;
+        case (operation[6:2])
+            5'd0, 5'd1, 5'd2, 5'd3, 5'd4, 5'd5, 5'd6, 5'd7: own_data = {16'd0, counter[operation[4:2]]};
+            5'd8:    own_data = session;
+            5'd9:    own_data = expected;
+            5'd10:   own_data = {29'd0, floor_valid, quiet, synced};
+            default: begin
+                own_data  = '0;
+                own_known = 1'b0;
+            end
+        endcase
+    end
+
+    assign request_ready = !rst && (state == DESCRIPTOR || state == HEADER || state == TAKE_OPERATION
+                                    || state == TAKE_DATA || state == SKIP);
+    wire take = request_valid && request_ready;
+
+    // Reply words
+    logic [2:0] head_index;
+
+    always_comb begin
+        reply_word = {2'b00, result};
+        case (state)
+            REPLY_HEAD: begin
+                case (head_index)
+                    3'd0:    reply_word = {2'b10, port, 15'd0, count};
+                    3'd1:    reply_word = {2'b00, 4'd5, header[0][27:0]};
+                    3'd2:    reply_word = {2'b00, header[1][31:8], 4'd5, 4'd15};
+                    3'd3:    reply_word = {2'b00, sequence_number};
+                    3'd4:    reply_word = {2'b00, session_number};
+                    default: reply_word = {2'b00, 31'd0, action == CACHED};
+                endcase
+            end
+            REPLY_OPERATION: reply_word = {2'b00, operation[31:28], status, 8'd0, operation[15:0]};
+            REPLY_DATA:      reply_word = {1'b0, operation_index + 7'd1 == operations, result};
+            ABORT:           reply_word = {2'b01, 32'd0};
+            default: ;
+        endcase
+    end
+
+    assign reply_valid = state == REPLY_HEAD || state == REPLY_OPERATION || state == REPLY_DATA || state == ABORT;
+    wire sent = reply_valid && reply_ready;
+
+    always_ff @(posedge clk) begin
+        if (rst) begin
+            state           <= DESCRIPTOR;
+            action          <= EXECUTE;
+            quiet           <= 1'b1;
+            quiet_count     <= QUIET_BITS'(QUIET_CYCLES);
+            synced          <= 1'b0;
+            floor_valid     <= 1'b0;
+            floor           <= '0;
+            session         <= '0;
+            expected        <= '0;
+            cache_valid     <= '0;
+            cache_we        <= 1'b0;
+            cache_re        <= 1'b0;
+            rb_req          <= 1'b0;
+            rb_we           <= 1'b0;
+            rb_addr         <= '0;
+            rb_wdata        <= '0;
+            count_event     <= '0;
+            header_index    <= '0;
+            head_index      <= '0;
+            operation_index <= '0;
+        end else begin
+            count_event <= '0;
+            cache_we    <= 1'b0;
+            cache_re    <= 1'b0;
+
+            // Quiet time after a reset
+            if (quiet) begin
+                quiet_count <= quiet_count - 1'b1;
+                if (quiet_count == '0) quiet <= 1'b0;
+            end
+
+            case (state)
+                DESCRIPTOR: begin
+                    if (take && word_first) begin
+                        port         <= word[31];
+                        count        <= word[15:0];
+                        header_index <= '0;
+                        state        <= word_last ? DESCRIPTOR : HEADER;
+                    end
+                end
+
+                HEADER: begin
+                    if (take) begin
+                        if (header_index != 3'd4) header[header_index[1:0]] <= word;
+                        header_index <= header_index + 3'd1;
+                        if (word_first) begin
+                            count_event[MALFORMED] <= 1'b1;
+                            port         <= word[31];
+                            count        <= word[15:0];
+                            header_index <= '0;
+                        end else if (word_last) begin
+                            count_event[MALFORMED] <= 1'b1;
+                            state <= DESCRIPTOR;
+                        end else if (header_index == 3'd4) begin
+                            state <= JUDGE;
+                        end
+                    end
+                end
+
+                // Apply the session and replay rules
+                JUDGE: begin
+                    head_index      <= '0;
+                    operation_index <= '0;
+                    operations      <= 7'((count - 16'd5) >> 1);
+                    entry           <= sequence_number[2:0];
+                    state           <= SKIP;
+                    if (!well_formed) begin
+                        count_event[MALFORMED] <= 1'b1;
+                    end else if (quiet) begin
+                        count_event[DROP_QUIET] <= 1'b1;
+                        if (!floor_valid || newer(session_number, floor)) floor <= session_number;
+                        floor_valid <= 1'b1;
+                    end else if (!synced && !(floor_valid && newer(session_number, floor))) begin
+                        count_event[REFUSED] <= 1'b1;
+                        if (!floor_valid || newer(session_number, floor)) floor <= session_number;
+                        floor_valid <= 1'b1;
+                        action <= REFUSE;
+                        state  <= REPLY_HEAD;
+                    end else if (!synced || newer(session_number, session)) begin
+                        synced      <= 1'b1;
+                        floor_valid <= 1'b0;
+                        session     <= session_number;
+                        expected    <= sequence_number + 32'd1;
+                        cache_valid <= '0;
+                        action      <= EXECUTE;
+                        state       <= REPLY_HEAD;
+                    end else if (session_number != session) begin
+                        count_event[DROP_SESSION] <= 1'b1;
+                    end else if (behind == 32'd0) begin
+                        expected <= sequence_number + 32'd1;
+                        cache_valid[sequence_number[2:0]] <= 1'b0;
+                        action   <= EXECUTE;
+                        state    <= REPLY_HEAD;
+                    end else if (behind <= 32'd8 && cache_valid[sequence_number[2:0]]
+                                 && cache_sequence[sequence_number[2:0]] == sequence_number
+                                 && cache_operations[sequence_number[2:0]] == 7'((count - 16'd5) >> 1)) begin
+                        count_event[REPLAYED] <= 1'b1;
+                        action <= CACHED;
+                        state  <= REPLY_HEAD;
+                    end else if (behind[31]) begin
+                        count_event[DROP_AHEAD] <= 1'b1;
+                    end else begin
+                        count_event[DROP_OLD] <= 1'b1;
+                    end
+                end
+
+                REPLY_HEAD: begin
+                    if (sent) begin
+                        head_index <= head_index + 3'd1;
+                        if (head_index == 3'd5) state <= TAKE_OPERATION;
+                    end
+                end
+
+                TAKE_OPERATION: begin
+                    if (take) begin
+                        operation <= word;
+                        state     <= (word_first || word_last) ? ABORT : TAKE_DATA;
+                    end
+                end
+
+                TAKE_DATA: begin
+                    if (take) begin
+                        write_data <= word;
+                        result     <= word;
+                        if (word_first || (word_last != (operation_index + 7'd1 == operations))) begin
+                            state <= ABORT;
+                        end else if (action == CACHED) begin
+                            cache_re <= 1'b1;
+                            state    <= CACHE_READ;
+                        end else if (action == REFUSE) begin
+                            status <= 4'd3;
+                            state  <= REPLY_OPERATION;
+                        end else if (operation[31:28] != 4'd1 && operation[31:28] != 4'd2) begin
+                            status <= 4'd2;
+                            state  <= REPLY_OPERATION;
+                        end else begin
+                            bus_timer <= '0;
+                            state     <= ACCESS;
+                        end
+                    end
+                end
+
+                // Run one access, on the bus or in the bridge's own block
+                ACCESS: begin
+                    if (own_block) begin
+                        status <= (operation[31:28] == 4'd2 || !own_known) ? 4'd1 : 4'd0;
+                        result <= (operation[31:28] == 4'd2) ? write_data : own_data;
+                        state  <= REPLY_OPERATION;
+                    end else if (!rb_req && bus_timer == '0) begin
+                        rb_req    <= 1'b1;
+                        rb_we     <= operation[31:28] == 4'd2;
+                        rb_addr   <= {operation[15:2], 2'b00};
+                        rb_wdata  <= write_data;
+                        bus_timer <= bus_timer + 1'b1;
+                    end else if (rb_ack || bus_timer == ($bits(bus_timer))'(BUS_TIMEOUT)) begin
+                        rb_req <= 1'b0;
+                        status <= (rb_ack && !rb_err) ? 4'd0 : 4'd1;
+                        if (rb_ack && operation[31:28] == 4'd1) result <= rb_rdata;
+                        state  <= REPLY_OPERATION;
+                    end else begin
+                        bus_timer <= bus_timer + 1'b1;
+                    end
+                end
+
+                CACHE_READ: begin
+                    if (!cache_re) begin
+                        status <= cache_rdata[35:32];
+                        result <= cache_rdata[31:0];
+                        state  <= REPLY_OPERATION;
+                    end
+                end
+
+                REPLY_OPERATION: begin
+                    if (sent) begin
+                        cache_we    <= action == EXECUTE;
+                        cache_waddr <= {entry, operation_index[5:0]};
+                        state       <= REPLY_DATA;
+                    end
+                end
+
+                REPLY_DATA: begin
+                    if (sent) begin
+                        operation_index <= operation_index + 7'd1;
+                        state <= (operation_index + 7'd1 == operations) ? CLOSE : TAKE_OPERATION;
+                    end
+                end
+
+                // Keep the reply once every operation has run
+                CLOSE: begin
+                    if (action == EXECUTE) begin
+                        count_event[EXECUTED]   <= 1'b1;
+                        cache_valid[entry]      <= 1'b1;
+                        cache_sequence[entry]   <= sequence_number;
+                        cache_operations[entry] <= operations;
+                    end
+                    state <= DESCRIPTOR;
+                end
+
+                SKIP: begin
+                    if (take && word_first) begin
+                        port         <= word[31];
+                        count        <= word[15:0];
+                        header_index <= '0;
+                        state        <= HEADER;
+                    end else if (take && word_last) begin
+                        state <= DESCRIPTOR;
+                    end
+                end
+
+                // End a reply cut short so the transmit path drops it
+                ABORT: begin
+                    if (sent) begin
+                        count_event[MALFORMED] <= 1'b1;
+                        state <= SKIP;
+                    end
+                end
+
+                default: state <= DESCRIPTOR;
+            endcase
+        end
+    end
+
+    assign cache_wdata = {status, result};
+
+    always_ff @(posedge clk) begin
+        if (rst) begin
+            counter <= '0;
+        end else begin
+            for (int i = 0; i < 8; i++)
+                if (count_event[i]) counter[i] <= counter[i] + 16'd1;
+        end
+    end
+
+endmodule
+
+`default_nettype wire

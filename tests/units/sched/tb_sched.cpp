@@ -1,0 +1,573 @@
+// Scheduler and bridge testbench
+#include <algorithm>
+#include <cmath>
+#include <cstdio>
+#include <cstdlib>
+#include <deque>
+#include <fstream>
+#include <map>
+#include <set>
+#include <sstream>
+#include <string>
+#include <vector>
+
+#include "Vsched_bench.h"
+#include "host_link.h"
+#include "regbridge.h"
+#include "sched_model.h"
+#include "verilated.h"
+
+using namespace narval;
+
+namespace {
+
+constexpr int64_t kBbPeriod = 16276;   // ps
+constexpr int64_t kSysPeriod = 10000;  // ps
+constexpr int kQuietCycles = 2000;
+
+struct Packet {
+    int64_t send_tick = 0;
+    int port = 0;
+    std::vector<uint32_t> words;  // UDP payload
+    bool cut = false;             // stop after the header
+};
+
+struct Request {
+    int64_t send_cycle = 0;
+    int port = 0;
+    std::vector<uint32_t> words;
+};
+
+struct Reset {
+    int64_t at = 0;
+    int64_t cycles = 0;
+    bool sys = false;
+};
+
+struct Case {
+    int64_t tps = 655360;
+    int64_t start_second = 1;
+    int64_t end_tick = 0;
+    double drift_ppm = 0;
+    int ms_ticks = 61440;
+    std::vector<Packet> packets;
+    std::vector<Request> requests;
+    std::vector<Reset> resets;
+    std::map<std::string, int64_t> expect;
+    std::set<uint64_t> samples;
+    uint32_t read_seed = 1;
+};
+
+int32_t sample_value(int station, int64_t packet, int index, int channel) {
+    uint32_t x = uint32_t(station * 7919 + packet * 131 + index * 17 + channel * 5) * 2654435761u;
+    return int32_t(x) >> 8;
+}
+
+int64_t audio_time(const Case& c, int64_t index) {
+    const double period = 153600.0 * (1.0 + c.drift_ppm * 1e-6);
+    return c.start_second * c.tps + 300000 + int64_t(std::llround(index * period));
+}
+
+Header make_header(PacketType type, int station, uint8_t flags, uint32_t sequence, int64_t when, int64_t tps) {
+    Header header;
+    header.type = type;
+    header.station = uint8_t(station);
+    header.flags = flags;
+    header.sequence = sequence;
+    header.word3 = uint32_t(when / tps);
+    header.word4 = uint32_t(when % tps);
+    return header;
+}
+
+int64_t symbol_time(const Case& c, int64_t symbol) {
+    return c.start_second * c.tps + 400000 + symbol * 178328;
+}
+
+// Read a case file
+bool load_case(const std::string& path, Case& c) {
+    std::ifstream file(path);
+    if (!file) {
+        std::printf("tb_sched: cannot open %s\n", path.c_str());
+        return false;
+    }
+    std::string line;
+    int number = 0;
+    while (std::getline(file, line)) {
+        number++;
+        const size_t hash = line.find('#');
+        if (hash != std::string::npos) line.resize(hash);
+        std::istringstream in(line);
+        std::string command;
+        if (!(in >> command)) continue;
+        bool ok = true;
+        if (command == "tps") {
+            ok = bool(in >> c.tps);
+        } else if (command == "start") {
+            ok = bool(in >> c.start_second);
+        } else if (command == "drift") {
+            ok = bool(in >> c.drift_ppm);
+        } else if (command == "ms") {
+            ok = bool(in >> c.ms_ticks);
+        } else if (command == "run") {
+            double ms = 0;
+            ok = bool(in >> ms);
+            c.end_tick = c.start_second * c.tps + int64_t(ms * 61440);
+        } else if (command == "audio") {
+            // audio STATION PORT FIRST LAST [LEAD_US] [STEP]
+            int station, port;
+            int64_t first, last, step = 1;
+            double lead = 5000;
+            ok = bool(in >> station >> port >> first >> last);
+            if (ok) {
+                in >> lead >> step;
+                for (int64_t k = first; k <= last; k += step) {
+                    std::vector<StereoSample> samples(120);
+                    for (int j = 0; j < 120; j++) {
+                        samples[j] = {sample_value(station, k, j, 0), sample_value(station, k, j, 1)};
+                        const uint64_t left = uint64_t(samples[j].left >> 6) & 0x3FFFF;
+                        const uint64_t right = uint64_t(samples[j].right >> 6) & 0x3FFFF;
+                        c.samples.insert((left << 18) | right);
+                    }
+                    const int64_t when = audio_time(c, k);
+                    Packet packet;
+                    packet.port = port;
+                    packet.send_tick = when - int64_t(lead * 61.44);
+                    packet.words = audio_payload(make_header(PacketType::Audio, station, 0, uint32_t(k), when, c.tps),
+                                                 samples);
+                    c.packets.push_back(packet);
+                }
+            }
+        } else if (command == "carrier") {
+            // carrier STATION PORT FIRST LAST HALVES [LEAD_US] [COUNT]
+            int station, port, halves;
+            int64_t first, last;
+            double lead = 5000;
+            int count = 200;
+            ok = bool(in >> station >> port >> first >> last >> halves);
+            if (ok) {
+                in >> lead >> count;
+                for (int64_t k = first; k <= last; k++) {
+                    for (int half = 0; half < 2; half++) {
+                        if (!((halves >> half) & 1)) continue;
+                        std::vector<Carrier> carriers(count / 2);
+                        for (int j = 0; j < count / 2; j++)
+                            carriers[j] = {int16_t(sample_value(station, k, j + half * 320, 0) >> 8),
+                                           int16_t(sample_value(station, k, j + half * 320, 1) >> 8)};
+                        const int64_t when = symbol_time(c, k);
+                        Packet packet;
+                        packet.port = port;
+                        packet.send_tick = when - int64_t(lead * 61.44) + half * 500;
+                        packet.words = carrier_payload(
+                            make_header(PacketType::Carriers, station, uint8_t(half), uint32_t(k * 2 + half), when, c.tps),
+                            uint32_t(k), uint16_t(half * (count / 2)), carriers);
+                        c.packets.push_back(packet);
+                    }
+                }
+            }
+        } else if (command == "rds") {
+            // rds STATION PORT SEQUENCE BLOCKS AT_MS [LEAD_US]
+            int station, port, blocks;
+            uint32_t sequence;
+            double at_ms, lead = 5000;
+            ok = bool(in >> station >> port >> sequence >> blocks >> at_ms);
+            if (ok) {
+                in >> lead;
+                std::vector<uint32_t> values;
+                for (int j = 0; j < blocks; j++) values.push_back(uint32_t(sample_value(station, sequence, j, 2)) & 0x3FFFFFF);
+                const int64_t when = c.start_second * c.tps + int64_t(at_ms * 61440);
+                Packet packet;
+                packet.port = port;
+                packet.send_tick = when - int64_t(lead * 61.44);
+                packet.words = rds_payload(make_header(PacketType::Rds, station, 0, sequence, when, c.tps), values);
+                c.packets.push_back(packet);
+            }
+        } else if (command == "raw") {
+            // raw AT_MS PORT CUT WORD...
+            double at_ms;
+            int port, cut;
+            ok = bool(in >> at_ms >> port >> cut);
+            if (ok) {
+                Packet packet;
+                packet.port = port;
+                packet.cut = cut != 0;
+                packet.send_tick = c.start_second * c.tps + int64_t(at_ms * 61440);
+                std::string word;
+                while (in >> word) {
+                    if (word == "now") {
+                        packet.words.push_back(uint32_t(packet.send_tick / c.tps));
+                        packet.words.push_back(uint32_t(packet.send_tick % c.tps + 6 * 61440));
+                    } else {
+                        packet.words.push_back(uint32_t(std::stoul(word, nullptr, 16)));
+                    }
+                }
+                c.packets.push_back(packet);
+            }
+        } else if (command == "reset_bb" || command == "reset_sys") {
+            double at_ms, cycles;
+            ok = bool(in >> at_ms >> cycles);
+            c.resets.push_back({c.start_second * c.tps + int64_t(at_ms * 61440), int64_t(cycles), command == "reset_sys"});
+        } else if (command == "request") {
+            // request AT_US PORT SESSION SEQUENCE (OP ADDRESS DATA)...
+            double at_us;
+            Request request;
+            uint32_t session, sequence;
+            ok = bool(in >> at_us >> request.port >> session >> sequence);
+            std::vector<RegisterOperation> operations;
+            std::string op, address, data;
+            while (ok && in >> op >> address >> data) {
+                RegisterOperation operation;
+                operation.op = uint8_t(op == "w" ? 2 : (op == "r" ? 1 : std::stoul(op)));
+                operation.address = uint16_t(std::stoul(address, nullptr, 16));
+                operation.data = uint32_t(std::stoul(data, nullptr, 16));
+                operations.push_back(operation);
+            }
+            Header header;
+            header.type = PacketType::RegisterRequest;
+            header.station = kRegisterStation;
+            header.sequence = sequence;
+            header.word3 = session;
+            header.word4 = 0;
+            request.words = register_payload(header, operations);
+            request.send_cycle = int64_t(at_us * 100);
+            c.requests.push_back(request);
+        } else if (command == "expect") {
+            std::string name;
+            int64_t value;
+            ok = bool(in >> name >> value);
+            c.expect[name] = value;
+        } else {
+            ok = false;
+        }
+        if (!ok) {
+            std::printf("tb_sched: %s:%d: cannot read '%s'\n", path.c_str(), number, line.c_str());
+            return false;
+        }
+    }
+    std::stable_sort(c.packets.begin(), c.packets.end(),
+                     [](const Packet& a, const Packet& b) { return a.send_tick < b.send_tick; });
+    std::stable_sort(c.requests.begin(), c.requests.end(),
+                     [](const Request& a, const Request& b) { return a.send_cycle < b.send_cycle; });
+    if (c.end_tick == 0) {
+        std::printf("tb_sched: %s has no run line\n", path.c_str());
+        return false;
+    }
+    return true;
+}
+
+// Word stream of one packet with its descriptor
+std::vector<uint64_t> word_stream(int port, const std::vector<uint32_t>& words, bool cut) {
+    std::vector<uint64_t> stream;
+    stream.push_back((uint64_t(1) << 33) | (uint32_t(port) << 31) | uint32_t(words.size()));
+    size_t end = cut ? std::min<size_t>(words.size(), 8) : words.size();
+    for (size_t i = 0; i < end; i++)
+        stream.push_back((uint64_t(!cut && i + 1 == words.size()) << 32) | words[i]);
+    return stream;
+}
+
+}  // namespace
+
+int main(int argc, char** argv) {
+    Verilated::commandArgs(argc, argv);
+    if (argc < 2) {
+        std::printf("usage: tb_sched CASE\n0 passed, 1 failed\n");
+        return 1;
+    }
+    Case c;
+    if (!load_case(argv[1], c)) {
+        std::printf("0 passed, 1 failed\n");
+        return 1;
+    }
+    std::printf("tb_sched: case %s, %zu stream packets, %zu requests, %zu resets\n", argv[1], c.packets.size(),
+                c.requests.size(), c.resets.size());
+
+    Vsched_bench dut;
+    SchedConfig config;
+    config.ticks_per_second = c.tps;
+    config.ms_ticks = c.ms_ticks;
+    SchedModel model(config);
+    RegBridgeModel bridge;
+
+    int failures = 0;
+    int checks = 0;
+    auto fail = [&](const char* what, int64_t tick, int64_t got, int64_t want) {
+        if (failures < 20)
+            std::printf("FAIL %s at tick %lld: rtl 0x%llx, model 0x%llx\n", what, (long long)tick, (long long)got,
+                        (long long)want);
+        failures++;
+    };
+
+    // Stream feeder state
+    size_t next_packet = 0;
+    std::deque<uint64_t> stream;
+    size_t next_request = 0;
+    std::deque<uint64_t> request_stream;
+    std::vector<uint64_t> request_words, reply_words;
+    bool request_open = false;
+
+    struct Access {
+        bool write;
+        uint16_t address;
+        uint32_t data, result;
+        bool error;
+    };
+    std::deque<Access> accesses;
+    uint32_t scratch = 0, accumulator = 0;
+
+    int64_t bb_time = 0, sys_time = 0, tick = 0, sys_cycle = 0;
+    const int64_t start_tick = c.start_second * c.tps;
+    int64_t first_tick = start_tick - 200000;
+    if (!c.packets.empty()) first_tick = std::min(first_tick, c.packets.front().send_tick - 1000);
+    tick = first_tick;
+    int64_t bb_reset_until = first_tick + 8, sys_reset_until = 8, bb_reset_start = first_tick, sys_reset_start = 0;
+    int64_t sys_release = 8;
+    bool quiet_noted = false;
+    int64_t audio_samples = 0, hits = 0, reads = 0, replies = 0, played = 0;
+    uint32_t rng = c.read_seed;
+    auto random = [&]() {
+        rng ^= rng << 13;
+        rng ^= rng >> 17;
+        rng ^= rng << 5;
+        return rng;
+    };
+
+    // Check a finished request against the bridge model
+    auto close_request = [&]() {
+        if (!request_open) return;
+        request_open = false;
+        size_t used = 0;
+        std::vector<uint64_t> expected = bridge.request(request_words, [&](bool write, uint16_t address, uint32_t data,
+                                                                            bool& error) -> uint32_t {
+            if (accesses.empty() || used >= accesses.size()) {
+                error = true;
+                fail("bus access missing", tick, address, 0);
+                return 0;
+            }
+            const Access access = accesses.front();
+            accesses.pop_front();
+            if (access.write != write || access.address != address || access.data != data)
+                fail("bus access differs", tick, access.address, address);
+            error = access.error;
+            return access.result;
+        });
+        if (!accesses.empty()) fail("extra bus access", tick, accesses.front().address, 0);
+        accesses.clear();
+        checks++;
+        if (expected != reply_words) {
+            fail("reply differs", tick, int64_t(reply_words.size()), int64_t(expected.size()));
+            for (size_t i = 0; i < std::max(expected.size(), reply_words.size()) && i < 12; i++)
+                std::printf("  word %zu: rtl %09llx model %09llx\n", i,
+                            i < reply_words.size() ? (unsigned long long)reply_words[i] : 0ull,
+                            i < expected.size() ? (unsigned long long)expected[i] : 0ull);
+        }
+        if (!expected.empty()) replies++;
+        reply_words.clear();
+        request_words.clear();
+    };
+
+    dut.clk_bb = 0;
+    dut.clk_sys = 0;
+    dut.rst_bb = 1;
+    dut.rst_sys = 1;
+    dut.eval();
+
+    int64_t progress = start_tick;
+    while (tick < c.end_tick) {
+        const bool bb_edge = bb_time <= sys_time;
+        if (bb_edge) {
+            // Resets of clk_bb
+            for (const Reset& reset : c.resets)
+                if (!reset.sys && reset.at == tick) {
+                    bb_reset_start = tick;
+                    bb_reset_until = tick + reset.cycles;
+                    std::printf("tb_sched: clk_bb reset at tick %lld for %lld cycles\n", (long long)tick,
+                                (long long)reset.cycles);
+                }
+            const bool in_reset = tick >= bb_reset_start && tick < bb_reset_until;
+            dut.rst_bb = in_reset;
+
+            // Inputs of this cycle
+            SchedInputs in;
+            in.tick = tick;
+            in.time_start = tick == start_tick;
+            in.time_running = tick >= start_tick;
+            while (stream.empty() && next_packet < c.packets.size() && c.packets[next_packet].send_tick <= tick) {
+                const Packet& packet = c.packets[next_packet++];
+                const std::vector<uint64_t> words = word_stream(packet.port, packet.words, packet.cut);
+                stream.insert(stream.end(), words.begin(), words.end());
+            }
+            in.stream_valid = !stream.empty() && !in_reset;
+            in.stream_word = stream.empty() ? 0 : stream.front();
+            in.rds_ready = uint8_t(random() & 0xF) | 0x5;
+            in.cbuf_rd_en = (random() & 3) == 0;
+            in.cbuf_rd_station = int(random() & 3);
+            in.cbuf_rd_symbol = uint32_t(std::max<int64_t>(0, (tick - start_tick - 400000) / 178328) + (random() % 5));
+            in.cbuf_rd_position = int(random() % 660);
+
+            dut.time_start = in.time_start;
+            dut.time_running = in.time_running;
+            dut.time_seconds = uint32_t(tick / c.tps);
+            dut.time_ticks = uint32_t(tick % c.tps);
+            dut.stream_valid = in.stream_valid;
+            dut.stream_word = in.stream_word;
+            dut.rds_write_ready = in.rds_ready;
+            dut.cbuf_rd_en = in.cbuf_rd_en;
+            dut.cbuf_rd_station = in.cbuf_rd_station;
+            dut.cbuf_rd_symbol = in.cbuf_rd_symbol;
+            dut.cbuf_rd_position = in.cbuf_rd_position;
+            dut.eval();
+
+            if (in_reset) {
+                model.reset();
+                if (tick == bb_reset_start && !stream.empty()) {
+                    // the router abandons the packet it was sending
+                    stream.clear();
+                }
+            } else {
+                const SchedOutputs want = model.cycle(in);
+                checks++;
+                if (dut.stream_ready != want.stream_ready) fail("stream_ready", tick, dut.stream_ready, want.stream_ready);
+                if (dut.audio_valid != want.audio_valid) fail("audio_valid", tick, dut.audio_valid, want.audio_valid);
+                if (dut.audio_valid) {
+                    for (int s = 0; s < kSchedStations; s++) {
+                        auto field = [&](const VlWide<3>& bus, int width, int index) {
+                            uint64_t value = 0;
+                            for (int b = 0; b < width; b++) {
+                                const int bit = index * width + b;
+                                value |= uint64_t((bus[bit / 32] >> (bit % 32)) & 1) << b;
+                            }
+                            return value;
+                        };
+                        const int64_t left = int64_t(field(dut.audio_left, 18, s));
+                        const int64_t right = int64_t(field(dut.audio_right, 18, s));
+                        if (left != (want.left[s] & 0x3FFFF)) fail("audio_left", tick, left, want.left[s] & 0x3FFFF);
+                        if (c.samples.count((uint64_t(left) << 18) | uint64_t(right))) played++;
+                        if (right != (want.right[s] & 0x3FFFF)) fail("audio_right", tick, right, want.right[s] & 0x3FFFF);
+                        const int64_t error = int64_t((dut.audio_error >> (12 * s)) & 0xFFF);
+                        if (error != (want.error[s] & 0xFFF)) fail("audio_error", tick, error, want.error[s] & 0xFFF);
+                    }
+                    audio_samples++;
+                }
+                if (dut.rds_write_valid != want.rds_valid) fail("rds_write_valid", tick, dut.rds_write_valid, want.rds_valid);
+                if (dut.rds_write_valid && dut.rds_write_block != want.rds_block)
+                    fail("rds_write_block", tick, dut.rds_write_block, want.rds_block);
+                if (dut.cbuf_rd_hit != want.cbuf_rd_hit) fail("cbuf_rd_hit", tick, dut.cbuf_rd_hit, want.cbuf_rd_hit);
+                if (dut.cbuf_rd_hit && dut.cbuf_rd_data != want.cbuf_rd_data)
+                    fail("cbuf_rd_data", tick, dut.cbuf_rd_data, want.cbuf_rd_data);
+                if (dut.station_lost != want.station_lost) fail("station_lost", tick, dut.station_lost, want.station_lost);
+                if (dut.concealing != want.concealing) fail("concealing", tick, dut.concealing, want.concealing);
+                if (dut.cbuf_rd_hit) hits++;
+                if (in.cbuf_rd_en) reads++;
+            }
+            if (in.stream_valid && dut.stream_ready) stream.pop_front();
+
+            dut.clk_bb = 1;
+            dut.eval();
+            dut.clk_bb = 0;
+            dut.eval();
+            bb_time += kBbPeriod;
+            tick++;
+            if (tick >= progress) {
+                std::printf("tb_sched: tick %lld, %lld audio strobes, %lld carrier hits, %d failures\n",
+                            (long long)(tick - start_tick), (long long)audio_samples, (long long)hits, failures);
+                progress += 655360 / 4;
+            }
+        } else {
+            // Resets of clk_sys, placed by station tick
+            for (const Reset& reset : c.resets)
+                if (reset.sys && reset.at <= tick && reset.at > tick - 2 && sys_reset_until <= sys_cycle &&
+                    sys_reset_start != reset.at) {
+                    sys_reset_start = reset.at;
+                    sys_reset_until = sys_cycle + reset.cycles;
+                    sys_release = sys_reset_until;
+                    std::printf("tb_sched: clk_sys reset at tick %lld for %lld cycles\n", (long long)tick,
+                                (long long)reset.cycles);
+                    request_stream.clear();
+                    reply_words.clear();
+                    request_words.clear();
+                    request_open = false;
+                    accesses.clear();
+                    bridge.reset();
+                    quiet_noted = false;
+                    scratch = 0;
+                    accumulator = 0;
+                }
+            const bool in_reset = sys_cycle < sys_reset_until;
+            dut.rst_sys = in_reset;
+            if (!in_reset && !quiet_noted && sys_cycle >= sys_release + kQuietCycles + 1) {
+                bridge.end_quiet();
+                quiet_noted = true;
+            }
+
+            // Request feeder
+            if (request_stream.empty() && next_request < c.requests.size() &&
+                c.requests[next_request].send_cycle <= sys_cycle && !in_reset) {
+                close_request();
+                const Request& request = c.requests[next_request++];
+                const std::vector<uint64_t> words = word_stream(request.port, request.words, false);
+                request_stream.insert(request_stream.end(), words.begin(), words.end());
+                request_words = words;
+                request_open = true;
+            }
+            dut.request_valid = !request_stream.empty() && !in_reset;
+            dut.request_word = request_stream.empty() ? 0 : request_stream.front();
+            dut.reply_ready = !in_reset && (random() % 4 != 0);
+            dut.eval();
+
+            if (!in_reset) {
+                if (dut.request_valid && dut.request_ready) request_stream.pop_front();
+                if (dut.reply_valid && dut.reply_ready) reply_words.push_back(dut.reply_word);
+                if (dut.rb_req && dut.rb_ack) {
+                    Access access{bool(dut.rb_we), uint16_t(dut.rb_addr), dut.rb_wdata, dut.rb_rdata, bool(dut.rb_err)};
+                    accesses.push_back(access);
+                    // keep the local registers in step for the final check
+                    if (!((access.address >> 7) == 6) && access.write) {
+                        if (access.address == 0) scratch = access.data;
+                        if (access.address == 4) accumulator += access.data;
+                    }
+                    // an access to the scheduler must fail while clk_bb is in reset
+                    if ((access.address >> 7) == 6 && tick >= bb_reset_start && tick < bb_reset_until && !access.error)
+                        fail("access during clk_bb reset succeeded", tick, access.address, 0);
+                }
+            }
+
+            dut.clk_sys = 1;
+            dut.eval();
+            dut.clk_sys = 0;
+            dut.eval();
+            sys_time += kSysPeriod;
+            sys_cycle++;
+        }
+    }
+    close_request();
+
+    // Final checks
+    auto check = [&](const std::string& name, int64_t got) {
+        auto it = c.expect.find(name);
+        if (it == c.expect.end()) return;
+        checks++;
+        if (got != it->second) {
+            std::printf("FAIL expect %s: got %lld, want %lld\n", name.c_str(), (long long)got, (long long)it->second);
+            failures++;
+        } else {
+            std::printf("tb_sched: %s = %lld as expected\n", name.c_str(), (long long)got);
+        }
+    };
+    const char* names[] = {"accepted", "late", "early", "duplicate", "malformed", "unknown", "rds_drop"};
+    for (int i = 0; i < kSchedCounters; i++) check(names[i], model.counter(i));
+    const char* bridge_names[] = {"executed", "replayed", "drop_old", "drop_session",
+                                  "drop_ahead", "refused", "bridge_malformed", "drop_quiet"};
+    for (int i = 0; i < kBridgeCounters; i++) check(bridge_names[i], bridge.counter(i));
+    check("accumulator", dut.accumulator);
+    check("replies", replies);
+    check("lost", dut.station_lost);
+    check("played", played);
+    check("hits", hits);
+    if (c.expect.count("accumulator") && dut.accumulator != accumulator) {
+        std::printf("FAIL accumulator seen on the bus %u, register %u\n", accumulator, dut.accumulator);
+        failures++;
+    }
+    std::printf("tb_sched: %lld audio strobes, %lld carrier reads, %lld hits, %lld replies\n", (long long)audio_samples,
+                (long long)reads, (long long)hits, (long long)replies);
+    std::printf("%d passed, %d failed\n", checks - std::min(checks, failures), failures);
+    return failures ? 1 : 0;
+}
