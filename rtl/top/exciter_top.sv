@@ -184,12 +184,8 @@ module exciter_top #(
     // Station time
     localparam int SYS_TICKS_PER_SECOND = int'(longint'(TICKS_PER_SECOND) * 625 / 384);
 
-    // Units seed from S0 and take the tick within the second only through
-    // time_phase, so the running second and the upper tick bits go unused.
-    /* verilator lint_off UNUSEDSIGNAL */
     wire [31:0] time_seconds;
     wire [25:0] time_ticks;
-    /* verilator lint_on UNUSEDSIGNAL */
     wire [5:0]  time_phase;
     wire        time_start;
     wire [31:0] time_start_seconds;
@@ -343,7 +339,8 @@ module exciter_top #(
     localparam int SYS_TIME = 1;
     localparam int SYS_NET = 2;
     localparam int BB_SIDEBAND = 0;
-    localparam int BB_STATION = 1;
+    localparam int BB_SCHEDULER = 1;
+    localparam int BB_STATION = 2;
 
     wire [2:0]        sys_req;
     wire              sys_we;
@@ -352,15 +349,15 @@ module exciter_top #(
     wire [2:0]        sys_ack;
     wire [2:0][31:0]  sys_rdata;
     wire [2:0]        sys_err;
-    wire [4:0]        bbr_req;
+    wire [5:0]        bbr_req;
     wire              bbr_we;
     wire [15:0]       bbr_addr;
     wire [31:0]       bbr_wdata;
-    wire [4:0]        bbr_ack;
-    wire [4:0][31:0]  bbr_rdata;
-    wire [4:0]        bbr_err;
+    wire [5:0]        bbr_ack;
+    wire [5:0][31:0]  bbr_rdata;
+    wire [5:0]        bbr_err;
 
-    reg_fabric #(.SYS_TARGETS(3), .BB_TARGETS(5)) u_reg_fabric (
+    reg_fabric #(.SYS_TARGETS(3), .BB_TARGETS(6)) u_reg_fabric (
         .clk_sys   (clk_sys),
         .rst_sys   (rst_sys),
         .rb_req    (rb_req),
@@ -453,11 +450,12 @@ module exciter_top #(
     );
 
     // Ethernet ports
-    // The stream, request and reply ports wait for the stream scheduler and
-    // the register bridge, so they are held idle.
-    /* verilator lint_off UNUSEDSIGNAL */
+    // The request and reply ports wait for the register bridge, so they are
+    // held idle.
     wire        stream_valid;
+    wire        stream_ready;
     wire [33:0] stream_word;
+    /* verilator lint_off UNUSEDSIGNAL */
     wire        request_valid;
     wire [33:0] request_word;
     wire        reply_ready;
@@ -486,7 +484,7 @@ module exciter_top #(
         .rgmii_backup_txd    (rgmii_backup_txd),
         .rgmii_backup_tx_ctl (rgmii_backup_tx_ctl),
         .stream_valid        (stream_valid),
-        .stream_ready        (1'b0),
+        .stream_ready        (stream_ready),
         .stream_word         (stream_word),
         .request_valid       (request_valid),
         .request_ready       (1'b0),
@@ -503,15 +501,60 @@ module exciter_top #(
         .rb_err              (sys_err[SYS_NET])
     );
 
-    // Sideband generator
-    // The carrier buffer belongs to the stream scheduler. Until it is wired
-    // every probe misses, so each station stays in its mute state.
-    /* verilator lint_off UNUSEDSIGNAL */
+    // Stream scheduler, jitter buffers and carrier buffer
     wire        cbuf_rd_en;
     wire [1:0]  cbuf_rd_station;
     wire [31:0] cbuf_rd_symbol;
     wire [9:0]  cbuf_rd_position;
+    wire [31:0] cbuf_rd_data;
+    wire        cbuf_rd_hit;
+    wire [3:0]  audio_valid;
+    wire [3:0][17:0] audio_left;
+    wire [3:0][17:0] audio_right;
+    wire [3:0]  rds_write_valid;
+    wire [25:0] rds_write_block;
+    wire [3:0]  rds_write_ready;
+    wire [3:0]  scheduler_lost;
+    /* verilator lint_off UNUSEDSIGNAL */
+    wire [3:0][11:0] audio_error;
+    wire [3:0]  audio_concealing;
     /* verilator lint_on UNUSEDSIGNAL */
+
+    sched_top #(.TICKS_PER_SECOND(TICKS_PER_SECOND)) u_scheduler (
+        .clk_bb             (clk_bb),
+        .rst_bb             (rst_bb),
+        .time_start         (time_start),
+        .time_running       (time_running),
+        .time_seconds       (time_seconds),
+        .time_ticks         (time_ticks),
+        .stream_valid       (stream_valid),
+        .stream_ready       (stream_ready),
+        .stream_word        (stream_word),
+        .audio_valid        (audio_valid),
+        .audio_left         (audio_left),
+        .audio_right        (audio_right),
+        .audio_error        (audio_error),
+        .rds_write_valid    (rds_write_valid),
+        .rds_write_block    (rds_write_block),
+        .rds_write_ready    (rds_write_ready),
+        .cbuf_rd_en         (cbuf_rd_en),
+        .cbuf_rd_station    (cbuf_rd_station),
+        .cbuf_rd_symbol     (cbuf_rd_symbol),
+        .cbuf_rd_position   (cbuf_rd_position),
+        .cbuf_rd_data       (cbuf_rd_data),
+        .cbuf_rd_hit        (cbuf_rd_hit),
+        .station_lost       (scheduler_lost),
+        .concealing         (audio_concealing),
+        .bbr_req            (bbr_req[BB_SCHEDULER]),
+        .bbr_we             (bbr_we),
+        .bbr_addr           (bbr_addr),
+        .bbr_wdata          (bbr_wdata),
+        .bbr_ack            (bbr_ack[BB_SCHEDULER]),
+        .bbr_rdata          (bbr_rdata[BB_SCHEDULER]),
+        .bbr_err            (bbr_err[BB_SCHEDULER])
+    );
+
+    // Sideband generator
     wire [3:0]        sb_valid;
     wire [3:0][17:0]  sb_i;
     wire [3:0][17:0]  sb_q;
@@ -535,8 +578,8 @@ module exciter_top #(
         .cbuf_rd_station    (cbuf_rd_station),
         .cbuf_rd_symbol     (cbuf_rd_symbol),
         .cbuf_rd_position   (cbuf_rd_position),
-        .cbuf_rd_data       (32'd0),
-        .cbuf_rd_hit        (1'b0),
+        .cbuf_rd_data       (cbuf_rd_data),
+        .cbuf_rd_hit        (cbuf_rd_hit),
         .sb_valid           (sb_valid),
         .sb_i               (sb_i),
         .sb_q               (sb_q),
@@ -609,14 +652,9 @@ module exciter_top #(
         );
 
         // FM composite and modulator
-        // Audio and RDS come from the scheduler's audio reader and are held
-        // idle until it is wired.
         wire               fm_valid;
         wire signed [17:0] fm_i;
         wire signed [17:0] fm_q;
-        /* verilator lint_off UNUSEDSIGNAL */
-        wire               rds_write_ready;
-        /* verilator lint_on UNUSEDSIGNAL */
 
         fm_modulator #(.TICKS_PER_SECOND(TICKS_PER_SECOND)) u_fm (
             .clk_bb                (clk_bb),
@@ -624,12 +662,12 @@ module exciter_top #(
             .time_start            (time_start),
             .time_running          (time_running),
             .time_start_seconds    (time_start_seconds),
-            .audio_valid           (1'b0),
-            .audio_left            (18'sd0),
-            .audio_right           (18'sd0),
-            .rds_write_valid       (1'b0),
-            .rds_write_block       (26'd0),
-            .rds_write_ready       (rds_write_ready),
+            .audio_valid           (audio_valid[station]),
+            .audio_left            (audio_left[station]),
+            .audio_right           (audio_right[station]),
+            .rds_write_valid       (rds_write_valid[station]),
+            .rds_write_block       (rds_write_block),
+            .rds_write_ready       (rds_write_ready[station]),
             .cfg_preemphasis       (fm_preemphasis),
             .cfg_mono              (fm_mono),
             .cfg_deviation         (fm_deviation),
@@ -647,7 +685,7 @@ module exciter_top #(
         wire               comb_valid;
         wire signed [17:0] comb_i;
         wire signed [17:0] comb_q;
-        wire               station_lost = sb_state[station] != 2'd0;
+        wire               station_lost = scheduler_lost[station] || sb_state[station] != 2'd0;
 
         comb_combiner #(.TICKS_PER_SECOND(TICKS_PER_SECOND)) u_comb (
             .clk_bb              (clk_bb),

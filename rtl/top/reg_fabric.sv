@@ -3,7 +3,7 @@
 
 module reg_fabric #(
     parameter int SYS_TARGETS = 3,
-    parameter int BB_TARGETS  = 5,
+    parameter int BB_TARGETS  = 6,
     parameter int TIMEOUT     = 254
 ) (
     input  wire                             clk_sys,
@@ -27,7 +27,7 @@ module reg_fabric #(
     input  wire  [SYS_TARGETS-1:0][31:0]    sys_rdata,
     input  wire  [SYS_TARGETS-1:0]          sys_err,
 
-    // clk_bb blocks: 0 sideband numerology, 1 + s station s units
+    // clk_bb blocks: 0 sideband numerology, 1 scheduler, 2 + s station s units
     input  wire                             clk_bb,
     input  wire                             rst_bb,
     output logic [BB_TARGETS-1:0]           bbr_req,
@@ -58,7 +58,7 @@ module reg_fabric #(
     endfunction
 
     function automatic logic on_bb(input logic [15:8] block);
-        return block == 8'h04 || block[15:10] == 6'b0001_00;
+        return block == 8'h03 || block == 8'h04 || block[15:10] == 6'b0001_00;
     endfunction
 
     // Serve one access at a time
@@ -207,8 +207,10 @@ module reg_fabric #(
         bb_select = '0;
         if (block[15:8] == 8'h04)
             bb_select[0] = 1'b1;
-        else if (block[15:10] == 6'b0001_00 && block[7:6] != 2'd0 && 3'(block[9:8]) < 3'(BB_TARGETS - 1))
-            bb_select[1 + block[9:8]] = 1'b1;
+        else if (block[15:8] == 8'h03)
+            bb_select[1] = 1'b1;
+        else if (block[15:10] == 6'b0001_00 && block[7:6] != 2'd0 && 3'(block[9:8]) < 3'(BB_TARGETS - 2))
+            bb_select[2 + block[9:8]] = 1'b1;
     endfunction
 
     // Run the access on clk_bb and send the answer back

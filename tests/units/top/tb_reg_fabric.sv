@@ -55,15 +55,15 @@ module tb_reg_fabric;
     logic [2:0]      sys_ack;
     logic [2:0][31:0] sys_rdata;
     logic [2:0]      sys_err;
-    wire [4:0]       bbr_req;
+    wire [5:0]       bbr_req;
     wire             bbr_we;
     wire [15:0]      bbr_addr;
     wire [31:0]      bbr_wdata;
-    wire [4:0]       bbr_ack;
-    wire [4:0][31:0] bbr_rdata;
-    wire [4:0]       bbr_err;
+    wire [5:0]       bbr_ack;
+    wire [5:0][31:0] bbr_rdata;
+    wire [5:0]       bbr_err;
 
-    reg_fabric #(.SYS_TARGETS(3), .BB_TARGETS(5)) dut (
+    reg_fabric #(.SYS_TARGETS(3), .BB_TARGETS(6)) dut (
         .clk_sys, .rst_sys, .rb_req, .rb_we, .rb_addr, .rb_wdata, .rb_ack, .rb_rdata, .rb_err,
         .sys_req, .sys_we, .sys_addr, .sys_wdata, .sys_ack, .sys_rdata, .sys_err,
         .clk_bb, .rst_bb, .bbr_req, .bbr_we, .bbr_addr, .bbr_wdata, .bbr_ack, .bbr_rdata, .bbr_err);
@@ -95,33 +95,37 @@ module tb_reg_fabric;
         end
     end
 
-    // Sideband stand-in: one register at 0x0400, answers a cycle later
-    logic [31:0] sideband_value;
-    logic        sideband_ack;
-    logic [31:0] sideband_rdata;
-    logic        sideband_err;
+    // Stand-ins for the sideband (0x0404) and scheduler (0x0300) blocks,
+    // one register each, answering a cycle after the request
+    for (genvar target = 0; target < 2; target++) begin : g_block
+        localparam logic [7:0] OFFSET = target == 0 ? 8'h04 : 8'h00;
+        logic [31:0] value;
+        logic        ack;
+        logic [31:0] rdata;
+        logic        err;
 
-    always_ff @(posedge clk_bb or posedge rst_bb) begin
-        if (rst_bb) begin
-            sideband_value <= 32'd112;
-            sideband_ack <= 1'b0;
-            sideband_rdata <= '0;
-            sideband_err <= 1'b0;
-        end else begin
-            sideband_ack <= bbr_req[0] && !sideband_ack;
-            sideband_rdata <= '0;
-            sideband_err <= 1'b0;
-            if (bbr_req[0] && !sideband_ack) begin
-                if (bbr_addr[7:0] != 8'h04) sideband_err <= 1'b1;
-                else if (bbr_we) sideband_value <= bbr_wdata;
-                else sideband_rdata <= sideband_value;
+        always_ff @(posedge clk_bb or posedge rst_bb) begin
+            if (rst_bb) begin
+                value <= target == 0 ? 32'd112 : 32'd10;
+                ack <= 1'b0;
+                rdata <= '0;
+                err <= 1'b0;
+            end else begin
+                ack <= bbr_req[target] && !ack;
+                rdata <= '0;
+                err <= 1'b0;
+                if (bbr_req[target] && !ack) begin
+                    if (bbr_addr[7:0] != OFFSET) err <= 1'b1;
+                    else if (bbr_we) value <= bbr_wdata;
+                    else rdata <= value;
+                end
             end
         end
-    end
 
-    assign bbr_ack[0] = sideband_ack;
-    assign bbr_rdata[0] = sideband_rdata;
-    assign bbr_err[0] = sideband_err;
+        assign bbr_ack[target] = ack;
+        assign bbr_rdata[target] = rdata;
+        assign bbr_err[target] = err;
+    end
 
     // Station blocks
     for (genvar station = 0; station < 4; station++) begin : g_station
@@ -139,8 +143,8 @@ module tb_reg_fabric;
 
         station_regs u_regs (
             .clk_bb, .rst_bb,
-            .bbr_req (bbr_req[1 + station]), .bbr_we, .bbr_addr(bbr_addr[7:0]), .bbr_wdata,
-            .bbr_ack (bbr_ack[1 + station]), .bbr_rdata(bbr_rdata[1 + station]), .bbr_err(bbr_err[1 + station]),
+            .bbr_req (bbr_req[2 + station]), .bbr_we, .bbr_addr(bbr_addr[7:0]), .bbr_wdata,
+            .bbr_ack (bbr_ack[2 + station]), .bbr_rdata(bbr_rdata[2 + station]), .bbr_err(bbr_err[2 + station]),
             .fm_preemphasis, .fm_mono, .fm_deviation, .fm_pilot_level, .fm_rds_level, .fm_carrier_amplitude,
             .fm_rds_fifo_level (6'(station + 3)), .fm_rds_underrun_count (16'(station)),
             .comb_loop_enable, .comb_crest_enable, .comb_analog_gain, .comb_digital_gain,
@@ -217,6 +221,9 @@ module tb_reg_fabric;
         expect_read(16'h0404, 32'd112);
         expect_write(16'h0404, 32'd200);
         expect_read(16'h0404, 32'd200);
+        expect_read(16'h0300, 32'd10);
+        expect_write(16'h0300, 32'd12);
+        expect_read(16'h0300, 32'd12);
         expect_read(16'h1044, 32'h8B33);
         expect_read(16'h1150, 32'h10000);
         expect_read(16'h1280, 32'h3);
@@ -242,7 +249,8 @@ module tb_reg_fabric;
         expect_error(1'b0, 16'h10E0, 100);
         expect_error(1'b0, 16'h1000, 100);
         expect_error(1'b0, 16'h0408, 100);
-        expect_error(1'b0, 16'h0300, 4);
+        expect_error(1'b0, 16'h0304, 100);
+        expect_error(1'b0, 16'h0600, 4);
         expect_error(1'b0, 16'h0500, 4);
         expect_error(1'b0, 16'h1400, 4);
         expect_error(1'b0, 16'h2000, 4);
