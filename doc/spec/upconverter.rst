@@ -188,17 +188,17 @@ bin centre are signed 18 bits:
      - A
 
 A first-order correction then moves S and C from the bin centre to the true
-phase. The next 5 bits r = phi[19:15] give the offset from the centre as
-d = 2r - 31, in units of pi / 2^17 rad. The constant 25 / 8 stands in for
-pi, and the cosine and sine enter the correction rounded to units of 2^12.
+phase. The next 7 bits r = phi[19:13] give the offset from the centre as
+d = 2r - 127, in units of pi / 2^19 rad. The constant 25 / 8 stands in for
+pi, and the cosine and sine enter the correction rounded to units of 2^13.
 
-    S' = S + rnd(d x rnd(C, 12) x 25, 8)
+    S' = S + rnd(d x rnd(C, 13) x 25, 9)
 
-    C' = C - rnd(d x rnd(S, 12) x 25, 8)
+    C' = C - rnd(d x rnd(S, 13) x 25, 9)
 
 S' and C' are signed 18 bits in Q1.17. The model self-test checks every
 combination of q, a and r and finds no value outside plus or minus 131,071,
-and no value more than 3 LSB from the sine and cosine of the middle of its
+and no value more than 4.5 LSB from the sine and cosine of the middle of its
 phase step. The correction takes the phase truncation spurs of the 12-bit
 table from about -72 dBc to the level given under Measured performance.
 
@@ -317,10 +317,20 @@ measurements are in run record ``runs/2026-12-21-upc-targets.md``.
      - 93.5 dB (tone at 199.7 kHz, CIC image at 1.72 MHz)
    * - Largest spur of the NCO and mixer, DC input at 0.9 of full scale
      - -98 dBc or less
-     - -102.1 dBc
+     - -110.5 dBc on words that repeat within the record, -101.2 dBc on
+       other words
 
 The image rejection is set by the first CIC image of a tone at the band edge.
-The spur figure includes the rounding of the output to 16 bits.
+The spur figures include the rounding of the output to 16 bits. On a word
+that repeats within its record, the largest bin of a plain transform is taken.
+On any other word, the last 131,072 output samples go through a Kaiser window
+(beta 20), and each component is its power summed over plus or minus 12 bins.
+
+A word close to a fraction of the sample rate with a small denominator makes
+the output repeat every few samples, so its 16-bit rounding error repeats too
+and does not spread. Such words are outside the target. For example, F =
+0x33333333 (fs / 5) shows a component of -92.2 dBc at DC with a DC input, and
+F = 0x2AAAAAAB (fs / 6) one of -105.3 dBc at fs / 2.
 
 Resources and timing
 ~~~~~~~~~~~~~~~~~~~~

@@ -10,7 +10,7 @@ namespace narval {
 UpcSinCos upc_sincos(uint32_t phase) {
     const int quadrant = phase >> 30;
     const int address = (phase >> 20) & 0x3FF;
-    const int residual = (phase >> 15) & 0x1F;
+    const int residual = (phase >> 13) & 0x7F;
     const int32_t rising = kUpcSineTable[address];
     const int32_t falling = kUpcSineTable[1023 - address];
 
@@ -25,9 +25,9 @@ UpcSinCos upc_sincos(uint32_t phase) {
     }
 
     // Move from the bin centre to the phase, with 25/8 for pi
-    const int64_t offset = 2 * residual - 31;
-    const int64_t sine_step = round_shift(offset * round_shift(cosine, 12) * 25, 8);
-    const int64_t cosine_step = round_shift(offset * round_shift(sine, 12) * 25, 8);
+    const int64_t offset = 2 * residual - 127;
+    const int64_t sine_step = round_shift(offset * round_shift(cosine, 13) * 25, 9);
+    const int64_t cosine_step = round_shift(offset * round_shift(sine, 13) * 25, 9);
     return {int32_t(sine + sine_step), int32_t(cosine - cosine_step)};
 }
 

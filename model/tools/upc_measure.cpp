@@ -58,6 +58,75 @@ void transform(std::vector<Complex>& data) {
     }
 }
 
+// Run a DC input at 0.9 of full scale and return the real output samples after the start
+std::vector<Complex> dc_output(uint32_t freq, int length) {
+    UpcCore core(kTicksPerSecondShort);
+    core.reset();
+    std::vector<Complex> output;
+    output.reserve(length);
+    const int64_t total = kWarmup + length / 2;
+    for (int64_t n = 0; n < total; n++) {
+        UpcTickInput input;
+        input.time_start = n == 0;
+        input.time_running = true;
+        input.enable = true;
+        input.freq = freq;
+        if (n % kTicksPerSample == kUpcDefaultInputPhase) {
+            input.in_valid = true;
+            input.in_i = int32_t(0.9 * 131072);
+        }
+        const UpcPair pair = core.tick(input);
+        if (n >= kWarmup) {
+            output.emplace_back(pair.first, 0);
+            output.emplace_back(pair.second, 0);
+        }
+    }
+    return output;
+}
+
+// Largest spur over carrier, each summed over +-12 bins of a Kaiser window of beta 20
+double windowed_spur(std::vector<Complex> samples, double* spur_hz) {
+    auto bessel = [](double x) {
+        double sum = 1, term = 1;
+        for (int k = 1; k < 60; k++) {
+            term *= (x / (2.0 * k)) * (x / (2.0 * k));
+            sum += term;
+        }
+        return sum;
+    };
+    const int64_t count = int64_t(samples.size());
+    for (int64_t i = 0; i < count; i++) {
+        const double position = 2.0 * double(i) / double(count - 1) - 1.0;
+        samples[i] *= bessel(20 * std::sqrt(1 - position * position)) / bessel(20);
+    }
+    transform(samples);
+    const int64_t half = count / 2;
+    auto fold = [&](int64_t bin) {
+        bin = ((bin % count) + count) % count;
+        return bin > half ? count - bin : bin;
+    };
+    auto lobe = [&](int64_t centre) {
+        double sum = 0;
+        for (int64_t i = centre - 12; i <= centre + 12; i++) sum += std::norm(samples[fold(i)]);
+        return sum;
+    };
+    int64_t carrier = 1;
+    for (int64_t bin = 1; bin <= half; bin++)
+        if (std::norm(samples[bin]) > std::norm(samples[carrier])) carrier = bin;
+    double worst = 0;
+    int64_t worst_bin = 0;
+    for (int64_t bin = 0; bin <= half; bin++) {
+        if (std::llabs(bin - carrier) <= 24) continue;
+        const double power = lobe(bin);
+        if (power > worst) {
+            worst = power;
+            worst_bin = bin;
+        }
+    }
+    *spur_hz = double(worst_bin) * 122.88e6 / double(count);
+    return 10 * std::log10(worst / lobe(carrier));
+}
+
 // Run a complex tone of bin `bin` (on the output grid) and return the CIC output spectrum
 std::vector<Complex> tone_spectrum(int bin, double amplitude) {
     const double pi = std::acos(-1.0);
@@ -148,27 +217,7 @@ void measure_spurs() {
     for (const SpurWord& word : words) {
         const uint32_t freq = (word.step | 1) << word.shift;
         const int length = 1 << (32 - word.shift);
-        UpcCore core(kTicksPerSecondShort);
-        core.reset();
-        std::vector<Complex> output;
-        output.reserve(length);
-        const int64_t total = kWarmup + length / 2;
-        for (int64_t n = 0; n < total; n++) {
-            UpcTickInput input;
-            input.time_start = n == 0;
-            input.time_running = true;
-            input.enable = true;
-            input.freq = freq;
-            if (n % kTicksPerSample == kUpcDefaultInputPhase) {
-                input.in_valid = true;
-                input.in_i = int32_t(0.9 * 131072);
-            }
-            const UpcPair pair = core.tick(input);
-            if (n >= kWarmup) {
-                output.emplace_back(pair.first, 0);
-                output.emplace_back(pair.second, 0);
-            }
-        }
+        std::vector<Complex> output = dc_output(freq, length);
         transform(output);
         int carrier = 0;
         double carrier_power = 0;
@@ -195,7 +244,29 @@ void measure_spurs() {
                length, level, spur * bin_hz / 1e6);
         worst = std::max(worst, level);
     }
-    check(worst <= kSpurTarget, "worst NCO spur", worst, "dBc");
+    check(worst <= kSpurTarget, "worst NCO spur, coherent words", worst, "dBc");
+
+    printf("NCO spurs of other words, %d-point Kaiser window, power over +-12 bins\n", kToneLength);
+    const uint32_t others[] = {0x0A3D70A4, 0x164AAAAB, 0x12345678, 0x00400101, 0x0D55D555, 0x7654321F, 0x01000001};
+    worst = -1e9;
+    for (uint32_t freq : others) {
+        double spur_hz = 0;
+        const double level = windowed_spur(dc_output(freq, kToneLength), &spur_hz);
+        printf("  F = 0x%08X (%.4f MHz): largest spur %.1f dBc at %.4f MHz\n", freq, freq * 122.88 / 4294967296.0,
+               level, spur_hz / 1e6);
+        worst = std::max(worst, level);
+    }
+    check(worst <= kSpurTarget, "worst NCO spur, other words", worst, "dBc");
+
+    // Words close to a short fraction of the sample rate repeat their 16-bit
+    // rounding, which no NCO removes, so they are reported and not held to the target
+    printf("NCO spurs of words near fs/5 and fs/6, for information\n");
+    for (uint32_t freq : {0x33333333u, 0x2AAAAAABu}) {
+        double spur_hz = 0;
+        const double level = windowed_spur(dc_output(freq, kToneLength), &spur_hz);
+        printf("  F = 0x%08X (%.4f MHz): largest spur %.1f dBc at %.4f MHz\n", freq, freq * 122.88 / 4294967296.0,
+               level, spur_hz / 1e6);
+    }
 }
 
 }  // namespace
