@@ -24,6 +24,9 @@ checked, so you can send it as zero.
    * - Check
      - Rule
      - Counter
+   * - Space
+     - the port's frame FIFO is out of reset and has room for the whole frame
+     - ``RX_OVERFLOW``
    * - Receive error
      - ``RX_CTL`` signals an error in any byte of the frame
      - ``RX_ERROR``
@@ -34,9 +37,6 @@ checked, so you can send it as zero.
    * - FCS
      - CRC-32 of the frame is correct
      - ``RX_BAD_FCS``
-   * - Space
-     - the port's frame FIFO has room for the whole frame
-     - ``RX_OVERFLOW``
    * - Ethernet type
      - 0x0800, or 0x0806 for an ARP request
      - ``DROP_OTHER``
@@ -392,12 +392,16 @@ Port registers
 ~~~~~~~~~~~~~~
 
 Each port has its own block, 0x0200 for main and 0x0280 for backup. Addresses
-in the table are offsets within the block. The counters count up and wrap,
-and they clear when the domain that counts them is reset. Counters marked
-``rx`` count in the receive clock and read as their value a few ``clk_sys``
-cycles earlier. Counters of 16 bits read as zero in bits [31:16]. A write to
-the address registers takes effect from the next frame that starts, and a
-write to a read-only register or an unmapped offset ends with ``rb_err``.
+in the table are offsets within the block. The counters count up and wrap.
+Every counter except ``RX_OVERFLOW`` counts in ``clk_sys`` and clears with
+``rst_sys``. A frame that fails a receive check is counted when the router
+reaches it in the frame FIFO, behind the frames that arrived before it.
+``RX_OVERFLOW`` counts in the receive clock, clears with ``rst_rx_main`` or
+``rst_rx_backup`` and reads as its value a few ``clk_sys`` cycles earlier.
+Counters of 16 bits read as zero in bits [31:16]. Every access is answered
+in the cycle after ``rb_req``. A write to the address registers takes effect
+from the next frame that the router starts, and a write to a read-only
+register or an unmapped offset ends with ``rb_err``.
 
 .. list-table:: Port registers
    :header-rows: 1
@@ -456,27 +460,28 @@ write to a read-only register or an unmapped offset ends with ``rb_err``.
      - ``RX_BAD_FCS``
      - RO
      - 0
-     - 16 bits, rx
+     - 16 bits
    * - 0x28
      - ``RX_RUNT``
      - RO
      - 0
-     - 16 bits, rx, frames under 64 bytes or without an SFD
+     - 16 bits, frames under 64 bytes or without an SFD
    * - 0x2C
      - ``RX_LONG``
      - RO
      - 0
-     - 16 bits, rx, frames over 1,518 bytes
+     - 16 bits, frames over 1,518 bytes
    * - 0x30
      - ``RX_OVERFLOW``
      - RO
      - 0
-     - 16 bits, rx, frames that did not fit the frame FIFO
+     - 16 bits, receive clock, frames that did not fit the frame FIFO or
+       found it in reset
    * - 0x34
      - ``RX_ERROR``
      - RO
      - 0
-     - 16 bits, rx, frames with a receive error
+     - 16 bits, frames with a receive error
    * - 0x38
      - ``DROP_OTHER``
      - RO
@@ -527,6 +532,11 @@ write to a read-only register or an unmapped offset ends with ``rb_err``.
      - RO
      - 0
      - 16 bits
+   * - 0x60
+     - ``DROP_STREAM``
+     - RO
+     - 0
+     - 16 bits, stream packets given up because the stream FIFO was reset
 
 The peer registers are written by every register request that the router
 passes to the bridge from this port, before the bridge has judged it.

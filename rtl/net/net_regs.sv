@@ -87,17 +87,10 @@ module net_regs #(
     end
 
     // Increment the picked counter in the next cycle
-    // A bus read takes the RAM port in the cycle after its request, so no
-    // counter is picked in the request cycle.
-    logic       reading;
-    logic [4:0] read_offset;
-    wire        bus_read;
-    wire        pick = service_valid & ~bus_read;
-    wire [3:0]  ram_address = reading ? bus_counter : update_index;
-    wire [31:0] ram_value = written[ram_address] ? counter_ram[ram_address] : 32'd0;
+    wire [31:0] update_value = written[update_index] ? counter_ram[update_index] : 32'd0;
 
     always_ff @(posedge clk) begin
-        if (update) counter_ram[update_index] <= ram_value + 1'b1;
+        if (update) counter_ram[update_index] <= update_value + 1'b1;
     end
 
     always_ff @(posedge clk or posedge rst) begin
@@ -107,12 +100,15 @@ module net_regs #(
             update       <= 1'b0;
             update_index <= '0;
         end else begin
-            pending      <= (pending & ~(COUNTERS'(pick) << service)) | events;
-            update       <= pick;
+            pending      <= (pending & ~(COUNTERS'(service_valid) << service)) | events;
+            update       <= service_valid;
             update_index <= service;
             if (update) written[update_index] <= 1'b1;
         end
     end
+
+    // Read counters for the bus through their own read port
+    wire [31:0] counter_value = written[bus_counter] ? counter_ram[bus_counter] : 32'd0;
 
     // Learn the peer from register requests
     always_ff @(posedge clk or posedge rst) begin
@@ -130,11 +126,9 @@ module net_regs #(
     end
 
     // Decode the block
-    wire       selected = rb_req && rb_addr[15:7] == BASE[15:7] && !rb_ack && !reading;
+    wire       selected = rb_req && rb_addr[15:7] == BASE[15:7] && !rb_ack;
     wire [4:0] offset = rb_addr[6:2];
     wire       writable = offset <= 5'h03;
-
-    assign bus_read = selected & ~rb_we;
 
     // Map offsets to counter entries, with the width of each counter
     logic counter_wide;
@@ -142,7 +136,7 @@ module net_regs #(
     always_comb begin
         bus_counter  = '0;
         counter_wide = 1'b0;
-        case (read_offset)
+        case (offset)
             5'h08: begin bus_counter = 4'd0; counter_wide = 1'b1; end
             5'h0E: bus_counter = 4'd1;
             5'h0F: bus_counter = 4'd2;
@@ -168,7 +162,7 @@ module net_regs #(
 
     always_comb begin
         mapped = 1'b1;
-        case (read_offset)
+        case (offset)
             5'h00:   read_value = {16'd0, local_mac[47:32]};
             5'h01:   read_value = local_mac[31:0];
             5'h02:   read_value = local_ip;
@@ -179,7 +173,7 @@ module net_regs #(
             5'h07:   read_value = {16'd0, learned_port};
             5'h0C:   read_value = {16'd0, rx_overflow};
             5'h08, 5'h09, 5'h0A, 5'h0B, 5'h0D, 5'h0E, 5'h0F, 5'h10, 5'h11, 5'h12, 5'h13, 5'h14, 5'h15, 5'h16, 5'h17, 5'h18:
-                     read_value = {counter_wide ? ram_value[31:16] : 16'd0, ram_value[15:0]};
+                     read_value = {counter_wide ? counter_value[31:16] : 16'd0, counter_value[15:0]};
             default: begin
                 read_value = '0;
                 mapped     = 1'b0;
@@ -187,38 +181,33 @@ module net_regs #(
         endcase
     end
 
-    // Answer a write in the next cycle and a read one cycle later
+    // Answer one cycle after the request
     always_ff @(posedge clk or posedge rst) begin
         if (rst) begin
-            rb_ack      <= 1'b0;
-            rb_rdata    <= '0;
-            rb_err      <= 1'b0;
-            reading     <= 1'b0;
-            read_offset <= '0;
-            local_mac   <= MAC_RESET;
-            local_ip    <= IP_RESET;
-            local_port  <= PORT_RESET;
+            rb_ack     <= 1'b0;
+            rb_rdata   <= '0;
+            rb_err     <= 1'b0;
+            local_mac  <= MAC_RESET;
+            local_ip   <= IP_RESET;
+            local_port <= PORT_RESET;
         end else begin
-            rb_ack   <= (selected & rb_we) | reading;
+            rb_ack   <= selected;
             rb_rdata <= '0;
             rb_err   <= 1'b0;
-            reading  <= bus_read;
-            if (bus_read) read_offset <= offset;
-
-            if (selected & rb_we) begin
-                rb_err <= ~writable;
-                case (offset)
-                    5'h00:   local_mac[47:32] <= rb_wdata[15:0];
-                    5'h01:   local_mac[31:0] <= rb_wdata;
-                    5'h02:   local_ip <= rb_wdata;
-                    5'h03:   local_port <= rb_wdata[15:0];
-                    default: ;
-                endcase
-            end
-
-            if (reading) begin
-                rb_rdata <= read_value;
-                rb_err   <= ~mapped;
+            if (selected) begin
+                if (rb_we) begin
+                    rb_err <= ~writable;
+                    case (offset)
+                        5'h00:   local_mac[47:32] <= rb_wdata[15:0];
+                        5'h01:   local_mac[31:0] <= rb_wdata;
+                        5'h02:   local_ip <= rb_wdata;
+                        5'h03:   local_port <= rb_wdata[15:0];
+                        default: ;
+                    endcase
+                end else begin
+                    rb_rdata <= read_value;
+                    rb_err   <= ~mapped;
+                end
             end
         end
     end

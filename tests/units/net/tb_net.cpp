@@ -805,8 +805,8 @@ void case_resets() {
     };
     bench.reset(SYS, 300.0);
     bench.run_until([&] { return first.done; }, 5000.0);
-    check(first.done && !first.error && first.value == 0x56580000 && first.cycles <= 3,
-          "register read in the first clk_sys cycle after reset answered two cycles later");
+    check(first.done && !first.error && first.value == 0x56580000 && first.cycles <= 2,
+          "register read in the first clk_sys cycle after reset answers at once");
     bench.settle();
     feed(0, stream_of(0, 900000, 26), true);
     feed(1, stream_of(1, 900000, 27), true);
