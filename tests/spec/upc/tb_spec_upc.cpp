@@ -46,9 +46,9 @@ static void nco(uint32_t phase, int64_t& sine, int64_t& cosine) {
     case 2: s = -a; c = -b; break;
     default: s = -b; c = a; break;
     }
-    int64_t d = 2 * int64_t((phase >> 15) & 31) - 31;
-    sine = s + rnd(d * rnd(c, 12) * 25, 8);
-    cosine = c - rnd(d * rnd(s, 12) * 25, 8);
+    int64_t d = 2 * int64_t((phase >> 13) & 127) - 127;
+    sine = s + rnd(d * rnd(c, 13) * 25, 9);
+    cosine = c - rnd(d * rnd(s, 13) * 25, 9);
 }
 
 // Reference upconverter core, one clk_bb tick at a time
@@ -444,7 +444,8 @@ static void run_case(spec::Case& config, spec::Tally& tally) {
                         dut->eval();
                         bb_in_reset = true;
                         reference.reset();
-                        dont_care_until = 2 * tick + 8;
+                        // The sclk half takes the reset at once, so zeros are due from the next sclk edge
+                        dont_care_until = -1;
                         gear_started = false;
                         pending_strobe = strobe_cycle_after(second_start + 4);
                     }
@@ -529,12 +530,22 @@ static void run_case(spec::Case& config, spec::Tally& tally) {
                 dut->cfg_enable = enable;
                 dut->eval();
 
+                // A start while running leaves the output of tick N0 to the old run
+                int64_t pair[2];
                 if (start_now) {
+                    int64_t old_pair[2] = {0, 0};
+                    if (reference.running && set.plant != "restart_zero")
+                        reference.step(tick, true, false, 0, 0, current_freq, enable, old_pair);
                     reference.start(tick);
                     last_misphase = -1;
+                    reference.step(tick, running_now, valid, in_i, in_q, current_freq, enable, pair);
+                    pair[0] = old_pair[0];
+                    pair[1] = old_pair[1];
+                    // Issue a strobe again after every start
+                    if (gear_started) pending_strobe = strobe_cycle_after(tick + 4);
+                } else {
+                    reference.step(tick, running_now, valid, in_i, in_q, current_freq, enable, pair);
                 }
-                int64_t pair[2];
-                reference.step(tick, running_now, valid, in_i, in_q, current_freq, enable, pair);
                 core[size_t(2 * (tick - begin))] = pair[0];
                 core[size_t(2 * (tick - begin)) + 1] = pair[1];
             } else {
