@@ -289,7 +289,7 @@ are dropped.
    * - w5 + 2i
      - [27:24]
      - status: 0 done, 1 bus error or time-out, 2 unknown operation, not
-       executed
+       executed, 3 refused by the register bridge, not executed
    * - w5 + 2i
      - [15:0]
      - address as requested

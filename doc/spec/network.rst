@@ -1,0 +1,298 @@
+Ethernet ports and packet router
+--------------------------------
+
+Each of the two RGMII ports has its own receive framing, receive frame FIFO,
+transmit frame FIFO and transmit framing, and the two ports share one packet
+router and one reply framer in ``clk_sys``. A frame is received byte by byte in
+its port's receive clock, checked for its FCS and committed to the frame FIFO
+only when it is good. The router reads committed frames in ``clk_sys``, checks
+the Ethernet, IPv4 and UDP headers and hands stream packets to the stream
+scheduler through a dual-clock FIFO into ``clk_bb`` and register requests to
+the register bridge. Replies from the bridge and ARP answers are built into
+the transmit frame FIFO of their port and leave in ``clk_tx``. The packet
+formats, the port registers and the word streams are in the interface
+document, and the host traffic is derived under Sizes and margins.
+
+.. list-table:: Units in rtl/net
+   :header-rows: 1
+
+   * - Module
+     - Clock
+     - Function
+   * - ``net_rgmii_rx``
+     - ``rxc_<p>``
+     - IDDRX1F cells and a byte register with valid and error
+   * - ``net_rx_mac``
+     - ``rxc_<p>``
+     - preamble, SFD, FCS and length checks, frame writer
+   * - ``net_frame_fifo``
+     - two
+     - dual-clock frame FIFO that commits or rewinds whole frames
+   * - ``net_router``
+     - ``clk_sys``
+     - header checks, ARP requests, stream and request outputs, counter events
+   * - ``net_tx_framer``
+     - ``clk_sys``
+     - Ethernet, IPv4 and UDP headers of replies, ARP replies
+   * - ``net_tx_mac``
+     - ``clk_tx``
+     - preamble, padding, FCS and inter-frame gap
+   * - ``net_rgmii_tx``
+     - ``clk_tx``, ``clk_tx90``
+     - ODDRX1F cells for data, control and the forwarded clock
+   * - ``net_regs``
+     - ``clk_sys``
+     - port registers and counters
+   * - ``net_port``, ``net_core``, ``net_top``
+     -
+     - one port, both ports with the router and framer, and the pin cells
+
+Receive path
+~~~~~~~~~~~~
+
+``net_rgmii_rx`` registers one byte per ``rxc`` cycle, with RX_DV as valid and
+RX_DV xor RX_ER as error. ``net_rx_mac`` skips any number of 0x55 bytes and
+starts a frame at 0xD5. From the SFD on it counts the bytes, runs CRC-32 over
+them and packs them into big-endian 32-bit words behind two zero pad bytes, so
+that the IPv4 header starts on a word boundary. A good frame leaves a CRC
+register of 0xDEBB20E3 after its FCS.
+
+The first word of every frame in the FIFO is written last. It is reserved at
+the SFD and filled in when the frame has ended, so the router learns the
+length of a frame before its data.
+
+.. list-table:: First word of a frame in the receive FIFO
+   :header-rows: 1
+
+   * - Bits
+     - Content
+   * - [10:0]
+     - bytes from the destination address through the FCS
+   * - [14:12]
+     - status: 0 good, 1 bad FCS, 2 runt, 3 long, 4 receive error
+   * - others
+     - zero
+
+A good frame is committed whole. A frame that fails a receive check is cut
+back to its first word, which is kept as a one-word record with its status,
+so the router counts it in ``clk_sys``. A fragment that ends before its SFD
+gets a record of its own. Only a frame that finds no room, or finds the FIFO
+in reset, leaves nothing behind and is counted in ``RX_OVERFLOW`` in the
+receive clock. Bytes beyond 1,518 are not written.
+
+The receive FIFO holds 2,048 words of 32 bits (8,192 bytes) in four DP16KD,
+which are the 9 KB of EBR in the plan with four bits of each word unused. A
+frame of 1,518 bytes takes 381 words, so five of them fit. At line rate the
+FIFO fills in 2,044 / 31.25 M words/s = 65 us, which is how long the router
+may be held up before frames are lost.
+
+The writer reports room only while at least four words are free, because the
+flag comes from a register one cycle behind the fill pointer and the writer
+registers its write one cycle after looking. A commit moves the frame end, and
+the Gray pointer that the reader sees follows it one step per write clock so
+that it never changes by more than one bit. The reader sees a frame 2 to 3
+read clocks after each of its words is shown, and words are shown faster than
+the router reads them.
+
+Packet router
+~~~~~~~~~~~~~
+
+The router takes one frame at a time and alternates between the ports when
+both have frames waiting. It holds each word for one cycle before checking it,
+because the FIFO data come straight from the EBR output. The header checks run
+word by word on words 1 to 12 of the frame, the IPv4 checksum is folded over
+two cycles, and the router decides one cycle after word 12. It then sends the
+descriptor and the payload at one word per cycle and skips the rest of the
+frame, which holds any Ethernet padding and the FCS.
+
+A frame of n FIFO words keeps the router busy for about n + 6 ``clk_sys``
+cycles. A 1,518-byte frame therefore takes 3.9 us of router time against
+12.3 us on the wire, and a 64-byte frame 0.23 us against 0.67 us, so the router
+keeps up with both ports at line rate as long as its outputs are ready. The
+host traffic of Sizes and margins loads the router to well under 1 %.
+
+The router takes a snapshot of the port's MAC address, IP address and UDP port
+when it starts a frame. It writes the peer registers of the port when it
+passes a register request on, and it keeps one pending ARP answer per port.
+
+Stream packets cross into ``clk_bb`` through a 32-word ``async_fifo`` of 34
+bits in distributed RAM. The scheduler can read one word per ``clk_bb`` cycle
+(245.8 MB/s), which is above the combined line rate of both ports. While the
+stream FIFO is held in reset by ``rst_bb`` or ``rst_sys``, the router gives
+up any stream packet that it was sending or about to send and counts it in
+``DROP_STREAM``, and register requests pass on as usual.
+
+Transmit path
+~~~~~~~~~~~~~
+
+The reply framer serves one ARP answer or one register reply at a time and
+takes ARP answers first, alternating between the ports. For a reply it reads
+the descriptor, checks that the count is 5 to 368 and that the port has a
+peer, and writes a length word, eleven header words and the payload into the
+port's transmit FIFO. It computes the IPv4 header checksum while it writes the
+first header words. The frame is committed when the word with ``last`` arrives
+as the descriptor said, and rewound and counted in ``DROP_REPLY`` otherwise.
+
+The transmit FIFO holds 1,024 words in two DP16KD. The largest reply takes
+380 words, so two fit. ``net_tx_mac`` sends seven 0x55 bytes, the SFD, the
+frame from the third byte of its first data word, zero padding up to 60
+bytes, the FCS and a gap of at least 12 byte times.
+
+Counters
+~~~~~~~~
+
+The sixteen ``clk_sys`` counters of a port are kept in a 16 x 32 distributed
+RAM with one incrementer. Each event sets a pending bit, the lowest pending
+counter is picked in one cycle and incremented in the next, and the register
+bus reads through a second read port, which costs eight more distributed RAMs
+per port. An entry reads as zero until its first increment
+after ``rst_sys``, because the RAM cannot be reset. Each event source fires at
+most once per frame, and a frame takes at least 20 ``clk_sys`` cycles in the
+router, so no pending bit is set twice before it is served.
+
+Resets
+~~~~~~
+
+Each frame FIFO and the stream FIFO are reset as a unit. A reset on either
+side empties them and neither side moves a word until both sides have left
+reset and seen each other alive.
+
+.. list-table:: Reset of one domain alone
+   :header-rows: 1
+
+   * - Reset
+     - Effect
+   * - ``rst_rx_main``, ``rst_rx_backup``
+     - The port's receive framing restarts and its receive FIFO empties, so
+       frames that the router has not yet read are lost. ``RX_OVERFLOW`` of
+       the port clears. A frame whose SFD comes before the FIFO has reopened
+       is counted in ``RX_OVERFLOW``.
+   * - ``rst_sys``
+     - The router, the framer and both register blocks return to their reset
+       state and the peers are forgotten. Every FIFO of the unit empties.
+       ``request_valid`` and ``reply_ready`` are low during the reset, and a
+       register access in the first cycle after it is answered in the next
+       cycle.
+   * - ``rst_tx``
+     - Both transmit FIFOs empty. A frame on the wire is cut short, which
+       the PHY sees as a bad FCS, and a reply that the framer was writing is
+       counted in ``DROP_REPLY``.
+   * - ``rst_bb``
+     - The stream FIFO empties and ``stream_valid`` stays low until both sides
+       have left reset. The router drops stream packets meanwhile and counts
+       them in ``DROP_STREAM``.
+
+Clock crossings
+~~~~~~~~~~~~~~~
+
+.. list-table:: Crossings of the Ethernet unit
+   :header-rows: 1
+
+   * - From
+     - To
+     - Method
+   * - ``rxc_<p>``
+     - ``clk_sys``
+     - ``net_frame_fifo``, Gray pointers through ``sync_bit``, frames shown
+       only after commit, one pointer step per cycle
+   * - ``clk_sys``
+     - ``clk_tx``
+     - ``net_frame_fifo`` of each port, as above
+   * - ``clk_sys``
+     - ``clk_bb``
+     - ``async_fifo`` of 32 x 34 bits
+   * - ``rxc_<p>``
+     - ``clk_sys``
+     - ``RX_OVERFLOW`` as a 16-bit Gray count through ``sync_bit``
+   * - ``rst_bb``
+     - ``clk_sys``
+     - ``reset_sync``, asserted at once and released after three ``clk_sys``
+       edges, tells the router that the stream FIFO is in reset
+   * - ``clk_tx``
+     - ``clk_tx90``
+     - ODDRX1F of the forwarded clock only, constant data
+
+Resources and timing
+~~~~~~~~~~~~~~~~~~~~
+
+``make ooc-net`` synthesizes ``net_core`` (both ports, router, framer and the
+stream FIFO, without the RGMII cells) and places and routes it out of context
+on three seeds. The results below are from run ``2026-12-21-net-ooc``, and
+every clock passes on all three seeds.
+
+.. list-table:: net_core out of context
+   :header-rows: 1
+
+   * - Item
+     - Result
+     - Target
+   * - TRELLIS_COMB
+     - 5,133 (not met)
+     - 4,800 (2 x 2,400)
+   * - DP16KD
+     - 12
+     - 12 (2 x 6)
+   * - MULT18X18D
+     - 0
+     - 0
+   * - ``rxc_main``, ``rxc_backup``
+     - 204.5 to 220.4 MHz
+     - 167 MHz
+   * - ``clk_tx``
+     - 174.3 to 179.4 MHz
+     - 167 MHz
+   * - ``clk_sys``
+     - 141.8 to 144.6 MHz
+     - 133 MHz
+   * - ``clk_bb``
+     - 190.2 to 201.6 MHz
+     - 82 MHz
+
+Verification
+~~~~~~~~~~~~
+
+``make test-net`` runs a Verilator testbench of ``net_top`` that drives the
+RGMII receive pins from the host model (``model/src/host_*.cpp``) with the
+receive clocks off by up to 100 ppm, and compares every output with the
+model's verdict for each frame. The results are from run
+``2026-12-21-net-unit-bench``.
+
+.. list-table:: Unit testbench cases
+   :header-rows: 1
+
+   * - Case
+     - What it drives
+     - What it checks
+   * - ``traffic``
+     - every frame kind of the receive and router checks on both ports, 51
+       frames each, random stalls on the stream and request outputs, a reply
+       with no peer
+     - stream packets, requests, transmitted replies and ARP answers equal to
+       the model, all 15 counters of both ports, the peer registers
+   * - ``overflow``
+     - 76 frames back to back with the stream output stopped
+     - delivered packets whole and in order, every frame delivered or counted
+   * - ``resets``
+     - each of ``rst_rx_main``, ``rst_sys``, ``rst_bb``, ``rst_tx`` and
+       ``rst_rx_backup`` alone in mid-traffic, a register read in the first
+       cycle after ``rst_sys``, a request right after ``rst_tx``, a frame
+       starting in the first cycle after ``rst_rx_backup``
+     - packets whole and in order, every packet sent after a reset delivered,
+       the first-cycle read answered at once, the reply after ``rst_tx``
+       whole
+
+The testbench reads the transmitted bytes at the inputs of the ODDRX1F cells,
+because the simulation model of ODDRX1F drives D0 of the previous cycle next
+to D1 of the current one. The pins of the transmit path are therefore not
+checked by this testbench.
+
+The unit is above its LUT budget. Counted as the flow's utilization check
+counts LUT sites (LUT4 + 2 x CCU2C + 6 x TRELLIS_DPR16X4), synthesis gives
+4,883 against 4,800. The plan's figure of 2,400 LUT per port is kept as the
+target and the excess is listed as open.
+
+Limits
+~~~~~~
+
+The UDP checksum is neither checked nor sent. Frames with a VLAN tag, IP
+options or fragments are dropped. Only one ARP answer per port can be pending.
