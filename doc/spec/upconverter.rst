@@ -337,15 +337,15 @@ Resources and timing
 
 One ``upc_upconverter`` uses 8 MULT18X18D (two in the compensation filter,
 four in the mixers and one in each sine and cosine correction) and 2 DP16KD
-(one quarter-wave table for each sample of the pair). Yosys counts 2,354 LUT
+(one quarter-wave table for each sample of the pair). Yosys counts 2,389 LUT
 against the estimate of 2,400 (LUT4, two per CCU2C and four per distributed
-RAM cell) and 2,990 flip-flops. nextpnr places it in 2,662 logic cells, which
-is 11 % above the estimate. The difference between the two counts was not
+RAM cell) and 3,014 flip-flops. nextpnr places it in 2,697 logic cells, which
+is 12 % above the estimate. The difference between the two counts was not
 broken down.
 
-Out of context, one upconverter with its gearbox closes at 156 MHz or better
-on ``clk_bb`` (target 82 MHz) and 374 MHz or better on ``sclk`` (target
-164 MHz) on four seeds. The ``clk_bb`` critical path runs from the tap counter
-of the compensation filter into the synchronous reset of its tap registers.
+Out of context, one upconverter with its gearbox closes at 155 MHz or better
+on ``clk_bb`` (target 82 MHz) and 351 MHz or better on ``sclk`` (target
+164 MHz) on four seeds. The ``clk_bb`` critical path runs from a CIC output
+register through a mixer MULT18X18D.
 Run record ``runs/2026-12-21-upc-ooc.md`` gives these figures, and
 ``runs/2026-12-21-upc-unit-bench.md`` the unit tests.

@@ -27,17 +27,18 @@ LSB is now added to the top 20 bits after the subtraction. The mixer sample
 had both an asynchronous and a synchronous reset, which pushed the zeroing into
 LUTs, and now has only the synchronous one. The quadrant negation became
 invert and add one, and the coefficients are folded on their symmetry.
-Generating the tables as a ROM module for Icarus added 8 LUT (2,354).
+Generating the tables as a ROM module for Icarus added 8 LUT (2,354). The
+7-bit NCO correction, which the spur target needed, widened the slope path
+and brought the unit to 2,389 LUT.
 
 ## Report lines
 
 ```
-synth-upc: upc_upconverter MULT18X18D 8 of 8, DP16KD 2 of 2, LUT 2354 of 2400, 2990 FF
-Info: 	        TRELLIS_COMB:    2662/  83640     3%
+synth-upc: upc_upconverter MULT18X18D 8 of 8, DP16KD 2 of 2, LUT 2389 of 2400, 3014 FF
+Info: 	        TRELLIS_COMB:    2697/  83640     3%
 Info: 	          MULT18X18D:       8/    156     5%
 Info: 	              DP16KD:       2/    208     0%
-Info:      setup  0.29  6.39 Source comp_filter.mac_x_q_TRELLIS_FF_Q_2.LSR
-Info: 2.43 ns logic, 3.96 ns routing
+Info:      setup  0.00  6.44 Source mixer_even.product_q_TRELLIS_FF_Q_7.M
 ```
 
 ## Before and after
@@ -49,23 +50,24 @@ Info: 2.43 ns logic, 3.96 ns routing
 | Odd-sample integrators | 2,611 | 2,915 | 2,988 | 158.08, 155.42, 165.84, 163.11 | 383.44, 396.98, 399.36, 392.77 |
 | Mixer rounding and reset, negation, symmetry | 2,346 | | | 156.69, 173.13, 166.81, 147.41 | 396.51, 384.17, 395.73, 400.96 |
 | Tables as ROM module and case function | 2,354 | 2,662 | 2,990 | 167.48, 154.25, 162.76, 164.47 | 375.23, 407.17, 400.16, 391.24 |
-| Same logic, two signals renamed (committed) | 2,354 | 2,662 | 2,990 | 161.81, 156.59, 156.74, 166.72 | 392.46, 408.00, 374.95, 397.46 |
+| Same logic, two signals renamed | 2,354 | 2,662 | 2,990 | 161.81, 156.59, 156.74, 166.72 | 392.46, 408.00, 374.95, 397.46 |
+| 7-bit NCO correction (committed) | 2,389 | 2,697 | 3,014 | 171.47, 169.75, 173.31, 155.18 | 351.00, 403.71, 363.24, 389.56 |
 
 The first two rows ran three seeds. The TRELLIS_COMB and FF columns are from
 seed 1. The fourth row was routed but its cell counts were not kept. The last
-row changes only net names, which moves the placement by a few percent.
+renamed row changes only net names, which moves the placement by a few
+percent.
 
-In the committed run the `clk_bb` critical path runs from the tap counter of
-the compensation filter into the synchronous reset that zeroes taps older
-than the start (6.18 ns and 6.39 ns on seeds 1 and 2), from the CIC output
-through a mixer MULT18X18D (6.38 ns on seed 3), or from the coefficient
-register through a filter MULT18X18D (6.00 ns on seed 4). The `sclk` path runs from the
+In the committed run the `clk_bb` critical path runs from a CIC output
+register through a mixer MULT18X18D (5.83 ns, 5.89 ns and 6.44 ns on seeds
+1, 2 and 4) or from the packed slopes through the correction MULT18X18D
+(5.77 ns on seed 3). The `sclk` path runs from the
 gearbox read pointer through the distributed RAM read into `gear_sample`.
 
 ## Open
 
-nextpnr still places 2,662 logic cells, 11 % above the 2,400 estimate, while
-the synthesis count is 2,354. The difference between the two counts was not
+nextpnr still places 2,697 logic cells, 12 % above the 2,400 estimate, while
+the synthesis count is 2,389. The difference between the two counts was not
 broken down. Hold was not reported separately by this flow.
 The `clk_bb` to `sclk` paths of the gearbox are not timed by nextpnr and must
 be bounded by the crossing report of the full design. Four copies together
