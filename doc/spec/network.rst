@@ -278,8 +278,8 @@ model's verdict for each frame. The results are from run
        cycle after ``rst_sys``, a request right after ``rst_tx``, a frame
        starting in the first cycle after ``rst_rx_backup``
      - packets whole and in order, every packet sent after a reset delivered,
-       the first-cycle read answered at once, the reply after ``rst_tx``
-       whole
+       ``DROP_STREAM`` counting during a ``rst_bb`` of 20 us, the first-cycle
+       read answered at once, the reply after ``rst_tx`` whole
 
 The testbench reads the transmitted bytes at the inputs of the ODDRX1F cells,
 because the simulation model of ODDRX1F drives D0 of the previous cycle next

@@ -816,8 +816,12 @@ void case_resets() {
     feed(0, stream_of(0, 1200000, 28), false);
     bench.run(bench.now + 4000.0);
     std::printf("rst_bb in mid-traffic\n");
-    bench.reset(BB, 400.0);
+    const uint32_t dropped_before = bench.read(0x0260);
+    bench.reset(BB, 20000.0);
     bench.settle();
+    const uint32_t dropped = bench.read(0x0260) - dropped_before;
+    std::printf("note  %u stream packets given up during rst_bb\n", dropped);
+    check(dropped > 0, "DROP_STREAM counts packets given up while the stream FIFO is in reset");
     feed(0, stream_of(0, 1500000, 29), true);
     bench.settle();
 

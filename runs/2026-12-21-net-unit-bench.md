@@ -36,11 +36,12 @@ testbench now takes the model headers with `-iquote`.
 net: case traffic ok (15 passed, 0 failed)
   note  18 delivered, 58 overflowed, 76 sent
 net: case overflow ok (4 passed, 0 failed)
+  note  3 stream packets given up during rst_bb
   note  backup frame in the first cycle: RX_OVERFLOW 0, RX_STREAM 16
   note  0 packets cut by resets on the read side
-  note  port 0: 41 of 54 stream packets delivered
+  note  port 0: 38 of 54 stream packets delivered
   note  port 1: 30 of 31 stream packets delivered
-net: case resets ok (6 passed, 0 failed)
+net: case resets ok (7 passed, 0 failed)
 3 passed, 0 failed
 test-model: test_host_generator ok (14 passed, 0 failed)
 test-model: test_host_link ok (48 passed, 0 failed)
@@ -56,7 +57,9 @@ test-model: test_host_link ok (48 passed, 0 failed)
 | Bytes read at the ODDRX1F inputs | 15 of 15 | 4 of 4 | 6 of 6 |
 
 The same three cases passed after each later RTL change of the timing work
-(run `2026-12-21-net-ooc`).
+(run `2026-12-21-net-ooc`). A check of `DROP_STREAM` was added last, with
+`rst_bb` held for 20 us so that frames reach the router during the reset, and
+`resets` then passed 7 of 7.
 
 ## Checks shown to fail
 
@@ -72,8 +75,8 @@ the 48 checks of `test_host_link`.
 The transmit pins are not checked, for the reason above. `rst_sys` and
 `rst_bb` did not happen to cut a packet that the testbench was reading (0 cut
 packets), so the rule that the scheduler discards such a packet is only
-exercised by the split routine of the testbench on paper. `DROP_ARP` and
-`DROP_STREAM` are not driven to a nonzero value. The frame that started in the
+exercised by the split routine of the testbench on paper. `DROP_ARP` is not
+driven to a nonzero value. The frame that started in the
 first cycle after `rst_rx_backup` was delivered, so the overflow path after a
 reset was not taken. The testbench covers `net_top` alone, without the stream
 scheduler or the register bridge.
