@@ -104,27 +104,22 @@ constexpr int kStageCount = 6;
 
 const char* stage_name(Stage stage);
 
-// RDS block offered to the FM unit at a tick
-struct TimedBlock {
-    int64_t tick = 0;
-    uint32_t block = 0;
+// Stream scheduler outputs during one clk_bb cycle, one bit per station
+struct TickFeed {
+    uint8_t audio_valid = 0;
+    std::array<int32_t, kStations> left{};
+    std::array<int32_t, kStations> right{};
+    uint8_t rds_valid = 0;
+    uint32_t rds_block = 0;
+    uint8_t station_lost = 0;
 };
 
-// What the stream scheduler hands one station in baseband slot m, which
-// covers ticks 64m to 64m + 63, with station_lost as seen at tick 64(m + 1)
-struct SlotFeed {
-    bool audio_valid = false;
-    int32_t left = 0;
-    int32_t right = 0;
-    std::vector<TimedBlock> rds_blocks;
-    bool station_lost = false;
-};
-
-// Source of the scheduler outputs, one slot at a time and in slot order
+// Source of the scheduler outputs, called once per tick in tick order
+// rds_ready tells which FM units take an RDS block in this cycle.
 class ChainFeed {
 public:
     virtual ~ChainFeed() = default;
-    virtual SlotFeed slot(int station, int64_t m) = 0;
+    virtual TickFeed tick(int64_t n, uint8_t rds_ready) = 0;
     virtual bool carrier(int station, uint32_t symbol, int position, uint32_t& word) = 0;
 };
 
@@ -169,6 +164,12 @@ private:
         CombSample sample;
     };
 
+    struct Audio {
+        int64_t tick;
+        int32_t left;
+        int32_t right;
+    };
+
     ExciterConfig config_;
     ChainFeed* feed_;
     bool running_ = false;
@@ -181,6 +182,9 @@ private:
     std::array<bool, kStations> enable_{};
     std::unique_ptr<SbgModel> sbg_;
     std::array<std::deque<Pending>, kStations> pending_;
+    std::array<std::deque<Audio>, kStations> audio_;
+    std::array<FmSample, kStations> carrier_{};
+    SbgOutput sideband_;
 };
 
 }  // namespace narval

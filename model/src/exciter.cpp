@@ -76,14 +76,13 @@ Exciter::Exciter(const ExciterConfig& config, ChainFeed* feed) : config_(config)
 // Report only stages whose unit model is linked into the chain
 bool Exciter::stage_present(Stage stage) const {
     switch (stage) {
+    case Stage::HostLink:
+    case Stage::Scheduler:
     case Stage::FmComposite:
     case Stage::Sideband:
     case Stage::Combiner:
     case Stage::Upconverter:
         return true;
-    case Stage::HostLink:
-    case Stage::Scheduler:
-        return false;
     }
     return false;
 }
@@ -133,7 +132,10 @@ void Exciter::start(uint32_t start_seconds) {
         combiner_[station]->start(start_seconds);
         upc_[station]->reset();
         pending_[station].clear();
+        audio_[station].clear();
+        carrier_[station] = FmSample{};
     }
+    sideband_ = SbgOutput{};
     start_seconds_ = start_seconds;
 }
 
@@ -142,37 +144,45 @@ std::array<UpcPair, kStations> Exciter::tick() {
     if (!running_) return pairs;
     const int64_t n = tick_;
     const int64_t start = int64_t(start_seconds_) * config_.ticks_per_second;
+    const int64_t m = n / kTicksPerBaseband;
+    const int64_t phase = n % kTicksPerBaseband;
 
-    // Run the baseband units once per slot
-    if (n % kTicksPerBaseband == 0) {
-        const int64_t m = n / kTicksPerBaseband;
-        std::array<SlotFeed, kStations> feeds;
-        for (int station = 0; station < kStations; station++) feeds[station] = feed_->slot(station, m);
+    // Scheduler outputs of this cycle, with the FIFO state as the cycle starts
+    uint8_t rds_ready = 0;
+    for (int station = 0; station < kStations; station++)
+        if (fm_[station]->rds_fifo_level() < kFmRdsFifoDepth) rds_ready |= uint8_t(1u << station);
+    const TickFeed feed = feed_->tick(n, rds_ready);
 
-        // Sideband sample m at time_phase 32
-        const SbgOutput sideband = sbg_->frame(uint64_t(m));
-
+    // Combine slot m - 1 at the slot boundary and present it at phase 56
+    if (phase == 0 && n > start) {
         for (int station = 0; station < kStations; station++) {
-            FmModulator& fm = *fm_[station];
-            const SlotFeed& feed = feeds[station];
-
-            // Offer RDS blocks written before the block start read at phase 48
-            size_t next_block = 0;
-            while (next_block < feed.rds_blocks.size() && feed.rds_blocks[next_block].tick < n + kFmRdsPopPhase)
-                fm.rds_write(feed.rds_blocks[next_block++].block);
-
-            // FM sample m at time_phase 40, then the rest of the slot's input
-            const FmSample carrier = fm.step();
-            while (next_block < feed.rds_blocks.size()) fm.rds_write(feed.rds_blocks[next_block++].block);
-            if (feed.audio_valid) fm.audio(feed.left, feed.right);
-
-            // Combine at the end of the slot and present at phase 56 of the next
-            const SbgComplex& digital = sideband.valid ? sideband.sample[station] : SbgComplex{};
-            const CombSample sum = combiner_[station]->step({carrier.i, carrier.q}, {digital.i, digital.q},
-                                                            feed.station_lost);
-            pending_[station].push_back({n + kTicksPerBaseband + kCombOutputPhase, sum});
-            if (probe) probe(station, m, carrier, digital, sum);
+            const SbgComplex& digital = sideband_.valid ? sideband_.sample[station] : SbgComplex{};
+            const bool lost = (feed.station_lost >> station & 1) || sbg_->state(station) != kSbgRun;
+            const CombSample sum = combiner_[station]->step({carrier_[station].i, carrier_[station].q},
+                                                            {digital.i, digital.q}, lost);
+            pending_[station].push_back({n + kCombOutputPhase, sum});
+            if (probe) probe(station, m - 1, carrier_[station], digital, sum);
         }
+    }
+
+    // Sideband sample m, presented at phase 32
+    if (phase == 0) sideband_ = sbg_->frame(uint64_t(m));
+
+    for (int station = 0; station < kStations; station++) {
+        FmModulator& fm = *fm_[station];
+
+        // FM sample m, with the audio of every earlier slot and the RDS
+        // blocks written before this cycle
+        if (phase == kFmRdsPopPhase) {
+            auto& audio = audio_[station];
+            while (!audio.empty() && audio.front().tick < m * kTicksPerBaseband) {
+                fm.audio(audio.front().left, audio.front().right);
+                audio.pop_front();
+            }
+            carrier_[station] = fm.step();
+        }
+        if ((feed.rds_valid & rds_ready) >> station & 1) fm.rds_write(feed.rds_block);
+        if (feed.audio_valid >> station & 1) audio_[station].push_back({n, feed.left[station], feed.right[station]});
     }
 
     // Step every upconverter core

@@ -114,7 +114,7 @@ static void test_register_lists() {
 // Feed with silence, no RDS and no carriers
 class QuietFeed : public ChainFeed {
 public:
-    SlotFeed slot(int, int64_t) override { return {}; }
+    TickFeed tick(int64_t, uint8_t) override { return {}; }
     bool carrier(int, uint32_t, int, uint32_t&) override { return false; }
 };
 

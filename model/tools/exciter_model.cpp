@@ -69,19 +69,24 @@ public:
 
     void attach(const Exciter* exciter) { exciter_ = exciter; }
 
-    SlotFeed slot(int station, int64_t m) override {
-        SlotFeed feed;
-        const int64_t tick = m * kTicksPerBaseband;
-        if (tick % kTicksPerAudio == kTicksPerAudio / 2) {
-            const StereoSample sample = generator_.audio_sample(station, tick / kTicksPerAudio);
-            feed.audio_valid = true;
-            feed.left = int32_t(floor_shift(sample.left, 6));
-            feed.right = int32_t(floor_shift(sample.right, 6));
+    TickFeed tick(int64_t n, uint8_t rds_ready) override {
+        TickFeed feed;
+        for (int station = 0; station < kStations; station++) {
+            if (n % kTicksPerAudio == kTicksPerAudio / 2) {
+                const StereoSample sample = generator_.audio_sample(station, n / kTicksPerAudio);
+                feed.audio_valid |= uint8_t(1u << station);
+                feed.left[station] = int32_t(floor_shift(sample.left, 6));
+                feed.right[station] = int32_t(floor_shift(sample.right, 6));
+            }
         }
 
-        // Keep the RDS FIFO topped up to two groups
-        if (exciter_ && exciter_->fm(station).rds_fifo_level() < 8 && m % 4 == 1)
-            feed.rds_blocks.push_back({tick, generator_.rds_block(station, rds_index_[station]++)});
+        // Offer one RDS block per slot to each station in turn
+        const int station = int(n / kTicksPerBaseband % kStations);
+        if (n % kTicksPerBaseband == 1 && (rds_ready >> station & 1) && exciter_ &&
+            exciter_->fm(station).rds_fifo_level() < 8) {
+            feed.rds_valid = uint8_t(1u << station);
+            feed.rds_block = generator_.rds_block(station, rds_index_[station]++);
+        }
         return feed;
     }
 
