@@ -14,29 +14,35 @@ The library ``build/model/libnarval.a`` is built from ``model/src``. The class
 ``narval::Exciter`` chains the unit models per ``clk_bb`` tick, in the order
 and at the time phases that the interface document gives:
 
-.. list-table:: Model chain per baseband slot m
+.. list-table:: Model chain in tick N = 64m + p
    :header-rows: 1
 
-   * - Tick
+   * - Phase p
      - Step
-   * - 64m
-     - the scheduler stage delivers slot m of every station
-   * - 64m + 32
-     - the sideband generator presents sample m
-   * - 64m + 40
-     - the FM unit presents sample m, after taking the RDS blocks written
-       before 64m + 48
-   * - 64(m + 1)
-     - the combiner adds both samples with ``station_lost``
-   * - 64(m + 1) + 56
-     - the upconverter takes the sum (``INPUT_PHASE`` 56)
+   * - every tick
+     - the scheduler runs one cycle, seeing which FM units have room for an
+       RDS block as the cycle starts
+   * - 0
+     - the combiner adds FM and sideband samples m - 1 with ``station_lost``
+       (the scheduler's flag, or a sideband state other than run, as the top
+       level wires it) and presents the sum at tick N + 56
+   * - 0
+     - the sideband generator computes frame m, presented at phase 32
+   * - 48
+     - the FM unit computes sample m, after taking the audio of every earlier
+       slot and the RDS blocks written before this cycle
+   * - every tick
+     - the upconverter core takes the sum at phase 56 and gives y[2N] and
+       y[2N + 1]
 
-Each call of ``Exciter::tick()`` returns y[2N] and y[2N + 1] of every station
-for tick N. The scheduler stage is an interface (``ChainFeed``) that the
-stream scheduler model fills, and the chain reports every stage that has no
-model yet through ``missing_stages()``. A comparison against an incomplete
-chain fails and names the missing stages. The chain is never completed with a
-stand-in.
+The scheduler stage (``narval::SchedFeed``) runs the cycle model of the
+stream scheduler on the stream packets that the receive path accepts. The
+testbench judges every frame it sent with the host-link model and hands each
+stream packet to the scheduler 128 ticks after its last byte. Carrier reads of
+the sideband generator run on a copy of the scheduler, so they never disturb
+its cycle sequence. The chain reports every stage that has no model through
+``missing_stages()``, and a comparison against an incomplete chain fails and
+names the missing stages. The chain is never completed with a stand-in.
 
 You run the model self-tests with ``make test-model``. Every program in
 ``model/tests`` must exit with zero and end with a line ``N passed, 0 failed``,
@@ -108,7 +114,7 @@ The PPS offsets of the cases lie inside the window of the interface document
 (1.5 ns to 6.6 ns after a reference rising edge). The aligning PPS edge (the
 third) is labelled 1,000 through ``TIME_SET_SECONDS`` 2.5 s after time zero,
 so the datapath starts at second 1,001 and the host sends every stream for
-the seconds 998 to 1,009 on both ports. The numerology is the test set of
+the seconds 1,001 to 1,010 on both ports. The numerology is the test set of
 ``tests/cases/numerology_test.txt`` with 24 carriers per station, and the
 stations run at 10.70, 11.18, 11.66 and 12.14 MHz (``UPC_FREQ`` 0x164AAAAB
 plus 0x01000000 per station).
