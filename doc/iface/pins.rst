@@ -122,23 +122,56 @@ Ports
    * - 3
      - a side lost its sclk phase, or the PPS parity changed while aligned
 
+Station outputs
+~~~~~~~~~~~~~~~
+
+Each station leaves on its own DAC, driven from the edge clock of the side
+that holds that DAC. The upconverter of a station runs its gearbox on the
+``sclk`` of the same side and takes that side's start strobe and parity.
+
+.. list-table:: Station to DAC
+   :header-rows: 1
+
+   * - Station
+     - DAC ports
+     - Bank
+     - Side clocks
+   * - 0
+     - ``dac0_lane_p``, ``dac0_wclk_p``
+     - 7
+     - ``eclk_l``, ``sclk_l``
+   * - 1
+     - ``dac1_lane_p``, ``dac1_wclk_p``
+     - 6
+     - ``eclk_l``, ``sclk_l``
+   * - 2
+     - ``dac2_lane_p``, ``dac2_wclk_p``
+     - 2
+     - ``eclk_r``, ``sclk_r``
+   * - 3
+     - ``dac3_lane_p``, ``dac3_wclk_p``
+     - 3
+     - ``eclk_r``, ``sclk_r``
+
+Until its upconverter has started, a DAC receives sample 0 with the word
+clock running.
+
 Pins at rest
 ~~~~~~~~~~~~
 
-A pin whose unit is not wired into the top level is held at a safe value.
+The DAC serial bus, the PHY management pins and the SRAM have no unit yet.
+Their pins are held at a safe value.
 
 .. list-table:: Pins held at rest
    :header-rows: 1
 
    * - Pins
      - Value
-   * - DAC lanes
-     - sample 0, word clock running
    * - ``dac_spi_sclk``, ``dac_spi_cs_n``, ``dac_spi_sdio``
      - low, all high, released
    * - ``dac_reset_n``, ``phy_<p>_reset_n``
      - low while ``rst_sys`` is asserted or the control register holds them
-   * - ``rgmii_<p>_txc``, ``_txd``, ``_tx_ctl``, ``mdc_<p>``
+   * - ``mdc_<p>``
      - low
    * - ``mdio_<p>``
      - released
@@ -175,6 +208,74 @@ before it.
 The ODDRX2F cells of the DAC lanes take ``sclk_x`` and ``eclk_x`` of their
 side and are reset by the side's divider reset, which the start-up sequencer
 drives from a ``clk_bb`` flop.
+
+Register fabric
+~~~~~~~~~~~~~~~
+
+The register fabric (``reg_fabric``) takes the ``clk_sys`` register bus from
+the register bridge and passes each access to one block of the register map.
+Blocks on ``clk_sys`` see the bus directly. Blocks on ``clk_bb`` are reached
+through the scheduler's register crossing (``regbridge_bbr``), and a decoder on
+``clk_bb`` (``reg_fabric_bb``) selects the block there.
+
+.. list-table:: Blocks reached by the fabric
+   :header-rows: 1
+
+   * - Addresses
+     - Block
+     - Clock
+   * - 0x0000 to 0x00FF
+     - control
+     - ``clk_sys``
+   * - 0x0100 to 0x01FF
+     - station time and PPS
+     - ``clk_sys``
+   * - 0x0200 to 0x02FF
+     - Ethernet ports (main from 0x0200, backup from 0x0280)
+     - ``clk_sys``
+   * - 0x0300 to 0x03FF
+     - stream scheduler
+     - ``clk_bb``
+   * - 0x0400 to 0x04FF
+     - sideband numerology
+     - ``clk_bb``
+   * - 0x1000 + 0x100 x s + 0x40 to 0xFF
+     - station s: FM, combiner and upconverter registers
+     - ``clk_bb``
+
+The bus serves one access at a time. The fabric takes a request in a cycle in
+which ``rb_req`` is high and ``rb_ack`` is low, so the bridge must drop
+``rb_req`` in the cycle after ``rb_ack``. Because accesses never overlap, two
+requests cannot meet on one register. Each unit samples its fields at the
+ticks that its own section states.
+
+An access ends with ``rb_err`` and read data 0 in these cases:
+
+* The address is not word aligned or lies outside the blocks above. This
+  includes 0x0500 to 0x0FFF and the rate tracker blocks (station offsets 0x00
+  to 0x3F), which are not yet wired. The error comes in the cycle after the
+  fabric takes the request.
+* The block answers with an error, for example at an unlisted offset or on a
+  write to a read-only register. Such a write changes nothing.
+* No answer has come 256 ``clk_sys`` cycles after the fabric took the
+  request. The crossing gives up first, after about 200 cycles, when
+  ``clk_bb`` is stopped or held in reset.
+
+When the crossing gives up, it resets both of its halves, so the request is
+dropped even if it still waits for a stopped ``clk_bb``, and an access that
+ended with ``rb_err`` never runs later. An access cut by a short reset of
+``clk_bb`` is sent again once both halves have left reset, and it then
+completes normally. A reset of ``clk_sys`` also resets the bridge and the
+fabric, so the access in progress is dropped without an answer. The first
+access after either reset waits until both halves have left reset.
+With ``clk_bb`` at 61.44 MHz, an access to a ``clk_bb`` block takes 13 to 15
+``clk_sys`` cycles, an access to a ``clk_sys`` block 3 cycles, and an access
+to a stopped ``clk_bb`` ends with ``rb_err`` after 204 cycles (run record
+2026-12-21-top-wiring).
+
+The station blocks are held on ``clk_bb`` by ``station_regs``, one per
+station. They take the reset values of the FM, combiner and upconverter
+register tables on every ``rst_bb``.
 
 Control block
 ~~~~~~~~~~~~~

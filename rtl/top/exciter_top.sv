@@ -104,12 +104,13 @@ module exciter_top #(
     wire rst_clocks_r;
     wire rst_clocks_l;
     wire rst_sys_por;
-    // rst_bb is released synchronously, so the sideband generator may also
-    // use it as a synchronous reset.
+    // rst_bb and rst_sys are released synchronously, so the sideband
+    // generator, the scheduler and the bridge may also use them as
+    // synchronous resets.
     /* verilator lint_off SYNCASYNCNET */
     wire rst_bb;
-    /* verilator lint_on SYNCASYNCNET */
     wire rst_sys;
+    /* verilator lint_on SYNCASYNCNET */
     wire rst_sclk_l;
     wire rst_sclk_r;
     wire rst_tx;
@@ -321,59 +322,91 @@ module exciter_top #(
         .status_missed         (time_missed)
     );
 
-    // Register bus from the bridge
-    // The register bridge drives this bus once it is wired, so until then
-    // every block stays at its reset value.
-    wire        rb_req = 1'b0;
-    wire        rb_we = 1'b0;
-    wire [15:0] rb_addr = 16'h0000;
-    wire [31:0] rb_wdata = 32'h0;
-    /* verilator lint_off UNUSEDSIGNAL */
+    // Register bridge
+    wire        request_valid;
+    wire        request_ready;
+    wire [33:0] request_word;
+    wire        reply_valid;
+    wire        reply_ready;
+    wire [33:0] reply_word;
+    wire        rb_req;
+    wire        rb_we;
+    wire [15:0] rb_addr;
+    wire [31:0] rb_wdata;
     wire        rb_ack;
     wire [31:0] rb_rdata;
     wire        rb_err;
-    /* verilator lint_on UNUSEDSIGNAL */
 
-    // Register fabric
+    regbridge u_bridge (
+        .clk           (clk_sys),
+        .rst           (rst_sys),
+        .request_valid (request_valid),
+        .request_ready (request_ready),
+        .request_word  (request_word),
+        .reply_valid   (reply_valid),
+        .reply_ready   (reply_ready),
+        .reply_word    (reply_word),
+        .rb_req        (rb_req),
+        .rb_we         (rb_we),
+        .rb_addr       (rb_addr),
+        .rb_wdata      (rb_wdata),
+        .rb_ack        (rb_ack),
+        .rb_rdata      (rb_rdata),
+        .rb_err        (rb_err)
+    );
+
+    // Register fabric on clk_sys
     localparam int SYS_CONTROL = 0;
     localparam int SYS_TIME = 1;
     localparam int SYS_NET = 2;
-    localparam int BB_SIDEBAND = 0;
-    localparam int BB_SCHEDULER = 1;
-    localparam int BB_STATION = 2;
+    localparam int SYS_BB = 3;
 
-    wire [2:0]        sys_req;
+    wire [3:0]        sys_req;
     wire              sys_we;
     wire [15:0]       sys_addr;
     wire [31:0]       sys_wdata;
-    wire [2:0]        sys_ack;
-    wire [2:0][31:0]  sys_rdata;
-    wire [2:0]        sys_err;
-    wire [5:0]        bbr_req;
-    wire              bbr_we;
-    wire [15:0]       bbr_addr;
-    wire [31:0]       bbr_wdata;
-    wire [5:0]        bbr_ack;
-    wire [5:0][31:0]  bbr_rdata;
-    wire [5:0]        bbr_err;
+    wire [3:0]        sys_ack;
+    wire [3:0][31:0]  sys_rdata;
+    wire [3:0]        sys_err;
 
-    reg_fabric #(.SYS_TARGETS(3), .BB_TARGETS(6)) u_reg_fabric (
+    reg_fabric u_reg_fabric (
+        .clk_sys      (clk_sys),
+        .rst_sys      (rst_sys),
+        .rb_req       (rb_req),
+        .rb_we        (rb_we),
+        .rb_addr      (rb_addr),
+        .rb_wdata     (rb_wdata),
+        .rb_ack       (rb_ack),
+        .rb_rdata     (rb_rdata),
+        .rb_err       (rb_err),
+        .target_req   (sys_req),
+        .target_we    (sys_we),
+        .target_addr  (sys_addr),
+        .target_wdata (sys_wdata),
+        .target_ack   (sys_ack),
+        .target_rdata (sys_rdata),
+        .target_err   (sys_err)
+    );
+
+    // Crossing to the clk_bb blocks
+    wire        bbr_req;
+    wire        bbr_we;
+    wire [15:0] bbr_addr;
+    wire [31:0] bbr_wdata;
+    wire        bbr_ack;
+    wire [31:0] bbr_rdata;
+    wire        bbr_err;
+
+    regbridge_bbr u_bbr (
         .clk_sys   (clk_sys),
         .rst_sys   (rst_sys),
-        .rb_req    (rb_req),
-        .rb_we     (rb_we),
-        .rb_addr   (rb_addr),
-        .rb_wdata  (rb_wdata),
-        .rb_ack    (rb_ack),
-        .rb_rdata  (rb_rdata),
-        .rb_err    (rb_err),
-        .sys_req   (sys_req),
-        .sys_we    (sys_we),
-        .sys_addr  (sys_addr),
-        .sys_wdata (sys_wdata),
-        .sys_ack   (sys_ack),
-        .sys_rdata (sys_rdata),
-        .sys_err   (sys_err),
+        .req       (sys_req[SYS_BB]),
+        .we        (sys_we),
+        .addr      (sys_addr),
+        .wdata     (sys_wdata),
+        .ack       (sys_ack[SYS_BB]),
+        .rdata     (sys_rdata[SYS_BB]),
+        .err       (sys_err[SYS_BB]),
         .clk_bb    (clk_bb),
         .rst_bb    (rst_bb),
         .bbr_req   (bbr_req),
@@ -383,6 +416,30 @@ module exciter_top #(
         .bbr_ack   (bbr_ack),
         .bbr_rdata (bbr_rdata),
         .bbr_err   (bbr_err)
+    );
+
+    // Register decode on clk_bb
+    localparam int BB_SIDEBAND = 0;
+    localparam int BB_SCHEDULER = 1;
+    localparam int BB_STATION = 2;
+
+    wire [5:0]        block_req;
+    wire [5:0]        block_ack;
+    wire [5:0][31:0]  block_rdata;
+    wire [5:0]        block_err;
+
+    reg_fabric_bb #(.TARGETS(6)) u_reg_fabric_bb (
+        .clk_bb       (clk_bb),
+        .rst_bb       (rst_bb),
+        .bbr_req      (bbr_req),
+        .bbr_addr     (bbr_addr[15:6]),
+        .bbr_ack      (bbr_ack),
+        .bbr_rdata    (bbr_rdata),
+        .bbr_err      (bbr_err),
+        .target_req   (block_req),
+        .target_ack   (block_ack),
+        .target_rdata (block_rdata),
+        .target_err   (block_err)
     );
 
     // Time registers
@@ -450,16 +507,9 @@ module exciter_top #(
     );
 
     // Ethernet ports
-    // The request and reply ports wait for the register bridge, so they are
-    // held idle.
     wire        stream_valid;
     wire        stream_ready;
     wire [33:0] stream_word;
-    /* verilator lint_off UNUSEDSIGNAL */
-    wire        request_valid;
-    wire [33:0] request_word;
-    wire        reply_ready;
-    /* verilator lint_on UNUSEDSIGNAL */
 
     net_top u_net (
         .rxc_main            (rgmii_main_rxc),
@@ -487,11 +537,11 @@ module exciter_top #(
         .stream_ready        (stream_ready),
         .stream_word         (stream_word),
         .request_valid       (request_valid),
-        .request_ready       (1'b0),
+        .request_ready       (request_ready),
         .request_word        (request_word),
-        .reply_valid         (1'b0),
+        .reply_valid         (reply_valid),
         .reply_ready         (reply_ready),
-        .reply_word          (34'd0),
+        .reply_word          (reply_word),
         .rb_req              (sys_req[SYS_NET]),
         .rb_we               (sys_we),
         .rb_addr             (sys_addr),
@@ -545,13 +595,13 @@ module exciter_top #(
         .cbuf_rd_hit        (cbuf_rd_hit),
         .station_lost       (scheduler_lost),
         .concealing         (audio_concealing),
-        .bbr_req            (bbr_req[BB_SCHEDULER]),
+        .bbr_req            (block_req[BB_SCHEDULER]),
         .bbr_we             (bbr_we),
         .bbr_addr           (bbr_addr),
         .bbr_wdata          (bbr_wdata),
-        .bbr_ack            (bbr_ack[BB_SCHEDULER]),
-        .bbr_rdata          (bbr_rdata[BB_SCHEDULER]),
-        .bbr_err            (bbr_err[BB_SCHEDULER])
+        .bbr_ack            (block_ack[BB_SCHEDULER]),
+        .bbr_rdata          (block_rdata[BB_SCHEDULER]),
+        .bbr_err            (block_err[BB_SCHEDULER])
     );
 
     // Sideband generator
@@ -567,13 +617,13 @@ module exciter_top #(
         .time_start         (time_start),
         .time_start_seconds (time_start_seconds),
         .time_running       (time_running),
-        .bbr_req            (bbr_req[BB_SIDEBAND]),
+        .bbr_req            (block_req[BB_SIDEBAND]),
         .bbr_we             (bbr_we),
         .bbr_addr           (bbr_addr),
         .bbr_wdata          (bbr_wdata),
-        .bbr_ack            (bbr_ack[BB_SIDEBAND]),
-        .bbr_rdata          (bbr_rdata[BB_SIDEBAND]),
-        .bbr_err            (bbr_err[BB_SIDEBAND]),
+        .bbr_ack            (block_ack[BB_SIDEBAND]),
+        .bbr_rdata          (block_rdata[BB_SIDEBAND]),
+        .bbr_err            (block_err[BB_SIDEBAND]),
         .cbuf_rd_en         (cbuf_rd_en),
         .cbuf_rd_station    (cbuf_rd_station),
         .cbuf_rd_symbol     (cbuf_rd_symbol),
@@ -621,13 +671,13 @@ module exciter_top #(
         station_regs u_regs (
             .clk_bb                (clk_bb),
             .rst_bb                (rst_bb),
-            .bbr_req               (bbr_req[BB_STATION + station]),
+            .bbr_req               (block_req[BB_STATION + station]),
             .bbr_we                (bbr_we),
             .bbr_addr              (bbr_addr[7:0]),
             .bbr_wdata             (bbr_wdata),
-            .bbr_ack               (bbr_ack[BB_STATION + station]),
-            .bbr_rdata             (bbr_rdata[BB_STATION + station]),
-            .bbr_err               (bbr_err[BB_STATION + station]),
+            .bbr_ack               (block_ack[BB_STATION + station]),
+            .bbr_rdata             (block_rdata[BB_STATION + station]),
+            .bbr_err               (block_err[BB_STATION + station]),
             .fm_preemphasis        (fm_preemphasis),
             .fm_mono               (fm_mono),
             .fm_deviation          (fm_deviation),

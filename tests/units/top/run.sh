@@ -18,8 +18,8 @@ done
 # Build the testbench
 echo "fabric: building with Verilator, log $out/build.log"
 if ! verilator --binary --timing --x-initial-edge -j 4 -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps \
-        -Irtl/common tests/units/top/tb_reg_fabric.sv rtl/top/reg_fabric.sv rtl/top/station_regs.sv \
-        rtl/common/handshake_xfer.sv rtl/common/reset_sync.sv rtl/common/sync_bit.sv \
+        -Irtl/common tests/units/top/tb_reg_fabric.sv rtl/top/reg_fabric.sv rtl/top/reg_fabric_bb.sv rtl/top/station_regs.sv rtl/sched/regbridge_bbr.sv \
+        rtl/common/reset_sync.sv rtl/common/sync_bit.sv \
         --top-module tb_reg_fabric -Mdir "$out/obj" -o tb_reg_fabric > "$out/build.log" 2>&1; then
     tail -20 "$out/build.log"
     echo "fabric: build failed"

@@ -47,34 +47,48 @@ module tb_reg_fabric;
     wire  [31:0] rb_rdata;
     wire         rb_err;
 
-    // Fabric with a plain register file on each clk_sys port
-    wire [2:0]       sys_req;
-    wire             sys_we;
-    wire [15:0]      sys_addr;
-    wire [31:0]      sys_wdata;
-    logic [2:0]      sys_ack;
-    logic [2:0][31:0] sys_rdata;
-    logic [2:0]      sys_err;
-    wire [5:0]       bbr_req;
-    wire             bbr_we;
-    wire [15:0]      bbr_addr;
-    wire [31:0]      bbr_wdata;
-    wire [5:0]       bbr_ack;
-    wire [5:0][31:0] bbr_rdata;
-    wire [5:0]       bbr_err;
+    // Fabric, crossing and clk_bb decode, with a plain register file on each
+    // clk_sys block
+    wire [3:0]        sys_req;
+    wire              sys_we;
+    wire [15:0]       sys_addr;
+    wire [31:0]       sys_wdata;
+    logic [3:0]       sys_ack;
+    logic [3:0][31:0] sys_rdata;
+    logic [3:0]       sys_err;
+    wire              bbr_req;
+    wire              bbr_we;
+    wire [15:0]       bbr_addr;
+    wire [31:0]       bbr_wdata;
+    wire              bbr_ack;
+    wire [31:0]       bbr_rdata;
+    wire              bbr_err;
+    wire [5:0]        block_req;
+    wire [5:0]        block_ack;
+    wire [5:0][31:0]  block_rdata;
+    wire [5:0]        block_err;
 
-    reg_fabric #(.SYS_TARGETS(3), .BB_TARGETS(6)) dut (
+    reg_fabric dut (
         .clk_sys, .rst_sys, .rb_req, .rb_we, .rb_addr, .rb_wdata, .rb_ack, .rb_rdata, .rb_err,
-        .sys_req, .sys_we, .sys_addr, .sys_wdata, .sys_ack, .sys_rdata, .sys_err,
+        .target_req (sys_req), .target_we (sys_we), .target_addr (sys_addr), .target_wdata (sys_wdata),
+        .target_ack (sys_ack), .target_rdata (sys_rdata), .target_err (sys_err));
+
+    regbridge_bbr u_bbr (
+        .clk_sys, .rst_sys, .req (sys_req[3]), .we (sys_we), .addr (sys_addr), .wdata (sys_wdata),
+        .ack (sys_ack[3]), .rdata (sys_rdata[3]), .err (sys_err[3]),
         .clk_bb, .rst_bb, .bbr_req, .bbr_we, .bbr_addr, .bbr_wdata, .bbr_ack, .bbr_rdata, .bbr_err);
+
+    reg_fabric_bb #(.TARGETS(6)) u_decode (
+        .clk_bb, .rst_bb, .bbr_req, .bbr_addr (bbr_addr[15:6]), .bbr_ack, .bbr_rdata, .bbr_err,
+        .target_req (block_req), .target_ack (block_ack), .target_rdata (block_rdata), .target_err (block_err));
 
     logic [31:0] sys_file [3][4];
 
     always_ff @(posedge clk_sys or posedge rst_sys) begin
         if (rst_sys) begin
-            sys_ack <= '0;
-            sys_rdata <= '0;
-            sys_err <= '0;
+            sys_ack[2:0] <= '0;
+            sys_rdata[2:0] <= '0;
+            sys_err[2:0] <= '0;
             for (int target = 0; target < 3; target++)
                 for (int word = 0; word < 4; word++)
                     sys_file[target][word] <= 32'h1000 * target + word;
@@ -111,10 +125,10 @@ module tb_reg_fabric;
                 rdata <= '0;
                 err <= 1'b0;
             end else begin
-                ack <= bbr_req[target] && !ack;
+                ack <= block_req[target] && !ack;
                 rdata <= '0;
                 err <= 1'b0;
-                if (bbr_req[target] && !ack) begin
+                if (block_req[target] && !ack) begin
                     if (bbr_addr[7:0] != OFFSET) err <= 1'b1;
                     else if (bbr_we) value <= bbr_wdata;
                     else rdata <= value;
@@ -122,9 +136,9 @@ module tb_reg_fabric;
             end
         end
 
-        assign bbr_ack[target] = ack;
-        assign bbr_rdata[target] = rdata;
-        assign bbr_err[target] = err;
+        assign block_ack[target] = ack;
+        assign block_rdata[target] = rdata;
+        assign block_err[target] = err;
     end
 
     // Station blocks
@@ -143,8 +157,8 @@ module tb_reg_fabric;
 
         station_regs u_regs (
             .clk_bb, .rst_bb,
-            .bbr_req (bbr_req[2 + station]), .bbr_we, .bbr_addr(bbr_addr[7:0]), .bbr_wdata,
-            .bbr_ack (bbr_ack[2 + station]), .bbr_rdata(bbr_rdata[2 + station]), .bbr_err(bbr_err[2 + station]),
+            .bbr_req (block_req[2 + station]), .bbr_we, .bbr_addr(bbr_addr[7:0]), .bbr_wdata,
+            .bbr_ack (block_ack[2 + station]), .bbr_rdata(block_rdata[2 + station]), .bbr_err(block_err[2 + station]),
             .fm_preemphasis, .fm_mono, .fm_deviation, .fm_pilot_level, .fm_rds_level, .fm_carrier_amplitude,
             .fm_rds_fifo_level (6'(station + 3)), .fm_rds_underrun_count (16'(station)),
             .comb_loop_enable, .comb_crest_enable, .comb_analog_gain, .comb_digital_gain,
@@ -199,6 +213,7 @@ module tb_reg_fabric;
     endtask
 
     string test_case;
+    logic [31:0] cut_value;
 
     initial begin
         if (!$value$plusargs("case=%s", test_case)) test_case = "all";
@@ -261,11 +276,14 @@ module tb_reg_fabric;
         bb_running = 1'b0;
         wait_sys(10);
         expect_error(1'b1, 16'h0404, 256);
+        bb_running = 1'b1;
+        expect_read(16'h0404, 32'd200);
+        bb_running = 1'b0;
+        wait_sys(10);
         expect_error(1'b0, 16'h1044, 256);
         expect_read(16'h0104, 32'h1234_5678);
         bb_running = 1'b1;
         wait_sys(20);
-        expect_read(16'h0404, 32'd200);
         expect_read(16'h13C0, 32'h164A_AAAB);
 
         $display("fabric: step clk_bb held in reset");
@@ -285,7 +303,7 @@ module tb_reg_fabric;
         fork
             access(1'b1, 16'h1344, 32'h4444);
             begin
-                wait (dut.state == 2'd3);
+                wait (u_bbr.sent);
                 @(posedge clk_bb);
                 bb_hold = 1'b1;
                 @(posedge clk_bb);
@@ -294,8 +312,11 @@ module tb_reg_fabric;
             end
         join
         check("write cut by a clk_bb reset ends", cycles <= 256, $sformatf("(err %0d, %0d cycles)", read_err, cycles));
+        // A write that the crossing reports done must have run after the
+        // reset, and one that ends with an error must never run.
+        cut_value = read_err ? 32'h8B33 : 32'h4444;
         wait_sys(30);
-        expect_read(16'h1344, 32'h8B33);
+        expect_read(16'h1344, cut_value);
         expect_write(16'h1348, 32'h0E00);
         expect_read(16'h1348, 32'h0E00);
 
@@ -303,7 +324,7 @@ module tb_reg_fabric;
         fork
             access(1'b1, 16'h1248, 32'h5555);
             begin
-                wait (dut.state == 2'd3);
+                wait (u_bbr.sent);
                 @(posedge clk_sys);
                 sys_hold = 1'b1;
                 @(posedge clk_sys);
@@ -315,7 +336,7 @@ module tb_reg_fabric;
         @(negedge rst_sys);
         // Access in the first cycle after the release
         expect_read(16'h0104, 32'h0000_1001);
-        expect_read(16'h1344, 32'h8B33);
+        expect_read(16'h1344, cut_value);
         expect_read(16'h1348, 32'h0E00);
         expect_read(16'h0404, 32'd112);
 
