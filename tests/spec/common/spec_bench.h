@@ -17,7 +17,7 @@
 
 namespace spec {
 
-// Fixed-point helpers of the specification
+// Fixed-point functions of the specification
 inline int64_t rnd(int64_t value, int shift) {
     if (shift == 0) return value;
     return (value + (int64_t(1) << (shift - 1))) >> shift;

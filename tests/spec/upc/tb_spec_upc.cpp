@@ -541,7 +541,7 @@ static void run_case(spec::Case& config, spec::Tally& tally) {
                     reference.step(tick, running_now, valid, in_i, in_q, current_freq, enable, pair);
                     pair[0] = old_pair[0];
                     pair[1] = old_pair[1];
-                    // Issue a strobe again after every start
+                    // Send a strobe again after every start
                     if (gear_started) pending_strobe = strobe_cycle_after(tick + 4);
                 } else {
                     reference.step(tick, running_now, valid, in_i, in_q, current_freq, enable, pair);
