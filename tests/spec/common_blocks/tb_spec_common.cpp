@@ -101,7 +101,7 @@ static void run_case(spec::Case& config, spec::Tally& tally) {
     int64_t gray_previous = -1, gray_checks = 0;
     int64_t edges_a = 0, edges_b = 0;
     int64_t full_level = -1;
-    int64_t fifo_reads = 0;
+    int64_t fifo_reads = 0, latency_from = -1, latency_edges = 0;
     std::deque<int64_t> b_edges(3, 0);
 
     // Capacity probe: reader stalls for a while in the middle of the run
@@ -148,6 +148,7 @@ static void run_case(spec::Case& config, spec::Tally& tally) {
             xfer_dropped += int64_t(xfer_expected.size());
             fifo_expected.clear();
             xfer_expected.clear();
+            latency_from = -1;
             continue;
         }
         if (now == next_reset_time) {
@@ -187,6 +188,11 @@ static void run_case(spec::Case& config, spec::Tally& tally) {
         if (rising_a) {
             edges_a++;
             if (fifo_write) {
+                // Time a word written into an empty FIFO
+                if (fifo_expected.empty() && !any_reset() && latency_from < 0) {
+                    latency_from = now;
+                    latency_edges = 0;
+                }
                 fifo_expected.push_back(dut->fifo_wdata);
                 fifo_words++;
                 fifo_offer = false;
@@ -245,6 +251,17 @@ static void run_case(spec::Case& config, spec::Tally& tally) {
 
         if (rising_b) {
             edges_b++;
+            if (latency_from >= 0 && now > latency_from) {
+                latency_edges++;
+                if (dut->fifo_rvalid) {
+                    int64_t want = plant == "latency" ? 5 : 4;
+                    checks.check("fifo_latency", latency_edges == want, "rvalid rose %lld rclk edges after the write, expected %lld",
+                                 (long long)latency_edges, (long long)want);
+                    latency_from = -1;
+                } else if (latency_edges > 12) {
+                    latency_from = -1;
+                }
+            }
             if (reset_b && now >= release_b) reset_b = false;
             dut->rst_b = reset_b;
             if (fifo_read) {

@@ -20,7 +20,9 @@ prototype, within 1.5 LSB plus 2^-15 of the summed tap magnitudes. The FM
 unit has no listed interpolator or RDS tables, so its bench compares the
 carrier exactly where the composite is zero and measures the rest from the
 phase steps of the I/Q output. The shared blocks run on six clock pairs and
-one stopped clock. Every bench has planted cases that must fail.
+one stopped clock, and a word written into an empty FIFO must raise `rvalid`
+on exactly the fourth `rclk` edge after it (two synchronizer stages, the empty
+flag and the RAM read). Every bench has planted cases that must fail.
 
 Two rounds of the upconverter bench decided something:
 
@@ -63,7 +65,7 @@ Report lines:
 | `test-spec-sbg` | 153 | 0 | 0 | 73 s |
 | `test-spec-fm` | 107 | 0 | 0 | 50 s |
 | `test-spec-comb` | 108 | 0 | 0 | 51 s |
-| `test-spec-common` | 102 | 0 | 0 | 32 s |
+| `test-spec-common` | 110 | 0 | 0 | 32 s |
 
 The run times include about 30 s that make spends on the content stamps of the
 whole project before the first command. A clean build and run of all five
@@ -88,8 +90,7 @@ does not start with `case` and a bench killed after one second each end in
 `0 passed, 1 failed`.
 
 Not covered: the Ethernet receive path, whose specification was not yet
-committed, and `dac_port` lane order. The FIFO latency of two synchronizer
-stages plus two cycles is stated but not measured. The spur target now
+committed, and `dac_port` lane order. The spur target now
 excludes words close to a fraction of the sample rate with a small
 denominator, without saying how close or how small, so a bench cannot tell
 which words the -98 dBc applies to. The sideband generator asserts `sb_valid`

@@ -16,7 +16,7 @@ You run one unit with its make target, or all of them through `make ci`.
 | `test-spec-sbg` | `sbg_top` | short and image second | 18 and 4 | 153 |
 | `test-spec-fm` | `fm_modulator` | short and image second | 22 and 4 | 107 |
 | `test-spec-comb` | `comb_combiner` | short and image second | 21 and 3 | 108 |
-| `test-spec-common` | `spec_common_top` | one | 10 | 102 |
+| `test-spec-common` | `spec_common_top` | one | 11 | 110 |
 
 Each bench prints every case and check as it runs and ends with
 `N passed, N failed`. `tests/spec/run.sh` adds up the benches of a target,
