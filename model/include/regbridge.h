@@ -34,6 +34,7 @@ public:
 
     void reset();
     void end_quiet() { quiet_ = false; }
+    void set_quiet(bool quiet) { quiet_ = quiet; }
     bool quiet() const { return quiet_; }
     std::vector<uint64_t> request(const std::vector<uint64_t>& words, const RegisterBus& bus);
 

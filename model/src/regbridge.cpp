@@ -59,8 +59,6 @@ std::vector<uint64_t> RegBridgeModel::request(const std::vector<uint64_t>& words
         counter_[kBridgeMalformed]++;
     } else if (quiet_) {
         counter_[kBridgeDropQuiet]++;
-        if (!floor_valid_ || newer(session, floor_)) floor_ = session;
-        floor_valid_ = true;
     } else if (!synced_ && !(floor_valid_ && newer(session, floor_))) {
         counter_[kBridgeRefused]++;
         if (!floor_valid_ || newer(session, floor_)) floor_ = session;

@@ -232,9 +232,8 @@ module regbridge #(
                     if (!well_formed) begin
                         count_event[MALFORMED] <= 1'b1;
                     end else if (quiet) begin
+                        // a copy older than the quiet time must not set the floor
                         count_event[DROP_QUIET] <= 1'b1;
-                        if (!floor_valid || newer(session_number, floor)) floor <= session_number;
-                        floor_valid <= 1'b1;
                     end else if (!synced && !(floor_valid && newer(session_number, floor))) begin
                         count_event[REFUSED] <= 1'b1;
                         if (!floor_valid || newer(session_number, floor)) floor <= session_number;

@@ -44,6 +44,11 @@ struct Reset {
     bool sys = false;
 };
 
+struct Stop {
+    int64_t at = 0;
+    int64_t cycles = 0;
+};
+
 struct Case {
     int64_t tps = 655360;
     int64_t start_second = 1;
@@ -53,8 +58,10 @@ struct Case {
     std::vector<Packet> packets;
     std::vector<Request> requests;
     std::vector<Reset> resets;
+    std::vector<Stop> stops;
     std::map<std::string, int64_t> expect;
     std::set<uint64_t> samples;
+    std::map<uint64_t, uint32_t> carriers;
     uint32_t read_seed = 1;
 };
 
@@ -65,7 +72,7 @@ int32_t sample_value(int station, int64_t packet, int index, int channel) {
 
 int64_t audio_time(const Case& c, int64_t index) {
     const double period = 153600.0 * (1.0 + c.drift_ppm * 1e-6);
-    return c.start_second * c.tps + 300000 + int64_t(std::llround(index * period));
+    return c.start_second * c.tps + 400000 + int64_t(std::llround(index * period));
 }
 
 Header make_header(PacketType type, int station, uint8_t flags, uint32_t sequence, int64_t when, int64_t tps) {
@@ -80,7 +87,7 @@ Header make_header(PacketType type, int station, uint8_t flags, uint32_t sequenc
 }
 
 int64_t symbol_time(const Case& c, int64_t symbol) {
-    return c.start_second * c.tps + 400000 + symbol * 178328;
+    return c.start_second * c.tps + 700000 + symbol * 178328;
 }
 
 // Read a case file
@@ -137,6 +144,28 @@ bool load_case(const std::string& path, Case& c) {
                     c.packets.push_back(packet);
                 }
             }
+        } else if (command == "audio_cut") {
+            // audio_cut STATION PORT INDEX LEAD_US, cut after its header
+            int station, port;
+            int64_t k;
+            double lead;
+            ok = bool(in >> station >> port >> k >> lead);
+            if (ok) {
+                std::vector<StereoSample> samples(120);
+                const int64_t when = audio_time(c, k);
+                Packet packet;
+                packet.port = port;
+                packet.cut = true;
+                packet.send_tick = when - int64_t(lead * 61.44);
+                packet.words = audio_payload(make_header(PacketType::Audio, station, 0, uint32_t(k), when, c.tps), samples);
+                c.packets.push_back(packet);
+            }
+        } else if (command == "stop") {
+            // stop AT_MS CYCLES, time base stopped and started again at a second
+            double at_ms;
+            int64_t cycles;
+            ok = bool(in >> at_ms >> cycles);
+            c.stops.push_back({c.start_second * c.tps + int64_t(at_ms * 61440), cycles});
         } else if (command == "carrier") {
             // carrier STATION PORT FIRST LAST HALVES [LEAD_US] [COUNT]
             int station, port, halves;
@@ -150,9 +179,12 @@ bool load_case(const std::string& path, Case& c) {
                     for (int half = 0; half < 2; half++) {
                         if (!((halves >> half) & 1)) continue;
                         std::vector<Carrier> carriers(count / 2);
-                        for (int j = 0; j < count / 2; j++)
+                        for (int j = 0; j < count / 2; j++) {
                             carriers[j] = {int16_t(sample_value(station, k, j + half * 320, 0) >> 8),
                                            int16_t(sample_value(station, k, j + half * 320, 1) >> 8)};
+                            const uint64_t key = (uint64_t(station) << 48) | (uint64_t(k) << 16) | uint64_t(j + half * (count / 2));
+                            c.carriers[key] = (uint32_t(uint16_t(carriers[j].i)) << 16) | uint16_t(carriers[j].q);
+                        }
                         const int64_t when = symbol_time(c, k);
                         Packet packet;
                         packet.port = port;
@@ -303,6 +335,7 @@ int main(int argc, char** argv) {
     std::deque<uint64_t> request_stream;
     std::vector<uint64_t> request_words, reply_words;
     bool request_open = false;
+    bool request_quiet = false;
 
     struct Access {
         bool write;
@@ -321,7 +354,13 @@ int main(int argc, char** argv) {
     int64_t bb_reset_until = first_tick + 8, sys_reset_until = 8, bb_reset_start = first_tick, sys_reset_start = 0;
     int64_t sys_release = 8;
     bool quiet_noted = false;
-    int64_t audio_samples = 0, hits = 0, reads = 0, replies = 0, played = 0;
+    int64_t audio_samples = 0, hits = 0, reads = 0, replies = 0, played = 0, exact_carriers = 0;
+    struct ReadRequest {
+        int station = 0;
+        uint32_t symbol = 0;
+        int position = 0;
+    };
+    ReadRequest read_request[2];
     uint32_t rng = c.read_seed;
     auto random = [&]() {
         rng ^= rng << 13;
@@ -335,6 +374,8 @@ int main(int argc, char** argv) {
         if (!request_open) return;
         request_open = false;
         size_t used = 0;
+        const bool quiet_now = bridge.quiet();
+        bridge.set_quiet(request_quiet);
         std::vector<uint64_t> expected = bridge.request(request_words, [&](bool write, uint16_t address, uint32_t data,
                                                                             bool& error) -> uint32_t {
             if (accesses.empty() || used >= accesses.size()) {
@@ -349,6 +390,7 @@ int main(int argc, char** argv) {
             error = access.error;
             return access.result;
         });
+        bridge.set_quiet(quiet_now);
         if (!accesses.empty()) fail("extra bus access", tick, accesses.front().address, 0);
         accesses.clear();
         checks++;
@@ -388,8 +430,14 @@ int main(int argc, char** argv) {
             // Inputs of this cycle
             SchedInputs in;
             in.tick = tick;
-            in.time_start = tick == start_tick;
-            in.time_running = tick >= start_tick;
+            bool stopped = false;
+            bool restart = false;
+            for (const Stop& stop : c.stops) {
+                if (tick >= stop.at && tick < stop.at + stop.cycles) stopped = true;
+                if (tick == stop.at + stop.cycles) restart = true;
+            }
+            in.time_start = tick == start_tick || restart;
+            in.time_running = tick >= start_tick && !stopped;
             while (stream.empty() && next_packet < c.packets.size() && c.packets[next_packet].send_tick <= tick) {
                 const Packet& packet = c.packets[next_packet++];
                 const std::vector<uint64_t> words = word_stream(packet.port, packet.words, packet.cut);
@@ -400,7 +448,7 @@ int main(int argc, char** argv) {
             in.rds_ready = uint8_t(random() & 0xF) | 0x5;
             in.cbuf_rd_en = (random() & 3) == 0;
             in.cbuf_rd_station = int(random() & 3);
-            in.cbuf_rd_symbol = uint32_t(std::max<int64_t>(0, (tick - start_tick - 400000) / 178328) + (random() % 5));
+            in.cbuf_rd_symbol = uint32_t(std::max<int64_t>(0, (tick - start_tick - 700000) / 178328) + (random() % 5));
             in.cbuf_rd_position = int(random() % 660);
 
             dut.time_start = in.time_start;
@@ -455,7 +503,17 @@ int main(int argc, char** argv) {
                     fail("cbuf_rd_data", tick, dut.cbuf_rd_data, want.cbuf_rd_data);
                 if (dut.station_lost != want.station_lost) fail("station_lost", tick, dut.station_lost, want.station_lost);
                 if (dut.concealing != want.concealing) fail("concealing", tick, dut.concealing, want.concealing);
-                if (dut.cbuf_rd_hit) hits++;
+                if (dut.cbuf_rd_hit) {
+                    hits++;
+                    auto it = c.carriers.find((uint64_t(read_request[1].station) << 48) |
+                                              (uint64_t(read_request[1].symbol) << 16) | uint64_t(read_request[1].position));
+                    if (it != c.carriers.end()) {
+                        exact_carriers++;
+                        if (it->second != dut.cbuf_rd_data) fail("carrier content", tick, dut.cbuf_rd_data, it->second);
+                    }
+                }
+                read_request[1] = read_request[0];
+                read_request[0] = {in.cbuf_rd_station, in.cbuf_rd_symbol, in.cbuf_rd_position};
                 if (in.cbuf_rd_en) reads++;
             }
             if (in.stream_valid && dut.stream_ready) stream.pop_front();
@@ -507,6 +565,7 @@ int main(int argc, char** argv) {
                 request_stream.insert(request_stream.end(), words.begin(), words.end());
                 request_words = words;
                 request_open = true;
+                request_quiet = bridge.quiet();
             }
             dut.request_valid = !request_stream.empty() && !in_reset;
             dut.request_word = request_stream.empty() ? 0 : request_stream.front();
@@ -523,6 +582,18 @@ int main(int argc, char** argv) {
                     if (!((access.address >> 7) == 6) && access.write) {
                         if (access.address == 0) scratch = access.data;
                         if (access.address == 4) accumulator += access.data;
+                    }
+                    // static scheduler registers read back as the model holds them
+                    if ((access.address >> 7) == 6 && !access.error) {
+                        const uint32_t offset = access.address & 0x7F;
+                        bool error = false;
+                        if (access.write && offset <= 4) {
+                            model.write_register(offset, access.data, error);
+                        } else if (!access.write && offset <= 4) {
+                            const uint32_t want = model.read_register(offset, error);
+                            checks++;
+                            if (want != access.result) fail("register read", tick, access.result, want);
+                        }
                     }
                     // an access to the scheduler must fail while clk_bb is in reset
                     if ((access.address >> 7) == 6 && tick >= bb_reset_start && tick < bb_reset_until && !access.error)
@@ -562,12 +633,15 @@ int main(int argc, char** argv) {
     check("lost", dut.station_lost);
     check("played", played);
     check("hits", hits);
+    check("carrier_matches", exact_carriers);
     if (c.expect.count("accumulator") && dut.accumulator != accumulator) {
         std::printf("FAIL accumulator seen on the bus %u, register %u\n", accumulator, dut.accumulator);
         failures++;
     }
-    std::printf("tb_sched: %lld audio strobes, %lld carrier reads, %lld hits, %lld replies\n", (long long)audio_samples,
-                (long long)reads, (long long)hits, (long long)replies);
+    std::printf("tb_sched: %lld audio strobes, %lld played exactly, %lld carrier reads, %lld hits, %lld checked against "
+                "the packets, %lld replies\n",
+                (long long)audio_samples, (long long)played, (long long)reads, (long long)hits,
+                (long long)exact_carriers, (long long)replies);
     std::printf("%d passed, %d failed\n", checks - std::min(checks, failures), failures);
     return failures ? 1 : 0;
 }
