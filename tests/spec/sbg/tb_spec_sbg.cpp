@@ -368,6 +368,7 @@ static void run_case(spec::Case& config, spec::Tally& tally) {
     int64_t reset_at_symbol = config.number("reset_symbol", -1);
     bool bad_ratio = config.number("bad_ratio", 0) != 0;
     bool registers = config.number("registers", 0) != 0;
+    bool single = config.number("single", 0) != 0;
     int64_t stop_symbol = config.number("stop_symbol", -1);
     double tolerance_db = double(config.number("tolerance_db", 60));
     std::string plant = config.text("plant", "none");
@@ -553,7 +554,8 @@ static void run_case(spec::Case& config, spec::Tally& tally) {
     int64_t run_start = -1, run_seed = -1, next_batch_symbol = -1, next_batch_tick = -1;
     int64_t frames_checked = 0, nonzero_frames = 0;
     double error_power[STATIONS] = {}, signal_power[STATIONS] = {};
-    double worst_error = 0.0;
+    double worst_error = 0.0, single_sum = 0.0;
+    int64_t single_count = 0;
     int64_t valid_with_bad_ratio = 0;
     spec::Random noise(11);
 
@@ -657,6 +659,20 @@ static void run_case(spec::Case& config, spec::Tally& tally) {
                              want.imag());
             }
             if (any) nonzero_frames++;
+
+            // One carrier at position 0: its level in the body of a running symbol follows the transform scaling
+            if (single) {
+                const Numerology& numbers = reference.active;
+                int64_t total = 2048 + numbers.prefix;
+                int64_t position = int64_t((__int128)index * numbers.ratio_num / numbers.ratio_den) - 8;
+                int64_t offset = ((position % total) + total) % total;
+                int64_t symbol = position / total;
+                bool body = offset >= std::min(numbers.window, numbers.prefix) + 16 && offset < total - 16;
+                if (body && symbol > reference.first_symbol && reference.first_symbol >= 0 && reference.state[0] == 0) {
+                    single_sum += std::abs(Complex(double(lane(dut->sb_i, 0)), double(lane(dut->sb_q, 0))));
+                    single_count++;
+                }
+            }
         }
 
         // Register responses
@@ -753,6 +769,18 @@ static void run_case(spec::Case& config, spec::Tally& tally) {
         dut->eval();
         dut->clk_bb = 0;
         dut->eval();
+    }
+
+    if (single) {
+        // A carrier X in Q1.15 gives |y| = |X| x 4 / 1024 x SCALE / 8192 in Q1.17
+        double carrier = std::sqrt(double(amplitude) * amplitude + double(amplitude / 2) * (amplitude / 2));
+        double expected = carrier * 4.0 / 1024.0 * double(planned.scale) / 8192.0;
+        if (plant == "single") expected *= 2.0;
+        double measured = single_count ? single_sum / double(single_count) : 0.0;
+        std::printf("    single carrier: mean level %.2f LSB over %lld frames, expected %.2f from the scaling\n", measured,
+                    (long long)single_count, expected);
+        checks.check("single_carrier_level", single_count > 1000 && std::fabs(measured / expected - 1.0) < 0.002,
+                     "%.2f LSB against %.2f", measured, expected);
     }
 
     // Missed-symbol counters and the state log

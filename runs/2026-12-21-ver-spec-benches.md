@@ -62,7 +62,7 @@ Report lines:
 | Target | Checks | Failed | Expected failures | Run time |
 |---|---|---|---|---|
 | `test-spec-upc` | 260 | 0 | 0 | 37 s |
-| `test-spec-sbg` | 153 | 0 | 0 | 73 s |
+| `test-spec-sbg` | 174 | 0 | 0 | 80 s |
 | `test-spec-fm` | 107 | 0 | 0 | 50 s |
 | `test-spec-comb` | 108 | 0 | 0 | 51 s |
 | `test-spec-common` | 110 | 0 | 0 | 32 s |
@@ -77,6 +77,7 @@ targets with `make -j5` took 2 min 32 s.
 | Upconverter image rejection, tone at +-199.7 kHz | 93.5 dB, 93.6 dB | 90 dB |
 | Upconverter largest spur, DC at 0.9, six words | -110.9 to -113.8 dBc | -98 dBc |
 | Sideband stream, worst sample error against the double resampler | 3.7 LSB (7.8 LSB at saturation) | bench limit |
+| Sideband single carrier, mean level in the symbol body (bin 100, scale 1.0 and bin -546, scale 8.0) | 143.11 and 1,144.58 LSB | 143.10 and 1,144.82 LSB from the transform scaling, 0.2 % |
 | FM pilot deviation and phase against absolute time | 6,749.74 Hz, 0.000 degrees | 6,749.2 Hz +- 0.05 % |
 | FM peak deviation, L = R and L = -R at 1 kHz | 65.26 kHz, 65.02 kHz | 65.25 and 65.05 kHz +- 0.2 kHz |
 | FM audio latency, centre of the impulse response | 20a + 549.502 samples | 20a + 549.5 |

@@ -13,7 +13,7 @@ You run one unit with its make target, or all of them through `make ci`.
 | Target | Top | Builds | Cases | Checks |
 |---|---|---|---|---|
 | `test-spec-upc` | `upc_upconverter` | short and image second | 36 and 5 | 260 |
-| `test-spec-sbg` | `sbg_top` | short and image second | 18 and 4 | 153 |
+| `test-spec-sbg` | `sbg_top` | short and image second | 21 and 4 | 174 |
 | `test-spec-fm` | `fm_modulator` | short and image second | 22 and 4 | 107 |
 | `test-spec-comb` | `comb_combiner` | short and image second | 21 and 3 | 108 |
 | `test-spec-common` | `spec_common_top` | one | 11 | 110 |
