@@ -28,7 +28,9 @@ module ODDRX1F #(
         end
 
     // Drive D0 in the high phase and D1 in the low phase of the next cycle
-    always @(SCLK or RST)
+    // Note that the captured bits are in the list, so the high phase shows the
+    // word taken at its own rising edge rather than the one before.
+    always @(SCLK or RST or rise_data or fall_data)
         if (RST)
             Q = 1'b0;
         else
