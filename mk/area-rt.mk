@@ -59,3 +59,19 @@ test-rt-long: $(RT_BUILD)/tb/tb_rt
 
 CI_TARGETS += lint-rt check-rt-tables test-rt-unit
 RELEASE_TARGETS += test-rt-long
+
+# Out-of-context timing at 82 MHz, three seeds side by side
+ooc-rt: $(RT_BUILD)/ooc.pass
+
+$(RT_BUILD)/ooc.pass: $(call stamp,rt-ooc,$(RT_RTL) $(RT_COMMON) flow/ooc/common.py)
+	$(PYTHON) flow/ooc/common.py --top rt_tracker --param TICKS_PER_SECOND=61440000 \
+	    --clock clk_bb=82 --seeds 3 --out $(RT_BUILD)/ooc $(RT_COMMON) $(RT_RTL)
+	touch $@
+
+RELEASE_TARGETS += ooc-rt
+
+# Loop and interpolator figures from the model
+measure-rt: $(BUILD)/model/bin/rt_measure
+	$(call rt_run,measure-rt,$(BUILD)/model/bin/rt_measure,$(RT_BUILD)/logs/rt_measure.log)
+
+CI_TARGETS += measure-rt

@@ -146,7 +146,8 @@ The rate-tracker block of station s is at 0x1000 + 0x100 x s + 0x00. The
 register block holds the writable fields and drives the ``cfg_*`` ports. The
 unit samples them at the start of each audio period's computation (N mod
 1280 = 640), so a write takes effect within two audio periods. The read-only
-fields are updated once per audio period.
+fields are updated during each period's computation, and in the cycle of an
+``audio_valid`` they all belong to the sample that it carries.
 
 .. list-table:: Rate-tracker registers (offsets within the block)
    :header-rows: 1
@@ -204,8 +205,8 @@ fields are updated once per audio period.
    * - ``status_locked``
      - the phase error has stayed within 640 ticks for 2,048 periods
    * - ``status_concealing``
-     - the interpolator holds a sample that was missing, or the stream has
-       stopped
+     - fewer than 16 good samples in a row are in the interpolator, as after
+       a missing sample, a stopped stream or a restart
    * - ``status_muted``
      - the output gain is zero
 

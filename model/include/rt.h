@@ -66,6 +66,7 @@ public:
     static constexpr int32_t kLockCount = 2048;
     static constexpr int kRampSteps = 48;
     static constexpr int32_t kFilterOffset = 10235;
+    static constexpr uint32_t kPeriod = 1280;
 
     explicit RateTracker(uint32_t ticks_per_second);
 

@@ -159,8 +159,10 @@ void RateTracker::job(uint32_t seconds, uint32_t ticks, const RtConfig& config, 
     // Compare the stamp of the output position with its due time
     if (timed_) {
         const int64_t position = (5 * int64_t(fraction_ >> 22)) >> 2;
-        error_ = time_diff(seconds, ticks, stamp_seconds_, stamp_ticks_, tps_) - int64_t(config.target_delay) +
-                 kFilterOffset - position;
+        const uint32_t start_seconds = ticks >= kPeriod ? seconds : seconds - 1;
+        const uint32_t start_ticks = ticks >= kPeriod ? ticks - kPeriod : ticks + tps_ - kPeriod;
+        error_ = time_diff(start_seconds, start_ticks, stamp_seconds_, stamp_ticks_, tps_) + kPeriod -
+                 int64_t(config.target_delay) + kFilterOffset - position;
     } else {
         error_ = 0;
     }
@@ -176,11 +178,10 @@ void RateTracker::job(uint32_t seconds, uint32_t ticks, const RtConfig& config, 
 
     // Update the loop filter on good samples only
     if (timed_ && !acquiring_ && present_) {
-        const int64_t limit = (int64_t(1) << 30) - (int64_t(1) << 13);
         const int64_t error = saturate(error_, 16);
-        integrator_ = std::clamp<int64_t>(integrator_ + error * (int64_t(1) << config.ki), -limit, limit);
+        integrator_ = saturate(integrator_ + error * (int64_t(1) << config.ki), 31);
         const int64_t delta = (integrator_ >> 8) + error * (int64_t(1) << config.kp);
-        delta_ = static_cast<int32_t>(std::clamp<int64_t>(delta, -(int64_t(1) << 22), int64_t(1) << 22));
+        delta_ = static_cast<int32_t>(saturate(delta, 23));
     }
 
     // Track lock

@@ -42,11 +42,14 @@ module rt_tracker #(
     localparam logic [26:0] TPS = 27'(TICKS_PER_SECOND);
     localparam int TAPS = 16;
 
-    localparam logic signed [29:0] JUMP    = 30'sd2560;
-    localparam logic signed [29:0] CAPTURE = 30'sd640;
-    localparam logic signed [29:0] FILTER_OFFSET = 30'sd10235;
-    localparam logic signed [32:0] INTEGRATOR_LIMIT = 33'sd1073733632;
-    localparam logic signed [32:0] DELTA_LIMIT = 33'sd4194304;
+    localparam logic [9:0]  CAPTURE  = 10'd640;
+    localparam logic [9:0]  CAPTURE_NEGATIVE = 10'd384;
+    localparam logic [11:0] JUMP     = 12'd2560;
+    localparam logic [11:0] JUMP_NEGATIVE = 12'd1536;
+
+    // The job starts one period before its output, hence 1,280 more than the
+    // filter's own offset of 10,235 ticks
+    localparam logic signed [29:0] FILTER_OFFSET = 30'sd11515;
     localparam logic [11:0] LOCK_COUNT = 12'd2048;
     localparam logic [5:0]  RAMP_STEPS = 6'd48;
 
@@ -120,8 +123,8 @@ module rt_tracker #(
     typedef enum logic [3:0] {IDLE, COUNT, PULL, WAIT, DIFF, ERROR, DECIDE, DELTA, MAC, POST} step_t;
     step_t step;
 
-    logic [31:0] out_seconds;
-    logic [25:0] out_ticks;
+    logic [31:0] start_seconds;
+    logic [25:0] start_ticks;
     logic [18:0] target_delay;
     logic  [3:0] kp;
     logic  [3:0] ki;
@@ -135,7 +138,7 @@ module rt_tracker #(
     logic [25:0] stamp_ticks;
     logic [35:0] last_sample;
     logic [31:0] fraction;
-    logic signed [23:0] delta;
+    logic signed [22:0] delta;
     logic signed [30:0] integrator;
     logic        acquiring;
     logic  [5:0] gain;
@@ -168,18 +171,26 @@ module rt_tracker #(
     end
 
     // Station time of the output less the stamp
-    wire [31:0] second_delta = out_seconds - stamp_seconds;
-    wire signed [27:0] tick_delta = $signed({2'b00, out_ticks}) - $signed({2'b00, stamp_ticks});
+    wire [31:0] second_delta = start_seconds - stamp_seconds;
+    wire signed [27:0] tick_delta = $signed({2'b00, start_ticks}) - $signed({2'b00, stamp_ticks});
+    wire signed [27:0] second_ticks = (second_delta == 32'd1) ? $signed({1'b0, TPS})
+                                    : (second_delta == 32'hFFFFFFFF) ? -$signed({1'b0, TPS}) : 28'sd0;
 
     // Acquisition and loop decisions
-    wire error_big   = (error > JUMP) || (error < -JUMP);
-    wire error_small = (error <= CAPTURE) && (error >= -CAPTURE);
+    // Compare the error with small thresholds on its low bits only
+    wire error_sign   = error[29];
+    wire error_high10 = error_sign ? !(&error[28:10]) : (|error[28:10]);
+    wire error_high12 = error_sign ? !(&error[28:12]) : (|error[28:12]);
+    wire error_above  = !error_sign && (error_high10 || error[9:0] > CAPTURE);
+    wire error_below  = error_sign && (error_high10 || error[9:0] < CAPTURE_NEGATIVE);
+    wire error_big    = error_high12 || (error_sign ? error[11:0] < JUMP_NEGATIVE : error[11:0] > JUMP);
+    wire error_small  = !error_above && !error_below;
     wire enter_acquiring = timed && (!was_timed || error_big) && !acquiring;
     wire acquiring_next  = timed && (acquiring || enter_acquiring) && !error_small;
     wire loop_enable     = timed && !acquiring_next && present;
 
-    wire signed [15:0] error_short = (error > 30'sd32767) ? 16'sh7FFF
-                                   : (error < -30'sd32768) ? -16'sh8000 : error[15:0];
+    wire error_wide = error_sign ? !(&error[28:15]) : (|error[28:15]);
+    wire signed [15:0] error_short = error_wide ? {error_sign, {15{!error_sign}}} : error[15:0];
     wire signed [32:0] integrator_sum = 33'(integrator) + (33'(error_short) <<< ki);
     wire signed [32:0] delta_sum = 33'(integrator >>> 8) + (33'(error_short) <<< kp);
 
@@ -216,26 +227,25 @@ module rt_tracker #(
         .data    (rom_data)
     );
 
-    sdp_ram #(.WIDTH(36), .DEPTH_LOG2(4)) u_history (
+    // Give the 16-word history a whole EBR, because as LUT RAM it costs more
+    // of the unit's LUTs than its second EBR is worth
+    sdp_ram #(.WIDTH(36), .DEPTH_LOG2(9)) u_history (
         .wclk  (clk_bb),
         .we    (history_we),
-        .waddr (history_waddr),
+        .waddr ({5'd0, history_waddr}),
         .wdata (history_wdata),
         .rclk  (clk_bb),
         .re    (1'b1),
-        .raddr (history_raddr),
+        .raddr ({5'd0, history_raddr}),
         .rdata (history_rdata)
     );
 
     assign history_raddr = write_pointer - 4'd1 - mac_tap;
 
-    function automatic logic signed [19:0] round_sum(input logic signed [39:0] value);
-        logic signed [39:0] rounded;
-        rounded = (value + 40'sd32768) >>> 16;
-        if (rounded > 40'sd524287)       round_sum = 20'sd524287;
-        else if (rounded < -40'sd524288) round_sum = -20'sd524288;
-        else                             round_sum = rounded[19:0];
-    endfunction
+    // Round each pass to Q2.18
+    wire signed [23:0] pass_rounded = 24'(accumulator >>> 16);
+    wire signed [19:0] pass_sum = (pass_rounded[23:19] == '0 || pass_rounded[23:19] == '1) ? pass_rounded[19:0]
+                                : {pass_rounded[23], {19{!pass_rounded[23]}}};
 
     always_ff @(posedge clk_bb) begin
         stage_valid <= {stage_valid[2:0], mac_issue};
@@ -251,15 +261,16 @@ module rt_tracker #(
         operand_coef   <= stage_zero ? 18'sd0 : $signed(rom_data);
         operand_sample <= stage_pass[0][1] ? $signed(history_rdata[17:0]) : $signed(history_rdata[35:18]);
         mac_product    <= operand_coef * operand_sample;
-        if (stage_valid[2]) accumulator <= stage_first[2] ? 40'(mac_product) : accumulator + 40'(mac_product);
+        // Start each pass from half an LSB of the rounded sum
+        if (stage_valid[2]) accumulator <= (stage_first[2] ? 40'sd32768 : accumulator) + 40'(mac_product);
 
         // Keep each pass rounded to Q2.18
         if (stage_valid[3] && stage_last[3]) begin
             case (stage_pass[3])
-                2'd0: sum_a_left  <= round_sum(accumulator);
-                2'd1: sum_b_left  <= round_sum(accumulator);
-                2'd2: sum_a_right <= round_sum(accumulator);
-                default: sum_b_right <= round_sum(accumulator);
+                2'd0: sum_a_left  <= pass_sum;
+                2'd1: sum_b_left  <= pass_sum;
+                2'd2: sum_a_right <= pass_sum;
+                default: sum_b_right <= pass_sum;
             endcase
         end
     end
@@ -274,23 +285,17 @@ module rt_tracker #(
 
     always_ff @(posedge clk_bb) post_product <= post_a * post_b;
 
-    function automatic logic signed [17:0] slope(input logic signed [19:0] a, input logic signed [19:0] b);
-        logic signed [20:0] value;
-        value = 21'(b) - 21'(a);
-        if (value > 21'sd131071)       slope = 18'sd131071;
-        else if (value < -21'sd131072) slope = -18'sd131072;
-        else                           slope = value[17:0];
+    function automatic logic signed [17:0] saturate18(input logic signed [20:0] value);
+        if (value[20:17] == '0 || value[20:17] == '1) saturate18 = value[17:0];
+        else                                          saturate18 = {value[20], {17{!value[20]}}};
     endfunction
 
-    function automatic logic signed [17:0] interpolate(input logic signed [19:0] a, input logic signed [35:0] product);
-        logic signed [20:0] y;
-        logic signed [20:0] rounded;
-        y = 21'(a) + 21'((product + 36'sd65536) >>> 17);
-        rounded = (y + 21'sd1) >>> 1;
-        if (rounded > 21'sd131071)       interpolate = 18'sd131071;
-        else if (rounded < -21'sd131072) interpolate = -18'sd131072;
-        else                             interpolate = rounded[17:0];
-    endfunction
+    // One channel at a time, left on even steps
+    wire signed [19:0] post_sum_a = post_step[0] ? sum_a_right : sum_a_left;
+    wire signed [19:0] post_sum_b = post_step[0] ? sum_b_right : sum_b_left;
+    wire signed [17:0] post_slope = saturate18(21'(post_sum_b) - 21'(post_sum_a));
+    wire signed [20:0] post_y = 21'(post_sum_a) + 21'((post_product + 36'sd65536) >>> 17);
+    wire signed [17:0] post_interpolated = saturate18((post_y + 21'sd1) >>> 1);
 
     wire signed [17:0] mu = {1'b0, fraction[24:8]};
     wire signed [17:0] gain_word = {1'b0, ramp_gain(gain)};
@@ -301,17 +306,35 @@ module rt_tracker #(
     always_ff @(posedge clk_bb) begin
         if (clear) begin
             step          <= IDLE;
-            pull_request  <= 1'b0;
-            audio_valid   <= 1'b0;
+            stamp_seconds <= '0;
+            stamp_ticks   <= '0;
+            difference    <= '0;
+            position      <= '0;
+            history_wdata <= '0;
+            history_waddr <= '0;
+            post_a        <= '0;
+            post_b        <= '0;
+            y_left        <= '0;
+            y_right       <= '0;
+            result_left   <= '0;
+            result_right  <= '0;
+            start_seconds <= '0;
+            start_ticks   <= '0;
+            target_delay  <= '0;
+            kp            <= '0;
+            ki            <= '0;
             audio_left    <= '0;
             audio_right   <= '0;
+            mac_index     <= '0;
+            pulls_left    <= '0;
+            wait_count    <= '0;
+            pull_request  <= 1'b0;
+            audio_valid   <= 1'b0;
             have_result   <= 1'b0;
             was_timed     <= 1'b0;
             timed         <= 1'b0;
             present       <= 1'b0;
             fresh         <= '0;
-            stamp_seconds <= '0;
-            stamp_ticks   <= '0;
             last_sample   <= '0;
             fraction      <= '0;
             delta         <= '0;
@@ -320,29 +343,11 @@ module rt_tracker #(
             gain          <= '0;
             lock_count    <= '0;
             error         <= '0;
-            difference    <= '0;
-            position      <= '0;
-            pulls_left    <= '0;
-            wait_count    <= '0;
             write_pointer <= '0;
             history_we    <= 1'b0;
-            history_wdata <= '0;
-            history_waddr <= '0;
-            mac_index     <= '0;
             mac_issue     <= 1'b0;
             post_step     <= '0;
-            post_a        <= '0;
-            post_b        <= '0;
-            y_left        <= '0;
-            y_right       <= '0;
-            result_left   <= '0;
-            result_right  <= '0;
             status_ratio  <= '0;
-            out_seconds   <= '0;
-            out_ticks     <= '0;
-            target_delay  <= '0;
-            kp            <= '0;
-            ki            <= '0;
         end else begin
             audio_valid  <= 1'b0;
             pull_request <= 1'b0;
@@ -353,9 +358,8 @@ module rt_tracker #(
                 audio_valid  <= have_result;
                 audio_left   <= result_left;
                 audio_right  <= result_right;
-                out_seconds  <= time_seconds + 32'({1'b0, time_ticks} + 27'd1280 >= TPS);
-                out_ticks    <= ({1'b0, time_ticks} + 27'd1280 >= TPS) ? 26'({1'b0, time_ticks} + 27'd1280 - TPS)
-                                                                       : time_ticks + 26'd1280;
+                start_seconds <= time_seconds;
+                start_ticks   <= time_ticks;
                 target_delay <= cfg_target_delay;
                 kp           <= cfg_kp;
                 ki           <= cfg_ki;
@@ -370,10 +374,10 @@ module rt_tracker #(
                         pulls_left <= 6'd1;
                         step       <= PULL;
                     end else if (acquiring && gain == 6'd0) begin
-                        if (error > CAPTURE) begin
+                        if (error_above) begin
                             pulls_left <= skip_count;
                             step       <= PULL;
-                        end else if (error < -CAPTURE) begin
+                        end else if (error_below) begin
                             pulls_left <= 6'd0;
                             step       <= DIFF;
                         end else begin
@@ -429,12 +433,8 @@ module rt_tracker #(
 
                 // Phase detector
                 DIFF: begin
-                    if (second_delta == 32'd0)
-                        difference <= tick_delta;
-                    else if (second_delta == 32'd1)
-                        difference <= tick_delta + $signed({1'b0, TPS});
-                    else if (second_delta == 32'hFFFFFFFF)
-                        difference <= tick_delta - $signed({1'b0, TPS});
+                    if (second_delta == 32'd0 || second_delta == 32'd1 || second_delta == 32'hFFFFFFFF)
+                        difference <= tick_delta + second_ticks;
                     else
                         difference <= second_delta[31] ? -28'sh7FFFFFF : 28'sh7FFFFFF;
                     position <= 11'(({3'b000, fraction[31:22]} + {1'b0, fraction[31:22], 2'b00}) >> 2);
@@ -450,9 +450,10 @@ module rt_tracker #(
                 DECIDE: begin
                     acquiring <= acquiring_next;
                     if (loop_enable) begin
-                        if (integrator_sum > INTEGRATOR_LIMIT)       integrator <= 31'(INTEGRATOR_LIMIT);
-                        else if (integrator_sum < -INTEGRATOR_LIMIT) integrator <= 31'(-INTEGRATOR_LIMIT);
-                        else                                         integrator <= integrator_sum[30:0];
+                        if (integrator_sum[32:30] == '0 || integrator_sum[32:30] == '1)
+                            integrator <= integrator_sum[30:0];
+                        else
+                            integrator <= {integrator_sum[32], {30{!integrator_sum[32]}}};
                     end
                     if (timed && !acquiring_next && error_small)
                         lock_count <= (lock_count == LOCK_COUNT) ? lock_count : lock_count + 12'd1;
@@ -467,9 +468,10 @@ module rt_tracker #(
 
                 DELTA: begin
                     if (timed && !acquiring && present) begin
-                        if (delta_sum > DELTA_LIMIT)       delta <= 24'(DELTA_LIMIT);
-                        else if (delta_sum < -DELTA_LIMIT) delta <= 24'(-DELTA_LIMIT);
-                        else                               delta <= delta_sum[23:0];
+                        if (delta_sum[32:22] == '0 || delta_sum[32:22] == '1)
+                            delta <= delta_sum[22:0];
+                        else
+                            delta <= {delta_sum[32], {22{!delta_sum[32]}}};
                     end
                     mac_index <= '0;
                     mac_issue <= 1'b1;
@@ -491,16 +493,16 @@ module rt_tracker #(
                     post_step <= post_step + 4'd1;
                     case (post_step)
                         4'd0: begin
-                            post_a <= slope(sum_a_left, sum_b_left);
+                            post_a <= post_slope;
                             post_b <= mu;
                         end
                         4'd1: begin
-                            post_a <= slope(sum_a_right, sum_b_right);
+                            post_a <= post_slope;
                             post_b <= mu;
                         end
-                        4'd2: y_left <= interpolate(sum_a_left, post_product);
+                        4'd2: y_left <= post_interpolated;
                         4'd3: begin
-                            y_right <= interpolate(sum_a_right, post_product);
+                            y_right <= post_interpolated;
                             post_a  <= y_left;
                             post_b  <= gain_word;
                         end
