@@ -21,8 +21,9 @@ lint-sched: $(SCHED)/lint.pass
 $(SCHED)/lint.pass: $(call stamp,sched-lint,$(SCHED_RTL))
 	@mkdir -p $(@D)
 	verilator --lint-only -Wall -Irtl/common -Irtl/sched --top-module sched_top $(SCHED_RTL)
-	verilator --lint-only -Wall -Irtl/common -Irtl/sched --top-module regbridge $(SCHED_RTL)
-	verilator --lint-only -Wall -Irtl/common -Irtl/sched --top-module regbridge_bbr $(SCHED_RTL)
+	verilator --lint-only -Wall --top-module regbridge rtl/sched/sched_ram.sv rtl/sched/regbridge.sv
+	verilator --lint-only -Wall --top-module regbridge_bbr rtl/common/reset_sync.sv rtl/common/sync_bit.sv \
+	  rtl/sched/regbridge_bbr.sv
 	@echo "lint-sched: 3 passed, 0 failed"
 	touch $@
 

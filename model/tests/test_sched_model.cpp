@@ -1,0 +1,152 @@
+// Scheduler model self-test
+#include <algorithm>
+#include <cstdio>
+#include <deque>
+#include <vector>
+
+#include "host_link.h"
+#include "sched_model.h"
+
+using namespace narval;
+
+namespace {
+
+constexpr int64_t kTps = 655360;
+constexpr int64_t kStart = kTps;
+
+int passed = 0;
+int failed = 0;
+
+void check(bool condition, const char* what) {
+    if (condition) {
+        passed++;
+        std::printf("  ok   %s\n", what);
+    } else {
+        failed++;
+        std::printf("  FAIL %s\n", what);
+    }
+}
+
+// Keep every sample far from zero, so no ramp step can equal a sample
+int32_t sample(int64_t packet, int index) {
+    return int32_t(((uint32_t(packet * 1000 + index) * 2654435761u) >> 9) & 0x3FFFFF) + 0x100000;
+}
+
+// Drive the model cycle by cycle with packets queued at given ticks
+struct Driver {
+    SchedModel model{SchedConfig{kTps, kMsTicks}};
+    std::deque<std::pair<int64_t, std::vector<uint64_t>>> queue;
+    std::deque<uint64_t> words;
+    int64_t tick = kStart - 1000;
+    int64_t stop_at = -1, stop_cycles = 0;
+    int played = 0;
+
+    static int64_t presentation(int64_t packet) { return kStart + 400000 + packet * kAudioPeriodTicks; }
+
+    void audio(int port, int64_t packet, int64_t lead, bool cut = false) {
+        std::vector<StereoSample> samples(120);
+        for (int j = 0; j < 120; j++) samples[j] = {sample(packet, j), -sample(packet + 500, j)};
+        Header header;
+        header.type = PacketType::Audio;
+        header.sequence = uint32_t(packet);
+        header.word3 = uint32_t(presentation(packet) / kTps);
+        header.word4 = uint32_t(presentation(packet) % kTps);
+        const std::vector<uint32_t> payload = audio_payload(header, samples);
+        std::vector<uint64_t> stream{(uint64_t(1) << 33) | (uint32_t(port) << 31) | uint32_t(payload.size())};
+        const size_t end = cut ? 8 : payload.size();
+        for (size_t i = 0; i < end; i++) stream.push_back((uint64_t(!cut && i + 1 == payload.size()) << 32) | payload[i]);
+        queue.push_back({presentation(packet) - lead, stream});
+    }
+
+    void run_to(int64_t end) {
+        for (; tick < end; tick++) {
+            while (words.empty() && !queue.empty() && queue.front().first <= tick) {
+                words.assign(queue.front().second.begin(), queue.front().second.end());
+                queue.pop_front();
+            }
+            SchedInputs in;
+            in.tick = tick;
+            const bool stopped = stop_at >= 0 && tick >= stop_at && tick < stop_at + stop_cycles;
+            in.time_running = tick >= kStart && !stopped;
+            in.time_start = tick == kStart || (stop_at >= 0 && tick == stop_at + stop_cycles);
+            in.stream_valid = !words.empty();
+            in.stream_word = words.empty() ? 0 : words.front();
+            const SchedOutputs out = model.cycle(in);
+            if (in.stream_valid && out.stream_ready) words.pop_front();
+            if (out.audio_valid & 1) {
+                const int32_t left = out.left[0];
+                bool found = false;
+                for (int64_t k = 0; k < 32 && !found && left != 0; k++)
+                    for (int j = 0; j < 120 && !found; j++)
+                        found = left == (sample(k, j) >> 6) && out.right[0] == ((-sample(k + 500, j)) >> 6);
+                if (found) played++;
+            }
+        }
+    }
+};
+
+}  // namespace
+
+int main() {
+    std::printf("test_sched_model: jitter buffer and concealment\n");
+
+    {
+        std::printf("ramp gains\n");
+        check(ramp_gain(0) == 0 && ramp_gain(48) == 65536, "ramp ends at zero and unity");
+        check(ramp_gain(24) == 32768, "half way is one half");
+        check(sched_time_diff(2, 0, 1, kTps - 10, kTps) == 10, "difference across a second");
+        check(sched_time_diff(5, 0, 1, 0, kTps) == 0x7FFFFFF, "difference saturates beyond a second");
+    }
+
+    {
+        std::printf("early packet beyond the reach\n");
+        Driver driver;
+        for (int64_t k = 0; k < 8; k++) driver.audio(0, k, 300000);
+        driver.audio(1, 7, 1100000);
+        std::stable_sort(driver.queue.begin(), driver.queue.end(),
+                         [](const auto& a, const auto& b) { return a.first < b.first; });
+        driver.run_to(Driver::presentation(9));
+        check(driver.model.counter(kCountEarly) == 1, "copy beyond the reach dropped as early");
+        check(driver.model.counter(kCountAccepted) == 8, "every packet in reach accepted");
+        check(driver.played == 8 * 120 - 47, "every sample played after the ramp");
+    }
+
+    {
+        std::printf("slots taken again after they were read\n");
+        Driver driver;
+        for (int64_t k = 0; k < 20; k++) driver.audio(0, k, 300000);
+        driver.run_to(Driver::presentation(21));
+        check(driver.model.counter(kCountDuplicate) == 0, "no packet mistaken for a duplicate");
+        check(driver.played == 20 * 120 - 47, "twenty packets played through eight slots");
+    }
+
+    {
+        std::printf("packet cut after its header\n");
+        Driver driver;
+        for (int64_t k = 0; k < 4; k++) driver.audio(0, k, 300000);
+        driver.audio(0, 4, 300000, true);
+        driver.audio(0, 5, 300000);
+        driver.audio(1, 4, 200000);
+        std::stable_sort(driver.queue.begin(), driver.queue.end(),
+                         [](const auto& a, const auto& b) { return a.first < b.first; });
+        driver.run_to(Driver::presentation(7));
+        check(driver.model.counter(kCountMalformed) == 1, "cut packet counted as malformed");
+        check(driver.model.counter(kCountDuplicate) == 0, "later copy not taken for a duplicate");
+        check(driver.played == 6 * 120 - 47, "slot filled by the later copy");
+    }
+
+    {
+        std::printf("station cleared while a packet is written\n");
+        Driver driver;
+        for (int64_t k = 0; k < 8; k++) driver.audio(0, k, 300000);
+        driver.stop_at = Driver::presentation(3) - 300000 + 100;
+        driver.stop_cycles = 50;
+        driver.run_to(Driver::presentation(9));
+        check(driver.model.counter(kCountAccepted) == 8, "packets accepted before and after");
+        check(driver.played < 8 * 120 - 47, "packets cleared with the station are not played");
+        check(driver.played > 3 * 120, "station returns after the clear");
+    }
+
+    std::printf("%d passed, %d failed\n", passed, failed);
+    return failed ? 1 : 0;
+}
