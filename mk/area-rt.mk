@@ -54,8 +54,22 @@ $(RT_BUILD)/tb.pass: $(RT_BUILD)/tb/tb_rt tests/cases/rt/ci.txt
 	$(call rt_run,test-rt-unit,$(RT_BUILD)/tb/tb_rt tests/cases/rt/ci.txt,$(RT_BUILD)/logs/tb_rt.log)
 	touch $@
 
+# Long cases side by side, one process each
 test-rt-long: $(RT_BUILD)/tb/tb_rt
-	$(call rt_run,test-rt-long,$(RT_BUILD)/tb/tb_rt tests/cases/rt/release.txt,$(RT_BUILD)/logs/tb_rt_long.log)
+	@mkdir -p $(RT_BUILD)/logs
+	@names=$$(grep -v '^#' tests/cases/rt/release.txt | awk 'NF {print $$1}'); \
+	if [ -z "$$names" ]; then echo "test-rt-long: no cases"; echo "0 passed, 1 failed"; exit 1; fi; \
+	for name in $$names; do \
+	  echo "test-rt-long: starting $$name"; \
+	  timeout $(RT_TIMEOUT) $(RT_BUILD)/tb/tb_rt tests/cases/rt/release.txt $$name > $(RT_BUILD)/logs/tb_rt_$$name.log 2>&1 & \
+	done; wait; \
+	passed=0; failed=0; \
+	for name in $$names; do \
+	  log=$(RT_BUILD)/logs/tb_rt_$$name.log; grep -E "compared|FAILED|tick" $$log | head -5; \
+	  if [ "$$(tail -n 1 $$log)" = "1 passed, 0 failed" ]; then passed=$$((passed + 1)); \
+	  else failed=$$((failed + 1)); echo "test-rt-long: $$name FAILED (last line '$$(tail -n 1 $$log)')"; fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; [ $$failed -eq 0 ]
 
 CI_TARGETS += lint-rt check-rt-tables test-rt-unit
 RELEASE_TARGETS += test-rt-long

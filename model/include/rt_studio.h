@@ -17,7 +17,7 @@ public:
         double ppm = 0.0;             // studio clock against station time
         double tone = 375.0;          // Hz at the studio rate, sine left and cosine right
         double amplitude = 0.5;       // of full scale
-        int64_t lead = 122880;        // ticks ahead of the pull at which a returning reader starts
+        int64_t advance = 122880;      // ticks ahead of the pull at which a returning reader starts
     };
 
     explicit RtStudio(const Settings& settings);

@@ -90,7 +90,7 @@ RtAnswer RtStudio::pull(int64_t period) {
     if (was_stopped_) {
         was_stopped_ = false;
         int64_t packet = next_ / kPacketSamples;
-        while (packet_stamp(packet) < period * kSampleTicks + settings_.lead) packet++;
+        while (packet_stamp(packet) < period * kSampleTicks + settings_.advance) packet++;
         next_ = packet * kPacketSamples;
         accepted_ = -1;
     }

@@ -170,7 +170,7 @@ module rt_tracker #(
         else                           skip_count = 6'd1 + 6'(error[15:11]);
     end
 
-    // Station time of the output less the stamp
+    // Station time of the job start less the stamp
     wire [31:0] second_delta = start_seconds - stamp_seconds;
     wire signed [27:0] tick_delta = $signed({2'b00, start_ticks}) - $signed({2'b00, stamp_ticks});
     wire signed [27:0] second_ticks = (second_delta == 32'd1) ? $signed({1'b0, TPS})
@@ -199,7 +199,7 @@ module rt_tracker #(
     // taps of one phase. Tap m of the prototype is folded onto the stored
     // half, and m = 2048 reads as zero.
     logic  [5:0] mac_index;
-    logic        mac_issue;
+    logic        mac_run;
     wire   [1:0] mac_pass = mac_index[5:4];
     wire   [3:0] mac_tap  = mac_index[3:0];
     wire  [11:0] tap_m    = {1'b0, mac_tap, 7'd0} + {5'd0, fraction[31:25]} + {11'd0, mac_pass[0]};
@@ -248,9 +248,9 @@ module rt_tracker #(
                                 : {pass_rounded[23], {19{!pass_rounded[23]}}};
 
     always_ff @(posedge clk_bb) begin
-        stage_valid <= {stage_valid[2:0], mac_issue};
-        stage_first <= {stage_first[1:0], mac_issue && mac_tap == 4'd0};
-        stage_last  <= {stage_last[2:0], mac_issue && mac_tap == 4'd15};
+        stage_valid <= {stage_valid[2:0], mac_run};
+        stage_first <= {stage_first[1:0], mac_run && mac_tap == 4'd0};
+        stage_last  <= {stage_last[2:0], mac_run && mac_tap == 4'd15};
         stage_pass[0] <= mac_pass;
         stage_pass[1] <= stage_pass[0];
         stage_pass[2] <= stage_pass[1];
@@ -345,7 +345,7 @@ module rt_tracker #(
             error         <= '0;
             write_pointer <= '0;
             history_we    <= 1'b0;
-            mac_issue     <= 1'b0;
+            mac_run     <= 1'b0;
             post_step     <= '0;
             status_ratio  <= '0;
         end else begin
@@ -474,14 +474,14 @@ module rt_tracker #(
                             delta <= {delta_sum[32], {22{!delta_sum[32]}}};
                     end
                     mac_index <= '0;
-                    mac_issue <= 1'b1;
+                    mac_run <= 1'b1;
                     step      <= MAC;
                 end
 
                 MAC: begin
-                    if (mac_issue) begin
+                    if (mac_run) begin
                         mac_index <= mac_index + 6'd1;
-                        if (mac_index == 6'd63) mac_issue <= 1'b0;
+                        if (mac_index == 6'd63) mac_run <= 1'b0;
                     end else if (stage_valid == 4'd0) begin
                         post_step <= '0;
                         step      <= POST;

@@ -328,10 +328,16 @@ std::vector<Case> read_cases(const std::string& path) {
 int main(int argc, char** argv) {
     Verilated::commandArgs(argc, argv);
     if (argc < 2) {
-        std::printf("usage: tb_rt CASES\n0 passed, 1 failed\n");
+        std::printf("usage: tb_rt CASES [NAME]\n0 passed, 1 failed\n");
         return 1;
     }
-    const std::vector<Case> cases = read_cases(argv[1]);
+    std::vector<Case> cases = read_cases(argv[1]);
+    if (argc > 2) {
+        std::vector<Case> chosen;
+        for (const Case& test : cases)
+            if (test.name == argv[2]) chosen.push_back(test);
+        cases = chosen;
+    }
     if (cases.empty()) {
         std::printf("tb_rt: no cases read from %s\n0 passed, 1 failed\n", argv[1]);
         return 1;
