@@ -51,6 +51,17 @@ tb_rt: pause_and_restart: 24294 outputs compared, 24053 at full gain, worst dela
 | reset_mid_traffic | +20 ppm | rst_bb with a pull outstanding, its answer in the first cycle after the reset, two pulls unanswered | 24,382 | 0.329 sample |
 | pause_and_restart | -20 ppm | time_running low for more than a second, target delay to 0 | 24,294 | 0.169 sample |
 
+The long cases ran side by side in 2 min 36 s (build included), each against the model
+sample for sample with no difference.
+
+| Long case | Offset | Events | Outputs compared | Worst delay error |
+|---|---|---|---|---|
+| long_plus_100 | +100 ppm | packets 700-701 and 1200-1209 dropped | 191,999 | 0.173 sample |
+| long_minus_100 | -100 ppm | stream stopped for 5,000 periods | 191,999 | 0.470 sample |
+| long_plus_20 | +20 ppm | rst_bb at period 40,000 | 95,550 | 0.169 sample |
+| long_minus_20 | -20 ppm | target delay to 200,000 ticks | 95,999 | 0.243 sample |
+| long_zero | 0 ppm | one pull unanswered | 95,999 | 0.169 sample |
+
 Every case also writes the target delay in the first cycle after the
 initial reset. The four cases run in 46 s, and the Verilator build takes
 about 15 s more.
