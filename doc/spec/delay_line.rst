@@ -3,17 +3,16 @@ Rate tracker and delay line
 
 .. note::
 
-   The rate tracker, the delay loop, the SRAM controller and the delay
-   arbiter are specified here but not built in this release. Until they are,
-   the jitter-buffer reader feeds the FM composite directly and the diversity
-   delay is zero.
+   The SRAM controller, the delay arbiter and the delay line are specified
+   here but not built in this release. The rate tracker is built and tested as
+   a unit (see its own section) but not yet wired between the jitter-buffer
+   reader and the FM composite. Until both are, the reader feeds the FM
+   composite directly and the diversity delay is zero.
 
-The studio sends audio on its own sample clock, which drifts against station
-time. The rate tracker of each station reads the audio jitter buffer with an
-asynchronous sample-rate converter whose ratio is steered so that the studio
-sample stamped with presentation time T leaves the rate tracker at station time
-T plus the diversity delay. The loop holds that delay within one 48 kHz sample
-for a studio clock within 100 ppm of nominal.
+The rate tracker of each station converts the studio's sample rate to the
+station's and holds the sample stamped T at station time T plus its target
+delay. Its output is written into the delay line, so the diversity delay adds
+a whole number of 48 kHz samples to that.
 
 Delay line
 ~~~~~~~~~~
