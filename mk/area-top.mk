@@ -51,3 +51,10 @@ $(TOP_OUT)/fabric.pass: $(call stamp,top-fabric,$(FABRIC_SOURCES))
 
 CI_TARGETS += test-pins check-top-ports test-time test-fabric
 RELEASE_TARGETS += test-time-release
+
+# Floorplan of the committed seed, placed with constraints/floorplan.py
+.PHONY: check-floorplan
+check-floorplan: $(COMMITTED_SEED)/status
+	$(PYTHON) constraints/check_floorplan.py --routed $(COMMITTED_SEED)/routed.json --regions constraints/floorplan.py
+
+RELEASE_TARGETS += check-floorplan

@@ -201,3 +201,75 @@ the ``det_sample`` flop is part of this window. With the clock and time logic
 alone, the largest routed delays over four seeds were 1.57 ns into the falling
 edge of ``sclk_r`` and 1.26 ns from ``sclk_r`` into ``clk_bb`` (run record
 2026-12-21-top-time-unit). The detector route was not read.
+
+Output latency
+~~~~~~~~~~~~~~
+
+Every unit on the air path starts from ``time_start`` and works at fixed
+ticks, so the delay from a sample's presentation time to the DAC pins is the
+sum of the unit latencies below and is the same after every start, reset or
+clock loss. Each figure is taken from the unit's own section. Delays through
+filters are counted to the centre of the impulse response.
+
+.. list-table:: Latency of each stage
+   :header-rows: 1
+
+   * - Stage
+     - From
+     - To
+     - Delay
+   * - Sideband generator
+     - OFDM grid position of a sample
+     - ``sb_valid`` carrying it (time_phase 32)
+     - 96 + 512 x 5120 / 3969 = 756.48 ticks
+   * - FM composite and modulator
+     - first tick of audio period a at the FM input
+     - ``fm_valid`` (time_phase 40)
+     - 35,208 ticks
+   * - Combiner, sideband input
+     - ``sb_valid``
+     - ``comb_valid`` (time_phase 48 of the next sample)
+     - 80 ticks
+   * - Combiner, FM input
+     - ``fm_valid``
+     - ``comb_valid``
+     - 72 ticks
+   * - Upconverter and gearbox
+     - start of the input tick
+     - centre of the impulse response at the ODDRX2F inputs
+     - 1,251.5 periods
+   * - ODDRX2F
+     - start of the ``sclk`` cycle that holds the word on D0 to D3
+     - first bit of the word at the pins
+     - 2 periods
+
+A period here is one 122.88 MHz period (8.14 ns), and a tick is two periods.
+The gearbox adds one period when ``bb_parity_odd`` is set, but tick zero then
+starts one period earlier, so against the reference edge after the PPS the
+delay does not depend on the parity.
+
+.. list-table:: Pipeline delay from presentation time to the DAC pins
+   :header-rows: 1
+
+   * - Path
+     - Presentation time
+     - Delay
+   * - Sidebands
+     - OFDM grid position, N = p x 327,680 / 3969
+     - 2 x (756.48 + 80) + 1,251.5 + 2 = 2,926.46 periods (23.82 us)
+   * - FM carrier
+     - first tick of the audio period at the FM input
+     - 2 x (35,208 + 72) + 1,251.5 + 2 = 71,813.5 periods (584.42 us)
+
+The audio samples reach the FM input through the jitter-buffer reader, the
+rate tracker and the delay line, whose target delay is set by register. That
+part is given in their own sections and is not included above.
+
+The top-level testbench compares every DAC word with the model's
+upconverter output for the same tick, so it measures only the last part of
+the path. The sample that the core computes for IF index 2N + j leaves the
+pins at the start of tick N plus 8 + j periods: 6 periods to the ODDRX2F
+inputs and 2 through the cell. The testbench therefore must find a delay of
+exactly 8 periods on every DAC, for both parities. The 2 periods of the
+ODDRX2F are the behaviour of the primitive model. The silicon latency is not
+documented, so bring-up must measure it once, as for the PPS capture.

@@ -1,0 +1,90 @@
+# Wiring the units into exciter_top
+
+## Cause
+
+`exciter_top` held the pins, clocks, resets, time base and control registers,
+with no unit wired in. The full place and route and the top-level testbench
+need the real top. The four station chains (FM, combiner, upconverter with
+its gearbox and `dac_port`), the sideband generator and both Ethernet ports
+went in first, then the stream scheduler, then the register bridge as each
+landed. A register fabric decodes the bus into the blocks of the register map.
+
+`rtl/top/dac_lanes.sv` and `rtl/upc/dac_port.sv` were the same cells with the
+same lane order. The upconverter's `dac_port` was kept, because it defines the
+lane order together with its unit, and `dac_lanes.sv` was deleted.
+
+## What was run
+
+- `make lint` on the working tree after each step.
+- `make test-fabric`: `tests/units/top/tb_reg_fabric.sv` runs the fabric, the
+  scheduler's crossing `regbridge_bbr`, the `clk_bb` decoder and four
+  `station_regs` against stand-in blocks. It reads and writes every kind of
+  block, checks each error case, stops `clk_bb`, holds it in reset, resets
+  each domain in mid-access and makes an access in the first cycle after each
+  release.
+- `make synth` in a clean clone at each step.
+- `make test-time` after the change to the time base bench.
+
+```
+fabric: PASS write 0x0404 ends with an error (204 cycles)
+fabric: PASS read 0x0404 (0x000000c8, err 0, 21 cycles)
+fabric: PASS write cut by a clk_bb reset ends (err 0, 30 cycles)
+fabric: PASS read 0x1344 (0x00004444, err 0, 15 cycles)
+91 passed, 0 failed
+```
+
+## Faults found and fixed
+
+The first fabric had its own crossing built from two `handshake_xfer`. When
+`clk_bb` was stopped without a reset, a write timed out with `rb_err`, but the
+request was already held in the crossing and ran when the clock came back:
+
+```
+fabric: FAIL read 0x0404 (0xdeadbeef, err 0, 17 cycles)
+85 passed, 2 failed
+```
+
+A time-out now resets the crossing. The scheduler's `regbridge_bbr` landed
+later with the same rule, so the fabric now uses it and there is a single
+`clk_bb` register crossing. Its time-out (200 cycles) must stay below the
+fabric's (254). With the fabric's set to 100 in a copy of the tree, the bench
+fails as it must, because the late answer of a failed write is taken for the
+next read:
+
+```
+fabric: FAIL read 0x0404 (0x00000000, err 0, 10 cycles)
+90 passed, 1 failed
+```
+
+The CI run of the planted bugs showed that row 14 (forced `bb_parity_odd` on a
+free-run start) was not caught by `make test-time`. The free-run case now
+checks that the parity stays clear, and a copy with the row planted fails
+that case (8 passed, 1 failed with seed 1). The unplanted bench passes 25 of
+25 runs.
+
+## Results
+
+| `make synth` | LUT4 | FF | DP16KD | MULT18X18D |
+|---|---|---|---|---|
+| Clocks and time only (earlier record) | 121 LUT sites | 70 | 0 | 0 |
+| Units wired, bus and streams idle | 3,657 | 2,399 | 12 | 0 |
+| Scheduler and register bridge wired | 45,915 | 34,657 | 93 | 74 |
+
+With the register bus idle, every station register kept its reset value, the
+upconverter output enable stayed 0 and Yosys removed the whole datapath. Only
+the bridge brings the resources up to the real design. The utilization check
+passes against the plan (54,200 LUT, 152 EBR, 120 multipliers).
+
+## Open
+
+- `make lint` fails on `read_slang exciter_top` with a warning in
+  `rtl/comb/comb_combiner.sv` (no asynchronous reset value for `usable`). The
+  combiner is not in this area.
+- `make test-fourstate` fails because Icarus does not know the `$bwmux` cells
+  that Yosys writes for the Ethernet router. The four-state script needs a
+  `bwmuxmap` step.
+- The rate tracker is not wired, because the scheduler's reader does not yet
+  offer its pull port. Station offsets 0x00 to 0x3F end with `rb_err`.
+- The top-level testbench could not compare samples with the model, which
+  still lacks the scheduler stage, so the output latency of the wired top was
+  not measured here.
