@@ -1,6 +1,6 @@
 # Top-level testbench
 TB_BUILD   := $(BUILD)/tb
-TB_JOBS    ?= 6
+TB_JOBS    ?= 16
 TB_TIMEOUT ?= 600
 
 TB_VERILATOR := verilator --cc --exe --build --timing --no-sched-zero-delay -j 4 \
@@ -59,13 +59,23 @@ test-top: $(TB_BUILD)/selfcheck/Vtb $(TB_BUILD)/exciter/Vtb
 
 CI_TARGETS += test-top
 
+# Cases that take too long for CI
+.PHONY: test-top-release
+test-top-release: $(TB_BUILD)/exciter/Vtb
+	$(PYTHON) tests/top/run_cases.py --cases tests/cases/top/release.txt --logs $(TB_BUILD)/release-logs \
+	    --jobs $(TB_JOBS) --timeout 3600 --binary exciter=$(TB_BUILD)/exciter/Vtb
+
+RELEASE_TARGETS += test-top-release
+
 # Line coverage of the RTL over every exciter case
 .PHONY: coverage-top
 coverage-top: $(TB_BUILD)/coverage/Vtb
 	rm -rf $(TB_BUILD)/coverage/data && mkdir -p $(TB_BUILD)/coverage/data
-	$(PYTHON) tests/top/run_cases.py --cases tests/cases/top/cases.txt --logs $(TB_BUILD)/coverage/logs \
-	    --jobs $(TB_JOBS) --timeout $(TB_TIMEOUT) --binary exciter=$(TB_BUILD)/coverage/Vtb --top exciter \
-	    --coverage $(TB_BUILD)/coverage/data || true
+	for cases in tests/cases/top/cases.txt tests/cases/top/release.txt; do \
+	    $(PYTHON) tests/top/run_cases.py --cases $$cases --logs $(TB_BUILD)/coverage/logs \
+	        --jobs $(TB_JOBS) --timeout 3600 --binary exciter=$(TB_BUILD)/coverage/Vtb --top exciter \
+	        --coverage $(TB_BUILD)/coverage/data || true; \
+	done
 	$(PYTHON) tests/top/coverage.py --data $(TB_BUILD)/coverage/data --out $(TB_BUILD)/coverage
 
 RELEASE_TARGETS += coverage-top

@@ -8,6 +8,7 @@
 #include <random>
 
 #include "exciter.h"
+#include "exciter_feed.h"
 #include "harness.h"
 #include "verilated.h"
 #include "host_generator.h"
@@ -94,13 +95,16 @@ struct Scenario {
 Scenario scenario;
 
 // Simulated time of station tick N
-// PPS edge k comes k short seconds after time zero, and tick zero of its
-// second starts at the next reference rising edge.
+// PPS edge k comes k - 0.9 short seconds after time zero, and tick zero of
+// its second starts at the next reference rising edge.
+constexpr double kFirstEdgeSeconds = 0.1;
+
 double tick_fs(int64_t n) {
-    return double(n - int64_t(kLabelOffset) * kTps) * kTickFs + kReferenceFs;
+    return double(n - int64_t(kLabelOffset) * kTps) * kTickFs - (1.0 - kFirstEdgeSeconds) * kSecondFs + kReferenceFs;
 }
 
-double seconds_fs(double seconds) { return seconds * kSecondFs; }
+// Simulated time of a point on the PPS grid, where edge k is at k seconds
+double seconds_fs(double seconds) { return (seconds - 1.0 + kFirstEdgeSeconds) * kSecondFs; }
 
 // Send the studio streams presented within a range of seconds on both ports
 void host_traffic(tb::Harness& harness, const narval::GeneratorConfig& config, int64_t from_second,
@@ -233,11 +237,11 @@ void configure(tb::Harness& harness, double time_fs) {
 constexpr double kForkSeconds = 4.6;
 constexpr double kActSeconds = 4.8;
 constexpr double kWindowSeconds = 5.2;
-constexpr double kEndSeconds = 6.2;
+constexpr double kEndSeconds = 5.8;
 
 // A restart needs four PPS edges before the datapath runs again
 constexpr double kRestartWindowSeconds = 9.3;
-constexpr double kRestartEndSeconds = 10.2;
+constexpr double kRestartEndSeconds = 9.9;
 
 void common_start(tb::Harness& harness) {
     configure(harness, 2.0e9);
@@ -253,7 +257,7 @@ void common_start(tb::Harness& harness) {
     narval::GeneratorConfig traffic;
     traffic.ticks_per_second = kTps;
     traffic.carriers = 24;
-    host_traffic(harness, traffic, kLabelOffset + 1, kLabelOffset + 12, 3);
+    host_traffic(harness, traffic, kStartSecond, kStartSecond + 10, 3);
 }
 
 // Window of compared output and the end of the case
@@ -444,32 +448,47 @@ void check_replies(tb::Harness& harness) {
 }
 
 // Scheduler stage of the chain, built from the frames that each port sent
-// Returns nothing while the chain has no model of the stream scheduler.
-std::unique_ptr<narval::ChainFeed> scheduler_feed(tb::Harness&, std::string& missing) {
-    struct NoFeed : narval::ChainFeed {
-        narval::SlotFeed slot(int, int64_t) override { return {}; }
-        bool carrier(int, uint32_t, int, uint32_t&) override { return false; }
-    } feed;
-    const narval::Exciter chain(narval::ExciterConfig{kTps, {}}, &feed);
-    for (const auto& name : chain.missing_stages()) missing += (missing.empty() ? "" : ", ") + name;
-    return nullptr;
+// Each stream frame that the receive path accepts reaches the scheduler a
+// fixed time after its last byte, which only has to be right to within the
+// lead of 2 to 8 ms.
+constexpr int64_t kRouterTicks = 128;
+
+std::unique_ptr<narval::SchedFeed> scheduler_feed(tb::Harness& harness) {
+    std::vector<narval::StreamPacket> packets;
+    for (int port = 0; port < tb::kPorts; port++) {
+        for (const tb::Frame& frame : harness.ports[port].sent) {
+            if (frame.receive_error || frame.bytes.size() < 9) continue;
+            const std::vector<uint8_t> body(frame.bytes.begin() + 8, frame.bytes.end());
+            const auto route = narval::route_frame(body, narval::port_reset_endpoint(port), port);
+            if (route.verdict != narval::Verdict::Stream) continue;
+            const int64_t tick =
+                int64_t((double(frame.end_fs) - tick_fs(int64_t(kLabelOffset) * kTps)) / kTickFs) +
+                int64_t(kLabelOffset) * kTps + kRouterTicks;
+            packets.push_back({tick, route.words});
+        }
+    }
+    harness.note("stream packets for the scheduler model: " + std::to_string(packets.size()));
+    return std::make_unique<narval::SchedFeed>(kTps, std::move(packets));
 }
 
 void check_samples(tb::Harness& harness) {
+    auto feed = scheduler_feed(harness);
+    narval::ExciterConfig config;
+    config.ticks_per_second = kTps;
+    config.registers = scenario.chain_registers;
+    narval::Exciter chain(config, feed.get());
     std::string missing;
-    auto feed = scheduler_feed(harness, missing);
-    if (!feed) {
+    for (const auto& name : chain.missing_stages()) missing += (missing.empty() ? "" : ", ") + name;
+    if (!missing.empty()) {
         harness.check("every sample of every station equals the model", false, "chain incomplete, no model of " + missing);
         harness.check("four channels aligned within one 122.88 MHz period", false, "needs the model comparison");
         return;
     }
 
-    // Run the chain from the start second to the end of the window
-    narval::ExciterConfig config;
-    config.ticks_per_second = kTps;
-    config.registers = scenario.chain_registers;
-    narval::Exciter chain(config, feed.get());
+    // Run the chain from the start second to the end of the window, with the
+    // scheduler running from the aligning PPS edge
     const uint32_t start = scenario.start_second;
+    feed->prime(int64_t(start - 1) * kTps, int64_t(start) * kTps);
     chain.start(start);
     const double origin_fs = tick_fs(int64_t(start) * kTps);
     const int64_t ticks = int64_t((double(harness.window_close_fs) - origin_fs) / kTickFs) + 8192;

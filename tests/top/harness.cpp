@@ -186,6 +186,8 @@ int rgmii_half(RgmiiPort& port, bool falling, int64_t now_fs) {
             port.in_frame = false;
             port.gap = 0;
             port.frames_sent++;
+            port.current.end_fs = now_fs;
+            port.sent.push_back(std::move(port.current));
         }
     }
     return (control << 4) | nibble;

@@ -22,6 +22,7 @@ constexpr int kFlagOverrun = 4;
 
 struct Frame {
     int64_t send_fs = 0;
+    int64_t end_fs = 0;
     std::vector<uint8_t> bytes;
     bool receive_error = false;
 };
@@ -37,6 +38,7 @@ struct RgmiiPort {
     int gap = 12;
     uint64_t frames_sent = 0;
     uint64_t bytes_sent = 0;
+    std::vector<Frame> sent;
 };
 
 struct DacWord {

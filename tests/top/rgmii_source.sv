@@ -21,29 +21,34 @@ module rgmii_source #(
         return longint'(now * 1.0e6);
     endfunction
 
-    real period;
-    int  half;
+    real  period;
+    int   half;
+    logic falling;
 
     // Drive each half a quarter period before its clock edge
     // The data change midway between clock edges because the PHY is assumed
-    // to add the receive clock delay itself.
+    // to add the receive clock delay itself. The value is fetched at the
+    // edge before, and an idle line is not touched at all, which saves two
+    // simulator time steps per clock period while no frame is sent.
     initial begin
-        rxc    = 1'b0;
-        rx_ctl = 1'b0;
-        rxd    = 4'h0;
+        rxc     = 1'b0;
+        rx_ctl  = 1'b0;
+        rxd     = 4'h0;
+        falling = 1'b0;
         forever begin
             period = tb_rgmii_period(PORT);
             if (period <= 0.0) begin
                 #(100.0);
             end else begin
-                half = tb_rgmii_half(PORT, 0, now_fs());
-                {rx_ctl, rxd} = half[4:0];
-                #(period / 4.0) rxc = 1'b1;
-                #(period / 4.0);
-                half = tb_rgmii_half(PORT, 1, now_fs());
-                {rx_ctl, rxd} = half[4:0];
-                #(period / 4.0) rxc = 1'b0;
-                #(period / 4.0);
+                half = tb_rgmii_half(PORT, {31'd0, falling}, now_fs());
+                if (half[4:0] != {rx_ctl, rxd}) begin
+                    #(period / 4.0) {rx_ctl, rxd} = half[4:0];
+                    #(period / 4.0);
+                end else begin
+                    #(period / 2.0);
+                end
+                rxc     = !falling;
+                falling = !falling;
             end
         end
     end

@@ -26,7 +26,6 @@ module tb;
     localparam int EVENT_PPS_ENABLE  = 7;
     localparam int EVENT_WINDOW_OPEN = 8;
     localparam int EVENT_WINDOW_SHUT = 9;
-    localparam int EVENT_REF_SKEW    = 10;
 
     // Take the time through a real variable because Verilator truncates
     // $realtime to whole units inside a longint cast
@@ -42,7 +41,6 @@ module tb;
     logic pps_enabled;
     real  osc_ppm;
     real  pps_offset;
-    real  ref_b_skew;
 
     initial begin
         ref_running = 1'b1;
@@ -50,19 +48,17 @@ module tb;
         pps_enabled = 1'b1;
         osc_ppm     = 0.0;
         pps_offset  = 1.0;
-        ref_b_skew  = 0.1;
     end
 
     // Reference clocks
     // Edges sit on a fixed grid of absolute time, so a reference that stops
     // and returns keeps its phase to the PPS as a GPS receiver would.
     logic ref_a_p;
-    logic ref_b_p;
+    wire  ref_b_p;
     longint ref_edges;
 
     initial begin
         ref_a_p   = 1'b0;
-        ref_b_p   = 1'b0;
         ref_edges = 0;
         forever begin
             ref_edges++;
@@ -72,7 +68,9 @@ module tb;
         end
     end
 
-    always @(ref_a_p) ref_b_p <= #(ref_b_skew) ref_a_p;
+    // Drive ref_b_p in the same time step as ref_a_p, because a board skew
+    // would add two simulator time steps to every reference period
+    assign ref_b_p = ref_a_p;
 
     // Oscillator of 25 MHz
     logic osc_25m;
@@ -87,7 +85,8 @@ module tb;
 
     // Site 1PPS
     // Each second starts 2 x TICKS_PER_SECOND reference periods after the
-    // last, offset from its reference edge by pps_offset.
+    // last, offset from its reference edge by pps_offset. The first edge comes
+    // a tenth of a second in, which saves most of a second of start-up.
     logic   pps_in;
     longint pps_count;
 
@@ -96,7 +95,7 @@ module tb;
         pps_count = 0;
         forever begin
             pps_count++;
-            #(real'(pps_count) * 2.0 * TICKS_PER_SECOND * REF_PERIOD + pps_offset - $realtime);
+            #((real'(pps_count) - 0.9) * 2.0 * TICKS_PER_SECOND * REF_PERIOD + pps_offset - $realtime);
             if (pps_enabled) begin
                 pps_in = 1'b1;
                 tb_pps_edge(now_fs());
@@ -216,7 +215,6 @@ module tb;
                 EVENT_PPS_ENABLE:  pps_enabled = tb_event_value() != 0.0;
                 EVENT_WINDOW_OPEN: tb_window(1, now_fs());
                 EVENT_WINDOW_SHUT: tb_window(0, now_fs());
-                EVENT_REF_SKEW:    ref_b_skew = tb_event_value();
                 default:           $fatal(1, "unknown scenario event %0d", kind);
             endcase
         end
