@@ -96,13 +96,14 @@ The testbench drives these pins:
    * - Pins
      - Stimulus
    * - ``ref_a_p``, ``ref_b_p``
-     - 122.88 MHz on a fixed grid of absolute time, ``ref_b_p`` 0.1 ns after
-       ``ref_a_p``. A reference loss gates the edges and keeps the grid.
+     - 122.88 MHz on a fixed grid of absolute time, both in the same time
+       step. A reference loss gates the edges and keeps the grid.
    * - ``osc_25m``
      - 25 MHz, with a ppm offset or a stop per case
    * - ``pps_in``
      - one 1 us pulse per short second, placed 2 x 655,360 reference periods
-       apart and a case-set offset after a reference rising edge
+       apart and a case-set offset after a reference rising edge, the first
+       0.1 s after time zero
    * - ``rgmii_<p>_rxc``, ``rx_ctl``, ``rxd``
      - frames of the host packet generator and register requests, data
        changing a quarter period before each clock edge, clock at 125 MHz
@@ -110,7 +111,8 @@ The testbench drives these pins:
    * - ``rgmii_<p>_txc``, ``tx_ctl``, ``txd``
      - decoded into frames, and register replies matched to their requests
 
-The PPS offsets of the cases lie inside the window of the interface document
+Times in this section are given on the PPS grid, where PPS edge k comes at
+k seconds. The PPS offsets of the cases lie inside the window of the interface document
 (1.5 ns to 6.6 ns after a reference rising edge). The aligning PPS edge (the
 third) is labelled 1,000 through ``TIME_SET_SECONDS`` 2.5 s after time zero,
 so the datapath starts at second 1,001 and the host sends every stream for
@@ -155,9 +157,9 @@ then compares every word with that delay.
 Cases
 ~~~~~
 
-Every exciter case shares one start. The testbench runs to 4.6 short seconds,
-after the datapath has started, and then forks one process per case, so the
-start is simulated once. Two more runs start afresh with other seeds of the
+Every exciter case shares one start. The testbench runs to 4.6 s, after the
+datapath has started, and then forks one process per case, so the start is
+simulated once. Two more runs start afresh with other seeds of the
 primitive models and other PPS offsets. Every run checks its delay against the
 stated pipeline delay, so a delay that moves with the lock phase, the divider
 start edge or the PPS position fails.
@@ -183,15 +185,15 @@ start edge or the PPS position fails.
    * - lost
      - both ports silent for 0.4 s
      - carrier kept, audio and sidebands as the model conceals them
-   * - reset-bb, reset-sys, reset-sclk-l, reset-sclk-r, reset-tx,
-       reset-rx-main, reset-rx-backup
+   * - reset-bb (release run), reset-sys, reset-sclk-l, reset-sclk-r,
+       reset-tx, reset-rx-main, reset-rx-backup
      - one domain held through register 0x0008 for 0.05 s, then released
        by a request that reads a register behind it in the same packet
      - the read after the release, counters, output as the model gives it
    * - restart-reference
      - reference stopped for 20 us
      - both PLLs relock with new phases, datapath restarts at second 1,006,
-       same delay as before
+       same delay as before (release run)
    * - oscillator-stop
      - 25 MHz oscillator stopped for 0.1 s
      - ``clk_sys`` held in reset, air path as the model conceals it
@@ -203,8 +205,11 @@ start edge or the PPS position fails.
        reference edge
      - same delay as the other cases
 
-A case that restarts the datapath (reset-bb, restart-reference) runs to 10.2 s
-and compares the window from 9.3 s, after the next four PPS edges.
+Every case compares the window from 5.2 s to 5.8 s. A case that restarts the
+datapath (reset-bb, restart-reference) needs four more PPS edges, so it runs
+to 9.9 s, compares from 9.3 s and belongs to the release run
+(``make test-top-release``, cases in ``tests/cases/top/release.txt``) together
+with a third fresh start.
 
 Harness self-check
 ~~~~~~~~~~~~~~~~~~
