@@ -91,7 +91,9 @@ Registers
 ~~~~~~~~~
 
 The combiner block of station s is at 0x1000 + 0x100 x s + 0x80. The unit
-samples every field at N mod 64 = 0.
+samples every field at N mod 64 = 0, and the value present at tick 64(m + 1)
+applies to sample m. The ticks at which ``COMB_GAIN`` and ``COMB_STATUS``
+change are in the specification under the combiner timing.
 
 .. list-table:: Combiner registers (offsets within the block)
    :header-rows: 1
@@ -180,5 +182,8 @@ Reset and start
 clears the held samples, the power sums and the block count, seeds the block
 position from S0 and loads the digital gain from ``cfg_digital_gain``. While
 the station is lost, the combiner keeps adding the FM carrier at its analog
-gain, adds whatever the sideband generator sends (its ramp takes the
-sidebands to zero) and holds the digital gain.
+gain and adds whatever the sideband generator sends (its ramp takes the
+sidebands to zero). The loop holds the digital gain, but with the loop off
+the gain keeps following ``cfg_digital_gain``. ``time_start`` leaves
+``clip_count`` and ``loop_status`` at their old values until the first block
+end of the new run.

@@ -124,7 +124,10 @@ Registers
 The FM block of station s is at 0x1000 + 0x100 x s + 0x40. The unit samples
 the composite fields at every tick with N mod 256 = 0, and the carrier
 amplitude at every tick with N mod 64 = 0, so you can change them at any time
-and a change takes effect from a whole sample.
+and a change takes effect from a whole sample. The carrier amplitude present
+in the cycle of tick 64m scales output sample m, which leaves at 64m + 40. A
+change in any later tick of that sample first affects sample m + 1. At a
+start, the value in the cycle of ``time_start`` scales sample m0.
 
 .. list-table:: FM registers (offsets within the block)
    :header-rows: 1

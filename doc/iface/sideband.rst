@@ -94,7 +94,8 @@ Ports
    * - ``sb_state``
      - 4 x 2
      - out
-     - concealment state of each station (0 run, 1 rise, 2 fall, 3 mute)
+     - concealment state of each station (0 run, 1 rise, 2 fall, 3 mute),
+       see Concealment state
 
 The unit is parameterized by ``TICKS_PER_SECOND`` like every unit that seeds a
 phase.
@@ -121,6 +122,13 @@ streams carry zero up to and including the frame of index m_s, every station
 starts in the mute state, and the first complete symbol ramps up. A start at
 any second therefore lands on the same grid, symbol numbers and resampler
 phase as an uninterrupted run.
+
+The first batch after a start depends on where m_s falls in its symbol. Let
+k_s and o_s be the symbol and offset of position floor(m_s x NUM / DEN). A
+batch is triggered only when the grid steps onto offset L - 840, so the first
+batch computes symbol k_s + 1 when o_s < L - 840 and symbol k_s + 2 when
+o_s >= L - 840. Every position before the first computed symbol reads as zero
+from the cleared buffer, and that symbol rises from mute.
 
 When ``time_running`` falls, the unit stops at once. It stops asserting
 ``sb_valid``, abandons any symbol in progress and waits for the next
@@ -151,7 +159,7 @@ and reads the carrier buffer as follows.
        to -1, of symbol k, or of symbol k - 1 when the station repeats it
 
 The probe decides whether symbol k is complete, and its ``cbuf_rd_hit`` is
-the only one that enters the concealment state. Every later read places its
+the only one that enters the concealment state (see Concealment state). Every later read places its
 carrier only when its own ``cbuf_rd_hit`` is high and places zero otherwise.
 A read is issued only for an active bin, so at most 640 reads follow the
 probe, and the positions within one range come in rising order.
@@ -162,6 +170,22 @@ complete before the batch of symbol k starts, which is 840 x 327,680 / 3969
 readable until the job of symbol k has ended for that station, because a
 station that misses symbol k repeats symbol k - 1 from the buffer.
 
+Concealment state
+~~~~~~~~~~~~~~~~~
+
+The probe of job s returns its ``cbuf_rd_hit`` in job cycle 2. At the end of
+that cycle the unit moves the station to its new state, as the specification
+gives under concealment, and increments ``MISSED`` s when the probe missed.
+``sb_state`` and the ``STATUS`` field show the new state from batch cycle
+16,384 x s + 3. The state therefore changes about 69,350 ticks before the
+symbol that it governs reaches the stream. ``time_start``, a fall of
+``time_running`` and ``rst_bb`` set all four stations to mute at the end of
+their cycle.
+
+``MISSED`` counts across starts. Only ``rst_bb`` clears it, so a start does
+not change it, and a station that is not computed (before the first batch,
+after a stop or with a ratio error) does not count.
+
 Numerology registers
 ~~~~~~~~~~~~~~~~~~~~
 
@@ -169,13 +193,22 @@ All registers of block 0x0400 are read-write unless marked read-only. A write
 goes to a shadow copy, which is read back at once. The shadow copy of the
 symbol registers (window, scale and carrier ranges) becomes active at the end
 of the cycle with ``time_phase`` = 1 of frame m_t, so a write whose request
-cycle comes before it applies to symbol k of all four stations, and a later
-one waits for symbol k + 1. The grid registers (prefix and resampler ratio) become active at the
-next ``time_start``, because the symbol grid is a function of absolute time and
-of these values, and a change in mid-run would make the grid depend on the
-moment of the write. A value out of range is clamped when it is written, and
-reading back shows the clamped value. An access to an offset not listed, and
-a write to a read-only register, end with ``bbr_err`` and change nothing.
+cycle comes before it applies to symbol k of all four stations, and a write
+in that cycle or later waits for symbol k + 1. The whole symbol set is taken
+at once, so the four jobs of one batch always use the same values. The
+symbol registers are also taken in the cycle of ``time_start``.
+
+The grid registers (prefix and resampler ratio) become active in the cycle of
+the next ``time_start``, and a write in that same cycle waits for the start
+after it. The symbol grid is a function of absolute time and of these values,
+and a change in mid-run would make the grid depend on the moment of the
+write.
+
+A value out of range is clamped when it is written, and reading back shows
+the clamped value. A read returns the value in its request cycle, so a change
+of ``STATUS`` or ``MISSED`` in that cycle shows in the next read. An access to
+an offset not listed, and a write to a read-only register, end with
+``bbr_err`` and change nothing.
 
 .. list-table:: Register block 0x0400
    :header-rows: 1
@@ -233,8 +266,12 @@ a write to a read-only register, end with ``bbr_err`` and change nothing.
      - carrier range r of station s: start bin (signed) and count (0 to 640)
 
 The ratio must satisfy 0 < ``RATIO_NUM`` < ``RATIO_DEN``. If it does not at
-``time_start``, the unit sets the ratio error bit and stays stopped with zero
-streams until the next ``time_start`` with a valid ratio. The symbol grid of
+``time_start``, the unit sets the ratio error bit 34 cycles after the start
+and computes nothing until the next ``time_start`` with a valid ratio. It
+reads no carriers, every station stays in mute, and the running bit stays
+low. ``sb_valid`` is still asserted at ``time_phase`` 32 of every frame while
+``time_running`` is high, with ``sb_i`` and ``sb_q`` at zero, so a combiner
+behind it sees a valid stream of zero sidebands. The symbol grid of
 the interface conventions (2,160 samples, 3969 / 5120) holds only for the
 reset values of the grid registers.
 

@@ -59,11 +59,13 @@ specification under the upconverter.
    * - ``status_output_started``
      - 1
      - out
-     - the ``sclk`` half has started, through a two-flop synchronizer
+     - the ``sclk`` half has taken a strobe and is out of reset (see Gearbox
+       start for its timing)
    * - ``clip_count``
      - 32
      - out
-     - output samples clipped since the last ``time_start``, wrapping
+     - output samples clipped since the last ``time_start``, wrapping, with
+       the samples of tick N counted from tick N + 1
    * - ``sclk``, ``rst_sclk``
      - 1
      - in
@@ -193,6 +195,26 @@ on the data, and the top level must provide the following:
   side. Until it comes, the read side keeps its old order, which holds only if
   station time ran on without a jump. After a jump, up to 14 samples between
   the ``time_start`` and the strobe can leave out of order.
+
+The read side takes a strobe only when it is out of reset at the ``sclk``
+edge that ends the strobe cycle. After ``rst_sclk``, which must be released
+on an ``sclk`` edge, a strobe in the first cycle after the release is taken.
+After ``rst_bb``, count the ``sclk`` edge that coincides with the ``clk_bb``
+edge releasing ``rst_bb`` as edge 0. The read side leaves reset at edge 3, and
+a strobe is taken when its cycle ends at edge 4 or later, which is two
+``clk_bb`` periods after the release. An earlier strobe is ignored and must
+be issued again. In practice the strobe after a ``rst_bb`` waits for the next
+``time_start`` anyway.
+
+``status_output_started`` is ``started`` of the read side through a two-flop
+synchronizer on ``clk_bb``. ``started`` is set at the ``sclk`` edge that ends
+the strobe cycle, which lies half a ``clk_bb`` period after the edge of tick
+N_x + 2, so with the strobe in place the flag is high from tick N_x + 4. A
+strobe one period early or late moves it by the same period. A later strobe
+while running leaves it high. ``rst_bb`` clears the flag at once.
+``rst_sclk`` alone clears ``started`` at once, and the flag falls at the
+second ``clk_bb`` edge after that and stays low until the next strobe after
+the release. ``time_start`` and a stop do not change it.
 
 The strobe may be placed one ``clk_bb`` period early or late without losing
 data. The latency then follows the strobe, so the top level must place it

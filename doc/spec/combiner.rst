@@ -176,8 +176,10 @@ with a dead band of X/32 each side (floor(X / 32)), which is 0.13 dB.
 A step is 0.034 dB of amplitude, so the loop slews at about 8 dB/s (one
 step per 4.27 ms block). The gain range is 1,024 to 131,071, which is
 -36.1 dB to +6.0 dB. When the loop is off, the gain follows
-``cfg_digital_gain`` at every sample. When it is switched on, it starts from
-the gain in use. At the start the gain is loaded from ``cfg_digital_gain``.
+``cfg_digital_gain`` at every sample, also while the station is lost or in
+free-run, because the hold applies only to the steps of the loop. When the
+loop is switched on, it starts from the gain in use. At the start the gain is
+loaded from ``cfg_digital_gain``.
 
 ``clip_count`` is updated at every block end with the number of clipped
 samples in that block, including a first partial block.
@@ -187,22 +189,51 @@ Loss of the station
 
 When the station is in concealment or lost, the audio is already muted and
 the sideband generator ramps the sidebands to zero over one symbol. The
-combiner does not ramp anything itself. It holds the digital gain, so the
-loop does not raise the gain while the sidebands fade and does not overshoot
-when they return, and it keeps the carrier at its analog gain. The first
-block that starts after ``station_lost`` falls is used again.
+combiner does not ramp anything itself. With the loop on, it holds the
+digital gain, so the loop does not raise the gain while the sidebands fade and
+does not overshoot when they return. With the loop off, the gain keeps
+following the register. The carrier stays at its analog gain. The first block
+that starts after ``station_lost`` falls is used again.
 
 After a free-run start (``time_free_run`` high) the station carries the FM
 carrier only. The combiner then replaces every sideband sample with zero and
-treats every sample as lost, so the output is F' alone and the digital gain
-is held.
+treats every sample as lost, so the output is F' alone and the loop makes no
+step.
 
 Timing
 ~~~~~~
 
 The combiner processes sample m in slot m + 1. It samples its registers and
 takes the held samples at time_phase 0, makes the level decision of a block
-within the same slot, and asserts ``comb_valid`` at time_phase 48.
+within the same slot, and asserts ``comb_valid`` at time_phase 48. The outputs
+of the block bookkeeping change at fixed ticks of that slot.
+
+.. list-table:: Update ticks, for the last sample m_e = 4096k + 4095 of block k
+   :header-rows: 1
+
+   * - Output
+     - New value visible from tick
+     - First sample affected
+   * - ``clip_count``
+     - 64(m_e + 1) + 10
+     -
+   * - ``loop_status``
+     - 64(m_e + 1) + 43
+     -
+   * - ``gain_current`` after a loop step
+     - 64(m_e + 1) + 43
+     - m_e + 1, the first sample of block k + 1
+   * - ``gain_current`` with the loop off
+     - 64(m + 1) + 1, for every sample m
+     - m, with the value of ``cfg_digital_gain`` at tick 64(m + 1)
+   * - ``gain_current`` at a start
+     - N0 + 1
+     - m0, unless the loop is off and the register changes before tick
+       64(m0 + 1)
+
+``time_start`` does not clear ``clip_count`` or ``loop_status``. They keep the
+values of the old run until the first block end of the new one. ``rst_bb``
+clears both and sets the gain to 0x10000.
 
 Resources
 ~~~~~~~~~

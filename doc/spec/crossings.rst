@@ -90,6 +90,23 @@ of the other side is stopped.
      - 7 each
      - pass
 
+Held values and RAM collisions
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A reset of either side of ``handshake_xfer`` clears ``dst_data`` to zero at
+once, together with ``dst_valid``, so the last word is not held through a
+reset. ``async_fifo`` does not clear ``rdata``. After a reset it keeps the
+last word read, with ``rvalid`` low.
+
+A read of ``sdp_ram`` in the cycle in which the same address is written
+returns the old word when ``wclk`` and ``rclk`` are one clock. Yosys keeps
+this on the DP16KD with bypass logic, which cost 53 LUT4 and 83 flip-flops
+for 36 x 512 (run ``2026-12-21-docfix-spec-gaps``). To avoid that logic, a
+user that never reads and writes one word in the same cycle can mark its
+memory ``no_rw_check`` as ``sched_ram`` does. When the two clocks differ, the
+DP16KD is used alone, and a read that meets a write to the same address has
+no defined result, so you must keep such a read and write apart.
+
 Naming rules
 ~~~~~~~~~~~~
 

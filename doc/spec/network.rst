@@ -150,6 +150,13 @@ after ``rst_sys``, because the RAM cannot be reset. Each event source fires at
 most once per frame, and a frame takes at least 20 ``clk_sys`` cycles in the
 router, so no pending bit is set twice before it is served.
 
+An event in cycle c is written at the end of cycle c + 2 when no
+lower-numbered counter is pending, and each pending counter ahead of it adds
+one cycle. A register read returns the RAM word of its request cycle, so a
+read in cycle c + 2 still shows the old count and a read from cycle c + 3 on
+shows the new one. Every event shows in a read that starts 18 cycles after it
+or later. The counters are read-only and never cleared by a read.
+
 Resets
 ~~~~~~
 
@@ -282,9 +289,10 @@ model's verdict for each frame. The results are from run
        read answered at once, the reply after ``rst_tx`` whole
 
 The testbench reads the transmitted bytes at the inputs of the ODDRX1F cells,
-because the simulation model of ODDRX1F drives D0 of the previous cycle next
-to D1 of the current one. The pins of the transmit path are therefore not
-checked by this testbench.
+because at the time of run ``2026-12-21-net-unit-bench`` the simulation model
+of ODDRX1F sent D0 of the previous cycle next to D1 of the current one. The
+model has since been corrected, but the pins of the transmit path have not
+been checked by this testbench.
 
 The unit is above its LUT budget. Counted as the flow's utilization check
 counts LUT sites (LUT4 + 2 x CCU2C + 6 x TRELLIS_DPR16X4), synthesis gives

@@ -213,6 +213,12 @@ which is signed 16 bits in Q1.15. The product sum is exact in 37 bits. Every
 sample that ``sat16`` changes increments ``clip_count``. While ``cfg_enable``
 is off, y is zero and nothing is counted.
 
+``clip_count`` counts the samples of the core output of tick N at the end of
+that tick, so the register shows them from tick N + 1 and grows by at most 2
+per tick. ``time_start`` sets it to zero in the cycle of tick N0, and the
+samples of that tick, which still belong to the old run, are not counted. A
+stop keeps the count until the next ``time_start``.
+
 Latency
 ~~~~~~~
 
@@ -309,7 +315,7 @@ measurements are in run record ``runs/2026-12-21-upc-targets.md``.
    * - Quantity
      - Target
      - Measured
-   * - Gain error over -200 kHz to 200 kHz
+   * - Gain error over -200 kHz to 200 kHz, against unity
      - 0.01 dB or less
      - 0.0001 dB
    * - Image rejection, complex tones from -200 kHz to 200 kHz
@@ -318,7 +324,13 @@ measurements are in run record ``runs/2026-12-21-upc-targets.md``.
    * - Largest spur of the NCO and mixer, DC input at 0.9 of full scale
      - -98 dBc or less
      - -110.5 dBc on words that repeat within the record, -101.2 dBc on
-       other words
+       other words, for words outside the excluded set E below
+
+The gain error is absolute. It is the ratio in dB of the peak of the real IF
+tone, as a fraction of the 16-bit full scale, to the magnitude of the complex
+input tone, as a fraction of the 18-bit full scale, so a gain of exactly one
+is 0 dB. It is not taken relative to the gain at DC. The model measures it at
+the CIC output and the specification bench at ``dac_sample``.
 
 The image rejection is set by the first CIC image of a tone at the band edge.
 The spur figures include the rounding of the output to 16 bits. On a word
@@ -326,11 +338,26 @@ that repeats within its record, the largest bin of a plain transform is taken.
 On any other word, the last 131,072 output samples go through a Kaiser window
 (beta 20), and each component is its power summed over plus or minus 12 bins.
 
-A word close to a fraction of the sample rate with a small denominator makes
-the output repeat every few samples, so its 16-bit rounding error repeats too
-and does not spread. Such words are outside the target. For example, F =
-0x33333333 (fs / 5) shows a component of -92.2 dBc at DC with a DC input, and
-F = 0x2AAAAAAB (fs / 6) one of -105.3 dBc at fs / 2.
+A word close to a fraction p / q of the sample rate with a small q makes the
+phase repeat every q samples, so the rounding error of the table, the
+correction and the 16-bit output repeats too and collects in a few lines
+instead of spreading. The spur target therefore applies to every word F
+outside the excluded set
+
+    E = { F : abs(q x F mod+- 2^32) < 4,096 for some q from 1 to 256 }
+
+where x mod+- 2^32 is the residue in the range -2^31 to 2^31 - 1, which is
+how far q steps of F land from a whole number of cycles. At most 0.05 % of all
+words are in E. Common IFs such as 10.7 MHz (q = 6,144), 30 MHz (q = 512)
+and 45 MHz (q = 1,024) are outside it.
+
+In the scan of run ``2026-12-21-docfix-spec-gaps``, words on an exact
+fraction exceeded -98 dBc for q = 5, 7, 10, 11, 13, 14, 16, 18, 20, 22, 31,
+34, 62, 93 and 186 among q = 2 to 256. The worst was F = 0x33333334 (fs / 5)
+at -94.3 dBc. At a distance abs(q x F mod+- 2^32) of 2^8 the worst word of q = 2 to 24,
+31, 34 and 62 measured -99.5 dBc. At 2^12, the edge of E, the same words
+measured -103.3 dBc or better, and 150 random words outside E measured
+-111.4 dBc or better.
 
 Resources and timing
 ~~~~~~~~~~~~~~~~~~~~
