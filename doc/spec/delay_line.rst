@@ -49,3 +49,39 @@ mutes those 50 ms (with its ramps) instead of playing audio from one lap
 
 A read that misses its deadline is replaced by a muted sample and counted, as
 for every SRAM response that carries a stale tag.
+
+SRAM arbitration
+~~~~~~~~~~~~~~~~
+
+The arbiter on ``clk_sys`` serves nine requesters: the write and the read of
+each of the four stations and the register-bus test port. It grants one request
+per cycle in a fixed round-robin order (station 0 write, station 0 read,
+station 1 write, and so on, then the test port), starting after the last
+requester granted, so a request waits at most eight grants. The SRAM is
+pipelined, so at 384,000 accesses per second the longest wait is well under
+one microsecond and far inside the 20.8 us of a 48 kHz sample.
+
+A station's write and read never address the same word in one sample, because
+the delay is at least one sample. A test-port access to a station's region is
+allowed only while that station is stopped. If it meets a station access to
+the same word anyway, the order of the round robin decides, and the test port
+sees the word before or after the station's write depending on that order.
+The result is not otherwise defined.
+
+Capture buffer
+~~~~~~~~~~~~~~
+
+.. note::
+
+   The capture buffer is specified but not built in this release.
+
+The capture buffer records 12,288 complex samples of one station's combiner
+output (12.8 ms) into a dual-clock EBR, written on ``clk_bb`` and read over the
+register bus on ``clk_sys``. A capture is armed by a register write that names
+the station and a trigger (immediate, a given station time, or a crest clip).
+Once triggered, it writes the whole buffer and then sets its done flag.
+
+A trigger that arrives while the host is reading out the previous capture is
+ignored and counted, because a new capture would overwrite words the host has
+not yet read. The host must re-arm after its read-out. A re-arm during a
+capture in progress restarts the capture.
