@@ -3,6 +3,7 @@ CREST_BUILD      := $(BUILD)/crest
 CREST_TOOL       := $(BUILD)/model/bin/crest_targets
 CREST_NUMEROLOGY ?= tests/cases/numerology_hd.txt
 CREST_SEEDS      := 1 2 3 4
+CREST_SEED_RUNS  := $(addprefix measure-crest-seed-,$(CREST_SEEDS))
 CREST_SYMBOLS    ?= 1000
 CREST_TIMEOUT    ?= 900
 
@@ -19,17 +20,18 @@ define crest_run
 	fi
 endef
 
-.PHONY: measure-crest measure-crest-quick $(addprefix measure-crest-seed-,$(CREST_SEEDS))
+.PHONY: measure-crest measure-crest-quick $(CREST_SEED_RUNS)
 
 # Default threshold only, 400 symbols
 measure-crest-quick: $(CREST_TOOL)
 	$(call crest_run,measure-crest-quick,--quick,$(CREST_BUILD)/logs/quick.log)
 
 # Threshold sweep on four seeds, which run side by side under make -j
-measure-crest: $(addprefix measure-crest-seed-,$(CREST_SEEDS))
+# A static pattern is needed because make skips implicit rules for phony targets.
+measure-crest: $(CREST_SEED_RUNS)
 	@echo "measure-crest: seeds $(CREST_SEEDS) passed"
 
-measure-crest-seed-%: $(CREST_TOOL)
+$(CREST_SEED_RUNS): measure-crest-seed-%: $(CREST_TOOL)
 	$(call crest_run,measure-crest-seed-$*,--symbols $(CREST_SYMBOLS) --seed $*,$(CREST_BUILD)/logs/seed_$*.log)
 
 CI_TARGETS += measure-crest-quick
