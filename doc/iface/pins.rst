@@ -199,11 +199,15 @@ Each side gives its gearboxes three signals on its own ``sclk``.
    * - ``sclk_x_parity_odd``
      - ``bb_parity_odd`` through a two-flop synchronizer
 
-A strobe is issued after ``rst_sclk_x`` ends, after ``rst_bb`` ends, after the
-tick count steps (alignment to the PPS), and after the parity changes. In each
-case it comes at the first tick with N mod 4 = 2 that the side sees after the
-event, and the parity has been steady for at least eight ``sclk`` cycles
-before it.
+A strobe is issued after ``rst_sclk_x`` ends, after ``rst_bb`` ends, after
+every ``time_start``, after the tick count steps (alignment to the PPS), and
+after the parity changes. In each case it comes at a tick with N mod 4 = 2
+within eight ticks of the event, and the parity has been steady for at least
+eight ``sclk`` cycles before it. After a ``time_start`` at tick N0 the strobe
+comes at N0 + 2 or N0 + 6. Both keep the same latency, because the gearbox
+only needs the strobe on a tick with N mod 4 = 2. The time base testbench
+checks the tick of every strobe and that one follows each start (run record
+2026-12-21-top-wiring).
 
 The ODDRX2F cells of the DAC lanes take ``sclk_x`` and ``eclk_x`` of their
 side and are reset by the side's divider reset, which the start-up sequencer

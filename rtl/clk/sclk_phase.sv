@@ -6,6 +6,7 @@ module sclk_phase (
     input  wire       rst_bb,
     input  wire [1:0] tick_low,
     input  wire       bb_toggle,
+    input  wire       restart,
 
     input  wire       sclk,
     input  wire       rst_sclk,
@@ -19,24 +20,33 @@ module sclk_phase (
 
     // Mark every tick with N mod 4 = 1, one flop per side
     logic mark;
+    logic restart_toggle;
 
     always_ff @(posedge clk_bb or posedge rst_bb)
-        if (rst_bb)
+        if (rst_bb) begin
             mark <= 1'b0;
-        else
+            restart_toggle <= 1'b0;
+        end else begin
             mark <= tick_low == 2'd0;
+            if (restart)
+                restart_toggle <= !restart_toggle;
+        end
 
     // Sample on falling edges, 4.07 ns from every clk_bb edge
     logic toggle_fall;
     logic mark_fall;
+    logic restart_fall;
     logic toggle_rise;
     logic toggle_last;
     logic mark_rise;
     logic mark_last;
+    logic restart_rise;
+    logic restart_last;
 
     always_ff @(negedge sclk) begin
         toggle_fall <= bb_toggle;
         mark_fall <= mark;
+        restart_fall <= restart_toggle;
     end
 
     always_ff @(posedge sclk) begin
@@ -44,6 +54,8 @@ module sclk_phase (
         toggle_last <= toggle_rise;
         mark_rise <= mark_fall;
         mark_last <= mark_rise;
+        restart_rise <= restart_fall;
+        restart_last <= restart_rise;
     end
 
     // The toggle and the mark move in the sclk cycle between clk_bb edges
@@ -53,8 +65,9 @@ module sclk_phase (
     sync_bit u_parity_sync (.clk(sclk), .rst(rst_sclk), .d(bb_parity_odd), .q(sclk_parity_odd));
 
     // Strobe the cycle that starts tick N with N mod 4 = 2
-    // A new strobe follows each reset, a step of the tick count and a change
-    // of parity, all of which show up as a missing or misplaced mark.
+    // A new strobe follows each reset, each time_start, a step of the tick
+    // count and a change of parity. A step shows up as a missing or misplaced
+    // mark.
     logic [3:0] settle;
     logic [3:0] since_mark;
     logic       need_start;
@@ -89,7 +102,7 @@ module sclk_phase (
                 if (!mid_cycle)
                     phase_error <= 1'b1;
             end
-            if (sclk_parity_odd != parity_last)
+            if (sclk_parity_odd != parity_last || restart_rise != restart_last)
                 need_start <= 1'b1;
             if (settle == 4'hf && sclk_bb_phase == mid_cycle)
                 phase_error <= 1'b1;

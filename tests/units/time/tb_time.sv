@@ -99,7 +99,7 @@ module tb_time;
     wire        sclk_start, sclk_bb_phase, sclk_parity_odd, sclk_phase_error;
 
     sclk_phase u_phase_r (
-        .clk_bb (clk_bb), .rst_bb (rst_bb), .tick_low (time_ticks[1:0]), .bb_toggle (bb_toggle),
+        .clk_bb (clk_bb), .rst_bb (rst_bb), .tick_low (time_ticks[1:0]), .bb_toggle (bb_toggle), .restart (time_start),
         .sclk (sclk_r), .rst_sclk (rst_sclk_r), .bb_parity_odd (bb_parity_odd),
         .sclk_start (sclk_start), .sclk_bb_phase (sclk_bb_phase), .sclk_parity_odd (sclk_parity_odd),
         .phase_error (sclk_phase_error)
@@ -455,10 +455,36 @@ module tb_time;
         end
         check(step_count == 0, "time never stepped while running");
         check(!parity_changed && !sclk_phase_error, "parity and sclk phase steady");
+        check(strobe_bad == 0 && starts_strobed == starts_seen && starts_seen > 0,
+              $sformatf("gearbox strobe after each of %0d starts, %0d strobes, %0d off N mod 4 = 2",
+                        starts_seen, strobe_count, strobe_bad));
         $display("time: parity %0d, sequencer attempts %0d", bb_parity_odd, attempts_r);
         $display("%0d passed, %0d failed", passed, failed);
         $finish;
     end
+
+    // Watch the gearbox strobes
+    // Every strobe must start a tick with N mod 4 = 2, and one must follow
+    // each time_start.
+    int strobe_count = 0;
+    int strobe_bad = 0;
+    int starts_seen = 0;
+    int starts_strobed = 0;
+    bit strobe_owed = 1'b0;
+
+    always @(posedge clk_bb)
+        if (time_start) begin
+            starts_seen++;
+            strobe_owed = 1'b1;
+        end
+
+    always @(posedge sclk_r)
+        if (sclk_start && !rst_sclk_r) begin
+            strobe_count++;
+            if (time_ticks[1:0] != 2'd2) strobe_bad++;
+            if (strobe_owed) starts_strobed++;
+            strobe_owed = 1'b0;
+        end
 
     // Give up on a hung case
     initial begin

@@ -62,6 +62,21 @@ checks that the parity stays clear, and a copy with the row planted fails
 that case (8 passed, 1 failed with seed 1). The unplanted bench passes 25 of
 25 runs.
 
+The upconverter now asks for a gearbox strobe after every `time_start`. The
+start-up phase logic only issued one after a reset, a step of the tick count
+or a parity change, and the alignment step comes before the start, so no
+strobe followed it. `sclk_phase` now also carries a toggle of `time_start`
+to the falling `sclk` edge, beside the tick mark, and asks for a strobe when
+it changes. The time base bench checks the tick of every strobe and that one
+follows each start. Without the change, every case fails that check:
+
+```
+time: FAIL gearbox strobe after each of 1 starts, 2 strobes, 0 off N mod 4 = 2
+```
+
+With it, all 25 runs pass, with 2 to 6 strobes a run and none off
+N mod 4 = 2.
+
 ## Results
 
 | `make synth` | LUT4 | FF | DP16KD | MULT18X18D |
