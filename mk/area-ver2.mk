@@ -1,0 +1,30 @@
+# Independent spec benches of the network, scheduler and time units
+SPEC2_BUILD    := $(BUILD)/ver2
+SPEC2_COMMON   := tests/spec2/common/bench.h tests/spec2/run.sh
+SPEC2_VERILATE := verilator --cc --exe --build -j 4 -O2 -Wno-fatal
+SPEC2_RUN      := tests/spec2/run.sh
+SPEC2_CASES    := tests/cases/spec2
+
+# Build one bench: name, top module, RTL and model files, bench source, extra Verilator options
+define spec2_bench
+$(SPEC2_BUILD)/$(1)/V$(2): $$(call stamp,ver2-$(1),$(3) $(4) $(SPEC2_COMMON) mk/area-ver2.mk)
+	@mkdir -p $$(@D)
+	@echo "spec2: building $(1), log $$(@D)/build.log"
+	$(SPEC2_VERILATE) --top-module $(2) $(5) -Mdir $$(@D) \
+	    -CFLAGS "-std=c++17 -O2 -iquote $(CURDIR)/tests/spec2/common -iquote $(CURDIR)/model/include" \
+	    $(filter %.sv %.vlt,$(3)) $(abspath $(filter %.cpp,$(3)) $(4)) > $$(@D)/build.log 2>&1 \
+	    || { tail -30 $$(@D)/build.log; exit 1; }
+endef
+
+# Ethernet receive path, router and transmit path
+SPEC2_NET_RTL := sim/ecp5/models.vlt sim/ecp5/IDDRX1F.sv sim/ecp5/ODDRX1F.sv $(sort $(wildcard rtl/net/*.sv)) \
+                 rtl/common/reset_sync.sv rtl/common/sync_bit.sv rtl/common/async_fifo.sv rtl/common/sdp_ram.sv \
+                 model/src/host_link.cpp
+$(eval $(call spec2_bench,net,net_top,$(SPEC2_NET_RTL),tests/spec2/net/tb_spec2_net.cpp,-Isim/ecp5))
+
+.PHONY: test-spec2-net
+test-spec2-net: $(SPEC2_BUILD)/net/Vnet_top
+	$(SPEC2_RUN) $(SPEC2_BUILD)/logs/net pass $(SPEC2_BUILD)/net/Vnet_top $(SPEC2_CASES)/net.txt \
+	    fail $(SPEC2_BUILD)/net/Vnet_top $(SPEC2_CASES)/net_plant.txt
+
+CI_TARGETS += test-spec2-net
