@@ -41,3 +41,34 @@ test-sched: $(SCHED_TB)
 	tests/units/sched/run.sh $(SCHED_TB) $(SCHED)/logs $(SCHED_CASES)
 
 CI_TARGETS += lint-sched test-sched
+
+# Synthesis of the scheduler and the bridge, each as its own top
+SCHED_TOPS := sched_top regbridge regbridge_bbr
+
+.PHONY: synth-sched ooc-sched
+
+$(SCHED)/synth/%.json: $(call stamp,sched-synth,$(SCHED_RTL) mk/area-sched.mk)
+	@mkdir -p $(@D)
+	@echo "sched: synthesizing $*, log $(@D)/$*.log"
+	timeout 900 yosys -q -l $(@D)/$*.log -p "read_slang $(SCHED_RTL) --top $*; \
+	  synth_ecp5 -top $* -json $@; tee -q -o $(@D)/$*.stat stat"
+
+synth-sched: $(foreach top,$(SCHED_TOPS),$(SCHED)/synth/$(top).json)
+	$(PYTHON) tests/units/sched/ooc_check.py synth $(foreach top,$(SCHED_TOPS),$(SCHED)/synth/$(top).stat)
+
+# Out-of-context place and route with a third of margin on each clock
+SCHED_FREQ_sched_top     := 82
+SCHED_FREQ_regbridge     := 133
+SCHED_FREQ_regbridge_bbr := 133
+
+ooc-sched: $(foreach top,$(SCHED_TOPS),$(SCHED)/synth/$(top).json)
+	@mkdir -p $(SCHED)/ooc
+	for top in $(SCHED_TOPS); do \
+	  case $$top in sched_top) freq=82 ;; *) freq=133 ;; esac; \
+	  timeout 3600 nextpnr-ecp5 --85k --package CABGA381 --speed 8 --placer static --out-of-context \
+	    --json $(SCHED)/synth/$$top.json --freq $$freq --seed 1 \
+	    --report $(SCHED)/ooc/$$top.json --log $(SCHED)/ooc/$$top.log > /dev/null 2>&1 & \
+	done; wait
+	$(PYTHON) tests/units/sched/ooc_check.py timing $(foreach top,$(SCHED_TOPS),$(SCHED)/ooc/$(top).json:$(SCHED_FREQ_$(top)))
+
+RELEASE_TARGETS += ooc-sched

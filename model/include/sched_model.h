@@ -116,7 +116,7 @@ private:
     std::array<uint32_t, 7> w_{};
     uint32_t payload_index_ = 0, unpack_phase_ = 0, held_left_ = 0, held_right_ = 0, sample_index_ = 0;
     bool gap_negative_ = false;
-    uint32_t remainder_ = 0, divide_step_ = 0, quotient_ = 0, packet_tag_ = 0;
+    uint32_t remainder_ = 0, quotient_ = 0, packet_tag_ = 0;
     std::array<bool, kSchedStations> anchor_valid_{}, rds_valid_{};
     std::array<uint32_t, kSchedStations> anchor_tag_{}, anchor_s_{}, anchor_t_{}, rds_last_{};
     uint32_t count_event_ = 0;

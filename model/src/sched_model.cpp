@@ -108,7 +108,7 @@ uint32_t SchedModel::read_register(uint32_t offset, bool& error) const {
         }
         return value;
     }
-    if (offset >= 0x10 && offset <= 0x28 && offset % 4 == 0) return counter_[(offset - 0x10) / 4];
+    if (offset >= 0x10 && offset <= 0x28 && offset % 4 == 0) return counter_[(offset - 0x10) / 4] & 0xFFFF;
     error = true;
     return 0;
 }
@@ -158,7 +158,6 @@ SchedOutputs SchedModel::cycle(const SchedInputs& in) {
     const bool is_early = is_carrier ? lead > kCarrierReachTicks : lead > kAudioReachTicks;
     const int32_t anchor_gap = sched_time_diff(w3, w4 & 0x3FFFFFF, anchor_s_[station], anchor_t_[station], tps);
     const uint32_t gap_size = uint32_t(anchor_gap < 0 ? -int64_t(anchor_gap) : anchor_gap) & 0xFFFFFFF;
-    const uint32_t divisor = uint32_t(kAudioPeriodTicks) << divide_step_;
     const uint32_t rds_step = w2 - rds_last_[station];
     const bool second_half = (w0 >> 16) & 1;
 
@@ -462,7 +461,6 @@ SchedOutputs SchedModel::cycle(const SchedInputs& in) {
         accepted_ = false;
         gap_negative_ = anchor_gap < 0;
         remainder_ = (gap_size + kAudioPeriodTicks / 2) & 0xFFFFFFF;
-        divide_step_ = 4;
         quotient_ = 0;
         packet_tag_ = (anchor_tag_[station] + 1) & 0xFF;
         state_ = State::Skip;
@@ -492,12 +490,12 @@ SchedOutputs SchedModel::cycle(const SchedInputs& in) {
         break;
 
     case State::Divide:
-        if (remainder_ >= divisor) {
-            remainder_ -= divisor;
-            quotient_ |= 1u << divide_step_;
+        if (remainder_ >= uint32_t(kAudioPeriodTicks) && quotient_ != 17) {
+            remainder_ -= kAudioPeriodTicks;
+            quotient_++;
+        } else {
+            state_ = State::Lookup;
         }
-        if (divide_step_ != 0) divide_step_--;
-        else state_ = State::Lookup;
         break;
 
     case State::Lookup: {

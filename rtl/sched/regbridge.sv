@@ -69,10 +69,12 @@ module regbridge #(
     logic [31:0] expected;
 
     // Reply cache, eight requests of up to 64 operations
-    logic  [7:0]      cache_valid;
-    logic  [7:0][31:0] cache_sequence;
-    logic  [7:0][6:0]  cache_operations;
-    logic  [2:0]      entry;
+    // Tags of the cache entries in distributed RAM, valid bits in flops so a
+    // new session can clear them at once
+    logic  [7:0] cache_valid;
+    logic [38:0] cache_tag [8];
+    logic  [2:0] entry;
+    wire  [38:0] tag_read = cache_tag[sequence_number[2:0]];
 
     logic        cache_we;
     logic  [8:0] cache_waddr;
@@ -106,8 +108,9 @@ module regbridge #(
     // Counters of the bridge
     localparam int EXECUTED = 0, REPLAYED = 1, DROP_OLD = 2, DROP_SESSION = 3,
                    DROP_AHEAD = 4, REFUSED = 5, MALFORMED = 6, DROP_QUIET = 7;
-    logic [7:0]       count_event;
-    logic [7:0][15:0] counter;
+    logic  [7:0] count_event;
+    logic [15:0] counter [8];
+    logic  [3:0] sweep;
 
     // Bus access
     logic [$clog2(BUS_TIMEOUT+1)-1:0] bus_timer;
@@ -131,7 +134,7 @@ module regbridge #(
         endcase
     end
 
-    assign request_ready = !rst && (state == DESCRIPTOR || state == HEADER || state == TAKE_OPERATION
+    assign request_ready = !rst && sweep[3] && (state == DESCRIPTOR || state == HEADER || state == TAKE_OPERATION
                                     || state == TAKE_DATA || state == SKIP);
     wire take = request_valid && request_ready;
 
@@ -256,8 +259,7 @@ module regbridge #(
                         action   <= EXECUTE;
                         state    <= REPLY_HEAD;
                     end else if (behind <= 32'd8 && cache_valid[sequence_number[2:0]]
-                                 && cache_sequence[sequence_number[2:0]] == sequence_number
-                                 && cache_operations[sequence_number[2:0]] == 7'((count - 16'd5) >> 1)) begin
+                                 && tag_read == {7'((count - 16'd5) >> 1), sequence_number}) begin
                         count_event[REPLAYED] <= 1'b1;
                         action <= CACHED;
                         state  <= REPLY_HEAD;
@@ -352,10 +354,8 @@ module regbridge #(
                 // Keep the reply once every operation has run
                 CLOSE: begin
                     if (action == EXECUTE) begin
-                        count_event[EXECUTED]   <= 1'b1;
-                        cache_valid[entry]      <= 1'b1;
-                        cache_sequence[entry]   <= sequence_number;
-                        cache_operations[entry] <= operations;
+                        count_event[EXECUTED] <= 1'b1;
+                        cache_valid[entry]    <= 1'b1;
                     end
                     state <= DESCRIPTOR;
                 end
@@ -387,12 +387,28 @@ module regbridge #(
     assign cache_wdata = {status, result};
 
     always_ff @(posedge clk) begin
-        if (rst) begin
-            counter <= '0;
-        end else begin
-            for (int i = 0; i < 8; i++)
-                if (count_event[i]) counter[i] <= counter[i] + 16'd1;
-        end
+        if (state == CLOSE && action == EXECUTE) cache_tag[entry] <= {operations, sequence_number};
+    end
+
+    // Count one event a cycle, and clear the counters after a reset
+    // The events are exclusive, and every counter is zeroed by a sweep of
+    // eight cycles, during which no request is taken.
+    logic [2:0] event_index;
+
+    always_comb begin
+        event_index = '0;
+        for (int i = 0; i < 8; i++)
+            if (count_event[i]) event_index = 3'(i);
+    end
+
+    always_ff @(posedge clk) begin
+        if (rst)               sweep <= '0;
+        else if (!sweep[3])    sweep <= sweep + 4'd1;
+    end
+
+    always_ff @(posedge clk) begin
+        if (!sweep[3])              counter[sweep[2:0]]  <= '0;
+        else if (count_event != '0) counter[event_index] <= counter[event_index] + 16'd1;
     end
 
 endmodule

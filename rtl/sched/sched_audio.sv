@@ -150,7 +150,7 @@ module sched_audio
     logic [STATIONS-1:0] running;
     logic [STATIONS-1:0][7:0] current;
     logic [STATIONS-1:0][6:0] index;
-    logic [STATIONS-1:0][31:0] start_s;
+    logic [STATIONS-1:0][1:0]  start_s;
     logic [STATIONS-1:0][25:0] start_t;
     logic [STATIONS-1:0] good;
     logic [STATIONS-1:0][5:0] gain;
@@ -238,11 +238,20 @@ module sched_audio
     wire  [1:0] stamp_delta = next_stamp[27:26] - strobe_s[1:0];
     wire [31:0] stamp_s     = strobe_s + {{30{stamp_delta[1]}}, stamp_delta};
 
+    // Seconds of the current start, nearest to station time
+    wire  [1:0] start_delta = start_s[station] - strobe_s[1:0];
+    wire [31:0] start_full  = strobe_s + {{30{start_delta[1]}}, start_delta};
+
     // Predicted start one packet after the current one
     wire [26:0] predicted_t = {1'b0, start_t[station]} + 27'(AUDIO_PERIOD);
     wire        predicted_wrap = predicted_t >= TPS;
 
     wire signed [27:0] lead = time_diff(next_s, next_t, strobe_s, strobe_t, TPS);
+
+    // Step the gain up on good data and down without it
+    wire       playing   = running[station] && good[station];
+    wire [5:0] next_gain = playing ? ((gain[station] == 6'(RAMP_STEPS)) ? gain[station] : gain[station] + 6'd1)
+                                   : ((gain[station] == 6'd0) ? 6'd0 : gain[station] - 6'd1);
 
     wire [26:0] strobe_sum = {1'b0, time_ticks} + 27'd384;
 
@@ -256,8 +265,8 @@ module sched_audio
                 running[s]      <= 1'b0;
                 good[s]         <= 1'b0;
                 gain[s]         <= '0;
-                last[s]         <= '0;
                 current[s]      <= '0;
+                last[s]         <= '0;
                 index[s]        <= '0;
                 start_s[s]      <= '0;
                 start_t[s]      <= '0;
@@ -296,7 +305,7 @@ module sched_audio
                         next_s <= stamp_s;
                         next_t <= next_stamp[25:0];
                     end else begin
-                        next_s <= start_s[station] + 32'(predicted_wrap);
+                        next_s <= start_full + 32'(predicted_wrap);
                         next_t <= predicted_wrap ? 26'(predicted_t - TPS) : predicted_t[25:0];
                     end
                     step <= COMPARE;
@@ -307,7 +316,7 @@ module sched_audio
                     if (running[station] && lead <= 28'sd640) begin
                         current[station]     <= current[station] + 8'd1;
                         index[station]       <= '0;
-                        start_s[station]     <= next_s;
+                        start_s[station]     <= next_s[1:0];
                         start_t[station]     <= next_t;
                         good[station]        <= next_good;
                         audio_error[station] <= 12'(lead);
@@ -326,16 +335,10 @@ module sched_audio
                 // Ramp toward full gain on good data, toward mute without it
                 DATA: begin
                     if (read_enable == '0) begin
-                        if (running[station] && good[station]) begin
-                            sample        <= read_data[station];
-                            last[station] <= read_data[station];
-                            gain[station] <= (gain[station] == 6'(RAMP_STEPS)) ? gain[station] : gain[station] + 6'd1;
-                            gain_word     <= ramp_gain((gain[station] == 6'(RAMP_STEPS)) ? gain[station] : gain[station] + 6'd1);
-                        end else begin
-                            sample        <= last[station];
-                            gain[station] <= (gain[station] == 6'd0) ? 6'd0 : gain[station] - 6'd1;
-                            gain_word     <= ramp_gain((gain[station] == 6'd0) ? 6'd0 : gain[station] - 6'd1);
-                        end
+                        sample        <= playing ? read_data[station] : last[station];
+                        if (playing) last[station] <= read_data[station];
+                        gain[station] <= next_gain;
+                        gain_word     <= ramp_gain(next_gain);
                         channel   <= 1'b0;
                         bit_count <= 5'd16;
                         product   <= '0;
@@ -373,7 +376,7 @@ module sched_audio
                 current[arm_station] <= arm_tag - 8'd1;
                 index[arm_station]   <= 7'(AUDIO_SAMPLES - 1);
                 good[arm_station]    <= 1'b0;
-                start_s[arm_station] <= arm_seconds - 32'(arm_ticks < 26'(AUDIO_PERIOD));
+                start_s[arm_station] <= 2'(arm_seconds - 32'(arm_ticks < 26'(AUDIO_PERIOD)));
                 start_t[arm_station] <= (arm_ticks < 26'(AUDIO_PERIOD))
                                         ? 26'({1'b0, arm_ticks} + TPS - 27'(AUDIO_PERIOD))
                                         : arm_ticks - 26'(AUDIO_PERIOD);

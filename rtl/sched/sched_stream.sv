@@ -113,8 +113,10 @@ module sched_stream
                                            && carrier_end <= 17'(CARRIER_MAX)
                                            && length == carriers + 16'd7));
 
-    wire is_late  = is_carrier ? lead < 28'(CARRIER_LATE) : (is_rds ? lead < 28'sd0 : lead < 28'(AUDIO_LATE));
-    wire is_early = is_carrier ? lead > 28'(CARRIER_REACH) : lead > 28'(AUDIO_REACH);
+    wire signed [27:0] late_limit  = is_carrier ? 28'(CARRIER_LATE) : (is_rds ? 28'sd0 : 28'(AUDIO_LATE));
+    wire signed [27:0] early_limit = is_carrier ? 28'(CARRIER_REACH) : 28'(AUDIO_REACH);
+    wire is_late  = lead < late_limit;
+    wire is_early = lead > early_limit;
 
     // Audio placement against the last accepted packet
     logic [STATIONS-1:0] anchor_valid;
@@ -127,11 +129,9 @@ module sched_stream
 
     logic        gap_negative;
     logic [27:0] remainder;
-    logic  [2:0] divide_step;
     logic  [4:0] quotient;
     logic  [7:0] packet_tag;
 
-    wire [27:0] divisor = 28'(AUDIO_PERIOD) << divide_step;
 
     // RDS order
     logic [STATIONS-1:0] rds_valid;
@@ -240,7 +240,6 @@ module sched_stream
                     accepted      <= 1'b0;
                     gap_negative  <= anchor_gap[27];
                     remainder     <= gap_size + 28'(AUDIO_PERIOD / 2);
-                    divide_step   <= 3'd4;
                     quotient      <= '0;
                     packet_tag    <= anchor_tag[station] + 8'd1;
                     state         <= SKIP;
@@ -269,14 +268,11 @@ module sched_stream
                     end
                 end
 
-                // Round the gap to whole packets
+                // Round the gap to whole packets, one packet a cycle
                 DIVIDE: begin
-                    if (remainder >= divisor) begin
-                        remainder <= remainder - divisor;
-                        quotient[divide_step] <= 1'b1;
-                    end
-                    if (divide_step != 3'd0) begin
-                        divide_step <= divide_step - 3'd1;
+                    if (remainder >= 28'(AUDIO_PERIOD) && quotient != 5'd17) begin
+                        remainder <= remainder - 28'(AUDIO_PERIOD);
+                        quotient  <= quotient + 5'd1;
                     end else begin
                         state <= LOOKUP;
                     end

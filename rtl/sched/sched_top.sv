@@ -197,14 +197,14 @@ module sched_top
     );
 
     // Counters
-    logic [COUNTERS-1:0][31:0] counter;
+    logic [COUNTERS-1:0][15:0] counter;
 
     always_ff @(posedge clk_bb) begin
         if (rst_bb) begin
             for (int i = 0; i < COUNTERS; i++) counter[i] <= '0;
         end else begin
             for (int i = 0; i < COUNTERS; i++)
-                if (count_event[i]) counter[i] <= counter[i] + 32'd1;
+                if (count_event[i]) counter[i] <= counter[i] + 16'd1;
         end
     end
 
@@ -244,7 +244,7 @@ module sched_top
                         bbr_err   <= bbr_we;
                     end
                     5'h04, 5'h05, 5'h06, 5'h07, 5'h08, 5'h09, 5'h0A: begin
-                        bbr_rdata <= counter[3'(offset - 5'h04)];
+                        bbr_rdata <= {16'd0, counter[3'(offset - 5'h04)]};
                         bbr_err   <= bbr_we;
                     end
                     default: bbr_err <= 1'b1;
