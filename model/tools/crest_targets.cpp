@@ -2,9 +2,9 @@
 #include <algorithm>
 #include <cmath>
 #include <complex>
-#include <iterator>
 #include <cstdint>
 #include <cstdio>
+#include <iterator>
 #include <random>
 #include <stdexcept>
 #include <string>
@@ -125,7 +125,9 @@ std::vector<Carrier> carrier_map(const SbgModel& model) {
     return list;
 }
 
-// Baseband index, as an integer and a remainder of NUM, that carries OFDM position p
+// Find the baseband index that carries OFDM position p, as an integer and a remainder of NUM
+// Frame m of the generator presents resampler index m - 1 at position (m - 1) x NUM / DEN - 8, so
+// position p sits at (p + 8) x DEN / NUM + 1.
 void stream_time(const Grid& grid, int64_t position, int64_t& index, int64_t& remainder) {
     const int64_t scaled = (position + 8) * int64_t(grid.den);
     index = scaled / grid.num + 1;
@@ -160,7 +162,7 @@ Sources make_sources(const Options& options) {
     grid.carriers = carrier_map(sbg);
     if (grid.carriers.empty()) throw std::runtime_error("numerology maps no carrier for station 0");
 
-    // Skip the rising symbol and the one after it, then span the symbols
+    // Skip the partial, rising and first full symbols
     sources.first = uint64_t(kStartSecond) * kTicksPerSecond / 64;
     const uint64_t seeded = sources.first + narval::kSbgSeedDelay;
     const uint64_t first_position = seeded * grid.num / grid.den;
