@@ -53,88 +53,19 @@ of s.
 Crest targets
 ~~~~~~~~~~~~~
 
-The targets below were fixed from the bit-exact model of the uncrested and
-crested sum (``comb_crest``, run record ``runs/2026-12-21-comb-crest.md``).
-The FM carrier is the FM model at amplitude 0.5 with a 24-tone stereo program
-and RDS. The sidebands are QPSK OFDM on carriers 356 to 545 either side of
-the carrier, with a spacing of 363.6 Hz (2,640 samples a symbol at 960 kS/s
-plus a 112-sample prefix). Both gains are 1.0 and the loop is off. The
-peak-to-average ratio (PAPR) is the power of a sample over the mean power of
-the sum, read at a probability of 1e-4 over 1,045,760 samples. The MER of
-each sideband compares its carriers after the combiner with the same
-carriers before the crest control, so it counts only the crest error.
+The crest control is held to the peak-reduction and sideband error-ratio
+targets of the section on targets fixed from the model, which were measured on
+the bit-exact model of the uncrested sum with the HD numerology. The default
+threshold is 0.70 of full scale (0xB333), which is 1.4 times the default
+carrier amplitude. You must scale it with the carrier amplitude and the analog
+gain.
 
-.. list-table:: Model of the sum, threshold against sideband level
-   :header-rows: 1
-
-   * - Sidebands
-     - Threshold
-     - PAPR at 1e-4
-     - Clipped samples
-     - MER, lower and upper
-   * - -20 dBc
-     - off
-     - 2.00 dB
-     - 0
-     - exact
-   * - -20 dBc
-     - 0.70
-     - 2.00 dB
-     - 0
-     - exact
-   * - -14 dBc
-     - off
-     - 3.52 dB
-     - 0
-     - exact
-   * - -14 dBc
-     - 0.70
-     - 2.75 dB
-     - 0.28 %
-     - 44.2 dB, 44.3 dB
-   * - -14 dBc
-     - 0.65
-     - 2.12 dB
-     - 1.9 %
-     - 33.1 dB, 33.2 dB
-   * - -10 dBc
-     - off
-     - 4.91 dB
-     - 0
-     - 106.9 dB (output saturation)
-   * - -10 dBc
-     - 0.70
-     - 2.56 dB
-     - 4.5 %
-     - 27.9 dB, 28.0 dB
-   * - -10 dBc
-     - 0.65
-     - 1.99 dB
-     - 10.7 %
-     - 22.2 dB, 22.2 dB
-
-The default threshold is 0.70 of full scale, which is 1.4 times the default
-carrier amplitude. You must scale it with the carrier amplitude and the
-analog gain. The design is held to these targets at the default threshold:
-
-.. list-table:: Peak-reduction and sideband error-ratio targets
-   :header-rows: 1
-
-   * - Sidebands
-     - PAPR at 1e-4, uncrested
-     - PAPR at 1e-4, target
-     - MER of each sideband, target
-   * - -14 dBc
-     - 3.5 dB
-     - at most 2.8 dB
-     - at least 43 dB
-   * - -10 dBc
-     - 4.9 dB
-     - at most 2.6 dB
-     - at least 27 dB
-
-At -20 dBc the sum never reaches the default threshold. ``make measure-comb``
-repeats the full sweep and fails if a target is missed.
+The default was chosen from an earlier sweep of the combiner model on a
+stand-in QPSK OFDM signal (run record ``runs/2026-12-21-comb-crest.md``).
+``make measure-comb`` repeats that sweep as a regression of the combiner model
+alone. Its limits (3.5 dB to 2.8 dB and 44 dB at -14 dBc, 4.9 dB to 2.6 dB and
+27 dB at -10 dBc, on the stand-in) are regression limits of that signal, not
+the targets of the design.
 
 Level loop
 ~~~~~~~~~~
