@@ -63,9 +63,9 @@ gain.
 The default was chosen from an earlier sweep of the combiner model on a
 stand-in QPSK OFDM signal (run record ``runs/2026-12-21-comb-crest.md``).
 ``make measure-comb`` repeats that sweep as a regression of the combiner model
-alone. Its limits (3.5 dB to 2.8 dB and 44 dB at -14 dBc, 4.9 dB to 2.6 dB and
-27 dB at -10 dBc, on the stand-in) are regression limits of that signal, not
-the targets of the design.
+alone. Its limits (PAPR at most 2.8 dB and MER at least 43 dB at -14 dBc,
+PAPR at most 2.6 dB and MER at least 27 dB at -10 dBc) are regression limits
+of that signal, not the targets of the design.
 
 Level loop
 ~~~~~~~~~~
