@@ -85,7 +85,7 @@ struct Scenario {
     uint32_t sequence = 1;
     double pps_offset_ns = 4.0;
     uint32_t start_second = kStartSecond;
-    int64_t stated_delay = 0;
+    int64_t stated_delay = 8;
     std::vector<narval::RegisterWrite> chain_registers;
     std::mt19937_64 random;
 

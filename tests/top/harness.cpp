@@ -127,7 +127,9 @@ DacResult compare_dac(const std::vector<DacWord>& words, const std::vector<int16
     auto position = [&](const DacWord& word) { return (double(word.time_fs) - origin_fs) / word_fs; };
 
     // Search the delay in whole words over the first 512 words
-    const int64_t first = int64_t(std::floor(position(words[0])));
+    // Round to the nearest period, since edges land a few femtoseconds either
+    // side of the reference grid
+    const int64_t first = int64_t(std::llround(position(words[0])));
     int64_t best = -1;
     size_t best_matches = 0;
     for (int64_t delay = 0; delay < 8192 && delay <= first; delay++) {
@@ -148,7 +150,7 @@ DacResult compare_dac(const std::vector<DacWord>& words, const std::vector<int16
 
     // Compare every word in the window with that delay
     for (size_t index = 0; index < words.size(); index++) {
-        const int64_t k = int64_t(std::floor(position(words[index]) - result.phase + 0.5)) - best;
+        const int64_t k = int64_t(std::llround(position(words[index]) - result.phase)) - best;
         result.compared++;
         if (k < 0 || size_t(k) >= expected.size() || expected[size_t(k)] != words[index].sample) {
             if (result.first_mismatch_fs < 0) result.first_mismatch_fs = words[index].time_fs;

@@ -61,7 +61,7 @@ void tb_analyse(tb::Harness& harness) {
     std::vector<tb::DacWord> delayed;
     const double origin_fs = 5.0e6;
     for (size_t index = 0; index < 5000; index++)
-        delayed.push_back({int64_t(origin_fs + (double(index) + 137.3) * double(tb::kWordPeriodFs)),
+        delayed.push_back({int64_t(origin_fs + (double(index) + 137.3 - 0.45) * double(tb::kWordPeriodFs)),
                            expected[index + 100], 0});
     const tb::DacResult clean = tb::compare_dac(delayed, expected, origin_fs);
     harness.check("comparison finds a delay of 37 words", clean.found && clean.delay == 37 && clean.mismatches == 0,
