@@ -28,3 +28,23 @@ test-spec2-net: $(SPEC2_BUILD)/net/Vnet_top
 	    fail $(SPEC2_BUILD)/net/Vnet_top $(SPEC2_CASES)/net_plant.txt
 
 CI_TARGETS += test-spec2-net
+
+# Station time base with PPS capture and its registers
+SPEC2_TIME_RTL := sim/ecp5/models.vlt $(sort $(wildcard sim/ecp5/*.sv)) $(sort $(wildcard rtl/common/*.sv)) \
+                  $(sort $(wildcard rtl/clk/*.sv)) $(sort $(wildcard rtl/time/*.sv))
+SPEC2_TIME_BENCH := $(SPEC2_BUILD)/time/Vtb_spec2_time
+
+$(SPEC2_TIME_BENCH): $(call stamp,ver2-time,$(SPEC2_TIME_RTL) tests/spec2/time/tb_spec2_time.sv mk/area-ver2.mk)
+	@mkdir -p $(@D)
+	@echo "spec2: building time, log $(@D)/build.log"
+	verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps -Isim/ecp5 \
+	    --top-module tb_spec2_time -Mdir $(@D) -o Vtb_spec2_time tests/spec2/time/tb_spec2_time.sv \
+	    $(filter %.sv %.vlt,$(SPEC2_TIME_RTL)) > $(@D)/build.log 2>&1 || { tail -30 $(@D)/build.log; exit 1; }
+
+.PHONY: test-spec2-time
+test-spec2-time: $(SPEC2_TIME_BENCH) tests/spec2/time/run_cases.sh
+	$(SPEC2_RUN) $(SPEC2_BUILD)/logs/time \
+	    pass "tests/spec2/time/run_cases.sh $(SPEC2_TIME_BENCH)" $(SPEC2_CASES)/time.txt \
+	    fail "tests/spec2/time/run_cases.sh $(SPEC2_TIME_BENCH)" $(SPEC2_CASES)/time_plant.txt
+
+CI_TARGETS += test-spec2-time

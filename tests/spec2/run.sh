@@ -23,18 +23,19 @@ while [ $# -gt 0 ]; do
     log=$logs/$name.log
 
     # Refuse a missing bench or case file
-    if [ ! -x "$bench" ] || [ ! -f "$cases" ]; then
+    read -ra command <<<"$bench"
+    if [ ! -x "${command[0]}" ] || [ ! -f "$cases" ]; then
         echo "run.sh: $name: missing bench $bench or case file $cases"
         failed=$((failed + 1))
         continue
     fi
 
-    echo "run.sh: $name on $(basename "$bench"), expecting it to $want"
+    echo "run.sh: $name on $(basename "${command[-1]}"), expecting it to $want"
     if [ "$want" = pass ]; then
-        timeout "$timeout_seconds" "$bench" "$cases" 2>&1 | tee "$log"
+        timeout "$timeout_seconds" "${command[@]}" "$cases" 2>&1 | tee "$log"
         status=${PIPESTATUS[0]}
     else
-        timeout "$timeout_seconds" "$bench" "$cases" >"$log" 2>&1
+        timeout "$timeout_seconds" "${command[@]}" "$cases" >"$log" 2>&1
         status=$?
         grep -E '^(FAIL|case)' "$log" | sed 's/^/  /'
     fi
