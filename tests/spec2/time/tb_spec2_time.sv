@@ -527,6 +527,42 @@ module tb_spec2_time;
                   $sformatf("stray %0d missing %0d", value[15:8], value[23:16]));
             check(starts == 1 && running_drops == 0, "no_step", "");
 
+        end else if (case_name == "window") begin
+            integer shifts [4];
+            integer is_good [4];
+            shifts = '{2, -2, 3, -3};
+            is_good = '{1, 1, 0, 0};
+            start_normally(100);
+            expect_start(3, 103);
+            for (int n = 0; n < 4; n++) begin
+                // Set the shift before the source schedules the edge, then take the counts after the edge before it
+                wait_until_second(3.9 + 2 * n);
+                early_index = 5 + 2 * n;
+                early_ticks = shifts[n];
+                wait_until_second(4.05 + 2 * n);
+                read_register(8'h1C, value);
+                good_before = value[7:0];
+                stray_before = value[15:8];
+                missed_before = value[23:16];
+                wait_until_second(5.5 + 2 * n);
+                read_register(8'h1C, value);
+                if (is_good[n]) begin
+                    check(value[7:0] - good_before == 1 && value[15:8] == stray_before, "two_ticks_off_is_good",
+                          $sformatf("edge %0d ticks early: good +%0d stray +%0d", shifts[n], value[7:0] - good_before,
+                                    value[15:8] - stray_before));
+                    read_register(8'h18, value);
+                    check(value[7:0] == 8'(-shifts[n]), "two_ticks_off_offset",
+                          $sformatf("edge %0d ticks early: TIME_PPS_OFFSET 0x%03h", shifts[n], value));
+                end else begin
+                    check(value[15:8] - stray_before == 1 && value[23:16] - missed_before == 1 &&
+                          value[7:0] == good_before, "three_ticks_off_is_stray",
+                          $sformatf("edge %0d ticks early: good +%0d stray +%0d missing +%0d", shifts[n],
+                                    value[7:0] - good_before, value[15:8] - stray_before,
+                                    value[23:16] - missed_before));
+                end
+            end
+            check(starts == 1 && running_drops == 0, "no_step", "");
+
         end else if (case_name == "rearm") begin
             start_normally(300);
             expect_start(3, 303);

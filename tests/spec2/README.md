@@ -1,0 +1,53 @@
+# Spec2 benches
+
+These benches check the Ethernet path, the station time base and the stream
+scheduler against the specification and the interface document, without the
+reference model. The expected result of every check is worked out in the
+bench itself from the documented rules. The host packet builder
+(`model/src/host_link.cpp`) is only used to build frames, because it is the
+packet format.
+
+## Running
+
+| Target | Bench | Case file | Run time |
+|---|---|---|---|
+| `make test-spec2-net` | `tests/spec2/net/tb_spec2_net.cpp` on `net_top` (Verilator) | `tests/cases/spec2/net.txt` | under a minute with the build |
+| `make test-spec2-time` | `tests/spec2/time/tb_spec2_time.sv` on the clock, PPS and time units (Verilator with timing) | `tests/cases/spec2/time.txt` | about a minute and a half with the build |
+
+Each target runs the bench on its case file and then on a planted case file
+(`*_plant.txt`), which must make the bench fail. A target therefore fails
+when the bench stops catching the planted fault as well as when a check
+fails. The last line of every run is `N passed, N failed`.
+
+You can run one bench by hand. The Ethernet bench takes a case file as its
+only argument, and `SPEC2_TRACE=1` prints every delivered stream packet of the
+reset cases. The time bench runs one case per process, for example
+`build/ver2/time/Vtb_spec2_time +case=rearm +seed=2 +ecp5_seed=2`, and
+`tests/spec2/time/run_cases.sh` runs a whole case file side by side.
+
+## Case files
+
+A case line is `case NAME key=value ...`. The part of the name before the
+first underscore selects the scenario of the Ethernet bench, and the settings
+are `seed`, `ppm` (receive clock offsets of the two ports, opposite signs),
+`ready` (percent of cycles with `stream_ready` high), `frames` and `reset`
+(0 `rst_rx_main`, 1 `rst_rx_backup`, 2 `rst_sys`, 3 `rst_tx`, 4 `rst_bb`). The
+time bench takes the whole name as its scenario and `seed` for the PLL lock
+phases and the PPS position.
+
+A line `xfail CASE.CHECK` marks a check that disagrees with the documents.
+It is reported as `xfail` and not counted, and it is counted as a failure if
+it stops failing, so the list cannot go stale. Every entry has a comment that
+gives the disagreement.
+
+## What the benches assume
+
+Where the documents leave a point open, the bench takes the reading below.
+
+| Point | Reading used |
+|---|---|
+| `RX_GOOD` and the router counters | A frame that passes the receive checks counts in `RX_GOOD` and also in the counter of the router check that drops it |
+| Runt frames | A preamble that ends in a byte other than 0xD5, or a burst with no SFD, counts in `RX_RUNT` |
+| Reply count out of range | A reply whose descriptor count is outside 5 to 368 counts in `DROP_REPLY` |
+| Second labels | A label written half a second before a PPS edge names that edge, and later edges count on from it |
+| Register timing of the time block | Only the 256-cycle bound of the register bus is checked |
