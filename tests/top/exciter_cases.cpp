@@ -5,6 +5,7 @@
 #include <functional>
 #include <map>
 #include <memory>
+#include <deque>
 #include <random>
 
 #include "exciter.h"
@@ -65,7 +66,9 @@ struct Exchange {
     int port = 0;
     int64_t send_fs = 0;
     uint32_t sequence = 0;
+    uint32_t session = 0;
     bool must_answer = true;
+    bool refusal = false;
     std::vector<RegisterOperation> operations;
     std::vector<ReadRule> rules;
     bool answered = false;
@@ -80,12 +83,14 @@ struct Scenario {
     std::array<std::vector<uint8_t>, tb::kPorts> receiving;
     std::array<bool, tb::kPorts> receive_error{};
     std::array<int, tb::kPorts> bad_replies{};
-    std::vector<Exchange> exchanges;
+    std::deque<Exchange> exchanges;
     uint32_t session = 1;
     uint32_t sequence = 1;
     double pps_offset_ns = 4.0;
     uint32_t start_second = kStartSecond;
     int64_t stated_delay = 8;
+    bool compare_output = true;
+    int64_t now_fs = 0;
     std::vector<narval::RegisterWrite> chain_registers;
     std::mt19937_64 random;
 
@@ -141,26 +146,58 @@ RegisterOperation read_operation(uint16_t address) {
 }
 
 // Queue one register request on a port
-Exchange& register_request(tb::Harness& harness, int port, double time_fs,
-                           const std::vector<RegisterOperation>& operations) {
-    narval::Header header;
-    header.type = narval::PacketType::RegisterRequest;
-    header.station = narval::kRegisterStation;
-    header.sequence = scenario.sequence;
-    header.word3 = scenario.session;
-    tb::Frame frame;
-    frame.send_fs = int64_t(time_fs);
-    frame.bytes = narval::wire_bytes(
-        narval::udp_frame(kHost, narval::port_reset_endpoint(port), narval::register_payload(header, operations)));
-    harness.send(port, frame);
-
+Exchange& register_request(tb::Harness&, int port, double time_fs, const std::vector<RegisterOperation>& operations) {
     Exchange exchange;
     exchange.port = port;
-    exchange.send_fs = frame.send_fs;
-    exchange.sequence = scenario.sequence++;
+    exchange.send_fs = int64_t(time_fs);
     exchange.operations = operations;
     scenario.exchanges.push_back(exchange);
     return scenario.exchanges.back();
+}
+
+// Number the register requests that are still to be sent, in the order they
+// go out, and queue their frames
+// The bridge executes only the next number of the session, so numbers follow
+// the send time and not the order in which the case wrote the requests.
+void number_requests(tb::Harness& harness, int64_t now_fs) {
+    for (auto& port : harness.ports)
+        port.queue.erase(std::remove_if(port.queue.begin(), port.queue.end(),
+                                        [](const tb::Frame& frame) { return frame.request; }),
+                         port.queue.end());
+
+    std::vector<Exchange*> pending;
+    for (Exchange& exchange : scenario.exchanges)
+        if (exchange.send_fs >= now_fs) pending.push_back(&exchange);
+    std::stable_sort(pending.begin(), pending.end(),
+                     [](const Exchange* a, const Exchange* b) { return a->send_fs < b->send_fs; });
+
+    // Go on from the last request already sent
+    uint32_t sequence = scenario.sequence;
+    uint32_t session = scenario.session;
+    const Exchange* last = nullptr;
+    for (const Exchange& exchange : scenario.exchanges)
+        if (exchange.send_fs < now_fs && (!last || exchange.send_fs >= last->send_fs)) last = &exchange;
+    if (last) {
+        sequence = last->sequence + 1;
+        session = last->session + (last->refusal ? 1 : 0);
+    }
+    for (Exchange* exchange : pending) {
+        exchange->sequence = sequence++;
+        exchange->session = session;
+        if (exchange->refusal) session++;
+
+        narval::Header header;
+        header.type = narval::PacketType::RegisterRequest;
+        header.station = narval::kRegisterStation;
+        header.sequence = exchange->sequence;
+        header.word3 = exchange->session;
+        tb::Frame frame;
+        frame.send_fs = exchange->send_fs;
+        frame.request = true;
+        frame.bytes = narval::wire_bytes(narval::udp_frame(kHost, narval::port_reset_endpoint(exchange->port),
+                                                           narval::register_payload(header, exchange->operations)));
+        harness.send(exchange->port, frame);
+    }
 }
 
 // Read registers and judge each value when the reply comes back
@@ -173,6 +210,13 @@ void expect_reads(tb::Harness& harness, int port, double time_fs, const std::vec
         operations.push_back(read_operation(uint16_t(rule.operation)));
     }
     register_request(harness, port, time_fs, operations).rules = numbered;
+}
+
+// Open a new session after a reset of the bridge
+// The first request after the quiet time is refused and sets the session
+// floor, and the next session above it is executed.
+void open_session(tb::Harness& harness, int port, double time_fs) {
+    register_request(harness, port, time_fs, {read_operation(0x0000)}).refusal = true;
 }
 
 std::function<bool(uint32_t)> equals(uint32_t value) {
@@ -212,7 +256,8 @@ void reply_frame(int port, const std::vector<uint8_t>& wire) {
         return;
     }
     for (Exchange& exchange : scenario.exchanges)
-        if (exchange.sequence == header.sequence && exchange.port == port && !exchange.answered) {
+        if (exchange.sequence == header.sequence && exchange.session == header.word3 && exchange.port == port &&
+            !exchange.answered) {
             exchange.answered = true;
             exchange.reply = operations;
             return;
@@ -234,6 +279,10 @@ void configure(tb::Harness& harness, double time_fs) {
 }
 
 // Common start of every case
+// The first request goes out after the bridge's quiet time (1.79 ms in
+// simulation), and the configuration follows in the next session.
+constexpr double kSessionFs = 2.2e12;
+constexpr double kConfigureFs = 2.4e12;
 constexpr double kForkSeconds = 4.6;
 constexpr double kActSeconds = 4.8;
 constexpr double kWindowSeconds = 5.2;
@@ -244,7 +293,8 @@ constexpr double kRestartWindowSeconds = 9.3;
 constexpr double kRestartEndSeconds = 9.9;
 
 void common_start(tb::Harness& harness) {
-    configure(harness, 2.0e9);
+    open_session(harness, 0, kSessionFs);
+    configure(harness, kConfigureFs);
 
     // Label the aligning edge in the middle of the second before it
     register_request(harness, 0, seconds_fs(2.5), {write_operation(0x0108, kFirstLabel)});
@@ -313,6 +363,17 @@ void drop_frames(tb::Harness& harness, int port, double from_seconds, double to_
 }
 
 // Cases
+// Register access alone, a quick case for bring-up
+void case_registers(tb::Harness& harness) {
+    expect_reads(harness, 1, 3.0e12, {{0x0000, "identification reads back on backup", equals(0x4E584531)}});
+    expect_reads(harness, 0, 3.1e12,
+                 {{0x10C0, "station 0 frequency reads back", equals(0x164AAAAB)},
+                  {0x13C0, "station 3 frequency reads back", equals(0x164AAAABu + 0x03000000u)},
+                  {0x0404, "numerology prefix reads back", equals(0x70)}});
+    scenario.compare_output = false;
+    scenario.add(6.0e12, kFinish);
+}
+
 void case_smoke(tb::Harness& harness) {
     expect_counters(harness, 0, 0, 0);
     expect_counters(harness, 1, 0, 0);
@@ -403,6 +464,7 @@ void case_receive_ppm(tb::Harness& harness) {
 }
 
 const std::map<std::string, std::function<void(tb::Harness&)>> cases = {
+    {"registers", case_registers},
     {"smoke", case_smoke},
     {"short-frames", case_short_frames},
     {"bad-fcs", case_bad_fcs},
@@ -421,8 +483,10 @@ const std::map<std::string, std::function<void(tb::Harness&)>> cases = {
 };
 
 void check_replies(tb::Harness& harness) {
+    // Judge only requests sent at least 1 ms before the end
     size_t answered = 0, expected = 0, failed_operations = 0;
     for (const Exchange& exchange : scenario.exchanges) {
+        if (exchange.send_fs > scenario.now_fs - 1000000000000ll) continue;
         if (exchange.must_answer) expected++;
         if (!exchange.answered) {
             for (const ReadRule& rule : exchange.rules) harness.check(rule.name, false, "no reply");
@@ -430,7 +494,7 @@ void check_replies(tb::Harness& harness) {
         }
         if (exchange.must_answer) answered++;
         for (const RegisterOperation& operation : exchange.reply)
-            if (operation.status != 0) failed_operations++;
+            if (operation.status != (exchange.refusal ? 3 : 0)) failed_operations++;
         for (const ReadRule& rule : exchange.rules) {
             const bool present = rule.operation < exchange.reply.size();
             const uint32_t value = present ? exchange.reply[rule.operation].data : 0;
@@ -441,8 +505,9 @@ void check_replies(tb::Harness& harness) {
     }
     harness.check("every register request answered", answered == expected,
                   std::to_string(answered) + " of " + std::to_string(expected));
-    harness.check("every register operation done", answered > 0 && failed_operations == 0,
-                  std::to_string(failed_operations) + " with an error status");
+    harness.check("every register operation done, first request of a session refused",
+                  answered > 0 && failed_operations == 0,
+                  std::to_string(failed_operations) + " with another status");
     harness.check("reply frames well formed", scenario.bad_replies[0] + scenario.bad_replies[1] == 0,
                   std::to_string(scenario.bad_replies[0] + scenario.bad_replies[1]) + " bad");
 }
@@ -559,6 +624,7 @@ void tb_branch(tb::Harness& harness, const std::string& name) {
     // Keep only future events, in time order
     std::stable_sort(scenario.events.begin() + long(scenario.next), scenario.events.end(),
                      [](const Event& a, const Event& b) { return a.time_fs < b.time_fs; });
+    number_requests(harness, scenario.now_fs);
     for (auto& port : harness.ports)
         std::stable_sort(port.queue.begin(), port.queue.end(),
                          [](const tb::Frame& a, const tb::Frame& b) { return a.send_fs < b.send_fs; });
@@ -569,8 +635,9 @@ void tb_analyse(tb::Harness& harness) {
     for (int port = 0; port < tb::kPorts; port++)
         harness.note("port " + std::to_string(port) + ": " + std::to_string(harness.ports[port].frames_sent) +
                      " frames sent, " + std::to_string(harness.ports[port].queue.size()) + " left unsent");
-    harness.check_dac_framing();
     check_replies(harness);
+    if (!scenario.compare_output) return;
+    harness.check_dac_framing();
     check_samples(harness);
 }
 
@@ -580,6 +647,7 @@ extern "C" {
 // Wake at least every 10 us, so that a case forked later can still add
 // events before the one that was next at the fork.
 double tb_next_event(long long time_fs) {
+    scenario.now_fs = time_fs;
     constexpr int64_t poll_fs = 10000000000ll;
     if (scenario.next < scenario.events.size() && scenario.events[scenario.next].time_fs <= time_fs + poll_fs) {
         scenario.current = scenario.events[scenario.next++];

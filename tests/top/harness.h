@@ -25,6 +25,7 @@ struct Frame {
     int64_t end_fs = 0;
     std::vector<uint8_t> bytes;
     bool receive_error = false;
+    bool request = false;
 };
 
 struct RgmiiPort {
