@@ -7,8 +7,8 @@ import sys
 
 # Clock plan of the image in MHz
 CLOCK_PLAN = {"clk_bb": 61.44, "clk_det": 61.44, "clk_sys": 100.0, "sclk_l": 122.88, "sclk_r": 122.88,
-              "eclk_l": 245.76, "eclk_r": 245.76, "clk_tx": 125.0, "clk_tx90": 125.0, "rxc_main": 125.0,
-              "rxc_backup": 125.0, "ref_a_p": 122.88, "ref_b_p": 122.88, "osc_25m": 25.0}
+              "eclk_l": 245.76, "eclk_r": 245.76, "clk_tx": 125.0, "clk_tx90": 125.0, "rgmii_main_rxc": 125.0,
+              "rgmii_backup_rxc": 125.0, "ref_a_p": 122.88, "ref_b_p": 122.88, "osc_25m": 25.0}
 CLOCK_PORTS = {"osc_25m": 25.0, "ref_a_p": 122.88, "ref_b_p": 122.88, "rgmii_main_rxc": 125.0,
                "rgmii_backup_rxc": 125.0}
 DEVICE_OPTIONS = ["--85k", "--package CABGA381", "--speed 8"]

@@ -89,14 +89,16 @@ def main():
     # Judge every seed
     verdicts = []
     lines = []
-    header = f"{'seed':<10}" + "".join(f"{clock:>12}" for clock in targets) + "  verdict"
+    width = {clock: max(10, len(clock)) + 2 for clock in targets}
+    header = f"{'seed':<10}" + "".join(f"{clock:>{width[clock]}}" for clock in targets) + "  verdict"
     lines.append(header)
-    lines.append(f"{'target':<10}" + "".join(f"{targets[clock]:>12.2f}" for clock in targets))
+    lines.append(f"{'target':<10}" + "".join(f"{targets[clock]:>{width[clock]}.2f}" for clock in targets))
     for directory in args.seeds:
         ok, results, problems = judge_seed(directory, targets, set(args.optional))
         verdicts.append(ok)
         name = os.path.basename(directory.rstrip("/"))
-        cells = "".join(f"{results[clock][0]:>12.2f}" if clock in results else f"{'-':>12}" for clock in targets)
+        cells = "".join(f"{results[clock][0]:>{width[clock]}.2f}" if clock in results else f"{'-':>{width[clock]}}"
+                        for clock in targets)
         lines.append(f"{name:<10}{cells}  {'PASS' if ok else 'FAIL'}")
         for problem in problems:
             lines.append(f"  {name}: {problem}")

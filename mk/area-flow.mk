@@ -10,12 +10,13 @@ SIM_MODELS := $(sort $(wildcard sim/ecp5/*.sv))
 
 # Clock table
 # Every clock of the image with its frequency in MHz. The reference and
-# oscillator inputs only feed PLLs, so they may have no register of their own.
+# oscillator inputs only feed PLLs, and the edge clocks, clk_tx90 and clk_det
+# may clock only I/O cells, so these may have no register of their own.
 FLOW_CLOCKS := clk_bb=61.44 clk_det=61.44 clk_sys=100 sclk_l=122.88 sclk_r=122.88 eclk_l=245.76 eclk_r=245.76 \
-               clk_tx=125 clk_tx90=125 rxc_main=125 rxc_backup=125 \
+               clk_tx=125 clk_tx90=125 rgmii_main_rxc=125 rgmii_backup_rxc=125 \
                ref_a_p=122.88 ref_b_p=122.88 osc_25m=25
 FLOW_CLOCK_PORTS := osc_25m=25 ref_a_p=122.88 ref_b_p=122.88 rgmii_main_rxc=125 rgmii_backup_rxc=125
-FLOW_INPUT_CLOCKS := ref_a_p ref_b_p osc_25m eclk_l eclk_r
+FLOW_INPUT_CLOCKS := ref_a_p ref_b_p osc_25m eclk_l eclk_r clk_tx90 clk_det
 FLOW_RELATED := clk_det:clk_bb clk_bb:clk_det clk_bb:sclk_l clk_bb:sclk_r sclk_l:clk_bb sclk_r:clk_bb clk_tx:clk_tx90
 
 # Seeds, committed seed first
@@ -104,9 +105,10 @@ CI_TARGETS += flow-settings
 $(FLOW)/pnr/seed%/status: $(FLOW)/pack.pass
 	@mkdir -p $(@D)
 	@echo "pnr: seed $* started, log $(@D)/pnr.log"
-	timeout $(PNR_TIMEOUT) $(PNR_COMMAND) --seed $* \
+	status=0; timeout $(PNR_TIMEOUT) $(PNR_COMMAND) --seed $* \
 	    --write $(@D)/routed.json --textcfg $(@D)/routed.config \
-	    --report $(@D)/report.json --detailed-timing-report --log $(@D)/pnr.log -q; echo $$? > $@
+	    --report $(@D)/report.json --detailed-timing-report --log $(@D)/pnr.log -q || status=$$?; \
+	    echo $$status > $@
 	@echo "pnr: seed $* finished with status $$(cat $@)"
 
 PNR_STATUS := $(foreach seed,$(PNR_SEEDS),$(FLOW)/pnr/seed$(seed)/status)
