@@ -111,6 +111,19 @@ The testbench drives these pins:
    * - ``rgmii_<p>_txc``, ``tx_ctl``, ``txd``
      - decoded into frames, and register replies matched to their requests
 
+The testbench is its own register host. It numbers its requests in the order
+they leave, so the bridge always finds the next number. Each session starts
+with a request that the bridge must refuse (status 3), which sets the session
+floor, and the requests after it use the next session number. The first
+request leaves 2.2 ms after time zero, after the bridge's quiet time.
+
+The top level gives the bridge the image's quiet time of 16,777,216
+``clk_sys`` cycles (168 ms), sixteen short seconds. The testbench therefore
+cuts the count to 178,957 cycles (the same fraction of a short second) on a
+falling ``clk_sys`` edge each time the bridge leaves reset. The netlist run
+cannot reach into the bridge, so it needs the top level to scale the quiet
+time with ``TICKS_PER_SECOND``.
+
 Times in this section are given on the PPS grid, where PPS edge k comes at
 k seconds. The PPS offsets of the cases lie inside the window of the interface document
 (1.5 ns to 6.6 ns after a reference rising edge). The aligning PPS edge (the
@@ -170,6 +183,10 @@ start edge or the PPS position fails.
    * - Case
      - Stimulus from 4.8 s
      - Checks beyond the DAC checks
+   * - registers
+     - run alone to 6 ms, without the DAC checks
+     - identification, station and numerology registers read back over
+       both ports
    * - smoke
      - none
      - port counters, identification register
