@@ -43,6 +43,7 @@ module net_core (
     wire [1:0]       frame_valid;
     wire [1:0]       frame_ready;
     wire [1:0][31:0] frame_word;
+    wire [1:0]       frame_busy;
     wire [1:0][47:0] local_mac;
     wire [1:0][31:0] local_ip;
     wire [1:0][15:0] local_port;
@@ -106,6 +107,7 @@ module net_core (
         .frame_valid       (frame_valid[0]),
         .frame_ready       (frame_ready[0]),
         .frame_word        (frame_word[0]),
+        .frame_busy        (frame_busy[0]),
         .tx_fifo_open      (tx_fifo_open[0]),
         .tx_fifo_room      (tx_fifo_room[0]),
         .tx_fifo_valid     (tx_fifo_valid[0]),
@@ -169,6 +171,7 @@ module net_core (
         .frame_valid       (frame_valid[1]),
         .frame_ready       (frame_ready[1]),
         .frame_word        (frame_word[1]),
+        .frame_busy        (frame_busy[1]),
         .tx_fifo_open      (tx_fifo_open[1]),
         .tx_fifo_room      (tx_fifo_room[1]),
         .tx_fifo_valid     (tx_fifo_valid[1]),
@@ -231,6 +234,7 @@ module net_core (
         .frame_valid       (frame_valid),
         .frame_ready       (frame_ready),
         .frame_word        (frame_word),
+        .frame_busy        (frame_busy),
         .local_mac         (local_mac),
         .local_ip          (local_ip),
         .local_port        (local_port),

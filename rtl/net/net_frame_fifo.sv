@@ -18,6 +18,7 @@ module net_frame_fifo #(
     input  wire              write_abort,
     input  wire              rclk,
     input  wire              rrst,
+    input  wire              read_busy,
     output wire              read_valid,
     input  wire              read_ready,
     output wire  [WIDTH-1:0] read_data
@@ -36,15 +37,48 @@ module net_frame_fifo #(
         return result;
     endfunction
 
-    // Reset both halves together
-    wire either_rst = wrst | rrst;
-    wire w_hold;
-    wire r_hold;
+    // Reset as a unit, keeping the frame being read
+    // A write-side reset closes the write side at once but leaves both
+    // pointer sets alone. The read side learns of it through a synchronizer,
+    // lets the reader finish the frame it has begun, and then clears both
+    // halves with one flush pulse. The pointers therefore never jump while
+    // the other side is still using them.
+    logic flush;
+    wire  unit_rst = rrst | flush;
+    wire  w_hold;
+    wire  w_unit;
+    wire  r_down;
+    wire  r_unit;
+    wire  r_wrst;
 
-    reset_sync u_w_reset (.clk(wclk), .arst(either_rst), .rst(w_hold));
-    reset_sync u_r_reset (.clk(rclk), .arst(either_rst), .rst(r_hold));
+    reset_sync u_w_hold (.clk(wclk), .arst(wrst | unit_rst), .rst(w_hold));
+    reset_sync u_w_unit (.clk(wclk), .arst(unit_rst), .rst(w_unit));
+    reset_sync u_r_down (.clk(rclk), .arst(wrst | unit_rst), .rst(r_down));
+    reset_sync u_r_unit (.clk(rclk), .arst(unit_rst), .rst(r_unit));
+    reset_sync u_r_wrst (.clk(rclk), .arst(wrst), .rst(r_wrst));
+
+    // Owe a flush from each write-side reset until the reader is between frames
+    wire  write_reset_seen;
+    logic write_reset_before;
+    logic owe;
+
+    sync_bit u_wrst_seen (.clk(rclk), .rst(rrst), .d(r_wrst), .q(write_reset_seen));
+
+    always_ff @(posedge rclk or posedge rrst) begin
+        if (rrst) begin
+            write_reset_before <= 1'b0;
+            owe                <= 1'b0;
+            flush              <= 1'b0;
+        end else begin
+            write_reset_before <= write_reset_seen;
+            owe                <= (write_reset_seen & ~write_reset_before) | (owe & ~flush);
+            flush              <= owe & ~read_busy & ~flush;
+        end
+    end
 
     // Release handshake
+    // r_alive drops at once on a write-side reset, so the write side cannot
+    // reopen on a stale peer flag before the flush.
     logic w_alive;
     logic r_alive;
     wire  w_peer_alive;
@@ -55,16 +89,25 @@ module net_frame_fifo #(
         else        w_alive <= 1'b1;
     end
 
-    always_ff @(posedge rclk or posedge r_hold) begin
-        if (r_hold) r_alive <= 1'b0;
-        else        r_alive <= 1'b1;
+    always_ff @(posedge rclk or posedge r_down) begin
+        if (r_down) r_alive <= 1'b0;
+        else        r_alive <= ~owe;
     end
 
     sync_bit u_w_peer (.clk(wclk), .rst(w_hold), .d(r_alive), .q(w_peer_alive));
-    sync_bit u_r_peer (.clk(rclk), .rst(r_hold), .d(w_alive), .q(r_peer_alive));
+    sync_bit u_r_peer (.clk(rclk), .rst(r_down), .d(w_alive), .q(r_peer_alive));
 
     assign write_open = w_alive & w_peer_alive;
-    wire read_open = r_alive & r_peer_alive;
+
+    // Open the read side from synchronized flags only
+    // Once open, the flag depends on clean signals alone, so an asynchronous
+    // drop of r_alive cannot upset the pointer registers.
+    logic r_open;
+
+    always_ff @(posedge rclk or posedge r_unit) begin
+        if (r_unit) r_open <= 1'b0;
+        else        r_open <= ~owe & ~write_reset_seen & (r_open | (r_alive & r_peer_alive));
+    end
 
     // Write pointers
     // The writer appends at fill, a commit moves the frame end to fill, and
@@ -98,15 +141,17 @@ module net_frame_fifo #(
 
     assign write_room = room;
 
-    always_ff @(posedge wclk or posedge w_hold) begin
-        if (w_hold) begin
+    // Rewind to the last frame end whenever the write side is closed, because
+    // a write-side reset no longer clears the pointers.
+    always_ff @(posedge wclk or posedge w_unit) begin
+        if (w_unit) begin
             fill       <= '0;
             frame_end  <= '0;
             shown      <= '0;
             gray_shown <= '0;
             frame_base <= '0;
         end else begin
-            if (write_open & write_abort) begin
+            if (!write_open || write_abort) begin
                 fill <= frame_end;
             end else if (write_open & write_commit & commit_first) begin
                 fill      <= frame_base + 1'b1;
@@ -133,23 +178,25 @@ module net_frame_fifo #(
     wire [PTR-1:0] wptr_at_r;
 
     for (genvar i = 0; i < PTR; i++) begin : g_wptr_sync
-        sync_bit u_wptr (.clk(rclk), .rst(r_hold), .d(gray_shown[i]), .q(wptr_at_r[i]));
+        sync_bit u_wptr (.clk(rclk), .rst(r_unit), .d(gray_shown[i]), .q(wptr_at_r[i]));
     end
 
     // Read pointer and output stage
     // The next pointer and its Gray code are kept in registers, and empty is
     // chosen between two ready compares, so the read enable only drives
-    // multiplexer selects and clock enables.
+    // multiplexer selects and clock enables. While a flush is owed, the
+    // reader may finish its frame without the empty flag, because a frame is
+    // shown only after it has been written whole.
     logic [DEPTH_LOG2-1:0] rbin;
     logic [PTR-1:0]        rbin_plus;
     logic [PTR-1:0]        gray_plus;
     logic                  empty;
     logic                  out_valid;
-    wire                   fetch = read_open & ~empty & (~out_valid | read_ready);
+    wire                   fetch = ((r_open & ~empty) | (owe & read_busy)) & (~out_valid | read_ready);
     wire  [PTR-1:0]        rbin_after = rbin_plus + 1'b1;
 
-    always_ff @(posedge rclk or posedge r_hold) begin
-        if (r_hold) begin
+    always_ff @(posedge rclk or posedge r_unit) begin
+        if (r_unit) begin
             rbin      <= '0;
             rbin_plus <= PTR'(1);
             gray_plus <= PTR'(1);
@@ -169,7 +216,8 @@ module net_frame_fifo #(
         end
     end
 
-    assign read_valid = out_valid;
+    // Offer no new frame once a flush is owed
+    assign read_valid = out_valid & (r_open | read_busy);
 
     // Storage
     // A commit writes the frame's first word, which was reserved when the

@@ -22,6 +22,7 @@ module net_port #(
     output wire         frame_valid,
     input  wire         frame_ready,
     output wire  [31:0] frame_word,
+    input  wire         frame_busy,
 
     output wire         tx_fifo_open,
     output wire         tx_fifo_room,
@@ -120,6 +121,7 @@ module net_port #(
         .write_abort  (rx_fifo_abort),
         .rclk         (clk_sys),
         .rrst         (rst_sys),
+        .read_busy    (frame_busy),
         .read_valid   (frame_valid),
         .read_ready   (frame_ready),
         .read_data    (frame_word)
@@ -201,6 +203,7 @@ module net_port #(
         .write_abort  (tx_fifo_abort),
         .rclk         (clk_tx),
         .rrst         (rst_tx),
+        .read_busy    (1'b0),
         .read_valid   (tx_read_valid),
         .read_ready   (tx_read_ready),
         .read_data    (tx_read_data)

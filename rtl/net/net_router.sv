@@ -8,6 +8,7 @@ module net_router (
     input  wire  [1:0]       frame_valid,
     output logic [1:0]       frame_ready,
     input  wire  [1:0][31:0] frame_word,
+    output wire  [1:0]       frame_busy,
 
     input  wire  [1:0][47:0] local_mac,
     input  wire  [1:0][31:0] local_ip,
@@ -139,6 +140,9 @@ module net_router (
     end
 
     wire take = word_valid & frame_ready[port];
+
+    // Tell each FIFO when a frame of its own is open
+    assign frame_busy = {state != IDLE && port, state != IDLE && !port};
 
     // Judge the frame from its registered checks
     wire header_good = version_good & fragment_good & protocol_good & checksum_good & total_length_good;

@@ -88,6 +88,7 @@ public:
     bool release_pending[DOMAINS] = {};
     std::function<void()> after_release[DOMAINS];
     uint64_t sys_cycles = 0;
+    int reply_ready_in_reset = 0;
 
     Bench(double main_ppm, double backup_ppm) {
         clocks[RX_MAIN].period = 8.0 * (1.0 - main_ppm * 1e-6);
@@ -175,6 +176,7 @@ public:
                 if (auto_reply && (top.request_word >> 32 & 1)) queue_reply();
             }
             if (top.reply_valid && top.reply_ready) reply_queue.pop_front();
+            if (top.rst_sys && top.reply_ready) reply_ready_in_reset++;
             if (access && access_issued && top.rb_ack) {
                 access->done = true;
                 access->error = top.rb_err;
@@ -887,6 +889,114 @@ void case_resets() {
     check(edge_arrived || overflow == 1, "frame in the first cycle after rst_rx_backup is delivered or counted");
 }
 
+
+// Case: reply words waiting while rst_sys is asserted
+void case_reply_reset() {
+    std::printf("case reply_reset\n");
+    Bench bench(0.0, 0.0);
+    start(bench);
+
+    // Learn the main peer with one request and its reply
+    const Endpoint host = host_endpoint(0);
+    const Endpoint local = port_reset_endpoint(0);
+    bench.send(0, frame_sent(udp_frame(host, local, request_payload(40, 2)), 0), 30);
+    bench.settle();
+    const size_t replies_before = tx_frames(bench, 0).size();
+    check(replies_before == 1, "reply to the first request is sent");
+
+    // Hold rst_sys with stray tail words and a whole reply offered
+    bench.auto_reply = false;
+    const std::vector<uint32_t> reply = Bench::reply_payload(request_payload(41, 3));
+    for (int n = 0; n < 3; n++) bench.reply_queue.push_back(0x12340000u + n);
+    bench.reply_queue.push_back((1ull << 33) | descriptor(0, int(reply.size())));
+    for (size_t n = 0; n < reply.size(); n++)
+        bench.reply_queue.push_back((uint64_t(n + 1 == reply.size()) << 32) | reply[n]);
+    const size_t offered = bench.reply_queue.size();
+    std::printf("rst_sys for 2 us with %zu reply words offered\n", offered);
+    bench.reset(SYS, 2000.0);
+    const size_t taken_in_reset = offered - bench.reply_queue.size();
+    std::printf("note  reply_ready high in %d reset cycles, %zu words taken\n", bench.reply_ready_in_reset,
+                taken_in_reset);
+    check(bench.reply_ready_in_reset == 0 && taken_in_reset == 0, "reply_ready low while rst_sys is asserted");
+
+    // The stray words go after release, and the reply is dropped for want of a peer
+    bench.settle();
+    check(bench.reply_queue.empty(), "reply words taken after the release");
+    check(bench.read(0x0258) == 1, "reply without a peer after rst_sys counted in DROP_REPLY");
+
+    // A new request after the reset gets its reply
+    bench.auto_reply = true;
+    bench.send(0, frame_sent(udp_frame(host, local, request_payload(42, 2)), 0), 30);
+    bench.settle();
+    const std::vector<std::vector<uint8_t>> sent = tx_frames(bench, 0);
+    const std::vector<uint8_t> want = udp_frame(local, host, Bench::reply_payload(request_payload(42, 2)));
+    check(sent.size() == replies_before + 1 && sent.back() == want, "reply after rst_sys is whole and correct");
+}
+
+// Case: a receive reset while the router reads a frame of that port
+void case_reset_reading(int port) {
+    const Domain domain = port ? RX_BACKUP : RX_MAIN;
+    const std::string name = port ? "rst_rx_backup" : "rst_rx_main";
+    std::printf("case reset_reading on %s\n", name.c_str());
+    Bench bench(-100.0, 100.0);
+    bench.stream_ready_percent = 50;
+    start(bench);
+
+    std::vector<Sent> lists[2];
+    std::vector<bool> must[2];
+    auto feed = [&](int target, const std::vector<Sent>& frames, bool must_arrive) {
+        for (const Sent& sent : frames) {
+            bench.send(target, sent, 30);
+            lists[target].push_back(sent);
+            must[target].push_back(must_arrive);
+        }
+    };
+    feed(port, stream_frames(port, 0, 300000, 51 + port), false);
+    feed(1 - port, stream_frames(1 - port, 0, 300000, 53 + port), true);
+
+    // Wait until the router is past the header of a frame of this port
+    const Vnet_top___024root& root = *bench.top.rootp;
+    auto forwarding = [&] {
+        return root.net_top__DOT__u_core__DOT__u_router__DOT__state == 6 &&
+               root.net_top__DOT__u_core__DOT__u_router__DOT__port == port;
+    };
+    bench.run(bench.now + 20000.0);
+    const bool found = bench.run_until(forwarding, 200000.0);
+    check(found, name + " asserted while the router forwards a frame of that port");
+
+    // Reset, drop the frames still on the wire, and send more well after the release
+    bench.set_reset(domain, 1);
+    bench.top.eval();
+    bench.rx_queue[port].clear();
+    bench.run(bench.now + 2000.0);
+    bench.release_pending[domain] = true;
+    bench.run(bench.now + 20000.0);
+    feed(port, stream_frames(port, 400000, 600000, 55 + port), true);
+    bench.settle();
+
+    // Check that nothing was cut and both ports went on
+    std::vector<Packet> packets;
+    std::string problem;
+    const bool framed = split_packets(bench.stream_words, packets, problem);
+    check(framed, "stream packets well framed and none cut " + problem);
+    for (int target = 0; target < 2; target++) {
+        std::vector<std::vector<uint32_t>> expected;
+        std::vector<bool> needed;
+        for (size_t n = 0; n < lists[target].size(); n++) {
+            if (lists[target][n].expected.verdict != Verdict::Stream) continue;
+            expected.push_back(lists[target][n].expected.words);
+            needed.push_back(must[target][n]);
+        }
+        const std::vector<std::vector<uint32_t>> got = of_port(packets, target);
+        const bool good = in_order(got, expected, needed, problem);
+        std::printf("note  port %d: %zu of %zu stream packets delivered\n", target, got.size(), expected.size());
+        check(good, std::string(target ? "backup" : "main") + " packets whole, in order, and complete after " +
+                        name + " " + problem);
+    }
+    const uint16_t base = port ? 0x0280 : 0x0200;
+    check(bench.read(uint16_t(base + 0x30)) == 0, "no frame sent after the release counted in RX_OVERFLOW");
+}
+
 }  // namespace
 
 int main(int argc, char** argv) {
@@ -895,6 +1005,11 @@ int main(int argc, char** argv) {
     if (which == "all" || which == "traffic") case_traffic();
     if (which == "all" || which == "overflow") case_overflow();
     if (which == "all" || which == "resets") case_resets();
+    if (which == "all" || which == "reply_reset") case_reply_reset();
+    if (which == "all" || which == "reset_reading") {
+        case_reset_reading(0);
+        case_reset_reading(1);
+    }
     std::printf("%d passed, %d failed\n", passed, failed);
     return failed ? 1 : 0;
 }
