@@ -86,8 +86,8 @@ public:
     uint32_t read_register(uint32_t offset, bool& error) const;
 
 private:
-    enum class State { Descriptor, Header, Decide, Divide, Lookup, Payload, Skip };
-    enum class Step { Idle, Entry, Compare, Memory, Data, Multiply };
+    enum class State { Descriptor, Header, Prepare, Decide, Divide, Lookup, Payload, Skip };
+    enum class Step { Idle, Entry, Lead, Compare, Memory, Data, Multiply };
     enum Status { kEmpty = 0, kWriting = 1, kFull = 2 };
 
     struct AudioEntry {
@@ -116,6 +116,8 @@ private:
     std::array<uint32_t, 7> w_{};
     uint32_t payload_index_ = 0, unpack_phase_ = 0, held_left_ = 0, held_right_ = 0, sample_index_ = 0;
     bool gap_negative_ = false;
+    int32_t anchor_gap_ = 0;
+    bool was_known_ = false, was_formed_ = false, was_late_ = false, was_early_ = false, was_old_ = false;
     uint32_t remainder_ = 0, quotient_ = 0, packet_tag_ = 0;
     std::array<bool, kSchedStations> anchor_valid_{}, rds_valid_{};
     std::array<uint32_t, kSchedStations> anchor_tag_{}, anchor_s_{}, anchor_t_{}, rds_last_{};
@@ -144,6 +146,7 @@ private:
     int station_ = 0;
     uint32_t strobe_s_ = 0, strobe_t_ = 0, next_s_ = 0, next_t_ = 0;
     bool next_good_ = false;
+    int32_t lead_ = 0;
     uint64_t sample_ = 0;
     bool channel_ = false;
     int bit_count_ = 0;

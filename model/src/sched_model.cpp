@@ -157,7 +157,6 @@ SchedOutputs SchedModel::cycle(const SchedInputs& in) {
     const bool is_late = is_carrier ? lead < kCarrierLateTicks : (is_rds ? lead < 0 : lead < kAudioLateTicks);
     const bool is_early = is_carrier ? lead > kCarrierReachTicks : lead > kAudioReachTicks;
     const int32_t anchor_gap = sched_time_diff(w3, w4 & 0x3FFFFFF, anchor_s_[station], anchor_t_[station], tps);
-    const uint32_t gap_size = uint32_t(anchor_gap < 0 ? -int64_t(anchor_gap) : anchor_gap) & 0xFFFFFFF;
     const uint32_t rds_step = w2 - rds_last_[station];
     const bool second_half = (w0 >> 16) & 1;
 
@@ -230,11 +229,15 @@ SchedOutputs SchedModel::cycle(const SchedInputs& in) {
                     next_s_ = reader.start_s + (wrap ? 1 : 0);
                     next_t_ = wrap ? uint32_t(predicted - tps) : predicted;
                 }
-                next_step = Step::Compare;
+                next_step = Step::Lead;
                 break;
             }
+            case Step::Lead:
+                lead_ = sched_time_diff(next_s_, next_t_, strobe_s_, strobe_t_, tps);
+                next_step = Step::Compare;
+                break;
             case Step::Compare: {
-                const int32_t ahead = sched_time_diff(next_s_, next_t_, strobe_s_, strobe_t_, tps);
+                const int32_t ahead = lead_;
                 if (reader.running && ahead <= 640) {
                     reader.current = (reader.current + 1) & 0xFF;
                     reader.index = 0;
@@ -449,9 +452,19 @@ SchedOutputs SchedModel::cycle(const SchedInputs& in) {
                 next_count_event |= 1u << kCountMalformed;
                 state_ = State::Descriptor;
             } else if (index != 0 && index + 1 == header_words) {
-                state_ = State::Decide;
+                state_ = State::Prepare;
             }
         }
+        break;
+
+    case State::Prepare:
+        was_known_ = known;
+        was_formed_ = well_formed;
+        was_late_ = is_late || !running;
+        was_early_ = is_early;
+        was_old_ = rds_valid_[station] && (rds_step == 0 || (rds_step >> 31));
+        anchor_gap_ = anchor_gap;
+        state_ = State::Decide;
         break;
 
     case State::Decide:
@@ -459,24 +472,24 @@ SchedOutputs SchedModel::cycle(const SchedInputs& in) {
         unpack_phase_ = 0;
         sample_index_ = 0;
         accepted_ = false;
-        gap_negative_ = anchor_gap < 0;
-        remainder_ = (gap_size + kAudioPeriodTicks / 2) & 0xFFFFFFF;
         quotient_ = 0;
+        gap_negative_ = anchor_gap_ < 0;
+        remainder_ = (uint32_t(anchor_gap_ < 0 ? -int64_t(anchor_gap_) : anchor_gap_) + kAudioPeriodTicks / 2) & 0xFFFFFFF;
         packet_tag_ = (anchor_tag_[station] + 1) & 0xFF;
         state_ = State::Skip;
-        if (!known) {
+        if (!was_known_) {
             next_count_event |= 1u << kCountUnknown;
-        } else if (!well_formed) {
+        } else if (!was_formed_) {
             next_count_event |= 1u << kCountMalformed;
-        } else if (is_late || !running) {
+        } else if (was_late_) {
             next_count_event |= 1u << kCountLate;
-        } else if (is_early) {
+        } else if (was_early_) {
             next_count_event |= 1u << kCountEarly;
         } else if (is_audio) {
             state_ = anchor_valid_[station] ? State::Divide : State::Lookup;
         } else if (is_carrier) {
             state_ = State::Lookup;
-        } else if (rds_valid_[station] && (rds_step == 0 || (rds_step >> 31))) {
+        } else if (was_old_) {
             next_count_event |= 1u << kCountDuplicate;
             next_heard[port_] |= uint8_t(1 << station);
         } else {

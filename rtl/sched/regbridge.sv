@@ -32,7 +32,7 @@ module regbridge #(
     wire [31:0] word       = request_word[31:0];
 
     typedef enum logic [3:0] {
-        DESCRIPTOR, HEADER, JUDGE, REPLY_HEAD, TAKE_OPERATION, TAKE_DATA,
+        DESCRIPTOR, HEADER, COMPARE, JUDGE, REPLY_HEAD, TAKE_OPERATION, TAKE_DATA,
         ACCESS, CACHE_READ, REPLY_OPERATION, REPLY_DATA, CLOSE, SKIP, ABORT
     } state_t;
 
@@ -101,6 +101,7 @@ module regbridge #(
     endfunction
 
     wire [31:0] behind = expected - sequence_number;
+    logic above_floor, above_session, same_session, at_expected, in_cache, ahead, formed;
 
     wire well_formed = header[0][31:28] == 4'd4 && header[0][27:24] == 4'd15 && header[0][15:0] == count
                        && count[0] && count >= 16'd7 && count <= 16'd133 && header[1][7:0] == 8'h4F;
@@ -220,9 +221,22 @@ module regbridge #(
                             count_event[MALFORMED] <= 1'b1;
                             state <= DESCRIPTOR;
                         end else if (header_index == 3'd4) begin
-                            state <= JUDGE;
+                            state <= COMPARE;
                         end
                     end
+                end
+
+                // Compare the numbers a cycle ahead of the rules
+                COMPARE: begin
+                    above_floor   <= floor_valid && newer(session_number, floor);
+                    above_session <= newer(session_number, session);
+                    same_session  <= session_number == session;
+                    at_expected   <= behind == 32'd0;
+                    in_cache      <= behind <= 32'd8 && cache_valid[sequence_number[2:0]]
+                                     && tag_read == {7'((count - 16'd5) >> 1), sequence_number};
+                    ahead         <= behind[31];
+                    formed        <= well_formed;
+                    state         <= JUDGE;
                 end
 
                 // Apply the session and replay rules
@@ -232,18 +246,18 @@ module regbridge #(
                     operations      <= 7'((count - 16'd5) >> 1);
                     entry           <= sequence_number[2:0];
                     state           <= SKIP;
-                    if (!well_formed) begin
+                    if (!formed) begin
                         count_event[MALFORMED] <= 1'b1;
                     end else if (quiet) begin
                         // a copy older than the quiet time must not set the floor
                         count_event[DROP_QUIET] <= 1'b1;
-                    end else if (!synced && !(floor_valid && newer(session_number, floor))) begin
+                    end else if (!synced && !above_floor) begin
                         count_event[REFUSED] <= 1'b1;
-                        if (!floor_valid || newer(session_number, floor)) floor <= session_number;
+                        if (!floor_valid || above_floor) floor <= session_number;
                         floor_valid <= 1'b1;
                         action <= REFUSE;
                         state  <= REPLY_HEAD;
-                    end else if (!synced || newer(session_number, session)) begin
+                    end else if (!synced || above_session) begin
                         synced      <= 1'b1;
                         floor_valid <= 1'b0;
                         session     <= session_number;
@@ -251,19 +265,18 @@ module regbridge #(
                         cache_valid <= '0;
                         action      <= EXECUTE;
                         state       <= REPLY_HEAD;
-                    end else if (session_number != session) begin
+                    end else if (!same_session) begin
                         count_event[DROP_SESSION] <= 1'b1;
-                    end else if (behind == 32'd0) begin
+                    end else if (at_expected) begin
                         expected <= sequence_number + 32'd1;
                         cache_valid[sequence_number[2:0]] <= 1'b0;
                         action   <= EXECUTE;
                         state    <= REPLY_HEAD;
-                    end else if (behind <= 32'd8 && cache_valid[sequence_number[2:0]]
-                                 && tag_read == {7'((count - 16'd5) >> 1), sequence_number}) begin
+                    end else if (in_cache) begin
                         count_event[REPLAYED] <= 1'b1;
                         action <= CACHED;
                         state  <= REPLY_HEAD;
-                    end else if (behind[31]) begin
+                    end else if (ahead) begin
                         count_event[DROP_AHEAD] <= 1'b1;
                     end else begin
                         count_event[DROP_OLD] <= 1'b1;

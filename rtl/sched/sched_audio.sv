@@ -157,7 +157,7 @@ module sched_audio
     logic [STATIONS-1:0][35:0] last;
 
     // Sequencer over the stations
-    typedef enum logic [2:0] {IDLE, ENTRY, COMPARE, MEMORY, DATA, MULTIPLY} step_t;
+    typedef enum logic [2:0] {IDLE, ENTRY, LEAD, COMPARE, MEMORY, DATA, MULTIPLY} step_t;
     step_t       step;
     logic  [1:0] station;
     logic [31:0] strobe_s;
@@ -246,7 +246,7 @@ module sched_audio
     wire [26:0] predicted_t = {1'b0, start_t[station]} + 27'(AUDIO_PERIOD);
     wire        predicted_wrap = predicted_t >= TPS;
 
-    wire signed [27:0] lead = time_diff(next_s, next_t, strobe_s, strobe_t, TPS);
+    logic signed [27:0] lead;
 
     // Step the gain up on good data and down without it
     wire       playing   = running[station] && good[station];
@@ -308,6 +308,11 @@ module sched_audio
                         next_s <= start_full + 32'(predicted_wrap);
                         next_t <= predicted_wrap ? 26'(predicted_t - TPS) : predicted_t[25:0];
                     end
+                    step <= LEAD;
+                end
+
+                LEAD: begin
+                    lead <= time_diff(next_s, next_t, strobe_s, strobe_t, TPS);
                     step <= COMPARE;
                 end
 

@@ -69,7 +69,7 @@ module sched_stream
     wire        word_last  = stream_word[32];
     wire [31:0] word       = stream_word[31:0];
 
-    typedef enum logic [2:0] {DESCRIPTOR, HEADER, DECIDE, DIVIDE, LOOKUP, PAYLOAD, SKIP} state_t;
+    typedef enum logic [2:0] {DESCRIPTOR, HEADER, PREPARE, DECIDE, DIVIDE, LOOKUP, PAYLOAD, SKIP} state_t;
     state_t state;
 
     // Packet fields
@@ -124,10 +124,14 @@ module sched_stream
     logic [STATIONS-1:0][31:0] anchor_s;
     logic [STATIONS-1:0][25:0] anchor_t;
 
-    wire signed [27:0] anchor_gap = time_diff(w3, w4[25:0], anchor_s[station], anchor_t[station], TPS);
-    wire        [27:0] gap_size   = anchor_gap[27] ? 28'(-anchor_gap) : 28'(anchor_gap);
+    // Take the station's anchor with the header, the gap in the next stage
+    logic        [31:0] anchor_seconds;
+    logic        [25:0] anchor_ticks;
+    logic signed [27:0] anchor_gap;
+    wire         [27:0] gap_size = anchor_gap[27] ? 28'(-anchor_gap) : 28'(anchor_gap);
 
     logic        gap_negative;
+    logic        was_known, was_formed, was_late, was_early, was_old;
     logic [27:0] remainder;
     logic  [4:0] quotient;
     logic  [7:0] packet_tag;
@@ -222,14 +226,27 @@ module sched_stream
                             3'd5: w5 <= word;
                             default: w6 <= word;
                         endcase
-                        header_index <= header_index + 3'd1;
+                        header_index   <= header_index + 3'd1;
+                        anchor_seconds <= anchor_s[station];
+                        anchor_ticks   <= anchor_t[station];
                         if (word_first || word_last) begin
                             count_event[COUNT_MALFORMED] <= 1'b1;
                             state <= DESCRIPTOR;
                         end else if (header_index != 3'd0 && header_index + 3'd1 == header_words) begin
-                            state <= DECIDE;
+                            state <= PREPARE;
                         end
                     end
+                end
+
+                // Register the comparisons a cycle ahead of the decision
+                PREPARE: begin
+                    was_known      <= known;
+                    was_formed     <= well_formed;
+                    was_late       <= is_late || !time_running;
+                    was_early      <= is_early;
+                    was_old        <= rds_valid[station] && (rds_step == 32'd0 || rds_step[31]);
+                    anchor_gap     <= time_diff(w3, w4[25:0], anchor_seconds, anchor_ticks, TPS);
+                    state          <= DECIDE;
                 end
 
                 // Judge the packet against its stream and station time
@@ -238,24 +255,24 @@ module sched_stream
                     unpack_phase  <= '0;
                     sample_index  <= '0;
                     accepted      <= 1'b0;
+                    quotient      <= '0;
                     gap_negative  <= anchor_gap[27];
                     remainder     <= gap_size + 28'(AUDIO_PERIOD / 2);
-                    quotient      <= '0;
                     packet_tag    <= anchor_tag[station] + 8'd1;
                     state         <= SKIP;
-                    if (!known) begin
+                    if (!was_known) begin
                         count_event[COUNT_UNKNOWN] <= 1'b1;
-                    end else if (!well_formed) begin
+                    end else if (!was_formed) begin
                         count_event[COUNT_MALFORMED] <= 1'b1;
-                    end else if (is_late || !time_running) begin
+                    end else if (was_late) begin
                         count_event[COUNT_LATE] <= 1'b1;
-                    end else if (is_early) begin
+                    end else if (was_early) begin
                         count_event[COUNT_EARLY] <= 1'b1;
                     end else if (is_audio) begin
                         state <= anchor_valid[station] ? DIVIDE : LOOKUP;
                     end else if (is_carrier) begin
                         state <= LOOKUP;
-                    end else if (rds_valid[station] && (rds_step == 32'd0 || rds_step[31])) begin
+                    end else if (was_old) begin
                         count_event[COUNT_DUPLICATE] <= 1'b1;
                         heard[port][station] <= 1'b1;
                     end else begin

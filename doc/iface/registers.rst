@@ -1,0 +1,189 @@
+Register bridge
+---------------
+
+``regbridge`` runs on ``clk_sys``. It takes the register requests of both
+ports from the router, executes each operation of an accepted request on the
+register bus as its only master, and returns the reply on the port that the
+request came from. ``regbridge_bbr`` carries the register bus into
+``clk_bb`` as the ``bbr_`` bus. The rules that decide which requests run are
+in the specification under port redundancy, and the packet formats are in
+the host link.
+
+.. list-table:: ``regbridge`` ports
+   :header-rows: 1
+
+   * - Port
+     - Width
+     - Direction
+     - Meaning
+   * - ``clk``, ``rst``
+     - 1
+     - in
+     - ``clk_sys`` and ``rst_sys``
+   * - ``request_valid``, ``request_ready``, ``request_word``
+     - 1, 1, 34
+     - in, out, in
+     - register requests from the router
+   * - ``reply_valid``, ``reply_ready``, ``reply_word``
+     - 1, 1, 34
+     - out, in, out
+     - replies to the router, the descriptor naming the port
+   * - ``rb_req``, ``rb_we``, ``rb_addr``, ``rb_wdata``
+     - 1, 1, 16, 32
+     - out
+     - register bus, master side
+   * - ``rb_ack``, ``rb_rdata``, ``rb_err``
+     - 1, 32, 1
+     - in
+     - register bus, target side
+
+Set ``QUIET_CYCLES`` to 2^24 in the image. It must exceed the longest time a
+request can spend in the network.
+
+Requests and replies
+~~~~~~~~~~~~~~~~~~~~
+
+A request of 1 to 64 operations runs one operation at a time, in order. A
+read or a write holds ``rb_req`` until ``rb_ack``. An operation other than 1
+or 2 is not executed and has status 2. An access that sees no ``rb_ack``
+within 1,024 cycles is ended with status 1, as is one that ends with
+``rb_err``. Accesses to 0x0380 to 0x03FF are answered by the bridge itself
+and never appear on the bus.
+
+The reply has the length of the request. Its w4 bit 0 is 1 when it comes from
+the reply cache, in which case no operation runs again and each operation
+carries the status and data of its first execution. A refused request gets a
+reply in which every operation has status 3 and carries its request data.
+
+.. list-table:: Operation status in a reply
+   :header-rows: 1
+
+   * - Code
+     - Meaning
+   * - 0
+     - done
+   * - 1
+     - bus error or time-out, executed as far as the target went
+   * - 2
+     - unknown operation, not executed
+   * - 3
+     - no session, not executed. Start a new session with a greater number
+
+A request that is dropped gets no reply. These are the requests of an older
+session, those more than eight behind the next number or beyond it, those
+in the quiet time after a reset, and malformed ones (type not 4 or station
+not 15 in w0 or w1, a length that disagrees with the descriptor, or a length
+that is even or outside 7 to 133).
+
+A ``clk_sys`` reset clears the sequence state, the cache and the counters. In
+the first eight cycles after the reset the bridge zeroes its counters and
+holds ``request_ready`` low. It then takes requests and drops them until the
+quiet time has passed, and refuses the first request after it.
+
+Bridge registers
+~~~~~~~~~~~~~~~~
+
+The counters count up, wrap at 16 bits and clear with ``rst_sys``. A write
+to any of these registers, or an access to another offset from 0x80 to 0xFF,
+ends with status 1.
+
+.. list-table:: Bridge registers (block 0x0300)
+   :header-rows: 1
+
+   * - Offset
+     - Name
+     - Access
+     - Meaning
+   * - 0x80
+     - ``EXECUTED``
+     - RO
+     - requests executed
+   * - 0x84
+     - ``REPLAYED``
+     - RO
+     - requests answered from the cache
+   * - 0x88
+     - ``DROP_OLD``
+     - RO
+     - requests of the session too far behind, or no longer cached
+   * - 0x8C
+     - ``DROP_SESSION``
+     - RO
+     - requests of an older session
+   * - 0x90
+     - ``DROP_AHEAD``
+     - RO
+     - requests beyond the next number
+   * - 0x94
+     - ``REFUSED``
+     - RO
+     - requests answered with status 3
+   * - 0x98
+     - ``MALFORMED``
+     - RO
+     - malformed or cut requests
+   * - 0x9C
+     - ``DROP_QUIET``
+     - RO
+     - requests dropped in the quiet time
+   * - 0xA0
+     - ``SESSION``
+     - RO
+     - current session number
+   * - 0xA4
+     - ``NEXT_SEQUENCE``
+     - RO
+     - sequence number that executes next
+   * - 0xA8
+     - ``BRIDGE_STATE``
+     - RO
+     - [0] a session is open, [1] quiet time, [2] the floor is set
+
+Crossing into clk_bb
+~~~~~~~~~~~~~~~~~~~~
+
+``regbridge_bbr`` is a target on the ``clk_sys`` register bus for every block
+that the top level places on ``clk_bb``, and the master of the ``bbr_`` bus.
+
+.. list-table:: ``regbridge_bbr`` ports
+   :header-rows: 1
+
+   * - Port
+     - Width
+     - Direction
+     - Meaning
+   * - ``clk_sys``, ``rst_sys``
+     - 1
+     - in
+     - near side
+   * - ``req``, ``we``, ``addr``, ``wdata``
+     - 1, 1, 16, 32
+     - in
+     - access decoded for a ``clk_bb`` block, held until ``ack``
+   * - ``ack``, ``rdata``, ``err``
+     - 1, 32, 1
+     - out
+     - one-cycle completion
+   * - ``clk_bb``, ``rst_bb``
+     - 1
+     - in
+     - far side
+   * - ``bbr_req``, ``bbr_we``, ``bbr_addr``, ``bbr_wdata``
+     - 1, 1, 16, 32
+     - out
+     - held until ``bbr_ack``
+   * - ``bbr_ack``, ``bbr_rdata``, ``bbr_err``
+     - 1, 32, 1
+     - in
+     - from the ``clk_bb`` targets
+
+The crossing is reset as a unit. A reset of either side resets both halves,
+and it carries no access until both sides have left reset and seen each
+other do so. An access that arrives before then waits, so an access in the
+first cycle after a reset ends runs as soon as the handshake completes. An
+access ends with ``err`` after ``TIMEOUT`` (200) ``clk_sys`` cycles when
+``clk_bb`` is in reset or stopped. The crossing then resets itself, which
+clears the access in the far half even while its clock is stopped, so an
+access reported as failed never runs later. On the far side, a target that
+does not answer within ``BB_TIMEOUT`` (64) ``clk_bb`` cycles ends the access
+with an error.

@@ -1,0 +1,187 @@
+Stream scheduler
+----------------
+
+``sched_top`` takes the stream packets of both ports on ``clk_bb`` and
+serves the audio, RDS and carrier buffers of the four stations. Its numeric
+behaviour is in the specification under the stream scheduler and under port
+redundancy. Set the parameter ``TICKS_PER_SECOND`` to the value of the time
+base, and ``MS_TICKS`` to 61,440 in the image.
+
+.. list-table:: ``sched_top`` ports
+   :header-rows: 1
+
+   * - Port
+     - Width
+     - Direction
+     - Meaning
+   * - ``clk_bb``, ``rst_bb``
+     - 1
+     - in
+     - baseband clock and its reset
+   * - ``time_start``, ``time_running``
+     - 1
+     - in
+     - from the time base
+   * - ``time_seconds``, ``time_ticks``
+     - 32, 26
+     - in
+     - station time of the current tick
+   * - ``stream_valid``, ``stream_ready``, ``stream_word``
+     - 1, 1, 34
+     - in, out, in
+     - stream packets from the stream FIFO, as in the host link
+   * - ``audio_valid``
+     - 4
+     - out
+     - one bit per station, high at N mod 1280 = 640 (``time_phase`` 0)
+       while the time base runs
+   * - ``audio_left``, ``audio_right``
+     - 4 x 18
+     - out
+     - Q1.17 samples, indexed [station], held from one ``audio_valid`` to
+       the next
+   * - ``audio_error``
+     - 4 x 12
+     - out
+     - signed ticks between the start of the packet being played and the
+       strobe that began it
+   * - ``rds_write_valid``
+     - 4
+     - out
+     - one bit per station, a block for that station's FM unit
+   * - ``rds_write_block``
+     - 26
+     - out
+     - the block, shared by the four stations
+   * - ``rds_write_ready``
+     - 4
+     - in
+     - from each FM unit
+   * - ``cbuf_rd_en``, ``cbuf_rd_station``, ``cbuf_rd_symbol``,
+       ``cbuf_rd_position``
+     - 1, 2, 32, 10
+     - in
+     - carrier read request of the sideband generator
+   * - ``cbuf_rd_data``, ``cbuf_rd_hit``
+     - 32, 1
+     - out
+     - answer exactly two cycles after the request
+   * - ``station_lost``
+     - 4
+     - out
+     - one bit per station, high in the lost state and while the time base
+       is stopped
+   * - ``concealing``
+     - 4
+     - out
+     - one bit per station, high while its reader plays a packet that was
+       missing at its deadline
+   * - ``bbr_req``, ``bbr_we``, ``bbr_addr``, ``bbr_wdata``
+     - 1, 1, 16, 32
+     - in
+     - register access to 0x0300 to 0x037F
+   * - ``bbr_ack``, ``bbr_rdata``, ``bbr_err``
+     - 1, 32, 1
+     - out
+     - completion one cycle after ``bbr_req``
+
+Audio
+~~~~~
+
+``audio_valid`` rises for all four stations in the same cycle, at N mod 1280
+= 640. A station without a stream presents zero. A station that loses its
+stream ramps to zero over 48 samples and stays at zero, and the ramp back up
+also takes 48 samples. The samples are the audio of station time, with one
+sample repeated or skipped at a packet boundary when the studio clock drifts
+by half a sample. The rate tracker will take the studio-rate samples through
+its own pull port instead. That port is not built yet, so the FM composite
+takes ``audio_left`` and ``audio_right`` directly until it is.
+
+Carrier reads
+~~~~~~~~~~~~~
+
+The data and the hit flag of a request arrive exactly two ``clk_bb`` cycles
+after ``cbuf_rd_en``, and a new request can be made in every cycle. The hit
+flag is high only when the slot of ``cbuf_rd_symbol`` holds that symbol with
+both halves complete and the position is below 640. The data of a position
+beyond the station's carrier list are undefined, so read only active
+carriers. Both the carriers of a symbol and the symbol before it stay
+readable while the host keeps to the reach in the specification.
+
+RDS blocks
+~~~~~~~~~~
+
+A block is offered for one cycle, in the cycle after its word arrives. The
+scheduler never waits for ``rds_write_ready``, and a block that finds it low
+is dropped and counted in ``RDS_DROP``. Send RDS packets no faster than the
+FM unit's FIFO of 32 blocks drains.
+
+Registers
+~~~~~~~~~
+
+The scheduler answers offsets 0x00 to 0x7F of block 0x0300 over the
+``bbr_`` bus. The bridge's own registers at 0x0380 are described with the
+register bridge. Counters count up, wrap at 16 bits and clear with
+``rst_bb``. A write to a read-only register or to an unmapped offset ends
+with ``bbr_err``.
+
+.. list-table:: Scheduler registers (block 0x0300)
+   :header-rows: 1
+
+   * - Offset
+     - Name
+     - Access
+     - Reset
+     - Meaning
+   * - 0x00
+     - ``STALL_TIME``
+     - RW
+     - 10
+     - [3:0] stall time in ms, writes below 9 read back as 9 and above 15
+       as 15
+   * - 0x04
+     - ``SITE_ID``
+     - RW
+     - 0x4E5658
+     - [23:0] site identifier that w1 of every stream packet must carry
+   * - 0x08
+     - ``STATUS``
+     - RO
+     - 0x01010101
+     - byte s for station s: [0] lost, [1] active port (1 backup), [2]
+       reader running, [3] concealing
+   * - 0x10
+     - ``ACCEPTED``
+     - RO
+     - 0
+     - packets accepted
+   * - 0x14
+     - ``LATE``
+     - RO
+     - 0
+     - packets dropped as late
+   * - 0x18
+     - ``EARLY``
+     - RO
+     - 0
+     - packets dropped as early
+   * - 0x1C
+     - ``DUPLICATE``
+     - RO
+     - 0
+     - copies of a slot, half or RDS packet already taken
+   * - 0x20
+     - ``MALFORMED``
+     - RO
+     - 0
+     - packets with a bad length, size or end
+   * - 0x24
+     - ``UNKNOWN``
+     - RO
+     - 0
+     - packets of another type, station or site
+   * - 0x28
+     - ``RDS_DROP``
+     - RO
+     - 0
+     - RDS blocks that found the FM FIFO full

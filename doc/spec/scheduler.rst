@@ -1,0 +1,208 @@
+Stream scheduler
+----------------
+
+The stream scheduler runs on ``clk_bb``. It reads the word stream of both
+Ethernet ports from the stream FIFO, judges each packet against its stream
+and station time, and writes audio, carriers and RDS blocks into per-station
+buffers. Four audio readers deliver one stereo sample per station and audio
+period to the FM composite, and the sideband generator reads the carrier
+buffers directly. The cycle model ``narval::SchedModel`` is bit-exact with
+the RTL, cycle by cycle, and the unit testbench compares every output in
+every cycle. The redundancy and replay rules that the design follows are in
+the section on port redundancy.
+
+Packet judgement
+~~~~~~~~~~~~~~~~
+
+The scheduler takes the descriptor, the five header words and, for RDS and
+carriers, the first one or two payload words. It then holds ``stream_ready``
+low while it judges the packet, for 2 cycles on RDS, 3 on carriers and up to
+22 on audio, and applies the first rule that fits.
+
+.. list-table:: Judgement order
+   :header-rows: 1
+
+   * - Rule
+     - Verdict
+   * - type not 1 to 3, station above 3, or w1 not equal to
+       {``SITE_ID``, type, station}
+     - unknown
+   * - length field not equal to the descriptor count, ticks field at or
+       beyond ``TICKS_PER_SECOND``, or a size rule of the type broken
+     - malformed
+   * - lead below the late limit, or the time base not running
+     - late
+   * - lead above the reach
+     - early
+   * - the slot, the half or the RDS sequence number already taken
+     - duplicate
+   * - anything else
+     - accepted
+
+The lead is the presentation time minus station time in the cycle of the
+judgement, in ticks. Seconds that differ by more than one saturate the lead,
+so such a packet is always late or early.
+
+.. list-table:: Windows and size rules
+   :header-rows: 1
+
+   * - Type
+     - Late limit
+     - Reach
+     - Size rule
+   * - audio
+     - 2,048 ticks
+     - 1,024,000 ticks (6.67 packets)
+     - length 185
+   * - carriers
+     - 73,728 ticks (1.2 ms)
+     - 524,288 ticks (2.94 symbols)
+     - 1 to 320 carriers, position plus count at most 640, length 7 plus count
+   * - RDS
+     - 0
+     - 1,024,000 ticks
+     - 1 to 64 blocks, length 6 plus count
+
+The audio reach leaves a third of a packet for drift before a packet could
+reach the slot being read. The carrier late limit lies 4,378 ticks before the
+batch of symbol k starts (69,350 ticks ahead of its presentation), which
+leaves room for a half of 320 words to be written. The carrier reach keeps
+symbol k - 1 readable while symbol k + 3 is written, as the sideband
+generator requires.
+
+A packet that is cut short by a new descriptor, or whose ``last`` flag does
+not arrive with the word that the descriptor count names, is counted as
+malformed. A claim that it made on a slot is released.
+
+Audio placement
+~~~~~~~~~~~~~~~
+
+Each station has 1,024 words of 2 x 18 bits (two EBR), used as eight slots of
+128 words. Packet number n (8 bits) goes to slot n mod 8, sample k of the
+packet to word 128 (n mod 8) + k. The first audio packet accepted while the
+station has no anchor gets the number after the last one and becomes the
+anchor. Every later packet is placed relative to the anchor
+
+  n = n_anchor + round(g / 153,600), with g = t - t_anchor in ticks,
+
+where round is round half up of the magnitude and the sign is applied after
+it. A packet with a rounded gap above 16 packets is malformed. The anchor
+moves to each accepted packet. Placement by the gap keeps consecutive packets
+in consecutive slots even though the studio clock drifts against station
+time. A slot already claimed with the same packet number is a duplicate. The
+slot keeps the exact presentation time of its packet for the reader.
+
+A 24-bit host sample becomes an 18-bit Q1.17 sample by dropping its six low
+bits (``floor_shift`` by 6).
+
+Audio reader
+~~~~~~~~~~~~
+
+The reader of each station keeps the packet it plays, the sample index within
+it, the start time of that packet and a gain step g from 0 to 48. Once per
+audio period, at N mod 1280 = 256, it takes the strobe time s, which is the
+tick with N mod 1280 = 640 of the same period. For each station in turn it
+then does the following.
+
+1. It finds the start time t of the next packet: the stamp of the next slot
+   if that slot is complete and holds the next packet number, and otherwise
+   the current start plus 153,600 ticks.
+2. If t - s is at most 640 ticks, it moves to the next packet at sample 0,
+   which is good only if the slot was complete. Otherwise it moves on one
+   sample, or repeats sample 119 at the end of a packet.
+3. On a good packet it reads the sample and raises g by one up to 48. On a
+   missing packet it lowers g by one down to 0 and uses the last good sample.
+4. Each channel becomes floor(x G(g) / 2^16), with G(g) = floor((65,536 g +
+   24) / 48).
+
+All four stations present their samples together at N mod 1280 = 640. A slot
+still empty at its deadline therefore starts the ramp at once, and the ramp
+from full level to zero takes 48 samples (1 ms) from the last good sample. A
+returning packet ramps up over the same 48 samples. Step 2 repeats or skips
+one sample at a packet boundary whenever drift moves the studio timestamps by
+more than half a sample against the reader, about once a second at 20 ppm.
+The offset of that decision is kept as ``audio_error`` for the rate tracker.
+
+At a start or a return, the reader begins with the first packet accepted. It
+waits, muted, until that packet's start time. An earlier packet that arrives
+later is stored but never played.
+
+Carrier buffer
+~~~~~~~~~~~~~~
+
+Each station has four slots of 640 carriers in five EBR. Symbol s goes to
+slot s mod 4, and bank b of the station holds positions 128 b to 128 b + 127
+of all four slots. Each slot keeps its symbol number and the state of each
+half (empty, writing, full). A packet for another symbol than the one in its
+slot retires the old symbol. The first copy of each half wins. A read hits
+when the slot holds the requested symbol with both halves full. Every bank
+but the one that is read clears its output register, so the read data are
+the OR of all banks.
+
+RDS
+~~~
+
+An RDS packet is accepted when its sequence number is newer, in 32-bit
+serial-number order, than the last one accepted for the station. Each block
+is offered to the FM unit in the cycle after its word arrives. A block that
+finds ``rds_write_ready`` low is dropped and counted, because the stream must
+not stall on one station's FIFO.
+
+Stall time and lost state
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each station keeps the silence of each port in whole milliseconds of 61,440
+ticks, counted from its last accepted or duplicate packet and saturating at
+15. The station is lost while both counts are at or above ``STALL_TIME``
+(register default 10 ms, written values clamped to 9 to 15). Its active port
+changes when the active port's count reaches ``STALL_TIME`` and the other's
+has not. Entering the lost state clears the audio and carrier slots of the
+station, its anchor and its RDS order, and stops its reader, so the audio
+ramps to zero from the last sample and every carrier read misses.
+``station_lost`` is raised for the combiner, and the FM carrier stays on
+air. The station leaves the lost state with the next accepted or duplicate
+packet. Because a count resolves whole milliseconds, the lost state starts
+between ``STALL_TIME`` and ``STALL_TIME`` + 1 ms after the last packet.
+
+While ``time_running`` is low every station is lost and every packet is late.
+
+Resets
+~~~~~~
+
+``rst_bb`` clears every table, reader and counter and returns the
+registers to their reset values. ``stream_ready`` is high in the first cycle
+after the reset ends, and the scheduler takes a descriptor in that cycle. A
+reset of ``clk_sys`` alone does not reach the scheduler. The stream FIFO is
+emptied by it, and the router starts again with a descriptor.
+
+Resources and timing
+~~~~~~~~~~~~~~~~~~~~
+
+.. list-table:: Synthesis and out-of-context timing (``runs/2026-12-21-sched-ooc.md``)
+   :header-rows: 1
+
+   * - Top
+     - LUT
+     - EBR
+     - Clock target
+     - Reached
+   * - ``sched_top``
+     - 3,010
+     - 28
+     - 82 MHz
+     - see the run record
+   * - ``regbridge``
+     - 742
+     - 1
+     - 133 MHz
+     - 151.0 MHz
+   * - ``regbridge_bbr``
+     - 68
+     - 0
+     - 133 MHz
+     - 296.3 MHz (``clk_sys``), 334.7 MHz (``clk_bb``)
+
+LUT counts include distributed RAM at two LUTs per 16 x 4 block. The budget of
+the scheduler and bridge is 3,500 LUT and 36 EBR (8 plus the 28 of the
+buffers). The EBR fit, and the LUT total of 3,820 is 9 % over the budget,
+which stands as a known issue.
