@@ -63,10 +63,18 @@ $(FLOW)/synth.pass: $(FLOW)/exciter.json $(call stamp,flow-util,flow/check_utili
 	touch $@
 
 # Pins
+# The pin check needs only the ports of the top, so it reads the elaborated
+# design and does not wait for synthesis.
 pins: $(FLOW)/pins.pass
 
-$(FLOW)/pins.pass: $(FLOW)/exciter.json $(call stamp,flow-pins,flow/check_pins.py $(FLOW_LPF) mk/area-flow.mk)
-	$(PYTHON) flow/check_pins.py --netlist $(FLOW)/exciter.json --top $(FLOW_TOP) --lpf $(FLOW_LPF) --iodb $(FLOW_IODB) \
+$(FLOW)/ports.json: $(call stamp,flow-ports,$(RTL_FILES))
+	@mkdir -p $(FLOW)
+	yosys -q -l $(FLOW)/ports.log -p "read_slang --top $(FLOW_TOP) --empty-blackboxes \
+	    -v $$(yosys-config --datdir)/ecp5/cells_bb.v $(RTL_FILES); write_json $@" > /dev/null \
+	    || { tail -20 $(FLOW)/ports.log; exit 1; }
+
+$(FLOW)/pins.pass: $(FLOW)/ports.json $(call stamp,flow-pins,flow/check_pins.py $(FLOW_LPF) mk/area-flow.mk)
+	$(PYTHON) flow/check_pins.py --netlist $(FLOW)/ports.json --top $(FLOW_TOP) --lpf $(FLOW_LPF) --iodb $(FLOW_IODB) \
 	    $(addprefix --clock-port ,$(FLOW_CLOCK_PORTS))
 	touch $@
 
@@ -183,8 +191,8 @@ CI_TARGETS += ooc-common
 # Planted bugs
 # The table is committed before any run. Every active row is planted in its
 # own copy of the tree and must be caught by the check that the row names.
-mutants: $(FLOW)/exciter.json
+mutants: $(FLOW)/ports.json
 	$(PYTHON) tools/mutate/run.py --table tests/cases/mutants/table.csv --work $(abspath $(FLOW))/mutants \
-	    --netlist $(abspath $(FLOW))/exciter.json --jobs 10
+	    --netlist $(abspath $(FLOW))/ports.json --jobs 10
 
 CI_TARGETS += mutants

@@ -157,15 +157,20 @@ seed 1 and at least one other seed pass, and the judge prints all four.
      - 122.88
    * - ``eclk_l``, ``eclk_r``
      - 245.76
-   * - ``clk_tx``, ``clk_tx90``, ``rxc_main``, ``rxc_backup``
+   * - ``clk_tx``, ``clk_tx90``
+     - 125
+   * - ``rgmii_main_rxc``, ``rgmii_backup_rxc``
      - 125
    * - ``ref_a_p``, ``ref_b_p``
      - 122.88
    * - ``osc_25m``
      - 25
 
-The reference inputs, the oscillator and the edge clocks may have no register
-of their own and are not required in the report.
+The checks name each clock by its net in the routed design, so the receive
+clocks appear under their pin names rather than as ``rxc_main`` and
+``rxc_backup``. The reference inputs, the oscillator, the edge clocks,
+``clk_tx90`` and ``clk_det`` may clock only PLLs or I/O cells and are not
+required in the report.
 
 The placement picture (``build/flow/placement.png``, 504 x 380 pixels) shows
 each tile in the colour of the unit that has most cells in it, with the DSP
