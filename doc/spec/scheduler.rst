@@ -178,7 +178,7 @@ emptied by it, and the router starts again with a descriptor.
 Resources and timing
 ~~~~~~~~~~~~~~~~~~~~
 
-.. list-table:: Synthesis and out-of-context timing (``runs/2026-12-21-sched-ooc.md``)
+.. list-table:: Synthesis and out-of-context timing, seed 1 (``runs/2026-12-21-sched-ooc.md``)
    :header-rows: 1
 
    * - Top
@@ -187,12 +187,12 @@ Resources and timing
      - Clock target
      - Reached
    * - ``sched_top``
-     - 3,010
+     - 3,050
      - 28
      - 82 MHz
-     - see the run record
+     - 89.5 MHz
    * - ``regbridge``
-     - 742
+     - 744
      - 1
      - 133 MHz
      - 151.0 MHz
@@ -204,5 +204,5 @@ Resources and timing
 
 LUT counts include distributed RAM at two LUTs per 16 x 4 block. The budget of
 the scheduler and bridge is 3,500 LUT and 36 EBR (8 plus the 28 of the
-buffers). The EBR fit, and the LUT total of 3,820 is 9 % over the budget,
-which stands as a known issue.
+buffers). The EBR fit. The LUT total of 3,862 is 10 % over the budget, which
+stands as a known issue.

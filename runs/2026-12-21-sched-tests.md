@@ -1,0 +1,63 @@
+# Scheduler and bridge unit testbench
+
+`make test-sched` builds `tests/units/sched/sched_bench.sv` (scheduler,
+bridge, bbr crossing and two local registers) in Verilator and runs the 22
+cases of `tests/cases/sched/`. In every `clk_bb` cycle the bench compares
+`stream_ready`, the audio outputs, the RDS port, the carrier read port,
+`station_lost` and `concealing` with `narval::SchedModel`, and every bridge
+reply with `narval::RegBridgeModel`. Each case also checks counters and
+results that it states itself, such as the number of samples that reach the
+output exactly as the host sent them. The full run takes 2 min 21 s on one
+core.
+
+## Result
+
+```
+sched: case clean_audio ok (3149116 passed, 0 failed)
+sched: case reset_bb ok (3148848 passed, 0 failed)
+sched: case replay_reset ok (261443 passed, 0 failed)
+sched: case stall_main ok (3149116 passed, 0 failed)
+22 passed, 0 failed
+```
+
+| Case | What it shows | Figure |
+|---|---|---|
+| clean_audio | both ports, every packet twice | 1,873 of 1,920 samples exact (47 in the ramp-up) |
+| stall_main | main stops after packet 7 | 1,873 exact, no sample lost |
+| lost_return | both ports silent for 20 ms | 1,466 exact, lost and returned |
+| reorder | backup sends each pair reversed | 1,753 exact, packet 0 stored but not played |
+| drift | timestamps 200 ppm apart from station time | 3,554 exact, one sample repeated |
+| carriers | two stations, both ports | 23,680 hits checked against the packets |
+| reset_bb | `clk_bb` reset in mid-traffic, reads across it | errors only during the reset |
+| bbr_timeout | `clk_bb` held in reset for 6,000 cycles | writes time out and never run later |
+| replay_reorder | 41 and 42 with backup copies after 42 | each write applied once |
+
+## Cause and fix
+
+The first version of the bench judged a register request in the bridge model
+only after the RTL had finished it, by which time the model had left its
+quiet time. The model now takes the quiet state of the moment the request
+was sent.
+
+While `replay_reset` was being written, a comparison of the RTL with the
+Murphi model showed that the RTL set its session floor from requests dropped
+in the quiet time, which the model does not do. A delayed copy of an older
+session could then lower the floor and let a retransmission of the host's
+current session start it again. The bridge and its model were changed to
+drop such requests without touching the floor before the case first ran, so
+no run shows the old behaviour.
+
+The first runs of `clean_audio` counted one accepted packet more than
+expected. Packets that arrived before the time base ran were accepted and
+then cleared. Every stream packet is now late while `time_running` is low.
+
+| Check | Before | After |
+|---|---|---|
+| `clean_audio` with packets before the start, accepted, late and duplicate | 17, 0 and 15 | 16, 1 and 15 |
+
+## Not checked
+
+The bench drives the stream port directly on `clk_bb`, so the stream FIFO
+and the router are not part of it. The pull port of the rate tracker does not
+exist yet. Every case runs with the short second of 655,360 ticks, and no
+case covers a drift large enough to move a packet by a whole slot.
