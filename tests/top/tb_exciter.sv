@@ -52,7 +52,8 @@ module tb;
 
     // Reference clocks
     // Edges sit on a fixed grid of absolute time, so a reference that stops
-    // and returns keeps its phase to the PPS as a GPS receiver would.
+    // and returns keeps its phase to the PPS as a GPS receiver would. Rising
+    // edges fall on whole reference periods, the grid of the PPS.
     logic ref_a_p;
     wire  ref_b_p;
     longint ref_edges;
@@ -63,7 +64,7 @@ module tb;
         forever begin
             ref_edges++;
             #(ref_edges * REF_PERIOD / 2.0 - $realtime);
-            if (ref_running) ref_a_p = ref_edges[0];
+            if (ref_running) ref_a_p = !ref_edges[0];
             else             ref_a_p = 1'b0;
         end
     end
