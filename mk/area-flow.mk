@@ -24,7 +24,9 @@ FLOW_RELATED := clk_det:clk_bb clk_bb:clk_det clk_bb:sclk_l clk_bb:sclk_r sclk_l
 # static placer can stall on one seed while the others finish.
 PNR_SEEDS := 1 2 3 4
 PNR_TIMEOUT := 10800
-PNR_COMMAND = $(NEXTPNR) --json $(FLOW)/exciter.json --lpf $(FLOW_LPF) --placer static
+PNR_PRE_PLACE := $(wildcard constraints/floorplan.py)
+PNR_COMMAND = $(NEXTPNR) --json $(FLOW)/exciter.json --lpf $(FLOW_LPF) --placer static \
+              $(if $(PNR_PRE_PLACE),--pre-place $(PNR_PRE_PLACE))
 
 COMMON_RTL := $(sort $(wildcard rtl/common/*.sv))
 COMMON_TB  := $(sort $(wildcard tests/units/common/tb_*.sv))
@@ -110,7 +112,7 @@ CI_TARGETS += flow-settings
 # Place and route, one seed per directory
 # Each seed records its exit status instead of stopping make, so the checker
 # sees and prints every seed.
-$(FLOW)/pnr/seed%/status: $(FLOW)/pack.pass
+$(FLOW)/pnr/seed%/status: $(FLOW)/pack.pass $(call stamp,flow-floorplan,$(PNR_PRE_PLACE))
 	@mkdir -p $(@D)
 	@echo "pnr: seed $* started, log $(@D)/pnr.log"
 	status=0; timeout $(PNR_TIMEOUT) $(PNR_COMMAND) --seed $* \
