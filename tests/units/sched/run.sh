@@ -6,6 +6,7 @@ binary=$1
 logs=$2
 shift 2
 mkdir -p "$logs"
+rm -f "$logs"/*.status
 passed=0
 failed=0
 
@@ -20,16 +21,25 @@ if [ $# -eq 0 ]; then
     exit 1
 fi
 
-# Run one case and judge its summary line
+# Run the cases side by side, then judge each summary line in order
+jobs=${SCHED_JOBS:-8}
+for case in "$@"; do
+    name=$(basename "$case" .txt)
+    echo "sched: starting case $name"
+    ( status=0
+      timeout 600 "$binary" "$case" > "$logs/$name.log" 2>&1 || status=$?
+      echo "$status" > "$logs/$name.status" ) &
+    while [ "$(jobs -rp | wc -l)" -ge "$jobs" ]; do wait -n; done
+done
+wait
+
 for case in "$@"; do
     name=$(basename "$case" .txt)
     log=$logs/$name.log
-    echo "sched: running case $name"
-    status=0
-    timeout 600 "$binary" "$case" > "$log" 2>&1 || status=$?
-    summary=$(tail -n 1 "$log")
-    grep -E '^FAIL' "$log" | head -5 | sed 's/^/  /'
-    if [ "$status" -eq 0 ] && [[ "$summary" =~ ^[0-9]+\ passed,\ 0\ failed$ ]]; then
+    status=$(cat "$logs/$name.status" 2>/dev/null || echo missing)
+    summary=$(tail -n 1 "$log" 2>/dev/null)
+    grep -E '^FAIL' "$log" 2>/dev/null | head -5 | sed 's/^/  /'
+    if [ "$status" = "0" ] && [[ "$summary" =~ ^[0-9]+\ passed,\ 0\ failed$ ]]; then
         passed=$((passed + 1))
         echo "sched: case $name ok ($summary)"
     else

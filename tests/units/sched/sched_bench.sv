@@ -47,6 +47,7 @@ module sched_bench #(
     output wire  [33:0] reply_word,
 
     output logic [31:0] accumulator,
+    output wire [111:0] counters,
 
     // register bus, seen by the testbench
     output wire         rb_req,
@@ -145,6 +146,8 @@ module sched_bench #(
         .bbr_rdata (bbr_rdata),
         .bbr_err   (bbr_err)
     );
+
+    assign counters = u_sched.counter;
 
     sched_top #(
         .TICKS_PER_SECOND (TICKS_PER_SECOND),

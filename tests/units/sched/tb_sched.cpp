@@ -1,5 +1,6 @@
 // Scheduler and bridge testbench
 #include <algorithm>
+#include <array>
 #include <cmath>
 #include <cstdio>
 #include <cstdlib>
@@ -57,6 +58,8 @@ struct Case {
     int ms_ticks = 61440;
     std::vector<Packet> packets;
     std::vector<Request> requests;
+    std::vector<Request> release_requests;  // sent in the first cycle after a clk_sys reset
+    std::vector<Packet> release_packets;    // sent in the first cycle after a clk_bb reset
     std::vector<Reset> resets;
     std::vector<Stop> stops;
     std::map<std::string, int64_t> expect;
@@ -120,17 +123,20 @@ bool load_case(const std::string& path, Case& c) {
             ok = bool(in >> ms);
             c.end_tick = c.start_second * c.tps + int64_t(ms * 61440);
         } else if (command == "audio") {
-            // audio STATION PORT FIRST LAST [LEAD_US] [STEP]
-            int station, port;
+            // audio STATION PORT FIRST LAST [LEAD_US] [STEP] [VARIANT]
+            // A variant other than 0 sends other samples, which never count as played
+            int station, port, variant = 0;
             int64_t first, last, step = 1;
             double lead = 5000;
             ok = bool(in >> station >> port >> first >> last);
             if (ok) {
-                in >> lead >> step;
+                in >> lead >> step >> variant;
                 for (int64_t k = first; k <= last; k += step) {
                     std::vector<StereoSample> samples(120);
                     for (int j = 0; j < 120; j++) {
-                        samples[j] = {sample_value(station, k, j, 0), sample_value(station, k, j, 1)};
+                        samples[j] = {sample_value(station, k + variant * 1000, j, 0),
+                                      sample_value(station, k + variant * 1000, j, 1)};
+                        if (variant) continue;
                         const uint64_t left = uint64_t(samples[j].left >> 6) & 0x3FFFF;
                         const uint64_t right = uint64_t(samples[j].right >> 6) & 0x3FFFF;
                         c.samples.insert((left << 18) | right);
@@ -214,10 +220,13 @@ bool load_case(const std::string& path, Case& c) {
                 c.packets.push_back(packet);
             }
         } else if (command == "raw") {
-            // raw AT_MS PORT CUT WORD...
-            double at_ms;
+            // raw AT_MS PORT CUT WORD..., AT_MS may be "release"
+            std::string at;
+            double at_ms = 0;
             int port, cut;
-            ok = bool(in >> at_ms >> port >> cut);
+            ok = bool(in >> at >> port >> cut);
+            const bool release = at == "release";
+            if (ok && !release) at_ms = std::stod(at);
             if (ok) {
                 Packet packet;
                 packet.port = port;
@@ -226,24 +235,28 @@ bool load_case(const std::string& path, Case& c) {
                 std::string word;
                 while (in >> word) {
                     if (word == "now") {
-                        packet.words.push_back(uint32_t(packet.send_tick / c.tps));
-                        packet.words.push_back(uint32_t(packet.send_tick % c.tps + 6 * 61440));
+                        packet.words.push_back(0);
+                        packet.words.push_back(0);
                     } else {
                         packet.words.push_back(uint32_t(std::stoul(word, nullptr, 16)));
                     }
                 }
-                c.packets.push_back(packet);
+                if (release) c.release_packets.push_back(packet);
+                else c.packets.push_back(packet);
             }
         } else if (command == "reset_bb" || command == "reset_sys") {
             double at_ms, cycles;
             ok = bool(in >> at_ms >> cycles);
             c.resets.push_back({c.start_second * c.tps + int64_t(at_ms * 61440), int64_t(cycles), command == "reset_sys"});
         } else if (command == "request") {
-            // request AT_US PORT SESSION SEQUENCE (OP ADDRESS DATA)...
-            double at_us;
+            // request AT_US PORT SESSION SEQUENCE (OP ADDRESS DATA)..., AT_US may be "release"
+            std::string at;
+            double at_us = 0;
             Request request;
             uint32_t session, sequence;
-            ok = bool(in >> at_us >> request.port >> session >> sequence);
+            ok = bool(in >> at >> request.port >> session >> sequence);
+            const bool release = at == "release";
+            if (ok && !release) at_us = std::stod(at);
             std::vector<RegisterOperation> operations;
             std::string op, address, data;
             while (ok && in >> op >> address >> data) {
@@ -261,7 +274,8 @@ bool load_case(const std::string& path, Case& c) {
             header.word4 = 0;
             request.words = register_payload(header, operations);
             request.send_cycle = int64_t(at_us * 100);
-            c.requests.push_back(request);
+            if (release) c.release_requests.push_back(request);
+            else c.requests.push_back(request);
         } else if (command == "expect") {
             std::string name;
             int64_t value;
@@ -438,11 +452,22 @@ int main(int argc, char** argv) {
             }
             in.time_start = tick == start_tick || restart;
             in.time_running = tick >= start_tick && !stopped;
-            while (stream.empty() && next_packet < c.packets.size() && c.packets[next_packet].send_tick <= tick) {
-                const Packet& packet = c.packets[next_packet++];
+            auto send = [&](Packet packet) {
+                // a raw packet with zero time words is stamped 6 ms ahead of now
+                if (packet.words.size() >= 5 && packet.words[3] == 0 && packet.words[4] == 0) {
+                    packet.words[3] = uint32_t((tick + 6 * 61440) / c.tps);
+                    packet.words[4] = uint32_t((tick + 6 * 61440) % c.tps);
+                }
                 const std::vector<uint64_t> words = word_stream(packet.port, packet.words, packet.cut);
                 stream.insert(stream.end(), words.begin(), words.end());
+            };
+            if (tick == bb_reset_until && tick != first_tick + 8 && !c.release_packets.empty()) {
+                std::printf("tb_sched: packet in the first cycle after the clk_bb reset, tick %lld\n", (long long)tick);
+                send(c.release_packets.front());
+                c.release_packets.erase(c.release_packets.begin());
             }
+            while (stream.empty() && next_packet < c.packets.size() && c.packets[next_packet].send_tick <= tick)
+                send(c.packets[next_packet++]);
             in.stream_valid = !stream.empty() && !in_reset;
             in.stream_word = stream.empty() ? 0 : stream.front();
             in.rds_ready = uint8_t(random() & 0xF) | 0x5;
@@ -471,6 +496,8 @@ int main(int argc, char** argv) {
                     stream.clear();
                 }
             } else {
+                std::array<uint32_t, kSchedCounters> counters_now{};
+                for (int i = 0; i < kSchedCounters; i++) counters_now[i] = model.counter(i);
                 const SchedOutputs want = model.cycle(in);
                 checks++;
                 if (dut.stream_ready != want.stream_ready) fail("stream_ready", tick, dut.stream_ready, want.stream_ready);
@@ -503,6 +530,10 @@ int main(int argc, char** argv) {
                     fail("cbuf_rd_data", tick, dut.cbuf_rd_data, want.cbuf_rd_data);
                 if (dut.station_lost != want.station_lost) fail("station_lost", tick, dut.station_lost, want.station_lost);
                 if (dut.concealing != want.concealing) fail("concealing", tick, dut.concealing, want.concealing);
+                for (int i = 0; i < kSchedCounters; i++) {
+                    const uint32_t got = (dut.counters[(16 * i) / 32] >> ((16 * i) % 32)) & 0xFFFF;
+                    if (got != (counters_now[i] & 0xFFFF)) fail("counter", tick, i * 0x10000 + got, counters_now[i] & 0xFFFF);
+                }
                 if (dut.cbuf_rd_hit) {
                     hits++;
                     auto it = c.carriers.find((uint64_t(read_request[1].station) << 48) |
@@ -557,6 +588,18 @@ int main(int argc, char** argv) {
             }
 
             // Request feeder
+            if (sys_cycle == sys_release && sys_release != 8 && !c.release_requests.empty() && request_stream.empty()) {
+                std::printf("tb_sched: request in the first cycle after the clk_sys reset, cycle %lld\n",
+                            (long long)sys_cycle);
+                close_request();
+                const Request request = c.release_requests.front();
+                c.release_requests.erase(c.release_requests.begin());
+                const std::vector<uint64_t> words = word_stream(request.port, request.words, false);
+                request_stream.insert(request_stream.end(), words.begin(), words.end());
+                request_words = words;
+                request_open = true;
+                request_quiet = bridge.quiet();
+            }
             if (request_stream.empty() && next_request < c.requests.size() &&
                 c.requests[next_request].send_cycle <= sys_cycle && !in_reset) {
                 close_request();
