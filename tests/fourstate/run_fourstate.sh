@@ -24,7 +24,7 @@ sources=$(find rtl -name '*.sv' ! -name '*_pkg.sv' | sort | tr '\n' ' ')
 cells="$(yosys-config --datdir)/ecp5/cells_bb.v"
 echo "fourstate: elaborating exciter_top with Yosys"
 yosys -q -l "$out/yosys.log" -p "read_slang --top exciter_top --empty-blackboxes -G TICKS_PER_SECOND=$ticks_per_second \
-    -v $cells $packages $sources; hierarchy -top exciter_top; setattr -set keep 1 exciter_top/w:rst_*; proc; opt_clean; \
+    -v $cells $packages $sources; hierarchy -top exciter_top; setattr -set keep 1 exciter_top/w:rst_*; proc; bwmuxmap; bmuxmap; demuxmap; opt_clean; \
     write_verilog -noattr $out/exciter_rtl.v" >/dev/null 2>&1 || {
     grep -i -A4 error "$out/yosys.log" | head -20
     fail "Yosys could not elaborate exciter_top"
@@ -40,7 +40,7 @@ iverilog -g2012 -o "$out/tb_fourstate.vvp" -s tb_fourstate -I sim/ecp5 \
 
 # Run with a planted unknown, which the check must report
 echo "fourstate: running with an unknown planted on led"
-timeout 1200 vvp -n "$out/tb_fourstate.vvp" +plant_unknown > "$out/planted.log" 2>&1
+timeout 1200 vvp -n "$out/tb_fourstate.vvp" +plant_unknown +watch_ns=3000 > "$out/planted.log" 2>&1
 grep -q '^FAIL  led unknown' "$out/planted.log" || fail "the planted unknown on led was not reported"
 echo "pass  planted unknown on led reported"
 

@@ -6,7 +6,8 @@ module tb_fourstate;
 
     localparam real REF_HALF = 500.0 / 122.88;
     localparam real RESET_TIMEOUT_NS = 400000.0;
-    localparam real WATCH_NS = 40000.0;
+    real watch_ns;
+    initial if (!$value$plusargs("watch_ns=%f", watch_ns)) watch_ns = 40000.0;
 
     // Board clocks and idle inputs
     reg ref_a_p = 1'b0;
@@ -126,14 +127,14 @@ module tb_fourstate;
         $display("pass  domain resets ended at %0.3f ns", released);
 
         watching = 1'b1;
-        $display("fourstate: watching the outputs for %0.0f ns", WATCH_NS);
+        $display("fourstate: watching the outputs for %0.0f ns", watch_ns);
 
         // Plant an unknown on the status lights to show that the check fires
         if ($test$plusargs("plant_unknown")) begin
             #(1000.0);
             force led = 4'bxxxx;
         end
-        #(WATCH_NS);
+        #(watch_ns);
 
         `REPORT(dac0_lane_p)
         `REPORT(dac1_lane_p)
