@@ -160,12 +160,15 @@ the case's window.
      - the delays of the four DACs, in 122.88 MHz periods with their
        fraction, lie within one period of each other
    * - Latency
-     - the delay equals the fixed pipeline delay of the specification
+     - the word of IF index 2N + j starts 8 + j periods after tick N at the
+       pins, as the clock plan states, for every DAC
 
 The IF index of a word is its start time less tick zero of the start second,
-divided by the word period. The harness finds each DAC's delay by matching the
-first 512 words of the window against the model (at least 500 must agree) and
-then compares every word with that delay.
+divided by the word period and rounded to the nearest period, less the delay.
+Tick zero is the first reference rising edge after the PPS edge. The harness
+finds each DAC's delay by matching the first 512 words of the window against
+the model (at least 500 must agree) and then compares every word with that
+delay.
 
 Cases
 ~~~~~
