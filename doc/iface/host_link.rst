@@ -384,7 +384,9 @@ The router abandons a stream packet that it was writing when either reset
 came, and it starts again only with a descriptor. A reset of ``rst_sys``
 alone can still cut a packet that the scheduler is reading, so the scheduler
 must discard a packet whose ``last`` word has not arrived when a word with
-``first`` set comes. The transmit
+``first`` set comes. A receive reset (``rst_rx_main`` or ``rst_rx_backup``)
+never cuts a packet on either stream, because the router finishes the frame
+that it has begun. The transmit
 path checks that ``last`` arrives with the word that the descriptor count
 names, and drops and counts a reply that disagrees.
 

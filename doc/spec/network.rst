@@ -161,8 +161,18 @@ Resets
 ~~~~~~
 
 Each frame FIFO and the stream FIFO are reset as a unit. A reset on either
-side empties them and neither side moves a word until both sides have left
-reset and seen each other alive.
+side empties them, and the write side accepts no word until both sides have
+left reset and seen each other alive.
+
+A reset of the read side of a frame FIFO clears both halves at once. A reset
+of the write side closes the write side at once but leaves the frame end and
+the pointer shown to the reader untouched, so the reader never sees a pointer
+jump. The read side learns of the reset through a synchronizer and offers no
+new frame from the third read clock after it. The reader may finish the frame
+that it has begun, reading without the empty flag, because a frame is shown
+only after it has been written whole. Both halves are then cleared by a
+one-cycle flush, and the write side reopens after the release handshake. A
+frame in the FIFO is therefore either read whole or dropped whole.
 
 .. list-table:: Reset of one domain alone
    :header-rows: 1
@@ -170,16 +180,19 @@ reset and seen each other alive.
    * - Reset
      - Effect
    * - ``rst_rx_main``, ``rst_rx_backup``
-     - The port's receive framing restarts and its receive FIFO empties, so
-       frames that the router has not yet read are lost. ``RX_OVERFLOW`` of
-       the port clears. A frame whose SFD comes before the FIFO has reopened
-       is counted in ``RX_OVERFLOW``.
+     - The port's receive framing restarts and ``RX_OVERFLOW`` of the port
+       clears. A frame that the router has begun is delivered whole, and the
+       frames behind it in the receive FIFO are dropped. The FIFO reopens
+       when the router has finished that frame and the reset has been
+       released, and a frame whose SFD comes before then is counted in
+       ``RX_OVERFLOW``. The router and the other port carry on.
    * - ``rst_sys``
      - The router, the framer and both register blocks return to their reset
        state and the peers are forgotten. Every FIFO of the unit empties.
        ``request_valid`` and ``reply_ready`` are low during the reset, and a
        register access in the first cycle after it is answered in the next
-       cycle.
+       cycle. The framer takes no reply word, not even a stray one without
+       ``first``, until the transmit FIFO of that word's port has reopened.
    * - ``rst_tx``
      - Both transmit FIFOs empty. A frame on the wire is cut short, which
        the PHY sees as a bad FCS, and a reply that the framer was writing is
@@ -202,6 +215,13 @@ Clock crossings
      - ``clk_sys``
      - ``net_frame_fifo``, Gray pointers through ``sync_bit``, frames shown
        only after commit, one pointer step per cycle
+   * - ``rst_rx_<p>``
+     - ``clk_sys``
+     - ``reset_sync`` and ``sync_bit``, tells the read side to flush the
+       receive FIFO once the router is between frames
+   * - ``rst_sys``
+     - ``clk_tx``
+     - ``reset_sync`` and ``sync_bit``, flushes each transmit FIFO at once
    * - ``clk_sys``
      - ``clk_tx``
      - ``net_frame_fifo`` of each port, as above
@@ -224,8 +244,8 @@ Resources and timing
 
 ``make ooc-net`` synthesizes ``net_core`` (both ports, router, framer and the
 stream FIFO, without the RGMII cells) and places and routes it out of context
-on three seeds. The results below are from run ``2026-12-21-net-ooc``, and
-every clock passes on all three seeds.
+on three seeds. The results below are from run
+``2026-12-21-net-reset-fixes``, and every clock passes on all three seeds.
 
 .. list-table:: net_core out of context
    :header-rows: 1
@@ -234,7 +254,7 @@ every clock passes on all three seeds.
      - Result
      - Target
    * - TRELLIS_COMB
-     - 5,133 (not met)
+     - 5,201 (not met)
      - 4,800 (2 x 2,400)
    * - DP16KD
      - 12
@@ -243,16 +263,16 @@ every clock passes on all three seeds.
      - 0
      - 0
    * - ``rxc_main``, ``rxc_backup``
-     - 204.5 to 220.4 MHz
+     - 199.1 to 220.6 MHz
      - 167 MHz
    * - ``clk_tx``
-     - 174.3 to 179.4 MHz
+     - 174.8 to 179.5 MHz
      - 167 MHz
    * - ``clk_sys``
-     - 141.8 to 144.6 MHz
+     - 138.3 to 140.5 MHz
      - 133 MHz
    * - ``clk_bb``
-     - 190.2 to 201.6 MHz
+     - 196.6 to 200.5 MHz
      - 82 MHz
 
 Verification
@@ -261,8 +281,9 @@ Verification
 ``make test-net`` runs a Verilator testbench of ``net_top`` that drives the
 RGMII receive pins from the host model (``model/src/host_*.cpp``) with the
 receive clocks off by up to 100 ppm, and compares every output with the
-model's verdict for each frame. The results are from run
-``2026-12-21-net-unit-bench``.
+model's verdict for each frame. The results of the first three cases are from
+run ``2026-12-21-net-unit-bench``, and those of the last two from run
+``2026-12-21-net-reset-fixes``.
 
 .. list-table:: Unit testbench cases
    :header-rows: 1
@@ -287,6 +308,17 @@ model's verdict for each frame. The results are from run
      - packets whole and in order, every packet sent after a reset delivered,
        ``DROP_STREAM`` counting during a ``rst_bb`` of 20 us, the first-cycle
        read answered at once, the reply after ``rst_tx`` whole
+   * - ``reply_reset``
+     - ``rst_sys`` for 2 us with three stray reply words and a whole reply
+       waiting, then a new request
+     - ``reply_ready`` low in every reset cycle, the waiting reply counted in
+       ``DROP_REPLY``, the next reply whole
+   * - ``reset_reading``
+     - ``rst_rx_main``, and in a second run ``rst_rx_backup``, for 2 us while
+       the router forwards a packet of that port, with the stream output
+       ready half of the time
+     - no packet cut, the packet being forwarded whole, both ports whole and
+       in order, every frame sent after the release delivered
 
 The testbench reads the transmitted bytes at the inputs of the ODDRX1F cells,
 because at the time of run ``2026-12-21-net-unit-bench`` the simulation model
@@ -296,11 +328,18 @@ been checked by this testbench.
 
 The unit is above its LUT budget. Counted as the flow's utilization check
 counts LUT sites (LUT4 + 2 x CCU2C + 6 x TRELLIS_DPR16X4), synthesis gives
-4,883 against 4,800. The plan's figure of 2,400 LUT per port is kept as the
-target and the excess is listed as open.
+4,951 against 4,800. The reset fixes of run ``2026-12-21-net-reset-fixes``
+added 68 of these sites. The plan's figure of 2,400 LUT per port is kept as
+the target and the excess is listed as open.
 
 Limits
 ~~~~~~
 
 The UDP checksum is neither checked nor sent. Frames with a VLAN tag, IP
 options or fragments are dropped. Only one ARP answer per port can be pending.
+
+Frames dropped from a receive FIFO by a receive reset are not counted.
+``RX_OVERFLOW`` clears with that reset, and the sixteen entries of the
+counter RAM are taken. While the router waits on a stalled output with a
+frame of the reset port open, that port's FIFO stays closed and its frames
+are counted in ``RX_OVERFLOW``.

@@ -141,27 +141,30 @@ module net_frame_fifo #(
 
     assign write_room = room;
 
-    // Rewind to the last frame end whenever the write side is closed, because
-    // a write-side reset no longer clears the pointers.
+    // Keep the frame end and the shown pointer through a write-side reset
+    // The reader may still be using them, so only the flush clears them.
+    always_ff @(posedge wclk or posedge w_hold) begin
+        if (w_hold) begin
+            fill       <= '0;
+            frame_base <= '0;
+        end else if (write_open & write_abort) begin
+            fill <= frame_end;
+        end else if (write_open & write_commit & commit_first) begin
+            fill <= frame_base + 1'b1;
+        end else if (append) begin
+            fill <= fill + 1'b1;
+            if (write_first) frame_base <= fill;
+        end
+    end
+
     always_ff @(posedge wclk or posedge w_unit) begin
         if (w_unit) begin
-            fill       <= '0;
             frame_end  <= '0;
             shown      <= '0;
             gray_shown <= '0;
-            frame_base <= '0;
         end else begin
-            if (!write_open || write_abort) begin
-                fill <= frame_end;
-            end else if (write_open & write_commit & commit_first) begin
-                fill      <= frame_base + 1'b1;
-                frame_end <= frame_base + 1'b1;
-            end else if (write_open & write_commit) begin
-                frame_end <= fill;
-            end else if (append) begin
-                fill <= fill + 1'b1;
-                if (write_first) frame_base <= fill;
-            end
+            if (write_open & write_commit & commit_first) frame_end <= frame_base + 1'b1;
+            else if (write_open & write_commit & ~write_abort) frame_end <= fill;
 
             if (shown != frame_end) begin
                 shown      <= shown_next;

@@ -104,20 +104,12 @@ module net_tx_framer (
         endcase
     end
 
-    // Hold the reply port closed during reset
-    // The idle state also swallows stray words of a cut reply, so without
-    // this flag it would take words while rst is asserted.
-    logic running;
-
-    always_ff @(posedge clk or posedge rst) begin
-        if (rst) running <= 1'b0;
-        else     running <= 1'b1;
-    end
-
     // Take reply words while there is room
+    // In idle a stray word also waits for an open FIFO, so that nothing is
+    // taken while rst_sys holds both FIFOs closed.
     always_comb begin
         case (state)
-            IDLE:    reply_ready = running & ~arp_start & (fifo_open[reply_port] | ~reply_word[33]);
+            IDLE:    reply_ready = ~arp_start & fifo_open[reply_port];
             PAYLOAD: reply_ready = room & open;
             SKIP:    reply_ready = 1'b1;
             default: reply_ready = 1'b0;
