@@ -51,6 +51,7 @@ struct SchedInputs {
     int cbuf_rd_station = 0;
     uint32_t cbuf_rd_symbol = 0;
     int cbuf_rd_position = 0;
+    uint8_t pull_request = 0;
 };
 
 // Outputs during one clk_bb cycle
@@ -67,6 +68,10 @@ struct SchedOutputs {
     uint8_t station_lost = 0xF;
     uint8_t concealing = 0;
     uint8_t active_port = 0;
+    uint8_t pull_answer = 0;
+    uint32_t pull_status = 0;
+    int32_t pull_left = 0, pull_right = 0;
+    uint32_t pull_seconds = 0, pull_ticks = 0;
 };
 
 // Cycle model of sched_top
@@ -157,6 +162,18 @@ private:
     std::array<uint64_t, kSchedStations> read_data_{};
     uint8_t audio_valid_ = 0;
     std::array<int32_t, kSchedStations> audio_left_{}, audio_right_{}, audio_error_{};
+
+    // pull reader
+    enum class PullStep { Idle, Read, Answer };
+    std::array<bool, kSchedStations> pull_running_{};
+    uint8_t pull_pending_ = 0, pull_enable_ = 0, pull_answer_ = 0;
+    std::array<uint32_t, kSchedStations> pull_tag_{}, pull_index_{}, pull_start_s_{}, pull_start_t_{};
+    PullStep pull_step_ = PullStep::Idle;
+    int pull_station_ = 0, pull_turn_ = 0;
+    bool pull_full_ = false, pull_live_ = false;
+    uint32_t pull_base_s_ = 0, pull_base_t_ = 0, pull_offset_ = 0, pull_address_ = 0;
+    uint32_t pull_status_ = 0, pull_seconds_ = 0, pull_ticks_ = 0;
+    int32_t pull_left_ = 0, pull_right_ = 0;
 
     // carrier_buffer
     std::array<CarrierEntry, 16> carrier_table_{};

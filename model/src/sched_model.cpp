@@ -81,6 +81,14 @@ void SchedModel::reset_audio() {
     audio_left_.fill(0);
     audio_right_.fill(0);
     audio_error_.fill(0);
+    pull_running_.fill(false);
+    pull_pending_ = pull_enable_ = pull_answer_ = 0;
+    pull_step_ = PullStep::Idle;
+    pull_turn_ = 0;
+    pull_tag_.fill(0);
+    pull_index_.fill(0);
+    pull_start_s_.fill(0);
+    pull_start_t_.fill(0);
 }
 
 void SchedModel::write_register(uint32_t offset, uint32_t value, bool& error) {
@@ -133,6 +141,12 @@ SchedOutputs SchedModel::cycle(const SchedInputs& in) {
     out.cbuf_rd_hit = read_hit_;
     out.station_lost = station_lost_;
     out.active_port = active_port_;
+    out.pull_answer = pull_answer_;
+    out.pull_status = pull_status_;
+    out.pull_left = pull_left_;
+    out.pull_right = pull_right_;
+    out.pull_seconds = pull_seconds_;
+    out.pull_ticks = pull_ticks_;
     uint8_t reader_running = 0;
     for (int s = 0; s < kSchedStations; s++) {
         if (reader_[s].running) reader_running |= uint8_t(1 << s);
@@ -179,13 +193,102 @@ SchedOutputs SchedModel::cycle(const SchedInputs& in) {
     const uint8_t clear_now = clear_station_;
     const bool drop_current = accepted_ && ((clear_now >> station) & 1);
 
+    // Pull reader, served one pull at a time
+    const Step step_now = step_;
+    const uint8_t pull_enable_before = pull_enable_;
+    const uint32_t pull_address_before = pull_address_;
+    {
+        uint8_t next_enable = 0, next_answer = 0;
+        if (!running) {
+            pull_running_.fill(false);
+            pull_pending_ = 0;
+            pull_step_ = PullStep::Idle;
+            pull_turn_ = 0;
+            pull_tag_.fill(0);
+            pull_index_.fill(0);
+            pull_start_s_.fill(0);
+            pull_start_t_.fill(0);
+        } else {
+            uint8_t pending = pull_pending_ | in.pull_request;
+            switch (pull_step_) {
+            case PullStep::Idle: {
+                int next = -1;
+                for (int k = 0; k < kSchedStations && next < 0; k++)
+                    if ((pull_pending_ >> ((pull_turn_ + k) & 3)) & 1) next = (pull_turn_ + k) & 3;
+                if (next >= 0 && step_now != Step::Memory) {
+                    const AudioEntry& entry = audio_table_[next * 8 + int(pull_tag_[next] & 7)];
+                    const bool full = entry.epoch == audio_epoch_[next] && entry.status == kFull &&
+                                      entry.tag == pull_tag_[next];
+                    const uint32_t from_s = full ? entry.seconds : pull_start_s_[next];
+                    const uint32_t from_t = full ? entry.ticks : pull_start_t_[next];
+                    const uint32_t after = from_t + kAudioPeriodTicks;
+                    const bool after_wrap = after >= tps;
+                    pending &= uint8_t(~(1 << next));
+                    pull_turn_ = (next + 1) & 3;
+                    pull_station_ = next;
+                    pull_live_ = pull_running_[next];
+                    pull_full_ = pull_running_[next] && full;
+                    pull_base_s_ = from_s;
+                    pull_base_t_ = from_t;
+                    pull_offset_ = pull_index_[next];
+                    pull_address_ = ((pull_tag_[next] & 7) << 7) | pull_index_[next];
+                    if (pull_running_[next] && full) next_enable |= uint8_t(1 << next);
+                    if (pull_running_[next]) {
+                        if (pull_index_[next] == 119) {
+                            pull_index_[next] = 0;
+                            pull_tag_[next] = (pull_tag_[next] + 1) & 0xFF;
+                            pull_start_s_[next] = (from_s + (after_wrap ? 1 : 0)) & 3;
+                            pull_start_t_[next] = after_wrap ? uint32_t(after - tps) : after;
+                        } else {
+                            pull_index_[next]++;
+                        }
+                    }
+                    pull_step_ = PullStep::Read;
+                }
+                break;
+            }
+            case PullStep::Read:
+                pull_step_ = PullStep::Answer;
+                break;
+            case PullStep::Answer: {
+                next_answer = uint8_t(1 << pull_station_);
+                pull_status_ = !pull_live_ ? 0 : (pull_full_ ? 2 : 1);
+                pull_left_ = pull_full_ ? signed18(read_data_[pull_station_] >> 18) : 0;
+                pull_right_ = pull_full_ ? signed18(read_data_[pull_station_]) : 0;
+                const uint32_t stamp = pull_base_t_ + pull_offset_ * 1280;
+                const bool wrap = stamp >= tps;
+                const uint32_t low = (pull_base_s_ + (wrap ? 1 : 0)) & 3;
+                const uint32_t delta = (low - (now_s & 3)) & 3;
+                pull_seconds_ = now_s + ((delta & 2) ? (delta | 0xFFFFFFFCu) : delta);
+                pull_ticks_ = wrap ? uint32_t(stamp - tps) : stamp;
+                pull_step_ = PullStep::Idle;
+                break;
+            }
+            }
+            pull_pending_ = pending;
+            if (audio_arm_en_ && !pull_running_[station]) {
+                pull_running_[station] = true;
+                pull_tag_[station] = packet_tag_ & 0xFF;
+                pull_index_[station] = 0;
+                pull_start_s_[station] = w3 & 3;
+                pull_start_t_[station] = w4 & 0x3FFFFFF;
+            }
+            for (int s = 0; s < kSchedStations; s++)
+                if ((clear_now >> s) & 1) pull_running_[s] = false;
+        }
+        pull_enable_ = running ? next_enable : 0;
+        pull_answer_ = running ? next_answer : 0;
+    }
+
     // Reader sequencer, reading the table and memories before this cycle's writes
     {
         uint8_t next_valid = 0;
         uint8_t next_read_enable = 0;
         std::array<uint64_t, kSchedStations> next_read_data = read_data_;
-        for (int s = 0; s < kSchedStations; s++)
+        for (int s = 0; s < kSchedStations; s++) {
             if ((read_enable_ >> s) & 1) next_read_data[s] = audio_ram_[s][read_address_ & 0x3FF];
+            else if ((pull_enable_before >> s) & 1) next_read_data[s] = audio_ram_[s][pull_address_before & 0x3FF];
+        }
 
         if (!running) {
             step_ = Step::Idle;

@@ -50,7 +50,16 @@ module sched_audio
     output logic         [3:0] audio_valid,
     output logic [STATIONS-1:0][17:0] audio_left,
     output logic [STATIONS-1:0][17:0] audio_right,
-    output logic [STATIONS-1:0][11:0] audio_error
+    output logic [STATIONS-1:0][11:0] audio_error,
+
+    // studio-rate pulls of the rate trackers, data shared by the stations
+    input  wire          [3:0] pull_request,
+    output logic         [3:0] pull_answer,
+    output logic         [1:0] pull_status,
+    output logic        [17:0] pull_left,
+    output logic        [17:0] pull_right,
+    output logic        [31:0] pull_seconds,
+    output logic        [25:0] pull_ticks
 );
 
     localparam logic [1:0] EMPTY   = 2'd0;
@@ -121,6 +130,8 @@ module sched_audio
     // Sample memories
     logic  [9:0] read_address;
     logic  [3:0] read_enable;
+    logic  [9:0] pull_address;
+    logic  [3:0] pull_enable;
     logic [STATIONS-1:0][35:0] read_data;
 
     for (genvar s = 0; s < STATIONS; s++) begin : g_ram
@@ -129,9 +140,9 @@ module sched_audio
             .we    (write_en && look_station == 2'(s)),
             .waddr ({look_slot, write_index}),
             .wdata (write_data),
-            .re    (read_enable[s]),
+            .re    (read_enable[s] || pull_enable[s]),
             .rclear (1'b0),
-            .raddr (read_address),
+            .raddr (read_enable[s] ? read_address : pull_address),
             .rdata (read_data[s])
         );
     end
@@ -392,6 +403,130 @@ module sched_audio
                     running[s] <= 1'b0;
                     good[s]    <= 1'b0;
                 end
+        end
+    end
+
+    // Pull reader of each station
+    // It walks the same slots as the reader above, one studio sample per
+    // pull, and gives each sample with its own stamp. Pulls are served one at
+    // a time in turn, and never in a cycle in which the reader above claims
+    // the memory, so every answer comes 4 to 16 cycles after its request.
+    logic [STATIONS-1:0]       pull_running;
+    logic [STATIONS-1:0]       pull_pending;
+    logic [STATIONS-1:0][7:0]  pull_tag;
+    logic [STATIONS-1:0][6:0]  pull_index;
+    logic [STATIONS-1:0][1:0]  pull_start_s;
+    logic [STATIONS-1:0][25:0] pull_start_t;
+
+    typedef enum logic [1:0] {PULL_IDLE, PULL_READ, PULL_ANSWER} pull_step_t;
+    pull_step_t  pull_step;
+    logic  [1:0] pull_station;
+    logic  [1:0] pull_turn;
+    logic        pull_full;
+    logic        pull_live;
+    logic  [1:0] pull_base_s;
+    logic [25:0] pull_base_t;
+    logic  [6:0] pull_offset;
+
+    // Choose the next station in turn
+    logic       pull_found;
+    logic [1:0] pull_next;
+
+    always_comb begin
+        pull_found = 1'b0;
+        pull_next  = pull_turn;
+        for (int k = 0; k < STATIONS; k++) begin
+            if (!pull_found && pull_pending[2'(pull_turn + 2'(k))]) begin
+                pull_found = 1'b1;
+                pull_next  = 2'(pull_turn + 2'(k));
+            end
+        end
+    end
+
+    wire entry_t pull_entry    = reader_table[{pull_next, pull_tag[pull_next][2:0]}];
+    wire         pull_is_full  = pull_entry.epoch == epoch[pull_next] && pull_entry.status == FULL
+                                 && pull_entry.tag == pull_tag[pull_next];
+    wire   [1:0] pull_from_s   = pull_is_full ? pull_entry.seconds : pull_start_s[pull_next];
+    wire  [25:0] pull_from_t   = pull_is_full ? pull_entry.ticks : pull_start_t[pull_next];
+    wire  [26:0] pull_after    = {1'b0, pull_from_t} + 27'(AUDIO_PERIOD);
+    wire         pull_after_wrap = pull_after >= TPS;
+
+    // Stamp of a sample, 1,280 ticks per sample after its packet
+    wire  [26:0] pull_stamp    = {1'b0, pull_base_t} + 27'({pull_offset, 10'd0}) + 27'({pull_offset, 8'd0});
+    wire         pull_wrap     = pull_stamp >= TPS;
+    wire   [1:0] stamp_low     = pull_base_s + 2'(pull_wrap);
+    wire   [1:0] pull_delta    = stamp_low - time_seconds[1:0];
+
+    always_ff @(posedge clk) begin
+        if (rst || !time_running) begin
+            pull_running <= '0;
+            pull_pending <= '0;
+            pull_step    <= PULL_IDLE;
+            pull_enable  <= '0;
+            pull_answer  <= '0;
+            pull_turn    <= '0;
+            pull_tag     <= '0;
+            pull_index   <= '0;
+            pull_start_s <= '0;
+            pull_start_t <= '0;
+        end else begin
+            pull_enable <= '0;
+            pull_answer <= '0;
+            pull_pending <= pull_pending | pull_request;
+
+            case (pull_step)
+                // Judge the slot and move the station on by one sample
+                PULL_IDLE: begin
+                    if (pull_found && step != MEMORY) begin
+                        pull_pending[pull_next] <= 1'b0;
+                        pull_turn    <= pull_next + 2'd1;
+                        pull_station <= pull_next;
+                        pull_live    <= pull_running[pull_next];
+                        pull_full    <= pull_running[pull_next] && pull_is_full;
+                        pull_base_s  <= pull_from_s;
+                        pull_base_t  <= pull_from_t;
+                        pull_offset  <= pull_index[pull_next];
+                        pull_address <= {pull_tag[pull_next][2:0], pull_index[pull_next]};
+                        pull_enable[pull_next] <= pull_running[pull_next] && pull_is_full;
+                        if (pull_running[pull_next]) begin
+                            if (pull_index[pull_next] == 7'(AUDIO_SAMPLES - 1)) begin
+                                pull_index[pull_next]   <= '0;
+                                pull_tag[pull_next]     <= pull_tag[pull_next] + 8'd1;
+                                pull_start_s[pull_next] <= pull_from_s + 2'(pull_after_wrap);
+                                pull_start_t[pull_next] <= pull_after_wrap ? 26'(pull_after - TPS) : pull_after[25:0];
+                            end else begin
+                                pull_index[pull_next] <= pull_index[pull_next] + 7'd1;
+                            end
+                        end
+                        pull_step <= PULL_READ;
+                    end
+                end
+
+                PULL_READ: pull_step <= PULL_ANSWER;
+
+                PULL_ANSWER: begin
+                    pull_answer[pull_station] <= 1'b1;
+                    pull_status  <= !pull_live ? 2'd0 : (pull_full ? 2'd2 : 2'd1);
+                    pull_left    <= pull_full ? read_data[pull_station][35:18] : 18'd0;
+                    pull_right   <= pull_full ? read_data[pull_station][17:0] : 18'd0;
+                    pull_seconds <= time_seconds + {{30{pull_delta[1]}}, pull_delta};
+                    pull_ticks   <= pull_wrap ? 26'(pull_stamp - TPS) : pull_stamp[25:0];
+                    pull_step    <= PULL_IDLE;
+                end
+
+                default: pull_step <= PULL_IDLE;
+            endcase
+
+            // Start at the first packet accepted, stop with the station
+            if (arm_en && !pull_running[arm_station]) begin
+                pull_running[arm_station] <= 1'b1;
+                pull_tag[arm_station]     <= arm_tag;
+                pull_index[arm_station]   <= '0;
+                pull_start_s[arm_station] <= arm_seconds[1:0];
+                pull_start_t[arm_station] <= arm_ticks;
+            end
+            for (int s = 0; s < STATIONS; s++)
+                if (clear[s]) pull_running[s] <= 1'b0;
         end
     end
 

@@ -24,6 +24,14 @@ module sched_top
     output wire [STATIONS-1:0][17:0] audio_right,
     output wire [STATIONS-1:0][11:0] audio_error,
 
+    input  wire          [3:0] pull_request,
+    output wire          [3:0] pull_answer,
+    output wire          [1:0] pull_status,
+    output wire         [17:0] pull_left,
+    output wire         [17:0] pull_right,
+    output wire         [31:0] pull_seconds,
+    output wire         [25:0] pull_ticks,
+
     output wire          [3:0] rds_write_valid,
     output wire         [25:0] rds_write_block,
     input  wire          [3:0] rds_write_ready,
@@ -167,7 +175,14 @@ module sched_top
         .audio_valid    (audio_valid),
         .audio_left     (audio_left),
         .audio_right    (audio_right),
-        .audio_error    (audio_error)
+        .audio_error    (audio_error),
+        .pull_request   (pull_request),
+        .pull_answer    (pull_answer),
+        .pull_status    (pull_status),
+        .pull_left      (pull_left),
+        .pull_right     (pull_right),
+        .pull_seconds   (pull_seconds),
+        .pull_ticks     (pull_ticks)
     );
 
     carrier_buffer #(

@@ -64,6 +64,7 @@ struct Case {
     std::vector<Stop> stops;
     std::map<std::string, int64_t> expect;
     std::set<uint64_t> samples;
+    std::map<uint64_t, int64_t> stamps;  // sample pair to its presentation tick
     std::map<uint64_t, uint32_t> carriers;
     uint32_t read_seed = 1;
 };
@@ -140,6 +141,7 @@ bool load_case(const std::string& path, Case& c) {
                         const uint64_t left = uint64_t(samples[j].left >> 6) & 0x3FFFF;
                         const uint64_t right = uint64_t(samples[j].right >> 6) & 0x3FFFF;
                         c.samples.insert((left << 18) | right);
+                        c.stamps[(left << 18) | right] = audio_time(c, k) + 1280 * j;
                     }
                     const int64_t when = audio_time(c, k);
                     Packet packet;
@@ -375,6 +377,13 @@ int main(int argc, char** argv) {
         int position = 0;
     };
     ReadRequest read_request[2];
+
+    // Pulls like a rate tracker: a short burst per audio period, each after the last answer
+    std::array<int, kSchedStations> pulls_left{};
+    std::array<bool, kSchedStations> pull_waiting{};
+    std::array<int64_t, kSchedStations> pull_asked{};
+    int64_t pull_latency = 0;
+    int64_t pulled = 0, pulled_good = 0, pulled_missing = 0;
     uint32_t rng = c.read_seed;
     auto random = [&]() {
         rng ^= rng << 13;
@@ -475,6 +484,17 @@ int main(int argc, char** argv) {
             in.cbuf_rd_station = int(random() & 3);
             in.cbuf_rd_symbol = uint32_t(std::max<int64_t>(0, (tick - start_tick - 700000) / 178328) + (random() % 5));
             in.cbuf_rd_position = int(random() % 660);
+            if (tick % 1280 == 640)
+                for (int s = 0; s < kSchedStations; s++) pulls_left[s] += 1 + ((random() & 7) == 0) - ((random() & 7) == 1);
+            in.pull_request = 0;
+            for (int s = 0; s < kSchedStations; s++)
+                if (!in_reset && in.time_running && !pull_waiting[s] && pulls_left[s] > 0 && (random() & 1)) {
+                    in.pull_request |= uint8_t(1 << s);
+                    pull_waiting[s] = true;
+                    pull_asked[s] = tick;
+                    pulls_left[s]--;
+                }
+            dut.pull_request = in.pull_request;
 
             dut.time_start = in.time_start;
             dut.time_running = in.time_running;
@@ -491,6 +511,8 @@ int main(int argc, char** argv) {
 
             if (in_reset) {
                 model.reset();
+                pull_waiting.fill(false);
+                pulls_left.fill(0);
                 if (tick == bb_reset_start && !stream.empty()) {
                     // the router abandons the packet it was sending
                     stream.clear();
@@ -533,6 +555,29 @@ int main(int argc, char** argv) {
                 for (int i = 0; i < kSchedCounters; i++) {
                     const uint32_t got = (dut.counters[(16 * i) / 32] >> ((16 * i) % 32)) & 0xFFFF;
                     if (got != (counters_now[i] & 0xFFFF)) fail("counter", tick, i * 0x10000 + got, counters_now[i] & 0xFFFF);
+                }
+                if (dut.pull_answer != want.pull_answer) fail("pull_answer", tick, dut.pull_answer, want.pull_answer);
+                if (dut.pull_answer) {
+                    if (dut.pull_status != want.pull_status) fail("pull_status", tick, dut.pull_status, want.pull_status);
+                    if (dut.pull_left != uint32_t(want.pull_left & 0x3FFFF)) fail("pull_left", tick, dut.pull_left, want.pull_left);
+                    if (dut.pull_right != uint32_t(want.pull_right & 0x3FFFF)) fail("pull_right", tick, dut.pull_right, want.pull_right);
+                    if (dut.pull_seconds != want.pull_seconds || dut.pull_ticks != want.pull_ticks)
+                        fail("pull stamp", tick, dut.pull_ticks, want.pull_ticks);
+                    pulled++;
+                    for (int s = 0; s < kSchedStations; s++)
+                        if ((dut.pull_answer >> s) & 1) {
+                            pull_waiting[s] = false;
+                            pull_latency = std::max(pull_latency, tick - pull_asked[s]);
+                            if (tick - pull_asked[s] > 24) fail("pull answered late", tick, tick - pull_asked[s], 24);
+                        }
+                    if (dut.pull_status == 1) pulled_missing++;
+                    if (dut.pull_status == 2) {
+                        const uint64_t key = (uint64_t(dut.pull_left) << 18) | dut.pull_right;
+                        auto it = c.stamps.find(key);
+                        const int64_t stamp = int64_t(dut.pull_seconds) * c.tps + dut.pull_ticks;
+                        if (it != c.stamps.end() && it->second == stamp) pulled_good++;
+                        else if (it != c.stamps.end()) fail("pull stamp of a sample", tick, stamp, it->second);
+                    }
                 }
                 if (dut.cbuf_rd_hit) {
                     hits++;
@@ -677,10 +722,14 @@ int main(int argc, char** argv) {
     check("played", played);
     check("hits", hits);
     check("carrier_matches", exact_carriers);
+    check("pulled_good", pulled_good);
+    check("pulled_missing", pulled_missing);
     if (c.expect.count("accumulator") && dut.accumulator != accumulator) {
         std::printf("FAIL accumulator seen on the bus %u, register %u\n", accumulator, dut.accumulator);
         failures++;
     }
+    std::printf("tb_sched: %lld pulls, %lld samples with their stamps, %lld missing, longest answer %lld cycles\n",
+                (long long)pulled, (long long)pulled_good, (long long)pulled_missing, (long long)pull_latency);
     std::printf("tb_sched: %lld audio strobes, %lld played exactly, %lld carrier reads, %lld hits, %lld checked against "
                 "the packets, %lld replies\n",
                 (long long)audio_samples, (long long)played, (long long)reads, (long long)hits,
