@@ -344,6 +344,7 @@ module comb_combiner #(
             clips       <= '0;
             clip_count  <= '0;
             decide      <= 1'b0;
+            usable      <= 1'b0;
         end else if (time_start) begin
             block_lost <= 1'b0;
             clips      <= '0;
