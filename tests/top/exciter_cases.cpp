@@ -90,6 +90,7 @@ struct Scenario {
     uint32_t start_second = kStartSecond;
     int64_t stated_delay = 8;
     bool compare_output = true;
+    std::vector<std::pair<int64_t, int64_t>> lost_windows;
     int64_t now_fs = 0;
     std::vector<narval::RegisterWrite> chain_registers;
     std::mt19937_64 random;
@@ -362,6 +363,24 @@ void drop_frames(tb::Harness& harness, int port, double from_seconds, double to_
     harness.note("dropped " + std::to_string(before - queue.size()) + " frames of port " + std::to_string(port));
 }
 
+// First time at or after from_fs with no frame on either port from before_fs
+// ahead of it to after_fs behind it
+double quiet_time(tb::Harness& harness, double from_fs, double before_fs, double after_fs) {
+    auto busy = [&](double time_fs) {
+        for (const auto& port : harness.ports) {
+            for (const tb::Frame& frame : port.queue) {
+                const double start = double(frame.send_fs);
+                const double end = start + 8000.0e3 * double(frame.bytes.size() + 12);
+                if (end > time_fs - before_fs && start < time_fs + after_fs) return true;
+            }
+        }
+        return false;
+    };
+    double time_fs = from_fs;
+    while (busy(time_fs)) time_fs += 1.0e9;
+    return time_fs;
+}
+
 // Cases
 // Register access alone, a quick case for bring-up
 void case_registers(tb::Harness& harness) {
@@ -426,11 +445,19 @@ void case_lost(tb::Harness& harness) {
 // read a register behind it in the same request
 void reset_case(tb::Harness& harness, int bit, uint16_t probe, const std::string& domain, int port = 1,
                 bool restarts = false) {
+    // Reset clk_sys only while no stream frame is on its way through the
+    // router, because both copies of a frame would be lost and the model
+    // cannot know which.
+    double act_fs = seconds_fs(kActSeconds);
+    if (bit == 1) act_fs = quiet_time(harness, act_fs, 60.0e9, 120.0e9);
+
     // Take no reply for granted where the reset cuts the reply path
-    register_request(harness, port, seconds_fs(kActSeconds), {write_operation(0x0008, 1u << bit)}).must_answer =
-        bit != 1 && bit != 4;
-    Exchange& release = register_request(harness, port, seconds_fs(kActSeconds + 0.05),
-                                         {write_operation(0x0008, 0), read_operation(probe)});
+    register_request(harness, port, act_fs, {write_operation(0x0008, 1u << bit)}).must_answer = bit != 1 && bit != 4;
+
+    // The bridge itself restarts with clk_sys, so a new session opens first
+    if (bit == 1) open_session(harness, port, act_fs + 0.03 * kSecondFs);
+    Exchange& release =
+        register_request(harness, port, act_fs + 0.05 * kSecondFs, {write_operation(0x0008, 0), read_operation(probe)});
     release.rules.push_back({1, "access right after the " + domain + " reset ends", [](uint32_t) { return true; }});
     expect_counters(harness, port, 0, 0);
     if (restarts)
@@ -447,9 +474,15 @@ void case_restart_reference(tb::Harness& harness) {
 }
 
 // Oscillator stopped for 0.1 s in mid-traffic
+// Both edges fall where no frame is on the wire. Every frame that ends while
+// clk_sys is down, and 100 us after it returns, is lost for the model too.
 void case_oscillator_stop(tb::Harness& harness) {
-    scenario.add(seconds_fs(kActSeconds), kOscStop);
-    scenario.add(seconds_fs(kActSeconds + 0.1), kOscStart);
+    const double stop_fs = quiet_time(harness, seconds_fs(kActSeconds), 60.0e9, 60.0e9);
+    const double start_fs = quiet_time(harness, stop_fs + 0.1 * kSecondFs, 60.0e9, 200.0e9);
+    scenario.add(stop_fs, kOscStop);
+    scenario.add(start_fs, kOscStart);
+    scenario.lost_windows.push_back({int64_t(stop_fs), int64_t(start_fs + 100.0e9)});
+    open_session(harness, 0, start_fs + 0.3 * kSecondFs);
     expect_counters(harness, 0, 0, 0);
     standard_end(harness);
 }
@@ -523,6 +556,10 @@ std::unique_ptr<narval::SchedFeed> scheduler_feed(tb::Harness& harness) {
     for (int port = 0; port < tb::kPorts; port++) {
         for (const tb::Frame& frame : harness.ports[port].sent) {
             if (frame.receive_error || frame.bytes.size() < 9) continue;
+            bool lost = false;
+            for (const auto& window : scenario.lost_windows)
+                lost = lost || (frame.end_fs >= window.first && frame.end_fs <= window.second);
+            if (lost) continue;
             const std::vector<uint8_t> body(frame.bytes.begin() + 8, frame.bytes.end());
             const auto route = narval::route_frame(body, narval::port_reset_endpoint(port), port);
             if (route.verdict != narval::Verdict::Stream) continue;
