@@ -64,11 +64,11 @@ def main():
                 unplaced.append(name)
                 continue
             rows[(kind, int(match.group(2)), int(match.group(1)) < 66)] += 1
-        for region, (x0, x1), (y0, y1), prefixes, scope in regions:
+        if kind not in HARD:
+            continue
+        for region, (x0, x1), (y0, y1), prefixes in regions:
             if not any(name.startswith(prefix) for prefix in prefixes):
                 continue
-            if scope != "all" and kind not in HARD:
-                break
             if not match:
                 break
             x, y = int(match.group(1)), int(match.group(2))

@@ -1,0 +1,181 @@
+Floorplan
+---------
+
+The floorplan keeps each station's output logic next to its DAC bank and
+shares the multiplier rows between the stations and the sideband generator.
+It is given to nextpnr as placement regions by a pre-place script
+(``constraints/floorplan.py``), which you pass to the placer with
+``--pre-place constraints/floorplan.py``. The regions hold the multipliers and
+EBR of each unit. The placer keeps every constrained cell inside its region
+and is free to place the logic, which follows its hard blocks.
+
+The logic is left to the placer because nextpnr 0.11.1 cannot place it in
+regions in reasonable time. With every logic cell of the stations and MACs in
+its region as well, the static placer spent more than 25 minutes in its strict
+legalisation without finishing, because its global placement does not see the
+regions and spreads the cells over the whole device first (run record
+2026-12-21-top-floorplan).
+
+Device resources
+~~~~~~~~~~~~~~~~
+
+Tile coordinates run from column 0 at the left edge to column 126 at the
+right, and from row 0 at the top to row 95 at the bottom. The hard blocks sit
+in a few rows only.
+
+.. list-table:: Hard block rows of the LFE5U-85F
+   :header-rows: 1
+
+   * - Block
+     - Rows
+     - Sites per row
+     - Left of column 66
+     - Right of column 66
+   * - MULT18X18D
+     - 10, 34, 58
+     - 52
+     - 28 (columns 4 to 63)
+     - 24 (columns 69 to 119)
+   * - DP16KD
+     - 22, 46, 70, 82
+     - 52
+     - 28 (columns 4 to 64)
+     - 24 (columns 69 to 120)
+
+The lower half of the device therefore has one multiplier row, 52 sites in
+all. The plan gives each station 24 multipliers (8 in the upconverter, 6 in
+the FM unit, 6 in the combiner and 4 in the rate tracker) and the sideband
+generator 24. The synthesized design uses fewer, as the table shows, and the
+regions are sized for the plan so that the units can still grow.
+
+.. list-table:: Hard blocks of the synthesized exciter_top (run record 2026-12-21-top-floorplan)
+   :header-rows: 1
+
+   * - Unit
+     - MULT18X18D
+     - DP16KD
+   * - Upconverter, each of four
+     - 8
+     - 2
+   * - FM composite and modulator, each of four
+     - 5
+     - 3
+   * - Combiner, each of four
+     - 2
+     - 0
+   * - Sideband generator
+     - 14
+     - 32
+   * - Stream scheduler and carrier buffer
+     - 0
+     - 28
+   * - Ethernet ports
+     - 0
+     - 12
+   * - Register bridge
+     - 0
+     - 1
+   * - Total
+     - 74 of 156
+     - 93 of 208
+
+Regions
+~~~~~~~
+
+The DAC banks set the four corners. DAC 0 leaves bank 7 at rows 11 to 35 on
+the left edge, DAC 1 leaves bank 6 at rows 56 to 92, and DACs 2 and 3 use the
+same rows on the right edge in banks 2 and 3. The RGMII pins of the main port
+are in bank 7 at rows 38 to 44, those of the backup port in bank 2 at the same
+rows, and the SRAM pins run along the top edge.
+
+.. list-table:: Placement regions (columns and rows inclusive)
+   :header-rows: 1
+
+   * - Region
+     - Hard blocks of
+     - Columns
+     - Rows
+     - Multiplier sites
+   * - ``station0``
+     - station 0: upconverter, FM, combiner, rate tracker
+     - 2 to 30
+     - 2 to 44
+     - 24 on rows 10 and 34
+   * - ``station2``
+     - station 2: upconverter, FM, combiner, rate tracker
+     - 95 to 124
+     - 2 to 44
+     - 24 on rows 10 and 34
+   * - ``station1_output``
+     - station 1: upconverter and FM
+     - 2 to 63
+     - 50 to 93
+     - 28 on row 58
+   * - ``station3_output``
+     - station 3: upconverter and FM
+     - 69 to 124
+     - 50 to 93
+     - 24 on row 58
+   * - ``station1_centre``
+     - station 1: combiner and rate tracker
+     - 40 to 63
+     - 26 to 44
+     - 12 on row 34
+   * - ``station3_centre``
+     - station 3: combiner and rate tracker
+     - 69 to 92
+     - 26 to 44
+     - 12 on row 34
+   * - ``sideband``
+     - multipliers and EBR of the sideband generator
+     - 31 to 94
+     - 2 to 50
+     - 28 on row 10 and the rest of row 34
+   * - ``mac_main``
+     - Ethernet receive and transmit of the main port
+     - 2 to 30
+     - 30 to 56
+     - none
+   * - ``mac_backup``
+     - Ethernet receive and transmit of the backup port
+     - 95 to 124
+     - 30 to 56
+     - none
+
+Stations 0 and 2 fit the 24 multipliers of the plan exactly into the 12
+sites that rows 10 and 34 offer in each outer column band. Stations 1 and 3 keep only their
+upconverter and FM multipliers (14 each) on row 58, and their combiner and
+rate tracker (10 each) sit on row 34 next to the centre, where the sideband
+generator's samples arrive. Row 34 between columns 40 and 92 therefore holds
+20 station multipliers in the plan, and the sideband generator takes row 10
+between columns 31 and 92 (28 sites) and what is left of row 34.
+
+EBR follows the same split. The sideband generator's buffers take rows 22 and
+46 between the outer bands, and each station's own EBR stay in its regions.
+Rows 70 and 82 are left to the capture buffer, which is not yet in the
+design, and to the lower stations. The logic of the sideband generator, the
+SRAM controller and the scheduler is not constrained. The SRAM pins are
+on the top edge and the scheduler sits between the MACs and the sideband
+generator, which is where the placer puts them when the neighbours are fixed.
+
+Checks
+~~~~~~
+
+The pre-place script constrains MULT18X18D and DP16KD cells only, never logic,
+I/O or clock cells. It prints the number of cells that it constrains in each region and
+stops nextpnr with an error if a region would get more multipliers or EBR than
+it has sites, or if a region that must hold multipliers matches no cell at
+all. After routing, ``make check-floorplan`` reads the routed netlist
+of the committed seed and fails if any constrained cell lies outside its
+region. It also prints the multiplier and EBR sites used in each row.
+
+Results
+~~~~~~~
+
+On seed 1, every one of the 138 constrained hard blocks stayed inside its
+region, and row 58 held only the 26 upconverter and FM multipliers of stations
+1 and 3. Without the floorplan the same seed put 14 sideband multipliers on
+row 58. ``clk_bb`` reached 66.14 MHz against 65.71 MHz without it, and
+``clk_sys`` failed at 86.66 MHz against 88.37 MHz, so one seed shows no timing
+gain either way (run record 2026-12-21-top-floorplan). The flow's four-seed
+run does not yet pass the script to nextpnr.
