@@ -215,7 +215,8 @@ SchedOutputs SchedModel::cycle(const SchedInputs& in) {
                 int next = -1;
                 for (int k = 0; k < kSchedStations && next < 0; k++)
                     if ((pull_pending_ >> ((pull_turn_ + k) & 3)) & 1) next = (pull_turn_ + k) & 3;
-                if (next >= 0 && step_now != Step::Memory) {
+                const bool arm_now = audio_arm_en_ && !pull_running_[station];
+                if (next >= 0 && step_now != Step::Memory && step_now != Step::Entry && !arm_now) {
                     const AudioEntry& entry = audio_table_[next * 8 + int(pull_tag_[next] & 7)];
                     const bool full = entry.epoch == audio_epoch_[next] && entry.status == kFull &&
                                       entry.tag == pull_tag_[next];

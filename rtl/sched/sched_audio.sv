@@ -240,7 +240,12 @@ module sched_audio
 
     wire [2:0]  next_slot  = current[station][2:0] + 3'd1;
     wire [4:0]  next_index = {station, next_slot};
-    wire entry_t next_entry = reader_table[next_index];
+    // One read port of the reader copy serves both readers, the audio reader
+    // in its entry step and the pull reader in every other cycle
+    wire   [4:0] pull_table_index;
+    wire   [4:0] reader_index = (step == ENTRY) ? next_index : pull_table_index;
+    wire entry_t reader_entry = reader_table[reader_index];
+    wire entry_t next_entry   = reader_entry;
     wire [27:0] next_stamp = {next_entry.seconds, next_entry.ticks};
     wire        next_full  = next_entry.epoch == epoch[station] && next_entry.status == FULL
                              && next_entry.tag == current[station] + 8'd1;
@@ -411,12 +416,21 @@ module sched_audio
     // pull, and gives each sample with its own stamp. Pulls are served one at
     // a time in turn, and never in a cycle in which the reader above claims
     // the memory, so every answer comes 4 to 16 cycles after its request.
-    logic [STATIONS-1:0]       pull_running;
-    logic [STATIONS-1:0]       pull_pending;
-    logic [STATIONS-1:0][7:0]  pull_tag;
-    logic [STATIONS-1:0][6:0]  pull_index;
-    logic [STATIONS-1:0][1:0]  pull_start_s;
-    logic [STATIONS-1:0][25:0] pull_start_t;
+    // Position of each pull reader in distributed RAM, written by the pull
+    // step or, with priority, by the start of a station
+    typedef struct packed {
+        logic  [7:0] tag;
+        logic  [6:0] index;
+        logic  [1:0] start_s;
+        logic [25:0] start_t;
+    } position_t;
+
+    logic [STATIONS-1:0] pull_running;
+    logic [STATIONS-1:0] pull_pending;
+    position_t           position [STATIONS];
+    position_t           position_write;
+    logic                position_we;
+    logic          [1:0] position_station;
 
     typedef enum logic [1:0] {PULL_IDLE, PULL_READ, PULL_ANSWER} pull_step_t;
     pull_step_t  pull_step;
@@ -443,14 +457,42 @@ module sched_audio
         end
     end
 
-    wire entry_t pull_entry    = reader_table[{pull_next, pull_tag[pull_next][2:0]}];
-    wire         pull_is_full  = pull_entry.epoch == epoch[pull_next] && pull_entry.status == FULL
-                                 && pull_entry.tag == pull_tag[pull_next];
-    wire   [1:0] pull_from_s   = pull_is_full ? pull_entry.seconds : pull_start_s[pull_next];
-    wire  [25:0] pull_from_t   = pull_is_full ? pull_entry.ticks : pull_start_t[pull_next];
+    wire position_t pull_at    = position[pull_next];
+    assign pull_table_index    = {pull_next, pull_at.tag[2:0]};
+    wire         pull_is_full  = reader_entry.epoch == epoch[pull_next] && reader_entry.status == FULL
+                                 && reader_entry.tag == pull_at.tag;
+    wire   [1:0] pull_from_s   = pull_is_full ? reader_entry.seconds : pull_at.start_s;
+    wire  [25:0] pull_from_t   = pull_is_full ? reader_entry.ticks : pull_at.start_t;
+    wire         arm_now       = arm_en && !pull_running[arm_station];
+    wire         pull_go       = pull_found && step != ENTRY && step != MEMORY && !arm_now;
     wire  [26:0] pull_after    = {1'b0, pull_from_t} + 27'(AUDIO_PERIOD);
     wire         pull_after_wrap = pull_after >= TPS;
 
+    // Write the position of the pulled station, or of a starting one
+    always_comb begin
+        position_we      = 1'b0;
+        position_station = pull_next;
+        position_write   = pull_at;
+        if (arm_now) begin
+            position_we      = 1'b1;
+            position_station = arm_station;
+            position_write   = '{tag: arm_tag, index: '0, start_s: arm_seconds[1:0], start_t: arm_ticks};
+        end else if (pull_step == PULL_IDLE && pull_go && pull_running[pull_next]) begin
+            position_we = 1'b1;
+            if (pull_at.index == 7'(AUDIO_SAMPLES - 1)) begin
+                position_write.index   = '0;
+                position_write.tag     = pull_at.tag + 8'd1;
+                position_write.start_s = pull_from_s + 2'(pull_after_wrap);
+                position_write.start_t = pull_after_wrap ? 26'(pull_after - TPS) : pull_after[25:0];
+            end else begin
+                position_write.index = pull_at.index + 7'd1;
+            end
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (position_we) position[position_station] <= position_write;
+    end
     // Stamp of a sample, 1,280 ticks per sample after its packet
     wire  [26:0] pull_stamp    = {1'b0, pull_base_t} + 27'({pull_offset, 10'd0}) + 27'({pull_offset, 8'd0});
     wire         pull_wrap     = pull_stamp >= TPS;
@@ -465,10 +507,6 @@ module sched_audio
             pull_enable  <= '0;
             pull_answer  <= '0;
             pull_turn    <= '0;
-            pull_tag     <= '0;
-            pull_index   <= '0;
-            pull_start_s <= '0;
-            pull_start_t <= '0;
         end else begin
             pull_enable <= '0;
             pull_answer <= '0;
@@ -477,7 +515,7 @@ module sched_audio
             case (pull_step)
                 // Judge the slot and move the station on by one sample
                 PULL_IDLE: begin
-                    if (pull_found && step != MEMORY) begin
+                    if (pull_go) begin
                         pull_pending[pull_next] <= 1'b0;
                         pull_turn    <= pull_next + 2'd1;
                         pull_station <= pull_next;
@@ -485,19 +523,9 @@ module sched_audio
                         pull_full    <= pull_running[pull_next] && pull_is_full;
                         pull_base_s  <= pull_from_s;
                         pull_base_t  <= pull_from_t;
-                        pull_offset  <= pull_index[pull_next];
-                        pull_address <= {pull_tag[pull_next][2:0], pull_index[pull_next]};
+                        pull_offset  <= pull_at.index;
+                        pull_address <= {pull_at.tag[2:0], pull_at.index};
                         pull_enable[pull_next] <= pull_running[pull_next] && pull_is_full;
-                        if (pull_running[pull_next]) begin
-                            if (pull_index[pull_next] == 7'(AUDIO_SAMPLES - 1)) begin
-                                pull_index[pull_next]   <= '0;
-                                pull_tag[pull_next]     <= pull_tag[pull_next] + 8'd1;
-                                pull_start_s[pull_next] <= pull_from_s + 2'(pull_after_wrap);
-                                pull_start_t[pull_next] <= pull_after_wrap ? 26'(pull_after - TPS) : pull_after[25:0];
-                            end else begin
-                                pull_index[pull_next] <= pull_index[pull_next] + 7'd1;
-                            end
-                        end
                         pull_step <= PULL_READ;
                     end
                 end
@@ -518,13 +546,7 @@ module sched_audio
             endcase
 
             // Start at the first packet accepted, stop with the station
-            if (arm_en && !pull_running[arm_station]) begin
-                pull_running[arm_station] <= 1'b1;
-                pull_tag[arm_station]     <= arm_tag;
-                pull_index[arm_station]   <= '0;
-                pull_start_s[arm_station] <= arm_seconds[1:0];
-                pull_start_t[arm_station] <= arm_ticks;
-            end
+            if (arm_now) pull_running[arm_station] <= 1'b1;
             for (int s = 0; s < STATIONS; s++)
                 if (clear[s]) pull_running[s] <= 1'b0;
         end

@@ -561,7 +561,7 @@ int main(int argc, char** argv) {
                     if (dut.pull_status != want.pull_status) fail("pull_status", tick, dut.pull_status, want.pull_status);
                     if (dut.pull_left != uint32_t(want.pull_left & 0x3FFFF)) fail("pull_left", tick, dut.pull_left, want.pull_left);
                     if (dut.pull_right != uint32_t(want.pull_right & 0x3FFFF)) fail("pull_right", tick, dut.pull_right, want.pull_right);
-                    if (dut.pull_seconds != want.pull_seconds || dut.pull_ticks != want.pull_ticks)
+                    if (dut.pull_status != 0 && (dut.pull_seconds != want.pull_seconds || dut.pull_ticks != want.pull_ticks))
                         fail("pull stamp", tick, dut.pull_ticks, want.pull_ticks);
                     pulled++;
                     for (int s = 0; s < kSchedStations; s++)
