@@ -10,7 +10,7 @@ import sys
 SYNC_STAGE = re.compile(r"(^|\.)sync_stage(\[0\])?$")
 RESET_STAGE = re.compile(r"(^|\.)reset_stage(\[\d+\])?$")
 GRAY = re.compile(r"(^|\.)gray_\w*(\[\d+\])?$")
-HELD = re.compile(r"(^|\.)xfer_hold(\[\d+\])?$")
+HELD = re.compile(r"(^|\.)xfer_hold\w*(\[\d+\])?$")
 
 # Source files of the shared synchronizers
 SYNC_SOURCE = re.compile(r"(^|/)sync_bit\.sv:")

@@ -98,6 +98,9 @@ def main():
             for dx in range(SCALE - 1):
                 if 0 <= y * SCALE + dy < height and 0 <= x * SCALE + dx < width:
                     pixels[y * SCALE + dy][x * SCALE + dx] = colour
+    # Keep the hard rows visible through the cells on them
+    for row, colour in [(row, DSP_BAND) for row in DSP_ROWS] + [(row, EBR_BAND) for row in EBR_ROWS]:
+        pixels[row * SCALE + SCALE - 1] = [colour] * width
     write_png(args.png, width, height, pixels)
 
     # Write the legend

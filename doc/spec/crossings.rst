@@ -125,7 +125,7 @@ the same names, because any other crossing fails the check.
      - Reset synchronizer stage, reached through its asynchronous reset
    * - ``gray_*``
      - Gray-coded pointer or count in the launching domain
-   * - ``xfer_hold``
+   * - ``xfer_hold`` or a name that begins with it
      - Data held stable by a handshake in the launching domain
 
 Crossing check
@@ -153,7 +153,7 @@ routed JSON to the launching registers, and classifies it as follows.
      - as a synchronizer, fed by a ``gray_*`` register
      - the shorter of the two periods
    * - held data
-     - every launching register is ``xfer_hold``
+     - every launching register is named ``xfer_hold*``
      - one capture period
    * - related
      - a pair of related clocks listed below
