@@ -201,3 +201,9 @@ the check sees of such a FIFO.
      - 2 synchronizer, 6 reset, 22 related, 4 clock control
      - pass
      - ``2026-12-21-pnr-partial-top``
+   * - Whole ``exciter_top``, seed 1
+     - 584
+     - 50 synchronizer, 134 gray, 60 reset, 217 held data, 38 related,
+       4 clock control, 81 unlisted
+     - fails, the 81 are held data of ``regbridge_bbr`` under other names
+     - ``2026-12-21-pnr-first-full``

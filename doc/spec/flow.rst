@@ -269,6 +269,10 @@ Results
      - partial ``exciter_top`` packs and routes on four seeds in 35 s, timing
        judge fails on the receive and transmit clocks that have no register yet
    * - ``2026-12-21-flow-mutants``
-     - 6 active rows caught, 3 rows equivalent
+     - 10 of 11 active rows caught, row 13 in the upconverter is not; 3 rows
+       equivalent
    * - ``2026-12-21-flow-nowidelut``
      - ``-nowidelut`` chosen
+   * - ``2026-12-21-pnr-first-full``
+     - whole design, 44,874 LUT sites, four seeds in 33 min; every seed
+       misses ``clk_sys`` (88 to 93 MHz) and two miss ``clk_bb``

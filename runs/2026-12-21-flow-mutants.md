@@ -86,6 +86,16 @@ and time base testbenches catch them. Row 14 was drawn from a working copy of
 `time_base.sv` at line 289 and now follows the same text to line 322 of the
 committed file. The drawer reads committed files since then.
 
+A later run, after the time base testbench began to check that a free-run
+start leaves `bb_parity_odd` clear, caught row 14:
+
+```
+FAIL row 13 not caught by make:test-upc (0): rtl/upc/upc_phase_multiplier.sv:32 done <= 1'b1;
+18 passed, 1 failed
+```
+
+Row 13 stays open for the upconverter testbench. That run took 3 min 13 s.
+
 ## Not checked
 
 The equivalence of rows 2, 4 and 8 rests on the reasoning above, not on a
