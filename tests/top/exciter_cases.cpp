@@ -646,6 +646,7 @@ void tb_prepare(tb::Harness& harness) {
     scenario.add(1.0e3, kPpsOffset, scenario.pps_offset_ns);
     harness.note("PPS edge " + std::to_string(scenario.pps_offset_ns) + " ns after its reference edge");
     common_start(harness);
+    number_requests(harness, 0);
 }
 
 // Add the events and traffic changes of one case, at the start or at the fork
