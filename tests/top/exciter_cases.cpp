@@ -90,6 +90,9 @@ struct Scenario {
     uint32_t start_second = kStartSecond;
     int64_t stated_delay = 8;
     bool compare_output = true;
+    bool measure_delay = false;
+    double studio_ppm = 0.0;
+    narval::GeneratorConfig traffic;
     std::vector<std::pair<int64_t, int64_t>> lost_windows;
     int64_t now_fs = 0;
     std::vector<narval::RegisterWrite> chain_registers;
@@ -308,6 +311,8 @@ void common_start(tb::Harness& harness) {
     narval::GeneratorConfig traffic;
     traffic.ticks_per_second = kTps;
     traffic.carriers = 24;
+    traffic.studio_ppb = int64_t(std::llround(scenario.studio_ppm * 1000.0));
+    scenario.traffic = traffic;
     host_traffic(harness, traffic, kStartSecond, kStartSecond + 10, 3);
 }
 
@@ -487,6 +492,13 @@ void case_oscillator_stop(tb::Harness& harness) {
     standard_end(harness);
 }
 
+// Studio clock off by the +studio_ppm of the run, with the delay of the
+// station 0 audio measured at the FM input
+void case_studio_drift(tb::Harness& harness) {
+    scenario.measure_delay = true;
+    standard_end(harness);
+}
+
 // Receive clocks 100 ppm fast on main and slow on backup
 void case_receive_ppm(tb::Harness& harness) {
     harness.ports[0].ppm = 100.0;
@@ -513,6 +525,7 @@ const std::map<std::string, std::function<void(tb::Harness&)>> cases = {
     {"restart-reference", case_restart_reference},
     {"oscillator-stop", case_oscillator_stop},
     {"receive-ppm", case_receive_ppm},
+    {"studio-drift", case_studio_drift},
 };
 
 void check_replies(tb::Harness& harness) {
@@ -551,7 +564,27 @@ void check_replies(tb::Harness& harness) {
 // lead of 2 to 8 ms.
 constexpr int64_t kRouterTicks = 128;
 
-std::unique_ptr<narval::SchedFeed> scheduler_feed(tb::Harness& harness) {
+// Scheduler stage that also keeps the audio handed to the FM unit of station 0
+struct AudioOut {
+    int64_t tick;
+    int32_t left;
+    int32_t right;
+};
+
+class RecordingFeed : public narval::SchedFeed {
+public:
+    using narval::SchedFeed::SchedFeed;
+
+    narval::TickFeed tick(int64_t n, uint8_t rds_ready) override {
+        const narval::TickFeed feed = narval::SchedFeed::tick(n, rds_ready);
+        if (feed.audio_valid & 1) audio.push_back({n, feed.left[0], feed.right[0]});
+        return feed;
+    }
+
+    std::vector<AudioOut> audio;
+};
+
+std::unique_ptr<RecordingFeed> scheduler_feed(tb::Harness& harness) {
     std::vector<narval::StreamPacket> packets;
     for (int port = 0; port < tb::kPorts; port++) {
         for (const tb::Frame& frame : harness.ports[port].sent) {
@@ -570,7 +603,43 @@ std::unique_ptr<narval::SchedFeed> scheduler_feed(tb::Harness& harness) {
         }
     }
     harness.note("stream packets for the scheduler model: " + std::to_string(packets.size()));
-    return std::make_unique<narval::SchedFeed>(kTps, std::move(packets));
+    return std::make_unique<RecordingFeed>(kTps, std::move(packets));
+}
+
+// Delay of each studio sample from its stamp to the FM input of station 0
+// Every audio sample that reaches the FM unit is found among the studio
+// samples by its value, and its delay is the tick it arrives at less its
+// stamp, the packet time plus 1,280 ticks for each sample before it.
+void check_audio_delay(tb::Harness& harness, const std::vector<AudioOut>& audio) {
+    const narval::PacketGenerator generator(scenario.traffic);
+    auto stamp = [&](int64_t index) {
+        return generator.audio_packet_tick(index / narval::kAudioSamplesPerPacket) +
+               narval::kTicksPerAudio * (index % narval::kAudioSamplesPerPacket);
+    };
+    auto matches = [&](int64_t index, const AudioOut& out) {
+        const narval::StereoSample sample = generator.audio_sample(0, index);
+        return (sample.left >> 6) == out.left && (sample.right >> 6) == out.right;
+    };
+
+    int64_t index = -1, found = 0, low = INT64_MAX, high = INT64_MIN;
+    for (const AudioOut& out : audio) {
+        if (out.left == 0 && out.right == 0) continue;
+        int64_t hit = -1;
+        const int64_t from = index >= 0 ? index : std::max<int64_t>(0, (out.tick - 4 * narval::kTicksPerAudio * 120) /
+                                                                            narval::kTicksPerAudio);
+        for (int64_t candidate = from; candidate < from + (index >= 0 ? 4 : 2000) && hit < 0; candidate++)
+            if (matches(candidate, out)) hit = candidate;
+        if (hit < 0) continue;
+        index = hit + 1;
+        found++;
+        low = std::min(low, out.tick - stamp(hit));
+        high = std::max(high, out.tick - stamp(hit));
+    }
+    char text[128];
+    std::snprintf(text, sizeof text, "%lld samples, delay %lld to %lld ticks", static_cast<long long>(found),
+                  static_cast<long long>(low), static_cast<long long>(high));
+    harness.check("studio audio delay held within one 48 kHz sample", found > 100 && high - low <= narval::kTicksPerAudio,
+                  text);
 }
 
 void check_samples(tb::Harness& harness) {
@@ -635,6 +704,7 @@ void check_samples(tb::Harness& harness) {
     if (scenario.stated_delay > 0)
         harness.check("pipeline delay equals the stated one", all_equal && results[0].delay == scenario.stated_delay,
                       std::to_string(results[0].delay) + " periods against " + std::to_string(scenario.stated_delay));
+    if (scenario.measure_delay) check_audio_delay(harness, feed->audio);
 }
 
 }  // namespace
@@ -643,6 +713,9 @@ void tb_prepare(tb::Harness& harness) {
     scenario.random.seed(harness.seed());
     const std::string offset = Verilated::threadContextp()->commandArgsPlusMatch("pps_offset_ns");
     if (!offset.empty()) scenario.pps_offset_ns = std::atof(offset.substr(offset.find('=') + 1).c_str());
+    const std::string drift = Verilated::threadContextp()->commandArgsPlusMatch("studio_ppm");
+    if (!drift.empty()) scenario.studio_ppm = std::atof(drift.substr(drift.find('=') + 1).c_str());
+    if (scenario.studio_ppm != 0.0) harness.note("studio clock " + std::to_string(scenario.studio_ppm) + " ppm");
     scenario.add(1.0e3, kPpsOffset, scenario.pps_offset_ns);
     harness.note("PPS edge " + std::to_string(scenario.pps_offset_ns) + " ns after its reference edge");
     common_start(harness);
