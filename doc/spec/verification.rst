@@ -224,12 +224,23 @@ start edge or the PPS position fails.
      - fresh start, primitive seeds 2 and 3, PPS 1.6 ns and 6.5 ns after the
        reference edge
      - same delay as the other cases
+   * - studio-drift
+     - fresh start, studio sample clock 100 ppm fast from the first packet
+     - the delay from each studio sample's stamp to the FM input of station
+       0 stays within one 48 kHz period (1,280 ticks) over the run
 
 Every case compares the window from 5.2 s to 5.8 s. A case that restarts the
 datapath (reset-bb, restart-reference) needs four more PPS edges, so it runs
 to 9.9 s, compares from 9.3 s and belongs to the release run
 (``make test-top-release``, cases in ``tests/cases/top/release.txt``) together
 with a third fresh start.
+
+The studio-drift run finds every sample that reaches the FM unit of station 0
+among the studio samples by its value and takes its delay from the stamp of
+its packet. A short run covers little drift (100 ppm over 1.8 short seconds is
+0.09 of a sample), so the run shows that the scheduler and its model agree
+under drift, while the hold of the delay over many seconds needs the rate
+tracker and a full-length run.
 
 Harness self-check
 ~~~~~~~~~~~~~~~~~~
