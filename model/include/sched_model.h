@@ -163,6 +163,11 @@ private:
     uint8_t audio_valid_ = 0;
     std::array<int32_t, kSchedStations> audio_left_{}, audio_right_{}, audio_error_{};
 
+    // start of a reader held while the sequencer writes a position
+    bool arm_held_ = false;
+    int armed_station_ = 0;
+    uint32_t armed_current_ = 0, armed_start_s_ = 0, armed_start_t_ = 0;
+
     // pull reader
     enum class PullStep { Idle, Read, Answer };
     std::array<bool, kSchedStations> pull_running_{};

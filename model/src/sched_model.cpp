@@ -81,6 +81,7 @@ void SchedModel::reset_audio() {
     audio_left_.fill(0);
     audio_right_.fill(0);
     audio_error_.fill(0);
+    arm_held_ = false;
     pull_running_.fill(false);
     pull_pending_ = pull_enable_ = pull_answer_ = 0;
     pull_step_ = PullStep::Idle;
@@ -294,6 +295,7 @@ SchedOutputs SchedModel::cycle(const SchedInputs& in) {
         if (!running) {
             step_ = Step::Idle;
             station_ = 0;
+            arm_held_ = false;
             for (Reader& reader : reader_) reader = Reader{};
             audio_left_.fill(0);
             audio_right_.fill(0);
@@ -405,17 +407,36 @@ SchedOutputs SchedModel::cycle(const SchedInputs& in) {
             step_ = next_step;
             station_ = next_station;
 
-            // Start a reader one packet ahead of its first packet
-            Reader& armed = reader_[station];
-            if (audio_arm_en_ && !((reader_running >> station) & 1)) {
+            // Start a reader one packet ahead of its first packet, held while the
+            // sequencer writes a position
+            {
                 const uint32_t ticks = w4 & 0x3FFFFFF;
-                armed.running = true;
-                armed.current = (packet_tag_ - 1) & 0xFF;
-                armed.index = 119;
-                armed.good = false;
-                armed.start_s = w3 - (ticks < uint32_t(kAudioPeriodTicks) ? 1 : 0);
-                armed.start_t = ticks < uint32_t(kAudioPeriodTicks) ? uint32_t(ticks + tps - kAudioPeriodTicks)
-                                                                    : ticks - kAudioPeriodTicks;
+                const uint32_t arm_current = (packet_tag_ - 1) & 0xFF;
+                const uint32_t arm_start_s = w3 - (ticks < uint32_t(kAudioPeriodTicks) ? 1 : 0);
+                const uint32_t arm_start_t = ticks < uint32_t(kAudioPeriodTicks)
+                                                 ? uint32_t(ticks + tps - kAudioPeriodTicks)
+                                                 : ticks - kAudioPeriodTicks;
+                const bool arm_request = audio_arm_en_ && !((reader_running >> station) & 1);
+                const bool sequencer_writes = step_now == Step::Compare;
+                const bool arm_apply = (arm_held_ || arm_request) && !sequencer_writes;
+                if (arm_apply) {
+                    Reader& armed = reader_[arm_held_ ? armed_station_ : station];
+                    armed.running = true;
+                    armed.good = false;
+                    armed.index = 119;
+                    armed.current = arm_held_ ? armed_current_ : arm_current;
+                    armed.start_s = arm_held_ ? armed_start_s_ : arm_start_s;
+                    armed.start_t = arm_held_ ? armed_start_t_ : arm_start_t;
+                }
+                if (arm_request && !arm_held_) {
+                    arm_held_ = sequencer_writes;
+                    armed_station_ = station;
+                    armed_current_ = arm_current;
+                    armed_start_s_ = arm_start_s;
+                    armed_start_t_ = arm_start_t;
+                } else if (arm_apply) {
+                    arm_held_ = false;
+                }
             }
             for (int s = 0; s < kSchedStations; s++)
                 if ((clear_station_ >> s) & 1) {

@@ -158,14 +158,20 @@ module sched_audio
     end
 
     // Reader state per station
-    logic [STATIONS-1:0] running;
-    logic [STATIONS-1:0][7:0] current;
-    logic [STATIONS-1:0][6:0] index;
-    logic [STATIONS-1:0][1:0]  start_s;
-    logic [STATIONS-1:0][25:0] start_t;
-    logic [STATIONS-1:0] good;
+    // The position and the last good sample sit in distributed RAM, and
+    // only the flags and the gain, which a reset must clear, in flops.
+    typedef struct packed {
+        logic  [7:0] current;
+        logic  [6:0] index;
+        logic  [1:0] start_s;
+        logic [25:0] start_t;
+    } place_t;
+
+    logic [STATIONS-1:0]      running;
+    logic [STATIONS-1:0]      good;
     logic [STATIONS-1:0][5:0] gain;
-    logic [STATIONS-1:0][35:0] last;
+    place_t                   place [STATIONS];
+    logic [35:0]              last [STATIONS];
 
     // Sequencer over the stations
     typedef enum logic [2:0] {IDLE, ENTRY, LEAD, COMPARE, MEMORY, DATA, MULTIPLY} step_t;
@@ -238,7 +244,9 @@ module sched_audio
         endcase
     endfunction
 
-    wire [2:0]  next_slot  = current[station][2:0] + 3'd1;
+    wire place_t here      = place[station];
+    wire [35:0] last_here  = last[station];
+    wire [2:0]  next_slot  = here.current[2:0] + 3'd1;
     wire [4:0]  next_index = {station, next_slot};
     // One read port of the reader copy serves both readers, the audio reader
     // in its entry step and the pull reader in every other cycle
@@ -248,18 +256,18 @@ module sched_audio
     wire entry_t next_entry   = reader_entry;
     wire [27:0] next_stamp = {next_entry.seconds, next_entry.ticks};
     wire        next_full  = next_entry.epoch == epoch[station] && next_entry.status == FULL
-                             && next_entry.tag == current[station] + 8'd1;
+                             && next_entry.tag == here.current + 8'd1;
 
     // Seconds of a kept stamp, taken as the nearest to station time
     wire  [1:0] stamp_delta = next_stamp[27:26] - strobe_s[1:0];
     wire [31:0] stamp_s     = strobe_s + {{30{stamp_delta[1]}}, stamp_delta};
 
     // Seconds of the current start, nearest to station time
-    wire  [1:0] start_delta = start_s[station] - strobe_s[1:0];
+    wire  [1:0] start_delta = here.start_s - strobe_s[1:0];
     wire [31:0] start_full  = strobe_s + {{30{start_delta[1]}}, start_delta};
 
     // Predicted start one packet after the current one
-    wire [26:0] predicted_t = {1'b0, start_t[station]} + 27'(AUDIO_PERIOD);
+    wire [26:0] predicted_t = {1'b0, here.start_t} + 27'(AUDIO_PERIOD);
     wire        predicted_wrap = predicted_t >= TPS;
 
     logic signed [27:0] lead;
@@ -271,6 +279,58 @@ module sched_audio
 
     wire [26:0] strobe_sum = {1'b0, time_ticks} + 27'd384;
 
+    // Hold a start while the sequencer writes a position, and apply it in
+    // the first cycle in which it does not
+    logic   arm_held;
+    logic   [1:0] armed_station;
+    place_t armed_place;
+    place_t arm_place;
+
+    always_comb begin
+        arm_place.current = arm_tag - 8'd1;
+        arm_place.index   = 7'(AUDIO_SAMPLES - 1);
+        arm_place.start_s = 2'(arm_seconds - 32'(arm_ticks < 26'(AUDIO_PERIOD)));
+        arm_place.start_t = (arm_ticks < 26'(AUDIO_PERIOD)) ? 26'({1'b0, arm_ticks} + TPS - 27'(AUDIO_PERIOD))
+                                                             : arm_ticks - 26'(AUDIO_PERIOD);
+    end
+
+    wire sequencer_writes = step == COMPARE;
+    wire arm_apply        = (arm_held || (arm_en && !running[arm_station])) && !sequencer_writes;
+
+    always_ff @(posedge clk) begin
+        if (rst || !time_running) begin
+            arm_held <= 1'b0;
+        end else if (arm_en && !running[arm_station] && !arm_held) begin
+            arm_held      <= sequencer_writes;
+            armed_station <= arm_station;
+            armed_place   <= arm_place;
+        end else if (arm_apply) begin
+            arm_held <= 1'b0;
+        end
+    end
+
+    wire   [1:0] apply_station = arm_held ? armed_station : arm_station;
+    wire place_t apply_place   = arm_held ? armed_place : arm_place;
+
+    // Write the position, from the sequencer or from a start
+    always_ff @(posedge clk) begin
+        if (time_running && !rst) begin
+            if (sequencer_writes) begin
+                if (running[station] && lead <= 28'sd640)
+                    place[station] <= '{current: here.current + 8'd1, index: '0, start_s: next_s[1:0], start_t: next_t};
+                else if (here.index != 7'(AUDIO_SAMPLES - 1))
+                    place[station] <= '{current: here.current, index: here.index + 7'd1,
+                                        start_s: here.start_s, start_t: here.start_t};
+            end else if (arm_apply) begin
+                place[apply_station] <= apply_place;
+            end
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (step == DATA && read_enable == '0 && playing && time_running) last[station] <= read_data[station];
+    end
+
     always_ff @(posedge clk) begin
         if (rst || !time_running) begin
             step        <= IDLE;
@@ -281,11 +341,6 @@ module sched_audio
                 running[s]      <= 1'b0;
                 good[s]         <= 1'b0;
                 gain[s]         <= '0;
-                current[s]      <= '0;
-                last[s]         <= '0;
-                index[s]        <= '0;
-                start_s[s]      <= '0;
-                start_t[s]      <= '0;
                 audio_left[s]   <= '0;
                 audio_right[s]  <= '0;
                 audio_error[s]  <= '0;
@@ -335,20 +390,14 @@ module sched_audio
                 // Move to the next packet once its start is within half a sample
                 COMPARE: begin
                     if (running[station] && lead <= 28'sd640) begin
-                        current[station]     <= current[station] + 8'd1;
-                        index[station]       <= '0;
-                        start_s[station]     <= next_s[1:0];
-                        start_t[station]     <= next_t;
                         good[station]        <= next_good;
                         audio_error[station] <= 12'(lead);
-                    end else if (index[station] != 7'(AUDIO_SAMPLES - 1)) begin
-                        index[station] <= index[station] + 7'd1;
                     end
                     step <= MEMORY;
                 end
 
                 MEMORY: begin
-                    read_address         <= {current[station][2:0], index[station]};
+                    read_address         <= {here.current[2:0], here.index};
                     read_enable[station] <= 1'b1;
                     step                 <= DATA;
                 end
@@ -356,8 +405,7 @@ module sched_audio
                 // Ramp toward full gain on good data, toward mute without it
                 DATA: begin
                     if (read_enable == '0) begin
-                        sample        <= playing ? read_data[station] : last[station];
-                        if (playing) last[station] <= read_data[station];
+                        sample        <= playing ? read_data[station] : last_here;
                         gain[station] <= next_gain;
                         gain_word     <= ramp_gain(next_gain);
                         channel   <= 1'b0;
@@ -392,15 +440,9 @@ module sched_audio
             endcase
 
             // Start a reader one packet ahead of its first packet
-            if (arm_en && !running[arm_station]) begin
-                running[arm_station] <= 1'b1;
-                current[arm_station] <= arm_tag - 8'd1;
-                index[arm_station]   <= 7'(AUDIO_SAMPLES - 1);
-                good[arm_station]    <= 1'b0;
-                start_s[arm_station] <= 2'(arm_seconds - 32'(arm_ticks < 26'(AUDIO_PERIOD)));
-                start_t[arm_station] <= (arm_ticks < 26'(AUDIO_PERIOD))
-                                        ? 26'({1'b0, arm_ticks} + TPS - 27'(AUDIO_PERIOD))
-                                        : arm_ticks - 26'(AUDIO_PERIOD);
+            if (arm_apply) begin
+                running[apply_station] <= 1'b1;
+                good[apply_station]    <= 1'b0;
             end
 
             for (int s = 0; s < STATIONS; s++)
