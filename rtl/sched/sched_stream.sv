@@ -113,6 +113,7 @@ module sched_stream
                                            && carrier_end <= 17'(CARRIER_MAX)
                                            && length == carriers + 16'd7));
 
+    wire [7:0] placed_tag;
     wire signed [27:0] late_limit  = is_carrier ? 28'(CARRIER_LATE) : (is_rds ? 28'sd0 : 28'(AUDIO_LATE));
     wire signed [27:0] early_limit = is_carrier ? 28'(CARRIER_REACH) : 28'(AUDIO_REACH);
     wire is_late  = lead < late_limit;
@@ -121,8 +122,10 @@ module sched_stream
     // Audio placement against the last accepted packet
     logic [STATIONS-1:0] anchor_valid;
     logic [STATIONS-1:0][7:0] anchor_tag;
-    logic [STATIONS-1:0][31:0] anchor_s;
-    logic [STATIONS-1:0][25:0] anchor_t;
+    // Anchor times and RDS sequence numbers sit in distributed RAM, and count
+    // only while their valid flag, which a reset clears, is set
+    logic [31:0] anchor_s [STATIONS];
+    logic [25:0] anchor_t [STATIONS];
 
     // Take the station's anchor with the header, the gap in the next stage
     logic        [31:0] anchor_seconds;
@@ -136,10 +139,12 @@ module sched_stream
     logic  [4:0] quotient;
     logic  [7:0] packet_tag;
 
+    assign placed_tag = anchor_tag[station] + (gap_negative ? -8'(quotient) : 8'(quotient));
+
 
     // RDS order
     logic [STATIONS-1:0] rds_valid;
-    logic [STATIONS-1:0][31:0] rds_last;
+    logic [31:0] rds_last [STATIONS];
     wire  [31:0] rds_step  = w2 - rds_last[station];
 
     // Audio unpacking, three words to two samples
@@ -185,10 +190,7 @@ module sched_stream
             for (int s = 0; s < STATIONS; s++) begin
                 anchor_valid[s] <= 1'b0;
                 anchor_tag[s]   <= '0;
-                anchor_s[s]     <= '0;
-                anchor_t[s]     <= '0;
                 rds_valid[s]    <= 1'b0;
-                rds_last[s]     <= '0;
             end
         end else begin
             count_event      <= '0;
@@ -279,7 +281,6 @@ module sched_stream
                         count_event[COUNT_ACCEPTED] <= 1'b1;
                         heard[port][station] <= 1'b1;
                         rds_valid[station] <= 1'b1;
-                        rds_last[station]  <= w2;
                         accepted <= 1'b1;
                         state    <= PAYLOAD;
                     end
@@ -299,9 +300,8 @@ module sched_stream
                     if (is_audio && anchor_valid[station] && quotient > 5'd16) begin
                         count_event[COUNT_MALFORMED] <= 1'b1;
                         state <= SKIP;
-                    end else if (is_audio && anchor_valid[station] && packet_tag != anchor_tag[station]
-                                 + (gap_negative ? -8'(quotient) : 8'(quotient))) begin
-                        packet_tag <= anchor_tag[station] + (gap_negative ? -8'(quotient) : 8'(quotient));
+                    end else if (is_audio && anchor_valid[station] && packet_tag != placed_tag) begin
+                        packet_tag <= placed_tag;
                     end else if (is_audio ? audio_duplicate : carrier_duplicate) begin
                         count_event[COUNT_DUPLICATE] <= 1'b1;
                         heard[port][station] <= 1'b1;
@@ -316,8 +316,6 @@ module sched_stream
                             audio_arm_en         <= !reader_running[station];
                             anchor_valid[station] <= 1'b1;
                             anchor_tag[station]   <= packet_tag;
-                            anchor_s[station]     <= w3;
-                            anchor_t[station]     <= w4[25:0];
                         end else begin
                             carrier_claim_en <= 1'b1;
                         end
@@ -424,6 +422,16 @@ module sched_stream
     assign audio_claim_ticks   = w4[25:0];
     assign carrier_symbol      = w5;
     assign carrier_half        = w0[16];
+
+    always_ff @(posedge clk) begin
+        if (!rst && state == DECIDE && was_known && was_formed && !was_late && !was_early && is_rds && !was_old)
+            rds_last[station] <= w2;
+        if (!rst && state == LOOKUP && is_audio && !(anchor_valid[station] && quotient > 5'd16)
+            && !(anchor_valid[station] && packet_tag != placed_tag) && !audio_duplicate) begin
+            anchor_s[station] <= w3;
+            anchor_t[station] <= w4[25:0];
+        end
+    end
 
     // Silence timers of both ports
     logic [15:0] ms_count;
