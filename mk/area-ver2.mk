@@ -48,3 +48,20 @@ test-spec2-time: $(SPEC2_TIME_BENCH) tests/spec2/time/run_cases.sh
 	    fail "tests/spec2/time/run_cases.sh $(SPEC2_TIME_BENCH)" $(SPEC2_CASES)/time_plant.txt
 
 CI_TARGETS += test-spec2-time
+
+# Stream scheduler, carrier buffer and register bridge
+SPEC2_SCHED_RTL := rtl/common/reset_sync.sv rtl/common/sync_bit.sv rtl/sched/sched_pkg.sv rtl/sched/sched_ram.sv \
+                   rtl/sched/carrier_buffer.sv rtl/sched/sched_audio.sv rtl/sched/sched_stream.sv rtl/sched/sched_top.sv \
+                   rtl/sched/regbridge.sv rtl/sched/regbridge_bbr.sv tests/spec2/sched/spec2_sched_top.sv \
+                   model/src/host_link.cpp
+$(eval $(call spec2_bench,sched,spec2_sched_top,$(SPEC2_SCHED_RTL),tests/spec2/sched/tb_spec2_sched.cpp,-Irtl/common -Irtl/sched))
+
+.PHONY: test-spec2-sched
+test-spec2-sched: $(SPEC2_BUILD)/sched/Vspec2_sched_top
+	$(SPEC2_RUN) $(SPEC2_BUILD)/logs/sched pass $(SPEC2_BUILD)/sched/Vspec2_sched_top $(SPEC2_CASES)/sched.txt \
+	    pass $(SPEC2_BUILD)/sched/Vspec2_sched_top $(SPEC2_CASES)/sched_bridge.txt \
+	    pass $(SPEC2_BUILD)/sched/Vspec2_sched_top $(SPEC2_CASES)/sched_drift_plus.txt \
+	    pass $(SPEC2_BUILD)/sched/Vspec2_sched_top $(SPEC2_CASES)/sched_drift_minus.txt \
+	    fail $(SPEC2_BUILD)/sched/Vspec2_sched_top $(SPEC2_CASES)/sched_plant.txt
+
+CI_TARGETS += test-spec2-sched

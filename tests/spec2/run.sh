@@ -14,33 +14,40 @@ timeout_seconds=${SPEC2_TIMEOUT:-240}
 passed=0
 failed=0
 
+# Start every bench and case file side by side
+declare -a wants benches names statuses
 while [ $# -gt 0 ]; do
-    want=$1
-    bench=$2
-    cases=$3
+    wants+=("$1")
+    benches+=("$2")
+    names+=("$3")
     shift 3
-    name=$(basename "$cases" .txt)
-    log=$logs/$name.log
-
-    # Refuse a missing bench or case file
-    read -ra command <<<"$bench"
+done
+for index in "${!names[@]}"; do
+    read -ra command <<<"${benches[$index]}"
+    cases=${names[$index]}
+    log=$logs/$(basename "$cases" .txt).log
     if [ ! -x "${command[0]}" ] || [ ! -f "$cases" ]; then
-        echo "run.sh: $name: missing bench $bench or case file $cases"
-        failed=$((failed + 1))
+        echo "missing bench ${command[0]} or case file $cases" >"$log"
+        echo 127 >"$log.status"
         continue
     fi
+    echo "run.sh: $(basename "$cases" .txt) on $(basename "${command[-1]}"), expecting it to ${wants[$index]}"
+    ( timeout "$timeout_seconds" "${command[@]}" "$cases" >"$log" 2>&1; echo $? >"$log.status" ) &
+done
+wait
 
-    echo "run.sh: $name on $(basename "${command[-1]}"), expecting it to $want"
+# Judge each run from its last line
+for index in "${!names[@]}"; do
+    want=${wants[$index]}
+    name=$(basename "${names[$index]}" .txt)
+    log=$logs/$name.log
+    status=$(cat "$log.status" 2>/dev/null || echo 1)
     if [ "$want" = pass ]; then
-        timeout "$timeout_seconds" "${command[@]}" "$cases" 2>&1 | tee "$log"
-        status=${PIPESTATUS[0]}
+        cat "$log"
     else
-        timeout "$timeout_seconds" "${command[@]}" "$cases" >"$log" 2>&1
-        status=$?
         grep -E '^(FAIL|case)' "$log" | sed 's/^/  /'
     fi
 
-    # Take the tally from the last line, or count the run as one failure
     summary=$(tail -n 1 "$log")
     if ! [[ $summary =~ ^([0-9]+)\ passed,\ ([0-9]+)\ failed$ ]]; then
         echo "run.sh: $name ended without a tally (status $status, 124 is a time-out)"
@@ -62,6 +69,7 @@ while [ $# -gt 0 ]; do
         continue
     fi
 
+    echo "run.sh: $name: $summary"
     passed=$((passed + bench_passed))
     failed=$((failed + bench_failed))
     if [ "$status" -ne 0 ] && [ "$bench_failed" -eq 0 ]; then
