@@ -93,6 +93,11 @@ def main():
     failed = 0
 
     # The table must be committed before any run
+    inside = subprocess.run(["git", "rev-parse", "--is-inside-work-tree"], capture_output=True, text=True)
+    if inside.returncode != 0 or inside.stdout.strip() != "true":
+        print("FAIL not a git checkout, so the committed table and tree cannot be read")
+        print("0 passed, 1 failed")
+        return 1
     tracked = subprocess.run(["git", "ls-files", "--error-unmatch", args.table], capture_output=True)
     changed = subprocess.run(["git", "diff", "--quiet", "HEAD", "--", args.table])
     if tracked.returncode != 0 or changed.returncode != 0:
