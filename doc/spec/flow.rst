@@ -261,18 +261,18 @@ Results
    * - Run
      - Result
    * - ``2026-12-21-flow-common-blocks``
-     - shared blocks pass 8 testbench runs; 36 x 512 FIFO at 170 to 181 MHz
-       out of context
+     - The shared blocks pass 8 testbench runs, and the 36 x 512 FIFO reaches
+       170 to 181 MHz out of context.
    * - ``2026-12-21-flow-selftest``
-     - 19 of 19 steps pass, every planted bad input refused
+     - All 19 steps pass, and every planted bad input is refused.
    * - ``2026-12-21-pnr-partial-top``
-     - partial ``exciter_top`` packs and routes on four seeds in 35 s, timing
-       judge fails on the receive and transmit clocks that have no register yet
+     - The partial ``exciter_top`` packs and routes on four seeds in 35 s. The
+       timing judge fails on the clocks that have no register yet.
    * - ``2026-12-21-flow-mutants``
-     - 10 of 11 active rows caught, row 13 in the upconverter is not; 3 rows
-       equivalent
+     - 10 of 11 active rows are caught, but not row 13 in the upconverter.
+       3 rows are equivalent.
    * - ``2026-12-21-flow-nowidelut``
-     - ``-nowidelut`` chosen
+     - Synthesis maps with ``-nowidelut``.
    * - ``2026-12-21-pnr-first-full``
-     - whole design, 44,874 LUT sites, four seeds in 33 min; every seed
-       misses ``clk_sys`` (88 to 93 MHz) and two miss ``clk_bb``
+     - The whole design (44,874 LUT sites) routes on four seeds in 33 min.
+       Every seed misses ``clk_sys`` (88 to 93 MHz) and two miss ``clk_bb``.

@@ -10,7 +10,7 @@ nextpnr until the next commit.
 
 | Stage | Result |
 |---|---|
-| synthesis | 44,874 LUT sites, 33,985 registers, 93 DP16KD, 74 MULT18X18D, 156 pins; 408 s, 1.3 GB |
+| synthesis | 44,874 LUT sites, 33,985 registers, 93 DP16KD, 74 MULT18X18D, 156 pins, in 408 s and 1.3 GB |
 | share of the plan | above half of the planned LUTs, EBR and multipliers, so the release check passes |
 | pack | 48,641 TRELLIS_COMB (58 %) |
 | four seeds side by side | 33 min, 1.9 GB at most for one nextpnr |
