@@ -23,6 +23,8 @@ module spec2_sched_top #(
     output wire   [71:0] audio_left,
     output wire   [71:0] audio_right,
     output wire    [3:0] station_lost,
+    input  wire    [3:0] pull_request,
+    output wire    [3:0] pull_answer,
     output wire    [3:0] concealing,
 
     output wire    [3:0] rds_write_valid,
@@ -99,6 +101,10 @@ module spec2_sched_top #(
     wire [3:0][17:0] right_words;
     /* verilator lint_off UNUSEDSIGNAL */
     wire [3:0][11:0] audio_error;
+    wire [1:0]       pull_status;
+    wire [17:0]      pull_left, pull_right;
+    wire [31:0]      pull_seconds;
+    wire [25:0]      pull_ticks;
     /* verilator lint_on UNUSEDSIGNAL */
 
     sched_top #(.TICKS_PER_SECOND(TICKS_PER_SECOND)) u_scheduler (
@@ -108,6 +114,8 @@ module spec2_sched_top #(
         .stream_valid (stream_valid), .stream_ready (stream_ready), .stream_word (stream_word),
         .audio_valid (audio_valid), .audio_left (left_words), .audio_right (right_words),
         .audio_error (audio_error),
+        .pull_request (pull_request), .pull_answer (pull_answer), .pull_status (pull_status),
+        .pull_left (pull_left), .pull_right (pull_right), .pull_seconds (pull_seconds), .pull_ticks (pull_ticks),
         .rds_write_valid (rds_write_valid), .rds_write_block (rds_write_block), .rds_write_ready (rds_write_ready),
         .cbuf_rd_en (cbuf_rd_en), .cbuf_rd_station (cbuf_rd_station), .cbuf_rd_symbol (cbuf_rd_symbol),
         .cbuf_rd_position (cbuf_rd_position), .cbuf_rd_data (cbuf_rd_data), .cbuf_rd_hit (cbuf_rd_hit),

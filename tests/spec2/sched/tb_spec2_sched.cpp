@@ -335,6 +335,7 @@ class Bench {
     std::deque<std::tuple<int64_t, int, uint32_t, int>> cbuf_pending;
     std::function<void(int64_t)> on_tick;
     int phase = 0;
+    int stall_ms = kStallDefault;
     int sys_cut_packets = 0;
     int site_offset = -1;
     int64_t release_sys_cycle = 0;
@@ -460,7 +461,7 @@ class Bench {
             bool heard_once = last > 0;
             bool checked = !rst_bb && running && tick > start_tick + 400 && heard_once;
             if (checked && lost && !lost_previous[station]) {
-                bool inside = silent >= kStallDefault * kMsTicks - 64 && silent <= (kStallDefault + 1) * kMsTicks + 64;
+                bool inside = silent >= stall_ms * kMsTicks - 64 && silent <= (stall_ms + 1) * kMsTicks + 64;
                 lost_rises++;
                 if (!inside) {
                     lost_rise_outside++;
@@ -469,7 +470,7 @@ class Bench {
                                     double(silent) / kMsTicks);
                 }
             }
-            if (checked && !lost && stream.empty() && silent > (kStallDefault + 1) * kMsTicks + 64 &&
+            if (checked && !lost && stream.empty() && silent > (stall_ms + 1) * kMsTicks + 64 &&
                 late_episode[station] != last) {
                 late_episode[station] = last;
                 lost_late++;
@@ -1288,6 +1289,86 @@ std::vector<Scenario> scenarios() {
                     },
                     true});
 
+    list.push_back({"registers",
+                    [](Bench& bench, int64_t& end) {
+                        auto operation = [](int op, uint16_t address, uint32_t data = 0) {
+                            RegisterOperation value;
+                            value.op = uint8_t(op);
+                            value.address = address;
+                            value.data = data;
+                            return value;
+                        };
+
+                        // Stall time writes and their clamp, SITE_ID and STATUS after reset
+                        bench.add_request(30, 0, 1, 1, {operation(1, 0x0300)});
+                        bench.add_request(40, 0, 2, 1,
+                                          {operation(1, 0x0300), operation(2, 0x0300, 5), operation(1, 0x0300),
+                                           operation(2, 0x0300, 20), operation(1, 0x0300), operation(2, 0x0300, 12),
+                                           operation(1, 0x0300), operation(1, 0x0304), operation(1, 0x0308),
+                                           operation(2, 0x0308, 0), operation(2, 0x0310, 0), operation(1, 0x0378)});
+                        bench.stall_ms = 12;
+
+                        // Station 0 on both ports, then backup alone, then silence
+                        audio_stream(bench, 0, 0, 19, 0, true, true);
+                        audio_stream(bench, 0, 20, 39, 0, false, true);
+
+                        // One of each drop on station 2
+                        int64_t stamp = audio_stamp(bench.start_tick, 2, 0);
+                        auto words = audio_payload(stream_header(PacketType::Audio, 2, 2, stamp), marked_samples(2, 2, 0));
+                        bench.add_packet(0, stamp - lead_ticks(4), words);
+                        bench.add_packet(1, stamp - lead_ticks(3), words);
+                        bench.add_packet(1, stamp - 1000, words);
+                        int64_t far = audio_stamp(bench.start_tick, 12, 0);
+                        bench.add_packet(0, stamp - lead_ticks(1), audio_payload(stream_header(PacketType::Audio, 2, 12, far),
+                                                                                 marked_samples(2, 12, 0)));
+                        auto bad = words;
+                        bad[0] -= 1;
+                        bench.add_packet(1, stamp - lead_ticks(2), bad);
+                        bad = words;
+                        bad[1] ^= 0x1000;
+                        bench.add_packet(1, stamp - lead_ticks(2.5), bad);
+
+                        // STATUS with both ports, after main stalls, and after both stop; then the counters
+                        for (double ms : {50.0, 95.0, 135.0})
+                            bench.add_request(ms * 1000, 0, 2, uint32_t(2 + (ms > 60) + (ms > 100)), {operation(1, 0x0308)});
+                        std::vector<RegisterOperation> counters;
+                        for (uint16_t offset = 0x10; offset <= 0x28; offset += 4) counters.push_back(operation(1, uint16_t(0x0300 + offset)));
+                        bench.add_request(138000, 1, 2, 5, counters);
+                        end = int64_t(140.0 * kMsTicks);
+                    },
+                    [](Bench& bench) {
+                        if (bench.replies.size() < 6) {
+                            bench.tally.check("replies_received", false, "%zu of 6", bench.replies.size());
+                            return;
+                        }
+                        auto result = [&](size_t reply, int index) { return uint32_t(bench.replies[reply][7 + 2 * index]); };
+                        auto status = [&](size_t reply, int index) {
+                            return uint32_t((bench.replies[reply][6 + 2 * index] >> 24) & 15);
+                        };
+                        bench.tally.check("stall_time_reset", result(1, 0) == 10, "%u", result(1, 0));
+                        bench.tally.check("stall_time_clamp_low", result(1, 2) == 9, "%u", result(1, 2));
+                        bench.tally.check("stall_time_clamp_high", result(1, 4) == 15, "%u", result(1, 4));
+                        bench.tally.check("stall_time_written", result(1, 6) == 12, "%u", result(1, 6));
+                        bench.tally.check("site_id_reset", result(1, 7) == kSiteIdReset, "0x%08x", result(1, 7));
+                        bench.tally.check("status_reset_before_start", (result(1, 8) & 0x0F0F0F0F) == 0x01010101, "0x%08x",
+                                          result(1, 8));
+                        bench.tally.check("read_only_write_error", status(1, 9) == 1 && status(1, 10) == 1, "%u %u",
+                                          status(1, 9), status(1, 10));
+                        bench.tally.check("unmapped_error", status(1, 11) == 1, "%u", status(1, 11));
+                        uint32_t both = result(2, 0);
+                        uint32_t stalled = result(3, 0);
+                        uint32_t stopped = result(4, 0);
+                        bench.tally.check("active_main_at_first", (both & 3) == 0, "STATUS 0x%08x", both);
+                        bench.tally.check("active_backup_after_stall", (stalled & 3) == 2, "STATUS 0x%08x", stalled);
+                        bench.tally.check("lost_after_both_stop", (stopped & 1) == 1, "STATUS 0x%08x", stopped);
+                        const char* names[] = {"accepted", "late", "early", "duplicate", "malformed", "unknown"};
+                        for (int n = 0; n < 6; n++)
+                            bench.tally.check(std::string("counter_") + names[n], result(5, n) == uint32_t(bench.verdicts[names[n]]),
+                                              "%u, expected %d", result(5, n), bench.verdicts[names[n]]);
+                        bench.tally.check("counter_rds_drop", result(5, 6) == 0, "%u", result(5, 6));
+                    },
+                    true});
+
     list.push_back({"bridge_rules",
                     [](Bench& bench, int64_t& end) {
                         double at = 30;
@@ -1573,8 +1654,8 @@ int main(int argc, char** argv) {
         tally.check("audio_every_period", bench.audio_missing_valid == 0, "%d periods without audio_valid",
                     bench.audio_missing_valid);
         tally.check("audio_at_640", bench.audio_bad_phase == 0, "%d", bench.audio_bad_phase);
-        tally.check("lost_starts_in_stall_window", bench.lost_rise_outside == 0, "%d of %d entries outside 10 to 11 ms",
-                    bench.lost_rise_outside, bench.lost_rises);
+        tally.check("lost_starts_in_stall_window", bench.lost_rise_outside == 0, "%d of %d entries outside %d to %d ms",
+                    bench.lost_rise_outside, bench.lost_rises, bench.stall_ms, bench.stall_ms + 1);
         tally.check("lost_by_stall_plus_one", bench.lost_late == 0, "%d silences of 11 ms without the lost state",
                     bench.lost_late);
         tally.check("lost_ends_with_packet", bench.lost_stuck == 0, "%d packets did not end the lost state",
