@@ -13,15 +13,16 @@ packet format.
 |---|---|---|---|
 | `make test-spec2-net` | `tests/spec2/net/tb_spec2_net.cpp` on `net_top` (Verilator) | `tests/cases/spec2/net.txt` | under a minute with the build |
 | `make test-spec2-time` | `tests/spec2/time/tb_spec2_time.sv` on the clock, PPS and time units (Verilator with timing) | `tests/cases/spec2/time.txt` | about a minute and a half with the build |
+| `make test-spec2-sched` | `tests/spec2/sched/tb_spec2_sched.cpp` on `spec2_sched_top` (scheduler, bridge and crossing) | `tests/cases/spec2/sched*.txt` | about two and a half minutes with the build |
 
 Each target runs the bench on its case file and then on a planted case file
 (`*_plant.txt`), which must make the bench fail. A target therefore fails
 when the bench stops catching the planted fault as well as when a check
 fails. The last line of every run is `N passed, N failed`.
 
-You can run one bench by hand. The Ethernet bench takes a case file as its
-only argument, and `SPEC2_TRACE=1` prints every delivered stream packet of the
-reset cases. The time bench runs one case per process, for example
+You can run one bench by hand. The Ethernet and scheduler benches take a
+case file as their only argument, and `SPEC2_TRACE=1` prints every delivered
+stream packet of the Ethernet reset cases. The time bench runs one case per process, for example
 `build/ver2/time/Vtb_spec2_time +case=rearm +seed=2 +ecp5_seed=2`, and
 `tests/spec2/time/run_cases.sh` runs a whole case file side by side.
 
@@ -32,8 +33,16 @@ first underscore selects the scenario of the Ethernet bench, and the settings
 are `seed`, `ppm` (receive clock offsets of the two ports, opposite signs),
 `ready` (percent of cycles with `stream_ready` high), `frames` and `reset`
 (0 `rst_rx_main`, 1 `rst_rx_backup`, 2 `rst_sys`, 3 `rst_tx`, 4 `rst_bb`). The
-time bench takes the whole name as its scenario and `seed` for the PLL lock
-phases and the PPS position.
+time and scheduler benches take the whole name as their scenario, and the
+time bench uses `seed` for the PLL lock phases and the PPS position. A
+scheduler case with `file=PATH` replays a case file of the unit testbench
+(`tests/cases/sched/`) with this bench's checks, and prints its `expect`
+lines without judging them.
+
+The scheduler bench keeps its own model of the audio slots and reader, the
+carrier slots, the RDS order and the bridge's judgement table, built from the
+specification, and compares every audio sample, carrier read, RDS block,
+reply word and register write with it.
 
 A line `xfail CASE.CHECK` marks a check that disagrees with the documents.
 It is reported as `xfail` and not counted, and it is counted as a failure if
@@ -51,3 +60,5 @@ Where the documents leave a point open, the bench takes the reading below.
 | Reply count out of range | A reply whose descriptor count is outside 5 to 368 counts in `DROP_REPLY` |
 | Second labels | A label written half a second before a PPS edge names that edge, and later edges count on from it |
 | Register timing of the time block | Only the 256-cycle bound of the register bus is checked |
+| Lost state at a start | The stall rule is checked only once a station has had a packet |
+| Restart of the time base | A stop of the unit case files resumes at the next second, since the time base starts only at T = 0 |
