@@ -29,6 +29,7 @@ module reset_control (
     output wire rst_clocks_l,
     output wire rst_sys_por,
     output wire rst_bb,
+    output wire rst_bb_sync,
     output wire rst_sys,
     output wire rst_sclk_l,
     output wire rst_sclk_r,
@@ -44,6 +45,13 @@ module reset_control (
 
     // Domain resets
     reset_sync u_bb  (.clk(clk_bb), .arst(!pll_r_locked || hold_bb), .rst(rst_bb));
+
+    // Give the units that use rst_bb as a synchronous reset their own copy, so
+    // no net is both a synchronous and an asynchronous reset. The two copies
+    // release in the same cycle unless the release meets a clk_bb edge, and
+    // then at most one cycle apart, which every unit absorbs because the
+    // datapath only starts on a later time_start.
+    reset_sync u_bb_sync (.clk(clk_bb), .arst(!pll_r_locked || hold_bb), .rst(rst_bb_sync));
     reset_sync u_sys (.clk(clk_sys), .arst(!pll_s_locked || hold_sys), .rst(rst_sys));
     reset_sync u_sclk_l (.clk(sclk_l), .arst(!pll_l_locked || !sclk_l_ready || hold_sclk_l), .rst(rst_sclk_l));
     reset_sync u_sclk_r (.clk(sclk_r), .arst(!pll_r_locked || !sclk_r_ready || hold_sclk_r), .rst(rst_sclk_r));

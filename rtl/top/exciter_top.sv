@@ -104,11 +104,11 @@ module exciter_top #(
     wire rst_clocks_r;
     wire rst_clocks_l;
     wire rst_sys_por;
-    // rst_bb and rst_sys are released synchronously, so the sideband
-    // generator, the scheduler and the bridge may also use them as
-    // synchronous resets.
-    /* verilator lint_off SYNCASYNCNET */
+    // rst_sys is released synchronously, so the bridge may also use it as a
+    // synchronous reset.
     wire rst_bb;
+    wire rst_bb_sync;
+    /* verilator lint_off SYNCASYNCNET */
     wire rst_sys;
     /* verilator lint_on SYNCASYNCNET */
     wire rst_sclk_l;
@@ -144,6 +144,7 @@ module exciter_top #(
         .rst_clocks_l   (rst_clocks_l),
         .rst_sys_por    (rst_sys_por),
         .rst_bb         (rst_bb),
+        .rst_bb_sync    (rst_bb_sync),
         .rst_sys        (rst_sys),
         .rst_sclk_l     (rst_sclk_l),
         .rst_sclk_r     (rst_sclk_r),
@@ -567,14 +568,22 @@ module exciter_top #(
     wire [25:0] rds_write_block;
     wire [3:0]  rds_write_ready;
     wire [3:0]  scheduler_lost;
+    // The FM units take the reader's audio directly until the rate trackers
+    // are fitted, so the pull port stays idle.
     /* verilator lint_off UNUSEDSIGNAL */
     wire [3:0][11:0] audio_error;
     wire [3:0]  audio_concealing;
+    wire [3:0]  pull_answer;
+    wire [1:0]  pull_status;
+    wire [17:0] pull_left;
+    wire [17:0] pull_right;
+    wire [31:0] pull_seconds;
+    wire [25:0] pull_ticks;
     /* verilator lint_on UNUSEDSIGNAL */
 
     sched_top #(.TICKS_PER_SECOND(TICKS_PER_SECOND)) u_scheduler (
         .clk_bb             (clk_bb),
-        .rst_bb             (rst_bb),
+        .rst_bb             (rst_bb_sync),
         .time_start         (time_start),
         .time_running       (time_running),
         .time_seconds       (time_seconds),
@@ -586,6 +595,13 @@ module exciter_top #(
         .audio_left         (audio_left),
         .audio_right        (audio_right),
         .audio_error        (audio_error),
+        .pull_request       (4'b0000),
+        .pull_answer        (pull_answer),
+        .pull_status        (pull_status),
+        .pull_left          (pull_left),
+        .pull_right         (pull_right),
+        .pull_seconds       (pull_seconds),
+        .pull_ticks         (pull_ticks),
         .rds_write_valid    (rds_write_valid),
         .rds_write_block    (rds_write_block),
         .rds_write_ready    (rds_write_ready),
@@ -614,7 +630,7 @@ module exciter_top #(
 
     sbg_top #(.TICKS_PER_SECOND(TICKS_PER_SECOND)) u_sideband (
         .clk_bb             (clk_bb),
-        .rst_bb             (rst_bb),
+        .rst_bb             (rst_bb_sync),
         .time_phase         (time_phase),
         .time_start         (time_start),
         .time_start_seconds (time_start_seconds),
