@@ -45,6 +45,20 @@ base, and ``MS_TICKS`` to 61,440 in the image.
      - out
      - signed ticks between the start of the packet being played and the
        strobe that began it
+   * - ``pull_request``
+     - 4
+     - in
+     - one bit per station, a pull of the station's rate tracker
+   * - ``pull_answer``
+     - 4
+     - out
+     - one bit per station, the answer to its pull
+   * - ``pull_status``, ``pull_left``, ``pull_right``, ``pull_seconds``,
+       ``pull_ticks``
+     - 2, 18, 18, 32, 26
+     - out
+     - the answer, shared by the four stations and valid with
+       ``pull_answer``
    * - ``rds_write_valid``
      - 4
      - out
@@ -93,9 +107,42 @@ Audio
 stream ramps to zero over 48 samples and stays at zero, and the ramp back up
 also takes 48 samples. The samples are the audio of station time, with one
 sample repeated or skipped at a packet boundary when the studio clock drifts
-by half a sample. The rate tracker will take the studio-rate samples through
-its own pull port instead. That port is not built yet, so the FM composite
-takes ``audio_left`` and ``audio_right`` directly until it is.
+by half a sample. Use these outputs to drive the FM composite while no rate
+tracker is fitted. With a rate tracker, connect its pull port instead.
+
+Pull port
+~~~~~~~~~
+
+The pull port serves the rate trackers as their interface requires. Each
+station has its own pull reader, which starts at the first packet accepted
+after a start or a return and moves on by one studio sample per pull. Connect
+``pull_request[s]`` and ``pull_answer[s]`` to the tracker of station s, and
+the shared answer fields to every tracker. Pulls are served one at a time in
+turn, so at most one bit of ``pull_answer`` is high in a cycle. An answer
+comes 5 to 20 cycles after its request when every station pulls, and a
+station must not pull again before its answer.
+
+.. list-table:: Pull answers
+   :header-rows: 1
+
+   * - Status
+     - When
+     - Stamp
+   * - 0
+     - the station has no stream (never started, lost, or the time base
+       stopped)
+     - undefined
+   * - 1
+     - the slot of the sample is not complete at the pull
+     - the start of the packet, predicted 153,600 ticks after the one
+       before it, plus 1,280 ticks per sample
+   * - 2
+     - the sample, with its data
+     - the packet's presentation time plus 1,280 ticks per sample
+
+The pull reader applies no gain. A slot stays readable until the packet eight
+slots later is accepted, which happens no earlier than 204,800 ticks after
+the slot's presentation time.
 
 Carrier reads
 ~~~~~~~~~~~~~

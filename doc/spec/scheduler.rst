@@ -127,6 +127,19 @@ At a start or a return, the reader begins with the first packet accepted. It
 waits, muted, until that packet's start time. An earlier packet that arrives
 later is stored but never played.
 
+Pull reader
+~~~~~~~~~~~
+
+Each station also has a pull reader for its rate tracker. It keeps a packet
+number, a sample index and a predicted packet start. A pull looks up the slot
+of the packet: if it is complete and holds that packet, the answer is the
+sample with the stamp t_packet + 1,280 k (status 2), and otherwise the
+predicted start plus 1,280 k (status 1). After sample 119 the reader moves to
+the next packet, predicted 153,600 ticks after the stamp of the packet it
+leaves. The memory read of a pull never falls in a cycle in which the audio
+reader reads, which is why a pull waits while the audio reader is at its
+memory step.
+
 Carrier buffer
 ~~~~~~~~~~~~~~
 

@@ -169,7 +169,7 @@ private:
     uint32_t armed_current_ = 0, armed_start_s_ = 0, armed_start_t_ = 0;
 
     // pull reader
-    enum class PullStep { Idle, Read, Answer };
+    enum class PullStep { Idle, Look, Read, Answer };
     std::array<bool, kSchedStations> pull_running_{};
     uint8_t pull_pending_ = 0, pull_enable_ = 0, pull_answer_ = 0;
     std::array<uint32_t, kSchedStations> pull_tag_{}, pull_index_{}, pull_start_s_{}, pull_start_t_{};
@@ -178,6 +178,7 @@ private:
     bool pull_full_ = false, pull_live_ = false;
     uint32_t pull_base_s_ = 0, pull_base_t_ = 0, pull_offset_ = 0, pull_address_ = 0;
     uint32_t pull_status_ = 0, pull_seconds_ = 0, pull_ticks_ = 0;
+    uint32_t pull_at_tag_ = 0, pull_at_index_ = 0, pull_at_start_s_ = 0, pull_at_start_t_ = 0;
     int32_t pull_left_ = 0, pull_right_ = 0;
 
     // carrier_buffer

@@ -216,33 +216,46 @@ SchedOutputs SchedModel::cycle(const SchedInputs& in) {
                 int next = -1;
                 for (int k = 0; k < kSchedStations && next < 0; k++)
                     if ((pull_pending_ >> ((pull_turn_ + k) & 3)) & 1) next = (pull_turn_ + k) & 3;
-                const bool arm_now = audio_arm_en_ && !pull_running_[station];
-                if (next >= 0 && step_now != Step::Memory && step_now != Step::Entry && !arm_now) {
-                    const AudioEntry& entry = audio_table_[next * 8 + int(pull_tag_[next] & 7)];
-                    const bool full = entry.epoch == audio_epoch_[next] && entry.status == kFull &&
-                                      entry.tag == pull_tag_[next];
-                    const uint32_t from_s = full ? entry.seconds : pull_start_s_[next];
-                    const uint32_t from_t = full ? entry.ticks : pull_start_t_[next];
-                    const uint32_t after = from_t + kAudioPeriodTicks;
-                    const bool after_wrap = after >= tps;
+                if (next >= 0) {
                     pending &= uint8_t(~(1 << next));
                     pull_turn_ = (next + 1) & 3;
                     pull_station_ = next;
                     pull_live_ = pull_running_[next];
-                    pull_full_ = pull_running_[next] && full;
+                    pull_at_tag_ = pull_tag_[next];
+                    pull_at_index_ = pull_index_[next];
+                    pull_at_start_s_ = pull_start_s_[next];
+                    pull_at_start_t_ = pull_start_t_[next];
+                    pull_step_ = PullStep::Look;
+                }
+                break;
+            }
+            case PullStep::Look: {
+                const bool arm_now = audio_arm_en_ && !pull_running_[station];
+                if (step_now != Step::Memory && step_now != Step::Entry && !arm_now) {
+                    const int p = pull_station_;
+                    const AudioEntry& entry = audio_table_[p * 8 + int(pull_at_tag_ & 7)];
+                    const bool full = entry.epoch == audio_epoch_[p] && entry.status == kFull && entry.tag == pull_at_tag_;
+                    const uint32_t from_s = full ? entry.seconds : pull_at_start_s_;
+                    const uint32_t from_t = full ? entry.ticks : pull_at_start_t_;
+                    const uint32_t after = from_t + kAudioPeriodTicks;
+                    const bool after_wrap = after >= tps;
+                    pull_full_ = pull_live_ && full;
                     pull_base_s_ = from_s;
                     pull_base_t_ = from_t;
-                    pull_offset_ = pull_index_[next];
-                    pull_address_ = ((pull_tag_[next] & 7) << 7) | pull_index_[next];
-                    if (pull_running_[next] && full) next_enable |= uint8_t(1 << next);
-                    if (pull_running_[next]) {
-                        if (pull_index_[next] == 119) {
-                            pull_index_[next] = 0;
-                            pull_tag_[next] = (pull_tag_[next] + 1) & 0xFF;
-                            pull_start_s_[next] = (from_s + (after_wrap ? 1 : 0)) & 3;
-                            pull_start_t_[next] = after_wrap ? uint32_t(after - tps) : after;
+                    pull_offset_ = pull_at_index_;
+                    pull_address_ = ((pull_at_tag_ & 7) << 7) | pull_at_index_;
+                    if (pull_live_ && full) next_enable |= uint8_t(1 << p);
+                    if (pull_live_) {
+                        if (pull_at_index_ == 119) {
+                            pull_index_[p] = 0;
+                            pull_tag_[p] = (pull_at_tag_ + 1) & 0xFF;
+                            pull_start_s_[p] = (from_s + (after_wrap ? 1 : 0)) & 3;
+                            pull_start_t_[p] = after_wrap ? uint32_t(after - tps) : after;
                         } else {
-                            pull_index_[next]++;
+                            pull_tag_[p] = pull_at_tag_;
+                            pull_index_[p] = pull_at_index_ + 1;
+                            pull_start_s_[p] = pull_at_start_s_;
+                            pull_start_t_[p] = pull_at_start_t_;
                         }
                     }
                     pull_step_ = PullStep::Read;

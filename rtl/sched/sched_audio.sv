@@ -456,8 +456,9 @@ module sched_audio
     // Pull reader of each station
     // It walks the same slots as the reader above, one studio sample per
     // pull, and gives each sample with its own stamp. Pulls are served one at
-    // a time in turn, and never in a cycle in which the reader above claims
-    // the memory, so every answer comes 4 to 16 cycles after its request.
+    // a time in turn, and never in a cycle in which the reader above uses the
+    // table or the memory, so every answer comes 5 to 20 cycles after its
+    // request.
     // Position of each pull reader in distributed RAM, written by the pull
     // step or, with priority, by the start of a station
     typedef struct packed {
@@ -474,7 +475,7 @@ module sched_audio
     logic                position_we;
     logic          [1:0] position_station;
 
-    typedef enum logic [1:0] {PULL_IDLE, PULL_READ, PULL_ANSWER} pull_step_t;
+    typedef enum logic [1:0] {PULL_IDLE, PULL_LOOK, PULL_READ, PULL_ANSWER} pull_step_t;
     pull_step_t  pull_step;
     logic  [1:0] pull_station;
     logic  [1:0] pull_turn;
@@ -483,6 +484,7 @@ module sched_audio
     logic  [1:0] pull_base_s;
     logic [25:0] pull_base_t;
     logic  [6:0] pull_offset;
+    position_t   pull_at;
 
     // Choose the next station in turn
     logic       pull_found;
@@ -499,27 +501,28 @@ module sched_audio
         end
     end
 
-    wire position_t pull_at    = position[pull_next];
-    assign pull_table_index    = {pull_next, pull_at.tag[2:0]};
-    wire         pull_is_full  = reader_entry.epoch == epoch[pull_next] && reader_entry.status == FULL
+    // The selected station and its position are registered, and its slot is
+    // looked up in the next step
+    assign pull_table_index    = {pull_station, pull_at.tag[2:0]};
+    wire         pull_is_full  = reader_entry.epoch == epoch[pull_station] && reader_entry.status == FULL
                                  && reader_entry.tag == pull_at.tag;
     wire   [1:0] pull_from_s   = pull_is_full ? reader_entry.seconds : pull_at.start_s;
     wire  [25:0] pull_from_t   = pull_is_full ? reader_entry.ticks : pull_at.start_t;
     wire         arm_now       = arm_en && !pull_running[arm_station];
-    wire         pull_go       = pull_found && step != ENTRY && step != MEMORY && !arm_now;
+    wire         pull_go       = pull_step == PULL_LOOK && step != ENTRY && step != MEMORY && !arm_now;
     wire  [26:0] pull_after    = {1'b0, pull_from_t} + 27'(AUDIO_PERIOD);
     wire         pull_after_wrap = pull_after >= TPS;
 
     // Write the position of the pulled station, or of a starting one
     always_comb begin
         position_we      = 1'b0;
-        position_station = pull_next;
+        position_station = pull_station;
         position_write   = pull_at;
         if (arm_now) begin
             position_we      = 1'b1;
             position_station = arm_station;
             position_write   = '{tag: arm_tag, index: '0, start_s: arm_seconds[1:0], start_t: arm_ticks};
-        end else if (pull_step == PULL_IDLE && pull_go && pull_running[pull_next]) begin
+        end else if (pull_go && pull_live) begin
             position_we = 1'b1;
             if (pull_at.index == 7'(AUDIO_SAMPLES - 1)) begin
                 position_write.index   = '0;
@@ -555,19 +558,27 @@ module sched_audio
             pull_pending <= pull_pending | pull_request;
 
             case (pull_step)
-                // Judge the slot and move the station on by one sample
+                // Take the next station in turn with its position
                 PULL_IDLE: begin
-                    if (pull_go) begin
+                    if (pull_found) begin
                         pull_pending[pull_next] <= 1'b0;
                         pull_turn    <= pull_next + 2'd1;
                         pull_station <= pull_next;
                         pull_live    <= pull_running[pull_next];
-                        pull_full    <= pull_running[pull_next] && pull_is_full;
+                        pull_at      <= position[pull_next];
+                        pull_step    <= PULL_LOOK;
+                    end
+                end
+
+                // Judge the slot and move the station on by one sample
+                PULL_LOOK: begin
+                    if (pull_go) begin
+                        pull_full    <= pull_live && pull_is_full;
                         pull_base_s  <= pull_from_s;
                         pull_base_t  <= pull_from_t;
                         pull_offset  <= pull_at.index;
                         pull_address <= {pull_at.tag[2:0], pull_at.index};
-                        pull_enable[pull_next] <= pull_running[pull_next] && pull_is_full;
+                        pull_enable[pull_station] <= pull_live && pull_is_full;
                         pull_step <= PULL_READ;
                     end
                 end
@@ -584,7 +595,7 @@ module sched_audio
                     pull_step    <= PULL_IDLE;
                 end
 
-                default: pull_step <= PULL_IDLE;
+                default: ;
             endcase
 
             // Start at the first packet accepted, stop with the station

@@ -278,11 +278,12 @@ bool load_case(const std::string& path, Case& c) {
             request.send_cycle = int64_t(at_us * 100);
             if (release) c.release_requests.push_back(request);
             else c.requests.push_back(request);
-        } else if (command == "expect") {
+        } else if (command == "expect" || command == "expect_min") {
+            // expect_min keeps a lower bound for figures that depend on the random reads
             std::string name;
             int64_t value;
             ok = bool(in >> name >> value);
-            c.expect[name] = value;
+            c.expect[command == "expect" ? name : name + ">="] = value;
         } else {
             ok = false;
         }
@@ -701,6 +702,18 @@ int main(int argc, char** argv) {
 
     // Final checks
     auto check = [&](const std::string& name, int64_t got) {
+        auto bound = c.expect.find(name + ">=");
+        if (bound != c.expect.end()) {
+            checks++;
+            if (got < bound->second) {
+                std::printf("FAIL expect %s: got %lld, want at least %lld\n", name.c_str(), (long long)got,
+                            (long long)bound->second);
+                failures++;
+            } else {
+                std::printf("tb_sched: %s = %lld, at least %lld as expected\n", name.c_str(), (long long)got,
+                            (long long)bound->second);
+            }
+        }
         auto it = c.expect.find(name);
         if (it == c.expect.end()) return;
         checks++;

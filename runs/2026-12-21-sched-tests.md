@@ -1,14 +1,15 @@
 # Scheduler and bridge unit testbench
 
 `make test-sched` builds `tests/units/sched/sched_bench.sv` (scheduler,
-bridge, bbr crossing and two local registers) in Verilator and runs the 22
-cases of `tests/cases/sched/`. In every `clk_bb` cycle the bench compares
-`stream_ready`, the audio outputs, the RDS port, the carrier read port,
-`station_lost` and `concealing` with `narval::SchedModel`, and every bridge
-reply with `narval::RegBridgeModel`. Each case also checks counters and
-results that it states itself, such as the number of samples that reach the
-output exactly as the host sent them. The full run takes 2 min 21 s on one
-core.
+bridge, bbr crossing and two local registers) in Verilator and runs the 23
+cases of `tests/cases/sched/`, eight at a time. In every `clk_bb` cycle the
+bench compares `stream_ready`, the audio outputs, the pull port, the RDS
+port, the carrier read port, `station_lost`, `concealing` and the seven
+counters with `narval::SchedModel`, and every bridge reply with
+`narval::RegBridgeModel`. Each case also checks counters and results that it
+states itself, such as the number of samples that reach the output exactly as
+the host sent them, and the bench checks every sample of a pull answer
+against its packet and stamp. The full run takes about one minute.
 
 ## Result
 
@@ -17,7 +18,8 @@ sched: case clean_audio ok (3149116 passed, 0 failed)
 sched: case reset_bb ok (3148848 passed, 0 failed)
 sched: case replay_reset ok (261443 passed, 0 failed)
 sched: case stall_main ok (3149116 passed, 0 failed)
-22 passed, 0 failed
+23 passed, 0 failed
+tb_sched: 9867 pulls, 1773 samples with their stamps, 475 missing, longest answer 17 cycles
 ```
 
 | Case | What it shows | Figure |
@@ -31,6 +33,8 @@ sched: case stall_main ok (3149116 passed, 0 failed)
 | reset_bb | `clk_bb` reset in mid-traffic, reads across it | errors only during the reset |
 | bbr_timeout | `clk_bb` held in reset for 6,000 cycles | writes time out and never run later |
 | replay_reorder | 41 and 42 with backup copies after 42 | each write applied once |
+| first_copy | backup sends other samples under the same stamps | 1,873 exact, all from main |
+| every case | pulls of all four stations at once | longest answer 17 cycles |
 
 ## Cause and fix
 
@@ -57,7 +61,12 @@ then cleared. Every stream packet is now late while `time_running` is low.
 
 ## Not checked
 
+A planted fault that never detects an audio duplicate first passed every
+case, because identical copies leave the same audio. The bench now compares
+the counters in every cycle and has a case in which the backup carries other
+samples, and the same fault then fails at the first duplicate.
+
 The bench drives the stream port directly on `clk_bb`, so the stream FIFO
-and the router are not part of it. The pull port of the rate tracker does not
-exist yet. Every case runs with the short second of 655,360 ticks, and no
+and the router are not part of it. The pull port is driven by a stand-in for
+the rate tracker, not by `rt_tracker` itself. Every case runs with the short second of 655,360 ticks, and no
 case covers a drift large enough to move a packet by a whole slot.
