@@ -1219,7 +1219,6 @@ void case_resets(Bench& bench, const spec2::CaseLine& line) {
     bench.watch_stream_hold = which == R_BB || which == R_SYS;
     bench.stream_hold_until = bench.now + hold * 1000.0;
     std::printf("asserting %s for %.0f ns in mid-traffic\n", names[which], hold);
-    double reset_start = bench.now;
     bench.hold_reset(which, hold);
     bench.run_until([&] { return first_cycle_done; }, hold + 1000);
     bench.tally.check("released", first_cycle_done, "%s", names[which]);
@@ -1391,7 +1390,6 @@ void case_resets(Bench& bench, const spec2::CaseLine& line) {
         bench.tally.check("reply_accounted", int(sent + dropped) == 2, "TX_REPLY %u DROP_REPLY %u", sent, dropped);
         std::printf("  TX_REPLY %u, DROP_REPLY %u, whole replies at the pins %d\n", sent, dropped, whole);
     }
-    (void)reset_start;
 }
 
 }  // namespace

@@ -257,7 +257,6 @@ class Bench {
     bool sys_level = false;
     const double bb_half = 1e6 / 61.44 / 2.0;
     const double sys_half = 5000;
-    bool bb_stopped = false;
 
     // Station time
     int64_t tick = 0;
@@ -276,7 +275,6 @@ class Bench {
     int64_t bb_reset_until = 0;
     int64_t sys_reset_until = 0;
     int64_t bb_release_tick = -1;
-    int64_t sys_release_cycle = -1;
 
     // Stimulus
     std::vector<StreamPacket> packets;
@@ -287,7 +285,6 @@ class Bench {
     size_t next_request = 0;
     std::deque<uint64_t> request_stream;
     double rds_ready_chance = 1.0;
-    bool check_models = true;
 
     // Observations
     std::vector<uint64_t> reply_words;
@@ -314,7 +311,6 @@ class Bench {
     int64_t quiet_until = 0;
     int64_t port_last[4][2];
     bool lost_model[4] = {true, true, true, true};
-    int64_t lost_since[4] = {0, 0, 0, 0};
     std::map<std::string, int> verdicts;
 
     // Audio comparison
@@ -336,9 +332,7 @@ class Bench {
     std::function<void(int64_t)> on_tick;
     int phase = 0;
     int stall_ms = kStallDefault;
-    int sys_cut_packets = 0;
     int site_offset = -1;
-    int64_t release_sys_cycle = 0;
 
     Bench(Tally& tally_in, uint64_t seed) : tally(tally_in), random(seed) {
         context.reset(new VerilatedContext);
@@ -362,10 +356,7 @@ class Bench {
         if (!rst_sys) expected_replies.clear();
 
         // The router gives up the packet it was sending and starts again with a descriptor
-        if (!stream.empty() && !((stream.front() >> 33) & 1)) {
-            stream.clear();
-            sys_cut_packets++;
-        }
+        if (!stream.empty() && !((stream.front() >> 33) & 1)) stream.clear();
         rst_sys = true;
         sys_reset_until = sys_cycle + cycles;
         top->rst_sys = 1;
@@ -376,7 +367,7 @@ class Bench {
     bool sys_enabled = true;
 
     void step() {
-        bool bb_edge = !bb_stopped && (!sys_enabled || bb_next <= sys_next);
+        bool bb_edge = (!sys_enabled || bb_next <= sys_next);
         if (bb_edge) {
             bool rising = !bb_level;
             if (rising) before_bb();
@@ -507,7 +498,6 @@ class Bench {
 
     // Compare the samples of this period with the reader model
     std::vector<std::pair<int64_t, int64_t>> heard[4];
-    bool audio_trace = false;
 
     void record_audio() {
         for (int station = 0; station < 4; station++) {
@@ -890,7 +880,6 @@ class Bench {
         if (rst_sys && sys_reset_until > 0 && sys_cycle >= sys_reset_until) {
             rst_sys = false;
             sys_reset_until = 0;
-            sys_release_cycle = sys_cycle;
             top->rst_sys = 0;
             quiet_until = sys_cycle + kQuietCycles + 2;
             bridge.reset();
@@ -1202,8 +1191,8 @@ std::vector<Scenario> scenarios() {
                     [](Bench& bench) {
                         // Blocks that find the FM FIFO full are dropped and never offered again
                         bench.tally.check("rds_taken_when_ready", bench.rds_seen[1] == bench.rds_expected[1],
-                                          "%zu taken, %zu expected, %d dropped", bench.rds_seen[1].size(),
-                                          bench.rds_expected[1].size(), bench.rds_dropped[1]);
+                                          "%zu taken, %zu expected, %d offered while ready was low",
+                                          bench.rds_seen[1].size(), bench.rds_expected[1].size(), bench.rds_refused[1]);
                     }});
 
     list.push_back({"malformed",
@@ -1474,7 +1463,6 @@ std::vector<Scenario> scenarios() {
                                 bench.add_request(now_us + 5, 1, 2, 2, {write, read});
                                 for (uint32_t n = 0; n < 12; n++)
                                     bench.add_request(now_us + 20 + 3.1 * n, n & 1, 2, 3 + n, {read});
-                                bench.release_sys_cycle = bench.sys_cycle + 100 * 45;
                             }
                         };
                         end = bench.start_tick / 4;
