@@ -202,6 +202,11 @@ void number_requests(tb::Harness& harness, int64_t now_fs) {
                                                            narval::register_payload(header, exchange->operations)));
         harness.send(exchange->port, frame);
     }
+
+    // Keep every port queue in send order
+    for (auto& port : harness.ports)
+        std::stable_sort(port.queue.begin(), port.queue.end(),
+                         [](const tb::Frame& a, const tb::Frame& b) { return a.send_fs < b.send_fs; });
 }
 
 // Read registers and judge each value when the reply comes back
@@ -529,6 +534,17 @@ const std::map<std::string, std::function<void(tb::Harness&)>> cases = {
 };
 
 void check_replies(tb::Harness& harness) {
+    // List every request with its answer
+    for (const Exchange& exchange : scenario.exchanges) {
+        std::string statuses;
+        for (const RegisterOperation& operation : exchange.reply) statuses += std::to_string(operation.status);
+        char text[160];
+        std::snprintf(text, sizeof text, "request at %.3f ms on port %d, session %u, sequence %u: %s %s",
+                      double(exchange.send_fs) * 1.0e-12, exchange.port, exchange.session, exchange.sequence,
+                      exchange.answered ? "status" : "no reply", statuses.c_str());
+        harness.note(text);
+    }
+
     // Judge only requests sent at least 1 ms before the end
     size_t answered = 0, expected = 0, failed_operations = 0;
     for (const Exchange& exchange : scenario.exchanges) {
