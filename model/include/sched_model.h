@@ -179,6 +179,10 @@ private:
     uint32_t pull_base_s_ = 0, pull_base_t_ = 0, pull_offset_ = 0, pull_address_ = 0;
     uint32_t pull_status_ = 0, pull_seconds_ = 0, pull_ticks_ = 0;
     uint32_t pull_at_tag_ = 0, pull_at_index_ = 0, pull_at_start_s_ = 0, pull_at_start_t_ = 0;
+    AudioEntry pull_entry_{};
+    bool pull_arm_held_ = false;
+    int pull_armed_station_ = 0;
+    uint32_t pull_armed_tag_ = 0, pull_armed_start_s_ = 0, pull_armed_start_t_ = 0;
     int32_t pull_left_ = 0, pull_right_ = 0;
 
     // carrier_buffer

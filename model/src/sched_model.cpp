@@ -82,6 +82,7 @@ void SchedModel::reset_audio() {
     audio_right_.fill(0);
     audio_error_.fill(0);
     arm_held_ = false;
+    pull_arm_held_ = false;
     pull_running_.fill(false);
     pull_pending_ = pull_enable_ = pull_answer_ = 0;
     pull_step_ = PullStep::Idle;
@@ -201,6 +202,7 @@ SchedOutputs SchedModel::cycle(const SchedInputs& in) {
     {
         uint8_t next_enable = 0, next_answer = 0;
         if (!running) {
+            pull_arm_held_ = false;
             pull_running_.fill(false);
             pull_pending_ = 0;
             pull_step_ = PullStep::Idle;
@@ -211,6 +213,8 @@ SchedOutputs SchedModel::cycle(const SchedInputs& in) {
             pull_start_t_.fill(0);
         } else {
             uint8_t pending = pull_pending_ | in.pull_request;
+            const PullStep pull_step_now = pull_step_;
+            const bool pull_live_now = pull_live_;
             switch (pull_step_) {
             case PullStep::Idle: {
                 int next = -1;
@@ -229,42 +233,42 @@ SchedOutputs SchedModel::cycle(const SchedInputs& in) {
                 }
                 break;
             }
-            case PullStep::Look: {
-                const bool arm_now = audio_arm_en_ && !pull_running_[station];
-                if (step_now != Step::Memory && step_now != Step::Entry && !arm_now) {
-                    const int p = pull_station_;
-                    const AudioEntry& entry = audio_table_[p * 8 + int(pull_at_tag_ & 7)];
-                    const bool full = entry.epoch == audio_epoch_[p] && entry.status == kFull && entry.tag == pull_at_tag_;
-                    const uint32_t from_s = full ? entry.seconds : pull_at_start_s_;
-                    const uint32_t from_t = full ? entry.ticks : pull_at_start_t_;
-                    const uint32_t after = from_t + kAudioPeriodTicks;
-                    const bool after_wrap = after >= tps;
-                    pull_full_ = pull_live_ && full;
-                    pull_base_s_ = from_s;
-                    pull_base_t_ = from_t;
-                    pull_offset_ = pull_at_index_;
+            case PullStep::Look:
+                if (step_now != Step::Memory && step_now != Step::Entry) {
+                    pull_entry_ = audio_table_[pull_station_ * 8 + int(pull_at_tag_ & 7)];
                     pull_address_ = ((pull_at_tag_ & 7) << 7) | pull_at_index_;
-                    if (pull_live_ && full) next_enable |= uint8_t(1 << p);
-                    if (pull_live_) {
-                        if (pull_at_index_ == 119) {
-                            pull_index_[p] = 0;
-                            pull_tag_[p] = (pull_at_tag_ + 1) & 0xFF;
-                            pull_start_s_[p] = (from_s + (after_wrap ? 1 : 0)) & 3;
-                            pull_start_t_[p] = after_wrap ? uint32_t(after - tps) : after;
-                        } else {
-                            pull_tag_[p] = pull_at_tag_;
-                            pull_index_[p] = pull_at_index_ + 1;
-                            pull_start_s_[p] = pull_at_start_s_;
-                            pull_start_t_[p] = pull_at_start_t_;
-                        }
-                    }
+                    if (pull_live_) next_enable |= uint8_t(1 << pull_station_);
                     pull_step_ = PullStep::Read;
                 }
                 break;
-            }
-            case PullStep::Read:
+            case PullStep::Read: {
+                const int p = pull_station_;
+                const AudioEntry& entry = pull_entry_;
+                const bool full = entry.epoch == audio_epoch_[p] && entry.status == kFull && entry.tag == pull_at_tag_;
+                const uint32_t from_s = full ? entry.seconds : pull_at_start_s_;
+                const uint32_t from_t = full ? entry.ticks : pull_at_start_t_;
+                const uint32_t after = from_t + kAudioPeriodTicks;
+                const bool after_wrap = after >= tps;
+                pull_full_ = pull_live_ && full;
+                pull_base_s_ = from_s;
+                pull_base_t_ = from_t;
+                pull_offset_ = pull_at_index_;
+                if (pull_live_) {
+                    if (pull_at_index_ == 119) {
+                        pull_index_[p] = 0;
+                        pull_tag_[p] = (pull_at_tag_ + 1) & 0xFF;
+                        pull_start_s_[p] = (from_s + (after_wrap ? 1 : 0)) & 3;
+                        pull_start_t_[p] = after_wrap ? uint32_t(after - tps) : after;
+                    } else {
+                        pull_tag_[p] = pull_at_tag_;
+                        pull_index_[p] = pull_at_index_ + 1;
+                        pull_start_s_[p] = pull_at_start_s_;
+                        pull_start_t_[p] = pull_at_start_t_;
+                    }
+                }
                 pull_step_ = PullStep::Answer;
                 break;
+            }
             case PullStep::Answer: {
                 next_answer = uint8_t(1 << pull_station_);
                 pull_status_ = !pull_live_ ? 0 : (pull_full_ ? 2 : 1);
@@ -281,12 +285,27 @@ SchedOutputs SchedModel::cycle(const SchedInputs& in) {
             }
             }
             pull_pending_ = pending;
-            if (audio_arm_en_ && !pull_running_[station]) {
-                pull_running_[station] = true;
-                pull_tag_[station] = packet_tag_ & 0xFF;
-                pull_index_[station] = 0;
-                pull_start_s_[station] = w3 & 3;
-                pull_start_t_[station] = w4 & 0x3FFFFFF;
+
+            // Start a pull reader, held while the pull step writes a position
+            const bool arm_request = audio_arm_en_ && !pull_running_[station];
+            const bool pull_writes = pull_step_now == PullStep::Read && pull_live_now;
+            const bool arm_now = (pull_arm_held_ || arm_request) && !pull_writes;
+            if (arm_now) {
+                const int target = pull_arm_held_ ? pull_armed_station_ : station;
+                pull_running_[target] = true;
+                pull_tag_[target] = pull_arm_held_ ? pull_armed_tag_ : (packet_tag_ & 0xFF);
+                pull_index_[target] = 0;
+                pull_start_s_[target] = pull_arm_held_ ? pull_armed_start_s_ : (w3 & 3);
+                pull_start_t_[target] = pull_arm_held_ ? pull_armed_start_t_ : (w4 & 0x3FFFFFF);
+            }
+            if (arm_request && !pull_arm_held_) {
+                pull_arm_held_ = pull_writes;
+                pull_armed_station_ = station;
+                pull_armed_tag_ = packet_tag_ & 0xFF;
+                pull_armed_start_s_ = w3 & 3;
+                pull_armed_start_t_ = w4 & 0x3FFFFFF;
+            } else if (arm_now) {
+                pull_arm_held_ = false;
             }
             for (int s = 0; s < kSchedStations; s++)
                 if ((clear_now >> s) & 1) pull_running_[s] = false;

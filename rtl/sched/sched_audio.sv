@@ -485,6 +485,7 @@ module sched_audio
     logic [25:0] pull_base_t;
     logic  [6:0] pull_offset;
     position_t   pull_at;
+    entry_t      pull_entry;
 
     // Choose the next station in turn
     logic       pull_found;
@@ -504,12 +505,35 @@ module sched_audio
     // The selected station and its position are registered, and its slot is
     // looked up in the next step
     assign pull_table_index    = {pull_station, pull_at.tag[2:0]};
-    wire         pull_is_full  = reader_entry.epoch == epoch[pull_station] && reader_entry.status == FULL
-                                 && reader_entry.tag == pull_at.tag;
-    wire   [1:0] pull_from_s   = pull_is_full ? reader_entry.seconds : pull_at.start_s;
-    wire  [25:0] pull_from_t   = pull_is_full ? reader_entry.ticks : pull_at.start_t;
-    wire         arm_now       = arm_en && !pull_running[arm_station];
-    wire         pull_go       = pull_step == PULL_LOOK && step != ENTRY && step != MEMORY && !arm_now;
+    wire         pull_is_full  = pull_entry.epoch == epoch[pull_station] && pull_entry.status == FULL
+                                 && pull_entry.tag == pull_at.tag;
+    wire   [1:0] pull_from_s   = pull_is_full ? pull_entry.seconds : pull_at.start_s;
+    wire  [25:0] pull_from_t   = pull_is_full ? pull_entry.ticks : pull_at.start_t;
+    wire         pull_go       = pull_step == PULL_LOOK && step != ENTRY && step != MEMORY;
+    wire         pull_judge    = pull_step == PULL_READ;
+    wire         pull_writes   = pull_judge && pull_live;
+
+    // Hold a start while the pull step writes a position
+    logic        pull_arm_held;
+    logic  [1:0] pull_armed_station;
+    position_t   pull_armed;
+    wire         arm_request   = arm_en && !pull_running[arm_station];
+    wire         arm_now       = (pull_arm_held || arm_request) && !pull_writes;
+    wire   [1:0] arm_target    = pull_arm_held ? pull_armed_station : arm_station;
+    wire position_t arm_position = pull_arm_held ? pull_armed
+                                 : '{tag: arm_tag, index: '0, start_s: arm_seconds[1:0], start_t: arm_ticks};
+
+    always_ff @(posedge clk) begin
+        if (rst || !time_running) begin
+            pull_arm_held <= 1'b0;
+        end else if (arm_request && !pull_arm_held) begin
+            pull_arm_held      <= pull_writes;
+            pull_armed_station <= arm_station;
+            pull_armed         <= '{tag: arm_tag, index: '0, start_s: arm_seconds[1:0], start_t: arm_ticks};
+        end else if (arm_now) begin
+            pull_arm_held <= 1'b0;
+        end
+    end
     wire  [26:0] pull_after    = {1'b0, pull_from_t} + 27'(AUDIO_PERIOD);
     wire         pull_after_wrap = pull_after >= TPS;
 
@@ -518,11 +542,7 @@ module sched_audio
         position_we      = 1'b0;
         position_station = pull_station;
         position_write   = pull_at;
-        if (arm_now) begin
-            position_we      = 1'b1;
-            position_station = arm_station;
-            position_write   = '{tag: arm_tag, index: '0, start_s: arm_seconds[1:0], start_t: arm_ticks};
-        end else if (pull_go && pull_live) begin
+        if (pull_writes) begin
             position_we = 1'b1;
             if (pull_at.index == 7'(AUDIO_SAMPLES - 1)) begin
                 position_write.index   = '0;
@@ -532,6 +552,10 @@ module sched_audio
             end else begin
                 position_write.index = pull_at.index + 7'd1;
             end
+        end else if (arm_now) begin
+            position_we      = 1'b1;
+            position_station = arm_target;
+            position_write   = arm_position;
         end
     end
 
@@ -570,20 +594,24 @@ module sched_audio
                     end
                 end
 
-                // Judge the slot and move the station on by one sample
+                // Take the slot entry and read the sample in any case
                 PULL_LOOK: begin
                     if (pull_go) begin
-                        pull_full    <= pull_live && pull_is_full;
-                        pull_base_s  <= pull_from_s;
-                        pull_base_t  <= pull_from_t;
-                        pull_offset  <= pull_at.index;
+                        pull_entry   <= reader_entry;
                         pull_address <= {pull_at.tag[2:0], pull_at.index};
-                        pull_enable[pull_station] <= pull_live && pull_is_full;
-                        pull_step <= PULL_READ;
+                        pull_enable[pull_station] <= pull_live;
+                        pull_step    <= PULL_READ;
                     end
                 end
 
-                PULL_READ: pull_step <= PULL_ANSWER;
+                // Judge the slot and move the station on by one sample
+                PULL_READ: begin
+                    pull_full   <= pull_live && pull_is_full;
+                    pull_base_s <= pull_from_s;
+                    pull_base_t <= pull_from_t;
+                    pull_offset <= pull_at.index;
+                    pull_step   <= PULL_ANSWER;
+                end
 
                 PULL_ANSWER: begin
                     pull_answer[pull_station] <= 1'b1;
@@ -599,7 +627,7 @@ module sched_audio
             endcase
 
             // Start at the first packet accepted, stop with the station
-            if (arm_now) pull_running[arm_station] <= 1'b1;
+            if (arm_now) pull_running[arm_target] <= 1'b1;
             for (int s = 0; s < STATIONS; s++)
                 if (clear[s]) pull_running[s] <= 1'b0;
         end

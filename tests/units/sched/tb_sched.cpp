@@ -397,12 +397,11 @@ int main(int argc, char** argv) {
     auto close_request = [&]() {
         if (!request_open) return;
         request_open = false;
-        size_t used = 0;
         const bool quiet_now = bridge.quiet();
         bridge.set_quiet(request_quiet);
         std::vector<uint64_t> expected = bridge.request(request_words, [&](bool write, uint16_t address, uint32_t data,
                                                                             bool& error) -> uint32_t {
-            if (accesses.empty() || used >= accesses.size()) {
+            if (accesses.empty()) {
                 error = true;
                 fail("bus access missing", tick, address, 0);
                 return 0;

@@ -19,7 +19,7 @@ sched: case reset_bb ok (3148848 passed, 0 failed)
 sched: case replay_reset ok (261443 passed, 0 failed)
 sched: case stall_main ok (3149116 passed, 0 failed)
 23 passed, 0 failed
-tb_sched: 9867 pulls, 1773 samples with their stamps, 475 missing, longest answer 17 cycles
+tb_sched: 9833 pulls, 1716 samples with their stamps, 547 missing, longest answer 17 cycles
 ```
 
 | Case | What it shows | Figure |
