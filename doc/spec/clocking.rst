@@ -169,6 +169,13 @@ The sequencers and the ``clk_bb`` toggle have their own resets, held only while
 their PLLs are unlocked, so a test reset of ``clk_bb`` does not restart the
 edge clocks.
 
+The sideband generator and the scheduler use ``rst_bb`` as a synchronous
+reset. They take it from a second synchronizer with the same inputs
+(``rst_bb_sync``), so no net is both a synchronous and an asynchronous reset.
+The two copies release in the same cycle, or one cycle apart when the release
+meets a ``clk_bb`` edge, and every unit waits for a later ``time_start``
+anyway.
+
 Crossings owned by the top level
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -261,15 +268,23 @@ delay does not depend on the parity.
      - first tick of the audio period at the FM input
      - 2 x (35,208 + 72) + 1,251.5 + 2 = 71,813.5 periods (584.42 us)
 
-The audio samples reach the FM input through the jitter-buffer reader, the
-rate tracker and the delay line, whose target delay is set by register. That
-part is given in their own sections and is not included above.
+The audio samples reach the FM input from the jitter-buffer reader, which
+presents each one at N mod 1280 = 640 of the audio period that the
+scheduler's section assigns to it. When the rate trackers are fitted, each
+adds its target delay D (RT_TARGET_DELAY, 12,800 ticks at reset) from the
+sample's stamp to that tick, plus its phase error, and the FM path delay
+becomes 2 x (D - 640 + 35,208 + 72) + 1,253.5 periods, which is 96,133.5
+periods (782.34 us) with the reset value. The delay line will add its own
+delay to the FM path only.
 
 The top-level testbench compares every DAC word with the model's
 upconverter output for the same tick, so it measures only the last part of
 the path. The sample that the core computes for IF index 2N + j leaves the
 pins at the start of tick N plus 8 + j periods: 6 periods to the ODDRX2F
 inputs and 2 through the cell. The testbench therefore must find a delay of
-exactly 8 periods on every DAC, for both parities. The 2 periods of the
+exactly 8 periods on every DAC, for both parities. Its smoke case with seed 2
+and the PPS 1.6 ns after its reference edge found 8 periods (less 0.032 of
+the word clock edge) on all four DACs, with all 786,433 words of each equal to
+the model (run record 2026-12-21-top-wiring). The 2 periods of the
 ODDRX2F are the behaviour of the primitive model. The silicon latency is not
 documented, so bring-up must measure it once, as for the PPS capture.

@@ -77,6 +77,35 @@ time: FAIL gearbox strobe after each of 1 starts, 2 strobes, 0 off N mod 4 = 2
 With it, all 25 runs pass, with 2 to 6 strobes a run and none off
 N mod 4 = 2.
 
+Wiring the rate trackers made Verilator report `rst_bb` as both a
+synchronous and an asynchronous reset at a port of the FM unit, where no
+pragma of the top can reach it. The sideband generator and the scheduler now
+take `rst_bb_sync` from a second synchronizer with the same inputs, and
+`make lint` passes without that pragma.
+
+The rate trackers themselves were wired between the scheduler's pull port and
+the FM units in a copy of the tree, with their registers at station offsets
+0x00 to 0x14 (fabric bench 103 passed, 0 failed). The top-level smoke case
+then found no alignment with the model on any DAC, because the model's chain
+has no rate tracker stage yet:
+
+```
+      station 0: no alignment found, delay 0 + 0.000 periods, 0 compared, 0 differ
+29 passed, 3 failed
+```
+
+That change was therefore not committed. The FM units take the reader's
+audio, and the pull port is tied idle, as the scheduler's interface allows
+while no tracker is fitted. The same smoke case (seed 2, PPS 1.6 ns after its
+reference edge) on the committed top matches the model on every word and
+finds the stated delay:
+
+```
+      station 1: aligned, delay 8 + -0.032 periods, 786433 compared, 0 differ
+pass  pipeline delay equals the stated one: 8 periods against 8
+32 passed, 0 failed
+```
+
 ## Results
 
 | `make synth` | LUT4 | FF | DP16KD | MULT18X18D |
@@ -92,14 +121,14 @@ passes against the plan (54,200 LUT, 152 EBR, 120 multipliers).
 
 ## Open
 
-- `make lint` fails on `read_slang exciter_top` with a warning in
-  `rtl/comb/comb_combiner.sv` (no asynchronous reset value for `usable`). The
-  combiner is not in this area.
+- `make lint` failed on `read_slang exciter_top` with a warning in
+  `rtl/comb/comb_combiner.sv` until the combiner fix landed. It now passes
+  (4 passed, 0 failed).
 - `make test-fourstate` fails because Icarus does not know the `$bwmux` cells
   that Yosys writes for the Ethernet router. The four-state script needs a
   `bwmuxmap` step.
-- The rate tracker is not wired, because the scheduler's reader does not yet
-  offer its pull port. Station offsets 0x00 to 0x3F end with `rb_err`.
-- The top-level testbench could not compare samples with the model, which
-  still lacks the scheduler stage, so the output latency of the wired top was
-  not measured here.
+- The rate trackers are not wired, because the chain model has no rate
+  tracker stage and the top-level testbench would lose its comparison.
+  Station offsets 0x00 to 0x3F end with `rb_err`.
+- Only the smoke case was run on the top-level testbench here. The other
+  cases of `make test-top` ran in the CI run of the clean clone.
