@@ -16,8 +16,9 @@ struct StreamPacket {
 
 // Scheduler model driven with the stream packets that reach it
 // The feed runs the scheduler one cycle per tick. Carrier reads take a copy
-// of the scheduler and run the read port on it, so they never disturb the
-// cycle sequence of the chain.
+// of the scheduler, run it on to the cycle in which the sideband generator's
+// job for that station reads, and use the read port of the copy, so they
+// never disturb the cycle sequence of the chain.
 class SchedFeed : public ChainFeed {
 public:
     SchedFeed(int64_t ticks_per_second, std::vector<StreamPacket> packets);
@@ -28,19 +29,29 @@ public:
     TickFeed tick(int64_t n, uint8_t rds_ready) override;
     bool carrier(int station, uint32_t symbol, int position, uint32_t& word) override;
 
-    const SchedModel& scheduler() const { return model_; }
-    size_t packets_delivered() const { return next_packet_; }
+    const SchedModel& scheduler() const { return live_.model; }
+    size_t packets_delivered() const { return live_.packet; }
+
+    // Cycles from the start of a batch to the probe of each station's job
+    static constexpr int64_t kJobCycles = 16384;
+    static constexpr int64_t kBatchPhase = 2;
 
 private:
-    SchedOutputs cycle(int64_t n, bool running, bool start, uint8_t rds_ready);
+    struct Cursor {
+        SchedModel model;
+        size_t packet = 0;
+        size_t word = 0;
+        int64_t now = 0;
+    };
+
+    SchedOutputs cycle(Cursor& cursor, int64_t n, bool running, bool start, uint8_t rds_ready);
 
     int64_t ticks_per_second_;
-    SchedModel model_;
     std::vector<StreamPacket> packets_;
-    size_t next_packet_ = 0;
-    size_t next_word_ = 0;
+    Cursor live_;
+    Cursor job_;
+    int64_t job_batch_ = -1;
     int64_t start_tick_ = -1;
-    int64_t now_ = 0;
 };
 
 }  // namespace narval

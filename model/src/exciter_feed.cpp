@@ -6,18 +6,18 @@
 namespace narval {
 
 SchedFeed::SchedFeed(int64_t ticks_per_second, std::vector<StreamPacket> packets)
-    : ticks_per_second_(ticks_per_second), model_(SchedConfig{ticks_per_second, kMsTicks}),
-      packets_(std::move(packets)) {
+    : ticks_per_second_(ticks_per_second), packets_(std::move(packets)) {
+    live_.model = SchedModel(SchedConfig{ticks_per_second, kMsTicks});
     std::stable_sort(packets_.begin(), packets_.end(),
                      [](const StreamPacket& a, const StreamPacket& b) { return a.tick < b.tick; });
 }
 
 void SchedFeed::prime(int64_t from_tick, int64_t start_tick) {
     start_tick_ = start_tick;
-    for (int64_t n = from_tick; n < start_tick; n++) cycle(n, false, false, 0xF);
+    for (int64_t n = from_tick; n < start_tick; n++) cycle(live_, n, false, false, 0xF);
 }
 
-SchedOutputs SchedFeed::cycle(int64_t n, bool running, bool start, uint8_t rds_ready) {
+SchedOutputs SchedFeed::cycle(Cursor& cursor, int64_t n, bool running, bool start, uint8_t rds_ready) {
     SchedInputs in;
     in.time_start = start;
     in.time_running = running;
@@ -25,27 +25,27 @@ SchedOutputs SchedFeed::cycle(int64_t n, bool running, bool start, uint8_t rds_r
     in.rds_ready = rds_ready;
 
     // Offer the next word once its packet has arrived
-    const bool offered = next_packet_ < packets_.size() && packets_[next_packet_].tick <= n;
+    const bool offered = cursor.packet < packets_.size() && packets_[cursor.packet].tick <= n;
     if (offered) {
-        const auto& words = packets_[next_packet_].words;
-        const uint64_t first = next_word_ == 0 ? 1 : 0;
-        const uint64_t last = next_word_ + 1 == words.size() ? 1 : 0;
+        const auto& words = packets_[cursor.packet].words;
+        const uint64_t first = cursor.word == 0 ? 1 : 0;
+        const uint64_t last = cursor.word + 1 == words.size() ? 1 : 0;
         in.stream_valid = true;
-        in.stream_word = (first << 33) | (last << 32) | words[next_word_];
+        in.stream_word = (first << 33) | (last << 32) | words[cursor.word];
     }
-    const SchedOutputs out = model_.cycle(in);
+    const SchedOutputs out = cursor.model.cycle(in);
     if (offered && out.stream_ready) {
-        if (++next_word_ == packets_[next_packet_].words.size()) {
-            next_word_ = 0;
-            next_packet_++;
+        if (++cursor.word == packets_[cursor.packet].words.size()) {
+            cursor.word = 0;
+            cursor.packet++;
         }
     }
-    now_ = n + 1;
+    cursor.now = n + 1;
     return out;
 }
 
 TickFeed SchedFeed::tick(int64_t n, uint8_t rds_ready) {
-    const SchedOutputs out = cycle(n, true, n == start_tick_, rds_ready);
+    const SchedOutputs out = cycle(live_, n, true, n == start_tick_, rds_ready);
     TickFeed feed;
     feed.audio_valid = out.audio_valid;
     for (int station = 0; station < kStations; station++) {
@@ -59,18 +59,28 @@ TickFeed SchedFeed::tick(int64_t n, uint8_t rds_ready) {
 }
 
 bool SchedFeed::carrier(int station, uint32_t symbol, int position, uint32_t& word) {
-    SchedModel copy = model_;
+    // Start a copy at the batch, which begins in the next cycle
+    const int64_t batch = live_.now + kBatchPhase - 1;
+    if (batch != job_batch_ || job_.now > batch + kJobCycles * station) {
+        job_ = live_;
+        job_batch_ = batch;
+    }
+
+    // Run the copy on to the probe cycle of this station's job
+    const int64_t probe = batch + kJobCycles * station;
+    while (job_.now < probe) cycle(job_, job_.now, true, false, 0);
+
+    // Read on a second copy and take the answer two cycles later
+    SchedModel copy = job_.model;
     SchedInputs in;
     in.time_running = true;
     in.rds_ready = 0;
-    in.tick = now_;
+    in.tick = job_.now;
     in.cbuf_rd_en = true;
     in.cbuf_rd_station = station;
     in.cbuf_rd_symbol = symbol;
     in.cbuf_rd_position = position;
     copy.cycle(in);
-
-    // Take the answer two cycles after the read
     in.cbuf_rd_en = false;
     in.tick++;
     copy.cycle(in);

@@ -68,6 +68,7 @@ struct Exchange {
     uint32_t sequence = 0;
     uint32_t session = 0;
     bool must_answer = true;
+    bool unanswered = false;
     bool refusal = false;
     std::vector<RegisterOperation> operations;
     std::vector<ReadRule> rules;
@@ -92,6 +93,7 @@ struct Scenario {
     bool compare_output = true;
     bool measure_delay = false;
     double studio_ppm = 0.0;
+    int parity = -1;
     narval::GeneratorConfig traffic;
     std::vector<std::pair<int64_t, int64_t>> lost_windows;
     int64_t now_fs = 0;
@@ -310,6 +312,7 @@ void common_start(tb::Harness& harness) {
     expect_reads(harness, 1, seconds_fs(4.3),
                  {{0x0110, "datapath started at the expected second", equals(kStartSecond)},
                   {0x0104, "time base running from a qualified PPS", [](uint32_t value) {
+                       scenario.parity = int(value >> 6 & 1);
                        return (value & 0x3) == 2 && (value >> 4 & 1) && !(value >> 5 & 1);
                    }}});
 
@@ -464,10 +467,18 @@ void reset_case(tb::Harness& harness, int bit, uint16_t probe, const std::string
     // Take no reply for granted where the reset cuts the reply path
     register_request(harness, port, act_fs, {write_operation(0x0008, 1u << bit)}).must_answer = bit != 1 && bit != 4;
 
-    // The bridge itself restarts with clk_sys, so a new session opens first
-    if (bit == 1) open_session(harness, port, act_fs + 0.03 * kSecondFs);
-    Exchange& release =
-        register_request(harness, port, act_fs + 0.05 * kSecondFs, {write_operation(0x0008, 0), read_operation(probe)});
+    // The bridge itself restarts with clk_sys and drops every request during
+    // its quiet time, so a read 20 us after the reset must go unanswered, and
+    // a new session opens once the quiet time is over
+    double release_fs = act_fs + 0.05 * kSecondFs;
+    if (bit == 1) {
+        Exchange& early = register_request(harness, port, act_fs + 20.0e9, {read_operation(probe)});
+        early.must_answer = false;
+        early.unanswered = true;
+        open_session(harness, port, act_fs + 0.2 * kSecondFs);
+        release_fs = act_fs + 0.22 * kSecondFs;
+    }
+    Exchange& release = register_request(harness, port, release_fs, {write_operation(0x0008, 0), read_operation(probe)});
     release.rules.push_back({1, "access right after the " + domain + " reset ends", [](uint32_t) { return true; }});
     expect_counters(harness, port, 0, 0);
     if (restarts)
@@ -550,6 +561,10 @@ void check_replies(tb::Harness& harness) {
     for (const Exchange& exchange : scenario.exchanges) {
         if (exchange.send_fs > scenario.now_fs - 1000000000000ll) continue;
         if (exchange.must_answer) expected++;
+        if (exchange.unanswered) {
+            harness.check("request in the quiet time after the reset dropped", !exchange.answered);
+            continue;
+        }
         if (!exchange.answered) {
             for (const ReadRule& rule : exchange.rules) harness.check(rule.name, false, "no reply");
             continue;
@@ -759,6 +774,8 @@ void tb_branch(tb::Harness& harness, const std::string& name) {
 
 void tb_analyse(tb::Harness& harness) {
     harness.note("PPS edges: " + std::to_string(scenario.pps_edges.size()));
+    harness.note(scenario.parity < 0 ? "bb_parity_odd not read"
+                                     : "bb_parity_odd " + std::to_string(scenario.parity) + " at the start");
     for (int port = 0; port < tb::kPorts; port++)
         harness.note("port " + std::to_string(port) + ": " + std::to_string(harness.ports[port].frames_sent) +
                      " frames sent, " + std::to_string(harness.ports[port].queue.size()) + " left unsent");
