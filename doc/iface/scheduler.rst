@@ -103,7 +103,8 @@ Audio
 ~~~~~
 
 ``audio_valid`` rises for all four stations in the same cycle, at N mod 1280
-= 640. A station without a stream presents zero. A station that loses its
+= 640. The readers count audio periods from ``time_start``, so this holds
+because the time base starts at T = 0. A station without a stream presents zero. A station that loses its
 stream ramps to zero over 48 samples and stays at zero, and the ramp back up
 also takes 48 samples. The samples are the audio of station time, with one
 sample repeated or skipped at a packet boundary when the studio clock drifts
@@ -158,9 +159,9 @@ readable while the host keeps to the reach in the specification.
 RDS blocks
 ~~~~~~~~~~
 
-A block is offered for one cycle, in the cycle after its word arrives. The
+A block is offered for one cycle, the cycle after its word arrives. The
 scheduler never waits for ``rds_write_ready``, and a block that finds it low
-is dropped and counted in ``RDS_DROP``. Send RDS packets no faster than the
+in that cycle is dropped and counted in ``RDS_DROP``. Send RDS packets no faster than the
 FM unit's FIFO of 32 blocks drains.
 
 Registers

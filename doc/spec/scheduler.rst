@@ -157,19 +157,19 @@ RDS
 
 An RDS packet is accepted when its sequence number is newer, in 32-bit
 serial-number order, than the last one accepted for the station. Each block
-is offered to the FM unit in the cycle after its word arrives. A block that
-finds ``rds_write_ready`` low is dropped and counted, because the stream must
-not stall on one station's FIFO.
+is offered to the FM unit for one cycle, the cycle after its word arrives. A
+block that finds ``rds_write_ready`` low in that cycle is dropped and counted,
+because the stream must not stall on one station's FIFO.
 
 Stall time and lost state
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Each station keeps the silence of each port in whole milliseconds of 61,440
 ticks, counted from its last accepted or duplicate packet and saturating at
-15. The station is lost while both counts are at or above ``STALL_TIME``
-(register default 10 ms, written values clamped to 9 to 15). Its active port
-changes when the active port's count reaches ``STALL_TIME`` and the other's
-has not. Entering the lost state clears the audio and carrier slots of the
+31. A port is silent once its count exceeds ``STALL_TIME`` (register default
+10 ms, written values clamped to 9 to 15). The station is lost while both
+ports are silent, and its active port changes when the active port is silent
+and the other is not. Entering the lost state clears the audio and carrier slots of the
 station, its anchor and its RDS order, and stops its reader, so the audio
 ramps to zero from the last sample and every carrier read misses.
 ``station_lost`` is raised for the combiner, and the FM carrier stays on
@@ -177,7 +177,9 @@ air. The station leaves the lost state with the next accepted or duplicate
 packet. Because a count resolves whole milliseconds, the lost state starts
 between ``STALL_TIME`` and ``STALL_TIME`` + 1 ms after the last packet.
 
-While ``time_running`` is low every station is lost and every packet is late.
+After ``rst_bb``, and while ``time_running`` is low, every station is lost and
+every packet is late. A station leaves the lost state with its first accepted
+or duplicate packet after the start.
 
 Resets
 ~~~~~~

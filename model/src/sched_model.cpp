@@ -64,7 +64,7 @@ void SchedModel::reset_stream() {
     rds_last_.fill(0);
     ms_count_ = 0;
     ms_tick_ = false;
-    for (auto& ages : age_) ages = {15, 15};
+    for (auto& ages : age_) ages = {31, 31};
     active_port_ = 0;
     station_lost_ = 0xF;
     clear_station_ = 0;
@@ -551,7 +551,7 @@ SchedOutputs SchedModel::cycle(const SchedInputs& in) {
     {
         const std::array<uint8_t, 2> heard = heard_;
         if (!running) {
-            for (auto& ages : age_) ages = {15, 15};
+            for (auto& ages : age_) ages = {31, 31};
             active_port_ = 0;
             station_lost_ = 0xF;
             clear_station_ = 0xF;
@@ -561,18 +561,19 @@ SchedOutputs SchedModel::cycle(const SchedInputs& in) {
                 const std::array<uint32_t, 2> age = age_[s];
                 for (int p = 0; p < 2; p++) {
                     if ((heard[p] >> s) & 1) age_[s][p] = 0;
-                    else if (ms_tick_ && age[p] != 15) age_[s][p] = age[p] + 1;
+                    else if (ms_tick_ && age[p] != 31) age_[s][p] = age[p] + 1;
                 }
                 const bool lost = (station_lost_ >> s) & 1;
                 const int active = (active_port_ >> s) & 1;
-                if (age[0] >= stall_ms_ && age[1] >= stall_ms_) {
+                const bool silent[2] = {age[0] > stall_ms_, age[1] > stall_ms_};
+                if (silent[0] && silent[1]) {
                     if (!lost) next_clear |= uint8_t(1 << s);
                     station_lost_ |= uint8_t(1 << s);
                 } else if (lost) {
                     station_lost_ &= uint8_t(~(1 << s));
-                    const bool backup = age[1] < stall_ms_ && age[0] >= stall_ms_;
+                    const bool backup = !silent[1] && silent[0];
                     active_port_ = uint8_t((active_port_ & ~(1 << s)) | (backup << s));
-                } else if (age[active] >= stall_ms_) {
+                } else if (silent[active]) {
                     active_port_ ^= uint8_t(1 << s);
                 }
             }
@@ -583,7 +584,7 @@ SchedOutputs SchedModel::cycle(const SchedInputs& in) {
     }
 
     // Stream state machine
-    uint32_t next_count_event = 0;
+    uint32_t next_count_event = (rds_write_valid_ & ~in.rds_ready & 0xF) ? (1u << kCountRdsDrop) : 0;
     bool next_audio_claim = false, next_audio_write = false, next_audio_done = false, next_audio_arm = false;
     bool next_carrier_claim = false, next_carrier_write = false, next_carrier_done = false;
     uint8_t next_rds_valid = 0;
@@ -750,10 +751,8 @@ SchedOutputs SchedModel::cycle(const SchedInputs& in) {
                     carrier_write_position_ = (position + index) & 0x3FF;
                     carrier_write_data_ = word;
                 } else {
-                    const bool ready = (in.rds_ready >> station) & 1;
-                    if (ready) next_rds_valid |= uint8_t(1 << station);
+                    next_rds_valid |= uint8_t(1 << station);
                     rds_write_block_ = word & 0x3FFFFFF;
-                    if (!ready) next_count_event |= 1u << kCountRdsDrop;
                 }
 
                 if (final_word != word_last) {

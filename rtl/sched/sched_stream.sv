@@ -199,6 +199,9 @@ module sched_stream
             audio_done_en    <= 1'b0;
             audio_arm_en     <= 1'b0;
             carrier_claim_en <= 1'b0;
+
+            // Count a block that finds the FIFO full in the cycle it is offered
+            count_event[COUNT_RDS_DROP] <= |(rds_write_valid & ~rds_write_ready);
             carrier_write_en <= 1'b0;
             carrier_done_en  <= 1'b0;
             rds_write_valid  <= '0;
@@ -372,9 +375,8 @@ module sched_stream
                                 carrier_write_position <= position[9:0] + 10'(payload_index);
                                 carrier_write_data     <= word;
                             end else begin
-                                rds_write_valid[station] <= rds_write_ready[station];
+                                rds_write_valid[station] <= 1'b1;
                                 rds_write_block          <= word[25:0];
-                                if (!rds_write_ready[station]) count_event[COUNT_RDS_DROP] <= 1'b1;
                             end
 
                             // Judge the end against the header length
@@ -436,7 +438,16 @@ module sched_stream
     // Silence timers of both ports
     logic [15:0] ms_count;
     logic        ms_tick;
-    logic [STATIONS-1:0][1:0][3:0] age;
+    logic [STATIONS-1:0][1:0][4:0] age;
+    logic [STATIONS-1:0][1:0]      silent;
+
+    // Count whole milliseconds after the one in which the packet came, so a
+    // port is silent no earlier than the stall time after its last packet
+    always_comb begin
+        for (int s = 0; s < STATIONS; s++)
+            for (int p = 0; p < 2; p++)
+                silent[s][p] = age[s][p] > {1'b0, stall_ms};
+    end
 
     always_ff @(posedge clk) begin
         if (rst) begin
@@ -451,8 +462,8 @@ module sched_stream
     always_ff @(posedge clk) begin
         if (rst || !time_running) begin
             for (int s = 0; s < STATIONS; s++) begin
-                age[s][0]      <= 4'hF;
-                age[s][1]      <= 4'hF;
+                age[s][0]      <= 5'h1F;
+                age[s][1]      <= 5'h1F;
                 active_port[s] <= 1'b0;
                 station_lost[s] <= 1'b1;
             end
@@ -461,18 +472,18 @@ module sched_stream
             clear_station <= '0;
             for (int s = 0; s < STATIONS; s++) begin
                 for (int p = 0; p < 2; p++) begin
-                    if (heard[p][s])                  age[s][p] <= '0;
-                    else if (ms_tick && age[s][p] != 4'hF) age[s][p] <= age[s][p] + 4'd1;
+                    if (heard[p][s])                        age[s][p] <= '0;
+                    else if (ms_tick && age[s][p] != 5'h1F) age[s][p] <= age[s][p] + 5'd1;
                 end
 
                 // Enter the lost state when both ports stay silent
-                if (age[s][0] >= stall_ms && age[s][1] >= stall_ms) begin
+                if (silent[s][0] && silent[s][1]) begin
                     if (!station_lost[s]) clear_station[s] <= 1'b1;
                     station_lost[s] <= 1'b1;
                 end else if (station_lost[s]) begin
                     station_lost[s] <= 1'b0;
-                    active_port[s]  <= age[s][1] < stall_ms && age[s][0] >= stall_ms;
-                end else if (age[s][active_port[s]] >= stall_ms) begin
+                    active_port[s]  <= !silent[s][1] && silent[s][0];
+                end else if (silent[s][active_port[s]]) begin
                     active_port[s] <= !active_port[s];
                 end
             end

@@ -379,6 +379,12 @@ int main(int argc, char** argv) {
     };
     ReadRequest read_request[2];
 
+    // Time from the last packet of a station to its lost state
+    std::array<int64_t, kSchedStations> last_packet{};
+    last_packet.fill(-1);
+    uint8_t lost_before = 0xF;
+    int64_t lost_checked = 0;
+
     // Pulls like a rate tracker: a short burst per audio period, each after the last answer
     std::array<int, kSchedStations> pulls_left{};
     std::array<bool, kSchedStations> pull_waiting{};
@@ -511,6 +517,8 @@ int main(int argc, char** argv) {
 
             if (in_reset) {
                 model.reset();
+                lost_before = 0xF;
+                last_packet.fill(-1);
                 pull_waiting.fill(false);
                 pulls_left.fill(0);
                 if (tick == bb_reset_start && !stream.empty()) {
@@ -592,7 +600,28 @@ int main(int argc, char** argv) {
                 read_request[0] = {in.cbuf_rd_station, in.cbuf_rd_symbol, in.cbuf_rd_position};
                 if (in.cbuf_rd_en) reads++;
             }
-            if (in.stream_valid && dut.stream_ready) stream.pop_front();
+            if (in.stream_valid && dut.stream_ready) {
+                // note the station of each header word w0 as it is taken
+                if (stream.size() >= 2 && ((stream.front() >> 33) & 1)) {
+                    const uint32_t w0 = uint32_t(stream[1]);
+                    const uint32_t kind = w0 >> 28, station = (w0 >> 24) & 0xF;
+                    if (kind >= 1 && kind <= 3 && station < 4) last_packet[station] = tick;
+                }
+                stream.pop_front();
+            }
+            if (!in_reset) {
+                const uint8_t rising = dut.station_lost & ~lost_before;
+                for (int s = 0; s < kSchedStations; s++)
+                    if (((rising >> s) & 1) && last_packet[s] >= 0 && in.time_running && tick > start_tick + 2000) {
+                        const int64_t gap = tick - last_packet[s];
+                        const int64_t stall = model.stall_ms();
+                        lost_checked++;
+                        std::printf("tb_sched: station %d lost %.3f ms after its last packet\n", s, gap / 61440.0);
+                        if (gap < stall * c.ms_ticks || gap > (stall + 1) * c.ms_ticks + 400)
+                            fail("lost state outside the stall time", tick, gap, stall * c.ms_ticks);
+                    }
+                lost_before = dut.station_lost;
+            }
 
             dut.clk_bb = 1;
             dut.eval();
@@ -735,6 +764,7 @@ int main(int argc, char** argv) {
     check("hits", hits);
     check("carrier_matches", exact_carriers);
     check("pulled_good", pulled_good);
+    check("lost_checked", lost_checked);
     check("pulled_missing", pulled_missing);
     if (c.expect.count("accumulator") && dut.accumulator != accumulator) {
         std::printf("FAIL accumulator seen on the bus %u, register %u\n", accumulator, dut.accumulator);
