@@ -61,14 +61,19 @@ SCHED_FREQ_sched_top     := 82
 SCHED_FREQ_regbridge     := 133
 SCHED_FREQ_regbridge_bbr := 133
 
+SCHED_SEEDS := 1 2 3
+
 ooc-sched: $(foreach top,$(SCHED_TOPS),$(SCHED)/synth/$(top).json)
 	@mkdir -p $(SCHED)/ooc
 	for top in $(SCHED_TOPS); do \
 	  case $$top in sched_top) freq=82 ;; *) freq=133 ;; esac; \
-	  timeout 3600 nextpnr-ecp5 --85k --package CABGA381 --speed 8 --placer static --out-of-context \
-	    --json $(SCHED)/synth/$$top.json --freq $$freq --seed 1 \
-	    --report $(SCHED)/ooc/$$top.json --log $(SCHED)/ooc/$$top.log > /dev/null 2>&1 & \
+	  for seed in $(SCHED_SEEDS); do \
+	    timeout 3600 nextpnr-ecp5 --85k --package CABGA381 --speed 8 --placer static --out-of-context \
+	      --json $(SCHED)/synth/$$top.json --freq $$freq --seed $$seed \
+	      --report $(SCHED)/ooc/$$top.seed$$seed.json --log $(SCHED)/ooc/$$top.seed$$seed.log > /dev/null 2>&1 & \
+	  done; \
 	done; wait
-	$(PYTHON) tests/units/sched/ooc_check.py timing $(foreach top,$(SCHED_TOPS),$(SCHED)/ooc/$(top).json:$(SCHED_FREQ_$(top)))
+	$(PYTHON) tests/units/sched/ooc_check.py timing \
+	  $(foreach top,$(SCHED_TOPS),$(foreach seed,$(SCHED_SEEDS),$(SCHED)/ooc/$(top).seed$(seed).json:$(SCHED_FREQ_$(top))))
 
 RELEASE_TARGETS += ooc-sched

@@ -193,7 +193,7 @@ emptied by it, and the router starts again with a descriptor.
 Resources and timing
 ~~~~~~~~~~~~~~~~~~~~
 
-.. list-table:: Synthesis and out-of-context timing, seed 1 (``runs/2026-12-21-sched-ooc.md``)
+.. list-table:: Synthesis and out-of-context timing, worst of seeds 1 to 3 (``runs/2026-12-21-sched-ooc.md``)
    :header-rows: 1
 
    * - Top
@@ -202,10 +202,10 @@ Resources and timing
      - Clock target
      - Reached
    * - ``sched_top``
-     - 3,050
+     - 2,906
      - 28
      - 82 MHz
-     - 89.5 MHz
+     - 84.6 MHz
    * - ``regbridge``
      - 744
      - 1
@@ -215,9 +215,9 @@ Resources and timing
      - 68
      - 0
      - 133 MHz
-     - 296.3 MHz (``clk_sys``), 334.7 MHz (``clk_bb``)
+     - 258.5 MHz (``clk_sys``), 314.5 MHz (``clk_bb``)
 
 LUT counts include distributed RAM at two LUTs per 16 x 4 block. The budget of
 the scheduler and bridge is 3,500 LUT and 36 EBR (8 plus the 28 of the
-buffers). The EBR fit. The LUT total of 3,862 is 10 % over the budget, which
+buffers). The EBR fit. The LUT total of 3,718 is 6 % over the budget, which
 stands as a known issue.
