@@ -185,6 +185,11 @@ private:
     std::array<std::deque<Audio>, kStations> audio_;
     std::array<FmSample, kStations> carrier_{};
     SbgOutput sideband_;
+
+    // Concealment state of each station as the combiner sees it
+    std::array<std::deque<std::pair<int64_t, int>>, kStations> state_changes_;
+    std::array<int, kStations> sideband_state_{};
+    uint64_t batches_seen_ = 0;
 };
 
 }  // namespace narval

@@ -134,8 +134,11 @@ void Exciter::start(uint32_t start_seconds) {
         pending_[station].clear();
         audio_[station].clear();
         carrier_[station] = FmSample{};
+        state_changes_[station].clear();
+        sideband_state_[station] = kSbgMute;
     }
     sideband_ = SbgOutput{};
+    batches_seen_ = sbg_->batches();
     start_seconds_ = start_seconds;
 }
 
@@ -156,8 +159,13 @@ std::array<UpcPair, kStations> Exciter::tick() {
     // Combine slot m - 1 at the slot boundary and present it at phase 56
     if (phase == 0 && n > start) {
         for (int station = 0; station < kStations; station++) {
+            auto& changes = state_changes_[station];
+            while (!changes.empty() && changes.front().first <= m - 1) {
+                sideband_state_[station] = changes.front().second;
+                changes.pop_front();
+            }
             const SbgComplex& digital = sideband_.valid ? sideband_.sample[station] : SbgComplex{};
-            const bool lost = (feed.station_lost >> station & 1) || sbg_->state(station) != kSbgRun;
+            const bool lost = (feed.station_lost >> station & 1) || sideband_state_[station] != kSbgRun;
             const CombSample sum = combiner_[station]->step({carrier_[station].i, carrier_[station].q},
                                                             {digital.i, digital.q}, lost);
             pending_[station].push_back({n + kCombOutputPhase, sum});
@@ -166,7 +174,16 @@ std::array<UpcPair, kStations> Exciter::tick() {
     }
 
     // Sideband sample m, presented at phase 32
-    if (phase == 0) sideband_ = sbg_->frame(uint64_t(m));
+    // A batch decides the state of station s in its job, 16,384 cycles (256
+    // slots) after the job of station 0, and the combiner sees it from then.
+    if (phase == 0) {
+        sideband_ = sbg_->frame(uint64_t(m));
+        if (sbg_->batches() != batches_seen_) {
+            batches_seen_ = sbg_->batches();
+            for (int station = 0; station < kStations; station++)
+                state_changes_[station].push_back({m + kSbgJobCycles / kTicksPerBaseband * station, sbg_->state(station)});
+        }
+    }
 
     for (int station = 0; station < kStations; station++) {
         FmModulator& fm = *fm_[station];
