@@ -25,22 +25,26 @@ and at the time phases that the interface document gives:
    * - 0
      - the combiner adds FM and sideband samples m - 1 with ``station_lost``
        (the scheduler's flag, or a sideband state other than run, as the top
-       level wires it) and presents the sum at tick N + 56
+       level wires it) and presents the sum at phase 48 of the next slot
    * - 0
      - the sideband generator computes frame m, presented at phase 32
    * - 48
      - the FM unit computes sample m, after taking the audio of every earlier
        slot and the RDS blocks written before this cycle
    * - every tick
-     - the upconverter core takes the sum at phase 56 and gives y[2N] and
+     - the upconverter core takes the sum at phase 48 and gives y[2N] and
        y[2N + 1]
 
 The scheduler stage (``narval::SchedFeed``) runs the cycle model of the
 stream scheduler on the stream packets that the receive path accepts. The
 testbench judges every frame it sent with the host-link model and hands each
-stream packet to the scheduler 128 ticks after its last byte. Carrier reads of
-the sideband generator run on a copy of the scheduler, so they never disturb
-its cycle sequence. The chain reports every stage that has no model through
+stream packet to the scheduler 128 ticks after its last byte. The sideband
+generator reads the carriers of station s in its own job, 16,384 cycles (256
+slots) after the job of station 0, and its concealment state for that station
+changes there too. The feed therefore answers each read from a copy of the
+scheduler run on to that job, and the combiner sees the state of station s
+256 x s slots after the batch. Neither disturbs the cycle sequence of the
+chain. The chain reports every stage that has no model through
 ``missing_stages()``, and a comparison against an incomplete chain fails and
 names the missing stages. The chain is never completed with a stand-in.
 
