@@ -51,7 +51,7 @@ verilator --cc --exe --build --timing --no-sched-zero-delay -j 4 --prefix Vtb --
 # Run the smoke case and take its summary
 echo "netlist: running the smoke case"
 start=$(date +%s)
-"$out/obj/Vtb" +case=smoke +ecp5_seed=1 +pps_offset_ns=4.0 +limit_ms=80 > "$out/smoke.log" 2>&1
+"$out/obj/Vtb" +case=smoke +ecp5_seed=1 +pps_offset_ns=4.0 +limit_ms=${NETLIST_LIMIT_MS:-80} > "$out/smoke.log" 2>&1
 status=$?
 cat "$out/smoke.log"
 echo "netlist: smoke case took $(( $(date +%s) - start )) s"
