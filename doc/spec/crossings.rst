@@ -207,3 +207,9 @@ the check sees of such a FIFO.
        4 clock control, 81 unlisted
      - fails, the 81 are held data of ``regbridge_bbr`` under other names
      - ``2026-12-21-pnr-first-full``
+   * - Whole ``exciter_top`` with floorplan, seed 1
+     - 613
+     - 52 synchronizer, 134 gray, 87 reset, 217 held data, 38 related,
+       4 clock control, 81 unlisted
+     - fails for the same 81
+     - ``2026-12-21-pnr-floorplan``

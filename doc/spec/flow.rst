@@ -276,3 +276,7 @@ Results
    * - ``2026-12-21-pnr-first-full``
      - The whole design (44,874 LUT sites) routes on four seeds in 33 min.
        Every seed misses ``clk_sys`` (88 to 93 MHz) and two miss ``clk_bb``.
+   * - ``2026-12-21-pnr-floorplan``
+     - With the floorplan regions, seed 2 meets every clock. Seeds 1, 3 and 4
+       miss ``clk_sys`` (94.3 to 95.6 MHz) on the path from the register
+       bridge to the receive FIFO.
