@@ -187,7 +187,13 @@ void number_requests(tb::Harness& harness, int64_t now_fs) {
         sequence = last->sequence + 1;
         session = last->session + (last->refusal ? 1 : 0);
     }
+    // Keep 100 us between requests, so that requests on the two ports reach
+    // the bridge in the order of their numbers
+    constexpr int64_t spacing_fs = 100000000000ll;
+    int64_t previous_fs = last ? last->send_fs : INT64_MIN / 2;
     for (Exchange* exchange : pending) {
+        exchange->send_fs = std::max(exchange->send_fs, previous_fs + spacing_fs);
+        previous_fs = exchange->send_fs;
         exchange->sequence = sequence++;
         exchange->session = session;
         if (exchange->refusal) session++;
