@@ -6,6 +6,7 @@ plan only and working concrete cases through it. Each row gives the failing
 case, its severity, the fix that the design now carries (or the reason for
 none) and the test or run that covers it. A test marked open is named but not
 yet written or not yet passing, and the known issues of the README list it.
+Every case of the second review held for the plan.
 
 Architecture review
 -------------------
@@ -28,8 +29,11 @@ Architecture review
        the reference. The same capture gives the ``clk_bb`` parity, and the
        gearboxes add one ``sclk`` period when it is odd. The board's PPS window
        is in the interface document.
-     - Time-base unit test with random lock phase and PPS position (open), and
-       top-level restart cases comparing latency sample by sample (open).
+     - ``make test-time`` (eight cases on three seeds of lock phase and PPS
+       position), ``make test-spec2-time`` (both ``clk_bb`` parities), the
+       odd-parity cases of ``make test-upc``, and the top-level runs
+       ``start-phases-2`` and ``start-phases-3``, which must find the stated
+       delay of 8 periods.
    * - R2
      - An OFDM grid and NCO started at "the next PPS" land on a different grid
        and phase after each reset, because one second holds 744,187.5 OFDM
@@ -37,8 +41,10 @@ Architecture review
      - High
      - Every phase is a function of the absolute tick count N, and carrier
        packets name the absolute symbol number.
-     - Model test of restarts at several seconds against an uninterrupted run
-       (open), top-level restart case (open).
+     - Restart checks of ``test_upc``, ``test_sbg`` and ``test_fm`` (model),
+       the restart cases of the upconverter, sideband and FM unit benches and
+       of their spec benches, and the top-level ``restart-reference`` case of
+       ``make test-top-release``.
    * - R3
      - CLKDIVF starts on either of two ``eclk`` edges and moves ``sclk`` by
        4.07 ns, two bits per lane, so a forwarded bit clock misframes the DAC
@@ -47,9 +53,9 @@ Architecture review
      - One start-up sequencer per side resets CLKDIVF from a ``clk_bb`` flop
        and repeats until a detector sampling away from the edges reports the
        specified phase. Each DAC gets a forwarded word clock (pattern 1100).
-     - Primitive models with a random CLKDIVF start edge, with lane framing
-       and latency checked after each restart in the top-level testbench
-       (open).
+     - ``tests/units/upc/tb_dac_port.sv``, and every top-level run, whose
+       CLKDIVF model starts on a random edge per seed and whose lane framing
+       and delay are checked against the word clock.
    * - R4
      - With a 2 ms lead the buffers run dry 4.5 ms (audio) and 4.9 ms
        (carriers) after the last packet, long before a 10 ms stall time
@@ -60,9 +66,10 @@ Architecture review
        An empty slot at its read deadline starts concealment at once. The
        stall time only moves the active-port report and enters the lost
        state, clamped to 9 to 15 ms.
-     - Murphi model of the ports and slots, scheduler unit test with the main
-       port stalled mid-symbol, and top-level stall and loss cases with ramp
-       shapes measured (open).
+     - Murphi model ``ports`` (``make model``), the ``stall_main`` and
+       ``lost_return`` cases of the scheduler benches, and the top-level
+       ``stall-main`` and ``lost`` cases. The ramp shapes are measured in the
+       scheduler spec bench (48-sample ramps).
    * - R5
      - A glitch 0.37 s after the true PPS edge sets station time 0.37 s behind
        the host, so every packet lands in a slot that is due sooner.
@@ -71,8 +78,10 @@ Architecture review
        three agreeing edges. The time base flywheels and is never stepped on
        air. Packets beyond the buffer's reach are dropped as early. A PPS
        timeout gives a free-run start.
-     - Time-base unit test with glitched, missing and early edges, and
-       scheduler test with packets too early for the buffer (open).
+     - Glitched, missing and early edges in ``make test-time`` and
+       ``make test-spec2-time``, the ``late_early`` scheduler cases, and the
+       Murphi alternative that shows a packet two ahead taking the slot being
+       read when early packets are not dropped.
    * - R6
      - A ``clk_sys`` reset alone leaves an SRAM response FIFO with 11 stale
        entries, and a register toggle left set by a ``clk_bb`` reset runs an
@@ -81,24 +90,27 @@ Architecture review
      - Every crossing is reset as a unit from both sides with a release
        handshake. SRAM responses carry a tag, and a missed delay-line sample
        is muted and counted.
-     - Unit tests of ``async_fifo`` and ``handshake_xfer`` with each side reset
-       alone in mid-traffic and a transfer in the first cycle after release
-       (open), top-level domain-reset cases (open).
+     - ``tests/units/common`` and ``make test-spec-common`` (each side reset
+       alone in mid-traffic, a transfer in the first cycle after release), the
+       reset cases of the Ethernet, scheduler and fabric benches, and the
+       top-level ``reset-*`` cases. The SRAM response tags are not built
+       (delay line open).
    * - R7
      - Losing the 25 MHz oscillator stops the router, the delay line and the
        monitors, so the air carries stale audio with no ramp and no alarm.
      - Medium
      - ``clk_sys`` is held in reset while PLL_S is unlocked, ``clk_bb``
        monitors ``clk_sys``, and concealment mutes and ramps by itself.
-     - Top-level case with the oscillator stopped and restarted in
-       mid-traffic (open, monitor not built).
+     - Top-level ``oscillator-stop`` case. The ``clk_bb`` monitor of
+       ``clk_sys`` is not built, so the alarm part stays open.
    * - R8
      - The 534 carriers of the extended hybrid mode overrun a four-slot buffer
        of four EBR (2,136 words against 2,048).
      - Medium
      - Five EBR per station and a limit of 640 carriers. EBR total 152 of 208.
-     - Top-level cases with the HD numerology of 534 carriers and with 640
-       carriers (open).
+     - The HD-set case of the sideband unit bench and the crest-target run,
+       both with 534 carriers. Top-level runs use the 24-carrier test set, and
+       a 640-carrier case is open.
    * - R9
      - Sequence 41 and 42 arrive on the main port and the backup copy of 41
        after 42. With one stored reply, 41 is executed again or never
@@ -106,15 +118,17 @@ Architecture review
      - Medium
      - One sequence space, only the next number executes, the last eight
        replies are cached, older numbers are dropped and counted.
-     - Murphi model of the register sequence space, with its counterexamples
-       as bridge test cases (open).
+     - Murphi model ``replay`` (``make model``) and the ``replay_*`` cases in
+       ``tests/cases/sched``, run by the scheduler bench and replayed by
+       ``make test-spec2-sched``.
    * - R10
      - A restart that waits for the next PPS takes up to 61.44 M ``clk_bb``
        cycles, and five such cases do not fit a 20-minute CI run.
      - High
      - Ticks per second is a parameter of the time base, the PPS monitor and
        the model. CI uses a short second of 655,360 ticks.
-     - CI run time in the run records (open).
+     - Every CI simulation uses the short second, and the CI time is in the
+       CI run record.
    * - R11
      - The lower half holds only row R58 of multipliers (28 left of column 63,
        24 right), which cannot take two full stations and the sideband
@@ -122,8 +136,8 @@ Architecture review
      - Medium
      - The sideband generator is placed in the upper middle, and stations 1
        and 3 keep only their upconverter and FM multipliers on R58.
-     - First full place and route, with the multiplier placement in its run
-       record (open).
+     - Floorplan run, in which row R58 holds only the upconverter and FM
+       multipliers of stations 1 and 3, checked by ``make check-floorplan``.
 
 Second review
 -------------
@@ -154,8 +168,10 @@ Second review
      - Each audio packet is placed relative to the last accepted one by the
        timestamp difference rounded to whole packets. The exact timestamp
        only steers the reader.
-     - Scheduler unit test and model test with a studio clock at +-20 ppm over
-       more than 417 packets (open).
+     - ``audio_drift_plus`` and ``audio_drift_minus`` of
+       ``make test-spec2-sched`` (420 packets at +-20 ppm, no hole and no
+       overlap), the scheduler bench ``drift`` case, and the top-level
+       ``studio-drift`` run.
    * - S3
      - A delayed copy of the session-start packet restarts the sequence,
        writes level = 1 again and blocks the host's next number.
@@ -163,8 +179,9 @@ Second review
      - Every register packet carries a session number. Only a newer number
        restarts the sequence, an equal one follows the replay rule and an
        older one is dropped.
-     - Murphi model of the register sequence space and bridge test with a
-       late session-start copy (open).
+     - Murphi model ``replay`` with its session cases, and
+       ``replay_session_start`` in ``tests/cases/sched`` run by both scheduler
+       benches.
    * - S4
      - After a reference loss, nothing supplies the second number for the
        restart, so station time comes back thousands of seconds low.
@@ -172,5 +189,6 @@ Second review
      - The second count is kept in ``clk_sys`` through the loss and reloads
        ``clk_bb``. The specification states which PPS edge a host-written
        second labels, and the host can read it back.
-     - Time-base unit test with the reference stopped for 10 s of short
-       seconds (open).
+     - Reference-loss cases of ``make test-time`` and ``make test-spec2-time``,
+       and the top-level ``restart-reference`` case, which restarts at second
+       1,006 with the same delay.
