@@ -152,6 +152,71 @@ bool load_case(const std::string& path, Case& c) {
                     c.packets.push_back(packet);
                 }
             }
+        } else if (command == "random") {
+            // random SEED PACKETS LOSS_PERCENT DUPLICATE_PERCENT
+            // Audio of all four stations and carriers of stations 2 and 3 on both
+            // ports, each copy lost or doubled at random, with leads of 2 to 8 ms
+            uint32_t seed;
+            int packets, loss, duplicate;
+            ok = bool(in >> seed >> packets >> loss >> duplicate);
+            uint32_t state = seed | 1;
+            auto draw = [&](int range) {
+                state ^= state << 13;
+                state ^= state >> 17;
+                state ^= state << 5;
+                return int(state % uint32_t(range));
+            };
+            for (int station = 0; ok && station < 4; station++) {
+                for (int64_t k = 0; k < packets; k++) {
+                    std::vector<StereoSample> samples(120);
+                    for (int j = 0; j < 120; j++) {
+                        samples[j] = {sample_value(station, k, j, 0), sample_value(station, k, j, 1)};
+                        const uint64_t left = uint64_t(samples[j].left >> 6) & 0x3FFFF;
+                        const uint64_t right = uint64_t(samples[j].right >> 6) & 0x3FFFF;
+                        c.samples.insert((left << 18) | right);
+                        c.stamps[(left << 18) | right] = audio_time(c, k) + 1280 * j;
+                    }
+                    const int64_t when = audio_time(c, k);
+                    const std::vector<uint32_t> words =
+                        audio_payload(make_header(PacketType::Audio, station, 0, uint32_t(k), when, c.tps), samples);
+                    for (int port = 0; port < 2; port++) {
+                        if (draw(100) < loss) continue;
+                        const int copies = draw(100) < duplicate ? 2 : 1;
+                        for (int copy = 0; copy < copies; copy++) {
+                            Packet packet;
+                            packet.port = port;
+                            packet.send_tick = when - (2 * 61440 + draw(6 * 61440));
+                            packet.words = words;
+                            c.packets.push_back(packet);
+                        }
+                    }
+                }
+            }
+            for (int station = 2; ok && station < 4; station++) {
+                for (int64_t k = 0; symbol_time(c, k) < audio_time(c, packets); k++) {
+                    for (int half = 0; half < 2; half++) {
+                        std::vector<Carrier> carriers(100);
+                        for (int j = 0; j < 100; j++) {
+                            carriers[j] = {int16_t(sample_value(station, k, j + half * 320, 0) >> 8),
+                                           int16_t(sample_value(station, k, j + half * 320, 1) >> 8)};
+                            const uint64_t key = (uint64_t(station) << 48) | (uint64_t(k) << 16) | uint64_t(j + half * 100);
+                            c.carriers[key] = (uint32_t(uint16_t(carriers[j].i)) << 16) | uint16_t(carriers[j].q);
+                        }
+                        const int64_t when = symbol_time(c, k);
+                        const std::vector<uint32_t> words = carrier_payload(
+                            make_header(PacketType::Carriers, station, uint8_t(half), uint32_t(k * 2 + half), when, c.tps),
+                            uint32_t(k), uint16_t(half * 100), carriers);
+                        for (int port = 0; port < 2; port++) {
+                            if (draw(100) < loss) continue;
+                            Packet packet;
+                            packet.port = port;
+                            packet.send_tick = when - (2 * 61440 + draw(6 * 61440));
+                            packet.words = words;
+                            c.packets.push_back(packet);
+                        }
+                    }
+                }
+            }
         } else if (command == "audio_cut") {
             // audio_cut STATION PORT INDEX LEAD_US, cut after its header
             int station, port;
