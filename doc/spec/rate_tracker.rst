@@ -58,8 +58,8 @@ runs these steps in order.
    between the newest sample and the output position, less the half phase.
    A positive e means that the output is late.
 #. Acquisition. Acquisition starts when the first stamp arrives after none,
-   and when |e| > 2,560 (two samples). It ends in the first job with
-   |e| <= 640.
+   and when abs(e) > 2,560 (two samples). It ends in the first job with
+   abs(e) <= 640.
 #. Loop filter. Only in a job that holds a stamp, is not acquiring and whose
    newest sample has status 2, with es = sat16(e):
 
@@ -68,7 +68,7 @@ runs these steps in order.
    I counts in 2^-40 and delta in 2^-32 of a studio sample per output
    sample. Between those jobs I and delta hold, so the position coasts at the
    last ratio through a gap.
-#. Lock. A job with a stamp, outside acquisition and with |e| <= 640 counts
+#. Lock. A job with a stamp, outside acquisition and with abs(e) <= 640 counts
    up to 2,048. Any other job clears the count. The tracker is locked at
    2,048.
 #. Gain. The gain step g goes up by one, to at most 48, in a job with a
