@@ -93,8 +93,9 @@ request it sees. The model shows that without the quiet time a delayed copy
 of an earlier session can set the floor below the host's session, after
 which a retransmission of an already executed write starts the session and
 runs again. A request dropped in the quiet time does not set the floor, for
-the same reason. This was found in the unit testbench, where the RTL still
-set the floor in the quiet time, and was fixed to match the model.
+the same reason. The RTL first set the floor in the quiet time. That was
+found by comparing it with the model while the unit testbench case for it was
+being written, and fixed before the case first ran.
 
 The write pipeline keeps the slot table in distributed RAM and updates it
 with a single write port. The claim, the completion and the release of a
