@@ -29,6 +29,10 @@ pipeline: pass in 5 s
 | replay_three_sessions | 3 sessions, reboot and reset, safety only | 6,255,461 | 63,976,831 | 122 s |
 | pipeline | 2 slots, 2 payload words, reader advance at most every 4 cycles | 82,348 | 1,775,724 | 5 s |
 
+A second run later in the day, with other jobs on the machine, found the same
+state counts and took 162 s for `replay_three_sessions` and 4 min 44 s in
+all.
+
 ## Size of the models
 
 The first version held audio and register messages in one model, with two
