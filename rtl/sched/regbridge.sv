@@ -27,9 +27,42 @@ module regbridge #(
 
     localparam int QUIET_BITS = $clog2(QUIET_CYCLES + 1);
 
-    wire        word_first = request_word[33];
-    wire        word_last  = request_word[32];
-    wire [31:0] word       = request_word[31:0];
+    // Request and reply buffers
+    // Both ends of the bridge are registered, with a spare entry each, so the
+    // ready of one side never depends on the state of the other. Without them
+    // the bridge state ran through the router into the clock enable of the
+    // receive FIFO block RAM in the same cycle.
+    logic        slot_valid;
+    logic [33:0] slot_word;
+    logic        spare_valid;
+    logic [33:0] spare_word;
+    logic        slot_ready;
+    logic        sweep_done;
+
+    wire accept  = request_valid && request_ready;
+    wire take    = slot_valid && slot_ready;
+    wire advance = !slot_valid || take;
+    wire spare_next = advance ? 1'b0 : spare_valid || accept;
+
+    always_ff @(posedge clk) begin
+        if (rst) begin
+            slot_valid    <= 1'b0;
+            spare_valid   <= 1'b0;
+            request_ready <= 1'b0;
+        end else begin
+            request_ready <= sweep_done && !spare_next;
+            spare_valid   <= spare_next;
+            if (advance) begin
+                slot_valid <= spare_valid || accept;
+                slot_word  <= spare_valid ? spare_word : request_word;
+            end
+            if (!advance && accept) spare_word <= request_word;
+        end
+    end
+
+    wire        word_first = slot_word[33];
+    wire        word_last  = slot_word[32];
+    wire [31:0] word       = slot_word[31:0];
 
     typedef enum logic [3:0] {
         DESCRIPTOR, HEADER, COMPARE, JUDGE, REPLY_HEAD, TAKE_OPERATION, TAKE_DATA,
@@ -135,35 +168,60 @@ module regbridge #(
         endcase
     end
 
-    assign request_ready = !rst && sweep[3] && (state == DESCRIPTOR || state == HEADER || state == TAKE_OPERATION
-                                    || state == TAKE_DATA || state == SKIP);
-    wire take = request_valid && request_ready;
+    assign slot_ready = sweep[3] && (state == DESCRIPTOR || state == HEADER || state == TAKE_OPERATION
+                                     || state == TAKE_DATA || state == SKIP);
 
     // Reply words
     logic [2:0] head_index;
 
+    logic [33:0] answer_word;
+    logic        answer_room;
+
     always_comb begin
-        reply_word = {2'b00, result};
+        answer_word = {2'b00, result};
         case (state)
             REPLY_HEAD: begin
                 case (head_index)
-                    3'd0:    reply_word = {2'b10, port, 15'd0, count};
-                    3'd1:    reply_word = {2'b00, 4'd5, header[0][27:0]};
-                    3'd2:    reply_word = {2'b00, header[1][31:8], 4'd5, 4'd15};
-                    3'd3:    reply_word = {2'b00, sequence_number};
-                    3'd4:    reply_word = {2'b00, session_number};
-                    default: reply_word = {2'b00, 31'd0, action == CACHED};
+                    3'd0:    answer_word = {2'b10, port, 15'd0, count};
+                    3'd1:    answer_word = {2'b00, 4'd5, header[0][27:0]};
+                    3'd2:    answer_word = {2'b00, header[1][31:8], 4'd5, 4'd15};
+                    3'd3:    answer_word = {2'b00, sequence_number};
+                    3'd4:    answer_word = {2'b00, session_number};
+                    default: answer_word = {2'b00, 31'd0, action == CACHED};
                 endcase
             end
-            REPLY_OPERATION: reply_word = {2'b00, operation[31:28], status, 8'd0, operation[15:0]};
-            REPLY_DATA:      reply_word = {1'b0, operation_index + 7'd1 == operations, result};
-            ABORT:           reply_word = {2'b01, 32'd0};
+            REPLY_OPERATION: answer_word = {2'b00, operation[31:28], status, 8'd0, operation[15:0]};
+            REPLY_DATA:      answer_word = {1'b0, operation_index + 7'd1 == operations, result};
+            ABORT:           answer_word = {2'b01, 32'd0};
             default: ;
         endcase
     end
 
-    assign reply_valid = state == REPLY_HEAD || state == REPLY_OPERATION || state == REPLY_DATA || state == ABORT;
-    wire sent = reply_valid && reply_ready;
+    wire answer_valid = state == REPLY_HEAD || state == REPLY_OPERATION || state == REPLY_DATA || state == ABORT;
+    wire sent = answer_valid && answer_room;
+
+    // Register the reply words
+    logic        reply_spare_valid;
+    logic [33:0] reply_spare_word;
+
+    wire reply_advance = !reply_valid || reply_ready;
+    wire reply_spare_next = reply_advance ? 1'b0 : reply_spare_valid || sent;
+
+    always_ff @(posedge clk) begin
+        if (rst) begin
+            reply_valid       <= 1'b0;
+            reply_spare_valid <= 1'b0;
+            answer_room       <= 1'b0;
+        end else begin
+            answer_room       <= !reply_spare_next;
+            reply_spare_valid <= reply_spare_next;
+            if (reply_advance) begin
+                reply_valid <= reply_spare_valid || sent;
+                reply_word  <= reply_spare_valid ? reply_spare_word : answer_word;
+            end
+            if (!reply_advance && sent) reply_spare_word <= answer_word;
+        end
+    end
 
     always_ff @(posedge clk) begin
         if (rst) begin
@@ -418,6 +476,8 @@ module regbridge #(
         if (rst)               sweep <= '0;
         else if (!sweep[3])    sweep <= sweep + 4'd1;
     end
+
+    assign sweep_done = sweep[3];
 
     always_ff @(posedge clk) begin
         if (!sweep[3])              counter[sweep[2:0]]  <= '0;
