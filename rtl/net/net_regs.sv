@@ -61,9 +61,12 @@ module net_regs #(
     // reset, because the RAM itself cannot be reset.
     localparam int COUNTERS = 16;
 
-    wire [COUNTERS-1:0] events = {event_error, event_long, event_runt, event_bad_fcs, event_stream_drop, event_arp_drop, event_reply_drop, event_arp, event_reply,
-                                  event_request, event_stream, event_payload, event_header, event_address,
-                                  event_other, event_good};
+    // Entries are ordered so that the bus offset gives the entry with one
+    // gate (see entry_of), which keeps the offset decode out of the read.
+    wire [COUNTERS-1:0] events = {event_address, event_other, event_error, event_stream_drop,
+                                  event_long, event_runt, event_bad_fcs, event_good,
+                                  event_arp_drop, event_reply_drop, event_arp, event_reply,
+                                  event_request, event_stream, event_payload, event_header};
 
     logic [31:0]         counter_ram [0:15];
     logic [COUNTERS-1:0] pending;
@@ -72,7 +75,6 @@ module net_regs #(
     logic                service_valid;
     logic [3:0]          update_index;
     logic                update;
-    logic [3:0]          bus_counter;
 
     // Pick the lowest pending counter
     always_comb begin
@@ -107,9 +109,6 @@ module net_regs #(
         end
     end
 
-    // Read counters for the bus through their own read port
-    wire [31:0] counter_value = written[bus_counter] ? counter_ram[bus_counter] : 32'd0;
-
     // Learn the peer from register requests
     always_ff @(posedge clk or posedge rst) begin
         if (rst) begin
@@ -130,56 +129,44 @@ module net_regs #(
     wire [4:0] offset = rb_addr[6:2];
     wire       writable = offset <= 5'h03;
 
-    // Map offsets to counter entries, with the width of each counter
-    logic counter_wide;
+    // Map a counter offset to its entry
+    // Offsets 0x08 to 0x0F keep their low bits, 0x10 to 0x17 take entries 0
+    // to 7, and 0x18 takes entry 12, which 0x0C (RX_OVERFLOW) leaves free.
+    function automatic logic [3:0] entry_of(input logic [4:0] word_offset);
+        return {word_offset[3], word_offset[2] | (word_offset[4] & word_offset[3]), word_offset[1:0]};
+    endfunction
+
+    // Read the counter in parallel with the register mux
+    wire [3:0]  bus_counter   = entry_of(offset);
+    wire [31:0] counter_value = written[bus_counter] ? counter_ram[bus_counter] : 32'd0;
+    wire        counter_wide  = offset == 5'h08 || offset == 5'h12 || offset == 5'h13;
+    wire        counter_hit   = offset >= 5'h08 && offset <= 5'h18 && offset != 5'h0C;
+
+    logic [31:0] register_value;
+    logic        register_hit;
 
     always_comb begin
-        bus_counter  = '0;
-        counter_wide = 1'b0;
+        register_hit = 1'b1;
         case (offset)
-            5'h08: begin bus_counter = 4'd0; counter_wide = 1'b1; end
-            5'h0E: bus_counter = 4'd1;
-            5'h0F: bus_counter = 4'd2;
-            5'h10: bus_counter = 4'd3;
-            5'h11: bus_counter = 4'd4;
-            5'h12: begin bus_counter = 4'd5; counter_wide = 1'b1; end
-            5'h13: begin bus_counter = 4'd6; counter_wide = 1'b1; end
-            5'h14: bus_counter = 4'd7;
-            5'h15: bus_counter = 4'd8;
-            5'h16: bus_counter = 4'd9;
-            5'h17: bus_counter = 4'd10;
-            5'h18: bus_counter = 4'd11;
-            5'h09: bus_counter = 4'd12;
-            5'h0A: bus_counter = 4'd13;
-            5'h0B: bus_counter = 4'd14;
-            5'h0D: bus_counter = 4'd15;
-            default: ;
-        endcase
-    end
-
-    logic [31:0] read_value;
-    logic        mapped;
-
-    always_comb begin
-        mapped = 1'b1;
-        case (offset)
-            5'h00:   read_value = {16'd0, local_mac[47:32]};
-            5'h01:   read_value = local_mac[31:0];
-            5'h02:   read_value = local_ip;
-            5'h03:   read_value = {16'd0, local_port};
-            5'h04:   read_value = {peer_valid, 15'd0, learned_mac[47:32]};
-            5'h05:   read_value = learned_mac[31:0];
-            5'h06:   read_value = learned_ip;
-            5'h07:   read_value = {16'd0, learned_port};
-            5'h0C:   read_value = {16'd0, rx_overflow};
-            5'h08, 5'h09, 5'h0A, 5'h0B, 5'h0D, 5'h0E, 5'h0F, 5'h10, 5'h11, 5'h12, 5'h13, 5'h14, 5'h15, 5'h16, 5'h17, 5'h18:
-                     read_value = {counter_wide ? counter_value[31:16] : 16'd0, counter_value[15:0]};
+            5'h00:   register_value = {16'd0, local_mac[47:32]};
+            5'h01:   register_value = local_mac[31:0];
+            5'h02:   register_value = local_ip;
+            5'h03:   register_value = {16'd0, local_port};
+            5'h04:   register_value = {peer_valid, 15'd0, learned_mac[47:32]};
+            5'h05:   register_value = learned_mac[31:0];
+            5'h06:   register_value = learned_ip;
+            5'h07:   register_value = {16'd0, learned_port};
+            5'h0C:   register_value = {16'd0, rx_overflow};
             default: begin
-                read_value = '0;
-                mapped     = 1'b0;
+                register_value = '0;
+                register_hit   = 1'b0;
             end
         endcase
     end
+
+    wire        mapped     = register_hit || counter_hit;
+    wire [31:0] read_value = counter_hit ? {counter_wide ? counter_value[31:16] : 16'd0, counter_value[15:0]}
+                                         : register_value;
 
     // Answer one cycle after the request
     always_ff @(posedge clk or posedge rst) begin

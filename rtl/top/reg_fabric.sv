@@ -40,19 +40,40 @@ module reg_fabric #(
     // always answers before this time-out and a late answer cannot be taken
     // for the next access.
     logic       busy;
+    logic       decoded;
+    logic       misaligned;
+    logic [3:0] selection;
     logic [7:0] elapsed;
     wire        start = rb_req && !rb_ack && !busy;
     wire        done = |(target_req & target_ack);
     wire        timed_out = elapsed == 8'(TIMEOUT);
+
+    // Decode the address a cycle before the request goes out
+    always_ff @(posedge clk_sys or posedge rst_sys) begin
+        if (rst_sys) begin
+            decoded <= 1'b0;
+            misaligned <= 1'b0;
+            selection <= '0;
+            target_we <= 1'b0;
+            target_addr <= '0;
+            target_wdata <= '0;
+        end else begin
+            decoded <= start;
+            if (!busy) begin
+                misaligned <= rb_addr[1:0] != 2'b00;
+                selection <= select(rb_addr[15:8]);
+                target_we <= rb_we;
+                target_addr <= rb_addr;
+                target_wdata <= rb_wdata;
+            end
+        end
+    end
 
     always_ff @(posedge clk_sys or posedge rst_sys) begin
         if (rst_sys) begin
             busy <= 1'b0;
             elapsed <= '0;
             target_req <= '0;
-            target_we <= 1'b0;
-            target_addr <= '0;
-            target_wdata <= '0;
             rb_ack <= 1'b0;
             rb_rdata <= '0;
             rb_err <= 1'b0;
@@ -62,16 +83,15 @@ module reg_fabric #(
             rb_err <= 1'b0;
             elapsed <= busy ? elapsed + 8'd1 : 8'd0;
 
-            if (start) begin
-                target_we <= rb_we;
-                target_addr <= rb_addr;
-                target_wdata <= rb_wdata;
-                if (rb_addr[1:0] != 2'b00 || select(rb_addr[15:8]) == '0) begin
+            if (start) busy <= 1'b1;
+
+            if (decoded) begin
+                if (misaligned || selection == '0) begin
+                    busy <= 1'b0;
                     rb_ack <= 1'b1;
                     rb_err <= 1'b1;
                 end else begin
-                    target_req <= select(rb_addr[15:8]);
-                    busy <= 1'b1;
+                    target_req <= selection;
                 end
             end
 

@@ -24,14 +24,22 @@ module reg_fabric_bb #(
     // Decode the block
     // Station offsets 0x00 to 0x3F belong to the rate tracker, which is not
     // wired yet, so they fall through to the error answer.
+    logic [TARGETS-1:0] selection;
+
     always_comb begin
-        target_req = '0;
+        selection = '0;
         if (bbr_addr[15:8] == 8'h04)
-            target_req[0] = bbr_req;
+            selection[0] = 1'b1;
         else if (bbr_addr[15:8] == 8'h03)
-            target_req[1] = bbr_req;
+            selection[1] = 1'b1;
         else if (bbr_addr[15:10] == 6'b0001_00 && bbr_addr[7:6] != 2'd0 && 3'(bbr_addr[9:8]) < 3'(TARGETS - 2))
-            target_req[2 + bbr_addr[9:8]] = bbr_req;
+            selection[2 + bbr_addr[9:8]] = 1'b1;
+    end
+
+    // Register the block request, and drop it with the answer
+    always_ff @(posedge clk_bb or posedge rst_bb) begin
+        if (rst_bb) target_req <= '0;
+        else        target_req <= (bbr_req && !bbr_ack) ? selection : '0;
     end
 
     // Answer an unmapped access at once
@@ -39,7 +47,7 @@ module reg_fabric_bb #(
 
     always_ff @(posedge clk_bb or posedge rst_bb) begin
         if (rst_bb) unmapped_ack <= 1'b0;
-        else        unmapped_ack <= bbr_req && target_req == '0 && !unmapped_ack;
+        else        unmapped_ack <= bbr_req && selection == '0 && !unmapped_ack;
     end
 
     // Return the answer of the selected block
