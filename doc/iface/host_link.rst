@@ -264,6 +264,21 @@ serial-number order) and may then start its sequence anywhere. Requests with an
 equal session number follow the replay rule, and requests with an older one
 are dropped.
 
+The host must also keep these rules, which the register bridge relies on:
+
+* The first request of a session is sent alone, and the next one only after
+  its reply has arrived.
+* At most eight requests are outstanding, so every resend still finds its
+  reply in the cache.
+* A reply with status 3 means that the bridge holds no session (for example
+  after a reset of ``clk_sys``). The host then opens a new session with a
+  greater session number.
+
+The bridge refuses the first request after any of its resets and drops every
+request that arrives in the quiet time of 168 ms after the reset (section on
+the register bridge). It does not check the site field of the stream ID of a
+register packet.
+
 .. list-table:: Register reply
    :header-rows: 1
 
