@@ -216,8 +216,9 @@ start edge or the PPS position fails.
      - the read after the release, counters, output as the model gives it
    * - restart-reference
      - reference stopped for 20 us
-     - both PLLs relock with new phases, datapath restarts at second 1,006,
-       same delay as before (release run)
+     - both PLLs relock with new phases, the time base aligns on the third
+       edge after the loss and the datapath restarts at second 1,005, same
+       delay as before (release run)
    * - oscillator-stop
      - 25 MHz oscillator stopped for 0.1 s
      - ``clk_sys`` held in reset, air path as the model conceals it

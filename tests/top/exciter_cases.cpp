@@ -488,7 +488,7 @@ void reset_case(tb::Harness& harness, int bit, uint16_t probe, const std::string
     release.rules.push_back({1, "access right after the " + domain + " reset ends", [](uint32_t) { return true; }});
     expect_counters(harness, port, 0, 0);
     if (restarts)
-        standard_end(harness, kRestartWindowSeconds, kRestartEndSeconds, kStartSecond + 5);
+        standard_end(harness, kRestartWindowSeconds, kRestartEndSeconds, kStartSecond + 4);
     else
         standard_end(harness);
 }
@@ -497,7 +497,7 @@ void reset_case(tb::Harness& harness, int bit, uint16_t probe, const std::string
 void case_restart_reference(tb::Harness& harness) {
     scenario.add(seconds_fs(kActSeconds), kRefStop);
     scenario.add(seconds_fs(kActSeconds) + 2.0e10, kRefStart);
-    standard_end(harness, kRestartWindowSeconds, kRestartEndSeconds, kStartSecond + 5);
+    standard_end(harness, kRestartWindowSeconds, kRestartEndSeconds, kStartSecond + 4);
 }
 
 // Oscillator stopped for 0.1 s in mid-traffic
@@ -717,6 +717,10 @@ void check_samples(tb::Harness& harness) {
     for (int station = 0; station < narval::kStations; station++) {
         results[station] = tb::compare_dac(harness.dac[station], expected[station], origin_fs);
         const tb::DacResult& result = results[station];
+        const size_t nonzero = size_t(std::count_if(harness.dac[station].begin(), harness.dac[station].end(),
+                                                    [](const tb::DacWord& word) { return word.sample != 0; }));
+        harness.note("DAC " + std::to_string(station) + ": " + std::to_string(nonzero) + " of " +
+                     std::to_string(harness.dac[station].size()) + " words not zero");
         char text[160];
         std::snprintf(text, sizeof text, "station %d: %s, delay %lld + %.3f periods, %zu compared, %zu differ", station,
                       result.found ? "aligned" : "no alignment found", static_cast<long long>(result.delay),
