@@ -784,12 +784,12 @@ void tb_branch(tb::Harness& harness, const std::string& name) {
 
 void tb_analyse(tb::Harness& harness) {
     harness.note("PPS edges: " + std::to_string(scenario.pps_edges.size()));
-    harness.note(scenario.parity < 0 ? "bb_parity_odd not read"
-                                     : "bb_parity_odd " + std::to_string(scenario.parity) + " at the start");
     for (int port = 0; port < tb::kPorts; port++)
         harness.note("port " + std::to_string(port) + ": " + std::to_string(harness.ports[port].frames_sent) +
                      " frames sent, " + std::to_string(harness.ports[port].queue.size()) + " left unsent");
     check_replies(harness);
+    harness.note(scenario.parity < 0 ? "bb_parity_odd not read"
+                                     : "bb_parity_odd " + std::to_string(scenario.parity) + " at the start");
     if (!scenario.compare_output) return;
     harness.check_dac_framing();
     check_samples(harness);
