@@ -63,14 +63,14 @@ module regbridge_bbr #(
     // so it is stable whenever the other side can see a new toggle.
     logic        req_toggle;
     logic        ack_toggle;
-    logic        hold_we;
-    logic [15:0] hold_addr;
-    logic [31:0] hold_wdata;
+    logic        xfer_hold_we;
+    logic [15:0] xfer_hold_addr;
+    logic [31:0] xfer_hold_wdata;
     logic        busy;
     logic  [7:0] timer;
     wire         ack_at_sys;
-    logic        resp_err;
-    logic [31:0] resp_rdata;
+    logic        xfer_hold_err;
+    logic [31:0] xfer_hold_rdata;
 
     sync_bit u_ack (.clk(clk_sys), .rst(s_hold), .d(ack_toggle), .q(ack_at_sys));
 
@@ -103,8 +103,8 @@ module regbridge_bbr #(
             if (busy && sent && req_toggle == ack_at_sys) begin
                 busy  <= 1'b0;
                 ack   <= 1'b1;
-                err   <= resp_err;
-                rdata <= resp_rdata;
+                err   <= xfer_hold_err;
+                rdata <= xfer_hold_rdata;
             end else if (busy && timer == 8'(TIMEOUT)) begin
                 busy <= 1'b0;
                 ack  <= 1'b1;
@@ -118,13 +118,13 @@ module regbridge_bbr #(
         if (s_hold) begin
             req_toggle <= 1'b0;
             sent       <= 1'b0;
-            hold_we    <= 1'b0;
-            hold_addr  <= '0;
-            hold_wdata <= '0;
+            xfer_hold_we    <= 1'b0;
+            xfer_hold_addr  <= '0;
+            xfer_hold_wdata <= '0;
         end else if (busy && s_alive && s_peer_alive && req_toggle == ack_at_sys && !sent) begin
-            hold_we    <= we;
-            hold_addr  <= addr;
-            hold_wdata <= wdata;
+            xfer_hold_we    <= we;
+            xfer_hold_addr  <= addr;
+            xfer_hold_wdata <= wdata;
             req_toggle <= !req_toggle;
             sent       <= 1'b1;
         end else if (!busy) begin
@@ -148,24 +148,24 @@ module regbridge_bbr #(
             bbr_we     <= 1'b0;
             bbr_addr   <= '0;
             bbr_wdata  <= '0;
-            resp_err   <= 1'b0;
-            resp_rdata <= '0;
+            xfer_hold_err   <= 1'b0;
+            xfer_hold_rdata <= '0;
         end else if (!running) begin
             if (d_alive && d_peer_alive && req_at_bb != ack_toggle) begin
                 running   <= 1'b1;
                 bb_timer  <= '0;
                 bbr_req   <= 1'b1;
-                bbr_we    <= hold_we;
-                bbr_addr  <= hold_addr;
-                bbr_wdata <= hold_wdata;
+                bbr_we    <= xfer_hold_we;
+                bbr_addr  <= xfer_hold_addr;
+                bbr_wdata <= xfer_hold_wdata;
             end
         end else begin
             bb_timer <= bb_timer + 7'd1;
             if (bbr_ack || bb_timer == 7'(BB_TIMEOUT)) begin
                 running    <= 1'b0;
                 bbr_req    <= 1'b0;
-                resp_err   <= !bbr_ack || bbr_err;
-                resp_rdata <= bbr_ack ? bbr_rdata : 32'd0;
+                xfer_hold_err   <= !bbr_ack || bbr_err;
+                xfer_hold_rdata <= bbr_ack ? bbr_rdata : 32'd0;
                 ack_toggle <= !ack_toggle;
             end
         end
