@@ -291,7 +291,18 @@ Coverage and netlist
 ~~~~~~~~~~~~~~~~~~~~
 
 ``make coverage-top`` builds the testbench with ``--coverage-line``, runs every
-exciter case and reports the share of RTL lines under ``rtl/`` that were hit.
-The target is 90 %. ``make netlist-smoke`` runs the smoke case on the
-synthesized netlist with the Yosys ECP5 cell models in place. Both are release
-targets.
+exciter case of both case files and reports the share of RTL lines under
+``rtl/`` that were hit, merged with ``verilator_coverage``. The target is 90 %,
+and the report lists every file in ``build/tb/coverage/coverage.txt``. The
+instrumented testbench runs about three times slower than the plain one.
+
+``make netlist-smoke`` synthesizes a wrapper of ``exciter_top`` with the short
+second (``tests/netlist/exciter_short.sv``) with the flow's own synthesis
+script, writes it as Verilog and runs the smoke case on it with the Yosys ECP5
+cell models in place. The image netlist counts 61,440,000 ticks a second, and
+the smoke case needs four PPS edges, which a gate-level run of full seconds
+cannot reach. The Yosys library has no model of MULT18X18D, so
+``tests/netlist`` holds one for the unregistered mode that synthesis uses, and
+one of the Yosys tristate cell. The netlist run cannot cut the bridge's quiet
+time, so its register accesses wait for the top level to scale that time with
+``TICKS_PER_SECOND``. Both are release targets.
