@@ -487,6 +487,10 @@ void reset_case(tb::Harness& harness, int bit, uint16_t probe, const std::string
     Exchange& release = register_request(harness, port, release_fs, {write_operation(0x0008, 0), read_operation(probe)});
     release.rules.push_back({1, "access right after the " + domain + " reset ends", [](uint32_t) { return true; }});
     expect_counters(harness, port, 0, 0);
+
+    // A clk_bb reset returns the station and numerology registers to their
+    // reset values, so the host writes them again before the restart
+    if (restarts) configure(harness, act_fs + 0.3 * kSecondFs);
     if (restarts)
         standard_end(harness, kRestartWindowSeconds, kRestartEndSeconds, kStartSecond + 4);
     else
@@ -497,6 +501,7 @@ void reset_case(tb::Harness& harness, int bit, uint16_t probe, const std::string
 void case_restart_reference(tb::Harness& harness) {
     scenario.add(seconds_fs(kActSeconds), kRefStop);
     scenario.add(seconds_fs(kActSeconds) + 2.0e10, kRefStart);
+    configure(harness, seconds_fs(kActSeconds + 0.3));
     standard_end(harness, kRestartWindowSeconds, kRestartEndSeconds, kStartSecond + 4);
 }
 
