@@ -25,7 +25,9 @@ FLOW_RELATED := clk_det:clk_bb clk_bb:clk_det clk_bb:sclk_l clk_bb:sclk_r sclk_l
 PNR_SEEDS := 1 2 3 4
 PNR_TIMEOUT := 10800
 PNR_PRE_PLACE := $(wildcard constraints/floorplan.py)
-PNR_COMMAND = $(NEXTPNR) --json $(FLOW)/exciter.json --lpf $(FLOW_LPF) --placer static \
+# Route with timing-driven rip-up, which closed clk_sys on seed 1 where the
+# plain router and router2 did not (run 2026-12-21-pnr-router-options).
+PNR_COMMAND = $(NEXTPNR) --json $(FLOW)/exciter.json --lpf $(FLOW_LPF) --placer static --tmg-ripup \
               $(if $(PNR_PRE_PLACE),--pre-place $(PNR_PRE_PLACE))
 
 COMMON_RTL := $(sort $(wildcard rtl/common/*.sv))

@@ -132,8 +132,8 @@ after packing. The release target packs the routed committed seed.
 Place and route
 ~~~~~~~~~~~~~~~
 
-The release runs seeds 1, 2, 3 and 4 side by side with ``--placer static``
-and ``--detailed-timing-report``, and with the floorplan regions of
+The release runs seeds 1, 2, 3 and 4 side by side with ``--placer static``,
+``--tmg-ripup`` and ``--detailed-timing-report``, and with the floorplan regions of
 ``constraints/floorplan.py`` as a pre-place script when that file exists. Seed
 1 is the committed seed. A seed that
 runs longer than 3 h ends as a failed seed, because the static placer stalled
