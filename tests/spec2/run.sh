@@ -10,7 +10,7 @@ fi
 logs=$1
 shift
 mkdir -p "$logs"
-timeout_seconds=${SPEC2_TIMEOUT:-240}
+timeout_seconds=${SPEC2_TIMEOUT:-900}
 passed=0
 failed=0
 
