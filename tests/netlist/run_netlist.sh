@@ -16,6 +16,7 @@ for tool in yosys yosys-config verilator; do
     command -v "$tool" >/dev/null || fail "$tool is not installed"
 done
 [ -f "$model_lib" ] || fail "model library $model_lib is missing"
+model_lib=$(realpath "$model_lib")
 cells="$(yosys-config --datdir)/ecp5"
 [ -f "$cells/cells_sim.v" ] || fail "Yosys ECP5 cell models not found in $cells"
 
