@@ -1,0 +1,50 @@
+# Line coverage of the RTL from the top-level cases
+
+`make coverage-top` ran on a clean export of commit cf9c08d. The testbench
+was built with `--coverage-line`, every case wrote its own data file, and
+`verilator_coverage --write-info` merged them. The figure counts lines of
+files under `rtl/` only.
+
+## Result
+
+The CI cases (registers, the thirteen forked exciter cases, start-phases-2,
+start-phases-3 and studio-drift) gave 17 data files:
+
+```
+coverage: 9054 of 9393 RTL lines hit, 96.4 % against a target of 90 %
+pass  line coverage of rtl/ at least 90 %
+```
+
+The figure is carried by the six ROM tables (coefficients, sines, twiddles),
+whose 5,716 case lines are all hit by a running datapath. Without them the
+cases hit 3,341 of 3,677 lines, 90.9 %.
+
+| Files | Lines hit | Share |
+|---|---|---|
+| every file with a coverage point | 9,054 of 9,393 | 96.4 % |
+| the same without the six `*_rom.sv` tables | 3,341 of 3,677 | 90.9 % |
+
+The files below 85 % are the register blocks and the error paths of the host
+link, which the cases reach only in part:
+
+| File | Lines hit |
+|---|---|
+| `rtl/sched/sched_top.sv` | 21 of 37 (56.8 %) |
+| `rtl/top/station_regs.sv` | 52 of 77 (67.5 %) |
+| `rtl/top/control_regs.sv` | 27 of 36 (75.0 %) |
+| `rtl/sched/regbridge.sv` | 195 of 242 (80.6 %) |
+| `rtl/sbg/sbg_regs.sv` | 56 of 69 (81.2 %) |
+| `rtl/net/net_rx_mac.sv` | 88 of 107 (82.2 %) |
+| `rtl/net/net_tx_framer.sv` | 106 of 126 (84.1 %) |
+
+## Not counted
+
+Verilator counts only modules that the top instantiates. `rtl/rt/rt_tracker.sv`
+and `rtl/rt/rt_coef_rom.sv` are not wired into `exciter_top` and
+`rtl/common/gray_count_sync.sv` is not used, so none of them enters the
+figure. Files with no procedural line (`clock_core`, `reset_control`,
+`dac_port`, `net_top`, `net_port`, `net_core`, `net_rgmii_tx` and the two
+packages) have no coverage point either. The release cases (reset-bb,
+restart-reference, start-phases-5) were still running when this record was
+written and are not in the figure. The instrumented testbench ran about three
+times slower than the plain one (the registers case took 97 s against 30 s).
