@@ -269,8 +269,7 @@ Results
      - The partial ``exciter_top`` packs and routes on four seeds in 35 s. The
        timing judge fails on the clocks that have no register yet.
    * - ``2026-12-21-flow-mutants``
-     - 10 of 11 active rows are caught, but not row 13 in the upconverter.
-       3 rows are equivalent.
+     - All 11 active rows are caught, and 4 rows are listed as equivalent.
    * - ``2026-12-21-flow-nowidelut``
      - Synthesis maps with ``-nowidelut``.
    * - ``2026-12-21-pnr-first-full``

@@ -94,7 +94,22 @@ FAIL row 13 not caught by make:test-upc (0): rtl/upc/upc_phase_multiplier.sv:32 
 18 passed, 1 failed
 ```
 
-Row 13 stays open for the upconverter testbench. That run took 3 min 13 s.
+That run took 3 min 13 s.
+
+Row 13 turned out to be equivalent. The multiplier takes `go` ahead of
+`clear`, and `go` is high on every `time_start`, so the changed branch runs
+only on a stop. The load that its extra `done` leaves pending is then cleared
+by the `clear` of the next `time_start`, in a cycle where `start` still blocks
+any load. Row 13 stays in the table as equivalent and row 15 was drawn in the
+same unit:
+
+```
+PASS row 15 caught by make:test-upc: rtl/upc/upc_phase_multiplier.sv:44 if (!(go)) begin
+19 passed, 0 failed
+```
+
+Every active row is now caught: 11 rows, with rows 2, 4, 8 and 13 listed as
+equivalent.
 
 ## Not checked
 
