@@ -113,5 +113,5 @@ equivalent.
 
 ## Not checked
 
-The equivalence of rows 2, 4 and 8 rests on the reasoning above, not on a
-formal proof. Rows 13 and 14 were not analysed beyond the reading above.
+The equivalence of rows 2, 4, 8 and 13 rests on the reasoning above, not on a
+formal proof.
