@@ -294,7 +294,8 @@ Coverage and netlist
 exciter case of both case files and reports the share of RTL lines under
 ``rtl/`` that were hit, merged with ``verilator_coverage``. The target is 90 %,
 and the report lists every file in ``build/tb/coverage/coverage.txt``. The
-instrumented testbench runs about three times slower than the plain one.
+instrumented testbench ran about three times slower than the plain one (run
+record 2026-12-21-tb-coverage).
 
 ``make netlist-smoke`` synthesizes a wrapper of ``exciter_top`` with the short
 second (``tests/netlist/exciter_short.sv``) with the flow's own synthesis
@@ -306,3 +307,34 @@ cannot reach. The Yosys library has no model of MULT18X18D, so
 one of the Yosys tristate cell. The netlist run cannot cut the bridge's quiet
 time, so its register accesses wait for the top level to scale that time with
 ``TICKS_PER_SECOND``. Both are release targets.
+
+Results
+~~~~~~~
+
+.. list-table:: Verification results
+   :header-rows: 1
+
+   * - Run
+     - Result
+     - Run record
+   * - Top-level CI cases
+     - 12 of 13 forked cases, the registers case, both fresh starts and
+       studio-drift match the model on every word of all four DACs, with a
+       delay of 8 periods. reset-tx fails (the bridge cannot release a held
+       ``clk_tx``)
+     - 2026-12-21-tb-top-cases
+   * - Top-level release cases
+     - start-phases-5 passes, reset-bb and restart-reference listed open
+     - 2026-12-21-tb-top-cases
+   * - Line coverage, CI cases
+     - 96.4 % of RTL lines, 90.9 % without the ROM tables
+     - 2026-12-21-tb-coverage
+   * - Four-state run
+     - 20 checks pass, no unknown output after the resets
+     - 2026-12-21-tb-fourstate
+   * - Netlist smoke
+     - netlist built, smoke case not run (no register access)
+     - 2026-12-21-tb-netlist
+   * - Harness self-check
+     - three planted faults caught
+     - 2026-12-21-tb-harness
