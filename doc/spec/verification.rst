@@ -326,8 +326,8 @@ Results
    * - Top-level release cases
      - start-phases-5 passes, reset-bb and restart-reference listed open
      - 2026-12-21-tb-top-cases
-   * - Line coverage, CI cases
-     - 96.4 % of RTL lines, 90.9 % without the ROM tables
+   * - Line coverage, CI and release cases
+     - 96.5 % of RTL lines, 91.0 % without the ROM tables
      - 2026-12-21-tb-coverage
    * - Four-state run
      - 20 checks pass, no unknown output after the resets

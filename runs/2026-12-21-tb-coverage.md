@@ -19,10 +19,19 @@ The figure is carried by the six ROM tables (coefficients, sines, twiddles),
 whose 5,716 case lines are all hit by a running datapath. Without them the
 cases hit 3,341 of 3,677 lines, 90.9 %.
 
-| Files | Lines hit | Share |
-|---|---|---|
-| every file with a coverage point | 9,054 of 9,393 | 96.4 % |
-| the same without the six `*_rom.sv` tables | 3,341 of 3,677 | 90.9 % |
+The release cases (reset-bb, restart-reference, start-phases-5) then added
+three data files, although both restart cases failed their comparison in
+that run:
+
+```
+coverage: merging 20 data files
+coverage: 9060 of 9393 RTL lines hit, 96.5 % against a target of 90 %
+```
+
+| Cases | Lines hit | Share | Without the six `*_rom.sv` tables |
+|---|---|---|---|
+| CI cases, 17 data files | 9,054 of 9,393 | 96.4 % | 3,341 of 3,677 (90.9 %) |
+| CI and release cases, 20 data files | 9,060 of 9,393 | 96.5 % | 3,347 of 3,677 (91.0 %) |
 
 The files below 85 % are the register blocks and the error paths of the host
 link, which the cases reach only in part:
@@ -44,7 +53,6 @@ and `rtl/rt/rt_coef_rom.sv` are not wired into `exciter_top` and
 `rtl/common/gray_count_sync.sv` is not used, so none of them enters the
 figure. Files with no procedural line (`clock_core`, `reset_control`,
 `dac_port`, `net_top`, `net_port`, `net_core`, `net_rgmii_tx` and the two
-packages) have no coverage point either. The release cases (reset-bb,
-restart-reference, start-phases-5) were still running when this record was
-written and are not in the figure. The instrumented testbench ran about three
-times slower than the plain one (the registers case took 97 s against 30 s).
+packages) have no coverage point either. The whole coverage run took 26 min 56 s
+of wall time, and the instrumented testbench ran about three times slower than
+the plain one (the registers case took 97 s against 30 s).
