@@ -212,7 +212,9 @@ start edge or the PPS position fails.
    * - reset-bb (release run), reset-sys, reset-sclk-l, reset-sclk-r,
        reset-tx, reset-rx-main, reset-rx-backup
      - one domain held through register 0x0008 for 0.05 s, then released
-       by a request that reads a register behind it in the same packet
+       by a request that reads a register behind it in the same packet. After
+       a ``clk_bb`` reset the host writes the station and numerology
+       registers again, since the reset returns them to their reset values
      - the read after the release, counters, output as the model gives it
    * - restart-reference
      - reference stopped for 20 us
@@ -324,7 +326,8 @@ Results
        ``clk_tx``)
      - 2026-12-21-tb-top-cases
    * - Top-level release cases
-     - start-phases-5 passes, reset-bb and restart-reference listed open
+     - start-phases-5, reset-bb and restart-reference match the model on
+       every word after the start or restart, with a delay of 8 periods
      - 2026-12-21-tb-top-cases
    * - Line coverage, CI and release cases
      - 96.5 % of RTL lines, 91.0 % without the ROM tables

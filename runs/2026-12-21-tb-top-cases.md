@@ -18,7 +18,8 @@ exciter cases compare every DAC word of all four stations with the model over
 | start-phases-2 (PPS 1.6 ns), start-phases-3 (PPS 6.5 ns) | 31 each | pass |
 | studio-drift (100 ppm) | 24 | pass |
 | start-phases-5 (release, PPS 3.0 ns) | 31 | pass |
-| reset-bb, restart-reference (release) | 24 and 19 passed, 4 failed each | FAIL |
+| reset-bb, restart-reference (release, 0f14d18) | 24 and 19 passed, 4 failed each | FAIL |
+| reset-bb, restart-reference (release, 9405a6e) | 28 and 23 | pass |
 
 Every passing case found the same delay on all four DACs:
 
@@ -68,6 +69,7 @@ carriers at its job and lets the combiner see its state 256 x s slots later.
 | smoke, delay on every DAC | 7 + 0.468 periods | 8 - 0.032 periods |
 | lost, words of DAC 3 that differ | 291,645 of 1,310,720 | 0 |
 | short-frames, register replies | 5 of 7 | all |
+| reset-bb and restart-reference, words that match after the restart | none aligned | 786,432 of 786,432 on each DAC |
 
 ## Open
 
@@ -79,10 +81,22 @@ the stream words stop as well, so every station loses its audio and carriers
 485,416 words). A hold of a domain on the reply path cannot be undone through
 the register path as built.
 
-reset-bb and restart-reference restart the datapath at second 1,005, one
-earlier than the case expected, and the output after the restart does not
-align with a model started at 1,005 on any DAC. The expectation is now 1,005.
-The cause of the mismatch was not found in this session, so both stay listed.
+reset-bb and restart-reference first failed. They restart the datapath at
+second 1,005, one second earlier than the cases expected, because the time
+base aligns on the third PPS edge after the loss and starts at the next one.
+The output after the restart matched no model, because a reset of `clk_bb`
+returns the station and numerology registers to their reset values (the
+upconverters come back disabled) while the model kept the configuration. The
+cases now write the registers again 0.3 s after the loss, as a host must, and
+on a clean export of 9405a6e both match on every word of all four DACs after
+the restart, with the delay of 8 periods (8 - 0.035) and no spread:
 
-The CI time on an idle machine, the coverage of these runs and the netlist
-run are in their own records or were not run.
+```
+pass  datapath start second read back: read 0x000003ED
+      station 0: aligned, delay 8 + -0.035 periods, 786432 compared, 0 differ
+pass  pipeline delay equals the stated one: 8 periods against 8
+28 passed, 0 failed
+```
+
+The CI time on an idle machine was not measured. Coverage and the netlist
+run have their own records.
