@@ -2,33 +2,81 @@
 
 Production image of a four-station FM-plus-HD Radio hybrid exciter on a Lattice
 ECP5 LFE5U-85F, speed grade 8, CABGA381, written in SystemVerilog with a
-bit-exact C++ reference model.
+bit-exact C++ reference model. Each station takes stereo audio, RDS blocks and
+mapped OFDM carriers from its studio host over UDP, builds the FM composite and
+the HD sidebands, sums them under level loops and crest control, and leaves as
+a real IF at 122.88 MS/s on its own LVDS DAC.
 
 ## Documents
 
 | Document | Contents |
 | --- | --- |
-| doc/specification.rst | Station path, numeric behaviour of every unit, sizes and margins |
-| doc/interface.rst | Pins, host packets, registers, DAC lanes and unit boundaries |
-| doc/design_review.rst | Review findings with their fixes and tests |
-| runs/ | Records of the runs that decided something |
+| doc/specification.rst | Station path, numeric behaviour of every unit, clock and reset plan, floorplan, sizes and margins, targets fixed from the model |
+| doc/interface.rst | Pins, host packets, registers, DAC lanes and unit boundaries, with the outcome wherever two requests meet |
+| doc/pinout.rst | Pin and bank plan, generated from tools/pins/pinplan.csv |
+| doc/design_review.rst | Review findings with their fixes and the tests that cover them |
+| runs/ | Records of the runs that decided something, with their figures |
 
 ## Commands
 
-The test command is `make ci`, which `.ci/run` calls from a clean checkout. It
-lints the RTL, runs the model tests, the unit testbenches and the top-level
-testbench, synthesizes the whole design and packs it for the device.
+The test command is `make ci`. `.ci/run` installs what it needs, checks that
+the FPGA tools of the machine image are present and calls `make ci` from an
+empty build folder. It lints the RTL, runs the model tests, every unit bench
+and specification bench, the top-level testbench, the four-state run, the
+planted-bug check and the document checks, synthesizes the whole design and
+packs it for the device.
 
 | Command | What it does |
 | --- | --- |
 | `make ci` | Everything that CI runs |
-| `make release` | Every full-size result from committed files (place and route on four seeds, out-of-context timing, coverage, netlist test) |
-| `make model` | Murphi models of the redundancy and replay protocols |
+| `make release` | Every full-size result from committed files: place and route of four seeds with the timing judge, crossing check, floorplan check, placement picture and bitstream, out-of-context runs of every unit, long benches, release cases of the top-level testbench, coverage and the netlist run |
+| `make model` | Murphi models of the redundancy and replay protocols (needs Debian's rumur) |
+| `make pinplan` | Regenerate the LPF and the pinout table from the pin plan |
 
 Make `build/` a link to a folder outside the checkout (for example under
-/var/cache) if you want results kept between checkouts. Every stage rebuilds
-when the content of its inputs changes.
+/var/cache) to keep results between checkouts. Every stage rebuilds when the
+content of its inputs changes, not their dates.
+
+The tools are Yosys 0.69 with its slang front end, nextpnr-ecp5 0.11.1 with
+`--placer static`, ecppack, Verilator 5.046, Icarus Verilog 13 and rumur.
 
 ## Status
 
-Nothing is built yet.
+### Met
+
+| Item | Figure | Commit | Run record |
+| --- | --- | --- | --- |
+| Full place and route, every clock, setup and hold | Committed seed 1 and seed 4 meet every clock: `clk_bb` 77.63 and 73.16 MHz (61.44), `clk_sys` 105.94 and 109.52 MHz (100), `sclk_l` 160.69 and 171.88, `sclk_r` 189.14 and 183.65 MHz (122.88), `clk_tx` and both `rxc` 148 MHz or more (125); no hold violation | b7cc0b4 | runs/2026-12-21-timing-clk-sys.md |
+| Synthesis of the whole design | 45,915 LUT4, 34,657 FF, 93 DP16KD, 74 MULT18X18D, 156 I/O | 3f17150 | runs/2026-12-21-top-wiring.md |
+| Floorplan | Every constrained multiplier and EBR inside its region; row R58 holds only the upconverter and FM multipliers of stations 1 and 3 | 635741c | runs/2026-12-21-top-floorplan.md |
+| Top-level testbench against the model | Every DAC word of all four stations equal to the model (786,433 words per DAC and case) in 16 of 17 cases; delay 8 periods on every DAC, spread between channels 0.000 periods | 0f14d18, 9405a6e | runs/2026-12-21-tb-top-cases.md |
+| Line coverage of the RTL from the top-level cases | 96.5 % (91.0 % without the ROM tables) | 9405a6e | runs/2026-12-21-tb-coverage.md |
+| Four-state run after reset (Icarus) | No x or z on any output, planted x reported | see record | runs/2026-12-21-tb-fourstate.md |
+| Murphi models | Five configurations pass, largest 6,255,461 states in 122 s | 1f06837 | runs/2026-12-21-murphi-models.md |
+| Out-of-context timing of every unit | Upconverter `clk_bb` 155 to 173 MHz, `sclk` 351 to 404 MHz; sideband generator 110.9 to 117.0 MHz; FM 116.7 to 117.5 MHz; combiner 125.5 to 128.8 MHz; scheduler and bridge `clk_bb` 84.6 to 94.6, `clk_sys` 151.0 to 158.7 MHz; rate tracker 98.1 to 101.1 MHz; Ethernet `rxc` 199.1, `clk_tx` 174.8, `clk_sys` 138.3 MHz or more | per record | runs/2026-12-21-*-ooc*.md, runs/2026-12-21-net-reset-fixes.md |
+| Targets fixed from the model | Crest, MER, upconverter image and spurs, resampler rejection, FM deviation and injection, rate tracker; each met by the model | per record | doc/spec/targets.rst, runs/2026-12-21-crest-targets.md |
+| Rate tracker under studio drift (unit) | Delay within 0.47 sample at +-100 ppm in the RTL bench, 0.0082 sample after 0.5 s in the model | 2fe3d34 | runs/2026-12-21-rt-unit-bench.md, runs/2026-12-21-rt-targets.md |
+| Independent specification benches | Upconverter, sideband generator, FM, combiner, shared blocks, Ethernet, time base, scheduler and bridge: all pass | per record | runs/2026-12-21-ver-spec-benches.md, runs/2026-12-21-ver2-spec-benches.md |
+| Planted bugs | Every active row caught | 1436f89 | runs/2026-12-21-flow-mutants.md |
+| Pin plan | 134 ports on 156 balls, every pin checked against the device database | f0f3e8b | runs/2026-12-21-top-pinplan.md |
+
+### Known issues
+
+| Item | State and reason |
+| --- | --- |
+| `reset-tx` top-level case | Fails: holding `clk_tx` in reset through the control register blocks the register reply path, so the bridge never takes the request that releases it and the stream path stops. See runs/2026-12-21-tb-top-cases.md. |
+| Timing on seeds 2 and 3 | `clk_sys` at 92.54 and 95.75 MHz on the router ready into a receive FIFO clock enable (runs/2026-12-21-timing-clk-sys.md). The judge needs the committed seed and one other, which it has. |
+| Bitstream of the routed design | Not yet written from a routed result. CI packs the synthesized design with `nextpnr --pack-only`. |
+| Rate tracker in the top level | Built and tested as a unit, not wired: the chain model has no tracker stage yet. The FM units take the jitter-buffer reader's audio, so the top level does not yet hold the diversity delay under a drifting studio clock over many seconds. |
+| SRAM controller, delay arbiter and delay line | Not built. Rules in the delay-line section of the specification, including the unwritten-range mute. The diversity delay is zero. |
+| Clock monitors and capture buffer | Not built. Register blocks 0x0500 to 0x0FFF answer with an error. |
+| Netlist smoke test | Netlist built, smoke case not run: it needs about 45 min and the bridge's 168 ms quiet time (runs/2026-12-21-tb-netlist.md). |
+| 534 and 640 carriers at the top level | The top-level cases use the 24-carrier test set. 534 carriers run in the sideband unit bench and the crest run, 640 nowhere yet. |
+| Resources over the unit estimates | Ethernet 4,951 LUT sites against 4,800, scheduler and bridge 3,718 against 3,500, rate tracker 1,468 against 1,300, FM 2,609 against 2,600. The whole design is below the 54,200 estimate. |
+| Upconverter spurs at small-denominator words | Words within the excluded set of the upconverter section reach -94.3 dBc (fs/5). |
+| Crest MER at -14 dBc | The target fixed from the whole-sum model is 42 dB. An earlier sweep on a stand-in signal had given 43 dB, which the default threshold misses on the real signal by 0.2 to 0.4 dB. |
+| CI time | The top-level testbench takes about 8.5 min under load. |
+
+The release run of the top-level testbench found that `reset-bb` and
+`restart-reference` match the model after a restart only once the host writes
+its registers again (runs/2026-12-21-tb-top-cases.md).
