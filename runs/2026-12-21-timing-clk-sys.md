@@ -107,9 +107,22 @@ ready or the FIFO read data, which belong to the Ethernet unit.
 `2026-12-21-timing-clk-sys.png` is the placement of seed 1 from
 `flow/draw_placement.py` (83,133 placed cells, none without a site).
 
+## Crossings
+
+`make crossings` on seed 1 finds 613 crossings and fails on the same 81 as
+before. All of them are the held-data registers of `regbridge_bbr`
+(`hold_addr`, `hold_we` and the rest), whose names do not begin with
+`xfer_hold`. The change adds no crossing.
+
+```
+FAIL UNLISTED clk_sys -> clk_bb: u_bbr.hold_we -> u_bbr.hold_we_TRELLIS_FF_DI.M arrival 0.91 ns (no allowed kind)
+532 passed, 81 failed
+```
+
 ## Not checked
 
-* The bitstream was not written.
+* The bitstream was not written, because the release target follows the
+  crossing check, which fails.
 * `make test-top` ran under a machine load near 60, and four of its cases hit
   the 600 s time-out. Only `exciter` and `start-phases-2` were rerun with a
   longer time-out, so `start-phases-3` and `studio-drift` were not run on this
