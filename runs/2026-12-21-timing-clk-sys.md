@@ -121,8 +121,7 @@ FAIL UNLISTED clk_sys -> clk_bb: u_bbr.hold_we -> u_bbr.hold_we_TRELLIS_FF_DI.M 
 
 ## Not checked
 
-* The bitstream was not written, because the release target follows the
-  crossing check, which fails.
+* The bitstream was not written.
 * `make test-top` ran under a machine load near 60, and four of its cases hit
   the 600 s time-out. Only `exciter` and `start-phases-2` were rerun with a
   longer time-out, so `start-phases-3` and `studio-drift` were not run on this
