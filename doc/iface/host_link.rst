@@ -315,7 +315,10 @@ register packet.
 The reply leaves with IPv4 flag DF, time to live 64, identification 0, source
 address and UDP source port of the Ethernet port, and UDP checksum zero. A
 reply for a port that has not yet received a register request since its
-``clk_sys`` reset is dropped and counted in ``DROP_REPLY``.
+``clk_sys`` reset is dropped and counted in ``DROP_REPLY``. So is a reply whose
+port cannot send because ``clk_tx`` is in reset: the framer waits up to 64
+``clk_sys`` cycles for the transmit FIFO to open, then takes the reply whole
+and drops it, so the register bridge never waits on a port that cannot send.
 
 Packet sizes
 ~~~~~~~~~~~~

@@ -133,6 +133,13 @@ port's transmit FIFO. It computes the IPv4 header checksum while it writes the
 first header words. The frame is committed when the word with ``last`` arrives
 as the descriptor said, and rewound and counted in ``DROP_REPLY`` otherwise.
 
+A reply whose port has a closed transmit FIFO waits up to 64 ``clk_sys``
+cycles for it to open. That is enough for the release handshake after
+``rst_tx``, so a reply offered in the first cycle after the release is sent.
+If the FIFO is still closed after 64 cycles (``clk_tx`` in reset or without a
+clock), the framer takes the whole reply, drops it and counts it in
+``DROP_REPLY``, so the register bridge never waits on a port that cannot send.
+
 The transmit FIFO holds 1,024 words in two DP16KD. The largest reply takes
 380 words, so two fit. ``net_tx_mac`` sends seven 0x55 bytes, the SFD, the
 frame from the third byte of its first data word, zero padding up to 60
@@ -192,11 +199,13 @@ frame in the FIFO is therefore either read whole or dropped whole.
        ``request_valid`` and ``reply_ready`` are low during the reset, and a
        register access in the first cycle after it is answered in the next
        cycle. The framer takes no reply word, not even a stray one without
-       ``first``, until the transmit FIFO of that word's port has reopened.
+       ``first``, while ``rst_sys`` is asserted.
    * - ``rst_tx``
      - Both transmit FIFOs empty. A frame on the wire is cut short, which
        the PHY sees as a bad FCS, and a reply that the framer was writing is
-       counted in ``DROP_REPLY``.
+       counted in ``DROP_REPLY``. Its written part is discarded with the
+       FIFO, so it never leaves later. Replies offered during the reset are
+       dropped and counted after the 64-cycle wait.
    * - ``rst_bb``
      - The stream FIFO empties and ``stream_valid`` stays low until both sides
        have left reset. The router drops stream packets meanwhile and counts
@@ -313,6 +322,13 @@ run ``2026-12-21-net-unit-bench``, and those of the last two from run
        waiting, then a new request
      - ``reply_ready`` low in every reset cycle, the waiting reply counted in
        ``DROP_REPLY``, the next reply whole
+   * - ``reply_tx_reset``
+     - ``rst_tx`` asserted while a reply of 125 words is being written, two
+       whole replies offered during the reset, then a new request after the
+       release
+     - all reply words taken within 5 us during the reset, ``DROP_REPLY``
+       up by 3, the next reply the only new frame and whole, ``TX_REPLY``
+       counting only the sent replies (run ``2026-12-21-net-tx-reset``)
    * - ``reset_reading``
      - ``rst_rx_main``, and in a second run ``rst_rx_backup``, for 2 us while
        the router forwards a packet of that port, with the stream output

@@ -104,12 +104,32 @@ module net_tx_framer (
         endcase
     end
 
+    // Track own reset
+    logic running;
+
+    always_ff @(posedge clk or posedge rst) begin
+        if (rst) running <= 1'b0;
+        else     running <= 1'b1;
+    end
+
+    // Time a reply waiting on a closed port
+    // A reply waits up to 64 cycles for its transmit FIFO to open, which
+    // covers the release handshake after rst_tx. After that it is taken and
+    // dropped, so a port held in reset or without clk_tx never stalls the bridge.
+    logic [6:0] wait_count;
+    wire        give_up = wait_count[6];
+    wire        waiting = state == IDLE && reply_valid && running && !arp_start && !fifo_open[reply_port];
+
+    always_ff @(posedge clk or posedge rst) begin
+        if (rst)                      wait_count <= '0;
+        else if (!waiting || give_up) wait_count <= '0;
+        else                          wait_count <= wait_count + 1'b1;
+    end
+
     // Take reply words while there is room
-    // In idle a stray word also waits for an open FIFO, so that nothing is
-    // taken while rst_sys holds both FIFOs closed.
     always_comb begin
         case (state)
-            IDLE:    reply_ready = ~arp_start & fifo_open[reply_port];
+            IDLE:    reply_ready = running & ~arp_start & (fifo_open[reply_port] | give_up);
             PAYLOAD: reply_ready = room & open;
             SKIP:    reply_ready = 1'b1;
             default: reply_ready = 1'b0;
@@ -173,7 +193,7 @@ module net_tx_framer (
                         target_port <= peer_port[reply_port];
                         words       <= descriptor_words[8:0];
                         words_left  <= descriptor_words[8:0];
-                        if (descriptor_good) begin
+                        if (descriptor_good && fifo_open[reply_port]) begin
                             state <= BUILD;
                         end else begin
                             event_drop[reply_port] <= 1'b1;

@@ -933,6 +933,69 @@ void case_reply_reset() {
     check(sent.size() == replies_before + 1 && sent.back() == want, "reply after rst_sys is whole and correct");
 }
 
+// Case: replies offered while clk_tx is in reset
+void case_reply_tx_reset() {
+    std::printf("case reply_tx_reset\n");
+    Bench bench(0.0, 0.0);
+    start(bench);
+
+    // Learn the main peer with one request and its reply
+    const Endpoint host = host_endpoint(0);
+    const Endpoint local = port_reset_endpoint(0);
+    bench.send(0, frame_sent(udp_frame(host, local, request_payload(60, 2)), 0), 30);
+    bench.settle();
+    const size_t replies_before = tx_frames(bench, 0).size();
+    check(replies_before == 1, "reply to the first request is sent");
+    const uint32_t drops_before = bench.read(0x0258);
+
+    // Offer a long reply and assert rst_tx once its payload is being written
+    bench.auto_reply = false;
+    auto offer = [&](uint32_t sequence, int operations) {
+        const std::vector<uint32_t> reply = Bench::reply_payload(request_payload(sequence, operations));
+        bench.reply_queue.push_back((1ull << 33) | descriptor(0, int(reply.size())));
+        for (size_t n = 0; n < reply.size(); n++)
+            bench.reply_queue.push_back((uint64_t(n + 1 == reply.size()) << 32) | reply[n]);
+    };
+    offer(61, 60);
+    const Vnet_top___024root& root = *bench.top.rootp;
+    const bool writing = bench.run_until(
+        [&] { return root.net_top__DOT__u_core__DOT__u_tx_framer__DOT__state == 2; }, 20000.0);
+    check(writing, "framer is writing the payload when rst_tx is asserted");
+    std::printf("rst_tx asserted with %zu reply words left\n", bench.reply_queue.size());
+    bench.set_reset(TX, 1);
+    bench.top.eval();
+
+    // Offer two whole replies while rst_tx is held and time how long they wait
+    bench.run(bench.now + 1000.0);
+    offer(62, 2);
+    offer(63, 3);
+    const double offered_at = bench.now;
+    const bool drained = bench.run_until([&] { return bench.reply_queue.empty(); }, 5000.0);
+    std::printf("note  reply words %s after %.0f ns in rst_tx\n", drained ? "all taken" : "still waiting",
+                bench.now - offered_at);
+    check(drained, "reply_ready does not wait on a transmit FIFO in reset");
+    bench.run(bench.now + 2000.0);
+    const size_t tx_in_reset = tx_frames(bench, 0).size();
+
+    // Release rst_tx and check the drops
+    bench.release_pending[TX] = true;
+    bench.run(bench.now + 5000.0);
+    const uint32_t drops = bench.read(0x0258) - drops_before;
+    std::printf("note  DROP_REPLY rose by %u\n", drops);
+    check(drops == 3, "cut reply and both replies in reset counted in DROP_REPLY");
+
+    // The next reply after the release leaves whole, with nothing before it
+    bench.auto_reply = true;
+    bench.send(0, frame_sent(udp_frame(host, local, request_payload(64, 2)), 0), 30);
+    bench.settle();
+    const std::vector<std::vector<uint8_t>> sent = tx_frames(bench, 0);
+    const std::vector<uint8_t> want = udp_frame(local, host, Bench::reply_payload(request_payload(64, 2)));
+    std::printf("note  %zu frames sent before rst_tx, %zu by its release, %zu at the end\n", replies_before,
+                tx_in_reset, sent.size());
+    check(sent.size() == tx_in_reset + 1 && sent.back() == want, "reply after rst_tx is the only new frame and whole");
+    check(bench.read(0x0250) == 2, "TX_REPLY counts only the replies that were sent");
+}
+
 // Case: a receive reset while the router reads a frame of that port
 void case_reset_reading(int port) {
     const Domain domain = port ? RX_BACKUP : RX_MAIN;
@@ -1006,6 +1069,7 @@ int main(int argc, char** argv) {
     if (which == "all" || which == "overflow") case_overflow();
     if (which == "all" || which == "resets") case_resets();
     if (which == "all" || which == "reply_reset") case_reply_reset();
+    if (which == "all" || which == "reply_tx_reset") case_reply_tx_reset();
     if (which == "all" || which == "reset_reading") {
         case_reset_reading(0);
         case_reset_reading(1);
