@@ -224,6 +224,51 @@ handshake crossing with the same signals prefixed ``bbr_``.
      - Station s: rate tracker (+0x00), FM composite (+0x40), combiner
        (+0x80), upconverter (+0xC0)
 
+Requests that meet
+------------------
+
+Where two requests can meet on one address or resource, the outcome is fixed
+as follows. The sections named in the last column give the details.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Requests
+     - Outcome
+     - Section
+   * - Two copies of one audio packet or carrier half, one from each port
+     - The first copy that reaches a free slot owns it. The later copy is
+       counted in ``DUPLICATE`` and its payload is discarded, even when its
+       samples differ.
+     - Redundancy and replay rules
+   * - A numerology write while a symbol is being built
+     - The write goes to a shadow copy. The sideband generator takes the
+       whole symbol set at a fixed cycle before each symbol, so a write before
+       that cycle applies to the next symbol and a write in that cycle or later
+       to the one after. Prefix length and resampler ratio apply at the next
+       start.
+     - Sideband generator registers
+   * - A register request and its retransmission on the other port
+     - Only the next sequence number executes. A copy of any of the last eight
+       is answered from the reply cache and never executed twice.
+     - Register bridge
+   * - A register access and a reset of the domain behind it
+     - The access ends with ``rb_err`` within 256 ``clk_sys`` cycles and is
+       never executed later.
+     - Register bus
+   * - A counter read in the cycle of its update
+     - The read returns the value before the update.
+     - Ethernet port registers
+   * - Two SRAM requests in one cycle (not built)
+     - Round robin over the eight station requests and the test port. A test
+       access that meets a station access to the same word sees the word
+       before or after the station's write, in the order of the round robin.
+     - SRAM arbitration
+   * - A capture trigger during a read-out (not built)
+     - The trigger is ignored and counted. The host re-arms after its
+       read-out.
+     - Capture buffer
+
 .. include:: iface/pins.rst
 
 .. include:: iface/time.rst
