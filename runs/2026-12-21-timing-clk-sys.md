@@ -78,9 +78,19 @@ The unit benches passed on the committed RTL:
 | `make test-fabric` | 91 passed, 0 failed |
 | `make lint` | 5 passed, 0 failed |
 
-Of the top-level cases, `registers`, `start-phases-2` (31 passed) and 12 of
-the 13 forked exciter cases pass. `reset-tx` fails with the same 18 passed and
-10 failed as before this change (run `2026-12-21-tb-top-cases`).
+The top-level cases of `make test-top` were run on the same RTL. The first
+run was under a machine load near 60, and four cases hit the 600 s time-out,
+so those four were run again with a time-out of 3,600 s. Every case passes
+except `reset-tx`, which fails with the same 18 passed and 10 failed as before
+this change (run `2026-12-21-tb-top-cases`).
+
+| Case | Result |
+|---|---|
+| harness and its three planted faults | pass |
+| registers | 9 passed, 0 failed |
+| exciter, 13 forked cases | 12 pass, `reset-tx` 18 passed, 10 failed |
+| start-phases-2, start-phases-3 | 31 passed, 0 failed each |
+| studio-drift | 24 passed, 0 failed |
 
 ## Still failing
 
@@ -122,9 +132,7 @@ FAIL UNLISTED clk_sys -> clk_bb: u_bbr.hold_we -> u_bbr.hold_we_TRELLIS_FF_DI.M 
 ## Not checked
 
 * The bitstream was not written.
-* `make test-top` ran under a machine load near 60, and four of its cases hit
-  the 600 s time-out. Only `exciter` and `start-phases-2` were rerun with a
-  longer time-out, so `start-phases-3` and `studio-drift` were not run on this
-  RTL.
+* The release cases of the top-level testbench and the netlist smoke run were
+  not run.
 * The out-of-context runs of the bridge and the Ethernet unit were not
   repeated.
