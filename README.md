@@ -66,7 +66,7 @@ The tools are Yosys 0.69 with its slang front end, nextpnr-ecp5 0.11.1 with
 | --- | --- |
 | `reset-tx` top-level case | Listed miss, run in CI as a case that must fail. Holding `clk_tx` in reset no longer stalls the register bridge (every DAC word now equals the model), but the reply to the request that releases the hold is lost, likely because the transmit FIFO has not reopened within the framer's 64-cycle wait (runs/2026-12-21-net-tx-reset.md, 26 passed, 2 failed). |
 | Timing on seeds 2 and 3 | `clk_sys` at 92.54 and 95.75 MHz on the router ready into a receive FIFO clock enable (runs/2026-12-21-timing-clk-sys.md). The judge needs the committed seed and one other, which it has. |
-| Bitstream of the routed design | Not yet written from a routed result. CI packs the synthesized design with `nextpnr --pack-only`. |
+| Bitstream of the current head | The routed seed 1 of b7cc0b4 packs into a bitstream (runs/2026-12-21-pnr-bitstream.md). The head changes the reply framer and the names of the register crossing's held registers, so its own place and route, crossing check and bitstream are still to be run. |
 | Rate tracker in the top level | Built and tested as a unit, not wired: the chain model has no tracker stage yet. The FM units take the jitter-buffer reader's audio, so the top level does not yet hold the diversity delay under a drifting studio clock over many seconds. |
 | SRAM controller, delay arbiter and delay line | Not built. Rules in the delay-line section of the specification, including the unwritten-range mute. The diversity delay is zero. |
 | Clock monitors and capture buffer | Not built. Register blocks 0x0500 to 0x0FFF answer with an error. |
