@@ -73,6 +73,16 @@ class Netlist:
         bits = self.cells[cell_name]["connections"].get(port, [])
         return [name for bit in bits if isinstance(bit, int) for name in self.net_names(bit)]
 
+    def clock_of(self, cell_name):
+        """Name the clock net of a sequential cell, or None."""
+        cell = self.cells[cell_name]
+        for port in ("CLK", "WCK", "CLKA", "CLKB", "CLK0", "SCLK"):
+            bits = cell["connections"].get(port, [])
+            if bits and isinstance(bits[0], int):
+                names = self.net_names(bits[0])
+                return names[0] if names else None
+        return None
+
     def source_file(self, cell_name):
         return self.cells[cell_name].get("attributes", {}).get("src", "")
 
@@ -220,8 +230,11 @@ def main():
                 continue
             half = launch_event.split()[0] != capture_event.split()[0]
 
-            # Classify the crossing
+            # Classify the crossing by the registers of the launching clock
             sources, logic_cells = netlist.sources(driver_cell)
+            launching = {cell for cell in sources
+                         if canonical_clock("posedge " + (netlist.clock_of(cell) or ""), clocks) in (launch, None)}
+            sources = launching or sources
             source_names = sorted({name for cell in sources for port in ("Q", "F", "F0", "F1")
                                    for name in netlist.output_names(cell, port)
                                    if port in netlist.cells[cell]["connections"]})

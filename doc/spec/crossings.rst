@@ -110,7 +110,8 @@ no defined result, so you must keep such a read and write apart.
 Naming rules
 ~~~~~~~~~~~~
 
-The checker recognizes a crossing by the registers at its two ends. A unit
+The checker recognizes a crossing by the registers at its two ends, and it
+looks only at the registers of the launching clock. A unit
 that writes its own synchronizer instead of using the shared blocks must follow
 the same names, because any other crossing fails the check.
 
@@ -213,3 +214,10 @@ the check sees of such a FIFO.
        4 clock control, 81 unlisted
      - fails for the same 81
      - ``2026-12-21-pnr-floorplan``
+   * - Whole ``exciter_top`` with ``--tmg-ripup``, seed 1
+     - 613
+     - 52 synchronizer, 134 gray, 87 reset, 296 held data, 38 related,
+       4 clock control, 2 unlisted
+     - fails on the error flag of the register bridge, whose held name is lost
+       in synthesis
+     - ``2026-12-21-pnr-release-tmg-ripup``

@@ -279,3 +279,8 @@ Results
      - With the floorplan regions, seed 2 meets every clock. Seeds 1, 3 and 4
        miss ``clk_sys`` (94.3 to 95.6 MHz) on the path from the register
        bridge to the receive FIFO.
+   * - ``2026-12-21-pnr-router-options``
+     - With ``--tmg-ripup``, seed 1 meets every clock, and router2 is worse.
+   * - ``2026-12-21-pnr-release-tmg-ripup``
+     - All four seeds meet every clock with no hold violation, and the
+       bitstream is packed. The crossing check leaves two endpoints unlisted.
