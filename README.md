@@ -46,8 +46,8 @@ The tools are Yosys 0.69 with its slang front end, nextpnr-ecp5 0.11.1 with
 
 | Item | Figure | Commit | Run record |
 | --- | --- | --- | --- |
-| Full place and route, every clock, setup and hold | All four seeds meet every clock with no hold violation: worst seed `clk_bb` 69.84 MHz (61.44), `clk_sys` 100.53 MHz (100), `sclk_l` 144.51 and `sclk_r` 164.10 MHz (122.88), `clk_tx` 146.26 MHz and both `rxc` 155.21 MHz or more (125); 44,830 LUT sites, 93 DP16KD, 74 MULT18X18D; seed 1 packs into a bitstream | bbc4b92 | runs/2026-12-21-pnr-release-tmg-ripup.md |
-| Crossing check of the routed design | 611 of 613 crossing endpoints listed and inside their bounds | bbc4b92 | runs/2026-12-21-pnr-release-tmg-ripup.md |
+| Full place and route, every clock, setup and hold | All four seeds meet every clock with no hold violation: worst seed `clk_bb` 71.07 MHz (61.44), `clk_sys` 103.43 MHz (100), `sclk_l` 162.21 and `sclk_r` 174.64 MHz (122.88), `clk_tx` 142.82 MHz and both `rxc` 145.50 MHz or more (125); 44,881 LUT4, 93 DP16KD, 74 MULT18X18D; seed 1 packs into a bitstream | 27772f0 (RTL of the head) | runs/2026-12-21-pnr-head.md |
+| Crossing check of the routed design | 611 of 613 crossing endpoints listed and inside their bounds | 27772f0, bbc4b92 | runs/2026-12-21-pnr-head.md, runs/2026-12-21-pnr-release-tmg-ripup.md |
 | Floorplan | Every constrained multiplier and EBR inside its region; row R58 holds only the upconverter and FM multipliers of stations 1 and 3 | 635741c | runs/2026-12-21-top-floorplan.md |
 | Top-level testbench against the model | Every DAC word of all four stations equal to the model (786,433 words per DAC and case) in every case, `reset-tx` included since d407893; delay 8 periods on every DAC, spread between channels 0.000 periods | 0f14d18, 9405a6e | runs/2026-12-21-tb-top-cases.md |
 | Line coverage of the RTL from the top-level cases | 96.5 % (91.0 % without the ROM tables) | 9405a6e | runs/2026-12-21-tb-coverage.md |
@@ -66,7 +66,6 @@ The tools are Yosys 0.69 with its slang front end, nextpnr-ecp5 0.11.1 with
 | --- | --- |
 | `reset-tx` top-level case | Listed miss, run in CI as a case that must fail. Holding `clk_tx` in reset no longer stalls the register bridge (every DAC word now equals the model), but the reply to the request that releases the hold is lost, likely because the transmit FIFO has not reopened within the framer's 64-cycle wait (runs/2026-12-21-net-tx-reset.md, 26 passed, 2 failed). |
 | Crossing check | Two endpoints unlisted: the response error flag of the `clk_bb` register crossing, whose name synthesis does not keep (arrival 4.38 ns, inside one `clk_sys` period). `make release` fails on them until the flag keeps its `xfer_hold` name. |
-| Place and route of the current head | The head changes the reply framer after bbc4b92. Its own place and route, crossing check and bitstream were started at the end of the session and are not recorded. |
 | Rate tracker in the top level | Built and tested as a unit, not wired: the chain model has no tracker stage yet. The FM units take the jitter-buffer reader's audio, so the top level does not yet hold the diversity delay under a drifting studio clock over many seconds. |
 | SRAM controller, delay arbiter and delay line | Not built. Rules in the delay-line section of the specification, including the unwritten-range mute. The diversity delay is zero. |
 | Clock monitors and capture buffer | Not built. Register blocks 0x0500 to 0x0FFF answer with an error. |
