@@ -363,16 +363,19 @@ module exciter_top #(
     localparam int SYS_TIME = 1;
     localparam int SYS_NET = 2;
     localparam int SYS_BB = 3;
+    localparam int SYS_SRAM = 4;
+    localparam int SYS_CAPTURE = 5;
+    localparam int SYS_MONITOR = 6;
 
-    wire [3:0]        sys_req;
+    wire [6:0]        sys_req;
     wire              sys_we;
     wire [15:0]       sys_addr;
     wire [31:0]       sys_wdata;
-    wire [3:0]        sys_ack;
-    wire [3:0][31:0]  sys_rdata;
-    wire [3:0]        sys_err;
+    wire [6:0]        sys_ack;
+    wire [6:0][31:0]  sys_rdata;
+    wire [6:0]        sys_err;
 
-    reg_fabric u_reg_fabric (
+    reg_fabric #(.TARGETS(7)) u_reg_fabric (
         .clk_sys      (clk_sys),
         .rst_sys      (rst_sys),
         .rb_req       (rb_req),
@@ -483,6 +486,13 @@ module exciter_top #(
         .bb_stray            (time_stray),
         .bb_missed           (time_missed)
     );
+
+    // Blocks not fitted yet answer with an error
+    for (genvar target = SYS_SRAM; target <= SYS_MONITOR; target++) begin : g_unfitted
+        assign sys_ack[target] = sys_req[target];
+        assign sys_rdata[target] = '0;
+        assign sys_err[target] = 1'b1;
+    end
 
     // Control registers
     wire phy_main_hold;

@@ -2,6 +2,7 @@
 `default_nettype none
 
 module reg_fabric #(
+    parameter int TARGETS = 4,
     parameter int TIMEOUT = 254
 ) (
     input  wire                 clk_sys,
@@ -16,23 +17,26 @@ module reg_fabric #(
     output logic [31:0]         rb_rdata,
     output logic                rb_err,
 
-    // Blocks: 0 control, 1 time, 2 Ethernet ports, 3 crossing to clk_bb
-    output logic [3:0]          target_req,
-    output logic                target_we,
-    output logic [15:0]         target_addr,
-    output logic [31:0]         target_wdata,
-    input  wire  [3:0]          target_ack,
-    input  wire  [3:0][31:0]    target_rdata,
-    input  wire  [3:0]          target_err
+    // Blocks: 0 control, 1 time, 2 Ethernet ports, 3 crossing to clk_bb,
+    // 4 SRAM and delay arbiter, 5 capture buffer, 6 clock monitors
+    output logic [TARGETS-1:0]       target_req,
+    output logic                     target_we,
+    output logic [15:0]              target_addr,
+    output logic [31:0]              target_wdata,
+    input  wire  [TARGETS-1:0]       target_ack,
+    input  wire  [TARGETS-1:0][31:0] target_rdata,
+    input  wire  [TARGETS-1:0]       target_err
 );
 
     // Decode the block
-    function automatic logic [3:0] select(input logic [15:8] block);
+    function automatic logic [TARGETS-1:0] select(input logic [15:8] block);
         select = '0;
         if (block == 8'h00 || block == 8'h01 || block == 8'h02)
-            select[block[9:8]] = 1'b1;
+            select[32'(block[9:8])] = 1'b1;
         else if (block == 8'h03 || block == 8'h04 || block[15:10] == 6'b0001_00)
             select[3] = 1'b1;
+        else if (block >= 8'h05 && block <= 8'h07 && 32'(block) - 1 < TARGETS)
+            select[32'(block) - 1] = 1'b1;
     endfunction
 
     // Serve one access at a time
@@ -42,7 +46,7 @@ module reg_fabric #(
     logic       busy;
     logic       decoded;
     logic       misaligned;
-    logic [3:0] selection;
+    logic [TARGETS-1:0] selection;
     logic [7:0] elapsed;
     wire        start = rb_req && !rb_ack && !busy;
     wire        done = |(target_req & target_ack);
@@ -100,7 +104,7 @@ module reg_fabric #(
                 busy <= 1'b0;
                 rb_ack <= 1'b1;
                 rb_err <= 1'b1;
-                for (int index = 0; index < 4; index++)
+                for (int index = 0; index < TARGETS; index++)
                     if (target_req[index] && target_ack[index]) begin
                         rb_rdata <= target_err[index] ? 32'd0 : target_rdata[index];
                         rb_err <= target_err[index];
