@@ -364,7 +364,6 @@ module exciter_top #(
     localparam int SYS_NET = 2;
     localparam int SYS_BB = 3;
     localparam int SYS_SRAM = 4;
-    localparam int SYS_CAPTURE = 5;
     localparam int SYS_MONITOR = 6;
 
     wire [6:0]        sys_req;
@@ -487,7 +486,7 @@ module exciter_top #(
         .bb_missed           (time_missed)
     );
 
-    // Blocks not fitted yet answer with an error
+    // Blocks not fitted yet (SRAM, capture, monitors) answer with an error
     for (genvar target = SYS_SRAM; target <= SYS_MONITOR; target++) begin : g_unfitted
         assign sys_ack[target] = sys_req[target];
         assign sys_rdata[target] = '0;
