@@ -1,9 +1,13 @@
 // Register bridge
 `default_nettype none
 
+// The quiet time is 2^24 clk_sys cycles with the image's second and shrinks in
+// proportion with a short second, rounded up, so that a short-second top and
+// its netlist can reach the bus.
 module regbridge #(
-    parameter int QUIET_CYCLES = 16777216,
-    parameter int BUS_TIMEOUT  = 1024
+    parameter int TICKS_PER_SECOND = 61_440_000,
+    parameter int QUIET_CYCLES     = int'(((longint'(1) << 24) * TICKS_PER_SECOND + 61_439_999) / 61_440_000),
+    parameter int BUS_TIMEOUT      = 1024
 ) (
     input  wire         clk,
     input  wire         rst,

@@ -340,7 +340,7 @@ module exciter_top #(
     wire [31:0] rb_rdata;
     wire        rb_err;
 
-    regbridge u_bridge (
+    regbridge #(.TICKS_PER_SECOND(TICKS_PER_SECOND)) u_bridge (
         .clk           (clk_sys),
         .rst           (rst_sys),
         .request_valid (request_valid),

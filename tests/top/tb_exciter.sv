@@ -195,21 +195,6 @@ module tb;
         .led                 (led)
     );
 
-    // Scale the register bridge's quiet time with the short second
-    // The top level keeps the image's 16,777,216 clk_sys cycles (168 ms),
-    // which would hold off every register access for sixteen short seconds,
-    // and Verilator takes no defparam below the top. The count is therefore
-    // cut to 178,957 cycles on a falling clk_sys edge each time the bridge
-    // leaves reset.
-    localparam int QUIET_SHORT = 178_957;
-
-`ifndef TB_NETLIST
-    always @(negedge dut.rst_sys) begin
-        repeat (2) @(negedge dut.clk_sys);
-        if (32'(dut.u_bridge.quiet_count) > QUIET_SHORT) dut.u_bridge.quiet_count = 25'(QUIET_SHORT);
-    end
-`endif
-
     // Apply the case's scenario events in time order
     real delay;
     int  kind;
