@@ -51,7 +51,7 @@ next second, so the edge that it labels is never in doubt. A write while
 time of a station on air is never stepped.
 
 Without a written label the time base keeps counting from the last labelled
-edge. After a reset of ``clk_bb`` or a loss of the reference, the second count
+edge, also across a re-arm. After a reset of ``clk_bb`` or a loss of the reference, the second count
 kept on ``clk_sys`` labels the first accepted edge, so station time resumes
 with the right second.
 

@@ -66,6 +66,14 @@ edge after a reset from the keeper, rounding to the nearer second, so a loss
 of the reference for ten seconds leaves S correct. The oscillator error
 (50 ppm assumed) would need 10,000 s of loss to reach half a second.
 
+A re-arm without a new label keeps the second count. The search labels its
+first edge with the label of the last good edge plus the whole seconds since
+that edge, and every good edge restarts this count. The count stops at 255 s,
+so an edge that comes later than that takes the keeper's count instead. When
+the PPS has moved while on air, you can therefore re-arm and the station
+restarts on the same second numbering. The independent time bench checks this
+with a PPS moved by 100 ticks (run record 2026-12-21-time-rearm).
+
 Results
 ~~~~~~~
 

@@ -152,7 +152,9 @@ module time_base #(
                           (since_seconds == 8'd1 && since_ticks > 26'(CHECK_TICK));
         if (label_pending || label_write)
             edge_label = pending_label;
-        else if (edge_seconds_valid)
+        // An edge 255 s or more after the last labelled one takes the keeper's
+        // count, because the gap counter stops there.
+        else if (edge_seconds_valid && since_seconds != 8'hff)
             edge_label = status_edge_seconds + 32'(edge_gap);
         else
             edge_label = kept_estimate;
@@ -287,9 +289,13 @@ module time_base #(
                     end
                 end else if (judged_in_window) begin
                     // Flywheel on a good edge, never step
+                    // Restart the second count along with the edge label, because a
+                    // search after a re-arm labels its first edge from both.
                     window_hit <= 1'b1;
                     status_good <= status_good + 1'b1;
                     status_edge_seconds <= (time_ticks < 26'(HALF)) ? time_seconds : time_seconds + 1'b1;
+                    since_ticks <= 26'(judged_ago) + 26'd3;
+                    since_seconds <= '0;
                     if (judged_parity_odd != bb_parity_odd)
                         status_parity_changed <= 1'b1;
                     if (state == ALIGNED && (label_pending || label_write)) begin

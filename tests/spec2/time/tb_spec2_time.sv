@@ -596,6 +596,33 @@ module tb_spec2_time;
                 check(second_number == 13, "rearm_start_after_three_edges", $sformatf("second %0d", second_number));
             end
 
+        end else if (case_name == "rearm_late") begin
+            // Lose the PPS for 258 s and bring it back moved, so the gap count
+            // has stopped when the re-arm searches
+            start_normally(300);
+            expect_start(3, 303);
+            pps_shift = 100;
+            skip_from = 5;
+            skip_to = 262;
+            check_alignment = 1'b0;
+            wait_until_second(263.5);
+            check(starts == 1 && running_drops == 0, "not_stepped_before_rearm", "");
+            check_labels = 1'b0;
+            write_register(8'h00, 32'h0000_0503, error);
+            check(!error, "rearm_accepted", "");
+            wait_until_second(264.0);
+            check_alignment = 1'b1;
+            check_labels = 1'b1;
+            wait_until_second(267.6);
+            check(starts == 2, "new_start_after_rearm", $sformatf("%0d starts", starts));
+            if (starts == 2) begin
+                integer second_number;
+                second_number = $rtoi((start_time - ref_rise(site_edge(0) + 1)) / SECOND + 0.5);
+                check(start_seconds == label_base + second_number, "rearm_late_start_label",
+                      $sformatf("S0 %0d at second %0d, expected %0d", start_seconds, second_number,
+                                label_base + second_number));
+            end
+
         end else if (case_name == "rearm_label") begin
             start_normally(700);
             expect_start(3, 703);
@@ -730,7 +757,10 @@ module tb_spec2_time;
 
     // Give up on a hung case
     initial begin
-        #(SECOND * 30.0);
+        string name;
+        if (!$value$plusargs("case=%s", name))
+            name = "normal";
+        #(SECOND * ((name == "rearm_late") ? 280.0 : 30.0));
         $display("FAIL %s.time_out", case_name);
         $display("%0d passed, %0d failed", passed, failed + 1);
         $finish;
