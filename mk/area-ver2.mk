@@ -49,6 +49,14 @@ test-spec2-time: $(SPEC2_TIME_BENCH) tests/spec2/time/run_cases.sh
 
 CI_TARGETS += test-spec2-time
 
+# Time base cases that take minutes
+.PHONY: test-spec2-time-release
+test-spec2-time-release: $(SPEC2_TIME_BENCH) tests/spec2/time/run_cases.sh
+	SPEC2_CASE_TIMEOUT=900 $(SPEC2_RUN) $(SPEC2_BUILD)/logs/time-release \
+	    pass "tests/spec2/time/run_cases.sh $(SPEC2_TIME_BENCH)" $(SPEC2_CASES)/time_release.txt
+
+RELEASE_TARGETS += test-spec2-time-release
+
 # Stream scheduler, carrier buffer and register bridge
 SPEC2_SCHED_RTL := rtl/common/reset_sync.sv rtl/common/sync_bit.sv rtl/sched/sched_pkg.sv rtl/sched/sched_ram.sv \
                    rtl/sched/carrier_buffer.sv rtl/sched/sched_audio.sv rtl/sched/sched_stream.sv rtl/sched/sched_top.sv \
