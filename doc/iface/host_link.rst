@@ -319,6 +319,9 @@ reply for a port that has not yet received a register request since its
 port cannot send because ``clk_tx`` is in reset: the framer waits up to 64
 ``clk_sys`` cycles for the transmit FIFO to open, then takes the reply whole
 and drops it, so the register bridge never waits on a port that cannot send.
+The reply to a request that releases the hold of ``clk_tx`` is sent when the
+write to DOMAIN_HOLD is the first operation of the request. Put it first, or
+read DOMAIN_HOLD back in a later request to confirm the release.
 
 Packet sizes
 ~~~~~~~~~~~~

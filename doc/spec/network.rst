@@ -133,12 +133,21 @@ port's transmit FIFO. It computes the IPv4 header checksum while it writes the
 first header words. The frame is committed when the word with ``last`` arrives
 as the descriptor said, and rewound and counted in ``DROP_REPLY`` otherwise.
 
-A reply whose port has a closed transmit FIFO waits up to 64 ``clk_sys``
-cycles for it to open. That is enough for the release handshake after
-``rst_tx``, so a reply offered in the first cycle after the release is sent.
-If the FIFO is still closed after 64 cycles (``clk_tx`` in reset or without a
-clock), the framer takes the whole reply, drops it and counts it in
-``DROP_REPLY``, so the register bridge never waits on a port that cannot send.
+Reply words pass through a queue of 16 words in front of the framer, which
+takes words whenever it has room, whatever the state of the ports. The bridge
+sends the descriptor and the five header words of a reply before it runs the
+first operation of the request. Without the queue, a request whose first
+operation releases ``rst_tx`` (a write that clears bit 4 of DOMAIN_HOLD)
+waited on its own reply, and the reply was dropped.
+
+A reply whose port has a closed transmit FIFO waits at the head of the queue
+up to 64 ``clk_sys`` cycles for it to open. That covers the first bus access
+of the request and the release handshake after ``rst_tx``, so the reply to
+the write that releases the hold is sent, and so is a reply offered in the
+first cycle after the release. If the FIFO is still closed after 64 cycles
+(``clk_tx`` in reset or without a clock), the framer takes the whole reply,
+drops it and counts it in ``DROP_REPLY``, so the register bridge never waits
+on a port that cannot send.
 
 The transmit FIFO holds 1,024 words in two DP16KD. The largest reply takes
 380 words, so two fit. ``net_tx_mac`` sends seven 0x55 bytes, the SFD, the
@@ -329,6 +338,12 @@ run ``2026-12-21-net-unit-bench``, and those of the last two from run
      - all reply words taken within 5 us during the reset, ``DROP_REPLY``
        up by 3, the next reply the only new frame and whole, ``TX_REPLY``
        counting only the sent replies (run ``2026-12-21-net-tx-reset``)
+   * - ``reply_opens_tx``
+     - ``rst_tx`` held while a reply is offered, and released once the
+       framer has taken four of its words, as the bridge's write to
+       DOMAIN_HOLD does
+     - the reply sent whole after the release, ``DROP_REPLY`` unchanged
+       (run ``2026-12-21-net-reply-queue``)
    * - ``reset_reading``
      - ``rst_rx_main``, and in a second run ``rst_rx_backup``, for 2 us while
        the router forwards a packet of that port, with the stream output

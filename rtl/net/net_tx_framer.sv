@@ -63,6 +63,54 @@ module net_tx_framer (
     logic [31:0] target_ip;
     logic [15:0] target_port;
 
+    // Track own reset
+    logic running;
+
+    always_ff @(posedge clk or posedge rst) begin
+        if (rst) running <= 1'b0;
+        else     running <= 1'b1;
+    end
+
+    // Queue reply words ahead of the framer
+    // The bridge sends a reply's descriptor and header before it runs the
+    // request's first operation. When that operation opens the transmit FIFO
+    // (the write that releases DOMAIN_HOLD bit 4), the framer must take those
+    // words while the port is still closed, or the request waits on its own
+    // reply. The queue therefore takes words whatever the port does.
+    localparam int QUEUE_LOG2 = 4;
+
+    logic [33:0]         queue [2**QUEUE_LOG2];
+    logic [QUEUE_LOG2:0] queue_in;
+    logic [QUEUE_LOG2:0] queue_out;
+    logic                head_valid;
+    logic [33:0]         head_word;
+    logic                head_ready;
+
+    wire queue_empty = queue_in == queue_out;
+    wire queue_full  = queue_in == {~queue_out[QUEUE_LOG2], queue_out[QUEUE_LOG2-1:0]};
+    wire push        = reply_valid & reply_ready;
+    wire pop         = head_valid & head_ready;
+    wire load        = ~queue_empty & (~head_valid | pop);
+
+    assign reply_ready = running & ~queue_full;
+
+    always_ff @(posedge clk) begin
+        if (push) queue[queue_in[QUEUE_LOG2-1:0]] <= reply_word;
+        if (load) head_word <= queue[queue_out[QUEUE_LOG2-1:0]];
+    end
+
+    always_ff @(posedge clk or posedge rst) begin
+        if (rst) begin
+            queue_in   <= '0;
+            queue_out  <= '0;
+            head_valid <= 1'b0;
+        end else begin
+            if (push) queue_in <= queue_in + 1'b1;
+            if (load) queue_out <= queue_out + 1'b1;
+            head_valid <= load | (head_valid & ~pop);
+        end
+    end
+
     // Steer the shared write signals to the port being served
     assign fifo_valid  = {write & port, write & ~port};
     assign fifo_commit = {commit & port, commit & ~port};
@@ -75,13 +123,13 @@ module net_tx_framer (
     wire [1:0] arp_ready = arp_pending & ~arp_done & fifo_open;
     wire       arp_start = |arp_ready;
     wire       arp_port = arp_ready[arp_turn] ? arp_turn : ~arp_turn;
-    wire       reply_port = reply_word[31];
+    wire       reply_port = head_word[31];
 
     wire [15:0] total_length = 16'd28 + {5'd0, words, 2'd0};
     wire [15:0] udp_length = 16'd8 + {5'd0, words, 2'd0};
     wire [10:0] frame_bytes = is_arp ? 11'd42 : 11'd42 + {words, 2'd0};
-    wire [15:0] descriptor_words = reply_word[15:0];
-    wire        descriptor_good = reply_word[33] && descriptor_words >= 16'd5 &&
+    wire [15:0] descriptor_words = head_word[15:0];
+    wire        descriptor_good = head_word[33] && descriptor_words >= 16'd5 &&
                                   descriptor_words <= 16'(MAX_WORDS) && peer_valid[reply_port];
 
     // Choose the header word of each step
@@ -104,21 +152,13 @@ module net_tx_framer (
         endcase
     end
 
-    // Track own reset
-    logic running;
-
-    always_ff @(posedge clk or posedge rst) begin
-        if (rst) running <= 1'b0;
-        else     running <= 1'b1;
-    end
-
     // Time a reply waiting on a closed port
     // A reply waits up to 64 cycles for its transmit FIFO to open, which
     // covers the release handshake after rst_tx. After that it is taken and
     // dropped, so a port held in reset or without clk_tx never stalls the bridge.
     logic [6:0] wait_count;
     wire        give_up = wait_count[6];
-    wire        waiting = state == IDLE && reply_valid && running && !arp_start && !fifo_open[reply_port];
+    wire        waiting = state == IDLE && head_valid && running && !arp_start && !fifo_open[reply_port];
 
     always_ff @(posedge clk or posedge rst) begin
         if (rst)                      wait_count <= '0;
@@ -129,14 +169,14 @@ module net_tx_framer (
     // Take reply words while there is room
     always_comb begin
         case (state)
-            IDLE:    reply_ready = running & ~arp_start & (fifo_open[reply_port] | give_up);
-            PAYLOAD: reply_ready = room & open;
-            SKIP:    reply_ready = 1'b1;
-            default: reply_ready = 1'b0;
+            IDLE:    head_ready = running & ~arp_start & (fifo_open[reply_port] | give_up);
+            PAYLOAD: head_ready = room & open;
+            SKIP:    head_ready = 1'b1;
+            default: head_ready = 1'b0;
         endcase
     end
 
-    wire take = reply_valid & reply_ready;
+    wire take = pop;
 
     always_ff @(posedge clk or posedge rst) begin
         if (rst) begin
@@ -197,7 +237,7 @@ module net_tx_framer (
                             state <= BUILD;
                         end else begin
                             event_drop[reply_port] <= 1'b1;
-                            state <= reply_word[32] ? IDLE : SKIP;
+                            state <= head_word[32] ? IDLE : SKIP;
                         end
                     end
                 end
@@ -235,17 +275,17 @@ module net_tx_framer (
                         state <= SKIP;
                     end else if (take) begin
                         words_left <= words_left - 1'b1;
-                        if (reply_word[33] || (reply_word[32] && words_left != 9'd1)) begin
+                        if (head_word[33] || (head_word[32] && words_left != 9'd1)) begin
                             abort            <= 1'b1;
                             event_drop[port] <= 1'b1;
-                            state            <= reply_word[32] ? IDLE : SKIP;
-                        end else if (words_left == 9'd1 && !reply_word[32]) begin
+                            state            <= head_word[32] ? IDLE : SKIP;
+                        end else if (words_left == 9'd1 && !head_word[32]) begin
                             abort            <= 1'b1;
                             event_drop[port] <= 1'b1;
                             state            <= SKIP;
                         end else begin
                             write      <= 1'b1;
-                            fifo_data  <= reply_word[31:0];
+                            fifo_data  <= head_word[31:0];
                             if (words_left == 9'd1) state <= COMMIT;
                         end
                     end
@@ -263,7 +303,7 @@ module net_tx_framer (
 
                 // Discard the rest of a reply that cannot be sent
                 default: begin
-                    if (take && reply_word[32]) state <= IDLE;
+                    if (take && head_word[32]) state <= IDLE;
                 end
             endcase
         end

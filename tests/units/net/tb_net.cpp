@@ -996,6 +996,52 @@ void case_reply_tx_reset() {
     check(bench.read(0x0250) == 2, "TX_REPLY counts only the replies that were sent");
 }
 
+// Case: a reply whose own request releases rst_tx
+// The bridge sends the descriptor and five header words of a reply before it
+// runs the first operation, and holds two words itself, so the bench releases
+// rst_tx once the framer has taken four words, as the write to DOMAIN_HOLD would.
+void case_reply_opens_tx() {
+    std::printf("case reply_opens_tx\n");
+    Bench bench(0.0, 0.0);
+    start(bench);
+
+    // Learn the main peer with one request and its reply
+    const Endpoint host = host_endpoint(0);
+    const Endpoint local = port_reset_endpoint(0);
+    bench.send(0, frame_sent(udp_frame(host, local, request_payload(70, 2)), 0), 30);
+    bench.settle();
+    const size_t replies_before = tx_frames(bench, 0).size();
+    check(replies_before == 1, "reply to the first request is sent");
+    const uint32_t drops_before = bench.read(0x0258);
+
+    // Hold rst_tx and offer the reply
+    bench.auto_reply = false;
+    bench.set_reset(TX, 1);
+    bench.top.eval();
+    bench.run(bench.now + 1000.0);
+    const std::vector<uint32_t> reply = Bench::reply_payload(request_payload(71, 2));
+    bench.reply_queue.push_back((1ull << 33) | descriptor(0, int(reply.size())));
+    for (size_t n = 0; n < reply.size(); n++)
+        bench.reply_queue.push_back((uint64_t(n + 1 == reply.size()) << 32) | reply[n]);
+    const size_t offered = bench.reply_queue.size();
+    const double offered_at = bench.now;
+    const bool head_taken = bench.run_until([&] { return offered - bench.reply_queue.size() >= 4; }, 2000.0);
+    std::printf("note  %zu of %zu reply words taken %.0f ns after the offer in rst_tx\n",
+                offered - bench.reply_queue.size(), offered, bench.now - offered_at);
+    check(head_taken, "framer takes the reply head while the port is closed");
+
+    // Release rst_tx as the write would, and expect the whole reply
+    bench.release_pending[TX] = true;
+    bench.settle();
+    const std::vector<std::vector<uint8_t>> sent = tx_frames(bench, 0);
+    const std::vector<uint8_t> want = udp_frame(local, host, reply);
+    const uint32_t drops = bench.read(0x0258) - drops_before;
+    std::printf("note  %zu frames sent after the release, DROP_REPLY rose by %u\n", sent.size() - replies_before,
+                drops);
+    check(sent.size() == replies_before + 1 && sent.back() == want, "reply whose request releases rst_tx is sent whole");
+    check(drops == 0, "reply not counted in DROP_REPLY");
+}
+
 // Case: a receive reset while the router reads a frame of that port
 void case_reset_reading(int port) {
     const Domain domain = port ? RX_BACKUP : RX_MAIN;
@@ -1070,6 +1116,7 @@ int main(int argc, char** argv) {
     if (which == "all" || which == "resets") case_resets();
     if (which == "all" || which == "reply_reset") case_reply_reset();
     if (which == "all" || which == "reply_tx_reset") case_reply_tx_reset();
+    if (which == "all" || which == "reply_opens_tx") case_reply_opens_tx();
     if (which == "all" || which == "reset_reading") {
         case_reset_reading(0);
         case_reset_reading(1);
