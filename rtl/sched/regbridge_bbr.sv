@@ -69,8 +69,12 @@ module regbridge_bbr #(
     logic        busy;
     logic  [7:0] timer;
     wire         ack_at_sys;
-    logic        xfer_hold_err;
     logic [31:0] xfer_hold_rdata;
+
+    // Keep the error flag's flop under its own name. The LUT mapping of
+    // synth_ecp5 renamed its output, and the crossing check knows the flag as
+    // held data only by the xfer_hold prefix.
+    (* keep *) logic xfer_hold_err;
 
     sync_bit u_ack (.clk(clk_sys), .rst(s_hold), .d(ack_toggle), .q(ack_at_sys));
 
