@@ -37,8 +37,10 @@ the host link.
      - in
      - register bus, target side
 
-Set ``QUIET_CYCLES`` to 2^24 in the image. It must exceed the longest time a
-request can spend in the network.
+``QUIET_CYCLES`` is 2^24 in the image. It must exceed the longest time a
+request can spend in the network. By default the bridge derives it from
+``TICKS_PER_SECOND`` as 2^24 x TPS / 61,440,000, rounded up, so a short-second
+simulation keeps the same fraction of a second.
 
 Requests and replies
 ~~~~~~~~~~~~~~~~~~~~

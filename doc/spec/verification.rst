@@ -121,12 +121,10 @@ with a request that the bridge must refuse (status 3), which sets the session
 floor, and the requests after it use the next session number. The first
 request leaves 2.2 ms after time zero, after the bridge's quiet time.
 
-The top level gives the bridge the image's quiet time of 16,777,216
-``clk_sys`` cycles (168 ms), sixteen short seconds. The testbench therefore
-cuts the count to 178,957 cycles (the same fraction of a short second) on a
-falling ``clk_sys`` edge each time the bridge leaves reset. The netlist run
-cannot reach into the bridge, so it needs the top level to scale the quiet
-time with ``TICKS_PER_SECOND``.
+The bridge's quiet time scales with ``TICKS_PER_SECOND``. It is 16,777,216
+``clk_sys`` cycles (168 ms) in the image and 178,957 cycles with the short
+second, the same fraction of a second, so the RTL and the netlist of the
+short-second top behave alike.
 
 Times in this section are given on the PPS grid, where PPS edge k comes at
 k seconds. The PPS offsets of the cases lie inside the window of the interface document
@@ -306,9 +304,7 @@ cell models in place. The image netlist counts 61,440,000 ticks a second, and
 the smoke case needs four PPS edges, which a gate-level run of full seconds
 cannot reach. The Yosys library has no model of MULT18X18D, so
 ``tests/netlist`` holds one for the unregistered mode that synthesis uses, and
-one of the Yosys tristate cell. The netlist run cannot cut the bridge's quiet
-time, so its register accesses wait for the top level to scale that time with
-``TICKS_PER_SECOND``. Both are release targets.
+one of the Yosys tristate cell. Both are release targets.
 
 Results
 ~~~~~~~
