@@ -281,7 +281,7 @@ Numerology files
 A numerology is kept as a list of register writes in a text file, one write a
 line: the byte address and the value, both in hexadecimal without a prefix and
 separated by white space. A ``#`` starts a comment. Apply the lines in order.
-Two sets are in ``tests/cases/``.
+Three sets are in ``tests/cases/``.
 
 .. list-table:: Numerology sets
    :header-rows: 1
@@ -296,6 +296,11 @@ Two sets are in ``tests/cases/``.
      - 112
      - 4.0
      - 534 (bins -546 to -280 and 280 to 546 in four ranges)
+   * - ``numerology_640.txt``
+     - 112
+     - 112
+     - 4.0
+     - 640, the limit (bins -546 to -227 and 227 to 546 in four ranges)
    * - ``numerology_test.txt``
      - 112
      - 112

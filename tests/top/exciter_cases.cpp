@@ -95,6 +95,8 @@ struct Scenario {
     double studio_ppm = 0.0;
     int parity = -1;
     narval::GeneratorConfig traffic;
+    std::string numerology = "tests/cases/numerology_test.txt";
+    int carriers = 24;
     std::vector<std::pair<int64_t, int64_t>> lost_windows;
     int64_t now_fs = 0;
     std::vector<narval::RegisterWrite> chain_registers;
@@ -122,18 +124,27 @@ void host_traffic(tb::Harness& harness, const narval::GeneratorConfig& config, i
                   int64_t to_second, unsigned ports) {
     const narval::PacketGenerator generator(config);
     size_t count = 0;
+    double line_bytes = 0.0;
     for (const auto& packet : generator.packets(from_second * kTps, to_second * kTps)) {
         for (int port = 0; port < tb::kPorts; port++) {
             if (!(ports >> port & 1)) continue;
             tb::Frame frame;
             frame.send_fs = int64_t(tick_fs(packet.send_tick));
             frame.bytes = narval::wire_bytes(narval::udp_frame(kHost, narval::port_reset_endpoint(port), packet.payload));
+            if (port == 0) line_bytes += double(frame.bytes.size() + 12);
             harness.send(port, frame);
             count++;
         }
     }
     harness.note("host traffic: " + std::to_string(count) + " frames for seconds " + std::to_string(from_second) +
                  " to " + std::to_string(to_second));
+
+    // Report the line rate of one port, preamble and gap included
+    const double megabits = line_bytes * 8.0 / (double(to_second - from_second) * kSecondFs * 1.0e-15) * 1.0e-6;
+    char text[120];
+    std::snprintf(text, sizeof text, "host traffic of one port: %.2f Mb/s, %.2f %% of 1 Gb/s", megabits,
+                  megabits / 10.0);
+    harness.note(text);
 }
 
 RegisterOperation write_operation(uint16_t address, uint32_t data) {
@@ -284,7 +295,7 @@ void reply_frame(int port, const std::vector<uint8_t>& wire) {
 
 // Start-up registers: numerology, IF and output enable of every station
 void configure(tb::Harness& harness, double time_fs) {
-    std::vector<narval::RegisterWrite> writes = narval::read_register_writes("tests/cases/numerology_test.txt");
+    std::vector<narval::RegisterWrite> writes = narval::read_register_writes(scenario.numerology);
     for (int station = 0; station < narval::kStations; station++) {
         writes.push_back({uint32_t(0x10C0 + 0x100 * station), 0x164AAAABu + 0x01000000u * uint32_t(station)});
         writes.push_back({uint32_t(0x10C4 + 0x100 * station), 1});
@@ -324,7 +335,7 @@ void common_start(tb::Harness& harness) {
 
     narval::GeneratorConfig traffic;
     traffic.ticks_per_second = kTps;
-    traffic.carriers = 24;
+    traffic.carriers = scenario.carriers;
     traffic.studio_ppb = int64_t(std::llround(scenario.studio_ppm * 1000.0));
     scenario.traffic = traffic;
     host_traffic(harness, traffic, kStartSecond, kStartSecond + 10, 3);
@@ -417,6 +428,19 @@ void case_smoke(tb::Harness& harness) {
     expect_counters(harness, 1, 0, 0);
     expect_reads(harness, 1, seconds_fs(kEndSeconds - 0.1), {{0x0000, "identification reads back", equals(0x4E584531)}});
     standard_end(harness);
+}
+
+// Smoke case that also reads the sideband status and the last carrier range,
+// so a numerology that leaves the sidebands silent cannot pass
+void case_carriers(tb::Harness& harness) {
+    uint32_t last_range = 0;
+    for (const auto& entry : scenario.chain_registers)
+        if (entry.address == 0x044C) last_range = entry.value;
+    expect_reads(harness, 1, seconds_fs(kEndSeconds - 0.2),
+                 {{0x0418, "sideband unit running, every station in run",
+                   [](uint32_t value) { return (value & 1) && (value & 0xFF00) == 0; }},
+                  {0x044C, "last carrier range of station 0 reads back", equals(last_range)}});
+    case_smoke(harness);
 }
 
 // Frames shorter than 64 bytes between the stream frames of the main port
@@ -538,6 +562,7 @@ void case_receive_ppm(tb::Harness& harness) {
 const std::map<std::string, std::function<void(tb::Harness&)>> cases = {
     {"registers", case_registers},
     {"smoke", case_smoke},
+    {"carriers", case_carriers},
     {"short-frames", case_short_frames},
     {"bad-fcs", case_bad_fcs},
     {"stall-main", case_stall_main},
@@ -762,6 +787,11 @@ void tb_prepare(tb::Harness& harness) {
     const std::string drift = Verilated::threadContextp()->commandArgsPlusMatch("studio_ppm");
     if (!drift.empty()) scenario.studio_ppm = std::atof(drift.substr(drift.find('=') + 1).c_str());
     if (scenario.studio_ppm != 0.0) harness.note("studio clock " + std::to_string(scenario.studio_ppm) + " ppm");
+    const std::string numerology = Verilated::threadContextp()->commandArgsPlusMatch("numerology");
+    if (!numerology.empty()) scenario.numerology = numerology.substr(numerology.find('=') + 1);
+    const std::string carriers = Verilated::threadContextp()->commandArgsPlusMatch("carriers");
+    if (!carriers.empty()) scenario.carriers = std::atoi(carriers.substr(carriers.find('=') + 1).c_str());
+    harness.note("numerology " + scenario.numerology + ", " + std::to_string(scenario.carriers) + " carriers a station");
     scenario.add(1.0e3, kPpsOffset, scenario.pps_offset_ns);
     harness.note("PPS edge " + std::to_string(scenario.pps_offset_ns) + " ns after its reference edge");
     common_start(harness);
