@@ -318,13 +318,20 @@ Results
    * - Top-level CI cases
      - 12 of 13 forked cases, the registers case, both fresh starts and
        studio-drift match the model on every word of all four DACs, with a
-       delay of 8 periods. reset-tx fails (the bridge cannot release a held
-       ``clk_tx``)
+       delay of 8 periods
      - 2026-12-21-tb-top-cases
+   * - Top-level reset-tx
+     - the request that releases ``clk_tx`` is answered, every word equal
+       to the model
+     - 2026-12-21-net-reply-queue
    * - Top-level release cases
      - start-phases-5, reset-bb and restart-reference match the model on
        every word after the start or restart, with a delay of 8 periods
      - 2026-12-21-tb-top-cases
+   * - Top-level cases with 534 and 640 carriers
+     - every word of all four DACs equal to the model, host traffic of
+       640 carriers 4.10 % of one gigabit port
+     - 2026-12-21-top-640
    * - Line coverage, CI and release cases
      - 96.5 % of RTL lines, 91.0 % without the ROM tables
      - 2026-12-21-tb-coverage

@@ -58,9 +58,13 @@ note  1 frames sent after the release, DROP_REPLY rose by 0
 | `make lint-net` | not rerun | 13 passed, 0 failed |
 | `make test-spec2-net` | 603 passed | 604 passed, planted fault caught |
 | top-level reset-tx, seed 1, PPS 4.0 ns | 26 passed, 2 failed | 28 passed, 0 failed |
+| `make test-top TB_TIMEOUT=3000` (every CI case) | 9 of 10 as expected, reset-tx a listed miss | 10 passed, 0 failed |
 
 The release request is answered with status 00 (both operations done), and
-reset-tx now runs in CI as a case that must pass.
+reset-tx now runs in CI as a case that must pass. The CI run of every case
+took 19 min on a machine with a load of about 45 on 15 cores, and with the
+default limit of 600 s per case five cases timed out before they ended, so
+the figures above come from the run with a limit of 3,000 s.
 
 ## Not checked
 
