@@ -316,7 +316,7 @@ Results
      - Result
      - Run record
    * - Top-level CI cases
-     - 12 of 13 forked cases, the registers case, both fresh starts and
+     - The 12 cases of the common fork, the registers case, both fresh starts and
        studio-drift match the model on every word of all four DACs, with a
        delay of 8 periods
      - 2026-12-21-tb-top-cases
