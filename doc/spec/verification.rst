@@ -339,7 +339,9 @@ Results
      - 20 checks pass, no unknown output after the resets
      - 2026-12-21-tb-fourstate
    * - Netlist smoke
-     - netlist built, smoke case not run (no register access)
+     - fails: the smoke case runs to its end on the netlist, but no
+       register request is answered, so no station is configured and every
+       DAC word is zero (cause not traced)
      - 2026-12-21-tb-netlist
    * - Harness self-check
      - three planted faults caught

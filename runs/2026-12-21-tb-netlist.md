@@ -1,58 +1,84 @@
 # Netlist smoke run
 
-`make netlist-smoke` ran on a clean export of commit 8f63305. It synthesizes
-`exciter_short`, a wrapper that sets `TICKS_PER_SECOND` to the short second,
-with the flow's own `flow/synth.tcl`, writes the netlist as Verilog with Yosys
-and builds the top-level testbench on it with the Yosys ECP5 cell models in
-place.
+`make netlist-smoke` synthesizes `exciter_short`, a wrapper that sets
+`TICKS_PER_SECOND` to the short second, with the flow's own
+`flow/synth.tcl`, writes the netlist as Verilog with Yosys and builds the
+top-level testbench on it with the Yosys ECP5 cell models in place. The Yosys
+library has no model of MULT18X18D and none of the `$_TBUF_` cell that
+synthesis leaves on the inout pins, so `tests/netlist` holds one of each.
+The multiplier model covers only the unregistered mode that synthesis uses
+and stops the run on any other.
+
+## Quiet time of the register bridge
+
+The first netlist run (registers case, commit `8f63305`) answered no
+request. The bridge kept the image's quiet time of 16,777,216 `clk_sys`
+cycles (168 ms), which the RTL testbench cut by writing the counter and the
+flattened netlist did not allow. The bridge now derives the quiet time from
+`TICKS_PER_SECOND` (2^24 x TPS / 61,440,000, rounded up), so the image keeps
+2^24 cycles and the short-second top gets 178,957 cycles (1.79 ms), and the
+testbench no longer writes the counter. In the synthesized netlist of this
+run the counter `u_top.u_bridge.quiet_count` has 18 bits, where the image
+has 25.
+
+## Run
+
+`make netlist-smoke` ran in a clean export of commit `f35ad20`, from
+15:14 to 17:00 on a machine with a load of about 45 on 15 cores. Synthesis
+took 7 min, the Verilator build of the 55 MB netlist 34 min, and the smoke
+case (58 ms of simulated time, limit 80 ms) 65 min.
 
 ```
+    25530   LUT4
+    33893   TRELLIS_FF
        93   DP16KD
-    25583   LUT4
        74   MULT18X18D
-    33733   TRELLIS_FF
 ```
 
-## Causes and fixes
-
-The Yosys cell library has no simulation model of MULT18X18D and none of the
-`$_TBUF_` cell that synthesis leaves on the inout pins, so `tests/netlist`
-holds a model of each. The multiplier model covers only the unregistered mode
-that synthesis uses and stops the run on any other. Verilator took about 45
-minutes to compile the 55 MB netlist, and the first link failed because the
-model library was named by a relative path while Verilator links inside its
-own folder. The script now passes the absolute path, and the run below was
-linked by hand from the same objects.
-
-## Result
-
-The registers case ran to its end on the netlist, 6 ms of simulated time in
-284 s, about twelve times slower than the RTL testbench (about 4 s per ms at
-the same load). No request was answered:
+The case ran to its end but failed:
 
 ```
+pass  case ran to its end
+pass  simulation free of errors
       request at 2.200 ms on port 0, session 1, sequence 1: no reply
-      request at 3.000 ms on port 1, session 2, sequence 3: no reply
-FAIL  every register request answered: 0 of 4
-3 passed, 6 failed
+      request at 2.400 ms on port 0, session 2, sequence 2: no reply
+FAIL  every register request answered: 0 of 7
+pass  reply frames well formed: 0 bad
+pass  DAC 0 lane framing against the word clock
+pass  DAC 0 word clock steady at 122.88 MHz
+      DAC 0: 0 of 786433 words not zero
+FAIL  every sample of every station equals the model
+15 passed, 16 failed
 ```
 
-The bridge in the netlist keeps the image's quiet time of 16,777,216
-`clk_sys` cycles (168 ms). The RTL testbench cuts that count inside the
-bridge, which the flattened netlist does not allow, and 168 ms would take more
-than two hours at this speed. The smoke case therefore cannot configure the
-stations on the netlist until the top level scales the quiet time with
-`TICKS_PER_SECOND`.
+| Step | Run of `8f63305` | This run (`f35ad20`) |
+|---|---|---|
+| quiet time in the netlist | 16,777,216 cycles (168 ms) | 178,957 cycles (1.79 ms) |
+| Verilator build of the netlist | about 45 min | 34 min |
+| case run | registers, 6 ms: 0 of 4 answered | smoke, 58 ms: 0 of 7 answered |
+| DAC lanes and word clocks | not judged | framed and steady on all four DACs |
+| DAC words against the model | not run | every word zero, no station configured |
 
-| Step | Result |
-|---|---|
-| synthesis of the short-second top | done, figures above |
-| Verilator build of the netlist | done after the link fix, about 45 min |
-| registers case, 6 ms | ran, 0 of 4 requests answered |
-| smoke case, 58 ms | not run (no register access, about 45 min) |
+## Failed and not checked
 
-## Not checked
+The smoke case fails on the netlist, and the cause is not the quiet time.
+The first request leaves at 2.2 ms, 0.4 ms after the quiet time, and even it
+(which the bridge must refuse with status 3) got no reply. No reply frame
+left either port at all (no frame, not a bad one). Because no register
+write arrived, no station was configured, and every DAC word is zero while
+the lanes and word clocks behave. The PLLs lock, since the word clocks run
+at 122.88 MHz.
 
-The smoke case was not run on the netlist, so nothing is known yet about the
-DAC words of the synthesized design. The image netlist with 61,440,000 ticks
-per second was not simulated.
+The fault therefore lies on the register path of the netlist: the receive
+path, the router, the bridge or the transmit path, or a cell model on that
+path. It was not traced. The testbench of the netlist has no access to
+internal signals, and one more build and run takes about 100 minutes. The
+Verilator build reported 33 modules declared twice (the Yosys ECP5 I/O and
+flop cells of `cells_io.vh` and `cells_ff.vh`), and the testbench's own
+primitive models in `sim/ecp5` stand beside the Yosys cells. A netlist run of
+the Ethernet unit alone, with a trace of `request_valid` and `reply_valid`,
+is the next step.
+
+The image netlist with 61,440,000 ticks a second was not simulated. The
+reply framer queue and the time base change that landed after `f35ad20`
+were not in this netlist.
