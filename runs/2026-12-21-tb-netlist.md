@@ -69,15 +69,30 @@ write arrived, no station was configured, and every DAC word is zero while
 the lanes and word clocks behave. The PLLs lock, since the word clocks run
 at 122.88 MHz.
 
-The fault therefore lies on the register path of the netlist: the receive
-path, the router, the bridge or the transmit path, or a cell model on that
-path. It was not traced. The testbench of the netlist has no access to
-internal signals, and one more build and run takes about 100 minutes. The
-Verilator build reported 33 modules declared twice (the Yosys ECP5 I/O and
-flop cells of `cells_io.vh` and `cells_ff.vh`), and the testbench's own
-primitive models in `sim/ecp5` stand beside the Yosys cells. A netlist run of
-the Ethernet unit alone, with a trace of `request_valid` and `reply_valid`,
-is the next step.
+The fault therefore lies on the register path of the netlist. To narrow it,
+the Ethernet unit alone (`net_top`, with the reply queue of `677f0a1`) was
+synthesized with `flow/synth.tcl` in 35 s, written as Verilog and built with
+the independent network bench (`tests/spec2/net/tb_spec2_net.cpp`, which
+uses only the ports) and the same cell models. It ran the CI case file
+`tests/cases/spec2/net.txt` in 20 s:
+
+```
+FAIL checks.stream_all_delivered port 0: 10 missing
+FAIL checks.counter_RX_GOOD port 0 read 3 expected 42
+FAIL checks.counter_RX_BAD_FCS port 0 read 0 expected 2
+289 passed, 168 failed
+```
+
+Every case fails, while the register block of the unit answers and reads
+its reset values correctly. The receive path takes 3 of 42 good frames and
+counts none of the bad ones, so the bytes that reach the receive MAC of the
+netlist are wrong. The RTL of the same unit passes the same file (604
+passed). The likely place is the RGMII receive capture, where the
+testbench's IDDRX1F model from `sim/ecp5` feeds Yosys TRELLIS_FF models whose
+clock passes through a continuous assignment (`muxclk`), but this was not
+traced. The Verilator build of the whole netlist also reported 33 modules
+declared twice in the Yosys cell files (`cells_io.vh`, `cells_ff.vh`). This
+unit netlist run was done by hand and is not a make target.
 
 The image netlist with 61,440,000 ticks a second was not simulated. The
 reply framer queue and the time base change that landed after `f35ad20`
