@@ -66,6 +66,11 @@ took 19 min on a machine with a load of about 45 on 15 cores, and with the
 default limit of 600 s per case five cases timed out before they ended, so
 the figures above come from the run with a limit of 3,000 s.
 
+Synthesis of the whole design with the queue (`make synth pack
+check-top-ports`) gives 25,535 LUT4 and 33,817 flops, against 25,518 and
+33,772 in the synthesis of `f35ad20` with the kept bridge flag, and the
+design packs for the device.
+
 ## Not checked
 
 Out-of-context timing of the Ethernet unit was not rerun. The queue adds 16
