@@ -1,0 +1,3 @@
+`verilator_config
+// The SRAM model is behavioural, with timed blocking assignments in its clocked process
+lint_off -file "*sim/sram/*"
