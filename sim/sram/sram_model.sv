@@ -31,6 +31,10 @@ module sram_model #(
     int unsigned reads = 0;
     int unsigned writes = 0;
 
+    // A plusarg can replace the seed so that a bench need not be rebuilt
+    int seed_value = SEED;
+    initial void'($value$plusargs("sram_seed=%d", seed_value));
+
     // Bit 36 marks a written word; the others read their power-up value
     bit [36:0] memory [0:(1 << 21) - 1];
 
@@ -53,7 +57,6 @@ module sram_model #(
     realtime control_change = -1.0e9;
     realtime address_change = -1.0e9;
     realtime data_change = -1.0e9;
-    realtime drive_change = -1.0e9;
     logic    address_sampled = 1'b0;
     logic    data_sampled = 1'b0;
 
@@ -65,7 +68,7 @@ module sram_model #(
     // Power-up contents, never zero in either half
     function automatic logic [35:0] initial_word(input logic [20:0] address);
         logic [63:0] x;
-        x = 64'(SEED) * 64'h9E3779B97F4A7C15 + 64'(address) * 64'hD1B54A32D192ED03;
+        x = 64'(seed_value) * 64'h9E3779B97F4A7C15 + 64'(address) * 64'hD1B54A32D192ED03;
         x = (x ^ (x >> 30)) * 64'hBF58476D1CE4E5B9;
         x = (x ^ (x >> 27)) * 64'h94D049BB133111EB;
         x = x ^ (x >> 31);
@@ -113,12 +116,12 @@ module sram_model #(
         end
     end
 
-    // Own output window against write data
-    always @(driving) begin
-        drive_change = $realtime;
-        if (driving && data_sampled && $realtime - edge_time < HOLD_NS) begin
+    // Compare the bus with the driven word once the bus has settled
+    always @(dq or out_word or driving) begin
+        #(0.01);
+        if (driving && dq !== out_word) begin
             contention_errors++;
-            report("contention", "output driven inside the hold time of write data");
+            report("contention", $sformatf("bus shows %h while the model drives %h", dq, out_word));
         end
     end
 
@@ -128,7 +131,6 @@ module sram_model #(
         access_t due;
         logic [35:0] stored;
         logic [35:0] mask;
-        logic collided;
         logic [35:0] next_word;
         logic next_active;
 
@@ -168,28 +170,15 @@ module sram_model #(
             end
         end
 
-        // Check what the bus shows while this model drives it
-        if (driving && dq !== out_word) begin
-            contention_errors++;
-            report("contention", $sformatf("bus shows %h while the model drives %h", dq, out_word));
-        end
-
         // Take the write data of the access two edges back
-        next_active = 1'b0;
-        next_word = 'x;
         if (due.valid && due.write) begin
             data_sampled = 1'b1;
-            collided = driving || edge_time - drive_change < SETUP_NS;
-            if (collided) begin
-                contention_errors++;
-                report("contention", "write data due while the model drives the bus");
-            end
             if (edge_time - data_change < SETUP_NS) begin
                 timing_errors++;
                 report("setup", $sformatf("write data changed %.3f ns before the clock", edge_time - data_change));
             end
             mask = {{9{!due.byte_n[3]}}, {9{!due.byte_n[2]}}, {9{!due.byte_n[1]}}, {9{!due.byte_n[0]}}};
-            if (!collided && (^(dq & mask)) === 1'bx) begin
+            if ((^(dq & mask)) === 1'bx) begin
                 unknown_errors++;
                 report("unknown", $sformatf("x or z on enabled write data (%h, byte enables %b)", dq, ~due.byte_n));
             end
@@ -197,21 +186,32 @@ module sram_model #(
             stored = (stored & ~mask) | (dq & mask);
             memory[due.address] = {1'b1, stored};
             writes++;
-        end else if (due.valid) begin
-            next_active = 1'b1;
-            next_word = peek(due.address);
+        end
+
+        // Fetch the read of the previous edge, after any write stored at this one
+        next_active = issued.valid && !issued.write;
+        next_word = 'x;
+        if (next_active) begin
+            next_word = peek(issued.address);
             reads++;
         end
 
         waiting = issued;
         issued = sampled;
 
-        // Drive the read data after the clock, with the old word held until then
-        #(OUTPUT_HOLD_NS);
-        out_active = next_active;
-        out_word = 'x;
-        #(CLOCK_TO_OUT_NS - OUTPUT_HOLD_NS);
-        out_word = next_word;
+        // Hold the old word, then drive the new one from the clock-to-out time
+        if (out_active || next_active) begin
+            #(OUTPUT_HOLD_NS);
+            if (out_active) begin
+                out_active = next_active;
+                out_word = 'x;
+            end
+            #(CLOCK_TO_OUT_NS - OUTPUT_HOLD_NS);
+            if (next_active) begin
+                out_active = 1'b1;
+                out_word = next_word;
+            end
+        end
     end
 
 endmodule

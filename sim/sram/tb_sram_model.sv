@@ -33,15 +33,18 @@ module tb_sram_model;
 
     always #(PERIOD / 2) clk = ~clk;
 
+    // Release write data 1 ns after each edge, before a read can drive
+    always @(posedge clk) #(1.0) bench_drive = 1'b0;
+
     int passed = 0;
     int failed = 0;
 
     // Write data and read checks in flight, by edges since issue
     logic        write_due [2];
     logic [35:0] write_data [2];
-    logic        read_due [3];
-    logic [35:0] read_expect [3];
-    logic [20:0] read_address [3];
+    logic        read_due [2];
+    logic [35:0] read_expect [2];
+    logic [20:0] read_address [2];
     logic [35:0] last_read;
     logic [35:0] last_read_other;
     int          read_mismatches = 0;
@@ -51,7 +54,7 @@ module tb_sram_model;
             write_due[i] = 1'b0;
             write_data[i] = '0;
         end
-        for (int i = 0; i < 3; i++) begin
+        for (int i = 0; i < 2; i++) begin
             read_due[i] = 1'b0;
             read_expect[i] = '0;
             read_address[i] = '0;
@@ -69,17 +72,14 @@ module tb_sram_model;
                         input logic [3:0] byte_n = 4'h0, input logic [35:0] data = '0,
                         input logic [35:0] expect_word = 'x);
         @(negedge clk);
-        if (read_due[2]) begin
+        if (read_due[1]) begin
             last_read = dq;
             last_read_other = dq_other;
-            if (!$isunknown(read_expect[2]) && dq !== read_expect[2]) begin
+            if (!$isunknown(read_expect[1]) && dq !== read_expect[1]) begin
                 read_mismatches++;
-                $display("tb_sram_model: read of %h gave %h, expected %h", read_address[2], dq, read_expect[2]);
+                $display("tb_sram_model: read of %h gave %h, expected %h", read_address[1], dq, read_expect[1]);
             end
         end
-        read_due[2] = read_due[1];
-        read_expect[2] = read_expect[1];
-        read_address[2] = read_address[1];
         read_due[1] = read_due[0];
         read_expect[1] = read_expect[0];
         read_address[1] = read_address[0];
@@ -153,10 +153,10 @@ module tb_sram_model;
         repeated = 0;
         word = '0;
         ce_other_n = 1'b0;
-        for (int i = 0; i < 256 + 3; i++) begin
+        for (int i = 0; i < 256 + 2; i++) begin
             if (i < 256) step(1'b1, 1'b0, 21'(i * 8191), 4'hF, '0, sram.initial_word(21'(i * 8191)));
             else idle();
-            if (i >= 3) begin
+            if (i >= 2) begin
                 if (last_read[17:0] == 0 || last_read[35:18] == 0 || last_read_other[17:0] == 0 ||
                     last_read_other[35:18] == 0 || $isunknown(last_read) || $isunknown(last_read_other))
                 begin
@@ -183,32 +183,42 @@ module tb_sram_model;
         idle(4);
         verdict("write then read", read_mismatches == 0 && sram.errors == 0);
 
-        // Find the output window of one read
+        // Find the output window of one read and of two in a row
         $display("tb_sram_model: latency of a read");
         step(1'b1, 1'b0, 21'h00005, 4'hF);
         idle();
-        @(posedge clk);
-        #(PERIOD - 0.1);
         begin
             bit ok;
+            @(posedge clk);
+            #(CO - 0.1);
             ok = dq === 36'bz;
+            #(0.2);
+            ok = ok && dq === 36'h123456789;
             @(posedge clk);
             #(OH - 0.1);
+            ok = ok && dq === 36'h123456789;
+            #(0.2);
             ok = ok && dq === 36'bz;
+            $display("tb_sram_model: data from %.1f ns after the edge that follows the address edge, held %.1f ns past the next",
+                     CO, OH);
+            verdict("latency", ok);
+        end
+        idle(3);
+        step(1'b1, 1'b0, 21'h00005, 4'hF);
+        step(1'b1, 1'b0, 21'h1FFFFF, 4'hF);
+        idle();
+        begin
+            bit ok;
+            @(posedge clk);
+            #(OH - 0.1);
+            ok = dq === 36'h123456789;
             #(0.2);
             ok = ok && $isunknown(dq) && dq !== 36'bz;
             #(CO - OH - 0.2);
-            ok = ok && $isunknown(dq);
+            ok = ok && $isunknown(dq) && dq !== 36'bz;
             #(0.2);
-            ok = ok && dq === 36'h123456789;
-            @(posedge clk);
-            #(OH - 0.1);
-            ok = ok && dq === 36'h123456789;
-            #(0.2);
-            ok = ok && dq === 36'bz;
-            $display("tb_sram_model: data valid %.1f ns after the address edge, held %.1f ns past the next edge",
-                     2 * PERIOD + CO, OH);
-            verdict("latency", ok);
+            ok = ok && dq === 36'hFEDCBA987;
+            verdict("back-to-back output window", ok);
         end
         idle(3);
 
@@ -228,31 +238,29 @@ module tb_sram_model;
         verdict("byte writes", read_mismatches == 0 && sram.errors == 0);
 
         // Back-to-back reads, then a write after one idle cycle
-        $display("tb_sram_model: back-to-back reads and turnaround");
+        $display("tb_sram_model: back-to-back reads, reads and writes interleaved");
         for (int i = 0; i < 16; i++) step(1'b1, 1'b1, 21'(1000 + i), 4'h0, 36'(i * 36'h111111111));
         for (int i = 0; i < 16; i++) step(1'b1, 1'b0, 21'(1000 + i), 4'hF, '0, 36'(i * 36'h111111111));
-        idle();
         step(1'b1, 1'b1, 21'd2000, 4'h0, 36'h0CAFEF00D);
         step(1'b1, 1'b0, 21'd2000, 4'hF, '0, 36'h0CAFEF00D);
+        step(1'b1, 1'b1, 21'd2001, 4'h0, 36'h0BEEFF00D);
+        step(1'b1, 1'b0, 21'd1003, 4'hF, '0, 36'(3 * 36'h111111111));
+        step(1'b1, 1'b1, 21'd2002, 4'h0, 36'h0FACEB00C);
+        step(1'b1, 1'b0, 21'd2001, 4'hF, '0, 36'h0BEEFF00D);
+        step(1'b1, 1'b0, 21'd2002, 4'hF, '0, 36'h0FACEB00C);
         idle(4);
         $display("tb_sram_model: %0d reads and %0d writes so far, %0d errors", sram.reads, sram.writes, sram.errors);
-        verdict("back-to-back and turnaround", read_mismatches == 0 && sram.errors == 0);
+        verdict("back-to-back and interleaved", read_mismatches == 0 && sram.errors == 0);
 
         // Bad inputs, each caught by its own check
         $display("tb_sram_model: bad inputs");
         mark();
         step(1'b1, 1'b0, 21'd1001, 4'hF);
-        step(1'b1, 1'b1, 21'd1002, 4'h0, 36'h0);
-        expect_fired("write right after a read", "contention");
-
-        mark();
-        step(1'b1, 1'b0, 21'd1001, 4'hF);
-        idle(2);
+        idle();
         @(posedge clk);
         #(CO + 0.5) bench_drive = 1'b1;
         bench_dq = 36'h0;
         @(posedge clk);
-        #1 bench_drive = 1'b0;
         expect_fired("bench drives during a read", "contention");
 
         mark();
