@@ -26,3 +26,60 @@ $(DLYT_BUILD)/sram_model.pass: $(call stamp,dlyt-sram,$(DLYT_MODEL) sim/sram/tb_
 	touch $@
 
 CI_TARGETS += test-sram-model
+
+# Delay path bench: dly_top with the SRAM model, real clk_bb and clk_sys periods
+DLYT_RTL   = $(sort $(wildcard rtl/dly/*.sv)) rtl/rt/rt_tracker.sv rtl/rt/rt_coef_rom.sv \
+             $(sort $(wildcard rtl/common/*.sv))
+DLYT_SIM   = $(sort $(wildcard sim/ecp5/*.sv)) $(DLYT_MODEL)
+DLYT_BENCH = tests/units/dly/tb_dly.sv tests/units/dly/tb_dly.cpp
+DLYT_CMODEL := model/src/rt.cpp model/src/rt_studio.cpp
+DLYT_HEADERS := model/include/rt.h model/include/rt_studio.h model/include/rt_tables.h model/include/fixed.h
+DLYT_TIMEOUT ?= 1500
+
+# $(call dlyt_build,DIR,TICKS_PER_SECOND)
+define dlyt_build
+	@mkdir -p $(1)
+	@test -n "$(wildcard rtl/dly/dly_top.sv)" || { echo "tb_dly: rtl/dly/dly_top.sv is missing"; exit 1; }
+	@echo "tb_dly: building with Verilator for a second of $(2) ticks, log $(1)/build.log"
+	@verilator --cc --exe --build --timing -j 8 -O3 -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps \
+	    -Irtl/dly -Irtl/rt -Irtl/common -Isim/ecp5 -GTICKS_PER_SECOND=$(2) \
+	    -CFLAGS "-std=c++17 -O2 -DTICKS_PER_SECOND=$(2) -I$(CURDIR)/model/include" \
+	    --Mdir $(1) --top-module tb_dly -o tb_dly \
+	    sim/ecp5/models.vlt sim/sram/sram_model.vlt $(DLYT_SIM) $(DLYT_RTL) $(DLYT_BENCH) \
+	    $(addprefix $(CURDIR)/,$(DLYT_CMODEL)) > $(1)/build.log 2>&1 || { tail -30 $(1)/build.log; exit 1; }
+endef
+
+$(DLYT_BUILD)/short/tb_dly: $(call stamp,dlyt-short,$(DLYT_RTL) $(DLYT_SIM) $(DLYT_BENCH) $(DLYT_CMODEL) $(DLYT_HEADERS) mk/area-dlytest.mk)
+	$(call dlyt_build,$(@D),$(TPS_SHORT))
+
+$(DLYT_BUILD)/real/tb_dly: $(call stamp,dlyt-real,$(DLYT_RTL) $(DLYT_SIM) $(DLYT_BENCH) $(DLYT_CMODEL) $(DLYT_HEADERS) mk/area-dlytest.mk)
+	$(call dlyt_build,$(@D),61440000)
+
+.PHONY: test-dly-unit test-dly-full test-dly-s1
+
+# Unit cases at the short second, then planted faults that must fail
+test-dly-unit: $(DLYT_BUILD)/unit.pass
+
+$(DLYT_BUILD)/unit.pass: $(DLYT_BUILD)/short/tb_dly tests/units/dly/run_cases.sh tests/cases/dly/ci.txt tests/cases/dly/plant.txt
+	@status=0; DLYT_TIMEOUT=$(DLYT_TIMEOUT) tests/units/dly/run_cases.sh $< tests/cases/dly/ci.txt pass $(DLYT_BUILD)/logs/unit \
+	    2>&1 | tee $(DLYT_BUILD)/logs/unit.log || status=$$?; \
+	$(call dlyt_check,test-dly-unit,$(DLYT_BUILD)/logs/unit.log,$$status)
+	@status=0; DLYT_TIMEOUT=$(DLYT_TIMEOUT) tests/units/dly/run_cases.sh $< tests/cases/dly/plant.txt fail $(DLYT_BUILD)/logs/plant \
+	    2>&1 | tee $(DLYT_BUILD)/logs/plant.log || status=$$?; \
+	$(call dlyt_check,test-dly-unit,$(DLYT_BUILD)/logs/plant.log,$$status)
+	touch $@
+
+CI_TARGETS += test-dly-unit
+
+# Full-length run at the image's second, and the S1 example at 100 short seconds
+test-dly-full: $(DLYT_BUILD)/real/tb_dly tests/units/dly/run_cases.sh tests/cases/dly/release.txt
+	@status=0; DLYT_TIMEOUT=14400 tests/units/dly/run_cases.sh $< tests/cases/dly/release.txt pass $(DLYT_BUILD)/logs/full \
+	    2>&1 | tee $(DLYT_BUILD)/logs/full.log || status=$$?; \
+	$(call dlyt_check,test-dly-full,$(DLYT_BUILD)/logs/full.log,$$status)
+
+test-dly-s1: $(DLYT_BUILD)/short/tb_dly tests/units/dly/run_cases.sh tests/cases/dly/release_short.txt
+	@status=0; DLYT_TIMEOUT=3600 tests/units/dly/run_cases.sh $< tests/cases/dly/release_short.txt pass $(DLYT_BUILD)/logs/s1 \
+	    2>&1 | tee $(DLYT_BUILD)/logs/s1.log || status=$$?; \
+	$(call dlyt_check,test-dly-s1,$(DLYT_BUILD)/logs/s1.log,$$status)
+
+RELEASE_TARGETS += test-dly-full test-dly-s1
