@@ -43,7 +43,7 @@ define dlyt_build
 	@echo "tb_dly: building with Verilator for a second of $(2) ticks, log $(1)/build.log"
 	@verilator --cc --exe --build --timing -j 8 -O3 -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps \
 	    -Irtl/dly -Irtl/rt -Irtl/common -Isim/ecp5 -GTICKS_PER_SECOND=$(2) \
-	    -CFLAGS "-std=c++17 -O2 -DTICKS_PER_SECOND=$(2) -I$(CURDIR)/model/include" \
+	    -CFLAGS "-std=c++17 -O2 -DTICKS_PER_SECOND=$(2) -I$(CURDIR)/model/include" -MAKEFLAGS "OPT_FAST=-O2 OPT_GLOBAL=-O2" \
 	    --Mdir $(1) --top-module tb_dly -o tb_dly \
 	    sim/ecp5/models.vlt sim/sram/sram_model.vlt $(DLYT_SIM) $(DLYT_RTL) $(DLYT_BENCH) \
 	    $(addprefix $(CURDIR)/,$(DLYT_CMODEL)) > $(1)/build.log 2>&1 || { tail -30 $(1)/build.log; exit 1; }

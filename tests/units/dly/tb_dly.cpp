@@ -320,9 +320,10 @@ void Bench::step() {
         sys_next_ += 5000;
     }
     top_->eval();
+
+    // Inputs set here settle at the next evaluation, which is a falling edge at the latest
     if (sys_rise) on_sys_edge();
     if (bb_rise) on_bb_edge();
-    if (bb_rise || sys_rise) top_->eval();
 }
 
 // Observe the clk_bb outputs of the edge that saw tick_, then present tick_ + 1
