@@ -221,7 +221,7 @@ handshake crossing with the same signals prefixed ``bbr_``.
    * - 0x0700
      - Clock monitors
    * - 0x1000 + 0x100 x s
-     - Station s: rate tracker (+0x00), FM composite (+0x40), combiner
+     - Station s: rate tracker and delay line (+0x00), FM composite (+0x40), combiner
        (+0x80), upconverter (+0xC0)
 
 Requests that meet
@@ -259,11 +259,11 @@ as follows. The sections named in the last column give the details.
    * - A counter read in the cycle of its update
      - The read returns the value before the update.
      - Ethernet port registers
-   * - Two SRAM requests in one cycle (not built)
+   * - Two SRAM requests in one cycle
      - Round robin over the eight station requests and the test port. A test
-       access that meets a station access to the same word sees the word
-       before or after the station's write, in the order of the round robin.
-     - SRAM arbitration
+       access that meets a station access to the same word is served in grant
+       order, and a read returns the word as left by every earlier grant.
+     - Delay path, requests that meet
    * - A capture trigger during a read-out (not built)
      - The trigger is ignored and counted. The host re-arms after its
        read-out.
@@ -280,6 +280,8 @@ as follows. The sections named in the last column give the details.
 .. include:: iface/scheduler.rst
 
 .. include:: iface/rate_tracker.rst
+
+.. include:: iface/delay_line.rst
 
 .. include:: iface/fm.rst
 

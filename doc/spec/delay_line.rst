@@ -3,70 +3,236 @@ Rate tracker and delay line
 
 .. note::
 
-   The SRAM controller, the delay arbiter and the delay line are specified
-   here but not built in this release. The rate tracker is built and tested as
-   a unit (see its own section) but not yet wired between the jitter-buffer
-   reader and the FM composite. Until both are, the reader feeds the FM
-   composite directly and the diversity delay is zero.
+   The delay path (``dly_top`` with the four rate trackers, the delay lines,
+   their crossings, the delay arbiter and the SRAM controller) is built but
+   not yet wired between the jitter-buffer reader and the FM composite. Until
+   it is, the reader feeds the FM composite directly and the diversity delay
+   is zero.
 
 The rate tracker of each station converts the studio's sample rate to the
 station's and holds the sample stamped T at station time T plus its target
-delay. Its output is written into the delay line, so the diversity delay adds
-a whole number of 48 kHz samples to that.
+delay. Its output is written into the delay line, which adds a whole number
+D of 48 kHz samples, the diversity delay. A studio sample stamped T therefore
+reaches the FM composite at T + RT_TARGET_DELAY + 1,280 D ticks, because the
+FM composite takes the delay-line sample of period a at tick 1,280 (a + 1).
+
+The delay line runs on ``clk_bb`` and keeps its words in the external SRAM.
+Its requests cross into ``clk_sys``, where the delay arbiter and the SRAM
+controller serve them, and the responses cross back. Every name of a port,
+a register or a pin is in the interface document under the delay path.
 
 Delay line
 ~~~~~~~~~~
 
-Each station owns a circular region of 524,288 words in the SRAM. The rate
-tracker writes one stereo word per 48 kHz station sample at index a mod
-524,288, where a = floor(N / 1280), and the reader fetches index a minus the
-delay in samples. The delay register is clamped to 480,000 samples (10 s).
+Audio period a covers the ticks 1,280 a <= N < 1,280 (a + 1), and p = N mod
+1,280 is the tick within the period. Each station owns the 524,288 SRAM
+words from s x 524,288, and the line index of period a is a mod 524,288. One
+word holds one stereo sample, left in bits [35:18] and right in [17:0], both
+signed Q1.17.
 
-Every word that the reader fetches must have been written during the current
-lap of the line, because the SRAM holds whatever was written one or more laps
-earlier, or random data after power-up. The controller therefore keeps, for each
-station, the index range that has not been written since the line last
-started:
+In every period in which the rate tracker gives a sample, the delay line
+writes that sample at the line index of a and reads the word of period
+r = a - D, where D is the active delay (0 to 480,000). The read is sent only
+after the write has been acknowledged, so with D = 0 it returns the word just
+written. In the table, "at tick p" means the register loaded at the clock
+edge that ends tick p, which is how the rate tracker's ``audio_valid`` is
+timed.
 
-* When the line starts (power-up, a reset of ``clk_sys`` or ``clk_bb``, or a
-  change of the delay register), the whole line is unwritten.
-* A write that completes removes its index from the range. Writes arrive in
-  index order, so the range shrinks from its lower end.
-* A write that misses its deadline (the request is not served in time, or
-  ``clk_sys`` is in reset or has no clock) leaves its index in the range. A
-  missed write below the current lower bound extends the range down to it, so
-  the range is kept as a lower and an upper bound that can only grow through
-  missed writes.
-* A read whose index lies inside the range returns a muted sample, and the
-  reader ramps the audio to and from mute over 1 ms as it would for a late
-  read.
+.. list-table:: One audio period of a delay line
+   :header-rows: 1
 
-As an example, with a delay of 8 s the air carries silence for the first 8 s
-after start-up. If ``clk_sys`` is reset for 50 ms at t = 100 s, the writes of
-that interval are missed and the range covers them, so 8 s later the reader
-mutes those 50 ms (with its ramps) instead of playing audio from one lap
-(10.92 s) earlier.
+   * - Tick p
+     - Step
+   * - 640
+     - The rate tracker presents its sample of period a.
+   * - 641
+     - The active delay takes the written delay if the gain step g is 0. The
+       write request of period a is offered to the crossing, and r is formed.
+   * - 641 to 1,207
+     - The write request is offered until the crossing takes it. Once the
+       write is acknowledged, the read request is offered in the same way,
+       unless r lies in the unwritten set, in which case no read is sent.
+   * - 1,208
+     - Deadline. A request that the crossing has not taken is withdrawn. The
+       write is missed if its acknowledgement has not been taken, and the
+       period's verdict and gain step are formed.
+   * - 1,216
+     - ``audio_valid`` with the output of period a.
 
-A read that misses its deadline is replaced by a muted sample and counted, as
-for every SRAM response that carries a stale tag.
+A response counts only if the delay line takes it from the crossing at a tick
+below 1,208. The eight ticks from the deadline to the output hold the verdict,
+the gain look-up and the multiply. Between two bursts of requests the line
+waits, so a period's requests normally return within about 100 ticks of tick
+641.
+
+Tags and verdict
+~~~~~~~~~~~~~~~~
+
+Every request carries a tag of the station number, the kind (write or read)
+and the low eight bits of a. The SRAM controller returns the tag with the
+response. The delay line has at most one request of each kind outstanding,
+and it accepts a response only if its tag equals that of the outstanding
+request of the same kind and it arrives before the deadline. Every other
+response is stale: it is counted in ``DLY_STALE`` and otherwise ignored. This
+includes an acknowledgement or read word that arrives after the deadline of
+its period, and a response to a request sent before a reset.
+
+Each period ends with exactly one verdict, taken at the deadline in this
+order:
+
+#. If the write is missed, it is counted in ``DLY_MISSED`` and entered into
+   the unwritten set (below).
+#. Unwritten, if r lies in the unwritten set as it stands after step 1.
+   Counted in ``DLY_UNWRITTEN``.
+#. Good, if the matching read word was taken before the deadline.
+#. Late otherwise. Counted in ``DLY_LATE``. A read whose only response was
+   stale ends late.
+
+Gain and output
+~~~~~~~~~~~~~~~
+
+The output has a gain step g from 0 to 48 with G(g) = round(65,536 g / 48),
+the table of the rate tracker's ramp. At the deadline:
+
+.. list-table:: Gain step at the deadline
+   :header-rows: 1
+
+   * - Condition
+     - g
+     - Word played
+     - ``last_good``
+   * - Good, no delay change pending
+     - min(g + 1, 48)
+     - the read word
+     - the read word
+   * - Late or unwritten, no delay change pending
+     - max(g - 1, 0)
+     - ``last_good``
+     - unchanged
+   * - Good, delay change pending
+     - max(g - 1, 0)
+     - the read word
+     - the read word
+   * - Late or unwritten, delay change pending
+     - max(g - 1, 0)
+     - ``last_good``
+     - unchanged
+
+Each channel of the output is rnd(word x G(g), 16) with the new g, that is,
+the product plus 2^15, shifted right arithmetically by 16 and saturated to 18
+bits. After 48 good reads in a row the line passes the tracker's sample
+unchanged.
+
+Unwritten set
+~~~~~~~~~~~~~
+
+Every word that the line plays must have been written in the current lap,
+because the SRAM holds the audio of an earlier lap, or random data after
+power-up, everywhere else. The line keeps, per station on ``clk_bb``:
+
+* the line start L, the first period in which the rate tracker gave a
+  sample after the last restart, and
+* one hole [hole_low, hole_high] of periods, possibly empty.
+
+A read index r is unwritten if r < L or if r lies in the hole. A missed write
+of period m sets the hole to [m, m] if it was empty, and otherwise sets
+hole_high = m. The hole therefore only grows, and good words between two
+misses are muted as well, which is safe. At each deadline, after the verdict,
+the hole is emptied if r >= hole_high, so a later read never meets it again
+at the same delay.
+
+The line restarts, with L moved to the next sample, an empty hole, g = 0 and
+``last_good`` = 0, at ``rst_bb``, at every ``time_start`` and whenever
+``time_running`` is low. A reset or stop of ``clk_sys`` does not restart the
+line. Its writes are missed and enter the hole instead.
+
+The line keeps L and the hole as ages in periods, counted from the current
+period and saturating at 2^20 - 1, so the tests compare only against D and
+need no wrap of the period number.
+
+As an example, take D = 8 s and a ``clk_sys`` reset of 50 ms at t = 100 s.
+The air is muted for the first 8 s after the start. At t = 108 s the reads
+meet the hole left by the reset and the air is muted for those 50 ms, plus up
+to two periods at each edge and the 1 ms ramps. No word from an earlier lap or
+from the SRAM's power-up contents is played, and every other word is.
+
+Delay change
+~~~~~~~~~~~~
+
+A write to ``DLY_DELAY`` stores the requested delay, limited to 480,000. A
+change is pending while the requested and the active delay differ. While it
+is pending the line keeps reading at the active delay and g falls by one
+every period, whatever the verdict. When a period starts with g = 0 (tick
+641), the requested delay becomes active, and the normal rule ramps the gain
+back up over 48 good reads. The words already written stay valid, so a change
+never restarts the line. With g already 0, as after a restart, the new delay
+applies from the next period.
 
 SRAM arbitration
 ~~~~~~~~~~~~~~~~
 
-The arbiter on ``clk_sys`` serves nine requesters: the write and the read of
-each of the four stations and the register-bus test port. It grants one request
-per cycle in a fixed round-robin order (station 0 write, station 0 read,
-station 1 write, and so on, then the test port), starting after the last
-requester granted, so a request waits at most eight grants. The SRAM is
-pipelined, so at 384,000 accesses per second the longest wait is well under
-one microsecond and far inside the 20.8 us of a 48 kHz sample.
+The delay arbiter on ``clk_sys`` serves nine requesters in a fixed order:
+station 0 write, station 0 read, station 1 write, and so on to station 3
+read, then the register test port. A station's requests arrive through its
+own request crossing, whose head is either a write or a read. The arbiter
+grants at most one request per cycle, to the first eligible requester after
+the one granted last. A requester is eligible when it has a request and:
 
-A station's write and read never address the same word in one sample, because
-the delay is at least one sample. A test-port access to a station's region is
-allowed only while that station is stopped. If it meets a station access to
-the same word anyway, the order of the round robin decides, and the test port
-sees the word before or after the station's write depending on that order.
-The result is not otherwise defined.
+* its station was not granted in the previous cycle, because the head of its
+  crossing is taken one cycle after the grant, and
+* its kind equals that of the last grant, or three cycles have passed without
+  a grant. A change between read and write needs these idle cycles on the
+  SRAM data bus (interface timing budget).
+
+A station's write comes before its read of the same period, because the read
+is only sent after the write's acknowledgement. With eight station requests
+per period and at most one turnaround each, a request waits at most about 40
+cycles (``SRAM_WAIT_MAX`` shows the longest wait seen), well inside one period
+of 12.8 us.
+
+SRAM controller
+~~~~~~~~~~~~~~~
+
+The controller is pipelined and sends one access per cycle. Every access loads
+a new address (ADV/LD# low), and all four byte writes are enabled. Cycle k is
+the ``clk_sys`` cycle in which the address and controls leave the I/O
+registers.
+
+.. list-table:: Controller pipeline
+   :header-rows: 1
+
+   * - Cycle
+     - Step
+   * - k - 2
+     - grant
+   * - k - 1
+     - head of the crossing taken, command registered
+   * - k
+     - address and controls in the I/O registers, sampled by the SRAM at the
+       next rising edge of ``sram_clk`` (falling edge of ``clk_sys``)
+   * - k + 1 to k + 3
+     - write: ``sram_dq`` driven, with the data in the I/O registers in cycle
+       k + 2
+   * - k + 3
+     - read: data sampled at the falling edge of ``clk_sys`` in the DQ input
+       registers
+   * - k + 5
+     - response written into the station's response crossing, or into
+       ``TEST_DATA`` for the test port
+
+A write is acknowledged only after its data have been on the bus, so a read
+that follows the acknowledgement always finds the new word. A response whose
+crossing is closed by a reset is dropped and counted in ``SRAM_DROPPED``, as is
+a granted request whose crossing was reset before its head was taken.
+
+Resources and timing
+~~~~~~~~~~~~~~~~~~~~
+
+The plan gives 1,400 LUTs and 4 EBR for the SRAM controller and the delay
+arbiter, and 1,300 LUTs, 2 EBR and 4 multipliers per station for the rate
+tracker and the delay loop. The delay line uses two multipliers, one per
+channel. The synthesis counts and the out-of-context timing are in the run
+record ``runs/2026-12-21-dly-ooc.md``.
 
 Capture buffer
 ~~~~~~~~~~~~~~
