@@ -53,13 +53,61 @@ module dly_line #(
     localparam logic        WRITE = 1'b0;
     localparam logic        READ = 1'b1;
 
-    // Ramp table G(g) = round(65,536 g / 48), never a tie
-    function automatic logic [48:0][16:0] gain_table();
-        for (int step = 0; step <= 48; step++)
-            gain_table[step] = 17'((4096 * step + 1) / 3);
+    // Ramp table G(g) = round(65,536 g / 48), as in the rate tracker
+    function automatic logic [16:0] gain_of(input logic [5:0] step);
+        case (step)
+            6'd0: gain_of = 17'd0;
+            6'd1: gain_of = 17'd1365;
+            6'd2: gain_of = 17'd2731;
+            6'd3: gain_of = 17'd4096;
+            6'd4: gain_of = 17'd5461;
+            6'd5: gain_of = 17'd6827;
+            6'd6: gain_of = 17'd8192;
+            6'd7: gain_of = 17'd9557;
+            6'd8: gain_of = 17'd10923;
+            6'd9: gain_of = 17'd12288;
+            6'd10: gain_of = 17'd13653;
+            6'd11: gain_of = 17'd15019;
+            6'd12: gain_of = 17'd16384;
+            6'd13: gain_of = 17'd17749;
+            6'd14: gain_of = 17'd19115;
+            6'd15: gain_of = 17'd20480;
+            6'd16: gain_of = 17'd21845;
+            6'd17: gain_of = 17'd23211;
+            6'd18: gain_of = 17'd24576;
+            6'd19: gain_of = 17'd25941;
+            6'd20: gain_of = 17'd27307;
+            6'd21: gain_of = 17'd28672;
+            6'd22: gain_of = 17'd30037;
+            6'd23: gain_of = 17'd31403;
+            6'd24: gain_of = 17'd32768;
+            6'd25: gain_of = 17'd34133;
+            6'd26: gain_of = 17'd35499;
+            6'd27: gain_of = 17'd36864;
+            6'd28: gain_of = 17'd38229;
+            6'd29: gain_of = 17'd39595;
+            6'd30: gain_of = 17'd40960;
+            6'd31: gain_of = 17'd42325;
+            6'd32: gain_of = 17'd43691;
+            6'd33: gain_of = 17'd45056;
+            6'd34: gain_of = 17'd46421;
+            6'd35: gain_of = 17'd47787;
+            6'd36: gain_of = 17'd49152;
+            6'd37: gain_of = 17'd50517;
+            6'd38: gain_of = 17'd51883;
+            6'd39: gain_of = 17'd53248;
+            6'd40: gain_of = 17'd54613;
+            6'd41: gain_of = 17'd55979;
+            6'd42: gain_of = 17'd57344;
+            6'd43: gain_of = 17'd58709;
+            6'd44: gain_of = 17'd60075;
+            6'd45: gain_of = 17'd61440;
+            6'd46: gain_of = 17'd62805;
+            6'd47: gain_of = 17'd64171;
+            6'd48: gain_of = 17'd65536;
+            default: gain_of = 17'd65536;
+        endcase
     endfunction
-
-    localparam logic [48:0][16:0] GAIN = gain_table();
 
     function automatic logic [19:0] age_step(input logic [19:0] age);
         return (age == AGE_LIMIT) ? age : age + 20'd1;
@@ -256,7 +304,7 @@ module dly_line #(
     logic signed [35:0] product_right;
 
     always_ff @(posedge clk_bb) begin
-        if (phase == GAIN_STEP) gain_value <= GAIN[gain_step];
+        if (phase == GAIN_STEP) gain_value <= gain_of(gain_step);
         if (phase == MULTIPLY) begin
             product_left <= $signed(play_left) * $signed({1'b0, gain_value});
             product_right <= $signed(play_right) * $signed({1'b0, gain_value});
