@@ -61,6 +61,7 @@ $(DLYT_BUILD)/real/tb_dly: $(call stamp,dlyt-real,$(DLYT_RTL) $(DLYT_SIM) $(DLYT
 test-dly-unit: $(DLYT_BUILD)/unit.pass
 
 $(DLYT_BUILD)/unit.pass: $(DLYT_BUILD)/short/tb_dly tests/units/dly/run_cases.sh tests/cases/dly/ci.txt tests/cases/dly/plant.txt
+	@mkdir -p $(DLYT_BUILD)/logs
 	@status=0; DLYT_TIMEOUT=$(DLYT_TIMEOUT) tests/units/dly/run_cases.sh $< tests/cases/dly/ci.txt pass $(DLYT_BUILD)/logs/unit \
 	    2>&1 | tee $(DLYT_BUILD)/logs/unit.log || status=$$?; \
 	$(call dlyt_check,test-dly-unit,$(DLYT_BUILD)/logs/unit.log,$$status)
@@ -73,11 +74,13 @@ CI_TARGETS += test-dly-unit
 
 # Full-length run at the image's second, and the S1 example at 100 short seconds
 test-dly-full: $(DLYT_BUILD)/real/tb_dly tests/units/dly/run_cases.sh tests/cases/dly/release.txt
+	@mkdir -p $(DLYT_BUILD)/logs
 	@status=0; DLYT_TIMEOUT=14400 tests/units/dly/run_cases.sh $< tests/cases/dly/release.txt pass $(DLYT_BUILD)/logs/full \
 	    2>&1 | tee $(DLYT_BUILD)/logs/full.log || status=$$?; \
 	$(call dlyt_check,test-dly-full,$(DLYT_BUILD)/logs/full.log,$$status)
 
 test-dly-s1: $(DLYT_BUILD)/short/tb_dly tests/units/dly/run_cases.sh tests/cases/dly/release_short.txt
+	@mkdir -p $(DLYT_BUILD)/logs
 	@status=0; DLYT_TIMEOUT=3600 tests/units/dly/run_cases.sh $< tests/cases/dly/release_short.txt pass $(DLYT_BUILD)/logs/s1 \
 	    2>&1 | tee $(DLYT_BUILD)/logs/s1.log || status=$$?; \
 	$(call dlyt_check,test-dly-s1,$(DLYT_BUILD)/logs/s1.log,$$status)

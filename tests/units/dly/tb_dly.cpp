@@ -255,7 +255,7 @@ private:
     void start_time(int64_t second);
     void set_delay(int station, uint32_t value);
     void reset_sys(int64_t length, bool first_cycle_access);
-    void reset_bb_in_flight(int64_t length);
+    void reset_bb_in_flight(int64_t release);
     void stop_sys_clock(int64_t length);
     void check_sram(const char* when);
     int64_t measure_accesses(int64_t periods);
@@ -644,17 +644,17 @@ void Bench::check_output(int s, int64_t period, bool valid, int32_t left, int32_
     station.candidates = std::move(next);
 }
 
+// DLY_STATUS read after the deadline of the previous period
 bool Bench::check_status(int s, uint32_t value, int64_t period) {
     const Station& station = stations_[s];
+    const bool range_bit = (value >> 2) & 1;
     for (const Line& line : station.candidates) {
         const bool muted = line.gain == 0;
         const bool changing = station.requested != line.active;
-        const bool below = period - line.active < station.line_start || period - 1 - line.active < station.line_start;
-        const bool above = period - line.active >= station.line_start || period - 1 - line.active >= station.line_start;
-        const bool unwritten_bit = (value >> 2) & 1;
-        const bool range_ok = unwritten_bit ? (below || line.hole) : (above || true);
-        if (bool(value & 1) == muted && bool((value >> 1) & 1) == changing && range_ok &&
-            (unwritten_bit || !line.hole))
+        const bool below_now = period - line.active < station.line_start || line.hole;
+        const bool below_before = period - 1 - line.active < station.line_start || line.hole;
+        if (bool(value & 1) == muted && bool((value >> 1) & 1) == changing &&
+            (range_bit == below_now || range_bit == below_before))
             return true;
     }
     return false;
@@ -753,19 +753,21 @@ void Bench::reset_sys(int64_t length, bool first_cycle_access) {
     troubles_.back().last = tick_;
 }
 
-// Hold rst_bb from the moment a station's SRAM read leaves the pins, so its response is in flight
-void Bench::reset_bb_in_flight(int64_t length) {
+// Hold rst_bb from the moment a station's SRAM read leaves the pins, so its response is in flight,
+// and release it for the tick before the next start
+void Bench::reset_bb_in_flight(int64_t release) {
     const uint32_t reads = top_->sram_reads;
     int64_t guard = 0;
     while (top_->sram_reads == reads && guard++ < 4 * kPeriod) step();
-    note("rst_bb with an SRAM read in flight, for " + std::to_string(length) + " ticks");
+    note("rst_bb with an SRAM read in flight, until tick " + std::to_string(release));
     rst_bb_ = true;
+    top_->rst_bb = 1;
+    top_->eval();
     running_ = false;
     start_tick_ = kNever;
-    start_at_ = kNever;
     pending_.clear();
     restart_lines(true);
-    run_ticks(length);
+    run_to(release);
     rst_bb_ = false;
     drive_bb_inputs();
     top_->eval();
@@ -860,21 +862,21 @@ bool Bench::case_reset_bb() {
     for (int s = 0; s < kStations; s++) set_delay(s, uint32_t(delay - 29 * s));
     start_time(first_second());
 
-    // Reset late in a second, so that the next start follows soon
+    // Reset in the last period of a second, released so that time_start comes in the first cycle after it
     const int64_t second_end = (tick_ / kTps + 2) * kTps;
     run_to(second_end - 3 * kPeriod);
     const uint32_t dropped_before = sys_access(false, kSramDropped);
-    run_to_phase(600);
-    reset_bb_in_flight(int64_t(settings_.get("reset_length", 100)));
-
-    // Register access in the first cycle after the reset
-    const uint32_t status = bb_access(1, false, kDlyStatus);
-    note("DLY_STATUS of station 1 read in the first cycle after the reset: " + std::to_string(status));
-    if (bb_.cycles > 3) fail("station block answered " + std::to_string(bb_.cycles) + " cycles after the reset");
-    for (int s = 0; s < kStations; s++) set_delay(s, uint32_t(delay + 50 * s));
+    run_to(second_end - kPeriod + 600);
     start_at_ = second_end;
-    run_to(start_at_ + 1);
-    if (tick_ > start_at_ + 2) fail("time did not restart");
+    reset_bb_in_flight(second_end);
+
+    // Register access in the first cycle after the reset, with the new start
+    const uint32_t status = bb_access(1, false, kDlyStatus);
+    note("DLY_STATUS of station 1 read in the first cycle after the reset: " + std::to_string(status) + ", answered after " +
+         std::to_string(bb_.cycles) + " cycles");
+    if (bb_.cycles > 3) fail("station block answered " + std::to_string(bb_.cycles) + " cycles after the reset");
+    if (start_tick_ != second_end) fail("time_start not in the first cycle after the reset");
+    for (int s = 0; s < kStations; s++) set_delay(s, uint32_t(delay + 50 * s));
 
     // Stale or dropped response of the read in flight
     run_ticks(3 * kPeriod);
