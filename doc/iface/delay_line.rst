@@ -141,9 +141,11 @@ ignored. Counters clear with ``rst_bb`` only and wrap.
      - 0
      - the delay in use
 
-The counters and ``DLY_STATUS`` change at the deadline (tick 1208), except
-``DLY_STALE``, which counts in the cycle after the response. A read in the
-cycle of an update returns the value before it.
+``DLY_MISSED`` counts at the deadline (tick 1208), ``DLY_LATE``,
+``DLY_UNWRITTEN`` and the gain at the verdict (tick 1210), and ``DLY_STALE``
+in the cycle after the response. ``DLY_STATUS`` [1] and ``DLY_ACTIVE`` change
+with a write of ``DLY_DELAY`` and at tick 641. A read in the cycle of an update
+returns the value before it.
 
 Registers of the SRAM
 ~~~~~~~~~~~~~~~~~~~~~
@@ -164,7 +166,8 @@ a write to a read-only offset is ignored without an error.
      - SRAM_STATUS
      - [0] ro
      - 0
-     - controller running, set 16 cycles after ``rst_sys`` is released
+     - controller running, set at the 15th ``clk_sys`` edge after ``rst_sys``
+       falls
    * - 0x04
      - SRAM_ACCESSES
      - [31:0] ro
@@ -174,8 +177,9 @@ a write to a read-only offset is ignored without an error.
      - SRAM_WAIT_MAX
      - [7:0] ro
      - 0
-     - longest wait of a request from its appearance at the arbiter to its
-       grant, in ``clk_sys`` cycles, saturating at 255. Any write clears it
+     - longest wait of a request, counted in ``clk_sys`` cycles from the first
+       cycle in which the arbiter sees it up to and including the cycle of its
+       grant, so at least 1, and saturating at 255. Any write clears it
    * - 0x0C
      - SRAM_DROPPED
      - [15:0] ro
@@ -258,9 +262,9 @@ Requests that meet
    * - Requests
      - Outcome
    * - Requests of several requesters in one cycle
-     - One grant per cycle, to the first eligible requester after the last
-       one granted, in the order station 0 write, station 0 read, and so on,
-       then the test port.
+     - One grant in every second cycle at most, to the first eligible
+       requester after the last one granted, in the order station 0 write,
+       station 0 read, and so on, then the test port.
    * - A test access and a station access to the same word
      - The SRAM serves them in grant order. A read returns the word as left
        by every write granted before it, because a read after a write waits

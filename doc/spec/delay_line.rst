@@ -60,10 +60,11 @@ timed.
      - ``audio_valid`` with the output of period a.
 
 A response counts only if the delay line takes it from the crossing at a tick
-below 1,208. The eight ticks from the deadline to the output hold the verdict,
-the gain look-up and the multiply. Between two bursts of requests the line
-waits, so a period's requests normally return within about 100 ticks of tick
-641.
+below 1,208. The eight ticks from the deadline to the output hold the verdict
+(tick 1,210), the gain look-up and the multiply. In the smoke run the write
+was acknowledged between ticks 655 and 659 and the read word came back between
+ticks 669 and 672, so the deadline leaves more than 500 ticks for a stalled
+crossing (run ``runs/2026-12-21-dly-smoke.md``).
 
 Tags and verdict
 ~~~~~~~~~~~~~~~~
@@ -146,9 +147,9 @@ The line restarts, with L moved to the next sample, an empty hole, g = 0 and
 ``time_running`` is low. A reset or stop of ``clk_sys`` does not restart the
 line. Its writes are missed and enter the hole instead.
 
-The line keeps L and the hole as ages in periods, counted from the current
-period and saturating at 2^20 - 1, so the tests compare only against D and
-need no wrap of the period number.
+The line keeps L and the hole as ages in periods, counted back from the
+current period and held once they reach 2^19, which is beyond every delay.
+The tests then compare only against D and need no wrap of the period number.
 
 As an example, take D = 8 s and a ``clk_sys`` reset of 50 ms at t = 100 s.
 The air is muted for the first 8 s after the start. At t = 108 s the reads
@@ -175,20 +176,24 @@ The delay arbiter on ``clk_sys`` serves nine requesters in a fixed order:
 station 0 write, station 0 read, station 1 write, and so on to station 3
 read, then the register test port. A station's requests arrive through its
 own request crossing, whose head is either a write or a read. The arbiter
-grants at most one request per cycle, to the first eligible requester after
-the one granted last. A requester is eligible when it has a request and:
+decides in every second cycle, so it grants at most one request in two
+cycles, to the first eligible requester after the one granted last. The cycle
+in between updates the round-robin order and the bus direction, which keeps
+them off the timing path of the decision. A requester is eligible when it has
+a request and:
 
 * its station was not granted in the previous cycle, because the head of its
   crossing is taken one cycle after the grant, and
-* its kind equals that of the last grant, or three cycles have passed without
-  a grant. A change between read and write needs these idle cycles on the
-  SRAM data bus (interface timing budget).
+* its kind equals that of the last grant, or at least three cycles have
+  passed since the last grant. A change between read and write needs these
+  idle cycles on the SRAM data bus (interface timing budget).
 
 A station's write comes before its read of the same period, because the read
-is only sent after the write's acknowledgement. With eight station requests
-per period and at most one turnaround each, a request waits at most about 40
-cycles (``SRAM_WAIT_MAX`` shows the longest wait seen), well inside one period
-of 12.8 us.
+is only sent after the write's acknowledgement. Nine requests that alternate
+in kind are served four cycles apart, so no request waits more than about 40
+cycles, which is far inside one period of 20.8 us. ``SRAM_WAIT_MAX`` shows the
+longest wait seen, 10 cycles in the smoke run (run
+``runs/2026-12-21-dly-smoke.md``).
 
 SRAM controller
 ~~~~~~~~~~~~~~~
@@ -210,7 +215,7 @@ registers.
    * - k
      - address and controls in the I/O registers, sampled by the SRAM at the
        next rising edge of ``sram_clk`` (falling edge of ``clk_sys``)
-   * - k + 1 to k + 3
+   * - k + 1 and k + 2
      - write: ``sram_dq`` driven, with the data in the I/O registers in cycle
        k + 2
    * - k + 3

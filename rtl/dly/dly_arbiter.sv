@@ -16,17 +16,28 @@ module dly_arbiter (
 
     localparam logic [1:0] TURNAROUND = 2'd3;
 
+    // Decide in every second cycle
+    // The cycle in between updates the round-robin mask and the bus
+    // direction from the grant register, which keeps both off the path
+    // through the priority chain.
+    logic decide;
+
+    always_ff @(posedge clk_sys or posedge rst_sys) begin
+        if (rst_sys) decide <= 1'b0;
+        else         decide <= !decide;
+    end
+
     // Mask the station whose head is taken this cycle
     wire [3:0] taken = {grant[7] | grant[6], grant[5] | grant[4], grant[3] | grant[2], grant[1] | grant[0]};
     wire [8:0] pending = {grant[8], taken[3], taken[3], taken[2], taken[2], taken[1], taken[1], taken[0], taken[0]};
     wire [8:0] visible = request & ~pending;
 
-    // Keep the data bus direction unless it has been idle long enough
+    // Keep the data bus direction until three cycles have passed without a grant
     logic       last_read;
     logic [1:0] idle;
     wire        turned = idle == TURNAROUND;
     wire [8:0]  kind_ok = turned ? 9'h1FF : (last_read ? request_read : ~request_read);
-    wire [8:0]  eligible = visible & kind_ok & {9{running}};
+    wire [8:0]  eligible = visible & kind_ok & {9{running && decide}};
 
     // Round robin from the requester after the last grant
     logic [8:0] above;
@@ -42,18 +53,24 @@ module dly_arbiter (
             idle <= TURNAROUND;
         end else begin
             grant <= pick;
-            if (pick != '0) begin
-                above <= ~(pick | (pick - 9'd1));
-                last_read <= (pick & request_read) != '0;
-                idle <= '0;
-            end else if (idle != TURNAROUND) begin
-                idle <= idle + 2'd1;
+            if (eligible != '0)          idle <= '0;
+            else if (idle != TURNAROUND) idle <= idle + 2'd1;
+            if (grant != '0) begin
+                above <= ~(grant | (grant - 9'd1));
+                last_read <= (grant & request_read) != '0;
             end
         end
     end
 
     // Longest wait from a visible request to its grant
-    logic [8:0][7:0] wait_count;
+    // A station shows one request at a time, so one count per station and
+    // one for the test port are enough. The count includes the cycle of the
+    // decision.
+    wire [4:0] source_visible = {visible[8], visible[7] | visible[6], visible[5] | visible[4],
+                                 visible[3] | visible[2], visible[1] | visible[0]};
+    wire [4:0] source_grant = {grant[8], taken};
+
+    logic [4:0][7:0] wait_count;
     logic [7:0]      granted_wait;
     logic            granted;
 
@@ -65,12 +82,12 @@ module dly_arbiter (
             wait_max <= '0;
         end else begin
             granted_wait <= '0;
-            for (int index = 0; index < 9; index++) begin
-                if (!visible[index] || pick[index]) wait_count[index] <= '0;
+            for (int index = 0; index < 5; index++) begin
+                if (!source_visible[index])         wait_count[index] <= '0;
                 else if (wait_count[index] != 8'hFF) wait_count[index] <= wait_count[index] + 8'd1;
-                if (pick[index]) granted_wait <= wait_count[index];
+                if (source_grant[index]) granted_wait <= wait_count[index];
             end
-            granted <= pick != '0;
+            granted <= grant != '0;
             if (wait_clear)                              wait_max <= '0;
             else if (granted && granted_wait > wait_max) wait_max <= granted_wait;
         end

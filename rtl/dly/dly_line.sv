@@ -49,7 +49,6 @@ module dly_line #(
     localparam logic [10:0] ROUND = 11'd1213;
     localparam logic [10:0] PRESENT = 11'd1216;
     localparam logic [5:0]  FULL_GAIN = 6'd48;
-    localparam logic [19:0] AGE_LIMIT = 20'hFFFFF;
     localparam logic        WRITE = 1'b0;
     localparam logic        READ = 1'b1;
 
@@ -109,16 +108,19 @@ module dly_line #(
         endcase
     endfunction
 
+    // Hold an age once it passes every delay
     function automatic logic [19:0] age_step(input logic [19:0] age);
-        return (age == AGE_LIMIT) ? age : age + 20'd1;
+        return age[19] ? age : age + 20'd1;
     endfunction
 
-    function automatic logic [17:0] round_gain(input logic signed [35:0] product);
+    // Round half up by 16 bits, then saturate to 18
+    // The caller passes the product shifted right by 15, and adding bit 0 to
+    // the rest is the same as adding half an LSB before the shift.
+    function automatic logic [17:0] round_gain(input logic signed [20:0] upper);
         logic signed [19:0] rounded;
-        rounded = 20'((product + 36'sd32768) >>> 16);
-        if (rounded > 20'sd131071)       return 18'h1FFFF;
-        else if (rounded < -20'sd131072) return 18'h20000;
-        else                             return rounded[17:0];
+        rounded = upper[20:1] + 20'(upper[0]);
+        if (rounded[19:17] == 3'b000 || rounded[19:17] == 3'b111) return rounded[17:0];
+        return rounded[19] ? 18'h20000 : 18'h1FFFF;
     endfunction
 
     // Line state
@@ -300,14 +302,20 @@ module dly_line #(
 
     // Apply the gain
     logic [16:0]        gain_value;
-    logic signed [35:0] product_left;
-    logic signed [35:0] product_right;
+    logic signed [20:0] product_left;
+    logic signed [20:0] product_right;
+
+    // The low 15 bits of the product only carry into the rounding below it
+    /* verilator lint_off UNUSEDSIGNAL */
+    wire signed [35:0] full_left = $signed(play_left) * $signed({1'b0, gain_value});
+    wire signed [35:0] full_right = $signed(play_right) * $signed({1'b0, gain_value});
+    /* verilator lint_on UNUSEDSIGNAL */
 
     always_ff @(posedge clk_bb) begin
         if (phase == GAIN_STEP) gain_value <= gain_of(gain_step);
         if (phase == MULTIPLY) begin
-            product_left <= $signed(play_left) * $signed({1'b0, gain_value});
-            product_right <= $signed(play_right) * $signed({1'b0, gain_value});
+            product_left <= full_left[35:15];
+            product_right <= full_right[35:15];
         end
     end
 

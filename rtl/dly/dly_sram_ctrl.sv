@@ -38,11 +38,16 @@ module dly_sram_ctrl (
 
     // Start-up after reset
     logic [3:0] start_count;
-    wire        running = start_count == 4'hF;
+    logic       running;
 
     always_ff @(posedge clk_sys or posedge rst_sys) begin
-        if (rst_sys)       start_count <= '0;
-        else if (!running) start_count <= start_count + 4'd1;
+        if (rst_sys) begin
+            start_count <= '0;
+            running <= 1'b0;
+        end else if (!running) begin
+            start_count <= start_count + 4'd1;
+            running <= start_count == 4'hE;
+        end
     end
 
     // Register block and test port
