@@ -1043,22 +1043,39 @@ bool Bench::case_full() {
     for (int s = 0; s < kStations; s++) set_delay(s, uint32_t(delay));
     start_time(first_second());
     const std::time_t began = std::time(nullptr);
-    const int64_t whole = int64_t(seconds);
+    const uint32_t per_second = 8 * uint32_t(kTps / kPeriod);
+    const int64_t full_at = (stations_[0].line_start + delay + 2) * kPeriod + 300;
     uint32_t last = 0;
-    for (int64_t second = 0; second <= whole && !stop_now(); second++) {
-        run_to(start_tick_ - 1 + second * kTps + 300);
+    uint32_t at_full = 0;
+    bool measured = false;
+    for (int64_t second = 0; second <= int64_t(seconds) && !stop_now(); second++) {
+        const int64_t when = start_tick_ - 1 + second * kTps + 300;
+        if (!measured && full_at <= when) {
+            run_to(full_at);
+            at_full = sys_access(false, kSramAccesses);
+        }
+        run_to(when);
         const uint32_t accesses = sys_access(false, kSramAccesses);
         if (second > 0) {
             const uint32_t grown = accesses - last;
-            const bool full = start_tick_ / kPeriod + 1 + delay <= (start_tick_ + (second - 1) * kTps) / kPeriod;
-            note("second " + std::to_string(second) + ": SRAM_ACCESSES grew by " + std::to_string(grown) +
-                 (full ? "" : " (line still filling)") + ", " + std::to_string(std::time(nullptr) - began) +
-                 " s wall time");
-            if (full && grown != 8 * uint32_t(kTps / kPeriod)) fail("SRAM_ACCESSES not 384,000 per second");
-            if (!full && (grown < 4 * uint32_t(kTps / kPeriod) - 16 || grown > 8 * uint32_t(kTps / kPeriod)))
-                fail("SRAM_ACCESSES growth outside the writes-only to full range while filling");
+            note("second " + std::to_string(second) + ": SRAM_ACCESSES grew by " + std::to_string(grown) + ", " +
+                 std::to_string(std::time(nullptr) - began) + " s wall time");
+            if (when - kTps >= full_at && grown != per_second) fail("SRAM_ACCESSES not 8 per period over a second");
+            if (when <= full_at && (grown < per_second / 2 - 16 || grown > per_second / 2 + 16))
+                fail("SRAM_ACCESSES not 4 per period while the lines fill");
         }
         last = accesses;
+        if (!measured && full_at <= when) measured = true;
+    }
+
+    // One second of station time once every line reads written words
+    if (full_at + kTps <= start_tick_ + int64_t(seconds * double(kTps))) {
+        run_to(full_at + kTps);
+        const uint32_t grown = sys_access(false, kSramAccesses) - at_full;
+        note("SRAM_ACCESSES grew by " + std::to_string(grown) + " in the second after every line became full");
+        if (grown != per_second) fail("SRAM_ACCESSES not 384,000 in a second with full lines");
+    } else {
+        fail("the run ends before one second with full lines");
     }
     run_to(start_tick_ + int64_t(seconds * double(kTps)));
     run_to_phase(300);
@@ -1069,6 +1086,8 @@ bool Bench::case_full() {
                       (long long)station.outputs, (long long)station.muted_outputs, (long long)station.good);
         note(text);
         check_counters(s, "at the end");
+        const uint32_t stale = bb_access(s, false, kDlyStale);
+        if (stale != 0) fail("station " + std::to_string(s) + " DLY_STALE " + std::to_string(stale));
     }
     check_sram("at the end");
     return errors_ == 0;
