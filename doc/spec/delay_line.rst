@@ -177,14 +177,16 @@ station 0 write, station 0 read, station 1 write, and so on to station 3
 read, then the register test port. A station's requests arrive through its
 own request crossing, whose head is either a write or a read. The arbiter
 decides in every second cycle, so it grants at most one request in two
-cycles, to the first eligible requester after the one granted last. The cycle
-in between updates the round-robin order and the bus direction, which keeps
-them off the timing path of the decision. A requester is eligible when it has
-a request and:
+cycles, to the first eligible requester after the one granted last. The
+eligible requesters are registered in the cycle before each decision, and
+the round-robin order and the bus direction are updated in the cycle after
+it, which leaves the priority chain alone in the decision cycle. A requester
+is eligible for a decision when, in the cycle before it, it has a request
+and:
 
-* its station was not granted in the previous cycle, because the head of its
+* its station was not granted in the decision before, because the head of its
   crossing is taken one cycle after the grant, and
-* its kind equals that of the last grant, or at least three cycles have
+* its kind equals that of the last grant, or at least three cycles will have
   passed since the last grant. A change between read and write needs these
   idle cycles on the SRAM data bus (interface timing budget).
 

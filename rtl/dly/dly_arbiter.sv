@@ -17,9 +17,9 @@ module dly_arbiter (
     localparam logic [1:0] TURNAROUND = 2'd3;
 
     // Decide in every second cycle
-    // The cycle in between updates the round-robin mask and the bus
-    // direction from the grant register, which keeps both off the path
-    // through the priority chain.
+    // The cycle before a decision registers the eligible requesters, and the
+    // cycle after it updates the round-robin mask and the bus direction from
+    // the grant register. That keeps the priority chain alone in its cycle.
     logic decide;
 
     always_ff @(posedge clk_sys or posedge rst_sys) begin
@@ -33,17 +33,25 @@ module dly_arbiter (
     wire [8:0] visible = request & ~pending;
 
     // Keep the data bus direction until three cycles have passed without a grant
+    // The test is made for the decision in the next cycle, so it looks at the
+    // direction and idle count that cycle will have.
     logic       last_read;
     logic [1:0] idle;
-    wire        turned = idle == TURNAROUND;
-    wire [8:0]  kind_ok = turned ? 9'h1FF : (last_read ? request_read : ~request_read);
-    wire [8:0]  eligible = visible & kind_ok & {9{running && decide}};
+    logic [8:0] eligible;
+    wire        read_next = (grant != '0) ? (grant & request_read) != '0 : last_read;
+    wire        turned_next = idle >= TURNAROUND - 2'd1;
+    wire [8:0]  kind_ok = turned_next ? 9'h1FF : (read_next ? request_read : ~request_read);
+
+    always_ff @(posedge clk_sys or posedge rst_sys) begin
+        if (rst_sys) eligible <= '0;
+        else         eligible <= visible & kind_ok & {9{running && !decide}};
+    end
 
     // Round robin from the requester after the last grant
     logic [8:0] above;
     wire  [8:0] masked = eligible & above;
     wire  [8:0] candidates = (masked != '0) ? masked : eligible;
-    wire  [8:0] pick = candidates & (~candidates + 9'd1);
+    wire  [8:0] pick = decide ? candidates & (~candidates + 9'd1) : 9'd0;
 
     always_ff @(posedge clk_sys or posedge rst_sys) begin
         if (rst_sys) begin
@@ -53,11 +61,11 @@ module dly_arbiter (
             idle <= TURNAROUND;
         end else begin
             grant <= pick;
-            if (eligible != '0)          idle <= '0;
-            else if (idle != TURNAROUND) idle <= idle + 2'd1;
+            if (decide && eligible != '0) idle <= '0;
+            else if (idle != TURNAROUND)  idle <= idle + 2'd1;
             if (grant != '0) begin
                 above <= ~(grant | (grant - 9'd1));
-                last_read <= (grant & request_read) != '0;
+                last_read <= read_next;
             end
         end
     end
