@@ -285,8 +285,11 @@ SRAM interface
 
 The SRAM is a 72-Mbit pipelined NoBL synchronous SRAM of 2M words of 36
 bits on ``clk_sys``. It samples address and controls at a rising edge k of
-``sram_clk``, drives the read data after edge k + 2, and takes write data at
-edge k + 2. ADV/LD# is low for every access, so there are no bursts, and all
+``sram_clk``. A read word leaves its output register at edge k + 1 and is
+taken at edge k + 2, which is the two-cycle read latency of a pipelined part,
+and the write data are taken at edge k + 2. The simulation model
+``sim/sram/sram_model.sv`` drives the read word from its clock-to-output time
+after edge k + 1 to its output hold after edge k + 2. ADV/LD# is low for every access, so there are no bursts, and all
 four byte writes are enabled (``sram_bw_n`` = 0). ``sram_oe_n`` is low while
 the controller runs. Station s owns the words from s x 524,288, so the address
 is the station number above the 19-bit line index.
@@ -295,7 +298,7 @@ Every output leaves from an I/O register. ``sram_clk`` is forwarded from
 ``clk_sys`` by an ODDRX1F with D0 = 0 and D1 = 1, so it rises at the falling
 edge of ``clk_sys``, half a period after the address, controls and write data
 change. The read data are taken by an IDDRX1F at the falling edge of
-``clk_sys`` one cycle after the SRAM's output edge. The DQ output enable
+``clk_sys`` that coincides with edge k + 2 of ``sram_clk``. The DQ output enable
 comes from a fabric register, because nextpnr 0.11 does not pack a
 tristate register into an I/O cell that also holds ODDRX1F and IDDRX1F. It
 is switched on one cycle before the write data and off one cycle after them,
@@ -362,17 +365,17 @@ its I/O registers, with the worst combination of minimum and maximum figures.
      - ``sram_clk`` 5 + 4.5 + 0.8 + 0.4 = 10.7
      - 1.6
    * - Read data to the FPGA, setup
-     - edge k + 2 at 25 + 4.5 + 0.8, + 3.0 + 0.8 = 34.1
-     - falling edge 35 - 0.5 = 34.5
+     - edge k + 1 at 15 + 4.5 + 0.8, + 3.0 + 0.8 = 24.1
+     - falling edge 25 - 0.5 = 24.5
      - 0.4
    * - Read data to the FPGA, hold
-     - edge k + 3 at 35 + 2.0 + 0.3, + 1.5 + 0.3 = 39.1
-     - 35 + 1.5 = 36.5
+     - edge k + 2 at 25 + 2.0 + 0.3, + 1.5 + 0.3 = 29.1
+     - 25 + 1.5 = 26.5
      - 2.6
    * - Read to write turnaround, SRAM off before the FPGA drives
-     - SRAM off at 35 + 4.5 + 0.8 + 3.0 + 0.8 = 44.1
+     - SRAM off at 25 + 4.5 + 0.8 + 3.0 + 0.8 = 34.1
      - FPGA on at 50 + 2.0 = 52.0 (write four cycles later)
-     - 7.9
+     - 17.9
    * - Write data held after ``sram_clk`` with the enable falling
      - enable off at 30 + 2.0 = 32.0
      - ``sram_clk`` edge k + 2 at 25 + 4.5 + 0.8 + 0.4 = 30.7

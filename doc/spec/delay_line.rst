@@ -62,7 +62,7 @@ timed.
 A response counts only if the delay line takes it from the crossing at a tick
 below 1,208. The eight ticks from the deadline to the output hold the verdict
 (tick 1,210), the gain look-up and the multiply. In the smoke run the write
-was acknowledged between ticks 655 and 659 and the read word came back between
+was acknowledged between ticks 656 and 659 and the read word came back between
 ticks 669 and 672, so the deadline leaves more than 500 ticks for a stalled
 crossing (run ``runs/2026-12-21-dly-smoke.md``).
 
@@ -220,10 +220,10 @@ registers.
    * - k + 1 and k + 2
      - write: ``sram_dq`` driven, with the data in the I/O registers in cycle
        k + 2
-   * - k + 3
+   * - k + 2
      - read: data sampled at the falling edge of ``clk_sys`` in the DQ input
        registers
-   * - k + 5
+   * - k + 4
      - response written into the station's response crossing, or into
        ``TEST_DATA`` for the test port
 

@@ -34,7 +34,7 @@ module dly_sram_ctrl (
     input  wire  [35:0]      pad_dq_in
 );
 
-    localparam int RESPONSE_STAGE = 5;
+    localparam int RESPONSE_STAGE = 4;
 
     // Start-up after reset
     logic [3:0] start_count;

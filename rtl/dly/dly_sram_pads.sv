@@ -51,8 +51,8 @@ module dly_sram_pads (
     ODDRX1F u_clock (.SCLK(clk_sys), .RST(1'b0), .D0(1'b0), .D1(1'b1), .Q(sram_clk));
 
     // Data pins
-    // The read data are taken at the falling edge (Q1) one cycle after the
-    // SRAM's output edge.
+    // The read data are taken at the falling edge (Q1), which is the SRAM's
+    // rising edge after the one that put them out.
     wire [35:0] dq_out;
     /* verilator lint_off UNUSEDSIGNAL */
     wire [35:0] dq_rise;

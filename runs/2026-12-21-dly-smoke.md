@@ -2,11 +2,12 @@
 
 A short Verilator run (`--binary --timing`) drove `dly_top` with the short
 second of 655,360 ticks, studio samples answered 3 to 6 cycles after each
-pull, and a plain pipelined SRAM model with latency 2, clock-to-output 3.0 ns
-and output hold 1.5 ns. The bench and its SRAM model are local files, not
-committed, because the unit testbench and `sim/sram/sram_model.sv` are written
-separately from the specification. This run only shows that the path works
-end to end, and it is not a verification of the specification.
+pull, and a plain pipelined SRAM model that drives a read word from 3.0 ns
+after edge k + 1 to 1.5 ns after edge k + 2 of `sram_clk`. The bench and its
+SRAM model are local files, not committed, because the unit testbench and
+`sim/sram/sram_model.sv` are written separately from the specification. This
+run only shows that the path works end to end, and it is not a verification
+of the specification.
 
 Each full-gain output was compared with the rate tracker's own sample of
 period a - D, read from inside the design. The SRAM model counted contention
@@ -50,10 +51,11 @@ the D periods after the start. Station 1's change from 5 to 20 did not restart
 the line.
 
 In undisturbed periods the write of station 0 was acknowledged between ticks
-655 and 659 and the read word arrived between ticks 669 and 672, against the
+656 and 659 and the read word arrived between ticks 669 and 672, against the
 deadline at tick 1,208. The latest acknowledgement of the run, at tick 929,
 came in the period in which the crossing reopened after the reset.
-`SRAM_WAIT_MAX` read 12 cycles.
+`SRAM_WAIT_MAX` read 12 cycles. These figures are from the build that takes
+the read word at edge k + 2 (run `2026-12-21-dly-read-timing`).
 
 ## A check seen to fail
 

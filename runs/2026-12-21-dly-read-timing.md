@@ -1,0 +1,57 @@
+# Delay path: SRAM read word taken one cycle earlier
+
+The delay-path unit testbench (`make test-dly-unit`, cases in
+`tests/cases/dly/ci.txt`) failed every case on commit 034073b. Writes reached
+the SRAM model, but every read word came back as zero, so each output was muted
+against a reference that played the delayed audio:
+
+```
+tb_dly: test_port: period 1020: power-up words through the test port: 0 of 4 as the model's seed gives
+tb_dly: test_port: period 1021: test port write and read back: 0 of 32
+tb_dly: test_port: tick 1721536 (period 1344, phase 1216): station 0 output 0 0, reference 190 536 (of 1), gain 19, delay 300
+0 passed, 7 failed
+```
+
+## Cause
+
+The controller took the read word at the falling edge of `clk_sys` that
+coincides with edge k + 3 of `sram_clk`, as if the part put it out after edge
+k + 2. A pipelined NoBL part registers the word at edge k + 1 and holds it to
+its output hold after edge k + 2, and `sim/sram/sram_model.sv` does the same
+(clock-to-output 3.0 ns after edge k + 1, hold 1.5 ns after edge k + 2). By the
+sample point the model had released the bus.
+
+## Fix
+
+The metadata pipeline of `dly_sram_ctrl` is one stage shorter
+(`RESPONSE_STAGE` 4), so the IDDRX1F's falling-edge sample at edge k + 2 is the
+one taken, and the response leaves in cycle k + 4. The specification's pipeline
+table and the interface budget follow. The budget figures keep their slack
+(read setup 0.4 ns, hold 2.6 ns), because the window and the sample point
+both moved by one period. In the unit bench's zero-delay simulation the word
+is sampled 7 ns after it appears and 1.5 ns before it goes, and in the
+top-level bench's 3.3 ns out and 0.5 ns back it is sampled 3.2 ns after and
+5.3 ns before.
+
+## Before and after
+
+| Build | `make test-dly-unit` cases | Planted fault `wrong_delay` |
+|---|---|---|
+| 034073b, sample at edge k + 3 | 0 passed, 7 failed | not reached |
+| Sample at edge k + 2 | 7 passed, 0 failed | fails as it must |
+
+```
+tb_dly: s1_short passed in 94 s (rerun with +seed=64208)
+tb_dly: reset_sys passed in 31 s (rerun with +seed=46586)
+tb_dly: stale passed in 22 s (rerun with +seed=17406)
+7 passed, 0 failed
+run_cases: wrong_delay failed as it must
+```
+
+The local smoke run (run `2026-12-21-dly-smoke`) was repeated with its own
+SRAM model changed to the same read timing and gave the same counts.
+
+## Not run
+
+The release cases of the unit bench (`make test-dly-full`, `make test-dly-s1`)
+and the top-level testbench were not run on this build.
