@@ -28,11 +28,10 @@ edge k + 1 to the output hold time after edge k + 2, write data at k + 2. The
 model follows the correction (commit 0d84966), and its self-test checks the
 output window to 0.1 ns.
 
-The RTL of the delay path (dly-rtl up to 034073b, merged here) still takes
-the read word one cycle later, as its interface document describes. With the
-committed model every case fails at the first good read, where a station
-plays the word of the next access on the bus (another station's word or
-zero):
+The RTL of the delay path up to 034073b still took the read word one cycle
+later, as its interface document then described. With the committed model
+every case failed at the first good read, where a station played the word of
+the next access on the bus (another station's word or zero):
 
 ```
 tb_dly: arbiter: tick 1593536 (period 1244, phase 1216): station 1 output 258 507, reference 220 525 (of 1), gain 19, delay 200
@@ -40,11 +39,10 @@ tb_dly: arbiter: tick 1593536 (period 1244, phase 1216): station 2 output 0 0, r
 0 passed, 7 failed
 ```
 
-To check the bench itself against the same RTL, a copy of the model outside
-the repository was put back to the k + 2 timing. With it all seven cases
-pass, and the planted case still fails. The fix belongs in the SRAM
-controller's read capture (one cycle earlier) and in the timing budget of the
-interface document. Until then `test-dly-unit` fails in CI on purpose.
+To check the bench itself, a copy of the model outside the repository was put
+back to the k + 2 timing, and with it all seven cases passed on 034073b. The
+SRAM controller then took the read word at edge k + 2 of ``sram_clk``
+(ff5cc93), and all seven cases pass with the committed model.
 
 ## Failing on bad inputs
 
@@ -64,16 +62,16 @@ Every check was seen to fail once:
   checks alone would not catch it, because an unwritten word that is zero
   sounds like the mute it should be.
 
-## Report lines (model at k + 2, RTL 034073b)
+## Report lines (RTL ff5cc93, committed model)
 
 ```
 tb_dly: s1_short: period 11776: station 0 at the end: DLY_LATE 25 (reference 25) DLY_UNWRITTEN 4121 (reference 4121) DLY_MISSED 25 (reference 25) DLY_ACTIVE 4096
 tb_dly: s1_short: station 0: 10751 outputs compared, 4115 muted, 0 ambiguous, at most 1 reference states
 tb_dly: arbiter: period 1786: SRAM_ACCESSES grew by 4096 over 512 periods, 384000 per second of 48,000 periods
-tb_dly: arbiter: period 1786: SRAM_WAIT_MAX 3 cycles with station traffic only
-tb_dly: arbiter: period 1817: SRAM_WAIT_MAX 6 cycles with test-port reads among the station requests
+tb_dly: arbiter: period 1786: SRAM_WAIT_MAX 9 cycles with station traffic only
+tb_dly: arbiter: period 1817: SRAM_WAIT_MAX 12 cycles with test-port reads among the station requests
 tb_dly: reset_bb: period 2048: DLY_STATUS of station 1 read in the first cycle after the reset: 1, answered after 1 cycles
-tb_dly: reset_bb: period 2051: after the reset: DLY_STALE 0 in all, SRAM_DROPPED grew by 4
+tb_dly: reset_bb: period 2051: after the reset: DLY_STALE 0 in all, SRAM_DROPPED grew by 3
 tb_dly: reset_sys: period 3132: station 0 after the reset: DLY_LATE 7 (reference 7) DLY_UNWRITTEN 707 (reference 707) DLY_MISSED 7 (reference 7) DLY_ACTIVE 700
 tb_dly: stale: period 1532: DLY_STALE 12 in all after clk_sys restarted
 tb_dly: test_port: period 1020: power-up words through the test port: 4 of 4 as the model's seed gives
@@ -82,19 +80,22 @@ tb_dly: test_port: period 1021: test port write and read back: 32 of 32
 
 ## Results
 
-| Case | What it does | Model at k + 1 (committed) | Model at k + 2 (copy) |
+| Case | What it does | RTL 034073b | RTL ff5cc93 |
 |---|---|---|---|
 | test_port | power-up words and 32 words written and read back while stopped, then none of them played | fails | passes, 699 outputs per station |
-| s1_short | D = 4,096 samples (8 short s), `clk_sys` reset of 32,768 ticks (50 short ms) at 12 short s with a test command in the first cycle after it, run to 21 short s; plausible words put into the hole first | fails | passes, 10,751 outputs per station, 25 missed and 25 late, 4,121 unwritten |
-| arbiter | SRAM_ACCESSES over 512 periods, SRAM_WAIT_MAX with and without test-port reads at tick 636 to 643 | fails | passes, 8 accesses per period (384,000 per second), wait 3 and 6 cycles against the limit of 40 |
+| s1_short | D = 4,096 samples (8 short s), `clk_sys` reset of 32,768 ticks (50 short ms) at 12 short s with a test command in the first cycle after it, run to 21 short s, plausible words put into the hole first | fails | passes, 10,751 outputs per station, 25 missed and 25 late, 4,121 unwritten |
+| arbiter | SRAM_ACCESSES over 512 periods, SRAM_WAIT_MAX with and without test-port reads at ticks 636 to 643 | fails | passes, 8 accesses per period (384,000 per second), wait 9 and 12 cycles against the specification's 40 |
 | delay_change | 500 to 800 on station 0, 500,000 (stored as 480,000) on station 1, 250 on station 2, two writes during the ramp on station 3 | fails | passes, 2,075 outputs per station |
 | reset_sys | `rst_sys` for 9,000 ticks in mid-traffic, test command in the first cycle after it | fails | passes, 7 missed and 7 late per station |
-| reset_bb | `rst_bb` from an SRAM read at the pins to the tick before a start, register access and `time_start` in the first cycle after it | fails | passes, the read's response dropped (SRAM_DROPPED + 4), DLY_STALE 0 |
-| stale | `clk_sys` stopped for 4,000 ticks with requests queued | fails | passes, DLY_STALE 12 |
+| reset_bb | `rst_bb` from an SRAM read at the pins to the tick before a start, register access and `time_start` in the first cycle after it | fails | passes, the read's response dropped (SRAM_DROPPED + 3), DLY_STALE 0 |
+| stale | `clk_sys` stopped for 4,000 ticks with requests queued | fails | passes, DLY_STALE 12, 2 missed and 3 late per station |
 | wrong_delay (planted) | reference told D + 1 | fails as it must | fails as it must |
 
-Each case takes 14 to 37 s and s1_short 95 s, side by side with the others,
-so `test-dly-unit` takes about 3 min with the build.
+Every case runs side by side with the others in 13 to 46 s, and s1_short in
+142 s on a loaded machine, so `test-dly-unit` takes about 4 min with the
+build. No case needed more than two reference states at once, and only the
+stale case needed two (for 400 periods, until the reads reached the
+uncertain writes).
 
 ## Not checked
 
