@@ -97,14 +97,33 @@ build. No case needed more than two reference states at once, and only the
 stale case needed two (for 400 periods, until the reads reached the
 uncertain writes).
 
+## S1 at its own scale
+
+`make test-dly-s1` (release) runs the S1 example with every time in seconds
+of the bench: D = 4,096 samples (8 s), a `clk_sys` reset of 32,768 ticks
+(50 ms) at 100 s, and the run to 109 s, so the reads meet the hole at 108 s.
+It passed on ff5cc93 in 420 s:
+
+```
+tb_dly: s1: period 52249: TEST_COMMAND written in the first clk_sys cycle after the reset, answered after 1 cycles
+tb_dly: s1: period 56832: station 0 at the end: DLY_LATE 25 (reference 25) DLY_UNWRITTEN 4121 (reference 4121) DLY_MISSED 25 (reference 25) DLY_ACTIVE 4096
+tb_dly: s1: period 56832: SRAM model at the end: 206645 reads, 223140 writes, 0 errors
+tb_dly: s1: station 0: 55807 outputs compared, 4115 muted, 0 ambiguous, at most 1 reference states
+```
+
+Every one of the 55,807 outputs of each station equals the reference: silence
+for the first 4,096 periods, the 25 missed words of the reset with their
+ramps 4,096 periods later, and every other word.
+
 ## Not checked
 
-The S1 example at its own scale (reset at 100 short s) is a release case
-(`make test-dly-s1`), not run in CI. With a 524,288-word line and a short
-second, the CI case never reaches a second lap, so "never a word from an
-earlier lap" is checked with words written into the hole by the test port,
-not with real audio of a lap before. Only the full-length run reaches a second
-lap. Under Verilator the model's x and z checks cannot fire, and a contention
-shows only where the two drivers differ. A response in flight at `rst_bb`
-was dropped, never counted stale, so the stale path after a reset is not
-exercised; stale responses are seen only with a stopped `clk_sys`.
+With a 524,288-word line and a short second neither S1 run reaches a second
+lap, so "never a word from an earlier lap" is checked with plausible words
+written into the hole by the test port before the start, not with real audio
+of a lap before. Only the full-length run (runs/2026-12-21-dly-full-length.md)
+goes past one lap. Under Verilator the model's x and z checks cannot fire,
+and a contention shows only where the two drivers differ. A response in
+flight at `rst_bb` was dropped, never counted stale, so the stale path after
+a reset is not exercised; stale responses are seen only with a stopped
+`clk_sys`. DLY_STATUS is compared in the S1 and delay-change cases only, and
+its bit 2 is allowed to follow the read index of either neighbouring period.
