@@ -134,7 +134,6 @@ struct Station {
     int64_t requested = 0;
     int64_t requested_at_switch = 0;
     int64_t line_start = 0;
-    bool delay_unwritten_range = false;
     int64_t outputs = 0;
     int64_t good = 0;
     int64_t muted_outputs = 0;
@@ -245,7 +244,7 @@ private:
     Outcome classify(int64_t period) const;
     void restart_lines(bool reset);
     void tracker_job(int station, int64_t period);
-    void switch_delay(int station, int64_t period);
+    void switch_delay(int station);
     void check_output(int station, int64_t period, bool valid, int32_t left, int32_t right);
     bool check_status(int station, uint32_t value, int64_t period);
     void check_counters(int station, const char* when);
@@ -361,7 +360,7 @@ void Bench::on_bb_edge() {
         const bool valid = (top_->audio_valid >> s) & 1;
         const bool due = running_ && tick_ > start_tick_ && phase == kOutputTick && period > start_tick_ / kPeriod;
         if (running_ && phase == 640 && period > start_tick_ / kPeriod) tracker_job(s, period);
-        if (running_ && phase == kSwitchTick && period > start_tick_ / kPeriod) switch_delay(s, period);
+        if (running_ && phase == kSwitchTick && period > start_tick_ / kPeriod) switch_delay(s);
         if (valid && !due) fail("station " + std::to_string(s) + " audio_valid off its tick");
         if (due) {
             const int shift = 18 * s;
@@ -549,9 +548,8 @@ void Bench::tracker_job(int s, int64_t period) {
 }
 
 // Tick 641: a line with g = 0 takes the requested delay
-void Bench::switch_delay(int s, int64_t period) {
+void Bench::switch_delay(int s) {
     Station& station = stations_[s];
-    (void)period;
     station.requested_at_switch = station.requested;
     for (Line& line : station.candidates)
         if (line.gain == 0) line.active = station.requested;
@@ -714,6 +712,7 @@ void Bench::power_up() {
 
 void Bench::start_time(int64_t second) {
     start_at_ = second * kTps;
+    if (tick_ >= start_at_) fail("setup ran past the start tick");
     run_to(start_at_ + 1);
 }
 
