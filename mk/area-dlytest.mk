@@ -57,10 +57,11 @@ $(DLYT_BUILD)/real/tb_dly: $(call stamp,dlyt-real,$(DLYT_RTL) $(DLYT_SIM) $(DLYT
 
 .PHONY: test-dly-unit test-dly-full test-dly-s1
 
-# Unit cases at the short second, then planted faults that must fail
+# Unit cases at the short second, then planted faults and listed misses, which must fail
 test-dly-unit: $(DLYT_BUILD)/unit.pass
 
-$(DLYT_BUILD)/unit.pass: $(DLYT_BUILD)/short/tb_dly tests/units/dly/run_cases.sh tests/cases/dly/ci.txt tests/cases/dly/plant.txt
+$(DLYT_BUILD)/unit.pass: $(DLYT_BUILD)/short/tb_dly tests/units/dly/run_cases.sh tests/cases/dly/ci.txt tests/cases/dly/plant.txt \
+                          tests/cases/dly/misses.txt
 	@mkdir -p $(DLYT_BUILD)/logs
 	@status=0; DLYT_TIMEOUT=$(DLYT_TIMEOUT) tests/units/dly/run_cases.sh $< tests/cases/dly/ci.txt pass $(DLYT_BUILD)/logs/unit \
 	    2>&1 | tee $(DLYT_BUILD)/logs/unit.log || status=$$?; \
@@ -68,6 +69,9 @@ $(DLYT_BUILD)/unit.pass: $(DLYT_BUILD)/short/tb_dly tests/units/dly/run_cases.sh
 	@status=0; DLYT_TIMEOUT=$(DLYT_TIMEOUT) tests/units/dly/run_cases.sh $< tests/cases/dly/plant.txt fail $(DLYT_BUILD)/logs/plant \
 	    2>&1 | tee $(DLYT_BUILD)/logs/plant.log || status=$$?; \
 	$(call dlyt_check,test-dly-unit,$(DLYT_BUILD)/logs/plant.log,$$status)
+	@status=0; DLYT_TIMEOUT=$(DLYT_TIMEOUT) tests/units/dly/run_cases.sh $< tests/cases/dly/misses.txt fail $(DLYT_BUILD)/logs/misses \
+	    2>&1 | tee $(DLYT_BUILD)/logs/misses.log || status=$$?; \
+	$(call dlyt_check,test-dly-unit,$(DLYT_BUILD)/logs/misses.log,$$status)
 	touch $@
 
 CI_TARGETS += test-dly-unit

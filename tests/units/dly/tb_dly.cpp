@@ -267,6 +267,7 @@ private:
     bool case_arbiter();
     bool case_stale();
     bool case_full();
+    bool case_hole_then_longer();
 
     Settings settings_;
     int seed_;
@@ -1092,6 +1093,30 @@ bool Bench::case_full() {
     return errors_ == 0;
 }
 
+// A longer delay after the hole has been emptied brings the read index back over the missed words
+bool Bench::case_hole_then_longer() {
+    const int64_t delay = int64_t(settings_.get("delay", 500));
+    power_up();
+    for (int s = 0; s < kStations; s++) set_delay(s, uint32_t(delay));
+    start_time(first_second());
+    run_ticks((delay + 300) * kPeriod);
+    run_to_phase(0);
+    const int64_t hole = tick_ / kPeriod;
+    reset_sys(9000, false);
+    run_ticks((delay + 20) * kPeriod);
+    run_to_phase(200);
+
+    // After the 48-period ramp the read index lands two periods into the former hole
+    const int64_t longer = tick_ / kPeriod + 49 - (hole + 2);
+    note("hole from period " + std::to_string(hole) + ", station 0 delay raised to " + std::to_string(longer));
+    bb_access(0, true, kDlyDelay, uint32_t(longer));
+    run_ticks(200 * kPeriod);
+    run_to_phase(300);
+    for (int s = 0; s < kStations; s++) check_counters(s, "at the end");
+    check_sram("at the end");
+    return errors_ == 0;
+}
+
 bool Bench::run() {
     bool ok = false;
     const std::string& kind = settings_.kind;
@@ -1103,6 +1128,7 @@ bool Bench::run() {
     else if (kind == "arbiter") ok = case_arbiter();
     else if (kind == "stale") ok = case_stale();
     else if (kind == "full") ok = case_full();
+    else if (kind == "hole_then_longer") ok = case_hole_then_longer();
     else fail("unknown case kind " + kind);
 
     for (int s = 0; s < kStations; s++) {
