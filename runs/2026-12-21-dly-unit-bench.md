@@ -97,6 +97,25 @@ build. No case needed more than two reference states at once, and only the
 stale case needed two (for 400 periods, until the reads reached the
 uncertain writes).
 
+## Listed miss
+
+The case `hole_then_longer` (`tests/cases/dly/misses.txt`) runs in CI as a
+case that must fail. A `clk_sys` reset of 9,000 ticks at period 1,825 leaves a
+hole of seven words. Once the reads at D = 500 have passed it, the hole is
+emptied as the specification states, and station 0's delay is raised to 574,
+so that after the ramp the read index lands two periods into the former hole.
+The line then plays the SRAM's power-up words:
+
+```
+tb_dly: hole_then_longer: tick 3073216 (period 2400, phase 1216): station 0 output 2436 1460, reference 829 1085 (of 1), gain 0, delay 574
+tb_dly: hole_then_longer: tick 3074496 (period 2401, phase 1216): station 0 output 2402 -4883, reference 880 1043 (of 1), gain 0, delay 574
+```
+
+The specification notes this case, but it breaks the requirement that the air
+never carries a word from an earlier lap or from the power-up contents. The
+reference keeps the written sample as the only good word, so the case fails
+until the unwritten set survives a delay increase.
+
 ## S1 at its own scale
 
 `make test-dly-s1` (release) runs the S1 example with every time in seconds
