@@ -287,10 +287,11 @@ The SRAM is a 72-Mbit pipelined NoBL synchronous SRAM of 2M words of 36
 bits on ``clk_sys``. It samples address and controls at a rising edge k of
 ``sram_clk``. A read word leaves its output register at edge k + 1 and is
 taken at edge k + 2, which is the two-cycle read latency of a pipelined part,
-and the write data are taken at edge k + 2. The simulation model
-``sim/sram/sram_model.sv`` drives the read word from its clock-to-output time
-after edge k + 1 to its output hold after edge k + 2. ADV/LD# is low for every access, so there are no bursts, and all
-four byte writes are enabled (``sram_bw_n`` = 0). ``sram_oe_n`` is low while
+and the write data are taken at edge k + 2. The SRAM simulation model
+(``sim/sram/sram_model.sv``) drives the read word from its clock-to-output
+time after edge k + 1 to its output hold after edge k + 2. ADV/LD# is low for
+every access, so there are no bursts, and all four byte writes are enabled
+(``sram_bw_n`` = 0). ``sram_oe_n`` is low while
 the controller runs. Station s owns the words from s x 524,288, so the address
 is the station number above the 19-bit line index.
 
@@ -298,12 +299,12 @@ Every output leaves from an I/O register. ``sram_clk`` is forwarded from
 ``clk_sys`` by an ODDRX1F with D0 = 0 and D1 = 1, so it rises at the falling
 edge of ``clk_sys``, half a period after the address, controls and write data
 change. The read data are taken by an IDDRX1F at the falling edge of
-``clk_sys`` that coincides with edge k + 2 of ``sram_clk``. The DQ output enable
-comes from a fabric register, because nextpnr 0.11 does not pack a
-tristate register into an I/O cell that also holds ODDRX1F and IDDRX1F. It
-is switched on one cycle before the write data and off one cycle after them,
-and the three idle cycles of every read-write turnaround cover its longer
-delay.
+``clk_sys`` that coincides with edge k + 2 of ``sram_clk``. The DQ output
+enable comes from a fabric register, because nextpnr 0.11 does not pack a
+tristate register into an I/O cell that also holds ODDRX1F and IDDRX1F. It is
+switched on one cycle before the write data reach the pads and off at the end
+of their cycle, and the three idle cycles of every read-write turnaround cover
+its longer delay.
 
 While ``rst_sys`` is asserted and the clock runs, ``sram_ce_n``,
 ``sram_we_n`` and ``sram_oe_n`` are high, ``sram_adv_ld_n`` is low and

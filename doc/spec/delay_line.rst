@@ -54,14 +54,15 @@ timed.
        unless r lies in the unwritten set, in which case no read is sent.
    * - 1,208
      - Deadline. A request that the crossing has not taken is withdrawn. The
-       write is missed if its acknowledgement has not been taken, and the
-       period's verdict and gain step are formed.
+       write is missed if its acknowledgement has not been taken.
+   * - 1,210
+     - The period's verdict and gain step.
    * - 1,216
      - ``audio_valid`` with the output of period a.
 
 A response counts only if the delay line takes it from the crossing at a tick
-below 1,208. The eight ticks from the deadline to the output hold the verdict
-(tick 1,210), the gain look-up and the multiply. In the smoke run the write
+below 1,208. The eight ticks from the deadline to the output hold the verdict,
+the gain look-up and the multiply. In the smoke run the write
 was acknowledged between ticks 656 and 659 and the read word came back between
 ticks 669 and 672, so the deadline leaves more than 500 ticks for a stalled
 crossing (run ``runs/2026-12-21-dly-smoke.md``).
@@ -138,9 +139,11 @@ power-up, everywhere else. The line keeps, per station on ``clk_bb``:
 A read index r is unwritten if r < L or if r lies in the hole. A missed write
 of period m sets the hole to [m, m] if it was empty, and otherwise sets
 hole_high = m. The hole therefore only grows, and good words between two
-misses are muted as well, which is safe. At each deadline, after the verdict,
-the hole is emptied if r >= hole_high, so a later read never meets it again
-at the same delay.
+misses are muted as well, which is safe. At each verdict, once the verdict
+is taken, the hole is emptied if r >= hole_high, so a later read never meets
+it again at the same delay. Note that a later increase of the delay can move
+the read index back into a former hole, and its words are then played
+although they were not written in this lap.
 
 The line restarts, with L moved to the next sample, an empty hole, g = 0 and
 ``last_good`` = 0, at ``rst_bb``, at every ``time_start`` and whenever
@@ -167,7 +170,7 @@ every period, whatever the verdict. When a period starts with g = 0 (tick
 641), the requested delay becomes active, and the normal rule ramps the gain
 back up over 48 good reads. The words already written stay valid, so a change
 never restarts the line. With g already 0, as after a restart, the new delay
-applies from the next period.
+applies from the next tick 641.
 
 SRAM arbitration
 ~~~~~~~~~~~~~~~~
@@ -194,7 +197,7 @@ A station's write comes before its read of the same period, because the read
 is only sent after the write's acknowledgement. Nine requests that alternate
 in kind are served four cycles apart, so no request waits more than about 40
 cycles, which is far inside one period of 20.8 us. ``SRAM_WAIT_MAX`` shows the
-longest wait seen, 10 cycles in the smoke run (run
+longest wait seen, 12 cycles in the smoke run (run
 ``runs/2026-12-21-dly-smoke.md``).
 
 SRAM controller

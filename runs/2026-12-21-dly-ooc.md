@@ -41,16 +41,16 @@ the rate tracker, from the phase error through the loop filter into `delta`
 ```
 dly_sram_ctrl
        57   CCU2C
-      663   LUT4
-      590   TRELLIS_FF
+      644   LUT4
+      577   TRELLIS_FF
 seed         clk_sys  verdict
 target        133.00
-1             184.60  PASS
-2             183.92  PASS
-3             190.48  PASS
+1             191.68  PASS
+2             182.15  PASS
+3             178.48  PASS
 3 passed, 0 failed
-Info:   clk-to-q  0.40  0.40 Source u_arbiter.pick_LUT4_Z_4_C_TRELLIS_FF_Q.Q
-Info:      setup  0.00  5.44 Source u_arbiter.pick_LUT4_Z_4_D_CCU2C_S0_S1_TRELLIS_FF_Q_1.CE
+Info:   clk-to-q  0.40  0.40 Source head_ready_LUT4_Z_2_D_TRELLIS_FF_Q.Q
+Info:      setup  0.00  5.60 Source u_arbiter.pick_LUT4_Z_5_C_TRELLIS_FF_Q.M
 
 dly_station
       369   CCU2C
@@ -65,7 +65,7 @@ target         82.00
 3              93.35  PASS
 3 passed, 0 failed
 
-synth-dly: 10431 LUT (6715 LUT4 + 2 x 1510 CCU2C + 6 x 116 DPR16X4), 7140 FF, 8 DP16KD, 16 MULT18X18D
+synth-dly: 10437 LUT (6721 LUT4 + 2 x 1510 CCU2C + 6 x 116 DPR16X4), 7127 FF, 8 DP16KD, 16 MULT18X18D
 ```
 
 ## Before and after
@@ -75,6 +75,7 @@ synth-dly: 10431 LUT (6715 LUT4 + 2 x 1510 CCU2C + 6 x 116 DPR16X4), 7140 FF, 8 
 | One-cycle arbiter, nine wait counts | 957 (811 + 2 x 73) | 111.78 MHz | 105.54 MHz | 115.31 MHz |
 | Decision in every second cycle, five wait counts | 757 (643 + 2 x 57) | 134.95 MHz | 135.45 MHz | 135.28 MHz |
 | Eligible set registered before the decision, start-up flag registered | 777 (663 + 2 x 57) | 184.60 MHz | 183.92 MHz | 190.48 MHz |
+| Read word taken one cycle earlier (run `2026-12-21-dly-read-timing`) | 758 (644 + 2 x 57) | 191.68 MHz | 182.15 MHz | 178.48 MHz |
 
 | `dly_station` at 82 MHz | LUT (LUT4 + 2 x CCU2C) | Seed 1 | Seed 2 | Seed 3 |
 |---|---|---|---|---|
@@ -82,7 +83,9 @@ synth-dly: 10431 LUT (6715 LUT4 + 2 x 1510 CCU2C + 6 x 116 DPR16X4), 7140 FF, 8 
 | Rounding on bits [35:15] of the product, ages held at 2^19 | 2,390 (1,652 + 2 x 369) | 97.03 MHz | 97.18 MHz | 93.35 MHz |
 
 The out-of-context runs map wide multiplexers to PFUMX (246 in the station,
-68 in the controller), which the LUT figures above leave out.
+54 in the controller), which the LUT figures above leave out. The last
+controller row has the critical path from the grant register through the
+eligible set of the station FIFO heads (5.60 ns on seed 3).
 
 ## Utilisation against the plan
 
@@ -95,14 +98,14 @@ Each part was also synthesized alone with `-nowidelut`. The crossings are
 | Delay line | 713 (449 + 2 x 132) | 0 | 2 | |
 | Station register block | 251 (227 + 2 x 12) | 0 | 0 | |
 | One station | 2,432 | 2 | 4 | 1,300, 2, 4 |
-| Controller, arbiter, SRAM registers | 746 (632 + 2 x 57) | 0 | 0 | |
+| Controller, arbiter, SRAM registers | 743 (629 + 2 x 57) | 0 | 0 | |
 | Eight crossings | 880 (4 x 125 + 4 x 95, LUT RAM at 6) | 0 | 0 | |
 | Period timer (shared, `clk_bb`) | 126 (76 + 2 x 25) | 0 | 0 | |
-| Controller side with crossings | 1,626 | 0 | 0 | 1,400, 4, 0 |
-| Whole `dly_top` (`make synth-dly`) | 10,431 | 8 | 16 | 6,600, 12, 16 |
+| Controller side with crossings | 1,623 | 0 | 0 | 1,400, 4, 0 |
+| Whole `dly_top` (`make synth-dly`) | 10,437 | 8 | 16 | 6,600, 12, 16 |
 
-The path is 3,831 LUTs (58 %) over the plan. The parts synthesized alone add
-up to 11,480, because the flattened synthesis of `dly_top` shares and trims
+The path is 3,837 LUTs (58 %) over the plan. The parts synthesized alone add
+up to 11,477, because the flattened synthesis of `dly_top` shares and trims
 some logic. The rate tracker alone already takes 168 more than the whole
 station share, and the delay line and register block add about 960 per
 station. The largest pieces of the delay line are the four 16-bit counters,
