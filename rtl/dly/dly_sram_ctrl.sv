@@ -172,9 +172,9 @@ module dly_sram_ctrl (
     end
 
     // Write data and the bus drive
-    // The drive is a fabric register, switched on a cycle before the data
-    // reach the pads and off a cycle after, because it cannot share the I/O
-    // cell with the data registers.
+    // The drive is a fabric register, because it cannot share the I/O cell
+    // with the data registers. It is switched on a cycle before the data
+    // reach the pads and off at the end of their cycle.
     logic        write_pads;
     logic        write_held;
     logic [35:0] write_data;
