@@ -51,7 +51,22 @@ run_cases: wrong_delay failed as it must
 The local smoke run (run `2026-12-21-dly-smoke`) was repeated with its own
 SRAM model changed to the same read timing and gave the same counts.
 
+## Release case s1
+
+`make test-dly-s1` then ran the example of the specification at the bench's
+short second: D = 4,096 samples and a `clk_sys` reset of 32,768 ticks after
+100 seconds, to second 109. It passed in 405 s, with every output equal to the
+reference.
+
+```
+tb_dly: s1: period 52249: TEST_COMMAND written in the first clk_sys cycle after the reset, answered after 1 cycles
+tb_dly: s1: period 56832: station 0 at the end: DLY_LATE 25 (reference 25) DLY_UNWRITTEN 4121 (reference 4121) DLY_MISSED 25 (reference 25) DLY_ACTIVE 4096
+tb_dly: s1: period 56832: SRAM model at the end: 206645 reads, 223140 writes, 0 errors
+tb_dly: s1: station 0: 55807 outputs compared, 4115 muted, 0 ambiguous, at most 1 reference states
+1 passed, 0 failed
+```
+
 ## Not run
 
-The release cases of the unit bench (`make test-dly-full`, `make test-dly-s1`)
-and the top-level testbench were not run on this build.
+The full-length case at the image's second (`make test-dly-full`, D =
+480,000) and the top-level testbench were not run on this build.
