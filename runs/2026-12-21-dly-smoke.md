@@ -57,6 +57,16 @@ came in the period in which the crossing reopened after the reset.
 `SRAM_WAIT_MAX` read 12 cycles. These figures are from the build that takes
 the read word at edge k + 2 (run `2026-12-21-dly-read-timing`).
 
+## Period number at the image's second
+
+A second local run drove `dly_timer` alone with TICKS_PER_SECOND =
+61,440,000, because the short second of the benches has 512 periods per
+second and makes the start product trivial. For 200 start seconds, 0 and
+2^32 - 1 among them, the period number three periods and 700 ticks after
+`time_start` was (S0 x 48,000 + 3) mod 2^19 and the phase 701 in every case
+(`timer: 200 checks, 0 errors`). The same run with the expected number off by
+one reported 200 errors.
+
 ## A check seen to fail
 
 An earlier build registered the product as `21'(a * b >>> 15)`, which
