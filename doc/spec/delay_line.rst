@@ -241,8 +241,35 @@ Resources and timing
 The plan gives 1,400 LUTs and 4 EBR for the SRAM controller and the delay
 arbiter, and 1,300 LUTs, 2 EBR and 4 multipliers per station for the rate
 tracker and the delay loop. The delay line uses two multipliers, one per
-channel. The synthesis counts and the out-of-context timing are in the run
-record ``runs/2026-12-21-dly-ooc.md``.
+channel, and the crossings use LUT RAM, so the controller needs no EBR.
+
+.. list-table:: Delay path after synthesis (run ``runs/2026-12-21-dly-ooc.md``)
+   :header-rows: 1
+
+   * - Unit
+     - LUT
+     - EBR
+     - MULT18X18D
+     - Out-of-context Fmax, three seeds
+   * - One station (tracker, delay line, registers)
+     - 2,432
+     - 2
+     - 4
+     - 93.4 to 97.2 MHz against 82 MHz
+   * - Controller, arbiter and SRAM registers, with the eight crossings
+     - 1,623
+     - 0
+     - 0
+     - 178.5 to 191.7 MHz against 133 MHz (without the crossings)
+   * - Whole ``dly_top``
+     - 10,437
+     - 8
+     - 16
+     -
+
+The path is 58 % over the plan's 6,600 LUTs. The rate tracker alone takes
+1,468 of a station's 1,300, and the delay line with its register block adds
+about 960.
 
 Capture buffer
 ~~~~~~~~~~~~~~
