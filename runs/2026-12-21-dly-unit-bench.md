@@ -91,6 +91,10 @@ tb_dly: test_port: period 1021: test port write and read back: 32 of 32
 | stale | `clk_sys` stopped for 4,000 ticks with requests queued | fails | passes, DLY_STALE 12, 2 missed and 3 late per station |
 | wrong_delay (planted) | reference told D + 1 | fails as it must | fails as it must |
 
+After the merge of dly-rtl 470ae61 (commit 7850666) the same seven cases
+pass again with the same SRAM_WAIT_MAX, SRAM_DROPPED and DLY_STALE figures,
+and the planted case and the listed miss fail as they must.
+
 Every case runs side by side with the others in 13 to 46 s, and s1_short in
 142 s on a loaded machine, so `test-dly-unit` takes about 4 min with the
 build. No case needed more than two reference states at once, and only the
