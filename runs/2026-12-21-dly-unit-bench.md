@@ -21,12 +21,11 @@ the outputs so far allow. Every output word of every station is compared.
 
 ## Cause and fix
 
-The SRAM model was first written to the read timing of the first contract
-(data driven after edge k + 2). The delay-path contract was then corrected
-to the NoBL timing of real parts: data driven from the clock-to-out time after
-edge k + 1 to the output hold time after edge k + 2, write data at k + 2. The
-model follows the correction (commit 0d84966), and its self-test checks the
-output window to 0.1 ns.
+The SRAM model was first written with read data driven after edge k + 2.
+That timing was then corrected to the NoBL timing of real parts: data driven
+from the clock-to-out time after edge k + 1 to the output hold time after
+edge k + 2, write data at k + 2. The model follows the correction (commit
+0d84966), and its self-test checks the output window to 0.1 ns.
 
 The RTL of the delay path up to 034073b still took the read word one cycle
 later, as its interface document then described. With the committed model
