@@ -72,7 +72,7 @@ tb_dly: s1: station 0: 55807 outputs compared, 4115 muted, 0 ambiguous, at most 
 with D = 480,000 on every station for 11.2 s after the start, so the lines
 wrap past index 524,287 and read their own words for the last 1.2 s. It
 passed in 3,745 s on a loaded machine (RTL 41705da with the bench of
-54635a6). `DLY_UNWRITTEN` wraps at 16 bits, so 480,000 reads as 21,248.
+eca909d). `DLY_UNWRITTEN` wraps at 16 bits, so 480,000 reads as 21,248.
 
 ```
 tb_dly: full: period 633600: station 0 at the end: DLY_LATE 0 (reference 0) DLY_UNWRITTEN 21248 (reference 480000) DLY_MISSED 0 (reference 0) DLY_ACTIVE 480000
