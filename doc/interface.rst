@@ -203,7 +203,8 @@ handshake crossing with the same signals prefixed ``bbr_``.
    * - Base
      - Block
    * - 0x0000
-     - Control, identification, status and domain resets
+     - Control, identification, build, status, domain resets and alarm
+       summary
    * - 0x0100
      - Station time base and PPS monitor
    * - 0x0200
@@ -219,7 +220,7 @@ handshake crossing with the same signals prefixed ``bbr_``.
    * - 0x0600
      - Capture buffer
    * - 0x0700
-     - Clock monitors
+     - Clock, PLL and PPS monitors
    * - 0x1000 + 0x100 x s
      - Station s: rate tracker (+0x00), FM composite (+0x40), combiner
        (+0x80), upconverter (+0xC0)
@@ -264,10 +265,22 @@ as follows. The sections named in the last column give the details.
        access that meets a station access to the same word sees the word
        before or after the station's write, in the order of the round robin.
      - SRAM arbitration
-   * - A capture trigger during a read-out (not built)
-     - The trigger is ignored and counted. The host re-arms after its
-       read-out.
+   * - A capture trigger command during a read-out, or in any state but
+       armed
+     - The trigger is ignored and counted. A done capture keeps its data.
+       Arm again after the read-out.
      - Capture buffer
+   * - A capture arm command during a capture
+     - The capture in progress is dropped and a new one is armed.
+     - Capture buffer
+   * - A reset of ``clk_bb`` or ``clk_sys`` during a capture or a read-out
+     - A reset of either domain ends a capture in progress. A ``clk_bb``
+       reset leaves a read-out unchanged, and a ``clk_sys`` reset returns the
+       capture registers to idle.
+     - Capture buffer
+   * - A write of 1 to a monitor alarm bit as its condition occurs again
+     - The bit stays set.
+     - Clock and PPS monitors
 
 .. include:: iface/pins.rst
 
@@ -288,3 +301,5 @@ as follows. The sections named in the last column give the details.
 .. include:: iface/combiner.rst
 
 .. include:: iface/upconverter.rst
+
+.. include:: iface/control.rst

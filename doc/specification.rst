@@ -215,6 +215,8 @@ device take that margin back.
 
 .. include:: spec/delay_line.rst
 
+.. include:: spec/control.rst
+
 .. include:: spec/targets.rst
 
 .. include:: spec/crossings.rst

@@ -108,19 +108,7 @@ Ports
      - LVCMOS25
      - status lights, high is lit
 
-.. list-table:: Status lights
-   :header-rows: 1
-
-   * - Bit
-     - Lit when
-   * - 0
-     - all three PLLs are locked and both edge clock sides have started
-   * - 1
-     - station time runs on a qualified PPS
-   * - 2
-     - station time runs in free-run
-   * - 3
-     - a side lost its sclk phase, or the PPS parity changed while aligned
+The status lights are described with the control unit.
 
 Station outputs
 ~~~~~~~~~~~~~~~
@@ -256,8 +244,8 @@ ticks that its own section states.
 An access ends with ``rb_err`` and read data 0 in these cases:
 
 * The address is not word aligned or lies outside the blocks above. This
-  includes 0x0500 to 0x0FFF and the rate tracker blocks (station offsets 0x00
-  to 0x3F), which are not yet wired. The error comes in the cycle after the
+  includes 0x0500 to 0x05FF, 0x0800 to 0x0FFF and the rate tracker blocks
+  (station offsets 0x00 to 0x3F), which are not yet wired. The error comes in the cycle after the
   fabric takes the request.
 * The block answers with an error, for example at an unlisted offset or on a
   write to a read-only register. Such a write changes nothing.
@@ -280,56 +268,6 @@ to a stopped ``clk_bb`` ends with ``rb_err`` after 204 cycles (run record
 The station blocks are held on ``clk_bb`` by ``station_regs``, one per
 station. They take the reset values of the FM, combiner and upconverter
 register tables on every ``rst_bb``.
-
-Control block
-~~~~~~~~~~~~~
-
-The control block at 0x0000 runs on ``clk_sys`` and is reset only while PLL_S
-is unlocked, so its domain holds outlive a reset of ``clk_sys``.
-
-.. list-table:: Control registers (offsets within the block)
-   :header-rows: 1
-
-   * - Offset
-     - Name
-     - Bits
-     - Access
-     - Reset
-     - Meaning
-   * - 0x00
-     - ID
-     - [31:0]
-     - read only
-     - 0x4E584531
-     - identification
-   * - 0x04
-     - CLOCK_STATUS
-     - [8:0], [23:16], [31:24]
-     - read only
-     - 0
-     - bit 0 PLL_R locked, 1 PLL_L locked, 2 PLL_S locked, 3 right side
-       started, 4 left side started, 5 right phase lost, 6 left phase lost,
-       7 right sclk phase error, 8 left sclk phase error, [23:16] right
-       start-up attempts, [31:24] left start-up attempts
-   * - 0x08
-     - DOMAIN_HOLD
-     - [6:0]
-     - read/write
-     - 0
-     - holds a domain in reset while its bit is 1: bit 0 ``clk_bb``, 2
-       ``sclk_l``, 3 ``sclk_r``, 4 ``clk_tx``, 5 ``rxc_main``, 6
-       ``rxc_backup``. Writing 1 to bit 1 resets ``clk_sys`` for 1,023 cycles
-       and the bit reads 0.
-   * - 0x0C
-     - BOARD_RESETS
-     - [1:0], [7:4]
-     - read/write
-     - 0
-     - bit 0 holds the main PHY in reset, bit 1 the backup PHY, [7:4] the
-       DACs
-
-The attempt counts are copied bit by bit into ``clk_sys``, so a read taken
-while a side is still starting may mix two counts.
 
 Simulation models
 ~~~~~~~~~~~~~~~~~

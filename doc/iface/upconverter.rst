@@ -82,6 +82,11 @@ specification under the upconverter.
      - 16
      - out
      - IF sample on ``sclk``, connect straight to ``dac_port``
+   * - ``tap_even``, ``tap_odd``
+     - 16 each
+     - out
+     - on ``clk_bb``, the IF pair that the gearbox takes in the same cycle,
+       earlier sample in ``tap_even``, for the capture buffer
 
 .. list-table:: ``upc_upconverter`` parameters
    :header-rows: 1

@@ -129,6 +129,60 @@ the same names, because any other crossing fails the check.
    * - ``xfer_hold`` or a name that begins with it
      - Data held stable by a handshake in the launching domain
 
+Crossings of the control unit
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The control unit crosses between ``clk_sys`` and ``clk_bb`` and reads five
+more clocks. Every crossing uses a shared block, so each endpoint falls in one
+of the kinds of the crossing check.
+
+.. list-table:: Control unit crossings
+   :header-rows: 1
+
+   * - From
+     - To
+     - Signal
+     - Block and kind
+   * - ``clk_bb``, ``sclk_l``, ``sclk_r``, ``clk_tx``, ``rxc_main``,
+       ``rxc_backup``
+     - ``clk_sys``
+     - monitor counts
+     - ``gray_count_sync``, gray
+   * - ``clk_sys``
+     - ``clk_bb``
+     - monitor count of ``clk_sys``
+     - ``gray_count_sync``, gray
+   * - ``clk_sys``, ``clk_bb``
+     - each monitored clock
+     - reset of its Gray counter
+     - ``reset_sync``, reset
+   * - ``clk_bb``
+     - ``clk_sys``
+     - monitor snapshot, capture reports
+     - ``handshake_xfer``, held data and synchronizer
+   * - ``clk_sys``
+     - ``clk_bb``
+     - alarm clears, capture commands
+     - ``handshake_xfer``, held data and synchronizer
+   * - ``clk_bb``
+     - ``clk_sys``
+     - ``rst_bb`` for the capture, summary levels
+     - ``sync_bit`` from one register, synchronizer
+   * - ``clk_sys``
+     - ``clk_bb``
+     - ``rst_sys`` for the capture, ``pll_s_locked``
+     - ``sync_bit``, synchronizer
+   * - ``clk_bb``
+     - ``clk_sys``
+     - capture words
+     - DP16KD written on ``clk_bb`` and read on ``clk_sys``, never at one
+       address at once, no timed path
+
+The PLL lock outputs and the clock status flags enter ``clk_sys`` through
+``sync_bit``. The summary levels from ``clk_bb`` are registered once on
+``clk_bb`` before their synchronizer, because the check allows a single
+launching register per synchronizer.
+
 Crossing check
 ~~~~~~~~~~~~~~
 

@@ -67,21 +67,3 @@ allowed only while that station is stopped. If it meets a station access to
 the same word anyway, the order of the round robin decides, and the test port
 sees the word before or after the station's write depending on that order.
 The result is not otherwise defined.
-
-Capture buffer
-~~~~~~~~~~~~~~
-
-.. note::
-
-   The capture buffer is specified but not built in this release.
-
-The capture buffer records 12,288 complex samples of one station's combiner
-output (12.8 ms) into a dual-clock EBR, written on ``clk_bb`` and read over the
-register bus on ``clk_sys``. A capture is armed by a register write that names
-the station and a trigger (immediate, a given station time, or a crest clip).
-Once triggered, it writes the whole buffer and then sets its done flag.
-
-A trigger that arrives while the host is reading out the previous capture is
-ignored and counted, because a new capture would overwrite words the host has
-not yet read. The host must re-arm after its read-out. A re-arm during a
-capture in progress restarts the capture.

@@ -1,0 +1,104 @@
+Control unit
+------------
+
+The control unit ``ctl_unit`` holds the control registers, the clock and PPS
+monitors and the capture buffer. Its register side runs on ``clk_sys`` and its
+station side on ``clk_bb``. The registers, the capture points and the outcome
+of every request are in the interface document under control, monitors and
+capture. The plan gives the unit 2,600 LUTs and 24 EBR.
+
+Clock monitors
+~~~~~~~~~~~~~~
+
+A monitor counts the monitored clock in a Gray counter on that clock, reads
+the count through ``gray_count_sync`` in the measuring clock and takes the
+difference over a window of 2^W measuring cycles. The nominal count is
+f_mon x 2^W / f_meas, rounded down, and a window is in range within the
+nominal count plus or minus the nominal count shifted right by 8 bits.
+
+.. list-table:: Window sizes
+   :header-rows: 1
+
+   * - Measuring clock
+     - W
+     - Window
+     - Clocks
+     - One count
+   * - ``clk_sys``
+     - 14
+     - 163.84 us
+     - ``clk_bb``, ``sclk_l``, ``sclk_r``, ``clk_tx``, ``rxc_main``,
+       ``rxc_backup``
+     - 99 ppm of ``clk_bb``, 49 ppm of the others
+   * - ``clk_bb``
+     - 13
+     - 133.33 us
+     - ``clk_sys``
+     - 75 ppm
+
+The range is 1/256 of the nominal count, which is 3,906 ppm on each side. A
+receive clock may be off by 100 ppm and the crystal by 50 ppm, so a healthy
+clock stays 25 times inside the range even with the count's step of one. A
+PLL with a wrong divider, or a clock that has stopped, leaves the range by a
+factor of ten or more. A stopped clock is reported after at most two windows,
+328 us on ``clk_sys`` and 267 us on ``clk_bb``. The counters are 16 bits wide,
+and the largest count, 20,560, is below 2^16, so the difference modulo 2^16 is
+exact.
+
+The Gray counter of each monitored clock is reset by its own
+``reset_sync``, fed by the monitor's reset, so a domain hold from DOMAIN_HOLD
+neither stops it nor clears it. A stopped clock freezes its count, and the
+difference of zero is a fault.
+
+``clk_bb`` measures ``clk_sys``, because a failing 25 MHz oscillator stops the
+register bus that would otherwise report it. That alarm and the PLL_S loss
+latch are kept on ``clk_bb``, with the PPS alarms, so they survive the reset
+of the ``clk_sys`` half and read back once ``clk_sys`` returns. The air path
+does not wait for the alarm. It mutes and ramps by the concealment of the
+scheduler and the delay line when the stream stops arriving.
+
+Monitor halves
+~~~~~~~~~~~~~~
+
+The ``clk_bb`` half sends a snapshot of its counts, latches and PPS levels to
+``clk_sys`` whenever ``handshake_xfer`` is ready, about every 10 ``clk_sys``
+cycles. The ``clk_sys`` half sends the clear mask of each write to
+MONITOR_ALARMS back through a second ``handshake_xfer``, with a sequence
+number of four bits. The snapshot carries the number of the last clear that
+the ``clk_bb`` half applied, and the ``clk_sys`` half masks the bits of every
+clear that is newer than that number. After a reset of either half the
+``clk_sys`` half takes the number of the first snapshot as its own, because
+a reset of the ``clk_bb`` half has cleared its latches anyway.
+
+Capture buffer
+~~~~~~~~~~~~~~
+
+The buffer holds 12,288 words of 36 bits, which is 442,368 bits, or exactly
+24 DP16KD of 18,432 bits. It is built as six banks of 2,048 words, each of
+four DP16KD in the 2,048 x 9 shape, written on ``clk_bb`` and read on
+``clk_sys``. A 960 kS/s stream fills it in 12.8 ms, which holds four
+OFDM symbols of 2.9 ms, and the IF in 200 us, which holds 24,576 samples for
+a spectrum of 5 kHz bins.
+
+The ``clk_bb`` half takes the selected point through one register, in step
+with a copy of station time, so the trigger compare and the start time of
+word 0 refer to the cycle in which the word was on its signals. The
+``clk_sys`` half keeps the state that you read. Commands go to ``clk_bb``
+through ``handshake_xfer`` with a tag of four bits that counts the arm
+commands. The ``clk_bb`` half reports its trigger and its end through a
+second ``handshake_xfer`` with that tag, and the ``clk_sys`` half ignores a
+report whose tag is not that of the last arm, so a report of a dropped
+capture can never finish a new one.
+
+The buffer is read only in the done state and written only while capturing,
+and the ``clk_sys`` half leaves the done state before it sends an arm
+command. A read and a write of one address therefore never meet, which the
+two-clock DP16KD needs (the crossing section, held values and RAM
+collisions). Each half sees the other's domain reset through a
+``sync_bit``, so a reset of either ends a capture in progress.
+
+Resources
+~~~~~~~~~
+
+The out-of-context results of the unit are in run record
+2026-12-21-ctl-ooc, against the plan's 2,600 LUTs and 24 EBR.
