@@ -620,8 +620,9 @@ in the cycle after, because the counts clear with it.
    * - [31:24]
      - ``time_edge_offset`` of the last edge, signed ticks
 
-An alarm bit stays set until you write 1 to it, and it sets again at once if
-its condition is still present. The counts stop at 65,535 and clear only with
+An alarm bit stays set until you write 1 to it. It sets again when its
+condition is seen again, which for a clock is the next window out of range
+and for a lock loss or an absent PPS is at once while the condition lasts. The counts stop at 65,535 and clear only with
 the reset of the domain that latches them. The ``clk_sys`` half is reset by
 ``rst_sys_por``, and the ``clk_bb`` half by ``rst_bb_por``, so a domain hold
 from DOMAIN_HOLD clears no alarm.

@@ -1,7 +1,10 @@
 // Control and status registers
 `default_nettype none
 
-module control_regs (
+module control_regs #(
+    parameter int TICKS_PER_SECOND = 61_440_000,
+    parameter logic [15:0] BUILD_TAG = 16'h0000
+) (
     input  wire         clk_sys,
     input  wire         rst_sys_por,
 
@@ -21,6 +24,11 @@ module control_regs (
     input  wire  [7:0]  attempts_r,
     input  wire  [7:0]  attempts_l,
 
+    // Alarm summary, levels of clk_sys and registered levels of clk_bb
+    input  wire         monitor_alarm,
+    input  wire         capture_aborted,
+    input  wire  [13:0] summary_bb,
+
     // Domain holds, bit 1 is clk_sys
     output logic [6:0]  domain_hold,
     output logic        phy_main_reset,
@@ -29,6 +37,7 @@ module control_regs (
 );
 
     localparam logic [31:0] IDENTIFICATION = 32'h4e58_4531;
+    localparam logic [31:0] BUILD_INFO = {BUILD_TAG, 1'b0, 3'b011, 4'd4, 8'd1};
 
     // Bring the status into clk_sys
     // attempts_r and attempts_l change only during start-up, so a read taken
@@ -45,6 +54,14 @@ module control_regs (
         sync_bit u_sync_r (.clk(clk_sys), .rst(rst_sys_por), .d(attempts_r[index]), .q(attempts_r_sys[index]));
         sync_bit u_sync_l (.clk(clk_sys), .rst(rst_sys_por), .d(attempts_l[index]), .q(attempts_l_sys[index]));
     end
+
+    wire [13:0] summary_sys;
+
+    for (genvar index = 0; index < 14; index++) begin : g_summary
+        sync_bit u_sync (.clk(clk_sys), .rst(rst_sys_por), .d(summary_bb[index]), .q(summary_sys[index]));
+    end
+
+    wire [19:0] alarm_summary = {summary_sys[13:2], 3'b0, |flags[8:5], summary_sys[1:0], capture_aborted, monitor_alarm};
 
     // Hold clk_sys in reset for a fixed time, since its own bus goes down with it
     logic [9:0] sys_hold_count;
@@ -91,6 +108,9 @@ module control_regs (
                         8'h04: rb_rdata <= {attempts_l_sys, attempts_r_sys, 7'b0, flags};
                         8'h08: rb_rdata <= {25'b0, hold_bits};
                         8'h0C: rb_rdata <= {24'b0, dac_reset, 2'b0, phy_backup_reset, phy_main_reset};
+                        8'h10: rb_rdata <= BUILD_INFO;
+                        8'h14: rb_rdata <= 32'(TICKS_PER_SECOND);
+                        8'h20: rb_rdata <= {12'b0, alarm_summary};
                         default: rb_err <= 1'b1;
                     endcase
                 end

@@ -2,7 +2,8 @@
 `default_nettype none
 
 module exciter_top #(
-    parameter int TICKS_PER_SECOND = 61_440_000
+    parameter int TICKS_PER_SECOND = 61_440_000,
+    parameter logic [15:0] BUILD_TAG = 16'h0000
 ) (
     // Clocks and time
     input  wire        ref_a_p,
@@ -364,6 +365,7 @@ module exciter_top #(
     localparam int SYS_NET = 2;
     localparam int SYS_BB = 3;
     localparam int SYS_SRAM = 4;
+    localparam int SYS_CAPTURE = 5;
     localparam int SYS_MONITOR = 6;
 
     wire [6:0]        sys_req;
@@ -486,37 +488,15 @@ module exciter_top #(
         .bb_missed           (time_missed)
     );
 
-    // Blocks not fitted yet (SRAM, capture, monitors) answer with an error
-    for (genvar target = SYS_SRAM; target <= SYS_MONITOR; target++) begin : g_unfitted
-        assign sys_ack[target] = sys_req[target];
-        assign sys_rdata[target] = '0;
-        assign sys_err[target] = 1'b1;
-    end
+    // The SRAM block is not fitted yet and answers with an error
+    assign sys_ack[SYS_SRAM] = sys_req[SYS_SRAM];
+    assign sys_rdata[SYS_SRAM] = '0;
+    assign sys_err[SYS_SRAM] = 1'b1;
 
-    // Control registers
+    // Holds from the control block
     wire phy_main_hold;
     wire phy_backup_hold;
     wire [3:0] dac_hold;
-
-    control_regs u_control_regs (
-        .clk_sys          (clk_sys),
-        .rst_sys_por      (rst_sys_por),
-        .rb_req           (sys_req[SYS_CONTROL]),
-        .rb_we            (sys_we),
-        .rb_addr          (sys_addr[7:0]),
-        .rb_wdata         (sys_wdata),
-        .rb_ack           (sys_ack[SYS_CONTROL]),
-        .rb_rdata         (sys_rdata[SYS_CONTROL]),
-        .rb_err           (sys_err[SYS_CONTROL]),
-        .clock_flags      ({sclk_l_phase_error, sclk_r_phase_error, phase_lost_l, phase_lost_r,
-                            sclk_l_ready, sclk_r_ready, pll_s_locked, pll_l_locked, pll_r_locked}),
-        .attempts_r       (attempts_r),
-        .attempts_l       (attempts_l),
-        .domain_hold      (domain_hold),
-        .phy_main_reset   (phy_main_hold),
-        .phy_backup_reset (phy_backup_hold),
-        .dac_reset        (dac_hold)
-    );
 
     // Ethernet ports
     wire        stream_valid;
@@ -669,6 +649,17 @@ module exciter_top #(
     wire [3:0][3:0] dac_lane;
     wire [3:0]      dac_word_clock;
 
+    // Capture points and station levels for the control unit
+    wire [3:0]        tap_fm_valid;
+    wire [3:0][17:0]  tap_fm_i;
+    wire [3:0][17:0]  tap_fm_q;
+    wire [3:0]        tap_comb_valid;
+    wire [3:0][17:0]  tap_comb_i;
+    wire [3:0][17:0]  tap_comb_q;
+    wire [3:0][15:0]  tap_if_even;
+    wire [3:0][15:0]  tap_if_odd;
+    wire [3:0]        upc_input_error;
+
     for (genvar station = 0; station < 4; station++) begin : g_station
         localparam bit LEFT = station < 2;
 
@@ -792,6 +783,14 @@ module exciter_top #(
             .comb_q              (comb_q)
         );
 
+        assign tap_fm_valid[station] = fm_valid;
+        assign tap_fm_i[station] = fm_i;
+        assign tap_fm_q[station] = fm_q;
+        assign tap_comb_valid[station] = comb_valid;
+        assign tap_comb_i[station] = comb_i;
+        assign tap_comb_q[station] = comb_q;
+        assign upc_input_error[station] = upc_status[2];
+
         // Upconverter and gearbox on the sclk of its side
         wire signed [15:0] dac_sample;
 
@@ -815,7 +814,9 @@ module exciter_top #(
             .rst_sclk              ((LEFT ? rst_sclk_l : rst_sclk_r)),
             .sclk_start            ((LEFT ? sclk_l_start : sclk_r_start)),
             .bb_parity_odd         ((LEFT ? sclk_l_parity_odd : sclk_r_parity_odd)),
-            .dac_sample            (dac_sample)
+            .dac_sample            (dac_sample),
+            .tap_even              (tap_if_even[station]),
+            .tap_odd               (tap_if_odd[station])
         );
 
         // DAC lanes
@@ -873,11 +874,78 @@ module exciter_top #(
     assign sram_oe_n     = 1'b1;
     assign sram_bw_n     = 4'hf;
 
-    // Status lights
-    assign led[0] = pll_r_locked && pll_l_locked && pll_s_locked && sclk_r_ready && sclk_l_ready;
-    assign led[1] = time_running && !time_free_run;
-    assign led[2] = time_free_run;
-    assign led[3] = phase_lost_r || phase_lost_l || sclk_r_phase_error || sclk_l_phase_error || time_parity_changed;
+    // Control block, monitors, capture buffer and status lights
+    wire [3:0] sideband_off;
+
+    for (genvar station = 0; station < 4; station++) begin : g_sideband_off
+        assign sideband_off[station] = sb_state[station] != 2'd0;
+    end
+
+    ctl_unit #(.TICKS_PER_SECOND(TICKS_PER_SECOND), .BUILD_TAG(BUILD_TAG)) u_control (
+        .clk_sys             (clk_sys),
+        .rst_sys_por         (rst_sys_por),
+        .rst_sys             (rst_sys),
+        .ctl_req             (sys_req[SYS_CONTROL]),
+        .cap_req             (sys_req[SYS_CAPTURE]),
+        .mon_req             (sys_req[SYS_MONITOR]),
+        .rb_we               (sys_we),
+        .rb_addr             (sys_addr[7:0]),
+        .rb_wdata            (sys_wdata),
+        .ctl_ack             (sys_ack[SYS_CONTROL]),
+        .ctl_rdata           (sys_rdata[SYS_CONTROL]),
+        .ctl_err             (sys_err[SYS_CONTROL]),
+        .cap_ack             (sys_ack[SYS_CAPTURE]),
+        .cap_rdata           (sys_rdata[SYS_CAPTURE]),
+        .cap_err             (sys_err[SYS_CAPTURE]),
+        .mon_ack             (sys_ack[SYS_MONITOR]),
+        .mon_rdata           (sys_rdata[SYS_MONITOR]),
+        .mon_err             (sys_err[SYS_MONITOR]),
+        .clk_bb              (clk_bb),
+        .rst_bb_por          (rst_clocks_r),
+        .rst_bb              (rst_bb),
+        .sclk_l              (sclk_l),
+        .sclk_r              (sclk_r),
+        .clk_tx              (clk_tx),
+        .rxc_main            (rgmii_main_rxc),
+        .rxc_backup          (rgmii_backup_rxc),
+        .pll_r_locked        (pll_r_locked),
+        .pll_l_locked        (pll_l_locked),
+        .pll_s_locked        (pll_s_locked),
+        .clock_flags         ({sclk_l_phase_error, sclk_r_phase_error, phase_lost_l, phase_lost_r,
+                               sclk_l_ready, sclk_r_ready, pll_s_locked, pll_l_locked, pll_r_locked}),
+        .attempts_r          (attempts_r),
+        .attempts_l          (attempts_l),
+        .pps_edge            (pps_edge),
+        .time_seconds        (time_seconds),
+        .time_ticks          (time_ticks),
+        .time_running        (time_running),
+        .time_free_run       (time_free_run),
+        .time_state          (time_state),
+        .time_edge_offset    (time_edge_offset),
+        .time_good           (time_good),
+        .time_stray          (time_stray),
+        .time_missed         (time_missed),
+        .time_parity_changed (time_parity_changed),
+        .station_lost        (scheduler_lost),
+        .sideband_off        (sideband_off),
+        .upc_input_error     (upc_input_error),
+        .fm_valid            (tap_fm_valid),
+        .fm_i                (tap_fm_i),
+        .fm_q                (tap_fm_q),
+        .sb_valid            (sb_valid),
+        .sb_i                (sb_i),
+        .sb_q                (sb_q),
+        .comb_valid          (tap_comb_valid),
+        .comb_i              (tap_comb_i),
+        .comb_q              (tap_comb_q),
+        .if_even             (tap_if_even),
+        .if_odd              (tap_if_odd),
+        .domain_hold         (domain_hold),
+        .phy_main_reset      (phy_main_hold),
+        .phy_backup_reset    (phy_backup_hold),
+        .dac_reset           (dac_hold),
+        .led                 (led)
+    );
 
 endmodule
 

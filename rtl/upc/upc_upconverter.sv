@@ -24,7 +24,9 @@ module upc_upconverter #(
     input  wire               rst_sclk,
     input  wire               sclk_start,
     input  wire               bb_parity_odd,
-    output logic signed [15:0] dac_sample
+    output logic signed [15:0] dac_sample,
+    output wire  signed [15:0] tap_even,
+    output wire  signed [15:0] tap_odd
 );
 
     // Track the run and the tick within the baseband sample
@@ -136,6 +138,9 @@ module upc_upconverter #(
         .sclk, .rst_sclk, .sclk_start, .bb_parity_odd,
         .dac_sample,
         .started(output_started));
+
+    assign tap_even = sample_even;
+    assign tap_odd = sample_odd;
 
     sync_bit #(.STAGES(2)) started_sync (.clk(clk_bb), .rst(rst_bb), .d(output_started), .q(status_output_started));
 

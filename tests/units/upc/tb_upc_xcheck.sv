@@ -30,6 +30,8 @@ module tb_upc_xcheck;
     wire         status_output_started;
     wire  [31:0] clip_count;
     wire  [15:0] dac_sample;
+    wire  [15:0] tap_even;
+    wire  [15:0] tap_odd;
 
     upc_upconverter #(.TICKS_PER_SECOND(TICKS_PER_SECOND)) dut (.*);
 

@@ -1,0 +1,512 @@
+// Clock and PPS monitors
+`default_nettype none
+
+module ctl_monitor #(
+    parameter int TICKS_PER_SECOND = 61_440_000,
+    parameter int SYS_WINDOW_LOG2 = 14,
+    parameter int BB_WINDOW_LOG2 = 13
+) (
+    input  wire         clk_sys,
+    input  wire         rst_sys_por,
+
+    // Register target, offsets within the block
+    input  wire         rb_req,
+    input  wire         rb_we,
+    input  wire  [7:0]  rb_addr,
+    /* verilator lint_off UNUSEDSIGNAL */
+    input  wire  [31:0] rb_wdata,
+    /* verilator lint_on UNUSEDSIGNAL */
+    output logic        rb_ack,
+    output logic [31:0] rb_rdata,
+    output logic        rb_err,
+
+    // Measuring side of clk_sys
+    input  wire         clk_bb,
+    input  wire         rst_bb_por,
+    input  wire         rst_bb,
+
+    // Monitored clocks and lock levels
+    input  wire         sclk_l,
+    input  wire         sclk_r,
+    input  wire         clk_tx,
+    input  wire         rxc_main,
+    input  wire         rxc_backup,
+    input  wire         pll_r_locked,
+    input  wire         pll_l_locked,
+    input  wire         pll_s_locked,
+    input  wire         sclk_l_ready,
+    input  wire         sclk_r_ready,
+
+    // Time base status on clk_bb
+    input  wire         pps_edge,
+    input  wire  [1:0]  time_state,
+    input  wire         time_free_run,
+    input  wire  [7:0]  time_edge_offset,
+    input  wire  [7:0]  time_good,
+    input  wire  [7:0]  time_stray,
+    input  wire  [7:0]  time_missed,
+
+    // Alarm levels
+    output logic [15:0] alarms,
+    output logic        bb_clock_alarm,
+    output logic        bb_pps_alarm
+);
+
+    localparam longint SYS_KHZ  = 100_000;
+    localparam longint BB_KHZ   = 61_440;
+    localparam longint SCLK_KHZ = 122_880;
+    localparam longint ETH_KHZ  = 125_000;
+
+    localparam int NOMINAL_SYS  = int'(SYS_KHZ * (longint'(1) << BB_WINDOW_LOG2) / BB_KHZ);
+    localparam int NOMINAL_BB   = int'(BB_KHZ * (longint'(1) << SYS_WINDOW_LOG2) / SYS_KHZ);
+    localparam int NOMINAL_SCLK = int'(SCLK_KHZ * (longint'(1) << SYS_WINDOW_LOG2) / SYS_KHZ);
+    localparam int NOMINAL_ETH  = int'(ETH_KHZ * (longint'(1) << SYS_WINDOW_LOG2) / SYS_KHZ);
+
+    localparam int ABSENT_TICKS = TICKS_PER_SECOND + TICKS_PER_SECOND / 2;
+
+    function automatic logic [15:0] bump(input logic [15:0] value, input logic event_seen);
+        bump = (event_seen && value != 16'hffff) ? value + 16'd1 : value;
+    endfunction
+
+    // ---------------------------------------------------------------
+    // clk_bb half
+    // ---------------------------------------------------------------
+
+    // Count clk_sys from clk_bb
+    wire        sys_count_reset;
+    wire [15:0] sys_count;
+
+    reset_sync u_sys_count_reset (.clk(clk_sys), .arst(rst_bb_por), .rst(sys_count_reset));
+
+    gray_count_sync #(.WIDTH(16)) u_sys_count (
+        .src_clk   (clk_sys),
+        .src_rst   (sys_count_reset),
+        .dst_clk   (clk_bb),
+        .dst_rst   (rst_bb_por),
+        .dst_count (sys_count)
+    );
+
+    wire pll_s_locked_bb;
+
+    sync_bit u_pll_s_bb (.clk(clk_bb), .rst(rst_bb_por), .d(pll_s_locked), .q(pll_s_locked_bb));
+
+    // Judge clk_sys windows
+    logic [BB_WINDOW_LOG2-1:0] bb_window;
+    wire         bb_window_end = bb_window == '1;
+    wire  [15:0] sys_last_count;
+    wire         sys_in_range;
+    wire         sys_fault;
+    wire         sys_onset;
+
+    always_ff @(posedge clk_bb or posedge rst_bb_por)
+        if (rst_bb_por) bb_window <= '0;
+        else            bb_window <= bb_window + 1'b1;
+
+    ctl_clock_judge #(.NOMINAL(NOMINAL_SYS)) u_judge_sys (
+        .clk        (clk_bb),
+        .rst        (rst_bb_por),
+        .window_end (bb_window_end),
+        .count      (sys_count),
+        .enabled    (pll_s_locked_bb),
+        .last_count (sys_last_count),
+        .in_range   (sys_in_range),
+        .fault      (sys_fault),
+        .onset      (sys_onset)
+    );
+
+    // Follow the PPS and the time base counts
+    // The counts clear with rst_bb, so changes are ignored during it and in
+    // the cycle after, which counts_live marks.
+    logic [26:0] since_edge;
+    logic        edge_seen;
+    logic [7:0]  last_good;
+    logic [7:0]  last_stray;
+    logic [7:0]  last_missed;
+    logic        pps_present;
+    logic        pps_qualified;
+    logic        pps_free_run;
+    logic [7:0]  pps_offset;
+
+    logic counts_live;
+
+    always_ff @(posedge clk_bb or posedge rst_bb)
+        if (rst_bb) counts_live <= 1'b0;
+        else        counts_live <= 1'b1;
+
+    wire absent_now = since_edge == 27'(ABSENT_TICKS);
+    wire counts_valid = counts_live;
+    wire good_event = counts_valid && time_good != last_good;
+    wire stray_event = counts_valid && time_stray != last_stray;
+    wire missed_event = counts_valid && time_missed != last_missed;
+    wire offset_event = good_event && ($signed(time_edge_offset) > 8'sd1 || $signed(time_edge_offset) < -8'sd1);
+    wire absent_onset = since_edge == 27'(ABSENT_TICKS - 1) && !pps_edge;
+
+    always_ff @(posedge clk_bb or posedge rst_bb_por) begin
+        if (rst_bb_por) begin
+            since_edge <= '0;
+            edge_seen <= 1'b0;
+            last_good <= '0;
+            last_stray <= '0;
+            last_missed <= '0;
+            pps_present <= 1'b0;
+            pps_qualified <= 1'b0;
+            pps_free_run <= 1'b0;
+            pps_offset <= '0;
+        end else begin
+            last_good <= time_good;
+            last_stray <= time_stray;
+            last_missed <= time_missed;
+            pps_qualified <= (time_state == 2'd1 || time_state == 2'd2) && !time_free_run;
+            pps_free_run <= time_free_run;
+            pps_offset <= time_edge_offset;
+
+            if (pps_edge) begin
+                since_edge <= '0;
+                edge_seen <= 1'b1;
+            end else if (!absent_now) begin
+                since_edge <= since_edge + 1'b1;
+            end
+            pps_present <= pps_edge || (edge_seen && since_edge < 27'(ABSENT_TICKS - 1));
+        end
+    end
+
+    // Latch the clk_bb alarms
+    // Bits: 0 clk_sys fault, 1 PLL_S lost, 2 PPS absent, 3 missed, 4 stray, 5 offset
+    logic [5:0]  bb_sticky;
+    logic        pll_s_seen;
+    logic        pll_s_last;
+    logic [15:0] sys_faults;
+    logic [15:0] pll_s_losses;
+    logic [15:0] pps_missed_count;
+    logic [15:0] pps_stray_count;
+    logic [15:0] pps_offset_count;
+    logic [15:0] pps_absent_count;
+    logic [3:0]  clear_echo;
+    wire         clear_valid;
+    wire  [9:0]  clear_word;
+
+    wire pll_s_loss = pll_s_seen && pll_s_last && !pll_s_locked_bb;
+    wire [5:0] bb_set = {offset_event, stray_event, missed_event, absent_now, pll_s_seen && !pll_s_locked_bb, sys_fault};
+    wire [5:0] bb_clear = clear_valid ? clear_word[5:0] : 6'b0;
+
+    always_ff @(posedge clk_bb or posedge rst_bb_por) begin
+        if (rst_bb_por) begin
+            bb_sticky <= '0;
+            pll_s_seen <= 1'b0;
+            pll_s_last <= 1'b0;
+            sys_faults <= '0;
+            pll_s_losses <= '0;
+            pps_missed_count <= '0;
+            pps_stray_count <= '0;
+            pps_offset_count <= '0;
+            pps_absent_count <= '0;
+            clear_echo <= '0;
+        end else begin
+            bb_sticky <= (bb_sticky & ~bb_clear) | bb_set;
+            if (clear_valid)
+                clear_echo <= clear_word[9:6];
+            pll_s_last <= pll_s_locked_bb;
+            if (pll_s_locked_bb)
+                pll_s_seen <= 1'b1;
+            sys_faults <= bump(sys_faults, sys_onset);
+            pll_s_losses <= bump(pll_s_losses, pll_s_loss);
+            pps_missed_count <= bump(pps_missed_count, missed_event);
+            pps_stray_count <= bump(pps_stray_count, stray_event);
+            pps_offset_count <= bump(pps_offset_count, offset_event);
+            pps_absent_count <= bump(pps_absent_count, absent_onset);
+        end
+    end
+
+    assign bb_clock_alarm = bb_sticky[0] || bb_sticky[1];
+    assign bb_pps_alarm = |bb_sticky[5:2];
+
+    // Send snapshots to clk_sys
+    localparam int SNAPSHOT_BITS = 136;
+
+    logic first_snapshot;
+    wire  snapshot_ready;
+    wire  [SNAPSHOT_BITS-1:0] snapshot = {
+        first_snapshot, clear_echo, pps_offset, pps_free_run, pps_qualified, pps_present, pll_s_seen,
+        pps_absent_count, pps_offset_count, pps_stray_count, pps_missed_count, pll_s_losses,
+        sys_faults, bb_sticky, sys_in_range, sys_last_count};
+
+    always_ff @(posedge clk_bb or posedge rst_bb_por)
+        if (rst_bb_por)          first_snapshot <= 1'b1;
+        else if (snapshot_ready) first_snapshot <= 1'b0;
+
+    wire                     snapshot_valid;
+    wire [SNAPSHOT_BITS-1:0] snapshot_sys;
+
+    handshake_xfer #(.WIDTH(SNAPSHOT_BITS)) u_snapshot (
+        .src_clk   (clk_bb),
+        .src_rst   (rst_bb_por),
+        .src_valid (1'b1),
+        .src_ready (snapshot_ready),
+        .src_data  (snapshot),
+        .dst_clk   (clk_sys),
+        .dst_rst   (rst_sys_por),
+        .dst_valid (snapshot_valid),
+        .dst_data  (snapshot_sys)
+    );
+
+    // ---------------------------------------------------------------
+    // clk_sys half
+    // ---------------------------------------------------------------
+
+    // Count the other clocks from clk_sys
+    // Order: clk_bb, sclk_l, sclk_r, clk_tx, rxc_main, rxc_backup
+    wire [5:0] monitored = {rxc_backup, rxc_main, clk_tx, sclk_r, sclk_l, clk_bb};
+    wire [5:0][15:0] counts;
+
+    for (genvar index = 0; index < 6; index++) begin : g_count
+        wire count_reset;
+
+        reset_sync u_reset (.clk(monitored[index]), .arst(rst_sys_por), .rst(count_reset));
+
+        gray_count_sync #(.WIDTH(16)) u_count (
+            .src_clk   (monitored[index]),
+            .src_rst   (count_reset),
+            .dst_clk   (clk_sys),
+            .dst_rst   (rst_sys_por),
+            .dst_count (counts[index])
+        );
+    end
+
+    // Bring the lock levels into clk_sys
+    wire pll_r_sys;
+    wire pll_l_sys;
+    wire pll_s_sys;
+    wire ready_l_sys;
+    wire ready_r_sys;
+
+    sync_bit u_pll_r (.clk(clk_sys), .rst(rst_sys_por), .d(pll_r_locked), .q(pll_r_sys));
+    sync_bit u_pll_l (.clk(clk_sys), .rst(rst_sys_por), .d(pll_l_locked), .q(pll_l_sys));
+    sync_bit u_pll_s (.clk(clk_sys), .rst(rst_sys_por), .d(pll_s_locked), .q(pll_s_sys));
+    sync_bit u_ready_l (.clk(clk_sys), .rst(rst_sys_por), .d(sclk_l_ready), .q(ready_l_sys));
+    sync_bit u_ready_r (.clk(clk_sys), .rst(rst_sys_por), .d(sclk_r_ready), .q(ready_r_sys));
+
+    // Judge the windows
+    logic [SYS_WINDOW_LOG2-1:0] sys_window;
+    wire        sys_window_end = sys_window == '1;
+    wire [5:0]  enabled = {1'b1, 1'b1, pll_s_sys, ready_r_sys && pll_r_sys, ready_l_sys && pll_l_sys, pll_r_sys};
+    wire [5:0][15:0] last_counts;
+    wire [5:0]  in_range;
+    wire [5:0]  faults;
+    wire [5:0]  onsets;
+
+    always_ff @(posedge clk_sys or posedge rst_sys_por)
+        if (rst_sys_por) sys_window <= '0;
+        else             sys_window <= sys_window + 1'b1;
+
+    for (genvar index = 0; index < 6; index++) begin : g_judge
+        localparam int NOMINAL = index == 0 ? NOMINAL_BB : index < 3 ? NOMINAL_SCLK : NOMINAL_ETH;
+
+        ctl_clock_judge #(.NOMINAL(NOMINAL)) u_judge (
+            .clk        (clk_sys),
+            .rst        (rst_sys_por),
+            .window_end (sys_window_end),
+            .count      (counts[index]),
+            .enabled    (enabled[index]),
+            .last_count (last_counts[index]),
+            .in_range   (in_range[index]),
+            .fault      (faults[index]),
+            .onset      (onsets[index])
+        );
+    end
+
+    // Latch the clk_sys alarms and count them
+    logic [5:0]       clock_sticky;
+    logic [1:0]       pll_sticky;
+    logic [1:0]       pll_seen;
+    logic [1:0]       pll_last;
+    logic [5:0][15:0] clock_faults;
+    logic [1:0][15:0] pll_losses;
+
+    wire [1:0] pll_now = {pll_l_sys, pll_r_sys};
+    wire [1:0] pll_loss = pll_seen & pll_last & ~pll_now;
+
+    wire        write_alarms = rb_req && !rb_ack && rb_we && rb_addr == 8'h00;
+    // Bits 7 and 11 hold no alarm
+    /* verilator lint_off UNUSEDSIGNAL */
+    wire [15:0] alarm_clear = write_alarms ? rb_wdata[15:0] : 16'b0;
+    /* verilator lint_on UNUSEDSIGNAL */
+
+    always_ff @(posedge clk_sys or posedge rst_sys_por) begin
+        if (rst_sys_por) begin
+            clock_sticky <= '0;
+            pll_sticky <= '0;
+            pll_seen <= '0;
+            pll_last <= '0;
+            clock_faults <= '0;
+            pll_losses <= '0;
+        end else begin
+            clock_sticky <= (clock_sticky & ~alarm_clear[6:1]) | faults;
+            pll_sticky <= (pll_sticky & ~alarm_clear[9:8]) | (pll_seen & ~pll_now);
+            pll_seen <= pll_seen | pll_now;
+            pll_last <= pll_now;
+            for (int index = 0; index < 6; index++)
+                clock_faults[index] <= bump(clock_faults[index], onsets[index]);
+            for (int index = 0; index < 2; index++)
+                pll_losses[index] <= bump(pll_losses[index], pll_loss[index]);
+        end
+    end
+
+    // Mirror the clk_bb half
+    logic [15:0] mirror_count;
+    logic        mirror_in_range;
+    logic [5:0]  mirror_sticky;
+    logic [15:0] mirror_sys_faults;
+    logic [15:0] mirror_pll_s_losses;
+    logic [15:0] mirror_missed;
+    logic [15:0] mirror_stray;
+    logic [15:0] mirror_offset_count;
+    logic [15:0] mirror_absent;
+    logic        mirror_pll_s_seen;
+    logic        mirror_present;
+    logic        mirror_qualified;
+    logic        mirror_free_run;
+    logic [7:0]  mirror_offset;
+    logic [8:0]  fresh_age;
+
+    wire [3:0] snapshot_echo = snapshot_sys[134:131];
+    wire       snapshot_first = snapshot_sys[135];
+
+    always_ff @(posedge clk_sys or posedge rst_sys_por) begin
+        if (rst_sys_por) begin
+            mirror_count <= '0;
+            mirror_in_range <= 1'b0;
+            mirror_sticky <= '0;
+            mirror_sys_faults <= '0;
+            mirror_pll_s_losses <= '0;
+            mirror_missed <= '0;
+            mirror_stray <= '0;
+            mirror_offset_count <= '0;
+            mirror_absent <= '0;
+            mirror_pll_s_seen <= 1'b0;
+            mirror_present <= 1'b0;
+            mirror_qualified <= 1'b0;
+            mirror_free_run <= 1'b0;
+            mirror_offset <= '0;
+            fresh_age <= 9'h100;
+        end else begin
+            if (snapshot_valid) begin
+                {mirror_in_range, mirror_count} <= snapshot_sys[16:0];
+                mirror_sticky <= snapshot_sys[22:17];
+                {mirror_pll_s_losses, mirror_sys_faults} <= snapshot_sys[54:23];
+                {mirror_stray, mirror_missed} <= snapshot_sys[86:55];
+                {mirror_absent, mirror_offset_count} <= snapshot_sys[118:87];
+                mirror_pll_s_seen <= snapshot_sys[119];
+                {mirror_free_run, mirror_qualified, mirror_present} <= snapshot_sys[122:120];
+                mirror_offset <= snapshot_sys[130:123];
+                fresh_age <= '0;
+            end else if (!fresh_age[8]) begin
+                fresh_age <= fresh_age + 1'b1;
+            end
+        end
+    end
+
+    // Clear the clk_bb latches
+    // Each clear carries a sequence number, and the copy keeps the cleared
+    // bits masked until a snapshot echoes the number, so a read after the
+    // write never shows a stale alarm.
+    logic [3:0] clear_sequence;
+    logic [5:0] clear_pending;
+    logic [5:0] clear_masked;
+    logic       adopt_echo;
+    wire        clear_ready;
+    wire [5:0]  bb_write_mask = {alarm_clear[15:12], alarm_clear[10], alarm_clear[0]};
+    wire        clear_send = clear_pending != '0 && !adopt_echo;
+
+    always_ff @(posedge clk_sys or posedge rst_sys_por) begin
+        if (rst_sys_por) begin
+            clear_sequence <= '0;
+            clear_pending <= '0;
+            clear_masked <= '0;
+            adopt_echo <= 1'b1;
+        end else begin
+            if (snapshot_valid && (adopt_echo || snapshot_first)) begin
+                clear_sequence <= snapshot_echo;
+                clear_pending <= bb_write_mask;
+                clear_masked <= bb_write_mask;
+                adopt_echo <= 1'b0;
+            end else begin
+                if (clear_send && clear_ready) begin
+                    clear_sequence <= clear_sequence + 1'b1;
+                    clear_pending <= bb_write_mask;
+                end else begin
+                    clear_pending <= clear_pending | bb_write_mask;
+                end
+                if (snapshot_valid && snapshot_echo == clear_sequence && clear_pending == '0 &&
+                    !(clear_send && clear_ready))
+                    clear_masked <= bb_write_mask;
+                else
+                    clear_masked <= clear_masked | bb_write_mask;
+            end
+        end
+    end
+
+    handshake_xfer #(.WIDTH(10)) u_clear (
+        .src_clk   (clk_sys),
+        .src_rst   (rst_sys_por),
+        .src_valid (clear_send),
+        .src_ready (clear_ready),
+        .src_data  ({clear_sequence + 4'd1, clear_pending}),
+        .dst_clk   (clk_bb),
+        .dst_rst   (rst_bb_por),
+        .dst_valid (clear_valid),
+        .dst_data  (clear_word)
+    );
+
+    // Alarm register
+    wire [5:0] bb_view = mirror_sticky & ~clear_masked;
+
+    assign alarms = {bb_view[5:2], 1'b0, bb_view[1], pll_sticky, 1'b0, clock_sticky, bb_view[0]};
+
+    // Register access
+    wire fresh = !fresh_age[8];
+
+    always_ff @(posedge clk_sys or posedge rst_sys_por) begin
+        if (rst_sys_por) begin
+            rb_ack <= 1'b0;
+            rb_rdata <= '0;
+            rb_err <= 1'b0;
+        end else begin
+            rb_ack <= 1'b0;
+            rb_rdata <= '0;
+            rb_err <= 1'b0;
+
+            if (rb_req && !rb_ack) begin
+                rb_ack <= 1'b1;
+                if (rb_we) begin
+                    if (rb_addr != 8'h00)
+                        rb_err <= 1'b1;
+                end else begin
+                    case (rb_addr)
+                        8'h00: rb_rdata <= {16'b0, alarms};
+                        8'h04: rb_rdata <= {mirror_offset, 4'b0, fresh, mirror_free_run, mirror_qualified,
+                                            mirror_present, 1'b0, mirror_pll_s_seen, pll_seen, 1'b0,
+                                            pll_s_sys, pll_now, 1'b0, in_range, mirror_in_range};
+                        8'h10: rb_rdata <= {16'b0, mirror_count};
+                        8'h14: rb_rdata <= {16'b0, last_counts[0]};
+                        8'h18: rb_rdata <= {16'b0, last_counts[1]};
+                        8'h1C: rb_rdata <= {16'b0, last_counts[2]};
+                        8'h20: rb_rdata <= {16'b0, last_counts[3]};
+                        8'h24: rb_rdata <= {16'b0, last_counts[4]};
+                        8'h28: rb_rdata <= {16'b0, last_counts[5]};
+                        8'h40: rb_rdata <= {mirror_pll_s_losses, mirror_sys_faults};
+                        8'h44: rb_rdata <= {clock_faults[1], clock_faults[0]};
+                        8'h48: rb_rdata <= {clock_faults[3], clock_faults[2]};
+                        8'h4C: rb_rdata <= {clock_faults[5], clock_faults[4]};
+                        8'h50: rb_rdata <= {pll_losses[1], pll_losses[0]};
+                        8'h54: rb_rdata <= {mirror_stray, mirror_missed};
+                        8'h58: rb_rdata <= {mirror_absent, mirror_offset_count};
+                        default: rb_err <= 1'b1;
+                    endcase
+                end
+            end
+        end
+    end
+
+endmodule
+
+`default_nettype wire
