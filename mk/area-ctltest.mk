@@ -1,0 +1,22 @@
+# Control unit tests
+CTLTEST_BUILD   := $(BUILD)/ctltest
+CTLTEST_RTL     := $(sort $(wildcard rtl/ctl/*.sv)) rtl/top/control_regs.sv rtl/common/reset_sync.sv \
+                   rtl/common/sync_bit.sv rtl/common/handshake_xfer.sv rtl/common/gray_count_sync.sv
+CTLTEST_SOURCES := tests/units/ctl/tb_ctl.sv tests/units/ctl/ctl_cases.svh
+CTLTEST_BENCH   := $(CTLTEST_BUILD)/obj/tb_ctl
+
+.PHONY: test-ctl
+
+$(CTLTEST_BENCH): $(call stamp,ctltest-bench,$(CTLTEST_RTL) $(CTLTEST_SOURCES) mk/area-ctltest.mk)
+	@mkdir -p $(@D)
+	@echo "test-ctl: building the control unit bench, log $(CTLTEST_BUILD)/build.log"
+	verilator --binary --timing -j 4 -O2 -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps \
+	    -Itests/units/ctl -Irtl/common --top-module tb_ctl -Mdir $(@D) -o tb_ctl \
+	    $(CTLTEST_SOURCES:%.svh=) $(CTLTEST_RTL) > $(CTLTEST_BUILD)/build.log 2>&1 \
+	    || { tail -30 $(CTLTEST_BUILD)/build.log; exit 1; }
+
+# Cases that must pass, and planted faults that named checks must catch
+test-ctl: $(CTLTEST_BENCH) $(call stamp,ctltest-cases,tests/units/ctl/run.sh tests/cases/ctl/cases.txt)
+	tests/units/ctl/run.sh $(CTLTEST_BUILD)/logs $(CTLTEST_BENCH) tests/cases/ctl/cases.txt
+
+CI_TARGETS += test-ctl
