@@ -650,7 +650,9 @@ falls.
    * - ``clk_sys`` stopped or off frequency
      - Bit 0 and its count are latched on ``clk_bb`` and read back when
        ``clk_sys`` runs again. If PLL_S unlocks, bit 10 is latched instead,
-       because the window is judged only while PLL_S is locked.
+       because the window is judged only while PLL_S is locked. A stop
+       without a reset also sets bits 1 to 6, because the window that spans
+       the stop lasts longer than 16,384 periods and counts too many edges.
 
 Status lights
 ~~~~~~~~~~~~~

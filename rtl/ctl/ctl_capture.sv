@@ -294,16 +294,18 @@ module ctl_capture (
     );
 
     // Read the banks
-    // The bank data are registered in the RAM and again after the bank
-    // select, so a DATA read waits until the address has settled for two
-    // cycles.
-    logic [2:0]  read_bank;
+    // The EBR output has a slow clock-to-out, so the bank data are registered
+    // once more ahead of the bank select. A DATA read therefore waits until
+    // the address has settled for three cycles.
+    logic [BANKS-1:0][35:0] bank_held;
+    logic [1:0][2:0] read_bank;
     logic [35:0] read_word;
     logic [1:0]  settle;
 
     always_ff @(posedge clk_sys) begin
-        read_bank <= read_address[13:11];
-        read_word <= bank_data[read_bank];
+        bank_held <= bank_data;
+        read_bank <= {read_bank[0], read_address[13:11]};
+        read_word <= bank_held[read_bank[1]];
     end
 
     // Serve the registers
@@ -328,7 +330,7 @@ module ctl_capture (
             start_ticks <= '0;
             read_address <= '0;
             data_high <= '0;
-            settle <= 2'd2;
+            settle <= 2'd3;
             command_valid <= 1'b0;
             command <= '0;
             command_wait <= '0;
@@ -349,7 +351,7 @@ module ctl_capture (
                     state <= DONE;
                     {start_seconds, start_ticks} <= report_sys[57:0];
                     read_address <= '0;
-                    settle <= 2'd2;
+                    settle <= 2'd3;
                 end else begin
                     state <= CAPTURING;
                 end
@@ -411,7 +413,7 @@ module ctl_capture (
                             rb_err <= 1'b1;
                         end else begin
                             read_address <= rb_wdata[13:0];
-                            settle <= 2'd2;
+                            settle <= 2'd3;
                         end
                     end
                     default: begin
@@ -459,7 +461,7 @@ module ctl_capture (
                             rb_rdata <= read_word[31:0];
                             data_high <= read_word[35:32];
                             read_address <= read_address == 14'(WORDS - 1) ? 14'd0 : read_address + 1'b1;
-                            settle <= 2'd2;
+                            settle <= 2'd3;
                         end
                     end
                     8'h28: begin
