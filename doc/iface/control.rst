@@ -298,7 +298,8 @@ reaches ``clk_bb`` about 10 ``clk_sys`` cycles after its write.
      - [2:0]
      - write only, reads 0
      - 0
-     - bit 0 arm, bit 1 trigger, bit 2 abort. Write exactly one bit.
+     - bit 0 arm, bit 1 trigger, bit 2 abort. Set exactly one of them.
+       Bits [31:3] are ignored.
    * - 0x08
      - CAPTURE_STATUS
      - [1:0], [4], [31:16]
@@ -356,7 +357,7 @@ operations reads 64 IF words or 32 stream words.
 
 An access ends with ``rb_err`` and changes nothing in these cases: a DATA
 read while the state is not done, a write of READ_ADDRESS of 12,288 or more,
-a CAPTURE_COMMAND write with other than exactly one bit set, a write to a
+a CAPTURE_COMMAND write with other than exactly one of bits [2:0] set, a write to a
 read-only register and any other offset. An arm, trigger or abort command
 must pass a crossing to ``clk_bb``. When the crossing cannot take it within
 64 ``clk_sys`` cycles, because ``clk_bb`` is stopped or in reset, the write

@@ -100,5 +100,8 @@ collisions). Each half sees the other's domain reset through a
 Resources
 ~~~~~~~~~
 
-The out-of-context results of the unit are in run record
-2026-12-21-ctl-ooc, against the plan's 2,600 LUTs and 24 EBR.
+Out of context, the unit takes 24 DP16KD, as planned, and 3,378 LUT sites
+(LUT4 and two per CCU2C) against the plan's 2,600. It closes ``clk_sys`` at
+166.3 MHz and ``clk_bb`` at 176.2 MHz on the worst of three seeds (run record
+2026-12-21-ctl-ooc). The monitors take about half of the LUTs, in their seven
+Gray counters and window judges and their fourteen event counts.
