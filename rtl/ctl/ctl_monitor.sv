@@ -253,23 +253,33 @@ module ctl_monitor #(
     // clk_sys half
     // ---------------------------------------------------------------
 
-    // Count the other clocks from clk_sys
-    // Order: clk_bb, sclk_l, sclk_r, clk_tx, rxc_main, rxc_backup
+    // Count the other clocks in Gray code
+    // Order: clk_bb, sclk_l, sclk_r, clk_tx, rxc_main, rxc_backup. The counts
+    // cross as raw Gray bits, and one shared decoder reads them in turn.
     wire [5:0] monitored = {rxc_backup, rxc_main, clk_tx, sclk_r, sclk_l, clk_bb};
-    wire [5:0][15:0] counts;
+    wire [5:0][15:0] gray_sys;
 
     for (genvar index = 0; index < 6; index++) begin : g_count
-        wire count_reset;
+        wire         count_reset;
+        logic [15:0] count;
+        logic [15:0] gray_count;
+        wire  [15:0] count_next = count + 1'b1;
 
         reset_sync u_reset (.clk(monitored[index]), .arst(rst_sys_por), .rst(count_reset));
 
-        gray_count_sync #(.WIDTH(16)) u_count (
-            .src_clk   (monitored[index]),
-            .src_rst   (count_reset),
-            .dst_clk   (clk_sys),
-            .dst_rst   (rst_sys_por),
-            .dst_count (counts[index])
-        );
+        always_ff @(posedge monitored[index] or posedge count_reset) begin
+            if (count_reset) begin
+                count <= '0;
+                gray_count <= '0;
+            end else begin
+                count <= count_next;
+                gray_count <= count_next ^ (count_next >> 1);
+            end
+        end
+
+        for (genvar bit_index = 0; bit_index < 16; bit_index++) begin : g_sync
+            sync_bit u_bit (.clk(clk_sys), .rst(rst_sys_por), .d(gray_count[bit_index]), .q(gray_sys[index][bit_index]));
+        end
     end
 
     // Bring the lock levels into clk_sys
@@ -285,33 +295,118 @@ module ctl_monitor #(
     sync_bit u_ready_l (.clk(clk_sys), .rst(rst_sys_por), .d(sclk_l_ready), .q(ready_l_sys));
     sync_bit u_ready_r (.clk(clk_sys), .rst(rst_sys_por), .d(sclk_r_ready), .q(ready_r_sys));
 
-    // Judge the windows
+    // Sample every count at the end of a window
     logic [SYS_WINDOW_LOG2-1:0] sys_window;
     wire        sys_window_end = sys_window == '1;
     wire [5:0]  enabled = {1'b1, 1'b1, pll_s_sys, ready_r_sys && pll_r_sys, ready_l_sys && pll_l_sys, pll_r_sys};
-    wire [5:0][15:0] last_counts;
-    wire [5:0]  in_range;
-    wire [5:0]  faults;
-    wire [5:0]  onsets;
+    logic [5:0]       enabled_through;
+    logic [5:0][15:0] sampled;
+    logic [5:0]       sampled_enabled;
+    logic [2:0]       judge_index;
+    logic             judging;
 
-    always_ff @(posedge clk_sys or posedge rst_sys_por)
-        if (rst_sys_por) sys_window <= '0;
-        else             sys_window <= sys_window + 1'b1;
+    always_ff @(posedge clk_sys or posedge rst_sys_por) begin
+        if (rst_sys_por) begin
+            sys_window <= '0;
+            enabled_through <= '0;
+            sampled <= '0;
+            sampled_enabled <= '0;
+            judge_index <= '0;
+            judging <= 1'b0;
+        end else begin
+            sys_window <= sys_window + 1'b1;
+            if (sys_window_end) begin
+                sampled <= gray_sys;
+                sampled_enabled <= enabled_through & enabled;
+                enabled_through <= enabled;
+                judge_index <= '0;
+                judging <= 1'b1;
+            end else begin
+                enabled_through <= enabled_through & enabled;
+                if (judging) begin
+                    judge_index <= judge_index + 1'b1;
+                    if (judge_index == 3'd5)
+                        judging <= 1'b0;
+                end
+            end
+        end
+    end
 
-    for (genvar index = 0; index < 6; index++) begin : g_judge
-        localparam int NOMINAL = index == 0 ? NOMINAL_BB : index < 3 ? NOMINAL_SCLK : NOMINAL_ETH;
+    // Decode the clock in turn
+    function automatic logic [15:0] from_gray(input logic [15:0] gray);
+        for (int bit_index = 0; bit_index < 16; bit_index++)
+            from_gray[bit_index] = ^(gray >> bit_index);
+    endfunction
 
-        ctl_clock_judge #(.NOMINAL(NOMINAL)) u_judge (
-            .clk        (clk_sys),
-            .rst        (rst_sys_por),
-            .window_end (sys_window_end),
-            .count      (counts[index]),
-            .enabled    (enabled[index]),
-            .last_count (last_counts[index]),
-            .in_range   (in_range[index]),
-            .fault      (faults[index]),
-            .onset      (onsets[index])
-        );
+    function automatic logic [15:0] low_of(input logic [2:0] index);
+        int nominal;
+        nominal = index == 3'd0 ? NOMINAL_BB : index < 3'd3 ? NOMINAL_SCLK : NOMINAL_ETH;
+        low_of = 16'(nominal - (nominal >> 8));
+    endfunction
+
+    function automatic logic [15:0] high_of(input logic [2:0] index);
+        int nominal;
+        nominal = index == 3'd0 ? NOMINAL_BB : index < 3'd3 ? NOMINAL_SCLK : NOMINAL_ETH;
+        high_of = 16'(nominal + (nominal >> 8));
+    endfunction
+
+    logic             decoded_valid;
+    logic [2:0]       decoded_index;
+    logic [15:0]      decoded;
+    logic [15:0]      decoded_previous;
+    logic             decoded_enabled;
+    logic [5:0][15:0] previous;
+    logic             have_previous;
+    logic [5:0]       last_bad;
+    logic [5:0][15:0] last_counts;
+    logic [5:0]       in_range;
+    logic [5:0]       faults;
+    logic             onset;
+    logic [2:0]       onset_index;
+
+    wire [15:0] difference = decoded - decoded_previous;
+    wire        judged = have_previous && decoded_enabled;
+    wire        good = difference >= low_of(decoded_index) && difference <= high_of(decoded_index);
+
+    always_ff @(posedge clk_sys or posedge rst_sys_por) begin
+        if (rst_sys_por) begin
+            decoded_valid <= 1'b0;
+            decoded_index <= '0;
+            decoded <= '0;
+            decoded_previous <= '0;
+            decoded_enabled <= 1'b0;
+            previous <= '0;
+            have_previous <= 1'b0;
+            last_bad <= '0;
+            last_counts <= '0;
+            in_range <= '0;
+            faults <= '0;
+            onset <= 1'b0;
+            onset_index <= '0;
+        end else begin
+            decoded_valid <= judging;
+            decoded_index <= judge_index;
+            decoded <= from_gray(sampled[judge_index]);
+            decoded_previous <= previous[judge_index];
+            decoded_enabled <= sampled_enabled[judge_index];
+            faults <= '0;
+            onset <= 1'b0;
+            onset_index <= decoded_index;
+
+            // Judge one window and keep its count
+            if (decoded_valid) begin
+                previous[decoded_index] <= decoded;
+                last_bad[decoded_index] <= judged && !good;
+                if (judged) begin
+                    last_counts[decoded_index] <= difference;
+                    in_range[decoded_index] <= good;
+                    faults[decoded_index] <= !good;
+                    onset <= !good && !last_bad[decoded_index];
+                end
+                if (decoded_index == 3'd5)
+                    have_previous <= 1'b1;
+            end
+        end
     end
 
     // Latch the clk_sys alarms and count them
@@ -344,8 +439,8 @@ module ctl_monitor #(
             pll_sticky <= (pll_sticky & ~alarm_clear[9:8]) | (pll_seen & ~pll_now);
             pll_seen <= pll_seen | pll_now;
             pll_last <= pll_now;
-            for (int index = 0; index < 6; index++)
-                clock_faults[index] <= bump(clock_faults[index], onsets[index]);
+            if (onset)
+                clock_faults[onset_index] <= bump(clock_faults[onset_index], 1'b1);
             for (int index = 0; index < 2; index++)
                 pll_losses[index] <= bump(pll_losses[index], pll_loss[index]);
         end
