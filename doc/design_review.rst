@@ -101,8 +101,10 @@ Architecture review
      - Medium
      - ``clk_sys`` is held in reset while PLL_S is unlocked, ``clk_bb``
        monitors ``clk_sys``, and concealment mutes and ramps by itself.
-     - Top-level ``oscillator-stop`` case. The ``clk_bb`` monitor of
-       ``clk_sys`` is not built, so the alarm part stays open.
+     - Top-level ``oscillator-stop`` case for the air path. The control
+       unit's smoke run stops ``clk_sys`` for 400 us and reads the alarm
+       latched on ``clk_bb`` back afterwards (run record 2026-12-21-ctl-smoke).
+       No top-level case reads the alarm.
    * - R8
      - The 534 carriers of the extended hybrid mode overrun a four-slot buffer
        of four EBR (2,136 words against 2,048).

@@ -147,7 +147,7 @@ of the kinds of the crossing check.
        ``rxc_backup``
      - ``clk_sys``
      - monitor counts
-     - ``gray_count_sync``, gray
+     - ``gray_count`` register and one ``sync_bit`` per bit, gray
    * - ``clk_sys``
      - ``clk_bb``
      - monitor count of ``clk_sys``

@@ -350,6 +350,9 @@ module ctl_monitor #(
         high_of = 16'(nominal + (nominal >> 8));
     endfunction
 
+    logic             selected_valid;
+    logic [2:0]       selected_index;
+    logic [15:0]      selected;
     logic             decoded_valid;
     logic [2:0]       decoded_index;
     logic [15:0]      decoded;
@@ -370,6 +373,9 @@ module ctl_monitor #(
 
     always_ff @(posedge clk_sys or posedge rst_sys_por) begin
         if (rst_sys_por) begin
+            selected_valid <= 1'b0;
+            selected_index <= '0;
+            selected <= '0;
             decoded_valid <= 1'b0;
             decoded_index <= '0;
             decoded <= '0;
@@ -384,11 +390,14 @@ module ctl_monitor #(
             onset <= 1'b0;
             onset_index <= '0;
         end else begin
-            decoded_valid <= judging;
-            decoded_index <= judge_index;
-            decoded <= from_gray(sampled[judge_index]);
-            decoded_previous <= previous[judge_index];
-            decoded_enabled <= sampled_enabled[judge_index];
+            selected_valid <= judging;
+            selected_index <= judge_index;
+            selected <= sampled[judge_index];
+            decoded_valid <= selected_valid;
+            decoded_index <= selected_index;
+            decoded <= from_gray(selected);
+            decoded_previous <= previous[selected_index];
+            decoded_enabled <= sampled_enabled[selected_index];
             faults <= '0;
             onset <= 1'b0;
             onset_index <= decoded_index;

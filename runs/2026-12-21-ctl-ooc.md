@@ -54,6 +54,35 @@ The worst `clk_sys` path now runs from a monitor's decoded Gray count through
 the window difference into the range compare (1.49 ns logic, 4.12 ns
 routing).
 
+## Shared judge, RTL of 89031d6 and of the final commit
+
+The monitors still took 1,970 LUT sites alone. The six clocks that `clk_sys`
+measures each had their own Gray decoder, window judge (a 16-bit difference
+and two 16-bit range compares) and fault counter, which all work once per
+window of 16,384 cycles. They now cross as raw Gray bits through one
+`sync_bit` per bit, are sampled together at the window end and are decoded,
+judged and counted one at a time by one shared judge (89031d6). This took the
+monitors to 1,020 LUT4 and 225 CCU2C. The shared path from the index through
+the six-way select and the decoder into the difference then set `clk_sys` at
+143.47 MHz on seed 3:
+
+```
+Info: Critical path report for clock 'clk_sys' (posedge -> posedge):
+Info:   clk-to-q  0.40  0.40 Source u_monitor.judging_TRELLIS_FF_DI_Q_..._TRELLIS_FF_Q.Q
+Info: 1.80 ns logic, 5.17 ns routing
+```
+
+The selected Gray word is now registered before the decoder, so results
+follow the window end by 3 to 9 cycles.
+
+```
+seed         clk_sys        clk_bb        sclk_l        sclk_r        clk_tx      rxc_main    rxc_backup  verdict
+1             152.91        172.77        313.48        323.83        315.86        309.31        330.36  PASS
+2             158.86        170.27        311.72        311.72        324.25        307.22        327.55  PASS
+3             157.21        170.18        311.72        308.26        303.58        312.30        330.36  PASS
+3 passed, 0 failed
+```
+
 ## Before and after
 
 LUT sites are LUT4 + 2 x CCU2C from synthesis, as in the other unit records.
@@ -62,20 +91,19 @@ LUT sites are LUT4 + 2 x CCU2C from synthesis, as in the other unit records.
 |---|---|---|---|---|---|---|---|---|
 | d250c32 | 140.21 MHz | 169.23 MHz | 2,791 | 409 | 3,609 | 3,827 | 2,844 | 24 |
 | 50fbf43 | 166.31 MHz | 176.18 MHz | 2,560 | 409 | 3,378 | 3,596 | 3,063 | 24 |
+| 89031d6, shared judge | 143.47 MHz | 168.12 MHz | 2,284 | 265 | 2,814 | 2,952 | 3,108 | 24 |
+| Shared judge with the select registered | 152.91 MHz | 170.18 MHz | 2,218 | 265 | 2,748 | 2,886 | 3,128 | 24 |
 | Plan | 133 MHz | 82 MHz | | | 2,600 | | | 24 |
 
 The 24 DP16KD match the plan. Every one is in the 2,048 x 9 shape, four per
-bank of 2,048 words. The LUT count is 778 LUT sites (30 %) over the plan's
-2,600. Synthesized alone, the monitors take 1,224 LUT4 and 373 CCU2C: seven
-16-bit Gray counters with their decoders, seven window judges with a 16-bit
-difference and two range compares each, fourteen saturating 16-bit counters
-and the 136-bit snapshot crossing. The capture buffer takes 1,363 LUT4 before
-the fix, mostly the 16-way selection of 37 bits, the 58-bit trigger compare,
-the bank select and the register read. The control block takes 195 LUT4.
+bank of 2,048 words. The final LUT count is 148 LUT sites (5.7 %) over the
+plan's 2,600. Synthesized alone, the capture buffer takes 1,275 LUT4 and 35
+CCU2C, mostly the 16-way selection of 37 bits, the 58-bit trigger compare, the
+bank select and the register read. The monitors take 1,020 LUT4 and 225 CCU2C
+and the control block 195 LUT4 and 5 CCU2C.
 
 ## Not done
 
-The overrun is not fixed. Sharing one window judge and one fault counter
-between the six clocks that `clk_sys` measures would save an estimated 200
-LUT sites, which was not tried. The unit has not been timed in the full
-design with its floorplan region.
+The remaining overrun is not fixed. The unit has not been timed in the full
+design with a floorplan region of its own, and the capture buffer's EBR are
+not yet constrained to rows R70 and R82 as the architecture places them.
