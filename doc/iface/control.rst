@@ -76,6 +76,10 @@ control unit.
      - 1, 1, 2, 8
      - in
      - time base status (``clk_bb``)
+   * - ``time_parity_changed``
+     - 1
+     - in
+     - time base parity flag, for ``led[3]`` only
    * - ``time_good``, ``time_stray``, ``time_missed``
      - 8 each
      - in
@@ -109,7 +113,10 @@ control unit.
      - out
      - status lights
 
-The unit contains ``control_regs``, ``ctl_capture`` and ``ctl_monitor``. Their
+``ctl_unit`` has two parameters: ``TICKS_PER_SECOND`` (61,440,000), which
+sets the PPS absent time and BUILD_TPS, and ``BUILD_TAG`` (0), which appears
+in BUILD_INFO. The unit contains ``control_regs``, ``ctl_capture`` and
+``ctl_monitor``. Their
 ports are the ports above that they use, with ``rb_req``, ``rb_ack``,
 ``rb_rdata`` and ``rb_err`` in place of the prefixed names. ``ctl_monitor``
 also has the parameters ``TICKS_PER_SECOND``, ``SYS_WINDOW_LOG2`` (14) and
@@ -261,15 +268,17 @@ after word 0.
 The capture moves through four states: idle (0), armed (1), capturing (2) and
 done (3). A capture triggers in one of three ways:
 
-* Trigger mode 0 (at once) triggers in the first ``clk_bb`` cycle after the
-  arm command reaches ``clk_bb``.
+* Trigger mode 0 (at once) triggers in the third ``clk_bb`` cycle after the
+  arm command reaches ``clk_bb``, once the new capture point has filled the
+  two input registers.
 * Trigger mode 1 (at a time) triggers in the ``clk_bb`` cycle in which
   ``time_seconds`` equals TRIGGER_SECONDS and ``time_ticks`` equals
   TRIGGER_TICKS. Station time counts in every state of the time base, but a
   time that it never takes (one in the past, or a tick beyond the second)
-  never triggers, and the capture stays armed.
+  never triggers, and the capture stays armed. A time that falls in the
+  first two cycles after the arm reaches ``clk_bb`` does not trigger either.
 * A trigger command while armed triggers in the first ``clk_bb`` cycle after
-  it reaches ``clk_bb``.
+  it reaches ``clk_bb``, but not before the third cycle after the arm.
 
 Word 0 is taken in the trigger cycle for source 3, and in the first valid
 cycle at or after the trigger cycle for sources 0 to 2. START_SECONDS and
@@ -359,9 +368,12 @@ An access ends with ``rb_err`` and changes nothing in these cases: a DATA
 read while the state is not done, a write of READ_ADDRESS of 12,288 or more,
 a CAPTURE_COMMAND write with other than exactly one of bits [2:0] set, a write to a
 read-only register and any other offset. An arm, trigger or abort command
-must pass a crossing to ``clk_bb``. When the crossing cannot take it within
-64 ``clk_sys`` cycles, because ``clk_bb`` is stopped or in reset, the write
-ends with ``rb_err`` and the state does not change.
+must pass a crossing to ``clk_bb``, and its write is answered once the
+``clk_bb`` half has taken it. When that has not happened within 64
+``clk_sys`` cycles, because ``clk_bb`` is stopped or in reset, the write ends
+with ``rb_err`` and the state does not change. The crossing is then reset,
+which drops the command in both halves even while ``clk_bb`` is stopped, so
+it never runs later.
 
 .. list-table:: Capture outcomes where requests meet
    :header-rows: 1
@@ -632,9 +644,11 @@ Bits latched on ``clk_bb``, their counts, ``COUNT_CLK_SYS`` and status bits
 [18:16] and [31:24] are copies that cross into ``clk_sys`` in a few hundred
 nanoseconds. A write of 1 to a bit latched on ``clk_bb`` clears the copy at
 once, and the copy stays cleared until a copy taken after the clear reached
-``clk_bb`` arrives, so a read after the write never shows the old alarm. While
-``clk_bb`` is stopped the copies keep their last values and status bit 19
-falls.
+``clk_bb`` arrives, so a read after the write never shows the old alarm. An
+event that reaches a ``clk_bb`` latch after the write and before the clear
+(about 10 ``clk_sys`` cycles) is cleared with it, although its count rises.
+While ``clk_bb`` is stopped the copies keep their last values and status bit
+19 falls.
 
 .. list-table:: Monitor outcomes where requests meet
    :header-rows: 1
@@ -667,7 +681,8 @@ stays lit until the alarm is cleared.
    * - Bit
      - Lit when
    * - 0
-     - all three PLLs are locked and both edge clock sides have started
+     - all three PLLs are locked (``pll_*_locked``) and both edge clock sides
+       have started (``clock_flags`` bits 3 and 4)
    * - 1
      - station time runs on a qualified PPS
    * - 2

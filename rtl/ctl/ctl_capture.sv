@@ -85,7 +85,7 @@ module ctl_capture (
     logic        timed;
     logic [57:0] trigger_time;
     logic        trigger_now;
-    logic        match_ready;
+    logic [1:0]  fill;
 
     // Select the capture point, with station time in step
     logic        point_valid;
@@ -140,8 +140,9 @@ module ctl_capture (
     logic [57:0] start_time;
     wire         report_ready;
 
-    // The compare of the cycle after an arm still used the old trigger time
-    wire triggered = state_bb == ARMED && (trigger_now || (timed && match_ready && stage_match));
+    // Hold every trigger until the new capture point has filled both input
+    // registers, so word 0 never comes from the selection before the arm.
+    wire triggered = state_bb == ARMED && fill == '0 && (trigger_now || (timed && stage_match));
     wire capturing = state_bb == CAPTURING || triggered;
     wire write = capturing && stage_valid && !sys_in_reset;
     wire last_word = write_address == 14'(WORDS - 1);
@@ -155,14 +156,16 @@ module ctl_capture (
             timed <= 1'b0;
             trigger_time <= '0;
             trigger_now <= 1'b0;
-            match_ready <= 1'b0;
+            fill <= '0;
             write_address <= '0;
             start_time <= '0;
             report_valid <= 1'b0;
             report <= '0;
         end else begin
-            trigger_now <= 1'b0;
-            match_ready <= 1'b1;
+            if (fill != '0)
+                fill <= fill - 1'b1;
+            if (triggered)
+                trigger_now <= 1'b0;
             if (report_valid && report_ready)
                 report_valid <= 1'b0;
 
@@ -192,7 +195,7 @@ module ctl_capture (
                         {station, source, timed} <= command_setup;
                         trigger_time <= command_time;
                         trigger_now <= !command_setup[0];
-                        match_ready <= 1'b0;
+                        fill <= 2'd2;
                         write_address <= '0;
                         report_valid <= 1'b0;
                     end
@@ -276,14 +279,19 @@ module ctl_capture (
     logic [3:0]  data_high;
 
     // Send one command at a time
+    // A command that has not come back within 64 cycles is dropped by a reset
+    // of the crossing, which also clears it in the clk_bb half while clk_bb is
+    // stopped, so a command answered with an error never runs later.
     logic                    command_valid;
+    logic                    command_sent;
+    logic                    command_abandon;
     logic [COMMAND_BITS-1:0] command;
     logic [5:0]              command_wait;
     wire                     command_ready;
 
     handshake_xfer #(.WIDTH(COMMAND_BITS)) u_command (
         .src_clk   (clk_sys),
-        .src_rst   (rst_sys),
+        .src_rst   (rst_sys || command_abandon),
         .src_valid (command_valid),
         .src_ready (command_ready),
         .src_data  (command),
@@ -332,6 +340,8 @@ module ctl_capture (
             data_high <= '0;
             settle <= 2'd3;
             command_valid <= 1'b0;
+            command_sent <= 1'b0;
+            command_abandon <= 1'b0;
             command <= '0;
             command_wait <= '0;
             rb_ack <= 1'b0;
@@ -341,6 +351,7 @@ module ctl_capture (
             rb_ack <= 1'b0;
             rb_rdata <= '0;
             rb_err <= 1'b0;
+            command_abandon <= 1'b0;
             if (settle != '0)
                 settle <= settle - 1'b1;
 
@@ -357,11 +368,14 @@ module ctl_capture (
                 end
             end
 
-            // Issue a command and answer once the crossing takes it
-            if (command_valid) begin
+            // Issue a command and answer once clk_bb has taken it
+            if (command_valid || command_sent) begin
                 command_wait <= command_wait + 1'b1;
-                if (command_ready) begin
+                if (command_valid && command_ready) begin
                     command_valid <= 1'b0;
+                    command_sent <= 1'b1;
+                end else if (command_sent && command_ready) begin
+                    command_sent <= 1'b0;
                     command_wait <= '0;
                     rb_ack <= 1'b1;
                     case (command[COMMAND_BITS-1 -: 2])
@@ -375,6 +389,8 @@ module ctl_capture (
                     endcase
                 end else if (command_wait == 6'd63) begin
                     command_valid <= 1'b0;
+                    command_sent <= 1'b0;
+                    command_abandon <= 1'b1;
                     command_wait <= '0;
                     rb_ack <= 1'b1;
                     rb_err <= 1'b1;

@@ -15,10 +15,11 @@ module tb_ctl_smoke;
     logic rxc_main = 1'b0;
     logic rxc_backup = 1'b0;
     logic sys_running = 1'b1;
+    logic bb_running = 1'b1;
     logic fault_planted = 1'b0;
 
     always #5.0 if (sys_running) clk_sys = !clk_sys;
-    always #8.138 clk_bb = !clk_bb;
+    always #8.138 if (bb_running) clk_bb = !clk_bb;
     always #4.069 sclk_l = !sclk_l;
     always #4.069 sclk_r = !sclk_r;
     always #4.0 clk_tx = !clk_tx;
@@ -133,6 +134,7 @@ module tb_ctl_smoke;
     bit          error;
     logic [25:0] start_ticks;
     int          mismatches;
+    logic [15:0] faults_before;
 
     initial begin
         if ($test$plusargs("plant")) fault_planted = 1'b1;
@@ -189,7 +191,40 @@ module tb_ctl_smoke;
         access(1, 0, 8'h08, 0, value, error);
         check("trigger in the done state counted, data kept", value[31:16] == 1 && value[1:0] == 2'd3);
 
+        // The clk_bb stop also stretches one clk_sys window on clk_bb, which
+        // counts as a clk_sys fault.
+        $display("ctl-smoke: arm with clk_bb stopped");
+        bb_running = 1'b0;
+        access(1, 1, 8'h04, 32'h1, value, error);
+        check("arm with clk_bb stopped ends with an error", error);
+        #1_000;
+        bb_running = 1'b1;
+        #2_000;
+        access(1, 0, 8'h08, 0, value, error);
+        check("refused arm changed nothing", value[1:0] == 2'd3);
+        #1_000;
+
+        $display("ctl-smoke: second capture of another station");
+        access(1, 1, 8'h00, 32'h0000_0032, value, error);
+        access(1, 1, 8'h04, 32'h1, value, error);
+        check("second arm accepted", !error);
+        #210_000;
+        access(1, 0, 8'h08, 0, value, error);
+        check("second capture done", value[1:0] == 2'd3);
+        access(1, 0, 8'h1C, 0, value, error);
+        start_ticks = value[25:0];
+        mismatches = 0;
+        for (int word = 0; word < 4; word++) begin
+            logic [15:0] tick;
+            tick = 16'((32'(start_ticks) + word) % TPS);
+            access(1, 0, 8'h24, 0, value, error);
+            if (error || value != {~tick, tick + 16'd2}) mismatches++;
+        end
+        check("words 0 to 3 come from station 2", mismatches == 0);
+
         $display("ctl-smoke: clk_sys stopped for 400 us");
+        access(2, 0, 8'h40, 0, value, error);
+        faults_before = value[15:0];
         sys_running = 1'b0;
         #400_000;
         check("led[3] lit while clk_sys is stopped", led[3] === 1'b1);
@@ -198,7 +233,7 @@ module tb_ctl_smoke;
         access(2, 0, 8'h00, 0, value, error);
         check("clk_sys alarm latched on clk_bb reads back", !error && value[0]);
         access(2, 0, 8'h40, 0, value, error);
-        check("one clk_sys fault counted", value[15:0] == 1);
+        check("one more clk_sys fault counted", value[15:0] == faults_before + 16'd1);
         #400_000;
         access(2, 0, 8'h00, 0, value, error);
         check("the window spanning the stop faults every clock clk_sys measures", value[6:0] == 7'h7f);
