@@ -33,11 +33,11 @@
         flags_phase = 4'b0000;
 
         // Domain holds
-        write(BLOCK_CONTROL, DOMAIN_HOLD, 32'h0000_007C);
+        write(BLOCK_CONTROL, planted("bad-write") ? 8'hF0 : DOMAIN_HOLD, 32'h0000_007C);
         expect_done("domain hold write");
         expect_read("domain hold reads back", BLOCK_CONTROL, DOMAIN_HOLD, 32'h7C);
         check("domain hold drives its outputs", domain_hold == 7'h7C, $sformatf("domain_hold 0x%02h", domain_hold));
-        write(BLOCK_CONTROL, DOMAIN_HOLD, 32'h0);
+        if (!planted("skip-undo")) write(BLOCK_CONTROL, DOMAIN_HOLD, 32'h0);
         check("domain hold released", domain_hold == 7'h00, $sformatf("domain_hold 0x%02h", domain_hold));
 
         // Board holds
@@ -76,6 +76,12 @@
     // Alarm summary and lights
     task automatic case_summary();
         logic [3:0] pattern;
+        if (planted("early-fault")) begin
+            station_lost  = 4'b0001;
+            time_free_run = 1'b1;
+            flags_started = 4'b0001;
+            wait_us(1.0);
+        end
         expect_read("summary clear at the start", BLOCK_CONTROL, ALARM_SUMMARY, 32'h0);
         check("light 0 lit with every PLL locked and both sides started", led[0] === 1'b1, $sformatf("led %b", led));
         check("light 1 lit with time running on a qualified PPS", led[1] === 1'b1, $sformatf("led %b", led));
@@ -90,10 +96,10 @@
                 upc_input_error = pattern;
             end
             wait_us(1.0);
-            expect_read($sformatf("summary shows the levels of station %0d", s), BLOCK_CONTROL,
+            expect_read("summary shows the levels of each station", BLOCK_CONTROL,
                         ALARM_SUMMARY, {12'h0, pattern, ~pattern, pattern, 8'h00});
         end
-        station_lost    = '0;
+        if (!planted("skip-undo")) station_lost = '0;
         sideband_off    = '0;
         upc_input_error = '0;
 
@@ -104,6 +110,7 @@
         check("light 1 dark while time is not running", led[1] === 1'b0, $sformatf("led %b", led));
         time_running = 1'b1;
         if (!planted("no-fault")) time_free_run = 1'b1;
+        if (planted("early-fault")) time_free_run = 1'b0;
         wait_us(1.0);
         expect_read("summary shows free-run", BLOCK_CONTROL, ALARM_SUMMARY, 32'h8);
         check("light 2 lit in free-run", led[2] === 1'b1 && led[1] === 1'b0, $sformatf("led %b", led));
@@ -113,17 +120,22 @@
         for (int bit_index = 0; bit_index < 4; bit_index++) begin
             if (!planted("no-fault")) flags_phase = 4'b1 << bit_index;
             wait_us(1.0);
-            expect_read($sformatf("summary shows phase flag %0d", bit_index + 5), BLOCK_CONTROL,
+            expect_read("summary shows each phase flag", BLOCK_CONTROL,
                         ALARM_SUMMARY, 32'h10);
-            check($sformatf("light 3 lit by phase flag %0d", bit_index + 5), led[3] === 1'b1, $sformatf("led %b", led));
+            check("light 3 lit by each phase flag", led[3] === 1'b1, $sformatf("flag %0d, led %b", bit_index + 5, led));
         end
         flags_phase = 4'b0000;
+        if (!planted("no-fault")) time_parity_changed = 1'b1;
+        wait_us(1.0);
+        check("light 3 lit by a parity change", led[3] === 1'b1, $sformatf("led %b", led));
+        expect_read("parity change not in the summary", BLOCK_CONTROL, ALARM_SUMMARY, 32'h0);
+        time_parity_changed = 1'b0;
 
         // A side not started
         if (!planted("no-fault")) flags_started = 4'b0001;
         wait_us(1.0);
         check("light 0 dark while a side has not started", led[0] === 1'b0, $sformatf("led %b", led));
-        flags_started = 4'b0011;
+        if (!planted("skip-undo")) flags_started = 4'b0011;
         wait_us(1.0);
         expect_read("summary clear again", BLOCK_CONTROL, ALARM_SUMMARY, 32'h0);
         check("lights back to normal", led === 4'b0011, $sformatf("led %b", led));
@@ -196,11 +208,11 @@
         mask = 16'hFFFF;
 
         // A clk_sys fault moves every count that clk_sys measures, and a clk_bb
-        // fault the count of clk_sys. After a stop, the window that spans it
-        // counts the measuring clock too long, so those bits are left free.
-        if (index == 0 && run) expected = 16'h007F;
+        // fault the count of clk_sys. The window that spans a stop of clk_sys
+        // counts every other clock too long. After a stop of clk_bb that is
+        // left free for bit 0.
+        if (index == 0) expected = 16'h007F;
         if (index == 1 && run) expected = 16'h0003;
-        if (index == 0 && !run) mask = 16'hFF81;
         if (index == 1 && !run) mask = 16'hFFFE;
 
         if (planted("early-fault")) begin
@@ -217,12 +229,15 @@
         if (index == 0 && !run) begin
             wait_us(2.5 * window_us(index));
             check("light 3 lit while clk_sys is stopped", led[3] === 1'b1, $sformatf("led %b", led));
-            set_clock(index, 1'b1, 1.0);
-            wait_us(1.0);
+            if (!planted("skip-undo")) set_clock(index, 1'b1, 1.0);
+
+            // Let the clk_sys window that spans the stop end
+            wait_us(1.2 * SYS_WINDOW_US);
         end else begin
             wait_us(2.5 * window_us(index));
         end
-        expect_read($sformatf("alarm set by a %s %s", pick(fault == "stop", "stopped", "off-frequency"), name), BLOCK_MONITOR,
+        $display("ctl: %s %s", pick(fault == "stop", "stopped", "off-frequency"), name);
+        expect_read("alarm set by its cause", BLOCK_MONITOR,
                     MONITOR_ALARMS, {16'h0, expected}, {16'h0, mask});
         check("light 3 lit by a clock alarm", led[3] === 1'b1, $sformatf("led %b", led));
         expect_read("summary shows a monitor alarm", BLOCK_CONTROL, ALARM_SUMMARY, 32'h1, 32'h1);
@@ -244,9 +259,9 @@
             read_faults(index, count);
             check("consecutive faulty windows count once", count == 1, $sformatf("%s faults %0d", name, count));
         end
-        set_clock(index, 1'b1, 1.0);
+        if (!planted("skip-undo")) set_clock(index, 1'b1, 1.0);
 
-        // Back to normal, the alarm stays deadline cleared
+        // Back to normal, the alarm stays until cleared
         wait_us(3.0 * window_us(index));
         expect_read("alarm stays set after the clock returns", BLOCK_MONITOR, MONITOR_ALARMS, {16'h0, expected},
                     {16'h0, expected});
@@ -271,7 +286,7 @@
 
     // Healthy clocks off by the ppm that the board allows
     task automatic case_clock_ppm();
-        rxm_period    = 8.0 / (1.0 + 100.0e-6);
+        rxm_period    = 8.0 / (1.0 + (planted("big-offset") ? 5000.0e-6 : 100.0e-6));
         rxb_period    = 8.0 / (1.0 - 100.0e-6);
         tx_period     = 8.0 / (1.0 + 50.0e-6);
         sclk_l_period = 8.138 / (1.0 - 50.0e-6);
@@ -280,8 +295,9 @@
         expect_read("every clock in range within 100 ppm", BLOCK_MONITOR, MONITOR_STATUS, 32'h7F, 32'h7F);
         for (int index = 0; index < 7; index++) begin
             read(BLOCK_MONITOR, COUNT_CLK_SYS + 8'(4 * index));
-            check($sformatf("count of %s in range", clock_name(index)),
-                  last_data >= LOW_LIMIT[index] && last_data <= HIGH_LIMIT[index], $sformatf("%0d", last_data));
+            check("count of a clock within 100 ppm in range",
+                  last_data >= LOW_LIMIT[index] && last_data <= HIGH_LIMIT[index],
+                  $sformatf("%s counted %0d", clock_name(index), last_data));
         end
     endtask
 
@@ -338,7 +354,7 @@
         tx_run = 1'b1;
         wait_us(5.0);
         pll_r_locked = 1'b1;
-        pll_l_locked = 1'b1;
+        pll_l_locked = !planted("skip-undo");
         pll_s_locked = 1'b1;
         wait_us(20.0);
         flags_started = 4'b0011;
@@ -351,15 +367,16 @@
             expect_read("board resets cleared while PLL_S was unlocked", BLOCK_CONTROL, BOARD_RESETS, 32'h0);
         end
         wait_us(3.0 * SYS_WINDOW_US);
-        expect_read($sformatf("loss of PLL_%s lock sets its alarm alone", pll.toupper()), BLOCK_MONITOR, MONITOR_ALARMS,
+        $display("ctl: PLL_%s lock lost", pll.toupper());
+        expect_read("loss of lock sets its alarm alone", BLOCK_MONITOR, MONITOR_ALARMS,
                     {16'h0, expected}, 32'hFFFF);
         if (pll == "s")
-            expect_read("PLL_S loss counted, no clk_sys fault", BLOCK_MONITOR, FAULTS_SYS_PLL_S, 32'h0001_0000);
+            expect_read("lock loss counted", BLOCK_MONITOR, FAULTS_SYS_PLL_S, 32'h0001_0000);
         else
-            expect_read($sformatf("PLL_%s loss counted", pll.toupper()), BLOCK_MONITOR, PLL_LOSSES,
+            expect_read("lock loss counted", BLOCK_MONITOR, PLL_LOSSES,
                         pll == "r" ? 32'h0000_0001 : 32'h0001_0000);
         expect_read("lock and latch set again", BLOCK_MONITOR, MONITOR_STATUS, 32'h0000_7700, 32'h0000_7700);
-        check("light 3 stays lit deadline the clear", led[3] === 1'b1, $sformatf("led %b", led));
+        check("light 3 stays lit until the clear", led[3] === 1'b1, $sformatf("led %b", led));
         clear_alarms(expected);
         expect_read("PLL alarm cleared by a write of 1", BLOCK_MONITOR, MONITOR_ALARMS, 32'h0, 32'hFFFF);
         wait_us(1.0);
@@ -373,24 +390,24 @@
 
     // PPS absent for more than 1.5 s
     task automatic case_pps_absent();
-        if (planted("early-fault")) time_state = 2'd0;
+        if (planted("unqualified")) time_state = 2'd0;
         wait_us(1.0);
         baseline();
         expect_read("PPS present and qualified", BLOCK_MONITOR, MONITOR_STATUS, 32'h0003_0000, 32'h0007_0000);
         next_second();
         if (!planted("no-fault")) pps_on = 1'b0;
-        wait_us(1.45 * SECOND_US);
+        wait_us((planted("early-fault") ? 1.65 : 1.45) * SECOND_US);
         expect_read("no absent alarm before 1.5 s", BLOCK_MONITOR, MONITOR_ALARMS, 32'h0, 32'h1000);
         wait_us(0.1 * SECOND_US);
         expect_read("absent alarm after 1.5 s without an edge", BLOCK_MONITOR, MONITOR_ALARMS, 32'h1000, 32'hF000);
         expect_read("status shows the PPS absent", BLOCK_MONITOR, MONITOR_STATUS, 32'h0, 32'h0001_0000);
         check("light 2 lit by a PPS alarm", led[2] === 1'b1, $sformatf("led %b", led));
         expect_read("absence counted", BLOCK_MONITOR, PPS_OFFSET_ABSENT, 32'h0001_0000, 32'hFFFF_0000);
-        pps_on = 1'b1;
+        pps_on = !planted("skip-undo");
         next_second();
         wait_us(5.0);
         expect_read("PPS present again after an edge", BLOCK_MONITOR, MONITOR_STATUS, 32'h0001_0000, 32'h0001_0000);
-        expect_read("absent alarm stays deadline cleared", BLOCK_MONITOR, MONITOR_ALARMS, 32'h1000, 32'h1000);
+        expect_read("absent alarm stays until cleared", BLOCK_MONITOR, MONITOR_ALARMS, 32'h1000, 32'h1000);
         clear_alarms(16'h1000);
         expect_read("absent alarm cleared by a write of 1", BLOCK_MONITOR, MONITOR_ALARMS, 32'h0, 32'hFFFF);
         wait_us(1.0);
@@ -406,7 +423,8 @@
             read(BLOCK_MONITOR, MONITOR_ALARMS);
             if ((last_data[15:0] & bits) != 0) seen++;
         end
-        check({name, " cleared by a write of 1, never seen again"}, seen == 0, $sformatf("%0d of 20 reads showed it", seen));
+        check("clk_bb alarm cleared by a write of 1, never seen again", seen == 0,
+              $sformatf("%s, %0d of 20 reads showed it", name, seen));
     endtask
 
     task automatic case_pps_counts();
@@ -434,9 +452,9 @@
         clear_and_watch(16'h4000, "stray-edge alarm");
 
         // Offsets of one tick are in the limit, two are not
-        next_offset = 8'h01;
+        next_offset = planted("no-fault") ? 8'h00 : 8'h01;
         next_second();
-        next_offset = 8'hFF;
+        next_offset = planted("no-fault") ? 8'h00 : 8'hFF;
         next_second();
         wait_us(2.0);
         expect_read("edges one tick off raise no alarm", BLOCK_MONITOR, MONITOR_ALARMS, 32'h0, 32'hFFFF);
@@ -463,15 +481,17 @@
         for (int i = 0; i < 4; i++) begin
             if (!planted("no-fault")) time_state = states[i];
             wait_us(2.0);
-            expect_read($sformatf("PPS qualified follows time state %0d", states[i]), BLOCK_MONITOR, MONITOR_STATUS,
+            $display("ctl: time state %0d", states[i]);
+            expect_read("PPS qualified follows the time state", BLOCK_MONITOR, MONITOR_STATUS,
                         32'(qualified[i]) << 17, 32'h0002_0000);
         end
         time_state = 2'd2;
         if (!planted("no-fault")) time_free_run = 1'b1;
         wait_us(2.0);
         expect_read("free-run shown and not qualified", BLOCK_MONITOR, MONITOR_STATUS, 32'h0004_0000, 32'h0006_0000);
-        time_free_run = 1'b0;
-        wait_us(2.0);
+        if (!planted("skip-undo")) time_free_run = 1'b0;
+        if (planted("stopped-bb")) bb_run = 1'b0;
+        wait_us(4.0);
         expect_read("qualified again after free-run", BLOCK_MONITOR, MONITOR_STATUS, 32'h0002_0000, 32'h0006_0000);
         expect_read("copies from clk_bb fresh", BLOCK_MONITOR, MONITOR_STATUS, 32'h0008_0000, 32'h0008_0000);
     endtask
@@ -480,7 +500,7 @@
     task automatic case_pps_reset();
         baseline();
         @(posedge clk_bb);
-        add_stray = 1'b1;
+        add_stray = !planted("no-fault");
         add_missed = 1'b1;
         @(posedge clk_bb);
         add_stray = 1'b0;
@@ -492,7 +512,7 @@
         // Wait for the clear to reach clk_bb, which would take the next stray with it
         wait_us(2.0);
         @(posedge clk_bb);
-        add_stray = 1'b1;
+        add_stray = !planted("no-fault");
         @(posedge clk_bb);
         add_stray = 1'b0;
         wait_us(2.0);
@@ -517,7 +537,7 @@
         clear_alarms(16'h4000);
         wait_us(2.0);
         @(posedge clk_bb);
-        add_missed = 1'b1;
+        add_missed = !planted("no-fault");
         @(posedge clk_bb);
         add_missed = 1'b0;
         wait_us(2.0);
@@ -527,7 +547,7 @@
     // Clear of a clk_bb alarm while clk_bb is stopped
     task automatic case_clear_bb_stopped();
         @(posedge clk_bb);
-        add_missed = 1'b1;
+        add_missed = !planted("no-fault");
         @(posedge clk_bb);
         add_missed = 1'b0;
         wait_us(2.0);
@@ -539,7 +559,7 @@
         expect_done("clear completes while clk_bb is stopped");
         expect_read("copy reads 0 after the clear", BLOCK_MONITOR, MONITOR_ALARMS, 32'h0, 32'h2000);
         wait_us(20.0);
-        bb_run = 1'b1;
+        bb_run = !planted("skip-undo");
         wait_us(20.0);
         expect_read("copies fresh after clk_bb returns", BLOCK_MONITOR, MONITOR_STATUS, 32'h0008_0000, 32'h0008_0000);
         expect_read("clear reaches clk_bb once it returns", BLOCK_MONITOR, MONITOR_ALARMS, 32'h0, 32'h2000);
@@ -556,6 +576,11 @@
 
     task automatic command(input logic [31:0] bits);
         write(BLOCK_CAPTURE, CAPTURE_COMMAND, bits);
+    endtask
+
+    // Arm, or under the planted fault write two bits, which is refused
+    task automatic arm();
+        command(planted("bad-arm") ? 32'h3 : ARM);
     endtask
 
     task automatic wait_state(input int state, input real limit_us, output bit reached);
@@ -633,28 +658,29 @@
         longint issued;
         longint wanted;
         setup_capture(station, source, timed, at);
-        command(planted("bad-arm") ? 32'h3 : ARM);
+        $display("ctl: %s", what);
+        arm();
         issued = last_request_n;
-        expect_done({"arm accepted for ", what});
+        expect_done("arm accepted");
         wait_state(3, source == 3 ? 600.0 : 14000.0, reached);
-        check({what, " done"}, reached, $sformatf("status 0x%08h", last_data));
+        check("capture done", reached, $sformatf("status 0x%08h", last_data));
         read_start(capture_start);
         if (timed) begin
             wanted = at;
             if (source != 3) wanted = at + (valid_phase(source) - at % 64 + 64) % 64;
             if (planted("late-start")) wanted += source == 3 ? 1 : 64;
-            check({what, ": word 0 at the first valid cycle from the trigger time"}, capture_start == wanted,
+            check("word 0 at the first valid cycle from the trigger time", capture_start == wanted,
                   $sformatf("start %0d, expected %0d", capture_start, wanted));
         end else begin
             if (planted("late-start")) issued += 64;
-            check({what, ": word 0 soon after the arm command"},
+            check("word 0 soon after the arm command",
                   capture_start >= issued && capture_start <= issued + (source == 3 ? 40 : 104) &&
                   (source == 3 || capture_start % 64 == valid_phase(source)),
                   $sformatf("start %0d, command acknowledged at %0d", capture_start, issued));
         end
-        read_words({what, ": every word equals its source"}, source, station, capture_start, 0,
+        read_words("every word equals its source", source, station, capture_start, 0,
                    planted("short-read") ? WORDS - 1 : WORDS);
-        expect_read({what, ": read address back at 0 after the last word"}, BLOCK_CAPTURE, READ_ADDRESS, 32'h0);
+        expect_read("read address back at 0 after the last word", BLOCK_CAPTURE, READ_ADDRESS, 32'h0);
     endtask
 
     task automatic case_capture_stream(input int source, input bit timed);
@@ -668,7 +694,7 @@
         at = station_n + 2000 + 17 * source;
         if (timed) begin
             setup_capture(station, source, !planted("no-fault"), at);
-            command(ARM);
+            arm();
             wait_us(2.0);
             wait_state(1, 5.0, reached);
             check("timed capture waits armed", reached, $sformatf("status 0x%08h", last_data));
@@ -691,7 +717,7 @@
 
         // A trigger command starts an armed capture at once
         setup_capture(2, 3, 1'b1, station_n + 100 * TPS);
-        command(ARM);
+        arm();
         wait_state(1, 5.0, reached);
         check("capture armed for a distant time", reached, $sformatf("status 0x%08h", last_data));
         command(trigger);
@@ -707,7 +733,7 @@
 
         // A trigger while capturing
         setup_capture(1, 3, 1'b0);
-        command(ARM);
+        arm();
         wait_state(2, 5.0, reached);
         command(trigger);
         expect_read("trigger while capturing ignored and counted", BLOCK_CAPTURE, CAPTURE_STATUS, 32'h0002_0002);
@@ -724,7 +750,7 @@
         for (int attempt = 0; attempt < 6; attempt++) begin
             at = station_n + 600;
             setup_capture(attempt % 4, 3, 1'b1, at);
-            command(ARM);
+            arm();
 
             // Aim the command so that it reaches clk_bb around the timed trigger
             offset_ticks = planted("late-trigger") ? 2000 : 6 * attempt - 14;
@@ -759,7 +785,7 @@
 
         // Values written while capturing apply only at the next arm
         setup_capture(0, 3, 1'b0);
-        command(ARM);
+        arm();
         wait_state(2, 5.0, reached);
         setup_capture(1, 2, 1'b1, station_n + 10);
         wait_state(3, 600.0, reached);
@@ -768,13 +794,13 @@
 
         // An arm in the done state gives up the data
         setup_capture(1, 3, 1'b1, station_n + 100 * TPS);
-        command(ARM);
+        arm();
         expect_error("data refused after an arm in the done state", BLOCK_CAPTURE, 1'b0, DATA);
         expect_read("arm in the done state arms", BLOCK_CAPTURE, CAPTURE_STATUS, 32'h1, 32'h3);
 
         // Re-arm while armed, then while capturing
         setup_capture(3, 3, 1'b0);
-        command(ARM);
+        arm();
         first_start = last_request_n;
         wait_state(2, 5.0, reached);
         wait_us(60.0);
@@ -792,11 +818,11 @@
     task automatic case_capture_abort();
         bit reached;
         setup_capture(0, 3, 1'b1, station_n + 100 * TPS);
-        command(ARM);
+        arm();
         if (!planted("no-abort")) command(ABORT);
         expect_read("abort while armed returns to idle", BLOCK_CAPTURE, CAPTURE_STATUS, 32'h0, 32'h3);
         setup_capture(0, 2, 1'b0);
-        command(ARM);
+        arm();
         wait_state(2, 5.0, reached);
         if (!planted("no-abort")) command(ABORT);
         wait_us(1.0);
@@ -813,15 +839,15 @@
         bit reached;
         setup_capture(0, 3, 1'b1, station_n - TPS);
         if (planted("no-fault")) setup_capture(0, 3, 1'b1, station_n + 2000);
-        command(ARM);
+        arm();
         wait_us(300.0);
         expect_read("trigger time in the past never fires", BLOCK_CAPTURE, CAPTURE_STATUS, 32'h1, 32'h3);
         write(BLOCK_CAPTURE, TRIGGER_SECONDS, time_seconds + 1);
-        write(BLOCK_CAPTURE, TRIGGER_TICKS, TPS);
-        command(ARM);
+        write(BLOCK_CAPTURE, TRIGGER_TICKS, planted("no-fault") ? TPS - 1 : TPS);
+        arm();
         wait_us(2.2 * SECOND_US);
         expect_read("tick beyond the second never fires", BLOCK_CAPTURE, CAPTURE_STATUS, 32'h1, 32'h3);
-        command(TRIGGER);
+        command(planted("no-trigger") ? 32'h6 : TRIGGER);
         wait_state(3, 600.0, reached);
         check("a trigger command still starts it", reached, $sformatf("status 0x%08h", last_data));
     endtask
@@ -840,7 +866,7 @@
 
         // Reset while capturing a stream
         setup_capture(1, 2, 1'b0);
-        command(ARM);
+        arm();
         wait_state(2, 5.0, reached);
         wait_us(50.0);
         if (!planted("no-reset")) bb_hold = 1'b1;
@@ -849,7 +875,7 @@
         expect_read("summary shows a capture ended by a reset", BLOCK_CONTROL, ALARM_SUMMARY, 32'h2, 32'h2);
 
         // A command cannot cross while clk_bb is in reset
-        command(ARM);
+        arm();
         cycles = last_cycles;
         check("arm refused while clk_bb is in reset", last_ack && last_err && cycles <= 100,
               $sformatf("%s after %0d cycles", pick(last_err, "rb_err", "done"), cycles));
@@ -859,7 +885,7 @@
         setup_capture(3, 3, 1'b0);
         bb_hold = 1'b0;
         wait (!rst_bb);
-        command(ARM);
+        arm();
         issued = last_request_n;
         check("arm in the first cycle after the clk_bb reset ends", last_ack && !last_err,
               pick(last_err, "rb_err", "done"));
@@ -871,7 +897,7 @@
 
         // Reset while armed
         setup_capture(0, 3, 1'b1, station_n + 100 * TPS);
-        command(ARM);
+        arm();
         hold_bb(2.0);
         wait (!rst_bb);
         expect_read("clk_bb reset ends an armed capture, bit 4 set", BLOCK_CAPTURE, CAPTURE_STATUS, 32'h10, 32'h13);
@@ -880,9 +906,11 @@
         full_capture("capture ahead of the clk_bb reset", 0, 3, 1'b0);
         write(BLOCK_CAPTURE, READ_ADDRESS, 32'h0);
         read_words("read-out before the clk_bb reset", 3, 0, capture_start, 0, 3000);
+        if (planted("wrong-reset")) sys_hold = 1'b1;
         if (!planted("no-reset")) bb_hold = 1'b1;
         read_words("read-out during the clk_bb reset", 3, 0, capture_start, 3000, 200);
         bb_hold = 1'b0;
+        sys_hold = 1'b0;
         wait (!rst_bb);
         read_words("clk_bb reset leaves a read-out unchanged", 3, 0, capture_start, 3200, WORDS - 3200);
         expect_read("state still done after the clk_bb reset", BLOCK_CAPTURE, CAPTURE_STATUS, 32'h3, 32'h13);
@@ -894,7 +922,7 @@
         // Reset while capturing a stream, through DOMAIN_HOLD bit 1
         setup_capture(2, 2, 1'b1, station_n + 500);
         write(BLOCK_CAPTURE, READ_ADDRESS, 32'd77);
-        command(ARM);
+        arm();
         wait_state(2, 50.0, reached);
         check("stream capture running", reached, $sformatf("status 0x%08h", last_data));
         if (!planted("no-reset")) begin
@@ -909,7 +937,7 @@
         expect_read("trigger seconds back to its reset value", BLOCK_CAPTURE, TRIGGER_SECONDS, 32'h0);
         expect_read("trigger ticks back to its reset value", BLOCK_CAPTURE, TRIGGER_TICKS, 32'h0);
         expect_read("read address back to its reset value", BLOCK_CAPTURE, READ_ADDRESS, 32'h0);
-        expect_error("data refused after a clk_sys reset", BLOCK_CAPTURE, 1'b0, DATA);
+        expect_error("data refused after a clk_sys reset", BLOCK_CAPTURE, 1'b0, planted("shift-read") ? DATA_HIGH : DATA);
         wait_us(20.0);
         expect_read("capture stays idle after the clk_sys reset", BLOCK_CAPTURE, CAPTURE_STATUS, 32'h0);
         full_capture("capture after the clk_sys reset", 1, 3, 1'b0);
@@ -946,35 +974,31 @@
 
         // Commands with other than one bit
         foreach (bad_commands[i])
-            expect_error($sformatf("command 0x%0h refused", bad_commands[i]), BLOCK_CAPTURE, 1'b1, CAPTURE_COMMAND,
-                         planted("no-fault") ? 32'h2 : bad_commands[i]);
-        expect_read("command register reads 0", BLOCK_CAPTURE, CAPTURE_COMMAND, 32'h0);
+            expect_error("command with other than one bit refused", BLOCK_CAPTURE, 1'b1, CAPTURE_COMMAND,
+                         planted("no-fault") ? ABORT : bad_commands[i]);
+        expect_read("command register reads 0", BLOCK_CAPTURE, planted("shift-read") ? CAPTURE_STATUS : CAPTURE_COMMAND,
+                    32'h0);
         expect_read("state unchanged by refused commands", BLOCK_CAPTURE, CAPTURE_STATUS, 32'h3, 32'h3);
 
         // Read-only and unmapped offsets
         foreach (read_only[i])
-            expect_error($sformatf("write to read-only offset 0x%02h refused", read_only[i]), BLOCK_CAPTURE, 1'b1,
+            expect_error("write to a read-only capture offset refused", BLOCK_CAPTURE, 1'b1,
                          read_only[i], 32'h1);
         foreach (unmapped[i]) begin
-            expect_error($sformatf("read of unmapped offset 0x%02h refused", unmapped[i]), BLOCK_CAPTURE, 1'b0,
-                         unmapped[i]);
-            expect_error($sformatf("write of unmapped offset 0x%02h refused", unmapped[i]), BLOCK_CAPTURE, 1'b1,
+            expect_error("read of an unmapped capture offset refused", BLOCK_CAPTURE, 1'b0, unmapped[i]);
+            expect_error("write of an unmapped capture offset refused", BLOCK_CAPTURE, 1'b1,
                          unmapped[i], 32'h1);
         end
 
         // A command that cannot cross while clk_bb is stopped
         if (!planted("no-fault")) bb_run = 1'b0;
         wait_us(1.0);
-        // The idle crossing may hold one command until clk_bb returns, so only
-        // the one behind it has to be refused
-        command(TRIGGER);
-        command(ARM);
-        check("command refused while clk_bb is stopped", last_ack && last_err && last_cycles <= 100,
+        arm();
+        check("arm refused while clk_bb is stopped", last_ack && last_err && last_cycles <= 100,
               $sformatf("%s after %0d cycles", pick(last_err, "rb_err", "done"), last_cycles));
         bb_run = 1'b1;
         wait_us(2.0);
-        expect_read("held trigger ignored and counted once clk_bb returns", BLOCK_CAPTURE, CAPTURE_STATUS,
-                    32'h0001_0003);
+        expect_read("refused arm never runs", BLOCK_CAPTURE, CAPTURE_STATUS, 32'h3);
         read_words("data still readable after the refused arm", 3, 0, capture_start, 0, 16);
     endtask
 
@@ -982,6 +1006,16 @@
     task automatic run_case(input string name);
         int    index;
         string fault;
+
+        // Stop the clocks that no capture needs, which saves most of the run
+        if (name.substr(0, 6) == "capture") begin
+            sclk_l_run = 1'b0;
+            sclk_r_run = 1'b0;
+            tx_run     = 1'b0;
+            rxm_run    = 1'b0;
+            rxb_run    = 1'b0;
+        end
+
         if (!$value$plusargs("clock=%d", index)) index = 2;
         if (!$value$plusargs("fault=%s", fault)) fault = "stop";
         case (name)

@@ -4,7 +4,7 @@
 
 module tb_ctl;
 
-    localparam int TPS = 65536;
+    localparam int TPS = 16384;
     localparam int WORDS = 12288;
     localparam int BLOCK_CONTROL = 0;
     localparam int BLOCK_CAPTURE = 1;
@@ -78,7 +78,7 @@ module tb_ctl;
 
     // Station time, counting in every state
     logic [31:0] time_seconds = 32'd100;
-    logic [25:0] time_ticks = 26'(TPS - 8192);
+    logic [25:0] time_ticks = 26'(TPS - 4096);
     longint      station_n;
     assign station_n = longint'(time_seconds) * TPS + longint'(time_ticks);
 
@@ -94,7 +94,7 @@ module tb_ctl;
     // Time base status and PPS edges at the start of each second
     logic       pps_on = 1'b1;
     logic       pps_edge;
-    logic       time_running = 1'b1, time_free_run = 1'b0;
+    logic       time_running = 1'b1, time_free_run = 1'b0, time_parity_changed = 1'b0;
     logic [1:0] time_state = 2'd2;
     logic [7:0] time_edge_offset = 8'd0;
     logic [7:0] next_offset = 8'd0;
@@ -189,7 +189,7 @@ module tb_ctl;
         .pll_r_locked, .pll_l_locked, .pll_s_locked,
         .clock_flags, .attempts_r, .attempts_l,
         .pps_edge, .time_seconds, .time_ticks,
-        .time_running, .time_free_run, .time_state, .time_edge_offset,
+        .time_running, .time_free_run, .time_state, .time_edge_offset, .time_parity_changed,
         .time_good, .time_stray, .time_missed,
         .station_lost, .sideband_off, .upc_input_error,
         .fm_valid, .fm_i, .fm_q, .sb_valid, .sb_i, .sb_q, .comb_valid, .comb_i, .comb_q,
@@ -208,8 +208,8 @@ module tb_ctl;
     task automatic access(input int block, input bit write, input logic [7:0] offset, input logic [31:0] data);
         int cycles;
 
-        // Planted faults of the control case: the next register, or the other direction
-        if (block == BLOCK_CONTROL && planted("shift-address")) offset += 8'h04;
+        // Planted faults: the next register, or the other direction
+        if (planted("shift-address")) offset += 8'h04;
         if (block == BLOCK_CONTROL && planted("flip-write")) write = !write;
 
         @(negedge clk_sys);
@@ -279,7 +279,7 @@ module tb_ctl;
     // Monitor windows: 16,384 clk_sys cycles and 8,192 clk_bb cycles
     localparam real SYS_WINDOW_US = 163.84;
     localparam real BB_WINDOW_US = 133.33;
-    localparam real SECOND_US = 1066.67;
+    localparam real SECOND_US = 266.67;
 
     // Start every case from locked PLLs and settled monitors
     task automatic start_up();
