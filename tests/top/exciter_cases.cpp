@@ -74,6 +74,7 @@ struct Exchange {
     std::vector<ReadRule> rules;
     bool answered = false;
     std::vector<RegisterOperation> reply;
+    int64_t spacing_fs = 100000000000ll;
 };
 
 struct Scenario {
@@ -99,6 +100,17 @@ struct Scenario {
     int64_t now_fs = 0;
     std::vector<narval::RegisterWrite> chain_registers;
     std::mt19937_64 random;
+
+    // Capture buffer read-outs, with the start time read back and the
+    // requests that hold the words
+    struct Capture {
+        int source = 0;
+        int64_t trigger = -1;
+        int64_t start = -1;
+        uint32_t start_seconds = 0;
+        std::vector<size_t> requests;
+    };
+    std::vector<Capture> captures;
 
     void add(double time_fs, int kind, double value = 0.0) { events.push_back({int64_t(time_fs), kind, value}); }
 };
@@ -188,11 +200,11 @@ void number_requests(tb::Harness& harness, int64_t now_fs) {
         session = last->session + (last->refusal ? 1 : 0);
     }
     // Keep 100 us between requests, so that requests on the two ports reach
-    // the bridge in the order of their numbers
-    constexpr int64_t spacing_fs = 100000000000ll;
+    // the bridge in the order of their numbers. Capture read-outs stay on one
+    // port and take less.
     int64_t previous_fs = last ? last->send_fs : INT64_MIN / 2;
     for (Exchange* exchange : pending) {
-        exchange->send_fs = std::max(exchange->send_fs, previous_fs + spacing_fs);
+        exchange->send_fs = std::max(exchange->send_fs, previous_fs + exchange->spacing_fs);
         previous_fs = exchange->send_fs;
         exchange->sequence = sequence++;
         exchange->session = session;
@@ -497,11 +509,56 @@ void reset_case(tb::Harness& harness, int bit, uint16_t probe, const std::string
         standard_end(harness);
 }
 
+// Monitor registers
+constexpr uint16_t kMonitorAlarms = 0x0700;
+constexpr uint16_t kFaultsSysPllS = 0x0740;
+constexpr uint16_t kPllLosses = 0x0750;
+constexpr uint16_t kAlarmSummary = 0x0020;
+
+// Note the alarms left from the start, clear them and read them clear
+void clear_monitor(tb::Harness& harness, int port, double seconds) {
+    expect_reads(harness, port, seconds_fs(seconds),
+                 {{kMonitorAlarms, "monitor alarms from the start (noted)", [](uint32_t) { return true; }},
+                  {0x0758, "PPS offset and absent counts (noted)", [](uint32_t) { return true; }},
+                  {0x0704, "monitor status (noted)", [](uint32_t) { return true; }},
+                  {0x0118, "time base PPS offset (noted)", [](uint32_t) { return true; }}});
+    register_request(harness, port, seconds_fs(seconds + 0.02), {write_operation(kMonitorAlarms, 0xFFFF)});
+    expect_reads(harness, port, seconds_fs(seconds + 0.04),
+                 {{kMonitorAlarms, "no monitor alarm before the event", equals(0)},
+                  {kAlarmSummary, "no monitor alarm in the summary before the event", [](uint32_t value) {
+                       return !(value & 1);
+                   }}});
+}
+
+// Read the alarms that an event raised, clear them with a write of 1 and read
+// them clear in the same request
+void expect_alarms(tb::Harness& harness, int port, double seconds, const std::string& event, uint32_t alarms,
+                   uint32_t free_bits) {
+    expect_reads(harness, port, seconds_fs(seconds),
+                 {{kMonitorAlarms, event + " raises its alarms", [alarms, free_bits](uint32_t value) {
+                       return (value & 0xFFFF & ~free_bits) == alarms;
+                   }},
+                  {kAlarmSummary, event + " shows in the alarm summary", [](uint32_t value) { return value & 1; }}});
+    Exchange& clear = register_request(harness, port, seconds_fs(seconds + 0.02),
+                                       {write_operation(kMonitorAlarms, 0xFFFF), read_operation(kMonitorAlarms),
+                                        read_operation(kAlarmSummary)});
+    clear.rules.push_back({1, event + " alarms clear on a write of 1", equals(0)});
+    clear.rules.push_back({2, event + " alarm summary clear after the write",
+                           [](uint32_t value) { return !(value & 1); }});
+}
+
 // Reference lost for 20 us, so both PLLs relock with new phases
+// Both PLLs lose lock, and clk_bb, both sclk and the clk_bb half of the
+// monitors restart. Which side clocks stop before their side reports it is
+// not fixed, so their alarms are left free.
 void case_restart_reference(tb::Harness& harness) {
+    clear_monitor(harness, 1, kActSeconds - 0.15);
     scenario.add(seconds_fs(kActSeconds), kRefStop);
     scenario.add(seconds_fs(kActSeconds) + 2.0e10, kRefStart);
     configure(harness, seconds_fs(kActSeconds + 0.3));
+    expect_alarms(harness, 1, kRestartEndSeconds - 0.5, "reference loss", 0x0300, 0x000E);
+    expect_reads(harness, 1, seconds_fs(kRestartEndSeconds - 0.4),
+                 {{kPllLosses, "one loss each of PLL_R and PLL_L counted", equals(0x00010001)}});
     standard_end(harness, kRestartWindowSeconds, kRestartEndSeconds, kStartSecond + 4);
 }
 
@@ -514,9 +571,82 @@ void case_oscillator_stop(tb::Harness& harness) {
     scenario.add(stop_fs, kOscStop);
     scenario.add(start_fs, kOscStart);
     scenario.lost_windows.push_back({int64_t(stop_fs), int64_t(start_fs + 100.0e9)});
+    clear_monitor(harness, 0, kActSeconds - 0.15);
     open_session(harness, 0, start_fs + 0.3 * kSecondFs);
     expect_counters(harness, 0, 0, 0);
+
+    // PLL_S unlocks with the oscillator, so its loss is latched on clk_bb and
+    // the clk_sys window is not judged
+    expect_alarms(harness, 0, kEndSeconds - 0.3, "oscillator stop", 0x0400, 0);
+    expect_reads(harness, 0, seconds_fs(kEndSeconds - 0.25),
+                 {{kFaultsSysPllS, "one PLL_S loss and no clk_sys fault counted", equals(0x00010000)}});
     standard_end(harness);
+}
+
+// Capture buffer
+constexpr uint16_t kCapture = 0x0600;
+constexpr int kCaptureStation = 1;
+constexpr int kCaptureWords = 12288;
+constexpr int64_t kCaptureSpacingFs = 30000000000ll;
+
+// Arm one capture of station 1, then read its state, start time and every word
+double capture(tb::Harness& harness, int source, int64_t trigger, double arm_seconds, double read_seconds) {
+    const uint32_t control = uint32_t(kCaptureStation) | uint32_t(source) << 4 | (trigger >= 0 ? 0x100u : 0u);
+    register_request(harness, 0, seconds_fs(arm_seconds),
+                     {write_operation(kCapture + 0x00, control),
+                      write_operation(kCapture + 0x10, uint32_t(std::max<int64_t>(trigger, 0) / kTps)),
+                      write_operation(kCapture + 0x14, uint32_t(std::max<int64_t>(trigger, 0) % kTps)),
+                      write_operation(kCapture + 0x04, 1)});
+
+    const size_t index = scenario.captures.size();
+    scenario.captures.push_back({source, trigger, -1, 0, {}});
+    const std::string name = source == 3 ? "IF capture" : "combined sum capture";
+    expect_reads(harness, 0, seconds_fs(read_seconds),
+                 {{kCapture + 0x08, name + " done", [](uint32_t value) { return (value & 3) == 3; }},
+                  {kCapture + 0x18, name + " start second read", [index](uint32_t value) {
+                       scenario.captures[index].start_seconds = value;
+                       return true;
+                   }},
+                  {kCapture + 0x1C, name + " start tick read", [index](uint32_t value) {
+                       auto& entry = scenario.captures[index];
+                       entry.start = int64_t(entry.start_seconds) * kTps + int64_t(value & 0x3FFFFFF);
+                       return true;
+                   }}});
+
+    // Read 64 IF words or 32 stream words a request
+    const int per_word = source == 3 ? 1 : 2;
+    double time_fs = seconds_fs(read_seconds) + 1.0e11;
+    for (int first = 0; first < kCaptureWords; first += 64 / per_word) {
+        std::vector<RegisterOperation> operations;
+        for (int word = 0; word < 64 / per_word; word++) {
+            operations.push_back(read_operation(kCapture + 0x24));
+            if (per_word == 2) operations.push_back(read_operation(kCapture + 0x28));
+        }
+        Exchange& exchange = register_request(harness, 0, time_fs, operations);
+        exchange.spacing_fs = kCaptureSpacingFs;
+        scenario.captures[index].requests.push_back(scenario.exchanges.size() - 1);
+        time_fs += double(kCaptureSpacingFs);
+    }
+    return (time_fs - seconds_fs(0.0)) / kSecondFs;
+}
+
+// Combined sum of station 1 from a given station time, then its IF words at once
+void case_capture(tb::Harness& harness) {
+    const int64_t trigger = int64_t(kStartSecond) * kTps + 471877;
+    double next = capture(harness, 2, trigger, kForkSeconds + 0.02, 5.95);
+    next = capture(harness, 3, -1, next + 0.05, next + 0.1);
+    harness.note("capture read-outs end at PPS time " + std::to_string(next));
+
+    // Compare the DAC words in the usual window and run the model on to the
+    // end of the second read-out
+    expect_reads(harness, 1, seconds_fs(next + 0.05),
+                 {{0x0110, "datapath start second read back", [](uint32_t value) {
+                       scenario.start_second = value;
+                       return value == kStartSecond;
+                   }}});
+    scenario.add(seconds_fs(kWindowSeconds), kWindowOpen);
+    scenario.add(seconds_fs(kEndSeconds), kWindowShut);
+    scenario.add(seconds_fs(next + 0.15), kFinish);
 }
 
 // Studio clock off by the +studio_ppm of the run, with the delay of the
@@ -552,6 +682,7 @@ const std::map<std::string, std::function<void(tb::Harness&)>> cases = {
     {"restart-reference", case_restart_reference},
     {"oscillator-stop", case_oscillator_stop},
     {"receive-ppm", case_receive_ppm},
+    {"capture", case_capture},
     {"studio-drift", case_studio_drift},
 };
 
@@ -684,6 +815,77 @@ void check_audio_delay(tb::Harness& harness, const std::vector<AudioOut>& audio)
                   text);
 }
 
+// Compare the words of each capture read-out with the model
+void check_captures(tb::Harness& harness, const std::vector<int16_t>& if_samples, int64_t first_tick,
+                    const std::map<int64_t, uint64_t>& comb_words) {
+    for (const auto& capture : scenario.captures) {
+        const std::string name = capture.source == 3 ? "IF capture" : "combined sum capture";
+        std::vector<uint64_t> words;
+        size_t refused = 0;
+        for (size_t index : capture.requests) {
+            const Exchange& exchange = scenario.exchanges[index];
+            if (!exchange.answered) {
+                refused += exchange.operations.size();
+                continue;
+            }
+            for (size_t operation = 0; operation < exchange.reply.size(); operation++) {
+                const RegisterOperation& reply = exchange.reply[operation];
+                if (reply.status != 0) refused++;
+                if (capture.source == 3)
+                    words.push_back(reply.data);
+                else if (operation % 2 == 0)
+                    words.push_back(reply.data);
+                else
+                    words.back() |= uint64_t(reply.data & 0xF) << 32;
+            }
+        }
+
+        // Start time: the first valid sample from a timed trigger
+        if (capture.trigger >= 0) {
+            const int64_t wanted = capture.trigger + (48 - capture.trigger % 64 + 64) % 64;
+            harness.check(name + " starts at the first sample from the trigger time", capture.start == wanted,
+                          std::to_string(capture.start) + " against " + std::to_string(wanted));
+        }
+
+        size_t differ = 0, compared = 0;
+        std::string detail;
+        for (size_t k = 0; k < words.size() && capture.start >= 0; k++) {
+            uint64_t wanted = 0;
+            bool known = false;
+            if (capture.source == 3) {
+                const int64_t offset = capture.start + int64_t(k) - first_tick;
+                if (offset >= 0 && size_t(2 * offset + 1) < if_samples.size()) {
+                    wanted = uint64_t(uint16_t(if_samples[size_t(2 * offset + 1)])) << 16 |
+                             uint16_t(if_samples[size_t(2 * offset)]);
+                    known = true;
+                }
+            } else {
+                const auto found = comb_words.find(capture.start + 64 * int64_t(k));
+                if (found != comb_words.end()) {
+                    wanted = found->second;
+                    known = true;
+                }
+            }
+            compared++;
+            if (!known || words[k] != wanted) {
+                if (detail.empty()) {
+                    char text[128];
+                    std::snprintf(text, sizeof text, "first at word %zu: 0x%09llX against 0x%09llX%s", k,
+                                  static_cast<unsigned long long>(words[k]), static_cast<unsigned long long>(wanted),
+                                  known ? "" : " (no model sample)");
+                    detail = text;
+                }
+                differ++;
+            }
+        }
+        harness.check("every word of the " + name + " equals the model",
+                      capture.start >= 0 && refused == 0 && words.size() == size_t(kCaptureWords) && differ == 0,
+                      std::to_string(words.size()) + " words, " + std::to_string(refused) + " reads refused, " +
+                          std::to_string(compared) + " compared, " + std::to_string(differ) + " differ" +
+                          (detail.empty() ? "" : ", " + detail));
+    }
+}
+
 void check_samples(tb::Harness& harness) {
     auto feed = scheduler_feed(harness);
     narval::ExciterConfig config;
@@ -698,13 +900,27 @@ void check_samples(tb::Harness& harness) {
         return;
     }
 
-    // Run the chain from the start second to the end of the window, with the
-    // scheduler running from the aligning PPS edge
+    // Keep the combined sum of the capture station, stamped with the tick of
+    // its comb_valid
+    std::map<int64_t, uint64_t> comb_words;
+    if (!scenario.captures.empty())
+        chain.probe = [&comb_words](int station, int64_t m, const narval::FmSample&, const narval::SbgComplex&,
+                                    const narval::CombSample& sum) {
+            if (station == kCaptureStation)
+                comb_words[64 * (m + 1) + 48] = uint64_t(uint32_t(sum.i) & 0x3FFFF) << 18 | (uint32_t(sum.q) & 0x3FFFF);
+        };
+
+    // Run the chain from the start second to the end of the window, or of the
+    // last capture, with the scheduler running from the aligning PPS edge
     const uint32_t start = scenario.start_second;
     feed->prime(int64_t(start - 1) * kTps, int64_t(start) * kTps);
     chain.start(start);
     const double origin_fs = tick_fs(int64_t(start) * kTps);
-    const int64_t ticks = int64_t((double(harness.window_close_fs) - origin_fs) / kTickFs) + 8192;
+    double last_fs = double(harness.window_close_fs);
+    for (const auto& capture : scenario.captures)
+        if (capture.start >= 0)
+            last_fs = std::max(last_fs, tick_fs(capture.start + (capture.source == 3 ? 1 : 64) * kCaptureWords));
+    const int64_t ticks = int64_t((last_fs - origin_fs) / kTickFs) + 8192;
     std::array<std::vector<int16_t>, narval::kStations> expected;
     for (auto& samples : expected) samples.reserve(size_t(2 * ticks));
     for (int64_t tick = 0; tick < ticks; tick++) {
@@ -751,6 +967,8 @@ void check_samples(tb::Harness& harness) {
         harness.check("pipeline delay equals the stated one", all_equal && results[0].delay == scenario.stated_delay,
                       std::to_string(results[0].delay) + " periods against " + std::to_string(scenario.stated_delay));
     if (scenario.measure_delay) check_audio_delay(harness, feed->audio);
+    if (!scenario.captures.empty())
+        check_captures(harness, expected[kCaptureStation], int64_t(start) * kTps, comb_words);
 }
 
 }  // namespace
