@@ -12,11 +12,15 @@ $(CTLTEST_BENCH): $(call stamp,ctltest-bench,$(CTLTEST_RTL) $(CTLTEST_SOURCES) m
 	@echo "test-ctl: building the control unit bench, log $(CTLTEST_BUILD)/build.log"
 	verilator --binary --timing -j 4 -O2 -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps \
 	    -Itests/units/ctl -Irtl/common --top-module tb_ctl -Mdir $(@D) -o tb_ctl \
-	    $(CTLTEST_SOURCES:%.svh=) $(CTLTEST_RTL) > $(CTLTEST_BUILD)/build.log 2>&1 \
+	    $(filter %.sv,$(CTLTEST_SOURCES)) $(CTLTEST_RTL) > $(CTLTEST_BUILD)/build.log 2>&1 \
 	    || { tail -30 $(CTLTEST_BUILD)/build.log; exit 1; }
 
 # Cases that must pass, and planted faults that named checks must catch
-test-ctl: $(CTLTEST_BENCH) $(call stamp,ctltest-cases,tests/units/ctl/run.sh tests/cases/ctl/cases.txt)
+test-ctl: $(CTLTEST_BUILD)/test.pass
+
+$(CTLTEST_BUILD)/test.pass: $(CTLTEST_BENCH) $(call stamp,ctltest-cases,$(CTLTEST_RTL) $(CTLTEST_SOURCES) \
+                            tests/units/ctl/run.sh tests/cases/ctl/cases.txt)
 	tests/units/ctl/run.sh $(CTLTEST_BUILD)/logs $(CTLTEST_BENCH) tests/cases/ctl/cases.txt
+	touch $@
 
 CI_TARGETS += test-ctl

@@ -112,6 +112,10 @@ struct Scenario {
     };
     std::vector<Capture> captures;
 
+    // Planted fault of the alarm and capture checks: no clear, and the model
+    // words of the next station one sample late
+    bool planted = false;
+
     void add(double time_fs, int kind, double value = 0.0) { events.push_back({int64_t(time_fs), kind, value}); }
 };
 
@@ -522,7 +526,8 @@ void clear_monitor(tb::Harness& harness, int port, double seconds) {
                   {0x0758, "PPS offset and absent counts (noted)", [](uint32_t) { return true; }},
                   {0x0704, "monitor status (noted)", [](uint32_t) { return true; }},
                   {0x0118, "time base PPS offset (noted)", [](uint32_t) { return true; }}});
-    register_request(harness, port, seconds_fs(seconds + 0.02), {write_operation(kMonitorAlarms, 0xFFFF)});
+    register_request(harness, port, seconds_fs(seconds + 0.02),
+                     {write_operation(kMonitorAlarms, scenario.planted ? 0 : 0xFFFF)});
     expect_reads(harness, port, seconds_fs(seconds + 0.04),
                  {{kMonitorAlarms, "no monitor alarm before the event", equals(0)},
                   {kAlarmSummary, "no monitor alarm in the summary before the event", [](uint32_t value) {
@@ -540,7 +545,8 @@ void expect_alarms(tb::Harness& harness, int port, double seconds, const std::st
                    }},
                   {kAlarmSummary, event + " shows in the alarm summary", [](uint32_t value) { return value & 1; }}});
     Exchange& clear = register_request(harness, port, seconds_fs(seconds + 0.02),
-                                       {write_operation(kMonitorAlarms, 0xFFFF), read_operation(kMonitorAlarms),
+                                       {write_operation(kMonitorAlarms, scenario.planted ? 0 : 0xFFFF),
+                                        read_operation(kMonitorAlarms),
                                         read_operation(kAlarmSummary)});
     clear.rules.push_back({1, event + " alarms clear on a write of 1", equals(0)});
     clear.rules.push_back({2, event + " alarm summary clear after the write",
@@ -577,7 +583,7 @@ void case_oscillator_stop(tb::Harness& harness) {
 
     // PLL_S unlocks with the oscillator, so its loss is latched on clk_bb and
     // the clk_sys window is not judged
-    expect_alarms(harness, 0, kEndSeconds - 0.3, "oscillator stop", 0x0400, 0);
+    expect_alarms(harness, 0, kEndSeconds - 0.3, "oscillator stop", 0x0400, 0x0001);
     expect_reads(harness, 0, seconds_fs(kEndSeconds - 0.25),
                  {{kFaultsSysPllS, "one PLL_S loss and no clk_sys fault counted", equals(0x00010000)}});
     standard_end(harness);
@@ -842,7 +848,7 @@ void check_captures(tb::Harness& harness, const std::vector<int16_t>& if_samples
 
         // Start time: the first valid sample from a timed trigger
         if (capture.trigger >= 0) {
-            const int64_t wanted = capture.trigger + (48 - capture.trigger % 64 + 64) % 64;
+            const int64_t wanted = capture.trigger + (48 - capture.trigger % 64 + 64) % 64 + (scenario.planted ? 64 : 0);
             harness.check(name + " starts at the first sample from the trigger time", capture.start == wanted,
                           std::to_string(capture.start) + " against " + std::to_string(wanted));
         }
@@ -906,7 +912,7 @@ void check_samples(tb::Harness& harness) {
     if (!scenario.captures.empty())
         chain.probe = [&comb_words](int station, int64_t m, const narval::FmSample&, const narval::SbgComplex&,
                                     const narval::CombSample& sum) {
-            if (station == kCaptureStation)
+            if (station == (kCaptureStation + (scenario.planted ? 1 : 0)) % narval::kStations)
                 comb_words[64 * (m + 1) + 48] = uint64_t(uint32_t(sum.i) & 0x3FFFF) << 18 | (uint32_t(sum.q) & 0x3FFFF);
         };
 
@@ -968,7 +974,8 @@ void check_samples(tb::Harness& harness) {
                       std::to_string(results[0].delay) + " periods against " + std::to_string(scenario.stated_delay));
     if (scenario.measure_delay) check_audio_delay(harness, feed->audio);
     if (!scenario.captures.empty())
-        check_captures(harness, expected[kCaptureStation], int64_t(start) * kTps, comb_words);
+        check_captures(harness, expected[(kCaptureStation + (scenario.planted ? 1 : 0)) % narval::kStations],
+                       int64_t(start) * kTps, comb_words);
 }
 
 }  // namespace
@@ -980,6 +987,8 @@ void tb_prepare(tb::Harness& harness) {
     const std::string drift = Verilated::threadContextp()->commandArgsPlusMatch("studio_ppm");
     if (!drift.empty()) scenario.studio_ppm = std::atof(drift.substr(drift.find('=') + 1).c_str());
     if (scenario.studio_ppm != 0.0) harness.note("studio clock " + std::to_string(scenario.studio_ppm) + " ppm");
+    scenario.planted = std::string(Verilated::threadContextp()->commandArgsPlusMatch("ctl_planted")).size() > 0;
+    if (scenario.planted) harness.note("planted fault of the alarm and capture checks");
     scenario.add(1.0e3, kPpsOffset, scenario.pps_offset_ns);
     harness.note("PPS edge " + std::to_string(scenario.pps_offset_ns) + " ns after its reference edge");
     common_start(harness);
