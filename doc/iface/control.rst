@@ -477,7 +477,10 @@ measures ``clk_sys``. This last monitor raises its alarm even while
      - always
 
 A window is judged only when its condition has held through the whole
-window, and the first window after the monitor's reset is never judged. A
+window and the four cycles after it, and the first window after the
+monitor's reset is never judged. The extra cycles cover the synchronizer of
+the condition, so a clock that stops in the same instant as its lock output
+falls is never judged on a short count. A
 judged window outside the range is a fault. It sets the clock's alarm bit,
 and the count of faults rises by one when a fault follows a window that was
 judged in range or not judged.

@@ -16,7 +16,8 @@ takes the difference over a window of 2^W measuring cycles. ``clk_bb`` reads
 ``clk_sys`` through ``gray_count_sync``. The six clocks that ``clk_sys``
 measures are sampled together at the end of each window and then decoded and
 judged one at a time by a shared judge, so their results and fault counts
-follow the window end by 3 to 9 cycles. The nominal count is
+follow the window end by 7 to 13 cycles. The ``clk_sys`` result on ``clk_bb``
+follows its window end by 4 cycles. The nominal count is
 f_mon x 2^W / f_meas, rounded down, and a window is in range within the
 nominal count plus or minus the nominal count shifted right by 8 bits.
 
@@ -104,8 +105,8 @@ collisions). Each half sees the other's domain reset through a
 Resources
 ~~~~~~~~~
 
-Out of context, the unit takes 24 DP16KD, as planned, and 2,748 LUT sites
+Out of context, the unit takes 24 DP16KD, as planned, and 2,814 LUT sites
 (LUT4 and two per CCU2C) against the plan's 2,600. It closes ``clk_sys`` at
-152.9 MHz and ``clk_bb`` at 170.2 MHz on the worst of three seeds (run record
+150.5 MHz and ``clk_bb`` at 182.1 MHz on the worst of three seeds (run record
 2026-12-21-ctl-ooc). The monitors take about half of the LUTs, in their seven
 Gray counters, fourteen event counts and the snapshot crossing.

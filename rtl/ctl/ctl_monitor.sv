@@ -302,6 +302,7 @@ module ctl_monitor #(
     logic [5:0]       enabled_through;
     logic [5:0][15:0] sampled;
     logic [5:0]       sampled_enabled;
+    logic [2:0]       judge_delay;
     logic [2:0]       judge_index;
     logic             judging;
 
@@ -311,19 +312,29 @@ module ctl_monitor #(
             enabled_through <= '0;
             sampled <= '0;
             sampled_enabled <= '0;
+            judge_delay <= '0;
             judge_index <= '0;
             judging <= 1'b0;
         end else begin
             sys_window <= sys_window + 1'b1;
+
+            // Start judging four cycles after the window end, and keep
+            // checking the conditions until then, because they come through
+            // synchronizers and a clock can stop together with its lock.
             if (sys_window_end) begin
                 sampled <= gray_sys;
                 sampled_enabled <= enabled_through & enabled;
                 enabled_through <= enabled;
+                judge_delay <= 3'd4;
                 judge_index <= '0;
-                judging <= 1'b1;
+                judging <= 1'b0;
             end else begin
                 enabled_through <= enabled_through & enabled;
-                if (judging) begin
+                sampled_enabled <= sampled_enabled & enabled;
+                if (judge_delay != '0) begin
+                    judge_delay <= judge_delay - 1'b1;
+                    judging <= judge_delay == 3'd1;
+                end else if (judging) begin
                     judge_index <= judge_index + 1'b1;
                     if (judge_index == 3'd5)
                         judging <= 1'b0;

@@ -83,6 +83,21 @@ seed         clk_sys        clk_bb        sclk_l        sclk_r        clk_tx    
 3 passed, 0 failed
 ```
 
+## Final run
+
+The capture now waits for its input registers to refill before a trigger and
+resets its command crossing when a command times out, and every window judge
+waits four cycles after the window end (smoke run record
+2026-12-21-ctl-smoke). The final RTL gives:
+
+```
+seed         clk_sys        clk_bb        sclk_l        sclk_r        clk_tx      rxc_main    rxc_backup  verdict
+1             150.56        185.56        330.69        321.65        315.96        317.26        327.55  PASS
+2             156.99        182.18        319.69        352.24        326.58        311.72        317.56  PASS
+3             157.04        185.39        326.58        308.74        320.31        320.82        308.64  PASS
+3 passed, 0 failed
+```
+
 ## Before and after
 
 LUT sites are LUT4 + 2 x CCU2C from synthesis, as in the other unit records.
@@ -92,12 +107,13 @@ LUT sites are LUT4 + 2 x CCU2C from synthesis, as in the other unit records.
 | d250c32 | 140.21 MHz | 169.23 MHz | 2,791 | 409 | 3,609 | 3,827 | 2,844 | 24 |
 | 50fbf43 | 166.31 MHz | 176.18 MHz | 2,560 | 409 | 3,378 | 3,596 | 3,063 | 24 |
 | 89031d6, shared judge | 143.47 MHz | 168.12 MHz | 2,284 | 265 | 2,814 | 2,952 | 3,108 | 24 |
-| Shared judge with the select registered | 152.91 MHz | 170.18 MHz | 2,218 | 265 | 2,748 | 2,886 | 3,128 | 24 |
+| Shared judge with the select registered (93b3ddf) | 152.91 MHz | 170.18 MHz | 2,218 | 265 | 2,748 | 2,886 | 3,128 | 24 |
+| Capture fill wait and command abandon, judges four cycles late (final) | 150.56 MHz | 182.18 MHz | 2,284 | 265 | 2,814 | 2,952 | 3,166 | 24 |
 | Plan | 133 MHz | 82 MHz | | | 2,600 | | | 24 |
 
 The 24 DP16KD match the plan. Every one is in the 2,048 x 9 shape, four per
-bank of 2,048 words. The final LUT count is 148 LUT sites (5.7 %) over the
-plan's 2,600. Synthesized alone, the capture buffer takes 1,275 LUT4 and 35
+bank of 2,048 words. The final LUT count is 214 LUT sites (8.2 %) over the
+plan's 2,600. Synthesized alone at 93b3ddf, the capture buffer takes 1,275 LUT4 and 35
 CCU2C, mostly the 16-way selection of 37 bits, the 58-bit trigger compare, the
 bank select and the register read. The monitors take 1,020 LUT4 and 225 CCU2C
 and the control block 195 LUT4 and 5 CCU2C.

@@ -56,6 +56,11 @@ PASS one fault counted for each receive clock
 `make lint-ctl` passes Verilator `-Wall` on `ctl_unit`, `ctl_monitor`,
 `ctl_capture` and `control_regs`, and `make lint` passes on the whole tree.
 
+## Four-state run
+
+`make test-fourstate` on 0d8b8ec (Icarus, whole top level) passed all 20
+checks, among them `led known after reset`.
+
 ## Top-level testbench
 
 `make test-top` on d250c32 (control unit wired, before the later changes of
