@@ -76,9 +76,16 @@ pass  reset-tx: 26 passed, 2 failed, exit 1, 485 s, 'every register request answ
 ```
 
 A run on 89031d6 under a machine load of about 45 timed out in its five long
-cases at the 600 s limit, while `registers` took 127 s instead of 33 s. The
-final result of the top-level cases is given in the merge commit of the
-branch.
+cases at the 600 s limit, while `registers` took 127 s instead of 33 s. With
+`TB_TIMEOUT=2700` the run on 93b3ddf passed all ten cases:
+
+```
+pass  start-phases-3: 31 passed, 0 failed, exit 0, 1089 s
+pass  reset-tx: 26 passed, 2 failed, exit 1, 1156 s, 'every register request answered' must fail
+pass  exciter: 12 passed, 0 failed, exit 0, 1181 s
+pass  studio-drift: 24 passed, 0 failed, exit 0, 1207 s
+10 passed, 0 failed
+```
 
 ## Not checked
 
