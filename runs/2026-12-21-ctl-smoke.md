@@ -75,6 +75,10 @@ pass  reset-tx: 26 passed, 2 failed, exit 1, 485 s, 'every register request answ
 10 passed, 0 failed
 ```
 
+The run on d8fa189, the final RTL of the unit, passed all ten cases as well
+(`exciter` 12 checks in 707 s, `registers` 9 checks in 47 s, `reset-tx`
+failing its listed check).
+
 A run on 89031d6 under a machine load of about 45 timed out in its five long
 cases at the 600 s limit, while `registers` took 127 s instead of 33 s. With
 `TB_TIMEOUT=2700` the run on 93b3ddf passed all ten cases:
