@@ -56,6 +56,11 @@ PASS one fault counted for each receive clock
 `make lint-ctl` passes Verilator `-Wall` on `ctl_unit`, `ctl_monitor`,
 `ctl_capture` and `control_regs`, and `make lint` passes on the whole tree.
 
+## Four-state run
+
+`make test-fourstate` on 0d8b8ec (Icarus, whole top level) passed all 20
+checks, among them `led known after reset`.
+
 ## Top-level testbench
 
 `make test-top` on d250c32 (control unit wired, before the later changes of
@@ -70,10 +75,21 @@ pass  reset-tx: 26 passed, 2 failed, exit 1, 485 s, 'every register request answ
 10 passed, 0 failed
 ```
 
+The run on d8fa189, the final RTL of the unit, passed all ten cases as well
+(`exciter` 12 checks in 707 s, `registers` 9 checks in 47 s, `reset-tx`
+failing its listed check).
+
 A run on 89031d6 under a machine load of about 45 timed out in its five long
-cases at the 600 s limit, while `registers` took 127 s instead of 33 s. The
-final result of the top-level cases is given in the merge commit of the
-branch.
+cases at the 600 s limit, while `registers` took 127 s instead of 33 s. With
+`TB_TIMEOUT=2700` the run on 93b3ddf passed all ten cases:
+
+```
+pass  start-phases-3: 31 passed, 0 failed, exit 0, 1089 s
+pass  reset-tx: 26 passed, 2 failed, exit 1, 1156 s, 'every register request answered' must fail
+pass  exciter: 12 passed, 0 failed, exit 0, 1181 s
+pass  studio-drift: 24 passed, 0 failed, exit 0, 1207 s
+10 passed, 0 failed
+```
 
 ## Not checked
 
