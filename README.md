@@ -56,6 +56,7 @@ The tools are Yosys 0.69 with its slang front end, nextpnr-ecp5 0.11.1 with
 | Out-of-context timing of every unit | Upconverter `clk_bb` 155 to 173 MHz, `sclk` 351 to 404 MHz; sideband generator 110.9 to 117.0 MHz; FM 116.7 to 117.5 MHz; combiner 125.5 to 128.8 MHz; scheduler and bridge `clk_bb` 84.6 to 94.6, `clk_sys` 151.0 to 158.7 MHz; rate tracker 98.1 to 101.1 MHz; Ethernet `rxc` 199.1, `clk_tx` 174.8, `clk_sys` 138.3 MHz or more; control unit `clk_sys` 150.5, `clk_bb` 182.1 MHz or more | per record | runs/2026-12-21-*-ooc*.md, runs/2026-12-21-net-reset-fixes.md |
 | Targets fixed from the model | Crest, MER, upconverter image and spurs, resampler rejection, FM deviation and injection, rate tracker; each met by the model | per record | doc/spec/targets.rst, runs/2026-12-21-crest-targets.md |
 | Rate tracker under studio drift (unit) | Delay within 0.47 sample at +-100 ppm in the RTL bench, 0.0082 sample after 0.5 s in the model | 2fe3d34 | runs/2026-12-21-rt-unit-bench.md, runs/2026-12-21-rt-targets.md |
+| Control unit specification bench and top-level capture | 34 cases and 71 planted faults pass, each of the 177 checks seen failing under a planted fault; top-level combined sum and IF captures of station 1 equal the model in all 12,288 words each | see record | runs/2026-12-21-ctl-tests.md |
 | Independent specification benches | Upconverter, sideband generator, FM, combiner, shared blocks, Ethernet, time base, scheduler and bridge: all pass | per record | runs/2026-12-21-ver-spec-benches.md, runs/2026-12-21-ver2-spec-benches.md |
 | Planted bugs | Every active row caught | 1436f89 | runs/2026-12-21-flow-mutants.md |
 | Pin plan | 134 ports on 156 balls, every pin checked against the device database | f0f3e8b | runs/2026-12-21-top-pinplan.md |
@@ -68,7 +69,7 @@ The tools are Yosys 0.69 with its slang front end, nextpnr-ecp5 0.11.1 with
 | Crossing check | Two endpoints unlisted: the response error flag of the `clk_bb` register crossing, whose name synthesis does not keep (arrival 4.38 ns, inside one `clk_sys` period). `make release` fails on them until the flag keeps its `xfer_hold` name. |
 | Rate tracker in the top level | Built and tested as a unit, not wired: the chain model has no tracker stage yet. The FM units take the jitter-buffer reader's audio, so the top level does not yet hold the diversity delay under a drifting studio clock over many seconds. |
 | SRAM controller, delay arbiter and delay line | Not built. Rules in the delay-line section of the specification, including the unwritten-range mute. The diversity delay is zero. |
-| Control unit in the top level | Built and wired at 0x0000, 0x0600 and 0x0700, with its own smoke run (runs/2026-12-21-ctl-smoke.md). No top-level case reads the capture buffer or the monitors, and the crossing check of the routed design has not judged the unit's crossings yet. Blocks 0x0500 and 0x0800 to 0x0FFF answer with an error. |
+| Control unit in the top level | Built and wired at 0x0000, 0x0600 and 0x0700, with its own smoke run (runs/2026-12-21-ctl-smoke.md) and its specification bench (runs/2026-12-21-ctl-tests.md). The `capture` and `oscillator-stop` cases read it in CI. `restart-reference` is a listed miss of the release cases, because MONITOR_ALARMS also holds bit 15 (PPS edge outside the offset limit) after the relock, as it does after every start, with an exact PPS. The crossing check of the routed design has not judged the unit's crossings yet. Blocks 0x0500 and 0x0800 to 0x0FFF answer with an error. |
 | Re-arm of the time base without a new label | The restart comes two seconds ahead of the site second; a label written after the re-arm works. Kept as an expected failure of the time specification bench (runs/2026-12-21-ver2-spec-benches.md). |
 | Netlist smoke test | Netlist built, smoke case not run: it needs about 45 min and the bridge's 168 ms quiet time (runs/2026-12-21-tb-netlist.md). |
 | 534 and 640 carriers at the top level | The top-level cases use the 24-carrier test set. 534 carriers run in the sideband unit bench and the crest run, 640 nowhere yet. |

@@ -53,6 +53,7 @@ so the bench reads them 1.2 windows after `clk_sys` returns.
 | First run, RTL d250c32 | 14 of 34 | 25 of 33 | 135 of 257 |
 | RTL d250c32, bench fixed | 30 of 34 | 31 of 33 | 133 of 262 |
 | RTL 0d8b8ec, final bench | 34 of 34 | 71 of 71 | 0 of 177 |
+| RTL ffcf28d (monitor windows judged four cycles late), final bench | 34 of 34 | 71 of 71 | 0 of 177 |
 
 ```
 ctl: running 105 cases of cases.txt
@@ -77,9 +78,64 @@ of CPU in all, and the longest case (a stream capture of 12.8 ms) about 17 s.
 
 ## Top-level cases
 
-PLACEHOLDER
+Three cases of the exciter testbench read the unit. `oscillator-stop` (CI)
+and `restart-reference` (release) note the alarms left from the start, clear
+them, require MONITOR_ALARMS to read 0 before the event, read the alarms
+that the interface gives for the event, and clear them with a write of 1 in a
+request that reads them back. The new `capture` case (CI, in the forked
+exciter run) arms a capture of the combined sum of station 1 at second 1001,
+tick 471,877, reads its start and all 12,288 words in 384 requests of 64
+reads, then captures the IF of station 1 at once and reads its 12,288 words
+in 192 requests. The model's combiner output (through the chain's probe,
+stamped with the tick of its `comb_valid`) and its IF pairs give every word.
+No model change was needed. Capture read-outs are sent 30 us apart instead of
+the usual 100 us, which keeps the case to 7.84 short seconds.
+
+```
+pass  combined sum capture starts at the first sample from the trigger time: 656487280 against 656487280
+pass  every word of the combined sum capture equals the model: 12288 words, 0 reads refused, 12288 compared, 0 differ
+pass  every word of the IF capture equals the model: 12288 words, 0 reads refused, 12288 compared, 0 differ
+pass  oscillator stop raises its alarms: read 0x00000400
+pass  oscillator stop alarms clear on a write of 1: read 0x00000000
+pass  one PLL_S loss and no clk_sys fault counted: read 0x00010000
+FAIL  reference loss raises its alarms: read 0x00008300
+pass  one loss each of PLL_R and PLL_L counted: read 0x00010001
+```
+
+The same cases with `+ctl_planted` (no clear written, and the model words of
+station 2 one sample late) fail as they must: `no monitor alarm before the
+event` (0x00008000), `oscillator stop raises its alarms` (0x00008400), both
+clear checks, the start check (656487280 against 656487344) and both word
+comparisons (12,288 of 12,288 differ).
+
+| Case, control RTL 0d8b8ec | Checks passed | Checks failed |
+|---|---|---|
+| `oscillator-stop`, seed 1 | 38 | 0 |
+| `capture`, seed 1 | 32 | 0 |
+| `oscillator-stop` planted | 33 | 5 |
+| `capture` planted | 29 | 3 |
+| `restart-reference`, seed 4 | 33 | 1, bit 15 |
+
+On the control RTL of ffcf28d, `make test-top` passes all 10 jobs, with the
+forked exciter run (13 cases, `capture` and `oscillator-stop` among them) at
+38 and 32 checks passed for these two cases, and the release case
+`restart-reference` fails only its listed check, again with 0x00008300. The
+exciter run took 867 s at a load average near 30, from other work on the
+machine. The `capture` case runs 2.04 short seconds (about 22 ms) past the
+other forked cases, so it now sets the length of that run.
+
+Every start reads MONITOR_ALARMS 0x8000 before the clear: one PPS edge was
+counted good with an offset outside one tick (PPS_OFFSET_ABSENT 0x00000001),
+while TIME_PPS_OFFSET and MONITOR_STATUS show an offset of 0 for the later
+edges, and the testbench PPS is exact. After the reference loss the same bit
+comes back with the expected 0x0300, so `restart-reference` is listed as a
+miss in the release cases until the time base or the monitor is settled.
 
 ## Not run or not checked
+
+The full `make ci` and `make release` were not run. The coverage run was not
+repeated with the new cases. The planted switch of the top level was run by
+hand, not from a case file.
 
 The parity term of `led[3]` is checked only in the unit bench. The unit bench
 does not check that a capture in progress stops writing within 5 `clk_bb`
