@@ -565,7 +565,7 @@
         expect_read("clear reaches clk_bb once it returns", BLOCK_MONITOR, MONITOR_ALARMS, 32'h0, 32'h2000);
     endtask
 
-    // Capture helpers
+    // Capture tasks
     longint capture_start;
 
     task automatic setup_capture(input int station, input int source, input bit timed, input longint at = 0);
@@ -676,7 +676,7 @@
             check("word 0 soon after the arm command",
                   capture_start >= issued && capture_start <= issued + (source == 3 ? 40 : 104) &&
                   (source == 3 || capture_start % 64 == valid_phase(source)),
-                  $sformatf("start %0d, command acknowledged at %0d", capture_start, issued));
+                  $sformatf("start %0d, command written at %0d", capture_start, issued));
         end
         read_words("every word equals its source", source, station, capture_start, 0,
                    planted("short-read") ? WORDS - 1 : WORDS);
@@ -727,7 +727,7 @@
         check("trigger command starts an armed capture", reached, $sformatf("status 0x%08h", last_data));
         read_start(capture_start);
         check("word 0 soon after the trigger command", capture_start >= issued && capture_start <= issued + 40,
-              $sformatf("start %0d, command acknowledged at %0d", capture_start, issued));
+              $sformatf("start %0d, command written at %0d", capture_start, issued));
         expect_read("trigger that fired is not counted", BLOCK_CAPTURE, CAPTURE_STATUS, 32'h0001_0003);
         read_words("words of the triggered capture equal the IF", 3, 2, capture_start, 0, WORDS);
 
