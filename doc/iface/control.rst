@@ -498,7 +498,10 @@ The PPS monitor follows the time base's status on ``clk_bb``:
 * The missed and stray alarms set when the time base's missing and stray
   edge counts rise.
 * The offset alarm sets when the good edge count rises with a
-  ``time_edge_offset`` outside -1 to +1 ticks.
+  ``time_edge_offset`` outside -1 to +1 ticks while the time base was
+  already aligned or running in the cycle before. The edge that aligns the
+  time base is not judged, because its offset is taken from the search
+  count.
 * The PPS is qualified while the time base is aligned or running
   (``time_state`` 1 or 2) and not in free-run.
 

@@ -138,7 +138,12 @@ module ctl_monitor #(
     wire good_event = counts_valid && time_good != last_good;
     wire stray_event = counts_valid && time_stray != last_stray;
     wire missed_event = counts_valid && time_missed != last_missed;
-    wire offset_event = good_event && ($signed(time_edge_offset) > 8'sd1 || $signed(time_edge_offset) < -8'sd1);
+    // The edge that aligns the time base carries an offset from the search
+    // count, not from a predicted second, so only edges seen while it was
+    // already aligned or running are judged.
+    logic was_aligned;
+    wire  offset_event = good_event && was_aligned &&
+                         ($signed(time_edge_offset) > 8'sd1 || $signed(time_edge_offset) < -8'sd1);
     wire absent_onset = since_edge == 27'(ABSENT_TICKS - 1) && !pps_edge;
 
     always_ff @(posedge clk_bb or posedge rst_bb_por) begin
@@ -150,6 +155,7 @@ module ctl_monitor #(
             last_missed <= '0;
             pps_present <= 1'b0;
             pps_qualified <= 1'b0;
+            was_aligned <= 1'b0;
             pps_free_run <= 1'b0;
             pps_offset <= '0;
         end else begin
@@ -157,6 +163,7 @@ module ctl_monitor #(
             last_stray <= time_stray;
             last_missed <= time_missed;
             pps_qualified <= (time_state == 2'd1 || time_state == 2'd2) && !time_free_run;
+            was_aligned <= counts_live && time_state != 2'd0;
             pps_free_run <= time_free_run;
             pps_offset <= time_edge_offset;
 

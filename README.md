@@ -69,7 +69,7 @@ The tools are Yosys 0.69 with its slang front end, nextpnr-ecp5 0.11.1 with
 | Crossing check | Two endpoints unlisted: the response error flag of the `clk_bb` register crossing, whose name synthesis does not keep (arrival 4.38 ns, inside one `clk_sys` period). `make release` fails on them until the flag keeps its `xfer_hold` name. |
 | Rate tracker in the top level | Built and tested as a unit, not wired: the chain model has no tracker stage yet. The FM units take the jitter-buffer reader's audio, so the top level does not yet hold the diversity delay under a drifting studio clock over many seconds. |
 | SRAM controller, delay arbiter and delay line | Not built. Rules in the delay-line section of the specification, including the unwritten-range mute. The diversity delay is zero. |
-| Control unit in the top level | Built and wired at 0x0000, 0x0600 and 0x0700, with its own smoke run (runs/2026-12-21-ctl-smoke.md) and its specification bench (runs/2026-12-21-ctl-tests.md). The `capture` and `oscillator-stop` cases read it in CI. `restart-reference` is a listed miss of the release cases, because MONITOR_ALARMS also holds bit 15 (PPS edge outside the offset limit) after the relock, as it does after every start, with an exact PPS. The crossing check of the routed design has not judged the unit's crossings yet. Blocks 0x0500 and 0x0800 to 0x0FFF answer with an error. |
+| Control unit in the top level | Built and wired at 0x0000, 0x0600 and 0x0700, with its own smoke run (runs/2026-12-21-ctl-smoke.md) and its specification bench (runs/2026-12-21-ctl-tests.md). The `capture` and `oscillator-stop` cases read it in CI. `restart-reference` is a listed miss of the release cases, because MONITOR_ALARMS also holds bit 15 (PPS edge outside the offset limit) after the relock, as it does after every start, with an exact PPS. The monitor no longer judges the offset of the edge that aligns the time base (the fix after ffcf28d), which has not been rerun on this case. The crossing check of the routed design has not judged the unit's crossings yet. Blocks 0x0500 and 0x0800 to 0x0FFF answer with an error. |
 | Re-arm of the time base without a new label | The restart comes two seconds ahead of the site second; a label written after the re-arm works. Kept as an expected failure of the time specification bench (runs/2026-12-21-ver2-spec-benches.md). |
 | Netlist smoke test | Netlist built, smoke case not run: it needs about 45 min and the bridge's 168 ms quiet time (runs/2026-12-21-tb-netlist.md). |
 | 534 and 640 carriers at the top level | The top-level cases use the 24-carrier test set. 534 carriers run in the sideband unit bench and the crest run, 640 nowhere yet. |

@@ -120,6 +120,13 @@ and the control block 195 LUT4 and 5 CCU2C.
 
 ## Not done
 
-The remaining overrun is not fixed. The unit has not been timed in the full
-design with a floorplan region of its own, and the capture buffer's EBR are
+The remaining overrun is not fixed. A place and route of the whole design
+with the unit (RTL of 89031d6, seed 1, the flow's settings and floorplan) was
+started to run the crossing check on the unit's crossings. Under a machine
+load of about 40 the router had not converged after 55 minutes (overuse
+between 120 and 730 wires over the last 10,000 iterations), and it was
+stopped without a result. Its placement used 117 of 208 DP16KD and 51,808
+TRELLIS_COMB. The crossing check has therefore not judged the unit's
+crossings, including the reset of the command crossing added after 89031d6.
+The unit has not been timed in the full design with a floorplan region of its own, and the capture buffer's EBR are
 not yet constrained to rows R70 and R82 as the architecture places them.
