@@ -91,6 +91,22 @@ pass  studio-drift: 24 passed, 0 failed, exit 0, 1207 s
 10 passed, 0 failed
 ```
 
+## PPS offset of the aligning edge
+
+The top-level `restart-reference` case of the unit bench's author found the
+offset alarm (bit 15) set after every start with an exact PPS. The edge that
+aligns the time base increments its good count with an offset taken from the
+search count, so the monitor now judges the offset only for edges seen while
+the time base was already aligned or running (2b06f1a). On that commit the
+smoke run passes its 27 checks, `make lint` passes and the unit bench passes:
+
+```
+ctl: every one of 177 checks seen failing under a planted fault
+106 passed, 0 failed
+```
+
+The `restart-reference` release case itself was not rerun.
+
 ## Not checked
 
 No top-level case reads the monitors or the capture buffer, so their
