@@ -195,6 +195,8 @@ device take that margin back.
 
 .. include:: spec/clocking.rst
 
+.. include:: spec/configuration.rst
+
 .. include:: spec/floorplan.rst
 
 .. include:: spec/network.rst

@@ -144,15 +144,18 @@ edges of its own clock. The control block can hold each domain alone.
    * - ``rst_bb``
      - PLL_R unlocked, DOMAIN_HOLD bit 0
      - Station time returns to search and the datapath stops. The crossings
-       to ``clk_sys`` and ``sclk`` reset as a unit. The second count survives
-       in the ``clk_sys`` keeper and labels the first accepted PPS edge, and
-       the datapath restarts at the next qualified second. The sclk sides
+       to ``clk_sys`` and ``sclk`` reset as a unit. The configuration mirror
+       writes the host's registers back, and the time base stays in reset
+       until it has. The second count survives in the ``clk_sys`` keeper and
+       labels the first accepted PPS edge, and the datapath restarts at the
+       next qualified second. The sclk sides
        keep their phase, and a new gearbox strobe follows.
    * - ``rst_sys``
      - PLL_S unlocked, DOMAIN_HOLD bit 1 (1,023 cycles)
      - The register bus, router and time registers restart, the keeper loses
        its count until ``clk_bb`` reports the next second, the PHYs and DACs
-       are held in reset. Station time on ``clk_bb`` runs on.
+       are held in reset. Station time on ``clk_bb`` runs on. The mirror keeps
+       its entries and writes the same values back after the release.
    * - ``rst_sclk_l``, ``rst_sclk_r``
      - that side's PLL unlocked or its sequencer running, DOMAIN_HOLD bit 2 or
        3

@@ -1,0 +1,190 @@
+Configuration mirror
+--------------------
+
+The registers that the host writes in the ``clk_bb`` blocks (stream scheduler,
+sideband numerology and the four station blocks) are reset by ``rst_bb``. So
+that a station comes back by itself after a ``clk_bb`` reset, with the same
+frequency, levels and numerology and with the same latency, a mirror on
+``clk_sys`` keeps the last value of every successful write to these blocks and
+writes the values back after each reset. The time base is held in reset until
+the values are back, so the datapath never starts with part of its
+configuration.
+
+Two blocks make the mirror. ``cfg_mirror`` sits on ``clk_sys`` between block 3
+of the register fabric and the crossing ``regbridge_bbr``, and is the only
+master of the crossing. ``cfg_commit`` sits on ``clk_bb`` between the crossing
+and ``reg_fabric_bb``, and holds the flag ``cfg_loaded``.
+
+Mirrored blocks
+~~~~~~~~~~~~~~~
+
+Each word address of the mirrored blocks has one entry in a 512 x 36 EBR.
+An entry holds a valid bit and the 32 data bits of the last write. The EBR
+is written only from ``clk_sys`` flops that ``rst_sys`` clears at once, and it
+has no reset, so its contents outlive ``rst_sys`` and a PLL_S unlock. The
+bitstream loads it with zeros, so no entry is valid after configuration.
+
+.. list-table:: Entry of each mirrored address
+   :header-rows: 1
+
+   * - Addresses
+     - Block
+     - Entry
+   * - 0x1000 to 0x13FF
+     - stations 0 to 3, every offset (rate tracker, FM, combiner,
+       upconverter)
+     - address bits [9:2], 0 to 255
+   * - 0x0300 to 0x037F
+     - stream scheduler
+     - 256 + address bits [6:2], 256 to 287
+   * - 0x0400 to 0x04FF
+     - sideband numerology
+     - 320 + address bits [7:2], 320 to 383
+
+Accesses to 0x0380 to 0x03FF are answered by the register bridge and never
+reach the mirror. The mirror only ever sees aligned addresses of these blocks,
+because the fabric answers every other address itself.
+
+Every writable register of a mirrored block must hold state. Writing the value
+that a register already holds must change nothing, and the value kept must
+depend only on the written word (a fixed clamp is allowed). Commands,
+clear-on-write bits and registers whose write starts an action must not be
+placed in these blocks, because the mirror writes every recorded value again
+after each reset, in entry order and not in the order of the host's writes.
+Every block of the image keeps this rule, and the mirror does not need to know their registers, so
+the rate-tracker and delay-line registers at station offsets 0x00 to 0x3F
+are mirrored as soon as their block answers.
+
+Recording
+~~~~~~~~~
+
+While the mirror is idle, it passes each host access to the crossing and
+returns the crossing's answer unchanged. A write that the crossing ends
+without ``err`` is recorded in the cycle after its answer: the entry becomes
+valid and takes the data as written. The register applies its own clamp
+again when the value is written back, so the read-back value after a reset
+equals the one before it. A write that ends with ``err`` (a read-only
+register, an unlisted offset, a time-out or a ``clk_bb`` reset in the middle
+of the access) is not recorded. Reads change nothing.
+
+To return a register to its reset value, write the reset value. No command
+clears an entry.
+
+Write-back
+~~~~~~~~~~
+
+The mirror writes the recorded values back over the crossing in three steps.
+
+#. It writes 1 to 0x03F8. ``cfg_commit`` sets its ``open`` flag.
+#. It writes each valid entry, in entry order, to its address.
+#. It writes 1 to 0x03FC. ``cfg_commit`` sets ``cfg_loaded`` if ``open`` is
+   still set and ends the write without ``err``. Otherwise it ends the write
+   with ``err``.
+
+``rst_bb`` clears ``open`` and ``cfg_loaded``. A ``clk_bb`` reset anywhere in
+the write-back therefore makes the last step fail, and the mirror starts again
+from the first step. A reset too short to be seen on ``clk_sys`` cannot slip
+through, because the flag and not the reset is checked. The host cannot reach
+0x03F8 and 0x03FC, because the bridge answers that range itself.
+
+The mirror starts a write-back in these cases:
+
+* in the first cycle after ``rst_sys`` ends,
+* when it is idle and ``cfg_loaded``, taken to ``clk_sys`` through a two-flop
+  synchronizer, is low,
+* when the last step ends with ``err``.
+
+A first step that ends with ``err`` means that ``clk_bb`` is stopped or in
+reset. The mirror then waits 256 cycles and tries again. An entry whose write
+ends with ``err`` is skipped, and the last step decides whether the pass
+counts. After a successful last step the mirror waits until it sees
+``cfg_loaded`` high, or 16 cycles, before it is idle again, so that a flag
+still on its way through the synchronizer does not start another pass.
+
+A write-back step takes 13 to 15 cycles of the crossing and two cycles of the
+mirror. A full mirror of 352 writable words therefore takes about 6,000
+``clk_sys`` cycles (60 us), and an empty one about 40 cycles.
+
+Host accesses during a write-back
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+From the start of a write-back until the mirror is idle again, a host access
+to a mirrored block ends with ``err`` in the cycle after the fabric takes it.
+It does not reach the crossing and is not recorded, so a host write during
+the write-back neither runs nor comes back later, and the write-back cannot
+overwrite it. The host sees status 1 and sends it again. Because the answer
+comes at once, the fabric's time-out of 256 cycles always holds.
+
+Time base hold
+~~~~~~~~~~~~~~
+
+``cfg_loaded`` low holds the time base in reset through its own
+``reset_sync``. The time base leaves reset three ``clk_bb`` cycles after the
+flag rises, and it then searches and qualifies the PPS as after any reset, so
+the datapath starts at a later qualified second with the whole configuration
+in place. The units behind the time base only start on ``time_start``, so
+they need no hold of their own.
+
+Resets
+~~~~~~
+
+.. list-table:: Configuration after each reset
+   :header-rows: 1
+
+   * - Event
+     - ``clk_bb`` registers
+     - Mirror
+   * - ``rst_bb`` alone (DOMAIN_HOLD bit 0, PLL_R unlock, reference loss)
+     - Reset values, then the recorded values once the write-back has ended.
+       The time base waits for it.
+     - Kept. The write-back starts when ``cfg_loaded`` is seen low.
+   * - ``rst_sys`` alone (DOMAIN_HOLD bit 1, PLL_S unlock)
+     - Keep running. The write-back after the release writes the same values
+       again, which changes nothing on the air.
+     - Entries kept, state restarts. A write that the reset cut before its
+       answer is not recorded, and the write-back returns the register to the
+       recorded value if the write had reached it. The host gets no reply to
+       that write and must send it again in its new session.
+   * - Both together
+     - Reset values until both domains run, then the recorded values. The
+       time base waits for them, however long ``clk_sys`` is stopped.
+     - Kept. The write-back starts once ``rst_sys`` ends, and its first step
+       waits for the crossing.
+   * - Configuration of the device
+     - Reset values.
+     - Empty. The first write-back only sets ``cfg_loaded``.
+
+While ``clk_sys`` is stopped and ``clk_bb`` is reset, the station stays off
+the air until the oscillator returns. Its reset configuration has the
+upconverter output disabled, so nothing else could go on the air meanwhile.
+
+.. list-table:: First access after each reset ends
+   :header-rows: 1
+
+   * - Reset
+     - Access to a mirrored block in the first cycle after the release
+   * - ``rst_sys``
+     - Ends with ``err`` in the next cycle, because the write-back starts in
+       that cycle. The bridge drops every host request for its quiet time, so
+       only a master below the bridge can make it.
+   * - ``rst_bb``
+     - Ends with ``err`` in the next cycle if the mirror has seen
+       ``cfg_loaded`` fall or is writing back. An access that the mirror
+       passed on in the two or three cycles before it saw the flag fall waits
+       in the crossing. If the reset ends within the crossing's time-out, it
+       then runs on the reset registers, a write is recorded, and the
+       write-back that follows writes it again with the rest. Otherwise it
+       ends with ``err`` and a write is not recorded.
+   * - Either, after the write-back
+     - Runs normally.
+
+Crossings and resources
+~~~~~~~~~~~~~~~~~~~~~~~
+
+``cfg_loaded`` is the only new crossing. It leaves a ``clk_bb`` flop and enters
+``clk_sys`` through ``sync_bit``, and the crossing check lists it. Every other
+signal of the mirror stays in its own domain and uses the existing register
+crossing.
+
+The mirror takes one DP16KD and a small state machine, which the
+out-of-context run of ``cfg_mirror`` measures.
