@@ -53,6 +53,9 @@ run replay_reset "$here/replay.m" -e ''
 run replay_reboot "$here/replay.m" -e 's/^  RESETS: 1;/  RESETS: 0;/'
 run replay_three_sessions "$here/replay.m" -e 's/^  NSESS: 2;/  NSESS: 3;/' -e '/^liveness/,$d'
 run pipeline "$here/pipeline.m" -e ''
+run config "$here/config.m" -e ''
+run config_large "$here/config.m" -e 's/^  ADDRS: 2;/  ADDRS: 3;/' -e 's/^  WRITES: 3;/  WRITES: 4;/' \
+    -e 's/^  BB_RESETS: 2;/  BB_RESETS: 3;/' -e 's/^  SYS_RESETS: 1;/  SYS_RESETS: 2;/'
 
 echo "$passed passed, $failed failed"
 [ $failed -eq 0 ]

@@ -59,13 +59,23 @@ Recording
 ~~~~~~~~~
 
 While the mirror is idle, it passes each host access to the crossing and
-returns the crossing's answer unchanged. A write that the crossing ends
-without ``err`` is recorded in the cycle after its answer: the entry becomes
-valid and takes the data as written. The register applies its own clamp
-again when the value is written back, so the read-back value after a reset
-equals the one before it. A write that ends with ``err`` (a read-only
-register, an unlisted offset, a time-out or a ``clk_bb`` reset in the middle
-of the access) is not recorded. Reads change nothing.
+returns the crossing's answer one cycle later. A write is recorded before it
+goes out. In the cycle that it passes the write on, the mirror reads the
+entry, and in the next cycle it keeps the old entry and writes the new one,
+valid and with the data as written. If the crossing ends the write with
+``err`` (a read-only register, an unlisted offset, a time-out or a
+``clk_bb`` reset in the middle of the access), the mirror writes the old entry
+back before it answers. Reads change nothing.
+
+The register applies its own clamp again when the value is written back, so
+the read-back value after a reset equals the one before it.
+
+A write that ``rst_sys`` cuts before its answer keeps its new entry, and the
+write-back after the reset writes it, so the write is complete afterwards
+whether or not it had reached the register. The model of the protocol found
+that recording at the answer instead leaves such a write in the register but
+not in the mirror, and a later ``clk_bb`` reset then loses it (see the
+protocol model below).
 
 To return a register to its reset value, write the reset value. No command
 clears an entry.
@@ -108,8 +118,10 @@ mirror. A full mirror of 352 writable words therefore takes about 6,000
 Host accesses during a write-back
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-From the start of a write-back until the mirror is idle again, a host access
-to a mirrored block ends with ``err`` in the cycle after the fabric takes it.
+From the start of a write-back until the mirror is idle again, and while the
+mirror sees ``cfg_loaded`` low, a host access to a mirrored block ends with
+``err`` in the cycle after the fabric takes it. A write-back that is due
+starts ahead of a host access in the same cycle.
 It does not reach the crossing and is not recorded, so a host write during
 the write-back neither runs nor comes back later, and the write-back cannot
 overwrite it. The host sees status 1 and sends it again. Because the answer
@@ -140,11 +152,11 @@ Resets
      - Kept. The write-back starts when ``cfg_loaded`` is seen low.
    * - ``rst_sys`` alone (DOMAIN_HOLD bit 1, PLL_S unlock)
      - Keep running. The write-back after the release writes the same values
-       again, which changes nothing on the air.
+       again, which changes nothing on the air, and completes a write that
+       the reset cut.
      - Entries kept, state restarts. A write that the reset cut before its
-       answer is not recorded, and the write-back returns the register to the
-       recorded value if the write had reached it. The host gets no reply to
-       that write and must send it again in its new session.
+       answer is already recorded, and the write-back completes it. The host
+       gets no reply to that write.
    * - Both together
      - Reset values until both domains run, then the recorded values. The
        time base waits for them, however long ``clk_sys`` is stopped.
@@ -177,6 +189,31 @@ upconverter output disabled, so nothing else could go on the air meanwhile.
        ends with ``err`` and a write is not recorded.
    * - Either, after the write-back
      - Runs normally.
+
+Protocol model
+~~~~~~~~~~~~~~
+
+``murphi/config.m`` models the mirror, the crossing with one access at a time,
+the flags of ``cfg_commit`` and the host, and ``make model`` runs it. A
+``clk_bb`` reset may come at any point. It clears the registers and both flags,
+and an access in the crossing is either sent again after the release or ends
+with ``err`` by time-out, as the crossing does. A ``clk_sys`` reset drops the
+access in the crossing and the host's answer and restarts the mirror. The
+synchronizer of ``cfg_loaded`` is a variable that follows the flag at any
+later step.
+
+The model checks three properties. When ``cfg_commit`` sets ``cfg_loaded``,
+every register equals its entry. When the mirror is idle with nothing in
+flight, every register equals its entry. Every entry equals the last write
+that the host saw succeed, unless a ``clk_sys`` reset cut a later write to it.
+It also checks that the write-back always completes and that no state is
+stuck. It runs with two registers, two values, three host writes, two
+``clk_bb`` resets and one ``clk_sys`` reset, and again with three registers,
+four writes, three and two resets (run record 2026-12-21-cfg-model).
+
+It leaves out the cycle timing, the EBR read latency, reads and the time
+base. The settle limit is modelled as ending a settle only after a reset has
+cleared the flag, because 16 cycles outlast the synchronizer.
 
 Crossings and resources
 ~~~~~~~~~~~~~~~~~~~~~~~
