@@ -192,3 +192,106 @@ Second review
      - Reference-loss cases of ``make test-time`` and ``make test-spec2-time``,
        and the top-level ``restart-reference`` case, which restarts at second
        1,006 with the same delay.
+
+Review of the configuration path
+--------------------------------
+
+The configuration mirror of the specification changed the architecture after
+the reviews above, so it was reviewed in the same way before its RTL. The
+reviewer had no part in the design and worked concrete cases through the
+specification section and the RTL that it meets.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - C1
+     - Both PLLs lose lock, ``rst_sys`` ends first and the keeper is empty.
+       The host writes the second label, which ``time_regs`` sends to
+       ``clk_bb`` about 12 cycles after ``rst_bb`` ends. A time base held in
+       reset until ``cfg_loaded`` misses the pulse, labels the first edge
+       with second 0, and every packet is dropped as early.
+     - High
+     - The time base and the time registers keep ``rst_bb`` as their reset.
+       ``cfg_loaded`` low instead masks the PPS edge and the free-run enable
+       of the time base, so it cannot align or start, but a label or re-arm
+       sent across the reset is taken as before.
+     - Top-level ``reset-bb`` and ``restart-reference`` (release), which must
+       start at the expected second with every DAC word equal to the model.
+       No case writes a label while ``clk_bb`` is down and the keeper is
+       empty (open).
+   * - C2
+     - The oscillator has stopped, then a reference glitch resets
+       ``clk_bb``. The write-back cannot run without ``clk_sys``, so the
+       station stays off the air until the oscillator returns, although both
+       streams are lost and the carrier should stay on.
+     - Medium
+     - None in this change. Before the mirror the station came back with its
+       output disabled in this case too. Keeping the carrier on needs every
+       host-written ``clk_bb`` register to survive ``rst_bb`` without a
+       write-back, which touches the register file of every unit. Listed in
+       the README.
+     - None (open).
+   * - C3
+     - PLL_S unlocks for 1 ms. The port addresses and the free-run setting
+       on ``clk_sys`` return to their reset values, so the hosts' packets to
+       the configured address are dropped and every station goes lost.
+     - Medium
+     - None in this change. The mirror covers the ``clk_bb`` blocks only,
+       and the specification now states that the host must rewrite the
+       ``clk_sys`` settings after a ``clk_sys`` reset. Mirroring them needs
+       the mirror in front of the whole fabric, a hold of the router until
+       the write-back ends, and the re-arm and label commands moved out of
+       word 0x0100. Listed in the README.
+     - None (open).
+   * - C4
+     - A testbench written from the interface document expects the reset
+       value and an answer in the first cycle after ``rst_bb``, and an access
+       that meets a reset never to run. The mirror answers ``err`` during the
+       write-back and then the written value, and the crossing resends an
+       access cut by a short reset.
+     - Medium
+     - The interface document states the outcomes of a host access against a
+       write-back and against a ``clk_bb`` reset, and the reset paragraphs of
+       the mirrored blocks and of the register bus follow the mirror.
+     - Top-level reset cases, which read a register of known value and
+       status right after each reset, and ``make test-cfg``.
+   * - C5
+     - The write-back is a replay protocol, and no model of it was planned.
+     - Medium
+     - ``murphi/config.m`` models the mirror, the crossing, the flags and
+       both resets at any step. Its first run found C6.
+     - ``make model`` (configurations ``config`` and ``config_large``).
+   * - C6
+     - The host writes F2 over a recorded F1. ``rst_sys`` comes after the
+       write reaches the register and before its answer is recorded, so the
+       write-back returns the register to F1. To a register with no entry,
+       the write stays in ``clk_bb`` only and a later ``clk_bb`` reset loses
+       it.
+     - Low
+     - A write is recorded before it goes out, and the old entry is written
+       back if the answer carries ``err``.
+     - ``make test-cfg`` steps that cut a write with ``rst_sys`` before and
+       after it reaches ``clk_bb``, then reset ``clk_bb``, and ``make model``.
+   * - C7
+     - ``rst_sys`` clears ``bbr_we``, ``bbr_addr`` and ``bbr_wdata``
+       asynchronously while the target on ``clk_bb`` still samples a
+       write-back write, which can write a half-cleared address or data.
+     - Low
+     - The far half drives the three fields from flops without a reset, so
+       only the request is cleared.
+     - ``make test-fabric`` and ``make test-cfg`` for function. The race
+       itself is not simulated (open).
+   * - C8
+     - The write-back times were wrong: a pass reads all 384 entries, there
+       are 79 writable words and not 352, and after ``rst_bb`` the pass waits
+       for the next retry of its first step.
+     - Low
+     - The specification derives the times from the scan, the word count and
+       the retry, and the retry wait is 32 cycles instead of 256.
+     - ``make test-cfg``, which reports each write-back length.

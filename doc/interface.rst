@@ -254,8 +254,16 @@ as follows. The sections named in the last column give the details.
      - Register bridge
    * - A register access and a reset of the domain behind it
      - The access ends with ``rb_err`` within 256 ``clk_sys`` cycles and is
-       never executed later.
+       never executed later. An access to a ``clk_bb`` block that a
+       ``clk_bb`` reset shorter than the crossing's time-out cuts is sent
+       again after the release and runs on the reset registers.
      - Register bus
+   * - A host access to a ``clk_bb`` block and the write-back of the
+       configuration mirror after a reset
+     - The access ends with ``rb_err`` in the cycle after the fabric takes it
+       and never runs. The write-back then leaves every register at the last
+       value that the host wrote successfully.
+     - Configuration mirror
    * - A counter read in the cycle of its update
      - The read returns the value before the update.
      - Ethernet port registers

@@ -270,16 +270,19 @@ dropped even if it still waits for a stopped ``clk_bb``, and an access that
 ended with ``rb_err`` never runs later. An access cut by a short reset of
 ``clk_bb`` is sent again once both halves have left reset, and it then
 completes normally. A reset of ``clk_sys`` also resets the bridge and the
-fabric, so the access in progress is dropped without an answer. The first
-access after either reset waits until both halves have left reset.
-With ``clk_bb`` at 61.44 MHz, an access to a ``clk_bb`` block takes 13 to 15
-``clk_sys`` cycles, an access to a ``clk_sys`` block 3 cycles, and an access
-to a stopped ``clk_bb`` ends with ``rb_err`` after 204 cycles (run record
-2026-12-21-top-wiring).
+fabric, so the access in progress is dropped without an answer. After either
+reset the configuration mirror writes the host's ``clk_bb`` registers back,
+and until it is done it ends every access to a ``clk_bb`` block with
+``rb_err`` in the cycle after the fabric takes it (register bridge section).
+With ``clk_bb`` at 61.44 MHz, an access to a ``clk_bb`` block takes 17 to 19
+``clk_sys`` cycles through the mirror, an access to a ``clk_sys`` block 3
+cycles, and an access to a stopped ``clk_bb`` ends with ``rb_err`` after 207
+cycles (run record 2026-12-21-cfg-unit).
 
 The station blocks are held on ``clk_bb`` by ``station_regs``, one per
 station. They take the reset values of the FM, combiner and upconverter
-register tables on every ``rst_bb``.
+register tables on every ``rst_bb``, and then the values that the mirror
+writes back.
 
 Control block
 ~~~~~~~~~~~~~

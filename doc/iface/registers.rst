@@ -142,8 +142,9 @@ ends with status 1.
 Crossing into clk_bb
 ~~~~~~~~~~~~~~~~~~~~
 
-``regbridge_bbr`` is a target on the ``clk_sys`` register bus for every block
-that the top level places on ``clk_bb``, and the master of the ``bbr_`` bus.
+``regbridge_bbr`` carries accesses to every block that the top level places
+on ``clk_bb``, and is the master of the ``bbr_`` bus. Its near side takes
+them from ``cfg_mirror`` (below), and its far side drives ``cfg_commit``.
 
 .. list-table:: ``regbridge_bbr`` ports
    :header-rows: 1
@@ -187,3 +188,89 @@ clears the access in the far half even while its clock is stopped, so an
 access reported as failed never runs later. On the far side, a target that
 does not answer within ``BB_TIMEOUT`` (64) ``clk_bb`` cycles ends the access
 with an error.
+
+The far side drives ``bbr_we``, ``bbr_addr`` and ``bbr_wdata`` from flops
+without a reset, and only ``bbr_req`` is cleared with the crossing.
+
+Configuration mirror
+~~~~~~~~~~~~~~~~~~~~
+
+``cfg_mirror`` is the target of fabric block 3 on ``clk_sys`` and the only
+master of the crossing. ``cfg_commit`` sits on ``clk_bb`` between the
+crossing and ``reg_fabric_bb``. The specification's section on the
+configuration mirror gives the recording and write-back rules.
+
+.. list-table:: ``cfg_mirror`` ports
+   :header-rows: 1
+
+   * - Port
+     - Width
+     - Direction
+     - Meaning
+   * - ``clk_sys``, ``rst_sys``
+     - 1
+     - in
+     - clock and reset
+   * - ``req``, ``we``, ``addr``, ``wdata``
+     - 1, 1, 16, 32
+     - in
+     - access from the fabric, held until ``ack``
+   * - ``ack``, ``rdata``, ``err``
+     - 1, 32, 1
+     - out
+     - one-cycle completion
+   * - ``cross_req``, ``cross_we``, ``cross_addr``, ``cross_wdata``
+     - 1, 1, 16, 32
+     - out
+     - access to ``regbridge_bbr``, held until ``cross_ack``
+   * - ``cross_ack``, ``cross_rdata``, ``cross_err``
+     - 1, 32, 1
+     - in
+     - completion from ``regbridge_bbr``
+   * - ``bb_loaded``
+     - 1
+     - in
+     - ``cfg_loaded`` from ``clk_bb``, synchronized inside
+
+.. list-table:: ``cfg_commit`` ports
+   :header-rows: 1
+
+   * - Port
+     - Width
+     - Direction
+     - Meaning
+   * - ``clk_bb``, ``rst_bb``
+     - 1
+     - in
+     - clock and reset
+   * - ``bbr_req``, ``bbr_we``, ``bbr_addr``
+     - 1, 1, 14
+     - in
+     - access from the crossing, word address bits [15:2]
+   * - ``bbr_ack``, ``bbr_rdata``, ``bbr_err``
+     - 1, 32, 1
+     - out
+     - completion to the crossing
+   * - ``block_req``
+     - 1
+     - out
+     - request to ``reg_fabric_bb`` for every other address
+   * - ``block_ack``, ``block_rdata``, ``block_err``
+     - 1, 32, 1
+     - in
+     - completion from ``reg_fabric_bb``
+   * - ``cfg_loaded``
+     - 1
+     - out
+     - the host's registers are in place since the last ``rst_bb``
+
+``cfg_commit`` answers 0x03F8 and 0x03FC itself, one cycle after the request.
+A write to 0x03F8 sets ``open``. A write to 0x03FC sets ``cfg_loaded`` if
+``open`` is set and otherwise ends with ``err``. A read of either returns
+``open`` in bit 0 and ``cfg_loaded`` in bit 1. ``rst_bb`` clears both flags.
+The host cannot reach these addresses, because the bridge answers 0x0380 to
+0x03FF itself.
+
+From the start of a write-back until the mirror is idle again, and while it sees
+``cfg_loaded`` low, it ends every access with ``err`` in the cycle after it
+takes the request, without passing it on.

@@ -133,8 +133,10 @@ from the cleared buffer, and that symbol rises from mute.
 When ``time_running`` falls, the unit stops at once. It stops asserting
 ``sb_valid``, abandons any symbol in progress and waits for the next
 ``time_start``. ``rst_bb`` does the same and also returns every register to
-its reset value. The register port answers in the first cycle after
-``rst_bb`` is released.
+its reset value, and the configuration mirror then writes back every value
+that the host wrote. The register port answers in the first cycle after
+``rst_bb`` is released, but the mirror ends host accesses with ``rb_err``
+until its write-back is done.
 
 Carrier buffer reads
 ~~~~~~~~~~~~~~~~~~~~

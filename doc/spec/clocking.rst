@@ -145,8 +145,8 @@ edges of its own clock. The control block can hold each domain alone.
      - PLL_R unlocked, DOMAIN_HOLD bit 0
      - Station time returns to search and the datapath stops. The crossings
        to ``clk_sys`` and ``sclk`` reset as a unit. The configuration mirror
-       writes the host's registers back, and the time base stays in reset
-       until it has. The second count survives in the ``clk_sys`` keeper and
+       writes the host's registers back, and the time base takes no PPS
+       edge until it has. The second count survives in the ``clk_sys`` keeper and
        labels the first accepted PPS edge, and the datapath restarts at the
        next qualified second. The sclk sides
        keep their phase, and a new gearbox strobe follows.

@@ -6,8 +6,8 @@ sideband numerology and the four station blocks) are reset by ``rst_bb``. So
 that a station comes back by itself after a ``clk_bb`` reset, with the same
 frequency, levels and numerology and with the same latency, a mirror on
 ``clk_sys`` keeps the last value of every successful write to these blocks and
-writes the values back after each reset. The time base is held in reset until
-the values are back, so the datapath never starts with part of its
+writes the values back after each reset. The time base takes no PPS edge
+until the values are back, so the datapath never starts with part of its
 configuration.
 
 Two blocks make the mirror. ``cfg_mirror`` sits on ``clk_sys`` between block 3
@@ -63,9 +63,11 @@ returns the crossing's answer one cycle later. A write is recorded before it
 goes out. In the cycle that it passes the write on, the mirror reads the
 entry, and in the next cycle it keeps the old entry and writes the new one,
 valid and with the data as written. If the crossing ends the write with
-``err`` (a read-only register, an unlisted offset, a time-out or a
-``clk_bb`` reset in the middle of the access), the mirror writes the old entry
-back before it answers. Reads change nothing.
+``err`` (a read-only register, an unlisted offset, or a time-out because
+``clk_bb`` stayed in reset or stopped), the mirror writes the old entry back
+before it answers. The crossing sends an access again that a short ``clk_bb``
+reset cut, and such a write then ends without ``err`` and stays recorded.
+Reads change nothing.
 
 The register applies its own clamp again when the value is written back, so
 the read-back value after a reset equals the one before it.
@@ -105,15 +107,23 @@ The mirror starts a write-back in these cases:
 * when the last step ends with ``err``.
 
 A first step that ends with ``err`` means that ``clk_bb`` is stopped or in
-reset. The mirror then waits 256 cycles and tries again. An entry whose write
+reset. The mirror then waits 32 cycles and tries again. An entry whose write
 ends with ``err`` is skipped, and the last step decides whether the pass
 counts. After a successful last step the mirror waits until it sees
 ``cfg_loaded`` high, or 16 cycles, before it is idle again, so that a flag
 still on its way through the synchronizer does not start another pass.
 
-A write-back step takes 13 to 15 cycles of the crossing and two cycles of the
-mirror. A full mirror of 352 writable words therefore takes about 6,000
-``clk_sys`` cycles (60 us), and an empty one about 40 cycles.
+The mirror reads one entry a cycle and spends about 17 cycles on each valid
+one (13 to 15 in the crossing and two of its own). A pass therefore takes 384
+cycles plus 17 for each valid entry and for each of the two flag writes. The
+mirrored blocks hold 79 writable words today: 14 per station (two of the rate
+tracker, five FM, five combiner and two upconverter words), two in the
+scheduler and 21 in the numerology block. A pass over all of them takes
+about 1,760 ``clk_sys`` cycles (17.6 us). After a ``clk_bb`` reset the pass
+starts at the next first step, which comes at most ``TIMEOUT`` (200) plus 32
+cycles after the release, because a first step sent while ``clk_bb`` is in
+reset ends by time-out and the mirror waits 32 cycles before it tries again.
+The unit bench measures these figures (run record 2026-12-21-cfg-unit).
 
 Host accesses during a write-back
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -127,15 +137,19 @@ the write-back neither runs nor comes back later, and the write-back cannot
 overwrite it. The host sees status 1 and sends it again. Because the answer
 comes at once, the fabric's time-out of 256 cycles always holds.
 
-Time base hold
-~~~~~~~~~~~~~~
+Start hold
+~~~~~~~~~~
 
-``cfg_loaded`` low holds the time base in reset through its own
-``reset_sync``. The time base leaves reset three ``clk_bb`` cycles after the
-flag rises, and it then searches and qualifies the PPS as after any reset, so
-the datapath starts at a later qualified second with the whole configuration
-in place. The units behind the time base only start on ``time_start``, so
-they need no hold of their own.
+While ``cfg_loaded`` is low, the time base sees no PPS edge and no free-run
+enable, so it stays in search and cannot start. Its reset, and that of the
+time registers, is ``rst_bb`` as before, so a label or a re-arm written on
+``clk_sys`` while ``clk_bb`` was down still reaches the time base when
+``clk_bb`` returns. Once the flag is set, the time base qualifies the PPS as
+after any reset, and the datapath starts at a later qualified second with the
+whole configuration in place. An edge that falls in the write-back (at most
+about 20 us after the release) is not seen, which can move the start by one
+second but never changes the latency. The units behind the time base only
+start on ``time_start``, so they need no hold of their own.
 
 Resets
 ~~~~~~
@@ -148,7 +162,7 @@ Resets
      - Mirror
    * - ``rst_bb`` alone (DOMAIN_HOLD bit 0, PLL_R unlock, reference loss)
      - Reset values, then the recorded values once the write-back has ended.
-       The time base waits for it.
+       The time base starts only after it.
      - Kept. The write-back starts when ``cfg_loaded`` is seen low.
    * - ``rst_sys`` alone (DOMAIN_HOLD bit 1, PLL_S unlock)
      - Keep running. The write-back after the release writes the same values
@@ -159,16 +173,28 @@ Resets
        gets no reply to that write.
    * - Both together
      - Reset values until both domains run, then the recorded values. The
-       time base waits for them, however long ``clk_sys`` is stopped.
+       time base does not start before, however long ``clk_sys`` is stopped.
      - Kept. The write-back starts once ``rst_sys`` ends, and its first step
        waits for the crossing.
    * - Configuration of the device
      - Reset values.
      - Empty. The first write-back only sets ``cfg_loaded``.
 
-While ``clk_sys`` is stopped and ``clk_bb`` is reset, the station stays off
-the air until the oscillator returns. Its reset configuration has the
-upconverter output disabled, so nothing else could go on the air meanwhile.
+If ``clk_bb`` is reset while ``clk_sys`` is stopped (the oscillator failed
+and then the reference glitched), the station stays off the air until the
+oscillator returns, although the requirements keep the analog carrier on air
+when both streams are lost. Its reset configuration has the upconverter
+output disabled, so it was off the air in this case before the mirror too.
+Keeping the carrier on would need every host-written ``clk_bb`` register to
+survive ``rst_bb`` without a write-back, which the register files of the
+units do not do. The README lists it as a known issue.
+
+The mirror covers the ``clk_bb`` blocks only. The host-written registers of
+the ``clk_sys`` blocks (the port addresses at 0x0200 to 0x020C and 0x0280 to
+0x028C, and the free-run setting at 0x0100) return to their reset values with
+``rst_sys``. After a ``clk_sys`` reset you must therefore write them again
+before the streams can reach a port at any other than its reset address. The
+README lists this as a known issue too.
 
 .. list-table:: First access after each reset ends
    :header-rows: 1
@@ -224,4 +250,11 @@ signal of the mirror stays in its own domain and uses the existing register
 crossing.
 
 The mirror takes one DP16KD and a small state machine, which the
-out-of-context run of ``cfg_mirror`` measures.
+out-of-context run of ``cfg_mirror`` measures (run record
+2026-12-21-cfg-ooc).
+
+The far half of the crossing drives ``bbr_we``, ``bbr_addr`` and
+``bbr_wdata`` from flops without a reset. Only ``bbr_req`` is cleared when
+the crossing resets, so a ``clk_sys`` reset that meets the last cycle of a
+write-back write leaves the write whole or absent and never writes a cleared
+address or data.
