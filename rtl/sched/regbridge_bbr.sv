@@ -145,9 +145,6 @@ module regbridge_bbr #(
             running    <= 1'b0;
             bb_timer   <= '0;
             bbr_req    <= 1'b0;
-            bbr_we     <= 1'b0;
-            bbr_addr   <= '0;
-            bbr_wdata  <= '0;
             xfer_hold_err   <= 1'b0;
             xfer_hold_rdata <= '0;
         end else if (!running) begin
@@ -155,9 +152,6 @@ module regbridge_bbr #(
                 running   <= 1'b1;
                 bb_timer  <= '0;
                 bbr_req   <= 1'b1;
-                bbr_we    <= xfer_hold_we;
-                bbr_addr  <= xfer_hold_addr;
-                bbr_wdata <= xfer_hold_wdata;
             end
         end else begin
             bb_timer <= bb_timer + 7'd1;
@@ -168,6 +162,17 @@ module regbridge_bbr #(
                 xfer_hold_rdata <= bbr_ack ? bbr_rdata : 32'd0;
                 ack_toggle <= !ack_toggle;
             end
+        end
+    end
+
+    // Keep the fields out of the crossing reset
+    // A reset that meets the last cycle of a write then clears only bbr_req,
+    // so the target writes the whole word or nothing.
+    always_ff @(posedge clk_bb) begin
+        if (!running && d_alive && d_peer_alive && req_at_bb != ack_toggle) begin
+            bbr_we    <= xfer_hold_we;
+            bbr_addr  <= xfer_hold_addr;
+            bbr_wdata <= xfer_hold_wdata;
         end
     end
 

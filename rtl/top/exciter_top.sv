@@ -288,15 +288,20 @@ module exciter_top #(
     wire [7:0]  time_stray;
     wire [7:0]  time_missed;
 
+    // Mask the PPS and the free-run start until the mirror has written the
+    // host's clk_bb registers back. The time base keeps rst_bb as its reset,
+    // so a label sent across the reset still lands.
+    wire        cfg_loaded;
+
     time_base #(.TICKS_PER_SECOND(TICKS_PER_SECOND)) u_time_base (
         .clk_bb                (clk_bb),
         .rst_bb                (rst_bb),
-        .pps_edge              (pps_edge),
+        .pps_edge              (pps_edge && cfg_loaded),
         .pps_ticks_ago         (pps_ticks_ago),
         .pps_parity_odd        (pps_parity_odd),
         .pps_position          (pps_position),
         .rearm                 (time_rearm),
-        .free_run_enable       (time_free_run_enable),
+        .free_run_enable       (time_free_run_enable && cfg_loaded),
         .free_run_timeout      (time_free_run_timeout),
         .label_write           (time_label_write),
         .label_seconds         (time_label_seconds),
@@ -393,6 +398,35 @@ module exciter_top #(
         .target_err   (sys_err)
     );
 
+    // Configuration mirror of the clk_bb blocks
+    wire        cross_req;
+    wire        cross_we;
+    wire [15:0] cross_addr;
+    wire [31:0] cross_wdata;
+    wire        cross_ack;
+    wire [31:0] cross_rdata;
+    wire        cross_err;
+
+    cfg_mirror u_cfg_mirror (
+        .clk_sys     (clk_sys),
+        .rst_sys     (rst_sys),
+        .req         (sys_req[SYS_BB]),
+        .we          (sys_we),
+        .addr        (sys_addr),
+        .wdata       (sys_wdata),
+        .ack         (sys_ack[SYS_BB]),
+        .rdata       (sys_rdata[SYS_BB]),
+        .err         (sys_err[SYS_BB]),
+        .cross_req   (cross_req),
+        .cross_we    (cross_we),
+        .cross_addr  (cross_addr),
+        .cross_wdata (cross_wdata),
+        .cross_ack   (cross_ack),
+        .cross_rdata (cross_rdata),
+        .cross_err   (cross_err),
+        .bb_loaded   (cfg_loaded)
+    );
+
     // Crossing to the clk_bb blocks
     wire        bbr_req;
     wire        bbr_we;
@@ -405,13 +439,13 @@ module exciter_top #(
     regbridge_bbr u_bbr (
         .clk_sys   (clk_sys),
         .rst_sys   (rst_sys),
-        .req       (sys_req[SYS_BB]),
-        .we        (sys_we),
-        .addr      (sys_addr),
-        .wdata     (sys_wdata),
-        .ack       (sys_ack[SYS_BB]),
-        .rdata     (sys_rdata[SYS_BB]),
-        .err       (sys_err[SYS_BB]),
+        .req       (cross_req),
+        .we        (cross_we),
+        .addr      (cross_addr),
+        .wdata     (cross_wdata),
+        .ack       (cross_ack),
+        .rdata     (cross_rdata),
+        .err       (cross_err),
         .clk_bb    (clk_bb),
         .rst_bb    (rst_bb),
         .bbr_req   (bbr_req),
@@ -433,14 +467,36 @@ module exciter_top #(
     wire [5:0][31:0]  block_rdata;
     wire [5:0]        block_err;
 
+    // Flags of the write-back, ahead of the decode
+    wire        fabric_req;
+    wire        fabric_ack;
+    wire [31:0] fabric_rdata;
+    wire        fabric_err;
+
+    cfg_commit u_cfg_commit (
+        .clk_bb      (clk_bb),
+        .rst_bb      (rst_bb),
+        .bbr_req     (bbr_req),
+        .bbr_we      (bbr_we),
+        .bbr_addr    (bbr_addr[15:2]),
+        .bbr_ack     (bbr_ack),
+        .bbr_rdata   (bbr_rdata),
+        .bbr_err     (bbr_err),
+        .block_req   (fabric_req),
+        .block_ack   (fabric_ack),
+        .block_rdata (fabric_rdata),
+        .block_err   (fabric_err),
+        .cfg_loaded  (cfg_loaded)
+    );
+
     reg_fabric_bb #(.TARGETS(6)) u_reg_fabric_bb (
         .clk_bb       (clk_bb),
         .rst_bb       (rst_bb),
-        .bbr_req      (bbr_req),
+        .bbr_req      (fabric_req),
         .bbr_addr     (bbr_addr[15:6]),
-        .bbr_ack      (bbr_ack),
-        .bbr_rdata    (bbr_rdata),
-        .bbr_err      (bbr_err),
+        .bbr_ack      (fabric_ack),
+        .bbr_rdata    (fabric_rdata),
+        .bbr_err      (fabric_err),
         .target_req   (block_req),
         .target_ack   (block_ack),
         .target_rdata (block_rdata),

@@ -1,0 +1,65 @@
+// Configuration flags on clk_bb
+`default_nettype none
+
+module cfg_commit (
+    input  wire         clk_bb,
+    input  wire         rst_bb,
+
+    // Accesses from the crossing
+    input  wire         bbr_req,
+    input  wire         bbr_we,
+    input  wire  [15:2] bbr_addr,
+    output logic        bbr_ack,
+    output logic [31:0] bbr_rdata,
+    output logic        bbr_err,
+
+    // Accesses to the clk_bb blocks
+    output logic        block_req,
+    input  wire         block_ack,
+    input  wire  [31:0] block_rdata,
+    input  wire         block_err,
+
+    output logic        cfg_loaded
+);
+
+    // Take 0x03F8 and 0x03FC, pass everything else on
+    wire own = bbr_addr[15:3] == 13'h007F;
+    wire own_start = bbr_req && own && !own_ack;
+    logic open;
+    logic own_ack;
+    logic own_err;
+    logic [31:0] own_rdata;
+
+    assign block_req = bbr_req && !own;
+
+    // Close only what was opened since the last reset
+    always_ff @(posedge clk_bb or posedge rst_bb) begin
+        if (rst_bb) begin
+            open <= 1'b0;
+            cfg_loaded <= 1'b0;
+            own_ack <= 1'b0;
+            own_err <= 1'b0;
+            own_rdata <= '0;
+        end else begin
+            own_ack <= own_start;
+            own_err <= 1'b0;
+            own_rdata <= {30'd0, cfg_loaded, open};
+            if (own_start && bbr_we) begin
+                if (!bbr_addr[2])
+                    open <= 1'b1;
+                else if (open)
+                    cfg_loaded <= 1'b1;
+                else
+                    own_err <= 1'b1;
+            end
+        end
+    end
+
+    // Return the answer
+    assign bbr_ack = own_ack || block_ack;
+    assign bbr_rdata = own_ack ? own_rdata : block_rdata;
+    assign bbr_err = own_ack ? own_err : block_err;
+
+endmodule
+
+`default_nettype wire
