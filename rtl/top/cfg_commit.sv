@@ -23,12 +23,12 @@ module cfg_commit (
 );
 
     // Take 0x03F8 and 0x03FC, pass everything else on
-    wire own = bbr_addr[15:3] == 13'h007F;
-    wire own_start = bbr_req && own && !own_ack;
     logic open;
     logic own_ack;
     logic own_err;
     logic [31:0] own_rdata;
+    wire own = bbr_addr[15:3] == 13'h007F;
+    wire own_start = bbr_req && own && !own_ack;
 
     assign block_req = bbr_req && !own;
 
