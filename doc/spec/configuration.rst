@@ -113,17 +113,18 @@ counts. After a successful last step the mirror waits until it sees
 ``cfg_loaded`` high, or 16 cycles, before it is idle again, so that a flag
 still on its way through the synchronizer does not start another pass.
 
-The mirror reads one entry a cycle and spends about 17 cycles on each valid
-one (13 to 15 in the crossing and two of its own). A pass therefore takes 384
-cycles plus 17 for each valid entry and for each of the two flag writes. The
-mirrored blocks hold 79 writable words today: 14 per station (two of the rate
-tracker, five FM, five combiner and two upconverter words), two in the
-scheduler and 21 in the numerology block. A pass over all of them takes
-about 1,760 ``clk_sys`` cycles (17.6 us). After a ``clk_bb`` reset the pass
-starts at the next first step, which comes at most ``TIMEOUT`` (200) plus 32
-cycles after the release, because a first step sent while ``clk_bb`` is in
-reset ends by time-out and the mirror waits 32 cycles before it tries again.
-The unit bench measures these figures (run record 2026-12-21-cfg-unit).
+The mirror reads one entry a cycle and spends about 14 cycles on each valid
+entry and on each of the two flag writes, most of them in the crossing. A
+pass therefore takes 384 cycles plus 14 for each of these writes. The unit
+bench measured 416 cycles for an empty mirror and 1,126 cycles for 50 valid
+entries (run record 2026-12-21-cfg-unit). The mirrored blocks hold 79
+writable words today: 14 per station (two of the rate tracker, five FM, five
+combiner and two upconverter words), two in the scheduler and 21 in the
+numerology block. A pass over all of them takes about 1,520 ``clk_sys``
+cycles (15 us). After a ``clk_bb`` reset the pass starts at the next first
+step, which comes at most ``TIMEOUT`` (200) plus 32 cycles after the
+release, because a first step sent while ``clk_bb`` is in reset ends by
+time-out and the mirror waits 32 cycles before it tries again.
 
 Host accesses during a write-back
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
