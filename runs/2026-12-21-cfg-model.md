@@ -37,6 +37,16 @@ fixed, both configurations pass.
 | write-ahead with undo | 2, 3, 2, 1 | 119,264 | 0.5 s | no error, liveness holds |
 | write-ahead with undo, larger | 3, 4, 3, 2 | 5,306,843 | 33 s | no error, liveness holds |
 
+`make model` then ran all seven configurations of the project at a load
+average near 35 on 15 cores:
+
+```
+config: pass in 1 s
+   5306843 states, 21903694 rules fired in 135s.
+config_large: pass in 135 s
+7 passed, 0 failed
+```
+
 ## Not checked
 
 Cycle timing, the EBR read latency, host reads and the time base are not in
