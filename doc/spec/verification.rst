@@ -212,15 +212,16 @@ start edge or the PPS position fails.
    * - reset-bb (release run), reset-sys, reset-sclk-l, reset-sclk-r,
        reset-tx, reset-rx-main, reset-rx-backup
      - one domain held through register 0x0008 for 0.05 s, then released
-       by a request that reads a register behind it in the same packet. After
-       a ``clk_bb`` reset the host writes the station and numerology
-       registers again, since the reset returns them to their reset values
-     - the read after the release, counters, output as the model gives it
+       by a request that reads registers of known value in the same packet
+       (table below). The host writes no register after a ``clk_bb`` reset
+     - each read after the release returns its value and status, counters,
+       output as the model gives it
    * - restart-reference
-     - reference stopped for 20 us
-     - both PLLs relock with new phases, the time base aligns on the third
-       edge after the loss and the datapath restarts at second 1,005, same
-       delay as before (release run)
+     - reference stopped for 20 us, no register written after it
+     - both PLLs relock with new phases, the station 3 frequency and the
+       numerology prefix read back as written before the loss, the time base
+       aligns on the third edge after the loss and the datapath restarts at
+       second 1,005, same delay as before (release run)
    * - oscillator-stop
      - 25 MHz oscillator stopped for 0.1 s
      - ``clk_sys`` held in reset, air path as the model conceals it
@@ -235,6 +236,31 @@ start edge or the PPS position fails.
      - fresh start, studio sample clock 100 ppm fast from the first packet
      - the delay from each studio sample's stamp to the FM input of station
        0 stays within one 48 kHz period (1,280 ticks) over the run
+
+.. list-table:: Reads right after each reset ends
+   :header-rows: 1
+
+   * - Case
+     - Address
+     - Value and status
+   * - reset-bb
+     - 0x10C0
+     - status 1, because the configuration mirror is writing back. Ten
+       milliseconds later 0x10C0, 0x13C4 and 0x0404 read the values written
+       before the reset
+   * - reset-sys
+     - 0x0000, 0x10C0
+     - the identification 0x4E584531, and the station 0 frequency written
+       before the reset (0x164AAAAB)
+   * - reset-sclk-l, reset-sclk-r
+     - 0x10C0, 0x13C0
+     - the frequency of a station on that side, written before the reset
+   * - reset-tx
+     - 0x0000
+     - the identification (the reply is lost, a listed miss)
+   * - reset-rx-main, reset-rx-backup
+     - 0x0230 and 0x0204, 0x02B0 and 0x0284
+     - ``RX_OVERFLOW`` 0 after its reset, and the reset value of ``MAC_LOW``
 
 Every case compares the window from 5.2 s to 5.8 s. A case that restarts the
 datapath (reset-bb, restart-reference) needs four more PPS edges, so it runs

@@ -59,6 +59,7 @@ struct ReadRule {
     size_t operation = 0;
     std::string name;
     std::function<bool(uint32_t)> accept;
+    int status = 0;
 };
 
 // Register request sent by the testbench and what came back
@@ -460,10 +461,22 @@ void case_lost(tb::Harness& harness) {
     standard_end(harness, kActSeconds);
 }
 
+// Register read right after a reset, with the value and status it must have
+struct Probe {
+    uint16_t address;
+    uint32_t value;
+    int status;
+};
+
+// Station 0 and 3 frequencies as the start-up configuration writes them
+constexpr uint32_t kFrequency0 = 0x164AAAABu;
+constexpr uint32_t kFrequency3 = 0x164AAAABu + 0x03000000u;
+constexpr uint32_t kIdentification = 0x4E584531u;
+
 // Hold one domain in reset for 0.05 s in mid-traffic, then release it and
-// read a register behind it in the same request
-void reset_case(tb::Harness& harness, int bit, uint16_t probe, const std::string& domain, int port = 1,
-                bool restarts = false) {
+// read registers of known value in the same request
+void reset_case(tb::Harness& harness, int bit, const std::vector<Probe>& probes, const std::string& domain,
+                int port = 1, bool restarts = false) {
     // Reset clk_sys only while no stream frame is on its way through the
     // router, because both copies of a frame would be lost and the model
     // cannot know which.
@@ -478,30 +491,44 @@ void reset_case(tb::Harness& harness, int bit, uint16_t probe, const std::string
     // a new session opens once the quiet time is over
     double release_fs = act_fs + 0.05 * kSecondFs;
     if (bit == 1) {
-        Exchange& early = register_request(harness, port, act_fs + 20.0e9, {read_operation(probe)});
+        Exchange& early = register_request(harness, port, act_fs + 20.0e9, {read_operation(probes[0].address)});
         early.must_answer = false;
         early.unanswered = true;
         open_session(harness, port, act_fs + 0.2 * kSecondFs);
         release_fs = act_fs + 0.22 * kSecondFs;
     }
-    Exchange& release = register_request(harness, port, release_fs, {write_operation(0x0008, 0), read_operation(probe)});
-    release.rules.push_back({1, "access right after the " + domain + " reset ends", [](uint32_t) { return true; }});
+    std::vector<RegisterOperation> operations = {write_operation(0x0008, 0)};
+    Exchange& release = register_request(harness, port, release_fs, operations);
+    for (const Probe& probe : probes) {
+        char name[96];
+        std::snprintf(name, sizeof name, "access right after the %s reset ends, 0x%04X status %d", domain.c_str(),
+                      probe.address, probe.status);
+        release.rules.push_back({release.operations.size(), name, equals(probe.value), probe.status});
+        release.operations.push_back(read_operation(probe.address));
+    }
     expect_counters(harness, port, 0, 0);
 
-    // A clk_bb reset returns the station and numerology registers to their
-    // reset values, so the host writes them again before the restart
-    if (restarts) configure(harness, act_fs + 0.3 * kSecondFs);
-    if (restarts)
+    // The host writes nothing after a restart, so the mirror must have
+    // written the station and numerology registers back
+    if (restarts) {
+        expect_reads(harness, port, act_fs + 0.06 * kSecondFs,
+                     {{0x10C0, "station 0 frequency written back", equals(kFrequency0)},
+                      {0x13C4, "station 3 output enable written back", equals(1)},
+                      {0x0404, "numerology prefix written back", equals(0x70)}});
         standard_end(harness, kRestartWindowSeconds, kRestartEndSeconds, kStartSecond + 4);
-    else
+    } else {
         standard_end(harness);
+    }
 }
 
-// Reference lost for 20 us, so both PLLs relock with new phases
+// Reference lost for 20 us, so both PLLs relock with new phases, and the host
+// writes nothing after it
 void case_restart_reference(tb::Harness& harness) {
     scenario.add(seconds_fs(kActSeconds), kRefStop);
     scenario.add(seconds_fs(kActSeconds) + 2.0e10, kRefStart);
-    configure(harness, seconds_fs(kActSeconds + 0.3));
+    expect_reads(harness, 1, seconds_fs(kActSeconds + 0.3),
+                 {{0x13C0, "station 3 frequency written back", equals(kFrequency3)},
+                  {0x0404, "numerology prefix written back", equals(0x70)}});
     standard_end(harness, kRestartWindowSeconds, kRestartEndSeconds, kStartSecond + 4);
 }
 
@@ -542,13 +569,21 @@ const std::map<std::string, std::function<void(tb::Harness&)>> cases = {
     {"bad-fcs", case_bad_fcs},
     {"stall-main", case_stall_main},
     {"lost", case_lost},
-    {"reset-bb", [](tb::Harness& harness) { reset_case(harness, 0, 0x1000 + 0xC8, "clk_bb", 1, true); }},
-    {"reset-sys", [](tb::Harness& harness) { reset_case(harness, 1, 0x0000, "clk_sys"); }},
-    {"reset-sclk-l", [](tb::Harness& harness) { reset_case(harness, 2, 0x1000 + 0xC8, "sclk_l"); }},
-    {"reset-sclk-r", [](tb::Harness& harness) { reset_case(harness, 3, 0x1300 + 0xC8, "sclk_r"); }},
-    {"reset-tx", [](tb::Harness& harness) { reset_case(harness, 4, 0x0000, "clk_tx"); }},
-    {"reset-rx-main", [](tb::Harness& harness) { reset_case(harness, 5, 0x0220, "rxc_main", 1); }},
-    {"reset-rx-backup", [](tb::Harness& harness) { reset_case(harness, 6, 0x02A0, "rxc_backup", 0); }},
+    // The station registers are held off while the mirror writes them back,
+    // so the read right after a clk_bb reset ends with status 1
+    {"reset-bb", [](tb::Harness& harness) { reset_case(harness, 0, {{0x10C0, 0, 1}}, "clk_bb", 1, true); }},
+    {"reset-sys", [](tb::Harness& harness) {
+         reset_case(harness, 1, {{0x0000, kIdentification, 0}, {0x10C0, kFrequency0, 0}}, "clk_sys");
+     }},
+    {"reset-sclk-l", [](tb::Harness& harness) { reset_case(harness, 2, {{0x10C0, kFrequency0, 0}}, "sclk_l"); }},
+    {"reset-sclk-r", [](tb::Harness& harness) { reset_case(harness, 3, {{0x13C0, kFrequency3, 0}}, "sclk_r"); }},
+    {"reset-tx", [](tb::Harness& harness) { reset_case(harness, 4, {{0x0000, kIdentification, 0}}, "clk_tx"); }},
+    {"reset-rx-main", [](tb::Harness& harness) {
+         reset_case(harness, 5, {{0x0230, 0, 0}, {0x0204, 0x56580000u, 0}}, "rxc_main", 1);
+     }},
+    {"reset-rx-backup", [](tb::Harness& harness) {
+         reset_case(harness, 6, {{0x02B0, 0, 0}, {0x0284, 0x56580001u, 0}}, "rxc_backup", 0);
+     }},
     {"restart-reference", case_restart_reference},
     {"oscillator-stop", case_oscillator_stop},
     {"receive-ppm", case_receive_ppm},
@@ -581,14 +616,19 @@ void check_replies(tb::Harness& harness) {
             continue;
         }
         if (exchange.must_answer) answered++;
-        for (const RegisterOperation& operation : exchange.reply)
-            if (operation.status != (exchange.refusal ? 3 : 0)) failed_operations++;
+        for (size_t index = 0; index < exchange.reply.size(); index++) {
+            int wanted = exchange.refusal ? 3 : 0;
+            for (const ReadRule& rule : exchange.rules)
+                if (rule.operation == index) wanted = rule.status;
+            if (exchange.reply[index].status != wanted) failed_operations++;
+        }
         for (const ReadRule& rule : exchange.rules) {
             const bool present = rule.operation < exchange.reply.size();
             const uint32_t value = present ? exchange.reply[rule.operation].data : 0;
+            const int status = present ? exchange.reply[rule.operation].status : -1;
             char text[48];
-            std::snprintf(text, sizeof text, "read 0x%08X", value);
-            harness.check(rule.name, present && exchange.reply[rule.operation].status == 0 && rule.accept(value), text);
+            std::snprintf(text, sizeof text, "read 0x%08X status %d", value, status);
+            harness.check(rule.name, present && status == rule.status && rule.accept(value), text);
         }
     }
     harness.check("every register request answered", answered == expected,
