@@ -52,12 +52,13 @@ The tools are Yosys 0.69 with its slang front end, nextpnr-ecp5 0.11.1 with
 | Top-level testbench against the model | Every DAC word of all four stations equal to the model (786,433 words per DAC and case) in every case, `reset-tx` included since d407893; delay 8 periods on every DAC, spread between channels 0.000 periods | 0f14d18, 9405a6e | runs/2026-12-21-tb-top-cases.md |
 | Line coverage of the RTL from the top-level cases | 96.5 % (91.0 % without the ROM tables) | 9405a6e | runs/2026-12-21-tb-coverage.md |
 | Four-state run after reset (Icarus) | No x or z on any output, planted x reported | see record | runs/2026-12-21-tb-fourstate.md |
-| Murphi models | Five configurations pass, largest 6,255,461 states in 122 s | 1f06837 | runs/2026-12-21-murphi-models.md |
-| Out-of-context timing of every unit | Upconverter `clk_bb` 155 to 173 MHz, `sclk` 351 to 404 MHz; sideband generator 110.9 to 117.0 MHz; FM 116.7 to 117.5 MHz; combiner 125.5 to 128.8 MHz; scheduler and bridge `clk_bb` 84.6 to 94.6, `clk_sys` 151.0 to 158.7 MHz; rate tracker 98.1 to 101.1 MHz; Ethernet `rxc` 199.1, `clk_tx` 174.8, `clk_sys` 138.3 MHz or more | per record | runs/2026-12-21-*-ooc*.md, runs/2026-12-21-net-reset-fixes.md |
+| Murphi models | Seven configurations pass, the two of the configuration mirror among them; largest 6,255,461 states in 122 s | 1f06837, 4c43131 | runs/2026-12-21-murphi-models.md, runs/2026-12-21-cfg-model.md |
+| Out-of-context timing of every unit | Upconverter `clk_bb` 155 to 173 MHz, `sclk` 351 to 404 MHz; sideband generator 110.9 to 117.0 MHz; FM 116.7 to 117.5 MHz; combiner 125.5 to 128.8 MHz; scheduler and bridge `clk_bb` 84.6 to 94.6, `clk_sys` 151.0 to 158.7 MHz; rate tracker 98.1 to 101.1 MHz; Ethernet `rxc` 199.1, `clk_tx` 174.8, `clk_sys` 138.3 MHz or more; configuration mirror `clk_sys` 135.8 to 141.3 MHz with 268 LUT and 1 EBR | per record | runs/2026-12-21-*-ooc*.md, runs/2026-12-21-net-reset-fixes.md |
 | Targets fixed from the model | Crest, MER, upconverter image and spurs, resampler rejection, FM deviation and injection, rate tracker; each met by the model | per record | doc/spec/targets.rst, runs/2026-12-21-crest-targets.md |
 | Rate tracker under studio drift (unit) | Delay within 0.47 sample at +-100 ppm in the RTL bench, 0.0082 sample after 0.5 s in the model | 2fe3d34 | runs/2026-12-21-rt-unit-bench.md, runs/2026-12-21-rt-targets.md |
 | Independent specification benches | Upconverter, sideband generator, FM, combiner, shared blocks, Ethernet, time base, scheduler and bridge: all pass | per record | runs/2026-12-21-ver-spec-benches.md, runs/2026-12-21-ver2-spec-benches.md |
 | Planted bugs | Every active row caught | 1436f89 | runs/2026-12-21-flow-mutants.md |
+| Configuration mirror (unit bench) | 99 checks: every written register back after each domain reset alone in mid-traffic, both together, a stopped `clk_bb` and a reset in the middle of a write-back; write-back 416 cycles empty and 1,126 cycles with 50 entries; two planted faults caught | 250ab7d | runs/2026-12-21-cfg-unit.md |
 | Pin plan | 134 ports on 156 balls, every pin checked against the device database | f0f3e8b | runs/2026-12-21-top-pinplan.md |
 
 ### Known issues
@@ -76,7 +77,12 @@ The tools are Yosys 0.69 with its slang front end, nextpnr-ecp5 0.11.1 with
 | Upconverter spurs at small-denominator words | Words within the excluded set of the upconverter section reach -94.3 dBc (fs/5). |
 | Crest MER at -14 dBc | The target fixed from the whole-sum model is 42 dB. An earlier sweep on a stand-in signal had given 43 dB, which the default threshold misses on the real signal by 0.2 to 0.4 dB. |
 | CI time | The top-level testbench takes about 8.5 min under load. |
+| `clk_bb` reset while the oscillator is down | The configuration mirror on `clk_sys` cannot write the registers back, so the station stays off the air until the oscillator returns, although both streams are lost and the carrier should stay on. Needs every host-written `clk_bb` register to survive `rst_bb` (design review row C2). |
+| `clk_sys` settings after a `clk_sys` reset | The port addresses and the free-run setting return to their reset values with `rst_sys` and are not mirrored, so the host must write them again (design review row C3). |
+| Label written while `clk_bb` is down with an empty keeper | The design keeps the time base on `rst_bb` so that the label lands, but no case writes a label across a `clk_bb` reset with an empty keeper (design review row C1). |
+| Crossing reset against a write-back write | The crossing fields no longer reset, but the race itself is not simulated (design review row C7). |
 
-The release run of the top-level testbench found that `reset-bb` and
-`restart-reference` match the model after a restart only once the host writes
-its registers again (runs/2026-12-21-tb-top-cases.md).
+The release cases `reset-bb` and `restart-reference` now match the model on
+every DAC word after the restart with no register written after it, because
+the configuration mirror writes the host's `clk_bb` registers back
+(runs/2026-12-21-cfg-top-cases.md).
