@@ -59,8 +59,8 @@ module cfg_mirror #(
 
     // Entry memory
     // The memory has no reset and is written only while the state machine
-    // is out of reset, so its contents outlive rst_sys. Reads and writes
-    // never meet on one address, so no bypass is built.
+    // is out of reset, so its contents outlive rst_sys. A read in the cycle
+    // of a write is never used, so no bypass is built.
     (* no_rw_check *) logic [32:0] memory [0:511];
     logic [32:0] entry_out;
     logic [8:0]  fetch_index;
