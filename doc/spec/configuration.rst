@@ -51,9 +51,9 @@ depend only on the written word (a fixed clamp is allowed). Commands,
 clear-on-write bits and registers whose write starts an action must not be
 placed in these blocks, because the mirror writes every recorded value again
 after each reset, in entry order and not in the order of the host's writes.
-Every block of the image keeps this rule, and the mirror does not need to know their registers, so
-the rate-tracker and delay-line registers at station offsets 0x00 to 0x3F
-are mirrored as soon as their block answers.
+Every block of the image keeps this rule. The mirror does not need to know
+the registers of a block, so the rate-tracker and delay-line registers at
+station offsets 0x00 to 0x3F are mirrored as soon as their block answers.
 
 Recording
 ~~~~~~~~~
@@ -131,12 +131,12 @@ Host accesses during a write-back
 
 From the start of a write-back until the mirror is idle again, and while the
 mirror sees ``cfg_loaded`` low, a host access to a mirrored block ends with
-``err`` in the cycle after the fabric takes it. A write-back that is due
-starts ahead of a host access in the same cycle.
-It does not reach the crossing and is not recorded, so a host write during
-the write-back neither runs nor comes back later, and the write-back cannot
-overwrite it. The host sees status 1 and sends it again. Because the answer
-comes at once, the fabric's time-out of 256 cycles always holds.
+``err`` in the cycle after the fabric takes it. The access does not reach
+the crossing and is not recorded, so a host write during the write-back
+neither runs nor comes back later. The host sees status 1 and sends it again.
+Because the answer comes at once, the fabric's time-out of 256 cycles always
+holds. A write-back that is due starts ahead of a host access in the same
+cycle.
 
 Start hold
 ~~~~~~~~~~
@@ -246,7 +246,7 @@ Crossings and resources
 ~~~~~~~~~~~~~~~~~~~~~~~
 
 ``cfg_loaded`` is the only new crossing. It leaves a ``clk_bb`` flop and enters
-``clk_sys`` through ``sync_bit``, and the crossing check lists it. Every other
+``clk_sys`` through ``sync_bit``, which the crossing check knows by its stage name. Every other
 signal of the mirror stays in its own domain and uses the existing register
 crossing.
 
