@@ -246,9 +246,9 @@ Crossings and resources
 ~~~~~~~~~~~~~~~~~~~~~~~
 
 ``cfg_loaded`` is the only new crossing. It leaves a ``clk_bb`` flop and enters
-``clk_sys`` through ``sync_bit``, which the crossing check knows by its stage name. Every other
-signal of the mirror stays in its own domain and uses the existing register
-crossing.
+``clk_sys`` through ``sync_bit``, which the crossing check knows by its stage
+name. Every other signal of the mirror stays in its own domain and uses the
+existing register crossing.
 
 The mirror takes one DP16KD and a small state machine, which the
 out-of-context run of ``cfg_mirror`` measures (run record
