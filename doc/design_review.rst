@@ -197,9 +197,9 @@ Review of the configuration path
 --------------------------------
 
 The configuration mirror of the specification changed the architecture after
-the reviews above, so it was reviewed in the same way before its RTL. The
-reviewer had no part in the design and worked concrete cases through the
-specification section and the RTL that it meets.
+the reviews above, so it was reviewed in the same way before its RTL, from
+the specification section and the RTL that it meets, by working concrete
+cases through them without a part in the design.
 
 .. list-table::
    :header-rows: 1

@@ -3,7 +3,7 @@
 `make synth pack` and `make build/flow/pnr/seed1/status` ran on commit
 f24ad60, with the flow settings of the head. Only the committed seed (1) was
 placed and routed, because the machine ran at a load average near 38. The
-timing judge and the crossing check were then run by hand on that seed with
+timing judge and the crossing check were then run directly on that seed with
 the clock and related-clock lists of `mk/area-flow.mk`.
 
 ## Result

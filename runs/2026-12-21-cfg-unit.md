@@ -34,8 +34,8 @@ cfg: PASS flag rose only with every register in place (7 releases, 0 registers o
 
 ## Checks seen to fail
 
-Two faults were planted by hand in copies of the RTL and the bench was run on
-each, then the files were restored.
+Two faults were planted in copies of the RTL and the bench was run on each,
+then the files were restored.
 
 | Planted fault | Bench result |
 |---|---|
