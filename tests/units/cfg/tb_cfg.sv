@@ -221,8 +221,8 @@ module tb_cfg;
         endcase
     endfunction
 
-    // The time base leaves reset on cfg_loaded, so every register must be in
-    // place when the flag rises
+    // The time base takes no PPS edge before cfg_loaded, so every register
+    // must be in place when the flag rises
     int releases = 0;
     int partial = 0;
 
