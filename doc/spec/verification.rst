@@ -121,12 +121,10 @@ with a request that the bridge must refuse (status 3), which sets the session
 floor, and the requests after it use the next session number. The first
 request leaves 2.2 ms after time zero, after the bridge's quiet time.
 
-The top level gives the bridge the image's quiet time of 16,777,216
-``clk_sys`` cycles (168 ms), sixteen short seconds. The testbench therefore
-cuts the count to 178,957 cycles (the same fraction of a short second) on a
-falling ``clk_sys`` edge each time the bridge leaves reset. The netlist run
-cannot reach into the bridge, so it needs the top level to scale the quiet
-time with ``TICKS_PER_SECOND``.
+The bridge's quiet time scales with ``TICKS_PER_SECOND``. It is 16,777,216
+``clk_sys`` cycles (168 ms) in the image and 178,957 cycles with the short
+second, the same fraction of a second, so the RTL and the netlist of the
+short-second top behave alike.
 
 Times in this section are given on the PPS grid, where PPS edge k comes at
 k seconds. The PPS offsets of the cases lie inside the window of the interface document
@@ -332,9 +330,7 @@ cell models in place. The image netlist counts 61,440,000 ticks a second, and
 the smoke case needs four PPS edges, which a gate-level run of full seconds
 cannot reach. The Yosys library has no model of MULT18X18D, so
 ``tests/netlist`` holds one for the unregistered mode that synthesis uses, and
-one of the Yosys tristate cell. The netlist run cannot cut the bridge's quiet
-time, so its register accesses wait for the top level to scale that time with
-``TICKS_PER_SECOND``. Both are release targets.
+one of the Yosys tristate cell. Both are release targets.
 
 Results
 ~~~~~~~
@@ -346,15 +342,22 @@ Results
      - Result
      - Run record
    * - Top-level CI cases
-     - 12 of 13 forked cases, the registers case, both fresh starts and
+     - The 12 cases of the common fork, the registers case, both fresh starts and
        studio-drift match the model on every word of all four DACs, with a
-       delay of 8 periods. reset-tx fails (the bridge cannot release a held
-       ``clk_tx``)
+       delay of 8 periods
      - 2026-12-21-tb-top-cases
+   * - Top-level reset-tx
+     - the request that releases ``clk_tx`` is answered, every word equal
+       to the model
+     - 2026-12-21-net-reply-queue
    * - Top-level release cases
      - start-phases-5, reset-bb and restart-reference match the model on
        every word after the start or restart, with a delay of 8 periods
      - 2026-12-21-tb-top-cases
+   * - Top-level cases with 534 and 640 carriers
+     - every word of all four DACs equal to the model, host traffic of
+       640 carriers 4.10 % of one gigabit port
+     - 2026-12-21-top-640
    * - Line coverage, CI and release cases
      - 96.5 % of RTL lines, 91.0 % without the ROM tables
      - 2026-12-21-tb-coverage
@@ -362,7 +365,9 @@ Results
      - 20 checks pass, no unknown output after the resets
      - 2026-12-21-tb-fourstate
    * - Netlist smoke
-     - netlist built, smoke case not run (no register access)
+     - fails: the smoke case runs to its end on the netlist, but no
+       register request is answered, so no station is configured and every
+       DAC word is zero (cause not traced)
      - 2026-12-21-tb-netlist
    * - Harness self-check
      - three planted faults caught
