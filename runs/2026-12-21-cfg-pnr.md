@@ -35,7 +35,33 @@ ns routing), not in the mirror, whose only `clk_bb` logic is `cfg_commit`. The
 placement moved with the added EBR and logic. The seed still meets 61.44 MHz,
 with 3 % to spare.
 
+## Seeds 2 to 4
+
+Seeds 2 to 4 ran afterwards on the netlist of f24ad60, whose only change
+against seed 1's is a comment in `cfg_mirror`. The timing judge over all four:
+
+```
+seed1   63.42  108.45  165.18  197.20  148.68  162.28  171.29  PASS
+seed2   69.52  109.82  150.99  187.79  147.25  156.67  186.29  PASS
+seed3   71.96  104.40  168.58  187.48  165.81  161.55  171.03  PASS
+seed4   69.28  100.59  155.91  192.90  148.28  160.26  173.55  PASS
+PASS committed seed meets every clock, setup and hold
+PASS 3 of 3 other seeds meet every clock
+```
+
+(columns `clk_bb`, `clk_sys`, `sclk_l`, `sclk_r`, `clk_tx`, `rgmii_main_rxc`,
+`rgmii_backup_rxc` in MHz)
+
+| Item | Head (27772f0), worst of four seeds | With the mirror, worst of four seeds |
+|---|---|---|
+| `clk_bb` | 71.07 MHz | 63.42 MHz (seed 1) |
+| `clk_sys` | 103.43 MHz | 100.59 MHz (seed 4) |
+
+The first attempt at seed 2 read the netlist while three synthesis runs
+wrote it side by side and failed to parse it. It was run again alone.
+
 ## Not checked
 
-Seeds 2 to 4 were not run, so `make timing` and `make crossings` as targets
-were not run either, and no bitstream was packed from this routing.
+The `make timing` and `make crossings` targets were not run as such, no
+bitstream was packed from this routing, and the crossing check ran on seed 1
+only.
