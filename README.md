@@ -81,6 +81,7 @@ The tools are Yosys 0.69 with its slang front end, nextpnr-ecp5 0.11.1 with
 | `clk_bb` reset while the oscillator is down | The configuration mirror on `clk_sys` cannot write the registers back, so the station stays off the air until the oscillator returns, although both streams are lost and the carrier should stay on. Needs every host-written `clk_bb` register to survive `rst_bb` (design review row C2). |
 | `clk_sys` settings after a `clk_sys` reset | The port addresses and the free-run setting return to their reset values with `rst_sys` and are not mirrored, so the host must write them again (design review row C3). |
 | Label written while `clk_bb` is down with an empty keeper | The design keeps the time base on `rst_bb` so that the label lands, but no case writes a label across a `clk_bb` reset with an empty keeper (design review row C1). |
+| Timing margin with the configuration mirror | All four seeds meet every clock, but the worst `clk_bb` fell to 63.42 MHz (seed 1, a scheduler path) and the worst `clk_sys` to 100.59 MHz (seed 4, an Ethernet FIFO path), against 71.07 and 103.43 MHz at the head (runs/2026-12-21-cfg-pnr.md). No bitstream was packed from this routing. |
 | Crossing reset against a write-back write | The crossing fields no longer reset, but the race itself is not simulated (design review row C7). |
 
 The release cases `reset-bb` and `restart-reference` now match the model on

@@ -57,6 +57,11 @@ PASS 3 of 3 other seeds meet every clock
 | `clk_bb` | 71.07 MHz | 63.42 MHz (seed 1) |
 | `clk_sys` | 103.43 MHz | 100.59 MHz (seed 4) |
 
+The worst `clk_sys` path of seed 4 runs inside the main port's transmit FIFO
+(`u_tx_fifo.w_alive` to its RAM, 1.29 ns logic and 8.65 ns routing), not
+through the mirror. Both margins are smaller than the head's, so a later
+change on either clock has less room.
+
 The first attempt at seed 2 read the netlist while three synthesis runs
 wrote it side by side and failed to parse it. It was run again alone.
 
