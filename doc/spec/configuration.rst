@@ -1,0 +1,261 @@
+Configuration mirror
+--------------------
+
+The registers that the host writes in the ``clk_bb`` blocks (stream scheduler,
+sideband numerology and the four station blocks) are reset by ``rst_bb``. So
+that a station comes back by itself after a ``clk_bb`` reset, with the same
+frequency, levels and numerology and with the same latency, a mirror on
+``clk_sys`` keeps the last value of every successful write to these blocks and
+writes the values back after each reset. The time base takes no PPS edge
+until the values are back, so the datapath never starts with part of its
+configuration.
+
+Two blocks make the mirror. ``cfg_mirror`` sits on ``clk_sys`` between block 3
+of the register fabric and the crossing ``regbridge_bbr``, and is the only
+master of the crossing. ``cfg_commit`` sits on ``clk_bb`` between the crossing
+and ``reg_fabric_bb``, and holds the flag ``cfg_loaded``.
+
+Mirrored blocks
+~~~~~~~~~~~~~~~
+
+Each word address of the mirrored blocks has one entry in a 512 x 36 EBR.
+An entry holds a valid bit and the 32 data bits of the last write. The EBR
+is written only from ``clk_sys`` flops that ``rst_sys`` clears at once, and it
+has no reset, so its contents outlive ``rst_sys`` and a PLL_S unlock. The
+bitstream loads it with zeros, so no entry is valid after configuration.
+
+.. list-table:: Entry of each mirrored address
+   :header-rows: 1
+
+   * - Addresses
+     - Block
+     - Entry
+   * - 0x1000 to 0x13FF
+     - stations 0 to 3, every offset (rate tracker, FM, combiner,
+       upconverter)
+     - address bits [9:2], 0 to 255
+   * - 0x0300 to 0x037F
+     - stream scheduler
+     - 256 + address bits [6:2], 256 to 287
+   * - 0x0400 to 0x04FF
+     - sideband numerology
+     - 320 + address bits [7:2], 320 to 383
+
+Accesses to 0x0380 to 0x03FF are answered by the register bridge and never
+reach the mirror. The mirror only ever sees aligned addresses of these blocks,
+because the fabric answers every other address itself.
+
+Every writable register of a mirrored block must hold state. Writing the value
+that a register already holds must change nothing, and the value kept must
+depend only on the written word (a fixed clamp is allowed). Commands,
+clear-on-write bits and registers whose write starts an action must not be
+placed in these blocks, because the mirror writes every recorded value again
+after each reset, in entry order and not in the order of the host's writes.
+Every block of the image keeps this rule. The mirror does not need to know
+the registers of a block, so the rate-tracker and delay-line registers at
+station offsets 0x00 to 0x3F are mirrored as soon as their block answers.
+
+Recording
+~~~~~~~~~
+
+While the mirror is idle, it passes each host access to the crossing and
+returns the crossing's answer one cycle later. A write is recorded before it
+goes out. In the cycle that it passes the write on, the mirror reads the
+entry, and in the next cycle it keeps the old entry and writes the new one,
+valid and with the data as written. If the crossing ends the write with
+``err`` (a read-only register, an unlisted offset, or a time-out because
+``clk_bb`` stayed in reset or stopped), the mirror writes the old entry back
+before it answers. The crossing sends an access again that a short ``clk_bb``
+reset cut, and such a write then ends without ``err`` and stays recorded.
+Reads change nothing.
+
+The register applies its own clamp again when the value is written back, so
+the read-back value after a reset equals the one before it.
+
+A write that ``rst_sys`` cuts before its answer keeps its new entry, and the
+write-back after the reset writes it, so the write is complete afterwards
+whether or not it had reached the register. The model of the protocol found
+that recording at the answer instead leaves such a write in the register but
+not in the mirror, and a later ``clk_bb`` reset then loses it (see the
+protocol model below).
+
+To return a register to its reset value, write the reset value. No command
+clears an entry.
+
+Write-back
+~~~~~~~~~~
+
+The mirror writes the recorded values back over the crossing in three steps.
+
+#. It writes 1 to 0x03F8. ``cfg_commit`` sets its ``open`` flag.
+#. It writes each valid entry, in entry order, to its address.
+#. It writes 1 to 0x03FC. ``cfg_commit`` sets ``cfg_loaded`` if ``open`` is
+   still set and ends the write without ``err``. Otherwise it ends the write
+   with ``err``.
+
+``rst_bb`` clears ``open`` and ``cfg_loaded``. A ``clk_bb`` reset anywhere in
+the write-back therefore makes the last step fail, and the mirror starts again
+from the first step. A reset too short to be seen on ``clk_sys`` cannot slip
+through, because the flag and not the reset is checked. The host cannot reach
+0x03F8 and 0x03FC, because the bridge answers that range itself.
+
+The mirror starts a write-back in these cases:
+
+* in the first cycle after ``rst_sys`` ends,
+* when it is idle and ``cfg_loaded``, taken to ``clk_sys`` through a two-flop
+  synchronizer, is low,
+* when the last step ends with ``err``.
+
+A first step that ends with ``err`` means that ``clk_bb`` is stopped or in
+reset. The mirror then waits 32 cycles and tries again. An entry whose write
+ends with ``err`` is skipped, and the last step decides whether the pass
+counts. After a successful last step the mirror waits until it sees
+``cfg_loaded`` high, or 16 cycles, before it is idle again, so that a flag
+still on its way through the synchronizer does not start another pass.
+
+The mirror reads one entry a cycle and spends about 14 cycles on each valid
+entry and on each of the two flag writes, most of them in the crossing. A
+pass therefore takes 384 cycles plus 14 for each of these writes. The unit
+bench measured 416 cycles for an empty mirror and 1,126 cycles for 50 valid
+entries (run record 2026-12-21-cfg-unit). The mirrored blocks hold 79
+writable words today: 14 per station (two of the rate tracker, five FM, five
+combiner and two upconverter words), two in the scheduler and 21 in the
+numerology block. A pass over all of them takes about 1,520 ``clk_sys``
+cycles (15 us). After a ``clk_bb`` reset the pass starts at the next first
+step, which comes at most ``TIMEOUT`` (200) plus 32 cycles after the
+release, because a first step sent while ``clk_bb`` is in reset ends by
+time-out and the mirror waits 32 cycles before it tries again.
+
+Host accesses during a write-back
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+From the start of a write-back until the mirror is idle again, and while the
+mirror sees ``cfg_loaded`` low, a host access to a mirrored block ends with
+``err`` in the cycle after the fabric takes it. The access does not reach
+the crossing and is not recorded, so a host write during the write-back
+neither runs nor comes back later. The host sees status 1 and sends it again.
+Because the answer comes at once, the fabric's time-out of 256 cycles always
+holds. A write-back that is due starts ahead of a host access in the same
+cycle.
+
+Start hold
+~~~~~~~~~~
+
+While ``cfg_loaded`` is low, the time base sees no PPS edge and no free-run
+enable, so it stays in search and cannot start. Its reset, and that of the
+time registers, is ``rst_bb`` as before, so a label or a re-arm written on
+``clk_sys`` while ``clk_bb`` was down still reaches the time base when
+``clk_bb`` returns. Once the flag is set, the time base qualifies the PPS as
+after any reset, and the datapath starts at a later qualified second with the
+whole configuration in place. An edge that falls in the write-back (at most
+about 20 us after the release) is not seen, which can move the start by one
+second but never changes the latency. The units behind the time base only
+start on ``time_start``, so they need no hold of their own.
+
+Resets
+~~~~~~
+
+.. list-table:: Configuration after each reset
+   :header-rows: 1
+
+   * - Event
+     - ``clk_bb`` registers
+     - Mirror
+   * - ``rst_bb`` alone (DOMAIN_HOLD bit 0, PLL_R unlock, reference loss)
+     - Reset values, then the recorded values once the write-back has ended.
+       The time base starts only after it.
+     - Kept. The write-back starts when ``cfg_loaded`` is seen low.
+   * - ``rst_sys`` alone (DOMAIN_HOLD bit 1, PLL_S unlock)
+     - Keep running. The write-back after the release writes the same values
+       again, which changes nothing on the air, and completes a write that
+       the reset cut.
+     - Entries kept, state restarts. A write that the reset cut before its
+       answer is already recorded, and the write-back completes it. The host
+       gets no reply to that write.
+   * - Both together
+     - Reset values until both domains run, then the recorded values. The
+       time base does not start before, however long ``clk_sys`` is stopped.
+     - Kept. The write-back starts once ``rst_sys`` ends, and its first step
+       waits for the crossing.
+   * - Configuration of the device
+     - Reset values.
+     - Empty. The first write-back only sets ``cfg_loaded``.
+
+If ``clk_bb`` is reset while ``clk_sys`` is stopped (the oscillator failed
+and then the reference glitched), the station stays off the air until the
+oscillator returns, although the requirements keep the analog carrier on air
+when both streams are lost. Its reset configuration has the upconverter
+output disabled, so it was off the air in this case before the mirror too.
+Keeping the carrier on would need every host-written ``clk_bb`` register to
+survive ``rst_bb`` without a write-back, which the register files of the
+units do not do. The README lists it as a known issue.
+
+The mirror covers the ``clk_bb`` blocks only. The host-written registers of
+the ``clk_sys`` blocks (the port addresses at 0x0200 to 0x020C and 0x0280 to
+0x028C, and the free-run setting at 0x0100) return to their reset values with
+``rst_sys``. After a ``clk_sys`` reset you must therefore write them again
+before the streams can reach a port at any other than its reset address. The
+README lists this as a known issue too.
+
+.. list-table:: First access after each reset ends
+   :header-rows: 1
+
+   * - Reset
+     - Access to a mirrored block in the first cycle after the release
+   * - ``rst_sys``
+     - Ends with ``err`` in the next cycle, because the write-back starts in
+       that cycle. The bridge drops every host request for its quiet time, so
+       only a master below the bridge can make it.
+   * - ``rst_bb``
+     - Ends with ``err`` in the next cycle if the mirror has seen
+       ``cfg_loaded`` fall or is writing back. An access that the mirror
+       passed on in the two or three cycles before it saw the flag fall waits
+       in the crossing. If the reset ends within the crossing's time-out, it
+       then runs on the reset registers, a write is recorded, and the
+       write-back that follows writes it again with the rest. Otherwise it
+       ends with ``err`` and a write is not recorded.
+   * - Either, after the write-back
+     - Runs normally.
+
+Protocol model
+~~~~~~~~~~~~~~
+
+``murphi/config.m`` models the mirror, the crossing with one access at a time,
+the flags of ``cfg_commit`` and the host, and ``make model`` runs it. A
+``clk_bb`` reset may come at any point. It clears the registers and both flags,
+and an access in the crossing is either sent again after the release or ends
+with ``err`` by time-out, as the crossing does. A ``clk_sys`` reset drops the
+access in the crossing and the host's answer and restarts the mirror. The
+synchronizer of ``cfg_loaded`` is a variable that follows the flag at any
+later step.
+
+The model checks three properties. When ``cfg_commit`` sets ``cfg_loaded``,
+every register equals its entry. When the mirror is idle with nothing in
+flight, every register equals its entry. Every entry equals the last write
+that the host saw succeed, unless a ``clk_sys`` reset cut a later write to it.
+It also checks that the write-back always completes and that no state is
+stuck. It runs with two registers, two values, three host writes, two
+``clk_bb`` resets and one ``clk_sys`` reset, and again with three registers,
+four writes, three and two resets (run record 2026-12-21-cfg-model).
+
+It leaves out the cycle timing, the EBR read latency, reads and the time
+base. The settle limit is modelled as ending a settle only after a reset has
+cleared the flag, because 16 cycles outlast the synchronizer.
+
+Crossings and resources
+~~~~~~~~~~~~~~~~~~~~~~~
+
+``cfg_loaded`` is the only new crossing. It leaves a ``clk_bb`` flop and enters
+``clk_sys`` through ``sync_bit``, which the crossing check knows by its stage
+name. Every other signal of the mirror stays in its own domain and uses the
+existing register crossing.
+
+The mirror takes one DP16KD and a small state machine, which the
+out-of-context run of ``cfg_mirror`` measures (run record
+2026-12-21-cfg-ooc).
+
+The far half of the crossing drives ``bbr_we``, ``bbr_addr`` and
+``bbr_wdata`` from flops without a reset. Only ``bbr_req`` is cleared when
+the crossing resets, so a ``clk_sys`` reset that meets the last cycle of a
+write-back write leaves the write whole or absent and never writes a cleared
+address or data.
