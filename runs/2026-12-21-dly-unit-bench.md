@@ -21,12 +21,11 @@ the outputs so far allow. Every output word of every station is compared.
 
 ## Cause and fix
 
-The SRAM model was first written to the read timing of the first contract
-(data driven after edge k + 2). The delay-path contract was then corrected
-to the NoBL timing of real parts: data driven from the clock-to-out time after
-edge k + 1 to the output hold time after edge k + 2, write data at k + 2. The
-model follows the correction (commit 0d84966), and its self-test checks the
-output window to 0.1 ns.
+The SRAM model was first written with read data driven after edge k + 2.
+That timing was then corrected to the NoBL timing of real parts: data driven
+from the clock-to-out time after edge k + 1 to the output hold time after
+edge k + 2, write data at k + 2. The model follows the correction (commit
+0d84966), and its self-test checks the output window to 0.1 ns.
 
 The RTL of the delay path up to 034073b still took the read word one cycle
 later, as its interface document then described. With the committed model
@@ -91,11 +90,34 @@ tb_dly: test_port: period 1021: test port write and read back: 32 of 32
 | stale | `clk_sys` stopped for 4,000 ticks with requests queued | fails | passes, DLY_STALE 12, 2 missed and 3 late per station |
 | wrong_delay (planted) | reference told D + 1 | fails as it must | fails as it must |
 
+After the merge of dly-rtl 470ae61 (commit 7850666) the same seven cases
+pass again with the same SRAM_WAIT_MAX, SRAM_DROPPED and DLY_STALE figures,
+and the planted case and the listed miss fail as they must.
+
 Every case runs side by side with the others in 13 to 46 s, and s1_short in
 142 s on a loaded machine, so `test-dly-unit` takes about 4 min with the
 build. No case needed more than two reference states at once, and only the
 stale case needed two (for 400 periods, until the reads reached the
 uncertain writes).
+
+## Listed miss
+
+The case `hole_then_longer` (`tests/cases/dly/misses.txt`) runs in CI as a
+case that must fail. A `clk_sys` reset of 9,000 ticks at period 1,825 leaves a
+hole of seven words. Once the reads at D = 500 have passed it, the hole is
+emptied as the specification states, and station 0's delay is raised to 574,
+so that after the ramp the read index lands two periods into the former hole.
+The line then plays the SRAM's power-up words:
+
+```
+tb_dly: hole_then_longer: tick 3073216 (period 2400, phase 1216): station 0 output 2436 1460, reference 829 1085 (of 1), gain 0, delay 574
+tb_dly: hole_then_longer: tick 3074496 (period 2401, phase 1216): station 0 output 2402 -4883, reference 880 1043 (of 1), gain 0, delay 574
+```
+
+The specification notes this case, but it breaks the requirement that the air
+never carries a word from an earlier lap or from the power-up contents. The
+reference keeps the written sample as the only good word, so the case fails
+until the unwritten set survives a delay increase.
 
 ## S1 at its own scale
 
