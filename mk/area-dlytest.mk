@@ -69,9 +69,13 @@ $(DLYT_BUILD)/unit.pass: $(DLYT_BUILD)/short/tb_dly tests/units/dly/run_cases.sh
 	@status=0; DLYT_TIMEOUT=$(DLYT_TIMEOUT) tests/units/dly/run_cases.sh $< tests/cases/dly/plant.txt fail $(DLYT_BUILD)/logs/plant \
 	    2>&1 | tee $(DLYT_BUILD)/logs/plant.log || status=$$?; \
 	$(call dlyt_check,test-dly-unit,$(DLYT_BUILD)/logs/plant.log,$$status)
-	@status=0; DLYT_TIMEOUT=$(DLYT_TIMEOUT) tests/units/dly/run_cases.sh $< tests/cases/dly/misses.txt fail $(DLYT_BUILD)/logs/misses \
-	    2>&1 | tee $(DLYT_BUILD)/logs/misses.log || status=$$?; \
-	$(call dlyt_check,test-dly-unit,$(DLYT_BUILD)/logs/misses.log,$$status)
+	@if ! grep -v '^#' tests/cases/dly/misses.txt | grep -q '[^[:space:]]'; then \
+	  echo "test-dly-unit: no listed misses"; \
+	else \
+	  status=0; DLYT_TIMEOUT=$(DLYT_TIMEOUT) tests/units/dly/run_cases.sh $< tests/cases/dly/misses.txt fail $(DLYT_BUILD)/logs/misses \
+	      2>&1 | tee $(DLYT_BUILD)/logs/misses.log || status=$$?; \
+	  $(call dlyt_check,test-dly-unit,$(DLYT_BUILD)/logs/misses.log,$$status); \
+	fi
 	touch $@
 
 CI_TARGETS += test-dly-unit

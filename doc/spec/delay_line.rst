@@ -139,11 +139,21 @@ power-up, everywhere else. The line keeps, per station on ``clk_bb``:
 A read index r is unwritten if r < L or if r lies in the hole. A missed write
 of period m sets the hole to [m, m] if it was empty, and otherwise sets
 hole_high = m. The hole therefore only grows, and good words between two
-misses are muted as well, which is safe. At each verdict, once the verdict
-is taken, the hole is emptied if r >= hole_high, so a later read never meets
-it again at the same delay. Note that a later increase of the delay can move
-the read index back into a former hole, and its words are then played
-although they were not written in this lap.
+misses are muted as well, which is safe.
+
+The hole is emptied after the verdict of the first period a with
+a - hole_high > 480,000, the largest delay that ``DLY_DELAY`` holds. It is
+not enough for the read index to have passed the hole, because a later
+increase of the delay moves r back over the missed words, whose SRAM
+contents are from an earlier lap or from power-up. ``DLY_STATUS`` [2]
+therefore stays set for 480,001 periods (about 10 s) after the last missed
+write, even when the reads have long left the hole.
+
+The C++ chain model must treat r as unwritten at the verdict of period a
+exactly when r < L or hole_low <= r <= hole_high, where a miss in period a
+enters the hole first, and the hole is cleared only after the verdict of
+the first period with a - hole_high > 480,000. A restart clears it at once,
+as below.
 
 The line restarts, with L moved to the next sample, an empty hole, g = 0 and
 ``last_good`` = 0, at ``rst_bb``, at every ``time_start`` and whenever

@@ -605,7 +605,7 @@ void Bench::check_output(int s, int64_t period, bool valid, int32_t left, int32_
                     if (verdict == Verdict::Late) line_next.count(line_next.late);
                     else line_next.count(line_next.unwritten);
                 }
-                if (line_next.hole && read >= line_next.hole_high) line_next.hole = false;
+                if (line_next.hole && period - line_next.hole_high > kMaxDelay) line_next.hole = false;
                 const int32_t out_left = scale(word_left, line_next.gain);
                 const int32_t out_right = scale(word_right, line_next.gain);
                 expected.push_back({out_left, out_right});
