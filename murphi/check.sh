@@ -48,11 +48,46 @@ run() {
     fi
 }
 
+# Run a planted fault, which must end in an error
+plant() {
+    local name=$1 source=$2
+    shift 2
+    echo "== $name (planted, must fail)"
+    sed "$@" "$source" > "$out/$name.m" || { failed=$((failed + 1)); return; }
+    if cmp -s "$source" "$out/$name.m"; then
+        echo "$name: FAIL, the plant did not change the model"
+        failed=$((failed + 1))
+        return
+    fi
+    if ! rumur --deadlock-detection stuck "$out/$name.m" --output "$out/$name.c" > "$out/$name.rumur.log" 2>&1 \
+        || ! gcc -O2 -mcx16 -o "$out/$name" "$out/$name.c" -lpthread > "$out/$name.gcc.log" 2>&1; then
+        echo "$name: did not build"
+        failed=$((failed + 1))
+        return
+    fi
+    timeout "$limit" "$out/$name" > "$out/$name.log" 2>&1
+    local status=$?
+    if [ $status -ne 124 ] && grep -q "error trace for the error" "$out/$name.log"; then
+        echo "$name: failed as it must"
+        grep -m 1 -E "Assertion failed|Invariant|violated" "$out/$name.log" | sed 's/^\s*/   /'
+        grep -A2 "^State Space Explored" "$out/$name.log" | tail -1 | sed 's/^\s*/   /'
+        passed=$((passed + 1))
+    else
+        echo "$name: FAIL, the planted fault was not caught (exit $status)"
+        failed=$((failed + 1))
+    fi
+}
+
 run ports "$here/ports.m" -e ''
 run replay_reset "$here/replay.m" -e ''
 run replay_reboot "$here/replay.m" -e 's/^  RESETS: 1;/  RESETS: 0;/'
 run replay_three_sessions "$here/replay.m" -e 's/^  NSESS: 2;/  NSESS: 3;/' -e '/^liveness/,$d'
 run pipeline "$here/pipeline.m" -e ''
+run delay_tags "$here/delay_tags.m" -e ''
+plant delay_tags_any_tag "$here/delay_tags.m" -e 's/matches := in_period & m.tag = tag;/matches := in_period;/'
+plant delay_tags_alias "$here/delay_tags.m" -e 's/!in_period & !old_in_flight() & /!in_period \& /'
+plant delay_tags_alias_data "$here/delay_tags.m" -e 's/!in_period & !old_in_flight() & /!in_period \& /' \
+    -e '/acknowledgement taken for another request/d'
 
 echo "$passed passed, $failed failed"
 [ $failed -eq 0 ]
