@@ -93,8 +93,9 @@ Architecture review
      - ``tests/units/common`` and ``make test-spec-common`` (each side reset
        alone in mid-traffic, a transfer in the first cycle after release), the
        reset cases of the Ethernet, scheduler and fabric benches, and the
-       top-level ``reset-*`` cases. The SRAM response tags are not built
-       (delay line open).
+       top-level ``reset-*`` cases. The SRAM response tags are covered by the
+       delay-path cases ``stale``, ``reset_sys`` and ``reset_bb`` and by the
+       Murphi model ``delay_tags`` (``make model``).
    * - R7
      - Losing the 25 MHz oscillator stops the router, the delay line and the
        monitors, so the air carries stale audio with no ramp and no alarm.
@@ -156,10 +157,12 @@ Second review
        words that were never written. After a 50 ms ``clk_sys`` reset the
        reads 8 s later return audio from one lap (10.92 s) earlier.
      - High
-     - The controller keeps the unwritten index range of each station and
-       mutes every read inside it (delay-line section of the specification).
-     - Delay-line unit test with a random-filled SRAM model and a 50 ms
-       ``clk_sys`` reset (open, delay line not built).
+     - Each delay line keeps its unwritten index range and mutes every read
+       inside it. A hole of missed writes is kept until no delay can reach
+       it (delay-line section of the specification).
+     - Delay-path cases ``s1_short`` and ``hole_then_longer``
+       (``make test-dly-unit``) with a random-filled SRAM model, and ``s1``
+       with a 50 ms ``clk_sys`` reset (``make test-dly-s1``).
    * - S2
      - With the studio clock 20 ppm slow, audio slots taken from the station
        timestamp leave one empty slot about every 417 packets, and with it

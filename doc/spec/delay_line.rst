@@ -79,6 +79,24 @@ response is stale: it is counted in ``DLY_STALE`` and otherwise ignored. This
 includes an acknowledgement or read word that arrives after the deadline of
 its period, and a response to a request sent before a reset.
 
+The tag rule was model-checked in Murphi only after the RTL had been
+written (run ``runs/2026-12-21-murphi-delay-tags.md``). The model holds one
+station's write and read, both crossings, each reset as a unit from both
+sides, the controller pipeline, a reset of either side at any step and a
+deadline at any step. It found no response taken for another request, no
+stale response accepted after a reset and no period without its verdict, so
+no new test came from it. It relies on two bounds that it does not prove.
+Tags repeat every 256 periods, so no request may stay on the ``clk_sys``
+side for 256 periods (5.3 ms). This holds because the arbiter answers within
+about 40 cycles (SRAM arbitration below) and a loss of ``clk_sys`` unlocks
+PLL_S, which asserts ``rst_sys`` and empties the crossings (Clocks and
+resets, Resets). Without the bound, the model takes an acknowledgement from
+256 periods earlier for the current write, and a ``rst_sys`` that then drops
+the real write leaves a word that is neither written nor in the hole. The
+other bound is that the controller pipeline drains before the first sample
+after ``rst_bb``, which is far later because the line waits for the next
+``time_start``.
+
 Each period ends with exactly one verdict, taken at the deadline in this
 order:
 
