@@ -30,7 +30,7 @@ packs it for the device.
 | --- | --- |
 | `make ci` | Everything that CI runs |
 | `make release` | Every full-size result from committed files: place and route of four seeds with the timing judge, crossing check, floorplan check, placement picture and bitstream, out-of-context runs of every unit, long benches, release cases of the top-level testbench, coverage and the netlist run |
-| `make model` | Murphi models of the redundancy and replay protocols (needs Debian's rumur) |
+| `make model` | Murphi models of the redundancy, replay and delay-path tag protocols (needs Debian's rumur) |
 | `make pinplan` | Regenerate the LPF and the pinout table from the pin plan |
 
 Make `build/` a link to a folder outside the checkout (for example under
@@ -52,7 +52,7 @@ The tools are Yosys 0.69 with its slang front end, nextpnr-ecp5 0.11.1 with
 | Top-level testbench against the model | Every DAC word of all four stations equal to the model (786,433 words per DAC and case) in every case, `reset-tx` included since d407893; delay 8 periods on every DAC, spread between channels 0.000 periods | 0f14d18, 9405a6e | runs/2026-12-21-tb-top-cases.md |
 | Line coverage of the RTL from the top-level cases | 96.5 % (91.0 % without the ROM tables) | 9405a6e | runs/2026-12-21-tb-coverage.md |
 | Four-state run after reset (Icarus) | No x or z on any output, planted x reported | see record | runs/2026-12-21-tb-fourstate.md |
-| Murphi models | Five configurations pass, largest 6,255,461 states in 122 s | 1f06837 | runs/2026-12-21-murphi-models.md |
+| Murphi models | Six configurations pass and three planted delay-tag rules fail, largest 6,255,461 states in 122 s | 1f06837, 6a0ae9b | runs/2026-12-21-murphi-models.md, runs/2026-12-21-murphi-delay-tags.md |
 | Out-of-context timing of every unit | Upconverter `clk_bb` 155 to 173 MHz, `sclk` 351 to 404 MHz; sideband generator 110.9 to 117.0 MHz; FM 116.7 to 117.5 MHz; combiner 125.5 to 128.8 MHz; scheduler and bridge `clk_bb` 84.6 to 94.6, `clk_sys` 151.0 to 158.7 MHz; rate tracker 98.1 to 101.1 MHz; Ethernet `rxc` 199.1, `clk_tx` 174.8, `clk_sys` 138.3 MHz or more | per record | runs/2026-12-21-*-ooc*.md, runs/2026-12-21-net-reset-fixes.md |
 | Targets fixed from the model | Crest, MER, upconverter image and spurs, resampler rejection, FM deviation and injection, rate tracker; each met by the model | per record | doc/spec/targets.rst, runs/2026-12-21-crest-targets.md |
 | Rate tracker under studio drift (unit) | Delay within 0.47 sample at +-100 ppm in the RTL bench, 0.0082 sample after 0.5 s in the model | 2fe3d34 | runs/2026-12-21-rt-unit-bench.md, runs/2026-12-21-rt-targets.md |
