@@ -150,8 +150,8 @@ Every word that the line plays must have been written in the current lap,
 because the SRAM holds the audio of an earlier lap, or random data after
 power-up, everywhere else. The line keeps, per station on ``clk_bb``:
 
-* the line start L, the first period in which the rate tracker gave a
-  sample after the last restart, and
+* the line start L, at first the first period in which the rate tracker
+  gave a sample after the last restart, and
 * one hole [hole_low, hole_high] of periods, possibly empty.
 
 A read index r is unwritten if r < L or if r lies in the hole. A missed write
@@ -159,19 +159,18 @@ of period m sets the hole to [m, m] if it was empty, and otherwise sets
 hole_high = m. The hole therefore only grows, and good words between two
 misses are muted as well, which is safe.
 
-The hole is emptied after the verdict of the first period a with
-a - hole_high > 480,000, the largest delay that ``DLY_DELAY`` holds. It is
-not enough for the read index to have passed the hole, because a later
-increase of the delay moves r back over the missed words, whose SRAM
-contents are from an earlier lap or from power-up. ``DLY_STATUS`` [2]
-therefore stays set for 480,001 periods (about 10 s) after the last missed
-write, even when the reads have long left the hole.
+At each verdict, once the verdict is taken, the hole is emptied if
+r >= hole_high, and L is moved to hole_high + 1. Moving L keeps the missed
+words unwritten when a later increase of the delay brings the read index
+back over them, because their SRAM contents are from an earlier lap or from
+power-up. Such an increase also mutes the good words written before the
+hole, which is safe, and a new miss starts a new hole instead of joining the
+old one.
 
 The C++ chain model must treat r as unwritten at the verdict of period a
 exactly when r < L or hole_low <= r <= hole_high, where a miss in period a
-enters the hole first, and the hole is cleared only after the verdict of
-the first period with a - hole_high > 480,000. A restart clears it at once,
-as below.
+enters the hole first. After that verdict, a hole with r >= hole_high is
+emptied and L becomes hole_high + 1.
 
 The line restarts, with L moved to the next sample, an empty hole, g = 0 and
 ``last_good`` = 0, at ``rst_bb``, at every ``time_start`` and whenever

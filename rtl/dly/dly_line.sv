@@ -49,7 +49,6 @@ module dly_line #(
     localparam logic [10:0] ROUND = 11'd1213;
     localparam logic [10:0] PRESENT = 11'd1216;
     localparam logic [5:0]  FULL_GAIN = 6'd48;
-    localparam logic [19:0] DELAY_LIMIT = 20'd480000;
     localparam logic        WRITE = 1'b0;
     localparam logic        READ = 1'b1;
 
@@ -288,14 +287,17 @@ module dly_line #(
                     else if (gain_step != 6'd0)
                         gain_step <= gain_step - 6'd1;
 
-                    // Empty the hole once no delay can reach it
-                    // The read passing the hole is not enough, because a later
-                    // increase of DLY_DELAY can move it back over the missed words.
-                    if (hole_valid && age_high > DELAY_LIMIT) hole_valid <= 1'b0;
-
                     elapsed <= age_step(elapsed);
                     age_low <= age_step(age_low);
                     age_high <= age_step(age_high);
+
+                    // Empty the hole once the read has passed it
+                    // The line start moves past the hole as well, because a later
+                    // increase of DLY_DELAY would otherwise read the missed words.
+                    if (hole_valid && active_wide <= age_high) begin
+                        hole_valid <= 1'b0;
+                        elapsed <= age_high;
+                    end
                 end
 
                 if (phase == PRESENT) in_period <= 1'b0;

@@ -98,13 +98,15 @@ struct Line {
     bool hole = false;
     int64_t hole_low = 0;
     int64_t hole_high = 0;
+    int64_t floor = -kNever;
     int64_t late[2] = {0, 0};
     int64_t unwritten[2] = {0, 0};
     int64_t missed[2] = {0, 0};
 
     bool same(const Line& other) const {
         return gain == other.gain && left == other.left && right == other.right && active == other.active &&
-               hole == other.hole && (!hole || (hole_low == other.hole_low && hole_high == other.hole_high));
+               floor == other.floor && hole == other.hole &&
+               (!hole || (hole_low == other.hole_low && hole_high == other.hole_high));
     }
     void merge(const Line& other) {
         for (int k = 0; k < 2; k++) {
@@ -582,7 +584,8 @@ void Bench::check_output(int s, int64_t period, bool valid, int32_t left, int32_
                 base.hole_high = period;
             }
             const bool unwritten =
-                read < station.line_start || (base.hole && read >= base.hole_low && read <= base.hole_high);
+                read < station.line_start || read <= base.floor ||
+                (base.hole && read >= base.hole_low && read <= base.hole_high);
             std::vector<Verdict> verdicts;
             if (unwritten) verdicts = {Verdict::Unwritten};
             else if (miss || outcome == Outcome::Bad) verdicts = {Verdict::Late};
@@ -605,7 +608,10 @@ void Bench::check_output(int s, int64_t period, bool valid, int32_t left, int32_
                     if (verdict == Verdict::Late) line_next.count(line_next.late);
                     else line_next.count(line_next.unwritten);
                 }
-                if (line_next.hole && period - line_next.hole_high > kMaxDelay) line_next.hole = false;
+                if (line_next.hole && read >= line_next.hole_high) {
+                    line_next.hole = false;
+                    line_next.floor = line_next.hole_high;
+                }
                 const int32_t out_left = scale(word_left, line_next.gain);
                 const int32_t out_right = scale(word_right, line_next.gain);
                 expected.push_back({out_left, out_right});
@@ -650,8 +656,10 @@ bool Bench::check_status(int s, uint32_t value, int64_t period) {
     for (const Line& line : station.candidates) {
         const bool muted = line.gain == 0;
         const bool changing = station.requested != line.active;
-        const bool below_now = period - line.active < station.line_start || line.hole;
-        const bool below_before = period - 1 - line.active < station.line_start || line.hole;
+        const bool below_now = period - line.active < station.line_start || period - line.active <= line.floor ||
+                               line.hole;
+        const bool below_before = period - 1 - line.active < station.line_start ||
+                                  period - 1 - line.active <= line.floor || line.hole;
         if (bool(value & 1) == muted && bool((value >> 1) & 1) == changing &&
             (range_bit == below_now || range_bit == below_before))
             return true;
