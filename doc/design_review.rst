@@ -158,8 +158,8 @@ Second review
        reads 8 s later return audio from one lap (10.92 s) earlier.
      - High
      - Each delay line keeps its unwritten index range and mutes every read
-       inside it. A hole of missed writes is kept until no delay can reach
-       it (delay-line section of the specification).
+       inside it. Once the reads pass a hole of missed writes, the line start
+       moves past it (delay-line section of the specification).
      - Delay-path cases ``s1_short`` and ``hole_then_longer``
        (``make test-dly-unit``) with a random-filled SRAM model, and ``s1``
        with a 50 ms ``clk_sys`` reset (``make test-dly-s1``).

@@ -45,11 +45,11 @@ tb_dly: hole_then_longer passed in 11 s (rerun with +seed=15067)
 | Planted case `wrong_delay` | caught | caught |
 | Listed misses | `hole_then_longer` fails as listed | none |
 | `hole_then_longer`, station 0 | plays random SRAM words from period 2400 | 6 more unwritten verdicts than the other stations, muted |
-| `make synth-dly`, whole `dly_top` | 10,437 LUT (runs/2026-12-21-dly-ooc.md) | 10,405 LUT, 7,127 FF, 8 DP16KD, 16 MULT18X18D |
+| `make synth-dly`, whole `dly_top` | 10,437 LUT, 7,127 FF, 8 DP16KD, 16 MULT18X18D | 10,405 LUT, 7,127 FF, 8 DP16KD, 16 MULT18X18D |
 
-The first version synthesized to 10,488 LUT. The count after the change is
-below the older record, which was taken at an earlier commit of the path,
-so the difference is not all due to this change.
+The before column was synthesized from d778811 in the scratch copy and
+equals the figure in runs/2026-12-21-dly-ooc.md. The first version
+synthesized to 10,488 LUT.
 
 `make lint-dly` (Verilator `-Wall`) passes. The whole `make test-dly-unit`
 took 1 min 41 s on a loaded machine.
