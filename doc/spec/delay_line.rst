@@ -90,9 +90,10 @@ Tags repeat every 256 periods, so no request may stay on the ``clk_sys``
 side for 256 periods (5.3 ms). This holds because the arbiter answers within
 about 40 cycles (SRAM arbitration below) and a loss of ``clk_sys`` unlocks
 PLL_S, which asserts ``rst_sys`` and empties the crossings (Clocks and
-resets, Resets). Without the bound, the model takes an acknowledgement from
-256 periods earlier for the current write, and a ``rst_sys`` that then drops
-the real write leaves a word that is neither written nor in the hole. The
+resets, Resets). Without the bound, the model takes the late acknowledgement
+of an earlier period with the same tag for the current write, and a
+``rst_sys`` that then drops the real write leaves a word that is neither
+written nor in the hole. The
 other bound is that the controller pipeline drains before the first sample
 after ``rst_bb``, which is far later because the line waits for the next
 ``time_start``.
