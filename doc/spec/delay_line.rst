@@ -79,6 +79,25 @@ response is stale: it is counted in ``DLY_STALE`` and otherwise ignored. This
 includes an acknowledgement or read word that arrives after the deadline of
 its period, and a response to a request sent before a reset.
 
+The tag rule was model-checked in Murphi only after the RTL had been
+written (run ``runs/2026-12-21-murphi-delay-tags.md``). The model holds one
+station's write and read, both crossings, each reset as a unit from both
+sides, the controller pipeline, a reset of either side at any step and a
+deadline at any step. It found no response taken for another request, no
+stale response accepted after a reset and no period without its verdict, so
+no new test came from it. It relies on two bounds that it does not prove.
+Tags repeat every 256 periods, so no request may stay on the ``clk_sys``
+side for 256 periods (5.3 ms). This holds because the arbiter answers within
+about 40 cycles (SRAM arbitration below) and a loss of ``clk_sys`` unlocks
+PLL_S, which asserts ``rst_sys`` and empties the crossings (Clocks and
+resets, Resets). Without the bound, the model takes the late acknowledgement
+of an earlier period with the same tag for the current write, and a
+``rst_sys`` that then drops the real write leaves a word that is neither
+written nor in the hole. The
+other bound is that the controller pipeline drains before the first sample
+after ``rst_bb``, which is far later because the line waits for the next
+``time_start``.
+
 Each period ends with exactly one verdict, taken at the deadline in this
 order:
 
@@ -132,18 +151,27 @@ Every word that the line plays must have been written in the current lap,
 because the SRAM holds the audio of an earlier lap, or random data after
 power-up, everywhere else. The line keeps, per station on ``clk_bb``:
 
-* the line start L, the first period in which the rate tracker gave a
-  sample after the last restart, and
+* the line start L, at first the first period in which the rate tracker
+  gave a sample after the last restart, and
 * one hole [hole_low, hole_high] of periods, possibly empty.
 
 A read index r is unwritten if r < L or if r lies in the hole. A missed write
 of period m sets the hole to [m, m] if it was empty, and otherwise sets
 hole_high = m. The hole therefore only grows, and good words between two
-misses are muted as well, which is safe. At each verdict, once the verdict
-is taken, the hole is emptied if r >= hole_high, so a later read never meets
-it again at the same delay. Note that a later increase of the delay can move
-the read index back into a former hole, and its words are then played
-although they were not written in this lap.
+misses are muted as well, which is safe.
+
+At each verdict, once the verdict is taken, the hole is emptied if
+r >= hole_high, and L is moved to hole_high + 1. Moving L keeps the missed
+words unwritten when a later increase of the delay brings the read index
+back over them, because their SRAM contents are from an earlier lap or from
+power-up. Such an increase also mutes the good words written before the
+hole, which is safe, and a new miss starts a new hole instead of joining the
+old one.
+
+The C++ chain model must treat r as unwritten at the verdict of period a
+exactly when r < L or hole_low <= r <= hole_high, where a miss in period a
+enters the hole first. After that verdict, a hole with r >= hole_high is
+emptied and L becomes hole_high + 1.
 
 The line restarts, with L moved to the next sample, an empty hole, g = 0 and
 ``last_good`` = 0, at ``rst_bb``, at every ``time_start`` and whenever

@@ -287,12 +287,17 @@ module dly_line #(
                     else if (gain_step != 6'd0)
                         gain_step <= gain_step - 6'd1;
 
-                    // Empty the hole once the read has reached its end
-                    if (hole_valid && active_wide <= age_high) hole_valid <= 1'b0;
-
                     elapsed <= age_step(elapsed);
                     age_low <= age_step(age_low);
                     age_high <= age_step(age_high);
+
+                    // Empty the hole once the read has passed it
+                    // The line start moves past the hole as well, because a later
+                    // increase of DLY_DELAY would otherwise read the missed words.
+                    if (hole_valid && active_wide <= age_high) begin
+                        hole_valid <= 1'b0;
+                        elapsed <= age_high;
+                    end
                 end
 
                 if (phase == PRESENT) in_period <= 1'b0;
