@@ -120,7 +120,7 @@ whose stamp is the output time less D. The interpolator is measured open
 loop at the ratio 65/64, where every image of the tone falls on its own bin
 of a 65,536-point transform.
 
-.. list-table:: Delay loop over 10 s of audio at -100, -20, 0, +20 and +100 ppm
+.. list-table:: Delay loop over 10 s of audio at -250, -100, -20, 0, +20, +100 and +250 ppm
    :header-rows: 1
 
    * - Quantity
@@ -128,16 +128,16 @@ of a 65,536-point transform.
      - Model
    * - Worst delay error at full gain
      - below 0.5 sample
-     - 0.452 sample
+     - 0.463 sample (at +250 ppm)
    * - Worst delay error after 0.5 s
      - below 0.02 sample
-     - 0.0082 sample
+     - 0.0181 sample (at +250 ppm)
    * - Full gain after the first sample
      - within 20 ms
      - 2.1 ms
    * - Settling to 0.1 sample
      - within 0.25 s
-     - 171 ms (at -100 ppm)
+     - 199 ms (at -250 ppm)
    * - RT_RATIO at the end
      - within 1 ppm of the offset
      - within 0.02 ppm
@@ -157,7 +157,25 @@ of a 65,536-point transform.
 
 ``make measure-rt`` repeats these measurements and fails if any figure misses
 its target. The worst error at full gain is the residual of the acquisition
-jump, which the loop takes out within the settling time.
+jump, which the loop takes out within the settling time. The figures are from
+the run record ``runs/2026-12-21-rt-drift-limit.md``.
+
+Drift limit
+~~~~~~~~~~~
+
+The tracker holds the delay within one 48 kHz sample, and within every target
+above, for a studio clock up to 250 ppm away from station time. This is the
+tracker's drift limit. Beyond it the delay error after 0.5 s is the first
+target to go: 0.0214 sample at +300 ppm, and at +-500 ppm the error at full
+gain reaches 0.627 sample as well. The residual grows with the offset because
+the stamps inside a packet are nominal, so the loop sees a sawtooth of
+153,600 x offset ticks at each packet start (38 ticks at 250 ppm) and passes
+a part of it.
+
+A path that did not track would slip by one sample every 1 / offset samples.
+At 250 ppm that is one sample in 4,000, so four samples take 16,000 samples
+(0.33 s) and five take 20,000 samples (0.42 s). The top-level drift cases run
+at least that long at the limit, so a frozen loop cannot pass them.
 
 Resources and timing
 ~~~~~~~~~~~~~~~~~~~~

@@ -9,7 +9,9 @@
 #include <vector>
 
 #include "comb.h"
+#include "dly.h"
 #include "fm.h"
+#include "rt.h"
 #include "sbg.h"
 #include "upc.h"
 
@@ -94,32 +96,39 @@ std::vector<RegisterWrite> read_register_writes(const std::string& path);
 enum class Stage {
     HostLink,
     Scheduler,
+    RateTracker,
+    DelayLine,
     FmComposite,
     Sideband,
     Combiner,
     Upconverter,
 };
 
-constexpr int kStageCount = 6;
+constexpr int kStageCount = 8;
 
 const char* stage_name(Stage stage);
 
 // Stream scheduler outputs during one clk_bb cycle, one bit per station
+// The pull answer fields are shared by the stations, as sched_top gives them.
 struct TickFeed {
-    uint8_t audio_valid = 0;
-    std::array<int32_t, kStations> left{};
-    std::array<int32_t, kStations> right{};
+    uint8_t pull_answer = 0;
+    int pull_status = 0;
+    int32_t pull_left = 0;
+    int32_t pull_right = 0;
+    uint32_t pull_seconds = 0;
+    uint32_t pull_ticks = 0;
     uint8_t rds_valid = 0;
     uint32_t rds_block = 0;
     uint8_t station_lost = 0;
 };
 
 // Source of the scheduler outputs, called once per tick in tick order
-// rds_ready tells which FM units take an RDS block in this cycle.
+// rds_ready tells which FM units take an RDS block in this cycle, and
+// pull_request which rate trackers pull in it.
 class ChainFeed {
 public:
     virtual ~ChainFeed() = default;
-    virtual TickFeed tick(int64_t n, uint8_t rds_ready) = 0;
+    virtual TickFeed tick(int64_t n, uint8_t rds_ready, uint8_t pull_request) = 0;
     virtual bool carrier(int station, uint32_t symbol, int position, uint32_t& word) = 0;
 };
 
@@ -153,6 +162,14 @@ public:
                        const CombSample& sum)>
         probe;
 
+    // Called with every sample that the delay line hands to the FM unit
+    std::function<void(int station, int64_t n, int32_t left, int32_t right)> audio_probe;
+
+    // What the SRAM did in one period, all good when not set
+    std::function<DlyAccess(int station, int64_t period)> sram_access;
+
+    const RateTracker& tracker(int station) const { return audio_[station].tracker; }
+    const DelayLine& delay_line(int station) const { return *audio_[station].line; }
     const FmModulator& fm(int station) const { return *fm_[station]; }
     const Combiner& combiner(int station) const { return *combiner_[station]; }
     const UpcCore& upconverter(int station) const { return *upc_[station]; }
@@ -170,6 +187,28 @@ private:
         int32_t right;
     };
 
+    // Rate tracker with its pull sequence as rt_tracker runs it, and the delay line
+    enum class Pull { Idle, Request, Wait };
+
+    struct AudioPath {
+        explicit AudioPath(uint32_t ticks_per_second) : tracker(ticks_per_second), line(new DelayLine) {}
+        RateTracker tracker;
+        RtConfig config;
+        std::unique_ptr<DelayLine> line;
+        Pull pull = Pull::Idle;
+        int64_t request_tick = 0;
+        int remaining = 0;
+        int64_t job_tick = 0;
+        bool have_result = false;
+        int32_t result_left = 0;
+        int32_t result_right = 0;
+        bool written = false;
+        int32_t written_left = 0;
+        int32_t written_right = 0;
+    };
+
+    void finish_job(AudioPath& path);
+
     ExciterConfig config_;
     ChainFeed* feed_;
     bool running_ = false;
@@ -182,7 +221,8 @@ private:
     std::array<bool, kStations> enable_{};
     std::unique_ptr<SbgModel> sbg_;
     std::array<std::deque<Pending>, kStations> pending_;
-    std::array<std::deque<Audio>, kStations> audio_;
+    std::array<std::deque<Audio>, kStations> fm_audio_;
+    std::vector<AudioPath> audio_;
     std::array<FmSample, kStations> carrier_{};
     SbgOutput sideband_;
 

@@ -26,7 +26,7 @@ public:
     // Run the cycles before the start, with station time valid but not running
     void prime(int64_t from_tick, int64_t start_tick);
 
-    TickFeed tick(int64_t n, uint8_t rds_ready) override;
+    TickFeed tick(int64_t n, uint8_t rds_ready, uint8_t pull_request) override;
     bool carrier(int station, uint32_t symbol, int position, uint32_t& word) override;
 
     const SchedModel& scheduler() const { return live_.model; }
@@ -44,7 +44,7 @@ private:
         int64_t now = 0;
     };
 
-    SchedOutputs cycle(Cursor& cursor, int64_t n, bool running, bool start, uint8_t rds_ready);
+    SchedOutputs cycle(Cursor& cursor, int64_t n, bool running, bool start, uint8_t rds_ready, uint8_t pull_request);
 
     int64_t ticks_per_second_;
     std::vector<StreamPacket> packets_;

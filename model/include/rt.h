@@ -78,6 +78,13 @@ public:
     void job(uint32_t seconds, uint32_t ticks, const RtConfig& config, const Source& source,
              int32_t& left, int32_t& right);
 
+    // The same job in three steps, for a caller that answers each pull in its
+    // own clock cycle: the pull count, one call per answer while it returns
+    // true, then the output
+    int begin();
+    bool take_pull(const RtAnswer& answer);
+    void finish(uint32_t seconds, uint32_t ticks, const RtConfig& config, int32_t& left, int32_t& right);
+
     // Run the interpolator at a fixed ratio offset, without the loop
     void open_loop(int64_t delta, const Source& source, int32_t& left, int32_t& right);
 
@@ -101,6 +108,7 @@ private:
     int32_t last_right_ = 0;
     int fresh_ = 0;
     bool timed_ = false;
+    bool was_timed_ = false;
     bool present_ = false;
     uint32_t stamp_seconds_ = 0;
     uint32_t stamp_ticks_ = 0;

@@ -45,6 +45,8 @@ const char* stage_name(Stage stage) {
     switch (stage) {
     case Stage::HostLink: return "host link";
     case Stage::Scheduler: return "stream scheduler";
+    case Stage::RateTracker: return "rate tracker";
+    case Stage::DelayLine: return "delay line";
     case Stage::FmComposite: return "FM composite and modulator";
     case Stage::Sideband: return "sideband generator";
     case Stage::Combiner: return "hybrid combiner";
@@ -63,6 +65,7 @@ Exciter::Exciter(const ExciterConfig& config, ChainFeed* feed) : config_(config)
         fm_[station] = std::make_unique<FmModulator>(tps);
         combiner_[station] = std::make_unique<Combiner>(tps);
         upc_[station] = std::make_unique<UpcCore>(config_.ticks_per_second, kCombOutputPhase);
+        audio_.emplace_back(uint32_t(tps));
     }
     sbg_ = std::make_unique<SbgModel>(uint32_t(tps), [this](int station, uint32_t symbol, int position, uint32_t& word) {
         return feed_->carrier(station, symbol, position, word);
@@ -78,6 +81,8 @@ bool Exciter::stage_present(Stage stage) const {
     switch (stage) {
     case Stage::HostLink:
     case Stage::Scheduler:
+    case Stage::RateTracker:
+    case Stage::DelayLine:
     case Stage::FmComposite:
     case Stage::Sideband:
     case Stage::Combiner:
@@ -106,7 +111,14 @@ bool Exciter::write(uint32_t address, uint32_t value) {
     const uint32_t offset = address & 0xFF;
     FmRegisters& fm = fm_[station]->regs;
     CombRegisters& comb = combiner_[station]->regs;
+    AudioPath& path = audio_[station];
     switch (offset) {
+    case 0x00: path.config.target_delay = value & 0x7FFFF; return true;
+    case 0x04: path.config.kp = value & 0xF; path.config.ki = (value >> 8) & 0xF; return true;
+    case 0x18: path.line->set_delay(value); return true;
+    case 0x08: case 0x0C: case 0x10: case 0x14: case 0x1C: case 0x20: case 0x24: case 0x28: case 0x2C:
+    case 0x30: case 0x34: case 0x38: case 0x3C:
+        return true;
     case 0x40: fm.preemphasis = value & 3; fm.mono = (value >> 2) & 1; return true;
     case 0x44: fm.deviation = value & 0xFFFF; return true;
     case 0x48: fm.pilot_level = value & 0xFFFF; return true;
@@ -123,6 +135,14 @@ bool Exciter::write(uint32_t address, uint32_t value) {
     }
 }
 
+void Exciter::finish_job(AudioPath& path) {
+    const int64_t due = path.job_tick + RateTracker::kPeriod;
+    path.tracker.finish(uint32_t(due / config_.ticks_per_second), uint32_t(due % config_.ticks_per_second), path.config,
+                        path.result_left, path.result_right);
+    path.have_result = true;
+    path.pull = Pull::Idle;
+}
+
 void Exciter::start(uint32_t start_seconds) {
     tick_ = int64_t(start_seconds) * config_.ticks_per_second;
     running_ = true;
@@ -132,7 +152,15 @@ void Exciter::start(uint32_t start_seconds) {
         combiner_[station]->start(start_seconds);
         upc_[station]->reset();
         pending_[station].clear();
-        audio_[station].clear();
+        fm_audio_[station].clear();
+
+        // Clear the tracker and start the line at the first period it writes
+        AudioPath& path = audio_[station];
+        path.tracker.restart();
+        path.line->start(tick_ / kTicksPerAudio + 1);
+        path.pull = Pull::Idle;
+        path.have_result = false;
+        path.written = false;
         carrier_[station] = FmSample{};
         state_changes_[station].clear();
         sideband_state_[station] = kSbgMute;
@@ -152,9 +180,72 @@ std::array<UpcPair, kStations> Exciter::tick() {
 
     // Scheduler outputs of this cycle, with the FIFO state as the cycle starts
     uint8_t rds_ready = 0;
-    for (int station = 0; station < kStations; station++)
+    uint8_t pull_request = 0;
+    for (int station = 0; station < kStations; station++) {
         if (fm_[station]->rds_fifo_level() < kFmRdsFifoDepth) rds_ready |= uint8_t(1u << station);
-    const TickFeed feed = feed_->tick(n, rds_ready);
+        AudioPath& path = audio_[station];
+        if (path.pull == Pull::Request && path.request_tick == n) {
+            pull_request |= uint8_t(1u << station);
+            path.pull = Pull::Wait;
+        }
+    }
+    const TickFeed feed = feed_->tick(n, rds_ready, pull_request);
+
+    // Rate trackers and delay lines
+    for (int station = 0; station < kStations; station++) {
+        AudioPath& path = audio_[station];
+        const int64_t phase_audio = (n - start) % kTicksPerAudio;
+
+        // Take an answer, or give up 32 cycles after the request
+        if (path.pull == Pull::Wait) {
+            bool more = false;
+            if (feed.pull_answer >> station & 1) {
+                RtAnswer answer;
+                answer.status = feed.pull_status;
+                answer.left = feed.pull_left;
+                answer.right = feed.pull_right;
+                answer.seconds = feed.pull_seconds;
+                answer.ticks = feed.pull_ticks;
+                more = path.tracker.take_pull(answer) && --path.remaining > 0;
+            } else if (n == path.request_tick + 32) {
+                path.tracker.take_pull(RtAnswer{});
+            } else {
+                continue;
+            }
+            if (more) {
+                path.pull = Pull::Request;
+                path.request_tick = n + 2;
+            } else {
+                finish_job(path);
+            }
+        }
+
+        // Present the last result and start the next job
+        if (phase_audio == RateTracker::kPeriod / 2 && n > start) {
+            path.written = path.have_result;
+            path.written_left = path.result_left;
+            path.written_right = path.result_right;
+            path.job_tick = n;
+            path.remaining = path.tracker.begin();
+            if (path.remaining > 0) {
+                path.pull = Pull::Request;
+                path.request_tick = n + 3;
+            } else {
+                finish_job(path);
+            }
+        }
+
+        // Write and read the line, and hand its output to the FM unit
+        if (phase_audio == kDlyOutputPhase && path.written) {
+            const int64_t period = n / kTicksPerAudio;
+            const DlyAccess access = sram_access ? sram_access(station, period) : DlyAccess{};
+            int32_t left = 0;
+            int32_t right = 0;
+            path.line->period(period, path.written_left, path.written_right, access, left, right);
+            fm_audio_[station].push_back({n, left, right});
+            if (audio_probe) audio_probe(station, n, left, right);
+        }
+    }
 
     // Combine slot m - 1 at the slot boundary and present it at phase 56
     if (phase == 0 && n > start) {
@@ -191,7 +282,7 @@ std::array<UpcPair, kStations> Exciter::tick() {
         // FM sample m, with the audio of every earlier slot and the RDS
         // blocks written before this cycle
         if (phase == kFmRdsPopPhase) {
-            auto& audio = audio_[station];
+            auto& audio = fm_audio_[station];
             while (!audio.empty() && audio.front().tick < m * kTicksPerBaseband) {
                 fm.audio(audio.front().left, audio.front().right);
                 audio.pop_front();
@@ -199,7 +290,6 @@ std::array<UpcPair, kStations> Exciter::tick() {
             carrier_[station] = fm.step();
         }
         if ((feed.rds_valid & rds_ready) >> station & 1) fm.rds_write(feed.rds_block);
-        if (feed.audio_valid >> station & 1) audio_[station].push_back({n, feed.left[station], feed.right[station]});
     }
 
     // Step every upconverter core

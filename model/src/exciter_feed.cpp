@@ -14,11 +14,13 @@ SchedFeed::SchedFeed(int64_t ticks_per_second, std::vector<StreamPacket> packets
 
 void SchedFeed::prime(int64_t from_tick, int64_t start_tick) {
     start_tick_ = start_tick;
-    for (int64_t n = from_tick; n < start_tick; n++) cycle(live_, n, false, false, 0xF);
+    for (int64_t n = from_tick; n < start_tick; n++) cycle(live_, n, false, false, 0xF, 0);
 }
 
-SchedOutputs SchedFeed::cycle(Cursor& cursor, int64_t n, bool running, bool start, uint8_t rds_ready) {
+SchedOutputs SchedFeed::cycle(Cursor& cursor, int64_t n, bool running, bool start, uint8_t rds_ready,
+                              uint8_t pull_request) {
     SchedInputs in;
+    in.pull_request = pull_request;
     in.time_start = start;
     in.time_running = running;
     in.tick = n;
@@ -44,14 +46,15 @@ SchedOutputs SchedFeed::cycle(Cursor& cursor, int64_t n, bool running, bool star
     return out;
 }
 
-TickFeed SchedFeed::tick(int64_t n, uint8_t rds_ready) {
-    const SchedOutputs out = cycle(live_, n, true, n == start_tick_, rds_ready);
+TickFeed SchedFeed::tick(int64_t n, uint8_t rds_ready, uint8_t pull_request) {
+    const SchedOutputs out = cycle(live_, n, true, n == start_tick_, rds_ready, pull_request);
     TickFeed feed;
-    feed.audio_valid = out.audio_valid;
-    for (int station = 0; station < kStations; station++) {
-        feed.left[station] = out.left[station];
-        feed.right[station] = out.right[station];
-    }
+    feed.pull_answer = out.pull_answer;
+    feed.pull_status = int(out.pull_status);
+    feed.pull_left = out.pull_left;
+    feed.pull_right = out.pull_right;
+    feed.pull_seconds = out.pull_seconds;
+    feed.pull_ticks = out.pull_ticks;
     feed.rds_valid = out.rds_valid;
     feed.rds_block = out.rds_block;
     feed.station_lost = out.station_lost;
@@ -68,7 +71,7 @@ bool SchedFeed::carrier(int station, uint32_t symbol, int position, uint32_t& wo
 
     // Run the copy on to the probe cycle of this station's job
     const int64_t probe = batch + kJobCycles * station;
-    while (job_.now < probe) cycle(job_, job_.now, true, false, 0);
+    while (job_.now < probe) cycle(job_, job_.now, true, false, 0, 0);
 
     // Read on a second copy and take the answer two cycles later
     SchedModel copy = job_.model;

@@ -68,6 +68,7 @@ void RateTracker::restart() {
     last_right_ = 0;
     fresh_ = 0;
     timed_ = false;
+    was_timed_ = false;
     present_ = false;
     stamp_seconds_ = 0;
     stamp_ticks_ = 0;
@@ -126,7 +127,15 @@ int32_t RateTracker::output(int32_t value) const {
 
 void RateTracker::job(uint32_t seconds, uint32_t ticks, const RtConfig& config, const Source& source,
                       int32_t& left, int32_t& right) {
-    const bool was_timed = timed_;
+    const int count = begin();
+    for (int k = 0; k < count; k++)
+        if (!take_pull(source())) break;
+    finish(seconds, ticks, config, left, right);
+}
+
+int RateTracker::begin() {
+    was_timed_ = timed_;
+    pulls_ = 0;
 
     // Choose the number of pulls
     int count = 1;
@@ -140,21 +149,26 @@ void RateTracker::job(uint32_t seconds, uint32_t ticks, const RtConfig& config, 
         fraction_ = static_cast<uint32_t>(sum);
         count = 1 + static_cast<int>(sum >> 32);
     }
+    return count;
+}
 
-    // Pull, stopping at the first answer without a stream
-    pulls_ = 0;
-    for (int k = 0; k < count; k++) {
-        const RtAnswer answer = source();
-        pulls_++;
-        if (answer.status != kRtMissing && answer.status != kRtSample) {
-            timed_ = false;
-            present_ = false;
-            fresh_ = 0;
-            break;
-        }
-        timed_ = true;
-        take(answer);
+bool RateTracker::take_pull(const RtAnswer& answer) {
+    pulls_++;
+
+    // Stop at the first answer without a stream
+    if (answer.status != kRtMissing && answer.status != kRtSample) {
+        timed_ = false;
+        present_ = false;
+        fresh_ = 0;
+        return false;
     }
+    timed_ = true;
+    take(answer);
+    return true;
+}
+
+void RateTracker::finish(uint32_t seconds, uint32_t ticks, const RtConfig& config, int32_t& left, int32_t& right) {
+    const bool was_timed = was_timed_;
 
     // Compare the stamp of the output position with its due time
     if (timed_) {

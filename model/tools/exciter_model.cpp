@@ -69,15 +69,29 @@ public:
 
     void attach(const Exciter* exciter) { exciter_ = exciter; }
 
-    TickFeed tick(int64_t n, uint8_t rds_ready) override {
+    // Answer each pull at least six cycles later, one station a cycle, with
+    // the next studio sample, the first one stamped after the first pull
+    TickFeed tick(int64_t n, uint8_t rds_ready, uint8_t pull_request) override {
         TickFeed feed;
         for (int station = 0; station < kStations; station++) {
-            if (n % kTicksPerAudio == kTicksPerAudio / 2) {
-                const StereoSample sample = generator_.audio_sample(station, n / kTicksPerAudio);
-                feed.audio_valid |= uint8_t(1u << station);
-                feed.left[station] = int32_t(floor_shift(sample.left, 6));
-                feed.right[station] = int32_t(floor_shift(sample.right, 6));
+            if (pull_request >> station & 1) {
+                due_[station] = std::max(n + 6, last_due_ + 1);
+                last_due_ = due_[station];
             }
+            if (due_[station] != n) continue;
+            if (next_[station] < 0) {
+                next_[station] = 0;
+                while (stamp(next_[station]) < n) next_[station] += kAudioSamplesPerPacket;
+            }
+            const int64_t index = next_[station]++;
+            const StereoSample sample = generator_.audio_sample(station, index);
+            const int64_t tps = generator_.config().ticks_per_second;
+            feed.pull_answer = uint8_t(1u << station);
+            feed.pull_status = kRtSample;
+            feed.pull_left = int32_t(floor_shift(sample.left, 6));
+            feed.pull_right = int32_t(floor_shift(sample.right, 6));
+            feed.pull_seconds = uint32_t(stamp(index) / tps);
+            feed.pull_ticks = uint32_t(stamp(index) % tps);
         }
 
         // Offer one RDS block per slot to each station in turn
@@ -100,8 +114,16 @@ public:
 private:
     const PacketGenerator& generator_;
     std::array<int, kStations> carriers_;
+    int64_t stamp(int64_t index) const {
+        return generator_.audio_packet_tick(index / kAudioSamplesPerPacket) +
+               kTicksPerAudio * (index % kAudioSamplesPerPacket);
+    }
+
     const Exciter* exciter_ = nullptr;
     std::array<int64_t, kStations> rds_index_{};
+    std::array<int64_t, kStations> due_{-1, -1, -1, -1};
+    int64_t last_due_ = -1;
+    std::array<int64_t, kStations> next_{-1, -1, -1, -1};
 };
 
 std::array<int, kStations> carrier_counts(const std::vector<RegisterWrite>& writes) {

@@ -3,6 +3,7 @@
 #include <cmath>
 #include <complex>
 #include <cstdio>
+#include <cstdlib>
 #include <vector>
 
 #include "rt.h"
@@ -132,8 +133,13 @@ ToneResult tone(int bin) {
 
 }  // namespace
 
-int main() {
+int main(int argc, char** argv) {
     const double seconds = 10.0;
+
+    // Take other drifts from the command line, for runs beyond the limit
+    std::vector<double> drifts = {-250.0, -100.0, -20.0, 0.0, 20.0, 100.0, 250.0};
+    if (argc > 1) drifts.clear();
+    for (int index = 1; index < argc; index++) drifts.push_back(std::atof(argv[index]));
 
     // Delay loop against the studio clock
     std::printf("rt_measure: delay loop, %.0f s of audio per drift, second of %u ticks\n", seconds, kTps);
@@ -144,7 +150,7 @@ int main() {
     double settle = 0;
     double acquire = 0;
     double ratio_error = 0;
-    for (double ppm : {-100.0, -20.0, 0.0, 20.0, 100.0}) {
+    for (double ppm : drifts) {
         const DriftResult result = drift(ppm, seconds);
         std::printf("rt_measure: %+8.0f %10.4f %10.4f %12.4f %12.4f %10.3f\n", ppm, result.acquired, result.settled,
                     result.worst_full, result.worst_after, result.ratio);

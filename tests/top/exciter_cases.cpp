@@ -606,27 +606,14 @@ void check_replies(tb::Harness& harness) {
 // lead of 2 to 8 ms.
 constexpr int64_t kRouterTicks = 128;
 
-// Scheduler stage that also keeps the audio handed to the FM unit of station 0
+// Audio handed to the FM unit of station 0
 struct AudioOut {
     int64_t tick;
     int32_t left;
     int32_t right;
 };
 
-class RecordingFeed : public narval::SchedFeed {
-public:
-    using narval::SchedFeed::SchedFeed;
-
-    narval::TickFeed tick(int64_t n, uint8_t rds_ready) override {
-        const narval::TickFeed feed = narval::SchedFeed::tick(n, rds_ready);
-        if (feed.audio_valid & 1) audio.push_back({n, feed.left[0], feed.right[0]});
-        return feed;
-    }
-
-    std::vector<AudioOut> audio;
-};
-
-std::unique_ptr<RecordingFeed> scheduler_feed(tb::Harness& harness) {
+std::unique_ptr<narval::SchedFeed> scheduler_feed(tb::Harness& harness) {
     std::vector<narval::StreamPacket> packets;
     for (int port = 0; port < tb::kPorts; port++) {
         for (const tb::Frame& frame : harness.ports[port].sent) {
@@ -645,7 +632,7 @@ std::unique_ptr<RecordingFeed> scheduler_feed(tb::Harness& harness) {
         }
     }
     harness.note("stream packets for the scheduler model: " + std::to_string(packets.size()));
-    return std::make_unique<RecordingFeed>(kTps, std::move(packets));
+    return std::make_unique<narval::SchedFeed>(kTps, std::move(packets));
 }
 
 // Delay of each studio sample from its stamp to the FM input of station 0
@@ -690,6 +677,10 @@ void check_samples(tb::Harness& harness) {
     config.ticks_per_second = kTps;
     config.registers = scenario.chain_registers;
     narval::Exciter chain(config, feed.get());
+    std::vector<AudioOut> audio;
+    chain.audio_probe = [&audio](int station, int64_t n, int32_t left, int32_t right) {
+        if (station == 0) audio.push_back({n, left, right});
+    };
     std::string missing;
     for (const auto& name : chain.missing_stages()) missing += (missing.empty() ? "" : ", ") + name;
     if (!missing.empty()) {
@@ -750,7 +741,7 @@ void check_samples(tb::Harness& harness) {
     if (scenario.stated_delay > 0)
         harness.check("pipeline delay equals the stated one", all_equal && results[0].delay == scenario.stated_delay,
                       std::to_string(results[0].delay) + " periods against " + std::to_string(scenario.stated_delay));
-    if (scenario.measure_delay) check_audio_delay(harness, feed->audio);
+    if (scenario.measure_delay) check_audio_delay(harness, audio);
 }
 
 }  // namespace
