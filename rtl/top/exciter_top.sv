@@ -427,13 +427,14 @@ module exciter_top #(
     localparam int BB_SIDEBAND = 0;
     localparam int BB_SCHEDULER = 1;
     localparam int BB_STATION = 2;
+    localparam int BB_DELAY = 6;
 
-    wire [5:0]        block_req;
-    wire [5:0]        block_ack;
-    wire [5:0][31:0]  block_rdata;
-    wire [5:0]        block_err;
+    wire [9:0]        block_req;
+    wire [9:0]        block_ack;
+    wire [9:0][31:0]  block_rdata;
+    wire [9:0]        block_err;
 
-    reg_fabric_bb #(.TARGETS(6)) u_reg_fabric_bb (
+    reg_fabric_bb #(.TARGETS(10)) u_reg_fabric_bb (
         .clk_bb       (clk_bb),
         .rst_bb       (rst_bb),
         .bbr_req      (bbr_req),
@@ -486,8 +487,8 @@ module exciter_top #(
         .bb_missed           (time_missed)
     );
 
-    // Blocks not fitted yet (SRAM, capture, monitors) answer with an error
-    for (genvar target = SYS_SRAM; target <= SYS_MONITOR; target++) begin : g_unfitted
+    // Blocks not fitted yet (capture, monitors) answer with an error
+    for (genvar target = SYS_SRAM + 1; target <= SYS_MONITOR; target++) begin : g_unfitted
         assign sys_ack[target] = sys_req[target];
         assign sys_rdata[target] = '0;
         assign sys_err[target] = 1'b1;
@@ -570,24 +571,25 @@ module exciter_top #(
     wire [9:0]  cbuf_rd_position;
     wire [31:0] cbuf_rd_data;
     wire        cbuf_rd_hit;
-    wire [3:0]  audio_valid;
-    wire [3:0][17:0] audio_left;
-    wire [3:0][17:0] audio_right;
     wire [3:0]  rds_write_valid;
     wire [25:0] rds_write_block;
     wire [3:0]  rds_write_ready;
     wire [3:0]  scheduler_lost;
-    // The FM units take the reader's audio directly until the rate trackers
-    // are fitted, so the pull port stays idle.
-    /* verilator lint_off UNUSEDSIGNAL */
-    wire [3:0][11:0] audio_error;
-    wire [3:0]  audio_concealing;
+    wire [3:0]  pull_request;
     wire [3:0]  pull_answer;
     wire [1:0]  pull_status;
     wire [17:0] pull_left;
     wire [17:0] pull_right;
     wire [31:0] pull_seconds;
     wire [25:0] pull_ticks;
+    // The rate trackers pull the audio, so the reader's own audio outputs
+    // are left open.
+    /* verilator lint_off UNUSEDSIGNAL */
+    wire [3:0]       reader_valid;
+    wire [3:0][17:0] reader_left;
+    wire [3:0][17:0] reader_right;
+    wire [3:0][11:0] audio_error;
+    wire [3:0]       audio_concealing;
     /* verilator lint_on UNUSEDSIGNAL */
 
     sched_top #(.TICKS_PER_SECOND(TICKS_PER_SECOND)) u_scheduler (
@@ -600,11 +602,11 @@ module exciter_top #(
         .stream_valid       (stream_valid),
         .stream_ready       (stream_ready),
         .stream_word        (stream_word),
-        .audio_valid        (audio_valid),
-        .audio_left         (audio_left),
-        .audio_right        (audio_right),
+        .audio_valid        (reader_valid),
+        .audio_left         (reader_left),
+        .audio_right        (reader_right),
         .audio_error        (audio_error),
-        .pull_request       (4'b0000),
+        .pull_request       (pull_request),
         .pull_answer        (pull_answer),
         .pull_status        (pull_status),
         .pull_left          (pull_left),
@@ -629,6 +631,54 @@ module exciter_top #(
         .bbr_ack            (block_ack[BB_SCHEDULER]),
         .bbr_rdata          (block_rdata[BB_SCHEDULER]),
         .bbr_err            (block_err[BB_SCHEDULER])
+    );
+
+    // Rate trackers, delay lines and the SRAM
+    wire [3:0]       audio_valid;
+    wire [3:0][17:0] audio_left;
+    wire [3:0][17:0] audio_right;
+
+    dly_top #(.TICKS_PER_SECOND(TICKS_PER_SECOND)) u_delay (
+        .clk_bb        (clk_bb),
+        .rst_bb        (rst_bb_sync),
+        .time_start    (time_start),
+        .time_running  (time_running),
+        .time_seconds  (time_seconds),
+        .time_ticks    (time_ticks),
+        .pull_request  (pull_request),
+        .pull_answer   (pull_answer),
+        .pull_status   (pull_status),
+        .pull_left     (pull_left),
+        .pull_right    (pull_right),
+        .pull_seconds  (pull_seconds),
+        .pull_ticks    (pull_ticks),
+        .audio_valid   (audio_valid),
+        .audio_left    (audio_left),
+        .audio_right   (audio_right),
+        .bbr_req       (block_req[BB_DELAY +: 4]),
+        .bbr_we        (bbr_we),
+        .bbr_addr      (bbr_addr[7:0]),
+        .bbr_wdata     (bbr_wdata),
+        .bbr_ack       (block_ack[BB_DELAY +: 4]),
+        .bbr_rdata     (block_rdata[BB_DELAY +: 4]),
+        .bbr_err       (block_err[BB_DELAY +: 4]),
+        .clk_sys       (clk_sys),
+        .rst_sys       (rst_sys),
+        .rb_req        (sys_req[SYS_SRAM]),
+        .rb_we         (sys_we),
+        .rb_addr       (sys_addr[7:0]),
+        .rb_wdata      (sys_wdata),
+        .rb_ack        (sys_ack[SYS_SRAM]),
+        .rb_rdata      (sys_rdata[SYS_SRAM]),
+        .rb_err        (sys_err[SYS_SRAM]),
+        .sram_dq       (sram_dq),
+        .sram_a        (sram_a),
+        .sram_clk      (sram_clk),
+        .sram_adv_ld_n (sram_adv_ld_n),
+        .sram_we_n     (sram_we_n),
+        .sram_ce_n     (sram_ce_n),
+        .sram_oe_n     (sram_oe_n),
+        .sram_bw_n     (sram_bw_n)
     );
 
     // Sideband generator
@@ -859,19 +909,6 @@ module exciter_top #(
     assign mdio_backup        = mdio_backup_enable ? mdio_backup_out : 1'bz;
     assign phy_main_reset_n   = !(rst_sys || phy_main_hold);
     assign phy_backup_reset_n = !(rst_sys || phy_backup_hold);
-
-    // SRAM pins at rest, deselected
-    wire        sram_dq_enable = 1'b0;
-    wire [35:0] sram_dq_out = '0;
-
-    assign sram_dq       = sram_dq_enable ? sram_dq_out : {36{1'bz}};
-    assign sram_a        = '0;
-    assign sram_clk      = 1'b0;
-    assign sram_adv_ld_n = 1'b1;
-    assign sram_we_n     = 1'b1;
-    assign sram_ce_n     = 1'b1;
-    assign sram_oe_n     = 1'b1;
-    assign sram_bw_n     = 4'hf;
 
     // Status lights
     assign led[0] = pll_r_locked && pll_l_locked && pll_s_locked && sclk_r_ready && sclk_l_ready;

@@ -14,7 +14,8 @@ module reg_fabric_bb #(
     output logic [31:0]               bbr_rdata,
     output logic                      bbr_err,
 
-    // Blocks: 0 sideband numerology, 1 scheduler, 2 + s station s units
+    // Blocks: 0 sideband numerology, 1 scheduler, 2 + s station s units,
+    // 6 + s station s rate tracker and delay line
     output logic [TARGETS-1:0]        target_req,
     input  wire  [TARGETS-1:0]        target_ack,
     input  wire  [TARGETS-1:0][31:0]  target_rdata,
@@ -22,19 +23,25 @@ module reg_fabric_bb #(
 );
 
     // Decode the block
-    // Station offsets 0x00 to 0x3F belong to the rate tracker, which is not
-    // wired yet, so they fall through to the error answer.
+    // A block above TARGETS - 1 is dropped, so its accesses end with an error.
     logic [TARGETS-1:0] selection;
+    /* verilator lint_off UNUSEDSIGNAL */
+    logic [9:0] decoded;
+    /* verilator lint_on UNUSEDSIGNAL */
 
     always_comb begin
-        selection = '0;
+        decoded = '0;
         if (bbr_addr[15:8] == 8'h04)
-            selection[0] = 1'b1;
+            decoded[0] = 1'b1;
         else if (bbr_addr[15:8] == 8'h03)
-            selection[1] = 1'b1;
-        else if (bbr_addr[15:10] == 6'b0001_00 && bbr_addr[7:6] != 2'd0 && 3'(bbr_addr[9:8]) < 3'(TARGETS - 2))
-            selection[2 + bbr_addr[9:8]] = 1'b1;
+            decoded[1] = 1'b1;
+        else if (bbr_addr[15:10] == 6'b0001_00 && bbr_addr[7:6] != 2'd0)
+            decoded[2 + bbr_addr[9:8]] = 1'b1;
+        else if (bbr_addr[15:10] == 6'b0001_00)
+            decoded[6 + bbr_addr[9:8]] = 1'b1;
     end
+
+    assign selection = decoded[TARGETS-1:0];
 
     // Register the block request, and drop it with the answer
     always_ff @(posedge clk_bb or posedge rst_bb) begin

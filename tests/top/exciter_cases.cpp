@@ -76,7 +76,15 @@ struct Exchange {
     std::vector<RegisterOperation> reply;
 };
 
+// Audio handed to the FM unit of station 0
+struct AudioOut {
+    int64_t tick;
+    int32_t left;
+    int32_t right;
+};
+
 struct Scenario {
+    std::vector<AudioOut> fm_audio;
     std::vector<Event> events;
     size_t next = 0;
     Event current;
@@ -92,6 +100,7 @@ struct Scenario {
     int64_t stated_delay = 8;
     bool compare_output = true;
     bool measure_delay = false;
+    int64_t drift_samples = 0;
     double studio_ppm = 0.0;
     int parity = -1;
     narval::GeneratorConfig traffic;
@@ -282,12 +291,17 @@ void reply_frame(int port, const std::vector<uint8_t>& wire) {
     scenario.bad_replies[port]++;
 }
 
-// Start-up registers: numerology, IF and output enable of every station
+// Diversity delay of every station, in 48 kHz samples
+constexpr uint32_t kDelaySamples = 40;
+constexpr int64_t kTargetDelay = 12800;
+
+// Start-up registers: numerology, IF, output enable and delay of every station
 void configure(tb::Harness& harness, double time_fs) {
     std::vector<narval::RegisterWrite> writes = narval::read_register_writes("tests/cases/numerology_test.txt");
     for (int station = 0; station < narval::kStations; station++) {
         writes.push_back({uint32_t(0x10C0 + 0x100 * station), 0x164AAAABu + 0x01000000u * uint32_t(station)});
         writes.push_back({uint32_t(0x10C4 + 0x100 * station), 1});
+        writes.push_back({uint32_t(0x1018 + 0x100 * station), kDelaySamples});
     }
     std::vector<RegisterOperation> operations;
     for (const auto& entry : writes) operations.push_back(write_operation(uint16_t(entry.address), entry.value));
@@ -526,6 +540,22 @@ void case_studio_drift(tb::Harness& harness) {
     standard_end(harness);
 }
 
+// Studio clock off by the +studio_ppm of the run for +drift_samples samples
+// at the FM input, so that a path that did not track would slip by
+// drift_samples x ppm samples. The output is compared at the end.
+void case_drift(tb::Harness& harness) {
+    const std::string count = Verilated::threadContextp()->commandArgsPlusMatch("drift_samples");
+    scenario.drift_samples = count.empty() ? 20000 : std::atoll(count.substr(count.find('=') + 1).c_str());
+    scenario.measure_delay = true;
+    const double open_seconds = 4.3 + double(scenario.drift_samples) / 512.0;
+    const double end_seconds = open_seconds + 0.6;
+    host_traffic(harness, scenario.traffic, kStartSecond + 10, kStartSecond + int64_t(end_seconds) - 2, 3);
+    harness.note("drift over " + std::to_string(scenario.drift_samples) + " samples, " +
+                 std::to_string(double(scenario.drift_samples) * std::fabs(scenario.studio_ppm) * 1.0e-6) +
+                 " samples of slip without tracking");
+    standard_end(harness, open_seconds, end_seconds);
+}
+
 // Receive clocks 100 ppm fast on main and slow on backup
 void case_receive_ppm(tb::Harness& harness) {
     harness.ports[0].ppm = 100.0;
@@ -553,6 +583,7 @@ const std::map<std::string, std::function<void(tb::Harness&)>> cases = {
     {"oscillator-stop", case_oscillator_stop},
     {"receive-ppm", case_receive_ppm},
     {"studio-drift", case_studio_drift},
+    {"drift", case_drift},
 };
 
 void check_replies(tb::Harness& harness) {
@@ -606,13 +637,6 @@ void check_replies(tb::Harness& harness) {
 // lead of 2 to 8 ms.
 constexpr int64_t kRouterTicks = 128;
 
-// Audio handed to the FM unit of station 0
-struct AudioOut {
-    int64_t tick;
-    int32_t left;
-    int32_t right;
-};
-
 std::unique_ptr<narval::SchedFeed> scheduler_feed(tb::Harness& harness) {
     std::vector<narval::StreamPacket> packets;
     for (int port = 0; port < tb::kPorts; port++) {
@@ -635,40 +659,94 @@ std::unique_ptr<narval::SchedFeed> scheduler_feed(tb::Harness& harness) {
     return std::make_unique<narval::SchedFeed>(kTps, std::move(packets));
 }
 
-// Delay of each studio sample from its stamp to the FM input of station 0
-// Every audio sample that reaches the FM unit is found among the studio
-// samples by its value, and its delay is the tick it arrives at less its
-// stamp, the packet time plus 1,280 ticks for each sample before it.
+// Delay of the studio audio from its stamp to the FM input of station 0
+// The rate tracker interpolates, so the output is located among the studio
+// samples by correlation. Each block of 64 outputs is matched against the
+// studio samples near the expected position, the peak is refined by a
+// parabola, and the delay is the tick of the block's first output less the
+// stamp of that position. The delay line presents its output at 1,216 ticks
+// into the period, 576 ticks after the tracker's output tick.
 void check_audio_delay(tb::Harness& harness, const std::vector<AudioOut>& audio) {
     const narval::PacketGenerator generator(scenario.traffic);
+    constexpr int kBlock = 64;
+    constexpr int64_t kLineOffset = narval::kDlyOutputPhase - narval::kTicksPerAudio / 2;
+    const int64_t nominal = kTargetDelay + narval::kTicksPerAudio * int64_t(kDelaySamples) + kLineOffset;
     auto stamp = [&](int64_t index) {
         return generator.audio_packet_tick(index / narval::kAudioSamplesPerPacket) +
                narval::kTicksPerAudio * (index % narval::kAudioSamplesPerPacket);
     };
-    auto matches = [&](int64_t index, const AudioOut& out) {
+    auto studio = [&](int64_t index, bool right) {
         const narval::StereoSample sample = generator.audio_sample(0, index);
-        return (sample.left >> 6) == out.left && (sample.right >> 6) == out.right;
+        return double((right ? sample.right : sample.left) >> 6);
+    };
+    auto correlation = [&](size_t first, int64_t index) {
+        double sum = 0.0;
+        for (int j = 0; j < kBlock; j++)
+            sum += audio[first + size_t(j)].left * studio(index + j, false) +
+                   audio[first + size_t(j)].right * studio(index + j, true);
+        return sum;
     };
 
-    int64_t index = -1, found = 0, low = INT64_MAX, high = INT64_MIN;
-    for (const AudioOut& out : audio) {
-        if (out.left == 0 && out.right == 0) continue;
-        int64_t hit = -1;
-        const int64_t from = index >= 0 ? index : std::max<int64_t>(0, (out.tick - 4 * narval::kTicksPerAudio * 120) /
-                                                                            narval::kTicksPerAudio);
-        for (int64_t candidate = from; candidate < from + (index >= 0 ? 4 : 2000) && hit < 0; candidate++)
-            if (matches(candidate, out)) hit = candidate;
-        if (hit < 0) continue;
-        index = hit + 1;
-        found++;
-        low = std::min(low, out.tick - stamp(hit));
-        high = std::max(high, out.tick - stamp(hit));
+    // Locate each block of consecutive, non-silent outputs
+    int64_t blocks = 0, samples = 0, guess = -1, first_tick = -1, last_tick = -1;
+    double low = 1.0e18, high = -1.0e18;
+    for (size_t first = 0; first + kBlock <= audio.size(); first += kBlock) {
+        bool usable = true;
+        for (int j = 0; j < kBlock && usable; j++) {
+            const AudioOut& out = audio[first + size_t(j)];
+            usable = (out.left != 0 || out.right != 0) &&
+                     (j == 0 || out.tick - audio[first + size_t(j) - 1].tick == narval::kTicksPerAudio);
+        }
+        if (!usable) continue;
+
+        // Search near the last block, or widely for the first one
+        const int64_t tick = audio[first].tick;
+        int64_t centre = guess;
+        int64_t span = 4;
+        if (guess < 0) {
+            centre = (tick - nominal - stamp(0)) / narval::kTicksPerAudio;
+            span = 400;
+        }
+        int64_t best = -1;
+        double best_value = -1.0e300;
+        for (int64_t index = std::max<int64_t>(1, centre - span); index <= centre + span; index++) {
+            const double value = correlation(first, index);
+            if (value > best_value) {
+                best_value = value;
+                best = index;
+            }
+        }
+        const double before = correlation(first, best - 1);
+        const double after = correlation(first, best + 1);
+        const double curve = before - 2.0 * best_value + after;
+        const double shift = curve < 0.0 ? std::clamp(0.5 * (before - after) / curve, -0.5, 0.5) : 0.0;
+        guess = best + kBlock;
+
+        const double position = double(best) + shift;
+        const int64_t whole = int64_t(std::floor(position));
+        const double delay = double(tick) - (double(stamp(whole)) + (position - double(whole)) * narval::kTicksPerAudio);
+        low = std::min(low, delay - double(nominal));
+        high = std::max(high, delay - double(nominal));
+        blocks++;
+        samples += kBlock;
+        if (first_tick < 0) first_tick = tick;
+        last_tick = tick;
     }
-    char text[128];
-    std::snprintf(text, sizeof text, "%lld samples, delay %lld to %lld ticks", static_cast<long long>(found),
-                  static_cast<long long>(low), static_cast<long long>(high));
-    harness.check("studio audio delay held within one 48 kHz sample", found > 100 && high - low <= narval::kTicksPerAudio,
+
+    const double span_samples = double(last_tick - first_tick) / narval::kTicksPerAudio;
+    char text[200];
+    std::snprintf(text, sizeof text,
+                  "%lld samples in %lld blocks over %.0f periods, delay %+.0f to %+.0f ticks from %lld",
+                  static_cast<long long>(samples), static_cast<long long>(blocks), span_samples, low, high,
+                  static_cast<long long>(nominal));
+    harness.check("studio audio delay held within one 48 kHz sample", blocks > 4 &&
+                      low >= -double(narval::kTicksPerAudio) && high <= double(narval::kTicksPerAudio),
                   text);
+    if (scenario.drift_samples > 0) {
+        std::snprintf(text, sizeof text, "%.0f periods measured, %.2f samples of slip without tracking", span_samples,
+                      span_samples * std::fabs(scenario.studio_ppm) * 1.0e-6);
+        harness.check("delay measured over the drift length", span_samples >= double(scenario.drift_samples), text);
+    }
 }
 
 void check_samples(tb::Harness& harness) {
@@ -677,10 +755,6 @@ void check_samples(tb::Harness& harness) {
     config.ticks_per_second = kTps;
     config.registers = scenario.chain_registers;
     narval::Exciter chain(config, feed.get());
-    std::vector<AudioOut> audio;
-    chain.audio_probe = [&audio](int station, int64_t n, int32_t left, int32_t right) {
-        if (station == 0) audio.push_back({n, left, right});
-    };
     std::string missing;
     for (const auto& name : chain.missing_stages()) missing += (missing.empty() ? "" : ", ") + name;
     if (!missing.empty()) {
@@ -694,12 +768,16 @@ void check_samples(tb::Harness& harness) {
     const uint32_t start = scenario.start_second;
     feed->prime(int64_t(start - 1) * kTps, int64_t(start) * kTps);
     chain.start(start);
-    const double origin_fs = tick_fs(int64_t(start) * kTps);
-    const int64_t ticks = int64_t((double(harness.window_close_fs) - origin_fs) / kTickFs) + 8192;
+    // Keep the expected samples from shortly before the window only
+    const double start_fs = tick_fs(int64_t(start) * kTps);
+    const int64_t ticks = int64_t((double(harness.window_close_fs) - start_fs) / kTickFs) + 8192;
+    const int64_t kept = std::max<int64_t>(0, int64_t((double(harness.window_open_fs) - start_fs) / kTickFs) - 16384);
+    const double origin_fs = tick_fs(int64_t(start) * kTps + kept);
     std::array<std::vector<int16_t>, narval::kStations> expected;
-    for (auto& samples : expected) samples.reserve(size_t(2 * ticks));
+    for (auto& samples : expected) samples.reserve(size_t(2 * (ticks - kept)));
     for (int64_t tick = 0; tick < ticks; tick++) {
         const auto pairs = chain.tick();
+        if (tick < kept) continue;
         for (int station = 0; station < narval::kStations; station++) {
             expected[station].push_back(pairs[station].first);
             expected[station].push_back(pairs[station].second);
@@ -741,7 +819,7 @@ void check_samples(tb::Harness& harness) {
     if (scenario.stated_delay > 0)
         harness.check("pipeline delay equals the stated one", all_equal && results[0].delay == scenario.stated_delay,
                       std::to_string(results[0].delay) + " periods against " + std::to_string(scenario.stated_delay));
-    if (scenario.measure_delay) check_audio_delay(harness, audio);
+    if (scenario.measure_delay) check_audio_delay(harness, scenario.fm_audio);
 }
 
 }  // namespace
@@ -813,6 +891,13 @@ int tb_event_kind() { return scenario.current.kind; }
 double tb_event_value() { return scenario.current.value; }
 
 void tb_pps_edge(long long time_fs) { scenario.pps_edges.push_back(time_fs); }
+
+// Audio at the FM input of station 0, at the clk_bb edge that takes it
+void tb_fm_audio(int station, long long time_fs, int left, int right) {
+    if (station != 0 || !scenario.measure_delay) return;
+    const int64_t tick = int64_t(std::llround((double(time_fs) - tick_fs(0)) / kTickFs));
+    scenario.fm_audio.push_back({tick, left, right});
+}
 
 void tb_tx_byte(int port, int value, int error) {
     scenario.receiving[port].push_back(uint8_t(value));

@@ -210,6 +210,17 @@ module tb;
     end
 `endif
 
+    // Report the audio that reaches each FM unit
+`ifndef TB_NETLIST
+    import "DPI-C" function void tb_fm_audio(input int station, input longint time_fs, input int left, input int right);
+
+    always @(posedge dut.clk_bb)
+        for (int station = 0; station < 4; station++)
+            if (dut.audio_valid[station])
+                tb_fm_audio(station, now_fs(), 32'(signed'(dut.audio_left[station])),
+                            32'(signed'(dut.audio_right[station])));
+`endif
+
     // Apply the case's scenario events in time order
     real delay;
     int  kind;
