@@ -28,13 +28,13 @@ tb-selfcheck: $(TB_BUILD)/selfcheck/Vtb
 TB_RTL_PACKAGES := $(sort $(shell find rtl -name '*_pkg.sv'))
 TB_RTL_SOURCES  := $(TB_RTL_PACKAGES) $(filter-out $(TB_RTL_PACKAGES),$(sort $(shell find rtl -name '*.sv')))
 TB_RTL_INCLUDES := $(sort $(shell find rtl sim -name '*.vh' -o -name '*.svh'))
-TB_SIM_MODELS   := $(sort $(wildcard sim/ecp5/*.sv sim/ecp5/*.v))
+TB_SIM_MODELS   := $(sort $(wildcard sim/ecp5/*.sv sim/ecp5/*.v)) sim/sram/sram_model.sv
 TB_EXCITER_SOURCES := $(TB_HARNESS) tests/top/tb_exciter.sv tests/top/rgmii_sink.sv tests/top/exciter_cases.cpp
 TB_EXCITER_FLAGS := --timescale 1ns/1ps -GTICKS_PER_SECOND=$(TPS_SHORT) \
-                    $(addprefix -I,$(sort $(dir $(TB_RTL_INCLUDES) $(TB_SIM_MODELS)))) $(wildcard sim/ecp5/*.vlt)
+                    $(addprefix -I,$(sort $(dir $(TB_RTL_INCLUDES) $(TB_SIM_MODELS)))) $(wildcard sim/ecp5/*.vlt sim/sram/*.vlt)
 
 $(TB_BUILD)/exciter/Vtb: $(MODEL_LIB) $(call stamp,tb-exciter,$(TB_EXCITER_SOURCES) $(TB_RTL_SOURCES) \
-                         $(TB_RTL_INCLUDES) $(TB_SIM_MODELS) $(wildcard sim/ecp5/*.vlt) mk/area-tb.mk)
+                         $(TB_RTL_INCLUDES) $(TB_SIM_MODELS) $(wildcard sim/ecp5/*.vlt sim/sram/*.vlt) mk/area-tb.mk)
 	@mkdir -p $(@D)
 	$(TB_VERILATOR) -Mdir $(@D) -CFLAGS "$(TB_CFLAGS)" $(TB_EXCITER_FLAGS) \
 	    $(TB_RTL_SOURCES) $(TB_SIM_MODELS) $(filter %.sv %.cpp,$(TB_EXCITER_SOURCES)) $(CURDIR)/$(MODEL_LIB) \
@@ -45,7 +45,7 @@ tb-exciter: $(TB_BUILD)/exciter/Vtb
 
 # Build the same testbench with line coverage
 $(TB_BUILD)/coverage/Vtb: $(MODEL_LIB) $(call stamp,tb-coverage,$(TB_EXCITER_SOURCES) $(TB_RTL_SOURCES) \
-                          $(TB_RTL_INCLUDES) $(TB_SIM_MODELS) $(wildcard sim/ecp5/*.vlt) mk/area-tb.mk)
+                          $(TB_RTL_INCLUDES) $(TB_SIM_MODELS) $(wildcard sim/ecp5/*.vlt sim/sram/*.vlt) mk/area-tb.mk)
 	@mkdir -p $(@D)
 	$(TB_VERILATOR) --coverage-line -Mdir $(@D) -CFLAGS "$(TB_CFLAGS)" $(TB_EXCITER_FLAGS) \
 	    $(TB_RTL_SOURCES) $(TB_SIM_MODELS) $(filter %.sv %.cpp,$(TB_EXCITER_SOURCES)) $(CURDIR)/$(MODEL_LIB) \

@@ -29,6 +29,7 @@ struct DlyStatus {
     uint16_t unwritten_reads = 0;
     uint16_t missed = 0;
     uint32_t active = 0;
+    uint64_t wrong_lap = 0;  // good reads of a word not written in this lap, never expected
 };
 
 class DelayLine {
@@ -68,7 +69,6 @@ private:
     int64_t hole_high_ = 0;
     uint32_t requested_ = 0;
     uint32_t active_ = 0;
-    bool changing_ = false;
     int gain_ = 0;
     int32_t last_left_ = 0;
     int32_t last_right_ = 0;
@@ -78,6 +78,7 @@ private:
     uint16_t stale_ = 0;
     uint16_t unwritten_reads_ = 0;
     uint16_t missed_ = 0;
+    uint64_t wrong_lap_ = 0;
 };
 
 }  // namespace narval

@@ -14,8 +14,8 @@ void DelayLine::reset() {
     start(0);
     requested_ = 0;
     active_ = 0;
-    changing_ = false;
     late_ = 0;
+    wrong_lap_ = 0;
     stale_ = 0;
     unwritten_reads_ = 0;
     missed_ = 0;
@@ -29,26 +29,9 @@ void DelayLine::start(int64_t first_period) {
     last_right_ = 0;
     last_read_ = -1;
     verdict_ = DlyVerdict::Unwritten;
-
-    // A delay written while the line was stopped takes effect at the start
-    if (changing_) {
-        active_ = requested_;
-        changing_ = false;
-    }
 }
 
-void DelayLine::set_delay(uint32_t value) {
-    requested_ = std::min<uint32_t>(value & 0x7FFFF, kDlyMaxDelay);
-    if (requested_ == active_) return;
-
-    // Switch at once while muted, else ramp down first
-    if (gain_ == 0) {
-        active_ = requested_;
-        changing_ = false;
-    } else {
-        changing_ = true;
-    }
-}
+void DelayLine::set_delay(uint32_t value) { requested_ = std::min(value, kDlyMaxDelay); }
 
 bool DelayLine::unwritten(int64_t index) const {
     return index < line_start_ || (hole_ && index >= hole_low_ && index <= hole_high_);
@@ -60,6 +43,10 @@ int32_t DelayLine::scale(int32_t value, int step) {
 
 void DelayLine::period(int64_t a, int32_t left, int32_t right, const DlyAccess& access, int32_t& out_left,
                        int32_t& out_right) {
+    // Take the written delay at the start of a period without gain
+    if (gain_ == 0) active_ = requested_;
+    const bool changing = requested_ != active_;
+
     // Write the tracker sample, or record the miss in the hole
     if (access.write_missed) {
         missed_++;
@@ -87,6 +74,7 @@ void DelayLine::period(int64_t a, int32_t left, int32_t right, const DlyAccess& 
     int32_t word_right = last_right_;
     if (verdict_ == DlyVerdict::Good) {
         const Word& word = memory_[size_t(index % kDlyWords)];
+        if (word.period != index) wrong_lap_++;
         word_left = word.left;
         word_right = word.right;
         last_left_ = word.left;
@@ -94,17 +82,10 @@ void DelayLine::period(int64_t a, int32_t left, int32_t right, const DlyAccess& 
     }
 
     // Step the gain, down only while the delay changes
-    if (changing_) gain_ = std::max(gain_ - 1, 0);
-    else if (verdict_ == DlyVerdict::Good) gain_ = std::min(gain_ + 1, kDlyRampSteps);
+    if (verdict_ == DlyVerdict::Good && !changing) gain_ = std::min(gain_ + 1, kDlyRampSteps);
     else gain_ = std::max(gain_ - 1, 0);
     out_left = scale(word_left, gain_);
     out_right = scale(word_right, gain_);
-
-    // Switch the delay once muted
-    if (changing_ && gain_ == 0) {
-        active_ = requested_;
-        changing_ = false;
-    }
 
     // Empty the hole once the read has passed it
     if (hole_ && index >= hole_high_) hole_ = false;
@@ -113,13 +94,14 @@ void DelayLine::period(int64_t a, int32_t left, int32_t right, const DlyAccess& 
 DlyStatus DelayLine::status() const {
     DlyStatus result;
     result.muted = gain_ == 0;
-    result.changing = changing_;
+    result.changing = requested_ != active_;
     result.unwritten = hole_ || (last_read_ >= 0 && last_read_ < line_start_);
     result.late = late_;
     result.stale = stale_;
     result.unwritten_reads = unwritten_reads_;
     result.missed = missed_;
     result.active = active_;
+    result.wrong_lap = wrong_lap_;
     return result;
 }
 

@@ -89,11 +89,26 @@ int main() {
         check(outputs[199].left == word(659) && outputs[199].right == -word(659), "read index a - D at full gain", outputs[199].left);
     }
 
-    // Delay clamp
+    // Delay clamp on the whole written word
     {
         DelayLine line;
-        line.set_delay(0x7FFFF);
-        check(line.delay_register() == kDlyMaxDelay && line.status().active == kDlyMaxDelay, "delay clamped to 480,000", line.delay_register());
+        line.set_delay(0x80000 + 5);
+        check(line.delay_register() == kDlyMaxDelay && line.status().changing, "delay clamped to 480,000, pending", line.delay_register());
+    }
+
+    // A change written back before the gain reaches zero ends the ramp
+    {
+        DelayLine line;
+        line.start(0);
+        int32_t left = 0, right = 0;
+        int64_t a = 0;
+        for (; a < 100; a++) line.period(a, word(a), -word(a), {}, left, right);
+        line.set_delay(20);
+        for (int k = 0; k < 10; k++, a++) line.period(a, word(a), -word(a), {}, left, right);
+        const int low = line.gain_step();
+        line.set_delay(0);
+        for (int k = 0; k < 10; k++, a++) line.period(a, word(a), -word(a), {}, left, right);
+        check(low == 38 && line.gain_step() == 48 && line.status().active == 0, "change withdrawn, gain back up", low);
     }
 
     // Delay change on air: ramp down at the old delay, switch at zero, ramp up
@@ -113,7 +128,7 @@ int main() {
             if (before == 10 && line.gain_step() > 0) old_delay = old_delay && left != 0;
             if (switched < 0 && line.status().active == 30) switched = a;
         }
-        check(old_delay && switched == 247, "gain steps to zero over 48 periods before the switch", switched);
+        check(old_delay && switched == 248, "gain steps to zero over 48 periods, switch in the next period", switched);
         check(line.gain_step() == 48 && left == word(399 - 30), "new delay at full gain, never restarted", left);
         check(line.status().unwritten_reads == 10, "no unwritten read after the change", line.status().unwritten_reads);
     }
@@ -161,6 +176,7 @@ int main() {
             if (out.period >= kDelay + 48 && !near_outage && out.gain != 48) missing++;
         }
         check(loud_early == 0, "silent for the first 8 s", loud_early);
+        check(line.status().wrong_lap == 0, "no word of an earlier lap or of the power-up contents read", 0);
         check(wrong == 0, "every word at full gain is the word written D periods earlier", wrong);
         check(loud_hole == 0, "outage muted 8 s later after the 1 ms ramp", loud_hole);
         check(missing == 0, "every other period plays at full gain", missing);

@@ -146,7 +146,7 @@ static void test_chain() {
     check(exciter.write(0x1144, 0x1234) && exciter.fm(1).regs.deviation == 0x1234, "FM deviation of station 1");
     check(exciter.write(0x1390, 0xA000) && exciter.combiner(3).regs.crest_threshold == 0xA000,
           "crest threshold of station 3");
-    check(exciter.write(0x1200, 20000) && exciter.write(0x1218, 500000), "rate tracker and delay registers of station 2");
+    check(exciter.write(0x1200, 20000) && exciter.write(0x1218, 600000), "rate tracker and delay registers of station 2");
     check(exciter.delay_line(2).delay_register() == kDlyMaxDelay, "diversity delay clamped to 480,000 samples");
     check(exciter.write(0x1220, 5), "write to a read-only delay counter is taken and ignored");
     check(!exciter.write(0x1040 - 4 + 0x100 * 4, 0), "no station block beyond station 3");

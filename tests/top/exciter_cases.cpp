@@ -83,8 +83,18 @@ struct AudioOut {
     int32_t right;
 };
 
+// Verdict of one delay-line period as the RTL took it
+struct LineVerdict {
+    bool missed = false;
+    bool read_done = false;
+    bool unwritten = false;
+};
+
 struct Scenario {
     std::vector<AudioOut> fm_audio;
+    std::array<std::map<int64_t, LineVerdict>, narval::kStations> verdicts;
+    std::vector<std::pair<int64_t, int64_t>> sys_resets;
+    std::vector<int64_t> clock_stops;
     std::vector<Event> events;
     size_t next = 0;
     Event current;
@@ -526,6 +536,7 @@ void case_oscillator_stop(tb::Harness& harness) {
     const double stop_fs = quiet_time(harness, seconds_fs(kActSeconds), 60.0e9, 60.0e9);
     const double start_fs = quiet_time(harness, stop_fs + 0.1 * kSecondFs, 60.0e9, 200.0e9);
     scenario.add(stop_fs, kOscStop);
+    scenario.clock_stops.push_back(int64_t(stop_fs));
     scenario.add(start_fs, kOscStart);
     scenario.lost_windows.push_back({int64_t(stop_fs), int64_t(start_fs + 100.0e9)});
     open_session(harness, 0, start_fs + 0.3 * kSecondFs);
@@ -749,12 +760,83 @@ void check_audio_delay(tb::Harness& harness, const std::vector<AudioOut>& audio)
     }
 }
 
+// Periods of the delay lines that met an SRAM outage
+// An outage runs from the clk_sys reset, or from the oscillator stop that
+// caused it, to the release of the reset. Every period wholly inside it must
+// miss its write and get no read word, and no period further than two
+// periods from it may do either.
+void check_outage_verdicts(tb::Harness& harness) {
+    std::vector<std::pair<double, double>> outages;
+    for (const auto& [rise, fall] : scenario.sys_resets) {
+        double start = double(rise);
+        for (const int64_t stop : scenario.clock_stops)
+            if (stop <= rise && double(rise - stop) < 0.01 * kSecondFs) start = std::min(start, double(stop));
+        outages.push_back({start, fall < 0 ? 1.0e30 : double(fall)});
+    }
+
+    const double period_fs = kTickFs * narval::kTicksPerAudio;
+    size_t periods = 0, inside = 0, inside_good = 0, outside_bad = 0, bad = 0;
+    std::string first;
+    for (int station = 0; station < narval::kStations; station++) {
+        for (const auto& [period, verdict] : scenario.verdicts[station]) {
+            const double from = tick_fs(period * narval::kTicksPerAudio);
+            const double to = from + period_fs;
+            const bool failed = verdict.missed || (!verdict.unwritten && !verdict.read_done);
+            bool within = false, near = false;
+            for (const auto& [start, end] : outages) {
+                within = within || (from >= start && to <= end);
+                near = near || (to > start - 2.0 * period_fs && from < end + 2.0 * period_fs);
+            }
+            periods++;
+            bad += failed;
+            if (within) {
+                inside++;
+                if (!verdict.missed || verdict.read_done) inside_good++;
+            } else if (!near && failed) {
+                outside_bad++;
+                if (first.empty()) first = ", first at station " + std::to_string(station) + " period " + std::to_string(period);
+            }
+        }
+    }
+    char text[200];
+    std::snprintf(text, sizeof text, "%zu outages, %zu periods, %zu failed, %zu inside an outage (%zu not failed), %zu failed away from one%s",
+                  outages.size(), periods, bad, inside, inside_good, outside_bad, first.c_str());
+    harness.check("delay-line verdicts fail exactly within the clk_sys outages", periods > 0 && inside_good == 0 && outside_bad == 0,
+                  text);
+}
+
 void check_samples(tb::Harness& harness) {
     auto feed = scheduler_feed(harness);
     narval::ExciterConfig config;
     config.ticks_per_second = kTps;
     config.registers = scenario.chain_registers;
     narval::Exciter chain(config, feed.get());
+
+    // Take the SRAM's part of each verdict from the RTL, and compare the
+    // unwritten set of the model with the RTL's
+    chain.sram_access = [](int station, int64_t period) {
+        narval::DlyAccess access;
+        const auto found = scenario.verdicts[station].find(period);
+        if (found != scenario.verdicts[station].end()) {
+            access.write_missed = found->second.missed;
+            if (!found->second.read_done) access.read = narval::DlyVerdict::Late;
+        }
+        return access;
+    };
+    size_t unwritten_differ = 0, unwritten_periods = 0, unknown_periods = 0;
+    chain.audio_probe = [&](int station, int64_t n, int32_t, int32_t) {
+        const int64_t period = n / narval::kTicksPerAudio;
+        const bool model = chain.delay_line(station).last_verdict() == narval::DlyVerdict::Unwritten;
+        const auto& verdicts = scenario.verdicts[station];
+        if (verdicts.empty() || period > verdicts.rbegin()->first) return;
+        const auto found = verdicts.find(period);
+        if (found == verdicts.end()) {
+            unknown_periods++;
+            return;
+        }
+        unwritten_periods += model;
+        unwritten_differ += model != found->second.unwritten;
+    };
     std::string missing;
     for (const auto& name : chain.missing_stages()) missing += (missing.empty() ? "" : ", ") + name;
     if (!missing.empty()) {
@@ -806,6 +888,15 @@ void check_samples(tb::Harness& harness) {
                      std::to_string(double(result.first_mismatch_fs) * 1.0e-6) + " ns";
     }
     harness.check("every sample of every station equals the model", all_equal, detail);
+
+    // Check the delay lines of the model
+    uint64_t wrong_lap = 0;
+    for (int station = 0; station < narval::kStations; station++) wrong_lap += chain.delay_line(station).status().wrong_lap;
+    harness.check("unwritten periods of the model equal the RTL's", unwritten_differ == 0 && unknown_periods == 0,
+                  std::to_string(unwritten_periods) + " unwritten, " + std::to_string(unwritten_differ) + " differ, " +
+                      std::to_string(unknown_periods) + " without an RTL verdict");
+    harness.check("no delay-line word played from another lap", wrong_lap == 0, std::to_string(wrong_lap) + " words");
+    check_outage_verdicts(harness);
 
     // Check the four channels against each other and the stated delay
     double low = 1.0e9, high = -1.0e9;
@@ -891,6 +982,20 @@ int tb_event_kind() { return scenario.current.kind; }
 double tb_event_value() { return scenario.current.value; }
 
 void tb_pps_edge(long long time_fs) { scenario.pps_edges.push_back(time_fs); }
+
+// Verdict of a delay-line period, at its verdict tick
+void tb_line_verdict(int station, long long time_fs, int missed, int read_done, int unwritten) {
+    const int64_t tick = int64_t(std::llround((double(time_fs) - tick_fs(0)) / kTickFs));
+    scenario.verdicts[station][tick / narval::kTicksPerAudio] = {missed != 0, read_done != 0, unwritten != 0};
+}
+
+// Edges of the clk_sys reset, with a still open reset closed at -1
+void tb_sys_reset(long long time_fs, int asserted) {
+    if (asserted)
+        scenario.sys_resets.push_back({time_fs, -1});
+    else if (!scenario.sys_resets.empty() && scenario.sys_resets.back().second < 0)
+        scenario.sys_resets.back().second = time_fs;
+}
 
 // Audio at the FM input of station 0, at the clk_bb edge that takes it
 void tb_fm_audio(int station, long long time_fs, int left, int right) {

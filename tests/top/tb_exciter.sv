@@ -134,10 +134,6 @@ module tb;
     end
 
     // Board pins without a model
-    wire [35:0] sram_dq;
-    wire [20:0] sram_a;
-    wire        sram_adv_ld_n, sram_ce_n, sram_clk, sram_oe_n, sram_we_n;
-    wire [3:0]  sram_bw_n;
     wire        mdio_main, mdio_backup, mdc_main, mdc_backup;
     wire        phy_main_reset_n, phy_backup_reset_n;
     wire [3:0]  dac_reset_n, dac_spi_cs_n;
@@ -195,6 +191,77 @@ module tb;
         .led                 (led)
     );
 
+    // SRAM on the board
+    // Every FPGA output, sram_clk included, reaches the SRAM 3.3 ns after its
+    // I/O register switches (2.8 ns to the pad and 0.5 ns of trace), and read
+    // data take 0.5 ns back. Verilator takes no delay on a tristate net, so
+    // each direction of the data bus is delayed in its own variables and
+    // driven on from them.
+    import "DPI-C" function void tb_check(input string name, input int ok, input string detail);
+
+    localparam real SRAM_OUT_NS = 3.3;
+    localparam real SRAM_BACK_NS = 0.5;
+
+    wire [35:0] sram_dq;
+    wire [20:0] sram_a;
+    wire        sram_adv_ld_n, sram_ce_n, sram_clk, sram_oe_n, sram_we_n;
+    wire [3:0]  sram_bw_n;
+    wire [35:0] board_dq;
+    logic [20:0] board_a;
+    logic        board_adv_ld_n, board_ce_n, board_clk, board_oe_n, board_we_n;
+    logic [3:0]  board_bw_n;
+
+    always @(sram_a or sram_adv_ld_n or sram_ce_n or sram_clk or sram_oe_n or sram_we_n or sram_bw_n) begin
+        board_a        <= #(SRAM_OUT_NS) sram_a;
+        board_adv_ld_n <= #(SRAM_OUT_NS) sram_adv_ld_n;
+        board_ce_n     <= #(SRAM_OUT_NS) sram_ce_n;
+        board_clk      <= #(SRAM_OUT_NS) sram_clk;
+        board_oe_n     <= #(SRAM_OUT_NS) sram_oe_n;
+        board_we_n     <= #(SRAM_OUT_NS) sram_we_n;
+        board_bw_n     <= #(SRAM_OUT_NS) sram_bw_n;
+    end
+
+`ifndef TB_NETLIST
+    wire         fpga_drives = dut.u_delay.u_pads.pad_dq_drive;
+    logic [35:0] to_sram_dq = '0;
+    logic        to_sram_drive = 1'b0;
+    logic [35:0] to_fpga_dq = '0;
+    logic        to_fpga_drive = 1'b0;
+
+    always @(sram_dq or fpga_drives) begin
+        to_sram_dq    <= #(SRAM_OUT_NS) sram_dq;
+        to_sram_drive <= #(SRAM_OUT_NS) fpga_drives;
+    end
+
+    always @(board_dq or u_sram.driving) begin
+        to_fpga_dq    <= #(SRAM_BACK_NS) board_dq;
+        to_fpga_drive <= #(SRAM_BACK_NS) u_sram.driving;
+    end
+
+    assign board_dq = to_sram_drive ? to_sram_dq : 36'bz;
+    assign sram_dq  = to_fpga_drive ? to_fpga_dq : 36'bz;
+`else
+    // The netlist keeps no pad hierarchy, so its bus has no board delay
+    assign board_dq = sram_dq;
+`endif
+
+    sram_model #(.SEED(7)) u_sram (
+        .clk      (board_clk),
+        .adv_ld_n (board_adv_ld_n),
+        .we_n     (board_we_n),
+        .ce_n     (board_ce_n),
+        .oe_n     (board_oe_n),
+        .bw_n     (board_bw_n),
+        .a        (board_a),
+        .dq       (board_dq)
+    );
+
+    final
+        tb_check("SRAM model saw no contention, unknown input or timing error", int'(u_sram.errors == 0),
+                 $sformatf("%0d errors (%0d contention, %0d unknown, %0d timing), %0d reads, %0d writes",
+                           u_sram.errors, u_sram.contention_errors, u_sram.unknown_errors, u_sram.timing_errors,
+                           u_sram.reads, u_sram.writes));
+
     // Scale the register bridge's quiet time with the short second
     // The top level keeps the image's 16,777,216 clk_sys cycles (168 ms),
     // which would hold off every register access for sixteen short seconds,
@@ -210,9 +277,34 @@ module tb;
     end
 `endif
 
-    // Report the audio that reaches each FM unit
+    // Report the audio that reaches each FM unit, each delay line's verdict
+    // and the clk_sys reset
 `ifndef TB_NETLIST
     import "DPI-C" function void tb_fm_audio(input int station, input longint time_fs, input int left, input int right);
+    import "DPI-C" function void tb_line_verdict(input int station, input longint time_fs, input int missed,
+                                                 input int read_done, input int unwritten);
+    import "DPI-C" function void tb_sys_reset(input longint time_fs, input int asserted);
+
+    always @(posedge dut.clk_bb) begin
+        if (dut.u_delay.g_station[0].u_station.u_line.phase == 11'd1210 && dut.u_delay.g_station[0].u_station.u_line.in_period)
+            tb_line_verdict(0, now_fs(), int'(!dut.u_delay.g_station[0].u_station.u_line.write_done),
+                            int'(dut.u_delay.g_station[0].u_station.u_line.read_done),
+                            int'(dut.u_delay.g_station[0].u_station.u_line.in_set));
+        if (dut.u_delay.g_station[1].u_station.u_line.phase == 11'd1210 && dut.u_delay.g_station[1].u_station.u_line.in_period)
+            tb_line_verdict(1, now_fs(), int'(!dut.u_delay.g_station[1].u_station.u_line.write_done),
+                            int'(dut.u_delay.g_station[1].u_station.u_line.read_done),
+                            int'(dut.u_delay.g_station[1].u_station.u_line.in_set));
+        if (dut.u_delay.g_station[2].u_station.u_line.phase == 11'd1210 && dut.u_delay.g_station[2].u_station.u_line.in_period)
+            tb_line_verdict(2, now_fs(), int'(!dut.u_delay.g_station[2].u_station.u_line.write_done),
+                            int'(dut.u_delay.g_station[2].u_station.u_line.read_done),
+                            int'(dut.u_delay.g_station[2].u_station.u_line.in_set));
+        if (dut.u_delay.g_station[3].u_station.u_line.phase == 11'd1210 && dut.u_delay.g_station[3].u_station.u_line.in_period)
+            tb_line_verdict(3, now_fs(), int'(!dut.u_delay.g_station[3].u_station.u_line.write_done),
+                            int'(dut.u_delay.g_station[3].u_station.u_line.read_done),
+                            int'(dut.u_delay.g_station[3].u_station.u_line.in_set));
+    end
+
+    always @(dut.rst_sys) tb_sys_reset(now_fs(), int'(dut.rst_sys));
 
     always @(posedge dut.clk_bb)
         for (int station = 0; station < 4; station++)
