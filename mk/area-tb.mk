@@ -96,3 +96,11 @@ netlist-smoke: $(MODEL_LIB) $(call stamp,tb-netlist,$(TB_RTL_SOURCES) $(TB_SIM_M
 	tests/netlist/run_netlist.sh $(BUILD)/netlist $(MODEL_LIB)
 
 RELEASE_TARGETS += netlist-smoke
+
+# Planted bugs whose check is a release case of this testbench
+.PHONY: mutants-release
+mutants-release:
+	$(PYTHON) tools/mutate/run.py --release --table tests/cases/mutants/table.csv --work $(abspath $(TB_BUILD))/mutants \
+	    --netlist none --jobs 4
+
+RELEASE_TARGETS += mutants-release

@@ -133,10 +133,44 @@ k seconds. The PPS offsets of the cases lie inside the window of the interface d
 (1.5 ns to 6.6 ns after a reference rising edge). The aligning PPS edge (the
 third) is labelled 1,000 through ``TIME_SET_SECONDS`` 2.5 s after time zero,
 so the datapath starts at second 1,001 and the host sends every stream for
-the seconds 1,001 to 1,010 on both ports. The numerology is the test set of
+the seconds 1,001 to 1,010 on both ports (a drift case sends them to its end). The numerology is the test set of
 ``tests/cases/numerology_test.txt`` with 24 carriers per station, and the
 stations run at 10.70, 11.18, 11.66 and 12.14 MHz (``UPC_FREQ`` 0x164AAAAB
 plus 0x01000000 per station).
+
+Delay path
+~~~~~~~~~~
+
+The SRAM pins drive ``sram_model`` (``sim/sram/sram_model.sv``, seed 7)
+through board delays inside the interface document's timing budget: every
+FPGA output, ``sram_clk`` included, reaches the SRAM 3.3 ns after its I/O
+register switches, and read data take 0.5 ns back. The model's error counter
+must be zero at the end of every case.
+
+Every case writes ``DLY_DELAY`` = 40 for each station with its start-up
+registers, so the first 40 periods of every line are unwritten and muted,
+exactly as the model's unwritten set says. The model of the delay lines
+predicts every verdict except the ones that depend on the SRAM. For those,
+the testbench takes each line's verdict from the RTL at tick 1,210 of the
+period (write acknowledged or missed, read word taken or not, read index
+unwritten) and gives the model the missed writes and the late reads. The
+model then forms its own unwritten set, which must agree with the RTL's in
+every period. The RTL's verdicts are checked against the window of the
+specification: each period that lies wholly inside a ``clk_sys`` outage
+(from the reset, or from the oscillator stop that caused it, to the release
+of ``rst_sys``) must miss its write and take no read word, and no period more
+than two periods away from an outage may do either. Cases without an outage
+must therefore show no missed write and no late read at all.
+
+The delay of the studio audio is measured on the RTL at the FM input of
+station 0. The rate tracker interpolates, so each block of 64 samples is
+located among the studio samples by correlation, with the peak refined by a
+parabola. The delay of a block is the tick at which its first sample reaches
+the FM unit less the stamp of that studio position. The delay line presents
+its output at tick 1,216 of the period, 576 ticks after the tracker's
+``audio_valid``, so the nominal delay there is
+``RT_TARGET_DELAY`` + 1,280 x ``DLY_DELAY`` + 576 = 64,576 ticks, and every
+block must lie within one 48 kHz sample (1,280 ticks) of it.
 
 DAC lane checks
 ~~~~~~~~~~~~~~~
@@ -234,7 +268,14 @@ start edge or the PPS position fails.
    * - studio-drift
      - fresh start, studio sample clock 100 ppm fast from the first packet
      - the delay from each studio sample's stamp to the FM input of station
-       0 stays within one 48 kHz period (1,280 ticks) over the run
+       0 stays within one 48 kHz period (1,280 ticks) of its nominal value
+       over the run
+   * - drift-plus, drift-minus
+     - fresh start, studio sample clock 250 ppm fast or slow, the rate
+       tracker's limit, for 20,000 samples at the FM input (to 44.3 s)
+     - the studio-drift check over at least 20,000 periods, over which a
+       path that did not track would slip by five samples, and the DAC
+       checks in the window from 43.7 s
 
 Every case compares the window from 5.2 s to 5.8 s. A case that restarts the
 datapath (reset-bb, restart-reference) needs four more PPS edges, so it runs
@@ -242,12 +283,10 @@ to 9.9 s, compares from 9.3 s and belongs to the release run
 (``make test-top-release``, cases in ``tests/cases/top/release.txt``) together
 with a third fresh start.
 
-The studio-drift run finds every sample that reaches the FM unit of station 0
-among the studio samples by its value and takes its delay from the stamp of
-its packet. A short run covers little drift (100 ppm over 1.8 short seconds is
-0.09 of a sample), so the run shows that the scheduler and its model agree
-under drift, while the hold of the delay over many seconds needs the rate
-tracker and a full-length run.
+The studio-drift run covers little drift (100 ppm over 1.8 short seconds is
+0.09 of a sample). The drift cases run long enough for the delay loop to
+matter, and the release run repeats them at 100 ppm either way over 50,000
+samples (``drift-release-plus`` and ``drift-release-minus``).
 
 Harness self-check
 ~~~~~~~~~~~~~~~~~~

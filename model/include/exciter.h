@@ -165,6 +165,9 @@ public:
     // Called with every sample that the delay line hands to the FM unit
     std::function<void(int station, int64_t n, int32_t left, int32_t right)> audio_probe;
 
+    // Called with every sample that a rate tracker presents
+    std::function<void(int station, int64_t n, int32_t left, int32_t right)> tracker_probe;
+
     // What the SRAM did in one period, all good when not set
     std::function<DlyAccess(int station, int64_t period)> sram_access;
 

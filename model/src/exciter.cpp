@@ -225,6 +225,7 @@ std::array<UpcPair, kStations> Exciter::tick() {
             path.written = path.have_result;
             path.written_left = path.result_left;
             path.written_right = path.result_right;
+            if (path.written && tracker_probe) tracker_probe(station, n, path.result_left, path.result_right);
             path.job_tick = n;
             path.remaining = path.tracker.begin();
             if (path.remaining > 0) {

@@ -90,7 +90,36 @@ struct LineVerdict {
     bool unwritten = false;
 };
 
+// Pull request or answer of station 0
+struct PullEvent {
+    int64_t tick;
+    bool request;
+    bool answer;
+    int status;
+    int32_t left;
+    uint32_t seconds;
+    uint32_t ticks;
+};
+
+// Scheduler stage that keeps the pulls of station 0
+class PullFeed : public narval::SchedFeed {
+public:
+    using narval::SchedFeed::SchedFeed;
+
+    narval::TickFeed tick(int64_t n, uint8_t rds_ready, uint8_t pull_request) override {
+        const narval::TickFeed feed = narval::SchedFeed::tick(n, rds_ready, pull_request);
+        if ((pull_request | feed.pull_answer) & 1)
+            pulls.push_back({n, bool(pull_request & 1), bool(feed.pull_answer & 1), feed.pull_status, feed.pull_left,
+                             feed.pull_seconds, feed.pull_ticks});
+        return feed;
+    }
+
+    std::vector<PullEvent> pulls;
+};
+
 struct Scenario {
+    std::vector<AudioOut> tracker_out;
+    std::vector<PullEvent> pulls;
     std::vector<AudioOut> fm_audio;
     std::array<std::map<int64_t, LineVerdict>, narval::kStations> verdicts;
     std::vector<std::pair<int64_t, int64_t>> sys_resets;
@@ -558,7 +587,7 @@ void case_drift(tb::Harness& harness) {
     const std::string count = Verilated::threadContextp()->commandArgsPlusMatch("drift_samples");
     scenario.drift_samples = count.empty() ? 20000 : std::atoll(count.substr(count.find('=') + 1).c_str());
     scenario.measure_delay = true;
-    const double open_seconds = 4.3 + double(scenario.drift_samples) / 512.0;
+    const double open_seconds = 4.6 + double(scenario.drift_samples) / 512.0;
     const double end_seconds = open_seconds + 0.6;
     host_traffic(harness, scenario.traffic, kStartSecond + 10, kStartSecond + int64_t(end_seconds) - 2, 3);
     harness.note("drift over " + std::to_string(scenario.drift_samples) + " samples, " +
@@ -648,7 +677,7 @@ void check_replies(tb::Harness& harness) {
 // lead of 2 to 8 ms.
 constexpr int64_t kRouterTicks = 128;
 
-std::unique_ptr<narval::SchedFeed> scheduler_feed(tb::Harness& harness) {
+std::unique_ptr<PullFeed> scheduler_feed(tb::Harness& harness) {
     std::vector<narval::StreamPacket> packets;
     for (int port = 0; port < tb::kPorts; port++) {
         for (const tb::Frame& frame : harness.ports[port].sent) {
@@ -667,7 +696,7 @@ std::unique_ptr<narval::SchedFeed> scheduler_feed(tb::Harness& harness) {
         }
     }
     harness.note("stream packets for the scheduler model: " + std::to_string(packets.size()));
-    return std::make_unique<narval::SchedFeed>(kTps, std::move(packets));
+    return std::make_unique<PullFeed>(kTps, std::move(packets));
 }
 
 // Delay of the studio audio from its stamp to the FM input of station 0
@@ -760,6 +789,35 @@ void check_audio_delay(tb::Harness& harness, const std::vector<AudioOut>& audio)
     }
 }
 
+// Lag of the delay line of station 0 in the RTL
+// Every output at full gain must be the tracker's sample of exactly
+// DLY_DELAY periods earlier. The lag is searched over 0 to 4 x DLY_DELAY
+// periods on the last 200 outputs that are not zero.
+void check_line_lag(tb::Harness& harness) {
+    std::map<int64_t, std::pair<int32_t, int32_t>> tracker;
+    for (const AudioOut& out : scenario.tracker_out) tracker[out.tick / narval::kTicksPerAudio] = {out.left, out.right};
+    std::vector<const AudioOut*> outputs;
+    for (auto it = scenario.fm_audio.rbegin(); it != scenario.fm_audio.rend() && outputs.size() < 200; ++it)
+        if (it->left != 0 || it->right != 0) outputs.push_back(&*it);
+    std::string lags;
+    int64_t found = -1;
+    for (int64_t lag = 0; lag <= 4 * int64_t(kDelaySamples); lag++) {
+        size_t equal = 0;
+        for (const AudioOut* out : outputs) {
+            const auto hit = tracker.find(out->tick / narval::kTicksPerAudio - lag);
+            equal += hit != tracker.end() && hit->second.first == out->left && hit->second.second == out->right;
+        }
+        if (equal * 2 > outputs.size()) {
+            lags += (lags.empty() ? "" : ", ") + std::to_string(lag) + " (" + std::to_string(equal) + ")";
+            if (found < 0) found = lag;
+        }
+    }
+    harness.check("delay line of station 0 plays the tracker sample of DLY_DELAY periods before",
+                  outputs.size() >= 100 && found == int64_t(kDelaySamples),
+                  std::to_string(outputs.size()) + " outputs, lag " + (lags.empty() ? "not found" : lags) +
+                      " periods against " + std::to_string(kDelaySamples));
+}
+
 // Periods of the delay lines that met an SRAM outage
 // An outage runs from the clk_sys reset, or from the oscillator stop that
 // caused it, to the release of the reset. Every period wholly inside it must
@@ -824,7 +882,13 @@ void check_samples(tb::Harness& harness) {
         return access;
     };
     size_t unwritten_differ = 0, unwritten_periods = 0, unknown_periods = 0;
-    chain.audio_probe = [&](int station, int64_t n, int32_t, int32_t) {
+    std::map<int64_t, std::pair<int32_t, int32_t>> model_tracker;
+    chain.tracker_probe = [&](int station, int64_t n, int32_t left, int32_t right) {
+        if (station == 0) model_tracker[n / narval::kTicksPerAudio] = {left, right};
+    };
+    std::map<int64_t, std::pair<int32_t, int32_t>> model_audio;
+    chain.audio_probe = [&](int station, int64_t n, int32_t left, int32_t right) {
+        if (station == 0) model_audio[n / narval::kTicksPerAudio] = {left, right};
         const int64_t period = n / narval::kTicksPerAudio;
         const bool model = chain.delay_line(station).last_verdict() == narval::DlyVerdict::Unwritten;
         const auto& verdicts = scenario.verdicts[station];
@@ -889,6 +953,82 @@ void check_samples(tb::Harness& harness) {
     }
     harness.check("every sample of every station equals the model", all_equal, detail);
 
+    // Compare the pulls of station 0 in order, the RTL's from the start on
+    {
+        std::vector<PullEvent> rtl;
+        for (const PullEvent& event : scenario.pulls)
+            if (event.tick >= int64_t(start) * kTps) rtl.push_back(event);
+        size_t compared = 0, differ = 0;
+        std::string first;
+        for (size_t k = 0; k < std::min(rtl.size(), feed->pulls.size()); k++) {
+            const PullEvent& a = rtl[k];
+            const PullEvent& b = feed->pulls[k];
+            compared++;
+            const bool same = a.request == b.request && a.answer == b.answer && std::llabs(a.tick - b.tick) <= 1 &&
+                              (!a.answer || (a.status == b.status && a.left == b.left && a.seconds == b.seconds &&
+                                             a.ticks == b.ticks));
+            if (!same) {
+                differ++;
+                if (first.empty()) {
+                    char text[240];
+                    std::snprintf(text, sizeof text,
+                                  ", first event %zu: RTL tick %lld req %d ans %d status %d stamp %u:%u, model tick %lld "
+                                  "req %d ans %d status %d stamp %u:%u",
+                                  k, static_cast<long long>(a.tick), a.request, a.answer, a.status, a.seconds, a.ticks,
+                                  static_cast<long long>(b.tick), b.request, b.answer, b.status, b.seconds, b.ticks);
+                    first = text;
+                }
+            }
+        }
+        harness.check("pulls of station 0 equal the model", compared > 0 && differ == 0,
+                      std::to_string(rtl.size()) + " RTL and " + std::to_string(feed->pulls.size()) + " model events, " +
+                          std::to_string(differ) + " differ" + first);
+    }
+
+    // Compare the rate tracker output of station 0 period by period
+    {
+        size_t compared = 0, differ = 0;
+        std::string first;
+        for (const AudioOut& out : scenario.tracker_out) {
+            const int64_t period = out.tick / narval::kTicksPerAudio;
+            const auto found = model_tracker.find(period);
+            if (out.tick < int64_t(start) * kTps || found == model_tracker.end()) continue;
+            compared++;
+            if (found->second.first != out.left || found->second.second != out.right) {
+                differ++;
+                if (first.empty())
+                    first = ", first in period " + std::to_string(period) + ": " + std::to_string(out.left) + " " +
+                            std::to_string(out.right) + " against " + std::to_string(found->second.first) + " " +
+                            std::to_string(found->second.second);
+            }
+        }
+        harness.check("rate tracker output of station 0 equals the model", compared > 0 && differ == 0,
+                      std::to_string(compared) + " compared, " + std::to_string(differ) + " differ" + first);
+    }
+
+    // Compare the audio at the FM input of station 0 period by period
+    size_t audio_compared = 0, audio_differ = 0;
+    std::string audio_first;
+    for (const AudioOut& out : scenario.fm_audio) {
+        const int64_t period = out.tick / narval::kTicksPerAudio;
+        if (out.tick < int64_t(start) * kTps || model_audio.empty()) continue;
+        const auto found = model_audio.find(period);
+        if (found == model_audio.end()) {
+            if (period < model_audio.rbegin()->first) audio_differ++;
+            continue;
+        }
+        audio_compared++;
+        if (found->second.first != out.left || found->second.second != out.right) {
+            audio_differ++;
+            if (audio_first.empty())
+                audio_first = ", first at tick " + std::to_string(out.tick) + ": " + std::to_string(out.left) + " " +
+                              std::to_string(out.right) + " against " + std::to_string(found->second.first) + " " +
+                              std::to_string(found->second.second);
+        }
+    }
+    harness.check("audio at the FM input of station 0 equals the model", audio_compared > 0 && audio_differ == 0,
+                  std::to_string(audio_compared) + " compared, " + std::to_string(audio_differ) + " differ" + audio_first);
+
     // Check the delay lines of the model
     uint64_t wrong_lap = 0;
     for (int station = 0; station < narval::kStations; station++) wrong_lap += chain.delay_line(station).status().wrong_lap;
@@ -897,6 +1037,7 @@ void check_samples(tb::Harness& harness) {
                       std::to_string(unknown_periods) + " without an RTL verdict");
     harness.check("no delay-line word played from another lap", wrong_lap == 0, std::to_string(wrong_lap) + " words");
     check_outage_verdicts(harness);
+    check_line_lag(harness);
 
     // Check the four channels against each other and the stated delay
     double low = 1.0e9, high = -1.0e9;
@@ -983,6 +1124,18 @@ double tb_event_value() { return scenario.current.value; }
 
 void tb_pps_edge(long long time_fs) { scenario.pps_edges.push_back(time_fs); }
 
+// Rate tracker output of station 0
+void tb_tracker(long long time_fs, int left, int right) {
+    const int64_t tick = int64_t(std::llround((double(time_fs) - tick_fs(0)) / kTickFs));
+    scenario.tracker_out.push_back({tick, left, right});
+}
+
+// Pull request or answer of station 0, at the clk_bb edge that ends its cycle
+void tb_pull(long long time_fs, int request, int answer, int status, int left, long long seconds, int ticks) {
+    const int64_t tick = int64_t(std::llround((double(time_fs) - tick_fs(0)) / kTickFs)) - 1;
+    scenario.pulls.push_back({tick, request != 0, answer != 0, status, left, uint32_t(seconds), uint32_t(ticks)});
+}
+
 // Verdict of a delay-line period, at its verdict tick
 void tb_line_verdict(int station, long long time_fs, int missed, int read_done, int unwritten) {
     const int64_t tick = int64_t(std::llround((double(time_fs) - tick_fs(0)) / kTickFs));
@@ -999,7 +1152,7 @@ void tb_sys_reset(long long time_fs, int asserted) {
 
 // Audio at the FM input of station 0, at the clk_bb edge that takes it
 void tb_fm_audio(int station, long long time_fs, int left, int right) {
-    if (station != 0 || !scenario.measure_delay) return;
+    if (station != 0) return;
     const int64_t tick = int64_t(std::llround((double(time_fs) - tick_fs(0)) / kTickFs));
     scenario.fm_audio.push_back({tick, left, right});
 }

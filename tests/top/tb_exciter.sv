@@ -240,11 +240,9 @@ module tb;
 
     assign board_dq = to_sram_drive ? to_sram_dq : 36'bz;
     assign sram_dq  = to_fpga_drive ? to_fpga_dq : 36'bz;
-`else
-    // The netlist keeps no pad hierarchy, so its bus has no board delay
-    assign board_dq = sram_dq;
 `endif
 
+    // The netlist keeps no pad hierarchy, so its data bus has no board delay
     sram_model #(.SEED(7)) u_sram (
         .clk      (board_clk),
         .adv_ld_n (board_adv_ld_n),
@@ -253,7 +251,11 @@ module tb;
         .oe_n     (board_oe_n),
         .bw_n     (board_bw_n),
         .a        (board_a),
+`ifdef TB_NETLIST
+        .dq       (sram_dq)
+`else
         .dq       (board_dq)
+`endif
     );
 
     final
@@ -305,6 +307,21 @@ module tb;
     end
 
     always @(dut.rst_sys) tb_sys_reset(now_fs(), int'(dut.rst_sys));
+
+    import "DPI-C" function void tb_tracker(input longint time_fs, input int left, input int right);
+
+    always @(posedge dut.clk_bb)
+        if (dut.u_delay.g_station[0].u_station.sample_valid)
+            tb_tracker(now_fs(), 32'(signed'(dut.u_delay.g_station[0].u_station.sample_left)),
+                       32'(signed'(dut.u_delay.g_station[0].u_station.sample_right)));
+
+    import "DPI-C" function void tb_pull(input longint time_fs, input int request, input int answer, input int status,
+                                         input int left, input longint seconds, input int ticks);
+
+    always @(posedge dut.clk_bb)
+        if (dut.pull_request[0] || dut.pull_answer[0])
+            tb_pull(now_fs(), int'(dut.pull_request[0]), int'(dut.pull_answer[0]), int'(dut.pull_status),
+                    32'(signed'(dut.pull_left)), longint'(dut.pull_seconds), int'(dut.pull_ticks));
 
     always @(posedge dut.clk_bb)
         for (int station = 0; station < 4; station++)

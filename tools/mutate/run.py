@@ -14,6 +14,20 @@ sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 from operators import OPERATORS  # noqa: E402
 
 IODB = "/usr/local/share/trellis/database/ECP5/LFE5U-85F/iodb.json"
+TOP_CASE_FILES = ["tests/cases/top/cases.txt", "tests/cases/top/release.txt"]
+
+
+def top_case_file(case):
+    """Return the case list of the top-level testbench that names a case."""
+    for path in TOP_CASE_FILES:
+        if not os.path.exists(path):
+            continue
+        with open(path) as handle:
+            for line in handle:
+                fields = line.split("#", 1)[0].split()
+                if fields and fields[0] == case:
+                    return path
+    return None
 
 
 def check_command(name, work, netlist):
@@ -26,6 +40,15 @@ def check_command(name, work, netlist):
         return ["make", "-s", "--no-print-directory", f"BUILD={work}/build", "lint"]
     if name.startswith("make:"):
         return ["make", "-s", "--no-print-directory", f"BUILD={work}/build", name[len("make:"):]]
+    if name.startswith("top:"):
+        # Build the exciter testbench in the copy and run one of its cases
+        case = name[len("top:"):]
+        cases = top_case_file(case)
+        if cases is None:
+            return None
+        return ["sh", "-c", f"make -s --no-print-directory BUILD={work}/build tb-exciter && "
+                f"python3 tests/top/run_cases.py --cases {cases} --only {case} --logs {work}/top-logs --jobs 1 "
+                f"--timeout 3600 --binary exciter={work}/build/tb/exciter/Vtb"]
     if name == "pins":
         return ["sh", "-c", "python3 flow/check_pins.py --netlist {} --top exciter_top --lpf constraints/exciter.lpf "
                 "--iodb {} $(make -s --no-print-directory flow-print-settings | sed -n 's/^FLOW_CLOCK_PORTS=//p' "
@@ -84,6 +107,9 @@ def main():
     parser.add_argument("--netlist", required=True, help="synthesized netlist of the unmutated tree")
     parser.add_argument("--jobs", type=int, default=4)
     parser.add_argument("--timeout", type=int, default=900)
+    parser.add_argument("--top-timeout", type=int, default=3600, help="limit of a top-level case check")
+    parser.add_argument("--release", action="store_true",
+                        help="run only the rows whose check is a case of the release run")
     args = parser.parse_args()
 
     root = os.getcwd()
@@ -108,11 +134,26 @@ def main():
         rows = list(csv.DictReader(handle))
     active = [row for row in rows if row["status"] == "active"]
     print(f"mutants: {len(rows)} rows, {len(active)} active")
+
+    # Rows checked by a release case of the top-level testbench take the
+    # release run, and the other rows take CI
+    def in_release(row):
+        return (row["check"].startswith("top:")
+                and top_case_file(row["check"][len("top:"):]) == "tests/cases/top/release.txt")
+
+    for row in active:
+        if in_release(row) != args.release:
+            print(f"mutants: row {row['id']} runs in the {'CI' if args.release else 'release'} run "
+                  f"({'make mutants' if args.release else 'make mutants-release'})")
+    active = [row for row in active if in_release(row) == args.release]
     for row in rows:
         if row["status"] != "active":
             print(f"mutants: row {row['id']} is {row['status']}: {row['note']}")
-    if len(active) < 3:
+    if not args.release and len(active) < 3:
         print("FAIL fewer than three active rows")
+        failed += 1
+    if args.release and not active:
+        print("FAIL no active row is checked by a release case")
         failed += 1
 
     # Prepare each mutant
@@ -145,6 +186,9 @@ def main():
         plans.append((row, index, how, mutated))
         print(f"mutants: row {row['id']} {row['file']}:{index + 1} ({how}) {row['operator']} -> {row['check']}")
 
+    def limit(name):
+        return args.top_timeout if name.startswith("top:") else args.timeout
+
     # Plant each fault in its own copy
     def plant(plan):
         row, index, how, mutated = plan
@@ -160,7 +204,7 @@ def main():
         with open(target, "w") as handle:
             handle.write("\n".join(lines))
         return run_check(check_command(row["check"], directory, args.netlist), tree,
-                         os.path.join(directory, "check.log"), args.timeout)
+                         os.path.join(directory, "check.log"), limit(row["check"]))
 
     # Run every check on an unchanged copy as well
     def baseline(name):
@@ -168,7 +212,7 @@ def main():
         tree = os.path.join(directory, "tree")
         copy_tree(root, tree)
         return run_check(check_command(name, directory, args.netlist), tree,
-                         os.path.join(directory, "check.log"), args.timeout)
+                         os.path.join(directory, "check.log"), limit(name))
 
     # Run baselines and mutants side by side
     checks = sorted({row["check"] for row, _, _, _ in plans})
