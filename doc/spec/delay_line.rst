@@ -54,16 +54,18 @@ timed.
        unless r lies in the unwritten set, in which case no read is sent.
    * - 1,208
      - Deadline. A request that the crossing has not taken is withdrawn. The
-       write is missed if its acknowledgement has not been taken, and the
-       period's verdict and gain step are formed.
+       write is missed if its acknowledgement has not been taken.
+   * - 1,210
+     - The period's verdict and gain step.
    * - 1,216
      - ``audio_valid`` with the output of period a.
 
 A response counts only if the delay line takes it from the crossing at a tick
 below 1,208. The eight ticks from the deadline to the output hold the verdict,
-the gain look-up and the multiply. Between two bursts of requests the line
-waits, so a period's requests normally return within about 100 ticks of tick
-641.
+the gain look-up and the multiply. In the smoke run the write
+was acknowledged between ticks 656 and 659 and the read word came back between
+ticks 669 and 672, so the deadline leaves more than 500 ticks for a stalled
+crossing (run ``runs/2026-12-21-dly-smoke.md``).
 
 Tags and verdict
 ~~~~~~~~~~~~~~~~
@@ -137,18 +139,20 @@ power-up, everywhere else. The line keeps, per station on ``clk_bb``:
 A read index r is unwritten if r < L or if r lies in the hole. A missed write
 of period m sets the hole to [m, m] if it was empty, and otherwise sets
 hole_high = m. The hole therefore only grows, and good words between two
-misses are muted as well, which is safe. At each deadline, after the verdict,
-the hole is emptied if r >= hole_high, so a later read never meets it again
-at the same delay.
+misses are muted as well, which is safe. At each verdict, once the verdict
+is taken, the hole is emptied if r >= hole_high, so a later read never meets
+it again at the same delay. Note that a later increase of the delay can move
+the read index back into a former hole, and its words are then played
+although they were not written in this lap.
 
 The line restarts, with L moved to the next sample, an empty hole, g = 0 and
 ``last_good`` = 0, at ``rst_bb``, at every ``time_start`` and whenever
 ``time_running`` is low. A reset or stop of ``clk_sys`` does not restart the
 line. Its writes are missed and enter the hole instead.
 
-The line keeps L and the hole as ages in periods, counted from the current
-period and saturating at 2^20 - 1, so the tests compare only against D and
-need no wrap of the period number.
+The line keeps L and the hole as ages in periods, counted back from the
+current period and held once they reach 2^19, which is beyond every delay.
+The tests then compare only against D and need no wrap of the period number.
 
 As an example, take D = 8 s and a ``clk_sys`` reset of 50 ms at t = 100 s.
 The air is muted for the first 8 s after the start. At t = 108 s the reads
@@ -166,7 +170,7 @@ every period, whatever the verdict. When a period starts with g = 0 (tick
 641), the requested delay becomes active, and the normal rule ramps the gain
 back up over 48 good reads. The words already written stay valid, so a change
 never restarts the line. With g already 0, as after a restart, the new delay
-applies from the next period.
+applies from the next tick 641.
 
 SRAM arbitration
 ~~~~~~~~~~~~~~~~
@@ -175,20 +179,26 @@ The delay arbiter on ``clk_sys`` serves nine requesters in a fixed order:
 station 0 write, station 0 read, station 1 write, and so on to station 3
 read, then the register test port. A station's requests arrive through its
 own request crossing, whose head is either a write or a read. The arbiter
-grants at most one request per cycle, to the first eligible requester after
-the one granted last. A requester is eligible when it has a request and:
+decides in every second cycle, so it grants at most one request in two
+cycles, to the first eligible requester after the one granted last. The
+eligible requesters are registered in the cycle before each decision, and
+the round-robin order and the bus direction are updated in the cycle after
+it, which leaves the priority chain alone in the decision cycle. A requester
+is eligible for a decision when, in the cycle before it, it has a request
+and:
 
-* its station was not granted in the previous cycle, because the head of its
+* its station was not granted in the decision before, because the head of its
   crossing is taken one cycle after the grant, and
-* its kind equals that of the last grant, or three cycles have passed without
-  a grant. A change between read and write needs these idle cycles on the
-  SRAM data bus (interface timing budget).
+* its kind equals that of the last grant, or at least three cycles will have
+  passed since the last grant. A change between read and write needs these
+  idle cycles on the SRAM data bus (interface timing budget).
 
 A station's write comes before its read of the same period, because the read
-is only sent after the write's acknowledgement. With eight station requests
-per period and at most one turnaround each, a request waits at most about 40
-cycles (``SRAM_WAIT_MAX`` shows the longest wait seen), well inside one period
-of 12.8 us.
+is only sent after the write's acknowledgement. Nine requests that alternate
+in kind are served four cycles apart, so no request waits more than about 40
+cycles, which is far inside one period of 20.8 us. ``SRAM_WAIT_MAX`` shows the
+longest wait seen, 12 cycles in the smoke run (run
+``runs/2026-12-21-dly-smoke.md``).
 
 SRAM controller
 ~~~~~~~~~~~~~~~
@@ -210,13 +220,13 @@ registers.
    * - k
      - address and controls in the I/O registers, sampled by the SRAM at the
        next rising edge of ``sram_clk`` (falling edge of ``clk_sys``)
-   * - k + 1 to k + 3
+   * - k + 1 and k + 2
      - write: ``sram_dq`` driven, with the data in the I/O registers in cycle
        k + 2
-   * - k + 3
+   * - k + 2
      - read: data sampled at the falling edge of ``clk_sys`` in the DQ input
        registers
-   * - k + 5
+   * - k + 4
      - response written into the station's response crossing, or into
        ``TEST_DATA`` for the test port
 
@@ -231,8 +241,35 @@ Resources and timing
 The plan gives 1,400 LUTs and 4 EBR for the SRAM controller and the delay
 arbiter, and 1,300 LUTs, 2 EBR and 4 multipliers per station for the rate
 tracker and the delay loop. The delay line uses two multipliers, one per
-channel. The synthesis counts and the out-of-context timing are in the run
-record ``runs/2026-12-21-dly-ooc.md``.
+channel, and the crossings use LUT RAM, so the controller needs no EBR.
+
+.. list-table:: Delay path after synthesis (run ``runs/2026-12-21-dly-ooc.md``)
+   :header-rows: 1
+
+   * - Unit
+     - LUT
+     - EBR
+     - MULT18X18D
+     - Out-of-context Fmax, three seeds
+   * - One station (tracker, delay line, registers)
+     - 2,432
+     - 2
+     - 4
+     - 93.4 to 97.2 MHz against 82 MHz
+   * - Controller, arbiter and SRAM registers, with the eight crossings
+     - 1,623
+     - 0
+     - 0
+     - 178.5 to 191.7 MHz against 133 MHz (without the crossings)
+   * - Whole ``dly_top``
+     - 10,437
+     - 8
+     - 16
+     -
+
+The path is 58 % over the plan's 6,600 LUTs. The rate tracker alone takes
+1,468 of a station's 1,300, and the delay line with its register block adds
+about 960.
 
 Capture buffer
 ~~~~~~~~~~~~~~

@@ -34,15 +34,20 @@ module dly_sram_ctrl (
     input  wire  [35:0]      pad_dq_in
 );
 
-    localparam int RESPONSE_STAGE = 5;
+    localparam int RESPONSE_STAGE = 4;
 
     // Start-up after reset
     logic [3:0] start_count;
-    wire        running = start_count == 4'hF;
+    logic       running;
 
     always_ff @(posedge clk_sys or posedge rst_sys) begin
-        if (rst_sys)       start_count <= '0;
-        else if (!running) start_count <= start_count + 4'd1;
+        if (rst_sys) begin
+            start_count <= '0;
+            running <= 1'b0;
+        end else if (!running) begin
+            start_count <= start_count + 4'd1;
+            running <= start_count == 4'hE;
+        end
     end
 
     // Register block and test port
@@ -167,9 +172,9 @@ module dly_sram_ctrl (
     end
 
     // Write data and the bus drive
-    // The drive is a fabric register, switched on a cycle before the data
-    // reach the pads and off a cycle after, because it cannot share the I/O
-    // cell with the data registers.
+    // The drive is a fabric register, because it cannot share the I/O cell
+    // with the data registers. It is switched on a cycle before the data
+    // reach the pads and off at the end of their cycle.
     logic        write_pads;
     logic        write_held;
     logic [35:0] write_data;
