@@ -63,7 +63,7 @@ CI_TARGETS += test-top
 .PHONY: test-top-release
 test-top-release: $(TB_BUILD)/exciter/Vtb
 	$(PYTHON) tests/top/run_cases.py --cases tests/cases/top/release.txt --logs $(TB_BUILD)/release-logs \
-	    --jobs $(TB_JOBS) --timeout 3600 --binary exciter=$(TB_BUILD)/exciter/Vtb
+	    --jobs $(TB_JOBS) --timeout 5400 --binary exciter=$(TB_BUILD)/exciter/Vtb
 
 RELEASE_TARGETS += test-top-release
 

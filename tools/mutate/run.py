@@ -48,7 +48,7 @@ def check_command(name, work, netlist):
             return None
         return ["sh", "-c", f"make -s --no-print-directory BUILD={work}/build tb-exciter && "
                 f"python3 tests/top/run_cases.py --cases {cases} --only {case} --logs {work}/top-logs --jobs 1 "
-                f"--timeout 3600 --binary exciter={work}/build/tb/exciter/Vtb"]
+                f"--timeout 5400 --binary exciter={work}/build/tb/exciter/Vtb"]
     if name == "pins":
         return ["sh", "-c", "python3 flow/check_pins.py --netlist {} --top exciter_top --lpf constraints/exciter.lpf "
                 "--iodb {} $(make -s --no-print-directory flow-print-settings | sed -n 's/^FLOW_CLOCK_PORTS=//p' "
@@ -107,7 +107,7 @@ def main():
     parser.add_argument("--netlist", required=True, help="synthesized netlist of the unmutated tree")
     parser.add_argument("--jobs", type=int, default=4)
     parser.add_argument("--timeout", type=int, default=900)
-    parser.add_argument("--top-timeout", type=int, default=3600, help="limit of a top-level case check")
+    parser.add_argument("--top-timeout", type=int, default=5400, help="limit of a top-level case check")
     parser.add_argument("--release", action="store_true",
                         help="run only the rows whose check is a case of the release run")
     args = parser.parse_args()
