@@ -37,7 +37,7 @@ $(TB_BUILD)/exciter/Vtb: $(MODEL_LIB) $(call stamp,tb-exciter,$(TB_EXCITER_SOURC
                          $(TB_RTL_INCLUDES) $(TB_SIM_MODELS) $(wildcard sim/ecp5/*.vlt sim/sram/*.vlt) mk/area-tb.mk)
 	@mkdir -p $(@D)
 	$(TB_VERILATOR) -Mdir $(@D) -CFLAGS "$(TB_CFLAGS)" $(TB_EXCITER_FLAGS) \
-	    $(TB_RTL_SOURCES) $(TB_SIM_MODELS) $(filter %.sv %.cpp,$(TB_EXCITER_SOURCES)) $(CURDIR)/$(MODEL_LIB) \
+	    $(TB_RTL_SOURCES) $(TB_SIM_MODELS) $(filter %.sv %.cpp,$(TB_EXCITER_SOURCES)) $(abspath $(MODEL_LIB)) \
 	    > $(@D)/build.log 2>&1 || { tail -40 $(@D)/build.log; exit 1; }
 	@grep -h '%Warning' $(@D)/build.log || true
 
@@ -48,7 +48,7 @@ $(TB_BUILD)/coverage/Vtb: $(MODEL_LIB) $(call stamp,tb-coverage,$(TB_EXCITER_SOU
                           $(TB_RTL_INCLUDES) $(TB_SIM_MODELS) $(wildcard sim/ecp5/*.vlt sim/sram/*.vlt) mk/area-tb.mk)
 	@mkdir -p $(@D)
 	$(TB_VERILATOR) --coverage-line -Mdir $(@D) -CFLAGS "$(TB_CFLAGS)" $(TB_EXCITER_FLAGS) \
-	    $(TB_RTL_SOURCES) $(TB_SIM_MODELS) $(filter %.sv %.cpp,$(TB_EXCITER_SOURCES)) $(CURDIR)/$(MODEL_LIB) \
+	    $(TB_RTL_SOURCES) $(TB_SIM_MODELS) $(filter %.sv %.cpp,$(TB_EXCITER_SOURCES)) $(abspath $(MODEL_LIB)) \
 	    > $(@D)/build.log 2>&1 || { tail -40 $(@D)/build.log; exit 1; }
 
 # Run every top-level case
