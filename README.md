@@ -56,6 +56,7 @@ The tools are Yosys 0.69 with its slang front end, nextpnr-ecp5 0.11.1 with
 | Out-of-context timing of every unit | Upconverter `clk_bb` 155 to 173 MHz, `sclk` 351 to 404 MHz; sideband generator 110.9 to 117.0 MHz; FM 116.7 to 117.5 MHz; combiner 125.5 to 128.8 MHz; scheduler and bridge `clk_bb` 84.6 to 94.6, `clk_sys` 151.0 to 158.7 MHz; rate tracker 98.1 to 101.1 MHz; Ethernet `rxc` 199.1, `clk_tx` 174.8, `clk_sys` 138.3 MHz or more | per record | runs/2026-12-21-*-ooc*.md, runs/2026-12-21-net-reset-fixes.md |
 | Targets fixed from the model | Crest, MER, upconverter image and spurs, resampler rejection, FM deviation and injection, rate tracker; each met by the model | per record | doc/spec/targets.rst, runs/2026-12-21-crest-targets.md |
 | Rate tracker under studio drift (unit) | Delay within 0.47 sample at +-100 ppm in the RTL bench, 0.0082 sample after 0.5 s in the model | 2fe3d34 | runs/2026-12-21-rt-unit-bench.md, runs/2026-12-21-rt-targets.md |
+| Rate tracker drift limit | Every tracker target holds in the model to +-250 ppm, the limit that the specification states (0.463 sample at full gain, 0.0181 sample after 0.5 s); +-300 and +-500 ppm fail the 0.02-sample target | 3c145bc | runs/2026-12-21-rt-drift-limit.md |
 | Independent specification benches | Upconverter, sideband generator, FM, combiner, shared blocks, Ethernet, time base, scheduler and bridge: all pass | per record | runs/2026-12-21-ver-spec-benches.md, runs/2026-12-21-ver2-spec-benches.md |
 | Planted bugs | Every active row caught | 1436f89 | runs/2026-12-21-flow-mutants.md |
 | Pin plan | 134 ports on 156 balls, every pin checked against the device database | f0f3e8b | runs/2026-12-21-top-pinplan.md |
@@ -66,9 +67,11 @@ The tools are Yosys 0.69 with its slang front end, nextpnr-ecp5 0.11.1 with
 | --- | --- |
 | `reset-tx` top-level case | Listed miss, run in CI as a case that must fail. Holding `clk_tx` in reset no longer stalls the register bridge (every DAC word now equals the model), but the reply to the request that releases the hold is lost, likely because the transmit FIFO has not reopened within the framer's 64-cycle wait (runs/2026-12-21-net-tx-reset.md, 26 passed, 2 failed). |
 | Crossing check | Two endpoints unlisted: the response error flag of the `clk_bb` register crossing, whose name synthesis does not keep (arrival 4.38 ns, inside one `clk_sys` period). `make release` fails on them until the flag keeps its `xfer_hold` name. |
-| Rate tracker in the top level | Built and tested as a unit, not wired: the chain model has no tracker stage yet. The FM units take the jitter-buffer reader's audio, so the top level does not yet hold the diversity delay under a drifting studio clock over many seconds. |
-| SRAM controller, delay arbiter and delay line | Not built. Rules in the delay-line section of the specification, including the unwritten-range mute. The diversity delay is zero. |
-| Clock monitors and capture buffer | Not built. Register blocks 0x0500 to 0x0FFF answer with an error. |
+| Delay path in the top level | `dly_top` is wired between the pull port and the FM units, and the chain model has the rate tracker and delay-line stages. The model takes only the SRAM's part of each delay-line verdict (missed write, late read) from the RTL through a testbench probe, which is checked against the outage window of the specification. It does not predict from ticks which periods a `clk_sys` outage costs (runs/2026-12-21-model-delay.md). |
+| Drift cases | `drift-plus` and `drift-minus` (+-250 ppm over 20,000 samples) and the +-100 ppm cases over 50,000 samples take 28.5 M to 66 M `clk_bb` cycles each, far beyond the CI budget, so they run in the release only, together with the planted row 16 that they must catch (`make mutants-release`). CI keeps the short `studio-drift` case (runs/2026-12-21-top-drift.md). |
+| Planted row 16 | Chosen, not drawn by the script, to freeze the rate tracker's loop as the drift case must show. |
+| Place and route with the delay path | Not rerun on this branch. The figures above are for the head without `dly_top`. |
+| Clock monitors and capture buffer | Not built. Register blocks 0x0600 to 0x0FFF answer with an error. |
 | Re-arm of the time base without a new label | The restart comes two seconds ahead of the site second; a label written after the re-arm works. Kept as an expected failure of the time specification bench (runs/2026-12-21-ver2-spec-benches.md). |
 | Netlist smoke test | Netlist built, smoke case not run: it needs about 45 min and the bridge's 168 ms quiet time (runs/2026-12-21-tb-netlist.md). |
 | 534 and 640 carriers at the top level | The top-level cases use the 24-carrier test set. 534 carriers run in the sideband unit bench and the crest run, 640 nowhere yet. |
