@@ -1088,6 +1088,33 @@ void tb_branch(tb::Harness& harness, const std::string& name) {
                          [](const tb::Frame& a, const tb::Frame& b) { return a.send_fs < b.send_fs; });
 }
 
+// Corrupt the records of the delay-path checks as +plant asks, so that a run
+// shows each check failing: delay moves the FM audio by 1,500 ticks, verdict
+// marks a missed write far from any outage, pull and tracker change one
+// record of station 0
+void plant_faults(tb::Harness& harness) {
+    const std::string match = Verilated::threadContextp()->commandArgsPlusMatch("plant");
+    if (match.empty()) return;
+    const std::string plant = "," + match.substr(match.find('=') + 1) + ",";
+    auto wanted = [&](const char* name) { return plant.find(std::string(",") + name + ",") != std::string::npos; };
+    if (wanted("delay"))
+        for (AudioOut& out : scenario.fm_audio) out.tick += 1500;
+    if (wanted("verdict") && !scenario.verdicts[0].empty()) {
+        auto middle = scenario.verdicts[0].begin();
+        std::advance(middle, scenario.verdicts[0].size() / 2);
+        middle->second.missed = true;
+    }
+    if (wanted("pull"))
+        for (PullEvent& event : scenario.pulls)
+            if (event.answer && event.status == narval::kRtSample) {
+                event.left ^= 1;
+                break;
+            }
+    if (wanted("tracker") && !scenario.tracker_out.empty())
+        scenario.tracker_out[scenario.tracker_out.size() / 2].left ^= 1;
+    harness.note("planted faults:" + plant);
+}
+
 void tb_analyse(tb::Harness& harness) {
     harness.note("PPS edges: " + std::to_string(scenario.pps_edges.size()));
     for (int port = 0; port < tb::kPorts; port++)
@@ -1097,6 +1124,7 @@ void tb_analyse(tb::Harness& harness) {
     harness.note(scenario.parity < 0 ? "bb_parity_odd not read"
                                      : "bb_parity_odd " + std::to_string(scenario.parity) + " at the start");
     if (!scenario.compare_output) return;
+    plant_faults(harness);
     harness.check_dac_framing();
     check_samples(harness);
 }
