@@ -172,6 +172,12 @@ its output at tick 1,216 of the period, 576 ticks after the tracker's
 ``RT_TARGET_DELAY`` + 1,280 x ``DLY_DELAY`` + 576 = 64,576 ticks, and every
 block must lie within one 48 kHz sample (1,280 ticks) of it.
 
+Station 0 is also compared step by step with the model: its pulls and
+answers, the rate tracker's output, the delay line's output and the lag
+between the two (exactly ``DLY_DELAY`` periods at full gain). The plusarg
+``+plant=delay,verdict,pull,tracker`` corrupts the records behind these
+checks after the run, so that you can see each of them fail.
+
 DAC lane checks
 ~~~~~~~~~~~~~~~
 
@@ -271,8 +277,9 @@ start edge or the PPS position fails.
        0 stays within one 48 kHz period (1,280 ticks) of its nominal value
        over the run
    * - drift-plus, drift-minus
-     - fresh start, studio sample clock 250 ppm fast or slow, the rate
-       tracker's limit, for 20,000 samples at the FM input (to 44.3 s)
+     - fresh start (release run), studio sample clock 250 ppm fast or
+       slow, the rate tracker's limit, for 20,000 samples at the FM input
+       (to 44.3 s)
      - the studio-drift check over at least 20,000 periods, over which a
        path that did not track would slip by five samples, and the DAC
        checks in the window from 43.7 s
@@ -285,8 +292,11 @@ with a third fresh start.
 
 The studio-drift run covers little drift (100 ppm over 1.8 short seconds is
 0.09 of a sample). The drift cases run long enough for the delay loop to
-matter, and the release run repeats them at 100 ppm either way over 50,000
-samples (``drift-release-plus`` and ``drift-release-minus``).
+matter, 28.5 M ``clk_bb`` cycles each, so they belong to the release run
+together with ``drift-release-plus`` and ``drift-release-minus`` (100 ppm
+either way over 50,000 samples). The planted fault that freezes the rate
+tracker's loop (row 16 of the planted-bug table) is checked by
+``drift-plus`` in ``make mutants-release``.
 
 Harness self-check
 ~~~~~~~~~~~~~~~~~~
