@@ -1,14 +1,6 @@
 Rate tracker and delay line
 ---------------------------
 
-.. note::
-
-   The delay path (``dly_top`` with the four rate trackers, the delay lines,
-   their crossings, the delay arbiter and the SRAM controller) is built but
-   not yet wired between the jitter-buffer reader and the FM composite. Until
-   it is, the reader feeds the FM composite directly and the diversity delay
-   is zero.
-
 The rate tracker of each station converts the studio's sample rate to the
 station's and holds the sample stamped T at station time T plus its target
 delay. Its output is written into the delay line, which adds a whole number
