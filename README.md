@@ -50,6 +50,7 @@ The tools are Yosys 0.69 with its slang front end, nextpnr-ecp5 0.11.1 with
 | Crossing check of the routed design | 611 of 613 crossing endpoints listed and inside their bounds | 27772f0, bbc4b92 | runs/2026-12-21-pnr-head.md, runs/2026-12-21-pnr-release-tmg-ripup.md |
 | Floorplan | Every constrained multiplier and EBR inside its region; row R58 holds only the upconverter and FM multipliers of stations 1 and 3 | 635741c | runs/2026-12-21-top-floorplan.md |
 | Top-level testbench against the model | Every DAC word of all four stations equal to the model (786,433 words per DAC and case) in every case, `reset-tx` included since d407893; delay 8 periods on every DAC, spread between channels 0.000 periods | 0f14d18, 9405a6e | runs/2026-12-21-tb-top-cases.md |
+| Top-level testbench with the delay path | Every CI case equal to the model with `DLY_DELAY` 40 and the SRAM model behind its board delays; the unwritten start mutes exactly as the model says (160 periods), `oscillator-stop` misses 204 writes, all inside the outage; `reset-tx` still fails its listed check | 0c2c74c | runs/2026-12-21-top-drift.md, runs/2026-12-21-model-delay.md |
 | Line coverage of the RTL from the top-level cases | 96.5 % (91.0 % without the ROM tables) | 9405a6e | runs/2026-12-21-tb-coverage.md |
 | Four-state run after reset (Icarus) | No x or z on any output, planted x reported | see record | runs/2026-12-21-tb-fourstate.md |
 | Murphi models | Five configurations pass, largest 6,255,461 states in 122 s | 1f06837 | runs/2026-12-21-murphi-models.md |
@@ -78,7 +79,7 @@ The tools are Yosys 0.69 with its slang front end, nextpnr-ecp5 0.11.1 with
 | Resources over the unit estimates | Ethernet 4,951 LUT sites against 4,800, scheduler and bridge 3,718 against 3,500, rate tracker 1,468 against 1,300, FM 2,609 against 2,600. The whole design is below the 54,200 estimate. |
 | Upconverter spurs at small-denominator words | Words within the excluded set of the upconverter section reach -94.3 dBc (fs/5). |
 | Crest MER at -14 dBc | The target fixed from the whole-sum model is 42 dB. An earlier sweep on a stand-in signal had given 43 dB, which the default threshold misses on the real signal by 0.2 to 0.4 dB. |
-| CI time | The top-level testbench takes about 8.5 min under load. |
+| CI time | With the delay path the longest top-level case took 1,027 s (17 min) under a load of 22 to 44 on 15 cores, against about 8.5 min before under another load (runs/2026-12-21-top-drift.md). The CI limit of a case is now 1,500 s. |
 
 The release run of the top-level testbench found that `reset-bb` and
 `restart-reference` match the model after a restart only once the host writes
