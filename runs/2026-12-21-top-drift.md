@@ -67,24 +67,83 @@ FAIL  delay line of station 0 plays the tracker sample of DLY_DELAY periods befo
 FAIL  studio audio delay held within one 48 kHz sample: 512 samples in 8 blocks over 448 periods, delay +1230 to +1310 ticks from 64576
 ```
 
+## Drift cases
+
+`drift-minus` ran to its end on the testbench of commit 2d82676 (RTL as at
+0c2c74c), 4,701 s wall:
+
+```
+pass  SRAM model saw no contention, unknown input or timing error: 0 errors (0 contention, 0 unknown, 0 timing), 82292 reads, 82452 writes
+pass  every sample of every station equals the model
+pass  studio audio delay held within one 48 kHz sample: 20160 samples in 315 blocks over 20096 periods, delay -530 to +351 ticks from 64576
+pass  delay measured over the drift length: 20096 periods measured, 5.02 samples of slip without tracking
+pass  drift-minus: 33 passed, 0 failed, exit 0, 4701 s
+```
+
+The delay at the FM input stayed between 64,046 and 64,927 ticks over 20,096
+periods at -250 ppm, a spread of 0.69 sample, and so also within one sample
+of RT_TARGET_DELAY + 1,280 x DLY_DELAY = 64,000 ticks. An untracked path
+would have slipped by 5.02 samples over the same periods.
+
+`drift-plus` ran as the unchanged baseline of `make mutants-release` on a
+copy of commit 4f1a74d's parent tree (4,273 s):
+
+```
+pass  studio audio delay held within one 48 kHz sample: 20288 samples in 317 blocks over 20224 periods, delay -391 to +543 ticks from 64576
+pass  delay measured over the drift length: 20224 periods measured, 5.06 samples of slip without tracking
+pass  drift-plus: 33 passed, 0 failed, exit 0, 4273 s
+```
+
+The extremes come from the first blocks after the acquisition. The same case
+cut to 4,000 samples gives the same range.
+
+| Case | Studio clock | Periods measured | Delay from 64,576 ticks | Result |
+|---|---|---|---|---|
+| studio-drift (CI) | +100 ppm | 448 | -270 to -190 | pass |
+| drift-minus | -250 ppm | 20,096 | -530 to +351 | pass |
+| drift-plus | +250 ppm | 20,224 | -391 to +543 | pass |
+| drift-plus, row 16 planted | +250 ppm | 20,224 | -362 to +441,647 | fails |
+| drift-plus, cut to 4,000 samples | +250 ppm | 4,224 | -391 to +543 | pass |
+| drift-plus, cut to 4,000 samples, row 16 planted | +250 ppm | 4,224 | -362 to +93,346 | fails |
+
 ## Frozen tracker (planted row 16)
 
 Row 16 inverts the condition under which `rt_tracker` updates delta, so delta
 keeps the value of the last acquisition job and no longer follows the phase
 error. `make mutants-release` planted it and ran `drift-plus` on the mutated
-copy and on an unchanged copy. The run of the unchanged copy ended without a
-summary line after about 18 min: its process was gone, with no out-of-memory
-report, and the cause was not found. A run of 4,000 samples at +250 ppm (one
-sample of slip without tracking) on the mutated testbench already fails the
-delay check:
+copy and on an unchanged copy:
 
 ```
-FAIL  studio audio delay held within one 48 kHz sample: 4224 samples in 66 blocks over 4224 periods, delay -362 to +93346 ticks from 64576
-FAIL  rate tracker output of station 0 equals the model: 4613 compared, 4357 differ, first in period 512769: 73 -1134 against 59 -1104
-26 passed, 7 failed
+PASS baseline top:drift-plus on the unchanged tree
+PASS row 16 caught by top:drift-plus: rtl/rt/rt_tracker.sv:470 if (!(timed && !acquiring && present)) begin
+2 passed, 0 failed
 ```
+
+On the mutated copy the delay check fails along with the comparisons with the
+model:
+
+```
+FAIL  rate tracker output of station 0 equals the model: 20613 compared, 20349 differ, first in period 512769: 73 -1134 against 59 -1104
+FAIL  studio audio delay held within one 48 kHz sample: 19968 samples in 312 blocks over 20224 periods, delay -362 to +441647 ticks from 64576
+FAIL  drift-plus: 26 passed, 7 failed, exit 1, 4307 s
+```
+
+The first `make mutants-release` failed before any case ran, because the
+testbench rule joined the current folder to an absolute build folder when it
+linked the model library. The rule now takes the library's absolute path.
 
 ## Not checked
 
-See the results section, which is filled in from the runs that finished by the
-end of the session.
+- `drift-release-plus` and `drift-release-minus` (100 ppm over 50,000
+  samples, 66 M `clk_bb` cycles each) were not run, since each needs about
+  two hours on this machine.
+- `make mutants` with the CI rows 1 to 15 was not run in full. The runner's
+  CI mode ran on a scratch copy with rows 1, 2 and 16 only: row 1 was caught
+  by `test-common`, row 2 was listed as equivalent, and row 16 was reported as
+  a release row.
+- `make ci` as a whole, the coverage run and the netlist run were not run.
+  The CI time above is that of `make test-top` alone.
+- Place and route of the design with `dly_top` was not run on this branch.
+- `reset-sys` does not meet an SRAM access, so a `clk_sys` reset over the
+  accesses is only covered by `oscillator-stop`. A change of `DLY_DELAY` on
+  air runs only in the model test.
