@@ -69,7 +69,7 @@ The tools are Yosys 0.69 with its slang front end, nextpnr-ecp5 0.11.1 with
 | `reset-tx` top-level case | Listed miss, run in CI as a case that must fail. Holding `clk_tx` in reset no longer stalls the register bridge (every DAC word now equals the model), but the reply to the request that releases the hold is lost, likely because the transmit FIFO has not reopened within the framer's 64-cycle wait (runs/2026-12-21-net-tx-reset.md, 26 passed, 2 failed). |
 | Crossing check | Two endpoints unlisted: the response error flag of the `clk_bb` register crossing, whose name synthesis does not keep (arrival 4.38 ns, inside one `clk_sys` period). `make release` fails on them until the flag keeps its `xfer_hold` name. |
 | Delay path in the top level | `dly_top` is wired between the pull port and the FM units, and the chain model has the rate tracker and delay-line stages. The model takes only the SRAM's part of each delay-line verdict (missed write, late read) from the RTL through a testbench probe, which is checked against the outage window of the specification. It does not predict from ticks which periods a `clk_sys` outage costs (runs/2026-12-21-model-delay.md). |
-| Drift cases | `drift-plus` and `drift-minus` (+-250 ppm over 20,000 samples) and the +-100 ppm cases over 50,000 samples take 28.5 M to 66 M `clk_bb` cycles each, far beyond the CI budget, so they run in the release only, together with the planted row 16 that they must catch (`make mutants-release`). CI keeps the short `studio-drift` case (runs/2026-12-21-top-drift.md). |
+| Drift cases | `drift-plus` and `drift-minus` (+-250 ppm over 20,000 samples) pass with the delay within -530 to +543 ticks of its nominal 64,576, and `make mutants-release` catches the frozen tracker of row 16 with them. They and the +-100 ppm cases over 50,000 samples take 28.5 M to 66 M `clk_bb` cycles each (70 min or more here), far beyond the CI budget, so they run in the release only, and CI keeps the short `studio-drift` case. The +-100 ppm cases have not been run yet (runs/2026-12-21-top-drift.md). |
 | Planted row 16 | Chosen, not drawn by the script, to freeze the rate tracker's loop as the drift case must show. |
 | Place and route with the delay path | Not rerun on this branch. The figures above are for the head without `dly_top`. |
 | Clock monitors and capture buffer | Not built. Register blocks 0x0600 to 0x0FFF answer with an error. |

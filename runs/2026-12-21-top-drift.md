@@ -86,7 +86,7 @@ of RT_TARGET_DELAY + 1,280 x DLY_DELAY = 64,000 ticks. An untracked path
 would have slipped by 5.02 samples over the same periods.
 
 `drift-plus` ran as the unchanged baseline of `make mutants-release` on a
-copy of commit 4f1a74d's parent tree (4,273 s):
+copy of commit 13434c9 (4,273 s):
 
 ```
 pass  studio audio delay held within one 48 kHz sample: 20288 samples in 317 blocks over 20224 periods, delay -391 to +543 ticks from 64576
