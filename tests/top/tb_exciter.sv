@@ -264,21 +264,6 @@ module tb;
                            u_sram.errors, u_sram.contention_errors, u_sram.unknown_errors, u_sram.timing_errors,
                            u_sram.reads, u_sram.writes));
 
-    // Scale the register bridge's quiet time with the short second
-    // The top level keeps the image's 16,777,216 clk_sys cycles (168 ms),
-    // which would hold off every register access for sixteen short seconds,
-    // and Verilator takes no defparam below the top. The count is therefore
-    // cut to 178,957 cycles on a falling clk_sys edge each time the bridge
-    // leaves reset.
-    localparam int QUIET_SHORT = 178_957;
-
-`ifndef TB_NETLIST
-    always @(negedge dut.rst_sys) begin
-        repeat (2) @(negedge dut.clk_sys);
-        if (32'(dut.u_bridge.quiet_count) > QUIET_SHORT) dut.u_bridge.quiet_count = 25'(QUIET_SHORT);
-    end
-`endif
-
     // Report the audio that reaches each FM unit, each delay line's verdict
     // and the clk_sys reset
 `ifndef TB_NETLIST

@@ -1,58 +1,99 @@
 # Netlist smoke run
 
-`make netlist-smoke` ran on a clean export of commit 8f63305. It synthesizes
-`exciter_short`, a wrapper that sets `TICKS_PER_SECOND` to the short second,
-with the flow's own `flow/synth.tcl`, writes the netlist as Verilog with Yosys
-and builds the top-level testbench on it with the Yosys ECP5 cell models in
-place.
+`make netlist-smoke` synthesizes `exciter_short`, a wrapper that sets
+`TICKS_PER_SECOND` to the short second, with the flow's own
+`flow/synth.tcl`, writes the netlist as Verilog with Yosys and builds the
+top-level testbench on it with the Yosys ECP5 cell models in place. The Yosys
+library has no model of MULT18X18D and none of the `$_TBUF_` cell that
+synthesis leaves on the inout pins, so `tests/netlist` holds one of each.
+The multiplier model covers only the unregistered mode that synthesis uses
+and stops the run on any other.
+
+## Quiet time of the register bridge
+
+The first netlist run (registers case, commit `8f63305`) answered no
+request. The bridge kept the image's quiet time of 16,777,216 `clk_sys`
+cycles (168 ms), which the RTL testbench cut by writing the counter and the
+flattened netlist did not allow. The bridge now derives the quiet time from
+`TICKS_PER_SECOND` (2^24 x TPS / 61,440,000, rounded up), so the image keeps
+2^24 cycles and the short-second top gets 178,957 cycles (1.79 ms), and the
+testbench no longer writes the counter. In the synthesized netlist of this
+run the counter `u_top.u_bridge.quiet_count` has 18 bits, where the image
+has 25.
+
+## Run
+
+`make netlist-smoke` ran in a clean export of commit `f35ad20`, from
+15:14 to 17:00 on a machine with a load of about 45 on 15 cores. Synthesis
+took 7 min, the Verilator build of the 55 MB netlist 34 min, and the smoke
+case (58 ms of simulated time, limit 80 ms) 65 min.
 
 ```
+    25530   LUT4
+    33893   TRELLIS_FF
        93   DP16KD
-    25583   LUT4
        74   MULT18X18D
-    33733   TRELLIS_FF
 ```
 
-## Causes and fixes
-
-The Yosys cell library has no simulation model of MULT18X18D and none of the
-`$_TBUF_` cell that synthesis leaves on the inout pins, so `tests/netlist`
-holds a model of each. The multiplier model covers only the unregistered mode
-that synthesis uses and stops the run on any other. Verilator took about 45
-minutes to compile the 55 MB netlist, and the first link failed because the
-model library was named by a relative path while Verilator links inside its
-own folder. The script now passes the absolute path, and the run below was
-linked by hand from the same objects.
-
-## Result
-
-The registers case ran to its end on the netlist, 6 ms of simulated time in
-284 s, about twelve times slower than the RTL testbench (about 4 s per ms at
-the same load). No request was answered:
+The case ran to its end but failed:
 
 ```
+pass  case ran to its end
+pass  simulation free of errors
       request at 2.200 ms on port 0, session 1, sequence 1: no reply
-      request at 3.000 ms on port 1, session 2, sequence 3: no reply
-FAIL  every register request answered: 0 of 4
-3 passed, 6 failed
+      request at 2.400 ms on port 0, session 2, sequence 2: no reply
+FAIL  every register request answered: 0 of 7
+pass  reply frames well formed: 0 bad
+pass  DAC 0 lane framing against the word clock
+pass  DAC 0 word clock steady at 122.88 MHz
+      DAC 0: 0 of 786433 words not zero
+FAIL  every sample of every station equals the model
+15 passed, 16 failed
 ```
 
-The bridge in the netlist keeps the image's quiet time of 16,777,216
-`clk_sys` cycles (168 ms). The RTL testbench cuts that count inside the
-bridge, which the flattened netlist does not allow, and 168 ms would take more
-than two hours at this speed. The smoke case therefore cannot configure the
-stations on the netlist until the top level scales the quiet time with
-`TICKS_PER_SECOND`.
+| Step | Run of `8f63305` | This run (`f35ad20`) |
+|---|---|---|
+| quiet time in the netlist | 16,777,216 cycles (168 ms) | 178,957 cycles (1.79 ms) |
+| Verilator build of the netlist | about 45 min | 34 min |
+| case run | registers, 6 ms: 0 of 4 answered | smoke, 58 ms: 0 of 7 answered |
+| DAC lanes and word clocks | not judged | framed and steady on all four DACs |
+| DAC words against the model | not run | every word zero, no station configured |
 
-| Step | Result |
-|---|---|
-| synthesis of the short-second top | done, figures above |
-| Verilator build of the netlist | done after the link fix, about 45 min |
-| registers case, 6 ms | ran, 0 of 4 requests answered |
-| smoke case, 58 ms | not run (no register access, about 45 min) |
+## Failed and not checked
 
-## Not checked
+The smoke case fails on the netlist, and the cause is not the quiet time.
+The first request leaves at 2.2 ms, 0.4 ms after the quiet time, and even it
+(which the bridge must refuse with status 3) got no reply. No reply frame
+left either port at all (no frame, not a bad one). Because no register
+write arrived, no station was configured, and every DAC word is zero while
+the lanes and word clocks behave. The PLLs lock, since the word clocks run
+at 122.88 MHz.
 
-The smoke case was not run on the netlist, so nothing is known yet about the
-DAC words of the synthesized design. The image netlist with 61,440,000 ticks
-per second was not simulated.
+The fault therefore lies on the register path of the netlist. To narrow it,
+the Ethernet unit alone (`net_top`, with the reply queue of `677f0a1`) was
+synthesized with `flow/synth.tcl` in 35 s, written as Verilog and built with
+the independent network bench (`tests/spec2/net/tb_spec2_net.cpp`, which
+uses only the ports) and the same cell models. It ran the CI case file
+`tests/cases/spec2/net.txt` in 20 s:
+
+```
+FAIL checks.stream_all_delivered port 0: 10 missing
+FAIL checks.counter_RX_GOOD port 0 read 3 expected 42
+FAIL checks.counter_RX_BAD_FCS port 0 read 0 expected 2
+289 passed, 168 failed
+```
+
+Every case fails, while the register block of the unit answers and reads
+its reset values correctly. The receive path takes 3 of 42 good frames and
+counts none of the bad ones, so the bytes that reach the receive MAC of the
+netlist are wrong. The RTL of the same unit passes the same file (604
+passed). The likely place is the RGMII receive capture, where the
+testbench's IDDRX1F model from `sim/ecp5` feeds Yosys TRELLIS_FF models whose
+clock passes through a continuous assignment (`muxclk`), but this was not
+traced. The Verilator build of the whole netlist also reported 33 modules
+declared twice in the Yosys cell files (`cells_io.vh`, `cells_ff.vh`). This
+unit netlist run was done by hand and is not a make target.
+
+The image netlist with 61,440,000 ticks a second was not simulated. The
+reply framer queue and the time base change that landed after `f35ad20`
+were not in this netlist.
