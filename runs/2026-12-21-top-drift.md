@@ -144,6 +144,10 @@ linked the model library. The rule now takes the library's absolute path.
 - `make ci` as a whole, the coverage run and the netlist run were not run.
   The CI time above is that of `make test-top` alone.
 - Place and route of the design with `dly_top` was not run on this branch.
+- After the last merges of the main branch (control unit, captures and the
+  configuration write-back ahead of the `clk_bb` decode), only the lint, the
+  model tests and the `registers` case were rerun. The other top-level cases
+  and the drift cases ran on the tree before those merges.
 - `reset-sys` does not meet an SRAM access, so a `clk_sys` reset over the
   accesses is only covered by `oscillator-stop`. A change of `DLY_DELAY` on
   air runs only in the model test.
