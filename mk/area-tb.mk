@@ -1,7 +1,7 @@
 # Top-level testbench
 TB_BUILD   := $(BUILD)/tb
 TB_JOBS    ?= 16
-TB_TIMEOUT ?= 600
+TB_TIMEOUT ?= 1500
 
 TB_VERILATOR := verilator --cc --exe --build --timing --no-sched-zero-delay -j 4 \
                 --prefix Vtb --top-module tb -Wno-fatal
@@ -28,16 +28,16 @@ tb-selfcheck: $(TB_BUILD)/selfcheck/Vtb
 TB_RTL_PACKAGES := $(sort $(shell find rtl -name '*_pkg.sv'))
 TB_RTL_SOURCES  := $(TB_RTL_PACKAGES) $(filter-out $(TB_RTL_PACKAGES),$(sort $(shell find rtl -name '*.sv')))
 TB_RTL_INCLUDES := $(sort $(shell find rtl sim -name '*.vh' -o -name '*.svh'))
-TB_SIM_MODELS   := $(sort $(wildcard sim/ecp5/*.sv sim/ecp5/*.v))
+TB_SIM_MODELS   := $(sort $(wildcard sim/ecp5/*.sv sim/ecp5/*.v)) sim/sram/sram_model.sv
 TB_EXCITER_SOURCES := $(TB_HARNESS) tests/top/tb_exciter.sv tests/top/rgmii_sink.sv tests/top/exciter_cases.cpp
 TB_EXCITER_FLAGS := --timescale 1ns/1ps -GTICKS_PER_SECOND=$(TPS_SHORT) \
-                    $(addprefix -I,$(sort $(dir $(TB_RTL_INCLUDES) $(TB_SIM_MODELS)))) $(wildcard sim/ecp5/*.vlt)
+                    $(addprefix -I,$(sort $(dir $(TB_RTL_INCLUDES) $(TB_SIM_MODELS)))) $(wildcard sim/ecp5/*.vlt sim/sram/*.vlt)
 
 $(TB_BUILD)/exciter/Vtb: $(MODEL_LIB) $(call stamp,tb-exciter,$(TB_EXCITER_SOURCES) $(TB_RTL_SOURCES) \
-                         $(TB_RTL_INCLUDES) $(TB_SIM_MODELS) $(wildcard sim/ecp5/*.vlt) mk/area-tb.mk)
+                         $(TB_RTL_INCLUDES) $(TB_SIM_MODELS) $(wildcard sim/ecp5/*.vlt sim/sram/*.vlt) mk/area-tb.mk)
 	@mkdir -p $(@D)
 	$(TB_VERILATOR) -Mdir $(@D) -CFLAGS "$(TB_CFLAGS)" $(TB_EXCITER_FLAGS) \
-	    $(TB_RTL_SOURCES) $(TB_SIM_MODELS) $(filter %.sv %.cpp,$(TB_EXCITER_SOURCES)) $(CURDIR)/$(MODEL_LIB) \
+	    $(TB_RTL_SOURCES) $(TB_SIM_MODELS) $(filter %.sv %.cpp,$(TB_EXCITER_SOURCES)) $(abspath $(MODEL_LIB)) \
 	    > $(@D)/build.log 2>&1 || { tail -40 $(@D)/build.log; exit 1; }
 	@grep -h '%Warning' $(@D)/build.log || true
 
@@ -45,10 +45,10 @@ tb-exciter: $(TB_BUILD)/exciter/Vtb
 
 # Build the same testbench with line coverage
 $(TB_BUILD)/coverage/Vtb: $(MODEL_LIB) $(call stamp,tb-coverage,$(TB_EXCITER_SOURCES) $(TB_RTL_SOURCES) \
-                          $(TB_RTL_INCLUDES) $(TB_SIM_MODELS) $(wildcard sim/ecp5/*.vlt) mk/area-tb.mk)
+                          $(TB_RTL_INCLUDES) $(TB_SIM_MODELS) $(wildcard sim/ecp5/*.vlt sim/sram/*.vlt) mk/area-tb.mk)
 	@mkdir -p $(@D)
 	$(TB_VERILATOR) --coverage-line -Mdir $(@D) -CFLAGS "$(TB_CFLAGS)" $(TB_EXCITER_FLAGS) \
-	    $(TB_RTL_SOURCES) $(TB_SIM_MODELS) $(filter %.sv %.cpp,$(TB_EXCITER_SOURCES)) $(CURDIR)/$(MODEL_LIB) \
+	    $(TB_RTL_SOURCES) $(TB_SIM_MODELS) $(filter %.sv %.cpp,$(TB_EXCITER_SOURCES)) $(abspath $(MODEL_LIB)) \
 	    > $(@D)/build.log 2>&1 || { tail -40 $(@D)/build.log; exit 1; }
 
 # Run every top-level case
@@ -63,7 +63,7 @@ CI_TARGETS += test-top
 .PHONY: test-top-release
 test-top-release: $(TB_BUILD)/exciter/Vtb
 	$(PYTHON) tests/top/run_cases.py --cases tests/cases/top/release.txt --logs $(TB_BUILD)/release-logs \
-	    --jobs $(TB_JOBS) --timeout 3600 --binary exciter=$(TB_BUILD)/exciter/Vtb
+	    --jobs $(TB_JOBS) --timeout 5400 --binary exciter=$(TB_BUILD)/exciter/Vtb
 
 RELEASE_TARGETS += test-top-release
 
@@ -96,3 +96,11 @@ netlist-smoke: $(MODEL_LIB) $(call stamp,tb-netlist,$(TB_RTL_SOURCES) $(TB_SIM_M
 	tests/netlist/run_netlist.sh $(BUILD)/netlist $(MODEL_LIB)
 
 RELEASE_TARGETS += netlist-smoke
+
+# Planted bugs whose check is a release case of this testbench
+.PHONY: mutants-release
+mutants-release:
+	$(PYTHON) tools/mutate/run.py --release --table tests/cases/mutants/table.csv --work $(abspath $(TB_BUILD))/mutants \
+	    --netlist none --jobs 4
+
+RELEASE_TARGETS += mutants-release

@@ -78,7 +78,54 @@ struct Exchange {
     int64_t spacing_fs = 100000000000ll;
 };
 
+// Audio handed to the FM unit of station 0
+struct AudioOut {
+    int64_t tick;
+    int32_t left;
+    int32_t right;
+};
+
+// Verdict of one delay-line period as the RTL took it
+struct LineVerdict {
+    bool missed = false;
+    bool read_done = false;
+    bool unwritten = false;
+};
+
+// Pull request or answer of station 0
+struct PullEvent {
+    int64_t tick;
+    bool request;
+    bool answer;
+    int status;
+    int32_t left;
+    uint32_t seconds;
+    uint32_t ticks;
+};
+
+// Scheduler stage that keeps the pulls of station 0
+class PullFeed : public narval::SchedFeed {
+public:
+    using narval::SchedFeed::SchedFeed;
+
+    narval::TickFeed tick(int64_t n, uint8_t rds_ready, uint8_t pull_request) override {
+        const narval::TickFeed feed = narval::SchedFeed::tick(n, rds_ready, pull_request);
+        if ((pull_request | feed.pull_answer) & 1)
+            pulls.push_back({n, bool(pull_request & 1), bool(feed.pull_answer & 1), feed.pull_status, feed.pull_left,
+                             feed.pull_seconds, feed.pull_ticks});
+        return feed;
+    }
+
+    std::vector<PullEvent> pulls;
+};
+
 struct Scenario {
+    std::vector<AudioOut> tracker_out;
+    std::vector<PullEvent> pulls;
+    std::vector<AudioOut> fm_audio;
+    std::array<std::map<int64_t, LineVerdict>, narval::kStations> verdicts;
+    std::vector<std::pair<int64_t, int64_t>> sys_resets;
+    std::vector<int64_t> clock_stops;
     std::vector<Event> events;
     size_t next = 0;
     Event current;
@@ -94,6 +141,7 @@ struct Scenario {
     int64_t stated_delay = 8;
     bool compare_output = true;
     bool measure_delay = false;
+    int64_t drift_samples = 0;
     double studio_ppm = 0.0;
     int parity = -1;
     narval::GeneratorConfig traffic;
@@ -310,12 +358,17 @@ void reply_frame(int port, const std::vector<uint8_t>& wire) {
     scenario.bad_replies[port]++;
 }
 
-// Start-up registers: numerology, IF and output enable of every station
+// Diversity delay of every station, in 48 kHz samples
+constexpr uint32_t kDelaySamples = 40;
+constexpr int64_t kTargetDelay = 12800;
+
+// Start-up registers: numerology, IF, output enable and delay of every station
 void configure(tb::Harness& harness, double time_fs) {
     std::vector<narval::RegisterWrite> writes = narval::read_register_writes(scenario.numerology);
     for (int station = 0; station < narval::kStations; station++) {
         writes.push_back({uint32_t(0x10C0 + 0x100 * station), 0x164AAAABu + 0x01000000u * uint32_t(station)});
         writes.push_back({uint32_t(0x10C4 + 0x100 * station), 1});
+        writes.push_back({uint32_t(0x1018 + 0x100 * station), kDelaySamples});
     }
     std::vector<RegisterOperation> operations;
     for (const auto& entry : writes) operations.push_back(write_operation(uint16_t(entry.address), entry.value));
@@ -626,6 +679,7 @@ void case_oscillator_stop(tb::Harness& harness) {
     const double stop_fs = quiet_time(harness, seconds_fs(kActSeconds), 60.0e9, 60.0e9);
     const double start_fs = quiet_time(harness, stop_fs + 0.1 * kSecondFs, 60.0e9, 200.0e9);
     scenario.add(stop_fs, kOscStop);
+    scenario.clock_stops.push_back(int64_t(stop_fs));
     scenario.add(start_fs, kOscStart);
     scenario.lost_windows.push_back({int64_t(stop_fs), int64_t(start_fs + 100.0e9)});
     clear_monitor(harness, 0, kActSeconds - 0.15);
@@ -713,6 +767,22 @@ void case_studio_drift(tb::Harness& harness) {
     standard_end(harness);
 }
 
+// Studio clock off by the +studio_ppm of the run for +drift_samples samples
+// at the FM input, so that a path that did not track would slip by
+// drift_samples x ppm samples. The output is compared at the end.
+void case_drift(tb::Harness& harness) {
+    const std::string count = Verilated::threadContextp()->commandArgsPlusMatch("drift_samples");
+    scenario.drift_samples = count.empty() ? 20000 : std::atoll(count.substr(count.find('=') + 1).c_str());
+    scenario.measure_delay = true;
+    const double open_seconds = 4.6 + double(scenario.drift_samples) / 512.0;
+    const double end_seconds = open_seconds + 0.6;
+    host_traffic(harness, scenario.traffic, kStartSecond + 10, kStartSecond + int64_t(end_seconds) - 2, 3);
+    harness.note("drift over " + std::to_string(scenario.drift_samples) + " samples, " +
+                 std::to_string(double(scenario.drift_samples) * std::fabs(scenario.studio_ppm) * 1.0e-6) +
+                 " samples of slip without tracking");
+    standard_end(harness, open_seconds, end_seconds);
+}
+
 // Receive clocks 100 ppm fast on main and slow on backup
 void case_receive_ppm(tb::Harness& harness) {
     harness.ports[0].ppm = 100.0;
@@ -750,6 +820,7 @@ const std::map<std::string, std::function<void(tb::Harness&)>> cases = {
     {"receive-ppm", case_receive_ppm},
     {"capture", case_capture},
     {"studio-drift", case_studio_drift},
+    {"drift", case_drift},
 };
 
 void check_replies(tb::Harness& harness) {
@@ -808,27 +879,7 @@ void check_replies(tb::Harness& harness) {
 // lead of 2 to 8 ms.
 constexpr int64_t kRouterTicks = 128;
 
-// Scheduler stage that also keeps the audio handed to the FM unit of station 0
-struct AudioOut {
-    int64_t tick;
-    int32_t left;
-    int32_t right;
-};
-
-class RecordingFeed : public narval::SchedFeed {
-public:
-    using narval::SchedFeed::SchedFeed;
-
-    narval::TickFeed tick(int64_t n, uint8_t rds_ready) override {
-        const narval::TickFeed feed = narval::SchedFeed::tick(n, rds_ready);
-        if (feed.audio_valid & 1) audio.push_back({n, feed.left[0], feed.right[0]});
-        return feed;
-    }
-
-    std::vector<AudioOut> audio;
-};
-
-std::unique_ptr<RecordingFeed> scheduler_feed(tb::Harness& harness) {
+std::unique_ptr<PullFeed> scheduler_feed(tb::Harness& harness) {
     std::vector<narval::StreamPacket> packets;
     for (int port = 0; port < tb::kPorts; port++) {
         for (const tb::Frame& frame : harness.ports[port].sent) {
@@ -847,42 +898,170 @@ std::unique_ptr<RecordingFeed> scheduler_feed(tb::Harness& harness) {
         }
     }
     harness.note("stream packets for the scheduler model: " + std::to_string(packets.size()));
-    return std::make_unique<RecordingFeed>(kTps, std::move(packets));
+    return std::make_unique<PullFeed>(kTps, std::move(packets));
 }
 
-// Delay of each studio sample from its stamp to the FM input of station 0
-// Every audio sample that reaches the FM unit is found among the studio
-// samples by its value, and its delay is the tick it arrives at less its
-// stamp, the packet time plus 1,280 ticks for each sample before it.
+// Delay of the studio audio from its stamp to the FM input of station 0
+// The rate tracker interpolates, so the output is located among the studio
+// samples by correlation. Each block of 64 outputs is matched against the
+// studio samples near the expected position, the peak is refined by a
+// parabola, and the delay is the tick of the block's first output less the
+// stamp of that position. The delay line presents its output at 1,216 ticks
+// into the period, 576 ticks after the tracker's output tick.
 void check_audio_delay(tb::Harness& harness, const std::vector<AudioOut>& audio) {
     const narval::PacketGenerator generator(scenario.traffic);
+    constexpr int kBlock = 64;
+    constexpr int64_t kLineOffset = narval::kDlyOutputPhase - narval::kTicksPerAudio / 2;
+    const int64_t nominal = kTargetDelay + narval::kTicksPerAudio * int64_t(kDelaySamples) + kLineOffset;
     auto stamp = [&](int64_t index) {
         return generator.audio_packet_tick(index / narval::kAudioSamplesPerPacket) +
                narval::kTicksPerAudio * (index % narval::kAudioSamplesPerPacket);
     };
-    auto matches = [&](int64_t index, const AudioOut& out) {
+    auto studio = [&](int64_t index, bool right) {
         const narval::StereoSample sample = generator.audio_sample(0, index);
-        return (sample.left >> 6) == out.left && (sample.right >> 6) == out.right;
+        return double((right ? sample.right : sample.left) >> 6);
+    };
+    auto correlation = [&](size_t first, int64_t index) {
+        double sum = 0.0;
+        for (int j = 0; j < kBlock; j++)
+            sum += audio[first + size_t(j)].left * studio(index + j, false) +
+                   audio[first + size_t(j)].right * studio(index + j, true);
+        return sum;
     };
 
-    int64_t index = -1, found = 0, low = INT64_MAX, high = INT64_MIN;
-    for (const AudioOut& out : audio) {
-        if (out.left == 0 && out.right == 0) continue;
-        int64_t hit = -1;
-        const int64_t from = index >= 0 ? index : std::max<int64_t>(0, (out.tick - 4 * narval::kTicksPerAudio * 120) /
-                                                                            narval::kTicksPerAudio);
-        for (int64_t candidate = from; candidate < from + (index >= 0 ? 4 : 2000) && hit < 0; candidate++)
-            if (matches(candidate, out)) hit = candidate;
-        if (hit < 0) continue;
-        index = hit + 1;
-        found++;
-        low = std::min(low, out.tick - stamp(hit));
-        high = std::max(high, out.tick - stamp(hit));
+    // Locate each block of consecutive, non-silent outputs
+    int64_t blocks = 0, samples = 0, guess = -1, first_tick = -1, last_tick = -1;
+    double low = 1.0e18, high = -1.0e18;
+    for (size_t first = 0; first + kBlock <= audio.size(); first += kBlock) {
+        bool usable = true;
+        for (int j = 0; j < kBlock && usable; j++) {
+            const AudioOut& out = audio[first + size_t(j)];
+            usable = (out.left != 0 || out.right != 0) &&
+                     (j == 0 || out.tick - audio[first + size_t(j) - 1].tick == narval::kTicksPerAudio);
+        }
+        if (!usable) continue;
+
+        // Search near the last block, or widely for the first one
+        const int64_t tick = audio[first].tick;
+        int64_t centre = guess;
+        int64_t span = 4;
+        if (guess < 0) {
+            centre = (tick - nominal - stamp(0)) / narval::kTicksPerAudio;
+            span = 400;
+        }
+        int64_t best = -1;
+        double best_value = -1.0e300;
+        for (int64_t index = std::max<int64_t>(1, centre - span); index <= centre + span; index++) {
+            const double value = correlation(first, index);
+            if (value > best_value) {
+                best_value = value;
+                best = index;
+            }
+        }
+        const double before = correlation(first, best - 1);
+        const double after = correlation(first, best + 1);
+        const double curve = before - 2.0 * best_value + after;
+        const double shift = curve < 0.0 ? std::clamp(0.5 * (before - after) / curve, -0.5, 0.5) : 0.0;
+        guess = best + kBlock;
+
+        const double position = double(best) + shift;
+        const int64_t whole = int64_t(std::floor(position));
+        const double delay = double(tick) - (double(stamp(whole)) + (position - double(whole)) * narval::kTicksPerAudio);
+        low = std::min(low, delay - double(nominal));
+        high = std::max(high, delay - double(nominal));
+        blocks++;
+        samples += kBlock;
+        if (first_tick < 0) first_tick = tick;
+        last_tick = tick;
     }
-    char text[128];
-    std::snprintf(text, sizeof text, "%lld samples, delay %lld to %lld ticks", static_cast<long long>(found),
-                  static_cast<long long>(low), static_cast<long long>(high));
-    harness.check("studio audio delay held within one 48 kHz sample", found > 100 && high - low <= narval::kTicksPerAudio,
+
+    const double span_samples = double(last_tick - first_tick) / narval::kTicksPerAudio;
+    char text[200];
+    std::snprintf(text, sizeof text,
+                  "%lld samples in %lld blocks over %.0f periods, delay %+.0f to %+.0f ticks from %lld",
+                  static_cast<long long>(samples), static_cast<long long>(blocks), span_samples, low, high,
+                  static_cast<long long>(nominal));
+    harness.check("studio audio delay held within one 48 kHz sample", blocks > 4 &&
+                      low >= -double(narval::kTicksPerAudio) && high <= double(narval::kTicksPerAudio),
+                  text);
+    if (scenario.drift_samples > 0) {
+        std::snprintf(text, sizeof text, "%.0f periods measured, %.2f samples of slip without tracking", span_samples,
+                      span_samples * std::fabs(scenario.studio_ppm) * 1.0e-6);
+        harness.check("delay measured over the drift length", span_samples >= double(scenario.drift_samples), text);
+    }
+}
+
+// Lag of the delay line of station 0 in the RTL
+// Every output at full gain must be the tracker's sample of exactly
+// DLY_DELAY periods earlier. The lag is searched over 0 to 4 x DLY_DELAY
+// periods on the last 200 outputs that are not zero.
+void check_line_lag(tb::Harness& harness) {
+    std::map<int64_t, std::pair<int32_t, int32_t>> tracker;
+    for (const AudioOut& out : scenario.tracker_out) tracker[out.tick / narval::kTicksPerAudio] = {out.left, out.right};
+    std::vector<const AudioOut*> outputs;
+    for (auto it = scenario.fm_audio.rbegin(); it != scenario.fm_audio.rend() && outputs.size() < 200; ++it)
+        if (it->left != 0 || it->right != 0) outputs.push_back(&*it);
+    std::string lags;
+    int64_t found = -1;
+    for (int64_t lag = 0; lag <= 4 * int64_t(kDelaySamples); lag++) {
+        size_t equal = 0;
+        for (const AudioOut* out : outputs) {
+            const auto hit = tracker.find(out->tick / narval::kTicksPerAudio - lag);
+            equal += hit != tracker.end() && hit->second.first == out->left && hit->second.second == out->right;
+        }
+        if (equal * 2 > outputs.size()) {
+            lags += (lags.empty() ? "" : ", ") + std::to_string(lag) + " (" + std::to_string(equal) + ")";
+            if (found < 0) found = lag;
+        }
+    }
+    harness.check("delay line of station 0 plays the tracker sample of DLY_DELAY periods before",
+                  outputs.size() >= 100 && found == int64_t(kDelaySamples),
+                  std::to_string(outputs.size()) + " outputs, lag " + (lags.empty() ? "not found" : lags) +
+                      " periods against " + std::to_string(kDelaySamples));
+}
+
+// Periods of the delay lines that met an SRAM outage
+// An outage runs from the clk_sys reset, or from the oscillator stop that
+// caused it, to the release of the reset. Every period wholly inside it must
+// miss its write and get no read word, and no period further than two
+// periods from it may do either.
+void check_outage_verdicts(tb::Harness& harness) {
+    std::vector<std::pair<double, double>> outages;
+    for (const auto& [rise, fall] : scenario.sys_resets) {
+        double start = double(rise);
+        for (const int64_t stop : scenario.clock_stops)
+            if (stop <= rise && double(rise - stop) < 0.01 * kSecondFs) start = std::min(start, double(stop));
+        outages.push_back({start, fall < 0 ? 1.0e30 : double(fall)});
+    }
+
+    const double period_fs = kTickFs * narval::kTicksPerAudio;
+    size_t periods = 0, inside = 0, inside_good = 0, outside_bad = 0, bad = 0;
+    std::string first;
+    for (int station = 0; station < narval::kStations; station++) {
+        for (const auto& [period, verdict] : scenario.verdicts[station]) {
+            const double from = tick_fs(period * narval::kTicksPerAudio);
+            const double to = from + period_fs;
+            const bool failed = verdict.missed || (!verdict.unwritten && !verdict.read_done);
+            bool within = false, near = false;
+            for (const auto& [start, end] : outages) {
+                within = within || (from >= start && to <= end);
+                near = near || (to > start - 2.0 * period_fs && from < end + 2.0 * period_fs);
+            }
+            periods++;
+            bad += failed;
+            if (within) {
+                inside++;
+                if (!verdict.missed || verdict.read_done) inside_good++;
+            } else if (!near && failed) {
+                outside_bad++;
+                if (first.empty()) first = ", first at station " + std::to_string(station) + " period " + std::to_string(period);
+            }
+        }
+    }
+    char text[200];
+    std::snprintf(text, sizeof text, "%zu outages, %zu periods, %zu failed, %zu inside an outage (%zu not failed), %zu failed away from one%s",
+                  outages.size(), periods, bad, inside, inside_good, outside_bad, first.c_str());
+    harness.check("delay-line verdicts fail exactly within the clk_sys outages", periods > 0 && inside_good == 0 && outside_bad == 0,
                   text);
 }
 
@@ -963,6 +1142,38 @@ void check_samples(tb::Harness& harness) {
     config.ticks_per_second = kTps;
     config.registers = scenario.chain_registers;
     narval::Exciter chain(config, feed.get());
+
+    // Take the SRAM's part of each verdict from the RTL, and compare the
+    // unwritten set of the model with the RTL's
+    chain.sram_access = [](int station, int64_t period) {
+        narval::DlyAccess access;
+        const auto found = scenario.verdicts[station].find(period);
+        if (found != scenario.verdicts[station].end()) {
+            access.write_missed = found->second.missed;
+            if (!found->second.read_done) access.read = narval::DlyVerdict::Late;
+        }
+        return access;
+    };
+    size_t unwritten_differ = 0, unwritten_periods = 0, unknown_periods = 0;
+    std::map<int64_t, std::pair<int32_t, int32_t>> model_tracker;
+    chain.tracker_probe = [&](int station, int64_t n, int32_t left, int32_t right) {
+        if (station == 0) model_tracker[n / narval::kTicksPerAudio] = {left, right};
+    };
+    std::map<int64_t, std::pair<int32_t, int32_t>> model_audio;
+    chain.audio_probe = [&](int station, int64_t n, int32_t left, int32_t right) {
+        if (station == 0) model_audio[n / narval::kTicksPerAudio] = {left, right};
+        const int64_t period = n / narval::kTicksPerAudio;
+        const bool model = chain.delay_line(station).last_verdict() == narval::DlyVerdict::Unwritten;
+        const auto& verdicts = scenario.verdicts[station];
+        if (verdicts.empty() || period > verdicts.rbegin()->first) return;
+        const auto found = verdicts.find(period);
+        if (found == verdicts.end()) {
+            unknown_periods++;
+            return;
+        }
+        unwritten_periods += model;
+        unwritten_differ += model != found->second.unwritten;
+    };
     std::string missing;
     for (const auto& name : chain.missing_stages()) missing += (missing.empty() ? "" : ", ") + name;
     if (!missing.empty()) {
@@ -986,16 +1197,23 @@ void check_samples(tb::Harness& harness) {
     const uint32_t start = scenario.start_second;
     feed->prime(int64_t(start - 1) * kTps, int64_t(start) * kTps);
     chain.start(start);
-    const double origin_fs = tick_fs(int64_t(start) * kTps);
+    // Keep the expected samples from shortly before the window only, or all
+    // of them when a capture is compared
+    const double start_fs = tick_fs(int64_t(start) * kTps);
     double last_fs = double(harness.window_close_fs);
     for (const auto& capture : scenario.captures)
         if (capture.start >= 0)
             last_fs = std::max(last_fs, tick_fs(capture.start + (capture.source == 3 ? 1 : 64) * kCaptureWords));
-    const int64_t ticks = int64_t((last_fs - origin_fs) / kTickFs) + 8192;
+    const int64_t ticks = int64_t((last_fs - start_fs) / kTickFs) + 8192;
+    const int64_t kept = scenario.captures.empty()
+                             ? std::max<int64_t>(0, int64_t((double(harness.window_open_fs) - start_fs) / kTickFs) - 16384)
+                             : 0;
+    const double origin_fs = tick_fs(int64_t(start) * kTps + kept);
     std::array<std::vector<int16_t>, narval::kStations> expected;
-    for (auto& samples : expected) samples.reserve(size_t(2 * ticks));
+    for (auto& samples : expected) samples.reserve(size_t(2 * (ticks - kept)));
     for (int64_t tick = 0; tick < ticks; tick++) {
         const auto pairs = chain.tick();
+        if (tick < kept) continue;
         for (int station = 0; station < narval::kStations; station++) {
             expected[station].push_back(pairs[station].first);
             expected[station].push_back(pairs[station].second);
@@ -1025,6 +1243,92 @@ void check_samples(tb::Harness& harness) {
     }
     harness.check("every sample of every station equals the model", all_equal, detail);
 
+    // Compare the pulls of station 0 in order, the RTL's from the start on
+    {
+        std::vector<PullEvent> rtl;
+        for (const PullEvent& event : scenario.pulls)
+            if (event.tick >= int64_t(start) * kTps) rtl.push_back(event);
+        size_t compared = 0, differ = 0;
+        std::string first;
+        for (size_t k = 0; k < std::min(rtl.size(), feed->pulls.size()); k++) {
+            const PullEvent& a = rtl[k];
+            const PullEvent& b = feed->pulls[k];
+            compared++;
+            const bool same = a.request == b.request && a.answer == b.answer && std::llabs(a.tick - b.tick) <= 1 &&
+                              (!a.answer || (a.status == b.status && a.left == b.left && a.seconds == b.seconds &&
+                                             a.ticks == b.ticks));
+            if (!same) {
+                differ++;
+                if (first.empty()) {
+                    char text[240];
+                    std::snprintf(text, sizeof text,
+                                  ", first event %zu: RTL tick %lld req %d ans %d status %d stamp %u:%u, model tick %lld "
+                                  "req %d ans %d status %d stamp %u:%u",
+                                  k, static_cast<long long>(a.tick), a.request, a.answer, a.status, a.seconds, a.ticks,
+                                  static_cast<long long>(b.tick), b.request, b.answer, b.status, b.seconds, b.ticks);
+                    first = text;
+                }
+            }
+        }
+        harness.check("pulls of station 0 equal the model", compared > 0 && differ == 0,
+                      std::to_string(rtl.size()) + " RTL and " + std::to_string(feed->pulls.size()) + " model events, " +
+                          std::to_string(differ) + " differ" + first);
+    }
+
+    // Compare the rate tracker output of station 0 period by period
+    {
+        size_t compared = 0, differ = 0;
+        std::string first;
+        for (const AudioOut& out : scenario.tracker_out) {
+            const int64_t period = out.tick / narval::kTicksPerAudio;
+            const auto found = model_tracker.find(period);
+            if (out.tick < int64_t(start) * kTps || found == model_tracker.end()) continue;
+            compared++;
+            if (found->second.first != out.left || found->second.second != out.right) {
+                differ++;
+                if (first.empty())
+                    first = ", first in period " + std::to_string(period) + ": " + std::to_string(out.left) + " " +
+                            std::to_string(out.right) + " against " + std::to_string(found->second.first) + " " +
+                            std::to_string(found->second.second);
+            }
+        }
+        harness.check("rate tracker output of station 0 equals the model", compared > 0 && differ == 0,
+                      std::to_string(compared) + " compared, " + std::to_string(differ) + " differ" + first);
+    }
+
+    // Compare the audio at the FM input of station 0 period by period
+    size_t audio_compared = 0, audio_differ = 0;
+    std::string audio_first;
+    for (const AudioOut& out : scenario.fm_audio) {
+        const int64_t period = out.tick / narval::kTicksPerAudio;
+        if (out.tick < int64_t(start) * kTps || model_audio.empty()) continue;
+        const auto found = model_audio.find(period);
+        if (found == model_audio.end()) {
+            if (period < model_audio.rbegin()->first) audio_differ++;
+            continue;
+        }
+        audio_compared++;
+        if (found->second.first != out.left || found->second.second != out.right) {
+            audio_differ++;
+            if (audio_first.empty())
+                audio_first = ", first at tick " + std::to_string(out.tick) + ": " + std::to_string(out.left) + " " +
+                              std::to_string(out.right) + " against " + std::to_string(found->second.first) + " " +
+                              std::to_string(found->second.second);
+        }
+    }
+    harness.check("audio at the FM input of station 0 equals the model", audio_compared > 0 && audio_differ == 0,
+                  std::to_string(audio_compared) + " compared, " + std::to_string(audio_differ) + " differ" + audio_first);
+
+    // Check the delay lines of the model
+    uint64_t wrong_lap = 0;
+    for (int station = 0; station < narval::kStations; station++) wrong_lap += chain.delay_line(station).status().wrong_lap;
+    harness.check("unwritten periods of the model equal the RTL's", unwritten_differ == 0 && unknown_periods == 0,
+                  std::to_string(unwritten_periods) + " unwritten, " + std::to_string(unwritten_differ) + " differ, " +
+                      std::to_string(unknown_periods) + " without an RTL verdict");
+    harness.check("no delay-line word played from another lap", wrong_lap == 0, std::to_string(wrong_lap) + " words");
+    check_outage_verdicts(harness);
+    check_line_lag(harness);
+
     // Check the four channels against each other and the stated delay
     double low = 1.0e9, high = -1.0e9;
     for (const tb::DacResult& result : results) {
@@ -1037,7 +1341,7 @@ void check_samples(tb::Harness& harness) {
     if (scenario.stated_delay > 0)
         harness.check("pipeline delay equals the stated one", all_equal && results[0].delay == scenario.stated_delay,
                       std::to_string(results[0].delay) + " periods against " + std::to_string(scenario.stated_delay));
-    if (scenario.measure_delay) check_audio_delay(harness, feed->audio);
+    if (scenario.measure_delay) check_audio_delay(harness, scenario.fm_audio);
     if (!scenario.captures.empty())
         check_captures(harness, expected[(kCaptureStation + (scenario.planted ? 1 : 0)) % narval::kStations],
                        int64_t(start) * kTps, comb_words);
@@ -1084,6 +1388,33 @@ void tb_branch(tb::Harness& harness, const std::string& name) {
                          [](const tb::Frame& a, const tb::Frame& b) { return a.send_fs < b.send_fs; });
 }
 
+// Corrupt the records of the delay-path checks as +plant asks, so that a run
+// shows each check failing: delay moves the FM audio by 1,500 ticks, verdict
+// marks a missed write far from any outage, pull and tracker change one
+// record of station 0
+void plant_faults(tb::Harness& harness) {
+    const std::string match = Verilated::threadContextp()->commandArgsPlusMatch("plant");
+    if (match.empty()) return;
+    const std::string plant = "," + match.substr(match.find('=') + 1) + ",";
+    auto wanted = [&](const char* name) { return plant.find(std::string(",") + name + ",") != std::string::npos; };
+    if (wanted("delay"))
+        for (AudioOut& out : scenario.fm_audio) out.tick += 1500;
+    if (wanted("verdict") && !scenario.verdicts[0].empty()) {
+        auto middle = scenario.verdicts[0].begin();
+        std::advance(middle, scenario.verdicts[0].size() / 2);
+        middle->second.missed = true;
+    }
+    if (wanted("pull"))
+        for (PullEvent& event : scenario.pulls)
+            if (event.answer && event.status == narval::kRtSample) {
+                event.left ^= 1;
+                break;
+            }
+    if (wanted("tracker") && !scenario.tracker_out.empty())
+        scenario.tracker_out[scenario.tracker_out.size() / 2].left ^= 1;
+    harness.note("planted faults:" + plant);
+}
+
 void tb_analyse(tb::Harness& harness) {
     harness.note("PPS edges: " + std::to_string(scenario.pps_edges.size()));
     for (int port = 0; port < tb::kPorts; port++)
@@ -1093,6 +1424,7 @@ void tb_analyse(tb::Harness& harness) {
     harness.note(scenario.parity < 0 ? "bb_parity_odd not read"
                                      : "bb_parity_odd " + std::to_string(scenario.parity) + " at the start");
     if (!scenario.compare_output) return;
+    plant_faults(harness);
     harness.check_dac_framing();
     check_samples(harness);
 }
@@ -1119,6 +1451,39 @@ int tb_event_kind() { return scenario.current.kind; }
 double tb_event_value() { return scenario.current.value; }
 
 void tb_pps_edge(long long time_fs) { scenario.pps_edges.push_back(time_fs); }
+
+// Rate tracker output of station 0
+void tb_tracker(long long time_fs, int left, int right) {
+    const int64_t tick = int64_t(std::llround((double(time_fs) - tick_fs(0)) / kTickFs));
+    scenario.tracker_out.push_back({tick, left, right});
+}
+
+// Pull request or answer of station 0, at the clk_bb edge that ends its cycle
+void tb_pull(long long time_fs, int request, int answer, int status, int left, long long seconds, int ticks) {
+    const int64_t tick = int64_t(std::llround((double(time_fs) - tick_fs(0)) / kTickFs)) - 1;
+    scenario.pulls.push_back({tick, request != 0, answer != 0, status, left, uint32_t(seconds), uint32_t(ticks)});
+}
+
+// Verdict of a delay-line period, at its verdict tick
+void tb_line_verdict(int station, long long time_fs, int missed, int read_done, int unwritten) {
+    const int64_t tick = int64_t(std::llround((double(time_fs) - tick_fs(0)) / kTickFs));
+    scenario.verdicts[station][tick / narval::kTicksPerAudio] = {missed != 0, read_done != 0, unwritten != 0};
+}
+
+// Edges of the clk_sys reset, with a still open reset closed at -1
+void tb_sys_reset(long long time_fs, int asserted) {
+    if (asserted)
+        scenario.sys_resets.push_back({time_fs, -1});
+    else if (!scenario.sys_resets.empty() && scenario.sys_resets.back().second < 0)
+        scenario.sys_resets.back().second = time_fs;
+}
+
+// Audio at the FM input of station 0, at the clk_bb edge that takes it
+void tb_fm_audio(int station, long long time_fs, int left, int right) {
+    if (station != 0) return;
+    const int64_t tick = int64_t(std::llround((double(time_fs) - tick_fs(0)) / kTickFs));
+    scenario.fm_audio.push_back({tick, left, right});
+}
 
 void tb_tx_byte(int port, int value, int error) {
     scenario.receiving[port].push_back(uint8_t(value));
