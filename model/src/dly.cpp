@@ -87,8 +87,11 @@ void DelayLine::period(int64_t a, int32_t left, int32_t right, const DlyAccess& 
     out_left = scale(word_left, gain_);
     out_right = scale(word_right, gain_);
 
-    // Empty the hole once the read has passed it
-    if (hole_ && index >= hole_high_) hole_ = false;
+    // Empty the hole once the read has passed it, and start the line after it
+    if (hole_ && index >= hole_high_) {
+        hole_ = false;
+        line_start_ = std::max(line_start_, hole_high_ + 1);
+    }
 }
 
 DlyStatus DelayLine::status() const {

@@ -182,6 +182,32 @@ int main() {
         check(missing == 0, "every other period plays at full gain", missing);
     }
 
+    // A delay raised back over an emptied hole reads it as unwritten
+    {
+        DelayLine line;
+        line.set_delay(10);
+        line.start(0);
+        int32_t left = 0, right = 0;
+        int64_t a = 0;
+        for (; a < 300; a++) {
+            DlyAccess access;
+            access.write_missed = a >= 100 && a < 105;
+            line.period(a, word(a), -word(a), access, left, right);
+        }
+        line.set_delay(250);
+        int unwritten_over_hole = 0;
+        int played_over_hole = 0;
+        for (; a < 500; a++) {
+            line.period(a, word(a), -word(a), {}, left, right);
+            const int64_t index = a - int64_t(line.status().active);
+            if (line.status().active == 250 && index <= 104) {
+                unwritten_over_hole += line.last_verdict() == DlyVerdict::Unwritten;
+                played_over_hole += line.last_verdict() == DlyVerdict::Good;
+            }
+        }
+        check(unwritten_over_hole > 0 && played_over_hole == 0, "raised delay never plays the emptied hole", played_over_hole);
+    }
+
     std::printf("%d passed, %d failed\n", passed, failed);
     return failed == 0 ? 0 : 1;
 }

@@ -15,7 +15,8 @@ FIELDS = ["id", "file", "operator", "original", "before", "after", "mutated", "c
 # Check that is expected to catch a fault, by file
 CHECKS = [("rtl/common/", "test-common"), ("constraints/", "pins"), ("mk/", "flow-settings"),
           ("rtl/fm/", "make:test-fm-unit"), ("rtl/comb/", "make:test-comb-unit"), ("rtl/sbg/", "make:test-sbg"),
-          ("rtl/upc/", "make:test-upc"), ("rtl/time/", "make:test-time"), ("rtl/", "lint")]
+          ("rtl/upc/", "make:test-upc"), ("rtl/time/", "make:test-time"), ("rtl/dly/", "make:test-dly-unit"),
+          ("rtl/ctl/", "make:test-ctl"), ("rtl/top/cfg_", "make:test-cfg"), ("rtl/", "lint")]
 
 
 def neighbours(lines, index, step):
