@@ -777,9 +777,9 @@ void case_drift(tb::Harness& harness) {
     const double open_seconds = 4.6 + double(scenario.drift_samples) / 512.0;
     const double end_seconds = open_seconds + 0.6;
     host_traffic(harness, scenario.traffic, kStartSecond + 10, kStartSecond + int64_t(end_seconds) - 2, 3);
-    harness.note("drift over " + std::to_string(scenario.drift_samples) + " samples, " +
-                 std::to_string(double(scenario.drift_samples) * std::fabs(scenario.studio_ppm) * 1.0e-6) +
-                 " samples of slip without tracking");
+    const double slip = double(scenario.drift_samples) * std::fabs(scenario.studio_ppm) * 1.0e-6;
+    harness.check("case long enough to slip four samples without tracking", slip >= 4.0,
+                  std::to_string(slip) + " samples over " + std::to_string(scenario.drift_samples));
     standard_end(harness, open_seconds, end_seconds);
 }
 
