@@ -104,8 +104,9 @@ Architecture review
        monitors ``clk_sys``, and concealment mutes and ramps by itself.
      - Top-level ``oscillator-stop`` case for the air path. The control
        unit's smoke run stops ``clk_sys`` for 400 us and reads the alarm
-       latched on ``clk_bb`` back afterwards (run record 2026-12-21-ctl-smoke).
-       No top-level case reads the alarm.
+       latched on ``clk_bb`` back afterwards (run record 2026-12-21-ctl-smoke),
+       and the top-level ``oscillator-stop`` case reads the alarms before and
+       after the stop and clears them (run record 2026-12-21-ctl-tests).
    * - R8
      - The 534 carriers of the extended hybrid mode overrun a four-slot buffer
        of four EBR (2,136 words against 2,048).
@@ -300,3 +301,79 @@ cases through them without a part in the design.
      - The specification derives the times from the scan, the word count and
        the retry, and the retry wait is 32 cycles instead of 256.
      - ``make test-cfg``, which reports each write-back length.
+
+Findings from the built design
+------------------------------
+
+These faults were found by reading and running the design once every unit of
+the main path was in. They follow the same form.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - B1
+     - The 20 us reference stop of ``restart-reference``, or any PLL_R
+       unlock, returns every station, numerology and scheduler register to
+       its reset value, so each station restarts with its reset frequency
+       and levels and stays off the air until the host writes again.
+     - High
+     - The configuration mirror keeps every host write to the ``clk_bb``
+       blocks on ``clk_sys`` and writes it back after each reset, before the
+       time base may take a PPS edge (rows C1 to C8).
+     - Release cases ``reset-bb`` and ``restart-reference``, in which the
+       host writes nothing after the restart and every DAC word equals the
+       model, and ``make test-cfg`` (run record 2026-12-21-cfg-top-cases).
+   * - B2
+     - The top-level check of an access in the first cycle after a reset
+       accepted any value, so it could not fail on what was read.
+     - Medium
+     - Every reset case reads a register whose value it knows (its reset
+       value or a value written before the reset) and compares it.
+     - Top-level ``reset-*`` cases. A copy expecting a wrong value failed
+       its check (run record 2026-12-21-cfg-top-cases).
+   * - B3
+     - Holding ``clk_tx`` in reset and releasing it lost the reply to the
+       request that released the hold. The framer took no reply word for a
+       closed port, so the write that opened the port waited on its own
+       reply until the framer's 64-cycle wait dropped it.
+     - Medium
+     - A 16-word queue in front of the framer takes reply words in any port
+       state, and the 64-cycle wait starts when the descriptor reaches its
+       head.
+     - Network bench case ``reply_opens_tx`` (fails on the old framer) and
+       the top-level ``reset-tx`` case, now expected to pass (run record
+       2026-12-21-net-reply-queue).
+   * - B4
+     - The crossing check of the routed design found two unlisted
+       endpoints, because synthesis renamed the response error flag of the
+       ``clk_bb`` register crossing.
+     - Low
+     - The flag keeps its name through a ``keep`` attribute.
+     - Crossing check of a full place and route, 613 of 613 endpoints (run
+       record 2026-12-21-net-crossing-flag).
+   * - B5
+     - A re-arm of the time base without a new label restarted station time
+       two seconds ahead of the site second, because the count of seconds
+       since the last edge restarted only on edges taken during the search.
+     - Medium
+     - Every good edge restarts that count, and an edge more than 255 s
+       after the last one takes the ``clk_sys`` keeper's count.
+     - ``rearm`` in ``make test-spec2-time`` (no longer an expected failure)
+       and ``rearm_late`` in the release (run record 2026-12-21-time-rearm).
+   * - B6
+     - After a ``clk_sys`` reset left a hole of missed writes and the reads
+       had passed it, a raised diversity delay brought the read index back
+       over the hole and played words from an earlier lap or from power-up.
+     - High
+     - Emptying the hole moves the line start past it, so those words stay
+       unwritten for every later delay (delay-line section of the
+       specification).
+     - Delay-path case ``hole_then_longer`` (``make test-dly-unit``), which
+       failed on the old rule, and the model test of the delay line (run
+       record 2026-12-21-dly-hole-fix).
