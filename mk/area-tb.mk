@@ -96,3 +96,11 @@ netlist-smoke: $(MODEL_LIB) $(call stamp,tb-netlist,$(TB_RTL_SOURCES) $(TB_SIM_M
 	tests/netlist/run_netlist.sh $(BUILD)/netlist $(MODEL_LIB)
 
 RELEASE_TARGETS += netlist-smoke
+
+# Network bench on the Ethernet unit netlist
+.PHONY: netlist-net
+netlist-net: $(call stamp,tb-netlist-net,$(sort $(wildcard rtl/net/*.sv)) $(wildcard tests/netlist/*) \
+             tests/spec2/net/tb_spec2_net.cpp flow/synth.tcl mk/area-tb.mk)
+	tests/netlist/run_net_unit.sh $(BUILD)/netlist-net
+
+RELEASE_TARGETS += netlist-net
