@@ -97,6 +97,14 @@ netlist-smoke: $(MODEL_LIB) $(call stamp,tb-netlist,$(TB_RTL_SOURCES) $(TB_SIM_M
 
 RELEASE_TARGETS += netlist-smoke
 
+# DP16KD model of the netlist runs against the RTL
+.PHONY: test-netlist-bram
+test-netlist-bram: $(call stamp,tb-netlist-bram,$(wildcard tests/netlist/bram/*) tests/netlist/dp16kd_model.sv \
+                   flow/synth.tcl mk/area-tb.mk)
+	tests/netlist/bram/run_bram_check.sh $(BUILD)/netlist-bram
+
+CI_TARGETS += test-netlist-bram
+
 # Network bench on the Ethernet unit netlist
 .PHONY: netlist-net
 netlist-net: $(call stamp,tb-netlist-net,$(sort $(wildcard rtl/net/*.sv)) $(wildcard tests/netlist/*) \
