@@ -18,7 +18,7 @@ done
 [ -f "$model_lib" ] || fail "model library $model_lib is missing"
 model_lib=$(realpath "$model_lib")
 cells="$(yosys-config --datdir)/ecp5"
-[ -f "$cells/cells_sim.v" ] || fail "Yosys ECP5 cell models not found in $cells"
+[ -f "$cells/common_sim.vh" ] || fail "Yosys ECP5 cell models not found in $cells"
 
 # Synthesize the short-second top with the flow's own script
 # The image netlist counts 61,440,000 ticks a second, and the smoke case needs
@@ -37,11 +37,13 @@ yosys -q -p "read_json $out/exciter.json; write_verilog -noattr $out/exciter_net
     fail "Yosys could not write the netlist"
 
 # Build the testbench on the netlist with the cell models in place
+# The cell library is read without cells_sim.v, whose DP16KD is an empty
+# black box that reads zero, so tests/netlist/dp16kd_model.sv takes its place.
 echo "netlist: building the testbench"
 verilator --cc --exe --build --timing --no-sched-zero-delay -j 4 --prefix Vtb --top-module tb -Wno-fatal \
     -DTB_NETLIST --timescale 1ns/1ps -Mdir "$out/obj" -I"$cells" -Isim/ecp5 \
     -CFLAGS "-std=c++17 -O2 -I$PWD/tests/top -iquote $PWD/model/include" \
-    sim/ecp5/models.vlt "$out/exciter_netlist.v" "$cells/cells_sim.v" sim/ecp5/*.sv tests/netlist/*_model.sv \
+    sim/ecp5/models.vlt "$out/exciter_netlist.v" "$cells/common_sim.vh" "$cells/ccu2c_sim.vh" sim/ecp5/*.sv tests/netlist/*_model.sv \
     tests/top/tb_exciter.sv tests/top/dac_capture.sv tests/top/rgmii_source.sv tests/top/rgmii_sink.sv \
     tests/top/main.cpp tests/top/harness.cpp tests/top/exciter_cases.cpp "$model_lib" \
     > "$out/build.log" 2>&1 || {
@@ -49,11 +51,13 @@ verilator --cc --exe --build --timing --no-sched-zero-delay -j 4 --prefix Vtb --
     fail "the netlist testbench did not build"
 }
 
-# Run the smoke case and take its summary
-echo "netlist: running the smoke case"
+# Run the case and take its summary
+# NETLIST_CASE=registers gives a 6 ms case that only reads registers back.
+case_name=${NETLIST_CASE:-smoke}
+echo "netlist: running the $case_name case"
 start=$(date +%s)
-"$out/obj/Vtb" +case=smoke +ecp5_seed=1 +pps_offset_ns=4.0 +limit_ms=${NETLIST_LIMIT_MS:-80} > "$out/smoke.log" 2>&1
+"$out/obj/Vtb" +case="$case_name" +ecp5_seed=1 +pps_offset_ns=4.0 +limit_ms=${NETLIST_LIMIT_MS:-80} > "$out/$case_name.log" 2>&1
 status=$?
-cat "$out/smoke.log"
-echo "netlist: smoke case took $(( $(date +%s) - start )) s"
+cat "$out/$case_name.log"
+echo "netlist: $case_name case took $(( $(date +%s) - start )) s"
 [ "$status" -eq 0 ] || exit 1
