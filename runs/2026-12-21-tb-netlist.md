@@ -97,3 +97,68 @@ unit netlist run was done by hand and is not a make target.
 The image netlist with 61,440,000 ticks a second was not simulated. The
 reply framer queue and the time base change that landed after `f35ad20`
 were not in this netlist.
+
+## Block RAM model
+
+The unit netlist fails because every block RAM in it reads zero. The
+Yosys ECP5 library `cells_sim.v` declares DP16KD as an empty black box, so
+Verilator builds the cell with undriven outputs. Both frame FIFOs of the
+Ethernet unit sit in DP16KD cells (four 2048 x 9 cells for each receive FIFO,
+two 1024 x 18 cells for each transmit FIFO). The receive MAC wrote every frame
+correctly, but the router read back all-zero length and status words. The
+counters are raised by the router from those words, so they all went wrong
+together, and no request reached the register bus. The register block has no
+block RAM, which is why it still answered. The suspects named above were
+ruled out. The IDDRX1F, TRELLIS_FF and TRELLIS_DPR16X4 models are unchanged
+and pass once the RAM is modelled, so the receive capture has no clock-edge
+race. This is an artefact of the netlist simulation, and the RTL needs no
+change.
+
+`tests/netlist/dp16kd_model.sv` now models DP16KD. It covers the shapes that
+synthesis gives the whole image (the netlist of `f35ad20` has 58 cells of
+18 bits, 8 of 9 bits and 27 of 36 bits, 19 of them with initial contents and
+20 with a synchronous read clear). It stops the run on mixed port widths, on
+the 1, 2 and 4 bit modes, on output registers and on any chip select decode
+other than `0b000`. Both netlist scripts now read `common_sim.vh` and
+`ccu2c_sim.vh` in place of `cells_sim.v`. This also removes the second copy
+of the `cells_ff.vh` and `cells_io.vh` modules that `cells_sim.v` included.
+
+`make test-netlist-bram` (in CI) checks the model. It synthesizes a small
+block with one RAM of each shape, builds the RTL and the netlist side by side
+and compares every output on each read edge. It passes, and it fails with the
+empty black box (28,570 of 28,571 cycles differ) and with the two halves of a
+36-bit word swapped in the model.
+
+```
+bram: comparing the DP16KD model against the RTL
+pass  DP16KD model equals the RTL on 28571 read cycles
+1 passed, 0 failed
+```
+
+## Unit netlist on the network bench
+
+`make netlist-net` synthesizes `net_top` with `flow/synth.tcl` (35 s), builds
+the network bench on the netlist with the DP16KD model (about 90 s) and runs
+the CI case files through `tests/spec2/run.sh`. The whole target took 3 min
+20 s.
+
+```
+       12   DP16KD
+       10   IDDRX1F
+     3661   LUT4
+       59   TRELLIS_DPR16X4
+     3141   TRELLIS_FF
+run.sh: net: 603 passed, 0 failed
+  FAIL checks.counter_DROP_HEADER port 1 read 10 expected 11
+run.sh: net_plant: planted fault caught (1 checks failed)
+604 passed, 0 failed
+```
+
+| Run on the unit netlist | Before (empty DP16KD) | After (DP16KD model) |
+|---|---|---|
+| `net.txt`, all 17 cases | 289 passed, 168 failed | 603 passed, 0 failed |
+| `checks` and `checks_slow` alone | 28 passed, 64 failed | 188 passed, 0 failed |
+| good frames counted on port 0 (`checks`) | 3 of 42 | 42 of 42 |
+| planted counter fault | not run | caught |
+
+The RTL of the unit passes the same files with the same count.
