@@ -15,6 +15,7 @@ packet format.
 | `make test-spec2-time` | `tests/spec2/time/tb_spec2_time.sv` on the clock, PPS and time units (Verilator with timing) | `tests/cases/spec2/time.txt` | about a minute and a half with the build |
 | `make test-spec2-time-release` | the time bench on its long cases (release only) | `tests/cases/spec2/time_release.txt` | about two minutes after the build |
 | `make test-spec2-sched` | `tests/spec2/sched/tb_spec2_sched.cpp` on `spec2_sched_top` (scheduler, bridge and crossing) | `tests/cases/spec2/sched*.txt` | about two and a half minutes with the build |
+| `make netlist-net` | the Ethernet bench on the synthesized `net_top` netlist, with the Yosys cell models and `tests/netlist/dp16kd_model.sv` (release only) | `tests/cases/spec2/net.txt` | about three and a half minutes with synthesis and the build |
 
 Each target runs the bench on its case file and then on a planted case file
 (`*_plant.txt`), which must make the bench fail. A target therefore fails
