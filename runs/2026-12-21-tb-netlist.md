@@ -162,3 +162,47 @@ run.sh: net_plant: planted fault caught (1 checks failed)
 | planted counter fault | not run | caught |
 
 The RTL of the unit passes the same files with the same count.
+
+## Whole netlist, registers case
+
+`NETLIST_CASE=registers make netlist-smoke` ran in this worktree at commit
+`02d82e1`, from 17:45 to 18:25 on a machine with a load of 8 to 24 on 15
+cores. Synthesis of `exciter_short` took 9 min, the Verilator build of the
+netlist 25 min and the 6 ms case 284 s. The build log no longer reports
+modules declared twice. Synthesis gave the same block RAM shapes as the
+netlist of `f35ad20`, all within what the model covers.
+
+```
+       93   DP16KD
+    25533   LUT4
+       74   MULT18X18D
+    33938   TRELLIS_FF
+```
+
+```
+      request at 2.200 ms on port 0, session 1, sequence 1: status 3
+pass  identification reads back on backup: read 0x4E584531
+pass  station 0 frequency reads back: read 0x164AAAAB
+pass  station 3 frequency reads back: read 0x194AAAAB
+pass  numerology prefix reads back: read 0x00000070
+pass  every register request answered: 4 of 4
+9 passed, 0 failed
+```
+
+| Registers case on the whole netlist | Run of `8f63305` | This run (`02d82e1`) |
+|---|---|---|
+| requests answered | 0 of 4 | 4 of 4 |
+| first request of a session refused with status 3 | no reply | yes |
+| result | failed | 9 passed, 0 failed |
+
+## Failed and not checked, block RAM model
+
+The smoke case was not rerun on the netlist. At the 47 s for each simulated
+millisecond of the registers case, its 58 ms would take about 46 min after a
+35 min synthesis and build, which did not fit the time left. The release
+therefore still lacks a passing smoke run on the netlist, and the DAC words of
+the netlist have not yet been compared with the model. The ROM contents
+(FM coefficients, sine and quarter-wave tables, resampler coefficients and
+twiddles) are covered only by the model check of `make test-netlist-bram`,
+which uses its own contents of the same shapes. The run used the worktree,
+not a clean export.
