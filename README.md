@@ -70,7 +70,7 @@ The tools are Yosys 0.69 with its slang front end, nextpnr-ecp5 0.11.1 with
 | SRAM controller, delay arbiter and delay line | Not built. Rules in the delay-line section of the specification, including the unwritten-range mute. The diversity delay is zero. |
 | Clock monitors and capture buffer | Not built. Register blocks 0x0500 to 0x0FFF answer with an error. |
 | Re-arm of the time base without a new label | The restart comes two seconds ahead of the site second; a label written after the re-arm works. Kept as an expected failure of the time specification bench (runs/2026-12-21-ver2-spec-benches.md). |
-| Netlist smoke test | Netlist built, smoke case not run: it needs about 45 min and the bridge's 168 ms quiet time (runs/2026-12-21-tb-netlist.md). |
+| Netlist smoke test | Not yet rerun. The netlist simulation had read every block RAM as zero because the Yosys DP16KD model is an empty black box. With the model in `tests/netlist`, the Ethernet unit netlist passes its network bench (603 of 603) and the whole netlist answers every request of the registers case (9 passed, 0 failed). The smoke case needs about 46 min more (runs/2026-12-21-tb-netlist.md). |
 | 534 and 640 carriers at the top level | The top-level cases use the 24-carrier test set. 534 carriers run in the sideband unit bench and the crest run, 640 nowhere yet. |
 | Resources over the unit estimates | Ethernet 4,951 LUT sites against 4,800, scheduler and bridge 3,718 against 3,500, rate tracker 1,468 against 1,300, FM 2,609 against 2,600. The whole design is below the 54,200 estimate. |
 | Upconverter spurs at small-denominator words | Words within the excluded set of the upconverter section reach -94.3 dBc (fs/5). |
