@@ -104,3 +104,19 @@ mutants-release:
 	    --netlist none --jobs 4
 
 RELEASE_TARGETS += mutants-release
+
+# DP16KD model of the netlist runs against the RTL
+.PHONY: test-netlist-bram
+test-netlist-bram: $(call stamp,tb-netlist-bram,$(wildcard tests/netlist/bram/*) tests/netlist/dp16kd_model.sv \
+                   flow/synth.tcl mk/area-tb.mk)
+	tests/netlist/bram/run_bram_check.sh $(BUILD)/netlist-bram
+
+CI_TARGETS += test-netlist-bram
+
+# Network bench on the Ethernet unit netlist
+.PHONY: netlist-net
+netlist-net: $(call stamp,tb-netlist-net,$(sort $(wildcard rtl/net/*.sv)) $(wildcard tests/netlist/*) \
+             tests/spec2/net/tb_spec2_net.cpp flow/synth.tcl mk/area-tb.mk)
+	tests/netlist/run_net_unit.sh $(BUILD)/netlist-net
+
+RELEASE_TARGETS += netlist-net

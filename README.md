@@ -76,7 +76,7 @@ The tools are Yosys 0.69 with its slang front end, nextpnr-ecp5 0.11.1 with
 | Place and route with the delay path | Not rerun on this branch. The figures above are for the head without `dly_top`. |
 | Control unit in the top level | Built and wired at 0x0000, 0x0600 and 0x0700, with its own smoke run (runs/2026-12-21-ctl-smoke.md) and its specification bench (runs/2026-12-21-ctl-tests.md). The `capture` and `oscillator-stop` cases read it in CI. `restart-reference` is a listed miss of the release cases, because MONITOR_ALARMS also holds bit 15 (PPS edge outside the offset limit) after the relock, as it does after every start, with an exact PPS. The monitor no longer judges the offset of the edge that aligns the time base (the fix after ffcf28d), which has not been rerun on this case. The crossing check of the routed design has not judged the unit's crossings yet. Blocks 0x0800 to 0x0FFF answer with an error. |
 | Re-arm of the time base without a new label | The restart comes two seconds ahead of the site second; a label written after the re-arm works. Kept as an expected failure of the time specification bench (runs/2026-12-21-ver2-spec-benches.md). |
-| Netlist smoke test | Netlist built, smoke case not run: it needs about 45 min and the bridge's 168 ms quiet time (runs/2026-12-21-tb-netlist.md). |
+| Netlist smoke test | Not yet rerun. The netlist simulation had read every block RAM as zero because the Yosys DP16KD model is an empty black box. With the model in `tests/netlist`, the Ethernet unit netlist passes its network bench (603 of 603) and the whole netlist answers every request of the registers case (9 passed, 0 failed). The smoke case needs about 46 min more (runs/2026-12-21-tb-netlist.md). |
 | 534 and 640 carriers at the top level | The top-level cases use the 24-carrier test set. 534 carriers run in the sideband unit bench and the crest run, 640 nowhere yet. |
 | Resources over the unit estimates | Ethernet 4,951 LUT sites against 4,800, scheduler and bridge 3,718 against 3,500, rate tracker 1,468 against 1,300, FM 2,609 against 2,600, control unit 2,814 against 2,600. The whole design is below the 54,200 estimate. |
 | Upconverter spurs at small-denominator words | Words within the excluded set of the upconverter section reach -94.3 dBc (fs/5). |
