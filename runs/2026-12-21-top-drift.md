@@ -151,3 +151,20 @@ linked the model library. The rule now takes the library's absolute path.
 - `reset-sys` does not meet an SRAM access, so a `clk_sys` reset over the
   accesses is only covered by `oscillator-stop`. A change of `DLY_DELAY` on
   air runs only in the model test.
+
+## Drift case in CI
+
+The release drift cases are too long for CI, and the short `studio-drift`
+case covers too few samples to fail without the tracker. CI therefore runs
+`drift-ci`: the studio clock at +250 ppm, the specification's limit, over
+17,000 samples, which an untracked path would slip by 4.25 samples. Every
+drift case now checks its own length and fails when its samples times its
+offset come to less than four samples. A run of the same case cut to 1,000
+samples (commit 4e67ec6) failed that check as it must:
+
+```
+FAIL  case long enough to slip four samples without tracking: 0.250000 samples over 1000
+```
+
+The CI limit of one top-level case was raised to 2,700 s for it. Its time in
+CI is in the CI record of the release (`runs/2026-12-21-ci-time.md`).
