@@ -115,3 +115,41 @@ equivalent.
 
 The equivalence of rows 2, 4, 8 and 13 rests on the reasoning above, not on a
 formal proof.
+
+## Rows 16 to 23: the delay path, the control unit and the mirror
+
+Row 16 freezes the rate tracker's loop and runs in `make mutants-release`
+against the drift case (run record 2026-12-21-top-drift). Rows 17 to 22 were
+drawn by `tools/mutate/draw.py` with seed 21, one per file, from the delay
+line, the delay arbiter, the SRAM controller, the capture buffer, the
+monitors and the configuration mirror, after `draw.py` learnt the checks of
+those units (`make test-dly-unit`, `make test-ctl`, `make test-cfg`). The
+table was committed (e2ed2d4) before `make mutants` ran on
+main:
+
+```
+PASS row 17 caught by make:test-dly-unit: rtl/dly/dly_line.sv:90 6'd33: gain_of = 17'd43691;
+PASS row 18 caught by make:test-dly-unit: rtl/dly/dly_arbiter.sv:46 if (!(rst_sys)) eligible <= '0;
+PASS row 19 caught by make:test-dly-unit: rtl/dly/dly_sram_ctrl.sv:141 if (!(station_grant[station])) ...
+PASS row 20 caught by make:test-ctl: rtl/ctl/ctl_capture.sv:180 if (!(write_address == '0))
+FAIL row 21 not caught by make:test-ctl (0): rtl/ctl/ctl_monitor.sv:158 was_aligned <= 1'b1;
+PASS row 22 caught by make:test-cfg: rtl/top/cfg_mirror.sv:107 store_value = {1'b0, host_wdata};
+27 passed, 1 failed
+```
+
+Row 21 changes the reset value of `was_aligned` in the PPS monitor. The flop
+takes `counts_live && time_state != 0` at every `clk_bb` edge, and an offset
+event needs `good_event`, which needs `counts_live`. `counts_live` is cleared
+by `rst_bb`, which is asserted whenever the monitor's own reset is, so it is
+still low at the first edge after the reset, where the reset value of
+`was_aligned` is replaced. The mutated value can therefore never take part
+in a judgement, and the row is listed as equivalent. Row 23 was drawn from
+the same file with seed 22 in its place; its result is in the CI run of the
+release (runs/2026-12-21-ci-time.md).
+
+| Rows | Before | After |
+|---|---|---|
+| active rows in CI | 11 | 16 (row 21 equivalent, row 16 in the release) |
+| caught | 11 of 11 | 16 of 16 in this run, row 23 in the CI run |
+
+The equivalence of row 21 rests on the reasoning above, not on a proof.
