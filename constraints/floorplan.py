@@ -8,13 +8,15 @@
 
 REGIONS = [
     # name, columns, rows, prefixes
-    ("station1_centre", (40, 63), (26, 44), ["g_station[1].u_comb.", "g_station[1].u_rate."]),
-    ("station3_centre", (69, 92), (26, 44), ["g_station[3].u_comb.", "g_station[3].u_rate."]),
-    ("station0", (2, 30), (2, 44), ["g_station[0]."]),
-    ("station2", (95, 124), (2, 44), ["g_station[2]."]),
+    ("station1_centre", (40, 63), (20, 46), ["g_station[1].u_comb.", "u_delay.g_station[1]."]),
+    ("station3_centre", (69, 92), (20, 46), ["g_station[3].u_comb.", "u_delay.g_station[3]."]),
+    ("station0", (2, 30), (2, 44), ["g_station[0].", "u_delay.g_station[0]."]),
+    ("station2", (95, 124), (2, 44), ["g_station[2].", "u_delay.g_station[2]."]),
     ("station1_output", (2, 63), (50, 93), ["g_station[1]."]),
     ("station3_output", (69, 124), (50, 93), ["g_station[3]."]),
-    ("sideband", (31, 94), (2, 50), ["u_sideband."]),
+    # The sideband generator keeps off the top rows, where the Ethernet
+    # router, the register bridge and the SRAM controller meet
+    ("sideband", (31, 94), (20, 50), ["u_sideband."]),
     ("mac_main", (2, 30), (30, 56), ["u_net.u_core.u_main."]),
     ("mac_backup", (95, 124), (30, 56), ["u_net.u_core.u_backup."]),
 ]

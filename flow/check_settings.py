@@ -46,9 +46,9 @@ def main():
     nextpnr = " ".join(settings.get("NEXTPNR", "").split())
     check("nextpnr targets the LFE5U-85F-8 in CABGA381",
           [f"NEXTPNR lacks {option}" for option in DEVICE_OPTIONS if option not in nextpnr])
-    check("routing uses the heap placer with a density limit",
-          [] if "--placer heap --placer-heap-beta" in " ".join(settings.get("PNR_COMMAND", "").split()) else
-          ["the seed rule does not pass --placer heap with --placer-heap-beta"])
+    check("routing uses the static placer",
+          [] if "--placer static" in " ".join(settings.get("PNR_COMMAND", "").split()) else
+          ["the seed rule does not pass --placer static"])
 
     # Seeds
     seeds = settings.get("PNR_SEEDS", "").split()

@@ -27,12 +27,10 @@ PNR_TIMEOUT := 10800
 PNR_PRE_PLACE := $(wildcard constraints/floorplan.py)
 # Route with timing-driven rip-up, which closed clk_sys on seed 1 where the
 # plain router and router2 did not (run 2026-12-21-pnr-router-options).
-# Place with the heap placer at a density of at most 0.75. With the delay
-# path and the control unit in, 76 % of the LUTs are used, and the static
-# placer left several hundred overused wires that neither router cleared
-# (run 2026-12-21-pnr-congestion).
-PNR_COMMAND = $(NEXTPNR) --json $(FLOW)/exciter.json --lpf $(FLOW_LPF) --placer heap --placer-heap-beta 0.75 \
-              --tmg-ripup $(if $(PNR_PRE_PLACE),--pre-place $(PNR_PRE_PLACE))
+# The heap placer spread the full design but lost half of clk_sys in its
+# placement estimate, so the static placer stays (run 2026-12-21-pnr-congestion).
+PNR_COMMAND = $(NEXTPNR) --json $(FLOW)/exciter.json --lpf $(FLOW_LPF) --placer static --tmg-ripup \
+              $(if $(PNR_PRE_PLACE),--pre-place $(PNR_PRE_PLACE))
 
 COMMON_RTL := $(sort $(wildcard rtl/common/*.sv))
 COMMON_TB  := $(sort $(wildcard tests/units/common/tb_*.sv))

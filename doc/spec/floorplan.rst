@@ -97,12 +97,12 @@ rows, and the SRAM pins run along the top edge.
      - Rows
      - Multiplier sites
    * - ``station0``
-     - station 0: upconverter, FM, combiner, rate tracker
+     - station 0: upconverter, FM, combiner, rate tracker and delay line
      - 2 to 30
      - 2 to 44
      - 24 on rows 10 and 34
    * - ``station2``
-     - station 2: upconverter, FM, combiner, rate tracker
+     - station 2: upconverter, FM, combiner, rate tracker and delay line
      - 95 to 124
      - 2 to 44
      - 24 on rows 10 and 34
@@ -117,20 +117,20 @@ rows, and the SRAM pins run along the top edge.
      - 50 to 93
      - 24 on row 58
    * - ``station1_centre``
-     - station 1: combiner and rate tracker
+     - station 1: combiner, rate tracker and delay line
      - 40 to 63
-     - 26 to 44
+     - 20 to 46
      - 12 on row 34
    * - ``station3_centre``
-     - station 3: combiner and rate tracker
+     - station 3: combiner, rate tracker and delay line
      - 69 to 92
-     - 26 to 44
+     - 20 to 46
      - 12 on row 34
    * - ``sideband``
      - multipliers and EBR of the sideband generator
      - 31 to 94
-     - 2 to 50
-     - 28 on row 10 and the rest of row 34
+     - 20 to 50
+     - the rest of row 34
    * - ``mac_main``
      - Ethernet receive and transmit of the main port
      - 2 to 30
@@ -147,13 +147,22 @@ sites that rows 10 and 34 offer in each outer column band. Stations 1 and 3 keep
 upconverter and FM multipliers (14 each) on row 58, and their combiner and
 rate tracker (10 each) sit on row 34 next to the centre, where the sideband
 generator's samples arrive. Row 34 between columns 40 and 92 therefore holds
-20 station multipliers in the plan, and the sideband generator takes row 10
-between columns 31 and 92 (28 sites) and what is left of row 34.
+the 12 combiner, tracker and delay-line multipliers of stations 1 and 3, and
+the sideband generator takes its 14 from what is left of row 34. The centre
+regions reach rows 22 and 46 for the two EBR of each tracker.
+
+The sideband generator keeps off rows 2 to 19. With the delay path and the
+control unit in, the static placement left the top centre congested: the
+router's congestion map of the full design showed the overused wires between
+columns 48 and 71 and rows 8 to 31, most of them on nets of the Ethernet
+router, the register bridge and the carrier buffer, which meet the SRAM
+controller near the top edge there (run record
+``runs/2026-12-21-pnr-congestion.md``).
 
 EBR follows the same split. The sideband generator's buffers take rows 22 and
 46 between the outer bands, and each station's own EBR stay in its regions.
-Rows 70 and 82 are left to the capture buffer, which is not yet in the
-design, and to the lower stations. The logic of the sideband generator, the
+Rows 70 and 82 are left to the capture buffer and to the lower stations,
+although the capture buffer's EBR are not constrained to them yet. The logic of the sideband generator, the
 SRAM controller and the scheduler is not constrained. The SRAM pins are
 on the top edge and the scheduler sits between the MACs and the sideband
 generator, which is where the placer puts them when the neighbours are fixed.
