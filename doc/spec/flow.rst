@@ -132,15 +132,16 @@ after packing. The release target packs the routed committed seed.
 Place and route
 ~~~~~~~~~~~~~~~
 
-The release runs seeds 1, 2, 3 and 4 side by side with ``--placer heap``,
-``--placer-heap-beta 0.75``, ``--tmg-ripup`` and ``--detailed-timing-report``,
-and with the floorplan regions of ``constraints/floorplan.py`` as a pre-place
-script when that file exists. Seed 1 is the committed seed. The density limit
-of 0.75 replaced the static placer once the delay path and the control unit
-brought the design to 76 % of the logic cells, where the static placement
-left several hundred overused wires that neither router cleared (run record
-``runs/2026-12-21-pnr-congestion.md``). A seed that runs longer than 3 h ends
-as a failed seed.
+The release runs seeds 1, 2, 3 and 4 side by side with ``--placer static``,
+``--tmg-ripup`` and ``--detailed-timing-report``, and with the floorplan
+regions of ``constraints/floorplan.py`` as a pre-place script when that file
+exists. Seed 1 is the committed seed. A seed that runs longer than 3 h ends
+as a failed seed, because the static placer stalled on one seed of the
+sideband generator while the others finished. The heap placer was tried on
+the full design, which fills 76 % of the logic cells. It spread the logic but
+its placement estimate of ``clk_sys`` fell to about half of the static
+placer's, so the flow keeps the static placer (run record
+``runs/2026-12-21-pnr-congestion.md``).
 
 The timing judge reads each seed's exit status, log and JSON report, and passes
 a seed only if every clock of the clock table below is constrained at least at
