@@ -61,6 +61,9 @@ def main():
              "ODDRX2DQA", "IDDRX2DQA", "TSHX2DQA", "TSHX2DQSA", "OFS1P3DX", "IFS1P3DX",
              "OFS1P3BX", "IFS1P3BX", "OFS1P3IX", "IFS1P3IX", "OFS1P3JX", "IFS1P3JX",
              "$_TBUF_"}
+    # Yosys keeps hierarchy names of flattened modules in $scopeinfo cells,
+    # which hold no logic and never reach nextpnr's placement
+    known.add("$scopeinfo")
     unknown = sorted(set(cells) - known)
 
     # Count LUT sites

@@ -639,6 +639,8 @@ in the cycle after, because the counts clear with it.
    * - [31:24]
      - ``time_edge_offset`` of the last edge, signed ticks
 
+Bits 7, 11, 15 and [23:20] of MONITOR_STATUS read 0.
+
 An alarm bit stays set until you write 1 to it. It sets again when its
 condition is seen again, which for a clock is the next window out of range
 and for a lock loss or an absent PPS is at once while the condition lasts. The counts stop at 65,535 and clear only with

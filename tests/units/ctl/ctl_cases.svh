@@ -191,6 +191,7 @@
         expect_read("no alarm before the fault", BLOCK_MONITOR, MONITOR_ALARMS, 32'h0, 32'hFFFF);
         expect_read("every clock in range and locked before the fault", BLOCK_MONITOR, MONITOR_STATUS, 32'h000B_777F,
                     32'h000F_777F);
+        expect_read("unnamed status bits read 0", BLOCK_MONITOR, MONITOR_STATUS, 32'h0, 32'h00F0_8880);
     endtask
 
     // One clock stopped or off frequency, caught, counted and cleared

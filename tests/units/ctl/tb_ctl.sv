@@ -233,6 +233,9 @@ module tb_ctl;
         cap_req <= 1'b0;
         mon_req <= 1'b0;
         last_cycles = cycles;
+
+        // Planted fault: a reserved bit read as 1
+        if (block == BLOCK_MONITOR && planted("status-bit")) last_data[15] = 1'b1;
         if (!last_ack) begin
             last_err = 1'b1;
             $display("ctl: no acknowledge from block %0d offset 0x%02h within %0d cycles", block, offset, access_limit);
