@@ -206,3 +206,31 @@ the netlist have not yet been compared with the model. The ROM contents
 twiddles) are covered only by the model check of `make test-netlist-bram`,
 which uses its own contents of the same shapes. The run used the worktree,
 not a clean export.
+
+## Smoke case on the netlist
+
+The smoke case then ran on the netlist binary built from commit `02d82e1`
+(the RTL of the network and time-base fixes, before the delay path, the
+control unit and the configuration mirror were merged), started by hand with
+the plusargs of `make netlist-smoke` (`+case=smoke +ecp5_seed=1
++pps_offset_ns=4.0 +limit_ms=80`). It ran from 18:22 to 19:11 beside the
+place-and-route runs and passed:
+
+```
+pass  every register request answered: 7 of 7
+      station 0: aligned, delay 8 + -0.032 periods, 786433 compared, 0 differ
+      station 3: aligned, delay 8 + -0.032 periods, 786433 compared, 0 differ
+pass  every sample of every station equals the model
+pass  pipeline delay equals the stated one: 8 periods against 8
+31 passed, 0 failed
+```
+
+| Run | Requests answered | DAC words equal to the model |
+|---|---|---|
+| `f35ad20` netlist, library DP16KD | 0 of 7 | every word zero |
+| `02d82e1` netlist, DP16KD model | 7 of 7 | 786,433 of 786,433 on each DAC |
+
+The netlist of the head, with the delay path, the control unit and the
+mirror, has not been simulated. Its multipliers in the delay line and any
+registered multiplier mode would also need the MULT18X18D model of
+`tests/netlist` to cover them, which was not checked.
