@@ -13,3 +13,26 @@ ticks.
 Synthesis of the whole design (about 8 min) and the top-level testbench
 (about 4.5 min per forked case, run side by side) set the time. The time on
 an idle machine was not measured.
+
+## With the delay path, the control unit and the mirror
+
+`bash .ci/run` ran on a clean clone of 4ec9761 from 18:17 to 19:10, beside
+four to six place-and-route runs and a netlist simulation (load 8 to 30 on
+15 cores). It took 52 min 51 s and failed on three points:
+
+```
+FAIL cell types not counted: $scopeinfo
+FAIL row 23 not caught by make:test-ctl (0): rtl/ctl/ctl_monitor.sv:609 mirror_present, 1'b1, ...
+FAIL  drift-ci: timed out after 2700 s
+```
+
+| Point | Cause | Fix in f7f58ff |
+|---|---|---|
+| utilization check | Yosys now leaves two `$scopeinfo` cells, which hold hierarchy names and no logic, and the check refuses every cell type it does not know | the check knows `$scopeinfo` |
+| planted row 23 | the row sets bit 15 of MONITOR_STATUS, which no check of the monitor bench read | the interface document states the unnamed bits of MONITOR_STATUS as 0, the bench reads them, and a planted fault of the bench shows the new check failing |
+| `drift-ci` | 25 M `clk_bb` cycles at the top level did not finish in 45 minutes under that load | a top-level case may take 90 minutes |
+
+The other top-level cases took 105 to 905 s each. The drift case sets the
+length of CI, which is now well above the twenty-minute aim. A clean-clone
+run of f7f58ff was started at 19:26; its result was not in when this record
+was written.
