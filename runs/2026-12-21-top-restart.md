@@ -28,6 +28,20 @@ RTL and the model also make a different number of pulls, and station 3
 matches no alignment at all. The cause was not traced. The case stays in
 the release list as a miss that must fail its DAC comparison.
 
+The release case `reset-bb` (`exciter-restarts`, a `clk_bb` reset alone
+forked from the common start) ran the same way afterwards and fails the same
+checks, with the same first differing pull:
+
+```
+      station 3: no alignment found, delay 0 + 0.000 periods, 0 compared, 0 differ
+FAIL  every sample of every station equals the model
+FAIL  pulls of station 0 equal the model: 1628 RTL and 1640 model events, 322 differ, ...
+35 passed, 4 failed
+```
+
+So the fault follows every `clk_bb` restart with the delay path in, not the
+reference loss. Both rows stay in the release list as misses.
+
 ## Not checked
 
 - Which of the reader model and the RTL reader answers wrongly after the
