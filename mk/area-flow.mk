@@ -22,7 +22,10 @@ FLOW_RELATED := clk_det:clk_bb clk_bb:clk_det clk_bb:sclk_l clk_bb:sclk_r sclk_l
 # Seeds, committed seed first
 # A seed that runs past PNR_TIMEOUT seconds ends as a failed seed, because the
 # static placer can stall on one seed while the others finish.
-PNR_SEEDS := 1 2 3 4
+# Seed 4 is committed since the floorplan of the full design: it and seed 3
+# met every clock first, while seeds 1 and 2 were still routing
+# (run 2026-12-21-pnr-congestion).
+PNR_SEEDS := 4 1 2 3
 PNR_TIMEOUT := 10800
 PNR_PRE_PLACE := $(wildcard constraints/floorplan.py)
 # Route with timing-driven rip-up, which closed clk_sys on seed 1 where the

@@ -49,6 +49,7 @@ the run used that commit's RTL, possibly with a later testbench.
 
 | Item | Figure | Commit | Run record |
 | --- | --- | --- | --- |
+| Full place and route with every unit | Committed seed 4 and seed 3 meet every clock, setup and hold: seed 4 `clk_bb` 67.03 MHz (61.44), `clk_sys` 107.60 MHz (100), `sclk_l` 192.09 and `sclk_r` 211.60 MHz (122.88), `clk_tx` 145.65, `rxc` 165.04 and 186.36 MHz (125); seed 3 `clk_bb` 61.66, `clk_sys` 100.07 MHz; 63,380 of 83,640 logic cells, 126 DP16KD, 90 MULT18X18D; crossing check 1,115 of 1,115 endpoints, floorplan check passes and the routed seed 4 packs into a bitstream. The top rows were congested until the sideband generator's region moved below row 20 | 56bb2dd (RTL of f7f58ff) | runs/2026-12-21-pnr-congestion.md, runs/2026-12-21-pnr-congestion.png |
 | Top-level testbench against the model | Every DAC word of all four stations equal to the model in every CI case, with the delay path in (`DLY_DELAY` 40, SRAM model behind its board delays), the control unit and the configuration mirror; delay 8 periods on every DAC, spread 0.000 periods; the unwritten start mutes exactly as the model says (160 periods); `oscillator-stop` misses 204 writes, all inside the outage; `reset-tx` passes | 0c2c74c, 93b3ddf, d8fa189 | runs/2026-12-21-top-drift.md, runs/2026-12-21-model-delay.md, runs/2026-12-21-ctl-smoke.md |
 | Delay held under studio drift, top level | `drift-plus` and `drift-minus` at +-250 ppm (the tracker's limit) over 20,000 samples, 5 samples of slip untracked: delay within -530 to +543 ticks of its nominal, one sample being 1,280; the frozen tracker of planted row 16 is caught (delay off by 441,647 ticks). CI runs `drift-ci` (+250 ppm, 4.25 samples untracked), and every drift case fails when it is shorter than four samples of slip | 2d82676, 13434c9, 4e67ec6 | runs/2026-12-21-top-drift.md |
 | Rate tracker drift limit | Every tracker target holds in the model to +-250 ppm, the limit that the specification states (0.463 sample at full gain, 0.0181 sample after 0.5 s); +-300 and +-500 ppm fail the 0.02-sample target | 3c145bc | runs/2026-12-21-rt-drift-limit.md |
@@ -61,7 +62,6 @@ the run used that commit's RTL, possibly with a later testbench.
 | `reset-tx` | The reply to the request that releases `clk_tx` is answered (28 passed); the network case `reply_opens_tx` fails on the old framer | 677f0a1 | runs/2026-12-21-net-reply-queue.md |
 | Time base re-arm without a new label | Restarts at the site second; `rearm_late` (PPS lost for 258 s) takes the keeper's count | see record | runs/2026-12-21-time-rearm.md |
 | 534 and 640 carriers at the top level | `carriers-hd` and `carriers-640` equal the model on every word of all four DACs; host traffic of one port at 640 carriers 40.96 Mb/s, 4.10 % of a gigabit port | fcb183d | runs/2026-12-21-top-640.md |
-| Crossing check of the routed design | 613 of 613 endpoints listed and bounded on the routed design without the delay path and control unit; the whole design's check is part of the release run above | a90656d | runs/2026-12-21-net-crossing-flag.md |
 | Netlist smoke test | Block RAMs modelled (the library's DP16KD is an empty box that reads zero); on the netlist of the image before the delay path, the control unit and the mirror, the smoke case answers 7 of 7 requests and every DAC word equals the model (31 checks); the Ethernet unit's netlist passes the network bench (603 checks) | 02d82e1 | runs/2026-12-21-tb-netlist.md |
 | Four-state run after reset (Icarus) | No x or z on any output, planted x reported | see record | runs/2026-12-21-tb-fourstate.md |
 | Murphi models | Eight configurations pass (the configuration mirror and the delay-path tags among them) and three planted delay-tag rules fail; largest 6,255,461 states in 122 s | 1f06837, 4c43131, 6a0ae9b | runs/2026-12-21-murphi-models.md, runs/2026-12-21-cfg-model.md, runs/2026-12-21-murphi-delay-tags.md |
@@ -75,7 +75,7 @@ the run used that commit's RTL, possibly with a later testbench.
 
 | Item | State and reason |
 | --- | --- |
-| Place and route of the whole design | Not closed. With every unit in, the design fills 76 % of the logic cells, and the static placement left the top centre congested (Ethernet router, register bridge and carrier buffer nets beside the SRAM controller and the sideband generator): router1 and router2 stalled at 2,000 to 3,500 and 561 to 785 overused wires. The heap placer spread the logic but halved the `clk_sys` estimate. The committed floorplan moves the sideband generator off the top rows; its four seeds (56bb2dd) placed with estimates of `clk_bb` 42.2 to 50.4 MHz and `clk_sys` 66.7 to 79.0 MHz and were still routing when this state was landed, so no seed of the head has met timing, the crossing check and the bitstream have not run on it, and no placement picture exists. The last design that closed is the one before the delay path and control unit: all four seeds met every clock with the configuration mirror in (worst `clk_bb` 63.42, `clk_sys` 100.59 MHz) and 613 of 613 crossing endpoints passed on the network branch (runs/2026-12-21-pnr-congestion.md, runs/2026-12-21-cfg-pnr.md, runs/2026-12-21-net-crossing-flag.md). |
+| Place and route, seeds 1 and 2 | Seeds 1 and 2 of the full design were still routing when this state was landed, so two of the four seeds have no figures, and the margin of seed 3 is 0.4 % on `clk_bb` and 0.1 % on `clk_sys`. `make release` as one target was not run (runs/2026-12-21-pnr-congestion.md). |
 | CI time | The clean-clone CI of 4ec9761 took 52 min 51 s and failed on three points, all fixed in f7f58ff: the utilization check did not know Yosys's `$scopeinfo` cells, planted row 23 was not caught, and `drift-ci` hit the 45-minute case limit under the load of four place-and-route runs. The drift case needs 25 M `clk_bb` cycles, so CI now takes well over the twenty-minute aim (the case limit is 90 min); the CI run of f7f58ff had not finished when this state was landed (runs/2026-12-21-ci-time.md). |
 | Netlist smoke case of the head | The smoke case passed on the netlist of 02d82e1; the netlist of the head, with the delay path, the control unit and the mirror, has not been simulated (runs/2026-12-21-tb-netlist.md). |
 | Resources over the estimates | After packing, the whole design takes 63,980 of 83,640 logic cells (76 %), or about 59,100 LUT sites (LUT4, two per CCU2C, six per DPR16X4) against the plan's 54,200, with 126 DP16KD and 90 MULT18X18D. Over their unit estimates: the delay path 10,405 LUT sites against 6,600 (each station 2,432 against 1,300, because the delay line and its register block come on top of the 1,468-LUT tracker), the control unit 2,814 against 2,600, Ethernet 4,951 against 4,800, scheduler and bridge 3,718 against 3,500, FM 2,609 against 2,600 (runs/2026-12-21-dly-ooc.md, runs/2026-12-21-ctl-ooc.md). |
