@@ -34,5 +34,7 @@ FAIL  drift-ci: timed out after 2700 s
 
 The other top-level cases took 105 to 905 s each. The drift case sets the
 length of CI, which is now well above the twenty-minute aim. A clean-clone
-run of f7f58ff was started at 19:26; its result was not in when this record
-was written.
+run of f7f58ff started at 19:25. By 20:10 every stage had passed, the
+planted bugs with 28 of 28 and every top-level case but one within 105 to
+760 s, and `drift-ci` had run for 35 minutes without an end. Its result was
+not in when this record was written.
