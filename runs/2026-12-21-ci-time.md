@@ -34,7 +34,24 @@ FAIL  drift-ci: timed out after 2700 s
 
 The other top-level cases took 105 to 905 s each. The drift case sets the
 length of CI, which is now well above the twenty-minute aim. A clean-clone
-run of f7f58ff started at 19:25. By 20:10 every stage had passed, the
-planted bugs with 28 of 28 and every top-level case but one within 105 to
-760 s, and `drift-ci` had run for 35 minutes without an end. Its result was
-not in when this record was written.
+run of f7f58ff started at 19:25, beside four place-and-route runs, and
+passed every stage:
+
+```
+PASS row 23 caught by make:test-ctl: rtl/ctl/ctl_monitor.sv:609 mirror_present, 1'b1, ...
+28 passed, 0 failed
+pass  drift-ci: 34 passed, 0 failed, exit 0, 2667 s
+ci: all stages passed
+ci: finished in 3116 s
+```
+
+| Commit | Result | Wall time |
+|---|---|---|
+| 4ec9761 | failed: utilization check, row 23, `drift-ci` time-out | 3,171 s |
+| f7f58ff | all stages passed | 3,116 s |
+
+`drift-ci` held the delay within -391 to +543 ticks of its nominal 64,576
+over 17,216 periods, with 4.30 samples of slip untracked. The commits after
+f7f58ff change documents, run records, the release case list and the seed
+order of the release only; `make docs-check` and `make flow-settings` passed
+on them, and CI was not run again.
