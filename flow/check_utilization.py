@@ -53,6 +53,8 @@ def main():
         print("0 passed, 1 failed")
         return 1
     cells = design["num_cells_by_type"]
+    # Yosys keeps hierarchy names of flattened modules in $scopeinfo cells,
+    # which hold no logic and never reach nextpnr's placement
     known = {"LUT4", "CCU2C", "PFUMX", "L6MUX21", "TRELLIS_FF", "TRELLIS_DPR16X4", "DP16KD",
              "MULT18X18D", "ALU54B", "EHXPLLL", "CLKDIVF", "ECLKSYNCB", "DCCA", "DCSC", "ODDRX2F",
              "IDDRX2F", "ODDRX1F", "IDDRX1F", "DELAYF", "DELAYG", "OSCG", "TRELLIS_IO", "BB",
@@ -60,10 +62,7 @@ def main():
              "DDRDLLA", "DLLDELD", "OSHX2A", "ISHX2A", "TRELLIS_ECLKBUF", "PCSCLKDIV",
              "ODDRX2DQA", "IDDRX2DQA", "TSHX2DQA", "TSHX2DQSA", "OFS1P3DX", "IFS1P3DX",
              "OFS1P3BX", "IFS1P3BX", "OFS1P3IX", "IFS1P3IX", "OFS1P3JX", "IFS1P3JX",
-             "$_TBUF_"}
-    # Yosys keeps hierarchy names of flattened modules in $scopeinfo cells,
-    # which hold no logic and never reach nextpnr's placement
-    known.add("$scopeinfo")
+             "$_TBUF_", "$scopeinfo"}
     unknown = sorted(set(cells) - known)
 
     # Count LUT sites
