@@ -178,7 +178,7 @@ PLL_S is unlocked, so its domain holds outlive a reset of ``clk_sys``.
      - see meaning
      - [7:0] register map revision (1), [11:8] number of stations (4), bit 12
        capture buffer fitted (1), 13 monitors fitted (1), 14 delay line
-       fitted (0), [31:16] the ``BUILD_TAG`` parameter of the top level (0
+       fitted (1), [31:16] the ``BUILD_TAG`` parameter of the top level (0
        unless the flow sets it)
    * - 0x14
      - BUILD_TPS

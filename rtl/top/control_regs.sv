@@ -37,7 +37,7 @@ module control_regs #(
 );
 
     localparam logic [31:0] IDENTIFICATION = 32'h4e58_4531;
-    localparam logic [31:0] BUILD_INFO = {BUILD_TAG, 1'b0, 3'b011, 4'd4, 8'd1};
+    localparam logic [31:0] BUILD_INFO = {BUILD_TAG, 1'b0, 3'b111, 4'd4, 8'd1};
 
     // Bring the status into clk_sys
     // attempts_r and attempts_l change only during start-up, so a read taken

@@ -20,7 +20,7 @@
         logic [7:0] unmapped[5] = '{8'h18, 8'h1C, 8'h24, 8'h80, 8'hFC};
         int cycles;
         expect_read("identification", BLOCK_CONTROL, ID, 32'h4E58_4531);
-        expect_read("build information", BLOCK_CONTROL, BUILD_INFO, 32'h0000_3401);
+        expect_read("build information", BLOCK_CONTROL, BUILD_INFO, 32'h0000_7401);
         expect_read("ticks per second of the build", BLOCK_CONTROL, BUILD_TPS, TPS);
 
         // Clock status from the flags and attempt counts
