@@ -113,8 +113,9 @@ Architecture review
      - Medium
      - Five EBR per station and a limit of 640 carriers. EBR total 152 of 208.
      - The HD-set case of the sideband unit bench and the crest-target run,
-       both with 534 carriers. Top-level runs use the 24-carrier test set, and
-       a 640-carrier case is open.
+       both with 534 carriers. Release cases ``carriers-hd`` (534 carriers)
+       and ``carriers-640`` (640) on all four stations at the top level, every
+       DAC word equal to the model (run record 2026-12-21-top-640).
    * - R9
      - Sequence 41 and 42 arrive on the main port and the backup copy of 41
        after 42. With one stored reply, 41 is executed again or never
