@@ -19,10 +19,15 @@ REGIONS = [
     ("sideband", (31, 94), (20, 50), ["u_sideband."]),
     ("mac_main", (2, 30), (30, 56), ["u_net.u_core.u_main."]),
     ("mac_backup", (95, 124), (30, 56), ["u_net.u_core.u_backup."]),
+    # The carrier banks are read as the OR of all 20 outputs, so they are kept
+    # together below the sideband generator instead of anywhere on the device
+    ("scheduler", (31, 94), (44, 72), ["u_scheduler."]),
+    ("capture", (31, 94), (66, 86), ["u_control.u_capture."]),
 ]
 
 HARD = ("MULT18X18D", "DP16KD")
 MUST_HOLD_MULTIPLIERS = {"station0", "station2", "station1_output", "station3_output", "sideband"}
+MUST_HOLD_RAMS = {"mac_main", "mac_backup", "scheduler", "capture"}
 
 # Count the sites inside each region
 sites = {name: {kind: 0 for kind in HARD} for name, *_ in REGIONS}
@@ -61,6 +66,8 @@ for name, (x0, x1), (y0, y1), _ in REGIONS:
             problems.append("%s needs %d %s and has %d sites" % (name, counts[kind], kind, sites[name][kind]))
     if name in MUST_HOLD_MULTIPLIERS and counts["MULT18X18D"] == 0:
         problems.append("%s matched no MULT18X18D cell, so the cell names have changed" % name)
+    if name in MUST_HOLD_RAMS and counts["DP16KD"] == 0:
+        problems.append("%s matched no DP16KD cell, so the cell names have changed" % name)
 
 if problems:
     for problem in problems:

@@ -28,11 +28,13 @@ FLOW_RELATED := clk_det:clk_bb clk_bb:clk_det clk_bb:sclk_l clk_bb:sclk_r sclk_l
 PNR_SEEDS := 4 1 2 3
 PNR_TIMEOUT := 10800
 PNR_PRE_PLACE := $(wildcard constraints/floorplan.py)
-# Route with timing-driven rip-up, which closed clk_sys on seed 1 where the
-# plain router and router2 did not (run 2026-12-21-pnr-router-options).
+# Route without timing-driven rip-up. On the full design its first rip-up
+# clears the router's congestion history, and seeds 1 and 2 then swung around
+# 6,300 queued arcs for hours after their first complete routing
+# (run 2026-12-21-pnr-four-seeds).
 # The heap placer spread the full design but lost half of clk_sys in its
 # placement estimate, so the static placer stays (run 2026-12-21-pnr-congestion).
-PNR_COMMAND = $(NEXTPNR) --json $(FLOW)/exciter.json --lpf $(FLOW_LPF) --placer static --tmg-ripup \
+PNR_COMMAND = $(NEXTPNR) --json $(FLOW)/exciter.json --lpf $(FLOW_LPF) --placer static \
               $(if $(PNR_PRE_PLACE),--pre-place $(PNR_PRE_PLACE))
 
 COMMON_RTL := $(sort $(wildcard rtl/common/*.sv))
