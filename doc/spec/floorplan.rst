@@ -141,6 +141,16 @@ rows, and the SRAM pins run along the top edge.
      - 95 to 124
      - 30 to 56
      - none
+   * - ``scheduler``
+     - EBR of the audio buffers and carrier banks
+     - 31 to 94
+     - 44 to 72
+     - none
+   * - ``capture``
+     - EBR of the capture buffer
+     - 31 to 94
+     - 66 to 86
+     - none
 
 Stations 0 and 2 fit the 24 multipliers of the plan exactly into the 12
 sites that rows 10 and 34 offer in each outer column band. Stations 1 and 3 keep only their
@@ -161,9 +171,14 @@ controller near the top edge there (run record
 
 EBR follows the same split. The sideband generator's buffers take rows 22 and
 46 between the outer bands, and each station's own EBR stay in its regions.
-Rows 70 and 82 are left to the capture buffer and to the lower stations,
-although the capture buffer's EBR are not constrained to them yet. The logic of the sideband generator, the
-SRAM controller and the scheduler is not constrained. The SRAM pins are
+The scheduler's 28 EBR sit on rows 46 and 70 of the centre band, and the
+capture buffer's 24 on rows 70 and 82, where the two regions share row 70
+with the lower stations. The carrier buffer reads all 20 banks at once and
+ORs their outputs, so its banks must stay together. Left free, they were
+spread from column 4 to column 116 over rows 22, 46 and 70, and the two
+halves of one audio buffer lay 56 columns apart (run record
+``runs/2026-12-21-pnr-four-seeds.md``). The logic of the sideband generator,
+the SRAM controller and the scheduler is not constrained. The SRAM pins are
 on the top edge and the scheduler sits between the MACs and the sideband
 generator, which is where the placer puts them when the neighbours are fixed.
 
@@ -173,8 +188,8 @@ Checks
 The pre-place script constrains MULT18X18D and DP16KD cells only, never logic,
 I/O or clock cells. It prints the number of cells that it constrains in each region and
 stops nextpnr with an error if a region would get more multipliers or EBR than
-it has sites, or if a region that must hold multipliers matches no cell at
-all. After routing, ``make check-floorplan`` reads the routed netlist
+it has sites, or if a region that must hold multipliers or EBR matches no
+such cell at all. After routing, ``make check-floorplan`` reads the routed netlist
 of the committed seed and fails if any constrained cell lies outside its
 region. It also prints the multiplier and EBR sites used in each row.
 

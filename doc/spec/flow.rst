@@ -132,12 +132,19 @@ after packing. The release target packs the routed committed seed.
 Place and route
 ~~~~~~~~~~~~~~~
 
-The release runs seeds 1, 2, 3 and 4 side by side with ``--placer static``,
-``--tmg-ripup`` and ``--detailed-timing-report``, and with the floorplan
-regions of ``constraints/floorplan.py`` as a pre-place script when that file
-exists. Seed 1 is the committed seed. A seed that runs longer than 3 h ends
-as a failed seed, because the static placer stalled on one seed of the
-sideband generator while the others finished. The heap placer was tried on
+The release runs seeds 4, 1, 2 and 3 side by side with ``--placer static``
+and ``--detailed-timing-report``, and with the floorplan regions of
+``constraints/floorplan.py`` as a pre-place script when that file exists. The
+first seed of ``PNR_SEEDS`` is the committed seed. A seed that runs longer
+than 3 h ends as a failed seed, because the static placer stalled on one seed
+of the sideband generator while the others finished.
+
+The router runs without ``--tmg-ripup``. That option rips up the failing arcs
+once the design is routed and clears the router's congestion history when it
+does so. On the full design, seeds 1 and 2 were completely routed after 38
+and 36 minutes with a worst slack of -0.84 and -0.35 ns, and after the rip-up
+the router swung around 6,300 queued arcs for more than an hour without
+converging (run record ``runs/2026-12-21-pnr-four-seeds.md``). The heap placer was tried on
 the full design, which fills 76 % of the logic cells. It spread the logic but
 its placement estimate of ``clk_sys`` fell to about half of the static
 placer's, so the flow keeps the static placer (run record
