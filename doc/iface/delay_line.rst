@@ -113,8 +113,8 @@ ignored. Counters clear with ``rst_bb`` only and wrap.
      - [2:0] ro
      - 0
      - [0] muted (g = 0), [1] delay change pending, [2] unwritten words within
-       the read range (the active delay reaches below the line start, or a
-       hole is present)
+       the read range: a hole is present, or the read of the next period at
+       the active delay lies below the line start
    * - 0x20
      - DLY_LATE
      - [15:0] ro
@@ -144,7 +144,10 @@ ignored. Counters clear with ``rst_bb`` only and wrap.
 ``DLY_MISSED`` counts at the deadline (tick 1208), ``DLY_LATE``,
 ``DLY_UNWRITTEN`` and the gain at the verdict (tick 1210), and ``DLY_STALE``
 in the cycle after the response. ``DLY_STATUS`` [1] and ``DLY_ACTIVE`` change
-with a write of ``DLY_DELAY`` and at tick 641. A read in the cycle of an update
+with a write of ``DLY_DELAY`` and at tick 641. ``DLY_STATUS`` [2] changes at
+tick 641 with ``DLY_ACTIVE``, at the deadline when a missed write opens a
+hole, and at the verdict, so from the verdict to the next tick 641 it
+describes the read of the next period. A read in the cycle of an update
 returns the value before it.
 
 Registers of the SRAM

@@ -72,7 +72,7 @@ private:
     int gain_ = 0;
     int32_t last_left_ = 0;
     int32_t last_right_ = 0;
-    int64_t last_read_ = -1;
+    int64_t next_period_ = 0;
     DlyVerdict verdict_ = DlyVerdict::Unwritten;
     uint16_t late_ = 0;
     uint16_t stale_ = 0;

@@ -27,7 +27,7 @@ void DelayLine::start(int64_t first_period) {
     gain_ = 0;
     last_left_ = 0;
     last_right_ = 0;
-    last_read_ = -1;
+    next_period_ = first_period;
     verdict_ = DlyVerdict::Unwritten;
 }
 
@@ -59,7 +59,7 @@ void DelayLine::period(int64_t a, int32_t left, int32_t right, const DlyAccess& 
 
     // Read at the active delay
     const int64_t index = a - int64_t(active_);
-    last_read_ = index;
+    next_period_ = a + 1;
     if (unwritten(index)) verdict_ = DlyVerdict::Unwritten;
     else verdict_ = access.read;
     switch (verdict_) {
@@ -98,7 +98,7 @@ DlyStatus DelayLine::status() const {
     DlyStatus result;
     result.muted = gain_ == 0;
     result.changing = requested_ != active_;
-    result.unwritten = hole_ || (last_read_ >= 0 && last_read_ < line_start_);
+    result.unwritten = hole_ || next_period_ - int64_t(active_) < line_start_;
     result.late = late_;
     result.stale = stale_;
     result.unwritten_reads = unwritten_reads_;

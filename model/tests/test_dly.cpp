@@ -149,6 +149,35 @@ int main() {
         check(!line.status().unwritten, "hole emptied once passed", line.status().unwritten);
     }
 
+    // DLY_STATUS[2] looks at the next read, so it falls with the verdict
+    // that empties the hole
+    {
+        DelayLine line;
+        line.set_delay(100);
+        auto missed = [](int64_t a) {
+            DlyAccess access;
+            access.write_missed = a == 250 || a == 260;
+            return access;
+        };
+        run(line, 0, 360, missed);
+        check(line.status().unwritten, "status unwritten while the hole is present", line.status().unwritten);
+        int32_t left = 0, right = 0;
+        line.period(360, word(360), -word(360), {}, left, right);
+        check(line.last_verdict() == DlyVerdict::Unwritten && !line.status().unwritten,
+              "status clear after the verdict that reads the hole end", line.status().unwritten);
+    }
+
+    // Status after a start at D = 40
+    {
+        DelayLine line;
+        line.set_delay(40);
+        run(line, 1000, 1039, good);
+        check(line.status().unwritten, "status unwritten until the read reaches the line start", line.status().unwritten);
+        int32_t left = 0, right = 0;
+        line.period(1039, word(1039), -word(1039), {}, left, right);
+        check(!line.status().unwritten, "status clear once the next read is the line start", line.status().unwritten);
+    }
+
     // Example of the specification: 8 s delay, clk_sys reset for 50 ms at 100 s
     {
         constexpr int64_t kDelay = 8 * 48000;
