@@ -93,8 +93,9 @@ is ignored, so an answer delayed across ``rst_bb`` does no harm.
      - Meaning
    * - 0
      - none
-     - the reader has no stream (stopped, or not yet started). Nothing is
-       consumed, and the stamp and data are ignored
+     - the reader has no stream (stopped, or not yet started, which includes
+       a first packet still being written). Nothing is consumed, and the stamp
+       and data are ignored
    * - 1
      - missing
      - the next sample's slot is empty when it is pulled. The reader moves on

@@ -140,6 +140,16 @@ leaves. The memory read of a pull never falls in a cycle in which the audio
 reader reads, which is why a pull waits while the audio reader is at its
 memory step.
 
+A pull reader starts at the first packet accepted after a start or a return,
+like the audio reader. Until its first pull finds that packet's slot
+complete or empty, a pull that finds the slot still being written answers
+status 0 and leaves the reader where it is. The packet is then on its way and
+far ahead of its deadline, so taking sample 0 as missing would lose it. It
+would also make the rate tracker's state depend on the cycle in which the
+packet arrived, because a tracker without a stamp pulls once in every period.
+With status 0 the tracker only takes the sample one period later, and its
+state is the same once it has waited for the stamp.
+
 Carrier buffer
 ~~~~~~~~~~~~~~
 

@@ -171,11 +171,12 @@ private:
     // pull reader
     enum class PullStep { Idle, Look, Read, Answer };
     std::array<bool, kSchedStations> pull_running_{};
+    std::array<bool, kSchedStations> pull_first_{};
     uint8_t pull_pending_ = 0, pull_enable_ = 0, pull_answer_ = 0;
     std::array<uint32_t, kSchedStations> pull_tag_{}, pull_index_{}, pull_start_s_{}, pull_start_t_{};
     PullStep pull_step_ = PullStep::Idle;
     int pull_station_ = 0, pull_turn_ = 0;
-    bool pull_full_ = false, pull_live_ = false;
+    bool pull_full_ = false, pull_wait_ = false, pull_live_ = false;
     uint32_t pull_base_s_ = 0, pull_base_t_ = 0, pull_offset_ = 0, pull_address_ = 0;
     uint32_t pull_status_ = 0, pull_seconds_ = 0, pull_ticks_ = 0;
     uint32_t pull_at_tag_ = 0, pull_at_index_ = 0, pull_at_start_s_ = 0, pull_at_start_t_ = 0;

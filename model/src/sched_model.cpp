@@ -201,9 +201,11 @@ SchedOutputs SchedModel::cycle(const SchedInputs& in) {
     const uint32_t pull_address_before = pull_address_;
     {
         uint8_t next_enable = 0, next_answer = 0;
+        bool pull_waits_now = false;
         if (!running) {
             pull_arm_held_ = false;
             pull_running_.fill(false);
+            pull_first_.fill(false);
             pull_pending_ = 0;
             pull_step_ = PullStep::Idle;
             pull_turn_ = 0;
@@ -245,6 +247,9 @@ SchedOutputs SchedModel::cycle(const SchedInputs& in) {
                 const int p = pull_station_;
                 const AudioEntry& entry = pull_entry_;
                 const bool full = entry.epoch == audio_epoch_[p] && entry.status == kFull && entry.tag == pull_at_tag_;
+                const bool writing = entry.epoch == audio_epoch_[p] && entry.status == kWriting && entry.tag == pull_at_tag_;
+                pull_waits_now = pull_live_ && pull_first_[p] && writing;
+                pull_wait_ = pull_waits_now;
                 const uint32_t from_s = full ? entry.seconds : pull_at_start_s_;
                 const uint32_t from_t = full ? entry.ticks : pull_at_start_t_;
                 const uint32_t after = from_t + kAudioPeriodTicks;
@@ -253,7 +258,8 @@ SchedOutputs SchedModel::cycle(const SchedInputs& in) {
                 pull_base_s_ = from_s;
                 pull_base_t_ = from_t;
                 pull_offset_ = pull_at_index_;
-                if (pull_live_) {
+                if (pull_live_ && !pull_waits_now) {
+                    pull_first_[p] = false;
                     if (pull_at_index_ == 119) {
                         pull_index_[p] = 0;
                         pull_tag_[p] = (pull_at_tag_ + 1) & 0xFF;
@@ -271,7 +277,7 @@ SchedOutputs SchedModel::cycle(const SchedInputs& in) {
             }
             case PullStep::Answer: {
                 next_answer = uint8_t(1 << pull_station_);
-                pull_status_ = !pull_live_ ? 0 : (pull_full_ ? 2 : 1);
+                pull_status_ = (!pull_live_ || pull_wait_) ? 0 : (pull_full_ ? 2 : 1);
                 pull_left_ = pull_full_ ? signed18(read_data_[pull_station_] >> 18) : 0;
                 pull_right_ = pull_full_ ? signed18(read_data_[pull_station_]) : 0;
                 const uint32_t stamp = pull_base_t_ + pull_offset_ * 1280;
@@ -288,11 +294,12 @@ SchedOutputs SchedModel::cycle(const SchedInputs& in) {
 
             // Start a pull reader, held while the pull step writes a position
             const bool arm_request = audio_arm_en_ && !pull_running_[station];
-            const bool pull_writes = pull_step_now == PullStep::Read && pull_live_now;
+            const bool pull_writes = pull_step_now == PullStep::Read && pull_live_now && !pull_waits_now;
             const bool arm_now = (pull_arm_held_ || arm_request) && !pull_writes;
             if (arm_now) {
                 const int target = pull_arm_held_ ? pull_armed_station_ : station;
                 pull_running_[target] = true;
+                pull_first_[target] = true;
                 pull_tag_[target] = pull_arm_held_ ? pull_armed_tag_ : (packet_tag_ & 0xFF);
                 pull_index_[target] = 0;
                 pull_start_s_[target] = pull_arm_held_ ? pull_armed_start_s_ : (w3 & 3);

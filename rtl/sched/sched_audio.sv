@@ -469,6 +469,7 @@ module sched_audio
     } position_t;
 
     logic [STATIONS-1:0] pull_running;
+    logic [STATIONS-1:0] pull_first;
     logic [STATIONS-1:0] pull_pending;
     position_t           position [STATIONS];
     position_t           position_write;
@@ -480,6 +481,7 @@ module sched_audio
     logic  [1:0] pull_station;
     logic  [1:0] pull_turn;
     logic        pull_full;
+    logic        pull_wait;
     logic        pull_live;
     logic  [1:0] pull_base_s;
     logic [25:0] pull_base_t;
@@ -511,7 +513,15 @@ module sched_audio
     wire  [25:0] pull_from_t   = pull_is_full ? pull_entry.ticks : pull_at.start_t;
     wire         pull_go       = pull_step == PULL_LOOK && step != ENTRY && step != MEMORY;
     wire         pull_judge    = pull_step == PULL_READ;
-    wire         pull_writes   = pull_judge && pull_live;
+
+    // Hold a new reader at its first packet while that packet is written
+    // A pull in that time answers none and leaves the position alone. Taken
+    // as missing, the first sample would be lost although it is on time, and
+    // the tracker's state would hang on the cycle in which the packet came.
+    wire         pull_is_writing = pull_entry.epoch == epoch[pull_station] && pull_entry.status == WRITING
+                                   && pull_entry.tag == pull_at.tag;
+    wire         pull_waits    = pull_live && pull_first[pull_station] && pull_is_writing;
+    wire         pull_writes   = pull_judge && pull_live && !pull_waits;
 
     // Hold a start while the pull step writes a position
     logic        pull_arm_held;
@@ -571,6 +581,7 @@ module sched_audio
     always_ff @(posedge clk) begin
         if (rst || !time_running) begin
             pull_running <= '0;
+            pull_first   <= '0;
             pull_pending <= '0;
             pull_step    <= PULL_IDLE;
             pull_enable  <= '0;
@@ -607,6 +618,8 @@ module sched_audio
                 // Judge the slot and move the station on by one sample
                 PULL_READ: begin
                     pull_full   <= pull_live && pull_is_full;
+                    pull_wait   <= pull_waits;
+                    if (pull_writes) pull_first[pull_station] <= 1'b0;
                     pull_base_s <= pull_from_s;
                     pull_base_t <= pull_from_t;
                     pull_offset <= pull_at.index;
@@ -615,7 +628,7 @@ module sched_audio
 
                 PULL_ANSWER: begin
                     pull_answer[pull_station] <= 1'b1;
-                    pull_status  <= !pull_live ? 2'd0 : (pull_full ? 2'd2 : 2'd1);
+                    pull_status  <= (!pull_live || pull_wait) ? 2'd0 : (pull_full ? 2'd2 : 2'd1);
                     pull_left    <= pull_full ? read_data[pull_station][35:18] : 18'd0;
                     pull_right   <= pull_full ? read_data[pull_station][17:0] : 18'd0;
                     pull_seconds <= time_seconds + {{30{pull_delta[1]}}, pull_delta};
@@ -627,7 +640,10 @@ module sched_audio
             endcase
 
             // Start at the first packet accepted, stop with the station
-            if (arm_now) pull_running[arm_target] <= 1'b1;
+            if (arm_now) begin
+                pull_running[arm_target] <= 1'b1;
+                pull_first[arm_target]   <= 1'b1;
+            end
             for (int s = 0; s < STATIONS; s++)
                 if (clear[s]) pull_running[s] <= 1'b0;
         end

@@ -90,6 +90,7 @@ struct LineVerdict {
     bool missed = false;
     bool read_done = false;
     bool unwritten = false;
+    int status_unwritten = -1;
 };
 
 // Pull request or answer of station 0
@@ -103,26 +104,28 @@ struct PullEvent {
     uint32_t ticks;
 };
 
-// Scheduler stage that keeps the pulls of station 0
+// Scheduler stage that keeps the pulls of every station
 class PullFeed : public narval::SchedFeed {
 public:
     using narval::SchedFeed::SchedFeed;
 
     narval::TickFeed tick(int64_t n, uint8_t rds_ready, uint8_t pull_request) override {
         const narval::TickFeed feed = narval::SchedFeed::tick(n, rds_ready, pull_request);
-        if ((pull_request | feed.pull_answer) & 1)
-            pulls.push_back({n, bool(pull_request & 1), bool(feed.pull_answer & 1), feed.pull_status, feed.pull_left,
-                             feed.pull_seconds, feed.pull_ticks});
+        for (int station = 0; station < narval::kStations; station++)
+            if ((pull_request | feed.pull_answer) >> station & 1)
+                pulls[size_t(station)].push_back({n, bool(pull_request >> station & 1),
+                                                  bool(feed.pull_answer >> station & 1), feed.pull_status,
+                                                  feed.pull_left, feed.pull_seconds, feed.pull_ticks});
         return feed;
     }
 
-    std::vector<PullEvent> pulls;
+    std::array<std::vector<PullEvent>, narval::kStations> pulls;
 };
 
 struct Scenario {
-    std::vector<AudioOut> tracker_out;
-    std::vector<PullEvent> pulls;
-    std::vector<AudioOut> fm_audio;
+    std::array<std::vector<AudioOut>, narval::kStations> tracker_out;
+    std::array<std::vector<PullEvent>, narval::kStations> pulls;
+    std::array<std::vector<AudioOut>, narval::kStations> fm_audio;
     std::array<std::map<int64_t, LineVerdict>, narval::kStations> verdicts;
     std::vector<std::pair<int64_t, int64_t>> sys_resets;
     std::vector<int64_t> clock_stops;
@@ -997,9 +1000,9 @@ void check_audio_delay(tb::Harness& harness, const std::vector<AudioOut>& audio)
 // periods on the last 200 outputs that are not zero.
 void check_line_lag(tb::Harness& harness) {
     std::map<int64_t, std::pair<int32_t, int32_t>> tracker;
-    for (const AudioOut& out : scenario.tracker_out) tracker[out.tick / narval::kTicksPerAudio] = {out.left, out.right};
+    for (const AudioOut& out : scenario.tracker_out[0]) tracker[out.tick / narval::kTicksPerAudio] = {out.left, out.right};
     std::vector<const AudioOut*> outputs;
-    for (auto it = scenario.fm_audio.rbegin(); it != scenario.fm_audio.rend() && outputs.size() < 200; ++it)
+    for (auto it = scenario.fm_audio[0].rbegin(); it != scenario.fm_audio[0].rend() && outputs.size() < 200; ++it)
         if (it->left != 0 || it->right != 0) outputs.push_back(&*it);
     std::string lags;
     int64_t found = -1;
@@ -1155,13 +1158,15 @@ void check_samples(tb::Harness& harness) {
         return access;
     };
     size_t unwritten_differ = 0, unwritten_periods = 0, unknown_periods = 0;
-    std::map<int64_t, std::pair<int32_t, int32_t>> model_tracker;
+    size_t status_compared = 0, status_set = 0, status_differ = 0;
+    std::string status_first;
+    std::array<std::map<int64_t, std::pair<int32_t, int32_t>>, narval::kStations> model_tracker;
     chain.tracker_probe = [&](int station, int64_t n, int32_t left, int32_t right) {
-        if (station == 0) model_tracker[n / narval::kTicksPerAudio] = {left, right};
+        model_tracker[size_t(station)][n / narval::kTicksPerAudio] = {left, right};
     };
-    std::map<int64_t, std::pair<int32_t, int32_t>> model_audio;
+    std::array<std::map<int64_t, std::pair<int32_t, int32_t>>, narval::kStations> model_audio;
     chain.audio_probe = [&](int station, int64_t n, int32_t left, int32_t right) {
-        if (station == 0) model_audio[n / narval::kTicksPerAudio] = {left, right};
+        model_audio[size_t(station)][n / narval::kTicksPerAudio] = {left, right};
         const int64_t period = n / narval::kTicksPerAudio;
         const bool model = chain.delay_line(station).last_verdict() == narval::DlyVerdict::Unwritten;
         const auto& verdicts = scenario.verdicts[station];
@@ -1173,6 +1178,19 @@ void check_samples(tb::Harness& harness) {
         }
         unwritten_periods += model;
         unwritten_differ += model != found->second.unwritten;
+
+        // Compare DLY_STATUS[2] as the line leaves the period
+        const bool status = chain.delay_line(station).status().unwritten;
+        if (found->second.status_unwritten < 0) return;
+        status_compared++;
+        status_set += status;
+        if (status != (found->second.status_unwritten != 0)) {
+            status_differ++;
+            if (status_first.empty())
+                status_first = ", first at station " + std::to_string(station) + " period " + std::to_string(period) +
+                               ": RTL " + std::to_string(found->second.status_unwritten) + ", model " +
+                               std::to_string(int(status));
+        }
     };
     std::string missing;
     for (const auto& name : chain.missing_stages()) missing += (missing.empty() ? "" : ", ") + name;
@@ -1243,20 +1261,37 @@ void check_samples(tb::Harness& harness) {
     }
     harness.check("every sample of every station equals the model", all_equal, detail);
 
-    // Compare the pulls of station 0 in order, the RTL's from the start on
-    {
-        std::vector<PullEvent> rtl;
-        for (const PullEvent& event : scenario.pulls)
-            if (event.tick >= int64_t(start) * kTps) rtl.push_back(event);
+    // Compare the pulls of each station in order, both sides from the start
+    // to the end of the window
+    // The stamp of an answer counts only with status 1 or 2, and its data
+    // only with status 2, because the pull interface leaves the rest free.
+    // A reader after rst_bb keeps its old position in distributed RAM, so
+    // the stamp of a status 0 answer differs from the model's. The span ends
+    // at tick 600 of a period, where no job pulls.
+    for (int station = 0; station < narval::kStations; station++) {
+        const int64_t first_tick = int64_t(start) * kTps;
+        const int64_t close_tick = int64_t((double(harness.window_close_fs) - tick_fs(0)) / kTickFs);
+        const int64_t last_tick = (close_tick / narval::kTicksPerAudio - 1) * narval::kTicksPerAudio + 600;
+        auto within = [&](const std::vector<PullEvent>& events) {
+            std::vector<PullEvent> kept;
+            for (const PullEvent& event : events)
+                if (event.tick >= first_tick && event.tick <= last_tick) kept.push_back(event);
+            return kept;
+        };
+        const std::vector<PullEvent> rtl = within(scenario.pulls[size_t(station)]);
+        const std::vector<PullEvent> model = within(feed->pulls[size_t(station)]);
         size_t compared = 0, differ = 0;
         std::string first;
-        for (size_t k = 0; k < std::min(rtl.size(), feed->pulls.size()); k++) {
+        for (size_t k = 0; k < std::min(rtl.size(), model.size()); k++) {
             const PullEvent& a = rtl[k];
-            const PullEvent& b = feed->pulls[k];
+            const PullEvent& b = model[k];
+            const bool stamped = a.status == narval::kRtMissing || a.status == narval::kRtSample;
+            const bool carries = a.status == narval::kRtSample;
             compared++;
             const bool same = a.request == b.request && a.answer == b.answer && std::llabs(a.tick - b.tick) <= 1 &&
-                              (!a.answer || (a.status == b.status && a.left == b.left && a.seconds == b.seconds &&
-                                             a.ticks == b.ticks));
+                              (!a.answer || (a.status == b.status &&
+                                             (!stamped || (a.seconds == b.seconds && a.ticks == b.ticks)) &&
+                                             (!carries || a.left == b.left)));
             if (!same) {
                 differ++;
                 if (first.empty()) {
@@ -1270,19 +1305,21 @@ void check_samples(tb::Harness& harness) {
                 }
             }
         }
-        harness.check("pulls of station 0 equal the model", compared > 0 && differ == 0,
-                      std::to_string(rtl.size()) + " RTL and " + std::to_string(feed->pulls.size()) + " model events, " +
+        harness.check("pulls of station " + std::to_string(station) + " equal the model", compared > 0 && differ == 0 && rtl.size() == model.size(),
+                      std::to_string(rtl.size()) + " RTL and " + std::to_string(model.size()) + " model events, " +
                           std::to_string(differ) + " differ" + first);
     }
 
-    // Compare the rate tracker output of station 0 period by period
-    {
+    // Compare the rate tracker output and the audio at the FM input of each
+    // station period by period
+    for (int station = 0; station < narval::kStations; station++) {
+        const std::string name = " of station " + std::to_string(station) + " equals the model";
         size_t compared = 0, differ = 0;
         std::string first;
-        for (const AudioOut& out : scenario.tracker_out) {
+        for (const AudioOut& out : scenario.tracker_out[size_t(station)]) {
             const int64_t period = out.tick / narval::kTicksPerAudio;
-            const auto found = model_tracker.find(period);
-            if (out.tick < int64_t(start) * kTps || found == model_tracker.end()) continue;
+            const auto found = model_tracker[size_t(station)].find(period);
+            if (out.tick < int64_t(start) * kTps || found == model_tracker[size_t(station)].end()) continue;
             compared++;
             if (found->second.first != out.left || found->second.second != out.right) {
                 differ++;
@@ -1292,32 +1329,33 @@ void check_samples(tb::Harness& harness) {
                             std::to_string(found->second.second);
             }
         }
-        harness.check("rate tracker output of station 0 equals the model", compared > 0 && differ == 0,
+        harness.check("rate tracker output" + name, compared > 0 && differ == 0,
                       std::to_string(compared) + " compared, " + std::to_string(differ) + " differ" + first);
-    }
 
-    // Compare the audio at the FM input of station 0 period by period
-    size_t audio_compared = 0, audio_differ = 0;
-    std::string audio_first;
-    for (const AudioOut& out : scenario.fm_audio) {
-        const int64_t period = out.tick / narval::kTicksPerAudio;
-        if (out.tick < int64_t(start) * kTps || model_audio.empty()) continue;
-        const auto found = model_audio.find(period);
-        if (found == model_audio.end()) {
-            if (period < model_audio.rbegin()->first) audio_differ++;
-            continue;
+        const auto& expected_audio = model_audio[size_t(station)];
+        size_t audio_compared = 0, audio_differ = 0;
+        std::string audio_first;
+        for (const AudioOut& out : scenario.fm_audio[size_t(station)]) {
+            const int64_t period = out.tick / narval::kTicksPerAudio;
+            if (out.tick < int64_t(start) * kTps || expected_audio.empty()) continue;
+            const auto found = expected_audio.find(period);
+            if (found == expected_audio.end()) {
+                if (period < expected_audio.rbegin()->first) audio_differ++;
+                continue;
+            }
+            audio_compared++;
+            if (found->second.first != out.left || found->second.second != out.right) {
+                audio_differ++;
+                if (audio_first.empty())
+                    audio_first = ", first at tick " + std::to_string(out.tick) + ": " + std::to_string(out.left) + " " +
+                                  std::to_string(out.right) + " against " + std::to_string(found->second.first) + " " +
+                                  std::to_string(found->second.second);
+            }
         }
-        audio_compared++;
-        if (found->second.first != out.left || found->second.second != out.right) {
-            audio_differ++;
-            if (audio_first.empty())
-                audio_first = ", first at tick " + std::to_string(out.tick) + ": " + std::to_string(out.left) + " " +
-                              std::to_string(out.right) + " against " + std::to_string(found->second.first) + " " +
-                              std::to_string(found->second.second);
-        }
+        harness.check("audio at the FM input" + name, audio_compared > 0 && audio_differ == 0,
+                      std::to_string(audio_compared) + " compared, " + std::to_string(audio_differ) + " differ" +
+                          audio_first);
     }
-    harness.check("audio at the FM input of station 0 equals the model", audio_compared > 0 && audio_differ == 0,
-                  std::to_string(audio_compared) + " compared, " + std::to_string(audio_differ) + " differ" + audio_first);
 
     // Check the delay lines of the model
     uint64_t wrong_lap = 0;
@@ -1325,6 +1363,9 @@ void check_samples(tb::Harness& harness) {
     harness.check("unwritten periods of the model equal the RTL's", unwritten_differ == 0 && unknown_periods == 0,
                   std::to_string(unwritten_periods) + " unwritten, " + std::to_string(unwritten_differ) + " differ, " +
                       std::to_string(unknown_periods) + " without an RTL verdict");
+    harness.check("DLY_STATUS unwritten bit of the model equals the RTL's", status_compared > 0 && status_differ == 0,
+                  std::to_string(status_compared) + " periods compared, " + std::to_string(status_set) + " set, " +
+                      std::to_string(status_differ) + " differ" + status_first);
     harness.check("no delay-line word played from another lap", wrong_lap == 0, std::to_string(wrong_lap) + " words");
     check_outage_verdicts(harness);
     check_line_lag(harness);
@@ -1341,7 +1382,7 @@ void check_samples(tb::Harness& harness) {
     if (scenario.stated_delay > 0)
         harness.check("pipeline delay equals the stated one", all_equal && results[0].delay == scenario.stated_delay,
                       std::to_string(results[0].delay) + " periods against " + std::to_string(scenario.stated_delay));
-    if (scenario.measure_delay) check_audio_delay(harness, scenario.fm_audio);
+    if (scenario.measure_delay) check_audio_delay(harness, scenario.fm_audio[0]);
     if (!scenario.captures.empty())
         check_captures(harness, expected[(kCaptureStation + (scenario.planted ? 1 : 0)) % narval::kStations],
                        int64_t(start) * kTps, comb_words);
@@ -1398,20 +1439,20 @@ void plant_faults(tb::Harness& harness) {
     const std::string plant = "," + match.substr(match.find('=') + 1) + ",";
     auto wanted = [&](const char* name) { return plant.find(std::string(",") + name + ",") != std::string::npos; };
     if (wanted("delay"))
-        for (AudioOut& out : scenario.fm_audio) out.tick += 1500;
+        for (AudioOut& out : scenario.fm_audio[0]) out.tick += 1500;
     if (wanted("verdict") && !scenario.verdicts[0].empty()) {
         auto middle = scenario.verdicts[0].begin();
         std::advance(middle, scenario.verdicts[0].size() / 2);
         middle->second.missed = true;
     }
     if (wanted("pull"))
-        for (PullEvent& event : scenario.pulls)
+        for (PullEvent& event : scenario.pulls[0])
             if (event.answer && event.status == narval::kRtSample) {
                 event.left ^= 1;
                 break;
             }
-    if (wanted("tracker") && !scenario.tracker_out.empty())
-        scenario.tracker_out[scenario.tracker_out.size() / 2].left ^= 1;
+    if (wanted("tracker") && !scenario.tracker_out[0].empty())
+        scenario.tracker_out[0][scenario.tracker_out[0].size() / 2].left ^= 1;
     harness.note("planted faults:" + plant);
 }
 
@@ -1452,22 +1493,29 @@ double tb_event_value() { return scenario.current.value; }
 
 void tb_pps_edge(long long time_fs) { scenario.pps_edges.push_back(time_fs); }
 
-// Rate tracker output of station 0
-void tb_tracker(long long time_fs, int left, int right) {
+// Rate tracker output of a station
+void tb_tracker(int station, long long time_fs, int left, int right) {
     const int64_t tick = int64_t(std::llround((double(time_fs) - tick_fs(0)) / kTickFs));
-    scenario.tracker_out.push_back({tick, left, right});
+    scenario.tracker_out[size_t(station)].push_back({tick, left, right});
 }
 
 // Pull request or answer of station 0, at the clk_bb edge that ends its cycle
-void tb_pull(long long time_fs, int request, int answer, int status, int left, long long seconds, int ticks) {
+void tb_pull(int station, long long time_fs, int request, int answer, int status, int left, long long seconds,
+             int ticks) {
     const int64_t tick = int64_t(std::llround((double(time_fs) - tick_fs(0)) / kTickFs)) - 1;
-    scenario.pulls.push_back({tick, request != 0, answer != 0, status, left, uint32_t(seconds), uint32_t(ticks)});
+    scenario.pulls[size_t(station)].push_back({tick, request != 0, answer != 0, status, left, uint32_t(seconds), uint32_t(ticks)});
 }
 
 // Verdict of a delay-line period, at its verdict tick
 void tb_line_verdict(int station, long long time_fs, int missed, int read_done, int unwritten) {
     const int64_t tick = int64_t(std::llround((double(time_fs) - tick_fs(0)) / kTickFs));
     scenario.verdicts[station][tick / narval::kTicksPerAudio] = {missed != 0, read_done != 0, unwritten != 0};
+}
+
+// DLY_STATUS[2] of a delay line after the verdict of its period
+void tb_line_status(int station, long long time_fs, int unwritten) {
+    const int64_t tick = int64_t(std::llround((double(time_fs) - tick_fs(0)) / kTickFs));
+    scenario.verdicts[size_t(station)][tick / narval::kTicksPerAudio].status_unwritten = unwritten;
 }
 
 // Edges of the clk_sys reset, with a still open reset closed at -1
@@ -1478,11 +1526,10 @@ void tb_sys_reset(long long time_fs, int asserted) {
         scenario.sys_resets.back().second = time_fs;
 }
 
-// Audio at the FM input of station 0, at the clk_bb edge that takes it
+// Audio at the FM input of a station, at the clk_bb edge that takes it
 void tb_fm_audio(int station, long long time_fs, int left, int right) {
-    if (station != 0) return;
     const int64_t tick = int64_t(std::llround((double(time_fs) - tick_fs(0)) / kTickFs));
-    scenario.fm_audio.push_back({tick, left, right});
+    scenario.fm_audio[size_t(station)].push_back({tick, left, right});
 }
 
 void tb_tx_byte(int port, int value, int error) {

@@ -291,22 +291,36 @@ module tb;
                             int'(dut.u_delay.g_station[3].u_station.u_line.in_set));
     end
 
+    // DLY_STATUS[2] of each line, five ticks after its verdict
+    import "DPI-C" function void tb_line_status(input int station, input longint time_fs, input int unwritten);
+
+    for (genvar station = 0; station < 4; station++) begin : g_status_probe
+        always @(posedge dut.clk_bb)
+            if (dut.u_delay.g_station[station].u_station.u_line.phase == 11'd1215
+                && dut.u_delay.g_station[station].u_station.u_line.in_period)
+                tb_line_status(station, now_fs(), int'(dut.u_delay.g_station[station].u_station.u_line.status_unwritten));
+    end
+
     always @(dut.rst_sys) tb_sys_reset(now_fs(), int'(dut.rst_sys));
 
-    import "DPI-C" function void tb_tracker(input longint time_fs, input int left, input int right);
+    import "DPI-C" function void tb_tracker(input int station, input longint time_fs, input int left, input int right);
+
+    for (genvar station = 0; station < 4; station++) begin : g_tracker_probe
+        always @(posedge dut.clk_bb)
+            if (dut.u_delay.g_station[station].u_station.sample_valid)
+                tb_tracker(station, now_fs(), 32'(signed'(dut.u_delay.g_station[station].u_station.sample_left)),
+                           32'(signed'(dut.u_delay.g_station[station].u_station.sample_right)));
+    end
+
+    import "DPI-C" function void tb_pull(input int station, input longint time_fs, input int request, input int answer,
+                                         input int status, input int left, input longint seconds, input int ticks);
 
     always @(posedge dut.clk_bb)
-        if (dut.u_delay.g_station[0].u_station.sample_valid)
-            tb_tracker(now_fs(), 32'(signed'(dut.u_delay.g_station[0].u_station.sample_left)),
-                       32'(signed'(dut.u_delay.g_station[0].u_station.sample_right)));
-
-    import "DPI-C" function void tb_pull(input longint time_fs, input int request, input int answer, input int status,
-                                         input int left, input longint seconds, input int ticks);
-
-    always @(posedge dut.clk_bb)
-        if (dut.pull_request[0] || dut.pull_answer[0])
-            tb_pull(now_fs(), int'(dut.pull_request[0]), int'(dut.pull_answer[0]), int'(dut.pull_status),
-                    32'(signed'(dut.pull_left)), longint'(dut.pull_seconds), int'(dut.pull_ticks));
+        for (int station = 0; station < 4; station++)
+            if (dut.pull_request[station] || dut.pull_answer[station])
+                tb_pull(station, now_fs(), int'(dut.pull_request[station]), int'(dut.pull_answer[station]),
+                        int'(dut.pull_status), 32'(signed'(dut.pull_left)), longint'(dut.pull_seconds),
+                        int'(dut.pull_ticks));
 
     always @(posedge dut.clk_bb)
         for (int station = 0; station < 4; station++)
