@@ -195,7 +195,14 @@ Resets
 ~~~~~~
 
 ``rst_bb`` clears every table, reader and counter and returns the
-registers to their reset values. ``stream_ready`` is high in the first cycle
+registers to their reset values. The audio slot table sits in distributed RAM
+without a reset, so it is cleared one entry a cycle in the 32 cycles after the
+reset ends. Its epochs restart at zero, and without the clearing a slot
+written before the reset would look current again whenever the epoch count
+of the new start equals the old one. A new packet that meets its own packet
+number in such a slot is taken for a duplicate, and if it is the first packet
+of the station, the station stays silent. The carrier table needs no clearing, because its
+slots are matched by the absolute symbol number. ``stream_ready`` is high in the first cycle
 after the reset ends, and the scheduler takes a descriptor in that cycle. A
 reset of ``clk_sys`` alone does not reach the scheduler. The stream FIFO is
 emptied by it, and the router starts again with a descriptor.

@@ -143,6 +143,7 @@ private:
 
     // sched_audio
     std::array<AudioEntry, 32> audio_table_{};
+    int scrub_ = 32;
     std::array<uint32_t, kSchedStations> audio_epoch_{};
     std::array<std::array<uint64_t, 1024>, kSchedStations> audio_ram_{};
     uint32_t phase_ = 0;

@@ -72,6 +72,7 @@ void SchedModel::reset_stream() {
 
 void SchedModel::reset_audio() {
     audio_epoch_.fill(0);
+    scrub_ = 0;
     phase_ = 0;
     step_ = Step::Idle;
     station_ = 0;
@@ -511,6 +512,7 @@ SchedOutputs SchedModel::cycle(const SchedInputs& in) {
     }
 
     // Table and memory writes of the strobes registered in the last cycle
+    bool table_written = audio_claim_en_;
     if (audio_claim_en_) {
         AudioEntry& entry = audio_table_[look_index];
         entry.tag = packet_tag_ & 0xFF;
@@ -520,7 +522,11 @@ SchedOutputs SchedModel::cycle(const SchedInputs& in) {
         entry.ticks = w4 & 0x3FFFFFF;
     } else if (audio_done_en_ && look_current && look_entry.status == kWriting && look_entry.tag == (packet_tag_ & 0xFF)) {
         audio_table_[look_index].status = audio_done_full_ ? kFull : kEmpty;
+        table_written = true;
     }
+
+    // Clear one slot entry a cycle after a reset, when the writer does not
+    if (!table_written && scrub_ < 32) audio_table_[std::size_t(scrub_++)] = AudioEntry{};
     if (audio_write_en_) audio_ram_[station][((packet_tag_ & 7) << 7) | (audio_write_index_ & 0x7F)] = audio_write_data_;
     {
         CarrierEntry update = writer_entry;

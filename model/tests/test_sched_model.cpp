@@ -147,6 +147,24 @@ int main() {
         check(driver.played > 3 * 120, "station returns after the clear");
     }
 
+    {
+        std::printf("slot table after a reset\n");
+        Driver driver;
+        for (int64_t k = 0; k < 4; k++) driver.audio(0, k, 300000);
+        driver.run_to(Driver::presentation(5));
+
+        // Start again from the same tick, so the epochs count to the same
+        // value and the same packet numbers meet the old slots
+        driver.model.reset();
+        driver.tick = kStart - 1000;
+        driver.played = 0;
+        for (int64_t k = 0; k < 4; k++) driver.audio(0, k, 300000);
+        driver.run_to(Driver::presentation(5));
+        check(driver.model.counter(kCountDuplicate) == 0, "no packet after the reset taken for a duplicate");
+        check(driver.model.counter(kCountAccepted) == 4, "every packet after the reset accepted");
+        check(driver.played == 4 * 120 - 47, "every sample after the reset played");
+    }
+
     std::printf("%d passed, %d failed\n", passed, failed);
     return failed ? 1 : 0;
 }

@@ -111,10 +111,25 @@ module sched_audio
         end
     end
 
+    // Clear the slot table after a reset, one entry a cycle
+    // The entries have no reset, and the epochs restart at zero, so a slot
+    // written before rst_bb would otherwise look current again whenever the
+    // epoch count of the new start matches the old one.
+    logic [5:0] scrub;
+    wire        scrub_en = !rst && !scrub[5] && !update_en;
+
     always_ff @(posedge clk) begin
-        if (update_en) begin
-            writer_table[look_index] <= update;
-            reader_table[look_index] <= update;
+        if (rst)           scrub <= '0;
+        else if (scrub_en) scrub <= scrub + 6'd1;
+    end
+
+    wire   [4:0] table_index = update_en ? look_index : scrub[4:0];
+    wire entry_t table_entry = update_en ? update : '0;
+
+    always_ff @(posedge clk) begin
+        if (update_en || scrub_en) begin
+            writer_table[table_index] <= table_entry;
+            reader_table[table_index] <= table_entry;
         end
     end
 
