@@ -17,17 +17,24 @@ REGIONS = [
     # The sideband generator keeps off the top rows, where the Ethernet
     # router, the register bridge and the SRAM controller meet
     ("sideband", (31, 94), (20, 50), ["u_sideband."]),
+    # The receive FIFOs are read through the register bridge and the router
+    # in one clk_sys cycle, so their EBR sit on the inner end of row 46
+    ("receive_main", (22, 40), (40, 56), ["u_net.u_core.u_main.u_rx_fifo."]),
+    ("receive_backup", (87, 104), (40, 56), ["u_net.u_core.u_backup.u_rx_fifo."]),
     ("mac_main", (2, 30), (30, 56), ["u_net.u_core.u_main."]),
     ("mac_backup", (95, 124), (30, 56), ["u_net.u_core.u_backup."]),
     # The carrier banks are read as the OR of all 20 outputs, so they are kept
     # together below the sideband generator instead of anywhere on the device
     ("scheduler", (31, 94), (44, 72), ["u_scheduler."]),
     ("capture", (31, 94), (66, 86), ["u_control.u_capture."]),
+    # The bridge's reply cache holds the bridge next to the Ethernet router.
+    # Left free, it followed the capture buffer down to rows 67 to 85.
+    ("bridge", (58, 75), (40, 52), ["u_bridge."]),
 ]
 
 HARD = ("MULT18X18D", "DP16KD")
 MUST_HOLD_MULTIPLIERS = {"station0", "station2", "station1_output", "station3_output", "sideband"}
-MUST_HOLD_RAMS = {"mac_main", "mac_backup", "scheduler", "capture"}
+MUST_HOLD_RAMS = {"receive_main", "receive_backup", "mac_main", "mac_backup", "scheduler", "capture", "bridge"}
 
 # Count the sites inside each region
 sites = {name: {kind: 0 for kind in HARD} for name, *_ in REGIONS}
