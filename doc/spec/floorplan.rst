@@ -131,6 +131,16 @@ rows, and the SRAM pins run along the top edge.
      - 31 to 94
      - 20 to 50
      - the rest of row 34
+   * - ``receive_main``
+     - receive FIFO of the main port
+     - 22 to 40
+     - 40 to 56
+     - none
+   * - ``receive_backup``
+     - receive FIFO of the backup port
+     - 87 to 104
+     - 40 to 56
+     - none
    * - ``mac_main``
      - Ethernet receive and transmit of the main port
      - 2 to 30
@@ -150,6 +160,11 @@ rows, and the SRAM pins run along the top edge.
      - EBR of the capture buffer
      - 31 to 94
      - 66 to 86
+     - none
+   * - ``bridge``
+     - reply cache of the register bridge
+     - 58 to 75
+     - 40 to 52
      - none
 
 Stations 0 and 2 fit the 24 multipliers of the plan exactly into the 12
@@ -177,8 +192,14 @@ with the lower stations. The carrier buffer reads all 20 banks at once and
 ORs their outputs, so its banks must stay together. Left free, they were
 spread from column 4 to column 116 over rows 22, 46 and 70, and the two
 halves of one audio buffer lay 56 columns apart (run record
-``runs/2026-12-21-pnr-four-seeds.md``). The logic of the sideband generator,
-the SRAM controller and the scheduler is not constrained. The SRAM pins are
+``runs/2026-12-21-pnr-four-seeds.md``). With these two regions alone, the register
+bridge followed the capture buffer down to rows 67 to 85 and the bottom centre
+became the most used part of the device, so the bridge's reply cache is held
+on row 46 next to the Ethernet router, where the bridge sat before. The
+receive FIFOs of both ports are read by the router within the bridge's
+``clk_sys`` cycle, so their EBR take the inner end of row 46 instead of the
+outer one. The logic of the sideband generator, the SRAM controller and the
+scheduler is not constrained. The SRAM pins are
 on the top edge and the scheduler sits between the MACs and the sideband
 generator, which is where the placer puts them when the neighbours are fixed.
 
