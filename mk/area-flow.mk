@@ -22,10 +22,10 @@ FLOW_RELATED := clk_det:clk_bb clk_bb:clk_det clk_bb:sclk_l clk_bb:sclk_r sclk_l
 # Seeds, committed seed first
 # A seed that runs past PNR_TIMEOUT seconds ends as a failed seed, because the
 # static placer can stall on one seed while the others finish.
-# Seed 4 is committed since the floorplan of the full design: it and seed 3
-# met every clock first, while seeds 1 and 2 were still routing
-# (run 2026-12-21-pnr-congestion).
-PNR_SEEDS := 4 1 2 3
+# Seed 1 is committed: with the receive FIFO and bridge regions it met every
+# clock with the widest margin of the four, clk_bb 67.68 and clk_sys 104.47 MHz,
+# while seed 4 missed clk_sys by 1.2 % (run 2026-12-21-pnr-four-seeds).
+PNR_SEEDS := 1 4 2 3
 PNR_TIMEOUT := 10800
 PNR_PRE_PLACE := $(wildcard constraints/floorplan.py)
 # Route without timing-driven rip-up. On the full design its first rip-up

@@ -49,7 +49,7 @@ the run used that commit's RTL, possibly with a later testbench.
 
 | Item | Figure | Commit | Run record |
 | --- | --- | --- | --- |
-| Full place and route with every unit | Committed seed 4 and seed 3 meet every clock, setup and hold: seed 4 `clk_bb` 67.03 MHz (61.44), `clk_sys` 107.60 MHz (100), `sclk_l` 192.09 and `sclk_r` 211.60 MHz (122.88), `clk_tx` 145.65, `rxc` 165.04 and 186.36 MHz (125); seed 3 `clk_bb` 61.66, `clk_sys` 100.07 MHz; 63,380 of 83,640 logic cells, 126 DP16KD, 90 MULT18X18D; crossing check 1,115 of 1,115 endpoints, floorplan check passes and the routed seed 4 packs into a bitstream. The top rows were congested until the sideband generator's region moved below row 20 | 56bb2dd (RTL of f7f58ff) | runs/2026-12-21-pnr-congestion.md, runs/2026-12-21-pnr-congestion.png |
+| Full place and route with every unit | Committed seed 1 and seed 2 meet every clock, setup and hold, on the RTL with the restart fix: seed 1 `clk_bb` 67.68 MHz (61.44), `clk_sys` 104.47 MHz (100), `sclk_l` 160.46 and `sclk_r` 201.01 MHz (122.88), `clk_tx` 143.06, `rxc` 183.32 and 164.18 MHz (125); seed 2 `clk_bb` 62.24, `clk_sys` 101.76 MHz; seed 4 misses `clk_sys` (98.80 MHz) and seed 3 stalled in routing; 63,435 of 83,640 logic cells, 126 DP16KD, 90 MULT18X18D; crossing check 1,115 of 1,115 endpoints and the routed seed 1 packs into a bitstream. The router runs without `--tmg-ripup`, whose rip-up had left seeds 1 and 2 swinging after a complete routing, and the scheduler, capture buffer, receive FIFOs and bridge cache have EBR regions | c31b555 (RTL of 68015fe) | runs/2026-12-21-pnr-four-seeds.md, runs/2026-12-21-pnr-four-seeds.png |
 | Top-level testbench against the model | Every DAC word of all four stations equal to the model in every CI case, with the delay path in (`DLY_DELAY` 40, SRAM model behind its board delays), the control unit and the configuration mirror; delay 8 periods on every DAC, spread 0.000 periods; the unwritten start mutes exactly as the model says (160 periods); `oscillator-stop` misses 204 writes, all inside the outage; `reset-tx` passes | 0c2c74c, 93b3ddf, d8fa189 | runs/2026-12-21-top-drift.md, runs/2026-12-21-model-delay.md, runs/2026-12-21-ctl-smoke.md |
 | Delay held under studio drift, top level | `drift-plus` and `drift-minus` at +-250 ppm (the tracker's limit) over 20,000 samples, 5 samples of slip untracked: delay within -530 to +543 ticks of its nominal, one sample being 1,280; the frozen tracker of planted row 16 is caught (delay off by 441,647 ticks). CI runs `drift-ci` (+250 ppm, 4.25 samples untracked), and every drift case fails when it is shorter than four samples of slip | 2d82676, 13434c9, 4e67ec6 | runs/2026-12-21-top-drift.md |
 | Rate tracker drift limit | Every tracker target holds in the model to +-250 ppm, the limit that the specification states (0.463 sample at full gain, 0.0181 sample after 0.5 s); +-300 and +-500 ppm fail the 0.02-sample target | 3c145bc | runs/2026-12-21-rt-drift-limit.md |
@@ -75,7 +75,7 @@ the run used that commit's RTL, possibly with a later testbench.
 
 | Item | State and reason |
 | --- | --- |
-| Place and route, seeds 1 and 2 | Seeds 1 and 2 of the full design were still routing when this state was landed, so two of the four seeds have no figures, and the margin of seed 3 is 0.4 % on `clk_bb` and 0.1 % on `clk_sys`. `make release` as one target was not run (runs/2026-12-21-pnr-congestion.md). |
+| Place and route, seeds 3 and 4 | On c31b555, seed 3 stalled in routing (140,795 arcs still queued, stopped) and seed 4 misses `clk_sys` at 98.80 MHz. The passing seeds have thin margins (seed 2 at 1.3 % on `clk_bb`), limited by `time_start` to the RDS FIFO of station 0, which is placed far from its FM unit, and by the monitor's 15-level comparison in one `clk_sys` cycle. The floorplan check fails on seed 1 with one capture EBR at X96/Y70, two columns outside its region, because the overlapping centre regions ask for nearly every EBR site of rows 46, 70 and 82. `make release` as one target was not run (runs/2026-12-21-pnr-four-seeds.md). |
 | CI time | The clean-clone CI of f7f58ff passed every stage in 3,116 s (52 min), well over the twenty-minute aim: `drift-ci` alone took 2,667 s for its 25 M `clk_bb` cycles (delay held within -391 to +543 ticks of its nominal 64,576 over 17,216 periods) beside four place-and-route runs. The clean CI of 4ec9761 had failed on three points, all fixed in f7f58ff (runs/2026-12-21-ci-time.md). |
 | Netlist smoke case of the head | The smoke case passed on the netlist of 02d82e1; the netlist of the head, with the delay path, the control unit and the mirror, has not been simulated (runs/2026-12-21-tb-netlist.md). |
 | Resources over the estimates | After packing, the whole design takes 63,980 of 83,640 logic cells (76 %), or about 59,100 LUT sites (LUT4, two per CCU2C, six per DPR16X4) against the plan's 54,200, with 126 DP16KD and 90 MULT18X18D. Over their unit estimates: the delay path 10,405 LUT sites against 6,600 (each station 2,432 against 1,300, because the delay line and its register block come on top of the 1,468-LUT tracker), the control unit 2,814 against 2,600, Ethernet 4,951 against 4,800, scheduler and bridge 3,718 against 3,500, FM 2,609 against 2,600 (runs/2026-12-21-dly-ooc.md, runs/2026-12-21-ctl-ooc.md). |
