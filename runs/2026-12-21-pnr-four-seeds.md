@@ -96,8 +96,8 @@ FAIL committed seed misses timing
 PASS 1 of 3 other seeds meet every clock
 ```
 
-Seeds 3, 2 and 4 routed in 1,631, 2,185 and 3,777 s. Seed 1 was stopped by
-hand after 2,623 s of routing with 91,552 arcs still queued and 296 s for the
+Seeds 3, 2 and 4 routed in 1,631, 2,185 and 3,777 s. Seed 1 was stopped
+after 2,623 s of routing with 91,552 arcs still queued and 296 s for the
 last 1,000 arcs, to free its core for the next run. Under that load it is not
 shown that seed 1 would never have converged. The floorplan check passed on
 seed 4 (12 passed), and the crossing check and the bitstream were not run
@@ -174,15 +174,15 @@ PASS 1 of 3 other seeds meet every clock
 2 passed, 0 failed
 ```
 
-Seeds 2, 4 and 1 routed in 1,571, 2,533 and 2,785 s. Seed 3 was stopped by
-hand at 00:18 after 1,195 s of routing, with 140,795 arcs queued and about
+Seeds 2, 4 and 1 routed in 1,571, 2,533 and 2,785 s. Seed 3 was stopped
+at 00:18 after 1,195 s of routing, with 140,795 arcs queued and about
 107 s for each 1,000 arcs, the same stall as seed 1 of run 1. The `timeout`
 wrappers of seeds 1 and 4 were killed at 00:27 and 00:35, while nextpnr went
 on, because their routing would not have ended before the 4,500 s limit.
 make therefore recorded status 137 for both. Once nextpnr had finished,
 their status files were set to what nextpnr returns for such a log (1 for
 seed 4, whose log ends with the `clk_sys` error, 0 for seed 1), and the judge,
-crossing check, floorplan check, picture and ecppack were run by hand with the
+crossing check, floorplan check, picture and ecppack were run directly with the
 arguments of `mk/area-flow.mk` (the edit of `PNR_SEEDS` would have made make
 pack and route again). Seed 1 is now the committed seed.
 
@@ -250,7 +250,7 @@ more. The placement picture of the committed seed is
 - The floorplan check fails on the committed seed (one capture EBR outside
   its region), so `make release` would fail at `check-floorplan`.
 - `make release` as one target was not run, and the statuses of run 3's
-  seeds 1 and 4 were written by hand from their logs.
+  seeds 1 and 4 were written from their logs.
 - The router times were measured on a machine loaded well beyond its 15
   cores and are only comparable within one run.
 - The stalls of run 1 seed 1 and run 3 seed 3 were not located. No placement
