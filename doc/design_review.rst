@@ -44,7 +44,8 @@ Architecture review
      - Restart checks of ``test_upc``, ``test_sbg`` and ``test_fm`` (model),
        the restart cases of the upconverter, sideband and FM unit benches and
        of their spec benches, and the top-level ``restart-reference`` case of
-       ``make test-top-release``.
+       ``make test-top-release``, equal to the model on every DAC word after
+       the restart since 3a93568 (run record 2026-12-21-top-restart-fix).
    * - R3
      - CLKDIVF starts on either of two ``eclk`` edges and moves ``sclk`` by
        4.07 ns, two bits per lane, so a forwarded bit clock misframes the DAC
@@ -198,7 +199,7 @@ Second review
        second labels, and the host can read it back.
      - Reference-loss cases of ``make test-time`` and ``make test-spec2-time``,
        and the top-level ``restart-reference`` case, which restarts at second
-       1,006 with the same delay.
+       1,005 with the same delay (run record 2026-12-21-top-restart-fix).
 
 Review of the configuration path
 --------------------------------
@@ -228,8 +229,10 @@ cases through them without a part in the design.
        ``cfg_loaded`` low instead masks the PPS edge and the free-run enable
        of the time base, so it cannot align or start, but a label or re-arm
        sent across the reset is taken as before.
-     - Top-level ``reset-bb`` and ``restart-reference`` (release), which must
-       start at the expected second with every DAC word equal to the model.
+     - Top-level ``reset-bb`` (CI and release) and ``restart-reference``
+       (release), which must start at the expected second with every DAC
+       word equal to the model (3a93568, run record
+       2026-12-21-top-restart-fix).
        No case writes a label while ``clk_bb`` is down and the keeper is
        empty (open).
    * - C2
@@ -329,7 +332,8 @@ the main path was in. They follow the same form.
        time base may take a PPS edge (rows C1 to C8).
      - Release cases ``reset-bb`` and ``restart-reference``, in which the
        host writes nothing after the restart and every DAC word equals the
-       model, and ``make test-cfg`` (run record 2026-12-21-cfg-top-cases).
+       model, ``reset-bb`` in CI, and ``make test-cfg`` (run records
+       2026-12-21-cfg-top-cases and 2026-12-21-top-restart-fix).
    * - B2
      - The top-level check of an access in the first cycle after a reset
        accepted any value, so it could not fail on what was read.
@@ -378,3 +382,30 @@ the main path was in. They follow the same form.
      - Delay-path case ``hole_then_longer`` (``make test-dly-unit``), which
        failed on the old rule, and the model test of the delay line (run
        record 2026-12-21-dly-hole-fix).
+   * - B7
+     - After a ``clk_bb`` restart of ``reset-bb``, the first pull of station
+       3's rate tracker met its first packet while the payload was written.
+       The pull reader, armed when the packet was accepted, answered it as
+       missing, so sample 0 was lost although it was 119 periods early, and
+       the tracker's state hung on the cycle in which the packet arrived.
+       Station 3 then matched the model on no DAC word.
+     - High
+     - A newly armed pull reader answers status 0 and holds its position
+       while its first packet is being written (scheduler section of the
+       specification).
+     - Release cases ``reset-bb`` and ``restart-reference`` and ``reset-bb``
+       in CI, with the pulls, tracker output and FM input of every station
+       compared with the model (3a93568, run record
+       2026-12-21-top-restart-fix).
+   * - B8
+     - The audio slot table has no reset, and its epochs restart at zero
+       with ``rst_bb`` and step once a cycle until the next start. When they
+       reach the old value, a packet that meets its own number in an old
+       slot is taken for a duplicate, and a station whose first packet does
+       stays silent.
+     - Medium
+     - The table is cleared one entry a cycle in the 32 cycles after the
+       reset ends, in the RTL and the model.
+     - Model test ``slot table after a reset``, which fails without the
+       clearing, and the scheduler unit bench (run record
+       2026-12-21-top-restart-fix). No top-level case meets equal epochs.

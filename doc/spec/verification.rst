@@ -170,11 +170,17 @@ its output at tick 1,216 of the period, 576 ticks after the tracker's
 ``RT_TARGET_DELAY`` + 1,280 x ``DLY_DELAY`` + 576 = 64,576 ticks, and every
 block must lie within one 48 kHz sample (1,280 ticks) of it.
 
-Station 0 is also compared step by step with the model: its pulls and
-answers, the rate tracker's output, the delay line's output and the lag
-between the two (exactly ``DLY_DELAY`` periods at full gain). The plusarg
-``+plant=delay,verdict,pull,tracker`` corrupts the records behind these
-checks after the run, so that you can see each of them fail.
+Every station is also compared step by step with the model: its pulls and
+answers, the rate tracker's output and the delay line's output. A pull
+answer must match in tick and status, its stamp only with status 1 or 2 and
+its sample only with status 2, because the pull interface leaves the rest
+free, and both sides must make the same number of pulls from the start to the
+end of the window. Bit 2 of each line's ``DLY_STATUS`` is compared with the
+model five ticks after every verdict. For station 0 the lag between the
+tracker and the line output must be exactly ``DLY_DELAY`` periods at full
+gain. The plusarg ``+plant=delay,verdict,pull,tracker`` corrupts the records
+of station 0 behind these checks after the run, so that you can see each of
+them fail.
 
 DAC lane checks
 ~~~~~~~~~~~~~~~
@@ -247,8 +253,8 @@ start edge or the PPS position fails.
    * - lost
      - both ports silent for 0.4 s
      - carrier kept, audio and sidebands as the model conceals them
-   * - reset-bb (release run), reset-sys, reset-sclk-l, reset-sclk-r,
-       reset-tx, reset-rx-main, reset-rx-backup
+   * - reset-bb, reset-sys, reset-sclk-l, reset-sclk-r, reset-tx,
+       reset-rx-main, reset-rx-backup
      - one domain held through register 0x0008 for 0.05 s, then released
        by a request that reads registers of known value in the same packet
        (table below). The host writes no register after a ``clk_bb`` reset
@@ -310,9 +316,10 @@ start edge or the PPS position fails.
 
 Every case compares the window from 5.2 s to 5.8 s. A case that restarts the
 datapath (reset-bb, restart-reference) needs four more PPS edges, so it runs
-to 9.9 s, compares from 9.3 s and belongs to the release run
-(``make test-top-release``, cases in ``tests/cases/top/release.txt``) together
-with a third fresh start.
+to 9.9 s and compares from 9.3 s. CI runs reset-bb in the common fork with
+primitive seed 1, where it is the longest case. The release run
+(``make test-top-release``, cases in ``tests/cases/top/release.txt``) runs it
+again with seed 4, and restart-reference and a third fresh start.
 
 The studio-drift run covers little drift (100 ppm over 1.8 short seconds is
 0.09 of a sample). The drift cases run long enough for the delay loop to

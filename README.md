@@ -57,7 +57,7 @@ the run used that commit's RTL, possibly with a later testbench.
 | Delay path, full length at the real second | Four stations at 10 s (480,000 samples) for 11.2 s: SRAM_ACCESSES 384,000 in a second with full lines, 537,599 outputs per station equal to the reference, no late, missed, stale or unwritten word played, 0 SRAM model errors (RTL of ff5cc93, before the hole fix, which changes nothing without a missed write) | 586fe15 | runs/2026-12-21-dly-full-length.md |
 | Delay path, out of context | SRAM controller and arbiter 178.5 to 191.7 MHz against 133; one station (tracker, delay line, registers) 93.4 to 97.2 MHz against 82 | 470ae61 | runs/2026-12-21-dly-ooc.md |
 | Control unit | Specification bench: 34 cases, 106 checks, each of the 177 check names failing under one of 71 planted faults; top-level `capture` equal to the model in all 12,288 combined-sum and IF words; `oscillator-stop` reads and clears the monitor alarms; out of context `clk_sys` 150.6 and `clk_bb` 182.2 MHz or more, 2,814 LUT sites, 24 EBR | 2b06f1a, d8fa189 | runs/2026-12-21-ctl-tests.md, runs/2026-12-21-ctl-ooc.md |
-| Station configuration across a `clk_bb` reset | Before the delay path was merged, release cases `reset-bb` and `restart-reference` matched the model on every DAC word with no register written after the restart; mirror bench 99 checks with two planted faults caught; out of context 135.8 to 141.3 MHz, 268 LUT, 1 EBR | 250ab7d | runs/2026-12-21-cfg-top-cases.md, runs/2026-12-21-cfg-unit.md |
+| Station configuration across a `clk_bb` reset | With the delay path in, release cases `reset-bb` (49 checks) and `restart-reference` (54 checks), and `reset-bb` in the CI fork, match the model on every DAC word of all four stations after the restart, with delay 8 periods, spread 0.000 periods and no register written after the restart; the pulls, tracker output and FM input of every station equal the model; mirror bench 99 checks with two planted faults caught; out of context 135.8 to 141.3 MHz, 268 LUT, 1 EBR | 3a93568, 68015fe, 250ab7d | runs/2026-12-21-top-restart-fix.md, runs/2026-12-21-cfg-top-cases.md, runs/2026-12-21-cfg-unit.md |
 | Reset cases read known values | Every top-level reset case compares a register value that it knows; a wrong expected value fails | 250ab7d | runs/2026-12-21-cfg-top-cases.md |
 | `reset-tx` | The reply to the request that releases `clk_tx` is answered (28 passed); the network case `reply_opens_tx` fails on the old framer | 677f0a1 | runs/2026-12-21-net-reply-queue.md |
 | Time base re-arm without a new label | Restarts at the site second; `rearm_late` (PPS lost for 258 s) takes the keeper's count | see record | runs/2026-12-21-time-rearm.md |
@@ -83,7 +83,8 @@ the run used that commit's RTL, possibly with a later testbench.
 | SRAM verdicts in the model | The chain model takes the SRAM's part of each delay-line verdict (missed write, late read) from the RTL through a testbench probe, checked against the outage window of the specification; it does not predict from ticks which periods a `clk_sys` outage costs (runs/2026-12-21-model-delay.md). `reset-sys` meets no SRAM access, so only `oscillator-stop` covers an outage in mid-traffic, and a change of `DLY_DELAY` on air runs in the unit bench and the model test only. |
 | Delay-path tag model written after the RTL | The Murphi model of the request tags and crossing resets was written after the RTL (it found no counterexample). It assumes that no request stays on the `clk_sys` side for 256 periods and does not model the crossings' pointers (runs/2026-12-21-murphi-delay-tags.md). |
 | Planted row 16 | Chosen by hand, not drawn by the script, so that the drift case shows the frozen tracker. It runs in `make mutants-release`. |
-| `clk_bb` restarts with the delay path in | Release cases `reset-bb` and `restart-reference` fail on the head: after the restart, station 3 finds no alignment with the model and the pulls of station 0 differ from the model's in number and stamps, while stations 0 to 2, the tracker output and the FM input of station 0 still equal the model. The cause was not traced; both are listed misses that must fail their DAC comparison. The alarm check of `restart-reference` now passes (runs/2026-12-21-top-restart.md). |
+| Arrival of stream packets in the model | The chain model takes each stream packet 128 ticks after the last byte of its frame, not at the tick at which the RTL scheduler takes it. Since a new pull reader holds at its first packet, a pull that falls between the two arrivals only shifts the tracker's first sample by one period, which leaves its state unchanged, but the pull comparison of that station would fail. No run has met it (runs/2026-12-21-top-restart-fix.md). |
+| Slot table after `rst_bb` at the top level | The clearing of the audio slot table after `rst_bb` (review row B8) is checked in the model and the scheduler unit bench; no top-level case meets old slots whose epochs repeat. |
 | `clk_bb` reset while the oscillator is down | The mirror on `clk_sys` cannot write the registers back, so the station stays off the air until the oscillator returns (review row C2). |
 | `clk_sys` settings after a `clk_sys` reset | Port addresses and the free-run setting return to their reset values and are not mirrored, so the host must write them again (review row C3). |
 | Label written across a `clk_bb` reset with an empty keeper | Designed for (review row C1), not covered by a case. |

@@ -47,3 +47,8 @@ reference loss. Both rows stay in the release list as misses.
 - Which of the reader model and the RTL reader answers wrongly after the
   restart.
 - Why station 3 alone loses its alignment.
+
+Both questions were answered later: the RTL's pull reader took sample 0 of
+station 3's first packet as missing while the packet was being written, and
+the testbench compared the stamps of status 0 answers, which the interface
+leaves free (run record 2026-12-21-top-restart-fix).
