@@ -50,7 +50,7 @@ the run used that commit's RTL, possibly with a later testbench.
 | Item | Figure | Commit | Run record |
 | --- | --- | --- | --- |
 | Full place and route with every unit | Committed seed 4 and seed 3 meet every clock, setup and hold: seed 4 `clk_bb` 67.03 MHz (61.44), `clk_sys` 107.60 MHz (100), `sclk_l` 192.09 and `sclk_r` 211.60 MHz (122.88), `clk_tx` 145.65, `rxc` 165.04 and 186.36 MHz (125); seed 3 `clk_bb` 61.66, `clk_sys` 100.07 MHz; 63,380 of 83,640 logic cells, 126 DP16KD, 90 MULT18X18D; crossing check 1,115 of 1,115 endpoints, floorplan check passes and the routed seed 4 packs into a bitstream. The top rows were congested until the sideband generator's region moved below row 20 | 56bb2dd (RTL of f7f58ff) | runs/2026-12-21-pnr-congestion.md, runs/2026-12-21-pnr-congestion.png |
-| Top-level testbench against the model | Every DAC word of all four stations equal to the model in every CI case, with the delay path in (`DLY_DELAY` 40, SRAM model behind its board delays), the control unit and the configuration mirror; delay 8 periods on every DAC, spread 0.000 periods; the unwritten start mutes exactly as the model says (160 periods); `oscillator-stop` misses 204 writes, all inside the outage; `reset-tx` passes | 0c2c74c, 93b3ddf, d8fa189 | runs/2026-12-21-top-drift.md, runs/2026-12-21-model-delay.md, runs/2026-12-21-ctl-smoke.md |
+| Top-level testbench against the model | Every DAC word of all four stations equal to the model in every CI case, with the delay path in (`DLY_DELAY` 40, SRAM model behind its board delays), the control unit and the configuration mirror; delay 8 periods on every DAC, spread 0.000 periods; the unwritten start mutes exactly as the model says (160 periods); `oscillator-stop` misses 204 writes, all inside the outage; `reset-tx` passes. On 68015fe every CI case passes, `reset-bb` and `drift-ci` among them, with the pulls, tracker output, FM input and `DLY_STATUS` [2] of every station equal to the model | 0c2c74c, 93b3ddf, d8fa189, 68015fe | runs/2026-12-21-top-drift.md, runs/2026-12-21-model-delay.md, runs/2026-12-21-ctl-smoke.md, runs/2026-12-21-top-restart-fix.md |
 | Delay held under studio drift, top level | `drift-plus` and `drift-minus` at +-250 ppm (the tracker's limit) over 20,000 samples, 5 samples of slip untracked: delay within -530 to +543 ticks of its nominal, one sample being 1,280; the frozen tracker of planted row 16 is caught (delay off by 441,647 ticks). CI runs `drift-ci` (+250 ppm, 4.25 samples untracked), and every drift case fails when it is shorter than four samples of slip | 2d82676, 13434c9, 4e67ec6 | runs/2026-12-21-top-drift.md |
 | Rate tracker drift limit | Every tracker target holds in the model to +-250 ppm, the limit that the specification states (0.463 sample at full gain, 0.0181 sample after 0.5 s); +-300 and +-500 ppm fail the 0.02-sample target | 3c145bc | runs/2026-12-21-rt-drift-limit.md |
 | Delay path, unit bench on a random-filled SRAM model | 8 of 8 cases: the 8 s, 50 ms `clk_sys` reset example of the specification, each side reset alone with an access in the first cycle after, stale responses, delay change and clamp, test port, 8 accesses per period and a longest arbiter wait of 12 cycles; `hole_then_longer` fails on the old hole rule; the planted wrong delay is caught | f744057 | runs/2026-12-21-dly-unit-bench.md, runs/2026-12-21-dly-hole-fix.md |
@@ -84,6 +84,7 @@ the run used that commit's RTL, possibly with a later testbench.
 | Delay-path tag model written after the RTL | The Murphi model of the request tags and crossing resets was written after the RTL (it found no counterexample). It assumes that no request stays on the `clk_sys` side for 256 periods and does not model the crossings' pointers (runs/2026-12-21-murphi-delay-tags.md). |
 | Planted row 16 | Chosen by hand, not drawn by the script, so that the drift case shows the frozen tracker. It runs in `make mutants-release`. |
 | Arrival of stream packets in the model | The chain model takes each stream packet 128 ticks after the last byte of its frame, not at the tick at which the RTL scheduler takes it. Since a new pull reader holds at its first packet, a pull that falls between the two arrivals only shifts the tracker's first sample by one period, which leaves its state unchanged, but the pull comparison of that station would fail. No run has met it (runs/2026-12-21-top-restart-fix.md). |
+| Scheduler out of context after the pull-reader change | On 68015fe `sched_top` alone reaches 79.3, 88.8 and 84.5 MHz at seeds 1 to 3, so seed 1 misses the 82 MHz aim (94.6, 91.2 and 84.6 MHz before). The path of seed 1 is the audio reader's entry step, which the change does not touch and the top level does not use; three quarters of it is routing (runs/2026-12-21-top-restart-fix.md). |
 | Slot table after `rst_bb` at the top level | The clearing of the audio slot table after `rst_bb` (review row B8) is checked in the model and the scheduler unit bench; no top-level case meets old slots whose epochs repeat. |
 | `clk_bb` reset while the oscillator is down | The mirror on `clk_sys` cannot write the registers back, so the station stays off the air until the oscillator returns (review row C2). |
 | `clk_sys` settings after a `clk_sys` reset | Port addresses and the free-run setting return to their reset values and are not mirrored, so the host must write them again (review row C3). |
