@@ -407,9 +407,15 @@ Results
        to the model
      - 2026-12-21-net-reply-queue
    * - Top-level release cases
-     - start-phases-5, reset-bb and restart-reference match the model on
-       every word after the start or restart, with a delay of 8 periods
+     - start-phases-5 matches the model on every word after the start, with
+       a delay of 8 periods
      - 2026-12-21-tb-top-cases
+   * - Top-level restarts with the delay path in
+     - reset-bb (seeds 1 and 4) and restart-reference match the model on
+       every word of all four DACs after the restart, with a delay of 8
+       periods, and every other CI case passes with the pulls, tracker
+       output and FM input of every station compared
+     - 2026-12-21-top-restart-fix
    * - Top-level cases with 534 and 640 carriers
      - every word of all four DACs equal to the model, host traffic of
        640 carriers 4.10 % of one gigabit port
