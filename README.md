@@ -83,7 +83,7 @@ the run used that commit's RTL, possibly with a later testbench.
 | SRAM verdicts in the model | The chain model takes the SRAM's part of each delay-line verdict (missed write, late read) from the RTL through a testbench probe, checked against the outage window of the specification; it does not predict from ticks which periods a `clk_sys` outage costs (runs/2026-12-21-model-delay.md). `reset-sys` meets no SRAM access, so only `oscillator-stop` covers an outage in mid-traffic, and a change of `DLY_DELAY` on air runs in the unit bench and the model test only. |
 | Delay-path tag model written after the RTL | The Murphi model of the request tags and crossing resets was written after the RTL (it found no counterexample). It assumes that no request stays on the `clk_sys` side for 256 periods and does not model the crossings' pointers (runs/2026-12-21-murphi-delay-tags.md). |
 | Planted row 16 | Chosen by hand, not drawn by the script, so that the drift case shows the frozen tracker. It runs in `make mutants-release`. |
-| Arrival of stream packets in the model | The chain model takes each stream packet 128 ticks after the last byte of its frame, not at the tick at which the RTL scheduler takes it. Since a new pull reader holds at its first packet, a pull that falls between the two arrivals only shifts the tracker's first sample by one period, which leaves its state unchanged, but the pull comparison of that station would fail. No run has met it (runs/2026-12-21-top-restart-fix.md). |
+| Arrival of stream packets in the model | The chain model takes each stream packet 128 ticks after the last byte of its frame, up to about 100 ticks away from the tick at which the RTL scheduler takes it. Since a new pull reader holds at its first packet, a first pull that falls in that gap only shifts the tracker's first sample by one period, which leaves its state unchanged, but the pull comparison of that station would fail. No run has met it (runs/2026-12-21-top-restart-fix.md). |
 | Scheduler out of context after the pull-reader change | On 68015fe `sched_top` alone reaches 79.3, 88.8 and 84.5 MHz at seeds 1 to 3, so seed 1 misses the 82 MHz aim (94.6, 91.2 and 84.6 MHz before). The path of seed 1 is the audio reader's entry step, which the change does not touch and the top level does not use; three quarters of it is routing (runs/2026-12-21-top-restart-fix.md). |
 | Slot table after `rst_bb` at the top level | The clearing of the audio slot table after `rst_bb` (review row B8) is checked in the model and the scheduler unit bench; no top-level case meets old slots whose epochs repeat. |
 | `clk_bb` reset while the oscillator is down | The mirror on `clk_sys` cannot write the registers back, so the station stays off the air until the oscillator returns (review row C2). |

@@ -149,6 +149,9 @@ processes on the shared machine, with the same plusargs as
 | drift-ci | 44, delay -391 to +543 ticks from 64,576 over 17,216 periods | 3,285 s |
 | harness and its three planted faults | pass, each fault fails its named check | 0 s |
 
+The release cases `start-phases-5` (49 passed), `carriers-hd` and
+`carriers-640` (51 passed each) pass on the same build, in 473 to 493 s.
+
 `oscillator-stop` compares the status bit through its holes: 3,680 periods,
 516 set, 0 differ. In CI `reset-bb` is the longest case of the common fork,
 so the fork now lasts about as long as the case alone (695 s here against
@@ -185,17 +188,20 @@ the path was already within 3 % of the aim at seed 3.
 
 ## What failed or went unchecked
 
-- The release cases `start-phases-5`, `carriers-hd`, `carriers-640`,
-  `drift-plus`, `drift-minus` and the two 100 ppm drift cases were not run
-  with these changes, nor `make test-top` as one target.
+- The release cases `drift-plus`, `drift-minus` and the two 100 ppm drift
+  cases were not run with these changes, nor `make test-top` or
+  `make test-top-release` as one target.
 - The fork of all 14 CI cases was not run as one row, so its time is the
   estimate above.
 - No top-level case meets old slots whose epochs repeat, so the slot-table
   clearing is checked only in the model and the scheduler unit bench.
 - The model still takes each stream packet 128 ticks after its frame ends.
-  A first pull that falls between that time and the RTL's would now only
-  move the tracker's first sample by one period, but the pull comparison of
-  that station would fail. No run met it.
+  A build with a probe on the scheduler's stream input (not committed)
+  found the RTL taking the last word of a packet 84 to 89 ticks before or
+  60 to 100 ticks after the model, in `smoke` (seed 2) and in `reset-bb`
+  (seed 4). A tracker's first pull that falls in that gap would now only
+  move its first sample by one period, but the pull comparison of that
+  station would fail. No run met it.
 - The scheduler misses its out-of-context aim at seed 1 (above). The full
   place and route, the netlist run, line coverage and the planted-bug table
   were not rerun; no planted row lies in the changed lines.
