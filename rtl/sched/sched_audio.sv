@@ -174,9 +174,12 @@ module sched_audio
 
     // Reader state per station
     // The position and the last good sample sit in distributed RAM, and
-    // only the flags and the gain, which a reset must clear, in flops.
+    // only the flags and the gain, which a reset must clear, in flops. The
+    // next packet number is kept beside the current one, so that the entry
+    // step reads the slot table without an adder in front of it.
     typedef struct packed {
         logic  [7:0] current;
+        logic  [7:0] upcoming;
         logic  [6:0] index;
         logic  [1:0] start_s;
         logic [25:0] start_t;
@@ -261,7 +264,7 @@ module sched_audio
 
     wire place_t here      = place[station];
     wire [35:0] last_here  = last[station];
-    wire [2:0]  next_slot  = here.current[2:0] + 3'd1;
+    wire [2:0]  next_slot  = here.upcoming[2:0];
     wire [4:0]  next_index = {station, next_slot};
     // One read port of the reader copy serves both readers, the audio reader
     // in its entry step and the pull reader in every other cycle
@@ -271,7 +274,7 @@ module sched_audio
     wire entry_t next_entry   = reader_entry;
     wire [27:0] next_stamp = {next_entry.seconds, next_entry.ticks};
     wire        next_full  = next_entry.epoch == epoch[station] && next_entry.status == FULL
-                             && next_entry.tag == here.current + 8'd1;
+                             && next_entry.tag == here.upcoming;
 
     // Seconds of a kept stamp, taken as the nearest to station time
     wire  [1:0] stamp_delta = next_stamp[27:26] - strobe_s[1:0];
@@ -302,7 +305,8 @@ module sched_audio
     place_t arm_place;
 
     always_comb begin
-        arm_place.current = arm_tag - 8'd1;
+        arm_place.current  = arm_tag - 8'd1;
+        arm_place.upcoming = arm_tag;
         arm_place.index   = 7'(AUDIO_SAMPLES - 1);
         arm_place.start_s = 2'(arm_seconds - 32'(arm_ticks < 26'(AUDIO_PERIOD)));
         arm_place.start_t = (arm_ticks < 26'(AUDIO_PERIOD)) ? 26'({1'b0, arm_ticks} + TPS - 27'(AUDIO_PERIOD))
@@ -332,9 +336,10 @@ module sched_audio
         if (time_running && !rst) begin
             if (sequencer_writes) begin
                 if (running[station] && lead <= 28'sd640)
-                    place[station] <= '{current: here.current + 8'd1, index: '0, start_s: next_s[1:0], start_t: next_t};
+                    place[station] <= '{current: here.upcoming, upcoming: here.upcoming + 8'd1, index: '0,
+                                        start_s: next_s[1:0], start_t: next_t};
                 else if (here.index != 7'(AUDIO_SAMPLES - 1))
-                    place[station] <= '{current: here.current, index: here.index + 7'd1,
+                    place[station] <= '{current: here.current, upcoming: here.upcoming, index: here.index + 7'd1,
                                         start_s: here.start_s, start_t: here.start_t};
             end else if (arm_apply) begin
                 place[apply_station] <= apply_place;

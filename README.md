@@ -65,7 +65,7 @@ the run used that commit's RTL, possibly with a later testbench.
 | Netlist smoke test | Block RAMs modelled (the library's DP16KD is an empty box that reads zero); on the netlist of the image before the delay path, the control unit and the mirror, the smoke case answers 7 of 7 requests and every DAC word equals the model (31 checks); the Ethernet unit's netlist passes the network bench (603 checks) | 02d82e1 | runs/2026-12-21-tb-netlist.md |
 | Four-state run after reset (Icarus) | No x or z on any output, planted x reported | see record | runs/2026-12-21-tb-fourstate.md |
 | Murphi models | Eight configurations pass (the configuration mirror and the delay-path tags among them) and three planted delay-tag rules fail; largest 6,255,461 states in 122 s | 1f06837, 4c43131, 6a0ae9b | runs/2026-12-21-murphi-models.md, runs/2026-12-21-cfg-model.md, runs/2026-12-21-murphi-delay-tags.md |
-| Out-of-context timing of the earlier units | Upconverter `clk_bb` 155 to 173 MHz, `sclk` 351 to 404 MHz; sideband generator 110.9 to 117.0 MHz; FM 116.7 to 117.5 MHz; combiner 125.5 to 128.8 MHz; scheduler and bridge `clk_bb` 84.6 to 94.6, `clk_sys` 151.0 to 158.7 MHz; rate tracker 98.1 to 101.1 MHz; Ethernet `rxc` 199.1, `clk_tx` 174.8, `clk_sys` 138.3 MHz or more | per record | runs/2026-12-21-*-ooc*.md, runs/2026-12-21-net-reset-fixes.md |
+| Out-of-context timing of the earlier units | Upconverter `clk_bb` 155 to 173 MHz, `sclk` 351 to 404 MHz; sideband generator 110.9 to 117.0 MHz; FM 116.7 to 117.5 MHz; combiner 125.5 to 128.8 MHz; scheduler `clk_bb` 91.1 to 94.2 MHz after the restart fix (84.6 to 94.6 before), bridge `clk_sys` 151.0 to 158.7 MHz; rate tracker 98.1 to 101.1 MHz; Ethernet `rxc` 199.1, `clk_tx` 174.8, `clk_sys` 138.3 MHz or more | per record | runs/2026-12-21-*-ooc*.md, runs/2026-12-21-net-reset-fixes.md |
 | Targets fixed from the model | Crest, MER, upconverter image and spurs, resampler rejection, FM deviation and injection, rate tracker; each met by the model | per record | doc/spec/targets.rst, runs/2026-12-21-crest-targets.md |
 | Independent specification benches | Upconverter, sideband generator, FM, combiner, shared blocks, Ethernet, time base, scheduler and bridge: all pass | per record | runs/2026-12-21-ver-spec-benches.md, runs/2026-12-21-ver2-spec-benches.md |
 | Planted bugs | 23 rows. Rows 17 to 22 were drawn in the delay line, arbiter, SRAM controller, capture buffer, monitors and mirror, and `make mutants` caught every active row but row 21, which is shown equivalent; row 23 was drawn in its place and the monitor bench now reads the bits it changes; row 16 (release) is caught by the drift case | e2ed2d4, 4ec9761, f7f58ff | runs/2026-12-21-flow-mutants.md |
@@ -84,7 +84,6 @@ the run used that commit's RTL, possibly with a later testbench.
 | Delay-path tag model written after the RTL | The Murphi model of the request tags and crossing resets was written after the RTL (it found no counterexample). It assumes that no request stays on the `clk_sys` side for 256 periods and does not model the crossings' pointers (runs/2026-12-21-murphi-delay-tags.md). |
 | Planted row 16 | Chosen by hand, not drawn by the script, so that the drift case shows the frozen tracker. It runs in `make mutants-release`. |
 | Arrival of stream packets in the model | The chain model takes each stream packet 128 ticks after the last byte of its frame, up to about 100 ticks away from the tick at which the RTL scheduler takes it. Since a new pull reader holds at its first packet, a first pull that falls in that gap only shifts the tracker's first sample by one period, which leaves its state unchanged, but the pull comparison of that station would fail. No run has met it (runs/2026-12-21-top-restart-fix.md). |
-| Scheduler out of context after the pull-reader change | On 68015fe `sched_top` alone reaches 79.3, 88.8 and 84.5 MHz at seeds 1 to 3, so seed 1 misses the 82 MHz aim (94.6, 91.2 and 84.6 MHz before). The path of seed 1 is the audio reader's entry step, which the change does not touch and the top level does not use; three quarters of it is routing (runs/2026-12-21-top-restart-fix.md). |
 | Slot table after `rst_bb` at the top level | The clearing of the audio slot table after `rst_bb` (review row B8) is checked in the model and the scheduler unit bench; no top-level case meets old slots whose epochs repeat. |
 | `clk_bb` reset while the oscillator is down | The mirror on `clk_sys` cannot write the registers back, so the station stays off the air until the oscillator returns (review row C2). |
 | `clk_sys` settings after a `clk_sys` reset | Port addresses and the free-run setting return to their reset values and are not mirrored, so the host must write them again (review row C3). |

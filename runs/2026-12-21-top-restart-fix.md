@@ -172,19 +172,30 @@ FAIL  DLY_STATUS unwritten bit of the model equals the RTL's: 3680 periods compa
 
 The scheduler was synthesized alone again (2,647 LUT4, 118 DPR16X4, 610
 CCU2C, 1,853 FF, 28 DP16KD, which is 2,883 LUTs counting each DPR16X4 as
-two, against 2,906 before) and placed out of context at 82 MHz:
-
-| Seed | Before (sched-ooc record) | After |
-|---|---|---|
-| 1 | 94.6 MHz | 79.3 MHz, misses 82 |
-| 2 | 91.2 MHz | 88.8 MHz |
-| 3 | 84.6 MHz | 84.5 MHz |
+two, against 2,906 before) and placed out of context at 82 MHz. Seed 1
+reached 79.3 MHz and missed the aim.
 
 The critical path of seed 1 runs from `station` through the audio reader's
-position RAM, the slot table read of the audio reader's entry step and `next_full` to
-`next_s`, 3.15 ns of logic and 9.46 ns of routing. Neither change touches
-that path, and the audio reader's output is not used at the top level, but
-the path was already within 3 % of the aim at seed 3.
+position RAM, the adder that forms the next packet number, the slot table
+read of the entry step and `next_full` to `next_s`, 3.15 ns of logic and
+9.46 ns of routing. Neither change touches that path, and the audio reader's
+output is not used at the top level, but the path was already within 3 % of
+the aim at seed 3. The position RAM now keeps the next packet number beside
+the current one, so the entry step reads the slot table without the adder.
+The change leaves every cycle as it was (scheduler unit bench 26 cases, RTL
+against the model in every cycle), and all three seeds meet the aim again:
+
+| Seed | Before (sched-ooc record) | With the pull rule and the clearing | With the next packet number kept |
+|---|---|---|---|
+| 1 | 94.6 MHz | 79.3 MHz | 94.0 MHz |
+| 2 | 91.2 MHz | 88.8 MHz | 94.2 MHz |
+| 3 | 84.6 MHz | 84.5 MHz | 91.1 MHz |
+
+The scheduler then takes 2,896 LUTs (each DPR16X4 counted as two) against
+2,906 before. On this RTL the release cases `exciter-restarts` (49 passed,
+950 s) and `restart-reference` (54 passed, 938 s, load near 44) again match
+the model on every DAC word of all four stations; the CI list and the other
+release cases above ran on 68015fe, before this change.
 
 ## What failed or went unchecked
 
@@ -202,6 +213,5 @@ the path was already within 3 % of the aim at seed 3.
   (seed 4). A tracker's first pull that falls in that gap would now only
   move its first sample by one period, but the pull comparison of that
   station would fail. No run met it.
-- The scheduler misses its out-of-context aim at seed 1 (above). The full
-  place and route, the netlist run, line coverage and the planted-bug table
+- The full place and route, the netlist run, line coverage and the planted-bug table
   were not rerun; no planted row lies in the changed lines.
