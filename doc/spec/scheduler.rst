@@ -143,12 +143,13 @@ memory step.
 A pull reader starts at the first packet accepted after a start or a return,
 like the audio reader. Until its first pull finds that packet's slot
 complete or empty, a pull that finds the slot still being written answers
-status 0 and leaves the reader where it is. The packet is then on its way and
-far ahead of its deadline, so taking sample 0 as missing would lose it. It
-would also make the rate tracker's state depend on the cycle in which the
-packet arrived, because a tracker without a stamp pulls once in every period.
-With status 0 the tracker only takes the sample one period later, and its
-state is the same once it has waited for the stamp.
+status 0 and leaves the reader where it is. The packet is then on its way,
+and with its lead it is far ahead of its deadline, so taking sample 0 as
+missing would lose it. It would also make the rate tracker's state depend on
+the cycle in which the packet arrived, because a tracker without a stamp
+pulls once in every period. With status 0 the tracker only takes the sample
+one period later. A packet that comes with its lead then makes the tracker
+wait for the stamp, after which its state is the same either way.
 
 Carrier buffer
 ~~~~~~~~~~~~~~
@@ -201,11 +202,12 @@ reset ends. Its epochs restart at zero, and without the clearing a slot
 written before the reset would look current again whenever the epoch count
 of the new start equals the old one. A new packet that meets its own packet
 number in such a slot is taken for a duplicate, and if it is the first packet
-of the station, the station stays silent. The carrier table needs no clearing, because its
-slots are matched by the absolute symbol number. ``stream_ready`` is high in the first cycle
-after the reset ends, and the scheduler takes a descriptor in that cycle. A
-reset of ``clk_sys`` alone does not reach the scheduler. The stream FIFO is
-emptied by it, and the router starts again with a descriptor.
+of the station, the station stays silent. The carrier table needs no
+clearing, because its slots are matched by the absolute symbol number.
+``stream_ready`` is high in the first cycle after the reset ends, and the
+scheduler takes a descriptor in that cycle. A reset of ``clk_sys`` alone does
+not reach the scheduler. The stream FIFO is emptied by it, and the router
+starts again with a descriptor.
 
 Resources and timing
 ~~~~~~~~~~~~~~~~~~~~
