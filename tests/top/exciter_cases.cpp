@@ -1158,7 +1158,7 @@ void check_samples(tb::Harness& harness) {
         return access;
     };
     size_t unwritten_differ = 0, unwritten_periods = 0, unknown_periods = 0;
-    size_t status_compared = 0, status_set = 0, status_differ = 0;
+    size_t status_compared = 0, status_set = 0, status_differ = 0, status_unknown = 0;
     std::string status_first;
     std::array<std::map<int64_t, std::pair<int32_t, int32_t>>, narval::kStations> model_tracker;
     chain.tracker_probe = [&](int station, int64_t n, int32_t left, int32_t right) {
@@ -1181,7 +1181,10 @@ void check_samples(tb::Harness& harness) {
 
         // Compare DLY_STATUS[2] as the line leaves the period
         const bool status = chain.delay_line(station).status().unwritten;
-        if (found->second.status_unwritten < 0) return;
+        if (found->second.status_unwritten < 0) {
+            status_unknown++;
+            return;
+        }
         status_compared++;
         status_set += status;
         if (status != (found->second.status_unwritten != 0)) {
@@ -1305,7 +1308,8 @@ void check_samples(tb::Harness& harness) {
                 }
             }
         }
-        harness.check("pulls of station " + std::to_string(station) + " equal the model", compared > 0 && differ == 0 && rtl.size() == model.size(),
+        harness.check("pulls of station " + std::to_string(station) + " equal the model",
+                      compared > 0 && differ == 0 && rtl.size() == model.size(),
                       std::to_string(rtl.size()) + " RTL and " + std::to_string(model.size()) + " model events, " +
                           std::to_string(differ) + " differ" + first);
     }
@@ -1363,9 +1367,11 @@ void check_samples(tb::Harness& harness) {
     harness.check("unwritten periods of the model equal the RTL's", unwritten_differ == 0 && unknown_periods == 0,
                   std::to_string(unwritten_periods) + " unwritten, " + std::to_string(unwritten_differ) + " differ, " +
                       std::to_string(unknown_periods) + " without an RTL verdict");
-    harness.check("DLY_STATUS unwritten bit of the model equals the RTL's", status_compared > 0 && status_differ == 0,
+    harness.check("DLY_STATUS unwritten bit of the model equals the RTL's",
+                  status_compared > 0 && status_differ == 0 && status_unknown == 0,
                   std::to_string(status_compared) + " periods compared, " + std::to_string(status_set) + " set, " +
-                      std::to_string(status_differ) + " differ" + status_first);
+                      std::to_string(status_differ) + " differ, " + std::to_string(status_unknown) +
+                      " without an RTL status" + status_first);
     harness.check("no delay-line word played from another lap", wrong_lap == 0, std::to_string(wrong_lap) + " words");
     check_outage_verdicts(harness);
     check_line_lag(harness);

@@ -195,7 +195,14 @@ The scheduler then takes 2,896 LUTs (each DPR16X4 counted as two) against
 2,906 before. On this RTL the release cases `exciter-restarts` (49 passed,
 950 s) and `restart-reference` (54 passed, 938 s, load near 44) again match
 the model on every DAC word of all four stations; the CI list and the other
-release cases above ran on 68015fe, before this change.
+release cases above ran on 68015fe, before this change. The status comparison
+then also fails a period that has a verdict but no status from the RTL. With
+that, `smoke` (seed 2, 49 passed) and `reset-bb` (seed 1, 49 passed) ran once
+more:
+
+```
+pass  DLY_STATUS unwritten bit of the model equals the RTL's: 3884 periods compared, 156 set, 0 differ, 0 without an RTL status
+```
 
 ## What failed or went unchecked
 
