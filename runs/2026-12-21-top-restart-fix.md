@@ -150,7 +150,10 @@ processes on the shared machine, with the same plusargs as
 | harness and its three planted faults | pass, each fault fails its named check | 0 s |
 
 The release cases `start-phases-5` (49 passed), `carriers-hd` and
-`carriers-640` (51 passed each) pass on the same build, in 473 to 493 s.
+`carriers-640` (51 passed each) pass on the same build, in 473 to 493 s, and
+so do `drift-minus` and `drift-plus` (44 passed each, 4,262 and 4,276 s at a
+load near 40), with the delay within -530 to +351 and -391 to +543 ticks of
+its nominal and the pulls of every station equal to the model.
 
 `oscillator-stop` compares the status bit through its holes: 3,680 periods,
 516 set, 0 differ. In CI `reset-bb` is the longest case of the common fork,
@@ -206,9 +209,8 @@ pass  DLY_STATUS unwritten bit of the model equals the RTL's: 3884 periods compa
 
 ## What failed or went unchecked
 
-- The release cases `drift-plus`, `drift-minus` and the two 100 ppm drift
-  cases were not run with these changes, nor `make test-top` or
-  `make test-top-release` as one target.
+- The two 100 ppm drift cases of the release were not run with these
+  changes, nor `make test-top` or `make test-top-release` as one target.
 - The fork of all 14 CI cases was not run as one row, so its time is the
   estimate above.
 - No top-level case meets old slots whose epochs repeat, so the slot-table
