@@ -40,6 +40,8 @@ struct Driver {
     int64_t tick = kStart - 1000;
     int64_t stop_at = -1, stop_cycles = 0;
     int played = 0;
+    std::vector<int64_t> pull_at;
+    std::vector<SchedOutputs> answers;
 
     static int64_t presentation(int64_t packet) { return kStart + 400000 + packet * kAudioPeriodTicks; }
 
@@ -71,7 +73,9 @@ struct Driver {
             in.time_start = tick == kStart || (stop_at >= 0 && tick == stop_at + stop_cycles);
             in.stream_valid = !words.empty();
             in.stream_word = words.empty() ? 0 : words.front();
+            in.pull_request = std::find(pull_at.begin(), pull_at.end(), tick) != pull_at.end() ? 1 : 0;
             const SchedOutputs out = model.cycle(in);
+            if (out.pull_answer & 1) answers.push_back(out);
             if (in.stream_valid && out.stream_ready) words.pop_front();
             if (out.audio_valid & 1) {
                 const int32_t left = out.left[0];
@@ -145,6 +149,20 @@ int main() {
         check(driver.model.counter(kCountAccepted) == 8, "packets accepted before and after");
         check(driver.played < 8 * 120 - 47, "packets cleared with the station are not played");
         check(driver.played > 3 * 120, "station returns after the clear");
+    }
+
+    {
+        std::printf("first pull while the first packet is written\n");
+        Driver driver;
+        driver.audio(0, 0, 300000);
+        const int64_t arrival = Driver::presentation(0) - 300000;
+        driver.pull_at = {arrival + 60, arrival + 400};
+        driver.run_to(arrival + 500);
+        const bool two = driver.answers.size() == 2;
+        check(two && driver.answers[0].pull_status == 0, "pull during the payload answers none");
+        check(two && driver.answers[1].pull_status == 2 && driver.answers[1].pull_left == (sample(0, 0) >> 6) &&
+                  driver.answers[1].pull_ticks == uint32_t(Driver::presentation(0) % kTps),
+              "next pull gives sample 0 with its stamp");
     }
 
     {
