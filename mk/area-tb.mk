@@ -1,7 +1,7 @@
 # Top-level testbench
 TB_BUILD   := $(BUILD)/tb
 TB_JOBS    ?= 16
-TB_TIMEOUT ?= 5400
+TB_TIMEOUT ?= 2700
 
 TB_VERILATOR := verilator --cc --exe --build --timing --no-sched-zero-delay -j 4 \
                 --prefix Vtb --top-module tb -Wno-fatal
@@ -57,7 +57,9 @@ test-top: $(TB_BUILD)/selfcheck/Vtb $(TB_BUILD)/exciter/Vtb
 	    --jobs $(TB_JOBS) --timeout $(TB_TIMEOUT) \
 	    --binary selfcheck=$(TB_BUILD)/selfcheck/Vtb --binary exciter=$(TB_BUILD)/exciter/Vtb
 
-CI_TARGETS += test-top
+# The exciter build and its longest case set the length of CI with synthesis,
+# so test-top goes first and make starts them before the short stages
+CI_TARGETS := test-top $(CI_TARGETS)
 
 # Cases that take too long for CI
 .PHONY: test-top-release
