@@ -57,8 +57,8 @@ test-top: $(TB_BUILD)/selfcheck/Vtb $(TB_BUILD)/exciter/Vtb
 	    --jobs $(TB_JOBS) --timeout $(TB_TIMEOUT) \
 	    --binary selfcheck=$(TB_BUILD)/selfcheck/Vtb --binary exciter=$(TB_BUILD)/exciter/Vtb
 
-# The exciter build and its longest case set the length of CI with synthesis,
-# so test-top goes first and make starts them before the short stages
+# The exciter cases set the length of CI with synthesis, so test-top goes
+# first and make starts it before the short stages
 CI_TARGETS := test-top $(CI_TARGETS)
 
 # Cases that take too long for CI
