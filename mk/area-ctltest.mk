@@ -7,10 +7,12 @@ CTLTEST_BENCH   := $(CTLTEST_BUILD)/obj/tb_ctl
 
 .PHONY: test-ctl
 
+# Compile with -O1, because the default -Os took 359 s on the 10 MB of cases
+# against 199 s, and the bench ran no faster for it
 $(CTLTEST_BENCH): $(call stamp,ctltest-bench,$(CTLTEST_RTL) $(CTLTEST_SOURCES) mk/area-ctltest.mk)
 	@mkdir -p $(@D)
 	@echo "test-ctl: building the control unit bench, log $(CTLTEST_BUILD)/build.log"
-	verilator --binary --timing -j 4 -O2 -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps \
+	verilator --binary --timing -j 4 -O2 -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps -MAKEFLAGS "OPT_FAST=-O1" \
 	    -Itests/units/ctl -Irtl/common --top-module tb_ctl -Mdir $(@D) -o tb_ctl \
 	    $(filter %.sv,$(CTLTEST_SOURCES)) $(CTLTEST_RTL) > $(CTLTEST_BUILD)/build.log 2>&1 \
 	    || { tail -30 $(CTLTEST_BUILD)/build.log; exit 1; }
