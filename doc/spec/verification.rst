@@ -322,6 +322,17 @@ either way over 50,000 samples). The planted fault that freezes the rate
 tracker's loop (row 16 of the planted-bug table) is checked by
 ``drift-plus`` in ``make mutants-release``.
 
+CI keeps the tracker's limit in the drift bench (``make test-drift``), at the
+scope of the delay path. The bench contains ``dly_top`` with the SRAM model,
+and the model's studio stream and jitter-buffer reader answer the pulls of the
+four stations. Stations 0 and 2 run at +250 ppm and stations 1 and 3 at
+-250 ppm for 17,600 periods with ``DLY_DELAY`` at 40. Every output must equal
+the tracker model's sample of ``DLY_DELAY`` periods earlier, and its delay,
+measured from the tone phase against the studio stamps, must stay within one
+sample. A station measured over fewer than four samples of slip fails. The
+bench is built a second time with row 16 planted, and that build must fail the
+delay check. The scheduler and the rest of the image are not in the bench.
+
 Harness self-check
 ~~~~~~~~~~~~~~~~~~
 
@@ -421,3 +432,8 @@ Results
    * - Harness self-check
      - three planted faults caught
      - 2026-12-21-tb-harness
+   * - Drift bench at +-250 ppm
+     - delay within -0.301 to +0.294 samples over 17,600 periods, every
+       output equal to the model; with row 16 planted, -2.000 to +2.001
+       samples
+     - 2026-12-21-ci-time

@@ -51,7 +51,8 @@ the run used that commit's RTL, possibly with a later testbench.
 | --- | --- | --- | --- |
 | Full place and route with every unit | Committed seed 4 and seed 3 meet every clock, setup and hold: seed 4 `clk_bb` 67.03 MHz (61.44), `clk_sys` 107.60 MHz (100), `sclk_l` 192.09 and `sclk_r` 211.60 MHz (122.88), `clk_tx` 145.65, `rxc` 165.04 and 186.36 MHz (125); seed 3 `clk_bb` 61.66, `clk_sys` 100.07 MHz; 63,380 of 83,640 logic cells, 126 DP16KD, 90 MULT18X18D; crossing check 1,115 of 1,115 endpoints, floorplan check passes and the routed seed 4 packs into a bitstream. The top rows were congested until the sideband generator's region moved below row 20 | 56bb2dd (RTL of f7f58ff) | runs/2026-12-21-pnr-congestion.md, runs/2026-12-21-pnr-congestion.png |
 | Top-level testbench against the model | Every DAC word of all four stations equal to the model in every CI case, with the delay path in (`DLY_DELAY` 40, SRAM model behind its board delays), the control unit and the configuration mirror; delay 8 periods on every DAC, spread 0.000 periods; the unwritten start mutes exactly as the model says (160 periods); `oscillator-stop` misses 204 writes, all inside the outage; `reset-tx` passes | 0c2c74c, 93b3ddf, d8fa189 | runs/2026-12-21-top-drift.md, runs/2026-12-21-model-delay.md, runs/2026-12-21-ctl-smoke.md |
-| Delay held under studio drift, top level | `drift-plus` and `drift-minus` at +-250 ppm (the tracker's limit) over 20,000 samples, 5 samples of slip untracked: delay within -530 to +543 ticks of its nominal, one sample being 1,280; the frozen tracker of planted row 16 is caught (delay off by 441,647 ticks). CI runs `drift-ci` (+250 ppm, 4.25 samples untracked), and every drift case fails when it is shorter than four samples of slip | 2d82676, 13434c9, 4e67ec6 | runs/2026-12-21-top-drift.md |
+| Delay held under studio drift, top level | `drift-plus` and `drift-minus` at +-250 ppm (the tracker's limit) over 20,000 samples, 5 samples of slip untracked: delay within -530 to +543 ticks of its nominal, one sample being 1,280; the frozen tracker of planted row 16 is caught (delay off by 441,647 ticks). Every drift case fails when it is shorter than four samples of slip. These cases run in the release only, because each takes 45 to 80 min here | 2d82676, 13434c9, 4e67ec6 | runs/2026-12-21-top-drift.md |
+| Delay held under studio drift, delay-path bench (CI) | CI covers the tracker's limit at the scope of the delay path: the four trackers, delay lines (`DLY_DELAY` 40), SRAM controller and SRAM model, with the studio stream and jitter-buffer reader of the model answering the pulls, so the scheduler and the rest of the image are not in it. At +250 ppm on stations 0 and 2 and -250 ppm on 1 and 3 over 17,600 periods (4.37 samples of slip untracked), the delay measured from the tone phase stays within -0.301 to +0.294 samples and every output equals the tracker model's sample of 40 periods earlier. The same case with planted row 16 fails the delay check (-2.000 to +2.001 samples), and a case shorter than four samples of slip fails | 9304eed | runs/2026-12-21-ci-time.md |
 | Rate tracker drift limit | Every tracker target holds in the model to +-250 ppm, the limit that the specification states (0.463 sample at full gain, 0.0181 sample after 0.5 s); +-300 and +-500 ppm fail the 0.02-sample target | 3c145bc | runs/2026-12-21-rt-drift-limit.md |
 | Delay path, unit bench on a random-filled SRAM model | 8 of 8 cases: the 8 s, 50 ms `clk_sys` reset example of the specification, each side reset alone with an access in the first cycle after, stale responses, delay change and clamp, test port, 8 accesses per period and a longest arbiter wait of 12 cycles; `hole_then_longer` fails on the old hole rule; the planted wrong delay is caught | f744057 | runs/2026-12-21-dly-unit-bench.md, runs/2026-12-21-dly-hole-fix.md |
 | Delay path, full length at the real second | Four stations at 10 s (480,000 samples) for 11.2 s: SRAM_ACCESSES 384,000 in a second with full lines, 537,599 outputs per station equal to the reference, no late, missed, stale or unwritten word played, 0 SRAM model errors (RTL of ff5cc93, before the hole fix, which changes nothing without a missed write) | 586fe15 | runs/2026-12-21-dly-full-length.md |
@@ -68,7 +69,7 @@ the run used that commit's RTL, possibly with a later testbench.
 | Out-of-context timing of the earlier units | Upconverter `clk_bb` 155 to 173 MHz, `sclk` 351 to 404 MHz; sideband generator 110.9 to 117.0 MHz; FM 116.7 to 117.5 MHz; combiner 125.5 to 128.8 MHz; scheduler and bridge `clk_bb` 84.6 to 94.6, `clk_sys` 151.0 to 158.7 MHz; rate tracker 98.1 to 101.1 MHz; Ethernet `rxc` 199.1, `clk_tx` 174.8, `clk_sys` 138.3 MHz or more | per record | runs/2026-12-21-*-ooc*.md, runs/2026-12-21-net-reset-fixes.md |
 | Targets fixed from the model | Crest, MER, upconverter image and spurs, resampler rejection, FM deviation and injection, rate tracker; each met by the model | per record | doc/spec/targets.rst, runs/2026-12-21-crest-targets.md |
 | Independent specification benches | Upconverter, sideband generator, FM, combiner, shared blocks, Ethernet, time base, scheduler and bridge: all pass | per record | runs/2026-12-21-ver-spec-benches.md, runs/2026-12-21-ver2-spec-benches.md |
-| Planted bugs | 23 rows. Rows 17 to 22 were drawn in the delay line, arbiter, SRAM controller, capture buffer, monitors and mirror, and `make mutants` caught every active row but row 21, which is shown equivalent; row 23 was drawn in its place and the monitor bench now reads the bits it changes; row 16 (release) is caught by the drift case | e2ed2d4, 4ec9761, f7f58ff | runs/2026-12-21-flow-mutants.md |
+| Planted bugs | 23 rows. Rows 17 to 22 were drawn in the delay line, arbiter, SRAM controller, capture buffer, monitors and mirror, and `make mutants` caught every active row but row 21, which is shown equivalent; row 23 was drawn in its place and the monitor bench now reads the bits it changes; row 16 is caught by the top-level drift case in the release and by the delay-path drift bench in CI | e2ed2d4, 4ec9761, f7f58ff | runs/2026-12-21-flow-mutants.md |
 | Pin plan | 134 ports on 156 balls, every pin checked against the device database | f0f3e8b | runs/2026-12-21-top-pinplan.md |
 
 ### Known issues
@@ -82,7 +83,7 @@ the run used that commit's RTL, possibly with a later testbench.
 | Drift cases at +-100 ppm | `drift-release-plus` and `drift-release-minus` (50,000 samples, 66 M `clk_bb` cycles each) are in the release list but have not been run; each needs about two hours here. The +-250 ppm cases have run (above). |
 | SRAM verdicts in the model | The chain model takes the SRAM's part of each delay-line verdict (missed write, late read) from the RTL through a testbench probe, checked against the outage window of the specification; it does not predict from ticks which periods a `clk_sys` outage costs (runs/2026-12-21-model-delay.md). `reset-sys` meets no SRAM access, so only `oscillator-stop` covers an outage in mid-traffic, and a change of `DLY_DELAY` on air runs in the unit bench and the model test only. |
 | Delay-path tag model written after the RTL | The Murphi model of the request tags and crossing resets was written after the RTL (it found no counterexample). It assumes that no request stays on the `clk_sys` side for 256 periods and does not model the crossings' pointers (runs/2026-12-21-murphi-delay-tags.md). |
-| Planted row 16 | Chosen by hand, not drawn by the script, so that the drift case shows the frozen tracker. It runs in `make mutants-release`. |
+| Planted row 16 | Chosen by hand, not drawn by the script, so that the drift case shows the frozen tracker. It runs in `make mutants-release`, and `make test-drift` plants it in its own build of the drift bench. |
 | `clk_bb` restarts with the delay path in | Release cases `reset-bb` and `restart-reference` fail on the head: after the restart, station 3 finds no alignment with the model and the pulls of station 0 differ from the model's in number and stamps, while stations 0 to 2, the tracker output and the FM input of station 0 still equal the model. The cause was not traced; both are listed misses that must fail their DAC comparison. The alarm check of `restart-reference` now passes (runs/2026-12-21-top-restart.md). |
 | `clk_bb` reset while the oscillator is down | The mirror on `clk_sys` cannot write the registers back, so the station stays off the air until the oscillator returns (review row C2). |
 | `clk_sys` settings after a `clk_sys` reset | Port addresses and the free-run setting return to their reset values and are not mirrored, so the host must write them again (review row C3). |

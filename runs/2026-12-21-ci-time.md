@@ -55,3 +55,60 @@ over 17,216 periods, with 4.30 samples of slip untracked. The commits after
 f7f58ff change documents, run records, the release case list and the seed
 order of the release only; `make docs-check` and `make flow-settings` passed
 on them, and CI was not run again.
+
+## Drift case out of CI
+
+The length of `drift-ci` follows from the case itself. Four samples of slip
+at the tracker's limit of 250 ppm need 16,000 samples, so with the start-up
+any top-level drift case at that limit simulates more than 20 M `clk_bb`
+cycles. The top-level testbench runs at about 9,000 `clk_bb` cycles a
+second here, whatever else shares the machine:
+
+```
+drift +drift_samples=2000, 6.0 M cycles   single-threaded   685.8 s wall, 621.7 s CPU
+drift +drift_samples=2000, 6.0 M cycles   --threads 4       stopped unfinished after 1,092 s wall, 3,774 s CPU
+registers                                 as in CI           41.2 s
+registers                                 -O3 --x-assign fast --x-initial fast   39.3 s
+```
+
+The single-threaded and four-thread runs went side by side at a load of 15
+to 26 on 15 cores. Four threads cost more than they gained on this
+testbench, and the build options gained 5 %, which is inside the noise of
+that load. Neither was taken, so their results were not compared with the
+single-threaded build word for word. The drift case cannot be shortened
+either, because a shorter audio period is not allowed and the drift cannot
+exceed the specification's limit.
+
+The top-level drift case therefore left the CI list. The release list
+already holds `drift-plus` and `drift-minus`, which cover the same seed at
++250 ppm and the other sign over 20,000 samples, and planted row 16 stays
+checked by `drift-plus` in `make mutants-release`. CI now holds the limit at
+the scope of the delay path in a new bench (`make test-drift`). It contains
+`dly_top` with the SRAM model, and the model's studio stream and
+jitter-buffer reader answer the pulls. Stations 0 and 2 run at +250 ppm and
+stations 1 and 3 at -250 ppm for 17,600 periods. The scheduler and the rest
+of the image are not in it. The bench is built a second time with row 16
+planted from the table, so the frozen tracker is still caught in CI.
+
+```
+pass  station 0 delay held within one 48 kHz sample: 17493 full-gain outputs over 17492 periods, delay error -0.301 to +0.023 samples
+pass  station 1 delay held within one 48 kHz sample: 17493 full-gain outputs over 17492 periods, delay error -0.096 to +0.294 samples
+pass  station 0 measured over four samples of slip: 17492 periods measured at +250 ppm, 4.37 samples of slip without tracking
+pass  station 0 outputs equal the tracker model DLY_DELAY periods earlier: 17496 of 17599 outputs compared, 0 differ, 0 off tick 1216
+tb_drift: drift_limit took 108 s
+FAIL  station 0 delay held within one 48 kHz sample: 16916 full-gain outputs over 17491 periods, delay error -2.000 to +2.001 samples
+run_case: drift_limit failed 'delay held within one 48 kHz sample' as it must
+```
+
+The slip-length check was seen failing on a case of 3,000 periods (0.72
+samples of slip on every station), and the runner reported that case as not
+caught when it was told to expect the delay check to fail. With row 16 the
+delay error runs to two samples, where the tracker jumps, on all four
+stations.
+
+| Bench | Studio | Periods | Delay error (samples) | Result |
+|---|---|---|---|---|
+| drift bench | +250 ppm, stations 0 and 2 | 17,600 | -0.301 to +0.023 | pass |
+| drift bench | -250 ppm, stations 1 and 3 | 17,600 | -0.096 to +0.294 | pass |
+| drift bench, row 16 planted | +-250 ppm | 17,600 | -2.000 to +2.001 | fails, as it must |
+| drift bench | +-250 ppm | 3,000 | -0.301 to +0.292 | fails on the slip length |
