@@ -112,3 +112,82 @@ stations.
 | drift bench | -250 ppm, stations 1 and 3 | 17,600 | -0.096 to +0.294 | pass |
 | drift bench, row 16 planted | +-250 ppm | 17,600 | -2.000 to +2.001 | fails, as it must |
 | drift bench | +-250 ppm | 3,000 | -0.301 to +0.292 | fails on the slip length |
+
+## Clean CI of 8b05ab0
+
+`.ci/run` now runs every recipe line through `.ci/timed-shell` and ends
+with the longest targets. The clean-clone run of 8b05ab0 (the drift bench in,
+`drift-ci` out) started at a load of 10 on 15 cores, rose to 49 with other
+work beside it, and failed after 1,551 s:
+
+```
+FAIL baseline make:test-ctl on the unchanged tree
+FAIL row 20 cannot be judged, make:test-ctl fails on the unchanged tree
+FAIL row 23 cannot be judged, make:test-ctl fails on the unchanged tree
+ci:     1259 s      44 to   1303  mutants
+ci:     1160 s      11 to   1171  build/flow/exciter.json
+ci:      976 s       4 to    980  build/ctltest/obj/tb_ctl
+ci:      740 s     791 to   1530  test-top
+ci:      281 s     567 to    848  test-drift-good
+ci:      281 s     571 to    853  test-drift-row16
+ci: finished in 1551 s with status 2, load 10.13 22.58 25.90
+```
+
+Two causes showed in the target times. First, the model library's objects
+were done 7 s in, but make linked the library only at 553 s and built the
+exciter testbench from 665 to 791 s, so `test-top` started at 791 s. Make
+returns to a target whose prerequisites were still building only after it
+has started every other stage, and CI has about a hundred. `.ci/run` now
+builds both top-level testbenches before `make ci`, so `test-top`, first in
+the list, starts at once. Second, the control bench is one 10 MB C++ file of
+cases. It took 976 s to build at `-Os` under that load, and the copy that
+the planted-bug check builds for its baseline took 943 s, so that check hit
+its limit of 900 s and could not judge rows 20 and 23. Built apart at a load
+of 12 to 20, the bench took 359 s at `-Os`, 199 s at `-O1` and 55 s at
+`-O0`, and its case `capture-sys-reset` ran 18.2 s, 15.3 s and 103.3 s. The
+bench is now compiled at `-O1`, and a planted-bug check may take 30 min, so
+that a loaded machine slows it down without failing it.
+
+## Clean CI of 9be0773
+
+The clean-clone run of 9be0773 (testbench built first, control bench at
+`-O1`, planted-bug checks limited to 30 min) passed every stage in 2,204 s.
+It started at a load of 12 on 15 cores, but five place-and-route runs, two
+release drift cases and other simulations took about ten cores beside it
+for the whole run, and the load stayed between 35 and 46. Each process of
+CI got about a fifth of a core, so every stage took about 2.4 times as long
+as in the run of f7f58ff:
+
+```
+ci: make -j15 ci, load 12.02 12.82 13.55
+pass  exciter: 13 passed, 0 failed, exit 0, 2122 s
+run_case: drift_limit passed
+run_case: drift_limit failed 'delay held within one 48 kHz sample' as it must
+PASS row 20 caught by make:test-ctl: rtl/ctl/ctl_capture.sv:180 if (!(write_address == '0))
+ci:     2122 s      57 to   2179  test-top
+ci:     2075 s      58 to   2133  build/flow/exciter.json
+ci:     1482 s     557 to   2039  mutants
+ci:     1002 s      57 to   1059  build/ctltest/obj/tb_ctl
+ci: finished in 2204 s with status 0, load 15.00 32.32 35.38
+real	36m46.092s
+user	190m10.447s
+```
+
+| Point | f7f58ff | 8b05ab0 | 9be0773 |
+|---|---|---|---|
+| Load beside the run | 8 to 30 | 10 to 49 | 12 to 46 |
+| Exciter testbench built | 447 s | 791 s | 36 s |
+| `exciter` case | 760 s | 739 s | 2,122 s |
+| Synthesis done | 887 s | 1,171 s | 2,133 s |
+| Drift check | `drift-ci`, 2,667 s | drift bench, 281 s and 281 s | drift bench, 648 s and 606 s |
+| Planted-bug check done | about 1,050 s | 1,303 s, failed | 2,039 s |
+| Whole run | 3,116 s, passed | 1,551 s, failed | 2,204 s, passed |
+
+The drift case no longer sets the length of CI, and the top-level cases start
+at once. What remains is the exciter cases and synthesis, which run side by
+side and took 760 s and 887 s at the load of the f7f58ff run. CI uses about
+190 CPU minutes, so on a machine that it shares with ten busy cores it
+cannot come near twenty minutes. The time on an idle machine was not
+measured, because no idle machine was available. The four-thread testbench
+was not compared word for word with the single-threaded one, since it was
+not taken.
