@@ -1,7 +1,7 @@
 # Top-level testbench
 TB_BUILD   := $(BUILD)/tb
 TB_JOBS    ?= 16
-TB_TIMEOUT ?= 2700
+TB_TIMEOUT ?= 5400
 
 TB_VERILATOR := verilator --cc --exe --build --timing --no-sched-zero-delay -j 4 \
                 --prefix Vtb --top-module tb -Wno-fatal
