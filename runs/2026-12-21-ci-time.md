@@ -61,12 +61,13 @@ on them, and CI was not run again.
 The length of `drift-ci` follows from the case itself. Four samples of slip
 at the tracker's limit of 250 ppm need 16,000 samples, so with the start-up
 any top-level drift case at that limit simulates more than 20 M `clk_bb`
-cycles. The top-level testbench runs at about 9,000 `clk_bb` cycles a
-second here, whatever else shares the machine:
+cycles. The top-level testbench ran at 7,800 `clk_bb` cycles a second
+(5.4 M cycles to 87.5 ms in 686 s) and `drift-ci` at 9,200 (24.6 M cycles to
+400 ms in 2,667 s), each beside other work:
 
 ```
-drift +drift_samples=2000, 6.0 M cycles   single-threaded   685.8 s wall, 621.7 s CPU
-drift +drift_samples=2000, 6.0 M cycles   --threads 4       stopped unfinished after 1,092 s wall, 3,774 s CPU
+drift +drift_samples=2000, 5.4 M cycles   single-threaded   685.8 s wall, 621.7 s CPU
+drift +drift_samples=2000, 5.4 M cycles   --threads 4       stopped unfinished after 1,092 s wall, 3,774 s CPU
 registers                                 as in CI           41.2 s
 registers                                 -O3 --x-assign fast --x-initial fast   39.3 s
 ```
