@@ -200,10 +200,10 @@ CI_TARGETS += ooc-common
 # Planted bugs
 # The table is committed before any run. Every active row is planted in its
 # own copy of the tree and must be caught by the check that the row names.
-# A check may take 30 min, because the control bench alone took 943 s to
-# build in a copy at the start of a clean CI beside other work.
+# A check may take an hour, because the control bench alone took 943 s and
+# 1,551 s to build in a copy during clean CI runs beside other work.
 mutants: $(FLOW)/ports.json
 	$(PYTHON) tools/mutate/run.py --table tests/cases/mutants/table.csv --work $(abspath $(FLOW))/mutants \
-	    --netlist $(abspath $(FLOW))/ports.json --jobs 10 --timeout 1800
+	    --netlist $(abspath $(FLOW))/ports.json --jobs 10 --timeout 3600
 
 CI_TARGETS += mutants
