@@ -145,7 +145,9 @@ cases. It took 976 s to build at `-Os` under that load, and the copy that
 the planted-bug check builds for its baseline took 943 s, so that check hit
 its limit of 900 s and could not judge rows 20 and 23. Built apart at a load
 of 12 to 20, the bench took 359 s at `-Os`, 199 s at `-O1` and 55 s at
-`-O0`, and its case `capture-sys-reset` ran 18.2 s, 15.3 s and 103.3 s. The
+`-O0`, and its case `capture-sys-reset` ran 18.2 s, 15.3 s and 103.3 s.
+Built side by side later at a load of 28 to 46, it took 1,323 s at `-Os`
+and 550 s at `-O1`. The
 bench is now compiled at `-O1`, and a planted-bug check may take 30 min, so
 that a loaded machine slows it down without failing it.
 
@@ -192,3 +194,21 @@ cannot come near twenty minutes. The time on an idle machine was not
 measured, because no idle machine was available. The four-thread testbench
 was not compared word for word with the single-threaded one, since it was
 not taken.
+
+## Clean CI of b4369cb
+
+The clean-clone run of b4369cb (the same CI as 9be0773) ran at a load of 44
+to 53 and failed on the planted-bug check:
+
+```
+FAIL baseline make:test-ctl on the unchanged tree
+FAIL row 20 cannot be judged, make:test-ctl fails on the unchanged tree
+FAIL row 23 cannot be judged, make:test-ctl fails on the unchanged tree
+ci:     2026 s     111 to   2137  mutants
+ci:     1566 s      71 to   1637  build/ctltest/obj/tb_ctl
+```
+
+The baseline copy of the control bench built from 225 to 1,776 s and passed
+all its 107 cases by 1,925 s, but the check had then used its 30 min. The
+planted-bug check now allows an hour for each check. The run was stopped
+after this failure, with `test-top` and synthesis still running at 2,400 s.
