@@ -77,7 +77,7 @@ the run used that commit's RTL, possibly with a later testbench.
 | Item | State and reason |
 | --- | --- |
 | Place and route, seeds 1 and 2 | Seeds 1 and 2 of the full design were still routing when this state was landed, so two of the four seeds have no figures, and the margin of seed 3 is 0.4 % on `clk_bb` and 0.1 % on `clk_sys`. `make release` as one target was not run (runs/2026-12-21-pnr-congestion.md). |
-| CI time | CI no longer runs a top-level drift case, which alone took 2,667 s of the 3,116 s clean run of f7f58ff; the delay-path drift bench takes its place (above). The clean-clone CI of 9be0773 passed every stage in 2,204 s (37 min), still over the twenty-minute aim, at a load of 35 to 46 on 15 cores with about ten cores of other long runs beside it. The exciter cases (2,122 s) and synthesis (2,075 s) set its length, against 760 s and 887 s at the lower load of the f7f58ff run. CI needs about 190 CPU minutes, and its time on an idle machine has not been measured (runs/2026-12-21-ci-time.md). |
+| CI time | CI no longer runs a top-level drift case, which alone took 2,667 s of the 3,116 s clean run of f7f58ff; the delay-path drift bench takes its place (above). The clean-clone CI of f2cb5de passed every stage in 1,780 s (30 min), still over the twenty-minute aim, at a load of 12 to 46 on 15 cores with about ten cores of other long runs beside it. The exciter cases (1,687 s) and synthesis (1,653 s) set its length, against 760 s and 887 s at the lower load of the f7f58ff run. CI needs about 170 to 190 CPU minutes, and its time on an idle machine has not been measured (runs/2026-12-21-ci-time.md). |
 | Netlist smoke case of the head | The smoke case passed on the netlist of 02d82e1; the netlist of the head, with the delay path, the control unit and the mirror, has not been simulated (runs/2026-12-21-tb-netlist.md). |
 | Resources over the estimates | After packing, the whole design takes 63,980 of 83,640 logic cells (76 %), or about 59,100 LUT sites (LUT4, two per CCU2C, six per DPR16X4) against the plan's 54,200, with 126 DP16KD and 90 MULT18X18D. Over their unit estimates: the delay path 10,405 LUT sites against 6,600 (each station 2,432 against 1,300, because the delay line and its register block come on top of the 1,468-LUT tracker), the control unit 2,814 against 2,600, Ethernet 4,951 against 4,800, scheduler and bridge 3,718 against 3,500, FM 2,609 against 2,600 (runs/2026-12-21-dly-ooc.md, runs/2026-12-21-ctl-ooc.md). |
 | Drift cases at +-100 ppm | `drift-release-plus` and `drift-release-minus` (50,000 samples, 66 M `clk_bb` cycles each) are in the release list but have not been run; each needs about two hours here. The +-250 ppm cases have run (above). |

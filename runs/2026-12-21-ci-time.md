@@ -212,3 +212,39 @@ The baseline copy of the control bench built from 225 to 1,776 s and passed
 all its 107 cases by 1,925 s, but the check had then used its 30 min. The
 planted-bug check now allows an hour for each check. The run was stopped
 after this failure, with `test-top` and synthesis still running at 2,400 s.
+
+## Clean CI of f2cb5de
+
+The clean-clone run of f2cb5de (planted-bug checks allowed an hour) passed
+every stage in 1,780 s. It started at a load of 26 on 15 cores, with five
+place-and-route runs and two release drift cases beside it, and ended at a
+load of 12:
+
+```
+ci: make -j15 ci, load 26.23 32.60 38.33
+pass  exciter: 13 passed, 0 failed, exit 0, 1687 s
+PASS row 23 caught by make:test-ctl: rtl/ctl/ctl_monitor.sv:609 mirror_present, 1'b1, mirror_pll_s_seen, pll_seen, 1'b0,
+ci:     1688 s      70 to   1759  test-top
+ci:     1653 s      72 to   1725  build/flow/exciter.json
+ci:     1062 s     593 to   1654  mutants
+ci:     1007 s      70 to   1078  build/ctltest/obj/tb_ctl
+ci:      601 s     584 to   1185  test-drift-good
+ci:      600 s     589 to   1189  test-drift-row16
+ci: finished in 1780 s with status 0, load 12.14 26.31 33.66
+real	29m41.456s
+user	170m47.607s
+```
+
+| Commit | Drift check in CI | Result | Wall time | Load |
+|---|---|---|---|---|
+| f7f58ff | `drift-ci`, top level | passed | 3,116 s | 8 to 30 |
+| 8b05ab0 | drift bench | failed, planted-bug time-out | 1,551 s | 10 to 49 |
+| 9be0773 | drift bench | passed | 2,204 s | 12 to 46 |
+| b4369cb | drift bench | failed, planted-bug time-out, stopped | 2,400 s | 44 to 53 |
+| f2cb5de | drift bench | passed | 1,780 s | 12 to 46 |
+
+The exciter testbench was built 45 s in, and the exciter cases and
+synthesis ran side by side to the end. Both are still two to three times
+longer than the 760 s and 887 s of the f7f58ff run, because the machine was
+busier, so the run is still well above twenty minutes. The commits after
+f2cb5de change this record only.
