@@ -229,8 +229,8 @@ cases through them without a part in the design.
        ``cfg_loaded`` low instead masks the PPS edge and the free-run enable
        of the time base, so it cannot align or start, but a label or re-arm
        sent across the reset is taken as before.
-     - Top-level ``reset-bb`` (CI and release) and ``restart-reference``
-       (release), which must start at the expected second with every DAC
+     - Top-level ``reset-bb`` and ``restart-reference`` (release), which
+       must start at the expected second with every DAC
        word equal to the model (3a93568, run record
        2026-12-21-top-restart-fix).
        No case writes a label while ``clk_bb`` is down and the keeper is
@@ -332,7 +332,7 @@ the main path was in. They follow the same form.
        time base may take a PPS edge (rows C1 to C8).
      - Release cases ``reset-bb`` and ``restart-reference``, in which the
        host writes nothing after the restart and every DAC word equals the
-       model, ``reset-bb`` in CI, and ``make test-cfg`` (run records
+       model, and ``make test-cfg`` (run records
        2026-12-21-cfg-top-cases and 2026-12-21-top-restart-fix).
    * - B2
      - The top-level check of an access in the first cycle after a reset
@@ -393,9 +393,10 @@ the main path was in. They follow the same form.
      - A newly armed pull reader answers status 0 and holds its position
        while its first packet is being written (scheduler section of the
        specification).
-     - Release cases ``reset-bb`` and ``restart-reference`` and ``reset-bb``
-       in CI, with the pulls, tracker output and FM input of every station
-       compared with the model (3a93568, run record
+     - Release cases ``reset-bb`` and ``restart-reference``, with the pulls,
+       tracker output and FM input of every station compared with the model,
+       and the scheduler model test ``first pull while the first packet is
+       written``, which fails without the hold (3a93568, run record
        2026-12-21-top-restart-fix).
    * - B8
      - The audio slot table has no reset, and its epochs restart at zero

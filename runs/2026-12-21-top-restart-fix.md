@@ -112,7 +112,7 @@ the model five ticks after each verdict.
 |---|---|---|
 | exciter-restarts (release, `reset-bb`, seed 4) | 35 passed, 4 failed, station 3 no alignment | 49 passed, every DAC word of all four stations equal, delay 8 periods, spread 0.000 (717 s) |
 | restart-reference (release, seed 4) | 40 passed, 4 failed, station 3 no alignment | 54 passed, the same (677 s) |
-| `reset-bb` in the CI fork (seed 1) | not in CI | 49 passed, the same (695 s alone) |
+| `reset-bb` with seed 1, as the CI fork would run it | not run | 49 passed, the same (695 s alone) |
 | sched unit bench | not rerun | 26 cases pass |
 | model tests | 13 pass (test_dly 25, test_sched_model 15 checks) | 13 pass (test_dly 27, test_sched_model 18 checks) |
 
@@ -156,11 +156,18 @@ load near 40), with the delay within -530 to +351 and -391 to +543 ticks of
 its nominal and the pulls of every station equal to the model.
 
 `oscillator-stop` compares the status bit through its holes: 3,680 periods,
-516 set, 0 differ. In CI `reset-bb` is the longest case of the common fork,
-so the fork now lasts about as long as the case alone (695 s here against
-469 s for four standard cases at the same load). That is still well below
-`drift-ci`, which sets the length of CI, so the CI wall time should not grow.
-The whole fork of 14 cases was not run as one row.
+516 set, 0 differ.
+
+`reset-bb` was added to the common fork of CI in 4814daa and taken out again
+before landing. A restart waits four PPS edges, so the case runs to PPS time
+9.9 against 5.8 for the other forked cases, and alone it took 695 s against
+469 s for a fork of four standard cases at the same load. That was below
+`drift-ci` when it was measured, but main has since moved `drift-ci` to the
+release, and the common fork now sets the length of CI with synthesis, so
+`reset-bb` would make CI about half as long again. CI instead has the
+scheduler model check `first pull while the first packet is written`, which
+fails without the hold (18 passed, 2 failed), and compares the pulls of every
+station in every top-level case.
 
 The new comparisons were seen to fail. The per-station pull, tracker and FM
 input checks failed on station 3 with the RTL of 923ddf1 (lines above). A
