@@ -35,7 +35,7 @@ $(CFG)/synth/cfg_mirror.json: $(call stamp,cfg-synth,$(CFG_RTL) mk/area-cfg.mk)
 	  synth_ecp5 -top cfg_mirror -json $@; tee -q -o $(@D)/cfg_mirror.stat stat"
 
 synth-cfg: $(CFG)/synth/cfg_mirror.json
-	$(PYTHON) tests/units/cfg/ooc_check.py synth $(CFG)/synth/cfg_mirror.stat
+	$(PYTHON) flow/ooc/ooc_check.py synth --lut LUT4=1,TRELLIS_DPR16X4=2 --exact DP16KD=1 $(CFG)/synth/cfg_mirror.stat
 
 ooc-cfg: synth-cfg
 	@mkdir -p $(CFG)/ooc
@@ -44,6 +44,6 @@ ooc-cfg: synth-cfg
 	    --json $(CFG)/synth/cfg_mirror.json --freq 133 --seed $$seed \
 	    --report $(CFG)/ooc/seed$$seed.json --log $(CFG)/ooc/seed$$seed.log > /dev/null 2>&1 & \
 	done; wait
-	$(PYTHON) tests/units/cfg/ooc_check.py timing $(foreach seed,$(CFG_SEEDS),$(CFG)/ooc/seed$(seed).json:133)
+	$(PYTHON) flow/ooc/ooc_check.py timing $(foreach seed,$(CFG_SEEDS),$(CFG)/ooc/seed$(seed).json:clk_sys=133)
 
 RELEASE_TARGETS += ooc-cfg

@@ -40,7 +40,7 @@ CI_TARGETS += lint-ctl test-ctl-smoke
 # Out-of-context place and route of the whole unit, a third above each clock
 ooc-ctl: $(CTL_BUILD)/ooc.pass
 
-$(CTL_BUILD)/ooc.pass: $(call stamp,ctl-ooc,$(CTL_RTL) flow/ooc/common.py mk/area-ctl.mk)
+$(CTL_BUILD)/ooc.pass: $(call stamp,ctl-ooc,$(CTL_RTL) flow/ooc/common.py flow/ooc/ooc_check.py mk/area-ctl.mk)
 	$(PYTHON) flow/ooc/common.py --top ctl_unit --param TICKS_PER_SECOND=61440000 \
 	  --clock clk_sys=133 --clock clk_bb=82 --clock sclk_l=164 --clock sclk_r=164 \
 	  --clock clk_tx=167 --clock rxc_main=167 --clock rxc_backup=167 \

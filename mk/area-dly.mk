@@ -50,14 +50,14 @@ ooc-dly: ooc-dly-sys ooc-dly-bb
 
 ooc-dly-sys: $(DLY_BUILD)/ooc_sys.pass
 
-$(DLY_BUILD)/ooc_sys.pass: $(call stamp,dly-ooc-sys,$(DLY_SYS_RTL) flow/ooc/common.py)
+$(DLY_BUILD)/ooc_sys.pass: $(call stamp,dly-ooc-sys,$(DLY_SYS_RTL) flow/ooc/common.py flow/ooc/ooc_check.py)
 	$(PYTHON) flow/ooc/common.py --top dly_sram_ctrl --clock clk_sys=133 --seeds 3 --out $(DLY_BUILD)/ooc_sys \
 	    $(DLY_SYS_RTL)
 	touch $@
 
 ooc-dly-bb: $(DLY_BUILD)/ooc_bb.pass
 
-$(DLY_BUILD)/ooc_bb.pass: $(call stamp,dly-ooc-bb,$(DLY_BB_RTL) flow/ooc/common.py)
+$(DLY_BUILD)/ooc_bb.pass: $(call stamp,dly-ooc-bb,$(DLY_BB_RTL) flow/ooc/common.py flow/ooc/ooc_check.py)
 	$(PYTHON) flow/ooc/common.py --top dly_station --param TICKS_PER_SECOND=61440000 --clock clk_bb=82 \
 	    --seeds 3 --out $(DLY_BUILD)/ooc_bb $(DLY_BB_RTL)
 	touch $@

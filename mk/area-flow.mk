@@ -188,7 +188,7 @@ CI_TARGETS += flow-selftest
 # image (167 MHz) on both sides, three seeds each.
 ooc-common: $(FLOW)/ooc/common.pass
 
-$(FLOW)/ooc/common.pass: $(call stamp,flow-ooc-common,$(COMMON_RTL) flow/ooc/common.py)
+$(FLOW)/ooc/common.pass: $(call stamp,flow-ooc-common,$(COMMON_RTL) flow/ooc/common.py flow/ooc/ooc_check.py)
 	$(PYTHON) flow/ooc/common.py --top async_fifo --param WIDTH=36 --param DEPTH_LOG2=9 \
 	    --clock wclk=167 --clock rclk=167 --seeds 3 --out $(FLOW)/ooc/async_fifo $(COMMON_RTL)
 	$(PYTHON) flow/ooc/common.py --top handshake_xfer --param WIDTH=32 \

@@ -62,21 +62,21 @@ $(COMB_BUILD)/tb.pass: $(COMB_BUILD)/tb/tb_comb
 # Quick synthesis against the unit budgets
 synth-fm-check: $(FM_BUILD)/synth.pass
 
-$(FM_BUILD)/synth.pass: $(call stamp,fm-synth,$(FM_RTL) $(COMB_RTL) $(FM_COMMON) flow/ooc/fm_synth_check.py)
+$(FM_BUILD)/synth.pass: $(call stamp,fm-synth,$(FM_RTL) $(COMB_RTL) $(FM_COMMON) flow/ooc/fm_synth_check.py flow/ooc/ooc_check.py)
 	$(PYTHON) flow/ooc/fm_synth_check.py --out $(FM_BUILD)/synth
 	touch $@
 
 # Out-of-context timing at 82 MHz, three seeds side by side
 ooc-fm: $(FM_BUILD)/ooc.pass
 
-$(FM_BUILD)/ooc.pass: $(call stamp,fm-ooc,$(FM_RTL) $(FM_COMMON) flow/ooc/common.py)
+$(FM_BUILD)/ooc.pass: $(call stamp,fm-ooc,$(FM_RTL) $(FM_COMMON) flow/ooc/common.py flow/ooc/ooc_check.py)
 	$(PYTHON) flow/ooc/common.py --top fm_modulator --param TICKS_PER_SECOND=61440000 \
 	    --clock clk_bb=82 --seeds 3 --out $(FM_BUILD)/ooc $(FM_COMMON) $(FM_RTL)
 	touch $@
 
 ooc-comb: $(COMB_BUILD)/ooc.pass
 
-$(COMB_BUILD)/ooc.pass: $(call stamp,comb-ooc,$(COMB_RTL) rtl/fm/fm_seed.sv flow/ooc/common.py)
+$(COMB_BUILD)/ooc.pass: $(call stamp,comb-ooc,$(COMB_RTL) rtl/fm/fm_seed.sv flow/ooc/common.py flow/ooc/ooc_check.py)
 	$(PYTHON) flow/ooc/common.py --top comb_combiner --param TICKS_PER_SECOND=61440000 \
 	    --clock clk_bb=82 --seeds 3 --out $(COMB_BUILD)/ooc rtl/fm/fm_seed.sv $(COMB_RTL)
 	touch $@

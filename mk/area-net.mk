@@ -31,7 +31,7 @@ CI_TARGETS += lint-net test-net
 # without pins.
 ooc-net: $(NET_BUILD)/ooc/net_core.pass
 
-$(NET_BUILD)/ooc/net_core.pass: $(call stamp,net-ooc,$(NET_RTL) flow/ooc/common.py)
+$(NET_BUILD)/ooc/net_core.pass: $(call stamp,net-ooc,$(NET_RTL) flow/ooc/common.py flow/ooc/ooc_check.py)
 	$(PYTHON) flow/ooc/common.py --top net_core --clock rxc_main=167 --clock rxc_backup=167 \
 	    --clock clk_tx=167 --clock clk_sys=133 --clock clk_bb=82 --seeds 3 --out $(NET_BUILD)/ooc $(NET_RTL)
 	touch $@

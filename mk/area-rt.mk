@@ -77,7 +77,7 @@ RELEASE_TARGETS += test-rt-long
 # Out-of-context timing at 82 MHz, three seeds side by side
 ooc-rt: $(RT_BUILD)/ooc.pass
 
-$(RT_BUILD)/ooc.pass: $(call stamp,rt-ooc,$(RT_RTL) $(RT_COMMON) flow/ooc/common.py)
+$(RT_BUILD)/ooc.pass: $(call stamp,rt-ooc,$(RT_RTL) $(RT_COMMON) flow/ooc/common.py flow/ooc/ooc_check.py)
 	$(PYTHON) flow/ooc/common.py --top rt_tracker --param TICKS_PER_SECOND=61440000 \
 	    --clock clk_bb=82 --seeds 3 --out $(RT_BUILD)/ooc $(RT_COMMON) $(RT_RTL)
 	touch $@

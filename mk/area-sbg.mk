@@ -48,7 +48,8 @@ $(SBG_JSON): $(call stamp,sbg-synth,$(SBG_RTL) flow/ooc/sbg_synth.ys)
 	timeout 900 yosys -q -l $(SBG)/synth/yosys.log -s flow/ooc/sbg_synth.ys
 
 synth-sbg: $(SBG_JSON)
-	$(PYTHON) flow/ooc/sbg_check.py synth $(SBG)/synth/stat.txt
+	$(PYTHON) flow/ooc/ooc_check.py synth --top sbg_top --lut LUT4=1,CCU2C=2 --max LUT=7500,DP16KD=36,MULT18X18D=24 \
+	  $(SBG)/synth/stat.txt
 
 # Out-of-context place and route, three seeds side by side
 SBG_SEEDS := 1 2 3
@@ -59,7 +60,7 @@ ooc-sbg: $(SBG_JSON)
 	    --json $(SBG_JSON) --freq 82 --seed $$seed \
 	    --report $(SBG)/ooc/seed$$seed.json --log $(SBG)/ooc/seed$$seed.log > /dev/null 2>&1 & \
 	done; wait
-	$(PYTHON) flow/ooc/sbg_check.py timing $(foreach seed,$(SBG_SEEDS),$(SBG)/ooc/seed$(seed).json)
+	$(PYTHON) flow/ooc/ooc_check.py timing $(foreach seed,$(SBG_SEEDS),$(SBG)/ooc/seed$(seed).json:clk_bb=82)
 
 CI_TARGETS += synth-sbg
 RELEASE_TARGETS += ooc-sbg

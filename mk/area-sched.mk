@@ -54,12 +54,13 @@ $(SCHED)/synth/%.json: $(call stamp,sched-synth,$(SCHED_RTL) mk/area-sched.mk)
 	  synth_ecp5 -top $* -json $@; tee -q -o $(@D)/$*.stat stat"
 
 synth-sched: $(foreach top,$(SCHED_TOPS),$(SCHED)/synth/$(top).json)
-	$(PYTHON) tests/units/sched/ooc_check.py synth $(foreach top,$(SCHED_TOPS),$(SCHED)/synth/$(top).stat)
+	$(PYTHON) flow/ooc/ooc_check.py synth --lut LUT4=1,TRELLIS_DPR16X4=2 --max LUT=3500,DP16KD=36,MULT18X18D=0 \
+	  $(foreach top,$(SCHED_TOPS),$(SCHED)/synth/$(top).stat)
 
 # Out-of-context place and route with a third of margin on each clock
-SCHED_FREQ_sched_top     := 82
-SCHED_FREQ_regbridge     := 133
-SCHED_FREQ_regbridge_bbr := 133
+SCHED_CLOCKS_sched_top     := clk_bb=82
+SCHED_CLOCKS_regbridge     := clk=133
+SCHED_CLOCKS_regbridge_bbr := clk_bb=133,clk_sys=133
 
 SCHED_SEEDS := 1 2 3
 
@@ -73,7 +74,7 @@ ooc-sched: $(foreach top,$(SCHED_TOPS),$(SCHED)/synth/$(top).json)
 	      --report $(SCHED)/ooc/$$top.seed$$seed.json --log $(SCHED)/ooc/$$top.seed$$seed.log > /dev/null 2>&1 & \
 	  done; \
 	done; wait
-	$(PYTHON) tests/units/sched/ooc_check.py timing \
-	  $(foreach top,$(SCHED_TOPS),$(foreach seed,$(SCHED_SEEDS),$(SCHED)/ooc/$(top).seed$(seed).json:$(SCHED_FREQ_$(top))))
+	$(PYTHON) flow/ooc/ooc_check.py timing \
+	  $(foreach top,$(SCHED_TOPS),$(foreach seed,$(SCHED_SEEDS),$(SCHED)/ooc/$(top).seed$(seed).json:$(SCHED_CLOCKS_$(top))))
 
 RELEASE_TARGETS += ooc-sched

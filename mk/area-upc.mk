@@ -94,7 +94,7 @@ test-upc-measure: $(UPC_BUILD)/bin/upc_measure
 # Synthesis with the unit budget
 synth-upc: $(UPC_BUILD)/synth.pass
 
-$(UPC_BUILD)/synth.pass: $(call stamp,upc-synth,$(UPC_RTL) $(UPC_COMMON) rtl/upc/dac_port.sv flow/ooc/upc_synth_check.py)
+$(UPC_BUILD)/synth.pass: $(call stamp,upc-synth,$(UPC_RTL) $(UPC_COMMON) rtl/upc/dac_port.sv flow/ooc/upc_synth_check.py flow/ooc/ooc_check.py)
 	$(PYTHON) flow/ooc/upc_synth_check.py --out $(UPC_BUILD)/synth
 	touch $@
 
@@ -103,7 +103,7 @@ CI_TARGETS += test-upc-measure synth-upc
 # Out-of-context place and route of one upconverter with its gearbox
 ooc-upc: $(UPC_BUILD)/ooc.pass
 
-$(UPC_BUILD)/ooc.pass: $(call stamp,upc-ooc,$(UPC_RTL) $(UPC_COMMON) flow/ooc/common.py)
+$(UPC_BUILD)/ooc.pass: $(call stamp,upc-ooc,$(UPC_RTL) $(UPC_COMMON) flow/ooc/common.py flow/ooc/ooc_check.py)
 	$(PYTHON) flow/ooc/common.py --top upc_upconverter --param TICKS_PER_SECOND=61440000 \
 	    --clock clk_bb=82 --clock sclk=164 --seeds 4 --out $(UPC_BUILD)/ooc $(UPC_COMMON) $(UPC_RTL)
 	touch $@

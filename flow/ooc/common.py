@@ -2,11 +2,12 @@
 """Time one module out of context on several seeds against its clock targets."""
 import argparse
 import concurrent.futures
-import json
 import os
 import re
 import subprocess
 import sys
+
+import ooc_check
 
 NEXTPNR = ["nextpnr-ecp5", "--85k", "--package", "CABGA381", "--speed", "8", "--placer", "static",
            "--out-of-context"]
@@ -85,28 +86,21 @@ def main():
             jobs[seed] = pool.submit(run, command, os.path.join(directory, "pnr.log"), args.timeout)
         statuses = {seed: job.result() for seed, job in jobs.items()}
 
-    # Report Fmax per clock
+    # Judge every seed with the shared checker
     passed = 0
     failed = 0
     print(f"{'seed':<6}" + "".join(f"{port:>14}" for port in targets) + "  verdict")
     print(f"{'target':<6}" + "".join(f"{mhz:>14.2f}" for mhz in targets.values()))
     for seed in seeds:
         report_path = os.path.join(out, f"seed{seed}", "report.json")
-        achieved = {}
-        problems = []
-        try:
-            fmax = json.load(open(report_path))["fmax"]
-            for name, entry in fmax.items():
-                achieved[re.sub(r"^\$glbnet\$", "", name)] = float(entry["achieved"])
-        except (OSError, ValueError, KeyError) as error:
-            problems.append(f"no report: {error}")
-        for port, mhz in targets.items():
-            if port not in achieved:
-                problems.append(f"{port} not timed")
-            elif achieved[port] < mhz:
-                problems.append(f"{port} {achieved[port]:.2f} MHz")
+        results = ooc_check.timing(report_path, targets)
         if statuses[seed] not in (0, 1):
-            problems.append(f"nextpnr {statuses[seed]}")
+            results.append((False, f"nextpnr {statuses[seed]}"))
+        try:
+            achieved = {clock: value for clock, (value, _) in ooc_check.read_fmax(report_path).items()}
+        except ValueError:
+            achieved = {}
+        problems = [text.replace(f"{report_path}: ", "") for ok, text in results if not ok]
         ok = not problems
         passed += ok
         failed += not ok

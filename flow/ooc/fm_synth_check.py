@@ -6,6 +6,8 @@ import re
 import subprocess
 import sys
 
+from ooc_check import parse_cells
+
 UNITS = {
     "fm_modulator": {"files": ["rtl/common/sdp_ram.sv", "rtl/fm/*.sv"],
                      "budget": {"MULT18X18D": 6, "DP16KD": 3, "LUT": 2600}},
@@ -29,15 +31,6 @@ def expand(patterns):
         else:
             raise FileNotFoundError(pattern)
     return files
-
-
-def cell_counts(text):
-    counts = {}
-    for line in text.splitlines():
-        match = re.match(r"^\s+(\d+)\s+([A-Za-z_$][\w$]*)\s*$", line)
-        if match:
-            counts[match.group(2)] = int(match.group(1))
-    return counts
 
 
 def main():
@@ -71,7 +64,7 @@ def main():
             print(f"synth-fm: {top} FAILED, yosys {status}")
             failed += 1
             continue
-        counts = cell_counts(open(stat_path).read())
+        counts = parse_cells(open(stat_path).read())
         if "LUT4" not in counts or "TRELLIS_FF" not in counts:
             print(f"synth-fm: {top} FAILED, no LUT4 or TRELLIS_FF line in the statistics")
             failed += 1

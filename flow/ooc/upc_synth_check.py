@@ -2,9 +2,10 @@
 """Synthesize the upconverter and the DAC port and hold them to their budgets."""
 import argparse
 import os
-import re
 import subprocess
 import sys
+
+from ooc_check import parse_cells
 
 RTL = ["rtl/common/reset_sync.sv", "rtl/common/sync_bit.sv", "rtl/upc/upc_tables_pkg.sv", "rtl/upc/upc_cic.sv",
        "rtl/upc/upc_comp_filter.sv", "rtl/upc/upc_phase_multiplier.sv", "rtl/upc/upc_sine_rom.sv", "rtl/upc/upc_sincos.sv",
@@ -12,15 +13,6 @@ RTL = ["rtl/common/reset_sync.sv", "rtl/common/sync_bit.sv", "rtl/upc/upc_tables
 BUDGET = {"MULT18X18D": 8, "DP16KD": 2, "LUT": 2400}
 # The tables need both EBR and every product its multiplier, so fewer means logic was lost
 EXPECTED = {"MULT18X18D": 8, "DP16KD": 2}
-
-
-def cell_counts(text):
-    counts = {}
-    for line in text.splitlines():
-        match = re.match(r"^\s+(\d+)\s+([A-Za-z_$][\w$]*)\s*$", line)
-        if match:
-            counts[match.group(2)] = int(match.group(1))
-    return counts
 
 
 def synthesize(top, files, out, extra=""):
@@ -35,7 +27,7 @@ def synthesize(top, files, out, extra=""):
         status = str(error)
     if status != 0 or not os.path.exists(stat_path):
         return None, f"yosys {status}"
-    return cell_counts(open(stat_path).read()), None
+    return parse_cells(open(stat_path).read()), None
 
 
 def main():
