@@ -39,6 +39,7 @@ synth-cfg: $(CFG)/synth/cfg_mirror.json
 
 ooc-cfg: synth-cfg
 	@mkdir -p $(CFG)/ooc
+	rm -f $(CFG)/ooc/seed*.json
 	for seed in $(CFG_SEEDS); do \
 	  timeout 1800 nextpnr-ecp5 --85k --package CABGA381 --speed 8 --placer static --out-of-context \
 	    --json $(CFG)/synth/cfg_mirror.json --freq 133 --seed $$seed \

@@ -55,6 +55,7 @@ synth-sbg: $(SBG_JSON)
 SBG_SEEDS := 1 2 3
 ooc-sbg: $(SBG_JSON)
 	@mkdir -p $(SBG)/ooc
+	rm -f $(SBG)/ooc/seed*.json
 	for seed in $(SBG_SEEDS); do \
 	  timeout 3600 nextpnr-ecp5 --85k --package CABGA381 --speed 8 --placer static --out-of-context \
 	    --json $(SBG_JSON) --freq 82 --seed $$seed \

@@ -58,6 +58,8 @@ synth-sched: $(foreach top,$(SCHED_TOPS),$(SCHED)/synth/$(top).json)
 	  $(foreach top,$(SCHED_TOPS),$(SCHED)/synth/$(top).stat)
 
 # Out-of-context place and route with a third of margin on each clock
+# The seeds of one top run side by side and the tops one after another, so
+# that no more than three nextpnr runs share the machine.
 SCHED_CLOCKS_sched_top     := clk_bb=82
 SCHED_CLOCKS_regbridge     := clk=133
 SCHED_CLOCKS_regbridge_bbr := clk_bb=133,clk_sys=133
@@ -66,14 +68,15 @@ SCHED_SEEDS := 1 2 3
 
 ooc-sched: $(foreach top,$(SCHED_TOPS),$(SCHED)/synth/$(top).json)
 	@mkdir -p $(SCHED)/ooc
+	rm -f $(SCHED)/ooc/*.seed*.json
 	for top in $(SCHED_TOPS); do \
 	  case $$top in sched_top) freq=82 ;; *) freq=133 ;; esac; \
 	  for seed in $(SCHED_SEEDS); do \
 	    timeout 3600 nextpnr-ecp5 --85k --package CABGA381 --speed 8 --placer static --out-of-context \
 	      --json $(SCHED)/synth/$$top.json --freq $$freq --seed $$seed \
 	      --report $(SCHED)/ooc/$$top.seed$$seed.json --log $(SCHED)/ooc/$$top.seed$$seed.log > /dev/null 2>&1 & \
-	  done; \
-	done; wait
+	  done; wait; \
+	done
 	$(PYTHON) flow/ooc/ooc_check.py timing \
 	  $(foreach top,$(SCHED_TOPS),$(foreach seed,$(SCHED_SEEDS),$(SCHED)/ooc/$(top).seed$(seed).json:$(SCHED_CLOCKS_$(top))))
 

@@ -113,6 +113,14 @@ test-netlist-bram: $(call stamp,tb-netlist-bram,$(wildcard tests/netlist/bram/*)
 
 CI_TARGETS += test-netlist-bram
 
+# MULT18X18D model of the netlist runs against the RTL
+.PHONY: test-netlist-mult
+test-netlist-mult: $(call stamp,tb-netlist-mult,$(wildcard tests/netlist/mult/*) tests/netlist/mult18x18d_model.sv \
+                   flow/synth.tcl mk/area-tb.mk)
+	tests/netlist/mult/run_mult_check.sh $(BUILD)/netlist-mult
+
+CI_TARGETS += test-netlist-mult
+
 # Network bench on the Ethernet unit netlist
 .PHONY: netlist-net
 netlist-net: $(call stamp,tb-netlist-net,$(sort $(wildcard rtl/net/*.sv)) $(wildcard tests/netlist/*) \

@@ -81,8 +81,13 @@ def main():
         for seed in seeds:
             directory = os.path.join(out, f"seed{seed}")
             os.makedirs(directory, exist_ok=True)
+
+            # Remove the last run's report so that a failed run cannot pass on it
+            report = os.path.join(directory, "report.json")
+            if os.path.exists(report):
+                os.remove(report)
             command = NEXTPNR + ["--json", netlist, "--pre-pack", constraints, "--seed", str(seed),
-                                 "--report", os.path.join(directory, "report.json")]
+                                 "--report", report]
             jobs[seed] = pool.submit(run, command, os.path.join(directory, "pnr.log"), args.timeout)
         statuses = {seed: job.result() for seed, job in jobs.items()}
 

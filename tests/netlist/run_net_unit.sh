@@ -31,14 +31,19 @@ echo "netlist-net: writing Verilog"
 yosys -q -p "read_json $out/exciter.json; write_verilog -noattr $out/net_netlist.v" > "$out/write.log" 2>&1 ||
     fail "Yosys could not write the netlist"
 
-# Build the network bench on the netlist
+# Check that every cell type has a model with behaviour
 # The cell library is read without cells_sim.v, whose DP16KD is an empty
 # black box that reads zero, so the block RAM model here takes its place.
+models=("$cells/common_sim.vh" "$cells/ccu2c_sim.vh" sim/ecp5/IDDRX1F.sv sim/ecp5/ODDRX1F.sv tests/netlist/dp16kd_model.sv)
+echo "netlist-net: cell types and their models"
+python3 tests/netlist/cell_models.py --json "$out/exciter.json" --verilog "$out/net_netlist.v" --top net_top \
+    "${models[@]}" || fail "a cell type of the netlist has no model with behaviour"
+
+# Build the network bench on the netlist
 echo "netlist-net: building the network bench"
 verilator --cc --exe --build -j 4 -O2 -Wno-fatal --top-module net_top -Isim/ecp5 -I"$cells" -Mdir "$out/obj" \
     -CFLAGS "-std=c++17 -O2 -iquote $PWD/tests/spec2/common -iquote $PWD/model/include" \
-    sim/ecp5/models.vlt "$out/net_netlist.v" "$cells/common_sim.vh" "$cells/ccu2c_sim.vh" \
-    sim/ecp5/IDDRX1F.sv sim/ecp5/ODDRX1F.sv tests/netlist/dp16kd_model.sv \
+    sim/ecp5/models.vlt "$out/net_netlist.v" "${models[@]}" \
     "$PWD/model/src/host_link.cpp" "$PWD/tests/spec2/net/tb_spec2_net.cpp" > "$out/build.log" 2>&1 || {
     grep -A4 '%Error' "$out/build.log" | head -30
     fail "the network bench did not build on the netlist"

@@ -36,15 +36,20 @@ echo "netlist: writing Verilog"
 yosys -q -p "read_json $out/exciter.json; write_verilog -noattr $out/exciter_netlist.v" > "$out/write.log" 2>&1 ||
     fail "Yosys could not write the netlist"
 
-# Build the testbench on the netlist with the cell models in place
+# Check that every cell type has a model with behaviour
 # The cell library is read without cells_sim.v, whose DP16KD is an empty
 # black box that reads zero, so tests/netlist/dp16kd_model.sv takes its place.
+models=("$cells/common_sim.vh" "$cells/ccu2c_sim.vh" sim/ecp5/*.sv sim/sram/sram_model.sv tests/netlist/*_model.sv)
+echo "netlist: cell types and their models"
+python3 tests/netlist/cell_models.py --json "$out/exciter.json" --verilog "$out/exciter_netlist.v" --top exciter_short \
+    "${models[@]}" || fail "a cell type of the netlist has no model with behaviour"
+
+# Build the testbench on the netlist with the cell models in place
 echo "netlist: building the testbench"
 verilator --cc --exe --build --timing --no-sched-zero-delay -j 4 --prefix Vtb --top-module tb -Wno-fatal \
     -DTB_NETLIST --timescale 1ns/1ps -Mdir "$out/obj" -I"$cells" -Isim/ecp5 \
     -CFLAGS "-std=c++17 -O2 -I$PWD/tests/top -iquote $PWD/model/include" \
-    sim/ecp5/models.vlt sim/sram/sram_model.vlt "$out/exciter_netlist.v" "$cells/common_sim.vh" "$cells/ccu2c_sim.vh" \
-    sim/ecp5/*.sv sim/sram/sram_model.sv tests/netlist/*_model.sv \
+    sim/ecp5/models.vlt sim/sram/sram_model.vlt "$out/exciter_netlist.v" "${models[@]}" \
     tests/top/tb_exciter.sv tests/top/dac_capture.sv tests/top/rgmii_source.sv tests/top/rgmii_sink.sv \
     tests/top/main.cpp tests/top/harness.cpp tests/top/exciter_cases.cpp "$model_lib" \
     > "$out/build.log" 2>&1 || {
