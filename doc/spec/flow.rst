@@ -196,8 +196,25 @@ section with the helper:
 
 It synthesizes the module with the flow's options, constrains each clock port
 with a pre-pack script, routes the seeds side by side with
-``--out-of-context`` and prints the Fmax of each clock on each seed. It passes
-when seed 1 meets every target and no seed stops with an error.
+``--out-of-context`` and prints the Fmax of each clock on each seed. A seed
+passes when every clock in its report has a target and meets it, and the run
+passes when every seed passes and seed 1 ends without an error.
+
+The mirror, the scheduler and bridge and the sideband generator are routed by
+their own Make recipes and hand their reports to the same judge,
+``flow/ooc/ooc_check.py``, with each report's clocks and targets. Its
+``synth`` command holds Yosys statistics to a unit's budget, with the unit's
+own weights for the LUT count:
+
+.. code-block:: sh
+
+   python3 flow/ooc/ooc_check.py timing build/sched/ooc/regbridge_bbr.seed1.json:clk_bb=133,clk_sys=133
+   python3 flow/ooc/ooc_check.py synth --lut LUT4=1,TRELLIS_DPR16X4=2 --max LUT=3500,DP16KD=36 \
+       build/sched/synth/sched_top.stat
+
+A missing or unreadable report fails, and so does a target clock that the
+report does not time, a clock in the report without a target, and a clock
+constrained to another frequency than its target.
 
 Planted bugs
 ~~~~~~~~~~~~
