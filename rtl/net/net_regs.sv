@@ -168,15 +168,35 @@ module net_regs #(
     wire [31:0] read_value = counter_hit ? {counter_wide ? counter_value[31:16] : 16'd0, counter_value[15:0]}
                                          : register_value;
 
+    // Keep the addresses through rst_sys
+    // These flops have no reset and take their reset values from the
+    // bitstream, so a clk_sys reset or a PLL_S unlock leaves the host's last
+    // write in place. Only a bus write enables them, and the bus masters are
+    // held by rst_sys.
+    initial begin
+        local_mac  = MAC_RESET;
+        local_ip   = IP_RESET;
+        local_port = PORT_RESET;
+    end
+
+    always_ff @(posedge clk) begin
+        if (selected && rb_we) begin
+            case (offset)
+                5'h00:   local_mac[47:32] <= rb_wdata[15:0];
+                5'h01:   local_mac[31:0] <= rb_wdata;
+                5'h02:   local_ip <= rb_wdata;
+                5'h03:   local_port <= rb_wdata[15:0];
+                default: ;
+            endcase
+        end
+    end
+
     // Answer one cycle after the request
     always_ff @(posedge clk or posedge rst) begin
         if (rst) begin
-            rb_ack     <= 1'b0;
-            rb_rdata   <= '0;
-            rb_err     <= 1'b0;
-            local_mac  <= MAC_RESET;
-            local_ip   <= IP_RESET;
-            local_port <= PORT_RESET;
+            rb_ack   <= 1'b0;
+            rb_rdata <= '0;
+            rb_err   <= 1'b0;
         end else begin
             rb_ack   <= selected;
             rb_rdata <= '0;
@@ -184,13 +204,6 @@ module net_regs #(
             if (selected) begin
                 if (rb_we) begin
                     rb_err <= ~writable;
-                    case (offset)
-                        5'h00:   local_mac[47:32] <= rb_wdata[15:0];
-                        5'h01:   local_mac[31:0] <= rb_wdata;
-                        5'h02:   local_ip <= rb_wdata;
-                        5'h03:   local_port <= rb_wdata[15:0];
-                        default: ;
-                    endcase
                 end else begin
                     rb_rdata <= read_value;
                     rb_err   <= ~mapped;

@@ -116,11 +116,24 @@ module time_regs #(
 
     wire keep_past_half = keep_phase >= 32'(SYS_HALF);
 
+    // Keep the free-run setting through rst_sys
+    // Like the port addresses, these flops take their reset values from the
+    // bitstream only, so a clk_sys reset leaves the host's setting in place.
+    initial begin
+        free_run_enable = 1'b1;
+        free_run_timeout = 8'd5;
+    end
+
+    always_ff @(posedge clk_sys) begin
+        if (rb_req && !rb_ack && rb_we && rb_addr == 8'h00) begin
+            free_run_enable <= rb_wdata[1];
+            free_run_timeout <= rb_wdata[15:8];
+        end
+    end
+
     // Register access
     always_ff @(posedge clk_sys or posedge rst_sys) begin
         if (rst_sys) begin
-            free_run_enable <= 1'b1;
-            free_run_timeout <= 8'd5;
             label_seconds <= '0;
             rearm_request <= 1'b0;
             label_request <= 1'b0;
@@ -140,8 +153,6 @@ module time_regs #(
                 if (rb_we) begin
                     case (rb_addr)
                         8'h00: begin
-                            free_run_enable <= rb_wdata[1];
-                            free_run_timeout <= rb_wdata[15:8];
                             if (rb_wdata[0])
                                 rearm_request <= 1'b1;
                         end

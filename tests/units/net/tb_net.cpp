@@ -1108,6 +1108,38 @@ void case_reset_reading(int port) {
 
 }  // namespace
 
+// Case: the written port address kept through rst_sys
+void case_addresses_kept() {
+    std::printf("case addresses_kept\n");
+    Bench bench(50.0, -30.0);
+    start(bench);
+
+    // Move main to a new IP address and UDP port
+    Endpoint moved = port_reset_endpoint(0);
+    moved.ip = 0xC0A80A0Bu;
+    moved.port = 50010;
+    bench.bus(true, 0x0208, moved.ip);
+    bench.bus(true, 0x020C, moved.port);
+
+    // Reset clk_sys alone
+    std::printf("rst_sys after the address write\n");
+    bench.reset(SYS, 300.0);
+    bench.settle();
+    check(bench.read(0x0208) == moved.ip && bench.read(0x020C) == moved.port,
+          "IP_ADDRESS and UDP_PORT keep the written values through rst_sys");
+
+    // Send a request to the written address, then one to the reset address
+    const Endpoint host = host_endpoint(0);
+    const size_t before = bench.request_words.size();
+    bench.send(0, frame_sent(udp_frame(host, moved, request_payload(40, 2)), 0), 30);
+    bench.settle();
+    const size_t after_moved = bench.request_words.size();
+    bench.send(0, frame_sent(udp_frame(host, port_reset_endpoint(0), request_payload(41, 2)), 0), 30);
+    bench.settle();
+    check(after_moved > before, "request to the written address taken after rst_sys");
+    check(bench.request_words.size() == after_moved, "request to the reset address dropped after rst_sys");
+}
+
 int main(int argc, char** argv) {
     Verilated::commandArgs(argc, argv);
     const std::string which = argc > 1 ? argv[1] : "all";
@@ -1115,6 +1147,7 @@ int main(int argc, char** argv) {
     if (which == "all" || which == "overflow") case_overflow();
     if (which == "all" || which == "resets") case_resets();
     if (which == "all" || which == "reply_reset") case_reply_reset();
+    if (which == "all" || which == "addresses_kept") case_addresses_kept();
     if (which == "all" || which == "reply_tx_reset") case_reply_tx_reset();
     if (which == "all" || which == "reply_opens_tx") case_reply_opens_tx();
     if (which == "all" || which == "reset_reading") {
