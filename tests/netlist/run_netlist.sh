@@ -66,4 +66,18 @@ start=$(date +%s)
 status=$?
 cat "$out/$case_name.log"
 echo "netlist: $case_name case took $(( $(date +%s) - start )) s"
-[ "$status" -eq 0 ] || exit 1
+
+# Judge the log against the listed misses
+# The netlist keeps no RTL hierarchy, so the testbench leaves out its probes of
+# the delay lines, the tracker, the pulls and the FM input. The smoke checks
+# that compare those probes with the model cannot run there and must fail, and
+# every other check must pass.
+misses=()
+if [ "$case_name" = smoke ]; then
+    misses=(--miss "pulls of station 0 equal the model"
+            --miss "rate tracker output of station 0 equals the model"
+            --miss "audio at the FM input of station 0 equals the model"
+            --miss "delay-line verdicts fail exactly within the clk_sys outages"
+            --miss "delay line of station 0 plays the tracker sample of DLY_DELAY periods before")
+fi
+python3 tests/netlist/judge_netlist.py "$out/$case_name.log" --status "$status" "${misses[@]}"
