@@ -248,13 +248,20 @@ cases through them without a part in the design.
        on ``clk_sys`` return to their reset values, so the hosts' packets to
        the configured address are dropped and every station goes lost.
      - Medium
-     - None in this change. The mirror covers the ``clk_bb`` blocks only,
-       and the specification now states that the host must rewrite the
-       ``clk_sys`` settings after a ``clk_sys`` reset. Mirroring them needs
-       the mirror in front of the whole fabric, a hold of the router until
-       the write-back ends, and the re-arm and label commands moved out of
-       word 0x0100. Listed in the README.
-     - None (open).
+     - The settings live in ``net_regs`` (MAC, IP address and UDP port of
+       each port) and ``time_regs`` (free-run enable and timeout), and
+       ``rst_sys`` cleared them, which PLL_S unlock and DOMAIN_HOLD bit 1
+       both assert. Mirroring them would have needed the mirror in front of
+       the whole fabric. They now have no reset instead. Their initial values
+       become the flops' REGSET, which the device loads at configuration, and
+       an ECP5 flop holds its value while its clock is slow or stopped. Only
+       a bus write enables them, and every bus master on ``clk_sys`` is held
+       by ``rst_sys``. A write cut by the unlock can leave mixed bits, but it
+       gets no answer, so the host writes it again.
+     - ``make test-net`` case ``addresses_kept`` and ``make test-time``
+       case ``freerun``, which read the written values back after a
+       ``clk_sys`` reset and fail on the old blocks. No top-level case
+       resets ``clk_sys`` after writing either setting.
    * - C4
      - A testbench written from the interface document expects the reset
        value and an answer in the first cycle after ``rst_bb``, and an access

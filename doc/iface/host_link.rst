@@ -424,7 +424,11 @@ reaches it in the frame FIFO, behind the frames that arrived before it.
 Counters of 16 bits read as zero in bits [31:16]. Every access is answered
 in the cycle after ``rb_req``. A write to the address registers takes effect
 from the next frame that the router starts, and a write to a read-only
-register or an unmapped offset ends with ``rb_err``.
+register or an unmapped offset ends with ``rb_err``. The address registers
+(offsets 0x00 to 0x0C) take their reset values only when the device is
+configured and keep the last write through ``rst_sys``. A write that a PLL_S
+unlock cuts gets no answer and can leave a mix of old and new bits, so you
+must write the register again.
 
 .. list-table:: Port registers
    :header-rows: 1

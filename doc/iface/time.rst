@@ -60,7 +60,10 @@ Registers
 
 The time block at 0x0100 runs on ``clk_sys`` and answers while ``clk_bb`` is
 stopped. Values from ``clk_bb`` are copies that age out: TIME_STATUS bit 9
-falls when no copy has arrived for 256 ``clk_sys`` cycles.
+falls when no copy has arrived for 256 ``clk_sys`` cycles. The free-run bits
+of TIME_CONTROL take their reset value only when the device is configured and
+keep the last write through ``rst_sys``, which sends them to ``clk_bb`` again
+when it ends.
 
 .. list-table:: Time registers (offsets within the block)
    :header-rows: 1

@@ -190,12 +190,16 @@ Keeping the carrier on would need every host-written ``clk_bb`` register to
 survive ``rst_bb`` without a write-back, which the register files of the
 units do not do. The README lists it as a known issue.
 
-The mirror covers the ``clk_bb`` blocks only. The host-written registers of
+The mirror covers the ``clk_bb`` blocks only. The host-written settings of
 the ``clk_sys`` blocks (the port addresses at 0x0200 to 0x020C and 0x0280 to
-0x028C, and the free-run setting at 0x0100) return to their reset values with
-``rst_sys``. After a ``clk_sys`` reset you must therefore write them again
-before the streams can reach a port at any other than its reset address. The
-README lists this as a known issue too.
+0x028C, and the free-run setting at 0x0100) need no mirror, because their
+flops have no reset. They take their reset values when the device is
+configured and keep the last write through ``rst_sys`` and a PLL_S unlock.
+Their clock enable comes only from a bus write, and every bus master on
+``clk_sys`` is held by ``rst_sys``, so a slow or stopped ``clk_sys`` cannot
+change them. A write that the unlock cuts is not answered and can leave a mix
+of old and new bits, and you must then write it again, as after any
+unanswered request.
 
 .. list-table:: First access after each reset ends
    :header-rows: 1

@@ -204,7 +204,9 @@ frame in the FIFO is therefore either read whole or dropped whole.
        ``RX_OVERFLOW``. The router and the other port carry on.
    * - ``rst_sys``
      - The router, the framer and both register blocks return to their reset
-       state and the peers are forgotten. Every FIFO of the unit empties.
+       state and the peers are forgotten, but the MAC address, IP address
+       and UDP port of each port keep their last write. Every FIFO of the
+       unit empties.
        ``request_valid`` and ``reply_ready`` are low during the reset, and a
        register access in the first cycle after it is answered in the next
        cycle. The framer takes no reply word, not even a stray one without

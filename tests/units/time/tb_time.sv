@@ -22,6 +22,7 @@ module tb_time;
     reg     ref_enable = 1'b1;
     reg     pps = 1'b0;
     reg     hold_bb = 1'b0;
+    reg     hold_sys = 1'b0;
     integer ref_edges = 0;
     real    ref_first = -1.0;
     real    ref_period = REF_PERIOD;
@@ -71,7 +72,7 @@ module tb_time;
         .rxc_main (clk_tx), .rxc_backup (clk_tx),
         .pll_r_locked (pll_r_locked), .pll_l_locked (pll_l_locked), .pll_s_locked (pll_s_locked),
         .sclk_l_ready (1'b0), .sclk_r_ready (sclk_r_ready),
-        .hold_bb (hold_bb), .hold_sys (1'b0), .hold_sclk_l (1'b0), .hold_sclk_r (1'b0), .hold_tx (1'b0),
+        .hold_bb (hold_bb), .hold_sys (hold_sys), .hold_sclk_l (1'b0), .hold_sclk_r (1'b0), .hold_tx (1'b0),
         .hold_rx_main (1'b0), .hold_rx_backup (1'b0),
         .rst_clocks_r (rst_clocks_r), .rst_clocks_l (rst_clocks_l), .rst_sys_por (rst_sys_por),
         .rst_bb (rst_bb), .rst_sys (rst_sys), .rst_sclk_l (rst_sclk_l), .rst_sclk_r (rst_sclk_r),
@@ -423,6 +424,15 @@ module tb_time;
             check(!bb_parity_odd && !value[6], "free-run start without the parity delay");
             rb_write(8'h08, 32'd1, error);
             check(error, "label refused on air");
+
+            // Reset clk_sys alone and read the free-run setting back
+            hold_sys = 1'b1;
+            #(2000.0);
+            hold_sys = 1'b0;
+            wait (!rst_sys);
+            #(200.0);
+            rb_access(1'b0, 8'h00, 0, value, error);
+            check(!error && value == 32'h0000_0202, $sformatf("free-run setting kept through rst_sys, read 0x%08h", value));
         end else if (case_name == "refloss") begin
             label_next(9000);
             check_labels = 1'b1;
