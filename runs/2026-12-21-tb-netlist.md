@@ -234,3 +234,112 @@ The netlist of the head, with the delay path, the control unit and the
 mirror, has not been simulated. Its multipliers in the delay line and any
 registered multiplier mode would also need the MULT18X18D model of
 `tests/netlist` to cover them, which was not checked.
+
+## Netlist of the head
+
+`make netlist-smoke` ran in this worktree on the RTL and testbench of commit
+`923ddf1`, which has the delay path (with the SRAM model behind the pads), the
+control unit and the configuration mirror. It ran from 21:09 to 22:43 (94 min)
+on a machine shared with other builds (load 16 to 21 on 15 cores). Synthesis
+took 8 min, the Verilator build of the 76 MB netlist 22 min and the smoke case
+62 min.
+
+```
+      126   DP16KD
+    35012   LUT4
+       90   MULT18X18D
+    44146   TRELLIS_FF
+```
+
+The DAC words of all four stations equal the model, every request is
+answered and the SRAM model sees no error:
+
+```
+pass  SRAM model saw no contention, unknown input or timing error: 0 errors (0 contention, 0 unknown, 0 timing), 3524 reads, 3684 writes
+pass  every register request answered: 7 of 7
+      station 0: aligned, delay 8 + -0.001 periods, 786433 compared, 0 differ
+      station 3: aligned, delay 8 + -0.001 periods, 786433 compared, 0 differ
+pass  every sample of every station equals the model
+FAIL  pulls of station 0 equal the model: 0 RTL and 1492 model events, 0 differ
+FAIL  rate tracker output of station 0 equals the model: 0 compared, 0 differ
+FAIL  audio at the FM input of station 0 equals the model: 0 compared, 0 differ
+FAIL  delay-line verdicts fail exactly within the clk_sys outages: 0 outages, 0 periods, 0 failed, 0 inside an outage (0 not failed), 0 failed away from one
+FAIL  delay line of station 0 plays the tracker sample of DLY_DELAY periods before
+34 passed, 5 failed
+```
+
+### Cause of the five failures
+
+The five failed checks came with the delay path and compare points inside
+the design with the model: the pulls of the scheduler, the tracker output,
+the audio at the FM input and the delay-line verdicts of each period. The
+testbench takes them from RTL probes, which it leaves out when it builds on
+the netlist (`TB_NETLIST`), because the flattened netlist keeps only some of
+those names (`u_top.pull_left` and `u_top.audio_left` survive, the delay
+line's `phase`, `in_period`, `write_done` and `in_set`, `audio_valid` and
+`pull_status` do not). The checks therefore see no events and fail, as a check
+that cannot run must. The netlist itself is not at fault. The end-to-end
+comparison of every DAC word, which these points feed, passes.
+
+`tests/netlist/judge_netlist.py` now judges the log. The five checks are
+listed misses of the smoke case on the netlist. The run passes only if exactly
+those five fail, every other check passes and the summary agrees with the
+FAIL lines. It fails on a log with an unlisted failure (`check failed: every
+sample of every station equals the model`), on one where a listed check
+passes (`listed miss did not fail, so the list is out of date`) and on a log
+cut before its summary.
+
+### Cell types and their models
+
+`tests/netlist/cell_models.py` lists every cell type of the netlist with the
+file that models it and fails on a type without a model or with a black box.
+`make netlist-smoke` and `make netlist-net` run it before they build. On the
+head netlist:
+
+| Cell | Count | Model |
+|---|---|---|
+| `$_TBUF_` | 39 | `tests/netlist/tbuf_model.sv` |
+| `$scopeinfo` | 3 | not written to the simulation netlist |
+| CCU2C | 10,462 | Yosys `ccu2c_sim.vh` |
+| CLKDIVF | 2 | `sim/ecp5/CLKDIVF.sv` |
+| DP16KD | 126 | `tests/netlist/dp16kd_model.sv` |
+| ECLKSYNCB | 2 | `sim/ecp5/ECLKSYNCB.sv` |
+| EHXPLLL | 3 | `sim/ecp5/EHXPLLL.sv` |
+| IDDRX1F | 46 | `sim/ecp5/IDDRX1F.sv` |
+| IDDRX2F | 1 | `sim/ecp5/IDDRX2F.sv` |
+| LUT4 | 35,012 | Yosys `common_sim.vh` |
+| MULT18X18D | 90 | `tests/netlist/mult18x18d_model.sv` |
+| ODDRX1F | 78 | `sim/ecp5/ODDRX1F.sv` |
+| ODDRX2F | 20 | `sim/ecp5/ODDRX2F.sv` |
+| TRELLIS_DPR16X4 | 466 | Yosys `common_sim.vh` |
+| TRELLIS_FF | 44,146 | Yosys `common_sim.vh` |
+
+Given the library's `cells_sim.v` instead, it fails DP16KD (`is an empty
+box`) and MULT18X18D (`no model`). The 126 DP16KD are 62 of 18 bits, 32 of 9
+bits and 32 of 36 bits, 23 with initial contents and 20 with a synchronous
+read clear, all without output registers and with chip select decode `0b000`,
+which the model covers. All 90 MULT18X18D have every register bypassed and use
+only the P outputs (no C input, cascade or bypass). 89 multiply signed by
+signed and one unsigned by unsigned.
+
+### Multiplier model check
+
+The multiplier model had only run inside whole-netlist cases. `make
+test-netlist-mult` (CI) now checks it as `test-netlist-bram` checks the block
+RAM. It synthesizes the image's product shapes with `flow/synth.tcl` (18 x 18
+signed, signed by a zero-extended gain, 17 x 17 unsigned, 18 x 18 unsigned,
+signed by a 10-bit fraction, 8 x 18 as in the packed slopes, an unregistered
+product and a 24 x 20 product split over four cells, 11 MULT18X18D with all
+four sign settings) and compares the netlist on the model with the RTL.
+
+```
+mult: synthesis gave 11 MULT18X18D
+pass  MULT18X18D model equals the RTL on 49999 cycles
+1 passed, 0 failed
+```
+
+| Model under test | Cycles that differ |
+|---|---|
+| `tests/netlist/mult18x18d_model.sv` | 0 of 49,999 |
+| SIGNEDB ignored (B always signed) | 28,018 of 49,999 |
+| empty box (outputs undriven) | 47,855 of 49,999 |
