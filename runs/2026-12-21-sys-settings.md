@@ -16,7 +16,10 @@ because it also follows PLL_S.
 The flops now have no reset. An `initial` block gives their reset values,
 which Yosys turns into each flop's REGSET (checked on a small block:
 `TRELLIS_FF` with `REGSET` equal to the initial bit and `LSR` tied to 0), and
-the device loads those at configuration. An ECP5 flop holds its value while
+the device loads those at configuration. In the whole-image netlist of the
+tb-netlist record (commit `f0e3562`), the 32 flops of `local_ip` in each port
+and the free-run flops have `LSR` tied to 0 and `REGSET` from their initial
+value (`free_run_enable` SET). An ECP5 flop holds its value while
 its clock runs slow or stops, and these flops load only on a bus write.
 `reg_fabric` drives `target_req` from flops that `rst_sys` clears, and the
 time block decodes its write from the same request, so no write reaches the
