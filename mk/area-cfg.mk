@@ -35,15 +35,16 @@ $(CFG)/synth/cfg_mirror.json: $(call stamp,cfg-synth,$(CFG_RTL) mk/area-cfg.mk)
 	  synth_ecp5 -top cfg_mirror -json $@; tee -q -o $(@D)/cfg_mirror.stat stat"
 
 synth-cfg: $(CFG)/synth/cfg_mirror.json
-	$(PYTHON) tests/units/cfg/ooc_check.py synth $(CFG)/synth/cfg_mirror.stat
+	$(PYTHON) flow/ooc/ooc_check.py synth --lut LUT4=1,TRELLIS_DPR16X4=2 --exact DP16KD=1 $(CFG)/synth/cfg_mirror.stat
 
 ooc-cfg: synth-cfg
 	@mkdir -p $(CFG)/ooc
+	rm -f $(CFG)/ooc/seed*.json
 	for seed in $(CFG_SEEDS); do \
 	  timeout 1800 nextpnr-ecp5 --85k --package CABGA381 --speed 8 --placer static --out-of-context \
 	    --json $(CFG)/synth/cfg_mirror.json --freq 133 --seed $$seed \
 	    --report $(CFG)/ooc/seed$$seed.json --log $(CFG)/ooc/seed$$seed.log > /dev/null 2>&1 & \
 	done; wait
-	$(PYTHON) tests/units/cfg/ooc_check.py timing $(foreach seed,$(CFG_SEEDS),$(CFG)/ooc/seed$(seed).json:133)
+	$(PYTHON) flow/ooc/ooc_check.py timing $(foreach seed,$(CFG_SEEDS),$(CFG)/ooc/seed$(seed).json:clk_sys=133)
 
 RELEASE_TARGETS += ooc-cfg
