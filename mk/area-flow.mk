@@ -190,7 +190,7 @@ CI_TARGETS += flow-selftest
 # image (167 MHz) on both sides, three seeds each.
 ooc-common: $(FLOW)/ooc/common.pass
 
-$(FLOW)/ooc/common.pass: $(call stamp,flow-ooc-common,$(COMMON_RTL) flow/ooc/common.py)
+$(FLOW)/ooc/common.pass: $(call stamp,flow-ooc-common,$(COMMON_RTL) flow/ooc/common.py flow/ooc/ooc_check.py)
 	$(PYTHON) flow/ooc/common.py --top async_fifo --param WIDTH=36 --param DEPTH_LOG2=9 \
 	    --clock wclk=167 --clock rclk=167 --seeds 3 --out $(FLOW)/ooc/async_fifo $(COMMON_RTL)
 	$(PYTHON) flow/ooc/common.py --top handshake_xfer --param WIDTH=32 \
@@ -202,8 +202,10 @@ CI_TARGETS += ooc-common
 # Planted bugs
 # The table is committed before any run. Every active row is planted in its
 # own copy of the tree and must be caught by the check that the row names.
+# A check may take an hour, because the control bench alone took 943 s and
+# 1,551 s to build in a copy during clean CI runs beside other work.
 mutants: $(FLOW)/ports.json
 	$(PYTHON) tools/mutate/run.py --table tests/cases/mutants/table.csv --work $(abspath $(FLOW))/mutants \
-	    --netlist $(abspath $(FLOW))/ports.json --jobs 10
+	    --netlist $(abspath $(FLOW))/ports.json --jobs 10 --timeout 3600
 
 CI_TARGETS += mutants

@@ -54,26 +54,30 @@ $(SCHED)/synth/%.json: $(call stamp,sched-synth,$(SCHED_RTL) mk/area-sched.mk)
 	  synth_ecp5 -top $* -json $@; tee -q -o $(@D)/$*.stat stat"
 
 synth-sched: $(foreach top,$(SCHED_TOPS),$(SCHED)/synth/$(top).json)
-	$(PYTHON) tests/units/sched/ooc_check.py synth $(foreach top,$(SCHED_TOPS),$(SCHED)/synth/$(top).stat)
+	$(PYTHON) flow/ooc/ooc_check.py synth --lut LUT4=1,TRELLIS_DPR16X4=2 --max LUT=3500,DP16KD=36,MULT18X18D=0 \
+	  $(foreach top,$(SCHED_TOPS),$(SCHED)/synth/$(top).stat)
 
 # Out-of-context place and route with a third of margin on each clock
-SCHED_FREQ_sched_top     := 82
-SCHED_FREQ_regbridge     := 133
-SCHED_FREQ_regbridge_bbr := 133
+# The seeds of one top run side by side and the tops one after another, so
+# that no more than three nextpnr runs share the machine.
+SCHED_CLOCKS_sched_top     := clk_bb=82
+SCHED_CLOCKS_regbridge     := clk=133
+SCHED_CLOCKS_regbridge_bbr := clk_bb=133,clk_sys=133
 
 SCHED_SEEDS := 1 2 3
 
 ooc-sched: $(foreach top,$(SCHED_TOPS),$(SCHED)/synth/$(top).json)
 	@mkdir -p $(SCHED)/ooc
+	rm -f $(SCHED)/ooc/*.seed*.json
 	for top in $(SCHED_TOPS); do \
 	  case $$top in sched_top) freq=82 ;; *) freq=133 ;; esac; \
 	  for seed in $(SCHED_SEEDS); do \
 	    timeout 3600 nextpnr-ecp5 --85k --package CABGA381 --speed 8 --placer static --out-of-context \
 	      --json $(SCHED)/synth/$$top.json --freq $$freq --seed $$seed \
 	      --report $(SCHED)/ooc/$$top.seed$$seed.json --log $(SCHED)/ooc/$$top.seed$$seed.log > /dev/null 2>&1 & \
-	  done; \
-	done; wait
-	$(PYTHON) tests/units/sched/ooc_check.py timing \
-	  $(foreach top,$(SCHED_TOPS),$(foreach seed,$(SCHED_SEEDS),$(SCHED)/ooc/$(top).seed$(seed).json:$(SCHED_FREQ_$(top))))
+	  done; wait; \
+	done
+	$(PYTHON) flow/ooc/ooc_check.py timing \
+	  $(foreach top,$(SCHED_TOPS),$(foreach seed,$(SCHED_SEEDS),$(SCHED)/ooc/$(top).seed$(seed).json:$(SCHED_CLOCKS_$(top))))
 
 RELEASE_TARGETS += ooc-sched

@@ -57,7 +57,9 @@ test-top: $(TB_BUILD)/selfcheck/Vtb $(TB_BUILD)/exciter/Vtb
 	    --jobs $(TB_JOBS) --timeout $(TB_TIMEOUT) \
 	    --binary selfcheck=$(TB_BUILD)/selfcheck/Vtb --binary exciter=$(TB_BUILD)/exciter/Vtb
 
-CI_TARGETS += test-top
+# The exciter cases set the length of CI with synthesis, so test-top goes
+# first and make starts it before the short stages
+CI_TARGETS := test-top $(CI_TARGETS)
 
 # Cases that take too long for CI
 .PHONY: test-top-release
@@ -112,6 +114,14 @@ test-netlist-bram: $(call stamp,tb-netlist-bram,$(wildcard tests/netlist/bram/*)
 	tests/netlist/bram/run_bram_check.sh $(BUILD)/netlist-bram
 
 CI_TARGETS += test-netlist-bram
+
+# MULT18X18D model of the netlist runs against the RTL
+.PHONY: test-netlist-mult
+test-netlist-mult: $(call stamp,tb-netlist-mult,$(wildcard tests/netlist/mult/*) tests/netlist/mult18x18d_model.sv \
+                   flow/synth.tcl mk/area-tb.mk)
+	tests/netlist/mult/run_mult_check.sh $(BUILD)/netlist-mult
+
+CI_TARGETS += test-netlist-mult
 
 # Network bench on the Ethernet unit netlist
 .PHONY: netlist-net

@@ -36,15 +36,20 @@ echo "netlist: writing Verilog"
 yosys -q -p "read_json $out/exciter.json; write_verilog -noattr $out/exciter_netlist.v" > "$out/write.log" 2>&1 ||
     fail "Yosys could not write the netlist"
 
-# Build the testbench on the netlist with the cell models in place
+# Check that every cell type has a model with behaviour
 # The cell library is read without cells_sim.v, whose DP16KD is an empty
 # black box that reads zero, so tests/netlist/dp16kd_model.sv takes its place.
+models=("$cells/common_sim.vh" "$cells/ccu2c_sim.vh" sim/ecp5/*.sv sim/sram/sram_model.sv tests/netlist/*_model.sv)
+echo "netlist: cell types and their models"
+python3 tests/netlist/cell_models.py --json "$out/exciter.json" --verilog "$out/exciter_netlist.v" --top exciter_short \
+    "${models[@]}" || fail "a cell type of the netlist has no model with behaviour"
+
+# Build the testbench on the netlist with the cell models in place
 echo "netlist: building the testbench"
 verilator --cc --exe --build --timing --no-sched-zero-delay -j 4 --prefix Vtb --top-module tb -Wno-fatal \
     -DTB_NETLIST --timescale 1ns/1ps -Mdir "$out/obj" -I"$cells" -Isim/ecp5 \
     -CFLAGS "-std=c++17 -O2 -I$PWD/tests/top -iquote $PWD/model/include" \
-    sim/ecp5/models.vlt sim/sram/sram_model.vlt "$out/exciter_netlist.v" "$cells/common_sim.vh" "$cells/ccu2c_sim.vh" \
-    sim/ecp5/*.sv sim/sram/sram_model.sv tests/netlist/*_model.sv \
+    sim/ecp5/models.vlt sim/sram/sram_model.vlt "$out/exciter_netlist.v" "${models[@]}" \
     tests/top/tb_exciter.sv tests/top/dac_capture.sv tests/top/rgmii_source.sv tests/top/rgmii_sink.sv \
     tests/top/main.cpp tests/top/harness.cpp tests/top/exciter_cases.cpp "$model_lib" \
     > "$out/build.log" 2>&1 || {
@@ -61,4 +66,21 @@ start=$(date +%s)
 status=$?
 cat "$out/$case_name.log"
 echo "netlist: $case_name case took $(( $(date +%s) - start )) s"
-[ "$status" -eq 0 ] || exit 1
+
+# Judge the log against the listed misses
+# The netlist keeps no RTL hierarchy, so the testbench leaves out its probes of
+# the delay lines, the tracker, the pulls and the FM input. The smoke checks
+# that compare those probes with the model cannot run there and must fail, and
+# every other check must pass.
+misses=()
+if [ "$case_name" = smoke ]; then
+    for station in 0 1 2 3; do
+        misses+=(--miss "pulls of station $station equal the model"
+                 --miss "rate tracker output of station $station equals the model"
+                 --miss "audio at the FM input of station $station equals the model")
+    done
+    misses+=(--miss "DLY_STATUS unwritten bit of the model equals the RTL's"
+             --miss "delay-line verdicts fail exactly within the clk_sys outages"
+             --miss "delay line of station 0 plays the tracker sample of DLY_DELAY periods before")
+fi
+python3 tests/netlist/judge_netlist.py "$out/$case_name.log" --status "$status" "${misses[@]}"

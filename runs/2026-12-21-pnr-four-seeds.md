@@ -262,3 +262,6 @@ more. The placement picture of the committed seed is
   in one `clk_sys` cycle. No RTL was changed.
 - The bridge region's effect was not separated from that of the receive
   regions and the restart fix, which came in the same run.
+- Run 3 used the RTL of 68015fe. The RTL merged from main after it changes
+  `rtl/net/net_regs.sv`, `rtl/sched/sched_audio.sv` and
+  `rtl/time/time_regs.sv`, and that RTL has not been placed and routed.
