@@ -240,7 +240,11 @@ block (10.12 ns, 7.93 ns of routing). The receive FIFO path limited no seed.
 Every other clock met on every routed seed, with `sclk_l` at 150.74 MHz or
 more, `clk_tx` at 143.06 MHz or more and both receive clocks at 164.18 MHz or
 more. The placement picture of the committed seed is
-`runs/2026-12-21-pnr-four-seeds.png`.
+`runs/2026-12-21-pnr-four-seeds.png`, four pixels to a tile with the
+multiplier rows in brown and the EBR rows in blue. The delay path is red
+(17,590 cells, along the top), stations 0 to 3 are green, blue, yellow and
+orange, the sideband generator purple, the Ethernet core cyan, the scheduler
+magenta, the control unit pink and the bridge teal.
 
 ## Not done or not checked
 
