@@ -63,7 +63,7 @@ the run used that commit's RTL, possibly with a later testbench.
 | `reset-tx` | The reply to the request that releases `clk_tx` is answered (28 passed); the network case `reply_opens_tx` fails on the old framer | 677f0a1 | runs/2026-12-21-net-reply-queue.md |
 | Time base re-arm without a new label | Restarts at the site second; `rearm_late` (PPS lost for 258 s) takes the keeper's count | see record | runs/2026-12-21-time-rearm.md |
 | 534 and 640 carriers at the top level | `carriers-hd` and `carriers-640` equal the model on every word of all four DACs; host traffic of one port at 640 carriers 40.96 Mb/s, 4.10 % of a gigabit port | fcb183d | runs/2026-12-21-top-640.md |
-| Netlist smoke test | On the netlist of the head (with the delay path, the control unit and the mirror, 126 DP16KD and 90 MULT18X18D), the smoke case answers 7 of 7 requests, every DAC word of all four stations equals the model (786,433 each) and the SRAM model sees no error, 34 checks passing; the five checks that read RTL probes cannot run on the netlist and are listed misses. Every cell type of the netlist has a model with behaviour, and the DP16KD and MULT18X18D models equal the RTL in CI (`test-netlist-bram`, `test-netlist-mult`, which fails on a model that ignores SIGNEDB); the Ethernet unit's netlist passes the network bench (603 checks) | 923ddf1, 2360ab4 | runs/2026-12-21-tb-netlist.md |
+| Netlist smoke test | On the netlist of the merged head (with the delay path, the control unit and the mirror, 126 DP16KD and 90 MULT18X18D), the smoke case answers 7 of 7 requests, every DAC word of all four stations equals the model (786,433 each) and the SRAM model sees no error, 34 checks passing; the 15 checks that read RTL probes cannot run on the netlist and are listed misses. Every cell type of the netlist has a model with behaviour, and the DP16KD and MULT18X18D models equal the RTL in CI (`test-netlist-bram`, `test-netlist-mult`, which fails on a model that ignores SIGNEDB); the Ethernet unit's netlist passes the network bench (603 checks) | f0e3562 | runs/2026-12-21-tb-netlist.md |
 | Four-state run after reset (Icarus) | No x or z on any output, planted x reported | see record | runs/2026-12-21-tb-fourstate.md |
 | Murphi models | Eight configurations pass (the configuration mirror and the delay-path tags among them) and three planted delay-tag rules fail; largest 6,255,461 states in 122 s | 1f06837, 4c43131, 6a0ae9b | runs/2026-12-21-murphi-models.md, runs/2026-12-21-cfg-model.md, runs/2026-12-21-murphi-delay-tags.md |
 | Out-of-context timing of the earlier units | Upconverter `clk_bb` 155 to 173 MHz, `sclk` 351 to 404 MHz; sideband generator 110.9 to 117.0 MHz; FM 116.7 to 117.5 MHz; combiner 125.5 to 128.8 MHz; scheduler and bridge `clk_bb` 84.6 to 94.6, `clk_sys` 151.0 to 158.7 MHz; rate tracker 98.1 to 101.1 MHz; Ethernet `rxc` 199.1, `clk_tx` 174.8, `clk_sys` 138.3 MHz or more | per record | runs/2026-12-21-*-ooc*.md, runs/2026-12-21-net-reset-fixes.md |
@@ -78,7 +78,7 @@ the run used that commit's RTL, possibly with a later testbench.
 | --- | --- |
 | Place and route, seeds 1 and 2 | Seeds 1 and 2 of the full design were still routing when this state was landed, so two of the four seeds have no figures, and the margin of seed 3 is 0.4 % on `clk_bb` and 0.1 % on `clk_sys`. `make release` as one target was not run (runs/2026-12-21-pnr-congestion.md). |
 | CI time | The clean-clone CI of f7f58ff passed every stage in 3,116 s (52 min), well over the twenty-minute aim: `drift-ci` alone took 2,667 s for its 25 M `clk_bb` cycles (delay held within -391 to +543 ticks of its nominal 64,576 over 17,216 periods) beside four place-and-route runs. The clean CI of 4ec9761 had failed on three points, all fixed in f7f58ff (runs/2026-12-21-ci-time.md). |
-| Netlist smoke case of the head | The smoke case passes on the head netlist with five listed misses: the pulls, the tracker output, the FM input and the delay-line verdicts are compared with the model on the RTL only, because the netlist lacks the probes that those checks read. Only the short-second netlist (`exciter_short`) is simulated, not the image with 61,440,000 ticks a second (runs/2026-12-21-tb-netlist.md). |
+| Netlist smoke case of the head | The smoke case passes on the head netlist with 15 listed misses: the pulls, the tracker output and the FM input of each station, the DLY_STATUS bit and the delay-line verdicts are compared with the model on the RTL only, because the netlist lacks the probes that those checks read. Only the short-second netlist (`exciter_short`) is simulated, not the image with 61,440,000 ticks a second, and no reset case runs on it (runs/2026-12-21-tb-netlist.md). |
 | Resources over the estimates | After packing, the whole design takes 63,980 of 83,640 logic cells (76 %), or about 59,100 LUT sites (LUT4, two per CCU2C, six per DPR16X4) against the plan's 54,200, with 126 DP16KD and 90 MULT18X18D. Over their unit estimates: the delay path 10,405 LUT sites against 6,600 (each station 2,432 against 1,300, because the delay line and its register block come on top of the 1,468-LUT tracker), the control unit 2,814 against 2,600, Ethernet 4,951 against 4,800, scheduler and bridge 3,718 against 3,500, FM 2,609 against 2,600 (runs/2026-12-21-dly-ooc.md, runs/2026-12-21-ctl-ooc.md). |
 | Drift cases at +-100 ppm | `drift-release-plus` and `drift-release-minus` (50,000 samples, 66 M `clk_bb` cycles each) are in the release list but have not been run; each needs about two hours here. The +-250 ppm cases have run (above). |
 | SRAM verdicts in the model | The chain model takes the SRAM's part of each delay-line verdict (missed write, late read) from the RTL through a testbench probe, checked against the outage window of the specification; it does not predict from ticks which periods a `clk_sys` outage costs (runs/2026-12-21-model-delay.md). `reset-sys` meets no SRAM access, so only `oscillator-stop` covers an outage in mid-traffic, and a change of `DLY_DELAY` on air runs in the unit bench and the model test only. |

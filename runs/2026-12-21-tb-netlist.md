@@ -343,3 +343,52 @@ pass  MULT18X18D model equals the RTL on 49999 cycles
 | `tests/netlist/mult18x18d_model.sv` | 0 of 49,999 |
 | SIGNEDB ignored (B always signed) | 28,018 of 49,999 |
 | empty box (outputs undriven) | 47,855 of 49,999 |
+
+## Merged head with the listed misses
+
+After main was merged into this branch (commit `f0e3562`: the pull reader and
+slot table fixes, and the `clk_sys` settings of runs/2026-12-21-sys-settings.md),
+`make netlist-smoke` ran again from a fresh synthesis, from 23:00 to 00:47
+(108 min) in this worktree. Synthesis with the rebuild of the model library
+took 18 min, the Verilator build 28 min and the smoke case 60 min. The merged
+testbench compares the pulls, the tracker output and the FM input of all four
+stations and the DLY_STATUS bit through RTL probes as well, so the smoke case
+has 15 listed misses on the netlist. The cell list was the same as above
+(14 types, each with a model), with 35,085 LUT4, 10,463 CCU2C and 44,157
+TRELLIS_FF.
+
+```
+pass  SRAM model saw no contention, unknown input or timing error: 0 errors (0 contention, 0 unknown, 0 timing), 3524 reads, 3684 writes
+pass  every register request answered: 7 of 7
+      station 0: aligned, delay 8 + -0.001 periods, 786433 compared, 0 differ
+      station 3: aligned, delay 8 + -0.001 periods, 786433 compared, 0 differ
+pass  every sample of every station equals the model
+FAIL  DLY_STATUS unwritten bit of the model equals the RTL's: 0 periods compared, 0 set, 0 differ
+34 passed, 15 failed
+netlist: smoke case took 3612 s
+netlist: listed miss failed as expected: pulls of station 3 equal the model
+netlist: listed miss failed as expected: delay line of station 0 plays the tracker sample of DLY_DELAY periods before
+1 passed, 0 failed
+```
+
+| Netlist | Requests answered | DAC words equal to the model | Checks | Verdict |
+|---|---|---|---|---|
+| `02d82e1`, before the delay path | 7 of 7 | 786,433 of 786,433 on each DAC | 31 passed | pass |
+| `923ddf1`, head before the merge | 7 of 7 | 786,433 of 786,433 on each DAC | 34 passed, 5 failed, all five probe checks | pass under the judge |
+| `f0e3562`, merged head | 7 of 7 | 786,433 of 786,433 on each DAC | 34 passed, 15 failed, all fifteen probe checks | pass |
+
+No fault of the RTL was found on the netlist.
+
+## Failed and not checked, head netlist
+
+The fifteen probe checks (pulls, tracker output and FM input of each station,
+the DLY_STATUS bit, the delay-line verdicts and the line lag) do not run on
+the netlist, so those points are compared with the model on the RTL only.
+The check `unwritten periods of the model equal the RTL's` passes on the
+netlist without a single RTL verdict, because the smoke case has no unwritten
+period, so it says nothing there. Only the short-second top `exciter_short`
+was simulated, not the image with 61,440,000 ticks a second, and no reset case
+ran on the netlist. The ROM contents of the image are covered by the DAC
+comparison, not by a check of their own. Both runs used this worktree, not a
+clean export, and the branch was merged with main again after the second run
+without a third.
