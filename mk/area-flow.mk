@@ -28,11 +28,13 @@ FLOW_RELATED := clk_det:clk_bb clk_bb:clk_det clk_bb:sclk_l clk_bb:sclk_r sclk_l
 PNR_SEEDS := 4 1 2 3
 PNR_TIMEOUT := 10800
 PNR_PRE_PLACE := $(wildcard constraints/floorplan.py)
-# Route with timing-driven rip-up, which closed clk_sys on seed 1 where the
-# plain router and router2 did not (run 2026-12-21-pnr-router-options).
+# Route without timing-driven rip-up. On the full design its first rip-up
+# clears the router's congestion history, and seeds 1 and 2 then swung around
+# 6,300 queued arcs for hours after their first complete routing
+# (run 2026-12-21-pnr-four-seeds).
 # The heap placer spread the full design but lost half of clk_sys in its
 # placement estimate, so the static placer stays (run 2026-12-21-pnr-congestion).
-PNR_COMMAND = $(NEXTPNR) --json $(FLOW)/exciter.json --lpf $(FLOW_LPF) --placer static --tmg-ripup \
+PNR_COMMAND = $(NEXTPNR) --json $(FLOW)/exciter.json --lpf $(FLOW_LPF) --placer static \
               $(if $(PNR_PRE_PLACE),--pre-place $(PNR_PRE_PLACE))
 
 COMMON_RTL := $(sort $(wildcard rtl/common/*.sv))
@@ -200,8 +202,10 @@ CI_TARGETS += ooc-common
 # Planted bugs
 # The table is committed before any run. Every active row is planted in its
 # own copy of the tree and must be caught by the check that the row names.
+# A check may take an hour, because the control bench alone took 943 s and
+# 1,551 s to build in a copy during clean CI runs beside other work.
 mutants: $(FLOW)/ports.json
 	$(PYTHON) tools/mutate/run.py --table tests/cases/mutants/table.csv --work $(abspath $(FLOW))/mutants \
-	    --netlist $(abspath $(FLOW))/ports.json --jobs 10
+	    --netlist $(abspath $(FLOW))/ports.json --jobs 10 --timeout 3600
 
 CI_TARGETS += mutants

@@ -170,11 +170,17 @@ its output at tick 1,216 of the period, 576 ticks after the tracker's
 ``RT_TARGET_DELAY`` + 1,280 x ``DLY_DELAY`` + 576 = 64,576 ticks, and every
 block must lie within one 48 kHz sample (1,280 ticks) of it.
 
-Station 0 is also compared step by step with the model: its pulls and
-answers, the rate tracker's output, the delay line's output and the lag
-between the two (exactly ``DLY_DELAY`` periods at full gain). The plusarg
-``+plant=delay,verdict,pull,tracker`` corrupts the records behind these
-checks after the run, so that you can see each of them fail.
+Every station is also compared step by step with the model: its pulls and
+answers, the rate tracker's output and the delay line's output. A pull
+answer must match in tick and status, its stamp only with status 1 or 2 and
+its sample only with status 2, because the pull interface leaves the rest
+free, and both sides must make the same number of pulls from the start to the
+end of the window. Bit 2 of each line's ``DLY_STATUS`` is compared with the
+model five ticks after every verdict. For station 0 the lag between the
+tracker and the line output must be exactly ``DLY_DELAY`` periods at full
+gain. The plusarg ``+plant=delay,verdict,pull,tracker`` corrupts the records
+of station 0 behind these checks after the run, so that you can see each of
+them fail.
 
 DAC lane checks
 ~~~~~~~~~~~~~~~
@@ -247,8 +253,8 @@ start edge or the PPS position fails.
    * - lost
      - both ports silent for 0.4 s
      - carrier kept, audio and sidebands as the model conceals them
-   * - reset-bb (release run), reset-sys, reset-sclk-l, reset-sclk-r,
-       reset-tx, reset-rx-main, reset-rx-backup
+   * - reset-bb, reset-sys, reset-sclk-l, reset-sclk-r, reset-tx,
+       reset-rx-main, reset-rx-backup
      - one domain held through register 0x0008 for 0.05 s, then released
        by a request that reads registers of known value in the same packet
        (table below). The host writes no register after a ``clk_bb`` reset
@@ -310,9 +316,12 @@ start edge or the PPS position fails.
 
 Every case compares the window from 5.2 s to 5.8 s. A case that restarts the
 datapath (reset-bb, restart-reference) needs four more PPS edges, so it runs
-to 9.9 s, compares from 9.3 s and belongs to the release run
-(``make test-top-release``, cases in ``tests/cases/top/release.txt``) together
-with a third fresh start.
+to 9.9 s and compares from 9.3 s. Alone it takes about one and a half times
+as long as a fork of the other cases, and the common fork sets the length of
+CI, so it belongs to the release run (``make test-top-release``, cases in
+``tests/cases/top/release.txt``) together with a third fresh start. CI covers
+the rule behind its failure in the scheduler model test and compares the
+pulls of every station in every case.
 
 The studio-drift run covers little drift (100 ppm over 1.8 short seconds is
 0.09 of a sample). The drift cases run long enough for the delay loop to
@@ -321,6 +330,17 @@ together with ``drift-release-plus`` and ``drift-release-minus`` (100 ppm
 either way over 50,000 samples). The planted fault that freezes the rate
 tracker's loop (row 16 of the planted-bug table) is checked by
 ``drift-plus`` in ``make mutants-release``.
+
+CI keeps the tracker's limit in the drift bench (``make test-drift``), at the
+scope of the delay path. The bench contains ``dly_top`` with the SRAM model,
+and the model's studio stream and jitter-buffer reader answer the pulls of the
+four stations. Stations 0 and 2 run at +250 ppm and stations 1 and 3 at
+-250 ppm for 17,600 periods with ``DLY_DELAY`` at 40. Every output must equal
+the tracker model's sample of ``DLY_DELAY`` periods earlier, and its delay,
+measured from the tone phase against the studio stamps, must stay within one
+sample. A station measured over fewer than four samples of slip fails. The
+bench is built a second time with row 16 planted, and that build must fail the
+delay check. The scheduler and the rest of the image are not in the bench.
 
 Harness self-check
 ~~~~~~~~~~~~~~~~~~
@@ -400,9 +420,15 @@ Results
        to the model
      - 2026-12-21-net-reply-queue
    * - Top-level release cases
-     - start-phases-5, reset-bb and restart-reference match the model on
-       every word after the start or restart, with a delay of 8 periods
+     - start-phases-5 matches the model on every word after the start, with
+       a delay of 8 periods
      - 2026-12-21-tb-top-cases
+   * - Top-level restarts with the delay path in
+     - reset-bb (seeds 1 and 4) and restart-reference match the model on
+       every word of all four DACs after the restart, with a delay of 8
+       periods, and every CI case passes with the pulls, tracker output and
+       FM input of every station compared
+     - 2026-12-21-top-restart-fix
    * - Top-level cases with 534 and 640 carriers
      - every word of all four DACs equal to the model, host traffic of
        640 carriers 4.10 % of one gigabit port
@@ -421,3 +447,8 @@ Results
    * - Harness self-check
      - three planted faults caught
      - 2026-12-21-tb-harness
+   * - Drift bench at +-250 ppm
+     - delay within -0.301 to +0.294 samples over 17,600 periods, every
+       output equal to the model; with row 16 planted, -2.000 to +2.001
+       samples
+     - 2026-12-21-ci-time

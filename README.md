@@ -50,14 +50,15 @@ the run used that commit's RTL, possibly with a later testbench.
 | Item | Figure | Commit | Run record |
 | --- | --- | --- | --- |
 | Full place and route with every unit | Committed seed 4 and seed 3 meet every clock, setup and hold: seed 4 `clk_bb` 67.03 MHz (61.44), `clk_sys` 107.60 MHz (100), `sclk_l` 192.09 and `sclk_r` 211.60 MHz (122.88), `clk_tx` 145.65, `rxc` 165.04 and 186.36 MHz (125); seed 3 `clk_bb` 61.66, `clk_sys` 100.07 MHz; 63,380 of 83,640 logic cells, 126 DP16KD, 90 MULT18X18D; crossing check 1,115 of 1,115 endpoints, floorplan check passes and the routed seed 4 packs into a bitstream. The top rows were congested until the sideband generator's region moved below row 20 | 56bb2dd (RTL of f7f58ff) | runs/2026-12-21-pnr-congestion.md, runs/2026-12-21-pnr-congestion.png |
-| Top-level testbench against the model | Every DAC word of all four stations equal to the model in every CI case, with the delay path in (`DLY_DELAY` 40, SRAM model behind its board delays), the control unit and the configuration mirror; delay 8 periods on every DAC, spread 0.000 periods; the unwritten start mutes exactly as the model says (160 periods); `oscillator-stop` misses 204 writes, all inside the outage; `reset-tx` passes | 0c2c74c, 93b3ddf, d8fa189 | runs/2026-12-21-top-drift.md, runs/2026-12-21-model-delay.md, runs/2026-12-21-ctl-smoke.md |
-| Delay held under studio drift, top level | `drift-plus` and `drift-minus` at +-250 ppm (the tracker's limit) over 20,000 samples, 5 samples of slip untracked: delay within -530 to +543 ticks of its nominal, one sample being 1,280; the frozen tracker of planted row 16 is caught (delay off by 441,647 ticks). CI runs `drift-ci` (+250 ppm, 4.25 samples untracked), and every drift case fails when it is shorter than four samples of slip | 2d82676, 13434c9, 4e67ec6 | runs/2026-12-21-top-drift.md |
+| Top-level testbench against the model | Every DAC word of all four stations equal to the model in every CI case, with the delay path in (`DLY_DELAY` 40, SRAM model behind its board delays), the control unit and the configuration mirror; delay 8 periods on every DAC, spread 0.000 periods; the unwritten start mutes exactly as the model says (160 periods); `oscillator-stop` misses 204 writes, all inside the outage; `reset-tx` passes. On 68015fe every case of the CI list of that time passes, `drift-ci` among them, and so does `reset-bb`, with the pulls, tracker output, FM input and `DLY_STATUS` [2] of every station equal to the model | 0c2c74c, 93b3ddf, d8fa189, 68015fe | runs/2026-12-21-top-drift.md, runs/2026-12-21-model-delay.md, runs/2026-12-21-ctl-smoke.md, runs/2026-12-21-top-restart-fix.md |
+| Delay held under studio drift, top level | `drift-plus` and `drift-minus` at +-250 ppm (the tracker's limit) over 20,000 samples, 5 samples of slip untracked: delay within -530 to +543 ticks of its nominal, one sample being 1,280; the frozen tracker of planted row 16 is caught (delay off by 441,647 ticks). Every drift case fails when it is shorter than four samples of slip. These cases run in the release only, because each takes 45 to 80 min here | 2d82676, 13434c9, 4e67ec6 | runs/2026-12-21-top-drift.md |
+| Delay held under studio drift, delay-path bench (CI) | CI covers the tracker's limit at the scope of the delay path: the four trackers, delay lines (`DLY_DELAY` 40), SRAM controller and SRAM model, with the studio stream and jitter-buffer reader of the model answering the pulls, so the scheduler and the rest of the image are not in it. At +250 ppm on stations 0 and 2 and -250 ppm on 1 and 3 over 17,600 periods (4.37 samples of slip untracked), the delay measured from the tone phase stays within -0.301 to +0.294 samples and every output equals the tracker model's sample of 40 periods earlier. The same case with planted row 16 fails the delay check (-2.000 to +2.001 samples), and a case shorter than four samples of slip fails | 9304eed | runs/2026-12-21-ci-time.md |
 | Rate tracker drift limit | Every tracker target holds in the model to +-250 ppm, the limit that the specification states (0.463 sample at full gain, 0.0181 sample after 0.5 s); +-300 and +-500 ppm fail the 0.02-sample target | 3c145bc | runs/2026-12-21-rt-drift-limit.md |
 | Delay path, unit bench on a random-filled SRAM model | 8 of 8 cases: the 8 s, 50 ms `clk_sys` reset example of the specification, each side reset alone with an access in the first cycle after, stale responses, delay change and clamp, test port, 8 accesses per period and a longest arbiter wait of 12 cycles; `hole_then_longer` fails on the old hole rule; the planted wrong delay is caught | f744057 | runs/2026-12-21-dly-unit-bench.md, runs/2026-12-21-dly-hole-fix.md |
 | Delay path, full length at the real second | Four stations at 10 s (480,000 samples) for 11.2 s: SRAM_ACCESSES 384,000 in a second with full lines, 537,599 outputs per station equal to the reference, no late, missed, stale or unwritten word played, 0 SRAM model errors (RTL of ff5cc93, before the hole fix, which changes nothing without a missed write) | 586fe15 | runs/2026-12-21-dly-full-length.md |
 | Delay path, out of context | SRAM controller and arbiter 178.5 to 191.7 MHz against 133; one station (tracker, delay line, registers) 93.4 to 97.2 MHz against 82 | 470ae61 | runs/2026-12-21-dly-ooc.md |
 | Control unit | Specification bench: 34 cases, 106 checks, each of the 177 check names failing under one of 71 planted faults; top-level `capture` equal to the model in all 12,288 combined-sum and IF words; `oscillator-stop` reads and clears the monitor alarms; out of context `clk_sys` 150.6 and `clk_bb` 182.2 MHz or more, 2,814 LUT sites, 24 EBR | 2b06f1a, d8fa189 | runs/2026-12-21-ctl-tests.md, runs/2026-12-21-ctl-ooc.md |
-| Station configuration across a `clk_bb` reset | Before the delay path was merged, release cases `reset-bb` and `restart-reference` matched the model on every DAC word with no register written after the restart; mirror bench 99 checks with two planted faults caught; out of context 135.8 to 141.3 MHz, 268 LUT, 1 EBR | 250ab7d | runs/2026-12-21-cfg-top-cases.md, runs/2026-12-21-cfg-unit.md |
+| Station configuration across a `clk_bb` reset | With the delay path in, release cases `reset-bb` (49 checks) and `restart-reference` (54 checks), and `reset-bb` with seed 1, match the model on every DAC word of all four stations after the restart, with delay 8 periods, spread 0.000 periods and no register written after the restart; the pulls, tracker output and FM input of every station equal the model; mirror bench 99 checks with two planted faults caught; out of context 135.8 to 141.3 MHz, 268 LUT, 1 EBR | 3a93568, 68015fe, 250ab7d | runs/2026-12-21-top-restart-fix.md, runs/2026-12-21-cfg-top-cases.md, runs/2026-12-21-cfg-unit.md |
 | Reset cases read known values | Every top-level reset case compares a register value that it knows; a wrong expected value fails | 250ab7d | runs/2026-12-21-cfg-top-cases.md |
 | `clk_sys` settings across a `clk_sys` reset | Port addresses and the free-run setting keep their last write through `rst_sys` (review row C3): `addresses_kept` of `make test-net` (3 checks) and `freerun` of `make test-time` read them back after the reset, and both fail on the old blocks | 5c52026, 13d447e | runs/2026-12-21-sys-settings.md |
 | `reset-tx` | The reply to the request that releases `clk_tx` is answered (28 passed); the network case `reply_opens_tx` fails on the old framer | 677f0a1 | runs/2026-12-21-net-reply-queue.md |
@@ -66,10 +67,10 @@ the run used that commit's RTL, possibly with a later testbench.
 | Netlist smoke test | On the netlist of the merged head (with the delay path, the control unit and the mirror, 126 DP16KD and 90 MULT18X18D), the smoke case answers 7 of 7 requests, every DAC word of all four stations equals the model (786,433 each) and the SRAM model sees no error, 34 checks passing; the 15 checks that read RTL probes cannot run on the netlist and are listed misses. Every cell type of the netlist has a model with behaviour, and the DP16KD and MULT18X18D models equal the RTL in CI (`test-netlist-bram`, `test-netlist-mult`, which fails on a model that ignores SIGNEDB); the Ethernet unit's netlist passes the network bench (603 checks) | f0e3562 | runs/2026-12-21-tb-netlist.md |
 | Four-state run after reset (Icarus) | No x or z on any output, planted x reported | see record | runs/2026-12-21-tb-fourstate.md |
 | Murphi models | Eight configurations pass (the configuration mirror and the delay-path tags among them) and three planted delay-tag rules fail; largest 6,255,461 states in 122 s | 1f06837, 4c43131, 6a0ae9b | runs/2026-12-21-murphi-models.md, runs/2026-12-21-cfg-model.md, runs/2026-12-21-murphi-delay-tags.md |
-| Out-of-context timing of the earlier units | Upconverter `clk_bb` 155 to 173 MHz, `sclk` 351 to 404 MHz; sideband generator 110.9 to 117.0 MHz; FM 116.7 to 117.5 MHz; combiner 125.5 to 128.8 MHz; scheduler and bridge `clk_bb` 84.6 to 94.6, `clk_sys` 151.0 to 158.7 MHz; rate tracker 98.1 to 101.1 MHz; Ethernet `rxc` 199.1, `clk_tx` 174.8, `clk_sys` 138.3 MHz or more | per record | runs/2026-12-21-*-ooc*.md, runs/2026-12-21-net-reset-fixes.md |
+| Out-of-context timing of the earlier units | Upconverter `clk_bb` 155 to 173 MHz, `sclk` 351 to 404 MHz; sideband generator 110.9 to 117.0 MHz; FM 116.7 to 117.5 MHz; combiner 125.5 to 128.8 MHz; scheduler `clk_bb` 91.1 to 94.2 MHz after the restart fix (84.6 to 94.6 before), bridge `clk_sys` 151.0 to 158.7 MHz; rate tracker 98.1 to 101.1 MHz; Ethernet `rxc` 199.1, `clk_tx` 174.8, `clk_sys` 138.3 MHz or more | per record | runs/2026-12-21-*-ooc*.md, runs/2026-12-21-net-reset-fixes.md |
 | Targets fixed from the model | Crest, MER, upconverter image and spurs, resampler rejection, FM deviation and injection, rate tracker; each met by the model | per record | doc/spec/targets.rst, runs/2026-12-21-crest-targets.md |
 | Independent specification benches | Upconverter, sideband generator, FM, combiner, shared blocks, Ethernet, time base, scheduler and bridge: all pass | per record | runs/2026-12-21-ver-spec-benches.md, runs/2026-12-21-ver2-spec-benches.md |
-| Planted bugs | 23 rows. Rows 17 to 22 were drawn in the delay line, arbiter, SRAM controller, capture buffer, monitors and mirror, and `make mutants` caught every active row but row 21, which is shown equivalent; row 23 was drawn in its place and the monitor bench now reads the bits it changes; row 16 (release) is caught by the drift case | e2ed2d4, 4ec9761, f7f58ff | runs/2026-12-21-flow-mutants.md |
+| Planted bugs | 23 rows. Rows 17 to 22 were drawn in the delay line, arbiter, SRAM controller, capture buffer, monitors and mirror, and `make mutants` caught every active row but row 21, which is shown equivalent; row 23 was drawn in its place and the monitor bench now reads the bits it changes; row 16 is caught by the top-level drift case in the release and by the delay-path drift bench in CI | e2ed2d4, 4ec9761, f7f58ff | runs/2026-12-21-flow-mutants.md |
 | Pin plan | 134 ports on 156 balls, every pin checked against the device database | f0f3e8b | runs/2026-12-21-top-pinplan.md |
 
 ### Known issues
@@ -77,14 +78,15 @@ the run used that commit's RTL, possibly with a later testbench.
 | Item | State and reason |
 | --- | --- |
 | Place and route, seeds 1 and 2 | Seeds 1 and 2 of the full design were still routing when this state was landed, so two of the four seeds have no figures, and the margin of seed 3 is 0.4 % on `clk_bb` and 0.1 % on `clk_sys`. `make release` as one target was not run (runs/2026-12-21-pnr-congestion.md). |
-| CI time | The clean-clone CI of f7f58ff passed every stage in 3,116 s (52 min), well over the twenty-minute aim: `drift-ci` alone took 2,667 s for its 25 M `clk_bb` cycles (delay held within -391 to +543 ticks of its nominal 64,576 over 17,216 periods) beside four place-and-route runs. The clean CI of 4ec9761 had failed on three points, all fixed in f7f58ff (runs/2026-12-21-ci-time.md). |
+| CI time | CI no longer runs a top-level drift case, which alone took 2,667 s of the 3,116 s clean run of f7f58ff; the delay-path drift bench takes its place (above). The clean-clone CI of f2cb5de passed every stage in 1,780 s (30 min), still over the twenty-minute aim, at a load of 12 to 46 on 15 cores with about ten cores of other long runs beside it. The exciter cases (1,687 s) and synthesis (1,653 s) set its length, against 760 s and 887 s at the lower load of the f7f58ff run. CI needs about 170 to 190 CPU minutes, and its time on an idle machine has not been measured (runs/2026-12-21-ci-time.md). |
 | Netlist smoke case of the head | The smoke case passes on the head netlist with 15 listed misses: the pulls, the tracker output and the FM input of each station, the DLY_STATUS bit and the delay-line verdicts are compared with the model on the RTL only, because the netlist lacks the probes that those checks read. Only the short-second netlist (`exciter_short`) is simulated, not the image with 61,440,000 ticks a second, and no reset case runs on it (runs/2026-12-21-tb-netlist.md). |
 | Resources over the estimates | After packing, the whole design takes 63,980 of 83,640 logic cells (76 %), or about 59,100 LUT sites (LUT4, two per CCU2C, six per DPR16X4) against the plan's 54,200, with 126 DP16KD and 90 MULT18X18D. Over their unit estimates: the delay path 10,405 LUT sites against 6,600 (each station 2,432 against 1,300, because the delay line and its register block come on top of the 1,468-LUT tracker), the control unit 2,814 against 2,600, Ethernet 4,951 against 4,800, scheduler and bridge 3,718 against 3,500, FM 2,609 against 2,600 (runs/2026-12-21-dly-ooc.md, runs/2026-12-21-ctl-ooc.md). |
 | Drift cases at +-100 ppm | `drift-release-plus` and `drift-release-minus` (50,000 samples, 66 M `clk_bb` cycles each) are in the release list but have not been run; each needs about two hours here. The +-250 ppm cases have run (above). |
 | SRAM verdicts in the model | The chain model takes the SRAM's part of each delay-line verdict (missed write, late read) from the RTL through a testbench probe, checked against the outage window of the specification; it does not predict from ticks which periods a `clk_sys` outage costs (runs/2026-12-21-model-delay.md). `reset-sys` meets no SRAM access, so only `oscillator-stop` covers an outage in mid-traffic, and a change of `DLY_DELAY` on air runs in the unit bench and the model test only. |
 | Delay-path tag model written after the RTL | The Murphi model of the request tags and crossing resets was written after the RTL (it found no counterexample). It assumes that no request stays on the `clk_sys` side for 256 periods and does not model the crossings' pointers (runs/2026-12-21-murphi-delay-tags.md). |
-| Planted row 16 | Chosen by hand, not drawn by the script, so that the drift case shows the frozen tracker. It runs in `make mutants-release`. |
-| `clk_bb` restarts with the delay path in | Release cases `reset-bb` and `restart-reference` fail on the head: after the restart, station 3 finds no alignment with the model and the pulls of station 0 differ from the model's in number and stamps, while stations 0 to 2, the tracker output and the FM input of station 0 still equal the model. The cause was not traced; both are listed misses that must fail their DAC comparison. The alarm check of `restart-reference` now passes (runs/2026-12-21-top-restart.md). |
+| Planted row 16 | Chosen by hand, not drawn by the script, so that the drift case shows the frozen tracker. It runs in `make mutants-release`, and `make test-drift` plants it in its own build of the drift bench. |
+| Arrival of stream packets in the model | The chain model takes each stream packet 128 ticks after the last byte of its frame, up to about 100 ticks away from the tick at which the RTL scheduler takes it. Since a new pull reader holds at its first packet, a first pull that falls in that gap only shifts the tracker's first sample by one period, which leaves its state unchanged, but the pull comparison of that station would fail. No run has met it (runs/2026-12-21-top-restart-fix.md). |
+| Slot table after `rst_bb` at the top level | The clearing of the audio slot table after `rst_bb` (review row B8) is checked in the model and the scheduler unit bench; no top-level case meets old slots whose epochs repeat. |
 | `clk_bb` reset while the oscillator is down | The mirror on `clk_sys` cannot write the registers back, so the station stays off the air until the oscillator returns (review row C2). |
 | Label written across a `clk_bb` reset with an empty keeper | Designed for (review row C1), not covered by a case. |
 | Crossing reset against a write-back write | The crossing fields no longer reset, but the race is not simulated (review row C7). |
