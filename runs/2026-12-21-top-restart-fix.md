@@ -214,6 +214,11 @@ more:
 pass  DLY_STATUS unwritten bit of the model equals the RTL's: 3884 periods compared, 156 set, 0 differ, 0 without an RTL status
 ```
 
+After the merge of main at c389939 (netlist, place-and-route and `clk_sys`
+settings work), both release rows ran once more with `run_cases.py` on the
+committed list: `exciter-restarts` 49 passed (757 s) and `restart-reference`
+54 passed (760 s).
+
 ## What failed or went unchecked
 
 - The two 100 ppm drift cases of the release were not run with these
