@@ -26,7 +26,9 @@ REGIONS = [
     # The carrier banks are read as the OR of all 20 outputs, so they are kept
     # together below the sideband generator instead of anywhere on the device
     ("scheduler", (31, 94), (44, 72), ["u_scheduler."]),
-    ("capture", (31, 94), (66, 86), ["u_control.u_capture."]),
+    # The scheduler region takes part of row 70 as well, so the capture
+    # buffer reaches column 104 to find its 24 sites
+    ("capture", (31, 104), (66, 86), ["u_control.u_capture."]),
     # The bridge's reply cache holds the bridge next to the Ethernet router.
     # Left free, it followed the capture buffer down to rows 67 to 85.
     ("bridge", (58, 75), (40, 52), ["u_bridge."]),

@@ -158,7 +158,7 @@ rows, and the SRAM pins run along the top edge.
      - none
    * - ``capture``
      - EBR of the capture buffer
-     - 31 to 94
+     - 31 to 104
      - 66 to 86
      - none
    * - ``bridge``
@@ -188,7 +188,9 @@ EBR follows the same split. The sideband generator's buffers take rows 22 and
 46 between the outer bands, and each station's own EBR stay in its regions.
 The scheduler's 28 EBR sit on rows 46 and 70 of the centre band, and the
 capture buffer's 24 on rows 70 and 82, where the two regions share row 70
-with the lower stations. The carrier buffer reads all 20 banks at once and
+with the lower stations. The capture region reaches column 104, because on
+seed 1 one of its EBR was placed at column 96, outside a region that ended at
+column 94, once the scheduler had taken its share of row 70. The carrier buffer reads all 20 banks at once and
 ORs their outputs, so its banks must stay together. Left free, they were
 spread from column 4 to column 116 over rows 22, 46 and 70, and the two
 halves of one audio buffer lay 56 columns apart (run record
