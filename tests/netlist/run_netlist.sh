@@ -80,6 +80,7 @@ if [ "$case_name" = smoke ]; then
                  --miss "audio at the FM input of station $station equals the model")
     done
     misses+=(--miss "DLY_STATUS unwritten bit of the model equals the RTL's"
+             --miss "unwritten periods of the model equal the RTL's"
              --miss "delay-line verdicts fail exactly within the clk_sys outages"
              --miss "delay line of station 0 plays the tracker sample of DLY_DELAY periods before")
 fi

@@ -1157,7 +1157,7 @@ void check_samples(tb::Harness& harness) {
         }
         return access;
     };
-    size_t unwritten_differ = 0, unwritten_periods = 0, unknown_periods = 0;
+    size_t unwritten_compared = 0, unwritten_differ = 0, unwritten_periods = 0, unknown_periods = 0;
     size_t status_compared = 0, status_set = 0, status_differ = 0, status_unknown = 0;
     std::string status_first;
     std::array<std::map<int64_t, std::pair<int32_t, int32_t>>, narval::kStations> model_tracker;
@@ -1176,6 +1176,7 @@ void check_samples(tb::Harness& harness) {
             unknown_periods++;
             return;
         }
+        unwritten_compared++;
         unwritten_periods += model;
         unwritten_differ += model != found->second.unwritten;
 
@@ -1364,8 +1365,10 @@ void check_samples(tb::Harness& harness) {
     // Check the delay lines of the model
     uint64_t wrong_lap = 0;
     for (int station = 0; station < narval::kStations; station++) wrong_lap += chain.delay_line(station).status().wrong_lap;
-    harness.check("unwritten periods of the model equal the RTL's", unwritten_differ == 0 && unknown_periods == 0,
-                  std::to_string(unwritten_periods) + " unwritten, " + std::to_string(unwritten_differ) + " differ, " +
+    harness.check("unwritten periods of the model equal the RTL's",
+                  unwritten_compared > 0 && unwritten_differ == 0 && unknown_periods == 0,
+                  std::to_string(unwritten_compared) + " periods compared, " + std::to_string(unwritten_periods) +
+                      " unwritten, " + std::to_string(unwritten_differ) + " differ, " +
                       std::to_string(unknown_periods) + " without an RTL verdict");
     harness.check("DLY_STATUS unwritten bit of the model equals the RTL's",
                   status_compared > 0 && status_differ == 0 && status_unknown == 0,
@@ -1438,7 +1441,7 @@ void tb_branch(tb::Harness& harness, const std::string& name) {
 // Corrupt the records of the delay-path checks as +plant asks, so that a run
 // shows each check failing: delay moves the FM audio by 1,500 ticks, verdict
 // marks a missed write far from any outage, pull and tracker change one
-// record of station 0
+// record of station 0, and verdicts drops every delay-line verdict of the RTL
 void plant_faults(tb::Harness& harness) {
     const std::string match = Verilated::threadContextp()->commandArgsPlusMatch("plant");
     if (match.empty()) return;
@@ -1451,6 +1454,8 @@ void plant_faults(tb::Harness& harness) {
         std::advance(middle, scenario.verdicts[0].size() / 2);
         middle->second.missed = true;
     }
+    if (wanted("verdicts"))
+        for (auto& verdicts : scenario.verdicts) verdicts.clear();
     if (wanted("pull"))
         for (PullEvent& event : scenario.pulls[0])
             if (event.answer && event.status == narval::kRtSample) {
