@@ -392,3 +392,11 @@ ran on the netlist. The ROM contents of the image are covered by the DAC
 comparison, not by a check of their own. Both runs used this worktree, not a
 clean export, and the branch was merged with main again after the second run
 without a third.
+
+After these runs the check `unwritten periods of the model equal the RTL's`
+was changed to need at least one compared period (b131d1b). On the
+`start-phases-2` case it passes with 3,680 periods compared and fails with 0
+when the testbench drops every RTL verdict (`+plant=verdicts`). On the
+netlist it can no longer pass without a verdict, so `tests/netlist/run_netlist.sh`
+lists it as a sixteenth miss. The netlist was not simulated again after this
+change.
