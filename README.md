@@ -78,7 +78,7 @@ the run used that commit's RTL, possibly with a later testbench.
 | Item | State and reason |
 | --- | --- |
 | Place and route, seeds 3 and 4 | On c31b555, seed 3 stalled in routing (140,795 arcs still queued, stopped) and seed 4 misses `clk_sys` at 98.80 MHz. The passing seeds have thin margins (seed 2 at 1.3 % on `clk_bb`), limited by `time_start` to the RDS FIFO of station 0, which is placed far from its FM unit, and by the monitor's 15-level comparison in one `clk_sys` cycle. The floorplan check fails on seed 1 with one capture EBR at X96/Y70, two columns outside its region, because the overlapping centre regions ask for nearly every EBR site of rows 46, 70 and 82. `make release` as one target was not run (runs/2026-12-21-pnr-four-seeds.md). |
-| CI time | CI no longer runs a top-level drift case, which alone took 2,667 s of the 3,116 s clean run of f7f58ff; the delay-path drift bench takes its place (above). The clean-clone CI of f2cb5de passed every stage in 1,780 s (30 min), still over the twenty-minute aim, at a load of 12 to 46 on 15 cores with about ten cores of other long runs beside it. The exciter cases (1,687 s) and synthesis (1,653 s) set its length, against 760 s and 887 s at the lower load of the f7f58ff run. CI needs about 170 to 190 CPU minutes, and its time on an idle machine has not been measured (runs/2026-12-21-ci-time.md). |
+| CI time | The clean-clone CI of c389939 passed every stage in 1,073 s (17.9 min) at a load of 5 to 25 beside other runs, with the top-level cases (978 s) and synthesis (962 s) side by side setting its length. Under heavier load (12 to 46) the clean CI of f2cb5de took 1,780 s, so the twenty-minute aim holds only on a machine that is not busy with other long runs. CI no longer runs a top-level drift case, which alone took 2,667 s of the 3,116 s clean run of f7f58ff; the delay-path drift bench takes its place (runs/2026-12-21-ci-time.md). |
 | Netlist smoke case of the head | The smoke case passes on the head netlist with 15 listed misses: the pulls, the tracker output and the FM input of each station, the DLY_STATUS bit and the delay-line verdicts are compared with the model on the RTL only, because the netlist lacks the probes that those checks read. The unwritten-period check now needs a compared period (b131d1b), so it joins the list as a sixteenth miss; the netlist was not simulated again after that change. Only the short-second netlist (`exciter_short`) is simulated, not the image with 61,440,000 ticks a second, and no reset case runs on it (runs/2026-12-21-tb-netlist.md). |
 | Resources over the estimates | After packing, the whole design takes 63,980 of 83,640 logic cells (76 %), or about 59,100 LUT sites (LUT4, two per CCU2C, six per DPR16X4) against the plan's 54,200, with 126 DP16KD and 90 MULT18X18D. Over their unit estimates: the delay path 10,405 LUT sites against 6,600 (each station 2,432 against 1,300, because the delay line and its register block come on top of the 1,468-LUT tracker), the control unit 2,814 against 2,600, Ethernet 4,951 against 4,800, scheduler and bridge 3,718 against 3,500, FM 2,609 against 2,600 (runs/2026-12-21-dly-ooc.md, runs/2026-12-21-ctl-ooc.md). |
 | Drift cases at +-100 ppm | On 68015fe `drift-release-plus` passes (44 checks, delay within -270 to +304 ticks of 64,576 over 50,112 periods, 5.01 samples untracked). `drift-release-minus` holds the delay (-304 to +258 ticks) with every DAC word equal, but fails two checks: the pulls of station 2, where its first pull met the model's packet arrival gap (row below), and the length check, because 1,200 ms held only 49,984 periods at -100 ppm. The case now runs 1,210 ms and lists the pull check as its miss; that setting has not been run (runs/2026-12-21-top-drift-100ppm.md). |

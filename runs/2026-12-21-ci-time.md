@@ -248,3 +248,27 @@ synthesis ran side by side to the end. Both are still two to three times
 longer than the 760 s and 887 s of the f7f58ff run, because the machine was
 busier, so the run is still well above twenty minutes. The commits after
 f2cb5de change this record only.
+
+## Merged head
+
+`bash .ci/run` ran on a clean clone of c389939 (every unit merged, with the
+restart fixes and the drift bench) with an empty HOME, beside two top-level
+release cases, two testbench cases and the synthesis and placement of a
+four-seed place-and-route run (load 5.5 at the start, 25 at the end):
+
+```
+ci: make -j15 ci, load 5.51 6.85 17.03
+ci:      978 s      66 to   1044  test-top
+ci:      962 s      66 to   1029  build/flow/exciter.json
+ci:      633 s     333 to    966  mutants
+ci:      526 s      66 to    591  build/ctltest/obj/tb_ctl
+ci:      493 s     184 to    676  test-fourstate
+ci: finished in 1073 s with status 0, load 11.68 25.06 25.51
+```
+
+| Commit | Drift check in CI | Result | Wall time | Load |
+|---|---|---|---|---|
+| c389939 | drift bench | passed | 1,073 s | 5 to 25 |
+
+At this load CI is within the twenty-minute aim. The top-level cases and
+synthesis still set its length, side by side.
