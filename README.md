@@ -92,6 +92,6 @@ the run used that commit's RTL, possibly with a later testbench.
 | Crossing reset against a write-back write | The crossing fields no longer reset, but the race is not simulated (review row C7). |
 | Alarm cleared in flight | A `clk_bb` alarm event that arrives while a clear is crossing to `clk_bb` is cleared without showing, though its counter rises (interface document, clock and PPS monitors). The alarm summary has no Ethernet bits. |
 | Capture buffer placement | Its 24 EBR are not constrained to rows R70 and R82 as the floorplan plans. |
-| Line coverage | 96.5 % (91.0 % without ROM tables) on 9405a6e; not rerun with the new units. |
+| Line coverage | 96.3 % (91.5 % without ROM tables) on 57d66a4 with every unit in, over the CI cases only; the release cases were not run with coverage (runs/2026-12-21-tb-coverage.md). |
 | Upconverter spurs at small-denominator words | Words within the excluded set of the upconverter section reach -94.3 dBc (fs/5). |
 | Crest MER at -14 dBc | The target fixed from the whole-sum model is 42 dB. An earlier sweep on a stand-in signal had given 43 dB, which the default threshold misses on the real signal by 0.2 to 0.4 dB. |

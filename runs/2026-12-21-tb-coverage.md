@@ -56,3 +56,29 @@ figure. Files with no procedural line (`clock_core`, `reset_control`,
 packages) have no coverage point either. The whole coverage run took 26 min 56 s
 of wall time, and the instrumented testbench ran about three times slower than
 the plain one (the registers case took 97 s against 30 s).
+
+## With every unit in, CI cases only
+
+The line-coverage testbench was built from 57d66a4 (the RTL of the image with
+the delay path, the control unit, the mirror and the restart fixes) and ran
+the six rows of the CI list `tests/cases/top/cases.txt`, every case passing.
+The release list was not run with coverage, so the restart, drift and
+carrier cases are not in this figure.
+
+```
+coverage: merging 18 data files
+coverage: 11387 of 11823 RTL lines hit, 96.3 % against a target of 90 %
+pass  line coverage of rtl/ at least 90 %
+```
+
+| Run | Lines hit | Without ROM tables |
+|---|---|---|
+| 9405a6e, CI and release lists | 96.5 % | 91.0 % |
+| 57d66a4, CI list only | 96.3 % (11,387 of 11,823) | 91.5 % (4,648 of 5,081) |
+
+The rate tracker now enters the figure (263 of 276 lines). The lowest files
+of the new units are `rtl/dly/dly_sram_regs.sv` (36 of 52, 69.2 %),
+`rtl/top/control_regs.sv` (28 of 39, 71.8 %) and `rtl/ctl/ctl_capture.sv`
+(177 of 232, 76.3 %), whose register paths the unit benches exercise
+instead. `rtl/sched/sched_top.sv` (21 of 37) and `rtl/top/station_regs.sv`
+(49 of 77) are the lowest overall.
