@@ -49,7 +49,7 @@ the run used that commit's RTL, possibly with a later testbench.
 
 | Item | Figure | Commit | Run record |
 | --- | --- | --- | --- |
-| Full place and route with every unit | Committed seed 1 and seed 2 meet every clock, setup and hold, on the RTL with the restart fix: seed 1 `clk_bb` 67.68 MHz (61.44), `clk_sys` 104.47 MHz (100), `sclk_l` 160.46 and `sclk_r` 201.01 MHz (122.88), `clk_tx` 143.06, `rxc` 183.32 and 164.18 MHz (125); seed 2 `clk_bb` 62.24, `clk_sys` 101.76 MHz; seed 4 misses `clk_sys` (98.80 MHz) and seed 3 stalled in routing; 63,435 of 83,640 logic cells, 126 DP16KD, 90 MULT18X18D; crossing check 1,115 of 1,115 endpoints and the routed seed 1 packs into a bitstream. The router runs without `--tmg-ripup`, whose rip-up had left seeds 1 and 2 swinging after a complete routing, and the scheduler, capture buffer, receive FIFOs and bridge cache have EBR regions | c31b555 (RTL of 68015fe) | runs/2026-12-21-pnr-four-seeds.md, runs/2026-12-21-pnr-four-seeds.png |
+| Full place and route with every unit | On the RTL of the head, committed seed 1 and seed 2 meet every clock, setup and hold: seed 1 `clk_bb` 63.39 MHz (61.44), `clk_sys` 111.06 MHz (100), `sclk_l` 171.41 and `sclk_r` 223.21 MHz (122.88), `clk_tx` 137.95, `rxc` 168.10 and 181.85 MHz (125); seed 2 `clk_bb` 64.71, `clk_sys` 106.46 MHz. 63,467 of 83,640 logic cells, 126 DP16KD, 90 MULT18X18D; crossing check 1,115 of 1,115 endpoints, floorplan check passes with the capture buffer's EBR in their region, and seed 1 packs into a bitstream | 2b1b339 | runs/2026-12-21-pnr-final.md, runs/2026-12-21-pnr-final.png, runs/2026-12-21-pnr-four-seeds.md |
 | Top-level testbench against the model | Every DAC word of all four stations equal to the model in every CI case, with the delay path in (`DLY_DELAY` 40, SRAM model behind its board delays), the control unit and the configuration mirror; delay 8 periods on every DAC, spread 0.000 periods; the unwritten start mutes exactly as the model says (160 periods); `oscillator-stop` misses 204 writes, all inside the outage; `reset-tx` passes. On 68015fe every case of the CI list of that time passes, `drift-ci` among them, and so does `reset-bb`, with the pulls, tracker output, FM input and `DLY_STATUS` [2] of every station equal to the model | 0c2c74c, 93b3ddf, d8fa189, 68015fe | runs/2026-12-21-top-drift.md, runs/2026-12-21-model-delay.md, runs/2026-12-21-ctl-smoke.md, runs/2026-12-21-top-restart-fix.md |
 | Delay held under studio drift, top level | `drift-plus` and `drift-minus` at +-250 ppm (the tracker's limit) over 20,000 samples, 5 samples of slip untracked: delay within -530 to +543 ticks of its nominal, one sample being 1,280; the frozen tracker of planted row 16 is caught (delay off by 441,647 ticks). Every drift case fails when it is shorter than four samples of slip. These cases run in the release only, because each takes 45 to 80 min here | 2d82676, 13434c9, 4e67ec6 | runs/2026-12-21-top-drift.md |
 | Delay held under studio drift, delay-path bench (CI) | CI covers the tracker's limit at the scope of the delay path: the four trackers, delay lines (`DLY_DELAY` 40), SRAM controller and SRAM model, with the studio stream and jitter-buffer reader of the model answering the pulls, so the scheduler and the rest of the image are not in it. At +250 ppm on stations 0 and 2 and -250 ppm on 1 and 3 over 17,600 periods (4.37 samples of slip untracked), the delay measured from the tone phase stays within -0.301 to +0.294 samples and every output equals the tracker model's sample of 40 periods earlier. The same case with planted row 16 fails the delay check (-2.000 to +2.001 samples), and a case shorter than four samples of slip fails | 9304eed | runs/2026-12-21-ci-time.md |
@@ -77,10 +77,10 @@ the run used that commit's RTL, possibly with a later testbench.
 
 | Item | State and reason |
 | --- | --- |
-| Place and route, seeds 3 and 4 | On c31b555, seed 3 stalled in routing (140,795 arcs still queued, stopped) and seed 4 misses `clk_sys` at 98.80 MHz. The passing seeds have thin margins (seed 2 at 1.3 % on `clk_bb`), limited by `time_start` to the RDS FIFO of station 0, which is placed far from its FM unit, and by the monitor's 15-level comparison in one `clk_sys` cycle. The floorplan check fails on seed 1 with one capture EBR at X96/Y70, two columns outside its region, because the overlapping centre regions ask for nearly every EBR site of rows 46, 70 and 82. `make release` as one target was not run (runs/2026-12-21-pnr-four-seeds.md). |
+| Place and route, seeds 3 and 4 | On 2b1b339 seeds 3 and 4 stalled in routing (about 45,000 and 138,000 arcs queued after 3,000 s, no progress for 15 minutes) and were stopped, so two of four seeds close the design, as in the two runs before; the cause of the stall was not found. The `clk_bb` margin is 3.2 % on seed 1 and 5.3 % on seed 2, limited by `time_start`, one flop that fans out to every station; the limiting `clk_sys` path runs inside the register bridge. Neither was pipelined. `make release` as one target was not run (runs/2026-12-21-pnr-final.md). |
 | CI time | The clean-clone CI of c389939 passed every stage in 1,073 s (17.9 min) at a load of 5 to 25 beside other runs, with the top-level cases (978 s) and synthesis (962 s) side by side setting its length. Under heavier load (12 to 46) the clean CI of f2cb5de took 1,780 s, so the twenty-minute aim holds only on a machine that is not busy with other long runs. CI no longer runs a top-level drift case, which alone took 2,667 s of the 3,116 s clean run of f7f58ff; the delay-path drift bench takes its place (runs/2026-12-21-ci-time.md). |
 | Netlist smoke case of the head | The smoke case passes on the head netlist with 15 listed misses: the pulls, the tracker output and the FM input of each station, the DLY_STATUS bit and the delay-line verdicts are compared with the model on the RTL only, because the netlist lacks the probes that those checks read. The unwritten-period check now needs a compared period (b131d1b), so it joins the list as a sixteenth miss; the netlist was not simulated again after that change. Only the short-second netlist (`exciter_short`) is simulated, not the image with 61,440,000 ticks a second, and no reset case runs on it (runs/2026-12-21-tb-netlist.md). |
-| Resources over the estimates | After packing, the whole design takes 63,980 of 83,640 logic cells (76 %), or about 59,100 LUT sites (LUT4, two per CCU2C, six per DPR16X4) against the plan's 54,200, with 126 DP16KD and 90 MULT18X18D. Over their unit estimates: the delay path 10,405 LUT sites against 6,600 (each station 2,432 against 1,300, because the delay line and its register block come on top of the 1,468-LUT tracker), the control unit 2,814 against 2,600, Ethernet 4,951 against 4,800, scheduler and bridge 3,718 against 3,500, FM 2,609 against 2,600 (runs/2026-12-21-dly-ooc.md, runs/2026-12-21-ctl-ooc.md). |
+| Resources over the estimates | On 2b1b339 synthesis gives 34,912 LUT4, 10,510 CCU2C and 467 DPR16X4, about 58,700 LUT sites (two per CCU2C, six per DPR16X4) against the requirement's 54,200 (8.4 % over), and after packing the design takes 63,467 of 83,640 logic cells (75 %), with 126 DP16KD and 90 MULT18X18D. Over their unit estimates: the delay path (each station's tracker 1,326, delay line 687 and registers 251 LUT sites, 2,238 against 1,300, a third of it carry chains), the control unit 2,814 against 2,600, Ethernet 4,951 against 4,800, scheduler and bridge about 3,775 against 3,500, FM 2,609 against 2,600 (runs/2026-12-21-pnr-final.md, runs/2026-12-21-pnr-four-seeds.md, runs/2026-12-21-ctl-ooc.md). |
 | Drift cases at +-100 ppm | On 68015fe `drift-release-plus` passes (44 checks, delay within -270 to +304 ticks of 64,576 over 50,112 periods, 5.01 samples untracked). `drift-release-minus` holds the delay (-304 to +258 ticks) with every DAC word equal, but fails two checks: the pulls of station 2, where its first pull met the model's packet arrival gap (row below), and the length check, because 1,200 ms held only 49,984 periods at -100 ppm. The case now runs 1,210 ms and lists the pull check as its miss; that setting has not been run (runs/2026-12-21-top-drift-100ppm.md). |
 | SRAM verdicts in the model | The chain model takes the SRAM's part of each delay-line verdict (missed write, late read) from the RTL through a testbench probe, checked against the outage window of the specification; it does not predict from ticks which periods a `clk_sys` outage costs (runs/2026-12-21-model-delay.md). `reset-sys` meets no SRAM access, so only `oscillator-stop` covers an outage in mid-traffic, and a change of `DLY_DELAY` on air runs in the unit bench and the model test only. |
 | Delay-path tag model written after the RTL | The Murphi model of the request tags and crossing resets was written after the RTL (it found no counterexample). It assumes that no request stays on the `clk_sys` side for 256 periods and does not model the crossings' pointers (runs/2026-12-21-murphi-delay-tags.md). |
@@ -91,7 +91,6 @@ the run used that commit's RTL, possibly with a later testbench.
 | Label written across a `clk_bb` reset with an empty keeper | Designed for (review row C1), not covered by a case. |
 | Crossing reset against a write-back write | The crossing fields no longer reset, but the race is not simulated (review row C7). |
 | Alarm cleared in flight | A `clk_bb` alarm event that arrives while a clear is crossing to `clk_bb` is cleared without showing, though its counter rises (interface document, clock and PPS monitors). The alarm summary has no Ethernet bits. |
-| Capture buffer placement | Its 24 EBR are not constrained to rows R70 and R82 as the floorplan plans. |
 | Line coverage | 96.3 % (91.5 % without ROM tables) on 57d66a4 with every unit in, over the CI cases only; the release cases were not run with coverage (runs/2026-12-21-tb-coverage.md). |
 | Upconverter spurs at small-denominator words | Words within the excluded set of the upconverter section reach -94.3 dBc (fs/5). |
 | Crest MER at -14 dBc | The target fixed from the whole-sum model is 42 dB. An earlier sweep on a stand-in signal had given 43 dB, which the default threshold misses on the real signal by 0.2 to 0.4 dB. |
