@@ -72,14 +72,15 @@ the run used that commit's RTL, possibly with a later testbench.
 | Independent specification benches | Upconverter, sideband generator, FM, combiner, shared blocks, Ethernet, time base, scheduler and bridge: all pass | per record | runs/2026-12-21-ver-spec-benches.md, runs/2026-12-21-ver2-spec-benches.md |
 | Planted bugs | 23 rows. Rows 17 to 22 were drawn in the delay line, arbiter, SRAM controller, capture buffer, monitors and mirror, and `make mutants` caught every active row but row 21, which is shown equivalent; row 23 was drawn in its place and the monitor bench now reads the bits it changes; row 16 is caught by the top-level drift case in the release and by the delay-path drift bench in CI | e2ed2d4, 4ec9761, f7f58ff | runs/2026-12-21-flow-mutants.md |
 | Pin plan | 134 ports on 156 balls, every pin checked against the device database | f0f3e8b | runs/2026-12-21-top-pinplan.md |
+| CI time | The clean-clone CI of 73ac7d3 passed every stage in 863 s (14.4 min) on a machine with nothing else running; the top-level cases (807 s) and synthesis (771 s) set its length side by side. The delay-path drift bench stands in for the top-level drift case, which alone took 2,667 s of the 3,116 s run of f7f58ff and now runs in the release | 73ac7d3 | runs/2026-12-21-ci-time.md |
 
 ### Known issues
 
 | Item | State and reason |
 | --- | --- |
 | Place and route, seeds 3 and 4 | On 2b1b339 seeds 3 and 4 stalled in routing (about 45,000 and 138,000 arcs queued after 3,000 s, no progress for 15 minutes) and were stopped, so two of four seeds close the design, as in the two runs before; the cause of the stall was not found. The `clk_bb` margin is 3.2 % on seed 1 and 5.3 % on seed 2, limited by `time_start`, one flop that fans out to every station; the limiting `clk_sys` path runs inside the register bridge. Neither was pipelined. `make release` as one target was not run (runs/2026-12-21-pnr-final.md). |
-| CI time | The clean-clone CI of c389939 passed every stage in 1,073 s (17.9 min) at a load of 5 to 25 beside other runs, with the top-level cases (978 s) and synthesis (962 s) side by side setting its length. Under heavier load (12 to 46) the clean CI of f2cb5de took 1,780 s, so the twenty-minute aim holds only on a machine that is not busy with other long runs. CI no longer runs a top-level drift case, which alone took 2,667 s of the 3,116 s clean run of f7f58ff; the delay-path drift bench takes its place (runs/2026-12-21-ci-time.md). |
 | Netlist smoke case of the head | The smoke case passes on the head netlist with 15 listed misses: the pulls, the tracker output and the FM input of each station, the DLY_STATUS bit and the delay-line verdicts are compared with the model on the RTL only, because the netlist lacks the probes that those checks read. The unwritten-period check now needs a compared period (b131d1b), so it joins the list as a sixteenth miss; the netlist was not simulated again after that change. Only the short-second netlist (`exciter_short`) is simulated, not the image with 61,440,000 ticks a second, and no reset case runs on it (runs/2026-12-21-tb-netlist.md). |
+| CI time under load | Beside other long runs CI takes longer: 1,073 s for c389939 at a load of 5 to 25 and 1,780 s for f2cb5de at 12 to 46 on 15 cores (runs/2026-12-21-ci-time.md). |
 | Resources over the estimates | On 2b1b339 synthesis gives 34,912 LUT4, 10,510 CCU2C and 467 DPR16X4, about 58,700 LUT sites (two per CCU2C, six per DPR16X4) against the requirement's 54,200 (8.4 % over), and after packing the design takes 63,467 of 83,640 logic cells (75 %), with 126 DP16KD and 90 MULT18X18D. Over their unit estimates: the delay path (each station's tracker 1,326, delay line 687 and registers 251 LUT sites, 2,238 against 1,300, a third of it carry chains), the control unit 2,814 against 2,600, Ethernet 4,951 against 4,800, scheduler and bridge about 3,775 against 3,500, FM 2,609 against 2,600 (runs/2026-12-21-pnr-final.md, runs/2026-12-21-pnr-four-seeds.md, runs/2026-12-21-ctl-ooc.md). |
 | Drift cases at +-100 ppm | On 68015fe `drift-release-plus` passes (44 checks, delay within -270 to +304 ticks of 64,576 over 50,112 periods, 5.01 samples untracked). `drift-release-minus` holds the delay (-304 to +258 ticks) with every DAC word equal, but fails two checks: the pulls of station 2, where its first pull met the model's packet arrival gap (row below), and the length check, because 1,200 ms held only 49,984 periods at -100 ppm. The case now runs 1,210 ms and lists the pull check as its miss; that setting has not been run (runs/2026-12-21-top-drift-100ppm.md). |
 | SRAM verdicts in the model | The chain model takes the SRAM's part of each delay-line verdict (missed write, late read) from the RTL through a testbench probe, checked against the outage window of the specification; it does not predict from ticks which periods a `clk_sys` outage costs (runs/2026-12-21-model-delay.md). `reset-sys` meets no SRAM access, so only `oscillator-stop` covers an outage in mid-traffic, and a change of `DLY_DELAY` on air runs in the unit bench and the model test only. |

@@ -272,3 +272,23 @@ ci: finished in 1073 s with status 0, load 11.68 25.06 25.51
 
 At this load CI is within the twenty-minute aim. The top-level cases and
 synthesis still set its length, side by side.
+
+## Head on a quiet machine
+
+`bash .ci/run` ran on a clean clone of 73ac7d3 with an empty HOME and nothing
+else running (load 0.7 at the start):
+
+```
+ci: make -j15 ci, load 0.72 1.47 3.01
+ci:      807 s      38 to    845  test-top
+ci:      771 s      38 to    809  build/flow/exciter.json
+ci:      570 s      58 to    628  mutants
+ci:      376 s      38 to    414  build/ctltest/obj/tb_ctl
+ci: finished in 863 s with status 0, load 4.36 16.67 14.43
+```
+
+| Commit | Drift check in CI | Result | Wall time | Load |
+|---|---|---|---|---|
+| 73ac7d3 | drift bench | passed | 863 s | 0.7 at the start, nothing beside it |
+
+The commit after 73ac7d3 changes this record and the README only.
