@@ -94,6 +94,13 @@ that it never changes by more than one bit. The reader sees a frame 2 to 3
 read clocks after each of its words is shown, and words are shown faster than
 the router reads them.
 
+Each word leaves the receive FIFO through a fabric register behind the EBR
+output, which the FIFO fills whenever it is empty or being read, so the
+reader still takes a word every cycle. The router's output-word multiplexer
+then starts from a flip-flop instead of the EBR clock-to-output of about
+4.3 ns, which had set the out-of-context ``clk_sys`` limit. The register adds
+one ``clk_sys`` cycle to every frame. The transmit FIFO has no such register.
+
 Packet router
 ~~~~~~~~~~~~~
 
@@ -159,18 +166,22 @@ Counters
 
 The sixteen ``clk_sys`` counters of a port are kept in a 16 x 32 distributed
 RAM with one incrementer. Each event sets a pending bit, the lowest pending
-counter is picked in one cycle and incremented in the next, and the register
-bus reads through a second read port, which costs eight more distributed RAMs
-per port. An entry reads as zero until its first increment
-after ``rst_sys``, because the RAM cannot be reset. Each event source fires at
-most once per frame, and a frame takes at least 20 ``clk_sys`` cycles in the
-router, so no pending bit is set twice before it is served.
+counter is picked in one cycle, read into a register in the next and written
+back one higher in the cycle after, so the RAM read and the 32-bit carry chain
+sit in separate cycles. A counter picked while its own write is still in
+flight takes the value being written, so picks of one counter in consecutive
+cycles each count. The register bus reads through a second read port, which
+costs eight more distributed RAMs per port. An entry reads as zero until its
+first increment after ``rst_sys``, because the RAM cannot be reset. Each event
+source fires at most once per frame, and a frame takes at least 20
+``clk_sys`` cycles in the router, so no pending bit is set twice before it is
+served.
 
-An event in cycle c is written at the end of cycle c + 2 when no
+An event in cycle c is written at the end of cycle c + 3 when no
 lower-numbered counter is pending, and each pending counter ahead of it adds
 one cycle. A register read returns the RAM word of its request cycle, so a
-read in cycle c + 2 still shows the old count and a read from cycle c + 3 on
-shows the new one. Every event shows in a read that starts 18 cycles after it
+read in cycle c + 3 still shows the old count and a read from cycle c + 4 on
+shows the new one. Every event shows in a read that starts 19 cycles after it
 or later. The counters are read-only and never cleared by a read.
 
 Resets

@@ -3,7 +3,10 @@
 
 module net_frame_fifo #(
     parameter int WIDTH      = 32,
-    parameter int DEPTH_LOG2 = 11
+    parameter int DEPTH_LOG2 = 11,
+    // 1: a fabric register behind the block RAM output, so the reader's
+    // logic starts from a flop and not from the EBR clock-to-output
+    parameter bit OUT_REG    = 1'b0
 ) (
     input  wire              wclk,
     input  wire              wrst,
@@ -189,13 +192,19 @@ module net_frame_fifo #(
     // chosen between two ready compares, so the read enable only drives
     // multiplexer selects and clock enables. While a flush is owed, the
     // reader may finish its frame without the empty flag, because a frame is
-    // shown only after it has been written whole.
+    // shown only after it has been written whole. ram_valid marks a word at
+    // the block RAM output; with OUT_REG it moves into a fabric register
+    // whenever that register is empty or being read, so the two stages keep
+    // one word a cycle and the reader never sees the RAM output itself.
     logic [DEPTH_LOG2-1:0] rbin;
     logic [PTR-1:0]        rbin_plus;
     logic [PTR-1:0]        gray_plus;
     logic                  empty;
+    logic                  ram_valid;
+    wire  [WIDTH-1:0]      ram_data;
     logic                  out_valid;
-    wire                   fetch = ((r_open & ~empty) | (owe & read_busy)) & (~out_valid | read_ready);
+    wire                   ram_ready;
+    wire                   fetch = ((r_open & ~empty) | (owe & read_busy)) & (~ram_valid | ram_ready);
     wire  [PTR-1:0]        rbin_after = rbin_plus + 1'b1;
 
     always_ff @(posedge rclk or posedge r_unit) begin
@@ -205,7 +214,7 @@ module net_frame_fifo #(
             gray_plus <= PTR'(1);
             gray_rptr <= '0;
             empty     <= 1'b1;
-            out_valid <= 1'b0;
+            ram_valid <= 1'b0;
         end else begin
             if (fetch) begin
                 rbin      <= rbin_plus[DEPTH_LOG2-1:0];
@@ -214,9 +223,33 @@ module net_frame_fifo #(
                 gray_plus <= to_gray(rbin_after);
             end
             empty <= fetch ? gray_plus == wptr_at_r : gray_rptr == wptr_at_r;
-            if (fetch)           out_valid <= 1'b1;
+            if (fetch)          ram_valid <= 1'b1;
+            else if (ram_ready) ram_valid <= 1'b0;
+        end
+    end
+
+    if (OUT_REG) begin : g_out_reg
+        logic [WIDTH-1:0] out_data;
+        wire              move = ram_valid & ram_ready;
+
+        assign ram_ready = ~out_valid | read_ready;
+
+        always_ff @(posedge rclk or posedge r_unit) begin
+            if (r_unit)          out_valid <= 1'b0;
+            else if (move)       out_valid <= 1'b1;
             else if (read_ready) out_valid <= 1'b0;
         end
+
+        // Data only, no reset: out_valid qualifies it
+        always_ff @(posedge rclk) begin
+            if (move) out_data <= ram_data;
+        end
+
+        assign read_data = out_data;
+    end else begin : g_out_ram
+        assign ram_ready = read_ready;
+        assign out_valid = ram_valid;
+        assign read_data = ram_data;
     end
 
     // Offer no new frame once a flush is owed
@@ -242,7 +275,7 @@ module net_frame_fifo #(
         .rclk  (rclk),
         .re    (fetch),
         .raddr (rbin),
-        .rdata (read_data)
+        .rdata (ram_data)
     );
 
 endmodule

@@ -106,9 +106,12 @@ module net_port #(
     );
 
     // Receive frame FIFO, 2,048 words in four EBR
+    // Its words leave from a fabric register, so the router's output-word
+    // multiplexer does not follow the EBR clock-to-output in clk_sys.
     net_frame_fifo #(
         .WIDTH      (32),
-        .DEPTH_LOG2 (11)
+        .DEPTH_LOG2 (11),
+        .OUT_REG    (1'b1)
     ) u_rx_fifo (
         .wclk         (rxc),
         .wrst         (rst_rx),

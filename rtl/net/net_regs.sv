@@ -56,9 +56,11 @@ module net_regs #(
 
     // Count events in distributed RAM
     // The sixteen clk_sys counters share one incrementer. Each event sets a
-    // pending bit, and one pending counter is read, incremented and written
-    // back per cycle. An entry reads as zero until its first write after
-    // reset, because the RAM itself cannot be reset.
+    // pending bit, and one pending counter is picked per cycle, read in the
+    // next cycle into a register, and incremented and written back in the
+    // cycle after, so the RAM read and the carry chain are in separate cycles.
+    // An entry reads as zero until its first write after reset, because the
+    // RAM itself cannot be reset.
     localparam int COUNTERS = 16;
 
     // Entries are ordered so that the bus offset gives the entry with one
@@ -75,6 +77,9 @@ module net_regs #(
     logic                service_valid;
     logic [3:0]          update_index;
     logic                update;
+    logic [3:0]          write_index;
+    logic                write;
+    logic [31:0]         count_value;
 
     // Pick the lowest pending counter
     always_comb begin
@@ -88,11 +93,17 @@ module net_regs #(
         end
     end
 
-    // Increment the picked counter in the next cycle
-    wire [31:0] update_value = written[update_index] ? counter_ram[update_index] : 32'd0;
+    // Read the picked counter in the next cycle, and write it back one higher
+    // in the cycle after. A counter read while its own write is in flight
+    // takes the written value, so a counter picked twice in a row still
+    // counts both events.
+    wire [31:0] write_value = count_value + 1'b1;
+    wire        forward = write & write_index == update_index;
+    wire [31:0] stored_value = written[update_index] ? counter_ram[update_index] : 32'd0;
 
     always_ff @(posedge clk) begin
-        if (update) counter_ram[update_index] <= update_value + 1'b1;
+        if (update) count_value <= forward ? write_value : stored_value;
+        if (write) counter_ram[write_index] <= write_value;
     end
 
     always_ff @(posedge clk or posedge rst) begin
@@ -101,11 +112,15 @@ module net_regs #(
             written      <= '0;
             update       <= 1'b0;
             update_index <= '0;
+            write        <= 1'b0;
+            write_index  <= '0;
         end else begin
             pending      <= (pending & ~(COUNTERS'(service_valid) << service)) | events;
             update       <= service_valid;
             update_index <= service;
-            if (update) written[update_index] <= 1'b1;
+            write        <= update;
+            write_index  <= update_index;
+            if (write) written[write_index] <= 1'b1;
         end
     end
 

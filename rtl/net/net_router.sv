@@ -124,7 +124,8 @@ module net_router (
     logic        sending_port;
     wire         out_ready = out_to_request ? request_ready : stream_ready;
     wire         out_take = out_valid & out_ready;
-    wire         out_free = ~skid_valid & (~out_valid | out_ready);
+    wire         out_open = ~out_valid | out_ready;
+    wire         out_free = ~skid_valid & out_open;
     wire         payload_free = ~skid_valid;
 
     assign stream_valid  = out_valid & ~out_to_request;
@@ -133,6 +134,7 @@ module net_router (
     assign request_word  = out_word;
 
     wire [31:0] word = frame_word[port];
+    wire [33:0] payload_word = {1'b0, payload_left == 9'd1, word};
     wire        word_valid = frame_valid[port];
     wire        pick_turn = frame_valid[turn];
     wire        pick_other = frame_valid[~turn];
@@ -310,8 +312,8 @@ module net_router (
                     endcase
                 end
 
-                // The FIFO word comes straight from the EBR, so it is held
-                // for a cycle before any check looks at it.
+                // Each header word is held for a cycle before any check
+                // looks at it, so the checks start from a register.
                 HEADER: begin
                     held <= take;
                     if (take) begin
@@ -454,12 +456,12 @@ module net_router (
                     if (!is_request && stream_flush) begin
                         state <= DRAIN;
                     end else if (take) begin
-                        if (!out_valid || out_ready) begin
+                        if (out_open) begin
                             out_valid <= 1'b1;
-                            out_word  <= {1'b0, payload_left == 9'd1, word};
+                            out_word  <= payload_word;
                         end else begin
                             skid_valid <= 1'b1;
-                            skid_word  <= {1'b0, payload_left == 9'd1, word};
+                            skid_word  <= payload_word;
                         end
                         payload_left <= payload_left - 1'b1;
                         words_taken  <= words_taken + 1'b1;
