@@ -53,14 +53,18 @@ for name, (x0, x1), (y0, y1), _ in REGIONS:
     ctx.createRectangularRegion(name, x0, y0, x1, y1)
 
 # Constrain each hard block to the first region that names it
+# REGION_OF keeps each constrained cell's region for the pre-route step
+# (constraints/region_repair.py), which runs in the same interpreter.
 taken = {name: {kind: 0 for kind in HARD} for name, *_ in REGIONS}
+REGION_OF = {}
 for cell_name, cell in ctx.cells:
     if cell.type not in HARD:
         continue
-    for name, _, _, prefixes in REGIONS:
+    for name, columns, rows, prefixes in REGIONS:
         if any(cell_name.startswith(prefix) for prefix in prefixes):
             ctx.constrainCellToRegion(cell_name, name)
             taken[name][cell.type] += 1
+            REGION_OF[cell_name] = (name, columns, rows)
             break
 
 # Report and refuse a region that cannot hold its cells

@@ -30,6 +30,9 @@ FLOW_RELATED := clk_det:clk_bb clk_bb:clk_det clk_bb:sclk_l clk_bb:sclk_r sclk_l
 PNR_SEEDS := 4 1 2 3
 PNR_TIMEOUT := 7200
 PNR_PRE_PLACE := $(wildcard constraints/floorplan.py)
+# Hard blocks that the placer's refinement swapped out of their regions go
+# back to the nearest free site inside (reason in the script)
+PNR_PRE_ROUTE := $(if $(PNR_PRE_PLACE),constraints/region_repair.py)
 # Route without timing-driven rip-up. On the full design its first rip-up
 # clears the router's congestion history, and seeds 1 and 2 then swung around
 # 6,300 queued arcs for hours after their first complete routing
@@ -37,7 +40,7 @@ PNR_PRE_PLACE := $(wildcard constraints/floorplan.py)
 # The heap placer spread the full design but lost half of clk_sys in its
 # placement estimate, so the static placer stays (run 2026-12-21-pnr-congestion).
 PNR_COMMAND = $(NEXTPNR) --json $(FLOW)/exciter.json --lpf $(FLOW_LPF) --placer static \
-              $(if $(PNR_PRE_PLACE),--pre-place $(PNR_PRE_PLACE))
+              $(if $(PNR_PRE_PLACE),--pre-place $(PNR_PRE_PLACE)) $(if $(PNR_PRE_ROUTE),--pre-route $(PNR_PRE_ROUTE))
 
 COMMON_RTL := $(sort $(wildcard rtl/common/*.sv))
 COMMON_TB  := $(sort $(wildcard tests/units/common/tb_*.sv))
@@ -123,7 +126,7 @@ CI_TARGETS += flow-settings
 # Place and route, one seed per directory
 # Each seed records its exit status instead of stopping make, so the checker
 # sees and prints every seed.
-$(FLOW)/pnr/seed%/status: $(FLOW)/pack.pass $(call stamp,flow-floorplan,$(PNR_PRE_PLACE))
+$(FLOW)/pnr/seed%/status: $(FLOW)/pack.pass $(call stamp,flow-floorplan,$(PNR_PRE_PLACE) $(PNR_PRE_ROUTE))
 	@mkdir -p $(@D)
 	@echo "pnr: seed $* started, log $(@D)/pnr.log"
 	rm -f $(@D)/routed.json $(@D)/routed.config $(@D)/report.json
@@ -211,7 +214,9 @@ flow-selftest: $(DEMO)/selftest.pass
 
 $(DEMO)/selftest.pass: $(call stamp,flow-selftest,$(DEMO_FILES) tests/units/common/crossing_demo.lpf \
         flow/synth.tcl flow/check_utilization.py flow/check_pins.py flow/check_timing.py \
-        flow/check_crossings.py flow/draw_placement.py flow/lint.py flow/lint_waivers.vlt)
+        flow/check_crossings.py flow/draw_placement.py flow/lint.py flow/lint_waivers.vlt \
+        constraints/floorplan.py constraints/region_repair.py constraints/check_floorplan.py \
+        tests/cases/flow/displace_hard.py tests/cases/flow/displace_then_repair.py)
 	tests/units/common/flow_selftest.sh $(DEMO)
 	touch $@
 

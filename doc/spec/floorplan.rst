@@ -257,11 +257,32 @@ stops nextpnr with an error if a region would get more multipliers or EBR than
 it has sites, or if a region that must hold multipliers or EBR matches no
 such cell at all. After routing, ``make check-floorplan`` reads the routed netlist
 of every seed with a routed design and fails if any constrained cell lies
-outside its region, or if the committed seed has no routed design. The
-static placer does not always hold the constraint: on seed 4 of the release
-run of 5c2fb4e it left two EBR one column outside their regions (the rate
-tracker ROM of station 3 at column 93, one receive FIFO EBR of the backup port
-at column 84), and the check failed on them (run record 2026-12-22-release). Logic cells are left free on
+outside its region, or if the committed seed has no routed design.
+
+The placer does not hold the constraint by itself. On seed 4 of the release
+run of 5c2fb4e two EBR lay one column outside their regions (the rate tracker
+ROM of station 3 at column 93, one receive FIFO EBR of the backup port at
+column 84), and on seed 3 of afa36ee three EBR lay one to five columns outside
+(run records 2026-12-22-release and 2026-12-22-pnr-closure). The static
+placer's own legaliser keeps every hard block in its region. The
+simulated-annealing refinement that follows it (placer1 of nextpnr 0.11.1)
+bounds the bel it picks for the moving cell to that cell's region, but when
+the bel holds another cell of the same type, it swaps that cell into the
+moving cell's old bel without testing the other cell's region. Every EBR that
+was found outside sat on a site of another region that overlaps its own (the
+sideband, scheduler and receive FIFO regions share EBR sites with the station
+centre regions), and the design has one unconstrained EBR (the configuration
+mirror), which can make the same swap. The cause was read from the placer's
+source and matched against the three misplaced cells, not traced inside a run.
+
+The flow therefore runs ``constraints/region_repair.py`` as nextpnr's
+pre-route script. It moves each constrained hard block that lies outside its
+region to the nearest free bel of its type inside, prints every move, and
+stops nextpnr when a region has no free bel. Only the few swapped cells move,
+by a few columns, and routing and timing then start from the repaired
+placement. The flow self-test pushes the demo's FIFO RAM out of a one-region
+floorplan before routing, and the floorplan check fails on it, and passes once
+the repair has run on the same placement. Logic cells are left free on
 purpose. With the two Ethernet register blocks held in logic regions, the
 static placer did not finish its strict legalisation in 20 minutes (run record
 2026-12-22-pnr-closure). It also prints the multiplier and EBR sites used in each row.

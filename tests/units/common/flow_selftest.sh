@@ -98,12 +98,35 @@ expect_fail "pins with a 3.3 V standard in a 2.5 V bank" "needs 3.3 V" python3 f
 # Pack
 expect_pass "pack" $nextpnr --json "$out/good/exciter.json" --lpf "$lpf" --pack-only --log "$out/good/pack.log" -q
 
-# Route two seeds side by side and a raw-crossing variant
-echo "step: place and route seeds 1 and 2, and the raw-crossing variant"
+# Place and route with the floorplan script and a pre-route script
+pnr_regions() {
+    local dir=$1 pre_route=$2
+    mkdir -p "$dir"
+    $nextpnr --json "$out/good/exciter.json" --lpf "$lpf" --placer static --seed 1 \
+        --pre-place "$out/regions.py" --pre-route "$pre_route" --write "$dir/routed.json" \
+        --textcfg "$dir/routed.config" --report "$dir/report.json" --log "$dir/pnr.log" -q > "$dir/scripts.log" 2>&1
+    echo $? > "$dir/status"
+}
+
+# Floorplan script of the image with one region for the demo's FIFO RAM
+python3 - "$out/regions.py" <<'PYTHON'
+import sys
+text = open("constraints/floorplan.py").read()
+start = text.index("REGIONS = [")
+end = text.index("\n]\n", start) + 3
+text = text[:start] + 'REGIONS = [\n    ("demo_fifo", (40, 63), (20, 46), ["u_fifo."]),\n]\n' + text[end:]
+open(sys.argv[1], "w").write(text)
+PYTHON
+
+# Route two seeds side by side, a raw-crossing variant, and the demo with its
+# RAM pushed out of its region before routing, without and with the repair
+echo "step: place and route seeds 1 and 2, the raw-crossing variant and two floorplan variants"
 synth_demo "$out/raw" 1
 pnr_demo "$out/seed1" 1 "$out/good/exciter.json" &
 pnr_demo "$out/seed2" 2 "$out/good/exciter.json" &
 pnr_demo "$out/raw/seed1" 1 "$out/raw/exciter.json" &
+pnr_regions "$out/displaced" tests/cases/flow/displace_hard.py &
+pnr_regions "$out/repaired" tests/cases/flow/displace_then_repair.py &
 wait
 
 # Judge timing
@@ -124,6 +147,14 @@ expect_fail "crossings bounded by a 1 GHz window" "LATE" python3 flow/check_cros
     --out "$out/bad/crossings.txt"
 expect_fail "crossings without a clock table" "unknown clock" python3 flow/check_crossings.py --routed "$out/seed1/routed.json" \
     --report "$out/seed1/report.json" --out "$out/bad/crossings.txt"
+
+# Floorplan check and region repair
+expect_fail "floorplan with the RAM pushed out of its region" "FAIL demo_fifo holds its 0 cells \(1 outside\)" \
+    python3 constraints/check_floorplan.py --routed "$out/displaced/routed.json" --regions "$out/regions.py"
+expect_pass "region repair moved the RAM back" grep -E "region repair: moved u_fifo.* inside demo_fifo" \
+    "$out/repaired/scripts.log"
+expect_pass "floorplan after the region repair" python3 constraints/check_floorplan.py \
+    --routed "$out/repaired/routed.json" --regions "$out/regions.py"
 
 # Draw and pack the bitstream
 expect_pass "placement picture" python3 flow/draw_placement.py --routed "$out/seed1/routed.json" \
