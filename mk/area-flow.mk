@@ -45,7 +45,7 @@ PNR_COMMAND = $(NEXTPNR) --json $(FLOW)/exciter.json --lpf $(FLOW_LPF) --placer 
 COMMON_RTL := $(sort $(wildcard rtl/common/*.sv))
 COMMON_TB  := $(sort $(wildcard tests/units/common/tb_*.sv))
 
-.PHONY: test-common lint synth pins pack pnr timing crossings iocells placement bitstream flow-selftest \
+.PHONY: test-common lint synth pins pack pnr timing crossings iocells placement iface-figures bitstream flow-selftest \
         iocells-selftest ooc-common mutants flow-settings flow-print-settings synth-complete
 
 # Shared block testbenches
@@ -194,13 +194,20 @@ placement: $(FLOW)/placement.png
 $(FLOW)/placement.png: $(COMMITTED_SEED)/status flow/draw_placement.py
 	$(PYTHON) flow/draw_placement.py --routed $(COMMITTED_SEED)/routed.json --png $@ --legend $(FLOW)/placement.txt
 
+# Routed figures of the external interfaces, committed seed
+iface-figures: $(FLOW)/iface_figures.rst
+
+$(FLOW)/iface_figures.rst: $(COMMITTED_SEED)/status flow/report_iface.py
+	$(PYTHON) flow/report_iface.py --routed $(COMMITTED_SEED)/routed.json --report $(COMMITTED_SEED)/report.json \
+	    --source "seed $(firstword $(PNR_SEEDS)) of $$(git rev-parse --short HEAD)" --out $@
+
 bitstream: $(FLOW)/exciter.bit
 
 $(FLOW)/exciter.bit: $(FLOW)/timing.pass
 	ecppack --compress $(COMMITTED_SEED)/routed.config $@
 	@echo "bitstream: $@ from seed $(firstword $(PNR_SEEDS))"
 
-RELEASE_TARGETS += synth-complete timing crossings iocells placement bitstream
+RELEASE_TARGETS += synth-complete timing crossings iocells placement iface-figures bitstream
 
 # Flow self-test on a two-clock demo
 # The demo goes through every stage in under a minute. The crossing checker
@@ -216,7 +223,7 @@ $(DEMO)/selftest.pass: $(call stamp,flow-selftest,$(DEMO_FILES) tests/units/comm
         flow/synth.tcl flow/check_utilization.py flow/check_pins.py flow/check_timing.py \
         flow/check_crossings.py flow/draw_placement.py flow/lint.py flow/lint_waivers.vlt \
         constraints/floorplan.py constraints/region_repair.py constraints/check_floorplan.py \
-        tests/cases/flow/displace_hard.py tests/cases/flow/displace_then_repair.py)
+        tests/cases/flow/displace_hard.py tests/cases/flow/displace_then_repair.py flow/report_iface.py)
 	tests/units/common/flow_selftest.sh $(DEMO)
 	touch $@
 

@@ -156,6 +156,11 @@ expect_pass "region repair moved the RAM back" grep -E "region repair: moved u_f
 expect_pass "floorplan after the region repair" python3 constraints/check_floorplan.py \
     --routed "$out/repaired/routed.json" --regions "$out/regions.py"
 
+# Interface figures need every interface group
+expect_fail "interface figures of a design without the exciter's interfaces" "no routed figure for: R1" \
+    python3 flow/report_iface.py --routed "$out/seed1/routed.json" --report "$out/seed1/report.json" \
+    --source "demo" --out "$out/bad/iface.rst"
+
 # Draw and pack the bitstream
 expect_pass "placement picture" python3 flow/draw_placement.py --routed "$out/seed1/routed.json" \
     --png "$out/placement.png" --legend "$out/placement.txt"
