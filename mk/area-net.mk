@@ -7,7 +7,7 @@ NET_HOST  := model/src/host_link.cpp model/src/host_rgmii.cpp model/src/host_gen
 NET_HEADS := $(sort $(wildcard model/include/*.h))
 NET_TB    := tests/units/net/tb_net.cpp
 
-.PHONY: test-net lint-net ooc-net
+.PHONY: test-net lint-net ooc-net test-net-regs
 
 # Unit testbench of the receive path, router and transmit path
 $(NET_BUILD)/tb/Vnet_top: $(call stamp,net-tb,$(NET_RTL) $(NET_PRIMS) $(NET_HOST) $(NET_HEADS) $(NET_TB) mk/area-net.mk)
@@ -24,7 +24,15 @@ test-net: $(NET_BUILD)/tb/Vnet_top
 lint-net: $(call stamp,net-lint,$(NET_RTL) $(NET_PRIMS) flow/lint_waivers.vlt)
 	tests/units/net/lint.sh $(NET_BUILD)/lint $(NET_RTL)
 
-CI_TARGETS += lint-net test-net
+# Counter testbench of the port registers, with a planted forwarding fault
+test-net-regs: $(NET_BUILD)/regs/regs.pass
+
+$(NET_BUILD)/regs/regs.pass: $(call stamp,net-regs,rtl/net/net_regs.sv tests/units/net/tb_net_regs.sv \
+                                  tests/units/net/run_regs.sh mk/area-net.mk)
+	tests/units/net/run_regs.sh $(NET_BUILD)/regs
+	touch $@
+
+CI_TARGETS += lint-net test-net test-net-regs
 
 # Out-of-context timing of both ports, three seeds
 # net_core is everything but the RGMII cells, which nextpnr cannot place
