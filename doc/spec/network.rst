@@ -177,9 +177,15 @@ source fires at most once per frame, and a frame takes at least 20
 ``clk_sys`` cycles in the router, so no pending bit is set twice before it is
 served.
 
-An event in cycle c is written at the end of cycle c + 3 when no
-lower-numbered counter is pending, and each pending counter ahead of it adds
-one cycle. A register read returns the RAM word of its request cycle, so a
+The counters are served in the order of their RAM entries, which follows
+the register offsets from 0x40 (``DROP_HEADER``, entry 0) to 0x5C
+(``DROP_ARP``, entry 7), then 0x20 to 0x2C (``RX_GOOD`` to ``RX_LONG``,
+entries 8 to 11), then 0x60 (``DROP_STREAM``, entry 12), and last 0x34 to
+0x3C (``RX_ERROR`` to ``DROP_ADDRESS``, entries 13 to 15). This order lets the
+bus offset select the entry with one gate.
+
+An event in cycle c is written at the end of cycle c + 3 when no counter of a
+lower entry is pending, and each pending counter ahead of it adds one cycle. A register read returns the RAM word of its request cycle, so a
 read in cycle c + 3 still shows the old count and a read from cycle c + 4 on
 shows the new one. Every event shows in a read that starts 19 cycles after it
 or later. The counters are read-only and never cleared by a read.
