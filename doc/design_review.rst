@@ -629,3 +629,45 @@ the main path was in. They follow the same form.
        the planted quiet count is caught; ``make test-time`` and
        ``make test-spec2-time`` and every CI case pass with the new model
        (run record 2026-12-22-netlist-shipped).
+   * - B16
+     - Constrained EBR were left outside their floorplan regions (two on
+       seed 4 of 5c2fb4e, three on seed 3 of afa36ee), so the floorplan check
+       failed. The annealing refinement of nextpnr 0.11.1 swaps the cell that
+       sits on the chosen bel into the moving cell's old bel without testing
+       that cell's region, and the EBR regions overlap.
+     - Medium
+     - A pre-route script (``constraints/region_repair.py``) moves each
+       constrained hard block that lies outside its region to the nearest
+       free bel of its type inside, prints the move, and stops the run when a
+       region has none.
+     - ``make flow-selftest`` plants a RAM outside its region before routing:
+       the floorplan check fails on it and passes after the repair.
+       ``make check-floorplan`` on every routed seed of the release run
+       (run record 2026-12-22-release-head).
+   * - B17
+     - On the RTL with the kept synchronizers, the out-of-context
+       Ethernet run missed its 133 MHz ``clk_sys`` aim at 128.34 to 131.87
+       MHz, on the EBR clock-to-output (4.26 ns) of the receive FIFO into the
+       router's output-word multiplexer. With that path registered, one seed
+       still missed at 130.98 MHz on the port counters' RAM read and 32-bit
+       increment in one cycle.
+     - Medium
+     - The receive FIFO reads through a fabric register behind its EBR,
+       filled whenever it is empty or being read, so the reader still takes
+       a word every cycle. The counters read the RAM into a register and
+       increment in the next cycle, and a counter picked while its own write
+       is in flight takes the written value.
+     - ``make ooc-net`` (``clk_sys`` 145.67 to 152.30 MHz on three seeds),
+       ``make test-net``, and ``make test-net-regs``, whose back-to-back case
+       fails on a copy without the forwarding (run record
+       2026-12-22-net-sys-paths).
+   * - B18
+     - The network specification said the lowest pending counter is served
+       first without saying which counter is lowest, and the counter unit
+       bench, written from the documents, took the register order and failed
+       on 16 counters.
+     - Low
+     - The specification gives the service order by RAM entry and register
+       offset.
+     - ``make test-net-regs``, all sixteen pending, each counter written in
+       its stated cycle; a copy that serves the highest entry first fails.
