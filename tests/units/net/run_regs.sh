@@ -50,31 +50,45 @@ else
 fi
 
 # Plant a fault in a copy and expect the bench to catch it
-# Without the forwarding, a counter picked in two consecutive cycles reads
-# the RAM word before the first write lands and counts once.
-planted=$out/planted
-mkdir -p "$planted"
-cp rtl/net/net_regs.sv "$planted/net_regs.sv"
-sed -i "s/^\([[:space:]]*wire[[:space:]]\+forward[[:space:]]*=\).*;/\1 1'b0;/" "$planted/net_regs.sv"
-status=0
-if cmp -s rtl/net/net_regs.sv "$planted/net_regs.sv"; then
-    failed=$((failed + 1))
-    echo "regs: FAIL planted fault, the sed found no forwarding line to change"
-elif ! build "$planted/net_regs.sv" "$planted"; then
-    failed=$((failed + 1))
-    echo "regs: FAIL planted copy does not build"
-else
-    echo "regs: running the planted copy, log $planted/run.log"
-    timeout "$limit" vvp -N "$planted/tb.vvp" >"$planted/run.log" 2>&1 || status=$?
-    if [ "$status" -ne 0 ] && grep -q '^regs: FAIL back to back' "$planted/run.log"; then
-        passed=$((passed + 1))
-        grep -m 3 '^regs: FAIL back to back' "$planted/run.log" | sed 's/^/  /'
-        echo "regs: planted forwarding fault caught"
-    else
+plant() {
+    local name=$1 edit=$2 expect=$3 dir=$4
+    local status=0
+    mkdir -p "$dir"
+    cp rtl/net/net_regs.sv "$dir/net_regs.sv"
+    sed -i "$edit" "$dir/net_regs.sv"
+    if cmp -s rtl/net/net_regs.sv "$dir/net_regs.sv"; then
         failed=$((failed + 1))
-        echo "regs: FAIL planted forwarding fault not caught (exit $status, log $planted/run.log)"
+        echo "regs: FAIL planted $name fault, the sed found no line to change"
+    elif ! build "$dir/net_regs.sv" "$dir"; then
+        failed=$((failed + 1))
+        echo "regs: FAIL planted $name copy does not build"
+    else
+        echo "regs: running the planted $name copy, log $dir/run.log"
+        timeout "$limit" vvp -N "$dir/tb.vvp" >"$dir/run.log" 2>&1 || status=$?
+        if [ "$status" -ne 0 ] && grep -q "^regs: FAIL $expect" "$dir/run.log"; then
+            passed=$((passed + 1))
+            grep -m 3 "^regs: FAIL $expect" "$dir/run.log" | sed 's/^/  /'
+            echo "regs: planted $name fault caught"
+        else
+            failed=$((failed + 1))
+            echo "regs: FAIL planted $name fault not caught (exit $status, log $dir/run.log)"
+        fi
     fi
-fi
+}
+
+# Drop the forwarding
+# Without it, a counter picked in two consecutive cycles reads the RAM word
+# before the first write lands and counts once.
+plant forwarding \
+    "s/^\([[:space:]]*wire[[:space:]]\+forward[[:space:]]*=\).*;/\1 1'b0;/" \
+    "back to back" "$out/planted"
+
+# Serve the highest pending entry first
+# Reversing the pick loop lets the highest pending entry win, so every write
+# with all sixteen pending lands in the wrong cycle.
+plant order \
+    "/^[[:space:]]*service_valid[[:space:]]*=[[:space:]]*1'b0;/,/^[[:space:]]*service_valid[[:space:]]*=[[:space:]]*1'b1;/s/for[[:space:]]*(int i = COUNTERS - 1; i >= 0; i--)/for (int i = 0; i < COUNTERS; i++)/" \
+    "lowest entry first" "$out/planted_order"
 
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]

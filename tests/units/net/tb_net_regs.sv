@@ -53,6 +53,15 @@ module tb_net_regs;
         endcase
     endfunction
 
+    // Service order by register offset
+    function automatic int entry_of(input int index);
+        int unsigned word = offset_of(index);
+        if (word >= 8'h40 && word <= 8'h5C) return (word - 8'h40) / 4;
+        if (word >= 8'h20 && word <= 8'h2C) return 8 + (word - 8'h20) / 4;
+        if (word == 8'h60) return 12;
+        return 13 + (word - 8'h34) / 4;
+    endfunction
+
     function automatic logic [31:0] mask_of(input int index);
         return (index == 0 || index == 9 || index == 10) ? 32'hFFFF_FFFF : 32'h0000_FFFF;
     endfunction
@@ -359,6 +368,7 @@ module tb_net_regs;
         int unsigned start;
         int unsigned seed;
         bit          slot_used [0:COUNTERS-1];
+        bit          covered;
 
         seed = 1;
         if ($value$plusargs("seed=%d", seed)) $display("regs: seed %0d", seed);
@@ -414,8 +424,19 @@ module tb_net_regs;
 
         // Case 3: latency with every counter pending
         // Find the first read cycle that shows the event, with all sixteen
-        // events in cycle c, and judge the order of the writes afterwards.
+        // events in cycle c. Entry e must be written at the end of c + 3 + e,
+        // so reads up to c + 3 + e show the old count and from c + 4 + e on
+        // the new one.
         begin_case("3, latency with all sixteen pending");
+
+        // Check that the order gives each entry once
+        for (int k = 0; k < COUNTERS; k++) slot_used[k] = 1'b0;
+        for (int k = 0; k < COUNTERS; k++)
+            if (entry_of(k) >= 0 && entry_of(k) < COUNTERS) slot_used[entry_of(k)] = 1'b1;
+        covered = 1'b1;
+        for (int k = 0; k < COUNTERS; k++) covered &= slot_used[k];
+        check(covered, "all sixteen pending, the service order does not give each entry once");
+
         for (int k = 0; k < COUNTERS; k++) begin
             slot[k] = 99;
             slot_used[k] = 1'b0;
@@ -439,6 +460,9 @@ module tb_net_regs;
         $write("regs: write cycle of each counter with all sixteen pending (c +):");
         for (int k = 0; k < COUNTERS; k++) $write(" %s %0d", name_of(k), slot[k] + 3);
         $write("\n");
+        $write("regs: write cycle expected by service order (c +):");
+        for (int k = 0; k < COUNTERS; k++) $write(" %s %0d", name_of(k), entry_of(k) + 3);
+        $write("\n");
         for (int k = 0; k < COUNTERS; k++) begin
             if (slot[k] < COUNTERS) begin
                 check(!slot_used[slot[k]], $sformatf("all sixteen pending, %s written in cycle c + %0d as another counter",
@@ -447,9 +471,10 @@ module tb_net_regs;
             end
         end
         for (int k = 0; k < COUNTERS; k++)
-            check(slot[k] == k, $sformatf({"lowest pending first, %s with %0d lower-numbered counters pending: ",
-                                           "expected old in c + %0d and new from c + %0d, seen new from c + %0d"},
-                                          name_of(k), k, k + 3, k + 4, slot[k] + 4));
+            check(slot[k] == entry_of(k), $sformatf({"lowest entry first, %s (entry %0d): ",
+                                                    "expected old in c + %0d and new from c + %0d, seen new from c + %0d"},
+                                                   name_of(k), entry_of(k), entry_of(k) + 3, entry_of(k) + 4,
+                                                   slot[k] + 4));
         end_case("latency with all sixteen pending");
 
         // Case 4: one counter picked in consecutive cycles
