@@ -277,8 +277,14 @@ source and matched against the three misplaced cells, not traced inside a run.
 
 The flow therefore runs ``constraints/region_repair.py`` as nextpnr's
 pre-route script. It moves each constrained hard block that lies outside its
-region to the nearest free bel of its type inside, prints every move, and
-stops nextpnr when a region has no free bel. Only the few swapped cells move,
+region to the nearest free bel of its type inside. Where overlapping regions
+have filled every bel of the region, the cell trades bels with an occupant
+that may stand where the cell stands, or an occupant first moves to a free bel
+of its own region. Every move is printed, and nextpnr stops when none of these
+works or when a constrained cell is still outside after the pass. On seed 3
+of the first release run with the script, the region of the rate tracker ROM
+of station 3 had no free EBR, and the first version of the script, which only
+knew free bels, stopped the seed (run record 2026-12-22-release-head). Only the few swapped cells move,
 by a few columns, and routing and timing then start from the repaired
 placement. The flow self-test pushes the demo's FIFO RAM out of a one-region
 floorplan before routing, and the floorplan check fails on it, and passes once
