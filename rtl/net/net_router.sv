@@ -65,6 +65,7 @@ module net_router (
     logic [3:0]  index;
     logic [9:0]  words_taken;
     logic [9:0]  frame_words;
+    logic        words_left;
     logic [10:0] frame_bytes;
     logic        held;
     logic [3:0]  held_index;
@@ -148,7 +149,7 @@ module net_router (
                      else if (pick_other) frame_ready[~turn] = 1'b1;
             HEADER:  frame_ready[port] = index != 4'd13;
             FORWARD: frame_ready[port] = payload_free & ~(stream_flush & ~is_request);
-            DRAIN:   frame_ready[port] = words_taken != frame_words;
+            DRAIN:   frame_ready[port] = words_left;
             default: frame_ready = 2'b00;
         endcase
     end
@@ -175,6 +176,7 @@ module net_router (
             index              <= '0;
             words_taken        <= '0;
             frame_words        <= '0;
+            words_left         <= 1'b0;
             frame_bytes        <= '0;
             held               <= 1'b0;
             held_index         <= '0;
@@ -255,6 +257,15 @@ module net_router (
             event_stream_drop <= '0;
             arp_pending       <= arp_pending & ~arp_done;
             frame_words       <= 10'((frame_bytes + 11'd5) >> 2);
+
+            // Compare the word count a cycle ahead
+            // The drain's read enable then comes from a flop instead of a
+            // 10-bit compare, which with the FIFO's fetch logic and the
+            // route to the EBR clock enable had set clk_sys. The flag is
+            // right from the second header cycle on, because from there
+            // only header, payload and drain takes move the count and
+            // frame_words holds still.
+            words_left <= (take ? words_taken + 1'b1 : words_taken) != frame_words;
 
             // The skid word moves up when the output word is taken
             if (out_take) begin
@@ -471,7 +482,7 @@ module net_router (
 
                 // Skip the rest of the frame
                 default: begin
-                    if (words_taken == frame_words) state <= IDLE;
+                    if (!words_left) state <= IDLE;
                     else if (take) words_taken <= words_taken + 1'b1;
                 end
             endcase
