@@ -85,45 +85,11 @@ Routed figures
 ~~~~~~~~~~~~~~
 
 These figures are the largest and smallest routed delays of each group in
-``report.json`` of seed 1 at commit 2b1b339 (run record
-``runs/2026-12-21-pnr-final.md``). Seed 2 was not read.
+the routed report of the committed seed, written by ``make iface-figures``
+(``flow/report_iface.py``) into the table below. The table names its seed and
+commit. The script fails when a group has no endpoint in the report.
 
-.. list-table:: Routed figures, seed 1 of 2b1b339 (ns unless marked)
-   :header-rows: 1
-
-   * - Ref
-     - Path
-     - Routed
-   * - R1
-     - fabric to ODDRX2F D0 to D3 of the DAC lanes, ``sclk_l`` and ``sclk_r``
-     - 1.16 to 3.19 left, 1.41 to 3.49 right
-   * - R2
-     - divider reset (``clk_bb`` flop) to the RST of every ODDRX2F and of the
-       PPS IDDRX2F
-     - 1.40 to 6.73
-   * - R3
-     - PPS IDDRX2F outputs to their ``sclk_r`` flops
-     - 1.94 to 2.26
-   * - R4
-     - fabric to the RGMII ODDRX1F inputs, ``clk_tx``
-     - 1.33 to 2.47
-   * - R5
-     - RGMII IDDRX1F outputs to the fabric, ``rxc_main`` and ``rxc_backup``
-     - 1.18 to 2.51 main, 1.21 to 2.45 backup
-   * - R6
-     - fabric to the SRAM ODDRX1F inputs (address, controls, write data),
-       ``clk_sys``
-     - 0.94 to 3.30
-   * - R7
-     - DQ enable, inverter LUT to the pad enable
-     - 1.81 to 3.95
-   * - R8
-     - status lights, PHY resets and DAC resets, flop to pad
-     - 5.04 to 7.89
-   * - R9
-     - clocks reached (MHz): ``sclk_l``, ``sclk_r``, ``clk_tx``,
-       ``rxc_main``, ``rxc_backup``, ``clk_sys``
-     - 171.41, 223.21, 137.95, 168.10, 181.85, 111.06
+.. include:: routed_figures.inc
 
 Two paths at the SRAM pins are missing from the report. The route from the
 ``pad_dq_drive`` flop to the 36 enable inverters is not listed, and neither is

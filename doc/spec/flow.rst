@@ -178,7 +178,8 @@ a seed only if every clock of the clock table below is constrained at least at
 its frequency and reaches it, and the log has a timing analysis and no hold
 violation. nextpnr 0.11.1 prints the line ``Hold/min time violation`` only when
 it finds one, so a clean log has no hold line at all. The release passes when
-seed 1 and at least one other seed pass, and the judge prints all four.
+the committed seed (the first of ``PNR_SEEDS``) and at least one other seed
+pass, and the judge prints all four.
 
 .. list-table:: Clock table of the timing and crossing checks
    :header-rows: 1
