@@ -638,10 +638,13 @@ the main path was in. They follow the same form.
      - Medium
      - A pre-route script (``constraints/region_repair.py``) moves each
        constrained hard block that lies outside its region to the nearest
-       free bel of its type inside, prints the move, and stops the run when a
-       region has none.
+       free bel of its type inside; where the region is full, it trades bels
+       with an occupant allowed on the old bel, or first moves an occupant to
+       a free bel of its own region. It prints every move and stops the run
+       when no bel can be taken or freed.
      - ``make flow-selftest`` plants a RAM outside its region before routing:
-       the floorplan check fails on it and passes after the repair.
+       the floorplan check fails on it and passes after the repair, and with
+       a region box that holds no EBR site the repair stops the run.
        ``make check-floorplan`` on every routed seed of the release run
        (run record 2026-12-22-release-head).
    * - B17

@@ -223,7 +223,8 @@ $(DEMO)/selftest.pass: $(call stamp,flow-selftest,$(DEMO_FILES) tests/units/comm
         flow/synth.tcl flow/check_utilization.py flow/check_pins.py flow/check_timing.py \
         flow/check_crossings.py flow/draw_placement.py flow/lint.py flow/lint_waivers.vlt \
         constraints/floorplan.py constraints/region_repair.py constraints/check_floorplan.py \
-        tests/cases/flow/displace_hard.py tests/cases/flow/displace_then_repair.py flow/report_iface.py)
+        tests/cases/flow/displace_hard.py tests/cases/flow/displace_then_repair.py \
+        tests/cases/flow/displace_unrepairable.py flow/report_iface.py)
 	tests/units/common/flow_selftest.sh $(DEMO)
 	touch $@
 

@@ -284,11 +284,16 @@ of its own region. Every move is printed, and nextpnr stops when none of these
 works or when a constrained cell is still outside after the pass. On seed 3
 of the first release run with the script, the region of the rate tracker ROM
 of station 3 had no free EBR, and the first version of the script, which only
-knew free bels, stopped the seed (run record 2026-12-22-release-head). Only the few swapped cells move,
-by a few columns, and routing and timing then start from the repaired
-placement. The flow self-test pushes the demo's FIFO RAM out of a one-region
-floorplan before routing, and the floorplan check fails on it, and passes once
-the repair has run on the same placement. Logic cells are left free on
+knew free bels, stopped the seed (run record 2026-12-22-release-head). Only
+the few swapped cells move, by a few columns, and routing and timing then
+start from the repaired placement. The flow self-test pushes the demo's FIFO
+RAM out of a one-region floorplan before routing, and the floorplan check
+fails on it, and passes once the repair has run on the same placement. A third
+variant gives the displaced RAM a region box with no EBR site, and the repair
+must stop the run with its "no bel of the region can be freed" error. The
+trade and the move of an occupant to its own region are not in the self-test,
+whose demo has a single RAM; the trade ran on seed 3 of the release run of
+6a70c4e (run record 2026-12-22-release-head). Logic cells are left free on
 purpose. With the two Ethernet register blocks held in logic regions, the
 static placer did not finish its strict legalisation in 20 minutes (run record
 2026-12-22-pnr-closure). It also prints the multiplier and EBR sites used in each row.

@@ -119,14 +119,16 @@ open(sys.argv[1], "w").write(text)
 PYTHON
 
 # Route two seeds side by side, a raw-crossing variant, and the demo with its
-# RAM pushed out of its region before routing, without and with the repair
-echo "step: place and route seeds 1 and 2, the raw-crossing variant and two floorplan variants"
+# RAM pushed out of its region before routing, without and with the repair,
+# and with a region that has no bel for the repair to take or free
+echo "step: place and route seeds 1 and 2, the raw-crossing variant and three floorplan variants"
 synth_demo "$out/raw" 1
 pnr_demo "$out/seed1" 1 "$out/good/exciter.json" &
 pnr_demo "$out/seed2" 2 "$out/good/exciter.json" &
 pnr_demo "$out/raw/seed1" 1 "$out/raw/exciter.json" &
 pnr_regions "$out/displaced" tests/cases/flow/displace_hard.py &
 pnr_regions "$out/repaired" tests/cases/flow/displace_then_repair.py &
+pnr_regions "$out/unrepairable" tests/cases/flow/displace_unrepairable.py &
 wait
 
 # Judge timing
@@ -155,6 +157,8 @@ expect_pass "region repair moved the RAM back" grep -E "region repair: moved u_f
     "$out/repaired/scripts.log"
 expect_pass "floorplan after the region repair" python3 constraints/check_floorplan.py \
     --routed "$out/repaired/routed.json" --regions "$out/regions.py"
+expect_fail "region repair with no bel of the region to take or free" "RuntimeError: region repair: u_fifo.* no bel of the region can be freed" \
+    sh -c "cat '$out/unrepairable/scripts.log' '$out/unrepairable/pnr.log'; exit \$(cat '$out/unrepairable/status')"
 
 # Interface figures need every interface group
 expect_fail "interface figures of a design without the exciter's interfaces" "no routed figure for: R1" \
