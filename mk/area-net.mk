@@ -7,7 +7,7 @@ NET_HOST  := model/src/host_link.cpp model/src/host_rgmii.cpp model/src/host_gen
 NET_HEADS := $(sort $(wildcard model/include/*.h))
 NET_TB    := tests/units/net/tb_net.cpp
 
-.PHONY: test-net lint-net ooc-net test-net-regs
+.PHONY: test-net lint-net ooc-net test-net-regs test-net-tx-mac
 
 # Unit testbench of the receive path, router and transmit path
 $(NET_BUILD)/tb/Vnet_top: $(call stamp,net-tb,$(NET_RTL) $(NET_PRIMS) $(NET_HOST) $(NET_HEADS) $(NET_TB) mk/area-net.mk)
@@ -32,7 +32,15 @@ $(NET_BUILD)/regs/regs.pass: $(call stamp,net-regs,rtl/net/net_regs.sv tests/uni
 	tests/units/net/run_regs.sh $(NET_BUILD)/regs
 	touch $@
 
-CI_TARGETS += lint-net test-net test-net-regs
+# Transmit MAC testbench, with planted padding and gap faults
+test-net-tx-mac: $(NET_BUILD)/tx_mac/tx_mac.pass
+
+$(NET_BUILD)/tx_mac/tx_mac.pass: $(call stamp,net-tx-mac,rtl/net/net_tx_mac.sv rtl/net/net_crc32_byte.sv \
+                                      tests/units/net/tb_net_tx_mac.sv tests/units/net/run_tx_mac.sh mk/area-net.mk)
+	tests/units/net/run_tx_mac.sh $(NET_BUILD)/tx_mac
+	touch $@
+
+CI_TARGETS += lint-net test-net test-net-regs test-net-tx-mac
 
 # Out-of-context timing of both ports, three seeds
 # net_core is everything but the RGMII cells, which nextpnr cannot place

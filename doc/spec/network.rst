@@ -382,6 +382,24 @@ of ODDRX1F sent D0 of the previous cycle next to D1 of the current one. The
 model has since been corrected, but the pins of the transmit path have not
 been checked by this testbench.
 
+``make test-net-tx-mac`` runs an Icarus testbench of ``net_tx_mac`` alone
+(``tests/units/net/tb_net_tx_mac.sv``) against its own model of the transmit
+FIFO and its own CRC-32. It offers every frame length from 14 to 80 bytes,
+alone and back to back, long frames up to 1,514 bytes (380 FIFO words), a
+second frame arriving in each cycle of the first frame and its gap, and random
+traffic. It also asserts ``rst`` 23 times, from the preamble to the gap and
+with the unit idle, and offers a frame in the first cycle after each reset.
+Every frame on the wire is compared byte by byte with its preamble, SFD, data,
+zero padding to 60 bytes and FCS, every gap must last 12 byte times or more,
+and a frame cut by ``rst`` must match the start of its frame. The testbench
+writes the length word as the reply framer does, with the bytes from the
+destination address to the end of the data (the FCS not included) in bits
+[10:0], because the transmit FIFO format is not stated above, and it offers no
+frame shorter than the 14-byte Ethernet header. The run also builds copies of
+the unit with ``MIN_BYTES`` at 58 and ``GAP`` at 9, and fails unless the
+testbench catches both. All 7,706 checks pass on the current RTL, and frames
+waiting in the FIFO leave 14 byte times apart.
+
 The unit is above its LUT budget. Counted as the flow's utilization check
 counts LUT sites (LUT4 + 2 x CCU2C + 6 x TRELLIS_DPR16X4), synthesis gives
 4,951 against 4,800. The reset fixes of run ``2026-12-21-net-reset-fixes``
