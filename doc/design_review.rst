@@ -674,3 +674,18 @@ the main path was in. They follow the same form.
        offset.
      - ``make test-net-regs``, all sixteen pending, each counter written in
        its stated cycle; a copy that serves the highest entry first fails.
+   * - B19
+     - A ``clk_sys`` reset flushed the transmit FIFO at once, while
+       ``net_tx_mac`` reads a frame's words without looking at
+       ``fifo_valid``. A reset during a reply on the wire would send the
+       rest of the frame from the stale RAM output under a good FCS, and the
+       UDP checksum is not sent, so the host would take it as a reply. Found
+       by reasoning from the questions of the transmit MAC bench, which also
+       found the transmit length word unstated.
+     - Medium
+     - ``net_tx_mac`` drives the FIFO's ``read_busy`` with ``frame_busy``,
+       so the flush waits for the frame on the wire to end, as the receive
+       FIFO already waits for the router. The specification states the
+       length word and the lengths that the framer writes.
+     - ``make test-net-tx-mac`` (lengths 14 to 1,514 bytes) and the
+       ``clk_sys`` reset during a reply of ``make test-net``.

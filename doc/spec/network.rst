@@ -157,9 +157,19 @@ drops it and counts it in ``DROP_REPLY``, so the register bridge never waits
 on a port that cannot send.
 
 The transmit FIFO holds 1,024 words in two DP16KD. The largest reply takes
-380 words, so two fit. ``net_tx_mac`` sends seven 0x55 bytes, the SFD, the
-frame from the third byte of its first data word, zero padding up to 60
-bytes, the FCS and a gap of at least 12 byte times.
+380 words, so two fit. Each frame starts with a length word whose bits [10:0]
+give the bytes from the destination address to the end of the data, without
+the FCS, and whose other bits are zero. The framer writes 42 bytes (an ARP
+answer) to 1,514 bytes (the largest reply), and ``net_tx_mac`` needs at least
+the 14 bytes of the Ethernet header. ``net_tx_mac`` sends seven 0x55 bytes,
+the SFD, the frame from the third byte of its first data word, zero padding
+up to 60 bytes, the FCS and a gap of at least 12 byte times.
+
+``net_tx_mac`` reads the frame's words on its own schedule without looking
+at ``fifo_valid``, so it holds ``frame_busy`` from the cycle after it takes
+the length word until the gap after the frame ends. A ``clk_sys`` reset
+flushes the transmit FIFO only when ``frame_busy`` is low, so a frame that
+has started on the wire leaves whole, and frames still waiting are dropped.
 
 Counters
 ~~~~~~~~
@@ -258,7 +268,8 @@ Clock crossings
        receive FIFO once the router is between frames
    * - ``rst_sys``
      - ``clk_tx``
-     - ``reset_sync`` and ``sync_bit``, flushes each transmit FIFO at once
+     - ``reset_sync`` and ``sync_bit``, flushes each transmit FIFO once the
+       frame on the wire has ended
    * - ``clk_sys``
      - ``clk_tx``
      - ``net_frame_fifo`` of each port, as above
@@ -392,10 +403,8 @@ with the unit idle, and offers a frame in the first cycle after each reset.
 Every frame on the wire is compared byte by byte with its preamble, SFD, data,
 zero padding to 60 bytes and FCS, every gap must last 12 byte times or more,
 and a frame cut by ``rst`` must match the start of its frame. The testbench
-writes the length word as the reply framer does, with the bytes from the
-destination address to the end of the data (the FCS not included) in bits
-[10:0], because the transmit FIFO format is not stated above, and it offers no
-frame shorter than the 14-byte Ethernet header. The run also builds copies of
+writes the length word as stated above and offers no frame shorter than the
+14-byte Ethernet header. The run also builds copies of
 the unit with ``MIN_BYTES`` at 58 and ``GAP`` at 9, and fails unless the
 testbench catches both. All 7,706 checks pass on the current RTL, and frames
 waiting in the FIFO leave 14 byte times apart.

@@ -204,6 +204,7 @@ module net_port #(
     wire        tx_read_valid;
     wire        tx_read_ready;
     wire [31:0] tx_read_data;
+    wire        tx_busy;
 
     net_frame_fifo #(
         .WIDTH      (32),
@@ -222,7 +223,7 @@ module net_port #(
         .write_abort  (tx_fifo_abort),
         .rclk         (clk_tx),
         .rrst         (rst_tx),
-        .read_busy    (1'b0),
+        .read_busy    (tx_busy),
         .read_valid   (tx_read_valid),
         .read_ready   (tx_read_ready),
         .read_data    (tx_read_data)
@@ -235,6 +236,7 @@ module net_port #(
         .fifo_valid (tx_read_valid),
         .fifo_ready (tx_read_ready),
         .fifo_data  (tx_read_data),
+        .frame_busy (tx_busy),
         .tx_valid   (tx_valid),
         .tx_data    (tx_data)
     );

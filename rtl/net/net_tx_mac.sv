@@ -7,6 +7,7 @@ module net_tx_mac (
     input  wire         fifo_valid,
     output logic        fifo_ready,
     input  wire  [31:0] fifo_data,
+    output wire         frame_busy,
     output logic        tx_valid,
     output logic [7:0]  tx_data
 );
@@ -58,6 +59,12 @@ module net_tx_mac (
     end
 
     net_crc32_byte u_crc (.crc(crc), .data(data_byte), .next(crc_next));
+
+    // Hold off the FIFO's flush until the frame has left
+    // A clk_sys reset flushes the transmit FIFO, and this side reads the
+    // frame's words without looking at fifo_valid, so a flush in mid-frame
+    // would send stale words under a good FCS.
+    assign frame_busy = state != IDLE;
 
     always_ff @(posedge clk or posedge rst) begin
         if (rst) begin
