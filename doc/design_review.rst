@@ -687,5 +687,6 @@ the main path was in. They follow the same form.
        so the flush waits for the frame on the wire to end, as the receive
        FIFO already waits for the router. The specification states the
        length word and the lengths that the framer writes.
-     - ``make test-net-tx-mac`` (lengths 14 to 1,514 bytes) and the
-       ``clk_sys`` reset during a reply of ``make test-net``.
+     - ``make test-net-tx-mac`` (lengths 14 to 1,514 bytes) and
+       ``reply_sys_reset`` of ``make test-net``, which also fails on a copy
+       with ``read_busy`` tied low.

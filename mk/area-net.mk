@@ -9,16 +9,33 @@ NET_TB    := tests/units/net/tb_net.cpp
 
 .PHONY: test-net lint-net ooc-net test-net-regs test-net-tx-mac
 
+# Verilate the unit testbench against one copy of the RTL
+# $(call net_verilate,DIR,RTL)
+net_verilate = verilator --cc --exe --build -O2 -j 4 --top-module net_top --prefix Vnet_top --public-flat-rw -Mdir $(1) \
+	    -Wno-fatal -Isim/ecp5 -CFLAGS "-std=c++17 -O2 -iquote $(CURDIR)/model/include" \
+	    $(NET_PRIMS) $(2) $(abspath $(NET_TB) $(NET_HOST)) > $(1)/build.log 2>&1 || { tail -30 $(1)/build.log; exit 1; }
+
 # Unit testbench of the receive path, router and transmit path
 $(NET_BUILD)/tb/Vnet_top: $(call stamp,net-tb,$(NET_RTL) $(NET_PRIMS) $(NET_HOST) $(NET_HEADS) $(NET_TB) mk/area-net.mk)
 	@mkdir -p $(@D)
 	@echo "net: building the unit testbench, log $(@D)/build.log"
-	verilator --cc --exe --build -O2 -j 4 --top-module net_top --prefix Vnet_top --public-flat-rw -Mdir $(@D) \
-	    -Wno-fatal -Isim/ecp5 -CFLAGS "-std=c++17 -O2 -iquote $(CURDIR)/model/include" \
-	    $(NET_PRIMS) $(NET_RTL) $(abspath $(NET_TB) $(NET_HOST)) > $(@D)/build.log 2>&1 || { tail -30 $(@D)/build.log; exit 1; }
+	$(call net_verilate,$(@D),$(NET_RTL))
 
-test-net: $(NET_BUILD)/tb/Vnet_top
-	tests/units/net/run.sh $(NET_BUILD)/tb/Vnet_top $(NET_BUILD)/logs
+# Planted copy whose transmit FIFO flushes under the frame on the wire
+NET_PLANTED := $(NET_BUILD)/planted_flush
+NET_PLANTED_RTL := $(patsubst rtl/net/%,$(NET_PLANTED)/rtl/%,$(NET_RTL))
+
+$(NET_PLANTED)/Vnet_top: $(call stamp,net-tb-planted,$(NET_RTL) $(NET_PRIMS) $(NET_HOST) $(NET_HEADS) $(NET_TB) mk/area-net.mk)
+	@mkdir -p $(@D)/rtl
+	cp $(filter rtl/net/%,$(NET_RTL)) $(@D)/rtl/
+	sed -i "s/^\([[:space:]]*\.read_busy[[:space:]]*\)(tx_busy)/\1(1'b0)/" $(@D)/rtl/net_port.sv
+	@if cmp -s rtl/net/net_port.sv $(@D)/rtl/net_port.sv; then \
+	    echo "net: FAIL planted flush fault, the sed found no line to change"; exit 1; fi
+	@echo "net: building the planted copy, log $(@D)/build.log"
+	$(call net_verilate,$(@D),$(NET_PLANTED_RTL))
+
+test-net: $(NET_BUILD)/tb/Vnet_top $(NET_PLANTED)/Vnet_top
+	tests/units/net/run.sh $(NET_BUILD)/tb/Vnet_top $(NET_BUILD)/logs $(NET_PLANTED)/Vnet_top
 
 # Lint every net module as its own top
 lint-net: $(call stamp,net-lint,$(NET_RTL) $(NET_PRIMS) flow/lint_waivers.vlt)

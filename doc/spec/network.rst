@@ -374,6 +374,13 @@ run ``2026-12-21-net-unit-bench``, and those of the last two from run
      - all reply words taken within 5 us during the reset, ``DROP_REPLY``
        up by 3, the next reply the only new frame and whole, ``TX_REPLY``
        counting only the sent replies (run ``2026-12-21-net-tx-reset``)
+   * - ``reply_sys_reset``
+     - ``rst_sys`` alone, for 0.2, 1 and 3 us, at bytes 64, 760 and 1,400
+       after the SFD of the largest register reply (181 operations, 1,510
+       bytes before the FCS), with a short reply written behind it, then a
+       request after each release
+     - the frame on the wire whole and equal to the model, the reply behind
+       it dropped, the reply to the next request whole
    * - ``reply_opens_tx``
      - ``rst_tx`` held while a reply is offered, and released once the
        framer has taken four of its words, as the bridge's write to
@@ -386,6 +393,11 @@ run ``2026-12-21-net-unit-bench``, and those of the last two from run
        ready half of the time
      - no packet cut, the packet being forwarded whole, both ports whole and
        in order, every frame sent after the release delivered
+
+``make test-net`` also builds a copy of the unit whose transmit FIFO ties
+``read_busy`` low, as before ``frame_busy`` was added, and fails unless
+``reply_sys_reset`` fails on it. On that copy each of the three frames differs
+from the model from 10 bytes after the reset point on, under a good FCS.
 
 The testbench reads the transmitted bytes at the inputs of the ODDRX1F cells,
 because at the time of run ``2026-12-21-net-unit-bench`` the simulation model

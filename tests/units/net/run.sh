@@ -4,6 +4,7 @@ set -u -o pipefail
 
 binary=$1
 logs=${2:-build/net/logs}
+planted=${3:-}
 mkdir -p "$logs"
 passed=0
 failed=0
@@ -15,7 +16,7 @@ if [ ! -x "$binary" ]; then
 fi
 
 # Run one case and judge its summary line
-for name in traffic overflow resets reply_reset addresses_kept reply_tx_reset reply_opens_tx reset_reading; do
+for name in traffic overflow resets reply_reset addresses_kept reply_tx_reset reply_opens_tx reset_reading reply_sys_reset; do
     log=$logs/$name.log
     echo "net: running case $name"
     status=0
@@ -30,6 +31,28 @@ for name in traffic overflow resets reply_reset addresses_kept reply_tx_reset re
         echo "net: case $name FAILED (exit $status, last line '$summary', log $log)"
     fi
 done
+
+# Expect the case to fail on the planted copy
+# Its transmit FIFO ties read_busy low, so a clk_sys reset flushes the FIFO
+# under the frame on the wire and the MAC sends stale words under a good FCS.
+if [ -n "$planted" ]; then
+    log=$logs/planted_flush.log
+    status=0
+    if [ -x "$planted" ]; then
+        echo "net: running case reply_sys_reset on the planted copy, log $log"
+        timeout 600 "$planted" reply_sys_reset >"$log" 2>&1 || status=$?
+    else
+        echo "net: planted copy $planted is missing" >"$log"
+    fi
+    if [ "$status" -ne 0 ] && grep -q '^FAIL .*reply on the wire leaves whole' "$log"; then
+        passed=$((passed + 1))
+        grep -E '^(FAIL|note .*(FCS|first difference))' "$log" | sed 's/^/  /'
+        echo "net: planted flush fault caught"
+    else
+        failed=$((failed + 1))
+        echo "net: FAIL planted flush fault not caught (exit $status, log $log)"
+    fi
+fi
 
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]

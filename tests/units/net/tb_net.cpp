@@ -1042,6 +1042,106 @@ void case_reply_opens_tx() {
     check(drops == 0, "reply not counted in DROP_REPLY");
 }
 
+// Case: rst_sys while a long reply is on the wire
+// The flush of the transmit FIFO waits for the frame on the wire, so that
+// frame must leave whole and the reply waiting behind it is dropped.
+void case_reply_sys_reset() {
+    std::printf("case reply_sys_reset\n");
+    Bench bench(0.0, 0.0);
+    start(bench);
+
+    const Endpoint host = host_endpoint(0);
+    const Endpoint local = port_reset_endpoint(0);
+    const Vnet_top___024root& root = *bench.top.rootp;
+    auto request = [&](uint32_t sequence, int operations) {
+        bench.send(0, frame_sent(udp_frame(host, local, request_payload(sequence, operations)), 0), 30);
+    };
+    auto reply_frame = [&](uint32_t sequence, int operations) {
+        return udp_frame(local, host, Bench::reply_payload(request_payload(sequence, operations)));
+    };
+    auto fcs_good = [](const std::vector<uint8_t>& frame) {
+        return frame.size() > size_t(kFcsBytes) && refcs(frame) == frame;
+    };
+
+    // Use 181 operations for the largest register reply (367 words, 1,510
+    // bytes before the FCS). A register packet has an odd number of words,
+    // so it cannot reach the framer's limit of 368.
+    const int largest = 181;
+    const size_t preamble = 8;
+
+    // Release the early reset long before the frame ends and hold the late one past it
+    struct Point {
+        const char* name;
+        size_t byte;
+        double length_ns;
+    };
+    const Point points[] = {{"early", 64, 200.0}, {"middle", 760, 1000.0}, {"late", 1400, 3000.0}};
+    uint32_t sequence = 80;
+
+    for (const Point& point : points) {
+        const std::string name = point.name;
+        const size_t frames_before = tx_frames(bench, 0).size();
+        const size_t cycles_before = bench.tx_cycles[0].size();
+
+        // Send the largest request and a short one behind it
+        const uint32_t long_sequence = sequence++;
+        const uint32_t short_sequence = sequence++;
+        request(long_sequence, largest);
+        request(short_sequence, 4);
+        const std::vector<uint8_t> want = reply_frame(long_sequence, largest);
+
+        // Wait for the long reply to reach the reset point on the wire
+        size_t scanned = cycles_before;
+        size_t on_wire = 0;
+        auto reached = [&] {
+            for (; scanned < bench.tx_cycles[0].size(); scanned++) on_wire += bench.tx_cycles[0][scanned].ctl_rise;
+            return on_wire >= preamble + point.byte;
+        };
+        const bool found = bench.run_until(reached, 100000.0);
+        const bool behind = bench.reply_queue.empty() && root.net_top__DOT__u_core__DOT__u_tx_framer__DOT__state == 0;
+        std::printf("%s: rst_sys for %.0f ns at byte %zu of the %zu-byte frame\n", point.name, point.length_ns,
+                    point.byte, want.size());
+        check(found && behind, name + ": short reply written behind the long one when rst_sys is asserted");
+
+        // Reset clk_sys alone and let the frame finish
+        const size_t reset_cycle = bench.tx_cycles[0].size();
+        bench.reset(SYS, point.length_ns);
+        bench.settle();
+
+        // Time the rest of the frame
+        size_t end_cycle = reset_cycle;
+        while (end_cycle < bench.tx_cycles[0].size() && bench.tx_cycles[0][end_cycle].ctl_rise) end_cycle++;
+        const double ran_on_ns = (end_cycle - reset_cycle) * bench.clocks[TX].period;
+
+        // Compare the frames sent since the requests
+        const std::vector<std::vector<uint8_t>> frames = tx_frames(bench, 0);
+        const std::vector<std::vector<uint8_t>> sent(frames.begin() + long(frames_before), frames.end());
+        const std::vector<uint8_t> got = sent.empty() ? std::vector<uint8_t>() : sent.front();
+        size_t differ = 0;
+        while (differ < got.size() && differ < want.size() && got[differ] == want[differ]) differ++;
+        std::printf("note  %s: %zu %s sent, the first of %zu bytes with %s FCS and %.0f ns on the wire after rst_sys\n",
+                    point.name, sent.size(), sent.size() == 1 ? "frame" : "frames", got.size(),
+                    fcs_good(got) ? "a good" : "a bad", ran_on_ns);
+        if (got != want) {
+            std::printf("note  %s: first difference at byte %zu, rst_sys came at byte %zu\n", point.name, differ,
+                        point.byte);
+        }
+        check(!sent.empty() && got == want, name + ": reply on the wire leaves whole and equal to the model");
+        check(sent.size() <= 1, name + ": reply waiting behind it is dropped with the FIFO");
+
+        // Send a request after the release
+        const uint32_t next_sequence = sequence++;
+        request(next_sequence, 30);
+        bench.settle();
+        const std::vector<std::vector<uint8_t>> after = tx_frames(bench, 0);
+        const size_t added = after.size() - frames.size();
+        std::printf("note  %s: %zu %s sent for the request after the release\n", point.name, added,
+                    added == 1 ? "frame" : "frames");
+        check(added == 1 && after.back() == reply_frame(next_sequence, 30),
+              name + ": reply to the next request is whole and equal to the model");
+    }
+}
+
 // Case: a receive reset while the router reads a frame of that port
 void case_reset_reading(int port) {
     const Domain domain = port ? RX_BACKUP : RX_MAIN;
@@ -1150,6 +1250,7 @@ int main(int argc, char** argv) {
     if (which == "all" || which == "addresses_kept") case_addresses_kept();
     if (which == "all" || which == "reply_tx_reset") case_reply_tx_reset();
     if (which == "all" || which == "reply_opens_tx") case_reply_opens_tx();
+    if (which == "all" || which == "reply_sys_reset") case_reply_sys_reset();
     if (which == "all" || which == "reset_reading") {
         case_reset_reading(0);
         case_reset_reading(1);
