@@ -114,10 +114,12 @@ netlist-smoke: $(MODEL_LIB) $(call stamp,tb-netlist,$(TB_RTL_SOURCES) $(TB_SIM_M
 RELEASE_TARGETS += netlist-smoke
 
 # Planted bugs whose check is a release case of this testbench
+# A release case keeps its release time limit here, because under the load
+# of a release run the unchanged drift-plus ran past the CI limit of 5,400 s.
 .PHONY: mutants-release
 mutants-release:
 	$(PYTHON) tools/mutate/run.py --release --table tests/cases/mutants/table.csv --work $(abspath $(TB_BUILD))/mutants \
-	    --netlist none --jobs 4
+	    --netlist none --jobs 4 --top-timeout $(TB_RELEASE_TIMEOUT)
 
 RELEASE_TARGETS += mutants-release
 

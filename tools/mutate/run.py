@@ -30,7 +30,7 @@ def top_case_file(case):
     return None
 
 
-def check_command(name, work, netlist):
+def check_command(name, work, netlist, top_timeout=5400):
     """Return the command that should catch a fault, run inside a copy."""
     if name == "test-common":
         return ["tests/units/common/run.sh", os.path.join(work, "units")]
@@ -48,7 +48,7 @@ def check_command(name, work, netlist):
             return None
         return ["sh", "-c", f"make -s --no-print-directory BUILD={work}/build tb-exciter && "
                 f"python3 tests/top/run_cases.py --cases {cases} --only {case} --logs {work}/top-logs --jobs 1 "
-                f"--timeout 5400 --binary exciter={work}/build/tb/exciter/Vtb"]
+                f"--timeout {top_timeout} --binary exciter={work}/build/tb/exciter/Vtb"]
     if name == "pins":
         return ["sh", "-c", "python3 flow/check_pins.py --netlist {} --top exciter_top --lpf constraints/exciter.lpf "
                 "--iodb {} $(make -s --no-print-directory flow-print-settings | sed -n 's/^FLOW_CLOCK_PORTS=//p' "
@@ -203,7 +203,7 @@ def main():
             lines[index] = mutated
         with open(target, "w") as handle:
             handle.write("\n".join(lines))
-        return run_check(check_command(row["check"], directory, args.netlist), tree,
+        return run_check(check_command(row["check"], directory, args.netlist, args.top_timeout), tree,
                          os.path.join(directory, "check.log"), limit(row["check"]))
 
     # Run every check on an unchanged copy as well
@@ -211,7 +211,7 @@ def main():
         directory = os.path.join(work, "baseline", name.replace(":", "_"))
         tree = os.path.join(directory, "tree")
         copy_tree(root, tree)
-        return run_check(check_command(name, directory, args.netlist), tree,
+        return run_check(check_command(name, directory, args.netlist, args.top_timeout), tree,
                          os.path.join(directory, "check.log"), limit(name))
 
     # Run baselines and mutants side by side
