@@ -314,3 +314,8 @@ The flow now passes the script to nextpnr for every seed. On the RTL of
 check of seed 1 found every constrained cell inside its region, the capture
 buffer's 24 EBR among them (run record 2026-12-21-pnr-final). The regions of
 the table were not changed since that run.
+
+In the release run of 9b14ccb the region repair moved none of the 215
+constrained hard blocks on any of the four seeds, and the floorplan check
+passed 15 of 15 on each of them. The placement of the committed seed 4 is
+shown in run record 2026-12-22-release-head.

@@ -414,3 +414,9 @@ Results
      - On seeds 1 and 2 of 2b1b339 all 109 data pins use an I/O register or
        DDR cell and 25 pins are exempt. A pin moved to a fabric flop in a
        copy of seed 1 is refused.
+   * - ``2026-12-22-release-head``
+     - In the release run of 9b14ccb all four seeds route within the limit
+       and meet every clock, setup and hold. The committed seed 4 reaches
+       ``clk_bb`` 69.44 MHz and ``clk_sys`` 105.13 MHz. On every seed the
+       crossing check passes 1,259 endpoints, the floorplan check 15 of 15
+       and every data pin uses its I/O register, and the bitstream packs.
