@@ -49,63 +49,38 @@ the run used that commit's RTL, possibly with a later testbench.
 
 ### Release
 
-The release commit is 5c2fb4e (BUILD_INFO 0x01007401, version 1.0).
+The release commit is 9b14ccb (BUILD_INFO 0x01007401, version 1.0).
 `make release` ran on it as one target from a clean clone with an empty
-build folder in 8,185 s and did not pass (runs/2026-12-22-release.md).
-Passed in that run: synthesis and the complete-design check, packing, every
-out-of-context unit on every seed, the full-length delay run, the long
-benches, the crest, combiner and spur measurements, the four-state run, the
-planted bugs of the release, the Ethernet unit's netlist, the netlist smoke
-case (with its 17 listed misses), coverage (92.5 % of lines without the ROM
-tables) and 13 of the 14 release cases. Open in that run:
+build folder, starting at 22:57:36 UTC on 2026-12-22
+(every stage but the netlist smoke case had ended by 02:16, runs/2026-12-22-release-head.md).
 
-- Place and route: seed 4 meets every clock, setup and hold, with its
-  crossing and I/O register checks passing; seeds 2 and 3 routed and miss
-  `clk_sys` (96.05 and 89.60 MHz); the committed seed 1 did not finish
-  routing within the flow's 2 h. No bitstream was packed. Seed 4's
-  floorplan check fails on two EBR just outside their regions.
-- `netlist-shipped` failed on the power-up difference listed before the
-  run; fixed in the simulation model after it (2953994), and the rerun
-  passes.
-- `drift-release-minus` failed 1 of 49 checks, the length of the
-  measurement (49,984 periods against 50,000); the case window is fixed in
-  a50bbd7 and its rerun is recorded in runs/2026-12-22-drift-window.md.
+Place and route meets the release bar in that run: all four seeds route
+within the flow's limit and meet every clock, setup and hold, and the
+committed seed 4 reaches `clk_bb` 69.44 MHz (61.44, 13.0 % margin) and
+`clk_sys` 105.13 MHz (100, 5.1 %). On every seed the crossing check passes
+1,259 of 1,259 endpoints, the floorplan check 15 of 15 regions and every one
+of the 109 data and control pins uses its I/O register or DDR cell. The
+bitstream packs from seed 4, and the interface figures of the interface
+document come from the same seed.
 
-The commits after 5c2fb4e change the CLKDIVF simulation model, the case
-runner, the flow's checks of seeds that miss timing, the drift case window,
-the committed seed (now 4) and, in the RTL, the Ethernet router's output (a
-skid register, 163d486) and the keep attribute on the shared synchronizers
-and alive flags (afa36ee); later commits change no RTL. Their own runs:
+Passed in the same run: synthesis, pins, packing and the complete-design check, every out-of-context unit on every seed, the full-length delay run, the long benches, the crest, combiner and spur measurements, the four-state run, the Ethernet unit's netlist, the image netlist in lockstep with its RTL (3,706,608 compares), all 10 release cases of the top-level testbench among them the four drift cases, and coverage (92.5 % of lines without the ROM tables, every uncovered block of control logic listed in runs/2026-12-23-coverage-9b14ccb.md). The netlist smoke case was still running when this was written. Failed in that run: `mutants-release`, whose unchanged `drift-plus` ran past the 5,400 s case limit of that time under the run's load, so row 16 could not be judged. `make release` therefore did not pass as one target.
 
-- Place and route of afa36ee from a clean clone with the flow's targets:
-  all four seeds route within the flow's limit and meet every clock, setup
-  and hold, and the crossing and I/O register checks pass on every seed;
-  the floorplan check fails on seed 3 (runs/2026-12-22-pnr-closure.md).
-- The image netlist in lockstep with its RTL passes (b2ec8bd, RTL of
-  5c2fb4e), and the four top-level drift cases pass with the longer window
-  (a50bbd7, RTL of 5c2fb4e).
-- CI passed on f5f1fd2 (RTL of afa36ee) and on b86e56c.
-- Release stages of under an hour on the head RTL, from a clean clone of
-  b86e56c: `netlist-shipped`, every out-of-context unit except the
-  Ethernet core, `test-fourstate`, `test-dly-s1`, `mutants-release` and the
-  eight release cases other than the two 100 ppm drift cases pass;
-  `ooc-net` fails `clk_sys` at 128.34 to 131.87 MHz against the 133 MHz
-  aim (runs/2026-12-22-head-stages.md).
-
-`make release` has not run on these commits as one target; on the head RTL
-the full-length delay run, the long benches, the measurements, the netlist
-smoke case, coverage and the two 100 ppm drift cases have not run.
+Commits after 9b14ccb change no RTL. They add the transmit reset case of the
+Ethernet bench, give the planted release bugs the release case time limit,
+and update the documents and this record. `make mutants-release` was run
+again on 7daddc7 from a clean clone (the unchanged `drift-plus` passes in 3,849 s and row 16 is caught). CI passed on
+a6aa04d (1,315 s from a clean clone with an empty home, beside the last stages of the release run).
 
 ### Met
 
 | Item | Figure | Commit | Run record |
 | --- | --- | --- | --- |
-| Place and route of the head RTL | On afa36ee the committed seed 4 meets every clock, setup and hold: `clk_bb` 71.06 MHz (61.44, 15.7 % margin), `clk_sys` 109.57 MHz (100, 9.6 %), `sclk_l` 178.19 and `sclk_r` 184.77 MHz (122.88), `clk_tx` 179.57, `rxc` 173.49 and 188.29 MHz (125); seed 1 (`clk_bb` 70.92, `clk_sys` 110.11 MHz), seed 2 (69.35, 105.06 MHz) and seed 3 (67.65, 109.05 MHz) meet every clock as well, all four routed within the flow's 2 h. Crossing check 1,259 of 1,259 endpoints and every one of the 109 data pins on its I/O register on every seed; the floorplan check passes on seeds 4, 1 and 2; seed 4 packs into a bitstream (by hand, with the flow's command) | afa36ee | runs/2026-12-22-pnr-closure.md, runs/2026-12-22-pnr-closure-afa36ee.png |
-| Place and route, release RTL | On 5c2fb4e seed 4 meets every clock (`clk_bb` 70.00, `clk_sys` 106.06 MHz) with 1,124 of 1,124 crossing endpoints and every data pin on its I/O register; 63,805 of 83,640 logic cells, 126 DP16KD, 90 MULT18X18D. The earlier closure of 2b1b339 is in runs/2026-12-21-pnr-final.md | 5c2fb4e | runs/2026-12-22-release.md |
+| Place and route, release RTL | In the release run of 9b14ccb all four seeds route within the flow's 7,200 s and meet every clock, setup and hold. Committed seed 4: `clk_bb` 69.44 MHz (61.44, 13.0 % margin), `clk_sys` 105.13 MHz (100, 5.1 %), `sclk_l` 178.19 and `sclk_r` 193.01 MHz (122.88), `clk_tx` 181.23, `rxc` 162.79 and 188.25 MHz (125). Seed 1: `clk_bb` 67.13, `clk_sys` 114.59 MHz; seed 2: 78.56, 115.11 MHz; seed 3: 70.43, 108.87 MHz. On every seed: crossing check 1,259 of 1,259 endpoints, floorplan check 15 of 15 regions, every one of the 109 data pins on its I/O register. 63,954 of 83,640 logic cells, 126 DP16KD, 90 MULT18X18D; the bitstream packs from seed 4 | 9b14ccb | runs/2026-12-22-release-head.md, runs/2026-12-22-release-head.png |
+| Place and route, earlier RTL | Earlier closures: afa36ee (all four seeds met every clock, floorplan check failed on seed 3) and 2b1b339 (seeds 1 and 2 met, 3 and 4 stalled) | afa36ee, 2b1b339 | runs/2026-12-22-pnr-closure.md, runs/2026-12-21-pnr-final.md |
 | Top-level testbench against the model | Every DAC word of all four stations equal to the model in every CI case, with the delay path in (`DLY_DELAY` 40, SRAM model behind its board delays), the control unit and the configuration mirror; delay 8 periods on every DAC, spread 0.000 periods; the unwritten start mutes exactly as the model says (160 periods); `oscillator-stop` misses 204 writes, all inside the outage; `reset-tx` passes. On 68015fe every case of the CI list of that time passes, `drift-ci` among them, and so does `reset-bb`, with the pulls, tracker output, FM input and `DLY_STATUS` [2] of every station equal to the model | 0c2c74c, 93b3ddf, d8fa189, 68015fe | runs/2026-12-21-top-drift.md, runs/2026-12-21-model-delay.md, runs/2026-12-21-ctl-smoke.md, runs/2026-12-21-top-restart-fix.md |
 | Stream arrival in the model | The model's scheduler takes every stream word at the tick at which the RTL scheduler took it. `arrival-gap` passes with all 1,638 pulls of station 2 equal to the model, and fails them on the old rule of 128 ticks after the frame, as `drift-release-minus` did. In the CI cases that ran on the final rounding or on an even parity, every packet matched the wire, every descriptor not queued came 20 to 46 ticks after its frame (window 16 to 265), every word was taken by the model in the RTL's tick, and each window check failed on its records moved past either bound. A case that restarts the datapath offers the model's scheduler only the packets that the RTL took from the model's start, because the time base is not running before it and the RTL skips them. `restart-reference` takes all 23,608 words at the RTL's ticks where ee1cc28 differed in 372, with 332 earlier packets left out, and the three forked cases of `exciter-restarts` and `oscillator-reference` pass as well | 3982c19, e13f9cd | runs/2026-12-22-model-arrival.md, runs/2026-12-22-arrival-restart.md |
 | Delay held under studio drift, top level | `drift-plus` and `drift-minus` at +-250 ppm (the tracker's limit) over 20,000 samples, 5 samples of slip untracked: delay within -530 to +543 ticks of its nominal, one sample being 1,280; the frozen tracker of planted row 16 is caught (delay off by 441,647 ticks). Every drift case fails when it is shorter than four samples of slip. These cases run in the release only, because each takes 45 to 80 min here | 2d82676, 13434c9, 4e67ec6 | runs/2026-12-21-top-drift.md |
-| Delay held at +-100 ppm over 50,000 samples, top level | `drift-release-plus` and `drift-release-minus` (49 checks each): every DAC word of all four stations and every pull equal to the model, the delay within -270 to +304 and -304 to +258 ticks of 64,576 over 50,368 and 50,240 periods (5.04 and 5.02 samples of slip untracked); `drift-plus` and `drift-minus` at +-250 ppm pass on the same commit. Run on the RTL of 5c2fb4e with the testbench of a50bbd7 | a50bbd7 (RTL of 5c2fb4e) | runs/2026-12-22-drift-window.md |
+| Delay held at +-100 ppm over 50,000 samples, top level | `drift-release-plus` and `drift-release-minus` (49 checks each) in the release run of 9b14ccb: every DAC word of all four stations and every pull equal to the model, the delay within -270 to +304 and -304 to +258 ticks of 64,576 over 50,368 and 50,240 periods (5.04 and 5.02 samples of slip untracked); `drift-plus` and `drift-minus` at +-250 ppm pass in the same run (-391 to +543 and -530 to +351 ticks) | 9b14ccb | runs/2026-12-22-release-head.md, runs/2026-12-22-drift-window.md |
 | Delay held under studio drift, delay-path testbench (CI) | CI covers the tracker's limit at the scope of the delay path with the drift cases of the delay-path testbench: the four trackers, delay lines (`DLY_DELAY` 40), SRAM controller and SRAM model, with the studio stream and jitter-buffer reader of the model answering the pulls, so the scheduler and the rest of the image are not in it. Over 17,600 periods at 250 ppm (4.37 samples of slip untracked), with +250 ppm on stations 0 and 2 and SRAM seed 1, then the signs swapped and seed 2, the delay measured from the tone phase stays within -0.301 to +0.294 and -0.292 to +0.300 samples, and every output matches the delay-path reference. The seed-1 case with planted row 16 fails the delay check (-2.000 to +2.001 samples), and a case shorter than four samples of slip fails | 40a4702 | runs/2026-12-22-test-harness-merge.md, runs/2026-12-21-ci-time.md |
 | Rate tracker drift limit | Every tracker target holds in the model to +-250 ppm, the limit that the specification states (0.463 sample at full gain, 0.0181 sample after 0.5 s); +-300 and +-500 ppm fail the 0.02-sample target | 3c145bc | runs/2026-12-21-rt-drift-limit.md |
 | Delay path, unit bench on a random-filled SRAM model | 8 of 8 cases: the 8 s, 50 ms `clk_sys` reset example of the specification, each side reset alone with an access in the first cycle after, stale responses, delay change and clamp, test port, 8 accesses per period and a longest arbiter wait of 12 cycles; `hole_then_longer` fails on the old hole rule; the planted wrong delay is caught | f744057 | runs/2026-12-21-dly-unit-bench.md, runs/2026-12-21-dly-hole-fix.md |
@@ -121,33 +96,38 @@ smoke case, coverage and the two 100 ppm drift cases have not run.
 | Station on the air through a `clk_bb` reset while the oscillator is down | Release case `oscillator-reference` (60 checks): the oscillator stops, the reference glitches inside the outage, and every station restarts at second 1005 on the registers that it kept, carrier on the air and audio muted until the oscillator returns, every DAC word of all four stations equal to the model with no register written after the start; on the RTL of e752f32 it fails with every DAC word zero. `dac_reset_n` stays high through `oscillator-stop` and this case | c7d4d3e | runs/2026-12-22-c2-config-kept.md |
 | `clk_sys` settings across a `clk_sys` reset | Port addresses and the free-run setting keep their last write through `rst_sys` (review row C3): `addresses_kept` of `make test-net` (3 checks) and `freerun` of `make test-time` read them back after the reset, and both fail on the old blocks | 5c52026, 13d447e | runs/2026-12-21-sys-settings.md |
 | `reset-tx` | The reply to the request that releases `clk_tx` is answered (28 passed); the network case `reply_opens_tx` fails on the old framer | 677f0a1 | runs/2026-12-21-net-reply-queue.md |
+| Transmit MAC framing | `make test-net-tx-mac` offers every frame length from 14 to 80 bytes alone and back to back, long frames to 1,514 bytes, a second frame in each cycle of the first, random traffic and 23 resets: 7,706 checks of preamble, SFD, data, zero padding to 60 bytes, FCS and the 12-byte gap pass, and copies with `MIN_BYTES` 58 and `GAP` 9 are caught | 9663735 | doc/spec/network.rst (verification) |
+| Reply frame through a `clk_sys` reset (review row B19) | Case `reply_sys_reset` of `make test-net` asserts `rst_sys` alone at bytes 64, 760 and 1,400 of the largest register reply on the wire: the frame leaves whole and equal to the model, the reply waiting behind it is dropped and the next reply is whole, 12 checks. The copy built with the transmit FIFO's `read_busy` tied low, as before 9b14ccb, fails at all three points with stale words under a good FCS | 9b14ccb, 50ee096 | doc/design_review.rst (row B19) |
 | Time base re-arm without a new label | Restarts at the site second; `rearm_late` (PPS lost for 258 s) takes the keeper's count | see record | runs/2026-12-21-time-rearm.md |
 | 534 and 640 carriers at the top level | `carriers-hd` and `carriers-640` equal the model on every word of all four DACs; host traffic of one port at 640 carriers 40.96 Mb/s, 4.10 % of a gigabit port | fcb183d | runs/2026-12-21-top-640.md |
-| Netlist smoke test | In the release run of 5c2fb4e the smoke case on the short-second netlist answers 7 of 7 requests and every DAC word of all four stations equals the model (786,433 each), 36 checks passing; the 17 checks that read RTL probes cannot run on the netlist and are listed misses (`make netlist-smoke` passes with exactly these). Every cell type of the netlist has a model with behaviour, and the DP16KD and MULT18X18D models equal the RTL in CI (`test-netlist-bram`, `test-netlist-mult`); the Ethernet unit's netlist passes the network bench (`netlist-net`, release run) | 5c2fb4e | runs/2026-12-22-release.md, runs/2026-12-21-tb-netlist.md |
-| Image netlist in lockstep with its RTL | `make netlist-shipped` builds the place-and-route netlist (61,440,000 ticks a second) beside its RTL and compares all 118 output bits after every edge of the eight output clocks: 3,706,608 compares to the end of the case with no difference, 11 of 11 requests answered, 38 checks; a quiet count planted in the netlist alone is caught. It failed on a power-up difference until the CLKDIVF model drew its start edge once per reset release | b2ec8bd (RTL of 5c2fb4e), b86e56c (head RTL) | runs/2026-12-22-netlist-shipped.md, runs/2026-12-22-head-stages.md |
+| Netlist smoke test | The smoke case on the short-second netlist of 9b14ccb was still running when this was written; on 5c2fb4e (release run) it answered 7 of 7 requests and every DAC word of all four stations equalled the model (786,433 each), 36 checks passing, with 17 listed misses. Every cell type of the netlist has a model with behaviour, and the DP16KD and MULT18X18D models equal the RTL in CI (`test-netlist-bram`, `test-netlist-mult`); the Ethernet unit's netlist passes the network bench (`netlist-net`, 604 checks, release run of 9b14ccb) | 9b14ccb | runs/2026-12-22-release-head.md, runs/2026-12-21-tb-netlist.md |
+| Image netlist in lockstep with its RTL | `make netlist-shipped` builds the place-and-route netlist (61,440,000 ticks a second) beside its RTL and compares all 118 output bits after every edge of the eight output clocks. In the release run of 9b14ccb: 3,706,608 compares to the end of the case with no difference, 11 of 11 requests answered, 38 checks. A quiet count planted in the netlist alone is caught. It failed on a power-up difference until the CLKDIVF model drew its start edge once per reset release | 9b14ccb | runs/2026-12-22-release-head.md, runs/2026-12-22-netlist-shipped.md |
 | Four-state run after reset (Icarus) | No x or z on any output, planted x reported | see record | runs/2026-12-21-tb-fourstate.md |
 | Murphi models | Eight configurations pass (the configuration mirror and the delay-path tags among them) and three planted delay-tag rules fail; largest 6,255,461 states in 122 s | 1f06837, 4c43131, 6a0ae9b | runs/2026-12-21-murphi-models.md, runs/2026-12-21-cfg-model.md, runs/2026-12-21-murphi-delay-tags.md |
-| Out-of-context timing of the earlier units | Upconverter `clk_bb` 155 to 173 MHz, `sclk` 351 to 404 MHz; sideband generator 110.9 to 117.0 MHz; FM 116.7 to 117.5 MHz; combiner 125.5 to 128.8 MHz; scheduler `clk_bb` 91.1 to 94.2 MHz after the restart fix (84.6 to 94.6 before), bridge `clk_sys` 176.9 to 180.9 MHz after pipelining (ed71983, runs/2026-12-22-sys-tx-pipelining.md); rate tracker 98.1 to 101.1 MHz; Ethernet `rxc` 199.1 and `clk_sys` 138.3 MHz or more, `clk_tx` 194.2 MHz or more after pipelining (fbc5e5e) | per record | runs/2026-12-21-*-ooc*.md, runs/2026-12-21-net-reset-fixes.md |
+| Out-of-context timing of every unit | Release run of 9b14ccb, every seed meets its aim (a third above the clock): Ethernet `clk_sys` 133.98 to 139.08 MHz (133), receive clocks 198.26 MHz or more (167); control unit `clk_sys` 155.04 to 162.13, `clk_bb` 157.93 to 173.49 MHz; SRAM controller and arbiter 178.48 to 191.68 MHz (133); delay-path station 95.60 to 98.55 MHz (82); FM 109.34 to 114.61; combiner 120.92 to 128.11; rate tracker 102.27 to 102.74; upconverter `clk_bb` 156.49 to 166.47, `sclk` 372.30 to 402.74 MHz; sideband generator 110.34 to 113.29; scheduler 93.35 to 101.19; bridge 176.87 to 180.90; configuration mirror 140.94 to 148.59 MHz | 9b14ccb | runs/2026-12-22-release-head.md |
 | Targets fixed from the model | Crest, MER, upconverter image and spurs, resampler rejection, FM deviation and injection, rate tracker; each met by the model | per record | doc/spec/targets.rst, runs/2026-12-21-crest-targets.md |
 | Independent specification benches | Upconverter, sideband generator, FM, combiner, shared blocks, Ethernet, time base, scheduler and bridge: all pass | per record | runs/2026-12-21-ver-spec-benches.md, runs/2026-12-21-ver2-spec-benches.md |
-| Planted bugs | 23 rows. Rows 17 to 22 were drawn in the delay line, arbiter, SRAM controller, capture buffer, monitors and mirror, and `make mutants` caught every active row but row 21, which is shown equivalent; row 23 was drawn in its place and the monitor bench now reads the bits it changes; row 16 is caught by the top-level drift case in the release and by the drift case of the delay-path testbench in CI | e2ed2d4, 4ec9761, f7f58ff | runs/2026-12-21-flow-mutants.md |
+| Planted bugs | 23 rows. Rows 17 to 22 were drawn in the delay line, arbiter, SRAM controller, capture buffer, monitors and mirror, and `make mutants` caught every active row but row 21, which is shown equivalent; row 23 was drawn in its place and the monitor bench now reads the bits it changes; row 16 is caught by the top-level drift case in the release (on 7daddc7, RTL of 9b14ccb, the delay off by 441,647 ticks) and by the drift case of the delay-path testbench in CI | e2ed2d4, 4ec9761, f7f58ff, 7daddc7 | runs/2026-12-21-flow-mutants.md, runs/2026-12-22-release-head.md |
+| Region repair | The pre-route script returns any hard block that the placer's refinement left outside its region; it moved none of 215 on any seed of the release run of 9b14ccb and traded one EBR on seed 3 of 6a70c4e. The flow self-test (24 steps in CI) finds a RAM pushed out of its region, passes after the repair, and stops the run when the region has no EBR site | 6a70c4e, 97a7f6c | runs/2026-12-22-release-head.md |
 | Pin plan | 134 ports on 156 balls, every pin checked against the device database | f0f3e8b | runs/2026-12-21-top-pinplan.md |
-| I/O registers | On seed 4 of 5c2fb4e (release run), and before on seeds 1 and 2 of 2b1b339, every one of the 109 DAC, RGMII, SRAM and PPS pins uses an I/O register or DDR cell (20 ODDRX2F, 42 ODDRX1F, 36 ODDRX1F with IDDRX1F, 10 IDDRX1F, 1 IDDRX2F), and 25 clock, static and serial-bus pins are exempt by rule; a pin moved to a fabric flop in a copy of seed 1 is refused. The check runs on every routed seed in the release, and CI runs its self-test | 393c280, 5c2fb4e | runs/2026-12-22-io-cells.md, runs/2026-12-22-release.md |
-| Interface timing budgets | Every external interface has a budget in the interface document, with its assumed figures marked and the routed figures of seed 1 of 2b1b339 in one table: DAC eye margin 0.805 ns of a 2.035 ns bit, left to right DAC offset 1.36 ns of 8.14 ns (and below 4.07 ns by the start-up check alone), PPS window 1.5 to 6.64 ns, SRAM read setup slack 1.41 ns with the model I/O figures (0.4 ns with the assumed ones). The routed figures were not taken again on the release RTL | 156f176 | runs/2026-12-21-pnr-final.md, runs/2026-12-22-io-cells.md |
-| CI time | The clean-clone CI of 163d486 passed every stage in 681 s (11.4 min) at a load of 5 at its start and 13 to 21 at its end on 15 cores; that of b2ec8bd took 1,653 s beside the release run at a load of 30 to 50, with the top-level cases (1,568 s) setting its length. On a machine with nothing else running, 73ac7d3 took 863 s | 163d486, b2ec8bd, 73ac7d3 | runs/2026-12-21-ci-time.md |
-| Line coverage | 92.5 % of RTL lines without the seven ROM tables (4,815 of 5,204), 96.7 % with them, over the CI cases and the release cases except the two 100 ppm drift cases, every one passing under coverage (`make coverage-top` in the release run, 32 data files). Toggle coverage is 71.3 % (81,489 of 114,244 points), reported without a target. The uncovered blocks of control logic are listed with their reasons in the coverage record, taken on f6b514a at 92.0 %; the list was not redone for this run | 5c2fb4e | runs/2026-12-22-release.md, runs/2026-12-22-tb-coverage-release.md |
+| I/O registers | On all four seeds of the release run of 9b14ccb every one of the 109 DAC, RGMII, SRAM and PPS pins uses an I/O register or DDR cell, and 25 clock, static and serial-bus pins are exempt by rule; a pin moved to a fabric flop in a copy of a routed seed is refused by the check's self-test in CI | 393c280, 9b14ccb | runs/2026-12-22-io-cells.md, runs/2026-12-22-release-head.md |
+| Interface timing budgets | Every external interface has a budget in the interface document, with its assumed figures marked. The routed figures (R1 to R9) are generated by `make iface-figures` from the committed seed 4 of the release run of 9b14ccb: DAC lane words 1.29 to 3.32 ns from fabric to ODDRX2F, divider reset 1.88 to 5.31 ns, SRAM DQ enable route 1.67 to 4.61 ns. With them the DAC eye margin is 0.805 ns of a 2.035 ns bit, the PPS window 1.5 to 6.64 ns, the SRAM read setup slack 1.41 ns with the model I/O figures (0.4 ns with the assumed ones), and the write data hold 5.29 ns or more | 156f176, 9b14ccb | runs/2026-12-22-release-head.md, runs/2026-12-22-io-cells.md |
+| CI time | The clean-clone CI of a6aa04d passed every stage in 1,315 s (21.9 min) beside the last stages of the release run, at a load of 8 to 60 on 15 cores; the longest stage was the top-level cases (1,246 s). The clean-clone CI of 163d486 took 681 s (11.4 min) | a6aa04d, 163d486 | runs/2026-12-21-ci-time.md, runs/2026-12-22-release-head.md |
+| Line coverage | 92.5 % of RTL lines without the seven ROM tables (4,836 of 5,227), 96.7 % with them, over the CI cases and the release cases except the two 100 ppm drift cases, every one passing under coverage (`make coverage-top` in the release run of 9b14ccb, 32 data files). Toggle coverage is 71.3 % (81,942 of 114,878 points), reported without a target. Every uncovered block of control logic is listed with its reason in runs/2026-12-23-coverage-9b14ccb.md, read from the RTL of 9b14ccb | 9b14ccb | runs/2026-12-22-release-head.md, runs/2026-12-22-tb-coverage-release.md |
 
 ### Known issues
 
 | Item | State and reason |
 | --- | --- |
-| Place-and-route bar | On the RTL of afa36ee the bar is met for timing: all four seeds route within the limit and meet every clock, setup and hold. Open there: `make check-floorplan` fails on seed 3, where the static placer left three EBR one to five columns outside their regions (not traced), and the routed figures of the interface budgets are still those of seed 1 of 2b1b339, not of the committed seed 4. In the release run of 5c2fb4e only seed 4 met every clock: seeds 2 and 3 missed `clk_sys` (96.05 and 89.60 MHz) on the ready chain from the bridge into the receive FIFO (fixed in 163d486), and seed 1 was stopped by the flow's 7,200 s limit with 64,490 arcs queued. In that run the seeds had 6 to 7 % of a core each until the scheduling was corrected by hand at 13:19, because every top-level case runs in its own session group; the case runner now lowers its cases' share. On seed 4 of 5c2fb4e the static placer left two EBR one column outside their regions and the floorplan check failed; not traced. No bitstream was packed by the release run (runs/2026-12-22-release.md, runs/2026-12-22-pnr-closure.md). |
-| Ethernet `clk_sys` out of context | `make ooc-net` fails on the head RTL (b86e56c, RTL of afa36ee): `clk_sys` 128.34, 131.87 and 129.10 MHz against the 133 MHz that the flow aims at (a third above 100), on the path from the receive FIFO's EBR output (4.26 ns clock to output) through the router's output-word multiplexer, 5.29 ns of logic. It passed on 5c2fb4e (134.28 to 145.31 MHz) and on 163d486 (134.70 to 137.97 MHz); the keep attribute of afa36ee changed the out-of-context packing, and the cause of the loss was not traced. On the full device the same path limits `clk_sys` of seeds 3 and 4 of afa36ee at 109.05 and 109.57 MHz, which meet 100 MHz. A register between the FIFO's EBR and the router would take the EBR's clock to output off it (runs/2026-12-22-head-stages.md, runs/2026-12-22-router-skid.md). |
-| Image netlist against its RTL, limits | `make netlist-shipped` passes since the CLKDIVF model draws once per reset release (b2ec8bd, and on the head RTL in b86e56c). No station is on air within its 3.9 ms, so the datapath is compared idle only, the DAC lanes and SRAM data pins never toggle, and both copies share the PLL, DDR, divider and SRAM models, so a fault in those models cannot show (runs/2026-12-22-netlist-shipped.md). |
-| Netlist smoke case, listed misses | On the netlist of 5c2fb4e (release run) the smoke case passes with 17 listed misses: the pulls, tracker output and FM input of each station, the two unwritten-period checks, the delay-line verdicts and lag, and the arrival window, because the netlist lacks the probes that those checks read. No reset case runs on the netlist. The smoke case has not run on the netlist of the head RTL, where only the lockstep run passed (runs/2026-12-22-release.md, runs/2026-12-22-head-stages.md). |
-| CI time under load | Beside other long runs CI takes longer: 1,653 s for b2ec8bd at a load of 30 to 50 on 15 cores, 1,780 s for f2cb5de at 12 to 46 (runs/2026-12-21-ci-time.md). |
-| Resources over the estimates | On afa36ee the flow counts 59,252 LUT sites and 44,698 flip-flops. On 5c2fb4e synthesis gives 35,198 LUT4, 10,530 CCU2C and 467 DPR16X4, 59,060 LUT sites by the flow's count against the requirement's 54,200 (9.0 % over), and after packing the design takes 63,805 of 83,640 logic cells (76 %), with 126 DP16KD and 90 MULT18X18D. The unit figures over their estimates are those of 2b1b339: the delay path 2,238 against 1,300 LUT sites per station, the control unit 2,814 against 2,600, Ethernet 4,951 against 4,800, scheduler and bridge about 3,775 against 3,500, FM 2,609 against 2,600 (runs/2026-12-22-release.md, runs/2026-12-21-pnr-final.md). |
-| Drift cases, RTL | With the longer stream window (a50bbd7) all four drift cases pass on the RTL of 5c2fb4e, `drift-release-minus` with 50,240 periods measured. On the head RTL `drift-plus` and `drift-minus` pass (b86e56c); the two 100 ppm cases have not run on it (runs/2026-12-22-drift-window.md, runs/2026-12-22-head-stages.md). |
+| `make release` as one target | In the release run of 9b14ccb every stage passed but `mutants-release`, whose unchanged `drift-plus` ran past the case limit of 5,400 s of that time under the load of the run (load 23 to 100 on 15 cores, with a CI beside it). The limit is now the release case limit (7daddc7), and the stage passes on its own from a clean clone of 7daddc7, whose RTL is that of 9b14ccb; `make release` has not run again as one target (runs/2026-12-22-release-head.md) |
+| Place-and-route margins | The bar is met on 9b14ccb. `clk_sys` of the committed seed has 5.1 % margin, just above the 5 % aim, on the bridge's `same_session` compare (6.85 of 9.51 ns routing), and `clk_bb` 13.0 % on the time base's start decision to the upconverter of station 0 (12.74 of 14.40 ns routing); neither path was pipelined. Seed 4 ended 628 s inside the flow's 7,200 s limit under a load of 23 to 100 on 15 cores; the limit counts wall time, so a busier machine can stop a seed that would route (runs/2026-12-22-release-head.md) |
+| Ethernet `clk_sys` out of context | It meets its 133 MHz aim in the release run of 9b14ccb, but seed 3 only by 0.98 MHz (133.98 MHz); the same target gave 138.99 to 142.19 MHz on 3dc7f58, whose only later RTL change is in the `clk_tx` domain, and the difference was not traced (runs/2026-12-22-release-head.md) |
+| Transmit path limits | `net_tx_mac` needs the 14 bytes of the Ethernet header: a length word of 1 sends 2,061 bytes and reads past its frame, which no producer writes (the framer writes 42 to 1,514 bytes), and the unit bench starts at 14. A `clk_sys` reset that arrives in the last few `clk_tx` cycles before a waiting reply is taken can still let that reply go out whole, because the read side stops offering frames only from the third read clock; `reply_sys_reset` resets only inside a frame. Whether a flushed reply counts in `DROP_REPLY` is not stated and not checked |
+| Image netlist against its RTL, limits | `make netlist-shipped` passes since the CLKDIVF model draws once per reset release (b2ec8bd, and in the release run of 9b14ccb). No station is on air within its 3.9 ms, so the datapath is compared idle only, the DAC lanes and SRAM data pins never toggle, and both copies share the PLL, DDR, divider and SRAM models, so a fault in those models cannot show (runs/2026-12-22-netlist-shipped.md). |
+| Netlist smoke case, listed misses | On the netlist of 5c2fb4e the smoke case passes with 17 listed misses: the pulls, tracker output and FM input of each station, the two unwritten-period checks, the delay-line verdicts and lag, and the arrival window, because the netlist lacks the probes that those checks read. On 9b14ccb it had not finished when this was written. No reset case runs on the netlist (runs/2026-12-22-release-head.md, runs/2026-12-22-release.md) |
+| CI time under load | Beside other long runs CI takes longer: 1,653 s for b2ec8bd at a load of 30 to 50 on 15 cores, 1,780 s for f2cb5de at 12 to 46 (runs/2026-12-21-ci-time.md). A CI of 50ee096 run at nice 19 beside the release run of 9b14ccb took 6,494 s and failed: the control smoke run passed every check it reached but ran past its 600 s limit (runs/2026-12-22-release-head.md) |
+| Resources over the estimates | On 9b14ccb synthesis gives 35,371 LUT4, 10,523 CCU2C and 467 DPR16X4, 59,219 LUT sites by the flow's count against the requirement's 54,200 (9.3 % over), and after packing the design takes 63,954 of 83,640 logic cells (76 %), 44,831 flip-flops, 126 DP16KD and 90 MULT18X18D. The unit figures over their estimates are those of 2b1b339: the delay path 2,238 against 1,300 LUT sites per station, the control unit 2,814 against 2,600, Ethernet 4,951 against 4,800, scheduler and bridge about 3,775 against 3,500, FM 2,609 against 2,600 (runs/2026-12-22-release-head.md, runs/2026-12-21-pnr-final.md) |
+| Drift cases, RTL | All four drift cases pass on the RTL of 9b14ccb in its release run. Each 100 ppm case took about 3 h there (10,886 and 11,001 s), so they run in the release only (runs/2026-12-22-release-head.md) |
 | SRAM verdicts in the model | The chain model takes the SRAM's part of each delay-line verdict (missed write, late read) from the RTL through a testbench probe, checked against the outage window of the specification; it does not predict from ticks which periods a `clk_sys` outage costs (runs/2026-12-21-model-delay.md). `reset-sys` meets no SRAM access, so only `oscillator-stop` covers an outage in mid-traffic, and a change of `DLY_DELAY` on air runs in the unit bench and the model test only. |
 | Delay-path tag model written after the RTL | The Murphi model of the request tags and crossing resets was written after the RTL (it found no counterexample). It assumes that no request stays on the `clk_sys` side for 256 periods and does not model the crossings' pointers (runs/2026-12-21-murphi-delay-tags.md). |
 | Planted row 16 | Chosen by hand, not drawn by the script, so that the drift case shows the frozen tracker. It runs in `make mutants-release`, and `make test-drift` plants it in its own build of the delay-path testbench. |
@@ -156,7 +136,7 @@ smoke case, coverage and the two 100 ppm drift cases have not run.
 | Ethernet bits of the alarm summary | Receive errors, overflows and a stopped receive clock are covered by the control bench only, and the top level reads only the backup-stream bits in `smoke`, where every station already runs from the backup port, so no switch is seen. `make test-top` was not run in full after the smoke check was corrected. The link-down bits read the receive clock, so they show a lost link only with a PHY that stops or slows that clock without a link. A monitor clear that names a snapshot more than four behind keeps the `clk_bb` latch lit, and how far behind a clear lands was not measured (runs/2026-12-22-alarm-clear.md). |
 | Requests that meet, read from the RTL | The table of requests that meet in the interface document was completed by reading the RTL of every register block. Apart from the reset cases, the delay-path rows and the capture rows, its outcomes have no test, among them a label written as the station starts (held until the next re-arm) and a re-arm in the cycle of the start tick (`time_start` pulses with `time_running` low). The bring-up chapter has not been tried on a board (runs/2026-12-22-handoff-docs.md). |
 | Restart without `clk_sys`, limits | Since c7d4d3e the host-written `clk_bb` registers keep their values through `rst_bb` and the station restarts while the oscillator is down (review row C2). Its second is right only when `clk_bb` stopped for less than half a second since the last second boundary. The stale keeper copy of row C10, the free-run and long PPS loss of row C11 and the dead oscillator at power-up of row C12 are designed for but not simulated, and a write torn by `rst_bb` can leave a mix of bits in a register that the host never wrote before (row C13). `oscillator-reference` runs in the release list only, and `make test-spec2-sched` timed out in three of its case lists at a load near 60, so it was not judged on this change (runs/2026-12-22-c2-config-kept.md). |
-| Coverage run of the release | `make coverage-top` passed in the release run of 5c2fb4e (92.5 % of lines without the ROM tables). `drift-release-plus` and `drift-release-minus` are left out of coverage by name, since they would take about 5.6 h each instrumented, and the list of uncovered blocks with their reasons was taken on f6b514a and not redone (runs/2026-12-22-release.md, runs/2026-12-22-tb-coverage-release.md). |
+| Coverage run of the release | `drift-release-plus` and `drift-release-minus` are left out of coverage by name, since they would take about 5.6 h each instrumented. Two ranges of the list are not fully explained: the short-preamble, fragment and discard states of `net_rx_mac`, which the network bench may reach, and the tracker's acquisition with the error above or inside its window (runs/2026-12-23-coverage-9b14ccb.md) |
 | Stream stall and loss at the top level | The scheduler counts its stall time in real milliseconds, and the short second lasts 10.67 ms, so `lost` (4.3 ms quiet) never makes a station lost and `stall-main` never switches to the backup port. Both pass, because the model conceals the gap in the same way. The switch and the lost state run only in the scheduler unit cases `stall_main` and `lost_return` (runs/2026-12-22-tb-coverage-release.md). |
 | Upconverter spurs at small-denominator words | Words within the excluded set of the upconverter section reach -94.3 dBc (fs/5). |
 | Crest MER at -14 dBc | The target fixed from the whole-sum model is 42 dB. An earlier sweep on a stand-in signal had given 43 dB, which the default threshold misses on the real signal by 0.2 to 0.4 dB. |
