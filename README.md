@@ -69,7 +69,7 @@ Commits after 9b14ccb change no RTL. They add the transmit reset case of the
 Ethernet bench, give the planted release bugs the release case time limit,
 and update the documents and this record. `make mutants-release` was run
 again on 7daddc7 from a clean clone (the unchanged `drift-plus` passes in 3,849 s and row 16 is caught). CI passed on
-a6aa04d (1,315 s from a clean clone with an empty home, beside the last stages of the release run).
+a6aa04d (1,315 s from a clean clone with an empty home, beside the last stages of the release run); the commits after it change only this README and runs/.
 
 ### Met
 
