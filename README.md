@@ -52,7 +52,8 @@ the run used that commit's RTL, possibly with a later testbench.
 The release commit is 9b14ccb (BUILD_INFO 0x01007401, version 1.0).
 `make release` ran on it as one target from a clean clone with an empty
 build folder, starting at 22:57:36 UTC on 2026-12-22
-(every stage but the netlist smoke case had ended by 02:16, runs/2026-12-22-release-head.md).
+and ending at 03:21:31 UTC on 2026-12-23, 15,835 s, with status 2
+(runs/2026-12-22-release-head.md).
 
 Place and route meets the release bar in that run: all four seeds route
 within the flow's limit and meet every clock, setup and hold, and the
@@ -63,7 +64,7 @@ of the 109 data and control pins uses its I/O register or DDR cell. The
 bitstream packs from seed 4, and the interface figures of the interface
 document come from the same seed.
 
-Passed in the same run: synthesis, pins, packing and the complete-design check, every out-of-context unit on every seed, the full-length delay run, the long benches, the crest, combiner and spur measurements, the four-state run, the Ethernet unit's netlist, the image netlist in lockstep with its RTL (3,706,608 compares), all 10 release cases of the top-level testbench among them the four drift cases, and coverage (92.5 % of lines without the ROM tables, every uncovered block of control logic listed in runs/2026-12-23-coverage-9b14ccb.md). The netlist smoke case was still running when this was written. Failed in that run: `mutants-release`, whose unchanged `drift-plus` ran past the 5,400 s case limit of that time under the run's load, so row 16 could not be judged. `make release` therefore did not pass as one target.
+Passed in the same run: synthesis, pins, packing and the complete-design check, every out-of-context unit on every seed, the full-length delay run, the long benches, the crest, combiner and spur measurements, the four-state run, the Ethernet unit's netlist, the image netlist in lockstep with its RTL (3,706,608 compares), all 10 release cases of the top-level testbench among them the four drift cases, and coverage (92.5 % of lines without the ROM tables, every uncovered block of control logic listed in runs/2026-12-23-coverage-9b14ccb.md). The smoke case on the short-second netlist passes with exactly its 17 listed misses. Failed in that run: `mutants-release`, whose unchanged `drift-plus` ran past the 5,400 s case limit of that time under the run's load, so row 16 could not be judged. `make release` therefore did not pass as one target.
 
 Commits after 9b14ccb change no RTL. They add the transmit reset case of the
 Ethernet bench, give the planted release bugs the release case time limit,
@@ -100,7 +101,7 @@ a6aa04d (1,315 s from a clean clone with an empty home, beside the last stages o
 | Reply frame through a `clk_sys` reset (review row B19) | Case `reply_sys_reset` of `make test-net` asserts `rst_sys` alone at bytes 64, 760 and 1,400 of the largest register reply on the wire: the frame leaves whole and equal to the model, the reply waiting behind it is dropped and the next reply is whole, 12 checks. The copy built with the transmit FIFO's `read_busy` tied low, as before 9b14ccb, fails at all three points with stale words under a good FCS | 9b14ccb, 50ee096 | doc/design_review.rst (row B19) |
 | Time base re-arm without a new label | Restarts at the site second; `rearm_late` (PPS lost for 258 s) takes the keeper's count | see record | runs/2026-12-21-time-rearm.md |
 | 534 and 640 carriers at the top level | `carriers-hd` and `carriers-640` equal the model on every word of all four DACs; host traffic of one port at 640 carriers 40.96 Mb/s, 4.10 % of a gigabit port | fcb183d | runs/2026-12-21-top-640.md |
-| Netlist smoke test | The smoke case on the short-second netlist of 9b14ccb was still running when this was written; on 5c2fb4e (release run) it answered 7 of 7 requests and every DAC word of all four stations equalled the model (786,433 each), 36 checks passing, with 17 listed misses. Every cell type of the netlist has a model with behaviour, and the DP16KD and MULT18X18D models equal the RTL in CI (`test-netlist-bram`, `test-netlist-mult`); the Ethernet unit's netlist passes the network bench (`netlist-net`, 604 checks, release run of 9b14ccb) | 9b14ccb | runs/2026-12-22-release-head.md, runs/2026-12-21-tb-netlist.md |
+| Netlist smoke test | In the release run of 9b14ccb the smoke case on the short-second netlist answers 8 of 8 requests and every sample of every station equals the model (786,433 DAC words each), 36 checks passing; the 17 checks that read RTL probes cannot run on the netlist and are listed misses (`make netlist-smoke` passes with exactly these). Every cell type of the netlist has a model with behaviour, and the DP16KD and MULT18X18D models equal the RTL in CI (`test-netlist-bram`, `test-netlist-mult`); the Ethernet unit's netlist passes the network bench (`netlist-net`, 604 checks, release run of 9b14ccb) | 9b14ccb | runs/2026-12-22-release-head.md, runs/2026-12-21-tb-netlist.md |
 | Image netlist in lockstep with its RTL | `make netlist-shipped` builds the place-and-route netlist (61,440,000 ticks a second) beside its RTL and compares all 118 output bits after every edge of the eight output clocks. In the release run of 9b14ccb: 3,706,608 compares to the end of the case with no difference, 11 of 11 requests answered, 38 checks. A quiet count planted in the netlist alone is caught. It failed on a power-up difference until the CLKDIVF model drew its start edge once per reset release | 9b14ccb | runs/2026-12-22-release-head.md, runs/2026-12-22-netlist-shipped.md |
 | Four-state run after reset (Icarus) | No x or z on any output, planted x reported | see record | runs/2026-12-21-tb-fourstate.md |
 | Murphi models | Eight configurations pass (the configuration mirror and the delay-path tags among them) and three planted delay-tag rules fail; largest 6,255,461 states in 122 s | 1f06837, 4c43131, 6a0ae9b | runs/2026-12-21-murphi-models.md, runs/2026-12-21-cfg-model.md, runs/2026-12-21-murphi-delay-tags.md |
@@ -124,7 +125,7 @@ a6aa04d (1,315 s from a clean clone with an empty home, beside the last stages o
 | Ethernet `clk_sys` out of context | It meets its 133 MHz aim in the release run of 9b14ccb, but seed 3 only by 0.98 MHz (133.98 MHz); the same target gave 138.99 to 142.19 MHz on 3dc7f58, whose only later RTL change is in the `clk_tx` domain, and the difference was not traced (runs/2026-12-22-release-head.md) |
 | Transmit path limits | `net_tx_mac` needs the 14 bytes of the Ethernet header: a length word of 1 sends 2,061 bytes and reads past its frame, which no producer writes (the framer writes 42 to 1,514 bytes), and the unit bench starts at 14. A `clk_sys` reset that arrives in the last few `clk_tx` cycles before a waiting reply is taken can still let that reply go out whole, because the read side stops offering frames only from the third read clock; `reply_sys_reset` resets only inside a frame. Whether a flushed reply counts in `DROP_REPLY` is not stated and not checked |
 | Image netlist against its RTL, limits | `make netlist-shipped` passes since the CLKDIVF model draws once per reset release (b2ec8bd, and in the release run of 9b14ccb). No station is on air within its 3.9 ms, so the datapath is compared idle only, the DAC lanes and SRAM data pins never toggle, and both copies share the PLL, DDR, divider and SRAM models, so a fault in those models cannot show (runs/2026-12-22-netlist-shipped.md). |
-| Netlist smoke case, listed misses | On the netlist of 5c2fb4e the smoke case passes with 17 listed misses: the pulls, tracker output and FM input of each station, the two unwritten-period checks, the delay-line verdicts and lag, and the arrival window, because the netlist lacks the probes that those checks read. On 9b14ccb it had not finished when this was written. No reset case runs on the netlist (runs/2026-12-22-release-head.md, runs/2026-12-22-release.md) |
+| Netlist smoke case, listed misses | On the netlist the smoke case passes with 17 listed misses: the pulls, tracker output and FM input of each station, the two unwritten-period checks, the delay-line verdicts and lag, and the arrival window, because the netlist lacks the probes that those checks read. The same 17 are the misses on the netlist of 9b14ccb (release run). No reset case runs on the netlist (runs/2026-12-22-release-head.md, runs/2026-12-22-release.md) |
 | CI time under load | Beside other long runs CI takes longer: 1,653 s for b2ec8bd at a load of 30 to 50 on 15 cores, 1,780 s for f2cb5de at 12 to 46 (runs/2026-12-21-ci-time.md). A CI of 50ee096 run at nice 19 beside the release run of 9b14ccb took 6,494 s and failed: the control smoke run passed every check it reached but ran past its 600 s limit (runs/2026-12-22-release-head.md) |
 | Resources over the estimates | On 9b14ccb synthesis gives 35,371 LUT4, 10,523 CCU2C and 467 DPR16X4, 59,219 LUT sites by the flow's count against the requirement's 54,200 (9.3 % over), and after packing the design takes 63,954 of 83,640 logic cells (76 %), 44,831 flip-flops, 126 DP16KD and 90 MULT18X18D. The unit figures over their estimates are those of 2b1b339: the delay path 2,238 against 1,300 LUT sites per station, the control unit 2,814 against 2,600, Ethernet 4,951 against 4,800, scheduler and bridge about 3,775 against 3,500, FM 2,609 against 2,600 (runs/2026-12-22-release-head.md, runs/2026-12-21-pnr-final.md) |
 | Drift cases, RTL | All four drift cases pass on the RTL of 9b14ccb in its release run. Each 100 ppm case took about 3 h there (10,886 and 11,001 s), so they run in the release only (runs/2026-12-22-release-head.md) |

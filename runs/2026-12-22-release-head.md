@@ -76,8 +76,8 @@ combiner and spur measurements. They are not counted for the release, since
 `.ci/release /var/cache/narval-exc/release/9b14ccb 12` cloned 9b14ccb into
 an empty folder with an empty build folder and ran `make -k -j12 release`
 from 22:57:36. Every stage but `netlist-smoke` had ended by 02:16 on
-2026-12-23; `netlist-smoke` was still running at 03:10, when this record
-was written.
+2026-12-23, and `netlist-smoke` ended the run at 03:21:31 after 15,835 s,
+with status 2 from the failed `mutants-release`.
 
 Beside the run, on the same 15 cores: a clean CI of 50ee096 at nice 19 from
 23:06 to 00:54, a clean-clone run of `make mutants-release` on 7daddc7 from
@@ -169,7 +169,7 @@ run's own timing log.
 | `test-fourstate` | 599 s | pass, every control output known after reset, the planted unknown reported |
 | `netlist-net` | 582 s | pass |
 | `netlist-shipped` | 7,675 s | pass: 3,706,608 compares with no difference, 11 of 11 requests, 38 checks; the planted quiet count is caught (first difference at 551.3 us) |
-| `netlist-smoke` | running at 03:10 | the netlist build took until 00:57 and the smoke case had not ended when this record was written |
+| `netlist-smoke` | 15,460 s | pass: 8 of 8 requests answered, every sample of every station equal to the model (786,433 DAC words each), 36 checks, with exactly the 17 listed misses (the checks that read RTL probes) |
 | `test-top-release` | 11,002 s | pass, 10 of 10 cases: `exciter-restarts` (three forked cases), `restart-reference`, `oscillator-reference`, `start-phases-5`, `carriers-hd`, `carriers-640`, `drift-plus`, `drift-minus`, `drift-release-plus`, `drift-release-minus` (49 checks each) |
 | `coverage-top` | 10,866 s | pass: 92.5 % of lines without the ROM tables (4,836 of 5,227), 96.7 % with them (11,575 of 11,969), toggle 71.3 % (81,942 of 114,878), 32 data files |
 | `mutants-release` | 5,401 s | **fail**: the unchanged `drift-plus` ran past the 5,400 s case limit of that time, so row 16 could not be judged. With the release limit (7daddc7) and a clean clone it passes: the unchanged case in 3,849 s, row 16 caught in 3,905 s (delay off by 441,647 ticks) |
