@@ -125,7 +125,7 @@ a6aa04d (1,315 s from a clean clone with an empty home, beside the last stages o
 | Ethernet `clk_sys` out of context | It meets its 133 MHz aim in the release run of 9b14ccb, but seed 3 only by 0.98 MHz (133.98 MHz); the same target gave 138.99 to 142.19 MHz on 3dc7f58, whose only later RTL change is in the `clk_tx` domain, and the difference was not traced (runs/2026-12-22-release-head.md) |
 | Transmit path limits | `net_tx_mac` needs the 14 bytes of the Ethernet header: a length word of 1 sends 2,061 bytes and reads past its frame, which no producer writes (the framer writes 42 to 1,514 bytes), and the unit bench starts at 14. A `clk_sys` reset that arrives in the last few `clk_tx` cycles before a waiting reply is taken can still let that reply go out whole, because the read side stops offering frames only from the third read clock; `reply_sys_reset` resets only inside a frame. Whether a flushed reply counts in `DROP_REPLY` is not stated and not checked |
 | Image netlist against its RTL, limits | `make netlist-shipped` passes since the CLKDIVF model draws once per reset release (b2ec8bd, and in the release run of 9b14ccb). No station is on air within its 3.9 ms, so the datapath is compared idle only, the DAC lanes and SRAM data pins never toggle, and both copies share the PLL, DDR, divider and SRAM models, so a fault in those models cannot show (runs/2026-12-22-netlist-shipped.md). |
-| Netlist smoke case, listed misses | On the netlist the smoke case passes with 17 listed misses: the pulls, tracker output and FM input of each station, the two unwritten-period checks, the delay-line verdicts and lag, and the arrival window, because the netlist lacks the probes that those checks read. The same 17 are the misses on the netlist of 9b14ccb (release run). No reset case runs on the netlist (runs/2026-12-22-release-head.md, runs/2026-12-22-release.md) |
+| Netlist smoke case, listed misses | On the netlists of 5c2fb4e and 9b14ccb (release runs) the smoke case passes with 17 listed misses: the pulls, tracker output and FM input of each station, the two unwritten-period checks, the delay-line verdicts and lag, and the arrival window, because the netlist lacks the probes that those checks read. No reset case runs on the netlist (runs/2026-12-22-release-head.md, runs/2026-12-22-release.md) |
 | CI time under load | Beside other long runs CI takes longer: 1,653 s for b2ec8bd at a load of 30 to 50 on 15 cores, 1,780 s for f2cb5de at 12 to 46 (runs/2026-12-21-ci-time.md). A CI of 50ee096 run at nice 19 beside the release run of 9b14ccb took 6,494 s and failed: the control smoke run passed every check it reached but ran past its 600 s limit (runs/2026-12-22-release-head.md) |
 | Resources over the estimates | On 9b14ccb synthesis gives 35,371 LUT4, 10,523 CCU2C and 467 DPR16X4, 59,219 LUT sites by the flow's count against the requirement's 54,200 (9.3 % over), and after packing the design takes 63,954 of 83,640 logic cells (76 %), 44,831 flip-flops, 126 DP16KD and 90 MULT18X18D. The unit figures over their estimates are those of 2b1b339: the delay path 2,238 against 1,300 LUT sites per station, the control unit 2,814 against 2,600, Ethernet 4,951 against 4,800, scheduler and bridge about 3,775 against 3,500, FM 2,609 against 2,600 (runs/2026-12-22-release-head.md, runs/2026-12-21-pnr-final.md) |
 | Drift cases, RTL | All four drift cases pass on the RTL of 9b14ccb in its release run. Each 100 ppm case took about 3 h there (10,886 and 11,001 s), so they run in the release only (runs/2026-12-22-release-head.md) |
