@@ -30,7 +30,7 @@ def top_case_file(case):
     return None
 
 
-def check_command(name, work, netlist, top_timeout=5400):
+def check_command(name, work, netlist, top_timeout):
     """Return the command that should catch a fault, run inside a copy."""
     if name == "test-common":
         return ["tests/units/common/run.sh", os.path.join(work, "units")]
@@ -179,7 +179,7 @@ def main():
             print(f"FAIL row {row['id']}: {row['operator']} no longer applies to {row['file']}:{index + 1}")
             failed += 1
             continue
-        if check_command(row["check"], work, args.netlist) is None:
+        if check_command(row["check"], work, args.netlist, args.top_timeout) is None:
             print(f"FAIL row {row['id']}: unknown check {row['check']}")
             failed += 1
             continue
