@@ -425,7 +425,9 @@ Port registers
 Each port has its own block, 0x0200 for main and 0x0280 for backup. Addresses
 in the table are offsets within the block. The counters count up and wrap.
 Every counter except ``RX_OVERFLOW`` counts in ``clk_sys`` and clears with
-``rst_sys``. A frame that fails a receive check is counted when the router
+``rst_sys``, so a reply that a ``clk_sys`` reset empties from the transmit
+FIFO is in no counter (read from the RTL; no case reads ``DROP_REPLY``
+across that reset). A frame that fails a receive check is counted when the router
 reaches it in the frame FIFO, behind the frames that arrived before it.
 ``RX_OVERFLOW`` counts in the receive clock, clears with ``rst_rx_main`` or
 ``rst_rx_backup`` and reads as its value a few ``clk_sys`` cycles earlier.

@@ -123,7 +123,7 @@ a6aa04d (1,315 s from a clean clone with an empty home, beside the last stages o
 | `make release` as one target | In the release run of 9b14ccb every stage passed but `mutants-release`, whose unchanged `drift-plus` ran past the case limit of 5,400 s of that time under the load of the run (load 23 to 100 on 15 cores, with a CI beside it). The limit is now the release case limit (7daddc7), and the stage passes on its own from a clean clone of 7daddc7, whose RTL is that of 9b14ccb; `make release` has not run again as one target (runs/2026-12-22-release-head.md) |
 | Place-and-route margins | The bar is met on 9b14ccb. `clk_sys` of the committed seed has 5.1 % margin, just above the 5 % aim, on the bridge's `same_session` compare (6.85 of 9.51 ns routing), and `clk_bb` 13.0 % on the time base's start decision to the upconverter of station 0 (12.74 of 14.40 ns routing); neither path was pipelined. Seed 4 ended 628 s inside the flow's 7,200 s limit under a load of 23 to 100 on 15 cores; the limit counts wall time, so a busier machine can stop a seed that would route (runs/2026-12-22-release-head.md) |
 | Ethernet `clk_sys` out of context | It meets its 133 MHz aim in the release run of 9b14ccb, but seed 3 only by 0.98 MHz (133.98 MHz); the same target gave 138.99 to 142.19 MHz on 3dc7f58, whose only later RTL change is in the `clk_tx` domain, and the difference was not traced (runs/2026-12-22-release-head.md) |
-| Transmit path limits | `net_tx_mac` needs the 14 bytes of the Ethernet header: a length word of 1 sends 2,061 bytes and reads past its frame, which no producer writes (the framer writes 42 to 1,514 bytes), and the unit bench starts at 14. A `clk_sys` reset that arrives in the last few `clk_tx` cycles before a waiting reply is taken can still let that reply go out whole, because the read side stops offering frames only from the third read clock; `reply_sys_reset` resets only inside a frame. Whether a flushed reply counts in `DROP_REPLY` is not stated and not checked |
+| Transmit path limits | `net_tx_mac` needs the 14 bytes of the Ethernet header: a length word of 1 sends 2,061 bytes and reads past its frame, which no producer writes (the framer writes 42 to 1,514 bytes), and the unit bench starts at 14. A `clk_sys` reset that arrives in the last few `clk_tx` cycles before a waiting reply is taken can still let that reply go out whole, because the read side stops offering frames only from the third read clock; `reply_sys_reset` resets only inside a frame. A reply that a `clk_sys` reset empties from the transmit FIFO is in no counter, because the port counters clear with that reset; the interface document now says so, read from the RTL, and no case reads `DROP_REPLY` across that reset |
 | Image netlist against its RTL, limits | `make netlist-shipped` passes since the CLKDIVF model draws once per reset release (b2ec8bd, and in the release run of 9b14ccb). No station is on air within its 3.9 ms, so the datapath is compared idle only, the DAC lanes and SRAM data pins never toggle, and both copies share the PLL, DDR, divider and SRAM models, so a fault in those models cannot show (runs/2026-12-22-netlist-shipped.md). |
 | Netlist smoke case, listed misses | On the netlists of 5c2fb4e and 9b14ccb (release runs) the smoke case passes with 17 listed misses: the pulls, tracker output and FM input of each station, the two unwritten-period checks, the delay-line verdicts and lag, and the arrival window, because the netlist lacks the probes that those checks read. No reset case runs on the netlist (runs/2026-12-22-release-head.md, runs/2026-12-22-release.md) |
 | CI time under load | Beside other long runs CI takes longer: 1,653 s for b2ec8bd at a load of 30 to 50 on 15 cores, 1,780 s for f2cb5de at 12 to 46 (runs/2026-12-21-ci-time.md). A CI of 50ee096 run at nice 19 beside the release run of 9b14ccb took 6,494 s and failed: the control smoke run passed every check it reached but ran past its 600 s limit (runs/2026-12-22-release-head.md) |
