@@ -318,4 +318,5 @@ the table were not changed since that run.
 In the release run of 9b14ccb the region repair moved none of the 215
 constrained hard blocks on any of the four seeds, and the floorplan check
 passed 15 of 15 on each of them. The placement of the committed seed 4 is
-shown in run record 2026-12-22-release-head.
+shown in run record 2026-12-22-release-head. The release run of 1c95cd4,
+with the same RTL, placed every seed the same (run record 2026-12-23-release).

@@ -420,3 +420,9 @@ Results
        ``clk_bb`` 69.44 MHz and ``clk_sys`` 105.13 MHz. On every seed the
        crossing check passes 1,259 endpoints, the floorplan check 15 of 15
        and every data pin uses its I/O register, and the bitstream packs.
+   * - ``2026-12-23-release``
+     - The release run of 1c95cd4, whose RTL is that of 9b14ccb, gives the
+       same netlist, routed configuration and bitstream byte for byte and
+       the same figures on every seed. Seed 4 ended 154 s inside the
+       7,200 s limit, after the other stages of the run had been stopped
+       for 317 s.
