@@ -20,15 +20,21 @@ FLOW_INPUT_CLOCKS := ref_a_p ref_b_p osc_25m eclk_l eclk_r clk_tx90 clk_det
 FLOW_RELATED := clk_det:clk_bb clk_bb:clk_det clk_bb:sclk_l clk_bb:sclk_r sclk_l:clk_bb sclk_r:clk_bb clk_tx:clk_tx90
 
 # Seeds, committed seed first
-# A seed that runs past PNR_TIMEOUT seconds ends as a failed seed, because the
-# static placer can stall on one seed while the others finish.
+# A seed that runs past PNR_TIMEOUT seconds of wall time ends as a failed
+# seed, so that one seed that stalls cannot hold the run while the others
+# finish. The limit was 7,200 s. In the release run of 1c95cd4 the committed
+# seed 4 took 7,046 s with the run's own long simulations beside it (router
+# 4,837 s against 4,021 s for the same work in the run of 9b14ccb), and ended
+# inside the limit only after they were stopped for 317 s
+# (run 2026-12-23-release). 10,800 s gives that seed half again its longest
+# time; no full run has used this limit yet.
 # Seed 4 is committed: it met every clock on the release RTL (5c2fb4e, clk_bb
 # 70.00 and clk_sys 106.06 MHz) and again after the router and synchronizer
 # fixes with the widest margin of the seeds that met (afa36ee, clk_bb 71.06 and
 # clk_sys 109.57 MHz), while seed 1 did not finish routing within the limit on
 # 5c2fb4e (runs 2026-12-22-release and 2026-12-22-pnr-closure).
 PNR_SEEDS := 4 1 2 3
-PNR_TIMEOUT := 7200
+PNR_TIMEOUT := 10800
 PNR_PRE_PLACE := $(wildcard constraints/floorplan.py)
 # Hard blocks that the placer's refinement swapped out of their regions go
 # back to the nearest free site inside (reason in the script)

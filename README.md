@@ -91,10 +91,11 @@ The earlier release run of 9b14ccb (runs/2026-12-22-release-head.md) failed
 only `mutants-release`, whose unchanged `drift-plus` ran past the case limit
 of that time; 7daddc7 gave it the release case limit.
 
-Commits after 1c95cd4 change no RTL, flow or test: they state in the
+Commits after 1c95cd4 change no RTL or test: they state in the
 interface document that a reply that a `clk_sys` reset empties from the
 transmit FIFO is in no counter, let `.ci/run` install a Python module with
-apt when pip refuses it, take the interface figures and the flow and
+apt when pip refuses it, raise the flow's wall-clock limit of a seed from
+7,200 to 10,800 s (not run at full size), take the interface figures and the flow and
 floorplan results from this run, and update this README and runs/. CI passed
 on 5111d55 from a clean clone with an empty home and the system's Python
 first on the path (1,186 s, beside the netlist smoke case of the release
@@ -104,7 +105,7 @@ run); the commits after it change only documents, this README and runs/.
 
 | Item | Figure | Commit | Run record |
 | --- | --- | --- | --- |
-| Place and route, release RTL | In the release runs of 9b14ccb and 1c95cd4 (same RTL, the same results) all four seeds route within the flow's 7,200 s (in the run of 1c95cd4 seed 4 by 154 s, and only after the other stages had been stopped for 317 s) and meet every clock, setup and hold. Committed seed 4: `clk_bb` 69.44 MHz (61.44, 13.0 % margin), `clk_sys` 105.13 MHz (100, 5.1 %), `sclk_l` 178.19 and `sclk_r` 193.01 MHz (122.88), `clk_tx` 181.23, `rxc` 162.79 and 188.25 MHz (125). Seed 1: `clk_bb` 67.13, `clk_sys` 114.59 MHz; seed 2: 78.56, 115.11 MHz; seed 3: 70.43, 108.87 MHz. On every seed: crossing check 1,259 of 1,259 endpoints, floorplan check 15 of 15 regions, every one of the 109 data pins on its I/O register. 63,954 of 83,640 logic cells, 126 DP16KD, 90 MULT18X18D; the bitstream packs from seed 4 | 9b14ccb, 1c95cd4 | runs/2026-12-23-release.md, runs/2026-12-22-release-head.md, runs/2026-12-22-release-head.png |
+| Place and route, release RTL | In the release runs of 9b14ccb and 1c95cd4 (same RTL, the same results) all four seeds route within the flow's limit of that time, 7,200 s (in the run of 1c95cd4 seed 4 by 154 s, and only after the other stages had been stopped for 317 s) and meet every clock, setup and hold. Committed seed 4: `clk_bb` 69.44 MHz (61.44, 13.0 % margin), `clk_sys` 105.13 MHz (100, 5.1 %), `sclk_l` 178.19 and `sclk_r` 193.01 MHz (122.88), `clk_tx` 181.23, `rxc` 162.79 and 188.25 MHz (125). Seed 1: `clk_bb` 67.13, `clk_sys` 114.59 MHz; seed 2: 78.56, 115.11 MHz; seed 3: 70.43, 108.87 MHz. On every seed: crossing check 1,259 of 1,259 endpoints, floorplan check 15 of 15 regions, every one of the 109 data pins on its I/O register. 63,954 of 83,640 logic cells, 126 DP16KD, 90 MULT18X18D; the bitstream packs from seed 4 | 9b14ccb, 1c95cd4 | runs/2026-12-23-release.md, runs/2026-12-22-release-head.md, runs/2026-12-22-release-head.png |
 | Place and route, earlier RTL | Earlier closures: afa36ee (all four seeds met every clock, floorplan check failed on seed 3) and 2b1b339 (seeds 1 and 2 met, 3 and 4 stalled) | afa36ee, 2b1b339 | runs/2026-12-22-pnr-closure.md, runs/2026-12-21-pnr-final.md |
 | Top-level testbench against the model | Every DAC word of all four stations equal to the model in every CI case, with the delay path in (`DLY_DELAY` 40, SRAM model behind its board delays), the control unit and the configuration mirror; delay 8 periods on every DAC, spread 0.000 periods; the unwritten start mutes exactly as the model says (160 periods); `oscillator-stop` misses 204 writes, all inside the outage; `reset-tx` passes. On 68015fe every case of the CI list of that time passes, `drift-ci` among them, and so does `reset-bb`, with the pulls, tracker output, FM input and `DLY_STATUS` [2] of every station equal to the model | 0c2c74c, 93b3ddf, d8fa189, 68015fe | runs/2026-12-21-top-drift.md, runs/2026-12-21-model-delay.md, runs/2026-12-21-ctl-smoke.md, runs/2026-12-21-top-restart-fix.md |
 | Stream arrival in the model | The model's scheduler takes every stream word at the tick at which the RTL scheduler took it. `arrival-gap` passes with all 1,638 pulls of station 2 equal to the model, and fails them on the old rule of 128 ticks after the frame, as `drift-release-minus` did. In the CI cases that ran on the final rounding or on an even parity, every packet matched the wire, every descriptor not queued came 20 to 46 ticks after its frame (window 16 to 265), every word was taken by the model in the RTL's tick, and each window check failed on its records moved past either bound. A case that restarts the datapath offers the model's scheduler only the packets that the RTL took from the model's start, because the time base is not running before it and the RTL skips them. `restart-reference` takes all 23,608 words at the RTL's ticks where ee1cc28 differed in 372, with 332 earlier packets left out, and the three forked cases of `exciter-restarts` and `oscillator-reference` pass as well | 3982c19, e13f9cd | runs/2026-12-22-model-arrival.md, runs/2026-12-22-arrival-restart.md |
@@ -148,7 +149,7 @@ run); the commits after it change only documents, this README and runs/.
 
 | Item | State and reason |
 | --- | --- |
-| Place-and-route wall-clock limit | The flow stops a seed after 7,200 s of wall time. In the release run of 1c95cd4 the committed seed 4 ended 154 s inside it, and only after the other busy stages of the run had been stopped by hand for 317 s; its router took 4,837 s against 4,021 s for the same work in the run of 9b14ccb, at a full share of a core, so the run's own long simulations slowed it (inferred from the router's progress with and without them). `make release` left alone can therefore fail the committed seed on this limit. No fix was chosen or run: a longer limit, a limit on processor time with a wall-clock guard, or place and route before the long simulations (runs/2026-12-23-release.md) |
+| Place-and-route wall-clock limit | The flow stops a seed after 7,200 s of wall time. In the release run of 1c95cd4 the committed seed 4 ended 154 s inside it, and only after the other busy stages of the run had been stopped by hand for 317 s; its router took 4,837 s against 4,021 s for the same work in the run of 9b14ccb, at a full share of a core, so the run's own long simulations slowed it (inferred from the router's progress with and without them). `make release` left alone could therefore have failed the committed seed on this limit. The head raises it to 10,800 s (half again the seed's longest time); no full run has used that limit yet, and a limit on processor time or place and route before the long simulations were not tried (runs/2026-12-23-release.md) |
 | Place-and-route margins | The bar is met on 9b14ccb and again, with the same routed seeds, on 1c95cd4. `clk_sys` of the committed seed has 5.1 % margin, just above the 5 % aim, on the bridge's `same_session` compare (6.85 of 9.51 ns routing), and `clk_bb` 13.0 % on the time base's start decision to the upconverter of station 0 (12.74 of 14.40 ns routing); neither path was pipelined. (runs/2026-12-22-release-head.md, runs/2026-12-23-release.md) |
 | Ethernet `clk_sys` out of context | It meets its 133 MHz aim in the release run of 9b14ccb, but seed 3 only by 0.98 MHz (133.98 MHz); the same target gave 138.99 to 142.19 MHz on 3dc7f58, whose only later RTL change is in the `clk_tx` domain, and the difference was not traced (runs/2026-12-22-release-head.md) |
 | Transmit path limits | `net_tx_mac` needs the 14 bytes of the Ethernet header: a length word of 1 sends 2,061 bytes and reads past its frame, which no producer writes (the framer writes 42 to 1,514 bytes), and the unit bench starts at 14. A `clk_sys` reset that arrives in the last few `clk_tx` cycles before a waiting reply is taken can still let that reply go out whole, because the read side stops offering frames only from the third read clock; `reply_sys_reset` resets only inside a frame. A reply that a `clk_sys` reset empties from the transmit FIFO is in no counter, because the port counters clear with that reset; the interface document now says so, read from the RTL, and no case reads `DROP_REPLY` across that reset |

@@ -40,8 +40,9 @@ input, option or limit was changed.
 
 The flow's limit counts wall time, and this run shows that the release's own
 stages can slow a seed by a fifth at a full share of a core. A limit on the
-seed's processor time would not remove that, since the router's work per
-iteration also grew. Both are open (below).
+seed's processor time would not remove that, since the router's time per
+iteration grew at a full share of a core. What was changed after the run is
+below.
 
 ## Place and route
 
@@ -101,10 +102,12 @@ run's own timing log (`.ci/stage_times.py`).
 
 - Seed 4 ended 154 s inside the flow's wall-clock limit of 7,200 s, and only
   after the other stages had been stopped for 317 s. `make release` with
-  four seeds and every long stage side by side on 15 cores leaves the
-  committed seed no margin against that limit. The fix is not chosen: a
-  longer limit, a limit on processor time with a wall-clock guard, or place
-  and route before the long simulations. None was run.
+  four seeds and every long stage side by side on 15 cores left the
+  committed seed no margin against that limit. After this run the limit was
+  raised to 10,800 s, half again the seed's longest time; no full run has
+  used it. A limit on processor time would not help by itself, since the
+  router's work per iteration also grew, and running place and route before
+  the long simulations would lengthen the run; neither was tried.
 - `clk_sys` of the committed seed has 5.1 % margin and `clk_bb` 13.0 %, both
   on routing across the die (record of 9b14ccb); neither path was pipelined.
 - `ooc-net` seed 3 meets its aim by 0.98 MHz (133.98 MHz against 133), as in
