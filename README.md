@@ -51,9 +51,9 @@ the run used that commit's RTL, possibly with a later testbench.
 
 The release commit is 1c95cd4 (BUILD_INFO 0x01007401, version 1.0). Its RTL
 is that of 9b14ccb. `make release` ran on it as one target from a clean
-clone with an empty build folder, from 04:10:47 UTC on 2026-12-23 (runs/2026-12-23-release.md). At the time of this commit every stage had
-ended and passed but `netlist-smoke`, whose case on the short-second netlist
-was still running.
+clone with an empty build folder, from 04:10:47 to 08:52:18 UTC on
+2026-12-23, 16,891 s, and passed every stage with status 0
+(runs/2026-12-23-release.md).
 
 Two changes were made by hand to the scheduling of that run, none to a
 command, input, option or limit: the threads of the four nextpnr processes
@@ -83,9 +83,9 @@ unit's netlist, the image netlist in lockstep with its RTL (3,706,608
 compares), all 10 release cases of the top-level testbench among them the
 four drift cases, and coverage (92.5 % of lines without the ROM tables,
 every uncovered block of control logic listed in
-runs/2026-12-23-coverage-9b14ccb.md). The smoke case on the short-second netlist had not ended at the time of
-this commit; in the run of 9b14ccb it passed with exactly its 17 listed
-misses.
+runs/2026-12-23-coverage-9b14ccb.md). The smoke case on the short-second netlist passes with exactly its 17
+listed misses: 8 of 8 requests answered and every sample of every station
+equal to the model.
 
 The earlier release run of 9b14ccb (runs/2026-12-22-release-head.md) failed
 only `mutants-release`, whose unchanged `drift-plus` ran past the case limit
@@ -97,9 +97,10 @@ transmit FIFO is in no counter, let `.ci/run` install a Python module with
 apt when pip refuses it, raise the flow's wall-clock limit of a seed from
 7,200 to 10,800 s (not run at full size), take the interface figures and the flow and
 floorplan results from this run, and update this README and runs/. CI passed
-on 5111d55 from a clean clone with an empty home and the system's Python
-first on the path (1,186 s, beside the netlist smoke case of the release
-run); the commits after it change only documents, this README and runs/.
+from a clean clone with an empty home and the system's Python first on the
+path on 5111d55 (1,186 s) and on 1775188 (937 s), both beside the netlist
+smoke case of the release run; the commits after 1775188 change only this
+README and runs/.
 
 ### Met
 
@@ -130,7 +131,7 @@ run); the commits after it change only documents, this README and runs/.
 | Reply frame through a `clk_sys` reset (review row B19) | Case `reply_sys_reset` of `make test-net` asserts `rst_sys` alone at bytes 64, 760 and 1,400 of the largest register reply on the wire: the frame leaves whole and equal to the model, the reply waiting behind it is dropped and the next reply is whole, 12 checks. The copy built with the transmit FIFO's `read_busy` tied low, as before 9b14ccb, fails at all three points with stale words under a good FCS | 9b14ccb, 50ee096 | doc/design_review.rst (row B19) |
 | Time base re-arm without a new label | Restarts at the site second; `rearm_late` (PPS lost for 258 s) takes the keeper's count | see record | runs/2026-12-21-time-rearm.md |
 | 534 and 640 carriers at the top level | `carriers-hd` and `carriers-640` equal the model on every word of all four DACs; host traffic of one port at 640 carriers 40.96 Mb/s, 4.10 % of a gigabit port | fcb183d | runs/2026-12-21-top-640.md |
-| Netlist smoke test | In the release run of 9b14ccb the smoke case on the short-second netlist answers 8 of 8 requests and every sample of every station equals the model (786,433 DAC words each), 36 checks passing; the 17 checks that read RTL probes cannot run on the netlist and are listed misses (`make netlist-smoke` passes with exactly these). Every cell type of the netlist has a model with behaviour, and the DP16KD and MULT18X18D models equal the RTL in CI (`test-netlist-bram`, `test-netlist-mult`); the Ethernet unit's netlist passes the network bench (`netlist-net`, 604 checks, release run of 9b14ccb) | 9b14ccb | runs/2026-12-22-release-head.md, runs/2026-12-21-tb-netlist.md |
+| Netlist smoke test | In the release runs of 9b14ccb and 1c95cd4 the smoke case on the short-second netlist answers 8 of 8 requests and every sample of every station equals the model (786,433 DAC words each), 36 checks passing; the 17 checks that read RTL probes cannot run on the netlist and are listed misses (`make netlist-smoke` passes with exactly these). Every cell type of the netlist has a model with behaviour, and the DP16KD and MULT18X18D models equal the RTL in CI (`test-netlist-bram`, `test-netlist-mult`); the Ethernet unit's netlist passes the network bench (`netlist-net`, 604 checks, release runs of 9b14ccb and 1c95cd4) | 9b14ccb, 1c95cd4 | runs/2026-12-23-release.md, runs/2026-12-22-release-head.md, runs/2026-12-21-tb-netlist.md |
 | Image netlist in lockstep with its RTL | `make netlist-shipped` builds the place-and-route netlist (61,440,000 ticks a second) beside its RTL and compares all 118 output bits after every edge of the eight output clocks. In the release runs of 9b14ccb and 1c95cd4 (same RTL, the same results): 3,706,608 compares to the end of the case with no difference, 11 of 11 requests answered, 38 checks. A quiet count planted in the netlist alone is caught. It failed on a power-up difference until the CLKDIVF model drew its start edge once per reset release | 9b14ccb, 1c95cd4 | runs/2026-12-23-release.md, runs/2026-12-22-release-head.md, runs/2026-12-22-netlist-shipped.md |
 | Four-state run after reset (Icarus) | No x or z on any output, planted x reported | see record | runs/2026-12-21-tb-fourstate.md |
 | Murphi models | Eight configurations pass (the configuration mirror and the delay-path tags among them) and three planted delay-tag rules fail; largest 6,255,461 states in 122 s | 1f06837, 4c43131, 6a0ae9b | runs/2026-12-21-murphi-models.md, runs/2026-12-21-cfg-model.md, runs/2026-12-21-murphi-delay-tags.md |
@@ -151,13 +152,13 @@ run); the commits after it change only documents, this README and runs/.
 | --- | --- |
 | Place-and-route wall-clock limit | The flow stops a seed after 7,200 s of wall time. In the release run of 1c95cd4 the committed seed 4 ended 154 s inside it, and only after the other busy stages of the run had been stopped by hand for 317 s; its router took 4,837 s against 4,021 s for the same work in the run of 9b14ccb, at a full share of a core, so the run's own long simulations slowed it (inferred from the router's progress with and without them). `make release` left alone could therefore have failed the committed seed on this limit. The head raises it to 10,800 s (half again the seed's longest time); no full run has used that limit yet, and a limit on processor time or place and route before the long simulations were not tried (runs/2026-12-23-release.md) |
 | Place-and-route margins | The bar is met on 9b14ccb and again, with the same routed seeds, on 1c95cd4. `clk_sys` of the committed seed has 5.1 % margin, just above the 5 % aim, on the bridge's `same_session` compare (6.85 of 9.51 ns routing), and `clk_bb` 13.0 % on the time base's start decision to the upconverter of station 0 (12.74 of 14.40 ns routing); neither path was pipelined. (runs/2026-12-22-release-head.md, runs/2026-12-23-release.md) |
-| Ethernet `clk_sys` out of context | It meets its 133 MHz aim in the release run of 9b14ccb, but seed 3 only by 0.98 MHz (133.98 MHz); the same target gave 138.99 to 142.19 MHz on 3dc7f58, whose only later RTL change is in the `clk_tx` domain, and the difference was not traced (runs/2026-12-22-release-head.md) |
+| Ethernet `clk_sys` out of context | It meets its 133 MHz aim in the release runs of 9b14ccb and 1c95cd4, but seed 3 only by 0.98 MHz (133.98 MHz in both); the same target gave 138.99 to 142.19 MHz on 3dc7f58, whose only later RTL change is in the `clk_tx` domain, and the difference was not traced (runs/2026-12-22-release-head.md) |
 | Transmit path limits | `net_tx_mac` needs the 14 bytes of the Ethernet header: a length word of 1 sends 2,061 bytes and reads past its frame, which no producer writes (the framer writes 42 to 1,514 bytes), and the unit bench starts at 14. A `clk_sys` reset that arrives in the last few `clk_tx` cycles before a waiting reply is taken can still let that reply go out whole, because the read side stops offering frames only from the third read clock; `reply_sys_reset` resets only inside a frame. A reply that a `clk_sys` reset empties from the transmit FIFO is in no counter, because the port counters clear with that reset; the interface document now says so, read from the RTL, and no case reads `DROP_REPLY` across that reset |
 | Image netlist against its RTL, limits | `make netlist-shipped` passes since the CLKDIVF model draws once per reset release (b2ec8bd, and in the release run of 9b14ccb). No station is on air within its 3.9 ms, so the datapath is compared idle only, the DAC lanes and SRAM data pins never toggle, and both copies share the PLL, DDR, divider and SRAM models, so a fault in those models cannot show (runs/2026-12-22-netlist-shipped.md). |
-| Netlist smoke case, listed misses | On the netlists of 5c2fb4e and 9b14ccb (release runs) the smoke case passes with 17 listed misses: the pulls, tracker output and FM input of each station, the two unwritten-period checks, the delay-line verdicts and lag, and the arrival window, because the netlist lacks the probes that those checks read. No reset case runs on the netlist (runs/2026-12-22-release-head.md, runs/2026-12-22-release.md) |
+| Netlist smoke case, listed misses | On the netlists of 5c2fb4e, 9b14ccb and 1c95cd4 (release runs) the smoke case passes with 17 listed misses: the pulls, tracker output and FM input of each station, the two unwritten-period checks, the delay-line verdicts and lag, and the arrival window, because the netlist lacks the probes that those checks read. No reset case runs on the netlist (runs/2026-12-22-release-head.md, runs/2026-12-22-release.md) |
 | CI time under load | Beside other long runs CI takes longer: 1,653 s for b2ec8bd at a load of 30 to 50 on 15 cores, 1,780 s for f2cb5de at 12 to 46 (runs/2026-12-21-ci-time.md). A CI of 50ee096 run at nice 19 beside the release run of 9b14ccb took 6,494 s and failed: the control smoke run passed every check it reached but ran past its 600 s limit (runs/2026-12-22-release-head.md) |
 | Resources over the estimates | On 9b14ccb synthesis gives 35,371 LUT4, 10,523 CCU2C and 467 DPR16X4, 59,219 LUT sites by the flow's count against the requirement's 54,200 (9.3 % over), and after packing the design takes 63,954 of 83,640 logic cells (76 %), 44,831 flip-flops, 126 DP16KD and 90 MULT18X18D. The unit figures over their estimates are those of 2b1b339: the delay path 2,238 against 1,300 LUT sites per station, the control unit 2,814 against 2,600, Ethernet 4,951 against 4,800, scheduler and bridge about 3,775 against 3,500, FM 2,609 against 2,600 (runs/2026-12-22-release-head.md, runs/2026-12-21-pnr-final.md) |
-| Drift cases, RTL | All four drift cases pass on the RTL of 9b14ccb in its release run. Each 100 ppm case took about 3 h there (10,886 and 11,001 s), so they run in the release only (runs/2026-12-22-release-head.md) |
+| Drift cases, RTL | All four drift cases pass on the RTL of 9b14ccb in the release runs of 9b14ccb and 1c95cd4. Each 100 ppm case took about 3 h (10,886 and 11,001 s, then 11,470 and 11,304 s), so they run in the release only (runs/2026-12-22-release-head.md) |
 | SRAM verdicts in the model | The chain model takes the SRAM's part of each delay-line verdict (missed write, late read) from the RTL through a testbench probe, checked against the outage window of the specification; it does not predict from ticks which periods a `clk_sys` outage costs (runs/2026-12-21-model-delay.md). `reset-sys` meets no SRAM access, so only `oscillator-stop` covers an outage in mid-traffic, and a change of `DLY_DELAY` on air runs in the unit bench and the model test only. |
 | Delay-path tag model written after the RTL | The Murphi model of the request tags and crossing resets was written after the RTL (it found no counterexample). It assumes that no request stays on the `clk_sys` side for 256 periods and does not model the crossings' pointers (runs/2026-12-21-murphi-delay-tags.md). |
 | Planted row 16 | Chosen by hand, not drawn by the script, so that the drift case shows the frozen tracker. It runs in `make mutants-release`, and `make test-drift` plants it in its own build of the delay-path testbench. |

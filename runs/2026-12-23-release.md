@@ -2,18 +2,18 @@
 
 `.ci/release /var/cache/narval-exc/release/1c95cd4 12` cloned 1c95cd4 into
 an empty folder with an empty build folder and ran `make -k -j12 release`
-from 04:10:47 UTC on 2026-12-23, at a load of 0.23.
-At 08:50, when this record was written, every stage had ended and passed
-but `netlist-smoke`, whose case on the short-second netlist had been
-running since 06:08:35 (the netlist build took from 04:37 to 06:08).
+from 04:10:47 UTC on 2026-12-23, at a load of 0.23. It ended at 08:52:18
+after 16,891 s with status 0 and `release: all stages passed`. The last
+stage was `netlist-smoke`, whose netlist build took from 04:37 to 06:08 and
+whose case ran 9,823 s.
 
 1c95cd4 has the RTL of 9b14ccb, the release RTL of the earlier run
 (runs/2026-12-22-release-head.md). The commits between them add the transmit
 reset case of the Ethernet bench, give the planted release bugs the release
 case limit (`--top-timeout`, 7daddc7 and 1c95cd4), and change documents and
-run records. Nothing else ran on the machine during the run apart from
-`make docs-check` (48 s, at 04:16) and the reads and
-comparisons made for this record.
+run records. Beside the run on the same machine: `make docs-check` (under
+a minute each, at 04:16 and after 08:40), the reads and comparisons made for
+this record, and the clean CI runs listed at the end (from 07:47).
 
 ## Hands on the run
 
@@ -26,7 +26,7 @@ input, option or limit was changed.
 - From 06:17:37 to 06:22:54 (317 s) the seven other busy processes of the
   run were stopped with SIGSTOP and then continued with SIGCONT: the netlist
   smoke case, the two 100 ppm drift cases, the two 250 ppm drift cases of the
-  coverage run and two compiler processes. At that point seed 4 had routed to
+  coverage run, a C++ compiler and a Verilator process. At that point seed 4 had routed to
   iteration 452,000 of the 485,483 that it took in the run of 9b14ccb, 6,728 s
   after it started, and its last two reports of 1,000 iterations had taken
   81 and 98 s against 39 and 70 s in that run, at 100 % of a core in both. At
@@ -62,8 +62,8 @@ PASS committed seed meets every clock, setup and hold
 PASS 3 of 3 other seeds meet every clock
 ```
 
-The synthesized netlist (`exciter.json`), the routed configuration of seed 4
-and the packed bitstream are byte for byte those of the run of 9b14ccb
+The synthesized netlist (`exciter.json`), the routed configuration of every
+seed and the packed bitstream are byte for byte those of the run of 9b14ccb
 (compared with `cmp`), and every one of the 40 out-of-context timing reports
 gives the same figures, so the placement picture of that run
 (runs/2026-12-22-release-head.png) is this run's too (also byte for byte),
@@ -96,7 +96,7 @@ run's own timing log (`.ci/stage_times.py`).
 | `mutants-release` | 5,677 s | pass: the unchanged `drift-plus` passes (5,182 s), row 16 is caught by it (16 checks fail, the delay off by up to 441,647 ticks) |
 | `test-top-release` | 11,470 s | pass, 10 of 10 cases; `drift-release-plus` 11,470 s and `drift-release-minus` 11,304 s, 49 checks each; every case log equal to that of the run of 9b14ccb apart from its times |
 | `coverage-top` | 12,050 s | pass: 92.5 % of lines without the ROM tables (4,836 of 5,227), 96.7 % with them, toggle 71.3 % (81,942 of 114,878), 32 data files; the uncovered list equal to that of the run of 9b14ccb |
-| `netlist-smoke` | running | not ended when this record was written; it passed in the run of 9b14ccb with exactly its 17 listed misses |
+| `netlist-smoke` | 16,553 s | pass: 8 of 8 requests answered, every sample of every station equal to the model (786,433 DAC words each), 36 checks, with exactly the 17 listed misses (the checks that read RTL probes) |
 
 ## What is open after this run
 
@@ -106,7 +106,7 @@ run's own timing log (`.ci/stage_times.py`).
   committed seed no margin against that limit. After this run the limit was
   raised to 10,800 s, half again the seed's longest time; no full run has
   used it. A limit on processor time would not help by itself, since the
-  router's work per iteration also grew, and running place and route before
+  router's time per iteration also grew, and running place and route before
   the long simulations would lengthen the run; neither was tried.
 - `clk_sys` of the committed seed has 5.1 % margin and `clk_bb` 13.0 %, both
   on routing across the die (record of 9b14ccb); neither path was pipelined.
@@ -127,3 +127,4 @@ before that change stopped there after 5 s.
 |---|---|---|
 | 79bc506 | system, docutils missing | fail after 5 s: pip refused the module |
 | 5111d55 | system, docutils from apt | pass, 1,186 s; longest stages synthesis 1,086 s, top-level cases 1,064 s |
+| 1775188 (the flow's new seed limit) | system, docutils already installed | pass, 937 s, from 08:48, beside the netlist smoke case |
