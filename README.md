@@ -62,7 +62,8 @@ stopped for 317 s while seed 4 finished routing. The committed seed 4 ended
 7,046 s after it started, 154 s inside the flow's wall-clock limit of
 7,200 s; without the stop it would probably have run past it. The limit
 counts wall time, and the release's own long stages slow the router, so a
-run left alone can fail on it (known issues).
+run left alone could have failed on it; the head raises it to 10,800 s,
+which no full run has used yet (known issues).
 
 Place and route meets the release bar: all four seeds route within the
 limit and meet every clock, setup and hold, and the committed seed 4 reaches
