@@ -151,7 +151,7 @@ README and runs/.
 
 | Item | State and reason |
 | --- | --- |
-| Place-and-route wall-clock limit | The flow stops a seed after 7,200 s of wall time. In the release run of 1c95cd4 the committed seed 4 ended 154 s inside it, and only after the other busy stages of the run had been stopped by hand for 317 s; its router took 4,837 s against 4,021 s for the same work in the run of 9b14ccb, at a full share of a core, so the run's own long simulations slowed it (inferred from the router's progress with and without them). `make release` left alone could therefore have failed the committed seed on this limit. The head raises it to 10,800 s (half again the seed's longest time); no full run has used that limit yet, and a limit on processor time or place and route before the long simulations were not tried (runs/2026-12-23-release.md) |
+| Place-and-route wall-clock limit | In the release run of 1c95cd4 the flow's limit on a seed was 7,200 s of wall time; the committed seed 4 ended 154 s inside it, and only after the other busy stages of the run had been stopped by hand for 317 s; its router took 4,837 s against 4,021 s for the same work in the run of 9b14ccb, at a full share of a core, so the run's own long simulations slowed it (inferred from the router's progress with and without them). `make release` left alone could therefore have failed the committed seed on this limit. The head raises it to 10,800 s (half again the seed's longest time); no full run has used that limit yet, and a limit on processor time or place and route before the long simulations were not tried (runs/2026-12-23-release.md) |
 | Place-and-route margins | The bar is met on 9b14ccb and again, with the same routed seeds, on 1c95cd4. `clk_sys` of the committed seed has 5.1 % margin, just above the 5 % aim, on the bridge's `same_session` compare (6.85 of 9.51 ns routing), and `clk_bb` 13.0 % on the time base's start decision to the upconverter of station 0 (12.74 of 14.40 ns routing); neither path was pipelined. (runs/2026-12-22-release-head.md, runs/2026-12-23-release.md) |
 | Ethernet `clk_sys` out of context | It meets its 133 MHz aim in the release runs of 9b14ccb and 1c95cd4, but seed 3 only by 0.98 MHz (133.98 MHz in both); the same target gave 138.99 to 142.19 MHz on 3dc7f58, whose only later RTL change is in the `clk_tx` domain, and the difference was not traced (runs/2026-12-22-release-head.md) |
 | Transmit path limits | `net_tx_mac` needs the 14 bytes of the Ethernet header: a length word of 1 sends 2,061 bytes and reads past its frame, which no producer writes (the framer writes 42 to 1,514 bytes), and the unit bench starts at 14. A `clk_sys` reset that arrives in the last few `clk_tx` cycles before a waiting reply is taken can still let that reply go out whole, because the read side stops offering frames only from the third read clock; `reply_sys_reset` resets only inside a frame. A reply that a `clk_sys` reset empties from the transmit FIFO is in no counter, because the port counters clear with that reset; the interface document now says so, read from the RTL, and no case reads `DROP_REPLY` across that reset |
