@@ -100,8 +100,9 @@ apt when pip refuses it, raise the flow's wall-clock limit of a seed from
 floorplan results from this run, and update this README and runs/. CI passed
 from a clean clone with an empty home and the system's Python first on the
 path on 5111d55 (1,186 s) and on 1775188 (937 s), both beside the netlist
-smoke case of the release run; the commits after 1775188 change only this
-README and runs/.
+smoke case of the release run, and on 5eb49d8 (1,066 s), which gives
+`.ci/run` one apt function for both of its apt steps; the commits after
+5eb49d8 change only this README.
 
 ### Met
 
