@@ -209,6 +209,8 @@ device take that margin back.
 
 .. include:: spec/fm.rst
 
+.. include:: spec/subcarrier.rst
+
 .. include:: spec/sideband.rst
 
 .. include:: spec/combiner.rst
