@@ -27,14 +27,16 @@ falls in the stopband and not in the primary digital sidebands, which begin
 at 129.4 kHz. ``AUX_FREQ`` is clamped to 60 kHz to 100 kHz, and B is the
 host's to keep. The interpolator by 5 passes 0 to 15 kHz, so B is at most
 15 kHz, and at 67 kHz the band rule gives B <= 7 kHz. The magnitude of a
-baseband sample I + jQ must stay at or below 1.0, because the real part
-of the mix is saturated at full scale.
+baseband sample I + jQ must stay at or below 0.99. The interpolator by 5 has
+a passband gain of up to 1.0017 (+0.015 dB), so a magnitude of 1.0 would
+saturate vI and vQ.
 
-One subcarrier packet of 126 words carries 2.5 ms, so a station sends 400
-packets a second of 504 + 86 bytes, 1.888 Mb/s. With the 10.16 Mb/s of a
-station at 640 carriers (host link under sizes and margins), a station needs
-12.05 Mb/s and four stations 48.2 Mb/s, 4.82 % of one gigabit port, inside
-the 5 % that the requirements allow. A real composite-rate stream at
+One subcarrier packet of 126 words carries 2.5 ms. After the 20-byte
+host-link header, which the 86 bytes of framing already count, it holds 121
+words, so a station sends 400 packets a second of 484 + 86 bytes, 1.824 Mb/s.
+With the 10.16 Mb/s of a station at 640 carriers (host link under sizes and
+margins), a station needs 11.98 Mb/s and four stations 47.9 Mb/s, 4.79 % of
+one gigabit port, inside the 5 % that the requirements allow. A real composite-rate stream at
 240 kS/s would have cost about 4 Mb/s a station and taken four stations to
 about 5.7 %.
 
@@ -64,18 +66,22 @@ these changes:
      - length field not equal to the descriptor count or not 126, ticks field
        at or beyond ``TICKS_PER_SECOND``, or cut short
    * - late
-     - lead below 2,048 ticks, or the time base not running
+     - lead below 2,048 ticks, the time base not running, or (p - q) mod
+       2^32 at 2^31 or above or equal to 0
    * - early
-     - lead above 1,024,000 ticks (6.67 packets)
+     - lead above 1,024,000 ticks (6.67 packets), or (p - q) mod 2^32 from
+       8 to 2^31 - 1
    * - duplicate
      - slot p mod 8 holds packet p, complete or being written
    * - accepted
      - anything else, and the packet claims slot p mod 8
 
-The lead is taken from the stamp, as for carriers, and the slot from w5. The
-scheduler does not check that the stamp and w5 agree. A packet whose stamp
-is within the window is written under its w5, and it plays when the reader
-reaches packet w5.
+The lead is taken from the stamp, as for carriers, and the slot from w5. Here
+p is w5 and q is the packet that the reader of the station is in at the
+judgement. The stamp and w5 are not compared with each other, but each must
+be inside the window, so a packet whose w5 disagrees with its stamp can never
+land in the slot being read or in one that is due sooner. Such a packet
+plays when the reader reaches packet w5.
 
 The windows follow from the slots. The reader takes each packet in the audio
 period before its first sample (reader below), so the deadline of packet p
@@ -107,8 +113,8 @@ Reader
 The reader of each station keeps a grid position, packet q and sample k, a
 flag that says whether packet q was found complete, the last good sample and
 a gain step g from 0 to 48. In audio period a it presents grid sample
-b = a + 1, so the subcarrier sample with presentation time T is presented in
-the same period as an audio sample with the same stamp. At the start the
+b = a + 1, the same rule by which the audio reader presents a sample with an
+aligned stamp. At the start the
 position is seeded from the start tick N0 = S0 x ``TICKS_PER_SECOND``:
 
     b0 = N0 / 1280 + 1,  q = floor(b0 / 120) mod 2^32,  k = b0 mod 120.
@@ -118,7 +124,7 @@ it does the following.
 
 1. At k = 0 it looks up slot q mod 8. The packet is good when the slot holds
    packet q and is complete. A packet that is not good while the station is
-   not lost is counted in ``AUX_EMPTY``.
+   not lost and the reader is armed (below) is counted in ``AUX_EMPTY``.
 2. If the packet is good and the station is not lost, it reads sample k,
    keeps it as the last good sample and raises g by one up to 48. Otherwise
    it lowers g by one down to 0.
@@ -132,6 +138,14 @@ The grid position never waits or skips, because the subcarrier has no rate
 tracker and its grid is station time. An empty slot ramps the subcarrier to
 zero over 48 samples (1 ms) from the last good sample, and the next good
 packet ramps it back up over 48 samples.
+
+The reader is armed by the first subcarrier packet accepted after a start,
+after the station leaves the lost state, or after it was disarmed. It is
+disarmed when no subcarrier packet has been accepted or taken as a duplicate
+for longer than ``STALL_TIME``, counted in whole milliseconds like the
+silence of a port. Arming only gates ``AUX_EMPTY`` and ``STATUS`` bit 4, so
+a station that carries no subcarrier counts nothing and shows no
+concealment, and the output ramps the same way armed or not.
 
 Lost state and stall time
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -148,6 +162,27 @@ ramps the subcarrier down, so it is muted with the audio, and ``AUX_EMPTY``
 does not count. Subcarrier packets are still judged and stored while the
 station is lost, so the subcarrier resumes with the first good packet after
 the station leaves the lost state.
+
+The audio anchor of a station is dropped when audio alone has been silent for
+the stall time while other packets kept the station out of the lost state
+(stream scheduler, audio placement). Without that rule, a studio whose audio
+stops for more than 16 packets while its carriers or subcarrier keep flowing
+would have its first audio packet back judged malformed, and its audio would
+never return.
+
+Alignment on air
+~~~~~~~~~~~~~~~~
+
+The subcarrier has no rate tracker and no diversity delay. Its grid sample b
+reaches the FM unit in audio period b - 1, where the FM unit would take an
+audio sample of that period, so a subcarrier sample stamped T enters the
+composite at the same point as audio that reaches the FM unit at T - 640.
+The audio of the image reaches the FM unit through the rate tracker and the
+delay line, at its stamp plus ``RT_TARGET_DELAY`` + 1,280 ``DLY_DELAY`` +
+640 ticks (delay line section). If you need the subcarrier aligned with the
+analog audio, add that offset plus 640 ticks to its stamps. For the same
+reason the subcarrier ramps down as soon as the station enters the lost
+state, and the muted audio follows a diversity delay later.
 
 Composite
 ~~~~~~~~~
@@ -200,16 +235,23 @@ Registers and counters
 ~~~~~~~~~~~~~~~~~~~~~~
 
 ``AUX_LEVEL`` counts in the unit of the other level registers (120 kHz /
-65,536). Writes above 0x1000 (7.5 kHz, 10 % of 75 kHz) read back as 0x1000,
-so the composite with full-scale audio, pilot, RDS and subcarrier peaks at
-82.5 kHz (110 %), where FM stations that carry a subcarrier are allowed to
-peak. ``AUX_FREQ`` is the NCO step, fc x 2^32 / 240,000, so one step is
+65,536). Writes above 0x1000 (7.5 kHz, 10 % injection) read back as 0x1000.
+The FCC rule on modulation levels (47 CFR 73.1570(b)(2)) lets the total
+peak rise by 0.5 % for each 1 % of subcarrier injection, up to 110 %. With
+the subcarrier at 10 % and RDS at 4 %, the peak may reach 107 %, which is
+80.25 kHz. The default levels add up to 75.0 kHz without the subcarrier, so
+when you turn the subcarrier on at 0x1000 you must lower ``FM_DEVIATION``
+from 0x8B33 (65.25 kHz) to 0x8667 (63.0 kHz) or below. In general, lower
+the audio deviation by the subcarrier's deviation less half its injection
+allowance. ``AUX_FREQ`` is the NCO step, fc x 2^32 / 240,000, so one step is
 55.9 uHz. Writes below 0x40000000 read back as 0x40000000 (60 kHz) and
 writes above 0x6AAAAAAA read back as 0x6AAAAAAA (99.99999 kHz). Both are in
 the station's FM block, so the configuration mirror records them and writes
 them back after a ``clk_bb`` reset, and both are flops without a reset that
 keep their last write through ``rst_bb`` like every other host-written
-``clk_bb`` setting.
+``clk_bb`` setting. A reset that meets a write can leave a register with a
+mix of old and new bits (configuration mirror section), so the FM unit
+applies both clamps again where it uses the values.
 
 .. list-table:: Subcarrier registers
    :header-rows: 1
@@ -257,8 +299,8 @@ The counters count up, wrap at 16 bits and clear with ``rst_bb``, like the
 other scheduler counters, and a subcarrier packet counts only in them. A
 packet that fails the unknown rule is counted in ``UNKNOWN``, because its
 type cannot be trusted. ``STATUS`` gains bit 4 of each station byte, high
-while the subcarrier reader is ramping or muted because its packet was
-missing.
+while the subcarrier reader is armed and plays a packet that was missing at
+its deadline.
 
 Resets and start
 ~~~~~~~~~~~~~~~~
@@ -310,7 +352,7 @@ Sizes
      - 0
      - 0
      - the mirror has an entry for every word address of the station blocks,
-       so only the write-back grows, by 8 entries
+       so only the write-back grows, from 83 to 91 words
 
 The buffer depth is 8 slots x 128 words x 32 bits x 4 stations, 131,072 bits,
 which is 8 EBR of 18,432 bits (two per station at 1,024 x 18 bits each). The
