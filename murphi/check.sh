@@ -4,6 +4,7 @@ set -u -o pipefail
 
 out=${1:?usage: check.sh BUILD_DIR}
 limit=${MODEL_LIMIT:-300}
+threads=${MODEL_THREADS:-0}
 here=$(cd "$(dirname "$0")" && pwd)
 passed=0
 failed=0
@@ -24,7 +25,7 @@ run() {
     shift 2
     echo "== $name"
     sed "$@" "$source" > "$out/$name.m" || { failed=$((failed + 1)); return; }
-    if ! rumur --deadlock-detection stuck "$out/$name.m" --output "$out/$name.c" > "$out/$name.rumur.log" 2>&1 \
+    if ! rumur --deadlock-detection stuck --threads "$threads" "$out/$name.m" --output "$out/$name.c" > "$out/$name.rumur.log" 2>&1 \
         || ! gcc -O2 -mcx16 -o "$out/$name" "$out/$name.c" -lpthread > "$out/$name.gcc.log" 2>&1; then
         echo "$name: did not build"
         failed=$((failed + 1))
@@ -59,7 +60,7 @@ plant() {
         failed=$((failed + 1))
         return
     fi
-    if ! rumur --deadlock-detection stuck "$out/$name.m" --output "$out/$name.c" > "$out/$name.rumur.log" 2>&1 \
+    if ! rumur --deadlock-detection stuck --threads "$threads" "$out/$name.m" --output "$out/$name.c" > "$out/$name.rumur.log" 2>&1 \
         || ! gcc -O2 -mcx16 -o "$out/$name" "$out/$name.c" -lpthread > "$out/$name.gcc.log" 2>&1; then
         echo "$name: did not build"
         failed=$((failed + 1))
@@ -69,7 +70,7 @@ plant() {
     local status=$?
     if [ $status -ne 124 ] && grep -q "error trace for the error" "$out/$name.log"; then
         echo "$name: failed as it must"
-        grep -m 1 -E "Assertion failed|Invariant|violated" "$out/$name.log" | sed 's/^\s*/   /'
+        grep -A2 "error trace for the error" "$out/$name.log" | tail -1 | sed 's/^\s*/   /'
         grep -A2 "^State Space Explored" "$out/$name.log" | tail -1 | sed 's/^\s*/   /'
         passed=$((passed + 1))
     else
@@ -93,6 +94,17 @@ plant delay_tags_any_tag "$here/delay_tags.m" -e 's/matches := in_period & m.tag
 plant delay_tags_alias "$here/delay_tags.m" -e 's/!in_period & !old_in_flight() & /!in_period \& /'
 plant delay_tags_alias_data "$here/delay_tags.m" -e 's/!in_period & !old_in_flight() & /!in_period \& /' \
     -e '/acknowledgement taken for another request/d'
+
+run ports_aux "$here/ports_aux.m" -e ''
+run ports_aux_long_stall "$here/ports_aux.m" -e 's/^  STALL: 2;/  STALL: 3;/' -e 's/^  GAP: 3;/  GAP: 4;/'
+plant ports_aux_activity "$here/ports_aux.m" -e 's/^  aux_slot\[index\].tag := w;$/&\n  age[p] := 0;/'
+plant ports_aux_ends_lost "$here/ports_aux.m" -e 's/^  aux_slot\[index\].tag := w;$/&\n  mode := Running;/'
+plant ports_aux_no_window "$here/ports_aux.m" -e 's/^  if !lead_ok | w = 0 | w = SLOTS then$/  if !lead_ok then/'
+plant ports_aux_no_duplicate "$here/ports_aux.m" -e 's/^  if aux_slot\[index\].full & aux_slot\[index\].tag = w then$/  if false then/'
+plant ports_aux_plays_lost "$here/ports_aux.m" -e 's/^  return aux_good & mode = Running;$/  return aux_good;/'
+plant ports_aux_anchor_kept "$here/ports_aux.m" -e 's/^  if anchor_valid & anchor_lag >= STALL & mode = Running then$/  if false then/'
+plant ports_aux_anchor_alone "$here/ports_aux.m" -e '/^  -- Drop a stale anchor$/,/^  end;$/{/audio_running := false;/d}'
+plant ports_aux_flag_kept "$here/ports_aux.m" -e '/^  -- Enter the lost state$/,/^  end;$/{/aux_good := false;/d}'
 
 echo "$passed passed, $failed failed"
 [ $failed -eq 0 ]
