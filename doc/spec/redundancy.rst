@@ -6,7 +6,8 @@ scheduler writes stream packets from either port into one set of jitter
 buffers, and the register bridge executes requests from either port in one
 sequence space. Their ordering and replay rules were model-checked in Murphi
 before the RTL was written. The models are in ``murphi/`` and ``make model``
-runs them (rumur, about four minutes on 15 cores). The run record
+runs them (rumur, about four minutes on 15 cores, nine minutes on four
+threads with ``MODEL_THREADS=4``). The run record
 ``runs/2026-12-21-murphi-models.md`` holds their state counts and every
 counterexample.
 
@@ -108,6 +109,44 @@ The pipeline model confirms that the reader never reads a word in the cycle
 it is written, which is why the buffer memories are built without collision
 logic.
 
+Subcarrier stream
+~~~~~~~~~~~~~~~~~
+
+The subcarrier stream of release 1.1 (type 6) was modelled before its RTL, in
+``ports_aux.m``, beside audio and carrier packets on both ports. Its packets
+can be lost, copied and reordered, and a packet can also arrive whose w5
+disagrees with its stamp while the stamp is inside the window. The model has
+three subcarrier slots, so numbers one and two ahead of the reader are taken,
+as one to seven are with eight slots, and a packet three ahead would share
+the slot being read. You can rely on the following.
+
+* A subcarrier packet neither counts as port activity nor ends the lost
+  state. The station goes lost one stall time after the last audio, carrier
+  or RDS packet, however many subcarrier packets arrive.
+* The first copy of a subcarrier packet owns its slot, and no slot is
+  claimed while its packet is still due. The w5 window is what keeps a
+  packet out of the slot being read. The stamp window alone lets a packet
+  with a stamp inside the window and w5 eight ahead overwrite it.
+* The subcarrier is muted while the station is lost, plays again after every
+  return, and no state is stuck.
+
+The model needed two rules that the subcarrier section does not yet state.
+
+* Entering the lost state also clears the reader's record that the packet
+  it is in was found complete. Otherwise a station that leaves the lost
+  state before that packet ends goes on reading a slot that the clear has
+  emptied, instead of resuming with the next good packet.
+* When the audio anchor is dropped after the audio alone has been silent
+  for the stall time, the audio reader must be stopped with it, so the next
+  accepted audio packet starts the reader as at a return. With the anchor
+  alone dropped, that packet is numbered after the old anchor while the
+  reader has moved on by the silent packets, and the audio never plays
+  again while the carriers keep the station running. Without the drop, as
+  in release 1.0, the packet is judged malformed.
+
+These counterexamples become cases of the scheduler testbench once the
+scheduler judges type 6.
+
 What the models leave out
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -129,6 +168,13 @@ What the models leave out
      - two slots, two payload words, reader advance at most every four
        cycles
      - the divider, the carrier table, several stations
+   * - ``ports_aux.m``
+     - three subcarrier slots, two subcarrier packets in flight per port,
+       stall time of two or three packets, audio gap limit one packet above
+       the stall time
+     - the writing of a packet, stamps other than inside or outside the
+       window, drift, counters, the active port, audio out of order (as in
+       ``ports.m``), carrier slots and RDS
 
 The cache of two entries shows the same collisions as the cache of eight,
 because the cache only enters as the window behind the next number and the

@@ -136,7 +136,7 @@ smoke case of the release run, and on 5eb49d8 (1,066 s), which gives
 | Netlist smoke test | In the release runs of 9b14ccb and 1c95cd4 the smoke case on the short-second netlist answers 8 of 8 requests and every sample of every station equals the model (786,433 DAC words each), 36 checks passing; the 17 checks that read RTL probes cannot run on the netlist and are listed misses (`make netlist-smoke` passes with exactly these). Every cell type of the netlist has a model with behaviour, and the DP16KD and MULT18X18D models equal the RTL in CI (`test-netlist-bram`, `test-netlist-mult`); the Ethernet unit's netlist passes the network bench (`netlist-net`, 604 checks, release runs of 9b14ccb and 1c95cd4) | 9b14ccb, 1c95cd4 | runs/2026-12-23-release.md, runs/2026-12-22-release-head.md, runs/2026-12-21-tb-netlist.md |
 | Image netlist in lockstep with its RTL | `make netlist-shipped` builds the place-and-route netlist (61,440,000 ticks a second) beside its RTL and compares all 118 output bits after every edge of the eight output clocks. In the release runs of 9b14ccb and 1c95cd4 (same RTL, the same results): 3,706,608 compares to the end of the case with no difference, 11 of 11 requests answered, 38 checks. A quiet count planted in the netlist alone is caught. It failed on a power-up difference until the CLKDIVF model drew its start edge once per reset release | 9b14ccb, 1c95cd4 | runs/2026-12-23-release.md, runs/2026-12-22-release-head.md, runs/2026-12-22-netlist-shipped.md |
 | Four-state run after reset (Icarus) | No x or z on any output, planted x reported | see record | runs/2026-12-21-tb-fourstate.md |
-| Murphi models | Eight configurations pass (the configuration mirror and the delay-path tags among them) and three planted delay-tag rules fail; largest 6,255,461 states in 122 s | 1f06837, 4c43131, 6a0ae9b | runs/2026-12-21-murphi-models.md, runs/2026-12-21-cfg-model.md, runs/2026-12-21-murphi-delay-tags.md |
+| Murphi models | Ten configurations pass (the configuration mirror, the delay-path tags and the release 1.1 subcarrier stream among them) and twelve planted rules fail; largest 11,301,953 states in 131 s on four threads | 1f06837, 4c43131, 6a0ae9b, 1004abe | runs/2026-12-21-murphi-models.md, runs/2026-12-21-cfg-model.md, runs/2026-12-21-murphi-delay-tags.md, runs/2026-12-23-murphi-subcarrier.md |
 | Out-of-context timing of every unit | Release runs of 9b14ccb and 1c95cd4 (the same 40 reports), every seed meets its aim (a third above the clock): Ethernet `clk_sys` 133.98 to 139.08 MHz (133), receive clocks 198.26 MHz or more (167); control unit `clk_sys` 155.04 to 162.13, `clk_bb` 157.93 to 173.49 MHz; SRAM controller and arbiter 178.48 to 191.68 MHz (133); delay-path station 95.60 to 98.55 MHz (82); FM 109.34 to 114.61; combiner 120.92 to 128.11; rate tracker 102.27 to 102.74; upconverter `clk_bb` 156.49 to 166.47, `sclk` 372.30 to 402.74 MHz; sideband generator 110.34 to 113.29; scheduler 93.35 to 101.19; bridge 176.87 to 180.90; configuration mirror 140.94 to 148.59 MHz | 9b14ccb, 1c95cd4 | runs/2026-12-23-release.md, runs/2026-12-22-release-head.md |
 | Targets fixed from the model | Crest, MER, upconverter image and spurs, resampler rejection, FM deviation and injection, rate tracker; each met by the model | per record | doc/spec/targets.rst, runs/2026-12-21-crest-targets.md |
 | Independent specification benches | Upconverter, sideband generator, FM, combiner, shared blocks, Ethernet, time base, scheduler and bridge: all pass | per record | runs/2026-12-21-ver-spec-benches.md, runs/2026-12-21-ver2-spec-benches.md |
