@@ -157,7 +157,9 @@ goes lost after the stall time, and a subcarrier packet cannot end the lost
 state that the next cycle would enter again.
 
 Entering the lost state clears the subcarrier slots with the audio and
-carrier slots. While the station is lost, the reader takes no packet and
+carrier slots, and it clears the reader's flag of the packet in play, so the
+rest of that packet is taken as missing even if the station leaves the lost
+state before the packet ends. While the station is lost, the reader takes no packet and
 ramps the subcarrier down, so it is muted with the audio, and ``AUX_EMPTY``
 does not count. Subcarrier packets are still judged and stored while the
 station is lost, so the subcarrier resumes with the first good packet after
