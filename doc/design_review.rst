@@ -687,6 +687,8 @@ the main path was in. They follow the same form.
        so the flush waits for the frame on the wire to end, as the receive
        FIFO already waits for the router. The specification states the
        length word and the lengths that the framer writes.
-     - ``make test-net-tx-mac`` (lengths 14 to 1,514 bytes) and
-       ``reply_sys_reset`` of ``make test-net``, which also fails on a copy
-       with ``read_busy`` tied low.
+     - ``make test-net-tx-mac`` (lengths 14 to 1,514 bytes, and 0 to 13
+       dropped whole) and ``reply_sys_reset`` of ``make test-net``, which
+       also fails on a copy with ``read_busy`` tied low. Case
+       ``reply_sys_reset_late`` asserts ``rst_sys`` in each of the last six
+       ``clk_tx`` cycles before a waiting reply is taken.

@@ -323,6 +323,18 @@ The reply to a request that releases the hold of ``clk_tx`` is sent when the
 write to DOMAIN_HOLD is the first operation of the request. Put it first, or
 read DOMAIN_HOLD back in a later request to confirm the release.
 
+A reply that is already on the wire when ``rst_sys`` is asserted leaves
+whole. A reply still waiting in the transmit FIFO is dropped, unless the port
+takes it at one of the first three ``clk_tx`` edges after the assertion (or
+the fourth, when the assertion meets the setup window of the synchronizer),
+and then it leaves whole too. Neither case is counted.
+
+Each entry of a transmit FIFO is a length word (bits [10:0], the bytes from
+the destination address to the end of the data) followed by the frame's data
+words. The transmit framing drops an entry whose length is below the 14 bytes
+of the Ethernet header, reads none of the FIFO beyond it and counts it in
+``TX_SHORT``. The framer of the image never writes such an entry.
+
 Packet sizes
 ~~~~~~~~~~~~
 
@@ -424,13 +436,14 @@ Port registers
 
 Each port has its own block, 0x0200 for main and 0x0280 for backup. Addresses
 in the table are offsets within the block. The counters count up and wrap.
-Every counter except ``RX_OVERFLOW`` counts in ``clk_sys`` and clears with
-``rst_sys``, so a reply that a ``clk_sys`` reset empties from the transmit
-FIFO is in no counter (read from the RTL; no case reads ``DROP_REPLY``
-across that reset). A frame that fails a receive check is counted when the router
-reaches it in the frame FIFO, behind the frames that arrived before it.
-``RX_OVERFLOW`` counts in the receive clock, clears with ``rst_rx_main`` or
-``rst_rx_backup`` and reads as its value a few ``clk_sys`` cycles earlier.
+Every counter except ``RX_OVERFLOW`` and ``TX_SHORT`` counts in ``clk_sys``
+and clears with ``rst_sys``, so a reply that a ``clk_sys`` reset empties from
+the transmit FIFO is in no counter. A frame that fails a receive check is
+counted when the router reaches it in the frame FIFO, behind the frames that
+arrived before it. ``RX_OVERFLOW`` counts in the receive clock, clears with
+``rst_rx_main`` or ``rst_rx_backup`` and reads as its value a few ``clk_sys``
+cycles earlier. ``TX_SHORT`` counts in ``clk_tx`` and clears with ``rst_tx``
+in the same way.
 Counters of 16 bits read as zero in bits [31:16]. Every access is answered
 in the cycle after ``rb_req``. A write to the address registers takes effect
 from the next frame that the router starts, and a write to a read-only
@@ -574,6 +587,12 @@ must write the register again.
      - RO
      - 0
      - 16 bits, stream packets given up because the stream FIFO was reset
+   * - 0x64
+     - ``TX_SHORT``
+     - RO
+     - 0
+     - 16 bits, transmit clock, transmit FIFO entries shorter than the
+       Ethernet header, dropped whole
 
 The peer registers are written by every register request that the router
 passes to the bridge from this port, before the bridge has judged it.

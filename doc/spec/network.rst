@@ -157,19 +157,40 @@ drops it and counts it in ``DROP_REPLY``, so the register bridge never waits
 on a port that cannot send.
 
 The transmit FIFO holds 1,024 words in two DP16KD. The largest reply takes
-380 words, so two fit. Each frame starts with a length word whose bits [10:0]
-give the bytes from the destination address to the end of the data, without
-the FCS, and whose other bits are zero. The framer writes 42 bytes (an ARP
-answer) to 1,514 bytes (the largest reply), and ``net_tx_mac`` needs at least
-the 14 bytes of the Ethernet header. ``net_tx_mac`` sends seven 0x55 bytes,
-the SFD, the frame from the third byte of its first data word, zero padding
-up to 60 bytes, the FCS and a gap of at least 12 byte times.
+380 words, so two fit. Each entry starts with a length word whose bits [10:0]
+give the number n of bytes from the destination address to the end of the
+data, without the FCS, and whose other bits are zero. It is followed by
+ceil((n + 2) / 4) data words, the first of which starts with two pad bytes.
+The framer writes 42 bytes (an ARP answer) to 1,514 bytes (the largest
+reply). ``net_tx_mac`` sends seven 0x55 bytes, the SFD, the frame from the
+third byte of its first data word, zero padding up to 60 bytes, the FCS and
+a gap of at least 12 byte times.
 
-``net_tx_mac`` reads the frame's words on its own schedule without looking
+An entry whose length is below the 14 bytes of the Ethernet header has no
+frame to send, and ``net_tx_mac`` drops it whole. It reads the entry's data
+words at the pace of a frame, the first one 8 ``clk_tx`` cycles after the
+length word, sends nothing on the wire and counts the entry in ``TX_SHORT``
+of the port. The next entry follows without a gap. ``TX_SHORT`` counts in
+``clk_tx``, clears with ``rst_tx`` and reaches ``clk_sys`` as a 16-bit Gray
+count, as ``RX_OVERFLOW`` does. No unit of the image writes such an entry, so
+a count other than 0 points to a fault in the framer or the FIFO.
+
+``net_tx_mac`` reads the entry's words on its own schedule without looking
 at ``fifo_valid``, so it holds ``frame_busy`` from the cycle after it takes
-the length word until the gap after the frame ends. A ``clk_sys`` reset
-flushes the transmit FIFO only when ``frame_busy`` is low, so a frame that
-has started on the wire leaves whole, and frames still waiting are dropped.
+the length word until the gap after the frame ends, or until the last word
+of a dropped entry has been read. A ``clk_sys`` reset flushes the transmit
+FIFO only when ``frame_busy`` is low, so a frame that has started on the
+wire leaves whole, and frames still waiting are dropped.
+
+The read side of the FIFO learns of the reset through a reset synchronizer
+and a two-flop synchronizer, and it offers no frame after the third
+``clk_tx`` edge that follows the assertion. A waiting frame that
+``net_tx_mac`` takes at one of the first three edges after ``rst_sys`` is
+asserted therefore still leaves whole, and one still waiting at the fourth
+edge or later is dropped. In hardware the fourth edge can take a frame too,
+when the assertion falls in the setup window of the synchronizer's first
+flop. Neither outcome is counted, because the port counters clear with
+``rst_sys``.
 
 Counters
 ~~~~~~~~
@@ -233,13 +254,15 @@ frame in the FIFO is therefore either read whole or dropped whole.
      - The router, the framer and both register blocks return to their reset
        state and the peers are forgotten, but the MAC address, IP address
        and UDP port of each port keep their last write. Every FIFO of the
-       unit empties.
+       unit empties, except a frame on the wire or taken at one of the first
+       three ``clk_tx`` edges after the assertion, which leaves whole.
        ``request_valid`` and ``reply_ready`` are low during the reset, and a
        register access in the first cycle after it is answered in the next
        cycle. The framer takes no reply word, not even a stray one without
        ``first``, while ``rst_sys`` is asserted.
    * - ``rst_tx``
-     - Both transmit FIFOs empty. A frame on the wire is cut short, which
+     - Both transmit FIFOs empty and ``TX_SHORT`` of each port clears. A
+       frame on the wire is cut short, which
        the PHY sees as a bad FCS, and a reply that the framer was writing is
        counted in ``DROP_REPLY``. Its written part is discarded with the
        FIFO, so it never leaves later. Replies offered during the reset are
@@ -279,6 +302,9 @@ Clock crossings
    * - ``rxc_<p>``
      - ``clk_sys``
      - ``RX_OVERFLOW`` as a 16-bit Gray count through ``sync_bit``
+   * - ``clk_tx``
+     - ``clk_sys``
+     - ``TX_SHORT`` of each port as a 16-bit Gray count through ``sync_bit``
    * - ``rst_bb``
      - ``clk_sys``
      - ``reset_sync``, asserted at once and released after three ``clk_sys``
@@ -381,6 +407,14 @@ run ``2026-12-21-net-unit-bench``, and those of the last two from run
        request after each release
      - the frame on the wire whole and equal to the model, the reply behind
        it dropped, the reply to the next request whole
+   * - ``reply_sys_reset_late``
+     - ``rst_sys`` alone for 200 ns, asserted 3 to 4 ns into each of the last six
+       ``clk_tx`` cycles before ``net_tx_mac`` takes a short reply waiting
+       behind a reply of 20 operations, then a request after each release
+     - the reply on the wire whole, the waiting reply sent whole when the
+       reset came in one of the last three cycles and dropped otherwise,
+       ``TX_REPLY`` and ``DROP_REPLY`` at 0 after the release, the next
+       reply whole
    * - ``reply_opens_tx``
      - ``rst_tx`` held while a reply is offered, and released once the
        framer has taken four of its words, as the bridge's write to
@@ -414,12 +448,16 @@ traffic. It also asserts ``rst`` 23 times, from the preamble to the gap and
 with the unit idle, and offers a frame in the first cycle after each reset.
 Every frame on the wire is compared byte by byte with its preamble, SFD, data,
 zero padding to 60 bytes and FCS, every gap must last 12 byte times or more,
-and a frame cut by ``rst`` must match the start of its frame. The testbench
-writes the length word as stated above and offers no frame shorter than the
-14-byte Ethernet header. The run also builds copies of
-the unit with ``MIN_BYTES`` at 58 and ``GAP`` at 9, and fails unless the
-testbench catches both. All 7,706 checks pass on the current RTL, and frames
-waiting in the FIFO leave 14 byte times apart.
+and a frame cut by ``rst`` must match the start of its frame. Its last case
+offers entries of every length from 0 to 13 bytes, alone and between frames,
+and cuts one with ``rst``. Each must leave nothing on the wire, pulse
+``short_dropped`` once and leave the FIFO in step, so that the frames around
+it leave whole and 12 byte times apart or more. The run also builds copies of
+the unit with ``MIN_BYTES`` at 58, with ``GAP`` at 9 and without the length
+check, and fails unless the testbench catches all three. All 7,929 checks
+pass on the current RTL, and frames waiting in the FIFO leave 14 byte times
+apart. Without the length check, as before it was added, a length of 0 or 1
+sends 2,060 or 2,061 bytes and the case fails.
 
 The unit is above its LUT budget. Counted as the flow's utilization check
 counts LUT sites (LUT4 + 2 x CCU2C + 6 x TRELLIS_DPR16X4), synthesis gives

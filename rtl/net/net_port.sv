@@ -154,6 +154,13 @@ module net_port #(
         end
     end
 
+    // Count dropped short transmit entries in clk_tx
+    wire        tx_short_dropped;
+    wire [15:0] tx_short;
+
+    net_event_count u_count_tx_short (.src_clk(clk_tx), .src_rst(rst_tx), .src_event(tx_short_dropped),
+                                      .dst_clk(clk_sys), .dst_rst(rst_sys), .dst_count(tx_short));
+
     // Registers
 
     net_regs #(
@@ -182,6 +189,7 @@ module net_port #(
         .learned_ip        (learned_ip),
         .learned_port      (learned_port),
         .rx_overflow       (rx_overflow),
+        .tx_short          (tx_short),
         .event_good        (event_good),
         .event_bad_fcs     (event_bad_fcs),
         .event_runt        (event_runt),
@@ -231,14 +239,15 @@ module net_port #(
 
     // Transmit framing
     net_tx_mac u_tx_mac (
-        .clk        (clk_tx),
-        .rst        (rst_tx),
-        .fifo_valid (tx_read_valid),
-        .fifo_ready (tx_read_ready),
-        .fifo_data  (tx_read_data),
-        .frame_busy (tx_busy),
-        .tx_valid   (tx_valid),
-        .tx_data    (tx_data)
+        .clk           (clk_tx),
+        .rst           (rst_tx),
+        .fifo_valid    (tx_read_valid),
+        .fifo_ready    (tx_read_ready),
+        .fifo_data     (tx_read_data),
+        .frame_busy    (tx_busy),
+        .short_dropped (tx_short_dropped),
+        .tx_valid      (tx_valid),
+        .tx_data       (tx_data)
     );
 
 endmodule

@@ -35,6 +35,7 @@ module net_regs #(
     output logic [15:0] learned_port,
 
     input  wire  [15:0] rx_overflow,
+    input  wire  [15:0] tx_short,
 
     input  wire         event_good,
     input  wire         event_bad_fcs,
@@ -172,6 +173,7 @@ module net_regs #(
             5'h06:   register_value = learned_ip;
             5'h07:   register_value = {16'd0, learned_port};
             5'h0C:   register_value = {16'd0, rx_overflow};
+            5'h19:   register_value = {16'd0, tx_short};
             default: begin
                 register_value = '0;
                 register_hit   = 1'b0;

@@ -8,12 +8,14 @@ module net_tx_mac (
     output logic        fifo_ready,
     input  wire  [31:0] fifo_data,
     output wire         frame_busy,
+    output logic        short_dropped,
     output logic        tx_valid,
     output logic [7:0]  tx_data
 );
 
     localparam int MIN_BYTES = 60;
     localparam int GAP = 12;
+    localparam int HEADER_BYTES = 14;
 
     typedef enum logic [2:0] {
         IDLE,
@@ -22,7 +24,8 @@ module net_tx_mac (
         DATA,
         PAD,
         FCS,
-        GAP_WAIT
+        GAP_WAIT,
+        SKIP
     } state_t;
 
     state_t      state;
@@ -39,6 +42,7 @@ module net_tx_mac (
     logic        last_byte;
     logic        short_frame;
     logic [31:0] fifo_word;
+    wire         short_entry = fifo_word[10:0] < 11'(HEADER_BYTES);
 
     // Copy the FIFO output every cycle
     // The EBR output is slow, so it feeds only this register. A word is
@@ -80,6 +84,7 @@ module net_tx_mac (
             short_frame <= 1'b0;
             data_byte   <= '0;
             fifo_ready  <= 1'b0;
+            short_dropped <= 1'b0;
             tx_valid    <= 1'b0;
             tx_data     <= '0;
         end else begin
@@ -88,7 +93,8 @@ module net_tx_mac (
             // faster than this side reads, so the next word is always there.
             // The read strobe is registered and set a cycle before the
             // LOAD state, the SFD and the fourth lane of DATA.
-            fifo_ready <= 1'b0;
+            fifo_ready    <= 1'b0;
+            short_dropped <= 1'b0;
 
             case (state)
                 // Wait a cycle for the copy of the length word
@@ -103,9 +109,13 @@ module net_tx_mac (
                 end
 
                 // Take the length word of the next frame
+                // An entry shorter than the Ethernet header has no frame to
+                // send. Its data words are still read, so that the next
+                // length word is found, and only the count of words is kept.
                 LOAD: begin
                     frame_bytes <= fifo_word[10:0];
-                    state       <= PREAMBLE;
+                    left        <= (fifo_word[10:0] + 11'd5) >> 2;
+                    state       <= short_entry ? SKIP : PREAMBLE;
                 end
 
                 // Send seven preamble bytes and the SFD
@@ -165,6 +175,22 @@ module net_tx_mac (
                     if (count == 4'd3) begin
                         count <= '0;
                         state <= GAP_WAIT;
+                    end
+                end
+
+                // Read and drop the words of a short entry
+                // The reads keep the spacing of the data state, the first
+                // one in the cycle of the SFD, so the FIFO is never read
+                // faster than for a frame.
+                SKIP: begin
+                    count <= count + 1'b1;
+                    if (left == '0) begin
+                        short_dropped <= 1'b1;
+                        state         <= IDLE;
+                    end else if (count == 4'd6) begin
+                        fifo_ready <= 1'b1;
+                        left       <= left - 1'b1;
+                        count      <= 4'd3;
                     end
                 end
 

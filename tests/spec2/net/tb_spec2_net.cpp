@@ -1090,7 +1090,7 @@ void case_registers(Bench& bench, const spec2::CaseLine&) {
             RegisterAccess access = bench.bus(true, port_base(port) + offset, 0x1234);
             bench.tally.check("read_only_write_error", access.error, "port %d offset 0x%02x", port, offset);
         }
-        for (uint16_t offset : {0x64, 0x68, 0x7C}) {
+        for (uint16_t offset : {0x68, 0x6C, 0x7C}) {
             RegisterAccess read = bench.bus(false, port_base(port) + offset);
             RegisterAccess write = bench.bus(true, port_base(port) + offset, 1);
             bench.tally.check("unmapped_error", read.error && write.error, "port %d offset 0x%02x", port, offset);

@@ -101,5 +101,10 @@ plant gap \
     "s/^\([[:space:]]*localparam[[:space:]]\+int[[:space:]]\+GAP[[:space:]]*=[[:space:]]*\)12;/\19;/" \
     "gap of" "$out/planted_gap"
 
+# Send short entries as frames, as before the header check
+plant short \
+    "s/^\([[:space:]]*wire[[:space:]]\+short_entry[[:space:]]*=\).*;/\1 1'b0;/" \
+    "lengths 0 to 13 dropped" "$out/planted_short"
+
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]

@@ -676,7 +676,11 @@ void case_traffic() {
     // Check reset values and a write
     check(bench.read(0x0204) == 0x56580000 && bench.read(0x0284) == 0x56580001, "MAC_LOW reset values");
     check(bench.read(0x0208) == 0xC0A80A0A && bench.read(0x028C) == 50000, "IP_ADDRESS and UDP_PORT reset values");
-    check(bench.bus(false, 0x0264).error && bench.bus(true, 0x0220, 1).error, "unmapped read and read-only write end in rb_err");
+    check(bench.bus(false, 0x0268).error && bench.bus(true, 0x0220, 1).error, "unmapped read and read-only write end in rb_err");
+    for (const uint16_t address : {0x0264, 0x02E4}) {
+        const auto short_count = bench.bus(false, address);
+        check(short_count.done && !short_count.error && short_count.value == 0, "TX_SHORT reads 0");
+    }
     check(!bench.bus(true, 0x020C, 50001).error && bench.read(0x020C) == 50001, "UDP_PORT write");
     bench.bus(true, 0x020C, 50000);
 
@@ -1142,6 +1146,91 @@ void case_reply_sys_reset() {
     }
 }
 
+// Case: rst_sys in the last clk_tx cycles before a waiting reply is taken
+// The transmit FIFO learns of rst_sys through a reset synchronizer and a
+// two-flop synchronizer, so net_tx_mac can still take a reply at the first
+// three clk_tx edges after the assertion. Such a reply leaves whole, and one
+// still waiting at a later edge is dropped.
+void case_reply_sys_reset_late() {
+    std::printf("case reply_sys_reset_late\n");
+    Bench bench(0.0, 0.0);
+    start(bench);
+
+    const Endpoint host = host_endpoint(0);
+    const Endpoint local = port_reset_endpoint(0);
+    const Vnet_top___024root& root = *bench.top.rootp;
+    const auto& mac_state = root.net_top__DOT__u_core__DOT__u_main__DOT__u_tx_mac__DOT__state;
+    const auto& mac_count = root.net_top__DOT__u_core__DOT__u_main__DOT__u_tx_mac__DOT__count;
+    const int idle = 0;
+    const int gap_wait = 6;
+    const int gap = 12;
+    const int edges_passed = 3;
+    auto request = [&](uint32_t sequence, int operations) {
+        bench.send(0, frame_sent(udp_frame(host, local, request_payload(sequence, operations)), 0), 30);
+    };
+    auto reply_frame = [&](uint32_t sequence, int operations) {
+        return udp_frame(local, host, Bench::reply_payload(request_payload(sequence, operations)));
+    };
+    uint32_t sequence = 200;
+
+    for (int before = 1; before <= 6; before++) {
+        const std::string name = "rst_sys " + std::to_string(before) + " clk_tx cycles before the take";
+        const size_t frames_before = tx_frames(bench, 0).size();
+
+        // Send a reply on the wire and a short one behind it
+        const uint32_t long_sequence = sequence++;
+        const uint32_t short_sequence = sequence++;
+        request(long_sequence, 20);
+        request(short_sequence, 2);
+        const bool on_wire = bench.run_until([&] { return mac_state == 3; }, 100000.0);
+
+        // Find the cycle that ends before-many edges ahead of the take
+        // The MAC leaves the gap at the edge that sees count 11 and takes
+        // the waiting length word at the next edge.
+        auto in_cycle = [&] {
+            if (before == 1) return int(mac_state) == idle && tx_frames(bench, 0).size() > frames_before;
+            return int(mac_state) == gap_wait && int(mac_count) == gap + 1 - before;
+        };
+        bool found = false;
+        const double limit = bench.now + 100000.0;
+        while (on_wire && !found && bench.now < limit) {
+            bench.run(bench.now + 1.0);
+            found = in_cycle();
+        }
+        const bool behind = bench.reply_queue.empty() && root.net_top__DOT__u_core__DOT__u_tx_framer__DOT__state == 0;
+        check(on_wire && found && behind, name + ": short reply waiting when rst_sys is asserted");
+
+        // Assert rst_sys mid-cycle and count the edges to the take
+        bench.run(bench.now + 3.0);
+        bench.reset(SYS, 200.0);
+        bench.settle();
+        const std::vector<std::vector<uint8_t>> frames = tx_frames(bench, 0);
+        const std::vector<std::vector<uint8_t>> sent(frames.begin() + long(frames_before), frames.end());
+        const bool long_whole = !sent.empty() && sent.front() == reply_frame(long_sequence, 20);
+        const bool short_sent = sent.size() == 2 && sent.back() == reply_frame(short_sequence, 2);
+        const bool expect_sent = before <= edges_passed;
+        std::printf("note  %s: %zu frames, the waiting reply %s\n", name.c_str(), sent.size(),
+                    short_sent ? "sent whole" : sent.size() == 1 ? "dropped" : "sent changed");
+        check(long_whole && sent.size() <= 2, name + ": reply on the wire leaves whole, nothing else but the waiting one");
+        check(short_sent == expect_sent && (short_sent || sent.size() == 1),
+              name + (expect_sent ? ": waiting reply taken and sent whole" : ": waiting reply dropped"));
+
+        // Read the reply counters across the reset
+        const uint32_t tx_reply = bench.read(0x0250);
+        const uint32_t drop_reply = bench.read(0x0258);
+        std::printf("note  %s: TX_REPLY %u, DROP_REPLY %u after the release\n", name.c_str(), tx_reply, drop_reply);
+        check(tx_reply == 0 && drop_reply == 0, name + ": neither reply in a counter after the release");
+
+        // Send a request after the release
+        const uint32_t next_sequence = sequence++;
+        request(next_sequence, 3);
+        bench.settle();
+        const std::vector<std::vector<uint8_t>> after = tx_frames(bench, 0);
+        check(after.size() == frames.size() + 1 && after.back() == reply_frame(next_sequence, 3),
+              name + ": reply to the next request is whole and equal to the model");
+    }
+}
+
 // Case: a receive reset while the router reads a frame of that port
 void case_reset_reading(int port) {
     const Domain domain = port ? RX_BACKUP : RX_MAIN;
@@ -1251,6 +1340,7 @@ int main(int argc, char** argv) {
     if (which == "all" || which == "reply_tx_reset") case_reply_tx_reset();
     if (which == "all" || which == "reply_opens_tx") case_reply_opens_tx();
     if (which == "all" || which == "reply_sys_reset") case_reply_sys_reset();
+    if (which == "all" || which == "reply_sys_reset_late") case_reply_sys_reset_late();
     if (which == "all" || which == "reset_reading") {
         case_reset_reading(0);
         case_reset_reading(1);

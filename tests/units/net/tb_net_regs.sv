@@ -79,6 +79,7 @@ module tb_net_regs;
     wire  [31:0] rb_rdata;
     wire         rb_err;
     logic [15:0] rx_overflow = '0;
+    logic [15:0] tx_short = '0;
     logic [15:0] events = '0;
 
     wire [47:0] local_mac;
@@ -96,6 +97,7 @@ module tb_net_regs;
         .peer_write (1'b0), .peer_mac (48'd0), .peer_ip (32'd0), .peer_port (16'd0),
         .peer_valid, .learned_mac, .learned_ip, .learned_port,
         .rx_overflow,
+        .tx_short,
         .event_good        (events[0]),
         .event_bad_fcs     (events[1]),
         .event_runt        (events[2]),
@@ -297,18 +299,26 @@ module tb_net_regs;
         step(fire);
     endtask
 
-    task automatic read_overflow(input logic [15:0] expected, input string label);
+    task automatic read_crossed(input logic [7:0] offset, input logic [15:0] expected, input string label);
         while (bus_active) step('0);
         bus_start = 1'b1;
         bus_write = 1'b0;
         bus_bounds = 1'b0;
         bus_index = -1;
-        bus_addr = BASE + 16'h30;
+        bus_addr = BASE + offset;
         bus_low = {16'd0, expected};
         bus_high = {16'd0, expected};
         bus_mask = 32'h0000_FFFF;
-        bus_label = $sformatf("%s RX_OVERFLOW", label);
+        bus_label = $sformatf("%s %s", label, offset == 8'h30 ? "RX_OVERFLOW" : "TX_SHORT");
         step('0);
+    endtask
+
+    task automatic read_overflow(input logic [15:0] expected, input string label);
+        read_crossed(8'h30, expected, label);
+    endtask
+
+    task automatic read_tx_short(input logic [15:0] expected, input string label);
+        read_crossed(8'h64, expected, label);
     endtask
 
     // Write all ones to a counter, which must be refused
@@ -387,12 +397,14 @@ module tb_net_regs;
         begin_case("1, every counter reads zero after reset");
         for (int i = 0; i < COUNTERS; i++) read_counter('0, i, 0, 0, "after reset");
         read_overflow(16'h0000, "after reset");
+        read_tx_short(16'h0000, "after reset");
         finish_read();
         end_case("every counter reads zero after reset");
 
         // Case 2: one event on each input alone
         begin_case("2, one event on each input");
         rx_overflow <= 16'hA5C3;
+        tx_short <= 16'h3C5A;
         idle(SETTLE);
         for (int k = 0; k < COUNTERS; k++) begin
             step(16'(1) << k);
@@ -400,6 +412,7 @@ module tb_net_regs;
             for (int i = 0; i < COUNTERS; i++)
                 read_counter('0, i, total[i], total[i], $sformatf("after an event on %s,", name_of(k)));
             read_overflow(16'hA5C3, $sformatf("after an event on %s,", name_of(k)));
+            read_tx_short(16'h3C5A, $sformatf("after an event on %s,", name_of(k)));
             finish_read();
         end
 

@@ -7,8 +7,8 @@ module tb_net_tx_mac;
     localparam int          FIFO_WORDS = 1024;
 
     // Shortest frame is the Ethernet header
-    // The transmit FIFO format states no shortest length, and no frame below
-    // the two addresses and the type is offered.
+    // Entries with a shorter length word must be dropped whole, and case 7
+    // offers them.
     localparam int          SHORTEST   = 14;
     localparam int          PADDED     = 60;
     localparam int          GAP        = 12;
@@ -31,12 +31,19 @@ module tb_net_tx_mac;
     logic [31:0] fifo_data = JUNK;
     wire         tx_valid;
     wire  [7:0]  tx_data;
+    wire         short_dropped;
 
     net_tx_mac dut (
         .clk, .rst,
         .fifo_valid, .fifo_ready, .fifo_data,
+        .short_dropped,
         .tx_valid, .tx_data
     );
+
+    // Count dropped short entries
+    int drops_seen = 0;
+
+    always @(posedge clk) if (!rst && short_dropped === 1'b1) drops_seen++;
 
     // Check counts
     int passed = 0;
@@ -195,6 +202,17 @@ module tb_net_tx_mac;
         expected_length.push_back(length);
         frames_offered++;
         case_frames++;
+        show();
+    endtask
+
+    // Push an entry shorter than the header, which must not reach the wire
+    task automatic offer_short(input int length);
+        int words;
+
+        words = 1 + (length + 2 + 3) / 4;
+        while (fifo_store.size() + words > FIFO_WORDS) @(negedge clk);
+        fifo_store.push_back({21'd0, 11'(length)});
+        for (int w = 0; w < words - 1; w++) fifo_store.push_back($urandom);
         show();
     endtask
 
@@ -577,8 +595,58 @@ module tb_net_tx_mac;
         check_unknown("rst");
         end_case("rst");
 
-        $display("tx_mac: %0d frames offered, %0d sent whole, %0d cut by rst, %0d cycles",
-                 frames_offered, frames_whole, frames_cut, now);
+        // Case 7: entries below the header length
+        // Each short entry is followed by a frame, alone or already waiting,
+        // which must leave whole and on time. One short entry is cut by rst
+        // after its length word was read.
+        begin_case("7, lengths 0 to 13 dropped");
+        drops_seen = 0;
+        for (length = 0; length < SHORTEST; length++) begin
+            int waited;
+
+            offer_short(length);
+            waited = 0;
+            while (fifo_store.size() != 0 && waited < 200) begin
+                tick();
+                waited++;
+            end
+            drain($sformatf("short entry of length %0d alone", length));
+            check(drops_seen == length + 1, $sformatf("length %0d alone: %0d drops counted, expected %0d",
+                                                      length, drops_seen, length + 1));
+        end
+        gap_least = 1 << 30;
+        gap_most = 0;
+        for (length = 0; length < SHORTEST; length++) begin
+            offer($urandom_range(SHORTEST, 70), 1'b1);
+            offer_short(length);
+            offer_short(SHORTEST - 1 - length);
+            offer($urandom_range(SHORTEST, 70), 1'b1);
+        end
+        drain("short entries between frames");
+        check(drops_seen == 3 * SHORTEST, $sformatf("short entries between frames: %0d drops counted, expected %0d",
+                                                    drops_seen, 3 * SHORTEST));
+        $display("tx_mac: gap between frames around short entries, %0d to %0d byte times", gap_least, gap_most);
+        begin
+            int taken;
+
+            offer_short(13);
+            taken = words_taken;
+            while (words_taken == taken) tick();
+            rst = 1'b1;
+            fifo_store.delete();
+            show();
+            tick(2);
+            rst = 1'b0;
+            offer(30, 1'b1);
+            drain("frame after rst cut a short entry");
+            check(drops_seen == 3 * SHORTEST, $sformatf("short entry cut by rst: %0d drops counted, expected %0d",
+                                                        drops_seen, 3 * SHORTEST));
+        end
+        check_unknown("short entries");
+        end_case("lengths 0 to 13 dropped");
+
+        $display("tx_mac: %0d frames offered, %0d sent whole, %0d cut by rst, %0d short entries dropped, %0d cycles",
+                 frames_offered, frames_whole, frames_cut, drops_seen, now);
         if (passed + failed == 0) begin
             $display("tx_mac: FAIL no check ran");
             failed++;
