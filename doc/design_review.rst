@@ -366,8 +366,11 @@ the RTL.
      - The copy is dropped while ``rst_sys`` is seen asserted and when no
        count has arrived for 0.6 s. Only the first edge after a reset takes
        the keeper's count.
-     - ``make test-time`` case ``bbreset_nosys`` for the own count. The
-       stale copy itself is not simulated (open).
+     - ``make test-time`` case ``bbreset_nosys`` for the own count, and
+       case ``bbreset_then_sys``: ``clk_bb`` reset 0.1 s into a second with
+       ``clk_sys`` running, ``rst_sys`` held from 0.3 s. It passes on three
+       seeds, and a copy that never drops the copy restarts one second low
+       on each (run record 2026-12-23-tx-limits).
    * - C11
      - The PPS is lost with the oscillator, or was absent for more than
        255 s on air, and the reference then glitches. A free-run start took
@@ -379,8 +382,13 @@ the RTL.
        as an edge. Its phase stays that of the free-running counter, because
        starting on the own count's boundary raced the PPS alignment in the
        re-arm case of ``make test-time``.
-     - None (open). The existing free-run and re-arm cases of
-       ``make test-time`` and ``make test-spec2-time`` still pass.
+     - ``make test-time`` cases ``freerun_lost`` (PPS and ``rst_sys`` lost
+       together, then ``clk_bb`` reset) on three seeds and
+       ``freerun_long_loss`` (260 s on air without PPS first, 1,024-tick
+       second) on one. A copy whose free-run start takes the keeper's count
+       or 0 fails the first, and a copy whose own count restarts only on
+       edges fails the second, both at second 0 (run record
+       2026-12-23-tx-limits).
    * - C12
      - The oscillator is dead at power-up. The lifted start hold let the
        time base start on reset values with label 0, and the host's label
@@ -388,7 +396,12 @@ the RTL.
      - Low
      - The hold is lifted on ``rst_sys`` only once ``cfg_loaded`` has been
        set since configuration.
-     - None (open).
+     - ``make test-cfg`` step "dead oscillator at power-up": ``rst_sys``
+       held from power-up through 2,000 ``clk_bb`` cycles and a ``clk_bb``
+       reset, ``cfg_ready`` low in every cycle. A copy of ``cfg_commit``
+       that lifts the hold on ``rst_sys`` alone has it high in 1,998 of them
+       (run record 2026-12-23-tx-limits). The start of the time base that
+       follows in the image is not simulated.
    * - C13
      - ``rst_bb`` clears the block's request inside the setup window of the
        write enables, so a register can keep a mix of old and new bits, not

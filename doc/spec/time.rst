@@ -6,6 +6,7 @@ aligns them to the site PPS, and starts the datapath at a second boundary. The
 number of ticks per second is the parameter ``TICKS_PER_SECOND`` (TPS). The
 image uses 61,440,000, CI uses the short second of 655,360, and the unit
 testbench uses 8,192 so that a case of twenty seconds runs in a few seconds.
+Its one case of 260 seconds runs on a copy built with 1,024.
 
 PPS capture
 ~~~~~~~~~~~
@@ -152,7 +153,10 @@ every case that each tick zero starts on the reference edge after the PPS
 second carries the label written for it, and that three flag copies equal
 ``time_start`` and ``time_running`` in every cycle (run record
 2026-12-22-time-start-copies for the last check). Eight cases ran with seeds 1 to 3,
-which drew both parities (run record 2026-12-21-top-time-unit). With the
+which drew both parities (run record 2026-12-21-top-time-unit). The cases of
+rows C2, C10 and C11 of the design review were added later, and
+``freerun_long_loss`` runs on the first seed only (run record
+2026-12-23-tx-limits). With the
 clock and time logic alone, ``clk_bb`` reached 77.05 MHz to 82.67 MHz on four
 seeds (same run record), so the 82 MHz unit target is met on one seed of four.
 
@@ -186,3 +190,25 @@ seeds (same run record), so the 82 MHz unit target is met on one seed of four.
    * - bbreset
      - ``clk_bb`` held in reset alone for 1 us
      - restart with the kept second count, 3 of 3 pass
+   * - bbreset_nosys
+     - ``rst_sys`` held, then ``clk_bb`` reset for 1 us, as after an
+       oscillator stop and a reference glitch
+     - no keeper copy, restart on the own count with the right second,
+       3 of 3 pass
+   * - bbreset_then_sys
+     - ``clk_bb`` reset for 1 us at 0.1 s into a second while ``clk_sys``
+       runs, ``rst_sys`` held from 0.3 s on, as an oscillator stop
+     - keeper copy renewed after the reset and dropped once ``rst_sys`` is
+       held, restart with the right second, 3 of 3 pass. A copy that keeps
+       the keeper's copy valid restarts one second low
+   * - freerun_lost
+     - PPS and ``rst_sys`` lost together at 0.2 s into a second on air,
+       ``clk_bb`` reset 1 s later
+     - free-run start with the second of the run before, 3 of 3 pass. A copy
+       whose free-run start takes the keeper's count or 0 starts at second 0
+   * - freerun_long_loss
+     - on air through 260 s without the PPS (1,024-tick second), then as
+       ``freerun_lost``
+     - flywheel throughout, free-run start with the second of the run
+       before, seed 1 passes. A copy whose own count is restarted only by
+       edges starts at second 0

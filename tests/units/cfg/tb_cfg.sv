@@ -330,6 +330,27 @@ module tb_cfg;
         @(negedge rst_bb);
         repeat (50) @(posedge clk_bb);
         check("no start on reset values while clk_sys is held before a first write-back", !cfg_ready);
+
+        // Keep the oscillator dead from power-up through a reference glitch
+        $display("cfg: step dead oscillator at power-up and a clk_bb reset");
+        begin
+            int ready_cycles = 0;
+
+            repeat (1000) begin
+                @(posedge clk_bb);
+                ready_cycles += int'(cfg_ready);
+            end
+            bb_hold = 1'b1;
+            repeat (20) @(posedge clk_bb);
+            bb_hold = 1'b0;
+            @(negedge rst_bb);
+            repeat (1000) begin
+                @(posedge clk_bb);
+                ready_cycles += int'(cfg_ready);
+            end
+            check("no start while clk_sys has been held since power-up, across a clk_bb reset",
+                  ready_cycles == 0 && !cfg_loaded, $sformatf("(ready in %0d of 2,000 cycles)", ready_cycles));
+        end
         sys_hold = 1'b0;
         @(negedge rst_sys);
         expect_error(1'b0, 16'h10C0, 8);

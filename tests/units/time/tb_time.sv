@@ -2,9 +2,11 @@
 `timescale 1ns / 1ps
 `default_nettype none
 
-module tb_time;
+module tb_time #(
+    // Ticks in the short second, lowered for the case that runs for minutes
+    parameter int TPS = 8192
+);
 
-    localparam int TPS = 8192;
     localparam int SYS_TPS = TPS * 625 / 384;
     localparam real REF_PERIOD = 1000.0 / 122.88;
 
@@ -342,6 +344,12 @@ module tb_time;
         #(count * second);
     endtask
 
+    // Wait for a point of the PPS second, as a fraction after its edge
+    task automatic wait_phase(input real from, input real to);
+        wait ($realtime > grid_start + (pps_index_at($realtime) + from) * second &&
+              $realtime < grid_start + (pps_index_at($realtime) + to) * second);
+    endtask
+
     // Label the next PPS edge from the middle of a second
     task automatic label_next(input integer value);
         bit error;
@@ -488,6 +496,64 @@ module tb_time;
             check(time_running && start_count == 2, "restarted after a clk_bb reset while clk_sys is held");
             check(start_label_bad == 0, "own second count kept through the reset");
             hold_sys = 1'b0;
+        end else if (case_name == "bbreset_then_sys") begin
+            // Reset clk_bb on a reference glitch while clk_sys runs, then
+            // stop the oscillator before the next edge, so the keeper's
+            // copy on clk_bb stops at the glitch's half second
+            label_next(66);
+            check_labels = 1'b1;
+            wait_seconds(6.0);
+            wait_phase(0.08, 0.12);
+            hold_bb = 1'b1;
+            #(1000.0);
+            hold_bb = 1'b0;
+            wait_phase(0.28, 0.32);
+            check(keep_valid && !keep_past_half, "keeper copy on clk_bb renewed after the glitch");
+            hold_sys = 1'b1;
+            wait_seconds(6.0);
+            check(!keep_valid, "keeper copy dropped once clk_sys is held");
+            check(time_running && start_count == 2, "restarted after the glitch and the oscillator stop");
+            check(start_label_bad == 0, "second count right after the glitch and the oscillator stop");
+            hold_sys = 1'b0;
+        end else if (case_name == "freerun_lost") begin
+            // Lose the PPS with the oscillator, then glitch the reference,
+            // so the free-run start has neither an edge nor the keeper
+            label_next(400);
+            check_labels = 1'b1;
+            wait_seconds(6.0);
+            wait_phase(0.2, 0.25);
+            pps_enable = 1'b0;
+            hold_sys = 1'b1;
+            wait_seconds(1.0);
+            hold_bb = 1'b1;
+            #(1000.0);
+            hold_bb = 1'b0;
+            wait_seconds(5.0);
+            check(time_running && time_free_run && start_count == 2, "free-run start after the glitch");
+            check(time_start_seconds > 400 && start_label_bad == 0,
+                  $sformatf("free-run start labelled from the own count, second %0d", time_start_seconds));
+            hold_sys = 1'b0;
+        end else if (case_name == "freerun_long_loss") begin
+            // Flywheel on air through a PPS loss longer than the 255 s of the
+            // own count's seconds field, then lose the oscillator and glitch
+            // the reference as in freerun_lost
+            label_next(3000);
+            check_labels = 1'b1;
+            wait_seconds(6.0);
+            wait_phase(0.2, 0.25);
+            pps_enable = 1'b0;
+            wait_seconds(260.0);
+            check(time_running && !time_free_run, "flywheel on air through 260 s without the PPS");
+            hold_sys = 1'b1;
+            wait_seconds(1.0);
+            hold_bb = 1'b1;
+            #(1000.0);
+            hold_bb = 1'b0;
+            wait_seconds(5.0);
+            check(time_running && time_free_run && start_count == 2, "free-run start after the glitch");
+            check(time_start_seconds > 3260 && start_label_bad == 0,
+                  $sformatf("free-run start labelled from the own count, second %0d", time_start_seconds));
+            hold_sys = 1'b0;
         end else begin
             check(1'b0, $sformatf("unknown case %s", case_name));
         end
@@ -535,7 +601,12 @@ module tb_time;
 
     // Give up on a hung case
     initial begin
-        #(60.0 * 2.0 * TPS * REF_PERIOD);
+        string name;
+        real   limit;
+
+        limit = 60.0;
+        if ($value$plusargs("case=%s", name) && name == "freerun_long_loss") limit = 300.0;
+        #(limit * 2.0 * TPS * REF_PERIOD);
         $display("time: FAIL time-out");
         $display("%0d passed, %0d failed", passed, failed + 1);
         $finish;
