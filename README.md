@@ -92,7 +92,7 @@ The earlier release run of 9b14ccb (runs/2026-12-22-release-head.md) failed
 only `mutants-release`, whose unchanged `drift-plus` ran past the case limit
 of that time; 7daddc7 gave it the release case limit.
 
-Commits after 1c95cd4 change no RTL or test: they state in the
+Commits after 1c95cd4 up to 7074ae1 change no RTL or test: they state in the
 interface document that a reply that a `clk_sys` reset empties from the
 transmit FIFO is in no counter, let `.ci/run` install a Python module with
 apt when pip refuses it, raise the flow's wall-clock limit of a seed from
@@ -103,6 +103,13 @@ path on 5111d55 (1,186 s) and on 1775188 (937 s), both beside the netlist
 smoke case of the release run, and on 5eb49d8 (1,066 s), which gives
 `.ci/run` one apt function for both of its apt steps; the commits after
 5eb49d8 change only this README.
+
+Later commits change the RTL of the Ethernet unit: the transmit framing drops
+a FIFO entry shorter than the Ethernet header and counts it in the new port
+register `TX_SHORT`. They also add cases for review rows B19, C10, C11 and
+C12 (runs/2026-12-23-tx-limits.md). That RTL has been through synthesis, the
+Ethernet unit's out-of-context run and its unit benches, not through
+`make release`.
 
 ### Met
 
@@ -122,6 +129,7 @@ smoke case of the release run, and on 5eb49d8 (1,066 s), which gives
 | Control unit | Specification bench: 34 cases, 106 checks, each of the 177 check names failing under one of 71 planted faults; top-level `capture` equal to the model in all 12,288 combined-sum and IF words; `oscillator-stop` reads and clears the monitor alarms; out of context `clk_sys` 150.6 and `clk_bb` 182.2 MHz or more, 2,814 LUT sites, 24 EBR | 2b06f1a, d8fa189 | runs/2026-12-21-ctl-tests.md, runs/2026-12-21-ctl-ooc.md |
 | Monitor alarm clears, Ethernet summary and build version | A write of 1 clears only what the last read of MONITOR_ALARMS showed (review row B10). Control bench on a2a3bfc: 35 cases, each of the 193 check names failing under one of 74 planted faults; `clear-meet` keeps 16 of 16 missed edges sent 1 to 16 `clk_bb` cycles after the write (12 of 16 on the old monitor) and the edge between read and write (lost on the old monitor); `summary` walks ALARM_SUMMARY [29:20]; BUILD_INFO reads 0x01007401; the top-level smoke case (seed 2, 52 checks on 34b4e90) reads version 1.0 and finds the summary's backup bits equal to the scheduler status | a2a3bfc, 34b4e90 | runs/2026-12-22-alarm-clear.md |
 | Station configuration across a `clk_bb` reset | With the delay path in, release cases `reset-bb` (49 checks) and `restart-reference` (54 checks), and `reset-bb` with seed 1, match the model on every DAC word of all four stations after the restart, with delay 8 periods, spread 0.000 periods and no register written after the restart; the pulls, tracker output and FM input of every station equal the model; mirror bench 99 checks with two planted faults caught; out of context 135.8 to 141.3 MHz, 268 LUT, 1 EBR | 3a93568, 68015fe, 250ab7d | runs/2026-12-21-top-restart-fix.md, runs/2026-12-21-cfg-top-cases.md, runs/2026-12-21-cfg-unit.md |
+| Station time after a reference glitch and an oscillator stop (review rows C10 to C12) | `make test-time`: `bbreset_then_sys` (the keeper's copy dropped once `rst_sys` is held after a `clk_bb` reset, restart with the right second) and `freerun_lost` (free-run start after the PPS and the oscillator are lost, labelled from the own count) pass on seeds 1 to 3, and `freerun_long_loss` (260 s on air without PPS first, 1,024-tick second) on seed 1. `make test-cfg` keeps `cfg_ready` low in every one of 2,000 `clk_bb` cycles with `rst_sys` held since power-up and a `clk_bb` reset among them. Each fails on a copy without its row's fix: one second low, second 0, second 0, and ready in 1,998 cycles | 42f5881 | runs/2026-12-23-tx-limits.md |
 | Label written while `clk_bb` is down with an empty keeper (review row C1) | Release case `label-empty-keeper`: after both PLLs lose lock and the oscillator returns first, the host writes label 1003 while the keeper is empty and `clk_bb` is still in reset. The label reaches `clk_bb` 9 cycles after `rst_bb` ends, the time base holds it, the datapath starts at second 1,006 and every DAC word of all four stations equals the model (44 checks). A copy whose time base is held in reset until `cfg_loaded` fails the case: the time base never holds the label and the datapath starts at second 3 | 43944c0 | runs/2026-12-22-config-cases.md |
 | Slot table after `rst_bb` at the top level (review row B8) | Release case `slot-epochs` releases a `clk_bb` hold on the cycle that makes the epochs repeat: every station restarts in epoch 12, the epoch of its slot 1 from before the reset, which holds tag 1, and every DAC word equals the model (44 checks). A copy without the clearing fails it with 16 checks: the first packet of every station is taken for a duplicate and the audio stays silent | 43944c0 | runs/2026-12-22-config-cases.md |
 | Crossing reset against a write-back write (review row C7) | In `crossing-reset-150` (CI) an oscillator glitch raises `rst_sys` inside the window in which the station block has not yet sampled the write-back write of 0x1118 (probe count 1; `-050` and `-250` fall outside it with count 0). Every register reads its written value and all four stations equal the model, 85 checks in each case. A copy with the address and data flops under the crossing reset fails `-150` with 10 checks, 0x1100 reading 0 | 43944c0 | runs/2026-12-22-config-cases.md |
@@ -129,8 +137,8 @@ smoke case of the release run, and on 5eb49d8 (1,066 s), which gives
 | Station on the air through a `clk_bb` reset while the oscillator is down | Release case `oscillator-reference` (60 checks): the oscillator stops, the reference glitches inside the outage, and every station restarts at second 1005 on the registers that it kept, carrier on the air and audio muted until the oscillator returns, every DAC word of all four stations equal to the model with no register written after the start; on the RTL of e752f32 it fails with every DAC word zero. `dac_reset_n` stays high through `oscillator-stop` and this case | c7d4d3e | runs/2026-12-22-c2-config-kept.md |
 | `clk_sys` settings across a `clk_sys` reset | Port addresses and the free-run setting keep their last write through `rst_sys` (review row C3): `addresses_kept` of `make test-net` (3 checks) and `freerun` of `make test-time` read them back after the reset, and both fail on the old blocks | 5c52026, 13d447e | runs/2026-12-21-sys-settings.md |
 | `reset-tx` | The reply to the request that releases `clk_tx` is answered (28 passed); the network case `reply_opens_tx` fails on the old framer | 677f0a1 | runs/2026-12-21-net-reply-queue.md |
-| Transmit MAC framing | `make test-net-tx-mac` offers every frame length from 14 to 80 bytes alone and back to back, long frames to 1,514 bytes, a second frame in each cycle of the first, random traffic and 23 resets: 7,706 checks of preamble, SFD, data, zero padding to 60 bytes, FCS and the 12-byte gap pass, and copies with `MIN_BYTES` 58 and `GAP` 9 are caught | 9663735 | doc/spec/network.rst (verification) |
-| Reply frame through a `clk_sys` reset (review row B19) | Case `reply_sys_reset` of `make test-net` asserts `rst_sys` alone at bytes 64, 760 and 1,400 of the largest register reply on the wire: the frame leaves whole and equal to the model, the reply waiting behind it is dropped and the next reply is whole, 12 checks. The copy built with the transmit FIFO's `read_busy` tied low, as before 9b14ccb, fails at all three points with stale words under a good FCS | 9b14ccb, 50ee096 | doc/design_review.rst (row B19) |
+| Transmit MAC framing | `make test-net-tx-mac` offers every frame length from 14 to 80 bytes alone and back to back, long frames to 1,514 bytes, a second frame in each cycle of the first, random traffic, 23 resets and entries of 0 to 13 bytes, which must be dropped whole and counted: 7,929 checks of preamble, SFD, data, zero padding to 60 bytes, FCS and the 12-byte gap pass, and copies with `MIN_BYTES` 58, with `GAP` 9 and without the length check are caught. The RTL before 4fe6f2f sends 2,060 and 2,061 bytes for lengths 0 and 1 and fails the short-entry case | 9663735, 4fe6f2f | doc/spec/network.rst (verification), runs/2026-12-23-tx-limits.md |
+| Reply frame through a `clk_sys` reset (review row B19) | Case `reply_sys_reset` of `make test-net` asserts `rst_sys` alone at bytes 64, 760 and 1,400 of the largest register reply on the wire: the frame leaves whole and equal to the model, the reply waiting behind it is dropped and the next reply is whole, 12 checks. The copy built with the transmit FIFO's `read_busy` tied low, as before 9b14ccb, fails at all three points with stale words under a good FCS. Case `reply_sys_reset_late` asserts `rst_sys` in each of the last six `clk_tx` cycles before a waiting reply is taken: the reply leaves whole when the reset came in one of the last three and is dropped otherwise, as the documents state, with `TX_REPLY` and `DROP_REPLY` at 0 after the release (30 checks); a copy whose FIFO closes one edge later fails it | 9b14ccb, 50ee096, 4fe6f2f | doc/design_review.rst (row B19), runs/2026-12-23-tx-limits.md |
 | Time base re-arm without a new label | Restarts at the site second; `rearm_late` (PPS lost for 258 s) takes the keeper's count | see record | runs/2026-12-21-time-rearm.md |
 | 534 and 640 carriers at the top level | `carriers-hd` and `carriers-640` equal the model on every word of all four DACs; host traffic of one port at 640 carriers 40.96 Mb/s, 4.10 % of a gigabit port | fcb183d | runs/2026-12-21-top-640.md |
 | Netlist smoke test | In the release runs of 9b14ccb and 1c95cd4 the smoke case on the short-second netlist answers 8 of 8 requests and every sample of every station equals the model (786,433 DAC words each), 36 checks passing; the 17 checks that read RTL probes cannot run on the netlist and are listed misses (`make netlist-smoke` passes with exactly these). Every cell type of the netlist has a model with behaviour, and the DP16KD and MULT18X18D models equal the RTL in CI (`test-netlist-bram`, `test-netlist-mult`); the Ethernet unit's netlist passes the network bench (`netlist-net`, 604 checks, release runs of 9b14ccb and 1c95cd4) | 9b14ccb, 1c95cd4 | runs/2026-12-23-release.md, runs/2026-12-22-release-head.md, runs/2026-12-21-tb-netlist.md |
@@ -155,11 +163,11 @@ smoke case of the release run, and on 5eb49d8 (1,066 s), which gives
 | Place-and-route wall-clock limit | In the release run of 1c95cd4 the flow's limit on a seed was 7,200 s of wall time; the committed seed 4 ended 154 s inside it, and only after the other busy stages of the run had been stopped by hand for 317 s; its router took 4,837 s against 4,021 s for the same work in the run of 9b14ccb, at a full share of a core, so the run's own long simulations slowed it (inferred from the router's progress with and without them). `make release` left alone could therefore have failed the committed seed on this limit. The head raises it to 10,800 s (half again the seed's longest time); no full run has used that limit yet, and a limit on processor time or place and route before the long simulations were not tried (runs/2026-12-23-release.md) |
 | Place-and-route margins | The bar is met on 9b14ccb and again, with the same routed seeds, on 1c95cd4. `clk_sys` of the committed seed has 5.1 % margin, just above the 5 % aim, on the bridge's `same_session` compare (6.85 of 9.51 ns routing), and `clk_bb` 13.0 % on the time base's start decision to the upconverter of station 0 (12.74 of 14.40 ns routing); neither path was pipelined. (runs/2026-12-22-release-head.md, runs/2026-12-23-release.md) |
 | Ethernet `clk_sys` out of context | It meets its 133 MHz aim in the release runs of 9b14ccb and 1c95cd4, but seed 3 only by 0.98 MHz (133.98 MHz in both); the same target gave 138.99 to 142.19 MHz on 3dc7f58, whose only later RTL change is in the `clk_tx` domain, and the difference was not traced (runs/2026-12-22-release-head.md) |
-| Transmit path limits | `net_tx_mac` needs the 14 bytes of the Ethernet header: a length word of 1 sends 2,061 bytes and reads past its frame, which no producer writes (the framer writes 42 to 1,514 bytes), and the unit bench starts at 14. A `clk_sys` reset that arrives in the last few `clk_tx` cycles before a waiting reply is taken can still let that reply go out whole, because the read side stops offering frames only from the third read clock; `reply_sys_reset` resets only inside a frame. A reply that a `clk_sys` reset empties from the transmit FIFO is in no counter, because the port counters clear with that reset; the interface document now says so, read from the RTL, and no case reads `DROP_REPLY` across that reset |
+| Transmit path limits | Since 4fe6f2f a transmit FIFO entry below 14 bytes is dropped whole and counted in `TX_SHORT`, and a waiting reply taken at one of the first three `clk_tx` edges after `rst_sys` is asserted leaves whole (four edges in hardware when the assertion meets the synchronizer's setup window), as the network specification and the interface document state. No producer writes a short entry, so `TX_SHORT` above 0 reaches the bus only in the register unit bench. The change costs 195 LUT sites and 160 flip-flops in synthesis and lowers the out-of-context `clk_tx` of seed 1 from 195.31 to 187.30 MHz (aim 167); place and route of the image was not run on it (runs/2026-12-23-tx-limits.md) |
 | Image netlist against its RTL, limits | `make netlist-shipped` passes since the CLKDIVF model draws once per reset release (b2ec8bd, and in the release run of 9b14ccb). No station is on air within its 3.9 ms, so the datapath is compared idle only, the DAC lanes and SRAM data pins never toggle, and both copies share the PLL, DDR, divider and SRAM models, so a fault in those models cannot show (runs/2026-12-22-netlist-shipped.md). |
 | Netlist smoke case, listed misses | On the netlists of 5c2fb4e, 9b14ccb and 1c95cd4 (release runs) the smoke case passes with 17 listed misses: the pulls, tracker output and FM input of each station, the two unwritten-period checks, the delay-line verdicts and lag, and the arrival window, because the netlist lacks the probes that those checks read. No reset case runs on the netlist (runs/2026-12-22-release-head.md, runs/2026-12-22-release.md) |
 | CI time under load | Beside other long runs CI takes longer: 1,653 s for b2ec8bd at a load of 30 to 50 on 15 cores, 1,780 s for f2cb5de at 12 to 46 (runs/2026-12-21-ci-time.md). A CI of 50ee096 run at nice 19 beside the release run of 9b14ccb took 6,494 s and failed: the control smoke run passed every check it reached but ran past its 600 s limit (runs/2026-12-22-release-head.md) |
-| Resources over the estimates | On 9b14ccb synthesis gives 35,371 LUT4, 10,523 CCU2C and 467 DPR16X4, 59,219 LUT sites by the flow's count against the requirement's 54,200 (9.3 % over), and after packing the design takes 63,954 of 83,640 logic cells (76 %), 44,831 flip-flops, 126 DP16KD and 90 MULT18X18D. The unit figures over their estimates are those of 2b1b339: the delay path 2,238 against 1,300 LUT sites per station, the control unit 2,814 against 2,600, Ethernet 4,951 against 4,800, scheduler and bridge about 3,775 against 3,500, FM 2,609 against 2,600 (runs/2026-12-22-release-head.md, runs/2026-12-21-pnr-final.md) |
+| Resources over the estimates | On 9b14ccb synthesis gives 35,371 LUT4, 10,523 CCU2C and 467 DPR16X4, 59,219 LUT sites by the flow's count against the requirement's 54,200 (9.3 % over), and after packing the design takes 63,954 of 83,640 logic cells (76 %), 44,831 flip-flops, 126 DP16KD and 90 MULT18X18D. The unit figures over their estimates are those of 2b1b339: the delay path 2,238 against 1,300 LUT sites per station, the control unit 2,814 against 2,600, Ethernet 4,951 against 4,800, scheduler and bridge about 3,775 against 3,500, FM 2,609 against 2,600 (runs/2026-12-22-release-head.md, runs/2026-12-21-pnr-final.md). The transmit length check of 4fe6f2f raises synthesis to 59,414 LUT sites and the Ethernet unit out of context from 5,199 to 5,309 (runs/2026-12-23-tx-limits.md) |
 | Drift cases, RTL | All four drift cases pass on the RTL of 9b14ccb in the release runs of 9b14ccb and 1c95cd4. Each 100 ppm case took about 3 h (10,886 and 11,001 s, then 11,470 and 11,304 s), so they run in the release only (runs/2026-12-22-release-head.md) |
 | SRAM verdicts in the model | The chain model takes the SRAM's part of each delay-line verdict (missed write, late read) from the RTL through a testbench probe, checked against the outage window of the specification; it does not predict from ticks which periods a `clk_sys` outage costs (runs/2026-12-21-model-delay.md). `reset-sys` meets no SRAM access, so only `oscillator-stop` covers an outage in mid-traffic, and a change of `DLY_DELAY` on air runs in the unit bench and the model test only. |
 | Delay-path tag model written after the RTL | The Murphi model of the request tags and crossing resets was written after the RTL (it found no counterexample). It assumes that no request stays on the `clk_sys` side for 256 periods and does not model the crossings' pointers (runs/2026-12-21-murphi-delay-tags.md). |
@@ -168,7 +176,7 @@ smoke case of the release run, and on 5eb49d8 (1,066 s), which gives
 | Interface paths without a routed figure | nextpnr reports no delay for the global and edge clock networks, for the route from `pad_dq_drive` to the 36 SRAM enable inverters, or for the route from the SRAM read-data IDDRX1F outputs to the controller, so none of them is checked. The RGMII receive window holds with the model's cell figures only while the `RXC` network from its PCLK pin adds less than 0.85 ns, which no report gives; bring-up must confirm the nibble order. The device figures of the ECP5 family data sheet were not read, and every device figure outside the timing model is marked assumed (interface document, interface timing; runs/2026-12-22-io-cells.md) |
 | Ethernet bits of the alarm summary | Receive errors, overflows and a stopped receive clock are covered by the control bench only, and the top level reads only the backup-stream bits in `smoke`, where every station already runs from the backup port, so no switch is seen. `make test-top` was not run in full after the smoke check was corrected. The link-down bits read the receive clock, so they show a lost link only with a PHY that stops or slows that clock without a link. A monitor clear that names a snapshot more than four behind keeps the `clk_bb` latch lit, and how far behind a clear lands was not measured (runs/2026-12-22-alarm-clear.md). |
 | Requests that meet, read from the RTL | The table of requests that meet in the interface document was completed by reading the RTL of every register block. Apart from the reset cases, the delay-path rows and the capture rows, its outcomes have no test, among them a label written as the station starts (held until the next re-arm) and a re-arm in the cycle of the start tick (`time_start` pulses with `time_running` low). The bring-up chapter has not been tried on a board (runs/2026-12-22-handoff-docs.md). |
-| Restart without `clk_sys`, limits | Since c7d4d3e the host-written `clk_bb` registers keep their values through `rst_bb` and the station restarts while the oscillator is down (review row C2). Its second is right only when `clk_bb` stopped for less than half a second since the last second boundary. The stale keeper copy of row C10, the free-run and long PPS loss of row C11 and the dead oscillator at power-up of row C12 are designed for but not simulated, and a write torn by `rst_bb` can leave a mix of bits in a register that the host never wrote before (row C13). `oscillator-reference` runs in the release list only, and `make test-spec2-sched` timed out in three of its case lists at a load near 60, so it was not judged on this change (runs/2026-12-22-c2-config-kept.md). |
+| Restart without `clk_sys`, limits | Since c7d4d3e the host-written `clk_bb` registers keep their values through `rst_bb` and the station restarts while the oscillator is down (review row C2). Its second is right only when `clk_bb` stopped for less than half a second since the last second boundary. Rows C10 and C11 are simulated in the time base unit bench only (`bbreset_then_sys`, `freerun_lost`, `freerun_long_loss`), and row C12 in the configuration bench at `cfg_ready`; the start of the time base that follows it in the image is not simulated. A write torn by `rst_bb` can leave a mix of bits in a register that the host never wrote before (row C13). `oscillator-reference` runs in the release list only (runs/2026-12-22-c2-config-kept.md). `make test-spec2-sched` passes on this RTL, 269 checks in 129 s at a low load; its longest list needs 60 s of a processor against the bench's 900 s limit, so the earlier time-out came from the load, and the limit was kept (runs/2026-12-23-tx-limits.md). |
 | Coverage run of the release | `drift-release-plus` and `drift-release-minus` are left out of coverage by name, since they would take about 5.6 h each instrumented. Two ranges of the list are not fully explained: the short-preamble, fragment and discard states of `net_rx_mac`, which the network bench may reach, and the tracker's acquisition with the error above or inside its window (runs/2026-12-23-coverage-9b14ccb.md) |
 | Stream stall and loss at the top level | The scheduler counts its stall time in real milliseconds, and the short second lasts 10.67 ms, so `lost` (4.3 ms quiet) never makes a station lost and `stall-main` never switches to the backup port. Both pass, because the model conceals the gap in the same way. The switch and the lost state run only in the scheduler unit cases `stall_main` and `lost_return` (runs/2026-12-22-tb-coverage-release.md). |
 | Upconverter spurs at small-denominator words | Words within the excluded set of the upconverter section reach -94.3 dBc (fs/5). |
