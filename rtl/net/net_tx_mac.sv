@@ -110,8 +110,8 @@ module net_tx_mac (
 
                 // Take the length word of the next frame
                 // An entry shorter than the Ethernet header has no frame to
-                // send. Its data words are still read, so that the next
-                // length word is found, and only the count of words is kept.
+                // send. Its data words must still be read to reach the next
+                // length word, so only their number is kept.
                 LOAD: begin
                     frame_bytes <= fifo_word[10:0];
                     left        <= (fifo_word[10:0] + 11'd5) >> 2;
