@@ -275,14 +275,18 @@ configuration mirror gives the recording and write-back rules.
    * - ``cfg_ready``
      - 1
      - out
-     - the time base may start, ``cfg_loaded`` or ``rst_sys`` seen high
+     - the time base may start, ``cfg_loaded``, or ``rst_sys`` seen high
+       after a first configuration
 
 ``cfg_commit`` answers 0x03F8 and 0x03FC itself, one cycle after the request.
 A write to 0x03F8 sets ``open``. A write to 0x03FC sets ``cfg_loaded`` if
 ``open`` is set and otherwise ends with ``err``. A read of either returns
 ``open`` in bit 0 and ``cfg_loaded`` in bit 1. ``rst_bb`` clears both flags.
-``cfg_ready`` is ``cfg_loaded`` or ``rst_sys``, taken to ``clk_bb`` through
-a two-flop synchronizer that ``rst_bb`` clears.
+``cfg_ready`` is ``cfg_loaded``, or ``rst_sys`` taken to ``clk_bb`` through
+a two-flop synchronizer that ``rst_bb`` clears, once ``cfg_loaded`` has been
+set at least once since the device was configured. The flag that remembers
+it has no reset, so ``cfg_ready`` stays low while the oscillator is dead from
+power-up, through any number of ``clk_bb`` resets.
 The host cannot reach these addresses, because the bridge answers 0x0380 to
 0x03FF itself.
 
