@@ -1162,6 +1162,7 @@ void case_reply_sys_reset_late() {
     const auto& mac_state = root.net_top__DOT__u_core__DOT__u_main__DOT__u_tx_mac__DOT__state;
     const auto& mac_count = root.net_top__DOT__u_core__DOT__u_main__DOT__u_tx_mac__DOT__count;
     const int idle = 0;
+    const int data = 3;
     const int gap_wait = 6;
     const int gap = 12;
     const int edges_passed = 3;
@@ -1182,7 +1183,7 @@ void case_reply_sys_reset_late() {
         const uint32_t short_sequence = sequence++;
         request(long_sequence, 20);
         request(short_sequence, 2);
-        const bool on_wire = bench.run_until([&] { return mac_state == 3; }, 100000.0);
+        const bool on_wire = bench.run_until([&] { return int(mac_state) == data; }, 100000.0);
 
         // Find the cycle that ends before-many edges ahead of the take
         // The MAC leaves the gap at the edge that sees count 11 and takes

@@ -108,8 +108,8 @@ Later commits change the RTL of the Ethernet unit: the transmit framing drops
 a FIFO entry shorter than the Ethernet header and counts it in the new port
 register `TX_SHORT`. They also add cases for review rows B19, C10, C11 and
 C12 (runs/2026-12-23-tx-limits.md). That RTL has been through synthesis, the
-Ethernet unit's out-of-context run and its unit benches, not through
-`make release`.
+Ethernet unit's out-of-context run, its unit benches, the CI list of the
+top-level testbench and the four-state run, not through `make release`.
 
 ### Met
 

@@ -162,11 +162,18 @@ utilization check. Against the release RTL of 9b14ccb:
 411 to 449 CCU2C), 5,199 to 5,309 LUT sites, and from 3,335 to 3,495
 flip-flops. The two Gray counts and their synchronizers take most of it.
 
+## Image level
+
+On the RTL of 14dcc95, `make test-top TB_JOBS=4` passed all 11 cases of the
+CI list in 788 s (`exciter` with its 16 forked cases 557 s, `reset-tx` 372 s,
+`registers` 48 s), and `make test-fourstate` passed 20 of 20 with the
+planted unknown reported.
+
 ## Not run
 
 - Place and route of the image, the crossing check, `netlist-net` and the
-  top-level testbench were not run on this RTL. No port of `net_top`
-  changed.
+  release cases of the top-level testbench were not run on this RTL. No port
+  of `net_top` changed.
 - The start of the time base on reset values that row C12 describes needs
   the gate in `exciter_top` and was not simulated. The configuration bench
   checks `cfg_ready` itself.
