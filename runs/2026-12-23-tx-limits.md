@@ -137,7 +137,7 @@ kept and the reason was not looked into.
 
 ## Synthesis and out of context
 
-`make synth` of the image on 42f5881 (the RTL of 4fe6f2f) passes the
+`make synth` of the image on the RTL of 4fe6f2f passes the
 utilization check. Against the release RTL of 9b14ccb:
 
 | Cell | 9b14ccb | 4fe6f2f |
