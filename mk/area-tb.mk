@@ -28,7 +28,8 @@ tb-selfcheck: $(TB_BUILD)/selfcheck/Vtb
 TB_RTL_PACKAGES := $(sort $(shell find rtl -name '*_pkg.sv'))
 TB_RTL_SOURCES  := $(TB_RTL_PACKAGES) $(filter-out $(TB_RTL_PACKAGES),$(sort $(shell find rtl -name '*.sv')))
 TB_RTL_INCLUDES := $(sort $(shell find rtl sim -name '*.vh' -o -name '*.svh'))
-TB_SIM_MODELS   := $(sort $(wildcard sim/ecp5/*.sv sim/ecp5/*.v)) sim/sram/sram_model.sv
+TB_SIM_MODELS   := $(sort $(wildcard sim/ecp5/*.sv sim/ecp5/*.v)) sim/sram/sram_model.sv \
+                   sim/serial/dac_serial_model.sv sim/serial/phy_mdio_model.sv
 TB_EXCITER_SOURCES := $(TB_HARNESS) tests/top/tb_exciter.sv tests/top/rgmii_sink.sv tests/top/exciter_cases.cpp
 TB_EXCITER_FLAGS := --timescale 1ns/1ps -GTICKS_PER_SECOND=$(TPS_SHORT) \
                     $(addprefix -I,$(sort $(dir $(TB_RTL_INCLUDES) $(TB_SIM_MODELS)))) $(wildcard sim/ecp5/*.vlt sim/sram/*.vlt)

@@ -389,16 +389,17 @@ module exciter_top #(
     localparam int SYS_SRAM = 4;
     localparam int SYS_CAPTURE = 5;
     localparam int SYS_MONITOR = 6;
+    localparam int SYS_SERIAL = 7;
 
-    wire [6:0]        sys_req;
+    wire [7:0]        sys_req;
     wire              sys_we;
     wire [15:0]       sys_addr;
     wire [31:0]       sys_wdata;
-    wire [6:0]        sys_ack;
-    wire [6:0][31:0]  sys_rdata;
-    wire [6:0]        sys_err;
+    wire [7:0]        sys_ack;
+    wire [7:0][31:0]  sys_rdata;
+    wire [7:0]        sys_err;
 
-    reg_fabric #(.TARGETS(7)) u_reg_fabric (
+    reg_fabric #(.TARGETS(8)) u_reg_fabric (
         .clk_sys      (clk_sys),
         .rst_sys      (rst_sys),
         .rb_req       (rb_req),
@@ -967,27 +968,40 @@ module exciter_top #(
     assign dac2_wclk_p = dac_word_clock[2];
     assign dac3_wclk_p = dac_word_clock[3];
 
-    // DAC control pins at rest
-    wire spi_sdio_enable = 1'b0;
-    wire spi_sdio_out = 1'b0;
+    // DAC serial bus and PHY management
+    wire       spi_sdio_enable;
+    wire       spi_sdio_out;
+    wire [1:0] mdio_enable;
+    wire [1:0] mdio_out;
 
-    assign dac_spi_sclk = 1'b0;
+    serial_regs u_serial (
+        .clk_sys         (clk_sys),
+        .rst_sys         (rst_sys),
+        .rb_req          (sys_req[SYS_SERIAL]),
+        .rb_we           (sys_we),
+        .rb_addr         (sys_addr[7:0]),
+        .rb_wdata        (sys_wdata),
+        .rb_ack          (sys_ack[SYS_SERIAL]),
+        .rb_rdata        (sys_rdata[SYS_SERIAL]),
+        .rb_err          (sys_err[SYS_SERIAL]),
+        .dac_sclk        (dac_spi_sclk),
+        .dac_cs_n        (dac_spi_cs_n),
+        .dac_sdio_out    (spi_sdio_out),
+        .dac_sdio_enable (spi_sdio_enable),
+        .dac_sdio_in     (dac_spi_sdio),
+        .mdc             ({mdc_backup, mdc_main}),
+        .mdio_out        (mdio_out),
+        .mdio_enable     (mdio_enable),
+        .mdio_in         ({mdio_backup, mdio_main})
+    );
+
     assign dac_spi_sdio = spi_sdio_enable ? spi_sdio_out : 1'bz;
-    assign dac_spi_cs_n = 4'hf;
     // Hold each DAC in reset only while the clocks of its side start, never
     // for rst_sys, so the carrier stays on the air while the oscillator is down
     assign dac_reset_n  = ~({rst_clocks_r, rst_clocks_r, rst_clocks_l, rst_clocks_l} | dac_hold);
 
-    // PHY management at rest
-    wire mdio_main_enable = 1'b0;
-    wire mdio_main_out = 1'b0;
-    wire mdio_backup_enable = 1'b0;
-    wire mdio_backup_out = 1'b0;
-
-    assign mdc_main           = 1'b0;
-    assign mdio_main          = mdio_main_enable ? mdio_main_out : 1'bz;
-    assign mdc_backup         = 1'b0;
-    assign mdio_backup        = mdio_backup_enable ? mdio_backup_out : 1'bz;
+    assign mdio_main          = mdio_enable[0] ? mdio_out[0] : 1'bz;
+    assign mdio_backup        = mdio_enable[1] ? mdio_out[1] : 1'bz;
     assign phy_main_reset_n   = !(rst_sys || phy_main_hold);
     assign phy_backup_reset_n = !(rst_sys || phy_backup_hold);
 

@@ -18,7 +18,8 @@ module reg_fabric #(
     output logic                rb_err,
 
     // Blocks: 0 control, 1 time, 2 Ethernet ports, 3 crossing to clk_bb,
-    // 4 SRAM and delay arbiter, 5 capture buffer, 6 clock monitors
+    // 4 SRAM and delay arbiter, 5 capture buffer, 6 clock monitors,
+    // 7 DAC serial bus and PHY management
     output logic [TARGETS-1:0]       target_req,
     output logic                     target_we,
     output logic [15:0]              target_addr,
@@ -35,7 +36,7 @@ module reg_fabric #(
             select[32'(block[9:8])] = 1'b1;
         else if (block == 8'h03 || block == 8'h04 || block[15:10] == 6'b0001_00)
             select[3] = 1'b1;
-        else if (block >= 8'h05 && block <= 8'h07 && 32'(block) - 1 < TARGETS)
+        else if (block >= 8'h05 && block <= 8'h08 && 32'(block) - 1 < TARGETS)
             select[32'(block) - 1] = 1'b1;
     endfunction
 

@@ -148,7 +148,7 @@ module dac_serial_model #(
     // Drive one read bit, unless the frame ends first
     task automatic drive_bit(input int this_generation, input logic value);
         if (hold_ns < drive_ns) begin
-            #(hold_ns);
+            if (hold_ns > 0.0) #(hold_ns);
             if (generation != this_generation) return;
             driving = 1'b1;
             drive_value = 1'bx;

@@ -112,7 +112,7 @@ module phy_mdio_model #(
     // Drive one bit from a rising edge, unless the frame is dropped first
     task automatic drive_bit(input int this_generation, input logic release_pin, input logic value);
         if (hold_ns < drive_ns && !release_pin) begin
-            #(hold_ns);
+            if (hold_ns > 0.0) #(hold_ns);
             if (generation != this_generation) return;
             driving = 1'b1;
             drive_value = 1'bx;

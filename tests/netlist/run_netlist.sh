@@ -41,6 +41,7 @@ verilator --cc --exe --build --timing --no-sched-zero-delay -j 4 --prefix Vtb --
     -DTB_NETLIST --timescale 1ns/1ps -Mdir "$out/obj" -I"$cells" -Isim/ecp5 \
     -CFLAGS "-std=c++17 -O2 -I$PWD/tests/top -iquote $PWD/model/include" \
     sim/ecp5/models.vlt sim/sram/sram_model.vlt "$out/exciter_netlist.v" "${models[@]}" \
+    sim/serial/dac_serial_model.sv sim/serial/phy_mdio_model.sv \
     tests/top/tb_exciter.sv tests/top/dac_capture.sv tests/top/rgmii_source.sv tests/top/rgmii_sink.sv \
     tests/top/main.cpp tests/top/harness.cpp tests/top/exciter_cases.cpp "$model_lib" \
     > "$out/build.log" 2>&1 || {

@@ -136,11 +136,29 @@ module tb;
             .lane(dac_lane[d]), .word_clock(dac_wclk[d]));
     end
 
-    // Board pins without a model
+    // DAC serial bus and PHY management, pulled up on the board
+    // The models only listen and answer, so a case reads what they decoded
+    // from g_dac_serial[d].u_model and u_phy_<p>.
     wire        mdio_main, mdio_backup, mdc_main, mdc_backup;
     wire        phy_main_reset_n, phy_backup_reset_n;
     wire [3:0]  dac_reset_n, dac_spi_cs_n;
     wire        dac_spi_sclk, dac_spi_sdio;
+
+    pullup (dac_spi_sdio);
+    pullup (mdio_main);
+    pullup (mdio_backup);
+
+    for (genvar d = 0; d < 4; d++) begin : g_dac_serial
+        dac_serial_model #(.DAC(d)) u_model (
+            .sclk (dac_spi_sclk), .cs_n (dac_spi_cs_n[d]), .reset_n (dac_reset_n[d]), .sdio (dac_spi_sdio));
+    end
+
+    phy_mdio_model #(.PORT(0), .PHY_ADDRESS(5'd1)) u_phy_main (
+        .mdc (mdc_main), .reset_n (phy_main_reset_n), .mdio (mdio_main));
+    phy_mdio_model #(.PORT(1), .PHY_ADDRESS(5'd1), .IDENTIFIER_2(16'h5A02)) u_phy_backup (
+        .mdc (mdc_backup), .reset_n (phy_backup_reset_n), .mdio (mdio_backup));
+
+    // Board pins without a model
     wire [3:0]  led;
 
     // The netlist run takes a synthesized top with the short second built in
@@ -266,6 +284,17 @@ module tb;
                  $sformatf("%0d errors (%0d contention, %0d unknown, %0d timing), %0d reads, %0d writes",
                            u_sram.errors, u_sram.contention_errors, u_sram.unknown_errors, u_sram.timing_errors,
                            u_sram.reads, u_sram.writes));
+
+    final
+        tb_check("DAC and PHY models saw no protocol or timing error",
+                 int'(g_dac_serial[0].u_model.errors + g_dac_serial[1].u_model.errors + g_dac_serial[2].u_model.errors
+                      + g_dac_serial[3].u_model.errors + u_phy_main.errors + u_phy_backup.errors == 0),
+                 $sformatf("%0d, %0d, %0d and %0d DAC errors, %0d and %0d PHY errors; %0d DAC and %0d PHY frames",
+                           g_dac_serial[0].u_model.errors, g_dac_serial[1].u_model.errors,
+                           g_dac_serial[2].u_model.errors, g_dac_serial[3].u_model.errors, u_phy_main.errors,
+                           u_phy_backup.errors, g_dac_serial[0].u_model.frames + g_dac_serial[1].u_model.frames
+                           + g_dac_serial[2].u_model.frames + g_dac_serial[3].u_model.frames,
+                           u_phy_main.frames + u_phy_backup.frames));
 
     // Report the audio that reaches each FM unit, each delay line's verdict,
     // every stream word that the scheduler takes, the end of every register
