@@ -29,10 +29,11 @@ loads it into the configuration memory until the next power cycle:
 Add ``--write-flash`` to keep it in the board's configuration flash. The
 cable name depends on your adapter.
 
-The image carries no DAC or PHY set-up. The DAC serial bus and the PHY
-management pins are held at rest, so both parts must start from their own
-power-up or strapped settings. The PHYs must delay their own receive clock
-and not their transmit clock.
+The image carries no DAC or PHY set-up of its own, so both parts start from
+their power-up or strapped settings. You can read and write their registers
+through the serial bus block once the register bridge answers (DAC and PHY
+registers below). The PHYs must delay their own receive clock and not their
+transmit clock, by strap or by a register write.
 
 Reaching the registers
 ----------------------
@@ -134,6 +135,78 @@ whether a part of the board works before you go further.
      - SRAM_STATUS
      - 1
      - The SRAM controller is not running, because ``clk_sys`` is in reset.
+
+DAC and PHY registers
+---------------------
+
+Each DAC or PHY register access takes three steps. Write the command register
+of the bus, read its status register until bit 0 (busy) reads 0, then read
+its data register. A DAC frame takes 2.6 us and a management frame 26 us, so
+a single request usually finds the status still busy. Send the status and
+data reads in a second request. A command or data read sent while the bus is
+busy ends with status 1 and does nothing, so read the status and send it
+again. The command words are laid out in the serial bus registers table of
+the interface document.
+
+Start with the PHYs, because their identifier registers have values that the
+PHY's data sheet gives. The examples use PHY address 1. Use the address that
+your board straps.
+
+.. list-table:: First DAC and PHY accesses
+   :header-rows: 1
+
+   * - Step
+     - Write
+     - Then read
+     - Value to expect
+   * - Main PHY, identifier 1
+     - 0x81020000 to 0x0810 (read, PHY 1, register 2)
+     - 0x0818, then 0x0814
+     - 0x0818 reads 0x6 (done, the PHY answered). 0x0814 holds bits 3 to 18
+       of the PHY maker's OUI, as its data sheet gives.
+   * - Main PHY, identifier 2
+     - 0x81030000 to 0x0810 (register 3)
+     - 0x0818, then 0x0814
+     - the rest of the OUI, the model and the revision of the PHY
+   * - Main PHY, link
+     - 0x81010000 to 0x0810 (register 1), twice
+     - 0x0814 after each
+     - bit 2 reads 1 in the second read once the link is up. The first read
+       clears a latched link loss.
+   * - Backup PHY
+     - the same commands to 0x0820
+     - 0x0828, then 0x0824
+     - the same values for the backup PHY
+   * - DAC d, a register
+     - 0x80000000 + d x 0x01000000 + A x 0x100 to 0x0800 (read, DAC d,
+       address A)
+     - 0x0808, then 0x0804
+     - 0x0808 reads 0x2 (done). 0x0804 holds the byte, for example the
+       DAC's chip identification at the address that its data sheet gives.
+   * - DAC d, write and read back
+     - d x 0x01000000 + A x 0x100 + V to 0x0800, then the read above
+     - 0x0804
+     - V, for a register of the DAC that reads back what you write
+
+Only 16-bit instructions with a 15-bit address and one data byte are sent,
+which is the frame assumed for the DAC. Check that the DAC chosen for the
+board uses this frame, and that it is set for three-wire operation, before
+you trust a DAC read.
+
+.. list-table:: DAC and PHY access symptoms
+   :header-rows: 1
+
+   * - Symptom
+     - Check
+   * - A management read reads 0xFFFF with status bit 2 at 0
+     - No PHY answered at that address. Check the address that the board
+       straps, ``phy_<p>_reset_n`` (high, and BOARD_RESETS bits 0 and 1 at 0)
+       and ``mdc_<p>`` at 2.5 MHz during the frame.
+   * - Every DAC read reads 0xFF
+     - The DAC does not drive ``dac_spi_sdio``. Check ``dac_reset_n`` of
+       that DAC (BOARD_RESETS bits [7:4] at 0, and the side's clocks
+       started), its select during the frame, and whether the DAC expects
+       this frame and three-wire operation.
 
 Status lights
 -------------

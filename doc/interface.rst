@@ -230,6 +230,8 @@ handshake crossing with the same signals prefixed ``bbr_``.
      - Capture buffer
    * - 0x0700
      - Clock, PLL and PPS monitors
+   * - 0x0800
+     - DAC serial bus and PHY management
    * - 0x1000 + 0x100 x s
      - Station s: rate tracker and delay line (+0x00), FM composite (+0x40), combiner
        (+0x80), upconverter (+0xC0)
@@ -465,6 +467,17 @@ details.
        driving the lanes and the word clock, and only ``BOARD_RESETS`` shows
        the hold.
      - Control block
+   * - A serial bus or management command while its master is busy
+     - The write ends with ``rb_err`` and the frame in progress goes on.
+       The three masters are independent, so commands to different masters
+       run at once.
+     - DAC serial bus and PHY management
+   * - A ``clk_sys`` reset in the middle of a serial bus or management frame
+     - The pins go to rest at once, the select rises and the frame's result
+       is lost. The PHYs are held in reset with ``rst_sys``. A DAC keeps a
+       write only if its last rising ``dac_spi_sclk`` edge came before the
+       reset.
+     - DAC serial bus and PHY management
    * - A PHY held in reset through ``BOARD_RESETS`` while frames arrive
      - Only the PHY's reset pin changes. The port judges whatever the PHY
        delivers with its usual receive checks. The receive clocks are judged
@@ -497,3 +510,5 @@ details.
 .. include:: iface/upconverter.rst
 
 .. include:: iface/control.rst
+
+.. include:: iface/serial.rst

@@ -219,6 +219,8 @@ device take that margin back.
 
 .. include:: spec/control.rst
 
+.. include:: spec/serial.rst
+
 .. include:: spec/targets.rst
 
 .. include:: spec/crossings.rst

@@ -56,7 +56,8 @@ Ports
      - 1, 1
      - out, inout
      - LVCMOS25
-     - DAC serial bus, ``sdio`` pulled up
+     - DAC serial bus (DAC serial bus and PHY management section),
+       ``sdio`` pulled up
    * - ``dac_spi_cs_n``
      - 4
      - out
@@ -147,19 +148,19 @@ clock running.
 Pins at rest
 ~~~~~~~~~~~~
 
-The DAC serial bus and the PHY management pins have no unit. Their pins are
-held at a safe value, so the DACs and PHYs must work from their power-up or
-strapped settings.
-The SRAM pins belong to the delay path, whose section gives their state in
-reset.
+The DAC serial bus and the PHY management pins rest between frames and while
+``rst_sys`` is asserted. Their frames are given in the section on the DAC
+serial bus and PHY management. The SRAM pins belong to the delay path, whose
+section gives their state in reset.
 
-.. list-table:: Pins held at rest
+.. list-table:: Pins at rest
    :header-rows: 1
 
    * - Pins
      - Value
    * - ``dac_spi_sclk``, ``dac_spi_cs_n``, ``dac_spi_sdio``
-     - low, all high, released
+     - low, all high, released, between frames and from the moment
+       ``rst_sys`` rises
    * - ``dac_reset_n``
      - low while the clocks of the DAC's side start (PLL_R for DACs 2 and 3,
        PLL_R and PLL_L for DACs 0 and 1) or the control register holds it,
@@ -168,9 +169,9 @@ reset.
    * - ``phy_<p>_reset_n``
      - low while ``rst_sys`` is asserted or the control register holds them
    * - ``mdc_<p>``
-     - low
+     - low, between frames and from the moment ``rst_sys`` rises
    * - ``mdio_<p>``
-     - released
+     - released, between frames and from the moment ``rst_sys`` rises
 
 Gearbox start signals
 ~~~~~~~~~~~~~~~~~~~~~
@@ -235,6 +236,21 @@ through the scheduler's register crossing (``regbridge_bbr``), and a decoder on
    * - 0x0400 to 0x04FF
      - sideband numerology
      - ``clk_bb``
+   * - 0x0500 to 0x05FF
+     - SRAM and delay arbiter
+     - ``clk_sys``
+   * - 0x0600 to 0x06FF
+     - capture buffer
+     - ``clk_sys``
+   * - 0x0700 to 0x07FF
+     - clock and PPS monitors
+     - ``clk_sys``
+   * - 0x0800 to 0x08FF
+     - DAC serial bus and PHY management
+     - ``clk_sys``
+   * - 0x1000 + 0x100 x s + 0x00 to 0x3F
+     - station s: rate tracker and delay line registers
+     - ``clk_bb``
    * - 0x1000 + 0x100 x s + 0x40 to 0xFF
      - station s: FM, combiner and upconverter registers
      - ``clk_bb``
@@ -247,10 +263,9 @@ ticks that its own section states.
 
 An access ends with ``rb_err`` and read data 0 in these cases:
 
-* The address is not word aligned or lies outside the blocks above. This
-  includes 0x0500 to 0x05FF, 0x0800 to 0x0FFF and the rate tracker blocks
-  (station offsets 0x00 to 0x3F), which are not yet wired. The error comes in the cycle after the
-  fabric takes the request.
+* The address is not word aligned or lies outside the blocks above, for
+  example in 0x0900 to 0x0FFF. The error comes in the cycle after the fabric
+  takes the request.
 * The block answers with an error, for example at an unlisted offset or on a
   write to a read-only register. Such a write changes nothing.
 * No answer has come 256 ``clk_sys`` cycles after the fabric took the

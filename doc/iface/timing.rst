@@ -459,31 +459,111 @@ and is not checked.
 DAC serial bus and PHY management
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-These pins have no unit in this image and are held at rest (pins at rest).
-A unit that drives them later must set every edge from ``clk_sys`` flops,
-many cycles apart, so the pins need no I/O register and are asynchronous to
-the rest of the image. The rates below are the ones that such a unit must
-use.
+The serial bus block drives these pins from ``clk_sys`` flops in the fabric
+and samples the inout pins with ``clk_sys`` flops, at the cycles of its frame
+tables (DAC serial bus and PHY management). The budget is therefore counted
+in ``clk_sys`` cycles, and the few nanoseconds of fabric routing matter only
+against the margins below, the smallest of which is 5 ns. The pins need no
+I/O register. The routes from the flops to
+the pads and from the pads to the sampling flops are not in the routed
+figures above, so the skew between two pins of one bus is taken as 5 ns at
+most and the route of a read bit from its pad to its flop as 5 ns at most
+(both assumed). Every DAC figure is assumed. The PHY figures are those of
+clause 22 and must be checked against the PHY chosen for the board.
 
-.. list-table:: Register-driven serial buses (ns)
+.. list-table:: DAC serial bus at 10 MHz (ns)
    :header-rows: 1
 
-   * - Bus
-     - Rate
-     - FPGA setup and hold at the device
-     - Read data
-   * - PHY management (``mdc_<p>``, ``mdio_<p>``)
-     - 2.5 MHz, ``clk_sys`` / 40
-     - ``mdio`` changes 200 ns before and 200 ns after each rising ``mdc``
-       edge, against 10 ns and 10 ns required by the PHY
-     - the PHY drives ``mdio`` 0 ns to 300 ns after the rising edge, and
-       the FPGA samples it 390 ns after that edge, 90 ns of margin
-   * - DAC serial bus (``dac_spi_*``)
-     - 10 MHz, ``clk_sys`` / 10
-     - ``sdio`` changes on the falling ``sclk`` edge, 50 ns each side of the
-       rising edge, against 5 ns and 5 ns (assumed) for the DAC
-     - the DAC drives ``sdio`` within 20 ns (assumed) of the falling edge,
-       and the FPGA samples it 10 ns before the next falling edge
+   * - Item
+     - Given by the FPGA
+     - Required by the DAC (assumed)
+     - Margin
+   * - ``dac_spi_sclk`` high and low
+     - 50 and 50, less 5 of skew
+     - 20 and 20
+     - 25
+   * - ``dac_spi_sdio`` setup to the rising edge
+     - 50, less 5 of skew
+     - 5
+     - 40
+   * - ``dac_spi_sdio`` hold after the rising edge
+     - 50, and 40 for the last instruction bit of a read, less 5 of skew
+     - 5
+     - 30
+   * - Select setup to the first rising edge
+     - 50, less 5 of skew
+     - 5
+     - 40
+   * - Select hold after the last rising edge
+     - 150, less 5 of skew
+     - 5
+     - 140
+   * - Select high between frames
+     - 110 or more
+     - 20
+     - 90
+   * - Read bit valid at the FPGA flop, from the falling edge at the pin
+     - sampled 90 after the edge, less 5 of skew and 5 of route
+     - the DAC drives within 20
+     - 60
+   * - Read bit held at the FPGA flop, to the next falling edge at the pin
+     - sampled 10 before the edge, and the DAC changes after it
+     - output hold 0 or more
+     - 10 or more
+   * - FPGA releases ``dac_spi_sdio`` before the DAC drives it
+     - released 10 before the falling edge, less 5 of skew
+     - the DAC drives from the edge
+     - 5
+   * - DAC releases ``dac_spi_sdio`` before the FPGA drives it again
+     - drives again 110 or more after the select rises
+     - the DAC releases within 20 of the select
+     - 90
+
+.. list-table:: PHY management at 2.5 MHz (ns)
+   :header-rows: 1
+
+   * - Item
+     - Given by the FPGA
+     - Required by clause 22
+     - Margin
+   * - ``mdc_<p>`` high and low, and period
+     - 200 and 200, less 5 of skew, and 400
+     - 160 and 160, and 400
+     - 35, and 0
+   * - ``mdio_<p>`` setup to the rising edge
+     - 200, less 5 of skew
+     - 10
+     - 185
+   * - ``mdio_<p>`` hold after the rising edge
+     - 200, less 5 of skew
+     - 10
+     - 185
+   * - Read bit valid at the FPGA flop, from the rising edge at the pin
+     - sampled 390 after the edge, less 5 of skew and 5 of route
+     - the PHY drives within 300
+     - 80
+   * - Read bit held at the FPGA flop, to the next rising edge at the pin
+     - sampled 10 before the edge, and the PHY changes after it
+     - output hold 0 or more
+     - 10 or more
+   * - FPGA releases ``mdio_<p>`` before the PHY drives the turnaround
+     - released 200 before the rising edge of bit 46
+     - the PHY drives from that edge
+     - 200
+   * - PHY releases ``mdio_<p>`` before the FPGA drives it again
+     - drives again 610 or more after the last rising edge
+     - the PHY releases within 300 of that edge
+     - 310
+
+The read hold rows hold whatever the routes are, because the device changes
+its output only after the clock edge that the FPGA sends, and every route
+delays that change further. The release of ``dac_spi_sdio`` has the smallest
+margin: the enable falls one cycle before ``dac_spi_sclk``, and only the skew
+between the two paths to their pads can eat the 10 ns between them. If the
+DAC chosen for the board drives ``dac_spi_sdio`` before its falling edge, the
+two drivers meet for that time. ``mdc_<p>`` runs exactly at the 400 ns period
+of clause 22, the fastest that the clause allows, and its high and low times
+keep 35 ns of margin.
 
 Static pins
 ~~~~~~~~~~~

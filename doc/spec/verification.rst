@@ -506,6 +506,36 @@ target.
 The self-check also aligns words with a known delay of 37 periods and must
 count exactly one changed word.
 
+Serial bus bench
+~~~~~~~~~~~~~~~~
+
+``make test-serial`` runs ``serial_regs`` in Icarus with a model of each
+DAC serial port and each PHY management port on its pins
+(``sim/serial``), pulled up as on the board. The models decode every frame
+bit by bit, answer reads from their own registers and fail on a setup, hold,
+clock width or protocol fault against the device figures of the interface
+timing section. The bench also compares every pin and the busy flag, in
+every ``clk_sys`` cycle of every frame, with the frame tables of the
+interface document. It fails when the FPGA and a device drive one pin at
+once, when two selects are low together and when ``dac_spi_sclk`` moves with
+no select low.
+
+The cases write and read each DAC and both PHYs, read the identifier
+registers and an address without a PHY, and move the time at which the
+device's data settle to 89 ns and 91 ns after the DAC's falling edge and to
+389 ns and 391 ns after the PHY's rising edge, so that the data are taken in
+the first case and not in the second. They send commands and data reads to
+a busy master, also in the cycle in which busy clears and the one after it,
+cut frames with ``rst_sys`` in the instruction, after the last rising edge,
+in the read data and in the preamble, make an access in the first cycle
+after each reset, and finish with 150 random commands on all three masters at
+once. Each run prints one line for each of its 23 check names. The target
+runs seeds 1 to 3 and then five planted faults in copies of the RTL
+(``tests/cases/serial/plants.txt``), each of which must fail its named check.
+
+The top-level testbench carries the same models on the pins of
+``exciter_top`` and checks at the end of every case that they saw no fault.
+
 Four-state run
 ~~~~~~~~~~~~~~
 
@@ -686,6 +716,10 @@ Results
        toggle points, over 22 data files of f6b514a. drift-plus,
        drift-minus and carriers-640 had not finished
      - 2026-12-22-tb-coverage-release
+   * - Serial bus bench
+     - 23 check names pass on seeds 1 to 3, and each of the five planted
+       faults fails its check
+     - 2026-12-23-serial-masters
    * - Four-state run
      - 20 checks pass, no unknown output after the resets
      - 2026-12-21-tb-fourstate
