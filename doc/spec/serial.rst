@@ -75,7 +75,10 @@ frame after a reset is framed correctly in both devices.
 Sizes
 ~~~~~
 
-Out of context the block takes about 430 LUT4 and 340 flip-flops and meets
-``clk_sys`` with a wide margin (``make ooc-serial``). The DAC master takes
-66 LUT4 and each management master 100 LUT4. The rest is the register
-decode and the read multiplexer of nine registers.
+Out of context the block takes 429 LUT4 and 337 flip-flops and reaches
+217.7 to 219.8 MHz on three seeds against the ``clk_sys`` target of 133 MHz
+(``make ooc-serial``, run record 2026-12-23-serial-masters). Synthesized
+alone, the DAC master takes 66 LUT4 and each management master 100 LUT4. The
+rest is the register decode and the read multiplexer of nine registers. In
+the image, synthesis finds 217 more LUT sites by the flow's count and 339
+more flip-flops than on the release RTL.

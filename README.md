@@ -102,7 +102,8 @@ from a clean clone with an empty home and the system's Python first on the
 path on 5111d55 (1,186 s) and on 1775188 (937 s), both beside the netlist
 smoke case of the release run, and on 5eb49d8 (1,066 s), which gives
 `.ci/run` one apt function for both of its apt steps; the commits after
-5eb49d8 change only this README.
+5eb49d8 change only this README. The DAC serial bus and PHY management block
+that follows adds RTL, which no release run has used (known issues).
 
 ### Met
 
@@ -120,6 +121,7 @@ smoke case of the release run, and on 5eb49d8 (1,066 s), which gives
 | Delay path, full length at the real second | Four stations at 10 s (480,000 samples) for 11.2 s: SRAM_ACCESSES 384,000 in a second with full lines, 537,599 outputs per station equal to the reference, no late, missed, stale or unwritten word played, 0 SRAM model errors (RTL of ff5cc93, before the hole fix, which changes nothing without a missed write) | 586fe15 | runs/2026-12-21-dly-full-length.md |
 | Delay path, out of context | SRAM controller and arbiter 178.5 to 191.7 MHz against 133; one station (tracker, delay line, registers) 93.4 to 97.2 MHz against 82 | 470ae61 | runs/2026-12-21-dly-ooc.md |
 | Control unit | Specification bench: 34 cases, 106 checks, each of the 177 check names failing under one of 71 planted faults; top-level `capture` equal to the model in all 12,288 combined-sum and IF words; `oscillator-stop` reads and clears the monitor alarms; out of context `clk_sys` 150.6 and `clk_bb` 182.2 MHz or more, 2,814 LUT sites, 24 EBR | 2b06f1a, d8fa189 | runs/2026-12-21-ctl-tests.md, runs/2026-12-21-ctl-ooc.md |
+| DAC serial bus and PHY management, unit | `serial_regs` at 0x0800 drives the DAC bus (10 MHz, 16-bit instruction and one byte, the frame assumed for the DAC) and both clause 22 buses (2.5 MHz). Unit bench: 23 check names on seeds 1 to 3, every pin compared with the frame tables in every cycle, sampling points placed between 89 and 91 ns and between 389 and 391 ns, resets in mid-frame and accesses in the first cycle after them; five planted faults caught. Out of context 217.7 to 219.8 MHz against 133, 429 LUT4; the image grows by 217 LUT sites. CI cases, four-state run, synthesis and pack pass with it | 8e56f28, ada5c3c | runs/2026-12-23-serial-masters.md |
 | Monitor alarm clears, Ethernet summary and build version | A write of 1 clears only what the last read of MONITOR_ALARMS showed (review row B10). Control bench on a2a3bfc: 35 cases, each of the 193 check names failing under one of 74 planted faults; `clear-meet` keeps 16 of 16 missed edges sent 1 to 16 `clk_bb` cycles after the write (12 of 16 on the old monitor) and the edge between read and write (lost on the old monitor); `summary` walks ALARM_SUMMARY [29:20]; BUILD_INFO reads 0x01007401; the top-level smoke case (seed 2, 52 checks on 34b4e90) reads version 1.0 and finds the summary's backup bits equal to the scheduler status | a2a3bfc, 34b4e90 | runs/2026-12-22-alarm-clear.md |
 | Station configuration across a `clk_bb` reset | With the delay path in, release cases `reset-bb` (49 checks) and `restart-reference` (54 checks), and `reset-bb` with seed 1, match the model on every DAC word of all four stations after the restart, with delay 8 periods, spread 0.000 periods and no register written after the restart; the pulls, tracker output and FM input of every station equal the model; mirror bench 99 checks with two planted faults caught; out of context 135.8 to 141.3 MHz, 268 LUT, 1 EBR | 3a93568, 68015fe, 250ab7d | runs/2026-12-21-top-restart-fix.md, runs/2026-12-21-cfg-top-cases.md, runs/2026-12-21-cfg-unit.md |
 | Label written while `clk_bb` is down with an empty keeper (review row C1) | Release case `label-empty-keeper`: after both PLLs lose lock and the oscillator returns first, the host writes label 1003 while the keeper is empty and `clk_bb` is still in reset. The label reaches `clk_bb` 9 cycles after `rst_bb` ends, the time base holds it, the datapath starts at second 1,006 and every DAC word of all four stations equals the model (44 checks). A copy whose time base is held in reset until `cfg_loaded` fails the case: the time base never holds the label and the datapath starts at second 3 | 43944c0 | runs/2026-12-22-config-cases.md |
@@ -153,6 +155,7 @@ smoke case of the release run, and on 5eb49d8 (1,066 s), which gives
 | Item | State and reason |
 | --- | --- |
 | Place-and-route wall-clock limit | In the release run of 1c95cd4 the flow's limit on a seed was 7,200 s of wall time; the committed seed 4 ended 154 s inside it, and only after the other busy stages of the run had been stopped by hand for 317 s; its router took 4,837 s against 4,021 s for the same work in the run of 9b14ccb, at a full share of a core, so the run's own long simulations slowed it (inferred from the router's progress with and without them). `make release` left alone could therefore have failed the committed seed on this limit. The head raises it to 10,800 s (half again the seed's longest time); no full run has used that limit yet, and a limit on processor time or place and route before the long simulations were not tried (runs/2026-12-23-release.md) |
+| DAC serial bus and PHY management | No top-level case sends a DAC or management frame yet; the testbench carries passive models of both devices on the pins, and every CI case finds them idle and without a fault. The block has not been placed and routed in the image, so the routed delays of its pins are unknown and the budget assumes 5 ns of skew and route; line coverage was not measured again with its lines. The DAC frame and every DAC figure are assumed until a DAC is chosen, and no board was tried (runs/2026-12-23-serial-masters.md) |
 | Place-and-route margins | The bar is met on 9b14ccb and again, with the same routed seeds, on 1c95cd4. `clk_sys` of the committed seed has 5.1 % margin, just above the 5 % aim, on the bridge's `same_session` compare (6.85 of 9.51 ns routing), and `clk_bb` 13.0 % on the time base's start decision to the upconverter of station 0 (12.74 of 14.40 ns routing); neither path was pipelined. (runs/2026-12-22-release-head.md, runs/2026-12-23-release.md) |
 | Ethernet `clk_sys` out of context | It meets its 133 MHz aim in the release runs of 9b14ccb and 1c95cd4, but seed 3 only by 0.98 MHz (133.98 MHz in both); the same target gave 138.99 to 142.19 MHz on 3dc7f58, whose only later RTL change is in the `clk_tx` domain, and the difference was not traced (runs/2026-12-22-release-head.md) |
 | Transmit path limits | `net_tx_mac` needs the 14 bytes of the Ethernet header: a length word of 1 sends 2,061 bytes and reads past its frame, which no producer writes (the framer writes 42 to 1,514 bytes), and the unit bench starts at 14. A `clk_sys` reset that arrives in the last few `clk_tx` cycles before a waiting reply is taken can still let that reply go out whole, because the read side stops offering frames only from the third read clock; `reply_sys_reset` resets only inside a frame. A reply that a `clk_sys` reset empties from the transmit FIFO is in no counter, because the port counters clear with that reset; the interface document now says so, read from the RTL, and no case reads `DROP_REPLY` across that reset |
