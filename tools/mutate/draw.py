@@ -16,7 +16,9 @@ FIELDS = ["id", "file", "operator", "original", "before", "after", "mutated", "c
 CHECKS = [("rtl/common/", "test-common"), ("constraints/", "pins"), ("mk/", "flow-settings"),
           ("rtl/fm/", "make:test-fm-unit"), ("rtl/comb/", "make:test-comb-unit"), ("rtl/sbg/", "make:test-sbg"),
           ("rtl/upc/", "make:test-upc"), ("rtl/time/", "make:test-time"), ("rtl/dly/", "make:test-dly-unit"),
-          ("rtl/ctl/", "make:test-ctl"), ("rtl/top/cfg_", "make:test-cfg"), ("rtl/", "lint")]
+          ("rtl/ctl/", "make:test-ctl"), ("rtl/top/cfg_", "make:test-cfg"),
+          ("rtl/sched/", "make:test-sched"), ("rtl/net/", "make:test-net"), ("rtl/serial/", "make:test-serial"),
+          ("rtl/top/station_regs", "make:test-fabric"), ("rtl/", "lint")]
 
 
 def neighbours(lines, index, step):
