@@ -690,3 +690,44 @@ the main path was in. They follow the same form.
      - ``make test-net-tx-mac`` (lengths 14 to 1,514 bytes) and
        ``reply_sys_reset`` of ``make test-net``, which also fails on a copy
        with ``read_busy`` tied low.
+
+Review of the subcarrier plan
+-----------------------------
+
+The auxiliary subcarrier of the next release changes the architecture, so its
+plan was reviewed in the same way before its RTL. One of its findings holds
+for release 1.0 as well, and its fix went into the scheduler ahead of the
+subcarrier.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - A2
+     - The audio of one station stops for 0.5 s while its carriers keep
+       arriving. Carrier packets count as port activity, so the station is
+       never lost and keeps its audio anchor. The first audio packet back
+       lies 200 packets from the anchor, beyond the limit of 16, and is
+       counted as malformed, like every packet after it, so the audio never
+       returns. Any audio outage above 40 ms with the carriers flowing does
+       the same.
+     - High
+     - Each station counts the silence of its audio like that of a port.
+       Once it exceeds ``STALL_TIME`` and the audio reader conceals, the
+       station drops its anchor and stops its audio and pull readers, and
+       the next audio packet becomes the anchor as at a start (specification,
+       stream scheduler, audio stall). Waiting for the concealment lets a
+       packet sent with a lead above the stall time play out.
+     - Unit case ``audio_stall_return`` of ``make test-sched`` (0.5 s and
+       50 ms outages, the second with a 9.5 ms lead): on the old rule 80
+       packets malformed and 2,306 of 7,012 samples played, with the fix
+       every sample. A copy that drops the anchor at the stall time without
+       waiting for the concealment plays 6,892. Top-level ``audio-stall``
+       (CI, 14.9 ms) and ``audio-return`` (release, 50.1 ms) fail on the old
+       rule with the audio of station 2 never back, and pass with the fix,
+       every DAC word equal to the model (run record 2026-12-23-audio-stall).

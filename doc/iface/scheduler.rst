@@ -111,7 +111,10 @@ Audio
 = 640. The readers count audio periods from ``time_start``, so this holds
 because the time base starts at T = 0. A station without a stream presents zero. A station that loses its
 stream ramps to zero over 48 samples and stays at zero, and the ramp back up
-also takes 48 samples. The samples are the audio of station time, with one
+also takes 48 samples. The same holds for a station whose audio alone stops
+while its carriers or RDS still arrive. Once that audio has been silent for
+the stall time, the station forgets its audio placement, and the first audio
+packet back plays from its own presentation time, however long the gap. The samples are the audio of station time, with one
 sample repeated or skipped at a packet boundary when the studio clock drifts
 by half a sample. Use these outputs to drive the FM composite while no rate
 tracker is fitted. With a rate tracker, connect its pull port instead.
@@ -135,8 +138,8 @@ station must not pull again before its answer.
      - When
      - Stamp
    * - 0
-     - the station has no stream (never started, lost, or the time base
-       stopped)
+     - the station has no stream (never started, lost, audio silent for the
+       stall time, or the time base stopped)
      - undefined
    * - 1
      - the slot of the sample is not complete at the pull
@@ -202,7 +205,8 @@ with ``bbr_err``.
      - RO
      - 0x01010101
      - byte s for station s: [0] lost, [1] active port (1 backup), [2]
-       reader running, [3] concealing
+       reader running (low before the first audio packet, while lost and
+       after an audio stall), [3] concealing
    * - 0x10
      - ``ACCEPTED``
      - RO

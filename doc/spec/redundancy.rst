@@ -33,6 +33,10 @@ You can rely on the following behaviour of the jitter buffers.
 * Entering the lost state clears every slot of the station and drops the
   packet of that station being written, together with its pending memory
   write. The station returns with the first packet accepted afterwards.
+* Carrier and RDS packets keep a station out of the lost state. When its
+  audio alone has been silent for the stall time and its reader has played
+  out what it holds, the station drops its audio anchor and stops its
+  readers, and the next audio packet starts them as at a start.
 
 Register rules
 ~~~~~~~~~~~~~~
@@ -120,7 +124,8 @@ What the models leave out
    * - ``ports.m``
      - two slots, two packets in flight per port, stall time of two
        packets
-     - drift and the rounding of timestamp gaps, carrier halves, RDS
+     - drift and the rounding of timestamp gaps, carrier halves, RDS, the
+       audio stall
    * - ``replay.m``
      - two or three sessions, three requests each, window and cache of two
        entries, two requests and one reply in flight per port, one reset

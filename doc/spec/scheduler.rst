@@ -123,9 +123,9 @@ one sample at a packet boundary whenever drift moves the studio timestamps by
 more than half a sample against the reader, about once a second at 20 ppm.
 The offset of that decision is kept as ``audio_error`` for the rate tracker.
 
-At a start or a return, the reader begins with the first packet accepted. It
-waits, muted, until that packet's start time. An earlier packet that arrives
-later is stored but never played.
+At a start, a return or after an audio stall, the reader begins with the
+first packet accepted. It waits, muted, until that packet's start time. An
+earlier packet that arrives later is stored but never played.
 
 Pull reader
 ~~~~~~~~~~~
@@ -140,8 +140,8 @@ leaves. The memory read of a pull never falls in a cycle in which the audio
 reader reads, which is why a pull waits while the audio reader is at its
 memory step.
 
-A pull reader starts at the first packet accepted after a start or a return,
-like the audio reader. Until its first pull finds that packet's slot
+A pull reader starts at the first packet accepted after a start, a return or
+an audio stall, like the audio reader. Until its first pull finds that packet's slot
 complete or empty, a pull that finds the slot still being written answers
 status 0 and leaves the reader where it is. The packet is then on its way,
 and with its lead it is far ahead of its deadline, so taking sample 0 as
@@ -191,6 +191,58 @@ between ``STALL_TIME`` and ``STALL_TIME`` + 1 ms after the last packet.
 After ``rst_bb``, and while ``time_running`` is low, every station is lost and
 every packet is late. A station leaves the lost state with its first accepted
 or duplicate packet after the start.
+
+Audio stall
+~~~~~~~~~~~
+
+Carrier and RDS packets keep a station out of the lost state, but they carry
+no audio placement. Each station therefore also counts the silence of its
+audio, in whole milliseconds from its last accepted or duplicate audio packet
+of either port, saturating at 31, in the same way as the port counts. The
+audio has stalled once the count exceeds ``STALL_TIME`` while the audio reader
+conceals, that is, while it plays a packet that was missing at its deadline.
+In the first cycle in which both hold, the station drops its audio anchor,
+and in the next cycle its audio reader and its pull reader stop. The slots,
+the carriers, the RDS order and the port state are left as they are, and the
+lost state is not entered.
+
+The next audio packet accepted then becomes the anchor with the number after
+the last one, as at a start, and starts both readers. Its presentation time
+is still ahead of station time by at least the audio late limit, so the
+audio reader waits, muted, until that time and ramps up over 48 samples from
+the first sample of the packet. The pull reader answers status 0 until the
+stall ends, and then starts at the same packet.
+
+Without this rule the anchor would stay at the last packet before the
+silence. After more than 16 packets (40 ms) of silence, every packet back
+would have a rounded gap above 16 packets and be counted as malformed, and
+the audio would never return while the carriers kept the station on the air.
+
+.. list-table:: Audio stall timing
+   :header-rows: 1
+
+   * - Case
+     - Outcome
+   * - audio reader already concealing when the count passes ``STALL_TIME``
+     - anchor dropped between ``STALL_TIME`` and ``STALL_TIME`` + 1 ms after
+       the last audio packet
+   * - audio reader still playing buffered packets then (a lead above about
+       ``STALL_TIME`` less one packet)
+     - anchor dropped at the deadline of the first missing packet, so every
+       buffered packet plays out
+   * - audio packet back before the anchor is dropped
+     - placed against the anchor, and the audio continues without a restart
+   * - audio packet judged in the cycle of the drop or in the cycle after it
+     - stored but not played, and the next audio packet starts the readers
+   * - lost state entered in the same cycle
+     - the lost state clears the station as well
+   * - station without an audio stream
+     - nothing happens, because no anchor is held
+
+The audio output through a stall is the same as through concealment, a ramp
+to zero over 48 samples from the last good sample. ``STATUS`` shows the
+readers stopped ([2] and [3] low) from the cycle after the drop until the
+audio returns.
 
 Resets
 ~~~~~~

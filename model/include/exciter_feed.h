@@ -29,7 +29,10 @@ public:
     SchedFeed(int64_t ticks_per_second, std::vector<StreamPacket> packets);
 
     // Run the cycles before the start, with station time valid but not running
-    void prime(int64_t from_tick, int64_t start_tick);
+    // The millisecond count of the scheduler starts at its reset, so a chain
+    // that starts the model later gives a tick at which the RTL's count
+    // strobes, or -1 to start the count at from_tick.
+    void prime(int64_t from_tick, int64_t start_tick, int64_t ms_strobe_tick = -1);
 
     TickFeed tick(int64_t n, uint8_t rds_ready, uint8_t pull_request) override;
     bool carrier(int station, uint32_t symbol, int position, uint32_t& word) override;

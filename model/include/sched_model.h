@@ -84,6 +84,10 @@ public:
     void reset();
     SchedOutputs cycle(const SchedInputs& in);
 
+    // Put the millisecond count of the cycle of tick n in step with a count
+    // whose millisecond strobe is high in the cycle of tick strobe_tick
+    void align_ms(int64_t n, int64_t strobe_tick);
+
     uint32_t counter(int index) const { return counter_[index]; }
     uint32_t stall_ms() const { return stall_ms_; }
     uint32_t site_id() const { return site_id_; }
@@ -136,9 +140,12 @@ private:
     uint8_t rds_write_valid_ = 0;
     uint32_t rds_write_block_ = 0;
     std::array<uint8_t, 2> heard_{};
+    uint8_t heard_audio_ = 0;
     uint32_t ms_count_ = 0;
     bool ms_tick_ = false;
     std::array<std::array<uint32_t, 2>, kSchedStations> age_{};
+    std::array<uint32_t, kSchedStations> audio_age_{};
+    uint8_t audio_stop_ = 0;
     uint8_t active_port_ = 0, station_lost_ = 0xF, clear_station_ = 0;
 
     // sched_audio

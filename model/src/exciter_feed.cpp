@@ -15,8 +15,9 @@ SchedFeed::SchedFeed(int64_t ticks_per_second, std::vector<StreamPacket> packets
     for (const StreamPacket& packet : packets_) taken_.emplace_back(packet.words.size(), -1);
 }
 
-void SchedFeed::prime(int64_t from_tick, int64_t start_tick) {
+void SchedFeed::prime(int64_t from_tick, int64_t start_tick, int64_t ms_strobe_tick) {
     start_tick_ = start_tick;
+    if (ms_strobe_tick >= 0) live_.model.align_ms(from_tick, ms_strobe_tick);
     for (int64_t n = from_tick; n < start_tick; n++) cycle(live_, n, false, false, 0xF, 0);
 }
 

@@ -56,6 +56,7 @@ void SchedModel::reset_stream() {
     carrier_claim_en_ = carrier_write_en_ = carrier_done_en_ = false;
     rds_write_valid_ = 0;
     heard_ = {0, 0};
+    heard_audio_ = 0;
     anchor_valid_.fill(false);
     anchor_tag_.fill(0);
     anchor_s_.fill(0);
@@ -65,6 +66,8 @@ void SchedModel::reset_stream() {
     ms_count_ = 0;
     ms_tick_ = false;
     for (auto& ages : age_) ages = {31, 31};
+    audio_age_.fill(31);
+    audio_stop_ = 0;
     active_port_ = 0;
     station_lost_ = 0xF;
     clear_station_ = 0;
@@ -92,6 +95,13 @@ void SchedModel::reset_audio() {
     pull_index_.fill(0);
     pull_start_s_.fill(0);
     pull_start_t_.fill(0);
+}
+
+void SchedModel::align_ms(int64_t n, int64_t strobe_tick) {
+    const int64_t period = config_.ms_ticks;
+    const int64_t count = ((n - strobe_tick) % period + period) % period;
+    ms_count_ = uint32_t(count);
+    ms_tick_ = count == 0;
 }
 
 void SchedModel::write_register(uint32_t offset, uint32_t value, bool& error) {
@@ -195,6 +205,13 @@ SchedOutputs SchedModel::cycle(const SchedInputs& in) {
     const bool final_word = payload_index_ + header_words + 1 == count_;
     const uint8_t clear_now = clear_station_;
     const bool drop_current = accepted_ && ((clear_now >> station) & 1);
+
+    // Audio silent for the stall time whose reader has played out what it holds
+    const uint8_t stop_now = audio_stop_;
+    uint8_t audio_drop = 0;
+    for (int s = 0; s < kSchedStations; s++)
+        if (audio_age_[s] > stall_ms_ && ((out.concealing >> s) & 1) && anchor_valid_[s])
+            audio_drop |= uint8_t(1 << s);
 
     // Pull reader, served one pull at a time
     const Step step_now = step_;
@@ -316,7 +333,7 @@ SchedOutputs SchedModel::cycle(const SchedInputs& in) {
                 pull_arm_held_ = false;
             }
             for (int s = 0; s < kSchedStations; s++)
-                if ((clear_now >> s) & 1) pull_running_[s] = false;
+                if (((clear_now | stop_now) >> s) & 1) pull_running_[s] = false;
         }
         pull_enable_ = running ? next_enable : 0;
         pull_answer_ = running ? next_answer : 0;
@@ -479,7 +496,7 @@ SchedOutputs SchedModel::cycle(const SchedInputs& in) {
                 }
             }
             for (int s = 0; s < kSchedStations; s++)
-                if ((clear_station_ >> s) & 1) {
+                if (((clear_station_ | stop_now) >> s) & 1) {
                     reader_[s].running = false;
                     reader_[s].good = false;
                 }
@@ -565,17 +582,22 @@ SchedOutputs SchedModel::cycle(const SchedInputs& in) {
         const std::array<uint8_t, 2> heard = heard_;
         if (!running) {
             for (auto& ages : age_) ages = {31, 31};
+            audio_age_.fill(31);
+            audio_stop_ = 0;
             active_port_ = 0;
             station_lost_ = 0xF;
             clear_station_ = 0xF;
         } else {
             uint8_t next_clear = 0;
+            audio_stop_ = audio_drop;
             for (int s = 0; s < kSchedStations; s++) {
                 const std::array<uint32_t, 2> age = age_[s];
                 for (int p = 0; p < 2; p++) {
                     if ((heard[p] >> s) & 1) age_[s][p] = 0;
                     else if (ms_tick_ && age[p] != 31) age_[s][p] = age[p] + 1;
                 }
+                if ((heard_audio_ >> s) & 1) audio_age_[s] = 0;
+                else if (ms_tick_ && audio_age_[s] != 31) audio_age_[s]++;
                 const bool lost = (station_lost_ >> s) & 1;
                 const int active = (active_port_ >> s) & 1;
                 const bool silent[2] = {age[0] > stall_ms_, age[1] > stall_ms_};
@@ -602,6 +624,7 @@ SchedOutputs SchedModel::cycle(const SchedInputs& in) {
     bool next_carrier_claim = false, next_carrier_write = false, next_carrier_done = false;
     uint8_t next_rds_valid = 0;
     std::array<uint8_t, 2> next_heard{0, 0};
+    uint8_t next_heard_audio = 0;
 
     switch (state_) {
     case State::Descriptor:
@@ -693,6 +716,7 @@ SchedOutputs SchedModel::cycle(const SchedInputs& in) {
         } else if (is_audio ? audio_duplicate : carrier_duplicate) {
             next_count_event |= 1u << kCountDuplicate;
             next_heard[port_] |= uint8_t(1 << station);
+            if (is_audio) next_heard_audio |= uint8_t(1 << station);
             state_ = State::Skip;
         } else {
             next_count_event |= 1u << kCountAccepted;
@@ -700,6 +724,7 @@ SchedOutputs SchedModel::cycle(const SchedInputs& in) {
             accepted_ = true;
             state_ = State::Payload;
             if (is_audio) {
+                next_heard_audio |= uint8_t(1 << station);
                 next_audio_claim = true;
                 next_audio_arm = !((reader_running >> station) & 1);
                 anchor_valid_[station] = true;
@@ -796,11 +821,13 @@ SchedOutputs SchedModel::cycle(const SchedInputs& in) {
     }
     }
 
-    for (int s = 0; s < kSchedStations; s++)
+    for (int s = 0; s < kSchedStations; s++) {
         if ((clear_now >> s) & 1) {
             anchor_valid_[s] = false;
             rds_valid_[s] = false;
         }
+        if ((audio_drop >> s) & 1) anchor_valid_[s] = false;
+    }
 
     // Registered strobes
     count_event_ = next_count_event;
@@ -813,6 +840,7 @@ SchedOutputs SchedModel::cycle(const SchedInputs& in) {
     carrier_done_en_ = next_carrier_done;
     rds_write_valid_ = next_rds_valid;
     heard_ = next_heard;
+    heard_audio_ = next_heard_audio;
     return out;
 }
 

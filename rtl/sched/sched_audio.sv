@@ -43,6 +43,7 @@ module sched_audio
     input  wire         [25:0] arm_ticks,
 
     input  wire          [3:0] clear,
+    input  wire          [3:0] stop,
 
     output logic         [3:0] reader_running,
     output logic         [3:0] concealing,
@@ -466,7 +467,7 @@ module sched_audio
             end
 
             for (int s = 0; s < STATIONS; s++)
-                if (clear[s]) begin
+                if (clear[s] || stop[s]) begin
                     running[s] <= 1'b0;
                     good[s]    <= 1'b0;
                 end
@@ -665,7 +666,7 @@ module sched_audio
                 pull_first[arm_target]   <= 1'b1;
             end
             for (int s = 0; s < STATIONS; s++)
-                if (clear[s]) pull_running[s] <= 1'b0;
+                if (clear[s] || stop[s]) pull_running[s] <= 1'b0;
         end
     end
 

@@ -37,6 +37,8 @@ module sched_stream
     output logic        audio_done_full,
     output logic        audio_arm_en,
     input  wire   [3:0] reader_running,
+    input  wire   [3:0] concealing,
+    output logic  [3:0] audio_stop,
 
     // carrier buffers
     output logic [31:0] carrier_symbol,
@@ -164,6 +166,12 @@ module sched_stream
     wire carrier_duplicate = carrier_look_match && half_status != EMPTY;
 
     logic [1:0][3:0] heard;
+    logic      [3:0] heard_audio;
+
+    // Drop the anchor of audio that has gone silent, once its reader has
+    // played out what it holds
+    logic [STATIONS-1:0] audio_silent;
+    wire  [STATIONS-1:0] audio_drop = audio_silent & concealing & anchor_valid;
 
     wire final_word = 16'(payload_index) + 16'(header_words) + 16'd1 == count;
 
@@ -187,6 +195,7 @@ module sched_stream
             rds_write_valid  <= '0;
             heard[0]         <= '0;
             heard[1]         <= '0;
+            heard_audio      <= '0;
             for (int s = 0; s < STATIONS; s++) begin
                 anchor_valid[s] <= 1'b0;
                 anchor_tag[s]   <= '0;
@@ -207,6 +216,7 @@ module sched_stream
             rds_write_valid  <= '0;
             heard[0]         <= '0;
             heard[1]         <= '0;
+            heard_audio      <= '0;
 
             case (state)
                 DESCRIPTOR: begin
@@ -308,6 +318,7 @@ module sched_stream
                     end else if (is_audio ? audio_duplicate : carrier_duplicate) begin
                         count_event[COUNT_DUPLICATE] <= 1'b1;
                         heard[port][station] <= 1'b1;
+                        heard_audio[station] <= is_audio;
                         state <= SKIP;
                     end else begin
                         count_event[COUNT_ACCEPTED] <= 1'b1;
@@ -315,6 +326,7 @@ module sched_stream
                         accepted <= 1'b1;
                         state    <= PAYLOAD;
                         if (is_audio) begin
+                            heard_audio[station] <= 1'b1;
                             audio_claim_en       <= 1'b1;
                             audio_arm_en         <= !reader_running[station];
                             anchor_valid[station] <= 1'b1;
@@ -410,12 +422,14 @@ module sched_stream
                 default: state <= DESCRIPTOR;
             endcase
 
-            // Forget the placement of a cleared station
-            for (int s = 0; s < STATIONS; s++)
+            // Forget the placement of a cleared or stalled station
+            for (int s = 0; s < STATIONS; s++) begin
                 if (clear_station[s]) begin
                     anchor_valid[s] <= 1'b0;
                     rds_valid[s]    <= 1'b0;
                 end
+                if (audio_drop[s]) anchor_valid[s] <= 1'b0;
+            end
         end
     end
 
@@ -435,18 +449,21 @@ module sched_stream
         end
     end
 
-    // Silence timers of both ports
+    // Silence timers of both ports and of the audio
     logic [15:0] ms_count;
     logic        ms_tick;
     logic [STATIONS-1:0][1:0][4:0] age;
     logic [STATIONS-1:0][1:0]      silent;
+    logic [STATIONS-1:0][4:0]      audio_age;
 
     // Count whole milliseconds after the one in which the packet came, so a
     // port is silent no earlier than the stall time after its last packet
     always_comb begin
-        for (int s = 0; s < STATIONS; s++)
+        for (int s = 0; s < STATIONS; s++) begin
             for (int p = 0; p < 2; p++)
                 silent[s][p] = age[s][p] > {1'b0, stall_ms};
+            audio_silent[s] = audio_age[s] > {1'b0, stall_ms};
+        end
     end
 
     always_ff @(posedge clk) begin
@@ -464,17 +481,22 @@ module sched_stream
             for (int s = 0; s < STATIONS; s++) begin
                 age[s][0]      <= 5'h1F;
                 age[s][1]      <= 5'h1F;
+                audio_age[s]   <= 5'h1F;
                 active_port[s] <= 1'b0;
                 station_lost[s] <= 1'b1;
             end
             clear_station <= rst ? 4'b0000 : 4'b1111;
+            audio_stop    <= '0;
         end else begin
             clear_station <= '0;
+            audio_stop    <= audio_drop;
             for (int s = 0; s < STATIONS; s++) begin
                 for (int p = 0; p < 2; p++) begin
                     if (heard[p][s])                        age[s][p] <= '0;
                     else if (ms_tick && age[s][p] != 5'h1F) age[s][p] <= age[s][p] + 5'd1;
                 end
+                if (heard_audio[s])                        audio_age[s] <= '0;
+                else if (ms_tick && audio_age[s] != 5'h1F) audio_age[s] <= audio_age[s] + 5'd1;
 
                 // Enter the lost state when both ports stay silent
                 if (silent[s][0] && silent[s][1]) begin

@@ -63,6 +63,7 @@ module sched_top
     wire  [1:0] packet_station;
     wire  [3:0] clear_station;
     wire  [3:0] reader_running;
+    wire  [3:0] audio_stop;
     wire [COUNTERS-1:0] count_event;
 
     // Audio buffer wiring
@@ -122,6 +123,8 @@ module sched_top
         .audio_done_full       (audio_done_full),
         .audio_arm_en          (audio_arm_en),
         .reader_running        (reader_running),
+        .concealing            (concealing),
+        .audio_stop            (audio_stop),
         .carrier_symbol        (carrier_symbol),
         .carrier_half          (carrier_half),
         .carrier_look_match    (carrier_look_match),
@@ -170,6 +173,7 @@ module sched_top
         .arm_seconds    (audio_claim_seconds),
         .arm_ticks      (audio_claim_ticks),
         .clear          (clear_station),
+        .stop           (audio_stop),
         .reader_running (reader_running),
         .concealing     (concealing),
         .audio_valid    (audio_valid),

@@ -206,6 +206,9 @@ struct Scenario {
     std::vector<CrossingReset> crossing_resets;
     std::vector<SlotEpochs> slot_epochs;
 
+    // Ticks of the cycles in which the scheduler's millisecond strobe is high
+    std::vector<int64_t> ms_strobes;
+
     // Work that a case leaves until the run reaches a time, and its own
     // checks at the end
     double planner_fs = 0.0;
@@ -1152,6 +1155,205 @@ void case_slot_epochs(tb::Harness& harness) {
     standard_end(harness, kRestartWindowSeconds, kRestartEndSeconds, kStartSecond + 4);
 }
 
+// Supervision of the streams
+// The stall time counts milliseconds of 61,440 ticks, so these cases last
+// several short seconds after the fork.
+constexpr int kStallMs = 10;
+constexpr int64_t kMsTicks = 61440;
+constexpr uint16_t kSchedStatus = 0x0308;
+constexpr uint16_t kSchedMalformed = 0x0320;
+
+int64_t tick_at(int64_t time_fs) { return int64_t(std::floor((double(time_fs) - tick_fs(0)) / kTickFs)); }
+
+double ms_between(int64_t from_tick, int64_t to_tick) { return double(to_tick - from_tick) / double(kMsTicks); }
+
+// Bit of a probe at a time, from its last edge before it
+int bit_at(const std::string& name, int bit, int64_t time_fs) {
+    int value = 0;
+    for (const auto& [time, level] : scenario.edges[name])
+        if (time <= time_fs) value = level;
+    return value >> bit & 1;
+}
+
+// Times at which a bit of a probe changes to a level within a span
+std::vector<int64_t> bit_changes(const std::string& name, int bit, int level, int64_t from_fs, int64_t to_fs) {
+    std::vector<int64_t> times;
+    int previous = bit_at(name, bit, from_fs);
+    for (const auto& [time, value] : scenario.edges[name]) {
+        if (time <= from_fs || time > to_fs) continue;
+        const int now = value >> bit & 1;
+        if (now != previous && now == level) times.push_back(time);
+        previous = now;
+    }
+    return times;
+}
+
+// Descriptor tick, port and type of every stream packet that the scheduler
+// took for a station
+struct TakenPacket {
+    int64_t tick;
+    int port;
+    int type;
+};
+
+std::vector<TakenPacket> taken_packets(int station) {
+    std::vector<TakenPacket> packets;
+    for (size_t index = 0; index + 1 < scenario.stream_words.size(); index++) {
+        const StreamWord& descriptor = scenario.stream_words[index];
+        if (!descriptor.first) continue;
+        const uint32_t w0 = scenario.stream_words[index + 1].data;
+        if (int(w0 >> 24 & 0xF) == station)
+            packets.push_back({descriptor.tick, int(descriptor.data >> 31), int(w0 >> 28)});
+    }
+    return packets;
+}
+
+// Last packet of a station taken before a tick, from one port or both and
+// of one type or any
+int64_t last_packet_before(int station, int64_t tick, int port = -1, int type = -1) {
+    int64_t last = -1;
+    for (const TakenPacket& packet : taken_packets(station))
+        if (packet.tick < tick && (port < 0 || packet.port == port) && (type < 0 || packet.type == type))
+            last = packet.tick;
+    return last;
+}
+
+// Drop the frames of one stream of a station from a port within a range of seconds
+size_t drop_stream(tb::Harness& harness, int port, double from_seconds, double to_seconds, int station,
+                   narval::PacketType type) {
+    auto& queue = harness.ports[port].queue;
+    const size_t before = queue.size();
+    queue.erase(std::remove_if(queue.begin(), queue.end(),
+                               [&](const tb::Frame& frame) {
+                                   if (frame.request || frame.bytes.size() < 9) return false;
+                                   if (double(frame.send_fs) < seconds_fs(from_seconds) ||
+                                       double(frame.send_fs) >= seconds_fs(to_seconds))
+                                       return false;
+                                   const std::vector<uint8_t> body(frame.bytes.begin() + 8, frame.bytes.end());
+                                   const auto route = narval::route_frame(body, narval::port_reset_endpoint(port), port);
+                                   return route.verdict == narval::Verdict::Stream && route.words.size() > 1 &&
+                                          (route.words[1] >> 28) == uint32_t(type) &&
+                                          int(route.words[1] >> 24 & 0xF) == station;
+                               }),
+                queue.end());
+    const size_t dropped = before - queue.size();
+    harness.note("dropped " + std::to_string(dropped) + " frames of stream type " + std::to_string(int(type)) +
+                 " of station " + std::to_string(station) + " on port " + std::to_string(port));
+    return dropped;
+}
+
+// Every pull of a station within a span answered with a sample
+void check_pulls_whole(tb::Harness& harness, int station, int64_t from_tick, int64_t to_tick) {
+    size_t samples = 0, other = 0;
+    for (const PullEvent& event : scenario.pulls[size_t(station)])
+        if (event.answer && event.tick >= from_tick && event.tick <= to_tick)
+            (event.status == narval::kRtSample ? samples : other)++;
+    harness.check("every pull of station " + std::to_string(station) + " answered with its sample",
+                  samples > 100 && other == 0,
+                  std::to_string(samples) + " samples, " + std::to_string(other) + " missing or without a stream");
+}
+
+// Samples at the FM input of a station within a span, and how many are zero
+std::pair<size_t, size_t> audio_count(int station, int64_t from_tick, int64_t to_tick) {
+    size_t all = 0, zero = 0;
+    for (const AudioOut& out : scenario.fm_audio[size_t(station)])
+        if (out.tick >= from_tick && out.tick < to_tick) {
+            all++;
+            zero += out.left == 0 && out.right == 0;
+        }
+    return {all, zero};
+}
+
+// Every station plays by 5.2 s, so the supervision cases act from 5.3 s
+constexpr double kSupervisionSeconds = 5.3;
+
+// Note the edges of a probe bit within a span
+void note_edges(tb::Harness& harness, const std::string& name, int bit, int64_t from_fs, int64_t to_fs) {
+    std::string text;
+    for (const int level : {1, 0})
+        for (const int64_t time : bit_changes(name, bit, level, from_fs, to_fs)) {
+            char edge[48];
+            std::snprintf(edge, sizeof edge, " %s at %.3f ms", level ? "rise" : "fall", double(time) * 1.0e-12);
+            text += edge;
+        }
+    harness.note(name + " bit " + std::to_string(bit) + ":" + (text.empty() ? " no edge" : text));
+}
+
+// Audio of station 2 alone silent on both ports while its carriers and RDS
+// flow, then back
+// The station stays on the air and never lost. Once the audio has been
+// silent for the stall time its readers stop and the anchor goes, so the
+// first packet back starts the audio again, whatever the gap.
+constexpr int kSilentStation = 2;
+
+void audio_case(tb::Harness& harness, double silent_seconds, double end_seconds) {
+    const double act = kSupervisionSeconds;
+    for (int port = 0; port < tb::kPorts; port++)
+        drop_stream(harness, port, act, act + silent_seconds, kSilentStation, narval::PacketType::Audio);
+
+    static uint32_t malformed_before = 0;
+    expect_reads(harness, 1, seconds_fs(act - 0.1),
+                 {{kSchedMalformed, "malformed packets before the audio stops (noted)", [](uint32_t value) {
+                       malformed_before = value;
+                       return true;
+                   }}});
+    expect_reads(harness, 1, seconds_fs(act + 1.25),
+                 {{kSchedStatus, "station 2 not lost, its reader stopped while its audio is silent",
+                   [](uint32_t value) { return (value >> 16 & 0x0D) == 0x00; }}});
+    expect_reads(harness, 1, seconds_fs(end_seconds - 0.15),
+                 {{kSchedStatus, "station 2 reader running again, not lost, not concealing",
+                   [](uint32_t value) { return (value >> 16 & 0x0D) == 0x04; }},
+                  {kSchedMalformed, "no packet malformed after the audio returns",
+                   [](uint32_t value) { return value == malformed_before; }}});
+
+    const int64_t from_fs = int64_t(seconds_fs(act - 0.1));
+    const int64_t resume_fs = int64_t(seconds_fs(act + silent_seconds));
+    const int64_t to_fs = int64_t(seconds_fs(end_seconds));
+    scenario.analyses.push_back([from_fs, resume_fs, to_fs](tb::Harness& harness) {
+        const int station = kSilentStation;
+        note_edges(harness, "reader_running", station, from_fs, to_fs);
+        note_edges(harness, "concealing", station, from_fs, to_fs);
+        harness.check("station 2 never lost while its audio is silent",
+                      bit_at("scheduler_lost", station, from_fs) == 0 &&
+                          bit_changes("scheduler_lost", station, 1, from_fs, to_fs).empty());
+
+        // Readers stop once the audio has been silent for the stall time
+        const auto stops = bit_changes("reader_running", station, 0, from_fs, to_fs);
+        const auto starts = bit_changes("reader_running", station, 1, from_fs, to_fs);
+        const int64_t stop_tick = stops.empty() ? -1 : tick_at(stops.front());
+        const int64_t last_audio = stop_tick < 0 ? -1 : last_packet_before(station, stop_tick, -1, 1);
+        char text[200];
+        std::snprintf(text, sizeof text, "%zu stops, %zu starts, stopped %.3f ms after the last audio packet",
+                      stops.size(), starts.size(), stop_tick < 0 || last_audio < 0 ? -1.0 : ms_between(last_audio, stop_tick));
+        harness.check("station 2 readers stop after the stall time and start again with the audio",
+                      stops.size() == 1 && starts.size() == 1 && starts.front() > resume_fs && last_audio >= 0 &&
+                          stop_tick - last_audio >= kStallMs * kMsTicks && stops.front() < resume_fs,
+                      text);
+
+        // Audio muted during the outage and back afterwards
+        const int64_t resume_tick = tick_at(resume_fs);
+        const int64_t muted_from = stop_tick < 0 ? resume_tick - kMsTicks : stop_tick + 3 * kMsTicks;
+        const auto [muted, muted_zero] = audio_count(station, muted_from, resume_tick + 2 * kMsTicks);
+        const auto [after, after_zero] = audio_count(station, tick_at(to_fs) - kMsTicks, tick_at(to_fs));
+        std::snprintf(text, sizeof text, "%zu of %zu samples zero in the outage, %zu of %zu at the end", muted_zero,
+                      muted, after_zero, after);
+        harness.check("station 2 audio muted while silent and back afterwards",
+                      muted > 40 && muted_zero == muted && after > 40 && after_zero == 0, text);
+        size_t good = 0;
+        for (const PullEvent& event : scenario.pulls[size_t(station)])
+            if (event.answer && event.tick > resume_tick && event.status == narval::kRtSample) good++;
+        harness.check("station 2 pulls answered with samples after the audio returns", good > 40,
+                      std::to_string(good) + " samples");
+
+        // The other stations carry on
+        for (int other = 0; other < narval::kStations; other++)
+            if (other != station) check_pulls_whole(harness, other, tick_at(from_fs), tick_at(to_fs) - 2 * kMsTicks);
+    });
+
+    // Compare the DAC words from shortly before the audio returns
+    standard_end(harness, act + silent_seconds - 0.2, end_seconds);
+}
+
 const std::map<std::string, std::function<void(tb::Harness&)>> cases = {
     {"registers", case_registers},
     {"smoke", case_smoke},
@@ -1187,6 +1389,9 @@ const std::map<std::string, std::function<void(tb::Harness&)>> cases = {
     {"crossing-reset-150", [](tb::Harness& harness) { crossing_reset_case(harness, 1.5); }},
     {"crossing-reset-250", [](tb::Harness& harness) { crossing_reset_case(harness, 2.5); }},
     {"slot-epochs", case_slot_epochs},
+    // Audio of station 2 silent for 14.9 ms, and for 50.1 ms
+    {"audio-stall", [](tb::Harness& harness) { audio_case(harness, 1.4, 7.8); }},
+    {"audio-return", [](tb::Harness& harness) { audio_case(harness, 4.7, 11.1); }},
 };
 
 void check_replies(tb::Harness& harness) {
@@ -1839,8 +2044,15 @@ void check_samples(tb::Harness& harness) {
 
     // Run the chain from the start second to the end of the window, or of the
     // last capture, with the scheduler running from the aligning PPS edge
+    // Start the model's millisecond count in step with the RTL's, which has
+    // counted since the last reset
     const uint32_t start = scenario.start_second;
-    feed->prime(std::min(arrival.model_from, int64_t(start - 1) * kTps), int64_t(start) * kTps);
+    const int64_t prime_from = std::min(arrival.model_from, int64_t(start - 1) * kTps);
+    const auto strobe = std::lower_bound(scenario.ms_strobes.begin(), scenario.ms_strobes.end(), prime_from);
+    if (strobe == scenario.ms_strobes.end())
+        harness.note("no millisecond strobe of the scheduler after tick " + std::to_string(prime_from) +
+                     ", the model counts from there");
+    feed->prime(prime_from, int64_t(start) * kTps, strobe == scenario.ms_strobes.end() ? -1 : *strobe);
     chain.start(start);
     // Keep the expected samples from shortly before the window only, or all
     // of them when a capture is compared
@@ -2194,6 +2406,11 @@ void tb_fm_audio(int station, long long time_fs, int left, int right) {
 }
 
 void tb_probe_edge(const char* name, long long time_fs, int value) { scenario.edges[name].push_back({time_fs, value}); }
+
+// Millisecond strobe of the scheduler, at the clk_bb edge that ends its cycle
+void tb_ms_strobe(long long time_fs) {
+    scenario.ms_strobes.push_back(int64_t(std::llround((double(time_fs) - tick_fs(0)) / kTickFs + 0.25)) - 1);
+}
 
 void tb_crossing_reset(long long time_fs, int by_sys, int in_window, int address) {
     scenario.crossing_resets.push_back({time_fs, by_sys != 0, in_window != 0, uint32_t(address)});

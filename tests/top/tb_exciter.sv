@@ -399,6 +399,18 @@ module tb;
         clear_last <= dut.u_scheduler.u_audio.clear;
     end
 
+    // Scheduler flags of the supervision cases, and the scheduler's
+    // millisecond strobe, whose phase the model takes
+    import "DPI-C" function void tb_ms_strobe(input longint time_fs);
+
+    always @(posedge dut.clk_bb)
+        if (dut.u_scheduler.u_stream.ms_tick) tb_ms_strobe(now_fs());
+
+    always @(dut.scheduler_lost) tb_probe_edge("scheduler_lost", now_fs(), int'(dut.scheduler_lost));
+    always @(dut.audio_concealing) tb_probe_edge("concealing", now_fs(), int'(dut.audio_concealing));
+    always @(dut.u_scheduler.reader_running)
+        tb_probe_edge("reader_running", now_fs(), int'(dut.u_scheduler.reader_running));
+
     // Oscillator glitch timed from a write-back write
     // The far half raises the write of glitch_address on the edge found here,
     // and the glitch comes glitch_delay clk_bb periods later. A rising edge
