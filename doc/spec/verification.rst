@@ -305,6 +305,20 @@ primitive models and other PPS offsets. Every run checks its delay against the
 stated pipeline delay, so a delay that moves with the lock phase, the divider
 start edge or the PPS position fails.
 
+The times of the cases are seconds of the short second of 655,360 ticks
+(10.67 ms), but the stall time counts milliseconds of 61,440 ticks. The outage
+of ``lost`` is therefore shorter than the stall time, and ``stall-main`` ends
+about when the stall time has passed. The backup switch, the lost state and
+the audio stall are reached at the top level only by the supervision cases:
+``stall-switch``, ``lost-return`` and ``audio-stall`` in CI, and
+``stall-main-30`` and ``audio-return`` in the release run. They fork from
+45 ms and act from 5.3 s, when every station plays. After the start every
+station takes its stream from the backup port, because the backup copy of its
+first packet reaches the scheduler first, so the stall cases silence the
+backup first to bring every station to the main port. The model's scheduler
+takes the phase of its millisecond count from a probe of the RTL's, which has
+counted since the reset, long before the model starts.
+
 .. list-table:: Top-level cases
    :header-rows: 1
 
@@ -330,6 +344,36 @@ start edge or the PPS position fails.
    * - lost
      - both ports silent for 0.4 s
      - carrier kept, audio and sidebands as the model conceals them
+   * - stall-switch, stall-main-30
+     - from 5.3 s, backup port silent for 1.15 s (12.3 ms), then main port
+       silent for 1.25 s (13.3 ms), or 2.8 s (29.9 ms, release run)
+     - every station moves to the main port and then back to the backup,
+       each time once and 10 to 11 ms after the last packet of the port that
+       stalled, and stays on the backup after main returns. ``STATUS`` reads
+       0x06060606, 0x04040404, 0x06060606 and 0x06060606 at the start and
+       after each step, no station is lost or concealing, and every pull is
+       answered with its sample
+   * - lost-return
+     - from 5.3 s, both ports silent for 1.45 s (15.5 ms)
+     - every station enters the lost state 10 to 11 ms after its last
+       packet and leaves it once the packets return, and ``STATUS`` reads
+       each station lost with its reader stopped. While it is lost, fewer
+       than 1 % of its DAC words are zero (the FM carrier is on the air), the
+       audio at the FM input is zero from 3 ms after the entry, and the
+       sideband energy at the combiner input is zero, after a fall from half
+       its level to zero that takes at least 10 audio periods and ends no
+       later than 3 ms after the entry. By the end the audio and the
+       sidebands are back
+   * - audio-stall, audio-return
+     - from 5.3 s, audio packets of station 2 dropped on both ports for
+       1.4 s (14.9 ms), or 4.7 s (50.1 ms, release run), while its carriers
+       and RDS flow
+     - station 2 is never lost, its readers stop once, at least 10 ms after
+       its last audio packet, and start again with the first audio packet
+       back, its audio is zero during the outage and back by the end, no
+       further packet is counted as malformed, and the other stations answer
+       every pull with a sample. The DAC words are compared from 0.2 s
+       before the audio returns
    * - reset-bb, reset-sys, reset-sclk-l, reset-sclk-r, reset-tx,
        reset-rx-main, reset-rx-backup
      - one domain held through register 0x0008 for 0.05 s, then released
@@ -420,7 +464,9 @@ start edge or the PPS position fails.
      - 0x0230 and 0x0204, 0x02B0 and 0x0284
      - ``RX_OVERFLOW`` 0 after its reset, and the reset value of ``MAC_LOW``
 
-Every case compares the window from 5.2 s to 5.8 s. A case that restarts the
+Every case compares the window from 5.2 s to 5.8 s. The supervision cases compare from 0.1 s before they
+act, or from 0.2 s before the audio returns, to their end at 7.8 s to
+11.1 s. A case that restarts the
 datapath (reset-bb, restart-reference, slot-epochs) needs four more PPS
 edges, so it runs to 9.9 s and compares from 9.3 s. The reference of
 label-empty-keeper returns after edge 5, so it runs to 10.9 s and compares
@@ -667,6 +713,14 @@ Results
      - the request that releases ``clk_tx`` is answered, every word equal
        to the model
      - 2026-12-21-net-reply-queue
+   * - Top-level supervision cases
+     - stall-switch, lost-return and audio-stall (CI) and stall-main-30 and
+       audio-return (release list) pass with every DAC word equal to the
+       model. Each station moves to the backup 10.150 to 10.704 ms after its
+       last main packet and is lost 10.431 to 10.728 ms after its last
+       packet. On the old audio rule audio-stall and audio-return fail, and
+       planted record faults fail every new check
+     - 2026-12-23-top-supervision, 2026-12-23-audio-stall
    * - Top-level release cases
      - start-phases-5 matches the model on every word after the start, with
        a delay of 8 periods

@@ -206,6 +206,9 @@ struct Scenario {
     std::vector<CrossingReset> crossing_resets;
     std::vector<SlotEpochs> slot_epochs;
 
+    // Sideband energy of each station per audio period, at the combiner input
+    std::array<std::map<int64_t, double>, narval::kStations> sideband_energy;
+
     // Ticks of the cycles in which the scheduler's millisecond strobe is high
     std::vector<int64_t> ms_strobes;
 
@@ -1264,7 +1267,21 @@ std::pair<size_t, size_t> audio_count(int station, int64_t from_tick, int64_t to
     return {all, zero};
 }
 
-// Every station plays by 5.2 s, so the supervision cases act from 5.3 s
+// Mean sideband energy of a station per audio period within a span
+double sideband_level(int station, int64_t from_tick, int64_t to_tick) {
+    double sum = 0.0;
+    size_t periods = 0;
+    for (const auto& [period, energy] : scenario.sideband_energy[size_t(station)])
+        if (period * narval::kTicksPerAudio >= from_tick && (period + 1) * narval::kTicksPerAudio <= to_tick) {
+            sum += energy;
+            periods++;
+        }
+    return periods ? sum / double(periods) : -1.0;
+}
+
+// Every station is on the backup port after the start, because the backup
+// copy of its first packet reaches the scheduler first, and every station
+// plays by 5.2 s. The supervision cases act from 5.3 s.
 constexpr double kSupervisionSeconds = 5.3;
 
 // Note the edges of a probe bit within a span
@@ -1277,6 +1294,150 @@ void note_edges(tb::Harness& harness, const std::string& name, int bit, int64_t 
             text += edge;
         }
     harness.note(name + " bit " + std::to_string(bit) + ":" + (text.empty() ? " no edge" : text));
+}
+
+// Judge one move of the active port of a station
+void check_switch(tb::Harness& harness, int station, int to_port, int64_t from_fs, int64_t to_fs) {
+    const auto moves = bit_changes("scheduler_backup", station, to_port, from_fs, to_fs);
+    const int64_t move_tick = moves.empty() ? -1 : tick_at(moves.front());
+    const int64_t last = move_tick < 0 ? -1 : last_packet_before(station, move_tick, 1 - to_port);
+    const int64_t gap = move_tick < 0 || last < 0 ? -1 : move_tick - last;
+    char text[160];
+    std::snprintf(text, sizeof text, "%zu moves, %.3f ms after the last packet of the stalled port", moves.size(),
+                  gap < 0 ? -1.0 : ms_between(last, move_tick));
+    harness.check("station " + std::to_string(station) + " moves to the " + (to_port ? "backup" : "main") +
+                      " port once, after the stall time and within 20 ms",
+                  moves.size() == 1 && gap >= kStallMs * kMsTicks && gap <= (kStallMs + 1) * kMsTicks + 400 &&
+                      gap <= 20 * kMsTicks,
+                  text);
+}
+
+// Backup port silent, so that every station moves to the main port, then
+// the main port silent while the backup sends again
+// Every station must move to the main port and back to the backup between
+// the stall time and a millisecond more after the last packet of the port
+// that stalled, well inside 20 ms, without a missing sample.
+void stall_case(tb::Harness& harness, double main_silent_seconds, double end_seconds) {
+    const double main_from = kSupervisionSeconds + 1.15;
+    const double main_to = main_from + main_silent_seconds;
+    drop_frames(harness, 1, kSupervisionSeconds, main_from);
+    drop_frames(harness, 0, main_from, main_to);
+    expect_reads(harness, 0, seconds_fs(kSupervisionSeconds - 0.1),
+                 {{kSchedStatus, "every station plays from the backup port after the start", equals(0x06060606)}});
+    expect_reads(harness, 0, seconds_fs(main_from - 0.05),
+                 {{kSchedStatus, "every station on the main port once the backup has stalled", equals(0x04040404)}});
+    expect_reads(harness, 1, seconds_fs(main_to - 0.05),
+                 {{kSchedStatus, "every station on the backup port once the main port has stalled", equals(0x06060606)}});
+    expect_reads(harness, 1, seconds_fs(end_seconds - 0.15),
+                 {{kSchedStatus, "every station stays on the backup port after the main port returns",
+                   equals(0x06060606)}});
+
+    const int64_t from_fs = int64_t(seconds_fs(kSupervisionSeconds - 0.1));
+    const int64_t middle_fs = int64_t(seconds_fs(main_from));
+    const int64_t to_fs = int64_t(seconds_fs(end_seconds - 0.05));
+    scenario.analyses.push_back([from_fs, middle_fs, to_fs](tb::Harness& harness) {
+        for (int station = 0; station < narval::kStations; station++) {
+            note_edges(harness, "scheduler_backup", station, from_fs, to_fs);
+            note_edges(harness, "concealing", station, from_fs, to_fs);
+            check_switch(harness, station, 0, from_fs, middle_fs);
+            check_switch(harness, station, 1, middle_fs, to_fs);
+            harness.check("station " + std::to_string(station) + " never lost or concealing through both stalls",
+                          bit_at("scheduler_lost", station, from_fs) == 0 &&
+                              bit_changes("scheduler_lost", station, 1, from_fs, to_fs).empty() &&
+                              bit_at("concealing", station, from_fs) == 0 &&
+                              bit_changes("concealing", station, 1, from_fs, to_fs).empty());
+            check_pulls_whole(harness, station, tick_at(from_fs), tick_at(to_fs));
+        }
+    });
+    standard_end(harness, kSupervisionSeconds - 0.1, end_seconds);
+}
+
+// Both ports silent for longer than the stall time, then back
+// Every station must enter the lost state between the stall time and a
+// millisecond more after its last packet, keep its FM carrier on the air,
+// mute its audio and ramp its sidebands off, and come back afterwards.
+void loss_case(tb::Harness& harness, double silent_seconds, double end_seconds) {
+    const double act = kSupervisionSeconds;
+    drop_frames(harness, 0, act, act + silent_seconds);
+    drop_frames(harness, 1, act, act + silent_seconds);
+    expect_reads(harness, 1, seconds_fs(act + 1.3),
+                 {{kSchedStatus, "every station lost with its reader stopped", [](uint32_t value) {
+                       return (value & 0x0D0D0D0D) == 0x01010101;
+                   }}});
+    expect_reads(harness, 1, seconds_fs(end_seconds - 0.15),
+                 {{kSchedStatus, "every station back with its reader running", [](uint32_t value) {
+                       return (value & 0x0D0D0D0D) == 0x04040404;
+                   }}});
+
+    const int64_t from_fs = int64_t(seconds_fs(act - 0.05));
+    const int64_t to_fs = int64_t(seconds_fs(end_seconds));
+    scenario.analyses.push_back([from_fs, to_fs](tb::Harness& harness) {
+        for (int station = 0; station < narval::kStations; station++) {
+            const std::string name = "station " + std::to_string(station);
+            note_edges(harness, "scheduler_lost", station, from_fs, to_fs);
+            const auto entries = bit_changes("scheduler_lost", station, 1, from_fs, to_fs);
+            const auto exits = bit_changes("scheduler_lost", station, 0, from_fs, to_fs);
+            if (entries.size() != 1 || exits.size() != 1 || exits.front() < entries.front()) {
+                harness.check(name + " lost once and back", false,
+                              std::to_string(entries.size()) + " entries, " + std::to_string(exits.size()) + " exits");
+                continue;
+            }
+            const int64_t lost_tick = tick_at(entries.front());
+            const int64_t back_tick = tick_at(exits.front());
+            const int64_t last = last_packet_before(station, lost_tick);
+            const int64_t gap = last < 0 ? -1 : lost_tick - last;
+            char text[240];
+            std::snprintf(text, sizeof text, "lost %.3f ms after its last packet, for %.3f ms",
+                          last < 0 ? -1.0 : ms_between(last, lost_tick), ms_between(lost_tick, back_tick));
+            harness.check(name + " lost between the stall time and a millisecond more after its last packet",
+                          gap >= kStallMs * kMsTicks && gap <= (kStallMs + 1) * kMsTicks + 400, text);
+
+            // Carrier on the air while lost
+            size_t words = 0, zero = 0;
+            for (const tb::DacWord& word : harness.dac[station])
+                if (tick_at(word.time_fs) >= lost_tick && tick_at(word.time_fs) < back_tick) {
+                    words++;
+                    zero += word.sample == 0;
+                }
+            harness.check(name + " FM carrier on the air while lost", words > 100000 && zero * 100 < words,
+                          std::to_string(words) + " DAC words, " + std::to_string(zero) + " zero");
+
+            // Audio muted from the end of the ramp and the delay line, back by the end
+            const int64_t settle = 3 * kMsTicks;
+            const auto [before, before_zero] = audio_count(station, lost_tick - 12 * kMsTicks, lost_tick - 11 * kMsTicks);
+            const auto [muted, muted_zero] = audio_count(station, lost_tick + settle, back_tick + 2 * kMsTicks);
+            const auto [after, after_zero] = audio_count(station, tick_at(to_fs) - kMsTicks, tick_at(to_fs));
+            std::snprintf(text, sizeof text, "%zu of %zu samples zero before, %zu of %zu while lost, %zu of %zu at the end",
+                          before_zero, before, muted_zero, muted, after_zero, after);
+            harness.check(name + " audio muted while lost and back afterwards",
+                          before > 40 && before_zero == 0 && muted > 40 && muted_zero == muted && after > 40 &&
+                              after_zero == 0,
+                          text);
+
+            // Sidebands ramp to zero and return
+            const int64_t period = narval::kTicksPerAudio;
+            const double normal = sideband_level(station, lost_tick - 14 * kMsTicks, lost_tick - 11 * kMsTicks);
+            const double off = sideband_level(station, lost_tick + settle, back_tick);
+            const double end_level = sideband_level(station, tick_at(to_fs) - kMsTicks, tick_at(to_fs));
+            int64_t fall = -1, dark = -1;
+            for (const auto& [index, energy] : scenario.sideband_energy[size_t(station)]) {
+                if (index * period < lost_tick - 11 * kMsTicks || index * period >= back_tick) continue;
+                if (energy >= 0.5 * normal) fall = index * period;
+                if (energy > 0.0) dark = (index + 1) * period;
+            }
+            const int64_t ramp = fall < 0 || dark < 0 ? -1 : dark - fall;
+            std::snprintf(text, sizeof text,
+                          "energy %.4g before, %.4g while lost, %.4g at the end, from half energy to zero in %.3f ms, "
+                          "zero %.3f ms before the lost state",
+                          normal, off, end_level, ramp < 0 ? -1.0 : ms_between(0, ramp),
+                          dark < 0 ? -1.0 : ms_between(dark, lost_tick));
+            harness.check(name + " sidebands ramp off by the lost state and return",
+                          normal > 0.0 && off == 0.0 && ramp >= 10 * period && end_level > 0.5 * normal &&
+                              dark <= lost_tick + settle,
+                          text);
+        }
+    });
+    standard_end(harness, act - 0.05, end_seconds);
 }
 
 // Audio of station 2 alone silent on both ports while its carriers and RDS
@@ -1389,6 +1550,11 @@ const std::map<std::string, std::function<void(tb::Harness&)>> cases = {
     {"crossing-reset-150", [](tb::Harness& harness) { crossing_reset_case(harness, 1.5); }},
     {"crossing-reset-250", [](tb::Harness& harness) { crossing_reset_case(harness, 2.5); }},
     {"slot-epochs", case_slot_epochs},
+    // Backup silent for 12.3 ms, then main for 13.3 ms, or for 29.9 ms
+    {"stall-switch", [](tb::Harness& harness) { stall_case(harness, 1.25, 8.0); }},
+    {"stall-main-30", [](tb::Harness& harness) { stall_case(harness, 2.8, 9.55); }},
+    // Both ports silent for 15.5 ms
+    {"lost-return", [](tb::Harness& harness) { loss_case(harness, 1.45, 7.9); }},
     // Audio of station 2 silent for 14.9 ms, and for 50.1 ms
     {"audio-stall", [](tb::Harness& harness) { audio_case(harness, 1.4, 7.8); }},
     {"audio-return", [](tb::Harness& harness) { audio_case(harness, 4.7, 11.1); }},
@@ -2303,12 +2469,51 @@ void plant_faults(tb::Harness& harness) {
     harness.note("planted faults:" + plant);
 }
 
+// Corrupt the records of the supervision checks as +plant asks: switch moves
+// every active-port edge 10 ms later, lostlate every lost edge 2 ms later,
+// mute makes every silent FM input sample 1, ramp turns the sideband ramps
+// into steps, reader drops the reader edges, conceal raises concealing on
+// station 0 at 5.5 s, and pullstatus marks one pull of each station missing
+void plant_supervision(tb::Harness& harness) {
+    const std::string match = Verilated::threadContextp()->commandArgsPlusMatch("plant");
+    if (match.empty()) return;
+    const std::string plant = "," + match.substr(match.find('=') + 1) + ",";
+    auto wanted = [&](const char* name) { return plant.find(std::string(",") + name + ",") != std::string::npos; };
+    auto shift = [](const std::string& name, double ms) {
+        for (auto& edge : scenario.edges[name]) edge.first += int64_t(ms * 1.0e12);
+    };
+    if (wanted("switch")) shift("scheduler_backup", 10.0);
+    if (wanted("lostlate")) shift("scheduler_lost", 2.0);
+    if (wanted("mute"))
+        for (auto& audio : scenario.fm_audio)
+            for (AudioOut& out : audio)
+                if (out.left == 0 && out.right == 0) out.left = 1;
+    if (wanted("ramp"))
+        for (auto& energies : scenario.sideband_energy) {
+            double peak = 0.0;
+            for (const auto& [index, energy] : energies) peak = std::max(peak, energy);
+            for (auto& [index, energy] : energies)
+                if (energy < 0.25 * peak) energy = 0.0;
+        }
+    if (wanted("reader")) scenario.edges["reader_running"].clear();
+    if (wanted("conceal")) scenario.edges["concealing"].push_back({int64_t(seconds_fs(5.5)), 1});
+    if (wanted("pullstatus"))
+        for (auto& pulls : scenario.pulls)
+            for (PullEvent& event : pulls)
+                if (event.answer && event.status == narval::kRtSample && double(tick_fs(event.tick)) > seconds_fs(5.6)) {
+                    event.status = narval::kRtMissing;
+                    break;
+                }
+    harness.note("planted faults of the supervision checks:" + plant);
+}
+
 void tb_analyse(tb::Harness& harness) {
     harness.note("PPS edges: " + std::to_string(scenario.pps_edges.size()));
     for (int port = 0; port < tb::kPorts; port++)
         harness.note("port " + std::to_string(port) + ": " + std::to_string(harness.ports[port].frames_sent) +
                      " frames sent, " + std::to_string(harness.ports[port].queue.size()) + " left unsent");
     check_replies(harness);
+    plant_supervision(harness);
     for (const auto& analysis : scenario.analyses) analysis(harness);
     harness.note(scenario.parity < 0 ? "bb_parity_odd not read"
                                      : "bb_parity_odd " + std::to_string(scenario.parity) + " at the start");
@@ -2410,6 +2615,12 @@ void tb_probe_edge(const char* name, long long time_fs, int value) { scenario.ed
 // Millisecond strobe of the scheduler, at the clk_bb edge that ends its cycle
 void tb_ms_strobe(long long time_fs) {
     scenario.ms_strobes.push_back(int64_t(std::llround((double(time_fs) - tick_fs(0)) / kTickFs + 0.25)) - 1);
+}
+
+// Sideband sample of a station, summed per audio period
+void tb_sideband(int station, long long time_fs, int i, int q) {
+    const int64_t tick = int64_t(std::llround((double(time_fs) - tick_fs(0)) / kTickFs));
+    scenario.sideband_energy[size_t(station)][tick / narval::kTicksPerAudio] += double(i) * double(i) + double(q) * double(q);
 }
 
 void tb_crossing_reset(long long time_fs, int by_sys, int in_window, int address) {

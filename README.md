@@ -104,6 +104,16 @@ smoke case of the release run, and on 5eb49d8 (1,066 s), which gives
 `.ci/run` one apt function for both of its apt steps; the commits after
 5eb49d8 change only this README.
 
+The head changes the scheduler after the release. A station whose audio alone
+has been silent for the stall time drops its audio anchor and stops its
+readers, so its audio returns after an outage of more than 40 ms while its
+carriers flow (review row A2, runs/2026-12-23-audio-stall.md), and the
+top-level testbench reaches the backup switch, the lost state and the audio
+stall (runs/2026-12-23-top-supervision.md). The scheduler unit and
+specification benches, the model tests and every top-level CI case pass on it.
+Neither a clean-clone CI nor a release run has used it, and the scheduler was
+not synthesized again.
+
 ### Met
 
 | Item | Figure | Commit | Run record |
@@ -111,6 +121,7 @@ smoke case of the release run, and on 5eb49d8 (1,066 s), which gives
 | Place and route, release RTL | In the release runs of 9b14ccb and 1c95cd4 (same RTL, the same results) all four seeds route within the flow's limit of that time, 7,200 s (in the run of 1c95cd4 seed 4 by 154 s, and only after the other stages had been stopped for 317 s) and meet every clock, setup and hold. Committed seed 4: `clk_bb` 69.44 MHz (61.44, 13.0 % margin), `clk_sys` 105.13 MHz (100, 5.1 %), `sclk_l` 178.19 and `sclk_r` 193.01 MHz (122.88), `clk_tx` 181.23, `rxc` 162.79 and 188.25 MHz (125). Seed 1: `clk_bb` 67.13, `clk_sys` 114.59 MHz; seed 2: 78.56, 115.11 MHz; seed 3: 70.43, 108.87 MHz. On every seed: crossing check 1,259 of 1,259 endpoints, floorplan check 15 of 15 regions, every one of the 109 data pins on its I/O register. 63,954 of 83,640 logic cells, 126 DP16KD, 90 MULT18X18D; the bitstream packs from seed 4 | 9b14ccb, 1c95cd4 | runs/2026-12-23-release.md, runs/2026-12-22-release-head.md, runs/2026-12-22-release-head.png |
 | Place and route, earlier RTL | Earlier closures: afa36ee (all four seeds met every clock, floorplan check failed on seed 3) and 2b1b339 (seeds 1 and 2 met, 3 and 4 stalled) | afa36ee, 2b1b339 | runs/2026-12-22-pnr-closure.md, runs/2026-12-21-pnr-final.md |
 | Top-level testbench against the model | Every DAC word of all four stations equal to the model in every CI case, with the delay path in (`DLY_DELAY` 40, SRAM model behind its board delays), the control unit and the configuration mirror; delay 8 periods on every DAC, spread 0.000 periods; the unwritten start mutes exactly as the model says (160 periods); `oscillator-stop` misses 204 writes, all inside the outage; `reset-tx` passes. On 68015fe every case of the CI list of that time passes, `drift-ci` among them, and so does `reset-bb`, with the pulls, tracker output, FM input and `DLY_STATUS` [2] of every station equal to the model | 0c2c74c, 93b3ddf, d8fa189, 68015fe | runs/2026-12-21-top-drift.md, runs/2026-12-21-model-delay.md, runs/2026-12-21-ctl-smoke.md, runs/2026-12-21-top-restart-fix.md |
+| Stall, loss and audio stall at the top level | Head after 7074ae1: every station moves to the backup 10.150 to 10.704 ms after its last main packet (requirement 20 ms) with every pull answered by its sample, enters the lost state 10.431 to 10.728 ms after its last packet with its carrier on the air, its audio zero and its sideband energy zero after a fall of 1.65 to 2.00 ms, and returns; the audio of a station silent for 14.9 or 50.1 ms while its carriers flow returns. Every DAC word equal to the model; the old scheduler fails `audio-stall`, `audio-return` and the unit case `audio_stall_return`, and planted record faults fail every new check | de5a8d1 and later | runs/2026-12-23-top-supervision.md, runs/2026-12-23-audio-stall.md |
 | Stream arrival in the model | The model's scheduler takes every stream word at the tick at which the RTL scheduler took it. `arrival-gap` passes with all 1,638 pulls of station 2 equal to the model, and fails them on the old rule of 128 ticks after the frame, as `drift-release-minus` did. In the CI cases that ran on the final rounding or on an even parity, every packet matched the wire, every descriptor not queued came 20 to 46 ticks after its frame (window 16 to 265), every word was taken by the model in the RTL's tick, and each window check failed on its records moved past either bound. A case that restarts the datapath offers the model's scheduler only the packets that the RTL took from the model's start, because the time base is not running before it and the RTL skips them. `restart-reference` takes all 23,608 words at the RTL's ticks where ee1cc28 differed in 372, with 332 earlier packets left out, and the three forked cases of `exciter-restarts` and `oscillator-reference` pass as well | 3982c19, e13f9cd | runs/2026-12-22-model-arrival.md, runs/2026-12-22-arrival-restart.md |
 | Delay held under studio drift, top level | `drift-plus` and `drift-minus` at +-250 ppm (the tracker's limit) over 20,000 samples, 5 samples of slip untracked: delay within -530 to +543 ticks of its nominal, one sample being 1,280; the frozen tracker of planted row 16 is caught (delay off by 441,647 ticks). Every drift case fails when it is shorter than four samples of slip. These cases run in the release only, because each takes 45 to 80 min here | 2d82676, 13434c9, 4e67ec6 | runs/2026-12-21-top-drift.md |
 | Delay held at +-100 ppm over 50,000 samples, top level | `drift-release-plus` and `drift-release-minus` (49 checks each) in the release runs of 9b14ccb and 1c95cd4: every DAC word of all four stations and every pull equal to the model, the delay within -270 to +304 and -304 to +258 ticks of 64,576 over 50,368 and 50,240 periods (5.04 and 5.02 samples of slip untracked); `drift-plus` and `drift-minus` at +-250 ppm pass in the same run (-391 to +543 and -530 to +351 ticks) | 9b14ccb, 1c95cd4 | runs/2026-12-23-release.md, runs/2026-12-22-release-head.md, runs/2026-12-22-drift-window.md |
@@ -170,6 +181,6 @@ smoke case of the release run, and on 5eb49d8 (1,066 s), which gives
 | Requests that meet, read from the RTL | The table of requests that meet in the interface document was completed by reading the RTL of every register block. Apart from the reset cases, the delay-path rows and the capture rows, its outcomes have no test, among them a label written as the station starts (held until the next re-arm) and a re-arm in the cycle of the start tick (`time_start` pulses with `time_running` low). The bring-up chapter has not been tried on a board (runs/2026-12-22-handoff-docs.md). |
 | Restart without `clk_sys`, limits | Since c7d4d3e the host-written `clk_bb` registers keep their values through `rst_bb` and the station restarts while the oscillator is down (review row C2). Its second is right only when `clk_bb` stopped for less than half a second since the last second boundary. The stale keeper copy of row C10, the free-run and long PPS loss of row C11 and the dead oscillator at power-up of row C12 are designed for but not simulated, and a write torn by `rst_bb` can leave a mix of bits in a register that the host never wrote before (row C13). `oscillator-reference` runs in the release list only, and `make test-spec2-sched` timed out in three of its case lists at a load near 60, so it was not judged on this change (runs/2026-12-22-c2-config-kept.md). |
 | Coverage run of the release | `drift-release-plus` and `drift-release-minus` are left out of coverage by name, since they would take about 5.6 h each instrumented. Two ranges of the list are not fully explained: the short-preamble, fragment and discard states of `net_rx_mac`, which the network bench may reach, and the tracker's acquisition with the error above or inside its window (runs/2026-12-23-coverage-9b14ccb.md) |
-| Stream stall and loss at the top level | The scheduler counts its stall time in real milliseconds, and the short second lasts 10.67 ms, so `lost` (4.3 ms quiet) never makes a station lost and `stall-main` never switches to the backup port. Both pass, because the model conceals the gap in the same way. The switch and the lost state run only in the scheduler unit cases `stall_main` and `lost_return` (runs/2026-12-22-tb-coverage-release.md). |
+| Supervision cases in CI | `lost` (4.3 ms quiet) never makes a station lost and `stall-main` does not reach the switch, because the stall time counts real milliseconds and the short second lasts 10.67 ms. The supervision cases cover both since the head (`stall-switch`, `lost-return` and `audio-stall` in CI, `stall-main-30` and `audio-return` in the release list), but CI with them was not timed from a clean clone, and their line may lengthen `test-top` under the load of synthesis (runs/2026-12-23-top-supervision.md) |
 | Upconverter spurs at small-denominator words | Words within the excluded set of the upconverter section reach -94.3 dBc (fs/5). |
 | Crest MER at -14 dBc | The target fixed from the whole-sum model is 42 dB. An earlier sweep on a stand-in signal had given 43 dB, which the default threshold misses on the real signal by 0.2 to 0.4 dB. |
