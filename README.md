@@ -111,8 +111,9 @@ carriers flow (review row A2, runs/2026-12-23-audio-stall.md), and the
 top-level testbench reaches the backup switch, the lost state and the audio
 stall (runs/2026-12-23-top-supervision.md). The scheduler unit and
 specification benches, the model tests and every top-level CI case pass on it.
-Neither a clean-clone CI nor a release run has used it, and the scheduler was
-not synthesized again.
+Neither a clean-clone CI nor a release run has used it. Out of context the
+scheduler keeps its 2,961 LUT and gains 28 flip-flops; it was not placed
+again.
 
 ### Met
 

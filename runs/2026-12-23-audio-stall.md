@@ -62,9 +62,17 @@ seconds, so the old rule's gap saturates and `audio-stall` fails on it as well.
 At the real second the old rule fails from 40 ms, which `audio-return` and the
 unit case show.
 
-## Not run
+## Synthesis
 
-The scheduler was not synthesized or placed again. The change adds four 5-bit
-counters, a one-cycle stop per station and an AND gate in front of each
-anchor flag, so no change of its 84.6 MHz out-of-context figure is expected,
-but none was measured.
+`make synth-sched` (Yosys, out of context) on 7074ae1 and on the fix:
+
+| Top | LUT | FF | EBR |
+| --- | --- | --- | --- |
+| `sched_top`, 7074ae1 | 2,961 | 1,858 | 28 |
+| `sched_top`, fixed | 2,961 | 1,886 | 28 |
+
+The 28 flip-flops are the four audio silence counts of 5 bits, the audio
+heard flags and the stop strobes. The target's LUT check still fails as
+before, at 3,908 against 3,500 with the bridge (a known issue). The scheduler
+was not placed and routed again, so its 84.6 MHz out-of-context figure was not
+measured on the fix.
