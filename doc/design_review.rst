@@ -723,6 +723,18 @@ subcarrier.
      - Severity
      - Fix
      - Test or run
+   * - A1
+     - The router's payload check accepts only types 1 to 4 and its stream
+       FIFO carries types 1 to 3, so a 125-word subcarrier packet for
+       station 0 is dropped as a bad payload on both ports and the
+       subcarrier never plays.
+     - High
+     - The router accepts type 6 and routes it with the stream types, and
+       the scheduler's unknown rule becomes "type not 1, 2, 3 or 6". The
+       router is one of the units that the change touches.
+     - Network bench case with type-6 packets accepted and malformed, and
+       the top-level subcarrier cases from both ports (open until their
+       runs are recorded).
    * - A2
      - The audio of one station stops for 0.5 s while its carriers keep
        arriving. Carrier packets count as port activity, so the station is
@@ -746,3 +758,112 @@ subcarrier.
        (CI, 14.9 ms) and ``audio-return`` (release, 50.1 ms) fail on the old
        rule with the audio of station 2 never back, and pass with the fix,
        every DAC word equal to the model (run record 2026-12-23-audio-stall).
+   * - A3
+     - A subcarrier of +-15 kHz on 67 kHz spans 52 to 82 kHz over RDS, and
+       one on 92 kHz puts a tone at 107 kHz, where the interpolator by 4 is
+       down 0.65 dB and its image at 133 kHz (-29.8 dB) falls inside the
+       primary digital sidebands, which start at 129.4 kHz.
+     - Medium
+     - The band must satisfy fc - B >= 60 kHz and fc + B <= 100 kHz,
+       ``AUX_FREQ`` is clamped to 60 to 100 kHz, and a target is fixed for
+       the image at 240 - (fc + B).
+     - Subcarrier targets of the model (``make measure-fm-aux``) and the
+       top-level cases at both ends of the range (open until their runs are
+       recorded).
+   * - A4
+     - Without a packet number, the scheduler must divide (S x TPS + T) by
+       153,600. The shortcut p = 400 S + floor(T / 153,600) is wrong at the
+       short second of 655,360 ticks (4.267 packets), so CI would never test
+       the mapping of the image.
+     - Medium
+     - w5 carries p mod 2^32, the slot comes from w5 and the lead from the
+       stamp, and the reader's packet index is seeded at the start from N.
+     - Scheduler unit cases with packets that straddle the short second and
+       a restart at another second (open until their runs are recorded).
+   * - A5
+     - The first text of the subcarrier specification left out the audio
+       anchor rule of row A2, so an audio outage above 40 ms with the
+       subcarrier or the carriers flowing kept the audio muted.
+     - High
+     - The specification names the rule of row A2.
+     - As row A2.
+   * - A6
+     - The specification let the composite peak at 82.5 kHz (110 %) with the
+       subcarrier at 10 % injection. The FCC rule on modulation levels
+       allows 0.5 % for each 1 % of injection, so with RDS at 4 % the peak
+       may reach 107 % (80.25 kHz), and the default levels exceed it.
+     - Medium
+     - The specification states the rule and tells you to lower
+       ``FM_DEVIATION`` to 0x8667 with the subcarrier at 0x1000. The peak
+       target is 80.25 kHz at those settings.
+     - ``make measure-fm-aux`` (peak target).
+   * - A7
+     - The targets of the subcarrier were not yet fixed when the
+       specification was written, so the fix of row A3 was not carried.
+     - Medium
+     - The targets were fixed from the model before the RTL (targets
+       section).
+     - ``make measure-fm-aux``.
+   * - A8
+     - A complex tone of magnitude 1.0 at 7 kHz saturates vI in 326 of
+       19,500 composite samples, because the interpolator by 5 has a
+       passband gain of up to 1.0017.
+     - Low
+     - The host keeps the magnitude at or below 0.99.
+     - The subcarrier test signals of the host generator stay within 0.99.
+   * - A9
+     - The specification said that a subcarrier sample is presented with
+       the audio of the same stamp. The audio of the image reaches the FM
+       unit through the rate tracker and the delay line, at its stamp plus
+       ``RT_TARGET_DELAY`` + 1,280 ``DLY_DELAY`` + 640 ticks, so on air the
+       two are not aligned.
+     - Medium
+     - The specification states the alignment on air and the offset that the
+       host adds if it needs them aligned.
+     - None, a documentation change.
+   * - A10
+     - The host link, the port and register tables, the configuration
+       mirror's word count (83, now 91) and the redundancy rules did not yet
+       carry type 6, and the port protocol had not been model-checked with a
+       stream that neither counts as activity nor ends the lost state.
+     - Medium
+     - The interface document and the specification carry type 6, and the
+       port model was extended with the subcarrier stream before the RTL.
+     - ``make model`` (``ports_aux``, eight planted rules caught, run record
+       2026-12-23-murphi-subcarrier) and ``make docs-check``.
+   * - A11
+     - A station without a subcarrier counted 400 empty slots a second in
+       ``AUX_EMPTY`` and showed concealment in ``STATUS`` bit 4 for good.
+     - Low
+     - The reader is armed by an accepted subcarrier packet and disarmed
+       after the stall time without one. Arming gates only the count and
+       the status bit.
+     - Scheduler unit cases (open until their runs are recorded).
+   * - A12
+     - The host traffic counted the 20-byte host-link header twice, giving
+       4.82 % of a port instead of 4.79 %.
+     - Low
+     - The specification gives 1.824 Mb/s per station and 4.79 %.
+     - Top-level host traffic case at 640 carriers (open until its run is
+       recorded).
+   * - A13
+     - A packet with a stamp inside the window and w5 eight ahead of the
+       reader claimed the slot being read and overwrote the packet on air.
+     - Low
+     - A packet is late unless w5 is 1 to 7 packets ahead of the reader, and
+       early if it is 8 or more ahead.
+     - ``make model`` (planted rule without the w5 window caught) and the
+       scheduler unit cases (open until their runs are recorded).
+   * - A14
+     - The port model found that the reader's record of the packet in play
+       survived entering the lost state, so after a short lost state the
+       reader went on playing from an emptied slot.
+     - Low
+     - Entering the lost state also clears that record.
+     - ``make model`` (planted rule caught).
+   * - A15
+     - The port model found that dropping the audio anchor alone leaves the
+       next audio packet numbered where the running reader never looks.
+     - High
+     - The audio readers stop with the anchor (row A2).
+     - ``make model`` (planted rule caught) and the cases of row A2.
