@@ -23,7 +23,7 @@ define fm_run
 endef
 
 .PHONY: lint-fm check-fm-tables test-fm-unit test-comb-unit synth-fm-check ooc-fm ooc-comb \
-        measure-fm measure-comb measure-comb-quick
+        measure-fm measure-fm-aux measure-fm-aux-plant measure-comb measure-comb-quick
 
 # Lint both units
 lint-fm: $(FM_BUILD)/lint.pass
@@ -87,11 +87,29 @@ $(COMB_BUILD)/ooc.pass: $(call stamp,comb-ooc,$(COMB_RTL) rtl/fm/fm_seed.sv flow
 measure-fm: $(BUILD)/model/bin/fm_levels
 	$(call fm_run,measure-fm,$(BUILD)/model/bin/fm_levels,$(FM_BUILD)/logs/fm_levels.log)
 
+measure-fm-aux: $(BUILD)/model/bin/fm_aux_measure
+	$(call fm_run,measure-fm-aux,$(BUILD)/model/bin/fm_aux_measure,$(FM_BUILD)/logs/fm_aux_measure.log)
+
+# Expect the planted quadrature error to fail the mirror target and nothing else
+measure-fm-aux-plant: $(BUILD)/model/bin/fm_aux_measure
+	@mkdir -p $(FM_BUILD)/logs
+	@echo "measure-fm-aux-plant: running fm_aux_measure --plant-quadrature"
+	@status=0; timeout $(FM_TIMEOUT) $(BUILD)/model/bin/fm_aux_measure --plant-quadrature \
+	  > $(FM_BUILD)/logs/fm_aux_plant.log 2>&1 || status=$$?; \
+	summary=$$(tail -n 1 $(FM_BUILD)/logs/fm_aux_plant.log); \
+	if [ $$status -eq 1 ] && [ "$$summary" = "7 passed, 1 failed" ] && \
+	   grep -q "mirror of the subcarrier band FAILED" $(FM_BUILD)/logs/fm_aux_plant.log; then \
+	  echo "measure-fm-aux-plant: planted fault caught ($$summary)"; \
+	else \
+	  echo "measure-fm-aux-plant: FAILED (exit $$status, last line '$$summary')"; exit 1; \
+	fi
+
 measure-comb-quick: $(BUILD)/model/bin/comb_crest
 	$(call fm_run,measure-comb-quick,$(BUILD)/model/bin/comb_crest --quick,$(COMB_BUILD)/logs/comb_crest_quick.log)
 
 measure-comb: $(BUILD)/model/bin/comb_crest
 	$(call fm_run,measure-comb,$(BUILD)/model/bin/comb_crest,$(COMB_BUILD)/logs/comb_crest.log)
 
-CI_TARGETS += lint-fm check-fm-tables test-fm-unit test-comb-unit synth-fm-check measure-fm measure-comb-quick
+CI_TARGETS += lint-fm check-fm-tables test-fm-unit test-comb-unit synth-fm-check measure-fm measure-fm-aux \
+              measure-fm-aux-plant measure-comb-quick
 RELEASE_TARGETS += ooc-fm ooc-comb measure-comb

@@ -178,6 +178,86 @@ seed misses a target. ``make measure-crest-quick`` checks the default
 threshold on seed 1 with 400 symbols (2.75 dB and 42.9 dB at -14 dBc,
 2.56 dB and 28.4 dB at -10 dBc) and runs in CI.
 
+Subcarrier targets
+~~~~~~~~~~~~~~~~~~
+
+The auxiliary subcarrier of release 1.1 was measured on the bit-exact FM
+model with the arithmetic of the auxiliary subcarrier section, before its
+RTL was written. Each run starts at second 1 of the short second with audio,
+pilot and RDS off, ``AUX_LEVEL`` at its clamp (0x1000, 7.5 kHz at full-scale
+magnitude) and a complex baseband tone of magnitude 0.9. The pass band and
+the images of the interpolator by 4 are read from the frequency word y[m] at
+960 kS/s, and the mirror, the images of the interpolator by 5 and the NCO
+spurs from comp[c] at 240 kS/s, both without the noise of the carrier
+rotation. Components are read with a Kaiser window (beta 20) over 100 ms,
+and the spurs from a 65,536-point FFT of comp[c] with the same window.
+
+The pass band is swept in 1 kHz steps across the band of each centre that
+the band rule allows: 67 kHz (+-7 kHz), 75, 80 and 85 kHz (+-15 kHz) and
+92 kHz (+-8 kHz). The images of the interpolator by 5 lie at
+fc + f + 48 kHz x n for n = -2 to 2, folded into 0 to 120 kHz, and for
+fc = 67 kHz the image with n = -1 falls near the pilot. The images of the
+interpolator by 4 are read for fc + f = 100 kHz at 85 kHz + 15 kHz,
+92 kHz + 8 kHz and at ``AUX_FREQ`` = 0x6AAAAAAA. The spurs are read for
+eleven values of ``AUX_FREQ`` from 0x40000000 to 0x6AAAAAAA. Steps that
+repeat after a few samples (72 kHz repeats every 10) put the rounding error
+of t7 into a few lines and give the worst spur, and other steps stay near
+-103 dBc. The peak deviation is read from the phase step of the I/Q output,
+as for the figures of the FM unit, with L = R = 1.0 at 1 kHz, pre-emphasis
+off, the default pilot and RDS levels, random RDS blocks, ``AUX_LEVEL``
+written as 0xFFFF and a tone of magnitude 1.0 at +3 kHz from 67 kHz and
+92 kHz.
+
+.. list-table:: Subcarrier targets fixed from the model
+   :header-rows: 1
+
+   * - Quantity
+     - Target
+     - Model
+   * - Pass-band ripple, fc +- B over the centres above
+     - 0.1 dB or less
+     - 0.072 dB (-0.059 dB to +0.013 dB)
+   * - Subcarrier level against ``AUX_LEVEL``
+     - within 0.1 dB
+     - within 0.059 dB
+   * - Mirror at fc - f of a tone at fc + f
+     - -85 dB or less
+     - -91.4 dB
+   * - Interpolator-by-5 images, every n
+     - -80 dB or less
+     - -84.6 dB (-86.4 dB from 11 kHz to 27 kHz)
+   * - Interpolator-by-4 image at 240 kHz - (fc + B), fc + B = 100 kHz
+     - -60 dB or less
+     - -65.1 dB
+   * - Interpolator-by-4 images at 240 kHz + (fc + B) and 480 kHz - (fc + B)
+     - -60 dB or less
+     - -88.5 dB
+   * - Worst NCO spur, 60 kHz to 100 kHz
+     - -80 dBc or less
+     - -85.2 dBc (72 kHz), -95.8 dBc at 67 kHz, -92.2 dBc at 100 kHz
+   * - Composite peak deviation with ``AUX_LEVEL`` at its clamp
+     - 82.5 kHz or less
+     - 81.5 kHz
+   * - Output with ``AUX_LEVEL`` 0 and the subcarrier inputs driven
+     - equal to release 1.0
+     - every sample equal
+
+The image of the interpolator by 4 at 140 kHz is 65.1 dB below a 7.5 kHz
+subcarrier, which puts RF sidebands near -96.6 dBc at +-140 kHz, inside the
+primary digital sidebands. The spurs and the mirror are given relative to
+the subcarrier at the clamp, and they rise by the same number of decibels
+as ``AUX_LEVEL`` is set below it, because the rounding of t7 does not scale.
+The lowest point of the pass band, -0.059 dB, is the tone at 100 kHz, where
+the droop of the interpolator by 4 adds to that of the interpolator by 5 at
+15 kHz (about -0.03 dB).
+
+You can repeat the measurement with ``make measure-fm-aux``, which fails if
+any figure moves past its target. ``make measure-fm-aux-plant`` runs the
+same tool with ``--plant-quadrature``, which delays Q by one degree, and
+passes only if the mirror target then fails (-41.2 dB) and every other
+target holds. Both run in CI in about 8 s each. Run record
+``runs/2026-12-23-fm-aux-targets.md`` gives the full sweep.
+
 All targets from the model
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -283,5 +363,25 @@ periods, is fixed under Output latency in the clock and reset section.
      - at least 95 dB
      - 100.2 dB
      - ``runs/2026-12-21-rt-targets.md``
+   * - Subcarrier pass-band ripple and level
+     - 0.1 dB or less, within 0.1 dB
+     - 0.072 dB, 0.059 dB
+     - ``runs/2026-12-23-fm-aux-targets.md``
+   * - Subcarrier mirror and interpolator-by-5 images
+     - -85 dB and -80 dB or less
+     - -91.4 dB and -84.6 dB
+     - ``runs/2026-12-23-fm-aux-targets.md``
+   * - Subcarrier interpolator-by-4 image at 240 kHz - (fc + B)
+     - -60 dB or less
+     - -65.1 dB
+     - ``runs/2026-12-23-fm-aux-targets.md``
+   * - Subcarrier NCO spur
+     - -80 dBc or less
+     - -85.2 dBc
+     - ``runs/2026-12-23-fm-aux-targets.md``
+   * - Composite peak deviation, ``AUX_LEVEL`` at 0x1000
+     - 82.5 kHz or less
+     - 81.5 kHz
+     - ``runs/2026-12-23-fm-aux-targets.md``
 
 The model column of the crest rows gives the worst of seeds 1 to 4.

@@ -9,6 +9,9 @@ namespace narval {
 constexpr int kFmRdsFifoDepth = 32;
 constexpr int kFmOutputPhase = 40;
 constexpr int kFmRdsPopPhase = 48;
+constexpr uint32_t kFmAuxLevelMax = 0x1000;
+constexpr uint32_t kFmAuxFreqLow = 0x40000000;
+constexpr uint32_t kFmAuxFreqHigh = 0x6AAAAAAA;
 
 struct FmSample {
     int32_t i = 0;
@@ -24,6 +27,8 @@ struct FmRegisters {
     uint32_t pilot_level = 0x0E66;
     uint32_t rds_level = 0x0666;
     uint32_t carrier_amplitude = 0x10000;
+    uint32_t aux_level = 0;
+    uint32_t aux_freq = 0x47777777;
 };
 
 // Values of one composite sample, for tests and figures
@@ -32,6 +37,10 @@ struct FmComposite {
     int32_t difference = 0;
     int32_t rds = 0;
     int32_t pilot_phase = 0;
+    int32_t aux_i = 0;
+    int32_t aux_q = 0;
+    uint32_t aux_phase = 0;
+    int32_t aux = 0;
     int32_t value = 0;
 };
 
@@ -51,6 +60,9 @@ public:
     // audio_valid during the current audio period
     void audio(int32_t left, int32_t right);
 
+    // Subcarrier I and Q, Q1.15, during the current audio period
+    void aux(int32_t in_phase, int32_t quadrature);
+
     // Next baseband sample, as seen at time_phase 40 of its slot
     FmSample step();
 
@@ -69,6 +81,9 @@ public:
     // Building blocks shared with the tests
     static int32_t tone(int index);
     static FmSample rotate(uint32_t phase, uint32_t amplitude);
+    static FmSample unit_rotate(uint32_t phase);
+    static uint32_t clamp_aux_level(uint32_t value);
+    static uint32_t clamp_aux_freq(uint32_t value);
     static uint64_t seed(uint32_t seconds, uint64_t multiplier, uint64_t modulus);
 
 private:
@@ -91,6 +106,13 @@ private:
     std::array<int32_t, 64> history_sum_{};
     std::array<int32_t, 64> history_difference_{};
     int history_write_ = 0;
+
+    // Subcarrier capture and history
+    bool aux_present_ = false;
+    int32_t aux_i_ = 0;
+    int32_t aux_q_ = 0;
+    std::array<int32_t, 64> history_aux_i_{};
+    std::array<int32_t, 64> history_aux_q_{};
 
     // Stereo and RDS
     int pilot_phase_ = 0;

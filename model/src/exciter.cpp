@@ -124,6 +124,8 @@ bool Exciter::write(uint32_t address, uint32_t value) {
     case 0x48: fm.pilot_level = value & 0xFFFF; return true;
     case 0x4C: fm.rds_level = value & 0xFFFF; return true;
     case 0x50: fm.carrier_amplitude = value & 0x1FFFF; return true;
+    case 0x58: fm.aux_level = FmModulator::clamp_aux_level(value); return true;
+    case 0x5C: fm.aux_freq = FmModulator::clamp_aux_freq(value); return true;
     case 0x80: comb.loop_enable = value & 1; comb.crest_enable = (value >> 1) & 1; return true;
     case 0x84: comb.analog_gain = value & 0x1FFFF; return true;
     case 0x88: comb.digital_gain = value & 0x1FFFF; return true;

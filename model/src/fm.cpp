@@ -44,6 +44,10 @@ void FmModulator::start(uint32_t start_seconds) {
     history_sum_.fill(0);
     history_difference_.fill(0);
     history_write_ = 0;
+    aux_present_ = false;
+    aux_i_ = aux_q_ = 0;
+    history_aux_i_.fill(0);
+    history_aux_q_.fill(0);
     block_ = 0;
     differential_ = 0;
     symbols_.fill(0);
@@ -73,6 +77,23 @@ void FmModulator::audio(int32_t left, int32_t right) {
     audio_right_ = right;
 }
 
+void FmModulator::aux(int32_t in_phase, int32_t quadrature) {
+    if (!running_) return;
+    aux_present_ = true;
+    aux_i_ = static_cast<int32_t>(wrap(in_phase, 16));
+    aux_q_ = static_cast<int32_t>(wrap(quadrature, 16));
+}
+
+uint32_t FmModulator::clamp_aux_level(uint32_t value) {
+    value &= 0xFFFF;
+    return value > kFmAuxLevelMax ? kFmAuxLevelMax : value;
+}
+
+uint32_t FmModulator::clamp_aux_freq(uint32_t value) {
+    if (value < kFmAuxFreqLow) return kFmAuxFreqLow;
+    return value > kFmAuxFreqHigh ? kFmAuxFreqHigh : value;
+}
+
 int32_t FmModulator::tone(int index) {
     if (index <= 60) return kFmToneQuarter[index];
     if (index < 120) return kFmToneQuarter[120 - index];
@@ -80,7 +101,7 @@ int32_t FmModulator::tone(int index) {
     return -kFmToneQuarter[240 - index];
 }
 
-FmSample FmModulator::rotate(uint32_t phase, uint32_t amplitude) {
+FmSample FmModulator::unit_rotate(uint32_t phase) {
     const int quadrant = static_cast<int>((phase >> 18) & 3);
     const int entry = static_cast<int>((phase >> 8) & 1023);
     const int32_t direct = kFmSineRom[entry];
@@ -94,11 +115,17 @@ FmSample FmModulator::rotate(uint32_t phase, uint32_t amplitude) {
     default: sine = -mirror; cosine = direct; break;
     }
     const int64_t delta = (static_cast<int64_t>(phase & 255) - 128) * 804;
-    const int32_t q = sat18(sine + round_shift(delta * cosine, 27));
-    const int32_t i = sat18(cosine - round_shift(delta * sine, 27));
     FmSample out;
-    out.i = rnd(static_cast<int64_t>(amplitude) * i, 17);
-    out.q = rnd(static_cast<int64_t>(amplitude) * q, 17);
+    out.q = sat18(sine + round_shift(delta * cosine, 27));
+    out.i = sat18(cosine - round_shift(delta * sine, 27));
+    return out;
+}
+
+FmSample FmModulator::rotate(uint32_t phase, uint32_t amplitude) {
+    const FmSample unit = unit_rotate(phase);
+    FmSample out;
+    out.i = rnd(static_cast<int64_t>(amplitude) * unit.i, 17);
+    out.q = rnd(static_cast<int64_t>(amplitude) * unit.q, 17);
     return out;
 }
 
@@ -138,6 +165,8 @@ void FmModulator::composite_slot() {
         audio_present_ = false;
         audio_left_ = left;
         audio_right_ = right;
+        if (!aux_present_) aux_i_ = aux_q_ = 0;
+        aux_present_ = false;
     }
     composite_regs_ = regs;
     for (int i = 23; i > 0; --i) composite_history_[i] = composite_history_[i - 1];
@@ -151,20 +180,28 @@ void FmModulator::composite_slot() {
         const int32_t right = preemphasize(1, audio_right_, composite_regs_.preemphasis);
         history_sum_[history_write_] = rnd(static_cast<int64_t>(left) + right, 1);
         history_difference_[history_write_] = sat18(round_shift(static_cast<int64_t>(left) - right, 1));
+        history_aux_i_[history_write_] = aux_i_ * 4;
+        history_aux_q_[history_write_] = aux_q_ * 4;
         history_write_ = (history_write_ + 1) & 63;
     }
 
     // Interpolate by five
     int64_t sum = 0;
     int64_t difference = 0;
+    int64_t aux_i = 0;
+    int64_t aux_q = 0;
     for (int i = 0; i < 48; ++i) {
         const int slot = (history_write_ - 1 - i) & 63;
         const int64_t tap = kFmCoefficientRom[5 * i + period_slot_];
         sum += tap * history_sum_[slot];
         difference += tap * history_difference_[slot];
+        aux_i += tap * history_aux_i_[slot];
+        aux_q += tap * history_aux_q_[slot];
     }
     composite_.sum = sat18(round_shift(sum, 17));
     composite_.difference = sat18(round_shift(difference, 17));
+    composite_.aux_i = sat18(round_shift(aux_i, 17));
+    composite_.aux_q = sat18(round_shift(aux_q, 17));
 
     // Shaped biphase symbols
     const int point = static_cast<int>(rds_clock_ >> 6);
@@ -184,8 +221,19 @@ void FmModulator::composite_slot() {
     const int32_t t3 = mono ? 0 : rnd(static_cast<int64_t>(s19) * composite_regs_.pilot_level, 16);
     const int32_t t4 = rnd(static_cast<int64_t>(composite_.rds) * composite_regs_.rds_level, 16);
     const int32_t t5 = rnd(static_cast<int64_t>(t4) * s57, 17);
+
+    // Subcarrier mixed up from the absolute composite index
+    const uint32_t frequency = clamp_aux_freq(composite_regs_.aux_freq);
+    const uint32_t theta = static_cast<uint32_t>(index_ >> 2) * frequency;
+    const FmSample oscillator = unit_rotate(theta >> 12);
+    const int32_t t6 = sat18(static_cast<int64_t>(rnd(static_cast<int64_t>(composite_.aux_i) * oscillator.i, 17)) -
+                             rnd(static_cast<int64_t>(composite_.aux_q) * oscillator.q, 17));
+    const int32_t t7 = rnd(static_cast<int64_t>(t6) * clamp_aux_level(composite_regs_.aux_level), 16);
+    composite_.aux_phase = theta;
+    composite_.aux = t7;
+
     composite_.pilot_phase = pilot;
-    composite_.value = sat18(static_cast<int64_t>(t2) + t3 + t5);
+    composite_.value = sat18(static_cast<int64_t>(t2) + t3 + t5 + t7);
     composite_pending_ = composite_.value;
 
     // Advance the absolute phases

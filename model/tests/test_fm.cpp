@@ -148,6 +148,70 @@ int main() {
         check(std::fabs(deviation - 65250) < 150, "full-scale tone deviates 65.25 kHz");
     }
 
+    // Subcarrier register clamps
+    check(FmModulator::clamp_aux_level(0xFFFF) == 0x1000 && FmModulator::clamp_aux_level(0x0FFF) == 0x0FFF &&
+              FmModulator::clamp_aux_level(0x12345) == 0x1000,
+          "AUX_LEVEL clamps to 0x1000");
+    check(FmModulator::clamp_aux_freq(0) == 0x40000000 && FmModulator::clamp_aux_freq(0xFFFFFFFF) == 0x6AAAAAAA &&
+              FmModulator::clamp_aux_freq(0x47777777) == 0x47777777,
+          "AUX_FREQ clamps to 60 kHz to 100 kHz");
+
+    // Subcarrier phase follows the absolute composite index, also across a frequency change
+    {
+        bool same = true;
+        for (uint64_t tps : {kShortSecond, kLongSecond}) {
+            for (uint32_t second : {0u, 3u, 4000000001u}) {
+                FmModulator unit(tps);
+                unit.start(second);
+                const uint64_t c0 = static_cast<uint64_t>(second) * (tps / 256);
+                for (int k = 0; k < 2000; ++k) {
+                    if (k == 1000) unit.regs.aux_freq = 0x62222222;
+                    for (int r = 0; r < 4; ++r) unit.step();
+                    const uint32_t step = k < 1000 ? 0x47777777u : 0x62222222u;
+                    if (unit.last_composite().aux_phase != static_cast<uint32_t>((c0 + k) * step)) same = false;
+                }
+            }
+        }
+        check(same, "subcarrier phase is c x AUX_FREQ from the first composite sample after a change");
+    }
+
+    // A constant subcarrier input gives its level on the NCO cosine, and a restart lands on the same samples
+    {
+        FmModulator through(kShortSecond);
+        FmModulator restarted(kShortSecond);
+        for (FmModulator* unit : {&through, &restarted}) {
+            unit->regs.deviation = 0;
+            unit->regs.pilot_level = 0;
+            unit->regs.rds_level = 0;
+            unit->regs.aux_level = 0x1000;
+        }
+        through.start(5);
+        const uint64_t per_second = kShortSecond / 64;
+        int worst = 0;
+        bool same = true;
+        for (uint64_t m = 0; m < 2 * per_second; ++m) {
+            if (m % 20 == 0) through.aux(0x4000, 0);
+            if (m == per_second) restarted.start(6);
+            if (m >= per_second && m % 20 == 0) restarted.aux(0x4000, 0);
+            const FmSample a = through.step();
+            if (m < per_second) {
+                if (m > 4000 && m % 4 == 0) {
+                    const FmComposite& comp = through.last_composite();
+                    const double expected = 0.5 * 8192 * std::cos(2 * M_PI * comp.aux_phase / 4294967296.0);
+                    worst = std::max(worst, static_cast<int>(std::lround(std::fabs(comp.aux - expected))));
+                }
+                continue;
+            }
+            const FmSample b = restarted.step();
+            if (m > per_second + 2000 && !(through.last_composite().value == restarted.last_composite().value)) same = false;
+            (void)a;
+            (void)b;
+        }
+        std::printf("test_fm: subcarrier within %d LSB of 0.5 x 8192 cos(theta)\n", worst);
+        check(worst <= 2, "constant subcarrier input follows the NCO cosine");
+        check(same, "restart at the next second gives the same subcarrier composite");
+    }
+
     std::printf("%d passed, %d failed\n", passed, failed);
     return failed ? 1 : 0;
 }
