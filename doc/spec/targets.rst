@@ -204,9 +204,11 @@ repeat after a few samples (72 kHz repeats every 10) put the rounding error
 of t7 into a few lines and give the worst spur, and other steps stay near
 -103 dBc. The peak deviation is read from the phase step of the I/Q output,
 as for the figures of the FM unit, with L = R = 1.0 at 1 kHz, pre-emphasis
-off, the default pilot and RDS levels, random RDS blocks, ``AUX_LEVEL``
-written as 0xFFFF and a tone of magnitude 1.0 at +3 kHz from 67 kHz and
-92 kHz.
+off, ``FM_DEVIATION`` lowered to 0x8667 as the subcarrier's register section
+asks, the default pilot and RDS levels, random RDS blocks, ``AUX_LEVEL``
+written as 0xFFFF and a tone of magnitude 0.99 at +3 kHz from 67 kHz and
+92 kHz. The limit is the 107 % (80.25 kHz) that a 10 % subcarrier and 4 %
+RDS allow, so the target is the limit itself.
 
 .. list-table:: Subcarrier targets fixed from the model
    :header-rows: 1
@@ -235,12 +237,16 @@ written as 0xFFFF and a tone of magnitude 1.0 at +3 kHz from 67 kHz and
    * - Worst NCO spur, 60 kHz to 100 kHz
      - -80 dBc or less
      - -85.2 dBc (72 kHz), -95.8 dBc at 67 kHz, -92.2 dBc at 100 kHz
-   * - Composite peak deviation with ``AUX_LEVEL`` at its clamp
-     - 82.5 kHz or less
-     - 81.5 kHz
+   * - Composite peak deviation with ``AUX_LEVEL`` at its clamp and
+       ``FM_DEVIATION`` at 0x8667
+     - 80.25 kHz or less
+     - 79.2 kHz
    * - Output with ``AUX_LEVEL`` 0 and the subcarrier inputs driven
      - equal to release 1.0
      - every sample equal
+
+With ``FM_DEVIATION`` left at 0x8B33 the same runs peak at 81.4 kHz, over
+the limit, which is why the host must lower the audio deviation.
 
 The image of the interpolator by 4 at 140 kHz is 65.1 dB below a 7.5 kHz
 subcarrier, which puts RF sidebands near -96.6 dBc at +-140 kHz, inside the
@@ -379,9 +385,10 @@ periods, is fixed under Output latency in the clock and reset section.
      - -80 dBc or less
      - -85.2 dBc
      - ``runs/2026-12-23-fm-aux-targets.md``
-   * - Composite peak deviation, ``AUX_LEVEL`` at 0x1000
-     - 82.5 kHz or less
-     - 81.5 kHz
+   * - Composite peak deviation, ``AUX_LEVEL`` at 0x1000, ``FM_DEVIATION``
+       at 0x8667
+     - 80.25 kHz or less
+     - 79.2 kHz
      - ``runs/2026-12-23-fm-aux-targets.md``
 
 The model column of the crest rows gives the worst of seeds 1 to 4.

@@ -30,7 +30,7 @@ constexpr double kMirrorTarget = -85.0;
 constexpr double kInterp5ImageTarget = -80.0;
 constexpr double kInterp4ImageTarget = -60.0;
 constexpr double kSpurTarget = -80.0;
-constexpr double kPeakTarget = 82500.0;
+constexpr double kPeakTarget = 80250.0;
 
 int passed = 0;
 int failed = 0;
@@ -312,19 +312,22 @@ int main(int argc, char** argv) {
 
     // Peak deviation with full-scale audio, pilot, RDS and the subcarrier at its clamp
     double peak = 0;
-    for (uint32_t step : {0x47777777u, 0x62222222u}) {
-        FmRegisters regs;
-        regs.preemphasis = 2;
-        regs.aux_level = 0xFFFF;
-        regs.aux_freq = step;
-        const Capture capture = run(regs, Stimulus{3000, 1.0, 0}, 2 * composites, settle, 1.0, true, true);
-        double here = 0;
-        for (double v : capture.demodulated) here = std::max(here, std::fabs(v));
-        std::printf("fm_aux_measure: full composite with the subcarrier at %.0f Hz: peak deviation %.1f Hz\n",
-                    centre_of(step), here);
-        peak = std::max(peak, here);
+    for (uint32_t deviation : {0x8667u, 0x8B33u}) {
+        for (uint32_t step : {0x47777777u, 0x62222222u}) {
+            FmRegisters regs;
+            regs.preemphasis = 2;
+            regs.deviation = deviation;
+            regs.aux_level = 0xFFFF;
+            regs.aux_freq = step;
+            const Capture capture = run(regs, Stimulus{3000, 0.99, 0}, 2 * composites, settle, 1.0, true, true);
+            double here = 0;
+            for (double v : capture.demodulated) here = std::max(here, std::fabs(v));
+            std::printf("fm_aux_measure: FM_DEVIATION 0x%04X, subcarrier at %.0f Hz: peak deviation %.1f Hz\n",
+                        deviation, centre_of(step), here);
+            if (deviation == 0x8667) peak = std::max(peak, here);
+        }
     }
-    check(peak <= kPeakTarget, "composite peak deviation with the subcarrier at its clamp");
+    check(peak <= kPeakTarget, "composite peak deviation with the subcarrier at its clamp, FM_DEVIATION 0x8667");
 
     // Level zero leaves the release 1.0 output
     {

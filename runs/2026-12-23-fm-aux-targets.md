@@ -30,8 +30,10 @@ fm_aux_measure: AUX_FREQ 0x40000000 (60000.000 Hz): worst spur -173.6 dBc at 599
 fm_aux_measure: AUX_FREQ 0x47777777 (67000.000 Hz): worst spur -95.8 dBc at 115001 Hz
 fm_aux_measure: AUX_FREQ 0x4CCCCCCD (72000.000 Hz): worst spur -85.2 dBc at 120000 Hz
 fm_aux_measure: AUX_FREQ 0x6AAAAAAA (100000.000 Hz): worst spur -92.2 dBc at 60000 Hz
-fm_aux_measure: full composite with the subcarrier at 67000 Hz: peak deviation 81490.1 Hz
-fm_aux_measure: full composite with the subcarrier at 92000 Hz: peak deviation 80316.0 Hz
+fm_aux_measure: FM_DEVIATION 0x8667, subcarrier at 67000 Hz: peak deviation 79186.4 Hz
+fm_aux_measure: FM_DEVIATION 0x8667, subcarrier at 92000 Hz: peak deviation 78018.8 Hz
+fm_aux_measure: FM_DEVIATION 0x8B33, subcarrier at 67000 Hz: peak deviation 81418.4 Hz
+fm_aux_measure: FM_DEVIATION 0x8B33, subcarrier at 92000 Hz: peak deviation 80249.2 Hz
 8 passed, 0 failed
 ```
 
@@ -45,11 +47,16 @@ fm_aux_measure: full composite with the subcarrier at 92000 Hz: peak deviation 8
 | Interpolator-by-5 images | -84.6 dB | -80 dB or less |
 | Interpolator-by-4 image at 140 kHz | -65.1 dB | -60 dB or less |
 | NCO spur, 11 steps | -85.2 dBc | -80 dBc or less |
-| Peak deviation, `AUX_LEVEL` at the clamp | 81.5 kHz | 82.5 kHz or less |
+| Peak deviation, `AUX_LEVEL` at the clamp, `FM_DEVIATION` 0x8667 | 79.2 kHz | 80.25 kHz or less |
 
-The margins follow the existing FM targets: a few decibels on the spectral
-figures and 1 kHz on the peak, where the specification's 110 % of 75 kHz is
-the limit itself. A sweep outside CI (`FM_AUX_SWEEP=7`) added 40 random steps
+The margins follow the existing FM targets, a few decibels on the spectral
+figures. The peak target is the limit itself: the first version of this run
+used 110 % of 75 kHz (82.5 kHz) with the default `FM_DEVIATION` and a tone
+of magnitude 1.0, and measured 81.5 kHz. The specification then took the
+FCC allowance of 0.5 % for each 1 % of injection (107 %, 80.25 kHz with RDS
+at 4 %), capped the host's magnitude at 0.99 and asked for `FM_DEVIATION`
+0x8667 with the subcarrier at the clamp. The run was repeated on those
+settings (79.2 kHz). With 0x8B33 it peaks at 81.4 kHz, over the limit. A sweep outside CI (`FM_AUX_SWEEP=7`) added 40 random steps
 and every whole kilohertz from 61 kHz to 99 kHz. The random steps stayed
 between -102.2 dBc and -104.6 dBc, and the worst whole-kilohertz step was
 72 kHz again (-85.2 dBc), followed by 75 kHz (-88.2 dBc) and 78 kHz and
