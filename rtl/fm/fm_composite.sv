@@ -21,6 +21,15 @@ module fm_composite (
     input  wire logic signed [17:0] audio_left,
     input  wire logic signed [17:0] audio_right,
 
+    // subcarrier baseband and its oscillator
+    input  wire logic               aux_valid,
+    input  wire logic signed [15:0] aux_i,
+    input  wire logic signed [15:0] aux_q,
+    input  wire logic               aux_index_seed_valid,
+    input  wire logic [31:0]        aux_index_seed,
+    output      logic [9:0]         aux_sine_address,
+    input  wire logic signed [17:0] aux_sine_data,
+
     // RDS symbols
     input  wire logic [7:0]         rds_point,
     input  wire logic [3:0]         symbol_sent,
@@ -32,6 +41,8 @@ module fm_composite (
     input  wire logic [15:0]        deviation,
     input  wire logic [15:0]        pilot_level,
     input  wire logic [15:0]        rds_level,
+    input  wire logic [15:0]        aux_level,
+    input  wire logic [31:0]        aux_freq,
 
     // coefficient ROM port
     output      logic [9:0]         coef_address,
@@ -80,13 +91,48 @@ module fm_composite (
         end
     end
 
+    // Subcarrier capture, with the rule of the audio
+    logic               aux_present;
+    logic signed [15:0] latched_aux_i;
+    logic signed [15:0] latched_aux_q;
+    logic signed [15:0] current_aux_i;
+    logic signed [15:0] current_aux_q;
+
+    always_ff @(posedge clk or posedge rst) begin
+        if (rst) begin
+            aux_present <= 1'b0;
+        end else if (clear || (slot_begin && period_start)) begin
+            aux_present <= aux_valid;
+        end else if (active && aux_valid) begin
+            aux_present <= 1'b1;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (clear) begin
+            current_aux_i <= '0;
+            current_aux_q <= '0;
+        end else if (slot_begin && period_start) begin
+            current_aux_i <= aux_present ? latched_aux_i : 16'sd0;
+            current_aux_q <= aux_present ? latched_aux_q : 16'sd0;
+        end
+        if ((clear || active) && aux_valid) begin
+            latched_aux_i <= aux_i;
+            latched_aux_q <= aux_q;
+        end
+    end
+
     // Register shadow
     logic [1:0]  emphasis_select;
     logic        mono_slot;
     logic [15:0] deviation_slot;
     logic [15:0] pilot_slot;
     logic [15:0] rds_slot;
+    logic [15:0] aux_level_slot;
+    logic [31:0] aux_freq_slot;
 
+    // Clamp the subcarrier fields again here, since a reset that meets a
+    // write can leave a torn register value
     always_ff @(posedge clk) begin
         if (clear || slot_begin) begin
             emphasis_select <= (preemphasis == 2'd3) ? 2'd2 : preemphasis;
@@ -94,6 +140,13 @@ module fm_composite (
             deviation_slot  <= deviation;
             pilot_slot      <= pilot_level;
             rds_slot        <= rds_level;
+            aux_level_slot  <= (aux_level > 16'h1000) ? 16'h1000 : aux_level;
+            if (aux_freq < 32'h40000000)
+                aux_freq_slot <= 32'h40000000;
+            else if (aux_freq > 32'h6AAAAAAA)
+                aux_freq_slot <= 32'h6AAAAAAA;
+            else
+                aux_freq_slot <= aux_freq;
         end
     end
 
@@ -108,6 +161,8 @@ module fm_composite (
     logic [1:0] op_term;
     logic       op_first;
     logic       op_live;
+    logic       op_aux;
+    logic       aux_ops;
     logic [6:0] interp_step;
     logic [5:0] tap;
     logic [7:0] emphasis_step;
@@ -115,9 +170,11 @@ module fm_composite (
     logic [5:0] history_write;
     logic [5:0] history_fill;
 
-    assign interp_step   = 7'(tick - 8'd80);
+    // Subcarrier taps run from tick 12, audio taps from tick 108
+    assign aux_ops       = tick < 8'd108;
+    assign interp_step   = aux_ops ? 7'(tick - 8'd12) : 7'(tick - 8'd108);
     assign tap           = interp_step[6:1];
-    assign emphasis_step = tick - 8'd56;
+    assign emphasis_step = tick - 8'd1;
     assign emphasis_term = (emphasis_step >= 8'd3) ? 2'(emphasis_step - 8'd3) : emphasis_step[1:0];
 
     logic [9:0] rds_base;
@@ -136,35 +193,38 @@ module fm_composite (
         op_term      = 2'd0;
         op_first     = 1'b0;
         op_live      = 1'b1;
+        op_aux       = 1'b0;
         coef_address = '0;
-        if (active && period_start && tick >= 8'd56 && tick <= 8'd61) begin
+        if (active && period_start && tick >= 8'd1 && tick <= 8'd6) begin
             op_kind      = (emphasis_step < 8'd3) ? OP_LEFT : OP_RIGHT;
             op_term      = emphasis_term;
             op_first     = emphasis_term == 2'd0;
             coef_address = 10'd240 + {7'd0, emphasis_select, 1'b0} + 10'(emphasis_select) + 10'(emphasis_term);
-        end else if (active && tick >= 8'd80 && tick <= 8'd175) begin
+        end else if (active && tick >= 8'd12 && tick <= 8'd203) begin
             op_kind      = interp_step[0] ? OP_DIFF : OP_SUM;
             op_first     = tap == 6'd0;
             op_live      = tap < history_fill;
+            op_aux       = aux_ops;
             coef_address = {2'd0, tap, 2'b00} + 10'(tap) + 10'(period_slot);
-        end else if (tick >= 8'd184 && tick <= 8'd187) begin
+        end else if (tick >= 8'd204 && tick <= 8'd207) begin
             coef_address = rds_base + 10'(rds_point);
         end
     end
 
-    // Audio history
+    // Audio history in the lower half, subcarrier history in the upper half
     logic               history_we;
+    logic               history_aux_write;
     logic [35:0]        history_wdata;
     logic [35:0]        history_rdata;
 
-    sdp_ram #(.WIDTH(36), .DEPTH_LOG2(6)) history (
+    sdp_ram #(.WIDTH(36), .DEPTH_LOG2(7)) history (
         .wclk  (clk),
         .we    (history_we),
-        .waddr (history_write),
+        .waddr ({history_aux_write, history_write}),
         .wdata (history_wdata),
         .rclk  (clk),
         .re    (1'b1),
-        .raddr (history_write - 6'd1 - tap),
+        .raddr ({op_aux, 6'(history_write - 6'd1 - tap)}),
         .rdata (history_rdata)
     );
 
@@ -264,19 +324,22 @@ module fm_composite (
             output_left  <= '0;
             output_right <= '0;
         end else if (active && period_start) begin
-            if (tick == 8'd62) begin
+            if (tick == 8'd7) begin
                 output_left <= filtered;
                 input_left  <= current_left;
             end
-            if (tick == 8'd65) begin
+            if (tick == 8'd10) begin
                 output_right <= filtered;
                 input_right  <= current_right;
             end
         end
     end
 
-    assign history_we    = active && period_start && tick == 8'd66;
-    assign history_wdata = {sat18(48'(difference_round >>> 1)), 18'(sum_round >>> 1)};
+    // Write the subcarrier sample at tick 10 and the audio at tick 11, which advances the pointer
+    assign history_aux_write = tick == 8'd10;
+    assign history_we        = active && period_start && (tick == 8'd10 || tick == 8'd11);
+    assign history_wdata     = history_aux_write ? {current_aux_q, 2'b00, current_aux_i, 2'b00}
+                                                 : {sat18(48'(difference_round >>> 1)), 18'(sum_round >>> 1)};
 
     always_ff @(posedge clk or posedge rst) begin
         if (rst) begin
@@ -285,7 +348,7 @@ module fm_composite (
         end else if (clear) begin
             history_write <= '0;
             history_fill  <= '0;
-        end else if (history_we) begin
+        end else if (history_we && !history_aux_write) begin
             history_write <= history_write + 6'd1;
             if (history_fill != 6'd48) history_fill <= history_fill + 6'd1;
         end
@@ -301,9 +364,15 @@ module fm_composite (
     assign sum_rounded        = sum_accumulator[41:16] + 26'sd1;
     assign difference_rounded = difference_accumulator[41:16] + 26'sd1;
 
+    // The subcarrier taps end first and use the same accumulators
+    logic signed [17:0] aux_i_value;
+    logic signed [17:0] aux_q_value;
+
     always_ff @(posedge clk) begin
-        if (active && tick == 8'd178) sum_value <= sat18(48'(sum_rounded >>> 1));
-        if (active && tick == 8'd179) difference_value <= sat18(48'(difference_rounded >>> 1));
+        if (active && tick == 8'd110) aux_i_value <= sat18(48'(sum_rounded >>> 1));
+        if (active && tick == 8'd111) aux_q_value <= sat18(48'(difference_rounded >>> 1));
+        if (active && tick == 8'd206) sum_value <= sat18(48'(sum_rounded >>> 1));
+        if (active && tick == 8'd207) difference_value <= sat18(48'(difference_rounded >>> 1));
     end
 
     // RDS waveform sum
@@ -313,7 +382,7 @@ module fm_composite (
     logic signed [17:0] rds_value;
 
     always_ff @(posedge clk) begin
-        rds_add  <= tick >= 8'd184 && tick <= 8'd187;
+        rds_add  <= tick >= 8'd204 && tick <= 8'd207;
         rds_term <= tick[1:0];
         if (rds_add) begin
             if (!symbol_sent[rds_term])
@@ -323,7 +392,7 @@ module fm_composite (
             else
                 rds_accumulator <= ((rds_term == 2'd0) ? 20'sd0 : rds_accumulator) - 20'(coef_data);
         end
-        if (tick == 8'd189) rds_value <= sat18(48'(rds_accumulator));
+        if (tick == 8'd209) rds_value <= sat18(48'(rds_accumulator));
     end
 
     // Pilot phase and subcarrier tones
@@ -352,8 +421,8 @@ module fm_composite (
 
     always_comb begin
         case (tick)
-            8'd188:  tone_index = phase_38;
-            8'd189:  tone_index = pilot_phase;
+            8'd208:  tone_index = phase_38;
+            8'd209:  tone_index = pilot_phase;
             default: tone_index = phase_57;
         endcase
         if (tone_index <= 8'd60) begin
@@ -395,53 +464,119 @@ module fm_composite (
         end
     end
 
+    // Subcarrier composite index, c mod 2^32
+    logic [31:0] aux_index;
+
+    always_ff @(posedge clk) begin
+        if (aux_index_seed_valid) begin
+            aux_index <= aux_index_seed;
+        end else if (clear) begin
+            aux_index <= '0;
+        end else if (active && tick == 8'd255) begin
+            aux_index <= aux_index + 32'd1;
+        end
+    end
+
     // Composite multiplier
     logic signed [17:0] mux_x;
     logic signed [17:0] mux_y;
-    // Bits below the rounding point of every product are never used
-    /* verilator lint_off UNUSEDSIGNAL */
     logic signed [35:0] mux_product;
-    /* verilator lint_on UNUSEDSIGNAL */
     logic signed [17:0] tone_57;
     logic signed [17:0] audio_total;
     logic signed [17:0] pilot_term;
     logic signed [17:0] rds_scaled;
     logic signed [17:0] audio_term;
     logic signed [17:0] difference_term;
+    logic signed [17:0] aux_term;
 
     logic signed [19:0] mux_round_17;
     logic signed [20:0] mux_round_16;
+    logic signed [9:0]  mux_round_27;
     logic signed [18:0] audio_sum;
     logic signed [19:0] composite_sum;
 
     assign mux_round_17    = mux_product[35:16] + 20'sd1;
     assign mux_round_16    = mux_product[35:15] + 21'sd1;
+    assign mux_round_27    = mux_product[35:26] + 10'sd1;
     assign difference_term = 18'(mux_round_17 >>> 1);
     assign audio_sum       = 19'(sum_value) + 19'(difference_term);
-    assign composite_sum   = 20'(audio_term) + 20'(pilot_term) + 20'(mux_round_17 >>> 1);
+    assign composite_sum   = 20'(audio_term) + 20'(pilot_term) + 20'(mux_round_17 >>> 1) + 20'(aux_term);
+
+    // Subcarrier oscillator: phase theta[31:12] from c x F, table, fold and correction
+    logic [19:0]        aux_phase;
+    logic signed [17:0] aux_direct;
+    logic signed [17:0] aux_sine;
+    logic signed [17:0] aux_cosine;
+    logic signed [17:0] aux_offset;
+    logic signed [8:0]  aux_residual;
+    logic signed [18:0] aux_wide_i;
+    logic signed [18:0] aux_wide_q;
+    logic signed [17:0] aux_carrier_i;
+    logic signed [17:0] aux_carrier_q;
+    logic signed [18:0] aux_mix_i;
+    logic signed [19:0] aux_mix;
+    logic signed [17:0] aux_real;
+
+    assign aux_sine_address = (tick == 8'd70) ? ~aux_phase[17:8] : aux_phase[17:8];
+    assign aux_residual     = $signed({1'b0, aux_phase[7:0]}) - 9'sd128;
+    assign aux_wide_q       = 19'(aux_sine) + 19'(mux_round_27 >>> 1);
+    assign aux_wide_i       = 19'(aux_cosine) - 19'(mux_round_27 >>> 1);
+    assign aux_mix          = 20'(aux_mix_i) - 20'(mux_round_17 >>> 1);
+
+    always_ff @(posedge clk) begin
+        case (tick)
+            8'd66: aux_phase <= mux_product[31:12];
+            8'd67, 8'd68: aux_phase[19:4] <= aux_phase[19:4] + 16'(mux_product);
+            default: ;
+        endcase
+        if (tick == 8'd70) aux_direct <= aux_sine_data;
+        if (tick == 8'd71) begin
+            case (aux_phase[19:18])
+                2'd0: begin aux_sine <= aux_direct;     aux_cosine <= aux_sine_data;  end
+                2'd1: begin aux_sine <= aux_sine_data;  aux_cosine <= -aux_direct;    end
+                2'd2: begin aux_sine <= -aux_direct;    aux_cosine <= -aux_sine_data; end
+                default: begin aux_sine <= -aux_sine_data; aux_cosine <= aux_direct;  end
+            endcase
+            aux_offset <= (18'(aux_residual) <<< 9) + (18'(aux_residual) <<< 8) + (18'(aux_residual) <<< 5) +
+                          (18'(aux_residual) <<< 2);
+        end
+        if (tick == 8'd74) aux_carrier_q <= sat18(48'(aux_wide_q));
+        if (tick == 8'd75) aux_carrier_i <= sat18(48'(aux_wide_i));
+        if (tick == 8'd114) aux_mix_i <= 19'(mux_round_17 >>> 1);
+        if (tick == 8'd115) aux_real <= sat18(48'(aux_mix));
+        if (tick == 8'd118) aux_term <= 18'(mux_round_16 >>> 1);
+    end
 
     always_ff @(posedge clk) begin
         mux_product <= mux_x * mux_y;
         mux_x <= '0;
         mux_y <= '0;
         case (tick)
-            8'd190: begin mux_x <= difference_value; mux_y <= mono_slot ? 18'sd0 : tone_value; end
-            8'd191: begin mux_x <= mono_slot ? 18'sd0 : tone_value; mux_y <= $signed({2'b00, pilot_slot}); end
-            8'd192: begin mux_x <= rds_value; mux_y <= $signed({2'b00, rds_slot}); tone_57 <= tone_value; end
-            8'd193: begin mux_x <= audio_total; mux_y <= $signed({2'b00, deviation_slot}); end
-            8'd195: begin mux_x <= rds_scaled; mux_y <= tone_57; end
+            8'd64:  begin mux_x <= $signed({2'b00, aux_index[15:0]});  mux_y <= $signed({2'b00, aux_freq_slot[15:0]}); end
+            8'd65:  begin mux_x <= $signed({2'b00, aux_index[31:16]}); mux_y <= $signed({2'b00, aux_freq_slot[15:0]}); end
+            8'd66:  begin mux_x <= $signed({2'b00, aux_index[15:0]});  mux_y <= $signed({2'b00, aux_freq_slot[31:16]}); end
+            8'd72:  begin mux_x <= aux_offset; mux_y <= aux_cosine; end
+            8'd73:  begin mux_x <= aux_offset; mux_y <= aux_sine; end
+            8'd112: begin mux_x <= aux_i_value; mux_y <= aux_carrier_i; end
+            8'd113: begin mux_x <= aux_q_value; mux_y <= aux_carrier_q; end
+            8'd116: begin mux_x <= aux_real; mux_y <= $signed({2'b00, aux_level_slot}); end
+            8'd210: begin mux_x <= difference_value; mux_y <= mono_slot ? 18'sd0 : tone_value; end
+            8'd211: begin mux_x <= mono_slot ? 18'sd0 : tone_value; mux_y <= $signed({2'b00, pilot_slot}); end
+            8'd212: begin mux_x <= rds_value; mux_y <= $signed({2'b00, rds_slot}); tone_57 <= tone_value; end
+            8'd213: begin mux_x <= audio_total; mux_y <= $signed({2'b00, deviation_slot}); end
+            8'd215: begin mux_x <= rds_scaled; mux_y <= tone_57; end
             default: ;
         endcase
-        if (tick == 8'd192) audio_total <= sat18(48'(audio_sum));
-        if (tick == 8'd193) pilot_term <= 18'(mux_round_16 >>> 1);
-        if (tick == 8'd194) rds_scaled <= 18'(mux_round_16 >>> 1);
-        if (tick == 8'd195) audio_term <= 18'(mux_round_16 >>> 1);
+        if (tick == 8'd212) audio_total <= sat18(48'(audio_sum));
+        if (tick == 8'd213) pilot_term <= 18'(mux_round_16 >>> 1);
+        if (tick == 8'd214) rds_scaled <= 18'(mux_round_16 >>> 1);
+        if (tick == 8'd215) audio_term <= 18'(mux_round_16 >>> 1);
     end
 
     always_ff @(posedge clk) begin
         if (clear) begin
             composite <= '0;
-        end else if (active && tick == 8'd197) begin
+        end else if (active && tick == 8'd217) begin
             composite <= sat18(48'(composite_sum));
         end
     end

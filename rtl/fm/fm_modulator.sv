@@ -17,6 +17,11 @@ module fm_modulator #(
     input  wire logic signed [17:0] audio_left,
     input  wire logic signed [17:0] audio_right,
 
+    // subcarrier baseband from the scheduler, Q1.15
+    input  wire logic               aux_valid,
+    input  wire logic signed [15:0] aux_i,
+    input  wire logic signed [15:0] aux_q,
+
     // RDS blocks from the scheduler
     input  wire logic               rds_write_valid,
     input  wire logic [25:0]        rds_write_block,
@@ -29,6 +34,8 @@ module fm_modulator #(
     input  wire logic [15:0]        cfg_pilot_level,
     input  wire logic [15:0]        cfg_rds_level,
     input  wire logic [16:0]        cfg_carrier_amplitude,
+    input  wire logic [15:0]        cfg_aux_level,
+    input  wire logic [31:0]        cfg_aux_freq,
     output      logic [5:0]         rds_fifo_level,
     output      logic [15:0]        rds_underrun_count,
 
@@ -99,6 +106,19 @@ module fm_modulator #(
         .done    (rds_seed_valid)
     );
 
+    // The subcarrier phase needs c0 = S0 x CPS mod 2^32
+    logic [31:0] aux_index_seed;
+    logic        aux_index_seed_valid;
+
+    fm_seed #(.MULTIPLIER(COMPOSITE_PER_SECOND), .MODULUS(64'h1_0000_0000), .WIDTH(32)) aux_seeder (
+        .clk     (clk_bb),
+        .rst     (rst_bb),
+        .start   (time_start),
+        .seconds (time_start_seconds),
+        .result  (aux_index_seed),
+        .done    (aux_index_seed_valid)
+    );
+
     // RDS
     logic [7:0] rds_point;
     logic [3:0] symbol_sent;
@@ -138,6 +158,8 @@ module fm_modulator #(
 
     // Composite at 240 kS/s
     logic signed [17:0] composite;
+    logic [9:0]         aux_sine_address;
+    logic signed [17:0] aux_sine_data;
 
     fm_composite composite_path (
         .clk              (clk_bb),
@@ -152,6 +174,13 @@ module fm_modulator #(
         .audio_valid      (audio_valid),
         .audio_left       (audio_left),
         .audio_right      (audio_right),
+        .aux_valid        (aux_valid),
+        .aux_i            (aux_i),
+        .aux_q            (aux_q),
+        .aux_index_seed_valid (aux_index_seed_valid),
+        .aux_index_seed   (aux_index_seed),
+        .aux_sine_address (aux_sine_address),
+        .aux_sine_data    (aux_sine_data),
         .rds_point        (rds_point),
         .symbol_sent      (symbol_sent),
         .symbol_positive  (symbol_positive),
@@ -160,6 +189,8 @@ module fm_modulator #(
         .deviation        (cfg_deviation),
         .pilot_level      (cfg_pilot_level),
         .rds_level        (cfg_rds_level),
+        .aux_level        (cfg_aux_level),
+        .aux_freq         (cfg_aux_freq),
         .coef_address     (composite_coef_address),
         .coef_data        (composite_coef_data),
         .composite        (composite)
@@ -196,7 +227,9 @@ module fm_modulator #(
         .frequency (frequency),
         .amplitude (amplitude),
         .carrier_i (carrier_i),
-        .carrier_q (carrier_q)
+        .carrier_q (carrier_q),
+        .aux_sine_address (aux_sine_address),
+        .aux_sine_data    (aux_sine_data)
     );
 
     // Present sample m at time_phase 40

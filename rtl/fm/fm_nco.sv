@@ -9,7 +9,11 @@ module fm_nco (
     input  wire logic signed [17:0] frequency,
     input  wire logic [16:0]        amplitude,
     output      logic signed [17:0] carrier_i,
-    output      logic signed [17:0] carrier_q
+    output      logic signed [17:0] carrier_q,
+
+    // second table port for the subcarrier oscillator
+    input  wire logic [9:0]         aux_sine_address,
+    output      logic signed [17:0] aux_sine_data
 );
 
     function automatic logic signed [17:0] sat18(input logic signed [47:0] value);
@@ -36,9 +40,11 @@ module fm_nco (
     assign sine_address = (phase == 6'd31) ? ~accumulator[17:8] : accumulator[17:8];
 
     fm_sine_rom sine_rom (
-        .clk     (clk),
-        .address (sine_address),
-        .data    (sine_data)
+        .clk       (clk),
+        .address   (sine_address),
+        .data      (sine_data),
+        .address_b (aux_sine_address),
+        .data_b    (aux_sine_data)
     );
 
     always_ff @(posedge clk) begin

@@ -42,6 +42,14 @@ struct Bench {
     bool rds_on = true;
     int rds_rate = 300;
 
+    // subcarrier program: one complex tone, or full-scale noise
+    bool aux_on = false;
+    bool aux_noise = false;
+    bool aux_twice = false;
+    int aux_phase = 640;
+    double aux_offset = 3100.0;
+    double aux_magnitude = 0.9;
+
     void fail(const std::string& what) {
         if (failure.empty()) failure = what;
         ++mismatches;
@@ -58,6 +66,17 @@ struct Bench {
         return static_cast<int32_t>(code);
     }
 
+    void aux_sample(uint64_t index, int32_t& in_phase, int32_t& quadrature) {
+        if (aux_noise) {
+            in_phase = static_cast<int32_t>(random() & 0xFFFF) - 32768;
+            quadrature = static_cast<int32_t>(random() & 0xFFFF) - 32768;
+            return;
+        }
+        const double angle = 2 * M_PI * aux_offset * static_cast<double>(index) / 48000.0;
+        in_phase = static_cast<int32_t>(std::lround(32767 * aux_magnitude * std::cos(angle)));
+        quadrature = static_cast<int32_t>(std::lround(32767 * aux_magnitude * std::sin(angle)));
+    }
+
     void set_registers(const narval::FmRegisters& regs) {
         dut->cfg_preemphasis = regs.preemphasis;
         dut->cfg_mono = regs.mono;
@@ -65,6 +84,8 @@ struct Bench {
         dut->cfg_pilot_level = regs.pilot_level;
         dut->cfg_rds_level = regs.rds_level;
         dut->cfg_carrier_amplitude = regs.carrier_amplitude;
+        dut->cfg_aux_level = regs.aux_level;
+        dut->cfg_aux_freq = regs.aux_freq;
         model.regs = regs;
     }
 
@@ -85,6 +106,19 @@ struct Bench {
             dut->audio_left = static_cast<uint32_t>(left) & 0x3FFFF;
             dut->audio_right = static_cast<uint32_t>(right) & 0x3FFFF;
             model.audio(left, right);
+        }
+
+        // subcarrier once per period at its own phase, sometimes twice
+        dut->aux_valid = 0;
+        const int aux_tick = static_cast<int>(tick % 1280);
+        if (running && !start && aux_on && (aux_tick == aux_phase || (aux_twice && aux_tick == 1270))) {
+            int32_t in_phase = 0;
+            int32_t quadrature = 0;
+            aux_sample(tick / 1280 + (aux_tick == 1270 ? 7 : 0), in_phase, quadrature);
+            dut->aux_valid = 1;
+            dut->aux_i = static_cast<uint32_t>(in_phase) & 0xFFFF;
+            dut->aux_q = static_cast<uint32_t>(quadrature) & 0xFFFF;
+            model.aux(in_phase, quadrature);
         }
 
         // RDS offers at random
@@ -289,6 +323,90 @@ int main(int argc, char** argv) {
     bench.run(scale * 1500000);
     if (bench.dut->rds_underrun_count == 0) bench.fail("no underrun seen");
     report(bench, "RDS underrun and missing audio");
+
+    // Subcarrier on air, then every later case with it
+    std::printf("tb_fm: subcarrier with stereo and RDS\n");
+    bench.rds_on = true;
+    bench.rds_rate = 300;
+    regs = narval::FmRegisters{};
+    regs.deviation = 0x8667;
+    regs.aux_level = 0x1000;
+    bench.set_registers(regs);
+    bench.aux_on = true;
+    bench.start_at(41);
+    bench.run(scale * 1500000);
+    report(bench, "subcarrier at 67 kHz with stereo and RDS");
+
+    // Frequencies across the range and levels, changed on air
+    std::printf("tb_fm: subcarrier frequency and level changes\n");
+    const uint32_t steps[] = {0x40000000u, 0x6AAAAAAAu, 0x62222222u, 0x4CCCCCCDu, 0x5A5A5A5Au, 0x47777777u};
+    const uint32_t levels[] = {0x1000u, 0x0800u, 0x0123u, 0x0FFFu, 0x0001u, 0x1000u};
+    for (int step = 0; step < 18; ++step) {
+        bench.run(scale * 50000 + bench.random() % 5000);
+        while (bench.tick % 64 < 49) bench.run(1);
+        if (step % 3 != 1) regs.aux_freq = steps[step % 6];
+        if (step % 3 != 2) regs.aux_level = levels[(step / 3) % 6];
+        bench.aux_offset = static_cast<double>(static_cast<int>(bench.random() % 30001) - 15000);
+        bench.set_registers(regs);
+    }
+    report(bench, "subcarrier frequency and level changes on air");
+
+    // Restarts land on the NCO phase of c0 = S0 x CPS
+    std::printf("tb_fm: subcarrier restarts\n");
+    regs.aux_freq = 0x5AAAAAABu;
+    regs.aux_level = 0x1000;
+    bench.set_registers(regs);
+    bench.aux_offset = -9000.0;
+    for (uint32_t seconds : {42u, 43u, 4000000001u, 123457u, 44u}) {
+        bench.start_at(seconds);
+        bench.run(scale * 120000);
+    }
+    report(bench, "subcarrier restarts at several seconds");
+
+    // Full-scale noise saturates the interpolator and the composite
+    std::printf("tb_fm: subcarrier overload\n");
+    regs.deviation = 0xFFFF;
+    regs.pilot_level = 0xFFFF;
+    regs.rds_level = 0xFFFF;
+    regs.aux_freq = 0x6AAAAAAAu;
+    while (bench.tick % 64 != 60) bench.run(1);
+    bench.set_registers(regs);
+    bench.aux_noise = true;
+    bench.level = 1.3;
+    bench.run(scale * 200000);
+    report(bench, "subcarrier overload");
+
+    // Two samples in some periods, none in others, at another phase than the audio.
+    // The model steps at time_phase 48, so a sample before tick 49 of a period
+    // would reach it one period early; the phases stay above that.
+    std::printf("tb_fm: subcarrier timing\n");
+    regs = narval::FmRegisters{};
+    regs.aux_level = 0x0C00;
+    regs.aux_freq = 0x44444444u;
+    bench.level = 0.4;
+    bench.aux_noise = false;
+    bench.aux_twice = true;
+    bench.aux_phase = 97;
+    bench.set_registers(regs);
+    bench.start_at(50);
+    for (int k = 0; k < 6; ++k) {
+        bench.aux_on = (k % 2) == 0;
+        bench.run(scale * 60000);
+    }
+    bench.aux_on = true;
+    bench.aux_twice = false;
+    bench.aux_phase = 640;
+    report(bench, "subcarrier sample timing and missing periods");
+
+    // Level zero with the subcarrier driven gives the release 1.0 output
+    std::printf("tb_fm: subcarrier driven at level 0\n");
+    regs.aux_level = 0;
+    while (bench.tick % 64 != 60) bench.run(1);
+    bench.set_registers(regs);
+    bench.aux_noise = true;
+    bench.run(scale * 150000);
+    bench.aux_noise = false;
+    report(bench, "subcarrier driven at AUX_LEVEL 0");
 
     std::printf("%d passed, %d failed\n", passed, failed);
     return failed ? 1 : 0;
