@@ -799,6 +799,8 @@ module exciter_top #(
         wire [15:0] fm_pilot_level;
         wire [15:0] fm_rds_level;
         wire [16:0] fm_carrier_amplitude;
+        wire [15:0] fm_aux_level;
+        wire [31:0] fm_aux_freq;
         wire [5:0]  fm_rds_fifo_level;
         wire [15:0] fm_rds_underrun_count;
         wire        comb_loop_enable;
@@ -831,6 +833,8 @@ module exciter_top #(
             .fm_pilot_level        (fm_pilot_level),
             .fm_rds_level          (fm_rds_level),
             .fm_carrier_amplitude  (fm_carrier_amplitude),
+            .fm_aux_level          (fm_aux_level),
+            .fm_aux_freq           (fm_aux_freq),
             .fm_rds_fifo_level     (fm_rds_fifo_level),
             .fm_rds_underrun_count (fm_rds_underrun_count),
             .comb_loop_enable      (comb_loop_enable),
@@ -849,6 +853,10 @@ module exciter_top #(
         );
 
         // FM composite and modulator
+        // subcarrier from the scheduler
+        wire               aux_valid = 1'b0;
+        wire signed [15:0] aux_i = '0;
+        wire signed [15:0] aux_q = '0;
         wire               fm_valid;
         wire signed [17:0] fm_i;
         wire signed [17:0] fm_q;
@@ -862,6 +870,9 @@ module exciter_top #(
             .audio_valid           (audio_valid[station]),
             .audio_left            (audio_left[station]),
             .audio_right           (audio_right[station]),
+            .aux_valid             (aux_valid),
+            .aux_i                 (aux_i),
+            .aux_q                 (aux_q),
             .rds_write_valid       (rds_write_valid[station]),
             .rds_write_block       (rds_write_block),
             .rds_write_ready       (rds_write_ready[station]),
@@ -871,6 +882,8 @@ module exciter_top #(
             .cfg_pilot_level       (fm_pilot_level),
             .cfg_rds_level         (fm_rds_level),
             .cfg_carrier_amplitude (fm_carrier_amplitude),
+            .cfg_aux_level         (fm_aux_level),
+            .cfg_aux_freq          (fm_aux_freq),
             .rds_fifo_level        (fm_rds_fifo_level),
             .rds_underrun_count    (fm_rds_underrun_count),
             .fm_valid              (fm_valid),

@@ -21,6 +21,8 @@ module station_regs (
     output logic [15:0] fm_pilot_level,
     output logic [15:0] fm_rds_level,
     output logic [16:0] fm_carrier_amplitude,
+    output logic [15:0] fm_aux_level,
+    output logic [31:0] fm_aux_freq,
     input  wire  [5:0]  fm_rds_fifo_level,
     input  wire  [15:0] fm_rds_underrun_count,
 
@@ -61,6 +63,8 @@ module station_regs (
                 read_value = {fm_rds_underrun_count, 10'd0, fm_rds_fifo_level};
                 writable = 1'b0;
             end
+            8'h58: read_value = {16'd0, fm_aux_level};
+            8'h5C: read_value = fm_aux_freq;
             8'h80: read_value = {30'd0, comb_crest_enable, comb_loop_enable};
             8'h84: read_value = {15'd0, comb_analog_gain};
             8'h88: read_value = {15'd0, comb_digital_gain};
@@ -89,6 +93,20 @@ module station_regs (
                 writable = 1'b0;
             end
         endcase
+    end
+
+    // Clamp the subcarrier fields on write, so reads return the clamped value
+    logic [15:0] aux_level_clamped;
+    logic [31:0] aux_freq_clamped;
+
+    always_comb begin
+        aux_level_clamped = (bbr_wdata[15:0] > 16'h1000) ? 16'h1000 : bbr_wdata[15:0];
+        if (bbr_wdata < 32'h40000000)
+            aux_freq_clamped = 32'h40000000;
+        else if (bbr_wdata > 32'h6AAAAAAA)
+            aux_freq_clamped = 32'h6AAAAAAA;
+        else
+            aux_freq_clamped = bbr_wdata;
     end
 
     // Answer one cycle after the request
@@ -123,6 +141,8 @@ module station_regs (
         fm_pilot_level = 16'h0E66;
         fm_rds_level = 16'h0666;
         fm_carrier_amplitude = 17'h10000;
+        fm_aux_level = 16'h0000;
+        fm_aux_freq = 32'h47777777;
         comb_loop_enable = 1'b1;
         comb_crest_enable = 1'b1;
         comb_analog_gain = 17'h10000;
@@ -141,6 +161,8 @@ module station_regs (
                 8'h48: fm_pilot_level <= bbr_wdata[15:0];
                 8'h4C: fm_rds_level <= bbr_wdata[15:0];
                 8'h50: fm_carrier_amplitude <= bbr_wdata[16:0];
+                8'h58: fm_aux_level <= aux_level_clamped;
+                8'h5C: fm_aux_freq <= aux_freq_clamped;
                 8'h80: {comb_crest_enable, comb_loop_enable} <= bbr_wdata[1:0];
                 8'h84: comb_analog_gain <= bbr_wdata[16:0];
                 8'h88: comb_digital_gain <= bbr_wdata[16:0];
