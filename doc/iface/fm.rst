@@ -1,8 +1,9 @@
 FM composite and modulator
 --------------------------
 
-Each station has one ``fm_modulator``. It takes the station audio at 48 kHz
-and RDS blocks from the stream scheduler, and gives the frequency-modulated
+Each station has one ``fm_modulator``. It takes the station audio at 48 kHz,
+the auxiliary subcarrier as complex baseband at 48 kS/s and RDS blocks from
+the stream scheduler, and gives the frequency-modulated
 carrier as a complex baseband stream at 960 kS/s. Every port is on ``clk_bb``.
 The numeric behaviour is in the specification under the FM composite and
 modulator.
@@ -42,6 +43,14 @@ N mod 64, which equals ``time_phase``.
      - 18
      - in
      - signed Q1.17
+   * - ``aux_valid``
+     - 1
+     - in
+     - one complex subcarrier sample
+   * - ``aux_i``, ``aux_q``
+     - 16
+     - in
+     - signed Q1.15, valid with ``aux_valid``
    * - ``rds_write_valid``
      - 1
      - in
@@ -87,6 +96,22 @@ N mod 1280 = 640. If two samples arrive in one period, the last one is used.
 A period without ``audio_valid`` counts as a zero sample. The unit takes the
 sample of period a at tick 1280(a + 1). It never back-pressures the audio,
 and it ignores ``audio_valid`` while it is not running.
+
+Subcarrier input
+~~~~~~~~~~~~~~~~
+
+The subcarrier follows the rule of the audio with its own strobe. You
+deliver one sample of I and Q per audio period with ``aux_valid``, at any
+tick of the period, and the unit takes the last sample of period a at tick
+1280(a + 1), in the same cycle as the audio. A period without ``aux_valid``
+counts as a zero sample, and ``aux_valid`` is ignored while the unit is not
+running. The scheduler presents its sample at N mod 1280 = 640, as it does
+for the audio, but the audio of the image reaches the unit through the rate
+tracker and the delay line, so the two strobes are not in the same cycle.
+Keep the magnitude of I + jQ at or below 0.99. The unit converts the sample
+to Q1.17, interpolates it by 5, mixes it to ``AUX_FREQ`` and adds the real
+part, scaled by ``AUX_LEVEL``, into the composite, as the auxiliary
+subcarrier section of the specification states.
 
 RDS block port
 ~~~~~~~~~~~~~~
@@ -177,6 +202,33 @@ and upconverter tables names, ends with ``bbr_err`` and changes nothing.
      - [5:0], [31:16]
      - 0
      - read only: ``rds_fifo_level`` and ``rds_underrun_count``
+   * - 0x18
+     - AUX_LEVEL
+     - [15:0]
+     - 0
+     - ``cfg_aux_level``: subcarrier deviation at full-scale magnitude, same
+       units, clamped to 0x1000 (7.5 kHz)
+   * - 0x1C
+     - AUX_FREQ
+     - [31:0]
+     - 0x47777777
+     - ``cfg_aux_freq``: subcarrier NCO step, fc x 2^32 / 240,000
+       (0x47777777 is 67 kHz), clamped to 0x40000000 to 0x6AAAAAAA
+
+A write to ``AUX_LEVEL`` above 0x1000 stores and reads back 0x1000, and a
+write to ``AUX_FREQ`` outside 0x40000000 to 0x6AAAAAAA stores and reads back
+the nearer end. The unit applies both clamps again when it samples the
+fields, so a value torn by a reset that meets a write stays inside the
+range. ``AUX_LEVEL`` and ``AUX_FREQ`` are composite fields. The value present
+at tick 256c applies to composite sample c, so a write takes effect from the
+first whole composite sample after it reaches the station block, and writes
+to both registers take effect in the order in which they arrive, at most one
+composite sample apart. The subcarrier phase of sample c is c x ``AUX_FREQ``
+mod 2^32 from the absolute composite index, so a new frequency starts on the
+phase it would have had since the epoch. With ``AUX_LEVEL`` at 0, every
+output sample is the same as without the subcarrier. When you set
+``AUX_LEVEL`` to 0x1000, lower ``FM_DEVIATION`` to 0x8667 so that the peak
+stays within 80.25 kHz.
 
 Reset and start
 ~~~~~~~~~~~~~~~
@@ -184,5 +236,7 @@ Reset and start
 ``rst_bb`` clears the FIFO, the underrun count and every datapath state, and
 holds ``fm_valid`` and ``rds_write_ready`` low. ``time_start`` clears the
 datapath state but not the FIFO, seeds the pilot phase and the RDS bit clock
-from S0 and sets the FM phase to zero. The first output sample is
+from S0, seeds the subcarrier's composite index from c0 = S0 x CPS mod 2^32
+and sets the FM phase to zero. Every register, ``AUX_LEVEL`` and
+``AUX_FREQ`` among them, keeps its last write through ``rst_bb``. The first output sample is
 m0 = N0 / 64, at tick N0 + 40.

@@ -180,14 +180,16 @@ The mirror reads one entry a cycle and spends about 14 cycles on each valid
 entry and on each of the two flag writes, most of them in the crossing. A
 pass therefore takes 384 cycles plus 14 for each of these writes. The unit
 bench measured 416 cycles for an empty mirror and 1,126 cycles for 50 valid
-entries (run record 2026-12-21-cfg-unit). The mirrored blocks hold 83
-writable words today: 15 per station (three of the rate tracker and delay
-line, five FM, five combiner and two upconverter words), two in the
-scheduler and 21 in the numerology block. A pass over all of them takes
-about 1,574 ``clk_sys`` cycles (15.7 us). The rate-tracker block answers a
-write to any aligned offset from 0x00 to 0x3C without ``err``, so a host that
-writes its read-only offsets adds entries, up to 135 in all, and the pass
-then takes 2,302 cycles (23 us). After a ``clk_bb`` reset the pass starts at
+entries (run record 2026-12-21-cfg-unit). The mirrored blocks hold 91
+writable words: 17 per station (three of the rate tracker and delay line,
+seven FM with the two subcarrier registers, five combiner and two
+upconverter words), two in the scheduler and 21 in the numerology block. A
+pass over all of them takes about 1,686 ``clk_sys`` cycles (16.9 us). The
+rate-tracker block answers a write to any aligned offset from 0x00 to 0x3C
+without ``err``, so a host that writes its read-only offsets adds entries,
+up to 143 in all, and the pass then takes 2,414 cycles (24 us). These two
+figures follow from the cycles per entry; the bench does not write the
+subcarrier registers. After a ``clk_bb`` reset the pass starts at
 the next first step, which comes at most ``TIMEOUT`` (200) plus 32 cycles
 after the release, because a first step sent while ``clk_bb`` is in reset
 ends by time-out and the mirror waits 32 cycles before it tries again.

@@ -196,6 +196,11 @@ level registers:
    * - composite
      - comp[c] = sat18(t2 + t3 + t5)
 
+Release 1.1 adds the auxiliary subcarrier term t7 inside this saturation,
+comp[c] = sat18(t2 + t3 + t5 + t7), with t7 and its interpolator, NCO and
+registers given in the auxiliary subcarrier section. With ``AUX_LEVEL`` at 0,
+t7 is 0 and comp[c] is the value above.
+
 Interpolation to the baseband rate
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -320,16 +325,46 @@ or if 19 kHz rises above -55 dB.
 Resources
 ~~~~~~~~~
 
-The unit uses five MULT18X18D: one for the pre-emphasis and the
-interpolator by 5, one for the composite products, one for the interpolator
-by 4 and two for the modulator. It uses three EBR: the audio history
-(48 words of M and S), the coefficient ROM and the sine ROM. The coefficient
-ROM holds both interpolators, the pre-emphasis and the RDS waveform, and its
-second port serves the interpolator by 4. The RDS FIFO, the
-interpolator-by-4 history and the tone table are in LUTs. Out of context
-it reaches 116.7 MHz to 117.5 MHz on three seeds against the 82 MHz target,
-with 2,935 TRELLIS_COMB cells, 1,409 flip-flops, 5 MULT18X18D and 3 DP16KD
-(run record ``runs/2026-12-21-fm-ooc.md``).
+The unit uses five MULT18X18D: one for the pre-emphasis and both
+interpolators by 5, one for the composite products, one for the
+interpolator by 4 and two for the modulator. The first runs 198 of the 256
+cycles of a composite sample (6 for the pre-emphasis, 96 for I and Q of the
+subcarrier, 96 for the sum and difference). The composite multiplier adds
+eight subcarrier products to its five: three 16 x 16 partial products of
+c x ``AUX_FREQ``, the two corrections of the subcarrier cosine and sine, the
+two products of the mix and the level. The unit uses three EBR: the history
+(48 words of M and S and 48 words of I and Q in one 128 x 36 block), the
+coefficient ROM and the sine ROM. Both ROMs are read through both ports. The
+second port of the coefficient ROM serves the interpolator by 4, and the
+second port of the sine ROM gives the subcarrier its cosine and sine. The
+RDS FIFO, the interpolator-by-4 history and the tone table are in LUTs.
+
+.. list-table:: Out-of-context results at 82 MHz, seeds 1 to 3
+   :header-rows: 1
+
+   * - RTL
+     - TRELLIS_COMB
+     - Flip-flops
+     - MULT18X18D
+     - DP16KD
+     - Seeds 1, 2 and 3
+   * - Release 1.0
+     - 2,993
+     - 1,414
+     - 5
+     - 3
+     - 114.61, 109.34 and 113.57 MHz
+   * - Release 1.1, with the subcarrier
+     - 3,926 (+31 %)
+     - 1,858 (+31 %)
+     - 5
+     - 3
+     - 121.42, 117.62 and 116.43 MHz
+
+The subcarrier adds no multiplier and no EBR, but the LUTs grow by 31 %
+against the tenth that the requirements allow. Synthesis gives 3,542 LUT
+sites against the estimate of 2,600, so ``make synth-fm-check`` fails (run
+record ``runs/2026-12-23-fm-aux-rtl.md``).
 
 Table listings
 ~~~~~~~~~~~~~~
