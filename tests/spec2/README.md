@@ -1,7 +1,7 @@
 # Spec2 benches
 
-These benches check the Ethernet path, the station time base and the stream
-scheduler against the specification and the interface document, without the
+These benches check the Ethernet path, the station time base, the stream
+scheduler and the serial bus masters against the specification and the interface document, without the
 reference model. The expected result of every check is worked out in the
 bench itself from the documented rules. The host packet builder
 (`model/src/host_link.cpp`) is only used to build frames, because it is the
@@ -15,6 +15,7 @@ packet format.
 | `make test-spec2-time` | `tests/spec2/time/tb_spec2_time.sv` on the clock, PPS and time units (Verilator with timing) | `tests/cases/spec2/time.txt` | about a minute and a half with the build |
 | `make test-spec2-time-release` | the time bench on its long cases (release only) | `tests/cases/spec2/time_release.txt` | about two minutes after the build |
 | `make test-spec2-sched` | `tests/spec2/sched/tb_spec2_sched.cpp` on `spec2_sched_top` (scheduler, bridge and crossing) | `tests/cases/spec2/sched*.txt` | about two and a half minutes with the build |
+| `make test-spec2-serial` | `tests/spec2/serial/tb_spec2_serial.cpp` on `serial_regs`, then on a copy of the RTL for each row of `tests/cases/spec2/serial_plants.txt` | `tests/cases/spec2/serial.txt` | under a minute with the build, and about two and a half minutes for the six planted copies |
 | `make netlist-net` | the Ethernet bench on the synthesized `net_top` netlist, with the Yosys cell models and `tests/netlist/dp16kd_model.sv` (release only) | `tests/cases/spec2/net.txt` | about three and a half minutes with synthesis and the build |
 
 Each target runs the bench on its case file and then on a planted case file
@@ -24,7 +25,8 @@ fails. The last line of every run is `N passed, N failed`.
 
 You can run one bench by hand. The Ethernet and scheduler benches take a
 case file as their only argument, and `SPEC2_TRACE=1` prints every delivered
-stream packet of the Ethernet reset cases. The time bench runs one case per process, for example
+stream packet of the Ethernet reset cases. The serial bench takes a case file, and `SPEC2_TRACE=1` prints every failing
+instance of a check instead of the first. The time bench runs one case per process, for example
 `build/ver2/time/Vtb_spec2_time +case=rearm +seed=2 +ecp5_seed=2`, and
 `tests/spec2/time/run_cases.sh` runs a whole case file side by side.
 
@@ -64,3 +66,23 @@ Where the documents leave a point open, the bench takes the reading below.
 | Register timing of the time block | Only the 256-cycle bound of the register bus is checked |
 | Lost state at a start | The stall rule is checked only once a station has had a packet |
 | Restart of the time base | A stop of the unit case files resumes at the next second, since the time base starts only at T = 0 |
+| Serial bus pin after the last falling edge of a DAC write | Any driven value, changed at most at that edge (cycle 240) |
+| Command register after a read command | The write data field reads back as written |
+| PHY registers across `rst_sys` | The PHY model keeps them, so a management write cut after cycle 2,540 is seen in the next read |
+| DAC and PHY drive delays | 20 ns and 300 ns (worst case) in the `_late` cases, and only the sampling cycle valid in the others |
+
+The serial bench keeps its own model of the three masters' registers, a DAC
+model that keeps every register of the four DACs, and two clause 22 PHY
+models on each management bus (addresses 1 and 16 on the main port, 2 and 31
+on the backup port). Every pin is compared in every cycle with the frame
+tables, and the pin timing is measured against the budget of the interface
+timing section. The DAC and PHY models drive the read bits either late within
+their budget or with the right value only in the cycle that the FPGA must
+sample, so a sampling point one cycle off reads the inverted bit.
+
+The planted faults of the serial bench are drawn by
+`tests/spec2/serial/plant.py` from the RTL lines, with an operator from a
+fixed list (constant plus or minus one, `==` and `!=` swapped, `&&` and `||`
+swapped, a negated condition, a dropped `!`). The table is committed before a
+run, and later draws only add rows. `tests/spec2/serial/plants.sh` builds the
+bench on a copy of the RTL for each live row and fails unless the bench fails.
