@@ -11,6 +11,7 @@
 #include "exciter.h"
 #include "exciter_feed.h"
 #include "harness.h"
+#include "svdpi.h"
 #include "verilated.h"
 #include "host_generator.h"
 #include "host_link.h"
@@ -1152,6 +1153,70 @@ void case_slot_epochs(tb::Harness& harness) {
     standard_end(harness, kRestartWindowSeconds, kRestartEndSeconds, kStartSecond + 4);
 }
 
+// DAC and PHY registers written and read back through the serial bus block
+// The device models answer on the pins, and the values read back must be
+// those that the models hold when the case ends.
+extern "C" int tb_serial_register(int device, int address);
+
+void case_serial_registers(tb::Harness&) {
+    auto model = [](int device, int address) {
+        // Name the scope as the model instance "tb" and its module tb
+        const svScope scope = svGetScopeFromName("tb.tb");
+        if (!scope) return 0xFFFFFFFFu;
+        svSetScope(scope);
+        return uint32_t(tb_serial_register(device, address));
+    };
+    auto request = [](double time_fs, const std::vector<std::pair<RegisterOperation, ReadRule>>& steps) {
+        Exchange exchange;
+        exchange.port = 0;
+        exchange.send_fs = int64_t(time_fs);
+        for (const auto& [operation, rule] : steps) {
+            if (rule.accept) {
+                exchange.rules.push_back(rule);
+                exchange.rules.back().operation = exchange.operations.size();
+            }
+            exchange.operations.push_back(operation);
+        }
+        scenario.exchanges.push_back(exchange);
+    };
+    auto rule = [](const std::string& name, std::function<bool(uint32_t)> accept) {
+        ReadRule entry;
+        entry.name = name;
+        entry.accept = std::move(accept);
+        return entry;
+    };
+
+    // Write DAC 1 at 0x0123 and register 16 of the main PHY
+    request(3.0e12, {{write_operation(0x0800, 0x010123A7u), {}}, {write_operation(0x0810, 0x01104D2Bu), {}}});
+
+    // Both frames done, then read the same registers and a backup PHY identifier
+    request(3.1e12, {{read_operation(0x0808), rule("DAC write frame done", equals(2))},
+                     {read_operation(0x0818), rule("main PHY write frame done", equals(2))},
+                     {write_operation(0x0800, 0x81012300u), {}},
+                     {write_operation(0x0810, 0x81100000u), {}},
+                     {write_operation(0x0820, 0x81030000u), {}}});
+
+    // Read results against the device models
+    request(3.2e12,
+            {{read_operation(0x0808), rule("DAC read frame done", equals(2))},
+             {read_operation(0x0804), rule("DAC 1 register 0x0123 reads the model's byte, as written",
+                                           [model](uint32_t value) { return value == model(1, 0x123) && value == 0xA7; })},
+             {read_operation(0x0818), rule("main PHY answered", equals(6))},
+             {read_operation(0x0814), rule("main PHY register 16 reads the model's word, as written",
+                                           [model](uint32_t value) { return value == model(4, 16) && value == 0x4D2B; })},
+             {read_operation(0x0828), rule("backup PHY answered", equals(6))},
+             {read_operation(0x0824), rule("backup PHY register 3 reads the model's word",
+                                           [model](uint32_t value) { return value == model(5, 3); })},
+             {write_operation(0x0800, 0x83004200u), {}}});
+
+    // An unwritten register of DAC 3
+    request(3.3e12, {{read_operation(0x0808), rule("second DAC read frame done", equals(2))},
+                     {read_operation(0x0804), rule("DAC 3 register 0x0042 reads the model's byte",
+                                                   [model](uint32_t value) { return value == model(3, 0x42); })}});
+    scenario.compare_output = false;
+    scenario.add(4.5e12, kFinish);
+}
+
 const std::map<std::string, std::function<void(tb::Harness&)>> cases = {
     {"registers", case_registers},
     {"smoke", case_smoke},
@@ -1187,6 +1252,7 @@ const std::map<std::string, std::function<void(tb::Harness&)>> cases = {
     {"crossing-reset-150", [](tb::Harness& harness) { crossing_reset_case(harness, 1.5); }},
     {"crossing-reset-250", [](tb::Harness& harness) { crossing_reset_case(harness, 2.5); }},
     {"slot-epochs", case_slot_epochs},
+    {"serial-registers", case_serial_registers},
 };
 
 void check_replies(tb::Harness& harness) {

@@ -158,6 +158,20 @@ module tb;
     phy_mdio_model #(.PORT(1), .PHY_ADDRESS(5'd1), .IDENTIFIER_2(16'h5A02)) u_phy_backup (
         .mdc (mdc_backup), .reset_n (phy_backup_reset_n), .mdio (mdio_backup));
 
+    // Register of a device model, DACs 0 to 3 and then the main and backup PHYs
+    export "DPI-C" function tb_serial_register;
+    function automatic int tb_serial_register(input int device, input int address);
+        case (device)
+            0: return int'(g_dac_serial[0].u_model.registers[address[14:0]]);
+            1: return int'(g_dac_serial[1].u_model.registers[address[14:0]]);
+            2: return int'(g_dac_serial[2].u_model.registers[address[14:0]]);
+            3: return int'(g_dac_serial[3].u_model.registers[address[14:0]]);
+            4: return int'(u_phy_main.registers[address[4:0]]);
+            5: return int'(u_phy_backup.registers[address[4:0]]);
+            default: return -1;
+        endcase
+    endfunction
+
     // Board pins without a model
     wire [3:0]  led;
 
