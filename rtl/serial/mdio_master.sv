@@ -33,6 +33,7 @@ module mdio_master (
     logic [31:0] frame;
     logic        reading;
     logic [15:0] shift_in;
+    logic        turnaround_low;
 
     wire       last_phase = phase == 6'd39;
     wire       sample = phase == 6'd18;
@@ -50,6 +51,7 @@ module mdio_master (
             frame <= '0;
             reading <= 1'b0;
             shift_in <= '0;
+            turnaround_low <= 1'b0;
             mdc <= 1'b0;
             mdio_out <= 1'b0;
             mdio_enable <= 1'b0;
@@ -83,7 +85,7 @@ module mdio_master (
 
             // Sample 10 ns before each rising edge from the turnaround on
             if (reading && sample && slot == 7'd47)
-                answered <= !mdio_in;
+                turnaround_low <= !mdio_in;
             if (reading && sample && slot >= 7'd48 && slot < 7'(BITS))
                 shift_in <= {shift_in[14:0], mdio_in};
 
@@ -91,6 +93,7 @@ module mdio_master (
             if (last_phase && slot == 7'(BITS)) begin
                 busy <= 1'b0;
                 done <= 1'b1;
+                answered <= reading && turnaround_low;
                 if (reading) read_data <= shift_in;
             end
         end

@@ -61,6 +61,12 @@ busy clears must return busy set and done clear. A host that polls until busy
 clears sees the right value, so the fault is only in the document's promise.
 The RTL or the document must change. The unit bench passes on this RTL.
 
+The master was then changed to keep the turnaround sample in a flop of its
+own and copy it into the status bit with done. The ten expected failures were
+taken out of the case list, and `make test-spec2-serial` (963 checks, six
+plants caught) and `make test-serial` (three seeds, 23 checks each) pass on
+that RTL.
+
 ## Planted faults
 
 `tests/spec2/serial/plant.py` drew six lines of `rtl/serial` on seed 1, each
