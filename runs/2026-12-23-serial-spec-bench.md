@@ -63,7 +63,7 @@ The RTL or the document must change. The unit bench passes on this RTL.
 
 The master was then changed to keep the turnaround sample in a flop of its
 own and copy it into the status bit with done. The ten expected failures were
-taken out of the case list, and `make test-spec2-serial` (963 checks, six
+taken out of the case list, and `make test-spec2-serial` (973 checks, six
 plants caught) and `make test-serial` (three seeds, 23 checks each) pass on
 that RTL.
 
