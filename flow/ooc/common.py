@@ -9,8 +9,10 @@ import sys
 
 import ooc_check
 
+# Keep nextpnr on one thread. The static placer's threaded start differed
+# under heavy load on an unchanged netlist and missed the clock by 1 MHz.
 NEXTPNR = ["nextpnr-ecp5", "--85k", "--package", "CABGA381", "--speed", "8", "--placer", "static",
-           "--out-of-context"]
+           "--out-of-context", "--threads", "1"]
 
 
 def run(command, log, timeout):
