@@ -27,8 +27,9 @@ module fm_composite (
     input  wire logic signed [15:0] aux_q,
     input  wire logic               aux_index_seed_valid,
     input  wire logic [31:0]        aux_index_seed,
-    output      logic [9:0]         aux_sine_address,
-    input  wire logic signed [17:0] aux_sine_data,
+    output      logic [19:0]        aux_phase,
+    input  wire logic signed [17:0] aux_cosine,
+    input  wire logic signed [17:0] aux_sine,
 
     // RDS symbols
     input  wire logic [7:0]         rds_point,
@@ -491,37 +492,22 @@ module fm_composite (
 
     logic signed [19:0] mux_round_17;
     logic signed [20:0] mux_round_16;
-    logic signed [9:0]  mux_round_27;
     logic signed [18:0] audio_sum;
     logic signed [19:0] composite_sum;
 
     assign mux_round_17    = mux_product[35:16] + 20'sd1;
     assign mux_round_16    = mux_product[35:15] + 21'sd1;
-    assign mux_round_27    = mux_product[35:26] + 10'sd1;
     assign difference_term = 18'(mux_round_17 >>> 1);
     assign audio_sum       = 19'(sum_value) + 19'(difference_term);
     assign composite_sum   = 20'(audio_term) + 20'(pilot_term) + 20'(mux_round_17 >>> 1) + 20'(aux_term);
 
-    // Subcarrier oscillator: phase theta[31:12] from c x F, table, fold and correction
-    logic [19:0]        aux_phase;
-    logic signed [17:0] aux_direct;
-    logic signed [17:0] aux_sine;
-    logic signed [17:0] aux_cosine;
-    logic signed [17:0] aux_offset;
-    logic signed [8:0]  aux_residual;
-    logic signed [18:0] aux_wide_i;
-    logic signed [18:0] aux_wide_q;
-    logic signed [17:0] aux_carrier_i;
-    logic signed [17:0] aux_carrier_q;
+    // Subcarrier phase theta[31:12] from c x F, which the modulator's rotator
+    // turns into the cosine and sine at ticks 104 to 109
     logic signed [18:0] aux_mix_i;
     logic signed [19:0] aux_mix;
     logic signed [17:0] aux_real;
 
-    assign aux_sine_address = (tick == 8'd70) ? ~aux_phase[17:8] : aux_phase[17:8];
-    assign aux_residual     = $signed({1'b0, aux_phase[7:0]}) - 9'sd128;
-    assign aux_wide_q       = 19'(aux_sine) + 19'(mux_round_27 >>> 1);
-    assign aux_wide_i       = 19'(aux_cosine) - 19'(mux_round_27 >>> 1);
-    assign aux_mix          = 20'(aux_mix_i) - 20'(mux_round_17 >>> 1);
+    assign aux_mix = 20'(aux_mix_i) - 20'(mux_round_17 >>> 1);
 
     always_ff @(posedge clk) begin
         case (tick)
@@ -529,19 +515,6 @@ module fm_composite (
             8'd67, 8'd68: aux_phase[19:4] <= aux_phase[19:4] + 16'(mux_product);
             default: ;
         endcase
-        if (tick == 8'd70) aux_direct <= aux_sine_data;
-        if (tick == 8'd71) begin
-            case (aux_phase[19:18])
-                2'd0: begin aux_sine <= aux_direct;     aux_cosine <= aux_sine_data;  end
-                2'd1: begin aux_sine <= aux_sine_data;  aux_cosine <= -aux_direct;    end
-                2'd2: begin aux_sine <= -aux_direct;    aux_cosine <= -aux_sine_data; end
-                default: begin aux_sine <= -aux_sine_data; aux_cosine <= aux_direct;  end
-            endcase
-            aux_offset <= (18'(aux_residual) <<< 9) + (18'(aux_residual) <<< 8) + (18'(aux_residual) <<< 5) +
-                          (18'(aux_residual) <<< 2);
-        end
-        if (tick == 8'd74) aux_carrier_q <= sat18(48'(aux_wide_q));
-        if (tick == 8'd75) aux_carrier_i <= sat18(48'(aux_wide_i));
         if (tick == 8'd114) aux_mix_i <= 19'(mux_round_17 >>> 1);
         if (tick == 8'd115) aux_real <= sat18(48'(aux_mix));
         if (tick == 8'd118) aux_term <= 18'(mux_round_16 >>> 1);
@@ -555,10 +528,8 @@ module fm_composite (
             8'd64:  begin mux_x <= $signed({2'b00, aux_index[15:0]});  mux_y <= $signed({2'b00, aux_freq_slot[15:0]}); end
             8'd65:  begin mux_x <= $signed({2'b00, aux_index[31:16]}); mux_y <= $signed({2'b00, aux_freq_slot[15:0]}); end
             8'd66:  begin mux_x <= $signed({2'b00, aux_index[15:0]});  mux_y <= $signed({2'b00, aux_freq_slot[31:16]}); end
-            8'd72:  begin mux_x <= aux_offset; mux_y <= aux_cosine; end
-            8'd73:  begin mux_x <= aux_offset; mux_y <= aux_sine; end
-            8'd112: begin mux_x <= aux_i_value; mux_y <= aux_carrier_i; end
-            8'd113: begin mux_x <= aux_q_value; mux_y <= aux_carrier_q; end
+            8'd112: begin mux_x <= aux_i_value; mux_y <= aux_cosine; end
+            8'd113: begin mux_x <= aux_q_value; mux_y <= aux_sine; end
             8'd116: begin mux_x <= aux_real; mux_y <= $signed({2'b00, aux_level_slot}); end
             8'd210: begin mux_x <= difference_value; mux_y <= mono_slot ? 18'sd0 : tone_value; end
             8'd211: begin mux_x <= mono_slot ? 18'sd0 : tone_value; mux_y <= $signed({2'b00, pilot_slot}); end

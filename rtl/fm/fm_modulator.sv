@@ -158,8 +158,9 @@ module fm_modulator #(
 
     // Composite at 240 kS/s
     logic signed [17:0] composite;
-    logic [9:0]         aux_sine_address;
-    logic signed [17:0] aux_sine_data;
+    logic [19:0]        aux_phase;
+    logic signed [17:0] aux_cosine;
+    logic signed [17:0] aux_sine;
 
     fm_composite composite_path (
         .clk              (clk_bb),
@@ -179,8 +180,9 @@ module fm_modulator #(
         .aux_q            (aux_q),
         .aux_index_seed_valid (aux_index_seed_valid),
         .aux_index_seed   (aux_index_seed),
-        .aux_sine_address (aux_sine_address),
-        .aux_sine_data    (aux_sine_data),
+        .aux_phase        (aux_phase),
+        .aux_cosine       (aux_cosine),
+        .aux_sine         (aux_sine),
         .rds_point        (rds_point),
         .symbol_sent      (symbol_sent),
         .symbol_positive  (symbol_positive),
@@ -220,16 +222,18 @@ module fm_modulator #(
     end
 
     fm_nco modulator (
-        .clk       (clk_bb),
-        .clear     (time_start),
-        .active    (active),
-        .phase     (tick[5:0]),
-        .frequency (frequency),
-        .amplitude (amplitude),
-        .carrier_i (carrier_i),
-        .carrier_q (carrier_q),
-        .aux_sine_address (aux_sine_address),
-        .aux_sine_data    (aux_sine_data)
+        .clk        (clk_bb),
+        .clear      (time_start),
+        .active     (active),
+        .phase      (tick[5:0]),
+        .frequency  (frequency),
+        .amplitude  (amplitude),
+        .carrier_i  (carrier_i),
+        .carrier_q  (carrier_q),
+        .aux_turn   (tick[7:6] == 2'd1),
+        .aux_phase  (aux_phase),
+        .aux_cosine (aux_cosine),
+        .aux_sine   (aux_sine)
     );
 
     // Present sample m at time_phase 40

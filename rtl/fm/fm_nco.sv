@@ -11,9 +11,11 @@ module fm_nco (
     output      logic signed [17:0] carrier_i,
     output      logic signed [17:0] carrier_q,
 
-    // second table port for the subcarrier oscillator
-    input  wire logic [9:0]         aux_sine_address,
-    output      logic signed [17:0] aux_sine_data
+    // subcarrier oscillator on the idle rotator
+    input  wire logic               aux_turn,
+    input  wire logic [19:0]        aux_phase,
+    output      logic signed [17:0] aux_cosine,
+    output      logic signed [17:0] aux_sine
 );
 
     function automatic logic signed [17:0] sat18(input logic signed [47:0] value);
@@ -32,23 +34,35 @@ module fm_nco (
         end
     end
 
+    // Rotate the subcarrier phase in its turn, ten cycles behind the carrier
+    logic        aux_rotate;
+    logic [19:0] angle;
+
+    always_ff @(posedge clk) begin
+        aux_rotate <= aux_turn && phase >= 6'd39 && phase <= 6'd44;
+    end
+
+    function automatic logic at(input logic [5:0] carrier_phase);
+        return phase == carrier_phase || (aux_rotate && phase == carrier_phase + 6'd10);
+    endfunction
+
+    assign angle = aux_rotate ? aux_phase : accumulator;
+
     // Read the table at k and at its mirror
     logic [9:0]         sine_address;
     logic signed [17:0] sine_data;
     logic signed [17:0] direct;
 
-    assign sine_address = (phase == 6'd31) ? ~accumulator[17:8] : accumulator[17:8];
+    assign sine_address = at(6'd31) ? ~angle[17:8] : angle[17:8];
 
     fm_sine_rom sine_rom (
-        .clk       (clk),
-        .address   (sine_address),
-        .data      (sine_data),
-        .address_b (aux_sine_address),
-        .data_b    (aux_sine_data)
+        .clk     (clk),
+        .address (sine_address),
+        .data    (sine_data)
     );
 
     always_ff @(posedge clk) begin
-        if (phase == 6'd31) direct <= sine_data;
+        if (at(6'd31)) direct <= sine_data;
     end
 
     // Fold the quadrant and form the offset from the table point
@@ -57,11 +71,11 @@ module fm_nco (
     logic signed [17:0] offset;
     logic signed [8:0]  residual;
 
-    assign residual = $signed({1'b0, accumulator[7:0]}) - 9'sd128;
+    assign residual = $signed({1'b0, angle[7:0]}) - 9'sd128;
 
     always_ff @(posedge clk) begin
-        if (phase == 6'd32) begin
-            case (accumulator[19:18])
+        if (at(6'd32)) begin
+            case (angle[19:18])
                 2'd0: begin sine <= direct;     cosine <= sine_data;  end
                 2'd1: begin sine <= sine_data;  cosine <= -direct;    end
                 2'd2: begin sine <= -direct;    cosine <= -sine_data; end
@@ -99,7 +113,7 @@ module fm_nco (
     assign wide_q     = 19'(sine) + 19'(round_q_27 >>> 1);
 
     always_ff @(posedge clk) begin
-        if (phase == 6'd33) begin
+        if (at(6'd33)) begin
             lane_i_x <= offset;
             lane_i_y <= sine;
             lane_q_x <= offset;
@@ -112,7 +126,7 @@ module fm_nco (
         end
         product_i <= lane_i_x * lane_i_y;
         product_q <= lane_q_x * lane_q_y;
-        if (phase == 6'd35) begin
+        if (at(6'd35)) begin
             corrected_i <= sat18(48'(wide_i));
             corrected_q <= sat18(48'(wide_q));
         end
@@ -121,6 +135,10 @@ module fm_nco (
             carrier_q <= 18'(round_q_17 >>> 1);
         end
     end
+
+    // The subcarrier reads its pair until the carrier overwrites it at phase 35
+    assign aux_cosine = corrected_i;
+    assign aux_sine   = corrected_q;
 
 endmodule
 

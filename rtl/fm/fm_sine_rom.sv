@@ -4,9 +4,7 @@
 module fm_sine_rom (
     input  wire logic                      clk,
     input  wire logic [9:0]                address,
-    output      logic signed [17:0]         data,
-    input  wire logic [9:0]                address_b,
-    output      logic signed [17:0]         data_b
+    output      logic signed [17:0]         data
 );
 
     logic signed [17:0] contents [0:1023];
@@ -1039,7 +1037,6 @@ module fm_sine_rom (
     end
 
     always_ff @(posedge clk) data <= contents[address];
-    always_ff @(posedge clk) data_b <= contents[address_b];
 
 endmodule
 

@@ -160,7 +160,7 @@ def outputs():
         "rtl/fm/fm_coef_rom.sv": rom_module(
             "fm_coef_rom", "FM coefficient ROM", 1024, tables["coef"], 10, second_port=True),
         "rtl/fm/fm_sine_rom.sv": rom_module(
-            "fm_sine_rom", "FM quarter sine ROM", 1024, tables["sine"], 10, second_port=True),
+            "fm_sine_rom", "FM quarter sine ROM", 1024, tables["sine"], 10),
         "rtl/fm/fm_tone_rom.sv": rom_module(
             "fm_tone_rom", "Pilot and subcarrier quarter sine", 64, tables["tone"], 6),
     }
