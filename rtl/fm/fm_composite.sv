@@ -1,7 +1,9 @@
 // Stereo and RDS composite
 `default_nettype none
 
-module fm_composite (
+module fm_composite #(
+    parameter longint COMPOSITE_PER_SECOND = 240000
+) (
     input  wire logic               clk,
     input  wire logic               rst,
 
@@ -25,8 +27,7 @@ module fm_composite (
     input  wire logic               aux_valid,
     input  wire logic signed [15:0] aux_i,
     input  wire logic signed [15:0] aux_q,
-    input  wire logic               aux_index_seed_valid,
-    input  wire logic [31:0]        aux_index_seed,
+    input  wire logic [31:0]        start_seconds,
     output      logic [19:0]        aux_phase,
     input  wire logic signed [17:0] aux_cosine,
     input  wire logic signed [17:0] aux_sine,
@@ -465,19 +466,6 @@ module fm_composite (
         end
     end
 
-    // Subcarrier composite index, c mod 2^32
-    logic [31:0] aux_index;
-
-    always_ff @(posedge clk) begin
-        if (aux_index_seed_valid) begin
-            aux_index <= aux_index_seed;
-        end else if (clear) begin
-            aux_index <= '0;
-        end else if (active && tick == 8'd255) begin
-            aux_index <= aux_index + 32'd1;
-        end
-    end
-
     // Composite multiplier
     logic signed [17:0] mux_x;
     logic signed [17:0] mux_y;
@@ -511,8 +499,8 @@ module fm_composite (
 
     always_ff @(posedge clk) begin
         case (tick)
-            8'd66: aux_phase <= mux_product[31:12];
-            8'd67, 8'd68: aux_phase[19:4] <= aux_phase[19:4] + 16'(mux_product);
+            8'd68: aux_phase <= mux_product[31:12];
+            8'd69, 8'd70: aux_phase[19:4] <= aux_phase[19:4] + 16'(mux_product);
             default: ;
         endcase
         if (tick == 8'd114) aux_mix_i <= 19'(mux_round_17 >>> 1);
@@ -520,14 +508,55 @@ module fm_composite (
         if (tick == 8'd118) aux_term <= 18'(mux_round_16 >>> 1);
     end
 
+    // Subcarrier composite index, c mod 2^32
+    localparam logic [31:0] SECOND = 32'(COMPOSITE_PER_SECOND);
+
+    logic        aux_seeding;
+    logic [31:0] aux_index;
+    logic [31:0] index_step;
+
+    always_ff @(posedge clk or posedge rst) begin
+        if (rst) begin
+            aux_seeding <= 1'b0;
+        end else if (clear) begin
+            aux_seeding <= 1'b1;
+        end else if (tick == 8'd6) begin
+            aux_seeding <= 1'b0;
+        end
+    end
+
+    // Seed c0 = S0 x CPS mod 2^32 in the first sample after the start, on the
+    // adder that counts the index
+    assign index_step = aux_seeding ? {16'(mux_product), 16'd0} : 32'd1;
+
+    always_ff @(posedge clk) begin
+        if (clear) begin
+            aux_index <= start_seconds;
+        end else if (aux_seeding && tick == 8'd4) begin
+            aux_index <= mux_product[31:0];
+        end else if ((aux_seeding && (tick == 8'd5 || tick == 8'd6)) || (active && tick == 8'd255)) begin
+            aux_index <= aux_index + index_step;
+        end
+    end
+
+    // Take lo x lo, hi x lo and lo x hi of the index at ticks 2 to 4 while
+    // seeding and at ticks 66 to 68, with CPS or F as the factor
+    logic        index_product;
+    logic [31:0] index_factor;
+
+    assign index_product = (tick[7:6] == 2'd1 || (tick[7:6] == 2'd0 && aux_seeding)) &&
+                           tick[5:0] >= 6'd2 && tick[5:0] <= 6'd4;
+    assign index_factor  = tick[6] ? aux_freq_slot : SECOND;
+
     always_ff @(posedge clk) begin
         mux_product <= mux_x * mux_y;
         mux_x <= '0;
         mux_y <= '0;
+        if (index_product) begin
+            mux_x <= $signed({2'b00, (tick[5:0] == 6'd3) ? aux_index[31:16] : aux_index[15:0]});
+            mux_y <= $signed({2'b00, (tick[5:0] == 6'd4) ? index_factor[31:16] : index_factor[15:0]});
+        end
         case (tick)
-            8'd64:  begin mux_x <= $signed({2'b00, aux_index[15:0]});  mux_y <= $signed({2'b00, aux_freq_slot[15:0]}); end
-            8'd65:  begin mux_x <= $signed({2'b00, aux_index[31:16]}); mux_y <= $signed({2'b00, aux_freq_slot[15:0]}); end
-            8'd66:  begin mux_x <= $signed({2'b00, aux_index[15:0]});  mux_y <= $signed({2'b00, aux_freq_slot[31:16]}); end
             8'd112: begin mux_x <= aux_i_value; mux_y <= aux_cosine; end
             8'd113: begin mux_x <= aux_q_value; mux_y <= aux_sine; end
             8'd116: begin mux_x <= aux_real; mux_y <= $signed({2'b00, aux_level_slot}); end

@@ -106,19 +106,6 @@ module fm_modulator #(
         .done    (rds_seed_valid)
     );
 
-    // The subcarrier phase needs c0 = S0 x CPS mod 2^32
-    logic [31:0] aux_index_seed;
-    logic        aux_index_seed_valid;
-
-    fm_seed #(.MULTIPLIER(COMPOSITE_PER_SECOND), .MODULUS(64'h1_0000_0000), .WIDTH(32)) aux_seeder (
-        .clk     (clk_bb),
-        .rst     (rst_bb),
-        .start   (time_start),
-        .seconds (time_start_seconds),
-        .result  (aux_index_seed),
-        .done    (aux_index_seed_valid)
-    );
-
     // RDS
     logic [7:0] rds_point;
     logic [3:0] symbol_sent;
@@ -162,7 +149,7 @@ module fm_modulator #(
     logic signed [17:0] aux_cosine;
     logic signed [17:0] aux_sine;
 
-    fm_composite composite_path (
+    fm_composite #(.COMPOSITE_PER_SECOND(COMPOSITE_PER_SECOND)) composite_path (
         .clk              (clk_bb),
         .rst              (rst_bb),
         .clear            (time_start),
@@ -178,8 +165,7 @@ module fm_modulator #(
         .aux_valid        (aux_valid),
         .aux_i            (aux_i),
         .aux_q            (aux_q),
-        .aux_index_seed_valid (aux_index_seed_valid),
-        .aux_index_seed   (aux_index_seed),
+        .start_seconds    (time_start_seconds),
         .aux_phase        (aux_phase),
         .aux_cosine       (aux_cosine),
         .aux_sine         (aux_sine),
