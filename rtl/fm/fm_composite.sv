@@ -97,8 +97,6 @@ module fm_composite #(
     logic               aux_present;
     logic signed [15:0] latched_aux_i;
     logic signed [15:0] latched_aux_q;
-    logic signed [15:0] current_aux_i;
-    logic signed [15:0] current_aux_q;
 
     always_ff @(posedge clk or posedge rst) begin
         if (rst) begin
@@ -111,13 +109,6 @@ module fm_composite #(
     end
 
     always_ff @(posedge clk) begin
-        if (clear) begin
-            current_aux_i <= '0;
-            current_aux_q <= '0;
-        end else if (slot_begin && period_start) begin
-            current_aux_i <= aux_present ? latched_aux_i : 16'sd0;
-            current_aux_q <= aux_present ? latched_aux_q : 16'sd0;
-        end
         if ((clear || active) && aux_valid) begin
             latched_aux_i <= aux_i;
             latched_aux_q <= aux_q;
@@ -222,7 +213,7 @@ module fm_composite #(
     sdp_ram #(.WIDTH(36), .DEPTH_LOG2(7)) history (
         .wclk  (clk),
         .we    (history_we),
-        .waddr ({history_aux_write, history_write}),
+        .waddr ({history_aux_write, clear ? 6'd0 : history_write}),
         .wdata (history_wdata),
         .rclk  (clk),
         .re    (1'b1),
@@ -337,10 +328,12 @@ module fm_composite #(
         end
     end
 
-    // Write the subcarrier sample at tick 10 and the audio at tick 11, which advances the pointer
-    assign history_aux_write = tick == 8'd10;
-    assign history_we        = active && period_start && (tick == 8'd10 || tick == 8'd11);
-    assign history_wdata     = history_aux_write ? {current_aux_q, 2'b00, current_aux_i, 2'b00}
+    // Write the subcarrier sample as the period starts and the audio at tick 11,
+    // which advances the pointer. The start writes a zero subcarrier sample at
+    // slot 0, because its first period has no tick 0.
+    assign history_aux_write = clear || (slot_begin && period_start);
+    assign history_we        = history_aux_write || (active && period_start && tick == 8'd11);
+    assign history_wdata     = history_aux_write ? ((aux_present && !clear) ? {latched_aux_q, 2'b00, latched_aux_i, 2'b00} : 36'd0)
                                                  : {sat18(48'(difference_round >>> 1)), 18'(sum_round >>> 1)};
 
     always_ff @(posedge clk or posedge rst) begin
