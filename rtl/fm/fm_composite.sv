@@ -29,8 +29,9 @@ module fm_composite #(
     input  wire logic signed [15:0] aux_q,
     input  wire logic [31:0]        start_seconds,
     output      logic [19:0]        aux_phase,
-    input  wire logic signed [17:0] aux_cosine,
-    input  wire logic signed [17:0] aux_sine,
+    output      logic signed [17:0] aux_in_phase,
+    output      logic signed [17:0] aux_quadrature,
+    input  wire logic signed [17:0] aux_mixed,
 
     // RDS symbols
     input  wire logic [7:0]         rds_point,
@@ -360,12 +361,10 @@ module fm_composite #(
     assign difference_rounded = difference_accumulator[41:16] + 26'sd1;
 
     // The subcarrier taps end first and use the same accumulators
-    logic signed [17:0] aux_i_value;
-    logic signed [17:0] aux_q_value;
 
     always_ff @(posedge clk) begin
-        if (active && tick == 8'd110) aux_i_value <= sat18(48'(sum_rounded >>> 1));
-        if (active && tick == 8'd111) aux_q_value <= sat18(48'(difference_rounded >>> 1));
+        if (active && tick == 8'd110) aux_in_phase <= sat18(48'(sum_rounded >>> 1));
+        if (active && tick == 8'd111) aux_quadrature <= sat18(48'(difference_rounded >>> 1));
         if (active && tick == 8'd206) sum_value <= sat18(48'(sum_rounded >>> 1));
         if (active && tick == 8'd207) difference_value <= sat18(48'(difference_rounded >>> 1));
     end
@@ -482,22 +481,14 @@ module fm_composite #(
     assign audio_sum       = 19'(sum_value) + 19'(difference_term);
     assign composite_sum   = 20'(audio_term) + 20'(pilot_term) + 20'(mux_round_17 >>> 1) + 20'(aux_term);
 
-    // Subcarrier phase theta[31:12] from c x F, which the modulator's rotator
-    // turns into the cosine and sine at ticks 104 to 109
-    logic signed [18:0] aux_mix_i;
-    logic signed [19:0] aux_mix;
-    logic signed [17:0] aux_real;
-
-    assign aux_mix = 20'(aux_mix_i) - 20'(mux_round_17 >>> 1);
-
+    // Subcarrier phase theta[31:12] from c x F. The modulator's rotator turns
+    // it into the cosine and sine at ticks 104 to 109 and mixes I and Q at 112.
     always_ff @(posedge clk) begin
         case (tick)
             8'd68: aux_phase <= mux_product[31:12];
             8'd69, 8'd70: aux_phase[19:4] <= aux_phase[19:4] + 16'(mux_product);
             default: ;
         endcase
-        if (tick == 8'd114) aux_mix_i <= 19'(mux_round_17 >>> 1);
-        if (tick == 8'd115) aux_real <= sat18(48'(aux_mix));
         if (tick == 8'd118) aux_term <= 18'(mux_round_16 >>> 1);
     end
 
@@ -550,9 +541,7 @@ module fm_composite #(
             mux_y <= $signed({2'b00, (tick[5:0] == 6'd4) ? index_factor[31:16] : index_factor[15:0]});
         end
         case (tick)
-            8'd112: begin mux_x <= aux_i_value; mux_y <= aux_cosine; end
-            8'd113: begin mux_x <= aux_q_value; mux_y <= aux_sine; end
-            8'd116: begin mux_x <= aux_real; mux_y <= $signed({2'b00, aux_level_slot}); end
+            8'd116: begin mux_x <= aux_mixed; mux_y <= $signed({2'b00, aux_level_slot}); end
             8'd210: begin mux_x <= difference_value; mux_y <= mono_slot ? 18'sd0 : tone_value; end
             8'd211: begin mux_x <= mono_slot ? 18'sd0 : tone_value; mux_y <= $signed({2'b00, pilot_slot}); end
             8'd212: begin mux_x <= rds_value; mux_y <= $signed({2'b00, rds_slot}); tone_57 <= tone_value; end

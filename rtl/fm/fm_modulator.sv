@@ -146,8 +146,9 @@ module fm_modulator #(
     // Composite at 240 kS/s
     logic signed [17:0] composite;
     logic [19:0]        aux_phase;
-    logic signed [17:0] aux_cosine;
-    logic signed [17:0] aux_sine;
+    logic signed [17:0] aux_in_phase;
+    logic signed [17:0] aux_quadrature;
+    logic signed [17:0] aux_mixed;
 
     fm_composite #(.COMPOSITE_PER_SECOND(COMPOSITE_PER_SECOND)) composite_path (
         .clk              (clk_bb),
@@ -167,8 +168,9 @@ module fm_modulator #(
         .aux_q            (aux_q),
         .start_seconds    (time_start_seconds),
         .aux_phase        (aux_phase),
-        .aux_cosine       (aux_cosine),
-        .aux_sine         (aux_sine),
+        .aux_in_phase     (aux_in_phase),
+        .aux_quadrature   (aux_quadrature),
+        .aux_mixed        (aux_mixed),
         .rds_point        (rds_point),
         .symbol_sent      (symbol_sent),
         .symbol_positive  (symbol_positive),
@@ -208,18 +210,19 @@ module fm_modulator #(
     end
 
     fm_nco modulator (
-        .clk        (clk_bb),
-        .clear      (time_start),
-        .active     (active),
-        .phase      (tick[5:0]),
-        .frequency  (frequency),
-        .amplitude  (amplitude),
-        .carrier_i  (carrier_i),
-        .carrier_q  (carrier_q),
-        .aux_turn   (tick[7:6] == 2'd1),
-        .aux_phase  (aux_phase),
-        .aux_cosine (aux_cosine),
-        .aux_sine   (aux_sine)
+        .clk            (clk_bb),
+        .clear          (time_start),
+        .active         (active),
+        .phase          (tick[5:0]),
+        .frequency      (frequency),
+        .amplitude      (amplitude),
+        .carrier_i      (carrier_i),
+        .carrier_q      (carrier_q),
+        .aux_turn       (tick[7:6] == 2'd1),
+        .aux_phase      (aux_phase),
+        .aux_in_phase   (aux_in_phase),
+        .aux_quadrature (aux_quadrature),
+        .aux_mixed      (aux_mixed)
     );
 
     // Present sample m at time_phase 40

@@ -14,8 +14,9 @@ module fm_nco (
     // subcarrier oscillator on the idle rotator
     input  wire logic               aux_turn,
     input  wire logic [19:0]        aux_phase,
-    output      logic signed [17:0] aux_cosine,
-    output      logic signed [17:0] aux_sine
+    input  wire logic signed [17:0] aux_in_phase,
+    input  wire logic signed [17:0] aux_quadrature,
+    output      logic signed [17:0] aux_mixed
 );
 
     function automatic logic signed [17:0] sat18(input logic signed [47:0] value);
@@ -104,6 +105,8 @@ module fm_nco (
     logic signed [19:0] round_q_17;
     logic signed [18:0] wide_i;
     logic signed [18:0] wide_q;
+    logic               aux_mix_step;
+    logic signed [19:0] aux_difference;
 
     assign round_i_27 = product_i[35:26] + 10'sd1;
     assign round_q_27 = product_q[35:26] + 10'sd1;
@@ -112,16 +115,21 @@ module fm_nco (
     assign wide_i     = 19'(cosine) - 19'(round_i_27 >>> 1);
     assign wide_q     = 19'(sine) + 19'(round_q_27 >>> 1);
 
+    // Mix the subcarrier on both lanes at phase 48 of its turn, while its
+    // cosine and sine are still held
+    assign aux_mix_step   = aux_turn && phase == 6'd48;
+    assign aux_difference = 20'(round_i_17 >>> 1) - 20'(round_q_17 >>> 1);
+
     always_ff @(posedge clk) begin
         if (at(6'd33)) begin
             lane_i_x <= offset;
             lane_i_y <= sine;
             lane_q_x <= offset;
             lane_q_y <= cosine;
-        end else if (phase == 6'd36) begin
-            lane_i_x <= $signed({1'b0, amplitude});
+        end else if (phase == 6'd36 || aux_mix_step) begin
+            lane_i_x <= aux_mix_step ? aux_in_phase : $signed({1'b0, amplitude});
             lane_i_y <= corrected_i;
-            lane_q_x <= $signed({1'b0, amplitude});
+            lane_q_x <= aux_mix_step ? aux_quadrature : $signed({1'b0, amplitude});
             lane_q_y <= corrected_q;
         end
         product_i <= lane_i_x * lane_i_y;
@@ -134,11 +142,8 @@ module fm_nco (
             carrier_i <= 18'(round_i_17 >>> 1);
             carrier_q <= 18'(round_q_17 >>> 1);
         end
+        if (aux_turn && phase == 6'd50) aux_mixed <= sat18(48'(aux_difference));
     end
-
-    // The subcarrier reads its pair until the carrier overwrites it at phase 35
-    assign aux_cosine = corrected_i;
-    assign aux_sine   = corrected_q;
 
 endmodule
 
