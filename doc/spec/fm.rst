@@ -330,14 +330,19 @@ interpolators by 5, one for the composite products, one for the
 interpolator by 4 and two for the modulator. The first runs 198 of the 256
 cycles of a composite sample (6 for the pre-emphasis, 96 for I and Q of the
 subcarrier, 96 for the sum and difference). The composite multiplier adds
-eight subcarrier products to its five: three 16 x 16 partial products of
-c x ``AUX_FREQ``, the two corrections of the subcarrier cosine and sine, the
-two products of the mix and the level. The unit uses three EBR: the history
-(48 words of M and S and 48 words of I and Q in one 128 x 36 block), the
-coefficient ROM and the sine ROM. Both ROMs are read through both ports. The
-second port of the coefficient ROM serves the interpolator by 4, and the
-second port of the sine ROM gives the subcarrier its cosine and sine. The
-RDS FIFO, the interpolator-by-4 history and the tone table are in LUTs.
+four subcarrier products to its five: the three 16 x 16 partial products of
+c x ``AUX_FREQ`` and the level. In the first composite sample after a start
+it also forms c0 = S0 x CPS mod 2^32 from three partial products, which
+seeds the composite index. The modulator's rotator is busy 10 of every 64
+cycles, so in the second quarter of each composite sample it also turns
+theta[31:12] into the subcarrier's cosine and sine, with the same table,
+fold and correction, and forms both products of the mix on its two
+multipliers.
+
+The unit uses three EBR: the history (48 words of M and S and 48 words of I
+and Q in one 128 x 36 block), the coefficient ROM and the sine ROM. The
+second port of the coefficient ROM serves the interpolator by 4. The RDS
+FIFO, the interpolator-by-4 history and the tone table are in LUTs.
 
 .. list-table:: Out-of-context results at 82 MHz, seeds 1 to 3
    :header-rows: 1
@@ -354,17 +359,25 @@ RDS FIFO, the interpolator-by-4 history and the tone table are in LUTs.
      - 5
      - 3
      - 114.61, 109.34 and 113.57 MHz
-   * - Release 1.1, with the subcarrier
+   * - Release 1.1, first subcarrier RTL
      - 3,926 (+31 %)
      - 1,858 (+31 %)
      - 5
      - 3
      - 121.42, 117.62 and 116.43 MHz
+   * - Release 1.1, shared rotator and seed
+     - 3,499 (+17 %)
+     - 1,655 (+17 %)
+     - 5
+     - 3
+     - 107.57, 116.04 and 114.40 MHz
 
-The subcarrier adds no multiplier and no EBR, but the LUTs grow by 31 %
-against the tenth that the requirements allow. Synthesis gives 3,542 LUT
-sites against the estimate of 2,600, so ``make synth-fm-check`` fails (run
-record ``runs/2026-12-23-fm-aux-rtl.md``).
+The subcarrier adds no multiplier and no EBR, but the LUTs still grow by
+17 % against the tenth that the requirements allow. Synthesis gives 3,139
+LUT sites against the estimate of 2,600 plus a tenth (2,860), so
+``make synth-fm-check`` fails by 279 sites. Release 1.0 gives 2,667 sites
+in the same synthesis. The run record of the subcarrier RTL gives the
+figure after each reduction and the logic that is left.
 
 Table listings
 ~~~~~~~~~~~~~~
