@@ -1,7 +1,9 @@
 // Stereo and RDS composite
 `default_nettype none
 
-module fm_composite (
+module fm_composite #(
+    parameter longint COMPOSITE_PER_SECOND = 240000
+) (
     input  wire logic               clk,
     input  wire logic               rst,
 
@@ -25,10 +27,11 @@ module fm_composite (
     input  wire logic               aux_valid,
     input  wire logic signed [15:0] aux_i,
     input  wire logic signed [15:0] aux_q,
-    input  wire logic               aux_index_seed_valid,
-    input  wire logic [31:0]        aux_index_seed,
-    output      logic [9:0]         aux_sine_address,
-    input  wire logic signed [17:0] aux_sine_data,
+    input  wire logic [31:0]        start_seconds,
+    output      logic [19:0]        aux_phase,
+    output      logic signed [17:0] aux_in_phase,
+    output      logic signed [17:0] aux_quadrature,
+    input  wire logic signed [17:0] aux_mixed,
 
     // RDS symbols
     input  wire logic [7:0]         rds_point,
@@ -95,8 +98,6 @@ module fm_composite (
     logic               aux_present;
     logic signed [15:0] latched_aux_i;
     logic signed [15:0] latched_aux_q;
-    logic signed [15:0] current_aux_i;
-    logic signed [15:0] current_aux_q;
 
     always_ff @(posedge clk or posedge rst) begin
         if (rst) begin
@@ -109,13 +110,6 @@ module fm_composite (
     end
 
     always_ff @(posedge clk) begin
-        if (clear) begin
-            current_aux_i <= '0;
-            current_aux_q <= '0;
-        end else if (slot_begin && period_start) begin
-            current_aux_i <= aux_present ? latched_aux_i : 16'sd0;
-            current_aux_q <= aux_present ? latched_aux_q : 16'sd0;
-        end
         if ((clear || active) && aux_valid) begin
             latched_aux_i <= aux_i;
             latched_aux_q <= aux_q;
@@ -220,7 +214,7 @@ module fm_composite (
     sdp_ram #(.WIDTH(36), .DEPTH_LOG2(7)) history (
         .wclk  (clk),
         .we    (history_we),
-        .waddr ({history_aux_write, history_write}),
+        .waddr ({history_aux_write, clear ? 6'd0 : history_write}),
         .wdata (history_wdata),
         .rclk  (clk),
         .re    (1'b1),
@@ -335,10 +329,12 @@ module fm_composite (
         end
     end
 
-    // Write the subcarrier sample at tick 10 and the audio at tick 11, which advances the pointer
-    assign history_aux_write = tick == 8'd10;
-    assign history_we        = active && period_start && (tick == 8'd10 || tick == 8'd11);
-    assign history_wdata     = history_aux_write ? {current_aux_q, 2'b00, current_aux_i, 2'b00}
+    // Write the subcarrier sample as the period starts and the audio at tick 11,
+    // which advances the pointer. The start writes a zero subcarrier sample at
+    // slot 0, because its first period has no tick 0.
+    assign history_aux_write = clear || (slot_begin && period_start);
+    assign history_we        = history_aux_write || (active && period_start && tick == 8'd11);
+    assign history_wdata     = history_aux_write ? ((aux_present && !clear) ? {latched_aux_q, 2'b00, latched_aux_i, 2'b00} : 36'd0)
                                                  : {sat18(48'(difference_round >>> 1)), 18'(sum_round >>> 1)};
 
     always_ff @(posedge clk or posedge rst) begin
@@ -365,12 +361,10 @@ module fm_composite (
     assign difference_rounded = difference_accumulator[41:16] + 26'sd1;
 
     // The subcarrier taps end first and use the same accumulators
-    logic signed [17:0] aux_i_value;
-    logic signed [17:0] aux_q_value;
 
     always_ff @(posedge clk) begin
-        if (active && tick == 8'd110) aux_i_value <= sat18(48'(sum_rounded >>> 1));
-        if (active && tick == 8'd111) aux_q_value <= sat18(48'(difference_rounded >>> 1));
+        if (active && tick == 8'd110) aux_in_phase <= sat18(48'(sum_rounded >>> 1));
+        if (active && tick == 8'd111) aux_quadrature <= sat18(48'(difference_rounded >>> 1));
         if (active && tick == 8'd206) sum_value <= sat18(48'(sum_rounded >>> 1));
         if (active && tick == 8'd207) difference_value <= sat18(48'(difference_rounded >>> 1));
     end
@@ -464,19 +458,6 @@ module fm_composite (
         end
     end
 
-    // Subcarrier composite index, c mod 2^32
-    logic [31:0] aux_index;
-
-    always_ff @(posedge clk) begin
-        if (aux_index_seed_valid) begin
-            aux_index <= aux_index_seed;
-        end else if (clear) begin
-            aux_index <= '0;
-        end else if (active && tick == 8'd255) begin
-            aux_index <= aux_index + 32'd1;
-        end
-    end
-
     // Composite multiplier
     logic signed [17:0] mux_x;
     logic signed [17:0] mux_y;
@@ -491,75 +472,76 @@ module fm_composite (
 
     logic signed [19:0] mux_round_17;
     logic signed [20:0] mux_round_16;
-    logic signed [9:0]  mux_round_27;
     logic signed [18:0] audio_sum;
     logic signed [19:0] composite_sum;
 
     assign mux_round_17    = mux_product[35:16] + 20'sd1;
     assign mux_round_16    = mux_product[35:15] + 21'sd1;
-    assign mux_round_27    = mux_product[35:26] + 10'sd1;
     assign difference_term = 18'(mux_round_17 >>> 1);
     assign audio_sum       = 19'(sum_value) + 19'(difference_term);
     assign composite_sum   = 20'(audio_term) + 20'(pilot_term) + 20'(mux_round_17 >>> 1) + 20'(aux_term);
 
-    // Subcarrier oscillator: phase theta[31:12] from c x F, table, fold and correction
-    logic [19:0]        aux_phase;
-    logic signed [17:0] aux_direct;
-    logic signed [17:0] aux_sine;
-    logic signed [17:0] aux_cosine;
-    logic signed [17:0] aux_offset;
-    logic signed [8:0]  aux_residual;
-    logic signed [18:0] aux_wide_i;
-    logic signed [18:0] aux_wide_q;
-    logic signed [17:0] aux_carrier_i;
-    logic signed [17:0] aux_carrier_q;
-    logic signed [18:0] aux_mix_i;
-    logic signed [19:0] aux_mix;
-    logic signed [17:0] aux_real;
-
-    assign aux_sine_address = (tick == 8'd70) ? ~aux_phase[17:8] : aux_phase[17:8];
-    assign aux_residual     = $signed({1'b0, aux_phase[7:0]}) - 9'sd128;
-    assign aux_wide_q       = 19'(aux_sine) + 19'(mux_round_27 >>> 1);
-    assign aux_wide_i       = 19'(aux_cosine) - 19'(mux_round_27 >>> 1);
-    assign aux_mix          = 20'(aux_mix_i) - 20'(mux_round_17 >>> 1);
-
+    // Subcarrier phase theta[31:12] from c x F. The modulator's rotator turns
+    // it into the cosine and sine at ticks 104 to 109 and mixes I and Q at 112.
     always_ff @(posedge clk) begin
         case (tick)
-            8'd66: aux_phase <= mux_product[31:12];
-            8'd67, 8'd68: aux_phase[19:4] <= aux_phase[19:4] + 16'(mux_product);
+            8'd68: aux_phase <= mux_product[31:12];
+            8'd69, 8'd70: aux_phase[19:4] <= aux_phase[19:4] + 16'(mux_product);
             default: ;
         endcase
-        if (tick == 8'd70) aux_direct <= aux_sine_data;
-        if (tick == 8'd71) begin
-            case (aux_phase[19:18])
-                2'd0: begin aux_sine <= aux_direct;     aux_cosine <= aux_sine_data;  end
-                2'd1: begin aux_sine <= aux_sine_data;  aux_cosine <= -aux_direct;    end
-                2'd2: begin aux_sine <= -aux_direct;    aux_cosine <= -aux_sine_data; end
-                default: begin aux_sine <= -aux_sine_data; aux_cosine <= aux_direct;  end
-            endcase
-            aux_offset <= (18'(aux_residual) <<< 9) + (18'(aux_residual) <<< 8) + (18'(aux_residual) <<< 5) +
-                          (18'(aux_residual) <<< 2);
-        end
-        if (tick == 8'd74) aux_carrier_q <= sat18(48'(aux_wide_q));
-        if (tick == 8'd75) aux_carrier_i <= sat18(48'(aux_wide_i));
-        if (tick == 8'd114) aux_mix_i <= 19'(mux_round_17 >>> 1);
-        if (tick == 8'd115) aux_real <= sat18(48'(aux_mix));
         if (tick == 8'd118) aux_term <= 18'(mux_round_16 >>> 1);
     end
+
+    // Subcarrier composite index, c mod 2^32
+    localparam logic [31:0] SECOND = 32'(COMPOSITE_PER_SECOND);
+
+    logic        aux_seeding;
+    logic [31:0] aux_index;
+    logic [31:0] index_step;
+
+    always_ff @(posedge clk or posedge rst) begin
+        if (rst) begin
+            aux_seeding <= 1'b0;
+        end else if (clear) begin
+            aux_seeding <= 1'b1;
+        end else if (tick == 8'd6) begin
+            aux_seeding <= 1'b0;
+        end
+    end
+
+    // Seed c0 = S0 x CPS mod 2^32 in the first sample after the start, on the
+    // adder that counts the index
+    assign index_step = aux_seeding ? {16'(mux_product), 16'd0} : 32'd1;
+
+    always_ff @(posedge clk) begin
+        if (clear) begin
+            aux_index <= start_seconds;
+        end else if (aux_seeding && tick == 8'd4) begin
+            aux_index <= mux_product[31:0];
+        end else if ((aux_seeding && (tick == 8'd5 || tick == 8'd6)) || (active && tick == 8'd255)) begin
+            aux_index <= aux_index + index_step;
+        end
+    end
+
+    // Take lo x lo, hi x lo and lo x hi of the index at ticks 2 to 4 while
+    // seeding and at ticks 66 to 68, with CPS or F as the factor
+    logic        index_product;
+    logic [31:0] index_factor;
+
+    assign index_product = (tick[7:6] == 2'd1 || (tick[7:6] == 2'd0 && aux_seeding)) &&
+                           tick[5:0] >= 6'd2 && tick[5:0] <= 6'd4;
+    assign index_factor  = tick[6] ? aux_freq_slot : SECOND;
 
     always_ff @(posedge clk) begin
         mux_product <= mux_x * mux_y;
         mux_x <= '0;
         mux_y <= '0;
+        if (index_product) begin
+            mux_x <= $signed({2'b00, (tick[5:0] == 6'd3) ? aux_index[31:16] : aux_index[15:0]});
+            mux_y <= $signed({2'b00, (tick[5:0] == 6'd4) ? index_factor[31:16] : index_factor[15:0]});
+        end
         case (tick)
-            8'd64:  begin mux_x <= $signed({2'b00, aux_index[15:0]});  mux_y <= $signed({2'b00, aux_freq_slot[15:0]}); end
-            8'd65:  begin mux_x <= $signed({2'b00, aux_index[31:16]}); mux_y <= $signed({2'b00, aux_freq_slot[15:0]}); end
-            8'd66:  begin mux_x <= $signed({2'b00, aux_index[15:0]});  mux_y <= $signed({2'b00, aux_freq_slot[31:16]}); end
-            8'd72:  begin mux_x <= aux_offset; mux_y <= aux_cosine; end
-            8'd73:  begin mux_x <= aux_offset; mux_y <= aux_sine; end
-            8'd112: begin mux_x <= aux_i_value; mux_y <= aux_carrier_i; end
-            8'd113: begin mux_x <= aux_q_value; mux_y <= aux_carrier_q; end
-            8'd116: begin mux_x <= aux_real; mux_y <= $signed({2'b00, aux_level_slot}); end
+            8'd116: begin mux_x <= aux_mixed; mux_y <= $signed({2'b00, aux_level_slot}); end
             8'd210: begin mux_x <= difference_value; mux_y <= mono_slot ? 18'sd0 : tone_value; end
             8'd211: begin mux_x <= mono_slot ? 18'sd0 : tone_value; mux_y <= $signed({2'b00, pilot_slot}); end
             8'd212: begin mux_x <= rds_value; mux_y <= $signed({2'b00, rds_slot}); tone_57 <= tone_value; end

@@ -106,19 +106,6 @@ module fm_modulator #(
         .done    (rds_seed_valid)
     );
 
-    // The subcarrier phase needs c0 = S0 x CPS mod 2^32
-    logic [31:0] aux_index_seed;
-    logic        aux_index_seed_valid;
-
-    fm_seed #(.MULTIPLIER(COMPOSITE_PER_SECOND), .MODULUS(64'h1_0000_0000), .WIDTH(32)) aux_seeder (
-        .clk     (clk_bb),
-        .rst     (rst_bb),
-        .start   (time_start),
-        .seconds (time_start_seconds),
-        .result  (aux_index_seed),
-        .done    (aux_index_seed_valid)
-    );
-
     // RDS
     logic [7:0] rds_point;
     logic [3:0] symbol_sent;
@@ -158,10 +145,12 @@ module fm_modulator #(
 
     // Composite at 240 kS/s
     logic signed [17:0] composite;
-    logic [9:0]         aux_sine_address;
-    logic signed [17:0] aux_sine_data;
+    logic [19:0]        aux_phase;
+    logic signed [17:0] aux_in_phase;
+    logic signed [17:0] aux_quadrature;
+    logic signed [17:0] aux_mixed;
 
-    fm_composite composite_path (
+    fm_composite #(.COMPOSITE_PER_SECOND(COMPOSITE_PER_SECOND)) composite_path (
         .clk              (clk_bb),
         .rst              (rst_bb),
         .clear            (time_start),
@@ -177,10 +166,11 @@ module fm_modulator #(
         .aux_valid        (aux_valid),
         .aux_i            (aux_i),
         .aux_q            (aux_q),
-        .aux_index_seed_valid (aux_index_seed_valid),
-        .aux_index_seed   (aux_index_seed),
-        .aux_sine_address (aux_sine_address),
-        .aux_sine_data    (aux_sine_data),
+        .start_seconds    (time_start_seconds),
+        .aux_phase        (aux_phase),
+        .aux_in_phase     (aux_in_phase),
+        .aux_quadrature   (aux_quadrature),
+        .aux_mixed        (aux_mixed),
         .rds_point        (rds_point),
         .symbol_sent      (symbol_sent),
         .symbol_positive  (symbol_positive),
@@ -220,16 +210,19 @@ module fm_modulator #(
     end
 
     fm_nco modulator (
-        .clk       (clk_bb),
-        .clear     (time_start),
-        .active    (active),
-        .phase     (tick[5:0]),
-        .frequency (frequency),
-        .amplitude (amplitude),
-        .carrier_i (carrier_i),
-        .carrier_q (carrier_q),
-        .aux_sine_address (aux_sine_address),
-        .aux_sine_data    (aux_sine_data)
+        .clk            (clk_bb),
+        .clear          (time_start),
+        .active         (active),
+        .phase          (tick[5:0]),
+        .frequency      (frequency),
+        .amplitude      (amplitude),
+        .carrier_i      (carrier_i),
+        .carrier_q      (carrier_q),
+        .aux_turn       (tick[7:6] == 2'd1),
+        .aux_phase      (aux_phase),
+        .aux_in_phase   (aux_in_phase),
+        .aux_quadrature (aux_quadrature),
+        .aux_mixed      (aux_mixed)
     );
 
     // Present sample m at time_phase 40
