@@ -64,8 +64,13 @@ $(COMB_BUILD)/tb.pass: $(COMB_BUILD)/tb/tb_comb
 # Quick synthesis against the unit budgets
 synth-fm-check: $(FM_BUILD)/synth.pass
 
-$(FM_BUILD)/synth.pass: $(call stamp,fm-synth,$(FM_RTL) $(COMB_RTL) $(FM_COMMON) flow/ooc/fm_synth_check.py flow/ooc/ooc_check.py)
-	$(PYTHON) flow/ooc/fm_synth_check.py --out $(FM_BUILD)/synth
+# The FM unit with the subcarrier exceeds its LUT estimate by more than a
+# tenth, a miss that the known issues list. The check fails on any other
+# miss, and once this one is gone, so that the list stays exact.
+FM_LISTED_MISSES := fm_modulator:LUT
+
+$(FM_BUILD)/synth.pass: $(call stamp,fm-synth,$(FM_RTL) $(COMB_RTL) $(FM_COMMON) flow/ooc/fm_synth_check.py flow/ooc/ooc_check.py mk/area-fm.mk)
+	$(PYTHON) flow/ooc/fm_synth_check.py --out $(FM_BUILD)/synth $(addprefix --listed-miss ,$(FM_LISTED_MISSES))
 	touch $@
 
 # Out-of-context timing at 82 MHz, three seeds side by side

@@ -37,7 +37,12 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--out", required=True)
     parser.add_argument("--tps", default="61440000")
+    parser.add_argument("--listed-miss", action="append", default=[], metavar="TOP:RESOURCE",
+                        help="a budget miss that the known issues list; the check fails if it does not occur")
     args = parser.parse_args()
+    listed = {tuple(item.split(":", 1)) for item in args.listed_miss}
+    seen = set()
+    listed_count = 0
     os.makedirs(args.out, exist_ok=True)
     passed = failed = 0
     for top, unit in UNITS.items():
@@ -73,8 +78,16 @@ def main():
                 "LUT": counts["LUT4"] + 2 * counts.get("CCU2C", 0) + 4 * counts.get("TRELLIS_DPR16X4", 0)}
         latches = sum(value for name, value in counts.items() if "LATCH" in name.upper())
         # multipliers and EBR are hard limits, LUTs may exceed the plan's estimate by a tenth
-        problems = [f"{name} {used[name]} over {limit}" for name, limit in unit["budget"].items()
-                    if used[name] > (limit * 1.1 if name == "LUT" else limit)]
+        problems = []
+        for name, limit in unit["budget"].items():
+            if used[name] <= (limit * 1.1 if name == "LUT" else limit):
+                continue
+            if (top, name) in listed:
+                seen.add((top, name))
+                listed_count += 1
+                print(f"synth-fm: {top} listed miss, {name} {used[name]} over {limit} plus a tenth")
+            else:
+                problems.append(f"{name} {used[name]} over {limit}")
         over = [name for name, limit in unit["budget"].items() if limit < used[name]]
         if latches:
             problems.append(f"{latches} latches")
@@ -87,7 +100,11 @@ def main():
             failed += 1
         else:
             passed += 1
-    print(f"{passed} passed, {failed} failed")
+    # A listed miss that no longer occurs must leave the list
+    for top, name in sorted(listed - seen):
+        print(f"synth-fm: {top} FAILED, listed miss {name} did not occur, remove it from the list")
+        failed += 1
+    print(f"{passed} passed, {failed} failed, {listed_count} listed misses")
     return 1 if failed else 0
 
 
