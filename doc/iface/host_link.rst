@@ -5,9 +5,9 @@ The studio hosts reach the exciter over two gigabit Ethernet ports, main and
 backup. Every host packet is one Ethernet II frame that carries IPv4 and UDP to
 the port's own IP address and UDP port. The UDP payload is a sequence of
 32-bit big-endian words, and its first five words are the host-link header.
-Stream packets (audio, RDS and carriers) go to the stream scheduler, and
-register packets go to the register bridge, which answers on the port that the
-request arrived on.
+Stream packets (audio, RDS, carriers and subcarrier) go to the stream
+scheduler, and register packets go to the register bridge, which answers on
+the port that the request arrived on.
 
 Frame acceptance
 ~~~~~~~~~~~~~~~~
@@ -54,7 +54,7 @@ checked, so you can send it as zero.
    * - UDP payload
      - UDP length equals the IP total length minus 20, the payload is a
        multiple of 4 bytes, the header's length field equals the payload in
-       words, and the type is 1 to 4
+       words, and the type is 1 to 4 or 6
      - ``DROP_PAYLOAD``
 
 An ARP request (hardware type 1, protocol type 0x0800, address lengths 6 and
@@ -82,7 +82,8 @@ first word of the UDP payload.
    * - w0
      - [31:28]
      - type
-     - 1 audio, 2 RDS, 3 carriers, 4 register request, 5 register reply
+     - 1 audio, 2 RDS, 3 carriers, 4 register request, 5 register reply,
+       6 subcarrier
    * - w0
      - [27:24]
      - station
@@ -125,7 +126,7 @@ first word of the UDP payload.
        ``TICKS_PER_SECOND`` - 1)
 
 Word w1 is the stream ID in the manner of VITA radio transport. A station
-therefore has one stream ID for each of its three stream types, and all
+therefore has one stream ID for each of its four stream types, and all
 register packets share one stream ID. Register packets use w3 and w4 for the
 session (see below) and carry no presentation time.
 
@@ -216,6 +217,40 @@ of the first block.
      - one block, first transmitted bit in bit 25, bits [31:26] zero
 
 A host that sends one group per packet sends n = 4.
+
+Subcarrier packet
+~~~~~~~~~~~~~~~~~
+
+A subcarrier packet (type 6) carries 2.5 ms of the station's auxiliary
+subcarrier as complex baseband at 48 kS/s on station time. Packet p holds
+samples 120p to 120p + 119 of the station's 48 kHz grid, and its presentation
+time is that of sample 120p, 153,600p ticks from the epoch, split into seconds
+and ticks of ``TICKS_PER_SECOND``. With a second of 655,360 ticks a packet can
+start in one second and end in the next, and w5 names it.
+
+.. list-table:: Subcarrier packet
+   :header-rows: 1
+
+   * - Word
+     - Bits
+     - Content
+   * - w0 to w4
+     -
+     - header, type 6, flags 0, length 126
+   * - w5
+     - [31:0]
+     - absolute packet number p modulo 2^32
+   * - w6 to w125
+     - [31:16]
+     - I of sample k = w - 6, Q1.15
+   * - w6 to w125
+     - [15:0]
+     - Q of the same sample, Q1.15
+
+The magnitude of every sample must stay at or below 1.0, and the band of the
+signal must keep to the band rule of the auxiliary subcarrier. The sequence
+number in w2 counts the packets of the stream like that of the other stream
+types, and a host normally sends p modulo 2^32 there too.
 
 Register request and reply
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -344,6 +379,9 @@ to the UDP payload, and 20 bytes of preamble and gap on the wire.
    * - RDS, one group
      - 10
      - 86
+   * - Subcarrier
+     - 126
+     - 550
    * - Register, m operations
      - 5 + 2m
      - 66 + 8m
@@ -384,7 +422,8 @@ format, with the descriptor naming the port to send on.
      - 1, 1, 34
      - ``clk_bb``
      - to the stream scheduler
-     - packets of types 1 to 3 from both ports, through one dual-clock FIFO
+     - packets of types 1 to 3 and 6 from both ports, through one
+       dual-clock FIFO
    * - ``request_valid``, ``request_ready``, ``request_word``
      - 1, 1, 34
      - ``clk_sys``

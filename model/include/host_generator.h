@@ -8,6 +8,21 @@
 
 namespace narval {
 
+// Fault of one subcarrier packet on one port
+// Delay adds ticks to the send time and Duplicate sends a second copy ticks
+// after the first. Early and Late send the packet with a lead of ticks, or
+// of 1,228,800 ticks (8 packets) and 0 ticks when ticks is 0. Malform drops
+// the last sample and shortens the length field to match, so the packet
+// passes the router and meets the scheduler's size rule.
+struct SubcarrierFault {
+    enum class Kind { Drop, Delay, Duplicate, Malform, Early, Late };
+    Kind kind = Kind::Drop;
+    int station = 0;
+    int64_t packet = 0;
+    int port = 0;  // 0 main, 1 backup
+    int64_t ticks = 0;
+};
+
 struct GeneratorConfig {
     int64_t ticks_per_second = 655360;
     int stations = 4;
@@ -21,6 +36,9 @@ struct GeneratorConfig {
     bool in_order = true;             // packets of one stream leave in sequence order
     uint64_t seed = 1;
     uint32_t site = kSiteIdReset;
+    bool subcarrier = false;             // type-6 stream of every station
+    int subcarrier_band_hz = 7000;       // one-sided band B of the test signal
+    std::vector<SubcarrierFault> subcarrier_faults;
 };
 
 struct ScheduledPacket {
@@ -28,7 +46,8 @@ struct ScheduledPacket {
     int64_t presentation_tick = 0;
     PacketType type = PacketType::Audio;
     int station = 0;
-    int64_t index = 0;  // audio packet, carrier half-symbol or RDS group number
+    int64_t index = 0;  // audio packet, carrier half-symbol, RDS group or subcarrier packet number
+    uint8_t ports = 3;  // bit 0 main, bit 1 backup
     std::vector<uint32_t> payload;
 };
 
@@ -47,6 +66,11 @@ public:
     StereoSample audio_sample(int station, int64_t index) const;
     Carrier carrier(int station, int64_t symbol, int position) const;
     uint32_t rds_block(int station, int64_t index) const;
+
+    // Subcarrier test signal, three complex tones inside the band with a
+    // magnitude of at most 0.9, at grid sample b of the 48 kHz grid
+    SubcarrierSample subcarrier_sample(int station, int64_t b) const;
+    int subcarrier_tone_hz(int station, int tone) const;
 
     const GeneratorConfig& config() const { return config_; }
 

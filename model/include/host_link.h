@@ -14,6 +14,7 @@ enum class PacketType : uint8_t {
     Carriers = 3,
     RegisterRequest = 4,
     RegisterReply = 5,
+    Subcarrier = 6,
 };
 
 constexpr uint32_t kSiteIdReset = 0x4E5658;
@@ -25,6 +26,9 @@ constexpr int kMaxRdsBlocks = 64;
 constexpr int kMaxOperations = 64;
 constexpr int kRegisterStation = 15;
 constexpr uint8_t kFlagSecondHalf = 0x01;
+constexpr int kSubcarrierSamplesPerPacket = 120;
+constexpr int kSubcarrierPacketWords = 126;
+constexpr int64_t kSubcarrierPacketTicks = 153600;
 
 // Ethernet, IPv4 and UDP sizes
 constexpr int kPreambleBytes = 8;
@@ -73,6 +77,9 @@ struct Carrier {
     int16_t q = 0;
 };
 
+// Complex baseband sample of the subcarrier, Q1.15, packed like a carrier
+using SubcarrierSample = Carrier;
+
 enum class Operation : uint8_t { Read = 1, Write = 2 };
 
 struct RegisterOperation {
@@ -89,6 +96,8 @@ std::vector<uint32_t> audio_payload(const Header& header, const std::vector<Ster
 std::vector<uint32_t> carrier_payload(const Header& header, uint32_t symbol, uint16_t position,
                                       const std::vector<Carrier>& carriers);
 std::vector<uint32_t> rds_payload(const Header& header, const std::vector<uint32_t>& blocks);
+std::vector<uint32_t> subcarrier_payload(const Header& header, uint32_t packet,
+                                         const std::vector<SubcarrierSample>& samples);
 std::vector<uint32_t> register_payload(const Header& header, const std::vector<RegisterOperation>& operations);
 
 // Payload readers, false when the words do not hold a packet of that type
@@ -97,11 +106,15 @@ bool parse_audio(const std::vector<uint32_t>& words, std::vector<StereoSample>& 
 bool parse_carriers(const std::vector<uint32_t>& words, uint32_t& symbol, uint16_t& position,
                     std::vector<Carrier>& carriers);
 bool parse_rds(const std::vector<uint32_t>& words, std::vector<uint32_t>& blocks);
+bool parse_subcarrier(const std::vector<uint32_t>& words, uint32_t& packet, std::vector<SubcarrierSample>& samples);
 bool parse_registers(const std::vector<uint32_t>& words, std::vector<RegisterOperation>& operations);
 
 // Carrier split and symbol times
 int first_half_count(int carriers);
 int64_t symbol_presentation_tick(int64_t symbol);
+
+// Subcarrier packet p presents samples 120p to 120p + 119 of the 48 kHz grid
+inline int64_t subcarrier_presentation_tick(int64_t packet) { return packet * kSubcarrierPacketTicks; }
 
 // Checksums
 uint32_t crc32(const uint8_t* data, size_t size);
@@ -146,6 +159,9 @@ struct RouteResult {
     std::vector<uint8_t> reply;   // ARP reply frame
     Endpoint peer;                // source of a register request
 };
+
+// Types that the router passes to the stream scheduler or the register bridge
+inline bool routed_type(uint32_t type) { return (type >= 1 && type <= 4) || type == 6; }
 
 // Judge a frame that arrived after its SFD, with the FCS, as the router does
 RouteResult route_frame(const std::vector<uint8_t>& frame, const Endpoint& local, int port);

@@ -2,6 +2,7 @@
 #include "host_generator.h"
 
 #include <algorithm>
+#include <cmath>
 
 #include "exciter.h"
 #include "fixed.h"
@@ -24,6 +25,12 @@ uint64_t mix(uint64_t value) {
     value = (value ^ (value >> 27)) * 0x94D049BB133111EBull;
     return value ^ (value >> 31);
 }
+
+constexpr int kGridRate = 48000;
+constexpr double kPi = 3.14159265358979323846;
+constexpr double kToneAmplitude[3] = {0.45, 0.3, 0.15};
+constexpr double kToneRatio[3] = {0.2, -0.55, 0.9};
+constexpr int64_t kEarlyLead = 8 * kSubcarrierPacketTicks;
 
 int64_t ceil_div(__int128 numerator, __int128 denominator) {
     return int64_t((numerator + denominator - 1) / denominator);
@@ -85,6 +92,25 @@ Carrier PacketGenerator::carrier(int station, int64_t symbol, int position) cons
 
 uint32_t PacketGenerator::rds_block(int station, int64_t index) const {
     return uint32_t(draw(0x30 + station, index) & 0x3FFFFFF);
+}
+
+// Tones sit on a 10 Hz grid, spread differently for each station
+int PacketGenerator::subcarrier_tone_hz(int station, int tone) const {
+    const double ratio = kToneRatio[tone] * (1.0 - 0.07 * station) * (station & 1 ? -1.0 : 1.0);
+    return int(std::lround(ratio * config_.subcarrier_band_hz / 10.0)) * 10;
+}
+
+SubcarrierSample PacketGenerator::subcarrier_sample(int station, int64_t b) const {
+    double i = 0, q = 0;
+    for (int tone = 0; tone < 3; tone++) {
+        // Reduce the phase in integers, so that it is exact at any grid index
+        const int64_t hz = subcarrier_tone_hz(station, tone);
+        const int64_t cycles = ((hz * (b % kGridRate)) % kGridRate + kGridRate) % kGridRate;
+        const double phase = 2 * kPi * double(cycles) / kGridRate + 0.7 * tone + 1.3 * station;
+        i += kToneAmplitude[tone] * std::cos(phase);
+        q += kToneAmplitude[tone] * std::sin(phase);
+    }
+    return {int16_t(std::lround(i * 32768.0)), int16_t(std::lround(q * 32768.0))};
 }
 
 std::vector<ScheduledPacket> PacketGenerator::packets(int64_t from_tick, int64_t to_tick) const {
@@ -156,6 +182,64 @@ std::vector<ScheduledPacket> PacketGenerator::packets(int64_t from_tick, int64_t
                 item.index = group;
                 item.payload = rds_payload(header(PacketType::Rds, station, uint32_t(group), item.presentation_tick), blocks);
                 result.push_back(item);
+            }
+        }
+    }
+
+    for (int station = 0; config_.subcarrier && station < config_.stations; station++) {
+        // Subcarrier packets of 120 complex samples on station time
+        int64_t packet = std::max<int64_t>(0, ceil_div(from_tick, kSubcarrierPacketTicks));
+        for (; subcarrier_presentation_tick(packet) < to_tick; packet++) {
+            std::vector<SubcarrierSample> samples;
+            for (int k = 0; k < kSubcarrierSamplesPerPacket; k++)
+                samples.push_back(subcarrier_sample(station, packet * kSubcarrierSamplesPerPacket + k));
+            ScheduledPacket item;
+            item.presentation_tick = subcarrier_presentation_tick(packet);
+            item.send_tick = send_tick(0x40 + station, packet, [](int64_t n) { return subcarrier_presentation_tick(n); });
+            item.type = PacketType::Subcarrier;
+            item.station = station;
+            item.index = packet;
+            const Header head = header(PacketType::Subcarrier, station, uint32_t(packet), item.presentation_tick);
+            item.payload = subcarrier_payload(head, uint32_t(packet), samples);
+
+            // Apply the faults of this packet port by port
+            std::vector<const SubcarrierFault*> faults[2];
+            for (const SubcarrierFault& fault : config_.subcarrier_faults)
+                if (fault.station == station && fault.packet == packet) faults[fault.port & 1].push_back(&fault);
+            if (faults[0].empty() && faults[1].empty()) {
+                result.push_back(item);
+                continue;
+            }
+            for (int port = 0; port < 2; port++) {
+                ScheduledPacket copy = item;
+                copy.ports = uint8_t(1 << port);
+                bool dropped = false, doubled = false;
+                int64_t gap = 0;
+                for (const SubcarrierFault* fault : faults[port]) {
+                    switch (fault->kind) {
+                    case SubcarrierFault::Kind::Drop: dropped = true; break;
+                    case SubcarrierFault::Kind::Delay: copy.send_tick += fault->ticks; break;
+                    case SubcarrierFault::Kind::Duplicate:
+                        doubled = true;
+                        gap = fault->ticks;
+                        break;
+                    case SubcarrierFault::Kind::Malform:
+                        samples.pop_back();
+                        copy.payload = subcarrier_payload(head, uint32_t(packet), samples);
+                        samples.push_back(subcarrier_sample(station, packet * kSubcarrierSamplesPerPacket + 119));
+                        break;
+                    case SubcarrierFault::Kind::Early:
+                        copy.send_tick = copy.presentation_tick - (fault->ticks ? fault->ticks : kEarlyLead);
+                        break;
+                    case SubcarrierFault::Kind::Late: copy.send_tick = copy.presentation_tick - fault->ticks; break;
+                    }
+                }
+                if (dropped) continue;
+                result.push_back(copy);
+                if (doubled) {
+                    copy.send_tick += gap;
+                    result.push_back(copy);
+                }
             }
         }
     }

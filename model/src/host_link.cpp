@@ -100,6 +100,15 @@ std::vector<uint32_t> rds_payload(const Header& header, const std::vector<uint32
     return payload;
 }
 
+std::vector<uint32_t> subcarrier_payload(const Header& header, uint32_t packet,
+                                         const std::vector<SubcarrierSample>& samples) {
+    std::vector<uint32_t> payload = start_payload(header, kHeaderWords + 1 + samples.size());
+    payload.push_back(packet);
+    for (const SubcarrierSample& sample : samples)
+        payload.push_back((uint32_t(uint16_t(sample.i)) << 16) | uint16_t(sample.q));
+    return payload;
+}
+
 std::vector<uint32_t> register_payload(const Header& header, const std::vector<RegisterOperation>& operations) {
     std::vector<uint32_t> payload = start_payload(header, kHeaderWords + 2 * operations.size());
     for (const RegisterOperation& operation : operations) {
@@ -171,6 +180,18 @@ bool parse_rds(const std::vector<uint32_t>& words, std::vector<uint32_t>& blocks
     if (!parse_header(words, header, length) || header.type != PacketType::Rds) return false;
     if (length < kHeaderWords + 1 || length != kHeaderWords + 1 + words[5]) return false;
     blocks.assign(words.begin() + kHeaderWords + 1, words.end());
+    return true;
+}
+
+bool parse_subcarrier(const std::vector<uint32_t>& words, uint32_t& packet, std::vector<SubcarrierSample>& samples) {
+    Header header;
+    uint16_t length = 0;
+    if (!parse_header(words, header, length) || header.type != PacketType::Subcarrier) return false;
+    if (length != kSubcarrierPacketWords) return false;
+    packet = words[5];
+    samples.clear();
+    for (size_t n = kHeaderWords + 1; n < words.size(); n++)
+        samples.push_back({int16_t(words[n] >> 16), int16_t(words[n] & 0xFFFF)});
     return true;
 }
 
@@ -369,7 +390,7 @@ RouteResult route_frame(const std::vector<uint8_t>& frame, const Endpoint& local
     const uint32_t word0 = get32(frame, start);
     const uint32_t type = word0 >> 28;
     const bool payload_good = udp_length == total_length - kIpHeaderBytes && payload_bytes % 4 == 0 &&
-                              (word0 & 0xFFFF) == payload_bytes / 4 && type >= 1 && type <= 4;
+                              (word0 & 0xFFFF) == payload_bytes / 4 && routed_type(type);
     if (!payload_good) return result.verdict = Verdict::DropPayload, result;
 
     // Hand on descriptor and payload

@@ -150,6 +150,26 @@ static void test_payloads() {
               operations_back[1].address == 0x0204 && operations_back[1].op == 1,
           "register request round trip");
 
+    // Build a subcarrier packet
+    std::vector<SubcarrierSample> iq(kSubcarrierSamplesPerPacket);
+    for (int k = 0; k < kSubcarrierSamplesPerPacket; k++) iq[k] = {int16_t(-32768 + 517 * k), int16_t(32767 - 263 * k)};
+    Header sub_header = stream_header(PacketType::Subcarrier, 2);
+    sub_header.sequence = 0x89ABCDEF;
+    const std::vector<uint32_t> sub = subcarrier_payload(sub_header, 0x89ABCDEF, iq);
+    std::vector<SubcarrierSample> iq_back;
+    uint32_t number = 0;
+    check(sub.size() == 126 && sub[0] == 0x6200007Eu && sub[1] == 0x4E565862u && sub[5] == 0x89ABCDEFu,
+          "subcarrier w0, stream ID and w5");
+    check(sub[6] == 0x80007FFFu && sub[125] == ((uint32_t(uint16_t(-32768 + 517 * 119)) << 16) | uint16_t(32767 - 263 * 119)),
+          "subcarrier I in [31:16] and Q in [15:0]");
+    bool iq_same = parse_subcarrier(sub, number, iq_back) && number == 0x89ABCDEF && iq_back.size() == iq.size();
+    for (size_t k = 0; iq_same && k < iq.size(); k++) iq_same = iq_back[k].i == iq[k].i && iq_back[k].q == iq[k].q;
+    check(iq_same, "subcarrier samples round trip");
+    check(subcarrier_presentation_tick(3) == 460800, "subcarrier packet 3 at tick 460,800");
+    std::vector<uint32_t> sub_short(sub.begin(), sub.end() - 1);
+    sub_short[0] -= 1;
+    check(!parse_subcarrier(sub_short, number, iq_back), "reader rejects a subcarrier packet of 125 words");
+
     // Reject a length field that disagrees
     std::vector<uint32_t> broken = rds;
     broken[0] += 1;
@@ -178,6 +198,10 @@ static void test_frames() {
     const std::vector<uint32_t> rds = rds_payload(stream_header(PacketType::Rds, 0), std::vector<uint32_t>(4));
     check(udp_frame(host, main_port, rds).size() == 86, "RDS frame is 86 bytes");
     check(wire_bytes(audio_frame).size() == 794 && wire_bytes(audio_frame)[7] == kSfd, "preamble and SFD");
+    const std::vector<uint32_t> sub =
+        subcarrier_payload(stream_header(PacketType::Subcarrier, 1), 7, std::vector<SubcarrierSample>(120));
+    const std::vector<uint8_t> sub_frame = udp_frame(host, main_port, sub);
+    check(sub_frame.size() == 550, "subcarrier frame is 550 bytes");
 
     // Route a stream packet on each port
     RouteResult result = route_frame(audio_frame, main_port, 0);
@@ -186,6 +210,23 @@ static void test_frames() {
           "audio routed to the stream with descriptor 185");
     result = route_frame(udp_frame(host, backup_port, audio), backup_port, 1);
     check(result.verdict == Verdict::Stream && result.words[0] == 0x800000B9u, "backup descriptor has bit 31");
+
+    // Route subcarrier packets and drop malformed ones
+    result = route_frame(sub_frame, backup_port, 1);
+    check(result.verdict == Verdict::DropAddress, "subcarrier frame for the main port dropped on the backup");
+    result = route_frame(sub_frame, main_port, 0);
+    check(result.verdict == Verdict::Stream && result.words.size() == 127 && result.words[0] == 126 &&
+              std::vector<uint32_t>(result.words.begin() + 1, result.words.end()) == sub,
+          "subcarrier routed to the stream with descriptor 126");
+    std::vector<uint32_t> sub_bad = sub;
+    sub_bad[0] += 1;
+    check(route_frame(udp_frame(host, main_port, sub_bad), main_port, 0).verdict == Verdict::DropPayload,
+          "subcarrier with a length field of 127 dropped as payload");
+    sub_bad = sub;
+    sub_bad[0] = (sub_bad[0] & 0x0FFFFFFF) | 0x70000000;
+    check(route_frame(udp_frame(host, main_port, sub_bad), main_port, 0).verdict == Verdict::DropPayload,
+          "type 7 dropped as payload");
+    check(routed_type(6) && !routed_type(5) && !routed_type(0) && !routed_type(7), "types 1 to 4 and 6 routed");
 
     // Route a register request and learn the peer
     Header request;
