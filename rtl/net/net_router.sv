@@ -163,7 +163,7 @@ module net_router (
     wire header_good = version_good & fragment_good & protocol_good & checksum_good & total_length_good;
     wire payload_good = udp_length_good & payload_words[13:9] == 5'd0 &&
                         first_word[15:0] == {7'd0, payload_words[8:0]} &&
-                        first_word[31:28] >= 4'd1 && first_word[31:28] <= 4'd4;
+                        ((first_word[31:28] >= 4'd1 && first_word[31:28] <= 4'd4) || first_word[31:28] == 4'd6);
     wire arp_good = arp_format_high & arp_format_low & arp_target_us;
     wire to_us = mac_high_us & mac_us;
     wire to_broadcast = mac_high_broadcast & mac_broadcast;

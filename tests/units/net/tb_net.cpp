@@ -733,6 +733,66 @@ void case_traffic() {
           "backup peer registers");
 }
 
+// Case: subcarrier packets routed with the stream types, bad ones dropped
+// Every frame also goes through the model of the receive checks, which
+// routes type 6, so the release 1.0 router fails on the stream and the
+// payload counter.
+void case_subcarrier() {
+    std::printf("case subcarrier\n");
+    Bench bench(100.0, -100.0);
+    bench.stream_ready_percent = 70;
+    start(bench);
+
+    std::vector<Sent> lists[2];
+    for (int port = 0; port < 2; port++) {
+        const Endpoint host = host_endpoint(port);
+        const Endpoint local = port_reset_endpoint(port);
+        GeneratorConfig config;
+        config.audio = false;
+        config.rds = false;
+        config.carriers = 0;
+        config.subcarrier = true;
+        config.subcarrier_faults = {{SubcarrierFault::Kind::Malform, 1, 2, port, 0}};
+        const PacketGenerator generator(config);
+        for (const ScheduledPacket& packet : generator.packets(0, 4 * 153600))
+            if ((packet.ports >> port) & 1) lists[port].push_back(frame_sent(udp_frame(host, local, packet.payload), port));
+
+        // Drop a wrong length field, a payload of a partial word and type 7
+        Header header;
+        header.type = PacketType::Subcarrier;
+        header.station = uint8_t(port);
+        const std::vector<uint32_t> good = subcarrier_payload(header, 9, std::vector<SubcarrierSample>(120));
+        std::vector<uint32_t> broken = good;
+        broken[0] += 1;
+        lists[port].push_back(frame_sent(udp_frame(host, local, broken), port));
+        std::vector<uint8_t> frame = udp_frame(host, local, good);
+        frame[39] -= 2;
+        lists[port].push_back(frame_sent(refcs(frame), port));
+        broken = good;
+        broken[0] = (broken[0] & 0x0FFFFFFF) | 0x70000000;
+        lists[port].push_back(frame_sent(udp_frame(host, local, broken), port));
+        lists[port].push_back(frame_sent(udp_frame(host, local, good), port));
+        for (const Sent& sent : lists[port]) bench.send(port, sent, 40);
+    }
+    std::printf("sending %zu and %zu frames\n", lists[0].size(), lists[1].size());
+    bench.settle();
+
+    std::vector<Packet> packets;
+    std::string problem;
+    check(split_packets(bench.stream_words, packets, problem), "stream packets well framed " + problem);
+    for (int port = 0; port < 2; port++) {
+        const std::string name = port ? "backup" : "main";
+        const Expected expected = expect(lists[port], port);
+        int subcarrier = 0;
+        for (const std::vector<uint32_t>& words : expected.stream)
+            if (words.size() > 1 && (words[1] >> 28) == 6) subcarrier++;
+        check(expected.counts[9] == 3 && subcarrier == 17, name + " model routes 17 subcarrier packets and drops 3");
+        check(of_port(packets, port) == expected.stream,
+              name + " subcarrier packets equal the model (" + std::to_string(expected.stream.size()) + ")");
+        compare_counters(bench, expected, port, name);
+    }
+}
+
 // Case: the scheduler stops reading until the frame FIFO overflows
 void case_overflow() {
     std::printf("case overflow\n");
@@ -1334,6 +1394,7 @@ int main(int argc, char** argv) {
     Verilated::commandArgs(argc, argv);
     const std::string which = argc > 1 ? argv[1] : "all";
     if (which == "all" || which == "traffic") case_traffic();
+    if (which == "all" || which == "subcarrier") case_subcarrier();
     if (which == "all" || which == "overflow") case_overflow();
     if (which == "all" || which == "resets") case_resets();
     if (which == "all" || which == "reply_reset") case_reply_reset();
