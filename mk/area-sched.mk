@@ -8,8 +8,8 @@ model:
 	murphi/check.sh $(SCHED)/murphi
 
 SCHED_RTL := rtl/common/reset_sync.sv rtl/common/sync_bit.sv rtl/sched/sched_pkg.sv rtl/sched/sched_ram.sv \
-             rtl/sched/carrier_buffer.sv rtl/sched/sched_audio.sv rtl/sched/sched_stream.sv rtl/sched/sched_top.sv \
-             rtl/sched/regbridge.sv rtl/sched/regbridge_bbr.sv
+             rtl/sched/carrier_buffer.sv rtl/sched/sched_audio.sv rtl/sched/sched_aux.sv rtl/sched/sched_stream.sv \
+             rtl/sched/sched_top.sv rtl/sched/regbridge.sv rtl/sched/regbridge_bbr.sv
 SCHED_MODEL := model/src/sched_model.cpp model/src/regbridge.cpp model/src/host_link.cpp
 SCHED_HEADERS := model/include/sched_model.h model/include/regbridge.h model/include/host_link.h
 SCHED_CASES := $(sort $(wildcard tests/cases/sched/*.txt))

@@ -15,6 +15,8 @@ constexpr int kCarrierLateTicks = 73728;
 constexpr int kCarrierReachTicks = 524288;
 constexpr int kRampSteps = 48;
 constexpr int kMsTicks = 61440;
+constexpr int kAuxSlots = 8;
+constexpr int kAuxSamples = 120;
 
 enum SchedCounter {
     kCountAccepted,
@@ -24,6 +26,12 @@ enum SchedCounter {
     kCountMalformed,
     kCountUnknown,
     kCountRdsDrop,
+    kCountAuxAccepted,
+    kCountAuxLate,
+    kCountAuxEarly,
+    kCountAuxDuplicate,
+    kCountAuxMalformed,
+    kCountAuxEmpty,
     kSchedCounters
 };
 
@@ -72,6 +80,9 @@ struct SchedOutputs {
     uint32_t pull_status = 0;
     int32_t pull_left = 0, pull_right = 0;
     uint32_t pull_seconds = 0, pull_ticks = 0;
+    uint8_t aux_valid = 0;
+    std::array<int32_t, kSchedStations> aux_i{};
+    std::array<int32_t, kSchedStations> aux_q{};
 };
 
 // Cycle model of sched_top
@@ -91,6 +102,7 @@ public:
     uint32_t counter(int index) const { return counter_[index]; }
     uint32_t stall_ms() const { return stall_ms_; }
     uint32_t site_id() const { return site_id_; }
+    uint8_t aux_missing() const { return uint8_t(aux_armed_ & ~aux_good_); }
     void write_register(uint32_t offset, uint32_t value, bool& error);
     uint32_t read_register(uint32_t offset, bool& error) const;
 
@@ -202,8 +214,37 @@ private:
     int stage_station_ = 0, stage_position_ = 0;
     uint32_t stage_symbol_ = 0, read_word_ = 0;
 
+    // subcarrier buffer and reader
+    enum class AuxStep { Idle, Look, Read, Fetch, Data, Multiply };
+    struct AuxEntry {
+        uint32_t number = 0, status = 0, epoch = 0;
+    };
+    std::array<AuxEntry, kSchedStations * kAuxSlots> aux_table_{};
+    int aux_scrub_ = 32;
+    std::array<uint32_t, kSchedStations> aux_epoch_{};
+    std::array<std::array<uint32_t, 1024>, kSchedStations> aux_ram_{};
+    uint32_t aux_phase_ = 0;
+    bool aux_ready_ = false, aux_seeding_ = false;
+    int aux_seed_bit_ = 0;
+    uint32_t aux_packet_ = 0, aux_index_ = 0;
+    AuxStep aux_step_ = AuxStep::Idle;
+    int aux_station_ = 0;
+    bool aux_playing_ = false, aux_channel_ = false;
+    int aux_bit_count_ = 0;
+    uint32_t aux_sample_ = 0, aux_gain_word_ = 0, aux_read_address_ = 0;
+    int64_t aux_product_ = 0;
+    uint8_t aux_read_enable_ = 0, aux_good_ = 0, aux_armed_ = 0, aux_valid_ = 0;
+    bool aux_empty_event_ = false;
+    std::array<uint32_t, kSchedStations> aux_gain_{}, aux_last_{}, aux_age_{}, aux_read_data_{};
+    std::array<int32_t, kSchedStations> aux_result_i_{}, aux_result_q_{}, aux_i_{}, aux_q_{};
+    bool aux_claim_en_ = false, aux_write_en_ = false, aux_done_en_ = false, aux_done_full_ = false;
+    uint32_t aux_write_index_ = 0, aux_write_data_ = 0;
+    uint8_t aux_accept_ = 0, aux_copy_ = 0;
+
     void reset_stream();
     void reset_audio();
+    void reset_aux();
+    void aux_cycle(const SchedInputs& in, uint32_t now_s);
 };
 
 }  // namespace narval

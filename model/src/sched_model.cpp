@@ -18,6 +18,8 @@ int32_t signed18(uint64_t value) {
     return (low & 0x20000) ? low - 0x40000 : low;
 }
 
+int32_t signed16(uint32_t value) { return int32_t(int16_t(uint16_t(value & 0xFFFF))); }
+
 }  // namespace
 
 uint32_t ramp_gain(int steps) {
@@ -43,6 +45,7 @@ void SchedModel::reset() {
     counter_.fill(0);
     reset_stream();
     reset_audio();
+    reset_aux();
     carrier_epoch_.fill(0);
     stage_en_ = hit_stage_ = read_hit_ = false;
 }
@@ -104,6 +107,27 @@ void SchedModel::align_ms(int64_t n, int64_t strobe_tick) {
     ms_tick_ = count == 0;
 }
 
+void SchedModel::reset_aux() {
+    aux_scrub_ = 0;
+    aux_epoch_.fill(0);
+    aux_phase_ = 0;
+    aux_ready_ = aux_seeding_ = false;
+    aux_seed_bit_ = 0;
+    aux_packet_ = aux_index_ = 0;
+    aux_step_ = AuxStep::Idle;
+    aux_station_ = 0;
+    aux_read_enable_ = aux_good_ = aux_armed_ = aux_valid_ = 0;
+    aux_empty_event_ = false;
+    aux_gain_.fill(0);
+    aux_age_.fill(31);
+    aux_result_i_.fill(0);
+    aux_result_q_.fill(0);
+    aux_i_.fill(0);
+    aux_q_.fill(0);
+    aux_claim_en_ = aux_write_en_ = aux_done_en_ = false;
+    aux_accept_ = aux_copy_ = 0;
+}
+
 void SchedModel::write_register(uint32_t offset, uint32_t value, bool& error) {
     error = false;
     if (offset == 0x00) {
@@ -124,12 +148,15 @@ uint32_t SchedModel::read_register(uint32_t offset, bool& error) const {
         for (int s = 0; s < kSchedStations; s++) {
             const uint32_t byte = ((station_lost_ >> s) & 1) | (((active_port_ >> s) & 1) << 1) |
                                   (uint32_t(reader_[s].running) << 2) |
-                                  (uint32_t(reader_[s].running && !reader_[s].good) << 3);
+                                  (uint32_t(reader_[s].running && !reader_[s].good) << 3) |
+                                  (uint32_t(((aux_armed_ & ~aux_good_) >> s) & 1) << 4);
             value |= byte << (8 * s);
         }
         return value;
     }
     if (offset >= 0x10 && offset <= 0x28 && offset % 4 == 0) return counter_[(offset - 0x10) / 4] & 0xFFFF;
+    if (offset >= 0x40 && offset <= 0x54 && offset % 4 == 0)
+        return counter_[kCountAuxAccepted + (offset - 0x40) / 4] & 0xFFFF;
     error = true;
     return 0;
 }
@@ -160,6 +187,9 @@ SchedOutputs SchedModel::cycle(const SchedInputs& in) {
     out.pull_right = pull_right_;
     out.pull_seconds = pull_seconds_;
     out.pull_ticks = pull_ticks_;
+    out.aux_valid = aux_valid_;
+    out.aux_i = aux_i_;
+    out.aux_q = aux_q_;
     uint8_t reader_running = 0;
     for (int s = 0; s < kSchedStations; s++) {
         if (reader_[s].running) reader_running |= uint8_t(1 << s);
@@ -171,15 +201,15 @@ SchedOutputs SchedModel::cycle(const SchedInputs& in) {
     const uint32_t kind = w0 >> 28, station4 = (w0 >> 24) & 0xF, length = w0 & 0xFFFF;
     const int station = int(station4 & 3);
     const uint32_t carriers = w6 & 0xFFFF, position = w6 >> 16;
-    const bool is_audio = kind == 1, is_rds = kind == 2, is_carrier = kind == 3;
-    const uint32_t header_words = is_carrier ? 7 : (is_rds ? 6 : 5);
+    const bool is_audio = kind == 1, is_rds = kind == 2, is_carrier = kind == 3, is_aux = kind == 6;
+    const uint32_t header_words = is_carrier ? 7 : ((is_rds || is_aux) ? 6 : 5);
     const int32_t lead = sched_time_diff(w3, w4 & 0x3FFFFFF, now_s, now_t, tps);
-    const bool known = (is_audio || is_rds || is_carrier) && station4 < 4 &&
+    const bool known = (is_audio || is_rds || is_carrier || is_aux) && station4 < 4 &&
                        w1 == ((site_id_ << 8) | (kind << 4) | station4);
     const uint32_t carrier_end = position + carriers;
     const bool well_formed =
         length == count_ && (w4 >> 26) == 0 && (w4 & 0x3FFFFFF) < uint32_t(tps) &&
-        (!is_audio || length == 185) && (!is_rds || (w5 != 0 && w5 <= 64 && length == w5 + 6)) &&
+        (!is_audio || length == 185) && (!is_aux || length == 126) && (!is_rds || (w5 != 0 && w5 <= 64 && length == w5 + 6)) &&
         (!is_carrier || (carriers != 0 && carriers <= 320 && carrier_end <= 640 && length == carriers + 7));
     const bool is_late = is_carrier ? lead < kCarrierLateTicks : (is_rds ? lead < 0 : lead < kAudioLateTicks);
     const bool is_early = is_carrier ? lead > kCarrierReachTicks : lead > kAudioReachTicks;
@@ -198,6 +228,13 @@ SchedOutputs SchedModel::cycle(const SchedInputs& in) {
     const bool carrier_match = writer_entry.epoch == carrier_epoch_[station] && writer_entry.symbol == w5;
     const uint32_t half_status = carrier_match ? (second_half ? writer_entry.second : writer_entry.first) : 0u;
     const bool carrier_duplicate = carrier_match && half_status != kEmpty;
+
+    const uint32_t aux_ahead = w5 - aux_packet_;
+    const bool aux_behind = (aux_ahead >> 31) || aux_ahead == 0;
+    const bool aux_beyond = !(aux_ahead >> 31) && aux_ahead >= uint32_t(kAuxSlots);
+    const AuxEntry aux_look = aux_table_[station * kAuxSlots + int(w5 & 7)];
+    const bool aux_duplicate = aux_look.epoch == aux_epoch_[station] && aux_look.status != kEmpty && aux_look.number == w5;
+    const bool aux_empty_before = aux_empty_event_;
 
     const bool word_first = (in.stream_word >> 33) & 1, word_last = (in.stream_word >> 32) & 1;
     const uint32_t word = uint32_t(in.stream_word);
@@ -573,9 +610,13 @@ SchedOutputs SchedModel::cycle(const SchedInputs& in) {
             carrier_epoch_[s] = (carrier_epoch_[s] + 1) & 0xF;
         }
 
+    // Subcarrier buffer and reader
+    aux_cycle(in, now_s);
+
     // Counters
     for (int i = 0; i < kSchedCounters; i++)
         if ((count_event_ >> i) & 1) counter_[i]++;
+    if (aux_empty_before) counter_[kCountAuxEmpty]++;
 
     // Silence timers and the lost state
     {
@@ -622,6 +663,8 @@ SchedOutputs SchedModel::cycle(const SchedInputs& in) {
     uint32_t next_count_event = (rds_write_valid_ & ~in.rds_ready & 0xF) ? (1u << kCountRdsDrop) : 0;
     bool next_audio_claim = false, next_audio_write = false, next_audio_done = false, next_audio_arm = false;
     bool next_carrier_claim = false, next_carrier_write = false, next_carrier_done = false;
+    bool next_aux_claim = false, next_aux_write = false, next_aux_done = false;
+    uint8_t next_aux_accept = 0, next_aux_copy = 0;
     uint8_t next_rds_valid = 0;
     std::array<uint8_t, 2> next_heard{0, 0};
     uint8_t next_heard_audio = 0;
@@ -654,8 +697,8 @@ SchedOutputs SchedModel::cycle(const SchedInputs& in) {
     case State::Prepare:
         was_known_ = known;
         was_formed_ = well_formed;
-        was_late_ = is_late || !running;
-        was_early_ = is_early;
+        was_late_ = is_late || !running || (is_aux && (!aux_ready_ || aux_behind));
+        was_early_ = is_early || (is_aux && aux_beyond);
         was_old_ = rds_valid_[station] && (rds_step == 0 || (rds_step >> 31));
         anchor_gap_ = anchor_gap;
         state_ = State::Decide;
@@ -674,14 +717,14 @@ SchedOutputs SchedModel::cycle(const SchedInputs& in) {
         if (!was_known_) {
             next_count_event |= 1u << kCountUnknown;
         } else if (!was_formed_) {
-            next_count_event |= 1u << kCountMalformed;
+            next_count_event |= 1u << (is_aux ? kCountAuxMalformed : kCountMalformed);
         } else if (was_late_) {
-            next_count_event |= 1u << kCountLate;
+            next_count_event |= 1u << (is_aux ? kCountAuxLate : kCountLate);
         } else if (was_early_) {
-            next_count_event |= 1u << kCountEarly;
+            next_count_event |= 1u << (is_aux ? kCountAuxEarly : kCountEarly);
         } else if (is_audio) {
             state_ = anchor_valid_[station] ? State::Divide : State::Lookup;
-        } else if (is_carrier) {
+        } else if (is_carrier || is_aux) {
             state_ = State::Lookup;
         } else if (was_old_) {
             next_count_event |= 1u << kCountDuplicate;
@@ -713,6 +756,16 @@ SchedOutputs SchedModel::cycle(const SchedInputs& in) {
             state_ = State::Skip;
         } else if (is_audio && anchor_valid_[station] && packet_tag_ != placed) {
             packet_tag_ = placed;
+        } else if (is_aux && aux_duplicate) {
+            next_count_event |= 1u << kCountAuxDuplicate;
+            next_aux_copy |= uint8_t(1 << station);
+            state_ = State::Skip;
+        } else if (is_aux) {
+            next_count_event |= 1u << kCountAuxAccepted;
+            next_aux_accept |= uint8_t(1 << station);
+            next_aux_claim = true;
+            accepted_ = true;
+            state_ = State::Payload;
         } else if (is_audio ? audio_duplicate : carrier_duplicate) {
             next_count_event |= 1u << kCountDuplicate;
             next_heard[port_] |= uint8_t(1 << station);
@@ -746,7 +799,7 @@ SchedOutputs SchedModel::cycle(const SchedInputs& in) {
         if (take) {
             payload_index_ = (payload_index_ + 1) & 0x1FF;
             if (word_first) {
-                next_count_event |= 1u << kCountMalformed;
+                next_count_event |= 1u << ((is_aux && was_known_) ? kCountAuxMalformed : kCountMalformed);
                 port_ = word >> 31;
                 count_ = word & 0xFFFF;
                 header_index_ = 0;
@@ -755,8 +808,10 @@ SchedOutputs SchedModel::cycle(const SchedInputs& in) {
                 if (was_accepted) {
                     next_audio_done = is_audio;
                     next_carrier_done = is_carrier;
+                    next_aux_done = is_aux;
                     audio_done_full_ = false;
                     carrier_done_full_ = false;
+                    aux_done_full_ = false;
                 }
             } else if (word_last) {
                 state_ = State::Descriptor;
@@ -788,24 +843,32 @@ SchedOutputs SchedModel::cycle(const SchedInputs& in) {
                     next_carrier_write = true;
                     carrier_write_position_ = (position + index) & 0x3FF;
                     carrier_write_data_ = word;
+                } else if (is_aux) {
+                    next_aux_write = true;
+                    aux_write_index_ = index & 0x7F;
+                    aux_write_data_ = word;
                 } else {
                     next_rds_valid |= uint8_t(1 << station);
                     rds_write_block_ = word & 0x3FFFFFF;
                 }
 
                 if (final_word != word_last) {
-                    next_count_event |= 1u << kCountMalformed;
+                    next_count_event |= 1u << (is_aux ? kCountAuxMalformed : kCountMalformed);
                     next_audio_done = is_audio;
                     next_carrier_done = is_carrier;
+                    next_aux_done = is_aux;
                     audio_done_full_ = false;
                     carrier_done_full_ = false;
+                    aux_done_full_ = false;
                     accepted_ = false;
                     state_ = word_last ? State::Descriptor : State::Skip;
                 } else if (word_last) {
                     next_audio_done = is_audio;
                     next_carrier_done = is_carrier;
+                    next_aux_done = is_aux;
                     audio_done_full_ = true;
                     carrier_done_full_ = true;
+                    aux_done_full_ = true;
                 }
             }
         }
@@ -815,6 +878,8 @@ SchedOutputs SchedModel::cycle(const SchedInputs& in) {
             next_carrier_write = false;
             next_audio_done = false;
             next_carrier_done = false;
+            next_aux_write = false;
+            next_aux_done = false;
             if (was_state == State::Payload) state_ = State::Skip;
         }
         break;
@@ -841,7 +906,188 @@ SchedOutputs SchedModel::cycle(const SchedInputs& in) {
     rds_write_valid_ = next_rds_valid;
     heard_ = next_heard;
     heard_audio_ = next_heard_audio;
+    aux_claim_en_ = next_aux_claim;
+    aux_write_en_ = next_aux_write;
+    aux_done_en_ = next_aux_done;
+    aux_accept_ = next_aux_accept;
+    aux_copy_ = next_aux_copy;
     return out;
+}
+
+// Subcarrier slots, their memories, the reader and its arming
+void SchedModel::aux_cycle(const SchedInputs& in, uint32_t now_s) {
+    const bool running = in.time_running;
+    const uint32_t w5 = w_[5];
+    const int station = int((w_[0] >> 24) & 3);
+    const int look_index = station * kAuxSlots + int(w5 & 7);
+    const AuxEntry look_entry = aux_table_[look_index];
+    const bool look_current = look_entry.epoch == aux_epoch_[station];
+    const uint32_t read_address = ((aux_packet_ & 7) << 7) | aux_index_;
+    const uint8_t lost = station_lost_, clear = clear_station_;
+
+    // Reader sequencer, reading the table and memories before this cycle's writes
+    {
+        std::array<uint32_t, kSchedStations> next_read_data = aux_read_data_;
+        for (int s = 0; s < kSchedStations; s++)
+            if ((aux_read_enable_ >> s) & 1) next_read_data[s] = aux_ram_[s][read_address];
+        uint8_t next_enable = 0;
+        bool next_empty = false;
+        bool advance = false;
+        if (!running || in.time_start) {
+            aux_step_ = AuxStep::Idle;
+            aux_station_ = 0;
+            aux_valid_ = 0;
+            aux_good_ = 0;
+            aux_gain_.fill(0);
+            aux_result_i_.fill(0);
+            aux_result_q_.fill(0);
+            aux_i_.fill(0);
+            aux_q_.fill(0);
+        } else {
+            aux_valid_ = 0;
+            if (aux_phase_ == 639) {
+                aux_valid_ = 0xF;
+                aux_i_ = aux_result_i_;
+                aux_q_ = aux_result_q_;
+            }
+            AuxStep next_step = aux_step_;
+            int next_station = aux_station_;
+            if (aux_phase_ == 256) {
+                next_station = 0;
+                next_step = AuxStep::Look;
+            }
+            const int s = aux_station_;
+            const uint8_t bit = uint8_t(1 << s);
+            switch (aux_step_) {
+            case AuxStep::Look:
+                if (aux_index_ == 0) {
+                    const AuxEntry& entry = aux_table_[s * kAuxSlots + int(aux_packet_ & 7)];
+                    const bool hit = entry.epoch == aux_epoch_[s] && entry.status == kFull && entry.number == aux_packet_;
+                    aux_good_ = uint8_t(hit ? (aux_good_ | bit) : (aux_good_ & ~bit));
+                    next_empty = !hit && !(lost & bit) && (aux_armed_ & bit);
+                }
+                next_step = AuxStep::Read;
+                break;
+            case AuxStep::Read:
+                aux_playing_ = (aux_good_ & bit) && !(lost & bit);
+                if (aux_playing_) next_enable |= bit;
+                next_step = AuxStep::Fetch;
+                break;
+            case AuxStep::Fetch:
+                next_step = AuxStep::Data;
+                break;
+            case AuxStep::Data: {
+                const uint32_t gain = aux_gain_[s];
+                aux_sample_ = aux_playing_ ? aux_read_data_[s] : aux_last_[s];
+                if (aux_playing_) aux_last_[s] = aux_read_data_[s];
+                aux_gain_[s] = aux_playing_ ? (gain == kRampSteps ? gain : gain + 1) : (gain == 0 ? 0 : gain - 1);
+                aux_gain_word_ = ramp_gain(int(aux_gain_[s]));
+                aux_channel_ = false;
+                aux_bit_count_ = 16;
+                aux_product_ = 0;
+                next_step = AuxStep::Multiply;
+                break;
+            }
+            case AuxStep::Multiply: {
+                const int64_t operand = aux_channel_ ? signed16(aux_sample_) : signed16(aux_sample_ >> 16);
+                int64_t partial = aux_product_ * 2 + (((aux_gain_word_ >> aux_bit_count_) & 1) ? operand : 0);
+                partial = (partial << 31) >> 31;
+                aux_product_ = partial;
+                if (aux_bit_count_ != 0) {
+                    aux_bit_count_--;
+                } else if (!aux_channel_) {
+                    aux_result_i_[s] = signed16(uint32_t(partial >> 16));
+                    aux_product_ = 0;
+                    aux_channel_ = true;
+                    aux_bit_count_ = 16;
+                } else {
+                    aux_result_q_[s] = signed16(uint32_t(partial >> 16));
+                    next_station = (s + 1) & 3;
+                    next_step = s == kSchedStations - 1 ? AuxStep::Idle : AuxStep::Look;
+                    advance = s == kSchedStations - 1;
+                }
+                break;
+            }
+            default:
+                break;
+            }
+            aux_step_ = next_step;
+            aux_station_ = next_station;
+            aux_good_ &= uint8_t(~clear);
+        }
+        aux_read_enable_ = (running && !in.time_start) ? next_enable : 0;
+        aux_read_data_ = next_read_data;
+        aux_empty_event_ = (running && !in.time_start) && next_empty;
+
+        // Seed the position from the start second, one bit a cycle, or move it on
+        // Seed b0 = S0 x G + 1 with G = ticks per second / 1280 = 120 A + B
+        const uint32_t grid = uint32_t(config_.ticks_per_second / 1280);
+        const uint32_t whole = grid / kAuxSamples, part = grid % kAuxSamples;
+        if (in.time_start) {
+            aux_ready_ = false;
+            aux_seeding_ = true;
+            aux_seed_bit_ = 32;
+            aux_packet_ = 0;
+            aux_index_ = 0;
+        } else if (!running) {
+            aux_ready_ = false;
+            aux_seeding_ = false;
+        } else if (aux_seeding_ && aux_seed_bit_ != 0) {
+            const bool one = (now_s >> (aux_seed_bit_ - 1)) & 1;
+            const uint32_t twice = 2 * aux_index_ + (one ? part : 0);
+            const uint32_t carry = twice >= 240 ? 2 : (twice >= 120 ? 1 : 0);
+            aux_index_ = twice - 120 * carry;
+            aux_packet_ = 2 * aux_packet_ + (one ? whole : 0) + carry;
+            aux_seed_bit_--;
+        } else if (aux_seeding_) {
+            aux_seeding_ = false;
+            aux_ready_ = true;
+            if (aux_index_ == 119) {
+                aux_index_ = 0;
+                aux_packet_++;
+            } else {
+                aux_index_++;
+            }
+        } else if (advance) {
+            if (aux_index_ == 119) {
+                aux_index_ = 0;
+                aux_packet_++;
+            } else {
+                aux_index_++;
+            }
+        }
+        aux_phase_ = (in.time_start || !running) ? (in.time_start ? 1 : 0) : (aux_phase_ == 1279 ? 0 : aux_phase_ + 1);
+    }
+
+    // Arm the reader with an accepted packet, disarm it after the stall time
+    if (!running) {
+        aux_armed_ = 0;
+        aux_age_.fill(31);
+    } else {
+        for (int s = 0; s < kSchedStations; s++) {
+            const uint8_t bit = uint8_t(1 << s);
+            const uint32_t age = aux_age_[s];
+            if ((aux_accept_ | aux_copy_) & bit) aux_age_[s] = 0;
+            else if (ms_tick_ && age != 31) aux_age_[s] = age + 1;
+            if ((aux_accept_ & bit) && !(lost & bit)) aux_armed_ |= bit;
+            else if ((aux_armed_ & bit) && age > stall_ms_) aux_armed_ &= uint8_t(~bit);
+        }
+        aux_armed_ &= uint8_t(~clear);
+    }
+
+    // Table and memory writes of the strobes registered in the last cycle
+    bool written = false;
+    if (aux_claim_en_) {
+        aux_table_[look_index] = {w5, uint32_t(kWriting), aux_epoch_[station]};
+        written = true;
+    } else if (aux_done_en_ && look_current && look_entry.status == kWriting && look_entry.number == w5) {
+        aux_table_[look_index].status = aux_done_full_ ? kFull : kEmpty;
+        written = true;
+    }
+    if (!written && aux_scrub_ < kSchedStations * kAuxSlots) aux_table_[std::size_t(aux_scrub_++)] = AuxEntry{};
+    if (aux_write_en_) aux_ram_[station][((w5 & 7) << 7) | (aux_write_index_ & 0x7F)] = aux_write_data_;
+    for (int s = 0; s < kSchedStations; s++)
+        if ((clear >> s) & 1) aux_epoch_[s] = (aux_epoch_[s] + 1) & 0xF;
 }
 
 }  // namespace narval

@@ -60,6 +60,26 @@ struct Driver {
         queue.push_back({presentation(packet) - lead, stream});
     }
 
+    // Subcarrier packet p with a lead from its stamp, optionally one sample short
+    static SubcarrierSample aux_sample(int64_t b) {
+        const uint32_t x = uint32_t(b) * 2654435761u;
+        return {int16_t(x >> 16), int16_t(x & 0xFFFF)};
+    }
+    void aux(int port, int64_t packet, int64_t lead, int samples = 120, int64_t number = -1) {
+        std::vector<SubcarrierSample> values;
+        for (int k = 0; k < samples; k++) values.push_back(aux_sample(120 * packet + k));
+        Header header;
+        header.type = PacketType::Subcarrier;
+        header.sequence = uint32_t(packet);
+        header.word3 = uint32_t(subcarrier_presentation_tick(packet) / kTps);
+        header.word4 = uint32_t(subcarrier_presentation_tick(packet) % kTps);
+        const std::vector<uint32_t> payload = subcarrier_payload(header, uint32_t(number < 0 ? packet : number), values);
+        std::vector<uint64_t> stream{(uint64_t(1) << 33) | (uint32_t(port) << 31) | uint32_t(payload.size())};
+        for (size_t i = 0; i < payload.size(); i++) stream.push_back((uint64_t(i + 1 == payload.size()) << 32) | payload[i]);
+        queue.push_back({subcarrier_presentation_tick(packet) - lead, stream});
+    }
+    std::vector<std::pair<int64_t, SchedOutputs>> aux_out;
+
     void run_to(int64_t end) {
         for (; tick < end; tick++) {
             while (words.empty() && !queue.empty() && queue.front().first <= tick) {
@@ -76,6 +96,7 @@ struct Driver {
             in.pull_request = std::find(pull_at.begin(), pull_at.end(), tick) != pull_at.end() ? 1 : 0;
             const SchedOutputs out = model.cycle(in);
             if (out.pull_answer & 1) answers.push_back(out);
+            if (out.aux_valid) aux_out.push_back({tick, out});
             if (in.stream_valid && out.stream_ready) words.pop_front();
             if (out.audio_valid & 1) {
                 const int32_t left = out.left[0];
@@ -181,6 +202,83 @@ int main() {
         check(driver.model.counter(kCountDuplicate) == 0, "no packet after the reset taken for a duplicate");
         check(driver.model.counter(kCountAccepted) == 4, "every packet after the reset accepted");
         check(driver.played == 4 * 120 - 47, "every sample after the reset played");
+    }
+
+    {
+        std::printf("subcarrier from both ports with every verdict\n");
+        Driver driver;
+        for (int64_t k = 0; k < 16; k++) driver.audio(0, k, 300000);
+        // The reader starts at b0 = 513 in packet 4, so packet 4 is late
+        driver.aux(0, 4, 40000);
+        for (int64_t p = 5; p <= 12; p++) driver.aux(int(p & 1), p, p < 7 ? 100000 : 300000);
+        driver.aux(0, 7, 290000);
+        driver.aux(1, 13, 300000, 119);
+        driver.aux(1, 14, 1100000);
+        driver.aux(0, 10, 400000, 120, 17);
+        std::stable_sort(driver.queue.begin(), driver.queue.end(),
+                         [](const auto& a, const auto& b) { return a.first < b.first; });
+        driver.run_to(subcarrier_presentation_tick(15) + 5 * 1280);
+        check(driver.model.counter(kCountAuxAccepted) == 8, "packets 5 to 12 accepted");
+        check(driver.model.counter(kCountAuxLate) == 1, "packet of the reader's own packet late");
+        check(driver.model.counter(kCountAuxEarly) == 2, "beyond the reach and eight ahead early");
+        check(driver.model.counter(kCountAuxDuplicate) == 1, "second copy from the other port a duplicate");
+        check(driver.model.counter(kCountAuxMalformed) == 1, "length 125 malformed");
+        check(driver.model.counter(kCountAuxEmpty) == 2, "packets 13 and 14 empty while armed, 15 after the disarm");
+        std::printf("  counters:");
+        for (int i = 0; i < kSchedCounters; i++) std::printf(" %u", driver.model.counter(i));
+        std::printf("\n");
+        check(driver.model.counter(kCountAccepted) == 11 && driver.model.counter(kCountMalformed) == 0 &&
+                  driver.model.counter(kCountDuplicate) == 0,
+              "audio counters untouched");
+
+        // Replay the reader: grid sample b = a + 1 in period a, ramp of 48 steps
+        bool exact = true, all_valid = true;
+        uint32_t gain = 0;
+        int32_t last_i = 0, last_q = 0;
+        size_t periods = 0;
+        for (const auto& [tick, out] : driver.aux_out) {
+            if (out.aux_valid != 0xF || out.audio_valid != 0xF || tick % 1280 != 640) all_valid = false;
+            const int64_t b = tick / 1280 + 1;
+            const int64_t p = b / 120;
+            const bool good = p >= 5 && p <= 12;
+            if (good) {
+                last_i = Driver::aux_sample(b).i;
+                last_q = Driver::aux_sample(b).q;
+            }
+            gain = good ? std::min<uint32_t>(gain + 1, 48) : (gain ? gain - 1 : 0);
+            const int32_t want_i = int32_t((int64_t(last_i) * ramp_gain(int(gain))) >> 16);
+            const int32_t want_q = int32_t((int64_t(last_q) * ramp_gain(int(gain))) >> 16);
+            if (out.aux_i[0] != want_i || out.aux_q[0] != want_q || out.aux_i[1] != 0) exact = false;
+            periods++;
+        }
+        check(all_valid && periods > 1000, "one sample per period with the audio strobe");
+        check(exact, "every sample and ramp step as the reader rule gives");
+        bool error = false;
+        check(driver.model.read_register(0x40, error) == 8 && driver.model.read_register(0x54, error) == 2 && !error,
+              "counters at 0x40 and 0x54");
+    }
+
+    {
+        std::printf("subcarrier alone keeps no station out of the lost state\n");
+        Driver driver;
+        for (int64_t k = 0; k < 3; k++) driver.audio(0, k, 300000);
+        for (int64_t p = 5; p <= 20; p++) driver.aux(0, p, 300000);
+        std::stable_sort(driver.queue.begin(), driver.queue.end(),
+                         [](const auto& a, const auto& b) { return a.first < b.first; });
+        driver.run_to(subcarrier_presentation_tick(21));
+        const int64_t last_audio = Driver::presentation(2) - 300000;
+        int64_t lost_tick = -1;
+        bool muted = true, was_found = false;
+        for (const auto& [tick, out] : driver.aux_out) {
+            if (!(out.station_lost & 1)) was_found = true;
+            if (was_found && lost_tick < 0 && (out.station_lost & 1)) lost_tick = tick;
+            if (lost_tick >= 0 && tick > lost_tick + 48 * 1280 && (out.aux_i[0] != 0 || out.aux_q[0] != 0)) muted = false;
+        }
+        std::printf("  lost %.3f ms after the last audio packet\n", double(lost_tick - last_audio) / kMsTicks);
+        check(lost_tick > last_audio + 10 * kMsTicks && lost_tick < last_audio + 12 * kMsTicks,
+              "station lost one stall time after its last audio packet");
+        check(muted, "subcarrier muted within 48 samples of the lost state");
+        check(driver.model.counter(kCountAuxAccepted) >= 10, "subcarrier packets still judged and stored while lost");
     }
 
     std::printf("%d passed, %d failed\n", passed, failed);

@@ -209,60 +209,6 @@ module sched_audio
     logic [STATIONS-1:0][17:0] result_left;
     logic [STATIONS-1:0][17:0] result_right;
 
-    function automatic logic [16:0] ramp_gain(input logic [5:0] steps);
-        case (steps)
-            6'd0: ramp_gain = 17'd0;
-            6'd1: ramp_gain = 17'd1365;
-            6'd2: ramp_gain = 17'd2731;
-            6'd3: ramp_gain = 17'd4096;
-            6'd4: ramp_gain = 17'd5461;
-            6'd5: ramp_gain = 17'd6827;
-            6'd6: ramp_gain = 17'd8192;
-            6'd7: ramp_gain = 17'd9557;
-            6'd8: ramp_gain = 17'd10923;
-            6'd9: ramp_gain = 17'd12288;
-            6'd10: ramp_gain = 17'd13653;
-            6'd11: ramp_gain = 17'd15019;
-            6'd12: ramp_gain = 17'd16384;
-            6'd13: ramp_gain = 17'd17749;
-            6'd14: ramp_gain = 17'd19115;
-            6'd15: ramp_gain = 17'd20480;
-            6'd16: ramp_gain = 17'd21845;
-            6'd17: ramp_gain = 17'd23211;
-            6'd18: ramp_gain = 17'd24576;
-            6'd19: ramp_gain = 17'd25941;
-            6'd20: ramp_gain = 17'd27307;
-            6'd21: ramp_gain = 17'd28672;
-            6'd22: ramp_gain = 17'd30037;
-            6'd23: ramp_gain = 17'd31403;
-            6'd24: ramp_gain = 17'd32768;
-            6'd25: ramp_gain = 17'd34133;
-            6'd26: ramp_gain = 17'd35499;
-            6'd27: ramp_gain = 17'd36864;
-            6'd28: ramp_gain = 17'd38229;
-            6'd29: ramp_gain = 17'd39595;
-            6'd30: ramp_gain = 17'd40960;
-            6'd31: ramp_gain = 17'd42325;
-            6'd32: ramp_gain = 17'd43691;
-            6'd33: ramp_gain = 17'd45056;
-            6'd34: ramp_gain = 17'd46421;
-            6'd35: ramp_gain = 17'd47787;
-            6'd36: ramp_gain = 17'd49152;
-            6'd37: ramp_gain = 17'd50517;
-            6'd38: ramp_gain = 17'd51883;
-            6'd39: ramp_gain = 17'd53248;
-            6'd40: ramp_gain = 17'd54613;
-            6'd41: ramp_gain = 17'd55979;
-            6'd42: ramp_gain = 17'd57344;
-            6'd43: ramp_gain = 17'd58709;
-            6'd44: ramp_gain = 17'd60075;
-            6'd45: ramp_gain = 17'd61440;
-            6'd46: ramp_gain = 17'd62805;
-            6'd47: ramp_gain = 17'd64171;
-            6'd48: ramp_gain = 17'd65536;            default: ramp_gain = 17'd65536;
-        endcase
-    endfunction
-
     wire place_t here      = place[station];
     wire [35:0] last_here  = last[station];
     wire [2:0]  next_slot  = here.upcoming[2:0];

@@ -52,6 +52,21 @@ module sched_stream
     output logic        carrier_done_en,
     output logic        carrier_done_full,
 
+    // subcarrier buffer
+    output logic [31:0] aux_packet,
+    input  wire  [31:0] aux_position,
+    input  wire         aux_ready,
+    input  wire         aux_look_duplicate,
+    output logic        aux_claim_en,
+    output logic        aux_write_en,
+    output logic  [6:0] aux_write_index,
+    output logic [31:0] aux_write_data,
+    output logic        aux_done_en,
+    output logic        aux_done_full,
+    output logic  [3:0] aux_accept,
+    output logic  [3:0] aux_copy,
+    output logic        ms_strobe,
+
     // RDS FIFOs of the FM units
     output logic  [3:0] rds_write_valid,
     output logic [25:0] rds_write_block,
@@ -95,21 +110,23 @@ module sched_stream
     wire        is_audio   = kind == 4'd1;
     wire        is_rds     = kind == 4'd2;
     wire        is_carrier = kind == 4'd3;
+    wire        is_aux     = kind == 4'd6;
 
     // Header words needed before the decision
-    wire [2:0] header_words = is_carrier ? 3'd7 : (is_rds ? 3'd6 : 3'd5);
+    wire [2:0] header_words = is_carrier ? 3'd7 : ((is_rds || is_aux) ? 3'd6 : 3'd5);
 
     assign packet_station = station;
 
     // Station time checks
     wire signed [27:0] lead = time_diff(w3, w4[25:0], time_seconds, time_ticks, TPS);
 
-    wire known = (is_audio || is_rds || is_carrier) && station4 < 4'd4
+    wire known = (is_audio || is_rds || is_carrier || is_aux) && station4 < 4'd4
                  && w1 == {site_id, kind, station4};
 
     wire [16:0] carrier_end = {1'b0, position} + {1'b0, carriers};
     wire well_formed = length == count && w4[31:26] == 6'd0 && w4[25:0] < TPS[25:0]
                        && (!is_audio   || length == 16'(AUDIO_WORDS + 5))
+                       && (!is_aux     || length == 16'(AUX_WORDS))
                        && (!is_rds     || (w5 != 32'd0 && w5 <= 32'd64 && 32'(length) == w5 + 32'd6))
                        && (!is_carrier || (carriers != 16'd0 && carriers <= 16'(CARRIER_HALF)
                                            && carrier_end <= 17'(CARRIER_MAX)
@@ -120,6 +137,11 @@ module sched_stream
     wire signed [27:0] early_limit = is_carrier ? 28'(CARRIER_REACH) : 28'(AUDIO_REACH);
     wire is_late  = lead < late_limit;
     wire is_early = lead > early_limit;
+
+    // Subcarrier packet number against the reader, 1 to 7 packets ahead
+    wire [31:0] aux_ahead  = w5 - aux_position;
+    wire        aux_behind = aux_ahead[31] || aux_ahead == 32'd0;
+    wire        aux_beyond = !aux_ahead[31] && aux_ahead[30:3] != 28'd0;
 
     // Audio placement against the last accepted packet
     logic [STATIONS-1:0] anchor_valid;
@@ -192,6 +214,11 @@ module sched_stream
             carrier_claim_en <= 1'b0;
             carrier_write_en <= 1'b0;
             carrier_done_en  <= 1'b0;
+            aux_claim_en     <= 1'b0;
+            aux_write_en     <= 1'b0;
+            aux_done_en      <= 1'b0;
+            aux_accept       <= '0;
+            aux_copy         <= '0;
             rds_write_valid  <= '0;
             heard[0]         <= '0;
             heard[1]         <= '0;
@@ -213,6 +240,11 @@ module sched_stream
             count_event[COUNT_RDS_DROP] <= |(rds_write_valid & ~rds_write_ready);
             carrier_write_en <= 1'b0;
             carrier_done_en  <= 1'b0;
+            aux_claim_en     <= 1'b0;
+            aux_write_en     <= 1'b0;
+            aux_done_en      <= 1'b0;
+            aux_accept       <= '0;
+            aux_copy         <= '0;
             rds_write_valid  <= '0;
             heard[0]         <= '0;
             heard[1]         <= '0;
@@ -257,8 +289,8 @@ module sched_stream
                 PREPARE: begin
                     was_known      <= known;
                     was_formed     <= well_formed;
-                    was_late       <= is_late || !time_running;
-                    was_early      <= is_early;
+                    was_late       <= is_late || !time_running || (is_aux && (!aux_ready || aux_behind));
+                    was_early      <= is_early || (is_aux && aux_beyond);
                     was_old        <= rds_valid[station] && (rds_step == 32'd0 || rds_step[31]);
                     anchor_gap     <= time_diff(w3, w4[25:0], anchor_seconds, anchor_ticks, TPS);
                     state          <= DECIDE;
@@ -278,14 +310,14 @@ module sched_stream
                     if (!was_known) begin
                         count_event[COUNT_UNKNOWN] <= 1'b1;
                     end else if (!was_formed) begin
-                        count_event[COUNT_MALFORMED] <= 1'b1;
+                        count_event[is_aux ? COUNT_AUX_MALFORMED : COUNT_MALFORMED] <= 1'b1;
                     end else if (was_late) begin
-                        count_event[COUNT_LATE] <= 1'b1;
+                        count_event[is_aux ? COUNT_AUX_LATE : COUNT_LATE] <= 1'b1;
                     end else if (was_early) begin
-                        count_event[COUNT_EARLY] <= 1'b1;
+                        count_event[is_aux ? COUNT_AUX_EARLY : COUNT_EARLY] <= 1'b1;
                     end else if (is_audio) begin
                         state <= anchor_valid[station] ? DIVIDE : LOOKUP;
-                    end else if (is_carrier) begin
+                    end else if (is_carrier || is_aux) begin
                         state <= LOOKUP;
                     end else if (was_old) begin
                         count_event[COUNT_DUPLICATE] <= 1'b1;
@@ -315,6 +347,16 @@ module sched_stream
                         state <= SKIP;
                     end else if (is_audio && anchor_valid[station] && packet_tag != placed_tag) begin
                         packet_tag <= placed_tag;
+                    end else if (is_aux && aux_look_duplicate) begin
+                        count_event[COUNT_AUX_DUPLICATE] <= 1'b1;
+                        aux_copy[station] <= 1'b1;
+                        state <= SKIP;
+                    end else if (is_aux) begin
+                        count_event[COUNT_AUX_ACCEPTED] <= 1'b1;
+                        aux_accept[station] <= 1'b1;
+                        aux_claim_en <= 1'b1;
+                        accepted     <= 1'b1;
+                        state        <= PAYLOAD;
                     end else if (is_audio ? audio_duplicate : carrier_duplicate) begin
                         count_event[COUNT_DUPLICATE] <= 1'b1;
                         heard[port][station] <= 1'b1;
@@ -343,7 +385,7 @@ module sched_stream
                         payload_index <= payload_index + 9'd1;
                         if (word_first) begin
                             // cut short by a reset of the router side
-                            count_event[COUNT_MALFORMED] <= 1'b1;
+                            count_event[(is_aux && was_known) ? COUNT_AUX_MALFORMED : COUNT_MALFORMED] <= 1'b1;
                             port         <= word[31];
                             count        <= word[15:0];
                             header_index <= '0;
@@ -352,8 +394,10 @@ module sched_stream
                             if (accepted) begin
                                 audio_done_en             <= is_audio;
                                 carrier_done_en  <= is_carrier;
+                                aux_done_en               <= is_aux;
                                 audio_done_full           <= 1'b0;
                                 carrier_done_full         <= 1'b0;
+                                aux_done_full             <= 1'b0;
                             end
                         end else if (word_last) begin
                             state    <= DESCRIPTOR;
@@ -386,6 +430,10 @@ module sched_stream
                                 carrier_write_en       <= 1'b1;
                                 carrier_write_position <= position[9:0] + 10'(payload_index);
                                 carrier_write_data     <= word;
+                            end else if (is_aux) begin
+                                aux_write_en    <= 1'b1;
+                                aux_write_index <= payload_index[6:0];
+                                aux_write_data  <= word;
                             end else begin
                                 rds_write_valid[station] <= 1'b1;
                                 rds_write_block          <= word[25:0];
@@ -393,18 +441,22 @@ module sched_stream
 
                             // Judge the end against the header length
                             if (final_word != word_last) begin
-                                count_event[COUNT_MALFORMED] <= 1'b1;
+                                count_event[is_aux ? COUNT_AUX_MALFORMED : COUNT_MALFORMED] <= 1'b1;
                                 audio_done_en            <= is_audio;
                                 carrier_done_en  <= is_carrier;
+                                aux_done_en              <= is_aux;
                                 audio_done_full          <= 1'b0;
                                 carrier_done_full        <= 1'b0;
+                                aux_done_full            <= 1'b0;
                                 accepted <= 1'b0;
                                 state    <= word_last ? DESCRIPTOR : SKIP;
                             end else if (word_last) begin
                                 audio_done_en            <= is_audio;
                                 carrier_done_en  <= is_carrier;
+                                aux_done_en              <= is_aux;
                                 audio_done_full          <= 1'b1;
                                 carrier_done_full        <= 1'b1;
+                                aux_done_full            <= 1'b1;
                             end
                         end
                     end
@@ -415,6 +467,8 @@ module sched_stream
                         carrier_write_en <= 1'b0;
                         audio_done_en    <= 1'b0;
                         carrier_done_en  <= 1'b0;
+                        aux_write_en     <= 1'b0;
+                        aux_done_en      <= 1'b0;
                         if (state == PAYLOAD) state <= SKIP;
                     end
                 end
@@ -438,6 +492,8 @@ module sched_stream
     assign audio_claim_ticks   = w4[25:0];
     assign carrier_symbol      = w5;
     assign carrier_half        = w0[16];
+    assign aux_packet          = w5;
+    assign ms_strobe           = ms_tick;
 
     always_ff @(posedge clk) begin
         if (!rst && state == DECIDE && was_known && was_formed && !was_late && !was_early && is_rds && !was_old)

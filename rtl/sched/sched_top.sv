@@ -24,6 +24,10 @@ module sched_top
     output wire [STATIONS-1:0][17:0] audio_right,
     output wire [STATIONS-1:0][11:0] audio_error,
 
+    output wire          [3:0] aux_valid,
+    output wire [STATIONS-1:0][15:0] aux_i,
+    output wire [STATIONS-1:0][15:0] aux_q,
+
     input  wire          [3:0] pull_request,
     output wire          [3:0] pull_answer,
     output wire          [1:0] pull_status,
@@ -64,6 +68,7 @@ module sched_top
     wire  [3:0] clear_station;
     wire  [3:0] reader_running;
     wire  [3:0] audio_stop;
+    wire [COUNTERS-1:0] stream_event;
     wire [COUNTERS-1:0] count_event;
 
     // Audio buffer wiring
@@ -81,6 +86,23 @@ module sched_top
     wire        audio_done_en;
     wire        audio_done_full;
     wire        audio_arm_en;
+
+    // Subcarrier buffer wiring
+    wire [31:0] aux_packet;
+    wire [31:0] aux_position;
+    wire        aux_ready;
+    wire        aux_look_duplicate;
+    wire        aux_claim_en;
+    wire        aux_write_en;
+    wire  [6:0] aux_write_index;
+    wire [31:0] aux_write_data;
+    wire        aux_done_en;
+    wire        aux_done_full;
+    wire  [3:0] aux_accept;
+    wire  [3:0] aux_copy;
+    wire        ms_strobe;
+    wire  [3:0] aux_missing;
+    wire        aux_empty;
 
     // Carrier buffer wiring
     wire [31:0] carrier_symbol;
@@ -135,6 +157,19 @@ module sched_top
         .carrier_write_data    (carrier_write_data),
         .carrier_done_en       (carrier_done_en),
         .carrier_done_full     (carrier_done_full),
+        .aux_packet            (aux_packet),
+        .aux_position          (aux_position),
+        .aux_ready             (aux_ready),
+        .aux_look_duplicate    (aux_look_duplicate),
+        .aux_claim_en          (aux_claim_en),
+        .aux_write_en          (aux_write_en),
+        .aux_write_index       (aux_write_index),
+        .aux_write_data        (aux_write_data),
+        .aux_done_en           (aux_done_en),
+        .aux_done_full         (aux_done_full),
+        .aux_accept            (aux_accept),
+        .aux_copy              (aux_copy),
+        .ms_strobe             (ms_strobe),
         .rds_write_valid       (rds_write_valid),
         .rds_write_block       (rds_write_block),
         .rds_write_ready       (rds_write_ready),
@@ -142,7 +177,7 @@ module sched_top
         .station_lost          (station_lost),
         .active_port           (active_port),
         .clear_station         (clear_station),
-        .count_event           (count_event)
+        .count_event           (stream_event)
     );
 
     sched_audio #(
@@ -215,6 +250,40 @@ module sched_top
         .read_hit       (cbuf_rd_hit)
     );
 
+    sched_aux #(
+        .TICKS_PER_SECOND (TICKS_PER_SECOND)
+    ) u_aux (
+        .clk            (clk_bb),
+        .rst            (rst_bb),
+        .time_start     (time_start),
+        .time_running   (time_running),
+        .time_seconds   (time_seconds),
+        .look_station   (packet_station),
+        .look_packet    (aux_packet),
+        .look_duplicate (aux_look_duplicate),
+        .claim_en       (aux_claim_en),
+        .write_en       (aux_write_en),
+        .write_index    (aux_write_index),
+        .write_data     (aux_write_data),
+        .done_en        (aux_done_en),
+        .done_full      (aux_done_full),
+        .accept         (aux_accept),
+        .copy           (aux_copy),
+        .ms_tick        (ms_strobe),
+        .stall_ms       (stall_ms),
+        .station_lost   (station_lost),
+        .clear          (clear_station),
+        .position       (aux_position),
+        .ready          (aux_ready),
+        .missing        (aux_missing),
+        .empty_event    (aux_empty),
+        .aux_valid      (aux_valid),
+        .aux_i          (aux_i),
+        .aux_q          (aux_q)
+    );
+
+    assign count_event = stream_event | (COUNTERS'(aux_empty) << COUNT_AUX_EMPTY);
+
     // Counters
     logic [COUNTERS-1:0][15:0] counter;
 
@@ -233,7 +302,7 @@ module sched_top
 
     always_comb begin
         for (int s = 0; s < STATIONS; s++)
-            status_byte[s] = {4'd0, concealing[s], reader_running[s], active_port[s], station_lost[s]};
+            status_byte[s] = {3'd0, aux_missing[s], concealing[s], reader_running[s], active_port[s], station_lost[s]};
     end
 
     always_ff @(posedge clk_bb) begin
@@ -254,7 +323,11 @@ module sched_top
                         bbr_err   <= bbr_we;
                     end
                     5'h04, 5'h05, 5'h06, 5'h07, 5'h08, 5'h09, 5'h0A: begin
-                        bbr_rdata <= {16'd0, counter[3'(offset - 5'h04)]};
+                        bbr_rdata <= {16'd0, counter[4'(offset - 5'h04)]};
+                        bbr_err   <= bbr_we;
+                    end
+                    5'h10, 5'h11, 5'h12, 5'h13, 5'h14, 5'h15: begin
+                        bbr_rdata <= {16'd0, counter[4'(offset - 5'h10) + 4'(COUNT_AUX_ACCEPTED)]};
                         bbr_err   <= bbr_we;
                     end
                     default: bbr_err <= 1'b1;

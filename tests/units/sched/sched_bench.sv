@@ -25,6 +25,11 @@ module sched_bench #(
     output wire  [71:0] audio_right,
     output wire  [47:0] audio_error,
 
+    output wire   [3:0] aux_valid,
+    output wire  [63:0] aux_i,
+    output wire  [63:0] aux_q,
+    output wire   [3:0] aux_missing,
+
     input  wire   [3:0] pull_request,
     output wire   [3:0] pull_answer,
     output wire   [1:0] pull_status,
@@ -55,7 +60,7 @@ module sched_bench #(
     output wire  [33:0] reply_word,
 
     output logic [31:0] accumulator,
-    output wire [111:0] counters,
+    output wire [207:0] counters,
 
     // register bus, seen by the testbench
     output wire         rb_req,
@@ -155,7 +160,8 @@ module sched_bench #(
         .bbr_err   (bbr_err)
     );
 
-    assign counters = u_sched.counter;
+    assign counters    = u_sched.counter;
+    assign aux_missing = u_sched.aux_missing;
 
     sched_top #(
         .TICKS_PER_SECOND (TICKS_PER_SECOND),
@@ -174,6 +180,9 @@ module sched_bench #(
         .audio_left       (audio_left),
         .audio_right      (audio_right),
         .audio_error      (audio_error),
+        .aux_valid        (aux_valid),
+        .aux_i            (aux_i),
+        .aux_q            (aux_q),
         .pull_request     (pull_request),
         .pull_answer      (pull_answer),
         .pull_status      (pull_status),

@@ -66,6 +66,7 @@ struct Case {
     std::set<uint64_t> samples;
     std::map<uint64_t, int64_t> stamps;  // sample pair to its presentation tick
     std::map<uint64_t, uint32_t> carriers;
+    std::map<uint64_t, int64_t> aux_samples;  // station and I, Q to grid sample b
     uint32_t read_seed = 1;
 };
 
@@ -92,6 +93,34 @@ Header make_header(PacketType type, int station, uint8_t flags, uint32_t sequenc
 
 int64_t symbol_time(const Case& c, int64_t symbol) {
     return c.start_second * c.tps + 700000 + symbol * 178328;
+}
+
+// Subcarrier sample b of a station, never zero in both parts
+SubcarrierSample aux_value(int station, int64_t b) {
+    const uint32_t x = (uint32_t(b) * 2654435761u) ^ (uint32_t(station) * 0x9E3779B9u);
+    return {int16_t(x >> 16), int16_t((x & 0xFFFF) | 1)};
+}
+
+uint64_t aux_key(int station, int32_t i, int32_t q) {
+    return (uint64_t(station) << 32) | (uint64_t(uint16_t(i)) << 16) | uint16_t(q);
+}
+
+// Subcarrier packet p with its stamp, w5 moved by offset, one sample short if asked
+Packet aux_packet(Case& c, int station, int port, int64_t p, double lead, int samples, int64_t offset, bool cut) {
+    std::vector<SubcarrierSample> values;
+    for (int k = 0; k < samples; k++) {
+        const SubcarrierSample value = aux_value(station, 120 * p + k);
+        values.push_back(value);
+        if (samples == 120 && offset == 0 && !cut) c.aux_samples[aux_key(station, value.i, value.q)] = 120 * p + k;
+    }
+    const int64_t when = subcarrier_presentation_tick(p);
+    Header header = make_header(PacketType::Subcarrier, station, 0, uint32_t(p), when, c.tps);
+    Packet packet;
+    packet.port = port;
+    packet.cut = cut;
+    packet.send_tick = when - int64_t(lead * 61.44);
+    packet.words = subcarrier_payload(header, uint32_t(p + offset), values);
+    return packet;
 }
 
 // Read a case file
@@ -217,6 +246,26 @@ bool load_case(const std::string& path, Case& c) {
                     }
                 }
             }
+        } else if (command == "aux" || command == "aux_cut") {
+            // aux STATION PORT FIRST LAST [LEAD_US] [STEP] [SAMPLES] [W5_OFFSET]
+            // aux_cut STATION PORT P LEAD_US, cut after its header
+            // Packet 0 is the first one presented after the start
+            int station, port, samples = 120;
+            int64_t first, last = 0, step = 1, offset = 0;
+            double lead = 5000;
+            const bool cut = command == "aux_cut";
+            ok = bool(in >> station >> port >> first);
+            if (ok && !cut) ok = bool(in >> last);
+            if (ok && cut) {
+                ok = bool(in >> lead);
+                last = first;
+            } else if (ok) {
+                in >> lead >> step >> samples >> offset;
+            }
+            // Count packets from the first one presented after the start
+            const int64_t base = (c.start_second * c.tps + kSubcarrierPacketTicks - 1) / kSubcarrierPacketTicks;
+            for (int64_t p = first; ok && p <= last; p += step)
+                c.packets.push_back(aux_packet(c, station, port, base + p, lead, samples, offset, cut));
         } else if (command == "audio_cut") {
             // audio_cut STATION PORT INDEX LEAD_US, cut after its header
             int station, port;
@@ -450,6 +499,11 @@ int main(int argc, char** argv) {
     uint8_t lost_before = 0xF;
     int64_t lost_checked = 0;
 
+    // Subcarrier samples in their grid place, and sound after the lost ramp
+    int64_t aux_strobes = 0, aux_played = 0, aux_loud_lost = 0;
+    std::array<int64_t, kSchedStations> lost_since{};
+    lost_since.fill(-1);
+
     // Pulls like a rate tracker: a short burst per audio period, each after the last answer
     std::array<int, kSchedStations> pulls_left{};
     std::array<bool, kSchedStations> pull_waiting{};
@@ -593,6 +647,7 @@ int main(int argc, char** argv) {
             } else {
                 std::array<uint32_t, kSchedCounters> counters_now{};
                 for (int i = 0; i < kSchedCounters; i++) counters_now[i] = model.counter(i);
+                const uint8_t missing_now = model.aux_missing();
                 const SchedOutputs want = model.cycle(in);
                 checks++;
                 if (dut.stream_ready != want.stream_ready) fail("stream_ready", tick, dut.stream_ready, want.stream_ready);
@@ -616,6 +671,26 @@ int main(int argc, char** argv) {
                         if (error != (want.error[s] & 0xFFF)) fail("audio_error", tick, error, want.error[s] & 0xFFF);
                     }
                     audio_samples++;
+                }
+                if (dut.aux_valid != want.aux_valid) fail("aux_valid", tick, dut.aux_valid, want.aux_valid);
+                if (dut.aux_missing != missing_now) fail("aux_missing", tick, dut.aux_missing, missing_now);
+                if (dut.aux_valid) {
+                    for (int s = 0; s < kSchedStations; s++) {
+                        const int32_t i = int32_t(int16_t(uint16_t(dut.aux_i >> (16 * s))));
+                        const int32_t q = int32_t(int16_t(uint16_t(dut.aux_q >> (16 * s))));
+                        if (i != want.aux_i[s]) fail("aux_i", tick, i, want.aux_i[s]);
+                        if (q != want.aux_q[s]) fail("aux_q", tick, q, want.aux_q[s]);
+                        auto it = c.aux_samples.find(aux_key(s, i, q));
+                        if (it != c.aux_samples.end()) {
+                            aux_played++;
+                            if (it->second != tick / 1280 + 1) fail("subcarrier sample out of its grid place", tick, it->second, tick / 1280 + 1);
+                        }
+                        const bool lost = (dut.station_lost >> s) & 1;
+                        if (lost && lost_since[s] < 0) lost_since[s] = tick;
+                        if (!lost) lost_since[s] = -1;
+                        if (lost && tick - lost_since[s] > 48 * 1280 && (i != 0 || q != 0)) aux_loud_lost++;
+                    }
+                    aux_strobes++;
                 }
                 if (dut.rds_write_valid != want.rds_valid) fail("rds_write_valid", tick, dut.rds_write_valid, want.rds_valid);
                 if (dut.rds_write_valid && dut.rds_write_block != want.rds_block)
@@ -817,7 +892,10 @@ int main(int argc, char** argv) {
             std::printf("tb_sched: %s = %lld as expected\n", name.c_str(), (long long)got);
         }
     };
-    const char* names[] = {"accepted", "late", "early", "duplicate", "malformed", "unknown", "rds_drop"};
+    const char* names[] = {"accepted",     "late",         "early",         "duplicate",     "malformed",
+                           "unknown",      "rds_drop",     "aux_accepted",  "aux_late",      "aux_early",
+                           "aux_duplicate", "aux_malformed", "aux_empty"};
+    static_assert(sizeof names / sizeof names[0] == kSchedCounters, "a name for every counter");
     for (int i = 0; i < kSchedCounters; i++) check(names[i], model.counter(i));
     const char* bridge_names[] = {"executed", "replayed", "drop_old", "drop_session",
                                   "drop_ahead", "refused", "bridge_malformed", "drop_quiet"};
@@ -831,6 +909,10 @@ int main(int argc, char** argv) {
     check("pulled_good", pulled_good);
     check("lost_checked", lost_checked);
     check("pulled_missing", pulled_missing);
+    check("aux_played", aux_played);
+    check("aux_loud_lost", aux_loud_lost);
+    std::printf("tb_sched: %lld subcarrier strobes, %lld samples in their place, %lld loud while lost\n",
+                (long long)aux_strobes, (long long)aux_played, (long long)aux_loud_lost);
     if (c.expect.count("accumulator") && dut.accumulator != accumulator) {
         std::printf("FAIL accumulator seen on the bus %u, register %u\n", accumulator, dut.accumulator);
         failures++;
