@@ -158,6 +158,20 @@ module tb;
     phy_mdio_model #(.PORT(1), .PHY_ADDRESS(5'd1), .IDENTIFIER_2(16'h5A02)) u_phy_backup (
         .mdc (mdc_backup), .reset_n (phy_backup_reset_n), .mdio (mdio_backup));
 
+    // Register of a device model, DACs 0 to 3 and then the main and backup PHYs
+    export "DPI-C" function tb_serial_register;
+    function automatic int tb_serial_register(input int device, input int address);
+        case (device)
+            0: return int'(g_dac_serial[0].u_model.registers[address[14:0]]);
+            1: return int'(g_dac_serial[1].u_model.registers[address[14:0]]);
+            2: return int'(g_dac_serial[2].u_model.registers[address[14:0]]);
+            3: return int'(g_dac_serial[3].u_model.registers[address[14:0]]);
+            4: return int'(u_phy_main.registers[address[4:0]]);
+            5: return int'(u_phy_backup.registers[address[4:0]]);
+            default: return -1;
+        endcase
+    endfunction
+
     // Board pins without a model
     wire [3:0]  led;
 
@@ -428,17 +442,24 @@ module tb;
         clear_last <= dut.u_scheduler.u_audio.clear;
     end
 
-    // Scheduler flags of the supervision cases, and the scheduler's
-    // millisecond strobe, whose phase the model takes
+    // Scheduler flags and sideband samples of the supervision cases, and the
+    // scheduler's millisecond strobe, whose phase the model takes
+    import "DPI-C" function void tb_sideband(input int station, input longint time_fs, input int i, input int q);
     import "DPI-C" function void tb_ms_strobe(input longint time_fs);
 
     always @(posedge dut.clk_bb)
         if (dut.u_scheduler.u_stream.ms_tick) tb_ms_strobe(now_fs());
 
     always @(dut.scheduler_lost) tb_probe_edge("scheduler_lost", now_fs(), int'(dut.scheduler_lost));
+    always @(dut.scheduler_backup) tb_probe_edge("scheduler_backup", now_fs(), int'(dut.scheduler_backup));
     always @(dut.audio_concealing) tb_probe_edge("concealing", now_fs(), int'(dut.audio_concealing));
     always @(dut.u_scheduler.reader_running)
         tb_probe_edge("reader_running", now_fs(), int'(dut.u_scheduler.reader_running));
+
+    always @(posedge dut.clk_bb)
+        for (int station = 0; station < 4; station++)
+            if (dut.sb_valid[station])
+                tb_sideband(station, now_fs(), 32'(signed'(dut.sb_i[station])), 32'(signed'(dut.sb_q[station])));
 
     // Oscillator glitch timed from a write-back write
     // The far half raises the write of glitch_address on the edge found here,
