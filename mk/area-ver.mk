@@ -46,10 +46,24 @@ VER_FM_RTL := $(sort $(wildcard rtl/fm/*_pkg.sv)) $(filter-out %_pkg.sv,$(sort $
 $(eval $(call ver_bench,fm_short,fm_modulator,$(TPS_SHORT),$(VER_FM_RTL),tests/spec/fm/tb_spec_fm.cpp))
 $(eval $(call ver_bench,fm_image,fm_modulator,61440000,$(VER_FM_RTL),tests/spec/fm/tb_spec_fm.cpp))
 
+# Planted fault: a copy of the unit renamed under a wrapper that negates the subcarrier Q
+VER_FM_PLANT := $(VER_BUILD)/fm_plant_aux_q
+VER_FM_PLANT_SOURCES := $(VER_FM_RTL) tests/spec/fm/plant_aux_q.sv tests/spec/fm/tb_spec_fm.cpp $(VER_COMMON) mk/area-ver.mk
+$(VER_FM_PLANT)/Vfm_modulator: $(call stamp,ver-fm_plant_aux_q,$(VER_FM_PLANT_SOURCES))
+	@mkdir -p $(@D)
+	@echo "spec: building fm_plant_aux_q"
+	sed -E 's/^module fm_modulator( |$$)/module fm_modulator_core\1/' rtl/fm/fm_modulator.sv > $(@D)/fm_modulator_core.sv
+	grep -q '^module fm_modulator_core' $(@D)/fm_modulator_core.sv
+	$(VER_VERILATE) --top-module fm_modulator -GTICKS_PER_SECOND=$(TPS_SHORT) -Mdir $(@D) \
+	    -CFLAGS "-std=c++17 -O2 -DSPEC_TPS=$(TPS_SHORT)LL -I$(CURDIR)/tests/spec/common" \
+	    $(filter-out rtl/fm/fm_modulator.sv,$(VER_FM_RTL)) $(@D)/fm_modulator_core.sv tests/spec/fm/plant_aux_q.sv \
+	    $(CURDIR)/tests/spec/fm/tb_spec_fm.cpp > $(@D)/build.log 2>&1 || { tail -30 $(@D)/build.log; exit 1; }
+
 .PHONY: test-spec-fm
-test-spec-fm: $(VER_BUILD)/fm_short/Vfm_modulator $(VER_BUILD)/fm_image/Vfm_modulator
+test-spec-fm: $(VER_BUILD)/fm_short/Vfm_modulator $(VER_BUILD)/fm_image/Vfm_modulator $(VER_FM_PLANT)/Vfm_modulator
 	$(VER_RUN) $(VER_BUILD)/logs/fm $(VER_BUILD)/fm_short/Vfm_modulator tests/cases/spec/fm_short.txt \
-	    $(VER_BUILD)/fm_image/Vfm_modulator tests/cases/spec/fm_image.txt
+	    $(VER_BUILD)/fm_image/Vfm_modulator tests/cases/spec/fm_image.txt \
+	    $(VER_FM_PLANT)/Vfm_modulator tests/cases/spec/fm_plant_aux_q.txt
 
 CI_TARGETS += test-spec-fm
 

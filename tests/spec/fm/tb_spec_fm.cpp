@@ -22,7 +22,7 @@ static std::vector<int64_t> make_sine_table() {
 }
 static const std::vector<int64_t> SINE = make_sine_table();
 
-static void carrier(uint32_t phase, int64_t amplitude, int64_t& out_i, int64_t& out_q) {
+static void rotator(uint32_t phase, int64_t& i_unit, int64_t& q_unit) {
     unsigned quadrant = (phase >> 18) & 3, k = (phase >> 8) & 1023, complement = 1023 - k;
     int64_t sine0, cosine0;
     switch (quadrant) {
@@ -32,8 +32,13 @@ static void carrier(uint32_t phase, int64_t amplitude, int64_t& out_i, int64_t& 
     default: sine0 = -SINE[complement]; cosine0 = SINE[k]; break;
     }
     int64_t delta = (int64_t(phase & 255) - 128) * 804;
-    int64_t q_unit = spec::sat_bits(sine0 + rnd(delta * cosine0, 27), 18);
-    int64_t i_unit = spec::sat_bits(cosine0 - rnd(delta * sine0, 27), 18);
+    q_unit = spec::sat_bits(sine0 + rnd(delta * cosine0, 27), 18);
+    i_unit = spec::sat_bits(cosine0 - rnd(delta * sine0, 27), 18);
+}
+
+static void carrier(uint32_t phase, int64_t amplitude, int64_t& out_i, int64_t& out_q) {
+    int64_t i_unit, q_unit;
+    rotator(phase, i_unit, q_unit);
     out_i = rnd(amplitude * i_unit, 17);
     out_q = rnd(amplitude * q_unit, 17);
 }
@@ -46,6 +51,7 @@ struct Config {
     int preemphasis = 2;
     bool mono = true;
     int64_t deviation = 0x8B33, pilot = 0x0E66, rds = 0, amplitude = 0x10000;
+    int64_t aux_level = 0, aux_freq = 0x47777777;
 };
 
 // Per-tick stimulus and the record of one run
@@ -54,6 +60,9 @@ struct Stimulus {
     std::function<void(int64_t tick, Config& config)> registers;
     std::function<bool(int64_t tick, uint32_t& block)> rds_block;
     std::function<void(int64_t tick, bool& reset, bool& start, bool& running)> control;
+    std::function<bool(int64_t tick, int64_t& in_phase, int64_t& quadrature)> aux;
+    // Idle ticks from gap_from to gap_to are not simulated, which lets a restart land on a distant second
+    int64_t gap_from = -1, gap_to = -1;
 };
 
 struct Output {
@@ -86,6 +95,7 @@ public:
         dut->time_running = 0;
         dut->time_start_seconds = 0;
         dut->audio_valid = 0;
+        dut->aux_valid = 0;
         dut->rds_write_valid = 0;
         apply(*dut, config);
         dut->eval();
@@ -131,6 +141,10 @@ public:
             dut->audio_valid = stimulus.audio ? stimulus.audio(tick, left, right) : false;
             dut->audio_left = uint32_t(left) & 0x3FFFF;
             dut->audio_right = uint32_t(right) & 0x3FFFF;
+            int64_t in_phase = 0, quadrature = 0;
+            dut->aux_valid = stimulus.aux ? stimulus.aux(tick, in_phase, quadrature) : false;
+            dut->aux_i = uint16_t(in_phase & 0xFFFF);
+            dut->aux_q = uint16_t(quadrature & 0xFFFF);
             uint32_t block = 0;
             bool offer = stimulus.rds_block ? stimulus.rds_block(tick, block) : false;
             // The offer is made without looking at ready, and counted when ready was high
@@ -148,6 +162,7 @@ public:
             was_reset = reset;
             dut->clk_bb = 0;
             dut->eval();
+            if (tick == stimulus.gap_from) tick = stimulus.gap_to - 1;
         }
         return record;
     }
@@ -160,6 +175,8 @@ private:
         dut.cfg_pilot_level = uint32_t(config.pilot);
         dut.cfg_rds_level = uint32_t(config.rds);
         dut.cfg_carrier_amplitude = uint32_t(config.amplitude);
+        dut.cfg_aux_level = uint16_t(config.aux_level & 0xFFFF);
+        dut.cfg_aux_freq = uint32_t(config.aux_freq & 0xFFFFFFFF);
     }
 };
 
@@ -212,6 +229,288 @@ static std::vector<int64_t> block_starts(int64_t first, int64_t last) {
     return starts;
 }
 
+// Coefficient listings of the specification
+static std::vector<int64_t> read_listing(const std::string& path, const std::string& title, size_t count) {
+    std::ifstream file(path);
+    std::vector<int64_t> values;
+    std::string line;
+    bool inside = false;
+    int64_t base = -1, column = 0;
+    while (std::getline(file, line)) {
+        if (line.find(".. list-table::") != std::string::npos) {
+            if (inside) break;
+            inside = line.find(title) != std::string::npos;
+            continue;
+        }
+        size_t dash = line.find("- ");
+        if (!inside || dash == std::string::npos) continue;
+        std::string item = line.substr(dash + 2);
+        char* end = nullptr;
+        long long value = std::strtoll(item.c_str(), &end, 10);
+        bool numeric = end != item.c_str() && *end == 0;
+        if (line.find("* - ") != std::string::npos) {
+            base = numeric ? value : -1;
+            column = 0;
+        } else if (base >= 0 && numeric) {
+            size_t index = size_t(base + column++);
+            if (values.size() <= index) values.resize(index + 1);
+            values[index] = value;
+        }
+    }
+    if (values.size() != count) values.clear();
+    return values;
+}
+
+struct Tables {
+    std::vector<int64_t> h, g, quarter;
+    Tables()
+        : h(read_listing("doc/spec/tables/fm_interpolators.rst", "FM interpolator by 5, h[k]", 240)),
+          g(read_listing("doc/spec/tables/fm_interpolators.rst", "FM interpolator by 4, g[k]", 48)),
+          quarter(read_listing("doc/spec/tables/fm_tone.rst", "Subcarrier quarter table Q[k]", 61)) {}
+    bool loaded() const { return !h.empty() && !g.empty() && !quarter.empty(); }
+    int64_t tone(int64_t k) const {
+        if (k <= 60) return quarter[size_t(k)];
+        if (k <= 119) return quarter[size_t(120 - k)];
+        if (k <= 180) return -quarter[size_t(k - 120)];
+        return -quarter[size_t(240 - k)];
+    }
+    int64_t g_tap(int64_t k) const { return g[size_t(k < 48 ? k : 95 - k)]; }
+};
+
+// Register values of a subcarrier run, as driven on the ports
+struct AuxWrite {
+    int64_t tick, level, freq;
+};
+
+struct AuxPlan {
+    std::vector<AuxWrite> writes;
+    bool pilot = true;
+    bool full_swing = false;
+    uint64_t seed = 1;
+
+    const AuxWrite& at(int64_t tick) const {
+        const AuxWrite* found = &writes.front();
+        for (auto& write : writes)
+            if (write.tick <= tick) found = &write;
+        return *found;
+    }
+
+    // Sample of audio period a in Q1.15; some periods carry none
+    bool sample(int64_t period, int64_t& in_phase, int64_t& quadrature) const {
+        if (period % 11 == 5) return false;
+        if (full_swing) {
+            spec::Random random(seed * 7919 + uint64_t(period / 40));
+            uint64_t bits = random.next() >> 20;
+            in_phase = (bits & 1) ? 32767 : -32768;
+            quadrature = (bits & 2) ? 32767 : -32768;
+            return true;
+        }
+        spec::Random random(seed * 1000003 + uint64_t(period));
+        double radius = 0.99 * 32767.0 * random.uniform(), angle = 2.0 * M_PI * random.uniform();
+        in_phase = std::llround(radius * std::cos(angle));
+        quadrature = std::llround(radius * std::sin(angle));
+        return true;
+    }
+
+    // Strobes of period a: the sample at a moving offset, after a wrong one in some periods
+    bool drive(int64_t tick, int64_t& in_phase, int64_t& quadrature) const {
+        int64_t period = tick / 1280, offset = tick % 1280;
+        int64_t due = (period * 389 + 11) % 1280;
+        if (!sample(period, in_phase, quadrature)) return false;
+        if (offset == due) return true;
+        if (period % 7 == 3 && due >= 2 && offset == due / 2) {
+            in_phase = -in_phase / 2 + 1234;
+            quadrature = 4321;
+            return true;
+        }
+        return false;
+    }
+};
+
+using Expected = std::map<int64_t, std::pair<int64_t, int64_t>>;
+
+// Output of one run from its start tick to the tick where it stops, from the formulas of the specification
+static Expected aux_reference(const Tables& tables, const AuxPlan& plan, int64_t start, int64_t stop, bool subcarrier,
+                              int64_t* peak = nullptr) {
+    int64_t c0 = start / 256, a0 = start / 1280, m0 = start / 64;
+    int64_t m_end = (stop - 41) / 64 + 1;
+    int64_t c_end = (m_end - 1) / 4;
+
+    // Subcarrier inputs as taken, Q1.17
+    std::map<int64_t, std::pair<int64_t, int64_t>> taken;
+    auto input = [&](int64_t period) -> std::pair<int64_t, int64_t> {
+        if (period < a0) return {0, 0};
+        auto found = taken.find(period);
+        if (found != taken.end()) return found->second;
+        int64_t in_phase = 0, quadrature = 0;
+        if (!plan.sample(period, in_phase, quadrature)) in_phase = quadrature = 0;
+        return taken[period] = {in_phase * 4, quadrature * 4};
+    };
+
+    // Composite samples
+    std::vector<int64_t> composite;
+    for (int64_t c = c0; c < c_end; c++) {
+        const AuxWrite& registers = plan.at(256 * c);
+        int64_t level = std::min<int64_t>(registers.level & 0xFFFF, 0x1000);
+        int64_t freq = spec::clamp(registers.freq & 0xFFFFFFFF, 0x40000000, 0x6AAAAAAA);
+        int64_t t3 = plan.pilot ? rnd(tables.tone((19 * c) % 240) * 0x0E66, 16) : 0;
+        int64_t t7 = 0;
+        if (subcarrier) {
+            int64_t a = c / 5, j = c % 5, sum_i = 0, sum_q = 0;
+            for (int64_t i = 0; i < 48; i++) {
+                auto value = input(a - 1 - i);
+                sum_i += tables.h[size_t(5 * i + j)] * value.first;
+                sum_q += tables.h[size_t(5 * i + j)] * value.second;
+            }
+            int64_t v_i = spec::sat_bits(rnd(sum_i, 17), 18), v_q = spec::sat_bits(rnd(sum_q, 17), 18);
+            uint32_t theta = uint32_t(uint64_t(c) * uint64_t(freq));
+            int64_t cosine, sine;
+            rotator(theta >> 12, cosine, sine);
+            int64_t t6 = spec::sat_bits(rnd(v_i * cosine, 17) - rnd(v_q * sine, 17), 18);
+            t7 = rnd(t6 * level, 16);
+            if (peak) *peak = std::max<int64_t>(*peak, t7 < 0 ? -t7 : t7);
+        }
+        composite.push_back(spec::sat_bits(t3 + t7, 18));
+    }
+
+    // Interpolator by 4, phase accumulator and carrier
+    Expected expected;
+    uint32_t phase = 0;
+    for (int64_t m = m0; m < m_end; m++) {
+        int64_t c = m / 4, r = m % 4, sum = 0;
+        for (int64_t i = 0; i < 24; i++) {
+            int64_t index = c - 1 - i;
+            if (index >= c0) sum += tables.g_tap(4 * i + r) * composite[size_t(index - c0)];
+        }
+        int64_t y = spec::sat_bits(rnd(sum, 16), 18);
+        phase = uint32_t((int64_t(phase) + y) & 0xFFFFF);
+        int64_t out_i, out_q;
+        carrier(phase, 0x10000, out_i, out_q);
+        expected[m] = {out_i, out_q};
+    }
+    return expected;
+}
+
+// Compare the samples of one run with the expected ones
+static int64_t compare(spec::Checks& checks, const std::string& name, const Record& record, const Expected& expected) {
+    int64_t compared = 0;
+    for (auto& entry : expected) {
+        auto found = record.samples.find(entry.first);
+        bool same = found != record.samples.end() && found->second.i == entry.second.first &&
+                    found->second.q == entry.second.second;
+        compared++;
+        checks.check(name, same, "sample m = %lld: (%lld, %lld), expected (%lld, %lld)", (long long)entry.first,
+                     found == record.samples.end() ? 0LL : (long long)found->second.i,
+                     found == record.samples.end() ? 0LL : (long long)found->second.q, (long long)entry.second.first,
+                     (long long)entry.second.second);
+    }
+    return compared;
+}
+
+static int64_t differing(const Expected& one, const Expected& other) {
+    int64_t count = 0;
+    for (auto& entry : one) {
+        auto found = other.find(entry.first);
+        if (found == other.end() || found->second != entry.second) count++;
+    }
+    return count;
+}
+
+static void run_aux(spec::Checks& checks, Bench& bench, const std::string& scenario, int64_t start_second,
+                    int64_t restart_second, AuxPlan plan) {
+    static const Tables tables;
+    checks.check("tables", tables.loaded(), "coefficient listings not found under doc/spec/tables");
+    if (!tables.loaded()) return;
+
+    int64_t start = start_second * TPS, begin = start - 200, c0 = start / 256;
+    int64_t stop = start + 256 * 1200, restart = -1, end = stop;
+
+    // Register changes on air, each taking effect at the composite sample of its tick
+    if (scenario == "on_air") {
+        int64_t level = plan.writes[0].level;
+        plan.writes.push_back({256 * (c0 + 300), level, 0x6AAAAAAA});
+        plan.writes.push_back({256 * (c0 + 420) + 1, 0x0400, 0x6AAAAAAA});
+        plan.writes.push_back({256 * (c0 + 560) - 1, 0x0400, 0x40000000});
+        plan.writes.push_back({256 * (c0 + 700) + 100, 0x0400, 0x5A5A5A5A});
+        plan.writes.push_back({256 * (c0 + 701) + 10, 0x0C00, 0x5A5A5A5A});
+        plan.writes.push_back({256 * (c0 + 900) + 255, 0x1000, 0x47777777});
+    } else if (scenario == "torn") {
+        static const int64_t values[][2] = {{0xFFFF, 0x00000000}, {0x1001, 0xFFFFFFFF}, {0x8000, 0x3FFFFFFF},
+                                            {0x1000, 0x6AAAAAAB}, {0x0FFF, 0x80000000}, {0xF000, 0x40000001},
+                                            {0x2000, 0x6AAAAAAA}, {0x0001, 0x7FFFFFFF}};
+        int64_t step = 0;
+        for (auto& value : values) plan.writes.push_back({256 * (c0 + 120 * ++step) + 37, value[0], value[1]});
+    } else if (scenario == "restart") {
+        stop = start + 256 * 700;
+        restart = restart_second * TPS;
+        end = restart + 256 * 800;
+        plan.writes.push_back({stop + 300, plan.writes[0].level, 0x5B05B05B});
+    } else if (scenario != "steady" && scenario != "level_zero") {
+        std::printf("unknown subcarrier scenario %s\n", scenario.c_str());
+        std::exit(2);
+    }
+
+    Stimulus stimulus;
+    stimulus.control = [&](int64_t tick, bool& reset, bool& go, bool& running) {
+        reset = tick < begin + 4;
+        go = tick == start || tick == restart;
+        running = (tick >= start && tick < stop) || (restart >= 0 && tick >= restart);
+    };
+    if (restart >= 0) {
+        stimulus.gap_from = stop + 1000;
+        stimulus.gap_to = restart - 1000;
+    }
+    stimulus.registers = [&](int64_t tick, Config& registers) {
+        const AuxWrite& write = plan.at(tick);
+        registers.mono = !plan.pilot;
+        registers.rds = 0;
+        registers.aux_level = write.level;
+        registers.aux_freq = write.freq;
+    };
+    stimulus.aux = [&](int64_t tick, int64_t& in_phase, int64_t& quadrature) { return plan.drive(tick, in_phase, quadrature); };
+
+    // Run against the formulas, then against release 1.0
+    std::printf("    %s from second %lld, level 0x%04llX, freq 0x%08llX%s\n", scenario.c_str(), (long long)start_second,
+                (long long)plan.writes[0].level, (long long)plan.writes[0].freq,
+                restart >= 0 ? ", restart" : "");
+    Record record = bench.run(begin, end, stimulus);
+    int64_t peak = 0;
+    Expected first = aux_reference(tables, plan, start, stop, true, &peak);
+    Expected plain = aux_reference(tables, plan, start, stop, false);
+    int64_t compared = compare(checks, "aux_output", record, first);
+    int64_t changed = differing(first, plain);
+    if (restart >= 0) {
+        Expected second = aux_reference(tables, plan, restart, end, true, &peak);
+        Expected second_plain = aux_reference(tables, plan, restart, end, false);
+        int64_t after = compare(checks, "aux_restart_output", record, second);
+        changed += differing(second, second_plain);
+        std::printf("    %lld samples before the stop and %lld after the restart at second %lld compared exactly\n",
+                    (long long)compared, (long long)after, (long long)restart_second);
+    } else {
+        std::printf("    %lld samples compared exactly, %lld of them differ from release 1.0, peak t7 %lld LSB\n",
+                    (long long)compared, (long long)changed, (long long)peak);
+    }
+
+    if (scenario == "level_zero") {
+        checks.check("release_1_0_model", changed == 0, "%lld samples of the formulas differ at level 0", (long long)changed);
+        Stimulus silent = stimulus;
+        silent.aux = nullptr;
+        Record quiet = bench.run(begin, end, silent);
+        int64_t same = 0;
+        for (auto& entry : record.samples) {
+            auto found = quiet.samples.find(entry.first);
+            bool equal = found != quiet.samples.end() && found->second.i == entry.second.i && found->second.q == entry.second.q;
+            same += equal;
+            checks.check("release_1_0_output", equal, "sample m = %lld differs from the run without subcarrier input",
+                         (long long)entry.first);
+        }
+        std::printf("    %lld samples equal to the run without subcarrier input\n", (long long)same);
+    } else {
+        checks.check("aux_visible", changed > compared / 4, "only %lld of %lld samples carry the subcarrier",
+                     (long long)changed, (long long)compared);
+    }
+}
+
 static void run_case(spec::Case& config, spec::Tally& tally) {
     spec::Checks checks;
     std::printf("case %s\n", config.name.c_str());
@@ -223,6 +522,13 @@ static void run_case(spec::Case& config, spec::Tally& tally) {
     std::string plant = config.text("plant", "none");
     bool expect_fail = config.text("expect", "pass") == "fail";
     std::vector<std::string> xfail = config.list("xfail");
+    std::string scenario = config.text("scenario", "steady");
+    AuxPlan plan;
+    plan.writes.push_back({0, config.number("level", 0x1000), config.number("freq", 0x47777777)});
+    plan.pilot = config.number("pilot", 1) != 0;
+    plan.full_swing = config.text("drive", "normal") == "full";
+    plan.seed = seed;
+    int64_t restart_second = config.number("restart_seconds", start_second + 1);
     config.check_all_used();
 
     Bench bench(checks);
@@ -231,7 +537,9 @@ static void run_case(spec::Case& config, spec::Tally& tally) {
     int64_t first_sample = start / 64;
     spec::Random random(seed);
 
-    if (kind == "quiet") {
+    if (kind == "aux") {
+        run_aux(checks, bench, scenario, start_second, restart_second, plan);
+    } else if (kind == "quiet") {
         // Amplitude writes on and right after the take tick
         std::map<int64_t, int64_t> writes = {{start + 64 * 20, 0x1FFFF}, {start + 64 * 40 + 1, 0x08000},
                                              {start + 64 * 41 - 1, 0x12345}, {start + 64 * 60, 0x00001}};
