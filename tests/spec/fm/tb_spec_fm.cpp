@@ -286,6 +286,7 @@ struct AuxPlan {
     std::vector<AuxWrite> writes;
     bool pilot = true;
     bool full_swing = false;
+    bool audio = false;
     uint64_t seed = 1;
 
     const AuxWrite& at(int64_t tick) const {
@@ -310,6 +311,12 @@ struct AuxPlan {
         in_phase = std::llround(radius * std::cos(angle));
         quadrature = std::llround(radius * std::sin(angle));
         return true;
+    }
+
+    // Full-scale mono audio in blocks of 60 periods, which drives the composite into its clamp with the subcarrier
+    int64_t audio_sample(int64_t period) const {
+        spec::Random random(seed * 104729 + uint64_t(period / 60));
+        return (random.next() >> 30) & 1 ? 131071 : -131072;
     }
 
     // Strobes of period a: the sample at a moving offset, after a wrong one in some periods
@@ -353,7 +360,14 @@ static Expected aux_reference(const Tables& tables, const AuxPlan& plan, int64_t
         const AuxWrite& registers = plan.at(256 * c);
         int64_t level = std::min<int64_t>(registers.level & 0xFFFF, 0x1000);
         int64_t freq = spec::clamp(registers.freq & 0xFFFFFFFF, 0x40000000, 0x6AAAAAAA);
-        int64_t t3 = plan.pilot ? rnd(tables.tone((19 * c) % 240) * 0x0E66, 16) : 0;
+        int64_t t3 = plan.pilot && !plan.audio ? rnd(tables.tone((19 * c) % 240) * 0x0E66, 16) : 0;
+        int64_t t2 = 0;
+        if (plan.audio) {
+            int64_t a = c / 5, j = c % 5, sum = 0;
+            for (int64_t i = 0; i < 48; i++)
+                if (a - 1 - i >= a0) sum += tables.h[size_t(5 * i + j)] * plan.audio_sample(a - 1 - i);
+            t2 = rnd(spec::sat_bits(rnd(sum, 17), 18) * 0xFFFF, 16);
+        }
         int64_t t7 = 0;
         if (subcarrier) {
             int64_t a = c / 5, j = c % 5, sum_i = 0, sum_q = 0;
@@ -370,7 +384,7 @@ static Expected aux_reference(const Tables& tables, const AuxPlan& plan, int64_t
             t7 = rnd(t6 * level, 16);
             if (peak) *peak = std::max<int64_t>(*peak, t7 < 0 ? -t7 : t7);
         }
-        composite.push_back(spec::sat_bits(t3 + t7, 18));
+        composite.push_back(spec::sat_bits(t2 + t3 + t7, 18));
     }
 
     // Interpolator by 4, phase accumulator and carrier
@@ -462,12 +476,21 @@ static void run_aux(spec::Checks& checks, Bench& bench, const std::string& scena
     }
     stimulus.registers = [&](int64_t tick, Config& registers) {
         const AuxWrite& write = plan.at(tick);
-        registers.mono = !plan.pilot;
+        registers.mono = !plan.pilot || plan.audio;
         registers.rds = 0;
+        if (plan.audio) {
+            registers.preemphasis = 2;
+            registers.deviation = 0xFFFF;
+        }
         registers.aux_level = write.level;
         registers.aux_freq = write.freq;
     };
     stimulus.aux = [&](int64_t tick, int64_t& in_phase, int64_t& quadrature) { return plan.drive(tick, in_phase, quadrature); };
+    if (plan.audio)
+        stimulus.audio = [&](int64_t tick, int64_t& left, int64_t& right) {
+            left = right = plan.audio_sample(tick / 1280);
+            return tick % 1280 == 640;
+        };
 
     // Run against the formulas, then against release 1.0
     std::printf("    %s from second %lld, level 0x%04llX, freq 0x%08llX%s\n", scenario.c_str(), (long long)start_second,
@@ -527,6 +550,7 @@ static void run_case(spec::Case& config, spec::Tally& tally) {
     plan.writes.push_back({0, config.number("level", 0x1000), config.number("freq", 0x47777777)});
     plan.pilot = config.number("pilot", 1) != 0;
     plan.full_swing = config.text("drive", "normal") == "full";
+    plan.audio = config.number("audio", 0) != 0;
     plan.seed = seed;
     int64_t restart_second = config.number("restart_seconds", start_second + 1);
     config.check_all_used();
