@@ -454,7 +454,7 @@ static void run_aux(spec::Checks& checks, Bench& bench, const std::string& scena
                                             {0x2000, 0x6AAAAAAA}, {0x0001, 0x7FFFFFFF}};
         int64_t step = 0;
         for (auto& value : values) plan.writes.push_back({256 * (c0 + 120 * ++step) + 37, value[0], value[1]});
-    } else if (scenario == "restart") {
+    } else if (scenario == "restart" || scenario == "reset") {
         stop = start + 256 * 700;
         restart = restart_second * TPS;
         end = restart + 256 * 800;
@@ -466,7 +466,7 @@ static void run_aux(spec::Checks& checks, Bench& bench, const std::string& scena
 
     Stimulus stimulus;
     stimulus.control = [&](int64_t tick, bool& reset, bool& go, bool& running) {
-        reset = tick < begin + 4;
+        reset = tick < begin + 4 || (scenario == "reset" && tick >= stop && tick < restart);
         go = tick == start || tick == restart;
         running = (tick >= start && tick < stop) || (restart >= 0 && tick >= restart);
     };
@@ -486,6 +486,14 @@ static void run_aux(spec::Checks& checks, Bench& bench, const std::string& scena
         registers.aux_freq = write.freq;
     };
     stimulus.aux = [&](int64_t tick, int64_t& in_phase, int64_t& quadrature) { return plan.drive(tick, in_phase, quadrature); };
+
+    // Deliver the first sample after a reset in the first cycle after it ends, which is also the start
+    if (scenario == "reset")
+        stimulus.aux = [&](int64_t tick, int64_t& in_phase, int64_t& quadrature) {
+            if (tick == restart) return plan.sample(tick / 1280, in_phase, quadrature);
+            if (tick / 1280 == restart / 1280) return false;
+            return plan.drive(tick, in_phase, quadrature);
+        };
     if (plan.audio)
         stimulus.audio = [&](int64_t tick, int64_t& left, int64_t& right) {
             left = right = plan.audio_sample(tick / 1280);
