@@ -14,7 +14,7 @@ You run one unit with its make target, or all of them through `make ci`.
 |---|---|---|---|---|
 | `test-spec-upc` | `upc_upconverter` | short and image second | 36 and 5 | 260 |
 | `test-spec-sbg` | `sbg_top` | short and image second | 21 and 4 | 174 |
-| `test-spec-fm` | `fm_modulator` | short and image second | 22 and 4 | 107 |
+| `test-spec-fm` | `fm_modulator` | short and image second, planted copy | 36, 6 and 4 | 214 |
 | `test-spec-comb` | `comb_combiner` | short and image second | 21 and 3 | 108 |
 | `test-spec-common` | `spec_common_top` | one | 11 | 110 |
 
@@ -52,7 +52,7 @@ checks can fail.
 |---|---|---|
 | Upconverter | every DAC sample, status flags, clip count | gain error, image rejection, largest spur |
 | Sideband generator | every carrier read (cycle, station, symbol, position), symbol buffer through its own transform, register rules | stream samples against a double resampler built from the stated prototype |
-| FM | valid phase, carrier at zero composite, RDS block read ticks, FIFO level and underruns | pilot level and phase, deviation, audio latency, pre-emphasis gain |
+| FM | valid phase, carrier at zero composite, every carrier sample with the subcarrier (from the table listings), RDS block read ticks, FIFO level and underruns | pilot level and phase, deviation, audio latency, pre-emphasis gain |
 | Combiner | every output sample, gain, clip count and loop status | |
 | Shared blocks | FIFO order and capacity, handshake, RAM, synchronizer and reset release edges | |
 
@@ -60,3 +60,13 @@ The sideband generator resampler uses a prototype that the specification
 describes but does not list. The bench builds it in double precision and
 allows 1.5 LSB plus 2^-15 of the summed tap magnitudes for each sample, which
 is four times the worst rounding of 16 coefficients to Q2.16.
+
+The FM subcarrier cases (`kind=aux`) read the coefficient and tone listings
+of the specification from `doc/spec/tables/` when they run, so you must start
+the bench from the top of the checkout. A missing listing fails the `tables`
+check. A case with a restart leaves the idle ticks between the stop and the
+next start unsimulated, because the unit sees only `time_start` and
+`time_start_seconds` and no tick count while it is stopped. The planted copy
+of the FM unit is the RTL with `fm_modulator` renamed under a wrapper
+(`tests/spec/fm/plant_aux_q.sv`) that negates `aux_q`, and both of its
+subcarrier cases must fail.
