@@ -66,11 +66,31 @@ SPEC2_SCHED_RTL := rtl/common/reset_sync.sv rtl/common/sync_bit.sv rtl/sched/sch
 $(eval $(call spec2_bench,sched,spec2_sched_top,$(SPEC2_SCHED_RTL),tests/spec2/sched/tb_spec2_sched.cpp,-Irtl/common -Irtl/sched))
 
 .PHONY: test-spec2-sched
-test-spec2-sched: $(SPEC2_BUILD)/sched/Vspec2_sched_top
+test-spec2-sched: $(SPEC2_BUILD)/sched/Vspec2_sched_top $(foreach plant,aux-late aux-window aux-activity,$(SPEC2_BUILD)/sched-$(plant)/Vspec2_sched_top)
 	$(SPEC2_RUN) $(SPEC2_BUILD)/logs/sched pass $(SPEC2_BUILD)/sched/Vspec2_sched_top $(SPEC2_CASES)/sched.txt \
 	    pass $(SPEC2_BUILD)/sched/Vspec2_sched_top $(SPEC2_CASES)/sched_bridge.txt \
 	    pass $(SPEC2_BUILD)/sched/Vspec2_sched_top $(SPEC2_CASES)/sched_drift_plus.txt \
 	    pass $(SPEC2_BUILD)/sched/Vspec2_sched_top $(SPEC2_CASES)/sched_drift_minus.txt \
-	    fail $(SPEC2_BUILD)/sched/Vspec2_sched_top $(SPEC2_CASES)/sched_plant.txt
+	    pass $(SPEC2_BUILD)/sched/Vspec2_sched_top $(SPEC2_CASES)/sched_aux.txt \
+	    fail $(SPEC2_BUILD)/sched/Vspec2_sched_top $(SPEC2_CASES)/sched_plant.txt \
+	    fail $(SPEC2_BUILD)/sched-aux-late/Vspec2_sched_top $(SPEC2_CASES)/sched_aux_plant_late.txt \
+	    fail $(SPEC2_BUILD)/sched-aux-window/Vspec2_sched_top $(SPEC2_CASES)/sched_aux_plant_window.txt \
+	    fail $(SPEC2_BUILD)/sched-aux-activity/Vspec2_sched_top $(SPEC2_CASES)/sched_aux_plant_lost.txt
 
 CI_TARGETS += test-spec2-sched
+
+# Copies of the scheduler with one subcarrier fault each: name, sed expression, text that the copy must contain
+define spec2_sched_plant
+$(SPEC2_BUILD)/plants/$(1)/sched_stream.sv: rtl/sched/sched_stream.sv mk/area-ver2.mk
+	@mkdir -p $$(@D)
+	sed $(2) $$< > $$@
+	@grep -q $(3) $$@ || { echo "plant $(1): line not found in $$<"; rm -f $$@; exit 1; }
+
+$(SPEC2_BUILD)/sched-$(1)/Vspec2_sched_top: $(SPEC2_BUILD)/plants/$(1)/sched_stream.sv
+$$(eval $$(call spec2_bench,sched-$(1),spec2_sched_top,$$(subst rtl/sched/sched_stream.sv,$(SPEC2_BUILD)/plants/$(1)/sched_stream.sv,$$(SPEC2_SCHED_RTL)),tests/spec2/sched/tb_spec2_sched.cpp,-Irtl/common -Irtl/sched))
+endef
+
+# Late limit of 1,024 ticks, no w5 window on the early side, subcarrier packets taken as port activity
+$(eval $(call spec2_sched_plant,aux-late,"s/late_limit  = is_carrier/late_limit  = is_aux ? 28'sd1024 : is_carrier/","is_aux ? 28'sd1024"))
+$(eval $(call spec2_sched_plant,aux-window,"s/was_early      <= is_early || (is_aux \&\& aux_beyond);/was_early      <= is_early;/","was_early      <= is_early;"))
+$(eval $(call spec2_sched_plant,aux-activity,"s/aux_accept\[station\] <= 1'b1;/aux_accept[station] <= 1'b1; heard[port][station] <= 1'b1;/","1'b1; heard"))

@@ -26,6 +26,9 @@ module spec2_sched_top #(
     input  wire    [3:0] pull_request,
     output wire    [3:0] pull_answer,
     output wire    [3:0] concealing,
+    output wire    [3:0] aux_valid,
+    output wire   [63:0] aux_i,
+    output wire   [63:0] aux_q,
 
     output wire    [3:0] rds_write_valid,
     output wire   [25:0] rds_write_block,
@@ -99,6 +102,8 @@ module spec2_sched_top #(
     // Scheduler under test
     wire [3:0][17:0] left_words;
     wire [3:0][17:0] right_words;
+    wire [3:0][15:0] aux_i_words;
+    wire [3:0][15:0] aux_q_words;
     /* verilator lint_off UNUSEDSIGNAL */
     wire [3:0][11:0] audio_error;
     wire [1:0]       pull_status;
@@ -114,6 +119,7 @@ module spec2_sched_top #(
         .stream_valid (stream_valid), .stream_ready (stream_ready), .stream_word (stream_word),
         .audio_valid (audio_valid), .audio_left (left_words), .audio_right (right_words),
         .audio_error (audio_error),
+        .aux_valid (aux_valid), .aux_i (aux_i_words), .aux_q (aux_q_words),
         .pull_request (pull_request), .pull_answer (pull_answer), .pull_status (pull_status),
         .pull_left (pull_left), .pull_right (pull_right), .pull_seconds (pull_seconds), .pull_ticks (pull_ticks),
         .rds_write_valid (rds_write_valid), .rds_write_block (rds_write_block), .rds_write_ready (rds_write_ready),
@@ -126,6 +132,8 @@ module spec2_sched_top #(
 
     assign audio_left  = left_words;
     assign audio_right = right_words;
+    assign aux_i       = aux_i_words;
+    assign aux_q       = aux_q_words;
 
 endmodule
 

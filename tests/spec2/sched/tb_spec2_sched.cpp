@@ -198,6 +198,83 @@ struct CarrierModel {
     }
 };
 
+// Subcarrier slots and reader of one station
+const int64_t kAuxLate = 2048;
+const int64_t kAuxReach = 1024000;
+
+int64_t aux_sample(int station, uint32_t packet, int index, int port, bool quadrature) {
+    uint32_t key = uint32_t(station) * 7919u + packet * 120u + uint32_t(index) + (quadrature ? 40503u : 0u);
+    uint32_t mixed = key * 2654435761u + uint32_t(port) * 0x5A5Au;
+    return int16_t(mixed >> 16);
+}
+
+struct AuxModel {
+    struct Slot {
+        bool complete = false;
+        uint32_t number = 0;
+        std::vector<std::pair<int64_t, int64_t>> samples;
+    };
+    Slot slots[8];
+    uint32_t packet = 0;
+    int index = 0;
+    bool good = false;
+    bool missing = false;
+    std::pair<int64_t, int64_t> last_good{0, 0};
+    int gain = 0;
+    std::pair<int64_t, int64_t> output{0, 0};
+    bool armed = false;
+    int64_t last_activity = -(int64_t(1) << 40);
+    int empty = 0;
+    int ambiguous = 0;
+    int ramp_periods = 0;
+    int good_periods = 0;
+    std::set<uint32_t> played;
+
+    void clear_slots() {
+        for (Slot& slot : slots) slot = Slot();
+        good = false;
+    }
+
+    void seed(int64_t start) {
+        int64_t first = start / 1280 + 1;
+        packet = uint32_t(first / 120);
+        index = int(first % 120);
+        good = false;
+        missing = false;
+        gain = 0;
+        last_good = {0, 0};
+    }
+
+    // One reader step at N mod 1280 = 256, with the stall time in ticks
+    void step(int64_t now, bool lost, int64_t stall_ticks) {
+        int64_t silent = now - last_activity;
+        if (armed && silent > stall_ticks + kMsTicks / 2) armed = false;
+        if (index == 0) {
+            const Slot& slot = slots[packet & 7];
+            good = slot.complete && slot.number == packet;
+            missing = !good;
+            if (!good && !lost && armed) {
+                empty++;
+                if (silent >= stall_ticks - 64 && silent <= stall_ticks + kMsTicks + 64) ambiguous++;
+            }
+        }
+        if (good && !lost) {
+            last_good = slots[packet & 7].samples[size_t(index)];
+            gain = std::min(gain + 1, 48);
+            good_periods++;
+            played.insert(packet);
+        } else {
+            gain = std::max(gain - 1, 0);
+        }
+        if (gain > 0 && gain < 48) ramp_periods++;
+        output = {apply_gain(last_good.first, gain), apply_gain(last_good.second, gain)};
+        if (++index == 120) {
+            index = 0;
+            packet++;
+        }
+    }
+};
+
 // Register bridge judgement table
 struct BridgeModel {
     bool floor_valid = false;
@@ -312,6 +389,19 @@ class Bench {
     int64_t port_last[4][2];
     bool lost_model[4] = {true, true, true, true};
     std::map<std::string, int> verdicts;
+    bool subcarrier_rules = false;
+    AuxModel aux[4];
+    std::map<std::string, int> aux_verdicts;
+    int aux_compared = 0;
+    int aux_mismatch = 0;
+    int aux_missing_valid = 0;
+    int aux_bad_phase = 0;
+    int64_t aux_last_nonzero[4] = {-1, -1, -1, -1};
+    int64_t mute_from = -1;
+    int64_t mute_to = -1;
+    int mute_compared = 0;
+    int mute_nonzero = 0;
+    bool lost_seen[2] = {};
 
     // Audio comparison
     int audio_compared = 0;
@@ -406,6 +496,8 @@ class Bench {
         // Audio outputs of this tick
         if (top->audio_valid && tick % 1280 != 640) audio_bad_phase++;
         if (tick % 1280 == 640 && running && !rst_bb && tick > start_tick) record_audio();
+        if (subcarrier_rules && top->aux_valid && tick % 1280 != 640) aux_bad_phase++;
+        if (subcarrier_rules && tick % 1280 == 640 && running && !rst_bb && tick > start_tick) record_aux();
 
         ready_ring[tick & 8191] = top->rds_write_ready;
 
@@ -475,6 +567,7 @@ class Bench {
                             double(silent) / kMsTicks);
             }
             if (!rst_bb && running && lost && !lost_model[station]) enter_lost(station);
+            if (!lost && lost_model[station]) aux[station].armed = false;
             if (!lost) lost_model[station] = false;
             lost_previous[station] = lost;
         }
@@ -485,6 +578,7 @@ class Bench {
         audio[station].clear();
         for (auto& slot : carriers[station].slots) slot = CarrierModel::Slot();
         rds_has_last[station] = false;
+        aux[station].clear_slots();
     }
 
     static uint32_t bits(const VlWide<3>& value, int low, int width) {
@@ -520,6 +614,31 @@ class Bench {
         }
     }
 
+    // Compare the subcarrier samples of this period with the reader model
+    void record_aux() {
+        for (int station = 0; station < 4; station++) {
+            if (!((top->aux_valid >> station) & 1)) {
+                aux_missing_valid++;
+                continue;
+            }
+            int64_t i = int16_t(uint16_t(top->aux_i >> (16 * station)));
+            int64_t q = int16_t(uint16_t(top->aux_q >> (16 * station)));
+            if (i != 0 || q != 0) aux_last_nonzero[station] = tick;
+            if (station == 2 && tick >= mute_from && tick <= mute_to) {
+                mute_compared++;
+                if (i != 0 || q != 0) mute_nonzero++;
+            }
+            aux_compared++;
+            const auto& want = aux[station].output;
+            if (i != want.first || q != want.second) {
+                if (aux_mismatch++ < 8)
+                    std::printf("  station %d period %lld: subcarrier %lld %lld, expected %lld %lld (gain %d, packet %u sample %d)\n",
+                                station, (long long)(tick / 1280), (long long)i, (long long)q, (long long)want.first,
+                                (long long)want.second, aux[station].gain, aux[station].packet, aux[station].index);
+            }
+        }
+    }
+
     // Start of the next clk_bb cycle
     void after_bb() {
         tick++;
@@ -550,6 +669,7 @@ class Bench {
                 model.gain = 0;
                 model.last_good = {0, 0};
             }
+            for (AuxModel& model : aux) model.seed(tick);
         }
         if (stopped || tick < start_tick) running = false;
         if (was_running && !running)
@@ -590,6 +710,9 @@ class Bench {
         // Reader step of the period
         if (running && tick % 1280 == 256)
             for (int station = 0; station < 4; station++) audio[station].step(tick - 256 + 640);
+        if (subcarrier_rules && running && tick % 1280 == 256)
+            for (int station = 0; station < 4; station++)
+                aux[station].step(tick, lost_model[station], stall_ms * kMsTicks);
 
         top->cbuf_rd_en = 0;
         if (on_tick) on_tick(tick);
@@ -601,6 +724,7 @@ class Bench {
             audio[station] = AudioModel();
             audio[station].horizon = horizon;
             carriers[station] = CarrierModel();
+            aux[station] = AuxModel();
             rds_has_last[station] = false;
             port_last[station][0] = port_last[station][1] = -(int64_t(1) << 40);
             lost_model[station] = true;
@@ -658,6 +782,10 @@ class Bench {
         int type = w.size() > 0 ? int(w[0] >> 28) : 0;
         int station = w.size() > 0 ? int((w[0] >> 24) & 15) : 0;
         int64_t judged = packet.taken_tick + 8;
+        if (subcarrier_rules && type == 6 && w.size() >= 6) {
+            judge_aux(packet, station, judged);
+            return;
+        }
         if (packet.cut || w.size() < 5) {
             verdict = "malformed";
         } else if (type < 1 || type > 3 || station > 3 || w[1] != stream_id(kSiteIdReset, PacketType(type), uint8_t(station))) {
@@ -715,6 +843,41 @@ class Bench {
             if (verdict == "accepted" || verdict == "duplicate") port_last[station][packet.port] = judged;
         }
         verdicts[verdict]++;
+    }
+
+    // Judge a subcarrier packet by the subcarrier table
+    void judge_aux(const StreamPacket& packet, int station, int64_t judged) {
+        const std::vector<uint32_t>& w = packet.words;
+        std::string verdict;
+        if (station > 3 || w[1] != stream_id(kSiteIdReset, PacketType::Subcarrier, uint8_t(station))) {
+            verdicts["unknown"]++;
+            return;
+        }
+        AuxModel& model = aux[station];
+        uint32_t number = w[5];
+        uint32_t ahead = number - model.packet;
+        int64_t stamp = int64_t(w[3]) * kTps + w[4];
+        int64_t lead = stamp - judged;
+        if (packet.cut || (w[0] & 0xFFFF) != w.size() || w.size() != 126 || w[4] >= uint32_t(kTps)) {
+            verdict = "malformed";
+        } else if (!running || lead < kAuxLate || ahead >= 0x80000000u || ahead == 0) {
+            verdict = "late";
+        } else if (lead > kAuxReach || ahead >= 8) {
+            verdict = "early";
+        } else if (model.slots[number & 7].complete && model.slots[number & 7].number == number) {
+            verdict = "duplicate";
+        } else {
+            verdict = "accepted";
+            AuxModel::Slot& slot = model.slots[number & 7];
+            slot.complete = true;
+            slot.number = number;
+            slot.samples.clear();
+            for (size_t k = 6; k < 126; k++)
+                slot.samples.push_back({int16_t(uint16_t(w[k] >> 16)), int16_t(uint16_t(w[k]))});
+            if (!model.armed) model.armed = true;
+        }
+        if (verdict == "accepted" || verdict == "duplicate") model.last_activity = judged;
+        aux_verdicts[verdict]++;
     }
 
     // Bridge expectations, in the order the bridge takes requests
@@ -984,6 +1147,102 @@ void audio_stream(Bench& bench, int station, int first, int last, double ppm, bo
                              audio_payload(stream_header(PacketType::Audio, station, uint32_t(k), stamp), samples));
         }
     }
+}
+
+// Subcarrier packet words, w5 and stamp given apart because the judgement takes them apart
+std::vector<uint32_t> aux_words(int station, uint32_t number, int64_t stamp, int port) {
+    std::vector<uint32_t> words(126);
+    words[0] = (6u << 28) | (uint32_t(station) << 24) | 126u;
+    words[1] = stream_id(kSiteIdReset, PacketType::Subcarrier, uint8_t(station));
+    words[2] = number;
+    words[3] = uint32_t(stamp / kTps);
+    words[4] = uint32_t(stamp % kTps);
+    words[5] = number;
+    for (int k = 0; k < 120; k++)
+        words[size_t(6 + k)] = uint32_t(uint16_t(aux_sample(station, number, k, port, false))) << 16 |
+                               uint16_t(aux_sample(station, number, k, port, true));
+    return words;
+}
+
+int64_t aux_time(int64_t number) { return number * kPacketTicks; }
+
+double tick_us(int64_t tick) { return double(tick) / 61.44; }
+
+// Packets first to last on one port, sent lead_ms ahead of their stamp and not before send_floor
+void aux_stream(Bench& bench, int station, int first, int last, int port, double lead_ms, std::set<int> skip = {},
+                int64_t send_floor = 0) {
+    for (int p = first; p <= last; p++) {
+        if (skip.count(p)) continue;
+        int64_t send = std::max(aux_time(p) - lead_ticks(lead_ms), send_floor + 1000 * (p - first));
+        bench.add_packet(port, send, aux_words(station, uint32_t(p), aux_time(p), port));
+    }
+}
+
+// RDS packets every 4 ms that keep a station out of the lost state
+void keepalive(Bench& bench, int station, int64_t from, int64_t to) {
+    for (int64_t t = from; t <= to; t += lead_ticks(4)) {
+        std::vector<uint32_t> blocks = {uint32_t(t & 0x3FFFFFF)};
+        bench.add_packet(0, t, rds_payload(stream_header(PacketType::Rds, station, uint32_t(t / 1000), t + lead_ticks(3)),
+                                           blocks));
+    }
+}
+
+RegisterOperation read_operation(uint16_t address) {
+    RegisterOperation operation;
+    operation.op = 1;
+    operation.address = address;
+    return operation;
+}
+
+// First request only sets the bridge's session floor
+void open_session(Bench& bench) { bench.add_request(30, 0, 1, 1, {read_operation(0x0300)}); }
+
+// AUX_ACCEPTED to AUX_EMPTY, then ACCEPTED to UNKNOWN
+void read_counters(Bench& bench, int64_t tick, uint32_t sequence) {
+    std::vector<RegisterOperation> reads;
+    for (uint16_t offset = 0x40; offset <= 0x54; offset += 4) reads.push_back(read_operation(uint16_t(0x0300 + offset)));
+    for (uint16_t offset = 0x10; offset <= 0x24; offset += 4) reads.push_back(read_operation(uint16_t(0x0300 + offset)));
+    bench.add_request(tick_us(tick), 0, 2, sequence, reads);
+}
+
+uint32_t reply_result(Bench& bench, size_t reply, int index) {
+    if (reply >= bench.replies.size() || bench.replies[reply].size() < size_t(8 + 2 * index)) return 0xDEADDEAD;
+    return uint32_t(bench.replies[reply][size_t(7 + 2 * index)]);
+}
+
+// Subcarrier output, counters against the model and against the hand count of the case
+void aux_checks(Bench& bench, size_t counter_reply, const std::map<std::string, int>& hand) {
+    Tally& tally = bench.tally;
+    tally.check("aux_matches_reader", bench.aux_mismatch == 0 && bench.aux_compared > 0, "%d of %d samples differ",
+                bench.aux_mismatch, bench.aux_compared);
+    tally.check("aux_every_period", bench.aux_missing_valid == 0, "%d periods without aux_valid", bench.aux_missing_valid);
+    tally.check("aux_at_640", bench.aux_bad_phase == 0, "%d", bench.aux_bad_phase);
+    int empty = 0;
+    int ambiguous = 0;
+    for (const AuxModel& model : bench.aux) {
+        empty += model.empty;
+        ambiguous += model.ambiguous;
+    }
+    tally.check("bench_empty_unambiguous", ambiguous == 0, "%d missing packets inside the disarm window", ambiguous);
+    std::map<std::string, int> model = bench.aux_verdicts;
+    model["empty"] = empty;
+    model["unknown"] = bench.verdicts["unknown"];
+    for (const auto& entry : hand)
+        tally.check("bench_model_" + entry.first, model[entry.first] == entry.second, "model %d, hand count %d",
+                    model[entry.first], entry.second);
+    std::printf("  subcarrier verdicts:");
+    for (auto& entry : model) std::printf(" %s %d", entry.first.c_str(), entry.second);
+    std::printf("; %d samples compared\n", bench.aux_compared);
+    if (counter_reply == 0) return;
+    const char* names[] = {"accepted", "late", "early", "duplicate", "malformed", "empty"};
+    for (int n = 0; n < 6; n++)
+        tally.check(std::string("aux_counter_") + names[n], reply_result(bench, counter_reply, n) == uint32_t(model[names[n]]),
+                    "%u, expected %d", reply_result(bench, counter_reply, n), model[names[n]]);
+    const char* general[] = {"accepted", "late", "early", "duplicate", "malformed", "unknown"};
+    for (int n = 0; n < 6; n++)
+        tally.check(std::string("general_counter_") + general[n],
+                    reply_result(bench, counter_reply, 6 + n) == uint32_t(bench.verdicts[general[n]]), "%u, expected %d",
+                    reply_result(bench, counter_reply, 6 + n), bench.verdicts[general[n]]);
 }
 
 std::vector<Scenario> scenarios() {
@@ -1498,6 +1757,158 @@ std::vector<Scenario> scenarios() {
                     },
                     true});
 
+
+    // Both ports, first copy wins, one missing packet, packets across second boundaries
+    list.push_back({"aux_play",
+                    [](Bench& bench, int64_t& end) {
+                        bench.subcarrier_rules = true;
+                        keepalive(bench, 0, bench.start_tick + 1000, aux_time(26));
+                        for (int p = 6; p <= 24; p++) {
+                            if (p == 14) continue;
+                            int first = p & 1;
+                            bench.add_packet(first, aux_time(p) - lead_ticks(p & 1 ? 4.2 : 4.0),
+                                             aux_words(0, uint32_t(p), aux_time(p), first));
+                            bench.add_packet(1 - first, aux_time(p) - lead_ticks(p & 1 ? 3.1 : 3.0),
+                                             aux_words(0, uint32_t(p), aux_time(p), 1 - first));
+                        }
+                        open_session(bench);
+                        bench.add_request(tick_us(aux_time(14) + 60000), 0, 2, 1, {read_operation(0x0308)});
+                        bench.add_request(tick_us(aux_time(16) + 60000), 0, 2, 2, {read_operation(0x0308)});
+                        read_counters(bench, aux_time(25) + 20000, 3);
+                        end = aux_time(25) + 40000;
+                    },
+                    [](Bench& bench) {
+                        aux_checks(bench, 3, {{"accepted", 18}, {"duplicate", 18}, {"empty", 3}});
+                        bench.tally.check("status_concealing_missing", (reply_result(bench, 1, 0) & 0x10) != 0,
+                                          "STATUS 0x%08x", reply_result(bench, 1, 0));
+                        bench.tally.check("status_playing_good", (reply_result(bench, 2, 0) & 0x10) == 0, "STATUS 0x%08x",
+                                          reply_result(bench, 2, 0));
+                        int straddling = 0;
+                        for (uint32_t p : bench.aux[0].played)
+                            if (aux_time(p) / kTps != (aux_time(p) + 119 * 1280) / kTps) straddling++;
+                        bench.tally.check("bench_straddling_played", straddling >= 3, "%d", straddling);
+                        bench.tally.check("bench_ramp_exercised", bench.aux[0].ramp_periods >= 3 * 47, "%d",
+                                          bench.aux[0].ramp_periods);
+                    },
+                    true});
+
+    // Start at second 3: reader seeded at packet 12 sample 97, packet 12 late by w5, 13 plays from sample 0
+    list.push_back({"aux_seed",
+                    [](Bench& bench, int64_t& end) {
+                        bench.subcarrier_rules = true;
+                        bench.start_tick = 3 * kTps;
+                        keepalive(bench, 1, bench.start_tick + 500, aux_time(24));
+                        bench.add_packet(0, bench.start_tick + 1500, aux_words(1, 12, aux_time(12) + 200000, 0));
+                        aux_stream(bench, 1, 13, 22, 0, 4.0, {}, bench.start_tick + 2000);
+                        end = aux_time(23) - 20000;
+                    },
+                    [](Bench& bench) {
+                        aux_checks(bench, 0, {{"accepted", 10}, {"late", 1}, {"empty", 0}});
+                        bench.tally.check("bench_seed_position", bench.aux[1].played.count(13) && !bench.aux[1].played.count(12),
+                                          "packet 13 %s", bench.aux[1].played.count(13) ? "played" : "not played");
+                    },
+                    false});
+
+    // Every verdict while the reader is in packet 10, counters read back
+    list.push_back({"aux_verdicts",
+                    [](Bench& bench, int64_t& end) {
+                        bench.subcarrier_rules = true;
+                        keepalive(bench, 1, bench.start_tick + 1000, aux_time(21));
+                        aux_stream(bench, 1, 6, 20, 0, 4.0);
+                        for (int p = 11; p <= 13; p++)
+                            bench.add_packet(1, aux_time(p) - lead_ticks(3), aux_words(1, uint32_t(p), aux_time(p), 1));
+                        int64_t t = 1560000;
+                        auto test = [&](uint32_t number, int64_t lead, std::function<void(std::vector<uint32_t>&)> edit,
+                                        bool cut = false) {
+                            auto words = aux_words(1, number, t + 8 + lead, 1);
+                            if (edit) edit(words);
+                            bench.add_packet(1, t, words, cut);
+                            t += 3000;
+                        };
+                        test(13, 1500, nullptr);
+                        test(10, 400000, nullptr);
+                        test(9, 400000, nullptr);
+                        test(10u + 0x80000000u, 400000, nullptr);
+                        test(14, 1100000, nullptr);
+                        test(18, 400000, nullptr);
+                        test(10u + 0x7FFFFFFFu, 400000, nullptr);
+                        test(17, 400000, nullptr);
+                        test(15, 400000, [](std::vector<uint32_t>& w) { w.pop_back(); w[0] -= 1; });
+                        test(15, 400000, [](std::vector<uint32_t>& w) { w[0] += 1; });
+                        test(15, 400000, [](std::vector<uint32_t>& w) { w[4] = uint32_t(kTps) + 5; });
+                        test(15, 400000, nullptr, true);
+                        test(15, 400000, [](std::vector<uint32_t>& w) {
+                            w[0] = (w[0] & 0xF0FFFFFF) | 0x05000000;
+                            w[1] = (w[1] & ~0xFu) | 5;
+                        });
+                        test(15, 400000, [](std::vector<uint32_t>& w) { w[1] ^= 0x100; });
+                        test(15, 400000, [](std::vector<uint32_t>& w) {
+                            w[0] = (w[0] & 0x0FFFFFFF) | 0x70000000;
+                            w[1] = (w[1] & ~0xF0u) | 0x70;
+                        });
+                        test(16, 2600, nullptr);
+                        open_session(bench);
+                        read_counters(bench, aux_time(21) - 30000, 1);
+                        end = aux_time(21) - 10000;
+                    },
+                    [](Bench& bench) {
+                        aux_checks(bench, 1, {{"accepted", 15}, {"late", 4}, {"early", 3}, {"duplicate", 5},
+                                              {"malformed", 4}, {"unknown", 3}, {"empty", 1}});
+                        bench.tally.check("bench_w5_plays_own_slot", bench.aux[1].played.count(17) != 0, "");
+                    },
+                    true});
+
+    // Only the subcarrier flows for a while: the station must go lost and mute it, and count nothing lost
+    list.push_back({"aux_lost",
+                    [](Bench& bench, int64_t& end) {
+                        bench.subcarrier_rules = true;
+                        keepalive(bench, 2, bench.start_tick + 1000, 3000000);
+                        keepalive(bench, 2, 4380000, aux_time(41));
+                        aux_stream(bench, 2, 6, 40, 0, 4.0, {12, 33});
+                        bench.mute_from = 3650000;
+                        bench.mute_to = 4370000;
+                        bench.on_tick = [&bench](int64_t tick) {
+                            if (tick == 3560000) bench.lost_seen[0] = (bench.top->station_lost >> 2) & 1;
+                            if (tick == 4370000) bench.lost_seen[1] = (bench.top->station_lost >> 2) & 1;
+                        };
+                        open_session(bench);
+                        read_counters(bench, aux_time(41) - 40000, 1);
+                        end = aux_time(41) - 20000;
+                    },
+                    [](Bench& bench) {
+                        aux_checks(bench, 1, {{"accepted", 33}, {"empty", 3}});
+                        bench.tally.check("lost_with_only_subcarrier", bench.lost_seen[0] && bench.lost_seen[1], "%d %d",
+                                          bench.lost_seen[0], bench.lost_seen[1]);
+                        bench.tally.check("muted_while_lost", bench.mute_nonzero == 0 && bench.mute_compared > 400,
+                                          "%d of %d samples not zero", bench.mute_nonzero, bench.mute_compared);
+                        bench.tally.check("bench_resumed_after_lost", bench.aux[2].played.count(35) != 0, "");
+                    },
+                    true});
+
+    // No subcarrier on station 3, a stream on station 0 that stops for longer than the stall time
+    list.push_back({"aux_arming",
+                    [](Bench& bench, int64_t& end) {
+                        bench.subcarrier_rules = true;
+                        keepalive(bench, 0, bench.start_tick + 1000, aux_time(31));
+                        keepalive(bench, 3, bench.start_tick + 2000, aux_time(31));
+                        aux_stream(bench, 0, 6, 15, 0, 4.0);
+                        aux_stream(bench, 0, 22, 30, 0, 4.0, {24});
+                        open_session(bench);
+                        bench.add_request(tick_us(aux_time(16) + 60000), 0, 2, 1, {read_operation(0x0308)});
+                        bench.add_request(tick_us(aux_time(19) + 60000), 0, 2, 2, {read_operation(0x0308)});
+                        read_counters(bench, aux_time(31) - 30000, 3);
+                        end = aux_time(31) - 10000;
+                    },
+                    [](Bench& bench) {
+                        aux_checks(bench, 3, {{"accepted", 18}, {"empty", 5}});
+                        uint32_t armed = reply_result(bench, 1, 0);
+                        uint32_t disarmed = reply_result(bench, 2, 0);
+                        bench.tally.check("status_armed_missing", (armed & 0x10) != 0, "STATUS 0x%08x", armed);
+                        bench.tally.check("status_no_stream", (armed & 0x10000000) == 0 && (disarmed & 0x10000000) == 0,
+                                          "STATUS 0x%08x 0x%08x", armed, disarmed);
+                        bench.tally.check("status_disarmed", (disarmed & 0x10) == 0, "STATUS 0x%08x", disarmed);
+                    },
+                    true});
     return list;
 }
 
