@@ -196,4 +196,5 @@ again.
 | Supervision cases in CI | `lost` (4.3 ms quiet) never makes a station lost and `stall-main` does not reach the switch, because the stall time counts real milliseconds and the short second lasts 10.67 ms. The supervision cases cover both since the head (`stall-switch`, `lost-return` and `audio-stall` in CI, `stall-main-30` and `audio-return` in the release list), but CI with them was not timed from a clean clone, and their line may lengthen `test-top` under the load of synthesis (runs/2026-12-23-top-supervision.md) |
 | Upconverter spurs at small-denominator words | Words within the excluded set of the upconverter section reach -94.3 dBc (fs/5). |
 | FM subcarrier growth | The subcarrier of release 1.1 grows each FM unit out of context from 2,993 to 3,499 TRELLIS_COMB (17 %) and from 1,414 to 1,655 flip-flops, with no new multiplier or EBR, against the tenth of growth that the requirements allow. `make synth-fm-check` finds 3,139 LUT sites against 2,860 (2,667 in release 1.0, so 18 % of growth in that synthesis) and passes only because it lists this miss by name; it fails on any other miss and once this one is gone. That figure comes after the subcarrier's cosine, sine and mix moved onto the modulator's rotator, the index seed onto the composite multiplier and the sample capture into the history write (from 3,542). What is left is mainly the 32-bit index count and seed, the clamps at use and the phase assembly. The scheduler output for the subcarrier is not yet wired, so the FM inputs are tied to zero in the image, and the image was not placed and routed with the new RTL (runs/2026-12-23-fm-aux-rtl.md) |
+| Subcarrier counters, cut packet | The independent scheduler bench finds that a subcarrier packet cut short after its header counts in `AUX_ACCEPTED` as well as in `AUX_MALFORMED`, where the judgement order gives it the single verdict malformed; the check is listed as an expected failure (`aux_verdicts.aux_counter_accepted`). The router's type 6 path has no independent case (runs/2026-12-23-spec2-sched-aux.md). |
 | Crest MER at -14 dBc | The target fixed from the whole-sum model is 42 dB. An earlier sweep on a stand-in signal had given 43 dB, which the default threshold misses on the real signal by 0.2 to 0.4 dB. |

@@ -14,7 +14,7 @@ packet format.
 | `make test-spec2-net` | `tests/spec2/net/tb_spec2_net.cpp` on `net_top` (Verilator) | `tests/cases/spec2/net.txt` | under a minute with the build |
 | `make test-spec2-time` | `tests/spec2/time/tb_spec2_time.sv` on the clock, PPS and time units (Verilator with timing) | `tests/cases/spec2/time.txt` | about a minute and a half with the build |
 | `make test-spec2-time-release` | the time bench on its long cases (release only) | `tests/cases/spec2/time_release.txt` | about two minutes after the build |
-| `make test-spec2-sched` | `tests/spec2/sched/tb_spec2_sched.cpp` on `spec2_sched_top` (scheduler, bridge and crossing) | `tests/cases/spec2/sched*.txt` | about two and a half minutes with the build |
+| `make test-spec2-sched` | `tests/spec2/sched/tb_spec2_sched.cpp` on `spec2_sched_top` (scheduler, bridge and crossing), then on three scheduler copies with a planted subcarrier fault | `tests/cases/spec2/sched*.txt` | about four minutes with the four builds, of which the subcarrier cases take 30 s |
 | `make test-spec2-serial` | `tests/spec2/serial/tb_spec2_serial.cpp` on `serial_regs`, then on a copy of the RTL for each row of `tests/cases/spec2/serial_plants.txt` | `tests/cases/spec2/serial.txt` | under a minute with the build, and about two and a half minutes for the six planted copies |
 | `make netlist-net` | the Ethernet bench on the synthesized `net_top` netlist, with the Yosys cell models and `tests/netlist/dp16kd_model.sv` (release only) | `tests/cases/spec2/net.txt` | about three and a half minutes with synthesis and the build |
 
@@ -48,6 +48,17 @@ carrier slots, the RDS order and the bridge's judgement table, built from the
 specification, and compares every audio sample, carrier read, RDS block,
 reply word and register write with it.
 
+The subcarrier cases (`sched_aux.txt`) add a model of the subcarrier slots,
+the judgement by stamp and w5, and the reader with its seed, ramp and arming.
+Every presented I and Q sample is compared with it, and the `AUX_` counters,
+the general counters and `STATUS` bit 4 are read back through the bridge.
+The hand count of each case is checked against the model as well, so that a
+model fault cannot pass unseen. Only these cases apply the subcarrier rules,
+because the `malformed` case predates type 6 and still sends one as its
+unknown type. Three copies of `sched_stream.sv` with a planted subcarrier
+fault are built by sed from the RTL, and the target fails unless each is
+caught (`sched_aux_plant_*.txt`).
+
 A line `xfail CASE.CHECK` marks a check that disagrees with the documents.
 It is reported as `xfail` and not counted, and it is counted as a failure if
 it stops failing, so the list cannot go stale. Every entry has a comment that
@@ -69,6 +80,11 @@ Where the documents leave a point open, the bench takes the reading below.
 | Serial bus pin after the last falling edge of a DAC write | Any driven value, changed at most at that edge (cycle 240) |
 | Command register after a read command | The write data field reads back as written |
 | PHY registers across `rst_sys` | The PHY model keeps them, so a management write cut after cycle 2,540 is seen in the next read |
+| Subcarrier outputs | `aux_valid`, `aux_i` and `aux_q` of `sched_top` are read like the audio outputs, at N mod 1280 = 640, I and Q signed 16 bit |
+| Judgement time of a subcarrier packet | Eight cycles after its descriptor, and the cases keep 400 ticks or more from every limit |
+| Reader flag while lost | The lookup at sample 0 is made while the station is lost, and a packet found complete then plays its remaining samples after the station returns |
+| Arming after the lost state | Leaving the lost state disarms the reader until the next accepted subcarrier packet |
+| Disarm window | No missing packet is looked up between `STALL_TIME` and `STALL_TIME` + 1 ms after the last accepted or duplicate subcarrier packet (bench check `bench_empty_unambiguous`) |
 | DAC and PHY drive delays | 20 ns and 300 ns (worst case) in the `_late` cases, and only the sampling cycle valid in the others |
 
 The serial bench keeps its own model of the three masters' registers, a DAC
