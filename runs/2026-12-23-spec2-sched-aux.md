@@ -28,10 +28,10 @@ allow either outcome.
 
 ## Results
 
-`make test-spec2-sched` at the second commit of this work, with the four
-benches rebuilt, took 124 s of wall time on a lightly loaded machine (107 s
-with one build before). The subcarrier list runs alone in 29 s, beside the
-existing lists, which take longer.
+`make test-spec2-sched` on ae59a48 from a clean checkout took 185 s of wall
+time with its four builds (107 s with one build before the subcarrier cases),
+and 124 s with the four benches rebuilt in the worktree. The subcarrier list
+runs alone in 29 s, side by side with the existing lists, which take longer.
 
 ```
 xfail aux_verdicts.aux_counter_accepted 16, expected 15

@@ -14,7 +14,7 @@ packet format.
 | `make test-spec2-net` | `tests/spec2/net/tb_spec2_net.cpp` on `net_top` (Verilator) | `tests/cases/spec2/net.txt` | under a minute with the build |
 | `make test-spec2-time` | `tests/spec2/time/tb_spec2_time.sv` on the clock, PPS and time units (Verilator with timing) | `tests/cases/spec2/time.txt` | about a minute and a half with the build |
 | `make test-spec2-time-release` | the time bench on its long cases (release only) | `tests/cases/spec2/time_release.txt` | about two minutes after the build |
-| `make test-spec2-sched` | `tests/spec2/sched/tb_spec2_sched.cpp` on `spec2_sched_top` (scheduler, bridge and crossing), then on three scheduler copies with a planted subcarrier fault | `tests/cases/spec2/sched*.txt` | about four minutes with the four builds, of which the subcarrier cases take 30 s |
+| `make test-spec2-sched` | `tests/spec2/sched/tb_spec2_sched.cpp` on `spec2_sched_top` (scheduler, bridge and crossing), then on three scheduler copies with a planted subcarrier fault | `tests/cases/spec2/sched*.txt` | about three minutes with the four builds, of which the subcarrier cases take 30 s |
 | `make test-spec2-serial` | `tests/spec2/serial/tb_spec2_serial.cpp` on `serial_regs`, then on a copy of the RTL for each row of `tests/cases/spec2/serial_plants.txt` | `tests/cases/spec2/serial.txt` | under a minute with the build, and about two and a half minutes for the six planted copies |
 | `make netlist-net` | the Ethernet bench on the synthesized `net_top` netlist, with the Yosys cell models and `tests/netlist/dp16kd_model.sv` (release only) | `tests/cases/spec2/net.txt` | about three and a half minutes with synthesis and the build |
 
