@@ -155,6 +155,7 @@ void Exciter::start(uint32_t start_seconds) {
         upc_[station]->reset();
         pending_[station].clear();
         fm_audio_[station].clear();
+        fm_aux_[station].clear();
 
         // Clear the tracker and start the line at the first period it writes
         AudioPath& path = audio_[station];
@@ -250,6 +251,10 @@ std::array<UpcPair, kStations> Exciter::tick() {
         }
     }
 
+    // Subcarrier samples go straight from the scheduler to the FM unit
+    for (int station = 0; station < kStations; station++)
+        if (feed.aux_valid >> station & 1) fm_aux_[station].push_back({n, feed.aux_i[station], feed.aux_q[station]});
+
     // Combine slot m - 1 at the slot boundary and present it at phase 56
     if (phase == 0 && n > start) {
         for (int station = 0; station < kStations; station++) {
@@ -289,6 +294,11 @@ std::array<UpcPair, kStations> Exciter::tick() {
             while (!audio.empty() && audio.front().tick < m * kTicksPerBaseband) {
                 fm.audio(audio.front().left, audio.front().right);
                 audio.pop_front();
+            }
+            auto& aux = fm_aux_[station];
+            while (!aux.empty() && aux.front().tick < m * kTicksPerBaseband) {
+                fm.aux(aux.front().left, aux.front().right);
+                aux.pop_front();
             }
             carrier_[station] = fm.step();
         }

@@ -68,6 +68,11 @@ TickFeed SchedFeed::tick(int64_t n, uint8_t rds_ready, uint8_t pull_request) {
     feed.rds_valid = out.rds_valid;
     feed.rds_block = out.rds_block;
     feed.station_lost = out.station_lost;
+    feed.aux_valid = out.aux_valid;
+    for (int s = 0; s < kSchedStations; s++) {
+        feed.aux_i[s] = out.aux_i[s];
+        feed.aux_q[s] = out.aux_q[s];
+    }
     return feed;
 }
 

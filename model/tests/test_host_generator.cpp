@@ -198,9 +198,9 @@ static void test_subcarrier() {
     for (int station = 0; station < 4; station++)
         for (int64_t b = 0; b < 48000; b++) {
             const SubcarrierSample x = generator.subcarrier_sample(station, b + 1234567);
-            if (double(x.i) * x.i + double(x.q) * x.q > 32768.0 * 32768.0) bounded = false;
+            if (double(x.i) * x.i + double(x.q) * x.q > 0.99 * 0.99 * 32768.0 * 32768.0) bounded = false;
         }
-    check(bounded, "sample magnitude at most 1.0");
+    check(bounded, "sample magnitude at most 0.99");
     bool in_band = true;
     for (int station = 0; station < 4; station++) {
         const int size = 4800;

@@ -493,7 +493,6 @@ module sched_stream
     assign carrier_symbol      = w5;
     assign carrier_half        = w0[16];
     assign aux_packet          = w5;
-    assign ms_strobe           = ms_tick;
 
     always_ff @(posedge clk) begin
         if (!rst && state == DECIDE && was_known && was_formed && !was_late && !was_early && is_rds && !was_old)
@@ -508,6 +507,8 @@ module sched_stream
     // Silence timers of both ports and of the audio
     logic [15:0] ms_count;
     logic        ms_tick;
+
+    assign ms_strobe = ms_tick;
     logic [STATIONS-1:0][1:0][4:0] age;
     logic [STATIONS-1:0][1:0]      silent;
     logic [STATIONS-1:0][4:0]      audio_age;
