@@ -732,9 +732,11 @@ subcarrier.
      - The router accepts type 6 and routes it with the stream types, and
        the scheduler's unknown rule becomes "type not 1, 2, 3 or 6". The
        router is one of the units that the change touches.
-     - Network bench case with type-6 packets accepted and malformed, and
-       the top-level subcarrier cases from both ports (open until their
-       runs are recorded).
+     - Case ``subcarrier`` of ``make test-net`` (17 type-6 packets a port
+       routed, a bad length field, a partial word and type 7 dropped), which
+       fails on the release 1.0 router with ``DROP_PAYLOAD`` 20 of 3, and
+       scheduler case ``aux_ports``. The top-level subcarrier cases from
+       both ports are open.
    * - A2
      - The audio of one station stops for 0.5 s while its carriers keep
        arriving. Carrier packets count as port activity, so the station is
@@ -778,8 +780,10 @@ subcarrier.
      - Medium
      - w5 carries p mod 2^32, the slot comes from w5 and the lead from the
        stamp, and the reader's packet index is seeded at the start from N.
-     - Scheduler unit cases with packets that straddle the short second and
-       a restart at another second (open until their runs are recorded).
+     - Scheduler cases ``aux_ports`` (packets across four short seconds),
+       ``aux_restart`` (start again at second 3) and ``aux_far`` (a start at
+       second 4,000,000,000, where w5 wraps), each checking every sample
+       against its grid place. The real-second case is open.
    * - A5
      - The first text of the subcarrier specification left out the audio
        anchor rule of row A2, so an audio outage above 40 ms with the
@@ -838,7 +842,9 @@ subcarrier.
      - The reader is armed by an accepted subcarrier packet and disarmed
        after the stall time without one. Arming gates only the count and
        the status bit.
-     - Scheduler unit cases (open until their runs are recorded).
+     - Scheduler cases ``aux_verdicts`` and ``aux_lost``, which compare
+       ``STATUS`` bit 4 with the model in every cycle and expect the
+       ``AUX_EMPTY`` count.
    * - A12
      - The host traffic counted the 20-byte host-link header twice, giving
        4.82 % of a port instead of 4.79 %.
@@ -852,8 +858,9 @@ subcarrier.
      - Low
      - A packet is late unless w5 is 1 to 7 packets ahead of the reader, and
        early if it is 8 or more ahead.
-     - ``make model`` (planted rule without the w5 window caught) and the
-       scheduler unit cases (open until their runs are recorded).
+     - ``make model`` (planted rule without the w5 window caught) and case
+       ``aux_verdicts`` of ``make test-sched``, which fails on a copy of the
+       RTL that takes a packet with w5 equal to the reader's packet.
    * - A14
      - The port model found that the reader's record of the packet in play
        survived entering the lost state, so after a short lost state the

@@ -45,6 +45,15 @@ base, and ``MS_TICKS`` to 61,440 in the image.
      - out
      - signed ticks between the start of the packet being played and the
        strobe that began it
+   * - ``aux_valid``
+     - 4
+     - out
+     - one bit per station, high in the same cycle as ``audio_valid``
+   * - ``aux_i``, ``aux_q``
+     - 4 x 16
+     - out
+     - subcarrier I and Q, Q1.15, indexed [station], held from one
+       ``aux_valid`` to the next
    * - ``pull_request``
      - 4
      - in
@@ -118,6 +127,17 @@ packet back plays from its own presentation time, however long the gap. The samp
 sample repeated or skipped at a packet boundary when the studio clock drifts
 by half a sample. Use these outputs to drive the FM composite while no rate
 tracker is fitted. With a rate tracker, connect its pull port instead.
+
+Subcarrier
+~~~~~~~~~~
+
+``aux_valid`` rises with ``audio_valid``, and the sample of audio period a is
+grid sample a + 1 of the station's 48 kHz grid, that is, the sample whose
+stamp is 1,280 (a + 1) ticks. A station without a subcarrier stream, a lost
+station and a missing packet give zero after a ramp of 48 samples, and a
+returning packet ramps up over 48 samples. Send each packet with w5 one to
+seven packets ahead of the packet being played, which a lead of 2 ms to 8 ms
+keeps, and with a lead from its stamp between 2,048 and 1,024,000 ticks.
 
 Pull port
 ~~~~~~~~~
@@ -206,7 +226,8 @@ with ``bbr_err``.
      - 0x01010101
      - byte s for station s: [0] lost, [1] active port (1 backup), [2]
        reader running (low before the first audio packet, while lost and
-       after an audio stall), [3] concealing
+       after an audio stall), [3] concealing, [4] subcarrier reader armed
+       and its packet missing
    * - 0x10
      - ``ACCEPTED``
      - RO
@@ -226,7 +247,7 @@ with ``bbr_err``.
      - ``DUPLICATE``
      - RO
      - 0
-     - copies of a slot, half or RDS packet already taken
+     - copies of an audio slot, carrier half or RDS packet already taken
    * - 0x20
      - ``MALFORMED``
      - RO
@@ -242,3 +263,34 @@ with ``bbr_err``.
      - RO
      - 0
      - RDS blocks that found the FM FIFO full
+   * - 0x40
+     - ``AUX_ACCEPTED``
+     - RO
+     - 0
+     - subcarrier packets accepted
+   * - 0x44
+     - ``AUX_LATE``
+     - RO
+     - 0
+     - subcarrier packets dropped as late
+   * - 0x48
+     - ``AUX_EARLY``
+     - RO
+     - 0
+     - subcarrier packets dropped as early
+   * - 0x4C
+     - ``AUX_DUPLICATE``
+     - RO
+     - 0
+     - copies of a subcarrier packet already taken
+   * - 0x50
+     - ``AUX_MALFORMED``
+     - RO
+     - 0
+     - subcarrier packets with a bad length or end
+   * - 0x54
+     - ``AUX_EMPTY``
+     - RO
+     - 0
+     - subcarrier packets not complete at their deadline while the station
+       was not lost and its reader armed

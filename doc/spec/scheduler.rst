@@ -3,10 +3,11 @@ Stream scheduler
 
 The stream scheduler runs on ``clk_bb``. It reads the word stream of both
 Ethernet ports from the stream FIFO, judges each packet against its stream
-and station time, and writes audio, carriers and RDS blocks into per-station
-buffers. Four audio readers deliver one stereo sample per station and audio
-period to the FM composite, and the sideband generator reads the carrier
-buffers directly. The cycle model ``narval::SchedModel`` is bit-exact with
+and station time, and writes audio, carriers, RDS blocks and the auxiliary
+subcarrier into per-station buffers. Four audio readers deliver one stereo
+sample per station and audio period to the FM composite, the subcarrier
+reader delivers one complex sample per station with it, and the sideband
+generator reads the carrier buffers directly. The cycle model ``narval::SchedModel`` is bit-exact with
 the RTL, cycle by cycle, and the unit testbench compares every output in
 every cycle. The redundancy and replay rules that the design follows are in
 the section on port redundancy.
@@ -14,27 +15,32 @@ the section on port redundancy.
 Packet judgement
 ~~~~~~~~~~~~~~~~
 
-The scheduler takes the descriptor, the five header words and, for RDS and
-carriers, the first one or two payload words. It then holds ``stream_ready``
-low while it judges the packet, for 2 cycles on RDS, 3 on carriers and up to
-22 on audio, and applies the first rule that fits.
+The scheduler takes the descriptor, the five header words and, for RDS,
+subcarrier and carrier packets, the first one or two payload words. It then
+holds ``stream_ready`` low while it judges the packet, for 2 cycles on RDS, 3
+on carriers and subcarrier packets and up to 22 on audio, and applies the
+first rule that fits.
 
 .. list-table:: Judgement order
    :header-rows: 1
 
    * - Rule
      - Verdict
-   * - type not 1 to 3, station above 3, or w1 not equal to
+   * - type not 1, 2, 3 or 6, station above 3, or w1 not equal to
        {``SITE_ID``, type, station}
      - unknown
    * - length field not equal to the descriptor count, ticks field at or
        beyond ``TICKS_PER_SECOND``, or a size rule of the type broken
      - malformed
-   * - lead below the late limit, or the time base not running
+   * - lead below the late limit, or the time base not running, or for a
+       subcarrier packet the reader not yet seeded or w5 not ahead of the
+       reader's packet q ((w5 - q) mod 2^32 equal to 0 or at 2^31 or above)
      - late
-   * - lead above the reach
+   * - lead above the reach, or for a subcarrier packet (w5 - q) mod 2^32
+       from 8 to 2^31 - 1
      - early
-   * - the slot, the half or the RDS sequence number already taken
+   * - the slot, the half, the RDS sequence number or the subcarrier slot
+       w5 mod 8 with packet w5 (complete or being written) already taken
      - duplicate
    * - anything else
      - accepted
@@ -62,6 +68,10 @@ so such a packet is always late or early.
      - 0
      - 1,024,000 ticks
      - 1 to 64 blocks, length 6 plus count
+   * - subcarrier
+     - 2,048 ticks
+     - 1,024,000 ticks (6.67 packets)
+     - length 126
 
 The audio reach leaves a third of a packet for drift before a packet could
 reach the slot being read. The carrier late limit lies 4,378 ticks before the
@@ -72,7 +82,18 @@ generator requires.
 
 A packet that is cut short by a new descriptor, or whose ``last`` flag does
 not arrive with the word that the descriptor count names, is counted as
-malformed. A claim that it made on a slot is released.
+malformed. A claim that it made on a slot is released. An accepted packet
+that is cut is therefore counted twice, as accepted and as malformed. A
+packet cut before its header is complete was never judged, so it counts in
+``MALFORMED`` whatever its type. Subcarrier packets count only in the
+subcarrier counters, except that a packet that fails the unknown rule counts
+in ``UNKNOWN``.
+
+For a subcarrier packet the lead comes from the stamp and the slot from w5,
+and both windows must hold. Here q is the packet of the reader's grid
+position in the cycle of the judgement, the same for all four stations (see
+below). With w5 at least one packet ahead of q and at most seven, a packet
+can never land in the slot being read, whatever its stamp says.
 
 Audio placement
 ~~~~~~~~~~~~~~~
@@ -172,6 +193,53 @@ is offered to the FM unit for one cycle, the cycle after its word arrives. A
 block that finds ``rds_write_ready`` low in that cycle is dropped and counted,
 because the stream must not stall on one station's FIFO.
 
+Subcarrier buffer and reader
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each station has 1,024 words of 32 bits in two EBR, used as eight slots of
+128 words. Sample k of packet p goes to word 128 (p mod 8) + k, I in bits
+[31:16] and Q in bits [15:0] as on the wire. The slot table keeps the full
+32-bit packet number, a state (empty, writing, complete) and an epoch per
+slot, in two copies of distributed RAM, one for the writer and one for the
+reader. It is cleared like the audio table (epochs and a scrub after the
+reset). The first copy of a packet claims its slot and a copy that finds the
+slot holding the same number, complete or being written, is a duplicate.
+
+The reader keeps one grid position (packet q and sample k) for all four
+stations, because every station takes exactly one sample per audio period
+and none waits or skips. At ``time_start`` the position is seeded from the
+start second S0 as b0 = S0 x G + 1 with G = ``TICKS_PER_SECOND`` / 1,280,
+split into q = floor(b0 / 120) mod 2^32 and k = b0 mod 120. The seed is formed
+one bit of S0 per cycle from the most significant end, with G = 120 A + B, so
+it takes 32 cycles and one more for the + 1, and no multiplier or wide
+divider. A subcarrier packet judged in the cycle of ``time_start`` or in the
+33 cycles after it is late.
+
+At N mod 1280 = 256 the reader visits the stations in turn, 38 cycles each
+(station s from 257 + 38 s). For each station it does the following.
+
+1. At k = 0 it looks up slot q mod 8. The packet is good when the slot holds
+   packet q and is complete. A packet that is not good while the station is
+   not lost and the reader is armed is counted in ``AUX_EMPTY``.
+2. If the packet is good and the station is not lost, it reads sample k and
+   keeps it as the last good sample, and raises g by one up to 48. Otherwise
+   it lowers g by one down to 0.
+3. I and Q of the last good sample each become floor(x G(g) / 2^16), with the
+   ramp gain of the audio, by shift and add over 17 cycles each.
+
+After station 3 the position moves on to sample k + 1, or to sample 0 of
+packet q + 1 after sample 119, in the cycle with N mod 1280 = 408, so a
+packet judged from N mod 1280 = 409 on sees the new q. The results of every
+station are presented together at N mod 1280 = 640 on ``aux_valid``, with the
+audio. Grid sample b = a + 1 is presented in audio period a.
+
+The reader of a station is armed by a subcarrier packet accepted while the
+station is not lost, and disarmed when no subcarrier packet has been accepted
+or taken as a duplicate for longer than ``STALL_TIME``, counted in whole
+milliseconds like the silence of a port, when the station enters the lost
+state, and while the time base is stopped. Arming gates only ``AUX_EMPTY``
+and ``STATUS`` bit 4 (armed and the packet in play not good).
+
 Stall time and lost state
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -187,6 +255,15 @@ ramps to zero from the last sample and every carrier read misses.
 air. The station leaves the lost state with the next accepted or duplicate
 packet. Because a count resolves whole milliseconds, the lost state starts
 between ``STALL_TIME`` and ``STALL_TIME`` + 1 ms after the last packet.
+
+Subcarrier packets are no port activity, so they neither keep a station out
+of the lost state nor end it. Entering the lost state also clears the
+subcarrier slots of the station (its epoch steps), the reader's good flag of
+the packet in play and its arming. While the station is lost the reader
+reads nothing and ramps down, and ``AUX_EMPTY`` does not count. Subcarrier
+packets are still judged and stored, so the subcarrier plays again from the
+first good packet after the return, in mid-packet too when that packet was
+found complete at its first sample.
 
 After ``rst_bb``, and while ``time_running`` is low, every station is lost and
 every packet is late. A station leaves the lost state with its first accepted
@@ -248,9 +325,9 @@ Resets
 ~~~~~~
 
 ``rst_bb`` clears every table, reader and counter. ``STALL_TIME`` and
-``SITE_ID`` keep their last write (configuration mirror section). The audio slot table sits in distributed RAM
-without a reset, so it is cleared one entry a cycle in the 32 cycles after the
-reset ends. Its epochs restart at zero, and without the clearing a slot
+``SITE_ID`` keep their last write (configuration mirror section). The audio
+and subcarrier slot tables sit in distributed RAM without a reset, so each is
+cleared one entry a cycle in the 32 cycles after the reset ends. Its epochs restart at zero, and without the clearing a slot
 written before the reset would look current again whenever the epoch count
 of the new start equals the old one. A new packet that meets its own packet
 number in such a slot is taken for a duplicate, and if it is the first packet
@@ -264,7 +341,7 @@ starts again with a descriptor.
 Resources and timing
 ~~~~~~~~~~~~~~~~~~~~
 
-.. list-table:: Synthesis and out-of-context timing, worst of seeds 1 to 3 (``runs/2026-12-21-sched-ooc.md``, bridge from ``runs/2026-12-22-sys-tx-pipelining.md`` at ed71983)
+.. list-table:: Synthesis and out-of-context timing, worst of seeds 1 to 3 (``sched_top`` from ``runs/2026-12-23-sched-subcarrier-ooc.md``, bridge from ``runs/2026-12-22-sys-tx-pipelining.md`` at ed71983)
    :header-rows: 1
 
    * - Top
@@ -273,10 +350,10 @@ Resources and timing
      - Clock target
      - Reached
    * - ``sched_top``
-     - 2,906
-     - 28
+     - 3,889
+     - 36
      - 82 MHz
-     - 84.6 MHz
+     - 93.5 MHz
    * - ``regbridge``
      - 880
      - 1
@@ -288,10 +365,16 @@ Resources and timing
      - 133 MHz
      - 258.5 MHz (``clk_sys``), 314.5 MHz (``clk_bb``)
 
-LUT counts include distributed RAM at two LUTs per 16 x 4 block. The budget of
-the scheduler and bridge is 3,500 LUT and 36 EBR (8 plus the 28 of the
-buffers). The EBR fit. The LUT total of 3,854 is 10 % over the budget, which
-stands as a known issue.
+LUT counts include distributed RAM at two LUTs per 16 x 4 block, and no
+multiplier is used. Release 1.0 measured with the same commands gives
+``sched_top`` 2,961 LUT, 28 EBR and 93.4 MHz. The subcarrier adds 928 LUT
+(31 %) and 8 EBR. Of the LUTs, 815 are in ``sched_aux``, mostly the reader's
+sample multiplexers, results and ramp table, the two 32-bit number compares
+and the seed, and the rest in the judgement and the counter multiplexer. The
+budget of the scheduler and bridge is 3,500 LUT and 36 EBR in release 1.0,
+and the subcarrier plan adds 8 EBR. The EBR fit (37 of 44). The LUT total of
+4,837 is 38 % over the budget, and the growth is over the tenth that the
+requirements allow for a unit. Both stand as known issues.
 
 The bridge takes its number compares in every cycle while the header
 arrives, picks the rule in COMPARE and applies it in JUDGE, and copies the

@@ -195,5 +195,6 @@ again.
 | Coverage run of the release | `drift-release-plus` and `drift-release-minus` are left out of coverage by name, since they would take about 5.6 h each instrumented. Two ranges of the list are not fully explained: the short-preamble, fragment and discard states of `net_rx_mac`, which the network bench may reach, and the tracker's acquisition with the error above or inside its window (runs/2026-12-23-coverage-9b14ccb.md) |
 | Supervision cases in CI | `lost` (4.3 ms quiet) never makes a station lost and `stall-main` does not reach the switch, because the stall time counts real milliseconds and the short second lasts 10.67 ms. The supervision cases cover both since the head (`stall-switch`, `lost-return` and `audio-stall` in CI, `stall-main-30` and `audio-return` in the release list), but CI with them was not timed from a clean clone, and their line may lengthen `test-top` under the load of synthesis (runs/2026-12-23-top-supervision.md) |
 | Upconverter spurs at small-denominator words | Words within the excluded set of the upconverter section reach -94.3 dBc (fs/5). |
-| FM subcarrier growth | The subcarrier of release 1.1 grows each FM unit out of context from 2,993 to 3,926 TRELLIS_COMB (31 %) and from 1,414 to 1,858 flip-flops, with no new multiplier or EBR, against the tenth of growth that the requirements allow; `make synth-fm-check` fails at 3,542 LUT sites against 2,600. Two reductions were not tried: sharing the rotator of the modulator and forming the seed of the composite index on the composite multiplier. The scheduler output for the subcarrier is not yet wired, so the FM inputs are tied to zero in the image, and the image was not placed and routed with the new RTL (runs/2026-12-23-fm-aux-rtl.md) |
+| FM subcarrier growth | The subcarrier of release 1.1 grows each FM unit out of context from 2,993 to 3,926 TRELLIS_COMB (31 %) and from 1,414 to 1,858 flip-flops, with no new multiplier or EBR, against the tenth of growth that the requirements allow; `make synth-fm-check` fails at 3,542 LUT sites against 2,600. Two reductions were not tried: sharing the rotator of the modulator and forming the seed of the composite index on the composite multiplier. The image was not placed and routed with the new RTL (runs/2026-12-23-fm-aux-rtl.md) |
+| Scheduler subcarrier growth and wiring | The subcarrier grows `sched_top` out of context from 2,961 to 3,889 LUT (31 %, the plan said about 300) and from 28 to 36 EBR, with no multiplier; 815 of the LUTs are in `sched_aux`, mostly the reader. The scheduler and bridge take 4,837 LUT against 3,500. No reduction was tried. `clk_bb` reaches 93.5 to 96.5 MHz (aim 82). `net_core` with the type-6 router misses 133 MHz on seed 1 at 131.18 MHz on a transmit-framer path and passes seeds 2 and 3. The scheduler drives the FM subcarrier inputs in `exciter_top`, and the chain model feeds them to the FM model in the same way, but no top-level case sends subcarrier packets yet; `start-phases-2` passes with the wiring (runs/2026-12-23-sched-subcarrier-ooc.md) |
 | Crest MER at -14 dBc | The target fixed from the whole-sum model is 42 dB. An earlier sweep on a stand-in signal had given 43 dB, which the default threshold misses on the real signal by 0.2 to 0.4 dB. |
