@@ -197,4 +197,6 @@ again.
 | Upconverter spurs at small-denominator words | Words within the excluded set of the upconverter section reach -94.3 dBc (fs/5). |
 | FM subcarrier growth | The subcarrier of release 1.1 grows each FM unit out of context from 2,993 to 3,499 TRELLIS_COMB (17 %) and from 1,414 to 1,655 flip-flops, with no new multiplier or EBR, against the tenth of growth that the requirements allow. `make synth-fm-check` finds 3,139 LUT sites against 2,860 (2,667 in release 1.0, so 18 % of growth in that synthesis) and passes only because it lists this miss by name; it fails on any other miss and once this one is gone. That figure comes after the subcarrier's cosine, sine and mix moved onto the modulator's rotator, the index seed onto the composite multiplier and the sample capture into the history write (from 3,542). What is left is mainly the 32-bit index count and seed, the clamps at use and the phase assembly. The scheduler output for the subcarrier is not yet wired, so the FM inputs are tied to zero in the image, and the image was not placed and routed with the new RTL (runs/2026-12-23-fm-aux-rtl.md) |
 | Subcarrier counters, cut packet | The independent scheduler bench finds that a subcarrier packet cut short after its header counts in `AUX_ACCEPTED` as well as in `AUX_MALFORMED`, where the judgement order gives it the single verdict malformed; the check is listed as an expected failure (`aux_verdicts.aux_counter_accepted`). The router's type 6 path has no independent case (runs/2026-12-23-spec2-sched-aux.md). |
+| FM subcarrier growth | The subcarrier of release 1.1 grows each FM unit out of context from 2,993 to 3,926 TRELLIS_COMB (31 %) and from 1,414 to 1,858 flip-flops, with no new multiplier or EBR, against the tenth of growth that the requirements allow; `make synth-fm-check` fails at 3,542 LUT sites against 2,600. Two reductions were not tried: sharing the rotator of the modulator and forming the seed of the composite index on the composite multiplier. The image was not placed and routed with the new RTL (runs/2026-12-23-fm-aux-rtl.md) |
+| Scheduler subcarrier growth and wiring | The subcarrier grows `sched_top` out of context from 2,961 to 3,889 LUT (31 %, the plan said about 300) and from 28 to 36 EBR, with no multiplier; 815 of the LUTs are in `sched_aux`, mostly the reader. The scheduler and bridge take 4,837 LUT against 3,500. No reduction was tried. `clk_bb` reaches 93.5 to 96.5 MHz (aim 82). `net_core` with the type-6 router misses 133 MHz on seed 1 at 131.18 MHz on a transmit-framer path and passes seeds 2 and 3. The scheduler drives the FM subcarrier inputs in `exciter_top`, and the chain model feeds them to the FM model in the same way, but no top-level case sends subcarrier packets yet; `start-phases-2` passes with the wiring (runs/2026-12-23-sched-subcarrier-ooc.md) |
 | Crest MER at -14 dBc | The target fixed from the whole-sum model is 42 dB. An earlier sweep on a stand-in signal had given 43 dB, which the default threshold misses on the real signal by 0.2 to 0.4 dB. |
