@@ -30,7 +30,8 @@ TB_RTL_SOURCES  := $(TB_RTL_PACKAGES) $(filter-out $(TB_RTL_PACKAGES),$(sort $(s
 TB_RTL_INCLUDES := $(sort $(shell find rtl sim -name '*.vh' -o -name '*.svh'))
 TB_SIM_MODELS   := $(sort $(wildcard sim/ecp5/*.sv sim/ecp5/*.v)) sim/sram/sram_model.sv \
                    sim/serial/dac_serial_model.sv sim/serial/phy_mdio_model.sv
-TB_EXCITER_SOURCES := $(TB_HARNESS) tests/top/tb_exciter.sv tests/top/rgmii_sink.sv tests/top/exciter_cases.cpp
+TB_EXCITER_SOURCES := $(TB_HARNESS) tests/top/tb_exciter.sv tests/top/rgmii_sink.sv tests/top/exciter_cases.cpp \
+                      tests/top/aux_measure.cpp tests/top/aux_measure.h
 TB_EXCITER_FLAGS := --timescale 1ns/1ps -GTICKS_PER_SECOND=$(TPS_SHORT) \
                     $(addprefix -I,$(sort $(dir $(TB_RTL_INCLUDES) $(TB_SIM_MODELS)))) $(wildcard sim/ecp5/*.vlt sim/sram/*.vlt)
 
@@ -64,6 +65,19 @@ test-top: $(TB_BUILD)/selfcheck/Vtb $(TB_BUILD)/exciter/Vtb
 # The exciter cases set the length of CI with synthesis, so test-top goes
 # first and make starts it before the short stages
 CI_TARGETS := test-top $(CI_TARGETS)
+
+# Subcarrier measurement on synthetic records, each planted line caught
+AUX_MEASURE_SOURCES := tests/top/aux_measure.cpp tests/top/aux_measure.h tests/top/test_aux_measure.cpp
+
+$(TB_BUILD)/aux/test_aux_measure: $(call stamp,tb-aux-measure,$(AUX_MEASURE_SOURCES) mk/area-tb.mk)
+	@mkdir -p $(@D)
+	$(MODEL_CXX) $(MODEL_CXXFLAGS) $(filter %.cpp,$(AUX_MEASURE_SOURCES)) -o $@
+
+.PHONY: test-aux-measure
+test-aux-measure: $(TB_BUILD)/aux/test_aux_measure
+	$<
+
+CI_TARGETS += test-aux-measure
 
 # Cases that take too long for CI
 .PHONY: test-top-release
