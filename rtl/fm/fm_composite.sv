@@ -1,7 +1,9 @@
 // Stereo and RDS composite
 `default_nettype none
 
-module fm_composite (
+module fm_composite #(
+    parameter longint COMPOSITE_PER_SECOND = 240000
+) (
     input  wire logic               clk,
     input  wire logic               rst,
 
@@ -21,6 +23,16 @@ module fm_composite (
     input  wire logic signed [17:0] audio_left,
     input  wire logic signed [17:0] audio_right,
 
+    // subcarrier baseband and its oscillator
+    input  wire logic               aux_valid,
+    input  wire logic signed [15:0] aux_i,
+    input  wire logic signed [15:0] aux_q,
+    input  wire logic [31:0]        start_seconds,
+    output      logic [19:0]        aux_phase,
+    output      logic signed [17:0] aux_in_phase,
+    output      logic signed [17:0] aux_quadrature,
+    input  wire logic signed [17:0] aux_mixed,
+
     // RDS symbols
     input  wire logic [7:0]         rds_point,
     input  wire logic [3:0]         symbol_sent,
@@ -32,6 +44,8 @@ module fm_composite (
     input  wire logic [15:0]        deviation,
     input  wire logic [15:0]        pilot_level,
     input  wire logic [15:0]        rds_level,
+    input  wire logic [15:0]        aux_level,
+    input  wire logic [31:0]        aux_freq,
 
     // coefficient ROM port
     output      logic [9:0]         coef_address,
@@ -80,13 +94,39 @@ module fm_composite (
         end
     end
 
+    // Subcarrier capture, with the rule of the audio
+    logic               aux_present;
+    logic signed [15:0] latched_aux_i;
+    logic signed [15:0] latched_aux_q;
+
+    always_ff @(posedge clk or posedge rst) begin
+        if (rst) begin
+            aux_present <= 1'b0;
+        end else if (clear || (slot_begin && period_start)) begin
+            aux_present <= aux_valid;
+        end else if (active && aux_valid) begin
+            aux_present <= 1'b1;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if ((clear || active) && aux_valid) begin
+            latched_aux_i <= aux_i;
+            latched_aux_q <= aux_q;
+        end
+    end
+
     // Register shadow
     logic [1:0]  emphasis_select;
     logic        mono_slot;
     logic [15:0] deviation_slot;
     logic [15:0] pilot_slot;
     logic [15:0] rds_slot;
+    logic [15:0] aux_level_slot;
+    logic [31:0] aux_freq_slot;
 
+    // Clamp the subcarrier fields again here, since a reset that meets a
+    // write can leave a torn register value
     always_ff @(posedge clk) begin
         if (clear || slot_begin) begin
             emphasis_select <= (preemphasis == 2'd3) ? 2'd2 : preemphasis;
@@ -94,6 +134,13 @@ module fm_composite (
             deviation_slot  <= deviation;
             pilot_slot      <= pilot_level;
             rds_slot        <= rds_level;
+            aux_level_slot  <= (aux_level > 16'h1000) ? 16'h1000 : aux_level;
+            if (aux_freq < 32'h40000000)
+                aux_freq_slot <= 32'h40000000;
+            else if (aux_freq > 32'h6AAAAAAA)
+                aux_freq_slot <= 32'h6AAAAAAA;
+            else
+                aux_freq_slot <= aux_freq;
         end
     end
 
@@ -108,6 +155,8 @@ module fm_composite (
     logic [1:0] op_term;
     logic       op_first;
     logic       op_live;
+    logic       op_aux;
+    logic       aux_ops;
     logic [6:0] interp_step;
     logic [5:0] tap;
     logic [7:0] emphasis_step;
@@ -115,9 +164,11 @@ module fm_composite (
     logic [5:0] history_write;
     logic [5:0] history_fill;
 
-    assign interp_step   = 7'(tick - 8'd80);
+    // Subcarrier taps run from tick 12, audio taps from tick 108
+    assign aux_ops       = tick < 8'd108;
+    assign interp_step   = aux_ops ? 7'(tick - 8'd12) : 7'(tick - 8'd108);
     assign tap           = interp_step[6:1];
-    assign emphasis_step = tick - 8'd56;
+    assign emphasis_step = tick - 8'd1;
     assign emphasis_term = (emphasis_step >= 8'd3) ? 2'(emphasis_step - 8'd3) : emphasis_step[1:0];
 
     logic [9:0] rds_base;
@@ -136,35 +187,38 @@ module fm_composite (
         op_term      = 2'd0;
         op_first     = 1'b0;
         op_live      = 1'b1;
+        op_aux       = 1'b0;
         coef_address = '0;
-        if (active && period_start && tick >= 8'd56 && tick <= 8'd61) begin
+        if (active && period_start && tick >= 8'd1 && tick <= 8'd6) begin
             op_kind      = (emphasis_step < 8'd3) ? OP_LEFT : OP_RIGHT;
             op_term      = emphasis_term;
             op_first     = emphasis_term == 2'd0;
             coef_address = 10'd240 + {7'd0, emphasis_select, 1'b0} + 10'(emphasis_select) + 10'(emphasis_term);
-        end else if (active && tick >= 8'd80 && tick <= 8'd175) begin
+        end else if (active && tick >= 8'd12 && tick <= 8'd203) begin
             op_kind      = interp_step[0] ? OP_DIFF : OP_SUM;
             op_first     = tap == 6'd0;
             op_live      = tap < history_fill;
+            op_aux       = aux_ops;
             coef_address = {2'd0, tap, 2'b00} + 10'(tap) + 10'(period_slot);
-        end else if (tick >= 8'd184 && tick <= 8'd187) begin
+        end else if (tick >= 8'd204 && tick <= 8'd207) begin
             coef_address = rds_base + 10'(rds_point);
         end
     end
 
-    // Audio history
+    // Audio history in the lower half, subcarrier history in the upper half
     logic               history_we;
+    logic               history_aux_write;
     logic [35:0]        history_wdata;
     logic [35:0]        history_rdata;
 
-    sdp_ram #(.WIDTH(36), .DEPTH_LOG2(6)) history (
+    sdp_ram #(.WIDTH(36), .DEPTH_LOG2(7)) history (
         .wclk  (clk),
         .we    (history_we),
-        .waddr (history_write),
+        .waddr ({history_aux_write, clear ? 6'd0 : history_write}),
         .wdata (history_wdata),
         .rclk  (clk),
         .re    (1'b1),
-        .raddr (history_write - 6'd1 - tap),
+        .raddr ({op_aux, 6'(history_write - 6'd1 - tap)}),
         .rdata (history_rdata)
     );
 
@@ -264,19 +318,24 @@ module fm_composite (
             output_left  <= '0;
             output_right <= '0;
         end else if (active && period_start) begin
-            if (tick == 8'd62) begin
+            if (tick == 8'd7) begin
                 output_left <= filtered;
                 input_left  <= current_left;
             end
-            if (tick == 8'd65) begin
+            if (tick == 8'd10) begin
                 output_right <= filtered;
                 input_right  <= current_right;
             end
         end
     end
 
-    assign history_we    = active && period_start && tick == 8'd66;
-    assign history_wdata = {sat18(48'(difference_round >>> 1)), 18'(sum_round >>> 1)};
+    // Write the subcarrier sample as the period starts and the audio at tick 11,
+    // which advances the pointer. The start writes a zero subcarrier sample at
+    // slot 0, because its first period has no tick 0.
+    assign history_aux_write = clear || (slot_begin && period_start);
+    assign history_we        = history_aux_write || (active && period_start && tick == 8'd11);
+    assign history_wdata     = history_aux_write ? ((aux_present && !clear) ? {latched_aux_q, 2'b00, latched_aux_i, 2'b00} : 36'd0)
+                                                 : {sat18(48'(difference_round >>> 1)), 18'(sum_round >>> 1)};
 
     always_ff @(posedge clk or posedge rst) begin
         if (rst) begin
@@ -285,7 +344,7 @@ module fm_composite (
         end else if (clear) begin
             history_write <= '0;
             history_fill  <= '0;
-        end else if (history_we) begin
+        end else if (history_we && !history_aux_write) begin
             history_write <= history_write + 6'd1;
             if (history_fill != 6'd48) history_fill <= history_fill + 6'd1;
         end
@@ -301,9 +360,13 @@ module fm_composite (
     assign sum_rounded        = sum_accumulator[41:16] + 26'sd1;
     assign difference_rounded = difference_accumulator[41:16] + 26'sd1;
 
+    // The subcarrier taps end first and use the same accumulators
+
     always_ff @(posedge clk) begin
-        if (active && tick == 8'd178) sum_value <= sat18(48'(sum_rounded >>> 1));
-        if (active && tick == 8'd179) difference_value <= sat18(48'(difference_rounded >>> 1));
+        if (active && tick == 8'd110) aux_in_phase <= sat18(48'(sum_rounded >>> 1));
+        if (active && tick == 8'd111) aux_quadrature <= sat18(48'(difference_rounded >>> 1));
+        if (active && tick == 8'd206) sum_value <= sat18(48'(sum_rounded >>> 1));
+        if (active && tick == 8'd207) difference_value <= sat18(48'(difference_rounded >>> 1));
     end
 
     // RDS waveform sum
@@ -313,7 +376,7 @@ module fm_composite (
     logic signed [17:0] rds_value;
 
     always_ff @(posedge clk) begin
-        rds_add  <= tick >= 8'd184 && tick <= 8'd187;
+        rds_add  <= tick >= 8'd204 && tick <= 8'd207;
         rds_term <= tick[1:0];
         if (rds_add) begin
             if (!symbol_sent[rds_term])
@@ -323,7 +386,7 @@ module fm_composite (
             else
                 rds_accumulator <= ((rds_term == 2'd0) ? 20'sd0 : rds_accumulator) - 20'(coef_data);
         end
-        if (tick == 8'd189) rds_value <= sat18(48'(rds_accumulator));
+        if (tick == 8'd209) rds_value <= sat18(48'(rds_accumulator));
     end
 
     // Pilot phase and subcarrier tones
@@ -352,8 +415,8 @@ module fm_composite (
 
     always_comb begin
         case (tick)
-            8'd188:  tone_index = phase_38;
-            8'd189:  tone_index = pilot_phase;
+            8'd208:  tone_index = phase_38;
+            8'd209:  tone_index = pilot_phase;
             default: tone_index = phase_57;
         endcase
         if (tone_index <= 8'd60) begin
@@ -398,16 +461,14 @@ module fm_composite (
     // Composite multiplier
     logic signed [17:0] mux_x;
     logic signed [17:0] mux_y;
-    // Bits below the rounding point of every product are never used
-    /* verilator lint_off UNUSEDSIGNAL */
     logic signed [35:0] mux_product;
-    /* verilator lint_on UNUSEDSIGNAL */
     logic signed [17:0] tone_57;
     logic signed [17:0] audio_total;
     logic signed [17:0] pilot_term;
     logic signed [17:0] rds_scaled;
     logic signed [17:0] audio_term;
     logic signed [17:0] difference_term;
+    logic signed [17:0] aux_term;
 
     logic signed [19:0] mux_round_17;
     logic signed [20:0] mux_round_16;
@@ -418,30 +479,86 @@ module fm_composite (
     assign mux_round_16    = mux_product[35:15] + 21'sd1;
     assign difference_term = 18'(mux_round_17 >>> 1);
     assign audio_sum       = 19'(sum_value) + 19'(difference_term);
-    assign composite_sum   = 20'(audio_term) + 20'(pilot_term) + 20'(mux_round_17 >>> 1);
+    assign composite_sum   = 20'(audio_term) + 20'(pilot_term) + 20'(mux_round_17 >>> 1) + 20'(aux_term);
+
+    // Subcarrier phase theta[31:12] from c x F. The modulator's rotator turns
+    // it into the cosine and sine at ticks 104 to 109 and mixes I and Q at 112.
+    always_ff @(posedge clk) begin
+        case (tick)
+            8'd68: aux_phase <= mux_product[31:12];
+            8'd69, 8'd70: aux_phase[19:4] <= aux_phase[19:4] + 16'(mux_product);
+            default: ;
+        endcase
+        if (tick == 8'd118) aux_term <= 18'(mux_round_16 >>> 1);
+    end
+
+    // Subcarrier composite index, c mod 2^32
+    localparam logic [31:0] SECOND = 32'(COMPOSITE_PER_SECOND);
+
+    logic        aux_seeding;
+    logic [31:0] aux_index;
+    logic [31:0] index_step;
+
+    always_ff @(posedge clk or posedge rst) begin
+        if (rst) begin
+            aux_seeding <= 1'b0;
+        end else if (clear) begin
+            aux_seeding <= 1'b1;
+        end else if (tick == 8'd6) begin
+            aux_seeding <= 1'b0;
+        end
+    end
+
+    // Seed c0 = S0 x CPS mod 2^32 in the first sample after the start, on the
+    // adder that counts the index
+    assign index_step = aux_seeding ? {16'(mux_product), 16'd0} : 32'd1;
+
+    always_ff @(posedge clk) begin
+        if (clear) begin
+            aux_index <= start_seconds;
+        end else if (aux_seeding && tick == 8'd4) begin
+            aux_index <= mux_product[31:0];
+        end else if ((aux_seeding && (tick == 8'd5 || tick == 8'd6)) || (active && tick == 8'd255)) begin
+            aux_index <= aux_index + index_step;
+        end
+    end
+
+    // Take lo x lo, hi x lo and lo x hi of the index at ticks 2 to 4 while
+    // seeding and at ticks 66 to 68, with CPS or F as the factor
+    logic        index_product;
+    logic [31:0] index_factor;
+
+    assign index_product = (tick[7:6] == 2'd1 || (tick[7:6] == 2'd0 && aux_seeding)) &&
+                           tick[5:0] >= 6'd2 && tick[5:0] <= 6'd4;
+    assign index_factor  = tick[6] ? aux_freq_slot : SECOND;
 
     always_ff @(posedge clk) begin
         mux_product <= mux_x * mux_y;
         mux_x <= '0;
         mux_y <= '0;
+        if (index_product) begin
+            mux_x <= $signed({2'b00, (tick[5:0] == 6'd3) ? aux_index[31:16] : aux_index[15:0]});
+            mux_y <= $signed({2'b00, (tick[5:0] == 6'd4) ? index_factor[31:16] : index_factor[15:0]});
+        end
         case (tick)
-            8'd190: begin mux_x <= difference_value; mux_y <= mono_slot ? 18'sd0 : tone_value; end
-            8'd191: begin mux_x <= mono_slot ? 18'sd0 : tone_value; mux_y <= $signed({2'b00, pilot_slot}); end
-            8'd192: begin mux_x <= rds_value; mux_y <= $signed({2'b00, rds_slot}); tone_57 <= tone_value; end
-            8'd193: begin mux_x <= audio_total; mux_y <= $signed({2'b00, deviation_slot}); end
-            8'd195: begin mux_x <= rds_scaled; mux_y <= tone_57; end
+            8'd116: begin mux_x <= aux_mixed; mux_y <= $signed({2'b00, aux_level_slot}); end
+            8'd210: begin mux_x <= difference_value; mux_y <= mono_slot ? 18'sd0 : tone_value; end
+            8'd211: begin mux_x <= mono_slot ? 18'sd0 : tone_value; mux_y <= $signed({2'b00, pilot_slot}); end
+            8'd212: begin mux_x <= rds_value; mux_y <= $signed({2'b00, rds_slot}); tone_57 <= tone_value; end
+            8'd213: begin mux_x <= audio_total; mux_y <= $signed({2'b00, deviation_slot}); end
+            8'd215: begin mux_x <= rds_scaled; mux_y <= tone_57; end
             default: ;
         endcase
-        if (tick == 8'd192) audio_total <= sat18(48'(audio_sum));
-        if (tick == 8'd193) pilot_term <= 18'(mux_round_16 >>> 1);
-        if (tick == 8'd194) rds_scaled <= 18'(mux_round_16 >>> 1);
-        if (tick == 8'd195) audio_term <= 18'(mux_round_16 >>> 1);
+        if (tick == 8'd212) audio_total <= sat18(48'(audio_sum));
+        if (tick == 8'd213) pilot_term <= 18'(mux_round_16 >>> 1);
+        if (tick == 8'd214) rds_scaled <= 18'(mux_round_16 >>> 1);
+        if (tick == 8'd215) audio_term <= 18'(mux_round_16 >>> 1);
     end
 
     always_ff @(posedge clk) begin
         if (clear) begin
             composite <= '0;
-        end else if (active && tick == 8'd197) begin
+        end else if (active && tick == 8'd217) begin
             composite <= sat18(48'(composite_sum));
         end
     end

@@ -17,6 +17,11 @@ module fm_modulator #(
     input  wire logic signed [17:0] audio_left,
     input  wire logic signed [17:0] audio_right,
 
+    // subcarrier baseband from the scheduler, Q1.15
+    input  wire logic               aux_valid,
+    input  wire logic signed [15:0] aux_i,
+    input  wire logic signed [15:0] aux_q,
+
     // RDS blocks from the scheduler
     input  wire logic               rds_write_valid,
     input  wire logic [25:0]        rds_write_block,
@@ -29,6 +34,8 @@ module fm_modulator #(
     input  wire logic [15:0]        cfg_pilot_level,
     input  wire logic [15:0]        cfg_rds_level,
     input  wire logic [16:0]        cfg_carrier_amplitude,
+    input  wire logic [15:0]        cfg_aux_level,
+    input  wire logic [31:0]        cfg_aux_freq,
     output      logic [5:0]         rds_fifo_level,
     output      logic [15:0]        rds_underrun_count,
 
@@ -138,8 +145,12 @@ module fm_modulator #(
 
     // Composite at 240 kS/s
     logic signed [17:0] composite;
+    logic [19:0]        aux_phase;
+    logic signed [17:0] aux_in_phase;
+    logic signed [17:0] aux_quadrature;
+    logic signed [17:0] aux_mixed;
 
-    fm_composite composite_path (
+    fm_composite #(.COMPOSITE_PER_SECOND(COMPOSITE_PER_SECOND)) composite_path (
         .clk              (clk_bb),
         .rst              (rst_bb),
         .clear            (time_start),
@@ -152,6 +163,14 @@ module fm_modulator #(
         .audio_valid      (audio_valid),
         .audio_left       (audio_left),
         .audio_right      (audio_right),
+        .aux_valid        (aux_valid),
+        .aux_i            (aux_i),
+        .aux_q            (aux_q),
+        .start_seconds    (time_start_seconds),
+        .aux_phase        (aux_phase),
+        .aux_in_phase     (aux_in_phase),
+        .aux_quadrature   (aux_quadrature),
+        .aux_mixed        (aux_mixed),
         .rds_point        (rds_point),
         .symbol_sent      (symbol_sent),
         .symbol_positive  (symbol_positive),
@@ -160,6 +179,8 @@ module fm_modulator #(
         .deviation        (cfg_deviation),
         .pilot_level      (cfg_pilot_level),
         .rds_level        (cfg_rds_level),
+        .aux_level        (cfg_aux_level),
+        .aux_freq         (cfg_aux_freq),
         .coef_address     (composite_coef_address),
         .coef_data        (composite_coef_data),
         .composite        (composite)
@@ -189,14 +210,19 @@ module fm_modulator #(
     end
 
     fm_nco modulator (
-        .clk       (clk_bb),
-        .clear     (time_start),
-        .active    (active),
-        .phase     (tick[5:0]),
-        .frequency (frequency),
-        .amplitude (amplitude),
-        .carrier_i (carrier_i),
-        .carrier_q (carrier_q)
+        .clk            (clk_bb),
+        .clear          (time_start),
+        .active         (active),
+        .phase          (tick[5:0]),
+        .frequency      (frequency),
+        .amplitude      (amplitude),
+        .carrier_i      (carrier_i),
+        .carrier_q      (carrier_q),
+        .aux_turn       (tick[7:6] == 2'd1),
+        .aux_phase      (aux_phase),
+        .aux_in_phase   (aux_in_phase),
+        .aux_quadrature (aux_quadrature),
+        .aux_mixed      (aux_mixed)
     );
 
     // Present sample m at time_phase 40

@@ -11,6 +11,7 @@
 #include "exciter.h"
 #include "exciter_feed.h"
 #include "harness.h"
+#include "svdpi.h"
 #include "verilated.h"
 #include "host_generator.h"
 #include "host_link.h"
@@ -205,6 +206,12 @@ struct Scenario {
     std::map<std::string, std::vector<std::pair<int64_t, int>>> edges;
     std::vector<CrossingReset> crossing_resets;
     std::vector<SlotEpochs> slot_epochs;
+
+    // Sideband energy of each station per audio period, at the combiner input
+    std::array<std::map<int64_t, double>, narval::kStations> sideband_energy;
+
+    // Ticks of the cycles in which the scheduler's millisecond strobe is high
+    std::vector<int64_t> ms_strobes;
 
     // Work that a case leaves until the run reaches a time, and its own
     // checks at the end
@@ -1152,6 +1159,427 @@ void case_slot_epochs(tb::Harness& harness) {
     standard_end(harness, kRestartWindowSeconds, kRestartEndSeconds, kStartSecond + 4);
 }
 
+// Supervision of the streams
+// The stall time counts milliseconds of 61,440 ticks, so these cases last
+// several short seconds after the fork.
+constexpr int kStallMs = 10;
+constexpr int64_t kMsTicks = 61440;
+constexpr uint16_t kSchedStatus = 0x0308;
+constexpr uint16_t kSchedMalformed = 0x0320;
+
+int64_t tick_at(int64_t time_fs) { return int64_t(std::floor((double(time_fs) - tick_fs(0)) / kTickFs)); }
+
+double ms_between(int64_t from_tick, int64_t to_tick) { return double(to_tick - from_tick) / double(kMsTicks); }
+
+// Bit of a probe at a time, from its last edge before it
+int bit_at(const std::string& name, int bit, int64_t time_fs) {
+    int value = 0;
+    for (const auto& [time, level] : scenario.edges[name])
+        if (time <= time_fs) value = level;
+    return value >> bit & 1;
+}
+
+// Times at which a bit of a probe changes to a level within a span
+std::vector<int64_t> bit_changes(const std::string& name, int bit, int level, int64_t from_fs, int64_t to_fs) {
+    std::vector<int64_t> times;
+    int previous = bit_at(name, bit, from_fs);
+    for (const auto& [time, value] : scenario.edges[name]) {
+        if (time <= from_fs || time > to_fs) continue;
+        const int now = value >> bit & 1;
+        if (now != previous && now == level) times.push_back(time);
+        previous = now;
+    }
+    return times;
+}
+
+// Descriptor tick, port and type of every stream packet that the scheduler
+// took for a station
+struct TakenPacket {
+    int64_t tick;
+    int port;
+    int type;
+};
+
+std::vector<TakenPacket> taken_packets(int station) {
+    std::vector<TakenPacket> packets;
+    for (size_t index = 0; index + 1 < scenario.stream_words.size(); index++) {
+        const StreamWord& descriptor = scenario.stream_words[index];
+        if (!descriptor.first) continue;
+        const uint32_t w0 = scenario.stream_words[index + 1].data;
+        if (int(w0 >> 24 & 0xF) == station)
+            packets.push_back({descriptor.tick, int(descriptor.data >> 31), int(w0 >> 28)});
+    }
+    return packets;
+}
+
+// Last packet of a station taken before a tick, from one port or both and
+// of one type or any
+int64_t last_packet_before(int station, int64_t tick, int port = -1, int type = -1) {
+    int64_t last = -1;
+    for (const TakenPacket& packet : taken_packets(station))
+        if (packet.tick < tick && (port < 0 || packet.port == port) && (type < 0 || packet.type == type))
+            last = packet.tick;
+    return last;
+}
+
+// Drop the frames of one stream of a station from a port within a range of seconds
+size_t drop_stream(tb::Harness& harness, int port, double from_seconds, double to_seconds, int station,
+                   narval::PacketType type) {
+    auto& queue = harness.ports[port].queue;
+    const size_t before = queue.size();
+    queue.erase(std::remove_if(queue.begin(), queue.end(),
+                               [&](const tb::Frame& frame) {
+                                   if (frame.request || frame.bytes.size() < 9) return false;
+                                   if (double(frame.send_fs) < seconds_fs(from_seconds) ||
+                                       double(frame.send_fs) >= seconds_fs(to_seconds))
+                                       return false;
+                                   const std::vector<uint8_t> body(frame.bytes.begin() + 8, frame.bytes.end());
+                                   const auto route = narval::route_frame(body, narval::port_reset_endpoint(port), port);
+                                   return route.verdict == narval::Verdict::Stream && route.words.size() > 1 &&
+                                          (route.words[1] >> 28) == uint32_t(type) &&
+                                          int(route.words[1] >> 24 & 0xF) == station;
+                               }),
+                queue.end());
+    const size_t dropped = before - queue.size();
+    harness.note("dropped " + std::to_string(dropped) + " frames of stream type " + std::to_string(int(type)) +
+                 " of station " + std::to_string(station) + " on port " + std::to_string(port));
+    return dropped;
+}
+
+// Every pull of a station within a span answered with a sample
+void check_pulls_whole(tb::Harness& harness, int station, int64_t from_tick, int64_t to_tick) {
+    size_t samples = 0, other = 0;
+    for (const PullEvent& event : scenario.pulls[size_t(station)])
+        if (event.answer && event.tick >= from_tick && event.tick <= to_tick)
+            (event.status == narval::kRtSample ? samples : other)++;
+    harness.check("every pull of station " + std::to_string(station) + " answered with its sample",
+                  samples > 100 && other == 0,
+                  std::to_string(samples) + " samples, " + std::to_string(other) + " missing or without a stream");
+}
+
+// Samples at the FM input of a station within a span, and how many are zero
+std::pair<size_t, size_t> audio_count(int station, int64_t from_tick, int64_t to_tick) {
+    size_t all = 0, zero = 0;
+    for (const AudioOut& out : scenario.fm_audio[size_t(station)])
+        if (out.tick >= from_tick && out.tick < to_tick) {
+            all++;
+            zero += out.left == 0 && out.right == 0;
+        }
+    return {all, zero};
+}
+
+// Mean sideband energy of a station per audio period within a span
+double sideband_level(int station, int64_t from_tick, int64_t to_tick) {
+    double sum = 0.0;
+    size_t periods = 0;
+    for (const auto& [period, energy] : scenario.sideband_energy[size_t(station)])
+        if (period * narval::kTicksPerAudio >= from_tick && (period + 1) * narval::kTicksPerAudio <= to_tick) {
+            sum += energy;
+            periods++;
+        }
+    return periods ? sum / double(periods) : -1.0;
+}
+
+// Every station is on the backup port after the start, because the backup
+// copy of its first packet reaches the scheduler first, and every station
+// plays by 5.2 s. The supervision cases act from 5.3 s.
+constexpr double kSupervisionSeconds = 5.3;
+
+// Note the edges of a probe bit within a span
+void note_edges(tb::Harness& harness, const std::string& name, int bit, int64_t from_fs, int64_t to_fs) {
+    std::string text;
+    for (const int level : {1, 0})
+        for (const int64_t time : bit_changes(name, bit, level, from_fs, to_fs)) {
+            char edge[48];
+            std::snprintf(edge, sizeof edge, " %s at %.3f ms", level ? "rise" : "fall", double(time) * 1.0e-12);
+            text += edge;
+        }
+    harness.note(name + " bit " + std::to_string(bit) + ":" + (text.empty() ? " no edge" : text));
+}
+
+// Judge one move of the active port of a station
+void check_switch(tb::Harness& harness, int station, int to_port, int64_t from_fs, int64_t to_fs) {
+    const auto moves = bit_changes("scheduler_backup", station, to_port, from_fs, to_fs);
+    const int64_t move_tick = moves.empty() ? -1 : tick_at(moves.front());
+    const int64_t last = move_tick < 0 ? -1 : last_packet_before(station, move_tick, 1 - to_port);
+    const int64_t gap = move_tick < 0 || last < 0 ? -1 : move_tick - last;
+    char text[160];
+    std::snprintf(text, sizeof text, "%zu moves, %.3f ms after the last packet of the stalled port", moves.size(),
+                  gap < 0 ? -1.0 : ms_between(last, move_tick));
+    harness.check("station " + std::to_string(station) + " moves to the " + (to_port ? "backup" : "main") +
+                      " port once, after the stall time and within 20 ms",
+                  moves.size() == 1 && gap >= kStallMs * kMsTicks && gap <= (kStallMs + 1) * kMsTicks + 400 &&
+                      gap <= 20 * kMsTicks,
+                  text);
+}
+
+// Backup port silent, so that every station moves to the main port, then
+// the main port silent while the backup sends again
+// Every station must move to the main port and back to the backup between
+// the stall time and a millisecond more after the last packet of the port
+// that stalled, well inside 20 ms, without a missing sample.
+void stall_case(tb::Harness& harness, double main_silent_seconds, double end_seconds) {
+    const double main_from = kSupervisionSeconds + 1.15;
+    const double main_to = main_from + main_silent_seconds;
+    drop_frames(harness, 1, kSupervisionSeconds, main_from);
+    drop_frames(harness, 0, main_from, main_to);
+    expect_reads(harness, 0, seconds_fs(kSupervisionSeconds - 0.1),
+                 {{kSchedStatus, "every station plays from the backup port after the start", equals(0x06060606)}});
+    expect_reads(harness, 0, seconds_fs(main_from - 0.05),
+                 {{kSchedStatus, "every station on the main port once the backup has stalled", equals(0x04040404)}});
+    expect_reads(harness, 1, seconds_fs(main_to - 0.05),
+                 {{kSchedStatus, "every station on the backup port once the main port has stalled", equals(0x06060606)}});
+    expect_reads(harness, 1, seconds_fs(end_seconds - 0.15),
+                 {{kSchedStatus, "every station stays on the backup port after the main port returns",
+                   equals(0x06060606)}});
+
+    const int64_t from_fs = int64_t(seconds_fs(kSupervisionSeconds - 0.1));
+    const int64_t middle_fs = int64_t(seconds_fs(main_from));
+    const int64_t to_fs = int64_t(seconds_fs(end_seconds - 0.05));
+    scenario.analyses.push_back([from_fs, middle_fs, to_fs](tb::Harness& harness) {
+        for (int station = 0; station < narval::kStations; station++) {
+            note_edges(harness, "scheduler_backup", station, from_fs, to_fs);
+            note_edges(harness, "concealing", station, from_fs, to_fs);
+            check_switch(harness, station, 0, from_fs, middle_fs);
+            check_switch(harness, station, 1, middle_fs, to_fs);
+            harness.check("station " + std::to_string(station) + " never lost or concealing through both stalls",
+                          bit_at("scheduler_lost", station, from_fs) == 0 &&
+                              bit_changes("scheduler_lost", station, 1, from_fs, to_fs).empty() &&
+                              bit_at("concealing", station, from_fs) == 0 &&
+                              bit_changes("concealing", station, 1, from_fs, to_fs).empty());
+            check_pulls_whole(harness, station, tick_at(from_fs), tick_at(to_fs));
+        }
+    });
+    standard_end(harness, kSupervisionSeconds - 0.1, end_seconds);
+}
+
+// Both ports silent for longer than the stall time, then back
+// Every station must enter the lost state between the stall time and a
+// millisecond more after its last packet, keep its FM carrier on the air,
+// mute its audio and ramp its sidebands off, and come back afterwards.
+void loss_case(tb::Harness& harness, double silent_seconds, double end_seconds) {
+    const double act = kSupervisionSeconds;
+    drop_frames(harness, 0, act, act + silent_seconds);
+    drop_frames(harness, 1, act, act + silent_seconds);
+    expect_reads(harness, 1, seconds_fs(act + 1.3),
+                 {{kSchedStatus, "every station lost with its reader stopped", [](uint32_t value) {
+                       return (value & 0x0D0D0D0D) == 0x01010101;
+                   }}});
+    expect_reads(harness, 1, seconds_fs(end_seconds - 0.15),
+                 {{kSchedStatus, "every station back with its reader running", [](uint32_t value) {
+                       return (value & 0x0D0D0D0D) == 0x04040404;
+                   }}});
+
+    const int64_t from_fs = int64_t(seconds_fs(act - 0.05));
+    const int64_t to_fs = int64_t(seconds_fs(end_seconds));
+    scenario.analyses.push_back([from_fs, to_fs](tb::Harness& harness) {
+        for (int station = 0; station < narval::kStations; station++) {
+            const std::string name = "station " + std::to_string(station);
+            note_edges(harness, "scheduler_lost", station, from_fs, to_fs);
+            const auto entries = bit_changes("scheduler_lost", station, 1, from_fs, to_fs);
+            const auto exits = bit_changes("scheduler_lost", station, 0, from_fs, to_fs);
+            if (entries.size() != 1 || exits.size() != 1 || exits.front() < entries.front()) {
+                harness.check(name + " lost once and back", false,
+                              std::to_string(entries.size()) + " entries, " + std::to_string(exits.size()) + " exits");
+                continue;
+            }
+            const int64_t lost_tick = tick_at(entries.front());
+            const int64_t back_tick = tick_at(exits.front());
+            const int64_t last = last_packet_before(station, lost_tick);
+            const int64_t gap = last < 0 ? -1 : lost_tick - last;
+            char text[240];
+            std::snprintf(text, sizeof text, "lost %.3f ms after its last packet, for %.3f ms",
+                          last < 0 ? -1.0 : ms_between(last, lost_tick), ms_between(lost_tick, back_tick));
+            harness.check(name + " lost between the stall time and a millisecond more after its last packet",
+                          gap >= kStallMs * kMsTicks && gap <= (kStallMs + 1) * kMsTicks + 400, text);
+
+            // Carrier on the air while lost
+            size_t words = 0, zero = 0;
+            for (const tb::DacWord& word : harness.dac[station])
+                if (tick_at(word.time_fs) >= lost_tick && tick_at(word.time_fs) < back_tick) {
+                    words++;
+                    zero += word.sample == 0;
+                }
+            harness.check(name + " FM carrier on the air while lost", words > 100000 && zero * 100 < words,
+                          std::to_string(words) + " DAC words, " + std::to_string(zero) + " zero");
+
+            // Audio muted from the end of the ramp and the delay line, back by the end
+            const int64_t settle = 3 * kMsTicks;
+            const auto [before, before_zero] = audio_count(station, lost_tick - 12 * kMsTicks, lost_tick - 11 * kMsTicks);
+            const auto [muted, muted_zero] = audio_count(station, lost_tick + settle, back_tick + 2 * kMsTicks);
+            const auto [after, after_zero] = audio_count(station, tick_at(to_fs) - kMsTicks, tick_at(to_fs));
+            std::snprintf(text, sizeof text, "%zu of %zu samples zero before, %zu of %zu while lost, %zu of %zu at the end",
+                          before_zero, before, muted_zero, muted, after_zero, after);
+            harness.check(name + " audio muted while lost and back afterwards",
+                          before > 40 && before_zero == 0 && muted > 40 && muted_zero == muted && after > 40 &&
+                              after_zero == 0,
+                          text);
+
+            // Sidebands ramp to zero and return
+            const int64_t period = narval::kTicksPerAudio;
+            const double normal = sideband_level(station, lost_tick - 14 * kMsTicks, lost_tick - 11 * kMsTicks);
+            const double off = sideband_level(station, lost_tick + settle, back_tick);
+            const double end_level = sideband_level(station, tick_at(to_fs) - kMsTicks, tick_at(to_fs));
+            int64_t fall = -1, dark = -1;
+            for (const auto& [index, energy] : scenario.sideband_energy[size_t(station)]) {
+                if (index * period < lost_tick - 11 * kMsTicks || index * period >= back_tick) continue;
+                if (energy >= 0.5 * normal) fall = index * period;
+                if (energy > 0.0) dark = (index + 1) * period;
+            }
+            const int64_t ramp = fall < 0 || dark < 0 ? -1 : dark - fall;
+            std::snprintf(text, sizeof text,
+                          "energy %.4g before, %.4g while lost, %.4g at the end, from half energy to zero in %.3f ms, "
+                          "zero %.3f ms before the lost state",
+                          normal, off, end_level, ramp < 0 ? -1.0 : ms_between(0, ramp),
+                          dark < 0 ? -1.0 : ms_between(dark, lost_tick));
+            harness.check(name + " sidebands ramp off by the lost state and return",
+                          normal > 0.0 && off == 0.0 && ramp >= 10 * period && end_level > 0.5 * normal &&
+                              dark <= lost_tick + settle,
+                          text);
+        }
+    });
+    standard_end(harness, act - 0.05, end_seconds);
+}
+
+// Audio of station 2 alone silent on both ports while its carriers and RDS
+// flow, then back
+// The station stays on the air and never lost. Once the audio has been
+// silent for the stall time its readers stop and the anchor goes, so the
+// first packet back starts the audio again, whatever the gap.
+constexpr int kSilentStation = 2;
+
+void audio_case(tb::Harness& harness, double silent_seconds, double end_seconds) {
+    const double act = kSupervisionSeconds;
+    for (int port = 0; port < tb::kPorts; port++)
+        drop_stream(harness, port, act, act + silent_seconds, kSilentStation, narval::PacketType::Audio);
+
+    static uint32_t malformed_before = 0;
+    expect_reads(harness, 1, seconds_fs(act - 0.1),
+                 {{kSchedMalformed, "malformed packets before the audio stops (noted)", [](uint32_t value) {
+                       malformed_before = value;
+                       return true;
+                   }}});
+    expect_reads(harness, 1, seconds_fs(act + 1.25),
+                 {{kSchedStatus, "station 2 not lost, its reader stopped while its audio is silent",
+                   [](uint32_t value) { return (value >> 16 & 0x0D) == 0x00; }}});
+    expect_reads(harness, 1, seconds_fs(end_seconds - 0.15),
+                 {{kSchedStatus, "station 2 reader running again, not lost, not concealing",
+                   [](uint32_t value) { return (value >> 16 & 0x0D) == 0x04; }},
+                  {kSchedMalformed, "no packet malformed after the audio returns",
+                   [](uint32_t value) { return value == malformed_before; }}});
+
+    const int64_t from_fs = int64_t(seconds_fs(act - 0.1));
+    const int64_t resume_fs = int64_t(seconds_fs(act + silent_seconds));
+    const int64_t to_fs = int64_t(seconds_fs(end_seconds));
+    scenario.analyses.push_back([from_fs, resume_fs, to_fs](tb::Harness& harness) {
+        const int station = kSilentStation;
+        note_edges(harness, "reader_running", station, from_fs, to_fs);
+        note_edges(harness, "concealing", station, from_fs, to_fs);
+        harness.check("station 2 never lost while its audio is silent",
+                      bit_at("scheduler_lost", station, from_fs) == 0 &&
+                          bit_changes("scheduler_lost", station, 1, from_fs, to_fs).empty());
+
+        // Readers stop once the audio has been silent for the stall time
+        const auto stops = bit_changes("reader_running", station, 0, from_fs, to_fs);
+        const auto starts = bit_changes("reader_running", station, 1, from_fs, to_fs);
+        const int64_t stop_tick = stops.empty() ? -1 : tick_at(stops.front());
+        const int64_t last_audio = stop_tick < 0 ? -1 : last_packet_before(station, stop_tick, -1, 1);
+        char text[200];
+        std::snprintf(text, sizeof text, "%zu stops, %zu starts, stopped %.3f ms after the last audio packet",
+                      stops.size(), starts.size(), stop_tick < 0 || last_audio < 0 ? -1.0 : ms_between(last_audio, stop_tick));
+        harness.check("station 2 readers stop after the stall time and start again with the audio",
+                      stops.size() == 1 && starts.size() == 1 && starts.front() > resume_fs && last_audio >= 0 &&
+                          stop_tick - last_audio >= kStallMs * kMsTicks && stops.front() < resume_fs,
+                      text);
+
+        // Audio muted during the outage and back afterwards
+        const int64_t resume_tick = tick_at(resume_fs);
+        const int64_t muted_from = stop_tick < 0 ? resume_tick - kMsTicks : stop_tick + 3 * kMsTicks;
+        const auto [muted, muted_zero] = audio_count(station, muted_from, resume_tick + 2 * kMsTicks);
+        const auto [after, after_zero] = audio_count(station, tick_at(to_fs) - kMsTicks, tick_at(to_fs));
+        std::snprintf(text, sizeof text, "%zu of %zu samples zero in the outage, %zu of %zu at the end", muted_zero,
+                      muted, after_zero, after);
+        harness.check("station 2 audio muted while silent and back afterwards",
+                      muted > 40 && muted_zero == muted && after > 40 && after_zero == 0, text);
+        size_t good = 0;
+        for (const PullEvent& event : scenario.pulls[size_t(station)])
+            if (event.answer && event.tick > resume_tick && event.status == narval::kRtSample) good++;
+        harness.check("station 2 pulls answered with samples after the audio returns", good > 40,
+                      std::to_string(good) + " samples");
+
+        // The other stations carry on
+        for (int other = 0; other < narval::kStations; other++)
+            if (other != station) check_pulls_whole(harness, other, tick_at(from_fs), tick_at(to_fs) - 2 * kMsTicks);
+    });
+
+    // Compare the DAC words from shortly before the audio returns
+    standard_end(harness, act + silent_seconds - 0.2, end_seconds);
+}
+
+// DAC and PHY registers written and read back through the serial bus block
+// The device models answer on the pins, and the values read back must be
+// those that the models hold when the case ends.
+extern "C" int tb_serial_register(int device, int address);
+
+void case_serial_registers(tb::Harness&) {
+    auto model = [](int device, int address) {
+        // Name the scope as the model instance "tb" and its module tb
+        const svScope scope = svGetScopeFromName("tb.tb");
+        if (!scope) return 0xFFFFFFFFu;
+        svSetScope(scope);
+        return uint32_t(tb_serial_register(device, address));
+    };
+    auto request = [](double time_fs, const std::vector<std::pair<RegisterOperation, ReadRule>>& steps) {
+        Exchange exchange;
+        exchange.port = 0;
+        exchange.send_fs = int64_t(time_fs);
+        for (const auto& [operation, rule] : steps) {
+            if (rule.accept) {
+                exchange.rules.push_back(rule);
+                exchange.rules.back().operation = exchange.operations.size();
+            }
+            exchange.operations.push_back(operation);
+        }
+        scenario.exchanges.push_back(exchange);
+    };
+    auto rule = [](const std::string& name, std::function<bool(uint32_t)> accept) {
+        ReadRule entry;
+        entry.name = name;
+        entry.accept = std::move(accept);
+        return entry;
+    };
+
+    // Write DAC 1 at 0x0123 and register 16 of the main PHY
+    request(3.0e12, {{write_operation(0x0800, 0x010123A7u), {}}, {write_operation(0x0810, 0x01104D2Bu), {}}});
+
+    // Both frames done, then read the same registers and a backup PHY identifier
+    request(3.1e12, {{read_operation(0x0808), rule("DAC write frame done", equals(2))},
+                     {read_operation(0x0818), rule("main PHY write frame done", equals(2))},
+                     {write_operation(0x0800, 0x81012300u), {}},
+                     {write_operation(0x0810, 0x81100000u), {}},
+                     {write_operation(0x0820, 0x81030000u), {}}});
+
+    // Read results against the device models
+    request(3.2e12,
+            {{read_operation(0x0808), rule("DAC read frame done", equals(2))},
+             {read_operation(0x0804), rule("DAC 1 register 0x0123 reads the model's byte, as written",
+                                           [model](uint32_t value) { return value == model(1, 0x123) && value == 0xA7; })},
+             {read_operation(0x0818), rule("main PHY answered", equals(6))},
+             {read_operation(0x0814), rule("main PHY register 16 reads the model's word, as written",
+                                           [model](uint32_t value) { return value == model(4, 16) && value == 0x4D2B; })},
+             {read_operation(0x0828), rule("backup PHY answered", equals(6))},
+             {read_operation(0x0824), rule("backup PHY register 3 reads the model's word",
+                                           [model](uint32_t value) { return value == model(5, 3); })},
+             {write_operation(0x0800, 0x83004200u), {}}});
+
+    // An unwritten register of DAC 3
+    request(3.3e12, {{read_operation(0x0808), rule("second DAC read frame done", equals(2))},
+                     {read_operation(0x0804), rule("DAC 3 register 0x0042 reads the model's byte",
+                                                   [model](uint32_t value) { return value == model(3, 0x42); })}});
+    scenario.compare_output = false;
+    scenario.add(4.5e12, kFinish);
+}
+
 const std::map<std::string, std::function<void(tb::Harness&)>> cases = {
     {"registers", case_registers},
     {"smoke", case_smoke},
@@ -1187,6 +1615,15 @@ const std::map<std::string, std::function<void(tb::Harness&)>> cases = {
     {"crossing-reset-150", [](tb::Harness& harness) { crossing_reset_case(harness, 1.5); }},
     {"crossing-reset-250", [](tb::Harness& harness) { crossing_reset_case(harness, 2.5); }},
     {"slot-epochs", case_slot_epochs},
+    // Backup silent for 12.3 ms, then main for 13.3 ms, or for 29.9 ms
+    {"stall-switch", [](tb::Harness& harness) { stall_case(harness, 1.25, 8.0); }},
+    {"stall-main-30", [](tb::Harness& harness) { stall_case(harness, 2.8, 9.55); }},
+    // Both ports silent for 15.5 ms
+    {"lost-return", [](tb::Harness& harness) { loss_case(harness, 1.45, 7.9); }},
+    // Audio of station 2 silent for 14.9 ms, and for 50.1 ms
+    {"audio-stall", [](tb::Harness& harness) { audio_case(harness, 1.4, 7.8); }},
+    {"audio-return", [](tb::Harness& harness) { audio_case(harness, 4.7, 11.1); }},
+    {"serial-registers", case_serial_registers},
 };
 
 void check_replies(tb::Harness& harness) {
@@ -1839,8 +2276,15 @@ void check_samples(tb::Harness& harness) {
 
     // Run the chain from the start second to the end of the window, or of the
     // last capture, with the scheduler running from the aligning PPS edge
+    // Start the model's millisecond count in step with the RTL's, which has
+    // counted since the last reset
     const uint32_t start = scenario.start_second;
-    feed->prime(std::min(arrival.model_from, int64_t(start - 1) * kTps), int64_t(start) * kTps);
+    const int64_t prime_from = std::min(arrival.model_from, int64_t(start - 1) * kTps);
+    const auto strobe = std::lower_bound(scenario.ms_strobes.begin(), scenario.ms_strobes.end(), prime_from);
+    if (strobe == scenario.ms_strobes.end())
+        harness.note("no millisecond strobe of the scheduler after tick " + std::to_string(prime_from) +
+                     ", the model counts from there");
+    feed->prime(prime_from, int64_t(start) * kTps, strobe == scenario.ms_strobes.end() ? -1 : *strobe);
     chain.start(start);
     // Keep the expected samples from shortly before the window only, or all
     // of them when a capture is compared
@@ -2091,12 +2535,51 @@ void plant_faults(tb::Harness& harness) {
     harness.note("planted faults:" + plant);
 }
 
+// Corrupt the records of the supervision checks as +plant asks: switch moves
+// every active-port edge 10 ms later, lostlate every lost edge 2 ms later,
+// mute makes every silent FM input sample 1, ramp turns the sideband ramps
+// into steps, reader drops the reader edges, conceal raises concealing on
+// station 0 at 5.5 s, and pullstatus marks one pull of each station missing
+void plant_supervision(tb::Harness& harness) {
+    const std::string match = Verilated::threadContextp()->commandArgsPlusMatch("plant");
+    if (match.empty()) return;
+    const std::string plant = "," + match.substr(match.find('=') + 1) + ",";
+    auto wanted = [&](const char* name) { return plant.find(std::string(",") + name + ",") != std::string::npos; };
+    auto shift = [](const std::string& name, double ms) {
+        for (auto& edge : scenario.edges[name]) edge.first += int64_t(ms * 1.0e12);
+    };
+    if (wanted("switch")) shift("scheduler_backup", 10.0);
+    if (wanted("lostlate")) shift("scheduler_lost", 2.0);
+    if (wanted("mute"))
+        for (auto& audio : scenario.fm_audio)
+            for (AudioOut& out : audio)
+                if (out.left == 0 && out.right == 0) out.left = 1;
+    if (wanted("ramp"))
+        for (auto& energies : scenario.sideband_energy) {
+            double peak = 0.0;
+            for (const auto& [index, energy] : energies) peak = std::max(peak, energy);
+            for (auto& [index, energy] : energies)
+                if (energy < 0.25 * peak) energy = 0.0;
+        }
+    if (wanted("reader")) scenario.edges["reader_running"].clear();
+    if (wanted("conceal")) scenario.edges["concealing"].push_back({int64_t(seconds_fs(5.5)), 1});
+    if (wanted("pullstatus"))
+        for (auto& pulls : scenario.pulls)
+            for (PullEvent& event : pulls)
+                if (event.answer && event.status == narval::kRtSample && double(tick_fs(event.tick)) > seconds_fs(5.6)) {
+                    event.status = narval::kRtMissing;
+                    break;
+                }
+    harness.note("planted faults of the supervision checks:" + plant);
+}
+
 void tb_analyse(tb::Harness& harness) {
     harness.note("PPS edges: " + std::to_string(scenario.pps_edges.size()));
     for (int port = 0; port < tb::kPorts; port++)
         harness.note("port " + std::to_string(port) + ": " + std::to_string(harness.ports[port].frames_sent) +
                      " frames sent, " + std::to_string(harness.ports[port].queue.size()) + " left unsent");
     check_replies(harness);
+    plant_supervision(harness);
     for (const auto& analysis : scenario.analyses) analysis(harness);
     harness.note(scenario.parity < 0 ? "bb_parity_odd not read"
                                      : "bb_parity_odd " + std::to_string(scenario.parity) + " at the start");
@@ -2194,6 +2677,17 @@ void tb_fm_audio(int station, long long time_fs, int left, int right) {
 }
 
 void tb_probe_edge(const char* name, long long time_fs, int value) { scenario.edges[name].push_back({time_fs, value}); }
+
+// Millisecond strobe of the scheduler, at the clk_bb edge that ends its cycle
+void tb_ms_strobe(long long time_fs) {
+    scenario.ms_strobes.push_back(int64_t(std::llround((double(time_fs) - tick_fs(0)) / kTickFs + 0.25)) - 1);
+}
+
+// Sideband sample of a station, summed per audio period
+void tb_sideband(int station, long long time_fs, int i, int q) {
+    const int64_t tick = int64_t(std::llround((double(time_fs) - tick_fs(0)) / kTickFs));
+    scenario.sideband_energy[size_t(station)][tick / narval::kTicksPerAudio] += double(i) * double(i) + double(q) * double(q);
+}
 
 void tb_crossing_reset(long long time_fs, int by_sys, int in_window, int address) {
     scenario.crossing_resets.push_back({time_fs, by_sys != 0, in_window != 0, uint32_t(address)});

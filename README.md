@@ -112,6 +112,17 @@ C12 (runs/2026-12-23-tx-limits.md). That RTL has been through synthesis, the
 Ethernet unit's out-of-context run, its unit benches, the CI list of the
 top-level testbench and the four-state run, not through `make release`.
 
+The head changes the scheduler after the release. A station whose audio alone
+has been silent for the stall time drops its audio anchor and stops its
+readers, so its audio returns after an outage of more than 40 ms while its
+carriers flow (review row A2, runs/2026-12-23-audio-stall.md), and the
+top-level testbench reaches the backup switch, the lost state and the audio
+stall (runs/2026-12-23-top-supervision.md). The scheduler unit and
+specification benches, the model tests and every top-level CI case pass on it.
+Neither a clean-clone CI nor a release run has used it. Out of context the
+scheduler keeps its 2,961 LUT and gains 28 flip-flops; it was not placed
+again.
+
 ### Met
 
 | Item | Figure | Commit | Run record |
@@ -119,6 +130,7 @@ top-level testbench and the four-state run, not through `make release`.
 | Place and route, release RTL | In the release runs of 9b14ccb and 1c95cd4 (same RTL, the same results) all four seeds route within the flow's limit of that time, 7,200 s (in the run of 1c95cd4 seed 4 by 154 s, and only after the other stages had been stopped for 317 s) and meet every clock, setup and hold. Committed seed 4: `clk_bb` 69.44 MHz (61.44, 13.0 % margin), `clk_sys` 105.13 MHz (100, 5.1 %), `sclk_l` 178.19 and `sclk_r` 193.01 MHz (122.88), `clk_tx` 181.23, `rxc` 162.79 and 188.25 MHz (125). Seed 1: `clk_bb` 67.13, `clk_sys` 114.59 MHz; seed 2: 78.56, 115.11 MHz; seed 3: 70.43, 108.87 MHz. On every seed: crossing check 1,259 of 1,259 endpoints, floorplan check 15 of 15 regions, every one of the 109 data pins on its I/O register. 63,954 of 83,640 logic cells, 126 DP16KD, 90 MULT18X18D; the bitstream packs from seed 4 | 9b14ccb, 1c95cd4 | runs/2026-12-23-release.md, runs/2026-12-22-release-head.md, runs/2026-12-22-release-head.png |
 | Place and route, earlier RTL | Earlier closures: afa36ee (all four seeds met every clock, floorplan check failed on seed 3) and 2b1b339 (seeds 1 and 2 met, 3 and 4 stalled) | afa36ee, 2b1b339 | runs/2026-12-22-pnr-closure.md, runs/2026-12-21-pnr-final.md |
 | Top-level testbench against the model | Every DAC word of all four stations equal to the model in every CI case, with the delay path in (`DLY_DELAY` 40, SRAM model behind its board delays), the control unit and the configuration mirror; delay 8 periods on every DAC, spread 0.000 periods; the unwritten start mutes exactly as the model says (160 periods); `oscillator-stop` misses 204 writes, all inside the outage; `reset-tx` passes. On 68015fe every case of the CI list of that time passes, `drift-ci` among them, and so does `reset-bb`, with the pulls, tracker output, FM input and `DLY_STATUS` [2] of every station equal to the model | 0c2c74c, 93b3ddf, d8fa189, 68015fe | runs/2026-12-21-top-drift.md, runs/2026-12-21-model-delay.md, runs/2026-12-21-ctl-smoke.md, runs/2026-12-21-top-restart-fix.md |
+| Stall, loss and audio stall at the top level | Head after 7074ae1: every station moves to the backup 10.150 to 10.704 ms after its last main packet (requirement 20 ms) with every pull answered by its sample, enters the lost state 10.431 to 10.728 ms after its last packet with its carrier on the air, its audio zero and its sideband energy zero after a fall of 1.65 to 2.00 ms, and returns; the audio of a station silent for 14.9 or 50.1 ms while its carriers flow returns. Every DAC word equal to the model; the old scheduler fails `audio-stall`, `audio-return` and the unit case `audio_stall_return`, and planted record faults fail every new check | de5a8d1 and later | runs/2026-12-23-top-supervision.md, runs/2026-12-23-audio-stall.md |
 | Stream arrival in the model | The model's scheduler takes every stream word at the tick at which the RTL scheduler took it. `arrival-gap` passes with all 1,638 pulls of station 2 equal to the model, and fails them on the old rule of 128 ticks after the frame, as `drift-release-minus` did. In the CI cases that ran on the final rounding or on an even parity, every packet matched the wire, every descriptor not queued came 20 to 46 ticks after its frame (window 16 to 265), every word was taken by the model in the RTL's tick, and each window check failed on its records moved past either bound. A case that restarts the datapath offers the model's scheduler only the packets that the RTL took from the model's start, because the time base is not running before it and the RTL skips them. `restart-reference` takes all 23,608 words at the RTL's ticks where ee1cc28 differed in 372, with 332 earlier packets left out, and the three forked cases of `exciter-restarts` and `oscillator-reference` pass as well | 3982c19, e13f9cd | runs/2026-12-22-model-arrival.md, runs/2026-12-22-arrival-restart.md |
 | Delay held under studio drift, top level | `drift-plus` and `drift-minus` at +-250 ppm (the tracker's limit) over 20,000 samples, 5 samples of slip untracked: delay within -530 to +543 ticks of its nominal, one sample being 1,280; the frozen tracker of planted row 16 is caught (delay off by 441,647 ticks). Every drift case fails when it is shorter than four samples of slip. These cases run in the release only, because each takes 45 to 80 min here | 2d82676, 13434c9, 4e67ec6 | runs/2026-12-21-top-drift.md |
 | Delay held at +-100 ppm over 50,000 samples, top level | `drift-release-plus` and `drift-release-minus` (49 checks each) in the release runs of 9b14ccb and 1c95cd4: every DAC word of all four stations and every pull equal to the model, the delay within -270 to +304 and -304 to +258 ticks of 64,576 over 50,368 and 50,240 periods (5.04 and 5.02 samples of slip untracked); `drift-plus` and `drift-minus` at +-250 ppm pass in the same run (-391 to +543 and -530 to +351 ticks) | 9b14ccb, 1c95cd4 | runs/2026-12-23-release.md, runs/2026-12-22-release-head.md, runs/2026-12-22-drift-window.md |
@@ -163,7 +175,7 @@ top-level testbench and the four-state run, not through `make release`.
 | Item | State and reason |
 | --- | --- |
 | Place-and-route wall-clock limit | In the release run of 1c95cd4 the flow's limit on a seed was 7,200 s of wall time; the committed seed 4 ended 154 s inside it, and only after the other busy stages of the run had been stopped by hand for 317 s; its router took 4,837 s against 4,021 s for the same work in the run of 9b14ccb, at a full share of a core, so the run's own long simulations slowed it (inferred from the router's progress with and without them). `make release` left alone could therefore have failed the committed seed on this limit. The head raises it to 10,800 s (half again the seed's longest time); no full run has used that limit yet, and a limit on processor time or place and route before the long simulations were not tried (runs/2026-12-23-release.md) |
-| DAC serial bus and PHY management | No top-level case sends a DAC or management frame yet; the testbench carries passive models of both devices on the pins, and every CI case finds them idle and without a fault. The block has not been placed and routed in the image, so the routed delays of its pins are unknown and the budget assumes 5 ns of skew and route; line coverage was not measured again with its lines. The DAC frame and every DAC figure are assumed until a DAC is chosen, and no board was tried (runs/2026-12-23-serial-masters.md) |
+| DAC serial bus and PHY management | The top-level case `serial-registers` sends three DAC and three management frames through host register packets; the other CI cases find the device models idle. The independent bench (`make test-spec2-serial`) found that `MDIO_<p>_STATUS` bit 2 read 1 from the turnaround sample (frame cycle 1,899) while busy was still set, where the interface document sets it with done at cycle 2,600; the master now keeps the sample in a flop of its own and copies it with done, and both serial benches pass without expected failures (runs/2026-12-23-serial-spec-bench.md). The block has not been placed and routed in the image, so the routed delays of its pins are unknown and the budget assumes 5 ns of skew and route; line coverage was not measured again with its lines. The DAC frame and every DAC figure are assumed until a DAC is chosen, and no board was tried (runs/2026-12-23-serial-masters.md) |
 | Place-and-route margins | The bar is met on 9b14ccb and again, with the same routed seeds, on 1c95cd4. `clk_sys` of the committed seed has 5.1 % margin, just above the 5 % aim, on the bridge's `same_session` compare (6.85 of 9.51 ns routing), and `clk_bb` 13.0 % on the time base's start decision to the upconverter of station 0 (12.74 of 14.40 ns routing); neither path was pipelined. (runs/2026-12-22-release-head.md, runs/2026-12-23-release.md) |
 | Ethernet `clk_sys` out of context | It meets its 133 MHz aim in the release runs of 9b14ccb and 1c95cd4, but seed 3 only by 0.98 MHz (133.98 MHz in both); the same target gave 138.99 to 142.19 MHz on 3dc7f58, whose only later RTL change is in the `clk_tx` domain, and the difference was not traced (runs/2026-12-22-release-head.md) |
 | Transmit path limits | Since 4fe6f2f a transmit FIFO entry below 14 bytes is dropped whole and counted in `TX_SHORT`, and a waiting reply taken at one of the first three `clk_tx` edges after `rst_sys` is asserted leaves whole (four edges in hardware when the assertion meets the synchronizer's setup window), as the network specification and the interface document state. No producer writes a short entry, so `TX_SHORT` above 0 reaches the bus only in the register unit bench. The change costs 195 LUT sites and 160 flip-flops in synthesis and lowers the out-of-context `clk_tx` of seed 1 from 195.31 to 187.30 MHz (aim 167); place and route of the image was not run on it (runs/2026-12-23-tx-limits.md) |
@@ -181,6 +193,7 @@ top-level testbench and the four-state run, not through `make release`.
 | Requests that meet, read from the RTL | The table of requests that meet in the interface document was completed by reading the RTL of every register block. Apart from the reset cases, the delay-path rows and the capture rows, its outcomes have no test, among them a label written as the station starts (held until the next re-arm) and a re-arm in the cycle of the start tick (`time_start` pulses with `time_running` low). The bring-up chapter has not been tried on a board (runs/2026-12-22-handoff-docs.md). |
 | Restart without `clk_sys`, limits | Since c7d4d3e the host-written `clk_bb` registers keep their values through `rst_bb` and the station restarts while the oscillator is down (review row C2). Its second is right only when `clk_bb` stopped for less than half a second since the last second boundary. Rows C10 and C11 are simulated in the time base unit bench only (`bbreset_then_sys`, `freerun_lost`, `freerun_long_loss`), and row C12 in the configuration bench at `cfg_ready`; the start of the time base that follows it in the image is not simulated. A write torn by `rst_bb` can leave a mix of bits in a register that the host never wrote before (row C13). `oscillator-reference` runs in the release list only (runs/2026-12-22-c2-config-kept.md). `make test-spec2-sched` passes on this RTL, 269 checks in 129 s at a low load; its longest list needs 60 s of a processor against the bench's 900 s limit, so the earlier time-out came from the load, and the limit was kept (runs/2026-12-23-tx-limits.md). |
 | Coverage run of the release | `drift-release-plus` and `drift-release-minus` are left out of coverage by name, since they would take about 5.6 h each instrumented. Two ranges of the list are not fully explained: the short-preamble, fragment and discard states of `net_rx_mac`, which the network bench may reach, and the tracker's acquisition with the error above or inside its window (runs/2026-12-23-coverage-9b14ccb.md) |
-| Stream stall and loss at the top level | The scheduler counts its stall time in real milliseconds, and the short second lasts 10.67 ms, so `lost` (4.3 ms quiet) never makes a station lost and `stall-main` never switches to the backup port. Both pass, because the model conceals the gap in the same way. The switch and the lost state run only in the scheduler unit cases `stall_main` and `lost_return` (runs/2026-12-22-tb-coverage-release.md). |
+| Supervision cases in CI | `lost` (4.3 ms quiet) never makes a station lost and `stall-main` does not reach the switch, because the stall time counts real milliseconds and the short second lasts 10.67 ms. The supervision cases cover both since the head (`stall-switch`, `lost-return` and `audio-stall` in CI, `stall-main-30` and `audio-return` in the release list), but CI with them was not timed from a clean clone, and their line may lengthen `test-top` under the load of synthesis (runs/2026-12-23-top-supervision.md) |
 | Upconverter spurs at small-denominator words | Words within the excluded set of the upconverter section reach -94.3 dBc (fs/5). |
+| FM subcarrier growth | The subcarrier of release 1.1 grows each FM unit out of context from 2,993 to 3,499 TRELLIS_COMB (17 %) and from 1,414 to 1,655 flip-flops, with no new multiplier or EBR, against the tenth of growth that the requirements allow. `make synth-fm-check` finds 3,139 LUT sites against 2,860 (2,667 in release 1.0, so 18 % of growth in that synthesis) and passes only because it lists this miss by name; it fails on any other miss and once this one is gone. That figure comes after the subcarrier's cosine, sine and mix moved onto the modulator's rotator, the index seed onto the composite multiplier and the sample capture into the history write (from 3,542). What is left is mainly the 32-bit index count and seed, the clamps at use and the phase assembly. The scheduler output for the subcarrier is not yet wired, so the FM inputs are tied to zero in the image, and the image was not placed and routed with the new RTL (runs/2026-12-23-fm-aux-rtl.md) |
 | Crest MER at -14 dBc | The target fixed from the whole-sum model is 42 dB. An earlier sweep on a stand-in signal had given 43 dB, which the default threshold misses on the real signal by 0.2 to 0.4 dB. |
