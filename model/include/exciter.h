@@ -120,6 +120,9 @@ struct TickFeed {
     uint8_t rds_valid = 0;
     uint32_t rds_block = 0;
     uint8_t station_lost = 0;
+    uint8_t aux_valid = 0;
+    std::array<int32_t, kStations> aux_i{};
+    std::array<int32_t, kStations> aux_q{};
 };
 
 // Source of the scheduler outputs, called once per tick in tick order
@@ -225,6 +228,7 @@ private:
     std::unique_ptr<SbgModel> sbg_;
     std::array<std::deque<Pending>, kStations> pending_;
     std::array<std::deque<Audio>, kStations> fm_audio_;
+    std::array<std::deque<Audio>, kStations> fm_aux_;
     std::vector<AudioPath> audio_;
     std::array<FmSample, kStations> carrier_{};
     SbgOutput sideband_;

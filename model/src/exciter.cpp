@@ -155,6 +155,7 @@ void Exciter::start(uint32_t start_seconds) {
         upc_[station]->reset();
         pending_[station].clear();
         fm_audio_[station].clear();
+        fm_aux_[station].clear();
 
         // Clear the tracker and start the line at the first period it writes
         AudioPath& path = audio_[station];
@@ -192,6 +193,10 @@ std::array<UpcPair, kStations> Exciter::tick() {
         }
     }
     const TickFeed feed = feed_->tick(n, rds_ready, pull_request);
+
+    // Subcarrier samples reach the FM units with the audio of their period
+    for (int station = 0; station < kStations; station++)
+        if (feed.aux_valid >> station & 1) fm_aux_[station].push_back({n, feed.aux_i[station], feed.aux_q[station]});
 
     // Rate trackers and delay lines
     for (int station = 0; station < kStations; station++) {
@@ -289,6 +294,11 @@ std::array<UpcPair, kStations> Exciter::tick() {
             while (!audio.empty() && audio.front().tick < m * kTicksPerBaseband) {
                 fm.audio(audio.front().left, audio.front().right);
                 audio.pop_front();
+            }
+            auto& aux = fm_aux_[station];
+            while (!aux.empty() && aux.front().tick < m * kTicksPerBaseband) {
+                fm.aux(aux.front().left, aux.front().right);
+                aux.pop_front();
             }
             carrier_[station] = fm.step();
         }

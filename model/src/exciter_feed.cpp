@@ -68,6 +68,11 @@ TickFeed SchedFeed::tick(int64_t n, uint8_t rds_ready, uint8_t pull_request) {
     feed.rds_valid = out.rds_valid;
     feed.rds_block = out.rds_block;
     feed.station_lost = out.station_lost;
+    feed.aux_valid = out.aux_valid;
+    for (int station = 0; station < kStations; station++) {
+        feed.aux_i[size_t(station)] = out.aux_i[size_t(station)];
+        feed.aux_q[size_t(station)] = out.aux_q[size_t(station)];
+    }
     return feed;
 }
 

@@ -647,6 +647,9 @@ module exciter_top #(
     wire [3:0][11:0] audio_error;
     wire [3:0]       audio_concealing;
     /* verilator lint_on UNUSEDSIGNAL */
+    wire [3:0]       scheduler_aux_valid;
+    wire [3:0][15:0] scheduler_aux_i;
+    wire [3:0][15:0] scheduler_aux_q;
 
     wire [3:0] scheduler_backup;
 
@@ -664,6 +667,9 @@ module exciter_top #(
         .audio_left         (reader_left),
         .audio_right        (reader_right),
         .audio_error        (audio_error),
+        .aux_valid          (scheduler_aux_valid),
+        .aux_i              (scheduler_aux_i),
+        .aux_q              (scheduler_aux_q),
         .pull_request       (pull_request),
         .pull_answer        (pull_answer),
         .pull_status        (pull_status),
@@ -854,9 +860,9 @@ module exciter_top #(
 
         // FM composite and modulator
         // subcarrier from the scheduler
-        wire               aux_valid = 1'b0;
-        wire signed [15:0] aux_i = '0;
-        wire signed [15:0] aux_q = '0;
+        wire               aux_valid = scheduler_aux_valid[station];
+        wire signed [15:0] aux_i = scheduler_aux_i[station];
+        wire signed [15:0] aux_q = scheduler_aux_q[station];
         wire               fm_valid;
         wire signed [17:0] fm_i;
         wire signed [17:0] fm_q;
