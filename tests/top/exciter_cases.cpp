@@ -8,6 +8,7 @@
 #include <deque>
 #include <random>
 
+#include "aux_measure.h"
 #include "exciter.h"
 #include "exciter_feed.h"
 #include "harness.h"
@@ -127,10 +128,16 @@ public:
                 pulls[size_t(station)].push_back({n, bool(pull_request >> station & 1),
                                                   bool(feed.pull_answer >> station & 1), feed.pull_status,
                                                   feed.pull_left, feed.pull_seconds, feed.pull_ticks});
+        for (int station = 0; station < narval::kStations; station++)
+            if (feed.aux_valid >> station & 1)
+                aux[size_t(station)][n / narval::kTicksPerAudio] = {feed.aux_i[size_t(station)], feed.aux_q[size_t(station)]};
         return feed;
     }
 
     std::array<std::vector<PullEvent>, narval::kStations> pulls;
+
+    // Subcarrier sample that the scheduler presents in each audio period
+    std::array<std::map<int64_t, std::pair<int32_t, int32_t>>, narval::kStations> aux;
 };
 
 struct Scenario {
@@ -219,6 +226,26 @@ struct Scenario {
     std::function<void(tb::Harness&)> planner;
     std::vector<std::function<void(tb::Harness&)>> analyses;
     std::map<uint32_t, uint32_t> registers_before;
+
+    // Subcarrier: what each station was sent, its samples at the FM input,
+    // the changes of its sampled registers, the counters read back, the
+    // records of the measured stations and their plans
+    struct AuxSlot {
+        int64_t tick;
+        int station;
+        bool frequency;
+        uint32_t value;
+    };
+    bool aux_on = false;
+    std::array<std::vector<AudioOut>, narval::kStations> aux_samples;
+    std::vector<AuxSlot> aux_slots;
+    std::array<uint32_t, 6> aux_counters{};
+    std::array<aux::Record, narval::kStations> aux_records;
+    std::array<aux::Plan, narval::kStations> aux_plans;
+    std::array<bool, narval::kStations> aux_measured{};
+    int64_t aux_record_from = INT64_MAX;
+    int64_t aux_record_to = INT64_MIN;
+    std::vector<std::pair<int64_t, uint32_t>> aux_indexes;
 
     void add(double time_fs, int kind, double value = 0.0) { events.push_back({int64_t(time_fs), kind, value}); }
 };
@@ -1580,6 +1607,554 @@ void case_serial_registers(tb::Harness&) {
     scenario.add(4.5e12, kFinish);
 }
 
+// Auxiliary subcarrier
+// Station registers sit 0x100 s above these, the six counters from
+// AUX_ACCEPTED on in the scheduler block.
+constexpr uint16_t kAuxLevel = 0x1058;
+constexpr uint16_t kAuxFreq = 0x105C;
+constexpr uint16_t kAuxCounters = 0x0340;
+constexpr uint32_t kAuxFreqReset = 0x47777777u;
+constexpr int64_t kAuxPacketTicks = 153600;
+constexpr int64_t kAuxLateTicks = 2048;
+constexpr int64_t kAuxReachTicks = 1024000;
+constexpr int64_t kAuxLookupTicks = 1024;
+constexpr int64_t kAuxStallTicks = 10 * 61440;
+constexpr int64_t kAuxGuardTicks = 300;
+const char* const kAuxCounterNames[6] = {"AUX_ACCEPTED", "AUX_LATE", "AUX_EARLY", "AUX_DUPLICATE", "AUX_MALFORMED",
+                                         "AUX_EMPTY"};
+
+// Value written to each register of a station and the band of its stream
+// A frequency of 0 leaves AUX_FREQ at its reset value.
+struct AuxSetting {
+    uint32_t level = 0;
+    uint32_t frequency = 0;
+    int band_hz = 0;
+};
+
+using AuxSettings = std::array<AuxSetting, narval::kStations>;
+
+// Both ends of the range (B = 0), 67 kHz with its band down to 60 kHz and
+// 92 kHz with its band up to 100 kHz, at levels written below, at and above
+// the clamp
+const AuxSettings kAuxRange = {{{0x1000, 0x3FFFFFFF, 0}, {0x0800, 0, 7000}, {0xFFFF, 0x62222222, 8000},
+                                {0x0C00, 0xFFFFFFFF, 0}}};
+
+AuxSettings aux_settings;
+
+uint32_t aux_level_value(uint32_t value) { return std::min<uint32_t>(value & 0xFFFF, 0x1000); }
+
+uint32_t aux_freq_value(uint32_t value) {
+    return value == 0 ? kAuxFreqReset : std::clamp<uint32_t>(value, 0x40000000u, 0x6AAAAAAAu);
+}
+
+double aux_centre_hz(uint32_t step) { return double(step) * 240000.0 / 4294967296.0; }
+
+// Station tick at a PPS time
+int64_t pps_tick(double seconds) { return int64_t(std::llround((seconds + kLabelOffset) * double(kTps))); }
+
+int64_t tick_of_fs(double time_fs) { return int64_t(std::floor((time_fs - tick_fs(0)) / kTickFs)); }
+
+// Write the subcarrier registers of every station and read them back
+// Writes that the model must hold from its start, because the datapath
+// restarts after them, go into the chain's register list as well.
+void aux_write(tb::Harness& harness, double seconds, const AuxSettings& settings, bool from_start) {
+    aux_settings = settings;
+    scenario.aux_on = true;
+    std::vector<RegisterOperation> operations;
+    std::vector<ReadRule> rules;
+    for (int station = 0; station < narval::kStations; station++) {
+        const AuxSetting& setting = settings[size_t(station)];
+        const uint16_t offset = uint16_t(0x100 * station);
+        std::vector<narval::RegisterWrite> writes = {{uint32_t(kAuxLevel + offset), setting.level}};
+        if (setting.frequency) writes.push_back({uint32_t(kAuxFreq + offset), setting.frequency});
+        for (const auto& write : writes) {
+            operations.push_back(write_operation(uint16_t(write.address), write.value));
+            if (from_start) scenario.chain_registers.push_back(write);
+        }
+        char name[96];
+        std::snprintf(name, sizeof name, "station %d AUX_LEVEL reads back clamped", station);
+        rules.push_back({uint32_t(kAuxLevel + offset), name, equals(aux_level_value(setting.level))});
+        std::snprintf(name, sizeof name, "station %d AUX_FREQ reads back clamped", station);
+        rules.push_back({uint32_t(kAuxFreq + offset), name, equals(aux_freq_value(setting.frequency))});
+    }
+    register_request(harness, 0, seconds_fs(seconds), operations);
+    expect_reads(harness, 1, seconds_fs(seconds + 0.02), rules);
+}
+
+// Read the subcarrier registers of every station as kept through a restart
+void aux_expect_kept(tb::Harness& harness, int port, double time_fs) {
+    std::vector<ReadRule> rules;
+    for (int station = 0; station < narval::kStations; station++) {
+        const AuxSetting& setting = aux_settings[size_t(station)];
+        const uint16_t offset = uint16_t(0x100 * station);
+        rules.push_back({uint32_t(kAuxLevel + offset), "station " + std::to_string(station) + " AUX_LEVEL kept",
+                         equals(aux_level_value(setting.level))});
+        rules.push_back({uint32_t(kAuxFreq + offset), "station " + std::to_string(station) + " AUX_FREQ kept",
+                         equals(aux_freq_value(setting.frequency))});
+    }
+    expect_reads(harness, port, time_fs, rules);
+}
+
+// Queue the subcarrier stream of every station, each in its own band
+// Only packets whose every copy leaves after now are sent, so that each
+// stream starts whole. A forked case sends with leads of 0.33 ms to 1 ms,
+// inside the judgement windows, so that its stream starts soon after the
+// fork.
+size_t aux_stream(tb::Harness& harness, double from_seconds, double to_seconds,
+                  const std::vector<narval::SubcarrierFault>& faults = {}, bool short_lead = false) {
+    size_t frames = 0, skipped = 0;
+    const double now_fs = double(scenario.now_fs) + 1.0e9;
+    for (int station = 0; station < narval::kStations; station++) {
+        narval::GeneratorConfig config = scenario.traffic;
+        config.audio = false;
+        config.carriers = 0;
+        config.rds = false;
+        config.subcarrier = true;
+        config.subcarrier_band_hz = aux_settings[size_t(station)].band_hz;
+        config.subcarrier_faults = faults;
+        if (short_lead) {
+            config.lead_min_ticks = 20480;
+            config.lead_max_ticks = 61440;
+        }
+        const int64_t earliest = tick_of_fs(now_fs) + config.lead_max_ticks + kAuxPacketTicks;
+        const narval::PacketGenerator generator(config);
+        for (const auto& packet : generator.packets(std::max(pps_tick(from_seconds), earliest), pps_tick(to_seconds))) {
+            if (packet.type != narval::PacketType::Subcarrier || packet.station != station) continue;
+            for (int port = 0; port < tb::kPorts; port++) {
+                if (!(packet.ports >> port & 1)) continue;
+                tb::Frame frame;
+                frame.send_fs = int64_t(tick_fs(packet.send_tick));
+                if (double(frame.send_fs) <= now_fs) {
+                    skipped++;
+                    continue;
+                }
+                frame.bytes =
+                    narval::wire_bytes(narval::udp_frame(kHost, narval::port_reset_endpoint(port), packet.payload));
+                harness.send(port, frame);
+                frames++;
+            }
+        }
+    }
+    harness.note("subcarrier stream: " + std::to_string(frames) + " frames for PPS times " +
+                 std::to_string(from_seconds) + " to " + std::to_string(to_seconds) + ", " + std::to_string(skipped) +
+                 " copies of early faults left out before now");
+    return frames;
+}
+
+// Subcarrier copy on the wire as the scheduler judges it
+struct AuxCopy {
+    int64_t judge;
+    int station;
+    uint32_t packet;
+    int64_t presentation;
+    bool malformed;
+};
+
+std::vector<AuxCopy> aux_copies(tb::Harness& harness) {
+    std::vector<AuxCopy> copies;
+    for (int port = 0; port < tb::kPorts; port++)
+        for (const tb::Frame& frame : harness.ports[port].sent) {
+            if (frame.receive_error || frame.request || frame.bytes.size() < 9) continue;
+            const std::vector<uint8_t> body(frame.bytes.begin() + 8, frame.bytes.end());
+            const auto route = narval::route_frame(body, narval::port_reset_endpoint(port), port);
+            if (route.verdict != narval::Verdict::Stream || route.words.size() < 7) continue;
+            const uint32_t word0 = route.words[1];
+            if ((word0 >> 28) != uint32_t(narval::PacketType::Subcarrier)) continue;
+            // Judge 140 ticks after the frame, within the router's window
+            copies.push_back({tick_of_fs(double(frame.end_fs)) + 140, int(word0 >> 24 & 0xF), route.words[6],
+                              int64_t(route.words[4]) * kTps + route.words[5], (word0 & 0xFFFF) != 126});
+        }
+    std::stable_sort(copies.begin(), copies.end(), [](const AuxCopy& a, const AuxCopy& b) { return a.judge < b.judge; });
+    return copies;
+}
+
+// Counters that the copies sent must give at a tick, by the judgement and
+// reader rules of the subcarrier section, for a case without a lost state
+// An event within the guard of the read or of a bound makes the result
+// uncertain, which the check reports.
+std::array<uint32_t, 6> aux_expected(tb::Harness& harness, int64_t read_tick, std::string& doubt) {
+    std::array<uint32_t, 6> counts{};
+    std::map<std::pair<int, uint32_t>, int64_t> taken;
+    std::array<std::vector<int64_t>, narval::kStations> activity;
+    auto uncertain = [&](const std::string& what, int64_t tick) {
+        if (doubt.empty()) doubt = ", uncertain: " + what + " at tick " + std::to_string(tick);
+    };
+    for (const AuxCopy& copy : aux_copies(harness)) {
+        if (std::llabs(copy.judge - read_tick) < kAuxGuardTicks) uncertain("judgement near the read", copy.judge);
+        if (copy.judge > read_tick) continue;
+        const int64_t lead = copy.presentation - copy.judge;
+        const uint32_t reader = uint32_t((copy.judge + kAuxLookupTicks) / kAuxPacketTicks);
+        const int32_t ahead = int32_t(copy.packet - reader);
+        if (std::llabs(lead - kAuxLateTicks) < kAuxGuardTicks || std::llabs(lead - kAuxReachTicks) < kAuxGuardTicks)
+            uncertain("lead near a bound", copy.judge);
+        const auto key = std::make_pair(copy.station, copy.packet);
+        if (copy.malformed) {
+            counts[4]++;
+        } else if (lead < kAuxLateTicks || ahead <= 0) {
+            counts[1]++;
+        } else if (lead > kAuxReachTicks || ahead >= 8) {
+            counts[2]++;
+        } else if (taken.count(key)) {
+            counts[3]++;
+            activity[size_t(copy.station)].push_back(copy.judge);
+        } else {
+            counts[0]++;
+            taken[key] = copy.judge;
+            activity[size_t(copy.station)].push_back(copy.judge);
+        }
+    }
+
+    // Deadlines while armed at which the packet was not complete
+    for (int station = 0; station < narval::kStations; station++) {
+        const auto& active = activity[size_t(station)];
+        if (active.empty()) continue;
+        for (int64_t q = active.front() / kAuxPacketTicks; q * kAuxPacketTicks - kAuxLookupTicks < read_tick; q++) {
+            const int64_t lookup = q * kAuxPacketTicks - kAuxLookupTicks;
+            if (lookup <= active.front()) continue;
+            const auto last = std::upper_bound(active.begin(), active.end(), lookup);
+            if (lookup - *std::prev(last) > kAuxStallTicks) continue;
+            if (std::llabs(lookup - read_tick) < kAuxGuardTicks) uncertain("deadline near the read", lookup);
+            const auto found = taken.find({station, uint32_t(q)});
+            if (found != taken.end() && std::llabs(found->second + 200 - lookup) < kAuxGuardTicks)
+                uncertain("packet written near its deadline", lookup);
+            if (found == taken.end() || found->second + 200 > lookup) counts[5]++;
+        }
+    }
+    return counts;
+}
+
+// Read the six counters and compare them with what the case sent
+void aux_expect_counters(tb::Harness& harness, double seconds) {
+    std::vector<ReadRule> rules;
+    for (int index = 0; index < 6; index++)
+        rules.push_back({uint32_t(kAuxCounters + 4 * index), std::string(kAuxCounterNames[index]) + " read (noted)",
+                         [index](uint32_t value) {
+                             scenario.aux_counters[size_t(index)] = value;
+                             return true;
+                         }});
+    const double send_fs = seconds_fs(seconds);
+    expect_reads(harness, 1, send_fs, rules);
+    scenario.analyses.push_back([send_fs](tb::Harness& harness) {
+        // The bridge reads the counters some 30 ticks after it took the request
+        const int64_t sent = tick_of_fs(send_fs);
+        const auto end = std::lower_bound(scenario.request_ends.begin(), scenario.request_ends.end(), sent);
+        if (end == scenario.request_ends.end()) {
+            harness.check("subcarrier counters equal what the case sent", false, "counter request never taken");
+            return;
+        }
+        std::string doubt;
+        const auto expected = aux_expected(harness, *end + 30, doubt);
+        std::string text;
+        bool same = true;
+        for (int index = 0; index < 6; index++) {
+            text += (index ? ", " : "") + std::string(kAuxCounterNames[index]) + " " +
+                    std::to_string(scenario.aux_counters[size_t(index)]) + " of " + std::to_string(expected[size_t(index)]);
+            same = same && scenario.aux_counters[size_t(index)] == expected[size_t(index)];
+        }
+        harness.check("subcarrier counters equal what the case sent", same && doubt.empty(), text + doubt);
+    });
+}
+
+// Subcarrier samples of each station at the FM input over a span
+void aux_check_muted(tb::Harness& harness, int64_t from_tick, int64_t to_tick, int64_t back_tick) {
+    for (int station = 0; station < narval::kStations; station++) {
+        size_t muted = 0, loud = 0, after = 0;
+        for (const AudioOut& out : scenario.aux_samples[size_t(station)]) {
+            if (out.tick >= from_tick && out.tick < to_tick) (out.left || out.right ? loud : muted)++;
+            if (out.tick >= back_tick && (out.left || out.right)) after++;
+        }
+        harness.check("station " + std::to_string(station) + " subcarrier muted while lost and back afterwards",
+                      muted > 100 && loud == 0 && after > 100,
+                      std::to_string(muted) + " muted, " + std::to_string(loud) + " not, " + std::to_string(after) +
+                          " back");
+    }
+}
+
+// The composite index of every station's subcarrier oscillator must be the
+// absolute index floor(N / 256), at the first start and after a restart alike
+void aux_check_index(tb::Harness& harness, int64_t restart_tick) {
+    size_t before = 0, after = 0, wrong = 0;
+    std::string first;
+    for (const auto& [tick, index] : scenario.aux_indexes) {
+        const uint32_t wanted = uint32_t(tick / narval::kTicksPerComposite);
+        (tick < restart_tick ? before : after)++;
+        if (index != wanted) {
+            wrong++;
+            if (first.empty())
+                first = ", first at tick " + std::to_string(tick) + ": " + std::to_string(index) + " against " +
+                        std::to_string(wanted);
+        }
+    }
+    harness.check("subcarrier oscillator index absolute before and after the restart, so the phase is that of an "
+                  "uninterrupted run",
+                  before > 100 && after > 100 && wrong == 0,
+                  std::to_string(before) + " composite samples before, " + std::to_string(after) + " after, " +
+                      std::to_string(wrong) + " differ" + first);
+}
+
+// Line rate of one port over a span of the run, from the frames it sent
+void aux_check_traffic(tb::Harness& harness, double from_seconds, double to_seconds) {
+    scenario.analyses.push_back([from_seconds, to_seconds](tb::Harness& harness) {
+        double bytes = 0.0, subcarrier = 0.0;
+        for (const tb::Frame& frame : harness.ports[0].sent) {
+            if (double(frame.end_fs) < seconds_fs(from_seconds) || double(frame.end_fs) >= seconds_fs(to_seconds))
+                continue;
+            bytes += double(frame.bytes.size() + narval::kGapBytes);
+            if (frame.bytes.size() > 50 && (frame.bytes[50] >> 4) == uint8_t(narval::PacketType::Subcarrier))
+                subcarrier += double(frame.bytes.size() + narval::kGapBytes);
+        }
+        // A short second lasts 655,360 clk_bb ticks, 10.67 ms
+        const double seconds = (to_seconds - from_seconds) * double(kTps) / 61.44e6;
+        const double share = bytes * 8.0 / seconds / 1.0e9 * 100.0;
+        char text[200];
+        std::snprintf(text, sizeof text, "%.2f Mb/s on the main port, %.2f %% of 1 Gb/s, subcarrier %.2f Mb/s",
+                      bytes * 8.0 / seconds * 1.0e-6, share, subcarrier * 8.0 / seconds * 1.0e-6);
+        harness.check("host traffic of one port under 5 % with the subcarrier on four stations",
+                      bytes > 0.0 && subcarrier > 0.0 && share < 5.0, text);
+    });
+}
+
+// Subcarrier on every station, its registers written on air
+// The registers are written at the fork, and station 1 moves from 67 kHz to
+// 75 kHz and a higher level while station 0 turns off, all within the
+// compared window.
+constexpr double kAuxEndSeconds = 6.2;
+
+void case_aux_air(tb::Harness& harness) {
+    aux_write(harness, kForkSeconds + 0.01, kAuxRange, false);
+    aux_stream(harness, kForkSeconds, kAuxEndSeconds + 1.0, {}, true);
+    register_request(harness, 0, seconds_fs(5.6),
+                     {write_operation(kAuxLevel + 0x100, 0x1000), write_operation(kAuxFreq + 0x100, 0x50000000),
+                      write_operation(kAuxLevel, 0)});
+    expect_reads(harness, 1, seconds_fs(5.62),
+                 {{kAuxLevel + 0x100, "station 1 AUX_LEVEL written on air", equals(0x1000)},
+                  {kAuxFreq + 0x100, "station 1 AUX_FREQ written on air", equals(0x50000000)},
+                  {kAuxLevel, "station 0 AUX_LEVEL written to 0 on air", equals(0)}});
+    aux_expect_counters(harness, kAuxEndSeconds - 0.15);
+    standard_end(harness, kWindowSeconds, kAuxEndSeconds);
+}
+
+// Subcarrier packets lost, late, early, duplicated and malformed on each port
+// Packet P is the first presented after PPS time 5.0. An early copy must
+// leave more than 1.56 short seconds ahead and after the fork, so the early
+// copies, with a lead of 1.68 short seconds, are placed near the end.
+constexpr double kAuxFaultsEndSeconds = 6.8;
+
+void case_aux_faults(tb::Harness& harness) {
+    using Kind = narval::SubcarrierFault::Kind;
+    const int64_t p = (pps_tick(5.0) + kAuxPacketTicks - 1) / kAuxPacketTicks;
+    const int64_t late = (pps_tick(6.5) + kAuxPacketTicks - 1) / kAuxPacketTicks;
+    const std::vector<narval::SubcarrierFault> faults = {
+        {Kind::Drop, 0, p, 0, 0},           {Kind::Drop, 0, p + 1, 0, 0},       {Kind::Drop, 0, p + 1, 1, 0},
+        {Kind::Late, 0, p + 3, 0, 0},       {Kind::Late, 1, p, 0, 0},           {Kind::Late, 1, p, 1, 0},
+        {Kind::Duplicate, 1, p + 2, 0, 30000}, {Kind::Malform, 2, p, 1, 0},    {Kind::Malform, 2, p + 2, 0, 0},
+        {Kind::Malform, 2, p + 2, 1, 0},    {Kind::Delay, 2, p + 4, 1, 100000}, {Kind::Duplicate, 3, p + 3, 1, 5000},
+        {Kind::Early, 1, late, 1, 1100000}, {Kind::Early, 3, late, 0, 1100000}, {Kind::Early, 3, late, 1, 1100000},
+    };
+    aux_write(harness, kForkSeconds + 0.01, kAuxRange, false);
+    aux_stream(harness, kForkSeconds, kAuxFaultsEndSeconds + 1.0, faults, true);
+    harness.note("subcarrier faults from packet " + std::to_string(p) + ", early copies of packet " +
+                 std::to_string(late));
+    aux_expect_counters(harness, kAuxFaultsEndSeconds - 0.15);
+    standard_end(harness, kWindowSeconds, kAuxFaultsEndSeconds);
+}
+
+// PPS time of now, for cases forked at another time
+double now_seconds() { return double(scenario.now_fs) / kSecondFs + 1.0 - kFirstEdgeSeconds; }
+
+// Subcarrier on every station through the supervision cases
+// The registers are written and the stream starts at the fork, so the
+// stream is whole by 5.3 s, when the cases act.
+void aux_supervision(tb::Harness& harness, double end_seconds) {
+    aux_write(harness, now_seconds() + 0.01, kAuxRange, false);
+    aux_stream(harness, now_seconds(), end_seconds + 1.0, {}, true);
+}
+
+// Backup and then main port stalled with the subcarrier on both
+void case_aux_stall_switch(tb::Harness& harness) {
+    aux_supervision(harness, 8.0);
+    aux_expect_counters(harness, 7.7);
+    stall_case(harness, 1.25, 8.0);
+}
+
+// Both ports lost for 1.45 s (15.5 ms) and back with the subcarrier on
+// The subcarrier must ramp to zero with the lost state and come back.
+void case_aux_lost_return(tb::Harness& harness) {
+    aux_supervision(harness, 7.9);
+    scenario.analyses.push_back([](tb::Harness& harness) {
+        aux_check_muted(harness, pps_tick(kSupervisionSeconds + 1.25), pps_tick(kSupervisionSeconds + 1.45),
+                        pps_tick(kSupervisionSeconds + 1.9));
+    });
+    loss_case(harness, 1.45, 7.9);
+}
+
+// clk_bb reset in mid-traffic with the subcarrier on
+// The datapath restarts four seconds on, at another second, and the
+// subcarrier registers come back from the mirror without a host write.
+void case_aux_reset_bb(tb::Harness& harness) {
+    aux_write(harness, kForkSeconds + 0.01, kAuxRange, true);
+    aux_stream(harness, kForkSeconds, kRestartEndSeconds + 0.5, {}, true);
+    aux_expect_kept(harness, 1, seconds_fs(kActSeconds + 0.08));
+    scenario.analyses.push_back(
+        [](tb::Harness& harness) { aux_check_index(harness, int64_t(kStartSecond + 4) * kTps); });
+    reset_case(harness, 0, {{0x10C0, 0, 1}}, "clk_bb", 1, true);
+}
+
+// Oscillator stopped and the reference glitched with the subcarrier on
+// Every station must come back on the subcarrier registers that it kept.
+void case_aux_oscillator_reference(tb::Harness& harness) {
+    aux_write(harness, 2.6e12 / kSecondFs + 1.0 - kFirstEdgeSeconds, kAuxRange, true);
+    aux_stream(harness, double(kStartSecond - kLabelOffset), kRestartEndSeconds + 0.5);
+    case_oscillator_reference(harness);
+    aux_expect_kept(harness, 0, seconds_fs(kRestartEndSeconds - 0.3));
+    scenario.analyses.push_back(
+        [](tb::Harness& harness) { aux_check_index(harness, int64_t(kStartSecond + 4) * kTps); });
+}
+
+// 640 carriers on every station with the subcarrier on all four
+void case_aux_carriers(tb::Harness& harness) {
+    aux_write(harness, 2.6e12 / kSecondFs + 1.0 - kFirstEdgeSeconds, kAuxRange, true);
+    aux_stream(harness, double(kStartSecond - kLabelOffset), kEndSeconds + 1.0);
+    aux_check_traffic(harness, 4.6, 5.8);
+    case_carriers(harness);
+}
+
+// Records for the subcarrier targets
+// Stations 0 to 2 carry the subcarrier alone, with FM_DEVIATION, pilot and
+// RDS at 0: station 0 a constant baseband at 72 kHz, the step whose spurs
+// the model found worst, station 1 the 67 kHz band and station 2 the 92 kHz
+// band. Station 3 carries a 1 kHz tone at full scale on both channels,
+// pre-emphasis off, FM_DEVIATION 0x8667 and default pilot and RDS, with
+// AUX_LEVEL written as 0xFFFF and one tone of magnitude 0.99 at 92 kHz +
+// 3 kHz, for the peak deviation.
+constexpr uint32_t kAuxSpurStep = 0x4CCCCCCD;
+constexpr double kAuxRecordSeconds = 5.0;
+
+// Put the tones of station 3 into its audio and subcarrier frames
+void aux_peak_program(tb::Harness& harness) {
+    constexpr double kPi = 3.14159265358979323846;
+    size_t audio = 0, subcarrier = 0;
+    for (int port = 0; port < tb::kPorts; port++)
+        for (tb::Frame& frame : harness.ports[port].queue) {
+            if (frame.request || frame.bytes.size() < 9) continue;
+            const std::vector<uint8_t> body(frame.bytes.begin() + 8, frame.bytes.end());
+            const auto route = narval::route_frame(body, narval::port_reset_endpoint(port), port);
+            if (route.verdict != narval::Verdict::Stream || route.words.size() < 7) continue;
+            const std::vector<uint32_t> payload(route.words.begin() + 1, route.words.end());
+            narval::Header header;
+            uint16_t length = 0;
+            if (!narval::parse_header(payload, header, length) || header.station != 3) continue;
+            std::vector<uint32_t> words;
+            if (header.type == narval::PacketType::Audio) {
+                std::vector<narval::StereoSample> samples;
+                for (int k = 0; k < narval::kAudioSamplesPerPacket; k++) {
+                    const int64_t index = int64_t(header.sequence) * narval::kAudioSamplesPerPacket + k;
+                    const int32_t value =
+                        int32_t(std::lround(8388607.0 * std::sin(2.0 * kPi * double(index % 48) / 48.0)));
+                    samples.push_back({value, value});
+                }
+                words = narval::audio_payload(header, samples);
+                audio++;
+            } else if (header.type == narval::PacketType::Subcarrier) {
+                const uint32_t packet = payload[5];
+                std::vector<narval::SubcarrierSample> samples;
+                for (int k = 0; k < narval::kSubcarrierSamplesPerPacket; k++) {
+                    const int64_t b = int64_t(packet) * narval::kSubcarrierSamplesPerPacket + k;
+                    const double phase = 2.0 * kPi * double(b % 16) / 16.0;
+                    samples.push_back({int16_t(std::lround(0.99 * 32767.0 * std::cos(phase))),
+                                       int16_t(std::lround(0.99 * 32767.0 * std::sin(phase)))});
+                }
+                words = narval::subcarrier_payload(header, packet, samples);
+                subcarrier++;
+            } else {
+                continue;
+            }
+            frame.bytes = narval::wire_bytes(narval::udp_frame(kHost, narval::port_reset_endpoint(port), words));
+        }
+    harness.note("station 3 program: " + std::to_string(audio) + " audio and " + std::to_string(subcarrier) +
+                 " subcarrier frames carry the tones of the peak deviation");
+}
+
+void case_aux_measure(tb::Harness& harness) {
+    const std::string match = Verilated::threadContextp()->commandArgsPlusMatch("aux_record_ms");
+    const double record_ms = match.empty() ? 40.0 : std::atof(match.substr(match.find('=') + 1).c_str());
+    const double record_seconds = record_ms * 1.0e-3 * 61.44e6 / double(kTps);
+    const double end_seconds = std::max(kEndSeconds, kAuxRecordSeconds + record_seconds + 0.1);
+
+    // Registers from the start
+    const AuxSettings settings = {{{0x1000, kAuxSpurStep, 0}, {0x1000, 0x47777777, 7000},
+                                   {0x1000, 0x62222222, 8000}, {0xFFFF, 0x62222222, 0}}};
+    std::vector<RegisterOperation> operations;
+    for (int station = 0; station < 3; station++)
+        for (uint32_t offset : {0x44u, 0x48u, 0x4Cu}) {
+            scenario.chain_registers.push_back({0x1000u + 0x100u * uint32_t(station) + offset, 0});
+            operations.push_back(write_operation(uint16_t(scenario.chain_registers.back().address), 0));
+        }
+    for (const auto& write : std::vector<narval::RegisterWrite>{{0x1340, 2}, {0x1344, 0x8667}}) {
+        scenario.chain_registers.push_back(write);
+        operations.push_back(write_operation(uint16_t(write.address), write.value));
+    }
+    register_request(harness, 0, 2.55e12, operations);
+    aux_write(harness, 2.6e12 / kSecondFs + 1.0 - kFirstEdgeSeconds, settings, true);
+    aux_stream(harness, double(kStartSecond - kLabelOffset), end_seconds + 0.5);
+    aux_peak_program(harness);
+
+    // Plans of the four stations, from the tones that the generator sends
+    narval::GeneratorConfig config = scenario.traffic;
+    config.subcarrier = true;
+    for (int station = 0; station < narval::kStations; station++) {
+        aux::Plan& plan = scenario.aux_plans[size_t(station)];
+        plan.name = "station " + std::to_string(station);
+        plan.centre_hz = aux_centre_hz(aux_freq_value(settings[size_t(station)].frequency));
+        plan.level_hz = double(aux_level_value(settings[size_t(station)].level)) * 120000.0 / 65536.0;
+        config.subcarrier_band_hz = settings[size_t(station)].band_hz;
+        const narval::PacketGenerator generator(config);
+        if (station == 3) {
+            plan.tones = {{3000.0, 0.99 * 32767.0 / 32768.0}};
+            plan.images = false;
+            plan.peak = true;
+        } else if (settings[size_t(station)].band_hz == 0) {
+            const auto sample = generator.subcarrier_sample(station, 0);
+            plan.tones = {{0.0, std::hypot(double(sample.i), double(sample.q)) / 32768.0}};
+            plan.images = false;
+            plan.spurs = true;
+        } else {
+            for (int tone = 0; tone < 3; tone++)
+                plan.tones.push_back({double(generator.subcarrier_tone_hz(station, tone)), std::array{0.45, 0.3, 0.15}[tone]});
+        }
+        scenario.aux_measured[size_t(station)] = true;
+    }
+    scenario.aux_record_from = pps_tick(kAuxRecordSeconds);
+    scenario.aux_record_to = scenario.aux_record_from + int64_t(record_ms * 1.0e-3 * 61.44e6);
+    harness.note("subcarrier records from PPS time " + std::to_string(kAuxRecordSeconds) + " for " +
+                 std::to_string(record_ms) + " ms, to PPS time " + std::to_string(end_seconds));
+    expect_reads(harness, 1, seconds_fs(end_seconds - 0.1),
+                 {{0x0110, "datapath start second read back", [](uint32_t value) {
+                       scenario.start_second = value;
+                       return value == kStartSecond;
+                   }}});
+    scenario.add(seconds_fs(kWindowSeconds), kWindowOpen);
+    scenario.add(seconds_fs(kEndSeconds), kWindowShut);
+    scenario.add(seconds_fs(end_seconds) + 1.0e7, kFinish);
+}
+
+// Measure every record against the subcarrier targets
+void aux_measure_records(tb::Harness& harness) {
+    for (int station = 0; station < narval::kStations; station++) {
+        if (!scenario.aux_measured[size_t(station)]) continue;
+        const aux::Record& record = scenario.aux_records[size_t(station)];
+        harness.note("station " + std::to_string(station) + " record: " + std::to_string(record.composite.size()) +
+                     " composite, " + std::to_string(record.frequency.size()) + " frequency and " +
+                     std::to_string(record.output.size()) + " output samples");
+        for (const aux::Figure& figure : aux::measure(record, scenario.aux_plans[size_t(station)])) {
+            char text[320];
+            std::snprintf(text, sizeof text, "%.2f against %s%.2f, %s", figure.value, figure.below ? "" : "+-",
+                          figure.target, figure.detail.c_str());
+            harness.check(figure.name, figure.met(), text);
+        }
+    }
+}
+
 const std::map<std::string, std::function<void(tb::Harness&)>> cases = {
     {"registers", case_registers},
     {"smoke", case_smoke},
@@ -1607,6 +2182,14 @@ const std::map<std::string, std::function<void(tb::Harness&)>> cases = {
     {"oscillator-stop", case_oscillator_stop},
     {"oscillator-reference", case_oscillator_reference},
     {"receive-ppm", case_receive_ppm},
+    {"aux-air", case_aux_air},
+    {"aux-faults", case_aux_faults},
+    {"aux-stall-switch", case_aux_stall_switch},
+    {"aux-lost-return", case_aux_lost_return},
+    {"aux-reset-bb", case_aux_reset_bb},
+    {"aux-oscillator-reference", case_aux_oscillator_reference},
+    {"aux-carriers", case_aux_carriers},
+    {"aux-measure", case_aux_measure},
     {"capture", case_capture},
     {"studio-drift", case_studio_drift},
     {"drift", case_drift},
@@ -2264,6 +2847,15 @@ void check_samples(tb::Harness& harness) {
         return;
     }
 
+    // Apply each subcarrier field that the RTL sampled on air to the model's
+    // FM unit before the composite sample that first used it
+    std::multimap<int64_t, narval::RegisterWrite> air_writes;
+    for (const auto& slot : scenario.aux_slots) {
+        const int64_t sample = (slot.tick + narval::kTicksPerComposite / 2) / narval::kTicksPerComposite;
+        const uint32_t address = uint32_t((slot.frequency ? kAuxFreq : kAuxLevel) + 0x100 * slot.station);
+        air_writes.insert({sample * narval::kTicksPerComposite, {address, slot.value}});
+    }
+
     // Keep the combined sum of the capture station, stamped with the tick of
     // its comb_valid
     std::map<int64_t, uint64_t> comb_words;
@@ -2300,7 +2892,11 @@ void check_samples(tb::Harness& harness) {
     const double origin_fs = tick_fs(int64_t(start) * kTps + kept);
     std::array<std::vector<int16_t>, narval::kStations> expected;
     for (auto& samples : expected) samples.reserve(size_t(2 * (ticks - kept)));
+    size_t applied = 0;
     for (int64_t tick = 0; tick < ticks; tick++) {
+        const auto writes = air_writes.equal_range(chain.next_tick());
+        for (auto write = writes.first; write != writes.second; ++write, applied++)
+            chain.write(write->second.address, write->second.value);
         const auto pairs = chain.tick();
         if (tick < kept) continue;
         for (int station = 0; station < narval::kStations; station++) {
@@ -2309,6 +2905,9 @@ void check_samples(tb::Harness& harness) {
         }
     }
     check_arrival(harness, *feed, int64_t(start) * kTps + ticks);
+    if (scenario.aux_on)
+        harness.note("subcarrier fields applied to the model on air: " + std::to_string(applied) + " of " +
+                     std::to_string(scenario.aux_slots.size()) + " changes seen in the RTL");
 
     // Compare each DAC with its station
     std::array<tb::DacResult, narval::kStations> results;
@@ -2428,6 +3027,34 @@ void check_samples(tb::Harness& harness) {
         harness.check("audio at the FM input" + name, audio_compared > 0 && audio_differ == 0,
                       std::to_string(audio_compared) + " compared, " + std::to_string(audio_differ) + " differ" +
                           audio_first);
+    }
+
+    // Compare the subcarrier at the FM input of each station period by period
+    for (int station = 0; scenario.aux_on && station < narval::kStations; station++) {
+        const auto& expected_aux = feed->aux[size_t(station)];
+        size_t compared = 0, differ = 0, sounding = 0;
+        std::string first;
+        for (const AudioOut& out : scenario.aux_samples[size_t(station)]) {
+            const int64_t period = out.tick / narval::kTicksPerAudio;
+            if (out.tick < int64_t(start) * kTps || expected_aux.empty() || period > expected_aux.rbegin()->first)
+                continue;
+            const auto found = expected_aux.find(period);
+            compared++;
+            sounding += out.left != 0 || out.right != 0;
+            if (found == expected_aux.end() || found->second.first != out.left || found->second.second != out.right) {
+                differ++;
+                if (first.empty())
+                    first = ", first at tick " + std::to_string(out.tick) + ": " + std::to_string(out.left) + " " +
+                            std::to_string(out.right) +
+                            (found == expected_aux.end() ? " without a model sample"
+                                                         : " against " + std::to_string(found->second.first) + " " +
+                                                               std::to_string(found->second.second));
+            }
+        }
+        harness.check("subcarrier at the FM input of station " + std::to_string(station) + " equals the model",
+                      compared > 0 && differ == 0 && sounding > 100 && compared == expected_aux.size(),
+                      std::to_string(compared) + " RTL and " + std::to_string(expected_aux.size()) + " model samples, " +
+                          std::to_string(sounding) + " not zero, " + std::to_string(differ) + " differ" + first);
     }
 
     // Check the delay lines of the model
@@ -2587,6 +3214,7 @@ void tb_analyse(tb::Harness& harness) {
     plant_faults(harness);
     harness.check_dac_framing();
     check_samples(harness);
+    aux_measure_records(harness);
     if (scenario.kept_air.first >= 0) check_kept_air(harness);
     if (scenario.dacs_out_of_reset_from >= 0) check_dac_resets(harness);
 }
@@ -2700,6 +3328,38 @@ void tb_slot_epochs(long long time_fs, int at_reset, int epochs, int first_tags)
 void tb_tx_byte(int port, int value, int error) {
     scenario.receiving[port].push_back(uint8_t(value));
     if (error) scenario.receive_error[port] = true;
+}
+
+// Subcarrier sample at the FM input of a station, at the clk_bb edge that takes it
+void tb_aux_sample(int station, long long time_fs, int i, int q) {
+    const int64_t tick = int64_t(std::llround((double(time_fs) - tick_fs(0)) / kTickFs));
+    scenario.aux_samples[size_t(station)].push_back({tick, i, q});
+}
+
+// New value of a subcarrier field that an FM unit sampled
+void tb_aux_slot(int station, long long time_fs, int frequency, int value) {
+    const int64_t tick = int64_t(std::llround((double(time_fs) - tick_fs(0)) / kTickFs));
+    scenario.aux_slots.push_back({tick, station, frequency != 0, uint32_t(value)});
+}
+
+// Composite sample (kind 0), or frequency word and output (kind 1), of a
+// station inside the record span, in Hz of deviation and output units
+void tb_aux_record(int station, long long time_fs, int kind, int a, int b, int c) {
+    const int64_t tick = int64_t(std::llround((double(time_fs) - tick_fs(0)) / kTickFs));
+    if (tick < scenario.aux_record_from || tick >= scenario.aux_record_to) return;
+    aux::Record& record = scenario.aux_records[size_t(station)];
+    if (kind == 0) {
+        record.composite.push_back(double(a) * aux::kHzPerLsb);
+    } else {
+        record.frequency.push_back(double(a) * aux::kHzPerLsb);
+        record.output.push_back({double(b), double(c)});
+    }
+}
+
+// Composite index of station 0's subcarrier oscillator, in the middle of a composite sample
+void tb_aux_index(long long time_fs, int index) {
+    const int64_t tick = int64_t(std::llround((double(time_fs) - tick_fs(0)) / kTickFs));
+    scenario.aux_indexes.push_back({tick, uint32_t(index)});
 }
 
 void tb_tx_frame_end(int port, long long) {

@@ -386,6 +386,44 @@ module tb;
         if (dut.request_valid && dut.request_ready && dut.request_word[32])
             tb_request_end(now_fs());
 
+    // Subcarrier at the FM inputs, the subcarrier fields that each FM unit
+    // samples, station 0's oscillator index in mid-sample, and with
+    // +aux_record the composite, frequency word and output of every station
+    import "DPI-C" function void tb_aux_sample(input int station, input longint time_fs, input int i, input int q);
+    import "DPI-C" function void tb_aux_slot(input int station, input longint time_fs, input int frequency,
+                                             input int value);
+    import "DPI-C" function void tb_aux_record(input int station, input longint time_fs, input int kind, input int a,
+                                               input int b, input int c);
+    import "DPI-C" function void tb_aux_index(input longint time_fs, input int index);
+
+    bit aux_record;
+
+    initial aux_record = $test$plusargs("aux_record");
+
+    for (genvar station = 0; station < 4; station++) begin : g_aux_probe
+        always @(posedge dut.clk_bb)
+            if (dut.scheduler_aux_valid[station])
+                tb_aux_sample(station, now_fs(), 32'(signed'(dut.scheduler_aux_i[station])), 32'(signed'(dut.scheduler_aux_q[station])));
+
+        always @(dut.g_station[station].u_fm.composite_path.aux_level_slot)
+            tb_aux_slot(station, now_fs(), 0, int'(dut.g_station[station].u_fm.composite_path.aux_level_slot));
+        always @(dut.g_station[station].u_fm.composite_path.aux_freq_slot)
+            tb_aux_slot(station, now_fs(), 1, int'(dut.g_station[station].u_fm.composite_path.aux_freq_slot));
+
+        always @(posedge dut.clk_bb)
+            if (aux_record) begin
+                if (dut.g_station[station].u_fm.active && dut.g_station[station].u_fm.tick == 8'd0)
+                    tb_aux_record(station, now_fs(), 0, 32'(signed'(dut.g_station[station].u_fm.composite)), 0, 0);
+                if (dut.g_station[station].fm_valid)
+                    tb_aux_record(station, now_fs(), 1, 32'(signed'(dut.g_station[station].u_fm.frequency)),
+                                  32'(signed'(dut.g_station[station].fm_i)), 32'(signed'(dut.g_station[station].fm_q)));
+            end
+    end
+
+    always @(posedge dut.clk_bb)
+        if (dut.g_station[0].u_fm.active && dut.g_station[0].u_fm.tick == 8'd128)
+            tb_aux_index(now_fs(), int'(dut.g_station[0].u_fm.composite_path.aux_index));
+
     always @(posedge dut.clk_bb)
         for (int station = 0; station < 4; station++)
             if (dut.audio_valid[station])
