@@ -65,7 +65,7 @@ $(COMB_BUILD)/tb.pass: $(COMB_BUILD)/tb/tb_comb
 synth-fm-check: $(FM_BUILD)/synth.pass
 
 # The FM unit with the subcarrier exceeds its LUT estimate by more than a
-# tenth, a miss that the known issues list. The check fails on any other
+# tenth, a miss named among the known issues. The check fails on any other
 # miss, and once this one is gone, so that the list stays exact.
 FM_LISTED_MISSES := fm_modulator:LUT
 

@@ -525,6 +525,163 @@ delay check on that build. A drift case runs on past the twelfth failure,
 where the unit cases stop, so that a frozen tracker is still judged on its
 delay. The scheduler and the rest of the image are not in the testbench.
 
+Subcarrier cases
+~~~~~~~~~~~~~~~~
+
+The subcarrier cases run the top-level testbench with the type-6 stream of
+the auxiliary subcarrier on every station, sent on both ports by the host
+packet generator, each station in a band of its own. The model's scheduler
+hands its subcarrier samples to the model's FM units in the ticks in which
+it presents them, so every DAC word of every station is compared with the
+model as in the other cases. In addition, every subcarrier sample that
+reaches an FM unit is compared with the model's (``aux_valid``, ``aux_i`` and
+``aux_q`` of the scheduler), and a station whose samples are all zero fails.
+
+A register written on air reaches the model through a probe of the fields
+that each FM unit samples (``aux_level_slot`` and ``aux_freq_slot``). Each
+new value is written to the model's FM unit before the composite sample that
+first used it in the RTL. The forked cases send the subcarrier with leads of
+20,480 to 61,440 ticks instead of 2 ms to 8 ms, so that the stream is whole
+soon after the fork. Both bounds lie inside the judgement windows. With
+``AUX_LEVEL`` at 0 and no subcarrier stream, every other case runs with
+unchanged expectations.
+
+The counter check reads the six counters from ``AUX_ACCEPTED`` on and
+computes what they must hold from the frames that both ports sent. Each copy
+is judged 140 ticks after its frame by the rules of the subcarrier section,
+and each deadline while the reader is armed counts in ``AUX_EMPTY`` unless
+its packet was written 200 ticks before it. The check fails when a
+judgement, a deadline or a bound lies within 300 ticks of the read or of the
+tick that decides it, because its outcome would then be uncertain. It is
+used only where no station is lost.
+
+.. list-table:: Subcarrier settings of the cases
+   :header-rows: 1
+
+   * - Station
+     - ``AUX_LEVEL`` written
+     - ``AUX_FREQ`` written
+     - Centre
+     - Band B
+   * - 0
+     - 0x1000
+     - 0x3FFFFFFF (reads 0x40000000)
+     - 60 kHz
+     - 0
+   * - 1
+     - 0x0800
+     - none (reset 0x47777777)
+     - 67 kHz
+     - 7 kHz
+   * - 2
+     - 0xFFFF (reads 0x1000)
+     - 0x62222222
+     - 92 kHz
+     - 8 kHz
+   * - 3
+     - 0x0C00
+     - 0xFFFFFFFF (reads 0x6AAAAAAA)
+     - 100 kHz
+     - 0
+
+A band of 0 sends a constant baseband, which is the only signal that the
+band rule allows at either end of the range.
+
+.. list-table:: Subcarrier cases
+   :header-rows: 1
+
+   * - Case
+     - Stimulus
+     - Checks beyond the DAC checks
+   * - aux-air (release run, forked)
+     - registers of the settings table written at 4.61 s, the stream from
+       the fork, and at 5.6 s station 1 moved to 75 kHz at 0x1000 and
+       station 0 turned to 0, all on air
+     - every register reads back clamped, the subcarrier at each FM input
+       equals the model, the counters equal what was sent, to 6.2 s
+   * - aux-faults (release run, forked)
+     - as aux-air without the later writes, with fifteen faults from the
+       first packet P after 5.0 s: lost on one port and on both, late on
+       one port and on both, duplicated on either port, malformed on one
+       port and on both, delayed by 100,000 ticks, and early by 1,100,000
+       ticks on one port and on both near 6.5 s
+     - the counters equal what was sent, the subcarrier at each FM input
+       equals the model through every ramp, to 6.8 s
+   * - aux-stall-switch (release run)
+     - stall-switch with the stream on both ports
+     - the checks of stall-switch, the subcarrier at each FM input and the
+       counters
+   * - aux-lost-return (release run)
+     - lost-return with the stream on both ports
+     - the checks of lost-return, and the subcarrier at every FM input is
+       zero in the last 0.2 s of the outage and plays again by 0.45 s after
+       it
+   * - aux-reset-bb (release run)
+     - reset-bb with the registers written at the fork and the stream on
+       both ports
+     - the checks of reset-bb, the subcarrier registers read back after the
+       restart without a host write, and the oscillator index of station 0
+       equals floor(N / 256) before the reset and after the restart at
+       second 1,005
+   * - aux-oscillator-reference (release run)
+     - oscillator-reference with the registers written at the start
+     - as aux-reset-bb, for a restart in which ``clk_sys`` stays down
+   * - aux-carriers-640 (release run)
+     - carriers-640 with the stream of every station
+     - the line rate of the main port from 4.6 s to 5.8 s, counted from
+       the frames that it sent, stays under 5 % of 1 Gb/s
+   * - aux-measure (release run)
+     - fresh start, the measurement settings below, 40 ms of records from
+       5.0 s
+     - the subcarrier targets, measured on the RTL's records
+
+The index check is what shows that a restart at another second lands on the
+NCO phase of an uninterrupted run, because the phase is c x ``AUX_FREQ``
+with c the index. The model derives c from N, so the DAC comparison after
+the restart checks the same thing through every output word.
+
+Subcarrier measurement
+~~~~~~~~~~~~~~~~~~~~~~
+
+With ``+aux_record`` the testbench records, for every station, the composite
+``comp[c]`` as the FM unit pushes it into the interpolator by 4, and the
+frequency word and the I/Q output with ``fm_valid``. The functions in
+``tests/top/aux_measure.cpp`` read each figure of the subcarrier targets
+from these records with a Kaiser window (beta 20) as the model's measurement
+does, and the case fails on a missed target. A line is read only where it
+lies at least 12 bins from every tone and mirror, and a record too short for
+a guard of 500 Hz fails.
+
+.. list-table:: Stations of aux-measure
+   :header-rows: 1
+
+   * - Station
+     - Settings
+     - Figures
+   * - 0
+     - 72 kHz (0x4CCCCCCD), ``AUX_LEVEL`` 0x1000, constant baseband,
+       ``FM_DEVIATION``, pilot and RDS at 0
+     - level, interpolator-by-5 images, worst spur of a 8,192-point FFT
+   * - 1
+     - 67 kHz, 0x1000, three tones in +-7 kHz, audio, pilot and RDS at 0
+     - level of each tone, mirror, interpolator-by-5 images (the image at
+       fc - 48 kHz among them), interpolator-by-4 images of the top tone
+   * - 2
+     - 92 kHz, 0x1000, three tones in +-8 kHz, audio, pilot and RDS at 0
+     - as station 1, with the top tone near 98.2 kHz
+   * - 3
+     - 92 kHz, ``AUX_LEVEL`` written as 0xFFFF, one tone of magnitude 0.99
+       at +3 kHz, a 1 kHz tone at full scale on both channels,
+       pre-emphasis off, ``FM_DEVIATION`` 0x8667, default pilot and RDS
+     - level, peak deviation from the phase steps of the output
+
+``make test-aux-measure`` (CI) runs the functions on synthetic records. A
+clean record meets every target, and each of six planted lines (a tone
+0.2 dB high, a mirror at -80 dB, an image at fc + f - 48 kHz at -75 dB, an
+image at 240 kHz - f at -55 dB, a spur at -75 dBc and one phase step of
+90 kHz) fails its own figure and no other, as does a record of 1,000
+samples.
+
 Harness self-check
 ~~~~~~~~~~~~~~~~~~
 

@@ -38,7 +38,7 @@ def main():
     parser.add_argument("--out", required=True)
     parser.add_argument("--tps", default="61440000")
     parser.add_argument("--listed-miss", action="append", default=[], metavar="TOP:RESOURCE",
-                        help="a budget miss that the known issues list; the check fails if it does not occur")
+                        help="a budget miss named among the known issues; the check fails if it does not occur")
     args = parser.parse_args()
     listed = {tuple(item.split(":", 1)) for item in args.listed_miss}
     seen = set()
