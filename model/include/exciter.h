@@ -121,8 +121,8 @@ struct TickFeed {
     uint32_t rds_block = 0;
     uint8_t station_lost = 0;
     uint8_t aux_valid = 0;
-    std::array<int32_t, 4> aux_i{};
-    std::array<int32_t, 4> aux_q{};
+    std::array<int32_t, kStations> aux_i{};
+    std::array<int32_t, kStations> aux_q{};
 };
 
 // Source of the scheduler outputs, called once per tick in tick order

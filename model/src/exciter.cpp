@@ -194,6 +194,10 @@ std::array<UpcPair, kStations> Exciter::tick() {
     }
     const TickFeed feed = feed_->tick(n, rds_ready, pull_request);
 
+    // Subcarrier samples reach the FM units with the audio of their period
+    for (int station = 0; station < kStations; station++)
+        if (feed.aux_valid >> station & 1) fm_aux_[station].push_back({n, feed.aux_i[station], feed.aux_q[station]});
+
     // Rate trackers and delay lines
     for (int station = 0; station < kStations; station++) {
         AudioPath& path = audio_[station];
@@ -250,10 +254,6 @@ std::array<UpcPair, kStations> Exciter::tick() {
             if (audio_probe) audio_probe(station, n, left, right);
         }
     }
-
-    // Subcarrier samples go straight from the scheduler to the FM unit
-    for (int station = 0; station < kStations; station++)
-        if (feed.aux_valid >> station & 1) fm_aux_[station].push_back({n, feed.aux_i[station], feed.aux_q[station]});
 
     // Combine slot m - 1 at the slot boundary and present it at phase 56
     if (phase == 0 && n > start) {

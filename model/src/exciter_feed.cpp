@@ -69,9 +69,9 @@ TickFeed SchedFeed::tick(int64_t n, uint8_t rds_ready, uint8_t pull_request) {
     feed.rds_block = out.rds_block;
     feed.station_lost = out.station_lost;
     feed.aux_valid = out.aux_valid;
-    for (int s = 0; s < kSchedStations; s++) {
-        feed.aux_i[s] = out.aux_i[s];
-        feed.aux_q[s] = out.aux_q[s];
+    for (int station = 0; station < kStations; station++) {
+        feed.aux_i[size_t(station)] = out.aux_i[size_t(station)];
+        feed.aux_q[size_t(station)] = out.aux_q[size_t(station)];
     }
     return feed;
 }
