@@ -3051,9 +3051,14 @@ void check_samples(tb::Harness& harness) {
                                                                std::to_string(found->second.second));
             }
         }
+        // The model runs past the end of the simulation, so its later periods are not counted
+        const auto& rtl_aux = scenario.aux_samples[size_t(station)];
+        const int64_t last_period = rtl_aux.empty() ? -1 : rtl_aux.back().tick / narval::kTicksPerAudio;
+        size_t expected_count = 0;
+        for (const auto& entry : expected_aux) expected_count += entry.first <= last_period;
         harness.check("subcarrier at the FM input of station " + std::to_string(station) + " equals the model",
-                      compared > 0 && differ == 0 && sounding > 100 && compared == expected_aux.size(),
-                      std::to_string(compared) + " RTL and " + std::to_string(expected_aux.size()) + " model samples, " +
+                      compared > 0 && differ == 0 && sounding > 100 && compared == expected_count,
+                      std::to_string(compared) + " RTL and " + std::to_string(expected_count) + " model samples, " +
                           std::to_string(sounding) + " not zero, " + std::to_string(differ) + " differ" + first);
     }
 
