@@ -39,7 +39,7 @@ following are open and stand as known misses:
 | Item | Status |
 |---|---|
 | CI list with `AUX_LEVEL` 0 and no subcarrier stream, bit identity with release 1.0 | started, not finished |
-| aux-air, aux-faults | started, not finished |
+| aux-air, aux-faults (forked run, about 10 min) | every DAC word of the four stations equal to the model, every register read back clamped, counters equal to what was sent (aux-faults: accepted 28, late 4, early 3, duplicate 25, malformed 3, empty 4). Each failed the subcarrier check at the FM inputs on its count alone (1,126 RTL against 1,133 model samples, 0 differ), because the model runs past the end of the simulation. 62ddc28 counts only up to the RTL's last period and has not been run again |
 | aux-stall-switch, aux-lost-return, aux-reset-bb, aux-oscillator-reference, aux-carriers-640, aux-measure | not run |
 | Subcarrier targets measured from the RTL's records (level, mirror, image at fc - 48 kHz, image at 240 kHz - (fc + B), spurs, peak deviation) | not measured, no figure |
 | Host traffic with the subcarrier at 640 carriers, measured at the top level | not measured. The specification's arithmetic gives 4.79 % of a port |
