@@ -363,5 +363,9 @@ tenth that the requirements give for the growth of a unit, because the slot
 count follows from the arrival window and the playout (packet p arrives while
 p - 4 plays), and a slot of 120 complex samples needs 120 words. The LUTs of
 every unit touched are expected to grow by less than a tenth. The image takes
-126 + 8 = 134 of 208 EBR. The measured growth is in the resources section of
-each unit and in the growth table of the sizes.
+126 + 8 = 134 of 208 EBR. The table above is the estimate made before the RTL. The measured growth
+is in the resources section of each unit: out of context the FM unit grew
+from 2,993 to 3,499 packed logic cells (17 %) with its subcarrier cosine,
+sine and mix on the modulator's rotator instead of a second lookup, and
+``sched_top`` from 2,961 to 3,889 LUT (31 %) and from 28 to 36 EBR. Both
+exceed the tenth, which stands as a known issue.
