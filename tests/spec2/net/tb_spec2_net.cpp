@@ -803,7 +803,7 @@ void case_checks(Bench& bench, const spec2::CaseLine&) {
             put16(frame, 44, get16(frame, 44) + 1);
             fix_fcs(frame);
         });
-        for (int type : {0, 5, 6, 15}) {
+        for (int type : {0, 5, 7, 15}) {
             edited("DROP_PAYLOAD", [type](std::vector<uint8_t>& frame) {
                 frame[42] = uint8_t((frame[42] & 0x0F) | (type << 4));
                 fix_fcs(frame);
