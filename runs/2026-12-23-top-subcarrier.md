@@ -33,12 +33,12 @@ The scheduler side of the subcarrier reached main about an hour before
 this record was closed, and the merge, the integration and the testbench
 build took most of it. When the record was written, the CI list on the
 integrated design (`make test-top TB_JOBS=4`) and a direct run of
-`aux-air` and `aux-faults` had been started and had not finished. So the
-following are open and stand as known misses:
+`aux-air` and `aux-faults` had been started. Their results were added when
+they finished, and the rest stands as known misses:
 
 | Item | Status |
 |---|---|
-| CI list with `AUX_LEVEL` 0 and no subcarrier stream, bit identity with release 1.0 | started, not finished |
+| CI list with `AUX_LEVEL` 0 and no subcarrier stream, bit identity with release 1.0 | 13 of 13 pass with unchanged expectations on the integrated design (build of e89bc03), 34 min 8 s with the load of other runs. `exciter` 16 of 16 in 2,025 s, `supervision` 1,169 s, `arrival-gap` 761 s, `studio-drift` 711 s, `start-phases-3` 618 s, `start-phases-2` 610 s, `reset-tx` 554 s |
 | aux-air, aux-faults (forked run, about 10 min) | every DAC word of the four stations equal to the model, every register read back clamped, counters equal to what was sent (aux-faults: accepted 28, late 4, early 3, duplicate 25, malformed 3, empty 4). Each failed the subcarrier check at the FM inputs on its count alone (1,126 RTL against 1,133 model samples, 0 differ), because the model runs past the end of the simulation. 62ddc28 counts only up to the RTL's last period and has not been run again |
 | aux-stall-switch, aux-lost-return, aux-reset-bb, aux-oscillator-reference, aux-carriers-640, aux-measure | not run |
 | Subcarrier targets measured from the RTL's records (level, mirror, image at fc - 48 kHz, image at 240 kHz - (fc + B), spurs, peak deviation) | not measured, no figure |
