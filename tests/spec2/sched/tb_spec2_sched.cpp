@@ -858,7 +858,8 @@ class Bench {
         uint32_t ahead = number - model.packet;
         int64_t stamp = int64_t(w[3]) * kTps + w[4];
         int64_t lead = stamp - judged;
-        if (packet.cut || (w[0] & 0xFFFF) != w.size() || w.size() != 126 || w[4] >= uint32_t(kTps)) {
+        // Judge a packet cut after its header by the header, then count the cut
+        if ((w[0] & 0xFFFF) != w.size() || w.size() != 126 || w[4] >= uint32_t(kTps)) {
             verdict = "malformed";
         } else if (!running || lead < kAuxLate || ahead >= 0x80000000u || ahead == 0) {
             verdict = "late";
@@ -866,6 +867,10 @@ class Bench {
             verdict = "early";
         } else if (model.slots[number & 7].complete && model.slots[number & 7].number == number) {
             verdict = "duplicate";
+        } else if (packet.cut) {
+            verdict = "accepted";
+            model.slots[number & 7].complete = false;
+            if (!model.armed) model.armed = true;
         } else {
             verdict = "accepted";
             AuxModel::Slot& slot = model.slots[number & 7];
@@ -878,6 +883,7 @@ class Bench {
         }
         if (verdict == "accepted" || verdict == "duplicate") model.last_activity = judged;
         aux_verdicts[verdict]++;
+        if (packet.cut) aux_verdicts["malformed"]++;
     }
 
     // Bridge expectations, in the order the bridge takes requests
@@ -1852,7 +1858,8 @@ std::vector<Scenario> scenarios() {
                         end = aux_time(21) - 10000;
                     },
                     [](Bench& bench) {
-                        aux_checks(bench, 1, {{"accepted", 15}, {"late", 4}, {"early", 3}, {"duplicate", 5},
+                        // The cut copy of packet 15 counts as accepted and as malformed
+                        aux_checks(bench, 1, {{"accepted", 16}, {"late", 4}, {"early", 3}, {"duplicate", 5},
                                               {"malformed", 4}, {"unknown", 3}, {"empty", 1}});
                         bench.tally.check("bench_w5_plays_own_slot", bench.aux[1].played.count(17) != 0, "");
                     },

@@ -105,3 +105,23 @@ wrap of the counters and stations other than those named above. The
 `malformed` case of this bench still sends type 6 as its unknown type, which
 under release 1.1 is a subcarrier packet of length 185 and so malformed. That
 case does not read the counters, so its checks are unaffected.
+
+## Cut subcarrier packet
+
+The one expected failure of the first run, `aux_verdicts.aux_counter_accepted`
+(16 against 15), came from the bench, not the RTL. The scheduler chapter
+(section on malformed packets) states that an accepted packet that is cut is
+counted as accepted and as malformed, and the subcarrier judgement changes only
+the rules of the table, not that count. The bench judged a cut subcarrier
+packet malformed before reading its header. It now judges a packet cut after
+its header by the header, counts the cut as malformed as well, and for an
+accepted copy leaves the slot empty and arms the reader, as the header
+verdict does in the RTL. The hand count of `aux_verdicts` goes from 15 to 16
+accepted, and the three `xfail` lines are gone.
+
+| Run (`make test-spec2-sched`, RTL of c427f67) | Checks | Listed misses | Planted faults caught |
+|---|---|---|---|
+| before | 411 passed, 1 expected failure | 1 | 4 of 4 |
+| after | 412 passed, 0 failed | 0 | 4 of 4 |
+
+The run took 95 s beside a place and route and six top-level cases.
