@@ -219,7 +219,9 @@ std::vector<Figure> measure(const Record& record, const Plan& plan) {
 
     // Images of the interpolator by 5 at fc + f + 48 kHz x n, n = -2 to 2,
     // among them the one at fc - 48 kHz
-    {
+    // A record with the programme on is left out, because its audio tone and
+    // the audio path's own images fall on these frequencies.
+    if (!plan.programme) {
         std::vector<double> known = tone_hz;
         known.insert(known.end(), mirror_hz.begin(), mirror_hz.end());
         double worst = -300.0, worst_hz = 0.0, below_48 = -300.0, below_48_hz = 0.0;

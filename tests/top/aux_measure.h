@@ -42,6 +42,7 @@ struct Plan {
     bool images = true;     // tones apart from the centre, so mirror and images can be read
     bool spurs = false;     // constant baseband, so every other line is a spur
     bool peak = false;      // audio, pilot and RDS on, so the peak is judged
+    bool programme = false; // audio on the composite, whose lines hide the images by 5
 };
 
 struct Figure {

@@ -573,16 +573,16 @@ void case_registers(tb::Harness& harness) {
     scenario.add(6.0e12, kFinish);
 }
 
-void case_smoke(tb::Harness& harness) {
+void smoke_until(tb::Harness& harness, double end_seconds) {
     expect_counters(harness, 0, 0, 0);
     expect_counters(harness, 1, 0, 0);
-    expect_reads(harness, 1, seconds_fs(kEndSeconds - 0.1),
+    expect_reads(harness, 1, seconds_fs(end_seconds - 0.1),
                  {{0x0000, "identification reads back", equals(0x4E584531)},
                   {0x0010, "build information reads version 1.0", equals(0x01007401)}});
 
     // Compare the backup bits of the summary with the scheduler status
     static uint32_t scheduler_status = 0;
-    expect_reads(harness, 1, seconds_fs(kEndSeconds - 0.2),
+    expect_reads(harness, 1, seconds_fs(end_seconds - 0.2),
                  {{0x0308, "scheduler status (noted)", [](uint32_t value) {
                        scheduler_status = value;
                        return true;
@@ -594,21 +594,25 @@ void case_smoke(tb::Harness& harness) {
                            backup |= (scheduler_status >> (8 * station + 1) & 1u) << station;
                        return (value >> 26 & 0xF) == backup && (value >> 20 & 0x3F) == 0;
                    }}});
-    standard_end(harness);
+    standard_end(harness, kWindowSeconds, end_seconds);
 }
+
+void case_smoke(tb::Harness& harness) { smoke_until(harness, kEndSeconds); }
 
 // Smoke case that also reads the sideband status and the last carrier range,
 // so a numerology that leaves the sidebands silent cannot pass
-void case_carriers(tb::Harness& harness) {
+void carriers_until(tb::Harness& harness, double end_seconds) {
     uint32_t last_range = 0;
     for (const auto& entry : scenario.chain_registers)
         if (entry.address == 0x044C) last_range = entry.value;
-    expect_reads(harness, 1, seconds_fs(kEndSeconds - 0.2),
+    expect_reads(harness, 1, seconds_fs(end_seconds - 0.2),
                  {{0x0418, "sideband unit running, every station in run",
                    [](uint32_t value) { return (value & 1) && (value & 0xFF00) == 0; }},
                   {0x044C, "last carrier range of station 0 reads back", equals(last_range)}});
-    case_smoke(harness);
+    smoke_until(harness, end_seconds);
 }
+
+void case_carriers(tb::Harness& harness) { carriers_until(harness, kEndSeconds); }
 
 // Frames shorter than 64 bytes between the stream frames of the main port
 void case_short_frames(tb::Harness& harness) {
@@ -2012,11 +2016,20 @@ void case_aux_oscillator_reference(tb::Harness& harness) {
 }
 
 // 640 carriers on every station with the subcarrier on all four
+// The traffic is taken over 1,382,400 ticks (22.5 ms), the least common
+// multiple of the symbol period (2,160 samples of 64 ticks) and the audio and
+// subcarrier packet period (153,600 ticks). A shorter window holds a symbol
+// more or less at its edges and read 5.62 % for a mean of about 4.8 %.
+constexpr int64_t kTrafficSpanTicks = 1382400;
+constexpr double kTrafficFromSeconds = 4.6;
+constexpr double kTrafficToSeconds = kTrafficFromSeconds + double(kTrafficSpanTicks) / double(kTps);
+constexpr double kAuxCarriersEndSeconds = 6.9;
+
 void case_aux_carriers(tb::Harness& harness) {
     aux_write(harness, 2.6e12 / kSecondFs + 1.0 - kFirstEdgeSeconds, kAuxRange, true);
-    aux_stream(harness, double(kStartSecond - kLabelOffset), kEndSeconds + 1.0);
-    aux_check_traffic(harness, 4.6, 5.8);
-    case_carriers(harness);
+    aux_stream(harness, double(kStartSecond - kLabelOffset), kAuxCarriersEndSeconds + 1.0);
+    aux_check_traffic(harness, kTrafficFromSeconds, kTrafficToSeconds);
+    carriers_until(harness, kAuxCarriersEndSeconds);
 }
 
 // Records for the subcarrier targets
@@ -2113,6 +2126,7 @@ void case_aux_measure(tb::Harness& harness) {
             plan.tones = {{3000.0, 0.99 * 32767.0 / 32768.0}};
             plan.images = false;
             plan.peak = true;
+            plan.programme = true;
         } else if (settings[size_t(station)].band_hz == 0) {
             const auto sample = generator.subcarrier_sample(station, 0);
             plan.tones = {{0.0, std::hypot(double(sample.i), double(sample.q)) / 32768.0}};
