@@ -13,7 +13,19 @@ if {[info exists ::env(FLOW_PARAMS)]} {
 # The vendor cells go in as a library of empty modules, because read_slang
 # does not see the parameters of cells loaded with read_verilog -lib.
 set cells [file join [exec yosys-config --datdir] ecp5 cells_bb.v]
-read_slang --top $top {*}$params --empty-blackboxes -v $cells {*}$files
+set hierarchy {}
+if {[info exists ::env(FLOW_KEEP)]} { set hierarchy --keep-hierarchy }
+read_slang --top $top {*}$params {*}$hierarchy --empty-blackboxes -v $cells {*}$files
+
+# Keep listed modules apart
+# FLOW_KEEP names elaborated modules (one per instance) that flattening must
+# leave whole, so that statistics can be read per unit. Brackets in the names
+# become single-character wildcards because select reads them as a class.
+if {[info exists ::env(FLOW_KEEP)]} {
+    foreach module [split [string trim $::env(FLOW_KEEP)]] {
+        setattr -mod -set keep_hierarchy 1 [string map {[ ? ] ?} $module]
+    }
+}
 
 # Map to the device
 # Map without PFUMX and L6MUX21 unless FLOW_WIDELUT is 1. On the upconverter
