@@ -165,6 +165,88 @@ EBR total from 148 to 152 of 208 (73 %).
 Every multiplier stays within 18 x 18 bits, because Yosys splits a wider
 product into several MULT18X18D.
 
+Growth in release 1.1
+~~~~~~~~~~~~~~~~~~~~~
+
+The requirements allow the later release to grow each existing unit by less
+than a tenth. ``make growth`` measures this on the whole image. It takes the
+RTL of release 1.0 (1c95cd4) from git and the RTL of the working tree, and
+synthesizes both side by side with the flow's synthesis script. Every instance
+directly below ``exciter_top`` is kept whole, and the logic inside it is
+flattened as usual. A unit is therefore counted with the parameters,
+submodules and neighbours that the image gives it. Out-of-context synthesis
+was not used, because it counts a module alone with its own parameters, and
+the module is not always the unit of the image (``sched_top`` leaves out the
+bridge, for example).
+
+No logic is optimized across a kept boundary, so the counts are slightly
+higher than in the flattened image. The boundaries add 1,166 LUT sites (2.0 %)
+to release 1.0, which has 60,385 here against 59,219 in the flattened
+synthesis of its release run. They add 1,455 (2.3 %) to the compared RTL,
+which has 65,058 against 63,603 in a flattened synthesis of the same tree.
+Units whose RTL did not change move by up to 26 LUT4 (``u_delay``, 0.4 %)
+between the two runs, because ABC sees other names. Changes of that size are
+noise.
+
+LUT sites are LUT4 plus two per CCU2C and six per TRELLIS_DPR16X4, as the
+flow's utilization check counts them. A unit is under a tenth only when each
+of its six counts grows by less than 10 %. The DAC serial bus and PHY
+management block (``u_serial``) is a new unit and is not judged. The table
+below comes from ``make growth`` on 9c2450c, whose RTL is that of c427f67.
+
+.. include:: spec/tables/unit_growth.rst
+
+Four units grow by more than a tenth, so the image with the subcarrier does
+not meet the growth limit of the requirements. The parts of the scheduler and
+of the FM unit were taken from ``make growth-detail``, which also keeps the
+instances directly below those two units whole. Its totals for them are
+slightly higher than in the table above for that reason.
+
+.. list-table:: Units over a tenth
+   :header-rows: 1
+
+   * - Unit
+     - Growth
+     - Where it sits
+   * - Scheduler (``u_scheduler``)
+     - 4,546 to 6,058 LUT sites (+33.3 %), 1,858 to 2,518 FF (+35.5 %),
+       28 to 36 EBR (+28.6 %)
+     - The subcarrier buffer and reader (``sched_aux``) take 1,185 LUT sites
+       (707 LUT4, 95 CCU2C, 48 TRELLIS_DPR16X4), 480 FF and the 8 EBR of the
+       slot buffer. The type 6 judgement and counters add 180 LUT sites and
+       83 FF to ``sched_stream``, and the counter multiplexer and outputs
+       add 204 LUT sites and 97 FF to ``sched_top`` itself. That is
+       1,185 + 180 + 204 = 1,569 of the 1,570 LUT sites of growth in the
+       detailed run.
+   * - FM unit (``g_station[*].u_fm``)
+     - 10,864 to 12,891 LUT sites over the four copies (+18.7 %), 5,656 to
+       6,620 FF (+17.0 %), LUT4 +24.0 %, CCU2C +12.2 %, no EBR or multiplier
+     - Per copy, the composite path grows from 1,522 to 1,941 LUT sites and from 748
+       to 952 FF with the capture of I and Q, the 32-bit composite index and
+       its seed, the clamps at use and the operand multiplexers of the
+       composite multiplier. The modulator grows from 413 to 539 LUT sites
+       and from 257 to 294 FF with the subcarrier's cosine, sine and mix on
+       its rotator. That is 419 + 126 = 545 LUT sites, the whole growth of
+       the unit in the detailed run (2,725 to 3,270).
+   * - Station registers (``g_station[*].u_regs``)
+     - 281 to 405 LUT sites per copy (+44.1 %), 204 to 252 FF (+23.5 %),
+       0 to 15 CCU2C
+     - ``AUX_LEVEL`` (16 bits) and ``AUX_FREQ`` (32 bits) are the 48 new
+       flip-flops. The 15 CCU2C are the range compares of their clamps on
+       write, and the two words widen the read multiplexer. The estimate
+       of the subcarrier section was about 60 LUT, and 124 were measured.
+   * - Register fabric (``u_reg_fabric``)
+     - 368 to 465 LUT sites (+26.4 %), 9 to 24 CCU2C, 108 to 110 FF
+     - The growth comes from the eighth target, the serial bus and PHY
+       management block, whose registers the fabric decodes and reads back.
+       The subcarrier adds nothing here.
+
+The network unit grows from 5,028 to 5,210 LUT sites (+3.6 %) with the
+transmit length check and type 6 in the router, which is under a tenth. Every
+other unit is unchanged apart from the noise. Over the whole image the LUT
+sites grow from 60,385 to 65,058, the flip-flops from 45,276 to 47,593 and the
+EBR from 126 to 134, and the multipliers stay at 90.
+
 Timing margins
 ~~~~~~~~~~~~~~
 

@@ -3,7 +3,7 @@
 # units kept apart, side by side, about 20 min. Not part of CI.
 GROWTH_RELEASE := 1c95cd4
 GROWTH_NEW     := u_serial
-GROWTH_TABLE   := doc/spec/growth_table.inc
+GROWTH_TABLE   := doc/spec/tables/unit_growth.rst
 
 .PHONY: growth
 growth:

@@ -368,4 +368,6 @@ is in the resources section of each unit: out of context the FM unit grew
 from 2,993 to 3,499 packed logic cells (17 %) with its subcarrier cosine,
 sine and mix on the modulator's rotator instead of a second lookup, and
 ``sched_top`` from 2,961 to 3,889 LUT (31 %) and from 28 to 36 EBR. Both
-exceed the tenth, which stands as a known issue.
+exceed the tenth, which stands as a known issue. The growth of every unit in the
+synthesized image is given under Growth in release 1.1 of Sizes and margins,
+where the station registers are over the tenth as well.
