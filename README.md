@@ -220,6 +220,7 @@ What has run, on the RTL of the head unless named:
 | Scheduler subcarrier growth and wiring | The subcarrier grows `sched_top` out of context from 2,961 to 3,889 LUT (31 %, the plan said about 300) and from 28 to 36 EBR, with no multiplier; 815 of the LUTs are in `sched_aux`, mostly the reader. The scheduler and bridge take 4,837 LUT against 3,500. No reduction was tried. `clk_bb` reaches 93.5 to 96.5 MHz (aim 82). `net_core` with the type-6 router misses 133 MHz on seed 1 at 131.18 MHz on a transmit-framer path and passes seeds 2 and 3. The scheduler drives the FM subcarrier inputs in `exciter_top`, and the chain model feeds them to the FM model in the same way (runs/2026-12-23-sched-subcarrier-ooc.md) |
 | Subcarrier at the top level, not run | The subcarrier cases are in the release list only. `aux-air` and `aux-faults` ran once before the last testbench change (every DAC word equal, a sample-count check failing on the model's extra periods) and have not run again. `aux-stall-switch`, `aux-lost-return`, `aux-reset-bb`, `aux-oscillator-reference`, `aux-carriers-640` and `aux-measure` have not run, so no subcarrier target has been measured from the RTL and the host traffic with the subcarrier (4.79 % of a port by the specification's arithmetic) has not been measured. No subcarrier case is in the CI list yet. The release cases of release 1.0 were not run on the head (runs/2026-12-23-top-subcarrier.md) |
 | Planted row 24 | Drawn in the subcarrier slot table (write enable stuck high, which blocks the clearing of the table after `rst_bb`) and not caught by `make test-sched`, because no scheduler case resets `clk_bb` while subcarrier slots are stored and then offers the same packet numbers again. It is kept in the table with status missed; a case that shows it was started and not finished |
-| Release 1.1 closure | The head has not been placed and routed, so its clock margins, crossings, floorplan regions for the 8 new EBR, I/O registers and coverage are unknown, and no release run has used it. The measured growth per unit is in the FM and scheduler rows; the router's change is within synthesis noise, and the station registers and configuration mirror were not measured on their own |
+| Unit growth of release 1.1 | `make growth` synthesizes release 1.0 and the head with every unit kept whole. Four units grow by more than the tenth that the requirements allow: the scheduler (4,546 to 6,058 LUT sites, +33.3 %, and 28 to 36 EBR), the FM unit (+18.7 %), the station registers (+44.1 %) and the register fabric (+26.4 %, from the serial target). The network unit grows by 3.6 % and the others are unchanged. No reduction was tried, and the table must be generated again at the release (specification, sizes and margins; runs/2026-12-23-growth.md) |
+| Release 1.1 closure | The head has not been placed and routed, so its clock margins, crossings, floorplan regions for the 8 new EBR, I/O registers and coverage are unknown, and no release run has used it. The growth of every unit, the station registers and configuration mirror among them, is in the unit growth row |
 | CI time over the aim | CI took 1,696 s on 5e99bcc against the aim of about twenty minutes. The `supervision` line of the top-level cases (1,364 s) runs beside synthesis and the `exciter` line and sets the length; it was not shortened or moved |
 | Crest MER at -14 dBc | The target fixed from the whole-sum model is 42 dB. An earlier sweep on a stand-in signal had given 43 dB, which the default threshold misses on the real signal by 0.2 to 0.4 dB. |
