@@ -276,7 +276,11 @@ def main():
     args = parser.parse_args()
     start = time.time()
 
-    release = git("rev-parse", "--short", args.release)
+    try:
+        release = git("rev-parse", "--short", "--verify", args.release + "^{commit}")
+    except subprocess.CalledProcessError:
+        log(f"FAILED, {args.release} is not a commit of this repository")
+        return 1
     head = git("rev-parse", "--short", "HEAD")
     if git("status", "--porcelain", "--", "rtl"):
         head += " with uncommitted RTL"
