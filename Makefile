@@ -7,6 +7,11 @@ SHELL := /bin/bash
 include mk/common.mk
 include $(sort $(wildcard mk/area-*.mk))
 
+# Release stages below the seeds
+ifneq ($(filter release,$(MAKECMDGOALS)),)
+SHELL = $(RELEASE_SHELL)
+endif
+
 .PHONY: help ci release
 help:
 	@echo "make ci       lint, model tests, unit and top-level testbenches, synthesis and pack"

@@ -19,22 +19,55 @@ def canonical_clock(name, targets):
     return tail if tail in targets else None
 
 
+def read_usage(path):
+    """Return the processor and wall seconds and the limits that the seed script wrote."""
+    usage = {}
+    for line in open(path):
+        match = re.fullmatch(r"(processor|wall|cpu_limit|wall_limit) (\d+)", line.strip())
+        if not match:
+            return usage, f"cannot read '{line.strip()}' in {path}"
+        usage[match.group(1)] = int(match.group(2))
+    missing = {"processor", "wall", "cpu_limit", "wall_limit"} - set(usage)
+    if missing:
+        return usage, f"{path} lacks {', '.join(sorted(missing))}"
+    return usage, None
+
+
+def limit_reason(status, usage):
+    if status == "124" and usage["wall"] >= usage["wall_limit"]:
+        return f", stopped by the wall-clock bound of {usage['wall_limit']} s"
+    if status in ("152", "137") and usage["processor"] >= usage["cpu_limit"]:
+        return f", stopped by the processor-time limit of {usage['cpu_limit']} s"
+    return ""
+
+
 def judge_seed(directory, targets, optional):
     """Return (ok, per-clock results, problems) for one seed directory."""
     problems = []
     results = {}
     status_path = os.path.join(directory, "status")
+    usage_path = os.path.join(directory, "usage")
     report_path = os.path.join(directory, "report.json")
     log_path = os.path.join(directory, "pnr.log")
-    for path in (status_path, report_path, log_path):
+
+    # Exit status and limits
+    # A seed stopped by a limit has no report, so its reason is named first.
+    for path in (status_path, usage_path):
         if not os.path.exists(path):
             problems.append(f"missing {path}")
     if problems:
         return False, results, problems
-
     status = open(status_path).read().strip()
+    usage, trouble = read_usage(usage_path)
+    if trouble:
+        return False, results, [trouble]
     if status != "0":
-        problems.append(f"nextpnr exit status {status}")
+        problems.append(f"nextpnr exit status {status}{limit_reason(status, usage)}")
+    for path in (report_path, log_path):
+        if not os.path.exists(path):
+            problems.append(f"missing {path}")
+    if problems:
+        return False, results, problems
     log = open(log_path).read()
     if not FMAX_LINE.search(log):
         problems.append("no timing analysis in the log")
@@ -100,6 +133,12 @@ def main():
         cells = "".join(f"{results[clock][0]:>{width[clock]}.2f}" if clock in results else f"{'-':>{width[clock]}}"
                         for clock in targets)
         lines.append(f"{name:<10}{cells}  {'PASS' if ok else 'FAIL'}")
+        usage_path = os.path.join(directory, "usage")
+        if os.path.exists(usage_path):
+            usage, trouble = read_usage(usage_path)
+            if not trouble:
+                lines.append(f"  {name}: {usage['processor']} s of processor in {usage['wall']} s, "
+                             f"limits {usage['cpu_limit']} s and {usage['wall_limit']} s")
         for problem in problems:
             lines.append(f"  {name}: {problem}")
     for line in lines:

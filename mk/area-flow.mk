@@ -20,21 +20,24 @@ FLOW_INPUT_CLOCKS := ref_a_p ref_b_p osc_25m eclk_l eclk_r clk_tx90 clk_det
 FLOW_RELATED := clk_det:clk_bb clk_bb:clk_det clk_bb:sclk_l clk_bb:sclk_r sclk_l:clk_bb sclk_r:clk_bb clk_tx:clk_tx90
 
 # Seeds, committed seed first
-# A seed that runs past PNR_TIMEOUT seconds of wall time ends as a failed
-# seed, so that one seed that stalls cannot hold the run while the others
-# finish. The limit was 7,200 s. In the release run of 1c95cd4 the committed
-# seed 4 took 7,046 s with the run's own long simulations beside it (router
-# 4,837 s against 4,021 s for the same work in the run of 9b14ccb), and ended
-# inside the limit only after they were stopped for 317 s
-# (run 2026-12-23-release). 10,800 s gives that seed half again its longest
-# time; no full run has used this limit yet.
 # Seed 4 is committed: it met every clock on the release RTL (5c2fb4e, clk_bb
 # 70.00 and clk_sys 106.06 MHz) and again after the router and synchronizer
 # fixes with the widest margin of the seeds that met (afa36ee, clk_bb 71.06 and
 # clk_sys 109.57 MHz), while seed 1 did not finish routing within the limit on
 # 5c2fb4e (runs 2026-12-22-release and 2026-12-22-pnr-closure).
 PNR_SEEDS := 4 1 2 3
-PNR_TIMEOUT := 10800
+
+# Limits of a seed
+# A seed ends as a failed seed once it has used PNR_CPU_LIMIT seconds of
+# processor time, so that one seed that stalls cannot hold the run, and the
+# load of the machine does not count against it. The figure is half again the
+# largest processor time that the release run of 1c95cd4 allows for seed 4
+# (router 4,837 s, static placer 1,032 s on at most two cores, 1,177 s for
+# the rest, 8,078 s in all). PNR_WALL_LIMIT is a backstop for a seed that gets
+# less than half a core on average (run 2026-12-23-release-under-load).
+PNR_CPU_LIMIT := 12000
+PNR_WALL_LIMIT := 24000
+
 PNR_PRE_PLACE := $(wildcard constraints/floorplan.py)
 # Hard blocks that the placer's refinement swapped out of their regions go
 # back to the nearest free site inside (reason in the script)
@@ -123,6 +126,8 @@ flow-print-settings:
 	@echo "NEXTPNR=$(NEXTPNR)"
 	@echo "PNR_COMMAND=$(PNR_COMMAND)"
 	@echo "PNR_SEEDS=$(PNR_SEEDS)"
+	@echo "PNR_CPU_LIMIT=$(PNR_CPU_LIMIT)"
+	@echo "PNR_WALL_LIMIT=$(PNR_WALL_LIMIT)"
 	@echo "FLOW_CLOCKS=$(FLOW_CLOCKS)"
 	@echo "FLOW_RELATED=$(FLOW_RELATED)"
 	@echo "FLOW_CLOCK_PORTS=$(FLOW_CLOCK_PORTS)"
@@ -130,20 +135,19 @@ flow-print-settings:
 CI_TARGETS += flow-settings
 
 # Place and route, one seed per directory
-# Each seed records its exit status instead of stopping make, so the checker
-# sees and prints every seed.
-$(FLOW)/pnr/seed%/status: $(FLOW)/pack.pass $(call stamp,flow-floorplan,$(PNR_PRE_PLACE) $(PNR_PRE_ROUTE))
-	@mkdir -p $(@D)
-	@echo "pnr: seed $* started, log $(@D)/pnr.log"
-	rm -f $(@D)/routed.json $(@D)/routed.config $(@D)/report.json
-	status=0; timeout $(PNR_TIMEOUT) $(PNR_COMMAND) --seed $* \
-	    --write $(@D)/routed.json --textcfg $(@D)/routed.config \
-	    --report $(@D)/report.json --detailed-timing-report --log $(@D)/pnr.log -q || status=$$?; \
-	    echo $$status > $@
-	@echo "pnr: seed $* finished with status $$(cat $@)"
+# Each seed records its exit status and processor time instead of stopping
+# make, so the checker sees and prints every seed.
+$(FLOW)/pnr/seed%/status: $(FLOW)/pack.pass $(call stamp,flow-seed,flow/pnr_seed.sh $(PNR_PRE_PLACE) $(PNR_PRE_ROUTE))
+	flow/pnr_seed.sh $(@D) $* $(PNR_CPU_LIMIT) $(PNR_WALL_LIMIT) $(PNR_COMMAND)
 
 PNR_STATUS := $(foreach seed,$(PNR_SEEDS),$(FLOW)/pnr/seed$(seed)/status)
 COMMITTED_SEED := $(FLOW)/pnr/seed$(firstword $(PNR_SEEDS))
+
+# Stages that keep the full share in the release
+# The seeds and the synthesis and packing before them run at the default
+# priority, and every other release stage runs lower (flow/stage_share.sh).
+RELEASE_FULL_SHARE := $(FLOW)/ports.json $(FLOW)/exciter.json $(FLOW)/synth.pass $(FLOW)/pins.pass \
+                      $(FLOW)/pack.pass $(PNR_STATUS)
 
 # Complete design
 # Synthesis can remove a unit whose outputs go nowhere, and the rest then
@@ -230,7 +234,7 @@ $(DEMO)/selftest.pass: $(call stamp,flow-selftest,$(DEMO_FILES) tests/units/comm
         flow/check_crossings.py flow/draw_placement.py flow/lint.py flow/lint_waivers.vlt \
         constraints/floorplan.py constraints/region_repair.py constraints/check_floorplan.py \
         tests/cases/flow/displace_hard.py tests/cases/flow/displace_then_repair.py \
-        tests/cases/flow/displace_unrepairable.py flow/report_iface.py)
+        tests/cases/flow/displace_unrepairable.py flow/report_iface.py flow/pnr_seed.sh)
 	tests/units/common/flow_selftest.sh $(DEMO)
 	touch $@
 

@@ -118,13 +118,20 @@ text = text[:start] + 'REGIONS = [\n    ("demo_fifo", (40, 63), (20, 46), ["u_fi
 open(sys.argv[1], "w").write(text)
 PYTHON
 
-# Route two seeds side by side, a raw-crossing variant, and the demo with its
-# RAM pushed out of its region before routing, without and with the repair,
-# and with a region that has no bel for the repair to take or free
-echo "step: place and route seeds 1 and 2, the raw-crossing variant and three floorplan variants"
+# Route two seeds side by side with the flow's seed script, a seed each
+# under a 2 s processor limit and a 3 s wall-clock bound (the demo needs
+# about 12 s of processor), a raw-crossing variant, and the demo with its RAM
+# pushed out of its region before routing, without and with the repair, and
+# with a region that has no bel for the repair to take or free
+echo "step: place and route seeds 1 and 2, two seeds over their limits, the raw-crossing variant and three floorplan variants"
 synth_demo "$out/raw" 1
-pnr_demo "$out/seed1" 1 "$out/good/exciter.json" &
-pnr_demo "$out/seed2" 2 "$out/good/exciter.json" &
+seed_demo() {
+    flow/pnr_seed.sh "$1" "$2" "$3" "$4" $nextpnr --json "$out/good/exciter.json" --lpf "$lpf" --placer static
+}
+seed_demo "$out/seed1" 1 600 1200 > "$out/seed1.log" 2>&1 &
+seed_demo "$out/seed2" 2 600 1200 > "$out/seed2.log" 2>&1 &
+seed_demo "$out/cpu_limit/seed2" 2 2 1200 > "$out/cpu_limit.log" 2>&1 &
+seed_demo "$out/wall_limit/seed2" 2 600 3 > "$out/wall_limit.log" 2>&1 &
 pnr_demo "$out/raw/seed1" 1 "$out/raw/exciter.json" &
 pnr_regions "$out/displaced" tests/cases/flow/displace_hard.py &
 pnr_regions "$out/repaired" tests/cases/flow/displace_then_repair.py &
@@ -136,6 +143,12 @@ expect_pass "timing of two seeds" python3 flow/check_timing.py --clock clk_a=100
     --summary "$out/timing.txt" "$out/seed1" "$out/seed2"
 expect_fail "timing against a clock the design cannot meet" "clk_b reaches" python3 flow/check_timing.py --clock clk_a=100 \
     --clock clk_b=400 --summary "$out/bad/timing.txt" "$out/seed1" "$out/seed2"
+expect_fail "timing with a seed over its processor limit" "seed2: nextpnr exit status 152, stopped by the processor-time limit of 2 s" \
+    python3 flow/check_timing.py --clock clk_a=100 --clock clk_b=61.44 --summary "$out/bad/timing.txt" \
+    "$out/seed1" "$out/cpu_limit/seed2"
+expect_fail "timing with a seed over its wall-clock bound" "seed2: nextpnr exit status 124, stopped by the wall-clock bound of 3 s" \
+    python3 flow/check_timing.py --clock clk_a=100 --clock clk_b=61.44 --summary "$out/bad/timing.txt" \
+    "$out/seed1" "$out/wall_limit/seed2"
 expect_fail "timing with a seed missing" "missing .*seed9" python3 flow/check_timing.py --clock clk_a=100 --clock clk_b=61.44 \
     --summary "$out/bad/timing.txt" "$out/seed1" "$out/seed9"
 
