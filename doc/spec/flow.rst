@@ -145,22 +145,11 @@ Place and route
 The release runs seeds 4, 1, 2 and 3 side by side with ``--placer static``
 and ``--detailed-timing-report``, and with the floorplan regions of
 ``constraints/floorplan.py`` as a pre-place script when that file exists. The
-first seed of ``PNR_SEEDS`` is the committed seed. A seed that runs longer
-than 2 h ends as a failed seed, because router1 can circle around the
-congestion of the Ethernet hub for hours on some seeds while the others
-finish. A seed that misses timing still routed, and nextpnr writes its
-design only once routing is complete, so the crossing, I/O register and
-floorplan checks run on every seed with a routed design, and each fails
-when the committed seed has none. Each seed's old design is removed before
-the seed runs again.
-
-The top-level cases run beside the seeds in the release, each in a session
-of its own. With the kernel's automatic session groups every session gets
-an equal share of the machine, and the four seeds share the one session of
-make, so in the release run of 5c2fb4e each seed had 6 to 7 % of a core until
-the scheduling was corrected by hand. The case runner now gives every case
-session a lower share (autogroup nice 10), so the seeds keep about a core
-each (run record ``runs/2026-12-22-pnr-closure.md``).
+first seed of ``PNR_SEEDS`` is the committed seed. A seed that misses timing
+still routed, and nextpnr writes its design only once routing is complete, so
+the crossing, I/O register and floorplan checks run on every seed with a
+routed design, and each fails when the committed seed has none. Each seed's
+old design is removed before the seed runs again.
 
 The router runs without ``--tmg-ripup``. That option rips up the failing arcs
 once the design is routed and clears the router's congestion history when it
@@ -213,6 +202,98 @@ The placement picture (``build/flow/placement.png``, 504 x 380 pixels) shows
 each tile in the colour of the unit that has most cells in it, with the DSP
 rows R10, R34 and R58 in brown and the EBR rows R22, R46, R70 and R82 in blue.
 ``build/flow/placement.txt`` gives the colours.
+
+Seed limits
+~~~~~~~~~~~
+
+Every seed runs through ``flow/pnr_seed.sh`` under two limits, because
+router1 can circle around the congestion of the Ethernet hub for hours on
+some seeds while the others finish. The seed's exit status, its processor
+time and its wall time go to ``status`` and ``usage`` in its folder, and the
+timing judge prints them.
+
+.. list-table:: Seed limits
+   :header-rows: 1
+
+   * - Limit
+     - Value
+     - Derivation
+   * - ``PNR_CPU_LIMIT`` (processor time, all threads)
+     - 12,000 s
+     - Half again the 8,078 s that the release run of 1c95cd4 allows for
+       the committed seed: router 4,837 s at a full core, static placer
+       1,032 s on at most two cores, and 1,177 s for the other steps
+   * - ``PNR_WALL_LIMIT`` (wall time)
+     - 24,000 s
+     - Twice the processor limit, so it ends only a seed that had less than
+       half a core on average
+
+The processor limit counts only the time that the seed runs, so the load of
+the machine does not bring it closer. Note that the router's processor time
+still grows under load, by a fifth in the run of 1c95cd4, because the other
+processes slow it through the memory system, and the limit's margin covers
+that. The static placer runs eight threads, and on the demo its processor
+time is the same with one thread or eight. A seed that reaches the processor
+limit is ended by SIGXCPU (status 152), one that reaches the wall-clock bound
+by ``timeout`` (status 124), and the judge fails it with the limit named. The
+flow self-test routes the demo once under a 2 s processor limit and once
+under a 3 s wall-clock bound and requires the judge to fail both.
+
+Release priority
+~~~~~~~~~~~~~~~~
+
+With the kernel's automatic session groups every session gets an equal share
+of the machine, whatever the nice values inside it. The release therefore
+sets the share of each stage by its session:
+
+.. list-table:: Scheduling of the release stages
+   :header-rows: 1
+
+   * - Stages
+     - Session
+     - Nice and autogroup nice
+   * - Place and route seeds
+     - one session each
+     - 0 and 0
+   * - Synthesis, pins and packing
+     - make's own
+     - unchanged
+   * - Every other release stage
+     - one session each
+     - 10 and 10
+   * - Top-level cases started by those stages
+     - one session each
+     - 10 and 10
+
+``make release`` runs its recipes through ``flow/stage_share.sh``, and
+``.ci/release`` passes the same shell through its timed shell. A seed then
+weighs about nine times as much as a simulation on the processor they share,
+and as much as any other user's session. The release runs as an ordinary
+user, so no stage is given a negative nice value, and another user's work
+still takes its equal share. On a kernel without session groups the nice
+value alone ranks the stages. The seeds are not started ahead of the
+simulations, because the release's longest stages already outlast the seeds
+by hours and would then end later.
+
+Every lower stage is in a session of its own, so an interrupt from the
+terminal does not reach it. Stop a release with SIGTERM to make, which
+passes it to each stage's session. A seed is not in the terminal's process
+group either and ends at its limits if make is interrupted.
+
+The release run of 5c2fb4e gave each seed 6 to 7 % of a core while about
+twenty case sessions ran beside make's session, and in the release run of
+1c95cd4 the seeds still had about 67 % of a core each until their nice was
+changed by hand (run records ``runs/2026-12-22-pnr-closure.md`` and
+``runs/2026-12-23-release.md``). The scheme above was not used by a full
+release yet (run record ``runs/2026-12-23-release-under-load.md``).
+
+Machine load
+~~~~~~~~~~~~
+
+``.ci/release`` writes the number of processors to ``processors.txt`` and
+samples ``/proc/loadavg`` every 60 s into ``load.txt`` in the run's folder.
+At the end it prints the sample count and the minimum, mean and maximum of
+the one-minute load, and a file that it cannot read fails the run.
 
 I/O registers
 ~~~~~~~~~~~~~
@@ -426,3 +507,8 @@ Results
        the same figures on every seed. Seed 4 ended 154 s inside the
        7,200 s limit, after the other stages of the run had been stopped
        for 317 s.
+   * - ``2026-12-23-release-under-load``
+     - Each seed is bounded by 12,000 s of processor time and a 24,000 s
+       wall-clock backstop in a session of its own, and every other release
+       stage runs at nice and autogroup nice 10. The demo fails the judge
+       over either limit. No full release has run with them.

@@ -62,8 +62,11 @@ stopped for 317 s while seed 4 finished routing. The committed seed 4 ended
 7,046 s after it started, 154 s inside the flow's wall-clock limit of
 7,200 s; without the stop it would probably have run past it. The limit
 counts wall time, and the release's own long stages slow the router, so a
-run left alone could have failed on it; the head raises it to 10,800 s,
-which no full run has used yet (known issues).
+run left alone could have failed on it. The head bounds each seed by
+12,000 s of processor time with a 24,000 s wall-clock backstop, runs every
+other release stage at a lower share than the seeds and records the load of
+the machine, which no full run has used yet (known issues,
+runs/2026-12-23-release-under-load.md).
 
 Place and route meets the release bar: all four seeds route within the
 limit and meet every clock, setup and hold, and the committed seed 4 reaches
@@ -194,7 +197,7 @@ What has run, on the RTL of the head unless named:
 
 | Item | State and reason |
 | --- | --- |
-| Place-and-route wall-clock limit | In the release run of 1c95cd4 the flow's limit on a seed was 7,200 s of wall time; the committed seed 4 ended 154 s inside it, and only after the other busy stages of the run had been stopped by hand for 317 s; its router took 4,837 s against 4,021 s for the same work in the run of 9b14ccb, at a full share of a core, so the run's own long simulations slowed it (inferred from the router's progress with and without them). `make release` left alone could therefore have failed the committed seed on this limit. The head raises it to 10,800 s (half again the seed's longest time); no full run has used that limit yet, and a limit on processor time or place and route before the long simulations were not tried (runs/2026-12-23-release.md) |
+| Place-and-route seed limits | In the release run of 1c95cd4 the flow's limit on a seed was 7,200 s of wall time, and the committed seed 4 ended 154 s inside it only after the other busy stages of the run had been stopped by hand for 317 s. The head bounds each seed by 12,000 s of processor time (half again the 8,078 s that the figures of that run allow for seed 4) and 24,000 s of wall time, runs each seed in a session of its own and every other release stage at nice and autogroup nice 10, and `.ci/release` samples the load. No full release has run with them, no seed's processor time has been measured, and the limit should be derived again from the `usage` of the next release (runs/2026-12-23-release-under-load.md) |
 | DAC serial bus and PHY management | The top-level case `serial-registers` sends three DAC and three management frames through host register packets; the other CI cases find the device models idle. The independent bench (`make test-spec2-serial`) found that `MDIO_<p>_STATUS` bit 2 read 1 from the turnaround sample (frame cycle 1,899) while busy was still set, where the interface document sets it with done at cycle 2,600; the master now keeps the sample in a flop of its own and copies it with done, and both serial benches pass without expected failures (runs/2026-12-23-serial-spec-bench.md). The block has not been placed and routed in the image, so the routed delays of its pins are unknown and the budget assumes 5 ns of skew and route; line coverage was not measured again with its lines. The DAC frame and every DAC figure are assumed until a DAC is chosen, and no board was tried (runs/2026-12-23-serial-masters.md) |
 | Place-and-route margins | The bar is met on 9b14ccb and again, with the same routed seeds, on 1c95cd4. `clk_sys` of the committed seed has 5.1 % margin, just above the 5 % aim, on the bridge's `same_session` compare (6.85 of 9.51 ns routing), and `clk_bb` 13.0 % on the time base's start decision to the upconverter of station 0 (12.74 of 14.40 ns routing); neither path was pipelined. (runs/2026-12-22-release-head.md, runs/2026-12-23-release.md) |
 | Ethernet `clk_sys` out of context | It meets its 133 MHz aim in the release runs of 9b14ccb and 1c95cd4, but seed 3 only by 0.98 MHz (133.98 MHz in both); the same target gave 138.99 to 142.19 MHz on 3dc7f58, whose only later RTL change is in the `clk_tx` domain, and the difference was not traced (runs/2026-12-22-release-head.md) |
