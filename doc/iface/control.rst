@@ -185,10 +185,12 @@ PLL_S is unlocked, so its domain holds outlive a reset of ``clk_sys``.
      - [31:0]
      - read only
      - see meaning
-     - [7:0] register map revision (1), [11:8] number of stations (4), bit 12
+     - [7:0] register map revision (2), [11:8] number of stations (4), bit 12
        capture buffer fitted (1), 13 monitors fitted (1), 14 delay line
-       fitted (1), [23:16] minor version of the image (0), [31:24] major
-       version (1). The first release reads 0x01007401.
+       fitted (1), [23:16] minor version of the image (1), [31:24] major
+       version (1). Release 1.1 reads 0x01017402. Release 1.0 read
+       0x01007401, and revision 2 of the map adds the subcarrier and serial
+       registers.
    * - 0x14
      - BUILD_TPS
      - [31:0]

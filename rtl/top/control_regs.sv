@@ -44,8 +44,8 @@ module control_regs #(
 
     localparam logic [31:0] IDENTIFICATION = 32'h4e58_4531;
     localparam logic [7:0]  VERSION_MAJOR = 8'd1;
-    localparam logic [7:0]  VERSION_MINOR = 8'd0;
-    localparam logic [31:0] BUILD_INFO = {VERSION_MAJOR, VERSION_MINOR, 1'b0, 3'b111, 4'd4, 8'd1};
+    localparam logic [7:0]  VERSION_MINOR = 8'd1;
+    localparam logic [31:0] BUILD_INFO = {VERSION_MAJOR, VERSION_MINOR, 1'b0, 3'b111, 4'd4, 8'd2};
 
     // Bring the status into clk_sys
     // attempts_r and attempts_l change only during start-up, so a read taken

@@ -578,7 +578,7 @@ void smoke_until(tb::Harness& harness, double end_seconds) {
     expect_counters(harness, 1, 0, 0);
     expect_reads(harness, 1, seconds_fs(end_seconds - 0.1),
                  {{0x0000, "identification reads back", equals(0x4E584531)},
-                  {0x0010, "build information reads version 1.0", equals(0x01007401)}});
+                  {0x0010, "build information reads version 1.1", equals(0x01017402)}});
 
     // Compare the backup bits of the summary with the scheduler status
     static uint32_t scheduler_status = 0;

@@ -21,7 +21,7 @@
         logic [7:0] unmapped[5] = '{8'h1C, 8'h24, 8'h28, 8'h80, 8'hFC};
         int cycles;
         expect_read("identification", BLOCK_CONTROL, ID, 32'h4E58_4531);
-        expect_read("build information reads version 1.0", BLOCK_CONTROL, BUILD_INFO, 32'h0100_7401);
+        expect_read("build information reads version 1.1", BLOCK_CONTROL, BUILD_INFO, 32'h0101_7402);
         expect_read("build tag", BLOCK_CONTROL, BUILD_TAG, 32'h0);
         expect_read("ticks per second of the build", BLOCK_CONTROL, BUILD_TPS, TPS);
 
