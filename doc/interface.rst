@@ -266,6 +266,43 @@ details.
        is newer than the last one taken for the station, so its copies are
        counted in ``DUPLICATE`` as well.
      - Redundancy and replay rules
+   * - Two copies of one subcarrier packet (same station and w5), one from
+       each port or both from one port
+     - The first copy that the scheduler judges claims slot w5 mod 8, so the
+       router's order decides between the ports. A later copy that finds the
+       slot complete counts in ``AUX_DUPLICATE`` and its payload is
+       discarded, even when its samples or its stamp differ. It keeps the
+       reader armed but is no port activity. A later copy is accepted when
+       the first was cut (the slot was released) or when the station entered
+       the lost state in between (the slot was cleared). It counts in
+       ``AUX_LATE`` when the reader has reached packet w5 by its judgement,
+       because the late rule is tried first. Scheduler cases ``aux_ports``
+       and ``aux_verdicts`` and the specification bench's ``aux_play`` check
+       the first copy, the duplicate, the copy after a cut and the copy of the
+       packet being read. The copy after a lost state is read from the RTL.
+     - Auxiliary subcarrier, buffer
+   * - A subcarrier packet being written when its station enters the lost
+       state
+     - The packet stays counted in ``AUX_ACCEPTED`` and nowhere else. The
+       rest of its payload is dropped and its slot is cleared with the
+       others, so a later copy is accepted. Read from the RTL and the cycle
+       model, no case.
+     - Stream scheduler, stall time and lost state
+   * - A subcarrier packet judged as the reader is seeded or moves on
+     - A packet judged in the cycle of ``time_start`` or in the 33 cycles
+       after it is late. The reader's packet q steps at N mod 1280 = 408,
+       and a packet judged from 409 on is held against the new q. No case
+       aims at either cycle.
+     - Stream scheduler, subcarrier buffer and reader
+   * - The reader's look-up at sample 0 of a packet whose slot is still being
+       written
+     - The look-up alone decides, so the whole packet is taken as missing
+       (``AUX_EMPTY`` when armed) and is not played once it completes. A
+       packet that keeps the w5 window is judged at least 1,129 cycles before
+       that look-up and is written in about 130, so this needs a stream that
+       stalls for about 1,000 cycles inside one packet. Read from the RTL, no
+       case.
+     - Stream scheduler, subcarrier buffer and reader
    * - A write of ``MAC_HIGH``, ``MAC_LOW``, ``IP_ADDRESS`` or ``UDP_PORT``
        while frames arrive
      - The router takes the port's addresses at the first word of each
@@ -335,7 +372,10 @@ details.
        configuration mirror after a reset
      - The access ends with ``rb_err`` in the cycle after the fabric takes it
        and never runs. The write-back then leaves every register at the last
-       value that the host wrote successfully.
+       value that the host wrote successfully. A write of ``AUX_FREQ`` in
+       that time, for example, is refused, and the register holds the value
+       written back, clamped again by the register. No case writes ``AUX_FREQ``
+       during a write-back.
      - Configuration mirror
    * - A host write to a ``clk_bb`` block that ends with an error
      - The mirror puts back the entry that it held before the write, so a
@@ -382,7 +422,8 @@ details.
        that uses it
      - The station block stores the write in the ``clk_bb`` cycle after the
        ``bbr_`` request. Each unit samples its registers at fixed ticks (the
-       composite fields at N mod 256 = 0, the carrier amplitude and every
+       composite fields, ``AUX_LEVEL`` and ``AUX_FREQ`` among them, at
+       N mod 256 = 0, the carrier amplitude and every
        combiner and upconverter field at N mod 64 = 0), so a write applies
        from the first sampling tick after the store and never to part of a
        sample. The crossing does not let you choose that sample, so read the

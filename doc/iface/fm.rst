@@ -215,20 +215,32 @@ and upconverter tables names, ends with ``bbr_err`` and changes nothing.
      - ``cfg_aux_freq``: subcarrier NCO step, fc x 2^32 / 240,000
        (0x47777777 is 67 kHz), clamped to 0x40000000 to 0x6AAAAAAA
 
-A write to ``AUX_LEVEL`` above 0x1000 stores and reads back 0x1000, and a
-write to ``AUX_FREQ`` outside 0x40000000 to 0x6AAAAAAA stores and reads back
-the nearer end. The unit applies both clamps again when it samples the
-fields, so a value torn by a reset that meets a write stays inside the
-range. ``AUX_LEVEL`` and ``AUX_FREQ`` are composite fields. The value present
-at tick 256c applies to composite sample c, so a write takes effect from the
-first whole composite sample after it reaches the station block, and writes
-to both registers take effect in the order in which they arrive, at most one
-composite sample apart. The subcarrier phase of sample c is c x ``AUX_FREQ``
-mod 2^32 from the absolute composite index, so a new frequency starts on the
-phase it would have had since the epoch. With ``AUX_LEVEL`` at 0, every
-output sample is the same as without the subcarrier. When you set
-``AUX_LEVEL`` to 0x1000, lower ``FM_DEVIATION`` to 0x8667 so that the peak
-stays within 80.25 kHz.
+A write to ``AUX_LEVEL`` takes bits [15:0] as an unsigned value and ignores
+bits [31:16], so 0x1001 to 0xFFFF store and read back 0x1000. A write to
+``AUX_FREQ`` is compared as an unsigned 32-bit value, and a value outside
+0x40000000 to 0x6AAAAAAA stores and reads back the nearer end. The unit
+applies both clamps again when it samples the fields, so a value torn by a
+reset that meets a write stays inside the range. A write that meets the
+mirror's write-back after a reset is refused (requests that meet).
+
+``AUX_LEVEL`` and ``AUX_FREQ`` are composite fields. The value present at tick
+256c applies to composite sample c, so a write takes effect from the first
+whole composite sample after it reaches the station block. Two writes sent as
+consecutive operations of one request reach the block well under a microsecond
+apart (register fabric), so they take effect in their order and at most one
+composite sample apart. The FM specification bench (``aux_on_air``) checks
+writes at 256c - 1, 256c, 256c + 1 and 256c + 255.
+
+The subcarrier phase of sample c is c x ``AUX_FREQ`` mod 2^32 from the
+absolute composite index, so a new frequency starts on the phase it would
+have had since the epoch. The phase therefore jumps by c x (F_new - F_old)
+mod 2^32 at a retune, which can be any value, and neither register is
+ramped. To avoid a click in the receivers, write ``AUX_LEVEL`` to 0 before a
+retune and back after it.
+
+With ``AUX_LEVEL`` at 0, every output sample is the same as without the
+subcarrier. When you set ``AUX_LEVEL`` to 0x1000, lower ``FM_DEVIATION`` to
+0x8667 so that the peak stays within 80.25 kHz.
 
 Reset and start
 ~~~~~~~~~~~~~~~

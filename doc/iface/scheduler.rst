@@ -139,6 +139,27 @@ returning packet ramps up over 48 samples. Send each packet with w5 one to
 seven packets ahead of the packet being played, which a lead of 2 ms to 8 ms
 keeps, and with a lead from its stamp between 2,048 and 1,024,000 ticks.
 
+The verdicts, the counter of each and the order in which they are tried are
+in the specification (auxiliary subcarrier, packet and judgement, and stream
+scheduler, packet judgement, which gives the cycle in which the lead and the
+reader's packet are taken). Every subcarrier packet that the scheduler
+judges counts in exactly one of ``AUX_ACCEPTED``, ``AUX_LATE``,
+``AUX_EARLY``, ``AUX_DUPLICATE``, ``AUX_MALFORMED`` and ``UNKNOWN``, apart
+from the cut packets that the packet judgement names. Subcarrier packets
+change no other scheduler counter and never keep a station out of the lost
+state.
+
+After a start the output is zero for the rest of the packet in which the
+start falls, because that packet is always late (auxiliary subcarrier,
+resets and start).
+
+``STATUS`` bit 4 of a station is high while its reader is armed and the
+packet in play was not complete at its first sample. It is low while the
+station is lost, while the time base is stopped and for a station that
+carries no subcarrier. ``AUX_EMPTY`` counts a packet when bit 4 is set at
+its first sample. Bit 4 can also rise in mid-packet, when a packet arms the
+reader while the packet in play is not good, and that is not counted.
+
 Pull port
 ~~~~~~~~~
 

@@ -82,22 +82,24 @@ samples it 10 ns before the next falling edge.
    * - 169 + 10j, j = 0 to 7 (read only)
      - ``dac_spi_sdio`` is sampled for data bit 7 - j
    * - 240
-     - ``dac_spi_sclk`` falls for the last time
+     - ``dac_spi_sclk`` falls for the last time. In a write the FPGA drives
+       ``dac_spi_sdio`` low from here to cycle 250
    * - 250
      - the select rises, and a write releases ``dac_spi_sdio``
    * - 260
      - busy clears and done is set. After a read, DAC_SPI_DATA holds the byte
 
 A frame therefore takes 2.6 us, and a new command can be taken from cycle 261
-on. The select stays high for at least 110 ns between two frames.
+on. Every select is high from cycle 250 until the next frame starts, so any
+two frames are at least 110 ns apart, whichever DACs they address.
 
 PHY management frame
 ~~~~~~~~~~~~~~~~~~~~
 
 Each management bus runs at 2.5 MHz (``clk_sys`` / 40) with the clause 22
-frame: 32 preamble bits of 1, the start bits 01, the operation (10 read, 01
-write), the PHY address and the register address of five bits each, two
-turnaround bits and 16 data bits, most significant bit first. Every frame
+frame: exactly 32 preamble bits of 1, the start bits 01, the operation (10
+read, 01 write), the PHY address and the register address of five bits each,
+two turnaround bits and 16 data bits, most significant bit first. Every frame
 carries the whole preamble. In a write the FPGA drives the turnaround as 10.
 In a read it releases ``mdio_<p>`` for the turnaround and the data, and the
 PHY drives the second turnaround bit low and then the data.
@@ -135,7 +137,11 @@ Serial bus registers
 ~~~~~~~~~~~~~~~~~~~~
 
 A write to a command register starts a frame with the fields of the written
-word. Bits outside the listed fields are ignored and read as 0.
+word. Bits outside the listed fields are ignored and read as 0. The listed
+fields read back as written, also the write data of a read command. The
+block takes a request in a cycle in which ``rb_req`` is high and ``rb_ack``
+is low, as the register fabric does, so ``rb_req`` still high in the cycle
+of ``rb_ack`` is not a second access.
 
 .. list-table:: Serial bus registers (offsets within block 0x0800)
    :header-rows: 1
@@ -189,8 +195,8 @@ word. Bits outside the listed fields are ignored and read as 0.
      - read only
      - 0
      - bit 0 busy, bit 1 done, bit 2 the PHY drove the second turnaround bit
-       low in the last frame, which was a read. Bits 1 and 2 clear when the
-       next command is taken.
+       low in the last frame, which was a read. Bits 1 and 2 are set only at
+       cycle 2,600 and clear when the next command is taken.
    * - 0x20, 0x24, 0x28
      - MDIO_BACKUP_COMMAND, MDIO_BACKUP_DATA, MDIO_BACKUP_STATUS
      - as for the main port
@@ -202,10 +208,10 @@ When no PHY answers at the address, the pull-up leaves the turnaround bit
 high, so status bit 2 reads 0 and the data read 0xFFFF. Read status bit 2
 before you use the data.
 
-An access ends with ``rb_err`` and changes nothing in these cases: a write to
-a command register while its master is busy, a read of a data register while
-its master is busy (read data 0), a write to a data or status register, and
-an access to any other offset from 0x00 to 0xFF. A refused command is not
+An access ends with ``rb_err``, read data 0, and changes nothing in these
+cases: a write to a command register while its master is busy, a read of a
+data register while its master is busy, a write to a data or status register,
+and an access to any other offset from 0x00 to 0xFF. A refused command is not
 queued, so write it again once busy has cleared.
 
 Requests that meet
@@ -243,7 +249,8 @@ Requests that meet
        holds both PHYs in reset (pins at rest), so a PHY drops the frame and
        releases ``mdio_<p>``. A management write whose last rising edge came
        before the reset (cycle 2,540) has reached the PHY, but the PHY's own
-       reset can return the register to its reset value.
+       reset can return the register to its reset value. Whether it does is
+       in the PHY's data sheet, and the image relies on neither.
    * - An access in the first cycle after ``rst_sys`` ends
      - It is answered one cycle after the request, as any other access. A
        command starts its frame in the cycle that takes it. The PHYs leave

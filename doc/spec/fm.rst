@@ -261,7 +261,8 @@ order.
    * - Tick
      - Action
    * - N = 1280a
-     - audio sample of period a - 1 taken for pre-emphasis
+     - audio sample of period a - 1 taken for pre-emphasis, and the
+       subcarrier sample of the same period taken
    * - u = 0
      - composite registers sampled, comp[c - 1] enters the interpolator by 4
    * - u = 48

@@ -46,7 +46,11 @@ first rule that fits.
      - accepted
 
 The lead is the presentation time minus station time in the cycle of the
-judgement, in ticks. Seconds that differ by more than one saturate the lead,
+judgement, in ticks. That is the cycle after the scheduler takes the last
+header word that it needs (w4 of audio, w5 of RDS and subcarrier packets, w6
+of carriers), so 6, 7 or 8 cycles after the descriptor when the words follow
+without a gap. The reader's packet q of the subcarrier rules is taken in the
+same cycle. Seconds that differ by more than one saturate the lead,
 so such a packet is always late or early.
 
 .. list-table:: Windows and size rules
@@ -84,10 +88,19 @@ A packet that is cut short by a new descriptor, or whose ``last`` flag does
 not arrive with the word that the descriptor count names, is counted as
 malformed. A claim that it made on a slot is released. An accepted packet
 that is cut is therefore counted twice, as accepted and as malformed. A
-packet cut before its header is complete was never judged, so it counts in
-``MALFORMED`` whatever its type. Subcarrier packets count only in the
-subcarrier counters, except that a packet that fails the unknown rule counts
-in ``UNKNOWN``.
+packet judged late, early, unknown or a duplicate and then cut also counts
+twice, in the counter of its verdict and as malformed. Only an accepted
+packet is checked for a ``last`` flag in the wrong word.
+
+A packet cut before its header is complete was never judged, so it counts in
+``MALFORMED`` whatever its type. The descriptor that cuts it is taken as a
+header word, so the packet that this descriptor starts is dropped as well and
+counted nowhere. The scheduler takes up the stream again at the next
+descriptor. This is read from the RTL and the cycle model, which agree, and
+no case is built to cut a header.
+
+Subcarrier packets count only in the subcarrier counters, except that a
+packet that fails the unknown rule counts in ``UNKNOWN``.
 
 For a subcarrier packet the lead comes from the stamp and the slot from w5,
 and both windows must hold. Here q is the packet of the reader's grid

@@ -29,7 +29,10 @@ host's to keep. The interpolator by 5 passes 0 to 15 kHz, so B is at most
 15 kHz, and at 67 kHz the band rule gives B <= 7 kHz. The magnitude of a
 baseband sample I + jQ must stay at or below 0.99. The interpolator by 5 has
 a passband gain of up to 1.0017 (+0.015 dB), so a magnitude of 1.0 would
-saturate vI and vQ.
+saturate vI and vQ. The limit holds only for a signal filtered to B. The taps
+of each phase of h add up to 1.0, but their magnitudes add up to 1.90 to
+2.00, so a signal that changes sign from one sample to the next can reach
+the vI clamp even within 0.99.
 
 One subcarrier packet of 126 words carries 2.5 ms. After the 20-byte
 host-link header, which the 86 bytes of framing already count, it holds 121
@@ -64,7 +67,7 @@ these changes:
      - the rule becomes "type not 1, 2, 3 or 6", with station and w1 as before
    * - malformed
      - length field not equal to the descriptor count or not 126, ticks field
-       at or beyond ``TICKS_PER_SECOND``, or cut short
+       at or beyond ``TICKS_PER_SECOND``, or cut short (below)
    * - late
      - lead below 2,048 ticks, the time base not running, or (p - q) mod
        2^32 at 2^31 or above or equal to 0
@@ -78,10 +81,21 @@ these changes:
 
 The lead is taken from the stamp, as for carriers, and the slot from w5. Here
 p is w5 and q is the packet that the reader of the station is in at the
-judgement. The stamp and w5 are not compared with each other, but each must
-be inside the window, so a packet whose w5 disagrees with its stamp can never
-land in the slot being read or in one that is due sooner. Such a packet
-plays when the reader reaches packet w5.
+judgement. The cycle of the judgement is given in the stream scheduler
+section. The stamp and w5 are not compared with each other, but each must be
+inside the window, so a packet whose w5 disagrees with its stamp can never
+land in the slot being read or in one that is due sooner. Such a packet plays
+when the reader reaches packet w5.
+
+A subcarrier packet that is cut short after it was accepted counts in
+``AUX_ACCEPTED`` and in ``AUX_MALFORMED``, as every accepted packet that is
+cut counts twice (stream scheduler, packet judgement). A subcarrier packet
+that is judged late, early or a duplicate and then cut counts in the counter
+of its verdict and in ``AUX_MALFORMED``. A packet cut before its header is
+complete was never judged, so it counts only in ``MALFORMED``, whatever its
+type. The case ``aux_verdicts`` of ``make test-sched`` checks the accepted
+packet that is cut. The other two outcomes are read from the RTL and the
+cycle model, and no case checks them.
 
 The windows follow from the slots. The reader takes each packet in the audio
 period before its first sample (reader below), so the deadline of packet p
@@ -105,7 +119,11 @@ words. Sample k of packet p goes to word 128 (p mod 8) + k, with I in bits
 packet number of the packet that claimed it and its state (empty, writing,
 complete). The first copy of a packet wins on either port, and a second copy
 is counted as a duplicate. A packet cut short releases its claim and leaves
-the slot empty.
+the slot empty. The state "writing" lasts only while the packet's own words
+arrive, because the scheduler takes one packet at a time from the stream
+FIFO, and a packet that is cut or dropped leaves its slot empty or in an old
+epoch. A copy therefore always meets its first copy complete, and the
+duplicate rule "complete or being written" is met only as "complete".
 
 Reader
 ~~~~~~
@@ -139,13 +157,17 @@ tracker and its grid is station time. An empty slot ramps the subcarrier to
 zero over 48 samples (1 ms) from the last good sample, and the next good
 packet ramps it back up over 48 samples.
 
-The reader is armed by the first subcarrier packet accepted after a start,
-after the station leaves the lost state, or after it was disarmed. It is
-disarmed when no subcarrier packet has been accepted or taken as a duplicate
-for longer than ``STALL_TIME``, counted in whole milliseconds like the
-silence of a port. Arming only gates ``AUX_EMPTY`` and ``STATUS`` bit 4, so
-a station that carries no subcarrier counts nothing and shows no
-concealment, and the output ramps the same way armed or not.
+The reader is armed by a subcarrier packet accepted while the station is
+not lost. It is disarmed when the station enters the lost state, while the
+time base is stopped, and when no subcarrier packet has been accepted or
+taken as a duplicate for longer than ``STALL_TIME``, counted in whole
+milliseconds like the silence of a port. Leaving the lost state does not arm
+it, and neither does a packet accepted while the station is lost. After a
+start or a return the reader is therefore armed by the first subcarrier
+packet accepted after the station has left the lost state. Arming only
+gates ``AUX_EMPTY`` and ``STATUS`` bit 4, so a station that carries no
+subcarrier counts nothing and shows no concealment, and the output ramps the
+same way armed or not.
 
 Lost state and stall time
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -159,11 +181,16 @@ state that the next cycle would enter again.
 Entering the lost state clears the subcarrier slots with the audio and
 carrier slots, and it clears the reader's flag of the packet in play, so the
 rest of that packet is taken as missing even if the station leaves the lost
-state before the packet ends. While the station is lost, the reader takes no packet and
-ramps the subcarrier down, so it is muted with the audio, and ``AUX_EMPTY``
-does not count. Subcarrier packets are still judged and stored while the
-station is lost, so the subcarrier resumes with the first good packet after
-the station leaves the lost state.
+state before the packet ends. While the station is lost, the reader reads
+no sample and ramps the subcarrier down, so it is muted with the audio, and
+``AUX_EMPTY`` does not count. Step 1 still looks up each packet at its first
+sample.
+Subcarrier packets are still judged and stored while the station is lost, so
+a packet that was complete at its first sample plays its remaining samples
+once the station has left the lost state, and the subcarrier resumes in
+mid-packet. The case ``aux_lost`` of the scheduler specification bench
+checks this, and the unit case of the same name compares it with the cycle
+model.
 
 The audio anchor of a station is dropped when audio alone has been silent for
 the stall time while other packets kept the station out of the lost state
@@ -176,15 +203,14 @@ Alignment on air
 ~~~~~~~~~~~~~~~~
 
 The subcarrier has no rate tracker and no diversity delay. Its grid sample b
-reaches the FM unit in audio period b - 1, where the FM unit would take an
-audio sample of that period, so a subcarrier sample stamped T enters the
-composite at the same point as audio that reaches the FM unit at T - 640.
-The audio of the image reaches the FM unit through the rate tracker and the
-delay line, at its stamp plus ``RT_TARGET_DELAY`` + 1,280 ``DLY_DELAY`` +
-640 ticks (delay line section). If you need the subcarrier aligned with the
-analog audio, add that offset plus 640 ticks to its stamps. For the same
-reason the subcarrier ramps down as soon as the station enters the lost
-state, and the muted audio follows a diversity delay later.
+is presented in audio period b - 1, and the FM unit takes it at tick 1,280 b,
+which is its own stamp. The audio of the image is taken at its stamp plus
+``RT_TARGET_DELAY`` + 1,280 ``DLY_DELAY`` + 640 ticks (rate tracker and delay
+line). If you need the subcarrier aligned with the analog audio, add that
+offset to its stamps. The path from the stamp to the DAC pins is in the clock
+and reset plan (output latency). For the same reason the subcarrier ramps down
+as soon as the station enters the lost state, and the muted audio follows a
+diversity delay later.
 
 Composite
 ~~~~~~~~~
@@ -315,6 +341,22 @@ back by the configuration mirror, so a station restarts with its subcarrier
 without a host write, on the NCO phase of an uninterrupted run. A
 ``clk_sys`` reset alone does not reach the scheduler or the FM unit.
 
+The first packet after a start, q0, is never accepted, because the reader is
+already in it and (p - q) is 0. The late rule keeps every packet out of the
+slot being read, and this is the same rule at the start. The reader
+therefore presents zero for the first 120 - k0 grid samples after the start
+and finds its first packet at sample 0 of q0 + 1. Because
+``TICKS_PER_SECOND`` / 1,280 = 48,000 is a multiple of 120 in the image, k0
+is always 1 there, and 119 samples (2.48 ms) are silent. With the short
+second, k0 = (32 S0 + 1) mod 120. The look-up of q0 at its sample 0 falls
+before the start, so ``AUX_EMPTY`` does not count it. ``STATUS`` bit 4 reads
+1 from the packet that arms the reader, which comes after the station has
+left the lost state, until sample 0 of q0 + 1 finds that packet complete,
+because no packet in play is good before then. The scheduler unit bench
+compares bit 4 with the cycle model in every cycle, and its cases
+``aux_ports`` and ``aux_restart`` start the stream past q0, but no case reads
+``STATUS`` in this time against an expected value.
+
 Sizes
 ~~~~~
 
@@ -363,9 +405,11 @@ tenth that the requirements give for the growth of a unit, because the slot
 count follows from the arrival window and the playout (packet p arrives while
 p - 4 plays), and a slot of 120 complex samples needs 120 words. The LUTs of
 every unit touched are expected to grow by less than a tenth. The image takes
-126 + 8 = 134 of 208 EBR. The table above is the estimate made before the RTL. The measured growth
-is in the resources section of each unit: out of context the FM unit grew
-from 2,993 to 3,499 packed logic cells (17 %) with its subcarrier cosine,
-sine and mix on the modulator's rotator instead of a second lookup, and
-``sched_top`` from 2,961 to 3,889 LUT (31 %) and from 28 to 36 EBR. Both
-exceed the tenth, which stands as a known issue.
+126 + 8 = 134 of 208 EBR. The table above is the estimate made before the RTL.
+The FM unit as built takes four more products on its composite multiplier, not
+five (FM composite and modulator, resources). The measured growth is in the
+resources section of each unit: out of context the FM unit grew from 2,993 to
+3,499 packed logic cells (17 %) with its subcarrier cosine, sine and mix on
+the modulator's rotator instead of a second lookup, and ``sched_top`` from
+2,961 to 3,889 LUT (31 %) and from 28 to 36 EBR. Both exceed the tenth, which
+stands as a known issue.
