@@ -148,8 +148,11 @@ busy ends with status 1 and does nothing, so read the status and send it
 again. The command words are laid out in the serial bus registers table of
 the interface document.
 
-Start with the PHYs, because their identifier registers have values that the
-PHY's data sheet gives. The examples use PHY address 1. Use the address that
+The masters keep the serial pins at rest outside a frame, so you can see each
+frame on ``dac_spi_sclk`` and ``mdc_<p>`` (probe points below). A status
+read in the same request as its command reads 0x1 (busy). Start with the
+PHYs, because their identifier registers have values that the PHY's data
+sheet gives. The examples use PHY address 1. Use the address that
 your board straps.
 
 .. list-table:: First DAC and PHY accesses
@@ -283,7 +286,79 @@ Bring the board up in this order. Each step needs the ones before it.
    presentation times 2 ms to 8 ms ahead of station time. The scheduler's
    ``STATUS`` byte of the station clears its lost bit, ``ACCEPTED`` rises and
    ALARM_SUMMARY bits 8 + s and 12 + s clear. RT_STATUS shows locked no
-   earlier than 43 ms (2,048 audio periods) after the stream starts.
+   earlier than 43 ms (2,048 audio periods) after the stream starts. Add a
+   subcarrier only after that (auxiliary subcarrier, below).
+
+Auxiliary subcarrier
+--------------------
+
+Bring a subcarrier up only once its station is on the air with its audio.
+The subcarrier is complex baseband at 48 kS/s that the studio has already
+modulated, centred on 0 Hz, and the FM unit moves it to ``AUX_FREQ``. Choose
+the centre fc and the one-sided band B of your signal so that the band rule
+of the specification holds (fc - B >= 60 kHz and fc + B <= 100 kHz, see the
+auxiliary subcarrier, band and host traffic), and keep the magnitude of every
+sample within the limit given there.
+
+#. Lower the audio deviation first. With ``AUX_LEVEL`` at 0x1000, write
+   ``FM_DEVIATION`` (0x1044 + 0x100 s) as 0x8667 or below, and for a lower
+   level follow the rule of the subcarrier's register section.
+#. Write ``AUX_FREQ`` (0x105C + 0x100 s) as fc x 2^32 / 240,000, rounded.
+   67 kHz is 0x47777777 and 92 kHz is 0x62222222. Read it back. A value
+   outside the range reads back as the nearer end.
+#. Start the subcarrier stream (type 6) of the station with w5 set to the
+   packet number of its stamp and the same lead as the audio. Read the
+   scheduler's counters twice a few seconds apart. They are shared by the
+   four stations and wrap at 16 bits, so take the difference modulo 65,536.
+   ``AUX_ACCEPTED`` (0x0340) rises by 400 a second for each station that
+   sends, and ``AUX_DUPLICATE`` (0x034C) by the same amount when both ports
+   send. ``AUX_LATE``, ``AUX_EARLY``, ``AUX_MALFORMED`` and ``AUX_EMPTY``
+   (0x0344, 0x0348, 0x0350, 0x0354) stay where they are, and ``STATUS``
+   bit 4 + 8 s reads 0.
+#. Write ``AUX_LEVEL`` (0x1058 + 0x100 s) last, so that the subcarrier comes
+   on at the right frequency. 0x1000 gives 7.5 kHz of deviation at full-scale
+   magnitude, 10 % injection.
+
+Both registers take effect within one composite sample of the write and are
+not ramped, and a new ``AUX_FREQ`` moves the phase by an arbitrary step.
+Write ``AUX_LEVEL`` to 0 around a retune to avoid a click. Both registers
+keep their values through a ``clk_bb`` reset, and the station comes back
+with its subcarrier without a new write.
+
+Measure the subcarrier on a modulation analyzer or an FM receiver with a
+composite output. The subcarrier targets of the specification (targets,
+subcarrier targets) that you can check there are the composite peak
+deviation with the audio at full scale, the subcarrier level against
+``AUX_LEVEL``, the pass-band ripple across fc +- B, the mirror of a test
+tone at fc - f, the images of the interpolator by 5 and the image of the
+interpolator by 4 at 240 kHz - (fc + f), 140 kHz at the top of the band,
+which also shows as RF sidebands. Send the test tones that the targets
+section names, at the magnitude that it gives. The NCO spurs lie 80 dB or
+more below the subcarrier at 0x1000 and may be under the floor of your
+analyzer. With ``AUX_LEVEL`` at 0 the carrier must be exactly that of a
+station without the subcarrier, whatever the host sends.
+
+.. list-table:: Subcarrier symptoms
+   :header-rows: 1
+
+   * - Symptom
+     - Check
+   * - ``AUX_ACCEPTED`` does not rise
+     - ``DROP_PAYLOAD`` of the port (length field against the payload),
+       then ``UNKNOWN`` (site and stream ID with type 6) and
+       ``AUX_MALFORMED`` (length 126).
+   * - ``AUX_LATE`` or ``AUX_EARLY`` rises
+     - The stamp or w5 against station time. w5 must name the packet of the
+       stamp, one to seven packets ahead of the packet on the air, and the
+       lead must lie inside the subcarrier window of the stream scheduler.
+   * - ``AUX_EMPTY`` rises or ``STATUS`` bit 4 + 8 s is set
+     - Packets arrive too late for their slot or are missing. Compare
+       ``AUX_ACCEPTED`` with the 400 packets a second that the host sends.
+   * - The subcarrier is silent for about 2.5 ms after every start
+     - Normal. The packet in which the start falls is never accepted.
+   * - The subcarrier is silent while the audio plays
+     - ``AUX_LEVEL`` of the station, then the counters above. The
+       subcarrier is muted with the station when the station is lost.
 
 When a station does not come up
 -------------------------------
@@ -395,3 +470,17 @@ probe points below tell you where to measure it.
    * - ``dac_reset_n[3:0]``
      - J1, K2, K3, J3 (bit 3 to 0)
      - high once ``clk_sys`` runs, unless ``BOARD_RESETS`` holds them
+   * - ``dac_spi_sclk``, ``dac_spi_sdio``
+     - G2, F1
+     - low and released (pulled up) between frames, 24 clock pulses at
+       10 MHz in each DAC frame
+   * - ``dac_spi_cs_n[3:0]``
+     - J5, J4, G1, H2 (bit 3 to 0)
+     - high between frames, low for 2.5 us in a frame to that DAC
+   * - ``mdc_main``, ``mdio_main``
+     - H1, K1
+     - low and released (pulled up) between frames, 64 clock pulses at
+       2.5 MHz in each management frame
+   * - ``mdc_backup``, ``mdio_backup``
+     - E16, F16
+     - as for the main port

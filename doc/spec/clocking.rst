@@ -41,7 +41,7 @@ Clocks
      - PLL_S CLKOP, VCO / 5
      - register bus, packet router, register bridge, configuration mirror,
        SRAM controller and delay arbiter, control, capture, monitor and time
-       registers, second keeper
+       registers, second keeper, DAC serial bus and PHY management masters
    * - ``clk_tx``, ``clk_tx90``
      - 125 MHz, 0 and 90 degrees
      - PLL_S CLKOS and CLKOS2, VCO / 4
@@ -156,7 +156,8 @@ edges of its own clock. The control block can hold each domain alone.
      - PLL_S unlocked, DOMAIN_HOLD bit 1 (1,023 cycles)
      - The register bus, router and time registers restart, the keeper loses
        its count until ``clk_bb`` reports the next second, and the PHYs are
-       held in reset. The DACs stay out of reset, and station time on
+       held in reset. A DAC serial or management frame ends at once with its
+       pins at rest. The DACs stay out of reset, and station time on
        ``clk_bb`` runs on, so the stations stay on the air. The port
        addresses and the free-run setting keep the host's last write. The
        mirror keeps its entries and writes them back after the release.
@@ -287,6 +288,12 @@ the FM unit takes it as the audio of that period. The FM path delay from the
 stamp is therefore 2 x (D - 640 + 1,280 x DLY_DELAY + 35,208 + 72) + 1,253.5
 periods, which is 96,133.5 periods (782.34 us) with the reset values
 (DLY_DELAY 0). The delay line adds nothing to the sideband path.
+
+The auxiliary subcarrier takes the FM path without the rate tracker and the
+delay line. The scheduler presents the sample stamped T in the audio period
+that starts at T - 1,280, so its delay from the stamp is 2 x (35,208 + 72 -
+1,280) + 1,253.5 = 69,253.5 periods (563.59 us). This figure is derived from
+the stage latencies above and has not been measured on its own.
 
 The top-level testbench compares every DAC word with the model's
 upconverter output for the same tick, so it measures only the last part of
