@@ -361,6 +361,9 @@ bool load_case(const std::string& path, Case& c) {
                 else c.packets.push_back(packet);
             }
         } else if (command == "reset_bb" || command == "reset_sys") {
+            // reset_bb AT_MS CYCLES, reset_sys AT_MS CYCLES
+            // Time keeps running through a clk_bb reset and no time_start follows it,
+            // so the subcarrier reader is not seeded again. Put a stop over the reset.
             double at_ms, cycles;
             ok = bool(in >> at_ms >> cycles);
             c.resets.push_back({c.start_second * c.tps + int64_t(at_ms * 61440), int64_t(cycles), command == "reset_sys"});
