@@ -135,13 +135,13 @@ What has run, on the RTL of the head unless named:
 | --- | --- | --- |
 | Targets fixed from the model before the RTL | ripple 0.072 dB (target 0.1), mirror -91.4 dB (-85), interpolator-by-5 images -84.6 dB (-80), interpolator-by-4 image at 140 kHz -65.1 dB (-60), NCO spur -85.2 dBc (-80), peak 79.2 kHz with `AUX_LEVEL` 0x1000 and `FM_DEVIATION` 0x8667 (80.25); `make measure-fm-aux` in CI | runs/2026-12-23-fm-aux-targets.md |
 | FM unit | unit bench 13 of 13 against the model (7 release 1.0 cases unchanged), independent specification bench 214 of 214 with a planted sign fault caught; out of context 107.57 to 116.04 MHz against 82 | runs/2026-12-23-fm-aux-rtl.md, runs/2026-12-23-spec-fm-aux.md |
-| Router and scheduler | `make test-sched` 32 of 32 with five subcarrier cases and three planted faults caught, network case `subcarrier` (fails on the release 1.0 router), independent specification bench 411 checks with three planted faults caught and one listed expected failure (known issues); `sched_top` out of context 93.50 to 96.54 MHz against 82 | runs/2026-12-23-sched-subcarrier-ooc.md, runs/2026-12-23-spec2-sched-aux.md |
+| Router and scheduler | `make test-sched` 33 of 33 with six subcarrier cases and four planted faults caught, network case `subcarrier` (fails on the release 1.0 router), independent specification bench 411 checks with three planted faults caught and one listed expected failure (known issues); `sched_top` out of context 93.50 to 96.54 MHz against 82 | runs/2026-12-23-sched-subcarrier-ooc.md, runs/2026-12-23-spec2-sched-aux.md, runs/2026-12-23-row24-case.md |
 | Top level | integration built; `aux-air` and `aux-faults` gave every DAC word of the four stations equal to the model and the counters equal to what was sent, and failed only a sample count at the FM inputs that a later testbench change corrects without a new run; the other subcarrier cases, the measurement from the RTL and the host traffic case have not run (known issues) | runs/2026-12-23-top-subcarrier.md |
 | Stale audio anchor (review row A2) | fixed, unit and top-level cases fail on release 1.0 and pass | runs/2026-12-23-audio-stall.md |
 | Stall and loss at the top level | `stall-switch`, `lost-return`, `audio-stall` in CI, two longer cases in the release list | runs/2026-12-23-top-supervision.md |
 | DAC serial bus and PHY management | unit bench on three seeds, independent bench 973 checks with six drawn plants caught, top-level `serial-registers`; out of context 217.72 to 219.78 MHz against 133 | runs/2026-12-23-serial-masters.md, runs/2026-12-23-serial-spec-bench.md |
 | Transmit limits and rows C10 to C12 | cases fail on the old behaviour and pass | runs/2026-12-23-tx-limits.md |
-| Planted bugs | rows 24 to 28 drawn in the subcarrier RTL; 25 to 28 caught, 24 a listed miss | tests/cases/mutants/table.csv |
+| Planted bugs | rows 24 to 28 drawn in the subcarrier RTL and caught, row 24 since the scheduler case `aux_reset_bb` (rows 24 to 27 planted again on c4fc15f) | tests/cases/mutants/table.csv, runs/2026-12-23-row24-case.md |
 
 ### Met
 
@@ -219,7 +219,6 @@ What has run, on the RTL of the head unless named:
 | Subcarrier counters, cut packet | The independent scheduler bench finds that a subcarrier packet cut short after its header counts in `AUX_ACCEPTED` as well as in `AUX_MALFORMED`, where the judgement order gives it the single verdict malformed; the check is listed as an expected failure (`aux_verdicts.aux_counter_accepted`). The router's type 6 path has no independent case (runs/2026-12-23-spec2-sched-aux.md). |
 | Scheduler subcarrier growth and wiring | The subcarrier grows `sched_top` out of context from 2,961 to 3,889 LUT (31 %, the plan said about 300) and from 28 to 36 EBR, with no multiplier; 815 of the LUTs are in `sched_aux`, mostly the reader. The scheduler and bridge take 4,837 LUT against 3,500. No reduction was tried. `clk_bb` reaches 93.5 to 96.5 MHz (aim 82). `net_core` with the type-6 router misses 133 MHz on seed 1 at 131.18 MHz on a transmit-framer path and passes seeds 2 and 3. The scheduler drives the FM subcarrier inputs in `exciter_top`, and the chain model feeds them to the FM model in the same way (runs/2026-12-23-sched-subcarrier-ooc.md) |
 | Subcarrier at the top level, not run | The subcarrier cases are in the release list only. `aux-air` and `aux-faults` ran once before the last testbench change (every DAC word equal, a sample-count check failing on the model's extra periods) and have not run again. `aux-stall-switch`, `aux-lost-return`, `aux-reset-bb`, `aux-oscillator-reference`, `aux-carriers-640` and `aux-measure` have not run, so no subcarrier target has been measured from the RTL and the host traffic with the subcarrier (4.79 % of a port by the specification's arithmetic) has not been measured. No subcarrier case is in the CI list yet. The release cases of release 1.0 were not run on the head (runs/2026-12-23-top-subcarrier.md) |
-| Planted row 24 | Drawn in the subcarrier slot table (write enable stuck high, which blocks the clearing of the table after `rst_bb`) and not caught by `make test-sched`, because no scheduler case resets `clk_bb` while subcarrier slots are stored and then offers the same packet numbers again. It is kept in the table with status missed; a case that shows it was started and not finished |
 | Release 1.1 closure | The head has not been placed and routed, so its clock margins, crossings, floorplan regions for the 8 new EBR, I/O registers and coverage are unknown, and no release run has used it. The measured growth per unit is in the FM and scheduler rows; the router's change is within synthesis noise, and the station registers and configuration mirror were not measured on their own |
 | CI time over the aim | CI took 1,696 s on 5e99bcc against the aim of about twenty minutes. The `supervision` line of the top-level cases (1,364 s) runs beside synthesis and the `exciter` line and sets the length; it was not shortened or moved |
 | Crest MER at -14 dBc | The target fixed from the whole-sum model is 42 dB. An earlier sweep on a stand-in signal had given 43 dB, which the default threshold misses on the real signal by 0.2 to 0.4 dB. |
