@@ -133,19 +133,15 @@ module regbridge #(
         .rdata  (cache_rdata)
     );
 
-    // Serial-number order of 32-bit numbers
-    function automatic logic newer(input logic [31:0] a, input logic [31:0] b);
-        logic [31:0] difference;
-        difference = a - b;
-        return difference != 32'd0 && !difference[31];
-    endfunction
-
     logic [31:0] behind;
-    logic [38:0] tag_seen;
     logic        tag_valid;
     logic        final_operation;
     logic above_floor, above_session, same_session, at_expected, in_cache, ahead, formed;
     logic [31:0] following;
+    logic [31:0] session_difference;
+    logic [31:0] floor_difference;
+    logic  [6:0] request_operations;
+    logic        tag_match;
 
     typedef enum logic [3:0] {
         BAD_FORM, IN_QUIET, EARLY_REFUSAL, NEW_SESSION, OTHER_SESSION, IN_ORDER, REPLAY, TOO_FAR, TOO_OLD
@@ -501,18 +497,29 @@ module regbridge #(
     // Every input holds from the last header word until the verdict, so the
     // flags are taken every cycle and are valid in COMPARE. The sequence
     // number arrives a word before the session, so its compares take two
-    // steps.
+    // steps. The session compares also take two steps, because their first
+    // step subtracts from the session word as it is written into the header.
+    // session, floor and floor_valid change only in JUDGE, so the differences
+    // stay valid until the verdict (asserted in the scheduler testbench).
     always_ff @(posedge clk) begin
+        if (state == HEADER && take && header_index == 3'd3) begin
+            session_difference <= word - session;
+            floor_difference   <= word - floor;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        request_operations <= 7'((count - 16'd5) >> 1);
         behind        <= expected - sequence_number;
-        tag_seen      <= tag_read;
+        tag_match     <= tag_read == {request_operations, sequence_number};
         tag_valid     <= cache_valid[sequence_number[2:0]];
         following     <= sequence_number + 32'd1;
 
-        above_floor   <= floor_valid && newer(session_number, floor);
-        above_session <= newer(session_number, session);
-        same_session  <= session_number == session;
+        above_floor   <= floor_valid && floor_difference != 32'd0 && !floor_difference[31];
+        above_session <= session_difference != 32'd0 && !session_difference[31];
+        same_session  <= session_difference == 32'd0;
         at_expected   <= behind == 32'd0;
-        in_cache      <= behind <= 32'd8 && tag_valid && tag_seen == {7'((count - 16'd5) >> 1), sequence_number};
+        in_cache      <= behind <= 32'd8 && tag_valid && tag_match;
         ahead         <= behind[31];
         formed        <= well_formed;
     end

@@ -69,7 +69,11 @@ module sched_bench #(
     output wire  [31:0] rb_wdata,
     output wire         rb_ack,
     output wire  [31:0] rb_rdata,
-    output wire         rb_err
+    output wire         rb_err,
+
+    // held inputs of the bridge's compares
+    output logic [31:0] bridge_verdicts,
+    output logic [31:0] bridge_stale
 );
 
     regbridge #(
@@ -209,6 +213,39 @@ module sched_bench #(
         .bbr_rdata        (bbr_rdata),
         .bbr_err          (bbr_err)
     );
+
+    // Check the bridge's compare inputs at every verdict
+    // The session flags are taken in two steps from the session word and the
+    // tag compare a cycle early, which is right only while the header, the
+    // session, the floor and the tags hold until COMPARE.
+    // COMPARE is the third state of the bridge, and Verilator cannot name an
+    // enum item through the hierarchy.
+    localparam logic [3:0] BRIDGE_COMPARE = 4'd2;
+
+    wire [31:0] held_session_difference = u_bridge.session_number - u_bridge.session;
+    wire [31:0] held_floor_difference   = u_bridge.session_number - u_bridge.floor;
+    wire [38:0] held_tag = {7'((u_bridge.count - 16'd5) >> 1), u_bridge.sequence_number};
+    wire held_same  = held_session_difference == 32'd0;
+    wire held_above = !held_same && !held_session_difference[31];
+    wire held_floor = u_bridge.floor_valid && held_floor_difference != 32'd0 && !held_floor_difference[31];
+    wire held_cache = u_bridge.behind <= 32'd8 && u_bridge.tag_valid
+                      && u_bridge.cache_tag[u_bridge.sequence_number[2:0]] == held_tag;
+
+    initial begin
+        bridge_verdicts = '0;
+        bridge_stale    = '0;
+    end
+
+    always_ff @(posedge clk_sys) begin
+        if (!rst_sys && u_bridge.state == BRIDGE_COMPARE) begin
+            bridge_verdicts <= bridge_verdicts + 32'd1;
+            if (u_bridge.same_session != held_same || u_bridge.above_session != held_above
+                || u_bridge.above_floor != held_floor || u_bridge.in_cache != held_cache) begin
+                bridge_stale <= bridge_stale + 32'd1;
+                $display("sched_bench: bridge flags differ from their held inputs at COMPARE");
+            end
+        end
+    end
 
 endmodule
 

@@ -868,6 +868,12 @@ int main(int argc, char** argv) {
     }
     close_request();
 
+    // Check the bridge's held compare inputs
+    std::printf("tb_sched: %u bridge verdicts, %u with flags that differ from their held inputs\n",
+                dut.bridge_verdicts, dut.bridge_stale);
+    checks++;
+    if (dut.bridge_stale != 0) fail("bridge flags taken from inputs that did not hold", tick, dut.bridge_stale, 0);
+
     // Final checks
     auto check = [&](const std::string& name, int64_t got) {
         auto bound = c.expect.find(name + ">=");
