@@ -115,6 +115,15 @@ changes. The placer puts each copy beside the logic that it drives. The image
 uses 20 copies, and the scheduler and the time registers take the flags
 themselves.
 
+That next state is itself a register. The time base decides the start a cycle
+ahead, from the next tick count, state and search count, so the route from
+the time base to a copy in a far corner carries no logic. The decision uses
+``rearm``, ``free_run_enable`` and ``free_run_timeout`` as they arrive, and
+the state follows a re-arm one ``clk_bb`` cycle after it arrives, so these
+three inputs act one cycle later than in release 1.0. They come from the
+control crossing of the time registers, whose own latency varies by a cycle
+with the clock phase, so no start that the PPS decides moves.
+
 .. list-table:: Copies of the start and run flags in exciter_top
    :header-rows: 1
 

@@ -135,7 +135,7 @@ module time_base #(
     logic [7:0]         search_seconds;
     logic signed [27:0] candidate_gap;
 
-    wire last_tick = time_ticks == 26'(TPS - 1);
+    logic last_tick;
     wire kept_count_valid = edge_seconds_valid && since_seconds != 8'hff;
     wire [31:0] kept_estimate = keep_valid ? keep_seconds + {31'b0, keep_past_half} : 32'd0;
 
@@ -207,15 +207,64 @@ module time_base #(
         end
     end
 
+    // Re-arm a cycle late
+    // The start is decided a cycle ahead from the control inputs as they
+    // arrive, so rearm and the free-run settings act one cycle later than
+    // before. The re-arm is delayed here to keep the state in step.
+    logic rearm_seen;
+
+    always_ff @(posedge clk_bb or posedge rst_bb) begin
+        if (rst_bb) rearm_seen <= 1'b0;
+        else        rearm_seen <= rearm;
+    end
+
+    // Next last tick, state and search count
+    wire align_now = judged_seen && state == SEARCH && candidate_match && status_agree == 2'd2;
+    wire last_tick_next = align_now ? 26'(judged_ago) + 26'd3 == 26'(TPS - 1) : time_ticks == 26'(TPS - 2);
+
+    logic start_next;
+    logic running_next;
+    state_t state_next;
+    logic [7:0] search_next;
+
+    always_comb begin
+        state_next = state;
+        if (align_now) state_next = ALIGNED;
+        if (start_next) state_next = RUNNING;
+        if (rearm_seen) state_next = SEARCH;
+
+        search_next = search_seconds;
+        if (state == SEARCH && last_tick && search_seconds != 8'hff) search_next = search_seconds + 8'd1;
+        if (rearm_seen) search_next = '0;
+    end
+
+    // Decide the start a cycle ahead
+    // start_next and running_next are registers that hold the next state of
+    // the flags, so every copy loads from a flip-flop and the route to a far
+    // consumer carries no logic.
+    wire start_ahead = last_tick_next && (state_next == ALIGNED ||
+                       (state_next == SEARCH && free_run_enable && search_next >= free_run_timeout));
+    wire running_ahead = !rearm && (start_ahead || running_next);
+
+    always_ff @(posedge clk_bb or posedge rst_bb) begin
+        if (rst_bb) begin
+            last_tick <= 1'b0;
+            start_next <= 1'b0;
+            running_next <= 1'b0;
+        end else begin
+            last_tick <= last_tick_next;
+            start_next <= start_ahead;
+            running_next <= running_ahead;
+        end
+    end
+
+    wire free_run_start = start_next && state == SEARCH;
+    wire aligned_start = start_next && state == ALIGNED;
+
     // Start and run flags with their copies
     // Each copy loads the same next state as time_start and time_running, so
     // it can be placed beside its consumers without moving any cycle. The
     // keep attribute stops synthesis from merging the copies back into one.
-    wire free_run_start = state == SEARCH && free_run_enable && search_seconds >= free_run_timeout && last_tick;
-    wire aligned_start = state == ALIGNED && last_tick;
-    wire start_next = free_run_start || aligned_start;
-    wire running_next = !rearm && (start_next || time_running);
-
     (* keep *)
     always_ff @(posedge clk_bb or posedge rst_bb) begin
         if (rst_bb) begin
@@ -344,8 +393,7 @@ module time_base #(
             end
 
             // Time out to free-run
-            if (state == SEARCH && last_tick && search_seconds != 8'hff)
-                search_seconds <= search_seconds + 1'b1;
+            search_seconds <= search_next;
             // A free-run start takes its second from the same list as an edge
             if (free_run_start) begin
                 state <= RUNNING;
@@ -363,12 +411,11 @@ module time_base #(
             end
 
             // Re-arm drops the datapath and searches again
-            if (rearm) begin
+            if (rearm_seen) begin
                 state <= SEARCH;
                 time_free_run <= 1'b0;
                 status_agree <= '0;
                 status_parity_changed <= 1'b0;
-                search_seconds <= '0;
             end
         end
     end
