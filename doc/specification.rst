@@ -192,7 +192,8 @@ LUT sites are LUT4 plus two per CCU2C and six per TRELLIS_DPR16X4, as the
 flow's utilization check counts them. A unit is under a tenth only when each
 of its six counts grows by less than 10 %. The DAC serial bus and PHY
 management block (``u_serial``) is a new unit and is not judged. The table
-below comes from ``make growth`` on 9c2450c, whose RTL is that of c427f67.
+below comes from ``make growth`` on the RTL of 5b705ae, with the pipelined
+bridge compares and time base start.
 
 .. include:: spec/tables/unit_growth.rst
 
@@ -209,7 +210,7 @@ slightly higher than in the table above for that reason.
      - Growth
      - Where it sits
    * - Scheduler (``u_scheduler``)
-     - 4,546 to 6,058 LUT sites (+33.3 %), 1,858 to 2,518 FF (+35.5 %),
+     - 4,546 to 6,048 LUT sites (+33.0 %), 1,858 to 2,518 FF (+35.5 %),
        28 to 36 EBR (+28.6 %)
      - The subcarrier buffer and reader (``sched_aux``) take 1,185 LUT sites
        (707 LUT4, 95 CCU2C, 48 TRELLIS_DPR16X4), 480 FF and the 8 EBR of the
@@ -217,17 +218,17 @@ slightly higher than in the table above for that reason.
        83 FF to ``sched_stream``, and the counter multiplexer and outputs
        add 204 LUT sites and 97 FF to ``sched_top`` itself. That is
        1,185 + 180 + 204 = 1,569 of the 1,570 LUT sites of growth in the
-       detailed run.
+       detailed run on the RTL of c427f67.
    * - FM unit (``g_station[*].u_fm``)
-     - 10,864 to 12,891 LUT sites over the four copies (+18.7 %), 5,656 to
-       6,620 FF (+17.0 %), LUT4 +24.0 %, CCU2C +12.2 %, no EBR or multiplier
+     - 10,864 to 12,871 LUT sites over the four copies (+18.5 %), 5,656 to
+       6,620 FF (+17.0 %), LUT4 +23.7 %, CCU2C +12.2 %, no EBR or multiplier
      - Per copy, the composite path grows from 1,522 to 1,941 LUT sites and from 748
        to 952 FF with the capture of I and Q, the 32-bit composite index and
        its seed, the clamps at use and the operand multiplexers of the
        composite multiplier. The modulator grows from 413 to 539 LUT sites
        and from 257 to 294 FF with the subcarrier's cosine, sine and mix on
        its rotator. That is 419 + 126 = 545 LUT sites, the whole growth of
-       the unit in the detailed run (2,725 to 3,270).
+       the unit in the detailed run on the RTL of c427f67 (2,725 to 3,270).
    * - Station registers (``g_station[*].u_regs``)
      - 281 to 405 LUT sites per copy (+44.1 %), 204 to 252 FF (+23.5 %),
        0 to 15 CCU2C
@@ -241,10 +242,12 @@ slightly higher than in the table above for that reason.
        management block, whose registers the fabric decodes and reads back.
        The subcarrier adds nothing here.
 
-The network unit grows from 5,028 to 5,210 LUT sites (+3.6 %) with the
-transmit length check and type 6 in the router, which is under a tenth. Every
-other unit is unchanged apart from the noise. Over the whole image the LUT
-sites grow from 60,385 to 65,058, the flip-flops from 45,276 to 47,593 and the
+The network unit grows from 5,028 to 5,233 LUT sites (+4.1 %) with the
+transmit length check and type 6 in the router, which is under a tenth. The
+pipelined compares of the bridge and the early start decision of the time base
+add 28 and 40 LUT sites (+2.4 % and +3.0 %). Every other unit is unchanged
+apart from the noise. Over the whole image the LUT
+sites grow from 60,385 to 65,113, the flip-flops from 45,276 to 47,633 and the
 EBR from 126 to 134, and the multipliers stay at 90.
 
 Timing margins
