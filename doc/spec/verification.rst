@@ -625,7 +625,10 @@ band rule allows at either end of the range.
        second 1,005
    * - aux-oscillator-reference (release run)
      - oscillator-reference with the registers written at the start
-     - as aux-reset-bb, for a restart in which ``clk_sys`` stays down
+     - as aux-reset-bb, for a restart in which ``clk_sys`` stays down, and
+       the audio of each station is heard at its FM input from sample 7.5
+       of its first audio packet after the outage on, as in
+       oscillator-reference
    * - aux-carriers-640 (release run)
      - carriers-640 with the stream of every station
      - the line rate of the main port from 4.6 s to 5.8 s, counted from

@@ -836,6 +836,60 @@ void case_oscillator_reference(tb::Harness& harness) {
     standard_end(harness, kKeptWindowSeconds, kRestartEndSeconds, kStartSecond + 4);
 }
 
+// Audio of a station back after clk_sys returns
+// Every frame that ends inside the outage window is lost, and the first audio
+// packet after it becomes the station's anchor. Its reader waits muted until
+// that packet's stamp P. The tracker starts its gain once 16 good samples are
+// in its history, when its output lies 7.5 samples behind the newest, so the
+// first sound is sample 7.5 of the packet. It reaches the FM input at
+// P + 9,600 + RT_TARGET_DELAY + 1,280 DLY_DELAY + 576 ticks, and every sample
+// from then on is heard. Which packet comes first depends on where the return
+// falls among the host's sends, so the packet and the count are taken from
+// the wire.
+constexpr int64_t kFirstSoundTicks = 15 * narval::kTicksPerAudio / 2;
+constexpr size_t kAudioBackSamples = 100;
+
+void check_audio_back(tb::Harness& harness, int station, int64_t to_tick) {
+    double back_fs = 0.0;
+    for (const auto& [from, to] : scenario.lost_windows)
+        if (double(from) <= tick_fs(to_tick) && double(to) >= tick_fs(to_tick)) back_fs = double(to);
+
+    // Find the first audio frame of the station after the outage
+    double first_fs = 1.0e30;
+    uint32_t packet = 0;
+    int64_t stamp = -1;
+    for (int port = 0; port < tb::kPorts; port++)
+        for (const tb::Frame& frame : harness.ports[port].sent) {
+            if (frame.receive_error || frame.request || frame.bytes.size() < 9) continue;
+            if (double(frame.end_fs) <= back_fs || double(frame.end_fs) >= first_fs) continue;
+            const std::vector<uint8_t> body(frame.bytes.begin() + 8, frame.bytes.end());
+            const auto route = narval::route_frame(body, narval::port_reset_endpoint(port), port);
+            if (route.verdict != narval::Verdict::Stream || route.words.size() < 7) continue;
+            const uint32_t word0 = route.words[1];
+            if ((word0 >> 28) != uint32_t(narval::PacketType::Audio) || int(word0 >> 24 & 0xF) != station) continue;
+            first_fs = double(frame.end_fs);
+            packet = route.words[3];
+            stamp = int64_t(route.words[4]) * kTps + int64_t(route.words[5]);
+        }
+
+    // Count sound before the expected tick and silence after it
+    constexpr int64_t kLineOffset = narval::kDlyOutputPhase - narval::kTicksPerAudio / 2;
+    const int64_t back_tick = stamp + kFirstSoundTicks + kTargetDelay +
+                              narval::kTicksPerAudio * int64_t(kDelaySamples) + kLineOffset;
+    size_t early = 0, after = 0, quiet = 0;
+    for (const AudioOut& out : scenario.fm_audio[size_t(station)]) {
+        if (out.tick < to_tick) continue;
+        const bool sound = out.left || out.right;
+        if (out.tick < back_tick) early += sound;
+        else (sound ? after : quiet)++;
+    }
+    harness.check("station " + std::to_string(station) + " audio back after clk_sys returns from its first packet",
+                  stamp >= 0 && early == 0 && quiet == 0 && after >= kAudioBackSamples,
+                  "packet " + std::to_string(packet) + " stamped " + std::to_string(stamp) + ", " +
+                      std::to_string(after) + " samples not zero from tick " + std::to_string(back_tick) + ", " +
+                      std::to_string(quiet) + " zero after it, " + std::to_string(early) + " not zero before");
+}
+
 // Every station on the air with its audio muted in the kept window, and its
 // audio back by the end
 void check_kept_air(tb::Harness& harness) {
@@ -853,15 +907,12 @@ void check_kept_air(tb::Harness& harness) {
         harness.check(name + " on the air while clk_sys is down", words > 1000 && zero * 100 < words,
                       std::to_string(words) + " DAC words, " + std::to_string(zero) + " zero");
 
-        size_t muted = 0, loud = 0, after = 0;
-        for (const AudioOut& out : scenario.fm_audio[size_t(station)]) {
+        size_t muted = 0, loud = 0;
+        for (const AudioOut& out : scenario.fm_audio[size_t(station)])
             if (out.tick >= from_tick && out.tick < to_tick) (out.left || out.right ? loud : muted)++;
-            if (out.tick >= to_tick && (out.left || out.right)) after++;
-        }
         harness.check(name + " audio muted while clk_sys is down", muted > 100 && loud == 0,
                       std::to_string(muted) + " muted, " + std::to_string(loud) + " not");
-        harness.check(name + " audio back after clk_sys returns", after > 200,
-                      std::to_string(after) + " samples not zero");
+        check_audio_back(harness, station, to_tick);
     }
 }
 
