@@ -45,6 +45,7 @@ module net_rx_mac (
     state_t      state;
     logic [31:0] crc;
     wire  [31:0] crc_next;
+    logic        crc_residue;
     logic [10:0] count;
     logic [1:0]  lane;
     logic [23:0] partial;
@@ -60,7 +61,7 @@ module net_rx_mac (
         if (seen_error)                   status = ERROR;
         else if (count < 11'(MIN_BYTES))  status = RUNT;
         else if (too_long)                status = LONG;
-        else if (crc != RESIDUE)          status = BAD_FCS;
+        else if (!crc_residue)            status = BAD_FCS;
         else                              status = GOOD;
     end
 
@@ -73,6 +74,7 @@ module net_rx_mac (
         if (rst) begin
             state          <= IDLE;
             crc            <= '1;
+            crc_residue    <= 1'b0;
             count          <= '0;
             lane           <= '0;
             partial        <= '0;
@@ -105,6 +107,7 @@ module net_rx_mac (
                         else if (rx_data != PREAMBLE) state <= DISCARD;
                     end
                     crc      <= '1;
+                    crc_residue <= 1'b0;
                     count    <= '0;
                     lane     <= 2'd2;
                     partial  <= '0;
@@ -132,6 +135,7 @@ module net_rx_mac (
                     if (rx_valid) begin
                         seen_error <= seen_error | rx_error;
                         crc <= crc_next;
+                        crc_residue <= crc_next == RESIDUE;
                         if (count != 11'h7FF) count <= count + 1'b1;
                         if (count == 11'(MAX_BYTES)) too_long <= 1'b1;
                         lane <= lane + 1'b1;

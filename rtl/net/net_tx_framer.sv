@@ -54,7 +54,6 @@ module net_tx_framer (
     logic        abort;
     logic        is_arp;
     logic [3:0]  step;
-    logic [8:0]  words;
     logic [8:0]  words_left;
     logic [19:0] checksum_sum;
     logic [16:0] checksum_fold;
@@ -125,9 +124,10 @@ module net_tx_framer (
     wire       arp_port = arp_ready[arp_turn] ? arp_turn : ~arp_turn;
     wire       reply_port = head_word[31];
 
-    wire [15:0] total_length = 16'd28 + {5'd0, words, 2'd0};
-    wire [15:0] udp_length = 16'd8 + {5'd0, words, 2'd0};
-    wire [10:0] frame_bytes = is_arp ? 11'd42 : 11'd42 + {words, 2'd0};
+    // Lengths of the frame, loaded with the descriptor
+    logic [15:0] total_length;
+    logic [15:0] udp_length;
+    logic [10:0] frame_bytes;
     wire [15:0] descriptor_words = head_word[15:0];
     wire        descriptor_good = head_word[33] && descriptor_words >= 16'd5 &&
                                   descriptor_words <= 16'(MAX_WORDS) && peer_valid[reply_port];
@@ -188,7 +188,9 @@ module net_tx_framer (
             abort         <= 1'b0;
             is_arp        <= 1'b0;
             step          <= '0;
-            words         <= '0;
+            total_length  <= 16'd28;
+            udp_length    <= 16'd8;
+            frame_bytes   <= 11'd42;
             words_left    <= '0;
             checksum_sum  <= '0;
             checksum_fold <= '0;
@@ -222,6 +224,7 @@ module net_tx_framer (
                         port       <= arp_port;
                         arp_turn   <= ~arp_port;
                         is_arp     <= 1'b1;
+                        frame_bytes <= 11'd42;
                         target_mac <= arp_mac[arp_port];
                         target_ip  <= arp_ip[arp_port];
                         state      <= BUILD;
@@ -231,7 +234,9 @@ module net_tx_framer (
                         target_mac  <= peer_mac[reply_port];
                         target_ip   <= peer_ip[reply_port];
                         target_port <= peer_port[reply_port];
-                        words       <= descriptor_words[8:0];
+                        total_length <= 16'd28 + {5'd0, descriptor_words[8:0], 2'd0};
+                        udp_length  <= 16'd8 + {5'd0, descriptor_words[8:0], 2'd0};
+                        frame_bytes <= 11'd42 + {descriptor_words[8:0], 2'd0};
                         words_left  <= descriptor_words[8:0];
                         if (descriptor_good && fifo_open[reply_port]) begin
                             state <= BUILD;
