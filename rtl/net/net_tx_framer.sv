@@ -55,6 +55,7 @@ module net_tx_framer (
     logic        is_arp;
     logic [3:0]  step;
     logic [8:0]  words_left;
+    logic        last_word;
     logic [19:0] checksum_sum;
     logic [16:0] checksum_fold;
     logic [15:0] checksum;
@@ -192,6 +193,7 @@ module net_tx_framer (
             udp_length    <= 16'd8;
             frame_bytes   <= 11'd42;
             words_left    <= '0;
+            last_word     <= 1'b0;
             checksum_sum  <= '0;
             checksum_fold <= '0;
             checksum      <= '0;
@@ -238,6 +240,7 @@ module net_tx_framer (
                         udp_length  <= 16'd8 + {5'd0, descriptor_words[8:0], 2'd0};
                         frame_bytes <= 11'd42 + {descriptor_words[8:0], 2'd0};
                         words_left  <= descriptor_words[8:0];
+                        last_word   <= descriptor_words[8:0] == 9'd1;
                         if (descriptor_good && fifo_open[reply_port]) begin
                             state <= BUILD;
                         end else begin
@@ -280,18 +283,19 @@ module net_tx_framer (
                         state <= SKIP;
                     end else if (take) begin
                         words_left <= words_left - 1'b1;
-                        if (head_word[33] || (head_word[32] && words_left != 9'd1)) begin
+                        last_word  <= words_left == 9'd2;
+                        if (head_word[33] || (head_word[32] && !last_word)) begin
                             abort            <= 1'b1;
                             event_drop[port] <= 1'b1;
                             state            <= head_word[32] ? IDLE : SKIP;
-                        end else if (words_left == 9'd1 && !head_word[32]) begin
+                        end else if (last_word && !head_word[32]) begin
                             abort            <= 1'b1;
                             event_drop[port] <= 1'b1;
                             state            <= SKIP;
                         end else begin
                             write      <= 1'b1;
                             fifo_data  <= head_word[31:0];
-                            if (words_left == 9'd1) state <= COMMIT;
+                            if (last_word) state <= COMMIT;
                         end
                     end
                 end
