@@ -129,7 +129,8 @@ again.
 ### Release 1.1 on the head
 
 The head carries the auxiliary subcarrier of release 1.1 (specification,
-auxiliary subcarrier), which no release run has used. Its specification was
+auxiliary subcarrier) and reads BUILD_INFO 0x01017402 (version 1.1, register
+map revision 2). Its specification was
 reviewed before the RTL (review rows A1 to A15) and the port protocol with
 the subcarrier stream was model-checked (`make model`, runs/2026-12-23-murphi-subcarrier.md).
 What has run, on the RTL of the head unless named:
@@ -138,13 +139,18 @@ What has run, on the RTL of the head unless named:
 | --- | --- | --- |
 | Targets fixed from the model before the RTL | ripple 0.072 dB (target 0.1), mirror -91.4 dB (-85), interpolator-by-5 images -84.6 dB (-80), interpolator-by-4 image at 140 kHz -65.1 dB (-60), NCO spur -85.2 dBc (-80), peak 79.2 kHz with `AUX_LEVEL` 0x1000 and `FM_DEVIATION` 0x8667 (80.25); `make measure-fm-aux` in CI | runs/2026-12-23-fm-aux-targets.md |
 | FM unit | unit bench 13 of 13 against the model (7 release 1.0 cases unchanged), independent specification bench 214 of 214 with a planted sign fault caught; out of context 107.57 to 116.04 MHz against 82 | runs/2026-12-23-fm-aux-rtl.md, runs/2026-12-23-spec-fm-aux.md |
-| Router and scheduler | `make test-sched` 33 of 33 with six subcarrier cases and four planted faults caught, network case `subcarrier` (fails on the release 1.0 router), independent specification bench 411 checks with three planted faults caught and one listed expected failure (known issues); `sched_top` out of context 93.50 to 96.54 MHz against 82 | runs/2026-12-23-sched-subcarrier-ooc.md, runs/2026-12-23-spec2-sched-aux.md, runs/2026-12-23-row24-case.md |
-| Top level | integration built; `aux-air` and `aux-faults` gave every DAC word of the four stations equal to the model and the counters equal to what was sent, and failed only a sample count at the FM inputs that a later testbench change corrects without a new run; the other subcarrier cases, the measurement from the RTL and the host traffic case have not run (known issues) | runs/2026-12-23-top-subcarrier.md |
+| Router and scheduler | `make test-sched` 33 of 33 with seven subcarrier cases and four planted faults caught, network case `subcarrier` (fails on the release 1.0 router), independent specification bench 412 of 412 with four planted faults caught and no listed miss since its model counts a packet cut after its header as accepted and malformed, as the scheduler chapter states (fa0e31a); `sched_top` out of context 93.50 to 96.54 MHz against 82 | runs/2026-12-23-sched-subcarrier-ooc.md, runs/2026-12-23-spec2-sched-aux.md, runs/2026-12-23-row24-case.md |
+| Top level | every subcarrier case passes with every DAC word of the four stations and the subcarrier at every FM input equal to the model (RTL of c427f67, testbench up to a0047c6): `exciter-aux` (in CI), `exciter-aux-restarts` (oscillator index absolute across the restart, so the NCO phase is that of an uninterrupted run), `supervision-aux` (backup within 10.150 to 10.704 ms, subcarrier muted while lost and back), `aux-oscillator-reference` (87 checks), `aux-carriers-640` (host traffic 47.95 Mb/s, 4.79 % of a port, subcarrier 7.30 Mb/s) and `aux-measure` (every subcarrier target met from the RTL's records: ripple 0.0043 dB, mirror -103.25 dB, images by 5 -90.12 dB, image by 4 -73.85 dB, spur -89.79 dBc, peak 78.82 kHz) | runs/2026-12-23-top-subcarrier-cases.md, runs/2026-12-23-aux-oscillator-audio.md |
 | Stale audio anchor (review row A2) | fixed, unit and top-level cases fail on release 1.0 and pass | runs/2026-12-23-audio-stall.md |
 | Stall and loss at the top level | `stall-switch`, `lost-return`, `audio-stall` in CI, two longer cases in the release list | runs/2026-12-23-top-supervision.md |
 | DAC serial bus and PHY management | unit bench on three seeds, independent bench 973 checks with six drawn plants caught, top-level `serial-registers`; out of context 217.72 to 219.78 MHz against 133 | runs/2026-12-23-serial-masters.md, runs/2026-12-23-serial-spec-bench.md |
 | Transmit limits and rows C10 to C12 | cases fail on the old behaviour and pass | runs/2026-12-23-tx-limits.md |
-| Planted bugs | rows 24 to 28 drawn in the subcarrier RTL and caught, row 24 since the scheduler case `aux_reset_bb` (rows 24 to 27 planted again on c4fc15f) | tests/cases/mutants/table.csv, runs/2026-12-23-row24-case.md |
+| Planted bugs | rows 24 to 28 drawn in the subcarrier RTL and caught, row 24 since the scheduler case `aux_reset_bb` (rows 24 to 27 planted again on c4fc15f, and `make mutants` in the CI of 9e798cc) | tests/cases/mutants/table.csv, runs/2026-12-23-row24-case.md |
+| Place and route of the subcarrier RTL | c427f67: all four seeds meet every clock, setup and hold (seed 4 `clk_bb` 73.55, `clk_sys` 108.61 MHz; seeds 1, 2, 3 `clk_sys` 111.77, 112.69, 108.57 MHz), crossings 1,291 of 1,291, floorplan 15 of 15 and I/O registers on every seed, 134 DP16KD and 90 MULT18X18D | runs/2026-12-23-pnr-subcarrier.md, runs/2026-12-23-pnr-subcarrier.png |
+| Pipelining | bridge session compares and time base start decision split over two cycles with no visible cycle changed, `test-top` 13 of 13 with unchanged expectations (5b705ae); network framer and receive MAC: lengths, FCS residue and last-word flag registered, each equal to the old logic, `ooc-net` 138.12 to 140.59 MHz on `clk_sys` against 133 (0d56d56) | runs/2026-12-23-pipelining.md, runs/2026-12-23-net-ooc-paths.md |
+| Unit growth | table of every unit at release 1.0 and on 5b705ae from `make growth`, four units over a tenth (known issues) | runs/2026-12-23-growth.md |
+| Release flow | seeds bounded by 12,000 s of processor time with a 24,000 s wall-clock backstop, every other release stage at nice and autogroup nice 10, load sampled by `.ci/release`; the limit's failure path in the flow self-test | runs/2026-12-23-release-under-load.md |
+| Hand-off documents | interface document with type 6, the subcarrier registers and counters, the serial frames and the outcomes where requests meet; bring-up chapter with the subcarrier and the first DAC and PHY accesses | runs/2026-12-23-handoff-docs.md |
 
 ### Met
 
@@ -218,7 +224,8 @@ What has run, on the RTL of the head unless named:
 | Coverage run of the release | `drift-release-plus` and `drift-release-minus` are left out of coverage by name, since they would take about 5.6 h each instrumented. Two ranges of the list are not fully explained: the short-preamble, fragment and discard states of `net_rx_mac`, which the network bench may reach, and the tracker's acquisition with the error above or inside its window (runs/2026-12-23-coverage-9b14ccb.md) |
 | Supervision cases in CI | `lost` (4.3 ms quiet) never makes a station lost and `stall-main` does not reach the switch, because the stall time counts real milliseconds and the short second lasts 10.67 ms. The supervision cases cover both since the head (`stall-switch`, `lost-return` and `audio-stall` in CI, `stall-main-30` and `audio-return` in the release list), and their line took 674 s in the clean-clone CI of 9e798cc (runs/2026-12-23-top-supervision.md) |
 | Upconverter spurs at small-denominator words | Words within the excluded set of the upconverter section reach -94.3 dBc (fs/5). |
-| Subcarrier at the top level, not run | The subcarrier cases are in the release list only. `aux-air` and `aux-faults` ran once before the last testbench change (every DAC word equal, a sample-count check failing on the model's extra periods) and have not run again. `aux-stall-switch`, `aux-lost-return`, `aux-reset-bb`, `aux-oscillator-reference`, `aux-carriers-640` and `aux-measure` have not run, so no subcarrier target has been measured from the RTL and the host traffic with the subcarrier (4.79 % of a port by the specification's arithmetic) has not been measured. No subcarrier case is in the CI list yet. The release cases of release 1.0 were not run on the head (runs/2026-12-23-top-subcarrier.md) |
+| Subcarrier cases, limits | The return time of `aux-oscillator-reference` is the first quiet moment on the wire, so it moves with the host traffic, and its audio check takes the first packet after the outage from the wire (runs/2026-12-23-aux-oscillator-audio.md). The scheduler case `aux_reset_bb` catches planted row 24 only because its reset lasts 296 cycles, which makes the 4-bit slot epochs repeat (8 mod 16 stopped cycles); another length passes with the fault, and no top-level case repeats the subcarrier slot epochs (runs/2026-12-23-row24-case.md). Read from the RTL and documented without a case: a packet whose header a new descriptor cuts takes that descriptor as a header word, so the next packet is lost and counted nowhere (the model does the same), and a stop of the time base that steps the slot epochs by a multiple of 16 makes slots from before the stop look current (runs/2026-12-23-handoff-docs.md) |
+| Time base out of context | With its 20 start copies the time base reaches 81.80, 87.77 and 83.45 MHz on seeds 1 to 3 against 82 (80.41 on seed 2 before the pipelining), on its `edge_zero` path, which the pipelining did not touch; the time base has no out-of-context stage in the release (runs/2026-12-23-pipelining.md) |
 | Unit growth of release 1.1 | The requirement that the subcarrier grow existing units by less than a tenth is not met. `make growth` synthesizes release 1.0 and the RTL of 5b705ae with every unit kept whole: the scheduler grows from 4,546 to 6,048 LUT sites (+33.0 %) and from 28 to 36 EBR, mostly the subcarrier buffer and reader `sched_aux` (1,185 LUT sites); each FM unit by 18.5 % (the composite path with the subcarrier capture, 32-bit index and seed, clamps at use and multiplexers, and the mix on the rotator); the station registers by 44.1 % (`AUX_LEVEL`, `AUX_FREQ` and their clamps, 124 LUT against an estimate of 60); the register fabric by 26.4 % (the serial target). The network unit grows 4.1 %, the rest is unchanged. No reduction was tried, for example a reader time-shared over the four stations. Out of context the FM unit grows from 2,993 to 3,499 packed cells, and `make synth-fm-check` passes only because it lists this miss by name (specification, sizes and margins; runs/2026-12-23-growth.md, runs/2026-12-23-fm-aux-rtl.md, runs/2026-12-23-sched-subcarrier-ooc.md) |
 | Release 1.1 closure | The head has not been placed and routed, so its clock margins, crossings, floorplan regions for the 8 new EBR, I/O registers and coverage are unknown, and no release run has used it. The growth of every unit, the station registers and configuration mirror among them, is in the unit growth row |
 | Crest MER at -14 dBc | The target fixed from the whole-sum model is 42 dB. An earlier sweep on a stand-in signal had given 43 dB, which the default threshold misses on the real signal by 0.2 to 0.4 dB. |
