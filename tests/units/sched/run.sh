@@ -22,12 +22,16 @@ if [ $# -eq 0 ]; then
 fi
 
 # Run the cases side by side, then judge each summary line in order
+# Bound each case by processor time, with a wall-clock backstop
+# A wall-clock limit alone failed audio_stall_return at load 100 (CI beside a
+# release run), while the case needs well under a minute of a processor.
 jobs=${SCHED_JOBS:-8}
+cpu_limit=${SCHED_CPU_LIMIT:-600}
 for case in "$@"; do
     name=$(basename "$case" .txt)
     echo "sched: starting case $name"
     ( status=0
-      timeout 600 "$binary" "$case" > "$logs/$name.log" 2>&1 || status=$?
+      timeout 7200 prlimit --cpu="$cpu_limit" "$binary" "$case" > "$logs/$name.log" 2>&1 || status=$?
       echo "$status" > "$logs/$name.status" ) &
     while [ "$(jobs -rp | wc -l)" -ge "$jobs" ]; do wait -n; done
 done
