@@ -320,3 +320,10 @@ constrained hard blocks on any of the four seeds, and the floorplan check
 passed 15 of 15 on each of them. The placement of the committed seed 4 is
 shown in run record 2026-12-22-release-head. The release run of 1c95cd4,
 with the same RTL, placed every seed the same (run record 2026-12-23-release).
+
+The subcarrier adds 8 EBR to the scheduler, and the regions were not
+changed for it. On c427f67 the region repair moved none of the 223
+constrained hard blocks on any seed, and the floorplan check passed 15 of 15
+on each, the scheduler's region holding its 36 EBR (run record
+2026-12-23-pnr-subcarrier). In the release run of 654c6cd the region repair
+again moved none on any seed (run record 2026-12-23-release-1.1).

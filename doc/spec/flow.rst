@@ -511,4 +511,15 @@ Results
      - Each seed is bounded by 12,000 s of processor time and a 24,000 s
        wall-clock backstop in a session of its own, and every other release
        stage runs at nice and autogroup nice 10. The demo fails the judge
-       over either limit. No full release has run with them.
+       over either limit.
+   * - ``2026-12-23-pnr-subcarrier``
+     - The first place and route with the subcarrier (c427f67): all four
+       seeds meet every clock, and the regions of release 1.0 hold the new
+       EBR.
+   * - ``2026-12-23-release-1.1``
+     - In the release run of 654c6cd, beside a CI at a load of up to 122 on
+       15 processors, every seed had a whole processor (2,186 to 3,073 s of
+       processor in as much wall time) and all four meet every clock. The
+       committed seed 4 reaches ``clk_bb`` 70.71 MHz and ``clk_sys``
+       108.55 MHz. The first attempt, on 0d56d56, lost every simulation
+       build to the timed shell in Verilator's sub-makes.
