@@ -43,7 +43,7 @@ verilator --cc --exe --build --timing --no-sched-zero-delay -j 4 --prefix Vtb --
     sim/ecp5/models.vlt sim/sram/sram_model.vlt "$out/exciter_netlist.v" "${models[@]}" \
     sim/serial/dac_serial_model.sv sim/serial/phy_mdio_model.sv \
     tests/top/tb_exciter.sv tests/top/dac_capture.sv tests/top/rgmii_source.sv tests/top/rgmii_sink.sv \
-    tests/top/main.cpp tests/top/harness.cpp tests/top/exciter_cases.cpp "$model_lib" \
+    tests/top/main.cpp tests/top/harness.cpp tests/top/exciter_cases.cpp tests/top/aux_measure.cpp "$model_lib" \
     > "$out/build.log" 2>&1 || {
     grep -A4 '%Error' "$out/build.log" | head -30
     fail "the netlist testbench did not build"
