@@ -53,20 +53,29 @@ The release 1.1 candidate is 654c6cd (BUILD_INFO 0x01017402). Its
 `make release` from a clean clone with an empty build folder started at
 22:36:29 UTC on 2026-12-23 with nothing done by hand to its scheduling, and
 had not ended when this README was written, so release 1.1 has no passing
-release run (runs/2026-12-23-release-1.1.md lists every stage that had
-finished, with its result).
+release run. Its record (runs/2026-12-23-release-1.1.md) gives every stage's
+state at 00:55 UTC and the load beside it (one-minute load 1 to 122, mean 58,
+on 15 processors, with two clean-clone CIs running beside it).
 
-What that run has shown: all four seeds meet every clock, setup and hold,
-each seed had a whole processor beside the run's own simulations and a CI at
-a load of up to 122 on 15 processors, and the committed seed 4 reaches
-`clk_bb` 70.71 MHz (15.1 % margin) and `clk_sys` 108.55 MHz (8.6 %, the
-network unit's stream flush through the router, not pipelined). The crossing
-check passes 1,291 of 1,291 endpoints on every seed, and the LPF and pin plan
-are those of release 1.0. Every stage that had finished passed.
+Met in that run: all four seeds meet every clock, setup and hold, each with a
+whole processor (2,178 to 3,063 s), and the committed seed 4 reaches `clk_bb`
+70.71 MHz (15.1 % margin) and `clk_sys` 108.55 MHz (8.6 %). On every seed the
+crossing check passes 1,291 of 1,291 endpoints, the floorplan check 15 of 15
+with the regions of release 1.0, and all 109 data pins use their I/O
+register; the bitstream packs from seed 4, and the interface figures come
+from it. Every out-of-context unit, the full-length delay run, the long
+benches, the measurements, the four-state run, the Ethernet netlist, the
+image netlist in lockstep with its RTL (3,706,608 compares) and the planted
+release bug pass. 14 of the 16 release cases pass, the ten of release 1.0
+with unchanged expectations among them. The LPF and pin plan are those of
+release 1.0.
 
-Open for release 1.1: the rest of the release run, the growth limit of the
-requirements (four units grow by more than a tenth), and the `clk_sys` path
-of seed 4 within 10 % of its clock (known issues).
+Open for release 1.1: the netlist smoke stage failed to link in that run
+(fixed in 2875779, not rerun); the two 100 ppm drift cases and coverage were
+still running; the `clk_sys` path of seed 4 (the network unit's stream flush
+through the router) is within 10 % of its clock and not pipelined; and four
+units grow by more than the tenth that the requirements allow (known
+issues).
 
 ### Release 1.0
 
@@ -248,5 +257,5 @@ What has run, on the RTL of the head unless named:
 | Subcarrier cases, limits | The return time of `aux-oscillator-reference` is the first quiet moment on the wire, so it moves with the host traffic, and its audio check takes the first packet after the outage from the wire (runs/2026-12-23-aux-oscillator-audio.md). The scheduler case `aux_reset_bb` catches planted row 24 only because its reset lasts 296 cycles, which makes the 4-bit slot epochs repeat (8 mod 16 stopped cycles); another length passes with the fault, and no top-level case repeats the subcarrier slot epochs (runs/2026-12-23-row24-case.md). Read from the RTL and documented without a case: a packet whose header a new descriptor cuts takes that descriptor as a header word, so the next packet is lost and counted nowhere (the model does the same), and a stop of the time base that steps the slot epochs by a multiple of 16 makes slots from before the stop look current (runs/2026-12-23-handoff-docs.md) |
 | Time base out of context | With its 20 start copies the time base reaches 81.80, 87.77 and 83.45 MHz on seeds 1 to 3 against 82 (80.41 on seed 2 before the pipelining), on its `edge_zero` path, which the pipelining did not touch; the time base has no out-of-context stage in the release (runs/2026-12-23-pipelining.md) |
 | Unit growth of release 1.1 | The requirement that the subcarrier grow existing units by less than a tenth is not met. `make growth` synthesizes release 1.0 and the RTL of 5b705ae with every unit kept whole: the scheduler grows from 4,546 to 6,048 LUT sites (+33.0 %) and from 28 to 36 EBR, mostly the subcarrier buffer and reader `sched_aux` (1,185 LUT sites); each FM unit by 18.5 % (the composite path with the subcarrier capture, 32-bit index and seed, clamps at use and multiplexers, and the mix on the rotator); the station registers by 44.1 % (`AUX_LEVEL`, `AUX_FREQ` and their clamps, 124 LUT against an estimate of 60); the register fabric by 26.4 % (the serial target). The network unit grows 4.1 %, the rest is unchanged. No reduction was tried, for example a reader time-shared over the four stations. Out of context the FM unit grows from 2,993 to 3,499 packed cells, and `make synth-fm-check` passes only because it lists this miss by name (specification, sizes and margins; runs/2026-12-23-growth.md, runs/2026-12-23-fm-aux-rtl.md, runs/2026-12-23-sched-subcarrier-ooc.md) |
-| Release 1.1 closure | The release run of 654c6cd (runs/2026-12-23-release-1.1.md) had not ended when this README was written: its 100 ppm drift cases, coverage, the netlist runs and the planted release bug were still running at nice 10, because the run holds twelve make slots and its long simulations share the processors that the seeds left. So `make release` has not passed on the release 1.1 RTL, and nothing shows yet that it passes on a busy machine as one target. The seeds did: each had a whole processor at a load of up to 122. The I/O register, floorplan, placement, interface-figure and bitstream stages wait for a make slot behind the long simulations; the run ends them after the simulations. The first attempt on 0d56d56 lost every simulation build to the timed shell in Verilator's sub-makes (fixed in 654c6cd) |
+| Release 1.1 closure | The release run of 654c6cd had not ended when this README was written: its two 100 ppm drift cases and the instrumented `drift-plus` and `drift-minus` of coverage were still running, and its netlist smoke stage failed because the netlist testbench did not link the subcarrier measurement (fixed in 2875779, not rerun). So `make release` has not passed on the release 1.1 RTL, and whether the whole target passes on a busy machine is open; the seeds did get a whole processor each at a load of up to 122. The first attempt on 0d56d56 lost every simulation build to the timed shell in Verilator's sub-makes (fixed in 654c6cd). Coverage of the 1.1 RTL is not known (runs/2026-12-23-release-1.1.md) |
 | Crest MER at -14 dBc | The target fixed from the whole-sum model is 42 dB. An earlier sweep on a stand-in signal had given 43 dB, which the default threshold misses on the real signal by 0.2 to 0.4 dB. |
