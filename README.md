@@ -54,7 +54,7 @@ The release 1.1 candidate is 654c6cd (BUILD_INFO 0x01017402). Its
 22:36:29 UTC on 2026-12-23 with nothing done by hand to its scheduling, and
 had not ended when this README was written, so release 1.1 has no passing
 release run. Its record (runs/2026-12-23-release-1.1.md) gives every stage's
-state at 00:55 UTC and the load beside it (one-minute load 1 to 122, mean 58,
+state at 00:46 UTC and the load beside it (one-minute load 1 to 122, mean 58,
 on 15 processors, with two clean-clone CIs running beside it).
 
 Met in that run: all four seeds meet every clock, setup and hold, each with a

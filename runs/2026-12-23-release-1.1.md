@@ -64,7 +64,7 @@ The placement of seed 4 is runs/2026-12-23-release-1.1.png.
 ## Other stages
 
 Times are from the run's own timing log, first to last recipe line of each
-target. The state is that of 00:55 UTC, 2 h 19 min into the run.
+target. The state is that of 00:46 UTC, 2 h 10 min into the run.
 
 | Stage | Time (s) | Result |
 |---|---|---|
@@ -101,7 +101,7 @@ the case itself was not run.
 
 ## Load
 
-The load record holds 131 one-minute samples to 00:55: one-minute load 1.0
+The load record holds 131 one-minute samples to 00:46: one-minute load 1.0
 to 122.5, mean 58.0, on 15 processors. Two clean-clone CIs ran beside it at
 the default priority: 654c6cd from 22:41 (failed `mutants`, below) and
 0f9d2bb from 23:57 (passed in 1,511 s).
