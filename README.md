@@ -136,14 +136,16 @@ path on 5111d55 (1,186 s) and on 1775188 (937 s), both beside the netlist
 smoke case of the release run, and on 5eb49d8 (1,066 s), which gives
 `.ci/run` one apt function for both of its apt steps; the commits after
 5eb49d8 change only this README. The DAC serial bus and PHY management block
-that follows adds RTL, which no release run has used (known issues).
+that follows adds RTL, which the release run of 654c6cd includes (Release 1.1
+above).
 
 Later commits change the RTL of the Ethernet unit: the transmit framing drops
 a FIFO entry shorter than the Ethernet header and counts it in the new port
 register `TX_SHORT`. They also add cases for review rows B19, C10, C11 and
 C12 (runs/2026-12-23-tx-limits.md). That RTL has been through synthesis, the
 Ethernet unit's out-of-context run, its unit benches, the CI list of the
-top-level testbench and the four-state run, not through `make release`.
+top-level testbench and the four-state run, and since then the release run of
+654c6cd (Release 1.1 above).
 
 The head changes the scheduler after the release. A station whose audio alone
 has been silent for the stall time drops its audio anchor and stops its
@@ -152,9 +154,7 @@ carriers flow (review row A2, runs/2026-12-23-audio-stall.md), and the
 top-level testbench reaches the backup switch, the lost state and the audio
 stall (runs/2026-12-23-top-supervision.md). The scheduler unit and
 specification benches, the model tests and every top-level CI case pass on it.
-Neither a clean-clone CI nor a release run has used it. Out of context the
-scheduler keeps its 2,961 LUT and gains 28 flip-flops; it was not placed
-again.
+It is in the CI runs and the release run of 654c6cd (Release 1.1 above).
 
 ### Release 1.1 on the head
 
