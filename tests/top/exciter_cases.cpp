@@ -573,16 +573,16 @@ void case_registers(tb::Harness& harness) {
     scenario.add(6.0e12, kFinish);
 }
 
-void smoke_until(tb::Harness& harness, double end_seconds) {
+void case_smoke(tb::Harness& harness) {
     expect_counters(harness, 0, 0, 0);
     expect_counters(harness, 1, 0, 0);
-    expect_reads(harness, 1, seconds_fs(end_seconds - 0.1),
+    expect_reads(harness, 1, seconds_fs(kEndSeconds - 0.1),
                  {{0x0000, "identification reads back", equals(0x4E584531)},
                   {0x0010, "build information reads version 1.1", equals(0x01017402)}});
 
     // Compare the backup bits of the summary with the scheduler status
     static uint32_t scheduler_status = 0;
-    expect_reads(harness, 1, seconds_fs(end_seconds - 0.2),
+    expect_reads(harness, 1, seconds_fs(kEndSeconds - 0.2),
                  {{0x0308, "scheduler status (noted)", [](uint32_t value) {
                        scheduler_status = value;
                        return true;
@@ -594,25 +594,21 @@ void smoke_until(tb::Harness& harness, double end_seconds) {
                            backup |= (scheduler_status >> (8 * station + 1) & 1u) << station;
                        return (value >> 26 & 0xF) == backup && (value >> 20 & 0x3F) == 0;
                    }}});
-    standard_end(harness, kWindowSeconds, end_seconds);
+    standard_end(harness);
 }
-
-void case_smoke(tb::Harness& harness) { smoke_until(harness, kEndSeconds); }
 
 // Smoke case that also reads the sideband status and the last carrier range,
 // so a numerology that leaves the sidebands silent cannot pass
-void carriers_until(tb::Harness& harness, double end_seconds) {
+void case_carriers(tb::Harness& harness) {
     uint32_t last_range = 0;
     for (const auto& entry : scenario.chain_registers)
         if (entry.address == 0x044C) last_range = entry.value;
-    expect_reads(harness, 1, seconds_fs(end_seconds - 0.2),
+    expect_reads(harness, 1, seconds_fs(kEndSeconds - 0.2),
                  {{0x0418, "sideband unit running, every station in run",
                    [](uint32_t value) { return (value & 1) && (value & 0xFF00) == 0; }},
                   {0x044C, "last carrier range of station 0 reads back", equals(last_range)}});
-    smoke_until(harness, end_seconds);
+    case_smoke(harness);
 }
-
-void case_carriers(tb::Harness& harness) { carriers_until(harness, kEndSeconds); }
 
 // Frames shorter than 64 bytes between the stream frames of the main port
 void case_short_frames(tb::Harness& harness) {
