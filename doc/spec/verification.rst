@@ -792,7 +792,7 @@ The drift cases of 50,000 samples (``drift-release-plus`` and
 slower on a shortened drift case, so each would take about 5.6 h. They run
 uninstrumented in ``make test-top-release``. Every block of control logic that
 no case reaches is listed with its reason in the run record of the coverage
-run (run record 2026-12-22-tb-coverage-release).
+run (run record 2026-12-24-coverage-654c6cd).
 
 ``make netlist-smoke`` synthesizes a wrapper of ``exciter_top`` with the short
 second (``tests/netlist/exciter_short.sv``) with the flow's own synthesis
