@@ -69,7 +69,8 @@ data files, one for each forked case. The runner ended with `24 passed,
 | Release (`tests/cases/top/release.txt`) | `exciter-restarts` (`reset-bb`, `label-empty-keeper`, `slot-epochs`), `restart-reference`, `oscillator-reference`, `start-phases-5`, `carriers-hd`, `carriers-640`, `drift-plus`, `drift-minus`, `supervision-long` (`stall-main-30`, `audio-return`), `exciter-aux-restarts`, `supervision-aux` (`aux-stall-switch`, `aux-lost-return`), `aux-oscillator-reference`, `aux-carriers-640`, `aux-measure` | 18 |
 
 Against the 32 files of 9b14ccb, the 14 new files come from
-`serial-registers`, the three supervision runs and the five subcarrier runs.
+`serial-registers`, the runs `supervision` and `supervision-long`, and the
+six subcarrier runs.
 The longest runs were the instrumented `drift-plus` (9,255 s) and
 `drift-minus` (9,219 s), which ended at 01:25 UTC.
 
