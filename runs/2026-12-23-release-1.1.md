@@ -64,7 +64,9 @@ The placement of seed 4 is runs/2026-12-23-release-1.1.png.
 ## Other stages
 
 Times are from the run's own timing log, first to last recipe line of each
-target. The state is that of 00:46 UTC, 2 h 10 min into the run.
+target. The run ended at 01:26:07 UTC after 10,178 s with status 2, and the
+netlist smoke stage was its only failure. An earlier state of this record,
+read at 00:46, had the drift cases and coverage still running.
 
 | Stage | Time (s) | Result |
 |---|---|---|
@@ -83,14 +85,14 @@ target. The state is that of 00:46 UTC, 2 h 10 min into the run.
 | image netlist in lockstep with its RTL (3,706,608 compares, planted quiet counter caught) | 5,739 | pass |
 | planted release bug (row 16 caught by `drift-plus`) | 5,589 | pass |
 | netlist smoke case | 5,977 | FAIL: the testbench did not link (`aux::measure` undefined) |
-| release cases of the top-level testbench | running | 14 of 16 pass, `drift-release-plus` and `drift-release-minus` running |
-| coverage | running | `drift-plus` and `drift-minus` instrumented still running |
+| release cases of the top-level testbench | 8,669 | pass, 16 of 16 (`drift-release-plus` 8,630 s, `drift-release-minus` 8,669 s) |
+| coverage over the CI and release cases | 9,267 | pass, 92.9 % of lines without the ROM tables (run 2026-12-24-coverage-654c6cd) |
 
-The 14 release cases that passed are the ten of release 1.0 with their
-expectations unchanged (`exciter-restarts`, `restart-reference`,
-`oscillator-reference`, `start-phases-5`, `carriers-hd`, `carriers-640`,
-`drift-plus`, `drift-minus`, `supervision-long`, with `AUX_LEVEL` 0 and no
-subcarrier stream) and the subcarrier cases `exciter-aux-restarts`,
+The 16 release cases are the eleven of release 1.0 with their expectations
+unchanged (`exciter-restarts`, `restart-reference`, `oscillator-reference`,
+`start-phases-5`, `carriers-hd`, `carriers-640`, `drift-plus`,
+`drift-minus`, `drift-release-plus`, `drift-release-minus`,
+`supervision-long`, with `AUX_LEVEL` 0 and no subcarrier stream) and the subcarrier cases `exciter-aux-restarts`,
 `supervision-aux`, `aux-oscillator-reference`, `aux-carriers-640` and
 `aux-measure`.
 
@@ -101,8 +103,13 @@ the case itself was not run.
 
 ## Load
 
-The load record holds 131 one-minute samples to 00:46: one-minute load 1.0
-to 122.5, mean 58.0, on 15 processors. Two clean-clone CIs ran beside it at
+```
+load: 170 samples over 10146 s on 15 processors
+load: one-minute load min 1.00 mean 51.95 max 122.45, mean 3.46 a processor
+release: 654c6cd41577544379a7f854447d880e0a304f27 finished in 10178 s with status 2 at 2026-12-24T01:26:07Z
+```
+
+The one-minute load ranged from 1.0 to 122.5, mean 52.0, on 15 processors. Two clean-clone CIs ran beside it at
 the default priority: 654c6cd from 22:41 (failed `mutants`, below) and
 0f9d2bb from 23:57 (passed in 1,511 s).
 
@@ -114,8 +121,9 @@ time with a 7,200 s wall-clock backstop.
 
 ## Not done
 
-`make release` did not end within the working session, so it has not passed
-as one target, and the netlist smoke stage fails on this commit. The
-scheduling scheme held for the seeds: each used as much processor time as
-wall time. Whether the whole target passes on a busy machine is still open.
+`make release` ended on its own in 10,178 s at a mean load of 52, and every
+stage but the netlist smoke stage passed, so the target did not pass as one.
+The scheduling scheme held for the seeds, each of which used as much
+processor time as wall time. The longest stage was coverage (9,267 s), whose
+instrumented `drift-plus` and `drift-minus` cases set the run's length.
 The `clk_sys` path of seed 4 within 10 % of its clock was not pipelined.
