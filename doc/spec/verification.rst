@@ -788,8 +788,10 @@ a run, and a missed edge there does not show an untested path. You can find the 
 
 The drift cases of 50,000 samples (``drift-release-plus`` and
 ``drift-release-minus``) are left out of the coverage run by name. They take
-2.7 h each without coverage, and the instrumented testbench runs 2.1 times
-slower on a shortened drift case, so each would take about 5.6 h. They run
+2.4 h each without coverage (8,630 and 8,669 s in the release run of
+654c6cd), and the instrumented testbench ran 1.7 times slower on the 250 ppm
+drift cases of that run (9,255 against 5,461 s), so each would take about
+4 h. They run
 uninstrumented in ``make test-top-release``. Every block of control logic that
 no case reaches is listed with its reason in the run record of the coverage
 run (run record 2026-12-24-coverage-654c6cd).
