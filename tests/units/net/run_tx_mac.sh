@@ -4,12 +4,12 @@ set -u -o pipefail
 cd "$(dirname "$0")/../../.."
 
 out=${1:?usage: run_tx_mac.sh BUILD_DIR}
-limit=120
+limit=${TX_MAC_CPU_LIMIT:-120}
 mkdir -p "$out"
 passed=0
 failed=0
 
-for tool in iverilog vvp timeout sed cmp; do
+for tool in iverilog vvp timeout prlimit sed cmp; do
     if ! command -v "$tool" >/dev/null; then
         echo "tx_mac: $tool is missing"
         echo "0 passed, 1 failed"
@@ -42,11 +42,13 @@ build() {
 }
 
 # Run the bench on the unit as written
+# Each run is bounded by processor time, with a wall-clock backstop, so that
+# a busy machine does not fail it.
 status=0
 prepare "$out/good"
 if build "$out/good"; then
     echo "tx_mac: running, log $out/good/run.log"
-    timeout "$limit" vvp -N "$out/good/tb.vvp" >"$out/good/run.log" 2>&1 || status=$?
+    timeout $((limit * 60)) prlimit --cpu="$limit" vvp -N "$out/good/tb.vvp" >"$out/good/run.log" 2>&1 || status=$?
     grep -E '^tx_mac: (case|PASS|FAIL|gap|frame lengths|[0-9]+ frames)' "$out/good/run.log"
     summary=$(grep -E '^[0-9]+ passed, [0-9]+ failed$' "$out/good/run.log" | tail -n 1)
     if [ "$status" -eq 0 ] && [[ "$summary" =~ ^[1-9][0-9]*\ passed,\ 0\ failed$ ]]; then
@@ -76,7 +78,7 @@ plant() {
         echo "tx_mac: FAIL planted $name copy does not build"
     else
         echo "tx_mac: running the planted $name copy, log $dir/run.log"
-        timeout "$limit" vvp -N "$dir/tb.vvp" +stop_at_failure >"$dir/run.log" 2>&1 || status=$?
+        timeout $((limit * 60)) prlimit --cpu="$limit" vvp -N "$dir/tb.vvp" +stop_at_failure >"$dir/run.log" 2>&1 || status=$?
         if [ "$status" -ne 0 ] && grep -q "^tx_mac: FAIL $expect" "$dir/run.log"; then
             passed=$((passed + 1))
             grep -m 3 "^tx_mac: FAIL $expect" "$dir/run.log" | sed 's/^/  /'
