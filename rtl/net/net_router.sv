@@ -115,9 +115,6 @@ module net_router (
     // the output register cannot take waits in the skid register. The
     // descriptor and header word w0 go out only when both registers are free
     // or being emptied, so the two registers never hold words of two packets.
-    // The output word loads on out_open alone, from the skid word or from the
-    // word of the current state, so the consumer's ready reaches its 34 flops
-    // as one clock enable instead of through the state decode.
     logic        out_valid;
     logic        out_to_request;
     logic [33:0] out_word;
@@ -139,18 +136,6 @@ module net_router (
 
     wire [31:0] word = frame_word[port];
     wire [33:0] payload_word = {1'b0, payload_left == 9'd1, word};
-
-    // Pick the word that the state would send
-    logic [33:0] state_word;
-
-    always_comb begin
-        case (state)
-            DESCRIPTOR: state_word = {2'b10, port, 15'd0, 7'd0, payload_left};
-            FIRST:      state_word = {1'b0, payload_left == 9'd1, first_word};
-            default:    state_word = payload_word;
-        endcase
-    end
-
     wire        word_valid = frame_valid[port];
     wire        pick_turn = frame_valid[turn];
     wire        pick_other = frame_valid[~turn];
@@ -282,15 +267,10 @@ module net_router (
             // frame_words holds still.
             words_left <= (take ? words_taken + 1'b1 : words_taken) != frame_words;
 
-            // Load the output and skid words
-            // Either holds a word that no one reads while its valid flag is
-            // clear, so both load without the state's send conditions.
-            if (out_open) out_word <= skid_valid ? skid_word : state_word;
-            if (!skid_valid) skid_word <= payload_word;
-
             // The skid word moves up when the output word is taken
             if (out_take) begin
                 out_valid  <= skid_valid;
+                out_word   <= skid_word;
                 skid_valid <= 1'b0;
                 if (out_word[32]) sending_stream <= 1'b0;
             end
@@ -454,6 +434,7 @@ module net_router (
                     end else if (out_free) begin
                         out_valid      <= 1'b1;
                         out_to_request <= is_request;
+                        out_word       <= {2'b10, port, 15'd0, 7'd0, payload_left};
                         state          <= FIRST;
                         if (is_request) begin
                             event_request[port] <= 1'b1;
@@ -475,6 +456,7 @@ module net_router (
                         state <= DRAIN;
                     end else if (out_free) begin
                         out_valid    <= 1'b1;
+                        out_word     <= {1'b0, payload_left == 9'd1, first_word};
                         payload_left <= payload_left - 1'b1;
                         state        <= payload_left == 9'd1 ? DRAIN : FORWARD;
                     end
@@ -487,8 +469,10 @@ module net_router (
                     end else if (take) begin
                         if (out_open) begin
                             out_valid <= 1'b1;
+                            out_word  <= payload_word;
                         end else begin
                             skid_valid <= 1'b1;
+                            skid_word  <= payload_word;
                         end
                         payload_left <= payload_left - 1'b1;
                         words_taken  <= words_taken + 1'b1;

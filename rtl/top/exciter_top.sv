@@ -392,9 +392,9 @@ module exciter_top #(
     localparam int SYS_SERIAL = 7;
 
     wire [7:0]        sys_req;
-    wire [7:0]        sys_we;
-    wire [7:0][15:0]  sys_addr;
-    wire [7:0][31:0]  sys_wdata;
+    wire              sys_we;
+    wire [15:0]       sys_addr;
+    wire [31:0]       sys_wdata;
     wire [7:0]        sys_ack;
     wire [7:0][31:0]  sys_rdata;
     wire [7:0]        sys_err;
@@ -431,9 +431,9 @@ module exciter_top #(
         .clk_sys     (clk_sys),
         .rst_sys     (rst_sys),
         .req         (sys_req[SYS_BB]),
-        .we          (sys_we[SYS_BB]),
-        .addr        (sys_addr[SYS_BB]),
-        .wdata       (sys_wdata[SYS_BB]),
+        .we          (sys_we),
+        .addr        (sys_addr),
+        .wdata       (sys_wdata),
         .ack         (sys_ack[SYS_BB]),
         .rdata       (sys_rdata[SYS_BB]),
         .err         (sys_err[SYS_BB]),
@@ -531,9 +531,9 @@ module exciter_top #(
         .clk_sys             (clk_sys),
         .rst_sys             (rst_sys),
         .rb_req              (sys_req[SYS_TIME]),
-        .rb_we               (sys_we[SYS_TIME]),
-        .rb_addr             (sys_addr[SYS_TIME][7:0]),
-        .rb_wdata            (sys_wdata[SYS_TIME]),
+        .rb_we               (sys_we),
+        .rb_addr             (sys_addr[7:0]),
+        .rb_wdata            (sys_wdata),
         .rb_ack              (sys_ack[SYS_TIME]),
         .rb_rdata            (sys_rdata[SYS_TIME]),
         .rb_err              (sys_err[SYS_TIME]),
@@ -610,9 +610,9 @@ module exciter_top #(
         .reply_ready         (reply_ready),
         .reply_word          (reply_word),
         .rb_req              (sys_req[SYS_NET]),
-        .rb_we               (sys_we[SYS_NET]),
-        .rb_addr             (sys_addr[SYS_NET]),
-        .rb_wdata            (sys_wdata[SYS_NET]),
+        .rb_we               (sys_we),
+        .rb_addr             (sys_addr),
+        .rb_wdata            (sys_wdata),
         .rb_ack              (sys_ack[SYS_NET]),
         .rb_rdata            (sys_rdata[SYS_NET]),
         .rb_err              (sys_err[SYS_NET]),
@@ -730,9 +730,9 @@ module exciter_top #(
         .clk_sys       (clk_sys),
         .rst_sys       (rst_sys),
         .rb_req        (sys_req[SYS_SRAM]),
-        .rb_we         (sys_we[SYS_SRAM]),
-        .rb_addr       (sys_addr[SYS_SRAM][7:0]),
-        .rb_wdata      (sys_wdata[SYS_SRAM]),
+        .rb_we         (sys_we),
+        .rb_addr       (sys_addr[7:0]),
+        .rb_wdata      (sys_wdata),
         .rb_ack        (sys_ack[SYS_SRAM]),
         .rb_rdata      (sys_rdata[SYS_SRAM]),
         .rb_err        (sys_err[SYS_SRAM]),
@@ -997,9 +997,9 @@ module exciter_top #(
         .clk_sys         (clk_sys),
         .rst_sys         (rst_sys),
         .rb_req          (sys_req[SYS_SERIAL]),
-        .rb_we           (sys_we[SYS_SERIAL]),
-        .rb_addr         (sys_addr[SYS_SERIAL][7:0]),
-        .rb_wdata        (sys_wdata[SYS_SERIAL]),
+        .rb_we           (sys_we),
+        .rb_addr         (sys_addr[7:0]),
+        .rb_wdata        (sys_wdata),
         .rb_ack          (sys_ack[SYS_SERIAL]),
         .rb_rdata        (sys_rdata[SYS_SERIAL]),
         .rb_err          (sys_err[SYS_SERIAL]),
@@ -1038,9 +1038,9 @@ module exciter_top #(
         .ctl_req             (sys_req[SYS_CONTROL]),
         .cap_req             (sys_req[SYS_CAPTURE]),
         .mon_req             (sys_req[SYS_MONITOR]),
-        .rb_we               (sys_we[SYS_CONTROL]),
-        .rb_addr             (sys_addr[SYS_CONTROL][7:0]),
-        .rb_wdata            (sys_wdata[SYS_CONTROL]),
+        .rb_we               (sys_we),
+        .rb_addr             (sys_addr[7:0]),
+        .rb_wdata            (sys_wdata),
         .ctl_ack             (sys_ack[SYS_CONTROL]),
         .ctl_rdata           (sys_rdata[SYS_CONTROL]),
         .ctl_err             (sys_err[SYS_CONTROL]),

@@ -21,9 +21,9 @@ module reg_fabric #(
     // 4 SRAM and delay arbiter, 5 capture buffer, 6 clock monitors,
     // 7 DAC serial bus and PHY management
     output logic [TARGETS-1:0]       target_req,
-    output logic [TARGETS-1:0]       target_we,
-    output logic [TARGETS-1:0][15:0] target_addr,
-    output logic [TARGETS-1:0][31:0] target_wdata,
+    output logic                     target_we,
+    output logic [15:0]              target_addr,
+    output logic [31:0]              target_wdata,
     input  wire  [TARGETS-1:0]       target_ack,
     input  wire  [TARGETS-1:0][31:0] target_rdata,
     input  wire  [TARGETS-1:0]       target_err
@@ -59,30 +59,17 @@ module reg_fabric #(
             decoded <= 1'b0;
             misaligned <= 1'b0;
             selection <= '0;
+            target_we <= 1'b0;
+            target_addr <= '0;
+            target_wdata <= '0;
         end else begin
             decoded <= start;
             if (!busy) begin
                 misaligned <= rb_addr[1:0] != 2'b00;
                 selection <= select(rb_addr[15:8]);
-            end
-        end
-    end
-
-    // Register the bus once for each target
-    // The copies are equal in every cycle and kept apart so that each can
-    // sit beside its target. One shared copy had to reach every block of the
-    // device and set clk_sys on the address decode of the far targets.
-    for (genvar index = 0; index < TARGETS; index++) begin : g_bus
-        (* keep *)
-        always_ff @(posedge clk_sys or posedge rst_sys) begin
-            if (rst_sys) begin
-                target_we[index] <= 1'b0;
-                target_addr[index] <= '0;
-                target_wdata[index] <= '0;
-            end else if (!busy) begin
-                target_we[index] <= rb_we;
-                target_addr[index] <= rb_addr;
-                target_wdata[index] <= rb_wdata;
+                target_we <= rb_we;
+                target_addr <= rb_addr;
+                target_wdata <= rb_wdata;
             end
         end
     end

@@ -49,9 +49,9 @@ module tb_cfg;
 
     // Fabric, mirror, crossing, flags and clk_bb decode
     wire [3:0]        sys_req;
-    wire [3:0]        sys_we;
-    wire [3:0][15:0]  sys_addr;
-    wire [3:0][31:0]  sys_wdata;
+    wire              sys_we;
+    wire [15:0]       sys_addr;
+    wire [31:0]       sys_wdata;
     logic [3:0]       sys_ack;
     logic [3:0][31:0] sys_rdata;
     logic [3:0]       sys_err;
@@ -85,7 +85,7 @@ module tb_cfg;
         .target_ack (sys_ack), .target_rdata (sys_rdata), .target_err (sys_err));
 
     cfg_mirror u_mirror (
-        .clk_sys, .rst_sys, .req (sys_req[3]), .we (sys_we[3]), .addr (sys_addr[3]), .wdata (sys_wdata[3]),
+        .clk_sys, .rst_sys, .req (sys_req[3]), .we (sys_we), .addr (sys_addr), .wdata (sys_wdata),
         .ack (sys_ack[3]), .rdata (sys_rdata[3]), .err (sys_err[3]),
         .cross_req, .cross_we, .cross_addr, .cross_wdata, .cross_ack, .cross_rdata, .cross_err,
         .bb_loaded (cfg_loaded));
@@ -116,8 +116,8 @@ module tb_cfg;
         end else begin
             for (int target = 0; target < 3; target++) begin
                 sys_ack[target] <= sys_req[target] && !sys_ack[target];
-                sys_rdata[target] <= sys_addr[target] == 16'h0000 ? 32'h4E58_4531 : 32'd0;
-                sys_err[target] <= sys_addr[target] != 16'h0000;
+                sys_rdata[target] <= sys_addr == 16'h0000 ? 32'h4E58_4531 : 32'd0;
+                sys_err[target] <= sys_addr != 16'h0000;
             end
         end
     end

@@ -50,9 +50,9 @@ module tb_reg_fabric;
     // Fabric, crossing and clk_bb decode, with a plain register file on each
     // clk_sys block
     wire [3:0]        sys_req;
-    wire [3:0]        sys_we;
-    wire [3:0][15:0]  sys_addr;
-    wire [3:0][31:0]  sys_wdata;
+    wire              sys_we;
+    wire [15:0]       sys_addr;
+    wire [31:0]       sys_wdata;
     logic [3:0]       sys_ack;
     logic [3:0][31:0] sys_rdata;
     logic [3:0]       sys_err;
@@ -74,7 +74,7 @@ module tb_reg_fabric;
         .target_ack (sys_ack), .target_rdata (sys_rdata), .target_err (sys_err));
 
     regbridge_bbr u_bbr (
-        .clk_sys, .rst_sys, .req (sys_req[3]), .we (sys_we[3]), .addr (sys_addr[3]), .wdata (sys_wdata[3]),
+        .clk_sys, .rst_sys, .req (sys_req[3]), .we (sys_we), .addr (sys_addr), .wdata (sys_wdata),
         .ack (sys_ack[3]), .rdata (sys_rdata[3]), .err (sys_err[3]),
         .clk_bb, .rst_bb, .bbr_req, .bbr_we, .bbr_addr, .bbr_wdata, .bbr_ack, .bbr_rdata, .bbr_err);
 
@@ -98,12 +98,12 @@ module tb_reg_fabric;
                 sys_rdata[target] <= '0;
                 sys_err[target] <= 1'b0;
                 if (sys_req[target] && !sys_ack[target]) begin
-                    if (sys_addr[target][7:4] != 4'd0)
+                    if (sys_addr[7:4] != 4'd0)
                         sys_err[target] <= 1'b1;
-                    else if (sys_we[target])
-                        sys_file[target][sys_addr[target][3:2]] <= sys_wdata[target];
+                    else if (sys_we)
+                        sys_file[target][sys_addr[3:2]] <= sys_wdata;
                     else
-                        sys_rdata[target] <= sys_file[target][sys_addr[target][3:2]];
+                        sys_rdata[target] <= sys_file[target][sys_addr[3:2]];
                 end
             end
         end
@@ -350,20 +350,8 @@ module tb_reg_fabric;
             expect_read(16'h10C0 + 16'(index[1:0]) * 16'h100, 32'(index * 3));
         end
 
-        check("every target's bus copy equals the first in every cycle", copy_differs == 0,
-              $sformatf("%0d cycles differ", copy_differs));
         $display("%0d passed, %0d failed", passed, failed);
         $finish;
-    end
-
-    // Compare the targets' bus copies
-    int copy_differs = 0;
-
-    always @(posedge clk_sys) begin
-        for (int target = 1; target < 4; target++)
-            if (sys_we[target] !== sys_we[0] || sys_addr[target] !== sys_addr[0] ||
-                sys_wdata[target] !== sys_wdata[0])
-                copy_differs++;
     end
 
     // Stop a hung run

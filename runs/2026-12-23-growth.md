@@ -97,29 +97,3 @@ two trees, not over several runs of one tree. The `make growth-detail` table
 is not committed, because its extra boundaries change the counts of the two
 units it details. The RTL of the register bridge and time base that is being
 pipelined at the time of writing was not included.
-
-## Release 1.1 RTL
-
-`make growth` on 9d854c7, the release 1.1 RTL with one register bus copy
-for each target of the fabric and the router's output word loaded on the
-consumer's ready alone, both syntheses at once on two cores at a one-minute
-load of about 130 on 15 processors (two release runs and a CI beside it):
-
-```
-growth: release: synthesis ended with status 0 after 349 s
-growth: now: synthesis ended with status 0 after 389 s
-growth: release 1c95cd4: LUT4 36,469, LUT sites 60,385, CCU2C 10,530, FF 45,276, EBR 126, MULT 90
-growth: now 9d854c7: LUT4 39,902, LUT sites 65,146, CCU2C 11,050, FF 47,999, EBR 134, MULT 90
-growth: 27 units, 1 new, 4 over a tenth: g_station[*].u_fm, g_station[*].u_regs, u_reg_fabric, u_scheduler
-```
-
-| Unit | LUT sites, 5b705ae | LUT sites, 9d854c7 | FF, 5b705ae | FF, 9d854c7 |
-|---|---|---|---|---|
-| `u_reg_fabric` | 465 (+26.4 %) | 488 (+32.6 %) | 110 | 453 |
-| `u_net` | 5,233 (+4.1 %) | 5,230 (+4.0 %) | 3,515 | 3,538 |
-| `u_delay` (RTL unchanged) | 10,392 | 10,405 | 7,211 | 7,211 |
-
-The same four units stay over a tenth. The fabric's eight bus copies are
-kept because its boundary is kept in this synthesis, and the flattened image
-drops the two that no target reads. The scheduler, FM unit and station
-registers have the figures of 5b705ae.
