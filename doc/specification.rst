@@ -182,8 +182,9 @@ bridge, for example).
 No logic is optimized across a kept boundary, so the counts are slightly
 higher than in the flattened image. The boundaries add 1,166 LUT sites (2.0 %)
 to release 1.0, which has 60,385 here against 59,219 in the flattened
-synthesis of its release run. They add 1,455 (2.3 %) to the compared RTL,
-which has 65,058 against 63,603 in a flattened synthesis of the same tree.
+synthesis of its release run. They added 1,455 (2.3 %) to the RTL of
+c427f67, which had 65,058 against 63,603 in a flattened synthesis of the
+same tree.
 Units whose RTL did not change move by up to 26 LUT4 (``u_delay``, 0.4 %)
 between the two runs, because ABC sees other names. Changes of that size are
 noise.
@@ -192,8 +193,8 @@ LUT sites are LUT4 plus two per CCU2C and six per TRELLIS_DPR16X4, as the
 flow's utilization check counts them. A unit is under a tenth only when each
 of its six counts grows by less than 10 %. The DAC serial bus and PHY
 management block (``u_serial``) is a new unit and is not judged. The table
-below comes from ``make growth`` on the RTL of 5b705ae, with the pipelined
-bridge compares and time base start.
+below comes from ``make growth`` on b4d94bd, whose RTL is the release 1.1 RTL
+of 654c6cd (release commit 726cedc).
 
 .. include:: spec/tables/unit_growth.rst
 
@@ -242,12 +243,13 @@ slightly higher than in the table above for that reason.
        management block, whose registers the fabric decodes and reads back.
        The subcarrier adds nothing here.
 
-The network unit grows from 5,028 to 5,233 LUT sites (+4.1 %) with the
-transmit length check and type 6 in the router, which is under a tenth. The
+The network unit grows from 5,028 to 5,271 LUT sites (+4.8 %) and from
+3,355 to 3,538 FF (+5.5 %) with the transmit length check, the framer's
+registered lengths and type 6 in the router, which is under a tenth. The
 pipelined compares of the bridge and the early start decision of the time base
 add 28 and 40 LUT sites (+2.4 % and +3.0 %). Every other unit is unchanged
 apart from the noise. Over the whole image the LUT
-sites grow from 60,385 to 65,113, the flip-flops from 45,276 to 47,633 and the
+sites grow from 60,385 to 65,164, the flip-flops from 45,276 to 47,656 and the
 EBR from 126 to 134, and the multipliers stay at 90.
 
 Timing margins

@@ -102,10 +102,12 @@ The table follows the order of the pre-place script. A hard block goes to
 the first region whose cell name prefix it matches, so the centre regions of
 stations 1 and 3 come before their output regions. The last two columns give
 the cells that the script constrains against the sites in the region, as it
-printed them for the RTL of ee3bd4b. The sideband region overlaps both
+printed them for the release 1.1 RTL (release run of 726cedc, the RTL of
+654c6cd). Only the scheduler's row changed since release 1.0, from 28 to 36
+EBR with the subcarrier's slot buffer. The sideband region overlaps both
 centre regions on row 34, so its 28 multiplier sites include their 24.
 
-.. list-table:: Placement regions (columns and rows inclusive, run record 2026-12-22-handoff-docs)
+.. list-table:: Placement regions (columns and rows inclusive, run record 2026-12-24-release-1.1)
    :header-rows: 1
 
    * - Region
@@ -185,7 +187,7 @@ centre regions on row 34, so its 28 multiplier sites include their 24.
      - 31 to 94
      - 44 to 72
      - 0 of 28
-     - 28 of 56
+     - 36 of 56
    * - ``capture``
      - capture buffer
      - 31 to 104
@@ -221,7 +223,7 @@ controller near the top edge there (run record
 
 EBR follows the same split. The sideband generator's buffers take rows 22 and
 46 between the outer bands, and each station's own EBR stay in its regions.
-The scheduler's 28 EBR sit on rows 46 and 70 of the centre band, and the
+The scheduler's 36 EBR (28 before the subcarrier) sit on rows 46 and 70 of the centre band, and the
 capture buffer's 24 on rows 70 and 82, where the two regions share row 70
 with the lower stations. The capture region reaches column 104, because on
 seed 1 one of its EBR was placed at column 96, outside a region that ended at
@@ -321,8 +323,9 @@ passed 15 of 15 on each of them. The placement of the committed seed 4 is
 shown in run record 2026-12-22-release-head. The release run of 1c95cd4,
 with the same RTL, placed every seed the same (run record 2026-12-23-release).
 
-The subcarrier adds 8 EBR to the scheduler, and the regions were not
-changed for it. On c427f67 the region repair moved none of the 223
+The subcarrier adds 8 EBR to the scheduler and no multiplier. The
+scheduler's region had 56 EBR sites for 28 EBR, so it holds the 36 without
+growing, and the regions were not changed for it. On c427f67 the region repair moved none of the 223
 constrained hard blocks on any seed, and the floorplan check passed 15 of 15
 on each, the scheduler's region holding its 36 EBR (run record
 2026-12-23-pnr-subcarrier). In the release run of 654c6cd the region repair

@@ -97,3 +97,23 @@ two trees, not over several runs of one tree. The `make growth-detail` table
 is not committed, because its extra boundaries change the counts of the two
 units it details. The RTL of the register bridge and time base that is being
 pipelined at the time of writing was not included.
+
+## Release 1.1 RTL
+
+`make growth` on b4d94bd, whose RTL is that of 654c6cd and of the release
+commit 726cedc, both syntheses at once on two cores beside the release run
+of 726cedc:
+
+```
+growth: release: synthesis ended with status 0 after 395 s
+growth: now: synthesis ended with status 0 after 436 s
+growth: release 1c95cd4: LUT4 36,469, LUT sites 60,385, CCU2C 10,530, FF 45,276, EBR 126, MULT 90
+growth: now b4d94bd: LUT4 39,920, LUT sites 65,164, CCU2C 11,050, FF 47,656, EBR 134, MULT 90
+growth: 27 units, 1 new, 4 over a tenth: g_station[*].u_fm, g_station[*].u_regs, u_reg_fabric, u_scheduler
+```
+
+Against the table of 5b705ae only the network unit moved beyond the noise,
+from 5,233 to 5,271 LUT sites (+4.8 % against release 1.0) and from 3,515
+to 3,538 FF, with the framer's registered lengths and FCS residue of
+0d56d56. The scheduler, FM unit, station registers and register fabric have
+the figures of 5b705ae, and the same four units stay over a tenth.
