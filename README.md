@@ -156,14 +156,15 @@ stall (runs/2026-12-23-top-supervision.md). The scheduler unit and
 specification benches, the model tests and every top-level CI case pass on it.
 It is in the CI runs and the release run of 654c6cd (Release 1.1 above).
 
-### Release 1.1 on the head
+### Work in release 1.1
 
-The head carries the auxiliary subcarrier of release 1.1 (specification,
-auxiliary subcarrier) and reads BUILD_INFO 0x01017402 (version 1.1, register
-map revision 2). Its specification was
-reviewed before the RTL (review rows A1 to A15) and the port protocol with
-the subcarrier stream was model-checked (`make model`, runs/2026-12-23-murphi-subcarrier.md).
-What has run, on the RTL of the head unless named:
+Release 1.1 carries the auxiliary subcarrier (specification, auxiliary
+subcarrier) and the DAC serial bus and PHY management block, and reads
+BUILD_INFO 0x01017402 (version 1.1, register map revision 2). Its
+specification was reviewed before the RTL (review rows A1 to A15) and the
+port protocol with the subcarrier stream was model-checked (`make model`,
+runs/2026-12-23-murphi-subcarrier.md). What ran on the way, on the release
+1.1 RTL unless named:
 
 | Part | Result | Run record |
 | --- | --- | --- |
@@ -177,8 +178,8 @@ What has run, on the RTL of the head unless named:
 | Transmit limits and rows C10 to C12 | cases fail on the old behaviour and pass | runs/2026-12-23-tx-limits.md |
 | Planted bugs | rows 24 to 28 drawn in the subcarrier RTL and caught, row 24 since the scheduler case `aux_reset_bb` (rows 24 to 27 planted again on c4fc15f, and `make mutants` in the CI of 9e798cc) | tests/cases/mutants/table.csv, runs/2026-12-23-row24-case.md |
 | Place and route of the subcarrier RTL | c427f67: all four seeds meet every clock, setup and hold (seed 4 `clk_bb` 73.55, `clk_sys` 108.61 MHz; seeds 1, 2, 3 `clk_sys` 111.77, 112.69, 108.57 MHz), crossings 1,291 of 1,291, floorplan 15 of 15 and I/O registers on every seed, 134 DP16KD and 90 MULT18X18D | runs/2026-12-23-pnr-subcarrier.md, runs/2026-12-23-pnr-subcarrier.png |
-| Pipelining | bridge session compares and time base start decision split over two cycles with no visible cycle changed, `test-top` 13 of 13 with unchanged expectations (5b705ae); network framer and receive MAC: lengths, FCS residue and last-word flag registered, each equal to the old logic, `ooc-net` 138.12 to 140.59 MHz on `clk_sys` against 133 (0d56d56) | runs/2026-12-23-pipelining.md, runs/2026-12-23-net-ooc-paths.md |
-| Unit growth | table of every unit at release 1.0 and on 5b705ae from `make growth`, four units over a tenth (known issues) | runs/2026-12-23-growth.md |
+| Pipelining | bridge session compares and time base start decision split over two cycles with no visible cycle changed, `test-top` 13 of 13 with unchanged expectations (5b705ae); network framer and receive MAC: lengths, FCS residue and last-word flag registered, each equal to the old logic, `ooc-net` 138.12 to 140.59 MHz on `clk_sys` against 133 (0d56d56); the `clk_sys` paths of 654c6cd within 10 % of the clock (router output word, register bus) tried on 9d854c7 and taken out, because the next paths of the same family took their place, seed 2 failed `clk_sys` and the Ethernet unit missed its out-of-context aim | runs/2026-12-23-pipelining.md, runs/2026-12-23-net-ooc-paths.md, runs/2026-12-24-sys-paths.md |
+| Unit growth | table of every unit at release 1.0 and on the release 1.1 RTL (b4d94bd) from `make growth` in the specification's sizes section, four units over a tenth (known issues) | runs/2026-12-23-growth.md |
 | Release flow | seeds bounded by 12,000 s of processor time with a 24,000 s wall-clock backstop, every other release stage at nice and autogroup nice 10, load sampled by `.ci/release`; the limit's failure path in the flow self-test | runs/2026-12-23-release-under-load.md |
 | Hand-off documents | interface document with type 6, the subcarrier registers and counters, the serial frames and the outcomes where requests meet; bring-up chapter with the subcarrier and the first DAC and PHY accesses | runs/2026-12-23-handoff-docs.md |
 
@@ -186,7 +187,8 @@ What has run, on the RTL of the head unless named:
 
 | Item | Figure | Commit | Run record |
 | --- | --- | --- | --- |
-| Place and route, release RTL | In the release runs of 9b14ccb and 1c95cd4 (same RTL, the same results) all four seeds route within the flow's limit of that time, 7,200 s (in the run of 1c95cd4 seed 4 by 154 s, and only after the other stages had been stopped for 317 s) and meet every clock, setup and hold. Committed seed 4: `clk_bb` 69.44 MHz (61.44, 13.0 % margin), `clk_sys` 105.13 MHz (100, 5.1 %), `sclk_l` 178.19 and `sclk_r` 193.01 MHz (122.88), `clk_tx` 181.23, `rxc` 162.79 and 188.25 MHz (125). Seed 1: `clk_bb` 67.13, `clk_sys` 114.59 MHz; seed 2: 78.56, 115.11 MHz; seed 3: 70.43, 108.87 MHz. On every seed: crossing check 1,259 of 1,259 endpoints, floorplan check 15 of 15 regions, every one of the 109 data pins on its I/O register. 63,954 of 83,640 logic cells, 126 DP16KD, 90 MULT18X18D; the bitstream packs from seed 4 | 9b14ccb, 1c95cd4 | runs/2026-12-23-release.md, runs/2026-12-22-release-head.md, runs/2026-12-22-release-head.png |
+| Place and route, release 1.1 | In the release run of 726cedc (RTL of 654c6cd), with the same figures as in that of 654c6cd, all four seeds route within the flow's limit (3,153 to 4,472 s of processor against 12,000) and meet every clock, setup and hold. Committed seed 4: `clk_bb` 70.71 MHz (61.44, 15.1 % margin), `clk_sys` 108.55 MHz (100, 8.6 %), `sclk_l` 154.80 and `sclk_r` 171.59 MHz (122.88), `clk_tx` 169.18, `rxc` 169.78 and 141.50 MHz (125). Seed 1: `clk_bb` 76.45, `clk_sys` 113.38 MHz; seed 2: 71.48, 111.58 MHz; seed 3: 76.61, 111.94 MHz. On every seed: crossing check 1,291 of 1,291 endpoints, floorplan check 15 of 15 regions with no repair move, every one of the 109 data pins on its I/O register. 63,575 LUT4, 134 of 208 DP16KD, 90 of 156 MULT18X18D; the bitstream packs from seed 4. The LPF and the pin plan are those of 1c95cd4 | 726cedc, 654c6cd | runs/2026-12-24-release-1.1.md, runs/2026-12-23-release-1.1.md, runs/2026-12-23-release-1.1.png |
+| Place and route, release 1.0 | In the release runs of 9b14ccb and 1c95cd4 (same RTL, the same results) all four seeds route within the flow's limit of that time, 7,200 s (in the run of 1c95cd4 seed 4 by 154 s, and only after the other stages had been stopped for 317 s) and meet every clock, setup and hold. Committed seed 4: `clk_bb` 69.44 MHz (61.44, 13.0 % margin), `clk_sys` 105.13 MHz (100, 5.1 %), `sclk_l` 178.19 and `sclk_r` 193.01 MHz (122.88), `clk_tx` 181.23, `rxc` 162.79 and 188.25 MHz (125). Seed 1: `clk_bb` 67.13, `clk_sys` 114.59 MHz; seed 2: 78.56, 115.11 MHz; seed 3: 70.43, 108.87 MHz. On every seed: crossing check 1,259 of 1,259 endpoints, floorplan check 15 of 15 regions, every one of the 109 data pins on its I/O register. 63,954 of 83,640 logic cells, 126 DP16KD, 90 MULT18X18D; the bitstream packs from seed 4 | 9b14ccb, 1c95cd4 | runs/2026-12-23-release.md, runs/2026-12-22-release-head.md, runs/2026-12-22-release-head.png |
 | Place and route, earlier RTL | Earlier closures: afa36ee (all four seeds met every clock, floorplan check failed on seed 3) and 2b1b339 (seeds 1 and 2 met, 3 and 4 stalled) | afa36ee, 2b1b339 | runs/2026-12-22-pnr-closure.md, runs/2026-12-21-pnr-final.md |
 | Top-level testbench against the model | Every DAC word of all four stations equal to the model in every CI case, with the delay path in (`DLY_DELAY` 40, SRAM model behind its board delays), the control unit and the configuration mirror; delay 8 periods on every DAC, spread 0.000 periods; the unwritten start mutes exactly as the model says (160 periods); `oscillator-stop` misses 204 writes, all inside the outage; `reset-tx` passes. On 68015fe every case of the CI list of that time passes, `drift-ci` among them, and so does `reset-bb`, with the pulls, tracker output, FM input and `DLY_STATUS` [2] of every station equal to the model | 0c2c74c, 93b3ddf, d8fa189, 68015fe | runs/2026-12-21-top-drift.md, runs/2026-12-21-model-delay.md, runs/2026-12-21-ctl-smoke.md, runs/2026-12-21-top-restart-fix.md |
 | Stall, loss and audio stall at the top level | Head after 7074ae1: every station moves to the backup 10.150 to 10.704 ms after its last main packet (requirement 20 ms) with every pull answered by its sample, enters the lost state 10.431 to 10.728 ms after its last packet with its carrier on the air, its audio zero and its sideband energy zero after a fall of 1.65 to 2.00 ms, and returns; the audio of a station silent for 14.9 or 50.1 ms while its carriers flow returns. Every DAC word equal to the model; the old scheduler fails `audio-stall`, `audio-return` and the unit case `audio_stall_return`, and planted record faults fail every new check | de5a8d1 and later | runs/2026-12-23-top-supervision.md, runs/2026-12-23-audio-stall.md |
@@ -218,7 +220,8 @@ What has run, on the RTL of the head unless named:
 | Image netlist in lockstep with its RTL | `make netlist-shipped` builds the place-and-route netlist (61,440,000 ticks a second) beside its RTL and compares all 118 output bits after every edge of the eight output clocks. In the release runs of 9b14ccb and 1c95cd4 (same RTL, the same results): 3,706,608 compares to the end of the case with no difference, 11 of 11 requests answered, 38 checks. A quiet count planted in the netlist alone is caught. It failed on a power-up difference until the CLKDIVF model drew its start edge once per reset release | 9b14ccb, 1c95cd4 | runs/2026-12-23-release.md, runs/2026-12-22-release-head.md, runs/2026-12-22-netlist-shipped.md |
 | Four-state run after reset (Icarus) | No x or z on any output, planted x reported | see record | runs/2026-12-21-tb-fourstate.md |
 | Murphi models | Ten configurations pass (the configuration mirror, the delay-path tags and the release 1.1 subcarrier stream among them) and twelve planted rules fail; largest 11,301,953 states in 131 s on four threads | 1f06837, 4c43131, 6a0ae9b, 1004abe | runs/2026-12-21-murphi-models.md, runs/2026-12-21-cfg-model.md, runs/2026-12-21-murphi-delay-tags.md, runs/2026-12-23-murphi-subcarrier.md |
-| Out-of-context timing of every unit | Release runs of 9b14ccb and 1c95cd4 (the same 40 reports), every seed meets its aim (a third above the clock): Ethernet `clk_sys` 133.98 to 139.08 MHz (133), receive clocks 198.26 MHz or more (167); control unit `clk_sys` 155.04 to 162.13, `clk_bb` 157.93 to 173.49 MHz; SRAM controller and arbiter 178.48 to 191.68 MHz (133); delay-path station 95.60 to 98.55 MHz (82); FM 109.34 to 114.61; combiner 120.92 to 128.11; rate tracker 102.27 to 102.74; upconverter `clk_bb` 156.49 to 166.47, `sclk` 372.30 to 402.74 MHz; sideband generator 110.34 to 113.29; scheduler 93.35 to 101.19; bridge 176.87 to 180.90; configuration mirror 140.94 to 148.59 MHz | 9b14ccb, 1c95cd4 | runs/2026-12-23-release.md, runs/2026-12-22-release-head.md |
+| Out-of-context timing of every unit, release 1.1 | Release run of 726cedc, every seed meets its aim (a third above the clock): Ethernet `clk_sys` 138.12 to 140.59 MHz (133), receive clocks 168.86 MHz or more (167); control unit `clk_sys` 155.26 to 172.44, `clk_bb` 157.68 to 175.87 MHz; SRAM controller and arbiter 178.48 to 191.68 MHz (133); delay-path station 95.60 to 98.55 MHz (82); FM 107.57 to 116.04; combiner 120.92 to 128.11; rate tracker 102.27 to 102.74; upconverter `clk_bb` 156.49 to 166.47, `sclk` 372.30 to 402.74 MHz; sideband generator 110.34 to 113.29; scheduler 93.50 to 96.54; bridge 158.86 to 178.44; configuration mirror 140.94 to 148.59; serial block 207.94 to 214.82 MHz (133) | 726cedc | runs/2026-12-24-release-1.1.md |
+| Out-of-context timing of every unit, release 1.0 | Release runs of 9b14ccb and 1c95cd4 (the same 40 reports), every seed meets its aim (a third above the clock): Ethernet `clk_sys` 133.98 to 139.08 MHz (133), receive clocks 198.26 MHz or more (167); control unit `clk_sys` 155.04 to 162.13, `clk_bb` 157.93 to 173.49 MHz; SRAM controller and arbiter 178.48 to 191.68 MHz (133); delay-path station 95.60 to 98.55 MHz (82); FM 109.34 to 114.61; combiner 120.92 to 128.11; rate tracker 102.27 to 102.74; upconverter `clk_bb` 156.49 to 166.47, `sclk` 372.30 to 402.74 MHz; sideband generator 110.34 to 113.29; scheduler 93.35 to 101.19; bridge 176.87 to 180.90; configuration mirror 140.94 to 148.59 MHz | 9b14ccb, 1c95cd4 | runs/2026-12-23-release.md, runs/2026-12-22-release-head.md |
 | Targets fixed from the model | Crest, MER, upconverter image and spurs, resampler rejection, FM deviation and injection, rate tracker; each met by the model | per record | doc/spec/targets.rst, runs/2026-12-21-crest-targets.md |
 | Independent specification benches | Upconverter, sideband generator, FM, combiner, shared blocks, Ethernet, time base, scheduler and bridge: all pass | per record | runs/2026-12-21-ver-spec-benches.md, runs/2026-12-21-ver2-spec-benches.md |
 | Planted bugs | 23 rows. Rows 17 to 22 were drawn in the delay line, arbiter, SRAM controller, capture buffer, monitors and mirror, and `make mutants` caught every active row but row 21, which is shown equivalent; row 23 was drawn in its place and the monitor bench now reads the bits it changes; row 16 is caught by the top-level drift case in the release (on 7daddc7, RTL of 9b14ccb, the delay off by 441,647 ticks, and in the release run of 1c95cd4) and by the drift case of the delay-path testbench in CI | e2ed2d4, 4ec9761, f7f58ff, 7daddc7, 1c95cd4 | runs/2026-12-21-flow-mutants.md, runs/2026-12-22-release-head.md, runs/2026-12-23-release.md |
@@ -233,10 +236,10 @@ What has run, on the RTL of the head unless named:
 
 | Item | State and reason |
 | --- | --- |
-| Place-and-route seed limits | In the release run of 1c95cd4 the flow's limit on a seed was 7,200 s of wall time, and the committed seed 4 ended 154 s inside it only after the other busy stages of the run had been stopped by hand for 317 s. The head bounds each seed by 12,000 s of processor time (half again the 8,078 s that the figures of that run allow for seed 4) and 24,000 s of wall time, runs each seed in a session of its own and every other release stage at nice and autogroup nice 10, and `.ci/release` samples the load. No full release has run with them, no seed's processor time has been measured, and the limit should be derived again from the `usage` of the next release (runs/2026-12-23-release-under-load.md) |
-| DAC serial bus and PHY management | The top-level case `serial-registers` sends three DAC and three management frames through host register packets; the other CI cases find the device models idle. The independent bench (`make test-spec2-serial`) found that `MDIO_<p>_STATUS` bit 2 read 1 from the turnaround sample (frame cycle 1,899) while busy was still set, where the interface document sets it with done at cycle 2,600; the master now keeps the sample in a flop of its own and copies it with done, and both serial benches pass without expected failures (runs/2026-12-23-serial-spec-bench.md). The block was placed and routed in the image on c427f67 (crossing check 1,291 of 1,291 on every seed, runs/2026-12-23-pnr-subcarrier.md), but the routed delays of its pins were not read, so the budget assumes 5 ns of skew and route; line coverage was not measured again with its lines. The DAC frame and every DAC figure are assumed until a DAC is chosen, and no board was tried (runs/2026-12-23-serial-masters.md) |
-| Place-and-route margins | Release 1.0 had 5.1 % on `clk_sys` (bridge `same_session` compare) and 13.0 % on `clk_bb` (time base start decision). Both paths were pipelined on 5b705ae without a change of any visible cycle (runs/2026-12-23-pipelining.md). In the place and route of c427f67, before that change, neither path limited any seed, `clk_bb` kept 17 % or more, and `clk_sys` came within 10 % on seed 4 (108.61 MHz, register fabric `target_addr` to the delay registers' `test_data`) and seed 3 (108.57 MHz, the stream flush reset through the router and the bridge's `request_ready` into `out_word`). These two paths were not pipelined: a registered copy of the fabric's address per target is safe only if no target pre-decodes the address before its request, which was not checked for all eight targets (runs/2026-12-23-pnr-subcarrier.md) |
-| Ethernet `clk_sys` out of context | It meets its 133 MHz aim in the release runs of 9b14ccb and 1c95cd4, but seed 3 only by 0.98 MHz (133.98 MHz in both); the same target gave 138.99 to 142.19 MHz on 3dc7f58, whose only later RTL change is in the `clk_tx` domain, and the difference was not traced (runs/2026-12-22-release-head.md). With the type-6 router (c427f67) `net_core` reaches 131.18 MHz on seed 1 against its 133 MHz aim on a path from the transmit FIFO's read pointer synchronizer into the framer's `frame_bytes`, which the subcarrier does not touch; seeds 2 and 3 pass (runs/2026-12-23-sched-subcarrier-ooc.md) |
+| Place-and-route seed limits | Each seed is bounded by 12,000 s of processor time with a 24,000 s wall-clock backstop and runs in a session of its own, and every other release stage runs at nice and autogroup nice 10 (runs/2026-12-23-release-under-load.md). In the release run of 654c6cd the seeds used 2,178 to 3,073 s of processor at a one-minute load of up to 122, and in that of 726cedc 3,153 to 4,472 s at a load of up to 165 (with a second release run beside it), each as much processor time as wall time. The processor time of one seed grows with the load of the machine (4,472 against 3,073 s for the same seed 4 and netlist), probably because the cores are shared with their hyperthreads, so the limit, 2.7 times the largest figure, was kept and not derived again (runs/2026-12-24-release-1.1.md) |
+| DAC serial bus and PHY management | The top-level case `serial-registers` sends three DAC and three management frames through host register packets; the other CI cases find the device models idle. The independent bench (`make test-spec2-serial`) found that `MDIO_<p>_STATUS` bit 2 read 1 from the turnaround sample (frame cycle 1,899) while busy was still set, where the interface document sets it with done at cycle 2,600; the master now keeps the sample in a flop of its own and copies it with done, and both serial benches pass without expected failures (runs/2026-12-23-serial-spec-bench.md). The block was placed and routed in the image on c427f67 (crossing check 1,291 of 1,291 on every seed, runs/2026-12-23-pnr-subcarrier.md), but the routed delays of its pins were not read, so the budget assumes 5 ns of skew and route. Its 131 lines are all hit in the coverage run of 654c6cd (runs/2026-12-24-coverage-654c6cd.md). The DAC frame and every DAC figure are assumed until a DAC is chosen, and no board was tried (runs/2026-12-23-serial-masters.md) |
+| Place-and-route margins | Release 1.0 had 5.1 % on `clk_sys` (bridge `same_session` compare) and 13.0 % on `clk_bb` (time base start decision); both paths were pipelined on 5b705ae without a change of any visible cycle and no longer limit any seed (runs/2026-12-23-pipelining.md). In release 1.1 `clk_bb` keeps 15.1 % or more on every seed, and only `clk_sys` of the committed seed 4 comes within 10 % of its clock: 108.55 MHz (8.6 %) on the network unit's stream FIFO flag `w_alive` through the router's send decision to `out_word`. The aim of pipelining every such path is not met. One attempt was made: the router's output word loaded on the consumer's ready alone and the register fabric's bus registered once for each target (9d854c7). It moved seed 4 to 108.11 and seed 1 to 108.41 MHz on the next paths of the same family, from the transmit and stream FIFOs' `w_alive` into the framer's and router's send decisions, failed `clk_sys` on seed 2 (98.56 MHz), left seed 3 unrouted after 4,177 s and failed the Ethernet unit's out-of-context aim, so it was taken out (b4d94bd, runs/2026-12-24-sys-paths.md). The next fix to try registers the FIFOs' ready terms beside their consumers |
+| Ethernet `clk_sys` out of context | In the release runs of 654c6cd and 726cedc (release 1.1 RTL) `net_core` meets its 133 MHz aim on every seed with 138.12 to 140.59 MHz. In the release runs of 9b14ccb and 1c95cd4 (release 1.0) seed 3 met it only by 0.98 MHz (133.98 MHz in both), and on c427f67 seed 1 missed it at 131.18 MHz on a path from the transmit FIFO's read pointer synchronizer into the framer's `frame_bytes`, which the framer's registered lengths removed (afc706e to 0d56d56). The RTL of 9d854c7 missed it again at 130.92 MHz on seed 1 (runs/2026-12-22-release-head.md, runs/2026-12-23-net-ooc-paths.md, runs/2026-12-24-sys-paths.md) |
 | Transmit path limits | Since 4fe6f2f a transmit FIFO entry below 14 bytes is dropped whole and counted in `TX_SHORT`, and a waiting reply taken at one of the first three `clk_tx` edges after `rst_sys` is asserted leaves whole (four edges in hardware when the assertion meets the synchronizer's setup window), as the network specification and the interface document state. No producer writes a short entry, so `TX_SHORT` above 0 reaches the bus only in the register unit bench. The change costs 195 LUT sites and 160 flip-flops in synthesis and lowers the out-of-context `clk_tx` of seed 1 from 195.31 to 187.30 MHz (aim 167); place and route of the image was not run on it (runs/2026-12-23-tx-limits.md) |
 | Image netlist against its RTL, limits | `make netlist-shipped` passes since the CLKDIVF model draws once per reset release (b2ec8bd, and in the release run of 9b14ccb). No station is on air within its 3.9 ms, so the datapath is compared idle only, the DAC lanes and SRAM data pins never toggle, and both copies share the PLL, DDR, divider and SRAM models, so a fault in those models cannot show (runs/2026-12-22-netlist-shipped.md). |
 | Netlist smoke case, listed misses | On the netlists of 5c2fb4e, 9b14ccb and 1c95cd4 (release runs) the smoke case passes with 17 listed misses: the pulls, tracker output and FM input of each station, the two unwritten-period checks, the delay-line verdicts and lag, and the arrival window, because the netlist lacks the probes that those checks read. No reset case runs on the netlist (runs/2026-12-22-release-head.md, runs/2026-12-22-release.md) |
@@ -256,6 +259,6 @@ What has run, on the RTL of the head unless named:
 | Upconverter spurs at small-denominator words | Words within the excluded set of the upconverter section reach -94.3 dBc (fs/5). |
 | Subcarrier cases, limits | The return time of `aux-oscillator-reference` is the first quiet moment on the wire, so it moves with the host traffic, and its audio check takes the first packet after the outage from the wire (runs/2026-12-23-aux-oscillator-audio.md). The scheduler case `aux_reset_bb` catches planted row 24 only because its reset lasts 296 cycles, which makes the 4-bit slot epochs repeat (8 mod 16 stopped cycles); another length passes with the fault, and no top-level case repeats the subcarrier slot epochs (runs/2026-12-23-row24-case.md). Read from the RTL and documented without a case: a packet whose header a new descriptor cuts takes that descriptor as a header word, so the next packet is lost and counted nowhere (the model does the same), and a stop of the time base that steps the slot epochs by a multiple of 16 makes slots from before the stop look current (runs/2026-12-23-handoff-docs.md) |
 | Time base out of context | With its 20 start copies the time base reaches 81.80, 87.77 and 83.45 MHz on seeds 1 to 3 against 82 (80.41 on seed 2 before the pipelining), on its `edge_zero` path, which the pipelining did not touch; the time base has no out-of-context stage in the release (runs/2026-12-23-pipelining.md) |
-| Unit growth of release 1.1 | The requirement that the subcarrier grow existing units by less than a tenth is not met. `make growth` synthesizes release 1.0 and the RTL of 5b705ae with every unit kept whole: the scheduler grows from 4,546 to 6,048 LUT sites (+33.0 %) and from 28 to 36 EBR, mostly the subcarrier buffer and reader `sched_aux` (1,185 LUT sites); each FM unit by 18.5 % (the composite path with the subcarrier capture, 32-bit index and seed, clamps at use and multiplexers, and the mix on the rotator); the station registers by 44.1 % (`AUX_LEVEL`, `AUX_FREQ` and their clamps, 124 LUT against an estimate of 60); the register fabric by 26.4 % (the serial target). The network unit grows 4.1 %, the rest is unchanged. No reduction was tried, for example a reader time-shared over the four stations. Out of context the FM unit grows from 2,993 to 3,499 packed cells, and `make synth-fm-check` passes only because it lists this miss by name (specification, sizes and margins; runs/2026-12-23-growth.md, runs/2026-12-23-fm-aux-rtl.md, runs/2026-12-23-sched-subcarrier-ooc.md) |
+| Unit growth of release 1.1 | The requirement that the subcarrier grow existing units by less than a tenth is not met. `make growth` synthesizes release 1.0 and the release 1.1 RTL (on b4d94bd, the RTL of 654c6cd) with every unit kept whole: the scheduler grows from 4,546 to 6,048 LUT sites (+33.0 %) and from 28 to 36 EBR, mostly the subcarrier buffer and reader `sched_aux` (1,185 LUT sites); each FM unit by 18.5 % (the composite path with the subcarrier capture, 32-bit index and seed, clamps at use and multiplexers, and the mix on the rotator); the station registers by 44.1 % (`AUX_LEVEL`, `AUX_FREQ` and their clamps, 124 LUT against an estimate of 60); the register fabric by 26.4 % (the serial target). The network unit grows 4.8 %, the rest is unchanged. No reduction was tried, for example a reader time-shared over the four stations. Out of context the FM unit grows from 2,993 to 3,499 packed cells, and `make synth-fm-check` passes only because it lists this miss by name (specification, sizes and margins; runs/2026-12-23-growth.md, runs/2026-12-23-fm-aux-rtl.md, runs/2026-12-23-sched-subcarrier-ooc.md) |
 | Release 1.1 closure | The release run of 654c6cd had not ended when this README was written: its two 100 ppm drift cases and the instrumented `drift-plus` and `drift-minus` of coverage were still running, and its netlist smoke stage failed because the netlist testbench did not link the subcarrier measurement (fixed in 2875779, not rerun). So `make release` has not passed on the release 1.1 RTL, and whether the whole target passes on a busy machine is open; the seeds did get a whole processor each at a load of up to 122. The first attempt on 0d56d56 lost every simulation build to the timed shell in Verilator's sub-makes (fixed in 654c6cd). Coverage of the 1.1 RTL is not known (runs/2026-12-23-release-1.1.md) |
 | Crest MER at -14 dBc | The target fixed from the whole-sum model is 42 dB. An earlier sweep on a stand-in signal had given 43 dB, which the default threshold misses on the real signal by 0.2 to 0.4 dB. |
