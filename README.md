@@ -49,33 +49,48 @@ the run used that commit's RTL, possibly with a later testbench.
 
 ### Release 1.1
 
-The release 1.1 candidate is 654c6cd (BUILD_INFO 0x01017402). Its
-`make release` from a clean clone with an empty build folder started at
-22:36:29 UTC on 2026-12-23 with nothing done by hand to its scheduling, and
-had not ended when this README was written, so release 1.1 has no passing
-release run. Its record (runs/2026-12-23-release-1.1.md) gives every stage's
-state at 00:46 UTC and the load beside it (one-minute load 1 to 122, mean 58,
-on 15 processors, with two clean-clone CIs running beside it).
+The release commit is 726cedc (BUILD_INFO 0x01017402, version 1.1). Its RTL
+is that of 654c6cd. `make release` ran on it as one target from a clean
+clone with an empty build folder (`.ci/release FOLDER 12`), from 03:04:14 to
+07:12:15 UTC on 2026-12-24, 14,881 s, and passed every stage with status 0,
+with nothing done by hand to its scheduling (runs/2026-12-24-release-1.1.md).
+For its first 108 minutes a second release run and a CI ran beside it, and
+later a clean-clone CI; the one-minute load was 0 to 163, mean 63, on 15
+processors.
 
-Met in that run: all four seeds meet every clock, setup and hold, each with a
-whole processor (2,178 to 3,063 s), and the committed seed 4 reaches `clk_bb`
-70.71 MHz (15.1 % margin) and `clk_sys` 108.55 MHz (8.6 %). On every seed the
-crossing check passes 1,291 of 1,291 endpoints, the floorplan check 15 of 15
-with the regions of release 1.0, and all 109 data pins use their I/O
-register; the bitstream packs from seed 4, and the interface figures come
-from it. Every out-of-context unit, the full-length delay run, the long
-benches, the measurements, the four-state run, the Ethernet netlist, the
-image netlist in lockstep with its RTL (3,706,608 compares) and the planted
-release bug pass. 14 of the 16 release cases pass, the ten of release 1.0
-with unchanged expectations among them. The LPF and pin plan are those of
-release 1.0.
+Met in that run, all on the release RTL: all four seeds meet every clock,
+setup and hold within the flow's limit (3,153 to 4,472 s of processor
+against 12,000), and the committed seed 4 reaches `clk_bb` 70.71 MHz (61.44,
+15.1 % margin) and `clk_sys` 108.55 MHz (100, 8.6 %), the same figures as
+in the release run of 654c6cd. On every seed the crossing check passes 1,291
+of 1,291 endpoints, the floorplan check 15 of 15 regions with no repair move
+(the scheduler's region holds its 36 EBR without growing), and all 109 data
+pins use their I/O register. The bitstream packs from seed 4, and the
+interface figures come from it. The LPF's clock and pin sections and the pin
+plan are those of release 1.0 (no difference against 1c95cd4). Every
+out-of-context unit, the full-length delay run, the long benches, the crest,
+combiner and spur measurements, the four-state run, the Ethernet unit's
+netlist, the image netlist in lockstep with its RTL (3,706,608 compares),
+the smoke case on the release netlist with exactly its 17 listed misses and
+the planted release bug (row 16) pass. All 16 release cases pass, the eleven
+of release 1.0 with unchanged expectations among them, and coverage is
+92.9 % of the lines without the ROM tables, every uncovered block of
+control logic listed with its reason (runs/2026-12-24-coverage-654c6cd.md).
 
-Open for release 1.1: the netlist smoke stage failed to link in that run
-(fixed in 2875779, not rerun); the two 100 ppm drift cases and coverage were
-still running; the `clk_sys` path of seed 4 (the network unit's stream flush
-through the router) is within 10 % of its clock and not pipelined; and four
-units grow by more than the tenth that the requirements allow (known
-issues).
+Open for release 1.1: the `clk_sys` path of the committed seed 4 (the
+network unit's stream FIFO flag through the router's send decision) is
+within 10 % of its clock and not pipelined, after one attempt that made the
+seeds worse and was taken out (runs/2026-12-24-sys-paths.md); and four units
+grow by more than the tenth that the requirements allow (scheduler, FM
+unit, station registers, register fabric). Both are in the known issues.
+
+CI passed on fa1d1bc from a clean clone with an empty home in 1,471 s
+(24.7 min with its package step) beside the release run. The commits after
+726cedc change no RTL: they bound the transmit MAC bench by processor time,
+bring the growth table, the floorplan table, the interface figures and
+arithmetic and the verification chapter to the release RTL, and add this
+README and runs/. A change of the RTL after 726cedc (9d854c7) was taken
+out again in b4d94bd.
 
 ### Release 1.0
 
@@ -92,11 +107,11 @@ stopped for 317 s while seed 4 finished routing. The committed seed 4 ended
 7,046 s after it started, 154 s inside the flow's wall-clock limit of
 7,200 s; without the stop it would probably have run past it. The limit
 counts wall time, and the release's own long stages slow the router, so a
-run left alone could have failed on it. The head bounds each seed by
+run left alone could have failed on it. Since then the flow bounds each seed by
 12,000 s of processor time with a 24,000 s wall-clock backstop, runs every
 other release stage at a lower share than the seeds and records the load of
-the machine, which no full run has used yet (known issues,
-runs/2026-12-23-release-under-load.md).
+the machine, which the release runs of 654c6cd and 726cedc used (Release 1.1
+above, runs/2026-12-23-release-under-load.md).
 
 Place and route meets the release bar: all four seeds route within the
 limit and meet every clock, setup and hold, and the committed seed 4 reaches
@@ -136,25 +151,24 @@ path on 5111d55 (1,186 s) and on 1775188 (937 s), both beside the netlist
 smoke case of the release run, and on 5eb49d8 (1,066 s), which gives
 `.ci/run` one apt function for both of its apt steps; the commits after
 5eb49d8 change only this README. The DAC serial bus and PHY management block
-that follows adds RTL, which the release run of 654c6cd includes (Release 1.1
-above).
+that follows adds RTL, which release 1.1 includes (Release 1.1 above).
 
 Later commits change the RTL of the Ethernet unit: the transmit framing drops
 a FIFO entry shorter than the Ethernet header and counts it in the new port
 register `TX_SHORT`. They also add cases for review rows B19, C10, C11 and
 C12 (runs/2026-12-23-tx-limits.md). That RTL has been through synthesis, the
 Ethernet unit's out-of-context run, its unit benches, the CI list of the
-top-level testbench and the four-state run, and since then the release run of
-654c6cd (Release 1.1 above).
+top-level testbench and the four-state run, and since then the release runs
+of 654c6cd and 726cedc (Release 1.1 above).
 
-The head changes the scheduler after the release. A station whose audio alone
+Release 1.1 also changes the scheduler. A station whose audio alone
 has been silent for the stall time drops its audio anchor and stops its
 readers, so its audio returns after an outage of more than 40 ms while its
 carriers flow (review row A2, runs/2026-12-23-audio-stall.md), and the
 top-level testbench reaches the backup switch, the lost state and the audio
 stall (runs/2026-12-23-top-supervision.md). The scheduler unit and
 specification benches, the model tests and every top-level CI case pass on it.
-It is in the CI runs and the release run of 654c6cd (Release 1.1 above).
+It is in the CI runs and the release runs of 654c6cd and 726cedc (Release 1.1 above).
 
 ### Work in release 1.1
 
@@ -194,7 +208,7 @@ runs/2026-12-23-murphi-subcarrier.md). What ran on the way, on the release
 | Stall, loss and audio stall at the top level | Head after 7074ae1: every station moves to the backup 10.150 to 10.704 ms after its last main packet (requirement 20 ms) with every pull answered by its sample, enters the lost state 10.431 to 10.728 ms after its last packet with its carrier on the air, its audio zero and its sideband energy zero after a fall of 1.65 to 2.00 ms, and returns; the audio of a station silent for 14.9 or 50.1 ms while its carriers flow returns. Every DAC word equal to the model; the old scheduler fails `audio-stall`, `audio-return` and the unit case `audio_stall_return`, and planted record faults fail every new check | de5a8d1 and later | runs/2026-12-23-top-supervision.md, runs/2026-12-23-audio-stall.md |
 | Stream arrival in the model | The model's scheduler takes every stream word at the tick at which the RTL scheduler took it. `arrival-gap` passes with all 1,638 pulls of station 2 equal to the model, and fails them on the old rule of 128 ticks after the frame, as `drift-release-minus` did. In the CI cases that ran on the final rounding or on an even parity, every packet matched the wire, every descriptor not queued came 20 to 46 ticks after its frame (window 16 to 265), every word was taken by the model in the RTL's tick, and each window check failed on its records moved past either bound. A case that restarts the datapath offers the model's scheduler only the packets that the RTL took from the model's start, because the time base is not running before it and the RTL skips them. `restart-reference` takes all 23,608 words at the RTL's ticks where ee1cc28 differed in 372, with 332 earlier packets left out, and the three forked cases of `exciter-restarts` and `oscillator-reference` pass as well | 3982c19, e13f9cd | runs/2026-12-22-model-arrival.md, runs/2026-12-22-arrival-restart.md |
 | Delay held under studio drift, top level | `drift-plus` and `drift-minus` at +-250 ppm (the tracker's limit) over 20,000 samples, 5 samples of slip untracked: delay within -530 to +543 ticks of its nominal, one sample being 1,280; the frozen tracker of planted row 16 is caught (delay off by 441,647 ticks). Every drift case fails when it is shorter than four samples of slip. These cases run in the release only, because each takes 45 to 80 min here | 2d82676, 13434c9, 4e67ec6 | runs/2026-12-21-top-drift.md |
-| Delay held at +-100 ppm over 50,000 samples, top level | `drift-release-plus` and `drift-release-minus` (49 checks each) in the release runs of 9b14ccb and 1c95cd4: every DAC word of all four stations and every pull equal to the model, the delay within -270 to +304 and -304 to +258 ticks of 64,576 over 50,368 and 50,240 periods (5.04 and 5.02 samples of slip untracked); `drift-plus` and `drift-minus` at +-250 ppm pass in the same run (-391 to +543 and -530 to +351 ticks) | 9b14ccb, 1c95cd4 | runs/2026-12-23-release.md, runs/2026-12-22-release-head.md, runs/2026-12-22-drift-window.md |
+| Delay held at +-100 ppm over 50,000 samples, top level | Release 1.1 (release run of 726cedc): both cases pass with every pull and DAC word of all four stations equal to the model, the delay within -270 to +304 and -304 to +258 ticks of 64,576 over 50,368 and 50,240 periods (5.04 and 5.02 samples of slip untracked), in 13,676 and 13,735 s; `drift-plus` and `drift-minus` pass in the same run (-391 to +543 and -530 to +351 ticks). Release 1.0: `drift-release-plus` and `drift-release-minus` (49 checks each) in the release runs of 9b14ccb and 1c95cd4: every DAC word of all four stations and every pull equal to the model, the delay within -270 to +304 and -304 to +258 ticks of 64,576 over 50,368 and 50,240 periods (5.04 and 5.02 samples of slip untracked); `drift-plus` and `drift-minus` at +-250 ppm pass in the same run (-391 to +543 and -530 to +351 ticks) | 726cedc, 9b14ccb, 1c95cd4 | runs/2026-12-24-release-1.1.md, runs/2026-12-23-release.md, runs/2026-12-22-release-head.md, runs/2026-12-22-drift-window.md |
 | Delay held under studio drift, delay-path testbench (CI) | CI covers the tracker's limit at the scope of the delay path with the drift cases of the delay-path testbench: the four trackers, delay lines (`DLY_DELAY` 40), SRAM controller and SRAM model, with the studio stream and jitter-buffer reader of the model answering the pulls, so the scheduler and the rest of the image are not in it. Over 17,600 periods at 250 ppm (4.37 samples of slip untracked), with +250 ppm on stations 0 and 2 and SRAM seed 1, then the signs swapped and seed 2, the delay measured from the tone phase stays within -0.301 to +0.294 and -0.292 to +0.300 samples, and every output matches the delay-path reference. The seed-1 case with planted row 16 fails the delay check (-2.000 to +2.001 samples), and a case shorter than four samples of slip fails | 40a4702 | runs/2026-12-22-test-harness-merge.md, runs/2026-12-21-ci-time.md |
 | Rate tracker drift limit | Every tracker target holds in the model to +-250 ppm, the limit that the specification states (0.463 sample at full gain, 0.0181 sample after 0.5 s); +-300 and +-500 ppm fail the 0.02-sample target | 3c145bc | runs/2026-12-21-rt-drift-limit.md |
 | Delay path, unit bench on a random-filled SRAM model | 8 of 8 cases: the 8 s, 50 ms `clk_sys` reset example of the specification, each side reset alone with an access in the first cycle after, stale responses, delay change and clamp, test port, 8 accesses per period and a longest arbiter wait of 12 cycles; `hole_then_longer` fails on the old hole rule; the planted wrong delay is caught | f744057 | runs/2026-12-21-dly-unit-bench.md, runs/2026-12-21-dly-hole-fix.md |
@@ -216,21 +230,21 @@ runs/2026-12-23-murphi-subcarrier.md). What ran on the way, on the release
 | Reply frame through a `clk_sys` reset (review row B19) | Case `reply_sys_reset` of `make test-net` asserts `rst_sys` alone at bytes 64, 760 and 1,400 of the largest register reply on the wire: the frame leaves whole and equal to the model, the reply waiting behind it is dropped and the next reply is whole, 12 checks. The copy built with the transmit FIFO's `read_busy` tied low, as before 9b14ccb, fails at all three points with stale words under a good FCS. Case `reply_sys_reset_late` asserts `rst_sys` in each of the last six `clk_tx` cycles before a waiting reply is taken: the reply leaves whole when the reset came in one of the last three and is dropped otherwise, as the documents state, with `TX_REPLY` and `DROP_REPLY` at 0 after the release (30 checks); a copy whose FIFO closes one edge later fails it | 9b14ccb, 50ee096, 4fe6f2f | doc/design_review.rst (row B19), runs/2026-12-23-tx-limits.md |
 | Time base re-arm without a new label | Restarts at the site second; `rearm_late` (PPS lost for 258 s) takes the keeper's count | see record | runs/2026-12-21-time-rearm.md |
 | 534 and 640 carriers at the top level | `carriers-hd` and `carriers-640` equal the model on every word of all four DACs; host traffic of one port at 640 carriers 40.96 Mb/s, 4.10 % of a gigabit port | fcb183d | runs/2026-12-21-top-640.md |
-| Netlist smoke test | In the release runs of 9b14ccb and 1c95cd4 the smoke case on the short-second netlist answers 8 of 8 requests and every sample of every station equals the model (786,433 DAC words each), 36 checks passing; the 17 checks that read RTL probes cannot run on the netlist and are listed misses (`make netlist-smoke` passes with exactly these). Every cell type of the netlist has a model with behaviour, and the DP16KD and MULT18X18D models equal the RTL in CI (`test-netlist-bram`, `test-netlist-mult`); the Ethernet unit's netlist passes the network bench (`netlist-net`, 604 checks, release runs of 9b14ccb and 1c95cd4) | 9b14ccb, 1c95cd4 | runs/2026-12-23-release.md, runs/2026-12-22-release-head.md, runs/2026-12-21-tb-netlist.md |
-| Image netlist in lockstep with its RTL | `make netlist-shipped` builds the place-and-route netlist (61,440,000 ticks a second) beside its RTL and compares all 118 output bits after every edge of the eight output clocks. In the release runs of 9b14ccb and 1c95cd4 (same RTL, the same results): 3,706,608 compares to the end of the case with no difference, 11 of 11 requests answered, 38 checks. A quiet count planted in the netlist alone is caught. It failed on a power-up difference until the CLKDIVF model drew its start edge once per reset release | 9b14ccb, 1c95cd4 | runs/2026-12-23-release.md, runs/2026-12-22-release-head.md, runs/2026-12-22-netlist-shipped.md |
+| Netlist smoke test | Release 1.1 (release run of 726cedc): the smoke case on the short-second netlist passes 37 checks with exactly the 17 listed misses failing (4,304 s). Release 1.0: In the release runs of 9b14ccb and 1c95cd4 the smoke case on the short-second netlist answers 8 of 8 requests and every sample of every station equals the model (786,433 DAC words each), 36 checks passing; the 17 checks that read RTL probes cannot run on the netlist and are listed misses (`make netlist-smoke` passes with exactly these). Every cell type of the netlist has a model with behaviour, and the DP16KD and MULT18X18D models equal the RTL in CI (`test-netlist-bram`, `test-netlist-mult`); the Ethernet unit's netlist passes the network bench (`netlist-net`, 604 checks, release runs of 9b14ccb and 1c95cd4) | 726cedc, 9b14ccb, 1c95cd4 | runs/2026-12-24-release-1.1.md, runs/2026-12-23-release.md, runs/2026-12-22-release-head.md, runs/2026-12-21-tb-netlist.md |
+| Image netlist in lockstep with its RTL | Release 1.1 (release run of 726cedc): 3,706,608 compares to the end of the case with no difference, a quiet count planted in the netlist caught. Release 1.0: `make netlist-shipped` builds the place-and-route netlist (61,440,000 ticks a second) beside its RTL and compares all 118 output bits after every edge of the eight output clocks. In the release runs of 9b14ccb and 1c95cd4 (same RTL, the same results): 3,706,608 compares to the end of the case with no difference, 11 of 11 requests answered, 38 checks. A quiet count planted in the netlist alone is caught. It failed on a power-up difference until the CLKDIVF model drew its start edge once per reset release | 726cedc, 9b14ccb, 1c95cd4 | runs/2026-12-24-release-1.1.md, runs/2026-12-23-release.md, runs/2026-12-22-release-head.md, runs/2026-12-22-netlist-shipped.md |
 | Four-state run after reset (Icarus) | No x or z on any output, planted x reported | see record | runs/2026-12-21-tb-fourstate.md |
 | Murphi models | Ten configurations pass (the configuration mirror, the delay-path tags and the release 1.1 subcarrier stream among them) and twelve planted rules fail; largest 11,301,953 states in 131 s on four threads | 1f06837, 4c43131, 6a0ae9b, 1004abe | runs/2026-12-21-murphi-models.md, runs/2026-12-21-cfg-model.md, runs/2026-12-21-murphi-delay-tags.md, runs/2026-12-23-murphi-subcarrier.md |
 | Out-of-context timing of every unit, release 1.1 | Release run of 726cedc, every seed meets its aim (a third above the clock): Ethernet `clk_sys` 138.12 to 140.59 MHz (133), receive clocks 168.86 MHz or more (167); control unit `clk_sys` 155.26 to 172.44, `clk_bb` 157.68 to 175.87 MHz; SRAM controller and arbiter 178.48 to 191.68 MHz (133); delay-path station 95.60 to 98.55 MHz (82); FM 107.57 to 116.04; combiner 120.92 to 128.11; rate tracker 102.27 to 102.74; upconverter `clk_bb` 156.49 to 166.47, `sclk` 372.30 to 402.74 MHz; sideband generator 110.34 to 113.29; scheduler 93.50 to 96.54; bridge 158.86 to 178.44; configuration mirror 140.94 to 148.59; serial block 207.94 to 214.82 MHz (133) | 726cedc | runs/2026-12-24-release-1.1.md |
 | Out-of-context timing of every unit, release 1.0 | Release runs of 9b14ccb and 1c95cd4 (the same 40 reports), every seed meets its aim (a third above the clock): Ethernet `clk_sys` 133.98 to 139.08 MHz (133), receive clocks 198.26 MHz or more (167); control unit `clk_sys` 155.04 to 162.13, `clk_bb` 157.93 to 173.49 MHz; SRAM controller and arbiter 178.48 to 191.68 MHz (133); delay-path station 95.60 to 98.55 MHz (82); FM 109.34 to 114.61; combiner 120.92 to 128.11; rate tracker 102.27 to 102.74; upconverter `clk_bb` 156.49 to 166.47, `sclk` 372.30 to 402.74 MHz; sideband generator 110.34 to 113.29; scheduler 93.35 to 101.19; bridge 176.87 to 180.90; configuration mirror 140.94 to 148.59 MHz | 9b14ccb, 1c95cd4 | runs/2026-12-23-release.md, runs/2026-12-22-release-head.md |
 | Targets fixed from the model | Crest, MER, upconverter image and spurs, resampler rejection, FM deviation and injection, rate tracker; each met by the model | per record | doc/spec/targets.rst, runs/2026-12-21-crest-targets.md |
 | Independent specification benches | Upconverter, sideband generator, FM, combiner, shared blocks, Ethernet, time base, scheduler and bridge: all pass | per record | runs/2026-12-21-ver-spec-benches.md, runs/2026-12-21-ver2-spec-benches.md |
-| Planted bugs | 23 rows. Rows 17 to 22 were drawn in the delay line, arbiter, SRAM controller, capture buffer, monitors and mirror, and `make mutants` caught every active row but row 21, which is shown equivalent; row 23 was drawn in its place and the monitor bench now reads the bits it changes; row 16 is caught by the top-level drift case in the release (on 7daddc7, RTL of 9b14ccb, the delay off by 441,647 ticks, and in the release run of 1c95cd4) and by the drift case of the delay-path testbench in CI | e2ed2d4, 4ec9761, f7f58ff, 7daddc7, 1c95cd4 | runs/2026-12-21-flow-mutants.md, runs/2026-12-22-release-head.md, runs/2026-12-23-release.md |
-| Region repair | The pre-route script returns any hard block that the placer's refinement left outside its region; it moved none of 215 on any seed of the release runs of 9b14ccb and 1c95cd4 and traded one EBR on seed 3 of 6a70c4e. The flow self-test (24 steps in CI) finds a RAM pushed out of its region, passes after the repair, and stops the run when the region has no EBR site | 6a70c4e, 97a7f6c | runs/2026-12-23-release.md, runs/2026-12-22-release-head.md |
+| Planted bugs | Release 1.1: rows 24 to 28 caught in `make mutants` (CI of fa1d1bc) and row 16 by `drift-plus` in the release run of 726cedc. Release 1.0: 23 rows. Rows 17 to 22 were drawn in the delay line, arbiter, SRAM controller, capture buffer, monitors and mirror, and `make mutants` caught every active row but row 21, which is shown equivalent; row 23 was drawn in its place and the monitor bench now reads the bits it changes; row 16 is caught by the top-level drift case in the release (on 7daddc7, RTL of 9b14ccb, the delay off by 441,647 ticks, and in the release run of 1c95cd4) and by the drift case of the delay-path testbench in CI | fa1d1bc, 726cedc, e2ed2d4, 4ec9761, f7f58ff, 7daddc7, 1c95cd4 | runs/2026-12-24-release-1.1.md, runs/2026-12-21-flow-mutants.md, runs/2026-12-22-release-head.md, runs/2026-12-23-release.md |
+| Region repair | In the release run of 726cedc it moved none of 223 on any seed. Release 1.0: The pre-route script returns any hard block that the placer's refinement left outside its region; it moved none of 215 on any seed of the release runs of 9b14ccb and 1c95cd4 and traded one EBR on seed 3 of 6a70c4e. The flow self-test (24 steps in CI) finds a RAM pushed out of its region, passes after the repair, and stops the run when the region has no EBR site | 726cedc, 6a70c4e, 97a7f6c | runs/2026-12-24-release-1.1.md, runs/2026-12-23-release.md, runs/2026-12-22-release-head.md |
 | Pin plan | 134 ports on 156 balls, every pin checked against the device database | f0f3e8b | runs/2026-12-21-top-pinplan.md |
-| I/O registers | On all four seeds of the release runs of 9b14ccb and 1c95cd4 every one of the 109 DAC, RGMII, SRAM and PPS pins uses an I/O register or DDR cell, and 25 clock, static and serial-bus pins are exempt by rule; a pin moved to a fabric flop in a copy of a routed seed is refused by the check's self-test in CI | 393c280, 9b14ccb, 1c95cd4 | runs/2026-12-23-release.md, runs/2026-12-22-io-cells.md, runs/2026-12-22-release-head.md |
-| Interface timing budgets | Every external interface has a budget in the interface document, with its assumed figures marked. The routed figures (R1 to R9) are generated by `make iface-figures` from the committed seed 4 of the release run of 1c95cd4 (the same figures as in that of 9b14ccb): DAC lane words 1.29 to 3.32 ns from fabric to ODDRX2F, divider reset 1.88 to 5.31 ns, SRAM DQ enable route 1.67 to 4.61 ns. With them the DAC eye margin is 0.805 ns of a 2.035 ns bit, the PPS window 1.5 to 6.64 ns, the SRAM read setup slack 1.41 ns with the model I/O figures (0.4 ns with the assumed ones), and the write data hold 5.29 ns or more | 156f176, 9b14ccb, 1c95cd4 | runs/2026-12-23-release.md, runs/2026-12-22-release-head.md, runs/2026-12-22-io-cells.md |
-| CI time | The clean-clone CI of 928934f passed every stage in 871 s (14.5 min) with an empty home beside the last hours of the release run of 654c6cd. The clean-clone CI of 0f9d2bb passed every stage in 1,511 s with an empty home beside the release run of 654c6cd (one-minute load up to 94). The CI of 654c6cd beside the same run at a load of about 100 failed `mutants`: the baseline `test-sched` ran `audio_stall_return` past its 600 s wall-clock limit, so every scheduler row went unjudged; 21b9dd3 bounds each scheduler case by processor time instead. The clean-clone CI of 0d56d56 passed every stage in 966 s (16.1 min) with an empty home, beside the release run of the same commit (one-minute load 14 to 73 on 15 processors); the longest stages were the top-level cases (930 s), synthesis (803 s) and `mutants` (497 s, 34 of 34). The CI of 9e798cc, with the subcarrier cases `aux-air` and `aux-faults` newly in the CI list, passed in 817 s beside other runs. Earlier: 5e99bcc passed in 1,696 s and 5111d55 in 1,186 s on the previous machine | 928934f, 0f9d2bb, 654c6cd, 0d56d56, 9e798cc, 5e99bcc, 5111d55 | runs/2026-12-23-top-subcarrier-cases.md, runs/2026-12-23-release-1.1.md |
-| Line coverage | 92.5 % of RTL lines without the seven ROM tables (4,836 of 5,227), 96.7 % with them, over the CI cases and the release cases except the two 100 ppm drift cases, every one passing under coverage (`make coverage-top` in the release runs of 9b14ccb and 1c95cd4, 32 data files). Toggle coverage is 71.3 % (81,942 of 114,878 points), reported without a target. Every uncovered block of control logic is listed with its reason in runs/2026-12-23-coverage-9b14ccb.md, read from the RTL of 9b14ccb | 9b14ccb, 1c95cd4 | runs/2026-12-23-release.md, runs/2026-12-22-release-head.md, runs/2026-12-22-tb-coverage-release.md |
+| I/O registers | Release 1.1: on all four seeds of the release run of 726cedc the same 109 pins use their I/O register or DDR cell. Release 1.0: On all four seeds of the release runs of 9b14ccb and 1c95cd4 every one of the 109 DAC, RGMII, SRAM and PPS pins uses an I/O register or DDR cell, and 25 clock, static and serial-bus pins are exempt by rule; a pin moved to a fabric flop in a copy of a routed seed is refused by the check's self-test in CI | 726cedc, 393c280, 9b14ccb, 1c95cd4 | runs/2026-12-24-release-1.1.md, runs/2026-12-23-release.md, runs/2026-12-22-io-cells.md, runs/2026-12-22-release-head.md |
+| Interface timing budgets | Release 1.1: the routed figures come from seed 4 of the release run of 726cedc (the same as 654c6cd): DAC lane words 1.33 to 3.47 ns, divider reset 1.10 to 6.29 ns, SRAM DQ enable route 1.86 to 4.49 ns, so the write data hold is 5.48 ns or more; the DAC eye, PPS window and SRAM read setup figures do not depend on the routed delays. Release 1.0: Every external interface has a budget in the interface document, with its assumed figures marked. The routed figures (R1 to R9) are generated by `make iface-figures` from the committed seed 4 of the release run of 1c95cd4 (the same figures as in that of 9b14ccb): DAC lane words 1.29 to 3.32 ns from fabric to ODDRX2F, divider reset 1.88 to 5.31 ns, SRAM DQ enable route 1.67 to 4.61 ns. With them the DAC eye margin is 0.805 ns of a 2.035 ns bit, the PPS window 1.5 to 6.64 ns, the SRAM read setup slack 1.41 ns with the model I/O figures (0.4 ns with the assumed ones), and the write data hold 5.29 ns or more | 726cedc, 156f176, 9b14ccb, 1c95cd4 | runs/2026-12-24-release-1.1.md, runs/2026-12-23-release.md, runs/2026-12-22-release-head.md, runs/2026-12-22-io-cells.md |
+| CI time | The clean-clone CI of fa1d1bc passed every stage in 1,471 s (24.7 min with its package step) with an empty home beside the release run of 726cedc (one-minute load up to 96); its longest stages were the top-level cases (1,431 s), synthesis (1,252 s) and the four-state run (882 s). The clean-clone CI of 928934f passed every stage in 871 s (14.5 min) with an empty home beside the last hours of the release run of 654c6cd. The clean-clone CI of 0f9d2bb passed every stage in 1,511 s with an empty home beside the release run of 654c6cd (one-minute load up to 94). The CI of 654c6cd beside the same run at a load of about 100 failed `mutants`: the baseline `test-sched` ran `audio_stall_return` past its 600 s wall-clock limit, so every scheduler row went unjudged; 21b9dd3 bounds each scheduler case by processor time instead. The clean-clone CI of 0d56d56 passed every stage in 966 s (16.1 min) with an empty home, beside the release run of the same commit (one-minute load 14 to 73 on 15 processors); the longest stages were the top-level cases (930 s), synthesis (803 s) and `mutants` (497 s, 34 of 34). The CI of 9e798cc, with the subcarrier cases `aux-air` and `aux-faults` newly in the CI list, passed in 817 s beside other runs. Earlier: 5e99bcc passed in 1,696 s and 5111d55 in 1,186 s on the previous machine | fa1d1bc, 928934f, 0f9d2bb, 654c6cd, 0d56d56, 9e798cc, 5e99bcc, 5111d55 | runs/2026-12-24-release-1.1.md, runs/2026-12-23-top-subcarrier-cases.md, runs/2026-12-23-release-1.1.md |
+| Line coverage | Release 1.1: 92.9 % of RTL lines without the seven ROM tables (5,204 of 5,601), 96.8 % with them, over the CI cases and the release cases except the two 100 ppm drift cases, 46 data files, every case passing under coverage (`make coverage-top` in the release runs of 654c6cd and 726cedc, the same figures); toggle coverage 72.2 %. Every uncovered block of control logic is listed with its reason in runs/2026-12-24-coverage-654c6cd.md, and every line range of the release run's list is in it. Release 1.0: 92.5 % of RTL lines without the seven ROM tables (4,836 of 5,227), 96.7 % with them, over the CI cases and the release cases except the two 100 ppm drift cases, every one passing under coverage (`make coverage-top` in the release runs of 9b14ccb and 1c95cd4, 32 data files). Toggle coverage is 71.3 % (81,942 of 114,878 points), reported without a target. Every uncovered block of control logic is listed with its reason in runs/2026-12-23-coverage-9b14ccb.md, read from the RTL of 9b14ccb | 726cedc, 654c6cd, 9b14ccb, 1c95cd4 | runs/2026-12-24-release-1.1.md, runs/2026-12-24-coverage-654c6cd.md, runs/2026-12-23-release.md, runs/2026-12-22-release-head.md, runs/2026-12-22-tb-coverage-release.md |
 
 ### Known issues
 
@@ -245,7 +259,7 @@ runs/2026-12-23-murphi-subcarrier.md). What ran on the way, on the release
 | Netlist smoke case, listed misses | On the netlists of 5c2fb4e, 9b14ccb and 1c95cd4 (release runs) the smoke case passes with 17 listed misses: the pulls, tracker output and FM input of each station, the two unwritten-period checks, the delay-line verdicts and lag, and the arrival window, because the netlist lacks the probes that those checks read. No reset case runs on the netlist (runs/2026-12-22-release-head.md, runs/2026-12-22-release.md) |
 | CI time under load | Beside other long runs CI takes longer: 1,653 s for b2ec8bd at a load of 30 to 50 on 15 cores, 1,780 s for f2cb5de at 12 to 46 (runs/2026-12-21-ci-time.md). A CI of 50ee096 run at nice 19 beside the release run of 9b14ccb took 6,494 s and failed: the control smoke run passed every check it reached but ran past its 600 s limit (runs/2026-12-22-release-head.md) |
 | Resources over the estimates | On 9b14ccb synthesis gives 35,371 LUT4, 10,523 CCU2C and 467 DPR16X4, 59,219 LUT sites by the flow's count against the requirement's 54,200 (9.3 % over), and after packing the design takes 63,954 of 83,640 logic cells (76 %), 44,831 flip-flops, 126 DP16KD and 90 MULT18X18D. The unit figures over their estimates are those of 2b1b339: the delay path 2,238 against 1,300 LUT sites per station, the control unit 2,814 against 2,600, Ethernet 4,951 against 4,800, scheduler and bridge about 3,775 against 3,500, FM 2,609 against 2,600 (runs/2026-12-22-release-head.md, runs/2026-12-21-pnr-final.md). The transmit length check of 4fe6f2f raises synthesis to 59,414 LUT sites and the Ethernet unit out of context from 5,199 to 5,309 (runs/2026-12-23-tx-limits.md) |
-| Drift cases, RTL | All four drift cases pass on the RTL of 9b14ccb in the release runs of 9b14ccb and 1c95cd4. Each 100 ppm case took about 3 h (10,886 and 11,001 s, then 11,470 and 11,304 s), so they run in the release only (runs/2026-12-22-release-head.md) |
+| Drift cases, RTL | All four drift cases pass on the release 1.1 RTL in the release run of 726cedc, the 100 ppm cases in 13,676 and 13,735 s at its load (runs/2026-12-24-release-1.1.md), and on the RTL of 9b14ccb in the release runs of 9b14ccb and 1c95cd4. Each 100 ppm case took about 3 h (10,886 and 11,001 s, then 11,470 and 11,304 s), so they run in the release only (runs/2026-12-22-release-head.md) |
 | SRAM verdicts in the model | The chain model takes the SRAM's part of each delay-line verdict (missed write, late read) from the RTL through a testbench probe, checked against the outage window of the specification; it does not predict from ticks which periods a `clk_sys` outage costs (runs/2026-12-21-model-delay.md). `reset-sys` meets no SRAM access, so only `oscillator-stop` covers an outage in mid-traffic, and a change of `DLY_DELAY` on air runs in the unit bench and the model test only. |
 | Delay-path tag model written after the RTL | The Murphi model of the request tags and crossing resets was written after the RTL (it found no counterexample). It assumes that no request stays on the `clk_sys` side for 256 periods and does not model the crossings' pointers (runs/2026-12-21-murphi-delay-tags.md). |
 | Planted row 16 | Chosen by hand, not drawn by the script, so that the drift case shows the frozen tracker. It runs in `make mutants-release`, and `make test-drift` plants it in its own build of the delay-path testbench. |
@@ -254,11 +268,11 @@ runs/2026-12-23-murphi-subcarrier.md). What ran on the way, on the release
 | Ethernet bits of the alarm summary | Receive errors, overflows and a stopped receive clock are covered by the control bench only, and the top level reads only the backup-stream bits in `smoke`, where every station already runs from the backup port, so no switch is seen. `make test-top` was not run in full after the smoke check was corrected. The link-down bits read the receive clock, so they show a lost link only with a PHY that stops or slows that clock without a link. A monitor clear that names a snapshot more than four behind keeps the `clk_bb` latch lit, and how far behind a clear lands was not measured (runs/2026-12-22-alarm-clear.md). |
 | Requests that meet, read from the RTL | The table of requests that meet in the interface document was completed by reading the RTL of every register block. Apart from the reset cases, the delay-path rows and the capture rows, its outcomes have no test, among them a label written as the station starts (held until the next re-arm) and a re-arm in the cycle of the start tick (`time_start` pulses with `time_running` low). The bring-up chapter has not been tried on a board (runs/2026-12-22-handoff-docs.md). |
 | Restart without `clk_sys`, limits | Since c7d4d3e the host-written `clk_bb` registers keep their values through `rst_bb` and the station restarts while the oscillator is down (review row C2). Its second is right only when `clk_bb` stopped for less than half a second since the last second boundary. Rows C10 and C11 are simulated in the time base unit bench only (`bbreset_then_sys`, `freerun_lost`, `freerun_long_loss`), and row C12 in the configuration bench at `cfg_ready`; the start of the time base that follows it in the image is not simulated. A write torn by `rst_bb` can leave a mix of bits in a register that the host never wrote before (row C13). `oscillator-reference` runs in the release list only (runs/2026-12-22-c2-config-kept.md). `make test-spec2-sched` passes on this RTL, 269 checks in 129 s at a low load; its longest list needs 60 s of a processor against the bench's 900 s limit, so the earlier time-out came from the load, and the limit was kept (runs/2026-12-23-tx-limits.md). |
-| Coverage run of the release | `drift-release-plus` and `drift-release-minus` are left out of coverage by name, since they would take about 5.6 h each instrumented. Two ranges of the list are not fully explained: the short-preamble, fragment and discard states of `net_rx_mac`, which the network bench may reach, and the tracker's acquisition with the error above or inside its window (runs/2026-12-23-coverage-9b14ccb.md) |
+| Coverage run of the release | `drift-release-plus` and `drift-release-minus` are left out of coverage by name, since they would take about 4 h each instrumented (the instrumented 250 ppm cases took 1.7 times their time without coverage in the release run of 654c6cd). Two ranges of the list are not fully explained: the short-preamble, fragment and discard states of `net_rx_mac`, which the network bench may reach, and the tracker's acquisition with the error above or inside its window (runs/2026-12-23-coverage-9b14ccb.md) |
 | Supervision cases in CI | `lost` (4.3 ms quiet) never makes a station lost and `stall-main` does not reach the switch, because the stall time counts real milliseconds and the short second lasts 10.67 ms. The supervision cases cover both since the head (`stall-switch`, `lost-return` and `audio-stall` in CI, `stall-main-30` and `audio-return` in the release list), and their line took 674 s in the clean-clone CI of 9e798cc (runs/2026-12-23-top-supervision.md) |
 | Upconverter spurs at small-denominator words | Words within the excluded set of the upconverter section reach -94.3 dBc (fs/5). |
 | Subcarrier cases, limits | The return time of `aux-oscillator-reference` is the first quiet moment on the wire, so it moves with the host traffic, and its audio check takes the first packet after the outage from the wire (runs/2026-12-23-aux-oscillator-audio.md). The scheduler case `aux_reset_bb` catches planted row 24 only because its reset lasts 296 cycles, which makes the 4-bit slot epochs repeat (8 mod 16 stopped cycles); another length passes with the fault, and no top-level case repeats the subcarrier slot epochs (runs/2026-12-23-row24-case.md). Read from the RTL and documented without a case: a packet whose header a new descriptor cuts takes that descriptor as a header word, so the next packet is lost and counted nowhere (the model does the same), and a stop of the time base that steps the slot epochs by a multiple of 16 makes slots from before the stop look current (runs/2026-12-23-handoff-docs.md) |
 | Time base out of context | With its 20 start copies the time base reaches 81.80, 87.77 and 83.45 MHz on seeds 1 to 3 against 82 (80.41 on seed 2 before the pipelining), on its `edge_zero` path, which the pipelining did not touch; the time base has no out-of-context stage in the release (runs/2026-12-23-pipelining.md) |
 | Unit growth of release 1.1 | The requirement that the subcarrier grow existing units by less than a tenth is not met. `make growth` synthesizes release 1.0 and the release 1.1 RTL (on b4d94bd, the RTL of 654c6cd) with every unit kept whole: the scheduler grows from 4,546 to 6,048 LUT sites (+33.0 %) and from 28 to 36 EBR, mostly the subcarrier buffer and reader `sched_aux` (1,185 LUT sites); each FM unit by 18.5 % (the composite path with the subcarrier capture, 32-bit index and seed, clamps at use and multiplexers, and the mix on the rotator); the station registers by 44.1 % (`AUX_LEVEL`, `AUX_FREQ` and their clamps, 124 LUT against an estimate of 60); the register fabric by 26.4 % (the serial target). The network unit grows 4.8 %, the rest is unchanged. No reduction was tried, for example a reader time-shared over the four stations. Out of context the FM unit grows from 2,993 to 3,499 packed cells, and `make synth-fm-check` passes only because it lists this miss by name (specification, sizes and margins; runs/2026-12-23-growth.md, runs/2026-12-23-fm-aux-rtl.md, runs/2026-12-23-sched-subcarrier-ooc.md) |
-| Release 1.1 closure | The release run of 654c6cd had not ended when this README was written: its two 100 ppm drift cases and the instrumented `drift-plus` and `drift-minus` of coverage were still running, and its netlist smoke stage failed because the netlist testbench did not link the subcarrier measurement (fixed in 2875779, not rerun). So `make release` has not passed on the release 1.1 RTL, and whether the whole target passes on a busy machine is open; the seeds did get a whole processor each at a load of up to 122. The first attempt on 0d56d56 lost every simulation build to the timed shell in Verilator's sub-makes (fixed in 654c6cd). Coverage of the 1.1 RTL is not known (runs/2026-12-23-release-1.1.md) |
+| Release 1.1 closure | `make release` passed on 726cedc as one target with nothing done by hand to its scheduling, in 14,881 s at a mean load of 63 with a second release run beside it for 108 minutes (runs/2026-12-24-release-1.1.md). The run of 654c6cd before it failed only its netlist smoke stage, which did not link (fixed in 2875779), and the first attempt on 0d56d56 lost every simulation build to the timed shell in Verilator's sub-makes (fixed in 654c6cd, runs/2026-12-23-release-1.1.md). The release case limits are wall-clock limits (18,000 s), and the longest case used 13,735 s of its limit at that load, so a much busier machine could still fail the release on them |
 | Crest MER at -14 dBc | The target fixed from the whole-sum model is 42 dB. An earlier sweep on a stand-in signal had given 43 dB, which the default threshold misses on the real signal by 0.2 to 0.4 dB. |
