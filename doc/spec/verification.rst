@@ -919,9 +919,10 @@ Results
        planted record faults fail every new check
      - 2026-12-23-top-supervision, 2026-12-23-audio-stall
    * - Top-level release cases
-     - start-phases-5 matches the model on every word after the start, with
-       a delay of 8 periods
-     - 2026-12-21-tb-top-cases
+     - all 16 cases of the release list pass on the release 1.1 RTL (726cedc)
+       with every DAC word of all four stations equal to the model, the four
+       drift cases with the delay held within one 48 kHz sample
+     - 2026-12-24-release-1.1, 2026-12-21-tb-top-cases
    * - Top-level restarts with the delay path in
      - reset-bb (seeds 1 and 4) and restart-reference match the model on
        every word of all four DACs after the restart, with a delay of 8
@@ -932,11 +933,12 @@ Results
      - every word of all four DACs equal to the model, host traffic of
        640 carriers 4.10 % of one gigabit port
      - 2026-12-21-top-640
-   * - Line and toggle coverage, CI cases and four release cases
-     - 96.5 % of RTL lines, 92.0 % without the ROM tables, 70.1 % of
-       toggle points, over 22 data files of f6b514a. drift-plus,
-       drift-minus and carriers-640 had not finished
-     - 2026-12-22-tb-coverage-release
+   * - Line and toggle coverage, CI and release cases
+     - 96.8 % of RTL lines, 92.9 % without the ROM tables, 72.2 % of
+       toggle points, over 46 data files of the release 1.1 RTL, every
+       case passing under coverage, in the release runs of 654c6cd and
+       726cedc
+     - 2026-12-24-release-1.1, 2026-12-24-coverage-654c6cd
    * - Serial bus bench
      - 23 check names pass on seeds 1 to 3, and each of the five planted
        faults fails its check
@@ -945,16 +947,16 @@ Results
      - 20 checks pass, no unknown output after the resets
      - 2026-12-21-tb-fourstate
    * - Netlist smoke
-     - passes on the netlist of 31057e8 with its 16 listed misses, every
-       DAC word of all four stations equal to the model
-     - 2026-12-21-tb-netlist, 2026-12-22-netlist-shipped
+     - passes on the release 1.1 netlist (726cedc) with 37 checks and
+       exactly its 17 listed misses, every DAC word of all four stations
+       equal to the model
+     - 2026-12-24-release-1.1, 2026-12-21-tb-netlist
    * - Image netlist in lockstep with its RTL
-     - fails: every pin equal for 853.7 us, through the quiet time, a
-       refused session and a configuration write, then the reply carrying
-       CLOCK_STATUS differs in the right side's start-up attempts (RTL 0,
-       netlist 1), from the power-up value of the divider reset. The planted
-       quiet count is caught
-     - 2026-12-22-netlist-shipped
+     - passes on the release 1.1 netlist (726cedc): 3,706,608 compares to
+       the end of the case with no difference, and the planted quiet count
+       is caught. It first failed on a power-up value of the divider reset,
+       until the CLKDIVF model drew its start edge once per reset release
+     - 2026-12-24-release-1.1, 2026-12-22-netlist-shipped
    * - Harness self-check
      - three planted faults caught
      - 2026-12-21-tb-harness
