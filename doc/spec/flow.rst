@@ -230,9 +230,10 @@ timing judge prints them.
 
 The processor limit counts only the time that the seed runs, so the load of
 the machine does not bring it closer. Note that the router's processor time
-still grows under load, by a fifth in the run of 1c95cd4, because the other
-processes slow it through the memory system, and the limit's margin covers
-that. The static placer runs eight threads, and on the demo its processor
+still grows under load, by a fifth in the run of 1c95cd4 and by 46 % for
+seed 4 between the release runs of 654c6cd and 726cedc (3,073 and 4,472 s,
+the same netlist), because the other processes slow it through the memory
+system and the shared cores, and the limit's margin covers that. The static placer runs eight threads, and on the demo its processor
 time is the same with one thread or eight. A seed that reaches the processor
 limit is ended by SIGXCPU (status 152), one that reaches the wall-clock bound
 by ``timeout`` (status 124), and the judge fails it with the limit named. The
@@ -523,3 +524,13 @@ Results
        committed seed 4 reaches ``clk_bb`` 70.71 MHz and ``clk_sys``
        108.55 MHz. The first attempt, on 0d56d56, lost every simulation
        build to the timed shell in Verilator's sub-makes.
+   * - ``2026-12-24-sys-paths``
+     - The router's output word and the register bus copies of 9d854c7
+       moved seed 4 to 108.11 MHz on the next ``w_alive`` paths, failed
+       ``clk_sys`` on seed 2 and left seed 3 unrouted after 4,177 s, so the
+       change was taken out.
+   * - ``2026-12-24-release-1.1``
+     - The release run of 726cedc (release 1.1, RTL of 654c6cd) passes
+       every stage as one target at a mean load of 63, with the same figures
+       on every seed as the run of 654c6cd. The seeds used 3,153 to 4,472 s
+       of processor, more than at the lower load of the run of 654c6cd.
