@@ -3,7 +3,13 @@
 
 module async_fifo #(
     parameter int WIDTH      = 8,
-    parameter int DEPTH_LOG2 = 4
+    parameter int DEPTH_LOG2 = 4,
+    // 1: wready comes straight from one register, so a writer's send
+    // decision starts from a flop and not from the release flags and the
+    // full flag of a FIFO that may sit across the device. It opens one cycle
+    // after the release handshake and is otherwise equal to the unregistered
+    // ready.
+    parameter bit READY_REG  = 1'b0
 ) (
     input  wire              wclk,
     input  wire              wrst,
@@ -92,7 +98,23 @@ module async_fifo #(
         end
     end
 
-    assign wready = w_open & ~full;
+    // Registered ready
+    // ready_q holds w_open of the last cycle and the full flag of this one,
+    // because the full flag is itself loaded from the next write pointer.
+    // w_open only rises outside a reset, so ready_q is never set while the
+    // unregistered ready is clear.
+    if (READY_REG) begin : g_ready_reg
+        logic ready_q;
+
+        always_ff @(posedge wclk or posedge w_hold) begin
+            if (w_hold) ready_q <= 1'b0;
+            else        ready_q <= w_open & (wgray_next != full_pattern);
+        end
+
+        assign wready = ready_q;
+    end else begin : g_ready_comb
+        assign wready = w_open & ~full;
+    end
 
     // Synchronize pointers
     for (genvar i = 0; i < PTR; i++) begin : g_ptr_sync

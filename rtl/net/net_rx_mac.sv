@@ -50,6 +50,7 @@ module net_rx_mac (
     logic [1:0]  lane;
     logic [23:0] partial;
     logic        seen_error;
+    logic        fresh;
     logic        too_long;
     logic        overflow;
     logic [2:0]  status;
@@ -77,6 +78,7 @@ module net_rx_mac (
             crc_residue    <= 1'b0;
             count          <= '0;
             lane           <= '0;
+            fresh          <= 1'b0;
             partial        <= '0;
             seen_error     <= 1'b0;
             too_long       <= 1'b0;
@@ -110,6 +112,7 @@ module net_rx_mac (
                     crc_residue <= 1'b0;
                     count    <= '0;
                     lane     <= 2'd2;
+                    fresh    <= 1'b1;
                     partial  <= '0;
                     too_long <= 1'b0;
                     overflow <= ~fifo_open | ~fifo_room;
@@ -136,6 +139,7 @@ module net_rx_mac (
                         seen_error <= seen_error | rx_error;
                         crc <= crc_next;
                         crc_residue <= crc_next == RESIDUE;
+                        fresh <= 1'b0;
                         if (count != 11'h7FF) count <= count + 1'b1;
                         if (count == 11'(MAX_BYTES)) too_long <= 1'b1;
                         lane <= lane + 1'b1;
@@ -153,7 +157,11 @@ module net_rx_mac (
                     end
 
                     // Reserve the length word as the frame starts
-                    if (count == 0 && lane == 2'd2 && !overflow) begin
+                    // fresh stands for count == 0 and lane == 2, which
+                    // hold in DATA until its first byte, from a register
+                    // of its own so this clock enable does not wait on an
+                    // 11-bit compare
+                    if (fresh && !overflow) begin
                         fifo_valid <= 1'b1;
                         fifo_first <= 1'b1;
                         fifo_data  <= '0;
