@@ -79,40 +79,46 @@ module async_fifo #(
     logic [PTR-1:0] wbin;
     logic [PTR-1:0] gray_wptr;
     logic [PTR-1:0] gray_rptr;
-    logic           full;
     wire  [PTR-1:0] rptr_at_w;
     wire            write = wvalid & wready;
     wire  [PTR-1:0] wbin_next = wbin + {{(PTR-1){1'b0}}, write};
     wire  [PTR-1:0] wgray_next = to_gray(wbin_next);
     wire  [PTR-1:0] full_pattern = {~rptr_at_w[PTR-1:PTR-2], rptr_at_w[PTR-3:0]};
+    wire            full_next = wgray_next == full_pattern;
 
     always_ff @(posedge wclk or posedge w_hold) begin
         if (w_hold) begin
             wbin      <= '0;
             gray_wptr <= '0;
-            full      <= 1'b0;
         end else begin
             wbin      <= wbin_next;
             gray_wptr <= wgray_next;
-            full      <= (wgray_next == full_pattern);
         end
     end
 
-    // Registered ready
-    // ready_q holds w_open of the last cycle and the full flag of this one,
-    // because the full flag is itself loaded from the next write pointer.
-    // w_open only rises outside a reset, so ready_q is never set while the
-    // unregistered ready is clear.
+    // Ready from registers
+    // The full flag is loaded from the next write pointer. With READY_REG,
+    // ready_q holds w_open of the last cycle beside that flag, so it is the
+    // only register between the FIFO and the writer's decision. w_open only
+    // rises outside a reset, so ready_q is never set while w_open & ~full
+    // is clear.
     if (READY_REG) begin : g_ready_reg
         logic ready_q;
 
         always_ff @(posedge wclk or posedge w_hold) begin
             if (w_hold) ready_q <= 1'b0;
-            else        ready_q <= w_open & (wgray_next != full_pattern);
+            else        ready_q <= w_open & ~full_next;
         end
 
         assign wready = ready_q;
     end else begin : g_ready_comb
+        logic full;
+
+        always_ff @(posedge wclk or posedge w_hold) begin
+            if (w_hold) full <= 1'b0;
+            else        full <= full_next;
+        end
+
         assign wready = w_open & ~full;
     end
 
