@@ -3,13 +3,7 @@
 
 module async_fifo #(
     parameter int WIDTH      = 8,
-    parameter int DEPTH_LOG2 = 4,
-    // 1: wready comes straight from one register, so a writer's send
-    // decision starts from a flop and not from the release flags and the
-    // full flag of a FIFO that may sit across the device. It opens one cycle
-    // after the release handshake and is otherwise equal to the unregistered
-    // ready.
-    parameter bit READY_REG  = 1'b0
+    parameter int DEPTH_LOG2 = 4
 ) (
     input  wire              wclk,
     input  wire              wrst,
@@ -79,48 +73,26 @@ module async_fifo #(
     logic [PTR-1:0] wbin;
     logic [PTR-1:0] gray_wptr;
     logic [PTR-1:0] gray_rptr;
+    logic           full;
     wire  [PTR-1:0] rptr_at_w;
     wire            write = wvalid & wready;
     wire  [PTR-1:0] wbin_next = wbin + {{(PTR-1){1'b0}}, write};
     wire  [PTR-1:0] wgray_next = to_gray(wbin_next);
     wire  [PTR-1:0] full_pattern = {~rptr_at_w[PTR-1:PTR-2], rptr_at_w[PTR-3:0]};
-    wire            full_next = wgray_next == full_pattern;
 
     always_ff @(posedge wclk or posedge w_hold) begin
         if (w_hold) begin
             wbin      <= '0;
             gray_wptr <= '0;
+            full      <= 1'b0;
         end else begin
             wbin      <= wbin_next;
             gray_wptr <= wgray_next;
+            full      <= (wgray_next == full_pattern);
         end
     end
 
-    // Ready from registers
-    // The full flag is loaded from the next write pointer. With READY_REG,
-    // ready_q holds w_open of the last cycle beside that flag, so it is the
-    // only register between the FIFO and the writer's decision. w_open only
-    // rises outside a reset, so ready_q is never set while w_open & ~full
-    // is clear.
-    if (READY_REG) begin : g_ready_reg
-        logic ready_q;
-
-        always_ff @(posedge wclk or posedge w_hold) begin
-            if (w_hold) ready_q <= 1'b0;
-            else        ready_q <= w_open & ~full_next;
-        end
-
-        assign wready = ready_q;
-    end else begin : g_ready_comb
-        logic full;
-
-        always_ff @(posedge wclk or posedge w_hold) begin
-            if (w_hold) full <= 1'b0;
-            else        full <= full_next;
-        end
-
-        assign wready = w_open & ~full;
-    end
+    assign wready = w_open & ~full;
 
     // Synchronize pointers
     for (genvar i = 0; i < PTR; i++) begin : g_ptr_sync

@@ -308,13 +308,10 @@ module net_core (
 
     // Stream packets into clk_bb
     // Keep the FIFO at 32 words so it maps to distributed RAM, because both
-    // ports' EBR budgets are taken by the frame FIFOs. Its ready comes from a
-    // register, so the router's send decision does not start at the FIFO's
-    // release flags.
+    // ports' EBR budgets are taken by the frame FIFOs.
     async_fifo #(
         .WIDTH      (34),
-        .DEPTH_LOG2 (5),
-        .READY_REG  (1'b1)
+        .DEPTH_LOG2 (5)
     ) u_stream_fifo (
         .wclk   (clk_sys),
         .wrst   (rst_sys),

@@ -50,7 +50,6 @@ module net_rx_mac (
     logic [1:0]  lane;
     logic [23:0] partial;
     logic        seen_error;
-    logic        fresh;
     logic        too_long;
     logic        overflow;
     logic [2:0]  status;
@@ -78,7 +77,6 @@ module net_rx_mac (
             crc_residue    <= 1'b0;
             count          <= '0;
             lane           <= '0;
-            fresh          <= 1'b0;
             partial        <= '0;
             seen_error     <= 1'b0;
             too_long       <= 1'b0;
@@ -112,7 +110,6 @@ module net_rx_mac (
                     crc_residue <= 1'b0;
                     count    <= '0;
                     lane     <= 2'd2;
-                    fresh    <= 1'b1;
                     partial  <= '0;
                     too_long <= 1'b0;
                     overflow <= ~fifo_open | ~fifo_room;
@@ -139,7 +136,6 @@ module net_rx_mac (
                         seen_error <= seen_error | rx_error;
                         crc <= crc_next;
                         crc_residue <= crc_next == RESIDUE;
-                        fresh <= 1'b0;
                         if (count != 11'h7FF) count <= count + 1'b1;
                         if (count == 11'(MAX_BYTES)) too_long <= 1'b1;
                         lane <= lane + 1'b1;
@@ -157,11 +153,7 @@ module net_rx_mac (
                     end
 
                     // Reserve the length word as the frame starts
-                    // fresh stands for count == 0 and lane == 2, which
-                    // hold in DATA until its first byte, from a register
-                    // of its own so this clock enable does not wait on an
-                    // 11-bit compare
-                    if (fresh && !overflow) begin
+                    if (count == 0 && lane == 2'd2 && !overflow) begin
                         fifo_valid <= 1'b1;
                         fifo_first <= 1'b1;
                         fifo_data  <= '0;

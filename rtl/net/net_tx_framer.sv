@@ -116,32 +116,11 @@ module net_tx_framer (
     assign fifo_commit = {commit & port, commit & ~port};
     assign fifo_abort  = {abort & port, abort & ~port};
 
-    // Copy the transmit FIFOs' flags beside the framer
-    // The FIFOs sit beside their ports' block RAM, so their flags reach the
-    // framer's decisions from registers of its own. A copied open flag is a
-    // cycle late: a write made on it after the FIFO has closed is ignored by
-    // the FIFO, as one made in the cycle of the close already was, and the
-    // framer drops the frame a cycle later. A copied room flag adds one write
-    // in flight: the FIFO's room flag keeps four words to spare against three
-    // writes in flight, so the fourth still finds a free word.
-    logic [1:0] open_q;
-    logic [1:0] room_q;
-
-    always_ff @(posedge clk or posedge rst) begin
-        if (rst) begin
-            open_q <= '0;
-            room_q <= '0;
-        end else begin
-            open_q <= fifo_open;
-            room_q <= fifo_room;
-        end
-    end
-
-    wire open = open_q[port];
-    wire room = room_q[port];
+    wire open = fifo_open[port];
+    wire room = fifo_room[port];
 
     // Serve ARP requests of both ports in turn, ahead of register replies
-    wire [1:0] arp_ready = arp_pending & ~arp_done & open_q;
+    wire [1:0] arp_ready = arp_pending & ~arp_done & fifo_open;
     wire       arp_start = |arp_ready;
     wire       arp_port = arp_ready[arp_turn] ? arp_turn : ~arp_turn;
     wire       reply_port = head_word[31];
@@ -180,7 +159,7 @@ module net_tx_framer (
     // dropped, so a port held in reset or without clk_tx never stalls the bridge.
     logic [6:0] wait_count;
     wire        give_up = wait_count[6];
-    wire        waiting = state == IDLE && head_valid && running && !arp_start && !open_q[reply_port];
+    wire        waiting = state == IDLE && head_valid && running && !arp_start && !fifo_open[reply_port];
 
     always_ff @(posedge clk or posedge rst) begin
         if (rst)                      wait_count <= '0;
@@ -191,7 +170,7 @@ module net_tx_framer (
     // Take reply words while there is room
     always_comb begin
         case (state)
-            IDLE:    head_ready = running & ~arp_start & (open_q[reply_port] | give_up);
+            IDLE:    head_ready = running & ~arp_start & (fifo_open[reply_port] | give_up);
             PAYLOAD: head_ready = room & open;
             SKIP:    head_ready = 1'b1;
             default: head_ready = 1'b0;
@@ -238,43 +217,31 @@ module net_tx_framer (
             event_arp   <= '0;
             event_drop  <= '0;
 
-            // The FIFO reads the data word only with the write pulse, which
-            // comes from the same cycle's decision, so the word is loaded in
-            // every cycle and its clock enable does not wait on the decision
-            fifo_data   <= state == BUILD ? header_word : head_word[31:0];
-
             case (state)
                 // Start an ARP reply first, then a register reply
                 IDLE: begin
                     step         <= '0;
                     checksum_sum <= 20'h0C511;
-
-                    // Load the frame's fields in every idle cycle
-                    // Their clock enable is the state alone and only the
-                    // choice between an ARP and a register reply waits on
-                    // the decision. The fields are read only after the
-                    // framer leaves IDLE, which it does in a cycle that
-                    // loads them, and the port is still the old one while
-                    // the last frame's commit or abort pulse is out.
-                    // An ARP reply leaves the register reply's lengths and
-                    // UDP port as they come, because its header does not
-                    // use them.
-                    port         <= arp_start ? arp_port : reply_port;
-                    is_arp       <= arp_start;
-                    frame_bytes  <= arp_start ? 11'd42 : 11'd42 + {descriptor_words[8:0], 2'd0};
-                    target_mac   <= arp_start ? arp_mac[arp_port] : peer_mac[reply_port];
-                    target_ip    <= arp_start ? arp_ip[arp_port] : peer_ip[reply_port];
-                    target_port  <= peer_port[reply_port];
-                    total_length <= 16'd28 + {5'd0, descriptor_words[8:0], 2'd0};
-                    udp_length   <= 16'd8 + {5'd0, descriptor_words[8:0], 2'd0};
-                    words_left   <= descriptor_words[8:0];
-                    last_word    <= descriptor_words[8:0] == 9'd1;
-
                     if (arp_start) begin
-                        arp_turn <= ~arp_port;
-                        state    <= BUILD;
+                        port       <= arp_port;
+                        arp_turn   <= ~arp_port;
+                        is_arp     <= 1'b1;
+                        frame_bytes <= 11'd42;
+                        target_mac <= arp_mac[arp_port];
+                        target_ip  <= arp_ip[arp_port];
+                        state      <= BUILD;
                     end else if (take) begin
-                        if (descriptor_good && open_q[reply_port]) begin
+                        port        <= reply_port;
+                        is_arp      <= 1'b0;
+                        target_mac  <= peer_mac[reply_port];
+                        target_ip   <= peer_ip[reply_port];
+                        target_port <= peer_port[reply_port];
+                        total_length <= 16'd28 + {5'd0, descriptor_words[8:0], 2'd0};
+                        udp_length  <= 16'd8 + {5'd0, descriptor_words[8:0], 2'd0};
+                        frame_bytes <= 11'd42 + {descriptor_words[8:0], 2'd0};
+                        words_left  <= descriptor_words[8:0];
+                        last_word   <= descriptor_words[8:0] == 9'd1;
+                        if (descriptor_good && fifo_open[reply_port]) begin
                             state <= BUILD;
                         end else begin
                             event_drop[reply_port] <= 1'b1;
@@ -291,6 +258,7 @@ module net_tx_framer (
                     end else if (room) begin
                         write      <= 1'b1;
                         fifo_first <= step == 4'd0;
+                        fifo_data  <= header_word;
                         step       <= step + 1'b1;
                         if (step == 4'd11) state <= is_arp ? COMMIT : PAYLOAD;
 
@@ -326,6 +294,7 @@ module net_tx_framer (
                             state            <= SKIP;
                         end else begin
                             write      <= 1'b1;
+                            fifo_data  <= head_word[31:0];
                             if (last_word) state <= COMMIT;
                         end
                     end

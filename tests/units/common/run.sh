@@ -38,24 +38,11 @@ for bench in tb_sync_blocks tb_async_fifo tb_handshake_xfer; do
     fi
 done
 
-# The FIFO again with its ready from a register
-echo "compiling tb_async_fifo_ready_reg"
-if ! iverilog -g2012 -Wall -Wno-timescale -P tb_async_fifo.READY_REG=1 -o "$out/tb_async_fifo_ready_reg.vvp" \
-    "$root/tests/units/common/tb_async_fifo.sv" "$root"/rtl/common/*.sv >"$out/tb_async_fifo_ready_reg.compile.log" 2>&1; then
-    cat "$out/tb_async_fifo_ready_reg.compile.log"
-    failed=$((failed + 1))
-    rm -f "$out/tb_async_fifo_ready_reg.vvp"
-fi
-
 run_case tb_sync_blocks
 run_case tb_async_fifo +wperiod=10 +rperiod=7.3
 run_case tb_async_fifo +wperiod=7.3 +rperiod=10
 run_case tb_async_fifo +wperiod=16.28 +rperiod=3.11
 run_case tb_async_fifo +wperiod=3.11 +rperiod=16.28
-run_case tb_async_fifo_ready_reg +wperiod=10 +rperiod=7.3
-run_case tb_async_fifo_ready_reg +wperiod=7.3 +rperiod=10
-run_case tb_async_fifo_ready_reg +wperiod=16.28 +rperiod=3.11
-run_case tb_async_fifo_ready_reg +wperiod=3.11 +rperiod=16.28
 run_case tb_handshake_xfer +src_period=10 +dst_period=16.28
 run_case tb_handshake_xfer +src_period=16.28 +dst_period=3.3
 run_case tb_handshake_xfer +src_period=8 +dst_period=8.01

@@ -2,10 +2,7 @@
 `timescale 1ns/1ps
 `default_nettype none
 
-module tb_async_fifo #(
-    // 1: the FIFO's ready comes from its register (READY_REG)
-    parameter bit READY_REG = 1'b0
-);
+module tb_async_fifo;
 
     localparam int WIDTH      = 16;
     localparam int DEPTH_LOG2 = 3;
@@ -30,7 +27,7 @@ module tb_async_fifo #(
     logic             rready = 1'b0;
     wire  [WIDTH-1:0] rdata;
 
-    async_fifo #(.WIDTH(WIDTH), .DEPTH_LOG2(DEPTH_LOG2), .READY_REG(READY_REG)) dut (.*);
+    async_fifo #(.WIDTH(WIDTH), .DEPTH_LOG2(DEPTH_LOG2)) dut (.*);
 
     int errors   = 0;
     int passed   = 0;
@@ -147,7 +144,7 @@ module tb_async_fifo #(
         int start_errors;
         void'($value$plusargs("wperiod=%f", wperiod));
         void'($value$plusargs("rperiod=%f", rperiod));
-        $display("async_fifo: wclk %.2f ns, rclk %.2f ns, READY_REG %0d", wperiod, rperiod, READY_REG);
+        $display("async_fifo: wclk %.2f ns, rclk %.2f ns", wperiod, rperiod);
 
         // Release from power-up with traffic waiting
         start_errors = errors;
