@@ -534,3 +534,11 @@ Results
        every stage as one target at a mean load of 63, with the same figures
        on every seed as the run of 654c6cd. The seeds used 3,153 to 4,472 s
        of processor, more than at the lower load of the run of 654c6cd.
+   * - ``2026-12-24-net-ready-paths``
+     - The network unit's ready terms from registers beside the router and
+       the framer (2dbe3fa) took every network path off the top of the
+       unit's out-of-context runs and of every seed, but seed 4 fell to
+       ``clk_sys`` 102.12 MHz and seed 2 failed at 97.93 MHz on paths of
+       the PHY management master, the time keeper and the register fabric,
+       so the change was taken out. The seeds used 2,439 to 3,102 s of
+       processor.

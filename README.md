@@ -79,8 +79,9 @@ control logic listed with its reason (runs/2026-12-24-coverage-654c6cd.md).
 
 Open for release 1.1: the `clk_sys` path of the committed seed 4 (the
 network unit's stream FIFO flag through the router's send decision) is
-within 10 % of its clock and not pipelined, after one attempt that made the
-seeds worse and was taken out (runs/2026-12-24-sys-paths.md); and four units
+within 10 % of its clock and not pipelined, after two attempts that made the
+seeds worse and were taken out (runs/2026-12-24-sys-paths.md,
+runs/2026-12-24-net-ready-paths.md); and four units
 grow by more than the tenth that the requirements allow (scheduler, FM
 unit, station registers, register fabric). Both are in the known issues.
 
@@ -92,8 +93,9 @@ commits after 6ca0097 change only this README. The commits after
 726cedc change no RTL: they bound the transmit MAC bench by processor time,
 bring the growth table, the floorplan table, the interface figures and
 arithmetic and the verification chapter to the release RTL, and add this
-README and runs/. A change of the RTL after 726cedc (9d854c7) was taken
-out again in b4d94bd.
+README and runs/. Two changes of the RTL after 726cedc (9d854c7, and
+0f3d042 with 2dbe3fa) were taken out again in b4d94bd and aec00a0, so the
+RTL of main is that of 726cedc.
 
 ### Release 1.0
 
@@ -195,7 +197,7 @@ runs/2026-12-23-murphi-subcarrier.md). What ran on the way, on the release
 | Transmit limits and rows C10 to C12 | cases fail on the old behaviour and pass | runs/2026-12-23-tx-limits.md |
 | Planted bugs | rows 24 to 28 drawn in the subcarrier RTL and caught, row 24 since the scheduler case `aux_reset_bb` (rows 24 to 27 planted again on c4fc15f, and `make mutants` in the CI of 9e798cc) | tests/cases/mutants/table.csv, runs/2026-12-23-row24-case.md |
 | Place and route of the subcarrier RTL | c427f67: all four seeds meet every clock, setup and hold (seed 4 `clk_bb` 73.55, `clk_sys` 108.61 MHz; seeds 1, 2, 3 `clk_sys` 111.77, 112.69, 108.57 MHz), crossings 1,291 of 1,291, floorplan 15 of 15 and I/O registers on every seed, 134 DP16KD and 90 MULT18X18D | runs/2026-12-23-pnr-subcarrier.md, runs/2026-12-23-pnr-subcarrier.png |
-| Pipelining | bridge session compares and time base start decision split over two cycles with no visible cycle changed, `test-top` 13 of 13 with unchanged expectations (5b705ae); network framer and receive MAC: lengths, FCS residue and last-word flag registered, each equal to the old logic, `ooc-net` 138.12 to 140.59 MHz on `clk_sys` against 133 (0d56d56); the `clk_sys` paths of 654c6cd within 10 % of the clock (router output word, register bus) tried on 9d854c7 and taken out, because the next paths of the same family took their place, seed 2 failed `clk_sys` and the Ethernet unit missed its out-of-context aim | runs/2026-12-23-pipelining.md, runs/2026-12-23-net-ooc-paths.md, runs/2026-12-24-sys-paths.md |
+| Pipelining | bridge session compares and time base start decision split over two cycles with no visible cycle changed, `test-top` 13 of 13 with unchanged expectations (5b705ae); network framer and receive MAC: lengths, FCS residue and last-word flag registered, each equal to the old logic, `ooc-net` 138.12 to 140.59 MHz on `clk_sys` against 133 (0d56d56); the `clk_sys` paths of 654c6cd within 10 % of the clock (router output word, register bus) tried on 9d854c7 and taken out, because the next paths of the same family took their place, seed 2 failed `clk_sys` and the Ethernet unit missed its out-of-context aim; the network FIFOs' ready terms from registers beside their consumers tried on 2dbe3fa and taken out, because paths of other units took their place, seed 4 fell to 102.12 MHz and seed 2 failed `clk_sys` | runs/2026-12-23-pipelining.md, runs/2026-12-23-net-ooc-paths.md, runs/2026-12-24-sys-paths.md, runs/2026-12-24-net-ready-paths.md |
 | Unit growth | table of every unit at release 1.0 and on the release 1.1 RTL (b4d94bd) from `make growth` in the specification's sizes section, four units over a tenth (known issues) | runs/2026-12-23-growth.md |
 | Release flow | seeds bounded by 12,000 s of processor time with a 24,000 s wall-clock backstop, every other release stage at nice and autogroup nice 10, load sampled by `.ci/release`; the limit's failure path in the flow self-test | runs/2026-12-23-release-under-load.md |
 | Hand-off documents | interface document with type 6, the subcarrier registers and counters, the serial frames and the outcomes where requests meet; bring-up chapter with the subcarrier and the first DAC and PHY accesses | runs/2026-12-23-handoff-docs.md |
@@ -255,7 +257,7 @@ runs/2026-12-23-murphi-subcarrier.md). What ran on the way, on the release
 | --- | --- |
 | Place-and-route seed limits | Each seed is bounded by 12,000 s of processor time with a 24,000 s wall-clock backstop and runs in a session of its own, and every other release stage runs at nice and autogroup nice 10 (runs/2026-12-23-release-under-load.md). In the release run of 654c6cd the seeds used 2,178 to 3,073 s of processor at a one-minute load of up to 122, and in that of 726cedc 3,153 to 4,472 s at a load of up to 165 (with a second release run beside it), each as much processor time as wall time. The processor time of one seed grows with the load of the machine (4,472 against 3,073 s for the same seed 4 and netlist), probably because the cores are shared with their hyperthreads, so the limit, 2.7 times the largest figure, was kept and not derived again (runs/2026-12-24-release-1.1.md) |
 | DAC serial bus and PHY management | The top-level case `serial-registers` sends three DAC and three management frames through host register packets; the other CI cases find the device models idle. The independent bench (`make test-spec2-serial`) found that `MDIO_<p>_STATUS` bit 2 read 1 from the turnaround sample (frame cycle 1,899) while busy was still set, where the interface document sets it with done at cycle 2,600; the master now keeps the sample in a flop of its own and copies it with done, and both serial benches pass without expected failures (runs/2026-12-23-serial-spec-bench.md). The block was placed and routed in the image on c427f67 (crossing check 1,291 of 1,291 on every seed, runs/2026-12-23-pnr-subcarrier.md), but the routed delays of its pins were not read, so the budget assumes 5 ns of skew and route. Its 131 lines are all hit in the coverage run of 654c6cd (runs/2026-12-24-coverage-654c6cd.md). The DAC frame and every DAC figure are assumed until a DAC is chosen, and no board was tried (runs/2026-12-23-serial-masters.md) |
-| Place-and-route margins | Release 1.0 had 5.1 % on `clk_sys` (bridge `same_session` compare) and 13.0 % on `clk_bb` (time base start decision); both paths were pipelined on 5b705ae without a change of any visible cycle and no longer limit any seed (runs/2026-12-23-pipelining.md). In release 1.1 `clk_bb` keeps 15.1 % or more on every seed, and only `clk_sys` of the committed seed 4 comes within 10 % of its clock: 108.55 MHz (8.6 %) on the network unit's stream FIFO flag `w_alive` through the router's send decision to `out_word`. The aim of pipelining every such path is not met. One attempt was made: the router's output word loaded on the consumer's ready alone and the register fabric's bus registered once for each target (9d854c7). It moved seed 4 to 108.11 and seed 1 to 108.41 MHz on the next paths of the same family, from the transmit and stream FIFOs' `w_alive` into the framer's and router's send decisions, failed `clk_sys` on seed 2 (98.56 MHz), left seed 3 unrouted after 4,177 s and failed the Ethernet unit's out-of-context aim, so it was taken out (b4d94bd, runs/2026-12-24-sys-paths.md). The next fix to try registers the FIFOs' ready terms beside their consumers |
+| Place-and-route margins | Release 1.0 had 5.1 % on `clk_sys` (bridge `same_session` compare) and 13.0 % on `clk_bb` (time base start decision); both paths were pipelined on 5b705ae without a change of any visible cycle and no longer limit any seed (runs/2026-12-23-pipelining.md). In release 1.1 `clk_bb` keeps 15.1 % or more on every seed, and only `clk_sys` of the committed seed 4 comes within 10 % of its clock: 108.55 MHz (8.6 %) on the network unit's stream FIFO flag `w_alive` through the router's send decision to `out_word`. The aim of pipelining every such path is not met. One attempt was made: the router's output word loaded on the consumer's ready alone and the register fabric's bus registered once for each target (9d854c7). It moved seed 4 to 108.11 and seed 1 to 108.41 MHz on the next paths of the same family, from the transmit and stream FIFOs' `w_alive` into the framer's and router's send decisions, failed `clk_sys` on seed 2 (98.56 MHz), left seed 3 unrouted after 4,177 s and failed the Ethernet unit's out-of-context aim, so it was taken out (b4d94bd, runs/2026-12-24-sys-paths.md). A second attempt started those ready terms from registers beside their consumers (stream FIFO ready, framer copies of the transmit FIFOs' flags, 2dbe3fa): every network path left the top of the unit's out-of-context runs (`clk_sys` 138.75 to 150.53 MHz against 133) and of every seed, but the full device fell behind, with seed 4 at 102.12 MHz and seed 2 failing at 97.93 MHz on paths of the PHY management master, the time keeper and the register fabric, each with hops of 1.3 to 3.1 ns across the device at 76 % LUT use. It was taken out too (aec00a0, runs/2026-12-24-net-ready-paths.md). Fixing the path that each seed reports has not converged in three RTL versions; the paths of 2 to 3 ns of logic whose routing decides the margin are many, and the next step is to find them all from one routed design (every endpoint within 10 %, not only the one nextpnr reports per clock) and to pipeline or place them together |
 | Ethernet `clk_sys` out of context | In the release runs of 654c6cd and 726cedc (release 1.1 RTL) `net_core` meets its 133 MHz aim on every seed with 138.12 to 140.59 MHz. In the release runs of 9b14ccb and 1c95cd4 (release 1.0) seed 3 met it only by 0.98 MHz (133.98 MHz in both), and on c427f67 seed 1 missed it at 131.18 MHz on a path from the transmit FIFO's read pointer synchronizer into the framer's `frame_bytes`, which the framer's registered lengths removed (afc706e to 0d56d56). The RTL of 9d854c7 missed it again at 130.92 MHz on seed 1 (runs/2026-12-22-release-head.md, runs/2026-12-23-net-ooc-paths.md, runs/2026-12-24-sys-paths.md) |
 | Transmit path limits | Since 4fe6f2f a transmit FIFO entry below 14 bytes is dropped whole and counted in `TX_SHORT`, and a waiting reply taken at one of the first three `clk_tx` edges after `rst_sys` is asserted leaves whole (four edges in hardware when the assertion meets the synchronizer's setup window), as the network specification and the interface document state. No producer writes a short entry, so `TX_SHORT` above 0 reaches the bus only in the register unit bench. The change costs 195 LUT sites and 160 flip-flops in synthesis and lowers the out-of-context `clk_tx` of seed 1 from 195.31 to 187.30 MHz (aim 167); place and route of the image was not run on it (runs/2026-12-23-tx-limits.md) |
 | Image netlist against its RTL, limits | `make netlist-shipped` passes since the CLKDIVF model draws once per reset release (b2ec8bd, and in the release run of 9b14ccb). No station is on air within its 3.9 ms, so the datapath is compared idle only, the DAC lanes and SRAM data pins never toggle, and both copies share the PLL, DDR, divider and SRAM models, so a fault in those models cannot show (runs/2026-12-22-netlist-shipped.md). |
