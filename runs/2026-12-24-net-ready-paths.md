@@ -28,7 +28,7 @@ unregistered branch.
 | `tests/units/common/run.sh` | 12 of 12, the FIFO bench also on four clock pairings with `READY_REG` |
 | planted faults in the `READY_REG` bench | ready without the full flag: 2 of 9 cases failed; ready without the release flags: 1 of 9 failed |
 | `make lint` | 3 of 3 after 2dbe3fa |
-| clean-clone `.ci/run` of 2dbe3fa with an empty home, beside the release run | see the end of this record |
+| clean-clone `.ci/run` of 2dbe3fa with an empty home, beside the release run | failed, status 2 after 4,268 s: every top-level case passed (`exciter` 16 of 16 in 4,229 s), but the out-of-context run of the shared dual-clock FIFO (`ooc-common`, `READY_REG` off) missed its 167 MHz aim on seed 2 with `wclk` 165.32 MHz, on the loop from the full flag through the write pointer's increment and Gray compare back to the full flag (1.96 + 4.09 ns). The same stage of 6ca0097, with the RTL of 726cedc, gave 169.98 MHz on that seed |
 
 No formal equivalence of the framer or the receive MAC with their earlier
 versions was run.
@@ -109,6 +109,11 @@ The release run was stopped at 09:25 UTC after its seeds, with its
 simulations still running, since the commit could not replace release 1.1.
 The RTL was taken back to that of 726cedc, so main again builds the
 released image.
+
+The failed `ooc-common` stage shows that the shared FIFO's write side
+has little margin at its out-of-context aim: moving the full flag's register
+into a generate branch, with the same logic, cost seed 2 of that stage
+4.7 MHz.
 
 ## Not run
 
