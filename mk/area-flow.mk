@@ -55,6 +55,7 @@ COMMON_RTL := $(sort $(wildcard rtl/common/*.sv))
 COMMON_TB  := $(sort $(wildcard tests/units/common/tb_*.sv))
 
 .PHONY: test-common lint synth pins pack pnr timing crossings iocells placement iface-figures bitstream flow-selftest \
+        near-paths near-paths-selftest \
         iocells-selftest ooc-common mutants flow-settings flow-print-settings synth-complete
 
 # Shared block testbenches
@@ -249,6 +250,33 @@ $(FLOW)/iocells-selftest.pass: $(call stamp,flow-iocells-selftest,flow/check_ioc
 	touch $@
 
 CI_TARGETS += iocells-selftest
+
+# Endpoints within a margin of their clock
+# nextpnr reports one critical path per clock; this lists every register
+# endpoint of every routed seed whose arrival leaves less than
+# NEAR_MARGIN percent of its clock. It is a report, not a release stage: it
+# fails only when it cannot read a seed.
+NEAR_MARGIN ?= 10
+
+near-paths: $(PNR_STATUS) flow/near_paths.py flow/check_crossings.py
+	routed=""; \
+	for seed in $(PNR_SEEDS); do \
+	    dir=$(FLOW)/pnr/seed$$seed; \
+	    if [ -f $$dir/routed.json ]; then routed="$$routed $$dir"; \
+	    else echo "near-paths: seed $$seed did not finish routing (status $$(cat $$dir/status)), not listed"; fi; \
+	done; \
+	[ -n "$$routed" ] || { echo "near-paths: no routed seed"; exit 1; }; \
+	$(PYTHON) flow/near_paths.py $(addprefix --clock ,$(FLOW_CLOCKS)) --margin $(NEAR_MARGIN) \
+	    --out $(FLOW)/near_paths.txt $$routed
+
+near-paths-selftest: $(FLOW)/near-paths-selftest.pass
+
+$(FLOW)/near-paths-selftest.pass: $(call stamp,flow-near-paths-selftest,flow/near_paths.py flow/check_crossings.py \
+        tests/units/common/near_paths_selftest.sh $(sort $(wildcard tests/cases/flow/near_paths/*/*.json)))
+	tests/units/common/near_paths_selftest.sh $(FLOW)/near-paths-selftest
+	touch $@
+
+CI_TARGETS += near-paths-selftest
 
 # Shared blocks out of context
 # The FIFO and the handshake run at the fastest out-of-context target of the

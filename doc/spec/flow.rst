@@ -50,9 +50,15 @@ timing and crossings, draws the placement and writes the bitstream.
      - the good design fails, or a design with a data pin on a fabric flop,
        a missing file or an unrouted committed seed passes
      - CI
+   * - ``near-paths-selftest``
+     - ``flow/near_paths.py`` on hand-made routed designs in
+       ``tests/cases/flow/near_paths``
+     - a late endpoint is not listed, an early one or one of another clock
+       is, or a bad input is accepted
+     - CI
    * - ``ooc-common``
-     - shared FIFO and handshake out of context at 167 MHz
-     - seed 1 misses a target
+     - shared FIFO and handshake out of context at 167 MHz, three seeds
+     - any seed misses a target
      - CI
    * - ``mutants``
      - planted-bug check
@@ -74,6 +80,11 @@ timing and crossings, draws the placement and writes the bitstream.
      - ``flow/draw_placement.py`` and ecppack on the committed seed
      - the seed did not route
      - release
+   * - ``near-paths``
+     - ``flow/near_paths.py`` on every seed with a routed design, see Place
+       and route
+     - no seed routed, or a seed's report cannot be read
+     - by hand, not a release stage
 
 Lint
 ~~~~
@@ -197,6 +208,24 @@ clocks appear under their pin names rather than as ``rxc_main`` and
 ``rxc_backup``. The reference inputs, the oscillator, the edge clocks,
 ``clk_tx90`` and ``clk_det`` may clock only PLLs or I/O cells and are not
 required in the report.
+
+nextpnr reports one critical path per clock, which hides every other path
+that comes close to its clock. ``make near-paths`` lists, for every seed with
+a routed design, each register endpoint whose arrival leaves less than
+``NEAR_MARGIN`` percent (10 unless given) of its clock, from the arrivals of
+the detailed timing report, without setup time and clock skew. It groups the
+endpoints by register, names the cell that drives the worst endpoint of each
+register and counts the registers and logic cells of that cell's input cone.
+The timing report holds arrivals at register inputs only, so the listing
+does not name the register that launches a path. It writes
+``build/flow/near_paths.txt`` with a table of every listed register by seed.
+It is a report and not a release stage: it fails when it cannot read a seed
+(a missing routed design or report, a report without detailed timings, an
+unparsed endpoint), never on what it lists. ``make near-paths-selftest``, in
+CI, runs it on hand-made designs in ``tests/cases/flow/near_paths`` (written
+by the script there): it must list a late endpoint, leave out an early one
+and one of another clock, and refuse the three bad inputs; with the margin
+dropped from its bound, the first two cases failed.
 
 The placement picture (``build/flow/placement.png``, 504 x 380 pixels) shows
 each tile in the colour of the unit that has most cells in it, with the DSP

@@ -257,7 +257,7 @@ runs/2026-12-23-murphi-subcarrier.md). What ran on the way, on the release
 | --- | --- |
 | Place-and-route seed limits | Each seed is bounded by 12,000 s of processor time with a 24,000 s wall-clock backstop and runs in a session of its own, and every other release stage runs at nice and autogroup nice 10 (runs/2026-12-23-release-under-load.md). In the release run of 654c6cd the seeds used 2,178 to 3,073 s of processor at a one-minute load of up to 122, and in that of 726cedc 3,153 to 4,472 s at a load of up to 165 (with a second release run beside it), each as much processor time as wall time. The processor time of one seed grows with the load of the machine (4,472 against 3,073 s for the same seed 4 and netlist), probably because the cores are shared with their hyperthreads, so the limit, 2.7 times the largest figure, was kept and not derived again (runs/2026-12-24-release-1.1.md) |
 | DAC serial bus and PHY management | The top-level case `serial-registers` sends three DAC and three management frames through host register packets; the other CI cases find the device models idle. The independent bench (`make test-spec2-serial`) found that `MDIO_<p>_STATUS` bit 2 read 1 from the turnaround sample (frame cycle 1,899) while busy was still set, where the interface document sets it with done at cycle 2,600; the master now keeps the sample in a flop of its own and copies it with done, and both serial benches pass without expected failures (runs/2026-12-23-serial-spec-bench.md). The block was placed and routed in the image on c427f67 (crossing check 1,291 of 1,291 on every seed, runs/2026-12-23-pnr-subcarrier.md), but the routed delays of its pins were not read, so the budget assumes 5 ns of skew and route. Its 131 lines are all hit in the coverage run of 654c6cd (runs/2026-12-24-coverage-654c6cd.md). The DAC frame and every DAC figure are assumed until a DAC is chosen, and no board was tried (runs/2026-12-23-serial-masters.md) |
-| Place-and-route margins | Release 1.0 had 5.1 % on `clk_sys` (bridge `same_session` compare) and 13.0 % on `clk_bb` (time base start decision); both paths were pipelined on 5b705ae without a change of any visible cycle and no longer limit any seed (runs/2026-12-23-pipelining.md). In release 1.1 `clk_bb` keeps 15.1 % or more on every seed, and only `clk_sys` of the committed seed 4 comes within 10 % of its clock: 108.55 MHz (8.6 %) on the network unit's stream FIFO flag `w_alive` through the router's send decision to `out_word`. The aim of pipelining every such path is not met. One attempt was made: the router's output word loaded on the consumer's ready alone and the register fabric's bus registered once for each target (9d854c7). It moved seed 4 to 108.11 and seed 1 to 108.41 MHz on the next paths of the same family, from the transmit and stream FIFOs' `w_alive` into the framer's and router's send decisions, failed `clk_sys` on seed 2 (98.56 MHz), left seed 3 unrouted after 4,177 s and failed the Ethernet unit's out-of-context aim, so it was taken out (b4d94bd, runs/2026-12-24-sys-paths.md). A second attempt started those ready terms from registers beside their consumers (stream FIFO ready, framer copies of the transmit FIFOs' flags, 2dbe3fa): every network path left the top of the unit's out-of-context runs (`clk_sys` 138.75 to 150.53 MHz against 133) and of every seed, but the full device fell behind, with seed 4 at 102.12 MHz and seed 2 failing at 97.93 MHz on paths of the PHY management master, the time keeper and the register fabric, each with hops of 1.3 to 3.1 ns across the device at 76 % LUT use. It was taken out too (aec00a0, runs/2026-12-24-net-ready-paths.md). Fixing the path that each seed reports has not converged in three RTL versions; the paths of 2 to 3 ns of logic whose routing decides the margin are many, and the next step is to find them all from one routed design (every endpoint within 10 %, not only the one nextpnr reports per clock) and to pipeline or place them together |
+| Place-and-route margins | Release 1.0 had 5.1 % on `clk_sys` (bridge `same_session` compare) and 13.0 % on `clk_bb` (time base start decision); both paths were pipelined on 5b705ae without a change of any visible cycle and no longer limit any seed (runs/2026-12-23-pipelining.md). In release 1.1 `clk_bb` keeps 15.1 % or more on every seed, and only `clk_sys` of the committed seed 4 comes within 10 % of its clock: 108.55 MHz (8.6 %) on the network unit's stream FIFO flag `w_alive` through the router's send decision to `out_word`. The aim of pipelining every such path is not met. One attempt was made: the router's output word loaded on the consumer's ready alone and the register fabric's bus registered once for each target (9d854c7). It moved seed 4 to 108.11 and seed 1 to 108.41 MHz on the next paths of the same family, from the transmit and stream FIFOs' `w_alive` into the framer's and router's send decisions, failed `clk_sys` on seed 2 (98.56 MHz), left seed 3 unrouted after 4,177 s and failed the Ethernet unit's out-of-context aim, so it was taken out (b4d94bd, runs/2026-12-24-sys-paths.md). A second attempt started those ready terms from registers beside their consumers (stream FIFO ready, framer copies of the transmit FIFOs' flags, 2dbe3fa): every network path left the top of the unit's out-of-context runs (`clk_sys` 138.75 to 150.53 MHz against 133) and of every seed, but the full device fell behind, with seed 4 at 102.12 MHz and seed 2 failing at 97.93 MHz on paths of the PHY management master, the time keeper and the register fabric, each with hops of 1.3 to 3.1 ns across the device at 76 % LUT use. It was taken out too (aec00a0, runs/2026-12-24-net-ready-paths.md). Fixing the path that each seed reports has not converged in three RTL versions. `make near-paths` now lists every register endpoint of every routed seed within a margin of its clock, not only the one path that nextpnr reports per clock: on the seeds of 726cedc only `out_word` bit 31 of seed 4 is within 10 %, and within 15 % there are 8 `clk_sys` registers in 7 blocks over the four seeds, 16 over the eight seeds of 726cedc and 2dbe3fa (runs/2026-12-24-near-paths.md). Pipelining that list in one change and checking every seed of it with the listing is the next step |
 | Ethernet `clk_sys` out of context | In the release runs of 654c6cd and 726cedc (release 1.1 RTL) `net_core` meets its 133 MHz aim on every seed with 138.12 to 140.59 MHz. In the release runs of 9b14ccb and 1c95cd4 (release 1.0) seed 3 met it only by 0.98 MHz (133.98 MHz in both), and on c427f67 seed 1 missed it at 131.18 MHz on a path from the transmit FIFO's read pointer synchronizer into the framer's `frame_bytes`, which the framer's registered lengths removed (afc706e to 0d56d56). The RTL of 9d854c7 missed it again at 130.92 MHz on seed 1 (runs/2026-12-22-release-head.md, runs/2026-12-23-net-ooc-paths.md, runs/2026-12-24-sys-paths.md) |
 | Transmit path limits | Since 4fe6f2f a transmit FIFO entry below 14 bytes is dropped whole and counted in `TX_SHORT`, and a waiting reply taken at one of the first three `clk_tx` edges after `rst_sys` is asserted leaves whole (four edges in hardware when the assertion meets the synchronizer's setup window), as the network specification and the interface document state. No producer writes a short entry, so `TX_SHORT` above 0 reaches the bus only in the register unit bench. The change costs 195 LUT sites and 160 flip-flops in synthesis and lowers the out-of-context `clk_tx` of seed 1 from 195.31 to 187.30 MHz (aim 167); place and route of the image was not run on it (runs/2026-12-23-tx-limits.md) |
 | Image netlist against its RTL, limits | `make netlist-shipped` passes since the CLKDIVF model draws once per reset release (b2ec8bd, and in the release run of 9b14ccb). No station is on air within its 3.9 ms, so the datapath is compared idle only, the DAC lanes and SRAM data pins never toggle, and both copies share the PLL, DDR, divider and SRAM models, so a fault in those models cannot show (runs/2026-12-22-netlist-shipped.md). |
