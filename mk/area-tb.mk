@@ -1,6 +1,7 @@
 # Top-level testbench
 TB_BUILD   := $(BUILD)/tb
 TB_JOBS    ?= 16
+# Processor seconds of the busiest process of a CI case (tests/top/run_cases.py)
 TB_TIMEOUT ?= 5400
 
 TB_VERILATOR := verilator --cc --exe --build --timing --no-sched-zero-delay -j 4 \
@@ -66,6 +67,18 @@ test-top: $(TB_BUILD)/selfcheck/Vtb $(TB_BUILD)/exciter/Vtb
 # first and make starts it before the short stages
 CI_TARGETS := test-top $(CI_TARGETS)
 
+# Case runner on stand-in binaries: processor-time limit, wall-clock
+# backstop and forked cases
+.PHONY: test-top-runner
+test-top-runner: $(TB_BUILD)/runner.pass
+
+$(TB_BUILD)/runner.pass: $(call stamp,tb-runner,tests/top/run_cases.py tests/top/run_cases_selftest.sh \
+                         $(wildcard tests/cases/top/runner/*))
+	tests/top/run_cases_selftest.sh $(TB_BUILD)/runner
+	touch $@
+
+CI_TARGETS += test-top-runner
+
 # Subcarrier measurement on synthetic records, each planted line caught
 AUX_MEASURE_SOURCES := tests/top/aux_measure.cpp tests/top/aux_measure.h tests/top/test_aux_measure.cpp
 
@@ -83,6 +96,8 @@ CI_TARGETS += test-aux-measure
 .PHONY: test-top-release
 # The cases at 100 ppm take about 2.7 h each on a quiet machine, so a case
 # has five hours. At 5,400 s both timed out in the release run of ee1cc28.
+# Every limit of tests/top/run_cases.py counts the processor time of a
+# case's busiest process, with four times as much wall time as a backstop.
 TB_RELEASE_TIMEOUT ?= 18000
 
 test-top-release: $(TB_BUILD)/exciter/Vtb

@@ -93,6 +93,19 @@ ticks (10.67 ms). The primitive models of ``sim/ecp5`` give the PLL lock
 phases, the CLKDIVF start edges and the I/O cells. You run it with
 ``make test-top``.
 
+``tests/top/run_cases.py`` runs the cases side by side, each in a session
+of its own, and bounds each by the processor time of its busiest process:
+5,400 s in CI and 18,000 s in the release and coverage runs. Each forked
+case is a process of its own and is bounded like a case. A case also has
+four times its limit in wall time as a backstop against a process that
+waits without using the processor. A busy machine therefore stretches a
+case without failing it. ``make test-top-runner`` (CI) checks the runner on
+a stand-in binary: a case within its limits passes, a case past its
+processor time and one past the backstop fail with that reason, two forked
+processes that each stay within the limit pass although together they use
+more, and a limit of zero is refused. With the processor-time limit taken
+out, the second case passed and the check failed.
+
 The testbench drives these pins:
 
 .. list-table:: Stimulus at the pins

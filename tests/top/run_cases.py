@@ -32,6 +32,34 @@ def lower_session_share(pid):
         pass
 
 
+# Processor time of a case
+# A case is bounded by the processor time of its busiest process, so that a
+# busy machine, which stretches wall time, cannot fail it. Each forked case
+# is a process of its own and is bounded like a case. Wall time is only a
+# backstop against a process that waits without using the processor.
+TICKS = os.sysconf("SC_CLK_TCK")
+POLL_SECONDS = 5
+
+
+def session_processor_seconds(session):
+    """Return the largest own processor time of a live process of the session."""
+    busiest = 0.0
+    for entry in os.listdir("/proc"):
+        if not entry.isdigit():
+            continue
+        try:
+            with open(f"/proc/{entry}/stat") as handle:
+                text = handle.read()
+        except OSError:
+            continue
+        fields = text[text.rindex(")") + 2:].split()
+        # fields[0] is the state (stat field 3), so stat field n is fields[n - 3]
+        if int(fields[3]) != session:
+            continue
+        busiest = max(busiest, (int(fields[11]) + int(fields[12])) / TICKS)
+    return busiest
+
+
 def read_cases(paths, selected):
     cases = []
     for path in paths:
@@ -63,7 +91,7 @@ def simulated_ms(case):
     return 200.0
 
 
-def run(case, binaries, logs, timeout, extra, coverage):
+def run(case, binaries, logs, timeout, wall_limit, extra, coverage):
     name, top, expect, plusargs = case
     if coverage:
         extra = extra + [f"+coverage={os.path.abspath(os.path.join(coverage, name + '.dat'))}"]
@@ -76,18 +104,28 @@ def run(case, binaries, logs, timeout, extra, coverage):
     os.makedirs(case_logs, exist_ok=True)
     command = [binary] + plusargs + extra + [f"+logs={case_logs}"]
     start = time.time()
-    # Kill the whole group on a time-out, because forked cases outlive their parent
+    # Kill the whole group past a limit, because forked cases outlive their parent
+    busiest = 0.0
     with open(log, "w") as output:
         output.write(" ".join(shlex.quote(part) for part in command) + "\n")
         output.flush()
         process = subprocess.Popen(command, stdout=output, stderr=subprocess.STDOUT, start_new_session=True)
         lower_session_share(process.pid)
-        try:
-            status = process.wait(timeout=timeout)
-        except subprocess.TimeoutExpired:
-            os.killpg(process.pid, signal.SIGKILL)
-            process.wait()
-            return name, False, f"timed out after {timeout} s"
+        status = None
+        while status is None:
+            try:
+                status = process.wait(timeout=POLL_SECONDS)
+            except subprocess.TimeoutExpired:
+                busiest = max(busiest, session_processor_seconds(process.pid))
+                over = None
+                if busiest > timeout:
+                    over = f"ran past {timeout} s of processor time in one process"
+                elif time.time() - start > wall_limit:
+                    over = f"ran past the wall-clock backstop of {wall_limit} s with {busiest:.0f} s of processor time"
+                if over:
+                    os.killpg(process.pid, signal.SIGKILL)
+                    process.wait()
+                    return name, False, over
     seconds = time.time() - start
 
     # Require the data file of the case, or one for each forked case
@@ -107,6 +145,8 @@ def run(case, binaries, logs, timeout, extra, coverage):
         return name, False, f"exit {status}, no summary line ({seconds:.0f} s)"
     passed, failed = int(match.group(1)), int(match.group(2))
     detail = f"{passed} passed, {failed} failed, exit {status}, {seconds:.0f} s"
+    if busiest > 0:
+        detail += f" (busiest process at least {busiest:.0f} s of processor)"
     if expect == "pass":
         ok = status == 0 and failed == 0 and passed > 0
     else:
@@ -124,7 +164,10 @@ def main():
     parser.add_argument("--logs", required=True)
     parser.add_argument("--binary", action="append", default=[], metavar="TOP=PATH")
     parser.add_argument("--jobs", type=int, default=4)
-    parser.add_argument("--timeout", type=int, default=600)
+    parser.add_argument("--timeout", type=int, default=600,
+                        help="processor seconds that any one process of a case may use")
+    parser.add_argument("--wall-limit", type=int,
+                        help="wall-clock backstop of a case in seconds, four times --timeout unless given")
     parser.add_argument("--only", nargs="*", default=[])
     parser.add_argument("--plusarg", action="append", default=[])
     parser.add_argument("--top", help="run only the cases of this testbench top")
@@ -132,6 +175,11 @@ def main():
     parser.add_argument("--skip", nargs="*", default=[], help="cases left out by name")
     args = parser.parse_args()
 
+    if args.timeout <= 0 or (args.wall_limit is not None and args.wall_limit <= 0):
+        print("limits must be positive")
+        print("0 passed, 1 failed")
+        return 1
+    wall_limit = args.wall_limit if args.wall_limit is not None else 4 * args.timeout
     binaries = dict(item.split("=", 1) for item in args.binary)
     cases = read_cases(args.cases, args.only)
     if args.top:
@@ -159,10 +207,12 @@ def main():
 
     # Start the longest simulations first
     cases.sort(key=simulated_ms, reverse=True)
-    print(f"running {len(cases)} cases, {args.jobs} at a time", flush=True)
+    print(f"running {len(cases)} cases, {args.jobs} at a time, {args.timeout} s of processor time in any one "
+          f"process and {wall_limit} s of wall time each", flush=True)
     passed = failed = 0
     with concurrent.futures.ThreadPoolExecutor(max_workers=args.jobs) as pool:
-        futures = [pool.submit(run, case, binaries, args.logs, args.timeout, args.plusarg, args.coverage) for case in cases]
+        futures = [pool.submit(run, case, binaries, args.logs, args.timeout, wall_limit, args.plusarg,
+                               args.coverage) for case in cases]
         for future in concurrent.futures.as_completed(futures):
             name, ok, detail = future.result()
             if ok:

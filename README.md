@@ -262,7 +262,7 @@ runs/2026-12-23-murphi-subcarrier.md). What ran on the way, on the release
 | Transmit path limits | Since 4fe6f2f a transmit FIFO entry below 14 bytes is dropped whole and counted in `TX_SHORT`, and a waiting reply taken at one of the first three `clk_tx` edges after `rst_sys` is asserted leaves whole (four edges in hardware when the assertion meets the synchronizer's setup window), as the network specification and the interface document state. No producer writes a short entry, so `TX_SHORT` above 0 reaches the bus only in the register unit bench. The change costs 195 LUT sites and 160 flip-flops in synthesis and lowers the out-of-context `clk_tx` of seed 1 from 195.31 to 187.30 MHz (aim 167); place and route of the image was not run on it (runs/2026-12-23-tx-limits.md) |
 | Image netlist against its RTL, limits | `make netlist-shipped` passes since the CLKDIVF model draws once per reset release (b2ec8bd, and in the release run of 9b14ccb). No station is on air within its 3.9 ms, so the datapath is compared idle only, the DAC lanes and SRAM data pins never toggle, and both copies share the PLL, DDR, divider and SRAM models, so a fault in those models cannot show (runs/2026-12-22-netlist-shipped.md). |
 | Netlist smoke case, listed misses | On the netlists of 5c2fb4e, 9b14ccb and 1c95cd4 (release runs) the smoke case passes with 17 listed misses: the pulls, tracker output and FM input of each station, the two unwritten-period checks, the delay-line verdicts and lag, and the arrival window, because the netlist lacks the probes that those checks read. No reset case runs on the netlist (runs/2026-12-22-release-head.md, runs/2026-12-22-release.md) |
-| CI time under load | Beside other long runs CI takes longer: 1,653 s for b2ec8bd at a load of 30 to 50 on 15 cores, 1,780 s for f2cb5de at 12 to 46 (runs/2026-12-21-ci-time.md). A CI of 50ee096 run at nice 19 beside the release run of 9b14ccb took 6,494 s and failed: the control smoke run passed every check it reached but ran past its 600 s limit (runs/2026-12-22-release-head.md). A `make ci` of 9d854c7 at -j7 beside two release runs (one-minute load about 100 to 160) failed three stages on wall-clock limits alone: the top-level runs `exciter` and `supervision` passed the 5,400 s case limit without a verdict, and the transmit MAC bench's planted copy passed its 120 s limit, which now counts processor time (2a07fdf). The top-level runner gives every case session autogroup nice 10 in CI as well as in the release, so in CI its cases yield to anything else on the machine. The other limits of CI and the release (top-level cases, delay-path runs, the control smoke run, `timeout` in several makefiles) still count wall time (runs/2026-12-24-sys-paths.md) |
+| CI time under load | Beside other long runs CI takes longer: 1,653 s for b2ec8bd at a load of 30 to 50 on 15 cores, 1,780 s for f2cb5de at 12 to 46 (runs/2026-12-21-ci-time.md). A CI of 50ee096 run at nice 19 beside the release run of 9b14ccb took 6,494 s and failed: the control smoke run passed every check it reached but ran past its 600 s limit (runs/2026-12-22-release-head.md). A `make ci` of 9d854c7 at -j7 beside two release runs (one-minute load about 100 to 160) failed three stages on wall-clock limits alone: the top-level runs `exciter` and `supervision` passed the 5,400 s case limit without a verdict, and the transmit MAC bench's planted copy passed its 120 s limit, which now counts processor time (2a07fdf). The top-level runner gives every case session autogroup nice 10 in CI as well as in the release, so in CI its cases yield to anything else on the machine. Since 2026-12-24 the top-level runner bounds each case by the processor time of its busiest process (5,400 s in CI, 18,000 s in the release) with four times that in wall time as a backstop, checked by `make test-top-runner`; no full CI or release under heavy load has run with it yet. The other limits (delay-path runs, the control smoke run, the netlist smoke runner, `timeout` in several makefiles) still count wall time, and three scripts bound runs with their own `timeout` and `prlimit --cpu` lines (flow/pnr_seed.sh, tests/units/sched/run.sh, tests/units/net/run_tx_mac.sh) (runs/2026-12-24-sys-paths.md) |
 | Resources over the estimates | On 9b14ccb synthesis gives 35,371 LUT4, 10,523 CCU2C and 467 DPR16X4, 59,219 LUT sites by the flow's count against the requirement's 54,200 (9.3 % over), and after packing the design takes 63,954 of 83,640 logic cells (76 %), 44,831 flip-flops, 126 DP16KD and 90 MULT18X18D. The unit figures over their estimates are those of 2b1b339: the delay path 2,238 against 1,300 LUT sites per station, the control unit 2,814 against 2,600, Ethernet 4,951 against 4,800, scheduler and bridge about 3,775 against 3,500, FM 2,609 against 2,600 (runs/2026-12-22-release-head.md, runs/2026-12-21-pnr-final.md). The transmit length check of 4fe6f2f raises synthesis to 59,414 LUT sites and the Ethernet unit out of context from 5,199 to 5,309 (runs/2026-12-23-tx-limits.md) |
 | Drift cases, RTL | All four drift cases pass on the release 1.1 RTL in the release run of 726cedc, the 100 ppm cases in 13,676 and 13,735 s at its load (runs/2026-12-24-release-1.1.md), and on the RTL of 9b14ccb in the release runs of 9b14ccb and 1c95cd4. Each 100 ppm case took about 3 h (10,886 and 11,001 s, then 11,470 and 11,304 s), so they run in the release only (runs/2026-12-22-release-head.md) |
 | SRAM verdicts in the model | The chain model takes the SRAM's part of each delay-line verdict (missed write, late read) from the RTL through a testbench probe, checked against the outage window of the specification; it does not predict from ticks which periods a `clk_sys` outage costs (runs/2026-12-21-model-delay.md). `reset-sys` meets no SRAM access, so only `oscillator-stop` covers an outage in mid-traffic, and a change of `DLY_DELAY` on air runs in the unit bench and the model test only. |
@@ -279,5 +279,5 @@ runs/2026-12-23-murphi-subcarrier.md). What ran on the way, on the release
 | Subcarrier cases, limits | The return time of `aux-oscillator-reference` is the first quiet moment on the wire, so it moves with the host traffic, and its audio check takes the first packet after the outage from the wire (runs/2026-12-23-aux-oscillator-audio.md). The scheduler case `aux_reset_bb` catches planted row 24 only because its reset lasts 296 cycles, which makes the 4-bit slot epochs repeat (8 mod 16 stopped cycles); another length passes with the fault, and no top-level case repeats the subcarrier slot epochs (runs/2026-12-23-row24-case.md). Read from the RTL and documented without a case: a packet whose header a new descriptor cuts takes that descriptor as a header word, so the next packet is lost and counted nowhere (the model does the same), and a stop of the time base that steps the slot epochs by a multiple of 16 makes slots from before the stop look current (runs/2026-12-23-handoff-docs.md) |
 | Time base out of context | With its 20 start copies the time base reaches 81.80, 87.77 and 83.45 MHz on seeds 1 to 3 against 82 (80.41 on seed 2 before the pipelining), on its `edge_zero` path, which the pipelining did not touch; the time base has no out-of-context stage in the release (runs/2026-12-23-pipelining.md) |
 | Unit growth of release 1.1 | The requirement that the subcarrier grow existing units by less than a tenth is not met. `make growth` synthesizes release 1.0 and the release 1.1 RTL (on b4d94bd, the RTL of 654c6cd) with every unit kept whole: the scheduler grows from 4,546 to 6,048 LUT sites (+33.0 %) and from 28 to 36 EBR, mostly the subcarrier buffer and reader `sched_aux` (1,185 LUT sites); each FM unit by 18.5 % (the composite path with the subcarrier capture, 32-bit index and seed, clamps at use and multiplexers, and the mix on the rotator); the station registers by 44.1 % (`AUX_LEVEL`, `AUX_FREQ` and their clamps, 124 LUT against an estimate of 60); the register fabric by 26.4 % (the serial target). The network unit grows 4.8 %, the rest is unchanged. No reduction was tried, for example a reader time-shared over the four stations. Out of context the FM unit grows from 2,993 to 3,499 packed cells, and `make synth-fm-check` passes only because it lists this miss by name (specification, sizes and margins; runs/2026-12-23-growth.md, runs/2026-12-23-fm-aux-rtl.md, runs/2026-12-23-sched-subcarrier-ooc.md) |
-| Release 1.1 closure | `make release` passed on 726cedc as one target with nothing done by hand to its scheduling, in 14,881 s at a mean load of 63 with a second release run beside it for 108 minutes (runs/2026-12-24-release-1.1.md). The run of 654c6cd before it failed only its netlist smoke stage, which did not link (fixed in 2875779), and the first attempt on 0d56d56 lost every simulation build to the timed shell in Verilator's sub-makes (fixed in 654c6cd, runs/2026-12-23-release-1.1.md). The release case limits are wall-clock limits (18,000 s), and the longest case used 13,735 s of its limit at that load, so a much busier machine could still fail the release on them |
+| Release 1.1 closure | `make release` passed on 726cedc as one target with nothing done by hand to its scheduling, in 14,881 s at a mean load of 63 with a second release run beside it for 108 minutes (runs/2026-12-24-release-1.1.md). The run of 654c6cd before it failed only its netlist smoke stage, which did not link (fixed in 2875779), and the first attempt on 0d56d56 lost every simulation build to the timed shell in Verilator's sub-makes (fixed in 654c6cd, runs/2026-12-23-release-1.1.md). The release case limits of that run were wall-clock limits (18,000 s), and the longest case used 13,735 s of its limit at that load. The top-level runner has since been changed to count processor time with a wall-clock backstop of four times the limit, which no release run has used yet |
 | Crest MER at -14 dBc | The target fixed from the whole-sum model is 42 dB. An earlier sweep on a stand-in signal had given 43 dB, which the default threshold misses on the real signal by 0.2 to 0.4 dB. |
