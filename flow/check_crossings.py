@@ -121,6 +121,15 @@ class Netlist:
         return found, len(seen) - len(found)
 
 
+def read_endpoint(endpoint):
+    """Return (capture event, cell, port, latest arrival) of a detailed timing endpoint, or None."""
+    try:
+        return (endpoint["event"], endpoint["cell"], endpoint["port"],
+                max(float(value) for value in endpoint["delay"]))
+    except (KeyError, TypeError, ValueError):
+        return None
+
+
 def canonical_clock(event, clocks):
     """Map a nextpnr clock event to a declared clock, or return None."""
     match = re.fullmatch(r"(posedge|negedge) (.+)", event)
@@ -178,14 +187,11 @@ def main():
             problems.append(f"unparsed record: {json.dumps(record)[:200]}")
             continue
         for endpoint in endpoints:
-            try:
-                capture_event = endpoint["event"]
-                sink_cell = endpoint["cell"]
-                sink_port = endpoint["port"]
-                arrival = max(float(value) for value in endpoint["delay"])
-            except (KeyError, TypeError, ValueError):
+            parsed = read_endpoint(endpoint)
+            if parsed is None:
                 problems.append(f"unparsed endpoint of {net}: {json.dumps(endpoint)[:200]}")
                 continue
+            capture_event, sink_cell, sink_port, arrival = parsed
             if driver_cell not in netlist.cells or sink_cell not in netlist.cells:
                 problems.append(f"net {net}: cell {driver_cell} or {sink_cell} not in the routed netlist")
                 continue

@@ -25,16 +25,10 @@ import re
 import sys
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
-from check_crossings import Netlist, canonical_clock, parse_clock_args  # noqa: E402
+from check_crossings import Netlist, canonical_clock, fail_usage as fail, parse_clock_args, read_endpoint  # noqa: E402
 
 # Mapping suffixes that synthesis and packing add to a register's name
 SUFFIX = re.compile(r"_(TRELLIS|LUT4|PFUMX|L6MUX|CCU2C|DPRAM)[A-Za-z0-9_$\[\]]*")
-
-
-def fail(message):
-    print(f"FAIL {message}")
-    print("0 passed, 1 failed")
-    sys.exit(1)
 
 
 def register_name(cell):
@@ -61,7 +55,7 @@ def read_seed(directory, clocks, margin):
         fail(f"{report_path} has no detailed net timings (run nextpnr with --detailed-timing-report)")
     netlist = Netlist(routed_path)
 
-    endpoints = []
+    listed = []
     for record in records:
         try:
             launch_event = record["event"]
@@ -70,35 +64,24 @@ def read_seed(directory, clocks, margin):
         except (KeyError, TypeError):
             fail(f"unparsed record in {report_path}: {json.dumps(record)[:200]}")
         for sink in sinks:
-            try:
-                capture_event = sink["event"]
-                cell = sink["cell"]
-                port = sink["port"]
-                arrival = max(float(value) for value in sink["delay"])
-            except (KeyError, TypeError, ValueError):
+            parsed = read_endpoint(sink)
+            if parsed is None:
                 fail(f"unparsed endpoint in {report_path}: {json.dumps(sink)[:200]}")
+            capture_event, cell, port, arrival = parsed
             if cell not in netlist.cells or driver not in netlist.cells:
                 fail(f"{report_path}: cell {driver} or {cell} is not in {routed_path}")
-            endpoints.append((launch_event, capture_event, driver, cell, port, arrival))
-
-    listed = []
-    for launch_event, capture_event, driver, cell, port, arrival in endpoints:
-        if launch_event == "<async>" or capture_event == "<async>":
-            continue
-        launch = canonical_clock(launch_event, clocks)
-        capture = canonical_clock(capture_event, clocks)
-        if launch is None or capture is None or launch != capture:
-            continue
-        if not netlist.is_sequential(cell):
-            continue
-        period = clocks[launch]
-        if launch_event.split()[0] != capture_event.split()[0]:
-            period /= 2.0
-        bound = period / (1.0 + margin)
-        if arrival <= bound:
-            continue
-
-        listed.append((launch, arrival, bound, cell, port, driver))
+            if launch_event == "<async>" or capture_event == "<async>":
+                continue
+            launch = canonical_clock(launch_event, clocks)
+            capture = canonical_clock(capture_event, clocks)
+            if launch is None or capture is None or launch != capture or not netlist.is_sequential(cell):
+                continue
+            period = clocks[launch]
+            if launch_event.split()[0] != capture_event.split()[0]:
+                period /= 2.0
+            bound = period / (1.0 + margin)
+            if arrival > bound:
+                listed.append((launch, arrival, bound, cell, port, driver))
     return listed, netlist
 
 
@@ -116,10 +99,10 @@ def main():
         fail(f"margin {args.margin} % is not positive")
     margin = args.margin / 100.0
 
+    seeds = [os.path.basename(os.path.normpath(directory)) for directory in args.seeds]
     lines = [f"# endpoints within {args.margin:g} % of their clock, arrival in ns without setup and skew"]
     families = collections.OrderedDict()
-    for directory in args.seeds:
-        seed = os.path.basename(os.path.normpath(directory))
+    for seed, directory in zip(seeds, args.seeds):
         listed, netlist = read_seed(directory, clocks, margin)
         groups = collections.OrderedDict()
         for clock, arrival, bound, cell, port, driver in sorted(listed, key=lambda row: -row[1]):
@@ -141,7 +124,6 @@ def main():
 
     lines.append("")
     lines.append("# registers by seed, worst arrival in ns")
-    seeds = [os.path.basename(os.path.normpath(directory)) for directory in args.seeds]
     lines.append("clock       register  " + "  ".join(seeds))
     for (clock, sink), arrivals in families.items():
         figures = "  ".join(f"{arrivals[seed]:5.2f}" if seed in arrivals else "    -" for seed in seeds)
