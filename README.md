@@ -90,8 +90,10 @@ CI passed from a clean clone with an empty home on fa1d1bc in 1,471 s
 1,035 s (17.3 min) on a quiet machine, and on f65bb81, the RTL of 726cedc
 with the near-path listing and the processor-time case runner, in 958 s
 (16.0 min) on a quiet machine, the longest stages being the top-level cases
-(928 s), synthesis (876 s) and `mutants` (705 s); the commits after f65bb81
-change only this README. The commits after
+(928 s), synthesis (876 s) and `mutants` (705 s). adfc903, which shares
+the timing-report parsing of the crossing check with the near-path listing,
+passed the same CI in 793 s (13.2 min); the commits after it change only this
+README. The commits after
 726cedc change no RTL: they bound the transmit MAC bench by processor time,
 bring the growth table, the floorplan table, the interface figures and
 arithmetic and the verification chapter to the release RTL, and add this
