@@ -12,6 +12,11 @@ runner="python3 tests/top/run_cases.py --cases $cases --binary fake=tests/cases/
 passed=0
 failed=0
 
+# The runner gives each case a low share of the processor, so on a busy
+# machine a case gets little of it; each check that is not about the
+# wall-clock backstop gives a backstop far above its processor time.
+LONG_WALL=900
+
 # NAME EXPECTED_LINE_PATTERN RUNNER_ARGS...
 check() {
     local name=$1 pattern=$2
@@ -28,13 +33,13 @@ check() {
     fi
 }
 
-check "short case within its limits" "^pass  short: 1 passed, 0 failed, exit 0" --timeout 30 --only short
+check "short case within its limits" "^pass  short: 1 passed, 0 failed, exit 0" --timeout 30 --wall-limit $LONG_WALL --only short
 check "processor time past the limit" "^FAIL  spin-long: ran past 4 s of processor time in one process" \
-    --timeout 4 --only spin-long
+    --timeout 4 --wall-limit $LONG_WALL --only spin-long
 check "waiting past the wall-clock backstop" "^FAIL  sleep-long: ran past the wall-clock backstop of 8 s" \
     --timeout 30 --wall-limit 8 --only sleep-long
 check "two forked processes each within the limit" "^pass  forked: 1 passed, 0 failed, exit 0" \
-    --timeout 9 --only forked
+    --timeout 9 --wall-limit $LONG_WALL --only forked
 check "a non-positive limit refused" "^limits must be positive" --timeout 0 --only short
 
 echo "$passed passed, $failed failed"
