@@ -427,6 +427,30 @@ run ``2026-12-21-net-unit-bench``, and those of the last two from run
        ready half of the time
      - no packet cut, the packet being forwarded whole, both ports whole and
        in order, every frame sent after the release delivered
+   * - ``stream_reset_sweep``
+     - ``rst_bb`` for 250 ns, asserted after each ``clk_sys`` cycle (229
+       instants, each in a fresh bench) from before the router reaches a
+       31-word carrier packet of the main port until the scheduler side has
+       read it, with the stream and request outputs ready half of the time
+       and requests, RDS and carrier packets on both ports before and after
+     - at most one stream packet cut, the lost stream packets of each port
+       one unbroken run and every later packet whole and in order, requests
+       and replies equal to the model, ``DROP_STREAM`` no higher than the
+       packets lost and at most 33 unread words (the FIFO and its output
+       register) lost without a count
+
+The sweep exists because the router holds up to two words of a stream
+packet in front of the stream FIFO, and the other cases assert ``rst_bb``
+at one instant only. On a copy of the router that left its second word
+valid through the flush, it failed at 30 of the 229 instants, and the other
+cases all passed. Its ``DROP_STREAM`` check is a bound and not a count,
+because of the known miss below.
+
+When ``rst_bb`` catches the router holding the last words of one stream
+packet while it waits to send the descriptor of the next stream packet of
+the same port, both packets are given up in one cycle and ``DROP_STREAM``
+of that port rises by one only. This was found by a scratch testbench and is
+listed in the known issues.
 
 ``make test-net`` also builds a copy of the unit whose transmit FIFO ties
 ``read_busy`` low, as before ``frame_busy`` was added, and fails unless

@@ -3,6 +3,7 @@
 #include "Vnet_top___024root.h"
 #include "verilated.h"
 
+#include <algorithm>
 #include <cstdio>
 #include <cstdlib>
 #include <cstring>
@@ -76,6 +77,7 @@ public:
     std::vector<RgmiiCycle> tx_cycles[2];
 
     std::vector<uint64_t> stream_words;
+    std::vector<uint64_t> stream_cycles;
     std::vector<uint64_t> request_words;
     std::deque<uint64_t> reply_queue;
     bool auto_reply = true;
@@ -183,7 +185,10 @@ public:
                 access->value = top.rb_rdata;
             }
         }
-        if (domain == BB && top.stream_valid && top.stream_ready) stream_words.push_back(top.stream_word);
+        if (domain == BB && top.stream_valid && top.stream_ready) {
+            stream_words.push_back(top.stream_word);
+            stream_cycles.push_back(sys_cycles);
+        }
         if (domain == TX) sample_tx_bytes();
     }
 
@@ -1356,6 +1361,249 @@ void case_reset_reading(int port) {
     check(bench.read(uint16_t(base + 0x30)) == 0, "no frame sent after the release counted in RX_OVERFLOW");
 }
 
+// Frames of the rst_bb sweep
+// Each carrier packet carries its own symbol in its carriers, so no two
+// packets of the sweep are equal and in_order cannot match the wrong one.
+Sent carrier_sent(int port, uint32_t symbol, int carriers) {
+    Header header;
+    header.type = PacketType::Carriers;
+    header.station = uint8_t(port);
+    header.sequence = symbol;
+    std::vector<Carrier> list(carriers);
+    for (int k = 0; k < carriers; k++) list[k] = {int16_t(symbol * 256 + k), int16_t(-k)};
+    return frame_sent(udp_frame(host_endpoint(port), port_reset_endpoint(port), carrier_payload(header, symbol, 0, list)),
+                      port);
+}
+
+Sent rds_sent(int port, uint32_t sequence, int blocks) {
+    Header header;
+    header.type = PacketType::Rds;
+    header.station = uint8_t(port);
+    header.sequence = sequence;
+    std::vector<uint32_t> list;
+    for (int k = 0; k < blocks; k++) list.push_back(sequence * 16 + k);
+    return frame_sent(udp_frame(host_endpoint(port), port_reset_endpoint(port), rds_payload(header, list)), port);
+}
+
+Sent request_sent(int port, uint32_t sequence, int operations) {
+    return frame_sent(udp_frame(host_endpoint(port), port_reset_endpoint(port), request_payload(sequence, operations)),
+                      port);
+}
+
+struct SweepTraffic {
+    std::vector<Sent> lead[2];
+    std::vector<Sent> tail[2];
+    std::vector<uint32_t> target;
+};
+
+// Send the target, a carrier packet of 31 words, on main behind one of 127
+// words, so that the stream FIFO is full and the router holds target words
+// while the consumer stalls
+SweepTraffic sweep_traffic() {
+    SweepTraffic traffic;
+    traffic.lead[0] = {request_sent(0, 300, 3), carrier_sent(0, 1, 120), carrier_sent(0, 2, 24),
+                       request_sent(0, 301, 2), rds_sent(0, 302, 4),     carrier_sent(0, 3, 60)};
+    traffic.lead[1] = {carrier_sent(1, 11, 90), request_sent(1, 310, 4), rds_sent(1, 311, 6),
+                       carrier_sent(1, 12, 40), request_sent(1, 312, 1)};
+    traffic.tail[0] = {rds_sent(0, 303, 3), request_sent(0, 304, 5), carrier_sent(0, 4, 50), request_sent(0, 305, 2)};
+    traffic.tail[1] = {request_sent(1, 313, 3), carrier_sent(1, 13, 36), rds_sent(1, 314, 2),
+                       carrier_sent(1, 14, 70)};
+    traffic.target = traffic.lead[0][2].expected.words;
+    return traffic;
+}
+
+enum SweepRule { FRAMING, STREAM, REQUESTS, REPLIES, DROPS, REFERENCE, RULES };
+
+struct SweepOutcome {
+    std::vector<std::string> problems[RULES];
+    bool target_delivered = false;
+    int lost = 0;
+    uint32_t dropped = 0;
+    int cut = 0;
+    size_t target_at = 0;
+    std::vector<uint64_t> stream_cycles;
+};
+
+// Run the sweep traffic once, with rst_bb asserted just after the given
+// clk_sys cycle, or without a reset when the cycle is 0
+SweepOutcome sweep_point(const SweepTraffic& traffic, int ready_percent, uint64_t reset_cycle) {
+    SweepOutcome outcome;
+    Bench bench(40.0, -60.0);
+    bench.stream_ready_percent = ready_percent;
+    bench.request_ready_percent = 50;
+    start(bench);
+
+    // Send the lead, reset, and send the tail well after the release
+    for (int port = 0; port < 2; port++)
+        for (const Sent& sent : traffic.lead[port]) bench.send(port, sent, 30);
+    const bool with_reset = reset_cycle != 0;
+    if (with_reset) {
+        while (bench.sys_cycles < reset_cycle) bench.run(bench.now + 0.01);
+        bench.reset(BB, 250.0);
+        bench.run(bench.now + 2000.0);
+        for (int port = 0; port < 2; port++)
+            for (const Sent& sent : traffic.tail[port]) bench.send(port, sent, 30);
+    }
+    bench.settle();
+    outcome.stream_cycles = bench.stream_cycles;
+    const int rule_of_stream = with_reset ? STREAM : REFERENCE;
+
+    // Split both outputs
+    std::vector<Packet> packets;
+    std::vector<Packet> requests;
+    std::string problem;
+    if (!split_packets(bench.stream_words, packets, problem, &outcome.cut) || outcome.cut > 1)
+        outcome.problems[FRAMING].push_back("stream " + problem + ", " + std::to_string(outcome.cut) + " cut");
+    if (!split_packets(bench.request_words, requests, problem))
+        outcome.problems[FRAMING].push_back("requests " + problem);
+
+    // Count the words of a cut packet that the consumer read
+    size_t cut_read = 0;
+    for (size_t n = 0; n < bench.stream_words.size();) {
+        size_t next = n + 1;
+        while (next < bench.stream_words.size() && !(bench.stream_words[next] >> 33 & 1)) next++;
+        if (next - n < (bench.stream_words[n] & 0xFFFF) + 1) cut_read += next - n;
+        n = next;
+    }
+
+    // Check each port against the model
+    std::vector<size_t> lost_sizes;
+    for (int port = 0; port < 2; port++) {
+        const std::string name = port ? "backup" : "main";
+        std::vector<Sent> list = traffic.lead[port];
+        if (with_reset) list.insert(list.end(), traffic.tail[port].begin(), traffic.tail[port].end());
+        const Expected expected = expect(list, port);
+        const size_t tail_from = expect(traffic.lead[port], port).stream.size();
+        const std::vector<std::vector<uint32_t>> got = of_port(packets, port);
+        std::vector<bool> must(expected.stream.size(), !with_reset);
+        for (size_t n = tail_from; n < must.size(); n++) must[n] = true;
+        if (!in_order(got, expected.stream, must, problem))
+            outcome.problems[rule_of_stream].push_back(name + " " + problem);
+
+        // Allow one run of lost packets, and none after it
+        size_t first = 0;
+        while (first < got.size() && got[first] == expected.stream[first]) first++;
+        const size_t resume = expected.stream.size() - (got.size() - first);
+        if (got.size() > expected.stream.size() ||
+            !std::equal(got.begin() + long(first), got.end(), expected.stream.begin() + long(resume))) {
+            outcome.problems[rule_of_stream].push_back(name + " lost packets are not one run");
+        } else {
+            for (size_t n = first; n < resume; n++) lost_sizes.push_back(expected.stream[n].size());
+        }
+        if (port == 0)
+            outcome.target_delivered = std::find(got.begin(), got.end(), traffic.target) != got.end();
+
+        if (of_port(requests, port) != expected.requests)
+            outcome.problems[with_reset ? REQUESTS : REFERENCE].push_back(
+                name + " requests differ from the model (" + std::to_string(of_port(requests, port).size()) + " of " +
+                std::to_string(expected.requests.size()) + ")");
+        const std::vector<std::vector<uint8_t>> sent = tx_frames(bench, port);
+        if (sent != expected.tx)
+            outcome.problems[with_reset ? REPLIES : REFERENCE].push_back(
+                name + " replies differ from the model (" + std::to_string(sent.size()) + " sent, " +
+                std::to_string(expected.tx.size()) + " expected)");
+    }
+    outcome.lost = int(lost_sizes.size());
+
+    // Bound DROP_STREAM by the lost packets
+    // A packet lost without a count must have been whole in the stream FIFO
+    // at the reset, and the FIFO holds 32 words and its output register, so
+    // at most 33 unread words can go without a count.
+    outcome.dropped = bench.read(0x0260) + bench.read(0x02E0);
+    if (with_reset) {
+        std::sort(lost_sizes.rbegin(), lost_sizes.rend());
+        size_t unread = 0;
+        for (const size_t size : lost_sizes) unread += size;
+        unread -= std::min(unread, cut_read);
+        for (size_t n = 0; n < lost_sizes.size() && n < outcome.dropped; n++)
+            unread -= std::min(unread, lost_sizes[n]);
+        if (outcome.dropped > lost_sizes.size() || unread > 33)
+            outcome.problems[DROPS].push_back("DROP_STREAM " + std::to_string(outcome.dropped) + " with " +
+                                              std::to_string(lost_sizes.size()) + " packets lost, " +
+                                              std::to_string(unread) + " words lost without a count");
+    } else if (outcome.dropped != 0) {
+        outcome.problems[REFERENCE].push_back("DROP_STREAM " + std::to_string(outcome.dropped) + " without a reset");
+    }
+
+    // Find the target in the reference
+    if (!with_reset) {
+        outcome.target_at = bench.stream_words.size();
+        for (size_t n = 0; n + traffic.target.size() <= bench.stream_words.size(); n++) {
+            size_t k = 0;
+            while (k < traffic.target.size() && uint32_t(bench.stream_words[n + k]) == traffic.target[k]) k++;
+            if (k == traffic.target.size()) {
+                outcome.target_at = n;
+                break;
+            }
+        }
+    }
+    return outcome;
+}
+
+// Case: rst_bb swept across the delivery of a stream packet
+// The router holds up to two words of a stream packet in front of the stream
+// FIFO. The reset is asserted in every clk_sys cycle from before the router
+// can reach the target packet until the consumer has read it, each time in a
+// fresh bench, so the router holds zero, one or two words when it comes.
+void case_stream_reset_sweep() {
+    std::printf("case stream_reset_sweep\n");
+    const SweepTraffic traffic = sweep_traffic();
+    const int ready_percent = 50;
+    const char* rule_names[RULES] = {
+        "stream and request packets well framed, at most one stream packet cut, after every rst_bb",
+        "stream packets of both ports whole and in order with one run lost, every later packet delivered",
+        "register requests of both ports equal the model after every rst_bb",
+        "replies on the wire equal the model after every rst_bb",
+        "DROP_STREAM counts lost packets only, and every packet lost beyond the stream FIFO is counted",
+        "without rst_bb every packet of both ports arrives whole"};
+    int failures[RULES] = {};
+
+    // Find the window in a run without a reset
+    // The router can be at most 35 words ahead of the consumer (the FIFO, its
+    // output register and two words of its own), so it has not started the
+    // target when the consumer reads the word 40 ahead of it.
+    const SweepOutcome reference = sweep_point(traffic, ready_percent, 0);
+    for (const std::string& text : reference.problems[REFERENCE]) std::printf("note  reference: %s\n", text.c_str());
+    failures[REFERENCE] += int(reference.problems[REFERENCE].size());
+    const size_t lead = 40;
+    const size_t at = reference.target_at;
+    const bool window = at >= lead && at + traffic.target.size() <= reference.stream_cycles.size();
+    if (!window) std::printf("note  target at word %zu of %zu, no window to sweep\n", at, reference.stream_cycles.size());
+    const uint64_t from = window ? reference.stream_cycles[at - lead] : 1;
+    const uint64_t to = window ? reference.stream_cycles[at + traffic.target.size() - 1] + 1 : 0;
+    std::printf("sweeping rst_bb over clk_sys cycles %llu to %llu with the consumer ready %d %% of clk_bb cycles\n",
+                (unsigned long long)from, (unsigned long long)to, ready_percent);
+
+    // Reset once in every cycle of the window
+    int instants = 0;
+    int delivered = 0;
+    int given_up = 0;
+    int failed_instants = 0;
+    for (uint64_t cycle = from; cycle <= to; cycle++) {
+        const SweepOutcome outcome = sweep_point(traffic, ready_percent, cycle);
+        instants++;
+        if (outcome.target_delivered) delivered++;
+        if (outcome.dropped) given_up++;
+        bool clean = true;
+        for (int rule = 0; rule < REFERENCE; rule++) clean = clean && outcome.problems[rule].empty();
+        if (!clean) failed_instants++;
+        std::printf("rst_bb after cycle %llu: target %s, %d lost, %u counted, %d cut, %s\n", (unsigned long long)cycle,
+                    outcome.target_delivered ? "delivered" : "lost", outcome.lost, outcome.dropped, outcome.cut,
+                    clean ? "ok" : "failed");
+        for (int rule = 0; rule < REFERENCE; rule++) {
+            for (const std::string& text : outcome.problems[rule]) {
+                if (failures[rule]++ < 5) std::printf("note  cycle %llu: %s\n", (unsigned long long)cycle, text.c_str());
+            }
+        }
+    }
+    std::printf("note  of %d resets, %d left the target delivered, %d raised DROP_STREAM and %d failed\n", instants,
+                delivered, given_up, failed_instants);
+
+    check(window && instants >= 40, "rst_bb asserted at " + std::to_string(instants) + " instants, 40 needed");
+    check(delivered > 0 && given_up > 0, "sweep has the target delivered and packets given up");
+    for (int rule = 0; rule < RULES; rule++) check(failures[rule] == 0, rule_names[rule]);
+}
+
 }  // namespace
 
 // Case: the written port address kept through rst_sys
@@ -1403,6 +1651,7 @@ int main(int argc, char** argv) {
     if (which == "all" || which == "reply_opens_tx") case_reply_opens_tx();
     if (which == "all" || which == "reply_sys_reset") case_reply_sys_reset();
     if (which == "all" || which == "reply_sys_reset_late") case_reply_sys_reset_late();
+    if (which == "all" || which == "stream_reset_sweep") case_stream_reset_sweep();
     if (which == "all" || which == "reset_reading") {
         case_reset_reading(0);
         case_reset_reading(1);
