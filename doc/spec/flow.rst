@@ -171,7 +171,11 @@ converging (run record ``runs/2026-12-21-pnr-four-seeds.md``). The heap placer w
 the full design, which fills 76 % of the logic cells. It spread the logic but
 its placement estimate of ``clk_sys`` fell to about half of the static
 placer's, so the flow keeps the static placer (run record
-``runs/2026-12-21-pnr-congestion.md``).
+``runs/2026-12-21-pnr-congestion.md``). Raising the clock constraints by a
+tenth before placement and setting them back before routing leaves the
+placement exactly as it was, because the placers weight each path by its
+delay relative to the worst path of its clock, so the flow places against
+the clocks themselves (run record ``runs/2026-12-24-clock-margin.md``).
 
 The timing judge reads each seed's exit status, log and JSON report, and passes
 a seed only if every clock of the clock table below is constrained at least at

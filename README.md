@@ -77,11 +77,23 @@ of release 1.0 with unchanged expectations among them, and coverage is
 92.9 % of the lines without the ROM tables, every uncovered block of
 control logic listed with its reason (runs/2026-12-24-coverage-654c6cd.md).
 
-Open for release 1.1: the `clk_sys` path of the committed seed 4 (the
-network unit's stream FIFO flag through the router's send decision) is
-within 10 % of its clock and not pipelined, after two attempts that made the
-seeds worse and were taken out (runs/2026-12-24-sys-paths.md,
-runs/2026-12-24-net-ready-paths.md); and four units
+Not met in release 1.1: the aim of pipelining every path of any seed that
+comes within 10 % of its clock. The committed seed 4 keeps one `clk_sys`
+endpoint at 9.21 ns (the network unit's stream FIFO flag through the
+router's send decision), and seeds 1 to 3 keep every endpoint out of the
+last tenth. Four different attempts missed it: two RTL changes of the
+network unit's ready terms (runs/2026-12-24-sys-paths.md,
+runs/2026-12-24-net-ready-paths.md), placement aimed at a tenth above the
+clocks, which left every placement unchanged (runs/2026-12-24-clock-margin.md),
+and a two-entry router output buffer, which removed the path but left seed
+4 at 9.14 ns on the main transmit FIFO's write side
+(runs/2026-12-24-router-buffer.md). None of them is in the release. The cause
+is that about ten register paths of the network unit, the serial block, the
+delay-line and capture registers and the time keeper sit between 8.7 and
+10.3 ns depending on the seed, with the device at 76 % of its logic cells,
+so each change moves the last tenth to another of them. As the requirements
+provide for a target that three well-founded attempts have missed, it stays
+listed with this figure and cause, and the release stands. Four units also
 grow by more than the tenth that the requirements allow (scheduler, FM
 unit, station registers, register fabric). Both are in the known issues.
 
@@ -261,13 +273,14 @@ runs/2026-12-23-murphi-subcarrier.md). What ran on the way, on the release
 | --- | --- |
 | Place-and-route seed limits | Each seed is bounded by 12,000 s of processor time with a 24,000 s wall-clock backstop and runs in a session of its own, and every other release stage runs at nice and autogroup nice 10 (runs/2026-12-23-release-under-load.md). In the release run of 654c6cd the seeds used 2,178 to 3,073 s of processor at a one-minute load of up to 122, and in that of 726cedc 3,153 to 4,472 s at a load of up to 165 (with a second release run beside it), each as much processor time as wall time. The processor time of one seed grows with the load of the machine (4,472 against 3,073 s for the same seed 4 and netlist), probably because the cores are shared with their hyperthreads, so the limit, 2.7 times the largest figure, was kept and not derived again (runs/2026-12-24-release-1.1.md) |
 | DAC serial bus and PHY management | The top-level case `serial-registers` sends three DAC and three management frames through host register packets; the other CI cases find the device models idle. The independent bench (`make test-spec2-serial`) found that `MDIO_<p>_STATUS` bit 2 read 1 from the turnaround sample (frame cycle 1,899) while busy was still set, where the interface document sets it with done at cycle 2,600; the master now keeps the sample in a flop of its own and copies it with done, and both serial benches pass without expected failures (runs/2026-12-23-serial-spec-bench.md). The block was placed and routed in the image on c427f67 (crossing check 1,291 of 1,291 on every seed, runs/2026-12-23-pnr-subcarrier.md), but the routed delays of its pins were not read, so the budget assumes 5 ns of skew and route. Its 131 lines are all hit in the coverage run of 654c6cd (runs/2026-12-24-coverage-654c6cd.md). The DAC frame and every DAC figure are assumed until a DAC is chosen, and no board was tried (runs/2026-12-23-serial-masters.md) |
-| Place-and-route margins | Release 1.0 had 5.1 % on `clk_sys` (bridge `same_session` compare) and 13.0 % on `clk_bb` (time base start decision); both paths were pipelined on 5b705ae without a change of any visible cycle and no longer limit any seed (runs/2026-12-23-pipelining.md). In release 1.1 `clk_bb` keeps 15.1 % or more on every seed, and only `clk_sys` of the committed seed 4 comes within 10 % of its clock: 108.55 MHz (8.6 %) on the network unit's stream FIFO flag `w_alive` through the router's send decision to `out_word`. The aim of pipelining every such path is not met. One attempt was made: the router's output word loaded on the consumer's ready alone and the register fabric's bus registered once for each target (9d854c7). It moved seed 4 to 108.11 and seed 1 to 108.41 MHz on the next paths of the same family, from the transmit and stream FIFOs' `w_alive` into the framer's and router's send decisions, failed `clk_sys` on seed 2 (98.56 MHz), left seed 3 unrouted after 4,177 s and failed the Ethernet unit's out-of-context aim, so it was taken out (b4d94bd, runs/2026-12-24-sys-paths.md). A second attempt started those ready terms from registers beside their consumers (stream FIFO ready, framer copies of the transmit FIFOs' flags, 2dbe3fa): every network path left the top of the unit's out-of-context runs (`clk_sys` 138.75 to 150.53 MHz against 133) and of every seed, but the full device fell behind, with seed 4 at 102.12 MHz and seed 2 failing at 97.93 MHz on paths of the PHY management master, the time keeper and the register fabric, each with hops of 1.3 to 3.1 ns across the device at 76 % LUT use. It was taken out too (aec00a0, runs/2026-12-24-net-ready-paths.md). Fixing the path that each seed reports has not converged in three RTL versions. `make near-paths` now lists every register endpoint of every routed seed within a margin of its clock, not only the one path that nextpnr reports per clock: on the seeds of 726cedc only `out_word` bit 31 of seed 4 is within 10 %, and within 15 % there are 8 `clk_sys` registers in 7 blocks over the four seeds, 16 over the eight seeds of 726cedc and 2dbe3fa (runs/2026-12-24-near-paths.md). Pipelining that list in one change and checking every seed of it with the listing is the next step |
+| Place-and-route margins | Release 1.0 had 5.1 % on `clk_sys` (bridge `same_session` compare) and 13.0 % on `clk_bb` (time base start decision); both paths were pipelined on 5b705ae without a change of any visible cycle and no longer limit any seed (runs/2026-12-23-pipelining.md). In release 1.1 `clk_bb` keeps 15.1 % or more on every seed, and only `clk_sys` of the committed seed 4 comes within 10 % of its clock: 108.55 MHz (8.6 %) on the network unit's stream FIFO flag `w_alive` through the router's send decision to `out_word`. The aim of pipelining every such path is not met. One attempt was made: the router's output word loaded on the consumer's ready alone and the register fabric's bus registered once for each target (9d854c7). It moved seed 4 to 108.11 and seed 1 to 108.41 MHz on the next paths of the same family, from the transmit and stream FIFOs' `w_alive` into the framer's and router's send decisions, failed `clk_sys` on seed 2 (98.56 MHz), left seed 3 unrouted after 4,177 s and failed the Ethernet unit's out-of-context aim, so it was taken out (b4d94bd, runs/2026-12-24-sys-paths.md). A second attempt started those ready terms from registers beside their consumers (stream FIFO ready, framer copies of the transmit FIFOs' flags, 2dbe3fa): every network path left the top of the unit's out-of-context runs (`clk_sys` 138.75 to 150.53 MHz against 133) and of every seed, but the full device fell behind, with seed 4 at 102.12 MHz and seed 2 failing at 97.93 MHz on paths of the PHY management master, the time keeper and the register fabric, each with hops of 1.3 to 3.1 ns across the device at 76 % LUT use. It was taken out too (aec00a0, runs/2026-12-24-net-ready-paths.md). `make near-paths` lists every register endpoint of every routed seed within a margin of its clock, not only the one path that nextpnr reports per clock: on the seeds of 726cedc only `out_word` bit 31 of seed 4 is within 10 %, and within 15 % there are 8 `clk_sys` registers in 7 blocks over the four seeds, 16 over the eight seeds of 726cedc and 2dbe3fa (runs/2026-12-24-near-paths.md). A third attempt raised the constraints of `clk_sys`, `clk_bb` and both receive clocks by a tenth before placement and set them back before routing: every seed placed exactly as before, because nextpnr 0.11.1 weights each path by its delay relative to the worst path of its clock, so it was left out (runs/2026-12-24-clock-margin.md). Seeds 5 to 7 of the release design, routed in that run, leave paths within 10 % on seeds 5 and 6 (`clk_sys` 100.14 and 104.03 MHz). A fourth attempt gave the router a two-entry output buffer whose data registers load independently of the consumer's ready (lint, 13 of 13 unit cases, `ooc-net` 138.22 to 140.77 MHz): over eight seeds the router path left every seed, seeds 1 to 3 kept every endpoint out of the last tenth, seed 4 reached 109.42 MHz with the main transmit FIFO's write-data clock enable at 9.14 ns, and seeds 5, 6 and 8 kept paths within 10 % in the same family of about ten registers (seed 8 failed `clk_sys` at 96.73 MHz). It was left out, so that main keeps the release RTL (runs/2026-12-24-router-buffer.md). The target stays listed with its best figure, 9.21 ns on the committed seed of the release (8.6 % margin, 9.14 ns with the router buffer), under the requirements' rule for a target that three well-founded attempts have missed |
+| `DROP_STREAM` with two packets given up at once | When `rst_bb` catches the router holding the last words of one stream packet while it waits to send the descriptor of the next stream packet of the same port, both packets are given up in one cycle and that port's `DROP_STREAM` rises by one only, because both give-ups set the same event bit. A scratch testbench showed it on the release RTL with packets of 34 and 35 words on the main port; with the second packet on the backup port both were counted. The specification counts every packet given up. The `stream_reset_sweep` case of `make test-net` bounds `DROP_STREAM` instead of requiring the exact count, so it passes with this miss; not fixed |
 | Shared FIFO out of context | `ooc-common`, a CI stage, times the dual-clock FIFO alone at 167 MHz on both sides, three seeds, and fails when any seed misses. In the CI of 6ca0097 (the RTL of 726cedc) seed 2 reached 169.98 MHz on `wclk`, 1.8 % over the aim. The RTL of 2dbe3fa, whose FIFO logic was the same with one register moved into a generate branch, gave 165.32 MHz on that seed and failed its CI, on the loop from the full flag through the write pointer's increment and Gray compare back to the full flag (1.96 + 4.09 ns). A change of the FIFO's source that keeps its logic can therefore fail CI; the loop is not pipelined (runs/2026-12-24-net-ready-paths.md) |
 | Ethernet `clk_sys` out of context | In the release runs of 654c6cd and 726cedc (release 1.1 RTL) `net_core` meets its 133 MHz aim on every seed with 138.12 to 140.59 MHz. In the release runs of 9b14ccb and 1c95cd4 (release 1.0) seed 3 met it only by 0.98 MHz (133.98 MHz in both), and on c427f67 seed 1 missed it at 131.18 MHz on a path from the transmit FIFO's read pointer synchronizer into the framer's `frame_bytes`, which the framer's registered lengths removed (afc706e to 0d56d56). The RTL of 9d854c7 missed it again at 130.92 MHz on seed 1 (runs/2026-12-22-release-head.md, runs/2026-12-23-net-ooc-paths.md, runs/2026-12-24-sys-paths.md) |
 | Transmit path limits | Since 4fe6f2f a transmit FIFO entry below 14 bytes is dropped whole and counted in `TX_SHORT`, and a waiting reply taken at one of the first three `clk_tx` edges after `rst_sys` is asserted leaves whole (four edges in hardware when the assertion meets the synchronizer's setup window), as the network specification and the interface document state. No producer writes a short entry, so `TX_SHORT` above 0 reaches the bus only in the register unit bench. The change costs 195 LUT sites and 160 flip-flops in synthesis and lowers the out-of-context `clk_tx` of seed 1 from 195.31 to 187.30 MHz (aim 167); place and route of the image was not run on it (runs/2026-12-23-tx-limits.md) |
 | Image netlist against its RTL, limits | `make netlist-shipped` passes since the CLKDIVF model draws once per reset release (b2ec8bd, and in the release run of 9b14ccb). No station is on air within its 3.9 ms, so the datapath is compared idle only, the DAC lanes and SRAM data pins never toggle, and both copies share the PLL, DDR, divider and SRAM models, so a fault in those models cannot show (runs/2026-12-22-netlist-shipped.md). |
 | Netlist smoke case, listed misses | On the netlists of 5c2fb4e, 9b14ccb and 1c95cd4 (release runs) the smoke case passes with 17 listed misses: the pulls, tracker output and FM input of each station, the two unwritten-period checks, the delay-line verdicts and lag, and the arrival window, because the netlist lacks the probes that those checks read. No reset case runs on the netlist (runs/2026-12-22-release-head.md, runs/2026-12-22-release.md) |
-| CI time under load | Beside other long runs CI takes longer: 1,653 s for b2ec8bd at a load of 30 to 50 on 15 cores, 1,780 s for f2cb5de at 12 to 46 (runs/2026-12-21-ci-time.md). A CI of 50ee096 run at nice 19 beside the release run of 9b14ccb took 6,494 s and failed: the control smoke run passed every check it reached but ran past its 600 s limit (runs/2026-12-22-release-head.md). A `make ci` of 9d854c7 at -j7 beside two release runs (one-minute load about 100 to 160) failed three stages on wall-clock limits alone: the top-level runs `exciter` and `supervision` passed the 5,400 s case limit without a verdict, and the transmit MAC bench's planted copy passed its 120 s limit, which now counts processor time (2a07fdf). The top-level runner gives every case session autogroup nice 10 in CI as well as in the release, so in CI its cases yield to anything else on the machine. Since 2026-12-24 the top-level runner bounds each case by the processor time of its busiest process (5,400 s in CI, 18,000 s in the release) with four times that in wall time as a backstop, checked by `make test-top-runner`; no full CI or release under heavy load has run with it yet. The other limits (delay-path runs, the control smoke run, the netlist smoke runner, `timeout` in several makefiles) still count wall time, and three scripts bound runs with their own `timeout` and `prlimit --cpu` lines (flow/pnr_seed.sh, tests/units/sched/run.sh, tests/units/net/run_tx_mac.sh) (runs/2026-12-24-sys-paths.md) |
+| CI time under load | Beside other long runs CI takes longer: 1,653 s for b2ec8bd at a load of 30 to 50 on 15 cores, 1,780 s for f2cb5de at 12 to 46 (runs/2026-12-21-ci-time.md). A CI of 50ee096 run at nice 19 beside the release run of 9b14ccb took 6,494 s and failed: the control smoke run passed every check it reached but ran past its 600 s limit (runs/2026-12-22-release-head.md). A `make ci` of 9d854c7 at -j7 beside two release runs (one-minute load about 100 to 160) failed three stages on wall-clock limits alone: the top-level runs `exciter` and `supervision` passed the 5,400 s case limit without a verdict, and the transmit MAC bench's planted copy passed its 120 s limit, which now counts processor time (2a07fdf). The top-level runner gives every case session autogroup nice 10 in CI as well as in the release, so in CI its cases yield to anything else on the machine. Since 2026-12-24 the top-level runner bounds each case by the processor time of its busiest process (5,400 s in CI, 18,000 s in the release) with four times that in wall time as a backstop, checked by `make test-top-runner`; no full CI or release under heavy load has run with it yet. The clean-clone CI of 554633b failed on that runner's self-test alone: with the machine busy, its two-process case got 3 s of processor in its 36 s wall-clock backstop, because the runner gives each case a low share. Since 3d17e52 every self-test check that is not about the backstop has a 900 s backstop; the old form failed and the new one passed beside 40 busy sessions. The other limits (delay-path runs, the control smoke run, the netlist smoke runner, `timeout` in several makefiles) still count wall time, and three scripts bound runs with their own `timeout` and `prlimit --cpu` lines (flow/pnr_seed.sh, tests/units/sched/run.sh, tests/units/net/run_tx_mac.sh) (runs/2026-12-24-sys-paths.md) |
 | Resources over the estimates | On 9b14ccb synthesis gives 35,371 LUT4, 10,523 CCU2C and 467 DPR16X4, 59,219 LUT sites by the flow's count against the requirement's 54,200 (9.3 % over), and after packing the design takes 63,954 of 83,640 logic cells (76 %), 44,831 flip-flops, 126 DP16KD and 90 MULT18X18D. The unit figures over their estimates are those of 2b1b339: the delay path 2,238 against 1,300 LUT sites per station, the control unit 2,814 against 2,600, Ethernet 4,951 against 4,800, scheduler and bridge about 3,775 against 3,500, FM 2,609 against 2,600 (runs/2026-12-22-release-head.md, runs/2026-12-21-pnr-final.md). The transmit length check of 4fe6f2f raises synthesis to 59,414 LUT sites and the Ethernet unit out of context from 5,199 to 5,309 (runs/2026-12-23-tx-limits.md) |
 | Drift cases, RTL | All four drift cases pass on the release 1.1 RTL in the release run of 726cedc, the 100 ppm cases in 13,676 and 13,735 s at its load (runs/2026-12-24-release-1.1.md), and on the RTL of 9b14ccb in the release runs of 9b14ccb and 1c95cd4. Each 100 ppm case took about 3 h (10,886 and 11,001 s, then 11,470 and 11,304 s), so they run in the release only (runs/2026-12-22-release-head.md) |
 | SRAM verdicts in the model | The chain model takes the SRAM's part of each delay-line verdict (missed write, late read) from the RTL through a testbench probe, checked against the outage window of the specification; it does not predict from ticks which periods a `clk_sys` outage costs (runs/2026-12-21-model-delay.md). `reset-sys` meets no SRAM access, so only `oscillator-stop` covers an outage in mid-traffic, and a change of `DLY_DELAY` on air runs in the unit bench and the model test only. |
