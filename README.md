@@ -104,8 +104,12 @@ with the near-path listing and the processor-time case runner, in 958 s
 (16.0 min) on a quiet machine, the longest stages being the top-level cases
 (928 s), synthesis (876 s) and `mutants` (705 s). adfc903, which shares
 the timing-report parsing of the crossing check with the near-path listing,
-passed the same CI in 793 s (13.2 min); the commits after it change only this
-README. The commits after
+passed the same CI in 793 s (13.2 min). The clean-clone CI of 554633b
+failed on the case runner's self-test under load (see the known issues), and
+82951d5, with that self-test fixed and the network bench's `rst_bb` sweep,
+passed in 888 s (14.8 min) with an empty home on a quiet machine, the
+longest stages being the top-level cases (858 s), synthesis (757 s) and
+`mutants` (499 s); the commits after it change only this README. The commits after
 726cedc change no RTL: they bound the transmit MAC bench by processor time,
 bring the growth table, the floorplan table, the interface figures and
 arithmetic and the verification chapter to the release RTL, and add this
