@@ -95,7 +95,10 @@ so each change moves the last tenth to another of them. As the requirements
 provide for a target that three well-founded attempts have missed, it stays
 listed with this figure and cause, and the release stands. Four units also
 grow by more than the tenth that the requirements allow (scheduler, FM
-unit, station registers, register fabric). Both are in the known issues.
+unit, station registers, register fabric). After the release run a scratch
+testbench found that `DROP_STREAM` rises by one only when `rst_bb` gives up
+two stream packets of one port in the same cycle. All three are in the
+known issues.
 
 CI passed from a clean clone with an empty home on fa1d1bc in 1,471 s
 (24.7 min with its package step) beside the release run, on 6ca0097 in
