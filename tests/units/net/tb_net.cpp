@@ -374,9 +374,10 @@ public:
 // whose last word never came is discarded when the next descriptor arrives,
 // as the scheduler must after a reset.
 bool split_packets(const std::vector<uint64_t>& words, std::vector<Packet>& packets, std::string& problem,
-                   int* cut = nullptr) {
+                   int* cut = nullptr, size_t* cut_words = nullptr) {
     packets.clear();
     int discarded = 0;
+    size_t discarded_words = 0;
     size_t n = 0;
     while (n < words.size()) {
         const uint64_t head = words[n];
@@ -400,12 +401,14 @@ bool split_packets(const std::vector<uint64_t>& words, std::vector<Packet>& pack
         }
         if (k <= count) {
             discarded++;
+            discarded_words += k;
         } else {
             packets.push_back(packet);
         }
         n += k;
     }
     if (cut) *cut = discarded;
+    if (cut_words) *cut_words = discarded_words;
     if (!cut && discarded) {
         problem = std::to_string(discarded) + " packets cut short";
         return false;
@@ -1452,19 +1455,11 @@ SweepOutcome sweep_point(const SweepTraffic& traffic, int ready_percent, uint64_
     std::vector<Packet> packets;
     std::vector<Packet> requests;
     std::string problem;
-    if (!split_packets(bench.stream_words, packets, problem, &outcome.cut) || outcome.cut > 1)
+    size_t cut_read = 0;
+    if (!split_packets(bench.stream_words, packets, problem, &outcome.cut, &cut_read) || outcome.cut > 1)
         outcome.problems[FRAMING].push_back("stream " + problem + ", " + std::to_string(outcome.cut) + " cut");
     if (!split_packets(bench.request_words, requests, problem))
         outcome.problems[FRAMING].push_back("requests " + problem);
-
-    // Count the words of a cut packet that the consumer read
-    size_t cut_read = 0;
-    for (size_t n = 0; n < bench.stream_words.size();) {
-        size_t next = n + 1;
-        while (next < bench.stream_words.size() && !(bench.stream_words[next] >> 33 & 1)) next++;
-        if (next - n < (bench.stream_words[n] & 0xFFFF) + 1) cut_read += next - n;
-        n = next;
-    }
 
     // Check each port against the model
     std::vector<size_t> lost_sizes;
@@ -1527,15 +1522,10 @@ SweepOutcome sweep_point(const SweepTraffic& traffic, int ready_percent, uint64_
 
     // Find the target in the reference
     if (!with_reset) {
-        outcome.target_at = bench.stream_words.size();
-        for (size_t n = 0; n + traffic.target.size() <= bench.stream_words.size(); n++) {
-            size_t k = 0;
-            while (k < traffic.target.size() && uint32_t(bench.stream_words[n + k]) == traffic.target[k]) k++;
-            if (k == traffic.target.size()) {
-                outcome.target_at = n;
-                break;
-            }
-        }
+        const auto found = std::search(bench.stream_words.begin(), bench.stream_words.end(), traffic.target.begin(),
+                                       traffic.target.end(),
+                                       [](uint64_t word, uint32_t value) { return uint32_t(word) == value; });
+        outcome.target_at = size_t(found - bench.stream_words.begin());
     }
     return outcome;
 }
