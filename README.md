@@ -112,7 +112,10 @@ failed on the case runner's self-test under load (see the known issues), and
 82951d5, with that self-test fixed and the network bench's `rst_bb` sweep,
 passed in 888 s (14.8 min) with an empty home on a quiet machine, the
 longest stages being the top-level cases (858 s), synthesis (757 s) and
-`mutants` (499 s); the commits after it change only this README. The commits after
+`mutants` (499 s). After it, 1b3c35b lets the `rst_bb` sweep take the
+words of cut packets from the bench's packet splitter (`make test-net` 13
+of 13, the sweep's window and its failures on a faulty router unchanged),
+and the other commits change only this README. The commits after
 726cedc change no RTL: they bound the transmit MAC bench by processor time,
 bring the growth table, the floorplan table, the interface figures and
 arithmetic and the verification chapter to the release RTL, and add this
