@@ -759,10 +759,9 @@ the main path was in. They follow the same form.
        chapter from the PLL phases and dividers, and the routed figure of
        the ``TXC`` reset route is published.
      - Flow self-test cases with routes over the new windows, and the
-       crossing check on seeds 1 to 3 of the release run of 867c15d and on
-       seeds 4, 2 and 3 of a place and route of 29603ff from the same
-       netlist, 1,290 of 1,290 endpoints on each (run records
-       2026-12-26-crossing-windows and 2026-12-26-release-1.1.1).
+       crossing check on seeds 4, 2 and 3 of the release run of 76c000e,
+       1,290 of 1,290 endpoints on each (run records
+       2026-12-26-crossing-windows and 2026-12-26-release-76c000e).
    * - B24
      - A stop of the time base, or clears, that stepped the 4-bit slot
        epochs by a multiple of 16 made slots from before the stop look

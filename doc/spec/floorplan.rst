@@ -252,16 +252,34 @@ Station time base). That RTL has not been placed and routed yet (run record
 
 Two small logic regions hold related-clock transfers whose window is
 shorter than a route across the device (clock-domain crossings, related
-clocks). The ``phase`` region (columns 60 to 67, rows 78 to 85) takes every
-cell of both ``sclk`` phase blocks and ``bb_toggle``, so that the ``clk_bb``
-flops sit beside the falling-edge ``sclk_l`` samples, which have 2.03 ns. The
-``startup_left`` region (columns 2 to 7, rows 46 to 53) puts the left
-start-up sequencer beside its CLKDIVF, midway along the left DAC ODDRX2F,
-whose reset has 6.10 ns. On seed 1 of 7a53c97, without these regions, the
-crossing check found 2.08 ns from ``bb_toggle`` 27 tiles away and 5.74 ns
-from the divider reset at X48/Y80 to the ODDRX2F at X0/Y11 (run record
-2026-12-26-crossing-windows). Neither region has been placed and routed in
-the image yet.
+clocks). Each takes only flip-flops, matched by their register names,
+because synthesis names many unrelated LUTs after a block's nets, and a
+region that took every cell with the block's prefix (1,010 cells) could not
+be legalised (run record 2026-12-26-logic-regions). The ``phase`` region
+(columns 60 to 67, rows 78 to 85) holds ``bb_toggle``, ``mark`` and
+``restart_toggle`` and the three falling-edge samples of each phase block,
+10 flip-flops, so that the ``clk_bb`` flops sit beside the falling-edge
+``sclk_l`` samples, which have 2.03 ns. The ``startup_left`` region (columns
+2 to 13, rows 42 to 57) holds the 6 registers of the left start-up
+sequencer beside its CLKDIVF, midway along the left DAC ODDRX2F, whose reset
+has 6.10 ns. On seed 1 of 7a53c97, without these regions, the crossing check
+found 2.08 ns from ``bb_toggle`` 27 tiles away and 5.74 ns from the divider
+reset at X48/Y80 to the ODDRX2F at X0/Y11 (run record
+2026-12-26-crossing-windows).
+
+In the release run of 76c000e seeds 4, 2 and 3 placed with both regions
+and pass the crossing check, the tightest endpoint being ``clk_bb`` into the
+falling ``sclk_l`` edge at 1.37 ns against a bound of 1.53 ns. Seed 1 did
+not leave the static placer's strict legalisation and was ended by its
+processor-time limit, as seed 4 of 867c15d and seed 1 of a hand run had
+done before. As read in the upstream source of nextpnr's static placer
+(a later version than 0.11.1), it legalises LUT and flip-flop pairs before
+single flip-flops, a single flip-flop may not take a site from a pair, and
+its search for a site has no bound, so a region whose sites the pairs have
+filled stalls it. Locking the 16 flip-flops, and the LUT that drives each
+paired one, to sites before placement legalised and routed seeds 1 and 4
+with every clock met and every related window kept, but it is not yet the
+flow's floorplan (run record 2026-12-26-logic-region-stall).
 
 Checks
 ~~~~~~

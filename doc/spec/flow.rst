@@ -579,3 +579,25 @@ Results
        the PHY management master, the time keeper and the register fabric,
        so the change was taken out. The seeds used 2,439 to 3,102 s of
        processor.
+   * - ``2026-12-26-crossing-windows``
+     - Every related clock pair has its own window in VCO cycles, one cycle
+       off every ``sclk_l`` window. Seeds 1 and 3 of release 1.1 fail 5
+       endpoints each, and the self-test refuses routes that the old bound
+       accepted.
+   * - ``2026-12-26-logic-regions``
+     - Logic regions by block prefix took 1,010 cells, and every seed of
+       360bdc3 failed legalisation, so the regions take only 16 named
+       flip-flops.
+   * - ``2026-12-26-release-1.1.1``
+     - In the release run of 867c15d the committed seed stalled in the
+       static placer's strict legalisation and was stopped by hand. Seeds
+       4, 2 and 3 of a hand run of 29603ff meet every clock and every
+       related window.
+   * - ``2026-12-26-release-76c000e``
+     - The release run of 76c000e passes every stage as one target in
+       12,518 s. Seeds 4, 2 and 3 meet every clock and every related window;
+       seed 1 stalled in legalisation and the flow's limit ended it.
+   * - ``2026-12-26-logic-region-stall``
+     - The static placer stalls when a region's flip-flop sites are taken
+       by placed LUT and flip-flop pairs. With the 16 flip-flops locked to
+       sites, seeds 1 and 4 legalise and meet every clock and window.

@@ -78,67 +78,71 @@ EBR, `regbridge` 178.06 to 183.62 MHz against 133, and the time base alone
 84.40 to 87.18 MHz against 82 (by hand, since the time base has no
 out-of-context stage).
 
-`make release` was started on 867c15d (RTL of 360bdc3) from a clean clone
-into an empty build folder at 17:13:55 UTC on 2026-12-26
-(runs/2026-12-26-release-1.1.1.md). The release bar is not met. The
-committed seed 4 did not leave the static placer's strict legalisation in
-50 minutes of processor time, while the other seeds spent about a minute
-there, and it was stopped by hand. Every stage that reads the committed seed
-therefore failed (`timing`, `crossings`, `iocells`, `check-floorplan`,
-`placement`, `iface-figures`, and with them the bitstream). Seeds 1 to 3
-routed and meet every clock, setup and hold (`clk_bb` 71.27 to 73.76 MHz
-against 61.44, `clk_sys` 105.57 to 111.91 MHz against 100), and the crossing
-check with the related-clock windows passes 1,290 of 1,290 endpoints on each.
+`make release` passed as one target on 76c000e (RTL of 360bdc3, floorplan
+of 29603ff), started from a clean clone into an empty build folder at
+21:08:31 UTC on 2026-12-26, in 12,518 s at a mean one-minute load of 28.6 on
+15 processors, with nothing done by hand to the run
+(runs/2026-12-26-release-76c000e.md, runs/2026-12-26-release-76c000e.png).
+The committed seed 4 meets every clock, setup and hold: `clk_bb` 73.23 MHz
+against 61.44 (19.2 % margin), `clk_sys` 110.85 MHz against 100 (10.9 %),
+`sclk_l` 163.59 and `sclk_r` 176.93 MHz against 122.88, `clk_tx` 178.73,
+`rxc` 149.72 and 169.46 MHz against 125, with no register within 10 % of
+its clock. Seeds 2 and 3 meet every clock (`clk_bb` 71.47 and 67.53 MHz,
+`clk_sys` 113.44 and 105.01 MHz); seed 3 keeps five `clk_sys` registers
+within 10 % (worst 9.52 ns). On seeds 4, 2 and 3 the crossing check with
+the related-clock windows passes 1,290 of 1,290 endpoints (tightest
+`clk_bb` into the falling `sclk_l` edge: 0.98, 1.20 and 1.37 ns against
+1.53), all 109 data pins use their I/O registers and the floorplan check
+passes 15 of 15 regions. The bitstream packs from seed 4, and the routed
+figures of the interface document are those of seed 4 of 76c000e (R10:
+1.11 to 1.22 ns). Seed 1 stalled in the static placer's strict
+legalisation and was ended by the flow's processor-time limit after
+12,004 s, so the release passes on the committed seed and two of the three
+other seeds.
 
-Placed again from the same netlist, seed 4 legalised in about a minute with
-either of the two logic regions alone and stalled with both, so 29603ff
-widens the left start-up region from 6 x 8 to 12 x 16 tiles. The four seeds
-were then placed and routed by hand from the release run's netlist with that
-floorplan, with the flow's seed script, limits and command. The committed
-seed 4 legalised, routed and meets every clock, setup and hold (`clk_bb`
-73.23 MHz, 19.2 % margin, `clk_sys` 110.85 MHz, 10.9 %), with no register
-within 10 % of its clock, and the flow's stages then run by make on these
-seeds passed: crossing check 1,290 of 1,290 endpoints with the windows, all
-109 data pins on their I/O registers, floorplan 15 of 15 regions, the
-bitstream packed, and R10 of 1.11 to 1.22 ns (runs/2026-12-26-release-1.1.1.md,
-runs/2026-12-26-release-1.1.1.png).
-Seeds 2 and 3 meet every clock (`clk_bb` 71.47 and 67.53 MHz, `clk_sys`
-113.44 and 105.01 MHz) and pass the crossing check with the windows, 1,290
-of 1,290 endpoints each. Seed 1 stalled in the same legalisation and was
-stopped by hand after 26 minutes of processor time. The stall is a
-behaviour of the static placer of nextpnr 0.11.1 with region-constrained
-flip-flops, which the release 1.1 floorplan without logic regions never met,
-and no floorplan of the logic regions has yet placed all four seeds.
+The same run passed every out-of-context unit (`net_core` `clk_sys` 136.05
+to 150.94 MHz against 133, `sched_top` 88.16 to 96.79 MHz against 82,
+`regbridge` 178.06 to 183.62 MHz against 133), the 17 release cases of the
+top-level testbench (both 100 ppm drift cases with the delay within -270 to
++304 and -304 to +258 ticks of 64,576, `slot-stop-wrap` 21 of 21), coverage
+over 28 cases (93.3 % of lines without the ROM tables, 96.9 % with them,
+72.6 % of toggle points), the planted release bug (row 16), the image
+netlist in lockstep with its RTL (3,706,608 compares, no difference), the
+netlist smoke case (37 checks with exactly the 17 listed misses), the
+Ethernet unit's netlist, the long benches, the measurements and the
+four-state run. Release 1.1 used no ECO or metal change, so release 1.1.1
+is one new place and route and no ECO script is kept.
 
-When this README was written, the release run of 867c15d was still running its
-drift cases, coverage and netlist runs. Passed by then: synthesis, packing and
-the complete-design check, every out-of-context unit (`ooc-net`, `ooc-sched`,
-`ooc-cfg`, `ooc-sbg`, `ooc-fm`, `ooc-rt`, `ooc-comb`, `ooc-ctl`, `ooc-serial`,
-`ooc-upc`, both delay-path runs), the full-length delay run, the long time and
-tracker benches, the crest, combiner and spur measurements, the four-state
-run, the Ethernet unit's netlist, and 15 of the 17 release cases of the
-top-level testbench: the new `slot-stop-wrap` (21 of 21 checks),
-`exciter-restarts` with `reset-bb` (55 checks), `label-empty-keeper` (50) and
-`slot-epochs` (50, with its probe of the slot state changed to the current
-flags), each without a failure, and thirteen others with the release 1.1
-expectations, `drift-plus` and `drift-minus` among them (50 of 50 checks
-each). The two 100 ppm drift cases, coverage, the planted release bug, the
-image netlist in lockstep and the netlist smoke case had not ended, so no
-figure of theirs is claimed. Two earlier release runs were stopped. The run of
-36e66a7 was stopped after 25 minutes, when the new crossing windows showed
-that the `TXC` reset needed the RTL change above. Every seed of the run of
-360bdc3 failed the placer's legalisation, because the floorplan's logic
-regions took 1,010 cells by block prefix, and the regions now hold only 16
-named flip-flops (runs/2026-12-26-logic-regions.md). CI passed from a clean
-clone with an empty home on 36e66a7 in 1,604 s and on 360bdc3 in 2,891 s, each
-beside a release run. Two later ones failed on wall-clock limits alone while a
-release run and four place-and-route seeds shared the machine: on 2a403ac the
-control smoke run passed its 600 s limit, and on 65bc077 the network bench's
-`stream_reset_sweep` passed its own. Both are bounded by 600 s of processor
-time since 65bc077 and da8efbe, with four times that in wall time as a
-backstop. CI then passed from a clean clone of da8efbe with an empty home in
-1,568 s beside the release run; the commits after it change only this README
-and the release record.
+The stall of seed 1 comes from the logic regions: as read in the upstream
+source of nextpnr's static placer, it places LUT and flip-flop pairs before
+single flip-flops, a single flip-flop may not take a site from a pair, and
+its search for a site has no bound, so a region whose sites the pairs have
+filled stalls it. The committed seed has placed with the regions in two
+runs, and the routed configuration of the release run equals that of the
+hand run of 29603ff byte for byte. Locking the 16 flip-flops (and the LUT
+that drives each paired one) to sites instead legalised and routed seeds 1
+and 4 with every clock met and 1,290 of 1,290 crossing endpoints, but it is
+not the flow's floorplan yet, because the release run was already placing
+when the cause was found (runs/2026-12-26-logic-region-stall.md).
+
+Three earlier release runs of these fixes were stopped. The run of 867c15d
+passed everything it finished, but its committed seed stalled in the same
+legalisation and was stopped by hand (runs/2026-12-26-release-1.1.1.md).
+The run of 36e66a7 was stopped after 25 minutes, when the new crossing
+windows showed that the `TXC` reset needed the RTL change above. Every seed
+of the run of 360bdc3 failed the placer's legalisation, because the
+floorplan's logic regions took 1,010 cells by block prefix, and the regions
+now hold only 16 named flip-flops (runs/2026-12-26-logic-regions.md). CI
+passed from a clean clone with an empty home on 36e66a7 in 1,604 s and on
+360bdc3 in 2,891 s, each beside a release run. Two later ones failed on
+wall-clock limits alone while a release run and four place-and-route seeds
+shared the machine: on 2a403ac the control smoke run passed its 600 s
+limit, and on 65bc077 the network bench's `stream_reset_sweep` passed its
+own. Both are bounded by 600 s of processor time since 65bc077 and da8efbe,
+with four times that in wall time as a backstop. CI then passed from a
+clean clone of da8efbe with an empty home in 1,568 s beside a release run;
+the commits after it up to 76c000e change only this README, the release
+record and the floorplan's comments.
 
 ### Release 1.1
 
@@ -325,6 +329,7 @@ runs/2026-12-23-murphi-subcarrier.md). What ran on the way, on the release
 
 | Item | Figure | Commit | Run record |
 | --- | --- | --- | --- |
+| Release 1.1.1 | `make release` passed as one target on 76c000e (RTL of 360bdc3) in 12,518 s. Committed seed 4 meets every clock, setup and hold: `clk_bb` 73.23 MHz (61.44, 19.2 % margin), `clk_sys` 110.85 MHz (100, 10.9 %), `sclk_l` 163.59 and `sclk_r` 176.93 MHz (122.88), `clk_tx` 178.73, `rxc` 149.72 and 169.46 MHz (125), no register within 10 % of its clock. Seeds 2 and 3: `clk_bb` 71.47 and 67.53, `clk_sys` 113.44 and 105.01 MHz; seed 1 stalled in the placer's legalisation and was ended by the flow's limit. On seeds 4, 2 and 3: crossing check 1,290 of 1,290 endpoints with the related-clock windows, floorplan check 15 of 15, all 109 data pins on their I/O registers. 63,732 LUT4, 134 of 208 DP16KD, 90 of 156 MULT18X18D; the bitstream packs from seed 4. In the same run: every out-of-context unit, 17 of 17 release cases (both 100 ppm drift cases within -270 to +304 and -304 to +258 ticks), coverage 93.3 % of lines without the ROM tables (5,260 of 5,637) and 72.6 % of toggle points over 28 cases, row 16 caught, image netlist in lockstep (3,706,608 compares, no difference), netlist smoke with exactly the 17 listed misses | 76c000e | runs/2026-12-26-release-76c000e.md, runs/2026-12-26-release-76c000e.png |
 | Place and route, release 1.1 | In the release run of 726cedc (RTL of 654c6cd), with the same figures as in that of 654c6cd, all four seeds route within the flow's limit (3,153 to 4,472 s of processor against 12,000) and meet every clock, setup and hold. Committed seed 4: `clk_bb` 70.71 MHz (61.44, 15.1 % margin), `clk_sys` 108.55 MHz (100, 8.6 %), `sclk_l` 154.80 and `sclk_r` 171.59 MHz (122.88), `clk_tx` 169.18, `rxc` 169.78 and 141.50 MHz (125). Seed 1: `clk_bb` 76.45, `clk_sys` 113.38 MHz; seed 2: 71.48, 111.58 MHz; seed 3: 76.61, 111.94 MHz. On every seed: crossing check 1,291 of 1,291 endpoints, floorplan check 15 of 15 regions with no repair move, every one of the 109 data pins on its I/O register. 63,575 LUT4, 134 of 208 DP16KD, 90 of 156 MULT18X18D; the bitstream packs from seed 4. The LPF and the pin plan are those of 1c95cd4 | 726cedc, 654c6cd | runs/2026-12-24-release-1.1.md, runs/2026-12-23-release-1.1.md, runs/2026-12-23-release-1.1.png |
 | Place and route, release 1.0 | In the release runs of 9b14ccb and 1c95cd4 (same RTL, the same results) all four seeds route within the flow's limit of that time, 7,200 s (in the run of 1c95cd4 seed 4 by 154 s, and only after the other stages had been stopped for 317 s) and meet every clock, setup and hold. Committed seed 4: `clk_bb` 69.44 MHz (61.44, 13.0 % margin), `clk_sys` 105.13 MHz (100, 5.1 %), `sclk_l` 178.19 and `sclk_r` 193.01 MHz (122.88), `clk_tx` 181.23, `rxc` 162.79 and 188.25 MHz (125). Seed 1: `clk_bb` 67.13, `clk_sys` 114.59 MHz; seed 2: 78.56, 115.11 MHz; seed 3: 70.43, 108.87 MHz. On every seed: crossing check 1,259 of 1,259 endpoints, floorplan check 15 of 15 regions, every one of the 109 data pins on its I/O register. 63,954 of 83,640 logic cells, 126 DP16KD, 90 MULT18X18D; the bitstream packs from seed 4 | 9b14ccb, 1c95cd4 | runs/2026-12-23-release.md, runs/2026-12-22-release-head.md, runs/2026-12-22-release-head.png |
 | Place and route, earlier RTL | Earlier closures: afa36ee (all four seeds met every clock, floorplan check failed on seed 3) and 2b1b339 (seeds 1 and 2 met, 3 and 4 stalled) | afa36ee, 2b1b339 | runs/2026-12-22-pnr-closure.md, runs/2026-12-21-pnr-final.md |
@@ -366,7 +371,7 @@ runs/2026-12-23-murphi-subcarrier.md). What ran on the way, on the release
 | Region repair | In the release run of 726cedc it moved none of 223 on any seed. Release 1.0: The pre-route script returns any hard block that the placer's refinement left outside its region; it moved none of 215 on any seed of the release runs of 9b14ccb and 1c95cd4 and traded one EBR on seed 3 of 6a70c4e. The flow self-test (24 steps in CI) finds a RAM pushed out of its region, passes after the repair, and stops the run when the region has no EBR site | 726cedc, 6a70c4e, 97a7f6c | runs/2026-12-24-release-1.1.md, runs/2026-12-23-release.md, runs/2026-12-22-release-head.md |
 | Pin plan | 134 ports on 156 balls, every pin checked against the device database | f0f3e8b | runs/2026-12-21-top-pinplan.md |
 | I/O registers | Release 1.1: on all four seeds of the release run of 726cedc the same 109 pins use their I/O register or DDR cell. Release 1.0: On all four seeds of the release runs of 9b14ccb and 1c95cd4 every one of the 109 DAC, RGMII, SRAM and PPS pins uses an I/O register or DDR cell, and 25 clock, static and serial-bus pins are exempt by rule; a pin moved to a fabric flop in a copy of a routed seed is refused by the check's self-test in CI | 726cedc, 393c280, 9b14ccb, 1c95cd4 | runs/2026-12-24-release-1.1.md, runs/2026-12-23-release.md, runs/2026-12-22-io-cells.md, runs/2026-12-22-release-head.md |
-| Interface timing budgets | Release 1.1: the routed figures come from seed 4 of the release run of 726cedc (the same as 654c6cd): DAC lane words 1.33 to 3.47 ns, divider reset 1.10 to 6.29 ns, SRAM DQ enable route 1.86 to 4.49 ns, so the write data hold is 5.48 ns or more; the DAC eye, PPS window and SRAM read setup figures do not depend on the routed delays. Release 1.0: Every external interface has a budget in the interface document, with its assumed figures marked. The routed figures (R1 to R9) are generated by `make iface-figures` from the committed seed 4 of the release run of 1c95cd4 (the same figures as in that of 9b14ccb): DAC lane words 1.29 to 3.32 ns from fabric to ODDRX2F, divider reset 1.88 to 5.31 ns, SRAM DQ enable route 1.67 to 4.61 ns. With them the DAC eye margin is 0.805 ns of a 2.035 ns bit, the PPS window 1.5 to 6.64 ns, the SRAM read setup slack 1.41 ns with the model I/O figures (0.4 ns with the assumed ones), and the write data hold 5.29 ns or more | 726cedc, 156f176, 9b14ccb, 1c95cd4 | runs/2026-12-24-release-1.1.md, runs/2026-12-23-release.md, runs/2026-12-22-release-head.md, runs/2026-12-22-io-cells.md |
+| Interface timing budgets | Release 1.1.1: the routed figures come from seed 4 of the release run of 76c000e: DAC lane words 1.32 to 3.34 ns, divider reset 0.75 to 4.24 ns, SRAM DQ enable route 1.79 to 4.29 ns, so the write data hold is 5.41 ns or more, and the `TXC` reset route (R10) 1.11 to 1.22 ns. Release 1.1: the routed figures came from seed 4 of the release run of 726cedc (the same as 654c6cd): DAC lane words 1.33 to 3.47 ns, divider reset 1.10 to 6.29 ns, SRAM DQ enable route 1.86 to 4.49 ns, so the write data hold is 5.48 ns or more; the DAC eye, PPS window and SRAM read setup figures do not depend on the routed delays. Release 1.0: Every external interface has a budget in the interface document, with its assumed figures marked. The routed figures (R1 to R9) are generated by `make iface-figures` from the committed seed 4 of the release run of 1c95cd4 (the same figures as in that of 9b14ccb): DAC lane words 1.29 to 3.32 ns from fabric to ODDRX2F, divider reset 1.88 to 5.31 ns, SRAM DQ enable route 1.67 to 4.61 ns. With them the DAC eye margin is 0.805 ns of a 2.035 ns bit, the PPS window 1.5 to 6.64 ns, the SRAM read setup slack 1.41 ns with the model I/O figures (0.4 ns with the assumed ones), and the write data hold 5.29 ns or more | 76c000e, 726cedc, 156f176, 9b14ccb, 1c95cd4 | runs/2026-12-26-release-76c000e.md, runs/2026-12-24-release-1.1.md, runs/2026-12-23-release.md, runs/2026-12-22-release-head.md, runs/2026-12-22-io-cells.md |
 | CI time | The clean-clone CI of f65bb81 passed every stage in 958 s (16.0 min) with an empty home on a quiet machine; its longest stages were the top-level cases (928 s), synthesis (876 s) and `mutants` (705 s), and its top-level cases reported the processor time of their busiest process (249 to 288 s for `exciter-aux`, `exciter` and `supervision`, sampled every 5 s). The clean-clone CI of 2dbe3fa (RTL taken out again) beside its release run failed `ooc-common` on seed 2 (see the shared FIFO row). The clean-clone CI of 6ca0097 passed every stage in 1,035 s (17.3 min) with an empty home on a quiet machine; its longest stages were the top-level cases (1,001 s), synthesis (899 s) and `mutants` (616 s). The clean-clone CI of fa1d1bc passed every stage in 1,471 s (24.7 min with its package step) with an empty home beside the release run of 726cedc (one-minute load up to 96); its longest stages were the top-level cases (1,431 s), synthesis (1,252 s) and the four-state run (882 s). The clean-clone CI of 928934f passed every stage in 871 s (14.5 min) with an empty home beside the last hours of the release run of 654c6cd. The clean-clone CI of 0f9d2bb passed every stage in 1,511 s with an empty home beside the release run of 654c6cd (one-minute load up to 94). The CI of 654c6cd beside the same run at a load of about 100 failed `mutants`: the baseline `test-sched` ran `audio_stall_return` past its 600 s wall-clock limit, so every scheduler row went unjudged; 21b9dd3 bounds each scheduler case by processor time instead. The clean-clone CI of 0d56d56 passed every stage in 966 s (16.1 min) with an empty home, beside the release run of the same commit (one-minute load 14 to 73 on 15 processors); the longest stages were the top-level cases (930 s), synthesis (803 s) and `mutants` (497 s, 34 of 34). The CI of 9e798cc, with the subcarrier cases `aux-air` and `aux-faults` newly in the CI list, passed in 817 s beside other runs. Earlier: 5e99bcc passed in 1,696 s and 5111d55 in 1,186 s on the previous machine | f65bb81, 2dbe3fa, 6ca0097, fa1d1bc, 928934f, 0f9d2bb, 654c6cd, 0d56d56, 9e798cc, 5e99bcc, 5111d55 | runs/2026-12-24-release-1.1.md, runs/2026-12-23-top-subcarrier-cases.md, runs/2026-12-23-release-1.1.md |
 | Line coverage | Release 1.1: 92.9 % of RTL lines without the seven ROM tables (5,204 of 5,601), 96.8 % with them, over the CI cases and the release cases except the two 100 ppm drift cases, 46 data files, every case passing under coverage (`make coverage-top` in the release runs of 654c6cd and 726cedc, the same figures); toggle coverage 72.2 %. Every uncovered block of control logic is listed with its reason in runs/2026-12-24-coverage-654c6cd.md, and every line range of the release run's list is in it. Release 1.0: 92.5 % of RTL lines without the seven ROM tables (4,836 of 5,227), 96.7 % with them, over the CI cases and the release cases except the two 100 ppm drift cases, every one passing under coverage (`make coverage-top` in the release runs of 9b14ccb and 1c95cd4, 32 data files). Toggle coverage is 71.3 % (81,942 of 114,878 points), reported without a target. Every uncovered block of control logic is listed with its reason in runs/2026-12-23-coverage-9b14ccb.md, read from the RTL of 9b14ccb | 726cedc, 654c6cd, 9b14ccb, 1c95cd4 | runs/2026-12-24-release-1.1.md, runs/2026-12-24-coverage-654c6cd.md, runs/2026-12-23-release.md, runs/2026-12-22-release-head.md, runs/2026-12-22-tb-coverage-release.md |
 
@@ -374,9 +379,9 @@ runs/2026-12-23-murphi-subcarrier.md). What ran on the way, on the release
 
 | Item | State and reason |
 | --- | --- |
-| Place-and-route seed limits | Each seed is bounded by 12,000 s of processor time with a 24,000 s wall-clock backstop and runs in a session of its own, and every other release stage runs at nice and autogroup nice 10 (runs/2026-12-23-release-under-load.md). In the release run of 654c6cd the seeds used 2,178 to 3,073 s of processor at a one-minute load of up to 122, and in that of 726cedc 3,153 to 4,472 s at a load of up to 165 (with a second release run beside it), each as much processor time as wall time. The processor time of one seed grows with the load of the machine (4,472 against 3,073 s for the same seed 4 and netlist), probably because the cores are shared with their hyperthreads, so the limit, 2.7 times the largest figure, was kept and not derived again (runs/2026-12-24-release-1.1.md) |
+| Place-and-route seed limits | Each seed is bounded by 12,000 s of processor time with a 24,000 s wall-clock backstop and runs in a session of its own, and every other release stage runs at nice and autogroup nice 10 (runs/2026-12-23-release-under-load.md). In the release run of 654c6cd the seeds used 2,178 to 3,073 s of processor at a one-minute load of up to 122, and in that of 726cedc 3,153 to 4,472 s at a load of up to 165 (with a second release run beside it), each as much processor time as wall time. The processor time of one seed grows with the load of the machine (4,472 against 3,073 s for the same seed 4 and netlist), probably because the cores are shared with their hyperthreads, so the limit, 2.7 times the largest figure, was kept and not derived again (runs/2026-12-24-release-1.1.md). In the release run of 76c000e the routed seeds used 2,765 to 4,647 s, and the limit ended the stalled seed 1 at 12,004 s for the first time in a release run (runs/2026-12-26-release-76c000e.md) |
 | DAC serial bus and PHY management | The top-level case `serial-registers` sends three DAC and three management frames through host register packets; the other CI cases find the device models idle. The independent bench (`make test-spec2-serial`) found that `MDIO_<p>_STATUS` bit 2 read 1 from the turnaround sample (frame cycle 1,899) while busy was still set, where the interface document sets it with done at cycle 2,600; the master now keeps the sample in a flop of its own and copies it with done, and both serial benches pass without expected failures (runs/2026-12-23-serial-spec-bench.md). The block was placed and routed in the image on c427f67 (crossing check 1,291 of 1,291 on every seed, runs/2026-12-23-pnr-subcarrier.md), but the routed delays of its pins were not read, so the budget assumes 5 ns of skew and route. Its 131 lines are all hit in the coverage run of 654c6cd (runs/2026-12-24-coverage-654c6cd.md). The DAC frame and every DAC figure are assumed until a DAC is chosen, and no board was tried (runs/2026-12-23-serial-masters.md) |
-| Place-and-route margins | Release 1.0 had 5.1 % on `clk_sys` (bridge `same_session` compare) and 13.0 % on `clk_bb` (time base start decision); both paths were pipelined on 5b705ae without a change of any visible cycle and no longer limit any seed (runs/2026-12-23-pipelining.md). In release 1.1 `clk_bb` keeps 15.1 % or more on every seed, and only `clk_sys` of the committed seed 4 comes within 10 % of its clock: 108.55 MHz (8.6 %) on the network unit's stream FIFO flag `w_alive` through the router's send decision to `out_word`. The aim of pipelining every such path is not met. One attempt was made: the router's output word loaded on the consumer's ready alone and the register fabric's bus registered once for each target (9d854c7). It moved seed 4 to 108.11 and seed 1 to 108.41 MHz on the next paths of the same family, from the transmit and stream FIFOs' `w_alive` into the framer's and router's send decisions, failed `clk_sys` on seed 2 (98.56 MHz), left seed 3 unrouted after 4,177 s and failed the Ethernet unit's out-of-context aim, so it was taken out (b4d94bd, runs/2026-12-24-sys-paths.md). A second attempt started those ready terms from registers beside their consumers (stream FIFO ready, framer copies of the transmit FIFOs' flags, 2dbe3fa): every network path left the top of the unit's out-of-context runs (`clk_sys` 138.75 to 150.53 MHz against 133) and of every seed, but the full device fell behind, with seed 4 at 102.12 MHz and seed 2 failing at 97.93 MHz on paths of the PHY management master, the time keeper and the register fabric, each with hops of 1.3 to 3.1 ns across the device at 76 % LUT use. It was taken out too (aec00a0, runs/2026-12-24-net-ready-paths.md). `make near-paths` lists every register endpoint of every routed seed within a margin of its clock, not only the one path that nextpnr reports per clock: on the seeds of 726cedc only `out_word` bit 31 of seed 4 is within 10 %, and within 15 % there are 8 `clk_sys` registers in 7 blocks over the four seeds, 16 over the eight seeds of 726cedc and 2dbe3fa (runs/2026-12-24-near-paths.md). A third attempt raised the constraints of `clk_sys`, `clk_bb` and both receive clocks by a tenth before placement and set them back before routing: every seed placed exactly as before, because nextpnr 0.11.1 weights each path by its delay relative to the worst path of its clock, so it was left out (runs/2026-12-24-clock-margin.md). Seeds 5 to 7 of the release design, routed in that run, leave paths within 10 % on seeds 5 and 6 (`clk_sys` 100.14 and 104.03 MHz). A fourth attempt gave the router a two-entry output buffer whose data registers load independently of the consumer's ready (lint, 13 of 13 unit cases, `ooc-net` 138.22 to 140.77 MHz): over eight seeds the router path left every seed, seeds 1 to 3 kept every endpoint out of the last tenth, seed 4 reached 109.42 MHz with the main transmit FIFO's write-data clock enable at 9.14 ns, and seeds 5, 6 and 8 kept paths within 10 % in the same family of about ten registers (seed 8 failed `clk_sys` at 96.73 MHz). It was left out, so that main keeps the release RTL (runs/2026-12-24-router-buffer.md). The target stays listed with its best figure, 9.21 ns on the committed seed of the release (8.6 % margin, 9.14 ns with the router buffer), under the requirements' rule for a target that three well-founded attempts have missed |
+| Place-and-route margins | Release 1.0 had 5.1 % on `clk_sys` (bridge `same_session` compare) and 13.0 % on `clk_bb` (time base start decision); both paths were pipelined on 5b705ae without a change of any visible cycle and no longer limit any seed (runs/2026-12-23-pipelining.md). In release 1.1 `clk_bb` keeps 15.1 % or more on every seed, and only `clk_sys` of the committed seed 4 comes within 10 % of its clock: 108.55 MHz (8.6 %) on the network unit's stream FIFO flag `w_alive` through the router's send decision to `out_word`. The aim of pipelining every such path is not met. One attempt was made: the router's output word loaded on the consumer's ready alone and the register fabric's bus registered once for each target (9d854c7). It moved seed 4 to 108.11 and seed 1 to 108.41 MHz on the next paths of the same family, from the transmit and stream FIFOs' `w_alive` into the framer's and router's send decisions, failed `clk_sys` on seed 2 (98.56 MHz), left seed 3 unrouted after 4,177 s and failed the Ethernet unit's out-of-context aim, so it was taken out (b4d94bd, runs/2026-12-24-sys-paths.md). A second attempt started those ready terms from registers beside their consumers (stream FIFO ready, framer copies of the transmit FIFOs' flags, 2dbe3fa): every network path left the top of the unit's out-of-context runs (`clk_sys` 138.75 to 150.53 MHz against 133) and of every seed, but the full device fell behind, with seed 4 at 102.12 MHz and seed 2 failing at 97.93 MHz on paths of the PHY management master, the time keeper and the register fabric, each with hops of 1.3 to 3.1 ns across the device at 76 % LUT use. It was taken out too (aec00a0, runs/2026-12-24-net-ready-paths.md). `make near-paths` lists every register endpoint of every routed seed within a margin of its clock, not only the one path that nextpnr reports per clock: on the seeds of 726cedc only `out_word` bit 31 of seed 4 is within 10 %, and within 15 % there are 8 `clk_sys` registers in 7 blocks over the four seeds, 16 over the eight seeds of 726cedc and 2dbe3fa (runs/2026-12-24-near-paths.md). A third attempt raised the constraints of `clk_sys`, `clk_bb` and both receive clocks by a tenth before placement and set them back before routing: every seed placed exactly as before, because nextpnr 0.11.1 weights each path by its delay relative to the worst path of its clock, so it was left out (runs/2026-12-24-clock-margin.md). Seeds 5 to 7 of the release design, routed in that run, leave paths within 10 % on seeds 5 and 6 (`clk_sys` 100.14 and 104.03 MHz). A fourth attempt gave the router a two-entry output buffer whose data registers load independently of the consumer's ready (lint, 13 of 13 unit cases, `ooc-net` 138.22 to 140.77 MHz): over eight seeds the router path left every seed, seeds 1 to 3 kept every endpoint out of the last tenth, seed 4 reached 109.42 MHz with the main transmit FIFO's write-data clock enable at 9.14 ns, and seeds 5, 6 and 8 kept paths within 10 % in the same family of about ten registers (seed 8 failed `clk_sys` at 96.73 MHz). It was left out, so that main keeps the release RTL (runs/2026-12-24-router-buffer.md). In release 1.1.1 (release run of 76c000e) seeds 4 and 2 keep every register out of the last tenth, and seed 3 keeps five `clk_sys` registers within it (worst 9.52 ns, from the backup transmit FIFO's pointer synchronizer into the capture buffer's `sys_alive`), found with `flow/near_paths.py` by hand on the run's seeds (runs/2026-12-26-release-76c000e.md). The target stays listed with its best figure, 9.21 ns on the committed seed of release 1.1 (8.6 % margin, 9.14 ns with the router buffer), under the requirements' rule for a target that three well-founded attempts have missed |
 | Far-side reset of the shared crossing blocks | A reset of the far side of an `async_fifo` or `handshake_xfer` reaches the near side through its reset synchronizer, so `wready` or `rvalid` changes between the near clock's edges while the logic that reads it is not in reset (review row B28). The router reads the stream FIFO's `wready` this way when `rst_bb` rises, and a torn cycle can let a lone payload word into the FIFO when it reopens. This is the cause of the stream flush fault in another place; it was found while that fault was fixed and is not fixed, because the change reaches every crossing of the design and needs its own review, model and tests (runs/2026-12-26-net-stream-flush.md) |
 | Crossings hidden behind a gate of two clocks | nextpnr reports a LUT fed by registers of two clocks under one launching clock, so a gate of two domains ahead of a synchronizer hides the crossing from the check (found while the stream flush was fixed, on a probe design). The stream flush avoids it; no other such gate was looked for |
 | Expected failures of the top-level runner | A case listed as `fail:CHECK` passes when the named check fails, whatever else fails beside it, so a listed miss that starts to fail in another way is not flagged (found while `reply-address-write` was listed) |
@@ -402,8 +407,8 @@ runs/2026-12-23-murphi-subcarrier.md). What ran on the way, on the release
 | Subcarrier cases, limits | The return time of `aux-oscillator-reference` is the first quiet moment on the wire, so it moves with the host traffic, and its audio check takes the first packet after the outage from the wire (runs/2026-12-23-aux-oscillator-audio.md). The scheduler case `aux_reset_bb` catches planted row 24 (runs/2026-12-23-row24-case.md), and still does since the slot epochs gave way to current flags, as do the cases `slot_stop_wrap` and `slot_stop_short` (runs/2026-12-26-slot-current-flags.md). |
 | Time base out of context | The time base has no out-of-context stage in the release. Placed alone by hand with its 20 start copies, the release 1.1 time base reached 81.80, 87.77 and 83.45 MHz on seeds 1 to 3 against 82, on its `edge_zero` path (runs/2026-12-23-pipelining.md), and the fixed one of 360bdc3 84.40 to 87.18 MHz (runs/2026-12-26-time-freerun.md) |
 | Unit growth of release 1.1 | The requirement that the subcarrier grow existing units by less than a tenth is not met. `make growth` synthesizes release 1.0 and the release 1.1 RTL (on b4d94bd, the RTL of 654c6cd) with every unit kept whole: the scheduler grows from 4,546 to 6,048 LUT sites (+33.0 %) and from 28 to 36 EBR, mostly the subcarrier buffer and reader `sched_aux` (1,185 LUT sites); each FM unit by 18.5 % (the composite path with the subcarrier capture, 32-bit index and seed, clamps at use and multiplexers, and the mix on the rotator); the station registers by 44.1 % (`AUX_LEVEL`, `AUX_FREQ` and their clamps, 124 LUT against an estimate of 60); the register fabric by 26.4 % (the serial target). The network unit grows 4.8 %, the rest is unchanged. No reduction was tried, for example a reader time-shared over the four stations. Out of context the FM unit grows from 2,993 to 3,499 packed cells, and `make synth-fm-check` passes only because it lists this miss by name (specification, sizes and margins; runs/2026-12-23-growth.md, runs/2026-12-23-fm-aux-rtl.md, runs/2026-12-23-sched-subcarrier-ooc.md) |
-| Release 1.1 closure | `make release` passed on 726cedc as one target with nothing done by hand to its scheduling, in 14,881 s at a mean load of 63 with a second release run beside it for 108 minutes (runs/2026-12-24-release-1.1.md). The run of 654c6cd before it failed only its netlist smoke stage, which did not link (fixed in 2875779), and the first attempt on 0d56d56 lost every simulation build to the timed shell in Verilator's sub-makes (fixed in 654c6cd, runs/2026-12-23-release-1.1.md). The release case limits of that run were wall-clock limits (18,000 s), and the longest case used 13,735 s of its limit at that load. The top-level runner has since been changed to count processor time with a wall-clock backstop of four times the limit, which no release run has used yet |
-| Related-clock crossing windows | The crossing check bounds each related pair by its own window in VCO cycles, with one cycle off every `sclk_l` window. On seeds 1 and 3 of a baseline build of release 1.1 it failed 5 endpoints each (runs/2026-12-26-crossing-windows.md). With the per-port `TXC` reset synchronizer and the two logic regions, seeds 1 to 3 of the release run of 867c15d and seeds 4, 2 and 3 of the hand run of 29603ff pass 1,290 of 1,290 endpoints each; the tightest is `clk_bb` into the falling `sclk_l` edge at 1.49 ns against 1.53 (runs/2026-12-26-release-1.1.1.md). No check reads the logic regions after routing, so a flip-flop that the placer's refinement moves out shows only as a late related endpoint |
-| Placement with logic regions | The static placer of nextpnr 0.11.1 did not end its strict legalisation on one seed of each floorplan with the two logic regions: seed 4 of 867c15d (50 minutes of processor) and seed 1 of 29603ff (26 minutes), each stopped by hand, while the other seeds took about a minute. So `make release` has not passed with the logic regions, and the release bar is met only by the hand run's committed seed and two other seeds (runs/2026-12-26-logic-regions.md, runs/2026-12-26-release-1.1.1.md) |
+| Release 1.1 closure | `make release` passed on 726cedc as one target with nothing done by hand to its scheduling, in 14,881 s at a mean load of 63 with a second release run beside it for 108 minutes (runs/2026-12-24-release-1.1.md). The run of 654c6cd before it failed only its netlist smoke stage, which did not link (fixed in 2875779), and the first attempt on 0d56d56 lost every simulation build to the timed shell in Verilator's sub-makes (fixed in 654c6cd, runs/2026-12-23-release-1.1.md). The release case limits of that run were wall-clock limits (18,000 s), and the longest case used 13,735 s of its limit at that load. The top-level runner has since been changed to count processor time with a wall-clock backstop of four times the limit; in the release run of 76c000e the longest release case used 7,744 s of processor of its 18,000 s (runs/2026-12-26-release-76c000e.md) |
+| Related-clock crossing windows | The crossing check bounds each related pair by its own window in VCO cycles, with one cycle off every `sclk_l` window. On seeds 1 and 3 of a baseline build of release 1.1 it failed 5 endpoints each (runs/2026-12-26-crossing-windows.md). With the per-port `TXC` reset synchronizer and the two logic regions, seeds 4, 2 and 3 of the release run of 76c000e pass 1,290 of 1,290 endpoints each; the tightest is `clk_bb` into the falling `sclk_l` edge at 1.37 ns against 1.53 on seed 3 (runs/2026-12-26-release-76c000e.md). No check reads the logic regions after routing, so a flip-flop that the placer's refinement moves out shows only as a late related endpoint |
+| Placement with logic regions | The static placer of nextpnr 0.11.1 does not end its strict legalisation on some seeds with the two logic regions: seed 4 of 867c15d (stopped by hand after 50 minutes of processor), seed 1 of the hand run of 29603ff (26 minutes) and seed 1 of the release run of 76c000e (ended by the flow's limit at 12,004 s), while the other seeds take about a minute. The release passes on the committed seed and two others, but each release run spends a processor for 3.3 h on the stalled seed, and a changed netlist may stall the committed seed. As read in the upstream source, the placer places LUT and flip-flop pairs first, a single flip-flop may not take a site from a pair, and its search has no bound. Locking the 16 flip-flops to sites placed and routed seeds 1 and 4 with every clock and window met; it is not yet the flow's floorplan, and seeds 2 and 3 and the other checks were not run on it (runs/2026-12-26-logic-region-stall.md) |
 | Crest MER at -14 dBc | The target fixed from the whole-sum model is 42 dB. An earlier sweep on a stand-in signal had given 43 dB, which the default threshold misses on the real signal by 0.2 to 0.4 dB. |
 | Reply to a write of the port's address | The reply to a request that writes a port's own address registers is framed while the write lands (review row B27, not fixed). The CI case `reply-address-write` is listed as a miss: the reply to the `IP_ADDRESS` write leaves from the new IP address under the header checksum of the old one, so the host drops it, while the replies to the `UDP_PORT` and `MAC_LOW` writes are taken, from the new port and from the old MAC address. `reply-address-same`, the same writes of the values held, passes every reply check (runs/2026-12-26-reply-address-write.md). |

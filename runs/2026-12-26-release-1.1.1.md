@@ -122,3 +122,9 @@ this seed did not come from a release run.
   run, the Ethernet unit's netlist and 15 of the 17 release cases had passed,
   `drift-plus` and `drift-minus` (50 of 50 checks each) and `slot-stop-wrap`
   (21 of 21) among them.
+
+## Later
+
+`make release` was run again on 76c000e, with the floorplan of 29603ff, and
+passed every stage as one target; its seed 4 is byte for byte the seed 4
+of the hand run above (runs/2026-12-26-release-76c000e.md).
