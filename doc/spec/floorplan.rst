@@ -277,7 +277,7 @@ done before. As read in the upstream source of nextpnr's static placer
 single flip-flops, a single flip-flop may not take a site from a pair, and
 its search for a site has no bound, so a region whose sites the pairs have
 filled stalls it. Locking the 16 flip-flops, and the LUT that drives each
-paired one, to sites before placement legalised and routed seeds 1 and 4
+paired one, to sites before placement legalised and routed all four seeds
 with every clock met and every related window kept, but it is not yet the
 flow's floorplan (run record 2026-12-26-logic-region-stall).
 

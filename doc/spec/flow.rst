@@ -600,4 +600,4 @@ Results
    * - ``2026-12-26-logic-region-stall``
      - The static placer stalls when a region's flip-flop sites are taken
        by placed LUT and flip-flop pairs. With the 16 flip-flops locked to
-       sites, seeds 1 and 4 legalise and meet every clock and window.
+       sites, all four seeds legalise and meet every clock and window.

@@ -53,7 +53,7 @@ flip-flop or a clock divider on the M input and are placed alone.
 
 Place and route by hand with the flow's nextpnr command, from the
 synthesized netlist of the release run of 76c000e, on the two seeds that
-have stalled:
+have stalled, and then with the locked variant on seeds 2 and 3:
 
 | Floorplan variant | Seed | Legalisation | Result |
 |---|---|---|---|
@@ -62,6 +62,7 @@ have stalled:
 | same, with the start-up region at its first size (6 x 8 tiles) | 4 | stalled for 25 minutes, stopped | - |
 | 16 flip-flops locked to sites, no logic region | 1 | left in about a minute | routed, every clock met |
 | 16 flip-flops locked to sites, no logic region | 4 | left in about a minute | routed, every clock met |
+| 16 flip-flops locked to sites, no logic region | 2 and 3 | left in about a minute | routed, every clock met |
 
 Holding the driving LUT as well did not prevent the stall. Locking the
 cells did: each named flip-flop is bound before placement, at user
@@ -74,18 +75,24 @@ variant uses one slice per tile; the ten cells of the phase region sit in
 ten tiles within two tiles of X63/Y81, and the six of the start-up region
 within two tiles of X7/Y49.
 
-| Locked variant | Seed 1 | Seed 4 |
-|---|---|---|
-| `clk_bb` (61.44 MHz) | 75.53 | 70.32 |
-| `clk_sys` (100 MHz) | 111.57 | 114.71 |
-| `sclk_l`, `sclk_r` (122.94 MHz) | 181.65, 174.73 | 167.28, 174.86 |
-| crossing check, endpoints | 1,290 of 1,290 | 1,290 of 1,290 |
-| `clk_bb` to `sclk_l` falling (bound 1.53 ns) | 1.01 | 1.07 |
-| `clk_bb` to `sclk_l` rising, DAC cell reset (5.60) | 3.18 | 3.02 |
-| `clk_bb` to `sclk_r` falling (3.57) | 1.17 | 1.17 |
-| `clk_bb` to `sclk_r` rising (7.64) | 6.19 | 6.24 |
-| `sclk_r` to `clk_bb`, PPS group (7.64) | 1.12 | 1.12 |
-| router time | 2,064 s | 2,785 s |
+| Locked variant | Seed 1 | Seed 4 | Seed 2 | Seed 3 |
+|---|---|---|---|---|
+| `clk_bb` (61.44 MHz) | 75.53 | 70.32 | 74.76 | 70.02 |
+| `clk_sys` (100 MHz) | 111.57 | 114.71 | 111.98 | 100.25 |
+| `sclk_l`, `sclk_r` (122.94 MHz) | 181.65, 174.73 | 167.28, 174.86 | 175.38, 178.86 | 171.44, 184.23 |
+| crossing check, endpoints | 1,290 of 1,290 | 1,290 of 1,290 | 1,290 of 1,290 | 1,290 of 1,290 |
+| `clk_bb` to `sclk_l` falling (bound 1.53 ns) | 1.01 | 1.07 | 1.12 | 1.01 |
+| `clk_bb` to `sclk_l` rising, DAC cell reset (5.60) | 3.18 | 3.02 | 3.02 | 2.97 |
+| `clk_bb` to `sclk_r` falling (3.57) | 1.17 | 1.17 | 1.17 | 1.17 |
+| `clk_bb` to `sclk_r` rising (7.64) | 6.19 | 6.24 | 5.99 | 5.29 |
+| `sclk_r` to `clk_bb`, PPS group (7.64) | 1.12 | 1.12 | 0.92 | 1.12 |
+| registers within 10 % of a clock | none | none | none | 6 on `clk_sys`, worst 9.98 ns |
+| router time | 2,064 s | 2,785 s | 2,130 s | 2,485 s |
+
+Seed 3 meets `clk_sys` by 0.25 %. Its six registers within the last tenth
+are the network transmit FIFO and capture paths that seed 3 also keeps with
+the regions (five registers, worst 9.52 ns, in the release run of 76c000e),
+now on a slower route; `flow/near_paths.py` listed them.
 
 The crossing check is the flow's `flow/check_crossings.py` with the flow's
 clocks and windows. The placement picture of the locked seed 1 is
@@ -97,10 +104,10 @@ runs/2026-12-26-logic-region-stall.png.
   already placing with the regions when the cause was found, and a new
   release run does not fit before the end of this work, so the release
   keeps the regions and their known stall.
-- Only seeds 1 and 4 were placed with the locked variant; seeds 2 and 3,
-  the I/O register check, the floorplan check (which counts regions, and
-  would need the locked sites instead) and the near-path report were not
-  run on it.
+- On the four seeds of the locked variant only timing, the crossing check
+  and the near-path list were read. The I/O register check and the
+  floorplan check (which counts regions, and would need the locked sites
+  instead) were not run on it.
 - The sites are chosen from the register names of this netlist; a
   changed name or a LUT that is part of a larger cluster would need the
   script to refuse, which the variant does only through nextpnr's validity
