@@ -122,8 +122,9 @@ runs, and the routed configuration of the release run equals that of the
 hand run of 29603ff byte for byte. Locking the 16 flip-flops (and the LUT
 that drives each paired one) to sites instead legalised and routed all
 four seeds with every clock met (seed 3 `clk_sys` by 0.25 %) and 1,290 of
-1,290 crossing endpoints, but it is not the flow's floorplan yet, because the release run was already placing
-when the cause was found (runs/2026-12-26-logic-region-stall.md).
+1,290 crossing endpoints, but it is not the flow's floorplan yet, because
+the release run was already placing when the cause was found
+(runs/2026-12-26-logic-region-stall.md).
 
 Three earlier release runs of these fixes were stopped. The run of 867c15d
 passed everything it finished, but its committed seed stalled in the same
