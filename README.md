@@ -409,7 +409,7 @@ runs/2026-12-23-murphi-subcarrier.md). What ran on the way, on the release
 | Time base out of context | The time base has no out-of-context stage in the release. Placed alone by hand with its 20 start copies, the release 1.1 time base reached 81.80, 87.77 and 83.45 MHz on seeds 1 to 3 against 82, on its `edge_zero` path (runs/2026-12-23-pipelining.md), and the fixed one of 360bdc3 84.40 to 87.18 MHz (runs/2026-12-26-time-freerun.md) |
 | Unit growth of release 1.1 | The requirement that the subcarrier grow existing units by less than a tenth is not met. `make growth` synthesizes release 1.0 and the release 1.1 RTL (on b4d94bd, the RTL of 654c6cd) with every unit kept whole: the scheduler grows from 4,546 to 6,048 LUT sites (+33.0 %) and from 28 to 36 EBR, mostly the subcarrier buffer and reader `sched_aux` (1,185 LUT sites); each FM unit by 18.5 % (the composite path with the subcarrier capture, 32-bit index and seed, clamps at use and multiplexers, and the mix on the rotator); the station registers by 44.1 % (`AUX_LEVEL`, `AUX_FREQ` and their clamps, 124 LUT against an estimate of 60); the register fabric by 26.4 % (the serial target). The network unit grows 4.8 %, the rest is unchanged. No reduction was tried, for example a reader time-shared over the four stations. Out of context the FM unit grows from 2,993 to 3,499 packed cells, and `make synth-fm-check` passes only because it lists this miss by name (specification, sizes and margins; runs/2026-12-23-growth.md, runs/2026-12-23-fm-aux-rtl.md, runs/2026-12-23-sched-subcarrier-ooc.md) |
 | Release 1.1 closure | `make release` passed on 726cedc as one target with nothing done by hand to its scheduling, in 14,881 s at a mean load of 63 with a second release run beside it for 108 minutes (runs/2026-12-24-release-1.1.md). The run of 654c6cd before it failed only its netlist smoke stage, which did not link (fixed in 2875779), and the first attempt on 0d56d56 lost every simulation build to the timed shell in Verilator's sub-makes (fixed in 654c6cd, runs/2026-12-23-release-1.1.md). The release case limits of that run were wall-clock limits (18,000 s), and the longest case used 13,735 s of its limit at that load. The top-level runner has since been changed to count processor time with a wall-clock backstop of four times the limit; in the release run of 76c000e the longest release case used 7,744 s of processor of its 18,000 s (runs/2026-12-26-release-76c000e.md) |
-| Related-clock crossing windows | The crossing check bounds each related pair by its own window in VCO cycles, with one cycle off every `sclk_l` window. On seeds 1 and 3 of a baseline build of release 1.1 it failed 5 endpoints each (runs/2026-12-26-crossing-windows.md). With the per-port `TXC` reset synchronizer and the two logic regions, seeds 4, 2 and 3 of the release run of 76c000e pass 1,290 of 1,290 endpoints each; the tightest is `clk_bb` into the falling `sclk_l` edge at 1.37 ns against 1.53 on seed 3 (runs/2026-12-26-release-76c000e.md). No check reads the logic regions after routing, so a flip-flop that the placer's refinement moves out shows only as a late related endpoint |
+| Related-clock crossing windows | The crossing check bounds each related pair by its own window in VCO cycles, with one cycle off every `sclk_l` window. On seeds 1 and 3 of a baseline build of release 1.1 it failed 5 endpoints each (runs/2026-12-26-crossing-windows.md). With the per-port `TXC` reset synchronizer and the two logic regions, seeds 4, 2 and 3 of the release run of 76c000e pass 1,290 of 1,290 endpoints each; the tightest is `clk_bb` into the falling `sclk_l` edge at 1.37 ns against 1.53 on seed 3 (runs/2026-12-26-release-76c000e.md). Seed 1 of that run has no routed design, because it stalled in the placer's legalisation (placement row below), so the check ran on three of the four seeds, and the aim that it pass on every seed of the layout is missed there; with the flip-flops locked to sites, outside the flow, it passed on all four. No check reads the logic regions after routing, so a flip-flop that the placer's refinement moves out shows only as a late related endpoint |
 | Placement with logic regions | The static placer of nextpnr 0.11.1 does not end its strict legalisation on some seeds with the two logic regions: seed 4 of 867c15d (stopped by hand after 50 minutes of processor), seed 1 of the hand run of 29603ff (26 minutes) and seed 1 of the release run of 76c000e (ended by the flow's limit at 12,004 s), while the other seeds take about a minute. The release passes on the committed seed and two others, but each release run spends a processor for 3.3 h on the stalled seed, and a changed netlist may stall the committed seed. As read in the upstream source, the placer places LUT and flip-flop pairs first, a single flip-flop may not take a site from a pair, and its search has no bound. Locking the 16 flip-flops to sites placed and routed all four seeds with every clock and every related window met (seed 3 `clk_sys` by 0.25 %); it is not yet the flow's floorplan, and the I/O register and floorplan checks were not run on it (runs/2026-12-26-logic-region-stall.md) |
 | Crest MER at -14 dBc | The target fixed from the whole-sum model is 42 dB. An earlier sweep on a stand-in signal had given 43 dB, which the default threshold misses on the real signal by 0.2 to 0.4 dB. |
 | Reply to a write of the port's address | The reply to a request that writes a port's own address registers is framed while the write lands (review row B27, not fixed). The CI case `reply-address-write` is listed as a miss: the reply to the `IP_ADDRESS` write leaves from the new IP address under the header checksum of the old one, so the host drops it, while the replies to the `UDP_PORT` and `MAC_LOW` writes are taken, from the new port and from the old MAC address. `reply-address-same`, the same writes of the values held, passes every reply check (runs/2026-12-26-reply-address-write.md). |
