@@ -143,7 +143,9 @@ own. Both are bounded by 600 s of processor time since 65bc077 and da8efbe,
 with four times that in wall time as a backstop. CI then passed from a
 clean clone of da8efbe with an empty home in 1,568 s beside a release run;
 the commits after it up to 76c000e change only this README, the release
-record and the floorplan's comments.
+record and the floorplan's comments. After the release run, CI passed from
+a clean clone of 57971d8 with an empty home in 1,377 s beside place and
+route by hand; the commits after it change only documents and run records.
 
 ### Release 1.1
 
