@@ -271,8 +271,7 @@ In the release run of 76c000e seeds 4, 2 and 3 placed with both regions
 and pass the crossing check, the tightest endpoint being ``clk_bb`` into the
 falling ``sclk_l`` edge at 1.37 ns against a bound of 1.53 ns. Seed 1 did
 not leave the static placer's strict legalisation and was ended by its
-processor-time limit, as seed 4 of 867c15d and seed 1 of a hand run had
-done before. As read in the upstream source of nextpnr's static placer
+processor-time limit. As read in the upstream source of nextpnr's static placer
 (a later version than 0.11.1), it legalises LUT and flip-flop pairs before
 single flip-flops, a single flip-flop may not take a site from a pair, and
 its search for a site has no bound, so a region whose sites the pairs have

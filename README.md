@@ -113,18 +113,10 @@ Ethernet unit's netlist, the long benches, the measurements and the
 four-state run. Release 1.1 used no ECO or metal change, so release 1.1.1
 is one new place and route and no ECO script is kept.
 
-The stall of seed 1 comes from the logic regions: as read in the upstream
-source of nextpnr's static placer, it places LUT and flip-flop pairs before
-single flip-flops, a single flip-flop may not take a site from a pair, and
-its search for a site has no bound, so a region whose sites the pairs have
-filled stalls it. The committed seed has placed with the regions in two
-runs, and the routed configuration of the release run equals that of the
-hand run of 29603ff byte for byte. Locking the 16 flip-flops (and the LUT
-that drives each paired one) to sites instead legalised and routed all
-four seeds with every clock met (seed 3 `clk_sys` by 0.25 %) and 1,290 of
-1,290 crossing endpoints, but it is not the flow's floorplan yet, because
-the release run was already placing when the cause was found
-(runs/2026-12-26-logic-region-stall.md).
+The routed configuration of seed 4 equals that of the hand run of 29603ff
+byte for byte. The stall of seed 1, its cause in the logic regions and the
+locked sites that placed all four seeds by hand are in the known issues
+(placement with logic regions).
 
 Three earlier release runs of these fixes were stopped. The run of 867c15d
 passed everything it finished, but its committed seed stalled in the same

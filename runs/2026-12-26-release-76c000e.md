@@ -62,7 +62,7 @@ runs/2026-12-26-release-76c000e.png.
 | `mutants-release` | row 16 caught by `drift-plus`, baseline passes |
 | `netlist-shipped` | 3,706,608 compares from 5.2 us with no difference; the planted quiet counter caught |
 | `netlist-smoke` | 37 passed, exactly the 17 listed misses failed, 4,476 s |
-| `netlist-net` | 604 checks, the planted fault caught |
+| `netlist-net` | 603 checks of the network bench on the unit's netlist, and the planted fault caught (604 passed in all) |
 | long benches, measurements, four-state run | passed |
 
 The CI case `reply-address-write` ran in coverage as a listed miss (21
