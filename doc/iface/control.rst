@@ -425,8 +425,8 @@ it never runs later.
      - The trigger is ignored and counted in CAPTURE_STATUS [31:16]. A done
        capture keeps its data and its read-out goes on. Arm again after the
        read-out for a new capture.
-   * - A trigger command that reaches ``clk_bb`` after a timed trigger has
-       fired
+   * - A trigger command written while CAPTURE_STATUS shows armed that
+       reaches ``clk_bb`` after a timed trigger has fired
      - One capture, which the timed trigger started. The command is not
        counted.
    * - An arm command while armed or capturing
