@@ -1,6 +1,6 @@
 # Control unit: lint, smoke run, out-of-context timing
 CTL_BUILD := $(BUILD)/ctl
-CTL_RTL := rtl/common/sync_bit.sv rtl/common/reset_sync.sv rtl/common/gray_count_sync.sv rtl/common/handshake_xfer.sv \
+CTL_RTL := rtl/common/sync_bit.sv rtl/common/reset_sync.sv rtl/common/gray_count_sync.sv rtl/common/handshake_xfer.sv rtl/common/peer_reset.sv \
            rtl/common/sdp_ram.sv rtl/ctl/ctl_clock_judge.sv rtl/ctl/ctl_monitor.sv rtl/ctl/ctl_capture.sv \
            rtl/ctl/ctl_unit.sv rtl/top/control_regs.sv
 

@@ -1,7 +1,7 @@
 # Control unit tests
 CTLTEST_BUILD   := $(BUILD)/ctltest
 CTLTEST_RTL     := $(sort $(wildcard rtl/ctl/*.sv)) rtl/top/control_regs.sv rtl/common/reset_sync.sv \
-                   rtl/common/sync_bit.sv rtl/common/handshake_xfer.sv rtl/common/gray_count_sync.sv
+                   rtl/common/sync_bit.sv rtl/common/handshake_xfer.sv rtl/common/peer_reset.sv rtl/common/gray_count_sync.sv
 CTLTEST_SOURCES := tests/units/ctl/tb_ctl.sv tests/units/ctl/ctl_cases.svh
 CTLTEST_BENCH   := $(CTLTEST_BUILD)/obj/tb_ctl
 

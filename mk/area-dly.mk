@@ -1,7 +1,7 @@
 # Delay path: rate trackers, delay lines, delay arbiter and SRAM controller
 DLY_BUILD  := $(BUILD)/dly
 DLY_RTL    := $(sort $(wildcard rtl/dly/*.sv))
-DLY_OTHERS := rtl/rt/rt_tracker.sv rtl/rt/rt_coef_rom.sv rtl/common/async_fifo.sv rtl/common/reset_sync.sv \
+DLY_OTHERS := rtl/rt/rt_tracker.sv rtl/rt/rt_coef_rom.sv rtl/common/async_fifo.sv rtl/common/peer_reset.sv rtl/common/reset_sync.sv \
               rtl/common/sync_bit.sv rtl/common/sdp_ram.sv
 DLY_MODELS := sim/ecp5/ODDRX1F.sv sim/ecp5/IDDRX1F.sv
 

@@ -1,7 +1,7 @@
 # Ethernet ports and host link
 NET_BUILD := $(BUILD)/net
 NET_RTL   := $(sort $(wildcard rtl/net/*.sv)) rtl/common/reset_sync.sv rtl/common/sync_bit.sv \
-             rtl/common/async_fifo.sv rtl/common/sdp_ram.sv
+             rtl/common/async_fifo.sv rtl/common/peer_reset.sv rtl/common/sdp_ram.sv
 NET_PRIMS := sim/ecp5/models.vlt sim/ecp5/IDDRX1F.sv sim/ecp5/ODDRX1F.sv
 NET_HOST  := model/src/host_link.cpp model/src/host_rgmii.cpp model/src/host_generator.cpp
 NET_HEADS := $(sort $(wildcard model/include/*.h))

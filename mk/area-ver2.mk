@@ -18,7 +18,7 @@ endef
 
 # Ethernet receive path, router and transmit path
 SPEC2_NET_RTL := sim/ecp5/models.vlt sim/ecp5/IDDRX1F.sv sim/ecp5/ODDRX1F.sv $(sort $(wildcard rtl/net/*.sv)) \
-                 rtl/common/reset_sync.sv rtl/common/sync_bit.sv rtl/common/async_fifo.sv rtl/common/sdp_ram.sv \
+                 rtl/common/reset_sync.sv rtl/common/sync_bit.sv rtl/common/async_fifo.sv rtl/common/peer_reset.sv rtl/common/sdp_ram.sv \
                  model/src/host_link.cpp
 $(eval $(call spec2_bench,net,net_top,$(SPEC2_NET_RTL),tests/spec2/net/tb_spec2_net.cpp,-Isim/ecp5))
 

@@ -30,15 +30,23 @@ module async_fifo #(
         return value ^ (value >> 1);
     endfunction
 
-    // Reset both halves together
-    // A reset of either side clears both, so neither pointer can survive a
-    // one-sided reset and expose stale entries.
-    wire either_rst = wrst | rrst;
+    // Reset each half on its own clock
+    // A reset of one side clears the other side through a synchronizer, so the
+    // outputs of a side that is not in reset change on its own clock edges
+    // only. The reset side stays held until the other side has cleared, so
+    // neither pointer can survive a one-sided reset and expose stale entries.
+    wire w_peer_hold;
+    wire r_peer_hold;
+    wire w_clear;
+    wire r_clear;
     wire w_hold;
     wire r_hold;
 
-    reset_sync u_w_reset (.clk(wclk), .arst(either_rst), .rst(w_hold));
-    reset_sync u_r_reset (.clk(rclk), .arst(either_rst), .rst(r_hold));
+    peer_reset u_w_peer_reset (.clk(wclk), .peer_rst(rrst), .hold(w_peer_hold), .clear(w_clear));
+    peer_reset u_r_peer_reset (.clk(rclk), .peer_rst(wrst), .hold(r_peer_hold), .clear(r_clear));
+
+    reset_sync u_w_reset (.clk(wclk), .arst(wrst | r_peer_hold), .rst(w_hold));
+    reset_sync u_r_reset (.clk(rclk), .arst(rrst | w_peer_hold), .rst(r_hold));
 
     // Release handshake
     logic w_alive;
@@ -52,13 +60,13 @@ module async_fifo #(
     (* keep *)
     always_ff @(posedge wclk or posedge w_hold) begin
         if (w_hold) w_alive <= 1'b0;
-        else        w_alive <= 1'b1;
+        else        w_alive <= ~w_clear;
     end
 
     (* keep *)
     always_ff @(posedge rclk or posedge r_hold) begin
         if (r_hold) r_alive <= 1'b0;
-        else        r_alive <= 1'b1;
+        else        r_alive <= ~r_clear;
     end
 
     sync_bit u_w_peer (.clk(wclk), .rst(w_hold), .d(r_alive), .q(w_peer_alive));
@@ -85,6 +93,10 @@ module async_fifo #(
             wbin      <= '0;
             gray_wptr <= '0;
             full      <= 1'b0;
+        end else if (w_clear) begin
+            wbin      <= '0;
+            gray_wptr <= '0;
+            full      <= 1'b0;
         end else begin
             wbin      <= wbin_next;
             gray_wptr <= wgray_next;
@@ -92,7 +104,7 @@ module async_fifo #(
         end
     end
 
-    assign wready = w_open & ~full;
+    assign wready = w_open & ~w_clear & ~full;
 
     // Synchronize pointers
     for (genvar i = 0; i < PTR; i++) begin : g_ptr_sync
@@ -109,12 +121,17 @@ module async_fifo #(
     logic [PTR-1:0] rbin;
     logic           empty;
     logic           out_valid;
-    wire            fetch = r_open & ~empty & (~out_valid | rready);
+    wire            fetch = r_open & ~r_clear & ~empty & (~out_valid | rready);
     wire  [PTR-1:0] rbin_next = rbin + {{(PTR-1){1'b0}}, fetch};
     wire  [PTR-1:0] rgray_next = to_gray(rbin_next);
 
     always_ff @(posedge rclk or posedge r_hold) begin
         if (r_hold) begin
+            rbin      <= '0;
+            gray_rptr <= '0;
+            empty     <= 1'b1;
+            out_valid <= 1'b0;
+        end else if (r_clear) begin
             rbin      <= '0;
             gray_rptr <= '0;
             empty     <= 1'b1;

@@ -62,6 +62,9 @@ module net_tx_framer (
     logic [47:0] target_mac;
     logic [31:0] target_ip;
     logic [15:0] target_port;
+    logic [47:0] source_mac;
+    logic [31:0] source_ip;
+    logic [15:0] source_port;
 
     // Track own reset
     logic running;
@@ -134,6 +137,8 @@ module net_tx_framer (
                                   descriptor_words <= 16'(MAX_WORDS) && peer_valid[reply_port];
 
     // Choose the header word of each step
+    // The own addresses are copied when a frame starts, because a register
+    // reply is framed while its request may write them.
     logic [31:0] header_word;
 
     always_comb begin
@@ -141,14 +146,14 @@ module net_tx_framer (
             4'd0:    header_word = '0;
             4'd1:    header_word = {16'd0, target_mac[47:32]};
             4'd2:    header_word = target_mac[31:0];
-            4'd3:    header_word = local_mac[port][47:16];
-            4'd4:    header_word = {local_mac[port][15:0], is_arp ? 16'h0806 : 16'h0800};
+            4'd3:    header_word = source_mac[47:16];
+            4'd4:    header_word = {source_mac[15:0], is_arp ? 16'h0806 : 16'h0800};
             4'd5:    header_word = is_arp ? 32'h00010800 : {16'h4500, total_length};
             4'd6:    header_word = is_arp ? 32'h06040002 : 32'h00004000;
-            4'd7:    header_word = is_arp ? local_mac[port][47:16] : {16'h4011, checksum};
-            4'd8:    header_word = is_arp ? {local_mac[port][15:0], local_ip[port][31:16]} : local_ip[port];
-            4'd9:    header_word = is_arp ? {local_ip[port][15:0], target_mac[47:32]} : target_ip;
-            4'd10:   header_word = is_arp ? target_mac[31:0] : {local_port[port], target_port};
+            4'd7:    header_word = is_arp ? source_mac[47:16] : {16'h4011, checksum};
+            4'd8:    header_word = is_arp ? {source_mac[15:0], source_ip[31:16]} : source_ip;
+            4'd9:    header_word = is_arp ? {source_ip[15:0], target_mac[47:32]} : target_ip;
+            4'd10:   header_word = is_arp ? target_mac[31:0] : {source_port, target_port};
             default: header_word = is_arp ? target_ip : {udp_length, 16'd0};
         endcase
     end
@@ -200,6 +205,9 @@ module net_tx_framer (
             target_mac    <= '0;
             target_ip     <= '0;
             target_port   <= '0;
+            source_mac    <= '0;
+            source_ip     <= '0;
+            source_port   <= '0;
             arp_done      <= '0;
             fifo_first    <= 1'b0;
             fifo_data     <= '0;
@@ -229,6 +237,8 @@ module net_tx_framer (
                         frame_bytes <= 11'd42;
                         target_mac <= arp_mac[arp_port];
                         target_ip  <= arp_ip[arp_port];
+                        source_mac <= local_mac[arp_port];
+                        source_ip  <= local_ip[arp_port];
                         state      <= BUILD;
                     end else if (take) begin
                         port        <= reply_port;
@@ -236,6 +246,9 @@ module net_tx_framer (
                         target_mac  <= peer_mac[reply_port];
                         target_ip   <= peer_ip[reply_port];
                         target_port <= peer_port[reply_port];
+                        source_mac  <= local_mac[reply_port];
+                        source_ip   <= local_ip[reply_port];
+                        source_port <= local_port[reply_port];
                         total_length <= 16'd28 + {5'd0, descriptor_words[8:0], 2'd0};
                         udp_length  <= 16'd8 + {5'd0, descriptor_words[8:0], 2'd0};
                         frame_bytes <= 11'd42 + {descriptor_words[8:0], 2'd0};
@@ -265,8 +278,8 @@ module net_tx_framer (
                         // Sum the IPv4 header ahead of word 7
                         case (step)
                             4'd0: checksum_sum <= checksum_sum + 20'(total_length);
-                            4'd1: checksum_sum <= checksum_sum + 20'(local_ip[port][31:16]);
-                            4'd2: checksum_sum <= checksum_sum + 20'(local_ip[port][15:0]);
+                            4'd1: checksum_sum <= checksum_sum + 20'(source_ip[31:16]);
+                            4'd2: checksum_sum <= checksum_sum + 20'(source_ip[15:0]);
                             4'd3: checksum_sum <= checksum_sum + 20'(target_ip[31:16]);
                             4'd4: checksum_sum <= checksum_sum + 20'(target_ip[15:0]);
                             4'd5: checksum_fold <= 17'(checksum_sum[15:0]) + 17'(checksum_sum[19:16]);

@@ -10,7 +10,7 @@ source "$(dirname "$0")/common.sh"
 
 # Synthesize net_top with the flow's own script
 echo "netlist-net: synthesizing net_top with flow/synth.tcl"
-rtl="$(ls rtl/net/*.sv | paste -sd ' ') rtl/common/reset_sync.sv rtl/common/sync_bit.sv rtl/common/async_fifo.sv rtl/common/sdp_ram.sv"
+rtl="$(ls rtl/net/*.sv | paste -sd ' ') rtl/common/reset_sync.sv rtl/common/sync_bit.sv rtl/common/async_fifo.sv rtl/common/peer_reset.sv rtl/common/sdp_ram.sv"
 FLOW_TOP=net_top FLOW_OUT="$out" FLOW_FILES="$rtl" \
     yosys -q -l "$out/synth.log" -c flow/synth.tcl > /dev/null 2>&1 || {
     tail -20 "$out/synth.log"
