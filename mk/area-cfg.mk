@@ -2,7 +2,7 @@
 CFG := $(BUILD)/cfg
 CFG_RTL := rtl/common/sync_bit.sv rtl/top/cfg_mirror.sv rtl/top/cfg_commit.sv
 CFG_BENCH := $(CFG_RTL) rtl/common/reset_sync.sv rtl/top/reg_fabric.sv rtl/top/reg_fabric_bb.sv \
-             rtl/top/station_regs.sv rtl/sched/regbridge_bbr.sv tests/units/cfg/tb_cfg.sv tests/units/cfg/run.sh
+             rtl/top/station_regs.sv rtl/sched/regbridge_bbr.sv rtl/common/peer_reset.sv tests/units/cfg/tb_cfg.sv tests/units/cfg/run.sh
 
 .PHONY: lint-cfg test-cfg synth-cfg ooc-cfg
 

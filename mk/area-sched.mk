@@ -9,7 +9,7 @@ model:
 
 SCHED_RTL := rtl/common/reset_sync.sv rtl/common/sync_bit.sv rtl/sched/sched_pkg.sv rtl/sched/sched_ram.sv \
              rtl/sched/carrier_buffer.sv rtl/sched/sched_audio.sv rtl/sched/sched_aux.sv rtl/sched/sched_stream.sv \
-             rtl/sched/sched_top.sv rtl/sched/regbridge.sv rtl/sched/regbridge_bbr.sv
+             rtl/sched/sched_top.sv rtl/sched/regbridge.sv rtl/sched/regbridge_bbr.sv rtl/common/peer_reset.sv
 SCHED_MODEL := model/src/sched_model.cpp model/src/regbridge.cpp model/src/host_link.cpp
 SCHED_HEADERS := model/include/sched_model.h model/include/regbridge.h model/include/host_link.h
 SCHED_CASES := $(sort $(wildcard tests/cases/sched/*.txt))
@@ -23,7 +23,7 @@ $(SCHED)/lint.pass: $(call stamp,sched-lint,$(SCHED_RTL))
 	verilator --lint-only -Wall -Irtl/common -Irtl/sched --top-module sched_top $(SCHED_RTL)
 	verilator --lint-only -Wall --top-module regbridge rtl/sched/sched_ram.sv rtl/sched/regbridge.sv
 	verilator --lint-only -Wall --top-module regbridge_bbr rtl/common/reset_sync.sv rtl/common/sync_bit.sv \
-	  rtl/sched/regbridge_bbr.sv
+	  rtl/sched/regbridge_bbr.sv rtl/common/peer_reset.sv
 	@echo "lint-sched: 3 passed, 0 failed"
 	touch $@
 

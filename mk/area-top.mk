@@ -40,7 +40,7 @@ test-time-release: $(call stamp,top-time,$(TIME_SOURCES))
 	tests/units/time/run.sh $(TOP_OUT)/time-release "$(TIME_RELEASE_SEEDS)"
 
 # Register fabric and station registers, each domain stopped and reset alone
-FABRIC_SOURCES := rtl/top/reg_fabric.sv rtl/top/reg_fabric_bb.sv rtl/top/station_regs.sv rtl/sched/regbridge_bbr.sv \
+FABRIC_SOURCES := rtl/top/reg_fabric.sv rtl/top/reg_fabric_bb.sv rtl/top/station_regs.sv rtl/sched/regbridge_bbr.sv rtl/common/peer_reset.sv \
                   rtl/common/reset_sync.sv rtl/common/sync_bit.sv tests/units/top/tb_reg_fabric.sv tests/units/top/run.sh
 
 test-fabric: $(TOP_OUT)/fabric.pass

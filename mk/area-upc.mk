@@ -3,7 +3,7 @@ UPC_BUILD  := $(BUILD)/upc
 UPC_RTL    := rtl/upc/upc_tables_pkg.sv rtl/upc/upc_cic.sv \
               rtl/upc/upc_comp_filter.sv rtl/upc/upc_phase_multiplier.sv rtl/upc/upc_sine_rom.sv rtl/upc/upc_sincos.sv \
               rtl/upc/upc_nco.sv rtl/upc/upc_mixer.sv rtl/upc/upc_gearbox.sv rtl/upc/upc_upconverter.sv
-UPC_COMMON := rtl/common/reset_sync.sv rtl/common/sync_bit.sv
+UPC_COMMON := rtl/common/reset_sync.sv rtl/common/sync_bit.sv rtl/common/peer_reset.sv
 
 .PHONY: lint-upc test-upc test-upc-icarus check-upc-tables synth-upc test-upc-measure ooc-upc
 

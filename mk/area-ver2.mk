@@ -61,7 +61,7 @@ RELEASE_TARGETS += test-spec2-time-release
 SPEC2_SCHED_RTL := rtl/common/reset_sync.sv rtl/common/sync_bit.sv rtl/sched/sched_pkg.sv rtl/sched/sched_ram.sv \
                    rtl/sched/carrier_buffer.sv rtl/sched/sched_audio.sv rtl/sched/sched_aux.sv rtl/sched/sched_stream.sv \
                    rtl/sched/sched_top.sv \
-                   rtl/sched/regbridge.sv rtl/sched/regbridge_bbr.sv tests/spec2/sched/spec2_sched_top.sv \
+                   rtl/sched/regbridge.sv rtl/sched/regbridge_bbr.sv rtl/common/peer_reset.sv tests/spec2/sched/spec2_sched_top.sv \
                    model/src/host_link.cpp
 $(eval $(call spec2_bench,sched,spec2_sched_top,$(SPEC2_SCHED_RTL),tests/spec2/sched/tb_spec2_sched.cpp,-Irtl/common -Irtl/sched))
 

@@ -280,8 +280,9 @@ module ctl_capture (
 
     // Send one command at a time
     // A command that has not come back within 64 cycles is dropped by a reset
-    // of the crossing, which also clears it in the clk_bb half while clk_bb is
-    // stopped, so a command answered with an error never runs later.
+    // of the crossing's clk_sys half. The clk_bb half clears on its first
+    // edges, also after clk_bb was stopped, before it can take a command
+    // that was sent while it was stopped.
     logic                    command_valid;
     logic                    command_sent;
     logic                    command_abandon;

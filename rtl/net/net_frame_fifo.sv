@@ -45,19 +45,24 @@ module net_frame_fifo #(
     // pointer sets alone. The read side learns of it through a synchronizer,
     // lets the reader finish the frame it has begun, and then clears both
     // halves with one flush pulse. The pointers therefore never jump while
-    // the other side is still using them.
+    // the other side is still using them. A read-side reset or a flush
+    // reaches the write side through a synchronizer and clears it on its own
+    // clock edges, so the write side's outputs never change between them,
+    // and the read side stays held until the write side has cleared.
     logic flush;
     wire  unit_rst = rrst | flush;
+    wire  w_peer_hold;
+    wire  w_clear;
     wire  w_hold;
-    wire  w_unit;
     wire  r_down;
     wire  r_unit;
     wire  r_wrst;
 
-    reset_sync u_w_hold (.clk(wclk), .arst(wrst | unit_rst), .rst(w_hold));
-    reset_sync u_w_unit (.clk(wclk), .arst(unit_rst), .rst(w_unit));
-    reset_sync u_r_down (.clk(rclk), .arst(wrst | unit_rst), .rst(r_down));
-    reset_sync u_r_unit (.clk(rclk), .arst(unit_rst), .rst(r_unit));
+    peer_reset u_w_peer_reset (.clk(wclk), .peer_rst(unit_rst), .hold(w_peer_hold), .clear(w_clear));
+
+    reset_sync u_w_hold (.clk(wclk), .arst(wrst), .rst(w_hold));
+    reset_sync u_r_down (.clk(rclk), .arst(wrst | unit_rst | w_peer_hold), .rst(r_down));
+    reset_sync u_r_unit (.clk(rclk), .arst(unit_rst | w_peer_hold), .rst(r_unit));
     reset_sync u_r_wrst (.clk(rclk), .arst(wrst), .rst(r_wrst));
 
     // Owe a flush from each write-side reset until the reader is between frames
@@ -89,7 +94,7 @@ module net_frame_fifo #(
 
     always_ff @(posedge wclk or posedge w_hold) begin
         if (w_hold) w_alive <= 1'b0;
-        else        w_alive <= 1'b1;
+        else        w_alive <= ~w_clear;
     end
 
     always_ff @(posedge rclk or posedge r_down) begin
@@ -100,7 +105,7 @@ module net_frame_fifo #(
     sync_bit u_w_peer (.clk(wclk), .rst(w_hold), .d(r_alive), .q(w_peer_alive));
     sync_bit u_r_peer (.clk(rclk), .rst(r_down), .d(w_alive), .q(r_peer_alive));
 
-    assign write_open = w_alive & w_peer_alive;
+    assign write_open = w_alive & w_peer_alive & ~w_clear;
 
     // Open the read side from synchronized flags only
     // Once open, the flag depends on clean signals alone, so an asynchronous
@@ -136,6 +141,9 @@ module net_frame_fifo #(
         if (w_hold) begin
             rptr_bin <= '0;
             room     <= 1'b0;
+        end else if (w_clear) begin
+            rptr_bin <= '0;
+            room     <= 1'b0;
         end else begin
             rptr_bin <= from_gray(rptr_at_w);
             room     <= (fill - rptr_bin) < PTR'((1 << DEPTH_LOG2) - 4);
@@ -150,6 +158,9 @@ module net_frame_fifo #(
         if (w_hold) begin
             fill       <= '0;
             frame_base <= '0;
+        end else if (w_clear) begin
+            fill       <= '0;
+            frame_base <= '0;
         end else if (write_open & write_abort) begin
             fill <= frame_end;
         end else if (write_open & write_commit & commit_first) begin
@@ -160,8 +171,8 @@ module net_frame_fifo #(
         end
     end
 
-    always_ff @(posedge wclk or posedge w_unit) begin
-        if (w_unit) begin
+    always_ff @(posedge wclk) begin
+        if (w_clear) begin
             frame_end  <= '0;
             shown      <= '0;
             gray_shown <= '0;
