@@ -620,8 +620,9 @@ void case_registers_misaligned(tb::Harness& harness) {
 
 // Writes of a port's own address registers
 // Each write goes out in a request of its own to the address that the port
-// has before it, and its reply is judged on the wire as the host takes it. A
-// later request to the final address reads the registers back.
+// has before it. Its reply must leave from that address, and it is judged on
+// the wire as the host takes it. A later request to the final address reads
+// the registers back.
 struct AddressWrite {
     std::string name;
     const Exchange* exchange;
@@ -704,7 +705,8 @@ void judge_address_reply(tb::Harness& harness, const AddressWrite& write) {
     const Exchange& exchange = *write.exchange;
     const std::string prefix = write.name + " write reply ";
     const std::vector<std::string> names = {prefix + "came back", prefix + "addressed to the host",
-                                            prefix + "IP header checksum valid", prefix + "accepted by the host model"};
+                                            prefix + "IP header checksum valid", prefix + "accepted by the host model",
+                                            prefix + "source MAC, IP and UDP port all old"};
 
     // Take the first frame that the port sent between the request and the next one
     const Scenario::SentFrame* sent = nullptr;
@@ -761,6 +763,9 @@ void judge_address_reply(tb::Harness& harness, const AddressWrite& write) {
     harness.check(names[2], checksum_valid, found);
     const std::string verdict = host_verdict(*sent, exchange);
     harness.check(names[3], verdict.empty(), (verdict.empty() ? "taken, " : verdict + ", ") + found);
+    harness.check(names[4],
+                  source_mac == write.before.mac && source_ip == write.before.ip && source_port == write.before.port,
+                  found);
 }
 
 // Corrupt the sent frames as +plant=reply asks, so that a run shows each reply
