@@ -1861,6 +1861,265 @@ void case_flush_phase_sweep() {
     check(failed_instants == 0, "stream packets whole and DROP_STREAM exact after every rst_bb phase");
 }
 
+// Register writes of the port's own addresses
+struct AddressField {
+    const char* name;
+    uint16_t offset;
+};
+
+const AddressField kAddressFields[] = {{"IP_ADDRESS", 0x08}, {"UDP_PORT", 0x0C}, {"MAC_LOW", 0x04}};
+
+uint32_t mac_low(const MacAddress& mac) {
+    return uint32_t(mac[2]) << 24 | uint32_t(mac[3]) << 16 | uint32_t(mac[4]) << 8 | mac[5];
+}
+
+// Move one field of the main port's address between its reset value and another
+Endpoint moved_endpoint(const Endpoint& from, uint16_t offset) {
+    const Endpoint reset = port_reset_endpoint(0);
+    Endpoint to = from;
+    if (offset == 0x08) to.ip = from.ip == reset.ip ? 0xC0A80A77u : reset.ip;
+    if (offset == 0x0C) to.port = from.port == reset.port ? 50010 : reset.port;
+    if (offset == 0x04) to.mac[5] = from.mac[5] == reset.mac[5] ? uint8_t(reset.mac[5] ^ 0x10) : reset.mac[5];
+    return to;
+}
+
+uint32_t field_value(const Endpoint& endpoint, uint16_t offset) {
+    if (offset == 0x08) return endpoint.ip;
+    if (offset == 0x0C) return endpoint.port;
+    return mac_low(endpoint.mac);
+}
+
+uint32_t frame_bytes_at(const std::vector<uint8_t>& frame, size_t at, int count) {
+    uint32_t value = 0;
+    for (int k = 0; k < count; k++) value = value << 8 | frame[at + size_t(k)];
+    return value;
+}
+
+template <typename Value>
+const char* old_or_new(const Value& found, const Value& before, const Value& after) {
+    if (found == before && found == after) return "unchanged";
+    if (found == before) return "old";
+    if (found == after) return "new";
+    return "neither";
+}
+
+// Where a write landed against the frame that it crosses
+struct Landing {
+    bool started = false;
+    bool landed = false;
+    int offset = 0;  // clk_sys cycle of the write minus that of the frame start
+};
+
+uint64_t held_field(const Vnet_top___024root& root, uint16_t offset) {
+    if (offset == 0x08) return root.net_top__DOT__u_core__DOT__u_main__DOT__u_regs__DOT__local_ip;
+    if (offset == 0x0C) return root.net_top__DOT__u_core__DOT__u_main__DOT__u_regs__DOT__local_port;
+    return root.net_top__DOT__u_core__DOT__u_main__DOT__u_regs__DOT__local_mac;
+}
+
+// Write a main port register through the bus a given number of clk_sys cycles
+// after the frame is due, and time the write against the start of that frame
+// A reply is due once the bench offers it and an ARP reply once the router
+// decides on the request. A write issued at delay 0 then lands one cycle
+// before the reply starts or at the start of the ARP reply.
+Landing land_write(Bench& bench, bool arp, int delay, uint16_t offset, uint32_t value) {
+    const Vnet_top___024root& root = *bench.top.rootp;
+    auto due = [&] {
+        if (!arp) return !bench.reply_queue.empty();
+        return root.net_top__DOT__u_core__DOT__u_router__DOT__state == 3 &&
+               root.net_top__DOT__u_core__DOT__u_router__DOT__is_arp &&
+               root.net_top__DOT__u_core__DOT__u_router__DOT__port == 0;
+    };
+    auto framing = [&] {
+        return root.net_top__DOT__u_core__DOT__u_tx_framer__DOT__state != 0 &&
+               bool(root.net_top__DOT__u_core__DOT__u_tx_framer__DOT__is_arp) == arp;
+    };
+
+    Access write;
+    write.write = true;
+    write.address = uint16_t(0x0200 + offset);
+    write.data = value;
+    const uint64_t held = held_field(root, offset);
+    Landing landing;
+    bool armed = false;
+    bool issued = false;
+    uint64_t armed_at = 0;
+    uint64_t started_at = 0;
+    uint64_t landed_at = 0;
+    const double limit = bench.now + 200000.0;
+    while (bench.now < limit && !(landing.started && landing.landed)) {
+        bench.run(bench.now + 10.0);
+        if (!armed && due()) {
+            armed = true;
+            armed_at = bench.sys_cycles;
+        }
+        if (armed && !issued && bench.sys_cycles >= armed_at + uint64_t(delay)) {
+            bench.access = &write;
+            bench.access_issued = false;
+            issued = true;
+        }
+        if (!landing.started && framing()) {
+            landing.started = true;
+            started_at = bench.sys_cycles;
+        }
+        if (!landing.landed && held_field(root, offset) != held) {
+            landing.landed = true;
+            landed_at = bench.sys_cycles;
+        }
+    }
+    landing.offset = int(int64_t(landed_at) - int64_t(started_at));
+
+    // Finish the bus access and the frame
+    bench.run_until([&] { return write.done; }, 1000.0);
+    if (bench.access == &write) {
+        bench.access = nullptr;
+        bench.access_issued = false;
+        bench.top.rb_req = 0;
+    }
+    bench.settle();
+    return landing;
+}
+
+// Case: replies framed while their request writes the port's own addresses
+// The bridge sends a reply's descriptor and header before it runs the
+// request's write, so the bench writes the register itself at a swept delay
+// after the reply is offered. The delays land the write from the frame start
+// through every header step, and each reply must leave from the addresses
+// held at its start. ARP replies are swept the same way across MAC_LOW and
+// IP_ADDRESS writes.
+void case_reply_address_write() {
+    std::printf("case reply_address_write\n");
+    Bench bench(0.0, 0.0);
+    start(bench);
+    const Endpoint host = host_endpoint(0);
+    Endpoint local = port_reset_endpoint(0);
+    constexpr int kDelays = 16;
+
+    // Learn the main peer with one request and its reply
+    bench.send(0, frame_sent(udp_frame(host, local, request_payload(80, 2)), 0), 30);
+    bench.settle();
+    size_t frames_before = tx_frames(bench, 0).size();
+    check(frames_before == 1, "reply to the first request is sent");
+
+    // Sweep a write of each address register across its own reply
+    uint32_t sequence = 81;
+    for (const AddressField& field : kAddressFields) {
+        std::printf("%s write across its reply, %d landing points\n", field.name, kDelays);
+        int lost = 0, bad_fcs = 0, bad_checksum = 0, wrong_set = 0, early = 0;
+        int first_offset = 1 << 20, last_offset = -(1 << 20);
+        for (int delay = 1; delay <= kDelays; delay++) {
+            const Endpoint after = moved_endpoint(local, field.offset);
+            Header header;
+            header.type = PacketType::RegisterRequest;
+            header.station = kRegisterStation;
+            header.sequence = sequence++;
+            header.word3 = 1;
+            const std::vector<uint32_t> request = register_payload(
+                header, {{uint8_t(Operation::Write), 0, uint16_t(0x0200 + field.offset), field_value(after, field.offset)}});
+            bench.send(0, frame_sent(udp_frame(host, local, request), 0), 30);
+            const Landing landing = land_write(bench, false, delay, field.offset, field_value(after, field.offset));
+
+            const std::vector<std::vector<uint8_t>> sent = tx_frames(bench, 0);
+            const size_t count = sent.size() - frames_before;
+            frames_before = sent.size();
+            const Endpoint before = local;
+            if (landing.landed) local = after;
+            if (!landing.started || !landing.landed || count != 1 ||
+                sent.back().size() < size_t(kEthernetHeaderBytes + kIpHeaderBytes + kUdpHeaderBytes + kFcsBytes)) {
+                lost++;
+                std::printf("note  delay %d: %s, %s, %zu frames\n", delay, landing.started ? "frame started" : "no frame start",
+                            landing.landed ? "write landed" : "write never landed", count);
+                continue;
+            }
+            first_offset = std::min(first_offset, landing.offset);
+            last_offset = std::max(last_offset, landing.offset);
+            if (landing.offset < 0) early++;
+
+            // Read the source addresses and the IP header checksum
+            const std::vector<uint8_t>& frame = sent.back();
+            const size_t ip = kEthernetHeaderBytes;
+            const size_t udp = ip + kIpHeaderBytes;
+            MacAddress source_mac;
+            std::copy(frame.begin() + 6, frame.begin() + 12, source_mac.begin());
+            const uint32_t source_ip = frame_bytes_at(frame, ip + 12, 4);
+            const uint16_t source_port = uint16_t(frame_bytes_at(frame, udp, 2));
+            const bool fcs_good = crc32(frame) == kCrcResidue;
+            const bool checksum_good = ip_checksum(frame.data() + ip, kIpHeaderBytes) == 0;
+            const bool old_set = source_mac == before.mac && source_ip == before.ip && source_port == before.port;
+            bad_fcs += !fcs_good;
+            bad_checksum += !checksum_good;
+            wrong_set += !old_set;
+            if (!fcs_good || !checksum_good || !old_set) {
+                std::printf("note  write landed %+d clk_sys cycles from the frame start: source MAC %s, IP %s, "
+                            "port %s, IP header checksum 0x%04X %s%s\n",
+                            landing.offset, old_or_new(source_mac, before.mac, after.mac),
+                            old_or_new(source_ip, before.ip, after.ip), old_or_new(source_port, before.port, after.port),
+                            frame_bytes_at(frame, ip + 10, 2), checksum_good ? "valid" : "invalid",
+                            fcs_good ? "" : ", FCS bad");
+            }
+        }
+        std::printf("note  %s writes landed %+d to %+d clk_sys cycles from the frame start\n", field.name, first_offset,
+                    last_offset);
+        const std::string prefix = std::string(field.name) + " write: ";
+        check(lost == 0 && early == 0 && first_offset <= 0 && last_offset >= 13,
+              prefix + "every write lands on its own reply, from its start through every header step");
+        check(lost == 0 && bad_fcs == 0, prefix + "every reply leaves as one frame with a good FCS");
+        check(lost == 0 && bad_checksum == 0, prefix + "IP header checksum valid at every landing point");
+        check(lost == 0 && wrong_set == 0, prefix + "source MAC, IP and UDP port all old at every landing point");
+    }
+
+    // Sweep a write of MAC_LOW and of IP_ADDRESS across an ARP reply
+    for (const AddressField& field : {kAddressFields[2], kAddressFields[0]}) {
+        std::printf("%s write across an ARP reply, %d landing points\n", field.name, kDelays);
+        int lost = 0, bad_fcs = 0, wrong_set = 0, early = 0;
+        int first_offset = 1 << 20, last_offset = -(1 << 20);
+        for (int delay = 0; delay < kDelays; delay++) {
+            const Endpoint after = moved_endpoint(local, field.offset);
+            bench.send(0, frame_sent(arp_request_frame(host, local.ip), 0), 30);
+            const Landing landing = land_write(bench, true, delay, field.offset, field_value(after, field.offset));
+
+            const std::vector<std::vector<uint8_t>> sent = tx_frames(bench, 0);
+            const size_t count = sent.size() - frames_before;
+            frames_before = sent.size();
+            const Endpoint before = local;
+            if (landing.landed) local = after;
+            if (!landing.started || !landing.landed || count != 1 || sent.back().size() < 42) {
+                lost++;
+                std::printf("note  delay %d: %s, %s, %zu frames\n", delay, landing.started ? "frame started" : "no frame start",
+                            landing.landed ? "write landed" : "write never landed", count);
+                continue;
+            }
+            first_offset = std::min(first_offset, landing.offset);
+            last_offset = std::max(last_offset, landing.offset);
+            if (landing.offset < 0) early++;
+
+            // Read the Ethernet source and the ARP sender addresses
+            const std::vector<uint8_t>& frame = sent.back();
+            MacAddress source_mac, sender_mac;
+            std::copy(frame.begin() + 6, frame.begin() + 12, source_mac.begin());
+            std::copy(frame.begin() + 22, frame.begin() + 28, sender_mac.begin());
+            const uint32_t sender_ip = frame_bytes_at(frame, 28, 4);
+            const bool fcs_good = crc32(frame) == kCrcResidue;
+            const bool old_set = source_mac == before.mac && sender_mac == before.mac && sender_ip == before.ip;
+            bad_fcs += !fcs_good;
+            wrong_set += !old_set;
+            if (!fcs_good || !old_set) {
+                std::printf("note  write landed %+d clk_sys cycles from the frame start: source MAC %s, sender MAC %s, "
+                            "sender IP %s%s\n",
+                            landing.offset, old_or_new(source_mac, before.mac, after.mac),
+                            old_or_new(sender_mac, before.mac, after.mac), old_or_new(sender_ip, before.ip, after.ip),
+                            fcs_good ? "" : ", FCS bad");
+            }
+        }
+        std::printf("note  %s writes landed %+d to %+d clk_sys cycles from the ARP reply start\n", field.name,
+                    first_offset, last_offset);
+        const std::string prefix = std::string("ARP reply across the ") + field.name + " write: ";
+        check(lost == 0 && early == 0 && first_offset <= 0 && last_offset >= 13,
+              prefix + "every write lands on the reply, from its start through every header step");
+        check(lost == 0 && bad_fcs == 0, prefix + "every reply leaves as one frame with a good FCS");
+        check(lost == 0 && wrong_set == 0, prefix + "source and sender MAC and sender IP all old at every landing point");
+    }
+}
+
 }  // namespace
 
 // Case: the written port address kept through rst_sys
@@ -1910,6 +2169,7 @@ int main(int argc, char** argv) {
     if (which == "all" || which == "reply_sys_reset_late") case_reply_sys_reset_late();
     if (which == "all" || which == "stream_reset_sweep") case_stream_reset_sweep();
     if (which == "all" || which == "flush_phase_sweep") case_flush_phase_sweep();
+    if (which == "all" || which == "reply_address_write") case_reply_address_write();
     if (which == "all" || which == "reset_reading") {
         case_reset_reading(0);
         case_reset_reading(1);
