@@ -488,11 +488,15 @@ in the same way.
 Counters of 16 bits read as zero in bits [31:16]. Every access is answered
 in the cycle after ``rb_req``. A write to the address registers takes effect
 from the next frame that the router starts, and a write to a read-only
-register or an unmapped offset ends with ``rb_err``. The reply to the request
-that writes the address registers is framed while the write lands, so it can
-leave with a mix of old and new values and an IP header checksum of the old
-address, which the host drops. You should expect no usable reply to such a
-request and read the registers back in a later one. The address registers
+register or an unmapped offset ends with ``rb_err``. A register reply or an
+ARP reply leaves with the MAC address, IP address and UDP port that the port
+held when the reply was started, and its IP header checksum matches them.
+The bridge sends a reply's header before it runs the request's operations,
+so on an otherwise quiet port the reply to a request that writes these
+registers is started before the write lands. It comes from the old
+addresses, and you send the next request to the new ones. If the port is
+still sending an earlier reply or an ARP reply, the write can land first,
+and the reply then comes from the new addresses. The address registers
 (offsets 0x00 to 0x0C) take their reset values only when the device is
 configured and keep the last write through ``rst_sys``. A write that a PLL_S
 unlock cuts gets no answer and can leave a mix of old and new bits, so you

@@ -157,6 +157,11 @@ peer, and writes a length word, eleven header words and the payload into the
 port's transmit FIFO. It computes the IPv4 header checksum while it writes the
 first header words. The frame is committed when the word with ``last`` arrives
 as the descriptor said, and rewound and counted in ``DROP_REPLY`` otherwise.
+When the framer starts a frame, an ARP reply or a register reply, it copies
+the port's MAC address, IP address and UDP port and builds every header word
+and the checksum from that copy. A request can write these registers while
+its own reply is framed, and the copy keeps that reply to one set of
+addresses.
 
 Reply words pass through a queue of 16 words in front of the framer, which
 takes words whenever it has room, whatever the state of the ports. The bridge
@@ -460,6 +465,17 @@ run ``2026-12-21-net-unit-bench``, and those of the last two from run
        DOMAIN_HOLD does
      - the reply sent whole after the release, ``DROP_REPLY`` unchanged
        (run ``2026-12-21-net-reply-queue``)
+   * - ``reply_address_write``
+     - register requests on the main port that write its own
+       ``IP_ADDRESS``, ``UDP_PORT`` and ``MAC_LOW``, 16 of each, with the
+       bench's bus write timed so that it lands 0 to 15 ``clk_sys`` cycles
+       after the framer starts the reply, then ARP requests with a
+       ``MAC_LOW`` and an ``IP_ADDRESS`` write swept across the ARP reply
+       in the same way
+     - every reply sent once with a good FCS and a valid IP header checksum,
+       and its source MAC address, IP address and UDP port (for ARP the
+       Ethernet source and the sender addresses) all those held before the
+       write (run ``2026-12-27-reply-address-write-fixed``)
    * - ``reset_reading``
      - ``rst_rx_main``, and in a second run ``rst_rx_backup``, for 2 us while
        the router forwards a packet of that port, with the stream output

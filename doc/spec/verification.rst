@@ -358,12 +358,12 @@ counted since the reset, long before the model starts.
        reply-address-same every write carries the value that the register
        holds
      - the reply to each write comes back once, is addressed to the host,
-       has a valid IP header checksum and is taken by the host (the
-       host-link model's link, address and IP header checks, then a
-       register reply of the request's session and sequence). Each check
-       says whether the source MAC address, IP address and UDP port are old
-       or new. The registers read back the values written. On the current
-       image reply-address-write is a listed miss (known issues)
+       has a valid IP header checksum, is taken by the host (the host-link
+       model's link, address and IP header checks, then a register reply of
+       the request's session and sequence) and leaves with the source MAC
+       address, IP address and UDP port held before the write. Each check
+       says whether these are old or new. The registers read back the
+       values written
    * - smoke
      - none
      - port counters, identification register
