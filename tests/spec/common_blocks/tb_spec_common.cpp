@@ -86,6 +86,13 @@ static void run_case(spec::Case& config, spec::Tally& tally) {
     uint32_t dst_data_last = 0;
     bool have_dst_data = false;
 
+    // A reset of one side reaches the other side through synchronizers, so
+    // its outputs close by the third a edge (ready) or fourth b edge (valid)
+    // after the reset rises, and the words in flight are each delivered or
+    // dropped, those delivered in order ahead of any later word
+    int64_t a_edges_after_b_reset = 1000, b_edges_after_a_reset = 1000;
+    size_t fifo_uncertain = 0, xfer_uncertain = 0;
+
     // RAM model
     std::vector<uint32_t> memory(64, 0);
     std::vector<int64_t> written_at(64, -1);
@@ -127,6 +134,9 @@ static void run_case(spec::Case& config, spec::Tally& tally) {
         // Reset assertion between edges, which must close both sides at once
         if (now == next_reset_time && now != next_edge_a && now != next_edge_b) {
             const ResetEvent& event = resets[next_reset++];
+            dut->eval();
+            bool far_before[2] = {bool(dut->fifo_rvalid || dut->xfer_dst_valid), bool(dut->fifo_wready || dut->xfer_src_ready)};
+            uint32_t far_data[2] = {uint32_t(dut->fifo_rdata) << 16 | dut->xfer_dst_data, 0};
             if (event.side == 'a') {
                 reset_a = true;
                 dut->rst_a = 1;
@@ -137,17 +147,26 @@ static void run_case(spec::Case& config, spec::Tally& tally) {
                 release_b = std::max(release_b, event.at + event.length);
             }
             dut->eval();
-            bool closed = !dut->fifo_wready && !dut->fifo_rvalid && !dut->xfer_src_ready && !dut->xfer_dst_valid;
+            bool closed = event.side == 'a' ? !dut->fifo_wready && !dut->xfer_src_ready
+                                            : !dut->fifo_rvalid && !dut->xfer_dst_valid;
             if (plant == "hold") closed = !closed;
             checks.check("hold_at_once", closed, "reset of side %c at %lld ps: wready %d rvalid %d src_ready %d dst_valid %d",
                          event.side, (long long)now, int(dut->fifo_wready), int(dut->fifo_rvalid),
                          int(dut->xfer_src_ready), int(dut->xfer_dst_valid));
+
+            // The other side's outputs wait for its own clock edges
+            int far = event.side == 'a' ? 0 : 1;
+            bool far_after[2] = {bool(dut->fifo_rvalid || dut->xfer_dst_valid), bool(dut->fifo_wready || dut->xfer_src_ready)};
+            uint32_t data_after = far == 0 ? uint32_t(dut->fifo_rdata) << 16 | dut->xfer_dst_data : 0;
+            checks.check("far_side_at_reset", far_after[far] == far_before[far] && data_after == far_data[far],
+                         "reset of side %c at %lld ps, between edges, moved the outputs of side %c",
+                         event.side, (long long)now, far == 0 ? 'b' : 'a');
+            if (event.side == 'a') b_edges_after_a_reset = 0;
+            else a_edges_after_b_reset = 0;
             // A reset may clear the held handshake data, which the specification leaves open
             have_dst_data = false;
-            fifo_dropped += int64_t(fifo_expected.size());
-            xfer_dropped += int64_t(xfer_expected.size());
-            fifo_expected.clear();
-            xfer_expected.clear();
+            fifo_uncertain = fifo_expected.size();
+            xfer_uncertain = xfer_expected.size();
             latency_from = -1;
             continue;
         }
@@ -166,10 +185,18 @@ static void run_case(spec::Case& config, spec::Tally& tally) {
         bool fifo_read = rising_b && dut->fifo_rvalid && dut->fifo_rready;
         uint32_t fifo_read_data = dut->fifo_rdata;
         bool xfer_write = rising_a && dut->xfer_src_valid && dut->xfer_src_ready;
+        if (rising_a) a_edges_after_b_reset = std::min<int64_t>(a_edges_after_b_reset + 1, 1000);
+        if (rising_b) b_edges_after_a_reset = std::min<int64_t>(b_edges_after_a_reset + 1, 1000);
         if (rising_a && (dut->fifo_wready || dut->xfer_src_ready) && reset_a)
             checks.check("closed_in_reset", false, "side a ready while in reset");
-        if (rising_b && (dut->fifo_rvalid || dut->xfer_dst_valid) && any_reset())
-            checks.check("closed_in_reset", false, "side b valid while a side is in reset");
+        if (rising_a && (dut->fifo_wready || dut->xfer_src_ready) && reset_b && a_edges_after_b_reset > 3)
+            checks.check("closed_in_reset", false, "side a ready at a edge %lld after the reset of side b",
+                         (long long)a_edges_after_b_reset);
+        if (rising_b && (dut->fifo_rvalid || dut->xfer_dst_valid) && reset_b)
+            checks.check("closed_in_reset", false, "side b valid while in reset");
+        if (rising_b && (dut->fifo_rvalid || dut->xfer_dst_valid) && reset_a && b_edges_after_a_reset > 4)
+            checks.check("closed_in_reset", false, "side b valid at b edge %lld after the reset of side a",
+                         (long long)b_edges_after_a_reset);
         bool sync_d = dut->sync_d;
 
         // Clock edges
@@ -194,6 +221,7 @@ static void run_case(spec::Case& config, spec::Tally& tally) {
                     latency_edges = 0;
                 }
                 fifo_expected.push_back(dut->fifo_wdata);
+                if (a_edges_after_b_reset <= 3) fifo_uncertain++;
                 fifo_words++;
                 fifo_offer = false;
                 fifo_next++;
@@ -205,6 +233,7 @@ static void run_case(spec::Case& config, spec::Tally& tally) {
             }
             if (xfer_write) {
                 xfer_expected.push_back(dut->xfer_src_data);
+                if (a_edges_after_b_reset <= 3) xfer_uncertain++;
                 xfer_offer = false;
                 xfer_next++;
             }
@@ -265,11 +294,18 @@ static void run_case(spec::Case& config, spec::Tally& tally) {
             if (reset_b && now >= release_b) reset_b = false;
             dut->rst_b = reset_b;
             if (fifo_read) {
+                // Drop every word left open by a reset once one of them is skipped
+                if (fifo_uncertain > 0 && !fifo_expected.empty() && fifo_read_data != fifo_expected.front()) {
+                    fifo_dropped += int64_t(fifo_uncertain);
+                    fifo_expected.erase(fifo_expected.begin(), fifo_expected.begin() + fifo_uncertain);
+                    fifo_uncertain = 0;
+                }
                 if (fifo_expected.empty()) {
                     checks.check("fifo_order", false, "word 0x%04X read with none expected", fifo_read_data);
                 } else {
                     uint32_t want = fifo_expected.front();
                     fifo_expected.pop_front();
+                    if (fifo_uncertain > 0) fifo_uncertain--;
                     if (plant == "fifo" && ++fifo_reads == 100) want ^= 1;
                     checks.check("fifo_order", fifo_read_data == want, "read 0x%04X, expected 0x%04X", fifo_read_data, want);
                 }
@@ -281,16 +317,25 @@ static void run_case(spec::Case& config, spec::Tally& tally) {
             dst_valid_run = pulse ? dst_valid_run + 1 : 0;
             checks.check("xfer_pulse", dst_valid_run <= 1, "dst_valid high for %lld cycles", (long long)dst_valid_run);
             if (pulse) {
+                if (xfer_uncertain > 0 && !xfer_expected.empty() && dut->xfer_dst_data != xfer_expected.front()) {
+                    xfer_dropped += int64_t(xfer_uncertain);
+                    xfer_expected.erase(xfer_expected.begin(), xfer_expected.begin() + xfer_uncertain);
+                    xfer_uncertain = 0;
+                }
                 if (xfer_expected.empty()) {
                     checks.check("xfer_order", false, "word 0x%04X delivered with none expected", unsigned(dut->xfer_dst_data));
                 } else {
                     checks.check("xfer_order", dut->xfer_dst_data == xfer_expected.front(), "delivered 0x%04X, expected 0x%04X",
                                  unsigned(dut->xfer_dst_data), xfer_expected.front());
                     xfer_expected.pop_front();
+                    if (xfer_uncertain > 0) xfer_uncertain--;
                     xfer_words++;
                 }
                 dst_data_last = dut->xfer_dst_data;
                 have_dst_data = true;
+            } else if (have_dst_data && b_edges_after_a_reset <= 4 && dut->xfer_dst_data == 0) {
+                // The reset of side a clears the held data by its fourth b edge
+                dst_data_last = 0;
             } else if (have_dst_data && !any_reset()) {
                 checks.check("xfer_hold", dut->xfer_dst_data == dst_data_last, "dst_data moved from 0x%04X to 0x%04X between words",
                              dst_data_last, unsigned(dut->xfer_dst_data));

@@ -41,14 +41,32 @@ module tb_async_fifo;
     logic [WIDTH-1:0] next_word = 1;
     logic [WIDTH-1:0] expected [$];
 
+    // Count the edges of each side since the reset of the other side rose
+    // A reset of the other side reaches the outputs through synchronizers,
+    // so wready may stay high for three wclk edges and rvalid for four rclk
+    // edges, and a word accepted in that window may be delivered or dropped.
+    int w_edges_after_rrst = 1000;
+    int r_edges_after_wrst = 1000;
+    int uncertain = 0;
+    int dropped   = 0;
+
+    always @(posedge rrst) w_edges_after_rrst = 0;
+    always @(posedge wrst) r_edges_after_wrst = 0;
+
     // Drive the write side
     always @(posedge wclk) begin
-        if ((wrst || rrst || dut.w_hold || dut.r_hold) && wready) begin
-            $display("  error: wready asserted while a side is in reset at %0t", $time);
+        if (w_edges_after_rrst < 1000) w_edges_after_rrst++;
+        if ((wrst || dut.w_hold) && wready) begin
+            $display("  error: wready asserted while the write side is in reset at %0t", $time);
+            errors++;
+        end
+        if ((rrst || dut.r_hold) && w_edges_after_rrst > 3 && wready) begin
+            $display("  error: wready asserted at wclk edge %0d after the read reset at %0t", w_edges_after_rrst, $time);
             errors++;
         end
         if (wvalid && wready) begin
             expected.push_back(wdata);
+            if (w_edges_after_rrst <= 3) uncertain++;
             accepted++;
             wvalid <= 1'b0;
         end
@@ -61,11 +79,22 @@ module tb_async_fifo;
 
     // Check the read side
     always @(posedge rclk) begin
-        if ((wrst || rrst || dut.w_hold || dut.r_hold) && rvalid) begin
-            $display("  error: rvalid asserted while a side is in reset at %0t", $time);
+        if (r_edges_after_wrst < 1000) r_edges_after_wrst++;
+        if ((rrst || dut.r_hold) && rvalid) begin
+            $display("  error: rvalid asserted while the read side is in reset at %0t", $time);
+            errors++;
+        end
+        if ((wrst || dut.w_hold) && r_edges_after_wrst > 4 && rvalid) begin
+            $display("  error: rvalid asserted at rclk edge %0d after the write reset at %0t", r_edges_after_wrst, $time);
             errors++;
         end
         if (rvalid && rready) begin
+            // Drop every word left open by a reset once one of them is skipped
+            if (uncertain > 0 && expected.size() > 0 && rdata !== expected[0]) begin
+                repeat (uncertain) void'(expected.pop_front());
+                dropped += uncertain;
+                uncertain = 0;
+            end
             if (expected.size() == 0) begin
                 $display("  error: unexpected word %0d at %0t", rdata, $time);
                 errors++;
@@ -75,14 +104,43 @@ module tb_async_fifo;
                     errors++;
                 end
                 void'(expected.pop_front());
+                if (uncertain > 0) uncertain--;
             end
             received++;
         end
         rready <= reading && ($urandom_range(99) < read_load);
     end
 
-    // Drop what was in flight when either side resets
-    always @(posedge wrst or posedge rrst) expected.delete();
+    // Leave what was in flight when either side resets to be delivered or dropped
+    always @(posedge wrst or posedge rrst) uncertain = expected.size();
+
+    // Watch the outputs of one side against its own rising edges
+    bit      watch_write = 1'b0;
+    bit      watch_read  = 1'b0;
+    int      moves       = 0;
+    realtime wclk_rise   = 0.0;
+    realtime rclk_rise   = 0.0;
+
+    always @(posedge wclk) wclk_rise = $realtime;
+    always @(posedge rclk) rclk_rise = $realtime;
+
+    always @(wready) begin
+        if (watch_write && $realtime != wclk_rise) begin
+            $display("  error: wready went %b at %0t, %.3f ns after the wclk edge", wready, $time,
+                     $realtime - wclk_rise);
+            errors++;
+            moves++;
+        end
+    end
+
+    always @(rvalid or rdata) begin
+        if (watch_read && $realtime != rclk_rise) begin
+            $display("  error: rvalid %b rdata %0d at %0t, %.3f ns after the rclk edge", rvalid, rdata, $time,
+                     $realtime - rclk_rise);
+            errors++;
+            moves++;
+        end
+    end
 
     task automatic finish_test(input string name, input int errors_before);
         if (errors == errors_before) begin
@@ -138,6 +196,49 @@ module tb_async_fifo;
             errors++;
         end
         read_load = saved;
+    endtask
+
+    // Sweep the reset of one side over the period of the other side's clock
+    task automatic phase_sweep(input bit write_side, input int steps);
+        real   near_period = write_side ? rperiod : wperiod;
+        string reset_name  = write_side ? "wrst" : "rrst";
+        string clock_name  = write_side ? "rclk" : "wclk";
+        string output_name = write_side ? "rvalid" : "wready";
+        int    high_at_reset = 0;
+        int    moved_steps   = 0;
+        for (int step = 0; step < steps; step++) begin
+            int  moves_before = moves;
+            real phase = near_period * (step + 0.5) / steps;
+            bit  high;
+            wait_received(6);
+            if (write_side) begin
+                @(posedge rclk);
+                #(phase);
+                high = rvalid;
+                wrst = 1'b1;
+                repeat (2) @(posedge wclk);
+                wrst <= 1'b0;
+            end else begin
+                @(posedge wclk);
+                #(phase);
+                high = wready;
+                rrst = 1'b1;
+                repeat (2) @(posedge rclk);
+                rrst <= 1'b0;
+            end
+            repeat (6) @(posedge wclk);
+            repeat (6) @(posedge rclk);
+            high_at_reset += high;
+            moved_steps += moves != moves_before;
+            $display("  %s %.3f ns after the %s edge, %s %0d: %s", reset_name, phase, clock_name, output_name, high,
+                     moves == moves_before ? "ok" : "moved off the edge");
+        end
+        $display("  %0d of %0d resets came with %s high, %0d moved it off the edge", high_at_reset, steps,
+                 output_name, moved_steps);
+        if (high_at_reset < steps / 4) begin
+            $display("  error: too few resets met %s high", output_name);
+            errors++;
+        end
     endtask
 
     initial begin
@@ -228,14 +329,37 @@ module tb_async_fifo;
         wait_received(100);
         finish_test("read reset while full", start_errors);
 
+        // Sweep a read reset over the wclk period
+        start_errors = errors;
+        write_load = 20;
+        read_load = 100;
+        watch_write = 1'b1;
+        phase_sweep(1'b0, 32);
+        watch_write = 1'b0;
+        write_load = 70;
+        read_load = 70;
+        wait_received(100);
+        finish_test("read reset in every wclk phase", start_errors);
+
+        // Sweep a write reset over the rclk period
+        start_errors = errors;
+        write_load = 100;
+        read_load = 30;
+        watch_read = 1'b1;
+        phase_sweep(1'b1, 32);
+        watch_read = 1'b0;
+        read_load = 100;
+        wait_received(100);
+        finish_test("write reset in every rclk phase", start_errors);
+
         writing = 1'b0;
         repeat (40) @(posedge wclk);
         repeat (40) @(posedge rclk);
-        if (expected.size() != 0) begin
-            $display("  error: %0d words left behind", expected.size());
+        if (expected.size() != uncertain) begin
+            $display("  error: %0d words left behind", expected.size() - uncertain);
             failed++;
         end
-        $display("async_fifo: %0d words accepted, %0d received", accepted, received);
+        $display("async_fifo: %0d words accepted, %0d received, %0d dropped by resets", accepted, received, dropped);
         $display("%0d passed, %0d failed", passed, failed);
         if (failed != 0) $fatal(1);
         $finish;
