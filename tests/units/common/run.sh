@@ -46,6 +46,7 @@ run_case tb_async_fifo +wperiod=3.11 +rperiod=16.28
 run_case tb_handshake_xfer +src_period=10 +dst_period=16.28
 run_case tb_handshake_xfer +src_period=16.28 +dst_period=3.3
 run_case tb_handshake_xfer +src_period=8 +dst_period=8.01
+run_case tb_handshake_xfer +src_period=3.11 +dst_period=16.28
 
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]

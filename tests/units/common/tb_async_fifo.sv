@@ -304,6 +304,23 @@ module tb_async_fifo;
         wait_received(100);
         finish_test("write reset with the read clock stopped", start_errors);
 
+        // Reset the read side with its own clock stopped
+        start_errors = errors;
+        rclk_running = 1'b0;
+        repeat (4) @(posedge wclk);
+        $display("  read reset with rclk stopped, %0d words in flight", expected.size());
+        #0.013 rrst = 1'b1;
+        repeat (3) @(posedge wclk);
+        rrst = 1'b0;
+        repeat (60) @(posedge wclk);
+        if (wready) begin
+            $display("  error: write side open while the read side is held without a clock");
+            errors++;
+        end
+        rclk_running = 1'b1;
+        wait_received(100);
+        finish_test("read reset with the read clock stopped", start_errors);
+
         // Fill with the reader stopped
         start_errors = errors;
         reading = 1'b0;

@@ -14,8 +14,10 @@ module tb_handshake_xfer;
     logic src_rst = 1'b1;
     logic dst_rst = 1'b1;
 
-    always #(src_period / 2.0) src_clk = ~src_clk;
+    bit src_clk_running = 1'b1;
     bit dst_clk_running = 1'b1;
+
+    always #(src_period / 2.0) if (src_clk_running || src_clk) src_clk = ~src_clk;
 
     always #(dst_period / 2.0) if (dst_clk_running || dst_clk) dst_clk = ~dst_clk;
 
@@ -308,6 +310,23 @@ module tb_handshake_xfer;
         wait_received(50);
         taken_while_stopped.delete();
         finish_test("source reset with the destination clock stopped", start_errors);
+
+        // Reset the source with its own clock stopped and its request toggle high
+        start_errors = errors;
+        do begin
+            @(posedge src_clk);
+            #0.001;
+        end while (!dut.req_toggle);
+        src_clk_running = 1'b0;
+        repeat (4) @(posedge dst_clk);
+        $display("  source reset with src_clk stopped, %0d words in flight", expected.size());
+        src_rst = 1'b1;
+        repeat (3) @(posedge dst_clk);
+        src_rst = 1'b0;
+        repeat (60) @(posedge dst_clk);
+        src_clk_running = 1'b1;
+        wait_received(50);
+        finish_test("source reset with the source clock stopped", start_errors);
 
         // Send back to back
         start_errors = errors;
