@@ -312,10 +312,20 @@ module tb_handshake_xfer;
         finish_test("source reset with the destination clock stopped", start_errors);
 
         // Reset the source with its own clock stopped and its request toggle high
+        // Nothing is offered until well after the restart, so that a stale
+        // request would deliver the last word again.
         start_errors = errors;
         do begin
-            @(posedge src_clk);
-            #0.001;
+            sending = 1'b1;
+            do begin
+                @(posedge src_clk);
+                #0.001;
+            end while (!dut.req_toggle);
+            sending = 1'b0;
+            do begin
+                @(posedge src_clk);
+                #0.001;
+            end while (src_valid);
         end while (!dut.req_toggle);
         src_clk_running = 1'b0;
         repeat (4) @(posedge dst_clk);
@@ -325,6 +335,8 @@ module tb_handshake_xfer;
         src_rst = 1'b0;
         repeat (60) @(posedge dst_clk);
         src_clk_running = 1'b1;
+        repeat (20) @(posedge dst_clk);
+        sending = 1'b1;
         wait_received(50);
         finish_test("source reset with the source clock stopped", start_errors);
 
