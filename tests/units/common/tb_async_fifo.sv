@@ -45,8 +45,8 @@ module tb_async_fifo;
     // A reset of the other side reaches the outputs through synchronizers,
     // so wready may stay high for three wclk edges and rvalid for four rclk
     // edges, and a word accepted in that window may be delivered or dropped.
-    int w_edges_after_rrst = 1000;
-    int r_edges_after_wrst = 1000;
+    int w_edges_after_rrst = 0;
+    int r_edges_after_wrst = 0;
     int uncertain = 0;
     int dropped   = 0;
 
@@ -206,35 +206,56 @@ module tb_async_fifo;
         string output_name = write_side ? "rvalid" : "wready";
         int    high_at_reset = 0;
         int    moved_steps   = 0;
+        int    latest_low    = 0;
         for (int step = 0; step < steps; step++) begin
             int  moves_before = moves;
             real phase = near_period * (step + 0.5) / steps;
             bit  high;
+            int  low_from = 0;
             wait_received(6);
             if (write_side) begin
                 @(posedge rclk);
                 #(phase);
                 high = rvalid;
                 wrst = 1'b1;
-                repeat (2) @(posedge wclk);
-                wrst <= 1'b0;
+                fork
+                    begin
+                        repeat (2) @(posedge wclk);
+                        wrst <= 1'b0;
+                    end
+                    for (int edge_count = 1; edge_count <= 8 && low_from == 0; edge_count++) begin
+                        @(posedge rclk);
+                        #0.001;
+                        if (!rvalid) low_from = edge_count;
+                    end
+                join
             end else begin
                 @(posedge wclk);
                 #(phase);
                 high = wready;
                 rrst = 1'b1;
-                repeat (2) @(posedge rclk);
-                rrst <= 1'b0;
+                fork
+                    begin
+                        repeat (2) @(posedge rclk);
+                        rrst <= 1'b0;
+                    end
+                    for (int edge_count = 1; edge_count <= 8 && low_from == 0; edge_count++) begin
+                        @(posedge wclk);
+                        #0.001;
+                        if (!wready) low_from = edge_count;
+                    end
+                join
             end
+            if (high && low_from > latest_low) latest_low = low_from;
             repeat (6) @(posedge wclk);
             repeat (6) @(posedge rclk);
             high_at_reset += high;
             moved_steps += moves != moves_before;
-            $display("  %s %.3f ns after the %s edge, %s %0d: %s", reset_name, phase, clock_name, output_name, high,
-                     moves == moves_before ? "ok" : "moved off the edge");
+            $display("  %s %.3f ns after the %s edge, %s %0d, low after edge %0d: %s", reset_name, phase, clock_name,
+                     output_name, high, low_from, moves == moves_before ? "ok" : "moved off the edge");
         end
-        $display("  %0d of %0d resets came with %s high, %0d moved it off the edge", high_at_reset, steps,
-                 output_name, moved_steps);
+        $display("  %0d of %0d resets came with %s high, %0d moved it off the edge, low after %s edge %0d at the latest",
+                 high_at_reset, steps, output_name, moved_steps, clock_name, latest_low);
         if (high_at_reset < steps / 4) begin
             $display("  error: too few resets met %s high", output_name);
             errors++;

@@ -43,8 +43,8 @@ module tb_handshake_xfer;
     // so src_ready may stay high for three src_clk edges and dst_valid for
     // four dst_clk edges, and a word accepted in that window may be
     // delivered or dropped.
-    int s_edges_after_dst_rst = 1000;
-    int d_edges_after_src_rst = 1000;
+    int s_edges_after_dst_rst = 0;
+    int d_edges_after_src_rst = 0;
     int uncertain = 0;
     int dropped   = 0;
 
@@ -218,18 +218,29 @@ module tb_handshake_xfer;
         string output_name = source_side ? "dst_valid or dst_data" : "src_ready";
         int    high_at_reset = 0;
         int    moved_steps   = 0;
+        int    latest_low    = 0;
         for (int step = 0; step < steps; step++) begin
             int  moves_before = moves;
             real phase = near_period * (step + 0.5) / steps;
             bit  high;
+            int  low_from = 0;
             wait_received(3);
             if (source_side) begin
                 @(posedge dst_clk);
                 #(phase);
                 high = dst_valid || dst_data != '0;
                 src_rst = 1'b1;
-                repeat (2) @(posedge src_clk);
-                src_rst <= 1'b0;
+                fork
+                    begin
+                        repeat (2) @(posedge src_clk);
+                        src_rst <= 1'b0;
+                    end
+                    for (int edge_count = 1; edge_count <= 8 && low_from == 0; edge_count++) begin
+                        @(posedge dst_clk);
+                        #0.001;
+                        if (!dst_valid && dst_data == '0) low_from = edge_count;
+                    end
+                join
             end else begin
                 // Start from a src_clk cycle with src_ready high
                 do begin
@@ -239,18 +250,28 @@ module tb_handshake_xfer;
                 #(phase - 0.001);
                 high = src_ready;
                 dst_rst = 1'b1;
-                repeat (2) @(posedge dst_clk);
-                dst_rst <= 1'b0;
+                fork
+                    begin
+                        repeat (2) @(posedge dst_clk);
+                        dst_rst <= 1'b0;
+                    end
+                    for (int edge_count = 1; edge_count <= 8 && low_from == 0; edge_count++) begin
+                        @(posedge src_clk);
+                        #0.001;
+                        if (!src_ready) low_from = edge_count;
+                    end
+                join
             end
+            if (high && low_from > latest_low) latest_low = low_from;
             repeat (6) @(posedge src_clk);
             repeat (6) @(posedge dst_clk);
             high_at_reset += high;
             moved_steps += moves != moves_before;
-            $display("  %s %.3f ns after the %s edge, %s %0d: %s", reset_name, phase, clock_name, output_name, high,
-                     moves == moves_before ? "ok" : "moved off the edge");
+            $display("  %s %.3f ns after the %s edge, %s %0d, low after edge %0d: %s", reset_name, phase, clock_name,
+                     output_name, high, low_from, moves == moves_before ? "ok" : "moved off the edge");
         end
-        $display("  %0d of %0d resets came with %s high, %0d moved it off the edge", high_at_reset, steps,
-                 output_name, moved_steps);
+        $display("  %0d of %0d resets came with %s high, %0d moved it off the edge, low after %s edge %0d at the latest",
+                 high_at_reset, steps, output_name, moved_steps, clock_name, latest_low);
         if (high_at_reset < steps / 4) begin
             $display("  error: too few resets met %s high", output_name);
             errors++;
@@ -340,10 +361,17 @@ module tb_handshake_xfer;
         wait_received(50);
         finish_test("source reset with the source clock stopped", start_errors);
 
-        // Send back to back
+        // Send back to back and time the round trip
         start_errors = errors;
         load = 100;
-        wait_received(200);
+        wait_received(10);
+        begin
+            realtime started;
+            started = $realtime;
+            wait_received(200);
+            $display("  200 words in %.1f ns, %.2f src_clk and %.2f dst_clk periods a word", $realtime - started,
+                     ($realtime - started) / 200.0 / src_period, ($realtime - started) / 200.0 / dst_period);
+        end
         finish_test("back-to-back transfers", start_errors);
 
         // Sweep a destination reset over the src_clk period
