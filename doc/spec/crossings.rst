@@ -45,8 +45,13 @@ Shared blocks
 A FIFO holds 2^DEPTH_LOG2 words in its RAM and one more in its output
 register. A word written in a ``wclk`` cycle passes two ``rclk`` synchronizer
 stages as a Gray pointer, then one cycle for the empty flag and one for the RAM
-read, before ``rvalid`` rises. The handshake moves one word per round trip of
-two synchronizer stages on each side.
+read, before ``rvalid`` rises. The handshake toggles pass three synchronizer
+stages, one more than the alive flags, and each side registers the toggle it
+receives. The handshake therefore moves one word per round trip of four edges
+on each side. With near-equal clocks (8 and 8.01 ns) that is one word every 7
+cycles, and when one clock is about five times faster than the other (3.11 and
+16.28 ns) it is one word every 4 cycles of the slower clock (run
+``2026-12-27-crossing-far-reset``).
 
 ``sdp_ram`` maps to block RAM when it is deep enough. Yosys gave one DP16KD for
 36 x 512 and for 18 x 1,024, two for 72 x 512, and four TRELLIS_DPR16X4 for
@@ -55,14 +60,69 @@ two synchronizer stages on each side.
 Reset of a crossing
 ~~~~~~~~~~~~~~~~~~~
 
-``async_fifo`` and ``handshake_xfer`` are reset as a unit. A reset of either
-side asserts the internal hold of both sides at once, so both pointers and both
-toggles clear together and every word in flight is dropped. Each side releases
-its hold three of its own clock edges after both resets are low. It then raises
-its alive flag, and it opens only when it sees the alive flag of the other side
-through a two-flop synchronizer. Until both sides are open, ``wready``,
-``rvalid``, ``src_ready`` and ``dst_valid`` stay low, even when one clock has
-stopped.
+Each side of ``async_fifo`` and ``handshake_xfer`` has its own hold, which its
+own reset (``wrst``, ``rrst``, ``src_rst`` or ``dst_rst``) asserts at once. The
+outputs of that side go low with it, which is safe because the logic that reads
+them is in the same reset.
+
+A reset of one side reaches the other side through ``peer_reset``, which runs
+on the other side's clock. It stretches the reset over four edges of that clock
+and passes it through a two-flop synchronizer, so the other side clears its
+pointers, toggles and outputs at one of its own rising edges. Its outputs
+therefore change on its own clock edges only, even though the logic that reads
+them is not in reset. The stretched reset is also fed back to the hold of the
+reset side, so that side stays held until the other side has cleared, and its
+hold is released three of its own clock edges after the stretched reset falls.
+Both sides then raise their alive flags, and each side opens only when it sees
+the alive flag of the other side through a two-flop synchronizer. Until both
+sides are open, ``wready``, ``rvalid``, ``src_ready`` and ``dst_valid`` stay
+low, even when one clock has stopped.
+
+When the reset of the other side rises, the outputs of a side fall on the
+rising edges of its own clock given below, counted from the reset. The bound
+allows one edge of spread in each two-flop synchronizer. In simulation, where a
+synchronizer never resolves late, every output fell one edge earlier, in every
+phase of a sweep of the reset over the period of the side's clock (run
+``2026-12-27-crossing-far-reset``).
+
+.. list-table:: Outputs after a reset of the other side
+   :header-rows: 1
+
+   * - Block
+     - Output
+     - Falls on, at the latest
+     - Falls on, in simulation
+   * - ``async_fifo``
+     - ``wready``
+     - third ``wclk`` edge
+     - second
+   * - ``async_fifo``
+     - ``rvalid``
+     - fourth ``rclk`` edge
+     - third
+   * - ``handshake_xfer``
+     - ``src_ready``
+     - third ``src_clk`` edge
+     - second
+   * - ``handshake_xfer``
+     - ``dst_valid``
+     - fourth ``dst_clk`` edge
+     - third
+
+Until ``wready`` or ``src_ready`` falls, the side keeps taking words. These
+words, and the words in flight when either side is reset (taken and not yet
+read), are each delivered or dropped. The words that are delivered are the
+oldest of them, in order, with no gap, duplicate or corrupt word, and every
+word taken after the crossing reopens is delivered in order. A reset of the
+read side or of the destination drops every word in flight, because its own
+outputs clear at once. After a reset of the write side or of the source, the
+other side can still deliver the first few words in flight before it clears.
+
+While the clock of one side is stopped, a reset of the other side takes effect
+there on the first edges after the clock starts again, and the reset side is
+held until then. A handshake transfer whose request had reached the second or
+third synchronizer stage before the stop can then be delivered. A transfer
+offered after the stop is never delivered.
 
 A ``reset_sync`` output asserts asynchronously, so it may drive asynchronous
 resets only. Logic that reads the reset of another domain as a level, such
@@ -74,10 +134,12 @@ only.
 You can offer a transfer in the first cycle after a reset ends. It is held
 until the crossing opens and is then taken like any other. The testbenches in
 ``tests/units/common`` check this for a reset of each side alone in mid-traffic,
-for a one-cycle reset, for overlapping resets and for a reset while the clock
-of the other side is stopped.
+for a one-cycle reset, for overlapping resets and for a reset while either
+clock is stopped. They also sweep a reset of each side over every 1/32 of the
+other side's clock period with traffic running, and check that every output of
+the other side changes in the same time step as a rising edge of its own clock.
 
-.. list-table:: Shared block testbenches (run ``2026-12-21-flow-common-blocks``)
+.. list-table:: Shared block testbenches (run ``2026-12-27-crossing-far-reset``)
    :header-rows: 1
 
    * - Testbench
@@ -90,20 +152,21 @@ of the other side is stopped.
      - pass
    * - ``tb_async_fifo``
      - 10 / 7.3, 7.3 / 10, 16.28 / 3.11, 3.11 / 16.28 ns
-     - 9 each
+     - 12 each
      - pass
    * - ``tb_handshake_xfer``
-     - 10 / 16.28, 16.28 / 3.3, 8 / 8.01 ns
-     - 7 each
+     - 10 / 16.28, 16.28 / 3.3, 8 / 8.01, 3.11 / 16.28 ns
+     - 10 each
      - pass
 
 Held values and RAM collisions
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-A reset of either side of ``handshake_xfer`` clears ``dst_data`` to zero at
-once, together with ``dst_valid``, so the last word is not held through a
-reset. ``async_fifo`` does not clear ``rdata``. After a reset it keeps the
-last word read, with ``rvalid`` low.
+A reset of the destination side of ``handshake_xfer`` clears ``dst_data`` to
+zero at once, together with ``dst_valid``. A reset of the source side clears
+both on the ``dst_clk`` edge given in the table above, so the last word is not
+held through a reset of either side. ``async_fifo`` does not clear ``rdata``.
+After a reset of either side it keeps the last word read, with ``rvalid`` low.
 
 A read of ``sdp_ram`` in the cycle in which the same address is written
 returns the old word when ``wclk`` and ``rclk`` are one clock. Yosys keeps
