@@ -147,6 +147,8 @@ class Bench {
     int bad_request_valid = 0;
     int bad_reply_ready = 0;
     bool watch_stream_hold = false;
+    int stream_hold_edges = 0;
+    int stream_hold_grace = 0;
     double stream_hold_until = 0;
 
     Bench(Tally& tally_in, uint64_t seed, double ppm) : tally(tally_in), random(seed) {
@@ -350,7 +352,11 @@ class Bench {
 
     void before_bb() {
         if (top->stream_valid && top->stream_ready) take(streams, top->stream_word);
-        if (watch_stream_hold && now < stream_hold_until && top->stream_valid) bad_stream_valid++;
+        // The stream FIFO's clk_bb side clears on its own edges when rst_sys
+        // rises, so stream_valid may stay high for the first three of them
+        if (watch_stream_hold && now < stream_hold_until && ++stream_hold_edges > stream_hold_grace &&
+            top->stream_valid)
+            bad_stream_valid++;
     }
 
     void after_bb() { top->stream_ready = !stream_ready_hold && random.chance(stream_ready_chance); }
@@ -1217,6 +1223,8 @@ void case_resets(Bench& bench, const spec2::CaseLine& line) {
     }
     double hold = which == R_BB ? 20000 : (which == R_RX_MAIN || which == R_RX_BACKUP) ? 8000 : 3000;
     bench.watch_stream_hold = which == R_BB || which == R_SYS;
+    bench.stream_hold_edges = 0;
+    bench.stream_hold_grace = which == R_SYS ? 3 : 0;
     bench.stream_hold_until = bench.now + hold * 1000.0;
     std::printf("asserting %s for %.0f ns in mid-traffic\n", names[which], hold);
     bench.hold_reset(which, hold);
