@@ -1368,12 +1368,14 @@ void case_label_empty_keeper(tb::Harness& harness) {
 
 // rst_sys cut into a write-back write
 // A clk_sys hold starts a write-back when it ends. An oscillator glitch then
-// resets clk_sys the given number of clk_bb periods after the far half of the
-// crossing raises the write of station 1's DLY_DELAY. The block samples that
-// write on the second edge after, so a delay between one and two periods
-// falls in its sampling window. Every register must read back its written
-// value afterwards, and offset 0 of each block, where a cleared address
-// would land, must read as before.
+// resets clk_sys the given number of clk_bb periods after the request of the
+// write of station 1's DLY_DELAY reaches the last stage of the far half's
+// synchronizer. The far half raises the write on the next edge, and its block
+// samples it on the second edge after that. rst_sys clears the far half on
+// the third clk_bb edge after it rises, so a delay below one period makes
+// that clear meet the edge on which the block samples the write. Every
+// register must read back its written value afterwards, and offset 0 of each
+// block, where a cleared address would land, must read as before.
 constexpr uint32_t kCutAddress = 0x1118;
 
 void crossing_reset_case(tb::Harness& harness, double periods) {
@@ -1420,7 +1422,7 @@ void crossing_reset_case(tb::Harness& harness, double periods) {
 
     // Count the resets of the crossing by rst_sys that met a write before
     // its block sampled it
-    const int wanted = periods > 1.0 && periods < 2.0 ? 1 : 0;
+    const int wanted = periods < 1.0 ? 1 : 0;
     scenario.analyses.push_back([act_fs, wanted](tb::Harness& harness) {
         const int64_t glitch = edge_after("glitch", 1, int64_t(act_fs));
         size_t by_sys = 0, hits = 0;

@@ -461,6 +461,19 @@ module tb;
                           int'(dut.u_reg_fabric_bb.target_req != '0 && !dut.fabric_ack && dut.bbr_we),
                           int'(bb_address_held));
 
+    // A reset of the clk_sys half clears the clk_bb half on a clk_bb edge,
+    // so report it on the edge where the clear is applied, with the values
+    // from before that edge
+    logic bb_clear_seen = 1'b0;
+
+    always @(posedge dut.clk_bb) begin
+        if (dut.u_bbr.d_clear && !bb_clear_seen)
+            tb_crossing_reset(now_fs(), int'(dut.rst_sys),
+                              int'(dut.u_reg_fabric_bb.target_req != '0 && !dut.fabric_ack && dut.bbr_we),
+                              int'(bb_address_held));
+        bb_clear_seen <= dut.u_bbr.d_clear;
+    end
+
     // Audio slot flags at each scheduler reset and at each start
     // The epochs argument carries the current flags of the 32 audio slots.
     // Bit s of first_tags is set when slot 1 of station s is current and
@@ -509,16 +522,18 @@ module tb;
                 tb_sideband(station, now_fs(), 32'(signed'(dut.sb_i[station])), 32'(signed'(dut.sb_q[station])));
 
     // Oscillator glitch timed from a write-back write
-    // The far half raises the write of glitch_address on the edge found here,
-    // and the glitch comes glitch_delay clk_bb periods later. A rising edge
-    // off the oscillator's grid unlocks PLL_S at once, so rst_sys rises at
-    // exactly that time.
+    // The request of the write of glitch_address reaches the last stage of
+    // the far half's synchronizer on the edge found here, the far half raises
+    // the write one edge later, and the glitch comes glitch_delay clk_bb
+    // periods after the edge found here. A rising edge off the oscillator's
+    // grid unlocks PLL_S at once, so rst_sys rises at exactly that time.
     int  glitch_address = -1;
     real glitch_delay = 0.0;
 
     always @(posedge dut.clk_bb)
         if (glitch_address >= 0 && !dut.u_bbr.running && dut.u_bbr.d_alive && dut.u_bbr.d_peer_alive
-            && dut.u_bbr.req_at_bb != dut.u_bbr.ack_toggle && dut.u_bbr.xfer_hold_we
+            && dut.u_bbr.u_req.sync_stage[1] != dut.u_bbr.ack_toggle
+            && dut.u_bbr.req_at_bb == dut.u_bbr.ack_toggle && dut.u_bbr.xfer_hold_we
             && int'(dut.u_bbr.xfer_hold_addr) == glitch_address) begin
             glitch_address = -1;
             #(glitch_delay * BB_PERIOD);
