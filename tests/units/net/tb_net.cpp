@@ -2,6 +2,7 @@
 #include "Vnet_top.h"
 #include "Vnet_top___024root.h"
 #include "verilated.h"
+#include "verilated_syms.h"
 
 #include <algorithm>
 #include <cstdio>
@@ -109,6 +110,23 @@ public:
     std::vector<std::string> flush_moves;
     int events_lost[2] = {};
     uint64_t double_at[2] = {};
+
+    // Frame FIFO write-side watch
+    // With watch_fifo set, write_open and write_room of each frame FIFO may
+    // move only in the step of a rising edge of its write clock, or when its
+    // own write-side reset rises. The bench also counts the write-clock edges
+    // from mark_fifos() until each output reads low.
+    bool watch_fifo = false;
+    double rise_at[DOMAINS] = {};
+    uint8_t fifo_seen[4] = {};
+    uint8_t fifo_marked[4] = {};
+    int fifo_edges[4] = {};
+    int open_low_at[4] = {};
+    int room_low_at[4] = {};
+    int fifo_moves = 0;
+    int fifo_notes = 0;
+    int flush_clears[4] = {};
+    bool flush_before[4] = {};
     int doubles = 0;
     int close_give_ups = 0;
     int block_mismatches = 0;
@@ -150,12 +168,95 @@ public:
         set_reset(domain, 1);
         top.eval();
         check_flush(std::string("rise of ") + kResetNames[domain]);
+        check_fifos(std::string("rise of ") + kResetNames[domain], domain == TX90 ? TX : domain);
         const double until = now + length_ns;
         run(until);
         release_pending[domain] = true;
     }
 
     bool stream_flush() const { return top.rootp->net_top__DOT__u_core__DOT__stream_flush; }
+
+    // Frame FIFOs: transmit of main and backup, receive of main and backup
+    static constexpr const char* kFifoNames[4] = {"main transmit", "backup transmit", "main receive", "backup receive"};
+    static constexpr Domain kFifoClock[4] = {SYS, SYS, RX_MAIN, RX_BACKUP};
+    static constexpr Domain kFifoOwnReset[4] = {SYS, SYS, RX_MAIN, RX_BACKUP};
+    static constexpr const char* kFifoScopes[4] = {
+        "TOP.net_top.u_core.u_main.u_tx_fifo", "TOP.net_top.u_core.u_backup.u_tx_fifo",
+        "TOP.net_top.u_core.u_main.u_rx_fifo", "TOP.net_top.u_core.u_backup.u_rx_fifo"};
+
+    // Find a variable inside a frame FIFO by name
+    // The receive FIFOs are kept as a module of their own, so their variables
+    // are reached through the scope table. A missing one ends the run.
+    const void* fifo_variable(int fifo, const char* name) {
+        const VerilatedScope* scope = top.contextp()->scopeFind(kFifoScopes[fifo]);
+        const VerilatedVar* variable = scope ? scope->varFind(name) : nullptr;
+        if (!variable) {
+            std::printf("FAIL  %s.%s not found in the model\n", kFifoScopes[fifo], name);
+            std::exit(1);
+        }
+        return variable->datap();
+    }
+
+    const uint8_t* flush_of[4] = {};
+    const uint16_t* read_pointer_of[4] = {};
+
+    void find_fifo_variables() {
+        for (int fifo = 0; fifo < 4; fifo++) {
+            flush_of[fifo] = static_cast<const uint8_t*>(fifo_variable(fifo, "flush"));
+            read_pointer_of[fifo] = static_cast<const uint16_t*>(fifo_variable(fifo, "rptr_bin"));
+        }
+    }
+
+    bool fifo_flush(int fifo) const { return flush_of[fifo] && *flush_of[fifo]; }
+
+    uint8_t fifo_outputs(int fifo) const {
+        const Vnet_top___024root& root = *top.rootp;
+        switch (fifo) {
+        case 0: return root.net_top__DOT__u_core__DOT__u_main__DOT__tx_fifo_open |
+                       root.net_top__DOT__u_core__DOT__u_main__DOT__tx_fifo_room << 1;
+        case 1: return root.net_top__DOT__u_core__DOT__u_backup__DOT__tx_fifo_open |
+                       root.net_top__DOT__u_core__DOT__u_backup__DOT__tx_fifo_room << 1;
+        case 2: return root.net_top__DOT__u_core__DOT__u_main__DOT__rx_fifo_open |
+                       root.net_top__DOT__u_core__DOT__u_main__DOT__rx_fifo_room << 1;
+        default: return root.net_top__DOT__u_core__DOT__u_backup__DOT__rx_fifo_open |
+                        root.net_top__DOT__u_core__DOT__u_backup__DOT__rx_fifo_room << 1;
+        }
+    }
+
+    void mark_fifos() {
+        for (int fifo = 0; fifo < 4; fifo++) {
+            fifo_seen[fifo] = fifo_outputs(fifo);
+            fifo_marked[fifo] = fifo_seen[fifo];
+            fifo_edges[fifo] = 0;
+            open_low_at[fifo] = fifo_seen[fifo] & 1 ? -1 : 0;
+            room_low_at[fifo] = fifo_seen[fifo] & 2 ? -1 : 0;
+        }
+    }
+
+    // Judge the FIFO outputs after an event; own_reset names a reset that just rose
+    void check_fifos(const std::string& event, int own_reset = -1) {
+        if (!watch_fifo) return;
+        for (int fifo = 0; fifo < 4; fifo++) {
+            const uint8_t value = fifo_outputs(fifo);
+            const bool at_edge = now == rise_at[kFifoClock[fifo]];
+            if (value != fifo_seen[fifo] && !at_edge && own_reset != kFifoOwnReset[fifo]) {
+                fifo_moves++;
+                if (fifo_notes++ < 3)
+                    std::printf("note  %s FIFO write_open %d write_room %d at %.3f ns on the %s, %.3f ns after the "
+                                "%s edge\n",
+                                kFifoNames[fifo], value & 1, value >> 1 & 1, now, event.c_str(),
+                                now - rise_at[kFifoClock[fifo]], kClockNames[kFifoClock[fifo]]);
+            }
+            // Count flushes that meet the write side with room
+            const bool flush = fifo_flush(fifo);
+            if (flush && !flush_before[fifo] && (fifo_seen[fifo] & 2)) flush_clears[fifo]++;
+            flush_before[fifo] = flush;
+            const int edges = at_edge ? fifo_edges[fifo] : 0;
+            if (open_low_at[fifo] < 0 && !(value & 1)) open_low_at[fifo] = edges;
+            if (room_low_at[fifo] < 0 && !(value & 2)) room_low_at[fifo] = edges;
+            fifo_seen[fifo] = value;
+        }
+    }
 
     void check_flush(const std::string& event) {
         if (!watch_flush || stream_flush() == flush_at_edge) return;
@@ -341,6 +442,11 @@ public:
             drive_rx(port, false);
         }
         top.eval();
+        if (clock.level) {
+            rise_at[domain] = now;
+            for (int fifo = 0; fifo < 4; fifo++) fifo_edges[fifo] += kFifoClock[fifo] == domain;
+        }
+        check_fifos(std::string(clock.level ? "rising " : "falling ") + kClockNames[domain] + " edge");
         if (domain == SYS && clock.level) {
             flush_at_edge = stream_flush();
             sys_edge_at = now;
@@ -1861,6 +1967,146 @@ void case_flush_phase_sweep() {
     check(failed_instants == 0, "stream packets whole and DROP_STREAM exact after every rst_bb phase");
 }
 
+// Case: the read side of each frame FIFO reset at every phase of its write clock
+// rst_tx resets the read side of both transmit FIFOs, written on clk_sys, and
+// rst_sys that of both receive FIFOs, written on the receive clocks. rst_sys
+// and rst_rx_main also make the other end of their FIFOs flush the unit once
+// the reader is between frames. Each reset comes a sixteenth of the write
+// clock period further after its edge, with requests and stream packets on
+// both ports, and the bench looks at write_open and write_room after every
+// event.
+void case_fifo_reset_phase() {
+    std::printf("case fifo_reset_phase\n");
+    Bench bench(40.0, -60.0);
+    bench.stream_ready_percent = 70;
+    bench.request_ready_percent = 60;
+    start(bench);
+    bench.find_fifo_variables();
+    bench.mark_fifos();
+    bench.watch_fifo = true;
+
+    struct Sweep {
+        Domain reset;
+        Domain near;
+        int fifos[2];
+        double length_ns;
+    };
+    const Sweep sweeps[] = {{TX, SYS, {0, 1}, 200.0}, {SYS, RX_MAIN, {2, 3}, 60.0}, {RX_MAIN, RX_MAIN, {-1, -1}, 40.0}};
+    uint32_t sequence = 500;
+    uint32_t symbol = 40;
+    int resets = 0;
+    int closed = 0;
+    int late = 0;
+    int early = 0;
+    int histogram[5] = {};
+
+    int flushes[3] = {};
+    for (const Sweep& sweep : sweeps) {
+        const int moves_before = bench.fifo_moves;
+        bench.fifo_notes = 0;
+        const int flushes_before = bench.flush_clears[0] + bench.flush_clears[1] + bench.flush_clears[2];
+        const double period = bench.clocks[sweep.near].period;
+        for (int phase = 0; phase < 16; phase++) {
+            // Keep both ports busy with a request and stream packets
+            for (int port = 0; port < 2; port++) {
+                bench.send(port, request_sent(port, sequence++, 30 + phase), 30);
+                bench.send(port, carrier_sent(port, symbol++, 60 + 4 * phase), 30);
+                bench.send(port, carrier_sent(port, symbol++, 20), 30);
+            }
+            bench.run(bench.now + 2500.0 + 130.0 * phase);
+
+            // Reset the write side of a main FIFO while its reader is in a frame
+            // A write-side reset clears the fill pointer, so the write side
+            // has room after the release only while the read pointer is more
+            // than the depth and four words from zero. The bench sends traffic
+            // until it is, and the flush, waiting for the frame's end, then
+            // clears a write side that has room.
+            const Vnet_top___024root& root = *bench.top.rootp;
+            const uint16_t& tx_pointer = *bench.read_pointer_of[0];
+            const uint16_t& rx_pointer = *bench.read_pointer_of[2];
+            auto reading = [&] {
+                if (sweep.reset == SYS)
+                    return tx_pointer > 1024 + 8 && tx_pointer < 2048 - 64 && !bench.tx_cycles[0].empty() &&
+                           bench.tx_cycles[0].back().ctl_rise;
+                return rx_pointer > 2048 + 8 && rx_pointer < 4096 - 256 &&
+                       root.net_top__DOT__u_core__DOT__u_router__DOT__state == 6 &&
+                       root.net_top__DOT__u_core__DOT__u_router__DOT__port == 0;
+            };
+            for (int burst = 0; sweep.reset != TX && burst < 60 && !bench.run_until(reading, 5000.0); burst++) {
+                if (sweep.reset == SYS) bench.send(0, request_sent(0, sequence++, 90), 30);
+                else bench.send(0, carrier_sent(0, symbol++, 120), 30);
+            }
+
+            // Find the next rising edge of the write clock and step past it
+            const Clock& clock = bench.clocks[sweep.near];
+            const double edge = clock.level ? clock.next + clock.period / 2.0 : clock.next;
+            const double at = edge + period * phase / 16.0;
+            if (phase == 0) bench.run(at);
+            else bench.run_before(at);
+            bench.mark_fifos();
+            bench.reset(sweep.reset, sweep.length_ns);
+            resets++;
+
+            // Count the write-clock edges until each output read low
+            for (const int fifo : sweep.fifos) {
+                if (fifo < 0 || (bench.fifo_marked[fifo] & 3) != 3) continue;
+                const int open_at = bench.open_low_at[fifo];
+                const int room_at = bench.room_low_at[fifo];
+                closed++;
+                if (open_at >= 0 && open_at <= 3) histogram[open_at]++;
+                else histogram[4]++;
+                if (open_at < 2 || room_at < 2) early++;
+                if (open_at < 0 || open_at > 3 || room_at < 0 || room_at > 3) late++;
+                if ((open_at < 2 || open_at > 3 || room_at < 2 || room_at > 3) && early + late <= 2)
+                    std::printf("note  %s %.3f ns after the %s edge: %s FIFO write_open low at edge %d, write_room at "
+                                "edge %d\n",
+                                kResetNames[sweep.reset], period * phase / 16.0, kClockNames[sweep.near],
+                                Bench::kFifoNames[fifo], open_at, room_at);
+            }
+            bench.run(bench.now + 3000.0);
+        }
+        const int index = int(&sweep - sweeps);
+        flushes[index] = bench.flush_clears[0] + bench.flush_clears[1] + bench.flush_clears[2] - flushes_before;
+        std::printf("%s swept over 16 phases of %s: FIFO outputs moved %d times off their write clock edge, %d "
+                    "flushes took the room away\n",
+                    kResetNames[sweep.reset], kClockNames[sweep.near], bench.fifo_moves - moves_before, flushes[index]);
+    }
+    std::printf("note  write_open read low at write clock edge 0, 1, 2, 3 after the read-side reset: %d, %d, %d, %d, "
+                "later or never %d\n",
+                histogram[0], histogram[1], histogram[2], histogram[3], histogram[4]);
+
+    // Send one request on each port after the sweep
+    bench.settle();
+    bench.watch_fifo = false;
+    const size_t before[2] = {tx_frames(bench, 0).size(), tx_frames(bench, 1).size()};
+    for (int port = 0; port < 2; port++) bench.send(port, request_sent(port, sequence + port, 3), 30);
+    bench.settle();
+    bool replied = true;
+    for (int port = 0; port < 2; port++) {
+        const std::vector<std::vector<uint8_t>> sent = tx_frames(bench, port);
+        const std::vector<uint8_t> want = udp_frame(port_reset_endpoint(port), host_endpoint(port),
+                                                    Bench::reply_payload(request_payload(sequence + port, 3)));
+        replied = replied && sent.size() == before[port] + 1 && sent.back() == want;
+    }
+    std::vector<Packet> packets;
+    std::string problem;
+    int cut = 0;
+    const bool framed = split_packets(bench.stream_words, packets, problem, &cut);
+    std::printf("note  %d resets, %zu stream packets delivered, %d cut, %zu and %zu frames sent\n", resets,
+                packets.size(), cut, tx_frames(bench, 0).size(), tx_frames(bench, 1).size());
+
+    check(resets == 48 && closed >= 40, "read-side resets closed an open write side " + std::to_string(closed) +
+                                            " times, 40 needed");
+    check(flushes[1] >= 8 && flushes[2] >= 8, "flushes after rst_sys and rst_rx_main cleared a write side at least "
+                                               "8 times each");
+    check(bench.fifo_moves == 0, "write_open and write_room move only on a rising edge of the write clock, or "
+                                 "at once on the FIFO's own write-side reset");
+    check(early == 0 && late == 0, "write_open and write_room read low from the second or third write clock edge "
+                                   "after a read-side reset");
+    check(framed, "stream packets well framed after the sweep " + problem);
+    check(replied, "a request on each port after the sweep gets its whole reply");
+}
+
 }  // namespace
 
 // Case: the written port address kept through rst_sys
@@ -1910,6 +2156,7 @@ int main(int argc, char** argv) {
     if (which == "all" || which == "reply_sys_reset_late") case_reply_sys_reset_late();
     if (which == "all" || which == "stream_reset_sweep") case_stream_reset_sweep();
     if (which == "all" || which == "flush_phase_sweep") case_flush_phase_sweep();
+    if (which == "all" || which == "fifo_reset_phase") case_fifo_reset_phase();
     if (which == "all" || which == "reset_reading") {
         case_reset_reading(0);
         case_reset_reading(1);

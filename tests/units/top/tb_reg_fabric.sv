@@ -169,6 +169,139 @@ module tb_reg_fabric;
             .upc_freq, .upc_enable, .upc_status (4'hA), .upc_clip_count (32'(station * 11)));
     end
 
+    // Second crossing for the reset phase sweep, with its own resets
+    logic sweep_sys_hold = 1'b1;
+    logic sweep_bb_hold = 1'b1;
+    logic sweep_rst_sys;
+    logic sweep_rst_bb;
+
+    reset_sync u_sweep_sys_reset (.clk(clk_sys), .arst(sweep_sys_hold), .rst(sweep_rst_sys));
+    reset_sync u_sweep_bb_reset (.clk(clk_bb), .arst(sweep_bb_hold), .rst(sweep_rst_bb));
+
+    logic        sweep_req = 1'b0;
+    logic        sweep_we = 1'b0;
+    logic [15:0] sweep_addr = '0;
+    logic [31:0] sweep_wdata = '0;
+    wire         sweep_ack;
+    wire  [31:0] sweep_rdata;
+    wire         sweep_err;
+    wire         sweep_bbr_req;
+    wire         sweep_bbr_we;
+    wire  [15:0] sweep_bbr_addr;
+    wire  [31:0] sweep_bbr_wdata;
+    logic        sweep_bbr_ack;
+    logic [31:0] sweep_bbr_rdata;
+
+    regbridge_bbr u_sweep (
+        .clk_sys, .rst_sys (sweep_rst_sys), .req (sweep_req), .we (sweep_we), .addr (sweep_addr),
+        .wdata (sweep_wdata), .ack (sweep_ack), .rdata (sweep_rdata), .err (sweep_err),
+        .clk_bb, .rst_bb (sweep_rst_bb), .bbr_req (sweep_bbr_req), .bbr_we (sweep_bbr_we),
+        .bbr_addr (sweep_bbr_addr), .bbr_wdata (sweep_bbr_wdata), .bbr_ack (sweep_bbr_ack),
+        .bbr_rdata (sweep_bbr_rdata), .bbr_err (1'b0));
+
+    // Target on clk_bb with 16 registers, answering 1 to 8 cycles after the
+    // request and keeping its registers through rst_bb
+    logic [31:0] sweep_file [16];
+    logic  [2:0] sweep_wait;
+    int          sweep_torn = 0;
+    int          sweep_target_writes = 0;
+    int          sweep_target_reads = 0;
+
+    initial for (int word = 0; word < 16; word++) sweep_file[word] = 32'h7100_0000 + 32'(word);
+
+    always_ff @(posedge clk_bb or posedge sweep_rst_bb) begin
+        if (sweep_rst_bb) begin
+            sweep_bbr_ack <= 1'b0;
+            sweep_bbr_rdata <= '0;
+            sweep_wait <= '0;
+        end else begin
+            sweep_bbr_ack <= 1'b0;
+            if (sweep_bbr_req && !sweep_bbr_ack) begin
+                sweep_wait <= sweep_wait + 3'd1;
+                if (sweep_wait == sweep_bbr_addr[4:2]) begin
+                    sweep_bbr_ack <= 1'b1;
+                    sweep_wait <= '0;
+                    if (sweep_bbr_we) begin
+                        sweep_target_writes++;
+                        if (sweep_bbr_wdata[31:24] != 8'h5A || sweep_bbr_wdata[23:16] != sweep_bbr_addr[7:0])
+                            sweep_torn++;
+                        sweep_file[sweep_bbr_addr[5:2]] <= sweep_bbr_wdata;
+                    end else begin
+                        sweep_target_reads++;
+                        sweep_bbr_rdata <= sweep_file[sweep_bbr_addr[5:2]];
+                    end
+                end
+            end else begin
+                sweep_wait <= '0;
+            end
+        end
+    end
+
+    // Master on clk_sys, writes and reads back to back
+    // A read that ends without an error must return what the target holds,
+    // since only this master writes it.
+    logic        sweep_run = 1'b0;
+    logic [15:0] sweep_sequence = '0;
+    int          sweep_done = 0;
+    int          sweep_errors = 0;
+    int          sweep_bad_reads = 0;
+
+    always_ff @(posedge clk_sys or posedge sweep_rst_sys) begin
+        if (sweep_rst_sys) begin
+            sweep_req <= 1'b0;
+        end else if (!sweep_req) begin
+            if (sweep_run) begin
+                sweep_req <= 1'b1;
+                sweep_we <= sweep_sequence[0];
+                sweep_addr <= {10'd0, sweep_sequence[4:1] ^ sweep_sequence[8:5], 2'b00};
+                sweep_wdata <= {8'h5A, 2'b00, sweep_sequence[4:1] ^ sweep_sequence[8:5], 2'b00, sweep_sequence};
+                sweep_sequence <= sweep_sequence + 16'd1;
+            end
+        end else if (sweep_ack) begin
+            sweep_req <= 1'b0;
+            sweep_done++;
+            if (sweep_err) sweep_errors++;
+            else if (!sweep_we && sweep_rdata != sweep_file[sweep_addr[5:2]]) begin
+                sweep_bad_reads++;
+                if (sweep_bad_reads <= 5)
+                    $display("fabric: note read 0x%04h at %.3f ns returned 0x%08h, the target holds 0x%08h",
+                             sweep_addr, $realtime, sweep_rdata, sweep_file[sweep_addr[5:2]]);
+            end
+        end
+    end
+
+    // Changes of each side's outputs away from its own rising clock edge
+    // A side's own reset clears its outputs at once and is left out.
+    realtime sys_rise_at = 0.0;
+    realtime bb_rise_at = 0.0;
+    logic    sweep_watch = 1'b0;
+    int      sys_off_edge = 0;
+    int      bb_off_edge = 0;
+    int      bb_off_edge_stopped = 0;
+
+    always @(posedge clk_sys) sys_rise_at = $realtime;
+    always @(posedge clk_bb) bb_rise_at = $realtime;
+
+    always @(sweep_ack or sweep_err or sweep_rdata) begin
+        if (sweep_watch && !sweep_rst_sys && $realtime != sys_rise_at) begin
+            sys_off_edge++;
+            if (sys_off_edge <= 5)
+                $display("fabric: note ack/err/rdata changed at %.3f ns, %.3f ns after the clk_sys edge",
+                         $realtime, $realtime - sys_rise_at);
+        end
+    end
+
+    always @(sweep_bbr_req or sweep_bbr_we or sweep_bbr_addr or sweep_bbr_wdata) begin
+        if (sweep_watch && !sweep_rst_bb && $realtime != bb_rise_at) begin
+            bb_off_edge++;
+            if (!bb_running) bb_off_edge_stopped++;
+            if (bb_off_edge <= 5 || (!bb_running && bb_off_edge_stopped <= 2))
+                $display("fabric: note bbr_req %0d, bbr_addr 0x%04h changed at %.3f ns, %.3f ns after the clk_bb edge, clk_bb %0s",
+                         sweep_bbr_req, sweep_bbr_addr, $realtime, $realtime - bb_rise_at,
+                         bb_running ? "running" : "stopped");
+        end
+    end
+
     // One access, returning the cycles from request to acknowledge
     // Each access also checks that the bus never stalls past 256 cycles.
     logic [31:0] read_data;
@@ -212,6 +345,130 @@ module tb_reg_fabric;
 
     task automatic wait_sys(input int count);
         repeat (count) @(posedge clk_sys);
+    endtask
+
+    // Sweep each side's reset over 16 phases of the other side's clock
+    // Each reset comes 0 to 7 cycles after an access starts, with the
+    // target answering 1 to 8 clk_bb cycles after the request, so it meets
+    // the request in every stage of the crossing.
+    int sweep_stalls = 0;
+
+    task automatic sweep_reset(input bit far_is_bb, input int phase, input int lag);
+        realtime period;
+        int      done_before;
+        period = far_is_bb ? 10.0 : 16.276;
+        wait (u_sweep.busy);
+        repeat (lag) @(posedge clk_sys);
+        if (far_is_bb) @(posedge clk_sys);
+        else @(posedge clk_bb);
+        #(period * phase / 16.0);
+        if (far_is_bb) sweep_bb_hold = 1'b1;
+        else sweep_sys_hold = 1'b1;
+        repeat (3 + phase % 5) @(posedge clk_bb);
+        sweep_bb_hold = 1'b0;
+        sweep_sys_hold = 1'b0;
+
+        // Expect two accesses to end after the release
+        done_before = sweep_done;
+        for (int cycle = 0; cycle < 600 && sweep_done < done_before + 2; cycle++) @(posedge clk_sys);
+        if (sweep_done < done_before + 2) sweep_stalls++;
+    endtask
+
+    task automatic sweep_reset_phases();
+        int done_before;
+        int errors_before;
+        int resets;
+        int stopped_errors;
+        int late_runs;
+        int writes_before;
+        int reads_before;
+        string outcome;
+
+        @(posedge clk_sys);
+        sweep_sys_hold = 1'b0;
+        sweep_bb_hold = 1'b0;
+        wait_sys(10);
+        sweep_watch = 1'b1;
+        sweep_run = 1'b1;
+
+        // Sweep rst_bb against clk_sys, then rst_sys against clk_bb
+        for (int far = 0; far < 2; far++) begin
+            resets = 0;
+            done_before = sweep_done;
+            errors_before = sweep_errors;
+            for (int phase = 0; phase < 16; phase++) begin
+                for (int lag = 0; lag < 8; lag++) begin
+                    sweep_reset(far == 0, phase, lag);
+                    resets++;
+                end
+            end
+            outcome = far == 0 ? "rst_bb" : "rst_sys";
+            $display("fabric: %0s asserted %0d times, %0d accesses ended, %0d with an error",
+                     outcome, resets, sweep_done - done_before, sweep_errors - errors_before);
+        end
+
+        // Abandon an access whose request is at the target while clk_bb is stopped
+        stopped_errors = 0;
+        for (int phase = 0; phase < 4; phase++) begin
+            wait (!u_sweep.busy);
+            wait (u_sweep.busy && sweep_addr[4:2] >= 3'd4);
+            wait (sweep_bbr_req);
+            @(posedge clk_bb);
+            #(16.276 * phase / 4.0);
+            done_before = sweep_done;
+            errors_before = sweep_errors;
+            bb_running = 1'b0;
+            wait (sweep_done != done_before);
+            stopped_errors += sweep_errors - errors_before;
+            outcome = sweep_errors != errors_before ? "with an error" : "without one";
+            $display("fabric: clk_bb stopped %.3f ns after its edge with bbr_req high, access ended %0s",
+                     16.276 * phase / 4.0, outcome);
+            wait_sys(20);
+            bb_running = 1'b1;
+            wait_sys(40);
+        end
+
+        // Abandon accesses that start while clk_bb is stopped
+        // None has reached the clk_bb synchronizer, so none may run later.
+        late_runs = 0;
+        for (int stop = 0; stop < 4; stop++) begin
+            wait (!u_sweep.busy);
+            @(posedge clk_bb);
+            bb_running = 1'b0;
+            done_before = sweep_done;
+            errors_before = sweep_errors;
+            wait (sweep_done != done_before);
+            stopped_errors += sweep_errors - errors_before;
+            sweep_run = 1'b0;
+            writes_before = sweep_target_writes;
+            reads_before = sweep_target_reads;
+            bb_running = 1'b1;
+            wait_sys(100);
+            late_runs += sweep_target_writes - writes_before + sweep_target_reads - reads_before;
+            sweep_run = 1'b1;
+        end
+        $display("fabric: 4 accesses started with clk_bb stopped, %0d ran at the target after its restart", late_runs);
+
+        sweep_run = 1'b0;
+        wait (!sweep_req);
+        wait_sys(60);
+        sweep_watch = 1'b0;
+
+        $display("fabric: %0d accesses, %0d with an error, %0d target writes, %0d ack/err/rdata and %0d clk_bb output changes off their clock edge (%0d with clk_bb stopped)",
+                 sweep_done, sweep_errors, sweep_target_writes, sys_off_edge, bb_off_edge, bb_off_edge_stopped);
+        check("two accesses end after every reset", sweep_stalls == 0 && sweep_done >= 512,
+              $sformatf("(%0d accesses, %0d resets without)", sweep_done, sweep_stalls));
+        check("ack, err and rdata change only on rising clk_sys edges", sys_off_edge == 0,
+              $sformatf("(%0d changes off the edge)", sys_off_edge));
+        check("bbr_req, bbr_we, bbr_addr and bbr_wdata change only on rising clk_bb edges", bb_off_edge == 0,
+              $sformatf("(%0d changes off the edge)", bb_off_edge));
+        check("no read ends without an error and a value other than the target's", sweep_bad_reads == 0,
+              $sformatf("(%0d reads)", sweep_bad_reads));
+        check("the target sees every write whole", sweep_torn == 0, $sformatf("(%0d torn)", sweep_torn));
+        check("an access abandoned while clk_bb is stopped ends with an error", stopped_errors == 8,
+              $sformatf("(%0d of 8)", stopped_errors));
+        check("an access that starts while clk_bb is stopped never runs after the restart", late_runs == 0,
+              $sformatf("(%0d ran)", late_runs));
     endtask
 
     string test_case;
@@ -349,6 +606,9 @@ module tb_reg_fabric;
             expect_write(16'h10C0 + 16'(index[1:0]) * 16'h100, 32'(index * 3));
             expect_read(16'h10C0 + 16'(index[1:0]) * 16'h100, 32'(index * 3));
         end
+
+        $display("fabric: step reset of each side swept over the other side's clock phase");
+        sweep_reset_phases();
 
         $display("%0d passed, %0d failed", passed, failed);
         $finish;
