@@ -82,6 +82,7 @@ private:
     int64_t compared_samples_ = 0;
     int64_t skipped_samples_ = 0;
     bool unordered_ = false;
+    int bb_reset_edges_ = -1;
     int64_t nonzero_samples_ = 0;
     int64_t errors_ = 0;
 };
@@ -108,6 +109,7 @@ void Bench::drive_bb_inputs() {
     if (bb_reset_at >= 0 && cycle_ == bb_reset_at) {
         printf("  cycle %lld: assert rst_bb\n", (long long)cycle_);
         bb_reset_ = true;
+        bb_reset_edges_ = 0;
         core_.reset();
         gearbox_.reset();
         running_ = false;
@@ -219,7 +221,13 @@ void Bench::clk_bb_edge() {
 void Bench::sclk_edge() {
     const int16_t seen = int16_t(dut_->dac_sample);
     const int16_t expected = gearbox_.cycle();
-    if (unordered_) {
+    // Skip the first two sclk edges after rst_bb rises
+    // rst_bb reaches the sclk side through a synchronizer, so dac_sample may
+    // keep its run until the third edge, and reads 0 from then on.
+    if (bb_reset_edges_ >= 0 && bb_reset_edges_ < 2) {
+        bb_reset_edges_++;
+        skipped_samples_++;
+    } else if (unordered_) {
         skipped_samples_++;
     } else {
         if (seen != expected) report("dac_sample", expected, seen);
@@ -300,7 +308,8 @@ int Bench::run() {
     printf("  %lld pairs and %lld sclk samples compared, %lld nonzero samples\n", (long long)compared_pairs_,
            (long long)compared_samples_, (long long)nonzero_samples_);
     if (skipped_samples_)
-        printf("  %lld sclk samples skipped between a jump of station time and the next strobe\n",
+        printf("  %lld sclk samples skipped between a jump of station time and the next strobe, or in the first two "
+               "sclk edges of rst_bb\n",
                (long long)skipped_samples_);
     const int64_t need_clips = test_.get("need_clips", 0);
     if (int64_t(core_.status().clip_count) < need_clips) {
@@ -317,6 +326,202 @@ int Bench::run() {
         errors_++;
     }
     return errors_ == 0 ? 0 : 1;
+}
+
+// Reset of one side swept over 16 phases of sclk
+// Time steps are a sixteenth of the sclk period, with clk_bb and sclk rising
+// together. Each run starts the upconverter with random input, asserts the
+// reset a given number of steps after an sclk edge, and looks at dac_sample
+// after every step: it may move only in a step that holds a rising sclk edge.
+class PhaseSweep {
+public:
+    PhaseSweep(const Case& test, int64_t ticks_per_second)
+        : tps_(ticks_per_second),
+          input_phase_(int(test.get("input_phase", kUpcDefaultInputPhase))),
+          random_(uint32_t(test.get("seed", 1))) {}
+
+    // Run once with rst_bb (far) or rst_sclk (near) asserted at the step
+    void run(bool far, int step, bool odd_edge);
+
+    int runs_ = 0;
+    int off_edge_ = 0;
+    int late_clear_ = 0;
+    int not_at_once_ = 0;
+    int idle_before_ = 0;
+    int idle_after_ = 0;
+    int cleared_at_[4] = {};
+
+private:
+    void advance(int steps);
+    void settle();
+    void bb_inputs();
+
+    int64_t tps_;
+    int input_phase_;
+    std::mt19937 random_;
+    std::unique_ptr<Vupc_upconverter> dut_;
+
+    int64_t time_ = 0;
+    int64_t cycle_ = 0;
+    int64_t start_cycle_ = -1;
+    int64_t strobe_at_ = -1;
+    bool sclk_edge_now_ = false;
+    int16_t last_sample_ = 0;
+    int sclk_edges_ = 0;
+    int64_t nonzero_ = 0;
+};
+
+// Evaluate and note a move of dac_sample in a step without a rising sclk edge
+void PhaseSweep::settle() {
+    dut_->eval();
+    const int16_t sample = int16_t(dut_->dac_sample);
+    if (sample != last_sample_ && !sclk_edge_now_) {
+        off_edge_++;
+        if (off_edge_ <= 5)
+            printf("  dac_sample moved from %d to %d at step %lld, %lld sixteenths after the sclk edge\n",
+                   last_sample_, sample, (long long)time_, (long long)(time_ % 16));
+    }
+    last_sample_ = sample;
+}
+
+// Drive the clk_bb inputs after its edge
+void PhaseSweep::bb_inputs() {
+    const bool start = cycle_ == start_cycle_;
+    dut_->time_start = start;
+    dut_->time_running = start_cycle_ >= 0 && cycle_ >= start_cycle_;
+    dut_->time_start_seconds = 3;
+    const bool on_phase = start_cycle_ >= 0 && cycle_ >= start_cycle_ && (cycle_ - start_cycle_) % 64 == input_phase_;
+    dut_->in_valid = on_phase;
+    dut_->in_i = (random_() % 262144) & 0x3FFFF;
+    dut_->in_q = (random_() % 262144) & 0x3FFFF;
+    dut_->cfg_freq = 0x164AAAAB;
+    dut_->cfg_enable = 1;
+    if (start) strobe_at_ = (cycle_ + 6) * 32;
+}
+
+// Step time, with both clocks rising at multiples of their periods
+void PhaseSweep::advance(int steps) {
+    for (int n = 0; n < steps; n++) {
+        time_++;
+        const bool bb_rise = time_ % 32 == 0;
+        const bool s_rise = time_ % 16 == 0;
+        sclk_edge_now_ = s_rise;
+        if (time_ % 32 == 16) dut_->clk_bb = 0;
+        if (time_ % 16 == 8) dut_->sclk = 0;
+        if (bb_rise) dut_->clk_bb = 1;
+        if (s_rise) dut_->sclk = 1;
+        settle();
+        if (s_rise) {
+            sclk_edges_++;
+            nonzero_ += last_sample_ != 0;
+            dut_->sclk_start = time_ == strobe_at_;
+        }
+        if (bb_rise) {
+            cycle_++;
+            bb_inputs();
+        }
+        settle();
+    }
+}
+
+void PhaseSweep::run(bool far, int step, bool odd_edge) {
+    dut_ = std::make_unique<Vupc_upconverter>();
+    runs_++;
+    time_ = 0;
+    cycle_ = 0;
+    start_cycle_ = 200;
+    strobe_at_ = -1;
+    last_sample_ = 0;
+    sclk_edge_now_ = true;
+
+    // Hold both resets, then release them on their clock edges
+    dut_->rst_bb = 1;
+    dut_->rst_sclk = 1;
+    dut_->clk_bb = 1;
+    dut_->sclk = 1;
+    dut_->bb_parity_odd = 0;
+    dut_->sclk_start = 0;
+    bb_inputs();
+    settle();
+    advance(64);
+    dut_->rst_bb = 0;
+    dut_->rst_sclk = 0;
+    settle();
+
+    // Run with traffic up to the chosen sclk edge
+    const int64_t edge = (700 + 3 * step) * 32 + (odd_edge ? 16 : 0);
+    advance(int(edge - time_));
+    nonzero_ = 0;
+    advance(32 * 40);
+    if (nonzero_ < 40) idle_before_++;
+    advance(step);
+
+    // Assert the reset between sclk edges
+    // rst_sclk is the sclk side's own reset and may clear dac_sample at once
+    if (far) dut_->rst_bb = 1;
+    else dut_->rst_sclk = 1;
+    sclk_edge_now_ = step == 0 || !far;
+    settle();
+    if (!far && last_sample_ != 0) not_at_once_++;
+
+    // Find the sclk edge from which dac_sample reads 0 while the reset is held
+    sclk_edges_ = 0;
+    int cleared = -1;
+    while (sclk_edges_ < 40) {
+        const int before = sclk_edges_;
+        advance(1);
+        if (sclk_edges_ != before) {
+            if (last_sample_ == 0 && cleared < 0) cleared = sclk_edges_;
+            if (last_sample_ != 0 && cleared >= 0) cleared = 99;
+        }
+    }
+    if (cleared < 0 || cleared > 3) late_clear_++;
+    else if (far) cleared_at_[cleared]++;
+    if ((cleared < 0 || cleared > 3) && late_clear_ <= 5)
+        printf("  %s at step %d: dac_sample not held at 0 from the third sclk edge (%d)\n", far ? "rst_bb" : "rst_sclk",
+               step, cleared);
+
+    // Release on a clock edge and start again
+    advance(int(32 - time_ % 32));
+    if (far) dut_->rst_bb = 0;
+    else dut_->rst_sclk = 0;
+    settle();
+    if (far) {
+        start_cycle_ = cycle_ + 10;
+        advance(32 * 200);
+        nonzero_ = 0;
+        advance(32 * 200);
+        if (nonzero_ < 100) idle_after_++;
+    } else {
+        advance(32 * 20);
+    }
+}
+
+int run_phase_sweep(const Case& test, int64_t tps) {
+    PhaseSweep sweep(test, tps);
+    int errors = 0;
+    for (const bool far : {true, false}) {
+        const int off_before = sweep.off_edge_;
+        const int late_before = sweep.late_clear_;
+        for (int step = 0; step < 16; step++)
+            for (const bool odd_edge : {false, true}) sweep.run(far, step, odd_edge);
+        printf("  %s swept over 16 steps of sclk at both sclk edges of a clk_bb cycle: dac_sample moved %d times "
+               "off a rising sclk edge, %d runs not held at 0 from the third edge\n",
+               far ? "rst_bb" : "rst_sclk", sweep.off_edge_ - off_before, sweep.late_clear_ - late_before);
+    }
+    printf("  rst_bb cleared dac_sample by sclk edge 1, 2, 3: %d, %d, %d runs\n", sweep.cleared_at_[1],
+           sweep.cleared_at_[2], sweep.cleared_at_[3]);
+    printf("  %d runs compared, %d without traffic before the reset, %d without traffic after the restart\n",
+           sweep.runs_, sweep.idle_before_, sweep.idle_after_);
+    const auto judge = [&](bool good, const char* rule) {
+        if (!good) errors++;
+        printf("  %s %s\n", good ? "pass" : "FAILED", rule);
+    };
+    judge(sweep.off_edge_ == 0, "dac_sample changes only on a rising sclk edge, but for the clear by rst_sclk");
+    judge(sweep.late_clear_ == 0, "dac_sample reads 0 from the third sclk edge of either reset");
+    judge(sweep.not_at_once_ == 0, "rst_sclk clears dac_sample at once");
+    judge(sweep.idle_before_ == 0 && sweep.idle_after_ == 0, "samples flow before each reset and after each restart");
+    return errors == 0 ? 0 : 1;
 }
 
 }  // namespace
@@ -337,8 +542,13 @@ int main(int argc, char** argv) {
     }
     tps = test.get("tps", tps);
     printf("tb_upc: case %s, ticks per second %lld\n", test.name.c_str(), (long long)tps);
-    Bench bench(test, tps);
-    const int status = bench.run();
+    int status = 0;
+    if (test.name == "bb_reset_phase_sweep") {
+        status = run_phase_sweep(test, tps);
+    } else {
+        Bench bench(test, tps);
+        status = bench.run();
+    }
     printf("%s %s\n", test.name.c_str(), status == 0 ? "passed" : "FAILED");
     printf("%d passed, %d failed\n", status == 0 ? 1 : 0, status == 0 ? 0 : 1);
     return status;
