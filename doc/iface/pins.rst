@@ -272,11 +272,13 @@ An access ends with ``rb_err`` and read data 0 in these cases:
   request. The crossing gives up first, after about 200 cycles, when
   ``clk_bb`` is stopped or held in reset.
 
-When the crossing gives up, it resets both of its halves, so the request is
-dropped even if it still waits for a stopped ``clk_bb``, and an access that
-ended with ``rb_err`` never runs later. An access cut by a short reset of
-``clk_bb`` is sent again once both halves have left reset, and it then
-completes normally. A reset of ``clk_sys`` also resets the bridge and the
+When the crossing gives up, it resets its ``clk_sys`` half, and the ``clk_bb``
+half drops the request on its first edges, even after ``clk_bb`` was stopped.
+An access that ended with ``rb_err`` never runs later, unless its request had
+already reached the last stage of the ``clk_bb`` synchronizer when
+``clk_bb`` stopped (crossing into clk_bb section). An access cut by a short
+reset of ``clk_bb`` is sent again once both halves have left reset, and it
+then completes normally. A reset of ``clk_sys`` also resets the bridge and the
 fabric, so the access in progress is dropped without an answer. After either
 reset the configuration mirror writes the host's ``clk_bb`` registers back,
 and until it is done it ends every access to a ``clk_bb`` block with

@@ -182,22 +182,36 @@ them from ``cfg_mirror`` (below), and its far side drives ``cfg_commit``.
      - in
      - from the ``clk_bb`` targets
 
-The crossing is reset as a unit. A reset of either side resets both halves,
-and it carries no access until both sides have left reset and seen each
-other do so. An access that arrives before then waits, so an access in the
-first cycle after a reset ends runs as soon as the handshake completes. An
-access ends with ``err`` after ``TIMEOUT`` (200) ``clk_sys`` cycles when
-``clk_bb`` is in reset or stopped. The crossing then resets itself, which
-clears the access in the far half even while its clock is stopped, so an
-access reported as failed never runs later. On the far side, a target that
-does not answer within ``BB_TIMEOUT`` (64) ``clk_bb`` cycles ends the access
-with an error.
+Each half of the crossing is reset on its own clock. A reset of one side
+reaches the other side through a synchronizer and clears it on that side's
+own clock edges, so ``ack``, ``err`` and ``rdata`` change on ``clk_sys``
+edges only, and ``bbr_req``, ``bbr_we``, ``bbr_addr`` and ``bbr_wdata`` on
+``clk_bb`` edges only, whatever the other side's reset does. The side whose
+reset rose stays in reset until the other side has cleared. The crossing
+carries no access until both sides have left reset and seen each other do
+so. An access that arrives before then waits, so an access in the first
+cycle after a reset ends runs as soon as the handshake completes.
+
+An access cut by ``rst_bb`` is sent again once both halves have left reset,
+and it completes normally when that happens within ``TIMEOUT`` (200)
+``clk_sys`` cycles of its start. Otherwise, and whenever ``clk_bb`` is
+stopped, it ends with ``err`` after ``TIMEOUT`` cycles. A read that ends
+without ``err`` always carries the value that the target returned. After a
+time-out the ``clk_sys`` half resets itself, and the ``clk_bb`` half drops the
+request on its first edges, also when its clock was stopped and starts again.
+An access that ended with ``err`` this way never runs later, unless its
+request had already reached the last stage of the ``clk_bb`` synchronizer
+when ``clk_bb`` stopped. The target can then still carry it out on the first
+``clk_bb`` edges after the restart. On the far side, a target that does not
+answer within ``BB_TIMEOUT`` (64) ``clk_bb`` cycles ends the access with an
+error.
 
 The far side drives ``bbr_we``, ``bbr_addr`` and ``bbr_wdata`` from flops
-without a reset, and only ``bbr_req`` is cleared with the crossing. A reset
-that meets the cycle in which a write reaches its register therefore touches
-no other register, but the register itself can keep a mix of old and new
-bits through the reset (configuration mirror section of the specification).
+without a reset, and only ``bbr_req`` is cleared, at once by ``rst_bb`` and on
+a ``clk_bb`` edge by a reset of the ``clk_sys`` side. A reset that meets the
+cycle in which a write reaches its register therefore touches no other
+register, but the register itself can keep a mix of old and new bits through
+``rst_bb`` (configuration mirror section of the specification).
 
 Configuration mirror
 ~~~~~~~~~~~~~~~~~~~~

@@ -145,7 +145,8 @@ edges of its own clock. The control block can hold each domain alone.
    * - ``rst_bb``
      - PLL_R unlocked, DOMAIN_HOLD bit 0
      - Station time returns to search and the datapath stops. The crossings
-       to ``clk_sys`` and ``sclk`` reset as a unit. The host's registers keep
+       to ``clk_sys`` and ``sclk`` clear their ``clk_sys`` or ``sclk`` side on
+       that clock's own edges. The host's registers keep
        their values. The configuration mirror writes them back, and while
        ``clk_sys`` runs the time base takes no PPS edge until it has. The
        second count survives in the ``clk_sys`` keeper, or in the time base's

@@ -139,13 +139,15 @@ holds the flush of the edge before and not a request, which equals
 ``flush_seen`` and not ``is_request`` there because ``is_request`` changes
 only on the way into ``DESCRIPTOR``, and which keeps the flush out of the
 payload take logic. The network testbench checks that equality in every
-cycle of its flush sweeps. The stream FIFO closes its write side at once, so
-no word is written in the edges before the flush takes effect. While the
-flush is high, the router gives up any
+cycle of its flush sweeps. The write side of the stream FIFO learns of
+``rst_bb`` through its own synchronizer and lowers ``wready`` on the same
+``clk_sys`` edge as the flush rises, so ``wready`` too changes on ``clk_sys``
+edges only. Words that the FIFO takes before that edge are cleared with it.
+While the flush is high, the router gives up any
 stream packet that it was sending or about to send and counts it in
-``DROP_STREAM``, and register requests pass on as usual. A packet that was
-written whole into the stream FIFO before the reset is lost with the FIFO and
-is not counted. ``rst_sys`` resets the router itself and needs no flush.
+``DROP_STREAM``, and register requests pass on as usual. A packet whose last
+word the stream FIFO took before ``wready`` fell is lost with the FIFO and is
+not counted. ``rst_sys`` resets the router itself and needs no flush.
 
 Transmit path
 ~~~~~~~~~~~~~
@@ -257,15 +259,26 @@ Each frame FIFO and the stream FIFO are reset as a unit. A reset on either
 side empties them, and the write side accepts no word until both sides have
 left reset and seen each other alive.
 
-A reset of the read side of a frame FIFO clears both halves at once. A reset
-of the write side closes the write side at once but leaves the frame end and
-the pointer shown to the reader untouched, so the reader never sees a pointer
-jump. The read side learns of the reset through a synchronizer and offers no
-new frame from the third read clock after it. The reader may finish the frame
-that it has begun, reading without the empty flag, because a frame is shown
-only after it has been written whole. Both halves are then cleared by a
-one-cycle flush, and the write side reopens after the release handshake. A
-frame in the FIFO is therefore either read whole or dropped whole.
+A reset of the read side of a frame FIFO clears the read side at once. It
+reaches the write side through a synchronizer (``peer_reset``), which clears
+the write side on the write clock's own edges, because the writer is not in
+reset and reads ``write_open`` and ``write_room`` as levels. Both read low
+from the second write clock edge after the reset rises, or from the third
+when the first edge falls in the synchronizer's setup window. The read side
+stays in reset until the write side has cleared, which takes at least four
+write clock edges after the reset ends, so a receive FIFO whose ``rxc`` has
+stopped keeps its read side in reset until the clock runs again.
+
+A reset of the write side closes the write side at once but leaves the frame
+end and the pointer shown to the reader untouched, so the reader never sees a
+pointer jump. The read side learns of the reset through a synchronizer and
+offers no new frame from the third read clock after it. The reader may finish
+the frame that it has begun, reading without the empty flag, because a frame
+is shown only after it has been written whole. Both halves are then cleared
+by a one-cycle flush of the read side, which reaches the write side in the
+same way as a read-side reset, and the write side reopens after the release
+handshake. A frame in the FIFO is therefore either read whole or dropped
+whole.
 
 .. list-table:: Reset of one domain alone
    :header-rows: 1
@@ -323,6 +336,18 @@ Clock crossings
      - ``clk_tx``
      - ``reset_sync`` and ``sync_bit``, flushes each transmit FIFO once the
        frame on the wire has ended
+   * - ``rst_sys`` and the receive flush
+     - ``rxc_<p>``
+     - ``peer_reset``, clears the write side of the receive FIFO on ``rxc``
+       edges
+   * - ``rst_tx`` and the transmit flush
+     - ``clk_sys``
+     - ``peer_reset``, clears the write side of each transmit FIFO on
+       ``clk_sys`` edges
+   * - ``rst_bb``
+     - ``clk_sys``
+     - ``peer_reset`` of the stream FIFO, lowers ``wready`` on ``clk_sys``
+       edges
    * - ``clk_sys``
      - ``clk_tx``
      - ``net_frame_fifo`` of each port, as above
@@ -497,6 +522,22 @@ run ``2026-12-21-net-unit-bench``, and those of the last two from run
        payload from a receive FIFO, and the rules of ``stream_reset_sweep``
        after each (run ``2026-12-26-net-stream-flush``)
 
+   * - ``fifo_reset_phase``
+     - ``rst_tx`` for 200 ns, ``rst_sys`` for 60 ns and ``rst_rx_main`` for
+       40 ns, each asserted 0 to 15 sixteenths of the write clock period
+       after a rising edge of ``clk_sys`` or ``rxc_main``, with requests and
+       stream packets on both ports, ``rst_sys`` while a reply of the main
+       port is on the wire and ``rst_rx_main`` while the router reads a frame
+       of the main port, both with the read pointer placed so that the write
+       side has room when the flush comes
+     - ``write_open`` and ``write_room`` of all four frame FIFOs unchanged
+       after every event other than a rising edge of their write clock or a
+       rise of their own write-side reset, both low from the second or third
+       write clock edge after a read-side reset, 8 or more flushes that meet
+       a write side with room after each of ``rst_sys`` and ``rst_rx_main``,
+       packets well framed and a whole reply on each port afterwards (run
+       ``2026-12-27-far-reset-other-blocks``)
+
 The sweep exists because the router holds up to two words of a stream
 packet in front of the stream FIFO, and the other cases assert ``rst_bb``
 at one instant only. On a copy of the router that left its second word
@@ -510,7 +551,8 @@ as a fault, because every register then sees the same value. You should
 therefore read ``flush_phase_sweep`` as a check of the crossing itself. The
 bench evaluates the model after every change of a clock or a reset and
 requires the flush to keep the value that it took at the last rising
-``clk_sys`` edge.
+``clk_sys`` edge. ``fifo_reset_phase`` holds the write side of each frame FIFO
+to the same rule.
 
 ``make test-net`` also builds a copy of the unit whose transmit FIFO ties
 ``read_busy`` low, as before ``frame_busy`` was added, and fails unless

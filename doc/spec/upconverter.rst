@@ -294,13 +294,17 @@ state is cleared and the core output is zero from the next tick until the
 next ``time_start``.
 
 ``rst_bb`` resets the ``clk_bb`` half, which then waits for ``time_start``.
-The ``sclk`` half takes the reset through a synchronizer that asserts at once
-and releases three ``sclk`` edges after ``rst_bb``. It drives zero samples and
-waits for the next ``sclk_start`` after the release. ``rst_sclk`` resets
-only the ``sclk`` half, which drives zero samples until the next
-``sclk_start``. The ``clk_bb`` half keeps running, so its timing does not
-change. The DAC word clock keeps toggling as long as the ODDRX2F cells are out
-of reset.
+The ``sclk`` half learns of it through a reset synchronizer and a two-flop
+synchronizer and clears on ``sclk`` edges only, because the DAC lanes read
+``dac_sample`` while they are out of reset. ``dac_sample`` reads zero from the
+third ``sclk`` edge after ``rst_bb`` rises, or from the second when the rise
+falls in the setup window of the first edge. The ``sclk`` half stays clear,
+and ignores a strobe, up to the fifth ``sclk`` edge after ``rst_bb`` ends. It
+then drives zero samples until the next ``sclk_start``, which follows the
+next ``time_start``. ``rst_sclk`` resets only the ``sclk`` half, at once, and
+it drives zero samples until the next ``sclk_start``. The ``clk_bb`` half
+keeps running, so its timing does not change. The DAC word clock keeps
+toggling as long as the ODDRX2F cells are out of reset.
 
 Measured performance
 ~~~~~~~~~~~~~~~~~~~~
