@@ -77,34 +77,46 @@ module async_fifo #(
 
     // Write pointer and full flag
     // Both flags come from registers and compare Gray codes, so the ready and
-    // valid outputs see no pointer arithmetic on their way out.
-    logic [PTR-1:0] wbin;
-    logic [PTR-1:0] gray_wptr;
-    logic [PTR-1:0] gray_rptr;
-    logic           full;
-    wire  [PTR-1:0] rptr_at_w;
-    wire            write = wvalid & wready;
-    wire  [PTR-1:0] wbin_next = wbin + {{(PTR-1){1'b0}}, write};
-    wire  [PTR-1:0] wgray_next = to_gray(wbin_next);
-    wire  [PTR-1:0] full_pattern = {~rptr_at_w[PTR-1:PTR-2], rptr_at_w[PTR-3:0]};
+    // valid outputs see no pointer arithmetic on their way out. The next
+    // pointer and its Gray code are kept in registers as well, and each flag
+    // is chosen between two compares that are ready early, so the write and
+    // fetch strobes drive only the last multiplexer.
+    logic [DEPTH_LOG2-1:0] wbin;
+    logic [PTR-1:0]        wbin_plus;
+    logic [PTR-1:0]        gray_wptr;
+    logic [PTR-1:0]        gray_wplus;
+    logic [PTR-1:0]        gray_rptr;
+    logic                  full;
+    wire  [PTR-1:0]        rptr_at_w;
+    wire                   write = wvalid & wready;
+    wire  [PTR-1:0]        wbin_after = wbin_plus + 1'b1;
+    wire  [PTR-1:0]        full_pattern = {~rptr_at_w[PTR-1:PTR-2], rptr_at_w[PTR-3:0]};
 
     always_ff @(posedge wclk or posedge w_hold) begin
         if (w_hold) begin
-            wbin      <= '0;
-            gray_wptr <= '0;
-            full      <= 1'b0;
+            wbin       <= '0;
+            wbin_plus  <= PTR'(1);
+            gray_wptr  <= '0;
+            gray_wplus <= PTR'(1);
+            full       <= 1'b0;
         end else if (w_clear) begin
-            wbin      <= '0;
-            gray_wptr <= '0;
-            full      <= 1'b0;
+            wbin       <= '0;
+            wbin_plus  <= PTR'(1);
+            gray_wptr  <= '0;
+            gray_wplus <= PTR'(1);
+            full       <= 1'b0;
         end else begin
-            wbin      <= wbin_next;
-            gray_wptr <= wgray_next;
-            full      <= (wgray_next == full_pattern);
+            if (write) begin
+                wbin       <= wbin_plus[DEPTH_LOG2-1:0];
+                wbin_plus  <= wbin_after;
+                gray_wptr  <= gray_wplus;
+                gray_wplus <= to_gray(wbin_after);
+            end
+            full <= write ? gray_wplus == full_pattern : gray_wptr == full_pattern;
         end
     end
 
-    assign wready = w_open & ~w_clear & ~full;
+    assign wready = w_open & ~full;
 
     // Synchronize pointers
     for (genvar i = 0; i < PTR; i++) begin : g_ptr_sync
@@ -118,28 +130,37 @@ module async_fifo #(
     end
 
     // Read pointer and output stage
-    logic [PTR-1:0] rbin;
-    logic           empty;
-    logic           out_valid;
-    wire            fetch = r_open & ~r_clear & ~empty & (~out_valid | rready);
-    wire  [PTR-1:0] rbin_next = rbin + {{(PTR-1){1'b0}}, fetch};
-    wire  [PTR-1:0] rgray_next = to_gray(rbin_next);
+    logic [DEPTH_LOG2-1:0] rbin;
+    logic [PTR-1:0]        rbin_plus;
+    logic [PTR-1:0]        gray_rplus;
+    logic                  empty;
+    logic                  out_valid;
+    wire                   fetch = r_open & ~empty & (~out_valid | rready);
+    wire  [PTR-1:0]        rbin_after = rbin_plus + 1'b1;
 
     always_ff @(posedge rclk or posedge r_hold) begin
         if (r_hold) begin
-            rbin      <= '0;
-            gray_rptr <= '0;
-            empty     <= 1'b1;
-            out_valid <= 1'b0;
+            rbin       <= '0;
+            rbin_plus  <= PTR'(1);
+            gray_rptr  <= '0;
+            gray_rplus <= PTR'(1);
+            empty      <= 1'b1;
+            out_valid  <= 1'b0;
         end else if (r_clear) begin
-            rbin      <= '0;
-            gray_rptr <= '0;
-            empty     <= 1'b1;
-            out_valid <= 1'b0;
+            rbin       <= '0;
+            rbin_plus  <= PTR'(1);
+            gray_rptr  <= '0;
+            gray_rplus <= PTR'(1);
+            empty      <= 1'b1;
+            out_valid  <= 1'b0;
         end else begin
-            rbin      <= rbin_next;
-            gray_rptr <= rgray_next;
-            empty     <= (rgray_next == wptr_at_r);
+            if (fetch) begin
+                rbin       <= rbin_plus[DEPTH_LOG2-1:0];
+                rbin_plus  <= rbin_after;
+                gray_rptr  <= gray_rplus;
+                gray_rplus <= to_gray(rbin_after);
+            end
+            empty <= fetch ? gray_rplus == wptr_at_r : gray_rptr == wptr_at_r;
             if (fetch)       out_valid <= 1'b1;
             else if (rready) out_valid <= 1'b0;
         end
@@ -154,11 +175,11 @@ module async_fifo #(
     ) u_ram (
         .wclk  (wclk),
         .we    (write),
-        .waddr (wbin[DEPTH_LOG2-1:0]),
+        .waddr (wbin),
         .wdata (wdata),
         .rclk  (rclk),
         .re    (fetch),
-        .raddr (rbin[DEPTH_LOG2-1:0]),
+        .raddr (rbin),
         .rdata (rdata)
     );
 

@@ -18,6 +18,8 @@ constexpr int INPUT_PHASE = 48;
 // Fine time: 32 steps per clk_bb period, 16 per sclk period
 constexpr int64_t STEPS_PER_TICK = 32;
 constexpr int64_t STEPS_PER_SCLK = 16;
+// sclk edges after an rst_bb assertion on which the old sample may still show
+constexpr int BB_RESET_EDGES = 2;
 
 // Compensation filter taps h[0] to h[15] as tabled, h[31 - n] = h[n]
 static const int64_t HALF_TAPS[16] = {3,     17,    2,      -131,   -172,    474,     1087,   -926,
@@ -428,6 +430,7 @@ static void run_case(spec::Case& config, spec::Tally& tally) {
     bool bb_in_reset = true, sclk_in_reset = true;
     bool gear_started = false;
     int64_t gear_from = 0, strobe_tick = -1, dont_care_until = -1;
+    int bb_reset_edges_left = 0;
     int64_t last_misphase = -1;
     uint32_t current_freq = set.freq;
     int64_t nonzero = 0, peak = 0;
@@ -444,8 +447,10 @@ static void run_case(spec::Case& config, spec::Tally& tally) {
                         dut->eval();
                         bb_in_reset = true;
                         reference.reset();
-                        // The sclk half takes the reset at once, so zeros are due from the next sclk edge
+                        // The sclk half takes the reset through a synchronizer, so zeros are due
+                        // from the third sclk edge
                         dont_care_until = -1;
+                        bb_reset_edges_left = BB_RESET_EDGES;
                         gear_started = false;
                         pending_strobe = strobe_cycle_after(second_start + 4);
                     }
@@ -562,6 +567,10 @@ static void run_case(spec::Case& config, spec::Tally& tally) {
                 // The tick of a start while running has its own check name
                 int64_t core_tick = (cycle - latency) / 2;
                 const char* name = (second_run && core_tick == second_start) ? "dac_restart_tick" : "dac_sample";
+                if (bb_reset_edges_left > 0) {
+                    dont_care_until = cycle;
+                    bb_reset_edges_left--;
+                }
                 if (cycle > dont_care_until)
                     checks.check(name, got == expected,
                                  "sclk cycle 2N%s, N = %lld: got %lld, expected %lld", cycle % 2 ? "+1" : "",
