@@ -411,9 +411,11 @@ read-only register and any other offset. An arm, trigger or abort command
 must pass a crossing to ``clk_bb``, and its write is answered once the
 ``clk_bb`` half has taken it. When that has not happened within 64
 ``clk_sys`` cycles, because ``clk_bb`` is stopped or in reset, the write ends
-with ``rb_err`` and the state does not change. The crossing is then reset,
-which drops the command in both halves even while ``clk_bb`` is stopped, so
-it never runs later.
+with ``rb_err`` and the state does not change. The ``clk_sys`` half of the
+crossing is then reset, and the ``clk_bb`` half drops the command on its first
+edges, also when ``clk_bb`` was stopped and starts again. A refused command
+therefore never runs later, unless ``clk_bb`` stopped while the command had
+passed the first of the three stages of the ``clk_bb`` synchronizer.
 
 .. list-table:: Capture outcomes where requests meet
    :header-rows: 1

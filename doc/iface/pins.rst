@@ -275,8 +275,8 @@ An access ends with ``rb_err`` and read data 0 in these cases:
 When the crossing gives up, it resets its ``clk_sys`` half, and the ``clk_bb``
 half drops the request on its first edges, even after ``clk_bb`` was stopped.
 An access that ended with ``rb_err`` never runs later, unless its request had
-already reached the last stage of the ``clk_bb`` synchronizer when
-``clk_bb`` stopped (crossing into clk_bb section). An access cut by a short
+already passed the first of the three stages of the ``clk_bb`` synchronizer
+when ``clk_bb`` stopped (crossing into clk_bb section). An access cut by a short
 reset of ``clk_bb`` is sent again once both halves have left reset, and it
 then completes normally. A reset of ``clk_sys`` also resets the bridge and the
 fabric, so the access in progress is dropped without an answer. After either

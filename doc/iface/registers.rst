@@ -200,8 +200,8 @@ without ``err`` always carries the value that the target returned. After a
 time-out the ``clk_sys`` half resets itself, and the ``clk_bb`` half drops the
 request on its first edges, also when its clock was stopped and starts again.
 An access that ended with ``err`` this way never runs later, unless its
-request had already reached the last stage of the ``clk_bb`` synchronizer
-when ``clk_bb`` stopped. The target can then still carry it out on the first
+request had already passed the first of the three stages of the ``clk_bb``
+synchronizer when ``clk_bb`` stopped. The target can then still carry it out on the first
 ``clk_bb`` edges after the restart. On the far side, a target that does not
 answer within ``BB_TIMEOUT`` (64) ``clk_bb`` cycles ends the access with an
 error.
