@@ -797,30 +797,43 @@ the main path was in. They follow the same form.
        242 instants, 7 of which fail on the release 1.1 router (run record
        2026-12-26-net-stream-flush).
    * - B27
-     - The reply to a request that writes the port's address registers is
-       framed while the write lands. A unit-level probe of the bridge,
+     - The reply to a request that writes the port's address registers was
+       framed while the write landed. A unit-level probe of the bridge,
        fabric, port registers and framer found a reply with the old MAC
        address, the new IP address and the header checksum of the old one,
-       which a host drops.
+       which a host drops, and an ARP reply could mix old and new MAC
+       addresses.
      - Medium
-     - None in this image. The interface document tells you to expect no
-       usable reply to such a request and to read the registers back in a
-       later one.
-     - Open (known issues). Top-level case ``reply-address-write`` in CI,
-       listed as a miss on its check ``IP address write reply IP header
-       checksum valid``, with ``reply-address-same`` passing the same
-       checks (run record 2026-12-26-reply-address-write).
+     - The framer copies the port's MAC address, IP address and UDP port
+       when it starts a frame and builds every header word and the checksum
+       from the copy, so a reply leaves with the addresses that the port
+       held when it was started.
+     - Top-level case ``reply-address-write`` in CI, which failed its
+       checksum, host and address-set checks on release 1.1.1, and network
+       bench case ``reply_address_write``, which sweeps each write over the
+       first 16 cycles of its register or ARP reply (run record
+       2026-12-27-reply-address-write-fixed).
    * - B28
      - A reset of the far side of an ``async_fifo`` or ``handshake_xfer``
-       reaches the near side through its reset synchronizer, so ``wready``
-       or ``rvalid`` changes between the near clock's edges while the
-       near-side logic is not in reset. The router reads the stream FIFO's
-       ``wready`` this way when ``rst_bb`` rises, and a torn cycle can let a
-       lone payload word into the FIFO when it reopens.
+       reached the near side through its reset synchronizer, so ``wready``,
+       ``rvalid``, ``src_ready`` or ``dst_valid`` changed between the near
+       clock's edges while the near-side logic was not in reset. The router
+       reads the stream FIFO's ``wready`` this way when ``rst_bb`` rises. The
+       frame FIFOs, the ``clk_bb`` register crossing and the gearbox had the
+       same fault.
      - Medium
-     - None in this image. The fix belongs in the shared blocks and reaches
-       every crossing of the design.
-     - Open (known issues).
+     - Each side is held by its own reset only. ``peer_reset`` stretches the
+       reset of the other side, holds that side until this one has cleared,
+       and clears this side through a two-flop synchronizer on its own clock.
+       The handshake toggles pass three stages. The same change is in
+       ``net_frame_fifo``, ``regbridge_bbr`` and ``upc_gearbox``.
+     - Sweeps of the far reset over the near clock's period with traffic,
+       failing on release 1.1.1: four cases of ``make test-common``,
+       ``far_side_at_reset`` of ``make test-spec-common``,
+       ``fifo_reset_phase`` of ``make test-net``, the sweep step of
+       ``make test-fabric`` and ``bb_reset_phase_sweep`` of ``make test-upc``
+       (run records 2026-12-27-crossing-far-reset and
+       2026-12-27-far-reset-other-blocks).
 
 Review of the subcarrier plan
 -----------------------------
