@@ -377,10 +377,10 @@ runs/2026-12-23-murphi-subcarrier.md). What ran on the way, on the release
 | Place-and-route seed limits | Each seed is bounded by 12,000 s of processor time with a 24,000 s wall-clock backstop and runs in a session of its own, and every other release stage runs at nice and autogroup nice 10 (runs/2026-12-23-release-under-load.md). In the release run of 654c6cd the seeds used 2,178 to 3,073 s of processor at a one-minute load of up to 122, and in that of 726cedc 3,153 to 4,472 s at a load of up to 165 (with a second release run beside it), each as much processor time as wall time. The processor time of one seed grows with the load of the machine (4,472 against 3,073 s for the same seed 4 and netlist), probably because the cores are shared with their hyperthreads, so the limit, 2.7 times the largest figure, was kept and not derived again (runs/2026-12-24-release-1.1.md). In the release run of 76c000e the routed seeds used 2,765 to 4,647 s, and the limit ended the stalled seed 1 at 12,004 s for the first time in a release run (runs/2026-12-26-release-76c000e.md) |
 | DAC serial bus and PHY management | The top-level case `serial-registers` sends three DAC and three management frames through host register packets; the other CI cases find the device models idle. The independent bench (`make test-spec2-serial`) found that `MDIO_<p>_STATUS` bit 2 read 1 from the turnaround sample (frame cycle 1,899) while busy was still set, where the interface document sets it with done at cycle 2,600; the master now keeps the sample in a flop of its own and copies it with done, and both serial benches pass without expected failures (runs/2026-12-23-serial-spec-bench.md). The block was placed and routed in the image on c427f67 (crossing check 1,291 of 1,291 on every seed, runs/2026-12-23-pnr-subcarrier.md), but the routed delays of its pins were not read, so the budget assumes 5 ns of skew and route. Its 131 lines are all hit in the coverage run of 654c6cd (runs/2026-12-24-coverage-654c6cd.md). The DAC frame and every DAC figure are assumed until a DAC is chosen, and no board was tried (runs/2026-12-23-serial-masters.md) |
 | Place-and-route margins | Release 1.0 had 5.1 % on `clk_sys` (bridge `same_session` compare) and 13.0 % on `clk_bb` (time base start decision); both paths were pipelined on 5b705ae without a change of any visible cycle and no longer limit any seed (runs/2026-12-23-pipelining.md). In release 1.1 `clk_bb` keeps 15.1 % or more on every seed, and only `clk_sys` of the committed seed 4 comes within 10 % of its clock: 108.55 MHz (8.6 %) on the network unit's stream FIFO flag `w_alive` through the router's send decision to `out_word`. The aim of pipelining every such path is not met. One attempt was made: the router's output word loaded on the consumer's ready alone and the register fabric's bus registered once for each target (9d854c7). It moved seed 4 to 108.11 and seed 1 to 108.41 MHz on the next paths of the same family, from the transmit and stream FIFOs' `w_alive` into the framer's and router's send decisions, failed `clk_sys` on seed 2 (98.56 MHz), left seed 3 unrouted after 4,177 s and failed the Ethernet unit's out-of-context aim, so it was taken out (b4d94bd, runs/2026-12-24-sys-paths.md). A second attempt started those ready terms from registers beside their consumers (stream FIFO ready, framer copies of the transmit FIFOs' flags, 2dbe3fa): every network path left the top of the unit's out-of-context runs (`clk_sys` 138.75 to 150.53 MHz against 133) and of every seed, but the full device fell behind, with seed 4 at 102.12 MHz and seed 2 failing at 97.93 MHz on paths of the PHY management master, the time keeper and the register fabric, each with hops of 1.3 to 3.1 ns across the device at 76 % LUT use. It was taken out too (aec00a0, runs/2026-12-24-net-ready-paths.md). `make near-paths` lists every register endpoint of every routed seed within a margin of its clock, not only the one path that nextpnr reports per clock: on the seeds of 726cedc only `out_word` bit 31 of seed 4 is within 10 %, and within 15 % there are 8 `clk_sys` registers in 7 blocks over the four seeds, 16 over the eight seeds of 726cedc and 2dbe3fa (runs/2026-12-24-near-paths.md). A third attempt raised the constraints of `clk_sys`, `clk_bb` and both receive clocks by a tenth before placement and set them back before routing: every seed placed exactly as before, because nextpnr 0.11.1 weights each path by its delay relative to the worst path of its clock, so it was left out (runs/2026-12-24-clock-margin.md). Seeds 5 to 7 of the release design, routed in that run, leave paths within 10 % on seeds 5 and 6 (`clk_sys` 100.14 and 104.03 MHz). A fourth attempt gave the router a two-entry output buffer whose data registers load independently of the consumer's ready (lint, 13 of 13 unit cases, `ooc-net` 138.22 to 140.77 MHz): over eight seeds the router path left every seed, seeds 1 to 3 kept every endpoint out of the last tenth, seed 4 reached 109.42 MHz with the main transmit FIFO's write-data clock enable at 9.14 ns, and seeds 5, 6 and 8 kept paths within 10 % in the same family of about ten registers (seed 8 failed `clk_sys` at 96.73 MHz). It was left out, so that main keeps the release RTL (runs/2026-12-24-router-buffer.md). In release 1.1.1 (release run of 76c000e) seeds 4 and 2 keep every register out of the last tenth, and seed 3 keeps five `clk_sys` registers within it (worst 9.52 ns, from the backup transmit FIFO's pointer synchronizer into the capture buffer's `sys_alive`), found with `flow/near_paths.py` by hand on the run's seeds (runs/2026-12-26-release-76c000e.md). The target stays listed with its best figure, 9.21 ns on the committed seed of release 1.1 (8.6 % margin, 9.14 ns with the router buffer), under the requirements' rule for a target that three well-founded attempts have missed |
-| Far-side reset of the shared crossing blocks | A reset of the far side of an `async_fifo` or `handshake_xfer` reaches the near side through its reset synchronizer, so `wready` or `rvalid` changes between the near clock's edges while the logic that reads it is not in reset (review row B28). The router reads the stream FIFO's `wready` this way when `rst_bb` rises, and a torn cycle can let a lone payload word into the FIFO when it reopens. This is the cause of the stream flush fault in another place; it was found while that fault was fixed and is not fixed, because the change reaches every crossing of the design and needs its own review, model and tests (runs/2026-12-26-net-stream-flush.md) |
+| Far-side reset, limits | A reset of one side of `async_fifo`, `handshake_xfer`, `net_frame_fifo`, `regbridge_bbr` and the gearbox now reaches the other side through `peer_reset` and clears it on its own clock edges (review row B28). The third and fourth edges by which the outputs fall are the design's bound, and simulation shows them one edge earlier; no run shows a synchronizer that resolves late. While a clock is stopped, a reset of the other side takes effect on the first edges after it starts again, so a handshake request, a capture command or a bridge access that had passed the first of the three synchronizer stages at the stop is still delivered (seen in a directed bench only, runs/2026-12-27-crossing-far-reset.md). A short `rst_bb` lets the bridge send an access again, so a write can run twice, as before. Two resets of a side's own domain still act through an asynchronous reset on logic that reads the outputs and is not in that reset: the capture command's time-out reset of its `clk_sys` half and the bridge's time-out reset, both driven by a `clk_sys` flop, and `rst_sclk`, which clears the gearbox output while the DAC lanes read it. The read side of a frame FIFO opens from a single flop that samples an alive flag which a write-side reset drops asynchronously. These were read in the RTL and not changed (runs/2026-12-27-far-reset-other-blocks.md) |
 | Crossings hidden behind a gate of two clocks | nextpnr reports a LUT fed by registers of two clocks under one launching clock, so a gate of two domains ahead of a synchronizer hides the crossing from the check (found while the stream flush was fixed, on a probe design). The stream flush avoids it; no other such gate was looked for |
 | Expected failures of the top-level runner | A case listed as `fail:CHECK` passes when the named check fails, whatever else fails beside it, so a listed miss that starts to fail in another way is not flagged (found while `reply-address-write` was listed) |
-| Shared FIFO out of context | `ooc-common`, a CI stage, times the dual-clock FIFO alone at 167 MHz on both sides, three seeds, and fails when any seed misses. In the CI of 6ca0097 (the RTL of 726cedc) seed 2 reached 169.98 MHz on `wclk`, 1.8 % over the aim. The RTL of 2dbe3fa, whose FIFO logic was the same with one register moved into a generate branch, gave 165.32 MHz on that seed and failed its CI, on the loop from the full flag through the write pointer's increment and Gray compare back to the full flag (1.96 + 4.09 ns). A change of the FIFO's source that keeps its logic can therefore fail CI; the loop is not pipelined (runs/2026-12-24-net-ready-paths.md) |
+| Shared FIFO out of context | `ooc-common`, a CI stage, times the dual-clock FIFO alone at 167 MHz on both sides, three seeds, and fails when any seed misses. The peer clear brought it to 151.03 MHz on `rclk`, on the loop from `fetch` through the read pointer's increment and Gray compare into `empty`, and the FIFO now keeps its next pointers and their Gray codes in registers, as the frame FIFOs do, which gave 253.81 MHz or more by hand (runs/2026-12-27-fifo-next-pointers.md) |
 | Ethernet `clk_sys` out of context | On the RTL of 360bdc3 `net_core` reaches 150.94, 136.05 and 145.26 MHz against 133 (runs/2026-12-26-net-stream-flush.md); seed 2's worst path runs from the transmit FIFO's pointer synchronizer into the framer's length register. In the release runs of 654c6cd and 726cedc (release 1.1 RTL) `net_core` meets its 133 MHz aim on every seed with 138.12 to 140.59 MHz. In the release runs of 9b14ccb and 1c95cd4 (release 1.0) seed 3 met it only by 0.98 MHz (133.98 MHz in both), and on c427f67 seed 1 missed it at 131.18 MHz on a path from the transmit FIFO's read pointer synchronizer into the framer's `frame_bytes`, which the framer's registered lengths removed (afc706e to 0d56d56). The RTL of 9d854c7 missed it again at 130.92 MHz on seed 1 (runs/2026-12-22-release-head.md, runs/2026-12-23-net-ooc-paths.md, runs/2026-12-24-sys-paths.md) |
 | Transmit path limits | Since 4fe6f2f a transmit FIFO entry below 14 bytes is dropped whole and counted in `TX_SHORT`, and a waiting reply taken at one of the first three `clk_tx` edges after `rst_sys` is asserted leaves whole (four edges in hardware when the assertion meets the synchronizer's setup window), as the network specification and the interface document state. No producer writes a short entry, so `TX_SHORT` above 0 reaches the bus only in the register unit bench. The change costs 195 LUT sites and 160 flip-flops in synthesis and lowers the out-of-context `clk_tx` of seed 1 from 195.31 to 187.30 MHz (aim 167); place and route of the image was not run on it (runs/2026-12-23-tx-limits.md) |
 | Image netlist against its RTL, limits | `make netlist-shipped` passes since the CLKDIVF model draws once per reset release (b2ec8bd, and in the release run of 9b14ccb). No station is on air within its 3.9 ms, so the datapath is compared idle only, the DAC lanes and SRAM data pins never toggle, and both copies share the PLL, DDR, divider and SRAM models, so a fault in those models cannot show (runs/2026-12-22-netlist-shipped.md). |
@@ -406,4 +406,3 @@ runs/2026-12-23-murphi-subcarrier.md). What ran on the way, on the release
 | Related-clock crossing windows | The crossing check bounds each related pair by its own window in VCO cycles, with one cycle off every `sclk_l` window. On seeds 1 and 3 of a baseline build of release 1.1 it failed 5 endpoints each (runs/2026-12-26-crossing-windows.md). With the per-port `TXC` reset synchronizer and the two logic regions, seeds 4, 2 and 3 of the release run of 76c000e pass 1,290 of 1,290 endpoints each; the tightest is `clk_bb` into the falling `sclk_l` edge at 1.37 ns against 1.53 on seed 3 (runs/2026-12-26-release-76c000e.md). Seed 1 of that run has no routed design, because it stalled in the placer's legalisation (placement row below), so the check ran on three of the four seeds, and the aim that it pass on every seed of the layout is missed there; with the flip-flops locked to sites, outside the flow, it passed on all four. No check reads the logic regions after routing, so a flip-flop that the placer's refinement moves out shows only as a late related endpoint |
 | Placement with logic regions | The static placer of nextpnr 0.11.1 does not end its strict legalisation on some seeds with the two logic regions: seed 4 of 867c15d (stopped by hand after 50 minutes of processor), seed 1 of the hand run of 29603ff (26 minutes) and seed 1 of the release run of 76c000e (ended by the flow's limit at 12,004 s), while the other seeds take about a minute. The release passes on the committed seed and two others, but each release run spends a processor for 3.3 h on the stalled seed, and a changed netlist may stall the committed seed. As read in the upstream source, the placer places LUT and flip-flop pairs first, a single flip-flop may not take a site from a pair, and its search has no bound. Locking the 16 flip-flops to sites placed and routed all four seeds with every clock and every related window met (seed 3 `clk_sys` by 0.25 %); it is not yet the flow's floorplan, and the I/O register and floorplan checks were not run on it (runs/2026-12-26-logic-region-stall.md) |
 | Crest MER at -14 dBc | The target fixed from the whole-sum model is 42 dB. An earlier sweep on a stand-in signal had given 43 dB, which the default threshold misses on the real signal by 0.2 to 0.4 dB. |
-| Reply to a write of the port's address | The reply to a request that writes a port's own address registers is framed while the write lands (review row B27, not fixed). The CI case `reply-address-write` is listed as a miss: the reply to the `IP_ADDRESS` write leaves from the new IP address under the header checksum of the old one, so the host drops it, while the replies to the `UDP_PORT` and `MAC_LOW` writes are taken, from the new port and from the old MAC address. `reply-address-same`, the same writes of the values held, passes every reply check (runs/2026-12-26-reply-address-write.md). |
