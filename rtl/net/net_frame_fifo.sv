@@ -105,7 +105,7 @@ module net_frame_fifo #(
     sync_bit u_w_peer (.clk(wclk), .rst(w_hold), .d(r_alive), .q(w_peer_alive));
     sync_bit u_r_peer (.clk(rclk), .rst(r_down), .d(w_alive), .q(r_peer_alive));
 
-    assign write_open = w_alive & w_peer_alive & ~w_clear;
+    assign write_open = w_alive & w_peer_alive;
 
     // Open the read side from synchronized flags only
     // Once open, the flag depends on clean signals alone, so an asynchronous

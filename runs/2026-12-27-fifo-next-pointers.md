@@ -32,3 +32,20 @@ the read pointer one entry ahead. A copy of the tree with it fails 4 of the
 9 pairings of `make test-common`, so the row is active.
 
 Not checked here: the full-image effect, which the release run measures.
+
+## Frame FIFO write side
+
+The out-of-context Ethernet stage (`make ooc-net`, `net_core`, three seeds)
+on 313a63b missed `clk_sys` on two seeds: 132.36, 121.36 and 138.60 MHz
+against 133. The worst path of seed 2 (8.24 ns) ran from the transmit
+FIFO's `w_clear` through `write_open` into the framer's ARP and queue logic.
+`write_open` no longer takes `~w_clear`, since `w_peer_alive` already falls
+on the second or third `wclk` edge after a read-side reset or flush, and the
+clear branches of the write pointers drop a word written on the edge of the
+clear. By hand in a scratch build folder: 137.68, 135.52 and 137.59 MHz, all
+passing, with seed 2's worst path now the transmit FIFO's commit arithmetic
+into the RAM data register (7.38 ns). `fifo_reset_phase` still sees
+`write_open` low from the second edge in all 64 sweeps, and `make test-net`
+passes 16 of 16. The release 1.1.1 figures were 150.94, 136.05 and 145.26
+MHz, so seeds 1 and 3 lost 8 to 13 MHz to the framer's copy of the addresses
+and the peer clear.
