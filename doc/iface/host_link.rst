@@ -459,9 +459,10 @@ format, with the descriptor naming the port to send on.
 
 A word moves in a cycle in which valid and ready are both high.
 ``request_valid`` is low and ``reply_ready`` is low while ``rst_sys`` is
-asserted. The stream FIFO is reset as a unit, so ``stream_valid`` stays low
-from the assertion of either ``rst_sys`` or ``rst_bb`` until both have been
-released and the two halves of the FIFO have seen each other leave reset.
+asserted. The stream FIFO is reset as a unit. ``stream_valid`` falls at once
+with ``rst_bb`` and by the fourth ``clk_bb`` edge after ``rst_sys`` rises, and
+it stays low until both resets have been released and the two halves of the
+FIFO have seen each other leave reset.
 The router abandons a stream packet that it was writing when either reset
 came, and it starts again only with a descriptor. A reset of ``rst_sys``
 alone can still cut a packet that the scheduler is reading, so the scheduler

@@ -78,7 +78,11 @@ station's write and read, both crossings, each reset as a unit from both
 sides, the controller pipeline, a reset of either side at any step and a
 deadline at any step. It found no response taken for another request, no
 stale response accepted after a reset and no period without its verdict, so
-no new test came from it. It relies on two bounds that it does not prove.
+no new test came from it. The model empties both crossings at once on a
+reset of either side, as the crossings of release 1.1.1 did. The crossings
+now clear the other side on its own clock edges, so a few responses in
+flight can still reach ``clk_bb`` after ``rst_sys`` rises, and the model has
+not been changed or run for that. It relies on two bounds that it does not prove.
 Tags repeat every 256 periods, so no request may stay on the ``clk_sys``
 side for 256 periods (5.3 ms). This holds because the arbiter answers within
 about 40 cycles (SRAM arbitration below) and a loss of ``clk_sys`` unlocks
