@@ -389,7 +389,7 @@ runs/2026-12-23-murphi-subcarrier.md). What ran on the way, on the release
 | Resources over the estimates | On 9b14ccb synthesis gives 35,371 LUT4, 10,523 CCU2C and 467 DPR16X4, 59,219 LUT sites by the flow's count against the requirement's 54,200 (9.3 % over), and after packing the design takes 63,954 of 83,640 logic cells (76 %), 44,831 flip-flops, 126 DP16KD and 90 MULT18X18D. The unit figures over their estimates are those of 2b1b339: the delay path 2,238 against 1,300 LUT sites per station, the control unit 2,814 against 2,600, Ethernet 4,951 against 4,800, scheduler and bridge about 3,775 against 3,500, FM 2,609 against 2,600 (runs/2026-12-22-release-head.md, runs/2026-12-21-pnr-final.md). The transmit length check of 4fe6f2f raises synthesis to 59,414 LUT sites and the Ethernet unit out of context from 5,199 to 5,309 (runs/2026-12-23-tx-limits.md) |
 | Drift cases, RTL | All four drift cases pass on the release 1.1 RTL in the release run of 726cedc, the 100 ppm cases in 13,676 and 13,735 s at its load (runs/2026-12-24-release-1.1.md), and on the RTL of 9b14ccb in the release runs of 9b14ccb and 1c95cd4. Each 100 ppm case took about 3 h (10,886 and 11,001 s, then 11,470 and 11,304 s), so they run in the release only (runs/2026-12-22-release-head.md) |
 | SRAM verdicts in the model | The chain model takes the SRAM's part of each delay-line verdict (missed write, late read) from the RTL through a testbench probe, checked against the outage window of the specification; it does not predict from ticks which periods a `clk_sys` outage costs (runs/2026-12-21-model-delay.md). `reset-sys` meets no SRAM access, so only `oscillator-stop` covers an outage in mid-traffic, and a change of `DLY_DELAY` on air runs in the unit bench and the model test only. |
-| Delay-path tag model written after the RTL | The Murphi model of the request tags and crossing resets was written after the RTL (it found no counterexample). It assumes that no request stays on the `clk_sys` side for 256 periods and does not model the crossings' pointers (runs/2026-12-21-murphi-delay-tags.md). |
+| Delay-path tag model written after the RTL | The Murphi model of the request tags and crossing resets was written after the RTL (it found no counterexample). It assumes that no request stays on the `clk_sys` side for 256 periods and does not model the crossings' pointers (runs/2026-12-21-murphi-delay-tags.md). Its crossings empty at once on a reset of either side, as in release 1.1.1; since the peer reset a few responses in flight can still reach `clk_bb` after `rst_sys`, and the model was not changed or run for it. The delay-path unit bench and the top-level cases pass with it (clean-clone `make -k ci` of 313a63b) |
 | Planted row 16 | Chosen by hand, not drawn by the script, so that the drift case shows the frozen tracker. It runs in `make mutants-release`, and `make test-drift` plants it in its own build of the delay-path testbench. |
 | Arrival of stream packets in the model | The chain model now takes every stream word at the tick at which the RTL scheduler took it, from a testbench record held to the wire and to the arrival window of the specification (review row B9, runs/2026-12-22-model-arrival.md). The arrival tick is taken from the RTL, not computed from the clock edges. On the netlist, which has no probe, the model keeps the old rule of 128 ticks after the frame, so a first pull there can still fall in the gap, and the window check is a seventeenth listed miss of the netlist run, which was not simulated again. In the release run of 5c2fb4e `drift-release-minus` found every pull of station 2 equal to the model (101,014 of 101,014). |
 | Interface paths without a routed figure | nextpnr reports no delay for the global and edge clock networks, for the route from `pad_dq_drive` to the 36 SRAM enable inverters, or for the route from the SRAM read-data IDDRX1F outputs to the controller, so none of them is checked. The RGMII receive window holds with the model's cell figures only while the `RXC` network from its PCLK pin adds less than 0.85 ns, which no report gives; bring-up must confirm the nibble order. The device figures of the ECP5 family data sheet were not read, and every device figure outside the timing model is marked assumed (interface document, interface timing; runs/2026-12-22-io-cells.md) |
