@@ -8,10 +8,13 @@ seeds="${2:-1 2 3}"
 cases="normal glitch missing early rearm freerun refloss bbreset bbreset_nosys bbreset_then_sys freerun_lost
        freerun_rearm freerun_hold freerun_hold_nosys freerun_relabel freerun_relabel_hold"
 long_cases="freerun_long_loss"
+
+# Bound each run by processor time, with four times that in wall time as a
+# backstop, so that a busy machine does not fail it
 limit=300
 mkdir -p "$out"
 
-for tool in verilator timeout; do
+for tool in verilator timeout prlimit; do
     if ! command -v "$tool" >/dev/null; then
         echo "time: $tool is missing"
         echo "0 passed, 1 failed"
@@ -41,7 +44,8 @@ build obj_long -GTPS=1024
 first_seed=${seeds%% *}
 run_one() {
     local case_name=$1 seed=$2 dir=$3 log="$out/$1.$2.log"
-    timeout "$limit" "$out/$dir/tb_time" +case="$case_name" +ecp5_seed="$seed" > "$log" 2>&1
+    timeout $((4 * limit)) prlimit --cpu="$limit:$((limit + 60))" "$out/$dir/tb_time" +case="$case_name" \
+        +ecp5_seed="$seed" > "$log" 2>&1
     echo "rc=$?" >> "$log"
 }
 export -f run_one
