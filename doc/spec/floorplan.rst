@@ -267,18 +267,20 @@ found 2.08 ns from ``bb_toggle`` 27 tiles away and 5.74 ns from the divider
 reset at X48/Y80 to the ODDRX2F at X0/Y11 (run record
 2026-12-26-crossing-windows).
 
-In the release run of 76c000e seeds 4, 2 and 3 placed with both regions
-and pass the crossing check, the tightest endpoint being ``clk_bb`` into the
-falling ``sclk_l`` edge at 1.37 ns against a bound of 1.53 ns. Seed 1 did
-not leave the static placer's strict legalisation and was ended by its
-processor-time limit. As read in the upstream source of nextpnr's static placer
-(a later version than 0.11.1), it legalises LUT and flip-flop pairs before
-single flip-flops, a single flip-flop may not take a site from a pair, and
-its search for a site has no bound, so a region whose sites the pairs have
-filled stalls it. Locking the 16 flip-flops, and the LUT that drives each
-paired one, to sites before placement legalised and routed all four seeds
-with every clock met and every related window kept, but it is not yet the
-flow's floorplan (run record 2026-12-26-logic-region-stall).
+In the release run of ea7a7b3 seeds 4 and 1 placed with both regions and
+pass the crossing check, the tightest endpoint being ``clk_bb`` into the
+falling ``sclk_l`` edge at 1.41 ns against a bound of 1.53 ns. Seeds 2 and 3
+did not leave the static placer's strict legalisation and were stopped after
+65 minutes in it, as seed 1 of the release run of 76c000e had been ended by
+its processor-time limit. As read in the upstream source of nextpnr's static
+placer (a later version than 0.11.1), it legalises LUT and flip-flop pairs
+before single flip-flops, a single flip-flop may not take a site from a pair,
+and its search for a site has no bound, so a region whose sites the pairs
+have filled stalls it. Locking the 16 flip-flops, and the LUT that drives
+each paired one, to sites before placement legalised seeds 2 and 3 of
+ea7a7b3 in about a minute each, and both met every clock and every related
+window, but it is not yet the flow's floorplan (run records
+2026-12-26-logic-region-stall and 2026-12-27-release-ea7a7b3).
 
 Checks
 ~~~~~~

@@ -601,3 +601,9 @@ Results
      - The static placer stalls when a region's flip-flop sites are taken
        by placed LUT and flip-flop pairs. With the 16 flip-flops locked to
        sites, all four seeds legalise and meet every clock and window.
+   * - ``2026-12-27-release-ea7a7b3``
+     - The release run of ea7a7b3, with the peer reset of the crossings and
+       the framer's copy of the port's addresses. Seeds 4 and 1 meet every
+       clock and every related window; seeds 2 and 3 stalled in
+       legalisation and were stopped by hand, and with locked sites they
+       meet every clock and window.
