@@ -94,10 +94,11 @@ a minute and met every clock and every related window (`clk_sys` 111.69 and
 105.81 MHz). The bitstream packs from seed 4, and the routed figures of the
 interface document are those of seed 4 of ea7a7b3.
 
-The same run passed every out-of-context unit (coverage still running when this was written) (`net_core` `clk_sys` 135.52
+The same run passed every out-of-context unit (`net_core` `clk_sys` 135.52
 to 137.68 MHz against 133), the 17 release cases (both 100 ppm drift cases
-within -270 to +304 and -304 to +258 ticks of 64,576), the
-planted release bug (row 16), the image netlist in lockstep with its RTL
+within -270 to +304 and -304 to +258 ticks of 64,576), coverage over 28
+cases (93.3 % of lines without the ROM tables, 96.9 % with them, 72.5 % of
+toggle points), the planted release bug (row 16), the image netlist in lockstep with its RTL
 (3,706,608 compares, no difference), the netlist smoke case (37 checks with
 exactly the 17 listed misses), the Ethernet unit's netlist, the long benches,
 the measurements and the four-state run. `test-time-release` failed on its
@@ -388,7 +389,7 @@ runs/2026-12-23-murphi-subcarrier.md). What ran on the way, on the release
 
 | Item | Figure | Commit | Run record |
 | --- | --- | --- | --- |
-| Release 1.1.2 | Release run of ea7a7b3: committed seed 4 meets every clock, setup and hold: `clk_bb` 75.29 MHz (61.44, 22.5 % margin), `clk_sys` 108.17 MHz (100, 8.2 %), `sclk_l` 164.23 and `sclk_r` 190.51 MHz (122.88), `clk_tx` 165.32, `rxc` 162.28 and 169.75 MHz (125), one register within 10 % of `clk_sys`. Seed 1 meets every clock (`clk_bb` 69.93, `clk_sys` 107.67 MHz); seeds 2 and 3 stalled in the placer's legalisation and were stopped by hand. On seeds 4 and 1: crossing check 2,059 of 2,059 endpoints with the related-clock windows, floorplan check 15 of 15, all 109 data pins on their I/O registers. 64,891 LUT4, 134 of 208 DP16KD, 90 of 156 MULT18X18D; the bitstream packs from seed 4. In the same run: every out-of-context unit, 17 of 17 release cases (both 100 ppm drift cases within -270 to +304 and -304 to +258 ticks), row 16 caught, image netlist in lockstep (3,706,608 compares, no difference), netlist smoke with exactly the 17 listed misses; `test-time-release` passed only when run again by hand after its wall-clock limit | ea7a7b3 | runs/2026-12-27-release-ea7a7b3.md, runs/2026-12-27-release-ea7a7b3.png |
+| Release 1.1.2 | Release run of ea7a7b3: committed seed 4 meets every clock, setup and hold: `clk_bb` 75.29 MHz (61.44, 22.5 % margin), `clk_sys` 108.17 MHz (100, 8.2 %), `sclk_l` 164.23 and `sclk_r` 190.51 MHz (122.88), `clk_tx` 165.32, `rxc` 162.28 and 169.75 MHz (125), one register within 10 % of `clk_sys`. Seed 1 meets every clock (`clk_bb` 69.93, `clk_sys` 107.67 MHz); seeds 2 and 3 stalled in the placer's legalisation and were stopped by hand. On seeds 4 and 1: crossing check 2,059 of 2,059 endpoints with the related-clock windows, floorplan check 15 of 15, all 109 data pins on their I/O registers. 64,891 LUT4, 134 of 208 DP16KD, 90 of 156 MULT18X18D; the bitstream packs from seed 4. In the same run: every out-of-context unit, 17 of 17 release cases (both 100 ppm drift cases within -270 to +304 and -304 to +258 ticks), coverage 93.3 % of lines without the ROM tables (5,312 of 5,691) and 72.5 % of toggle points over 28 cases, row 16 caught, image netlist in lockstep (3,706,608 compares, no difference), netlist smoke with exactly the 17 listed misses; `test-time-release` passed only when run again by hand after its wall-clock limit | ea7a7b3 | runs/2026-12-27-release-ea7a7b3.md, runs/2026-12-27-release-ea7a7b3.png |
 | Release 1.1.1 | `make release` passed as one target on 76c000e (RTL of 360bdc3) in 12,518 s. Committed seed 4 meets every clock, setup and hold: `clk_bb` 73.23 MHz (61.44, 19.2 % margin), `clk_sys` 110.85 MHz (100, 10.9 %), `sclk_l` 163.59 and `sclk_r` 176.93 MHz (122.88), `clk_tx` 178.73, `rxc` 149.72 and 169.46 MHz (125), no register within 10 % of its clock. Seeds 2 and 3: `clk_bb` 71.47 and 67.53, `clk_sys` 113.44 and 105.01 MHz; seed 1 stalled in the placer's legalisation and was ended by the flow's limit. On seeds 4, 2 and 3: crossing check 1,290 of 1,290 endpoints with the related-clock windows, floorplan check 15 of 15, all 109 data pins on their I/O registers. 63,732 LUT4, 134 of 208 DP16KD, 90 of 156 MULT18X18D; the bitstream packs from seed 4. In the same run: every out-of-context unit, 17 of 17 release cases (both 100 ppm drift cases within -270 to +304 and -304 to +258 ticks), coverage 93.3 % of lines without the ROM tables (5,260 of 5,637) and 72.6 % of toggle points over 28 cases, row 16 caught, image netlist in lockstep (3,706,608 compares, no difference), netlist smoke with exactly the 17 listed misses | 76c000e | runs/2026-12-26-release-76c000e.md, runs/2026-12-26-release-76c000e.png |
 | Place and route, release 1.1 | In the release run of 726cedc (RTL of 654c6cd), with the same figures as in that of 654c6cd, all four seeds route within the flow's limit (3,153 to 4,472 s of processor against 12,000) and meet every clock, setup and hold. Committed seed 4: `clk_bb` 70.71 MHz (61.44, 15.1 % margin), `clk_sys` 108.55 MHz (100, 8.6 %), `sclk_l` 154.80 and `sclk_r` 171.59 MHz (122.88), `clk_tx` 169.18, `rxc` 169.78 and 141.50 MHz (125). Seed 1: `clk_bb` 76.45, `clk_sys` 113.38 MHz; seed 2: 71.48, 111.58 MHz; seed 3: 76.61, 111.94 MHz. On every seed: crossing check 1,291 of 1,291 endpoints, floorplan check 15 of 15 regions with no repair move, every one of the 109 data pins on its I/O register. 63,575 LUT4, 134 of 208 DP16KD, 90 of 156 MULT18X18D; the bitstream packs from seed 4. The LPF and the pin plan are those of 1c95cd4 | 726cedc, 654c6cd | runs/2026-12-24-release-1.1.md, runs/2026-12-23-release-1.1.md, runs/2026-12-23-release-1.1.png |
 | Place and route, release 1.0 | In the release runs of 9b14ccb and 1c95cd4 (same RTL, the same results) all four seeds route within the flow's limit of that time, 7,200 s (in the run of 1c95cd4 seed 4 by 154 s, and only after the other stages had been stopped for 317 s) and meet every clock, setup and hold. Committed seed 4: `clk_bb` 69.44 MHz (61.44, 13.0 % margin), `clk_sys` 105.13 MHz (100, 5.1 %), `sclk_l` 178.19 and `sclk_r` 193.01 MHz (122.88), `clk_tx` 181.23, `rxc` 162.79 and 188.25 MHz (125). Seed 1: `clk_bb` 67.13, `clk_sys` 114.59 MHz; seed 2: 78.56, 115.11 MHz; seed 3: 70.43, 108.87 MHz. On every seed: crossing check 1,259 of 1,259 endpoints, floorplan check 15 of 15 regions, every one of the 109 data pins on its I/O register. 63,954 of 83,640 logic cells, 126 DP16KD, 90 MULT18X18D; the bitstream packs from seed 4 | 9b14ccb, 1c95cd4 | runs/2026-12-23-release.md, runs/2026-12-22-release-head.md, runs/2026-12-22-release-head.png |

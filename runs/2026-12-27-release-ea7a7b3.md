@@ -2,7 +2,9 @@
 
 `.ci/release` from a clean clone of ea7a7b3 into an empty build folder,
 `make -k -j12 release`, started at 05:39:56 UTC on 2026-12-27 on 15
-processors. A clean-clone CI of the same commit ran beside it for its first
+processors. It finished at 09:56:54 UTC after 15,418 s with status 2, from
+`test-time-release` alone (below), at a mean one-minute load of 38.0. A
+clean-clone CI of the same commit ran beside it for its first
 53 minutes, and place and route of seeds 2 and 3 with locked sites (below)
 for 95 minutes. Three things were done by hand to the run:
 
@@ -95,7 +97,7 @@ window on both is `clk_bb` into the falling `sclk_l` edge, 1.07 ns against
 |---|---|
 | out of context | every unit meets its aim on every seed; `net_core` `clk_sys` 137.68, 135.52, 137.59 MHz (133; 150.94, 136.05, 145.26 in release 1.1.1), `regbridge_bbr` 276.24 MHz or more (133), `sched_top` 88.16 to 96.79 MHz (82), `regbridge` 178.06 to 183.62 MHz (133), the control unit `clk_sys` 156.13 to 163.51 MHz (133) |
 | `test-top-release` | 17 of 17 cases; `drift-release-plus` and `drift-release-minus` 50 of 50 checks each in 12,952 and 12,893 s (8,654 and 8,594 s of processor), delay -270 to +304 and -304 to +258 ticks of 64,576, the figures of release 1.1.1; `drift-plus` and `drift-minus` -391 to +543 and -530 to +351 ticks; `slot-stop-wrap` 21 of 21 |
-| `coverage-top` | still running when this record was written (the two 250 ppm drift cases under coverage) |
+| `coverage-top` | 28 of 28 cases under coverage, 5,312 of 5,691 lines without the ROM tables (93.3 %), 12,051 of 12,433 with them (96.9 %), 88,909 of 122,556 toggle points (72.5 %); the two 250 ppm drift cases took 9,259 and 9,290 s of processor |
 | `mutants-release` | row 16 caught by `drift-plus`, baseline passes |
 | `netlist-shipped` | 3,706,608 compares from 5.2 us with no difference; the planted quiet counter caught |
 | `netlist-smoke` | 37 passed, exactly the 17 listed misses failed, 3,939 s |
