@@ -116,3 +116,7 @@ window on both is `clk_bb` into the falling `sclk_l` edge, 1.07 ns against
 - No check reads the logic regions after routing.
 - The scheduling of the run was changed by hand as listed at the top, so
   its wall time says little about an undisturbed run.
+- A second `make release` in the same build folder, meant to show every
+  stage up to date, started the release cases again, since they are not
+  stamped, and was stopped after a few of them had passed. So no single
+  `make release` of ea7a7b3 ended with status 0.
