@@ -105,8 +105,8 @@ the measurements and the four-state run. `test-time-release` failed on its
 300 s wall-clock limit at a load of about 50 and passed 194 of 194 when run
 again by hand in the same build folder; its runs now count processor time
 (c75f80b). The run's scheduling was changed by hand: the two stalled seeds
-were stopped, and the drift and netlist stages were raised to the priority of
-the rest (the record lists each step). Release 1.1.1 used no ECO or metal
+were stopped, and the drift and netlist stages were raised from autogroup
+nice 10 to 0, above the other release stages (the record lists each step). Release 1.1.1 used no ECO or metal
 change, so release 1.1.2 is one new place and route and no ECO script is
 kept. CI passed from a clean clone of ea7a7b3 with an empty home in 3,175 s
 beside the release run; the commits after it change the time base runner's
