@@ -31,6 +31,7 @@ module reset_control (
     output wire rst_bb,
     output wire rst_bb_sync,
     output wire rst_sys,
+    output wire rst_sys_sync,
     output wire rst_sclk_l,
     output wire rst_sclk_r,
     output wire rst_tx,
@@ -45,16 +46,32 @@ module reset_control (
 
     // Domain resets
     reset_sync u_bb  (.clk(clk_bb), .arst(!pll_r_locked || hold_bb), .rst(rst_bb));
-
-    // Give the units that use rst_bb as a synchronous reset their own copy, so
-    // no net is both a synchronous and an asynchronous reset. The two copies
-    // release in the same cycle unless the release meets a clk_bb edge, and
-    // then at most one cycle apart, which every unit absorbs because the
-    // datapath only starts on a later time_start.
-    reset_sync u_bb_sync (.clk(clk_bb), .arst(!pll_r_locked || hold_bb), .rst(rst_bb_sync));
     reset_sync u_sys (.clk(clk_sys), .arst(!pll_s_locked || hold_sys), .rst(rst_sys));
-    reset_sync u_sclk_l (.clk(sclk_l), .arst(!pll_l_locked || !sclk_l_ready || hold_sclk_l), .rst(rst_sclk_l));
-    reset_sync u_sclk_r (.clk(sclk_r), .arst(!pll_r_locked || !sclk_r_ready || hold_sclk_r), .rst(rst_sclk_r));
+
+    // Edge-aligned copies for logic that reads a reset as data
+    // A reset_sync output asserts between clock edges, so it may drive
+    // asynchronous resets only. Each copy passes a catch flop and two
+    // synchronizer stages, so it asserts on the second or third edge after its
+    // cause and releases on the same edge as a three-stage reset_sync, or one
+    // cycle apart when the release meets an edge. The units on rst_bb_sync
+    // absorb that, because their datapath only starts on a later time_start.
+    wire bb_caught;
+    wire sys_caught;
+    wire sclk_l_caught;
+    wire sclk_r_caught;
+
+    reset_sync #(.STAGES(1)) u_bb_catch (.clk(clk_bb), .arst(!pll_r_locked || hold_bb), .rst(bb_caught));
+    reset_sync #(.STAGES(1)) u_sys_catch (.clk(clk_sys), .arst(!pll_s_locked || hold_sys), .rst(sys_caught));
+    reset_sync #(.STAGES(1)) u_sclk_l_catch (.clk(sclk_l), .arst(!pll_l_locked || !sclk_l_ready || hold_sclk_l),
+                                             .rst(sclk_l_caught));
+    reset_sync #(.STAGES(1)) u_sclk_r_catch (.clk(sclk_r), .arst(!pll_r_locked || !sclk_r_ready || hold_sclk_r),
+                                             .rst(sclk_r_caught));
+
+    sync_bit u_bb_edge (.clk(clk_bb), .rst(1'b0), .d(bb_caught), .q(rst_bb_sync));
+    sync_bit u_sys_edge (.clk(clk_sys), .rst(1'b0), .d(sys_caught), .q(rst_sys_sync));
+    sync_bit u_sclk_l_edge (.clk(sclk_l), .rst(1'b0), .d(sclk_l_caught), .q(rst_sclk_l));
+    sync_bit u_sclk_r_edge (.clk(sclk_r), .rst(1'b0), .d(sclk_r_caught), .q(rst_sclk_r));
+
     reset_sync u_tx (.clk(clk_tx), .arst(!pll_s_locked || hold_tx), .rst(rst_tx));
     reset_sync u_rx_main (.clk(rxc_main), .arst(!pll_s_locked || hold_rx_main), .rst(rst_rx_main));
     reset_sync u_rx_backup (.clk(rxc_backup), .arst(!pll_s_locked || hold_rx_backup), .rst(rst_rx_backup));

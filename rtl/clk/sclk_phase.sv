@@ -62,7 +62,7 @@ module sclk_phase (
     wire mid_cycle = toggle_rise ^ toggle_last;
     wire mark_seen = mark_rise && !mark_last;
 
-    sync_bit u_parity_sync (.clk(sclk), .rst(rst_sclk), .d(bb_parity_odd), .q(sclk_parity_odd));
+    sync_bit u_parity_sync (.clk(sclk), .rst(1'b0), .d(bb_parity_odd), .q(sclk_parity_odd));
 
     // Strobe the cycle that starts tick N with N mod 4 = 2
     // A new strobe follows each reset, each time_start, a step of the tick
@@ -73,17 +73,23 @@ module sclk_phase (
     logic       need_start;
     logic       parity_last;
 
-    always_ff @(posedge sclk or posedge rst_sclk) begin
+    // Reset on sclk edges only
+    // rst_sclk is edge-aligned, and the outputs feed the gearbox, whose output
+    // the DAC cells read, and the PPS group, which clk_bb reads. The phase
+    // keeps running in reset, so the PPS group is cleared on its own edges.
+    always_ff @(posedge sclk) begin
+        sclk_bb_phase <= mid_cycle;
+    end
+
+    always_ff @(posedge sclk) begin
         if (rst_sclk) begin
             settle <= '0;
             since_mark <= '1;
             need_start <= 1'b1;
             parity_last <= 1'b0;
             sclk_start <= 1'b0;
-            sclk_bb_phase <= 1'b0;
             phase_error <= 1'b0;
         end else begin
-            sclk_bb_phase <= mid_cycle;
             sclk_start <= 1'b0;
             parity_last <= sclk_parity_odd;
             if (settle != 4'hf)

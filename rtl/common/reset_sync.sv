@@ -19,7 +19,7 @@ module reset_sync #(
     (* keep *)
     always_ff @(posedge clk or posedge arst) begin
         if (arst) reset_stage <= '1;
-        else      reset_stage <= {reset_stage[STAGES-2:0], 1'b0};
+        else      reset_stage <= STAGES'({reset_stage, 1'b0});
     end
 
     assign rst = reset_stage[STAGES-1];

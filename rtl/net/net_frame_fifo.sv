@@ -103,18 +103,22 @@ module net_frame_fifo #(
     end
 
     sync_bit u_w_peer (.clk(wclk), .rst(w_hold), .d(r_alive), .q(w_peer_alive));
-    sync_bit u_r_peer (.clk(rclk), .rst(r_down), .d(w_alive), .q(r_peer_alive));
+    sync_bit u_r_peer (.clk(rclk), .rst(r_unit), .d(w_alive), .q(r_peer_alive));
 
     assign write_open = w_alive & w_peer_alive;
 
     // Open the read side from synchronized flags only
-    // Once open, the flag depends on clean signals alone, so an asynchronous
-    // drop of r_alive cannot upset the pointer registers.
+    // A write-side reset drops r_alive between rclk edges, so r_open and the
+    // pointer registers, which are not in that reset, see it through a
+    // synchronizer.
+    wire  r_alive_seen;
     logic r_open;
+
+    sync_bit u_r_alive (.clk(rclk), .rst(r_unit), .d(r_alive), .q(r_alive_seen));
 
     always_ff @(posedge rclk or posedge r_unit) begin
         if (r_unit) r_open <= 1'b0;
-        else        r_open <= ~owe & ~write_reset_seen & (r_open | (r_alive & r_peer_alive));
+        else        r_open <= ~owe & ~write_reset_seen & (r_open | (r_alive_seen & r_peer_alive));
     end
 
     // Write pointers

@@ -37,20 +37,25 @@ module pps_capture #(
     // Pair two periods and update only at the sclk edges between clk_bb edges
     // clk_bb samples the group 8.14 ns after each update, so the transfer
     // needs no synchronizer as long as the routed delay stays inside that window.
+    // rst_sclk_r is edge-aligned and clears the group on those edges as well.
+    // group_seq flips with every new group, so clk_bb takes each group once,
+    // also when sclk_r stops.
     logic [3:0] samples_last;
     logic [7:0] group;
     logic       group_live;
+    logic       group_seq;
 
-    always_ff @(posedge sclk_r or posedge rst_sclk_r) begin
-        if (rst_sclk_r) begin
-            samples_last <= '0;
-            group <= '0;
-            group_live <= 1'b0;
-        end else begin
-            samples_last <= samples;
-            if (sclk_bb_phase) begin
+    always_ff @(posedge sclk_r) begin
+        samples_last <= samples;
+        if (sclk_bb_phase) begin
+            if (rst_sclk_r) begin
+                group <= '0;
+                group_live <= 1'b0;
+                group_seq <= 1'b0;
+            end else begin
                 group <= {samples, samples_last};
                 group_live <= 1'b1;
+                group_seq <= !group_seq;
             end
         end
     end
@@ -59,16 +64,27 @@ module pps_capture #(
     logic [7:0] bb_group;
     logic       bb_group_valid;
     logic       bb_last_sample;
+    logic       bb_seq;
+    logic       bb_seq_last;
+    logic       bb_seq_known;
+    wire        bb_fresh = bb_group_valid && (!bb_seq_known || bb_seq != bb_seq_last);
 
     always_ff @(posedge clk_bb or posedge rst_bb) begin
         if (rst_bb) begin
             bb_group <= '0;
             bb_group_valid <= 1'b0;
             bb_last_sample <= 1'b1;
+            bb_seq <= 1'b0;
+            bb_seq_last <= 1'b0;
+            bb_seq_known <= 1'b0;
         end else begin
             bb_group <= group;
             bb_group_valid <= group_live;
+            bb_seq <= group_seq;
+            bb_seq_last <= bb_seq;
             if (bb_group_valid)
+                bb_seq_known <= 1'b1;
+            if (bb_fresh)
                 bb_last_sample <= bb_group[7];
         end
     end
@@ -112,7 +128,7 @@ module pps_capture #(
             pps_parity_odd <= 1'b0;
             pps_position <= '0;
         end else begin
-            pps_edge <= bb_group_valid && found;
+            pps_edge <= bb_fresh && found;
             pps_ticks_ago <= ticks_before(edge_period(position));
             pps_parity_odd <= edge_period(position) % 2 != 0;
             pps_position <= position;

@@ -105,13 +105,10 @@ module exciter_top #(
     wire rst_clocks_r;
     wire rst_clocks_l;
     wire rst_sys_por;
-    // rst_sys is released synchronously, so the bridge may also use it as a
-    // synchronous reset.
     wire rst_bb;
     wire rst_bb_sync;
-    /* verilator lint_off SYNCASYNCNET */
     wire rst_sys;
-    /* verilator lint_on SYNCASYNCNET */
+    wire rst_sys_sync;
     wire rst_sclk_l;
     wire rst_sclk_r;
     wire rst_tx;
@@ -147,6 +144,7 @@ module exciter_top #(
         .rst_bb         (rst_bb),
         .rst_bb_sync    (rst_bb_sync),
         .rst_sys        (rst_sys),
+        .rst_sys_sync   (rst_sys_sync),
         .rst_sclk_l     (rst_sclk_l),
         .rst_sclk_r     (rst_sclk_r),
         .rst_tx         (rst_tx),
@@ -365,7 +363,7 @@ module exciter_top #(
 
     regbridge #(.TICKS_PER_SECOND(TICKS_PER_SECOND)) u_bridge (
         .clk           (clk_sys),
-        .rst           (rst_sys),
+        .rst           (rst_sys_sync),
         .request_valid (request_valid),
         .request_ready (request_ready),
         .request_word  (request_word),
@@ -458,7 +456,7 @@ module exciter_top #(
 
     regbridge_bbr u_bbr (
         .clk_sys   (clk_sys),
-        .rst_sys   (rst_sys),
+        .rst_sys   (rst_sys_sync),
         .req       (cross_req),
         .we        (cross_we),
         .addr      (cross_addr),

@@ -22,15 +22,15 @@ module upc_gearbox (
         gear_entry[write_entry] <= {sample_odd, sample_even};
     end
 
-    // Clear the read side while either domain is in reset
-    // rst_bb reaches the sclk side through a synchronizer and clears it on
-    // sclk edges, because the DAC lanes read the sample while they are out
-    // of reset.
+    // Clear the read side on sclk edges while either domain is in reset
+    // The DAC lanes read the sample while they are out of reset, so rst_sclk
+    // is taken as an edge-aligned synchronous reset, and rst_bb reaches the
+    // sclk side through a synchronizer.
     logic bb_reset_sclk;
     logic bb_clear;
 
     reset_sync #(.STAGES(3)) bb_reset_sync (.clk(sclk), .arst(rst_bb), .rst(bb_reset_sclk));
-    sync_bit u_bb_clear (.clk(sclk), .rst(rst_sclk), .d(bb_reset_sclk), .q(bb_clear));
+    sync_bit u_bb_clear (.clk(sclk), .rst(1'b0), .d(bb_reset_sclk), .q(bb_clear));
 
     // Read one entry every two cycles, starting with entry 0 after the strobe
     logic [1:0]  read_entry;
@@ -42,15 +42,8 @@ module upc_gearbox (
 
     assign entry_data = gear_entry[read_entry];
 
-    always_ff @(posedge sclk or posedge rst_sclk) begin
-        if (rst_sclk) begin
-            started <= 1'b0;
-            read_entry <= '0;
-            read_now <= 1'b0;
-            wait_parity <= 1'b0;
-            gear_hold <= '0;
-            gear_sample <= '0;
-        end else if (bb_clear) begin
+    always_ff @(posedge sclk) begin
+        if (rst_sclk || bb_clear) begin
             started <= 1'b0;
             read_entry <= '0;
             read_now <= 1'b0;
