@@ -4,7 +4,9 @@
 # wins. Logic cells are left free. With the logic of every station in its
 # region as well, the static placer of nextpnr 0.11.1 did not finish its
 # legalisation in 25 minutes, because its global placement does not see the
-# regions. Only the few flip-flops of the logic regions below are held.
+# regions. Only the few flip-flops of the logic regions below are held, and
+# they are locked to sites, since constrained to a region they stalled the
+# same legalisation on some seeds (run 2026-12-26-logic-region-stall).
 
 import re
 
@@ -37,7 +39,7 @@ REGIONS = [
 ]
 
 # Related-clock transfers held to a window shorter than a route across the
-# device, with the named flip-flops in the region
+# device, with the named flip-flops locked to sites in the region
 # Only flip-flops are matched by their register names, because synthesis names
 # many unrelated LUTs after a block's nets (the prefix u_phase_l. took 1,010
 # cells, which no 8 x 8 region can legalise, in the release run of 360bdc3).
@@ -49,9 +51,6 @@ LOGIC_REGIONS = [
      r"^(bb_toggle|u_phase_[lr]\.(mark|restart_toggle|toggle_fall|mark_fall|restart_fall))_TRELLIS_FF_Q(_\d+)?$"),
     # Left start-up sequencer registers beside its CLKDIVF, midway along the
     # left DAC ODDRX2F, whose reset has 6.10 ns (5.74 ns from X48/Y80 on seed 1)
-    # At 6 x 8 tiles together with the phase region, the strict legalisation
-    # of seed 4 did not end in 50 minutes, while either region alone ended in
-    # about a minute (run 2026-12-26-logic-regions).
     ("startup_left", (2, 13), (42, 57), r"^u_startup_l\.[a-z_]+_TRELLIS_FF_Q(_\d+)?$"),
 ]
 
@@ -103,17 +102,56 @@ for name, (x0, x1), (y0, y1), _ in REGIONS:
     if name in MUST_HOLD_RAMS and counts["DP16KD"] == 0:
         problems.append("%s matched no DP16KD cell, so the cell names have changed" % name)
 
-# Constrain the named flip-flops of the logic regions
+# Lock the named flip-flops of the logic regions to slice A of one tile each,
+# from the region's centre tile outwards
+# Two flip-flops in the slices of one tile failed nextpnr's validity test when
+# their clock or set/reset nets differed, so each takes a tile of its own. A
+# flip-flop whose DI comes from a LUT takes that LUT into K0 of the same slice.
+def free_sites(x0, x1, y0, y1):
+    cx, cy = (x0 + x1) // 2, (y0 + y1) // 2
+    tiles = sorted(((x, y) for x in range(x0, x1 + 1) for y in range(y0, y1 + 1)),
+                   key=lambda t: (abs(t[0] - cx) + abs(t[1] - cy), t))
+    by_name = {}
+    for bel in ctx.getBels():
+        location = ctx.getBelLocation(bel)
+        if x0 <= location.x <= x1 and y0 <= location.y <= y1:
+            by_name[str(bel)] = bel
+    for x, y in tiles:
+        ff = by_name.get("X%d/Y%d/SLICEA.FF0" % (x, y))
+        lut = by_name.get("X%d/Y%d/SLICEA.K0" % (x, y))
+        if ff is not None and lut is not None and ctx.checkBelAvail(ff) and ctx.checkBelAvail(lut):
+            yield ff, lut
+
+
 for name, (x0, x1), (y0, y1), pattern in LOGIC_REGIONS:
-    ctx.createRectangularRegion(name, x0, y0, x1, y1)
-    count = 0
-    for cell_name, cell in ctx.cells:
-        if cell.type == "TRELLIS_FF" and re.match(pattern, cell_name):
-            ctx.constrainCellToRegion(cell_name, name)
-            count += 1
-    print("floorplan: %-16s columns %3d-%3d rows %2d-%2d: %d flip-flops" % (name, x0, x1, y0, y1, count))
-    if count == 0:
+    matched = sorted(cell_name for cell_name, cell in ctx.cells
+                     if cell.type == "TRELLIS_FF" and re.match(pattern, cell_name))
+    if not matched:
         problems.append("%s matched no flip-flop, so the register names have changed" % name)
+    sites_left = free_sites(x0, x1, y0, y1)
+    for cell_name in matched:
+        cell = ctx.cells[cell_name]
+        site = next(sites_left, None)
+        if site is None:
+            problems.append("%s has no free tile left for %s" % (name, cell_name))
+            break
+        ff_bel, lut_bel = site
+        driver = None
+        for port_name, port in cell.ports:
+            if port_name == "DI" and port.net is not None and port.net.driver.cell is not None:
+                driver = port.net.driver.cell
+        if driver is not None and driver.type != "TRELLIS_COMB":
+            problems.append("%s: DI driven by %s of type %s" % (cell_name, driver.name, driver.type))
+            continue
+        ctx.bindBel(ff_bel, cell, STRENGTH_USER)
+        if driver is not None:
+            ctx.bindBel(lut_bel, driver, STRENGTH_USER)
+            print("floorplan: %s locks %s at %s and %s at %s" % (name, cell_name, ff_bel, driver.name, lut_bel))
+        else:
+            print("floorplan: %s locks %s at %s" % (name, cell_name, ff_bel))
+        for bel in (ff_bel, lut_bel):
+            if not ctx.isBelLocationValid(bel, False):
+                problems.append("%s: %s not valid after locking" % (cell_name, bel))
 
 if problems:
     for problem in problems:

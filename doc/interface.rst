@@ -14,7 +14,9 @@ otherwise. Fixed-point formats are written Qm.n, with m integer bits including
 the sign and n fraction bits. Multi-byte fields in host packets are big-endian.
 
 Each clock domain has one active-high reset, asserted asynchronously and
-released synchronously to its own clock.
+released synchronously to its own clock. The ``sclk`` resets and the copy of
+``rst_bb`` that units take as a synchronous reset (``rst_bb_sync``) assert and
+release on edges of their own clock.
 
 The Reset column of a register table gives the value after configuration of
 the device. The registers that the host writes in the ``clk_bb`` blocks

@@ -181,12 +181,19 @@ edge clocks. The control block and the ``clk_sys`` half of the monitors use
 the monitors uses the reset of the right sequencer. A domain hold from the
 control block therefore clears neither the holds nor the monitor alarms.
 
-The sideband generator and the scheduler use ``rst_bb`` as a synchronous
-reset. They take it from a second synchronizer with the same inputs
-(``rst_bb_sync``), so no net is both a synchronous and an asynchronous reset.
-The two copies release in the same cycle, or one cycle apart when the release
-meets a ``clk_bb`` edge, and every unit waits for a later ``time_start``
-anyway.
+The sideband generator, the scheduler and the delay lines use ``rst_bb`` as
+a synchronous reset. They take an edge-aligned copy with the same inputs
+(``rst_bb_sync``), and ``rst_sclk_l`` and ``rst_sclk_r`` have only this form.
+Each copy is caught by one flop that asserts at once and passes two more
+without a reset, so it changes on edges of its own clock only. It asserts on
+the second or third edge after its cause and releases on the same edge as the
+three-stage ``reset_sync`` of the same inputs, or one cycle apart when the
+release meets an edge. Every unit on ``rst_bb_sync`` waits for a later
+``time_start`` anyway. The register bridges take ``rst_sys`` itself as a
+synchronous reset as well as an asynchronous one. While a clock is stopped its
+edge-aligned reset cannot assert, so the ``sclk`` logic keeps its state until
+the clock starts again, with the reset still asserted. The PPS group therefore
+carries a sequence bit, and ``clk_bb`` takes each group once.
 
 Crossings owned by the top level
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

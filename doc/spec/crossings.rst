@@ -125,7 +125,12 @@ third synchronizer stage before the stop can then be delivered. A transfer
 offered after the stop is never delivered.
 
 A ``reset_sync`` output asserts asynchronously, so it may drive asynchronous
-resets only. Logic that reads the reset of another domain as a level, such
+resets only. A register that is not in a reset must never sample a signal
+that this reset changes between clock edges. Logic that takes a reset of its
+own domain as data (a synchronous reset) therefore gets an edge-aligned copy
+from the reset block, and so do the ``sclk`` sides, whose outputs the DAC
+cells, the gearbox and ``clk_bb`` read (section Resets of the clocking
+chapter). Logic that reads the reset of another domain as a level, such
 as the network router, which gives up stream packets while ``rst_bb`` holds
 the stream FIFO, is shown a flop of that domain that is low during its reset,
 through a ``sync_bit``. The level then changes on the reader's clock edges

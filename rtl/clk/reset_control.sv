@@ -31,7 +31,6 @@ module reset_control (
     output wire rst_bb,
     output wire rst_bb_sync,
     output wire rst_sys,
-    output wire rst_sys_sync,
     output wire rst_sclk_l,
     output wire rst_sclk_r,
     output wire rst_tx,
@@ -56,19 +55,16 @@ module reset_control (
     // cycle apart when the release meets an edge. The units on rst_bb_sync
     // absorb that, because their datapath only starts on a later time_start.
     wire bb_caught;
-    wire sys_caught;
     wire sclk_l_caught;
     wire sclk_r_caught;
 
     reset_sync #(.STAGES(1)) u_bb_catch (.clk(clk_bb), .arst(!pll_r_locked || hold_bb), .rst(bb_caught));
-    reset_sync #(.STAGES(1)) u_sys_catch (.clk(clk_sys), .arst(!pll_s_locked || hold_sys), .rst(sys_caught));
     reset_sync #(.STAGES(1)) u_sclk_l_catch (.clk(sclk_l), .arst(!pll_l_locked || !sclk_l_ready || hold_sclk_l),
                                              .rst(sclk_l_caught));
     reset_sync #(.STAGES(1)) u_sclk_r_catch (.clk(sclk_r), .arst(!pll_r_locked || !sclk_r_ready || hold_sclk_r),
                                              .rst(sclk_r_caught));
 
     sync_bit u_bb_edge (.clk(clk_bb), .rst(1'b0), .d(bb_caught), .q(rst_bb_sync));
-    sync_bit u_sys_edge (.clk(clk_sys), .rst(1'b0), .d(sys_caught), .q(rst_sys_sync));
     sync_bit u_sclk_l_edge (.clk(sclk_l), .rst(1'b0), .d(sclk_l_caught), .q(rst_sclk_l));
     sync_bit u_sclk_r_edge (.clk(sclk_r), .rst(1'b0), .d(sclk_r_caught), .q(rst_sclk_r));
 

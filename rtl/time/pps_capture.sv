@@ -45,6 +45,9 @@ module pps_capture #(
     logic       group_live;
     logic       group_seq;
 
+    // Power up with no group, because clk_bb reads the flag before sclk_r runs
+    initial group_live = 1'b0;
+
     always_ff @(posedge sclk_r) begin
         samples_last <= samples;
         if (sclk_bb_phase) begin

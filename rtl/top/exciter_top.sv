@@ -105,10 +105,13 @@ module exciter_top #(
     wire rst_clocks_r;
     wire rst_clocks_l;
     wire rst_sys_por;
+    // rst_sys is released synchronously, so the bridge may also use it as a
+    // synchronous reset.
     wire rst_bb;
     wire rst_bb_sync;
+    /* verilator lint_off SYNCASYNCNET */
     wire rst_sys;
-    wire rst_sys_sync;
+    /* verilator lint_on SYNCASYNCNET */
     wire rst_sclk_l;
     wire rst_sclk_r;
     wire rst_tx;
@@ -144,7 +147,6 @@ module exciter_top #(
         .rst_bb         (rst_bb),
         .rst_bb_sync    (rst_bb_sync),
         .rst_sys        (rst_sys),
-        .rst_sys_sync   (rst_sys_sync),
         .rst_sclk_l     (rst_sclk_l),
         .rst_sclk_r     (rst_sclk_r),
         .rst_tx         (rst_tx),
@@ -363,7 +365,7 @@ module exciter_top #(
 
     regbridge #(.TICKS_PER_SECOND(TICKS_PER_SECOND)) u_bridge (
         .clk           (clk_sys),
-        .rst           (rst_sys_sync),
+        .rst           (rst_sys),
         .request_valid (request_valid),
         .request_ready (request_ready),
         .request_word  (request_word),
@@ -456,7 +458,7 @@ module exciter_top #(
 
     regbridge_bbr u_bbr (
         .clk_sys   (clk_sys),
-        .rst_sys   (rst_sys_sync),
+        .rst_sys   (rst_sys),
         .req       (cross_req),
         .we        (cross_we),
         .addr      (cross_addr),
