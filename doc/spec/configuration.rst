@@ -176,20 +176,24 @@ counts. After a successful last step the mirror waits until it sees
 ``cfg_loaded`` high, or 16 cycles, before it is idle again, so that a flag
 still on its way through the synchronizer does not start another pass.
 
-The mirror reads one entry a cycle and spends about 14 cycles on each valid
+The mirror reads one entry a cycle and spends about 17 cycles on each valid
 entry and on each of the two flag writes, most of them in the crossing. A
-pass therefore takes 384 cycles plus 14 for each of these writes. The unit
-bench measured 416 cycles for an empty mirror and 1,126 cycles for 50 valid
-entries (run record 2026-12-21-cfg-unit). The mirrored blocks hold 91
-writable words: 17 per station (three of the rate tracker and delay line,
-seven FM with the two subcarrier registers, five combiner and two
+pass therefore takes 384 cycles plus 17 for each of these writes. The unit
+bench of commit 37ecb22, with ``clk_sys`` at 100 MHz and ``clk_bb`` at
+61.44 MHz, measured 422 cycles for an empty mirror and 1,270 cycles for 50
+valid entries, each counted from the end of a ``clk_sys`` reset until the
+mirror is idle (run record 2026-12-27-mirror-pass-figures). The 17 cycles are
+the difference between these two passes, divided by 50. The mirrored blocks
+hold 91 writable words: 17 per station (three of the rate tracker and delay
+line, seven FM with the two subcarrier registers, five combiner and two
 upconverter words), two in the scheduler and 21 in the numerology block. A
-pass over all of them takes about 1,686 ``clk_sys`` cycles (16.9 us). The
+pass over all of them takes about 1,965 ``clk_sys`` cycles (19.7 us). The
 rate-tracker block answers a write to any aligned offset from 0x00 to 0x3C
 without ``err``, so a host that writes its read-only offsets adds entries,
-up to 143 in all, and the pass then takes 2,414 cycles (24 us). These two
-figures follow from the cycles per entry; the bench does not write the
-subcarrier registers. After a ``clk_bb`` reset the pass starts at
+up to 143 in all, and the pass then takes about 2,849 cycles (28.5 us).
+These two figures are derived from the cycles per write and were not
+measured, because the bench writes neither the subcarrier registers nor more
+than 50 entries. After a ``clk_bb`` reset the pass starts at
 the next first step, which comes at most ``TIMEOUT`` (200) plus 32 cycles
 after the release, because a first step sent while ``clk_bb`` is in reset
 ends by time-out and the mirror waits 32 cycles before it tries again.
@@ -216,7 +220,7 @@ time registers, is ``rst_bb`` as before, so a label or a re-arm written on
 ``clk_bb`` returns. Once the flag is set, the time base qualifies the PPS as
 after any reset, and the datapath starts at a later qualified second with the
 whole configuration in place. An edge that falls in the write-back (at most
-about 26 us after the release) is not seen, which can move the start by one
+about 31 us after the release) is not seen, which can move the start by one
 second but never changes the latency. The units behind the time base only
 start on ``time_start``, so they need no hold of their own.
 
