@@ -38,7 +38,20 @@ $(eval $(call upc_bench,short,$(TPS_SHORT),48))
 $(eval $(call upc_bench,image,61440000,48))
 $(eval $(call upc_bench,phase0,$(TPS_SHORT),0))
 
-test-upc: $(UPC_BUILD)/tb_short/Vupc_upconverter $(UPC_BUILD)/tb_image/Vupc_upconverter $(UPC_BUILD)/tb_phase0/Vupc_upconverter
+# Reset sweep of the right sclk side, with reset_control and the phase tracker
+UPC_SIDE_SOURCES := $(UPC_COMMON) $(UPC_RTL) rtl/clk/reset_control.sv rtl/clk/sclk_phase.sv \
+                    tests/units/upc/tb_upc_sclk_side.sv tests/units/upc/tb_upc_sclk_reset.cpp
+
+$(UPC_BUILD)/tb_sclk_side/Vtb_upc_sclk_side: $(call stamp,upc-tb-sclk-side,$(UPC_SIDE_SOURCES) mk/area-upc.mk)
+	@mkdir -p $(@D)
+	@echo "test-upc: building the sclk side bench"
+	verilator --cc --exe --build -j 3 -O2 --public-flat-rw -Wno-fatal --top-module tb_upc_sclk_side \
+	    -CFLAGS "-std=c++17 -O1" -GTICKS_PER_SECOND=$(TPS_SHORT) -GINPUT_PHASE=48 -Mdir $(@D) \
+	    $(filter %.sv,$(UPC_SIDE_SOURCES)) $(addprefix $(CURDIR)/,$(filter %.cpp,$(UPC_SIDE_SOURCES))) \
+	    > $(@D)/build.log 2>&1 || { tail -30 $(@D)/build.log; exit 1; }
+
+test-upc: $(UPC_BUILD)/tb_short/Vupc_upconverter $(UPC_BUILD)/tb_image/Vupc_upconverter $(UPC_BUILD)/tb_phase0/Vupc_upconverter \
+          $(UPC_BUILD)/tb_sclk_side/Vtb_upc_sclk_side
 	tests/units/upc/run.sh tests/cases/upc/cases.txt $^ $(UPC_BUILD)/logs
 
 # Four-state run after reset, and the DAC lanes through the ODDRX2F models

@@ -6,12 +6,14 @@ cases=$1
 short_bench=$2
 image_bench=$3
 phase0_bench=$4
-logs=$5
+side_bench=$5
+logs=$6
 mkdir -p "$logs"
 passed=0
 failed=0
 
-if [ ! -x "$short_bench" ] || [ ! -x "$image_bench" ] || [ ! -x "$phase0_bench" ]; then
+if [ ! -x "$short_bench" ] || [ ! -x "$image_bench" ] || [ ! -x "$phase0_bench" ] \
+    || [ ! -x "$side_bench" ]; then
     echo "run.sh: testbench binary missing"
     echo "0 passed, 1 failed"
     exit 1
@@ -23,6 +25,7 @@ while read -r name settings; do
     bench=$short_bench
     case " $settings " in *" tps=61440000 "*) bench=$image_bench ;; esac
     case " $settings " in *" input_phase=0 "*) bench=$phase0_bench ;; esac
+    case " $settings " in *" bench=sclk_side "*) bench=$side_bench ;; esac
     log="$logs/$name.log"
     echo "running $name"
     if timeout 300 "$bench" "$name" $settings >"$log" 2>&1 \

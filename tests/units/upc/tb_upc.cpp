@@ -346,7 +346,7 @@ public:
     int runs_ = 0;
     int off_edge_ = 0;
     int late_clear_ = 0;
-    int not_at_once_ = 0;
+    int near_not_first_ = 0;
     int idle_before_ = 0;
     int idle_after_ = 0;
     int cleared_at_[4] = {};
@@ -457,12 +457,10 @@ void PhaseSweep::run(bool far, int step, bool odd_edge) {
     advance(step);
 
     // Assert the reset between sclk edges
-    // rst_sclk is the sclk side's own reset and may clear dac_sample at once
     if (far) dut_->rst_bb = 1;
     else dut_->rst_sclk = 1;
-    sclk_edge_now_ = step == 0 || !far;
+    sclk_edge_now_ = step == 0;
     settle();
-    if (!far && last_sample_ != 0) not_at_once_++;
 
     // Find the sclk edge from which dac_sample reads 0 while the reset is held
     sclk_edges_ = 0;
@@ -477,6 +475,7 @@ void PhaseSweep::run(bool far, int step, bool odd_edge) {
     }
     if (cleared < 0 || cleared > 3) late_clear_++;
     else if (far) cleared_at_[cleared]++;
+    if (!far && cleared != 1) near_not_first_++;
     if ((cleared < 0 || cleared > 3) && late_clear_ <= 5)
         printf("  %s at step %d: dac_sample not held at 0 from the third sclk edge (%d)\n", far ? "rst_bb" : "rst_sclk",
                step, cleared);
@@ -517,9 +516,9 @@ int run_phase_sweep(const Case& test, int64_t tps) {
         if (!good) errors++;
         printf("  %s %s\n", good ? "pass" : "FAILED", rule);
     };
-    judge(sweep.off_edge_ == 0, "dac_sample changes only on a rising sclk edge, but for the clear by rst_sclk");
+    judge(sweep.off_edge_ == 0, "dac_sample changes only on a rising sclk edge");
     judge(sweep.late_clear_ == 0, "dac_sample reads 0 from the third sclk edge of either reset");
-    judge(sweep.not_at_once_ == 0, "rst_sclk clears dac_sample at once");
+    judge(sweep.near_not_first_ == 0, "dac_sample reads 0 from the first sclk edge after rst_sclk");
     judge(sweep.idle_before_ == 0 && sweep.idle_after_ == 0, "samples flow before each reset and after each restart");
     return errors == 0 ? 0 : 1;
 }
