@@ -69,7 +69,8 @@ specification under the upconverter.
    * - ``sclk``, ``rst_sclk``
      - 1
      - in
-     - 122.88 MHz clock of the DAC side and its reset
+     - 122.88 MHz clock of the DAC side and its synchronous reset, which
+       changes on ``sclk`` edges only
    * - ``sclk_start``
      - 1
      - in
@@ -218,9 +219,10 @@ the strobe cycle, which lies half a ``clk_bb`` period after the edge of tick
 N_x + 2, so with the strobe in place the flag is high from tick N_x + 4. A
 strobe one period early or late moves it by the same period. A later strobe
 while running leaves it high. ``rst_bb`` clears the flag at once.
-``rst_sclk`` alone clears ``started`` at once, and the flag falls at the
-second ``clk_bb`` edge after that and stays low until the next strobe after
-the release. ``time_start`` and a stop do not change it.
+``rst_sclk`` alone clears ``started`` at the first ``sclk`` edge at which it is
+high, and the flag falls at the second ``clk_bb`` edge after that and stays
+low until the next strobe after the release. ``time_start`` and a stop do not
+change it.
 
 The strobe may be placed one ``clk_bb`` period early or late without losing
 data. The latency then follows the strobe, so the top level must place it

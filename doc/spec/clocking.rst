@@ -136,6 +136,17 @@ Resets
 Every domain has one reset, asserted asynchronously and released after three
 edges of its own clock. The control block can hold each domain alone.
 
+The ``sclk`` resets ``rst_sclk_l`` and ``rst_sclk_r`` are edge-aligned instead,
+because the phase trackers and the gearboxes take them as synchronous resets
+while the DAC cells read the gearbox output. A catch flop takes the cause at
+once and two synchronizer stages follow it, so each reset changes on edges of
+its own ``sclk`` only. It is high after the second ``sclk`` edge after its
+cause, or after the third when the cause falls in the setup window of the
+first edge, and it is released after three edges like the others. The sweep
+of run record ``runs/2026-12-27-gearbox-sclk-reset.md`` found ``rst_sclk_r``
+high after the second edge at every step. The third edge needs a first stage
+that resolves late, which no simulation shows.
+
 .. list-table:: Domain resets
    :header-rows: 1
 

@@ -301,10 +301,22 @@ third ``sclk`` edge after ``rst_bb`` rises, or from the second when the rise
 falls in the setup window of the first edge. The ``sclk`` half stays clear,
 and ignores a strobe, up to the fifth ``sclk`` edge after ``rst_bb`` ends. It
 then drives zero samples until the next ``sclk_start``, which follows the
-next ``time_start``. ``rst_sclk`` resets only the ``sclk`` half, at once, and
-it drives zero samples until the next ``sclk_start``. The ``clk_bb`` half
-keeps running, so its timing does not change. The DAC word clock keeps
-toggling as long as the ODDRX2F cells are out of reset.
+next ``time_start``.
+
+``rst_sclk`` resets only the ``sclk`` half. It is a synchronous reset and must
+change on ``sclk`` edges only, as the edge-aligned ``rst_sclk_l`` and
+``rst_sclk_r`` of the top level do (see Resets in Clocks and resets). The
+``sclk`` half clears at the first ``sclk`` edge at which ``rst_sclk`` is high,
+and ``dac_sample`` reads zero from that edge. Counted from the cause of the
+reset (a PLL unlock, the edge clock start-up's ``ready`` falling, or
+DOMAIN_HOLD bit 2 or 3), ``dac_sample`` reads zero from the third ``sclk``
+edge, or from the fourth when the cause falls in the setup window of the
+first edge. In run record ``runs/2026-12-27-gearbox-sclk-reset.md`` (case
+``sclk_reset_phase_sweep``) it read zero from the third edge at every step of
+the sweep and for each cause. The ``sclk`` half then drives zero samples until
+the next ``sclk_start``. The ``clk_bb`` half keeps running, so its timing does
+not change. The DAC word clock keeps toggling as long as the ODDRX2F cells are
+out of reset.
 
 Measured performance
 ~~~~~~~~~~~~~~~~~~~~
