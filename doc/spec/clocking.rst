@@ -137,15 +137,16 @@ Every domain has one reset, asserted asynchronously and released after three
 edges of its own clock. The control block can hold each domain alone.
 
 The ``sclk`` resets ``rst_sclk_l`` and ``rst_sclk_r`` are edge-aligned instead,
-because the phase trackers and the gearboxes take them as synchronous resets
-while the DAC cells read the gearbox output. A catch flop takes the cause at
-once and two synchronizer stages follow it, so each reset changes on edges of
-its own ``sclk`` only. It is high after the second ``sclk`` edge after its
-cause, or after the third when the cause falls in the setup window of the
-first edge, and it is released after three edges like the others. The sweep
-of run record ``runs/2026-12-27-gearbox-sclk-reset.md`` found ``rst_sclk_r``
-high after the second edge at every step. The third edge needs a first stage
-that resolves late, which no simulation shows.
+because the phase trackers, the gearboxes and the PPS group take them as
+synchronous resets while the DAC cells and ``clk_bb`` read their outputs. A
+catch flop takes the cause at once and two synchronizer stages follow it, so
+each reset changes on edges of its own ``sclk`` only. It is high after the
+second ``sclk`` edge after its cause, or after the third when the cause falls
+in the setup window of the first edge, and it is released after three edges
+like the others. The sweeps of runs 2026-12-27-gearbox-sclk-reset and
+2026-12-27-reset-copies-pps found it high after the second edge at every step.
+The third edge needs a first stage that resolves late, which no simulation
+shows.
 
 .. list-table:: Domain resets
    :header-rows: 1
@@ -194,17 +195,15 @@ control block therefore clears neither the holds nor the monitor alarms.
 
 The sideband generator, the scheduler and the delay lines use ``rst_bb`` as
 a synchronous reset. They take an edge-aligned copy with the same inputs
-(``rst_bb_sync``), and ``rst_sclk_l`` and ``rst_sclk_r`` have only this form.
-Each copy is caught by one flop that asserts at once and passes two more
-without a reset, so it changes on edges of its own clock only. It asserts on
-the second or third edge after its cause and releases on the same edge as the
-three-stage ``reset_sync`` of the same inputs, or one cycle apart when the
-release meets an edge. Every unit on ``rst_bb_sync`` waits for a later
-``time_start`` anyway. The register bridges take ``rst_sys`` itself as a
-synchronous reset as well as an asynchronous one. While a clock is stopped its
-edge-aligned reset cannot assert, so the ``sclk`` logic keeps its state until
-the clock starts again, with the reset still asserted. The PPS group therefore
-carries a sequence bit, and ``clk_bb`` takes each group once.
+(``rst_bb_sync``), built like the ``sclk`` resets. It releases on the same edge
+as ``rst_bb``, or one cycle apart when the release meets a ``clk_bb`` edge, and
+every unit waits for a later ``time_start`` anyway. The register bridges take
+``rst_sys`` itself as a synchronous reset as well as an asynchronous one.
+
+While a clock is stopped its edge-aligned reset cannot assert, so the ``sclk``
+logic keeps its state until the clock starts again, with the reset still
+asserted. The PPS group therefore carries a sequence bit, and ``clk_bb`` takes
+each group once.
 
 Crossings owned by the top level
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -311,7 +311,7 @@ and ``dac_sample`` reads zero from that edge. Counted from the cause of the
 reset (a PLL unlock, the edge clock start-up's ``ready`` falling, or
 DOMAIN_HOLD bit 2 or 3), ``dac_sample`` reads zero from the third ``sclk``
 edge, or from the fourth when the cause falls in the setup window of the
-first edge. In run record ``runs/2026-12-27-gearbox-sclk-reset.md`` (case
+first edge. In run ``2026-12-27-gearbox-sclk-reset`` (case
 ``sclk_reset_phase_sweep``) it read zero from the third edge at every step of
 the sweep and for each cause. The ``sclk`` half then drives zero samples until
 the next ``sclk_start``. The ``clk_bb`` half keeps running, so its timing does
