@@ -6,7 +6,8 @@ cd "$(dirname "$0")/../../.."
 out="${1:?usage: run.sh OUTPUT_DIR [SEEDS]}"
 seeds="${2:-1 2 3}"
 cases="normal glitch missing early rearm freerun refloss bbreset bbreset_nosys bbreset_then_sys freerun_lost
-       freerun_rearm freerun_hold freerun_hold_nosys freerun_relabel freerun_relabel_hold"
+       freerun_rearm freerun_hold freerun_hold_nosys freerun_relabel freerun_relabel_hold
+       reset_copy_edges pps_group_reset_phase pps_sclk_stop"
 long_cases="freerun_long_loss"
 
 # Bound each run by processor time, with four times that in wall time as a

@@ -25,6 +25,8 @@ module tb_time #(
     reg     pps = 1'b0;
     reg     hold_bb = 1'b0;
     reg     hold_sys = 1'b0;
+    reg     hold_sclk_l = 1'b0;
+    reg     hold_sclk_r = 1'b0;
     integer ref_edges = 0;
     real    ref_first = -1.0;
     real    ref_period = REF_PERIOD;
@@ -53,19 +55,20 @@ module tb_time #(
     // Clocks and resets
     wire clk_bb, clk_det, eclk_r, sclk_r, eclk_l, sclk_l, clk_sys, clk_tx, clk_tx90;
     wire pll_r_locked, pll_l_locked, pll_s_locked;
-    wire eclk_r_stop, sclk_r_div_reset;
+    wire eclk_r_stop, sclk_r_div_reset, eclk_l_stop, sclk_l_div_reset;
     wire rst_clocks_r, rst_clocks_l, rst_sys_por, rst_bb, rst_sys, rst_sclk_l, rst_sclk_r;
+    wire rst_bb_sync, rst_sys_sync;
     wire rst_tx, rst_rx_main, rst_rx_backup;
-    wire sclk_r_ready;
-    wire [7:0] attempts_r;
-    wire phase_lost_r;
+    wire sclk_r_ready, sclk_l_ready;
+    wire [7:0] attempts_r, attempts_l;
+    wire phase_lost_r, phase_lost_l;
 
     clock_core u_clock_core (
         .ref_a (ref_clock), .ref_b (ref_clock), .osc_25m (osc),
         .clk_bb (clk_bb), .clk_det (clk_det), .eclk_r (eclk_r), .sclk_r (sclk_r), .pll_r_locked (pll_r_locked),
         .eclk_r_stop (eclk_r_stop), .sclk_r_div_reset (sclk_r_div_reset),
-        .eclk_l (eclk_l), .sclk_l (sclk_l), .pll_l_locked (pll_l_locked), .eclk_l_stop (1'b0),
-        .sclk_l_div_reset (1'b1),
+        .eclk_l (eclk_l), .sclk_l (sclk_l), .pll_l_locked (pll_l_locked), .eclk_l_stop (eclk_l_stop),
+        .sclk_l_div_reset (sclk_l_div_reset),
         .clk_sys (clk_sys), .clk_tx (clk_tx), .clk_tx90 (clk_tx90), .pll_s_locked (pll_s_locked)
     );
 
@@ -73,11 +76,13 @@ module tb_time #(
         .clk_bb (clk_bb), .clk_sys (clk_sys), .sclk_l (sclk_l), .sclk_r (sclk_r), .clk_tx (clk_tx),
         .rxc_main (clk_tx), .rxc_backup (clk_tx),
         .pll_r_locked (pll_r_locked), .pll_l_locked (pll_l_locked), .pll_s_locked (pll_s_locked),
-        .sclk_l_ready (1'b0), .sclk_r_ready (sclk_r_ready),
-        .hold_bb (hold_bb), .hold_sys (hold_sys), .hold_sclk_l (1'b0), .hold_sclk_r (1'b0), .hold_tx (1'b0),
+        .sclk_l_ready (sclk_l_ready), .sclk_r_ready (sclk_r_ready),
+        .hold_bb (hold_bb), .hold_sys (hold_sys), .hold_sclk_l (hold_sclk_l), .hold_sclk_r (hold_sclk_r), .hold_tx (1'b0),
         .hold_rx_main (1'b0), .hold_rx_backup (1'b0),
         .rst_clocks_r (rst_clocks_r), .rst_clocks_l (rst_clocks_l), .rst_sys_por (rst_sys_por),
-        .rst_bb (rst_bb), .rst_sys (rst_sys), .rst_sclk_l (rst_sclk_l), .rst_sclk_r (rst_sclk_r),
+        .rst_bb (rst_bb), .rst_bb_sync (rst_bb_sync), .rst_sys (rst_sys),
+        .rst_sys_sync (rst_sys_sync),
+        .rst_sclk_l (rst_sclk_l), .rst_sclk_r (rst_sclk_r),
         .rst_tx (rst_tx), .rst_rx_main (rst_rx_main), .rst_rx_backup (rst_rx_backup)
     );
 
@@ -85,6 +90,12 @@ module tb_time #(
         .clk_bb (clk_bb), .rst (rst_clocks_r), .clk_det (clk_det), .sclk (sclk_r),
         .eclk_stop (eclk_r_stop), .div_reset (sclk_r_div_reset), .ready (sclk_r_ready),
         .attempts (attempts_r), .phase_lost (phase_lost_r)
+    );
+
+    edge_startup u_startup_l (
+        .clk_bb (clk_bb), .rst (rst_clocks_l), .clk_det (clk_det), .sclk (sclk_l),
+        .eclk_stop (eclk_l_stop), .div_reset (sclk_l_div_reset), .ready (sclk_l_ready),
+        .attempts (attempts_l), .phase_lost (phase_lost_l)
     );
 
     // Time base under test
@@ -170,6 +181,60 @@ module tb_time #(
         .bb_start_seconds (time_start_seconds), .bb_edge_seconds (edge_seconds), .bb_edge_offset (edge_offset), .bb_edge_position (edge_position),
         .bb_good (good), .bb_stray (stray), .bb_missed (missed)
     );
+
+    // Three-stage resets of the sclk sides, for comparison with the copies
+    wire rst_sclk_r_three;
+    wire rst_sclk_l_three;
+    wire sclk_r_cause = !pll_r_locked || !sclk_r_ready || hold_sclk_r;
+    wire sclk_l_cause = !pll_l_locked || !sclk_l_ready || hold_sclk_l;
+
+    reset_sync u_sclk_r_three (.clk(sclk_r), .arst(sclk_r_cause), .rst(rst_sclk_r_three));
+    reset_sync u_sclk_l_three (.clk(sclk_l), .arst(sclk_l_cause), .rst(rst_sclk_l_three));
+
+    // Watch each edge-aligned reset copy
+    bit copy_watch = 1'b0;
+
+    reset_copy_watch u_watch_bb (.clk(clk_bb), .cause(!pll_r_locked || hold_bb), .copy(rst_bb_sync),
+                                 .reference(rst_bb), .enable(copy_watch));
+    reset_copy_watch u_watch_sys (.clk(clk_sys), .cause(!pll_s_locked || hold_sys), .copy(rst_sys_sync),
+                                  .reference(rst_sys), .enable(copy_watch));
+    reset_copy_watch u_watch_sclk_r (.clk(sclk_r), .cause(sclk_r_cause), .copy(rst_sclk_r),
+                                     .reference(rst_sclk_r_three), .enable(copy_watch));
+    reset_copy_watch u_watch_sclk_l (.clk(sclk_l), .cause(sclk_l_cause), .copy(rst_sclk_l),
+                                     .reference(rst_sclk_l_three), .enable(copy_watch));
+
+    wire resets_quiet = !rst_bb && !rst_bb_sync && !rst_sys && !rst_sys_sync && !rst_sclk_r && !rst_sclk_r_three &&
+                        !rst_sclk_l && !rst_sclk_l_three;
+
+    // Watch the PPS group that clk_bb reads
+    // It may change only on the sclk_r edges between clk_bb edges, which are
+    // those that sample sclk_bb_phase high.
+    bit     group_watch = 1'b0;
+    real    phase_edge_time = -1.0;
+    integer group_changes = 0;
+    integer group_bad = 0;
+    integer group_clears = 0;
+
+    always @(posedge sclk_r)
+        if (sclk_bb_phase) phase_edge_time = $realtime;
+
+    always @(u_pps_capture.group or u_pps_capture.group_live or u_pps_capture.group_seq)
+        if (group_watch) begin
+            group_changes++;
+            if (!u_pps_capture.group_live) group_clears++;
+            if ($realtime - phase_edge_time > 0.01) begin
+                group_bad++;
+                if (group_bad < 4)
+                    $display("time: PPS group changed to %b (live %b) %0.3f ns after the last sclk_r edge between clk_bb edges",
+                             u_pps_capture.group, u_pps_capture.group_live, $realtime - phase_edge_time);
+            end
+        end
+
+    // Count the PPS edges reported to clk_bb
+    integer pps_edge_count = 0;
+
+    always @(posedge clk_bb)
+        if (pps_edge) pps_edge_count++;
 
     // Checks
     integer passed = 0;
@@ -386,6 +451,89 @@ module tb_time #(
         #(2000.0);
         rb_access(1'b0, 8'h10, 0, value, error);
         check(!error && value == expected, $sformatf("TIME_START_SECONDS reads %0d", value));
+    endtask
+
+    // Raise or drop one cause of the domain resets
+    // A PLL lock drop is made by forcing the LOCK output of the model, so the
+    // clocks keep running and the drop can be placed anywhere in a period.
+    task automatic set_cause(input string cause, input bit level);
+        case (cause)
+            "hold_bb": hold_bb = level;
+            "hold_sys": hold_sys = level;
+            "hold_sclk_r": hold_sclk_r = level;
+            "hold_sclk_l": hold_sclk_l = level;
+            "pll_r": if (level) force u_clock_core.u_pll_r.LOCK = 1'b0; else release u_clock_core.u_pll_r.LOCK;
+            "pll_s": if (level) force u_clock_core.u_pll_s.LOCK = 1'b0; else release u_clock_core.u_pll_s.LOCK;
+            "pll_l": if (level) force u_clock_core.u_pll_l.LOCK = 1'b0; else release u_clock_core.u_pll_l.LOCK;
+            default: check(1'b0, $sformatf("unknown reset cause %s", cause));
+        endcase
+    endtask
+
+    // Sweep one cause over the period of the clock it is placed against
+    task automatic sweep_cause(input string cause, input integer steps, input real length);
+        real period;
+        period = (cause == "hold_sys" || cause == "pll_s") ? 10.0 :
+                 (cause == "hold_bb" || cause == "pll_r") ? 2.0 * ref_period : ref_period;
+        $display("time: sweeping %s over %0.3f ns in %0d steps", cause, period, steps);
+        for (int step = 0; step < steps; step++) begin
+            if (cause == "hold_sys" || cause == "pll_s") @(posedge clk_sys);
+            else if (cause == "hold_bb" || cause == "pll_r") @(posedge clk_bb);
+            else if (cause == "hold_sclk_r") @(posedge sclk_r);
+            else @(posedge sclk_l);
+            #((step + 0.5) * period / steps);
+            set_cause(cause, 1'b1);
+            #(length);
+            set_cause(cause, 1'b0);
+            wait (resets_quiet);
+            #(200.0);
+        end
+    endtask
+
+    // Report one reset copy
+    task automatic check_copy(input string name, input integer causes, input integer asserts, input integer releases,
+                              input integer off_edge, input integer wrong_assert, input integer wrong_release);
+        check(asserts > 0 && causes == asserts && releases == asserts,
+              $sformatf("%s asserted once for each of %0d causes (%0d asserts, %0d releases)", name, causes,
+                        asserts, releases));
+        check(off_edge == 0, $sformatf("%s changes on its own clock edges only (%0d changes off an edge)",
+                                       name, off_edge));
+        check(wrong_assert == 0, $sformatf("%s asserts on the second or third edge after its cause (%0d not)",
+                                           name, wrong_assert));
+        check(wrong_release == 0, $sformatf("%s releases with its three-stage reset (%0d apart)", name,
+                                            wrong_release));
+    endtask
+
+    // Sweep rst_sclk_r against the PPS group, in one clk_bb period
+    task automatic sweep_group(input real shift);
+        real period;
+        period = 2.0 * ref_period;
+        if (pps) $display("time: sweeping DOMAIN_HOLD bit 3 over %0.3f ns with the PPS high", period);
+        else     $display("time: sweeping DOMAIN_HOLD bit 3 over %0.3f ns with the PPS low", period);
+        for (int step = 0; step < 32; step++) begin
+            @(posedge clk_bb);
+            #((step + shift) * period / 32);
+            hold_sclk_r = 1'b1;
+            #(20.0);
+            hold_sclk_r = 1'b0;
+            wait (!rst_sclk_r);
+            #(150.0);
+        end
+    endtask
+
+    // Time base counts before a disturbance
+    reg [7:0] good_before, stray_before, missed_before;
+
+    task automatic note_counts();
+        good_before = good;
+        stray_before = stray;
+        missed_before = missed;
+    endtask
+
+    task automatic check_edges_after(input string what);
+        check(time_running && good != good_before && stray == stray_before && missed == missed_before &&
+              edge_offset == 8'h00,
+              $sformatf("PPS edges right after %s (good %0d to %0d, stray %0d to %0d, missed %0d to %0d, offset %0d)",
+                        what, good_before, good, stray_before, stray, missed_before, missed, edge_offset));
     endtask
 
     initial begin
@@ -677,24 +825,115 @@ module tb_time #(
             #(hold_ns);
             hold_bb = 1'b0;
             check_restart(3, 5001, "free-run start after the hold takes the new label's count");
+        end else if (case_name == "reset_copy_edges") begin
+            // Sweep every cause of the edge-aligned resets over its clock
+            // period, each step after the resets of the last have ended
+            wait (resets_quiet);
+            #(1000.0);
+            copy_watch = 1'b1;
+            sweep_cause("hold_bb", 32, 100.0);
+            sweep_cause("pll_r", 64, 200.0);
+            sweep_cause("hold_sys", 32, 100.0);
+            sweep_cause("pll_s", 32, 200.0);
+            sweep_cause("hold_sclk_r", 32, 100.0);
+            sweep_cause("hold_sclk_l", 32, 100.0);
+            sweep_cause("pll_l", 32, 200.0);
+            copy_watch = 1'b0;
+            check_copy("rst_bb_sync", u_watch_bb.causes, u_watch_bb.asserts, u_watch_bb.releases,
+                       u_watch_bb.off_edge, u_watch_bb.wrong_assert, u_watch_bb.wrong_release);
+            check_copy("rst_sys_sync", u_watch_sys.causes, u_watch_sys.asserts, u_watch_sys.releases,
+                       u_watch_sys.off_edge, u_watch_sys.wrong_assert, u_watch_sys.wrong_release);
+            check_copy("rst_sclk_r", u_watch_sclk_r.causes, u_watch_sclk_r.asserts, u_watch_sclk_r.releases,
+                       u_watch_sclk_r.off_edge, u_watch_sclk_r.wrong_assert, u_watch_sclk_r.wrong_release);
+            check_copy("rst_sclk_l", u_watch_sclk_l.causes, u_watch_sclk_l.asserts, u_watch_sclk_l.releases,
+                       u_watch_sclk_l.off_edge, u_watch_sclk_l.wrong_assert, u_watch_sclk_l.wrong_release);
+        end else if (case_name == "pps_group_reset_phase") begin
+            // Reset the right sclk side on air at every phase of a clk_bb
+            // period, once while the PPS is high and once while it is low
+            label_next(600);
+            check_labels = 1'b1;
+            wait_seconds(6.0);
+            check(time_running && !time_free_run, "running on the PPS before the sweep");
+            note_counts();
+            group_watch = 1'b1;
+            wait_phase(0.02, 0.05);
+            sweep_group(0.25);
+            wait_phase(0.3, 0.35);
+            sweep_group(0.75);
+            group_watch = 1'b0;
+            check(group_bad == 0 && group_changes > 0,
+                  $sformatf("PPS group changed on sclk_r edges between clk_bb edges only (%0d of %0d changes not)",
+                            group_bad, group_changes));
+            check(group_clears == 64, $sformatf("PPS group cleared by each of 64 resets (%0d)", group_clears));
+            wait_seconds(3.0);
+            check_edges_after("the resets");
+        end else if (case_name == "pps_sclk_stop") begin
+            // Stop the right edge clock just after the group that holds a PPS
+            // edge, and start it again 256 eclk_r periods later, so the sclk_r
+            // phase is kept
+            reg [7:0] group_value;
+            reg [7:0] group_last;
+            bit       found;
+            integer   edges_before;
+            integer   sclk_edges;
+            integer   bb_edges;
+            label_next(700);
+            check_labels = 1'b1;
+            wait_seconds(6.0);
+            check(time_running && !time_free_run, "running on the PPS before the stop");
+            note_counts();
+            wait_phase(0.35, 0.45);
+            edges_before = pps_edge_count;
+            group_last = u_pps_capture.group;
+            found = 1'b0;
+            while (!found) begin
+                @(posedge sclk_r);
+                #0.001;
+                group_value = u_pps_capture.group;
+                if (group_value != group_last)
+                    found = (group_value[7:1] & ~group_value[6:0]) != 7'd0 || (group_value[0] && !group_last[7]);
+                group_last = group_value;
+            end
+            @(negedge u_clock_core.pll_r_op);
+            $display("time: PPS edge in group %b, eclk_r and sclk_r stopped", group_value);
+            force u_clock_core.u_eclksync_r.stopped = 1'b1;
+            sclk_edges = u_watch_sclk_r.edges;
+            bb_edges = u_watch_bb.edges;
+            repeat (256) @(posedge u_clock_core.pll_r_op);
+            #1.0;
+            check(u_watch_sclk_r.edges == sclk_edges && u_watch_bb.edges - bb_edges >= 63,
+                  $sformatf("sclk_r stopped for %0d clk_bb edges (%0d sclk_r edges)", u_watch_bb.edges - bb_edges,
+                            u_watch_sclk_r.edges - sclk_edges));
+            release u_clock_core.u_eclksync_r.stopped;
+            $display("time: eclk_r and sclk_r started again");
+            #(0.3 * second);
+            check(pps_edge_count - edges_before == 1,
+                  $sformatf("one PPS edge reported for the group held by the stopped sclk_r (%0d)",
+                            pps_edge_count - edges_before));
+            wait_seconds(3.0);
+            check_edges_after("the stop");
         end else begin
             check(1'b0, $sformatf("unknown case %s", case_name));
         end
 
-        if (case_name.substr(0, 6) != "freerun" || case_name == "freerun_lost" ||
-            case_name == "freerun_long_loss") begin
-            check(tick_zero_count > 0 && tick_zero_bad == 0,
-                  $sformatf("%0d tick zeros on the reference edge after the PPS (parity %0d, %0.3f ns)",
-                            tick_zero_count, bb_parity_odd, last_alignment));
-            check(label_bad == 0, "every second labelled as written");
+        // Skip the time base checks after the reset sweep, which restarts it
+        // too often to let it start
+        if (case_name != "reset_copy_edges") begin
+            if (case_name.substr(0, 6) != "freerun" || case_name == "freerun_lost" ||
+                case_name == "freerun_long_loss") begin
+                check(tick_zero_count > 0 && tick_zero_bad == 0,
+                      $sformatf("%0d tick zeros on the reference edge after the PPS (parity %0d, %0.3f ns)",
+                                tick_zero_count, bb_parity_odd, last_alignment));
+                check(label_bad == 0, "every second labelled as written");
+            end
+            check(step_count == 0, "time never stepped while running");
+            check(copy_bad == 0 && copy_starts == start_count,
+                  $sformatf("flag copies equal the flags (%0d cycles apart, %0d starts)", copy_bad, copy_starts));
+            check(!parity_changed && !sclk_phase_error, "parity and sclk phase steady");
+            check(strobe_bad == 0 && starts_strobed == starts_seen && starts_seen > 0,
+                  $sformatf("gearbox strobe after each of %0d starts, %0d strobes, %0d off N mod 4 = 2",
+                            starts_seen, strobe_count, strobe_bad));
         end
-        check(step_count == 0, "time never stepped while running");
-        check(copy_bad == 0 && copy_starts == start_count,
-              $sformatf("flag copies equal the flags (%0d cycles apart, %0d starts)", copy_bad, copy_starts));
-        check(!parity_changed && !sclk_phase_error, "parity and sclk phase steady");
-        check(strobe_bad == 0 && starts_strobed == starts_seen && starts_seen > 0,
-              $sformatf("gearbox strobe after each of %0d starts, %0d strobes, %0d off N mod 4 = 2",
-                        starts_seen, strobe_count, strobe_bad));
         $display("time: parity %0d, sequencer attempts %0d", bb_parity_odd, attempts_r);
         $display("%0d passed, %0d failed", passed, failed);
         $finish;
@@ -735,6 +974,88 @@ module tb_time #(
         $display("%0d passed, %0d failed", passed, failed + 1);
         $finish;
     end
+
+endmodule
+
+// Reset copy watch
+module reset_copy_watch (
+    input wire clk,
+    input wire cause,
+    input wire copy,
+    input wire reference,
+    input wire enable
+);
+
+    real    edge_time = -1.0;
+    real    copy_fall = -1.0;
+    real    reference_fall = -1.0;
+    integer edges = 0;
+    integer cause_edge = 0;
+    bit     cause_seen = 1'b0;
+    bit     release_owed = 1'b0;
+    integer causes = 0;
+    integer asserts = 0;
+    integer releases = 0;
+    integer off_edge = 0;
+    integer wrong_assert = 0;
+    integer wrong_release = 0;
+
+    // Count the rising edges of the own clock
+    always @(posedge clk) begin
+        edge_time = $realtime;
+        edges++;
+    end
+
+    // Note each cause that finds the copy released
+    always @(posedge cause)
+        if (enable && !copy) begin
+            causes++;
+            cause_edge = edges;
+            cause_seen = 1'b1;
+        end
+
+    // Check each change of the copy against the last edge and the cause
+    always @(copy)
+        if (enable) begin
+            if ($realtime - edge_time > 0.01) begin
+                off_edge++;
+                if (off_edge < 4)
+                    $display("time: %m copy went %b at %0.3f ns, %0.3f ns after a clock edge", copy, $realtime,
+                             $realtime - edge_time);
+            end
+            if (copy) begin
+                asserts++;
+                if (!cause_seen || edges - cause_edge < 2 || edges - cause_edge > 3) begin
+                    wrong_assert++;
+                    if (wrong_assert < 4)
+                        $display("time: %m copy asserted at %0.3f ns on edge %0d after its cause", $realtime,
+                                 cause_seen ? edges - cause_edge : 0);
+                end
+                cause_seen = 1'b0;
+            end else begin
+                copy_fall = $realtime;
+                release_owed = 1'b1;
+            end
+        end
+
+    always @(negedge reference)
+        if (enable) begin
+            reference_fall = $realtime;
+            release_owed = 1'b1;
+        end
+
+    // Compare the releases once both are low
+    always @(posedge clk)
+        if (enable && release_owed && !copy && !reference) begin
+            release_owed = 1'b0;
+            releases++;
+            if (copy_fall - reference_fall > 0.01 || reference_fall - copy_fall > 0.01) begin
+                wrong_release++;
+                if (wrong_release < 4)
+                    $display("time: %m copy released at %0.3f ns, its three-stage reset at %0.3f ns", copy_fall,
+                             reference_fall);
+            end
+        end
 
 endmodule
 
