@@ -14,8 +14,17 @@ PPS capture
 An IDDRX2F on ``eclk_r`` samples ``pps_in`` every 2.03 ns, four samples per
 ``sclk_r`` period, Q0 on the reference rising edge. The ``sclk_r`` domain pairs
 two periods into a group of eight samples and updates it only on its edges
-between ``clk_bb`` edges, so ``clk_bb`` takes one whole group per tick. The
-first high sample after a low one marks an edge.
+between ``clk_bb`` edges (those on which ``sclk_bb_phase`` is high), so
+``clk_bb`` takes one whole group per tick. The first high sample after a low
+one marks an edge.
+
+``rst_sclk_r`` clears the group on the same edges, so the group, its valid
+flag ``group_live`` and its sequence bit ``group_seq`` change on no other
+``sclk_r`` edge and never between edges. ``group_seq`` flips with every new
+group. ``clk_bb`` decodes a group only when its sequence bit differs from
+that of the group before, or when it is the first valid group after
+``rst_bb``. A group left in place by a stopped ``sclk_r`` therefore gives at
+most one PPS edge, however long ``clk_bb`` goes on reading it.
 
 Tick zero of a second is placed by this rule. Edge 0 is the first reference
 rising edge after the PPS edge. If ``clk_bb`` rises on edge 0, tick zero
@@ -161,8 +170,8 @@ the sideband generator, each of which is placed as one block.
 Results
 ~~~~~~~
 
-The unit testbench builds PLL_R, the right start-up sequencer, the PPS capture,
-the time base and its registers from the primitive models, and checks in
+The unit testbench builds the three PLLs, both start-up sequencers, the PPS
+capture, the time base and its registers from the primitive models, and checks in
 every case that each tick zero starts on the reference edge after the PPS
 (to 0.05 ns, parity included), that running time never jumps, that every
 second carries the label written for it, and that three flag copies equal
@@ -176,6 +185,10 @@ rows C2, C10 and C11 of the design review were added later, and
 copies at 84.74, 83.87 and 83.55 MHz on seeds 1 to 3. With the
 clock and time logic alone, ``clk_bb`` reached 77.05 MHz to 82.67 MHz on four
 seeds (same run record), so the 82 MHz unit target is met on one seed of four.
+The last three cases of the table came with run record
+2026-12-27-reset-copies-pps. A PLL lock drop is made there by forcing the LOCK
+output of the PLL model low, so that the clocks run on and the drop can be
+placed anywhere in a period.
 
 .. list-table:: Time base cases
    :header-rows: 1
@@ -260,3 +273,25 @@ seeds (same run record), so the 82 MHz unit target is met on one seed of four.
      - free-run start again with S0 = 5001, 3 of 3 pass. A copy whose
        free-run start sends no second to the keeper starts at the keeper's
        older second (3148)
+   * - reset_copy_edges
+     - DOMAIN_HOLD bits 0 to 3 and a lock drop of PLL_R, PLL_S and PLL_L,
+       each placed at 32 points of its clock period (64 for PLL_R over the
+       ``clk_bb`` period)
+     - ``rst_bb_sync``, ``rst_sys_sync``, ``rst_sclk_r`` and ``rst_sclk_l``
+       change only on a rising edge of their own clock, assert on the second
+       or third edge after their cause, and release on the same edge as a
+       three-stage ``reset_sync`` of the same cause, 3 of 3 pass. Release
+       1.1.2 asserts them between edges
+   * - pps_group_reset_phase
+     - DOMAIN_HOLD bit 3 for 20 ns on air at 64 points of a ``clk_bb``
+       period, half while the PPS is high and half while it is low
+     - the PPS group changes only on ``sclk_r`` edges between ``clk_bb``
+       edges and is cleared by every reset, the next edges are good with
+       offset 0 and no stray, 3 of 3 pass. Release 1.1.2 clears it between
+       edges
+   * - pps_sclk_stop
+     - ``eclk_r`` and ``sclk_r`` stopped for 256 ``eclk_r`` periods just
+       after the group that holds a PPS edge, ``clk_bb`` running
+     - one PPS edge reported, the next edges good with no stray, 3 of 3
+       pass. Release 1.1.2 reports the edge in every ``clk_bb`` cycle of the
+       stop (65 times)
