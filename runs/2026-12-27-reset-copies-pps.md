@@ -79,6 +79,7 @@ time: PASS one PPS edge reported for the group held by the stopped sclk_r (1)
 | `pps_sclk_stop` | 9 passed, 2 failed | 11 passed, 0 failed |
 | `make test-time` | not run | 59 passed, 0 failed |
 | `make test-spec2-time` | not run | 862 passed, 0 failed |
+| `make test-time-release`, seeds 1 to 12 | not run | 230 passed, 0 failed |
 
 Every earlier time case passed with its own checks unchanged. The
 specification bench of the time base was run on 37ecb22 with its own cases,
