@@ -18,7 +18,7 @@ fi
 # Run one case and judge its summary line
 # Each case is bounded by 600 s of processor time, with four times that in
 # wall time as a backstop, so that a busy machine does not fail it.
-for name in traffic subcarrier overflow resets reply_reset addresses_kept reply_tx_reset reply_opens_tx reset_reading reply_sys_reset reply_sys_reset_late stream_reset_sweep flush_phase_sweep reply_address_write fifo_reset_phase; do
+for name in traffic subcarrier overflow resets reply_reset addresses_kept reply_tx_reset reply_opens_tx reset_reading reply_sys_reset reply_sys_reset_late stream_reset_sweep flush_phase_sweep reply_address_write fifo_reset_phase fifo_open_phase; do
     log=$logs/$name.log
     echo "net: running case $name"
     status=0

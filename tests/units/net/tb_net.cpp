@@ -131,6 +131,52 @@ public:
     int close_give_ups = 0;
     int block_mismatches = 0;
 
+    // Frame FIFO read-side watch
+    // With watch_read set, every input of r_open and of the read pointer
+    // registers of each frame FIFO may move only in the step of a rising edge
+    // of its read clock, or while its read side is held by r_unit. The bench
+    // also follows every word through the RAM and counts the words read
+    // twice, read beyond the committed frame end or read back wrong.
+    struct ReadSide {
+        static constexpr int kInputs = 9;
+        const VerilatedVar* inputs[kInputs] = {};
+        const char* input_names[kInputs] = {"owe",   "write_reset_seen", "r_alive_seen", "r_peer_alive", "fetch",
+                                            "wptr_at_r", "read_busy", "read_ready", "ram_ready"};
+        uint64_t seen[kInputs] = {};
+        const VerilatedVar* unit = nullptr;
+        const VerilatedVar* open = nullptr;
+        const VerilatedVar* rbin = nullptr;
+        const VerilatedVar* rbin_plus = nullptr;
+        const VerilatedVar* gray_plus = nullptr;
+        const VerilatedVar* gray_rptr = nullptr;
+        const VerilatedVar* fetch = nullptr;
+        const VerilatedVar* write_enable = nullptr;
+        const VerilatedVar* write_address = nullptr;
+        const VerilatedVar* write_data = nullptr;
+        const VerilatedVar* read_data = nullptr;
+        const VerilatedVar* clear = nullptr;
+        const VerilatedVar* frame_end = nullptr;
+        int depth_log2 = 0;
+        bool unit_seen = true;
+        std::vector<uint8_t> fresh;
+        std::vector<uint32_t> stored;
+        bool pending = false;
+        uint32_t expected = 0;
+        uint64_t reads = 0;
+        int off_edge = 0;
+        int twice = 0;
+        int past = 0;
+        int wrong = 0;
+        int skewed = 0;
+    };
+    static constexpr Domain kFifoReadClock[4] = {TX, TX, SYS, SYS};
+    static constexpr double kEdgeDelta = 0.01;  // ns after a read clock edge that still count as that edge
+    bool watch_read = false;
+    ReadSide read_sides[4];
+    static inline int read_notes = 0;  // shared by every bench of a case
+    static inline int missing_notes = 0;
+    int read_missing = 0;
+
     Bench(double main_ppm, double backup_ppm) {
         clocks[RX_MAIN].period = 8.0 * (1.0 - main_ppm * 1e-6);
         clocks[RX_BACKUP].period = 8.0 * (1.0 - backup_ppm * 1e-6);
@@ -169,6 +215,7 @@ public:
         top.eval();
         check_flush(std::string("rise of ") + kResetNames[domain]);
         check_fifos(std::string("rise of ") + kResetNames[domain], domain == TX90 ? TX : domain);
+        check_read_sides(std::string("rise of ") + kResetNames[domain]);
         const double until = now + length_ns;
         run(until);
         release_pending[domain] = true;
@@ -255,6 +302,153 @@ public:
             if (open_low_at[fifo] < 0 && !(value & 1)) open_low_at[fifo] = edges;
             if (room_low_at[fifo] < 0 && !(value & 2)) room_low_at[fifo] = edges;
             fifo_seen[fifo] = value;
+        }
+    }
+
+    const VerilatedVar* fifo_variable_or_null(int fifo, const char* name) {
+        const VerilatedScope* scope = top.contextp()->scopeFind(kFifoScopes[fifo]);
+        return scope ? scope->varFind(name) : nullptr;
+    }
+
+    const VerilatedVar* read_variable(int fifo, const char* name) {
+        const VerilatedVar* variable = fifo_variable_or_null(fifo, name);
+        if (!variable) {
+            std::printf("FAIL  %s.%s not found in the model\n", kFifoScopes[fifo], name);
+            std::exit(1);
+        }
+        return variable;
+    }
+
+    static uint64_t value_of(const VerilatedVar* variable) {
+        uint64_t value = 0;
+        std::memcpy(&value, variable->datap(), std::min<size_t>(variable->entSize(), sizeof value));
+        const uint32_t width = variable->entBits();
+        return width >= 64 ? value : value & ((1ull << width) - 1);
+    }
+
+    static uint64_t to_gray(uint64_t value) { return value ^ (value >> 1); }
+
+    void find_read_sides() {
+        for (int fifo = 0; fifo < 4; fifo++) {
+            ReadSide& side = read_sides[fifo];
+            for (int input = 0; input < ReadSide::kInputs; input++) {
+                const char* name = side.input_names[input];
+                const bool optional = std::strcmp(name, "r_alive_seen") == 0;
+                side.inputs[input] = optional ? fifo_variable_or_null(fifo, name) : read_variable(fifo, name);
+                if (side.inputs[input]) continue;
+
+                // Watch r_alive when the model has no synchronized copy of it,
+                // since r_open must then read the flag itself
+                if (missing_notes++ < 4)
+                    std::printf("note  %s.r_alive_seen not found in the model, watching r_alive in its place\n",
+                                kFifoScopes[fifo]);
+                read_missing++;
+                side.input_names[input] = "r_alive";
+                side.inputs[input] = read_variable(fifo, "r_alive");
+            }
+            side.unit = read_variable(fifo, "r_unit");
+            side.open = read_variable(fifo, "r_open");
+            side.rbin = read_variable(fifo, "rbin");
+            side.rbin_plus = read_variable(fifo, "rbin_plus");
+            side.gray_plus = read_variable(fifo, "gray_plus");
+            side.gray_rptr = read_variable(fifo, "gray_rptr");
+            side.fetch = read_variable(fifo, "fetch");
+            side.write_enable = read_variable(fifo, "ram_we");
+            side.write_address = read_variable(fifo, "ram_waddr");
+            side.write_data = read_variable(fifo, "ram_wdata");
+            side.read_data = read_variable(fifo, "ram_data");
+            side.clear = read_variable(fifo, "w_clear");
+            side.frame_end = read_variable(fifo, "frame_end");
+            side.depth_log2 = int(side.rbin->entBits());
+            side.fresh.assign(size_t(1) << side.depth_log2, 0);
+            side.stored.assign(size_t(1) << side.depth_log2, 0);
+            for (int input = 0; input < ReadSide::kInputs; input++) side.seen[input] = value_of(side.inputs[input]);
+            side.unit_seen = value_of(side.unit);
+        }
+    }
+
+    bool read_open(int fifo) const { return value_of(read_sides[fifo].open); }
+
+    // Take the words written and fetched at a rising edge, before it
+    void take_fifo_words(Domain domain) {
+        for (int fifo = 0; fifo < 4; fifo++) {
+            ReadSide& side = read_sides[fifo];
+            if (domain == kFifoClock[fifo]) {
+                if (value_of(side.clear)) {
+                    std::fill(side.fresh.begin(), side.fresh.end(), 0);
+                } else if (value_of(side.write_enable)) {
+                    side.fresh[value_of(side.write_address)] = 1;
+                    side.stored[value_of(side.write_address)] = uint32_t(value_of(side.write_data));
+                }
+            }
+            if (domain != kFifoReadClock[fifo]) continue;
+            side.pending = false;
+            if (value_of(side.unit) || !value_of(side.fetch)) continue;
+
+            // Check the fetched word against the writes and the frame end
+            const uint64_t pointer_mask = (1ull << (side.depth_log2 + 1)) - 1;
+            const uint64_t position = (value_of(side.rbin_plus) - 1) & pointer_mask;
+            const uint64_t address = value_of(side.rbin);
+            const uint64_t ahead = (value_of(side.frame_end) - position) & pointer_mask;
+            side.reads++;
+            if (!side.fresh[address]) {
+                side.twice++;
+                note_read(fifo, "fetched word " + std::to_string(address) + ", which was not written since it was "
+                                "last read or cleared");
+            }
+            if (ahead == 0 || ahead > (1ull << side.depth_log2)) {
+                side.past++;
+                note_read(fifo, "fetched position " + std::to_string(position) + " with the committed frame end at " +
+                                    std::to_string(value_of(side.frame_end)));
+            }
+            side.fresh[address] = 0;
+            side.pending = true;
+            side.expected = side.stored[address];
+        }
+    }
+
+    void note_read(int fifo, const std::string& text) {
+        if (read_notes++ < 12) std::printf("note  %s FIFO at %.3f ns: %s\n", kFifoNames[fifo], now, text.c_str());
+    }
+
+    // Judge the read sides after an event; rising names the clock that just rose
+    void check_read_sides(const std::string& event, int rising = -1) {
+        if (!watch_read) return;
+        for (int fifo = 0; fifo < 4; fifo++) {
+            ReadSide& side = read_sides[fifo];
+            const Domain clock = kFifoReadClock[fifo];
+            const double after_edge = now - rise_at[clock];
+            const bool at_edge = after_edge >= 0.0 && after_edge <= kEdgeDelta;
+            const bool unit = value_of(side.unit);
+            for (int input = 0; input < ReadSide::kInputs; input++) {
+                const uint64_t value = value_of(side.inputs[input]);
+                if (value != side.seen[input] && !at_edge && !unit && !side.unit_seen) {
+                    side.off_edge++;
+                    if (read_notes++ < 12)
+                        std::printf("note  %s FIFO %s went from %llu to %llu at %.3f ns on the %s, %.3f ns after the "
+                                    "%s edge, r_unit low\n",
+                                    kFifoNames[fifo], side.input_names[input], (unsigned long long)side.seen[input],
+                                    (unsigned long long)value, now, event.c_str(), after_edge, kClockNames[clock]);
+                }
+                side.seen[input] = value;
+            }
+            side.unit_seen = unit;
+            if (rising != clock) continue;
+
+            // Compare the word read and the pointer set after the edge
+            if (side.pending && uint32_t(value_of(side.read_data)) != side.expected) {
+                side.wrong++;
+                note_read(fifo, "read word differs from the word written");
+            }
+            side.pending = false;
+            const uint64_t pointer_mask = (1ull << (side.depth_log2 + 1)) - 1;
+            const uint64_t plus = value_of(side.rbin_plus);
+            const uint64_t position = (plus - 1) & pointer_mask;
+            if (!unit && (value_of(side.rbin) != (position & (pointer_mask >> 1)) ||
+                          value_of(side.gray_plus) != to_gray(plus) || value_of(side.gray_rptr) != to_gray(position))) {
+                side.skewed++;
+                note_read(fifo, "rbin, rbin_plus, gray_plus and gray_rptr disagree");
+            }
         }
     }
 
@@ -427,6 +621,7 @@ public:
         Clock& clock = clocks[domain];
         clock.level = !clock.level;
         if (clock.level) before_rise(domain);
+        if (clock.level && watch_read) take_fifo_words(domain);
         set_clock(domain, clock.level);
         top.eval();
         if (clock.level) {
@@ -447,6 +642,8 @@ public:
             for (int fifo = 0; fifo < 4; fifo++) fifo_edges[fifo] += kFifoClock[fifo] == domain;
         }
         check_fifos(std::string(clock.level ? "rising " : "falling ") + kClockNames[domain] + " edge");
+        check_read_sides(std::string(clock.level ? "rising " : "falling ") + kClockNames[domain] + " edge",
+                         clock.level ? domain : -1);
         if (domain == SYS && clock.level) {
             flush_at_edge = stream_flush();
             sys_edge_at = now;
@@ -2366,6 +2563,202 @@ void case_fifo_reset_phase() {
     check(replied, "a request on each port after the sweep gets its whole reply");
 }
 
+// One write-side reset at the opening edge of a frame FIFO's read side
+struct OpenSweep {
+    const char* name;
+    int fifo;
+    Domain first_reset;
+    double first_length_ns;
+    Domain write_reset;
+    double write_length_ns;
+};
+
+struct OpenOutcome {
+    bool opened = false;
+    bool open_before = false;
+    double open_at = 0.0;
+    int off_edge = 0;
+    int twice = 0;
+    int past = 0;
+    int wrong = 0;
+    int skewed = 0;
+    uint64_t reads = 0;
+    uint64_t reads_after = 0;
+    int missing = 0;
+    bool replied = false;
+    bool framed = false;
+};
+
+// Run traffic, reset one side, and assert the write-side reset at open_at +
+// offset_ns, or not at all without with_reset
+// The bench is deterministic, so every run up to the second reset is the
+// same as the run that found open_at.
+OpenOutcome open_point(const OpenSweep& sweep, bool with_reset, double open_at, double offset_ns) {
+    OpenOutcome outcome;
+    Bench bench(40.0, -60.0);
+    bench.stream_ready_percent = 70;
+    bench.request_ready_percent = 60;
+    bench.find_read_sides();
+    bench.watch_read = true;
+    start(bench);
+
+    // Keep both ports busy with requests and stream packets
+    uint32_t sequence = 700;
+    uint32_t symbol = 70;
+    for (int round = 0; round < 3; round++) {
+        for (int port = 0; port < 2; port++) {
+            bench.send(port, request_sent(port, sequence++, 20 + 10 * round), 30);
+            bench.send(port, carrier_sent(port, symbol++, 40 + 20 * round), 30);
+        }
+    }
+    bench.run(bench.now + 3000.0);
+
+    // Reset one side and find the read clock edge that reopens the read side
+    bench.reset(sweep.first_reset, sweep.first_length_ns);
+    if (!with_reset) {
+        bool closed = !bench.read_open(sweep.fifo);
+        const double limit = bench.now + 20000.0;
+        while (bench.now < limit && !(closed && bench.read_open(sweep.fifo))) {
+            bench.run(bench.now + 0.001);
+            closed = closed || !bench.read_open(sweep.fifo);
+        }
+        outcome.opened = closed && bench.read_open(sweep.fifo);
+        outcome.open_at = bench.now;
+    } else {
+        bench.run_before(open_at + offset_ns);
+        outcome.open_before = bench.read_open(sweep.fifo);
+        bench.reset(sweep.write_reset, sweep.write_length_ns);
+    }
+    const uint64_t reads_before = bench.read_sides[sweep.fifo].reads;
+
+    // Send more traffic after the release, then one request on each port
+    for (int port = 0; port < 2; port++) {
+        bench.send(port, carrier_sent(port, symbol++, 30), 30);
+        bench.send(port, request_sent(port, sequence++, 12), 30);
+    }
+    bench.settle();
+    const size_t before[2] = {tx_frames(bench, 0).size(), tx_frames(bench, 1).size()};
+    for (int port = 0; port < 2; port++) bench.send(port, request_sent(port, sequence + port, 3), 30);
+    bench.settle();
+    outcome.replied = true;
+    for (int port = 0; port < 2; port++) {
+        const std::vector<std::vector<uint8_t>> sent = tx_frames(bench, port);
+        const std::vector<uint8_t> want = udp_frame(port_reset_endpoint(port), host_endpoint(port),
+                                                    Bench::reply_payload(request_payload(sequence + port, 3)));
+        outcome.replied = outcome.replied && sent.size() == before[port] + 1 && sent.back() == want;
+    }
+    std::vector<Packet> packets;
+    std::string problem;
+    int cut = 0;
+    outcome.framed = split_packets(bench.stream_words, packets, problem, &cut);
+
+    for (const Bench::ReadSide& side : bench.read_sides) {
+        outcome.off_edge += side.off_edge;
+        outcome.twice += side.twice;
+        outcome.past += side.past;
+        outcome.wrong += side.wrong;
+        outcome.skewed += side.skewed;
+        outcome.reads += side.reads;
+    }
+    outcome.reads_after = bench.read_sides[sweep.fifo].reads - reads_before;
+    outcome.missing = bench.read_missing;
+    return outcome;
+}
+
+// Case: a write-side reset swept over the read clock period at the opening edge
+// After a reset of either side, the read side of the main transmit and main
+// receive FIFO opens on one read clock edge. The write-side reset is asserted
+// at every 1/32 of the read clock period from half a period before that edge
+// to just under half a period after it, each time in a fresh bench.
+void case_fifo_open_phase() {
+    std::printf("case fifo_open_phase\n");
+    const OpenSweep sweeps[] = {{"main transmit after rst_tx", 0, TX, 200.0, SYS, 60.0},
+                                {"main transmit after rst_sys", 0, SYS, 60.0, SYS, 60.0},
+                                {"main receive after rst_sys", 2, SYS, 60.0, RX_MAIN, 40.0},
+                                {"main receive after rst_rx_main", 2, RX_MAIN, 40.0, RX_MAIN, 40.0}};
+    const int steps = 32;
+    int found = 0;
+    int instants = 0;
+    int moved_instants = 0;
+    int off_edge = 0;
+    int twice = 0;
+    int past = 0;
+    int wrong = 0;
+    int skewed = 0;
+    int resumed = 0;
+    int replied = 0;
+    int framed = 0;
+    int missing = 0;
+    int straddled = 0;
+    uint64_t reads = 0;
+
+    for (const OpenSweep& sweep : sweeps) {
+        const Domain read_clock = Bench::kFifoReadClock[sweep.fifo];
+        const double period = Bench(40.0, -60.0).clocks[read_clock].period;
+
+        // Find the opening edge in a run without the second reset
+        const OpenOutcome reference = open_point(sweep, false, 0.0, 0.0);
+        found += reference.opened;
+        missing = std::max(missing, reference.missing);
+        off_edge += reference.off_edge;
+        twice += reference.twice;
+        past += reference.past;
+        wrong += reference.wrong;
+        skewed += reference.skewed;
+        std::printf("%s: read side opens at the %s edge at %.3f ns%s, inputs moved off the edge %d times\n",
+                    sweep.name, kClockNames[read_clock], reference.open_at, reference.opened ? "" : " (not found)",
+                    reference.off_edge);
+        if (!reference.opened) continue;
+
+        // Sweep the write-side reset over the period around that edge
+        int moved_here = 0;
+        for (int step = -steps / 2; step < steps / 2; step++) {
+            const double offset = period * step / steps;
+            const OpenOutcome outcome = open_point(sweep, true, reference.open_at, offset);
+            instants++;
+            moved_here += outcome.off_edge > 0;
+            off_edge += outcome.off_edge;
+            twice += outcome.twice;
+            past += outcome.past;
+            wrong += outcome.wrong;
+            skewed += outcome.skewed;
+            reads += outcome.reads;
+            resumed += outcome.reads_after > 0;
+            replied += outcome.replied;
+            framed += outcome.framed;
+            straddled += outcome.open_before == (step > 0);
+            const bool clean = outcome.off_edge + outcome.twice + outcome.past + outcome.wrong + outcome.skewed == 0 &&
+                               outcome.reads_after > 0 && outcome.replied && outcome.framed;
+            std::printf("%s %+.3f ns from the opening edge: inputs moved off the edge %d times, %llu words read, %d "
+                        "read twice, %d past the frame end, %d wrong, %s\n",
+                        kResetNames[sweep.write_reset], offset, outcome.off_edge,
+                        (unsigned long long)outcome.reads, outcome.twice, outcome.past, outcome.wrong,
+                        clean ? "ok" : "failed");
+        }
+        moved_instants += moved_here;
+        std::printf("%s: %s swept over %d phases of %s, inputs moved off the edge at %d of them\n", sweep.name,
+                    kResetNames[sweep.write_reset], steps, kClockNames[read_clock], moved_here);
+    }
+    std::printf("note  %d resets, %d moved an input off its read clock edge, %llu words read in all\n", instants,
+                moved_instants, (unsigned long long)reads);
+
+    const int points = int(std::size(sweeps)) * steps;
+    check(missing == 0, "every watched input of r_open and of the read pointer registers found in the model");
+    check(found == int(std::size(sweeps)) && instants == points,
+          "opening edge found after each reset and " + std::to_string(instants) + " of " + std::to_string(points) +
+              " write-side resets asserted");
+    check(straddled == points, "r_open low at every write-side reset up to the opening edge and high after it");
+    check(off_edge == 0, "inputs of r_open and of the read pointer registers move only on a rising read clock edge "
+                         "or while r_unit is asserted");
+    check(twice == 0, "no word of a frame FIFO read twice");
+    check(past == 0, "no frame FIFO read beyond its committed frame end");
+    check(wrong == 0, "every word read equals the word written");
+    check(skewed == 0, "rbin, rbin_plus, gray_plus and gray_rptr agree after every read clock edge");
+    check(resumed == points, "the swept FIFO reads words again after every write-side reset");
+    check(replied == points && framed == points,
+          "a request on each port gets its whole reply and stream packets stay well framed after every reset");
+}
+
 }  // namespace
 
 // Case: the written port address kept through rst_sys
@@ -2417,6 +2810,7 @@ int main(int argc, char** argv) {
     if (which == "all" || which == "flush_phase_sweep") case_flush_phase_sweep();
     if (which == "all" || which == "reply_address_write") case_reply_address_write();
     if (which == "all" || which == "fifo_reset_phase") case_fifo_reset_phase();
+    if (which == "all" || which == "fifo_open_phase") case_fifo_open_phase();
     if (which == "all" || which == "reset_reading") {
         case_reset_reading(0);
         case_reset_reading(1);
