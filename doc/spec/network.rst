@@ -553,6 +553,24 @@ run ``2026-12-21-net-unit-bench``, and those of the last two from run
        a write side with room after each of ``rst_sys`` and ``rst_rx_main``,
        packets well framed and a whole reply on each port afterwards (run
        ``2026-12-27-far-reset-other-blocks``)
+   * - ``fifo_open_phase``
+     - ``rst_tx`` or ``rst_sys`` ahead of the main transmit FIFO, and
+       ``rst_sys`` or ``rst_rx_main`` ahead of the main receive FIFO, then
+       the write-side reset (``rst_sys`` or ``rst_rx_main``) asserted at
+       each 1/32 of the read clock period from half a period before the
+       edge at which ``r_open`` first rises to just under half a period
+       after it, 128 instants, each in a fresh bench, with requests and
+       stream packets on both ports
+     - ``owe``, ``write_reset_seen``, ``r_alive_seen``, ``r_peer_alive``,
+       ``fetch``, ``wptr_at_r``, ``read_busy``, ``read_ready`` and
+       ``ram_ready`` of all four frame FIFOs unchanged, while ``r_unit`` is
+       low, after every event other than a rising edge of their read clock
+       or an event less than 0.01 ns after it,
+       every word fetched from the RAM written since it was last read and
+       equal to that write, no fetch beyond the committed frame end,
+       ``rbin``, ``rbin_plus``, ``gray_plus`` and ``gray_rptr`` in step,
+       and a whole reply on each port afterwards (run
+       ``2026-12-27-frame-fifo-open``)
 
 The sweep exists because the router holds up to two words of a stream
 packet in front of the stream FIFO, and the other cases assert ``rst_bb``
@@ -568,7 +586,7 @@ therefore read ``flush_phase_sweep`` as a check of the crossing itself. The
 bench evaluates the model after every change of a clock or a reset and
 requires the flush to keep the value that it took at the last rising
 ``clk_sys`` edge. ``fifo_reset_phase`` holds the write side of each frame FIFO
-to the same rule.
+to the same rule, and ``fifo_open_phase`` holds its read side to it.
 
 ``make test-net`` also builds a copy of the unit whose transmit FIFO ties
 ``read_busy`` low, as before ``frame_busy`` was added, and fails unless
