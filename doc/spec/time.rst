@@ -274,10 +274,10 @@ placed anywhere in a period.
        free-run start sends no second to the keeper starts at the keeper's
        older second (3148)
    * - reset_copy_edges
-     - DOMAIN_HOLD bits 0 to 3 and a lock drop of PLL_R, PLL_S and PLL_L,
-       each placed at 32 points of its clock period (64 for PLL_R over the
+     - DOMAIN_HOLD bits 0, 2 and 3 and a lock drop of PLL_R and PLL_L, each
+       placed at 32 points of its clock period (64 for PLL_R over the
        ``clk_bb`` period)
-     - ``rst_bb_sync``, ``rst_sys_sync``, ``rst_sclk_r`` and ``rst_sclk_l``
+     - ``rst_bb_sync``, ``rst_sclk_r`` and ``rst_sclk_l``
        change only on a rising edge of their own clock, assert on the second
        or third edge after their cause, and release on the same edge as a
        three-stage ``reset_sync`` of the same cause, 3 of 3 pass. Release

@@ -17,7 +17,7 @@ module sync_bit #(
     (* keep *)
     always_ff @(posedge clk or posedge rst) begin
         if (rst) sync_stage <= '0;
-        else     sync_stage <= {sync_stage[STAGES-2:0], d};
+        else     sync_stage <= STAGES'({sync_stage, d});
     end
 
     assign q = sync_stage[STAGES-1];

@@ -86,15 +86,23 @@ module net_frame_fifo #(
 
     // Release handshake
     // r_alive drops at once on a write-side reset, so the write side cannot
-    // reopen on a stale peer flag before the flush.
+    // reopen on a stale peer flag before the flush. The write side's open
+    // flag is the second stage of its peer synchronizer, so write_open leaves
+    // a flop and reaches the writer's decisions without a gate.
     logic w_alive;
+    logic w_open;
     logic r_alive;
-    wire  w_peer_alive;
+    wire  w_peer_seen;
     wire  r_peer_alive;
 
     always_ff @(posedge wclk or posedge w_hold) begin
-        if (w_hold) w_alive <= 1'b0;
-        else        w_alive <= ~w_clear;
+        if (w_hold) begin
+            w_alive <= 1'b0;
+            w_open  <= 1'b0;
+        end else begin
+            w_alive <= ~w_clear;
+            w_open  <= ~w_clear & w_peer_seen;
+        end
     end
 
     always_ff @(posedge rclk or posedge r_down) begin
@@ -102,10 +110,10 @@ module net_frame_fifo #(
         else        r_alive <= ~owe;
     end
 
-    sync_bit u_w_peer (.clk(wclk), .rst(w_hold), .d(r_alive), .q(w_peer_alive));
+    sync_bit #(.STAGES(1)) u_w_peer (.clk(wclk), .rst(w_hold), .d(r_alive), .q(w_peer_seen));
     sync_bit u_r_peer (.clk(rclk), .rst(r_unit), .d(w_alive), .q(r_peer_alive));
 
-    assign write_open = w_alive & w_peer_alive;
+    assign write_open = w_open;
 
     // Open the read side from synchronized flags only
     // A write-side reset drops r_alive between rclk edges, so r_open and the

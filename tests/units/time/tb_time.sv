@@ -57,7 +57,7 @@ module tb_time #(
     wire pll_r_locked, pll_l_locked, pll_s_locked;
     wire eclk_r_stop, sclk_r_div_reset, eclk_l_stop, sclk_l_div_reset;
     wire rst_clocks_r, rst_clocks_l, rst_sys_por, rst_bb, rst_sys, rst_sclk_l, rst_sclk_r;
-    wire rst_bb_sync, rst_sys_sync;
+    wire rst_bb_sync;
     wire rst_tx, rst_rx_main, rst_rx_backup;
     wire sclk_r_ready, sclk_l_ready;
     wire [7:0] attempts_r, attempts_l;
@@ -81,7 +81,6 @@ module tb_time #(
         .hold_rx_main (1'b0), .hold_rx_backup (1'b0),
         .rst_clocks_r (rst_clocks_r), .rst_clocks_l (rst_clocks_l), .rst_sys_por (rst_sys_por),
         .rst_bb (rst_bb), .rst_bb_sync (rst_bb_sync), .rst_sys (rst_sys),
-        .rst_sys_sync (rst_sys_sync),
         .rst_sclk_l (rst_sclk_l), .rst_sclk_r (rst_sclk_r),
         .rst_tx (rst_tx), .rst_rx_main (rst_rx_main), .rst_rx_backup (rst_rx_backup)
     );
@@ -196,14 +195,12 @@ module tb_time #(
 
     reset_copy_watch u_watch_bb (.clk(clk_bb), .cause(!pll_r_locked || hold_bb), .copy(rst_bb_sync),
                                  .reference(rst_bb), .enable(copy_watch));
-    reset_copy_watch u_watch_sys (.clk(clk_sys), .cause(!pll_s_locked || hold_sys), .copy(rst_sys_sync),
-                                  .reference(rst_sys), .enable(copy_watch));
     reset_copy_watch u_watch_sclk_r (.clk(sclk_r), .cause(sclk_r_cause), .copy(rst_sclk_r),
                                      .reference(rst_sclk_r_three), .enable(copy_watch));
     reset_copy_watch u_watch_sclk_l (.clk(sclk_l), .cause(sclk_l_cause), .copy(rst_sclk_l),
                                      .reference(rst_sclk_l_three), .enable(copy_watch));
 
-    wire resets_quiet = !rst_bb && !rst_bb_sync && !rst_sys && !rst_sys_sync && !rst_sclk_r && !rst_sclk_r_three &&
+    wire resets_quiet = !rst_bb && !rst_bb_sync && !rst_sys && !rst_sclk_r && !rst_sclk_r_three &&
                         !rst_sclk_l && !rst_sclk_l_three;
 
     // Watch the PPS group that clk_bb reads
@@ -833,16 +830,12 @@ module tb_time #(
             copy_watch = 1'b1;
             sweep_cause("hold_bb", 32, 100.0);
             sweep_cause("pll_r", 64, 200.0);
-            sweep_cause("hold_sys", 32, 100.0);
-            sweep_cause("pll_s", 32, 200.0);
             sweep_cause("hold_sclk_r", 32, 100.0);
             sweep_cause("hold_sclk_l", 32, 100.0);
             sweep_cause("pll_l", 32, 200.0);
             copy_watch = 1'b0;
             check_copy("rst_bb_sync", u_watch_bb.causes, u_watch_bb.asserts, u_watch_bb.releases,
                        u_watch_bb.off_edge, u_watch_bb.wrong_assert, u_watch_bb.wrong_release);
-            check_copy("rst_sys_sync", u_watch_sys.causes, u_watch_sys.asserts, u_watch_sys.releases,
-                       u_watch_sys.off_edge, u_watch_sys.wrong_assert, u_watch_sys.wrong_release);
             check_copy("rst_sclk_r", u_watch_sclk_r.causes, u_watch_sclk_r.asserts, u_watch_sclk_r.releases,
                        u_watch_sclk_r.off_edge, u_watch_sclk_r.wrong_assert, u_watch_sclk_r.wrong_release);
             check_copy("rst_sclk_l", u_watch_sclk_l.causes, u_watch_sclk_l.asserts, u_watch_sclk_l.releases,

@@ -94,3 +94,13 @@ the group that holds the edge is cleared is not checked. The stop case holds
 `sclk_r` high, so the sequencer sees no phase loss, and a stop with `sclk_r`
 low, which restarts the side, is not run. The gearbox and the frame FIFO are
 not in this bench.
+
+## After this run
+
+The RTL of 6529343 drops `rst_sys_sync` again, because the register bridges
+then cleared their `clk_bb` half two or three `clk_sys` edges later, and the
+top-level case `crossing-reset-050` no longer met its planned sampling window
+(90 of 91 checks, the plan check failed). The bridges keep `rst_sys`. The
+bench no longer connects or watches `rst_sys_sync`, and `reset_copy_edges`
+no longer sweeps DOMAIN_HOLD bit 1 and the PLL_S lock, whose only watched copy
+it was. The table above is of the bench before that change.
