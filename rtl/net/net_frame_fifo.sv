@@ -113,7 +113,19 @@ module net_frame_fifo #(
     sync_bit #(.STAGES(1)) u_w_peer (.clk(wclk), .rst(w_hold), .d(r_alive), .q(w_peer_seen));
     sync_bit u_r_peer (.clk(rclk), .rst(r_unit), .d(w_alive), .q(r_peer_alive));
 
-    assign write_open = w_open;
+    // Give the writer a copy of the open flag
+    // The framer that writes both transmit FIFOs sits between them, so the
+    // copy is placed beside it while the FIFO's own logic keeps w_open. The
+    // copy has the same input and reset, so it equals w_open in every cycle.
+    logic w_open_writer;
+
+    (* keep *)
+    always_ff @(posedge wclk or posedge w_hold) begin
+        if (w_hold) w_open_writer <= 1'b0;
+        else        w_open_writer <= ~w_clear & w_peer_seen;
+    end
+
+    assign write_open = w_open_writer;
 
     // Open the read side from synchronized flags only
     // A write-side reset drops r_alive between rclk edges, so r_open and the
@@ -142,7 +154,7 @@ module net_frame_fifo #(
     logic                  room;
     wire  [PTR-1:0]        rptr_at_w;
     logic [PTR-1:0]        gray_rptr;
-    wire                   append = write_open & write_valid;
+    wire                   append = w_open & write_valid;
     wire  [PTR-1:0]        shown_next = shown + 1'b1;
 
     // Report room from registers with four words to spare
@@ -173,9 +185,9 @@ module net_frame_fifo #(
         end else if (w_clear) begin
             fill       <= '0;
             frame_base <= '0;
-        end else if (write_open & write_abort) begin
+        end else if (w_open & write_abort) begin
             fill <= frame_end;
-        end else if (write_open & write_commit & commit_first) begin
+        end else if (w_open & write_commit & commit_first) begin
             fill <= frame_base + 1'b1;
         end else if (append) begin
             fill <= fill + 1'b1;
@@ -189,8 +201,8 @@ module net_frame_fifo #(
             shown      <= '0;
             gray_shown <= '0;
         end else begin
-            if (write_open & write_commit & commit_first) frame_end <= frame_base + 1'b1;
-            else if (write_open & write_commit & ~write_abort) frame_end <= fill;
+            if (w_open & write_commit & commit_first) frame_end <= frame_base + 1'b1;
+            else if (w_open & write_commit & ~write_abort) frame_end <= fill;
 
             if (shown != frame_end) begin
                 shown      <= shown_next;
@@ -282,7 +294,7 @@ module net_frame_fifo #(
     // A commit writes the frame's first word, which was reserved when the
     // frame started, so the reader learns the frame length before its data.
     // A commit of the first word alone keeps just that word as a record.
-    wire                  commit_write = write_open & write_commit & ~write_abort;
+    wire                  commit_write = w_open & write_commit & ~write_abort;
     wire                  ram_we = append | commit_write;
     wire [DEPTH_LOG2-1:0] ram_waddr = commit_write ? frame_base[DEPTH_LOG2-1:0] : fill[DEPTH_LOG2-1:0];
     wire [WIDTH-1:0]      ram_wdata = commit_write ? commit_data : write_data;
