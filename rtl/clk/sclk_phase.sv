@@ -77,6 +77,15 @@ module sclk_phase (
     // rst_sclk is edge-aligned, and the outputs feed the gearbox, whose output
     // the DAC cells read, and the PPS group, which clk_bb reads. The phase
     // keeps running in reset, so the PPS group is cleared on its own edges.
+    // The phase flops have no reset and power up low, like every flop of the
+    // device, so the phase is known from the first sclk edges.
+    initial begin
+        toggle_fall = 1'b0;
+        toggle_rise = 1'b0;
+        toggle_last = 1'b0;
+        sclk_bb_phase = 1'b0;
+    end
+
     always_ff @(posedge sclk) begin
         sclk_bb_phase <= mid_cycle;
     end
