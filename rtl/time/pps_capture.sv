@@ -46,21 +46,16 @@ module pps_capture #(
     logic       group_seq;
 
     // Power up with no group, because clk_bb reads the flag before sclk_r runs
-    initial group_live = 1'b0;
+    initial begin
+        group_live = 1'b0;
+        group_seq = 1'b0;
+    end
 
     always_ff @(posedge sclk_r) begin
         samples_last <= samples;
-        if (sclk_bb_phase) begin
-            if (rst_sclk_r) begin
-                group <= '0;
-                group_live <= 1'b0;
-                group_seq <= 1'b0;
-            end else begin
-                group <= {samples, samples_last};
-                group_live <= 1'b1;
-                group_seq <= !group_seq;
-            end
-        end
+        if (sclk_bb_phase) group <= rst_sclk_r ? '0 : {samples, samples_last};
+        if (sclk_bb_phase) group_live <= !rst_sclk_r;
+        if (sclk_bb_phase) group_seq <= !rst_sclk_r && !group_seq;
     end
 
     // Take the group into clk_bb
