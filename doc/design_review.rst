@@ -834,6 +834,48 @@ the main path was in. They follow the same form.
        ``make test-fabric`` and ``bb_reset_phase_sweep`` of ``make test-upc``
        (run records 2026-12-27-crossing-far-reset and
        2026-12-27-far-reset-other-blocks).
+   * - B29
+     - The read side of a frame FIFO opened from ``r_alive``, which a
+       write-side reset drops between ``rclk`` edges, so ``r_open`` and the
+       read pointer registers, which are not in that reset, could take the
+       drop in their setup window. ``r_peer_alive`` was cleared by the same
+       reset.
+     - Medium
+     - ``r_open`` takes ``r_alive`` through a synchronizer on ``rclk``, and
+       ``r_peer_alive`` is reset by the read side's own reset only. The
+       writer takes a copy of the open flag that is a flop, equal to the
+       FIFO's own flag in every cycle.
+     - ``fifo_open_phase`` of ``make test-net`` sweeps a write-side reset
+       over the ``rclk`` period at the opening edge of each of four setups,
+       and the inputs moved off the edge at 128 of 128 instants on release
+       1.1.2 and at none now (run record 2026-12-27-frame-fifo-open).
+   * - B30
+     - ``rst_sclk_l`` and ``rst_sclk_r`` were ``reset_sync`` outputs, which
+       assert between ``sclk`` edges, and cleared the gearbox output while
+       the DAC cells read it and the PPS group while ``clk_bb`` read it.
+       ``rst_bb_sync``, which three units take as a synchronous reset, had
+       the same form.
+     - Medium
+     - The reset block makes these resets edge-aligned: a catch flop and two
+       synchronizer stages without a reset. The phase trackers, gearboxes
+       and PPS group take the ``sclk`` resets as synchronous resets, and the
+       PPS group changes only on the ``sclk_r`` edges between ``clk_bb``
+       edges.
+     - ``sclk_reset_phase_sweep`` and ``bb_reset_phase_sweep`` of ``make
+       test-upc`` (``dac_sample`` moved off a rising ``sclk`` edge for each
+       cause on release 1.1.2), ``reset_copy_edges`` and
+       ``pps_group_reset_phase`` of ``make test-time`` (run records
+       2026-12-27-gearbox-sclk-reset and 2026-12-27-reset-copies-pps).
+   * - B31
+     - A PPS group stayed in place when ``sclk_r`` stopped without its reset,
+       and ``clk_bb`` decoded it again in every cycle, so a group that held a
+       PPS edge gave an edge in each cycle of the stop.
+     - Medium
+     - The group carries a sequence bit that flips with each new group, and
+       ``clk_bb`` takes a group only when the bit has changed.
+     - ``pps_sclk_stop`` of ``make test-time`` reports exactly one edge for
+       the stopped group, where release 1.1.2 reported 65 (run record
+       2026-12-27-reset-copies-pps).
 
 Review of the subcarrier plan
 -----------------------------

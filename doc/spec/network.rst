@@ -285,6 +285,13 @@ same way as a read-side reset, and the write side reopens after the release
 handshake. A frame in the FIFO is therefore either read whole or dropped
 whole.
 
+The read side opens only from flags that change on its own clock edges: the
+write side's alive flag through a synchronizer, and its own alive flag, which
+a write-side reset drops at once, through a second one. The read pointer
+registers and the open flag are therefore never upset by a write-side reset,
+and after a reset of either side the read side opens one read clock edge
+later than a flag without that stage would allow.
+
 .. list-table:: Reset of one domain alone
    :header-rows: 1
 
