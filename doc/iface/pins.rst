@@ -261,6 +261,24 @@ which ``rb_req`` is high and ``rb_ack`` is low, so the bridge must drop
 requests cannot meet on one register. Each unit samples its fields at the
 ticks that its own section states.
 
+Access times are counted in ``clk_sys`` cycles from the edge at which the
+fabric takes the request to the first edge at which ``rb_ack`` is sampled
+high. The unit bench of commit f4489bc, with ``clk_sys`` at 100 MHz and
+``clk_bb`` at 61.44 MHz, measured these times (run record
+2026-12-27-host-access-cycles):
+
+.. list-table:: Host access times
+   :header-rows: 1
+
+   * - Access
+     - ``clk_sys`` cycles
+   * - ``clk_sys`` block
+     - 4
+   * - ``clk_bb`` block, through the mirror
+     - 20 to 22
+   * - ``clk_bb`` stopped, ends with ``rb_err``
+     - 207
+
 An access ends with ``rb_err`` and read data 0 in these cases:
 
 * The address is not word aligned or lies outside the blocks above, for
@@ -283,10 +301,6 @@ fabric, so the access in progress is dropped without an answer. After either
 reset the configuration mirror writes the host's ``clk_bb`` registers back,
 and until it is done it ends every access to a ``clk_bb`` block with
 ``rb_err`` in the cycle after the fabric takes it (register bridge section).
-With ``clk_bb`` at 61.44 MHz, an access to a ``clk_bb`` block takes 17 to 19
-``clk_sys`` cycles through the mirror, an access to a ``clk_sys`` block 3
-cycles, and an access to a stopped ``clk_bb`` ends with ``rb_err`` after 207
-cycles (run record 2026-12-21-cfg-unit).
 
 The station blocks are held on ``clk_bb`` by ``station_regs``, one per
 station. They take the reset values of the FM, combiner and upconverter
