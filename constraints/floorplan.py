@@ -124,8 +124,11 @@ def free_sites(x0, x1, y0, y1):
 
 
 for name, (x0, x1), (y0, y1), pattern in LOGIC_REGIONS:
-    matched = sorted(cell_name for cell_name, cell in ctx.cells
-                     if cell.type == "TRELLIS_FF" and re.match(pattern, cell_name))
+    matched = []
+    for cell_name, cell in ctx.cells:
+        if cell.type == "TRELLIS_FF" and re.match(pattern, cell_name):
+            matched.append(cell_name)
+    matched.sort()
     if not matched:
         problems.append("%s matched no flip-flop, so the register names have changed" % name)
     sites_left = free_sites(x0, x1, y0, y1)
