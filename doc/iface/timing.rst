@@ -444,9 +444,9 @@ each path). Board and SRAM figures are those assumed above.
      - 25 - 0.629 = 24.371
      - 4.90
    * - Write data held after ``sram_clk`` with the enable falling
-     - enable off at 30 + 0.40 + 0.18 + 2.38 + 1.747 = 34.707 at the earliest
+     - enable off at 30 + 0.40 + 0.18 + 2.43 + 1.747 = 34.757 at the earliest
      - ``sram_clk`` edge k + 2 at 25 + 2.509 + 0.8 + 0.4 = 28.709
-     - 6.00 or more
+     - 6.04 or more
 
 The address, control and write-data words reach their ODDRX1F inputs within
 one ``clk_sys`` period (R6, clock in R9). The DQ enable passes a fabric flop,
@@ -456,9 +456,9 @@ not reported, so the earliest enable above counts only the reported parts
 and the assumed maximum of 7.0 ns is not confirmed. The enable is launched
 one cycle before the write data, and it must drive the pads 1.4 ns before
 the ``sram_clk`` edge that takes the first word, 16.4 ns after its launch
-with the model figures. The reported parts add up to 6.61 ns (flop 0.40 ns,
-LUT 0.18 ns, R7 4.09 ns, buffer 1.94 ns), so the unreported route may take
-up to 9.7 ns. The read data leave the IDDRX1F on Q1 and must reach the
+with the model figures. The reported parts add up to 6.76 ns (flop 0.40 ns,
+LUT 0.18 ns, R7 4.24 ns, buffer 1.94 ns), so the unreported route may take
+up to 9.6 ns. The read data leave the IDDRX1F on Q1 and must reach the
 controller within one ``clk_sys`` period, a route that is not in the report
 and is not checked.
 

@@ -42,7 +42,7 @@ FAIL  rst_sys met the write-back write in its sampling window as planned: glitch
 
 Every register still read back its value, but the case no longer tests the
 edge that it was written for, so the bridges keep `rst_sys` (6529343) and the
-known issues list their synchronous use of it.
+README names their synchronous use of it among the open items.
 
 ## Out-of-context timing of the Ethernet unit
 
