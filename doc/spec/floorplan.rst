@@ -253,40 +253,39 @@ Station time base). That RTL has not been placed and routed yet (run record
 Two small logic regions hold related-clock transfers whose window is
 shorter than a route across the device (clock-domain crossings, related
 clocks). Each takes only flip-flops, matched by their register names,
-because synthesis names many unrelated LUTs after a block's nets, and a
-region that took every cell with the block's prefix (1,010 cells) could not
-be legalised (run record 2026-12-26-logic-regions). The ``phase`` region
-(columns 60 to 67, rows 78 to 85) holds ``bb_toggle``, ``mark`` and
-``restart_toggle`` and the three falling-edge samples of each phase block,
-10 flip-flops, so that the ``clk_bb`` flops sit beside the falling-edge
-``sclk_l`` samples, which have 2.03 ns. The ``startup_left`` region (columns
-2 to 13, rows 42 to 57) holds the 6 registers of the left start-up
-sequencer beside its CLKDIVF, midway along the left DAC ODDRX2F, whose reset
-has 6.10 ns. On seed 1 of 7a53c97, without these regions, the crossing check
-found 2.08 ns from ``bb_toggle`` 27 tiles away and 5.74 ns from the divider
-reset at X48/Y80 to the ODDRX2F at X0/Y11 (run record
+because synthesis names many unrelated LUTs after a block's nets. The
+``phase`` region (columns 60 to 67, rows 78 to 85) holds ``bb_toggle``,
+``mark`` and ``restart_toggle`` and the three falling-edge samples of each
+phase block, 10 flip-flops, so that the ``clk_bb`` flops sit beside the
+falling-edge ``sclk_l`` samples, which have 2.03 ns. The ``startup_left``
+region (columns 2 to 13, rows 42 to 57) holds the 6 registers of the left
+start-up sequencer beside its CLKDIVF, midway along the left DAC ODDRX2F,
+whose reset has 6.10 ns. On seed 1 of 7a53c97, without these regions, the
+crossing check found 2.08 ns from ``bb_toggle`` 27 tiles away and 5.74 ns
+from the divider reset at X48/Y80 to the ODDRX2F at X0/Y11 (run record
 2026-12-26-crossing-windows).
 
-In the release run of ea7a7b3 seeds 4 and 1 placed with both regions and
-pass the crossing check, the tightest endpoint being ``clk_bb`` into the
-falling ``sclk_l`` edge at 1.41 ns against a bound of 1.53 ns. Seeds 2 and 3
-did not leave the static placer's strict legalisation and were stopped after
-65 minutes in it, as seed 1 of the release run of 76c000e had been ended by
-its processor-time limit. As read in the upstream source of nextpnr's static
-placer (a later version than 0.11.1), it legalises LUT and flip-flop pairs
-before single flip-flops, a single flip-flop may not take a site from a pair,
-and its search for a site has no bound, so a region whose sites the pairs
-have filled stalls it. Locking the 16 flip-flops, and the LUT that drives
-each paired one, to sites before placement legalised seeds 2 and 3 of
-ea7a7b3 in about a minute each, and both met every clock and every related
-window, but it is not yet the flow's floorplan (run records
-2026-12-26-logic-region-stall and 2026-12-27-release-ea7a7b3).
+The pre-place script locks each of these 16 flip-flops to flip-flop 0 of
+slice A in a tile of its own, taken from the centre of its region outwards,
+and a flip-flop whose D input comes from a LUT takes that LUT into LUT 0 of
+the same slice. Two flip-flops in the slices of one tile failed nextpnr's
+validity test when their clock or set/reset nets differed. The placer treats
+locked cells as fixed. Constrained to the regions instead, the same
+flip-flops stalled the static placer's strict legalisation on some seeds,
+because it legalises LUT and flip-flop pairs before single flip-flops, a
+single flip-flop may not take a site from a pair, and its search for a site
+has no bound (run record 2026-12-26-logic-region-stall, read in the upstream
+source of a later nextpnr). In the release run of 37d20ee all four seeds left
+the legalisation at once and the tightest related endpoint was ``clk_bb``
+into the falling ``sclk_l`` edge at 1.01 to 1.07 ns against a bound of
+1.53 ns (run record 2026-12-27-release-37d20ee). No check reads the locked
+sites after routing.
 
 Checks
 ~~~~~~
 
-Apart from the two logic regions, the pre-place script constrains MULT18X18D
-and DP16KD cells only, never logic, I/O or clock cells. It prints the number of cells that it constrains in each region and
+Apart from the 16 locked flip-flops and their LUTs, the pre-place script
+constrains MULT18X18D and DP16KD cells only, never logic, I/O or clock cells. It prints the number of cells that it constrains in each region and
 stops nextpnr with an error if a region would get more multipliers or EBR than
 it has sites, or if a region that must hold multipliers or EBR matches no
 such cell at all. After routing, ``make check-floorplan`` reads the routed netlist

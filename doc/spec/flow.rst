@@ -607,3 +607,10 @@ Results
        clock and every related window; seeds 2 and 3 stalled in
        legalisation and were stopped by hand, and with locked sites they
        meet every clock and window.
+   * - ``2026-12-27-edge-aligned-resets``
+     - Edge-aligned ``sclk`` and ``rst_bb_sync`` resets, the frame FIFO's
+       synchronized opening and the writer's copy of its open flag, which
+       brought the Ethernet unit back within its out-of-context aim.
+   * - ``2026-12-27-release-37d20ee``
+     - The release run of 37d20ee, with the logic-region flip-flops locked
+       to sites. All four seeds meet every clock and every related window.

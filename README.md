@@ -447,7 +447,7 @@ runs/2026-12-23-murphi-subcarrier.md). What ran on the way, on the release
 | Crossings hidden behind a gate of two clocks | nextpnr reports a LUT fed by registers of two clocks under one launching clock, so a gate of two domains ahead of a synchronizer hides the crossing from the check (found while the stream flush was fixed, on a probe design). The stream flush avoids it; no other such gate was looked for |
 | Expected failures of the top-level runner | A case listed as `fail:CHECK` passes when the named check fails, whatever else fails beside it, so a listed miss that starts to fail in another way is not flagged (found while `reply-address-write` was listed) |
 | Shared FIFO out of context | `ooc-common`, a CI stage, times the dual-clock FIFO alone at 167 MHz on both sides, three seeds, and fails when any seed misses. The peer clear brought it to 151.03 MHz on `rclk`, on the loop from `fetch` through the read pointer's increment and Gray compare into `empty`, and the FIFO now keeps its next pointers and their Gray codes in registers, as the frame FIFOs do, which gave 253.81 MHz or more by hand (runs/2026-12-27-fifo-next-pointers.md) |
-| Ethernet `clk_sys` out of context | On the RTL of 360bdc3 `net_core` reaches 150.94, 136.05 and 145.26 MHz against 133 (runs/2026-12-26-net-stream-flush.md); seed 2's worst path runs from the transmit FIFO's pointer synchronizer into the framer's length register. In the release runs of 654c6cd and 726cedc (release 1.1 RTL) `net_core` meets its 133 MHz aim on every seed with 138.12 to 140.59 MHz. In the release runs of 9b14ccb and 1c95cd4 (release 1.0) seed 3 met it only by 0.98 MHz (133.98 MHz in both), and on c427f67 seed 1 missed it at 131.18 MHz on a path from the transmit FIFO's read pointer synchronizer into the framer's `frame_bytes`, which the framer's registered lengths removed (afc706e to 0d56d56). The RTL of 9d854c7 missed it again at 130.92 MHz on seed 1 (runs/2026-12-22-release-head.md, runs/2026-12-23-net-ooc-paths.md, runs/2026-12-24-sys-paths.md) With the peer reset and the framer's copy of the port's addresses (RTL of ea7a7b3) `net_core` reaches 137.68, 135.52 and 137.59 MHz, meeting the aim by 1.9 to 3.5 % (runs/2026-12-27-fifo-next-pointers.md). |
+| Ethernet `clk_sys` out of context | On the RTL of 360bdc3 `net_core` reaches 150.94, 136.05 and 145.26 MHz against 133 (runs/2026-12-26-net-stream-flush.md); seed 2's worst path runs from the transmit FIFO's pointer synchronizer into the framer's length register. In the release runs of 654c6cd and 726cedc (release 1.1 RTL) `net_core` meets its 133 MHz aim on every seed with 138.12 to 140.59 MHz. In the release runs of 9b14ccb and 1c95cd4 (release 1.0) seed 3 met it only by 0.98 MHz (133.98 MHz in both), and on c427f67 seed 1 missed it at 131.18 MHz on a path from the transmit FIFO's read pointer synchronizer into the framer's `frame_bytes`, which the framer's registered lengths removed (afc706e to 0d56d56). The RTL of 9d854c7 missed it again at 130.92 MHz on seed 1 (runs/2026-12-22-release-head.md, runs/2026-12-23-net-ooc-paths.md, runs/2026-12-24-sys-paths.md) With the peer reset and the framer's copy of the port's addresses (RTL of ea7a7b3) `net_core` reaches 137.68, 135.52 and 137.59 MHz, meeting the aim by 1.9 to 3.5 % (runs/2026-12-27-fifo-next-pointers.md). On 37ecb22 the frame FIFO's synchronized opening moved seeds 2 and 3 to 121.23 and 129.65 MHz, on the shared framer's ARP start path from a transmit FIFO's `write_open`; with the writer's copy of the open flag (76f572b) and in the release run of 37d20ee `net_core` reaches 138.22, 139.92 and 133.74 MHz, so seed 3 meets the aim by 0.6 % (runs/2026-12-27-edge-aligned-resets.md). |
 | Transmit path limits | Since 4fe6f2f a transmit FIFO entry below 14 bytes is dropped whole and counted in `TX_SHORT`, and a waiting reply taken at one of the first three `clk_tx` edges after `rst_sys` is asserted leaves whole (four edges in hardware when the assertion meets the synchronizer's setup window), as the network specification and the interface document state. No producer writes a short entry, so `TX_SHORT` above 0 reaches the bus only in the register unit bench. The change costs 195 LUT sites and 160 flip-flops in synthesis and lowers the out-of-context `clk_tx` of seed 1 from 195.31 to 187.30 MHz (aim 167); place and route of the image was not run on it (runs/2026-12-23-tx-limits.md) |
 | Image netlist against its RTL, limits | `make netlist-shipped` passes since the CLKDIVF model draws once per reset release (b2ec8bd, and in the release run of 9b14ccb). No station is on air within its 3.9 ms, so the datapath is compared idle only, the DAC lanes and SRAM data pins never toggle, and both copies share the PLL, DDR, divider and SRAM models, so a fault in those models cannot show (runs/2026-12-22-netlist-shipped.md). |
 | Netlist smoke case, listed misses | On the netlists of 5c2fb4e, 9b14ccb and 1c95cd4 (release runs) the smoke case passes with 17 listed misses: the pulls, tracker output and FM input of each station, the two unwritten-period checks, the delay-line verdicts and lag, and the arrival window, because the netlist lacks the probes that those checks read. No reset case runs on the netlist (runs/2026-12-22-release-head.md, runs/2026-12-22-release.md) |
@@ -470,5 +470,5 @@ runs/2026-12-23-murphi-subcarrier.md). What ran on the way, on the release
 | Unit growth of release 1.1 | The requirement that the subcarrier grow existing units by less than a tenth is not met. `make growth` synthesizes release 1.0 and the release 1.1 RTL (on b4d94bd, the RTL of 654c6cd) with every unit kept whole: the scheduler grows from 4,546 to 6,048 LUT sites (+33.0 %) and from 28 to 36 EBR, mostly the subcarrier buffer and reader `sched_aux` (1,185 LUT sites); each FM unit by 18.5 % (the composite path with the subcarrier capture, 32-bit index and seed, clamps at use and multiplexers, and the mix on the rotator); the station registers by 44.1 % (`AUX_LEVEL`, `AUX_FREQ` and their clamps, 124 LUT against an estimate of 60); the register fabric by 26.4 % (the serial target). The network unit grows 4.8 %, the rest is unchanged. No reduction was tried, for example a reader time-shared over the four stations. Out of context the FM unit grows from 2,993 to 3,499 packed cells, and `make synth-fm-check` passes only because it lists this miss by name (specification, sizes and margins; runs/2026-12-23-growth.md, runs/2026-12-23-fm-aux-rtl.md, runs/2026-12-23-sched-subcarrier-ooc.md) |
 | Release 1.1 closure | `make release` passed on 726cedc as one target with nothing done by hand to its scheduling, in 14,881 s at a mean load of 63 with a second release run beside it for 108 minutes (runs/2026-12-24-release-1.1.md). The run of 654c6cd before it failed only its netlist smoke stage, which did not link (fixed in 2875779), and the first attempt on 0d56d56 lost every simulation build to the timed shell in Verilator's sub-makes (fixed in 654c6cd, runs/2026-12-23-release-1.1.md). The release case limits of that run were wall-clock limits (18,000 s), and the longest case used 13,735 s of its limit at that load. The top-level runner has since been changed to count processor time with a wall-clock backstop of four times the limit; in the release run of 76c000e the longest release case used 7,744 s of processor of its 18,000 s (runs/2026-12-26-release-76c000e.md) |
 | Related-clock crossing windows | The crossing check bounds each related pair by its own window in VCO cycles, with one cycle off every `sclk_l` window. On seeds 1 and 3 of a baseline build of release 1.1 it failed 5 endpoints each (runs/2026-12-26-crossing-windows.md). With the per-port `TXC` reset synchronizer and the two logic regions, seeds 4, 2 and 3 of the release run of 76c000e pass 1,290 of 1,290 endpoints each; the tightest is `clk_bb` into the falling `sclk_l` edge at 1.37 ns against 1.53 on seed 3 (runs/2026-12-26-release-76c000e.md). Seed 1 of that run has no routed design, because it stalled in the placer's legalisation (placement row below), so the check ran on three of the four seeds, and the aim that it pass on every seed of the layout is missed there; with the flip-flops locked to sites, outside the flow, it passed on all four. No check reads the logic regions after routing, so a flip-flop that the placer's refinement moves out shows only as a late related endpoint In the release run of ea7a7b3 the check ran on seeds 4 and 1 only (2,059 of 2,059 endpoints each, tightest 1.41 ns against 1.53), because seeds 2 and 3 stalled in placement; by hand, seeds 2 and 3 with locked sites pass it as well (tightest 1.07 ns). |
-| Placement with logic regions | The static placer of nextpnr 0.11.1 does not end its strict legalisation on some seeds with the two logic regions: seed 4 of 867c15d (stopped by hand after 50 minutes of processor), seed 1 of the hand run of 29603ff (26 minutes), seed 1 of the release run of 76c000e (ended by the flow's limit at 12,004 s) and seeds 2 and 3 of the release run of ea7a7b3 (stopped by hand after 65 minutes in it), while the other seeds take about a minute. The release of ea7a7b3 passes on the committed seed and one other; a changed netlist may stall the committed seed. As read in the upstream source, the placer places LUT and flip-flop pairs first, a single flip-flop may not take a site from a pair, and its search has no bound. Locking the 16 flip-flops to sites placed and routed all four seeds of 76c000e and seeds 2 and 3 of ea7a7b3 with every clock and every related window met; it is not yet the flow's floorplan, and the I/O register and floorplan checks were not run on it (runs/2026-12-26-logic-region-stall.md, runs/2026-12-27-release-ea7a7b3.md) |
+| Placement with logic regions | The static placer of nextpnr 0.11.1 did not end its strict legalisation on some seeds while the logic-region flip-flops were constrained to their regions: seed 4 of 867c15d, seed 1 of the hand run of 29603ff, seed 1 of the release run of 76c000e and seeds 2 and 3 of the release run of ea7a7b3. Since 37d20ee the floorplan script locks the 16 flip-flops to sites in their regions, and in the release run of 37d20ee all four seeds left the legalisation at once and met every clock and related window. The sites are chosen by register name, so a renamed register makes the script refuse the floorplan, and no check reads the locked sites after routing; the crossing check bounds the windows that they serve (runs/2026-12-26-logic-region-stall.md, runs/2026-12-27-release-37d20ee.md) |
 | Crest MER at -14 dBc | The target fixed from the whole-sum model is 42 dB. An earlier sweep on a stand-in signal had given 43 dB, which the default threshold misses on the real signal by 0.2 to 0.4 dB. |
