@@ -493,7 +493,10 @@ module tb;
         return tags;
     endfunction
 
-    always @(posedge dut.rst_bb_sync)
+    // Take the slot table as rst_bb rises
+    // The scheduler's own reset comes two or three clk_bb edges later, when
+    // the stop of the time base has already cleared every slot.
+    always @(posedge dut.rst_bb)
         tb_slot_epochs(now_fs(), 1, int'(dut.u_scheduler.u_audio.slot_current), first_tags());
 
     always @(posedge dut.clk_bb) begin
