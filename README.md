@@ -47,6 +47,70 @@ The tools are Yosys 0.69 with its slang front end, nextpnr-ecp5 0.11.1 with
 Figures name the commit and the run record that made them. "RTL of" means
 the run used that commit's RTL, possibly with a later testbench.
 
+### Release 1.1.3
+
+Release 1.1.3 fixes resets that reached logic out of reset between its clock
+edges in release 1.1.2 and adds no feature. BUILD_INFO still reads
+0x01017402, so the release commit named here is the only way to tell the
+images apart. Each fix came with cases that fail on the release 1.1.2 RTL
+(9719161):
+
+| Fault | Fix | Cases that fail on release 1.1.2 | Run record |
+| --- | --- | --- | --- |
+| The read side of a frame FIFO opened from `r_alive`, which a write-side reset drops between `rclk` edges, while `r_open` and the read pointer registers were not in that reset (review row B29) | `r_open` takes `r_alive` through a synchronizer on `rclk`, and `r_peer_alive` is reset by the read side's own reset only. The writer takes a kept copy of the open flag, a flop equal to the FIFO's own in every cycle, which keeps the Ethernet unit's `clk_sys` path from the FIFOs into the shared framer within its out-of-context aim | `fifo_open_phase` of `make test-net` (inputs moved off the edge at 128 of 128 instants) | runs/2026-12-27-frame-fifo-open.md, runs/2026-12-27-edge-aligned-resets.md |
+| `rst_sclk_l` and `rst_sclk_r`, `reset_sync` outputs, cleared the gearbox output while the DAC cells read it and the PPS group while `clk_bb` read it; `rst_bb_sync`, a synchronous reset of three units, had the same form (B30) | The reset block gives edge-aligned forms of these resets (a catch flop and two synchronizer stages), and the phase trackers, gearboxes and PPS group take the `sclk` resets synchronously. `dac_sample` reads zero from the third `sclk` edge after the cause | `sclk_reset_phase_sweep` and `bb_reset_phase_sweep` of `make test-upc`, `reset_copy_edges` and `pps_group_reset_phase` of `make test-time` | runs/2026-12-27-gearbox-sclk-reset.md, runs/2026-12-27-reset-copies-pps.md |
+| A PPS group that `sclk_r` left in place when it stopped was decoded by `clk_bb` in every cycle, 65 edges for one (B31) | The group carries a sequence bit, and `clk_bb` takes a group only when the bit has changed | `pps_sclk_stop` of `make test-time` | runs/2026-12-27-reset-copies-pps.md |
+
+The logic-region flip-flops are now locked to sites in their regions by the
+flow's floorplan script instead of being constrained to the regions, the
+form that stalled the static placer on some seeds. Two checks changed with
+the fix. `bb_reset_phase_sweep` checked that `rst_sclk` clears `dac_sample`
+at once, and it now checks that `dac_sample` reads zero from the first `sclk`
+edge at which `rst_sclk` is high. The `slot-epochs` probe of
+`exciter-restarts` took the slot table at the rise of `rst_bb_sync`, and it
+now takes it as `rst_bb` rises (below). Every other case of release 1.1.2
+passes with its expectations unchanged. The specification's
+configuration mirror figures and the interface document's host access times
+were measured again on this RTL (runs/2026-12-27-mirror-pass-figures.md,
+runs/2026-12-27-host-access-cycles.md).
+
+The release run of 37d20ee started from a clean clone into an empty build
+folder at 17:16:16 UTC on 2026-12-27 and ended after 9,362 s with status 2
+(runs/2026-12-27-release-37d20ee.md, runs/2026-12-27-release-37d20ee.png).
+All four seeds meet every clock, setup and hold, and each left the placer's
+legalisation at once. The committed seed 4 reaches `clk_bb` 73.62 MHz
+against 61.44 (19.8 % margin), `clk_sys` 103.62 MHz against 100 (3.6 %),
+`sclk_l` 173.40 and `sclk_r` 151.52 MHz against 122.88, `clk_tx` 155.09,
+`rxc` 178.73 and 187.58 MHz against 125, with one register within 10 % of
+`clk_sys` (9.65 ns, a register read path into the delay line's register
+block). Seeds 1, 2 and 3 reach `clk_sys` 120.13, 108.58 and 105.40 MHz and
+`clk_bb` 74.13, 75.25 and 75.98 MHz. On every seed the crossing check passes
+2,046 of 2,046 endpoints (tightest `clk_bb` into the falling `sclk_l` edge
+1.01 to 1.07 ns against 1.53), all 109 data pins use their I/O registers and
+the floorplan check passes 15 of 15. The bitstream packs from seed 4 (64,770
+LUT4, 47,721 flip-flops), and the routed figures of the interface document
+are those of seed 4 of 37d20ee.
+
+The same run passed every out-of-context unit (`net_core` `clk_sys` 138.22,
+139.92 and 133.74 MHz against 133), both 100 ppm drift cases (delay within
+-270 to +304 and -304 to +258 ticks of 64,576, the figures of release
+1.1.2), the planted release bug (row 16), the image netlist in lockstep with
+its RTL (3,706,608 compares, no difference), the netlist smoke case (37
+checks with exactly the 17 listed misses), the Ethernet unit's netlist, the
+time base runs (230 of 230), the long benches, the measurements and the
+four-state run. Coverage over 28 cases reached 93.4 % of lines without the
+ROM tables and 72.6 % of toggle points. One check failed in
+`test-top-release` and again under coverage: `slot-epochs` in
+`exciter-restarts` took the slot table at the rise of `rst_bb_sync`, which
+now comes two or three `clk_bb` edges after `rst_bb`, when the stopped time
+base has already cleared every slot. The restart half of the check held.
+Since ec26379 the probe takes the table as `rst_bb` rises, and
+`exciter-restarts` passes 3 of 3 when run by hand from a clone of that
+commit. No `make release` on this RTL has yet ended with status 0. At
+18:40 the drift, coverage drift and netlist smoke cases were raised by hand
+from autogroup nice 10 to 0, after place and route had ended; no seed was
+stopped. No ECO or metal change was made, so no ECO script is kept.
+
 ### Release 1.1.2
 
 Release 1.1.2 fixes two faults of release 1.1.1 and adds no feature.
@@ -389,6 +453,7 @@ runs/2026-12-23-murphi-subcarrier.md). What ran on the way, on the release
 
 | Item | Figure | Commit | Run record |
 | --- | --- | --- | --- |
+| Release 1.1.3, place and route and release stages | Release run of 37d20ee: all four seeds meet every clock, setup and hold; committed seed 4 `clk_bb` 73.62 MHz (61.44, 19.8 % margin), `clk_sys` 103.62 MHz (100, 3.6 %), `sclk_l` 173.40 and `sclk_r` 151.52 MHz (122.88), `clk_tx` 155.09, `rxc` 178.73 and 187.58 MHz (125), one register within 10 % of `clk_sys`; seeds 1, 2 and 3 `clk_sys` 120.13, 108.58 and 105.40 MHz. On every seed: crossing check 2,046 of 2,046 endpoints, floorplan check 15 of 15, all 109 data pins on their I/O registers. 64,770 LUT4, 134 of 208 DP16KD, 90 of 156 MULT18X18D; the bitstream packs from seed 4. In the same run: every out-of-context unit, 16 of 17 release cases (both 100 ppm drift cases within -270 to +304 and -304 to +258 ticks), coverage 93.4 % of lines without the ROM tables (5,323 of 5,701) and 72.6 % of toggle points, row 16 caught, image netlist in lockstep (3,706,608 compares, no difference), netlist smoke with exactly the 17 listed misses. `make release` ended with status 2 on one testbench check of `exciter-restarts`, fixed in ec26379 and passed by hand; not met as one target | 37d20ee, ec26379 | runs/2026-12-27-release-37d20ee.md, runs/2026-12-27-release-37d20ee.png |
 | Release 1.1.2 | Release run of ea7a7b3: committed seed 4 meets every clock, setup and hold: `clk_bb` 75.29 MHz (61.44, 22.5 % margin), `clk_sys` 108.17 MHz (100, 8.2 %), `sclk_l` 164.23 and `sclk_r` 190.51 MHz (122.88), `clk_tx` 165.32, `rxc` 162.28 and 169.75 MHz (125), one register within 10 % of `clk_sys`. Seed 1 meets every clock (`clk_bb` 69.93, `clk_sys` 107.67 MHz); seeds 2 and 3 stalled in the placer's legalisation and were stopped by hand. On seeds 4 and 1: crossing check 2,059 of 2,059 endpoints with the related-clock windows, floorplan check 15 of 15, all 109 data pins on their I/O registers. 64,891 LUT4, 134 of 208 DP16KD, 90 of 156 MULT18X18D; the bitstream packs from seed 4. In the same run: every out-of-context unit, 17 of 17 release cases (both 100 ppm drift cases within -270 to +304 and -304 to +258 ticks), coverage 93.3 % of lines without the ROM tables (5,312 of 5,691) and 72.5 % of toggle points over 28 cases, row 16 caught, image netlist in lockstep (3,706,608 compares, no difference), netlist smoke with exactly the 17 listed misses; `test-time-release` passed only when run again by hand after its wall-clock limit | ea7a7b3 | runs/2026-12-27-release-ea7a7b3.md, runs/2026-12-27-release-ea7a7b3.png |
 | Release 1.1.1 | `make release` passed as one target on 76c000e (RTL of 360bdc3) in 12,518 s. Committed seed 4 meets every clock, setup and hold: `clk_bb` 73.23 MHz (61.44, 19.2 % margin), `clk_sys` 110.85 MHz (100, 10.9 %), `sclk_l` 163.59 and `sclk_r` 176.93 MHz (122.88), `clk_tx` 178.73, `rxc` 149.72 and 169.46 MHz (125), no register within 10 % of its clock. Seeds 2 and 3: `clk_bb` 71.47 and 67.53, `clk_sys` 113.44 and 105.01 MHz; seed 1 stalled in the placer's legalisation and was ended by the flow's limit. On seeds 4, 2 and 3: crossing check 1,290 of 1,290 endpoints with the related-clock windows, floorplan check 15 of 15, all 109 data pins on their I/O registers. 63,732 LUT4, 134 of 208 DP16KD, 90 of 156 MULT18X18D; the bitstream packs from seed 4. In the same run: every out-of-context unit, 17 of 17 release cases (both 100 ppm drift cases within -270 to +304 and -304 to +258 ticks), coverage 93.3 % of lines without the ROM tables (5,260 of 5,637) and 72.6 % of toggle points over 28 cases, row 16 caught, image netlist in lockstep (3,706,608 compares, no difference), netlist smoke with exactly the 17 listed misses | 76c000e | runs/2026-12-26-release-76c000e.md, runs/2026-12-26-release-76c000e.png |
 | Place and route, release 1.1 | In the release run of 726cedc (RTL of 654c6cd), with the same figures as in that of 654c6cd, all four seeds route within the flow's limit (3,153 to 4,472 s of processor against 12,000) and meet every clock, setup and hold. Committed seed 4: `clk_bb` 70.71 MHz (61.44, 15.1 % margin), `clk_sys` 108.55 MHz (100, 8.6 %), `sclk_l` 154.80 and `sclk_r` 171.59 MHz (122.88), `clk_tx` 169.18, `rxc` 169.78 and 141.50 MHz (125). Seed 1: `clk_bb` 76.45, `clk_sys` 113.38 MHz; seed 2: 71.48, 111.58 MHz; seed 3: 76.61, 111.94 MHz. On every seed: crossing check 1,291 of 1,291 endpoints, floorplan check 15 of 15 regions with no repair move, every one of the 109 data pins on its I/O register. 63,575 LUT4, 134 of 208 DP16KD, 90 of 156 MULT18X18D; the bitstream packs from seed 4. The LPF and the pin plan are those of 1c95cd4 | 726cedc, 654c6cd | runs/2026-12-24-release-1.1.md, runs/2026-12-23-release-1.1.md, runs/2026-12-23-release-1.1.png |
@@ -442,7 +507,7 @@ runs/2026-12-23-murphi-subcarrier.md). What ran on the way, on the release
 | --- | --- |
 | Place-and-route seed limits | Each seed is bounded by 12,000 s of processor time with a 24,000 s wall-clock backstop and runs in a session of its own, and every other release stage runs at nice and autogroup nice 10 (runs/2026-12-23-release-under-load.md). In the release run of 654c6cd the seeds used 2,178 to 3,073 s of processor at a one-minute load of up to 122, and in that of 726cedc 3,153 to 4,472 s at a load of up to 165 (with a second release run beside it), each as much processor time as wall time. The processor time of one seed grows with the load of the machine (4,472 against 3,073 s for the same seed 4 and netlist), probably because the cores are shared with their hyperthreads, so the limit, 2.7 times the largest figure, was kept and not derived again (runs/2026-12-24-release-1.1.md). In the release run of 76c000e the routed seeds used 2,765 to 4,647 s, and the limit ended the stalled seed 1 at 12,004 s for the first time in a release run (runs/2026-12-26-release-76c000e.md) |
 | DAC serial bus and PHY management | The top-level case `serial-registers` sends three DAC and three management frames through host register packets; the other CI cases find the device models idle. The independent bench (`make test-spec2-serial`) found that `MDIO_<p>_STATUS` bit 2 read 1 from the turnaround sample (frame cycle 1,899) while busy was still set, where the interface document sets it with done at cycle 2,600; the master now keeps the sample in a flop of its own and copies it with done, and both serial benches pass without expected failures (runs/2026-12-23-serial-spec-bench.md). The block was placed and routed in the image on c427f67 (crossing check 1,291 of 1,291 on every seed, runs/2026-12-23-pnr-subcarrier.md), but the routed delays of its pins were not read, so the budget assumes 5 ns of skew and route. Its 131 lines are all hit in the coverage run of 654c6cd (runs/2026-12-24-coverage-654c6cd.md). The DAC frame and every DAC figure are assumed until a DAC is chosen, and no board was tried (runs/2026-12-23-serial-masters.md) |
-| Place-and-route margins | Release 1.0 had 5.1 % on `clk_sys` (bridge `same_session` compare) and 13.0 % on `clk_bb` (time base start decision); both paths were pipelined on 5b705ae without a change of any visible cycle and no longer limit any seed (runs/2026-12-23-pipelining.md). In release 1.1 `clk_bb` keeps 15.1 % or more on every seed, and only `clk_sys` of the committed seed 4 comes within 10 % of its clock: 108.55 MHz (8.6 %) on the network unit's stream FIFO flag `w_alive` through the router's send decision to `out_word`. The aim of pipelining every such path is not met. One attempt was made: the router's output word loaded on the consumer's ready alone and the register fabric's bus registered once for each target (9d854c7). It moved seed 4 to 108.11 and seed 1 to 108.41 MHz on the next paths of the same family, from the transmit and stream FIFOs' `w_alive` into the framer's and router's send decisions, failed `clk_sys` on seed 2 (98.56 MHz), left seed 3 unrouted after 4,177 s and failed the Ethernet unit's out-of-context aim, so it was taken out (b4d94bd, runs/2026-12-24-sys-paths.md). A second attempt started those ready terms from registers beside their consumers (stream FIFO ready, framer copies of the transmit FIFOs' flags, 2dbe3fa): every network path left the top of the unit's out-of-context runs (`clk_sys` 138.75 to 150.53 MHz against 133) and of every seed, but the full device fell behind, with seed 4 at 102.12 MHz and seed 2 failing at 97.93 MHz on paths of the PHY management master, the time keeper and the register fabric, each with hops of 1.3 to 3.1 ns across the device at 76 % LUT use. It was taken out too (aec00a0, runs/2026-12-24-net-ready-paths.md). `make near-paths` lists every register endpoint of every routed seed within a margin of its clock, not only the one path that nextpnr reports per clock: on the seeds of 726cedc only `out_word` bit 31 of seed 4 is within 10 %, and within 15 % there are 8 `clk_sys` registers in 7 blocks over the four seeds, 16 over the eight seeds of 726cedc and 2dbe3fa (runs/2026-12-24-near-paths.md). A third attempt raised the constraints of `clk_sys`, `clk_bb` and both receive clocks by a tenth before placement and set them back before routing: every seed placed exactly as before, because nextpnr 0.11.1 weights each path by its delay relative to the worst path of its clock, so it was left out (runs/2026-12-24-clock-margin.md). Seeds 5 to 7 of the release design, routed in that run, leave paths within 10 % on seeds 5 and 6 (`clk_sys` 100.14 and 104.03 MHz). A fourth attempt gave the router a two-entry output buffer whose data registers load independently of the consumer's ready (lint, 13 of 13 unit cases, `ooc-net` 138.22 to 140.77 MHz): over eight seeds the router path left every seed, seeds 1 to 3 kept every endpoint out of the last tenth, seed 4 reached 109.42 MHz with the main transmit FIFO's write-data clock enable at 9.14 ns, and seeds 5, 6 and 8 kept paths within 10 % in the same family of about ten registers (seed 8 failed `clk_sys` at 96.73 MHz). It was left out, so that main keeps the release RTL (runs/2026-12-24-router-buffer.md). In release 1.1.1 (release run of 76c000e) seeds 4 and 2 keep every register out of the last tenth, and seed 3 keeps five `clk_sys` registers within it (worst 9.52 ns, from the backup transmit FIFO's pointer synchronizer into the capture buffer's `sys_alive`), found with `flow/near_paths.py` by hand on the run's seeds (runs/2026-12-26-release-76c000e.md). The target stays listed with its best figure, 9.21 ns on the committed seed of release 1.1 (8.6 % margin, 9.14 ns with the router buffer), under the requirements' rule for a target that three well-founded attempts have missed In release 1.1.2 (release run of ea7a7b3) the committed seed 4 keeps one `clk_sys` register within the last tenth, the main port's register service at 9.24 ns, on a path from the backup transmit FIFO's `w_alive` through the framer's ARP start, of the same family; seed 3 with locked sites by hand keeps six (worst 9.45 ns) (runs/2026-12-27-release-ea7a7b3.md). |
+| Place-and-route margins | Release 1.0 had 5.1 % on `clk_sys` (bridge `same_session` compare) and 13.0 % on `clk_bb` (time base start decision); both paths were pipelined on 5b705ae without a change of any visible cycle and no longer limit any seed (runs/2026-12-23-pipelining.md). In release 1.1 `clk_bb` keeps 15.1 % or more on every seed, and only `clk_sys` of the committed seed 4 comes within 10 % of its clock: 108.55 MHz (8.6 %) on the network unit's stream FIFO flag `w_alive` through the router's send decision to `out_word`. The aim of pipelining every such path is not met. One attempt was made: the router's output word loaded on the consumer's ready alone and the register fabric's bus registered once for each target (9d854c7). It moved seed 4 to 108.11 and seed 1 to 108.41 MHz on the next paths of the same family, from the transmit and stream FIFOs' `w_alive` into the framer's and router's send decisions, failed `clk_sys` on seed 2 (98.56 MHz), left seed 3 unrouted after 4,177 s and failed the Ethernet unit's out-of-context aim, so it was taken out (b4d94bd, runs/2026-12-24-sys-paths.md). A second attempt started those ready terms from registers beside their consumers (stream FIFO ready, framer copies of the transmit FIFOs' flags, 2dbe3fa): every network path left the top of the unit's out-of-context runs (`clk_sys` 138.75 to 150.53 MHz against 133) and of every seed, but the full device fell behind, with seed 4 at 102.12 MHz and seed 2 failing at 97.93 MHz on paths of the PHY management master, the time keeper and the register fabric, each with hops of 1.3 to 3.1 ns across the device at 76 % LUT use. It was taken out too (aec00a0, runs/2026-12-24-net-ready-paths.md). `make near-paths` lists every register endpoint of every routed seed within a margin of its clock, not only the one path that nextpnr reports per clock: on the seeds of 726cedc only `out_word` bit 31 of seed 4 is within 10 %, and within 15 % there are 8 `clk_sys` registers in 7 blocks over the four seeds, 16 over the eight seeds of 726cedc and 2dbe3fa (runs/2026-12-24-near-paths.md). A third attempt raised the constraints of `clk_sys`, `clk_bb` and both receive clocks by a tenth before placement and set them back before routing: every seed placed exactly as before, because nextpnr 0.11.1 weights each path by its delay relative to the worst path of its clock, so it was left out (runs/2026-12-24-clock-margin.md). Seeds 5 to 7 of the release design, routed in that run, leave paths within 10 % on seeds 5 and 6 (`clk_sys` 100.14 and 104.03 MHz). A fourth attempt gave the router a two-entry output buffer whose data registers load independently of the consumer's ready (lint, 13 of 13 unit cases, `ooc-net` 138.22 to 140.77 MHz): over eight seeds the router path left every seed, seeds 1 to 3 kept every endpoint out of the last tenth, seed 4 reached 109.42 MHz with the main transmit FIFO's write-data clock enable at 9.14 ns, and seeds 5, 6 and 8 kept paths within 10 % in the same family of about ten registers (seed 8 failed `clk_sys` at 96.73 MHz). It was left out, so that main keeps the release RTL (runs/2026-12-24-router-buffer.md). In release 1.1.1 (release run of 76c000e) seeds 4 and 2 keep every register out of the last tenth, and seed 3 keeps five `clk_sys` registers within it (worst 9.52 ns, from the backup transmit FIFO's pointer synchronizer into the capture buffer's `sys_alive`), found with `flow/near_paths.py` by hand on the run's seeds (runs/2026-12-26-release-76c000e.md). The target stays listed with its best figure, 9.21 ns on the committed seed of release 1.1 (8.6 % margin, 9.14 ns with the router buffer), under the requirements' rule for a target that three well-founded attempts have missed In release 1.1.2 (release run of ea7a7b3) the committed seed 4 keeps one `clk_sys` register within the last tenth, the main port's register service at 9.24 ns, on a path from the backup transmit FIFO's `w_alive` through the framer's ARP start, of the same family; seed 3 with locked sites by hand keeps six (worst 9.45 ns) (runs/2026-12-27-release-ea7a7b3.md). In the release run of 37d20ee the committed seed 4 has 3.6 % on `clk_sys` (103.62 MHz), on a register read path from the backup port's counter RAM into the delay line's register block, and seeds 1 to 3 have 5.4 to 20.1 % (runs/2026-12-27-release-37d20ee.md). |
 | Far-side reset, limits | A reset of one side of `async_fifo`, `handshake_xfer`, `net_frame_fifo`, `regbridge_bbr` and the gearbox reaches the other side through `peer_reset` and clears it on its own clock edges (review row B28). The third and fourth edges by which the outputs fall are the design's bound, and simulation shows them one edge earlier; no run shows a synchronizer that resolves late. While a clock is stopped, a reset of the other side takes effect on the first edges after it starts again, so a handshake request, a capture command or a bridge access that had passed the first of the three synchronizer stages at the stop is still delivered (seen in a directed bench only, runs/2026-12-27-crossing-far-reset.md). A short `rst_bb` lets the bridge send an access again, so a write can run twice. The `sclk` resets and `rst_bb_sync` are edge-aligned and the frame FIFO's read side opens from synchronized flags (review rows B29 to B31). Resets that still reach logic out of reset between its clock edges, read in the RTL and not changed (runs/2026-12-27-edge-aligned-resets.md): the capture command's and the bridge's own time-out resets, driven by `clk_sys` flops, act through an asynchronous reset on logic that reads the crossing; the register bridges take `rst_sys`, a `reset_sync` output, as a synchronous reset (an edge-aligned copy moved the bridge's clear out of the window that `crossing-reset-050` is planned for); the units on `rst_bb_sync` sample, in the two or three cycles before their copy asserts, time-base outputs that `rst_bb` clears between edges; and a frame FIFO's frame end and shown pointer, kept through a write-side reset, take the writer's commit, which that reset clears between edges, so in the cycles before the read side closes the reader could see a frame end written at that moment |
 | Crossings hidden behind a gate of two clocks | nextpnr reports a LUT fed by registers of two clocks under one launching clock, so a gate of two domains ahead of a synchronizer hides the crossing from the check (found while the stream flush was fixed, on a probe design). The stream flush avoids it; no other such gate was looked for |
 | Expected failures of the top-level runner | A case listed as `fail:CHECK` passes when the named check fails, whatever else fails beside it, so a listed miss that starts to fail in another way is not flagged (found while `reply-address-write` was listed) |
