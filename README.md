@@ -508,7 +508,7 @@ runs/2026-12-23-murphi-subcarrier.md). What ran on the way, on the release
 | Place-and-route seed limits | Each seed is bounded by 12,000 s of processor time with a 24,000 s wall-clock backstop and runs in a session of its own, and every other release stage runs at nice and autogroup nice 10 (runs/2026-12-23-release-under-load.md). In the release run of 654c6cd the seeds used 2,178 to 3,073 s of processor at a one-minute load of up to 122, and in that of 726cedc 3,153 to 4,472 s at a load of up to 165 (with a second release run beside it), each as much processor time as wall time. The processor time of one seed grows with the load of the machine (4,472 against 3,073 s for the same seed 4 and netlist), probably because the cores are shared with their hyperthreads, so the limit, 2.7 times the largest figure, was kept and not derived again (runs/2026-12-24-release-1.1.md). In the release run of 76c000e the routed seeds used 2,765 to 4,647 s, and the limit ended the stalled seed 1 at 12,004 s for the first time in a release run (runs/2026-12-26-release-76c000e.md) |
 | DAC serial bus and PHY management | The top-level case `serial-registers` sends three DAC and three management frames through host register packets; the other CI cases find the device models idle. The independent bench (`make test-spec2-serial`) found that `MDIO_<p>_STATUS` bit 2 read 1 from the turnaround sample (frame cycle 1,899) while busy was still set, where the interface document sets it with done at cycle 2,600; the master now keeps the sample in a flop of its own and copies it with done, and both serial benches pass without expected failures (runs/2026-12-23-serial-spec-bench.md). The block was placed and routed in the image on c427f67 (crossing check 1,291 of 1,291 on every seed, runs/2026-12-23-pnr-subcarrier.md), but the routed delays of its pins were not read, so the budget assumes 5 ns of skew and route. Its 131 lines are all hit in the coverage run of 654c6cd (runs/2026-12-24-coverage-654c6cd.md). The DAC frame and every DAC figure are assumed until a DAC is chosen, and no board was tried (runs/2026-12-23-serial-masters.md) |
 | Place-and-route margins | Release 1.0 had 5.1 % on `clk_sys` (bridge `same_session` compare) and 13.0 % on `clk_bb` (time base start decision); both paths were pipelined on 5b705ae without a change of any visible cycle and no longer limit any seed (runs/2026-12-23-pipelining.md). In release 1.1 `clk_bb` keeps 15.1 % or more on every seed, and only `clk_sys` of the committed seed 4 comes within 10 % of its clock: 108.55 MHz (8.6 %) on the network unit's stream FIFO flag `w_alive` through the router's send decision to `out_word`. The aim of pipelining every such path is not met. One attempt was made: the router's output word loaded on the consumer's ready alone and the register fabric's bus registered once for each target (9d854c7). It moved seed 4 to 108.11 and seed 1 to 108.41 MHz on the next paths of the same family, from the transmit and stream FIFOs' `w_alive` into the framer's and router's send decisions, failed `clk_sys` on seed 2 (98.56 MHz), left seed 3 unrouted after 4,177 s and failed the Ethernet unit's out-of-context aim, so it was taken out (b4d94bd, runs/2026-12-24-sys-paths.md). A second attempt started those ready terms from registers beside their consumers (stream FIFO ready, framer copies of the transmit FIFOs' flags, 2dbe3fa): every network path left the top of the unit's out-of-context runs (`clk_sys` 138.75 to 150.53 MHz against 133) and of every seed, but the full device fell behind, with seed 4 at 102.12 MHz and seed 2 failing at 97.93 MHz on paths of the PHY management master, the time keeper and the register fabric, each with hops of 1.3 to 3.1 ns across the device at 76 % LUT use. It was taken out too (aec00a0, runs/2026-12-24-net-ready-paths.md). `make near-paths` lists every register endpoint of every routed seed within a margin of its clock, not only the one path that nextpnr reports per clock: on the seeds of 726cedc only `out_word` bit 31 of seed 4 is within 10 %, and within 15 % there are 8 `clk_sys` registers in 7 blocks over the four seeds, 16 over the eight seeds of 726cedc and 2dbe3fa (runs/2026-12-24-near-paths.md). A third attempt raised the constraints of `clk_sys`, `clk_bb` and both receive clocks by a tenth before placement and set them back before routing: every seed placed exactly as before, because nextpnr 0.11.1 weights each path by its delay relative to the worst path of its clock, so it was left out (runs/2026-12-24-clock-margin.md). Seeds 5 to 7 of the release design, routed in that run, leave paths within 10 % on seeds 5 and 6 (`clk_sys` 100.14 and 104.03 MHz). A fourth attempt gave the router a two-entry output buffer whose data registers load independently of the consumer's ready (lint, 13 of 13 unit cases, `ooc-net` 138.22 to 140.77 MHz): over eight seeds the router path left every seed, seeds 1 to 3 kept every endpoint out of the last tenth, seed 4 reached 109.42 MHz with the main transmit FIFO's write-data clock enable at 9.14 ns, and seeds 5, 6 and 8 kept paths within 10 % in the same family of about ten registers (seed 8 failed `clk_sys` at 96.73 MHz). It was left out, so that main keeps the release RTL (runs/2026-12-24-router-buffer.md). In release 1.1.1 (release run of 76c000e) seeds 4 and 2 keep every register out of the last tenth, and seed 3 keeps five `clk_sys` registers within it (worst 9.52 ns, from the backup transmit FIFO's pointer synchronizer into the capture buffer's `sys_alive`), found with `flow/near_paths.py` by hand on the run's seeds (runs/2026-12-26-release-76c000e.md). The target stays listed with its best figure, 9.21 ns on the committed seed of release 1.1 (8.6 % margin, 9.14 ns with the router buffer), under the requirements' rule for a target that three well-founded attempts have missed In release 1.1.2 (release run of ea7a7b3) the committed seed 4 keeps one `clk_sys` register within the last tenth, the main port's register service at 9.24 ns, on a path from the backup transmit FIFO's `w_alive` through the framer's ARP start, of the same family; seed 3 with locked sites by hand keeps six (worst 9.45 ns) (runs/2026-12-27-release-ea7a7b3.md). In the release run of 37d20ee the committed seed 4 has 3.6 % on `clk_sys` (103.62 MHz), on a register read path from the backup port's counter RAM into the delay line's register block, and seeds 1 to 3 have 5.4 to 20.1 % (runs/2026-12-27-release-37d20ee.md). |
-| Far-side reset, limits | A reset of one side of `async_fifo`, `handshake_xfer`, `net_frame_fifo`, `regbridge_bbr` and the gearbox reaches the other side through `peer_reset` and clears it on its own clock edges (review row B28). The third and fourth edges by which the outputs fall are the design's bound, and simulation shows them one edge earlier; no run shows a synchronizer that resolves late. While a clock is stopped, a reset of the other side takes effect on the first edges after it starts again, so a handshake request, a capture command or a bridge access that had passed the first of the three synchronizer stages at the stop is still delivered (seen in a directed bench only, runs/2026-12-27-crossing-far-reset.md). A short `rst_bb` lets the bridge send an access again, so a write can run twice. The `sclk` resets and `rst_bb_sync` are edge-aligned and the frame FIFO's read side opens from synchronized flags (review rows B29 to B31). Resets that still reach logic out of reset between its clock edges, read in the RTL and not changed (runs/2026-12-27-edge-aligned-resets.md): the capture command's and the bridge's own time-out resets, driven by `clk_sys` flops, act through an asynchronous reset on logic that reads the crossing; the register bridges take `rst_sys`, a `reset_sync` output, as a synchronous reset (an edge-aligned copy moved the bridge's clear out of the window that `crossing-reset-050` is planned for); the units on `rst_bb_sync` sample, in the two or three cycles before their copy asserts, time-base outputs that `rst_bb` clears between edges; and a frame FIFO's frame end and shown pointer, kept through a write-side reset, take the writer's commit, which that reset clears between edges, so in the cycles before the read side closes the reader could see a frame end written at that moment |
+| Far-side reset, limits | A reset of one side of `async_fifo`, `handshake_xfer`, `net_frame_fifo`, `regbridge_bbr` and the gearbox reaches the other side through `peer_reset` and clears it on its own clock edges (review row B28). The third and fourth edges by which the outputs fall are the design's bound, and simulation shows them one edge earlier; no run shows a synchronizer that resolves late. While a clock is stopped, a reset of the other side takes effect on the first edges after it starts again, so a handshake request, a capture command or a bridge access that had passed the first of the three synchronizer stages at the stop is still delivered (seen in a directed bench only, runs/2026-12-27-crossing-far-reset.md). A short `rst_bb` lets the bridge send an access again, so a write can run twice. The `sclk` resets and `rst_bb_sync` are edge-aligned and the frame FIFO's read side opens from synchronized flags (review rows B29 to B31). Resets that still reach logic out of reset between its clock edges, read in the RTL and not changed (runs/2026-12-27-edge-aligned-resets.md): the capture command's and the bridge's own time-out resets, driven by `clk_sys` flops, act through an asynchronous reset on logic that reads the crossing; the register bridges take `rst_sys`, a `reset_sync` output, as a synchronous reset (an edge-aligned copy moved the bridge's clear out of the window that `crossing-reset-050` is planned for); the units on `rst_bb_sync` sample, in the two or three cycles before their copy asserts, time-base outputs that `rst_bb` clears between edges; and a frame FIFO's frame end and shown pointer, kept through a write-side reset, take the writer's commit, which that reset clears between edges, so in the cycles before the read side closes the reader could see a frame end written at that moment. The frame FIFO's write side takes the first stage of its peer flag's synchronizer through a gate with `w_clear` into two flops (`w_open` and the writer's copy), which leaves the second stage less resolution time than a plain two-flop synchronizer |
 | Crossings hidden behind a gate of two clocks | nextpnr reports a LUT fed by registers of two clocks under one launching clock, so a gate of two domains ahead of a synchronizer hides the crossing from the check (found while the stream flush was fixed, on a probe design). The stream flush avoids it; no other such gate was looked for |
 | Expected failures of the top-level runner | A case listed as `fail:CHECK` passes when the named check fails, whatever else fails beside it, so a listed miss that starts to fail in another way is not flagged (found while `reply-address-write` was listed) |
 | Shared FIFO out of context | `ooc-common`, a CI stage, times the dual-clock FIFO alone at 167 MHz on both sides, three seeds, and fails when any seed misses. The peer clear brought it to 151.03 MHz on `rclk`, on the loop from `fetch` through the read pointer's increment and Gray compare into `empty`, and the FIFO now keeps its next pointers and their Gray codes in registers, as the frame FIFOs do, which gave 253.81 MHz or more by hand (runs/2026-12-27-fifo-next-pointers.md) |

@@ -87,5 +87,8 @@ test-fourstate` on a1069a7: 20 passed, 0 failed.
 - A frame FIFO's frame end and shown pointer, which keep their values
   through a write-side reset, take the writer's commit, which that reset
   clears between edges.
+- The write side's open flag and its copy are the second stage of the peer
+  flag's synchronizer behind a gate with `w_clear`, so that stage has less
+  resolution time than in a plain two-flop synchronizer.
 - Simulation resolves no synchronizer late, so the third-edge cases of the
   edge-aligned resets were never seen.
