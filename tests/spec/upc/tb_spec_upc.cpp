@@ -441,7 +441,9 @@ static void run_case(spec::Case& config, spec::Tally& tally) {
                 dut->clk_bb = edge.rising;
                 dut->eval();
                 if (!edge.rising) {
-                    // Assert the resets between edges, as an asynchronous source would
+                    // Assert the resets on a falling clk_bb edge: between clk_bb edges for
+                    // rst_bb, as an asynchronous source would, and on a rising sclk edge for
+                    // the edge-aligned rst_sclk
                     if (tick == reset_bb_tick) {
                         dut->rst_bb = 1;
                         dut->eval();
