@@ -109,7 +109,9 @@ Since ec26379 the probe takes the table as `rst_bb` rises, and
 commit. No `make release` on this RTL has yet ended with status 0. At
 18:40 the drift, coverage drift and netlist smoke cases were raised by hand
 from autogroup nice 10 to 0, after place and route had ended; no seed was
-stopped. No ECO or metal change was made, so no ECO script is kept.
+stopped. No ECO or metal change was made, so no ECO script is kept. CI
+passed from a clean clone of d2c7c67 with an empty home in 1,144 s on a quiet
+machine.
 
 ### Release 1.1.2
 

@@ -89,7 +89,9 @@ scheduler sees `time_running` low, which clears every station's slots
 (`clear_station` in the stream supervision), so the table read empty. The
 restart half of the check, the one that the slot-epoch fault breaks, held.
 Since ec26379 the probe takes the table as `rst_bb` rises. Run by hand from a
-clone of that commit, `exciter-restarts` passes 3 of 3 (480 s):
+clone of that commit, `exciter-restarts` passes 3 of 3 (480 s), and 3 of 3 in the
+coverage build (2,417 s, its coverage data not merged into the figures
+above):
 
 ```
 pass  every station held tag 1 in its current slot 1 at the reset, and restarts with no slot current: current slots 0x1E7E0E06 at the reset with slot 1 holding tag 1 on stations 0xF, 0x00000000 at the restart
