@@ -275,10 +275,10 @@ flip-flops stalled the static placer's strict legalisation on some seeds,
 because it legalises LUT and flip-flop pairs before single flip-flops, a
 single flip-flop may not take a site from a pair, and its search for a site
 has no bound (run record 2026-12-26-logic-region-stall, read in the upstream
-source of a later nextpnr). In the release run of 37d20ee all four seeds left
+source of a later nextpnr). In the release run of d46d022 all four seeds left
 the legalisation at once and the tightest related endpoint was ``clk_bb``
 into the falling ``sclk_l`` edge at 1.01 to 1.07 ns against a bound of
-1.53 ns (run record 2026-12-27-release-37d20ee). No check reads the locked
+1.53 ns (run record 2026-12-28-release-d46d022). No check reads the locked
 sites after routing.
 
 Checks

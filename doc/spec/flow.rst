@@ -614,3 +614,7 @@ Results
    * - ``2026-12-27-release-37d20ee``
      - The release run of 37d20ee, with the logic-region flip-flops locked
        to sites. All four seeds meet every clock and every related window.
+   * - ``2026-12-28-release-d46d022``
+     - The release run of d46d022 (release 1.1.3) passes every stage as one
+       target in 10,766 s. All four seeds meet every clock and every related
+       window, with the netlist and routing of 37d20ee.

@@ -67,51 +67,49 @@ form that stalled the static placer on some seeds. Two checks changed with
 the fix. `bb_reset_phase_sweep` checked that `rst_sclk` clears `dac_sample`
 at once, and it now checks that `dac_sample` reads zero from the first `sclk`
 edge at which `rst_sclk` is high. The `slot-epochs` probe of
-`exciter-restarts` took the slot table at the rise of `rst_bb_sync`, and it
-now takes it as `rst_bb` rises (below). Every other case of release 1.1.2
+`exciter-restarts` took the slot table at the rise of `rst_bb_sync`, which
+now comes two or three `clk_bb` edges after `rst_bb`, when the stopped time
+base has already cleared every slot; it now takes the table as `rst_bb`
+rises. Every other case of release 1.1.2
 passes with its expectations unchanged. The specification's
 configuration mirror figures and the interface document's host access times
 were measured again on this RTL (runs/2026-12-27-mirror-pass-figures.md,
 runs/2026-12-27-host-access-cycles.md).
 
-The release run of 37d20ee started from a clean clone into an empty build
-folder at 17:16:16 UTC on 2026-12-27 and ended after 9,362 s with status 2
-(runs/2026-12-27-release-37d20ee.md, runs/2026-12-27-release-37d20ee.png).
+The release run of d46d022 started from a clean clone into an empty build
+folder at 21:02:22 UTC on 2026-12-27 and ended after 10,766 s with status 0:
+`make release` passed every stage as one target
+(runs/2026-12-28-release-d46d022.md, runs/2026-12-28-release-d46d022.png).
 All four seeds meet every clock, setup and hold, and each left the placer's
 legalisation at once. The committed seed 4 reaches `clk_bb` 73.62 MHz
 against 61.44 (19.8 % margin), `clk_sys` 103.62 MHz against 100 (3.6 %),
 `sclk_l` 173.40 and `sclk_r` 151.52 MHz against 122.88, `clk_tx` 155.09,
 `rxc` 178.73 and 187.58 MHz against 125, with one register within 10 % of
 `clk_sys` (9.65 ns, a register read path into the delay line's register
-block). Seeds 1, 2 and 3 reach `clk_sys` 120.13, 108.58 and 105.40 MHz and
-`clk_bb` 74.13, 75.25 and 75.98 MHz. On every seed the crossing check passes
-2,046 of 2,046 endpoints (tightest `clk_bb` into the falling `sclk_l` edge
-1.01 to 1.07 ns against 1.53), all 109 data pins use their I/O registers and
-the floorplan check passes 15 of 15. The bitstream packs from seed 4 (64,770
-LUT4, 47,721 flip-flops), and the routed figures of the interface document
-are those of seed 4 of 37d20ee.
+block, listed by `flow/near_paths.py` run by hand). Seeds 1, 2 and 3 reach
+`clk_sys` 120.13, 108.58 and 105.40 MHz and `clk_bb` 74.13, 75.25 and
+75.98 MHz. On every seed the crossing check passes 2,046 of 2,046 endpoints
+(tightest `clk_bb` into the falling `sclk_l` edge 1.01 to 1.07 ns against
+1.53), all 109 data pins use their I/O registers and the floorplan check
+passes 15 of 15. The bitstream packs from seed 4 (64,770 LUT4, 47,721
+flip-flops), and the routed figures of the interface document are those of
+seed 4 of d46d022.
 
 The same run passed every out-of-context unit (`net_core` `clk_sys` 138.22,
-139.92 and 133.74 MHz against 133), both 100 ppm drift cases (delay within
--270 to +304 and -304 to +258 ticks of 64,576, the figures of release
-1.1.2), the planted release bug (row 16), the image netlist in lockstep with
-its RTL (3,706,608 compares, no difference), the netlist smoke case (37
-checks with exactly the 17 listed misses), the Ethernet unit's netlist, the
-time base runs (230 of 230), the long benches, the measurements and the
-four-state run. Coverage over 28 cases reached 93.4 % of lines without the
-ROM tables and 72.6 % of toggle points. One check failed in
-`test-top-release` and again under coverage: `slot-epochs` in
-`exciter-restarts` took the slot table at the rise of `rst_bb_sync`, which
-now comes two or three `clk_bb` edges after `rst_bb`, when the stopped time
-base has already cleared every slot. The restart half of the check held.
-Since ec26379 the probe takes the table as `rst_bb` rises, and
-`exciter-restarts` passes 3 of 3 when run by hand from a clone of that
-commit. No `make release` on this RTL has yet ended with status 0. At
-18:40 the drift, coverage drift and netlist smoke cases were raised by hand
-from autogroup nice 10 to 0, after place and route had ended; no seed was
+139.92 and 133.74 MHz against 133), all 17 release cases of the top-level
+testbench, both 100 ppm drift cases among them (delay within -270 to +304
+and -304 to +258 ticks of 64,576, the figures of release 1.1.2), the
+planted release bug (row 16), the image netlist in lockstep with its RTL
+(3,706,608 compares, no difference), the netlist smoke case (37 checks with
+exactly the 17 listed misses), the Ethernet unit's netlist, the time base
+runs (230 of 230), the long benches, the measurements and the four-state
+run. Coverage over 28 cases reached 93.4 % of lines without the ROM tables
+and 72.6 % of toggle points. At 22:15 and 22:35, after place and route had
+ended, the drift cases, the coverage drift cases and the netlist smoke case
+were raised by hand from autogroup nice 10 to 0; no seed or case was
 stopped. No ECO or metal change was made, so no ECO script is kept. CI
-passed from a clean clone of d2c7c67 with an empty home in 1,144 s on a quiet
-machine.
+passed from a clean clone of d2c7c67 with an empty home in 1,144 s on a
+quiet machine.
 
 ### Release 1.1.2
 
@@ -455,7 +453,7 @@ runs/2026-12-23-murphi-subcarrier.md). What ran on the way, on the release
 
 | Item | Figure | Commit | Run record |
 | --- | --- | --- | --- |
-| Release 1.1.3, place and route and release stages | Release run of 37d20ee: all four seeds meet every clock, setup and hold; committed seed 4 `clk_bb` 73.62 MHz (61.44, 19.8 % margin), `clk_sys` 103.62 MHz (100, 3.6 %), `sclk_l` 173.40 and `sclk_r` 151.52 MHz (122.88), `clk_tx` 155.09, `rxc` 178.73 and 187.58 MHz (125), one register within 10 % of `clk_sys`; seeds 1, 2 and 3 `clk_sys` 120.13, 108.58 and 105.40 MHz. On every seed: crossing check 2,046 of 2,046 endpoints, floorplan check 15 of 15, all 109 data pins on their I/O registers. 64,770 LUT4, 134 of 208 DP16KD, 90 of 156 MULT18X18D; the bitstream packs from seed 4. In the same run: every out-of-context unit, 16 of 17 release cases (both 100 ppm drift cases within -270 to +304 and -304 to +258 ticks), coverage 93.4 % of lines without the ROM tables (5,323 of 5,701) and 72.6 % of toggle points, row 16 caught, image netlist in lockstep (3,706,608 compares, no difference), netlist smoke with exactly the 17 listed misses. `make release` ended with status 2 on one testbench check of `exciter-restarts`, fixed in ec26379 and passed by hand; not met as one target | 37d20ee, ec26379 | runs/2026-12-27-release-37d20ee.md, runs/2026-12-27-release-37d20ee.png |
+| Release 1.1.3, place and route and release stages | `make release` passed as one target on d46d022 in 10,766 s (status 0). All four seeds meet every clock, setup and hold; committed seed 4 `clk_bb` 73.62 MHz (61.44, 19.8 % margin), `clk_sys` 103.62 MHz (100, 3.6 %), `sclk_l` 173.40 and `sclk_r` 151.52 MHz (122.88), `clk_tx` 155.09, `rxc` 178.73 and 187.58 MHz (125), one register within 10 % of `clk_sys`; seeds 1, 2 and 3 `clk_sys` 120.13, 108.58 and 105.40 MHz. On every seed: crossing check 2,046 of 2,046 endpoints, floorplan check 15 of 15, all 109 data pins on their I/O registers. 64,770 LUT4, 134 of 208 DP16KD, 90 of 156 MULT18X18D; the bitstream packs from seed 4. In the same run: every out-of-context unit, 17 of 17 release cases (both 100 ppm drift cases within -270 to +304 and -304 to +258 ticks), coverage 93.4 % of lines without the ROM tables (5,323 of 5,701) and 72.6 % of toggle points over 28 cases, row 16 caught, image netlist in lockstep (3,706,608 compares, no difference), netlist smoke with exactly the 17 listed misses. The long cases were raised by hand to nice 0 after place and route | d46d022 | runs/2026-12-28-release-d46d022.md, runs/2026-12-28-release-d46d022.png |
 | Release 1.1.2 | Release run of ea7a7b3: committed seed 4 meets every clock, setup and hold: `clk_bb` 75.29 MHz (61.44, 22.5 % margin), `clk_sys` 108.17 MHz (100, 8.2 %), `sclk_l` 164.23 and `sclk_r` 190.51 MHz (122.88), `clk_tx` 165.32, `rxc` 162.28 and 169.75 MHz (125), one register within 10 % of `clk_sys`. Seed 1 meets every clock (`clk_bb` 69.93, `clk_sys` 107.67 MHz); seeds 2 and 3 stalled in the placer's legalisation and were stopped by hand. On seeds 4 and 1: crossing check 2,059 of 2,059 endpoints with the related-clock windows, floorplan check 15 of 15, all 109 data pins on their I/O registers. 64,891 LUT4, 134 of 208 DP16KD, 90 of 156 MULT18X18D; the bitstream packs from seed 4. In the same run: every out-of-context unit, 17 of 17 release cases (both 100 ppm drift cases within -270 to +304 and -304 to +258 ticks), coverage 93.3 % of lines without the ROM tables (5,312 of 5,691) and 72.5 % of toggle points over 28 cases, row 16 caught, image netlist in lockstep (3,706,608 compares, no difference), netlist smoke with exactly the 17 listed misses; `test-time-release` passed only when run again by hand after its wall-clock limit | ea7a7b3 | runs/2026-12-27-release-ea7a7b3.md, runs/2026-12-27-release-ea7a7b3.png |
 | Release 1.1.1 | `make release` passed as one target on 76c000e (RTL of 360bdc3) in 12,518 s. Committed seed 4 meets every clock, setup and hold: `clk_bb` 73.23 MHz (61.44, 19.2 % margin), `clk_sys` 110.85 MHz (100, 10.9 %), `sclk_l` 163.59 and `sclk_r` 176.93 MHz (122.88), `clk_tx` 178.73, `rxc` 149.72 and 169.46 MHz (125), no register within 10 % of its clock. Seeds 2 and 3: `clk_bb` 71.47 and 67.53, `clk_sys` 113.44 and 105.01 MHz; seed 1 stalled in the placer's legalisation and was ended by the flow's limit. On seeds 4, 2 and 3: crossing check 1,290 of 1,290 endpoints with the related-clock windows, floorplan check 15 of 15, all 109 data pins on their I/O registers. 63,732 LUT4, 134 of 208 DP16KD, 90 of 156 MULT18X18D; the bitstream packs from seed 4. In the same run: every out-of-context unit, 17 of 17 release cases (both 100 ppm drift cases within -270 to +304 and -304 to +258 ticks), coverage 93.3 % of lines without the ROM tables (5,260 of 5,637) and 72.6 % of toggle points over 28 cases, row 16 caught, image netlist in lockstep (3,706,608 compares, no difference), netlist smoke with exactly the 17 listed misses | 76c000e | runs/2026-12-26-release-76c000e.md, runs/2026-12-26-release-76c000e.png |
 | Place and route, release 1.1 | In the release run of 726cedc (RTL of 654c6cd), with the same figures as in that of 654c6cd, all four seeds route within the flow's limit (3,153 to 4,472 s of processor against 12,000) and meet every clock, setup and hold. Committed seed 4: `clk_bb` 70.71 MHz (61.44, 15.1 % margin), `clk_sys` 108.55 MHz (100, 8.6 %), `sclk_l` 154.80 and `sclk_r` 171.59 MHz (122.88), `clk_tx` 169.18, `rxc` 169.78 and 141.50 MHz (125). Seed 1: `clk_bb` 76.45, `clk_sys` 113.38 MHz; seed 2: 71.48, 111.58 MHz; seed 3: 76.61, 111.94 MHz. On every seed: crossing check 1,291 of 1,291 endpoints, floorplan check 15 of 15 regions with no repair move, every one of the 109 data pins on its I/O register. 63,575 LUT4, 134 of 208 DP16KD, 90 of 156 MULT18X18D; the bitstream packs from seed 4. The LPF and the pin plan are those of 1c95cd4 | 726cedc, 654c6cd | runs/2026-12-24-release-1.1.md, runs/2026-12-23-release-1.1.md, runs/2026-12-23-release-1.1.png |
@@ -509,12 +507,12 @@ runs/2026-12-23-murphi-subcarrier.md). What ran on the way, on the release
 | --- | --- |
 | Place-and-route seed limits | Each seed is bounded by 12,000 s of processor time with a 24,000 s wall-clock backstop and runs in a session of its own, and every other release stage runs at nice and autogroup nice 10 (runs/2026-12-23-release-under-load.md). In the release run of 654c6cd the seeds used 2,178 to 3,073 s of processor at a one-minute load of up to 122, and in that of 726cedc 3,153 to 4,472 s at a load of up to 165 (with a second release run beside it), each as much processor time as wall time. The processor time of one seed grows with the load of the machine (4,472 against 3,073 s for the same seed 4 and netlist), probably because the cores are shared with their hyperthreads, so the limit, 2.7 times the largest figure, was kept and not derived again (runs/2026-12-24-release-1.1.md). In the release run of 76c000e the routed seeds used 2,765 to 4,647 s, and the limit ended the stalled seed 1 at 12,004 s for the first time in a release run (runs/2026-12-26-release-76c000e.md) |
 | DAC serial bus and PHY management | The top-level case `serial-registers` sends three DAC and three management frames through host register packets; the other CI cases find the device models idle. The independent bench (`make test-spec2-serial`) found that `MDIO_<p>_STATUS` bit 2 read 1 from the turnaround sample (frame cycle 1,899) while busy was still set, where the interface document sets it with done at cycle 2,600; the master now keeps the sample in a flop of its own and copies it with done, and both serial benches pass without expected failures (runs/2026-12-23-serial-spec-bench.md). The block was placed and routed in the image on c427f67 (crossing check 1,291 of 1,291 on every seed, runs/2026-12-23-pnr-subcarrier.md), but the routed delays of its pins were not read, so the budget assumes 5 ns of skew and route. Its 131 lines are all hit in the coverage run of 654c6cd (runs/2026-12-24-coverage-654c6cd.md). The DAC frame and every DAC figure are assumed until a DAC is chosen, and no board was tried (runs/2026-12-23-serial-masters.md) |
-| Place-and-route margins | Release 1.0 had 5.1 % on `clk_sys` (bridge `same_session` compare) and 13.0 % on `clk_bb` (time base start decision); both paths were pipelined on 5b705ae without a change of any visible cycle and no longer limit any seed (runs/2026-12-23-pipelining.md). In release 1.1 `clk_bb` keeps 15.1 % or more on every seed, and only `clk_sys` of the committed seed 4 comes within 10 % of its clock: 108.55 MHz (8.6 %) on the network unit's stream FIFO flag `w_alive` through the router's send decision to `out_word`. The aim of pipelining every such path is not met. One attempt was made: the router's output word loaded on the consumer's ready alone and the register fabric's bus registered once for each target (9d854c7). It moved seed 4 to 108.11 and seed 1 to 108.41 MHz on the next paths of the same family, from the transmit and stream FIFOs' `w_alive` into the framer's and router's send decisions, failed `clk_sys` on seed 2 (98.56 MHz), left seed 3 unrouted after 4,177 s and failed the Ethernet unit's out-of-context aim, so it was taken out (b4d94bd, runs/2026-12-24-sys-paths.md). A second attempt started those ready terms from registers beside their consumers (stream FIFO ready, framer copies of the transmit FIFOs' flags, 2dbe3fa): every network path left the top of the unit's out-of-context runs (`clk_sys` 138.75 to 150.53 MHz against 133) and of every seed, but the full device fell behind, with seed 4 at 102.12 MHz and seed 2 failing at 97.93 MHz on paths of the PHY management master, the time keeper and the register fabric, each with hops of 1.3 to 3.1 ns across the device at 76 % LUT use. It was taken out too (aec00a0, runs/2026-12-24-net-ready-paths.md). `make near-paths` lists every register endpoint of every routed seed within a margin of its clock, not only the one path that nextpnr reports per clock: on the seeds of 726cedc only `out_word` bit 31 of seed 4 is within 10 %, and within 15 % there are 8 `clk_sys` registers in 7 blocks over the four seeds, 16 over the eight seeds of 726cedc and 2dbe3fa (runs/2026-12-24-near-paths.md). A third attempt raised the constraints of `clk_sys`, `clk_bb` and both receive clocks by a tenth before placement and set them back before routing: every seed placed exactly as before, because nextpnr 0.11.1 weights each path by its delay relative to the worst path of its clock, so it was left out (runs/2026-12-24-clock-margin.md). Seeds 5 to 7 of the release design, routed in that run, leave paths within 10 % on seeds 5 and 6 (`clk_sys` 100.14 and 104.03 MHz). A fourth attempt gave the router a two-entry output buffer whose data registers load independently of the consumer's ready (lint, 13 of 13 unit cases, `ooc-net` 138.22 to 140.77 MHz): over eight seeds the router path left every seed, seeds 1 to 3 kept every endpoint out of the last tenth, seed 4 reached 109.42 MHz with the main transmit FIFO's write-data clock enable at 9.14 ns, and seeds 5, 6 and 8 kept paths within 10 % in the same family of about ten registers (seed 8 failed `clk_sys` at 96.73 MHz). It was left out, so that main keeps the release RTL (runs/2026-12-24-router-buffer.md). In release 1.1.1 (release run of 76c000e) seeds 4 and 2 keep every register out of the last tenth, and seed 3 keeps five `clk_sys` registers within it (worst 9.52 ns, from the backup transmit FIFO's pointer synchronizer into the capture buffer's `sys_alive`), found with `flow/near_paths.py` by hand on the run's seeds (runs/2026-12-26-release-76c000e.md). The target stays listed with its best figure, 9.21 ns on the committed seed of release 1.1 (8.6 % margin, 9.14 ns with the router buffer), under the requirements' rule for a target that three well-founded attempts have missed In release 1.1.2 (release run of ea7a7b3) the committed seed 4 keeps one `clk_sys` register within the last tenth, the main port's register service at 9.24 ns, on a path from the backup transmit FIFO's `w_alive` through the framer's ARP start, of the same family; seed 3 with locked sites by hand keeps six (worst 9.45 ns) (runs/2026-12-27-release-ea7a7b3.md). In the release run of 37d20ee the committed seed 4 has 3.6 % on `clk_sys` (103.62 MHz), on a register read path from the backup port's counter RAM into the delay line's register block, and seeds 1 to 3 have 5.4 to 20.1 % (runs/2026-12-27-release-37d20ee.md). |
+| Place-and-route margins | Release 1.0 had 5.1 % on `clk_sys` (bridge `same_session` compare) and 13.0 % on `clk_bb` (time base start decision); both paths were pipelined on 5b705ae without a change of any visible cycle and no longer limit any seed (runs/2026-12-23-pipelining.md). In release 1.1 `clk_bb` keeps 15.1 % or more on every seed, and only `clk_sys` of the committed seed 4 comes within 10 % of its clock: 108.55 MHz (8.6 %) on the network unit's stream FIFO flag `w_alive` through the router's send decision to `out_word`. The aim of pipelining every such path is not met. One attempt was made: the router's output word loaded on the consumer's ready alone and the register fabric's bus registered once for each target (9d854c7). It moved seed 4 to 108.11 and seed 1 to 108.41 MHz on the next paths of the same family, from the transmit and stream FIFOs' `w_alive` into the framer's and router's send decisions, failed `clk_sys` on seed 2 (98.56 MHz), left seed 3 unrouted after 4,177 s and failed the Ethernet unit's out-of-context aim, so it was taken out (b4d94bd, runs/2026-12-24-sys-paths.md). A second attempt started those ready terms from registers beside their consumers (stream FIFO ready, framer copies of the transmit FIFOs' flags, 2dbe3fa): every network path left the top of the unit's out-of-context runs (`clk_sys` 138.75 to 150.53 MHz against 133) and of every seed, but the full device fell behind, with seed 4 at 102.12 MHz and seed 2 failing at 97.93 MHz on paths of the PHY management master, the time keeper and the register fabric, each with hops of 1.3 to 3.1 ns across the device at 76 % LUT use. It was taken out too (aec00a0, runs/2026-12-24-net-ready-paths.md). `make near-paths` lists every register endpoint of every routed seed within a margin of its clock, not only the one path that nextpnr reports per clock: on the seeds of 726cedc only `out_word` bit 31 of seed 4 is within 10 %, and within 15 % there are 8 `clk_sys` registers in 7 blocks over the four seeds, 16 over the eight seeds of 726cedc and 2dbe3fa (runs/2026-12-24-near-paths.md). A third attempt raised the constraints of `clk_sys`, `clk_bb` and both receive clocks by a tenth before placement and set them back before routing: every seed placed exactly as before, because nextpnr 0.11.1 weights each path by its delay relative to the worst path of its clock, so it was left out (runs/2026-12-24-clock-margin.md). Seeds 5 to 7 of the release design, routed in that run, leave paths within 10 % on seeds 5 and 6 (`clk_sys` 100.14 and 104.03 MHz). A fourth attempt gave the router a two-entry output buffer whose data registers load independently of the consumer's ready (lint, 13 of 13 unit cases, `ooc-net` 138.22 to 140.77 MHz): over eight seeds the router path left every seed, seeds 1 to 3 kept every endpoint out of the last tenth, seed 4 reached 109.42 MHz with the main transmit FIFO's write-data clock enable at 9.14 ns, and seeds 5, 6 and 8 kept paths within 10 % in the same family of about ten registers (seed 8 failed `clk_sys` at 96.73 MHz). It was left out, so that main keeps the release RTL (runs/2026-12-24-router-buffer.md). In release 1.1.1 (release run of 76c000e) seeds 4 and 2 keep every register out of the last tenth, and seed 3 keeps five `clk_sys` registers within it (worst 9.52 ns, from the backup transmit FIFO's pointer synchronizer into the capture buffer's `sys_alive`), found with `flow/near_paths.py` by hand on the run's seeds (runs/2026-12-26-release-76c000e.md). The target stays listed with its best figure, 9.21 ns on the committed seed of release 1.1 (8.6 % margin, 9.14 ns with the router buffer), under the requirements' rule for a target that three well-founded attempts have missed In release 1.1.2 (release run of ea7a7b3) the committed seed 4 keeps one `clk_sys` register within the last tenth, the main port's register service at 9.24 ns, on a path from the backup transmit FIFO's `w_alive` through the framer's ARP start, of the same family; seed 3 with locked sites by hand keeps six (worst 9.45 ns) (runs/2026-12-27-release-ea7a7b3.md). In the release runs of 37d20ee and d46d022 (release 1.1.3, the same netlist and routing) the committed seed 4 has 3.6 % on `clk_sys` (103.62 MHz), on a register read path from the backup port's counter RAM into the delay line's register block, and seeds 1 to 3 have 5.4 to 20.1 % (runs/2026-12-27-release-37d20ee.md, runs/2026-12-28-release-d46d022.md). |
 | Far-side reset, limits | A reset of one side of `async_fifo`, `handshake_xfer`, `net_frame_fifo`, `regbridge_bbr` and the gearbox reaches the other side through `peer_reset` and clears it on its own clock edges (review row B28). The third and fourth edges by which the outputs fall are the design's bound, and simulation shows them one edge earlier; no run shows a synchronizer that resolves late. While a clock is stopped, a reset of the other side takes effect on the first edges after it starts again, so a handshake request, a capture command or a bridge access that had passed the first of the three synchronizer stages at the stop is still delivered (seen in a directed bench only, runs/2026-12-27-crossing-far-reset.md). A short `rst_bb` lets the bridge send an access again, so a write can run twice. The `sclk` resets and `rst_bb_sync` are edge-aligned and the frame FIFO's read side opens from synchronized flags (review rows B29 to B31). Resets that still reach logic out of reset between its clock edges, read in the RTL and not changed (runs/2026-12-27-edge-aligned-resets.md): the capture command's and the bridge's own time-out resets, driven by `clk_sys` flops, act through an asynchronous reset on logic that reads the crossing; the register bridges take `rst_sys`, a `reset_sync` output, as a synchronous reset (an edge-aligned copy moved the bridge's clear out of the window that `crossing-reset-050` is planned for); the units on `rst_bb_sync` sample, in the two or three cycles before their copy asserts, time-base outputs that `rst_bb` clears between edges; and a frame FIFO's frame end and shown pointer, kept through a write-side reset, take the writer's commit, which that reset clears between edges, so in the cycles before the read side closes the reader could see a frame end written at that moment. The frame FIFO's write side takes the first stage of its peer flag's synchronizer through a gate with `w_clear` into two flops (`w_open` and the writer's copy), which leaves the second stage less resolution time than a plain two-flop synchronizer |
 | Crossings hidden behind a gate of two clocks | nextpnr reports a LUT fed by registers of two clocks under one launching clock, so a gate of two domains ahead of a synchronizer hides the crossing from the check (found while the stream flush was fixed, on a probe design). The stream flush avoids it; no other such gate was looked for |
 | Expected failures of the top-level runner | A case listed as `fail:CHECK` passes when the named check fails, whatever else fails beside it, so a listed miss that starts to fail in another way is not flagged (found while `reply-address-write` was listed) |
 | Shared FIFO out of context | `ooc-common`, a CI stage, times the dual-clock FIFO alone at 167 MHz on both sides, three seeds, and fails when any seed misses. The peer clear brought it to 151.03 MHz on `rclk`, on the loop from `fetch` through the read pointer's increment and Gray compare into `empty`, and the FIFO now keeps its next pointers and their Gray codes in registers, as the frame FIFOs do, which gave 253.81 MHz or more by hand (runs/2026-12-27-fifo-next-pointers.md) |
-| Ethernet `clk_sys` out of context | On the RTL of 360bdc3 `net_core` reaches 150.94, 136.05 and 145.26 MHz against 133 (runs/2026-12-26-net-stream-flush.md); seed 2's worst path runs from the transmit FIFO's pointer synchronizer into the framer's length register. In the release runs of 654c6cd and 726cedc (release 1.1 RTL) `net_core` meets its 133 MHz aim on every seed with 138.12 to 140.59 MHz. In the release runs of 9b14ccb and 1c95cd4 (release 1.0) seed 3 met it only by 0.98 MHz (133.98 MHz in both), and on c427f67 seed 1 missed it at 131.18 MHz on a path from the transmit FIFO's read pointer synchronizer into the framer's `frame_bytes`, which the framer's registered lengths removed (afc706e to 0d56d56). The RTL of 9d854c7 missed it again at 130.92 MHz on seed 1 (runs/2026-12-22-release-head.md, runs/2026-12-23-net-ooc-paths.md, runs/2026-12-24-sys-paths.md) With the peer reset and the framer's copy of the port's addresses (RTL of ea7a7b3) `net_core` reaches 137.68, 135.52 and 137.59 MHz, meeting the aim by 1.9 to 3.5 % (runs/2026-12-27-fifo-next-pointers.md). On 37ecb22 the frame FIFO's synchronized opening moved seeds 2 and 3 to 121.23 and 129.65 MHz, on the shared framer's ARP start path from a transmit FIFO's `write_open`; with the writer's copy of the open flag (76f572b) and in the release run of 37d20ee `net_core` reaches 138.22, 139.92 and 133.74 MHz, so seed 3 meets the aim by 0.6 % (runs/2026-12-27-edge-aligned-resets.md). |
+| Ethernet `clk_sys` out of context | On the RTL of 360bdc3 `net_core` reaches 150.94, 136.05 and 145.26 MHz against 133 (runs/2026-12-26-net-stream-flush.md); seed 2's worst path runs from the transmit FIFO's pointer synchronizer into the framer's length register. In the release runs of 654c6cd and 726cedc (release 1.1 RTL) `net_core` meets its 133 MHz aim on every seed with 138.12 to 140.59 MHz. In the release runs of 9b14ccb and 1c95cd4 (release 1.0) seed 3 met it only by 0.98 MHz (133.98 MHz in both), and on c427f67 seed 1 missed it at 131.18 MHz on a path from the transmit FIFO's read pointer synchronizer into the framer's `frame_bytes`, which the framer's registered lengths removed (afc706e to 0d56d56). The RTL of 9d854c7 missed it again at 130.92 MHz on seed 1 (runs/2026-12-22-release-head.md, runs/2026-12-23-net-ooc-paths.md, runs/2026-12-24-sys-paths.md) With the peer reset and the framer's copy of the port's addresses (RTL of ea7a7b3) `net_core` reaches 137.68, 135.52 and 137.59 MHz, meeting the aim by 1.9 to 3.5 % (runs/2026-12-27-fifo-next-pointers.md). On 37ecb22 the frame FIFO's synchronized opening moved seeds 2 and 3 to 121.23 and 129.65 MHz, on the shared framer's ARP start path from a transmit FIFO's `write_open`; with the writer's copy of the open flag (76f572b) and in the release runs of 37d20ee and d46d022 `net_core` reaches 138.22, 139.92 and 133.74 MHz, so seed 3 meets the aim by 0.6 % (runs/2026-12-27-edge-aligned-resets.md, runs/2026-12-28-release-d46d022.md). |
 | Transmit path limits | Since 4fe6f2f a transmit FIFO entry below 14 bytes is dropped whole and counted in `TX_SHORT`, and a waiting reply taken at one of the first three `clk_tx` edges after `rst_sys` is asserted leaves whole (four edges in hardware when the assertion meets the synchronizer's setup window), as the network specification and the interface document state. No producer writes a short entry, so `TX_SHORT` above 0 reaches the bus only in the register unit bench. The change costs 195 LUT sites and 160 flip-flops in synthesis and lowers the out-of-context `clk_tx` of seed 1 from 195.31 to 187.30 MHz (aim 167); place and route of the image was not run on it (runs/2026-12-23-tx-limits.md) |
 | Image netlist against its RTL, limits | `make netlist-shipped` passes since the CLKDIVF model draws once per reset release (b2ec8bd, and in the release run of 9b14ccb). No station is on air within its 3.9 ms, so the datapath is compared idle only, the DAC lanes and SRAM data pins never toggle, and both copies share the PLL, DDR, divider and SRAM models, so a fault in those models cannot show (runs/2026-12-22-netlist-shipped.md). |
 | Netlist smoke case, listed misses | On the netlists of 5c2fb4e, 9b14ccb and 1c95cd4 (release runs) the smoke case passes with 17 listed misses: the pulls, tracker output and FM input of each station, the two unwritten-period checks, the delay-line verdicts and lag, and the arrival window, because the netlist lacks the probes that those checks read. No reset case runs on the netlist (runs/2026-12-22-release-head.md, runs/2026-12-22-release.md) |
@@ -537,5 +535,5 @@ runs/2026-12-23-murphi-subcarrier.md). What ran on the way, on the release
 | Unit growth of release 1.1 | The requirement that the subcarrier grow existing units by less than a tenth is not met. `make growth` synthesizes release 1.0 and the release 1.1 RTL (on b4d94bd, the RTL of 654c6cd) with every unit kept whole: the scheduler grows from 4,546 to 6,048 LUT sites (+33.0 %) and from 28 to 36 EBR, mostly the subcarrier buffer and reader `sched_aux` (1,185 LUT sites); each FM unit by 18.5 % (the composite path with the subcarrier capture, 32-bit index and seed, clamps at use and multiplexers, and the mix on the rotator); the station registers by 44.1 % (`AUX_LEVEL`, `AUX_FREQ` and their clamps, 124 LUT against an estimate of 60); the register fabric by 26.4 % (the serial target). The network unit grows 4.8 %, the rest is unchanged. No reduction was tried, for example a reader time-shared over the four stations. Out of context the FM unit grows from 2,993 to 3,499 packed cells, and `make synth-fm-check` passes only because it lists this miss by name (specification, sizes and margins; runs/2026-12-23-growth.md, runs/2026-12-23-fm-aux-rtl.md, runs/2026-12-23-sched-subcarrier-ooc.md) |
 | Release 1.1 closure | `make release` passed on 726cedc as one target with nothing done by hand to its scheduling, in 14,881 s at a mean load of 63 with a second release run beside it for 108 minutes (runs/2026-12-24-release-1.1.md). The run of 654c6cd before it failed only its netlist smoke stage, which did not link (fixed in 2875779), and the first attempt on 0d56d56 lost every simulation build to the timed shell in Verilator's sub-makes (fixed in 654c6cd, runs/2026-12-23-release-1.1.md). The release case limits of that run were wall-clock limits (18,000 s), and the longest case used 13,735 s of its limit at that load. The top-level runner has since been changed to count processor time with a wall-clock backstop of four times the limit; in the release run of 76c000e the longest release case used 7,744 s of processor of its 18,000 s (runs/2026-12-26-release-76c000e.md) |
 | Related-clock crossing windows | The crossing check bounds each related pair by its own window in VCO cycles, with one cycle off every `sclk_l` window. On seeds 1 and 3 of a baseline build of release 1.1 it failed 5 endpoints each (runs/2026-12-26-crossing-windows.md). With the per-port `TXC` reset synchronizer and the two logic regions, seeds 4, 2 and 3 of the release run of 76c000e pass 1,290 of 1,290 endpoints each; the tightest is `clk_bb` into the falling `sclk_l` edge at 1.37 ns against 1.53 on seed 3 (runs/2026-12-26-release-76c000e.md). Seed 1 of that run has no routed design, because it stalled in the placer's legalisation (placement row below), so the check ran on three of the four seeds, and the aim that it pass on every seed of the layout is missed there; with the flip-flops locked to sites, outside the flow, it passed on all four. No check reads the logic regions after routing, so a flip-flop that the placer's refinement moves out shows only as a late related endpoint In the release run of ea7a7b3 the check ran on seeds 4 and 1 only (2,059 of 2,059 endpoints each, tightest 1.41 ns against 1.53), because seeds 2 and 3 stalled in placement; by hand, seeds 2 and 3 with locked sites pass it as well (tightest 1.07 ns). |
-| Placement with logic regions | The static placer of nextpnr 0.11.1 did not end its strict legalisation on some seeds while the logic-region flip-flops were constrained to their regions: seed 4 of 867c15d, seed 1 of the hand run of 29603ff, seed 1 of the release run of 76c000e and seeds 2 and 3 of the release run of ea7a7b3. Since 37d20ee the floorplan script locks the 16 flip-flops to sites in their regions, and in the release run of 37d20ee all four seeds left the legalisation at once and met every clock and related window. The sites are chosen by register name, so a renamed register makes the script refuse the floorplan, and no check reads the locked sites after routing; the crossing check bounds the windows that they serve (runs/2026-12-26-logic-region-stall.md, runs/2026-12-27-release-37d20ee.md) |
+| Placement with logic regions | The static placer of nextpnr 0.11.1 did not end its strict legalisation on some seeds while the logic-region flip-flops were constrained to their regions: seed 4 of 867c15d, seed 1 of the hand run of 29603ff, seed 1 of the release run of 76c000e and seeds 2 and 3 of the release run of ea7a7b3. Since 37d20ee the floorplan script locks the 16 flip-flops to sites in their regions, and in the release runs of 37d20ee and d46d022 all four seeds left the legalisation at once and met every clock and related window. The sites are chosen by register name, so a renamed register makes the script refuse the floorplan, and no check reads the locked sites after routing; the crossing check bounds the windows that they serve (runs/2026-12-26-logic-region-stall.md, runs/2026-12-27-release-37d20ee.md, runs/2026-12-28-release-d46d022.md) |
 | Crest MER at -14 dBc | The target fixed from the whole-sum model is 42 dB. An earlier sweep on a stand-in signal had given 43 dB, which the default threshold misses on the real signal by 0.2 to 0.4 dB. |

@@ -104,3 +104,6 @@ pass  every station held tag 1 in its current slot 1 at the reset, and restarts 
   made.
 - The near-path list was made by hand.
 - No check reads the locked sites after routing.
+
+Follow-up: the release run of d46d022, with the probe of ec26379 and the
+same RTL, ended with status 0 (runs/2026-12-28-release-d46d022.md).
