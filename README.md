@@ -70,10 +70,9 @@ edge at which `rst_sclk` is high. The `slot-epochs` probe of
 `exciter-restarts` took the slot table at the rise of `rst_bb_sync`, which
 now comes two or three `clk_bb` edges after `rst_bb`, when the stopped time
 base has already cleared every slot; it now takes the table as `rst_bb`
-rises. Every other case of release 1.1.2
-passes with its expectations unchanged. The specification's
-configuration mirror figures and the interface document's host access times
-were measured again on this RTL (runs/2026-12-27-mirror-pass-figures.md,
+rises. Every other case of release 1.1.2 passes with its expectations
+unchanged. The specification's configuration mirror figures and the
+interface document's host access times were measured again on this RTL (runs/2026-12-27-mirror-pass-figures.md,
 runs/2026-12-27-host-access-cycles.md).
 
 The release run of d46d022 started from a clean clone into an empty build
@@ -108,8 +107,8 @@ and 72.6 % of toggle points. At 22:15 and 22:35, after place and route had
 ended, the drift cases, the coverage drift cases and the netlist smoke case
 were raised by hand from autogroup nice 10 to 0; no seed or case was
 stopped. No ECO or metal change was made, so no ECO script is kept. CI
-passed from a clean clone of d2c7c67 with an empty home in 1,144 s on a
-quiet machine.
+passed from a clean clone of cc74c7b with an empty home in 898 s on a quiet
+machine; the commit after it changes only the README.
 
 ### Release 1.1.2
 
