@@ -72,7 +72,8 @@ now comes two or three `clk_bb` edges after `rst_bb`, when the stopped time
 base has already cleared every slot; it now takes the table as `rst_bb`
 rises. Every other case of release 1.1.2 passes with its expectations
 unchanged. The specification's configuration mirror figures and the
-interface document's host access times were measured again on this RTL (runs/2026-12-27-mirror-pass-figures.md,
+interface document's host access times were measured again on this RTL
+(runs/2026-12-27-mirror-pass-figures.md,
 runs/2026-12-27-host-access-cycles.md).
 
 The release run of d46d022 started from a clean clone into an empty build
@@ -108,7 +109,7 @@ ended, the drift cases, the coverage drift cases and the netlist smoke case
 were raised by hand from autogroup nice 10 to 0; no seed or case was
 stopped. No ECO or metal change was made, so no ECO script is kept. CI
 passed from a clean clone of cc74c7b with an empty home in 898 s on a quiet
-machine; the commit after it changes only the README.
+machine; the commits after it change only the README.
 
 ### Release 1.1.2
 
